@@ -1,13 +1,18 @@
-# Top-level flow. Each unit's rules live in mk/.
+# Top-level flow. Each area's rules live in mk/.
 BUILD ?= build
 PYTHON ?= python3
 TAPS ?= 24
+export TMPDIR ?= /tmp
 
-.PHONY: all test lint model-test sim synth pnr full clean
+TEST_TARGETS :=
+
+.PHONY: all test clean
 
 all: test
 
-include $(wildcard mk/*.mk)
+include $(sort $(wildcard mk/*.mk))
+
+test: $(TEST_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/*

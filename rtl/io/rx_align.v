@@ -1,0 +1,333 @@
+// Deterministic release of one receive sample per path tick in clk_cxl.
+module rx_align #(
+    parameter LOSS_CYCLES   = 24,
+    parameter REJOIN_CYCLES = 1024,
+    parameter EARLY_LIMIT   = 16,            // cycles of early drift accepted
+    parameter LATE_LIMIT    = 12             // cycles of late drift accepted
+) (
+    input  wire        clk_cxl,
+    input  wire        clk_txfwd,
+    input  wire        rst,
+    input  wire        sample_toggle,        // receive clock domain
+    input  wire        loss_toggle,          // receive clock domain
+    input  wire [4:0]  wr_count_seen,
+    input  wire [31:0] rd_data,
+    output wire [3:0]  rd_addr,
+    output wire        rx_hold,
+    output reg         tick,
+    output reg  [31:0] rx_sample,
+    output wire        rx_ready,
+    output reg         slip,
+    output reg         clock_lost,
+    output wire [31:0] align_status,
+    input  wire [31:0] align_cfg
+);
+
+    localparam RELEASE_LEAD = 21;            // edges from event detection to release
+    localparam TICK_PRESET  = 3;
+    localparam INDEX_DELAY  = 3;
+
+    localparam S_HOLD    = 3'd0;
+    localparam S_WAIT    = 3'd1;
+    localparam S_MEASURE = 3'd2;
+    localparam S_CHOOSE  = 3'd3;
+    localparam S_SYNC    = 3'd4;
+    localparam S_RUN     = 3'd5;
+
+    // CLOCK-LOSS MONITOR
+    wire       loss_seen;
+    reg        loss_last;
+    reg [4:0]  quiet;
+    reg [10:0] present;
+
+    sync_bit loss_sync (.clk(clk_cxl), .rst(rst), .d(loss_toggle), .q(loss_seen));
+
+    wire       loss_change = loss_seen ^ loss_last;
+    wire [4:0] quiet_next  = loss_change ? 5'd0 :
+                             (quiet == LOSS_CYCLES) ? quiet : quiet + 1'b1;
+
+    always @(posedge clk_cxl or posedge rst)
+        if (rst) begin
+            loss_last  <= 1'b0;
+            quiet      <= 5'd0;
+            present    <= 11'd0;
+            clock_lost <= 1'b0;
+        end else begin
+            loss_last <= loss_seen;
+            quiet     <= quiet_next;
+            if (quiet_next == LOSS_CYCLES) begin
+                clock_lost <= 1'b1;
+                present    <= 11'd0;
+            end else if (clock_lost) begin
+                present <= present + 1'b1;
+                if (present == REJOIN_CYCLES - 1)
+                    clock_lost <= 1'b0;
+            end
+        end
+
+    // ARRIVAL-PHASE SAMPLERS
+    // The sample toggle is taken on both edges of clk_cxl and clk_txfwd. Each
+    // sampler is an asynchronous capture, and only the one chosen far from the
+    // arrival is used for timing, so its value is settled when it is retimed.
+    (* async_reg = "true" *) reg at_0;
+    (* async_reg = "true" *) reg at_90;
+    (* async_reg = "true" *) reg at_180;
+    (* async_reg = "true" *) reg at_270;
+
+    always @(posedge clk_cxl)   at_0   <= sample_toggle;
+    always @(posedge clk_txfwd) at_90  <= sample_toggle;
+    always @(negedge clk_cxl)   at_180 <= sample_toggle;
+    always @(negedge clk_txfwd) at_270 <= sample_toggle;
+
+    // Bits in time order: 90, 180 and 270 degrees of the previous cycle, then 0.
+    reg [2:0] retimed;
+    reg [3:0] phase_vec, phase_sync, phase_last;
+
+    always @(posedge clk_cxl) begin
+        retimed    <= {at_270, at_180, at_90};
+        phase_vec  <= {at_0, retimed};
+        phase_sync <= phase_vec;
+        phase_last <= phase_sync;
+    end
+
+    // ARRIVAL EVENTS
+    reg        level;
+    reg        in_transition;
+    wire [3:0] changed   = phase_sync ^ {4{level}};
+    wire       arrival   = !in_transition && (changed != 4'd0);
+    wire [2:0] new_count = changed[0] + changed[1] + changed[2] + changed[3];
+    wire [1:0] quadrant  = 3'd4 - new_count;          // arrival in (q*90, q*90+90]
+
+    always @(posedge clk_cxl or posedge rst)
+        if (rst) begin
+            level         <= 1'b0;
+            in_transition <= 1'b0;
+        end else if (changed == 4'b1111) begin
+            level         <= ~level;
+            in_transition <= 1'b0;
+        end else if (arrival)
+            in_transition <= 1'b1;
+
+    // Edge of the chosen wrap sampler, 0 for 0 degrees up to 3 for 270 degrees
+    reg  [1:0] wrap;
+    wire [1:0] wrap_bit   = wrap - 1'b1;
+    wire       wrap_event = phase_sync[wrap_bit] ^ phase_last[wrap_bit];
+
+    // Spacing of arrivals, seven to nine cycles when the port is locked
+    reg [4:0] spacing;
+    wire      regular = (spacing >= 5'd6) && (spacing <= 5'd8);
+
+    always @(posedge clk_cxl or posedge rst)
+        if (rst)
+            spacing <= 5'd31;
+        else if (arrival)
+            spacing <= 5'd0;
+        else if (spacing != 5'd31)
+            spacing <= spacing + 1'b1;
+
+    // STORED WRAP CHOICE
+    // Kept through every reset so that the latency window stays the same, and
+    // cleared only by reconfiguration or by the forget bit of align_cfg.
+    reg [1:0] stored_wrap  = 2'd0;
+    reg       stored_valid = 1'b0;
+
+    wire [1:0] cfg_wrap   = align_cfg[1:0];
+    wire       cfg_force  = align_cfg[2];
+    wire       cfg_forget = align_cfg[3];
+
+    // ESTIMATE FROM THE HISTOGRAM
+    reg [4:0] hist [0:3];
+    reg [4:0] measured;
+    reg [2:0] estimate;                      // arrival in 45 degree steps
+    reg [1:0] last_quadrant;
+
+    reg [1:0] peak;
+    reg [4:0] peak_count;
+    integer q;
+
+    always @* begin
+        peak       = 2'd0;
+        peak_count = hist[0];
+        for (q = 1; q < 4; q = q + 1)
+            if (hist[q] > peak_count) begin
+                peak       = q;
+                peak_count = hist[q];
+            end
+    end
+
+    wire [4:0] above = hist[peak + 2'd1];
+    wire [4:0] below = hist[peak - 2'd1];
+    wire [2:0] center_estimate = (above >= 5'd4 && above >= below) ? {peak, 1'b0} + 3'd2 :
+                                 (below >= 5'd4)                   ? {peak, 1'b0} :
+                                                                     {peak, 1'b1};
+
+    function [2:0] distance(input [2:0] a, input [2:0] b);
+        reg [2:0] diff;
+        begin
+            diff     = a - b;
+            distance = diff[2] ? 3'd0 - diff : diff;
+        end
+    endfunction
+
+    wire [2:0] opposite     = center_estimate + 3'd4;
+    wire [1:0] fresh_wrap   = opposite[0] ? opposite[2:1] + 2'd1 : opposite[2:1];
+    wire       stored_fits  = stored_valid && !cfg_forget &&
+                              distance(center_estimate, {stored_wrap, 1'b0}) >= 3'd2;
+
+    // ALIGNMENT STATE
+    reg [2:0] state;
+    reg [2:0] phase;
+    reg [2:0] index_wait;
+    reg [4:0] read_index;
+    reg [4:0] visible_index;
+    reg       index_known;
+    reg       releasing;
+    reg [3:0] hold_count;
+    reg       wrap_changed;
+    reg signed [7:0] drift;
+    reg [4:0] occupancy;
+
+    wire       tick_edge   = (phase == 3'd7);
+    wire [4:0] lead_samples = visible_index + 1'b1 - read_index;
+    wire [7:0] lead_cycles = {lead_samples, 3'd0} + (3'd7 - phase);
+    wire signed [8:0] drift_now = $signed({1'b0, lead_cycles}) - RELEASE_LEAD;
+    wire [4:0] fill        = wr_count_seen - read_index;
+    wire       overrun     = tick_edge && (fill == 5'd0 || fill[4]);
+    wire       drift_out   = drift_now > EARLY_LIMIT || drift_now < -LATE_LIMIT;
+
+    assign rd_addr  = read_index[3:0];
+    wire release_now = (state == S_RUN) && index_known && !clock_lost;
+
+    assign rx_ready = releasing && release_now;
+    assign rx_hold  = rst || clock_lost || state == S_HOLD;
+
+    always @(posedge clk_cxl or posedge rst)
+        if (rst) begin
+            state         <= S_HOLD;
+            phase         <= 3'd0;
+            index_wait    <= 3'd0;
+            read_index    <= 5'd0;
+            visible_index <= 5'd0;
+            index_known   <= 1'b0;
+            releasing     <= 1'b0;
+            hold_count    <= 4'd0;
+            wrap          <= 2'd0;
+            wrap_changed  <= 1'b0;
+            measured      <= 5'd0;
+            estimate      <= 3'd0;
+            last_quadrant <= 2'd0;
+            drift         <= 8'sd0;
+            occupancy     <= 5'd0;
+            tick          <= 1'b0;
+            rx_sample     <= 32'd0;
+            slip          <= 1'b0;
+            for (q = 0; q < 4; q = q + 1)
+                hist[q] <= 5'd0;
+        end else begin
+            phase <= phase + 1'b1;
+            tick  <= tick_edge;
+            slip  <= 1'b0;
+
+            if (arrival)
+                last_quadrant <= quadrant;
+
+            if (tick_edge) begin
+                rx_sample  <= release_now ? rd_data : 32'd0;
+                releasing  <= release_now;
+                read_index <= read_index + 1'b1;
+                occupancy  <= fill;
+            end
+
+            case (state)
+                S_HOLD: begin
+                    index_known <= 1'b0;
+                    releasing   <= 1'b0;
+                    if (clock_lost)
+                        hold_count <= 4'd0;
+                    else if (hold_count == 4'd15)
+                        state <= S_WAIT;
+                    else
+                        hold_count <= hold_count + 1'b1;
+                end
+
+                S_WAIT: begin
+                    measured <= 5'd0;
+                    for (q = 0; q < 4; q = q + 1)
+                        hist[q] <= 5'd0;
+                    if (arrival && regular)
+                        state <= S_MEASURE;
+                end
+
+                S_MEASURE:
+                    if (arrival) begin
+                        if (!regular)
+                            state <= S_WAIT;
+                        else begin
+                            hist[quadrant] <= hist[quadrant] + 1'b1;
+                            measured       <= measured + 1'b1;
+                            if (measured == 5'd15)
+                                state <= S_CHOOSE;
+                        end
+                    end
+
+                S_CHOOSE: begin
+                    estimate     <= center_estimate;
+                    wrap_changed <= 1'b0;
+                    if (cfg_force)
+                        wrap <= cfg_wrap;
+                    else if (stored_fits)
+                        wrap <= stored_wrap;
+                    else begin
+                        wrap         <= fresh_wrap;
+                        wrap_changed <= stored_valid;
+                    end
+                    state <= S_SYNC;
+                end
+
+                S_SYNC:
+                    if (wrap_event) begin
+                        phase      <= TICK_PRESET;
+                        index_wait <= INDEX_DELAY;
+                        state      <= S_RUN;
+                    end
+
+                S_RUN: begin
+                    if (index_wait != 3'd0) begin
+                        index_wait <= index_wait - 1'b1;
+                        if (index_wait == 3'd1) begin
+                            visible_index <= wr_count_seen - 1'b1;
+                            read_index    <= wr_count_seen - 2'd3;
+                            index_known   <= 1'b1;
+                        end
+                    end else if (wrap_event) begin
+                        visible_index <= visible_index + 1'b1;
+                        drift         <= drift_now[7:0];
+                    end
+
+                    if (clock_lost)
+                        state <= S_HOLD;
+                    else if (index_known && (overrun || (wrap_event && drift_out))) begin
+                        slip       <= 1'b1;
+                        hold_count <= 4'd0;
+                        state      <= S_HOLD;
+                    end
+                end
+
+                default:
+                    state <= S_HOLD;
+            endcase
+        end
+
+    always @(posedge clk_cxl)
+        if (state == S_CHOOSE && !cfg_force) begin
+            stored_wrap  <= stored_fits ? stored_wrap : fresh_wrap;
+            stored_valid <= 1'b1;
+        end
+
+    // STATUS
+    assign align_status = {clock_lost, rx_ready, last_quadrant,
+                           occupancy[3:0], drift,
+                           5'd21, distance(estimate, {wrap, 1'b0}),
+                           cfg_force, wrap_changed, stored_valid, wrap, estimate};
+
+endmodule

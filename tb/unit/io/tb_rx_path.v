@@ -1,0 +1,284 @@
+// Self-checking testbench of rx_path: arrival phases, resets, drift and clock stops.
+`timescale 1ns / 1ps
+
+module tb_rx_path;
+
+    localparam real T = 8.138020833;         // clk_cxl period, ns
+
+    // CLOCKS
+    // Edges are placed at absolute times so that the two clocks never drift
+    // apart by rounding. clk_cxl rises at 0 and clk_txfwd a quarter later.
+    reg clk_cxl = 1'b1, clk_txfwd = 1'b0;
+    integer half_count = 0;
+    integer fwd_count = 0;
+
+    initial forever begin
+        half_count = half_count + 1;
+        #(half_count * T / 2.0 - $realtime) clk_cxl = ~clk_cxl;
+    end
+
+    initial forever begin
+        #(T / 4.0 + fwd_count * T / 2.0 - $realtime) clk_txfwd = ~clk_txfwd;
+        fwd_count = fwd_count + 1;
+    end
+
+    // DEVICE
+    wire        rx_clk, rx_frame;
+    wire [1:0]  rx_data;
+    reg         rst_cxl = 1'b1;
+    reg  [31:0] align_cfg = 32'd0;
+    wire        tick, rx_ready, slip, clock_lost;
+    wire [31:0] rx_sample, align_status;
+
+    rx_source #(.PERIOD(T)) source (.clk(rx_clk), .frame(rx_frame), .data(rx_data));
+
+    rx_path dut (
+        .rx_clk_pin(rx_clk), .rx_frame_pin(rx_frame), .rx_data_pin(rx_data),
+        .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .rst_cxl(rst_cxl),
+        .tick(tick), .rx_sample(rx_sample), .rx_ready(rx_ready), .slip(slip),
+        .clock_lost(clock_lost), .align_status(align_status), .align_cfg(align_cfg)
+    );
+
+    // STREAM CHECKER
+    integer errors = 0;
+    integer slips = 0;
+    integer ticks = 0;
+    integer released = 0;
+    reg     have_last = 1'b0;
+    reg [15:0] last_number;
+    real    latency_now = 0.0;
+    real    latency_first = 0.0;
+    real    phase_first = 0.0;
+    reg     fresh = 1'b1;
+    real    last_tick_time = 0.0;
+    reg     expect_lost = 1'b0;
+
+    always @(posedge clk_cxl) begin
+        if (slip)
+            slips = slips + 1;
+
+        if (tick) begin
+            ticks = ticks + 1;
+            if (last_tick_time != 0.0 && rx_ready && have_last &&
+                ($realtime - last_tick_time) > T * 8.5) begin
+                $display("%t ERROR tick spacing %f", $realtime, $realtime - last_tick_time);
+                errors = errors + 1;
+            end
+            last_tick_time = $realtime;
+        end
+
+        if (tick && rx_ready) begin
+            released = released + 1;
+            if (rx_sample[15:0] !== ~rx_sample[31:16]) begin
+                $display("%t ERROR corrupt sample %h", $realtime, rx_sample);
+                errors = errors + 1;
+            end
+            if (have_last && rx_sample[31:16] !== last_number + 1'b1) begin
+                $display("%t ERROR sample %0d follows %0d", $realtime, rx_sample[31:16], last_number);
+                errors = errors + 1;
+            end
+            latency_now = $realtime - source.start_time[rx_sample[31:16]];
+            if (fresh) begin
+                latency_first = latency_now;
+                phase_first   = source.phase_now;
+                fresh = 1'b0;
+            end
+            last_number = rx_sample[31:16];
+            have_last   = 1'b1;
+        end
+
+        if (!rx_ready || slip) begin
+            have_last = 1'b0;
+            fresh     = 1'b1;
+        end
+
+        if (clock_lost && source.running && !expect_lost) begin
+            $display("%t ERROR false clock loss", $realtime);
+            errors = errors + 1;
+            expect_lost = 1'b1;
+        end
+    end
+
+    // HELPERS
+    task cycles(input integer n);
+        repeat (n) @(posedge clk_cxl);
+    endtask
+
+    task path_reset;
+        begin
+            @(posedge clk_cxl) rst_cxl <= 1'b1;
+            cycles(10);
+            @(posedge clk_cxl) rst_cxl <= 1'b0;
+        end
+    endtask
+
+    task wait_ready(input integer limit, output real latency);
+        integer n;
+        begin
+            n = 0;
+            while (!(rx_ready && tick && !fresh) && n < limit) begin
+                @(posedge clk_cxl);
+                n = n + 1;
+            end
+            if (n >= limit) begin
+                $display("%t ERROR no alignment within %0d cycles", $realtime, limit);
+                errors = errors + 1;
+            end
+            latency = latency_first;
+        end
+    endtask
+
+    // Latency expected at another phase of the same cycle grid: an arrival
+    // later by a fraction of a cycle is released after the same tick.
+    function real expected_at(input real reference, input real reference_phase, input real phase);
+        real delta;
+        begin
+            delta = phase - reference_phase;
+            delta = delta - T * $floor(delta / T + 0.5);
+            expected_at = reference - delta;
+        end
+    endfunction
+
+    task check_same(input [8*24-1:0] what, input real reference, input real measured);
+        if (measured - reference > 1.0 || reference - measured > 1.0) begin
+            $display("%t ERROR %0s latency %f ns, expected %f ns", $realtime, what, measured, reference);
+            errors = errors + 1;
+        end else
+            $display("%t   %0s latency %f ns (%0.2f cycles), status %h", $realtime, what, measured, measured / T, align_status);
+    endtask
+
+    // Aligns at one arrival phase, then resets the path repeatedly.
+    real reference_phase;
+
+    task phase_case(input real degrees, input integer resets, output real reference);
+        real latency;
+        integer r;
+        begin
+            source.phase_target = degrees / 360.0 * T;
+            source.phase_now    = source.phase_target;
+            path_reset;
+            wait_ready(4000, reference);
+            reference_phase = phase_first;
+            $display("%t phase %0.1f deg: latency %f ns (%0.2f cycles), status %h",
+                     $realtime, degrees, reference, reference / T, align_status);
+            for (r = 0; r < resets; r = r + 1) begin
+                cycles(200 + 37 * r);
+                path_reset;
+                wait_ready(4000, latency);
+                check_same("after reset", expected_at(reference, reference_phase, phase_first), latency);
+            end
+        end
+    endtask
+
+    task drift_to(input real target, input real step);
+        begin
+            source.drift_step   = step;
+            source.phase_target = target;
+            while (source.phase_now != source.phase_target)
+                cycles(64);
+            cycles(2000);
+        end
+    endtask
+
+    // SEQUENCE
+    real reference, latency, phase0, stop_time;
+    integer slips_before;
+    integer plant_drop;
+
+    initial begin
+        if (!$value$plusargs("plant_drop=%d", plant_drop))
+            plant_drop = 0;
+        if (!$value$plusargs("seed=%d", source.seed))
+            source.seed = 7;
+        source.jitter = 0.25;
+
+        // Arrival phases that a two-phase detector cannot tell apart
+        phase_case(100.0, 5, reference);
+        phase_case(350.0, 5, reference);
+
+        // Phases around coincidence with each sampling edge
+        phase_case(0.0, 3, reference);
+        phase_case(2.0, 3, reference);
+        phase_case(358.0, 3, reference);
+        phase_case(90.0, 3, reference);
+        phase_case(180.0, 3, reference);
+        phase_case(272.0, 3, reference);
+
+        // Planted fault, the checker must report it
+        if (plant_drop) begin
+            source.skip_next = 1'b1;
+            cycles(400);
+        end
+
+        // Wander inside the tolerance
+        phase_case(100.0, 0, reference);
+        phase0 = source.phase_now;
+        slips_before = slips;
+        drift_to(phase0 - 15.0 * T, 0.02);
+        drift_to(phase0, 0.02);
+        drift_to(phase0 + 11.0 * T, 0.02);
+        drift_to(phase0, 0.02);
+        if (slips != slips_before) begin
+            $display("%t ERROR %0d slips inside the wander tolerance", $realtime, slips - slips_before);
+            errors = errors + 1;
+        end else
+            $display("%t wander -15 to +11 cycles: no slip, %0d samples in order", $realtime, released);
+
+        // Early wander beyond the tolerance
+        slips_before = slips;
+        drift_to(phase0 - 17.0 * T, 0.02);
+        wait_ready(4000, latency);
+        if (slips - slips_before != 1) begin
+            $display("%t ERROR early wander gave %0d slips, expected 1", $realtime, slips - slips_before);
+            errors = errors + 1;
+        end
+        check_same("rejoin after early slip", expected_at(reference, reference_phase, phase_first), latency);
+
+        // Late wander beyond the tolerance
+        slips_before = slips;
+        drift_to(phase0 - 4.0 * T, 0.02);
+        wait_ready(4000, latency);
+        if (slips - slips_before != 1) begin
+            $display("%t ERROR late wander gave %0d slips, expected 1", $realtime, slips - slips_before);
+            errors = errors + 1;
+        end
+        check_same("rejoin after late slip", expected_at(reference, reference_phase, phase_first), latency);
+
+        // Receive clock stopped and restarted
+        cycles(300);
+        source.running = 1'b0;
+        expect_lost = 1'b1;
+        stop_time = $realtime;
+        while (!clock_lost) @(posedge clk_cxl);
+        $display("%t clock loss after %0.1f cycles", $realtime, ($realtime - stop_time) / T);
+        if ($realtime - stop_time > 40.0 * T) begin
+            $display("%t ERROR clock loss took %0.1f cycles", $realtime, ($realtime - stop_time) / T);
+            errors = errors + 1;
+        end
+        if (rx_ready) begin
+            $display("%t ERROR still ready after clock loss", $realtime);
+            errors = errors + 1;
+        end
+        cycles(3000);
+        source.running = 1'b1;
+        while (clock_lost) @(posedge clk_cxl);
+        expect_lost = 1'b0;
+        wait_ready(4000, latency);
+        check_same("rejoin after clock stop", expected_at(reference, reference_phase, phase_first), latency);
+
+        cycles(500);
+        $display("%0d ticks, %0d samples released, %0d slips, %0d errors", ticks, released, slips, errors);
+        if (errors == 0)
+            $display("PASS tb_rx_path");
+        else
+            $display("FAIL tb_rx_path");
+        $finish;
+    end
+
+    initial begin
+        #(4.0e6);
+        $display("FAIL tb_rx_path time-out");
+        $finish;
+    end
+
+endmodule

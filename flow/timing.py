@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import fnmatch
+import json
+import re
+import sys
+from collections import defaultdict
+
+import netlist
+
+FMAX = re.compile(r"^(Info|ERROR|Warning): Max frequency for clock +'(?P<clock>[^']+)': (?P<fmax>[\d.]+) MHz "
+                  r"\((?P<result>PASS|FAIL) at (?P<target>[\d.]+) MHz\)$")
+RELATED = re.compile(r"^(Info|ERROR|Warning): Max frequency for (?P<launch>.+?) -> (?P<capture>.+?): [\d.]+ MHz "
+                     r"\((?P<result>PASS|FAIL) at [\d.]+ MHz\)$")
+DELAY = re.compile(r"^Info: Max delay (?P<launch>.+?) +-> (?P<capture>.+?) *: (?P<delay>[\d.]+) ns$")
+CLOCK_DELAY = re.compile(r"^Info: Clock to clock delay .+: [-\d.]+ ns$")
+EMPTY_CLOCK = re.compile(r"^Info: Clock '[^']+' has no interior paths$")
+BLANK = re.compile(r"^(Info:)?\s*$")
+
+SYNCHRONIZERS = {"sync_bit", "reset_sync"}
+HANDSHAKES = {"cdc_handshake"}
+SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "PDPW16KD", "MULT18X18D", "ALU54B", "TRELLIS_IO",
+              "EHXPLLL", "DCCA", "IOLOGIC", "SIOLOGIC", "OSCG", "USRMCLK"}
+
+
+class ReportError(Exception):
+    pass
+
+
+def clock_name(event):
+    event = event.strip()
+    if event == "<async>":
+        return event
+    edge, _, name = event.partition(" ")
+    if edge not in ("posedge", "negedge") or not name:
+        raise ReportError(f"unparsed clock event '{event}'")
+    return name.replace("$glbnet$", "")
+
+
+def parse_log(path):
+    """Fmax and cross-domain summary of the last timing analysis in the log."""
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    if not any(line.startswith("Info: Program finished normally.") for line in lines):
+        raise ReportError(f"{path}: nextpnr did not finish normally")
+    starts = [index for index, line in enumerate(lines) if FMAX.match(line)]
+    if not starts:
+        raise ReportError(f"{path}: no Fmax section")
+    start = starts[-1]
+    while start > 0 and FMAX.match(lines[start - 1]):
+        start -= 1
+    clocks, delays = {}, {}
+    index = start
+    while index < len(lines) and not lines[index].startswith("Info: Slack histogram"):
+        line = lines[index]
+        index += 1
+        match = FMAX.match(line)
+        if match:
+            clocks[match["clock"].replace("$glbnet$", "")] = {
+                "fmax": float(match["fmax"]), "target": float(match["target"]), "result": match["result"]}
+            continue
+        match = DELAY.match(line)
+        if match:
+            delays[(clock_name(match["launch"]), clock_name(match["capture"]))] = float(match["delay"])
+            continue
+        match = RELATED.match(line)
+        if match:
+            if match["result"] != "PASS":
+                raise ReportError(f"{path}: related-clock path fails: {line}")
+            continue
+        if CLOCK_DELAY.match(line) or EMPTY_CLOCK.match(line) or BLANK.match(line):
+            continue
+        raise ReportError(f"{path}: unparsed line in the timing summary: {line}")
+    if index == len(lines):
+        raise ReportError(f"{path}: no slack histogram after the timing summary")
+    return clocks, delays
+
+
+def read_expected(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows:
+        raise ReportError(f"{path}: no clocks listed")
+    return [(row["clock"], float(row["mhz"])) for row in rows]
+
+
+class Cone:
+    """Combinational fan-in of a cell input in the routed netlist."""
+
+    def __init__(self, routed):
+        self.cells = routed["cells"]
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"].get(port, []):
+                        if isinstance(bit, int):
+                            self.driver[bit] = name
+
+    def sources(self, cell_name, port):
+        logic, rams, registers = set(), set(), set()
+        stack = [bit for bit in self.cells[cell_name]["connections"].get(port, []) if isinstance(bit, int)]
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            driver = self.driver.get(bit)
+            if driver is None or driver in seen:
+                continue
+            seen.add(driver)
+            cell = self.cells[driver]
+            if cell["type"] in SEQUENTIAL:
+                registers.add(driver)
+                continue
+            if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
+                rams.add(driver)
+            else:
+                logic.add(driver)
+            directions = cell.get("port_directions", {})
+            for input_port, bits in cell["connections"].items():
+                if directions.get(input_port) == "input" and input_port not in ("WCK", "WRE"):
+                    stack.extend(bit for bit in bits if isinstance(bit, int))
+        return logic, rams, registers
+
+
+def dual_clock_rams(routed, cone):
+    """Distributed and block RAMs written on one clock and read on another."""
+    names = {}
+    for name, net in routed.get("netnames", {}).items():
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                names.setdefault(bit, name.replace("$glbnet$", ""))
+
+    def clock_of(cell, port):
+        bits = cell["connections"].get(port, [])
+        return names.get(bits[0]) if bits and isinstance(bits[0], int) else None
+
+    found = defaultdict(set)
+    for name, cell in routed["cells"].items():
+        if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
+            write = clock_of(cell, "WCK")
+            readers = set()
+            for port in ("A", "B", "C", "D"):
+                for register in cone.sources(name, port)[2]:
+                    clock = clock_of(routed["cells"][register], "CLK")
+                    if clock:
+                        readers.add(clock)
+            memory = name.split("$")[0].rsplit(".", 2)[0]
+            for read in readers - {write}:
+                found[(write, read, "distributed RAM")].add(memory)
+        elif cell["type"] == "DP16KD":
+            write, read = clock_of(cell, "CLKA"), clock_of(cell, "CLKB")
+            if write and read and write != read:
+                found[(write, read, "block RAM")].add(name.rsplit(".", 2)[0])
+    return found
+
+
+def module_of(cell_name, synth_cells, scope, known):
+    path = scope.get(cell_name)
+    while path:
+        if path in known:
+            return known[path], path
+        path = path.rsplit(".", 1)[0] if "." in path else ""
+    return None, None
+
+
+def classify(endpoint, port, cone, synth_cells, scope, known):
+    module, path = module_of(endpoint, synth_cells, scope, known)
+    logic, rams, registers = cone.sources(endpoint, port)
+    if rams:
+        return "dual-clock RAM", path, True
+    if module in SYNCHRONIZERS:
+        if logic:
+            return "logic before synchronizer", path, False
+        return "two-flop synchronizer", path, True
+    if module in HANDSHAKES:
+        held = all(module_of(source, synth_cells, scope, known)[1] == path for source in registers)
+        if held and not logic:
+            return "held data", path, True
+        return "handshake data from outside its cell", path, False
+    return "unsynchronized", path or "top", False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--output")
+    args = parser.parse_args()
+
+    try:
+        clocks, pair_delays = parse_log(args.log)
+        expected = read_expected(args.clocks)
+        with open(args.report) as handle:
+            report = json.load(handle)
+        if "detailed_net_timings" not in report:
+            raise ReportError(f"{args.report}: no detailed net timings (run with --detailed-timing-report)")
+        for name, figures in report.get("fmax", {}).items():
+            name = name.replace("$glbnet$", "")
+            if name not in clocks:
+                raise ReportError(f"clock {name} is in the report but not in the log summary")
+            clocks[name]["target"] = figures["constraint"]
+            clocks[name]["fmax"] = figures["achieved"]
+        if len(report.get("fmax", {})) != len(clocks):
+            raise ReportError("the report and the log list different clocks")
+        module = netlist.load(args.netlist)
+        routed = netlist.load(args.routed)
+    except (OSError, ValueError, KeyError, ReportError, netlist.NetlistError) as error:
+        print(f"timing: {error}", file=sys.stderr)
+        return 1
+
+    failures = []
+    lines = []
+
+    # CLOCKS
+    for pattern, mhz in expected:
+        matches = [name for name in clocks if fnmatch.fnmatchcase(name, pattern)]
+        if not matches:
+            failures.append(f"clock {pattern}: not in the timing report")
+        for name in matches:
+            if abs(clocks[name]["target"] / mhz - 1.0) > 1e-4:
+                failures.append(f"clock {name}: constrained to {clocks[name]['target']} MHz, expected {mhz}")
+    for name in clocks:
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern, _ in expected):
+            failures.append(f"clock {name}: not in the expected clock list")
+
+    hold = defaultdict(lambda: float("inf"))
+    crossings = []
+    cells, scope, known = netlist.attribute_scopes(module)
+    cone = Cone(routed)
+    try:
+        for net in report["detailed_net_timings"]:
+            launch = clock_name(net["event"])
+            for endpoint in net["endpoints"]:
+                capture = clock_name(endpoint["event"])
+                shortest, longest = endpoint["delay"]
+                if launch == capture and launch != "<async>":
+                    hold[launch] = min(hold[launch], shortest)
+                elif "<async>" not in (launch, capture):
+                    if endpoint["cell"] not in routed["cells"]:
+                        raise ReportError(f"endpoint {endpoint['cell']} is not in the routed netlist")
+                    kind, path, good = classify(endpoint["cell"], endpoint["port"], cone, cells, scope, known)
+                    crossings.append((launch, capture, endpoint["cell"], endpoint["port"], kind, path, good, longest))
+    except (KeyError, ValueError, ReportError) as error:
+        print(f"timing: unparsed report entry: {error}", file=sys.stderr)
+        return 1
+
+    lines.append(f"{'clock':<24}{'target MHz':>12}{'Fmax MHz':>10}{'setup ns':>10}{'hold ns':>9}  result")
+    for name, figures in sorted(clocks.items()):
+        period = 1000.0 / figures["target"]
+        slack = period - 1000.0 / figures["fmax"]
+        shortest = hold.get(name)
+        if shortest is None:
+            failures.append(f"clock {name}: no hold figure")
+            shortest = float("nan")
+        good = figures["result"] == "PASS" and slack >= 0 and shortest >= 0
+        if not good:
+            failures.append(f"clock {name}: setup slack {slack:.2f} ns, shortest path {shortest:.2f} ns")
+        lines.append(f"{name:<24}{figures['target']:>12.2f}{figures['fmax']:>10.2f}{slack:>10.2f}{shortest:>9.2f}  "
+                     f"{'PASS' if good else 'FAIL'}")
+
+    # CROSSINGS
+    lines.append("")
+    lines.append(f"{'launch':<12}{'capture':<12}{'kind':<28}{'delay ns':>9}{'bound ns':>9}  result  endpoint")
+    for pair in pair_delays:
+        if "<async>" not in pair and not any((c[0], c[1]) == pair for c in crossings):
+            failures.append(f"crossing {pair[0]} -> {pair[1]}: in the log but without endpoints")
+    for launch, capture, cell, port, kind, path, good, longest in sorted(crossings):
+        if capture not in clocks:
+            failures.append(f"crossing into {capture}: clock has no constraint")
+            continue
+        bound = 1000.0 / clocks[capture]["target"]
+        within = longest <= bound
+        if not (good and within):
+            failures.append(f"crossing {launch} -> {capture} at {cell}.{port}: {kind}, {longest:.2f} ns")
+        lines.append(f"{launch:<12}{capture:<12}{kind:<28}{longest:>9.2f}{bound:>9.2f}  "
+                     f"{'PASS' if good and within else 'FAIL':<6}  {path}: {cell}.{port}")
+    rams = dual_clock_rams(routed, cone)
+    for (write, read, kind), memories in sorted(rams.items()):
+        for memory in sorted(memories):
+            lines.append(f"{write:<12}{read:<12}{'dual-clock ' + kind:<28}{'':>9}{'':>9}  "
+                         f"{'listed':<6}  {memory}")
+    unclocked = sum(1 for pair in pair_delays if "<async>" in pair)
+    lines.append("")
+    lines.append(f"{len(crossings)} crossing endpoints, {unclocked} clock pairs with unclocked I/O")
+    lines.extend(f"FAIL {failure}" for failure in failures)
+
+    text = "\n".join(lines) + "\n"
+    if args.output:
+        with open(args.output, "w") as handle:
+            handle.write(text)
+    sys.stdout.write(text)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

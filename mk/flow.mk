@@ -1,0 +1,120 @@
+# SETTINGS
+FLOW           := $(BUILD)/flow
+FLOW_TOP       ?= repeater_top
+FLOW_RTL       ?= $(sort $(wildcard rtl/*/*.v))
+FLOW_INCLUDE   ?= rtl/common
+FLOW_LPF       ?= constraints/$(FLOW_TOP).lpf
+FLOW_CLOCKS    ?= flow/clocks.csv
+FLOW_BUDGET    ?= flow/budget.csv
+FLOW_SEED      ?= 1
+FLOW_SEEDS     ?= $(FLOW_SEED) 2 3 4
+FLOW_TAPS      ?= $(TAPS)
+FLOW_FIELD_TAPS := 26
+
+# synthesis
+FLOW_SYNTH_OPTS ?= -nowidelut
+
+# place and route
+NEXTPNR_DEVICE   := --85k --package CABGA756 --speed 8
+FLOW_PLACER      ?= static
+FLOW_FLOORPLAN   ?= 1
+FLOW_FLOORPLAN_TABLE ?= flow/floorplan.csv
+FLOW_ROWS        ?= 10,34,58
+FLOW_PNR_TAG     := $(if $(filter 1,$(FLOW_FLOORPLAN)),,-free)
+
+YOSYS_DATDIR = $(shell yosys-config --datdir)
+
+.PHONY: lint synth pnr pnr-seed pack reports full field flow-test mutants mutants-draw
+
+# LINT
+lint:
+	verilator --lint-only --top-module $(FLOW_TOP) -I$(FLOW_INCLUDE) \
+	    $(FLOW_RTL) $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v
+
+# SYNTHESIS
+# $(1) output directory, $(2) taps
+define flow_synth
+	mkdir -p $(1)
+	FLOW_TOP=$(FLOW_TOP) FLOW_OUT=$(1)/$(FLOW_TOP) FLOW_INCLUDE=$(FLOW_INCLUDE) \
+	FLOW_SOURCES="$(FLOW_RTL)" FLOW_TAPS=$(2) FLOW_SYNTH_OPTS="$(FLOW_SYNTH_OPTS)" \
+	    yosys -q -l $(1)/yosys.log -c flow/synth.tcl
+	$(PYTHON) flow/utilization.py $(1)/$(FLOW_TOP).json $(FLOW_BUDGET) \
+	    --output $(1)/utilization.txt
+endef
+
+$(FLOW)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl $(FLOW_BUDGET)
+	$(call flow_synth,$(FLOW)/synth,$(FLOW_TAPS))
+
+synth: $(FLOW)/synth/$(FLOW_TOP).json
+
+# PLACE AND ROUTE
+# One seed per call. nextpnr's exit status is kept instead of stopping make,
+# so that every seed gets its reports before the seeds are judged together.
+# $(1) netlist, $(2) output directory, $(3) seed
+define flow_pnr
+	mkdir -p $(2)
+	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
+	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --seed $(3) \
+	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
+	    --report $(2)/report.json --detailed-timing-report \
+	    --write $(2)/routed.json --textcfg $(2)/$(FLOW_TOP).config \
+	    --log $(2)/nextpnr.log -q > /dev/null 2>&1; echo $$? > $(2)/nextpnr.status
+	$(PYTHON) flow/timing.py --log $(2)/nextpnr.log --report $(2)/report.json \
+	    --netlist $(1) --routed $(2)/routed.json --clocks $(FLOW_CLOCKS) \
+	    --output $(2)/timing.txt > /dev/null 2>&1; echo $$? > $(2)/timing.status
+	$(PYTHON) flow/placement.py --routed $(2)/routed.json --netlist $(1) \
+	    --budget $(FLOW_BUDGET) --rows $(FLOW_ROWS) --output $(2)/rows.txt \
+	    --picture $(2)/placement.png > /dev/null 2>&1; echo $$? > $(2)/placement.status
+endef
+
+$(BUILD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) flow/timing.py flow/placement.py
+	$(call flow_pnr,$<,$(@D),$*)
+
+# The seeds run side by side because nextpnr uses one core.
+pnr: $(FLOW)/synth/$(FLOW_TOP).json
+	$(MAKE) -j$(words $(FLOW_SEEDS)) $(foreach seed,$(FLOW_SEEDS),$(BUILD)/pnr-$(seed)$(FLOW_PNR_TAG)/nextpnr.status)
+	$(PYTHON) flow/seeds.py --committed $(FLOW_SEED) --output $(FLOW)/seeds$(FLOW_PNR_TAG).txt \
+	    $(foreach seed,$(FLOW_SEEDS),$(BUILD)/pnr-$(seed)$(FLOW_PNR_TAG))
+
+pnr-seed: $(BUILD)/pnr-$(FLOW_SEED)$(FLOW_PNR_TAG)/nextpnr.status
+	$(PYTHON) flow/seeds.py --committed $(FLOW_SEED) $(BUILD)/pnr-$(FLOW_SEED)$(FLOW_PNR_TAG)
+
+# BITSTREAM
+$(FLOW)/$(FLOW_TOP).bit: $(BUILD)/pnr-$(FLOW_SEED)$(FLOW_PNR_TAG)/nextpnr.status
+	$(PYTHON) flow/seeds.py --committed $(FLOW_SEED) $(<D)
+	ecppack --compress --input $(<D)/$(FLOW_TOP).config --bit $@
+
+pack: $(FLOW)/$(FLOW_TOP).bit
+
+# REPORTS
+reports: pnr
+	cat $(FLOW)/synth/utilization.txt $(FLOW)/seeds$(FLOW_PNR_TAG).txt
+
+# FIELD IMAGE
+$(FLOW)/field/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl $(FLOW_BUDGET)
+	$(call flow_synth,$(FLOW)/field/synth,$(FLOW_FIELD_TAPS))
+
+$(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: $(FLOW)/field/synth/$(FLOW_TOP).json $(FLOW_LPF) \
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE)
+	$(call flow_pnr,$<,$(@D),$(FLOW_SEED))
+
+field: $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status
+	$(PYTHON) flow/seeds.py --committed $(FLOW_SEED) --output $(FLOW)/field/seeds.txt $(<D)
+	ecppack --compress --input $(<D)/$(FLOW_TOP).config --bit $(FLOW)/field/$(FLOW_TOP)_field.bit
+
+# EVERY FULL-SIZE RESULT
+full:
+	rm -rf $(FLOW) $(foreach seed,$(FLOW_SEEDS),$(BUILD)/pnr-$(seed)$(FLOW_PNR_TAG))
+	$(MAKE) lint synth
+	$(MAKE) -j2 reports field
+	$(MAKE) pack
+
+# FLOW TESTS AND PLANTED BUGS
+flow-test:
+	$(PYTHON) -m pytest -q tests/flow
+
+mutants:
+	$(PYTHON) scripts/mutants/run.py --table scripts/mutants/table.csv --build $(BUILD)/mutants
+
+

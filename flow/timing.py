@@ -82,7 +82,7 @@ def read_expected(path):
         rows = list(csv.DictReader(handle))
     if not rows:
         raise ReportError(f"{path}: no clocks listed")
-    return [(row["clock"], float(row["mhz"])) for row in rows]
+    return [(row["clock"], float(row["mhz"])) for row in rows if row["clock"]]
 
 
 class Cone:

@@ -24,12 +24,26 @@ FLOW_PNR_TAG     := $(if $(filter 1,$(FLOW_FLOORPLAN)),,-free)
 
 YOSYS_DATDIR = $(shell yosys-config --datdir)
 
-.PHONY: lint synth pnr pnr-seed pack reports full field flow-test mutants mutants-draw
+.PHONY: lint elaborate pins synth pnr pnr-seed pack reports full field flow-test mutants \
+        mutant-checks-rtl
 
 # LINT
 lint:
 	verilator --lint-only --top-module $(FLOW_TOP) -I$(FLOW_INCLUDE) \
 	    $(FLOW_RTL) $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v
+
+elaborate:
+	yosys -q -p "read_verilog -lib +/lattice/cells_bb_ecp5.v; \
+	    read_verilog -I$(FLOW_INCLUDE) $(FLOW_RTL); hierarchy -check -top $(FLOW_TOP)"
+
+# PINS
+FLOW_TOP_FILE ?= rtl/$(FLOW_TOP).v
+
+pins:
+	mkdir -p $(FLOW)
+	yosys -q -p "read_verilog -lib -I$(FLOW_INCLUDE) $(FLOW_TOP_FILE); write_json $(FLOW)/ports.json"
+	$(PYTHON) flow/pins.py --lpf $(FLOW_LPF) --ports $(FLOW)/ports.json --top $(FLOW_TOP) \
+	    --clocks $(FLOW_CLOCKS) --banks flow/banks.csv
 
 # SYNTHESIS
 # $(1) output directory, $(2) taps
@@ -116,5 +130,12 @@ flow-test:
 
 mutants:
 	$(PYTHON) scripts/mutants/run.py --table scripts/mutants/table.csv --build $(BUILD)/mutants
+
+# Checks for a planted fault in the RTL: every test target except the long
+# and the flow's own ones.
+FLOW_MUTANT_SKIP := pack mutants flow-test
+
+mutant-checks-rtl:
+	$(MAKE) $(filter-out $(FLOW_MUTANT_SKIP),$(TEST_TARGETS))
 
 

@@ -1,0 +1,76 @@
+import glob
+import os
+import subprocess
+
+import pytest
+
+from conftest import ROOT
+
+CASES = os.path.join("tests", "cases", "flow")
+
+
+def small_flow(build, sources, targets):
+    settings = [
+        f"BUILD={build}",
+        "FLOW_TOP=small_top",
+        f"FLOW_TOP_FILE={sources[0]}",
+        "FLOW_RTL=" + " ".join(sources),
+        f"FLOW_LPF={CASES}/small_top.lpf",
+        f"FLOW_CLOCKS={CASES}/small_clocks.csv",
+        f"FLOW_BUDGET={CASES}/small_budget.csv",
+        f"FLOW_FLOORPLAN_TABLE={CASES}/small_floorplan.csv",
+        "FLOW_TAPS=",
+        "FLOW_SEEDS=1 2",
+    ]
+    return subprocess.run(["make", "-C", ROOT] + settings + targets, capture_output=True, text=True,
+                          stdin=subprocess.DEVNULL, timeout=900)
+
+
+def common_cells():
+    return sorted(os.path.relpath(path, ROOT) for path in glob.glob(os.path.join(ROOT, "rtl", "common", "*.v")))
+
+
+@pytest.fixture(scope="module")
+def good_run(tmp_path_factory):
+    build = str(tmp_path_factory.mktemp("small"))
+    result = small_flow(build, [f"{CASES}/small_top.v"] + common_cells(), ["pins", "synth", "pnr", "pack"])
+    return build, result
+
+
+def test_small_design_passes_every_stage(good_run):
+    build, result = good_run
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert os.path.getsize(os.path.join(build, "flow", "small_top.bit")) > 0
+
+
+def test_crossings_are_listed_and_synchronized(good_run):
+    build, _ = good_run
+    with open(os.path.join(build, "pnr-1", "timing.txt")) as handle:
+        text = handle.read()
+    assert "FAIL" not in text
+    for kind in ("two-flop synchronizer", "held data", "dual-clock distributed RAM"):
+        assert kind in text
+    for pair in ("clk_cxl     clk_slv", "clk_slv     clk_cxl", "clk_slv     clk_ctl", "clk_cxl     clk_ctl"):
+        assert pair in text
+
+
+def test_floorplan_puts_the_multiplier_on_its_row(good_run):
+    build, _ = good_run
+    with open(os.path.join(build, "pnr-1", "rows.txt")) as handle:
+        rows = {line.split()[0]: line.split()[1] for line in handle.read().splitlines()[1:]}
+    assert rows == {"10": "0", "34": "1", "58": "0"}
+    with open(os.path.join(build, "pnr-1", "placement.png"), "rb") as handle:
+        assert handle.read(8) == b"\x89PNG\r\n\x1a\n"
+
+
+def test_logic_before_a_synchronizer_fails(tmp_path):
+    with open(os.path.join(ROOT, CASES, "small_top.v")) as handle:
+        text = handle.read()
+    assert ".d(full_seen)" in text
+    bad = tmp_path / "small_top.v"
+    bad.write_text(text.replace(".d(full_seen)", ".d(fifo_full)"))
+    build = str(tmp_path / "build")
+    result = small_flow(build, [str(bad)] + common_cells(), ["synth", "pnr-seed"])
+    assert result.returncode != 0
+    with open(os.path.join(build, "pnr-1", "timing.txt")) as handle:
+        assert "logic before synchronizer" in handle.read()

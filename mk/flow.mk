@@ -1,7 +1,7 @@
 # SETTINGS
 FLOW           := $(BUILD)/flow
 FLOW_TOP       ?= repeater_top
-FLOW_RTL       ?= $(sort $(wildcard rtl/*/*.v))
+FLOW_RTL       ?= $(sort $(wildcard rtl/*.v rtl/*/*.v))
 FLOW_INCLUDE   ?= rtl/common
 FLOW_LPF       ?= constraints/$(FLOW_TOP).lpf
 FLOW_CLOCKS    ?= flow/clocks.csv
@@ -25,7 +25,7 @@ FLOW_PNR_TAG     := $(if $(filter 1,$(FLOW_FLOORPLAN)),,-free)
 YOSYS_DATDIR = $(shell yosys-config --datdir)
 
 .PHONY: lint elaborate pins synth pnr pnr-seed pack reports full field flow-test mutants \
-        mutant-checks-rtl
+        mutant-checks-rtl test-targets
 
 # LINT
 lint:
@@ -137,5 +137,10 @@ FLOW_MUTANT_SKIP := pack mutants flow-test
 
 mutant-checks-rtl:
 	$(MAKE) $(filter-out $(FLOW_MUTANT_SKIP),$(TEST_TARGETS))
+
+test-targets:
+	@echo $(TEST_TARGETS)
+
+TEST_TARGETS += lint pack flow-test mutants
 
 

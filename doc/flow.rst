@@ -1,0 +1,174 @@
+Build flow
+==========
+
+The image is built with open tools only: yosys (``synth_ecp5``) for synthesis,
+nextpnr-ecp5 for placement and routing on the LFE5U-85F-8BG756 and ecppack for
+the bitstream. Every step runs from committed files through the targets in
+``mk/flow.mk``. Build products go to ``build/flow/`` and ``build/pnr-<seed>/``
+and are never committed.
+
+Targets
+-------
+
+=============  ==============================================================
+Target         Result
+=============  ==============================================================
+``lint``       Verilator lint of the whole RTL with its default warnings as
+               errors, the ECP5 primitives taken as black boxes from yosys
+``pins``       pin check of the LPF against the ports of ``repeater_top``
+``synth``      ``build/flow/synth/repeater_top.json`` and the utilization
+               report by unit
+``pnr``        the committed seed and three others, side by side, each with
+               its timing report, multiplier rows and placement picture
+``pack``       ``build/flow/repeater_top.bit`` from the committed seed, only
+               when that seed meets timing
+``reports``    the utilization and seed summaries of the runs above
+``field``      the 26-tap field image, synthesized, placed and routed on the
+               committed seed and packed
+``full``       every full-size result rebuilt from a clean ``build/flow``
+``flow-test``  unit tests of the flow scripts and the small test design end
+               to end
+``mutants``    the planted-bug run of ``scripts/mutants/table.csv``
+=============  ==============================================================
+
+The committed seed is ``FLOW_SEED`` (1) and the others are 2, 3 and 4. A
+release needs every clock met, hold included, on the committed seed and on at
+least one of the others, which ``flow/seeds.py`` checks after all four runs
+have finished. nextpnr uses one core, so the four runs are started as parallel
+make jobs.
+
+Settings
+--------
+
+Settings are grouped by stage at the top of ``mk/flow.mk``.
+
+- Synthesis runs ``synth_ecp5 -nowidelut``. This yosys maps with abc9 in every
+  case, so there is no separate ABC choice.
+- We flatten the design ourselves with ``flatten -scopename`` before
+  ``synth_ecp5``, so that every cell keeps the instance path of its unit.
+- nextpnr runs with ``--placer static`` and the LPF in ``constraints/``. No
+  allow-fail or allow-unconstrained option is used, so a failing clock or an
+  unplaced port makes the run fail. ``flow-test`` checks this on the makefile
+  itself.
+- ``FLOW_FLOORPLAN=0`` turns the floorplan off. Those runs go to
+  ``build/pnr-<seed>-free/`` so that both can be compared.
+
+Floorplan
+---------
+
+The multipliers of the LFE5U-85F sit in three rows of 52 at y = 10, 34 and 58
+of the device grid, as the chip database lists them. ``flow/floorplan.py``
+runs before placement, creates one region per row and constrains every
+MULT18X18D and ALU54B cell whose instance path matches a line of
+``flow/floorplan.csv`` to that row. Only the multipliers are constrained, and
+the logic around them is placed freely. The script fails if a row of the table
+has no multipliers in the device or a line of the table matches no cell.
+
+Reports
+-------
+
+Utilization (``build/flow/synth/utilization.txt``) gives, per unit of
+``flow/budget.csv``, the number of instances found and the LUT4 equivalents
+(one per LUT4, two per CCU2C, four per TRELLIS_DPR16X4), flip-flops, EBRs and
+MULT18s beside the requirement's estimate and the plan's figures. A cell
+belongs to the deepest enclosing instance whose module is listed for a unit.
+abc's LUTs carry no instance path, so each one is given the unit that most of
+its loads belong to, or failing that its drivers. LUT figures per unit are
+therefore close, not exact, while flip-flops, EBRs and multipliers are exact.
+The report fails when a unit has fewer or more instances than the budget
+lists. The estimates are compared, never used as limits.
+
+Timing (``build/pnr-<seed>/timing.txt``) is built from the nextpnr log, its
+JSON report with ``--detailed-timing-report`` and the routed netlist.
+
+=========================  ==================================================
+Section                    Contents
+=========================  ==================================================
+clocks                     target and achieved frequency, setup slack and
+                           the shortest register-to-register arrival (hold)
+                           for every clock
+crossings                  one line per endpoint that a clock other than its
+                           own launches, with its kind, routed delay
+                           (clock-to-out, logic and routing) and bound
+dual-clock RAMs            distributed and block RAMs written on one clock
+                           and read on another
+=========================  ==================================================
+
+The bound of a crossing is the period of its destination clock. A crossing
+passes when its endpoint is the first flop of ``sync_bit`` or ``reset_sync``
+fed straight from a flop, or a held-data flop of ``cdc_handshake`` fed from
+the same cell, or when the path leaves a dual-clock RAM. Anything else is
+reported as unsynchronized and fails, and so does logic ahead of a
+synchronizer. Every clock must also match ``flow/clocks.csv``, so a wrong
+FREQUENCY in the LPF fails even where timing would pass. A missing section,
+an unparsed summary line or a clock in the report that is not in the list
+fails the report.
+
+nextpnr-ecp5 analyses hold with ideal clocks, without the skew of the global
+network. The hold figure is therefore the shortest data arrival, checked
+against zero, and it does not cover clock skew.
+
+Multiplier rows (``build/pnr-<seed>/rows.txt``) count the placed multipliers
+per row and per unit from the routed netlist and fail on a multiplier off the
+three rows. ``placement.png`` shows the logic density in grey and the
+multipliers and EBRs coloured by unit (canceller red, solver blue, guard
+green, capture cyan, control violet, receive yellow, transmit orange).
+
+The pin check fails on an unparsed LPF line, on a port without a pin or
+``IO_TYPE``, on a pin that is not in the CABGA756 package of the Trellis
+database, on a pin used twice, on an I/O standard whose VCCIO differs from the
+bank's planned supply (``flow/banks.csv``), on LVDS on the complement side of
+a pair, on an LVDS output outside banks 2, 3, 6 and 7, and on a clock port
+whose FREQUENCY differs from ``flow/clocks.csv``.
+
+Continuous integration
+----------------------
+
+``.ci/run`` installs what it uses and runs every target of ``make test`` in
+its own make call, printing ``N passed, N failed`` at the end. The full design
+is placed and routed once in CI, on the committed seed, because ``pack`` needs
+a routed design. With about 15 minutes for the place and route of a
+45,000-LUT design, this runs in the background beside the simulations and the
+planted bugs, so the run stays near twenty minutes. The other three seeds,
+the run without floorplan and the field image are only built by ``full``.
+Note that CI fails while the committed seed misses timing, because no
+allow-fail option is used.
+
+Planted bugs
+------------
+
+``scripts/mutants/draw.py --seed N`` picks lines from ``rtl/``,
+``constraints/`` and ``mk/flow.mk`` and appends one row per line to
+``scripts/mutants/table.csv``. Each row keeps the line text as its anchor,
+with the lines before and after it, the operator and the exact text that is
+replaced. The operators are fixed:
+
+======================  ====================================================
+Operator                Fault
+======================  ====================================================
+invert-condition        ``if (c)`` becomes ``if (!(c))``
+swap-add-sub            the first ``+`` becomes ``-``, or ``-`` becomes ``+``
+constant-off-by-one     a sized decimal or a compared constant grows by one
+drop-reset-term         the reset leaves the sensitivity list
+swap-and-or             ``&&`` and ``||`` are exchanged
+flip-bit-constant       ``1'b0`` and ``1'b1`` are exchanged
+swap-equality           ``==`` and ``!=`` are exchanged
+lpf-frequency           a FREQUENCY is halved
+lpf-io-type             LVDS, LVCMOS25 and LVCMOS33 are exchanged
+lpf-drop-locate         a port loses its LOCATE
+flow-drop-option        a device, LPF, report or floorplan option of the
+                        nextpnr run is removed
+======================  ====================================================
+
+``scripts/mutants/run.py`` copies the tracked files into ``build/mutants/``
+once per row, finds the anchor (in its own file first, then in every tracked
+file of the same kind, so a moved line keeps its fault), plants the fault and
+runs the checks that ``scripts/mutants/checks.csv`` lists for the file. RTL
+faults run every test target except the long flow ones, constraint faults run
+the pin check and flow faults run ``flow-test``. The same checks first run on
+an unchanged copy and must pass there. A row is caught, not caught, does not
+build (RTL that does not elaborate) or not applied (its anchor or its text is
+gone). The run fails on any row that is not caught or not applied, on fewer
+than three active rows and when no active row is in the constraints or flow
+settings. A row marked ``equivalent`` in the table stays listed and is not
+run. Rows are only ever added by later draws.

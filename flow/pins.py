@@ -10,13 +10,13 @@ import sys
 
 STATEMENT = {
     "locate": re.compile(r'^LOCATE\s+COMP\s+"(?P<port>[^"]+)"\s+SITE\s+"(?P<site>[^"]+)"\s*;$'),
-    "iobuf": re.compile(r'^IOBUF\s+PORT\s+"(?P<port>[^"]+)"(?P<attributes>(\s+\w+\s*=\s*\w+)*)\s*;$'),
+    "iobuf": re.compile(r'^IOBUF\s+PORT\s+"(?P<port>[^"]+)"(?P<attributes>(\s+\w+\s*=\s*[\w.]+)*)\s*;$', re.I),
     "frequency": re.compile(r'^FREQUENCY\s+(?P<kind>PORT|NET)\s+"(?P<port>[^"]+)"\s+(?P<mhz>\d+(\.\d+)?)\s*MHZ\s*;$', re.I),
-    "sysconfig": re.compile(r"^SYSCONFIG(\s+\w+\s*=\s*\w+)+\s*;$"),
+    "sysconfig": re.compile(r"^SYSCONFIG(\s+\w+\s*=\s*[\w.]+)+\s*;$", re.I),
     "block": re.compile(r"^BLOCK\s+[\w\s]+;$"),
 }
 VCCIO = {"LVCMOS33": "3.3", "LVCMOS25": "2.5", "LVCMOS18": "1.8", "LVCMOS15": "1.5", "LVCMOS12": "1.2",
-         "LVDS": "2.5"}
+         "LVCMOS33D": "3.3", "LVCMOS25D": "2.5", "LVDS": "2.5"}
 TRUE_LVDS_BANKS = {2, 3, 6, 7}
 
 
@@ -109,7 +109,7 @@ def main():
             failures.append(f"line {number}: {port} is located twice")
         sites[port] = match["site"]
     for number, match in lpf["iobuf"]:
-        attributes = dict(re.findall(r"(\w+)\s*=\s*(\w+)", match["attributes"]))
+        attributes = dict(re.findall(r"(\w+)\s*=\s*([\w.]+)", match["attributes"]))
         if "IO_TYPE" in attributes:
             types[match["port"]] = attributes["IO_TYPE"]
 

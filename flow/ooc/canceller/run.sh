@@ -1,0 +1,18 @@
+#!/bin/sh
+# usage: run.sh <out dir> <taps> <MHz> <seed>
+set -e
+out=$1
+taps=${2:-24}
+freq=${3:-164}
+seed=${4:-1}
+mkdir -p "$out"
+
+yosys -q -l "$out/yosys.log" -p "
+    read_verilog -I rtl/common rtl/canceller/canceller.v rtl/canceller/canceller_taps.v
+    chparam -set TAPS $taps canceller
+    synth_ecp5 -top canceller -nowidelut -json $out/canceller.json
+    tee -q -o $out/stat.txt stat"
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    --json "$out/canceller.json" --freq "$freq" --seed "$seed" --placer static \
+    --report "$out/report.json" --log "$out/nextpnr.log"

@@ -1,0 +1,22 @@
+# CANCELLER UNIT
+CXL_BUILD   := $(BUILD)/canceller
+CXL_CASES   ?= plain mute mode full
+CXL_SAMPLES ?= 1200
+CXL_FREQ    ?= 164
+
+.PHONY: canceller-sim canceller-sim-field canceller-ooc canceller-ooc-field
+
+TEST_TARGETS += canceller-sim
+
+canceller-sim:
+	$(PYTHON) tb/unit/canceller/run_cases.py --out $(CXL_BUILD)/sim --samples $(CXL_SAMPLES) $(CXL_CASES)
+
+canceller-sim-field:
+	$(PYTHON) tb/unit/canceller/run_cases.py --out $(CXL_BUILD)/sim26 --taps 26 --samples $(CXL_SAMPLES) $(CXL_CASES)
+
+# Out of context at a third above 122.88 MHz, release and field taps.
+canceller-ooc:
+	sh flow/ooc/canceller/run.sh $(CXL_BUILD)/ooc24 24 $(CXL_FREQ) 1
+
+canceller-ooc-field:
+	sh flow/ooc/canceller/run.sh $(CXL_BUILD)/ooc26 26 $(CXL_FREQ) 1

@@ -1,0 +1,241 @@
+// Filter and tap update of one canceller, with the taps held in rotating rings.
+// Signed operands are widened to the width of their result on purpose.
+/* verilator lint_off WIDTHEXPAND */
+module canceller_taps #(
+    parameter TAPS = 24
+) (
+    input  wire                   clk,
+    input  wire                   rst,
+    input  wire [23:0]            phase,      // tick delayed by 0..23 cycles
+    input  wire [32*(TAPS+6)-1:0] xline,      // x(n+2-k) at [32*k +: 32]
+    input  wire signed [17:0]     eta_re,     // eta_3, read at phase 4
+    input  wire signed [17:0]     eta_im,
+    input  wire [6:0]             shift,      // E + k_mu, read at phases 6 and 7
+    input  wire                   wipe,       // read at phase 8
+    input  wire                   fzero,      // read at phase 22
+    output reg  signed [17:0]     f_re,
+    output reg  signed [17:0]     f_im
+);
+
+    localparam LANES = TAPS / 8;
+    localparam TAIL  = TAPS - 8 * LANES;
+
+    integer i;
+
+    function signed [23:0] sat24(input signed [27:0] v);
+        sat24 = (v > 28'sd8388607) ? 24'sd8388607 :
+                (v < -28'sd8388608) ? -24'sd8388608 : v[23:0];
+    endfunction
+
+    function signed [25:0] sat26(input signed [35:0] v);
+        sat26 = (v > 36'sd33554431) ? 26'sd33554431 :
+                (v < -36'sd33554432) ? -26'sd33554432 : v[25:0];
+    endfunction
+
+    function signed [17:0] sat18(input signed [29:0] v);
+        sat18 = (v > 30'sd131071) ? 18'sd131071 :
+                (v < -30'sd131072) ? -18'sd131072 : v[17:0];
+    endfunction
+
+    // UPDATE OPERANDS
+    // eta_3 is held for the eight products of the sample. The sum of its
+    // parts needs 19 bits, so the multiplier takes the sum halved and the
+    // lost bit is added back as x_re.
+    reg signed [17:0] eta_hold_re, eta_hold_im, eta_half;
+    reg               eta_odd;
+    wire signed [18:0] eta_sum = eta_re + eta_im;
+
+    always @(posedge clk)
+        if (phase[4]) begin
+            eta_hold_re <= eta_re;
+            eta_hold_im <= eta_im;
+            eta_half    <= eta_sum[18:1];
+            eta_odd     <= eta_sum[0];
+        end
+
+    // shift of the step, clamped where the result is zero
+    reg [5:0] shift_a, shift_b;
+    wire [5:0] shift_clamped = (shift > 7'd63) ? 6'd63 : shift[5:0];
+
+    always @(posedge clk) begin
+        if (phase[6])
+            shift_a <= shift_clamped;
+        if (phase[7])
+            shift_b <= shift_clamped;
+    end
+
+    reg wipe_pass;
+
+    always @(posedge clk)
+        if (phase[8])
+            wipe_pass <= wipe;
+
+    wire rotate = |phase[16:9];
+
+    // FILTER SUMS
+    wire signed [35:0] k1_lane [0:LANES];
+    wire signed [35:0] k2_lane [0:LANES];
+    wire signed [35:0] k3_lane [0:LANES];
+
+    genvar g;
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : lane
+
+            // update operand x(m-3-j), nine line entries over the sample
+            reg [31:0] x_update;
+            always @* begin
+                x_update = 32'd0;
+                for (i = 0; i < 8; i = i + 1)
+                    if (phase[4 + i])
+                        x_update = x_update | xline[32 * (8 * g + 5 + i + (i >= 6 ? 1 : 0)) +: 32];
+            end
+
+            reg signed [15:0] ux_re;
+            reg signed [16:0] ux_sum, ux_diff;
+            always @(posedge clk) begin
+                ux_re   <= x_update[31:16];
+                ux_sum  <= $signed(x_update[31:16]) + $signed(x_update[15:0]);
+                ux_diff <= $signed(x_update[31:16]) - $signed(x_update[15:0]);
+            end
+
+            // conj(x) eta_3 in three products
+            reg signed [33:0] um1;
+            reg signed [34:0] um2, um3;
+            reg signed [15:0] u_fix;
+            always @(posedge clk) begin
+                um1   <= ux_re * eta_half;
+                um2   <= eta_hold_re * ux_sum;
+                um3   <= eta_hold_im * ux_diff;
+                u_fix <= eta_odd ? ux_re : 16'sd0;
+            end
+
+            reg signed [36:0] uv_re, uv_im;
+            always @(posedge clk) begin
+                uv_re <= 2 * um1 + u_fix - um3;
+                uv_im <= 2 * um1 + u_fix - um2;
+            end
+
+            // rsh(v, E + k_mu - 23) as (v 2^24 >> (E + k_mu) + 1) >> 1
+            wire signed [63:0] uw_re = {{3{uv_re[36]}}, uv_re, 24'd0};
+            wire signed [63:0] uw_im = {{3{uv_im[36]}}, uv_im, 24'd0};
+            wire signed [63:0] uc_re = uw_re >>> {shift_a[5:3], 3'd0};
+            wire signed [63:0] uc_im = uw_im >>> {shift_a[5:3], 3'd0};
+
+            reg signed [34:0] coarse_re, coarse_im;
+            reg               over_re, over_im;
+            always @(posedge clk) begin
+                coarse_re <= uc_re[34:0];
+                coarse_im <= uc_im[34:0];
+                over_re   <= !(&uc_re[63:34] || !(|uc_re[63:34]));
+                over_im   <= !(&uc_im[63:34] || !(|uc_im[63:34]));
+            end
+
+            wire signed [34:0] fine_re = coarse_re >>> shift_b[2:0];
+            wire signed [34:0] fine_im = coarse_im >>> shift_b[2:0];
+            wire signed [35:0] half_re = (fine_re + 36'sd1) >>> 1;
+            wire signed [35:0] half_im = (fine_im + 36'sd1) >>> 1;
+
+            reg signed [25:0] dw_re, dw_im;
+            always @(posedge clk) begin
+                dw_re <= over_re ? (coarse_re[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_re);
+                dw_im <= over_im ? (coarse_im[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_im);
+            end
+
+            // TAP RING
+            // Position 0 holds the tap being updated, position 7 the tap just
+            // written, which the filter reads on the next cycle.
+            reg [48*8-1:0] ring;
+            wire signed [23:0] w_old_re = ring[47:24];
+            wire signed [23:0] w_old_im = ring[23:0];
+            wire signed [23:0] w_new_re = sat24(w_old_re + dw_re);
+            wire signed [23:0] w_new_im = sat24(w_old_im + dw_im);
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    ring <= {48*8{1'b0}};
+                else if (rotate)
+                    ring <= {wipe_pass ? 48'd0 : {w_new_re, w_new_im}, ring[48*8-1:48]};
+
+            // FILTER OPERANDS
+            wire [47:0] w_last = ring[48*7 +: 48];
+            wire signed [16:0] wa = w_last[47:31];
+            wire signed [16:0] wb = w_last[23:7];
+
+            reg [31:0] x_filter;
+            always @* begin
+                x_filter = 32'd0;
+                for (i = 0; i < 8; i = i + 1)
+                    if (phase[10 + i])
+                        x_filter = x_filter | xline[32 * (8 * g + i) +: 32];
+            end
+
+            reg signed [15:0] fx_re;
+            reg signed [16:0] fx_diff, fx_sum, fwa, fwb;
+            reg signed [17:0] fw_sum;
+            always @(posedge clk) begin
+                fx_re   <= x_filter[31:16];
+                fx_diff <= $signed(x_filter[15:0]) - $signed(x_filter[31:16]);
+                fx_sum  <= $signed(x_filter[31:16]) + $signed(x_filter[15:0]);
+                fwa     <= wa;
+                fwb     <= wb;
+                fw_sum  <= wa + wb;
+            end
+
+            reg signed [35:0] fk1, fk2, fk3;
+            always @(posedge clk) begin
+                fk1 <= fx_re * fw_sum;
+                fk2 <= fwa * fx_diff;
+                fk3 <= fwb * fx_sum;
+            end
+
+            assign k1_lane[g + 1] = k1_lane[g] + fk1;
+            assign k2_lane[g + 1] = k2_lane[g] + fk2;
+            assign k3_lane[g + 1] = k3_lane[g] + fk3;
+        end
+    endgenerate
+
+    assign k1_lane[0] = 36'sd0;
+    assign k2_lane[0] = 36'sd0;
+    assign k3_lane[0] = 36'sd0;
+
+    // FILTER ACCUMULATION
+    reg signed [37:0] s1, s2, s3;
+    reg signed [41:0] acc1, acc2, acc3;
+    reg signed [41:0] f_sum_re, f_sum_im;
+
+    always @(posedge clk) begin
+        s1 <= k1_lane[LANES];
+        s2 <= k2_lane[LANES];
+        s3 <= k3_lane[LANES];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            acc1     <= 42'sd0;
+            acc2     <= 42'sd0;
+            acc3     <= 42'sd0;
+            f_sum_re <= 42'sd0;
+            f_sum_im <= 42'sd0;
+            f_re     <= 18'sd0;
+            f_im     <= 18'sd0;
+        end else begin
+            if (phase[13]) begin
+                acc1 <= s1 + 42'sd32768;
+                acc2 <= s2;
+                acc3 <= s3;
+            end else if (|phase[20:14]) begin
+                acc1 <= acc1 + s1;
+                acc2 <= acc2 + s2;
+                acc3 <= acc3 + s3;
+            end
+            if (phase[21]) begin
+                f_sum_re <= acc1 - acc3;
+                f_sum_im <= acc1 + acc2;
+            end
+            if (phase[22]) begin
+                f_re <= fzero ? 18'sd0 : sat18($signed(f_sum_re[41:16]));
+                f_im <= fzero ? 18'sd0 : sat18($signed(f_sum_im[41:16]));
+            end
+        end
+
+endmodule

@@ -1,0 +1,130 @@
+"""Canceller unit-test vectors from the bit-exact model.
+
+The hex files are generated; run this script to remake them. Every file
+carries one sample per line, in the order the testbench reads them.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+
+from model.core import K, Path, BULK_MIN  # noqa: E402
+
+SNAPSHOT_EVERY = 32
+
+
+def hex_word(value, bits):
+    return format(value & ((1 << bits) - 1), "0%dx" % ((bits + 3) // 4))
+
+
+def cword(z, bits):
+    return ((z[0] & ((1 << bits) - 1)) << bits) | (z[1] & ((1 << bits) - 1))
+
+
+def pack_entry(entry, n, present):
+    word = 0
+    for i, p in enumerate(entry.pi):
+        word |= cword(p, 18) << (36 * i)
+    for i, r in enumerate(entry.rh):
+        word |= cword(r, 18) << (144 + 36 * i)
+    word |= cword(entry.g, 18) << 288
+    word |= (entry.E & 0x3F) << 324
+    tag = (n & 0xFF) if present else (~n & 0xFF)
+    word |= tag << 330
+    return word
+
+
+def schedule(samples, case):
+    """Settings of every model step: gain, mute, adapt, k_mu, bulk delay, clear."""
+    steps = []
+    bulk, k_mu = 12, 2
+    for n in range(samples):
+        mute = n < 40
+        adapt = n >= 80
+        clear = 0
+        if case in ("mode", "full") and n == samples // 2:
+            clear = 1
+            bulk = 9 if case == "mode" else 8
+        if case in ("mode", "full") and samples // 2 <= n < samples // 2 + 40:
+            mute, adapt = True, False
+        if case == "full" and n == samples // 4:
+            k_mu = 4
+        if case in ("mute", "full") and samples // 3 <= n < samples // 3 + 20:
+            mute = True
+        steps.append(dict(gain=512 + (n % 7), mute=mute, adapt=adapt,
+                          k_mu=k_mu, bulk=bulk, clear=clear))
+    # The first tick also carries the bulk delay of steps 0 and 1 and the
+    # step size of step 0.
+    for n in (0, 1):
+        steps[n]["bulk"] = steps[2]["bulk"]
+    steps[0]["k_mu"] = steps[1]["k_mu"]
+    return steps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--samples", type=int, default=600)
+    parser.add_argument("--taps", type=int, default=24)
+    parser.add_argument("--case", default="full", choices=["plain", "mute", "mode", "full"])
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    rng = random.Random(args.seed)
+    path = Path(args.taps, delta=1 << 12)
+    steps = schedule(args.samples, args.case)
+
+    # feedback path of the repeater and the wanted signal
+    echo_delay = 12
+    h = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(8)]
+    tx_hist = {}
+    outs, entries, snaps = [], [], []
+    for n, st in enumerate(steps):
+        wanted = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        echo = [0, 0]
+        for k, hk in enumerate(h):
+            t = tx_hist.get(n - echo_delay - k, (0, 0))
+            echo[0] += (hk[0] * t[0] - hk[1] * t[1])
+            echo[1] += (hk[0] * t[1] + hk[1] * t[0])
+        d = tuple(max(-32768, min(32767, wanted[i] + (echo[i] >> 11))) for i in (0, 1))
+        out = path.step(d, st["gain"], st["mute"], st["adapt"], st["k_mu"], st["bulk"], st["clear"])
+        tx_hist[n] = out.tx
+        outs.append((d, out))
+        entries.append(pack_entry(path.last_entry, n, n >= K))
+        if n % SNAPSHOT_EVERY == SNAPSHOT_EVERY - 1:
+            snaps.append((n, list(path.canceller.w)))
+
+    os.makedirs(args.out, exist_ok=True)
+    samples = len(steps)
+    with open(os.path.join(args.out, "stimulus.hex"), "w") as f:
+        for n, (d, out) in enumerate(outs):
+            st = steps[n]
+            bulk_at_tick = steps[min(n + 2, samples - 1)]["bulk"]
+            mu_at_tick = steps[min(n + 1, samples - 1)]["k_mu"]
+            clear_at_tick = steps[n + 1]["clear"] if n + 1 < samples else 0
+            word = (cword(d, 16) << 48) | (st["gain"] << 32) | (bulk_at_tick << 16) \
+                | (mu_at_tick << 8) | (clear_at_tick << 2) | (int(st["adapt"]) << 1) | int(st["mute"])
+            f.write(hex_word(word, 80) + "\n")
+    with open(os.path.join(args.out, "entry.hex"), "w") as f:
+        for word in entries:
+            f.write(hex_word(word, 338) + "\n")
+    with open(os.path.join(args.out, "expect.hex"), "w") as f:
+        for d, out in outs:
+            word = (cword(out.tx, 16) << 132) | (cword(out.e, 18) << 96) \
+                | (cword(out.x, 16) << 64) | (cword(out.feed, 16) << 32)
+            f.write(hex_word(word, 164) + "\n")
+    with open(os.path.join(args.out, "taps.hex"), "w") as f:
+        for n, w in snaps:
+            word = n
+            for j, tap in enumerate(w):
+                word |= cword(tap, 24) << (16 + 48 * j)
+            f.write(hex_word(word, 16 + 48 * args.taps) + "\n")
+    with open(os.path.join(args.out, "count.vh"), "w") as f:
+        f.write("localparam SAMPLES = %d;\nlocalparam SNAPSHOTS = %d;\n" % (samples, len(snaps)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import os
 import random
+import subprocess
 import sys
 
 import operators
@@ -11,19 +13,29 @@ import table
 SOURCES = ["rtl/*/*.v", "rtl/*.v", "constraints/*.lpf", "mk/flow.mk"]
 
 
+def source_files(root):
+    """Tracked files only, because the run copies only those."""
+    listing = subprocess.run(["git", "ls-files"], cwd=root, capture_output=True, text=True)
+    if listing.returncode == 0:
+        tracked = listing.stdout.split()
+        found = [name for pattern in SOURCES for name in sorted(fnmatch.filter(tracked, pattern))]
+    else:
+        found = [os.path.relpath(path, root) for pattern in SOURCES
+                 for path in sorted(glob.glob(os.path.join(root, pattern)))]
+    return list(dict.fromkeys(found))
+
+
 def candidates(root):
     found = []
-    for pattern in SOURCES:
-        for path in sorted(glob.glob(os.path.join(root, pattern))):
-            relative = os.path.relpath(path, root)
-            with open(path) as handle:
-                lines = handle.read().splitlines()
-            for index, line in enumerate(lines):
-                if not operators.is_code(relative, line):
-                    continue
-                usable = [op for op in operators.for_file(relative) if op(line)]
-                if usable:
-                    found.append((relative, index, lines, usable))
+    for relative in source_files(root):
+        with open(os.path.join(root, relative)) as handle:
+            lines = handle.read().splitlines()
+        for index, line in enumerate(lines):
+            if not operators.is_code(relative, line):
+                continue
+            usable = [op for op in operators.for_file(relative) if op(line)]
+            if usable:
+                found.append((relative, index, lines, usable))
     return found
 
 

@@ -58,11 +58,14 @@ Floorplan
 
 The multipliers of the LFE5U-85F sit in three rows of 52 at y = 10, 34 and 58
 of the device grid, as the chip database lists them. ``flow/floorplan.py``
-runs before placement, creates one region per row and constrains every
-MULT18X18D and ALU54B cell whose instance path matches a line of
-``flow/floorplan.csv`` to that row. Only the multipliers are constrained, and
-the logic around them is placed freely. The script fails if a row of the table
-has no multipliers in the device or a line of the table matches no cell.
+runs before placement and creates one region per row. ``flow/floorplan.csv``
+names a module, an instance number and a row. Instances of one module are
+numbered in the natural order of their instance paths, so DL0, DL1, UL0 and
+UL1 (or path 0 to 3) get 0 to 3. Every MULT18X18D and ALU54B cell inside a
+listed instance is constrained to the row of that instance, and the logic
+around the multipliers is placed freely. The instance paths and modules are
+read from the synthesized netlist. The script fails if a row has no
+multipliers in the device or a module of the table has no instance.
 
 Reports
 -------

@@ -1,22 +1,45 @@
 import csv
-import fnmatch
+import json
 import os
+import re
 
 MULTIPLIER_TYPES = ("MULT18X18D", "ALU54B")
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
 def scope_of(cell):
     for key in ("scopename", "hdlname"):
         if key in cell.attrs:
-            value = str(cell.attrs[key].as_string() if hasattr(cell.attrs[key], "as_string") else cell.attrs[key])
+            value = cell.attrs[key]
+            value = value.as_string() if hasattr(value, "as_string") else str(value)
             parts = value.split(" ")
             return ".".join(parts if key == "scopename" else parts[:-1])
     return ""
 
 
-table = os.environ["FLOORPLAN_TABLE"]
-with open(table, newline="") as handle:
-    rules = [row for row in csv.DictReader(handle)]
+# TABLE AND INSTANCES
+with open(os.environ["FLOORPLAN_TABLE"], newline="") as handle:
+    rules = list(csv.DictReader(handle))
+with open(os.environ["FLOORPLAN_NETLIST"]) as handle:
+    design = json.load(handle)
+top = next(module for module in design["modules"].values()
+           if int(str(module.get("attributes", {}).get("top", "0")), 2))
+module_of = {name: cell["attributes"].get("module_hdlname") for name, cell in top["cells"].items()
+             if cell["type"] == "$scopeinfo"}
+
+# Instances of one module are numbered in natural order of their paths, so
+# that DL0, DL1, UL0 and UL1 (or path[0] to path[3]) get 0 to 3.
+instances = {}
+for rule in rules:
+    paths = sorted((path for path, name in module_of.items() if name == rule["module"]), key=natural)
+    if not paths:
+        raise RuntimeError(f"floorplan: no instance of {rule['module']}")
+    chosen = paths if rule["instance"] == "*" else [paths[int(rule["instance"])]]
+    for path in chosen:
+        instances[path] = int(rule["row"])
 
 # MULTIPLIER ROWS
 width = 0
@@ -27,25 +50,22 @@ for bel in ctx.getBels():
     if ctx.getBelType(bel) == "MULT18X18D":
         multiplier_rows.add(location.y)
 
-rows = sorted({int(rule["row"]) for rule in rules})
-for row in rows:
+for row in sorted(set(instances.values())):
     if row not in multiplier_rows:
         raise RuntimeError(f"floorplan: row {row} has no multipliers (rows {sorted(multiplier_rows)})")
     ctx.createRectangularRegion(f"multiplier_row_{row}", 0, row, width - 1, row)
 
 # CONSTRAIN MULTIPLIERS
-placed = {index: 0 for index in range(len(rules))}
+placed = {path: 0 for path in instances}
 for name, cell in ctx.cells:
     if cell.type not in MULTIPLIER_TYPES:
         continue
-    scope = scope_of(cell)
-    for index, rule in enumerate(rules):
-        if fnmatch.fnmatchcase(scope, rule["scope"]):
-            ctx.constrainCellToRegion(name, f"multiplier_row_{rule['row']}")
-            placed[index] += 1
-            break
+    path = scope_of(cell)
+    while path and path not in instances:
+        path = path.rsplit(".", 1)[0] if "." in path else ""
+    if path:
+        ctx.constrainCellToRegion(name, f"multiplier_row_{instances[path]}")
+        placed[path] += 1
 
-for index, rule in enumerate(rules):
-    print(f"floorplan: {rule['scope']} -> row {rule['row']}: {placed[index]} multipliers")
-    if placed[index] == 0:
-        raise RuntimeError(f"floorplan: no multiplier matches {rule['scope']}")
+for path, row in sorted(instances.items(), key=lambda item: natural(item[0])):
+    print(f"floorplan: {path} ({module_of[path]}) -> row {row}: {placed[path]} multipliers")

@@ -67,7 +67,7 @@ synth: $(FLOW)/synth/$(FLOW_TOP).json
 # $(1) netlist, $(2) output directory, $(3) seed
 define flow_pnr
 	mkdir -p $(2)
-	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
+	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
 	    --report $(2)/report.json --detailed-timing-report \

@@ -59,6 +59,8 @@ def test_floorplan_puts_the_multiplier_on_its_row(good_run):
     with open(os.path.join(build, "pnr-1", "rows.txt")) as handle:
         rows = {line.split()[0]: line.split()[1] for line in handle.read().splitlines()[1:]}
     assert rows == {"10": "0", "34": "1", "58": "0"}
+    with open(os.path.join(build, "pnr-1", "rows.txt")) as handle:
+        assert handle.read().split()[2] == "mac"
     with open(os.path.join(build, "pnr-1", "placement.png"), "rb") as handle:
         assert handle.read(8) == b"\x89PNG\r\n\x1a\n"
 

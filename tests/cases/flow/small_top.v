@@ -34,22 +34,19 @@ module small_top (
     reset_sync ctl_reset (.clk(clk_ctl), .rst_in(rst_async), .rst_out(rst_ctl));
 
     // PRODUCTS IN CLK_CXL
-    reg [15:0] sample;
-    reg [35:0] product;
-    reg        tick;
-    reg [2:0]  phase;
+    wire [35:0] product;
+    reg         tick;
+    reg  [2:0]  phase;
+
+    small_mac mac (.clk(clk_cxl), .rst(rst_cxl), .din(din), .product(product));
 
     always @(posedge clk_cxl or posedge rst_cxl)
         if (rst_cxl) begin
-            sample  <= 16'd0;
-            product <= 36'd0;
-            phase   <= 3'd0;
-            tick    <= 1'b0;
+            phase <= 3'd0;
+            tick  <= 1'b0;
         end else begin
-            sample  <= din;
-            product <= $signed(sample) * $signed(din) + product;
-            phase   <= phase + 1'b1;
-            tick    <= (phase == 3'd7);
+            phase <= phase + 1'b1;
+            tick  <= (phase == 3'd7);
         end
 
     // STREAM TO CLK_SLV
@@ -103,5 +100,25 @@ module small_top (
             full_seen <= fifo_full;
 
     sync_bit full_sync (.clk(clk_ctl), .rst(rst_ctl), .d(full_seen), .q(flag));
+
+endmodule
+
+module small_mac (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [15:0] din,
+    output reg  [35:0] product
+);
+
+    reg [15:0] sample;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sample  <= 16'd0;
+            product <= 36'd0;
+        end else begin
+            sample  <= din;
+            product <= $signed(sample) * $signed(din) + product;
+        end
 
 endmodule

@@ -1,0 +1,729 @@
+// Projection solver of one path: correlation, reciprocal, Gauss-Seidel sweep and loop coefficient.
+module solver_core #(
+    parameter TAPS = 24
+) (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire [31:0]  delta,
+    input  wire         in_valid,
+    input  wire [31:0]  in_x,
+    input  wire [15:0]  in_index,
+    output wire         in_pop,
+    output reg          out_we,
+    output reg  [3:0]   out_addr,
+    output reg  [337:0] out_entry
+);
+
+    // SAMPLE TOKENS
+    // tok[t] marks the cycle t after a sample was taken. Samples are taken at
+    // least six cycles apart, and every unit below is used by one sample in a
+    // window of at most six offsets, so samples never collide.
+    localparam LAST = 24;
+
+    reg [LAST:0] tok;
+
+    assign in_pop = in_valid && !(|tok[4:0]);
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            tok <= 0;
+        else
+            tok <= {tok[LAST-1:0], in_pop};
+
+    // INPUT AND HISTORY
+    reg signed [15:0] x_re, x_im;
+    reg        [15:0] index_0;
+    reg signed [15:0] past_re [1:5];
+    reg signed [15:0] past_im [1:5];
+    integer j;
+
+    always @(posedge clk)
+        if (in_pop) begin
+            x_re    <= in_x[31:16];
+            x_im    <= in_x[15:0];
+            index_0 <= in_index;
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (j = 1; j <= 5; j = j + 1) begin
+                past_re[j] <= 16'sd0;
+                past_im[j] <= 16'sd0;
+            end
+        end else if (tok[5]) begin
+            past_re[1] <= x_re;
+            past_im[1] <= x_im;
+            for (j = 2; j <= 5; j = j + 1) begin
+                past_re[j] <= past_re[j-1];
+                past_im[j] <= past_im[j-1];
+            end
+        end
+
+    // CORRELATION PRODUCTS
+    // Lag k is loaded in tok[k]. Lag 0 squares on two multipliers, lags 1..5
+    // use three (Karatsuba). The third multiplier takes the Newton product in tok[6].
+    wire [2:0] lag_load = tok[1] ? 3'd1 : tok[2] ? 3'd2 : tok[3] ? 3'd3 :
+                          tok[4] ? 3'd4 : 3'd5;
+    wire signed [15:0] lag_re = past_re[lag_load];
+    wire signed [15:0] lag_im = past_im[lag_load];
+
+    wire signed [17:0] x_sum     = x_re + x_im;
+    wire signed [17:0] lag_diff  = -lag_im - lag_re;
+    wire signed [17:0] lag_sum   = lag_re - lag_im;
+
+    reg  signed [17:0] corr_a0, corr_b0, corr_a1, corr_b1, corr_a2, corr_b2;
+    wire signed [35:0] corr_p0, corr_p1, corr_p2;
+    reg         [16:0] seed_q;
+    reg         [17:0] mantissa;
+
+    always @* begin
+        corr_a0 = x_sum;
+        corr_b0 = lag_re;
+        corr_a1 = x_re;
+        corr_b1 = lag_diff;
+        corr_a2 = x_im;
+        corr_b2 = lag_sum;
+        if (tok[0]) begin
+            corr_a0 = x_re;
+            corr_b0 = x_re;
+            corr_a1 = x_im;
+            corr_b1 = x_im;
+        end
+        if (tok[6]) begin
+            corr_a2 = {1'b0, seed_q};
+            corr_b2 = {1'b0, mantissa[16:0]};
+        end
+    end
+
+    solver_mult corr_mult0 (.clk(clk), .ce(1'b1), .a(corr_a0), .b(corr_b0), .p(corr_p0));
+    solver_mult corr_mult1 (.clk(clk), .ce(1'b1), .a(corr_a1), .b(corr_b1), .p(corr_p1));
+    solver_mult corr_mult2 (.clk(clk), .ce(1'b1), .a(corr_a2), .b(corr_b2), .p(corr_p2));
+
+    wire [2:0] lag_product = tok[1] ? 3'd0 : tok[2] ? 3'd1 : tok[3] ? 3'd2 :
+                             tok[4] ? 3'd3 : tok[5] ? 3'd4 : 3'd5;
+
+    reg signed [32:0] product_re, product_im;
+    reg        [2:0]  lag_acc;
+
+    always @(posedge clk) begin
+        if (tok[1]) begin
+            product_re <= corr_p0 + corr_p1;
+            product_im <= 33'sd0;
+        end else begin
+            product_re <= corr_p0 - corr_p2;
+            product_im <= corr_p0 + corr_p1;
+        end
+        lag_acc <= lag_product;
+    end
+
+    // PRODUCT STORE
+    // Entry {slot, lag} is read one cycle before it is rewritten. Entries
+    // older than the last path reset are masked until the window has refilled.
+    reg [4:0]  slot;
+    reg [5:0]  fill;
+    reg [65:0] store [0:255];
+    reg [65:0] store_q;
+    reg [7:0]  store_wa;
+
+    wire [7:0] store_ra = {slot, lag_product};
+    wire       window_full = (fill == TAPS);
+
+    always @(posedge clk) begin
+        store_q  <= store[store_ra];
+        store_wa <= store_ra;
+        if (|tok[7:2])
+            store[store_wa] <= {product_re, product_im};
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            slot <= 5'd0;
+            fill <= 6'd0;
+        end else begin
+            if (tok[6])
+                slot <= (slot == TAPS - 1) ? 5'd0 : slot + 5'd1;
+            if (tok[7] && !window_full)
+                fill <= fill + 6'd1;
+        end
+
+    wire signed [32:0] leaving_re = window_full ? $signed(store_q[65:33]) : 33'sd0;
+    wire signed [32:0] leaving_im = window_full ? $signed(store_q[32:0])  : 33'sd0;
+
+    // WINDOW SUMS
+    reg signed [39:0] r_re [0:5];
+    reg signed [39:0] r_im [0:5];
+
+    wire signed [39:0] r_next_re = r_re[lag_acc] + product_re - leaving_re;
+    wire signed [39:0] r_next_im = r_im[lag_acc] + product_im - leaving_im;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (j = 0; j < 6; j = j + 1) begin
+                r_re[j] <= 40'sd0;
+                r_im[j] <= 40'sd0;
+            end
+        end else if (|tok[7:2]) begin
+            r_re[lag_acc] <= r_next_re;
+            r_im[lag_acc] <= r_next_im;
+        end
+
+    // EXPONENT AND MANTISSA
+    reg [39:0] q_sum;
+    reg [5:0]  exponent, exponent_1, exponent_2, exponent_3;
+
+    function [5:0] msb_position;
+        input [39:0] value;
+        integer b;
+        begin
+            msb_position = 6'd0;
+            for (b = 0; b < 40; b = b + 1)
+                if (value[b])
+                    msb_position = b;
+        end
+    endfunction
+
+    wire [57:0] mantissa_up   = {18'd0, q_sum} << (6'd17 - exponent);
+    wire [39:0] mantissa_down = q_sum >> (exponent - 6'd17);
+    wire [17:0] mantissa_next = (exponent <= 6'd17) ? mantissa_up[17:0] : mantissa_down[17:0];
+
+    always @(posedge clk)
+        if (tok[3])
+            q_sum <= r_re[0] + {8'd0, delta};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            exponent   <= 6'd0;
+            exponent_1 <= 6'd0;
+            exponent_2 <= 6'd0;
+            exponent_3 <= 6'd0;
+        end else if (tok[4]) begin
+            exponent   <= msb_position(q_sum);
+            exponent_1 <= exponent;
+            exponent_2 <= exponent_1;
+            exponent_3 <= exponent_2;
+        end
+
+    always @(posedge clk)
+        if (tok[5])
+            mantissa <= mantissa_next;
+
+    // SEED TABLE
+    reg [16:0] seed [0:255];
+    integer s;
+
+    initial
+        for (s = 0; s < 256; s = s + 1)
+            seed[s] = (1 << 26) / (2 * s + 513);
+
+    always @(posedge clk)
+        seed_q <= seed[mantissa_next[16:9]];
+
+    // NEWTON STEP
+    // y0 * hs is formed as y0 * 2^17 + y0 * d, because hs - 2^17 lies in
+    // -255..256 for every mantissa, so the second product is only 17 x 10 bits.
+    reg        [16:0] y0;
+    reg        [18:0] y0_triple;
+    reg signed [10:0] newton_d;
+    reg        [27:0] newton_lo, newton_hi;
+    reg signed [27:0] newton_t;
+    reg        [16:0] u_0, u_1, u_2;
+
+    wire [33:0] y0_mlo     = corr_p2[33:0];
+    wire [16:0] y0_mlo_top = (y0_mlo + 34'h1ffff) >> 17;
+    wire [9:0]  d_offset   = newton_d + 11'sd256;
+
+    function [27:0] newton_pick;
+        input [1:0]  digit;
+        input [16:0] one;
+        input [18:0] three;
+        case (digit)
+            2'd0: newton_pick = 28'd0;
+            2'd1: newton_pick = one;
+            2'd2: newton_pick = {one, 1'b0};
+            default: newton_pick = three;
+        endcase
+    endfunction
+
+    wire signed [27:0] u_next = $signed({11'd0, y0}) + (newton_t >>> 17);
+
+    always @(posedge clk) begin
+        if (tok[6])
+            y0 <= seed_q;
+        if (tok[7]) begin
+            newton_d  <= 19'sd131072 - $signed({2'b0, y0}) - $signed({2'b0, y0_mlo_top});
+            y0_triple <= y0 + {y0, 1'b0};
+        end
+        if (tok[8]) begin
+            newton_lo <=  newton_pick(d_offset[1:0], y0, y0_triple)
+                       + (newton_pick(d_offset[3:2], y0, y0_triple) << 2)
+                       + (newton_pick(d_offset[5:4], y0, y0_triple) << 4);
+            newton_hi <= (newton_pick(d_offset[7:6], y0, y0_triple) << 6)
+                       + (newton_pick(d_offset[9:8], y0, y0_triple) << 8);
+        end
+        if (tok[9])
+            newton_t <= $signed(newton_lo + newton_hi) - $signed({3'd0, y0, 8'd0});
+    end
+
+    // u < 2^17 for every 18-bit mantissa, so the clamp at 2^18 - 1 never acts
+    // and u is kept at 17 bits.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            u_0 <= 17'd0;
+            u_1 <= 17'd0;
+            u_2 <= 17'd0;
+        end else if (tok[10]) begin
+            u_0 <= u_next[16:0];
+            u_1 <= u_0;
+            u_2 <= u_1;
+        end
+
+    // LAG NORMALIZATION
+    // Lags 1..5 at E(m) in tok[5..9], and lags 1..3 at E(m-k) in tok[7..9].
+    wire [2:0] lag_now = tok[5] ? 3'd1 : tok[6] ? 3'd2 : tok[7] ? 3'd3 :
+                         tok[8] ? 3'd4 : 3'd5;
+    wire [2:0] lag_old = tok[7] ? 3'd1 : tok[8] ? 3'd2 : 3'd3;
+    wire [5:0] exponent_old = tok[7] ? exponent_1 : tok[8] ? exponent_2 : exponent_3;
+
+    wire signed [17:0] rh_now_re, rh_now_im, rh_old_re, rh_old_im;
+
+    solver_rshift shift_now_re (.clk(clk), .v(r_re[lag_now]), .e(exponent),     .y(rh_now_re));
+    solver_rshift shift_now_im (.clk(clk), .v(r_im[lag_now]), .e(exponent),     .y(rh_now_im));
+    solver_rshift shift_old_re (.clk(clk), .v(r_re[lag_old]), .e(exponent_old), .y(rh_old_re));
+    solver_rshift shift_old_im (.clk(clk), .v(r_im[lag_old]), .e(exponent_old), .y(rh_old_im));
+
+    reg [35:0] rh_1, rh_2, rh_3, rh_4, rh_5;
+    reg [35:0] rh_b1, rh_b2, rh_b3, rh_b4, rh_b5;
+    reg [35:0] rh_c1, rh_c2, rh_c3, rh_c4, rh_c5;
+
+    always @(posedge clk) begin
+        if (tok[6])  rh_1 <= {rh_now_re, rh_now_im};
+        if (tok[7])  rh_2 <= {rh_now_re, rh_now_im};
+        if (tok[8])  rh_3 <= {rh_now_re, rh_now_im};
+        if (tok[9])  rh_4 <= {rh_now_re, rh_now_im};
+        if (tok[10]) rh_5 <= {rh_now_re, rh_now_im};
+        if (tok[12]) begin
+            rh_b1 <= rh_1;
+            rh_b2 <= rh_2;
+            rh_b3 <= rh_3;
+            rh_b4 <= rh_4;
+            rh_b5 <= rh_5;
+        end
+        if (tok[18]) begin
+            rh_c1 <= rh_b1;
+            rh_c2 <= rh_b2;
+            rh_c3 <= rh_b3;
+            rh_c4 <= rh_b4;
+            rh_c5 <= rh_b5;
+        end
+    end
+
+    // SCALING BY THE RECIPROCAL
+    // sig_1..3 are loaded in tok[8..10], rho0_1..3 in tok[11..13].
+    reg signed [17:0] scale_a_re, scale_a_im;
+    reg        [16:0] scale_b;
+    wire signed [17:0] scaled_re, scaled_im;
+
+    always @* begin
+        scale_a_re = rh_old_re;
+        scale_a_im = rh_old_im;
+        scale_b    = tok[8] ? u_0 : tok[9] ? u_1 : u_2;
+        if (|tok[13:11]) begin
+            scale_a_re = tok[11] ? rh_1[35:18] : tok[12] ? rh_2[35:18] : rh_3[35:18];
+            scale_a_im = tok[11] ? rh_1[17:0]  : tok[12] ? rh_2[17:0]  : rh_3[17:0];
+            scale_b    = u_0;
+        end
+    end
+
+    solver_lmul scale_re (.clk(clk), .a(scale_a_re), .b(scale_b), .y(scaled_re));
+    solver_lmul scale_im (.clk(clk), .a(scale_a_im), .b(scale_b), .y(scaled_im));
+
+    reg [35:0] sig_1, sig_2, sig_3, rho0_1, rho0_2, rho0_3;
+    reg [35:0] sig_1_h1, sig_1_h2, sig_1_h3, sig_2_h1, sig_2_h2, sig_3_h1;
+    reg [35:0] rho0_1_h1, rho0_1_h2, rho0_2_h1;
+
+    always @(posedge clk) begin
+        if (tok[11]) sig_1  <= {scaled_re, scaled_im};
+        if (tok[12]) sig_2  <= {scaled_re, scaled_im};
+        if (tok[13]) sig_3  <= {scaled_re, scaled_im};
+        if (tok[14]) rho0_1 <= {scaled_re, scaled_im};
+        if (tok[15]) rho0_2 <= {scaled_re, scaled_im};
+        if (tok[16]) rho0_3 <= {scaled_re, scaled_im};
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sig_1_h1  <= 36'd0;
+            sig_1_h2  <= 36'd0;
+            sig_1_h3  <= 36'd0;
+            sig_2_h1  <= 36'd0;
+            sig_2_h2  <= 36'd0;
+            sig_3_h1  <= 36'd0;
+            rho0_1_h1 <= 36'd0;
+            rho0_1_h2 <= 36'd0;
+            rho0_2_h1 <= 36'd0;
+        end else begin
+            if (tok[16]) begin
+                sig_1_h1 <= sig_1;
+                sig_1_h2 <= sig_1_h1;
+                sig_1_h3 <= sig_1_h2;
+                sig_2_h1 <= sig_2;
+                sig_2_h2 <= sig_2_h1;
+                sig_3_h1 <= sig_3;
+            end
+            if (tok[19]) begin
+                rho0_1_h1 <= rho0_1;
+                rho0_1_h2 <= rho0_1_h1;
+                rho0_2_h1 <= rho0_2;
+            end
+        end
+
+    // SAMPLE WORDS CARRIED TO THE SWEEP
+    reg signed [6:0] delta_e, delta_e_b;
+    reg        [5:0] exponent_b, exponent_c, exponent_d;
+    reg        [16:0] u_b;
+    reg        [15:0] index_a, index_b, index_c, index_d;
+
+    wire signed [6:0] e_step = $signed({1'b0, exponent}) - $signed({1'b0, exponent_1});
+
+    always @(posedge clk) begin
+        if (tok[5]) begin
+            delta_e <= (e_step > 7'sd31) ? 7'sd31 : (e_step < -7'sd31) ? -7'sd31 : e_step;
+            index_a <= index_0;
+        end
+        if (tok[10]) exponent_b <= exponent;
+        if (tok[11]) begin
+            delta_e_b <= delta_e;
+            index_b   <= index_a;
+        end
+        if (tok[16]) begin
+            exponent_c <= exponent_b;
+            u_b        <= u_0;
+        end
+        if (tok[17]) index_c    <= index_b;
+        if (tok[22]) exponent_d <= exponent_c;
+        if (tok[23]) index_d    <= index_c;
+    end
+
+    // GAUSS-SEIDEL SWEEP
+    // Sweep frame of sample m: A in tok[18], B in tok[20], C in tok[21], D in
+    // tok[22]. The loop multipliers hold pi in their input registers, and the
+    // loop adder output reaches them through one LUT level, where the other
+    // operands are ORed in while the adder output is masked.
+    reg signed [17:0] pi_0_re, pi_0_im, pi_1_re, pi_1_im;
+    reg signed [17:0] pi_2_re, pi_2_im, pi_3_re, pi_3_im;
+    reg signed [17:0] pt_0_re, pt_0_im, pt_1_re, pt_1_im;
+    reg signed [17:0] pt_2_re, pt_2_im, pt_3_re, pt_3_im;
+
+    // block exponent rescale
+    reg signed [17:0] rescale_in_re, rescale_in_im;
+    wire signed [17:0] rescaled_re, rescaled_im;
+
+    always @* begin
+        rescale_in_re = tok[14] ? pi_0_re : tok[15] ? pi_1_re : tok[16] ? pi_2_re : pi_3_re;
+        rescale_in_im = tok[14] ? pi_0_im : tok[15] ? pi_1_im : tok[16] ? pi_2_im : pi_3_im;
+    end
+
+    function signed [17:0] rescale;
+        input signed [17:0] value;
+        input signed [6:0]  step;
+        reg   signed [49:0] wide;
+        begin
+            if (step >= 0)
+                wide = $signed(value) <<< step;
+            else
+                wide = $signed(value) >>> (-step);
+            rescale = (wide > 50'sd131071)  ? 18'sh1ffff :
+                      (wide < -50'sd131072) ? 18'sh20000 : wide[17:0];
+        end
+    endfunction
+
+    assign rescaled_re = rescale(rescale_in_re, delta_e_b);
+    assign rescaled_im = rescale(rescale_in_im, delta_e_b);
+
+    always @(posedge clk) begin
+        if (tok[14]) begin pt_0_re <= rescaled_re; pt_0_im <= rescaled_im; end
+        if (tok[15]) begin pt_1_re <= rescaled_re; pt_1_im <= rescaled_im; end
+        if (tok[16]) begin pt_2_re <= rescaled_re; pt_2_im <= rescaled_im; end
+        if (tok[17]) begin pt_3_re <= rescaled_re; pt_3_im <= rescaled_im; end
+    end
+
+    // loop adder
+    reg  signed [39:0] part_re, part_im;
+    reg                loop_conj, fresh_conj;
+    wire signed [35:0] loop_rr, loop_ii, loop_ri, loop_ir;
+    wire signed [35:0] fresh_rr, fresh_ii, fresh_ri, fresh_ir;
+
+    wire signed [39:0] sum_re = part_re + ~{{4{loop_rr[35]}}, loop_rr}
+                              + ({{4{loop_ii[35]}}, loop_ii} ^ {40{loop_conj}});
+    wire signed [39:0] sum_im = part_im + ~{{4{loop_ri[35]}}, loop_ri}
+                              + ({{4{loop_ir[35]}}, loop_ir} ^ {40{~loop_conj}});
+
+    function signed [17:0] round_14;
+        input signed [39:0] value;
+        round_14 = (value[39:31] == {9{value[39]}}) ? value[31:14] :
+                   value[39] ? 18'sh20000 : 18'sh1ffff;
+    endfunction
+
+    wire signed [17:0] y_re = round_14(sum_re);
+    wire signed [17:0] y_im = round_14(sum_im);
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pi_0_re <= 18'sd0; pi_0_im <= 18'sd0;
+            pi_1_re <= 18'sd0; pi_1_im <= 18'sd0;
+            pi_2_re <= 18'sd0; pi_2_im <= 18'sd0;
+            pi_3_re <= 18'sd0; pi_3_im <= 18'sd0;
+        end else begin
+            if (tok[18]) begin pi_0_re <= y_re; pi_0_im <= y_im; end
+            if (tok[20]) begin pi_1_re <= y_re; pi_1_im <= y_im; end
+            if (tok[21]) begin pi_2_re <= y_re; pi_2_im <= y_im; end
+            if (tok[22]) begin pi_3_re <= y_re; pi_3_im <= y_im; end
+        end
+
+    // loop multipliers
+    wire loop_take_y  = tok[18] | tok[20] | tok[21];
+    wire fresh_take_y = tok[18] | tok[20];
+
+    reg signed [17:0] loop_alt_re, loop_alt_im, fresh_alt_re, fresh_alt_im;
+    reg        [35:0] loop_rho, fresh_rho;
+
+    always @* begin
+        loop_alt_re  = 18'sd0;
+        loop_alt_im  = 18'sd0;
+        fresh_alt_re = 18'sd0;
+        fresh_alt_im = 18'sd0;
+        if (tok[16] | tok[17]) begin
+            loop_alt_re = rescaled_re;
+            loop_alt_im = rescaled_im;
+        end
+        if (tok[19]) begin
+            loop_alt_re = pi_0_re;
+            loop_alt_im = pi_0_im;
+        end
+        if (tok[15] | tok[16] | tok[17]) begin
+            fresh_alt_re = rescaled_re;
+            fresh_alt_im = rescaled_im;
+        end
+        if (tok[19]) begin
+            fresh_alt_re = pt_3_re;
+            fresh_alt_im = pt_3_im;
+        end
+
+        loop_rho = 36'd0;
+        if (tok[16]) loop_rho = rho0_1_h1;
+        if (tok[17]) loop_rho = rho0_3;
+        if (tok[18]) loop_rho = sig_2_h1;
+        if (tok[19]) loop_rho = sig_1_h1;
+        if (tok[20]) loop_rho = sig_1_h2;
+        if (tok[21]) loop_rho = sig_1_h3;
+
+        fresh_rho = 36'd0;
+        if (tok[15]) fresh_rho = rho0_1;
+        if (tok[16]) fresh_rho = rho0_2;
+        if (tok[17]) fresh_rho = rho0_2_h1;
+        if (tok[18]) fresh_rho = sig_3_h1;
+        if (tok[19]) fresh_rho = rho0_1_h2;
+        if (tok[20]) fresh_rho = sig_2_h2;
+    end
+
+    wire signed [17:0] loop_v_re  = (loop_take_y  ? y_re : 18'sd0) | loop_alt_re;
+    wire signed [17:0] loop_v_im  = (loop_take_y  ? y_im : 18'sd0) | loop_alt_im;
+    wire signed [17:0] fresh_v_re = (fresh_take_y ? y_re : 18'sd0) | fresh_alt_re;
+    wire signed [17:0] fresh_v_im = (fresh_take_y ? y_im : 18'sd0) | fresh_alt_im;
+
+    always @(posedge clk) begin
+        loop_conj  <= |tok[21:18];
+        fresh_conj <= tok[18] | tok[20];
+    end
+
+    solver_mult loop_mult0 (.clk(clk), .ce(1'b1), .a(loop_rho[35:18]), .b(loop_v_re), .p(loop_rr));
+    solver_mult loop_mult1 (.clk(clk), .ce(1'b1), .a(loop_rho[17:0]),  .b(loop_v_im), .p(loop_ii));
+    solver_mult loop_mult2 (.clk(clk), .ce(1'b1), .a(loop_rho[35:18]), .b(loop_v_im), .p(loop_ri));
+    solver_mult loop_mult3 (.clk(clk), .ce(1'b1), .a(loop_rho[17:0]),  .b(loop_v_re), .p(loop_ir));
+
+    solver_mult fresh_mult0 (.clk(clk), .ce(1'b1), .a(fresh_rho[35:18]), .b(fresh_v_re), .p(fresh_rr));
+    solver_mult fresh_mult1 (.clk(clk), .ce(1'b1), .a(fresh_rho[17:0]),  .b(fresh_v_im), .p(fresh_ii));
+    solver_mult fresh_mult2 (.clk(clk), .ce(1'b1), .a(fresh_rho[35:18]), .b(fresh_v_im), .p(fresh_ri));
+    solver_mult fresh_mult3 (.clk(clk), .ce(1'b1), .a(fresh_rho[17:0]),  .b(fresh_v_re), .p(fresh_ir));
+
+    // complete products, conjugated rho where marked
+    wire signed [37:0] loop_full_re  = loop_rr  + (loop_conj  ? loop_ii  : -loop_ii);
+    wire signed [37:0] loop_full_im  = loop_ri  + (loop_conj  ? -loop_ir : loop_ir);
+    wire signed [37:0] fresh_full_re = fresh_rr + (fresh_conj ? fresh_ii  : -fresh_ii);
+    wire signed [37:0] fresh_full_im = fresh_ri + (fresh_conj ? -fresh_ir : fresh_ir);
+
+    reg signed [37:0] p01_re, p01_im, p12_re, p12_im, p20_re, p20_im, p30_re, p30_im;
+
+    always @(posedge clk) begin
+        if (tok[16]) begin p01_re <= fresh_full_re; p01_im <= fresh_full_im; end
+        if (tok[17]) begin p12_re <= loop_full_re;  p12_im <= loop_full_im;  end
+        if (tok[19]) begin
+            p20_re <= loop_full_re;
+            p20_im <= loop_full_im;
+            p30_re <= fresh_full_re;
+            p30_im <= fresh_full_im;
+        end
+    end
+
+    // partial row sums
+    // Each holds 2^13 for the rounding and the constants of the loop adder's
+    // inverted inputs: +1+c on the real part and +2-c on the imaginary part,
+    // c being the conjugation of the loop step that uses it.
+    reg signed [37:0] held_re, held_im;
+    reg signed [39:0] base_re, base_im;
+
+    always @* begin
+        held_re = p30_re;
+        held_im = p30_im;
+        if (tok[17]) begin held_re = p01_re; held_im = p01_im; end
+        if (tok[18]) begin held_re = p12_re; held_im = p12_im; end
+        if (tok[20]) begin held_re = p20_re; held_im = p20_im; end
+        base_re = tok[17] ? 40'sd8193 + $signed({14'd0, u_b, 9'd0}) : 40'sd8194;
+        base_im = tok[17] ? 40'sd8194 : 40'sd8193;
+    end
+
+    always @(posedge clk)
+        if (tok[17] | tok[18] | tok[20] | tok[21]) begin
+            part_re <= base_re - fresh_full_re - held_re;
+            part_im <= base_im - fresh_full_im - held_im;
+        end
+
+    // LOOP COEFFICIENT
+    // g on two multipliers, Karatsuba with 19-bit sums: the multiplier takes
+    // s >> 1 and the dropped bit is added back as s[0] * y.
+    localparam K1 = 2'd1, K2 = 2'd2, K3 = 2'd3;
+
+    reg [1:0]  kind_a, kind_b;
+    reg [1:0]  j_a, j_b;
+    reg [35:0] coef_a, coef_b;
+    reg [35:0] state_a, state_b;
+
+    always @* begin
+        kind_a = K1; j_a = 2'd0; kind_b = K2; j_b = 2'd0;
+        if (tok[16]) begin kind_a = K3; j_a = 2'd0; kind_b = K1; j_b = 2'd1; end
+        if (tok[17]) begin kind_a = K2; j_a = 2'd1; kind_b = K3; j_b = 2'd1; end
+        if (tok[18]) begin kind_a = K1; j_a = 2'd2; kind_b = K2; j_b = 2'd2; end
+        if (tok[19]) begin kind_a = K3; j_a = 2'd2; kind_b = K1; j_b = 2'd3; end
+        if (tok[20]) begin kind_a = K2; j_a = 2'd3; kind_b = K3; j_b = 2'd3; end
+    end
+
+    function [35:0] rh_pick;
+        input [1:0] jj;
+        input       late;
+        input [35:0] b1, b2, b3, b4, c1, c2, c3, c4;
+        case (jj)
+            2'd0: rh_pick = late ? c1 : b1;
+            2'd1: rh_pick = late ? c2 : b2;
+            2'd2: rh_pick = late ? c3 : b3;
+            default: rh_pick = late ? c4 : b4;
+        endcase
+    endfunction
+
+    function [35:0] pt_pick;
+        input [1:0] jj;
+        input [35:0] t0, t1, t2, t3;
+        case (jj)
+            2'd0: pt_pick = t0;
+            2'd1: pt_pick = t1;
+            2'd2: pt_pick = t2;
+            default: pt_pick = t3;
+        endcase
+    endfunction
+
+    wire late = tok[19] | tok[20];
+
+    always @* begin
+        coef_a  = rh_pick(j_a, late, rh_b1, rh_b2, rh_b3, rh_b4, rh_c1, rh_c2, rh_c3, rh_c4);
+        coef_b  = rh_pick(j_b, late, rh_b1, rh_b2, rh_b3, rh_b4, rh_c1, rh_c2, rh_c3, rh_c4);
+        state_a = pt_pick(j_a, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
+        state_b = pt_pick(j_b, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
+    end
+
+    // sum s and multiplicand y of one Karatsuba product
+    function [36:0] karatsuba;
+        input [1:0]  kind;
+        input [35:0] coef;
+        input [35:0] state;
+        reg signed [17:0] ca, cb, sc, sd;
+        reg signed [18:0] sum;
+        reg signed [17:0] y;
+        begin
+            ca = coef[35:18];  cb = coef[17:0];
+            sc = state[35:18]; sd = state[17:0];
+            case (kind)
+                K1:      begin sum = ca + cb; y = sc; end
+                K2:      begin sum = sd - sc; y = ca; end
+                default: begin sum = sc + sd; y = cb; end
+            endcase
+            karatsuba = {sum, y};
+        end
+    endfunction
+
+    wire [36:0] kar_a = karatsuba(kind_a, coef_a, state_a);
+    wire [36:0] kar_b = karatsuba(kind_b, coef_b, state_b);
+
+    reg  [1:0]  kind_a_1, kind_b_1, kind_a_2, kind_b_2;
+    reg         odd_a, odd_b;
+    reg  signed [17:0] y_a, y_b;
+    wire signed [35:0] g_pa, g_pb;
+    reg  signed [37:0] k_a, k_b;
+
+    solver_mult coef_mult0 (.clk(clk), .ce(1'b1), .a(kar_a[36:19]), .b(kar_a[17:0]), .p(g_pa));
+    solver_mult coef_mult1 (.clk(clk), .ce(1'b1), .a(kar_b[36:19]), .b(kar_b[17:0]), .p(g_pb));
+
+    always @(posedge clk) begin
+        kind_a_1 <= kind_a;
+        kind_b_1 <= kind_b;
+        odd_a    <= kar_a[18];
+        odd_b    <= kar_b[18];
+        y_a      <= kar_a[17:0];
+        y_b      <= kar_b[17:0];
+        k_a      <= (g_pa <<< 1) + (odd_a ? y_a : 18'sd0);
+        k_b      <= (g_pb <<< 1) + (odd_b ? y_b : 18'sd0);
+        kind_a_2 <= kind_a_1;
+        kind_b_2 <= kind_b_1;
+    end
+
+    function signed [39:0] to_re;
+        input [1:0] kind;
+        input signed [37:0] k;
+        to_re = (kind == K1) ? k : (kind == K3) ? -k : 40'sd0;
+    endfunction
+
+    function signed [39:0] to_im;
+        input [1:0] kind;
+        input signed [37:0] k;
+        to_im = (kind == K3) ? 40'sd0 : k;
+    endfunction
+
+    reg signed [39:0] g_acc_re, g_acc_im;
+    reg signed [17:0] g_re, g_im;
+
+    always @(posedge clk) begin
+        if (|tok[22:17]) begin
+            g_acc_re <= (tok[17] ? 40'sd0 : g_acc_re) + to_re(kind_a_2, k_a) + to_re(kind_b_2, k_b);
+            g_acc_im <= (tok[17] ? 40'sd0 : g_acc_im) + to_im(kind_a_2, k_a) + to_im(kind_b_2, k_b);
+        end
+        if (tok[23]) begin
+            g_re <= round_14(g_acc_re + 40'sd8192);
+            g_im <= round_14(g_acc_im + 40'sd8192);
+        end
+    end
+
+    // HANDOFF ENTRY
+    always @(posedge clk or posedge rst)
+        if (rst)
+            out_we <= 1'b0;
+        else
+            out_we <= tok[24];
+
+    always @(posedge clk)
+        if (tok[24]) begin
+            out_addr  <= index_d[3:0];
+            out_entry <= {index_d[7:0], exponent_d, g_re, g_im,
+                          rh_c5, rh_c4, rh_c3, rh_c2,
+                          pi_3_re, pi_3_im, pi_2_re, pi_2_im,
+                          pi_1_re, pi_1_im, pi_0_re, pi_0_im};
+        end
+
+endmodule

@@ -1,0 +1,66 @@
+// Signed 18-bit by unsigned 17-bit product in LUTs, rounded by 17 bits and saturated to 18 bits.
+module solver_lmul (
+    input  wire               clk,
+    input  wire signed [17:0] a,
+    input  wire        [16:0] b,
+    output wire signed [17:0] y     // three cycles after a and b
+);
+
+    // OPERANDS
+    reg signed [17:0] a_in;
+    reg        [16:0] b_in;
+
+    always @(posedge clk) begin
+        a_in <= a;
+        b_in <= b;
+    end
+
+    // TRIPLE AND DIGITS
+    reg signed [19:0] a1, a3;
+    reg        [17:0] digits;
+
+    always @(posedge clk) begin
+        a1     <= a_in;
+        a3     <= a_in + (a_in <<< 1);
+        digits <= {1'b0, b_in};
+    end
+
+    // RADIX-4 PARTIAL PRODUCTS
+    function signed [35:0] pick;
+        input        [1:0]  digit;
+        input signed [19:0] one;
+        input signed [19:0] three;
+        case (digit)
+            2'd0: pick = 36'sd0;
+            2'd1: pick = one;
+            2'd2: pick = one <<< 1;
+            default: pick = three;
+        endcase
+    endfunction
+
+    wire signed [35:0] pp0 = pick(digits[1:0],   a1, a3);
+    wire signed [35:0] pp1 = pick(digits[3:2],   a1, a3) <<< 2;
+    wire signed [35:0] pp2 = pick(digits[5:4],   a1, a3) <<< 4;
+    wire signed [35:0] pp3 = pick(digits[7:6],   a1, a3) <<< 6;
+    wire signed [35:0] pp4 = pick(digits[9:8],   a1, a3) <<< 8;
+    wire signed [35:0] pp5 = pick(digits[11:10], a1, a3) <<< 10;
+    wire signed [35:0] pp6 = pick(digits[13:12], a1, a3) <<< 12;
+    wire signed [35:0] pp7 = pick(digits[15:14], a1, a3) <<< 14;
+    wire signed [35:0] pp8 = pick(digits[17:16], a1, a3) <<< 16;
+
+    reg signed [35:0] sum0, sum1, sum2;
+
+    always @(posedge clk) begin
+        sum0 <= pp0 + pp1 + pp2;
+        sum1 <= pp3 + pp4 + pp5;
+        sum2 <= pp6 + pp7 + pp8;
+    end
+
+    // ROUND AND SATURATE
+    wire signed [35:0] total = sum0 + sum1 + sum2 + 36'sd65536;
+    wire signed [18:0] top   = total[35:17];
+
+    assign y = (top > 19'sd131071)  ? 18'sh1ffff :
+               (top < -19'sd131072) ? 18'sh20000 : top[17:0];
+
+endmodule

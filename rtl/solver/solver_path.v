@@ -1,0 +1,95 @@
+// Solver of one path with its feed FIFO from clk_cxl and its handoff RAM back to clk_cxl.
+module solver_path #(
+    parameter TAPS = 24
+) (
+    input  wire         clk_cxl,
+    input  wire         rst_cxl,
+    input  wire         clk_slv,
+    input  wire         rst_slv,
+    input  wire [31:0]  delta,
+    input  wire         feed_valid,
+    input  wire [31:0]  feed_x,
+    input  wire [15:0]  feed_index,
+    input  wire [15:0]  entry_index,
+    output reg  [337:0] entry
+);
+
+    `include "entry.vh"
+
+    // REGULARIZATION
+    // delta only changes while the path is in reset, when the feed is empty,
+    // so clk_slv reads it without a synchronizer.
+    reg [31:0] delta_held;
+
+    always @(posedge clk_cxl)
+        if (rst_cxl)
+            delta_held <= delta;
+
+    // FEED FIFO
+    wire        feed_full;
+    wire        feed_empty;
+    wire        feed_pop;
+    wire [47:0] feed_word;
+
+    async_fifo #(
+        .WIDTH(48),
+        .ADDR_WIDTH(4)
+    ) feed (
+        .wr_clk(clk_cxl),
+        .wr_rst(rst_cxl),
+        .wr_en(feed_valid),
+        .wr_data({feed_index, feed_x}),
+        .wr_full(feed_full),
+        .rd_clk(clk_slv),
+        .rd_rst(rst_slv),
+        .rd_en(feed_pop),
+        .rd_data(feed_word),
+        .rd_empty(feed_empty)
+    );
+
+    // SOLVER
+    wire         entry_we;
+    wire [3:0]   entry_wa;
+    wire [337:0] entry_wd;
+
+    solver_core #(
+        .TAPS(TAPS)
+    ) core (
+        .clk(clk_slv),
+        .rst(rst_slv),
+        .delta(delta_held),
+        .in_valid(!feed_empty),
+        .in_x(feed_word[31:0]),
+        .in_index(feed_word[47:32]),
+        .in_pop(feed_pop),
+        .out_we(entry_we),
+        .out_addr(entry_wa),
+        .out_entry(entry_wd)
+    );
+
+    // HANDOFF RAM
+    // Written in clk_slv and read in clk_cxl without a synchronizer. The
+    // fixed lead K = 7 writes every entry several samples before it is read
+    // and leaves it alone for 16 samples after (see the solver notes).
+    (* ram_style = "distributed" *)
+    reg [ENTRY_W-1:0] handoff [0:15];
+    reg [15:0]        written;
+
+    always @(posedge clk_slv)
+        if (entry_we)
+            handoff[entry_wa] <= entry_wd;
+
+    always @(posedge clk_slv or posedge rst_slv)
+        if (rst_slv)
+            written <= 16'd0;
+        else if (entry_we)
+            written[entry_wa] <= 1'b1;
+
+    wire [ENTRY_W-1:0] entry_read = handoff[entry_index[3:0]];
+
+    // An entry not written since reset returns the inverted index as its tag.
+    always @(posedge clk_cxl)
+        entry <= written[entry_index[3:0]] ? entry_read
+                 : {~entry_index[7:0], entry_read[E_TAG-1:0]};
+
+endmodule

@@ -1,0 +1,203 @@
+// Solver path testbench replaying model vectors through both clock domains.
+`timescale 1ps/1ps
+
+module tb_solver;
+
+    parameter TAPS       = 24;
+    parameter CXL_PS     = 8136;       // 122.88 MHz
+    parameter SLV_PS     = 10848;      // 92.16 MHz, exactly 6 cycles per 8
+    parameter SLV_PHASE  = 3000;
+    parameter FEED_CYCLE = 7;          // latest feed cycle in the sample
+    parameter READ_CYCLE = 0;          // earliest read cycle in the sample
+    parameter LEAD       = 7;
+
+    // CLOCKS AND RESETS
+    reg clk_cxl = 1'b0;
+    reg clk_slv = 1'b0;
+    reg rst_cxl = 1'b1;
+    reg rst_slv = 1'b1;
+
+    always #(CXL_PS / 2) clk_cxl = ~clk_cxl;
+
+    initial begin
+        #(SLV_PHASE);
+        forever #(SLV_PS / 2) clk_slv = ~clk_slv;
+    end
+
+    // DUT
+    reg  [31:0]  delta = 32'd1;
+    reg          feed_valid = 1'b0;
+    reg  [31:0]  feed_x = 32'd0;
+    reg  [15:0]  feed_index = 16'd0;
+    reg  [15:0]  entry_index = 16'd0;
+    wire [337:0] entry;
+
+    solver_path #(.TAPS(TAPS)) dut (
+        .clk_cxl(clk_cxl), .rst_cxl(rst_cxl),
+        .clk_slv(clk_slv), .rst_slv(rst_slv),
+        .delta(delta),
+        .feed_valid(feed_valid), .feed_x(feed_x), .feed_index(feed_index),
+        .entry_index(entry_index), .entry(entry)
+    );
+
+    // PENDING READS
+    reg [15:0]  pend_index [0:63];
+    reg [337:0] pend_entry [0:63];
+    integer     pend_slot  [0:63];
+    integer     head = 0, tail = 0;
+
+    integer errors = 0, tag_errors = 0, checked = 0, blank_checked = 0;
+    integer slot = 0;
+    integer fd, code, cycles, k;
+    reg [8*4-1:0] kind;
+    reg [15:0]    vec_index;
+    reg [31:0]    vec_x, vec_delta;
+    reg [337:0]   vec_entry;
+    reg           done = 1'b0;
+
+    // LATENCY
+    // Feed write time per index low byte, and the largest feed-to-handoff delay.
+    realtime fed_at [0:255];
+    realtime worst = 0;
+
+    always @(posedge clk_cxl)
+        if (feed_valid)
+            fed_at[feed_index[7:0]] = $realtime;
+
+    always @(posedge clk_slv)
+        if (dut.entry_we && (($realtime - fed_at[dut.entry_wd[337:330]]) > worst))
+            worst = $realtime - fed_at[dut.entry_wd[337:330]];
+
+    // ASSERTIONS
+    always @(posedge clk_cxl)
+        if (feed_valid && dut.feed_full) begin
+            $display("ERROR feed FIFO full at index %h", feed_index);
+            errors = errors + 1;
+        end
+
+    reg [31:0] delta_seen = 0;
+    always @(posedge clk_slv) begin
+        if (!rst_slv && (|dut.core.tok) && dut.delta_held !== delta_seen) begin
+            $display("ERROR delta changed while a sample was in the solver");
+            errors = errors + 1;
+        end
+        delta_seen <= dut.delta_held;
+    end
+
+    // ONE SAMPLE SLOT
+    task check_read(input [15:0] index, input [337:0] expected, input blank);
+        begin
+            entry_index <= index;
+            @(posedge clk_cxl);
+            @(posedge clk_cxl);
+            #1;
+            if (blank) begin
+                blank_checked = blank_checked + 1;
+                if (entry[337:330] == index[7:0]) begin
+                    $display("ERROR unwritten entry %h reads with a matching tag", index);
+                    errors = errors + 1;
+                end
+            end else begin
+                checked = checked + 1;
+                if (entry[337:330] != index[7:0]) begin
+                    $display("ERROR tag %h for index %h", entry[337:330], index);
+                    tag_errors = tag_errors + 1;
+                end
+                if (entry !== expected) begin
+                    $display("ERROR entry %h\n  expected %h\n  got      %h", index, expected, entry);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
+    task run_slot(input do_feed, input [15:0] index, input [31:0] x, input [337:0] expected);
+        integer c;
+        begin
+            for (c = 0; c < 8; c = c + 1) begin
+                if (c == READ_CYCLE && head != tail && pend_slot[head % 64] == slot) begin
+                    check_read(pend_index[head % 64], pend_entry[head % 64], 1'b0);
+                    head = head + 1;
+                    c = c + 2;
+                end
+                if (c == FEED_CYCLE && do_feed) begin
+                    feed_valid <= 1'b1;
+                    feed_x     <= x;
+                    feed_index <= index;
+                    pend_index[tail % 64] = index;
+                    pend_entry[tail % 64] = expected;
+                    pend_slot[tail % 64]  = slot + LEAD;
+                    tail = tail + 1;
+                end
+                @(posedge clk_cxl);
+                feed_valid <= 1'b0;
+            end
+            slot = slot + 1;
+        end
+    endtask
+
+    // PATH RESET
+    // Both domains enter reset together and leave it in their own clock, as
+    // behind reset_sync. Reads still pending are dropped, as the canceller
+    // is reset too.
+    task path_reset(input integer hold, input [31:0] new_delta, input [15:0] next_index);
+        begin
+            rst_cxl = 1'b1;
+            rst_slv = 1'b1;
+            delta   = new_delta;
+            head    = tail;
+            repeat (hold) @(posedge clk_slv);
+            @(posedge clk_slv);
+            rst_slv <= 1'b0;
+            @(posedge clk_cxl);
+            rst_cxl <= 1'b0;
+            delta   <= ~new_delta;
+            @(posedge clk_cxl);
+            check_read(next_index, 338'd0, 1'b1);
+        end
+    endtask
+
+    // REPLAY
+    initial begin
+        fd = $fopen("vectors.txt", "r");
+        if (fd == 0) begin
+            $display("FAIL no vectors.txt");
+            $finish;
+        end
+        while (!done) begin
+            code = $fscanf(fd, "%s", kind);
+            if (code != 1) begin
+                done = 1'b1;
+            end else if (kind == "R") begin
+                code = $fscanf(fd, "%h %h\n", cycles, vec_delta);
+                code = $fscanf(fd, "%s %h", kind, vec_index);
+                path_reset(cycles, vec_delta, vec_index);
+                if (kind == "F") begin
+                    code = $fscanf(fd, "%h %h\n", vec_x, vec_entry);
+                    run_slot(1'b1, vec_index, vec_x, vec_entry);
+                end
+            end else if (kind == "G") begin
+                run_slot(1'b0, 16'd0, 32'd0, 338'd0);
+            end else if (kind == "F") begin
+                code = $fscanf(fd, "%h %h %h\n", vec_index, vec_x, vec_entry);
+                run_slot(1'b1, vec_index, vec_x, vec_entry);
+            end else begin
+                $display("FAIL unparsed vector line %s", kind);
+                $finish;
+            end
+        end
+        for (k = 0; k < LEAD + 1; k = k + 1)
+            run_slot(1'b0, 16'd0, 32'd0, 338'd0);
+
+        $display("worst feed-to-handoff latency %0.1f ns (%0.1f clk_slv cycles), read at %0.1f ns",
+                 worst / 1000.0, worst / SLV_PS, (LEAD * 8 - FEED_CYCLE + READ_CYCLE) * CXL_PS / 1000.0);
+        if (head != tail)
+            $display("FAIL %0d reads never made", tail - head);
+        else if (errors == 0 && tag_errors == 0 && checked > 0)
+            $display("PASS %0d entries, %0d unwritten entries", checked, blank_checked);
+        else
+            $display("FAIL %0d entry errors, %0d tag errors in %0d entries", errors, tag_errors, checked);
+        $finish;
+    end
+
+endmodule

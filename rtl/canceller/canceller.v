@@ -145,10 +145,8 @@ module canceller #(
     // REGRESSOR LINE
     reg [32*XLEN-1:0] xline;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            xline <= {32*XLEN{1'b0}};
-        else if (p[3] && clear_n)
+    always @(posedge clk)
+        if (rst || (p[3] && clear_n))
             xline <= {32*XLEN{1'b0}};
         else if (p[1])
             xline <= {xline[32*(XLEN-1)-1:0], x_valid ? ring_q : 32'd0};
@@ -161,60 +159,64 @@ module canceller #(
     wire        entry_use   = entry_real && entry_match;
     wire [5:0]  entry_E     = entry_use ? entry[E_EXP +: 6] : 6'd0;
 
-    reg  [5:0]        cap_E, next_E, cur_E, prev_E;
+    reg  [5:0]        cap_E, next_E, cur_E;
     reg  [4*36-1:0]   cap_pi, next_pi, cur_pi;
     reg  [4*36-1:0]   cap_rh;           // rh_2..rh_5
     reg  [35:0]       cap_g;
-    reg  signed [6:0] d1, d2;
+    reg  [5:0]        right_et;         // 31 - d2 of sample n+2
+    reg  [5:0]        right_prev;       // 31 - d1 of sample n+1
+
+    always @(posedge clk)
+        if (rst || (p[4] && !entry_use)) begin
+            cap_pi <= {4*36{1'b0}};
+            cap_rh <= {4*36{1'b0}};
+            cap_g  <= 36'd0;
+        end else if (p[4]) begin
+            cap_pi <= entry[E_PI0 +: 4*36];
+            cap_rh <= entry[E_RH2 +: 4*36];
+            cap_g  <= entry[E_G +: 36];
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             entry_index <= 16'd0;
             tag_error   <= 1'b0;
-            cap_E   <= 6'd0;
-            next_E  <= 6'd0;
-            cur_E   <= 6'd0;
-            prev_E  <= 6'd0;
-            cap_pi  <= {4*36{1'b0}};
-            next_pi <= {4*36{1'b0}};
-            cur_pi  <= {4*36{1'b0}};
-            cap_rh  <= {4*36{1'b0}};
-            cap_g   <= 36'd0;
-            d1      <= 7'sd0;
-            d2      <= 7'sd0;
+            cap_E      <= 6'd0;
+            next_E     <= 6'd0;
+            cur_E      <= 6'd0;
+            next_pi    <= {4*36{1'b0}};
+            cur_pi     <= {4*36{1'b0}};
+            right_et   <= 6'd31;
+            right_prev <= 6'd31;
         end else begin
             if (p[2])
                 entry_index <= n_cur + 16'd2;
             if (p[4]) begin
                 if (entry_real && !entry_match)
                     tag_error <= 1'b1;
-                cap_E  <= entry_E;
-                cap_pi <= entry_use ? entry[E_PI0 +: 4*36] : {4*36{1'b0}};
-                cap_rh <= entry_use ? entry[E_RH2 +: 4*36] : {4*36{1'b0}};
-                cap_g  <= entry_use ? entry[E_G +: 36] : 36'd0;
-                d2     <= exp_step(entry_E, cur_E);
+                cap_E    <= entry_E;
+                right_et <= 6'd31 - exp_step(entry_E, cur_E);
             end
+            if (p[5])
+                right_prev <= 6'd31 - exp_step(next_E, cur_E);
             if (p[7]) begin
                 cur_pi  <= next_pi;
                 cur_E   <= next_E;
-                prev_E  <= cur_E;
                 next_pi <= cap_pi;
                 next_E  <= cap_E;
             end
-            if (p[0])
-                d1 <= exp_step(cur_E, prev_E);
         end
 
     wire signed [17:0] f_re, f_im;
+    reg  signed [17:0] c_re, c_im;
 
     // SUBTRACT AND REGENERATE
     // e(n) leaves phase 0 straight into the gain multipliers, so tx(n) is
     // ready at phase 2 and leaves at phase CXL_LATENCY.
-    reg  signed [18:0] fc_re, fc_im;
     wire signed [15:0] d_re = rx_sample[31:16];
     wire signed [15:0] d_im = rx_sample[15:0];
-    wire signed [17:0] e_new_re = sat18(d_re - fc_re);
-    wire signed [17:0] e_new_im = sat18(d_im - fc_im);
+    wire signed [17:0] e_new_re = sat18(d_re - f_re - c_re);
+    wire signed [17:0] e_new_im = sat18(d_im - f_im - c_im);
 
     reg signed [17:0] e_re, e_im;
 
@@ -229,12 +231,6 @@ module canceller #(
 
     wire signed [17:0] ea_re = adapt_n ? e_re : 18'sd0;
     wire signed [17:0] ea_im = adapt_n ? e_im : 18'sd0;
-
-    // ERROR LOOP STATE
-    reg signed [17:0] eta_re [0:3];
-    reg signed [17:0] eta_im [0:3];
-    reg signed [17:0] et_re, et_im;         // eta_j(n) moved by d2, for c(n+2)
-    reg signed [17:0] prev_re, prev_im;     // eta_(j-1)(n-1) moved by d1
 
     // loop multipliers, three for complex products and two for the gain
     reg signed [17:0] ra_a, ra_b, rb_a, rb_b;
@@ -298,8 +294,8 @@ module canceller #(
 
     // COMPLEX PRODUCT OPERANDS
     // Phase of the operands: 1 e pi_3, 2 e g(n+1), 3 e pi_0, 4 e pi_1,
-    // 5 e pi_2, 6 et_3 rh_5, 7 et_0 rh_2, 8 et_1 rh_3. et_2 rh_4 goes to the
-    // gain multipliers at phases 9 and 10.
+    // 5 e pi_2, 7 et_3 rh_5, 8 et_0 rh_2. et_1 rh_3 and et_2 rh_4 go to the
+    // gain multipliers at phases 9 to 11.
     reg signed [17:0] cd_re, cd_im;
 
     always @(posedge clk)
@@ -309,12 +305,12 @@ module canceller #(
             p[2]: {cd_re, cd_im} <= cur_pi[0*36 +: 36];
             p[3]: {cd_re, cd_im} <= cur_pi[1*36 +: 36];
             p[4]: {cd_re, cd_im} <= cur_pi[2*36 +: 36];
-            p[5]: {cd_re, cd_im} <= cap_rh[3*36 +: 36];
-            p[6]: {cd_re, cd_im} <= cap_rh[0*36 +: 36];
-            default: {cd_re, cd_im} <= cap_rh[1*36 +: 36];
+            p[6]: {cd_re, cd_im} <= cap_rh[3*36 +: 36];
+            default: {cd_re, cd_im} <= cap_rh[0*36 +: 36];
         endcase
 
-    wire               use_et = p[6] | p[7] | p[8];
+    wire signed [17:0] et_re, et_im;        // eta_j(n) moved by d2, for c(n+2)
+    wire               use_et = p[7] | p[8];
     wire signed [17:0] ab_re  = use_et ? et_re : ea_re;
     wire signed [17:0] ab_im  = use_et ? et_im : ea_im;
 
@@ -347,16 +343,22 @@ module canceller #(
 
     // COMBINE
     // For an eta step the addend also carries the rounding and the moved
-    // state, so one adder gives eta_j = sat(moved + rnd(e pi_j, 12)).
-    wire eta_step = p[2] | p[4] | p[5] | p[6];
-    wire eta_moved = p[2] | p[5] | p[6];
+    // state, so one adder gives eta_j = sat(moved + rnd(e pi_j, 12)). The
+    // moved state was made in the sample before: eta_2 for eta_3 at phase 3,
+    // none for eta_0 at 5, eta_0 for eta_1 at 6 and eta_1 for eta_2 at 7.
+    wire signed [17:0] prev2_re, prev2_im;
+    reg  signed [17:0] prev0_re, prev0_im, prev1_re, prev1_im;
+    wire eta_step  = p[2] | p[4] | p[5] | p[6];
+    wire eta_moved = (p[2] | p[5] | p[6]) && !clear_prev;
+    wire signed [17:0] moved_re = p[2] ? prev2_re : p[5] ? prev0_re : prev1_re;
+    wire signed [17:0] moved_im = p[2] ? prev2_im : p[5] ? prev0_im : prev1_im;
 
     reg signed [41:0] add_re, add_im;
     reg signed [41:0] ku_re, ku_im;
 
     always @(posedge clk) begin
-        add_re <= corr_re + (eta_step ? 42'sd2048 : 42'sd0) + (eta_moved ? prev_re <<< 12 : 42'sd0);
-        add_im <= corr_im + (eta_step ? 42'sd2048 : 42'sd0) + (eta_moved ? prev_im <<< 12 : 42'sd0);
+        add_re <= corr_re + (eta_step ? 42'sd2048 : 42'sd0) + (eta_moved ? moved_re <<< 12 : 42'sd0);
+        add_im <= corr_im + (eta_step ? 42'sd2048 : 42'sd0) + (eta_moved ? moved_im <<< 12 : 42'sd0);
     end
 
     wire signed [41:0] ks_re = 2 * (ku_m1 - ku_m3) + add_re;
@@ -367,61 +369,62 @@ module canceller #(
         ku_im <= ks_im;
     end
 
-    integer j;
+    // eta_j(n), the newest one written; eta_3 at phase 3, eta_0, eta_1 and
+    // eta_2 at 5, 6 and 7
+    reg signed [17:0] eta_re, eta_im;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            for (j = 0; j < 4; j = j + 1) begin
-                eta_re[j] <= 18'sd0;
-                eta_im[j] <= 18'sd0;
-            end
-        end else begin
-            if (p[3]) begin
-                eta_re[3] <= sat18(ks_re >>> 12);
-                eta_im[3] <= sat18(ks_im >>> 12);
-            end
-            if (p[5]) begin
-                eta_re[0] <= sat18(ks_re >>> 12);
-                eta_im[0] <= sat18(ks_im >>> 12);
-            end
-            if (p[6]) begin
-                eta_re[1] <= sat18(ks_re >>> 12);
-                eta_im[1] <= sat18(ks_im >>> 12);
-            end
-            if (p[7]) begin
-                eta_re[2] <= sat18(ks_re >>> 12);
-                eta_im[2] <= sat18(ks_im >>> 12);
-            end
+            eta_re <= 18'sd0;
+            eta_im <= 18'sd0;
+        end else if (p[3] | p[5] | p[6] | p[7]) begin
+            eta_re <= sat18(ks_re >>> 12);
+            eta_im <= sat18(ks_im >>> 12);
         end
 
     // MOVED STATE
-    // prev: eta_2 at phase 1, eta_0 at 4, eta_1 at 5, each before it is
-    // overwritten. et: eta_3 at 5, eta_0 at 6, eta_1 at 7, eta_2 at 8.
+    // et takes eta_3, eta_0, eta_1, eta_2 into its shifter at phases 5 to 8
+    // and prev takes eta_0, eta_1, eta_2 at 6 to 8. Each comes out two
+    // cycles later and is used there, except prev of eta_0 and eta_1, which
+    // wait for the next sample.
+    canceller_move move_et (
+        .clk(clk), .v_re(eta_re), .v_im(eta_im), .right(right_et),
+        .q_re(et_re), .q_im(et_im)
+    );
+
+    canceller_move move_prev (
+        .clk(clk), .v_re(eta_re), .v_im(eta_im), .right(right_prev),
+        .q_re(prev2_re), .q_im(prev2_im)
+    );
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            prev_re <= 18'sd0;
-            prev_im <= 18'sd0;
-            et_re   <= 18'sd0;
-            et_im   <= 18'sd0;
+            prev0_re <= 18'sd0;
+            prev0_im <= 18'sd0;
+            prev1_re <= 18'sd0;
+            prev1_im <= 18'sd0;
         end else begin
-            if (p[1] | p[4] | p[5]) begin
-                prev_re <= clear_prev ? 18'sd0 : move18(p[1] ? eta_re[2] : p[4] ? eta_re[0] : eta_re[1], d1);
-                prev_im <= clear_prev ? 18'sd0 : move18(p[1] ? eta_im[2] : p[4] ? eta_im[0] : eta_im[1], d1);
+            if (p[8]) begin
+                prev0_re <= prev2_re;
+                prev0_im <= prev2_im;
             end
-            if (p[5] | p[6] | p[7] | p[8]) begin
-                et_re <= move18(p[5] ? eta_re[3] : p[6] ? eta_re[0] : p[7] ? eta_re[1] : eta_re[2], d2);
-                et_im <= move18(p[5] ? eta_im[3] : p[6] ? eta_im[0] : p[7] ? eta_im[1] : eta_im[2], d2);
+            if (p[9]) begin
+                prev1_re <= prev2_re;
+                prev1_im <= prev2_im;
             end
         end
 
     // GAIN MULTIPLIER OPERANDS
-    // Phase 0 takes G e(n). Phases 9 and 10 take et_2 rh_4 in three products.
-    wire signed [17:0] rh4_re = cap_rh[2*36 + 18 +: 18];
-    wire signed [17:0] rh4_im = cap_rh[2*36 +: 18];
-    wire signed [18:0] sum_et  = et_re + et_im;
-    wire signed [18:0] dif_rh4 = rh4_im - rh4_re;
-    wire signed [18:0] sum_rh4 = rh4_re + rh4_im;
-    reg  signed [19:0] rcorr_re, rcorr_im;
+    // Phase 0 takes G e(n). et_1 rh_3 takes phases 9 and 10, et_2 rh_4
+    // phases 10 and 11.
+    wire signed [17:0] rh_re = p[9] ? cap_rh[1*36 + 18 +: 18] : cap_rh[2*36 + 18 +: 18];
+    wire signed [17:0] rh_im = p[9] ? cap_rh[1*36 +: 18] : cap_rh[2*36 +: 18];
+    wire signed [18:0] r_sum_et = et_re + et_im;
+    wire signed [18:0] r_dif_rh = rh_im - rh_re;
+    wire signed [18:0] r_sum_rh = rh_re + rh_im;
+
+    reg  signed [17:0] r_b, r_h3, r_a, r_h2;
+    reg  signed [19:0] rcorr1_re, rcorr1_im, rcorr2_re, rcorr2_im;
 
     always @(posedge clk) begin
         if (p[0]) begin
@@ -430,64 +433,91 @@ module canceller #(
             rb_a <= e_new_im;
             rb_b <= {2'b00, gain};
         end else if (p[9]) begin
-            ra_a     <= rh4_re;
-            ra_b     <= sum_et[18:1];
-            rb_a     <= et_re;
-            rb_b     <= dif_rh4[18:1];
-            rcorr_re <= (sum_et[0] ? rh4_re : 18'sd0) - (sum_rh4[0] ? et_im : 18'sd0);
-            rcorr_im <= (sum_et[0] ? rh4_re : 18'sd0) + (sum_rh4[0] ? et_re : 18'sd0);
+            ra_a <= rh_re;
+            ra_b <= r_sum_et[18:1];
+            rb_a <= et_re;
+            rb_b <= r_dif_rh[18:1];
+        end else if (p[10]) begin
+            ra_a <= r_b;
+            ra_b <= r_h3;
+            rb_a <= rh_re;
+            rb_b <= r_sum_et[18:1];
         end else begin
-            ra_a <= et_im;
-            ra_b <= sum_rh4[18:1];
+            ra_a <= r_a;
+            ra_b <= r_h2;
+            rb_a <= r_b;
+            rb_b <= r_h3;
+        end
+
+        if (p[9] | p[10]) begin
+            r_a  <= et_re;
+            r_h2 <= r_dif_rh[18:1];
+            r_b  <= et_im;
+            r_h3 <= r_sum_rh[18:1];
+        end
+        if (p[9]) begin
+            rcorr1_re <= (r_sum_et[0] ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
+            rcorr1_im <= (r_sum_et[0] ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
+        end
+        if (p[10]) begin
+            rcorr2_re <= (r_sum_et[0] ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
+            rcorr2_im <= (r_sum_et[0] ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
         end
     end
 
     // CORRECTION
-    // C(n+2) gathers et_3 rh_5, et_0 rh_2 and et_1 rh_3 at phases 9 to 11 and
-    // et_2 rh_4 at 11 and 12. The product on e(n+1) g(n+2) joins at phase 13,
-    // which is phase 5 of sample n+1.
-    reg signed [43:0] c_acc, r_acc_re, r_acc_im, c_sum_re, c_sum_im;
-    reg signed [43:0] c_acc_im;
-    reg signed [17:0] c_re, c_im;
+    // C(n+2) gathers et_3 rh_5 and et_0 rh_2 at phases 10 and 11, et_1 rh_3
+    // at 13 and et_2 rh_4 at 14, where e(n+1) g(n+2) joins. That is phase 6
+    // of sample n+1, and c(n+2) is ready at its phase 7.
+    reg signed [35:0] r1_m1, r1_m2, r2_m1;
+    reg signed [41:0] r1_re, r1_im, r2_re, r2_im, eg_re, eg_im;
+    reg signed [43:0] c_acc_re, c_acc_im, c_sum_re, c_sum_im;
     wire signed [43:0] c_round = 44'sd1 <<< (13 + k_ahead);
+
+    always @(posedge clk) begin
+        if (p[11]) begin
+            r1_m1 <= ra_p;
+            r1_m2 <= rb_p;
+        end
+        if (p[12]) begin
+            r1_re <= 2 * (r1_m1 - ra_p) + rcorr1_re;
+            r1_im <= 2 * (r1_m1 + r1_m2) + rcorr1_im;
+            r2_m1 <= rb_p;
+        end
+        if (p[13]) begin
+            r2_re <= 2 * (r2_m1 - rb_p) + rcorr2_re;
+            r2_im <= 2 * (r2_m1 + ra_p) + rcorr2_im;
+            eg_re <= ku_re;
+            eg_im <= ku_im;
+        end
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            c_acc    <= 44'sd0;
+            c_acc_re <= 44'sd0;
             c_acc_im <= 44'sd0;
-            r_acc_re <= 44'sd0;
-            r_acc_im <= 44'sd0;
             c_sum_re <= 44'sd0;
             c_sum_im <= 44'sd0;
             c_re     <= 18'sd0;
             c_im     <= 18'sd0;
-            fc_re    <= 19'sd0;
-            fc_im    <= 19'sd0;
         end else begin
-            if (p[9]) begin
-                c_acc    <= ku_re + c_round;
+            if (p[10]) begin
+                c_acc_re <= ku_re + c_round;
                 c_acc_im <= ku_im + c_round;
-            end else if (p[10] | p[11]) begin
-                c_acc    <= c_acc + ku_re;
+            end else if (p[11]) begin
+                c_acc_re <= c_acc_re + ku_re;
                 c_acc_im <= c_acc_im + ku_im;
+            end else if (p[13]) begin
+                c_acc_re <= c_acc_re + r1_re;
+                c_acc_im <= c_acc_im + r1_im;
             end
-            if (p[11]) begin
-                r_acc_re <= 2 * ra_p + rcorr_re;
-                r_acc_im <= 2 * (ra_p + rb_p) + rcorr_im;
-            end else if (p[12]) begin
-                r_acc_re <= r_acc_re - 2 * ra_p;
+            if (p[14]) begin
+                c_sum_re <= 4 * eg_re + (clear_prev ? c_round : c_acc_re + r2_re);
+                c_sum_im <= 4 * eg_im + (clear_prev ? c_round : c_acc_im + r2_im);
             end
-            if (p[5]) begin
-                c_sum_re <= 4 * ku_re + (clear_prev ? c_round : c_acc + r_acc_re);
-                c_sum_im <= 4 * ku_im + (clear_prev ? c_round : c_acc_im + r_acc_im);
-            end
-            if (p[6]) begin
+            if (p[15]) begin
                 c_re <= clear_n ? 18'sd0 : sat18(c_sum_re >>> (14 + k_ahead));
                 c_im <= clear_n ? 18'sd0 : sat18(c_sum_im >>> (14 + k_ahead));
-            end
-            if (p[7]) begin
-                fc_re <= f_re + c_re;
-                fc_im <= f_im + c_im;
             end
         end
 
@@ -505,8 +535,8 @@ module canceller #(
         .rst    (rst),
         .phase  (p),
         .xline  (xline),
-        .eta_re (eta_re[3]),
-        .eta_im (eta_im[3]),
+        .eta_re (eta_re),
+        .eta_im (eta_im),
         .shift  (update_shift),
         .wipe   (clear_n),
         .fzero  (clear_n | clear_prev),

@@ -70,7 +70,6 @@ module canceller_taps #(
         if (phase[8])
             wipe_pass <= wipe;
 
-    wire rotate = |phase[16:9];
 
     // FILTER SUMS
     wire signed [35:0] k1_lane [0:LANES];
@@ -81,12 +80,26 @@ module canceller_taps #(
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane
 
+            // lane copies of the selects, a cycle ahead
+            reg [7:0] pick_update, pick_filter;
+            reg       rotate;
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    pick_update <= 8'd0;
+                    pick_filter <= 8'd0;
+                    rotate      <= 1'b0;
+                end else begin
+                    pick_update <= phase[10:3];
+                    pick_filter <= phase[16:9];
+                    rotate      <= |phase[15:8];
+                end
+
             // update operand x(m-3-j), nine line entries over the sample
             reg [31:0] x_update;
             always @* begin
                 x_update = 32'd0;
                 for (i = 0; i < 8; i = i + 1)
-                    if (phase[4 + i])
+                    if (pick_update[i])
                         x_update = x_update | xline[32 * (8 * g + 5 + i + (i >= 6 ? 1 : 0)) +: 32];
             end
 
@@ -165,7 +178,7 @@ module canceller_taps #(
             always @* begin
                 x_filter = 32'd0;
                 for (i = 0; i < 8; i = i + 1)
-                    if (phase[10 + i])
+                    if (pick_filter[i])
                         x_filter = x_filter | xline[32 * (8 * g + i) +: 32];
             end
 
@@ -198,15 +211,135 @@ module canceller_taps #(
     assign k2_lane[0] = 36'sd0;
     assign k3_lane[0] = 36'sd0;
 
+    // TAIL TAPS
+    // Taps 8 LANES and 8 LANES + 1 share one filter multiplier and one
+    // update multiplier, three products per tap on successive cycles.
+    wire signed [35:0] tail_k1, tail_k2, tail_k3;
+
+    generate
+        if (TAIL == 2) begin : tail
+            localparam T0 = 8 * LANES;
+
+            reg [47:0] w_tail0, w_tail1;
+
+            // update: eta_re s1 at 4 and 7, x_re eta/2 at 5 and 8, eta_im s2 at 6 and 9
+            wire       second = |phase[9:7];
+            wire [31:0] xu = second ? xline[32 * (T0 + 6) +: 32] : xline[32 * (T0 + 5) +: 32];
+            wire signed [15:0] xu_re = xu[31:16];
+            wire signed [16:0] xu_sum = $signed(xu[31:16]) + $signed(xu[15:0]);
+            wire signed [16:0] xu_dif = $signed(xu[31:16]) - $signed(xu[15:0]);
+
+            reg signed [17:0] ua, ub;
+            reg signed [35:0] up, um1, um2;
+            reg signed [15:0] u_fix;
+            always @(posedge clk) begin
+                if (phase[4] | phase[7]) begin
+                    ua <= phase[4] ? eta_re : eta_hold_re;
+                    ub <= xu_sum;
+                end else if (phase[5] | phase[8]) begin
+                    ua <= xu_re;
+                    ub <= eta_half;
+                    u_fix <= eta_odd ? xu_re : 16'sd0;
+                end else begin
+                    ua <= eta_hold_im;
+                    ub <= xu_dif;
+                end
+                up <= ua * ub;
+                if (phase[6] | phase[9])
+                    um2 <= up;
+                if (phase[7] | phase[10])
+                    um1 <= up;
+            end
+
+            reg signed [36:0] tv_re, tv_im;
+            always @(posedge clk) begin
+                tv_re <= 2 * um1 + u_fix - up;
+                tv_im <= 2 * um1 + u_fix - um2;
+            end
+
+            wire signed [63:0] tw_re = {{3{tv_re[36]}}, tv_re, 24'd0};
+            wire signed [63:0] tw_im = {{3{tv_im[36]}}, tv_im, 24'd0};
+            wire signed [63:0] tc_re = tw_re >>> {shift_a[5:3], 3'd0};
+            wire signed [63:0] tc_im = tw_im >>> {shift_a[5:3], 3'd0};
+
+            reg signed [34:0] coarse_re, coarse_im;
+            reg               over_re, over_im;
+            always @(posedge clk) begin
+                coarse_re <= tc_re[34:0];
+                coarse_im <= tc_im[34:0];
+                over_re   <= !(&tc_re[63:34] || !(|tc_re[63:34]));
+                over_im   <= !(&tc_im[63:34] || !(|tc_im[63:34]));
+            end
+
+            wire signed [34:0] fine_re = coarse_re >>> shift_b[2:0];
+            wire signed [34:0] fine_im = coarse_im >>> shift_b[2:0];
+            wire signed [35:0] half_re = (fine_re + 36'sd1) >>> 1;
+            wire signed [35:0] half_im = (fine_im + 36'sd1) >>> 1;
+
+            reg signed [25:0] dw_re, dw_im;
+            always @(posedge clk) begin
+                dw_re <= over_re ? (coarse_re[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_re);
+                dw_im <= over_im ? (coarse_im[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_im);
+            end
+
+            wire [47:0] w_old = phase[14] ? w_tail1 : w_tail0;
+            wire signed [23:0] w_new_re = sat24($signed(w_old[47:24]) + dw_re);
+            wire signed [23:0] w_new_im = sat24($signed(w_old[23:0]) + dw_im);
+            wire [47:0] w_new = wipe_pass ? 48'd0 : {w_new_re, w_new_im};
+
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    w_tail0 <= 48'd0;
+                    w_tail1 <= 48'd0;
+                end else begin
+                    if (phase[11])
+                        w_tail0 <= w_new;
+                    if (phase[14])
+                        w_tail1 <= w_new;
+                end
+
+            // filter: x_re (wa+wb) at 12 and 15, wa (xd-xc) at 13 and 16, wb (xc+xd) at 14 and 17
+            wire        late = |phase[17:15];
+            wire [31:0] xf = late ? xline[32 * (T0 + 1) +: 32] : xline[32 * T0 +: 32];
+            wire [47:0] wf = late ? w_tail1 : w_tail0;
+            wire signed [16:0] twa = wf[47:31];
+            wire signed [16:0] twb = wf[23:7];
+
+            reg signed [17:0] fa, fb;
+            reg signed [35:0] fp;
+            always @(posedge clk) begin
+                if (phase[12] | phase[15]) begin
+                    fa <= $signed(xf[31:16]);
+                    fb <= twa + twb;
+                end else if (phase[13] | phase[16]) begin
+                    fa <= twa;
+                    fb <= $signed(xf[15:0]) - $signed(xf[31:16]);
+                end else begin
+                    fa <= twb;
+                    fb <= $signed(xf[31:16]) + $signed(xf[15:0]);
+                end
+                fp <= fa * fb;
+            end
+
+            assign tail_k1 = (phase[14] | phase[17]) ? fp : 36'sd0;
+            assign tail_k2 = (phase[15] | phase[18]) ? fp : 36'sd0;
+            assign tail_k3 = (phase[16] | phase[19]) ? fp : 36'sd0;
+        end else begin : no_tail
+            assign tail_k1 = 36'sd0;
+            assign tail_k2 = 36'sd0;
+            assign tail_k3 = 36'sd0;
+        end
+    endgenerate
+
     // FILTER ACCUMULATION
     reg signed [37:0] s1, s2, s3;
     reg signed [41:0] acc1, acc2, acc3;
     reg signed [41:0] f_sum_re, f_sum_im;
 
     always @(posedge clk) begin
-        s1 <= k1_lane[LANES];
-        s2 <= k2_lane[LANES];
-        s3 <= k3_lane[LANES];
+        s1 <= k1_lane[LANES] + tail_k1;
+        s2 <= k2_lane[LANES] + tail_k2;
+        s3 <= k3_lane[LANES] + tail_k3;
     end
 
     always @(posedge clk or posedge rst)

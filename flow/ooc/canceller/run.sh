@@ -7,8 +7,9 @@ freq=${3:-164}
 seed=${4:-1}
 mkdir -p "$out"
 
+sources=$(echo rtl/canceller/*.v)
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog -I rtl/common rtl/canceller/canceller.v rtl/canceller/canceller_taps.v
+    read_verilog -I rtl/common $sources
     chparam -set TAPS $taps canceller
     synth_ecp5 -top canceller -nowidelut -json $out/canceller.json
     tee -q -o $out/stat.txt stat"

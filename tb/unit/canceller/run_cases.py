@@ -22,9 +22,10 @@ def verdict(log):
 
 def simulate(case_dir, taps, rtl):
     vvp = os.path.join(case_dir, "tb.vvp")
+    tail = ["-DCXL_TAIL"] if taps % 8 else []
     code, log = run(["iverilog", "-g2005", "-I", os.path.join(ROOT, "rtl", "common"), "-I", case_dir,
-                     "-P", "tb_canceller.TAPS=%d" % taps, "-o", vvp,
-                     os.path.join(HERE, "tb_canceller.v")] + rtl)
+                     "-P", "tb_canceller.TAPS=%d" % taps, "-o", vvp] + tail
+                    + [os.path.join(HERE, "tb_canceller.v")] + rtl)
     if code != 0:
         return "FAIL compile\n" + log, log
     code, log = run(["vvp", "-n", vvp], cwd=case_dir)

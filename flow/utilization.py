@@ -37,8 +37,9 @@ def tally(module, budget):
     for path, name in known.items():
         unit = module_unit.get(name)
         if unit:
+            # a unit nested in another instance of the same unit is not counted twice
             outer, _ = unit_of_scope(path.rsplit(".", 1)[0] if "." in path else "", known, module_unit)
-            if outer is None or outer == unit:
+            if outer != unit:
                 instances[unit].add(path)
     for name, cell in cells.items():
         unit = None

@@ -1,0 +1,119 @@
+`timescale 1ns/1fs
+// Receive port driver with its own drifting clock
+module lvds_source #(
+    parameter integer PORT  = 0,
+    parameter integer DEPTH = 1 << 19
+) (
+    output reg       clk,
+    output reg       frame,
+    output reg [1:0] data
+);
+
+    localparam real TWO_PI = 6.283185307179586;
+
+    // SETTINGS FROM THE TESTBENCH
+    real    period        = 1000.0 / 122.88;   // set to the measured clk_cxl period
+    real    phase_ns      = 0.0;     // start offset
+    real    ppm           = 0.0;     // positive runs fast
+    real    wander_ns     = 0.0;     // peak of the sine wander
+    real    wander_us     = 100.0;   // wander period
+    integer running       = 0;
+    integer stall_request = 0;       // clock held for this many cycles
+    integer error_request = 0;       // corrupt the frame lane of one sample
+    integer log_fd        = 0;
+
+    reg [31:0] stream [0:DEPTH-1];
+    integer    length = 0;
+    integer    next   = 0;           // index of the next sample sent
+    integer    stalls = 0;
+
+    function real wander(input real t);
+        if (wander_ns == 0.0)
+            wander = 0.0;
+        else
+            wander = wander_ns * $sin(TWO_PI * t / (wander_us * 1000.0));
+    endfunction
+
+    task load(input string path, input integer count);
+        begin
+            $readmemh(path, stream, 0, count - 1);
+            length = count;
+            next   = 0;
+        end
+    endtask
+
+    // CLOCK AND DATA
+    // Data changes half way between clock edges, so every edge sits in the
+    // middle of its eye whatever the drift.
+    real    edge_time, nominal, step, wander_last, wander_now;
+    integer cycle, bit_pos, hold;
+    reg [31:0] word;
+    reg [31:0] filler = 32'h1 + PORT;
+    reg        frame_bad;
+
+    initial begin
+        clk   = 1'b0;
+        frame = 1'b0;
+        data  = 2'b00;
+        wait (running);
+        #(phase_ns);
+        edge_time   = $realtime;
+        nominal     = $realtime;
+        wander_last = wander(edge_time);
+        forever begin
+            // A stopped clock restarts on its old phase grid, so the rejoin
+            // can be held to the latency of the first lock.
+            if (!running) begin
+                clk = 1'b0;
+                wait (running);
+                while (edge_time < $realtime) begin
+                    edge_time = edge_time + period;
+                    nominal   = nominal + period;
+                end
+                #(edge_time - $realtime);
+            end
+            // past the stream end, a filler that cannot be mistaken for a repeat
+            filler    = {filler[30:0], filler[31] ^ filler[21] ^ filler[1] ^ filler[0]};
+            word      = (next < length) ? stream[next] : filler;
+            frame_bad = (error_request != 0);
+            if (frame_bad)
+                error_request = 0;
+            if (frame_bad && log_fd != 0)
+                $fdisplay(log_fd, "E %0.0f frame_error %0d", edge_time * 1000.0, next);
+
+            for (cycle = 0; cycle < 8; cycle = cycle + 1) begin
+                if (stall_request > 0) begin
+                    hold = stall_request;
+                    stall_request = 0;
+                    stalls = stalls + 1;
+                    if (log_fd != 0)
+                        $fdisplay(log_fd, "E %0.0f stall %0d", edge_time * 1000.0, hold);
+                    #(hold * period);
+                    edge_time = edge_time + hold * period;
+                end
+
+                // rising edge bits, then falling edge bits
+                for (bit_pos = 0; bit_pos < 2; bit_pos = bit_pos + 1) begin
+                    step       = period / 2.0 * (1.0 - ppm * 1.0e-6);
+                    wander_now = wander(edge_time + step);
+                    #((edge_time + step / 2.0) - $realtime);
+                    data[0] = word[31 - 4 * cycle - 2 * bit_pos];
+                    data[1] = word[30 - 4 * cycle - 2 * bit_pos];
+                    frame   = (cycle < 4) ^ (frame_bad && cycle == 4);
+                    if (cycle == 0 && bit_pos == 0) begin
+                        if (log_fd != 0)
+                            $fdisplay(log_fd, "R %0.0f %0d %08h %0.0f", $realtime * 1000.0,
+                                      next, word, (edge_time - nominal) * 1000.0);
+                        next = next + 1;
+                    end
+                    edge_time = edge_time + step + (wander_now - wander_last);
+                    wander_last = wander_now;
+                    nominal = nominal + period / 2.0;
+                    #(edge_time - $realtime);
+                    clk = ~clk;
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+
+import argparse
+import bisect
+import re
+import sys
+from pathlib import Path
+
+PERIOD_PS = 1.0e6 / 122.88
+SAMPLE_PS = 8 * PERIOD_PS
+LATENCY_LIMIT_PS = 500000
+MUTE_SAMPLES = 16
+SAME_PHASE_PS = 50
+SETTLE_PS = 20.0e6               # a rejoin must be done within this time
+
+HEX8 = r"[0-9a-f]{8}"
+INT = r"-?\d+"
+GRAMMAR = {
+    "R": re.compile(rf"R ({INT}) (\d+) ({HEX8}) ({INT})"),
+    "P": re.compile(rf"P ({INT}) ({HEX8})"),
+    "S": re.compile(rf"S ({INT}) (\d+) ({HEX8}) ([01]) ([01]) ([0-9a-f]{{4}}) ([01]) (\d+) (\d+) ({HEX8})"),
+    "E": re.compile(rf"E ({INT}) ([a-z_]+)((?: {INT}| -?\d+\.\d+)*)"),
+    "M": re.compile(rf"M ({INT}) ([01])"),
+    "A": re.compile(rf"A ({INT}) ([01])"),
+    "G": re.compile(rf"G ({INT}) (\d+) ([0-9a-f]{{2}}) ([01]) ([01])"),
+    "X": re.compile(rf"X ({INT}) (.+)"),
+    "C": re.compile(rf"C ({INT}) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)"),
+    "Z": re.compile(rf"Z ({INT}) end(?: (\d+))?"),
+    "N": re.compile(rf"N ({INT}) (.+)"),
+    "H": re.compile(rf"H ({INT}) (read|write) ([0-9a-f]{{4}}) ({HEX8})(?: ([0-9a-f]{{2}}))?"),
+}
+EVENTS = {"path_reset", "rx_ready", "clock_lost", "slip", "rx_clock_run", "drift", "stall",
+          "frame_error", "host_reset", "ref_stop", "run_write", "first_access", "bulk_write",
+          "event_index"}
+BREAKS = {"path_reset", "rx_ready", "clock_lost", "slip"}
+
+
+def signed16(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
+class Run:
+    def __init__(self):
+        self.errors = []
+        self.notes = []
+        self.kinds = {}
+
+    def error(self, text):
+        kind = re.sub(r"\b[0-9a-f]*\d[0-9a-f]*\b", "#", text)
+        self.kinds[kind] = self.kinds.get(kind, 0) + 1
+        if self.kinds[kind] <= 5:
+            self.errors.append(text)
+
+    def summary(self):
+        for kind, count in self.kinds.items():
+            if count > 5:
+                self.errors.append(f"{count - 5} more like: {kind}")
+        return sum(self.kinds.values())
+
+    def note(self, text):
+        self.notes.append(text)
+
+
+# PARSING
+def parse(path, run, allowed):
+    records = {tag: [] for tag in GRAMMAR}
+    if not path.exists():
+        run.error(f"{path.name}: missing")
+        return records
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        tag = line[:1]
+        match = GRAMMAR.get(tag).fullmatch(line) if tag in allowed else None
+        if match is None:
+            run.error(f"{path.name}:{number}: unparsed line: {line[:80]}")
+            continue
+        fields = match.groups()
+        if tag == "E":
+            values = fields[2].split()
+            if fields[1] not in EVENTS:
+                run.error(f"{path.name}:{number}: unknown event {fields[1]}")
+                continue
+            records["E"].append((int(fields[0]), fields[1], values))
+        elif tag == "R":
+            records["R"].append((int(fields[0]), int(fields[1]), int(fields[2], 16), int(fields[3])))
+        elif tag == "P":
+            records["P"].append((int(fields[0]), int(fields[1], 16)))
+        elif tag == "S":
+            records["S"].append({
+                "t": int(fields[0]), "n": int(fields[1]), "d": int(fields[2], 16),
+                "mute": int(fields[3]), "adapt": int(fields[4]), "gain": int(fields[5], 16),
+                "clear": int(fields[6]), "bulk": int(fields[7]), "mu": int(fields[8]),
+                "tx": int(fields[9], 16)})
+        elif tag in "MA":
+            records[tag].append((int(fields[0]), int(fields[1])))
+        elif tag == "C":
+            records["C"].append(tuple(int(v) for v in fields))
+        elif tag == "H":
+            records["H"].append((int(fields[0]), fields[1], int(fields[2], 16), int(fields[3], 16),
+                                 None if fields[4] is None else int(fields[4], 16)))
+        else:
+            records[tag].append(fields)
+    if not records["Z"]:
+        run.error(f"{path.name}: no end record, the simulation did not finish")
+    return records
+
+
+# REFERENCES
+def identity_reference(stream, settings):
+    return [0 if s["mute"] else s["d"] for s in stream]
+
+
+def model_reference(stream, settings):
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+    from model import replay
+    return replay.replay_logged(stream, settings)
+
+
+REFERENCES = {"identity": identity_reference, "model": model_reference}
+
+
+# CHECKS OF ONE PATH
+def segments(stream, events):
+    """Split the canceller's samples at every realignment or reset."""
+    breaks = sorted(t for t, kind, _ in events if kind in BREAKS)
+    result, current, position = [], [], 0
+    for sample in stream:
+        crossed = False
+        while position < len(breaks) and breaks[position] <= sample["t"]:
+            position += 1
+            crossed = True
+        if crossed and current:
+            result.append(current)
+            current = []
+        current.append(sample)
+    if current:
+        result.append(current)
+    return result
+
+
+def map_receive(run, name, segment, received):
+    """Find the receive-pin sample of every d(n) and check that none is dropped or repeated."""
+    first = segment[0]
+    candidates = [k for k, r in enumerate(received)
+                  if r[2] == first["d"] and 0 < first["t"] - r[0] < LATENCY_LIMIT_PS + SAMPLE_PS]
+    for start in candidates:
+        if all(start + i < len(received) and received[start + i][2] == s["d"]
+               for i, s in enumerate(segment[:64])):
+            break
+    else:
+        run.error(f"{name}: d({first['n']}) at {first['t']} ps matches no receive-pin sample")
+        return None
+    mapping = []
+    for i, sample in enumerate(segment):
+        k = start + i
+        if k >= len(received) or received[k][2] != sample["d"]:
+            run.error(f"{name}: d({sample['n']}) = {sample['d']:08x} is not the next receive-pin "
+                      f"sample (dropped or repeated)")
+            return None
+        mapping.append(k)
+    return mapping
+
+
+def map_transmit(run, name, segment, sent):
+    """Find the transmit-pin frame of every tx(n).
+
+    The transmit pipeline depth is not specified, so the frame that starts
+    at tx_strobe and the next two are tried, and the offset that agrees with
+    the internal tx(n) wins. A muted sample may lack its frame when the
+    serializer is re-phased at alignment.
+    """
+    times = [p[0] for p in sent]
+    heads = [bisect.bisect_left(times, s["t"] - 100) for s in segment]
+    best, best_score = 0, -1
+    for offset in range(3):
+        score = sum(h + offset < len(sent) and sent[h + offset][1] == s["tx"]
+                    for h, s in zip(heads, segment))
+        if score > best_score:
+            best, best_score = offset, score
+    steps = sorted(sent[h + best][0] - s["t"] for h, s in zip(heads, segment) if h + best < len(sent))
+    lag = steps[len(steps) // 2] if steps else 0
+    mapping = []
+    for head, sample in zip(heads, segment):
+        k = head + best
+        step = sent[k][0] - sample["t"] if k < len(sent) else None
+        if step is None or abs(step - lag) > SAMPLE_PS / 4:
+            if not sample["mute"]:
+                run.error(f"{name}: no transmit frame for tx({sample['n']})")
+            mapping.append(None)
+            continue
+        mapping.append(k)
+    return mapping
+
+
+def check_path(run, path, log, reference, settings, expect):
+    name = f"path {path}"
+    received, sent, stream, events = log["R"], log["P"], log["S"], log["E"]
+
+    # The last samples may still be in the pipeline when the run ends.
+    if log["Z"]:
+        end = int(log["Z"][-1][0])
+        stream = [s for s in stream if s["t"] < end - 2 * SAMPLE_PS]
+        sent = [p for p in sent if p[0] < end - 2 * SAMPLE_PS]
+
+    # NON-EMPTY STREAMS
+    if len(received) < expect["samples"]:
+        run.error(f"{name}: {len(received)} receive-pin samples, expected {expect['samples']}")
+    if len(stream) < expect["samples"] // 2:
+        run.error(f"{name}: canceller processed {len(stream)} samples, expected at least "
+                  f"{expect['samples'] // 2}")
+    if not sent:
+        run.error(f"{name}: no transmit-pin frame")
+    if not stream or not received or not sent:
+        return
+
+    # INDEX CONTINUITY
+    pieces = segments(stream, events)
+    for piece in pieces:
+        for a, b in zip(piece, piece[1:]):
+            if b["n"] != (a["n"] + 1) & 0xFFFF:
+                run.error(f"{name}: index {b['n']} follows {a['n']} without a reset or slip")
+                break
+
+    # RECEIVE PINS TO CANCELLER TO TRANSMIT PINS
+    expected = reference(stream, settings[path])
+    position = {id(s): i for i, s in enumerate(stream)}
+    used_frames = set()
+    latencies = []
+    mismatches = 0
+    for piece in pieces:
+        rx_map = map_receive(run, name, piece, received)
+        tx_map = map_transmit(run, name, piece, sent)
+        if rx_map is None or tx_map is None:
+            continue
+        used_frames.update(k for k in tx_map if k is not None)
+        first = True
+        for sample, k_rx, k_tx in zip(piece, rx_map, tx_map):
+            if k_tx is None:
+                continue
+            pin = sent[k_tx][1]
+            if pin != sample["tx"]:
+                run.error(f"{name}: tx({sample['n']}) internal {sample['tx']:08x} but "
+                          f"{pin:08x} at the pins")
+            want = expected[position[id(sample)]]
+            if pin != want:
+                mismatches += 1
+                if mismatches <= 10:
+                    run.error(f"{name}: tx({sample['n']}) = {pin:08x}, reference {want:08x}")
+            latency = sent[k_tx][0] - received[k_rx][0]
+            if latency > LATENCY_LIMIT_PS:
+                run.error(f"{name}: latency {latency} ps at n = {sample['n']} exceeds 0.5 us")
+            if first:
+                latencies.append((latency, received[k_rx][3], sample["t"]))
+                first_offset = received[k_rx][3]
+                first = False
+            else:
+                drift = received[k_rx][3] - first_offset
+                if abs(latency + drift - latencies[-1][0]) > SAME_PHASE_PS:
+                    run.error(f"{name}: latency moved by "
+                              f"{latency + drift - latencies[-1][0]} ps at n = {sample['n']} "
+                              f"beyond the receive-clock drift")
+                    break
+    if mismatches > 10:
+        run.error(f"{name}: {mismatches} transmitted samples differ from the reference")
+
+    # SAME LATENCY AFTER EVERY LOCK
+    if latencies:
+        base, base_offset, _ = latencies[0]
+        for latency, offset, when in latencies[1:]:
+            moved = (offset - base_offset) % PERIOD_PS
+            same_phase = min(moved, PERIOD_PS - moved) < SAME_PHASE_PS
+            if same_phase and abs(latency - base) > SAME_PHASE_PS:
+                run.error(f"{name}: latency {latency} ps after the lock at {when} ps, "
+                          f"{base} ps at the first lock with the same receive phase")
+            elif abs(latency - base) >= PERIOD_PS:
+                run.error(f"{name}: latency {latency} ps after the lock at {when} ps differs "
+                          f"from {base} ps by a cycle or more")
+        run.note(f"{name}: {len(latencies)} locks, latency at each lock (ps) "
+                 + " ".join(str(v[0]) for v in latencies))
+
+    # NOTHING BUT ZEROS OUTSIDE THE PROCESSED SAMPLES
+    stray = [k for k, (t, value) in enumerate(sent) if k not in used_frames and value != 0]
+    if stray:
+        t, value = sent[stray[0]]
+        run.error(f"{name}: {len(stray)} transmit frames carry data that no processed sample "
+                  f"explains, first {value:08x} at {t} ps")
+
+    # HANDOFF TAGS
+    for fields in log["G"]:
+        run.error(f"{name}: handoff entry for n = {fields[1]} read with tag {fields[2]}")
+    counters = log["C"][-1] if log["C"] else None
+    if counters is None:
+        run.error(f"{name}: no counter record")
+    elif counters[3] == 0:
+        run.error(f"{name}: no handoff entry was read")
+
+    # SLIPS
+    # A stopped receive clock or reference may underflow the buffer before
+    # the clock loss is seen, so a slip inside such a window is explained.
+    windows = []
+    for t, kind, values in events:
+        if kind in ("rx_clock_run", "ref_stop") and values in (["0"], ["1"]):
+            stopped = (values == ["0"]) == (kind == "rx_clock_run")
+            if stopped:
+                windows.append([t, None])
+            elif windows and windows[-1][1] is None:
+                windows[-1][1] = t + SETTLE_PS
+    slips = [t for t, kind, _ in events if kind == "slip"]
+    explained = [t for t in slips if any(a <= t <= (b or t) for a, b in windows)]
+    unexplained = [t for t in slips if t not in explained]
+    if path in expect["slip_paths"]:
+        if not unexplained:
+            run.error(f"{name}: a slip was expected and none was counted")
+    elif unexplained:
+        run.error(f"{name}: {len(unexplained)} unexpected slips, first at {unexplained[0]} ps")
+    if explained:
+        run.note(f"{name}: {len(explained)} slips while a clock was stopped")
+
+    # MUTE ON A STOPPED RECEIVE CLOCK
+    mute_edges = log["M"]
+    for t_stop, kind, values in events:
+        if kind != "rx_clock_run" or values != ["0"]:
+            continue
+        deadline = t_stop + MUTE_SAMPLES * SAMPLE_PS
+        level = 0
+        for t, value in mute_edges:
+            if t > deadline:
+                break
+            level = value
+        if level != 1:
+            run.error(f"{name}: mute line not set within {MUTE_SAMPLES} samples of the receive "
+                      f"clock stop at {t_stop} ps")
+        restart = next((t for t, k, v in events if k == "rx_clock_run" and v == ["1"]
+                        and t > t_stop), None)
+        late = [value for t, value in sent if deadline < t < (restart or t_stop + SETTLE_PS)]
+        if any(late):
+            run.error(f"{name}: data transmitted more than {MUTE_SAMPLES} samples after the "
+                      f"receive clock stopped")
+        if restart is not None and not any(s["t"] > restart and not s["mute"] for s in stream):
+            run.error(f"{name}: did not rejoin after the receive clock returned at {restart} ps")
+
+    # ACCESS AT A RESET RELEASE
+    for t, kind, values in events:
+        if kind == "first_access":
+            later = [s for s in stream if s["t"] > t + SETTLE_PS / 4]
+            if not later or later[-1]["mu"] != int(values[1]):
+                run.error(f"{name}: MU_SHIFT write {values[1]} held to the reset release at {t} ps "
+                          f"did not take effect")
+
+    # UNDISTURBED PATHS
+    for t, kind, values in events:
+        if kind in ("path_reset", "clock_lost") and values == ["1"] and t > expect["lock_ps"]:
+            if not any(abs(t - a) < SETTLE_PS for a in expect["actions"].get(path, [])):
+                run.error(f"{name}: {kind} at {t} ps with no action on this path")
+
+    run.note(f"{name}: {len(received)} receive-pin samples, {len(stream)} processed, "
+             f"{len(sent)} transmit frames, {len(pieces)} segments, {len(slips)} slips")
+
+
+# HOST LOG
+def check_host(run, log):
+    for fields in log["X"]:
+        run.error(f"host: {fields[1]} at {fields[0]} ps")
+    if not log["H"]:
+        run.error("host: no register access")
+    for fields in log["Z"]:
+        if fields[1] != "0":
+            run.error(f"host: testbench counted {fields[1]} errors")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run_dir", type=Path)
+    parser.add_argument("--reference", choices=sorted(REFERENCES), default="model")
+    parser.add_argument("--samples", type=int, required=True)
+    parser.add_argument("--slip-paths", default="")
+    parser.add_argument("--paths", default="0,1,2,3")
+    arguments = parser.parse_args()
+
+    run = Run()
+    host = parse(arguments.run_dir / "host.log", run, set("NHXZ"))
+    check_host(run, host)
+
+    settings = {p: {} for p in range(4)}
+    logs = {}
+    for path in [int(v) for v in arguments.paths.split(",")]:
+        logs[path] = parse(arguments.run_dir / f"path{path}.log", run, set("RPSEMAGXCZ"))
+        mute_edges = logs[path]["M"]
+        for t, what in logs[path]["X"]:
+            t = int(t)
+            level = 0
+            for edge, value in mute_edges:
+                if edge > t:
+                    break
+                level = value
+            if what.startswith("frame_") and level == 1:
+                run.note(f"path {path}: transmit frame {what} at {t} ps while muted")
+            else:
+                run.error(f"path {path}: testbench error {what} at {t} ps")
+
+    actions = {p: [] for p in range(4)}
+    for path, log in logs.items():
+        for t, kind, values in log["E"]:
+            if kind in ("host_reset", "ref_stop", "run_write", "rx_clock_run", "bulk_write",
+                        "frame_error", "stall"):
+                actions[path].append(t)
+    lock_ps = max((min((t for t, k, v in log["E"] if k == "rx_ready" and v == ["1"]),
+                       default=0) for log in logs.values()), default=0)
+    expect = {"samples": arguments.samples, "actions": actions, "lock_ps": lock_ps,
+              "slip_paths": {int(v) for v in arguments.slip_paths.split(",") if v}}
+    for path, log in logs.items():
+        check_path(run, path, log, REFERENCES[arguments.reference], settings, expect)
+
+    total = run.summary()
+    for line in run.notes:
+        print(line)
+    for line in run.errors:
+        print("FAIL", line)
+    print(f"postcheck {arguments.run_dir.resolve().name}: {'FAIL' if total else 'PASS'} "
+          f"({total} errors)")
+    return 1 if total else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+
+import argparse
+import random
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+REGISTERS = ["ctrl", "bulk_delay", "mu_shift", "delta", "gain_target", "gain_start",
+             "gain_step", "iso_margin", "tx_limit", "trip_cfg", "align_cfg"]
+DEFAULTS = {"scenario": "traffic", "samples": "3000", "source": "model", "seed": "1",
+            "plusargs": "", "slip_paths": "", "limit_us": "20000"}
+
+
+def read_case(path):
+    case = dict(DEFAULTS)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        if "=" not in line:
+            raise SystemExit(f"{path}:{number}: expected key = value")
+        key, value = (part.strip() for part in line.split("=", 1))
+        case[key] = value
+    return case
+
+
+def setting(case, path, name):
+    for key in (f"path{path}.{name}", name):
+        if key in case:
+            return int(case[key], 0)
+    return None
+
+
+# RECEIVE STREAMS
+def random_streams(case, count):
+    generator = random.Random(int(case["seed"]))
+    return [[generator.getrandbits(32) for _ in range(count)] for _ in range(4)]
+
+
+def model_streams(case, count):
+    from model import signal
+    streams = []
+    for path in range(4):
+        samples = signal.closed_loop_d(count, seed=int(case["seed"]) + path,
+                                       bulk_delay=setting(case, path, "bulk_delay"))
+        streams.append([((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in samples])
+    return streams
+
+
+SOURCES = {"random": random_streams, "model": model_streams}
+
+
+def prepare(case, out, samples):
+    out.mkdir(parents=True, exist_ok=True)
+    for name in ("host.log", "path0.log", "path1.log", "path2.log", "path3.log"):
+        (out / name).unlink(missing_ok=True)
+    streams = SOURCES[case["source"]](case, samples)
+    for path, stream in enumerate(streams):
+        (out / f"stream{path}.hex").write_text("".join(f"{v:08x}\n" for v in stream))
+    words = []
+    for path in range(4):
+        block = ["xxxxxxxx"] * 16
+        for offset, name in enumerate(REGISTERS):
+            value = setting(case, path, name)
+            if value is not None:
+                block[offset] = f"{value:08x}"
+        words += block
+    (out / "settings.hex").write_text("\n".join(words) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", type=Path)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--sim", required=True, help="simulator command, vvp file or binary")
+    parser.add_argument("--samples", type=int)
+    parser.add_argument("--reference", default="model")
+    parser.add_argument("--source")
+    arguments = parser.parse_args()
+
+    case = read_case(arguments.case)
+    if arguments.source:
+        case["source"] = arguments.source
+    samples = arguments.samples or int(case["samples"])
+    out = arguments.out
+    prepare(case, out, samples)
+
+    plusargs = [f"+dir={out}", f"+scenario={case['scenario']}", f"+samples={samples}",
+                f"+limit_us={case['limit_us']}"] + shlex.split(case["plusargs"])
+    command = shlex.split(arguments.sim) + plusargs
+    with open(out / "sim.log", "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    sim_log = (out / "sim.log").read_text()
+    if result.returncode != 0 or "TB_DONE" not in sim_log:
+        print(sim_log[-3000:])
+        print(f"{arguments.case.stem}: FAIL, the simulation did not finish (exit {result.returncode})")
+        return 1
+
+    check = [sys.executable, str(Path(__file__).with_name("postcheck.py")), str(out),
+             "--reference", arguments.reference, "--samples", str(samples),
+             "--slip-paths", case["slip_paths"]]
+    with open(out / "postcheck.log", "w") as log:
+        result = subprocess.run(check, stdout=log, stderr=subprocess.STDOUT)
+    report = (out / "postcheck.log").read_text()
+    print(report, end="")
+    return result.returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,461 @@
+`timescale 1ns/1fs
+module tb_top;
+
+    localparam real PERIOD     = 1000.0 / 122.88;
+    localparam real SAMPLE     = 8.0 * PERIOD;
+    localparam real REF_PERIOD = 1000.0 / 30.72;
+
+    // PINS
+    reg        ref_clk    = 1'b0;
+    reg        ref_run    = 1'b1;
+    reg        host_rst_n = 1'b0;
+    wire [3:0] rx_clk, rx_frame;
+    wire [7:0] rx_data;
+    wire [3:0] tx_clk, tx_frame;
+    wire [7:0] tx_data;
+    wire [3:0] mute, alarm;
+    wire       spi_sck, spi_cs_n, spi_mosi, spi_miso, host_irq;
+    wire       flash_cs_n, flash_mosi, flash_miso;
+
+    always begin
+        #(REF_PERIOD / 2.0);
+        if (ref_run)
+            ref_clk = ~ref_clk;
+    end
+
+    // PROBES
+    wire [3:0]   probe_rst, probe_rx_rst, probe_tick, probe_rx_ready, probe_slip, probe_clock_lost;
+    wire [3:0]   probe_mute, probe_adapt, probe_clear, probe_tx_strobe;
+    wire [127:0] probe_rx_sample, probe_tx_sample;
+    wire [63:0]  probe_gain, probe_index, probe_entry_index;
+    wire [35:0]  probe_bulk_delay;
+    wire [11:0]  probe_mu_shift;
+    wire [31:0]  probe_entry_tag;
+
+`ifdef TB_LOOPBACK
+`include "dut_loopback.vh"
+`else
+`include "dut_top.vh"
+`endif
+
+    `PROBE_PATH_SIGNALS(0)
+    `PROBE_PATH_SIGNALS(1)
+    `PROBE_PATH_SIGNALS(2)
+    `PROBE_PATH_SIGNALS(3)
+
+    // MODELS
+    spi_host host (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+    spi_flash flash (.cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso), .sck(`PROBE_FLASH_SCK));
+
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : port
+            lvds_source #(.PORT(p)) source (
+                .clk(rx_clk[p]), .frame(rx_frame[p]), .data(rx_data[2*p+1:2*p]));
+            lvds_sink sink (
+                .clk(tx_clk[p]), .frame(tx_frame[p]), .data(tx_data[2*p+1:2*p]));
+            path_monitor monitor (
+                .clk(`PROBE_CXL), .rst(probe_rst[p]), .tick(probe_tick[p]),
+                .rx_sample(probe_rx_sample[32*p +: 32]), .rx_ready(probe_rx_ready[p]),
+                .slip(probe_slip[p]), .clock_lost(probe_clock_lost[p]),
+                .mute(probe_mute[p]), .adapt(probe_adapt[p]), .gain(probe_gain[16*p +: 16]),
+                .clear(probe_clear[p]), .bulk_delay(probe_bulk_delay[9*p +: 9]),
+                .mu_shift(probe_mu_shift[3*p +: 3]), .tx_strobe(probe_tx_strobe[p]),
+                .tx_sample(probe_tx_sample[32*p +: 32]), .index(probe_index[16*p +: 16]),
+                .entry_index(probe_entry_index[16*p +: 16]), .entry_tag(probe_entry_tag[8*p +: 8]),
+                .mute_pin(mute[p]), .alarm_pin(alarm[p]));
+        end
+    endgenerate
+
+    // SETTINGS
+    reg [8*256-1:0] dir;
+    reg [8*64-1:0]  scenario;
+    reg [31:0]      settings [0:63];
+    integer         samples, event_at, event_path, resets;
+    real            stop_us;
+    integer         host_fd;
+    integer         errors = 0;
+
+    task note(input string text);
+        $fdisplay(host_fd, "N %0.0f %0s", $realtime * 1000.0, text);
+    endtask
+
+    task fail(input string text);
+        begin
+            errors = errors + 1;
+            $fdisplay(host_fd, "X %0.0f %0s", $realtime * 1000.0, text);
+            $display("TB_ERROR %0s", text);
+        end
+    endtask
+
+    task event_all(input string what, input integer value);
+        begin
+            $fdisplay(port[0].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
+            $fdisplay(port[1].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
+            $fdisplay(port[2].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
+            $fdisplay(port[3].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
+        end
+    endtask
+
+    function integer path_log(input integer path);
+        case (path)
+            0: path_log = port[0].source.log_fd;
+            1: path_log = port[1].source.log_fd;
+            2: path_log = port[2].source.log_fd;
+            default: path_log = port[3].source.log_fd;
+        endcase
+    endfunction
+
+    function integer sent(input integer path);
+        case (path)
+            0: sent = port[0].source.next;
+            1: sent = port[1].source.next;
+            2: sent = port[2].source.next;
+            default: sent = port[3].source.next;
+        endcase
+    endfunction
+
+    task set_running(input integer path, input integer value);
+        begin
+            case (path)
+                0: port[0].source.running = value;
+                1: port[1].source.running = value;
+                2: port[2].source.running = value;
+                default: port[3].source.running = value;
+            endcase
+            $fdisplay(path_log(path), "E %0.0f rx_clock_run %0d", $realtime * 1000.0, value);
+        end
+    endtask
+
+    task wait_sent(input integer path, input integer count);
+        while (sent(path) < count)
+            #(SAMPLE);
+    endtask
+
+    // HOST ACCESS
+    reg [31:0] value;
+    reg [7:0]  status;
+
+    task check_read(input [15:0] address, input [31:0] expected, input [31:0] mask);
+        begin
+            host.read_reg(address, value, status);
+            if (((value ^ expected) & mask) != 0 || status != 8'h00)
+                fail($sformatf("readback %04h got %08h status %02h expected %08h", address, value,
+                               status, expected));
+        end
+    endtask
+
+    task configure(input integer path, input integer run);
+        integer i;
+        reg [15:0] block;
+        begin
+            block = 16'h0100 * (path + 1);
+            for (i = 1; i < 16; i = i + 1)
+                if (settings[path * 16 + i] !== 32'hxxxxxxxx)
+                    host.write_reg(block + i, settings[path * 16 + i]);
+            for (i = 1; i < 16; i = i + 1)
+                if (settings[path * 16 + i] !== 32'hxxxxxxxx)
+                    check_read(block + i, settings[path * 16 + i], 32'hffffffff);
+            if (run)
+                host.write_reg(block, settings[path * 16]);
+        end
+    endtask
+
+    task report_status(input integer path);
+        integer i;
+        reg [15:0] block;
+        begin
+            block = 16'h0100 * (path + 1);
+            host.read_reg(block + 16'h10, value, status);
+            host.read_reg(block + 16'h11, value, status);
+        end
+    endtask
+
+    task wait_lock;
+        integer tries;
+        begin
+            tries = 0;
+            value = 0;
+            while (value[0] !== 1'b1 && tries < 200) begin
+                #(1000.0);
+                host.read_reg(16'h0002, value, status);
+                tries = tries + 1;
+            end
+            if (value[0] !== 1'b1)
+                fail("PLL did not lock");
+        end
+    endtask
+
+`define SUMMARY(p) \
+        $fdisplay(path_log(p), "C %0.0f %0d %0d %0d %0d %0d %0d %0d", $realtime * 1000.0, \
+                  port[p].monitor.ticks, port[p].monitor.strobes, port[p].monitor.tag_reads, \
+                  port[p].monitor.tag_misses, port[p].sink.samples, port[p].sink.errors, \
+                  port[p].source.next); \
+        $fdisplay(path_log(p), "Z %0.0f end", $realtime * 1000.0);
+
+    // SCENARIOS
+    integer i, k;
+    real    phase, ppm, wander, edge_time;
+
+    // The receive clocks take the measured clk_cxl period as their nominal,
+    // so a programmed ppm offset is the offset that the elastic buffer sees.
+    real cxl_period;
+
+    task start_traffic;
+        begin
+            @(posedge `PROBE_CXL);
+            edge_time = $realtime;
+            repeat (1000) @(posedge `PROBE_CXL);
+            cxl_period = ($realtime - edge_time) / 1000.0;
+            port[0].source.period = cxl_period;
+            port[1].source.period = cxl_period;
+            port[2].source.period = cxl_period;
+            port[3].source.period = cxl_period;
+            note($sformatf("clk_cxl period %0.6f ns", cxl_period));
+            for (i = 0; i < 4; i = i + 1)
+                set_running(i, 1);
+        end
+    endtask
+
+    task host_reset_in_traffic;
+        begin
+            wait_sent(0, event_at);
+            event_all("host_reset", 1);
+            host_rst_n = 1'b0;
+            #(1000.0);
+            host_rst_n = 1'b1;
+            event_all("host_reset", 0);
+
+            // access in the first control cycle after the reset ends
+            @(negedge `PROBE_CTL_RST);
+            check_read(16'h0000, 32'h4A524301, 32'hffffffff);
+            wait_lock;
+            for (i = 0; i < 4; i = i + 1)
+                configure(i, 1);
+        end
+    endtask
+
+    // An access whose decoding SCK edge is held until a reset of the path
+    // ends, then let go after a few clk_ctl cycles. The write changes
+    // MU_SHIFT, so its effect shows in the logged canceller inputs.
+    integer hold_cycles = 0;
+
+    task held_access(input integer target, input integer kind);
+        reg [15:0] block;
+        reg [31:0] changed;
+        begin
+            block   = 16'h0100 * (target + 1);
+            changed = (settings[target * 16 + 2] + 1) & 32'h7;
+            settings[target * 16 + 2] = changed;
+            host.resume = 1'b0;
+            host.hold    = 1;
+            fork
+                host.write_reg(block + 16'h0002, changed);
+                begin
+                    case ({kind[0], target[1:0]})
+                        3'd0: @(negedge probe_rst[0]);
+                        3'd1: @(negedge probe_rst[1]);
+                        3'd2: @(negedge probe_rst[2]);
+                        3'd3: @(negedge probe_rst[3]);
+                        3'd4: @(negedge probe_rx_rst[0]);
+                        3'd5: @(negedge probe_rx_rst[1]);
+                        3'd6: @(negedge probe_rx_rst[2]);
+                        default: @(negedge probe_rx_rst[3]);
+                    endcase
+                    repeat (hold_cycles) @(posedge `PROBE_CTL);
+                    $fdisplay(path_log(target), "E %0.0f first_access %0d %0d", $realtime * 1000.0,
+                              hold_cycles, changed);
+                    host.resume = 1'b1;
+                end
+            join
+            hold_cycles = (hold_cycles + 1) % 4;
+            check_read(block + 16'h0002, changed, 32'hffffffff);
+        end
+    endtask
+
+    task path_reset_in_traffic(input integer target);
+        reg [15:0] block;
+        begin
+            block = 16'h0100 * (target + 1);
+            $fdisplay(path_log(target), "E %0.0f run_write 0", $realtime * 1000.0);
+            host.write_reg(block, 32'h0);
+            #(1000.0);
+            $fdisplay(path_log(target), "E %0.0f run_write 1", $realtime * 1000.0);
+            host.write_reg(block, settings[target * 16]);
+            host.write_reg(block + 16'h0004, settings[target * 16 + 4]);
+            check_read(block + 16'h0004, settings[target * 16 + 4], 32'hffffffff);
+            check_read(block, settings[target * 16], 32'hffffffff);
+        end
+    endtask
+
+    task reference_stop;
+        begin
+            wait_sent(0, event_at);
+            event_all("ref_stop", 1);
+            ref_run = 1'b0;
+            #(stop_us * 1000.0);
+            if (mute !== 4'b1111)
+                fail($sformatf("mute lines %b with the reference stopped", mute));
+            fork
+                begin
+                    ref_run = 1'b1;
+                    event_all("ref_stop", 0);
+                end
+                held_access(0, 0);
+            join
+            wait_lock;
+            for (i = 0; i < 4; i = i + 1)
+                configure(i, 0);
+            for (i = 0; i < 4; i = i + 1)
+                check_read(16'h0100 * (i + 1), settings[i * 16], 32'hffffffff);
+        end
+    endtask
+
+    task clock_stop(input integer target);
+        begin
+            wait_sent(target, event_at);
+            set_running(target, 0);
+            #(stop_us * 1000.0);
+            fork
+                set_running(target, 1);
+                held_access(target, 1);
+            join
+        end
+    endtask
+
+    initial begin
+        if (!$value$plusargs("dir=%s", dir))
+            dir = ".";
+        if (!$value$plusargs("scenario=%s", scenario))
+            scenario = "traffic";
+        if (!$value$plusargs("samples=%d", samples))
+            samples = 2000;
+        if (!$value$plusargs("event_at=%d", event_at))
+            event_at = samples / 2;
+        if (!$value$plusargs("event_path=%d", event_path))
+            event_path = 1;
+        if (!$value$plusargs("resets=%d", resets))
+            resets = 3;
+        if (!$value$plusargs("stop_us=%f", stop_us))
+            stop_us = 5.0;
+
+        host_fd = $fopen($sformatf("%0s/host.log", dir), "w");
+        host.log_fd = host_fd;
+        port[0].source.log_fd = $fopen($sformatf("%0s/path0.log", dir), "w");
+        port[1].source.log_fd = $fopen($sformatf("%0s/path1.log", dir), "w");
+        port[2].source.log_fd = $fopen($sformatf("%0s/path2.log", dir), "w");
+        port[3].source.log_fd = $fopen($sformatf("%0s/path3.log", dir), "w");
+        port[0].sink.log_fd = port[0].source.log_fd;
+        port[1].sink.log_fd = port[1].source.log_fd;
+        port[2].sink.log_fd = port[2].source.log_fd;
+        port[3].sink.log_fd = port[3].source.log_fd;
+        port[0].monitor.log_fd = port[0].source.log_fd;
+        port[1].monitor.log_fd = port[1].source.log_fd;
+        port[2].monitor.log_fd = port[2].source.log_fd;
+        port[3].monitor.log_fd = port[3].source.log_fd;
+
+        for (i = 0; i < 64; i = i + 1)
+            settings[i] = 32'hxxxxxxxx;
+        $readmemh($sformatf("%0s/settings.hex", dir), settings);
+        port[0].source.load($sformatf("%0s/stream0.hex", dir), samples);
+        port[1].source.load($sformatf("%0s/stream1.hex", dir), samples);
+        port[2].source.load($sformatf("%0s/stream2.hex", dir), samples);
+        port[3].source.load($sformatf("%0s/stream3.hex", dir), samples);
+        for (i = 0; i < 4; i = i + 1) begin
+            if (!$value$plusargs($sformatf("phase%0d=%%f", i), phase)) phase = 0.0;
+            if (!$value$plusargs($sformatf("ppm%0d=%%f", i), ppm)) ppm = 0.0;
+            if (!$value$plusargs($sformatf("wander%0d=%%f", i), wander)) wander = 0.0;
+            case (i)
+                0: begin port[0].source.phase_ns = phase; port[0].source.ppm = ppm; port[0].source.wander_ns = wander; end
+                1: begin port[1].source.phase_ns = phase; port[1].source.ppm = ppm; port[1].source.wander_ns = wander; end
+                2: begin port[2].source.phase_ns = phase; port[2].source.ppm = ppm; port[2].source.wander_ns = wander; end
+                default: begin port[3].source.phase_ns = phase; port[3].source.ppm = ppm; port[3].source.wander_ns = wander; end
+            endcase
+            $fdisplay(path_log(i), "E 0 drift %0.3f %0.3f %0.3f", phase, ppm, wander);
+        end
+
+        note($sformatf("scenario %0s samples %0d", scenario, samples));
+
+        // power-on
+        #(1000.0);
+        host_rst_n = 1'b1;
+        wait_lock;
+        check_read(16'h0000, 32'h4A524301, 32'hffffffff);
+        for (i = 0; i < 4; i = i + 1)
+            configure(i, 1);
+        start_traffic;
+
+        case (scenario)
+            "host_reset":  host_reset_in_traffic;
+            "ref_stop":    reference_stop;
+            "clock_stop":  clock_stop(event_path);
+            "path_reset": begin
+                wait_sent(event_path, event_at);
+                path_reset_in_traffic(event_path);
+            end
+            "resets": begin
+                for (k = 0; k < resets; k = k + 1) begin
+                    wait_sent(event_path, event_at * (k + 1) / (resets + 1));
+                    path_reset_in_traffic(event_path);
+                end
+            end
+            "stalls": begin
+                for (k = 1; k <= 2; k = k + 1) begin
+                    wait_sent(0, event_at * k / 2);
+                    port[0].source.stall_request = 3;
+                    port[1].source.stall_request = 2;
+                    port[2].source.stall_request = 5;
+                    port[3].source.stall_request = 1;
+                end
+            end
+            "frame_error": begin
+                wait_sent(event_path, event_at);
+                case (event_path)
+                    0: port[0].source.error_request = 1;
+                    1: port[1].source.error_request = 1;
+                    2: port[2].source.error_request = 1;
+                    default: port[3].source.error_request = 1;
+                endcase
+            end
+            "bulk_delay": begin
+                wait_sent(event_path, event_at);
+                if (!$value$plusargs("bulk_new=%d", k))
+                    k = 64;
+                host.write_reg(16'h0100 * (event_path + 1) + 1, k);
+                $fdisplay(path_log(event_path), "E %0.0f bulk_write %0d", $realtime * 1000.0, k);
+                #(100 * SAMPLE);
+                host.read_reg(16'h0100 * (event_path + 1) + 16'h15, value, status);
+                $fdisplay(path_log(event_path), "E %0.0f event_index %0d", $realtime * 1000.0,
+                          value[15:0]);
+            end
+            "traffic": ;
+            default: fail($sformatf("unknown scenario %0s", scenario));
+        endcase
+
+        // drain and report
+        for (i = 0; i < 4; i = i + 1)
+            wait_sent(i, samples);
+        #(4 * SAMPLE);
+        for (i = 0; i < 4; i = i + 1)
+            report_status(i);
+        `SUMMARY(0)
+        `SUMMARY(1)
+        `SUMMARY(2)
+        `SUMMARY(3)
+        $fdisplay(host_fd, "Z %0.0f end %0d", $realtime * 1000.0, errors);
+        $display("TB_DONE %0s errors %0d", scenario, errors);
+        $finish;
+    end
+
+    // WATCHDOG
+    real limit_us;
+    initial begin
+        if (!$value$plusargs("limit_us=%f", limit_us))
+            limit_us = 20000.0;
+        #(limit_us * 1000.0);
+        $display("TB_ERROR time limit");
+        $fdisplay(host_fd, "X %0.0f time_limit", $realtime * 1000.0);
+        $finish;
+    end
+
+endmodule

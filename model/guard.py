@@ -1,0 +1,445 @@
+from collections import namedtuple
+
+TAPS = 24
+BULK_MIN = 8
+BULK_MAX = 480
+LEAD = 7                 # solver lead K
+HOLD_EXTRA = 32
+FAST_SHIFT = 3           # fast meters, 8 samples
+SLOW_SHIFT = 10          # slow transmit meter, 1024 samples
+CORR_LENGTH = 4          # samples in the residual and estimate correlation
+LOOKS = 8                # decisions after the transmit power rises
+STEADY_LP = 512          # estimate power may rise by 6 dB at most
+ISO_LATENCY = 2          # steps from the end of a readout to its use
+TX_HOLDOFF = 1024
+FULL_SCALE_LP = 22 * 256
+L576 = 2350              # log2p(576), the 24 lags squared
+LOG_MIN = -32768
+LOG_MAX = 32767
+
+MUTE, FREEZE, RUN = 0, 1, 2
+
+EV_RESET, EV_SLIP, EV_REJOIN, EV_BULK, EV_TRIP = 1, 2, 3, 4, 5
+CAUSE_ISO, CAUSE_CORR, CAUSE_SAT, CAUSE_TX = 1, 2, 4, 8
+
+Output = namedtuple("Output", "gain mute adapt clear bulk_delay alarm")
+
+
+# INTEGER HELPERS
+
+def rnd(v, s):
+    return v if s == 0 else (v + (1 << (s - 1))) >> s
+
+
+def sat(v, b):
+    top = (1 << (b - 1)) - 1
+    return top if v > top else -top - 1 if v < -top - 1 else v
+
+
+def clamp(v, low, high):
+    return low if v < low else high if v > high else v
+
+
+def q12(v):
+    return sat(rnd(v, 4), 12)
+
+
+LOG_TABLE = [3, 9, 14, 17, 20, 21, 22, 22, 21, 20, 18, 16, 13, 10, 6, 2]
+EXP_TABLE = [2, 7, 11, 14, 17, 19, 21, 22, 22, 22, 21, 19, 16, 13, 8, 3]
+
+
+def log2p(v):
+    """log2 in 1/256 steps from the leading one and a 16-entry correction, L(0) = 0."""
+    if v <= 0:
+        return 0
+    m = v.bit_length() - 1
+    frac = ((v << (8 - m)) if m < 8 else (v >> (m - 8))) & 255
+    return (m << 8) + frac + LOG_TABLE[frac >> 4]
+
+
+def exp2p(y):
+    """Inverse of log2p for y >= 0, truncated."""
+    i, f = y >> 8, y & 255
+    return ((256 + f - EXP_TABLE[f >> 4]) << i) >> 8
+
+
+def db16_to_lp(v):
+    return (v * 2721) >> 9
+
+
+def lp_to_db16(v):
+    return (v * 771) >> 12
+
+
+def scale(v, shift):
+    return sat(v << -shift if shift < 0 else rnd(v, shift), 12)
+
+
+def magnitude(re, im):
+    big, small = max(abs(re), abs(im)), min(abs(re), abs(im))
+    return max(big, big - (big >> 3) + (small >> 1))
+
+
+def saturated(z):
+    return any(p in (32767, -32768) for p in z)
+
+
+# SETTINGS
+
+class Settings:
+    """Fields of the path_cfg words that the guard reads."""
+
+    def __init__(self, words):
+        ctrl = words[0x00]
+        self.adapt = (ctrl >> 1) & 1
+        self.host_mute = (ctrl >> 2) & 1
+        self.bulk = clamp(words[0x01] & 0x1FF, BULK_MIN, BULK_MAX)
+        self.target = words[0x04] & 0xFFFF
+        self.start = words[0x05] & 0xFFFF
+        self.step = words[0x06] & 0xFFFF
+        self.margin_lp = db16_to_lp(words[0x07] & 0xFFF)
+        self.tx_limit = words[0x08] & 0xFFF
+        self.tx_limit_lp = db16_to_lp(self.tx_limit)
+        trip = words[0x09]
+        self.rise_lp = db16_to_lp((trip & 0x3F) << 3)
+        self.rho_lp = db16_to_lp(((trip >> 6) & 0x1F) << 3)
+        self.share_lp = db16_to_lp(((trip >> 11) & 0x1F) << 4)
+        self.rounds = clamp((trip >> 16) & 0xF, 2, 10)
+        self.cut_max_lp = db16_to_lp(((trip >> 20) & 0xF) * 48)
+        self.sat_count = (trip >> 24) & 0xF
+
+
+def cfg_words(bulk=8, target=256, start=256, step=16, margin_db=6.0,
+              tx_limit_db=0.0, rise_db=6.0, rho_db=1.0, share_db=10, rounds=8,
+              cut_max_db=30, sat_count=0, adapt=1, host_mute=0):
+    """Build the 16 path_cfg words from readable values."""
+    words = [0] * 16
+    words[0x00] = 1 | (adapt << 1) | (host_mute << 2)
+    words[0x01] = bulk
+    words[0x04] = target
+    words[0x05] = start
+    words[0x06] = step
+    words[0x07] = int(round(margin_db * 16))
+    words[0x08] = int(round(tx_limit_db * 16))
+    words[0x09] = (int(round(rise_db * 2)) | int(round(rho_db * 2)) << 6 | share_db << 11
+                   | rounds << 16 | (cut_max_db // 3) << 20 | sat_count << 24)
+    return words
+
+
+# GUARD
+
+class Guard:
+    """Gain, isolation estimate and trips of one path, one step per sample."""
+
+    def __init__(self, words):
+        self.words = list(words)
+        self.reset()
+
+    def reset(self):
+        self.first = True
+        self.seq = MUTE
+        self.count = 0
+        self.path_down = False
+        self.bulk_now = clamp(self.words[0x01] & 0x1FF, BULK_MIN, BULK_MAX)
+        self.bulk_pending = None
+        self.bulk_effect = 0
+        self.gain_acc = 0
+        self.hold = True
+        self.alarm = 0
+        self.cause = 0
+        self.event_index = 0
+        self.event_kind = 0
+        self.out = Output(0, 1, 0, 0, self.bulk_now, 0)
+
+        # meters
+        self.x_hist = [(0, 0)] * 32
+        self.pts = 0
+        self.ptl = 0
+        self.pyl = 0
+        self.corr = [(0, 0, 0, 0)] * CORR_LENGTH
+        self.sat_hist = 0
+        self.looks = 0
+        self.tx_wait = 0
+
+        # isolation estimate
+        self.est_restart()
+        self.iso_valid = False
+        self.iso_lp = 0
+        self.loop_lp = 0
+        self.gain_cap = 0
+
+    def est_restart(self):
+        self.bank = 0
+        self.acc = [[None] * TAPS, [None] * TAPS]
+        self.lag_iso = 0
+        self.round = 0
+        self.pxb = 0
+        self.readout = -1
+        self.read_max = 0
+        self.read_sum = 0
+        self.read_pxb = 0
+        self.iso_wait = -1
+        self.loop_new = 0
+
+    # path sequence
+
+    def _event(self, kind, index):
+        self.event_kind = kind
+        self.event_index = index & 0xFFFF
+
+    def _enter_mute(self, s):
+        self.seq = MUTE
+        self.count = self.bulk_now + HOLD_EXTRA - 1
+        self.gain_acc = s.start << 8
+        self.hold = True
+        self.iso_valid = False
+        self.looks = 0
+        self.est_restart()
+
+    def _sequence(self, s, index, rx_ready, slip, clock_lost):
+        clear = 0
+        nxt = index + 1
+        down = (not rx_ready) or clock_lost or s.host_mute
+        if self.first:
+            self.first = False
+            self.bulk_now = s.bulk
+            self.bulk_pending = None
+            self._enter_mute(s)
+            self._event(EV_RESET, nxt)
+            clear = 1
+        if down:
+            self._enter_mute(s)
+            self.path_down = True
+        elif self.path_down:
+            self.path_down = False
+            self._enter_mute(s)
+            self._event(EV_REJOIN, nxt)
+        elif slip:
+            self._enter_mute(s)
+            self._event(EV_SLIP, nxt)
+        if s.bulk != (self.bulk_pending if self.bulk_pending is not None else self.bulk_now):
+            self.bulk_pending = s.bulk
+            self.bulk_effect = (index + LEAD + 1) & 0xFFFF
+        if self.bulk_pending is not None and nxt & 0xFFFF == self.bulk_effect:
+            self.bulk_now = self.bulk_pending
+            self.bulk_pending = None
+            self._enter_mute(s)
+            if down:
+                self.path_down = True
+            self._event(EV_BULK, nxt)
+            clear = 1
+        return clear
+
+    def _advance(self, s):
+        if self.seq == RUN:
+            return
+        if self.count:
+            self.count -= 1
+        elif self.seq == MUTE:
+            self.seq = FREEZE
+            self.count = self.bulk_now + HOLD_EXTRA - 1
+            self.gain_acc = s.start << 8
+            self.est_restart()
+        else:
+            self.seq = RUN
+            self._snap()
+
+    def _snap(self):
+        self.ptl = self.pts << (SLOW_SHIFT - FAST_SHIFT)
+
+    # gain actions
+
+    def _cut(self, s, m, excess, cause, index):
+        """Lower the gain by excess (power, 1/256 octave) or mute."""
+        self.alarm = 1
+        self.cause = cause
+        if excess > s.cut_max_lp:
+            self._enter_mute(s)
+            self._event(EV_TRIP, index + 1)
+            return
+        y = m["gain_log"] - ((excess + 1) >> 1)
+        self.gain_acc = (exp2p(y) if m["gain"] and y >= 0 else 0) << 8
+        self.hold = True
+        self.est_restart()
+
+    def _measure(self, s):
+        sums = [sum(v) for v in zip(*self.corr)]
+        mag = magnitude(sums[0], sums[1])
+        log_e, log_y = log2p(sums[2]), log2p(sums[3])
+        gain = self.gain_acc >> 8
+        return dict(
+            gain=gain,
+            gain_log=log2p(gain),
+            rise=log2p(self.pts) + ((SLOW_SHIFT - FAST_SHIFT) << 8) - log2p(self.ptl),
+            coherent=mag > 0 and 2 * log2p(mag) - log_e - log_y >= -s.rho_lp
+            and log_y - log_e >= -s.share_lp
+            and log_y <= log2p(self.pyl >> (SLOW_SHIFT - 2)) + STEADY_LP,
+            saturated=bin(self.sat_hist).count("1"),
+            tx_level=log2p(self.ptl) - (SLOW_SHIFT << 8) - FULL_SCALE_LP if self.ptl else None,
+            running=self.seq == RUN,
+        )
+
+    def _decide(self, s, m, index):
+        if self.seq == MUTE:
+            return
+        gain = m["gain"]
+
+        # isolation estimate
+        if self.iso_wait > 0:
+            self.iso_wait -= 1
+        elif self.iso_wait == 0:
+            self.iso_wait = -1
+            loop = self.loop_new
+            excess = loop + s.margin_lp
+            self.loop_lp = loop
+            self.iso_lp = clamp(2 * m["gain_log"] - 4096 - loop, LOG_MIN, LOG_MAX)
+            self.iso_valid = True
+            self.hold = False
+            y = clamp(m["gain_log"] - ((excess + 1) >> 1), -1, 4095)
+            self.gain_cap = exp2p(y) if gain and y >= 0 else 0
+            if gain and excess > 0:
+                self._cut(s, m, excess, CAUSE_ISO, index)
+                return
+            self.alarm = 0
+
+        # fast trip on correlation
+        if m["running"] and s.rise_lp and m["rise"] > s.rise_lp and not self.looks:
+            self.looks = LOOKS
+        if self.looks:
+            self.looks -= 1
+            if m["coherent"]:
+                self.looks = 0
+                self._snap()
+                self._cut(s, m, max(m["rise"], 0) + s.margin_lp, CAUSE_CORR, index)
+                return
+            if not self.looks:
+                self._snap()
+
+        # saturated transmit samples
+        if s.sat_count and m["saturated"] >= s.sat_count:
+            self.sat_hist = 0
+            self._cut(s, m, 512 + s.margin_lp, CAUSE_SAT, index)
+            return
+
+        # transmit power limit
+        if self.tx_wait:
+            self.tx_wait -= 1
+        elif s.tx_limit and m["tx_level"] is not None:
+            excess = m["tx_level"] + s.tx_limit_lp
+            if excess > 0:
+                self.tx_wait = TX_HOLDOFF
+                self._cut(s, m, excess, CAUSE_TX, index)
+                return
+
+        # ramp
+        if self.hold or not self.iso_valid:
+            return
+        cap = min(s.target, self.gain_cap) << 8
+        if self.gain_acc < cap:
+            self.gain_acc = min(self.gain_acc + s.step, cap)
+        elif self.gain_acc > cap:
+            self.gain_acc = max(self.gain_acc - s.step, cap)
+
+    # meters
+
+    def _absorb(self, d, e, x, tx, s):
+        tr, ti = q12(tx[0]), q12(tx[1])
+        self.x_hist = [(q12(x[0]), q12(x[1]))] + self.x_hist[:-1]
+        xr, xi = self.x_hist[0]
+
+        # residual and estimate at the output scale
+        shift = 13 - s.target.bit_length()
+        er, ei = (scale(v, shift) for v in e)
+        yr, yi = (scale(dv - ev, shift) for dv, ev in zip(d, e))
+        self.corr = [(er * yr + ei * yi, ei * yr - er * yi,
+                      er * er + ei * ei, yr * yr + yi * yi)] + self.corr[:-1]
+
+        pt = tr * tr + ti * ti
+        px = xr * xr + xi * xi
+        self.pts += pt - (self.pts >> FAST_SHIFT)
+        self.ptl += pt - (self.ptl >> SLOW_SHIFT)
+        self.pyl += self.corr[0][3] - (self.pyl >> SLOW_SHIFT)
+        self.sat_hist = ((self.sat_hist << 1) | saturated(tx)) & 0xFF
+
+        if self.seq == MUTE:
+            return
+        self._estimate(tr, ti, px, s)
+
+    def _estimate(self, tr, ti, px, s):
+        # readout of the finished bank, two passes of 24
+        if self.readout >= 0:
+            j = self.readout % TAPS
+            cr, ci = self.acc[self.bank ^ 1][j] or (0, 0)
+            if self.readout < TAPS:
+                self.read_max = max(self.read_max, abs(cr), abs(ci))
+            else:
+                shift = max(self.read_max.bit_length() - 11, 0)
+                cr, ci = cr >> shift, ci >> shift
+                self.read_sum += cr * cr + ci * ci
+            self.readout += 1
+            if self.readout == 2 * TAPS:
+                self.readout = -1
+                if self.read_pxb:
+                    loop = (log2p(self.read_sum) + 512 * shift + L576
+                            - 2 * log2p(self.read_pxb))
+                    self.loop_new = loop if self.read_sum else LOG_MIN
+                    self.iso_wait = ISO_LATENCY - 1
+
+        # accumulate one lag
+        k = self.lag_iso
+        xr, xi = self.x_hist[k]
+        cr, ci = self.acc[self.bank][k] or (0, 0)
+        self.acc[self.bank][k] = (cr + tr * xr + ti * xi, ci + ti * xr - tr * xi)
+        self.pxb += px
+        self.lag_iso += 1
+        if self.lag_iso == TAPS:
+            self.lag_iso = 0
+            self.round += 1
+            if self.round == 1 << s.rounds:
+                self.round = 0
+                self.bank ^= 1
+                self.acc[self.bank] = [None] * TAPS
+                self.read_pxb = self.pxb
+                self.pxb = 0
+                self.readout = 0
+                self.read_max = 0
+                self.read_sum = 0
+
+    # one sample
+
+    def step(self, d, e, x, tx, index, rx_ready=True, slip=False, clock_lost=False,
+             words=None):
+        """Take sample n at tx_strobe, return the controls for sample n + 1."""
+        if words is not None:
+            self.words = list(words)
+        s = Settings(self.words)
+        m = self._measure(s)
+        if not self.first:
+            self._advance(s)
+        clear = self._sequence(s, index, rx_ready, slip, clock_lost)
+        self._decide(s, m, index)
+        self._absorb(d, e, x, tx, s)
+        muted = self.seq == MUTE
+        adapt = int(self.seq == RUN and s.adapt)
+        self.out = Output(self.gain_acc >> 8, int(muted), adapt, clear, self.bulk_now, self.alarm)
+        return self.out
+
+    # status words
+
+    @property
+    def gain_now(self):
+        return self.out.gain
+
+    @property
+    def isolation(self):
+        return (int(self.iso_valid) << 16) | (lp_to_db16(self.iso_lp) & 0xFFFF)
+
+    @property
+    def event(self):
+        return (self.event_kind << 16) | self.event_index
+
+    @property
+    def status(self):
+        return (self.out.mute | self.alarm << 1 | self.out.adapt << 3
+                | self.cause << 8 | int(self.hold) << 12 | int(self.iso_valid) << 13
+                )

@@ -1,0 +1,202 @@
+import numpy as np
+import pytest
+
+from model import guard
+from model.guard import Guard, cfg_words, log2p, exp2p, q12
+
+FULL = 32768.0
+
+
+# SIGNALS
+
+def ofdm(n, rng, fft=1024, used=600, cp=72):
+    out = []
+    while sum(len(s) for s in out) < n:
+        bins = np.zeros(fft, complex)
+        sub = np.r_[1:used // 2 + 1, fft - used // 2:fft]
+        bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
+        sym = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
+        out.append(np.r_[sym[-cp:], sym])
+    sig = np.concatenate(out)[:n]
+    return sig / np.sqrt(np.mean(abs(sig) ** 2))
+
+
+def noise(n, rng):
+    return (rng.standard_normal(n) + 1j * rng.standard_normal(n)) / np.sqrt(2)
+
+
+def feedback_path(isolation_db, rng, taps=24, decay_db=3.0):
+    power = 10 ** (-decay_db * np.arange(taps) / 10)
+    h = np.sqrt(power) * np.exp(2j * np.pi * rng.random(taps))
+    h[0] = np.sqrt(power[1:].sum() * 1.5)
+    return h * np.sqrt(10 ** (-isolation_db / 10) / np.sum(abs(h) ** 2))
+
+
+def db_gain(db):
+    return int(round(256 * 10 ** (db / 20)))
+
+
+# CLOSED LOOP
+
+def pair(z):
+    return int(z.real), int(z.imag)
+
+
+class SimpleLoop:
+    """Feedback path and an ideal frozen canceller around the guard."""
+
+    def __init__(self, h, bulk, words):
+        self.h = h.copy()
+        self.w = h.copy()
+        self.bulk = bulk
+        self.tx = np.zeros(bulk + len(h) + 1, complex)
+        self.guard = Guard(words)
+        self.out = self.guard.out
+        self.n = 0
+        self.log = []
+
+    def step(self, wanted):
+        taps = len(self.h)
+        x_past = self.tx[self.bulk - 1:self.bulk - 1 + taps]
+        d = np.round(np.dot(self.h, x_past) + wanted)
+        e = d - np.round(np.dot(self.w, x_past))
+        if self.out.mute:
+            tx = 0j
+        else:
+            v = self.out.gain * e / 256
+            tx = complex(np.clip(np.round(v.real), -32768, 32767),
+                         np.clip(np.round(v.imag), -32768, 32767))
+        x = x_past[0]
+        self.tx = np.r_[tx, self.tx[:-1]]
+        gain_used = self.out.gain if not self.out.mute else 0
+        self.out = self.guard.step(pair(d), pair(e), pair(x), pair(tx), self.n)
+        self.log.append((self.n, gain_used, tx, self.out))
+        self.n += 1
+        return tx
+
+
+ISOLATION_DB = 30.0
+GAIN_DB = ISOLATION_DB + 10.0
+
+
+def settled_loop(seed, wanted_level, bulk=8, **cfg):
+    rng = np.random.default_rng(seed)
+    h = feedback_path(ISOLATION_DB, rng)
+    gain = db_gain(GAIN_DB)
+    words = cfg_words(bulk=bulk, target=gain, start=gain, **cfg)
+    loop = SimpleLoop(h, bulk, words)
+    for v in wanted_level * ofdm(3000 + 24 * (1 << 8) * 2, rng):
+        loop.step(v)
+    assert loop.guard.seq == guard.RUN and loop.guard.iso_valid
+    assert loop.out.gain == gain
+    return loop, rng
+
+
+def level(dbfs):
+    return FULL * 10 ** ((dbfs - GAIN_DB) / 20)
+
+
+TRIP = dict(rise_db=6.0, rho_db=1.0, share_db=10, rounds=8, margin_db=6.0)
+
+
+# ARITHMETIC
+
+def test_log_and_exp_are_monotonic_and_close():
+    values = [1, 2, 3, 255, 256, 257, 1000, 65535, 1 << 30, (1 << 33) + 12345]
+    for v in values:
+        assert abs(log2p(v) / 256 - np.log2(v)) < 0.09
+    assert all(log2p(a) <= log2p(b) for a, b in zip(values, values[1:]))
+    for y in range(2048, 4096, 37):
+        assert 2 ** (y / 256) * 0.99 <= exp2p(y) <= 2 ** (y / 256) * 1.062
+
+
+def test_quantizer_rounds_and_saturates():
+    assert q12(16) == 1 and q12(-8) == 0 and q12(32767) == 2047 and q12(-32768) == -2048
+
+
+# PATH SEQUENCE
+
+def test_reset_mutes_then_freezes_then_runs():
+    bulk = 20
+    words = cfg_words(bulk=bulk, target=512, start=256)
+    g = Guard(words)
+    outs = [g.step((0, 0), (0, 0), (0, 0), (0, 0), n) for n in range(2 * (bulk + 32) + 4)]
+    assert outs[0].clear == 1 and all(o.clear == 0 for o in outs[1:])
+    assert g.event == (guard.EV_RESET << 16) | 1
+    muted = [o.mute for o in outs]
+    # controls for sample n + 1 come from step n
+    assert muted[:bulk + 32] == [1] * (bulk + 32)
+    assert muted[bulk + 32] == 0
+    adapt = [o.adapt for o in outs]
+    assert adapt[:2 * (bulk + 32)] == [0] * (2 * (bulk + 32))
+    assert adapt[2 * (bulk + 32)] == 1
+    assert outs[bulk + 32].gain == 256
+
+
+def test_slip_keeps_coefficients_and_bulk_change_clears():
+    words = cfg_words(bulk=8, target=512, start=256)
+    g = Guard(words)
+    for n in range(200):
+        g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
+    out = g.step((0, 0), (0, 0), (0, 0), (0, 0), 200, slip=True)
+    assert out.mute == 1 and out.clear == 0
+    assert g.event == (guard.EV_SLIP << 16) | 201
+    for n in range(201, 400):
+        g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
+    words[0x01] = 40
+    outs = [g.step((0, 0), (0, 0), (0, 0), (0, 0), n, words=words) for n in range(400, 420)]
+    effect = 400 + guard.LEAD + 1
+    assert [o.clear for o in outs].index(1) == effect - 401
+    assert outs[effect - 402].bulk_delay == 8 and outs[effect - 401].bulk_delay == 40
+    assert g.event == (guard.EV_BULK << 16) | effect
+
+
+def test_clock_loss_mutes_and_rejoins():
+    words = cfg_words(bulk=8)
+    g = Guard(words)
+    for n in range(200):
+        g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
+    assert g.out.mute == 0
+    assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 200, clock_lost=True).mute == 1
+    g.step((0, 0), (0, 0), (0, 0), (0, 0), 201, clock_lost=True)
+    assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 202).mute == 1
+    assert g.event == (guard.EV_REJOIN << 16) | 203
+
+
+# FAST TRIP
+
+def run_step(seed, tx_dbfs=-24.0):
+    loop, rng = settled_loop(seed, level(tx_dbfs), **TRIP)
+    start = loop.n
+    wanted = level(tx_dbfs) * ofdm(400, rng)
+    loop.h = loop.h * 2
+    for v in wanted:
+        loop.step(v)
+    rows = loop.log[start:]
+    cut = next((n - start for n, gain, _, _ in rows if gain < db_gain(GAIN_DB)), None)
+    peak = max(max(abs(tx.real), abs(tx.imag)) for _, _, tx, _ in rows)
+    return cut, peak
+
+
+def run_burst(seed, burst_dbfs=-12.0, noise_db=40.0):
+    loop, rng = settled_loop(seed, level(burst_dbfs - noise_db), **TRIP)
+    start = loop.n
+    wanted = level(burst_dbfs) * ofdm(3000, rng)
+    for v in wanted:
+        loop.step(v)
+    rows = loop.log[start:]
+    gains = [gain for _, gain, _, _ in rows]
+    return min(gains), loop.guard.cause
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_feedback_step_is_caught_before_clipping(seed):
+    cut, peak = run_step(seed)
+    assert cut is not None and cut <= 8
+    assert peak < 32767
+
+
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_wanted_burst_keeps_gain(seed):
+    low, cause = run_burst(seed)
+    assert low == db_gain(GAIN_DB), cause

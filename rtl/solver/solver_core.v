@@ -99,11 +99,7 @@ module solver_core #(
     solver_mult corr_mult1 (.clk(clk), .ce(1'b1), .a(corr_a1), .b(corr_b1), .p(corr_p1));
     solver_mult corr_mult2 (.clk(clk), .ce(1'b1), .a(corr_a2), .b(corr_b2), .p(corr_p2));
 
-    wire [2:0] lag_product = tok[1] ? 3'd0 : tok[2] ? 3'd1 : tok[3] ? 3'd2 :
-                             tok[4] ? 3'd3 : tok[5] ? 3'd4 : 3'd5;
-
     reg signed [32:0] product_re, product_im;
-    reg        [2:0]  lag_acc;
 
     always @(posedge clk) begin
         if (tok[1]) begin
@@ -113,26 +109,31 @@ module solver_core #(
             product_re <= corr_p0 - corr_p2;
             product_im <= corr_p0 + corr_p1;
         end
-        lag_acc <= lag_product;
     end
 
     // PRODUCT STORE
-    // Entry {slot, lag} is read one cycle before it is rewritten. Entries
-    // older than the last path reset are masked until the window has refilled.
+    // Entry {slot, k} is read in tok[k], registered with the mask and written
+    // back with the new product in tok[k+2]. Entries older than the last path
+    // reset are masked until the window has refilled.
     reg [4:0]  slot;
     reg [5:0]  fill;
     reg [65:0] store [0:255];
     reg [65:0] store_q;
-    reg [7:0]  store_wa;
+    reg [7:0]  store_wa1, store_wa2;
+    reg signed [32:0] leaving_re, leaving_im;
 
-    wire [7:0] store_ra = {slot, lag_product};
+    wire [2:0] lag_read    = tok[0] ? 3'd0 : lag_load;
+    wire [7:0] store_ra    = {slot, lag_read};
     wire       window_full = (fill == TAPS);
 
     always @(posedge clk) begin
-        store_q  <= store[store_ra];
-        store_wa <= store_ra;
+        store_q   <= store[store_ra];
+        store_wa1 <= store_ra;
+        store_wa2 <= store_wa1;
         if (|tok[7:2])
-            store[store_wa] <= {product_re, product_im};
+            store[store_wa2] <= {product_re, product_im};
+        leaving_re <= window_full ? $signed(store_q[65:33]) : 33'sd0;
+        leaving_im <= window_full ? $signed(store_q[32:0])  : 33'sd0;
     end
 
     always @(posedge clk or posedge rst)
@@ -140,21 +141,23 @@ module solver_core #(
             slot <= 5'd0;
             fill <= 6'd0;
         end else begin
-            if (tok[6])
+            if (tok[5])
                 slot <= (slot == TAPS - 1) ? 5'd0 : slot + 5'd1;
-            if (tok[7] && !window_full)
+            if (tok[6] && !window_full)
                 fill <= fill + 6'd1;
         end
 
-    wire signed [32:0] leaving_re = window_full ? $signed(store_q[65:33]) : 33'sd0;
-    wire signed [32:0] leaving_im = window_full ? $signed(store_q[32:0])  : 33'sd0;
-
     // WINDOW SUMS
+    // The sums rotate once per lag, so the lag being updated is always at the
+    // head. Each new sum also enters a delay line, where the normalization
+    // finds lag k one and three cycles later.
     reg signed [39:0] r_re [0:5];
     reg signed [39:0] r_im [0:5];
+    reg signed [39:0] r_out_re, r_out_im, r_d1_re, r_d1_im;
+    reg signed [39:0] r_d2_re, r_d2_im, r_d3_re, r_d3_im;
 
-    wire signed [39:0] r_next_re = r_re[lag_acc] + product_re - leaving_re;
-    wire signed [39:0] r_next_im = r_im[lag_acc] + product_im - leaving_im;
+    wire signed [39:0] r_next_re = r_re[0] + product_re - leaving_re;
+    wire signed [39:0] r_next_im = r_im[0] + product_im - leaving_im;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -163,9 +166,24 @@ module solver_core #(
                 r_im[j] <= 40'sd0;
             end
         end else if (|tok[7:2]) begin
-            r_re[lag_acc] <= r_next_re;
-            r_im[lag_acc] <= r_next_im;
+            for (j = 0; j < 5; j = j + 1) begin
+                r_re[j] <= r_re[j+1];
+                r_im[j] <= r_im[j+1];
+            end
+            r_re[5] <= r_next_re;
+            r_im[5] <= r_next_im;
         end
+
+    always @(posedge clk) begin
+        r_out_re <= r_next_re;
+        r_out_im <= r_next_im;
+        r_d1_re  <= r_out_re;
+        r_d1_im  <= r_out_im;
+        r_d2_re  <= r_d1_re;
+        r_d2_im  <= r_d1_im;
+        r_d3_re  <= r_d2_re;
+        r_d3_im  <= r_d2_im;
+    end
 
     // EXPONENT AND MANTISSA
     reg [39:0] q_sum;
@@ -182,13 +200,12 @@ module solver_core #(
         end
     endfunction
 
-    wire [57:0] mantissa_up   = {18'd0, q_sum} << (6'd17 - exponent);
-    wire [39:0] mantissa_down = q_sum >> (exponent - 6'd17);
-    wire [17:0] mantissa_next = (exponent <= 6'd17) ? mantissa_up[17:0] : mantissa_down[17:0];
+    wire [56:0] q_shifted     = {q_sum, 17'd0} >> exponent;
+    wire [17:0] mantissa_next = q_shifted[17:0];
 
     always @(posedge clk)
         if (tok[3])
-            q_sum <= r_re[0] + {8'd0, delta};
+            q_sum <= r_out_re + {8'd0, delta};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -222,14 +239,15 @@ module solver_core #(
     // y0 * hs is formed as y0 * 2^17 + y0 * d, because hs - 2^17 lies in
     // -255..256 for every mantissa, so the second product is only 17 x 10 bits.
     reg        [16:0] y0;
+    reg        [17:0] y0_rest;
     reg        [18:0] y0_triple;
     reg signed [10:0] newton_d;
     reg        [27:0] newton_lo, newton_hi;
     reg signed [27:0] newton_t;
     reg        [16:0] u_0, u_1, u_2;
 
-    wire [33:0] y0_mlo     = corr_p2[33:0];
-    wire [16:0] y0_mlo_top = (y0_mlo + 34'h1ffff) >> 17;
+    wire [33:0] y0_mlo    = corr_p2[33:0];
+    wire        y0_mlo_low = |y0_mlo[16:0];
     wire [9:0]  d_offset   = newton_d + 11'sd256;
 
     function [27:0] newton_pick;
@@ -247,10 +265,13 @@ module solver_core #(
     wire signed [27:0] u_next = $signed({11'd0, y0}) + (newton_t >>> 17);
 
     always @(posedge clk) begin
-        if (tok[6])
-            y0 <= seed_q;
+        if (tok[6]) begin
+            y0      <= seed_q;
+            y0_rest <= 18'd131072 - seed_q;
+        end
         if (tok[7]) begin
-            newton_d  <= 19'sd131072 - $signed({2'b0, y0}) - $signed({2'b0, y0_mlo_top});
+            // 2^17 - y0 - ceil(Plo / 2^17)
+            newton_d  <= $signed({1'b0, y0_rest}) + $signed({2'b11, ~y0_mlo[33:17]}) + !y0_mlo_low;
             y0_triple <= y0 + {y0, 1'b0};
         end
         if (tok[8]) begin
@@ -279,17 +300,14 @@ module solver_core #(
 
     // LAG NORMALIZATION
     // Lags 1..5 at E(m) in tok[5..9], and lags 1..3 at E(m-k) in tok[7..9].
-    wire [2:0] lag_now = tok[5] ? 3'd1 : tok[6] ? 3'd2 : tok[7] ? 3'd3 :
-                         tok[8] ? 3'd4 : 3'd5;
-    wire [2:0] lag_old = tok[7] ? 3'd1 : tok[8] ? 3'd2 : 3'd3;
     wire [5:0] exponent_old = tok[7] ? exponent_1 : tok[8] ? exponent_2 : exponent_3;
 
     wire signed [17:0] rh_now_re, rh_now_im, rh_old_re, rh_old_im;
 
-    solver_rshift shift_now_re (.clk(clk), .v(r_re[lag_now]), .e(exponent),     .y(rh_now_re));
-    solver_rshift shift_now_im (.clk(clk), .v(r_im[lag_now]), .e(exponent),     .y(rh_now_im));
-    solver_rshift shift_old_re (.clk(clk), .v(r_re[lag_old]), .e(exponent_old), .y(rh_old_re));
-    solver_rshift shift_old_im (.clk(clk), .v(r_im[lag_old]), .e(exponent_old), .y(rh_old_im));
+    solver_rshift shift_now_re (.clk(clk), .v(r_d1_re), .e(exponent),     .y(rh_now_re));
+    solver_rshift shift_now_im (.clk(clk), .v(r_d1_im), .e(exponent),     .y(rh_now_im));
+    solver_rshift shift_old_re (.clk(clk), .v(r_d3_re), .e(exponent_old), .y(rh_old_re));
+    solver_rshift shift_old_im (.clk(clk), .v(r_d3_im), .e(exponent_old), .y(rh_old_im));
 
     reg [35:0] rh_1, rh_2, rh_3, rh_4, rh_5;
     reg [35:0] rh_b1, rh_b2, rh_b3, rh_b4, rh_b5;
@@ -378,9 +396,8 @@ module solver_core #(
         end
 
     // SAMPLE WORDS CARRIED TO THE SWEEP
-    reg signed [6:0] delta_e, delta_e_b;
+    reg signed [6:0] delta_e;
     reg        [5:0] exponent_b, exponent_c, exponent_d;
-    reg        [16:0] u_b;
     reg        [15:0] index_a, index_b, index_c, index_d;
 
     wire signed [6:0] e_step = $signed({1'b0, exponent}) - $signed({1'b0, exponent_1});
@@ -391,14 +408,10 @@ module solver_core #(
             index_a <= index_0;
         end
         if (tok[10]) exponent_b <= exponent;
-        if (tok[11]) begin
-            delta_e_b <= delta_e;
-            index_b   <= index_a;
-        end
-        if (tok[16]) begin
+        if (tok[11])
+            index_b <= index_a;
+        if (tok[16])
             exponent_c <= exponent_b;
-            u_b        <= u_0;
-        end
         if (tok[17]) index_c    <= index_b;
         if (tok[22]) exponent_d <= exponent_c;
         if (tok[23]) index_d    <= index_c;
@@ -423,22 +436,41 @@ module solver_core #(
         rescale_in_im = tok[14] ? pi_0_im : tok[15] ? pi_1_im : tok[16] ? pi_2_im : pi_3_im;
     end
 
+    // Shift controls are decoded from dE once per sample, well before use.
+    reg        go_left, past_top;
+    reg [4:0]  up, down;
+    reg [16:0] above;
+
+    wire [6:0] neg_step = -delta_e;
+
+    always @(posedge clk)
+        if (tok[11]) begin
+            go_left  <= !delta_e[6];
+            up       <= delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
+            down     <= !delta_e[6] ? 5'd0 : (neg_step > 7'd17) ? 5'd17 : neg_step[4:0];
+            past_top <= !delta_e[6] && (delta_e >= 7'sd18);
+            above    <= delta_e[6] ? 17'd0 : ~(17'h1ffff >> delta_e[4:0]);
+        end
+
     function signed [17:0] rescale;
         input signed [17:0] value;
-        input signed [6:0]  step;
-        reg   signed [49:0] wide;
+        input               left, top;
+        input        [4:0]  by_up, by_down;
+        input        [16:0] mask;
+        reg                 spill;
         begin
-            if (step >= 0)
-                wide = $signed(value) <<< step;
+            spill = (|((value[16:0] ^ {17{value[17]}}) & mask)) | (top & value[17]);
+            if (!left)
+                rescale = value >>> by_down;
+            else if (spill)
+                rescale = value[17] ? 18'sh20000 : 18'sh1ffff;
             else
-                wide = $signed(value) >>> (-step);
-            rescale = (wide > 50'sd131071)  ? 18'sh1ffff :
-                      (wide < -50'sd131072) ? 18'sh20000 : wide[17:0];
+                rescale = value <<< by_up;
         end
     endfunction
 
-    assign rescaled_re = rescale(rescale_in_re, delta_e_b);
-    assign rescaled_im = rescale(rescale_in_im, delta_e_b);
+    assign rescaled_re = rescale(rescale_in_re, go_left, past_top, up, down, above);
+    assign rescaled_im = rescale(rescale_in_im, go_left, past_top, up, down, above);
 
     always @(posedge clk) begin
         if (tok[14]) begin pt_0_re <= rescaled_re; pt_0_im <= rescaled_im; end
@@ -481,112 +513,126 @@ module solver_core #(
         end
 
     // loop multipliers
+    // Port b takes the loop adder through one LUT per bit: the saturation is
+    // reduced to a force-high and a keep term per word, and the other
+    // operands of port b are registers ORed in while the adder is masked.
+    // Products that start from a rescaled pt swap their operands, so the
+    // rescale reaches port a instead. They are all unconjugated, where the
+    // swap of the two cross products does not matter.
+    function [17:0] onto_port;
+        input signed [39:0] sum;
+        input               take;
+        input        [17:0] other;
+        reg                 over, high, keep;
+        begin
+            over = !((&sum[39:31]) || !(|sum[39:31]));
+            high = take & over & !sum[39];
+            keep = take & !(over & sum[39]);
+            onto_port = other | {take & sum[39], {17{high}} | ({17{keep}} & sum[30:14])};
+        end
+    endfunction
+
     wire loop_take_y  = tok[18] | tok[20] | tok[21];
     wire fresh_take_y = tok[18] | tok[20];
 
-    reg signed [17:0] loop_alt_re, loop_alt_im, fresh_alt_re, fresh_alt_im;
-    reg        [35:0] loop_rho, fresh_rho;
+    reg [35:0] loop_a, loop_other, fresh_a, fresh_other;
 
     always @* begin
-        loop_alt_re  = 18'sd0;
-        loop_alt_im  = 18'sd0;
-        fresh_alt_re = 18'sd0;
-        fresh_alt_im = 18'sd0;
-        if (tok[16] | tok[17]) begin
-            loop_alt_re = rescaled_re;
-            loop_alt_im = rescaled_im;
-        end
-        if (tok[19]) begin
-            loop_alt_re = pi_0_re;
-            loop_alt_im = pi_0_im;
-        end
-        if (tok[15] | tok[16] | tok[17]) begin
-            fresh_alt_re = rescaled_re;
-            fresh_alt_im = rescaled_im;
-        end
-        if (tok[19]) begin
-            fresh_alt_re = pt_3_re;
-            fresh_alt_im = pt_3_im;
-        end
+        loop_a = 36'd0;
+        if (tok[16] | tok[17]) loop_a = {rescaled_re, rescaled_im};
+        if (tok[18]) loop_a = sig_2_h1;
+        if (tok[19]) loop_a = sig_1_h1;
+        if (tok[20]) loop_a = sig_1_h2;
+        if (tok[21]) loop_a = sig_1_h3;
 
-        loop_rho = 36'd0;
-        if (tok[16]) loop_rho = rho0_1_h1;
-        if (tok[17]) loop_rho = rho0_3;
-        if (tok[18]) loop_rho = sig_2_h1;
-        if (tok[19]) loop_rho = sig_1_h1;
-        if (tok[20]) loop_rho = sig_1_h2;
-        if (tok[21]) loop_rho = sig_1_h3;
+        loop_other = 36'd0;
+        if (tok[16]) loop_other = rho0_1_h1;
+        if (tok[17]) loop_other = rho0_3;
+        if (tok[19]) loop_other = {pi_0_re, pi_0_im};
 
-        fresh_rho = 36'd0;
-        if (tok[15]) fresh_rho = rho0_1;
-        if (tok[16]) fresh_rho = rho0_2;
-        if (tok[17]) fresh_rho = rho0_2_h1;
-        if (tok[18]) fresh_rho = sig_3_h1;
-        if (tok[19]) fresh_rho = rho0_1_h2;
-        if (tok[20]) fresh_rho = sig_2_h2;
+        fresh_a = 36'd0;
+        if (tok[15] | tok[16] | tok[17]) fresh_a = {rescaled_re, rescaled_im};
+        if (tok[18]) fresh_a = sig_3_h1;
+        if (tok[19]) fresh_a = {pt_3_re, pt_3_im};
+        if (tok[20]) fresh_a = sig_2_h2;
+
+        fresh_other = 36'd0;
+        if (tok[15]) fresh_other = rho0_1;
+        if (tok[16]) fresh_other = rho0_2;
+        if (tok[17]) fresh_other = rho0_2_h1;
+        if (tok[19]) fresh_other = rho0_1_h2;
     end
 
-    wire signed [17:0] loop_v_re  = (loop_take_y  ? y_re : 18'sd0) | loop_alt_re;
-    wire signed [17:0] loop_v_im  = (loop_take_y  ? y_im : 18'sd0) | loop_alt_im;
-    wire signed [17:0] fresh_v_re = (fresh_take_y ? y_re : 18'sd0) | fresh_alt_re;
-    wire signed [17:0] fresh_v_im = (fresh_take_y ? y_im : 18'sd0) | fresh_alt_im;
+    wire [17:0] loop_b_re  = onto_port(sum_re, loop_take_y,  loop_other[35:18]);
+    wire [17:0] loop_b_im  = onto_port(sum_im, loop_take_y,  loop_other[17:0]);
+    wire [17:0] fresh_b_re = onto_port(sum_re, fresh_take_y, fresh_other[35:18]);
+    wire [17:0] fresh_b_im = onto_port(sum_im, fresh_take_y, fresh_other[17:0]);
 
     always @(posedge clk) begin
         loop_conj  <= |tok[21:18];
         fresh_conj <= tok[18] | tok[20];
     end
 
-    solver_mult loop_mult0 (.clk(clk), .ce(1'b1), .a(loop_rho[35:18]), .b(loop_v_re), .p(loop_rr));
-    solver_mult loop_mult1 (.clk(clk), .ce(1'b1), .a(loop_rho[17:0]),  .b(loop_v_im), .p(loop_ii));
-    solver_mult loop_mult2 (.clk(clk), .ce(1'b1), .a(loop_rho[35:18]), .b(loop_v_im), .p(loop_ri));
-    solver_mult loop_mult3 (.clk(clk), .ce(1'b1), .a(loop_rho[17:0]),  .b(loop_v_re), .p(loop_ir));
+    solver_mult loop_mult0 (.clk(clk), .ce(1'b1), .a(loop_a[35:18]), .b(loop_b_re), .p(loop_rr));
+    solver_mult loop_mult1 (.clk(clk), .ce(1'b1), .a(loop_a[17:0]),  .b(loop_b_im), .p(loop_ii));
+    solver_mult loop_mult2 (.clk(clk), .ce(1'b1), .a(loop_a[35:18]), .b(loop_b_im), .p(loop_ri));
+    solver_mult loop_mult3 (.clk(clk), .ce(1'b1), .a(loop_a[17:0]),  .b(loop_b_re), .p(loop_ir));
 
-    solver_mult fresh_mult0 (.clk(clk), .ce(1'b1), .a(fresh_rho[35:18]), .b(fresh_v_re), .p(fresh_rr));
-    solver_mult fresh_mult1 (.clk(clk), .ce(1'b1), .a(fresh_rho[17:0]),  .b(fresh_v_im), .p(fresh_ii));
-    solver_mult fresh_mult2 (.clk(clk), .ce(1'b1), .a(fresh_rho[35:18]), .b(fresh_v_im), .p(fresh_ri));
-    solver_mult fresh_mult3 (.clk(clk), .ce(1'b1), .a(fresh_rho[17:0]),  .b(fresh_v_re), .p(fresh_ir));
+    solver_mult fresh_mult0 (.clk(clk), .ce(1'b1), .a(fresh_a[35:18]), .b(fresh_b_re), .p(fresh_rr));
+    solver_mult fresh_mult1 (.clk(clk), .ce(1'b1), .a(fresh_a[17:0]),  .b(fresh_b_im), .p(fresh_ii));
+    solver_mult fresh_mult2 (.clk(clk), .ce(1'b1), .a(fresh_a[35:18]), .b(fresh_b_im), .p(fresh_ri));
+    solver_mult fresh_mult3 (.clk(clk), .ce(1'b1), .a(fresh_a[17:0]),  .b(fresh_b_re), .p(fresh_ir));
 
-    // complete products, conjugated rho where marked
-    wire signed [37:0] loop_full_re  = loop_rr  + (loop_conj  ? loop_ii  : -loop_ii);
-    wire signed [37:0] loop_full_im  = loop_ri  + (loop_conj  ? -loop_ir : loop_ir);
-    wire signed [37:0] fresh_full_re = fresh_rr + (fresh_conj ? fresh_ii  : -fresh_ii);
-    wire signed [37:0] fresh_full_im = fresh_ri + (fresh_conj ? -fresh_ir : fresh_ir);
+    // partial row sums
+    // base - rho * v with the conjugation c folded in as in the loop adder. It
+    // returns base - product - (1 + c) on the real part and - (2 - c) on the
+    // imaginary part, so every base below carries those constants for each
+    // later subtraction, with 2^13 for the rounding.
+    function [79:0] minus_product;
+        input signed [39:0] base_re, base_im;
+        input signed [35:0] rr, ii, ri, ir;
+        input               conj;
+        reg   signed [39:0] re, im;
+        begin
+            re = base_re + ~{{4{rr[35]}}, rr} + ({{4{ii[35]}}, ii} ^ {40{conj}});
+            im = base_im + ~{{4{ri[35]}}, ri} + ({{4{ir[35]}}, ir} ^ {40{~conj}});
+            minus_product = {re, im};
+        end
+    endfunction
 
-    reg signed [37:0] p01_re, p01_im, p12_re, p12_im, p20_re, p20_im, p30_re, p30_im;
+    reg  signed [39:0] u_base;
+    reg  signed [39:0] row_a_re, row_a_im, row_b_re, row_b_im;
+    reg  signed [39:0] row_c_re, row_c_im, row_d_re, row_d_im;
+    reg  signed [39:0] held_re, held_im;
+
+    wire [79:0] fresh_fixed = minus_product(tok[16] ? u_base : 40'sd8198, tok[16] ? 40'sd8198 : 40'sd8195,
+                                            fresh_rr, fresh_ii, fresh_ri, fresh_ir, fresh_conj);
+    wire [79:0] loop_fixed  = minus_product(tok[17] ? 40'sd8196 : 40'sd8197, tok[17] ? 40'sd8197 : 40'sd8196,
+                                            loop_rr, loop_ii, loop_ri, loop_ir, loop_conj);
+    wire [79:0] fresh_row   = minus_product(held_re, held_im, fresh_rr, fresh_ii, fresh_ri, fresh_ir, fresh_conj);
 
     always @(posedge clk) begin
-        if (tok[16]) begin p01_re <= fresh_full_re; p01_im <= fresh_full_im; end
-        if (tok[17]) begin p12_re <= loop_full_re;  p12_im <= loop_full_im;  end
+        if (tok[12])
+            u_base <= $signed({14'd0, u_0, 9'd0}) + 40'sd8195;
+        if (tok[16]) {row_a_re, row_a_im} <= fresh_fixed;
+        if (tok[17]) {row_b_re, row_b_im} <= loop_fixed;
         if (tok[19]) begin
-            p20_re <= loop_full_re;
-            p20_im <= loop_full_im;
-            p30_re <= fresh_full_re;
-            p30_im <= fresh_full_im;
+            {row_c_re, row_c_im} <= loop_fixed;
+            {row_d_re, row_d_im} <= fresh_fixed;
         end
     end
 
-    // partial row sums
-    // Each holds 2^13 for the rounding and the constants of the loop adder's
-    // inverted inputs: +1+c on the real part and +2-c on the imaginary part,
-    // c being the conjugation of the loop step that uses it.
-    reg signed [37:0] held_re, held_im;
-    reg signed [39:0] base_re, base_im;
-
     always @* begin
-        held_re = p30_re;
-        held_im = p30_im;
-        if (tok[17]) begin held_re = p01_re; held_im = p01_im; end
-        if (tok[18]) begin held_re = p12_re; held_im = p12_im; end
-        if (tok[20]) begin held_re = p20_re; held_im = p20_im; end
-        base_re = tok[17] ? 40'sd8193 + $signed({14'd0, u_b, 9'd0}) : 40'sd8194;
-        base_im = tok[17] ? 40'sd8194 : 40'sd8193;
+        held_re = row_d_re;
+        held_im = row_d_im;
+        if (tok[17]) begin held_re = row_a_re; held_im = row_a_im; end
+        if (tok[18]) begin held_re = row_b_re; held_im = row_b_im; end
+        if (tok[20]) begin held_re = row_c_re; held_im = row_c_im; end
     end
 
     always @(posedge clk)
-        if (tok[17] | tok[18] | tok[20] | tok[21]) begin
-            part_re <= base_re - fresh_full_re - held_re;
-            part_im <= base_im - fresh_full_im - held_im;
-        end
+        if (tok[17] | tok[18] | tok[20] | tok[21])
+            {part_re, part_im} <= fresh_row;
 
     // LOOP COEFFICIENT
     // g on two multipliers, Karatsuba with 19-bit sums: the multiplier takes

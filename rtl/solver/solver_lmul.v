@@ -26,41 +26,42 @@ module solver_lmul (
     end
 
     // RADIX-4 PARTIAL PRODUCTS
-    function signed [35:0] pick;
+    function signed [19:0] pick;
         input        [1:0]  digit;
         input signed [19:0] one;
         input signed [19:0] three;
         case (digit)
-            2'd0: pick = 36'sd0;
+            2'd0: pick = 20'sd0;
             2'd1: pick = one;
             2'd2: pick = one <<< 1;
             default: pick = three;
         endcase
     endfunction
 
-    wire signed [35:0] pp0 = pick(digits[1:0],   a1, a3);
-    wire signed [35:0] pp1 = pick(digits[3:2],   a1, a3) <<< 2;
-    wire signed [35:0] pp2 = pick(digits[5:4],   a1, a3) <<< 4;
-    wire signed [35:0] pp3 = pick(digits[7:6],   a1, a3) <<< 6;
-    wire signed [35:0] pp4 = pick(digits[9:8],   a1, a3) <<< 8;
-    wire signed [35:0] pp5 = pick(digits[11:10], a1, a3) <<< 10;
-    wire signed [35:0] pp6 = pick(digits[13:12], a1, a3) <<< 12;
-    wire signed [35:0] pp7 = pick(digits[15:14], a1, a3) <<< 14;
-    wire signed [35:0] pp8 = pick(digits[17:16], a1, a3) <<< 16;
+    wire signed [19:0] pp0 = pick(digits[1:0],   a1, a3);
+    wire signed [19:0] pp1 = pick(digits[3:2],   a1, a3);
+    wire signed [19:0] pp2 = pick(digits[5:4],   a1, a3);
+    wire signed [19:0] pp3 = pick(digits[7:6],   a1, a3);
+    wire signed [19:0] pp4 = pick(digits[9:8],   a1, a3);
+    wire signed [19:0] pp5 = pick(digits[11:10], a1, a3);
+    wire signed [19:0] pp6 = pick(digits[13:12], a1, a3);
+    wire signed [19:0] pp7 = pick(digits[15:14], a1, a3);
+    wire signed [19:0] pp8 = pick(digits[17:16], a1, a3);
 
-    reg signed [35:0] sum0, sum1, sum2;
+    // groups of three digits, weights 1, 2^6 and 2^12
+    reg signed [24:0] group0, group1, group2;
 
     always @(posedge clk) begin
-        sum0 <= pp0 + pp1 + pp2;
-        sum1 <= pp3 + pp4 + pp5;
-        sum2 <= pp6 + pp7 + pp8;
+        group0 <= pp0 + (pp1 <<< 2) + (pp2 <<< 4);
+        group1 <= pp3 + (pp4 <<< 2) + (pp5 <<< 4);
+        group2 <= pp6 + (pp7 <<< 2) + (pp8 <<< 4);
     end
 
     // ROUND AND SATURATE
-    wire signed [35:0] total = sum0 + sum1 + sum2 + 36'sd65536;
-    wire signed [18:0] top   = total[35:17];
+    wire signed [36:0] total = group0 + (group1 <<< 6) + (group2 <<< 12) + 37'sd65536;
+    wire signed [19:0] top   = total[36:17];
 
-    assign y = (top > 19'sd131071)  ? 18'sh1ffff :
-               (top < -19'sd131072) ? 18'sh20000 : top[17:0];
+    assign y = (top > 20'sd131071)  ? 18'sh1ffff :
+               (top < -20'sd131072) ? 18'sh20000 : top[17:0];
 
 endmodule

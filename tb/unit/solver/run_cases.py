@@ -38,6 +38,13 @@ def case(out, name, taps, samples, params=(), corrupt=-1):
     case_dir = os.path.abspath(os.path.join(out, name))
     cmd = [sys.executable, os.path.join(HERE, "solver_vectors.py"), "--out", case_dir,
            "--case", name.split("-")[0], "--samples", str(samples), "--taps", str(taps)]
+    if name.startswith("model"):
+        # the model's own solver vectors
+        code, log = run([sys.executable, "-m", "model.vectors", case_dir, "--taps", str(taps),
+                         "--solver-samples", str(samples), "--canceller-samples", "16"], cwd=ROOT)
+        if code != 0:
+            return "FAIL model.vectors\n" + log
+        cmd += ["--model-hex", os.path.join(case_dir, "solver_t%d.hex" % taps)]
     if corrupt >= 0:
         cmd += ["--corrupt", str(corrupt)]
     code, log = run(cmd)
@@ -70,7 +77,7 @@ def main():
     failed += not result.startswith("PASS")
 
     # The compare must catch one wrong bit in one expected entry.
-    result = case(args.out, "stream-corrupt", args.taps, args.samples // 4, corrupt=40)
+    result = case(args.out, "model-corrupt", args.taps, args.samples // 4, corrupt=40)
     caught = result.startswith("FAIL 1 entry errors")
     print("%-8s %s (%s)" % ("corrupt", "PASS caught" if caught else "FAIL not caught", result))
     failed += not caught

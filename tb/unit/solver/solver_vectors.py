@@ -17,22 +17,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.normpath(os.path.join(HERE, "..", "..", "..")))
 
 from model.core import SolverCore  # noqa: E402
-
-
-def pack_entry(index, entry):
-    def part(v):
-        return v & 0x3FFFF
-
-    def cplx(z):
-        return (part(z[0]) << 18) | part(z[1])
-
-    word = 0
-    fields = list(entry.pi) + list(entry.rh) + [entry.g]
-    for k, z in enumerate(fields):
-        word |= cplx(z) << (36 * k)
-    word |= (entry.E & 0x3F) << 324
-    word |= (index & 0xFF) << 330
-    return word
+from model.hexfmt import pack_entry  # noqa: E402
 
 
 def sat16(v):
@@ -110,16 +95,35 @@ def scenario(rng, case, samples):
     return ev
 
 
+def from_model(hex_path, out, corrupt):
+    """Convert the solver file of python3 -m model.vectors: index, reset, delta, x, entry."""
+    fed = 0
+    with open(hex_path) as src, open(os.path.join(out, "vectors.txt"), "w") as f:
+        for line in src:
+            index, reset, delta, x, entry = line.split()
+            if int(reset):
+                f.write("R c %s\n" % delta)
+            word = int(entry, 16) ^ ((1 << 18) if fed == corrupt else 0)
+            f.write("F %s %s %085x\n" % (index, x, word))
+            fed += 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--case", required=True)
+    parser.add_argument("--model-hex", help="replay this solver file of model.vectors instead")
     parser.add_argument("--samples", type=int, default=1200)
     parser.add_argument("--taps", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", type=int, default=-1,
                         help="flip one bit of the expected entry of this feed sample")
     args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    if args.model_hex:
+        from_model(args.model_hex, args.out, args.corrupt)
+        return
 
     rng = random.Random("%s-%d-%d" % (args.case, args.seed, args.taps))
     events = scenario(rng, args.case, args.samples)
@@ -137,7 +141,7 @@ def main():
                 f.write("G\n")
             else:
                 x = ev[1]
-                word = pack_entry(index, solver.step(x))
+                word = pack_entry(solver.step(x), index)
                 if fed == args.corrupt:
                     word ^= 1 << 18
                 f.write("F %04x %04x%04x %085x\n" % (index, x[0] & 0xFFFF, x[1] & 0xFFFF, word))

@@ -1,0 +1,45 @@
+// Transmit port: sample serializer with DDR outputs and a forwarded clock.
+module tx_port (
+    input  wire        clk_cxl,
+    input  wire        clk_txfwd,
+    input  wire        rst,
+    input  wire        tx_strobe,
+    input  wire [31:0] tx_sample,
+    input  wire        mute,
+    output wire        tx_clk_pin,
+    output wire        tx_frame_pin,
+    output wire [1:0]  tx_data_pin
+);
+
+    // SERIALIZER
+    // A strobe restarts the frame with its sample. Without one the frame keeps
+    // running with zero samples, so the far end stays locked while muted.
+    reg [2:0]  cycle;
+    reg [31:0] word;
+    reg        frame;
+
+    always @(posedge clk_cxl or posedge rst)
+        if (rst) begin
+            cycle <= 3'd7;
+            word  <= 32'd0;
+            frame <= 1'b0;
+        end else if (tx_strobe) begin
+            cycle <= 3'd0;
+            word  <= mute ? 32'd0 : tx_sample;
+            frame <= 1'b1;
+        end else begin
+            cycle <= cycle + 1'b1;
+            word  <= (cycle == 3'd7) ? 32'd0 : {word[27:0], 4'd0};
+            frame <= (cycle == 3'd7) || (cycle < 3'd3);
+        end
+
+    // DDR OUTPUTS
+    ODDRX1F data0_ddr (.SCLK(clk_cxl), .RST(rst), .D0(word[31]), .D1(word[29]), .Q(tx_data_pin[0]));
+    ODDRX1F data1_ddr (.SCLK(clk_cxl), .RST(rst), .D0(word[30]), .D1(word[28]), .Q(tx_data_pin[1]));
+    ODDRX1F frame_ddr (.SCLK(clk_cxl), .RST(rst), .D0(frame),    .D1(frame),    .Q(tx_frame_pin));
+
+    // FORWARDED CLOCK
+    // Launched from the 90 degree clock, so its edges sit in the middle of each bit.
+    ODDRX1F clock_ddr (.SCLK(clk_txfwd), .RST(rst), .D0(1'b1), .D1(1'b0), .Q(tx_clk_pin));
+
+endmodule

@@ -105,14 +105,30 @@ def parse(path, run, allowed):
 
 
 # REFERENCES
-def identity_reference(stream, settings):
-    return [0 if s["mute"] else s["d"] for s in stream]
+def identity_reference(stream, resets, settings):
+    return [0 if s["mute"] else s["d"] for s in stream], None
 
 
-def model_reference(stream, settings):
+def model_reference(stream, resets, settings):
+    """Open-loop replay of the logged canceller inputs through the bit-exact model."""
     sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
     from model import replay
-    return replay.replay_logged(stream, settings)
+    from model.hexfmt import pack_complex, unpack_complex
+
+    events, bulk, mu = {}, None, None
+    for position, sample in enumerate(stream):
+        if position == 0 or position in resets:
+            events.setdefault(position, []).append(("reset", settings["delta"]))
+        if sample["bulk"] != bulk:
+            events.setdefault(position, []).append(("bulk_delay", sample["bulk"]))
+            bulk = sample["bulk"]
+        if sample["mu"] != mu:
+            events.setdefault(position, []).append(("mu_shift", sample["mu"]))
+            mu = sample["mu"]
+    control = [(s["gain"], s["mute"], s["adapt"], s["clear"]) for s in stream]
+    samples = [unpack_complex(s["d"], 16) for s in stream]
+    outputs = replay.replay(samples, events, settings["taps"], control)
+    return [pack_complex(out.tx, 16) for _, out in outputs], [index & 0xFFFF for index, _ in outputs]
 
 
 REFERENCES = {"identity": identity_reference, "model": model_reference}
@@ -221,7 +237,17 @@ def check_path(run, path, log, reference, settings, expect):
                 break
 
     # RECEIVE PINS TO CANCELLER TO TRANSMIT PINS
-    expected = reference(stream, settings[path])
+    resets = set()
+    reset_times = sorted(t for t, kind, values in events if kind == "path_reset" and values == ["1"])
+    for position in range(1, len(stream)):
+        if any(stream[position - 1]["t"] < t <= stream[position]["t"] for t in reset_times):
+            resets.add(position)
+    expected, indices = reference(stream, resets, settings[path])
+    if indices is not None:
+        wrong = [(s["n"], i) for s, i in zip(stream, indices) if s["n"] != i]
+        if wrong:
+            run.error(f"{name}: {len(wrong)} samples carry another index than the model's, "
+                      f"first n = {wrong[0][0]} where the model has {wrong[0][1]}")
     position = {id(s): i for i, s in enumerate(stream)}
     used_frames = set()
     latencies = []
@@ -356,6 +382,21 @@ def check_path(run, path, log, reference, settings, expect):
              f"{len(sent)} transmit frames, {len(pieces)} segments, {len(slips)} slips")
 
 
+def read_settings(path, run, taps):
+    settings = {p: {"delta": 1 << 16, "taps": taps} for p in range(4)}
+    if not path.exists():
+        run.error(f"{path.name}: missing")
+        return settings
+    words = path.read_text().split()
+    if len(words) != 64:
+        run.error(f"{path.name}: {len(words)} words, expected 64")
+        return settings
+    for p in range(4):
+        if words[p * 16 + 3] != "xxxxxxxx":
+            settings[p]["delta"] = int(words[p * 16 + 3], 16)
+    return settings
+
+
 # HOST LOG
 def check_host(run, log):
     for fields in log["X"]:
@@ -374,13 +415,14 @@ def main():
     parser.add_argument("--samples", type=int, required=True)
     parser.add_argument("--slip-paths", default="")
     parser.add_argument("--paths", default="0,1,2,3")
+    parser.add_argument("--taps", type=int, default=24)
     arguments = parser.parse_args()
 
     run = Run()
     host = parse(arguments.run_dir / "host.log", run, set("NHXZ"))
     check_host(run, host)
 
-    settings = {p: {} for p in range(4)}
+    settings = read_settings(arguments.run_dir / "settings.hex", run, arguments.taps)
     logs = {}
     for path in [int(v) for v in arguments.paths.split(",")]:
         logs[path] = parse(arguments.run_dir / f"path{path}.log", run, set("RPSEMAGXCZ"))

@@ -43,12 +43,30 @@ def random_streams(case, count):
 
 
 def model_streams(case, count):
-    from model import signal
+    """d(n) of each path from the model's closed loop, recorded as the canceller sees it."""
+    from model.core import Path as ModelPath
+    from model.hexfmt import pack_complex
+    from model.loop import run_loop
+
     streams = []
     for path in range(4):
-        samples = signal.closed_loop_d(count, seed=int(case["seed"]) + path,
-                                       bulk_delay=setting(case, path, "bulk_delay"))
-        streams.append([((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in samples])
+        record = []
+
+        class Recorder(ModelPath):
+            def step(self, d, *rest):
+                record.append(d)
+                return super().step(d, *rest)
+
+        loop_case = {
+            "seed": int(case["seed"]) + path, "samples": count, "taps": 24,
+            "bulk_delay": setting(case, path, "bulk_delay"),
+            "mu_shift": setting(case, path, "mu_shift"),
+            "delta": setting(case, path, "delta"),
+            "profile": case.get(f"path{path}.profile", case.get("profile", "exponential")),
+            "isolation_db": float(case.get("isolation_db", "20")),
+        }
+        run_loop(loop_case, use_guard=False, path_cls=Recorder)
+        streams.append([pack_complex(d, 16) for d in record])
     return streams
 
 

@@ -43,8 +43,9 @@ def simulate(arguments, name, plusargs, overrides):
 
 
 def postcheck(directory, samples, *extra):
+    reference = [] if "--reference" in extra else ["--reference", "identity"]
     result = subprocess.run(
-        [sys.executable, str(HERE / "postcheck.py"), str(directory), "--reference", "identity",
+        [sys.executable, str(HERE / "postcheck.py"), str(directory), *reference,
          "--samples", str(samples), *extra], capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -122,6 +123,40 @@ CORRUPTIONS = [
 ]
 
 
+# MODEL REFERENCE
+# The canceller vectors of the model are turned into a log as the testbench
+# would write it, so the model replay in the post-check is seen to pass on
+# the model's own outputs and to fail on one flipped bit.
+def vector_log(directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    subprocess.run([sys.executable, "-m", "model.vectors", str(directory), "--taps", "24"],
+                   cwd=HERE.parents[1], check=True, capture_output=True)
+    rows = (directory / "canceller_t24.hex").read_text().split("\n")
+    sample_ps = 8 * 1.0e6 / 122.88
+    lines = ["E 0 path_reset 1", "M 0 1", "E 1000 path_reset 0", "E 1000 rx_ready 1"]
+    count = 0
+    for row in rows:
+        fields = row.split()
+        if not fields:
+            continue
+        n = int(fields[0], 16)
+        t = round(2.0e6 + n * sample_ps)
+        d, gain, mute, adapt, k_mu, bulk, clear, tx = (fields[1], fields[3], fields[4], fields[5],
+                                                       fields[6], fields[7], fields[8], fields[9])
+        lines.append(f"R {t - 300000} {n} {d} 0")
+        lines.append(f"S {t} {n} {d} {mute} {adapt} {gain} {clear} {int(bulk, 16)} {int(k_mu, 16)} {tx}")
+        lines.append(f"P {t + 16276} {tx}")
+        count += 1
+    end = round(2.0e6 + (count + 4) * sample_ps)
+    lines += [f"C {end} {count} {count} {count} 0 {count} 0 {count}", f"Z {end} end"]
+    (directory / "path0.log").write_text("\n".join(lines) + "\n")
+    (directory / "host.log").write_text(f"H 100 read 0000 4a524301 00\nZ {end} end 0\n")
+    words = ["xxxxxxxx"] * 64
+    words[3] = f"{1 << 16:08x}"
+    (directory / "settings.hex").write_text("\n".join(words) + "\n")
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
@@ -164,6 +199,23 @@ def main():
             bad += not good
             if not good:
                 rows.append("    " + "\n    ".join(report.splitlines()[-6:]))
+
+    directory = arguments.out / "model_vectors"
+    count = vector_log(directory)
+    code, report = postcheck(directory, count, "--paths", "0", "--reference", "model")
+    good = code == 0
+    rows.append(f"{'ok ' if good else 'BAD'} {'model vectors as a log':40s} expects PASS")
+    bad += not good
+    if not good:
+        rows.append("    " + "\n    ".join(report.splitlines()[-6:]))
+    flip_transmit(directory)
+    code, report = postcheck(directory, count, "--paths", "0", "--reference", "model")
+    good = code != 0 and any("reference" in line for line in report.splitlines()
+                             if line.startswith("FAIL"))
+    rows.append(f"{'ok ' if good else 'BAD'} {'model vectors, one bit flipped':40s} expects reference")
+    bad += not good
+    if not good:
+        rows.append("    " + "\n    ".join(report.splitlines()[-6:]))
 
     (arguments.out / "summary.txt").write_text("\n".join(rows) + "\n")
     print("\n".join(rows))

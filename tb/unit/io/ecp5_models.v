@@ -65,8 +65,9 @@ endmodule
 
 // PLL
 // Lock follows LOCK_REF_CYCLES reference edges. A reference gap longer than
-// two reference periods drops lock, and the outputs then keep running with
-// short runt pulses mixed in, so that a clock gate can be shown to hide them.
+// two reference periods drops lock. RUNT_DELAY later the outputs start to
+// carry runt pulses, so that a clock gate can be shown to hide them. The delay
+// is an assumed figure, not a device one.
 module EHXPLLL #(
     parameter CLKI_DIV = 1, parameter CLKFB_DIV = 1,
     parameter CLKOP_DIV = 8, parameter CLKOS_DIV = 8,
@@ -89,7 +90,8 @@ module EHXPLLL #(
     parameter INTFB_WAKE = "DISABLED",
     parameter real REF_PERIOD = 32.552,
     parameter LOCK_REF_CYCLES = 64,
-    parameter RUNT_PULSES = 1
+    parameter RUNT_PULSES = 1,
+    parameter real RUNT_DELAY = 260.0
 ) (
     input CLKI, input CLKFB, input PHASESEL1, input PHASESEL0, input PHASEDIR,
     input PHASESTEP, input PHASELOADREG, input STDBY, input PLLWAKESYNC,
@@ -99,6 +101,7 @@ module EHXPLLL #(
 );
     real vco_period;
     real last_edge;
+    reg  runt = 1'b0;
     integer edges;
 
     assign INTLOCK  = LOCK;
@@ -128,6 +131,7 @@ module EHXPLLL #(
             LOCK = 1'b0;
             edges = 0;
         end
+        runt = !LOCK && RUNT_PULSES && ($realtime - last_edge > RUNT_DELAY);
     end
 
     // OUTPUT DIVIDERS
@@ -138,7 +142,7 @@ module EHXPLLL #(
             #(vco_period * (cphase - divider + 1 + fphase / 8.0));
             forever begin
                 set_output(which, 1'b1);
-                if (!LOCK && RUNT_PULSES) begin
+                if (runt) begin
                     #(half / 8.0) set_output(which, 1'b0);
                     #(half / 8.0) set_output(which, 1'b1);
                     #(half * 3.0 / 4.0);

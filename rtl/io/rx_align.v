@@ -95,8 +95,9 @@ module rx_align #(
     reg        in_transition;
     wire [3:0] changed   = phase_sync ^ {4{level}};
     wire       arrival   = !in_transition && (changed != 4'd0);
-    wire [2:0] new_count = changed[0] + changed[1] + changed[2] + changed[3];
-    wire [1:0] quadrant  = 3'd4 - new_count;          // arrival in (q*90, q*90+90]
+    wire [2:0] new_count = {2'd0, changed[0]} + {2'd0, changed[1]} + {2'd0, changed[2]} + {2'd0, changed[3]};
+    wire [2:0] old_count = 3'd4 - new_count;
+    wire [1:0] quadrant  = old_count[1:0];            // arrival in (q*90, q*90+90]
 
     always @(posedge clk_cxl or posedge rst)
         if (rst) begin
@@ -150,7 +151,7 @@ module rx_align #(
         peak_count = hist[0];
         for (q = 1; q < 4; q = q + 1)
             if (hist[q] > peak_count) begin
-                peak       = q;
+                peak       = q[1:0];
                 peak_count = hist[q];
             end
     end
@@ -189,7 +190,7 @@ module rx_align #(
 
     wire       tick_edge   = (phase == 3'd7);
     wire [4:0] lead_samples = visible_index + 1'b1 - read_index;
-    wire [7:0] lead_cycles = {lead_samples, 3'd0} + (3'd7 - phase);
+    wire [7:0] lead_cycles = {lead_samples, 3'd0} + {5'd0, 3'd7 - phase};
     wire signed [8:0] drift_now = $signed({1'b0, lead_cycles}) - RELEASE_LEAD;
     wire [4:0] fill        = wr_count_seen - read_index;
     wire       overrun     = tick_edge && (fill == 5'd0 || fill[4]);
@@ -296,7 +297,7 @@ module rx_align #(
                         index_wait <= index_wait - 1'b1;
                         if (index_wait == 3'd1) begin
                             visible_index <= wr_count_seen - 1'b1;
-                            read_index    <= wr_count_seen - 2'd3;
+                            read_index    <= wr_count_seen - 5'd3;
                             index_known   <= 1'b1;
                         end
                     end else if (wrap_event) begin

@@ -9,11 +9,11 @@ read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v
 foreach file $::env(FLOW_SOURCES) {
     read_verilog -defer -I $::env(FLOW_INCLUDE) $file
 }
-if {[info exists ::env(FLOW_TAPS)] && $::env(FLOW_TAPS) ne ""} {
-    hierarchy -check -top $top -chparam TAPS $::env(FLOW_TAPS)
-} else {
-    hierarchy -check -top $top
+set parameters {}
+foreach {name value} $::env(FLOW_PARAMS) {
+    lappend parameters -chparam $name $value
 }
+hierarchy -check -top $top {*}$parameters
 
 # ELABORATE
 # Flatten by hand so that every flattened cell keeps the instance path of its

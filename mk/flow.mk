@@ -8,8 +8,8 @@ FLOW_CLOCKS    ?= flow/clocks.csv
 FLOW_BUDGET    ?= flow/budget.csv
 FLOW_SEED      ?= 1
 FLOW_SEEDS     ?= $(FLOW_SEED) 2 3 4
-FLOW_TAPS      ?= $(TAPS)
-FLOW_FIELD_TAPS := 26
+FLOW_PARAMS    ?= TAPS $(TAPS)
+FLOW_FIELD_PARAMS := TAPS 26 IMAGE 1
 
 # synthesis
 FLOW_SYNTH_OPTS ?= -nowidelut
@@ -28,8 +28,10 @@ YOSYS_DATDIR = $(shell yosys-config --datdir)
         mutant-checks-rtl test-targets
 
 # LINT
+# SYMRSVDWORD is off because it only warns of clashes with C++ names in a
+# Verilator model, and the contract's port names (reference) must stay.
 lint:
-	verilator --lint-only --top-module $(FLOW_TOP) -I$(FLOW_INCLUDE) \
+	verilator --lint-only -Wno-SYMRSVDWORD --top-module $(FLOW_TOP) -I$(FLOW_INCLUDE) \
 	    $(FLOW_RTL) $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v
 
 elaborate:
@@ -46,18 +48,18 @@ pins:
 	    --clocks $(FLOW_CLOCKS) --banks flow/banks.csv
 
 # SYNTHESIS
-# $(1) output directory, $(2) taps
+# $(1) output directory, $(2) top-level parameters
 define flow_synth
 	mkdir -p $(1)
 	FLOW_TOP=$(FLOW_TOP) FLOW_OUT=$(1)/$(FLOW_TOP) FLOW_INCLUDE=$(FLOW_INCLUDE) \
-	FLOW_SOURCES="$(FLOW_RTL)" FLOW_TAPS=$(2) FLOW_SYNTH_OPTS="$(FLOW_SYNTH_OPTS)" \
+	FLOW_SOURCES="$(FLOW_RTL)" FLOW_PARAMS="$(2)" FLOW_SYNTH_OPTS="$(FLOW_SYNTH_OPTS)" \
 	    yosys -q -l $(1)/yosys.log -c flow/synth.tcl
 	$(PYTHON) flow/utilization.py $(1)/$(FLOW_TOP).json $(FLOW_BUDGET) \
 	    --output $(1)/utilization.txt
 endef
 
 $(FLOW)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl $(FLOW_BUDGET)
-	$(call flow_synth,$(FLOW)/synth,$(FLOW_TAPS))
+	$(call flow_synth,$(FLOW)/synth,$(FLOW_PARAMS))
 
 synth: $(FLOW)/synth/$(FLOW_TOP).json
 
@@ -107,7 +109,7 @@ reports: pnr
 
 # FIELD IMAGE
 $(FLOW)/field/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl $(FLOW_BUDGET)
-	$(call flow_synth,$(FLOW)/field/synth,$(FLOW_FIELD_TAPS))
+	$(call flow_synth,$(FLOW)/field/synth,$(FLOW_FIELD_PARAMS))
 
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: $(FLOW)/field/synth/$(FLOW_TOP).json $(FLOW_LPF) \
         flow/floorplan.py $(FLOW_FLOORPLAN_TABLE)

@@ -135,8 +135,10 @@ def main():
         elif io_type != "LVDS" or direction == "output":
             if VCCIO[io_type] != expected:
                 failures.append(f"{port}: {io_type} in bank {pin['bank']}, which is at {expected} V")
+        # Inputs pair A with B or C with D, while the LVDS drivers sit on A only
         if io_type == "LVDS":
-            if pin["pio"] != "A":
+            true_sides = ("A",) if direction == "output" else ("A", "C")
+            if pin["pio"] not in true_sides:
                 failures.append(f"{port}: LVDS on {site}, which is not the true side of a pair")
             if direction == "output" and pin["bank"] not in TRUE_LVDS_BANKS:
                 failures.append(f"{port}: LVDS output in bank {pin['bank']}, which has no LVDS driver")
@@ -145,7 +147,8 @@ def main():
             failures.append(f"{port}: constrained but not a port of {args.top}")
 
     # CLOCKS
-    frequencies = {match["port"]: float(match["mhz"]) for _, match in lpf["frequency"]}
+    frequencies = {match["port"]: float(match["mhz"]) for _, match in lpf["frequency"]
+                   if match["kind"].upper() == "PORT"}
     for row in clocks:
         matches = [port for port in frequencies if fnmatch.fnmatchcase(port, row["port"])]
         if not matches:

@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--banks", required=True)
+    parser.add_argument("--pin-banks")
     parser.add_argument("--device", default="LFE5U-85F")
     parser.add_argument("--package", default="CABGA756")
     args = parser.parse_args()
@@ -97,6 +98,10 @@ def main():
             clocks = [row for row in csv.DictReader(handle) if row.get("port")]
         with open(args.banks, newline="") as handle:
             banks = {int(row["bank"]): row["vccio"] for row in csv.DictReader(handle)}
+        planned = {}
+        if args.pin_banks:
+            with open(args.pin_banks, newline="") as handle:
+                planned = {row["port"]: int(row["bank"]) for row in csv.DictReader(handle)}
     except (OSError, KeyError, ValueError, PinError) as error:
         print(f"pins: {error}", file=sys.stderr)
         return 1
@@ -125,6 +130,8 @@ def main():
         pin = pins[site]
         if site in used:
             failures.append(f"{port}: {site} is also used by {used[site]}")
+        if args.pin_banks and planned.get(port) != pin["bank"]:
+            failures.append(f"{port}: {site} is in bank {pin['bank']}, the pin plan has {planned.get(port)}")
         used[site] = port
         if io_type not in VCCIO:
             failures.append(f"{port}: unknown IO_TYPE {io_type}")

@@ -6,6 +6,7 @@ FLOW_INCLUDE   ?= rtl/common
 FLOW_LPF       ?= constraints/$(FLOW_TOP).lpf
 FLOW_CLOCKS    ?= flow/clocks.csv
 FLOW_BUDGET    ?= flow/budget.csv
+FLOW_PIN_BANKS ?= flow/pin_banks.csv
 FLOW_SEED      ?= 1
 FLOW_SEEDS     ?= $(FLOW_SEED) 2 3 4
 FLOW_PARAMS    ?= TAPS $(TAPS)
@@ -45,7 +46,7 @@ pins:
 	mkdir -p $(FLOW)
 	yosys -q -p "read_verilog -lib -I$(FLOW_INCLUDE) $(FLOW_TOP_FILE); write_json $(FLOW)/ports.json"
 	$(PYTHON) flow/pins.py --lpf $(FLOW_LPF) --ports $(FLOW)/ports.json --top $(FLOW_TOP) \
-	    --clocks $(FLOW_CLOCKS) --banks flow/banks.csv
+	    --clocks $(FLOW_CLOCKS) --banks flow/banks.csv $(if $(FLOW_PIN_BANKS),--pin-banks $(FLOW_PIN_BANKS))
 
 # SYNTHESIS
 # $(1) output directory, $(2) top-level parameters

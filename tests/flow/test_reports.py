@@ -135,3 +135,18 @@ def test_pin_check_catches_an_unplaced_port(tmp_path):
     text = GOOD_LPF.format(tx=lvds_site(2, "A"), led="LVCMOS33").replace('LOCATE COMP "led" SITE "A10";\n', "")
     result = run_pins(tmp_path, text)
     assert result.returncode == 1 and "led: no pin" in result.stdout
+
+
+def test_pin_check_catches_a_port_in_the_wrong_bank(tmp_path):
+    lpf = write(tmp_path, "y.lpf", GOOD_LPF.format(tx=lvds_site(2, "A"), led="LVCMOS33"))
+    plan = write(tmp_path, "plan.csv", "port,bank\nref_clk,7\ntx_p,3\nled,0\n")
+    ports = {"modules": {"small_top": {"ports": {
+        "ref_clk": {"direction": "input", "bits": [2]},
+        "tx_p": {"direction": "output", "bits": [3]},
+        "led": {"direction": "output", "bits": [4]}}}}}
+    command = [sys.executable, os.path.join(ROOT, "flow", "pins.py"), "--lpf", lpf,
+               "--ports", write(tmp_path, "ports.json", json.dumps(ports)), "--top", "small_top",
+               "--clocks", write(tmp_path, "clocks.csv", "clock,mhz,port\n,30.72,ref_clk\n"),
+               "--banks", os.path.join(ROOT, "flow", "banks.csv"), "--pin-banks", plan]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1 and "the pin plan has 3" in result.stdout

@@ -20,6 +20,7 @@ def small_flow(build, sources, targets):
         f"FLOW_BUDGET={CASES}/small_budget.csv",
         f"FLOW_FLOORPLAN_TABLE={CASES}/small_floorplan.csv",
         "FLOW_PARAMS=",
+        "FLOW_PIN_BANKS=",
         "FLOW_SEEDS=1 2",
     ]
     return subprocess.run(["make", "-C", ROOT] + settings + targets, capture_output=True, text=True,

@@ -257,7 +257,7 @@ class Guard:
             self._enter_mute(s)
             self._event(EV_TRIP, index + 1)
             return
-        y = m["gain_log"] - ((excess + 1) >> 1)
+        y = min(m["gain_log"] - ((excess + 1) >> 1), 4095)
         self.gain_acc = (exp2p(y) if m["gain"] and y >= 0 else 0) << 8
         self.hold = True
         self.est_restart()
@@ -379,11 +379,13 @@ class Guard:
             self.readout += 1
             if self.readout == 2 * TAPS:
                 self.readout = -1
-                if self.read_pxb:
-                    loop = (log2p(self.read_sum) + 512 * shift + L576
-                            - 2 * log2p(self.read_pxb))
-                    self.loop_new = loop if self.read_sum else LOG_MIN
-                    self.iso_wait = ISO_LATENCY - 1
+                # no reference power means no measurable coupling
+                if self.read_sum and self.read_pxb:
+                    self.loop_new = (log2p(self.read_sum) + 512 * shift + L576
+                                     - 2 * log2p(self.read_pxb))
+                else:
+                    self.loop_new = LOG_MIN
+                self.iso_wait = ISO_LATENCY - 1
 
         # accumulate one lag
         k = self.lag_iso

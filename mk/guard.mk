@@ -1,0 +1,29 @@
+# GUARD UNIT
+GUARD_BUILD ?= $(BUILD)/guard
+GUARD_CASES ?= sequence step burst limits startup
+GUARD_SCALE ?= 1.0
+GUARD_FREQ  ?= 164
+GUARD_SEED  ?= 1
+GUARD_RTL   := rtl/guard/guard.v rtl/guard/guard_mul.v rtl/guard/guard_log.v
+
+.PHONY: guard-sim guard-model guard-ooc
+
+TEST_TARGETS += guard-model guard-sim
+
+guard-model:
+	$(PYTHON) -m pytest -q model/tests/test_guard.py
+
+guard-sim:
+	$(PYTHON) tb/unit/guard/run_cases.py --out $(GUARD_BUILD)/sim --scale $(GUARD_SCALE) $(GUARD_CASES)
+
+# Out of context at a third above 122.88 MHz, no multiplier blocks allowed.
+guard-ooc:
+	mkdir -p $(GUARD_BUILD)/ooc
+	yosys -q -l $(GUARD_BUILD)/ooc/yosys.log -p "read_verilog $(GUARD_RTL); \
+	    synth_ecp5 -top guard -nowidelut -json $(GUARD_BUILD)/ooc/guard.json; \
+	    tee -q -o $(GUARD_BUILD)/ooc/stat.txt stat"
+	echo 'ctx.addClock("clk", $(GUARD_FREQ))' > $(GUARD_BUILD)/ooc/clocks.py
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	    --json $(GUARD_BUILD)/ooc/guard.json --pre-pack $(GUARD_BUILD)/ooc/clocks.py \
+	    --seed $(GUARD_SEED) --placer static --report $(GUARD_BUILD)/ooc/report.json \
+	    --log $(GUARD_BUILD)/ooc/nextpnr.log

@@ -1,0 +1,57 @@
+// Base-2 logarithm in 1/256 steps with a 16-entry correction, result two cycles after the input.
+module guard_log (
+    input  wire        clk,
+    input  wire [39:0] value,
+    output reg  [15:0] result
+);
+
+    // LEADING ONE
+    reg [5:0] msb;
+    integer i;
+
+    always @(*) begin
+        msb = 6'd0;
+        for (i = 1; i < 40; i = i + 1)
+            if (value[i])
+                msb = i[5:0];
+    end
+
+    wire [39:0] aligned = value << (6'd39 - msb);
+
+    reg [5:0] msb_1;
+    reg [7:0] frac_1;
+    reg       zero_1;
+
+    always @(posedge clk) begin
+        msb_1  <= msb;
+        frac_1 <= aligned[38:31];
+        zero_1 <= value == 40'd0;
+    end
+
+    // CORRECTION
+    reg [4:0] correction;
+
+    always @(*)
+        case (frac_1[7:4])
+            4'd0:  correction = 5'd3;
+            4'd1:  correction = 5'd9;
+            4'd2:  correction = 5'd14;
+            4'd3:  correction = 5'd17;
+            4'd4:  correction = 5'd20;
+            4'd5:  correction = 5'd21;
+            4'd6:  correction = 5'd22;
+            4'd7:  correction = 5'd22;
+            4'd8:  correction = 5'd21;
+            4'd9:  correction = 5'd20;
+            4'd10: correction = 5'd18;
+            4'd11: correction = 5'd16;
+            4'd12: correction = 5'd13;
+            4'd13: correction = 5'd10;
+            4'd14: correction = 5'd6;
+            default: correction = 5'd2;
+        endcase
+
+    always @(posedge clk)
+        result <= zero_1 ? 16'd0 : {2'd0, msb_1, frac_1} + correction;
+
+endmodule

@@ -137,30 +137,13 @@ module rx_align #(
     wire       cfg_forget = align_cfg[3];
 
     // ESTIMATE FROM THE HISTOGRAM
+    // Pipelined over five cycles, because the choice is taken once per
+    // alignment and the histogram stays still while it settles.
     reg [4:0] hist [0:3];
+    integer q;
     reg [4:0] measured;
     reg [2:0] estimate;                      // arrival in 45 degree steps
     reg [1:0] last_quadrant;
-
-    reg [1:0] peak;
-    reg [4:0] peak_count;
-    integer q;
-
-    always @* begin
-        peak       = 2'd0;
-        peak_count = hist[0];
-        for (q = 1; q < 4; q = q + 1)
-            if (hist[q] > peak_count) begin
-                peak       = q[1:0];
-                peak_count = hist[q];
-            end
-    end
-
-    wire [4:0] above = hist[peak + 2'd1];
-    wire [4:0] below = hist[peak - 2'd1];
-    wire [2:0] center_estimate = (above >= 5'd4 && above >= below) ? {peak, 1'b0} + 3'd2 :
-                                 (below >= 5'd4)                   ? {peak, 1'b0} :
-                                                                     {peak, 1'b1};
 
     function [2:0] distance(input [2:0] a, input [2:0] b);
         reg [2:0] diff;
@@ -170,10 +153,30 @@ module rx_align #(
         end
     endfunction
 
-    wire [2:0] opposite     = center_estimate + 3'd4;
-    wire [1:0] fresh_wrap   = opposite[0] ? opposite[2:1] + 2'd1 : opposite[2:1];
-    wire       stored_fits  = stored_valid && !cfg_forget &&
-                              distance(center_estimate, {stored_wrap, 1'b0}) >= 3'd2;
+    reg [1:0] low_index, high_index, peak_reg;
+    reg [4:0] low_count, high_count;
+    reg [4:0] above, below;
+    reg [2:0] center_estimate;
+    reg [1:0] fresh_wrap;
+    reg       stored_fits;
+
+    wire [2:0] opposite = center_estimate + 3'd4;
+
+    always @(posedge clk_cxl) begin
+        low_index       <= (hist[1] > hist[0]) ? 2'd1 : 2'd0;
+        low_count       <= (hist[1] > hist[0]) ? hist[1] : hist[0];
+        high_index      <= (hist[3] > hist[2]) ? 2'd3 : 2'd2;
+        high_count      <= (hist[3] > hist[2]) ? hist[3] : hist[2];
+        peak_reg        <= (high_count > low_count) ? high_index : low_index;
+        above           <= hist[peak_reg + 2'd1];
+        below           <= hist[peak_reg - 2'd1];
+        center_estimate <= (above >= 5'd4 && above >= below) ? {peak_reg, 1'b0} + 3'd2 :
+                           (below >= 5'd4)                   ? {peak_reg, 1'b0} :
+                                                               {peak_reg, 1'b1};
+        fresh_wrap      <= opposite[0] ? opposite[2:1] + 2'd1 : opposite[2:1];
+        stored_fits     <= stored_valid && !cfg_forget &&
+                           distance(center_estimate, {stored_wrap, 1'b0}) >= 3'd2;
+    end
 
     // ALIGNMENT STATE
     reg [2:0] state;
@@ -184,17 +187,20 @@ module rx_align #(
     reg       index_known;
     reg       releasing;
     reg [3:0] hold_count;
+    reg [2:0] settle;
     reg       wrap_changed;
-    reg signed [7:0] drift;
+    reg [7:0] lead;
+    reg       lead_fresh;
     reg [4:0] occupancy;
 
     wire       tick_edge   = (phase == 3'd7);
     wire [4:0] lead_samples = visible_index + 1'b1 - read_index;
     wire [7:0] lead_cycles = {lead_samples, 3'd0} + {5'd0, 3'd7 - phase};
-    wire signed [8:0] drift_now = $signed({1'b0, lead_cycles}) - RELEASE_LEAD;
+    wire [7:0] drift       = lead - RELEASE_LEAD;
     wire [4:0] fill        = wr_count_seen - read_index;
     wire       overrun     = tick_edge && (fill == 5'd0 || fill[4]);
-    wire       drift_out   = drift_now > EARLY_LIMIT || drift_now < -LATE_LIMIT;
+    wire       drift_out   = lead_fresh &&
+                             (lead > RELEASE_LEAD + EARLY_LIMIT || lead < RELEASE_LEAD - LATE_LIMIT);
 
     assign rd_addr  = read_index[3:0];
     wire release_now = (state == S_RUN) && index_known && !clock_lost;
@@ -212,12 +218,14 @@ module rx_align #(
             index_known   <= 1'b0;
             releasing     <= 1'b0;
             hold_count    <= 4'd0;
+            settle        <= 3'd0;
             wrap          <= 2'd0;
             wrap_changed  <= 1'b0;
             measured      <= 5'd0;
             estimate      <= 3'd0;
             last_quadrant <= 2'd0;
-            drift         <= 8'sd0;
+            lead          <= RELEASE_LEAD;
+            lead_fresh    <= 1'b0;
             occupancy     <= 5'd0;
             tick          <= 1'b0;
             rx_sample     <= 32'd0;
@@ -228,6 +236,7 @@ module rx_align #(
             phase <= phase + 1'b1;
             tick  <= tick_edge;
             slip  <= 1'b0;
+            lead_fresh <= 1'b0;
 
             if (arrival)
                 last_quadrant <= quadrant;
@@ -266,12 +275,16 @@ module rx_align #(
                         else begin
                             hist[quadrant] <= hist[quadrant] + 1'b1;
                             measured       <= measured + 1'b1;
-                            if (measured == 5'd15)
-                                state <= S_CHOOSE;
+                            if (measured == 5'd15) begin
+                                settle <= 3'd0;
+                                state  <= S_CHOOSE;
+                            end
                         end
                     end
 
-                S_CHOOSE: begin
+                S_CHOOSE: if (settle != 3'd6)
+                    settle <= settle + 1'b1;
+                else begin
                     estimate     <= center_estimate;
                     wrap_changed <= 1'b0;
                     if (cfg_force)
@@ -302,12 +315,13 @@ module rx_align #(
                         end
                     end else if (wrap_event) begin
                         visible_index <= visible_index + 1'b1;
-                        drift         <= drift_now[7:0];
+                        lead          <= lead_cycles;
+                        lead_fresh    <= 1'b1;
                     end
 
                     if (clock_lost)
                         state <= S_HOLD;
-                    else if (index_known && (overrun || (wrap_event && drift_out))) begin
+                    else if (index_known && (overrun || drift_out)) begin
                         slip       <= 1'b1;
                         hold_count <= 4'd0;
                         state      <= S_HOLD;
@@ -320,7 +334,7 @@ module rx_align #(
         end
 
     always @(posedge clk_cxl)
-        if (state == S_CHOOSE && !cfg_force) begin
+        if (state == S_CHOOSE && settle == 3'd6 && !cfg_force) begin
             stored_wrap  <= stored_fits ? stored_wrap : fresh_wrap;
             stored_valid <= 1'b1;
         end

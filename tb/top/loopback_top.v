@@ -147,7 +147,6 @@ module loopback_path #(
     reg        rx_rst = 1'b1;
 
     always @(posedge rx_clk) begin
-        write_en = 1'b0;
         if (rx_frame && !frame_q)
             cycle = 0;
         if (cycle >= 0) begin
@@ -157,6 +156,7 @@ module loopback_path #(
     end
 
     always @(negedge rx_clk) begin
+        write_en = 1'b0;
         frame_q = rx_frame;
         if (cycle >= 0) begin
             assembly[29 - 4 * cycle] = rx_data[0];

@@ -6,6 +6,8 @@ module lvds_sink (
     input wire [1:0] data
 );
 
+`include "stamp.vh"
+
     integer log_fd  = 0;
     integer samples = 0;
     integer errors  = 0;
@@ -18,7 +20,7 @@ module lvds_sink (
     task bad(input string what);
         begin
             if (log_fd != 0)
-                $fdisplay(log_fd, "X %0.0f %0s %0d", $realtime * 1000.0, what, cycle);
+                $fdisplay(log_fd, "X %0.0f %0s %0d", stamp(0), what, cycle);
             errors = errors + 1;
             cycle  = -1;
         end

@@ -9,6 +9,8 @@ module lvds_source #(
     output reg [1:0] data
 );
 
+`include "stamp.vh"
+
     localparam real TWO_PI = 6.283185307179586;
 
     // SETTINGS FROM THE TESTBENCH
@@ -102,7 +104,7 @@ module lvds_source #(
                     frame   = (cycle < 4) ^ (frame_bad && cycle == 4);
                     if (cycle == 0 && bit_pos == 0) begin
                         if (log_fd != 0)
-                            $fdisplay(log_fd, "R %0.0f %0d %08h %0.0f", $realtime * 1000.0,
+                            $fdisplay(log_fd, "R %0.0f %0d %08h %0.0f", stamp(0),
                                       next, word, (edge_time - nominal) * 1000.0);
                         next = next + 1;
                     end

@@ -23,6 +23,8 @@ module path_monitor (
     input wire         alarm_pin
 );
 
+`include "stamp.vh"
+
     integer log_fd      = 0;
     integer ticks       = 0;
     integer strobes     = 0;
@@ -50,10 +52,10 @@ module path_monitor (
             if (head == tail && tick !== 1'b1) begin
                 order_error = order_error + 1;
                 if (log_fd != 0)
-                    $fdisplay(log_fd, "X %0.0f strobe_without_tick %0d", $realtime * 1000.0, index);
+                    $fdisplay(log_fd, "X %0.0f strobe_without_tick %0d", stamp(0), index);
             end else if (log_fd != 0) begin
                 $fdisplay(log_fd, "S %0.0f %0d %08h %0d %0d %04h %0d %0d %0d %08h",
-                          $realtime * 1000.0, index, pending[head][63:32], pending[head][31],
+                          stamp(0), index, pending[head][63:32], pending[head][31],
                           pending[head][30], pending[head][29:14], pending[head][13],
                           pending[head][12:4], pending[head][3:1], tx_sample);
             end
@@ -73,7 +75,7 @@ module path_monitor (
             if (entry_tag !== last_index[7:0]) begin
                 tag_misses = tag_misses + 1;
                 if (log_fd != 0)
-                    $fdisplay(log_fd, "G %0.0f %0d %02h %0d %0d", $realtime * 1000.0, last_index,
+                    $fdisplay(log_fd, "G %0.0f %0d %02h %0d %0d", stamp(0), last_index,
                               entry_tag, adapt, mute);
             end
         end
@@ -82,14 +84,14 @@ module path_monitor (
     end
 
     // EVENTS
-    always @(rst)        if (log_fd != 0) $fdisplay(log_fd, "E %0.0f path_reset %0d", $realtime * 1000.0, rst);
-    always @(rx_ready)   if (log_fd != 0) $fdisplay(log_fd, "E %0.0f rx_ready %0d", $realtime * 1000.0, rx_ready);
-    always @(clock_lost) if (log_fd != 0) $fdisplay(log_fd, "E %0.0f clock_lost %0d", $realtime * 1000.0, clock_lost);
-    always @(mute_pin)   if (log_fd != 0) $fdisplay(log_fd, "M %0.0f %0d", $realtime * 1000.0, mute_pin);
-    always @(alarm_pin)  if (log_fd != 0) $fdisplay(log_fd, "A %0.0f %0d", $realtime * 1000.0, alarm_pin);
+    always @(rst)        if (log_fd != 0) $fdisplay(log_fd, "E %0.0f path_reset %0d", stamp(0), rst);
+    always @(rx_ready)   if (log_fd != 0) $fdisplay(log_fd, "E %0.0f rx_ready %0d", stamp(0), rx_ready);
+    always @(clock_lost) if (log_fd != 0) $fdisplay(log_fd, "E %0.0f clock_lost %0d", stamp(0), clock_lost);
+    always @(mute_pin)   if (log_fd != 0) $fdisplay(log_fd, "M %0.0f %0d", stamp(0), mute_pin);
+    always @(alarm_pin)  if (log_fd != 0) $fdisplay(log_fd, "A %0.0f %0d", stamp(0), alarm_pin);
 
     always @(posedge clk)
         if (slip === 1'b1 && log_fd != 0)
-            $fdisplay(log_fd, "E %0.0f slip 1", $realtime * 1000.0);
+            $fdisplay(log_fd, "E %0.0f slip 1", stamp(0));
 
 endmodule

@@ -7,6 +7,8 @@ module spi_host (
     input  wire miso
 );
 
+`include "stamp.vh"
+
     real    half_ns = 50.0;          // 10 MHz
     integer log_fd  = 0;
     integer busy    = 0;
@@ -56,7 +58,7 @@ module spi_host (
             #(half_ns);
             cs_n = 1'b1;
             if (log_fd != 0)
-                $fdisplay(log_fd, "H %0.0f write %04h %08h", $realtime * 1000.0, address, value);
+                $fdisplay(log_fd, "H %0.0f write %04h %08h", stamp(0), address, value);
             #(2.0 * half_ns);
             busy = 0;
         end
@@ -79,7 +81,7 @@ module spi_host (
             #(half_ns);
             cs_n = 1'b1;
             if (log_fd != 0)
-                $fdisplay(log_fd, "H %0.0f read %04h %08h %02h", $realtime * 1000.0, address, value, status);
+                $fdisplay(log_fd, "H %0.0f read %04h %08h %02h", stamp(0), address, value, status);
             #(2.0 * half_ns);
             busy = 0;
         end

@@ -1,6 +1,8 @@
 `timescale 1ns/1fs
 module tb_top;
 
+`include "stamp.vh"
+
     localparam real PERIOD     = 1000.0 / 122.88;
     localparam real SAMPLE     = 8.0 * PERIOD;
     localparam real REF_PERIOD = 1000.0 / 30.72;
@@ -77,23 +79,23 @@ module tb_top;
     integer         errors = 0;
 
     task note(input string text);
-        $fdisplay(host_fd, "N %0.0f %0s", $realtime * 1000.0, text);
+        $fdisplay(host_fd, "N %0.0f %0s", stamp(0), text);
     endtask
 
     task fail(input string text);
         begin
             errors = errors + 1;
-            $fdisplay(host_fd, "X %0.0f %0s", $realtime * 1000.0, text);
+            $fdisplay(host_fd, "X %0.0f %0s", stamp(0), text);
             $display("TB_ERROR %0s", text);
         end
     endtask
 
     task event_all(input string what, input integer value);
         begin
-            $fdisplay(port[0].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
-            $fdisplay(port[1].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
-            $fdisplay(port[2].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
-            $fdisplay(port[3].source.log_fd, "E %0.0f %0s %0d", $realtime * 1000.0, what, value);
+            $fdisplay(port[0].source.log_fd, "E %0.0f %0s %0d", stamp(0), what, value);
+            $fdisplay(port[1].source.log_fd, "E %0.0f %0s %0d", stamp(0), what, value);
+            $fdisplay(port[2].source.log_fd, "E %0.0f %0s %0d", stamp(0), what, value);
+            $fdisplay(port[3].source.log_fd, "E %0.0f %0s %0d", stamp(0), what, value);
         end
     endtask
 
@@ -123,7 +125,7 @@ module tb_top;
                 2: port[2].source.running = value;
                 default: port[3].source.running = value;
             endcase
-            $fdisplay(path_log(path), "E %0.0f rx_clock_run %0d", $realtime * 1000.0, value);
+            $fdisplay(path_log(path), "E %0.0f rx_clock_run %0d", stamp(0), value);
         end
     endtask
 
@@ -187,11 +189,11 @@ module tb_top;
     endtask
 
 `define SUMMARY(p) \
-        $fdisplay(path_log(p), "C %0.0f %0d %0d %0d %0d %0d %0d %0d", $realtime * 1000.0, \
+        $fdisplay(path_log(p), "C %0.0f %0d %0d %0d %0d %0d %0d %0d", stamp(0), \
                   port[p].monitor.ticks, port[p].monitor.strobes, port[p].monitor.tag_reads, \
                   port[p].monitor.tag_misses, port[p].sink.samples, port[p].sink.errors, \
                   port[p].source.next); \
-        $fdisplay(path_log(p), "Z %0.0f end", $realtime * 1000.0);
+        $fdisplay(path_log(p), "Z %0.0f end", stamp(0));
 
     // SCENARIOS
     integer i, k;
@@ -263,7 +265,7 @@ module tb_top;
                         default: @(negedge probe_rx_rst[3]);
                     endcase
                     repeat (hold_cycles) @(posedge `PROBE_CTL);
-                    $fdisplay(path_log(target), "E %0.0f first_access %0d %0d", $realtime * 1000.0,
+                    $fdisplay(path_log(target), "E %0.0f first_access %0d %0d", stamp(0),
                               hold_cycles, changed);
                     host.resume = 1'b1;
                 end
@@ -277,10 +279,10 @@ module tb_top;
         reg [15:0] block;
         begin
             block = 16'h0100 * (target + 1);
-            $fdisplay(path_log(target), "E %0.0f run_write 0", $realtime * 1000.0);
+            $fdisplay(path_log(target), "E %0.0f run_write 0", stamp(0));
             host.write_reg(block, 32'h0);
             #(1000.0);
-            $fdisplay(path_log(target), "E %0.0f run_write 1", $realtime * 1000.0);
+            $fdisplay(path_log(target), "E %0.0f run_write 1", stamp(0));
             host.write_reg(block, settings[target * 16]);
             host.write_reg(block + 16'h0004, settings[target * 16 + 4]);
             check_read(block + 16'h0004, settings[target * 16 + 4], 32'hffffffff);
@@ -422,10 +424,10 @@ module tb_top;
                 if (!$value$plusargs("bulk_new=%d", k))
                     k = 64;
                 host.write_reg(16'h0100 * (event_path + 1) + 1, k);
-                $fdisplay(path_log(event_path), "E %0.0f bulk_write %0d", $realtime * 1000.0, k);
+                $fdisplay(path_log(event_path), "E %0.0f bulk_write %0d", stamp(0), k);
                 #(100 * SAMPLE);
                 host.read_reg(16'h0100 * (event_path + 1) + 16'h15, value, status);
-                $fdisplay(path_log(event_path), "E %0.0f event_index %0d", $realtime * 1000.0,
+                $fdisplay(path_log(event_path), "E %0.0f event_index %0d", stamp(0),
                           value[15:0]);
             end
             "traffic": ;
@@ -442,7 +444,7 @@ module tb_top;
         `SUMMARY(1)
         `SUMMARY(2)
         `SUMMARY(3)
-        $fdisplay(host_fd, "Z %0.0f end %0d", $realtime * 1000.0, errors);
+        $fdisplay(host_fd, "Z %0.0f end %0d", stamp(0), errors);
         $display("TB_DONE %0s errors %0d", scenario, errors);
         $finish;
     end
@@ -454,7 +456,7 @@ module tb_top;
             limit_us = 20000.0;
         #(limit_us * 1000.0);
         $display("TB_ERROR time limit");
-        $fdisplay(host_fd, "X %0.0f time_limit", $realtime * 1000.0);
+        $fdisplay(host_fd, "X %0.0f time_limit", stamp(0));
         $finish;
     end
 

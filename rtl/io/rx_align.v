@@ -2,7 +2,7 @@
 module rx_align #(
     parameter LOSS_CYCLES   = 24,
     parameter REJOIN_CYCLES = 1024,
-    parameter EARLY_LIMIT   = 16,            // cycles of early drift accepted
+    parameter EARLY_LIMIT   = 14,            // cycles of early drift accepted
     parameter LATE_LIMIT    = 12             // cycles of late drift accepted
 ) (
     input  wire        clk_cxl,
@@ -33,6 +33,7 @@ module rx_align #(
     localparam S_CHOOSE  = 3'd3;
     localparam S_SYNC    = 3'd4;
     localparam S_RUN     = 3'd5;
+    localparam S_STARVE  = 3'd6;
 
     // CLOCK-LOSS MONITOR
     wire       loss_seen;
@@ -321,11 +322,29 @@ module rx_align #(
 
                     if (clock_lost)
                         state <= S_HOLD;
-                    else if (index_known && (overrun || drift_out)) begin
+                    else if (index_known && overrun) begin
+                        hold_count <= 4'd0;
+                        state      <= S_STARVE;
+                    end else if (index_known && drift_out) begin
                         slip       <= 1'b1;
                         hold_count <= 4'd0;
                         state      <= S_HOLD;
                     end
+                end
+
+                // An empty buffer is a slip only if the clock is still there
+                // four ticks later, past the loss threshold. Otherwise it is
+                // a clock loss and is not counted.
+                S_STARVE: begin
+                    index_known <= 1'b0;
+                    if (clock_lost)
+                        state <= S_HOLD;
+                    else if (hold_count == 4'd3 && phase == 3'd7) begin
+                        slip       <= 1'b1;
+                        hold_count <= 4'd0;
+                        state      <= S_HOLD;
+                    end else if (phase == 3'd7)
+                        hold_count <= hold_count + 1'b1;
                 end
 
                 default:

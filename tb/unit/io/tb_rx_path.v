@@ -214,15 +214,15 @@ module tb_rx_path;
         phase_case(100.0, 0, reference);
         phase0 = source.phase_now;
         slips_before = slips;
-        drift_to(phase0 - 15.0 * T, 0.02);
+        drift_to(phase0 - 14.0 * T, 0.02);
         drift_to(phase0, 0.02);
-        drift_to(phase0 + 11.0 * T, 0.02);
+        drift_to(phase0 + 12.0 * T, 0.02);
         drift_to(phase0, 0.02);
         if (slips != slips_before) begin
             $display("%t ERROR %0d slips inside the wander tolerance", $realtime, slips - slips_before);
             errors = errors + 1;
         end else
-            $display("%t wander -15 to +11 cycles: no slip, %0d samples in order", $realtime, released);
+            $display("%t wander -14 to +12 cycles: no slip, %0d samples in order", $realtime, released);
 
         // Early wander beyond the tolerance
         slips_before = slips;
@@ -236,7 +236,7 @@ module tb_rx_path;
 
         // Late wander beyond the tolerance
         slips_before = slips;
-        drift_to(phase0 - 4.0 * T, 0.02);
+        drift_to(phase0 - 1.0 * T, 0.02);
         wait_ready(4000, latency);
         if (slips - slips_before != 1) begin
             $display("%t ERROR late wander gave %0d slips, expected 1", $realtime, slips - slips_before);
@@ -246,6 +246,7 @@ module tb_rx_path;
 
         // Receive clock stopped and restarted
         cycles(300);
+        slips_before = slips;
         source.running = 1'b0;
         expect_lost = 1'b1;
         stop_time = $realtime;
@@ -265,6 +266,10 @@ module tb_rx_path;
         expect_lost = 1'b0;
         wait_ready(4000, latency);
         check_same("rejoin after clock stop", expected_at(reference, reference_phase, phase_first), latency);
+        if (slips != slips_before) begin
+            $display("%t ERROR clock stop counted as %0d slips", $realtime, slips - slips_before);
+            errors = errors + 1;
+        end
 
         cycles(500);
         $display("%0d ticks, %0d samples released, %0d slips, %0d errors", ticks, released, slips, errors);

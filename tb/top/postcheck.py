@@ -4,6 +4,7 @@ import argparse
 import bisect
 import re
 import sys
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 PERIOD_PS = 1.0e6 / 122.88
@@ -207,15 +208,31 @@ def map_transmit(run, name, segment, sent):
     return mapping
 
 
-def check_path(run, path, log, reference, settings, expect):
-    name = f"path {path}"
-    received, sent, stream, events = log["R"], log["P"], log["S"], log["E"]
-
-    # The last samples may still be in the pipeline when the run ends.
+def trimmed(log):
+    """Samples and frames, without the last ones that may still be in the pipeline."""
+    stream, sent = log["S"], log["P"]
     if log["Z"]:
         end = int(log["Z"][-1][0])
         stream = [s for s in stream if s["t"] < end - 2 * SAMPLE_PS]
         sent = [p for p in sent if p[0] < end - 2 * SAMPLE_PS]
+    return stream, sent
+
+
+def reset_positions(stream, events):
+    times = sorted(t for t, kind, values in events if kind == "path_reset" and values == ["1"])
+    positions, k = set(), 0
+    for position in range(1, len(stream)):
+        while k < len(times) and times[k] <= stream[position - 1]["t"]:
+            k += 1
+        if k < len(times) and times[k] <= stream[position]["t"]:
+            positions.add(position)
+    return positions
+
+
+def check_path(run, path, log, expected, indices, expect):
+    name = f"path {path}"
+    received, events = log["R"], log["E"]
+    stream, sent = trimmed(log)
 
     # NON-EMPTY STREAMS
     if len(received) < expect["samples"]:
@@ -237,12 +254,6 @@ def check_path(run, path, log, reference, settings, expect):
                 break
 
     # RECEIVE PINS TO CANCELLER TO TRANSMIT PINS
-    resets = set()
-    reset_times = sorted(t for t, kind, values in events if kind == "path_reset" and values == ["1"])
-    for position in range(1, len(stream)):
-        if any(stream[position - 1]["t"] < t <= stream[position]["t"] for t in reset_times):
-            resets.add(position)
-    expected, indices = reference(stream, resets, settings[path])
     if indices is not None:
         wrong = [(s["n"], i) for s, i in zip(stream, indices) if s["n"] != i]
         if wrong:
@@ -449,8 +460,17 @@ def main():
                        default=0) for log in logs.values()), default=0)
     expect = {"samples": arguments.samples, "actions": actions, "lock_ps": lock_ps,
               "slip_paths": {int(v) for v in arguments.slip_paths.split(",") if v}}
-    for path, log in logs.items():
-        check_path(run, path, log, REFERENCES[arguments.reference], settings, expect)
+    reference = REFERENCES[arguments.reference]
+    jobs = {}
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        for path, log in logs.items():
+            stream, _ = trimmed(log)
+            if stream:
+                jobs[path] = pool.submit(reference, stream, reset_positions(stream, log["E"]),
+                                         settings[path])
+        for path, log in logs.items():
+            expected, indices = jobs[path].result() if path in jobs else ([], None)
+            check_path(run, path, log, expected, indices, expect)
 
     total = run.summary()
     for line in run.notes:

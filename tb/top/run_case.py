@@ -5,6 +5,7 @@ import random
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -42,32 +43,34 @@ def random_streams(case, count):
     return [[generator.getrandbits(32) for _ in range(count)] for _ in range(4)]
 
 
-def model_streams(case, count):
-    """d(n) of each path from the model's closed loop, recorded as the canceller sees it."""
+def model_stream(case, path, count):
+    """d(n) of one path from the model's closed loop, recorded as the canceller sees it."""
     from model.core import Path as ModelPath
     from model.hexfmt import pack_complex
     from model.loop import run_loop
 
-    streams = []
-    for path in range(4):
-        record = []
+    record = []
 
-        class Recorder(ModelPath):
-            def step(self, d, *rest):
-                record.append(d)
-                return super().step(d, *rest)
+    class Recorder(ModelPath):
+        def step(self, d, *rest):
+            record.append(d)
+            return super().step(d, *rest)
 
-        loop_case = {
-            "seed": int(case["seed"]) + path, "samples": count, "taps": 24,
-            "bulk_delay": setting(case, path, "bulk_delay"),
-            "mu_shift": setting(case, path, "mu_shift"),
-            "delta": setting(case, path, "delta"),
-            "profile": case.get(f"path{path}.profile", case.get("profile", "exponential")),
-            "isolation_db": float(case.get("isolation_db", "20")),
-        }
-        run_loop(loop_case, use_guard=False, path_cls=Recorder)
-        streams.append([pack_complex(d, 16) for d in record])
-    return streams
+    loop_case = {
+        "seed": int(case["seed"]) + path, "samples": count, "taps": 24,
+        "bulk_delay": setting(case, path, "bulk_delay"),
+        "mu_shift": setting(case, path, "mu_shift"),
+        "delta": setting(case, path, "delta"),
+        "profile": case.get(f"path{path}.profile", case.get("profile", "exponential")),
+        "isolation_db": float(case.get("isolation_db", "20")),
+    }
+    run_loop(loop_case, use_guard=False, path_cls=Recorder)
+    return [pack_complex(d, 16) for d in record]
+
+
+def model_streams(case, count):
+    with ProcessPoolExecutor(max_workers=4) as pool:
+        return list(pool.map(model_stream, [case] * 4, range(4), [count] * 4))
 
 
 SOURCES = {"random": random_streams, "model": model_streams}

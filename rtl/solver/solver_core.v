@@ -132,8 +132,13 @@ module solver_core #(
         store_wa2 <= store_wa1;
         if (|tok[7:2])
             store[store_wa2] <= {product_re, product_im};
-        leaving_re <= window_full ? $signed(store_q[65:33]) : 33'sd0;
-        leaving_im <= window_full ? $signed(store_q[32:0])  : 33'sd0;
+        if (window_full) begin
+            leaving_re <= store_q[65:33];
+            leaving_im <= store_q[32:0];
+        end else begin
+            leaving_re <= 33'sd0;
+            leaving_im <= 33'sd0;
+        end
     end
 
     always @(posedge clk or posedge rst)
@@ -311,7 +316,8 @@ module solver_core #(
 
     reg [35:0] rh_1, rh_2, rh_3, rh_4, rh_5;
     reg [35:0] rh_b1, rh_b2, rh_b3, rh_b4, rh_b5;
-    reg [35:0] rh_c1, rh_c2, rh_c3, rh_c4, rh_c5;
+    reg [35:0] rh_c2, rh_c3, rh_c4, rh_c5;
+    reg [35:0] rh_g1, rh_g2, rh_g3, rh_g4;
 
     always @(posedge clk) begin
         if (tok[6])  rh_1 <= {rh_now_re, rh_now_im};
@@ -326,8 +332,13 @@ module solver_core #(
             rh_b4 <= rh_4;
             rh_b5 <= rh_5;
         end
+        if (tok[14]) begin
+            rh_g1 <= rh_b1;
+            rh_g2 <= rh_b2;
+            rh_g3 <= rh_b3;
+            rh_g4 <= rh_b4;
+        end
         if (tok[18]) begin
-            rh_c1 <= rh_b1;
             rh_c2 <= rh_b2;
             rh_c3 <= rh_b3;
             rh_c4 <= rh_b4;
@@ -481,14 +492,24 @@ module solver_core #(
 
     // loop adder
     reg  signed [39:0] part_re, part_im;
-    reg                loop_conj, fresh_conj;
+    reg                loop_conj;
     wire signed [35:0] loop_rr, loop_ii, loop_ri, loop_ir;
     wire signed [35:0] fresh_rr, fresh_ii, fresh_ri, fresh_ir;
 
-    wire signed [39:0] sum_re = part_re + ~{{4{loop_rr[35]}}, loop_rr}
-                              + ({{4{loop_ii[35]}}, loop_ii} ^ {40{loop_conj}});
-    wire signed [39:0] sum_im = part_im + ~{{4{loop_ri[35]}}, loop_ri}
-                              + ({{4{loop_ir[35]}}, loop_ir} ^ {40{~loop_conj}});
+    wire        [16:0] mid_re, mid_im;
+    wire               sign_re, sign_im, above_re, above_im, below_re, below_im;
+
+    solver_step step_re (
+        .part(part_re),
+        .first(loop_rr), .second(loop_ii), .flip(loop_conj),
+        .middle(mid_re), .sign(sign_re), .above(above_re), .below(below_re)
+    );
+
+    solver_step step_im (
+        .part(part_im),
+        .first(loop_ri), .second(loop_ir), .flip(!loop_conj),
+        .middle(mid_im), .sign(sign_im), .above(above_im), .below(below_im)
+    );
 
     function signed [17:0] round_14;
         input signed [39:0] value;
@@ -496,8 +517,14 @@ module solver_core #(
                    value[39] ? 18'sh20000 : 18'sh1ffff;
     endfunction
 
-    wire signed [17:0] y_re = round_14(sum_re);
-    wire signed [17:0] y_im = round_14(sum_im);
+    function [17:0] limit;
+        input        sign, above, below;
+        input [16:0] middle;
+        limit = above ? 18'h1ffff : below ? 18'h20000 : {sign, middle};
+    endfunction
+
+    wire signed [17:0] y_re = limit(sign_re, above_re, below_re, mid_re);
+    wire signed [17:0] y_im = limit(sign_im, above_im, below_im, mid_im);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -520,16 +547,11 @@ module solver_core #(
     // rescale reaches port a instead. They are all unconjugated, where the
     // swap of the two cross products does not matter.
     function [17:0] onto_port;
-        input signed [39:0] sum;
-        input               take;
-        input        [17:0] other;
-        reg                 over, high, keep;
-        begin
-            over = !((&sum[39:31]) || !(|sum[39:31]));
-            high = take & over & !sum[39];
-            keep = take & !(over & sum[39]);
-            onto_port = other | {take & sum[39], {17{high}} | ({17{keep}} & sum[30:14])};
-        end
+        input        take;
+        input [17:0] other;
+        input        sign, above, below;
+        input [16:0] middle;
+        onto_port = other | {take & sign, {17{take & above}} | ({17{take & !below}} & middle)};
     endfunction
 
     wire loop_take_y  = tok[18] | tok[20] | tok[21];
@@ -563,15 +585,13 @@ module solver_core #(
         if (tok[19]) fresh_other = rho0_1_h2;
     end
 
-    wire [17:0] loop_b_re  = onto_port(sum_re, loop_take_y,  loop_other[35:18]);
-    wire [17:0] loop_b_im  = onto_port(sum_im, loop_take_y,  loop_other[17:0]);
-    wire [17:0] fresh_b_re = onto_port(sum_re, fresh_take_y, fresh_other[35:18]);
-    wire [17:0] fresh_b_im = onto_port(sum_im, fresh_take_y, fresh_other[17:0]);
+    wire [17:0] loop_b_re  = onto_port(loop_take_y,  loop_other[35:18],  sign_re, above_re, below_re, mid_re);
+    wire [17:0] loop_b_im  = onto_port(loop_take_y,  loop_other[17:0],   sign_im, above_im, below_im, mid_im);
+    wire [17:0] fresh_b_re = onto_port(fresh_take_y, fresh_other[35:18], sign_re, above_re, below_re, mid_re);
+    wire [17:0] fresh_b_im = onto_port(fresh_take_y, fresh_other[17:0],  sign_im, above_im, below_im, mid_im);
 
-    always @(posedge clk) begin
-        loop_conj  <= |tok[21:18];
-        fresh_conj <= tok[18] | tok[20];
-    end
+    always @(posedge clk)
+        loop_conj <= |tok[21:18];
 
     solver_mult loop_mult0 (.clk(clk), .ce(1'b1), .a(loop_a[35:18]), .b(loop_b_re), .p(loop_rr));
     solver_mult loop_mult1 (.clk(clk), .ce(1'b1), .a(loop_a[17:0]),  .b(loop_b_im), .p(loop_ii));
@@ -592,11 +612,18 @@ module solver_core #(
         input signed [39:0] base_re, base_im;
         input signed [35:0] rr, ii, ri, ir;
         input               conj;
-        reg   signed [39:0] re, im;
+        reg          [39:0] xr, yr, xi, yi, sr, cr, si, ci;
         begin
-            re = base_re + ~{{4{rr[35]}}, rr} + ({{4{ii[35]}}, ii} ^ {40{conj}});
-            im = base_im + ~{{4{ri[35]}}, ri} + ({{4{ir[35]}}, ir} ^ {40{~conj}});
-            minus_product = {re, im};
+            // carry-save, then one carry chain per part
+            xr = ~{{4{rr[35]}}, rr};
+            yr = {{4{ii[35]}}, ii} ^ {40{conj}};
+            xi = ~{{4{ri[35]}}, ri};
+            yi = {{4{ir[35]}}, ir} ^ {40{~conj}};
+            sr = base_re ^ xr ^ yr;
+            cr = (base_re & xr) | (base_re & yr) | (xr & yr);
+            si = base_im ^ xi ^ yi;
+            ci = (base_im & xi) | (base_im & yi) | (xi & yi);
+            minus_product = {sr + {cr[38:0], 1'b0}, si + {ci[38:0], 1'b0}};
         end
     endfunction
 
@@ -606,10 +633,10 @@ module solver_core #(
     reg  signed [39:0] held_re, held_im;
 
     wire [79:0] fresh_fixed = minus_product(tok[16] ? u_base : 40'sd8198, tok[16] ? 40'sd8198 : 40'sd8195,
-                                            fresh_rr, fresh_ii, fresh_ri, fresh_ir, fresh_conj);
+                                            fresh_rr, fresh_ii, fresh_ri, fresh_ir, tok[19]);
     wire [79:0] loop_fixed  = minus_product(tok[17] ? 40'sd8196 : 40'sd8197, tok[17] ? 40'sd8197 : 40'sd8196,
-                                            loop_rr, loop_ii, loop_ri, loop_ir, loop_conj);
-    wire [79:0] fresh_row   = minus_product(held_re, held_im, fresh_rr, fresh_ii, fresh_ri, fresh_ir, fresh_conj);
+                                            loop_rr, loop_ii, loop_ri, loop_ir, tok[19]);
+    wire [79:0] fresh_row   = minus_product(held_re, held_im, fresh_rr, fresh_ii, fresh_ri, fresh_ir, tok[21]);
 
     always @(posedge clk) begin
         if (tok[12])
@@ -653,36 +680,22 @@ module solver_core #(
         if (tok[20]) begin kind_a = K2; j_a = 2'd3; kind_b = K3; j_b = 2'd3; end
     end
 
-    function [35:0] rh_pick;
-        input [1:0] jj;
-        input       late;
-        input [35:0] b1, b2, b3, b4, c1, c2, c3, c4;
-        case (jj)
-            2'd0: rh_pick = late ? c1 : b1;
-            2'd1: rh_pick = late ? c2 : b2;
-            2'd2: rh_pick = late ? c3 : b3;
-            default: rh_pick = late ? c4 : b4;
-        endcase
-    endfunction
-
-    function [35:0] pt_pick;
+    function [35:0] pick_4;
         input [1:0] jj;
         input [35:0] t0, t1, t2, t3;
         case (jj)
-            2'd0: pt_pick = t0;
-            2'd1: pt_pick = t1;
-            2'd2: pt_pick = t2;
-            default: pt_pick = t3;
+            2'd0: pick_4 = t0;
+            2'd1: pick_4 = t1;
+            2'd2: pick_4 = t2;
+            default: pick_4 = t3;
         endcase
     endfunction
 
-    wire late = tok[19] | tok[20];
-
     always @* begin
-        coef_a  = rh_pick(j_a, late, rh_b1, rh_b2, rh_b3, rh_b4, rh_c1, rh_c2, rh_c3, rh_c4);
-        coef_b  = rh_pick(j_b, late, rh_b1, rh_b2, rh_b3, rh_b4, rh_c1, rh_c2, rh_c3, rh_c4);
-        state_a = pt_pick(j_a, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
-        state_b = pt_pick(j_b, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
+        coef_a  = pick_4(j_a, rh_g1, rh_g2, rh_g3, rh_g4);
+        coef_b  = pick_4(j_b, rh_g1, rh_g2, rh_g3, rh_g4);
+        state_a = pick_4(j_a, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
+        state_b = pick_4(j_b, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
     end
 
     // sum s and multiplicand y of one Karatsuba product

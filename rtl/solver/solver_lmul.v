@@ -1,4 +1,4 @@
-// Signed 18-bit by unsigned 17-bit product in LUTs, rounded by 17 bits and saturated to 18 bits.
+// Signed 18-bit by unsigned 17-bit product in LUTs, rounded by 17 bits.
 module solver_lmul (
     input  wire               clk,
     input  wire signed [17:0] a,
@@ -57,11 +57,11 @@ module solver_lmul (
         group2 <= pp6 + (pp7 <<< 2) + (pp8 <<< 4);
     end
 
-    // ROUND AND SATURATE
+    // ROUND
+    // |a| <= 2^17 and b < 2^17, so the rounded product always fits 18 bits
+    // and the saturation of the arithmetic never acts.
     wire signed [36:0] total = group0 + (group1 <<< 6) + (group2 <<< 12) + 37'sd65536;
-    wire signed [19:0] top   = total[36:17];
 
-    assign y = (top > 20'sd131071)  ? 18'sh1ffff :
-               (top < -20'sd131072) ? 18'sh20000 : top[17:0];
+    assign y = total[34:17];
 
 endmodule

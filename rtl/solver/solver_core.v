@@ -67,9 +67,13 @@ module solver_core #(
     wire signed [15:0] lag_re = past_re[lag_load];
     wire signed [15:0] lag_im = past_im[lag_load];
 
-    wire signed [17:0] x_sum     = x_re + x_im;
-    wire signed [17:0] lag_diff  = -lag_im - lag_re;
-    wire signed [17:0] lag_sum   = lag_re - lag_im;
+    wire signed [17:0] x_re_18  = {{2{x_re[15]}}, x_re};
+    wire signed [17:0] x_im_18  = {{2{x_im[15]}}, x_im};
+    wire signed [17:0] lag_re_18 = {{2{lag_re[15]}}, lag_re};
+    wire signed [17:0] lag_im_18 = {{2{lag_im[15]}}, lag_im};
+    wire signed [17:0] x_sum     = x_re_18 + x_im_18;
+    wire signed [17:0] lag_diff  = -lag_im_18 - lag_re_18;
+    wire signed [17:0] lag_sum   = lag_re_18 - lag_im_18;
 
     reg  signed [17:0] corr_a0, corr_b0, corr_a1, corr_b1, corr_a2, corr_b2;
     wire signed [35:0] corr_p0, corr_p1, corr_p2;
@@ -78,16 +82,16 @@ module solver_core #(
 
     always @* begin
         corr_a0 = x_sum;
-        corr_b0 = lag_re;
-        corr_a1 = x_re;
+        corr_b0 = lag_re_18;
+        corr_a1 = x_re_18;
         corr_b1 = lag_diff;
-        corr_a2 = x_im;
+        corr_a2 = x_im_18;
         corr_b2 = lag_sum;
         if (tok[0]) begin
-            corr_a0 = x_re;
-            corr_b0 = x_re;
-            corr_a1 = x_im;
-            corr_b1 = x_im;
+            corr_a0 = x_re_18;
+            corr_b0 = x_re_18;
+            corr_a1 = x_im_18;
+            corr_b1 = x_im_18;
         end
         if (tok[6]) begin
             corr_a2 = {1'b0, seed_q};
@@ -103,11 +107,11 @@ module solver_core #(
 
     always @(posedge clk) begin
         if (tok[1]) begin
-            product_re <= corr_p0 + corr_p1;
+            product_re <= corr_p0[32:0] + corr_p1[32:0];
             product_im <= 33'sd0;
         end else begin
-            product_re <= corr_p0 - corr_p2;
-            product_im <= corr_p0 + corr_p1;
+            product_re <= corr_p0[32:0] - corr_p2[32:0];
+            product_im <= corr_p0[32:0] + corr_p1[32:0];
         end
     end
 
@@ -161,8 +165,8 @@ module solver_core #(
     reg signed [39:0] r_out_re, r_out_im, r_d1_re, r_d1_im;
     reg signed [39:0] r_d2_re, r_d2_im, r_d3_re, r_d3_im;
 
-    wire signed [39:0] r_next_re = r_re[0] + product_re - leaving_re;
-    wire signed [39:0] r_next_im = r_im[0] + product_im - leaving_im;
+    wire signed [39:0] r_next_re = r_re[0] + {{7{product_re[32]}}, product_re} - {{7{leaving_re[32]}}, leaving_re};
+    wire signed [39:0] r_next_im = r_im[0] + {{7{product_im[32]}}, product_im} - {{7{leaving_im[32]}}, leaving_im};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -201,7 +205,7 @@ module solver_core #(
             msb_position = 6'd0;
             for (b = 0; b < 40; b = b + 1)
                 if (value[b])
-                    msb_position = b;
+                    msb_position = b[5:0];
         end
     endfunction
 
@@ -231,11 +235,13 @@ module solver_core #(
 
     // SEED TABLE
     reg [16:0] seed [0:255];
-    integer s;
+    integer s, seed_value;
 
     initial
-        for (s = 0; s < 256; s = s + 1)
-            seed[s] = (1 << 26) / (2 * s + 513);
+        for (s = 0; s < 256; s = s + 1) begin
+            seed_value = (1 << 26) / (2 * s + 513);
+            seed[s]    = seed_value[16:0];
+        end
 
     always @(posedge clk)
         seed_q <= seed[mantissa_next[16:9]];
@@ -253,7 +259,7 @@ module solver_core #(
 
     wire [33:0] y0_mlo    = corr_p2[33:0];
     wire        y0_mlo_low = |y0_mlo[16:0];
-    wire [9:0]  d_offset   = newton_d + 11'sd256;
+    wire [10:0] d_offset   = newton_d + 11'sd256;
 
     function [27:0] newton_pick;
         input [1:0]  digit;
@@ -261,9 +267,9 @@ module solver_core #(
         input [18:0] three;
         case (digit)
             2'd0: newton_pick = 28'd0;
-            2'd1: newton_pick = one;
-            2'd2: newton_pick = {one, 1'b0};
-            default: newton_pick = three;
+            2'd1: newton_pick = {11'd0, one};
+            2'd2: newton_pick = {10'd0, one, 1'b0};
+            default: newton_pick = {9'd0, three};
         endcase
     endfunction
 
@@ -276,8 +282,8 @@ module solver_core #(
         end
         if (tok[7]) begin
             // 2^17 - y0 - ceil(Plo / 2^17)
-            newton_d  <= $signed({1'b0, y0_rest}) + $signed({2'b11, ~y0_mlo[33:17]}) + !y0_mlo_low;
-            y0_triple <= y0 + {y0, 1'b0};
+            newton_d  <= y0_rest[10:0] + {~y0_mlo[27:17]} + {10'd0, !y0_mlo_low};
+            y0_triple <= {2'd0, y0} + {1'b0, y0, 1'b0};
         end
         if (tok[8]) begin
             newton_lo <=  newton_pick(d_offset[1:0], y0, y0_triple)
@@ -450,7 +456,7 @@ module solver_core #(
     // Shift controls are decoded from dE once per sample, well before use.
     reg        go_left, past_top;
     reg [4:0]  up, down;
-    reg [16:0] above;
+    reg [16:0] spill_mask;
 
     wire [6:0] neg_step = -delta_e;
 
@@ -460,7 +466,7 @@ module solver_core #(
             up       <= delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
             down     <= !delta_e[6] ? 5'd0 : (neg_step > 7'd17) ? 5'd17 : neg_step[4:0];
             past_top <= !delta_e[6] && (delta_e >= 7'sd18);
-            above    <= delta_e[6] ? 17'd0 : ~(17'h1ffff >> delta_e[4:0]);
+            spill_mask <= delta_e[6] ? 17'd0 : ~(17'h1ffff >> delta_e[4:0]);
         end
 
     function signed [17:0] rescale;
@@ -480,8 +486,8 @@ module solver_core #(
         end
     endfunction
 
-    assign rescaled_re = rescale(rescale_in_re, go_left, past_top, up, down, above);
-    assign rescaled_im = rescale(rescale_in_im, go_left, past_top, up, down, above);
+    assign rescaled_re = rescale(rescale_in_re, go_left, past_top, up, down, spill_mask);
+    assign rescaled_im = rescale(rescale_in_im, go_left, past_top, up, down, spill_mask);
 
     always @(posedge clk) begin
         if (tok[14]) begin pt_0_re <= rescaled_re; pt_0_im <= rescaled_im; end
@@ -737,8 +743,8 @@ module solver_core #(
         odd_b    <= kar_b[18];
         y_a      <= kar_a[17:0];
         y_b      <= kar_b[17:0];
-        k_a      <= (g_pa <<< 1) + (odd_a ? y_a : 18'sd0);
-        k_b      <= (g_pb <<< 1) + (odd_b ? y_b : 18'sd0);
+        k_a      <= {g_pa[35], g_pa, 1'b0} + (odd_a ? {{20{y_a[17]}}, y_a} : 38'sd0);
+        k_b      <= {g_pb[35], g_pb, 1'b0} + (odd_b ? {{20{y_b[17]}}, y_b} : 38'sd0);
         kind_a_2 <= kind_a_1;
         kind_b_2 <= kind_b_1;
     end
@@ -746,13 +752,17 @@ module solver_core #(
     function signed [39:0] to_re;
         input [1:0] kind;
         input signed [37:0] k;
-        to_re = (kind == K1) ? k : (kind == K3) ? -k : 40'sd0;
+        reg   signed [39:0] wide;
+        begin
+            wide  = {{2{k[37]}}, k};
+            to_re = (kind == K1) ? wide : (kind == K3) ? -wide : 40'sd0;
+        end
     endfunction
 
     function signed [39:0] to_im;
         input [1:0] kind;
         input signed [37:0] k;
-        to_im = (kind == K3) ? 40'sd0 : k;
+        to_im = (kind == K3) ? 40'sd0 : {{2{k[37]}}, k};
     endfunction
 
     reg signed [39:0] g_acc_re, g_acc_im;

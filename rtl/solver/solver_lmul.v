@@ -19,9 +19,11 @@ module solver_lmul (
     reg signed [19:0] a1, a3;
     reg        [17:0] digits;
 
+    wire signed [19:0] a_wide = {{2{a_in[17]}}, a_in};
+
     always @(posedge clk) begin
-        a1     <= a_in;
-        a3     <= a_in + (a_in <<< 1);
+        a1     <= a_wide;
+        a3     <= a_wide + (a_wide <<< 1);
         digits <= {1'b0, b_in};
     end
 
@@ -51,16 +53,22 @@ module solver_lmul (
     // groups of three digits, weights 1, 2^6 and 2^12
     reg signed [24:0] group0, group1, group2;
 
+    function signed [24:0] group;
+        input signed [19:0] low, middle, high;
+        group = {{5{low[19]}}, low} + {{3{middle[19]}}, middle, 2'b00} + {{1{high[19]}}, high, 4'b0000};
+    endfunction
+
     always @(posedge clk) begin
-        group0 <= pp0 + (pp1 <<< 2) + (pp2 <<< 4);
-        group1 <= pp3 + (pp4 <<< 2) + (pp5 <<< 4);
-        group2 <= pp6 + (pp7 <<< 2) + (pp8 <<< 4);
+        group0 <= group(pp0, pp1, pp2);
+        group1 <= group(pp3, pp4, pp5);
+        group2 <= group(pp6, pp7, pp8);
     end
 
     // ROUND
     // |a| <= 2^17 and b < 2^17, so the rounded product always fits 18 bits
     // and the saturation of the arithmetic never acts.
-    wire signed [36:0] total = group0 + (group1 <<< 6) + (group2 <<< 12) + 37'sd65536;
+    wire signed [36:0] total = {{12{group0[24]}}, group0} + {{6{group1[24]}}, group1, 6'd0}
+                             + {group2, 12'd0} + 37'sd65536;
 
     assign y = total[34:17];
 

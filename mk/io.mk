@@ -54,6 +54,8 @@ pins-check:
 # IO-ONLY PLACE AND ROUTE
 # The ports, clocks and resets alone on the product's pins, with each receive
 # path looped to a transmit port, to time these units before the full image.
+# nextpnr prints the clock summary after placement and again after routing,
+# and only the routed one is shown.
 IO_PNR := $(IO_BUILD)/pnr
 
 io-timing:
@@ -64,4 +66,4 @@ io-timing:
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(IO_PNR)/io_loop.json \
 	    --lpf constraints/repeater_top.lpf --report $(IO_PNR)/report.json --seed 1 \
 	    > $(IO_PNR)/nextpnr.log 2>&1
-	grep "Max frequency" $(IO_PNR)/nextpnr.log
+	grep "Max frequency" $(IO_PNR)/nextpnr.log | tail -13

@@ -2,7 +2,7 @@
 module rx_align #(
     parameter LOSS_CYCLES   = 24,
     parameter REJOIN_CYCLES = 1024,
-    parameter EARLY_LIMIT   = 14,            // cycles of early drift accepted
+    parameter EARLY_LIMIT   = 13,            // cycles of early drift accepted
     parameter LATE_LIMIT    = 12             // cycles of late drift accepted
 ) (
     input  wire        clk_cxl,
@@ -127,6 +127,17 @@ module rx_align #(
         else if (spacing != 5'd31)
             spacing <= spacing + 1'b1;
 
+    // Measured arrivals, registered before they reach the histogram
+    reg       measure_event;
+    reg       measure_regular;
+    reg [1:0] measure_quadrant;
+
+    always @(posedge clk_cxl) begin
+        measure_event    <= arrival && !rst;
+        measure_regular  <= regular;
+        measure_quadrant <= quadrant;
+    end
+
     // STORED WRAP CHOICE
     // Kept through every reset so that the latency window stays the same, and
     // cleared only by reconfiguration or by the forget bit of align_cfg.
@@ -239,8 +250,8 @@ module rx_align #(
             slip  <= 1'b0;
             lead_fresh <= 1'b0;
 
-            if (arrival)
-                last_quadrant <= quadrant;
+            if (measure_event)
+                last_quadrant <= measure_quadrant;
 
             if (tick_edge) begin
                 rx_sample  <= release_now ? rd_data : 32'd0;
@@ -265,16 +276,16 @@ module rx_align #(
                     measured <= 5'd0;
                     for (q = 0; q < 4; q = q + 1)
                         hist[q] <= 5'd0;
-                    if (arrival && regular)
+                    if (measure_event && measure_regular)
                         state <= S_MEASURE;
                 end
 
                 S_MEASURE:
-                    if (arrival) begin
-                        if (!regular)
+                    if (measure_event) begin
+                        if (!measure_regular)
                             state <= S_WAIT;
                         else begin
-                            hist[quadrant] <= hist[quadrant] + 1'b1;
+                            hist[measure_quadrant] <= hist[measure_quadrant] + 1'b1;
                             measured       <= measured + 1'b1;
                             if (measured == 5'd15) begin
                                 settle <= 3'd0;

@@ -17,7 +17,7 @@ module rx_port #(
     // Lane 2 is the frame, captured like the data so that it sees the same delay.
     wire [2:0] pad_in = {frame_pin, data_pin};
     wire [2:0] delayed;
-    wire [2:0] rise_bit, fall_bit;
+    wire [2:0] iddr_rise, iddr_fall;
 
     genvar lane;
     generate
@@ -29,9 +29,18 @@ module rx_port #(
                 assign delayed[lane] = pad_in[lane];
             end
             IDDRX1F iddr (.D(delayed[lane]), .SCLK(rx_clk), .RST(1'b0),
-                          .Q0(rise_bit[lane]), .Q1(fall_bit[lane]));
+                          .Q0(iddr_rise[lane]), .Q1(iddr_fall[lane]));
         end
     endgenerate
+
+    // The port logic can be placed far from its IOLOGIC, so the DDR outputs
+    // are registered once before any logic.
+    reg [2:0] rise_bit, fall_bit;
+
+    always @(posedge rx_clk) begin
+        rise_bit <= iddr_rise;
+        fall_bit <= iddr_fall;
+    end
 
     // CLOCK-LOSS TOGGLE
     // Free running and never reset, because the monitor in clk_cxl must see it

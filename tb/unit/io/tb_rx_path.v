@@ -214,7 +214,7 @@ module tb_rx_path;
         phase_case(100.0, 0, reference);
         phase0 = source.phase_now;
         slips_before = slips;
-        drift_to(phase0 - 14.0 * T, 0.02);
+        drift_to(phase0 - 13.0 * T, 0.02);
         drift_to(phase0, 0.02);
         drift_to(phase0 + 12.0 * T, 0.02);
         drift_to(phase0, 0.02);
@@ -222,7 +222,7 @@ module tb_rx_path;
             $display("%t ERROR %0d slips inside the wander tolerance", $realtime, slips - slips_before);
             errors = errors + 1;
         end else
-            $display("%t wander -14 to +12 cycles: no slip, %0d samples in order", $realtime, released);
+            $display("%t wander -13 to +12 cycles: no slip, %0d samples in order", $realtime, released);
 
         // Early wander beyond the tolerance
         slips_before = slips;

@@ -1,0 +1,131 @@
+Clock and reset plan
+====================
+
+One EHXPLLL locks to the 30.72 MHz reference on C5 and makes every fabric clock
+except the receive clocks and the watchdog oscillator. Each PLL output passes a
+DCCA gate before it reaches its global net, so that the control logic never sees
+a clock while the PLL is unlocked.
+
+Clocks
+------
+
+The VCO runs at 737.28 MHz (CLKI_DIV 1, CLKFB_DIV 4, feedback from CLKOP).
+
+==========  ============  ======  =====================  ======================
+Clock       Frequency     Output  Divider and phase      Gated
+==========  ============  ======  =====================  ======================
+clk_cxl     122.88 MHz    CLKOP   6, CPHASE 5            yes
+clk_txfwd   122.88 MHz    CLKOS3  6, CPHASE 6, FPHASE 4  yes, 90 degrees late
+clk_slv     92.16 MHz     CLKOS   8, CPHASE 7            yes
+clk_ctl     61.44 MHz     CLKOS2  12, CPHASE 11          yes
+clk_osc     about 62 MHz  OSCG    DIV 5                  no
+rx_clk[p]   122.88 MHz    pin     PCLKT pin of its bank  no
+==========  ============  ======  =====================  ======================
+
+CPHASE 6 with FPHASE 4 delays CLKOS3 by 1.5 VCO periods, which is 2.03 ns or
+90 degrees of clk_cxl. The LPF gives a frequency for every clock, and constrains
+clk_osc at 72 MHz to cover the tolerance of the internal oscillator.
+
+Watchdog and clock gates
+------------------------
+
+The reference and the PLL lock are watched from clk_osc, because a monitor
+clocked by the reference or by a PLL output stops with it.
+
+- A flop in the reference clock toggles every reference cycle. The watchdog
+  declares the reference lost after 6 clk_osc cycles (about 97 ns) without a
+  change.
+- Lock and reference presence must hold for 65,536 clk_osc cycles (about
+  1.06 ms) before the clocks are enabled. Loss of either disables them at once.
+- The enable of each gate is brought into its own raw PLL clock by two flops
+  and changed on the falling edge, so the gate opens and closes while its clock
+  is low and no runt pulse reaches the global net.
+- The global reset is held until the first time the clocks are enabled.
+- The mute flop of every path is set asynchronously by the same loss signal,
+  because clk_cxl is stopped while it is asserted.
+
+The gate is only useful if it closes before the PLL output degrades. In
+``tb_clock_reset`` the loss was seen 92 ns after the last reference edge and the
+gates closed within two more clock cycles. The PLL stand-in starts runt pulses
+260 ns after the reference stops. That figure is assumed, not taken from the
+device data, and a PLL that degrades faster than this would need a shorter
+reference timeout.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released by ``reset_sync`` in its own
+clock. Global and datapath resets are released in the order ctl, slv, cxl, and
+each receive domain after its path in cxl.
+
+===========  ==========================  ==============================  ============================================
+Reset        Asserted by                 Released                        Scope
+===========  ==========================  ==============================  ============================================
+global       power-on (1,024 clk_osc     after the first lock, in the    control block, setting copies, everything
+             cycles), host_rst_n, no     order ctl, slv, cxl             below
+             first lock yet
+datapath     global, reference loss,     when the clocks run again,      tx ports, cross-die pipelines, mute flops,
+             PLL unlock                  slv then cxl                    every path reset
+path         datapath, RUN cleared,      slv, then cxl two cycles later  canceller, solver, guard, status counters
+             clock loss of the path                                      except SLIP_COUNT
+rx side      datapath, RUN cleared       cxl                             rx_align and the read side of the buffer,
+                                                                         SLIP_COUNT
+rx domain    rx side, slip, clock loss,  rx_clk, so only once the clock  rx_port and the write side of the buffer
+             16 cycles of realignment    is running again
+control      global only                 ctl                             control block and its setting copies
+===========  ==========================  ==============================  ============================================
+
+The path reset leaves out the receive side on a clock loss, so that the clock
+monitor in rx_align keeps running and sees the clock return.
+
+A reset of one domain alone has these effects:
+
+- rx domain alone (slip or clock loss). The port drops frame lock, the write
+  pointer returns to zero and no sample is written. rx_align holds rx_ready low
+  and ticks on with zero samples, then realigns with its stored wrap edge. The
+  canceller keeps its coefficients on a slip.
+- rx side alone. rx_align restarts from its hold state and the receive domain
+  follows, because rx_hold includes the reset. Nothing is released until the
+  next alignment.
+- path (cxl and slv together). The canceller, solver and guard of that path
+  restart, and the guard mutes. The other paths, the control block and the
+  settings are untouched. The slv half is never reset without the cxl half,
+  because the cxl release is chained from it.
+- datapath. Every path restarts and every mute line is set. The control block
+  keeps its registers, and the clocks are stopped while the cause lasts.
+- control. Only the global reset asserts it, together with every other reset.
+
+While the logic behind a port is in reset the port takes no transfer. The
+buffer is not written while the receive domain is in reset, and rx_align holds
+the receive domain in reset whenever its own reset is asserted. The transmit
+port is reset by the datapath reset only, and while its path is in reset it gets
+no strobe and keeps sending zero samples with clock and frame running.
+
+Clock crossings
+---------------
+
+These are the crossings of the receive, transmit and clock units. Each is listed
+with its cell and the routed delay from ``make io-timing``.
+
+=======================  =====================  ==================================  ==========
+From                     To                     Signal and cell                     Routed
+=======================  =====================  ==================================  ==========
+rx_clk[p]                clk_cxl                write pointer, Gray, sync_bit       see run
+rx_clk[p]                clk_cxl                buffer words, read one sample or    see run
+                                                more after the write
+rx_clk[p]                clk_cxl, clk_txfwd     sample toggle, four samplers        see run
+rx_clk[p]                clk_cxl                clock-loss toggle, sync_bit         see run
+clk_cxl                  rx_clk[p]              rx_hold, reset_sync                 see run
+clk_txfwd (90, 270)      clk_cxl                sampler retime, quarter cycle       see run
+clk_osc                  PLL clocks             gate enables, sync_bit              see run
+clk_osc                  ctl, slv, cxl          global and datapath, reset_sync     see run
+PLL, reference           clk_osc                lock and reference toggle,          see run
+                                                sync_bit
+clk_cxl                  clk_slv                path reset, reset_sync              see run
+clk_osc                  clk_ctl                GSTATUS bits, sync_bit              see run
+=======================  =====================  ==================================  ==========
+
+The sampler retime from the falling edge of clk_txfwd to the rising edge of
+clk_cxl has a quarter cycle (2.03 ns). nextpnr treats the two PLL outputs as
+separate clocks, so this path is checked by hand against the routed delay in the
+run record.

@@ -20,7 +20,7 @@ module canceller #(
     output reg  [31:0]  reference,
     output reg  [15:0]  index,
     output reg          feed_valid,
-    output reg  [31:0]  feed_x,
+    output wire [31:0]  feed_x,
     output reg  [15:0]  feed_index,
     output reg  [15:0]  entry_index,
     input  wire [337:0] entry,
@@ -34,15 +34,12 @@ module canceller #(
     localparam CXL_LATENCY = 4;
 
     // SATURATION AND SHIFTS
+    // The fit test looks at the top bits only, which maps to a few LUTs
+    // instead of a comparator chain.
     function signed [17:0] sat18(input signed [63:0] v);
-        sat18 = (v > 64'sd131071) ? 18'sd131071 :
-                (v < -64'sd131072) ? -18'sd131072 : v[17:0];
+        sat18 = (&v[63:17] || !(|v[63:17])) ? v[17:0] : v[63] ? -18'sd131072 : 18'sd131071;
     endfunction
 
-    function signed [15:0] sat16(input signed [47:0] v);
-        sat16 = (v > 48'sd32767) ? 16'sd32767 :
-                (v < -48'sd32768) ? -16'sd32768 : v[15:0];
-    endfunction
 
     function signed [6:0] exp_step(input [5:0] a, input [5:0] b);
         reg signed [6:0] d;
@@ -86,6 +83,8 @@ module canceller #(
     reg [8:0]  delay_feed;          // D_b of sample n + 1
     reg [2:0]  k_ahead;             // k_mu of sample n + 1
     reg [2:0]  k_now;               // k_mu of sample n
+    reg signed [43:0] c_round;      // 2^(13 + k_mu) of sample n + 1
+    reg [43:0] c_top;               // bits of C that must equal the sign
     reg        adapt_n, mute_n, clear_n, clear_prev;
 
     always @(posedge clk or posedge rst)
@@ -99,6 +98,8 @@ module canceller #(
             delay_feed  <= 9'd8;
             k_ahead     <= 3'd0;
             k_now       <= 3'd0;
+            c_round     <= 44'sd8192;
+            c_top       <= {13{1'b1}} << 31;
             adapt_n     <= 1'b0;
             mute_n      <= 1'b1;
             clear_n     <= 1'b0;
@@ -114,6 +115,8 @@ module canceller #(
             delay_ahead <= delay_in;
             delay_feed  <= (warm == 3'd0) ? delay_in : delay_ahead;
             k_ahead     <= mu_shift;
+            c_round     <= 44'sd1 <<< (13 + mu_shift);
+            c_top       <= {44{1'b1}} << (31 + mu_shift);
             k_now       <= (warm == 3'd0) ? mu_shift : k_ahead;
 
             adapt_n    <= adapt;
@@ -123,15 +126,16 @@ module canceller #(
         end
 
     // REGRESSOR RING
-    // Read at phase 0 for x(n+2) and at phase 1 for the solver feed x(n+8).
+    // Read at phase 0 for the solver feed x(n+8) and at phase 1 for x(n+2).
     // A clear with the tick of n empties the ring for sample n+1 on, so a
     // read below index n+1 returns zero through the fill count.
     reg [31:0] ring [0:511];
     reg [31:0] ring_q;
     reg [31:0] tx_reg;
 
-    wire [8:0] ring_raddr = p[0] ? n_next[8:0] + 9'd2 - delay_in
-                                 : n_cur[8:0] + 9'd8 - delay_feed;
+    // At phase 0 delay_ahead still holds D_b of sample n+1.
+    wire [8:0] ring_raddr = p[0] ? n_next[8:0] + 9'd8 - delay_ahead
+                                 : n_cur[8:0] + 9'd2 - delay_ahead;
 
     always @(posedge clk) begin
         if (p[3])
@@ -139,17 +143,33 @@ module canceller #(
         ring_q <= ring[ring_raddr];
     end
 
-    wire x_valid    = {1'b0, delay_ahead} <= fill + 10'd1;
-    wire feed_known = {1'b0, delay_feed} <= fill + 10'd7;
+    // validity of the two reads, settled a cycle before use
+    reg [31:0] feed_data;
+    reg        x_known, feed_known, feed_bypass;
+
+    wire [10:0] x_room    = {1'b0, fill} + 11'd1 - {2'b00, delay_ahead};
+    wire [10:0] feed_room = {1'b0, fill} + 11'd7 - {2'b00, delay_feed};
+
+    always @(posedge clk)
+        if (p[1]) begin
+            feed_data   <= ring_q;
+            x_known     <= !x_room[10];
+            feed_known  <= !feed_room[10];
+            feed_bypass <= (delay_feed == 9'd8);
+        end
+
+    wire [31:0] x_next = x_known ? ring_q : 32'd0;      // x(n+2), valid at phase 2
 
     // REGRESSOR LINE
+    // Shifts at phase 2, so x(n+2-k) sits at k from phase 3 of sample n to
+    // phase 2 of sample n+1.
     reg [32*XLEN-1:0] xline;
 
     always @(posedge clk)
         if (rst || (p[3] && clear_n))
             xline <= {32*XLEN{1'b0}};
-        else if (p[1])
-            xline <= {xline[32*(XLEN-1)-1:0], x_valid ? ring_q : 32'd0};
+        else if (p[2])
+            xline <= {xline[32*(XLEN-1)-1:0], x_next};
 
     // HANDOFF ENTRY
     // The entry of sample n+2 is read in sample n. Entries of samples below
@@ -165,6 +185,8 @@ module canceller #(
     reg  [35:0]       cap_g;
     reg  [5:0]        right_et;         // 31 - d2 of sample n+2
     reg  [5:0]        right_prev;       // 31 - d1 of sample n+1
+    reg  [6:0]        base_et;          // 31 + E(n)
+    wire signed [7:0] right_raw = $signed({1'b0, base_et}) - $signed({2'b00, entry[E_EXP +: 6]});
 
     always @(posedge clk)
         if (rst || (p[4] && !entry_use)) begin
@@ -188,6 +210,7 @@ module canceller #(
             cur_pi     <= {4*36{1'b0}};
             right_et   <= 6'd31;
             right_prev <= 6'd31;
+            base_et    <= 7'd31;
         end else begin
             if (p[2])
                 entry_index <= n_cur + 16'd2;
@@ -195,13 +218,15 @@ module canceller #(
                 if (entry_real && !entry_match)
                     tag_error <= 1'b1;
                 cap_E    <= entry_E;
-                right_et <= 6'd31 - exp_step(entry_E, cur_E);
+                // An unused entry has zero rh, so its et needs no exact shift.
+                right_et <= right_raw[7] ? 6'd0 : (right_raw > 8'sd62) ? 6'd62 : right_raw[5:0];
             end
             if (p[5])
                 right_prev <= 6'd31 - exp_step(next_E, cur_E);
             if (p[7]) begin
                 cur_pi  <= next_pi;
                 cur_E   <= next_E;
+                base_et <= 7'd31 + next_E;
                 next_pi <= cap_pi;
                 next_E  <= cap_E;
             end
@@ -213,10 +238,22 @@ module canceller #(
     // SUBTRACT AND REGENERATE
     // e(n) leaves phase 0 straight into the gain multipliers, so tx(n) is
     // ready at phase 2 and leaves at phase CXL_LATENCY.
-    wire signed [15:0] d_re = rx_sample[31:16];
-    wire signed [15:0] d_im = rx_sample[15:0];
-    wire signed [17:0] e_new_re = sat18(d_re - f_re - c_re);
-    wire signed [17:0] e_new_im = sat18(d_im - f_im - c_im);
+    // d - f - c in carry-save form, then one carry chain
+    function signed [17:0] subtract2(input [15:0] d, input [17:0] f, input [17:0] c);
+        reg [19:0] x, y, z, sum, carry, v;
+        begin
+            x = {{4{d[15]}}, d};
+            y = ~{{2{f[17]}}, f};
+            z = ~{{2{c[17]}}, c};
+            sum   = x ^ y ^ z;
+            carry = {(x[18:0] & y[18:0]) | (x[18:0] & z[18:0]) | (y[18:0] & z[18:0]), 1'b1};
+            v = sum + carry + 20'd1;
+            subtract2 = (&v[19:17] || !(|v[19:17])) ? v[17:0] : v[19] ? -18'sd131072 : 18'sd131071;
+        end
+    endfunction
+
+    wire signed [17:0] e_new_re = subtract2(rx_sample[31:16], f_re, c_re);
+    wire signed [17:0] e_new_im = subtract2(rx_sample[15:0], f_im, c_im);
 
     reg signed [17:0] e_re, e_im;
 
@@ -254,10 +291,27 @@ module canceller #(
             booted    <= 1'b1;
         end
 
+    // tx(n) reaches the feed through a select after tx_reg, so the gain
+    // rounding and the feed select are not in one cycle.
+    reg  [31:0] feed_ring;
+    reg         feed_tx;
+    assign feed_x = feed_tx ? tx_reg : feed_ring;
+
     // GAIN
-    wire signed [35:0] gain_re = (ra_p + 36'sd128) >>> 8;
-    wire signed [35:0] gain_im = (rb_p + 36'sd128) >>> 8;
-    wire [31:0] tx_next = mute_n ? 32'd0 : {sat16(gain_re), sat16(gain_im)};
+    // rnd(G e, 8) saturates when G e + 128 leaves 24 bits. The test reads
+    // the product bits, so it runs beside the rounding adder.
+    function [15:0] gain_round(input signed [35:0] p);
+        reg signed [35:0] r;
+        reg               high, low;
+        begin
+            r    = p + 36'sd128;
+            high = (!p[35] && |p[34:23]) || (!(|p[35:23]) && &p[22:7]);
+            low  = p[35] && !(&p[34:23]) && !(p[35:23] == 13'h1FFE && &p[22:7]);
+            gain_round = high ? 16'h7FFF : low ? 16'h8000 : r[23:8];
+        end
+    endfunction
+
+    wire [31:0] tx_next = mute_n ? 32'd0 : {gain_round(ra_p), gain_round(rb_p)};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -268,7 +322,8 @@ module canceller #(
             reference  <= 32'd0;
             index      <= 16'd0;
             feed_valid <= 1'b0;
-            feed_x     <= 32'd0;
+            feed_ring  <= 32'd0;
+            feed_tx    <= 1'b0;
             feed_index <= 16'd0;
         end else begin
             if (p[2])
@@ -284,10 +339,12 @@ module canceller #(
             // solver feed x(n+1+K), with tx(n) itself at the minimum bulk delay
             feed_valid <= p[2] || boot_feed;
             if (p[2]) begin
-                feed_x     <= !feed_known ? 32'd0 : (delay_feed == 9'd8) ? tx_next : ring_q;
+                feed_ring  <= feed_known ? feed_data : 32'd0;
+                feed_tx    <= feed_known && feed_bypass;
                 feed_index <= n_cur + 16'd1 + K;
             end else if (boot_feed) begin
-                feed_x     <= 32'd0;
+                feed_ring  <= 32'd0;
+                feed_tx    <= 1'b0;
                 feed_index <= K;
             end
         end
@@ -299,18 +356,17 @@ module canceller #(
     reg signed [17:0] cd_re, cd_im;
 
     always @(posedge clk)
-        case (1'b1)
-            p[0]: {cd_re, cd_im} <= cur_pi[3*36 +: 36];
-            p[1]: {cd_re, cd_im} <= cap_g;
-            p[2]: {cd_re, cd_im} <= cur_pi[0*36 +: 36];
-            p[3]: {cd_re, cd_im} <= cur_pi[1*36 +: 36];
-            p[4]: {cd_re, cd_im} <= cur_pi[2*36 +: 36];
-            p[6]: {cd_re, cd_im} <= cap_rh[3*36 +: 36];
-            default: {cd_re, cd_im} <= cap_rh[0*36 +: 36];
-        endcase
+        {cd_re, cd_im} <= ({36{p[0]}} & cur_pi[3*36 +: 36]) | ({36{p[1]}} & cap_g)
+                        | ({36{p[2]}} & cur_pi[0*36 +: 36]) | ({36{p[3]}} & cur_pi[1*36 +: 36])
+                        | ({36{p[4]}} & cur_pi[2*36 +: 36]) | ({36{p[6]}} & cap_rh[3*36 +: 36])
+                        | ({36{p[7]}} & cap_rh[0*36 +: 36]);
 
     wire signed [17:0] et_re, et_im;        // eta_j(n) moved by d2, for c(n+2)
-    wire               use_et = p[7] | p[8];
+    (* keep *) reg     use_et;                 // phases 7 and 8
+
+    always @(posedge clk)
+        use_et <= p[6] | p[7];
+
     wire signed [17:0] ab_re  = use_et ? et_re : ea_re;
     wire signed [17:0] ab_im  = use_et ? et_im : ea_im;
 
@@ -319,8 +375,8 @@ module canceller #(
     wire signed [18:0] sum_ab = ab_re + ab_im;
     wire signed [18:0] dif_dc = cd_im - cd_re;
     wire signed [18:0] sum_cd = cd_re + cd_im;
-    wire               odd_ab = sum_ab[0];
-    wire               odd_cd = sum_cd[0];
+    wire               odd_ab = ab_re[0] ^ ab_im[0];
+    wire               odd_cd = cd_re[0] ^ cd_im[0];
 
     reg signed [17:0] ku_c, ku_h1, ku_a, ku_h2, ku_b, ku_h3;
     reg signed [19:0] corr_re, corr_im;
@@ -361,8 +417,21 @@ module canceller #(
         add_im <= corr_im + (eta_step ? 42'sd2048 : 42'sd0) + (eta_moved ? moved_im <<< 12 : 42'sd0);
     end
 
-    wire signed [41:0] ks_re = 2 * (ku_m1 - ku_m3) + add_re;
-    wire signed [41:0] ks_im = 2 * (ku_m1 + ku_m2) + add_im;
+    // Three-operand sums in carry-save form, then one carry chain. Every
+    // sum is below 2^37 in magnitude, so 38 bits carry it.
+    wire [37:0] x_m1  = 2 * ku_m1;
+    wire [37:0] y_re  = ~(2 * ku_m3);
+    wire [37:0] y_im  = 2 * ku_m2;
+    wire [37:0] z_re  = add_re[37:0];
+    wire [37:0] z_im  = add_im[37:0];
+    wire [37:0] s_re  = x_m1 ^ y_re ^ z_re;
+    wire [37:0] s_im  = x_m1 ^ y_im ^ z_im;
+    wire [37:0] k_re  = {(x_m1[36:0] & y_re[36:0]) | (x_m1[36:0] & z_re[36:0]) | (y_re[36:0] & z_re[36:0]), 1'b1};
+    wire [37:0] k_im  = {(x_m1[36:0] & y_im[36:0]) | (x_m1[36:0] & z_im[36:0]) | (y_im[36:0] & z_im[36:0]), 1'b0};
+    wire signed [37:0] ks_re = s_re + k_re;
+    wire signed [37:0] ks_im = s_im + k_im;
+    wire signed [17:0] eta_next_re = (&ks_re[37:29] || !(|ks_re[37:29])) ? ks_re[29:12] : ks_re[37] ? -18'sd131072 : 18'sd131071;
+    wire signed [17:0] eta_next_im = (&ks_im[37:29] || !(|ks_im[37:29])) ? ks_im[29:12] : ks_im[37] ? -18'sd131072 : 18'sd131071;
 
     always @(posedge clk) begin
         ku_re <= ks_re;
@@ -378,8 +447,8 @@ module canceller #(
             eta_re <= 18'sd0;
             eta_im <= 18'sd0;
         end else if (p[3] | p[5] | p[6] | p[7]) begin
-            eta_re <= sat18(ks_re >>> 12);
-            eta_im <= sat18(ks_im >>> 12);
+            eta_re <= eta_next_re;
+            eta_im <= eta_next_im;
         end
 
     // MOVED STATE
@@ -472,7 +541,12 @@ module canceller #(
     reg signed [35:0] r1_m1, r1_m2, r2_m1;
     reg signed [41:0] r1_re, r1_im, r2_re, r2_im, eg_re, eg_im;
     reg signed [43:0] c_acc_re, c_acc_im, c_sum_re, c_sum_im;
-    wire signed [43:0] c_round = 44'sd1 <<< (13 + k_ahead);
+    wire signed [43:0] c_shifted_re = (c_sum_re >>> 14) >>> k_ahead;
+    wire signed [43:0] c_shifted_im = (c_sum_im >>> 14) >>> k_ahead;
+    wire [12:0] c_differ_re = c_sum_re[43:31] ^ {13{c_sum_re[43]}};
+    wire [12:0] c_differ_im = c_sum_im[43:31] ^ {13{c_sum_im[43]}};
+    wire c_over_re = |(c_differ_re & c_top[43:31]);
+    wire c_over_im = |(c_differ_im & c_top[43:31]);
 
     always @(posedge clk) begin
         if (p[11]) begin
@@ -511,13 +585,16 @@ module canceller #(
                 c_acc_re <= c_acc_re + r1_re;
                 c_acc_im <= c_acc_im + r1_im;
             end
+            // A clear with the tick of n+1 empties c(n+2) through its sum.
             if (p[14]) begin
-                c_sum_re <= 4 * eg_re + (clear_prev ? c_round : c_acc_re + r2_re);
-                c_sum_im <= 4 * eg_im + (clear_prev ? c_round : c_acc_im + r2_im);
+                c_sum_re <= (clear_n ? 44'sd0 : 4 * eg_re)
+                          + (clear_n ? 44'sd0 : clear_prev ? c_round : c_acc_re + r2_re);
+                c_sum_im <= (clear_n ? 44'sd0 : 4 * eg_im)
+                          + (clear_n ? 44'sd0 : clear_prev ? c_round : c_acc_im + r2_im);
             end
             if (p[15]) begin
-                c_re <= clear_n ? 18'sd0 : sat18(c_sum_re >>> (14 + k_ahead));
-                c_im <= clear_n ? 18'sd0 : sat18(c_sum_im >>> (14 + k_ahead));
+                c_re <= c_over_re ? (c_sum_re[43] ? -18'sd131072 : 18'sd131071) : c_shifted_re[17:0];
+                c_im <= c_over_im ? (c_sum_im[43] ? -18'sd131072 : 18'sd131071) : c_shifted_im[17:0];
             end
         end
 
@@ -525,7 +602,7 @@ module canceller #(
     reg  [6:0]         update_shift;
 
     always @(posedge clk)
-        if (p[4])
+        if (p[1])
             update_shift <= cur_E + k_now;
 
     canceller_taps #(
@@ -535,10 +612,11 @@ module canceller #(
         .rst    (rst),
         .phase  (p),
         .xline  (xline),
+        .xnext  (x_next),
         .eta_re (eta_re),
         .eta_im (eta_im),
         .shift  (update_shift),
-        .wipe   (clear_n),
+        .wipe   (clear_prev),
         .fzero  (clear_n | clear_prev),
         .f_re   (f_re),
         .f_im   (f_im)

@@ -15,27 +15,42 @@ module canceller_move (
     wire signed [48:0] coarse_re = wide_re >>> {right[5:3], 3'd0};
     wire signed [48:0] coarse_im = wide_im >>> {right[5:3], 3'd0};
 
+    // The result saturates when d >= 18 and v is not zero, or when d is
+    // 0..17 and v needs more than 18 - d bits, which is when a bit of v at
+    // or above 17 - d differs from the sign. The test is split over both
+    // stages in groups of four bits.
+    function [5:0] over_parts(input [17:0] v, input [5:0] right);
+        reg [17:0] differ;
+        integer i;
+        begin
+            for (i = 0; i < 18; i = i + 1)
+                differ[i] = (v[i] ^ v[17]) && (right <= i + 14) && (right <= 31);
+            over_parts = {(right <= 13) && (|v), |differ[17:16], |differ[15:12],
+                          |differ[11:8], |differ[7:4], |differ[3:0]};
+        end
+    endfunction
+
     // COARSE
     reg signed [24:0] c_re, c_im;
-    reg               c_over_re, c_over_im;
+    reg [5:0]         parts_re, parts_im;
     reg               sign_re, sign_im;
     reg [2:0]         fine;
 
     always @(posedge clk) begin
-        c_re      <= coarse_re[24:0];
-        c_im      <= coarse_im[24:0];
-        c_over_re <= !(&coarse_re[48:24] || !(|coarse_re[48:24]));
-        c_over_im <= !(&coarse_im[48:24] || !(|coarse_im[48:24]));
-        sign_re   <= v_re[17];
-        sign_im   <= v_im[17];
-        fine      <= right[2:0];
+        c_re     <= coarse_re[24:0];
+        c_im     <= coarse_im[24:0];
+        parts_re <= over_parts(v_re, right);
+        parts_im <= over_parts(v_im, right);
+        sign_re  <= v_re[17];
+        sign_im  <= v_im[17];
+        fine     <= right[2:0];
     end
 
     // FINE AND SATURATION
     wire signed [24:0] f_re = c_re >>> fine;
     wire signed [24:0] f_im = c_im >>> fine;
-    wire over_re = c_over_re || !(&f_re[24:17] || !(|f_re[24:17]));
-    wire over_im = c_over_im || !(&f_im[24:17] || !(|f_im[24:17]));
+    wire over_re = |parts_re;
+    wire over_im = |parts_im;
 
     always @(posedge clk) begin
         q_re <= over_re ? (sign_re ? -18'sd131072 : 18'sd131071) : f_re[17:0];

@@ -8,11 +8,12 @@ module canceller_taps #(
     input  wire                   rst,
     input  wire [23:0]            phase,      // tick delayed by 0..23 cycles
     input  wire [32*(TAPS+6)-1:0] xline,      // x(n+2-k) at [32*k +: 32]
+    input  wire [31:0]            xnext,      // x(n+3), until it enters the line
     input  wire signed [17:0]     eta_re,     // eta_3, read at phase 4
     input  wire signed [17:0]     eta_im,
-    input  wire [6:0]             shift,      // E + k_mu, read at phases 6 and 7
-    input  wire                   wipe,       // read at phase 8
-    input  wire                   fzero,      // read at phase 22
+    input  wire [6:0]             shift,      // E + k_mu, read at phases 4, 7 and 8
+    input  wire                   wipe,       // read at phase 9
+    input  wire                   fzero,      // read at phase 23
     output reg  signed [17:0]     f_re,
     output reg  signed [17:0]     f_im
 );
@@ -23,19 +24,14 @@ module canceller_taps #(
     integer i;
 
     function signed [23:0] sat24(input signed [27:0] v);
-        sat24 = (v > 28'sd8388607) ? 24'sd8388607 :
-                (v < -28'sd8388608) ? -24'sd8388608 : v[23:0];
-    endfunction
-
-    function signed [25:0] sat26(input signed [35:0] v);
-        sat26 = (v > 36'sd33554431) ? 26'sd33554431 :
-                (v < -36'sd33554432) ? -26'sd33554432 : v[25:0];
+        sat24 = (&v[27:23] || !(|v[27:23])) ? v[23:0] : v[27] ? -24'sd8388608 : 24'sd8388607;
     endfunction
 
     function signed [17:0] sat18(input signed [29:0] v);
-        sat18 = (v > 30'sd131071) ? 18'sd131071 :
-                (v < -30'sd131072) ? -18'sd131072 : v[17:0];
+        sat18 = (&v[29:17] || !(|v[29:17])) ? v[17:0] : v[29] ? -18'sd131072 : 18'sd131071;
     endfunction
+
+
 
     // UPDATE OPERANDS
     // eta_3 is held for the eight products of the sample. The sum of its
@@ -53,21 +49,34 @@ module canceller_taps #(
             eta_odd     <= eta_sum[0];
         end
 
-    // shift of the step, clamped where the result is zero
-    reg [5:0] shift_a, shift_b;
-    wire [5:0] shift_clamped = (shift > 7'd63) ? 6'd63 : shift[5:0];
+    // STEP SHIFT
+    // s + 23 = E + k_mu, clamped to 63 where the step is zero anyway. The
+    // rounding half 2^(s-1) joins the products, and the masks mark the bits
+    // that must equal the sign at each shift stage.
+    wire [5:0]  shift_clamped = shift[6] ? 6'd63 : shift[5:0];
+
+    reg signed [6:0]  round_at;
+    reg signed [40:0] round_half;
+    reg [2:0]  coarse, fine;
+    reg [8:0]  fine_mask;
 
     always @(posedge clk) begin
-        if (phase[6])
-            shift_a <= shift_clamped;
+        if (phase[2])
+            round_at <= $signed({1'b0, shift_clamped}) - 7'sd24;
+        if (phase[4])
+            round_half <= round_at[6] ? 41'sd0 : 41'sd1 <<< round_at[5:0];
         if (phase[7])
-            shift_b <= shift_clamped;
+            coarse <= shift_clamped[5:3];
+        if (phase[8]) begin
+            fine      <= shift_clamped[2:0];
+            fine_mask <= {9{1'b1}} << shift_clamped[2:0];
+        end
     end
 
     reg wipe_pass;
 
     always @(posedge clk)
-        if (phase[8])
+        if (phase[9])
             wipe_pass <= wipe;
 
 
@@ -89,70 +98,45 @@ module canceller_taps #(
                     pick_filter <= 8'd0;
                     rotate      <= 1'b0;
                 end else begin
-                    pick_update <= phase[10:3];
+                    pick_update <= phase[9:2];
                     pick_filter <= phase[16:9];
-                    rotate      <= |phase[15:8];
+                    rotate      <= |phase[16:9];
                 end
 
-            // update operand x(m-3-j), nine line entries over the sample
-            reg [31:0] x_update;
+            // update operand x(m-3-j), picked at phase 3 + j mod 8
+            reg [31:0] x_pick, x_update;
             always @* begin
-                x_update = 32'd0;
+                x_pick = 32'd0;
                 for (i = 0; i < 8; i = i + 1)
                     if (pick_update[i])
-                        x_update = x_update | xline[32 * (8 * g + 5 + i + (i >= 6 ? 1 : 0)) +: 32];
+                        x_pick = x_pick | xline[32 * (8 * g + 5 + i) +: 32];
             end
 
             reg signed [15:0] ux_re;
             reg signed [16:0] ux_sum, ux_diff;
             always @(posedge clk) begin
-                ux_re   <= x_update[31:16];
-                ux_sum  <= $signed(x_update[31:16]) + $signed(x_update[15:0]);
-                ux_diff <= $signed(x_update[31:16]) - $signed(x_update[15:0]);
+                x_update <= x_pick;
+                ux_re    <= x_update[31:16];
+                ux_sum   <= $signed(x_update[31:16]) + $signed(x_update[15:0]);
+                ux_diff  <= $signed(x_update[31:16]) - $signed(x_update[15:0]);
             end
 
             // conj(x) eta_3 in three products
-            reg signed [33:0] um1;
-            reg signed [34:0] um2, um3;
-            reg signed [15:0] u_fix;
+            reg signed [35:0] um1, um2, um3;
+            reg signed [40:0] u_fix;
             always @(posedge clk) begin
                 um1   <= ux_re * eta_half;
                 um2   <= eta_hold_re * ux_sum;
                 um3   <= eta_hold_im * ux_diff;
-                u_fix <= eta_odd ? ux_re : 16'sd0;
+                u_fix <= (eta_odd ? ux_re : 16'sd0) + round_half;
             end
 
-            reg signed [36:0] uv_re, uv_im;
-            always @(posedge clk) begin
-                uv_re <= 2 * um1 + u_fix - um3;
-                uv_im <= 2 * um1 + u_fix - um2;
-            end
-
-            // rsh(v, E + k_mu - 23) as (v 2^24 >> (E + k_mu) + 1) >> 1
-            wire signed [63:0] uw_re = {{3{uv_re[36]}}, uv_re, 24'd0};
-            wire signed [63:0] uw_im = {{3{uv_im[36]}}, uv_im, 24'd0};
-            wire signed [63:0] uc_re = uw_re >>> {shift_a[5:3], 3'd0};
-            wire signed [63:0] uc_im = uw_im >>> {shift_a[5:3], 3'd0};
-
-            reg signed [34:0] coarse_re, coarse_im;
-            reg               over_re, over_im;
-            always @(posedge clk) begin
-                coarse_re <= uc_re[34:0];
-                coarse_im <= uc_im[34:0];
-                over_re   <= !(&uc_re[63:34] || !(|uc_re[63:34]));
-                over_im   <= !(&uc_im[63:34] || !(|uc_im[63:34]));
-            end
-
-            wire signed [34:0] fine_re = coarse_re >>> shift_b[2:0];
-            wire signed [34:0] fine_im = coarse_im >>> shift_b[2:0];
-            wire signed [35:0] half_re = (fine_re + 36'sd1) >>> 1;
-            wire signed [35:0] half_im = (fine_im + 36'sd1) >>> 1;
-
-            reg signed [25:0] dw_re, dw_im;
-            always @(posedge clk) begin
-                dw_re <= over_re ? (coarse_re[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_re);
-                dw_im <= over_im ? (coarse_im[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_im);
-            end
+            wire signed [25:0] dw_re, dw_im;
+            canceller_step step (
+                .clk(clk), .m1(um1), .m2(um2), .m3(um3), .fix(u_fix),
+                .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
+                .dw_re(dw_re), .dw_im(dw_im)
+            );
 
             // TAP RING
             // Position 0 holds the tap being updated, position 7 the tap just
@@ -174,13 +158,19 @@ module canceller_taps #(
             wire signed [16:0] wa = w_last[47:31];
             wire signed [16:0] wb = w_last[23:7];
 
-            reg [31:0] x_filter;
+            // filter operand x(m+3-j), picked at phase 10 + j mod 8. At phase
+            // 10 the line has not taken x(m+3) yet, so lane 0 takes it from
+            // xnext and the others from one entry lower.
+            reg [31:0] x_pick_f, x_filter;
             always @* begin
-                x_filter = 32'd0;
-                for (i = 0; i < 8; i = i + 1)
+                x_pick_f = pick_filter[0] ? (g == 0 ? xnext : xline[32 * (8 * g - (g == 0 ? 0 : 1)) +: 32]) : 32'd0;
+                for (i = 1; i < 8; i = i + 1)
                     if (pick_filter[i])
-                        x_filter = x_filter | xline[32 * (8 * g + i) +: 32];
+                        x_pick_f = x_pick_f | xline[32 * (8 * g + i) +: 32];
             end
+
+            always @(posedge clk)
+                x_filter <= x_pick_f;
 
             reg signed [15:0] fx_re;
             reg signed [16:0] fx_diff, fx_sum, fwa, fwb;
@@ -231,7 +221,7 @@ module canceller_taps #(
 
             reg signed [17:0] ua, ub;
             reg signed [35:0] up, um1, um2;
-            reg signed [15:0] u_fix;
+            reg signed [40:0] u_fix;
             always @(posedge clk) begin
                 if (phase[4] | phase[7]) begin
                     ua <= phase[4] ? eta_re : eta_hold_re;
@@ -239,7 +229,7 @@ module canceller_taps #(
                 end else if (phase[5] | phase[8]) begin
                     ua <= xu_re;
                     ub <= eta_half;
-                    u_fix <= eta_odd ? xu_re : 16'sd0;
+                    u_fix <= (eta_odd ? xu_re : 16'sd0) + round_half;
                 end else begin
                     ua <= eta_hold_im;
                     ub <= xu_dif;
@@ -251,38 +241,15 @@ module canceller_taps #(
                     um1 <= up;
             end
 
-            reg signed [36:0] tv_re, tv_im;
-            always @(posedge clk) begin
-                tv_re <= 2 * um1 + u_fix - up;
-                tv_im <= 2 * um1 + u_fix - um2;
-            end
+            // taps 24 and 25 enter the step at phases 8 and 11
+            wire signed [25:0] dw_re, dw_im;
+            canceller_step step (
+                .clk(clk), .m1(um1), .m2(um2), .m3(up), .fix(u_fix),
+                .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
+                .dw_re(dw_re), .dw_im(dw_im)
+            );
 
-            wire signed [63:0] tw_re = {{3{tv_re[36]}}, tv_re, 24'd0};
-            wire signed [63:0] tw_im = {{3{tv_im[36]}}, tv_im, 24'd0};
-            wire signed [63:0] tc_re = tw_re >>> {shift_a[5:3], 3'd0};
-            wire signed [63:0] tc_im = tw_im >>> {shift_a[5:3], 3'd0};
-
-            reg signed [34:0] coarse_re, coarse_im;
-            reg               over_re, over_im;
-            always @(posedge clk) begin
-                coarse_re <= tc_re[34:0];
-                coarse_im <= tc_im[34:0];
-                over_re   <= !(&tc_re[63:34] || !(|tc_re[63:34]));
-                over_im   <= !(&tc_im[63:34] || !(|tc_im[63:34]));
-            end
-
-            wire signed [34:0] fine_re = coarse_re >>> shift_b[2:0];
-            wire signed [34:0] fine_im = coarse_im >>> shift_b[2:0];
-            wire signed [35:0] half_re = (fine_re + 36'sd1) >>> 1;
-            wire signed [35:0] half_im = (fine_im + 36'sd1) >>> 1;
-
-            reg signed [25:0] dw_re, dw_im;
-            always @(posedge clk) begin
-                dw_re <= over_re ? (coarse_re[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_re);
-                dw_im <= over_im ? (coarse_im[34] ? -26'sd33554432 : 26'sd33554431) : sat26(half_im);
-            end
-
-            wire [47:0] w_old = phase[14] ? w_tail1 : w_tail0;
+            wire [47:0] w_old = phase[15] ? w_tail1 : w_tail0;
             wire signed [23:0] w_new_re = sat24($signed(w_old[47:24]) + dw_re);
             wire signed [23:0] w_new_im = sat24($signed(w_old[23:0]) + dw_im);
             wire [47:0] w_new = wipe_pass ? 48'd0 : {w_new_re, w_new_im};
@@ -292,14 +259,14 @@ module canceller_taps #(
                     w_tail0 <= 48'd0;
                     w_tail1 <= 48'd0;
                 end else begin
-                    if (phase[11])
+                    if (phase[12])
                         w_tail0 <= w_new;
-                    if (phase[14])
+                    if (phase[15])
                         w_tail1 <= w_new;
                 end
 
-            // filter: x_re (wa+wb) at 12 and 15, wa (xd-xc) at 13 and 16, wb (xc+xd) at 14 and 17
-            wire        late = |phase[17:15];
+            // filter: x_re (wa+wb) at 13 and 16, wa (xd-xc) at 14 and 17, wb (xc+xd) at 15 and 18
+            wire        late = |phase[18:16];
             wire [31:0] xf = late ? xline[32 * (T0 + 1) +: 32] : xline[32 * T0 +: 32];
             wire [47:0] wf = late ? w_tail1 : w_tail0;
             wire signed [16:0] twa = wf[47:31];
@@ -308,10 +275,10 @@ module canceller_taps #(
             reg signed [17:0] fa, fb;
             reg signed [35:0] fp;
             always @(posedge clk) begin
-                if (phase[12] | phase[15]) begin
+                if (phase[13] | phase[16]) begin
                     fa <= $signed(xf[31:16]);
                     fb <= twa + twb;
-                end else if (phase[13] | phase[16]) begin
+                end else if (phase[14] | phase[17]) begin
                     fa <= twa;
                     fb <= $signed(xf[15:0]) - $signed(xf[31:16]);
                 end else begin
@@ -321,9 +288,9 @@ module canceller_taps #(
                 fp <= fa * fb;
             end
 
-            assign tail_k1 = (phase[14] | phase[17]) ? fp : 36'sd0;
-            assign tail_k2 = (phase[15] | phase[18]) ? fp : 36'sd0;
-            assign tail_k3 = (phase[16] | phase[19]) ? fp : 36'sd0;
+            assign tail_k1 = (phase[15] | phase[18]) ? fp : 36'sd0;
+            assign tail_k2 = (phase[16] | phase[19]) ? fp : 36'sd0;
+            assign tail_k3 = (phase[17] | phase[20]) ? fp : 36'sd0;
         end else begin : no_tail
             assign tail_k1 = 36'sd0;
             assign tail_k2 = 36'sd0;
@@ -352,20 +319,20 @@ module canceller_taps #(
             f_re     <= 18'sd0;
             f_im     <= 18'sd0;
         end else begin
-            if (phase[13]) begin
+            if (phase[14]) begin
                 acc1 <= s1 + 42'sd32768;
                 acc2 <= s2;
                 acc3 <= s3;
-            end else if (|phase[20:14]) begin
+            end else if (|phase[21:15]) begin
                 acc1 <= acc1 + s1;
                 acc2 <= acc2 + s2;
                 acc3 <= acc3 + s3;
             end
-            if (phase[21]) begin
+            if (phase[22]) begin
                 f_sum_re <= acc1 - acc3;
                 f_sum_im <= acc1 + acc2;
             end
-            if (phase[22]) begin
+            if (phase[23]) begin
                 f_re <= fzero ? 18'sd0 : sat18($signed(f_sum_re[41:16]));
                 f_im <= fzero ? 18'sd0 : sat18($signed(f_sum_im[41:16]));
             end

@@ -54,7 +54,13 @@ def schedule(samples, case):
             k_mu = 4
         if case in ("mute", "full") and samples // 3 <= n < samples // 3 + 20:
             mute = True
-        steps.append(dict(gain=512 + (n % 7), mute=mute, adapt=adapt,
+        if case == "stress":
+            # every step size, a gain that clips, and a clear every 300 samples
+            k_mu = (n // 50) % 8
+            if n % 300 == 299:
+                clear, bulk = 1, 8 + (n // 300) * 5
+        gain = 512 + (n % 7) if case != "stress" else (256 << ((n // 100) % 6)) - 1
+        steps.append(dict(gain=gain, mute=mute, adapt=adapt,
                           k_mu=k_mu, bulk=bulk, clear=clear))
     # The first tick also carries the bulk delay of steps 0 and 1 and the
     # step size of step 0.
@@ -69,12 +75,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--samples", type=int, default=600)
     parser.add_argument("--taps", type=int, default=24)
-    parser.add_argument("--case", default="full", choices=["plain", "mute", "mode", "full"])
+    parser.add_argument("--case", default="full", choices=["plain", "mute", "mode", "full", "stress"])
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    path = Path(args.taps, delta=1 << 12)
+    path = Path(args.taps, delta=1 if args.case == "stress" else 1 << 12)
     steps = schedule(args.samples, args.case)
 
     # feedback path of the repeater and the wanted signal
@@ -83,7 +89,11 @@ def main():
     tx_hist = {}
     outs, entries, snaps = [], [], []
     for n, st in enumerate(steps):
-        wanted = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        level = 3000
+        if args.case == "stress":
+            # bursts from a few LSBs to full scale move E over its whole range
+            level = (2, 40, 800, 12000, 32767)[(n // 37) % 5]
+        wanted = (rng.randint(-level, level), rng.randint(-level, level))
         echo = [0, 0]
         for k, hk in enumerate(h):
             t = tx_hist.get(n - echo_delay - k, (0, 0))

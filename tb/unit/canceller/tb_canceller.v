@@ -149,11 +149,11 @@ module tb_canceller;
             fed = fed + 1;
         end
 
-    // taps in the cycle after the update pass of sample m, 17 cycles after its tick
+    // taps in the cycle after the update pass of sample m, 18 cycles after its tick
     integer g, t;
     reg [47:0] tap;
     always @(posedge clk)
-        if (seen[16] && snaps < SNAPSHOTS && snapshot[snaps][15:0] == tick_index - 2) begin
+        if (seen[17] && snaps < SNAPSHOTS && snapshot[snaps][15:0] == tick_index - 2) begin
             for (g = 0; g < TAPS / 8; g = g + 1)
                 for (t = 0; t < 8; t = t + 1) begin
                     case (g)

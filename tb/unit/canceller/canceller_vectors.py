@@ -70,6 +70,56 @@ def schedule(samples, case):
     return steps
 
 
+def from_model(folder, out, taps):
+    """Rewrite the model's canceller vectors in the testbench layout.
+
+    The testbench drives bulk_delay of sample n + 2, mu_shift of n + 1 and
+    clear of n + 1 with the tick of n, so those columns move up.
+    """
+    rows = []
+    with open(os.path.join(folder, "canceller_t%d.hex" % taps)) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != 15:
+                raise SystemExit("%s line %d: %d fields" % (stream.name, number, len(fields)))
+            rows.append([int(v, 16) for v in fields])
+    if not rows or rows[0][8] or rows[0][7] != rows[2][7] or rows[1][7] != rows[2][7] \
+            or rows[0][6] != rows[1][6]:
+        raise SystemExit("the first samples must share bulk delay and step size, without a clear")
+    snaps = []
+    with open(os.path.join(folder, "canceller_w_t%d.hex" % taps)) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != taps + 1:
+                raise SystemExit("%s line %d: %d fields" % (stream.name, number, len(fields)))
+            snaps.append([int(v, 16) for v in fields])
+
+    os.makedirs(out, exist_ok=True)
+    count = len(rows)
+    with open(os.path.join(out, "stimulus.hex"), "w") as f:
+        for n, r in enumerate(rows):
+            ahead1 = rows[min(n + 1, count - 1)]
+            ahead2 = rows[min(n + 2, count - 1)]
+            clear = ahead1[8] if n + 1 < count else 0
+            word = (r[1] << 48) | (r[3] << 32) | (ahead2[7] << 16) | (ahead1[6] << 8) \
+                | (clear << 2) | (r[5] << 1) | r[4]
+            f.write(hex_word(word, 80) + "\n")
+    with open(os.path.join(out, "entry.hex"), "w") as f:
+        for r in rows:
+            f.write(hex_word(r[2], 338) + "\n")
+    with open(os.path.join(out, "expect.hex"), "w") as f:
+        for r in rows:
+            f.write(hex_word((r[9] << 132) | (r[10] << 96) | (r[11] << 64) | (r[14] << 32), 164) + "\n")
+    with open(os.path.join(out, "taps.hex"), "w") as f:
+        for snap in snaps:
+            word = snap[0]
+            for j, w in enumerate(snap[1:]):
+                word |= w << (16 + 48 * j)
+            f.write(hex_word(word, 16 + 48 * taps) + "\n")
+    with open(os.path.join(out, "count.vh"), "w") as f:
+        f.write("localparam SAMPLES = %d;\nlocalparam SNAPSHOTS = %d;\n" % (count, len(snaps)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -77,7 +127,12 @@ def main():
     parser.add_argument("--taps", type=int, default=24)
     parser.add_argument("--case", default="full", choices=["plain", "mute", "mode", "full", "stress"])
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--from-model", metavar="FOLDER",
+                        help="convert the vectors of python3 -m model.vectors in FOLDER")
     args = parser.parse_args()
+    if args.from_model:
+        from_model(args.from_model, args.out, args.taps)
+        return
 
     rng = random.Random(args.seed)
     path = Path(args.taps, delta=1 if args.case == "stress" else 1 << 12)

@@ -45,8 +45,16 @@ def main():
     failed = 0
     for case in args.cases:
         case_dir = os.path.abspath(os.path.join(args.out, case))
-        code, log = run([sys.executable, os.path.join(HERE, "canceller_vectors.py"), "--out", case_dir,
-                         "--case", case, "--samples", str(args.samples), "--taps", str(args.taps)])
+        if case == "model":
+            # the model's own canceller vectors, converted to this layout
+            code, log = run([sys.executable, "-m", "model.vectors", case_dir, "--taps", str(args.taps),
+                             "--solver-samples", "64", "--canceller-samples", str(args.samples)], cwd=ROOT)
+            if code == 0:
+                code, log = run([sys.executable, os.path.join(HERE, "canceller_vectors.py"), "--out", case_dir,
+                                 "--taps", str(args.taps), "--from-model", case_dir])
+        else:
+            code, log = run([sys.executable, os.path.join(HERE, "canceller_vectors.py"), "--out", case_dir,
+                             "--case", case, "--samples", str(args.samples), "--taps", str(args.taps)])
         if code != 0:
             print("%-8s FAIL vector generation\n%s" % (case, log))
             failed += 1

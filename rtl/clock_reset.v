@@ -114,8 +114,10 @@ module clock_reset #(
     assign clocks_bad = !clocks_good;
 
     // CLOCK GATES
-    // Each enable is brought into its own PLL clock and changed on the falling
-    // edge, so that the gate opens and closes while the clock is low. Every
+    // Each enable is brought into its own raw PLL clock and changed on the
+    // falling edge, so that the gate opens and closes while its clock is low.
+    // The raw clocks run on local routing with skew, so the synchronizer
+    // alternates edges to give every step half a cycle of hold margin. Every
     // PLL output is gated: the datapath is in reset while the PLL is unlocked,
     // and the register file and setting copies must not see runt pulses.
     wire [3:0] raw_clock = {pll_ctl, pll_slv, pll_txfwd, pll_cxl};
@@ -124,13 +126,15 @@ module clock_reset #(
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : gate
-            wire enable_seen;
-            reg  enable_low;
+            (* async_reg = "true" *) reg enable_rise;
+            (* async_reg = "true" *) reg enable_fall;
+            reg enable_settled;
+            reg enable_low;
 
-            sync_bit enable_sync (.clk(raw_clock[c]), .rst(1'b0), .d(clocks_good), .q(enable_seen));
-
-            always @(negedge raw_clock[c])
-                enable_low <= enable_seen;
+            always @(posedge raw_clock[c]) enable_rise    <= clocks_good;
+            always @(negedge raw_clock[c]) enable_fall    <= enable_rise;
+            always @(posedge raw_clock[c]) enable_settled <= enable_fall;
+            always @(negedge raw_clock[c]) enable_low     <= enable_settled;
 
             DCCA buffer (.CLKI(raw_clock[c]), .CE(enable_low), .CLKO(gated_clock[c]));
         end

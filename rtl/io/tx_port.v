@@ -34,12 +34,16 @@ module tx_port (
         end
 
     // DDR OUTPUTS
-    ODDRX1F data0_ddr (.SCLK(clk_cxl), .RST(rst), .D0(word[31]), .D1(word[29]), .Q(tx_data_pin[0]));
-    ODDRX1F data1_ddr (.SCLK(clk_cxl), .RST(rst), .D0(word[30]), .D1(word[28]), .Q(tx_data_pin[1]));
-    ODDRX1F frame_ddr (.SCLK(clk_cxl), .RST(rst), .D0(frame),    .D1(frame),    .Q(tx_frame_pin));
+    // Not reset, because their inputs are, and a reset net into every transmit
+    // IOLOGIC was the longest clk_cxl path of the IO-only place and route.
+    ODDRX1F data0_ddr (.SCLK(clk_cxl), .RST(1'b0), .D0(word[31]), .D1(word[29]), .Q(tx_data_pin[0]));
+    ODDRX1F data1_ddr (.SCLK(clk_cxl), .RST(1'b0), .D0(word[30]), .D1(word[28]), .Q(tx_data_pin[1]));
+    ODDRX1F frame_ddr (.SCLK(clk_cxl), .RST(1'b0), .D0(frame),    .D1(frame),    .Q(tx_frame_pin));
 
     // FORWARDED CLOCK
-    // Launched from the 90 degree clock, so its edges sit in the middle of each bit.
-    ODDRX1F clock_ddr (.SCLK(clk_txfwd), .RST(rst), .D0(1'b1), .D1(1'b0), .Q(tx_clk_pin));
+    // Launched from the 90 degree clock, so its edges sit in the middle of each
+    // bit. It has no reset, because a release from clk_cxl would land a quarter
+    // cycle before the next clk_txfwd edge, and the clock must run in any case.
+    ODDRX1F clock_ddr (.SCLK(clk_txfwd), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(tx_clk_pin));
 
 endmodule

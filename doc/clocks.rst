@@ -104,28 +104,39 @@ no strobe and keeps sending zero samples with clock and frame running.
 Clock crossings
 ---------------
 
-These are the crossings of the receive, transmit and clock units. Each is listed
-with its cell and the routed delay from ``make io-timing``.
+These are the crossings of the receive, transmit and clock units, with the
+largest routed delay of each from the IO-only place and route
+(``make io-timing``, record in ``runs/io/io_timing.rst``). The four receive
+ports are taken together.
 
-=======================  =====================  ==================================  ==========
-From                     To                     Signal and cell                     Routed
-=======================  =====================  ==================================  ==========
-rx_clk[p]                clk_cxl                write pointer, Gray, sync_bit       see run
-rx_clk[p]                clk_cxl                buffer words, read one sample or    see run
-                                                more after the write
-rx_clk[p]                clk_cxl, clk_txfwd     sample toggle, four samplers        see run
-rx_clk[p]                clk_cxl                clock-loss toggle, sync_bit         see run
-clk_cxl                  rx_clk[p]              rx_hold, reset_sync                 see run
-clk_txfwd (90, 270)      clk_cxl                sampler retime, quarter cycle       see run
-clk_osc                  PLL clocks             gate enables, sync_bit              see run
-clk_osc                  ctl, slv, cxl          global and datapath, reset_sync     see run
-PLL, reference           clk_osc                lock and reference toggle,          see run
-                                                sync_bit
-clk_cxl                  clk_slv                path reset, reset_sync              see run
-clk_osc                  clk_ctl                GSTATUS bits, sync_bit              see run
-=======================  =====================  ==================================  ==========
+==================  =================  ==================================  =======  ========
+From                To                 Signal and cell                     Routed   Bound
+==================  =================  ==================================  =======  ========
+rx_clk[p]           clk_cxl            write pointer (Gray, sync_bit),     1.37 ns  2.03 ns
+                                       loss toggle (sync_bit), buffer
+                                       words, 0 and 180 degree samplers
+rx_clk[p]           clk_txfwd          90 and 270 degree samplers          1.36 ns  2.03 ns
+clk_cxl             rx_clk[p]          rx_hold into reset_sync             3.77 ns  8.14 ns
+clk_txfwd, fall     clk_cxl            sampler retime, a quarter cycle     1.01 ns  2.03 ns
+clk_txfwd, rise     clk_cxl            sampler retime                      1.21 ns  6.10 ns
+clk_osc             raw PLL outputs    gate enables, alternating edges     2.87 ns  8.14 ns
+clk_osc             ctl, slv, cxl      global and datapath resets, mute    7.17 ns  none
+                                       flops, asynchronous assertion
+reference, LOCK     clk_osc            reference toggle, lock (sync_bit)   1.13 ns  16.1 ns
+clk_ctl             clk_slv            global reset chain (reset_sync)     2.00 ns  none
+clk_cxl, clk_slv    clk_slv, clk_cxl   path reset chain (reset_sync)       3.03 ns  none
+clk_osc             clk_ctl            GSTATUS bits (sync_bit)             1.13 ns  16.3 ns
+==================  =================  ==================================  =======  ========
 
-The sampler retime from the falling edge of clk_txfwd to the rising edge of
-clk_cxl has a quarter cycle (2.03 ns). nextpnr treats the two PLL outputs as
-separate clocks, so this path is checked by hand against the routed delay in the
-run record.
+The 2.03 ns bound on the receive crossings is a quarter of a clk_cxl cycle.
+Within it the four samplers see the toggle within one quarter of each other, so
+the arrival estimate is off by at most one step, which the 90 degree margin of
+the wrap choice absorbs. The retime from the falling edge of clk_txfwd to the
+rising edge of clk_cxl has the same quarter cycle. nextpnr treats the PLL
+outputs as unrelated clocks and reports these paths without checking them, so
+the bounds are checked by hand against the run record. Resets are asserted
+asynchronously and released by a synchronizer, so their delay has no bound
+beyond the release in their own clock. The buffer words are read at least one
+sample after they are written, which the release rule guarantees.
+
+No multicycle or false path is used inside one clock in these units.

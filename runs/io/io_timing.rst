@@ -1,0 +1,102 @@
+IO-only place and route
+=======================
+
+``make io-timing`` synthesizes ``tb/unit/io/io_loop.v`` (clock_reset, four
+rx_path and four tx_port on the product's pins, each receive path looped to a
+transmit port through a four-cycle delay) with ``synth_ecp5`` and places and
+routes it with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1``
+against ``constraints/repeater_top.lpf``. It times these units before the full
+image exists. The figures below are nextpnr's routed summary. nextpnr also
+prints a summary after placement, which is an estimate only.
+
+Runs
+----
+
+======  ==================================================  ========  ==========  =========
+Run     Change                                              clk_cxl   Worst       Result
+                                                            MHz       rx_clk MHz
+======  ==================================================  ========  ==========  =========
+A       first version                                       69.94     <= 127.91   setup
+B       histogram estimate pipelined                        106.27    150.72      setup
+C       histogram peak split into pairs                     114.48    156.99      setup
+D       drift check on a registered lead                    159.41    143.08      pass
+E       capture register after each IDDR                    158.15    220.31      pass
+F       measured arrivals registered                        169.52    225.07      pass
+G       forwarded-clock ODDR without reset                  149.93    156.13      pass
+H       data ODDRs without reset                            not run   not run     hold
+I       gate synchronizers on alternating edges             186.32    212.09      pass
+======  ==================================================  ========  ==========  =========
+
+Only three of the four receive clocks of run A were noted. Run A failed on the
+wrap choice, which took the histogram peak, the estimate,
+the distance to the stored edge and the new edge in one clk_cxl cycle. It is
+taken once per alignment, so B to D spread it over five registered cycles and
+register the drift before it is compared with the limits::
+
+    A  ERROR: Max frequency for clock 'clk_cxl': 69.94 MHz (FAIL at 122.88 MHz)
+    D  Info: Max frequency for clock 'clk_cxl': 159.41 MHz (PASS at 122.88 MHz)
+
+In D the receive clocks had the least margin, because the placer put the port
+logic far from its IOLOGIC (3.83 ns of routing from the frame IDDR of UL1). E
+adds a capture register after each IDDR. That costs one cycle of latency, and
+the early wander limit went from 14 to 13 cycles. F registers the arrival decode
+before the histogram update (6.3 ns in E).
+
+In G the longest clk_cxl path was the datapath reset crossing the die into the
+LSR of a transmit IOLOGIC (6.18 ns of routing). H removed that reset from the
+data ODDRs and then failed hold on the raw clk_txfwd, whose gate synchronizer
+runs on local routing::
+
+    H  ERROR: Hold/min time violation for clock 'posedge clocks.pll_txfwd':
+       clk-skew -0.55, hold -0.13 ns on clocks.gate[1].enable_seen
+
+I alternates rising and falling edges in that synchronizer, which gives each
+step half a cycle of hold margin::
+
+    I  Info: Max frequency for clock 'clk_cxl': 186.32 MHz (PASS at 122.88 MHz)
+    I  Info: Max frequency for clock '$glbnet$rx_clk[2]$TRELLIS_IO_IN': 212.09 MHz (PASS at 122.88 MHz)
+
+Two commit messages of this series quote earlier figures that came from the
+post-placement estimate or from two runs that overlapped in one build folder.
+The table above is from clean runs only.
+
+Run I in full
+-------------
+
+=========  ========  =========
+Clock      MHz       Target
+=========  ========  =========
+clk_cxl    186.32    122.88
+rx_clk[0]  227.95    122.88
+rx_clk[1]  243.72    122.88
+rx_clk[2]  212.09    122.88
+rx_clk[3]  233.97    122.88
+clk_slv    472.59    92.16
+clk_ctl    485.44    61.44
+clk_osc    280.03    72.00
+=========  ========  =========
+
+clk_slv and clk_ctl carry only the harness's reset chains and counters here.
+The cross-clock delays of this run are listed with their bounds in the clock
+and reset plan.
+
+=============  =====
+Resource       Used
+=============  =====
+TRELLIS_COMB   2,574
+TRELLIS_FF     1,583
+TRELLIS_RAMW   32
+IOLOGIC        28
+TRELLIS_IO     50
+DCCA           9
+EHXPLLL        1
+OSCG           1
+=============  =====
+
+The harness adds a 32-bit hold register and a delay line per path, so the
+units alone are somewhat smaller. The elastic buffers are distributed RAM
+(TRELLIS_RAMW), not block RAM.
+
+Not checked here: timing against the external converters (nextpnr does not
+time pads against an outside clock), other seeds, and the units inside the full
+image, where their placement will differ.

@@ -35,8 +35,8 @@ clocked by the reference or by a PLL output stops with it.
 - A flop in the reference clock toggles every reference cycle. The watchdog
   declares the reference lost after 6 clk_osc cycles (about 97 ns) without a
   change.
-- Lock and reference presence must hold for 65,536 clk_osc cycles (about
-  1.06 ms) before the clocks are enabled. Loss of either disables them at once.
+- Lock and reference presence must hold for 4,096 clk_osc cycles (about
+  66 us) before the clocks are enabled. Loss of either disables them at once.
 - The enable of each gate is brought into its own raw PLL clock by two flops
   and changed on the falling edge, so the gate opens and closes while its clock
   is low and no runt pulse reaches the global net.

@@ -2,7 +2,7 @@
 module clock_reset #(
     parameter POR_CYCLES    = 1024,          // clk_osc cycles after configuration
     parameter REF_TIMEOUT   = 6,             // clk_osc cycles without a reference edge
-    parameter STABLE_CYCLES = 65536          // clk_osc cycles of lock before the clocks run
+    parameter STABLE_CYCLES = 4096           // clk_osc cycles of lock before the clocks run
 ) (
     input  wire        ref_clk,
     input  wire        host_rst_n,

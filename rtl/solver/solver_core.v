@@ -445,49 +445,53 @@ module solver_core #(
     reg signed [17:0] pt_2_re, pt_2_im, pt_3_re, pt_3_im;
 
     // block exponent rescale
-    reg signed [17:0] rescale_in_re, rescale_in_im;
-    wire signed [17:0] rescaled_re, rescaled_im;
-
-    always @* begin
-        rescale_in_re = tok[14] ? pi_0_re : tok[15] ? pi_1_re : tok[16] ? pi_2_re : pi_3_re;
-        rescale_in_im = tok[14] ? pi_0_im : tok[15] ? pi_1_im : tok[16] ? pi_2_im : pi_3_im;
-    end
-
-    // Shift controls are decoded from dE once per sample, well before use.
-    reg        go_left, past_top;
+    // pi_1..3 of the last sample are written in the cycle before their
+    // rescale when samples are six cycles apart, so the source register takes
+    // them from the loop adder then and from the pi registers otherwise.
+    // The controls are decoded from dE once per sample, and the saturation
+    // of a left shift is a compare with two thresholds on carry chains.
+    reg        go_left;
     reg [4:0]  up, down;
-    reg [16:0] spill_mask;
+    reg signed [17:0] top_limit, bottom_limit;
+    reg signed [17:0] source_re, source_im;
+    wire signed [17:0] y_re, y_im;
 
     wire [6:0] neg_step = -delta_e;
+    wire [4:0] up_next  = delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
+    wire signed [17:0] room = 18'sh20000 >>> up_next;     // -2^(17-up)
 
     always @(posedge clk)
         if (tok[11]) begin
-            go_left  <= !delta_e[6];
-            up       <= delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
-            down     <= !delta_e[6] ? 5'd0 : (neg_step > 7'd17) ? 5'd17 : neg_step[4:0];
-            past_top <= !delta_e[6] && (delta_e >= 7'sd18);
-            spill_mask <= delta_e[6] ? 17'd0 : ~(17'h1ffff >> delta_e[4:0]);
+            go_left      <= !delta_e[6];
+            up           <= up_next;
+            down         <= !delta_e[6] ? 5'd0 : (neg_step > 7'd17) ? 5'd17 : neg_step[4:0];
+            top_limit    <= (up_next == 5'd18) ? 18'sd0 : ~room;
+            bottom_limit <= (up_next == 5'd18) ? 18'sd0 : room;
         end
+
+    always @(posedge clk) begin
+        if (tok[13]) begin source_re <= pi_0_re; source_im <= pi_0_im; end
+        if (tok[14]) begin source_re <= tok[20] ? y_re : pi_1_re; source_im <= tok[20] ? y_im : pi_1_im; end
+        if (tok[15]) begin source_re <= tok[21] ? y_re : pi_2_re; source_im <= tok[21] ? y_im : pi_2_im; end
+        if (tok[16]) begin source_re <= tok[22] ? y_re : pi_3_re; source_im <= tok[22] ? y_im : pi_3_im; end
+    end
+
+    wire signed [17:0] left_re  = source_re <<< up;
+    wire signed [17:0] left_im  = source_im <<< up;
+    wire signed [17:0] right_re = source_re >>> down;
+    wire signed [17:0] right_im = source_im >>> down;
+    wire spill_re = (source_re > top_limit) || (source_re < bottom_limit);
+    wire spill_im = (source_im > top_limit) || (source_im < bottom_limit);
 
     function signed [17:0] rescale;
-        input signed [17:0] value;
-        input               left, top;
-        input        [4:0]  by_up, by_down;
-        input        [16:0] mask;
-        reg                 spill;
-        begin
-            spill = (|((value[16:0] ^ {17{value[17]}}) & mask)) | (top & value[17]);
-            if (!left)
-                rescale = value >>> by_down;
-            else if (spill)
-                rescale = value[17] ? 18'sh20000 : 18'sh1ffff;
-            else
-                rescale = value <<< by_up;
-        end
+        input               left;
+        input               spill;
+        input signed [17:0] shifted_left, shifted_right, value;
+        rescale = !left ? shifted_right : spill ? (value[17] ? 18'sh20000 : 18'sh1ffff) : shifted_left;
     endfunction
 
-    assign rescaled_re = rescale(rescale_in_re, go_left, past_top, up, down, spill_mask);
-    assign rescaled_im = rescale(rescale_in_im, go_left, past_top, up, down, spill_mask);
+    wire signed [17:0] rescaled_re = rescale(go_left, spill_re, left_re, right_re, source_re);
+    wire signed [17:0] rescaled_im = rescale(go_left, spill_im, left_im, right_im, source_im);
 
     always @(posedge clk) begin
         if (tok[14]) begin pt_0_re <= rescaled_re; pt_0_im <= rescaled_im; end
@@ -529,8 +533,8 @@ module solver_core #(
         limit = above ? 18'h1ffff : below ? 18'h20000 : {sign, middle};
     endfunction
 
-    wire signed [17:0] y_re = limit(sign_re, above_re, below_re, mid_re);
-    wire signed [17:0] y_im = limit(sign_im, above_im, below_im, mid_im);
+    assign y_re = limit(sign_re, above_re, below_re, mid_re);
+    assign y_im = limit(sign_im, above_im, below_im, mid_im);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -563,26 +567,27 @@ module solver_core #(
     wire loop_take_y  = tok[18] | tok[20] | tok[21];
     wire fresh_take_y = tok[18] | tok[20];
 
-    reg [35:0] loop_a, loop_other, fresh_a, fresh_other;
+    // Port a takes the rescaled pt, ORed with an operand registered the
+    // cycle before.
+    reg [35:0] loop_a_next, fresh_a_next, loop_a_held, fresh_a_held;
+    reg [35:0] loop_other, fresh_other;
 
     always @* begin
-        loop_a = 36'd0;
-        if (tok[16] | tok[17]) loop_a = {rescaled_re, rescaled_im};
-        if (tok[18]) loop_a = sig_2_h1;
-        if (tok[19]) loop_a = sig_1_h1;
-        if (tok[20]) loop_a = sig_1_h2;
-        if (tok[21]) loop_a = sig_1_h3;
+        loop_a_next = 36'd0;
+        if (tok[17]) loop_a_next = sig_2_h1;
+        if (tok[18]) loop_a_next = sig_1_h1;
+        if (tok[19]) loop_a_next = sig_1_h2;
+        if (tok[20]) loop_a_next = sig_1_h3;
+
+        fresh_a_next = 36'd0;
+        if (tok[17]) fresh_a_next = sig_3_h1;
+        if (tok[18]) fresh_a_next = {pt_3_re, pt_3_im};
+        if (tok[19]) fresh_a_next = sig_2_h2;
 
         loop_other = 36'd0;
         if (tok[16]) loop_other = rho0_1_h1;
         if (tok[17]) loop_other = rho0_3;
         if (tok[19]) loop_other = {pi_0_re, pi_0_im};
-
-        fresh_a = 36'd0;
-        if (tok[15] | tok[16] | tok[17]) fresh_a = {rescaled_re, rescaled_im};
-        if (tok[18]) fresh_a = sig_3_h1;
-        if (tok[19]) fresh_a = {pt_3_re, pt_3_im};
-        if (tok[20]) fresh_a = sig_2_h2;
 
         fresh_other = 36'd0;
         if (tok[15]) fresh_other = rho0_1;
@@ -590,6 +595,40 @@ module solver_core #(
         if (tok[17]) fresh_other = rho0_2_h1;
         if (tok[19]) fresh_other = rho0_1_h2;
     end
+
+    // The rescaled pt enters port a in the last LUT level: the right shift
+    // is ORed into the held operand early, the left shift with its
+    // saturation reduced to a force-high and a keep term.
+    reg loop_left, loop_right, fresh_left, fresh_right;
+
+    always @(posedge clk) begin
+        loop_a_held  <= loop_a_next;
+        fresh_a_held <= fresh_a_next;
+        loop_left    <= (tok[15] | tok[16]) & go_left;
+        loop_right   <= (tok[15] | tok[16]) & !go_left;
+        fresh_left   <= (tok[14] | tok[15] | tok[16]) & go_left;
+        fresh_right  <= (tok[14] | tok[15] | tok[16]) & !go_left;
+    end
+
+    function [17:0] into_port;
+        input        [17:0] held;
+        input               take_left, take_right, spill;
+        input signed [17:0] shifted_left, shifted_right, value;
+        reg          [17:0] early;
+        reg                 force_high, force_sign, keep;
+        begin
+            early      = held | ({18{take_right}} & shifted_right);
+            force_high = take_left & spill & !value[17];
+            force_sign = take_left & spill & value[17];
+            keep       = take_left & !spill;
+            into_port  = early | {force_sign, {17{force_high}}} | ({18{keep}} & shifted_left);
+        end
+    endfunction
+
+    wire [35:0] loop_a  = {into_port(loop_a_held[35:18], loop_left, loop_right, spill_re, left_re, right_re, source_re),
+                           into_port(loop_a_held[17:0],  loop_left, loop_right, spill_im, left_im, right_im, source_im)};
+    wire [35:0] fresh_a = {into_port(fresh_a_held[35:18], fresh_left, fresh_right, spill_re, left_re, right_re, source_re),
+                           into_port(fresh_a_held[17:0],  fresh_left, fresh_right, spill_im, left_im, right_im, source_im)};
 
     wire [17:0] loop_b_re  = onto_port(loop_take_y,  loop_other[35:18],  sign_re, above_re, below_re, mid_re);
     wire [17:0] loop_b_im  = onto_port(loop_take_y,  loop_other[17:0],   sign_im, above_im, below_im, mid_im);

@@ -86,7 +86,7 @@ module tb_solver;
 
     // CORNER COVERAGE
     // Counts of the saturating and odd-sum cases that the vectors reached.
-    integer cov_rh_spill = 0, cov_pt_sat = 0, cov_pi_sat = 0, cov_scale_sat = 0, cov_odd = 0;
+    integer cov_rh_spill = 0, cov_pt_sat = 0, cov_pi_sat = 0, cov_odd = 0;
 
     function is_sat(input [17:0] v);
         is_sat = (v == 18'h1ffff) || (v == 18'h20000);
@@ -101,8 +101,6 @@ module tb_solver;
         if ((dut.core.tok[18] | dut.core.tok[20] | dut.core.tok[21] | dut.core.tok[22]) &&
             (is_sat(dut.core.y_re) || is_sat(dut.core.y_im)))
             cov_pi_sat = cov_pi_sat + 1;
-        if ((|dut.core.tok[16:11]) && (is_sat(dut.core.scaled_re) || is_sat(dut.core.scaled_im)))
-            cov_scale_sat = cov_scale_sat + 1;
         if ((|dut.core.tok[21:16]) && (dut.core.odd_a || dut.core.odd_b))
             cov_odd = cov_odd + 1;
     end
@@ -214,8 +212,8 @@ module tb_solver;
 
         $display("worst feed-to-handoff latency %0.1f ns (%0.1f clk_slv cycles), read at %0.1f ns",
                  worst / 1000.0, worst / SLV_PS, (LEAD * 8 - FEED_CYCLE + READ_CYCLE) * CXL_PS / 1000.0);
-        $display("coverage: rh spill %0d, pt saturated %0d, pi saturated %0d, scaled saturated %0d, odd Karatsuba sums %0d",
-                 cov_rh_spill, cov_pt_sat, cov_pi_sat, cov_scale_sat, cov_odd);
+        $display("coverage: rh spill %0d, pt saturated %0d, pi saturated %0d, odd Karatsuba sums %0d",
+                 cov_rh_spill, cov_pt_sat, cov_pi_sat, cov_odd);
         if (head != tail)
             $display("FAIL %0d reads never made", tail - head);
         else if (errors == 0 && tag_errors == 0 && checked > 0)

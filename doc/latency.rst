@@ -153,6 +153,14 @@ Bits     Meaning
 31       receive clock lost
 =======  ==========================================================
 
+The top level fills the other receive-side status bits. STATUS (0x10) is the
+guard's word with bit 2 set from rx_ready, bit 4 while the path is in reset,
+bit 5 from clock_lost and bit 6 from the canceller's tag_error. SLIP_COUNT
+(0x11) counts slip pulses and saturates. It is cleared by the reset of the
+receive side, so a clock loss does not clear it. rx_path's outputs reach the
+canceller and guard through two register stages for the crossing of the die,
+and the canceller's outputs reach tx_port through two more.
+
 ``align_cfg`` is the ALIGN_CFG register (0x0A). Its reset value of zero selects
 the automatic choice.
 

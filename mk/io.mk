@@ -9,7 +9,7 @@ IO_IVERILOG := iverilog -g2005
 IO_BENCHES := tb_rx_path tb_tx_port tb_clock_reset
 IO_PLANTS  := tb_rx_path:plant_drop tb_tx_port:plant_flip tb_clock_reset:plant_bypass
 
-.PHONY: io-sim pins-check io-timing
+.PHONY: io-sim io-sim-verilator pins-check io-timing
 
 TEST_TARGETS += io-sim pins-check
 
@@ -43,6 +43,26 @@ io-sim: $(addprefix $(IO_BUILD)/,$(addsuffix .vvp,$(IO_BENCHES)))
 	       ! grep -q "^PASS" $(IO_BUILD)/$$bench.$$option.log; then \
 	        echo "io-sim: $$bench with $$option failed as it must"; \
 	    else echo "io-sim: $$bench did not catch $$option"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The same benches built by Verilator, which runs the stand-in models with --timing
+IO_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style
+
+io-sim-verilator:
+	mkdir -p $(IO_BUILD)/verilator
+	$(IO_VERILATOR) --top-module tb_rx_path -Mdir $(IO_BUILD)/verilator/tb_rx_path \
+	    $(IO_MODELS) $(IO_TB)/rx_source.v $(IO_TB)/tb_rx_path.v $(IO_RX_RTL) $(IO_COMMON) > $(IO_BUILD)/verilator/tb_rx_path.build.log
+	$(IO_VERILATOR) --top-module tb_tx_port -Mdir $(IO_BUILD)/verilator/tb_tx_port \
+	    $(IO_MODELS) $(IO_TB)/tb_tx_port.v rtl/io/tx_port.v > $(IO_BUILD)/verilator/tb_tx_port.build.log
+	$(IO_VERILATOR) --top-module tb_clock_reset -Mdir $(IO_BUILD)/verilator/tb_clock_reset \
+	    $(IO_MODELS) $(IO_TB)/tb_clock_reset.v rtl/clock_reset.v $(IO_COMMON) > $(IO_BUILD)/verilator/tb_clock_reset.build.log
+	@status=0; \
+	for bench in $(IO_BENCHES); do \
+	    $(IO_BUILD)/verilator/$$bench/V$$bench > $(IO_BUILD)/verilator/$$bench.log 2>&1; code=$$?; \
+	    if [ $$code -eq 0 ] && grep -q "^PASS $$bench" $(IO_BUILD)/verilator/$$bench.log; then \
+	        echo "io-sim-verilator: $$bench passed"; \
+	    else echo "io-sim-verilator: $$bench FAILED"; status=1; fi; \
 	done; \
 	exit $$status
 

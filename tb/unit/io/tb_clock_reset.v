@@ -100,7 +100,7 @@ module tb_clock_reset;
     always @(negedge rst_cxl_glob) cxl_release = $realtime;
     always @(negedge rst_dp_cxl)   dp_release  = $realtime;
 
-    task expect(input condition, input [8*48-1:0] what);
+    task require(input condition, input [8*48-1:0] what);
         if (!condition) begin
             $display("%t ERROR %0s", $realtime, what);
             errors = errors + 1;
@@ -136,30 +136,30 @@ module tb_clock_reset;
 
         // First lock
         #500;
-        expect(rst_ctl !== 1'b0, "control reset released before first lock");
-        expect(clk_ctl !== 1'b1 || plant_bypass, "clk_ctl running before first lock");
+        require(rst_ctl !== 1'b0, "control reset released before first lock");
+        require(clk_ctl !== 1'b1 || plant_bypass, "clk_ctl running before first lock");
         wait (rst_cxl_glob === 1'b0 && rst_dp_cxl === 1'b0);
         #1;
         $display("%t first release: ctl %f, slv %f, cxl %f, datapath %f", $realtime,
                  ctl_release, slv_release, cxl_release, dp_release);
-        expect(ctl_release < slv_release && slv_release < cxl_release, "global release order ctl, slv, cxl");
+        require(ctl_release < slv_release && slv_release < cxl_release, "global release order ctl, slv, cxl");
         #2000;
-        expect(gstatus[1:0] == 2'b11, "gstatus shows lock and reference");
-        expect(mute_hold == 1'b0, "mute released after lock");
+        require(gstatus[1:0] == 2'b11, "gstatus shows lock and reference");
+        require(mute_hold == 1'b0, "mute released after lock");
 
         // Path resets
         path_run[1] = 1'b0;
         #200;
-        expect(rst_path_cxl == 4'b0010 && rst_rx_cxl == 4'b0010 && rst_path_slv == 4'b0010,
+        require(rst_path_cxl == 4'b0010 && rst_rx_cxl == 4'b0010 && rst_path_slv == 4'b0010,
                "RUN clear resets its own path only");
         path_run[1] = 1'b1;
         clock_lost[2] = 1'b1;
         #200;
-        expect(rst_path_cxl == 4'b0100 && rst_rx_cxl == 4'b0000,
+        require(rst_path_cxl == 4'b0100 && rst_rx_cxl == 4'b0000,
                "clock loss resets the path but not its rx side");
         clock_lost[2] = 1'b0;
         #200;
-        expect(rst_path_cxl == 4'b0000, "path resets released");
+        require(rst_path_cxl == 4'b0000, "path resets released");
 
         // Reference stopped
         kept_control = control_count;
@@ -168,17 +168,17 @@ module tb_clock_reset;
         wait (clocks_bad === 1'b1);
         #1;
         $display("%t reference loss seen after %f ns", $realtime, $realtime - stop_time);
-        expect($realtime - stop_time < 1000.0, "reference loss seen within 1 us");
-        expect(mute_hold === 1'b1, "mute set at once on reference loss");
+        require($realtime - stop_time < 1000.0, "reference loss seen within 1 us");
+        require(mute_hold === 1'b1, "mute set at once on reference loss");
         #100;
         kept_control = control_count;
         kept_setting = setting_count;
-        expect(rst_dp_cxl === 1'b1 && rst_path_cxl == 4'hF, "datapath and paths held in reset");
+        require(rst_dp_cxl === 1'b1 && rst_path_cxl == 4'hF, "datapath and paths held in reset");
         count_ctl(20000.0, edges);
         $display("%t clk_ctl edges while the reference is stopped: %0d", $realtime, edges);
-        expect(edges == 0, "clk_ctl stopped while the reference is lost");
-        expect(rst_ctl === 1'b0, "control reset stays released through the loss");
-        expect(control_count == kept_control && setting_count == kept_setting, "control registers kept");
+        require(edges == 0, "clk_ctl stopped while the reference is lost");
+        require(rst_ctl === 1'b0, "control reset stays released through the loss");
+        require(control_count == kept_control && setting_count == kept_setting, "control registers kept");
 
         // Reference back
         ref_run = 1'b1;
@@ -186,20 +186,20 @@ module tb_clock_reset;
         $display("%t clocks enabled again after %f ns", $realtime, $realtime - stop_time);
         wait (rst_dp_cxl === 1'b0);
         #200;
-        expect(control_count > kept_control && control_count < kept_control + 100,
+        require(control_count > kept_control && control_count < kept_control + 100,
                "control registers continue from their kept value");
-        expect(setting_count > kept_setting, "setting copies run again");
-        expect(mute_hold === 1'b0 && rst_path_cxl == 4'h0, "paths resume after relock");
-        expect(rst_ctl === 1'b0, "no global reset on relock");
+        require(setting_count > kept_setting, "setting copies run again");
+        require(mute_hold === 1'b0 && rst_path_cxl == 4'h0, "paths resume after relock");
+        require(rst_ctl === 1'b0, "no global reset on relock");
 
         // Host reset pin
         host_rst_n = 1'b0;
         #300;
-        expect(rst_ctl === 1'b1 && rst_cxl_glob === 1'b1 && rst_dp_cxl === 1'b1, "host reset reaches every domain");
+        require(rst_ctl === 1'b1 && rst_cxl_glob === 1'b1 && rst_dp_cxl === 1'b1, "host reset reaches every domain");
         host_rst_n = 1'b1;
         wait (rst_dp_cxl === 1'b0 && rst_cxl_glob === 1'b0);
         #1;
-        expect(ctl_release < slv_release && slv_release < cxl_release, "release order after host reset");
+        require(ctl_release < slv_release && slv_release < cxl_release, "release order after host reset");
         #500;
 
         $display("%0d errors", errors);

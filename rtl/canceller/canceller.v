@@ -74,7 +74,9 @@ module canceller #(
             ph <= {ph[21:0], tick};
 
     // SAMPLE COUNT AND SETTINGS
+
     wire [8:0] delay_in = (bulk_delay < 9'd8) ? 9'd8 : (bulk_delay > 9'd480) ? 9'd480 : bulk_delay;
+    reg  [8:0] delay_pre;           // D_b of sample n + 3 until the tick of n + 1
 
     reg [15:0] n_next, n_cur;
     reg [9:0]  fill, fill_next;     // n + 1 - first valid ring index, held at 512
@@ -112,8 +114,8 @@ module canceller #(
             warm     <= (warm == 3'd7) ? 3'd7 : warm + 3'd1;
 
             // The first tick after a reset also stands for the samples before it.
-            delay_ahead <= delay_in;
-            delay_feed  <= (warm == 3'd0) ? delay_in : delay_ahead;
+            delay_ahead <= delay_pre;
+            delay_feed  <= (warm == 3'd0) ? delay_pre : delay_ahead;
             k_ahead     <= mu_shift;
             c_round     <= 44'sd1 <<< (13 + mu_shift);
             c_top       <= {44{1'b1}} << (31 + mu_shift);
@@ -125,6 +127,14 @@ module canceller #(
             clear_n    <= clear;
         end
 
+    // bulk_delay is taken in the cycle before the tick, so the ring can be
+    // addressed from a register at phase 0.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            delay_pre <= 9'd8;
+        else if (p[7] || warm == 3'd0)
+            delay_pre <= delay_in;
+
     // REGRESSOR RING
     // Read at phase 0 for the solver feed x(n+8) and at phase 1 for x(n+2).
     // A clear with the tick of n empties the ring for sample n+1 on, so a
@@ -133,9 +143,9 @@ module canceller #(
     reg [31:0] ring_q;
     reg [31:0] tx_reg;
 
-    // At phase 0 delay_ahead still holds D_b of sample n+1.
-    wire [8:0] ring_raddr = p[0] ? n_next[8:0] + 9'd8 - delay_ahead
-                                 : n_cur[8:0] + 9'd2 - delay_ahead;
+    // The EBR output is slow, so both reads land in plain registers first.
+    wire [8:0] ring_raddr = p[0] ? n_next[8:0] + 9'd2 - delay_pre
+                                 : n_cur[8:0] + 9'd8 - delay_feed;
 
     always @(posedge clk) begin
         if (p[3])
@@ -143,22 +153,24 @@ module canceller #(
         ring_q <= ring[ring_raddr];
     end
 
-    // validity of the two reads, settled a cycle before use
-    reg [31:0] feed_data;
+    reg [31:0] x_raw, feed_raw;
     reg        x_known, feed_known, feed_bypass;
 
     wire [10:0] x_room    = {1'b0, fill} + 11'd1 - {2'b00, delay_ahead};
     wire [10:0] feed_room = {1'b0, fill} + 11'd7 - {2'b00, delay_feed};
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (p[1]) begin
-            feed_data   <= ring_q;
+            x_raw       <= ring_q;
             x_known     <= !x_room[10];
             feed_known  <= !feed_room[10];
             feed_bypass <= (delay_feed == 9'd8);
         end
+        if (p[2])
+            feed_raw <= ring_q;
+    end
 
-    wire [31:0] x_next = x_known ? ring_q : 32'd0;      // x(n+2), valid at phase 2
+    wire [31:0] x_next = x_known ? x_raw : 32'd0;       // x(n+2), valid at phase 2
 
     // REGRESSOR LINE
     // Shifts at phase 2, so x(n+2-k) sits at k from phase 3 of sample n to
@@ -293,9 +305,8 @@ module canceller #(
 
     // tx(n) reaches the feed through a select after tx_reg, so the gain
     // rounding and the feed select are not in one cycle.
-    reg  [31:0] feed_ring;
-    reg         feed_tx;
-    assign feed_x = feed_tx ? tx_reg : feed_ring;
+    reg         feed_zero, feed_tx;
+    assign feed_x = feed_tx ? tx_reg : feed_zero ? 32'd0 : feed_raw;
 
     // GAIN
     // rnd(G e, 8) saturates when G e + 128 leaves 24 bits. The test reads
@@ -322,7 +333,7 @@ module canceller #(
             reference  <= 32'd0;
             index      <= 16'd0;
             feed_valid <= 1'b0;
-            feed_ring  <= 32'd0;
+            feed_zero  <= 1'b1;
             feed_tx    <= 1'b0;
             feed_index <= 16'd0;
         end else begin
@@ -339,11 +350,11 @@ module canceller #(
             // solver feed x(n+1+K), with tx(n) itself at the minimum bulk delay
             feed_valid <= p[2] || boot_feed;
             if (p[2]) begin
-                feed_ring  <= feed_known ? feed_data : 32'd0;
+                feed_zero  <= !feed_known;
                 feed_tx    <= feed_known && feed_bypass;
                 feed_index <= n_cur + 16'd1 + K;
             end else if (boot_feed) begin
-                feed_ring  <= 32'd0;
+                feed_zero  <= 1'b1;
                 feed_tx    <= 1'b0;
                 feed_index <= K;
             end
@@ -486,11 +497,29 @@ module canceller #(
     // GAIN MULTIPLIER OPERANDS
     // Phase 0 takes G e(n). et_1 rh_3 takes phases 9 and 10, et_2 rh_4
     // phases 10 and 11.
-    wire signed [17:0] rh_re = p[9] ? cap_rh[1*36 + 18 +: 18] : cap_rh[2*36 + 18 +: 18];
-    wire signed [17:0] rh_im = p[9] ? cap_rh[1*36 +: 18] : cap_rh[2*36 +: 18];
+    // rh_3 and rh_4 with their sums, settled at phase 5 after the capture
+    reg signed [17:0] rh3_re, rh3_im, rh4_re, rh4_im;
+    reg signed [18:0] rh3_dif, rh3_sum, rh4_dif, rh4_sum;
+    (* keep *) reg    r_first, r_second;           // phases 9 and 10
+
+    always @(posedge clk) begin
+        if (p[5]) begin
+            {rh3_re, rh3_im} <= cap_rh[1*36 +: 36];
+            {rh4_re, rh4_im} <= cap_rh[2*36 +: 36];
+            rh3_dif <= $signed(cap_rh[1*36 +: 18]) - $signed(cap_rh[1*36 + 18 +: 18]);
+            rh3_sum <= $signed(cap_rh[1*36 + 18 +: 18]) + $signed(cap_rh[1*36 +: 18]);
+            rh4_dif <= $signed(cap_rh[2*36 +: 18]) - $signed(cap_rh[2*36 + 18 +: 18]);
+            rh4_sum <= $signed(cap_rh[2*36 + 18 +: 18]) + $signed(cap_rh[2*36 +: 18]);
+        end
+        r_first  <= p[8];
+        r_second <= p[9];
+    end
+
+    wire signed [17:0] rh_re    = r_first ? rh3_re : rh4_re;
+    wire signed [18:0] r_dif_rh = r_first ? rh3_dif : rh4_dif;
+    wire signed [18:0] r_sum_rh = r_first ? rh3_sum : rh4_sum;
     wire signed [18:0] r_sum_et = et_re + et_im;
-    wire signed [18:0] r_dif_rh = rh_im - rh_re;
-    wire signed [18:0] r_sum_rh = rh_re + rh_im;
+    wire               r_odd_et = et_re[0] ^ et_im[0];
 
     reg  signed [17:0] r_b, r_h3, r_a, r_h2;
     reg  signed [19:0] rcorr1_re, rcorr1_im, rcorr2_re, rcorr2_im;
@@ -501,12 +530,12 @@ module canceller #(
             ra_b <= {2'b00, gain};
             rb_a <= e_new_im;
             rb_b <= {2'b00, gain};
-        end else if (p[9]) begin
+        end else if (r_first) begin
             ra_a <= rh_re;
             ra_b <= r_sum_et[18:1];
             rb_a <= et_re;
             rb_b <= r_dif_rh[18:1];
-        end else if (p[10]) begin
+        end else if (r_second) begin
             ra_a <= r_b;
             ra_b <= r_h3;
             rb_a <= rh_re;
@@ -518,19 +547,19 @@ module canceller #(
             rb_b <= r_h3;
         end
 
-        if (p[9] | p[10]) begin
+        if (r_first | r_second) begin
             r_a  <= et_re;
             r_h2 <= r_dif_rh[18:1];
             r_b  <= et_im;
             r_h3 <= r_sum_rh[18:1];
         end
-        if (p[9]) begin
-            rcorr1_re <= (r_sum_et[0] ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
-            rcorr1_im <= (r_sum_et[0] ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
+        if (r_first) begin
+            rcorr1_re <= (r_odd_et ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
+            rcorr1_im <= (r_odd_et ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
         end
-        if (p[10]) begin
-            rcorr2_re <= (r_sum_et[0] ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
-            rcorr2_im <= (r_sum_et[0] ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
+        if (r_second) begin
+            rcorr2_re <= (r_odd_et ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
+            rcorr2_im <= (r_odd_et ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
         end
     end
 

@@ -212,12 +212,24 @@ module canceller_taps #(
 
             reg [47:0] w_tail0, w_tail1;
 
-            // update: eta_re s1 at 4 and 7, x_re eta/2 at 5 and 8, eta_im s2 at 6 and 9
+            // update: eta_re s1 at 4 and 7, x_re eta/2 at 5 and 8, eta_im s2 at 6 and 9.
+            // The x words of both taps hold still over phases 3 to 10.
+            reg signed [15:0] xa_re, xb_re;
+            reg signed [16:0] xa_sum, xa_dif, xb_sum, xb_dif;
+            always @(posedge clk)
+                if (phase[3]) begin
+                    xa_re  <= xline[32 * (T0 + 5) + 16 +: 16];
+                    xa_sum <= $signed(xline[32 * (T0 + 5) + 16 +: 16]) + $signed(xline[32 * (T0 + 5) +: 16]);
+                    xa_dif <= $signed(xline[32 * (T0 + 5) + 16 +: 16]) - $signed(xline[32 * (T0 + 5) +: 16]);
+                    xb_re  <= xline[32 * (T0 + 6) + 16 +: 16];
+                    xb_sum <= $signed(xline[32 * (T0 + 6) + 16 +: 16]) + $signed(xline[32 * (T0 + 6) +: 16]);
+                    xb_dif <= $signed(xline[32 * (T0 + 6) + 16 +: 16]) - $signed(xline[32 * (T0 + 6) +: 16]);
+                end
+
             wire       second = |phase[9:7];
-            wire [31:0] xu = second ? xline[32 * (T0 + 6) +: 32] : xline[32 * (T0 + 5) +: 32];
-            wire signed [15:0] xu_re = xu[31:16];
-            wire signed [16:0] xu_sum = $signed(xu[31:16]) + $signed(xu[15:0]);
-            wire signed [16:0] xu_dif = $signed(xu[31:16]) - $signed(xu[15:0]);
+            wire signed [15:0] xu_re  = second ? xb_re : xa_re;
+            wire signed [16:0] xu_sum = second ? xb_sum : xa_sum;
+            wire signed [16:0] xu_dif = second ? xb_dif : xa_dif;
 
             reg signed [17:0] ua, ub;
             reg signed [35:0] up, um1, um2;
@@ -265,32 +277,48 @@ module canceller_taps #(
                         w_tail1 <= w_new;
                 end
 
-            // filter: x_re (wa+wb) at 13 and 16, wa (xd-xc) at 14 and 17, wb (xc+xd) at 15 and 18
+            // filter: wa (xd-xc) at 13 and 16, wb (xc+xd) at 14 and 17, x_re (wa+wb)
+            // at 15 and 18, so the tap sum can be formed after the tap is written
+            reg signed [15:0] fxa_re, fxb_re;
+            reg signed [16:0] fxa_dif, fxa_sum, fxb_dif, fxb_sum;
+            always @(posedge clk)
+                if (phase[11]) begin
+                    fxa_re  <= xline[32 * T0 + 16 +: 16];
+                    fxa_dif <= $signed(xline[32 * T0 +: 16]) - $signed(xline[32 * T0 + 16 +: 16]);
+                    fxa_sum <= $signed(xline[32 * T0 + 16 +: 16]) + $signed(xline[32 * T0 +: 16]);
+                    fxb_re  <= xline[32 * (T0 + 1) + 16 +: 16];
+                    fxb_dif <= $signed(xline[32 * (T0 + 1) +: 16]) - $signed(xline[32 * (T0 + 1) + 16 +: 16]);
+                    fxb_sum <= $signed(xline[32 * (T0 + 1) + 16 +: 16]) + $signed(xline[32 * (T0 + 1) +: 16]);
+                end
+
             wire        late = |phase[18:16];
-            wire [31:0] xf = late ? xline[32 * (T0 + 1) +: 32] : xline[32 * T0 +: 32];
             wire [47:0] wf = late ? w_tail1 : w_tail0;
             wire signed [16:0] twa = wf[47:31];
             wire signed [16:0] twb = wf[23:7];
+            reg  signed [17:0] tw_sum;
+            always @(posedge clk)
+                if (phase[13] | phase[16])
+                    tw_sum <= twa + twb;
 
             reg signed [17:0] fa, fb;
             reg signed [35:0] fp;
             always @(posedge clk) begin
                 if (phase[13] | phase[16]) begin
-                    fa <= $signed(xf[31:16]);
-                    fb <= twa + twb;
-                end else if (phase[14] | phase[17]) begin
                     fa <= twa;
-                    fb <= $signed(xf[15:0]) - $signed(xf[31:16]);
-                end else begin
+                    fb <= late ? fxb_dif : fxa_dif;
+                end else if (phase[14] | phase[17]) begin
                     fa <= twb;
-                    fb <= $signed(xf[31:16]) + $signed(xf[15:0]);
+                    fb <= late ? fxb_sum : fxa_sum;
+                end else begin
+                    fa <= late ? fxb_re : fxa_re;
+                    fb <= tw_sum;
                 end
                 fp <= fa * fb;
             end
 
-            assign tail_k1 = (phase[15] | phase[18]) ? fp : 36'sd0;
-            assign tail_k2 = (phase[16] | phase[19]) ? fp : 36'sd0;
-            assign tail_k3 = (phase[17] | phase[20]) ? fp : 36'sd0;
+            assign tail_k2 = (phase[15] | phase[18]) ? fp : 36'sd0;
+            assign tail_k3 = (phase[16] | phase[19]) ? fp : 36'sd0;
+            assign tail_k1 = (phase[17] | phase[20]) ? fp : 36'sd0;
         end else begin : no_tail
             assign tail_k1 = 36'sd0;
             assign tail_k2 = 36'sd0;

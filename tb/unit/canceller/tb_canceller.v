@@ -67,18 +67,22 @@ module tb_canceller;
         repeat (5) @(posedge clk);
         rst <= 1'b0;
         repeat (20) @(posedge clk);
+        // bulk_delay of a tick is read in the cycle before it
+        bulk_delay <= stimulus[0][24:16];
         for (n = 0; n < SAMPLES; n = n + 1) begin
             tick       <= 1'b1;
             rx_sample  <= stimulus[n][79:48];
             gain       <= stimulus[n][47:32];
-            bulk_delay <= stimulus[n][24:16];
             mu_shift   <= stimulus[n][10:8];
             clear      <= stimulus[n][2];
             adapt      <= stimulus[n][1];
             mute       <= stimulus[n][0];
             @(posedge clk);
             tick <= 1'b0;
-            repeat (7) @(posedge clk);
+            repeat (6) @(posedge clk);
+            if (n + 1 < SAMPLES)
+                bulk_delay <= stimulus[n + 1][24:16];
+            @(posedge clk);
         end
         repeat (40) @(posedge clk);
         if (tag_error) begin

@@ -1,3 +1,4 @@
+import math
 from collections import namedtuple
 
 TAPS = 24
@@ -63,12 +64,9 @@ def exp2p(y):
     return ((256 + f - EXP_TABLE[f >> 4]) << i) >> 8
 
 
-def db16_to_lp(v):
-    return (v * 2721) >> 9
-
-
-def lp_to_db16(v):
-    return (v * 771) >> 12
+def db_to_lp(db):
+    """Host-side conversion of dB to 1/256 of a power octave."""
+    return int(round(db * 256 / (10 * math.log10(2))))
 
 
 def scale(v, shift):
@@ -97,21 +95,22 @@ class Settings:
         self.target = words[0x04] & 0xFFFF
         self.start = words[0x05] & 0xFFFF
         self.step = words[0x06] & 0xFFFF
-        self.margin_lp = db16_to_lp(words[0x07] & 0xFFF)
-        self.tx_limit = words[0x08] & 0xFFF
-        self.tx_limit_lp = db16_to_lp(self.tx_limit)
+        self.margin_lp = words[0x07] & 0xFFFF
+        self.tx_limit = words[0x08] & 0xFFFF
+        self.tx_limit_lp = self.tx_limit
         trip = words[0x09]
-        self.rise_lp = db16_to_lp((trip & 0x3F) << 3)
-        self.rho_lp = db16_to_lp(((trip >> 6) & 0x1F) << 3)
-        self.share_lp = db16_to_lp(((trip >> 11) & 0x1F) << 4)
+        self.rise_lp = (trip & 0x3F) << 5
+        self.rho_lp = ((trip >> 6) & 0x1F) << 4
+        self.share_lp = ((trip >> 11) & 0x1F) << 6
         self.rounds = clamp((trip >> 16) & 0xF, 2, 10)
-        self.cut_max_lp = db16_to_lp(((trip >> 20) & 0xF) * 48)
+        self.cut_max_lp = ((trip >> 20) & 0xF) << 7
         self.sat_count = (trip >> 24) & 0xF
+        self.cut_min_lp = ((trip >> 28) & 0xF) << 7
 
 
 def cfg_words(bulk=8, target=256, start=256, step=16, margin_db=6.0,
               tx_limit_db=0.0, rise_db=6.0, rho_db=1.0, share_db=10, rounds=8,
-              cut_max_db=30, sat_count=0, adapt=1, host_mute=0):
+              cut_max_db=30, sat_count=0, cut_min_db=12.0, adapt=1, host_mute=0):
     """Build the 16 path_cfg words from readable values."""
     words = [0] * 16
     words[0x00] = 1 | (adapt << 1) | (host_mute << 2)
@@ -119,10 +118,12 @@ def cfg_words(bulk=8, target=256, start=256, step=16, margin_db=6.0,
     words[0x04] = target
     words[0x05] = start
     words[0x06] = step
-    words[0x07] = int(round(margin_db * 16))
-    words[0x08] = int(round(tx_limit_db * 16))
-    words[0x09] = (int(round(rise_db * 2)) | int(round(rho_db * 2)) << 6 | share_db << 11
-                   | rounds << 16 | (cut_max_db // 3) << 20 | sat_count << 24)
+    words[0x07] = db_to_lp(margin_db)
+    words[0x08] = db_to_lp(tx_limit_db)
+    words[0x09] = (min(db_to_lp(rise_db) >> 5, 63) | min(db_to_lp(rho_db) >> 4, 31) << 6
+                   | min(db_to_lp(share_db) >> 6, 31) << 11 | rounds << 16
+                   | min(db_to_lp(cut_max_db) >> 7, 15) << 20 | sat_count << 24
+                   | min(db_to_lp(cut_min_db) >> 7, 15) << 28)
     return words
 
 
@@ -284,10 +285,12 @@ class Guard:
             return
         gain = m["gain"]
 
-        # isolation estimate
+        # isolation estimate, the new cap steers the ramp from the next step on
+        consumed = False
         if self.iso_wait > 0:
             self.iso_wait -= 1
         elif self.iso_wait == 0:
+            consumed = True
             self.iso_wait = -1
             loop = self.loop_new
             excess = loop + s.margin_lp
@@ -310,7 +313,7 @@ class Guard:
             if m["coherent"]:
                 self.looks = 0
                 self._snap()
-                self._cut(s, m, max(m["rise"], 0) + s.margin_lp, CAUSE_CORR, index)
+                self._cut(s, m, max(m["rise"], s.cut_min_lp) + s.margin_lp, CAUSE_CORR, index)
                 return
             if not self.looks:
                 self._snap()
@@ -332,7 +335,7 @@ class Guard:
                 return
 
         # ramp
-        if self.hold or not self.iso_valid:
+        if consumed or self.hold or not self.iso_valid:
             return
         cap = min(s.target, self.gain_cap) << 8
         if self.gain_acc < cap:
@@ -434,7 +437,7 @@ class Guard:
 
     @property
     def isolation(self):
-        return (int(self.iso_valid) << 16) | (lp_to_db16(self.iso_lp) & 0xFFFF)
+        return (int(self.iso_valid) << 16) | (self.iso_lp & 0xFFFF)
 
     @property
     def event(self):

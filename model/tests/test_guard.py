@@ -2,7 +2,9 @@ import numpy as np
 import pytest
 
 from model import guard
+from model import loop as shared
 from model.guard import Guard, cfg_words, log2p, exp2p, q12
+from model.signals import gain_word
 
 FULL = 32768.0
 
@@ -165,7 +167,7 @@ def test_clock_loss_mutes_and_rejoins():
 
 # FAST TRIP
 
-def run_step(seed, tx_dbfs=-24.0):
+def run_step(seed, tx_dbfs=-28.0):
     loop, rng = settled_loop(seed, level(tx_dbfs), **TRIP)
     start = loop.n
     wanted = level(tx_dbfs) * ofdm(400, rng)
@@ -200,3 +202,35 @@ def test_feedback_step_is_caught_before_clipping(seed):
 def test_wanted_burst_keeps_gain(seed):
     low, cause = run_burst(seed)
     assert low == db_gain(GAIN_DB), cause
+
+
+# SHARED CLOSED LOOP
+
+def shared_case(profile, samples, steps=()):
+    return dict(seed=5, samples=samples, taps=24, bulk_delay=8, profile=profile,
+                isolation_db=ISOLATION_DB, mu_shift=2, tx_dbfs=-28.0,
+                guard=dict(TRIP, step=256), steps=steps)
+
+
+def peak(tx):
+    return max(np.max(np.abs(tx.real)), np.max(np.abs(tx.imag)))
+
+
+def test_startup_from_zero_taps_reaches_target_without_clipping():
+    result = shared.run_loop(shared_case("exponential", 60000))
+    hold = 2 * (8 + 32)
+    assert result["gain"][-1] == gain_word(GAIN_DB)
+    assert not result["mute"][hold:].any()
+    assert peak(result["tx"]) < 32767
+
+
+@pytest.mark.parametrize("profile", ["direct", "exponential"])
+def test_step_in_shared_loop_is_caught_before_clipping(profile):
+    samples = 60000
+    start = samples - 2000
+    result = shared.run_loop(shared_case(profile, samples, {start: 2.0}))
+    target = gain_word(GAIN_DB)
+    assert result["gain"][start - 1] == target
+    cut = np.nonzero(result["gain"][start:] < target)[0]
+    assert len(cut) and cut[0] <= 8
+    assert peak(result["tx"][start:]) < 32767

@@ -33,15 +33,6 @@ module guard (
     localparam [3:0] LOOKS = 4'd8;
 
     // ARITHMETIC HELPERS
-    function [15:0] db16_to_lp(input [11:0] v);
-        reg [23:0] p;
-        begin
-            p = ({12'd0, v} << 11) + ({12'd0, v} << 9) + ({12'd0, v} << 7)
-              + ({12'd0, v} << 5) + {12'd0, v};
-            db16_to_lp = p[24-1:9];
-        end
-    endfunction
-
     function signed [11:0] sat12(input signed [23:0] v);
         sat12 = (v > 24'sd2047) ? 12'sd2047 : (v < -24'sd2048) ? -12'sd2048 : v[11:0];
     endfunction
@@ -145,8 +136,7 @@ module guard (
     reg        s_adapt, s_host_mute;
     reg [8:0]  s_bulk;
     reg [15:0] s_target, s_start, s_step;
-    reg [15:0] s_margin_lp, s_txlim_lp, s_rise_lp, s_rho_lp, s_share_lp, s_cut_max_lp;
-    reg [11:0] s_txlim;
+    reg [15:0] s_margin_lp, s_txlim_lp, s_rise_lp, s_rho_lp, s_share_lp, s_cut_max_lp, s_cut_min_lp;
     reg [3:0]  s_rounds, s_sat_count;
     reg [15:0] idx;
     reg        ev_ready, ev_slip, ev_lost;
@@ -178,7 +168,6 @@ module guard (
             s_start      <= 16'd0;
             s_step       <= 16'd0;
             s_margin_lp  <= 16'd0;
-            s_txlim      <= 12'd0;
             s_txlim_lp   <= 16'd0;
             s_rise_lp    <= 16'd0;
             s_rho_lp     <= 16'd0;
@@ -186,6 +175,7 @@ module guard (
             s_cut_max_lp <= 16'd0;
             s_rounds     <= 4'd2;
             s_sat_count  <= 4'd0;
+            s_cut_min_lp <= 16'd0;
             idx          <= 16'd0;
             ev_ready     <= 1'b0;
             ev_slip      <= 1'b0;
@@ -197,15 +187,15 @@ module guard (
             s_target     <= w_target[15:0];
             s_start      <= w_start[15:0];
             s_step       <= w_step[15:0];
-            s_margin_lp  <= db16_to_lp(w_margin[11:0]);
-            s_txlim      <= w_txlim[11:0];
-            s_txlim_lp   <= db16_to_lp(w_txlim[11:0]);
-            s_rise_lp    <= db16_to_lp({3'd0, w_trip[5:0], 3'd0});
-            s_rho_lp     <= db16_to_lp({4'd0, w_trip[10:6], 3'd0});
-            s_share_lp   <= db16_to_lp({3'd0, w_trip[15:11], 4'd0});
+            s_margin_lp  <= w_margin[15:0];
+            s_txlim_lp   <= w_txlim[15:0];
+            s_rise_lp    <= {5'd0, w_trip[5:0], 5'd0};
+            s_rho_lp     <= {7'd0, w_trip[10:6], 4'd0};
+            s_share_lp   <= {5'd0, w_trip[15:11], 6'd0};
             s_rounds     <= (w_trip[19:16] < 4'd2) ? 4'd2 : (w_trip[19:16] > 4'd10) ? 4'd10 : w_trip[19:16];
-            s_cut_max_lp <= db16_to_lp({w_trip[23:20], 5'd0} + {w_trip[23:20], 4'd0});
+            s_cut_max_lp <= {5'd0, w_trip[23:20], 7'd0};
             s_sat_count  <= w_trip[27:24];
+            s_cut_min_lp <= {5'd0, w_trip[31:28], 7'd0};
             idx          <= index;
             ev_ready     <= rx_ready;
             ev_slip      <= slip_seen | slip;
@@ -276,6 +266,7 @@ module guard (
     reg  [37:0]        read_pxb;
     reg                iso_pend, iso_count;
     reg  signed [19:0] loop_new;
+    reg                read_square_pending, read_last;
     wire [5:0]         read_bits = bit_length36(read_max);
     wire [5:0]         read_shift = (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
     wire signed [34:0] read_re = read_word[69:35];
@@ -353,7 +344,7 @@ module guard (
 
     // FAST METERS
     reg [23:0]         er2_hold, tr2_hold, yr2_hold;
-    reg signed [25:0]  p1_hold, p2_hold;
+    reg signed [25:0]  k1_hold, k2_hold;
     reg [23:0]         pe_fifo [0:3];
     reg [23:0]         py_fifo [0:3];
     reg signed [24:0]  zr_fifo [0:3];
@@ -368,8 +359,8 @@ module guard (
     wire [23:0]        pt_new = tr2_hold + pb[23:0];
     wire [23:0]        pe_new = er2_hold + pb[23:0];
     wire [23:0]        py_new = yr2_hold + pa[23:0];
-    wire signed [24:0] zr_new = p1_hold - p2_hold - pa;
-    wire signed [24:0] zi_new = pa - p2_hold;
+    wire signed [24:0] zr_new = k1_hold - k2_hold - pa;
+    wire signed [24:0] zi_new = pa - k2_hold;
 
     wire [26:0] cr_abs = sum_cr[26] ? -sum_cr : sum_cr;
     wire [26:0] ci_abs = sum_ci[26] ? -sum_ci : sum_ci;
@@ -377,8 +368,7 @@ module guard (
     wire [26:0] minor_part  = (cr_abs > ci_abs) ? ci_abs : cr_abs;
     wire [27:0] mag_blend = {1'b0, peak_part} - {4'd0, peak_part[26:3]} + {2'd0, minor_part[26:1]};
 
-    // decision outputs that touch the meters
-    reg v_snap, v_sat_clear;
+    wire v_snap, v_sat_clear;
     integer k;
 
     always @(posedge clk or posedge rst)
@@ -386,8 +376,8 @@ module guard (
             er2_hold <= 24'd0;
             tr2_hold <= 24'd0;
             yr2_hold <= 24'd0;
-            p1_hold  <= 26'sd0;
-            p2_hold  <= 26'sd0;
+            k1_hold  <= 26'sd0;
+            k2_hold  <= 26'sd0;
             for (k = 0; k < 4; k = k + 1) begin
                 pe_fifo[k] <= 24'd0;
                 py_fifo[k] <= 24'd0;
@@ -405,7 +395,7 @@ module guard (
             mag      <= 28'd0;
         end else begin
             if (ph[3]) begin
-                p1_hold  <= pa;
+                k1_hold  <= pa;
                 tr2_hold <= pb[23:0];
                 if (v_snap)
                     ptl <= {pts, 7'd0};
@@ -413,7 +403,7 @@ module guard (
                     sat_hist <= 8'd0;
             end
             if (ph[4]) begin
-                p2_hold  <= pa;
+                k2_hold  <= pa;
                 pts      <= pts + pt_new - (pts >> 3);
                 ptl      <= ptl + pt_new - (ptl >> 10);
                 sat_hist <= {sat_hist[6:0], sat_flag};
@@ -449,7 +439,7 @@ module guard (
     // LOGARITHMS
     reg  [39:0] log_a_in, log_b_in;
     wire [15:0] log_a, log_b;
-    reg  [15:0] gain_log, log_e, log_y, log_pyl, log_pts, log_ptl, log_mag;
+    reg  [15:0] gain_log, log_e, log_pts, log_ptl, log_mag;
 
     always @(*) begin
         log_a_in = 40'd0;
@@ -472,8 +462,6 @@ module guard (
         if (rst) begin
             gain_log <= 16'd0;
             log_e    <= 16'd0;
-            log_y    <= 16'd0;
-            log_pyl  <= 16'd0;
             log_pts  <= 16'd0;
             log_ptl  <= 16'd0;
             log_mag  <= 16'd0;
@@ -483,8 +471,30 @@ module guard (
             if (ph[8])  log_ptl  <= log_b;
             if (ph[9])  log_mag  <= log_a;
             if (ph[9])  log_e    <= log_b;
-            if (ph[10]) log_y    <= log_a;
-            if (ph[10]) log_pyl  <= log_b;
+        end
+
+    // settings-free parts of the trip measures, kept until the next decision
+    reg  signed [19:0] rise, tx_level, rho_diff, share_diff;
+    reg                steady;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            rise       <= 20'sd0;
+            tx_level   <= 20'sd0;
+            rho_diff   <= 20'sd0;
+            share_diff <= 20'sd0;
+            steady     <= 1'b0;
+        end else begin
+            if (ph[8]) begin
+                rise     <= $signed({4'd0, log_pts}) + 20'sd1792 - $signed({4'd0, log_b});
+                tx_level <= $signed({4'd0, log_b}) - 20'sd8192;
+            end
+            if (ph[10]) begin
+                rho_diff   <= $signed({3'd0, log_mag, 1'b0}) - $signed({4'd0, log_e})
+                            - $signed({4'd0, log_a});
+                share_diff <= $signed({4'd0, log_a}) - $signed({4'd0, log_e});
+                steady     <= log_a <= log_b + 16'd512;
+            end
         end
 
     // PATH STATE
@@ -502,15 +512,20 @@ module guard (
     reg  [15:0] gain_cap;
     reg  [10:0] tx_wait;
 
-    // MEASURE, PHASES 0 TO 2
-    reg  signed [19:0] rise, tx_excess, corr_excess, sat_excess, iso_excess;
-    reg  signed [19:0] corr_y, sat_y, tx_y, iso_y;
-    reg                ptl_nonzero, rise_high, sat_high, tx_high, mag_nonzero;
+    // MEASURE, PHASES 1 AND 2
+    reg  signed [19:0] tx_excess, iso_excess, sat_excess, corr_excess;
+    reg  signed [15:0] iso_lp_new;
+    reg                ptl_nonzero, sat_high, mag_nonzero, rise_high;
+    reg  [15:0]        corr_gain, sat_gain, tx_gain, iso_gain;
     reg  [3:0]         sat_pop;
     integer b;
 
     wire signed [19:0] gain_log_s = {4'd0, gain_log};
     wire signed [19:0] margin_s   = {4'd0, s_margin_lp};
+    wire signed [19:0] cut_max_s  = {4'd0, s_cut_max_lp};
+    wire signed [19:0] cut_min_s  = {4'd0, s_cut_min_lp};
+    wire signed [20:0] iso_calc   = $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
+    wire               tx_high    = ptl_nonzero && s_txlim_lp != 16'd0 && tx_excess > 0;
     wire               gain_nz    = gain_acc[23:8] != 16'd0;
 
     always @(*) begin
@@ -521,287 +536,445 @@ module guard (
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            rise        <= 20'sd0;
             tx_excess   <= 20'sd0;
-            corr_excess <= 20'sd0;
-            sat_excess  <= 20'sd0;
             iso_excess  <= 20'sd0;
-            corr_y      <= 20'sd0;
-            sat_y       <= 20'sd0;
-            tx_y        <= 20'sd0;
-            iso_y       <= 20'sd0;
+            sat_excess  <= 20'sd0;
+            corr_excess <= 20'sd0;
+            iso_lp_new  <= 16'sd0;
             ptl_nonzero <= 1'b0;
-            rise_high   <= 1'b0;
             sat_high    <= 1'b0;
-            tx_high     <= 1'b0;
             mag_nonzero <= 1'b0;
+            rise_high   <= 1'b0;
+            corr_gain   <= 16'd0;
+            sat_gain    <= 16'd0;
+            tx_gain     <= 16'd0;
+            iso_gain    <= 16'd0;
         end else begin
             if (ph[1]) begin
-                rise        <= $signed({4'd0, log_pts}) + 20'sd1792 - $signed({4'd0, log_ptl});
-                ptl_nonzero <= ptl != 34'd0;
-                tx_excess   <= $signed({4'd0, log_ptl}) - 20'sd8192 + $signed({4'd0, s_txlim_lp});
-                mag_nonzero <= mag != 28'd0;
-                sat_high    <= s_sat_count != 4'd0 && sat_pop >= s_sat_count;
-                sat_excess  <= 20'sd512 + margin_s;
+                tx_excess   <= tx_level + $signed({4'd0, s_txlim_lp});
                 iso_excess  <= loop_new + margin_s;
+                sat_excess  <= 20'sd512 + margin_s;
+                corr_excess <= ((rise > cut_min_s) ? rise : cut_min_s) + margin_s;
+                iso_lp_new  <= (iso_calc > 21'sd32767) ? 16'sh7FFF
+                             : (iso_calc < -21'sd32768) ? 16'sh8000 : iso_calc[15:0];
+                ptl_nonzero <= ptl != 34'd0;
+                sat_high    <= s_sat_count != 4'd0 && sat_pop >= s_sat_count;
+                mag_nonzero <= mag != 28'd0;
+                rise_high   <= s_rise_lp != 16'd0 && rise > $signed({4'd0, s_rise_lp});
             end
             if (ph[2]) begin
-                rise_high   <= s_rise_lp != 16'd0 && rise > $signed({4'd0, s_rise_lp});
-                corr_excess <= ((rise > 0) ? rise : 20'sd0) + margin_s;
-                corr_y      <= gain_log_s - ((((rise > 0) ? rise : 20'sd0) + margin_s + 20'sd1) >>> 1);
-                tx_high     <= ptl_nonzero && s_txlim != 12'd0 && tx_excess > 0;
-                sat_y       <= gain_log_s - ((sat_excess + 20'sd1) >>> 1);
-                tx_y        <= gain_log_s - ((tx_excess + 20'sd1) >>> 1);
-                iso_y       <= gain_log_s - ((iso_excess + 20'sd1) >>> 1);
+                corr_gain <= gain_for(gain_log_s - ((corr_excess + 20'sd1) >>> 1), gain_nz);
+                sat_gain  <= gain_for(gain_log_s - ((sat_excess + 20'sd1) >>> 1), gain_nz);
+                tx_gain   <= gain_for(gain_log_s - ((tx_excess + 20'sd1) >>> 1), gain_nz);
+                iso_gain  <= gain_for(gain_log_s - ((iso_excess + 20'sd1) >>> 1), gain_nz);
             end
         end
 
-    wire [15:0] corr_gain_now = gain_for(corr_y, gain_nz);
-    wire [15:0] sat_gain_now  = gain_for(sat_y, gain_nz);
-    wire [15:0] tx_gain_now   = gain_for(tx_y, gain_nz);
-    wire [15:0] iso_gain_now  = gain_for(iso_y, gain_nz);
+    wire coherent = mag_nonzero && steady
+                 && rho_diff >= -$signed({4'd0, s_rho_lp})
+                 && share_diff >= -$signed({4'd0, s_share_lp});
 
-    wire signed [19:0] log_e_s = {4'd0, log_e};
-    wire signed [19:0] log_y_s = {4'd0, log_y};
-    wire coherent = mag_nonzero
-                 && log_y_s - log_e_s >= -$signed({4'd0, s_share_lp})
-                 && log_y <= log_pyl + 16'd512
-                 && $signed({3'd0, log_mag, 1'b0}) >= log_e_s + log_y_s - $signed({4'd0, s_rho_lp});
+    // PATH SEQUENCE, PHASE 1
+    localparam [2:0] G_KEEP = 3'd0, G_START = 3'd1, G_CUT = 3'd2, G_RAMP = 3'd3;
 
-    // DECISION, PHASE 3
-    reg         v_first, v_path_down, v_hold, v_iso_valid, v_alarm, v_pend, v_clear;
-    reg  [1:0]  v_seq;
-    reg  [8:0]  v_count, v_bulk_now, v_pend_value;
-    reg  [15:0] v_effect, v_event_at, v_gain_cap;
-    reg  [23:0] v_gain_acc, v_cap;
-    reg  [3:0]  v_cause, v_looks;
-    reg  [2:0]  v_event_kind;
-    reg  signed [15:0] v_iso_lp, v_loop_lp;
-    reg  [10:0] v_tx_wait;
-    reg         v_iso_pend, v_iso_count;
-    reg         v_restart, v_enter_mute, done;
+    reg         a_first, a_path_down, a_hold, a_iso_valid, a_pend, a_clear, a_restart, a_snap;
+    reg  [1:0]  a_seq;
+    reg  [8:0]  a_count, a_bulk_now, a_pend_value;
+    reg  [15:0] a_effect, a_event_at;
+    reg  [2:0]  a_event_kind;
+    reg  [3:0]  a_looks;
+    reg         a_start, a_enter;
     reg         down;
     reg  [15:0] next_index;
-    reg  [24:0] ramp_up;
-    reg  signed [20:0] iso_calc;
 
     always @(*) begin
-        v_first      = first;
-        v_path_down  = path_down;
-        v_hold       = hold;
-        v_iso_valid  = iso_valid;
-        v_alarm      = alarm;
-        v_pend       = pend;
-        v_pend_value = pend_value;
-        v_seq        = seq;
-        v_count      = count;
-        v_bulk_now   = bulk_now;
-        v_effect     = effect;
-        v_event_at   = event_at;
-        v_event_kind = event_kind;
-        v_gain_cap   = gain_cap;
-        v_gain_acc   = gain_acc;
-        v_cause      = cause;
-        v_looks      = looks;
-        v_iso_lp     = iso_lp;
-        v_loop_lp    = loop_lp;
-        v_tx_wait    = tx_wait;
-        v_iso_pend   = iso_pend;
-        v_iso_count  = iso_count;
-        v_restart    = 1'b0;
-        v_snap       = 1'b0;
-        v_sat_clear  = 1'b0;
-        v_clear      = 1'b0;
-        v_enter_mute = 1'b0;
-        v_cap        = 24'd0;
-        done         = 1'b0;
-        ramp_up      = 25'd0;
-        iso_calc     = 21'sd0;
+        a_first      = first;
+        a_path_down  = path_down;
+        a_hold       = hold;
+        a_iso_valid  = iso_valid;
+        a_pend       = pend;
+        a_pend_value = pend_value;
+        a_seq        = seq;
+        a_count      = count;
+        a_bulk_now   = bulk_now;
+        a_effect     = effect;
+        a_event_at   = event_at;
+        a_event_kind = event_kind;
+        a_looks      = looks;
+        a_clear      = 1'b0;
+        a_restart    = 1'b0;
+        a_snap       = 1'b0;
+        a_start      = 1'b0;
+        a_enter      = 1'b0;
         next_index   = idx + 16'd1;
         down         = !ev_ready || ev_lost || s_host_mute;
 
         // advance
         if (!first && seq != RUN) begin
             if (count != 9'd0)
-                v_count = count - 9'd1;
+                a_count = count - 9'd1;
             else if (seq == MUTE) begin
-                v_seq      = FREEZE;
-                v_count    = bulk_now + 9'd31;
-                v_gain_acc = {s_start, 8'd0};
-                v_restart  = 1'b1;
+                a_seq     = FREEZE;
+                a_count   = bulk_now + 9'd31;
+                a_start   = 1'b1;
+                a_restart = 1'b1;
             end else begin
-                v_seq  = RUN;
-                v_snap = 1'b1;
+                a_seq  = RUN;
+                a_snap = 1'b1;
             end
         end
 
-        // sequence
+        // events
         if (first) begin
-            v_first      = 1'b0;
-            v_bulk_now   = s_bulk;
-            v_pend       = 1'b0;
-            v_enter_mute = 1'b1;
-            v_event_kind = EV_RESET;
-            v_event_at   = next_index;
-            v_clear      = 1'b1;
+            a_first      = 1'b0;
+            a_bulk_now   = s_bulk;
+            a_pend       = 1'b0;
+            a_enter      = 1'b1;
+            a_event_kind = EV_RESET;
+            a_event_at   = next_index;
+            a_clear      = 1'b1;
         end
         if (down) begin
-            v_enter_mute = 1'b1;
-            v_path_down  = 1'b1;
-        end else if (v_path_down) begin
-            v_path_down  = 1'b0;
-            v_enter_mute = 1'b1;
-            v_event_kind = EV_REJOIN;
-            v_event_at   = next_index;
+            a_enter     = 1'b1;
+            a_path_down = 1'b1;
+        end else if (a_path_down) begin
+            a_path_down  = 1'b0;
+            a_enter      = 1'b1;
+            a_event_kind = EV_REJOIN;
+            a_event_at   = next_index;
         end else if (ev_slip) begin
-            v_enter_mute = 1'b1;
-            v_event_kind = EV_SLIP;
-            v_event_at   = next_index;
+            a_enter      = 1'b1;
+            a_event_kind = EV_SLIP;
+            a_event_at   = next_index;
         end
-        if (s_bulk != (v_pend ? v_pend_value : v_bulk_now)) begin
-            v_pend       = 1'b1;
-            v_pend_value = s_bulk;
-            v_effect     = idx + 16'd8;
+        if (s_bulk != (a_pend ? a_pend_value : a_bulk_now)) begin
+            a_pend       = 1'b1;
+            a_pend_value = s_bulk;
+            a_effect     = idx + 16'd8;
         end
-        if (v_pend && next_index == v_effect) begin
-            v_bulk_now   = v_pend_value;
-            v_pend       = 1'b0;
-            v_enter_mute = 1'b1;
-            v_event_kind = EV_BULK;
-            v_event_at   = next_index;
-            v_clear      = 1'b1;
+        if (a_pend && next_index == a_effect) begin
+            a_bulk_now   = a_pend_value;
+            a_pend       = 1'b0;
+            a_enter      = 1'b1;
+            a_event_kind = EV_BULK;
+            a_event_at   = next_index;
+            a_clear      = 1'b1;
         end
-        if (v_enter_mute) begin
-            v_seq       = MUTE;
-            v_count     = v_bulk_now + 9'd31;
-            v_gain_acc  = {s_start, 8'd0};
-            v_hold      = 1'b1;
-            v_iso_valid = 1'b0;
-            v_looks     = 4'd0;
-            v_restart   = 1'b1;
+        if (a_enter) begin
+            a_seq       = MUTE;
+            a_count     = a_bulk_now + 9'd31;
+            a_start     = 1'b1;
+            a_hold      = 1'b1;
+            a_iso_valid = 1'b0;
+            a_looks     = 4'd0;
+            a_restart   = 1'b1;
+        end
+    end
+
+    reg         p1_first, p1_path_down, p1_hold, p1_iso_valid, p1_pend, p1_clear, p1_restart, p1_snap;
+    reg         p1_start, p1_running;
+    reg  [1:0]  p1_seq;
+    reg  [8:0]  p1_count, p1_bulk_now, p1_pend_value;
+    reg  [15:0] p1_effect, p1_event_at, p1_index;
+    reg  [2:0]  p1_event_kind;
+    reg  [3:0]  p1_looks;
+    reg  [23:0] p1_gain_acc;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            p1_first      <= 1'b1;
+            p1_path_down  <= 1'b0;
+            p1_hold       <= 1'b1;
+            p1_iso_valid  <= 1'b0;
+            p1_pend       <= 1'b0;
+            p1_clear      <= 1'b0;
+            p1_restart    <= 1'b0;
+            p1_snap       <= 1'b0;
+            p1_start      <= 1'b0;
+            p1_running    <= 1'b0;
+            p1_seq        <= MUTE;
+            p1_count      <= 9'd0;
+            p1_bulk_now   <= 9'd8;
+            p1_pend_value <= 9'd8;
+            p1_effect     <= 16'd0;
+            p1_event_at   <= 16'd0;
+            p1_index      <= 16'd0;
+            p1_event_kind <= 3'd0;
+            p1_looks      <= 4'd0;
+            p1_gain_acc   <= 24'd0;
+        end else if (ph[1]) begin
+            p1_first      <= a_first;
+            p1_path_down  <= a_path_down;
+            p1_hold       <= a_hold;
+            p1_iso_valid  <= a_iso_valid;
+            p1_pend       <= a_pend;
+            p1_clear      <= a_clear;
+            p1_restart    <= a_restart;
+            p1_snap       <= a_snap;
+            p1_start      <= a_start;
+            p1_running    <= seq == RUN;
+            p1_seq        <= a_seq;
+            p1_count      <= a_count;
+            p1_bulk_now   <= a_bulk_now;
+            p1_pend_value <= a_pend_value;
+            p1_effect     <= a_effect;
+            p1_event_at   <= a_event_at;
+            p1_index      <= next_index;
+            p1_event_kind <= a_event_kind;
+            p1_looks      <= a_looks;
+            p1_gain_acc   <= a_start ? {s_start, 8'd0} : gain_acc;
         end
 
-        // decide
-        if (v_seq != MUTE) begin
+    // DECIDE, PHASE 2
+    // n_ is the outcome when the correlation check fails or is not reached, c_ when it fires
+    reg         n_hold, n_iso_valid, n_alarm, n_restart, n_snap, n_sat_clear, n_iso_pend, n_iso_count;
+    reg         n_cap_load, n_consumed, n_enter;
+    reg  [1:0]  n_seq;
+    reg  [8:0]  n_count;
+    reg  [15:0] n_event_at;
+    reg  [2:0]  n_event_kind, n_gain_src;
+    reg  [3:0]  n_cause, n_looks;
+    reg  [10:0] n_tx_wait;
+    reg  signed [15:0] n_iso_lp, n_loop_lp;
+    reg         c_hold, c_iso_valid, c_restart, c_iso_pend, c_iso_count, c_cap_load;
+    reg  [1:0]  c_seq;
+    reg  [8:0]  c_count;
+    reg  [15:0] c_event_at;
+    reg  [2:0]  c_event_kind, c_gain_src;
+    reg  signed [15:0] c_iso_lp, c_loop_lp;
+    reg         corr_reach, done;
+    // a readout that ends in this cycle counts for this step's decrement
+    wire        iso_set_now = ph[10] && read_square_pending && read_last;
+    reg  [23:0] ramp_cap;
+    reg  [24:0] ramp_up;
+    reg  [23:0] ramp_gain;
+
+    always @(*) begin
+        n_hold       = p1_hold;
+        n_iso_valid  = p1_iso_valid;
+        n_alarm      = alarm;
+        n_restart    = p1_restart;
+        n_snap       = p1_snap;
+        n_sat_clear  = 1'b0;
+        n_iso_pend   = iso_pend || iso_set_now;
+        n_iso_count  = iso_count || iso_set_now;
+        n_cap_load   = 1'b0;
+        n_consumed   = 1'b0;
+        n_enter      = 1'b0;
+        n_seq        = p1_seq;
+        n_count      = p1_count;
+        n_event_at   = p1_event_at;
+        n_event_kind = p1_event_kind;
+        n_gain_src   = p1_start ? G_START : G_KEEP;
+        n_cause      = cause;
+        n_looks      = p1_looks;
+        n_tx_wait    = tx_wait;
+        n_iso_lp     = iso_lp;
+        n_loop_lp    = loop_lp;
+        corr_reach   = 1'b0;
+        done         = 1'b0;
+
+        // ramp towards the target under the cap of the last estimate
+        ramp_cap  = {((s_target < gain_cap) ? s_target : gain_cap), 8'd0};
+        ramp_up   = {1'b0, p1_gain_acc} + {9'd0, s_step};
+        ramp_gain = p1_gain_acc;
+        if (p1_gain_acc < ramp_cap)
+            ramp_gain = (ramp_up < {1'b0, ramp_cap}) ? ramp_up[23:0] : ramp_cap;
+        else if (p1_gain_acc > ramp_cap)
+            ramp_gain = (p1_gain_acc - ramp_cap > {8'd0, s_step}) ? p1_gain_acc - {8'd0, s_step} : ramp_cap;
+
+        if (p1_seq != MUTE) begin
             // isolation estimate
-            if (v_iso_pend && v_iso_count)
-                v_iso_count = 1'b0;
-            else if (v_iso_pend) begin
-                v_iso_pend  = 1'b0;
-                v_loop_lp   = loop_new[15:0];
-                iso_calc    = $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
-                v_iso_lp    = (iso_calc > 21'sd32767) ? 16'sh7FFF
-                            : (iso_calc < -21'sd32768) ? 16'sh8000 : iso_calc[15:0];
-                v_iso_valid = 1'b1;
-                v_hold      = 1'b0;
-                v_gain_cap  = iso_gain_now;
+            if (n_iso_pend && n_iso_count)
+                n_iso_count = 1'b0;
+            else if (n_iso_pend) begin
+                n_iso_pend  = 1'b0;
+                n_consumed  = 1'b1;
+                n_loop_lp   = loop_new[15:0];
+                n_iso_lp    = iso_lp_new;
+                n_iso_valid = 1'b1;
+                n_hold      = 1'b0;
+                n_cap_load  = 1'b1;
                 if (gain_nz && iso_excess > 0) begin
-                    done    = 1'b1;
-                    v_alarm = 1'b1;
-                    v_cause = CAUSE_ISO;
-                    if (iso_excess > $signed({4'd0, s_cut_max_lp})) begin
-                        v_enter_mute = 1'b1;
-                        v_event_kind = EV_TRIP;
-                        v_event_at   = next_index;
-                    end else begin
-                        v_gain_acc = {iso_gain_now, 8'd0};
-                        v_hold     = 1'b1;
-                        v_restart  = 1'b1;
+                    done       = 1'b1;
+                    n_alarm    = 1'b1;
+                    n_cause    = CAUSE_ISO;
+                    if (iso_excess > cut_max_s)
+                        n_enter = 1'b1;
+                    else begin
+                        n_gain_src = G_CUT;
+                        n_hold     = 1'b1;
+                        n_restart  = 1'b1;
                     end
                 end else
-                    v_alarm = 1'b0;
+                    n_alarm = 1'b0;
             end
 
-            // correlation trip
+            // correlation trip, both outcomes
             if (!done) begin
-                if (seq == RUN && rise_high && v_looks == 4'd0)
-                    v_looks = LOOKS;
-                if (v_looks != 4'd0) begin
-                    v_looks = v_looks - 4'd1;
-                    if (coherent) begin
-                        v_looks = 4'd0;
-                        v_snap  = 1'b1;
-                        done    = 1'b1;
-                        v_alarm = 1'b1;
-                        v_cause = CAUSE_CORR;
-                        if (corr_excess > $signed({4'd0, s_cut_max_lp})) begin
-                            v_enter_mute = 1'b1;
-                            v_event_kind = EV_TRIP;
-                            v_event_at   = next_index;
-                        end else begin
-                            v_gain_acc = {corr_gain_now, 8'd0};
-                            v_hold     = 1'b1;
-                            v_restart  = 1'b1;
-                        end
-                    end else if (v_looks == 4'd0)
-                        v_snap = 1'b1;
+                if (p1_running && rise_high && n_looks == 4'd0)
+                    n_looks = LOOKS;
+                if (n_looks != 4'd0) begin
+                    n_looks    = n_looks - 4'd1;
+                    corr_reach = 1'b1;
+                    if (n_looks == 4'd0)
+                        n_snap = 1'b1;
                 end
             end
 
             // saturated transmit samples
             if (!done && sat_high) begin
-                v_sat_clear = 1'b1;
+                n_sat_clear = 1'b1;
                 done        = 1'b1;
-                v_alarm     = 1'b1;
-                v_cause     = CAUSE_SAT;
-                if (sat_excess > $signed({4'd0, s_cut_max_lp})) begin
-                    v_enter_mute = 1'b1;
-                    v_event_kind = EV_TRIP;
-                    v_event_at   = next_index;
-                end else begin
-                    v_gain_acc = {sat_gain_now, 8'd0};
-                    v_hold     = 1'b1;
-                    v_restart  = 1'b1;
+                n_alarm     = 1'b1;
+                n_cause     = CAUSE_SAT;
+                if (sat_excess > cut_max_s)
+                    n_enter = 1'b1;
+                else begin
+                    n_gain_src = G_CUT;
+                    n_hold     = 1'b1;
+                    n_restart  = 1'b1;
                 end
             end
 
             // transmit power limit
             if (!done) begin
-                if (v_tx_wait != 11'd0)
-                    v_tx_wait = v_tx_wait - 11'd1;
+                if (n_tx_wait != 11'd0)
+                    n_tx_wait = n_tx_wait - 11'd1;
                 else if (tx_high) begin
-                    v_tx_wait = 11'd1024;
+                    n_tx_wait = 11'd1024;
                     done      = 1'b1;
-                    v_alarm   = 1'b1;
-                    v_cause   = CAUSE_TX;
-                    if (tx_excess > $signed({4'd0, s_cut_max_lp})) begin
-                        v_enter_mute = 1'b1;
-                        v_event_kind = EV_TRIP;
-                        v_event_at   = next_index;
-                    end else begin
-                        v_gain_acc = {tx_gain_now, 8'd0};
-                        v_hold     = 1'b1;
-                        v_restart  = 1'b1;
+                    n_alarm   = 1'b1;
+                    n_cause   = CAUSE_TX;
+                    if (tx_excess > cut_max_s)
+                        n_enter = 1'b1;
+                    else begin
+                        n_gain_src = G_CUT;
+                        n_hold     = 1'b1;
+                        n_restart  = 1'b1;
                     end
                 end
             end
 
-            // mute trip
-            if (v_enter_mute) begin
-                v_seq       = MUTE;
-                v_count     = v_bulk_now + 9'd31;
-                v_gain_acc  = {s_start, 8'd0};
-                v_hold      = 1'b1;
-                v_iso_valid = 1'b0;
-                v_looks     = 4'd0;
-                v_restart   = 1'b1;
-            end
-
-            // ramp
-            if (!done && !v_hold && v_iso_valid) begin
-                v_cap   = {((s_target < v_gain_cap) ? s_target : v_gain_cap), 8'd0};
-                ramp_up = {1'b0, v_gain_acc} + {9'd0, s_step};
-                if (v_gain_acc < v_cap)
-                    v_gain_acc = (ramp_up < {1'b0, v_cap}) ? ramp_up[23:0] : v_cap;
-                else if (v_gain_acc > v_cap)
-                    v_gain_acc = (v_gain_acc - v_cap > {8'd0, s_step}) ? v_gain_acc - {8'd0, s_step} : v_cap;
-            end
+            if (!done && !n_consumed && !n_hold && n_iso_valid)
+                n_gain_src = G_RAMP;
         end
-        if (v_restart) begin
-            v_iso_pend  = 1'b0;
-            v_iso_count = 1'b0;
+
+        // the correlation outcome, taken from the state after the isolation step
+        c_seq        = p1_seq;
+        c_count      = p1_count;
+        c_event_at   = p1_event_at;
+        c_event_kind = p1_event_kind;
+        c_hold       = 1'b1;
+        c_iso_valid  = n_iso_valid;
+        c_restart    = 1'b1;
+        c_iso_pend   = n_iso_pend;
+        c_iso_count  = n_iso_count;
+        c_cap_load   = n_cap_load;
+        c_iso_lp     = n_iso_lp;
+        c_loop_lp    = n_loop_lp;
+        c_gain_src   = G_CUT;
+        if (corr_excess > cut_max_s) begin
+            c_seq        = MUTE;
+            c_count      = p1_bulk_now + 9'd31;
+            c_event_at   = p1_index;
+            c_event_kind = EV_TRIP;
+            c_iso_valid  = 1'b0;
+            c_gain_src   = G_START;
+        end
+
+        // mute trip of the other causes
+        if (n_enter) begin
+            n_seq        = MUTE;
+            n_count      = p1_bulk_now + 9'd31;
+            n_event_at   = p1_index;
+            n_event_kind = EV_TRIP;
+            n_hold       = 1'b1;
+            n_iso_valid  = 1'b0;
+            n_looks      = 4'd0;
+            n_restart    = 1'b1;
+            n_gain_src   = G_START;
+        end
+        if (n_restart) begin
+            n_iso_pend  = 1'b0;
+            n_iso_count = 1'b0;
+        end
+        if (c_restart) begin
+            c_iso_pend  = 1'b0;
+            c_iso_count = 1'b0;
         end
     end
+
+    reg         q_hold, q_iso_valid, q_alarm, q_restart, q_snap, q_sat_clear, q_iso_pend, q_iso_count;
+    reg         q_cap_load;
+    reg  [1:0]  q_seq;
+    reg  [8:0]  q_count;
+    reg  [15:0] q_event_at;
+    reg  [2:0]  q_event_kind, q_gain_src;
+    reg  [3:0]  q_cause, q_looks;
+    reg  [10:0] q_tx_wait;
+    reg  signed [15:0] q_iso_lp, q_loop_lp;
+    reg         r_hold, r_iso_valid, r_restart, r_iso_pend, r_iso_count, r_cap_load;
+    reg  [1:0]  r_seq;
+    reg  [8:0]  r_count;
+    reg  [15:0] r_event_at;
+    reg  [2:0]  r_event_kind, r_gain_src;
+    reg  signed [15:0] r_iso_lp, r_loop_lp;
+    reg         q_corr_reach;
+    reg  [23:0] q_ramp_gain;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            q_hold <= 1'b1; q_iso_valid <= 1'b0; q_alarm <= 1'b0; q_restart <= 1'b0;
+            q_snap <= 1'b0; q_sat_clear <= 1'b0; q_iso_pend <= 1'b0; q_iso_count <= 1'b0;
+            q_cap_load <= 1'b0; q_seq <= MUTE; q_count <= 9'd0; q_event_at <= 16'd0;
+            q_event_kind <= 3'd0; q_gain_src <= G_KEEP; q_cause <= 4'd0; q_looks <= 4'd0;
+            q_tx_wait <= 11'd0; q_iso_lp <= 16'sd0; q_loop_lp <= 16'sd0;
+            r_hold <= 1'b1; r_iso_valid <= 1'b0; r_restart <= 1'b0; r_iso_pend <= 1'b0;
+            r_iso_count <= 1'b0; r_cap_load <= 1'b0; r_seq <= MUTE; r_count <= 9'd0;
+            r_event_at <= 16'd0; r_event_kind <= 3'd0; r_gain_src <= G_KEEP;
+            r_iso_lp <= 16'sd0; r_loop_lp <= 16'sd0;
+            q_corr_reach <= 1'b0; q_ramp_gain <= 24'd0;
+        end else if (ph[2]) begin
+            q_hold <= n_hold; q_iso_valid <= n_iso_valid; q_alarm <= n_alarm; q_restart <= n_restart;
+            q_snap <= n_snap; q_sat_clear <= n_sat_clear; q_iso_pend <= n_iso_pend;
+            q_iso_count <= n_iso_count; q_cap_load <= n_cap_load; q_seq <= n_seq;
+            q_count <= n_count; q_event_at <= n_event_at; q_event_kind <= n_event_kind;
+            q_gain_src <= n_gain_src; q_cause <= n_cause; q_looks <= n_looks;
+            q_tx_wait <= n_tx_wait; q_iso_lp <= n_iso_lp; q_loop_lp <= n_loop_lp;
+            r_hold <= c_hold; r_iso_valid <= c_iso_valid; r_restart <= c_restart;
+            r_iso_pend <= c_iso_pend; r_iso_count <= c_iso_count; r_cap_load <= c_cap_load;
+            r_seq <= c_seq; r_count <= c_count; r_event_at <= c_event_at;
+            r_event_kind <= c_event_kind; r_gain_src <= c_gain_src;
+            r_iso_lp <= c_iso_lp; r_loop_lp <= c_loop_lp;
+            q_corr_reach <= corr_reach; q_ramp_gain <= ramp_gain;
+        end
+
+    // COMMIT, PHASE 3
+    wire        take_corr = q_corr_reach && coherent;
+    wire [15:0] cut_gain  = take_corr ? corr_gain : (q_cause == CAUSE_ISO) ? iso_gain
+                          : (q_cause == CAUSE_SAT) ? sat_gain : tx_gain;
+    wire [15:0] cap_gain  = iso_gain;
+    wire [2:0]  gain_src  = take_corr ? r_gain_src : q_gain_src;
+    wire [1:0]  seq_next  = take_corr ? r_seq : q_seq;
+    reg  [23:0] gain_next;
+
+    always @(*)
+        case (gain_src)
+            G_START: gain_next = {s_start, 8'd0};
+            G_CUT:   gain_next = {cut_gain, 8'd0};
+            G_RAMP:  gain_next = q_ramp_gain;
+            default: gain_next = p1_gain_acc;
+        endcase
+
+    // meter side effects of the decision
+    assign v_snap      = take_corr || q_snap;
+    assign v_sat_clear = !take_corr && q_sat_clear;
+    wire v_restart   = take_corr ? r_restart : q_restart;
+    wire v_iso_pend  = take_corr ? r_iso_pend : q_iso_pend;
+    wire v_iso_count = take_corr ? r_iso_count : q_iso_count;
+    wire v_alarm     = take_corr || q_alarm;
+    wire [1:0] v_seq = seq_next;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -834,31 +1007,32 @@ module guard (
             if (first && !ph[3])
                 bulk_delay <= cfg_bulk;
             if (ph[3]) begin
-                first      <= v_first;
-                path_down  <= v_path_down;
-                hold       <= v_hold;
-                iso_valid  <= v_iso_valid;
+                first      <= p1_first;
+                path_down  <= p1_path_down;
+                pend       <= p1_pend;
+                pend_value <= p1_pend_value;
+                bulk_now   <= p1_bulk_now;
+                effect     <= p1_effect;
+                hold       <= take_corr ? r_hold : q_hold;
+                iso_valid  <= take_corr ? r_iso_valid : q_iso_valid;
                 alarm      <= v_alarm;
-                pend       <= v_pend;
-                pend_value <= v_pend_value;
-                seq        <= v_seq;
-                count      <= v_count;
-                bulk_now   <= v_bulk_now;
-                effect     <= v_effect;
-                event_at   <= v_event_at;
-                event_kind <= v_event_kind;
-                gain_cap   <= v_gain_cap;
-                gain_acc   <= v_gain_acc;
-                cause      <= v_cause;
-                looks      <= v_looks;
-                iso_lp     <= v_iso_lp;
-                loop_lp    <= v_loop_lp;
-                tx_wait    <= v_tx_wait;
-                gain       <= v_gain_acc[23:8];
-                mute       <= v_seq == MUTE;
-                adapt      <= v_seq == RUN && s_adapt;
-                clear      <= v_clear;
-                bulk_delay <= v_bulk_now;
+                seq        <= seq_next;
+                count      <= take_corr ? r_count : q_count;
+                event_at   <= take_corr ? r_event_at : q_event_at;
+                event_kind <= take_corr ? r_event_kind : q_event_kind;
+                if (take_corr ? r_cap_load : q_cap_load)
+                    gain_cap <= cap_gain;
+                gain_acc   <= gain_next;
+                cause      <= take_corr ? CAUSE_CORR : q_cause;
+                looks      <= take_corr ? 4'd0 : q_looks;
+                iso_lp     <= take_corr ? r_iso_lp : q_iso_lp;
+                loop_lp    <= take_corr ? r_loop_lp : q_loop_lp;
+                tx_wait    <= take_corr ? tx_wait : q_tx_wait;
+                gain       <= gain_next[23:8];
+                mute       <= seq_next == MUTE;
+                adapt      <= seq_next == RUN && s_adapt;
+                clear      <= p1_clear;
+                bulk_delay <= p1_bulk_now;
             end
         end
 
@@ -871,7 +1045,6 @@ module guard (
     reg  [37:0] pxb;
     reg  [23:0] px_hold;
     reg  signed [25:0] ip1_hold, ip2_hold;
-    reg         read_square_pending, read_last;
     reg         est_restart;
 
     wire [4:0]  read_lag   = (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
@@ -1020,12 +1193,10 @@ module guard (
         end
 
     // STATUS WORDS
-    wire signed [31:0] iso_wide   = {{16{iso_lp[15]}}, iso_lp};
-    wire signed [31:0] iso_scaled = (iso_wide <<< 9) + (iso_wide <<< 8) + (iso_wide <<< 1) + iso_wide;
 
     assign gain_now    = {16'd0, gain};
     assign status      = {18'd0, iso_valid, hold, cause, 4'd0, adapt, 1'b0, alarm, mute};
-    assign isolation   = {15'd0, iso_valid, iso_scaled[27:12]};
+    assign isolation   = {15'd0, iso_valid, iso_lp};
     assign event_index = {13'd0, event_kind, event_at};
 
 endmodule

@@ -7,44 +7,44 @@ module guard_mul (
 );
 
     // OPERANDS
-    reg        [12:0] mag_a, mag_b;
-    reg               negative;
+    reg signed [12:0] a_1, b_1;
 
     always @(posedge clk) begin
-        mag_a    <= a[12] ? -a : a;
-        mag_b    <= b[12] ? -b : b;
-        negative <= a[12] ^ b[12];
+        a_1 <= a;
+        b_1 <= b;
     end
 
-    // PARTIAL SUMS
-    reg [19:0] low;
-    reg [18:0] high;
-    reg        negative_1;
-    reg [19:0] low_sum;
-    reg [18:0] high_sum;
-    integer i;
+    // PARTIAL PRODUCTS
+    // the sign bit of b weighs -2**12, so its row is subtracted
+    wire signed [25:0] a_wide = {{13{a_1[12]}}, a_1};
+    wire signed [25:0] row [0:12];
 
-    always @(*) begin
-        low_sum  = 20'd0;
-        high_sum = 19'd0;
-        for (i = 0; i < 7; i = i + 1)
-            if (mag_b[i])
-                low_sum = low_sum + ({7'd0, mag_a} << i);
-        for (i = 7; i < 13; i = i + 1)
-            if (mag_b[i])
-                high_sum = high_sum + ({6'd0, mag_a} << (i - 7));
-    end
+    genvar i;
+    generate
+        for (i = 0; i < 12; i = i + 1) begin : rows
+            assign row[i] = b_1[i] ? (a_wide <<< i) : 26'sd0;
+        end
+    endgenerate
+    assign row[12] = b_1[12] ? -(a_wide <<< 12) : 26'sd0;
+
+    // ADDER TREE, TWO LEVELS PER STAGE
+    wire signed [25:0] pair_0 = row[0] + row[1];
+    wire signed [25:0] pair_1 = row[2] + row[3];
+    wire signed [25:0] pair_2 = row[4] + row[5];
+    wire signed [25:0] pair_3 = row[6] + row[7];
+    wire signed [25:0] pair_4 = row[8] + row[9];
+    wire signed [25:0] pair_5 = row[10] + row[11];
+
+    reg signed [25:0] quad_0, quad_1, quad_2, last;
 
     always @(posedge clk) begin
-        low        <= low_sum;
-        high       <= high_sum;
-        negative_1 <= negative;
+        quad_0 <= pair_0 + pair_1;
+        quad_1 <= pair_2 + pair_3;
+        quad_2 <= pair_4 + pair_5;
+        last   <= row[12];
     end
-
-    // PRODUCT
-    wire [25:0] magnitude = {6'd0, low} + {high, 7'd0};
 
     always @(posedge clk)
-        p <= negative_1 ? -$signed(magnitude) : $signed(magnitude);
+        p <= (quad_0 + quad_1) + (quad_2 + last);
 
 endmodule

@@ -190,7 +190,10 @@ wander beyond the early and the late limit     one slip each, rejoin on the
                                                aligned window
 clock stopped for 3,000 cycles                 loss after 28 cycles, no slip,
                                                rejoin on the aligned window
+ALIGN_CFG forcing 270 degrees, written in the  forced edge taken, and the
+first cycle after a reset ends                 stored one back after the next
+                                               reset
 =============================================  ==============================
 
-Not covered yet: frame errors while aligned, an access through ALIGN_CFG in the
-first cycle after a reset, and the same cases in the top-level testbench.
+Not covered yet: frame errors while aligned, a reset of the transmit port in
+traffic, and the results of the same cases in the top-level testbench.

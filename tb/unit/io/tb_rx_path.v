@@ -139,7 +139,7 @@ module tb_rx_path;
         end
     endfunction
 
-    task check_same(input [8*24-1:0] what, input real reference, input real measured);
+    task check_same(input [8*40-1:0] what, input real reference, input real measured);
         if (measured - reference > 1.0 || reference - measured > 1.0) begin
             $display("%t ERROR %0s latency %f ns, expected %f ns", $realtime, what, measured, reference);
             errors = errors + 1;
@@ -270,6 +270,24 @@ module tb_rx_path;
             $display("%t ERROR clock stop counted as %0d slips", $realtime, slips - slips_before);
             errors = errors + 1;
         end
+
+        // Setting written in the first cycle after a reset ends
+        @(posedge clk_cxl) rst_cxl <= 1'b1;
+        cycles(10);
+        @(posedge clk_cxl) begin
+            rst_cxl   <= 1'b0;
+            align_cfg <= 32'h7;                      // force the 270 degree wrap edge
+        end
+        wait_ready(4000, latency);
+        if (align_status[7] !== 1'b1 || align_status[4:3] !== 2'd3) begin
+            $display("%t ERROR forced wrap edge not taken, status %h", $realtime, align_status);
+            errors = errors + 1;
+        end else
+            $display("%t   forced wrap edge latency %f ns, status %h", $realtime, latency, align_status);
+        @(posedge clk_cxl) align_cfg <= 32'd0;
+        path_reset;
+        wait_ready(4000, latency);
+        check_same("stored choice after a forced one", expected_at(reference, reference_phase, phase_first), latency);
 
         cycles(500);
         $display("%0d ticks, %0d samples released, %0d slips, %0d errors", ticks, released, slips, errors);

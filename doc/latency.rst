@@ -195,5 +195,6 @@ first cycle after a reset ends                 stored one back after the next
                                                reset
 =============================================  ==============================
 
-Not covered yet: frame errors while aligned, a reset of the transmit port in
-traffic, and the results of the same cases in the top-level testbench.
+Not covered yet: frame errors while aligned and the results of the same cases
+in the top-level testbench. tb_tx_port also resets the port in traffic and checks
+that the forwarded clock keeps running and the frames resume.

@@ -154,6 +154,23 @@ module tb_tx_port;
         strobing = 1'b1;
         repeat (8 * 104) @(posedge clk_cxl);
 
+        // Reset in traffic, the forwarded clock keeps running through it
+        while (cycle_count % 8 != 2) @(posedge clk_cxl);
+        strobing = 1'b0;
+        repeat (8 * 4) @(posedge clk_cxl);
+        rst = 1'b1;
+        repeat (40) @(posedge clk_cxl);
+        if ($realtime - last_clock > 2.0 * T) begin
+            $display("%t ERROR forwarded clock stopped in reset", $realtime);
+            errors = errors + 1;
+        end
+        rst = 1'b0;
+        repeat (8 * 10) @(posedge clk_cxl);
+        while (cycle_count % 8 != 2) @(posedge clk_cxl);
+        strobing = 1'b1;
+        repeat (8 * 100) @(posedge clk_cxl);
+        check_clock;
+
         $display("strobe to first bit at the pins: %f ns (%0.2f cycles)", latency_first, latency_first / T);
         $display("%0d samples sent, %0d checked, %0d zero frames, %0d errors", sent, checked, zeros, errors);
         if (errors == 0 && checked > 300)

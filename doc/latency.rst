@@ -190,11 +190,13 @@ wander beyond the early and the late limit     one slip each, rejoin on the
                                                aligned window
 clock stopped for 3,000 cycles                 loss after 28 cycles, no slip,
                                                rejoin on the aligned window
+frame inverted for one sample while aligned    one slip, rejoin on the
+                                               aligned window
 ALIGN_CFG forcing 270 degrees, written in the  forced edge taken, and the
 first cycle after a reset ends                 stored one back after the next
                                                reset
 =============================================  ==============================
 
-Not covered yet: frame errors while aligned and the results of the same cases
-in the top-level testbench. tb_tx_port also resets the port in traffic and checks
+Not covered here: the results of the same cases in the top-level testbench.
+tb_tx_port also resets the port in traffic and checks
 that the forwarded clock keeps running and the frames resume.

@@ -15,6 +15,8 @@ module rx_source #(
     real    jitter       = 0.0;              // peak, ns
     reg     running      = 1'b1;
     reg     skip_next    = 1'b0;             // planted fault, drops one sample
+    reg     frame_fault  = 1'b0;             // inverts the frame of the next sample
+    reg     bad_frame    = 1'b0;
     integer seed         = 1;
 
     reg  [15:0] number   = 16'd0;            // sample number being sent
@@ -63,11 +65,13 @@ module rx_source #(
                     end
                     word = {number, ~number};
                     start_time[number] = t_rise;
+                    bad_frame   = frame_fault;
+                    frame_fault = 1'b0;
                 end
 
                 wait_until(t_rise - quarter);
                 data  = {word[30 - 4 * c], word[31 - 4 * c]};
-                frame = (c < 4);
+                frame = (c < 4) ^ bad_frame;
                 wait_until(t_rise);
                 clk = 1'b1;
                 wait_until(t_rise + quarter);

@@ -271,6 +271,18 @@ module tb_rx_path;
             errors = errors + 1;
         end
 
+        // Frame error while aligned
+        cycles(300);
+        slips_before = slips;
+        source.frame_fault = 1'b1;
+        cycles(100);
+        wait_ready(4000, latency);
+        if (slips - slips_before != 1) begin
+            $display("%t ERROR frame error gave %0d slips, expected 1", $realtime, slips - slips_before);
+            errors = errors + 1;
+        end
+        check_same("rejoin after a frame error", expected_at(reference, reference_phase, phase_first), latency);
+
         // Setting written in the first cycle after a reset ends
         @(posedge clk_cxl) rst_cxl <= 1'b1;
         cycles(10);

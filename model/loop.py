@@ -3,13 +3,8 @@ import numpy as np
 from .core import BULK_MIN, Path
 from .signals import feedback, gain_word, ofdm
 
-try:
-    from . import guard as guard_model
-except ImportError:
-    guard_model = None
-
 FULL_SCALE = 32768.0
-WINDOW = 4096
+WINDOW = 2048
 TARGET_DB = 30.0
 
 
@@ -40,8 +35,8 @@ class FixedRamp:
 
 
 class GuardControls:
-    def __init__(self, words):
-        self.guard = guard_model.Guard(words)
+    def __init__(self, module, words):
+        self.guard = module.Guard(words)
 
     def controls(self):
         out = self.guard.out
@@ -55,7 +50,7 @@ def sat16(v):
     return -32768 if v < -32768 else 32767 if v > 32767 else v
 
 
-def run_loop(case, use_guard=True, path_cls=Path):
+def run_loop(case, guard=None, path_cls=Path):
     """Closed loop of one case. Returns per-sample leakage, f + c and tx."""
     rng = np.random.default_rng(case["seed"])
     samples = case["samples"]
@@ -74,11 +69,9 @@ def run_loop(case, use_guard=True, path_cls=Path):
 
     target = gain_word(gain_db)
     start = gain_word(gain_db - 20.0)
-    if use_guard:
-        if guard_model is None:
-            raise RuntimeError("model/guard.py is not available")
-        words = guard_model.cfg_words(bulk=bulk, target=target, start=start, **case.get("guard", {}))
-        control = GuardControls(words)
+    if guard is not None:
+        words = guard.cfg_words(bulk=bulk, target=target, start=start, **case.get("guard", {}))
+        control = GuardControls(guard, words)
     else:
         control = FixedRamp(bulk, target, start, case.get("ramp_samples", 60000))
 

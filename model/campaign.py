@@ -1,0 +1,167 @@
+import argparse
+import importlib.util
+import json
+import multiprocessing
+import os
+import subprocess
+import time
+
+import numpy as np
+
+from .fast import FastPath
+from .loop import WINDOW, erle_windows, run_loop, settle_time
+from .signals import PROFILES, SAMPLE_RATE
+
+CONVERGE = 307200           # 20 ms
+STEP = 153600               # 10 ms
+ISOLATIONS = (20.0, 25.0, 30.0, 35.0)
+BULK_DELAYS = (8, 12, 40, 120, 8, 480, 24, 8, 200, 60)
+
+
+def cases(taps, count, mu_shift, delta, guard_step):
+    out = []
+    for i in range(count):
+        out.append(dict(
+            name="c%02d" % i, seed=1000 + i, taps=taps,
+            profile=PROFILES[i % len(PROFILES)],
+            isolation_db=ISOLATIONS[(i // 2) % len(ISOLATIONS)],
+            bulk_delay=BULK_DELAYS[i % len(BULK_DELAYS)],
+            tilt_db=(-3.0, 0.0, 3.0)[i % 3],
+            load=1.0 if i % 4 else 0.5,
+            mu_shift=mu_shift, delta=delta,
+            samples=CONVERGE + 2 * STEP,
+            steps=[(CONVERGE, 2.0), (CONVERGE + STEP, 1.0)],
+            guard=dict(step=guard_step)))
+    return out
+
+
+def load_guard(revision, folder):
+    """The guard model as committed at revision, so that a run names its exact source."""
+    commit = subprocess.run(["git", "rev-parse", "--short", revision], check=True,
+                            capture_output=True, text=True).stdout.strip()
+    text = subprocess.run(["git", "show", "%s:model/guard.py" % commit], check=True,
+                          capture_output=True, text=True).stdout
+    name = os.path.join(folder, "guard_%s.py" % commit)
+    with open(name, "w") as stream:
+        stream.write(text)
+    return commit, name
+
+
+def import_file(name):
+    spec = importlib.util.spec_from_file_location(os.path.basename(name)[:-3], name)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def mean_db(erle, stop, windows=8):
+    chunk = np.nan_to_num(erle[stop // WINDOW - windows:stop // WINDOW], nan=-np.inf)
+    return float(np.min(chunk))
+
+
+def ms(samples):
+    return None if samples is None else round(1e3 * samples / SAMPLE_RATE, 2)
+
+
+def measure(case, result):
+    erle = erle_windows(result["leak"], result["estimate"])
+    tx = np.stack([result["tx"].real, result["tx"].imag])
+    clipped = (np.abs(tx) >= 32767).any(axis=0)
+    bounds = (0, CONVERGE, CONVERGE + STEP, CONVERGE + 2 * STEP)
+    out = dict(case)
+    for label, start, stop in zip(("start", "up", "down"), bounds[:-1], bounds[1:]):
+        out[label + "_ms"] = ms(settle_time(erle, start, stop))
+        out[label + "_floor_db"] = round(mean_db(erle, stop), 1)
+        out[label + "_clipped"] = int(clipped[start:stop].sum())
+        out[label + "_muted"] = int(result["mute"][start + 2000:stop].sum()) if label == "start" \
+            else int(result["mute"][start:stop].sum())
+        out[label + "_min_gain"] = int(result["gain"][start + 2000:stop].min())
+    out["erle"] = [None if not np.isfinite(v) else round(float(v), 2) for v in erle]
+    return out
+
+
+def worker(job):
+    case, guard_file = job
+    guard = import_file(guard_file) if guard_file else None
+    began = time.time()
+    result = run_loop(case, guard, FastPath)
+    out = measure(case, result)
+    out["seconds"] = round(time.time() - began)
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Closed-loop convergence targets on the model.")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--taps", type=int, nargs="+", default=[24, 26])
+    parser.add_argument("--cases", type=int, default=20)
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--mu-shift", type=int, default=7)
+    parser.add_argument("--delta", type=int, default=1 << 28)
+    parser.add_argument("--guard-step", type=int, default=128)
+    parser.add_argument("--guard", default="HEAD", help="revision of model/guard.py, or 'ramp'")
+    parser.add_argument("--only", nargs="*", help="case names to run")
+    args = parser.parse_args()
+    if args.jobs > 8:
+        raise SystemExit("at most 8 jobs")
+    os.makedirs(args.out, exist_ok=True)
+
+    guard_commit, guard_file = (None, None) if args.guard == "ramp" else load_guard(args.guard, args.out)
+    jobs = []
+    for taps in args.taps:
+        for case in cases(taps, args.cases, args.mu_shift, args.delta, args.guard_step):
+            if not args.only or case["name"] in args.only:
+                jobs.append((case, guard_file))
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(worker, jobs, chunksize=1)
+
+    summary = dict(guard=guard_commit or "fixed ramp", mu_shift=args.mu_shift, delta=args.delta,
+                   guard_step=args.guard_step, window=WINDOW, results=results)
+    with open(os.path.join(args.out, "results.json"), "w") as stream:
+        json.dump(summary, stream)
+    print(report(summary))
+    failed = [r for r in results if not passed(r)]
+    raise SystemExit(1 if failed else 0)
+
+
+def passed(r):
+    return (r["start_ms"] is not None and r["start_ms"] <= 20.0
+            and r["up_ms"] is not None and r["up_ms"] <= 10.0
+            and r["down_ms"] is not None and r["down_ms"] <= 10.0)
+
+
+def fmt(v):
+    return "miss" if v is None else "%.2f" % v
+
+
+def report(summary):
+    lines = ["guard %s, k_mu %d, delta %d, ERLE window %d samples" % (
+        summary["guard"], summary["mu_shift"], summary["delta"], summary["window"]), ""]
+    head = ("taps", "case", "profile", "iso dB", "D_b", "tilt", "load", "start ms", "floor", "up ms",
+            "floor", "down ms", "floor", "clipped", "muted", "pass")
+    lines.append(" | ".join(head))
+    for r in summary["results"]:
+        lines.append(" | ".join(str(v) for v in (
+            r["taps"], r["name"], r["profile"], r["isolation_db"], r["bulk_delay"], r["tilt_db"],
+            r["load"], fmt(r["start_ms"]), r["start_floor_db"], fmt(r["up_ms"]), r["up_floor_db"],
+            fmt(r["down_ms"]), r["down_floor_db"],
+            r["start_clipped"] + r["up_clipped"] + r["down_clipped"],
+            r["start_muted"] + r["up_muted"] + r["down_muted"], "yes" if passed(r) else "no")))
+    lines.append("")
+    for taps in sorted({r["taps"] for r in summary["results"]}):
+        group = [r for r in summary["results"] if r["taps"] == taps]
+        for label in ("start", "up", "down"):
+            times = [r[label + "_ms"] for r in group]
+            floors = [r[label + "_floor_db"] for r in group]
+            known = sorted(t for t in times if t is not None)
+            worst = "miss" if len(known) < len(times) else "%.2f" % known[-1]
+            median = "%.2f" % float(np.median([np.inf if t is None else t for t in times]))
+            lines.append("%d taps, %s: worst %s ms, median %s ms, floor worst %.1f dB median %.1f dB, "
+                         "%d of %d pass" % (taps, label, worst, median, min(floors), float(np.median(floors)),
+                                            sum(1 for t in times if t is not None and t <= (20.0 if label == "start" else 10.0)),
+                                            len(times)))
+    return "\n".join(lines)
+
+
+if __name__ == "__main__":
+    main()

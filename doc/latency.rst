@@ -18,9 +18,10 @@ gives the quarter of the clk_cxl cycle in which the toggle arrived.
 
 Timing is taken from one sampler only, the wrap edge. A sample is seen at the
 first wrap edge after its arrival, so the latency wraps by one cycle where the
-arrival crosses that edge. The wrap edge is chosen at least 90 degrees from the
-arrival, which keeps its sampler out of metastability and makes the visible
-cycle a fixed function of the arrival.
+arrival crosses that edge. A new wrap edge is chosen at least 90 degrees from
+the arrival and a stored one is kept while it stays at least 45 degrees away
+(1 ns). That keeps its sampler out of metastability and makes the visible cycle a
+fixed function of the arrival.
 
 A two-phase detector cannot do this. An arrival 100 degrees after the clk_cxl
 edge and one at 350 degrees produce the same pair of 0 and 90 degree samples,
@@ -58,33 +59,34 @@ We count the latency from the rx_clk edge of the first bit of sample n at the
 receive pins to the forwarded-clock edge of the first bit of tx(n) at the
 transmit pins, in clk_cxl cycles of 8.138 ns.
 
-=================================================  ==============  =============
-Step                                               Cycles          Source
-=================================================  ==============  =============
-Last nibble of the sample at the pins              7               format
-IDDR output                                        1               IDDRX1F
-Capture register after the IDDR                    1               rx_port
-Word assembly register                             1               rx_port
-Buffer write, sample toggle flips                  1               rx_elastic
-Toggle to the retimed wrap-edge sample             0.25 to 1.5     wrap choice
-Three register stages to the event                 3               rx_align
-Event to release, two samples behind               21              rx_align
-Tick register to the canceller's sampling edge     1               rx_align
-Receive pins to the canceller input                36.25 to 37.5
-Pipeline across the die, receive side              2               top
-Subtract and regenerate (CXL_LATENCY)              4               canceller
-Pipeline across the die, transmit side             2               top
-Strobe to the first bit, ODDRX1F                   1               tx_port
-Forwarded clock, 90 degrees                        0.25            tx_port
-Simulated pin to pin                               45.5 to 46.75
-Input buffer, clock insertion and output buffer    at most 1       assumed
-Pin to pin                                         at most 47.75
-=================================================  ==============  =============
+=================================================  ==================  =============
+Step                                               Cycles              Source
+=================================================  ==================  =============
+Last nibble of the sample at the pins              7                   format
+IDDR output                                        1                   IDDRX1F
+Capture register after the IDDR                    1                   rx_port
+Word assembly register                             1                   rx_port
+Buffer write, sample toggle flips                  1                   rx_elastic
+Toggle to the retimed wrap-edge sample             0.125 to 1.625      wrap choice
+Three register stages to the event                 3                   rx_align
+Event to release, two samples behind               21                  rx_align
+Tick register to the canceller's sampling edge     1                   rx_align
+Receive pins to the canceller input                36.125 to 37.625
+Pipeline across the die, receive side              2                   top
+Subtract and regenerate (CXL_LATENCY)              4                   canceller
+Pipeline across the die, transmit side             2                   top
+Strobe to the first bit, ODDRX1F                   1                   tx_port
+Forwarded clock, 90 degrees                        0.25                tx_port
+Simulated pin to pin                               45.375 to 46.875
+Input buffer, clock insertion and output buffer    at most 1           assumed
+Pin to pin                                         at most 47.875
+=================================================  ==================  =============
 
-The row for the wrap choice follows from the rule above: with the wrap edge at
-least 90 degrees from the arrival, the toggle reaches the retimed sample 0.25 to
-0.75 cycle later for a 0 degree wrap edge, 1.0 to 1.5 for 90 degrees, 0.75 to
-1.25 for 180 degrees and 0.5 to 1.0 for 270 degrees. For a fixed wrap edge the
+The row for the wrap choice follows from the rule above. With the wrap edge at
+least 45 degrees from the arrival, the toggle reaches the retimed sample 0.125
+to 0.875 cycle later for a 0 degree wrap edge, and 0.75, 0.5 or 0.25 cycle more
+for 90, 180 or 270 degrees, because those samples are retimed at the next rising
+edge. For a fixed wrap edge the
 latency stays inside one cycle as the arrival phase moves. The last row but one
 is an assumed figure, because the input and output buffer and clock-tree delays
 are not reported by the tools for these paths.
@@ -104,7 +106,7 @@ alignment and changes by one each time the arrival crosses the wrap edge.
 ==========  =========  ==========  ===========================================
 Direction   Accepted   Slip when   Bound
 ==========  =========  ==========  ===========================================
-early       13 cycles  lead > 34   latency of 47.75 + 13 = 60.75 <= 61 cycles
+early       13 cycles  lead > 34   latency of 47.875 + 13 = 60.875 <= 61 cycles
 late        12 cycles  lead < 9    release at least 9 cycles after the event
 ==========  =========  ==========  ===========================================
 
@@ -197,6 +199,6 @@ first cycle after a reset ends                 stored one back after the next
                                                reset
 =============================================  ==============================
 
-Not covered here: the results of the same cases in the top-level testbench.
-tb_tx_port also resets the port in traffic and checks
-that the forwarded clock keeps running and the frames resume.
+tb_tx_port also resets the port in traffic and checks that the forwarded clock
+keeps running and the frames resume. The same cases in the top-level testbench
+are not part of this table.

@@ -37,16 +37,18 @@ clocked by the reference or by a PLL output stops with it.
   change.
 - Lock and reference presence must hold for 4,096 clk_osc cycles (about
   66 us) before the clocks are enabled. Loss of either disables them at once.
-- The enable of each gate is brought into its own raw PLL clock by two flops
-  and changed on the falling edge, so the gate opens and closes while its clock
-  is low and no runt pulse reaches the global net.
+- The enable of each gate passes four flops on alternating edges of its own raw
+  PLL clock and changes on a falling edge, so the gate opens and closes while
+  its clock is low and no runt pulse reaches the global net. The raw clocks run
+  on local routing, and the alternating edges give each step half a cycle of
+  hold margin against their skew.
 - The global reset is held until the first time the clocks are enabled.
 - The mute flop of every path is set asynchronously by the same loss signal,
   because clk_cxl is stopped while it is asserted.
 
 The gate is only useful if it closes before the PLL output degrades. In
-``tb_clock_reset`` the loss was seen 92 ns after the last reference edge and the
-gates closed within two more clock cycles. The PLL stand-in starts runt pulses
+``tb_clock_reset`` the loss was seen 92 ns after the last reference edge, and
+the gates close two clock cycles after that. The PLL stand-in starts runt pulses
 260 ns after the reference stops. That figure is assumed, not taken from the
 device data, and a PLL that degrades faster than this would need a shorter
 reference timeout.

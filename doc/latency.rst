@@ -99,15 +99,16 @@ measured 1.25 cycles from strobe to the first forwarded-clock edge. The limit of
 Wander tolerance
 ----------------
 
-rx_align compares each new arrival with its aligned position. The lead, the
-number of cycles from the wrap-edge event of a sample to its release, is 21 at
-alignment and changes by one each time the arrival crosses the wrap edge.
+rx_align compares each new arrival with its aligned position. The release
+wait, the number of cycles from the wrap-edge event of a sample to its release,
+is 21 at alignment and changes by one each time the arrival crosses the wrap
+edge.
 
 ==========  =========  ==========  ===========================================
 Direction   Accepted   Slip when   Bound
 ==========  =========  ==========  ===========================================
-early       13 cycles  lead > 34   latency of 47.875 + 13 = 60.875 <= 61 cycles
-late        12 cycles  lead < 9    release at least 9 cycles after the event
+early       13 cycles  wait > 34   latency of 47.875 + 13 = 60.875 <= 61 cycles
+late        12 cycles  wait < 9    release at least 9 cycles after the event
 ==========  =========  ==========  ===========================================
 
 Early wander makes each sample wait longer, so the early limit is set by the
@@ -147,7 +148,7 @@ Bits     Meaning
 6        the last alignment replaced the stored choice
 7        the wrap edge is forced by ALIGN_CFG
 10:8     margin between estimate and wrap edge, 45 degree steps
-15:11    lead at alignment, 21 cycles
+15:11    release wait at alignment, 21 cycles
 23:16    drift of the last arrival, cycles, two's complement, early positive
 27:24    buffer fill seen at the last tick, samples
 29:28    quarter of the last arrival

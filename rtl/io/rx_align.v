@@ -23,7 +23,7 @@ module rx_align #(
     input  wire [31:0] align_cfg
 );
 
-    localparam RELEASE_LEAD = 21;            // edges from event detection to release
+    localparam RELEASE_WAIT = 21;            // edges from event detection to release
     localparam TICK_PRESET  = 3;
     localparam INDEX_DELAY  = 3;
 
@@ -201,18 +201,18 @@ module rx_align #(
     reg [3:0] hold_count;
     reg [2:0] settle;
     reg       wrap_changed;
-    reg [7:0] lead;
-    reg       lead_fresh;
+    reg [7:0] release_wait;
+    reg       wait_fresh;
     reg [4:0] occupancy;
 
     wire       tick_edge   = (phase == 3'd7);
-    wire [4:0] lead_samples = visible_index + 1'b1 - read_index;
-    wire [7:0] lead_cycles = {lead_samples, 3'd0} + {5'd0, 3'd7 - phase};
-    wire [7:0] drift       = lead - RELEASE_LEAD;
+    wire [4:0] wait_samples = visible_index + 1'b1 - read_index;
+    wire [7:0] wait_cycles = {wait_samples, 3'd0} + {5'd0, 3'd7 - phase};
+    wire [7:0] drift       = release_wait - RELEASE_WAIT;
     wire [4:0] fill        = wr_count_seen - read_index;
     wire       overrun     = tick_edge && (fill == 5'd0 || fill[4]);
-    wire       drift_out   = lead_fresh &&
-                             (lead > RELEASE_LEAD + EARLY_LIMIT || lead < RELEASE_LEAD - LATE_LIMIT);
+    wire       drift_out   = wait_fresh &&
+                             (release_wait > RELEASE_WAIT + EARLY_LIMIT || release_wait < RELEASE_WAIT - LATE_LIMIT);
 
     assign rd_addr  = read_index[3:0];
     wire release_now = (state == S_RUN) && index_known && !clock_lost;
@@ -236,8 +236,8 @@ module rx_align #(
             measured      <= 5'd0;
             estimate      <= 3'd0;
             last_quadrant <= 2'd0;
-            lead          <= RELEASE_LEAD;
-            lead_fresh    <= 1'b0;
+            release_wait  <= RELEASE_WAIT;
+            wait_fresh    <= 1'b0;
             occupancy     <= 5'd0;
             tick          <= 1'b0;
             rx_sample     <= 32'd0;
@@ -248,7 +248,7 @@ module rx_align #(
             phase <= phase + 1'b1;
             tick  <= tick_edge;
             slip  <= 1'b0;
-            lead_fresh <= 1'b0;
+            wait_fresh <= 1'b0;
 
             if (measure_event)
                 last_quadrant <= measure_quadrant;
@@ -327,8 +327,8 @@ module rx_align #(
                         end
                     end else if (wrap_event) begin
                         visible_index <= visible_index + 1'b1;
-                        lead          <= lead_cycles;
-                        lead_fresh    <= 1'b1;
+                        release_wait  <= wait_cycles;
+                        wait_fresh    <= 1'b1;
                     end
 
                     if (clock_lost)

@@ -19,7 +19,7 @@ Run     Change                                              clk_cxl   Worst     
 A       first version                                       69.94     <= 127.91   setup
 B       histogram estimate pipelined                        106.27    150.72      setup
 C       histogram peak split into pairs                     114.48    156.99      setup
-D       drift check on a registered lead                    159.41    143.08      pass
+D       drift check on a registered release wait            159.41    143.08      pass
 E       capture register after each IDDR                    158.15    220.31      pass
 F       measured arrivals registered                        169.52    225.07      pass
 G       forwarded-clock ODDR without reset                  149.93    156.13      pass

@@ -1,0 +1,102 @@
+# Control block: unit tests, synthesis figures, out-of-context timing, multiboot image
+CTL_BUILD := $(BUILD)/ctl
+CTL_RTL := rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/cdc_handshake.v \
+           $(sort $(wildcard rtl/ctl/*.v))
+CTL_TB := tb/unit/ctl/usrmclk.v tb/unit/ctl/spi_nor_model.v tb/unit/ctl/tb_control.v
+CTL_TB_DEPS := $(CTL_TB) $(wildcard tb/unit/ctl/*.vh)
+
+# Test and the fault that its checks must catch
+CTL_TESTS := regs phase resets capture flash
+CTL_FAULTS := regs:mosi_bit phase:miso_late resets:no_resend resets:cs_early \
+              capture:cap_skip flash:flash_corrupt flash:golden_pattern
+
+.PHONY: ctl-lint ctl-sim ctl-synth ctl-pnr image
+
+TEST_TARGETS += ctl-sim
+
+# LINT
+ctl-lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module control \
+	    $(CTL_RTL) tb/unit/ctl/usrmclk.v
+
+# SIMULATION
+$(CTL_BUILD)/vl/Vtb_control: $(CTL_RTL) $(CTL_TB_DEPS)
+	mkdir -p $(CTL_BUILD)/vl
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Itb/unit/ctl \
+	    --top-module tb_control -Mdir $(CTL_BUILD)/vl/obj $(CTL_RTL) $(CTL_TB) \
+	    > $(CTL_BUILD)/vl/build.log 2>&1 || { tail -20 $(CTL_BUILD)/vl/build.log; exit 1; }
+	cp $(CTL_BUILD)/vl/obj/Vtb_control $@
+
+$(CTL_BUILD)/tb.vvp: $(CTL_RTL) $(CTL_TB_DEPS)
+	mkdir -p $(CTL_BUILD)
+	iverilog -g2005 -Itb/unit/ctl -s tb_control -o $@ $(CTL_RTL) $(CTL_TB)
+
+# Every test must print its PASS line, every fault run its FAIL line, and the
+# four-state run in Icarus must pass the unknown-output check after reset.
+ctl-sim: ctl-lint $(CTL_BUILD)/vl/Vtb_control $(CTL_BUILD)/tb.vvp
+	@status=0; \
+	for t in $(CTL_TESTS); do \
+	    $(CTL_BUILD)/vl/Vtb_control +test=$$t +limit_ns=500000000 > $(CTL_BUILD)/$$t.log 2>&1; \
+	    if grep -q "^PASS $$t:" $(CTL_BUILD)/$$t.log; then echo "pass $$t"; \
+	    else echo "FAIL $$t (see $(CTL_BUILD)/$$t.log)"; status=1; fi; \
+	done; \
+	for tf in $(CTL_FAULTS); do \
+	    t=$${tf%%:*}; f=$${tf##*:}; \
+	    $(CTL_BUILD)/vl/Vtb_control +test=$$t +fault=$$f +limit_ns=500000000 \
+	        > $(CTL_BUILD)/$$t-$$f.log 2>&1; \
+	    if grep -q "^FAIL $$t: [0-9]* errors" $(CTL_BUILD)/$$t-$$f.log; then echo "caught $$f in $$t"; \
+	    else echo "MISSED $$f in $$t (see $(CTL_BUILD)/$$t-$$f.log)"; status=1; fi; \
+	done; \
+	vvp -n $(CTL_BUILD)/tb.vvp +test=regs > $(CTL_BUILD)/regs-4state.log 2>&1; \
+	if grep -q "^PASS regs:" $(CTL_BUILD)/regs-4state.log; then echo "pass regs, four-state"; \
+	else echo "FAIL regs, four-state"; status=1; fi; \
+	exit $$status
+
+# SYNTHESIS
+# The capture EBR count is a requirement figure: 32 DP16KD per path and one
+# for the flash page buffer, 129 in all.
+$(CTL_BUILD)/synth/stat.txt: $(CTL_RTL)
+	mkdir -p $(CTL_BUILD)/synth
+	yosys -q -l $(CTL_BUILD)/synth/yosys.log \
+	    -p "read_verilog $(CTL_RTL); synth_ecp5 -top control -noflatten; \
+	        tee -q -o $@ stat; flatten; write_json $(CTL_BUILD)/synth/control.json"
+
+ctl-synth: $(CTL_BUILD)/synth/stat.txt
+	@awk '/=== design hierarchy ===/ { top = 1 } \
+	      top && $$2 == "DP16KD" { ebr = $$1 } \
+	      /^=== / { module = $$2 } \
+	      $$2 == "LUT4" || $$2 == "TRELLIS_DPR16X4" || $$2 == "DP16KD" || $$2 == "TRELLIS_FF" \
+	          { printf "%-60s %6d %s\n", module, $$1, $$2 } \
+	      END { if (ebr != 129) { print "FAIL DP16KD count " ebr ", expected 129"; exit 1 } \
+	            print "pass DP16KD count 129" }' $<
+
+# OUT-OF-CONTEXT TIMING
+# Both clocks at their own frequency. The run record compares the reported
+# maximum with the target plus a third.
+$(CTL_BUILD)/pnr/report.json: $(CTL_BUILD)/synth/stat.txt
+	mkdir -p $(CTL_BUILD)/pnr
+	printf 'FREQUENCY NET "clk_ctl" 61.44 MHz;\nFREQUENCY NET "clk_cxl" 122.88 MHz;\n' \
+	    > $(CTL_BUILD)/pnr/ooc.lpf
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	    --json $(CTL_BUILD)/synth/control.json --lpf $(CTL_BUILD)/pnr/ooc.lpf --seed 1 \
+	    --report $@ --log $(CTL_BUILD)/pnr/nextpnr.log
+
+ctl-pnr: $(CTL_BUILD)/pnr/report.json
+	grep -E "Max frequency for clock|Device utilisation" -A0 $(CTL_BUILD)/pnr/nextpnr.log | tail -4
+
+# MULTIBOOT IMAGE
+# The field image sits at 0, the golden image at GOLDEN_ADDR and the jump
+# table at the end of the flash. Bitstreams come from the top-level flow.
+GOLDEN_BIT ?= $(BUILD)/top/golden.bit
+FIELD_BIT ?= $(BUILD)/top/field.bit
+FLASH_MBIT ?= 128
+GOLDEN_ADDR ?= 0x400000
+
+$(CTL_BUILD)/multiboot.bin: $(GOLDEN_BIT) $(FIELD_BIT) scripts/check_multiboot.py
+	mkdir -p $(CTL_BUILD)
+	ecpmulti --flashsize $(FLASH_MBIT) --input $(FIELD_BIT) \
+	    --golden $(GOLDEN_BIT) --goldenaddr $(GOLDEN_ADDR) --output $@
+	$(PYTHON) scripts/check_multiboot.py --image $@ --field $(FIELD_BIT) \
+	    --golden $(GOLDEN_BIT) --golden-addr $(GOLDEN_ADDR) --flash-mbit $(FLASH_MBIT)
+
+image: $(CTL_BUILD)/multiboot.bin

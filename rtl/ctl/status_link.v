@@ -1,0 +1,67 @@
+// Status words of the four paths, sent in turn from clk_cxl to clk_ctl.
+module status_link #(
+    parameter STATUSES = 6
+) (
+    input  wire          clk_cxl,
+    input  wire          rst_cxl_glob,
+    input  wire [2047:0] path_sts,
+
+    input  wire          clk_ctl,
+    input  wire          rst_ctl,
+    output wire          sts_we,
+    output wire [4:0]    sts_index,      // {path[1:0], word[2:0]}
+    output wire [31:0]   sts_data
+);
+
+    reg  [1:0]  path;
+    reg  [2:0]  word;
+
+    // Word select as one binary multiplexer over {path, word}
+    wire [31:0] words [0:31];
+
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : word_table
+            if (g % 8 < STATUSES) begin : used
+                assign words[g] = path_sts[(g / 8) * 512 + (g % 8) * 32 +: 32];
+            end else begin : unused
+                assign words[g] = 32'd0;
+            end
+        end
+    endgenerate
+
+    reg         send_valid;
+    reg  [36:0] send_word;
+    wire        send_ready;
+    wire [36:0] got;
+
+    always @(posedge clk_cxl or posedge rst_cxl_glob)
+        if (rst_cxl_glob) begin
+            path       <= 2'd0;
+            word       <= 3'd0;
+            send_valid <= 1'b0;
+            send_word  <= 37'd0;
+        end else begin
+            send_valid <= 1'b0;
+            if (send_ready && !send_valid) begin
+                send_valid <= 1'b1;
+                send_word  <= {path, word, words[{path, word}]};
+                if (word == STATUSES - 1) begin
+                    word <= 3'd0;
+                    path <= path + 2'd1;
+                end else
+                    word <= word + 3'd1;
+            end
+        end
+
+    cdc_handshake #(.WIDTH(37)) sts_cross (
+        .src_clk(clk_cxl), .src_rst(rst_cxl_glob),
+        .src_valid(send_valid), .src_data(send_word), .src_ready(send_ready),
+        .dst_clk(clk_ctl), .dst_rst(rst_ctl),
+        .dst_valid(sts_we), .dst_data(got)
+    );
+
+    assign sts_index = got[36:32];
+    assign sts_data  = got[31:0];
+
+endmodule

@@ -1,0 +1,131 @@
+// CAPTURE
+localparam CAP_DEPTH = 8192;
+
+reg [15:0] trig_n [0:3];
+reg [3:0]  trig_armed = 0;
+
+// Sample index of the first strobe at or after each trigger
+always @(posedge clk_cxl) begin : trigger_watch
+    integer t;
+    for (t = 0; t < 4; t = t + 1)
+        if (trig_armed[t] && cap_trigger[t] && cap_strobe[t]) begin
+            trig_n[t]     = cap_rx[t*32 + 16 +: 16];
+            trig_armed[t] = 0;
+        end
+end
+
+task wait_capture(input integer p, input [1:0] state, input [8*64-1:0] what);
+    integer n;
+    begin
+        n = 0;
+        read_reg(path_reg(p, 16'h22));
+        while ((rd_data[2] || rd_data[1:0] != state) && n < 400) begin
+            repeat (200) @(posedge clk_ctl);
+            read_reg(path_reg(p, 16'h22));
+            n = n + 1;
+        end
+        check(rd_data[1:0] == state && !rd_data[2], what);
+    end
+endtask
+
+// Read samples first..first+count-1 (offsets from the oldest) and check them
+task check_samples(input integer p, input integer first, input integer count,
+                   input integer trig_offset, input [8*64-1:0] what);
+    integer o, bad;
+    reg [15:0] n, n_prev;
+    reg [35:0] res;
+    begin
+        write_reg(path_reg(p, 16'h23), first);
+        read_burst(path_reg(p, 16'h24), 3 * count);
+        bad = 0;
+        for (o = 0; o < count; o = o + 1) begin
+            n   = burst_word[3*o][31:16];
+            res = res_of(p, n);
+            if (burst_word[3*o] !== rx_of(p, n) ||
+                burst_word[3*o + 1] !== {{14{res[35]}}, res[35:18]} ||
+                burst_word[3*o + 2] !== {{14{res[17]}}, res[17:0]})
+                bad = bad + 1;
+            if (o > 0 && n !== n_prev + 16'd1)
+                bad = bad + 1;
+            if (first + o == trig_offset && n !== trig_n[p])
+                bad = bad + 1;
+            n_prev = n;
+        end
+        check(bad == 0, what);
+        if (bad != 0)
+            $display("     %0s: %0d bad samples of %0d", what, bad, count);
+    end
+endtask
+
+task test_capture;
+    integer n;
+    begin
+        @(posedge clk_cxl); #100 path_in_reset = 4'h0;
+        write_reg(16'h0004, 32'h1F);
+
+        // PRE-TRIGGER HISTORY, PATH 0
+        // Armed for more than the depth, then a guard event; 100 samples follow.
+        write_reg(path_reg(0, 16'h21), 100);
+        write_reg(path_reg(0, 16'h20), 32'h9);
+        expect_reg(path_reg(0, 16'h20), 32'h8, "CAP_CTRL keeps EXT_EN only");
+        wait_capture(0, 2'd1, "path 0 armed");
+        repeat (CAP_DEPTH * 8 + 3000) @(posedge clk_cxl);
+        if (fault == "cap_skip")
+            skip_fault[0] = 1;
+        repeat (800) @(posedge clk_cxl);
+        trig_armed[0] = 1;
+        #100 cap_trigger[0] = 1;
+        repeat (40) @(posedge clk_cxl);
+        #100 cap_trigger[0] = 0;
+        wait_capture(0, 2'd3, "path 0 done");
+        read_reg(path_reg(0, 16'h22));
+        check(rd_data[29:16] == CAP_DEPTH, "path 0 holds the whole depth");
+        expect_reg(16'h0003, 32'h1, "capture done interrupt");
+        write_reg(16'h0003, 32'h1);
+        check_samples(0, 0, CAP_DEPTH, CAP_DEPTH - 1 - 100, "path 0 full capture");
+        expect_reg(path_reg(0, 16'h23), 32'h0, "read pointer wrapped to the oldest");
+
+        // FORCED TRIGGER, PATH 1
+        write_reg(path_reg(1, 16'h21), 5);
+        trig_armed[1] = 1;
+        cap_trigger[1] = 1;       // seen only through FORCE, EXT_EN is off
+        write_reg(path_reg(1, 16'h20), 32'h3);
+        wait_capture(1, 2'd3, "path 1 done");
+        cap_trigger[1] = 0;
+        read_reg(path_reg(1, 16'h22));
+        n = rd_data[29:16];
+        check(n == 6, "forced capture length");
+        trig_n[1] = 0;
+        write_reg(path_reg(1, 16'h23), CAP_DEPTH - 6);
+        read_reg(path_reg(1, 16'h24));
+        trig_n[1] = rd_data[31:16];
+        check_samples(1, CAP_DEPTH - 6, 6, CAP_DEPTH - 6, "path 1 forced capture");
+
+        // CLOCK LOSS, PATH 3
+        // The strobes stop ten samples after the trigger, so the capture
+        // waits in its post-trigger state until the host stops it.
+        write_reg(path_reg(3, 16'h21), 50);
+        write_reg(path_reg(3, 16'h20), 32'h9);
+        wait_capture(3, 2'd1, "path 3 armed");
+        repeat (300 * 8) @(posedge clk_cxl);
+        trig_armed[3] = 1;
+        #100 cap_trigger[3] = 1;
+        repeat (10 * 8) @(posedge clk_cxl);
+        #100 strobe_on[3] = 0;
+        wait_capture(3, 2'd2, "path 3 waits after the trigger");
+        write_reg(path_reg(3, 16'h20), 32'hC);
+        wait_capture(3, 2'd3, "path 3 stopped");
+        check_samples(3, CAP_DEPTH - 200, 200, CAP_DEPTH - 11, "path 3 history before the loss");
+        cap_trigger[3] = 0;
+        strobe_on[3] = 1;
+
+        // Capture registers of a path held in reset
+        @(posedge clk_cxl); #100 path_in_reset[2] = 1;
+        repeat (10) @(posedge clk_ctl);
+        read_reg(path_reg(2, 16'h22));
+        check(rd_status == 8'h01 && rd_data[1:0] == 2'd0, "capture status of a path in reset");
+        read_reg(path_reg(2, 16'h25));
+        check(rd_status == 8'h03, "unknown capture offset in reset");
+        expect_reg(16'h0003, 32'hA, "interrupts of paths 1 and 3");
+    end
+endtask

@@ -1,6 +1,7 @@
 // GSFAP canceller of one path in clk_cxl, eight cycles per sample.
 // Signed operands are widened to the width of their result on purpose.
 /* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off SYMRSVDWORD */
 module canceller #(
     parameter TAPS = 24
 ) (
@@ -58,6 +59,14 @@ module canceller #(
             else
                 t = v <<< d;
             move18 = sat18(t);
+        end
+    endfunction
+
+    function [5:0] right_of(input signed [6:0] d);
+        reg [6:0] r;
+        begin
+            r = 7'd31 - d;
+            right_of = r[5:0];
         end
     endfunction
 
@@ -144,8 +153,15 @@ module canceller #(
     reg [31:0] tx_reg;
 
     // The EBR output is slow, so both reads land in plain registers first.
-    wire [8:0] ring_raddr = p[0] ? n_next[8:0] + 9'd2 - delay_pre
-                                 : n_cur[8:0] + 9'd8 - delay_feed;
+    // The read address is set a cycle ahead: x(n+2) in the cycle before the
+    // tick, the feed at the tick.
+    reg [8:0] ring_raddr;
+
+    always @(posedge clk)
+        if (p[0])
+            ring_raddr <= n_next[8:0] + 9'd8 - ((warm == 3'd0) ? delay_pre : delay_ahead);
+        else if (p[7] || warm == 3'd0)
+            ring_raddr <= n_next[8:0] + 9'd2 - delay_in;
 
     always @(posedge clk) begin
         if (p[3])
@@ -234,7 +250,7 @@ module canceller #(
                 right_et <= right_raw[7] ? 6'd0 : (right_raw > 8'sd62) ? 6'd62 : right_raw[5:0];
             end
             if (p[5])
-                right_prev <= 6'd31 - exp_step(next_E, cur_E);
+                right_prev <= right_of(exp_step(next_E, cur_E));
             if (p[7]) begin
                 cur_pi  <= next_pi;
                 cur_E   <= next_E;

@@ -183,10 +183,13 @@ module clock_reset #(
     endgenerate
 
     // STATUS
+    // Cleared asynchronously while the clocks are bad, because clk_ctl is
+    // stopped then and the synchronizers would keep showing the old lock.
     wire lock_ctl, ref_ctl;
+    wire status_clear = rst_ctl || clocks_bad;
 
-    sync_bit lock_status (.clk(clk_ctl), .rst(rst_ctl), .d(lock_seen),   .q(lock_ctl));
-    sync_bit ref_status  (.clk(clk_ctl), .rst(rst_ctl), .d(ref_present), .q(ref_ctl));
+    sync_bit lock_status (.clk(clk_ctl), .rst(status_clear), .d(lock_seen),   .q(lock_ctl));
+    sync_bit ref_status  (.clk(clk_ctl), .rst(status_clear), .d(ref_present), .q(ref_ctl));
 
     assign gstatus = {30'd0, ref_ctl, lock_ctl};
 

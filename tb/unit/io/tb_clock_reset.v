@@ -174,6 +174,7 @@ module tb_clock_reset;
         kept_control = control_count;
         kept_setting = setting_count;
         require(rst_dp_cxl === 1'b1 && rst_path_cxl == 4'hF, "datapath and paths held in reset");
+        require(gstatus[1:0] == 2'b00, "gstatus cleared while the clocks are stopped");
         count_ctl(20000.0, edges);
         $display("%t clk_ctl edges while the reference is stopped: %0d", $realtime, edges);
         require(edges == 0, "clk_ctl stopped while the reference is lost");
@@ -191,6 +192,7 @@ module tb_clock_reset;
         require(setting_count > kept_setting, "setting copies run again");
         require(mute_hold === 1'b0 && rst_path_cxl == 4'h0, "paths resume after relock");
         require(rst_ctl === 1'b0, "no global reset on relock");
+        require(gstatus[1:0] == 2'b11, "gstatus shows lock again after relock");
 
         // Host reset pin
         host_rst_n = 1'b0;

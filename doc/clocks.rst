@@ -45,6 +45,9 @@ clocked by the reference or by a PLL output stops with it.
 - The global reset is held until the first time the clocks are enabled.
 - The mute flop of every path is set asynchronously by the same loss signal,
   because clk_cxl is stopped while it is asserted.
+- GSTATUS bits 0 and 1 are cleared asynchronously by the loss as well, and show
+  lock again two clk_ctl cycles after the clocks restart. The host cannot read
+  them while clk_ctl is stopped, since the SPI target runs on it.
 
 The gate is only useful if it closes before the PLL output degrades. In
 ``tb_clock_reset`` the loss was seen 92 ns after the last reference edge, and

@@ -166,12 +166,27 @@ flow-drop-option        a device, LPF, report or floorplan option of the
 ``scripts/mutants/run.py`` copies the tracked files into ``build/mutants/``
 once per row, finds the anchor (in its own file first, then in every tracked
 file of the same kind, so a moved line keeps its fault), plants the fault and
-runs the checks that ``scripts/mutants/checks.csv`` lists for the file. RTL
-faults run every test target except the long flow ones, constraint faults run
-the pin check and flow faults run ``flow-test``. The same checks first run on
-an unchanged copy and must pass there. A row is caught, not caught, does not
-build (RTL that does not elaborate) or not applied (its anchor or its text is
-gone). The run fails on any row that is not caught or not applied, on fewer
-than three active rows and when no active row is in the constraints or flow
-settings. A row marked ``equivalent`` in the table stays listed and is not
+runs the checks that ``scripts/mutants/checks.csv`` lists for the file, in
+order, until one fails.
+
+============================  ===============================================
+Faulty file                   Checks
+============================  ===============================================
+``rtl/canceller/``            ``canceller-sim``, ``sim``
+``rtl/solver/``               ``solver-sim``, ``sim``
+``rtl/common/``               ``sim-selftest``, ``canceller-sim``,
+                              ``solver-sim``, ``sim``
+other RTL                     ``sim`` (top-level testbench)
+``constraints/``              ``pins``
+``mk/flow.mk``, ``flow/``     ``flow-test``
+============================  ===============================================
+
+RTL faults must first elaborate (``make elaborate``). Every check also runs
+once on an unchanged copy. A check that fails there cannot catch anything, so
+it is reported as a failure and left out of the rows. A row is caught, not
+caught, does not build (RTL that does not elaborate), not applied (its anchor
+or its text is gone) or not judged (none of its checks passes on the
+unchanged copy). The run fails on a failing unchanged check, on any row that
+is not caught, not applied or not judged, on fewer than three active rows and
+when no active row is in the constraints or flow settings. A row marked ``equivalent`` in the table stays listed and is not
 run. Rows are only ever added by later draws.

@@ -36,7 +36,7 @@ lint:
 	    $(FLOW_RTL) $(YOSYS_DATDIR)/lattice/cells_bb_ecp5.v
 
 elaborate:
-	yosys -q -p "read_verilog -lib +/lattice/cells_bb_ecp5.v; \
+	yosys -q -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
 	    read_verilog -I$(FLOW_INCLUDE) $(FLOW_RTL); hierarchy -check -top $(FLOW_TOP)"
 
 # PINS

@@ -108,22 +108,25 @@ def main():
             problems.append("no active row in the constraints or flow settings")
 
     # BASELINE
+    # Every check runs once on an unchanged copy. A check that fails there
+    # cannot catch anything, so it is reported and left out of the rows.
     plans = {row["id"]: checks_for(row["file"], rules) for row in active}
-    baselines = sorted({tuple(build_steps + check_steps) for build_steps, check_steps in plans.values()})
+    targets = sorted({target for build_steps, check_steps in plans.values()
+                      for target in build_steps + check_steps})
     os.makedirs(build, exist_ok=True)
 
-    def run_baseline(index, steps):
-        tree = os.path.join(build, f"baseline-{index}")
+    def run_baseline(target):
+        tree = os.path.join(build, f"baseline-{target}")
         copy_tree(root, tree, files)
-        log = os.path.join(build, f"baseline-{index}.log")
+        log = os.path.join(build, f"baseline-{target}.log")
         open(log, "w").close()
-        return steps, make(tree, list(steps), log)
+        return target, make(tree, [target], log)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        baseline = dict(pool.map(lambda item: run_baseline(*item), enumerate(baselines)))
-    for steps, code in baseline.items():
+        baseline = dict(pool.map(run_baseline, targets))
+    for target, code in sorted(baseline.items()):
         if code != 0:
-            problems.append(f"checks fail on the unchanged tree: make {' '.join(steps)}")
+            problems.append(f"make {target} fails on the unchanged tree")
 
     # MUTANTS
     def run_row(row):
@@ -135,10 +138,17 @@ def main():
         if remark and not remark.startswith("moved"):
             return row, "not applied", remark
         build_steps, check_steps = plans[row["id"]]
+        if any(baseline[target] != 0 for target in build_steps):
+            return row, "not judged", "its build step fails on the unchanged tree"
         if make(tree, build_steps, log) != 0:
             return row, "does not build", remark or ""
-        code = make(tree, check_steps, log)
-        return row, ("caught" if code != 0 else "not caught"), remark or ""
+        usable = [target for target in check_steps if baseline[target] == 0]
+        if not usable:
+            return row, "not judged", "every check fails on the unchanged tree"
+        for target in usable:
+            if make(tree, [target], log) != 0:
+                return row, "caught", f"by {target}" + (f", {remark}" if remark else "")
+        return row, "not caught", f"by {' '.join(usable)}" + (f", {remark}" if remark else "")
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(run_row, active))
@@ -150,7 +160,7 @@ def main():
     for row, result, remark in results:
         lines.append(f"{row['id']:<5}{row['file']:<34}{row['operator']:<22}{result}"
                      + (f" ({remark})" if remark else ""))
-        if result in ("not caught", "not applied"):
+        if result in ("not caught", "not applied", "not judged"):
             problems.append(f"row {row['id']}: {result}")
     lines.extend(f"FAIL {problem}" for problem in problems)
     text = "\n".join(lines) + "\n"

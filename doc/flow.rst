@@ -130,12 +130,16 @@ Continuous integration
 ``.ci/run`` installs what it uses and runs every target of ``make test`` in
 its own make call, printing ``N passed, N failed`` at the end. The full design
 is placed and routed once in CI, on the committed seed, because ``pack`` needs
-a routed design. With about 15 minutes for the place and route of a
-45,000-LUT design, this runs in the background beside the simulations and the
-planted bugs, so the run stays near twenty minutes. The other three seeds,
-the run without floorplan and the field image are only built by ``full``.
-Note that CI fails while the committed seed misses timing, because no
-allow-fail option is used.
+a routed design. Place and route of a 45,000-LUT design takes about 15
+minutes, so ``pack`` and ``mutants`` start in the background and the other
+targets run beside them. The other three seeds, the run without floorplan and
+the field image are only built by ``full``. Note that CI fails while the
+committed seed misses timing, because no allow-fail option is used.
+
+The twenty-minute aim is not met. In the first runs on the work tree (see
+``runs/flow/full-synthesis-1.rst``) synthesis of the whole design alone took
+18 minutes and the top-level testbench 24 minutes, so CI takes about 40
+minutes once the design fits, well inside the 180-minute limit.
 
 Planted bugs
 ------------
@@ -188,5 +192,6 @@ caught, does not build (RTL that does not elaborate), not applied (its anchor
 or its text is gone) or not judged (none of its checks passes on the
 unchanged copy). The run fails on a failing unchanged check, on any row that
 is not caught, not applied or not judged, on fewer than three active rows and
-when no active row is in the constraints or flow settings. A row marked ``equivalent`` in the table stays listed and is not
-run. Rows are only ever added by later draws.
+when no active row is in the constraints or flow settings. A row marked
+``equivalent`` in the table stays listed and is not run. Rows are only ever
+added by later draws.

@@ -2,10 +2,15 @@ Guard
 =====
 
 The guard of a path sets the gain, mute, adapt and clear controls of its
-canceller one sample ahead, measures the isolation that is left after
+canceller one sample ahead, measures the loop gain that is left after
 cancellation and cuts the gain or mutes before the loop can oscillate. One
 instance runs per path in clk_cxl. The RTL in ``rtl/guard`` and the model in
 ``model/guard.py`` agree bit for bit at the sample level.
+
+The guard works on the transmitted sample tx = G e and on the canceller's own
+echo estimate d - e = f + c. Because tx and the reference x are both at the
+output scale, their 12-bit copies keep their resolution at any gain, and the
+ratio of the two is the loop gain itself.
 
 Ports
 -----
@@ -44,13 +49,224 @@ event_index[31:0]   out  EVENT_INDEX (0x15)
 The controls for sample n+1 change at the end of the cycle three cycles after
 tx_strobe of sample n, so they are stable in the tick cycle of sample n+1
 (tx_strobe follows tick by exactly four cycles) and for the seven cycles after
-it. The canceller samples them with tick.
+it. The canceller samples them with tick. mute_pin also follows clock_lost
+within one cycle, without waiting for a strobe.
 
 The guard owns the bulk delay in effect. A write to BULK_DELAY seen at
 tx_strobe of sample n takes effect at sample n + K + 1 = n + 8, beyond the
 solver lead, and the guard asserts clear for exactly that sample. The
 canceller takes its bulk_delay input from the guard, not from the register.
 
-The guard works on tx = G e and on the canceller's echo estimate d - e, so
-the residual enters only through these and the residual power is not metered
-separately.
+Path sequence
+-------------
+
+The sequence of the design document is kept as three states.
+
+=======  =====  =====  ====================================================
+State    mute   adapt  Left when
+=======  =====  =====  ====================================================
+MUTE     1      0      D_b + 32 samples have passed, gain set to GAIN_START
+FREEZE   0      0      another D_b + 32 samples have passed
+RUN      0      ADAPT  an event, a trip to mute or the host mute
+=======  =====  =====  ====================================================
+
+Every event restarts MUTE at the sample after the step that saw it, and that
+sample index is written to EVENT_INDEX. A path reset and a bulk-delay change
+also assert clear for that sample, a slip and a rejoin do not. While rx_ready
+is low, clock_lost is seen or CTRL.MUTE is set, the path stays in MUTE, and
+its release counts as a rejoin, so adaptation never restarts on a window
+filled while the path was silent.
+
+Gain
+----
+
+The gain is kept with 16 fraction bits, so GAIN_STEP is added once per sample
+in units of 2^-16. The ramp moves the gain towards the lower of GAIN_TARGET and
+the cap of the last isolation estimate. It holds while no estimate has been
+completed since the last start, rejoin, mode change or cut, and it skips the
+step in which an estimate arrives, so a new cap steers the ramp from the next
+sample on.
+
+Every cut is taken in the log domain. With L the 1/256-octave logarithm of the
+next paragraph and an excess X in 1/256 of a power octave, the gain becomes
+2^((L(G) - ceil(X/2))/256), which is zero when the exponent is negative. An
+excess above CUT_MAX mutes the path and restarts the sequence instead, with
+EVENT_INDEX kind 5. Every cut sets the alarm, which is cleared by the next
+estimate that needs no cut.
+
+Arithmetic
+----------
+
+The guard uses no MULT18X18D. All operands are 12-bit copies:
+
+- tx and x are rounded by four bits and saturated, q(v) = sat(rnd(v, 4), 12);
+- e and d - e are shifted by 13 - bitlen(GAIN_TARGET), rounded and saturated,
+  which puts them near the output scale without a multiplier.
+
+Logarithms are L(v) = 256 m + f + T[f >> 4] for v with its leading one at bit
+m and the next eight bits f, and L(0) = 0. T is a 16-entry correction table,
+and the inverse uses a second table, so both are within 0.02 octave. The
+magnitude of a complex sum is max(a, a - a/8 + b/2) with a >= b the absolute
+parts, within -0.27 and +0.07 dB. All levels are in 1/256 of a factor of two in
+power (0.01176 dB), so the host multiplies a value in dB by 85.03.
+
+Isolation estimate
+------------------
+
+One lag k of the coupling is correlated per sample, cycling through the 24
+lags, and the sums of a block of M = 2^ROUNDS rounds are kept per lag in LUT
+RAM:
+
+    C_k = sum over the block of q(tx(n)) conj(q(x(n - k)))
+    P   = sum over the block of |q(x(n))|^2
+
+Two banks alternate. After a block ends, the finished bank is read twice in
+the next 48 samples: the first pass finds the largest part, the second
+shifts every C_k so that it fits 12 bits and sums the squares into S. The loop
+gain is
+
+    loop = L(S) + 512 s + L(576) - 2 L(P)
+
+with s the shift, since sum |C_k|^2 / (P/24)^2 is the remaining coupling times
+G^2. ISOLATION reports L(G^2) - loop, so it includes the cancellation. The
+decision two steps after the readout cuts the gain by loop + margin when that
+is positive and sets the ramp cap to the same value otherwise. A block whose
+reference power is zero ends as no measurable coupling, so a gain cut to zero
+can ramp up again.
+
+The estimate has a floor. Uncorrelated tx and x give |C_k|^2 about M times
+the product of the powers, so the sum over the 24 lags reads as a loop gain of
+24/M even with perfect cancellation:
+
+=======  =============  =================
+ROUNDS   Block samples  Loop-gain floor
+=======  =============  =================
+8        6,144          -10.3 dB
+10       24,576         -16.3 dB
+=======  =============  =================
+
+ISO_MARGIN must stay below the floor, or the ramp stops short of the target.
+We use ROUNDS 8 with a margin of 6 dB.
+
+Fast trip
+---------
+
+A residual-power trip alone cannot tell a wanted burst from a feedback step.
+After a +6 dB step at a gain 10 dB above isolation, the residual e = s + h x
+gains an echo term equal to the canceller's own estimate y = d - e, about
+10 dB above the wanted signal s. A wanted burst raises e by an unrelated
+signal. The trip therefore asks whether the rise lies along y:
+
+1. The transmit power over 8 samples (leaky, shift 3) is compared with the
+   power over 1024 samples (shift 10). A rise above RISE arms eight looks.
+2. Each look correlates e with y over the last four samples and fires when
+   all of these hold: the normalized correlation |sum e y*|^2 / (sum|e|^2
+   sum|y|^2) is within RHO of one, the estimate carries at least 1/SHARE of
+   the residual power, and the estimate itself has not risen by more than
+   6 dB over its own 1024-sample mean.
+3. The slow meter is set to the fast one when the looks run out or the trip
+   fires, so a wanted signal that has settled at a new level no longer arms.
+
+The last test rejects a burst after D_b samples, when its own echo reaches y.
+The share test rejects a burst that rises far above the echo. A trip cuts the
+gain by max(rise, CUT_MIN) + ISO_MARGIN, because the leaky meter has not seen
+the whole rise yet and a frequency-selective remaining path can still grow at
+the average loop gain of -3 dB.
+
+The decision of step n uses the meters up to sample n-1 and acts on sample
+n+1, so a step at sample s is seen from s and acts at s+8 at the latest when
+the trip fires by step s+7.
+
+Saturated transmit samples cut by 6 dB plus the margin when SAT_COUNT of the
+last eight samples hit a rail. The transmit limit compares the 1024-sample
+transmit power with TX_LIMIT below full scale (a complex sample of magnitude
+32768) and cuts by the excess, then waits 1024 samples before it looks again.
+
+Settings and status
+-------------------
+
+The guard reads these path_cfg words at every tx_strobe.
+
+======  ===========  ========================================================
+Offset  Name         Fields used by the guard
+======  ===========  ========================================================
+0x00    CTRL         [1] ADAPT, [2] MUTE
+0x01    BULK_DELAY   [8:0] D_b, clamped to 8..480
+0x04    GAIN_TARGET  [15:0] Q8.8
+0x05    GAIN_START   [15:0] Q8.8
+0x06    GAIN_STEP    [15:0] ramp step per sample, 2^-16
+0x07    ISO_MARGIN   [15:0] margin, 1/256 octave
+0x08    TX_LIMIT     [15:0] limit below full scale, 1/256 octave, 0 = off
+0x09    TRIP_CFG     [5:0] RISE, 1/8 octave, 0 = no correlation trip
+                     [10:6] RHO, 1/16 octave
+                     [15:11] SHARE, 1/4 octave
+                     [19:16] ROUNDS, 2..10
+                     [23:20] CUT_MAX, 1/2 octave
+                     [27:24] SAT_COUNT, 0 = no saturation trip
+                     [31:28] CUT_MIN, 1/2 octave
+======  ===========  ========================================================
+
+======  ===========  ========================================================
+Offset  Name         Fields driven by the guard
+======  ===========  ========================================================
+0x10    STATUS       [0] muted, [1] alarm, [3] adapting, [11:8] cause of the
+                     last trip (1 isolation, 2 correlation, 4 saturation,
+                     8 transmit limit), [12] gain held, [13] isolation valid
+0x13    GAIN_NOW     [15:0] gain of the next sample
+0x14    ISOLATION    [15:0] signed, 1/256 octave, [16] valid
+0x15    EVENT_INDEX  [15:0] sample index, [18:16] kind (1 reset, 2 slip,
+                     3 rejoin, 4 bulk delay, 5 trip to mute)
+======  ===========  ========================================================
+
+The values used in the tests are RISE 6 dB, RHO 1 dB, SHARE 10 dB, ROUNDS 8,
+ISO_MARGIN 6 dB, CUT_MIN 12 dB and CUT_MAX 30 dB.
+
+Schedule
+--------
+
+A sample has eight cycles, numbered from tx_strobe. Two 13 x 13 LUT
+multipliers take one product per cycle each, with the product three cycles
+later. Complex products use three real products (P1 = (a+b)(c+d), P2 = ad,
+P3 = bc), which the Karatsuba sums keep within 13 bits.
+
+=====  ============================  ==============================
+Cycle  Multiplier A                  Multiplier B
+=====  ============================  ==============================
+0      (er+ei)(yr+yi)                tr^2
+1      er yi                         ti^2
+2      ei yr                         er^2
+3      yr^2                          ei^2
+4      yi^2                          (tr+ti)(xr_k+xi_k)
+5      xr^2                          tr xi_k
+6      xi^2                          ti xr_k
+7      readout re^2                  readout im^2
+=====  ============================  ==============================
+
+Two log units take one value per cycle each, with the result two cycles
+later. The decision runs in three phases: the path sequence in cycle 1, the
+trips and the ramp in cycle 2 with both outcomes of the correlation check,
+and in cycle 3 only the check and the choice. Every value a decision reads is
+held in a register written by the sample before it, so a gap in the strobes
+changes nothing.
+
+Verification
+------------
+
+``make guard-model`` runs the model tests and ``make guard-sim`` the unit
+testbench. The testbench drives the RTL guard with streams that the model
+wrote in a closed loop and compares the gain, the controls, the bulk delay and
+the three status words after every sample. One run flips a bit of one
+expected gain and must fail at that sample.
+
+=========  ========  =======================================================
+Case       Samples   Contents
+=========  ========  =======================================================
+sequence   4,000     reset, ramp, short blocks, slip, clock loss, rejoin,
+                     bulk-delay change, host mute, second reset
+step       16,000    settled at I + 10 dB, +6 dB feedback step at D_b = 8
+burst      16,000    idle at noise, wanted burst 40 dB up
+limits     4,000     saturation trips, transmit limit, trips to mute
+startup    20,000    shared closed loop from zero taps, ramp towards I + 10
+=========  ========  =======================================================
+
+Results are recorded in ``runs/guard``.

@@ -110,6 +110,21 @@ module guard (
         end
     endfunction
 
+    // PATH STATE
+    reg         first, path_down, hold, iso_valid, alarm;
+    reg  [1:0]  seq;
+    reg  [8:0]  count;
+    reg  [8:0]  bulk_now, pend_value;
+    reg         pend;
+    reg  [15:0] effect;
+    reg  [23:0] gain_acc;
+    reg  [3:0]  cause, looks;
+    reg  [15:0] event_at;
+    reg  [2:0]  event_kind;
+    reg  signed [15:0] iso_lp, loop_lp;
+    reg  [15:0] gain_cap;
+    reg  [10:0] tx_wait;
+
     // PHASES
     // ph[k] is high k cycles after tx_strobe, independent of the next strobe
     reg  [12:0] stage;
@@ -138,7 +153,8 @@ module guard (
     reg [15:0] s_target, s_start, s_step;
     reg [15:0] s_margin_lp, s_txlim_lp, s_rise_lp, s_rho_lp, s_share_lp, s_cut_max_lp, s_cut_min_lp;
     reg [3:0]  s_rounds, s_sat_count;
-    reg [15:0] idx;
+    reg [15:0] idx, idx_next, idx_effect;
+    reg        bulk_differs, bulk_due;
     reg        ev_ready, ev_slip, ev_lost;
     reg        slip_seen, lost_seen;
     reg [31:0] d_held;
@@ -177,6 +193,10 @@ module guard (
             s_sat_count  <= 4'd0;
             s_cut_min_lp <= 16'd0;
             idx          <= 16'd0;
+            idx_next     <= 16'd0;
+            idx_effect   <= 16'd0;
+            bulk_differs <= 1'b0;
+            bulk_due     <= 1'b0;
             ev_ready     <= 1'b0;
             ev_slip      <= 1'b0;
             ev_lost      <= 1'b0;
@@ -197,6 +217,10 @@ module guard (
             s_sat_count  <= w_trip[27:24];
             s_cut_min_lp <= {5'd0, w_trip[31:28], 7'd0};
             idx          <= index;
+            idx_next     <= index + 16'd1;
+            idx_effect   <= index + 16'd8;
+            bulk_differs <= cfg_bulk != (pend ? pend_value : bulk_now);
+            bulk_due     <= pend && index + 16'd1 == effect;
             ev_ready     <= rx_ready;
             ev_slip      <= slip_seen | slip;
             ev_lost      <= lost_seen | clock_lost;
@@ -497,21 +521,6 @@ module guard (
             end
         end
 
-    // PATH STATE
-    reg         first, path_down, hold, iso_valid, alarm;
-    reg  [1:0]  seq;
-    reg  [8:0]  count;
-    reg  [8:0]  bulk_now, pend_value;
-    reg         pend;
-    reg  [15:0] effect;
-    reg  [23:0] gain_acc;
-    reg  [3:0]  cause, looks;
-    reg  [15:0] event_at;
-    reg  [2:0]  event_kind;
-    reg  signed [15:0] iso_lp, loop_lp;
-    reg  [15:0] gain_cap;
-    reg  [10:0] tx_wait;
-
     // MEASURE, PHASES 1 AND 2
     reg  signed [19:0] tx_excess, iso_excess, sat_excess, corr_excess;
     reg  signed [15:0] iso_lp_new;
@@ -606,7 +615,7 @@ module guard (
         a_snap       = 1'b0;
         a_start      = 1'b0;
         a_enter      = 1'b0;
-        next_index   = idx + 16'd1;
+        next_index   = idx_next;
         down         = !ev_ready || ev_lost || s_host_mute;
 
         // advance
@@ -647,12 +656,12 @@ module guard (
             a_event_kind = EV_SLIP;
             a_event_at   = next_index;
         end
-        if (s_bulk != (a_pend ? a_pend_value : a_bulk_now)) begin
+        // compared at tx_strobe; after a reset the bulk delay in effect is the setting
+        if (!first && bulk_differs) begin
             a_pend       = 1'b1;
             a_pend_value = s_bulk;
-            a_effect     = idx + 16'd8;
-        end
-        if (a_pend && next_index == a_effect) begin
+            a_effect     = idx_effect;
+        end else if (!first && bulk_due) begin
             a_bulk_now   = a_pend_value;
             a_pend       = 1'b0;
             a_enter      = 1'b1;

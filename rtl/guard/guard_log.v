@@ -16,23 +16,23 @@ module guard_log (
                 msb = i[5:0];
     end
 
-    wire [39:0] aligned = value << (6'd39 - msb);
-
-    reg [5:0] msb_1;
-    reg [7:0] frac_1;
-    reg       zero_1;
+    reg [39:0] value_1;
+    reg [5:0]  msb_1;
+    reg        zero_1;
 
     always @(posedge clk) begin
-        msb_1  <= msb;
-        frac_1 <= aligned[38:31];
-        zero_1 <= value == 40'd0;
+        value_1 <= value;
+        msb_1   <= msb;
+        zero_1  <= value == 40'd0;
     end
 
-    // CORRECTION
-    reg [4:0] correction;
+    // MANTISSA AND CORRECTION
+    wire [39:0] aligned = value_1 << (6'd39 - msb_1);
+    wire [7:0]  frac    = aligned[38:31];
+    reg  [4:0]  correction;
 
     always @(*)
-        case (frac_1[7:4])
+        case (frac[7:4])
             4'd0:  correction = 5'd3;
             4'd1:  correction = 5'd9;
             4'd2:  correction = 5'd14;
@@ -52,6 +52,6 @@ module guard_log (
         endcase
 
     always @(posedge clk)
-        result <= zero_1 ? 16'd0 : {2'd0, msb_1, frac_1} + correction;
+        result <= zero_1 ? 16'd0 : {2'd0, msb_1, frac} + {11'd0, correction};
 
 endmodule

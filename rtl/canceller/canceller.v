@@ -440,8 +440,8 @@ module canceller #(
     reg signed [41:0] ku_re, ku_im;
 
     always @(posedge clk) begin
-        add_re <= corr_re + (eta_step ? 42'sd2048 : 42'sd0) + (eta_moved ? moved_re <<< 12 : 42'sd0);
-        add_im <= corr_im + (eta_step ? 42'sd2048 : 42'sd0) + (eta_moved ? moved_im <<< 12 : 42'sd0);
+        add_re <= corr_re + (eta_step ? 42'sd2048 + 42'sd536870912 : 42'sd0) + (eta_moved ? moved_re <<< 12 : 42'sd0);
+        add_im <= corr_im + (eta_step ? 42'sd2048 + 42'sd536870912 : 42'sd0) + (eta_moved ? moved_im <<< 12 : 42'sd0);
     end
 
     // Three-operand sums in carry-save form, then one carry chain. Every
@@ -457,8 +457,10 @@ module canceller #(
     wire [37:0] k_im  = {(x_m1[36:0] & y_im[36:0]) | (x_m1[36:0] & z_im[36:0]) | (y_im[36:0] & z_im[36:0]), 1'b0};
     wire signed [37:0] ks_re = s_re + k_re;
     wire signed [37:0] ks_im = s_im + k_im;
-    wire signed [17:0] eta_next_re = (&ks_re[37:29] || !(|ks_re[37:29])) ? ks_re[29:12] : ks_re[37] ? -18'sd131072 : 18'sd131071;
-    wire signed [17:0] eta_next_im = (&ks_im[37:29] || !(|ks_im[37:29])) ? ks_im[29:12] : ks_im[37] ? -18'sd131072 : 18'sd131071;
+    // An eta step also adds 2^29, so the sum fits 18 bits after >> 12
+    // exactly when its bits 37..30 are zero, and bit 29 comes out inverted.
+    wire signed [17:0] eta_next_re = !(|ks_re[37:30]) ? {~ks_re[29], ks_re[28:12]} : ks_re[37] ? -18'sd131072 : 18'sd131071;
+    wire signed [17:0] eta_next_im = !(|ks_im[37:30]) ? {~ks_im[29], ks_im[28:12]} : ks_im[37] ? -18'sd131072 : 18'sd131071;
 
     always @(posedge clk) begin
         ku_re <= ks_re;

@@ -124,7 +124,22 @@ The handoff entry of sample m holds E(m), pi_0..3(m), rh_2..5(m) and g(m). The
 solution is used in the sample it belongs to, so D_p = 0.
 
 Reset values. After a path reset, the history words E, u, rho0_k and sig_k of
-samples before the reset are zero, and so is pi.
+samples before the reset are zero, and so is pi. The solver is first fed x(K)
+in sample 0, so the entries of samples 0 to K - 1 after a reset are never
+written. The outputs of those samples do not depend on the entry, because
+a = 0 and eta = 0 throughout the hold after a reset. The model uses an all-zero
+entry there.
+
+Regularization. The canceller uses eps = e(n) p(n), which is the affine
+projection error vector [e(n), 0, 0, 0]. This is exact only for mu = 1. For
+mu < 1 the neglected terms are (1 - mu) times the earlier errors, and with a
+strongly colored reference (OFDM with 600 of 1,024 subcarriers) and a small step
+the taps diverge even in floating point with an exact p
+(``model/tests/test_projection_step.py``). A delta of about a third of r_0 at
+the working level loads the diagonal and kept the update stable in every
+closed-loop run of the model. For a transmit level of -15 dBFS rms (r_0 about
+8 x 10^8 with 24 taps) the model uses delta = 2**28. The run record
+``runs/model/projection-step-divergence.md`` has the figures.
 
 Canceller
 ---------

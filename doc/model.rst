@@ -40,6 +40,11 @@ saturation with exact rational arithmetic. ``model/tests/test_core.py`` uses it 
 show that f(n) + c(n) equals the unstaled FAP output x(n)^T w(n-1), with w(n-1)
 rebuilt from the auxiliary taps and eta_0..2(n-1).
 
+``FastPath`` in ``model/fast.py`` runs the same arithmetic with the tap loops on
+int64 vectors and the solver products written out. It is about twice as fast and
+is checked against ``Path`` word for word in ``model/tests/test_fast.py``. The
+closed-loop campaign uses it.
+
 Unit test vectors
 -----------------
 
@@ -131,3 +136,77 @@ adapt and clear per sample (hex, four columns) and overrides the events for
 those. The output has one tx(n) per line. With ``--full`` each line is the index
 and tx, e, x, f and c, in the formats of the canceller vectors. A malformed line
 in any input stops the replay with its file and line number.
+
+Test signals and feedback paths
+-------------------------------
+
+``model/signals.py`` generates the wanted signal as OFDM in the 10 MHz
+numerology: 15.36 MS/s, a 1,024-point FFT with 600 occupied subcarriers around
+an empty DC bin, and the normal cyclic prefix of 160 and 144 Ts, which is 80
+samples on the first symbol of each 0.5 ms slot and 72 on the other six. Every
+symbol draws QPSK, 16-QAM or 64-QAM at random. The spectrum is colored further by
+a power tilt across the band (``tilt_db``) and by leaving resource blocks of 12
+subcarriers empty at random (``load``). Every draw comes from one seeded numpy
+generator per case.
+
+A feedback path has up to 24 taps in one of six profiles, scaled so that the sum
+of the squared taps equals the isolation:
+
+===========  ==================================================================
+Profile      Taps
+===========  ==================================================================
+direct       one main tap and three taps 26 dB down
+exponential  24 taps decaying by 1.5 dB each, random phases
+two_ray      main tap at 1, a neighbour 10 dB down, a late echo 6 dB down
+dense        24 Gaussian taps decaying by 0.8 dB each
+sparse       four taps at random positions and levels
+fractional   a windowed sinc centred between taps 3 and 4, plus a weak tail
+===========  ==================================================================
+
+Closed loop
+-----------
+
+``model/loop.py`` closes the loop around one path::
+
+    d(n) = sat16(round(s(n) + v(n) + a * sum_k h_k tx(n - D_b - k)))
+
+The physical loop delay equals the bulk delay, the factor a models a step of the
+feedback path, and v is white noise 30 dB below the wanted signal s. The gain
+target is the isolation plus 10 dB, so the uncancelled loop gain is +10 dB. The
+wanted level is set so that tx is at -15 dBFS rms at the target gain. Receive and
+transmit saturate at 16 bits. The controls (G, mute, adapt, clear, D_b) come from
+the guard model ``model/guard.py`` as committed at the revision that the run
+names. ``FixedRamp`` (the path sequence and a fixed gain ramp without trips) is
+kept for development only.
+
+ERLE and targets
+----------------
+
+The leakage l(n) = a sum_k h_k tx(n - D_b - k) and the estimate f(n) + c(n) are
+both known in the model. ERLE is measured over consecutive windows of 2,048
+samples (0.133 ms)::
+
+    ERLE = 10 log10( sum |l(n)|^2 / sum |l(n) - f(n) - c(n)|^2 )
+
+A window in which the path is muted has no leakage and counts as a miss. The
+settling time of a segment is measured from its start to the start of the first
+window after which every window up to the end of the segment holds 30 dB.
+
+==============================  ================================================
+Target                          Measured as
+==============================  ================================================
+ERLE >= 30 dB within 20 ms      settling time of samples 0 .. 307,199 (20 ms)
+                                from reset, mute hold and ramp included
+6 dB step up, 10 ms             a = 2 at sample 307,200, settling time of the
+                                next 153,600 samples (10 ms)
+6 dB step down, 10 ms           a = 1 again at sample 460,800, settling time of
+                                the next 153,600 samples
+==============================  ================================================
+
+``make model-targets`` runs the campaign of ``model/campaign.py``: 20 cases of
+profile, isolation (20 to 35 dB), bulk delay (8 to 480 samples, the minimum 8 in
+five of them), tilt and load, each for 24 and 26 taps, in eight processes. It
+writes ``results.json`` and a table with the settling times, the lowest ERLE of
+the last eight windows of every segment ("floor"), the clipped transmit samples
+and the muted samples, and it fails when any case misses a target. Run records
+are kept in ``runs/model/``.

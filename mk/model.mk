@@ -12,3 +12,7 @@ model-test:
 
 model-vectors:
 	$(PYTHON) -m model.vectors $(MODEL_BUILD)/vectors --seed $(MODEL_SEED)
+
+# Full closed-loop campaign, outside CI (about 40 minutes on eight cores)
+model-targets:
+	$(PYTHON) -m model.campaign --out $(MODEL_BUILD)/targets --jobs $(MODEL_JOBS)

@@ -1,0 +1,62 @@
+# Small step sizes diverged on OFDM until delta loaded the diagonal
+
+Model at a501869 to 5fedef5, guard model 5037401. The open-loop and closed-loop
+tables come from exploratory scripts around `model.loop.run_loop` that are not
+kept, and the floating-point table is reproduced by the test named below.
+
+## What failed
+
+The first closed-loop runs with k_mu = 3..7 and delta = 2**16 never reached
+30 dB, and with the guard in the loop the ERLE went negative while the gain was
+still at its start value (loop gain -10 dB). An open-loop run of the fixed-point
+path (reference independent of the wanted signal, 25 dB isolation, exponential
+profile, D_b = 8) isolated the cause:
+
+| Reference | k_mu | delta | ERLE after 60,000 samples |
+|---|---|---|---|
+| white | 5 | 2**16 | 27 dB |
+| OFDM | 2 | 2**16 | 43 dB |
+| OFDM | 5 | 2**16 | -44 dB (diverged) |
+
+The same happens in floating point with an exact p, so it is neither the
+Gauss-Seidel sweep nor a word width. The canceller arithmetic uses
+eps(n) = e(n) p(n), which is the affine projection error vector [e(n), 0, 0, 0].
+That is exact for mu = 1 only. For mu < 1 the neglected entries are (1 - mu)
+times the earlier errors, and the update direction X* p then has eigenvalues
+with a negative real part on a reference whose spectrum has deep nulls (600 of
+1,024 subcarriers). A small step lets that mode grow.
+
+## Fix
+
+Loading the diagonal through delta pulls p towards e_0 / (r_0 + delta), which
+is stable at any step. No word width or rule changed. The register value is
+stated in the canceller arithmetic document.
+
+`python3 -m pytest -q model/tests/test_projection_step.py` (floating point,
+exact p, OFDM, 16,000 samples, cancellation over the last 4,000):
+
+| mu | loading delta / (L P_x) | Cancellation |
+|---|---|---|
+| 1/32 | 0 | -30.8 dB (diverged) |
+| 1/32 | 0.1 | 18.9 dB |
+| 1/32 | 0.3 | 19.6 dB |
+| 1 | 0 | converged (no noise in this test) |
+
+Closed loop with the guard, case c02 of the campaign pattern (two_ray, 25 dB,
+D_b = 40), 300,000 samples, exploratory runs:
+
+| k_mu | delta | Last 20 windows | Settling |
+|---|---|---|---|
+| 7 | 2**26 | 29.7 dB | not settled |
+| 7 | 2**28 | 31.2 dB | 10.7 ms |
+
+Tap words of 32 bits (Q0.31) instead of 24 gave the same figures to 0.1 dB in
+both rows, so the tap width is not a limit.
+
+## Open
+
+The loading is absolute, so the right delta depends on the transmit level. At
+a level 20 dB lower the update is ten times slower, and at a level 10 dB higher
+the loading falls to 3% of r_0, which still held in the floating-point test but
+was not run in the closed loop. A loading proportional to r_0 would remove the
+dependence and is listed as a known issue.

@@ -84,7 +84,7 @@ def worker(job):
     case, guard_file = job
     guard = import_file(guard_file) if guard_file else None
     began = time.time()
-    result = run_loop(case, guard, FastPath)
+    result = run_loop(case, guard is not None, FastPath, guard)
     out = measure(case, result)
     out["seconds"] = round(time.time() - began)
     return out

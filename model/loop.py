@@ -35,7 +35,9 @@ class FixedRamp:
 
 
 class GuardControls:
-    def __init__(self, module, words):
+    def __init__(self, words, module=None):
+        if module is None:
+            from . import guard as module
         self.guard = module.Guard(words)
 
     def controls(self):
@@ -50,7 +52,7 @@ def sat16(v):
     return -32768 if v < -32768 else 32767 if v > 32767 else v
 
 
-def run_loop(case, guard=None, path_cls=Path):
+def run_loop(case, use_guard=True, path_cls=Path, guard=None):
     """Closed loop of one case. Returns per-sample leakage, f + c and tx."""
     rng = np.random.default_rng(case["seed"])
     samples = case["samples"]
@@ -69,9 +71,11 @@ def run_loop(case, guard=None, path_cls=Path):
 
     target = gain_word(gain_db)
     start = gain_word(gain_db - 20.0)
-    if guard is not None:
+    if use_guard:
+        if guard is None:
+            from . import guard
         words = guard.cfg_words(bulk=bulk, target=target, start=start, **case.get("guard", {}))
-        control = GuardControls(guard, words)
+        control = GuardControls(words, guard)
     else:
         control = FixedRamp(bulk, target, start, case.get("ramp_samples", 60000))
 

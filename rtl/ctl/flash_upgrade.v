@@ -1,6 +1,7 @@
 // Configuration flash master through USRMCLK, with the golden region locked.
 module flash_upgrade #(
-    parameter [23:0] GOLDEN_ADDR = 24'h400000
+    parameter [23:0] GOLDEN_ADDR = 24'h400000,
+    parameter [23:0] HEAD_BYTES  = 24'h000200    // pages programmed only after a verify
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -197,7 +198,8 @@ module flash_upgrade #(
     wire in_golden    = is_write_cmd && (host_addr >= GOLDEN_ADDR);
     wire cmd_known    = (new_command >= C_READ_PAGE) && (new_command <= C_READ_ID);
     wire unaligned    = (new_command == C_PROGRAM) && (host_addr[7:0] != 8'd0);
-    wire first_locked = (new_command == C_PROGRAM) && (host_addr == 24'd0) && !unlocked;
+    wire in_head      = host_addr < HEAD_BYTES;
+    wire first_locked = (new_command == C_PROGRAM) && in_head && !unlocked;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -308,8 +310,9 @@ module flash_upgrade #(
                         byte_index <= 8'd0;
                         started    <= 1'b0;
                         if (is_write_cmd) begin
-                            unlocked <= 1'b0;
-                            state    <= S_WREN;
+                            if (new_command == C_ERASE || !in_head)
+                                unlocked <= 1'b0;
+                            state <= S_WREN;
                         end else
                             state <= S_OPCODE;
                         if (new_command == C_VERIFY)

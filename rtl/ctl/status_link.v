@@ -16,19 +16,22 @@ module status_link #(
     reg  [1:0]  path;
     reg  [2:0]  word;
 
-    // Word select as one binary multiplexer over {path, word}
-    wire [31:0] words [0:31];
+    // WORD SELECT
+    // The word of each path is registered first. The word counter only
+    // moves when a word is sent, at least five cycles before the next send.
+    reg [31:0] path_word [0:3];
+    integer    q;
 
-    genvar g;
-    generate
-        for (g = 0; g < 32; g = g + 1) begin : word_table
-            if (g % 8 < STATUSES) begin : used
-                assign words[g] = path_sts[(g / 8) * 512 + (g % 8) * 32 +: 32];
-            end else begin : unused
-                assign words[g] = 32'd0;
-            end
-        end
-    endgenerate
+    always @(posedge clk_cxl)
+        for (q = 0; q < 4; q = q + 1)
+            case (word)
+                3'd0:    path_word[q] <= path_sts[q*512 +   0 +: 32];
+                3'd1:    path_word[q] <= path_sts[q*512 +  32 +: 32];
+                3'd2:    path_word[q] <= path_sts[q*512 +  64 +: 32];
+                3'd3:    path_word[q] <= path_sts[q*512 +  96 +: 32];
+                3'd4:    path_word[q] <= path_sts[q*512 + 128 +: 32];
+                default: path_word[q] <= path_sts[q*512 + 160 +: 32];
+            endcase
 
     reg         send_valid;
     reg  [36:0] send_word;
@@ -45,7 +48,7 @@ module status_link #(
             send_valid <= 1'b0;
             if (send_ready && !send_valid) begin
                 send_valid <= 1'b1;
-                send_word  <= {path, word, words[{path, word}]};
+                send_word  <= {path, word, path_word[path]};
                 if (word == STATUSES - 1) begin
                     word <= 3'd0;
                     path <= path + 2'd1;

@@ -81,9 +81,12 @@ task test_flash;
             flash.mem[i] = i[7:0] ^ i[15:8] ^ 8'h5A;
         for (i = 0; i < PAGES * 256; i = i + 1)
             image[i] = $random(seed);
-        image[0] = 8'hFF; image[1] = 8'hFF; image[2] = 8'hBD; image[3] = 8'hB3;
+        // Erased pad page as ecpmulti writes it, then the bitstream preamble
+        for (i = 0; i < 256; i = i + 1)
+            image[i] = 8'hFF;
+        image[256] = 8'hFF; image[257] = 8'hFF; image[258] = 8'hBD; image[259] = 8'hB3;
         crc = 32'hFFFF_FFFF;
-        for (i = 256; i < PAGES * 256; i = i + 1)
+        for (i = 512; i < PAGES * 256; i = i + 1)
             crc = crc_byte(crc, image[i]);
         write_reg(16'h0004, 32'h10);
 
@@ -112,22 +115,24 @@ task test_flash;
         // INTERRUPTED AFTER THE ERASE
         flash_command(3'd3, 0);
         check(!rd_data[2] && flash.erases == erases + 1, "field erase accepted");
-        check_page(0, 1, "first page erased after an interrupted erase");
+        check_page(1, 1, "preamble page erased after an interrupted erase");
         flash_command(3'd2, 0);
         check(rd_data[3] && flash.programs == programs, "first page locked before verify");
+        flash_command(3'd2, 24'h00_0100);
+        check(rd_data[3] && flash.programs == programs, "preamble page locked before verify");
 
         // INTERRUPTED AFTER SOME PAGES, WRONG EXPECTED CRC
-        for (p = 1; p <= 5; p = p + 1)
+        for (p = 2; p <= 5; p = p + 1)
             program_page(p);
-        for (p = 1; p <= 5; p = p + 1)
+        for (p = 2; p <= 5; p = p + 1)
             check_page(p, 0, "page programmed");
-        write_reg(F_LENGTH, (PAGES - 1) * 256);
+        write_reg(F_LENGTH, (PAGES - 2) * 256);
         write_reg(F_EXPECT, crc);
-        flash_command(3'd4, 24'h00_0100);
+        flash_command(3'd4, 24'h00_0200);
         check(!rd_data[5] && !rd_data[6], "verify of a partial image fails");
-        flash_command(3'd2, 0);
-        check(rd_data[3], "first page locked after a failed verify");
-        check_page(0, 1, "first page erased after an interrupted upgrade");
+        flash_command(3'd2, 24'h00_0100);
+        check(rd_data[3], "preamble page locked after a failed verify");
+        check_page(1, 1, "preamble page erased after an interrupted upgrade");
 
         // GLOBAL RESET DURING A PAGE PROGRAM
         for (i = 0; i < 64; i = i + 1)
@@ -142,28 +147,32 @@ task test_flash;
         global_reset;
         check(flash.aborted == 1 && flash_cs_n === 1'b1, "program cut by reset aborted");
         check_page(6, 1, "page untouched by the aborted program");
-        check_page(0, 1, "first page erased after a reset");
+        check_page(1, 1, "preamble page erased after a reset");
         @(posedge clk_cxl); #100 path_in_reset = 4'h0;
 
         // FULL UPGRADE
         flash_command(3'd3, 0);
-        for (p = 1; p < PAGES; p = p + 1) begin
+        for (p = 2; p < PAGES; p = p + 1) begin
             if (p == 3 && fault == "flash_corrupt")
                 flash.corrupt_next = 1;
             program_page(p);
         end
-        write_reg(F_LENGTH, (PAGES - 1) * 256);
+        write_reg(F_LENGTH, (PAGES - 2) * 256);
         write_reg(F_EXPECT, crc);
-        flash_command(3'd4, 24'h00_0100);
+        flash_command(3'd4, 24'h00_0200);
         expect_reg(F_CRC, crc, "readback CRC");
         read_reg(F_STATUS);
-        check(rd_data[5] && rd_data[6], "verify passed, first page unlocked");
+        check(rd_data[5] && rd_data[6], "verify passed, head pages unlocked");
+        program_page(1);
+        check(!rd_data[3], "preamble page programmed after the verify");
         program_page(0);
         check(!rd_data[3], "first page programmed last");
         for (p = 0; p < PAGES; p = p + 1)
             check_page(p, 0, "field image in place");
+        program_page(7);
+        check(!rd_data[3], "page outside the head accepted");
         read_reg(F_STATUS);
-        check(!rd_data[6], "first page locked again");
+        check(!rd_data[6], "head locked again by a program outside it");
 
         // Readback through the page buffer
         flash_command(3'd1, 24'h00_0200);

@@ -2,13 +2,19 @@ Host interface
 ==============
 
 The host reaches every register through the SPI target on bank 0. Registers are
-32 bits wide and have 16-bit word addresses.
+32 bits wide and have 16-bit word addresses. The target, the register file, the
+four captures and the flash engine run in clk_ctl (61.44 MHz) and are reset by the
+global reset only. Settings reach each path as held copies in clk_cxl, and status
+words come back the same way (see "Path side" below).
 
 SPI protocol
 ------------
 
-The port runs in SPI mode 0 (CPOL 0, CPHA 0), MSB first, at up to 10 MHz. A
-frame starts when CS_N falls and ends when it rises.
+The port runs in SPI mode 0 (CPOL 0, CPHA 0), MSB first, at up to 10 MHz. A frame
+starts when CS_N falls and ends when it rises. SCK, MOSI and CS_N pass through
+two-flop synchronizers in clk_ctl, and every decision is taken on the detected
+rising edge of SCK. MISO is launched on that same detected edge, so the bit that
+the host samples at rising edge k + 1 was set up shortly after edge k.
 
 =======  ================  ==================================================
 Byte     MOSI              MISO
@@ -17,63 +23,266 @@ Byte     MOSI              MISO
 1..2     word address      zero
 3        write: data 31:24 write: zero
          read: don't care  read: access status
-4..6     data 23:0, write  data 31:0 of the read, from byte 4 on
+4..6     data 23:0, write  zero
+4..7     don't care, read  data 31:0 of the read
 =======  ================  ==================================================
 
-Commands are 0x01 (write) and 0x02 (read). A read frame carries one status byte
-after the address and then the 32-bit word. Further 32-bit words in the same
-frame continue at the next address, except at CAP_DATA, whose address stays and
-whose read advances the capture pointer. The access status has bit 0 set when
-the access was refused because the path behind it is in reset, and bit 1 set for
-an unknown address.
+Commands are 0x01 (write) and 0x02 (read). Any other command byte makes the
+target ignore the rest of the frame and keep MISO low. MISO is low outside a
+frame.
+
+Further 32-bit words in the same frame continue at the next address, for writes
+and reads alike, except at CAP_DATA and FLASH_BUF_DATA, whose address stays. The
+address wraps from 0xFFFF to 0x0000. A write takes effect when its last bit has
+been clocked, so a frame that ends inside a word drops that word.
+
+A read word is fetched early (the first word when the address is complete, each
+further word when the host has clocked 24 bits of the word before it), but it
+counts as read only when the host clocks its first bit. Side effects (the
+CAP_DATA and FLASH_BUF_DATA pointers, the ACCESS_STATUS bits) happen at that
+point, so the word fetched ahead at the end of a burst has no effect.
+
+The access status byte describes the first word of a read frame:
+
+===  =========================================================================
+Bit  Meaning
+===  =========================================================================
+0    the path behind the address was in reset (see "Accesses to a path in
+     reset")
+1    unknown address, the data reads as zero
+===  =========================================================================
+
+Timing
+~~~~~~
+
+The figures below follow from the two synchronizer flops and the MISO register
+at T = 16.28 ns (clk_ctl). Pin delays are not included.
+
+===============================  =================  ==============================
+Parameter                        Value              Reason
+===============================  =================  ==============================
+SCK frequency                    10 MHz maximum
+SCK high time, SCK low time      40 ns minimum      at least two clk_ctl samples
+CS_N fall to first SCK rise      40 ns minimum      CS_N seen before the edge
+Last SCK fall to CS_N rise       40 ns minimum
+CS_N high between frames         50 ns minimum
+SCK rise to MISO change          2T to 3T           32.6 to 48.8 ns
+===============================  =================  ==============================
+
+At 10 MHz the host sees MISO settle at least 100 - 3T - t_in - t_out ns before
+it samples. With the testbench's assumed pin delays (t_in = 2 ns for SCK,
+t_out = 7 ns for MISO) that is 42.1 ns, and the phase sweep measured 42.2 ns
+(runs/ctl/unit-tests.rst). A bit launched on the synchronized falling edge
+instead would arrive 50 ns later and miss the host's edge, which the
+``miso_late`` fault of the testbench shows. MISO never changes earlier than 2T
+after SCK rises, which is the host's hold margin.
+
+Resets
+~~~~~~
+
+While the control reset is asserted the target ignores the pins and drives MISO
+low. The synchronizers carry no reset and keep following the pins, so a frame
+counts when its CS_N fall is seen with the reset released. A frame whose CS_N
+fell during the reset is ignored up to its end. The boundary is uncertain by
+the two synchronizer cycles (33 ns). A CS_N fall in the first clk_ctl cycle
+after the release starts a normal frame.
+
+After the control reset the setting and status stores are cleared in 64 clk_ctl
+cycles (1.0 us). No access can land earlier, because the header alone takes 24
+SCK periods (2.4 us at 10 MHz).
 
 Register map
 ------------
 
-Global registers:
+Global registers
+~~~~~~~~~~~~~~~~
 
-=======  ============  ====  ================================================
-Address  Name          Type  Contents
-=======  ============  ====  ================================================
-0x0000   ID            RO    0x4A524301
-0x0001   BUILD         RO    [7:0] taps per canceller, [15:8] image (0 golden)
-0x0002   GSTATUS       RO    [0] PLL locked, [1] reference present
-0x0003   IRQ_STATUS    W1C   [3:0] path event, [4] flash done
-0x0004   IRQ_ENABLE    RW    same bits as IRQ_STATUS
-=======  ============  ====  ================================================
+=======  =============  ====  ================================================
+Address  Name           Type  Contents
+=======  =============  ====  ================================================
+0x0000   ID             RO    0x4A524301
+0x0001   BUILD          RO    [7:0] taps per canceller, [15:8] image (0 golden)
+0x0002   GSTATUS        RO    global status word, [0] PLL locked, [1] reference
+                              present
+0x0003   IRQ_STATUS     W1C   [3:0] path event, [4] flash command done
+0x0004   IRQ_ENABLE     RW    [4:0], same bits as IRQ_STATUS
+0x0005   ACCESS_STATUS  W1C   [0] an access met a path in reset, [1] an access
+                              to an unknown address, [2] a write to a read-only
+                              register
+=======  =============  ====  ================================================
 
-Path p (0 DL0, 1 DL1, 2 UL0, 3 UL1) has its block at 0x0100 * (p + 1).
-Settings, offsets 0x00 to 0x0F:
+The host interrupt pin is high while any bit of IRQ_STATUS and IRQ_ENABLE is set
+in both. A path event is set when the capture of that path completes, when bit 1
+(alarm) of its STATUS word rises and when bit 5 (clock lost) rises. ACCESS_STATUS
+collects the outcome of every write and of every read word. Writes to read-only
+registers and to unknown addresses have no other effect.
+
+Flash registers, 0x0010 to 0x001F, are listed in the flash document.
+
+Path blocks
+~~~~~~~~~~~
+
+Path p (0 DL0, 1 DL1, 2 UL0, 3 UL1) has its block at 0x0100 * (p + 1). Offsets
+0x0B to 0x0F, 0x16 to 0x1F and 0x25 to 0x2F are unknown addresses.
+
+Settings, offsets 0x00 to 0x0A, all reset to zero:
 
 ======  ============  ====  ====================================================
 Offset  Name          Type  Contents
 ======  ============  ====  ====================================================
 0x00    CTRL          RW    [0] RUN (0 holds the path in reset), [1] ADAPT,
                             [2] MUTE
-0x01    BULK_DELAY    RW    [8:0] D_b in samples, clamped to 8..480
+0x01    BULK_DELAY    RW    [8:0] D_b in samples, clamped to 8..480 by the
+                            canceller, read back as written
 0x02    MU_SHIFT      RW    [2:0] k_mu, step size 2**-k_mu
-0x03    DELTA         RW    regularization delta, applied at the next path reset
+0x03    DELTA         RW    [31:0] regularization delta, taken by the solver
+                            while the path is in reset
 0x04    GAIN_TARGET   RW    [15:0] target gain, Q8.8
 0x05    GAIN_START    RW    [15:0] start gain, Q8.8
 0x06    GAIN_STEP     RW    [15:0] ramp step
-0x07    ISO_MARGIN    RW    isolation margin
-0x08    TX_LIMIT      RW    transmit power limit
-0x09    TRIP_CFG      RW    fast-trip settings
-0x0A    ALIGN_CFG     RW    receive alignment settings
+0x07    ISO_MARGIN    RW    [31:0] isolation margin
+0x08    TX_LIMIT      RW    [31:0] transmit power limit
+0x09    TRIP_CFG      RW    [31:0] fast-trip settings
+0x0A    ALIGN_CFG     RW    [31:0] receive alignment settings
 ======  ============  ====  ====================================================
 
-Status, offsets 0x10 to 0x1F:
+Bits outside the listed fields are dropped on the write and read as zero.
+
+Status, offsets 0x10 to 0x15, read-only and zero after the control reset until
+the first crossing:
+
+======  ============  ====================================================
+Offset  Name          Contents
+======  ============  ====================================================
+0x10    STATUS        [0] muted, [1] alarm, [2] aligned, [3] adapting,
+                      [4] in reset, [5] clock lost, [6] tag error
+0x11    SLIP_COUNT    slips since the last path reset
+0x12    ARRIVAL       arrival phase and margin
+0x13    GAIN_NOW      [15:0] gain of the last sample
+0x14    ISOLATION     measured isolation
+0x15    EVENT_INDEX   [15:0] sample index of the last mode change
+======  ============  ====================================================
+
+Capture, offsets 0x20 to 0x24:
 
 ======  ============  ====  ====================================================
 Offset  Name          Type  Contents
 ======  ============  ====  ====================================================
-0x10    STATUS        RO    [0] muted, [1] alarm, [2] aligned, [3] adapting,
-                            [4] in reset, [5] clock lost, [6] tag error
-0x11    SLIP_COUNT    RO    slips since the last path reset
-0x12    ARRIVAL       RO    arrival phase and margin
-0x13    GAIN_NOW      RO    [15:0] gain of the last sample
-0x14    ISOLATION     RO    measured isolation
-0x15    EVENT_INDEX   RO    [15:0] sample index of the last mode change
+0x20    CAP_CTRL      W/RW  write 1 to [0] ARM, [1] FORCE, [2] STOP, [3]
+                            EXT_EN is kept (reads back, other bits read 0)
+0x21    CAP_POST      RW    [12:0] samples recorded after the trigger sample
+0x22    CAP_STATUS    RO    [1:0] state (0 idle, 1 armed, 2 after the trigger,
+                            3 done), [2] command not yet applied, [29:16]
+                            samples held (0..8192)
+0x23    CAP_ADDR      RW    [12:0] sample offset from the oldest sample, [17:16]
+                            lane
+0x24    CAP_DATA      RO    word at CAP_ADDR, then CAP_ADDR advances
 ======  ============  ====  ====================================================
 
-Capture, offsets 0x20 to 0x2F, are specified with the capture unit.
+Capture
+-------
+
+Each path keeps the last 8,192 samples of d(n) and e(n) while it is armed. ARM
+clears the held count and starts recording at every cap_strobe. The trigger is
+FORCE, or cap_trigger while EXT_EN is set (taken when ARM is written). The first
+sample recorded in or after the trigger cycle is the trigger sample, CAP_POST
+more samples follow, and the capture is then done. When done with 8,192 samples
+held, the trigger sample is at offset 8191 - CAP_POST, and offsets 0 to 8191 run
+in time order. With fewer held, only the last CAP_STATUS[29:16] offsets are
+valid. STOP ends a recording at once (state 3), which is the way out when the
+strobes stop after a clock loss.
+
+Every sample is read as three words:
+
+====  ==============================================
+Lane  CAP_DATA
+====  ==============================================
+0     d(n) {I[15:0], Q[15:0]}
+1     e(n) real part, 18 bits sign-extended to 32
+2     e(n) imaginary part, 18 bits sign-extended
+====  ==============================================
+
+After lane 2 the lane returns to 0 and the offset advances by one, wrapping from
+8191 to 0. A burst read at CAP_DATA therefore returns the capture in order. The
+whole capture is 24,576 words, 79 ms at 10 MHz in one frame. The host should
+wait for CAP_STATUS to show state 3 with bit 2 clear before it reads.
+
+Accesses to a path in reset
+---------------------------
+
+The setting copies, the crossing halves and the captures belong to the control
+block and are reset by the global reset only, so a path reset leaves them
+running. An access to a path block while that path is in reset, or while the
+clk_cxl half of the control block is still in reset after a global reset,
+completes at once like any other access and sets bit 0 of the access status and
+of ACCESS_STATUS:
+
+- A setting write is stored and forwarded to the copy. RUN and DELTA must be
+  written while the path is held in reset, so the write is never refused.
+- A setting read returns the stored value.
+- A status read returns the last word that crossed, which is the path's reset
+  state once it has crossed.
+- Capture registers behave as usual.
+
+While the clk_cxl half is in reset, forwarding waits and every setting is sent
+once that half is out of reset. When a path reset ends, every setting of that
+path is sent again, so each copy holds the register value before the path
+unmutes. The resend takes at most 1.6 us (11 words at about 6 clk_ctl cycles
+each, measured 1,562 ns for all four paths at once). The earliest unmute is
+D_b + 32 = 40 samples (2.6 us) after the reset at D_b = 8.
+
+Path side
+---------
+
+=====================  ====================================================
+Port                   Behaviour
+=====================  ====================================================
+path_cfg               word i of path p at [p*512 + i*32 +: 32], one held
+                       copy per setting, zero after the global reset. All 32
+                       bits of a word change in the same clk_cxl cycle,
+                       separate words in separate cycles. Words 11 to 15
+                       are zero.
+path_sts               sampled one word at a time, round robin over 4 paths
+                       and words 0 to 5. Each word crosses whole. The round
+                       takes 24 handshakes, about 2.3 us.
+path_in_reset          synchronized into clk_ctl for the access status. Its
+                       falling edge is carried as a toggle, so a reset of a
+                       single cycle still causes a resend.
+cap_strobe, cap_rx,    one sample per strobe while armed or after the
+cap_res                trigger, none otherwise.
+cap_trigger            level, taken in any clk_cxl cycle while armed with
+                       EXT_EN set.
+=====================  ====================================================
+
+Where requests meet
+-------------------
+
+=======================================  =================================================
+Case                                     Outcome
+=======================================  =================================================
+Setting write and the resend of the      The word keeps its pending mark and is sent
+same word                                again, so the copy ends with the last write.
+Setting write near a path reset edge     Stored and forwarded either way. Access status
+                                         bit 0 may read either way within 3 clk_ctl
+                                         cycles of the edge (order free).
+Status read while the word is replaced   One whole word, old or new (order free).
+Status words of one path                 Each word is whole, different words can be up
+                                         to one round (2.3 us) apart.
+Event and W1C of IRQ_STATUS or           The event wins, the bit stays set.
+ACCESS_STATUS in the same cycle
+ARM with STOP in one write               ARM wins.
+ARM with FORCE in one write              Armed, triggered at the first sample.
+CAP_CTRL written before the last         The actions are merged and sent together when the
+command was applied                      crossing is free. CAP_STATUS bit 2 stays set
+                                         until the capture has applied them.
+ARM and cap_strobe in the same cycle     The sample of that strobe is not recorded.
+cap_trigger and cap_strobe in the same   That sample is the trigger sample.
+cycle
+CAP_DATA read while armed                Returns what the array holds, which the
+                                         recorder may overwrite (order free).
+Flash command while the engine is busy   Refused, FLASH_STATUS[4] set, the running
+                                         command goes on.
+FLASH_BUF_DATA access while busy         Refused, a read returns zero, FLASH_STATUS[4].
+FLASH_ADDR or FLASH_LENGTH written       The running command keeps the values latched at
+while busy                               its start.
+=======================================  =================================================

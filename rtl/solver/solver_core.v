@@ -469,12 +469,22 @@ module solver_core #(
             bottom_limit <= (up_next == 5'd18) ? 18'sd0 : room;
         end
 
-    always @(posedge clk) begin
-        if (tok[13]) begin source_re <= pi_0_re; source_im <= pi_0_im; end
-        if (tok[14]) begin source_re <= tok[20] ? y_re : pi_1_re; source_im <= tok[20] ? y_im : pi_1_im; end
-        if (tok[15]) begin source_re <= tok[21] ? y_re : pi_2_re; source_im <= tok[21] ? y_im : pi_2_im; end
-        if (tok[16]) begin source_re <= tok[22] ? y_re : pi_3_re; source_im <= tok[22] ? y_im : pi_3_im; end
+    wire source_from_y = (tok[14] & tok[20]) | (tok[15] & tok[21]) | (tok[16] & tok[22]);
+    reg signed [17:0] source_pi_re, source_pi_im;
+
+    always @* begin
+        source_pi_re = pi_3_re;
+        source_pi_im = pi_3_im;
+        if (tok[13]) begin source_pi_re = pi_0_re; source_pi_im = pi_0_im; end
+        if (tok[14]) begin source_pi_re = pi_1_re; source_pi_im = pi_1_im; end
+        if (tok[15]) begin source_pi_re = pi_2_re; source_pi_im = pi_2_im; end
     end
+
+    always @(posedge clk)
+        if (|tok[16:13]) begin
+            source_re <= source_from_y ? y_re : source_pi_re;
+            source_im <= source_from_y ? y_im : source_pi_im;
+        end
 
     wire signed [17:0] left_re  = source_re <<< up;
     wire signed [17:0] left_im  = source_im <<< up;

@@ -11,10 +11,31 @@ module solver_step (
 );
 
     // CARRY-SAVE
-    wire [39:0] x = ~{{4{first[35]}}, first};
-    wire [39:0] y = {{4{second[35]}}, second} ^ {40{flip}};
-    wire [39:0] s = part ^ x ^ y;
-    wire [39:0] c = {(part[38:0] & x[38:0]) | (part[38:0] & y[38:0]) | (x[38:0] & y[38:0]), 1'b0};
+    // One LUT per bit for the sum and one for the carry, each taking part,
+    // first, second and flip straight from the multiplier outputs. They are
+    // placed as LUT4 cells because the mapper otherwise splits them in two
+    // levels to share the inversion.
+    wire [39:0] first_wide  = {{4{first[35]}}, first};
+    wire [39:0] second_wide = {{4{second[35]}}, second};
+    wire [39:0] s, carry;
+    wire [39:0] c = {carry[38:0], 1'b0};
+
+    genvar i;
+    generate
+        for (i = 0; i < 40; i = i + 1) begin : csa
+`ifdef SYNTHESIS
+            LUT4 #(.INIT(16'h9669)) sum_lut (
+                .A(part[i]), .B(first_wide[i]), .C(second_wide[i]), .D(flip), .Z(s[i]));
+            LUT4 #(.INIT(16'h2bb2)) carry_lut (
+                .A(part[i]), .B(first_wide[i]), .C(second_wide[i]), .D(flip), .Z(carry[i]));
+`else
+            wire x = !first_wide[i];
+            wire y = second_wide[i] ^ flip;
+            assign s[i]     = part[i] ^ x ^ y;
+            assign carry[i] = (part[i] & x) | (part[i] & y) | (x & y);
+`endif
+        end
+    endgenerate
 
     // SUM AND ITS BOUNDS
     // sum - 2^31 and sum + 2^31 run on their own carry chains beside the sum.

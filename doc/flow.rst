@@ -167,7 +167,7 @@ flow-drop-option        a device, LPF, report or floorplan option of the
                         nextpnr run is removed
 ======================  ====================================================
 
-``scripts/mutants/run.py`` copies the tracked files into ``build/mutants/``
+``scripts/mutants/run.py`` copies the committed tree into ``build/mutants/``
 once per row, finds the anchor (in its own file first, then in every tracked
 file of the same kind, so a moved line keeps its fault), plants the fault and
 runs the checks that ``scripts/mutants/checks.csv`` lists for the file, in

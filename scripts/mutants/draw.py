@@ -14,7 +14,7 @@ SOURCES = ["rtl/*/*.v", "rtl/*.v", "constraints/*.lpf", "mk/flow.mk"]
 
 
 def source_files(root):
-    """Tracked files only, because the run copies only those."""
+    """Committed files only, because the run copies only those."""
     listing = subprocess.run(["git", "ls-files"], cwd=root, capture_output=True, text=True)
     if listing.returncode == 0:
         tracked = listing.stdout.split()
@@ -28,8 +28,12 @@ def source_files(root):
 def candidates(root):
     found = []
     for relative in source_files(root):
-        with open(os.path.join(root, relative)) as handle:
-            lines = handle.read().splitlines()
+        committed = subprocess.run(["git", "show", f"HEAD:{relative}"], cwd=root, capture_output=True, text=True)
+        if committed.returncode == 0:
+            lines = committed.stdout.splitlines()
+        else:
+            with open(os.path.join(root, relative)) as handle:
+                lines = handle.read().splitlines()
         for index, line in enumerate(lines):
             if not operators.is_code(relative, line):
                 continue

@@ -31,16 +31,13 @@ def tracked_files(root):
     return [name for name in output.split("\0") if name]
 
 
-def copy_tree(root, destination, files):
+def copy_tree(root, destination):
+    """The committed tree, so that work in progress never enters a run."""
     if os.path.exists(destination):
         shutil.rmtree(destination)
-    for name in files:
-        source = os.path.join(root, name)
-        if os.path.islink(source) or not os.path.isfile(source):
-            continue
-        target = os.path.join(destination, name)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy2(source, target)
+    os.makedirs(destination)
+    archive = subprocess.run(["git", "archive", "HEAD"], cwd=root, check=True, capture_output=True).stdout
+    subprocess.run(["tar", "-x", "-C", destination], input=archive, check=True)
 
 
 def apply(tree, row, files):
@@ -117,7 +114,7 @@ def main():
 
     def run_baseline(target):
         tree = os.path.join(build, f"baseline-{target}")
-        copy_tree(root, tree, files)
+        copy_tree(root, tree)
         log = os.path.join(build, f"baseline-{target}.log")
         open(log, "w").close()
         return target, make(tree, [target], log)
@@ -133,7 +130,7 @@ def main():
         tree = os.path.join(build, f"row-{row['id']}")
         log = os.path.join(build, f"row-{row['id']}.log")
         open(log, "w").close()
-        copy_tree(root, tree, files)
+        copy_tree(root, tree)
         remark = apply(tree, row, files)
         if remark and not remark.startswith("moved"):
             return row, "not applied", remark

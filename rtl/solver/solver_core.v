@@ -517,18 +517,18 @@ module solver_core #(
     wire signed [35:0] fresh_rr, fresh_ii, fresh_ri, fresh_ir;
 
     wire        [16:0] mid_re, mid_im;
-    wire               sign_re, sign_im, above_re, above_im, below_re, below_im;
+    wire               sign_re, sign_im, down_re, down_im, up_re, up_im;
 
     solver_step step_re (
         .part(part_re),
         .first(loop_rr), .second(loop_ii), .flip(loop_conj),
-        .middle(mid_re), .sign(sign_re), .above(above_re), .below(below_re)
+        .middle(mid_re), .sign(sign_re), .down_sign(down_re), .up_sign(up_re)
     );
 
     solver_step step_im (
         .part(part_im),
         .first(loop_ri), .second(loop_ir), .flip(!loop_conj),
-        .middle(mid_im), .sign(sign_im), .above(above_im), .below(below_im)
+        .middle(mid_im), .sign(sign_im), .down_sign(down_im), .up_sign(up_im)
     );
 
     function signed [17:0] round_14;
@@ -543,8 +543,8 @@ module solver_core #(
         limit = above ? 18'h1ffff : below ? 18'h20000 : {sign, middle};
     endfunction
 
-    assign y_re = limit(sign_re, above_re, below_re, mid_re);
-    assign y_im = limit(sign_im, above_im, below_im, mid_im);
+    assign y_re = limit(sign_re, !down_re, up_re, mid_re);
+    assign y_im = limit(sign_im, !down_im, up_im, mid_im);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -566,14 +566,6 @@ module solver_core #(
     // Products that start from a rescaled pt swap their operands, so the
     // rescale reaches port a instead. They are all unconjugated, where the
     // swap of the two cross products does not matter.
-    function [17:0] onto_port;
-        input        take;
-        input [17:0] other;
-        input        sign, above, below;
-        input [16:0] middle;
-        onto_port = other | {take & sign, {17{take & above}} | ({17{take & !below}} & middle)};
-    endfunction
-
     wire loop_take_y  = tok[18] | tok[20] | tok[21];
     wire fresh_take_y = tok[18] | tok[20];
 
@@ -640,10 +632,16 @@ module solver_core #(
     wire [35:0] fresh_a = {into_port(fresh_a_held[35:18], fresh_left, fresh_right, spill_re, left_re, right_re, source_re),
                            into_port(fresh_a_held[17:0],  fresh_left, fresh_right, spill_im, left_im, right_im, source_im)};
 
-    wire [17:0] loop_b_re  = onto_port(loop_take_y,  loop_other[35:18],  sign_re, above_re, below_re, mid_re);
-    wire [17:0] loop_b_im  = onto_port(loop_take_y,  loop_other[17:0],   sign_im, above_im, below_im, mid_im);
-    wire [17:0] fresh_b_re = onto_port(fresh_take_y, fresh_other[35:18], sign_re, above_re, below_re, mid_re);
-    wire [17:0] fresh_b_im = onto_port(fresh_take_y, fresh_other[17:0],  sign_im, above_im, below_im, mid_im);
+    wire [17:0] loop_b_re, loop_b_im, fresh_b_re, fresh_b_im;
+
+    solver_port loop_port_re (.take(loop_take_y), .other(loop_other[35:18]), .sign(sign_re),
+                              .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(loop_b_re));
+    solver_port loop_port_im (.take(loop_take_y), .other(loop_other[17:0]), .sign(sign_im),
+                              .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(loop_b_im));
+    solver_port fresh_port_re (.take(fresh_take_y), .other(fresh_other[35:18]), .sign(sign_re),
+                               .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(fresh_b_re));
+    solver_port fresh_port_im (.take(fresh_take_y), .other(fresh_other[17:0]), .sign(sign_im),
+                               .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(fresh_b_im));
 
     always @(posedge clk)
         loop_conj <= |tok[21:18];
@@ -726,13 +724,14 @@ module solver_core #(
     reg [35:0] coef_a, coef_b;
     reg [35:0] state_a, state_b;
 
-    always @* begin
-        kind_a = K1; j_a = 2'd0; kind_b = K2; j_b = 2'd0;
-        if (tok[16]) begin kind_a = K3; j_a = 2'd0; kind_b = K1; j_b = 2'd1; end
-        if (tok[17]) begin kind_a = K2; j_a = 2'd1; kind_b = K3; j_b = 2'd1; end
-        if (tok[18]) begin kind_a = K1; j_a = 2'd2; kind_b = K2; j_b = 2'd2; end
-        if (tok[19]) begin kind_a = K3; j_a = 2'd2; kind_b = K1; j_b = 2'd3; end
-        if (tok[20]) begin kind_a = K2; j_a = 2'd3; kind_b = K3; j_b = 2'd3; end
+    // kinds and indexes of the products loaded in tok[15..20], set a cycle ahead
+    always @(posedge clk) begin
+        kind_a <= K1; j_a <= 2'd0; kind_b <= K2; j_b <= 2'd0;
+        if (tok[15]) begin kind_a <= K3; j_a <= 2'd0; kind_b <= K1; j_b <= 2'd1; end
+        if (tok[16]) begin kind_a <= K2; j_a <= 2'd1; kind_b <= K3; j_b <= 2'd1; end
+        if (tok[17]) begin kind_a <= K1; j_a <= 2'd2; kind_b <= K2; j_b <= 2'd2; end
+        if (tok[18]) begin kind_a <= K3; j_a <= 2'd2; kind_b <= K1; j_b <= 2'd3; end
+        if (tok[19]) begin kind_a <= K2; j_a <= 2'd3; kind_b <= K3; j_b <= 2'd3; end
     end
 
     function [35:0] pick_4;

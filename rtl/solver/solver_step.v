@@ -6,8 +6,8 @@ module solver_step (
     input  wire               flip,
     output wire        [16:0] middle,    // sum[30:14]
     output wire               sign,
-    output wire               above,     // sum >= 2^31
-    output wire               below      // sum < -2^31
+    output wire               down_sign, // sum < 2^31
+    output wire               up_sign    // sum < -2^31
 );
 
     // CARRY-SAVE
@@ -54,7 +54,7 @@ module solver_step (
 
     assign middle = sum[30:14];
     assign sign   = sum[39];
-    assign above  = !sum_down[39];
-    assign below  = sum_up[39];
+    assign down_sign = sum_down[39];
+    assign up_sign   = sum_up[39];
 
 endmodule

@@ -261,7 +261,11 @@ module canceller_taps #(
                 .dw_re(dw_re), .dw_im(dw_im)
             );
 
-            wire [47:0] w_old = phase[15] ? w_tail1 : w_tail0;
+            (* keep *) reg write_second;           // phase 15
+            always @(posedge clk)
+                write_second <= phase[14];
+
+            wire [47:0] w_old = write_second ? w_tail1 : w_tail0;
             wire signed [23:0] w_new_re = sat24($signed(w_old[47:24]) + dw_re);
             wire signed [23:0] w_new_im = sat24($signed(w_old[23:0]) + dw_im);
             wire [47:0] w_new = wipe_pass ? 48'd0 : {w_new_re, w_new_im};

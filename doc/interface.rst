@@ -244,7 +244,7 @@ path_cfg               word i of path p at [p*512 + i*32 +: 32], one held
                        are zero.
 path_sts               sampled one word at a time, round robin over 4 paths
                        and words 0 to 5. Each word crosses whole. The round
-                       takes 24 handshakes, about 2.3 us.
+                       takes 24 handshakes, 1.95 us in the regs test.
 path_in_reset          synchronized into clk_ctl for the access status. Its
                        falling edge is carried as a toggle, so a reset of a
                        single cycle still causes a resend.
@@ -267,7 +267,7 @@ Setting write near a path reset edge     Stored and forwarded either way. Access
                                          cycles of the edge (order free).
 Status read while the word is replaced   One whole word, old or new (order free).
 Status words of one path                 Each word is whole, different words can be up
-                                         to one round (2.3 us) apart.
+                                         to one round (1.95 us) apart.
 Event and W1C of IRQ_STATUS or           The event wins, the bit stays set.
 ACCESS_STATUS in the same cycle
 ARM with STOP in one write               ARM wins.

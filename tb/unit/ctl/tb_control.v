@@ -292,6 +292,15 @@ module tb_control;
         if (dut.paths[3].link.copy_valid) transfers[3] = transfers[3] + 1;
     end
 
+    // Status round: time between two crossings of word 0 of path 0
+    time sts_round_last = 0, sts_round = 0;
+    always @(posedge clk_ctl)
+        if (dut.sts_we && dut.sts_index == 5'd0) begin
+            if (sts_round_last != 0)
+                sts_round = $time - sts_round_last;
+            sts_round_last = $time;
+        end
+
     // RESET HELPERS
     task global_reset;
         begin

@@ -35,6 +35,9 @@ task test_regs;
         for (i = 0; i < 6; i = i + 1)
             expect_reg(path_reg(1, 16 + i), sts_word(1, i, 0, 0, 0), "status word");
 
+        $display("Status round: %0d ns", sts_round / 1000);
+        check(sts_round > 0 && sts_round < 2500000, "status round within 2.5 us");
+
         // Unknown addresses and the access status
         expect_reg(16'h0005, 32'h0, "ACCESS_STATUS clear");
         read_reg(16'h0006);

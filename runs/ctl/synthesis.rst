@@ -1,0 +1,79 @@
+Control block synthesis and out-of-context timing
+=================================================
+
+``make ctl-synth`` runs ``synth_ecp5 -noflatten`` on ``control`` alone and
+checks that it holds 129 DP16KD (32 per capture and one page buffer).
+``make ctl-pnr`` places and routes the flattened netlist with
+``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer
+static --seed 1``, with clk_ctl constrained at 82 MHz and clk_cxl at 164 MHz,
+a third above their own frequencies.
+
+Figures
+-------
+
+Synthesis, LUT4 cells per module (yosys ``stat``):
+
+==============================  ======  =====  =========  ===============
+Module                          LUT4    FF     DP16KD     Estimate (LUTs)
+==============================  ======  =====  =========  ===============
+capture (each of 4)             526     229    32
+reg_file                        895     319    48 DPR16X4
+status_link                     999     171
+flash_upgrade                   825     423    1
+spi_target                      135     166
+path_link (each of 4)           25      355
+control, total                  5,110   4,292  129        4,200
+==============================  ======  =====  =========  ===============
+
+nextpnr counts 5,794 LUT4 before packing (5,110 logic, 396 carry, 192 RAM and
+96 RAM write). Against the estimates, the four captures take 2,104 logic LUTs
+against 1,600 and the register bus and flash about 3,000 against 2,600. Both
+are over, and are reported as they are.
+
+Timing, routed:
+
+=======  ==========  ==========  ===========
+Clock    Target      Achieved    Margin
+=======  ==========  ==========  ===========
+clk_ctl  61.44 MHz   102.95 MHz  68 %
+clk_cxl  122.88 MHz  186.43 MHz  52 %
+=======  ==========  ==========  ===========
+
+::
+
+    Info: Max frequency for clock 'clk_cxl': 186.43 MHz (PASS at 164.02 MHz)
+    Info: Max frequency for clock 'clk_ctl': 102.95 MHz (PASS at 82.00 MHz)
+
+The clk_ctl path runs from a capture DP16KD output (4.26 ns clock to output,
+no output register) through the read multiplexer. The held-data crossings of
+``cdc_handshake`` route in at most 1.37 ns (clk_ctl to clk_cxl) and 1.13 ns
+(clk_cxl to clk_ctl), well inside the two destination cycles for which the
+held word is stable.
+
+Where the LUTs went
+-------------------
+
+========  ====================================================  ======
+Run       Change                                                LUT4
+========  ====================================================  ======
+A         settings and status copies in flops, read and         14,052
+          written with variable part-selects
+B         settings and status in LUT RAM, one status crossing   6,776
+          for all paths, per-word enables on the copies
+C         per-path dirty bits and sender registers as arrays    5,218
+D         status word select as one 32-way multiplexer          5,765
+E         status word select per path, registered, and the      5,110
+          two-page head lock of the flash engine
+========  ====================================================  ======
+
+Run A synthesized every indexed access into a shifter across 512 or 2,048
+bits. D made the status select worse than C, so E went back to a per-path
+select and registers it. A trial with the capture arrays split into eight
+9-bit slices (2048 x 9 DP16KD, a four-way read multiplexer) gave 610 LUT4 per
+capture against 526 for the four arrays of 1024 x 18, so it was dropped.
+
+The status select is the largest single item. It takes 768 input bits of
+path_sts into one 32-bit word, about 1,000 LUT4 in this out-of-context run.
+In the full design, status bits that the paths tie off are removed.
+
+Not run: the full design with this block in place, and seeds other than 1.

@@ -113,7 +113,8 @@ against zero, and it does not cover clock skew.
 
 Multiplier rows (``build/pnr-<seed>/rows.txt``) count the placed multipliers
 per row and per unit from the routed netlist and fail on a multiplier off the
-three rows. ``placement.png`` shows the logic density in grey and the
+three rows. ``placement.png`` shows the three multiplier rows as blue lines,
+the logic density in grey and the
 multipliers and EBRs coloured by unit (canceller red, solver blue, guard
 green, capture cyan, control violet, receive yellow, transmit orange).
 

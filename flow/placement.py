@@ -105,6 +105,10 @@ def main():
         elif kind in ("MULT18X18D", "DP16KD", "ALU54B"):
             blocks[(x, y)] = UNIT_COLOURS.get(unit_of(name), OTHER_COLOUR)
     pixels = [(16, 16, 24)] * (width * SCALE * height * SCALE)
+    for row in expected_rows:
+        for dy in range(SCALE):
+            start = (row * SCALE + dy) * width * SCALE
+            pixels[start:start + width * SCALE] = [(36, 36, 70)] * (width * SCALE)
     for (x, y), count in logic.items():
         level = min(255, 50 + count * 6)
         for dy in range(SCALE):

@@ -124,11 +124,22 @@ module canceller_taps #(
             // conj(x) eta_3 in three products
             reg signed [35:0] um1, um2, um3;
             reg signed [40:0] u_fix;
+            // lane copy of eta_3, so each multiplier has its operand nearby
+            (* keep *) reg signed [17:0] lane_re, lane_im, lane_half;
+            (* keep *) reg               lane_odd;
+            always @(posedge clk)
+                if (phase[4]) begin
+                    lane_re   <= eta_re;
+                    lane_im   <= eta_im;
+                    lane_half <= eta_sum[18:1];
+                    lane_odd  <= eta_sum[0];
+                end
+
             always @(posedge clk) begin
-                um1   <= ux_re * eta_half;
-                um2   <= eta_hold_re * ux_sum;
-                um3   <= eta_hold_im * ux_diff;
-                u_fix <= (eta_odd ? ux_re : 16'sd0) + round_half;
+                um1   <= ux_re * lane_half;
+                um2   <= lane_re * ux_sum;
+                um3   <= lane_im * ux_diff;
+                u_fix <= (lane_odd ? ux_re : 16'sd0) + round_half;
             end
 
             wire signed [25:0] dw_re, dw_im;

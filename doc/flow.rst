@@ -75,9 +75,11 @@ Utilization (``build/flow/synth/utilization.txt``) gives, per unit of
 (one per LUT4, two per CCU2C, four per TRELLIS_DPR16X4), flip-flops, EBRs and
 MULT18s beside the requirement's estimate and the plan's figures. A cell
 belongs to the deepest enclosing instance whose module is listed for a unit.
-abc's LUTs carry no instance path, so each one is given the unit that most of
-its loads belong to, or failing that its drivers. LUT figures per unit are
-therefore close, not exact, while flip-flops, EBRs and multipliers are exact.
+abc's LUTs and some renamed flip-flops carry no instance path, so each one is
+given the unit that most of its loads belong to, or failing that its drivers.
+LUT and flip-flop figures per unit are therefore close, not exact, while EBRs
+and multipliers are exact. For the guard this came within 2% of its LUTs
+synthesized alone (``runs/flow/full-synthesis-1.rst``).
 The report fails when a unit has fewer or more instances than the budget
 lists. The estimates are compared, never used as limits.
 

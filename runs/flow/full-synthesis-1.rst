@@ -44,8 +44,8 @@ The design therefore does not fit the device, and no place and route, timing
 or bitstream result exists yet. The excess is in the guard (about ten times
 its estimate, with no multiplier used), the solver (over three times) and the
 canceller. These are reported for the known-issues list. The flow itself ran
-through, and the floorplan placed the multipliers as planned before the
-placer gave up::
+up to placement, where the floorplan script constrained the multipliers as
+planned::
 
     floorplan: path[0].cxl (canceller) -> row 10: 23 multipliers
     floorplan: path[0].slv (solver_path) -> row 34: 13 multipliers

@@ -455,6 +455,8 @@ module solver_core #(
     reg signed [17:0] top_limit, bottom_limit;
     reg signed [17:0] source_re, source_im;
     wire signed [17:0] y_re, y_im;
+    wire        [16:0] mid_re, mid_im;
+    wire               sign_re, sign_im, down_re, down_im, up_re, up_im;
 
     wire [6:0] neg_step = -delta_e;
     wire [4:0] up_next  = delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
@@ -480,18 +482,29 @@ module solver_core #(
         if (tok[15]) begin source_pi_re = pi_2_re; source_pi_im = pi_2_im; end
     end
 
+    wire [17:0] source_next_re, source_next_im;
+
+    solver_port source_port_re (.take(source_from_y), .other(source_pi_re), .sign(sign_re),
+                                .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(source_next_re));
+    solver_port source_port_im (.take(source_from_y), .other(source_pi_im), .sign(sign_im),
+                                .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(source_next_im));
+
     always @(posedge clk)
         if (|tok[16:13]) begin
-            source_re <= source_from_y ? y_re : source_pi_re;
-            source_im <= source_from_y ? y_im : source_pi_im;
+            source_re <= source_next_re;
+            source_im <= source_next_im;
         end
 
     wire signed [17:0] left_re  = source_re <<< up;
     wire signed [17:0] left_im  = source_im <<< up;
     wire signed [17:0] right_re = source_re >>> down;
     wire signed [17:0] right_im = source_im >>> down;
-    wire spill_re = (source_re > top_limit) || (source_re < bottom_limit);
-    wire spill_im = (source_im > top_limit) || (source_im < bottom_limit);
+    wire over_high_re = source_re > top_limit;
+    wire over_low_re  = source_re < bottom_limit;
+    wire over_high_im = source_im > top_limit;
+    wire over_low_im  = source_im < bottom_limit;
+    wire spill_re     = over_high_re | over_low_re;
+    wire spill_im     = over_high_im | over_low_im;
 
     function signed [17:0] rescale;
         input               left;
@@ -516,8 +529,6 @@ module solver_core #(
     wire signed [35:0] loop_rr, loop_ii, loop_ri, loop_ir;
     wire signed [35:0] fresh_rr, fresh_ii, fresh_ri, fresh_ir;
 
-    wire        [16:0] mid_re, mid_im;
-    wire               sign_re, sign_im, down_re, down_im, up_re, up_im;
 
     solver_step step_re (
         .part(part_re),
@@ -598,9 +609,9 @@ module solver_core #(
         if (tok[19]) fresh_other = rho0_1_h2;
     end
 
-    // The rescaled pt enters port a in the last LUT level: the right shift
-    // is ORed into the held operand early, the left shift with its
-    // saturation reduced to a force-high and a keep term.
+    // The rescaled pt enters port a in the last LUT level, through a PFUMX
+    // that picks the saturated left shift or the held operand ORed with the
+    // right shift.
     reg loop_left, loop_right, fresh_left, fresh_right;
 
     always @(posedge clk) begin
@@ -612,25 +623,20 @@ module solver_core #(
         fresh_right  <= (tok[14] | tok[15] | tok[16]) & !go_left;
     end
 
-    function [17:0] into_port;
-        input        [17:0] held;
-        input               take_left, take_right, spill;
-        input signed [17:0] shifted_left, shifted_right, value;
-        reg          [17:0] early;
-        reg                 force_high, force_sign, keep;
-        begin
-            early      = held | ({18{take_right}} & shifted_right);
-            force_high = take_left & spill & !value[17];
-            force_sign = take_left & spill & value[17];
-            keep       = take_left & !spill;
-            into_port  = early | {force_sign, {17{force_high}}} | ({18{keep}} & shifted_left);
-        end
-    endfunction
+    wire [35:0] loop_a, fresh_a;
 
-    wire [35:0] loop_a  = {into_port(loop_a_held[35:18], loop_left, loop_right, spill_re, left_re, right_re, source_re),
-                           into_port(loop_a_held[17:0],  loop_left, loop_right, spill_im, left_im, right_im, source_im)};
-    wire [35:0] fresh_a = {into_port(fresh_a_held[35:18], fresh_left, fresh_right, spill_re, left_re, right_re, source_re),
-                           into_port(fresh_a_held[17:0],  fresh_left, fresh_right, spill_im, left_im, right_im, source_im)};
+    solver_shift_port loop_shift_re (.take_left(loop_left), .take_right(loop_right), .held(loop_a_held[35:18]),
+                                     .left(left_re), .right(right_re), .over_high(over_high_re),
+                                     .over_low(over_low_re), .port(loop_a[35:18]));
+    solver_shift_port loop_shift_im (.take_left(loop_left), .take_right(loop_right), .held(loop_a_held[17:0]),
+                                     .left(left_im), .right(right_im), .over_high(over_high_im),
+                                     .over_low(over_low_im), .port(loop_a[17:0]));
+    solver_shift_port fresh_shift_re (.take_left(fresh_left), .take_right(fresh_right), .held(fresh_a_held[35:18]),
+                                      .left(left_re), .right(right_re), .over_high(over_high_re),
+                                      .over_low(over_low_re), .port(fresh_a[35:18]));
+    solver_shift_port fresh_shift_im (.take_left(fresh_left), .take_right(fresh_right), .held(fresh_a_held[17:0]),
+                                      .left(left_im), .right(right_im), .over_high(over_high_im),
+                                      .over_low(over_low_im), .port(fresh_a[17:0]));
 
     wire [17:0] loop_b_re, loop_b_im, fresh_b_re, fresh_b_im;
 

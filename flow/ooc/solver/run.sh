@@ -11,7 +11,7 @@ mkdir -p "$out"
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -I rtl/common rtl/common/async_fifo.v rtl/common/sync_bit.v
     read_verilog -I rtl/common rtl/solver/solver_mult.v rtl/solver/solver_lmul.v
-    read_verilog -I rtl/common rtl/solver/solver_rshift.v rtl/solver/solver_step.v rtl/solver/solver_port.v
+    read_verilog -I rtl/common rtl/solver/solver_rshift.v rtl/solver/solver_step.v rtl/solver/solver_port.v rtl/solver/solver_shift_port.v
     read_verilog -I rtl/common rtl/solver/solver_core.v rtl/solver/solver_path.v
     chparam -set TAPS $taps solver_path
     synth_ecp5 -top solver_path $options -json $out/solver.json

@@ -54,7 +54,8 @@ within one cycle, without waiting for a strobe.
 
 The guard owns the bulk delay in effect. A write to BULK_DELAY seen at
 tx_strobe of sample n takes effect at sample n + K + 1 = n + 8, beyond the
-solver lead, and the guard asserts clear for exactly that sample. The
+K = 7 samples that the solver runs ahead, and the guard asserts clear for
+exactly that sample. The
 canceller takes its bulk_delay input from the guard, not from the register.
 
 Path sequence
@@ -100,8 +101,9 @@ Arithmetic
 The guard uses no MULT18X18D. All operands are 12-bit copies:
 
 - tx and x are rounded by four bits and saturated, q(v) = sat(rnd(v, 4), 12);
-- e and d - e are shifted by 13 - bitlen(GAIN_TARGET), rounded and saturated,
-  which puts them near the output scale without a multiplier.
+- e and d - e are shifted by 13 - bitlen(GAIN_TARGET) and saturated, which
+  puts them near the output scale without a multiplier. A right shift floors,
+  so no adder sits between tx_strobe and the first products.
 
 Logarithms are L(v) = 256 m + f + T[f >> 4] for v with its leading one at bit
 m and the next eight bits f, and L(0) = 0. T is a 16-entry correction table,
@@ -115,7 +117,7 @@ Isolation estimate
 
 One lag k of the coupling is correlated per sample, cycling through the 24
 lags, and the sums of a block of M = 2^ROUNDS rounds are kept per lag in LUT
-RAM:
+RAM::
 
     C_k = sum over the block of q(tx(n)) conj(q(x(n - k)))
     P   = sum over the block of |q(x(n))|^2
@@ -123,18 +125,18 @@ RAM:
 Two banks alternate. After a block ends, the finished bank is read twice in
 the next 48 samples: the first pass finds the largest part, the second
 shifts every C_k so that it fits 12 bits and sums the squares into S. The loop
-gain is
+gain is::
 
     loop = L(S) + 512 s + L(576) - 2 L(P)
 
-with s the shift, since sum |C_k|^2 / (P/24)^2 is the remaining coupling times
-G^2. ISOLATION reports L(G^2) - loop, so it includes the cancellation. The
+with s the shift, since ``sum |C_k|^2 / (P/24)^2`` is the remaining coupling
+times G^2. ISOLATION reports L(G^2) - loop, so it includes the cancellation. The
 decision two steps after the readout cuts the gain by loop + margin when that
 is positive and sets the ramp cap to the same value otherwise. A block whose
 reference power is zero ends as no measurable coupling, so a gain cut to zero
 can ramp up again.
 
-The estimate has a floor. Uncorrelated tx and x give |C_k|^2 about M times
+The estimate has a floor. Uncorrelated tx and x give ``|C_k|^2`` about M times
 the product of the powers, so the sum over the 24 lags reads as a loop gain of
 24/M even with perfect cancellation:
 
@@ -160,10 +162,11 @@ signal. The trip therefore asks whether the rise lies along y:
 1. The transmit power over 8 samples (leaky, shift 3) is compared with the
    power over 1024 samples (shift 10). A rise above RISE arms eight looks.
 2. Each look correlates e with y over the last four samples and fires when
-   all of these hold: the normalized correlation |sum e y*|^2 / (sum|e|^2
-   sum|y|^2) is within RHO of one, the estimate carries at least 1/SHARE of
-   the residual power, and the estimate itself has not risen by more than
-   6 dB over its own 1024-sample mean.
+   all of these hold: the normalized correlation
+   ``|sum e y*|^2 / (sum |e|^2 sum |y|^2)`` is within RHO of one, the
+   estimate carries at least 1/SHARE of the residual power, and the
+   estimate's power over the four samples is at most four times its own
+   1024-sample mean.
 3. The slow meter is set to the fast one when the looks run out or the trip
    fires, so a wanted signal that has settled at a new level no longer arms.
 
@@ -232,15 +235,19 @@ P3 = bc), which the Karatsuba sums keep within 13 bits.
 =====  ============================  ==============================
 Cycle  Multiplier A                  Multiplier B
 =====  ============================  ==============================
-0      (er+ei)(yr+yi)                tr^2
-1      er yi                         ti^2
-2      ei yr                         er^2
-3      yr^2                          ei^2
-4      yi^2                          (tr+ti)(xr_k+xi_k)
-5      xr^2                          tr xi_k
-6      xi^2                          ti xr_k
+0      xr^2                          tr^2
+1      (er+ei)(yr+yi)                ti^2
+2      er yi                         er^2
+3      ei yr                         ei^2
+4      yr^2                          yi^2
+5      xi^2                          (tr+ti)(xr_k+xi_k)
+6      ti xr_k                       tr xi_k
 7      readout re^2                  readout im^2
 =====  ============================  ==============================
+
+Only x and tx, which need no more than a rounding, enter the multipliers in
+cycle 0. The scaled residual and estimate are registered at tx_strobe and
+used from cycle 1.
 
 Two log units take one value per cycle each, with the result two cycles
 later. The decision runs in three phases: the path sequence in cycle 1, the

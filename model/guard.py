@@ -4,13 +4,13 @@ from collections import namedtuple
 TAPS = 24
 BULK_MIN = 8
 BULK_MAX = 480
-LEAD = 7                 # solver lead K
+SOLVER_AHEAD = 7         # K, samples the solver runs ahead
 HOLD_EXTRA = 32
 FAST_SHIFT = 3           # fast meters, 8 samples
 SLOW_SHIFT = 10          # slow transmit meter, 1024 samples
 CORR_LENGTH = 4          # samples in the residual and estimate correlation
 LOOKS = 8                # decisions after the transmit power rises
-STEADY_LP = 512          # estimate power may rise by 6 dB at most
+STEADY_SHIFT = 2         # estimate power may rise by 6 dB at most
 ISO_LATENCY = 2          # steps from the end of a readout to its use
 TX_HOLDOFF = 1024
 FULL_SCALE_LP = 22 * 256
@@ -26,7 +26,7 @@ CAUSE_ISO, CAUSE_CORR, CAUSE_SAT, CAUSE_TX = 1, 2, 4, 8
 Output = namedtuple("Output", "gain mute adapt clear bulk_delay alarm")
 
 
-# INTEGER HELPERS
+# INTEGER OPERATORS
 
 def rnd(v, s):
     return v if s == 0 else (v + (1 << (s - 1))) >> s
@@ -70,7 +70,8 @@ def db_to_lp(db):
 
 
 def scale(v, shift):
-    return sat(v << -shift if shift < 0 else rnd(v, shift), 12)
+    """Shift towards the output scale, flooring, so that no adder sits in front of the multipliers."""
+    return sat(v << -shift if shift < 0 else v >> shift, 12)
 
 
 def magnitude(re, im):
@@ -220,7 +221,7 @@ class Guard:
             self._event(EV_SLIP, nxt)
         if s.bulk != (self.bulk_pending if self.bulk_pending is not None else self.bulk_now):
             self.bulk_pending = s.bulk
-            self.bulk_effect = (index + LEAD + 1) & 0xFFFF
+            self.bulk_effect = (index + SOLVER_AHEAD + 1) & 0xFFFF
         if self.bulk_pending is not None and nxt & 0xFFFF == self.bulk_effect:
             self.bulk_now = self.bulk_pending
             self.bulk_pending = None
@@ -274,7 +275,7 @@ class Guard:
             rise=log2p(self.pts) + ((SLOW_SHIFT - FAST_SHIFT) << 8) - log2p(self.ptl),
             coherent=mag > 0 and 2 * log2p(mag) - log_e - log_y >= -s.rho_lp
             and log_y - log_e >= -s.share_lp
-            and log_y <= log2p(self.pyl >> (SLOW_SHIFT - 2)) + STEADY_LP,
+            and sums[3] <= (self.pyl >> (SLOW_SHIFT - 2)) << STEADY_SHIFT,
             saturated=bin(self.sat_hist).count("1"),
             tx_level=log2p(self.ptl) - (SLOW_SHIFT << 8) - FULL_SCALE_LP if self.ptl else None,
             running=self.seq == RUN,

@@ -32,7 +32,7 @@ module guard (
     localparam [3:0] CAUSE_ISO = 4'd1, CAUSE_CORR = 4'd2, CAUSE_SAT = 4'd4, CAUSE_TX = 4'd8;
     localparam [3:0] LOOKS = 4'd8;
 
-    // ARITHMETIC HELPERS
+    // ARITHMETIC FUNCTIONS
     function signed [11:0] sat12(input signed [23:0] v);
         sat12 = (v > 24'sd2047) ? 12'sd2047 : (v < -24'sd2048) ? -12'sd2048 : v[11:0];
     endfunction
@@ -45,16 +45,16 @@ module guard (
         end
     endfunction
 
-    // rnd by shift when shift > 0, left shift when shift < 0, then 12-bit saturation
+    // floor shift right when shift > 0, left when shift < 0, then 12-bit saturation
     function signed [11:0] scale12(input signed [18:0] v, input signed [4:0] shift);
-        reg signed [31:0] w;
+        reg signed [21:0] w;
         begin
-            w = {{13{v[18]}}, v};
+            w = {{3{v[18]}}, v};
             if (shift < 0)
                 w = w <<< (-shift);
-            else if (shift > 0)
-                w = (w + (32'sd1 <<< (shift - 1))) >>> shift;
-            scale12 = (w > 32'sd2047) ? 12'sd2047 : (w < -32'sd2048) ? -12'sd2048 : w[11:0];
+            else
+                w = w >>> shift;
+            scale12 = (w[21:11] == {11{w[21]}}) ? w[11:0] : {w[21], {11{!w[21]}}};
         end
     endfunction
 
@@ -292,11 +292,9 @@ module guard (
     reg  signed [19:0] loop_new;
     reg                read_square_pending, read_last;
     wire [5:0]         read_bits = bit_length36(read_max);
-    wire [5:0]         read_shift = (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
+    reg  [5:0]         read_shift;
     wire signed [34:0] read_re = read_word[69:35];
     wire signed [34:0] read_im = read_word[34:0];
-    wire signed [34:0] read_re_shifted = read_re >>> read_shift;
-    wire signed [34:0] read_im_shifted = read_im >>> read_shift;
     wire               read_squares = est_active && read_active && read_count >= 6'd24;
 
     reg  signed [12:0] mul_a_x, mul_a_y, mul_b_x, mul_b_y;
@@ -308,58 +306,54 @@ module guard (
         mul_b_x = 13'sd0;
         mul_b_y = 13'sd0;
         if (ph[0]) begin
-            mul_a_x = er_now + ei_now;
-            mul_a_y = yr_now + yi_now;
+            mul_a_x = xr_now;
+            mul_a_y = xr_now;
             mul_b_x = tr_now;
             mul_b_y = tr_now;
         end
         if (ph[1]) begin
-            mul_a_x = er;
-            mul_a_y = yi;
+            mul_a_x = er + ei;
+            mul_a_y = yr + yi;
             mul_b_x = ti;
             mul_b_y = ti;
         end
         if (ph[2]) begin
-            mul_a_x = ei;
-            mul_a_y = yr;
+            mul_a_x = er;
+            mul_a_y = yi;
             mul_b_x = er;
             mul_b_y = er;
         end
         if (ph[3]) begin
-            mul_a_x = yr;
+            mul_a_x = ei;
             mul_a_y = yr;
             mul_b_x = ei;
             mul_b_y = ei;
         end
         if (ph[4]) begin
-            mul_a_x = yi;
-            mul_a_y = yi;
+            mul_a_x = yr;
+            mul_a_y = yr;
+            mul_b_x = yi;
+            mul_b_y = yi;
+        end
+        if (ph[5]) begin
+            mul_a_x = xi;
+            mul_a_y = xi;
             if (est_active) begin
                 mul_b_x = tr + ti;
                 mul_b_y = xkr + xki;
             end
         end
-        if (ph[5]) begin
-            mul_a_x = xr;
-            mul_a_y = xr;
-            if (est_active) begin
-                mul_b_x = tr;
-                mul_b_y = xki;
-            end
-        end
-        if (ph[6]) begin
-            mul_a_x = xi;
-            mul_a_y = xi;
-            if (est_active) begin
-                mul_b_x = ti;
-                mul_b_y = xkr;
-            end
+        if (ph[6] && est_active) begin
+            mul_a_x = ti;
+            mul_a_y = xkr;
+            mul_b_x = tr;
+            mul_b_y = xki;
         end
         if (ph[7] && read_squares) begin
-            mul_a_x = read_re_shifted[12:0];
-            mul_a_y = read_re_shifted[12:0];
-            mul_b_x = read_im_shifted[12:0];
-            mul_b_y = read_im_shifted[12:0];
+            mul_a_x = read_re[12:0];
+            mul_a_y = read_re[12:0];
+            mul_b_x = read_im[12:0];
+            mul_b_y = read_im[12:0];
         end
     end
 
@@ -367,7 +361,8 @@ module guard (
     guard_mul mul_b (.clk(clk), .a(mul_b_x), .b(mul_b_y), .p(pb));
 
     // FAST METERS
-    reg [23:0]         er2_hold, tr2_hold, yr2_hold;
+    reg [23:0]         er2_hold, tr2_hold, xr2_hold;
+    reg                steady;
     reg signed [25:0]  k1_hold, k2_hold;
     reg [23:0]         pe_fifo [0:3];
     reg [23:0]         py_fifo [0:3];
@@ -382,7 +377,7 @@ module guard (
 
     wire [23:0]        pt_new = tr2_hold + pb[23:0];
     wire [23:0]        pe_new = er2_hold + pb[23:0];
-    wire [23:0]        py_new = yr2_hold + pa[23:0];
+    wire [23:0]        py_new = pa[23:0] + pb[23:0];
     wire signed [24:0] zr_new = k1_hold - k2_hold - pa;
     wire signed [24:0] zi_new = pa - k2_hold;
 
@@ -399,7 +394,8 @@ module guard (
         if (rst) begin
             er2_hold <= 24'd0;
             tr2_hold <= 24'd0;
-            yr2_hold <= 24'd0;
+            xr2_hold <= 24'd0;
+            steady   <= 1'b0;
             k1_hold  <= 26'sd0;
             k2_hold  <= 26'sd0;
             for (k = 0; k < 4; k = k + 1) begin
@@ -419,21 +415,24 @@ module guard (
             mag      <= 28'd0;
         end else begin
             if (ph[3]) begin
-                k1_hold  <= pa;
                 tr2_hold <= pb[23:0];
+                xr2_hold <= pa[23:0];
                 if (v_snap)
                     ptl <= {pts, 7'd0};
                 if (v_sat_clear)
                     sat_hist <= 8'd0;
             end
             if (ph[4]) begin
-                k2_hold  <= pa;
+                k1_hold  <= pa;
                 pts      <= pts + pt_new - (pts >> 3);
                 ptl      <= ptl + pt_new - (ptl >> 10);
                 sat_hist <= {sat_hist[6:0], sat_flag};
             end
             if (ph[5]) begin
+                k2_hold  <= pa;
                 er2_hold <= pb[23:0];
+            end
+            if (ph[6]) begin
                 zr_fifo[0] <= zr_new;
                 zi_fifo[0] <= zi_new;
                 for (k = 1; k < 4; k = k + 1) begin
@@ -442,14 +441,10 @@ module guard (
                 end
                 sum_cr <= sum_cr + zr_new - zr_fifo[3];
                 sum_ci <= sum_ci + zi_new - zi_fifo[3];
-            end
-            if (ph[6]) begin
-                yr2_hold   <= pa[23:0];
                 pe_fifo[0] <= pe_new;
                 for (k = 1; k < 4; k = k + 1)
                     pe_fifo[k] <= pe_fifo[k-1];
                 sum_e <= sum_e + pe_new - pe_fifo[3];
-                mag   <= (mag_blend > {1'b0, peak_part}) ? mag_blend : {1'b0, peak_part};
             end
             if (ph[7]) begin
                 py_fifo[0] <= py_new;
@@ -457,25 +452,27 @@ module guard (
                     py_fifo[k] <= py_fifo[k-1];
                 sum_y <= sum_y + py_new - py_fifo[3];
                 pyl   <= pyl + py_new - (pyl >> 10);
+                mag   <= (mag_blend > {1'b0, peak_part}) ? mag_blend : {1'b0, peak_part};
             end
+            if (ph[8])
+                steady <= {8'd0, sum_y} <= {pyl[33:8], 2'd0};
         end
 
     // LOGARITHMS
     reg  [39:0] log_a_in, log_b_in;
     wire [15:0] log_a, log_b;
-    reg  [15:0] gain_log, log_e, log_pts, log_ptl, log_mag;
+    reg  [15:0] gain_log, log_e, log_pts, log_ptl;
 
     always @(*) begin
         log_a_in = 40'd0;
         log_b_in = 40'd0;
         if (ph[4])  log_a_in = {24'd0, gain};
-        if (ph[7])  log_a_in = {12'd0, mag};
-        if (ph[8])  log_a_in = {14'd0, sum_y};
+        if (ph[7])  log_a_in = {14'd0, sum_e};
+        if (ph[8])  log_a_in = {12'd0, mag};
         if (ph[11]) log_a_in = {12'd0, read_sum};
         if (ph[5])  log_b_in = {13'd0, pts};
         if (ph[6])  log_b_in = {6'd0, ptl};
-        if (ph[7])  log_b_in = {14'd0, sum_e};
-        if (ph[8])  log_b_in = {14'd0, pyl[33:8]};
+        if (ph[8])  log_b_in = {14'd0, sum_y};
         if (ph[11]) log_b_in = {2'd0, read_pxb};
     end
 
@@ -488,18 +485,15 @@ module guard (
             log_e    <= 16'd0;
             log_pts  <= 16'd0;
             log_ptl  <= 16'd0;
-            log_mag  <= 16'd0;
         end else begin
             if (ph[6])  gain_log <= log_a;
             if (ph[7])  log_pts  <= log_b;
             if (ph[8])  log_ptl  <= log_b;
-            if (ph[9])  log_mag  <= log_a;
-            if (ph[9])  log_e    <= log_b;
+            if (ph[9])  log_e    <= log_a;
         end
 
     // settings-free parts of the trip measures, kept until the next decision
     reg  signed [19:0] rise, tx_level, rho_diff, share_diff;
-    reg                steady;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -507,17 +501,15 @@ module guard (
             tx_level   <= 20'sd0;
             rho_diff   <= 20'sd0;
             share_diff <= 20'sd0;
-            steady     <= 1'b0;
         end else begin
             if (ph[8]) begin
                 rise     <= $signed({4'd0, log_pts}) + 20'sd1792 - $signed({4'd0, log_b});
                 tx_level <= $signed({4'd0, log_b}) - 20'sd8192;
             end
             if (ph[10]) begin
-                rho_diff   <= $signed({3'd0, log_mag, 1'b0}) - $signed({4'd0, log_e})
-                            - $signed({4'd0, log_a});
-                share_diff <= $signed({4'd0, log_a}) - $signed({4'd0, log_e});
-                steady     <= log_a <= log_b + 16'd512;
+                rho_diff   <= $signed({3'd0, log_a, 1'b0}) - $signed({4'd0, log_e})
+                            - $signed({4'd0, log_b});
+                share_diff <= $signed({4'd0, log_b}) - $signed({4'd0, log_e});
             end
         end
 
@@ -1053,22 +1045,24 @@ module guard (
     reg  [3:0]  est_rounds;
     reg  [37:0] pxb;
     reg  [23:0] px_hold;
-    reg  signed [25:0] ip1_hold, ip2_hold;
+    reg  signed [25:0] ip1_hold;
     reg         est_restart;
 
     wire [4:0]  read_lag   = (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
     wire [5:0]  acc_addr   = ph[6] ? {~bank, read_lag} : {bank, lag};
     wire [69:0] acc_word   = acc_mem[acc_addr];
+    wire signed [34:0] acc_shifted_re = $signed(acc_word[69:35]) >>> read_shift;
+    wire signed [34:0] acc_shifted_im = $signed(acc_word[34:0]) >>> read_shift;
     wire        read_valid = bank ? valid_0[read_lag] : valid_1[read_lag];
     wire        acc_valid  = bank ? valid_1[lag] : valid_0[lag];
 
-    wire signed [24:0] iso_re = ip1_hold - ip2_hold - pb;
-    wire signed [24:0] iso_im = pb - ip2_hold;
+    wire signed [24:0] iso_re = ip1_hold - pb - pa;
+    wire signed [24:0] iso_im = pa - pb;
     wire signed [34:0] acc_re = acc_valid ? $signed(acc_word[69:35]) : 35'sd0;
     wire signed [34:0] acc_im = acc_valid ? $signed(acc_word[34:0]) : 35'sd0;
     wire signed [34:0] acc_re_new = acc_re + iso_re;
     wire signed [34:0] acc_im_new = acc_im + iso_im;
-    wire [37:0] pxb_new    = pxb + {14'd0, px_hold} + {14'd0, pa[23:0]};
+    wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
     wire        block_end  = lag == 5'd23 && round == ((10'd1 << est_rounds) - 10'd1);
     wire [34:0] read_re_abs = read_re[34] ? -read_re : read_re;
     wire [34:0] read_im_abs = read_im[34] ? -read_im : read_im;
@@ -1091,10 +1085,10 @@ module guard (
             pxb         <= 38'd0;
             px_hold     <= 24'd0;
             ip1_hold    <= 26'sd0;
-            ip2_hold    <= 26'sd0;
             read_active <= 1'b0;
             read_count  <= 6'd0;
             read_word   <= 70'd0;
+            read_shift  <= 6'd0;
             read_max    <= 36'd0;
             read_sum    <= 28'd0;
             read_pxb    <= 38'd0;
@@ -1128,8 +1122,11 @@ module guard (
             end
 
             // readout of the finished bank, two passes of 24
+            // the second pass reads its words already shifted to 12 bits
+            read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
             if (ph[6] && est_active && read_active)
-                read_word <= read_valid ? acc_word : 70'd0;
+                read_word <= !read_valid ? 70'd0
+                           : (read_count >= 6'd24) ? {acc_shifted_re, acc_shifted_im} : acc_word;
             if (ph[7]) begin
                 read_square_pending <= 1'b0;
                 read_last <= 1'b0;
@@ -1159,11 +1156,9 @@ module guard (
                           - $signed({3'd0, log_b, 1'b0});
 
             // accumulate one lag
-            if (ph[7])
-                ip1_hold <= pb;
             if (ph[8]) begin
-                ip2_hold <= pb;
-                px_hold  <= pa[23:0];
+                ip1_hold <= pb;
+                px_hold  <= xr2_hold + pa[23:0];
             end
             if (ph[9] && est_active) begin
                 if (bank)

@@ -135,10 +135,10 @@ projection error vector [e(n), 0, 0, 0]. This is exact only for mu = 1. For
 mu < 1 the neglected terms are (1 - mu) times the earlier errors, and with a
 strongly colored reference (OFDM with 600 of 1,024 subcarriers) and a small step
 the taps diverge even in floating point with an exact p
-(``model/tests/test_projection_step.py``). A delta of about a third of r_0 at
-the working level loads the diagonal and kept the update stable in every
+(``model/tests/test_projection_step.py``). A delta of the order of r_0 at the
+working level loads the diagonal and kept the update stable in every
 closed-loop run of the model. For a transmit level of -15 dBFS rms (r_0 about
-8 x 10^8 with 24 taps) the model uses delta = 2**28. The run record
+8 x 10^8 with 24 taps) the model uses delta = 2**30 with k_mu = 6. The run record
 ``runs/model/projection-step-divergence.md`` has the figures.
 
 Canceller

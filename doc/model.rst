@@ -210,3 +210,17 @@ writes ``results.json`` and a table with the settling times, the lowest ERLE of
 the last eight windows of every segment ("floor"), the clipped transmit samples
 and the muted samples, and it fails when any case misses a target. Run records
 are kept in ``runs/model/``.
+
+The campaign runs with k_mu = 6, delta = 2**30 and a guard ramp step of 128,
+with the other guard settings at the defaults of ``cfg_words``. The start gain
+is the target less 20 dB. The choice of delta and k_mu is recorded in
+``runs/model/projection-step-divergence.md``.
+
+Closed-loop bias
+----------------
+
+Because tx carries the wanted signal, the taps also learn to predict s(n) from
+s(n - D_b - k), and the residual keeps that predicted part. ``python3 -m
+model.bias`` estimates the resulting ERLE bound for the test signal at each bulk
+delay. It is below 30 dB for D_b up to about 24 samples, so the cases with short
+bulk delays cannot meet the target (``runs/model/closed-loop-bias.md``).

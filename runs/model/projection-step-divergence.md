@@ -50,10 +50,35 @@ D_b = 40), 300,000 samples, exploratory runs:
 | 7 | 2**26 | 29.7 dB | not settled |
 | 7 | 2**28 | 31.2 dB | 10.7 ms |
 
+The loading also trades floor against speed. Cases c02 (two_ray, 25 dB,
+D_b = 40) and c03 (dense, 25 dB, D_b = 120) of the campaign, full 20 ms start
+plus both 6 dB steps, settling times in ms (pilot and `build/model/tune*`, each
+`python3 -m model.campaign --taps 24 --jobs 2 --delta D --mu-shift K --only ...`):
+
+| delta | k_mu | c02 start / up / down | c03 start / up / down |
+|---|---|---|---|
+| 2**28 | 7 | 19.60 / 5.60 / 8.80 | 8.13 / 6.00 / 6.27 |
+| 2**28 | 6 | 20.00 / 3.60 / miss | |
+| 2**29 | 6 | 19.60 / 5.33 / 8.27 | |
+| 2**29 | 7 | 13.60 / 8.27 / 9.07 | |
+| 2**30 | 5 | 20.00 / 4.93 / 10.00 | 7.60 / 5.33 / 4.27 |
+| 2**30 | 6 | 14.80 / 7.20 / 7.60 | |
+| 2**30 | 7 | 15.73 / miss / 7.73 | 13.20 / miss / 7.73 |
+| 2**31 | 5 | 19.60 / 7.33 / 9.60 | 7.73 / 8.00 / 7.87 |
+| 2**31 | 6 | 15.73 / miss / miss | 12.80 / miss / 7.33 |
+
+Too much loading or too small a step misses the step-up segment, too little
+leaves the floor near 29 dB. We chose delta = 2**30 (about 1.3 r_0 at -15 dBFS)
+with k_mu = 6 for the campaign.
+
 Tap words of 32 bits (Q0.31) instead of 24 gave the same figures to 0.1 dB in
 both rows, so the tap width is not a limit.
 
 ## Open
+
+The margins are thin: the best setting settles c02 in 14.8 ms with a floor
+of 30.3 dB, and single windows of 2,048 samples scatter by about 1 dB.
+
 
 The loading is absolute, so the right delta depends on the transmit level. At
 a level 20 dB lower the update is ten times slower, and at a level 10 dB higher

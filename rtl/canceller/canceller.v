@@ -202,10 +202,11 @@ module canceller #(
     // HANDOFF ENTRY
     // The entry of sample n+2 is read in sample n. Entries of samples below
     // K were never produced and are taken as zero.
+    // The entry is captured as read at phase 4 and zeroed at phase 5 if it
+    // is not to be used, so the tag compare is not on the capture path.
     wire        entry_real  = (warm >= 3'd6);
     wire        entry_match = (entry[E_TAG +: 8] == entry_index[7:0]);
-    wire        entry_use   = entry_real && entry_match;
-    wire [5:0]  entry_E     = entry_use ? entry[E_EXP +: 6] : 6'd0;
+    reg         real_q, match_q;
 
     reg  [5:0]        cap_E, next_E, cur_E;
     reg  [4*36-1:0]   cap_pi, next_pi, cur_pi;
@@ -217,21 +218,28 @@ module canceller #(
     wire signed [7:0] right_raw = $signed({1'b0, base_et}) - $signed({2'b00, entry[E_EXP +: 6]});
 
     always @(posedge clk)
-        if (rst || (p[4] && !entry_use)) begin
+        if (rst || (p[5] && !(real_q && match_q))) begin
+            cap_E  <= 6'd0;
             cap_pi <= {4*36{1'b0}};
             cap_rh <= {4*36{1'b0}};
             cap_g  <= 36'd0;
         end else if (p[4]) begin
+            cap_E  <= entry[E_EXP +: 6];
             cap_pi <= entry[E_PI0 +: 4*36];
             cap_rh <= entry[E_RH2 +: 4*36];
             cap_g  <= entry[E_G +: 36];
+        end
+
+    always @(posedge clk)
+        if (p[4]) begin
+            real_q  <= entry_real;
+            match_q <= entry_match;
         end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             entry_index <= 16'd0;
             tag_error   <= 1'b0;
-            cap_E      <= 6'd0;
             next_E     <= 6'd0;
             cur_E      <= 6'd0;
             next_pi    <= {4*36{1'b0}};
@@ -242,13 +250,11 @@ module canceller #(
         end else begin
             if (p[2])
                 entry_index <= n_cur + 16'd2;
-            if (p[4]) begin
-                if (entry_real && !entry_match)
-                    tag_error <= 1'b1;
-                cap_E    <= entry_E;
+            if (p[4])
                 // An unused entry has zero rh, so its et needs no exact shift.
                 right_et <= right_raw[7] ? 6'd0 : (right_raw > 8'sd62) ? 6'd62 : right_raw[5:0];
-            end
+            if (p[5] && real_q && !match_q)
+                tag_error <= 1'b1;
             if (p[5])
                 right_prev <= right_of(exp_step(next_E, cur_E));
             if (p[7]) begin
@@ -515,13 +521,13 @@ module canceller #(
     // GAIN MULTIPLIER OPERANDS
     // Phase 0 takes G e(n). et_1 rh_3 takes phases 9 and 10, et_2 rh_4
     // phases 10 and 11.
-    // rh_3 and rh_4 with their sums, settled at phase 5 after the capture
+    // rh_3 and rh_4 with their sums, settled at phase 6 after the capture
     reg signed [17:0] rh3_re, rh3_im, rh4_re, rh4_im;
     reg signed [18:0] rh3_dif, rh3_sum, rh4_dif, rh4_sum;
     (* keep *) reg    r_first, r_second;           // phases 9 and 10
 
     always @(posedge clk) begin
-        if (p[5]) begin
+        if (p[6]) begin
             {rh3_re, rh3_im} <= cap_rh[1*36 +: 36];
             {rh4_re, rh4_im} <= cap_rh[2*36 +: 36];
             rh3_dif <= $signed(cap_rh[1*36 +: 18]) - $signed(cap_rh[1*36 + 18 +: 18]);

@@ -80,6 +80,21 @@ def main():
     print("%-8s %s (expected FAIL at sample %d: %s)" % ("corrupt", result, row, "caught" if caught else "MISSED"))
     failed += not caught
 
+    # A wrong tag on one entry must trip both the testbench assertion and
+    # the canceller's tag_error.
+    bad_tag = os.path.abspath(os.path.join(args.out, "bad_tag"))
+    shutil.rmtree(bad_tag, ignore_errors=True)
+    shutil.copytree(source, bad_tag)
+    path = os.path.join(bad_tag, "entry.hex")
+    lines = open(path).read().split("\n")
+    row = len(lines) // 3
+    lines[row] = format(int(lines[row], 16) ^ (1 << 330), "0%dx" % len(lines[row]))
+    open(path, "w").write("\n".join(lines))
+    result, log = simulate(bad_tag, args.taps, rtl)
+    caught = ("carries tag" in log) and ("FAIL tag_error set" in log)
+    print("%-8s %s (expected FAIL on the tag of entry %d: %s)" % ("bad_tag", result, row, "caught" if caught else "MISSED"))
+    failed += not caught
+
     print("canceller unit: %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -151,6 +151,7 @@ module guard (
     reg        s_adapt, s_host_mute;
     reg [8:0]  s_bulk;
     reg [15:0] s_target, s_start, s_step;
+    reg [16:0] s_margin_p1, s_txlim_p1;
     reg [15:0] s_margin_lp, s_txlim_lp, s_rise_lp, s_rho_lp, s_share_lp, s_cut_max_lp, s_cut_min_lp;
     reg [3:0]  s_rounds, s_sat_count;
     reg [15:0] idx, idx_next, idx_effect;
@@ -184,6 +185,8 @@ module guard (
             s_start      <= 16'd0;
             s_step       <= 16'd0;
             s_margin_lp  <= 16'd0;
+            s_margin_p1  <= 17'd1;
+            s_txlim_p1   <= 17'd1;
             s_txlim_lp   <= 16'd0;
             s_rise_lp    <= 16'd0;
             s_rho_lp     <= 16'd0;
@@ -208,6 +211,8 @@ module guard (
             s_start      <= w_start[15:0];
             s_step       <= w_step[15:0];
             s_margin_lp  <= w_margin[15:0];
+            s_margin_p1  <= w_margin[15:0] + 16'd1;
+            s_txlim_p1   <= w_txlim[15:0] + 16'd1;
             s_txlim_lp   <= w_txlim[15:0];
             s_rise_lp    <= {5'd0, w_trip[5:0], 5'd0};
             s_rho_lp     <= {7'd0, w_trip[10:6], 4'd0};
@@ -361,24 +366,26 @@ module guard (
     guard_mul mul_b (.clk(clk), .a(mul_b_x), .b(mul_b_y), .p(pb));
 
     // FAST METERS
-    reg [23:0]         er2_hold, tr2_hold, xr2_hold;
-    reg                steady;
-    reg signed [25:0]  k1_hold, k2_hold;
+    // every running sum takes its old value, the leak and the first product
+    // one cycle before the last product arrives, so no update chains more
+    // than two adders
+    reg [23:0]         er2_hold, xr2_hold;
+    reg                steady, snap_hold;
+    reg signed [25:0]  k1_hold, k2_hold, k12_hold;
     reg [23:0]         pe_fifo [0:3];
     reg [23:0]         py_fifo [0:3];
     reg signed [24:0]  zr_fifo [0:3];
     reg signed [24:0]  zi_fifo [0:3];
-    reg [25:0]         sum_e, sum_y;
-    reg signed [26:0]  sum_cr, sum_ci;
-    reg [26:0]         pts;
-    reg [33:0]         ptl, pyl;
+    reg [25:0]         sum_e, sum_y, base_e, base_y;
+    reg signed [26:0]  sum_cr, sum_ci, base_cr, base_ci;
+    reg [26:0]         pts, base_ts;
+    reg [33:0]         ptl, pyl, base_tl, base_tl_snap, leak_y;
     reg [7:0]          sat_hist;
     reg [27:0]         mag;
 
-    wire [23:0]        pt_new = tr2_hold + pb[23:0];
     wire [23:0]        pe_new = er2_hold + pb[23:0];
     wire [23:0]        py_new = pa[23:0] + pb[23:0];
-    wire signed [24:0] zr_new = k1_hold - k2_hold - pa;
+    wire signed [24:0] zr_new = k12_hold - pa;
     wire signed [24:0] zi_new = pa - k2_hold;
 
     wire [26:0] cr_abs = sum_cr[26] ? -sum_cr : sum_cr;
@@ -392,66 +399,86 @@ module guard (
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            er2_hold <= 24'd0;
-            tr2_hold <= 24'd0;
-            xr2_hold <= 24'd0;
-            steady   <= 1'b0;
-            k1_hold  <= 26'sd0;
-            k2_hold  <= 26'sd0;
+            er2_hold     <= 24'd0;
+            xr2_hold     <= 24'd0;
+            steady       <= 1'b0;
+            snap_hold    <= 1'b0;
+            k1_hold      <= 26'sd0;
+            k2_hold      <= 26'sd0;
+            k12_hold     <= 26'sd0;
             for (k = 0; k < 4; k = k + 1) begin
                 pe_fifo[k] <= 24'd0;
                 py_fifo[k] <= 24'd0;
                 zr_fifo[k] <= 25'sd0;
                 zi_fifo[k] <= 25'sd0;
             end
-            sum_e    <= 26'd0;
-            sum_y    <= 26'd0;
-            sum_cr   <= 27'sd0;
-            sum_ci   <= 27'sd0;
-            pts      <= 27'd0;
-            ptl      <= 34'd0;
-            pyl      <= 34'd0;
-            sat_hist <= 8'd0;
-            mag      <= 28'd0;
+            sum_e        <= 26'd0;
+            sum_y        <= 26'd0;
+            base_e       <= 26'd0;
+            base_y       <= 26'd0;
+            sum_cr       <= 27'sd0;
+            sum_ci       <= 27'sd0;
+            base_cr      <= 27'sd0;
+            base_ci      <= 27'sd0;
+            pts          <= 27'd0;
+            base_ts      <= 27'd0;
+            ptl          <= 34'd0;
+            pyl          <= 34'd0;
+            base_tl      <= 34'd0;
+            base_tl_snap <= 34'd0;
+            leak_y       <= 34'd0;
+            sat_hist     <= 8'd0;
+            mag          <= 28'd0;
         end else begin
+            // transmit power, tr^2 now and ti^2 next
             if (ph[3]) begin
-                tr2_hold <= pb[23:0];
-                xr2_hold <= pa[23:0];
-                if (v_snap)
-                    ptl <= {pts, 7'd0};
+                xr2_hold     <= pa[23:0];
+                base_ts      <= pts - (pts >> 3) + pb[23:0];
+                base_tl      <= ptl - (ptl >> 10) + pb[23:0];
+                base_tl_snap <= {pts, 7'd0} - (pts >> 3) + pb[23:0];
+                snap_hold    <= v_snap;
                 if (v_sat_clear)
                     sat_hist <= 8'd0;
             end
             if (ph[4]) begin
                 k1_hold  <= pa;
-                pts      <= pts + pt_new - (pts >> 3);
-                ptl      <= ptl + pt_new - (ptl >> 10);
+                pts      <= base_ts + pb[23:0];
+                ptl      <= (snap_hold ? base_tl_snap : base_tl) + pb[23:0];
                 sat_hist <= {sat_hist[6:0], sat_flag};
             end
+
+            // residual power and correlation
             if (ph[5]) begin
                 k2_hold  <= pa;
+                k12_hold <= k1_hold - pa;
                 er2_hold <= pb[23:0];
+                base_e   <= sum_e - pe_fifo[3] + pb[23:0];
+                base_cr  <= sum_cr - zr_fifo[3];
+                base_ci  <= sum_ci - zi_fifo[3];
             end
             if (ph[6]) begin
                 zr_fifo[0] <= zr_new;
                 zi_fifo[0] <= zi_new;
+                pe_fifo[0] <= pe_new;
                 for (k = 1; k < 4; k = k + 1) begin
                     zr_fifo[k] <= zr_fifo[k-1];
                     zi_fifo[k] <= zi_fifo[k-1];
-                end
-                sum_cr <= sum_cr + zr_new - zr_fifo[3];
-                sum_ci <= sum_ci + zi_new - zi_fifo[3];
-                pe_fifo[0] <= pe_new;
-                for (k = 1; k < 4; k = k + 1)
                     pe_fifo[k] <= pe_fifo[k-1];
-                sum_e <= sum_e + pe_new - pe_fifo[3];
+                end
+                sum_cr <= base_cr + zr_new;
+                sum_ci <= base_ci + zi_new;
+                sum_e  <= base_e + pb[23:0];
+                base_y <= sum_y - py_fifo[3];
+                leak_y <= pyl - (pyl >> 10);
             end
+
+            // estimate power
             if (ph[7]) begin
                 py_fifo[0] <= py_new;
                 for (k = 1; k < 4; k = k + 1)
                     py_fifo[k] <= py_fifo[k-1];
-                sum_y <= sum_y + py_new - py_fifo[3];
-                pyl   <= pyl + py_new - (pyl >> 10);
+                sum_y <= base_y + py_new;
+                pyl   <= leak_y + py_new;
                 mag   <= (mag_blend > {1'b0, peak_part}) ? mag_blend : {1'b0, peak_part};
             end
             if (ph[8])
@@ -515,7 +542,10 @@ module guard (
 
     // MEASURE, PHASES 1 AND 2
     reg  signed [19:0] tx_excess, iso_excess, sat_excess, corr_excess;
+    reg  signed [19:0] tx_half, iso_half, sat_half, corr_half;
+    reg  signed [20:0] iso_calc;
     reg  signed [15:0] iso_lp_new;
+    reg  [23:0]        ramp_cap, ramp_from_acc;
     reg                ptl_nonzero, sat_high, mag_nonzero, rise_high;
     reg  [15:0]        corr_gain, sat_gain, tx_gain, iso_gain;
     reg  [3:0]         sat_pop;
@@ -525,7 +555,7 @@ module guard (
     wire signed [19:0] margin_s   = {4'd0, s_margin_lp};
     wire signed [19:0] cut_max_s  = {4'd0, s_cut_max_lp};
     wire signed [19:0] cut_min_s  = {4'd0, s_cut_min_lp};
-    wire signed [20:0] iso_calc   = $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
+    wire signed [19:0] margin_p1  = {4'd0, s_margin_p1};
     wire               tx_high    = ptl_nonzero && s_txlim_lp != 16'd0 && tx_excess > 0;
     wire               gain_nz    = gain_acc[23:8] != 16'd0;
 
@@ -542,6 +572,13 @@ module guard (
             sat_excess  <= 20'sd0;
             corr_excess <= 20'sd0;
             iso_lp_new  <= 16'sd0;
+            iso_calc    <= 21'sd0;
+            tx_half     <= 20'sd0;
+            iso_half    <= 20'sd0;
+            sat_half    <= 20'sd0;
+            corr_half   <= 20'sd0;
+            ramp_cap    <= 24'd0;
+            ramp_from_acc   <= 24'd0;
             ptl_nonzero <= 1'b0;
             sat_high    <= 1'b0;
             mag_nonzero <= 1'b0;
@@ -551,23 +588,33 @@ module guard (
             tx_gain     <= 16'd0;
             iso_gain    <= 16'd0;
         end else begin
+            // both halves of a cut carry the rounding bit in margin_p1
+            if (ph[0])
+                iso_calc <= $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
             if (ph[1]) begin
                 tx_excess   <= tx_level + $signed({4'd0, s_txlim_lp});
                 iso_excess  <= loop_new + margin_s;
                 sat_excess  <= 20'sd512 + margin_s;
                 corr_excess <= ((rise > cut_min_s) ? rise : cut_min_s) + margin_s;
+                tx_half     <= (tx_level + $signed({4'd0, s_txlim_p1})) >>> 1;
+                iso_half    <= (loop_new + margin_p1) >>> 1;
+                sat_half    <= (20'sd512 + margin_p1) >>> 1;
+                corr_half   <= (((rise > cut_min_s) ? rise : cut_min_s) + margin_p1) >>> 1;
                 iso_lp_new  <= (iso_calc > 21'sd32767) ? 16'sh7FFF
                              : (iso_calc < -21'sd32768) ? 16'sh8000 : iso_calc[15:0];
                 ptl_nonzero <= ptl != 34'd0;
                 sat_high    <= s_sat_count != 4'd0 && sat_pop >= s_sat_count;
                 mag_nonzero <= mag != 28'd0;
                 rise_high   <= s_rise_lp != 16'd0 && rise > $signed({4'd0, s_rise_lp});
+                ramp_cap        <= {((s_target < gain_cap) ? s_target : gain_cap), 8'd0};
+                ramp_from_acc   <= (gain_acc > 24'hFFFFFF - {8'd0, s_step}) ? 24'hFFFFFF
+                                 : gain_acc + {8'd0, s_step};
             end
             if (ph[2]) begin
-                corr_gain <= gain_for(gain_log_s - ((corr_excess + 20'sd1) >>> 1), gain_nz);
-                sat_gain  <= gain_for(gain_log_s - ((sat_excess + 20'sd1) >>> 1), gain_nz);
-                tx_gain   <= gain_for(gain_log_s - ((tx_excess + 20'sd1) >>> 1), gain_nz);
-                iso_gain  <= gain_for(gain_log_s - ((iso_excess + 20'sd1) >>> 1), gain_nz);
+                corr_gain <= gain_for(gain_log_s - corr_half, gain_nz);
+                sat_gain  <= gain_for(gain_log_s - sat_half, gain_nz);
+                tx_gain   <= gain_for(gain_log_s - tx_half, gain_nz);
+                iso_gain  <= gain_for(gain_log_s - iso_half, gain_nz);
             end
         end
 
@@ -746,7 +793,6 @@ module guard (
     reg         corr_reach, done;
     // a readout that ends in this cycle counts for this step's decrement
     wire        iso_set_now = ph[10] && read_square_pending && read_last;
-    reg  [23:0] ramp_cap;
     reg  [24:0] ramp_up;
     reg  [23:0] ramp_gain;
 
@@ -776,8 +822,8 @@ module guard (
         done         = 1'b0;
 
         // ramp towards the target under the cap of the last estimate
-        ramp_cap  = {((s_target < gain_cap) ? s_target : gain_cap), 8'd0};
-        ramp_up   = {1'b0, p1_gain_acc} + {9'd0, s_step};
+        // the ramp never runs in a step that loads the start gain, which holds it
+        ramp_up   = {1'b0, ramp_from_acc};
         ramp_gain = p1_gain_acc;
         if (p1_gain_acc < ramp_cap)
             ramp_gain = (ramp_up < {1'b0, ramp_cap}) ? ramp_up[23:0] : ramp_cap;
@@ -1045,23 +1091,21 @@ module guard (
     reg  [3:0]  est_rounds;
     reg  [37:0] pxb;
     reg  [23:0] px_hold;
-    reg  signed [25:0] ip1_hold;
     reg         est_restart;
 
     wire [4:0]  read_lag   = (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
     wire [5:0]  acc_addr   = ph[6] ? {~bank, read_lag} : {bank, lag};
+    reg  signed [34:0] acc_base_re, acc_base_im;
     wire [69:0] acc_word   = acc_mem[acc_addr];
     wire signed [34:0] acc_shifted_re = $signed(acc_word[69:35]) >>> read_shift;
     wire signed [34:0] acc_shifted_im = $signed(acc_word[34:0]) >>> read_shift;
     wire        read_valid = bank ? valid_0[read_lag] : valid_1[read_lag];
     wire        acc_valid  = bank ? valid_1[lag] : valid_0[lag];
 
-    wire signed [24:0] iso_re = ip1_hold - pb - pa;
-    wire signed [24:0] iso_im = pa - pb;
     wire signed [34:0] acc_re = acc_valid ? $signed(acc_word[69:35]) : 35'sd0;
     wire signed [34:0] acc_im = acc_valid ? $signed(acc_word[34:0]) : 35'sd0;
-    wire signed [34:0] acc_re_new = acc_re + iso_re;
-    wire signed [34:0] acc_im_new = acc_im + iso_im;
+    wire signed [34:0] acc_re_new = acc_base_re - pb - pa;
+    wire signed [34:0] acc_im_new = acc_base_im + pa - pb;
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
     wire        block_end  = lag == 5'd23 && round == ((10'd1 << est_rounds) - 10'd1);
     wire [34:0] read_re_abs = read_re[34] ? -read_re : read_re;
@@ -1084,7 +1128,8 @@ module guard (
             round       <= 10'd0;
             pxb         <= 38'd0;
             px_hold     <= 24'd0;
-            ip1_hold    <= 26'sd0;
+            acc_base_re <= 35'sd0;
+            acc_base_im <= 35'sd0;
             read_active <= 1'b0;
             read_count  <= 6'd0;
             read_word   <= 70'd0;
@@ -1157,8 +1202,9 @@ module guard (
 
             // accumulate one lag
             if (ph[8]) begin
-                ip1_hold <= pb;
-                px_hold  <= xr2_hold + pa[23:0];
+                acc_base_re <= acc_re + pb;
+                acc_base_im <= acc_im;
+                px_hold     <= xr2_hold + pa[23:0];
             end
             if (ph[9] && est_active) begin
                 if (bank)

@@ -7,10 +7,10 @@ CTL_TB_DEPS := $(CTL_TB) $(wildcard tb/unit/ctl/*.vh)
 
 # Test and the fault that its checks must catch
 CTL_TESTS := regs phase resets capture flash
-CTL_FAULTS := regs:mosi_bit phase:miso_late resets:no_resend resets:cs_early \
+CTL_FAULTS := regs:mosi_bit phase:miso_late resets:no_resend resets:cs_early resets:cfg_glitch \
               capture:cap_skip flash:flash_corrupt flash:golden_pattern
 
-.PHONY: ctl-lint ctl-sim ctl-synth ctl-pnr image ctl-image-test
+.PHONY: ctl-lint ctl-sim ctl-cov ctl-synth ctl-pnr image ctl-image-test
 
 TEST_TARGETS += ctl-sim
 
@@ -51,6 +51,30 @@ ctl-sim: ctl-lint $(CTL_BUILD)/vl/Vtb_control $(CTL_BUILD)/tb.vvp
 	if grep -q "^PASS regs:" $(CTL_BUILD)/regs-4state.log; then echo "pass regs, four-state"; \
 	else echo "FAIL regs, four-state"; status=1; fi; \
 	exit $$status
+
+# LINE COVERAGE
+# Every test runs on a build with line coverage. The merged figure for each
+# RTL file is printed from the lcov output.
+ctl-cov: $(CTL_RTL) $(CTL_TB_DEPS)
+	mkdir -p $(CTL_BUILD)/cov
+	verilator --binary --timing -O2 --coverage-line -Wno-fatal -Wno-lint -Wno-style \
+	    -Itb/unit/ctl --top-module tb_control -Mdir $(CTL_BUILD)/cov/obj $(CTL_RTL) $(CTL_TB) \
+	    > $(CTL_BUILD)/cov/build.log 2>&1 || { tail -20 $(CTL_BUILD)/cov/build.log; exit 1; }
+	@status=0; \
+	for t in $(CTL_TESTS); do \
+	    $(CTL_BUILD)/cov/obj/Vtb_control +test=$$t +limit_ns=500000000 \
+	        +verilator+coverage+file+$(CTL_BUILD)/cov/$$t.dat > $(CTL_BUILD)/cov/$$t.log 2>&1; \
+	    grep -q "^PASS $$t:" $(CTL_BUILD)/cov/$$t.log || { echo "FAIL $$t"; status=1; }; \
+	done; exit $$status
+	verilator_coverage --write-info $(CTL_BUILD)/cov/merged.info \
+	    $(addprefix $(CTL_BUILD)/cov/,$(addsuffix .dat,$(CTL_TESTS)))
+	@awk -F'[:,]' '/^SF:/ { file = $$2 } \
+	      /^DA:/ && file ~ /rtl\// { lines[file]++; if ($$3 > 0) hit[file]++ } \
+	      END { for (f in lines) { printf "%-40s %4d/%4d %5.1f%%\n", f, hit[f], lines[f], \
+	                                      100 * hit[f] / lines[f]; all += lines[f]; got += hit[f] } \
+	            if (all == 0) { print "FAIL no RTL lines in the coverage data"; exit 1 } \
+	            printf "RTL lines %d/%d %.1f%%\n", got, all, 100 * got / all }' \
+	    $(CTL_BUILD)/cov/merged.info
 
 # SYNTHESIS
 # The capture EBR count is a requirement figure: 32 DP16KD per path and one

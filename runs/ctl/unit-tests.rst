@@ -17,8 +17,8 @@ Test     Checks  Figures
 regs     136     status round 1,953 ns, MISO margin 42.2 ns
 phase    145     48 start phases 0.34 ns apart, MISO margin 42.2 ns minimum
 resets   276     longest resend 1,562 ns against 2,604 ns (40 samples)
-capture  18      full 8,192-sample read of path 0 in one 79 ms frame
-flash    139     golden region compared byte for byte, 12-page image
+capture  22      full 8,192-sample read of path 0 in one 79 ms frame
+flash    141     golden region compared byte for byte, 12-page image
 =======  ======  ==============================================================
 
 The lines from the logs::
@@ -43,6 +43,7 @@ mosi_bit        regs      one MOSI bit flipped in every write frame
 miso_late       phase     50 ns more on MISO, as a launch on the falling edge
 no_resend       resets    the end-of-reset pulse held low, so no resend
 cs_early        resets    CS_N falls five cycles before the control reset ends
+cfg_glitch      resets    one setting copy forced to zero for 20 ns
 cap_skip        capture   one sample index skipped in the pre-trigger history
 flash_corrupt   flash     one bit flipped by the flash model in page 3
 golden_pattern  flash     one byte of the expected golden pattern inverted
@@ -60,5 +61,17 @@ moved to Verilator (about 2.4 ms per second). A read burst first advanced the
 capture pointer and flagged an unknown address for the word fetched ahead at
 its end. Reads now count only when the host clocks their first bit.
 
+Line coverage
+-------------
+
+``make ctl-cov`` runs the five tests on a Verilator build with line coverage
+and merges them. Of 711 RTL lines (rtl/ctl and the three common cells it
+uses), 709 were reached (99.7 %). The two lines left are the unused fourth
+capture lane and the default branch of the capture register write::
+
+    rtl/ctl/flash_upgrade.v                   270/ 270 100.0%
+    rtl/ctl/capture.v                         134/ 136  98.5%
+    RTL lines 709/711 99.7%
+
 Not run: the top-level testbench with this block, gate-level simulation of the
-synthesized netlist, and line coverage.
+synthesized netlist.

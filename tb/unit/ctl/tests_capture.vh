@@ -119,11 +119,24 @@ task test_capture;
         cap_trigger[3] = 0;
         strobe_on[3] = 1;
 
+        // FORCE on its own while armed, path 2
+        write_reg(path_reg(2, 16'h21), 2);
+        write_reg(path_reg(2, 16'h20), 32'h1);
+        wait_capture(2, 2'd1, "path 2 armed without a trigger");
+        repeat (400) @(posedge clk_cxl);
+        read_reg(path_reg(2, 16'h22));
+        check(rd_data[1:0] == 2'd1, "path 2 still armed");
+        write_reg(path_reg(2, 16'h20), 32'h2);
+        wait_capture(2, 2'd3, "path 2 done after FORCE");
+        read_reg(path_reg(2, 16'h22));
+        check(rd_data[29:16] >= 50, "path 2 history before FORCE");
+        write_reg(16'h0003, 32'h4);
+
         // Capture registers of a path held in reset
         @(posedge clk_cxl); #100 path_in_reset[2] = 1;
         repeat (10) @(posedge clk_ctl);
         read_reg(path_reg(2, 16'h22));
-        check(rd_status == 8'h01 && rd_data[1:0] == 2'd0, "capture status of a path in reset");
+        check(rd_status == 8'h01 && rd_data[1:0] == 2'd3, "capture status of a path in reset");
         read_reg(path_reg(2, 16'h25));
         check(rd_status == 8'h03, "unknown capture offset in reset");
         expect_reg(16'h0003, 32'hA, "interrupts of paths 1 and 3");

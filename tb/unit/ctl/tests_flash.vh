@@ -17,6 +17,20 @@ function [31:0] crc_byte(input [31:0] crc, input [7:0] data);
     end
 endfunction
 
+task flash_wait;
+    integer n;
+    begin
+        n = 0;
+        read_reg(F_STATUS);
+        while (rd_data[0] && n < 1000) begin
+            #(20_000_000);
+            read_reg(F_STATUS);
+            n = n + 1;
+        end
+        check(!rd_data[0] && rd_data[1], "flash command completes");
+    end
+endtask
+
 task flash_command(input [2:0] command, input [23:0] addr);
     integer n;
     begin
@@ -113,7 +127,15 @@ task test_flash;
         check_golden("golden region untouched by refused commands");
 
         // INTERRUPTED AFTER THE ERASE
-        flash_command(3'd3, 0);
+        // A second command and a buffer read during the erase are refused.
+        write_reg(F_ADDR, 0);
+        write_reg(F_CMD, 3'd3);
+        write_reg(F_CMD, 3'd5);
+        read_reg(F_BUF_DATA);
+        check(rd_data === 32'd0, "buffer read while busy returns zero");
+        read_reg(F_STATUS);
+        check(rd_data[0] && rd_data[4], "command while busy refused, erase goes on");
+        flash_wait;
         check(!rd_data[2] && flash.erases == erases + 1, "field erase accepted");
         check_page(1, 1, "preamble page erased after an interrupted erase");
         flash_command(3'd2, 0);

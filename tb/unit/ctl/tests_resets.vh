@@ -43,6 +43,18 @@ task expect_resend(input [3:0] paths, input [8*64-1:0] what);
     end
 endtask
 
+// Planted fault: one copy drops to zero for a moment during the sweep
+initial begin
+    #1;
+    if (fault == "cfg_glitch") begin
+        wait (cfg_monotone);
+        #(20_000_000);
+        force dut.paths[0].link.copies[7].kept.copy = 32'd0;
+        #(20_000);
+        release dut.paths[0].link.copies[7].kept.copy;
+    end
+end
+
 task test_resets;
     integer d, n, latency;
     time resend_ps, resend_max;
@@ -151,6 +163,7 @@ task test_resets;
             cfg_seen[n] = path_cfg[n*512 + 7*32 +: 32];
         cfg_monotone = 1;
         resend_max = 0;
+
         for (d = -12; d <= 12; d = d + 1) begin
             value = 32'h0003_0000 + d + 12;
             fork

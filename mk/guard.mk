@@ -4,7 +4,7 @@ GUARD_CASES ?= sequence step burst limits startup
 GUARD_SCALE ?= 1.0
 GUARD_FREQ  ?= 164
 GUARD_SEED  ?= 1
-GUARD_RTL   := rtl/guard/guard.v rtl/guard/guard_mul.v rtl/guard/guard_log.v
+GUARD_RTL   := $(sort $(wildcard rtl/guard/*.v))
 
 .PHONY: guard-sim guard-model guard-ooc
 

@@ -70,7 +70,7 @@ def db_to_lp(db):
 
 
 def scale(v, shift):
-    """Shift towards the output scale, flooring, so that no adder sits in front of the multipliers."""
+    """Shift towards the output scale, flooring, with no adder before the multipliers."""
     return sat(v << -shift if shift < 0 else v >> shift, 12)
 
 

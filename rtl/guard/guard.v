@@ -58,26 +58,6 @@ module guard (
         end
     endfunction
 
-    function [4:0] bit_length16(input [15:0] v);
-        integer i;
-        begin
-            bit_length16 = 5'd0;
-            for (i = 0; i < 16; i = i + 1)
-                if (v[i])
-                    bit_length16 = i[4:0] + 5'd1;
-        end
-    endfunction
-
-    function [5:0] bit_length36(input [35:0] v);
-        integer i;
-        begin
-            bit_length36 = 6'd0;
-            for (i = 0; i < 36; i = i + 1)
-                if (v[i])
-                    bit_length36 = i[5:0] + 6'd1;
-        end
-    endfunction
-
     function [4:0] exp_correction(input [3:0] f);
         case (f)
             4'd0:  exp_correction = 5'd2;
@@ -232,7 +212,19 @@ module guard (
         end
 
     // OPERANDS
-    wire signed [4:0]  shift_now = 5'sd13 - $signed({1'b0, bit_length16(w_target[15:0])});
+    // the scale shift follows GAIN_TARGET one cycle late, so a new target must be
+    // in place a cycle before tx_strobe
+    wire [5:0]         target_msb;
+    wire               target_nz;
+    reg  signed [4:0]  shift_now;
+
+    guard_msb target_search (.value({24'd0, w_target[15:0]}), .msb(target_msb), .nonzero(target_nz));
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            shift_now <= 5'sd13;
+        else
+            shift_now <= target_nz ? 5'sd12 - $signed({1'b0, target_msb[3:0]}) : 5'sd13;
     wire signed [17:0] e_re = residual[35:18];
     wire signed [17:0] e_im = residual[17:0];
     wire signed [15:0] d_re = d_held[31:16];
@@ -296,7 +288,11 @@ module guard (
     reg                iso_pend, iso_count;
     reg  signed [19:0] loop_new;
     reg                read_square_pending, read_last;
-    wire [5:0]         read_bits = bit_length36(read_max);
+    wire [5:0]         read_msb;
+    wire               read_nz;
+    wire [5:0]         read_bits = read_nz ? read_msb + 6'd1 : 6'd0;
+
+    guard_msb read_search (.value({4'd0, read_max}), .msb(read_msb), .nonzero(read_nz));
     reg  [5:0]         read_shift;
     wire signed [34:0] read_re = read_word[69:35];
     wire signed [34:0] read_im = read_word[34:0];

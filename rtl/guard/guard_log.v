@@ -6,15 +6,10 @@ module guard_log (
 );
 
     // LEADING ONE
-    reg [5:0] msb;
-    integer i;
+    wire [5:0] msb;
+    wire       nonzero;
 
-    always @(*) begin
-        msb = 6'd0;
-        for (i = 1; i < 40; i = i + 1)
-            if (value[i])
-                msb = i[5:0];
-    end
+    guard_msb search (.value(value), .msb(msb), .nonzero(nonzero));
 
     reg [39:0] value_1;
     reg [5:0]  msb_1;
@@ -23,7 +18,7 @@ module guard_log (
     always @(posedge clk) begin
         value_1 <= value;
         msb_1   <= msb;
-        zero_1  <= value == 40'd0;
+        zero_1  <= !nonzero;
     end
 
     // MANTISSA AND CORRECTION

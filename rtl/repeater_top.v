@@ -1,7 +1,7 @@
 // Four-path repeater canceller on the LFE5U-85F-8BG756.
 module repeater_top #(
     parameter TAPS        = 24,
-    parameter IMAGE       = 0,               // 0 golden, 1 field
+    parameter IMAGE       = (TAPS == 26) ? 1 : 0,   // 0 golden, 1 field
     parameter INPUT_DELAY = 0,               // DELAYG taps on every receive lane
     parameter RX_STAGES   = 2,               // pipeline across the die after rx_path, 2 or more
     parameter TX_STAGES   = 2                // pipeline across the die before tx_port, 2 or more

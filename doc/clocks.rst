@@ -111,26 +111,26 @@ Clock crossings
 
 These are the crossings of the receive, transmit and clock units, with the
 largest routed delay of each from the IO-only place and route
-(``make io-timing``, record in ``runs/io/io_timing.rst``). The four receive
+(``make io-timing``, run J in ``runs/io/io_timing.rst``). The four receive
 ports are taken together.
 
 ==================  =================  ==================================  =======  ========
 From                To                 Signal and cell                     Routed   Bound
 ==================  =================  ==================================  =======  ========
-rx_clk[p]           clk_cxl            write pointer (Gray, sync_bit),     1.37 ns  2.03 ns
+rx_clk[p]           clk_cxl            write pointer (Gray, sync_bit),     1.49 ns  2.03 ns
                                        loss toggle (sync_bit), buffer
                                        words, 0 and 180 degree samplers
-rx_clk[p]           clk_txfwd          90 and 270 degree samplers          1.36 ns  2.03 ns
-clk_cxl             rx_clk[p]          rx_hold into reset_sync             3.77 ns  8.14 ns
-clk_txfwd, fall     clk_cxl            sampler retime, a quarter cycle     1.01 ns  2.03 ns
-clk_txfwd, rise     clk_cxl            sampler retime                      1.21 ns  6.10 ns
+rx_clk[p]           clk_txfwd          90 and 270 degree samplers          1.40 ns  2.03 ns
+clk_cxl             rx_clk[p]          rx_hold into reset_sync             3.48 ns  8.14 ns
+clk_txfwd, fall     clk_cxl            sampler retime, a quarter cycle     1.38 ns  2.03 ns
+clk_txfwd, rise     clk_cxl            sampler retime                      1.13 ns  6.10 ns
 clk_osc             raw PLL outputs    gate enables, alternating edges     2.87 ns  8.14 ns
-clk_osc             ctl, slv, cxl      global and datapath resets, mute    7.17 ns  none
+clk_osc             ctl, slv, cxl      global and datapath resets, mute    6.85 ns  none
                                        flops, asynchronous assertion
-reference, LOCK     clk_osc            reference toggle, lock (sync_bit)   1.13 ns  16.1 ns
-clk_ctl             clk_slv            global reset chain (reset_sync)     2.00 ns  none
-clk_cxl, clk_slv    clk_slv, clk_cxl   path reset chain (reset_sync)       3.03 ns  none
-clk_osc             clk_ctl            GSTATUS bits (sync_bit)             1.13 ns  16.3 ns
+reference, LOCK     clk_osc            reference toggle, lock (sync_bit)   1.24 ns  16.1 ns
+clk_ctl             clk_slv            global reset chain (reset_sync)     1.68 ns  none
+clk_cxl, clk_slv    clk_slv, clk_cxl   path reset chain (reset_sync)       2.89 ns  none
+clk_osc             clk_ctl            GSTATUS bits (sync_bit)             1.83 ns  16.3 ns
 ==================  =================  ==================================  =======  ========
 
 The 2.03 ns bound on the receive crossings is a quarter of a clk_cxl cycle.

@@ -25,6 +25,7 @@ F       measured arrivals registered                        169.52    225.07    
 G       forwarded-clock ODDR without reset                  149.93    156.13      pass
 H       data ODDRs without reset                            not run   not run     hold
 I       gate synchronizers on alternating edges             186.32    212.09      pass
+J       GSTATUS cleared on loss, alternating-edge gates     190.26    204.75      pass
 ======  ==================================================  ========  ==========  =========
 
 Only three of the four receive clocks of run A were noted. Run A failed on the
@@ -60,20 +61,22 @@ Two commit messages of this series quote earlier figures that came from the
 post-placement estimate or from two runs that overlapped in one build folder.
 The table above is from clean runs only.
 
-Run I in full
+Run J in full
 -------------
+
+Run J is the current RTL, with no hold violation.
 
 =========  ========  =========
 Clock      MHz       Target
 =========  ========  =========
-clk_cxl    186.32    122.88
-rx_clk[0]  227.95    122.88
-rx_clk[1]  243.72    122.88
-rx_clk[2]  212.09    122.88
-rx_clk[3]  233.97    122.88
-clk_slv    472.59    92.16
-clk_ctl    485.44    61.44
-clk_osc    280.03    72.00
+clk_cxl    190.26    122.88
+rx_clk[0]  324.36    122.88
+rx_clk[1]  320.82    122.88
+rx_clk[2]  232.45    122.88
+rx_clk[3]  204.75    122.88
+clk_slv    426.44    92.16
+clk_ctl    502.01    61.44
+clk_osc    274.95    72.00
 =========  ========  =========
 
 clk_slv and clk_ctl carry only the harness's reset chains and counters here.
@@ -83,7 +86,7 @@ and reset plan.
 =============  =====
 Resource       Used
 =============  =====
-TRELLIS_COMB   2,574
+TRELLIS_COMB   2,577
 TRELLIS_FF     1,583
 TRELLIS_RAMW   32
 IOLOGIC        28

@@ -13,6 +13,12 @@ What worked, from the event logs:
 - Each path reported clock loss until its source started, cleared it 8.4 us
   (1,024 cycles) after the receive clock started, left path reset and raised
   rx_ready 1.6 us later.
+- In clock_stop the mute line of the stopped path rose 285 ns (35 cycles, 4.4
+  samples) after its receive clock stopped, against the limit of 16 samples::
+
+      E 489599523 rx_clock_run 0
+      M 489884186 1
+
 - In clock_stop the stopped path rejoined after the clock came back. In
   ref_stop every path was muted while the reference was stopped and came back
   with rx_ready after relock.

@@ -1,0 +1,232 @@
+Canceller
+=========
+
+The canceller of one path runs in clk_cxl, eight cycles per sample. It keeps
+the regressor ring, filters the reference with taps three samples old, forms
+the correction from the solver's handoff entry, subtracts both from d(n),
+applies the gain and updates the taps. Every step follows the canceller
+section of the arithmetic document bit for bit. The ports are those of the
+design document. ``TAPS`` is 24 in the release image and 26 in the field image.
+
+Sample timing
+-------------
+
+We call the cycle in which ``tick`` is high phase 0 of sample n. The tick must
+come exactly every eight cycles while the path runs. Each step of sample n is
+keyed to its own tick through a 24-stage delay line of the tick, so a step
+that runs into the next sample (phase 8 and later) belongs to sample n.
+
+The work of sample n+1 starts before d(n+1) arrives, so some inputs are read
+earlier than the model sample they belong to:
+
+==============  ===============================  ======================
+Input           Read                             Used for model sample
+==============  ===============================  ======================
+rx_sample       with the tick of n               n
+gain, mute      with the tick of n               n
+adapt           with the tick of n               n
+clear           with the tick of n               n + 1
+mu_shift        with the tick of n               n + 1
+bulk_delay      in the cycle before the tick     n + 2
+==============  ===============================  ======================
+
+Before the first tick after a reset ``bulk_delay`` is read on every cycle,
+and that value also serves samples 0 and 1. The first tick also supplies
+``mu_shift`` to sample 0. A clear with the tick of n therefore
+empties the ring for sample n+1 onwards and clears w, eta, e and the moved
+state before sample n+1, exactly as ``clear=1`` on model sample n+1.
+
+Subtract and regenerate
+-----------------------
+
+f(n) and c(n) are ready in registers before the tick. In phase 0 we form
+e(n) = sat(d(n) - f(n) - c(n), 18) and load it straight into the two gain
+multipliers. The product is registered in phase 1, rounded, saturated and
+muted in phase 2, and written to the ring in phase 3. ``tx_strobe`` rises in
+phase 4, so the tick-to-strobe latency is CXL_LATENCY = 4 cycles, half of
+the sample period allowed for subtract and regenerate. ``residual``,
+``reference`` and ``index`` come with it.
+
+Schedule
+--------
+
+The table gives, for sample n, the phase in which each step loads its
+registers. Multiplier rows give the phase of the operands, and the product
+is registered one cycle later. Phases 8 and up fall into the following
+samples.
+
+=====  =======================================  ============================================
+Phase  Loop and gain multipliers                Other steps
+=====  =======================================  ============================================
+0      G e(n) (gain)                            e(n), ring read of x(n+2)
+1      e pi_3(n)                                ring read of the feed x(n+8), E(n) + k_mu
+2      e g(n+1)                                 tx(n), line shift, entry_index = n + 2
+3      e pi_0(n)                                ring write tx(n), feed_valid, eta_3(n)
+4      e pi_1(n)                                tx_strobe, entry(n+2) and d2 captured
+5      e pi_2(n)                                eta_0(n), et shifter takes eta_3
+6      (free)                                   eta_1(n), both shifters take eta_0
+7      et_3 rh_5 for c(n+2)                     eta_2(n), both shifters take eta_1
+8      et_0 rh_2                                both shifters take eta_2
+9-11   et_1 rh_3 and et_2 rh_4 (gain)           C(n+2) collected, 9 to 13
+10-17                                           update writes tap 8 l + phase - 10 of lane l
+11-18                                           filter reads the same tap for f(n+3)
+14                                              C(n+2) summed
+15                                              c(n+2) shifted and saturated
+23                                              f(n+3) rounded and saturated
+=====  =======================================  ============================================
+
+The three loop multipliers carry one complex product per cycle in 7 of the 8
+phases. The gain multipliers carry G e and the two et rh products that do not
+fit there. That is 27 real products and the two gain products, 29 of the 40
+slots of five multipliers.
+
+Multipliers
+-----------
+
+Complex products take three real products (Karatsuba) everywhere. With 18-bit
+operands on both sides a Karatsuba sum needs 19 bits, so the multiplier takes
+the sum halved and the dropped bit is added back as a correction term, which
+keeps every product exact.
+
+===============  =====================  ===========  =========================
+Group            Multipliers (24 / 26)  Slots used   Products per sample
+===============  =====================  ===========  =========================
+Filter           9 / 10                 72 / 78      3 per tap
+Tap update       9 / 10                 72 / 78      3 per tap
+Error loop       3                      21 of 24     e pi_j, e g, et rh
+Gain             2                      8 of 16      G e, two et rh products
+Total            23 / 25
+===============  =====================  ===========  =========================
+
+The budget gives the error loop four multipliers with the gain in its spare
+slots. That does not schedule. The gain needs two products in phase 0 and
+e pi_3 three in phase 1, or the tap update ends too late for the filter. The
+et rh products of c(n+2) can only start when the entry of n+2 has been read
+at phase 3, which the 48-cycle solver budget fixes, and their et words
+become ready one per cycle from phase 7. Phases 7 to 11 must then hold the
+12 et rh products, e g and the gain and e pi_3 of the next sample, 20
+products in the 20 slots of four multipliers, with the late et words left
+no slot in time. We added a fifth multiplier. The five have 11 free slots,
+where the guard's residual-power meter can go once it is moved into this
+unit.
+
+Regressor ring and line
+-----------------------
+
+The ring is one 512 x 32 EBR, written with tx(n) at index n in phase 3 and
+read twice: x(n+2) = ring[n + 2 - D_b] in phase 0 and the solver feed
+x(n+8) = ring[n + 8 - D_b] in phase 1. The read address is registered a
+cycle ahead, and both read words land in plain registers before any logic,
+because the EBR output arrives about 4 ns after the clock. At D_b = 8 the
+feed is tx(n) itself, taken from the gain stage. Instead of clearing the
+EBR we count the samples written since the last reset or clear, and a read
+below that point returns zero, as the model's ring does.
+
+x(n+2) enters a shift line of TAPS + 6 words in phase 2. The filter and the
+update read their operands from it through one 8:1 select per lane.
+
+Taps
+----
+
+The taps of each lane of eight are held in a rotating ring of eight 48-bit
+registers that turns once per sample, in phases 10 to 17. In phase 10 + t the
+update writes w_t(n) = sat(w_t(n-1) + dw_t, 24) into the ring, and the filter
+reads that word one cycle later for f(n+3). One copy of the taps therefore
+serves both, and the filter sees w(n-3) for f(n) as the arithmetic requires.
+Taps 24 and 25 of the field image sit in two registers and use one filter and
+one update multiplier each, three products on successive cycles.
+
+The filter accumulates the three Karatsuba products separately and combines
+them once per sample, with the rounding constant in the first sum. The update
+step rsh(v, s) with s = E + k_mu - 23 takes four cycles after the products.
+The rounding half 2^(s-1) is added with the products, and (v + 2^(s-1)) 2^23
+is shifted right by s + 23 in a coarse stage of eight and a fine stage. The
+result fits 26 bits exactly when v fits s + 26 bits, so the saturation is
+decided from v, eight bits at a time.
+
+Error loop
+----------
+
+eta_j(n) = sat(moved + rnd(e pi_j, 12), 18) comes out of one adder, with the
+rounding half and the moved word eta_(j-1)(n-1) folded into its addend. The
+moved words (prev, by d1 of the next sample) and the words for the correction
+(et, by d2) pass through two two-stage shifters, each fed from the eta word
+just written. C(n+2) collects the four et rh products and 4 e(n+1) g(n+2), and
+c(n+2) is shifted and saturated at phase 15, one cycle before e(n+2) needs it.
+
+Solver feed and handoff
+-----------------------
+
+``feed_valid`` is high in phase 3 of sample n with x(n+8) and index n+8, and
+once after reset with x(7) = 0 and index 7, which no sample would otherwise
+send. ``entry_index`` shows n+2 from phase 3, and the entry is captured at
+phase 4. The entry of sample m is thus read exactly 48 cycles (6 samples,
+36 clk_slv cycles) after x(m) was fed.
+
+Entries below index 7 were never produced and are taken as zero. For every
+other entry the tag must equal the low byte of its index, or ``tag_error`` is
+set and stays set until reset, and the entry is taken as zero.
+
+Resources and timing
+--------------------
+
+The figures come from the out-of-context runs of commit e15abde in
+``runs/canceller/ooc_timing.rst`` (``make canceller-ooc`` and
+``make canceller-ooc-field``: yosys ``synth_ecp5 -nowidelut``, then
+nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context`` at
+164 MHz).
+
+===================  ==========  ==========
+Resource             24 taps     26 taps
+===================  ==========  ==========
+LUT4                 5,946       7,029
+CCU2C                1,430       1,698
+LUTs, two per CCU2C  8,806       10,425
+TRELLIS_FF           7,751       8,732
+EBR (DP16KD)         1           1
+MULT18X18D           23          25
+===================  ==========  ==========
+
+The LUT count is well above the estimate of about 5,000 per canceller. The
+48 tap steps per sample each need a 42-bit shifter with its saturation, the
+regressor line needs an 8:1 select per lane for the filter and the update,
+and the error loop keeps 38- to 44-bit sums.
+
+The canceller does not meet 164 MHz out of context. The run record gives the
+Fmax of each seed. The limiting paths are the single-cycle eta adder (a
+carry-save level, a 38-bit chain and the saturation), the multiplier paths
+whose operand registers fan out across lanes, and the tail tap write of the
+field image. All are single cycles that the schedule fixes, so further
+speed needs either more multiplier pipelining inside the DSP blocks or a
+longer solver budget.
+
+Verification
+------------
+
+``make canceller-sim`` runs the unit testbench on six cases. The first is
+the model's own canceller vectors (``python3 -m model.vectors``: a closed
+loop with a mode change to a clamped bulk delay, gain and step-size
+changes and random adapt drops), converted by
+``tb/unit/canceller/canceller_vectors.py``, which moves the clear, step size
+and bulk-delay columns to the tick that carries them. The others are made by
+the same script from the model: plain adaptation, mute in mid-stream, a
+clear with a bulk-delay change, all three with a step-size change, and a
+stress case with every k_mu, bursts from a few LSBs to full scale, clipping
+gains and a clear every 300 samples. The stress case saturates tx, e, eta
+and w and runs the tap step from s = -23 to 19.
+
+The testbench compares tx, e and x at every strobe and the solver feed at
+every ``feed_valid`` bit for bit, compares all taps at every snapshot of the
+vectors (every 64 samples for the model's, 32 for the others), asserts that
+every entry read carries the tag of its index and that ``tx_strobe`` comes
+four cycles after the tick. The run then flips one bit of one expected tx
+word and must see that sample fail. ``make canceller-sim-field`` runs the
+same with 26 taps.
+
+Not covered here:
+
+- ticks that are not exactly eight cycles apart,
+- a path reset in mid-stream (only the reset at the start is run),
+- a saturated c, which no case reaches,
+- the tag check against the real solver, since the testbench serves the
+  entries itself.

@@ -6,8 +6,8 @@ module solver_step (
     input  wire               flip,
     output wire        [16:0] middle,    // sum[30:14]
     output wire               sign,
-    output wire               down_sign, // sum < 2^31
-    output wire               up_sign    // sum < -2^31
+    output wire        [2:0]  down_sign, // sum < 2^31, one copy per destination
+    output wire        [2:0]  up_sign    // sum < -2^31
 );
 
     // CARRY-SAVE
@@ -38,23 +38,19 @@ module solver_step (
     endgenerate
 
     // SUM AND ITS BOUNDS
-    // sum - 2^31 and sum + 2^31 run on their own carry chains beside the sum.
-    // The constant only enters bits 31..39, through a second carry-save level
-    // that settles while the carry ripples up the low bits.
-    wire [8:0] s_top = s[39:31];
-    wire [8:0] c_top = c[39:31];
-    wire [8:0] down_s = ~(s_top ^ c_top);                  // + 0x1ff
-    wire [8:0] down_c = s_top | c_top;
-    wire [8:0] up_s   = s_top ^ c_top ^ 9'h001;            // + 0x001
-    wire [8:0] up_c   = (s_top & c_top) | {8'd0, s_top[0] | c_top[0]};
-
-    wire [39:0] sum      = s + c;
-    wire [39:0] sum_down = {down_s, s[30:0]} + {down_c[7:0], 1'b0, c[30:0]};
-    wire [39:0] sum_up   = {up_s,   s[30:0]} + {up_c[7:0],   1'b0, c[30:0]};
+    // Each of the three destinations (the two multiplier ports and the
+    // rescale source with the pi registers) has its own bound chains, so that
+    // no sign drives more than about twenty LUTs.
+    wire [39:0] sum = s + c;
 
     assign middle = sum[30:14];
     assign sign   = sum[39];
-    assign down_sign = sum_down[39];
-    assign up_sign   = sum_up[39];
+
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : bound
+            solver_bound copy (.s(s), .c(c), .down_sign(down_sign[k]), .up_sign(up_sign[k]));
+        end
+    endgenerate
 
 endmodule

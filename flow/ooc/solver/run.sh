@@ -1,17 +1,18 @@
 #!/bin/sh
-# usage: run.sh <out dir> <taps> <MHz> <seed> [synth options]
+# usage: run.sh <out dir> <taps> <MHz> <seed> [synth options] [placer]
 set -e
 out=$1
 taps=${2:-24}
 freq=${3:-123}
 seed=${4:-1}
 options=${5:--nowidelut}
+placer=${6:-static}
 mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -I rtl/common rtl/common/async_fifo.v rtl/common/sync_bit.v
     read_verilog -I rtl/common rtl/solver/solver_mult.v rtl/solver/solver_lmul.v
-    read_verilog -I rtl/common rtl/solver/solver_rshift.v rtl/solver/solver_step.v rtl/solver/solver_port.v rtl/solver/solver_shift_port.v
+    read_verilog -I rtl/common rtl/solver/solver_rshift.v rtl/solver/solver_bound.v rtl/solver/solver_step.v rtl/solver/solver_port.v rtl/solver/solver_shift_port.v
     read_verilog -I rtl/common rtl/solver/solver_core.v rtl/solver/solver_path.v
     chparam -set TAPS $taps solver_path
     synth_ecp5 -top solver_path $options -json $out/solver.json
@@ -24,5 +25,5 @@ ctx.addClock("clk_cxl", 164)
 PY
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-    --json "$out/solver.json" --pre-pack "$out/clocks.py" --seed "$seed" --placer static \
+    --json "$out/solver.json" --pre-pack "$out/clocks.py" --seed "$seed" --placer "$placer" \
     --report "$out/report.json" --log "$out/nextpnr.log"

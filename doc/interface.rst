@@ -113,7 +113,9 @@ Address  Name           Type  Contents
 
 The host interrupt pin is high while any bit of IRQ_STATUS and IRQ_ENABLE is set
 in both. A path event is set when the capture of that path completes, when bit 1
-(alarm) of its STATUS word rises and when bit 5 (clock lost) rises. ACCESS_STATUS
+(alarm) of its STATUS word rises and when bit 5 (clock lost) rises. The STATUS
+bits are taken from the status crossing, so an event is seen up to one status
+round after it happens, and a pulse shorter than a round can be missed. ACCESS_STATUS
 collects the outcome of every write and of every read word. Writes to read-only
 registers and to unknown addresses have no other effect.
 

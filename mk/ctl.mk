@@ -7,8 +7,8 @@ CTL_TB_DEPS := $(CTL_TB) $(wildcard tb/unit/ctl/*.vh)
 
 # Test and the fault that its checks must catch
 CTL_TESTS := regs phase resets capture flash
-CTL_FAULTS := regs:mosi_bit phase:miso_late resets:no_resend resets:cs_early resets:cfg_glitch \
-              capture:cap_skip flash:flash_corrupt flash:golden_pattern
+CTL_FAULTS := regs:mosi_bit phase:miso_late phase:long_hold resets:no_resend resets:cs_early \
+              resets:cfg_glitch capture:cap_skip flash:flash_corrupt flash:golden_pattern
 
 .PHONY: ctl-lint ctl-sim ctl-cov ctl-synth ctl-pnr image ctl-image-test
 
@@ -50,6 +50,9 @@ ctl-sim: ctl-lint $(CTL_BUILD)/vl/Vtb_control $(CTL_BUILD)/tb.vvp
 	vvp -n $(CTL_BUILD)/tb.vvp +test=regs > $(CTL_BUILD)/regs-4state.log 2>&1; \
 	if grep -q "^PASS regs:" $(CTL_BUILD)/regs-4state.log; then echo "pass regs, four-state"; \
 	else echo "FAIL regs, four-state"; status=1; fi; \
+	vvp -n $(CTL_BUILD)/tb.vvp +test=regs +fault=x_out > $(CTL_BUILD)/regs-x_out.log 2>&1; \
+	if grep -q "^FAIL regs: [0-9]* errors" $(CTL_BUILD)/regs-x_out.log; then echo "caught x_out in regs, four-state"; \
+	else echo "MISSED x_out in regs, four-state"; status=1; fi; \
 	exit $$status
 
 # LINE COVERAGE

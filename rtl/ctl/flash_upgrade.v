@@ -177,6 +177,19 @@ module flash_upgrade #(
 
     wire busy = (state != S_IDLE);
 
+    // Register read as a one-hot AND-OR, which maps in fewer LUTs than a case
+    wire [31:0] read_value =
+        ({32{reg_offset == R_CMD}}      & {29'd0, last_command}) |
+        ({32{reg_offset == R_STATUS}}   & {25'd0, unlocked, crc_match, refused_other,
+                                           refused_first, refused_golden, done_flag, busy}) |
+        ({32{reg_offset == R_ADDR}}     & {8'd0, host_addr}) |
+        ({32{reg_offset == R_LENGTH}}   & {8'd0, host_length}) |
+        ({32{reg_offset == R_BUF_ADDR}} & {26'd0, host_ptr}) |
+        ({32{reg_offset == R_CRC}}      & crc_result) |
+        ({32{reg_offset == R_EXPECT}}   & crc_expect) |
+        ({32{reg_offset == R_GOLDEN}}   & {8'd0, GOLDEN_ADDR}) |
+        ({32{reg_offset == R_ID}}       & {8'd0, flash_id});
+
     wire host_buf_access = reg_req && reg_offset == R_BUF_DATA && !busy;
     wire engine_buf_we   = (state == S_DATA_IN) && (command == C_READ_PAGE) &&
                            sh_done && byte_index[1:0] == 2'd3;
@@ -264,19 +277,7 @@ module flash_upgrade #(
                         host_read <= 1'b1;
                 end else begin
                     reg_ack <= 1'b1;
-                    case (reg_offset)
-                        R_CMD:      reg_rdata <= {29'd0, last_command};
-                        R_STATUS:   reg_rdata <= {25'd0, unlocked, crc_match, refused_other,
-                                                  refused_first, refused_golden, done_flag, busy};
-                        R_ADDR:     reg_rdata <= {8'd0, host_addr};
-                        R_LENGTH:   reg_rdata <= {8'd0, host_length};
-                        R_BUF_ADDR: reg_rdata <= {26'd0, host_ptr};
-                        R_CRC:      reg_rdata <= crc_result;
-                        R_EXPECT:   reg_rdata <= crc_expect;
-                        R_GOLDEN:   reg_rdata <= {8'd0, GOLDEN_ADDR};
-                        R_ID:       reg_rdata <= {8'd0, flash_id};
-                        default:    reg_rdata <= 32'd0;
-                    endcase
+                    reg_rdata <= read_value;
                     if (reg_offset == R_BUF_DATA)
                         refused_other <= 1'b1;
                     if (reg_we)

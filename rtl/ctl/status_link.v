@@ -17,21 +17,28 @@ module status_link #(
     reg  [2:0]  word;
 
     // WORD SELECT
-    // The word of each path is registered first. The word counter only
-    // moves when a word is sent, at least five cycles before the next send.
+    // The word of each path is picked by a one-hot AND-OR and registered,
+    // which yosys maps in fewer LUTs than a case. The word counter only moves
+    // when a word is sent, at least five cycles before the next send, and the
+    // select takes two.
+    reg [5:0]  pick;
+    reg [31:0] gathered [0:3];
     reg [31:0] path_word [0:3];
-    integer    q;
+    integer    q, w;
 
-    always @(posedge clk_cxl)
+    always @* begin
+        for (q = 0; q < 4; q = q + 1) begin
+            gathered[q] = 32'd0;
+            for (w = 0; w < STATUSES; w = w + 1)
+                gathered[q] = gathered[q] | (path_sts[q*512 + w*32 +: 32] & {32{pick[w]}});
+        end
+    end
+
+    always @(posedge clk_cxl) begin
+        pick <= 6'd1 << word;
         for (q = 0; q < 4; q = q + 1)
-            case (word)
-                3'd0:    path_word[q] <= path_sts[q*512 +   0 +: 32];
-                3'd1:    path_word[q] <= path_sts[q*512 +  32 +: 32];
-                3'd2:    path_word[q] <= path_sts[q*512 +  64 +: 32];
-                3'd3:    path_word[q] <= path_sts[q*512 +  96 +: 32];
-                3'd4:    path_word[q] <= path_sts[q*512 + 128 +: 32];
-                default: path_word[q] <= path_sts[q*512 + 160 +: 32];
-            endcase
+            path_word[q] <= gathered[q];
+    end
 
     reg         send_valid;
     reg  [36:0] send_word;

@@ -9,7 +9,7 @@ module tb_control;
     localparam T_SCK_IN   = 2000;       // host pin to synchronizer
     localparam T_MISO_OUT = 7000;       // output register to host pin
     localparam T_SETUP    = 10000;      // host MISO setup
-    localparam T_HOLD     = 2000;       // host MISO hold
+    integer    hold_need  = 2000;       // host MISO hold
     localparam [23:0] GOLDEN = 24'h020000;
     localparam MUTE_SAMPLES  = 40;      // shortest unmute delay, D_b + 32 at D_b = 8
 
@@ -131,7 +131,7 @@ module tb_control;
 
     always @(host_miso) begin
         miso_changed = $time;
-        if (timing_check && !host_cs_n && $time - last_rise < T_HOLD && last_rise != 0) begin
+        if (timing_check && !host_cs_n && $time - last_rise < hold_need && last_rise != 0) begin
             errors = errors + 1;
             $display("FAIL %0t ps: MISO hold %0d ps", $time, $time - last_rise);
         end
@@ -338,12 +338,16 @@ module tb_control;
             fault = "none";
         if (fault == "miso_late")
             miso_extra_delay = 1;
+        if (fault == "long_hold")
+            hold_need = 45000;
         if ($test$plusargs("vcd")) begin
             $dumpfile("tb_control.vcd");
             $dumpvars(0, tb_control);
         end
 
         global_reset;
+        if (fault == "x_out")
+            force dut.flash.flash_mosi = 1'bx;
         check(^{dut_miso, host_irq, flash_cs_n, flash_mosi, path_cfg} !== 1'bx,
               "no unknown control output after reset");
 

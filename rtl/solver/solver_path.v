@@ -69,8 +69,8 @@ module solver_path #(
 
     // HANDOFF RAM
     // Written in clk_slv and read in clk_cxl without a synchronizer. The
-    // fixed lead K = 7 writes every entry several samples before it is read
-    // and leaves it alone for 16 samples after (see the solver notes).
+    // feed offset K = 7 writes every entry several samples before it is read
+    // and leaves it alone for 16 samples after.
     (* ram_style = "distributed" *)
     reg [ENTRY_W-1:0] handoff [0:15];
     reg [15:0]        written;

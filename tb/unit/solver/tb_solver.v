@@ -9,7 +9,7 @@ module tb_solver;
     parameter SLV_PHASE  = 3000;
     parameter FEED_CYCLE = 7;          // latest feed cycle in the sample
     parameter READ_CYCLE = 0;          // earliest read cycle in the sample
-    parameter LEAD       = 7;
+    parameter AHEAD      = 7;          // K, samples between feed and read
 
     // CLOCKS AND RESETS
     reg clk_cxl = 1'b0;
@@ -147,7 +147,7 @@ module tb_solver;
                     feed_index <= index;
                     pend_index[tail % 64] = index;
                     pend_entry[tail % 64] = expected;
-                    pend_slot[tail % 64]  = slot + LEAD;
+                    pend_slot[tail % 64]  = slot + AHEAD;
                     tail = tail + 1;
                 end
                 @(posedge clk_cxl);
@@ -207,11 +207,11 @@ module tb_solver;
                 $finish;
             end
         end
-        for (k = 0; k < LEAD + 1; k = k + 1)
+        for (k = 0; k < AHEAD + 1; k = k + 1)
             run_slot(1'b0, 16'd0, 32'd0, 338'd0);
 
         $display("worst feed-to-handoff latency %0.1f ns (%0.1f clk_slv cycles), read at %0.1f ns",
-                 worst / 1000.0, worst / SLV_PS, (LEAD * 8 - FEED_CYCLE + READ_CYCLE) * CXL_PS / 1000.0);
+                 worst / 1000.0, worst / SLV_PS, (AHEAD * 8 - FEED_CYCLE + READ_CYCLE) * CXL_PS / 1000.0);
         $display("coverage: rh spill %0d, pt saturated %0d, pi saturated %0d, odd Karatsuba sums %0d",
                  cov_rh_spill, cov_pt_sat, cov_pi_sat, cov_odd);
         if (head != tail)

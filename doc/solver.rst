@@ -1,0 +1,248 @@
+Projection solver
+=================
+
+The solver of one path (``solver_core``) runs in clk_slv and produces the
+handoff entry of every sample from the reference x(m) alone, as in the Solver
+section of the canceller arithmetic document. ``solver_path`` wraps it with the
+16-entry feed FIFO from clk_cxl (``async_fifo``) and the 16-entry handoff RAM
+that the canceller reads in clk_cxl. ``TAPS`` sets the window length L (24 in
+the release image, 26 in the field image).
+
+Schedule
+--------
+
+A sample is taken from the feed FIFO when the FIFO is not empty and the last
+sample was taken at least six cycles before. A token shift register then marks
+offset t after the take as ``tok[t]``, and every operation of the sample
+happens at a fixed offset. Each resource (multiplier, register, adder) is used
+by one sample within a window of at most six offsets, so two samples six or
+more cycles apart never meet on a resource. Values that a sample needs longer
+than six cycles are copied forward in per-sample registers (``rh_b``,
+``rh_c``, ``exponent_b`` to ``_d``, ``index_a`` to ``_d``).
+
+History words shift once per sample at a fixed offset p. A reader at offset q
+with p - 5 <= q <= p sees the previous sample as the newest entry, and one with
+p < q <= p + 6 sees its own sample, whatever the spacing of the samples. Every
+history read in the RTL stays inside this range.
+
+=========  ===============================================================
+tok        Operation
+=========  ===============================================================
+-1         x(m) and its index are registered
+0..5       lag k operands enter the correlation multipliers, store entry
+           {slot, k} is read
+1..6       products P_k(m)
+2..7       r_k(m) = r_k(m-1) + P_k(m) - P_k(m-L), store entry rewritten
+3          Q = r_0 + delta
+4          E by leading-one position, E history shifts
+5          mantissa M, seed address, dE, x history shifts
+6          seed y0, Newton product M[16:0] * y0 enters correlation
+           multiplier 2
+7          d = hs - 2^17, which lies in -255..256
+8..9       y0 * d in LUTs
+10         u = y0 + floor(y0 * d / 2^17), u history shifts
+5..10      rh_1..5 (shift, then round and saturate)
+7..10      lags 1..3 scaled by E(m-k) for sig
+8..13      sig_1..3, then rho0_1..3 enter the LUT multipliers (three cycles)
+14..17     pt_0..3 = sat(lsh(pi(m-1), dE), 18)
+15..21     off-loop products of the sweep, partial row sums
+18         step A, pi_0(m)
+20, 21, 22 steps B, C and D, pi_1..3(m)
+15..23     g on the coefficient multipliers, rounded in tok[23]
+24         entry registered, written into the handoff RAM at the end of
+           tok[25]
+=========  ===============================================================
+
+The sweep of sample m and the rescale for sample m+1 close the recursion in
+six cycles: A in tok[18], the free cycle tok[19], B, C and D in tok[20..22],
+and the rescale of pi_3 in tok[23], which is tok[17] of the next sample when
+samples are six cycles apart.
+
+Multipliers
+-----------
+
+The solver uses 13 MULT18X18D, and every one of them is busy in all six
+cycles of a sample.
+
+=============  =====  ====================================================
+Group          Count  Products per sample
+=============  =====  ====================================================
+correlation    3      P_0 on two, P_1..5 as Karatsuba on three (16-bit
+                      operands, so the sums fit 18 bits), M[16:0] * y0
+loop           4      rho_12 pt_2, rho_03 pt_3 (step A), rho_20 pi_0,
+                      rho_10 pi_0 (B), rho_21 pi_1 (C), rho_32 pi_2 (D)
+fresh          4      rho_01 pt_1, rho_02 pt_2, rho_13 pt_3, rho_30 pi_0,
+                      rho_23 pt_3, rho_31 pi_1
+coefficient    2      g: four complex products as 12 Karatsuba products
+=============  =====  ====================================================
+
+The plan counted 69 of 78 slots with Karatsuba for every off-loop product.
+That does not schedule: rho_20 pi_0, rho_30 pi_0 and rho_31 pi_1 must be
+complete one cycle after pi_0 or pi_1 appears, and a Karatsuba pre-sum of pi
+would sit on the loop. We therefore give the sweep two full complex
+multipliers (loop and fresh) that take the loop adder directly, and fill
+their free cycles with the products of pt. The Karatsuba sums of g are 19
+bits wide, so the multiplier takes s >> 1 and the dropped bit is added back
+as s[0] * y.
+
+The Newton step needs M * y0 and y0 * hs. M has its top bit set, so
+M * y0 = y0 * 2^17 + M[16:0] * y0, which fits one multiplier slot left free
+by P_0. Over all 2^17 mantissas hs - 2^17 lies in -255..256 and u stays below
+2^17, so y0 * hs = y0 * 2^17 + y0 * d needs only a 17 x 10-bit product in LUTs,
+the clamp of u at 2^18 - 1 never acts, and u is kept at 17 bits. The
+normalization (sig_1..3 and rho0_1..3, 12 real products) runs on two
+three-cycle radix-4 LUT multipliers.
+
+Loop timing
+-----------
+
+The loop state sits in the input registers of the loop multipliers. One step
+is the multiplier (3.05 ns from its input register clock to P), a carry-save
+level, one carry chain, and the saturation into the next input register:
+
+* The carry-save level is one LUT4 per bit for the sum and one for the
+  carry, taking the partial row sum, both products and the conjugation
+  straight from the multipliers. These are placed as LUT4 cells
+  (``solver_step``), because the mapper otherwise splits them to share the
+  inverted product bits.
+* Beside the chain of the sum, two chains compute sum - 2^31 and sum + 2^31
+  (``solver_bound``). The constant enters only bits 31..39, through a second
+  carry-save level that settles while the carry ripples up the low bits.
+  Their signs say whether the rounded word saturates. Each destination of
+  the loop adder has its own pair, so no sign drives more than about twenty
+  LUTs.
+* Each bit of the next operand is two LUT4 and a PFUMX in one slice
+  (``solver_port``): the saturated sum on one side, the other operand of
+  that port on the other, chosen by a registered take signal.
+
+Conjugated rho (rows below the diagonal) is handled by inverting product
+terms inside the carry-save LUTs, with the constants folded into the
+registered partial sums, so no negation follows a multiplier.
+
+pi_1..3 of one sample are rescaled for the next sample in the cycle after
+they are written, when samples are six cycles apart, so that path is as
+tight as the loop. The rescale source register takes them from the loop
+adder through a ``solver_port`` cell. The shift controls and the two
+saturation thresholds of a left shift are decoded once per sample, the
+thresholds are compared on carry chains, and the rescaled value enters
+port a of the multipliers through a ``solver_shift_port`` cell. Products that
+start from a rescaled pt swap their operands for this. All of them are
+unconjugated, where the exchange of the two cross products does not change
+the sum.
+
+Latency and the handoff crossing
+--------------------------------
+
+The handoff RAM is written in clk_slv and read in clk_cxl without a
+synchronizer. The bound below replaces it.
+
+* A feed write at a clk_cxl edge is seen through the two-flop Gray pointer
+  synchronizer and the sample is registered at most 3 clk_slv cycles later,
+  4 if the first flop resolves late.
+* The six-cycle spacing can hold a sample back by the jitter of that
+  synchronizer, one cycle, and the delay does not accumulate.
+* From the take to the RAM write the pipeline is 26 cycles.
+* The feed to RAM write latency is therefore at most 31 clk_slv cycles
+  (336 ns), against the 6 samples (36 cycles, 391 ns) that the feed offset K = 7
+  leaves.
+
+The canceller sends x(n+7) during sample n and reads the entry of n at the
+earliest in the first cycle of sample n, 49 clk_cxl cycles (399 ns) after the
+latest possible feed write. The entry is then stable for at least 62 ns before
+the read, far more than the routed RAM-to-register delay (see the run
+records). Entry n mod 16 is next written for sample n+16, which is fed
+during sample n+9 and written at least 26 clk_slv cycles later, well after
+sample n has been read. The testbench measures the latency of every entry
+(at most 28.8 clk_slv cycles in the unit cases) and asserts that every entry
+read carries the tag of its index.
+
+An entry not written since the last path reset returns the inverted low index
+byte as its tag, from a valid bit per entry that the reset clears.
+
+delta is taken into a clk_cxl register while the path is in reset, when the
+FIFO is empty, and the solver reads it in tok[3] of every sample. It is
+therefore stable for at least seven clk_slv cycles before its first use after
+a reset. The testbench asserts that it never changes while a sample is in the
+solver.
+
+Reset
+-----
+
+A path reset clears the window sums, the x history, the E, u, rho0 and sig
+histories, pi, the sample tokens and the handoff valid bits at once. The
+product store is RAM without a reset. A fill counter masks its entries until
+L samples have been written after the reset, which gives the same sums as
+clearing it with L writes. The store slot counter restarts at zero.
+
+Verification
+------------
+
+``make solver-sim`` (``solver-sim-field`` for 26 taps) generates vectors from
+the bit-exact model and replays them through ``solver_path`` in Icarus
+Verilog, with clk_cxl and clk_slv at their exact 4:3 ratio. The cases are:
+
+=========  ================================================================
+Case       Content
+=========  ================================================================
+model      the solver vectors of ``python3 -m model.vectors``, two segments
+           with a path reset between them
+stream     colored noise, full-scale random, extreme values, a tone, a quiet
+           tail
+burst      bursts that stop to silence and to one-LSB values
+reset      three path resets in mid-stream with new delta values
+gaps       missing feed samples, so samples start more than six cycles apart
+phase      another clock phase, feed early and read late in the sample
+corrupt    one expected entry with a flipped bit, which must fail
+=========  ================================================================
+
+Every entry is compared bit-exactly with the model, every read checks its
+tag, and after each reset one unwritten entry must read with a wrong tag. The
+testbench also counts the saturating cases that the vectors reach (rh
+spill, saturated pt and pi, odd Karatsuba sums). The rho0 and sig
+saturations cannot act, because |rh| <= 2^17 and u < 2^17, so they are not
+counted.
+
+Resources and timing
+--------------------
+
+Synthesis of ``solver_path`` alone (``make solver-ooc``, yosys synth_ecp5
+-nowidelut, ``TAPS`` 24) at commit c8c1e0b:
+
+===============  ======  =============================================
+Cell             Count   Notes
+===============  ======  =============================================
+LUT4             6,903   of which about 1,350 in the four lag shifters
+                         and 930 in the two LUT multipliers
+CCU2C            1,093   carry chains, two LUT4 each
+PFUMX            180     the placed multiplier port cells
+TRELLIS_DPR16X4  95      handoff RAM and feed FIFO
+TRELLIS_FF       5,064
+DP16KD           3       product store (2), seed table (1)
+MULT18X18D       13
+===============  ======  =============================================
+
+nextpnr counts 9,659 LUT4 positions with the carry chains and the
+distributed RAM. This is about 3.7 times the 2,600 LUTs that the plan
+estimated per solver. The estimate has no room for the two LUT multipliers
+of the normalization, the four shifters of the lag normalization, the
+handoff RAM in LUTs, and the operand multiplexers of a schedule that keeps
+all 13 multipliers busy in every cycle. We report it for the known-issues
+list rather than cutting the design to fit.
+
+Out of context the solver closes clk_slv at 97.6 to 99.8 MHz on three seeds
+against 92.16 MHz, and misses the 123 MHz aim by about 2 ns because of the
+single-cycle loop step (10.0 to 10.3 ns). The runs, their critical paths
+and what would be needed for 123 MHz are in the run record of the solver's
+out-of-context timing.
+
+Known limits
+------------
+
+* delta = 0 is outside the arithmetic (Q could be zero). The RTL then
+  returns E = 0 and a seed for a zero mantissa; it is not tested.
+* The behavioural ``solver_mult`` used in simulation stands for the
+  MULT18X18D with input registers. No simulation of the synthesized netlist
+  was run, because yosys has no simulation model of MULT18X18D.
+* Samples are taken at least six clk_slv cycles apart, which is exactly the
+  feed rate because clk_slv and clk_cxl come from one PLL. With unrelated
+  clocks the feed FIFO would fill.

@@ -76,8 +76,8 @@ fresh          4      rho_01 pt_1, rho_02 pt_2, rho_13 pt_3, rho_30 pi_0,
 coefficient    2      g: four complex products as 12 Karatsuba products
 =============  =====  ====================================================
 
-The plan counted 69 of 78 slots with Karatsuba for every off-loop product.
-That does not schedule: rho_20 pi_0, rho_30 pi_0 and rho_31 pi_1 must be
+Karatsuba for every off-loop product would need 69 of the 78 slots, but that
+does not schedule: rho_20 pi_0, rho_30 pi_0 and rho_31 pi_1 must be
 complete one cycle after pi_0 or pi_1 appears, and a Karatsuba pre-sum of pi
 would sit on the loop. We therefore give the sweep two full complex
 multipliers (loop and fresh) that take the loop adder directly, and fill
@@ -153,7 +153,7 @@ the read, far more than the routed RAM-to-register delay (see the run
 records). Entry n mod 16 is next written for sample n+16, which is fed
 during sample n+9 and written at least 26 clk_slv cycles later, well after
 sample n has been read. The testbench measures the latency of every entry
-(at most 28.8 clk_slv cycles in the unit cases) and asserts that every entry
+(at most 28.9 clk_slv cycles in the unit cases) and asserts that every entry
 read carries the tag of its index.
 
 An entry not written since the last path reset returns the inverted low index
@@ -191,7 +191,9 @@ stream     colored noise, full-scale random, extreme values, a tone, a quiet
 burst      bursts that stop to silence and to one-LSB values
 reset      three path resets in mid-stream with new delta values
 gaps       missing feed samples, so samples start more than six cycles apart
-phase      another clock phase, feed early and read late in the sample
+phase      the reset case at another clock phase, with the feed early and
+           the read late in the sample, so the first feed after each reset
+           comes in the first clk_cxl cycle after it
 corrupt    one expected entry with a flipped bit, which must fail
 =========  ================================================================
 

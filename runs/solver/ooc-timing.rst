@@ -34,8 +34,7 @@ The multiplier alone takes 3.05 ns from its input register clock to P
 (``MULT18X18D:REGS=INPUT`` in the Trellis timing data) and the routing into
 and out of it about 2.4 ns, so a single-cycle step cannot reach the 8.13 ns
 of 123 MHz. The sweep was therefore built with no multiplexer in front of
-the loop, and the design aims at 92.16 MHz for the loop with margin and at
-123 MHz for everything else.
+the loop, and the aim for the loop became 92.16 MHz with margin.
 
 Runs on the solver
 ------------------
@@ -128,6 +127,8 @@ What is not met or not run
   row sum inside the DSP slice (ALU54B, which the Trellis timing data does
   not cover, so nextpnr cannot time it), or a schedule with two cycles per
   step, which needs eight cycles per sample and a faster solver clock.
+* nextpnr reports only the worst path of each clock, so whether the paths
+  outside the loop would meet 123 MHz was not determined.
 * Hold was not analysed. The 26-tap image was timed on one seed only.
 * No simulation of the synthesized netlist was run, because yosys has no
   simulation model of MULT18X18D. The hand-placed LUT4 and PFUMX cells were

@@ -70,8 +70,9 @@ def main():
         print("%-8s %s" % (name, result))
         failed += not result.startswith("PASS")
 
-    # Second clock phase, with the feed early and the read late in the sample.
-    result = case(args.out, "stream-phase", args.taps, args.samples // 2,
+    # Second clock phase, with the feed early and the read late in the sample,
+    # so the first feed after each reset comes in the first clk_cxl cycle.
+    result = case(args.out, "reset-phase", args.taps, args.samples // 2,
                   ["SLV_PHASE=7100", "FEED_CYCLE=0", "READ_CYCLE=7"])
     print("%-8s %s" % ("phase", result))
     failed += not result.startswith("PASS")

@@ -171,10 +171,11 @@ module tb_solver;
             @(posedge clk_slv);
             rst_slv <= 1'b0;
             @(posedge clk_cxl);
+            check_read(next_index, 338'd0, 1'b1);
+            // released just after a clk_cxl edge, so a feed in the next
+            // cycle is the first transfer after the reset
             rst_cxl <= 1'b0;
             delta   <= ~new_delta;
-            @(posedge clk_cxl);
-            check_read(next_index, 338'd0, 1'b1);
         end
     endtask
 

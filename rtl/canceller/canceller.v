@@ -411,23 +411,21 @@ module canceller #(
     wire               odd_ab = ab_re[0] ^ ab_im[0];
     wire               odd_cd = cd_re[0] ^ cd_im[0];
 
-    reg signed [17:0] ku_c, ku_h1, ku_a, ku_h2, ku_b, ku_h3;
     reg signed [19:0] corr_re, corr_im;
     reg signed [35:0] ku_m1, ku_m2, ku_m3;
+    wire signed [35:0] ku_p1, ku_p2, ku_p3;
+
+    canceller_mult ku1 (.clk(clk), .ce_a(1'b1), .a(cd_re), .ce_b(1'b1), .b(sum_ab[18:1]), .p(ku_p1));
+    canceller_mult ku2 (.clk(clk), .ce_a(1'b1), .a(ab_re), .ce_b(1'b1), .b(dif_dc[18:1]), .p(ku_p2));
+    canceller_mult ku3 (.clk(clk), .ce_a(1'b1), .a(ab_im), .ce_b(1'b1), .b(sum_cd[18:1]), .p(ku_p3));
 
     always @(posedge clk) begin
-        ku_c    <= cd_re;
-        ku_h1   <= sum_ab[18:1];
-        ku_a    <= ab_re;
-        ku_h2   <= dif_dc[18:1];
-        ku_b    <= ab_im;
-        ku_h3   <= sum_cd[18:1];
         corr_re <= (odd_ab ? cd_re : 18'sd0) - (odd_cd ? ab_im : 18'sd0);
         corr_im <= (odd_ab ? cd_re : 18'sd0) + (odd_cd ? ab_re : 18'sd0);
 
-        ku_m1 <= ku_c * ku_h1;
-        ku_m2 <= ku_a * ku_h2;
-        ku_m3 <= ku_b * ku_h3;
+        ku_m1 <= ku_p1;
+        ku_m2 <= ku_p2;
+        ku_m3 <= ku_p3;
     end
 
     // COMBINE

@@ -113,33 +113,31 @@ module canceller_taps #(
             end
 
             reg signed [15:0] ux_re;
-            reg signed [16:0] ux_sum, ux_diff;
             always @(posedge clk) begin
                 x_update <= x_pick;
                 ux_re    <= x_update[31:16];
-                ux_sum   <= $signed(x_update[31:16]) + $signed(x_update[15:0]);
-                ux_diff  <= $signed(x_update[31:16]) - $signed(x_update[15:0]);
             end
+
+            wire signed [16:0] ux_sum  = $signed(x_update[31:16]) + $signed(x_update[15:0]);
+            wire signed [16:0] ux_diff = $signed(x_update[31:16]) - $signed(x_update[15:0]);
 
             // conj(x) eta_3 in three products
             reg signed [35:0] um1, um2, um3;
             reg signed [40:0] u_fix;
-            // lane copy of eta_3, so each multiplier has its operand nearby
-            (* keep *) reg signed [17:0] lane_re, lane_im, lane_half;
-            (* keep *) reg               lane_odd;
-            always @(posedge clk)
-                if (phase[4]) begin
-                    lane_re   <= eta_re;
-                    lane_im   <= eta_im;
-                    lane_half <= eta_sum[18:1];
-                    lane_odd  <= eta_sum[0];
-                end
+            // eta_3 is held in the multiplier input registers from phase 4
+            wire signed [35:0] up1, up2, up3;
+            canceller_mult mult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_update[31]}}, x_update[31:16]}),
+                                  .ce_b(phase[4]), .b(eta_sum[18:1]), .p(up1));
+            canceller_mult mult2 (.clk(clk), .ce_a(phase[4]), .a(eta_re),
+                                  .ce_b(1'b1), .b({ux_sum[16], ux_sum}), .p(up2));
+            canceller_mult mult3 (.clk(clk), .ce_a(phase[4]), .a(eta_im),
+                                  .ce_b(1'b1), .b({ux_diff[16], ux_diff}), .p(up3));
 
             always @(posedge clk) begin
-                um1   <= ux_re * lane_half;
-                um2   <= lane_re * ux_sum;
-                um3   <= lane_im * ux_diff;
-                u_fix <= (lane_odd ? ux_re : 16'sd0) + round_half;
+                um1   <= up1;
+                um2   <= up2;
+                um3   <= up3;
+                u_fix <= (eta_odd ? ux_re : 16'sd0) + round_half;
             end
 
             wire signed [25:0] dw_re, dw_im;
@@ -183,23 +181,23 @@ module canceller_taps #(
             always @(posedge clk)
                 x_filter <= x_pick_f;
 
-            reg signed [15:0] fx_re;
-            reg signed [16:0] fx_diff, fx_sum, fwa, fwb;
-            reg signed [17:0] fw_sum;
-            always @(posedge clk) begin
-                fx_re   <= x_filter[31:16];
-                fx_diff <= $signed(x_filter[15:0]) - $signed(x_filter[31:16]);
-                fx_sum  <= $signed(x_filter[31:16]) + $signed(x_filter[15:0]);
-                fwa     <= wa;
-                fwb     <= wb;
-                fw_sum  <= wa + wb;
-            end
+            wire signed [16:0] fx_diff = $signed(x_filter[15:0]) - $signed(x_filter[31:16]);
+            wire signed [16:0] fx_sum  = $signed(x_filter[31:16]) + $signed(x_filter[15:0]);
+            wire signed [17:0] fw_sum  = wa + wb;
+
+            wire signed [35:0] fp1, fp2, fp3;
+            canceller_mult fmult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_filter[31]}}, x_filter[31:16]}),
+                                   .ce_b(1'b1), .b(fw_sum), .p(fp1));
+            canceller_mult fmult2 (.clk(clk), .ce_a(1'b1), .a({wa[16], wa}),
+                                   .ce_b(1'b1), .b({fx_diff[16], fx_diff}), .p(fp2));
+            canceller_mult fmult3 (.clk(clk), .ce_a(1'b1), .a({wb[16], wb}),
+                                   .ce_b(1'b1), .b({fx_sum[16], fx_sum}), .p(fp3));
 
             reg signed [35:0] fk1, fk2, fk3;
             always @(posedge clk) begin
-                fk1 <= fx_re * fw_sum;
-                fk2 <= fwa * fx_diff;
-                fk3 <= fwb * fx_sum;
+                fk1 <= fp1;
+                fk2 <= fp2;
+                fk3 <= fp3;
             end
 
             assign k1_lane[g + 1] = k1_lane[g] + fk1;
@@ -242,22 +240,20 @@ module canceller_taps #(
             wire signed [16:0] xu_sum = second ? xb_sum : xa_sum;
             wire signed [16:0] xu_dif = second ? xb_dif : xa_dif;
 
-            reg signed [17:0] ua, ub;
+            wire first_op  = phase[4] | phase[7];
+            wire second_op = phase[5] | phase[8];
+            wire signed [17:0] ua = first_op ? (phase[4] ? eta_re : eta_hold_re)
+                                  : second_op ? xu_re : eta_hold_im;
+            wire signed [17:0] ub = first_op ? xu_sum : second_op ? eta_half : xu_dif;
+            wire signed [35:0] up_next;
+            canceller_mult umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up_next));
+
             reg signed [35:0] up, um1, um2;
             reg signed [40:0] u_fix;
             always @(posedge clk) begin
-                if (phase[4] | phase[7]) begin
-                    ua <= phase[4] ? eta_re : eta_hold_re;
-                    ub <= xu_sum;
-                end else if (phase[5] | phase[8]) begin
-                    ua <= xu_re;
-                    ub <= eta_half;
+                if (second_op)
                     u_fix <= (eta_odd ? xu_re : 16'sd0) + round_half;
-                end else begin
-                    ua <= eta_hold_im;
-                    ub <= xu_dif;
-                end
-                up <= ua * ub;
+                up <= up_next;
                 if (phase[6] | phase[9])
                     um2 <= up;
                 if (phase[7] | phase[10])
@@ -315,21 +311,17 @@ module canceller_taps #(
                 if (phase[13] | phase[16])
                     tw_sum <= twa + twb;
 
-            reg signed [17:0] fa, fb;
+            wire first_f  = phase[13] | phase[16];
+            wire second_f = phase[14] | phase[17];
+            wire signed [17:0] fa = first_f ? twa : second_f ? twb : (late ? fxb_re : fxa_re);
+            wire signed [17:0] fb = first_f ? (late ? fxb_dif : fxa_dif)
+                                  : second_f ? (late ? fxb_sum : fxa_sum) : tw_sum;
+            wire signed [35:0] fp_next;
+            canceller_mult fmult (.clk(clk), .ce_a(1'b1), .a(fa), .ce_b(1'b1), .b(fb), .p(fp_next));
+
             reg signed [35:0] fp;
-            always @(posedge clk) begin
-                if (phase[13] | phase[16]) begin
-                    fa <= twa;
-                    fb <= late ? fxb_dif : fxa_dif;
-                end else if (phase[14] | phase[17]) begin
-                    fa <= twb;
-                    fb <= late ? fxb_sum : fxa_sum;
-                end else begin
-                    fa <= late ? fxb_re : fxa_re;
-                    fb <= tw_sum;
-                end
-                fp <= fa * fb;
-            end
+            always @(posedge clk)
+                fp <= fp_next;
 
             assign tail_k2 = (phase[15] | phase[18]) ? fp : 36'sd0;
             assign tail_k3 = (phase[16] | phase[19]) ? fp : 36'sd0;

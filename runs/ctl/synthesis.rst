@@ -16,18 +16,18 @@ Synthesis, LUT4 cells per module (yosys ``stat``):
 ==============================  ======  =====  =========  ===============
 Module                          LUT4    FF     DP16KD     Estimate (LUTs)
 ==============================  ======  =====  =========  ===============
-capture (each of 4)             526     229    32
+capture (each of 4)             526     229    32         400
 reg_file                        895     319    48 DPR16X4
-status_link                     999     171
-flash_upgrade                   825     423    1
+status_link                     747     258
+flash_upgrade                   886     423    1
 spi_target                      135     166
 path_link (each of 4)           25      355
-control, total                  5,110   4,292  129        4,200
+control, total                  4,919   4,298  129        4,200
 ==============================  ======  =====  =========  ===============
 
-nextpnr counts 5,794 LUT4 before packing (5,110 logic, 396 carry, 192 RAM and
+nextpnr counts 5,603 LUT4 before packing (4,919 logic, 396 carry, 192 RAM and
 96 RAM write). Against the estimates, the four captures take 2,104 logic LUTs
-against 1,600 and the register bus and flash about 3,000 against 2,600. Both
+against 1,600 and the register bus and flash about 2,800 against 2,600. Both
 are over, and are reported as they are.
 
 Timing, routed:
@@ -35,20 +35,37 @@ Timing, routed:
 =======  ==========  ==========  ===========
 Clock    Target      Achieved    Margin
 =======  ==========  ==========  ===========
-clk_ctl  61.44 MHz   102.95 MHz  68 %
-clk_cxl  122.88 MHz  186.43 MHz  52 %
+clk_ctl  61.44 MHz   100.08 MHz  63 %
+clk_cxl  122.88 MHz  204.62 MHz  67 %
 =======  ==========  ==========  ===========
 
 ::
 
-    Info: Max frequency for clock 'clk_cxl': 186.43 MHz (PASS at 164.02 MHz)
-    Info: Max frequency for clock 'clk_ctl': 102.95 MHz (PASS at 82.00 MHz)
+    Info: Max frequency for clock 'clk_cxl': 204.62 MHz (PASS at 164.02 MHz)
+    Info: Max frequency for clock 'clk_ctl': 100.08 MHz (PASS at 82.00 MHz)
 
 The clk_ctl path runs from a capture DP16KD output (4.26 ns clock to output,
 no output register) through the read multiplexer. The held-data crossings of
-``cdc_handshake`` route in at most 1.37 ns (clk_ctl to clk_cxl) and 1.13 ns
+``cdc_handshake`` route in at most 1.40 ns (clk_ctl to clk_cxl) and 1.15 ns
 (clk_cxl to clk_ctl), well inside the two destination cycles for which the
 held word is stable.
+
+Clock crossings of the block:
+
+==========================  ==============  ======================================
+Crossing                    Direction       Cell
+==========================  ==============  ======================================
+SCK, CS_N, MOSI             pins to clk_ctl sync_bit, no reset
+setting words, per path     ctl to cxl      cdc_handshake, 36 bits
+capture commands, per path  ctl to cxl      cdc_handshake, 19 bits
+status words, all paths     cxl to ctl      cdc_handshake, 37 bits
+capture status, per path    cxl to ctl      cdc_handshake, 31 bits
+path_in_reset, per path     cxl to ctl      sync_bit
+end of path reset           cxl to ctl      toggle through sync_bit
+clk_cxl half in reset       cxl to ctl      reset_sync on rst_cxl_glob
+capture samples             cxl to ctl      DP16KD, written in clk_cxl, read in
+                                            clk_ctl after the done state crosses
+==========================  ==============  ======================================
 
 Where the LUTs went
 -------------------
@@ -64,6 +81,8 @@ C         per-path dirty bits and sender registers as arrays    5,218
 D         status word select as one 32-way multiplexer          5,765
 E         status word select per path, registered, and the      5,110
           two-page head lock of the flash engine
+F         one-hot AND-OR for the status word select and the     4,919
+          flash register read
 ========  ====================================================  ======
 
 Run A synthesized every indexed access into a shifter across 512 or 2,048
@@ -72,8 +91,13 @@ select and registers it. A trial with the capture arrays split into eight
 9-bit slices (2048 x 9 DP16KD, a four-way read multiplexer) gave 610 LUT4 per
 capture against 526 for the four arrays of 1024 x 18, so it was dropped.
 
-The status select is the largest single item. It takes 768 input bits of
-path_sts into one 32-bit word, about 1,000 LUT4 in this out-of-context run.
-In the full design, status bits that the paths tie off are removed.
+The status select takes 768 input bits of path_sts into one 32-bit word,
+750 LUT4 in this out-of-context run. In the full design, status bits that the
+paths tie off are removed. A trial of the same AND-OR on the capture banks
+(eight 1024-word banks per field, one-hot read select) gave 772 LUT4 per
+capture against 526, so the captures keep the multiplexer that yosys builds.
+In standalone synthesis the flash engine went from 771 to 641 LUT4 with the
+AND-OR read, but in the hierarchical run it reads 886 against 825 before, so
+the flash figure moves with the rest of the netlist.
 
 Not run: the full design with this block in place, and seeds other than 1.

@@ -1,4 +1,3 @@
-# Control block: unit tests, synthesis figures, out-of-context timing, multiboot image
 CTL_BUILD := $(BUILD)/ctl
 CTL_RTL := rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/cdc_handshake.v \
            $(sort $(wildcard rtl/ctl/*.v))

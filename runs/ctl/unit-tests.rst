@@ -41,12 +41,14 @@ Fault           Test      What it plants
 ==============  ========  =====================================================
 mosi_bit        regs      one MOSI bit flipped in every write frame
 miso_late       phase     50 ns more on MISO, as a launch on the falling edge
+long_hold       phase     a host that needs 45 ns of MISO hold
 no_resend       resets    the end-of-reset pulse held low, so no resend
 cs_early        resets    CS_N falls five cycles before the control reset ends
 cfg_glitch      resets    one setting copy forced to zero for 20 ns
 cap_skip        capture   one sample index skipped in the pre-trigger history
 flash_corrupt   flash     one bit flipped by the flash model in page 3
 golden_pattern  flash     one byte of the expected golden pattern inverted
+x_out           regs      flash MOSI forced unknown after reset (Icarus only)
 ==============  ========  =====================================================
 
 Earlier runs

@@ -33,8 +33,9 @@ allows for unreliable first bytes from some flash parts. The preamble of the
 field bitstream is therefore on page 1, not page 0. The engine treats the first
 ``HEAD_BYTES`` = 512 bytes (pages 0 and 1) as the head of the field image.
 
-``make image`` builds the flash image from ``GOLDEN_BIT`` and ``FIELD_BIT`` and
-checks its layout with ``scripts/check_multiboot.py``. The installed ecpmulti
+``make image`` builds the flash image from ``GOLDEN_BIT`` and ``FIELD_BIT``
+(by default the bitstreams of ``make pack`` and ``make field``) and checks its
+layout with ``scripts/check_multiboot.py``. The installed ecpmulti
 (1.4) aborts when it is given ``--golden`` with one ``--input``, so the target
 chains the two bitstreams with ``--address`` instead. That places both slots
 correctly, but no jump table is written and the layout check fails on it

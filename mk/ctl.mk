@@ -111,12 +111,13 @@ ctl-pnr: $(CTL_BUILD)/pnr/report.json
 
 # MULTIBOOT IMAGE
 # The field image sits at 0, the golden image at GOLDEN_ADDR and the jump
-# table at the end of the flash. Bitstreams come from the top-level flow.
+# table at the end of the flash. The bitstreams are those of make pack
+# (golden) and make field.
 # ecpmulti 1.4 aborts on --golden with a single --input, so the two images
 # are chained with --address, and the layout check then reports the missing
 # jump table.
-GOLDEN_BIT ?= $(BUILD)/top/golden.bit
-FIELD_BIT ?= $(BUILD)/top/field.bit
+GOLDEN_BIT ?= $(BUILD)/flow/repeater_top.bit
+FIELD_BIT ?= $(BUILD)/flow/field/repeater_top_field.bit
 FLASH_MBIT ?= 128
 GOLDEN_ADDR ?= 0x400000
 

@@ -9,11 +9,10 @@ options=${5:--nowidelut}
 placer=${6:-static}
 mkdir -p "$out"
 
+sources="rtl/common/async_fifo.v rtl/common/sync_bit.v $(echo rtl/solver/*.v)"
+
 yosys -q -l "$out/yosys.log" -p "
-    read_verilog -I rtl/common rtl/common/async_fifo.v rtl/common/sync_bit.v
-    read_verilog -I rtl/common rtl/solver/solver_mult.v rtl/solver/solver_lmul.v
-    read_verilog -I rtl/common rtl/solver/solver_rshift.v rtl/solver/solver_bound.v rtl/solver/solver_step.v rtl/solver/solver_port.v rtl/solver/solver_shift_port.v
-    read_verilog -I rtl/common rtl/solver/solver_core.v rtl/solver/solver_path.v
+    read_verilog -I rtl/common $sources
     chparam -set TAPS $taps solver_path
     synth_ecp5 -top solver_path $options -json $out/solver.json
     tee -q -o $out/stat.txt stat"

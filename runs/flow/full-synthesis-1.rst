@@ -55,6 +55,9 @@ That is 46 multipliers on rows 10 and 58 each and 52 on row 34, against 44,
 52 and 44 in the plan, because each canceller has 23 multipliers instead of
 22.
 
+We stopped that nextpnr run (static placer, seed 1) after 50 minutes, still
+in global placement with the cells far from legal. It wrote no result.
+
 Not run: place and route to completion, the other seeds, the field image and
 the pin check of this netlist. The synthesis time alone is close to the CI
 aim of twenty minutes, which CI cannot meet with the full design once place

@@ -80,11 +80,13 @@ ctl-cov: $(CTL_RTL) $(CTL_TB_DEPS)
 
 # SYNTHESIS
 # The capture EBR count is a requirement figure: 32 DP16KD per path and one
-# for the flash page buffer, 129 in all.
+# for the flash page buffer, 129 in all. The options follow the top-level flow.
+CTL_SYNTH_OPTS ?= -nowidelut
+
 $(CTL_BUILD)/synth/stat.txt: $(CTL_RTL)
 	mkdir -p $(CTL_BUILD)/synth
 	yosys -q -l $(CTL_BUILD)/synth/yosys.log \
-	    -p "read_verilog $(CTL_RTL); synth_ecp5 -top control -noflatten; \
+	    -p "read_verilog $(CTL_RTL); synth_ecp5 $(CTL_SYNTH_OPTS) -top control -noflatten; \
 	        tee -q -o $@ stat; flatten; write_json $(CTL_BUILD)/synth/control.json"
 
 ctl-synth: $(CTL_BUILD)/synth/stat.txt

@@ -1,52 +1,51 @@
 Control block synthesis and out-of-context timing
 =================================================
 
-``make ctl-synth`` runs ``synth_ecp5 -noflatten`` on ``control`` alone and
-checks that it holds 129 DP16KD (32 per capture and one page buffer).
-``make ctl-pnr`` places and routes the flattened netlist with
-``nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer
-static --seed 1``, with clk_ctl constrained at 82 MHz and clk_cxl at 164 MHz,
-a third above their own frequencies.
+``make ctl-synth`` runs ``synth_ecp5 -nowidelut -noflatten`` on ``control``
+alone, with the option of the top-level flow, and checks that it holds 129
+DP16KD (32 per capture and one page buffer). ``make ctl-pnr`` places and routes
+the flattened netlist with ``nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static --seed 1``, with clk_ctl constrained at 82 MHz
+and clk_cxl at 164 MHz, a third above their own frequencies.
 
 Figures
 -------
 
-Synthesis, LUT4 cells per module (yosys ``stat``):
+Synthesis, cells per module (yosys ``stat``):
 
 ==============================  ======  =====  =========  ===============
-Module                          LUT4    FF     DP16KD     Estimate (LUTs)
+Module                          LUT4    FF     RAM        Estimate (LUTs)
 ==============================  ======  =====  =========  ===============
-capture (each of 4)             526     229    32         400
-reg_file                        895     319    48 DPR16X4
-status_link                     747     258
-flash_upgrade                   886     423    1
-spi_target                      135     166
-path_link (each of 4)           25      355
-control, total                  4,919   4,298  129        4,200
+capture (each of 4)             379     229    32 DP16KD  400
+reg_file                        791     319    48 DPR16X4
+status_link                     748     177
+flash_upgrade                   661     423    1 DP16KD
+spi_target                      120     166
+path_link (each of 4)           19      355
+control, total                  3,964   4,298  129 DP16KD 4,200
 ==============================  ======  =====  =========  ===============
 
-nextpnr counts 5,603 LUT4 before packing (4,919 logic, 396 carry, 192 RAM and
-96 RAM write). Against the estimates, the four captures take 2,104 logic LUTs
-against 1,600 and the register bus and flash about 2,800 against 2,600. Both
-are over, and are reported as they are.
+nextpnr counts 4,648 LUT4 before packing (3,964 logic, 396 carry, 192 RAM and
+96 RAM write). The four captures take 1,516 logic LUTs against the estimate of
+1,600, and the register bus and flash 2,448 against 2,600.
 
 Timing, routed:
 
 =======  ==========  ==========  ===========
 Clock    Target      Achieved    Margin
 =======  ==========  ==========  ===========
-clk_ctl  61.44 MHz   100.08 MHz  63 %
-clk_cxl  122.88 MHz  204.62 MHz  67 %
+clk_ctl  61.44 MHz   105.43 MHz  72 %
+clk_cxl  122.88 MHz  211.10 MHz  72 %
 =======  ==========  ==========  ===========
 
 ::
 
-    Info: Max frequency for clock 'clk_cxl': 204.62 MHz (PASS at 164.02 MHz)
-    Info: Max frequency for clock 'clk_ctl': 100.08 MHz (PASS at 82.00 MHz)
+    Info: Max frequency for clock 'clk_cxl': 211.10 MHz (PASS at 164.02 MHz)
+    Info: Max frequency for clock 'clk_ctl': 105.43 MHz (PASS at 82.00 MHz)
 
 The clk_ctl path runs from a capture DP16KD output (4.26 ns clock to output,
 no output register) through the read multiplexer. The held-data crossings of
-``cdc_handshake`` route in at most 1.40 ns (clk_ctl to clk_cxl) and 1.15 ns
+``cdc_handshake`` route in at most 1.15 ns (clk_ctl to clk_cxl) and 1.38 ns
 (clk_cxl to clk_ctl), well inside the two destination cycles for which the
 held word is stable.
 
@@ -70,6 +69,11 @@ capture samples             cxl to ctl      DP16KD, written in clk_cxl, read in
 Where the LUTs went
 -------------------
 
+Runs A to F used ``synth_ecp5`` with wide LUTs (the default), G the
+``-nowidelut`` of the top-level flow. Without wide LUTs, ABC maps the
+multiplexers of this block into fewer LUT4 (4,919 against 3,964 for the same
+RTL), so the figures above are from G.
+
 ========  ====================================================  ======
 Run       Change                                                LUT4
 ========  ====================================================  ======
@@ -83,6 +87,7 @@ E         status word select per path, registered, and the      5,110
           two-page head lock of the flash engine
 F         one-hot AND-OR for the status word select and the     4,919
           flash register read
+G         run F synthesized with -nowidelut                     3,964
 ========  ====================================================  ======
 
 Run A synthesized every indexed access into a shifter across 512 or 2,048
@@ -92,12 +97,13 @@ select and registers it. A trial with the capture arrays split into eight
 capture against 526 for the four arrays of 1024 x 18, so it was dropped.
 
 The status select takes 768 input bits of path_sts into one 32-bit word,
-750 LUT4 in this out-of-context run. In the full design, status bits that the
+about 750 LUT4 in this out-of-context run. In the full design, status bits that the
 paths tie off are removed. A trial of the same AND-OR on the capture banks
-(eight 1024-word banks per field, one-hot read select) gave 772 LUT4 per
-capture against 526, so the captures keep the multiplexer that yosys builds.
-In standalone synthesis the flash engine went from 771 to 641 LUT4 with the
-AND-OR read, but in the hierarchical run it reads 886 against 825 before, so
-the flash figure moves with the rest of the netlist.
+(eight 1024-word banks per field, one-hot read select, wide LUTs) gave 772
+LUT4 per capture against 526, so the captures keep the multiplexer that
+yosys builds. In standalone synthesis with wide LUTs the flash engine went
+from 771 to 641 LUT4 with the AND-OR read, but in the hierarchical run of F
+it read 886 against 825 before, so the figure moves with the rest of the
+netlist.
 
 Not run: the full design with this block in place, and seeds other than 1.

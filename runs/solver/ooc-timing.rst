@@ -57,10 +57,13 @@ ae4bf58  port operand in a PFUMX, registered g kinds     95.02 / 95.35 / 95.49  
 5e4002c  rescale source and port a in PFUMX slices       88.89 / 98.35 / 93.67    9190   5064
 5e4002c  same, ``--placer heap``                         101.62 / 95.59 / 98.83   9190   5064
 c8c1e0b  one pair of bound chains per destination        99.77 / 99.53 / 97.56    9659   5064
+c8c1e0b  same, ``--placer heap``                         100.19 / - / -           9659   5064
 =======  ==============================================  =======================  =====  =====
 
 The 26-tap image (``make solver-ooc-field``) closed at 102.52 MHz on seed 1
-at commit 5e4002c.
+at commit 5e4002c and at 93.44 MHz on seed 1 at c8c1e0b (9,660 LUT4), on
+the same loop step with a 1.73 ns route back into the multiplier. Its
+margin over 92.16 MHz is therefore only 1.4 % on that seed.
 
 Cause and fix
 -------------

@@ -75,7 +75,9 @@ def scale(v, shift):
 
 
 def magnitude(re, im):
-    big, small = max(abs(re), abs(im)), min(abs(re), abs(im))
+    """max(a, a - a/8 + b/2) with a >= b the parts, negated in one's complement."""
+    parts = [v if v >= 0 else -v - 1 for v in (re, im)]
+    big, small = max(parts), min(parts)
     return max(big, big - (big >> 3) + (small >> 1))
 
 
@@ -375,7 +377,8 @@ class Guard:
             j = self.readout % TAPS
             cr, ci = self.acc[self.bank ^ 1][j] or (0, 0)
             if self.readout < TAPS:
-                self.read_max = max(self.read_max, abs(cr), abs(ci))
+                # one's complement magnitudes, which still leave every part within 12 bits
+                self.read_max = max(self.read_max, cr ^ (cr >> 63), ci ^ (ci >> 63))
             else:
                 shift = max(self.read_max.bit_length() - 11, 0)
                 cr, ci = cr >> shift, ci >> shift

@@ -384,10 +384,10 @@ module guard (
     wire signed [24:0] zr_new = k12_hold - pa;
     wire signed [24:0] zi_new = pa - k2_hold;
 
-    wire [26:0] cr_abs = sum_cr[26] ? -sum_cr : sum_cr;
-    wire [26:0] ci_abs = sum_ci[26] ? -sum_ci : sum_ci;
-    wire [26:0] peak_part    = (cr_abs > ci_abs) ? cr_abs : ci_abs;
-    wire [26:0] minor_part  = (cr_abs > ci_abs) ? ci_abs : cr_abs;
+    // parts negated in one's complement, so no carry chain precedes the compare
+    wire [26:0] cr_abs = sum_cr ^ {27{sum_cr[26]}};
+    wire [26:0] ci_abs = sum_ci ^ {27{sum_ci[26]}};
+    reg  [26:0] peak_part, minor_part;
     wire [27:0] mag_blend = {1'b0, peak_part} - {4'd0, peak_part[26:3]} + {2'd0, minor_part[26:1]};
 
     wire v_snap, v_sat_clear;
@@ -425,6 +425,8 @@ module guard (
             leak_y       <= 34'd0;
             sat_hist     <= 8'd0;
             mag          <= 28'd0;
+            peak_part    <= 27'd0;
+            minor_part   <= 27'd0;
         end else begin
             // transmit power, tr^2 now and ti^2 next
             if (ph[3]) begin
@@ -475,8 +477,11 @@ module guard (
                     py_fifo[k] <= py_fifo[k-1];
                 sum_y <= base_y + py_new;
                 pyl   <= leak_y + py_new;
-                mag   <= (mag_blend > {1'b0, peak_part}) ? mag_blend : {1'b0, peak_part};
+                peak_part  <= (cr_abs > ci_abs) ? cr_abs : ci_abs;
+                minor_part <= (cr_abs > ci_abs) ? ci_abs : cr_abs;
             end
+            if (ph[8])
+                mag <= (minor_part[26:1] > {3'd0, peak_part[26:3]}) ? mag_blend : {1'b0, peak_part};
             if (ph[8])
                 steady <= {8'd0, sum_y} <= {pyl[33:8], 2'd0};
         end
@@ -491,7 +496,7 @@ module guard (
         log_b_in = 40'd0;
         if (ph[4])  log_a_in = {24'd0, gain};
         if (ph[7])  log_a_in = {14'd0, sum_e};
-        if (ph[8])  log_a_in = {12'd0, mag};
+        if (ph[9])  log_a_in = {12'd0, mag};
         if (ph[11]) log_a_in = {12'd0, read_sum};
         if (ph[5])  log_b_in = {13'd0, pts};
         if (ph[6])  log_b_in = {6'd0, ptl};
@@ -516,13 +521,15 @@ module guard (
         end
 
     // settings-free parts of the trip measures, kept until the next decision
-    reg  signed [19:0] rise, tx_level, rho_diff, share_diff;
+    reg  signed [19:0] rise, tx_level, sum_ey, share_diff;
+    reg  [15:0]        log_mag_held;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             rise       <= 20'sd0;
             tx_level   <= 20'sd0;
-            rho_diff   <= 20'sd0;
+            sum_ey     <= 20'sd0;
+            log_mag_held <= 16'd0;
             share_diff <= 20'sd0;
         end else begin
             if (ph[8]) begin
@@ -530,10 +537,11 @@ module guard (
                 tx_level <= $signed({4'd0, log_b}) - 20'sd8192;
             end
             if (ph[10]) begin
-                rho_diff   <= $signed({3'd0, log_a, 1'b0}) - $signed({4'd0, log_e})
-                            - $signed({4'd0, log_b});
+                sum_ey     <= $signed({4'd0, log_e}) + $signed({4'd0, log_b});
                 share_diff <= $signed({4'd0, log_b}) - $signed({4'd0, log_e});
             end
+            if (ph[11])
+                log_mag_held <= log_a;
         end
 
     // MEASURE, PHASES 1 AND 2
@@ -614,8 +622,10 @@ module guard (
             end
         end
 
+    // the log of the correlation arrives in the decision cycle when strobes are regular
+    wire [15:0] log_mag_now = ph[11] ? log_a : log_mag_held;
     wire coherent = mag_nonzero && steady
-                 && rho_diff >= -$signed({4'd0, s_rho_lp})
+                 && $signed({3'd0, log_mag_now, 1'b0}) + $signed({4'd0, s_rho_lp}) >= sum_ey
                  && share_diff >= -$signed({4'd0, s_share_lp});
 
     // PATH SEQUENCE, PHASE 1
@@ -1104,9 +1114,11 @@ module guard (
     wire signed [34:0] acc_im_new = acc_base_im + pa - pb;
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
     wire        block_end  = lag == 5'd23 && round == ((10'd1 << est_rounds) - 10'd1);
-    wire [34:0] read_re_abs = read_re[34] ? -read_re : read_re;
-    wire [34:0] read_im_abs = read_im[34] ? -read_im : read_im;
-    wire [35:0] read_peak   = (read_re_abs > read_im_abs) ? {1'b0, read_re_abs} : {1'b0, read_im_abs};
+    wire [35:0] read_re_abs = {1'b0, read_re ^ {35{read_re[34]}}};
+    wire [35:0] read_im_abs = {1'b0, read_im ^ {35{read_im[34]}}};
+    wire        re_over     = read_re_abs > read_max;
+    wire        im_over     = read_im_abs > read_max;
+    wire        re_bigger   = read_re_abs > read_im_abs;
     wire [27:0] read_sum_new = read_sum + pa[23:0] + pb[23:0];
 
     always @(posedge clk)
@@ -1173,8 +1185,10 @@ module guard (
                 read_last <= 1'b0;
                 if (est_active && read_active) begin
                     if (read_count < 6'd24) begin
-                        if (read_peak > read_max)
-                            read_max <= read_peak;
+                        if (re_over && (re_bigger || !im_over))
+                            read_max <= read_re_abs;
+                        else if (im_over)
+                            read_max <= read_im_abs;
                     end else
                         read_square_pending <= 1'b1;
                     read_count <= read_count + 6'd1;

@@ -8,6 +8,7 @@ TB_RTL        := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 TB_SAMPLES    ?=
 TB_REFERENCE  ?= model
 TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
+TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
 
 .PHONY: sim sim-selftest sim-full sim-gate sim-x coverage
 
@@ -22,10 +23,75 @@ $(TB_BUILD)/loopback/tb_top.vvp: $(TB_SOURCES) $(TB_DIR)/dut_loopback.vh $(TB_DI
 	mkdir -p $(@D)
 	$(TB_IVERILOG) -DTB_LOOPBACK -s tb_top -o $@ $(TB_SOURCES) $(TB_DIR)/loopback_top.v rtl/common/*.v
 
+# VERILATOR
+$(TB_BUILD)/verilator/tb_top: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_MODELS) tb/verilator/tb_top.vc
+	mkdir -p $(@D)
+	$(TB_VERILATOR) -Mdir $(@D) -o tb_top $(TB_SOURCES) $(TB_RTL) $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	    || (tail -40 $(@D)/build.log; false)
+
 # Every case runs, and the target fails at the end if any case failed.
-sim: $(TB_BUILD)/icarus/tb_top.vvp
-	$(PYTHON) $(TB_DIR)/run_all.py --sim "vvp -n $<" --out $(TB_BUILD)/sim \
+sim: $(TB_BUILD)/verilator/tb_top
+	$(PYTHON) $(TB_DIR)/run_all.py --sim "$<" --out $(TB_BUILD)/sim \
 	    --reference $(TB_REFERENCE) $(if $(TB_SAMPLES),--samples $(TB_SAMPLES)) $(TB_CASES)
 
 sim-selftest: $(TB_BUILD)/loopback/tb_top.vvp
 	$(PYTHON) $(TB_DIR)/selftest.py --sim "vvp -n $<" --out $(TB_BUILD)/selftest
+
+# FULL LENGTH
+# 20 ms of samples per path, outside CI. The run prints its wall time.
+sim-full: $(TB_BUILD)/verilator/tb_top
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/full/full_length.case \
+	    --out $(TB_BUILD)/full --sim "$<" --reference $(TB_REFERENCE)
+
+# FOUR-STATE RUN
+# Only the unknown-output check decides this target, and it must have armed.
+sim-x: $(TB_BUILD)/icarus/tb_top.vvp
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(TB_BUILD)/sim-x \
+	    --sim "vvp -n $<" --samples 800 --no-postcheck
+	grep -q "unknown-output check armed" $(TB_BUILD)/sim-x/host.log
+	! grep "unknown" $(TB_BUILD)/sim-x/host.log | grep "^X"
+	@echo "sim-x: no unknown control output after reset"
+
+# LINE COVERAGE
+TB_COVERAGE_CASES ?= traffic path_reset clock_stop ref_stop host_reset drift_beyond bulk_delay frame_error
+
+$(TB_BUILD)/coverage/tb_top: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_MODELS) tb/verilator/tb_top.vc
+	mkdir -p $(@D)
+	$(TB_VERILATOR) --coverage-line -Mdir $(@D) -o tb_top $(TB_SOURCES) $(TB_RTL) $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	    || (tail -40 $(@D)/build.log; false)
+
+coverage: $(TB_BUILD)/coverage/tb_top
+	rm -f $(TB_BUILD)/coverage/*.dat
+	$(PYTHON) $(TB_DIR)/run_all.py --sim "$< +verilator+coverage+file+{out}/coverage.dat" \
+	    --out $(TB_BUILD)/coverage/runs --reference $(TB_REFERENCE) \
+	    $(addprefix tests/cases/top/,$(addsuffix .case,$(TB_COVERAGE_CASES))) || true
+	verilator_coverage --write-info $(TB_BUILD)/coverage/coverage.info $(TB_BUILD)/coverage/runs/*/coverage.dat
+	$(PYTHON) $(TB_DIR)/coverage.py $(TB_BUILD)/coverage/coverage.info --under rtl/ --target 90
+
+# NETLIST SMOKE TEST
+# The netlist of synth_ecp5 runs the traffic case next to the RTL with the
+# same pins-only testbench, and every transmit frame and mute edge must match.
+TB_GATE_SAMPLES ?= 600
+TB_CELLS := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+
+$(TB_BUILD)/gate/repeater_top.v: $(TB_RTL)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
+	    read_verilog -defer -I rtl/common $(TB_RTL); hierarchy -check -top repeater_top; \
+	    synth_ecp5 -top repeater_top -nowidelut; write_verilog -noattr $@"
+
+$(TB_BUILD)/gate/tb_gate: $(TB_BUILD)/gate/repeater_top.v $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_DIR)/gate_models.v
+	$(TB_VERILATOR) -DTB_PINS -Wno-PINMISSING -Mdir $(@D)/obj -o ../tb_gate -I$(dir $(TB_CELLS)) \
+	    $(TB_SOURCES) $< $(TB_CELLS) $(TB_DIR)/gate_models.v $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	    || (tail -40 $(@D)/build.log; false)
+
+$(TB_BUILD)/gate/tb_rtl: $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_RTL) $(TB_MODELS)
+	$(TB_VERILATOR) -DTB_PINS -Mdir $(@D)/rtl_obj -o ../tb_rtl $(TB_SOURCES) $(TB_RTL) $(TB_MODELS) \
+	    > $(@D)/build_rtl.log 2>&1 || (tail -40 $(@D)/build_rtl.log; false)
+
+sim-gate: $(TB_BUILD)/gate/tb_gate $(TB_BUILD)/gate/tb_rtl
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(TB_BUILD)/gate/rtl_run \
+	    --sim $(TB_BUILD)/gate/tb_rtl --samples $(TB_GATE_SAMPLES) --no-postcheck
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(TB_BUILD)/gate/netlist_run \
+	    --sim $(TB_BUILD)/gate/tb_gate --samples $(TB_GATE_SAMPLES) --no-postcheck
+	$(PYTHON) $(TB_DIR)/compare_pins.py $(TB_BUILD)/gate/rtl_run $(TB_BUILD)/gate/netlist_run

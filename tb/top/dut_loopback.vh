@@ -8,6 +8,7 @@ loopback_top dut (
     .host_irq(host_irq), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso));
 
 `define PROBE_CXL      dut.clk_cxl
+`define PROBE_LOCKED    dut.locked
 `define PROBE_CTL      dut.clk_ctl
 `define PROBE_CTL_RST  dut.rst_cxl
 

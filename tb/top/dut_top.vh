@@ -8,26 +8,28 @@ repeater_top dut (
     .host_irq(host_irq), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso));
 
 `define PROBE_CXL       dut.clk_cxl
+`define PROBE_LOCKED    dut.gstatus[0]
 `define PROBE_CTL       dut.clk_ctl
 `define PROBE_CTL_RST   dut.rst_ctl
 `define PROBE_FLASH_SCK dut.flash_sck
 
+// The canceller's inputs and outputs, behind the pipeline across the die
 `define PROBE_PATH_SIGNALS(p) \
     assign probe_rst[p]                  = dut.path[p].rst_cxl; \
     assign probe_rx_rst[p]               = dut.path[p].rx.rst_rx; \
-    assign probe_tick[p]                 = dut.path[p].rx.tick; \
-    assign probe_rx_sample[32*p +: 32]   = dut.path[p].rx.rx_sample; \
-    assign probe_rx_ready[p]             = dut.path[p].rx.rx_ready; \
-    assign probe_slip[p]                 = dut.path[p].rx.slip; \
-    assign probe_clock_lost[p]           = dut.path[p].rx.clock_lost; \
-    assign probe_mute[p]                 = dut.path[p].cxl.mute; \
-    assign probe_adapt[p]                = dut.path[p].cxl.adapt; \
-    assign probe_gain[16*p +: 16]        = dut.path[p].cxl.gain; \
-    assign probe_clear[p]                = dut.path[p].cxl.clear; \
-    assign probe_bulk_delay[9*p +: 9]    = dut.path[p].cxl.bulk_delay; \
-    assign probe_mu_shift[3*p +: 3]      = dut.path[p].cxl.mu_shift; \
-    assign probe_tx_strobe[p]            = dut.path[p].cxl.tx_strobe; \
-    assign probe_tx_sample[32*p +: 32]   = dut.path[p].cxl.tx_sample; \
-    assign probe_index[16*p +: 16]       = dut.path[p].cxl.index; \
-    assign probe_entry_index[16*p +: 16] = dut.path[p].cxl.entry_index; \
-    assign probe_entry_tag[8*p +: 8]     = dut.path[p].cxl.entry[337:330];
+    assign probe_tick[p]                 = dut.path[p].tick; \
+    assign probe_rx_sample[32*p +: 32]   = dut.path[p].sample; \
+    assign probe_rx_ready[p]             = dut.path[p].ready; \
+    assign probe_slip[p]                 = dut.path[p].slip; \
+    assign probe_clock_lost[p]           = dut.path[p].lost; \
+    assign probe_mute[p]                 = dut.path[p].guard_mute; \
+    assign probe_adapt[p]                = dut.path[p].adapt; \
+    assign probe_gain[16*p +: 16]        = dut.path[p].gain; \
+    assign probe_clear[p]                = dut.path[p].clear; \
+    assign probe_bulk_delay[9*p +: 9]    = dut.path[p].bulk_delay; \
+    assign probe_mu_shift[3*p +: 3]      = dut.path[p].cfg[66:64]; \
+    assign probe_tx_strobe[p]            = dut.path[p].tx_strobe; \
+    assign probe_tx_sample[32*p +: 32]   = dut.path[p].tx_sample; \
+    assign probe_index[16*p +: 16]       = dut.path[p].index; \
+    assign probe_entry_index[16*p +: 16] = dut.path[p].entry_index; \
+    assign probe_entry_tag[8*p +: 8]     = dut.path[p].entry[337:330];

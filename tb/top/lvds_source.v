@@ -17,6 +17,7 @@ module lvds_source #(
     real    period        = 1000.0 / 122.88;   // set to the measured clk_cxl period
     real    phase_ns      = 0.0;     // start offset
     real    ppm           = 0.0;     // positive runs fast
+    integer ppm_until     = -1;      // sample index where the offset ends
     real    wander_ns     = 0.0;     // peak of the sine wander
     real    wander_us     = 100.0;   // wander period
     integer running       = 0;
@@ -77,6 +78,8 @@ module lvds_source #(
             // past the stream end, a filler that cannot be mistaken for a repeat
             filler    = {filler[30:0], filler[31] ^ filler[21] ^ filler[1] ^ filler[0]};
             word      = (next < length) ? stream[next] : filler;
+            if (ppm_until >= 0 && next >= ppm_until)
+                ppm = 0.0;
             frame_bad = (error_request != 0);
             if (frame_bad)
                 error_request = 0;

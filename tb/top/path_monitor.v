@@ -35,7 +35,7 @@ module path_monitor (
     // INPUTS OF EACH SAMPLE
     // The inputs are held from tick to tx_strobe in a small queue, so the
     // record does not depend on the canceller's latency.
-    reg [63:0] pending [0:15];
+    reg [64:0] pending [0:15];
     reg [3:0]  head = 0, tail = 0;
 
     always @(posedge clk) begin
@@ -44,7 +44,7 @@ module path_monitor (
             tail <= 0;
         end else begin
         if (tick === 1'b1) begin
-            pending[tail] <= {rx_sample, mute, adapt, gain, clear, bulk_delay, mu_shift, 1'b0};
+            pending[tail] <= {rx_ready, rx_sample, mute, adapt, gain, clear, bulk_delay, mu_shift, 1'b0};
             tail  <= tail + 1'b1;
             ticks <= ticks + 1;
         end
@@ -54,15 +54,32 @@ module path_monitor (
                 if (log_fd != 0)
                     $fdisplay(log_fd, "X %0.0f strobe_without_tick %0d", stamp(0), index);
             end else if (log_fd != 0) begin
-                $fdisplay(log_fd, "S %0.0f %0d %08h %0d %0d %04h %0d %0d %0d %08h",
+                $fdisplay(log_fd, "S %0.0f %0d %08h %0d %0d %04h %0d %0d %0d %08h %0d",
                           stamp(0), index, pending[head][63:32], pending[head][31],
                           pending[head][30], pending[head][29:14], pending[head][13],
-                          pending[head][12:4], pending[head][3:1], tx_sample);
+                          pending[head][12:4], pending[head][3:1], tx_sample, pending[head][64]);
             end
             head    <= head + 1'b1;
             strobes <= strobes + 1;
         end
         end
+    end
+
+    // TICK SPACING
+    // The contract gives one tick in every eight cycles. A tick that comes
+    // sooner after the last one is logged, since the canceller's schedule
+    // assumes eight cycles.
+    integer since_tick = 1000;
+
+    always @(posedge clk) begin
+        if (rst === 1'b1)
+            since_tick = 1000;
+        else if (tick === 1'b1) begin
+            if (since_tick < 8 && log_fd != 0)
+                $fdisplay(log_fd, "X %0.0f short_tick %0d", stamp(0), since_tick);
+            since_tick = 1;
+        end else if (since_tick < 1000)
+            since_tick = since_tick + 1;
     end
 
     // HANDOFF TAG

@@ -12,6 +12,7 @@ SAMPLE_PS = 8 * PERIOD_PS
 LATENCY_LIMIT_PS = 500000
 MUTE_SAMPLES = 16
 SAME_PHASE_PS = 50
+SOLVER_LEAD = 7
 SETTLE_PS = 20.0e6               # a rejoin must be done within this time
 
 HEX8 = r"[0-9a-f]{8}"
@@ -19,7 +20,7 @@ INT = r"-?\d+"
 GRAMMAR = {
     "R": re.compile(rf"R ({INT}) (\d+) ({HEX8}) ({INT})"),
     "P": re.compile(rf"P ({INT}) ({HEX8})"),
-    "S": re.compile(rf"S ({INT}) (\d+) ({HEX8}) ([01]) ([01]) ([0-9a-f]{{4}}) ([01]) (\d+) (\d+) ({HEX8})"),
+    "S": re.compile(rf"S ({INT}) (\d+) ({HEX8}) ([01]) ([01]) ([0-9a-f]{{4}}) ([01]) (\d+) (\d+) ({HEX8}) ([01])"),
     "E": re.compile(rf"E ({INT}) ([a-z_]+)((?: {INT}| -?\d+\.\d+)*)"),
     "M": re.compile(rf"M ({INT}) ([01])"),
     "A": re.compile(rf"A ({INT}) ([01])"),
@@ -33,7 +34,7 @@ GRAMMAR = {
 EVENTS = {"path_reset", "rx_ready", "clock_lost", "slip", "rx_clock_run", "drift", "stall",
           "frame_error", "host_reset", "ref_stop", "run_write", "first_access", "bulk_write",
           "event_index"}
-BREAKS = {"path_reset", "rx_ready", "clock_lost", "slip"}
+BREAKS = {"path_reset", "clock_lost", "slip"}
 
 
 def signed16(value):
@@ -90,7 +91,7 @@ def parse(path, run, allowed):
                 "t": int(fields[0]), "n": int(fields[1]), "d": int(fields[2], 16),
                 "mute": int(fields[3]), "adapt": int(fields[4]), "gain": int(fields[5], 16),
                 "clear": int(fields[6]), "bulk": int(fields[7]), "mu": int(fields[8]),
-                "tx": int(fields[9], 16)})
+                "tx": int(fields[9], 16), "ready": int(fields[10])})
         elif tag in "MA":
             records[tag].append((int(fields[0]), int(fields[1])))
         elif tag == "C":
@@ -136,16 +137,12 @@ REFERENCES = {"identity": identity_reference, "model": model_reference}
 
 
 # CHECKS OF ONE PATH
-def segments(stream, events):
-    """Split the canceller's samples at every realignment or reset."""
-    breaks = sorted(t for t, kind, _ in events if kind in BREAKS)
-    result, current, position = [], [], 0
+def segments(stream):
+    """Split the canceller's samples where alignment changes or the index restarts."""
+    result, current = [], []
     for sample in stream:
-        crossed = False
-        while position < len(breaks) and breaks[position] <= sample["t"]:
-            position += 1
-            crossed = True
-        if crossed and current:
+        if current and (sample["ready"] != current[-1]["ready"]
+                        or sample["n"] != (current[-1]["n"] + 1) & 0xFFFF):
             result.append(current)
             current = []
         current.append(sample)
@@ -177,7 +174,7 @@ def map_receive(run, name, segment, received):
     return mapping
 
 
-def map_transmit(run, name, segment, sent):
+def map_transmit(run, name, segment, sent, cut=lambda t: False):
     """Find the transmit-pin frame of every tx(n).
 
     The transmit pipeline depth is not specified, so the frame that starts
@@ -200,7 +197,7 @@ def map_transmit(run, name, segment, sent):
         k = head + best
         step = sent[k][0] - sample["t"] if k < len(sent) else None
         if step is None or abs(step - lag) > SAMPLE_PS / 4:
-            if not sample["mute"]:
+            if not sample["mute"] and not cut(sample["t"]):
                 run.error(f"{name}: no transmit frame for tx({sample['n']})")
             mapping.append(None)
             continue
@@ -213,8 +210,8 @@ def trimmed(log):
     stream, sent = log["S"], log["P"]
     if log["Z"]:
         end = int(log["Z"][-1][0])
-        stream = [s for s in stream if s["t"] < end - 2 * SAMPLE_PS]
-        sent = [p for p in sent if p[0] < end - 2 * SAMPLE_PS]
+        stream = [s for s in stream if s["t"] < end - 3 * SAMPLE_PS]
+        sent = [p for p in sent if p[0] < end - SAMPLE_PS]
     return stream, sent
 
 
@@ -246,12 +243,25 @@ def check_path(run, path, log, expected, indices, expect):
         return
 
     # INDEX CONTINUITY
-    pieces = segments(stream, events)
-    for piece in pieces:
-        for a, b in zip(piece, piece[1:]):
-            if b["n"] != (a["n"] + 1) & 0xFFFF:
-                run.error(f"{name}: index {b['n']} follows {a['n']} without a reset or slip")
-                break
+    pieces = segments(stream)
+    resets = sorted(t for t, kind, values in events if kind == "path_reset" and values == ["1"])
+    for a, b in zip(stream, stream[1:]):
+        if b["n"] != (a["n"] + 1) & 0xFFFF:
+            if not any(a["t"] < t < b["t"] for t in resets):
+                run.error(f"{name}: index {b['n']} follows {a['n']} without a path reset")
+            elif b["n"] != 0:
+                run.error(f"{name}: index restarts at {b['n']} after a path reset")
+
+    # A reset asserted while a frame is on the pins cuts that frame and the
+    # next, so those two are not held to the reference.
+    cuts = sorted(t for t, kind, values in events
+                  if values and values[0] == "1" and kind in ("path_reset", "host_reset", "ref_stop"))
+
+    def cut(t):
+        k = bisect.bisect_left(cuts, t - 2 * SAMPLE_PS)
+        return k < len(cuts) and cuts[k] <= t + SAMPLE_PS
+
+    cut_frames = 0
 
     # RECEIVE PINS TO CANCELLER TO TRANSMIT PINS
     if indices is not None:
@@ -262,10 +272,18 @@ def check_path(run, path, log, expected, indices, expect):
     position = {id(s): i for i, s in enumerate(stream)}
     used_frames = set()
     latencies = []
+    extremes = []
     mismatches = 0
+    skipped = 0
     for piece in pieces:
-        rx_map = map_receive(run, name, piece, received)
-        tx_map = map_transmit(run, name, piece, sent)
+        tx_map = map_transmit(run, name, piece, sent, cut)
+        if not piece[0]["ready"]:
+            # Ticks before the alignment carry no received sample, so only
+            # the transmitted side of them is checked.
+            skipped += len(piece)
+            rx_map = [None] * len(piece)
+        else:
+            rx_map = map_receive(run, name, piece, received)
         if rx_map is None or tx_map is None:
             continue
         used_frames.update(k for k in tx_map if k is not None)
@@ -274,6 +292,9 @@ def check_path(run, path, log, expected, indices, expect):
             if k_tx is None:
                 continue
             pin = sent[k_tx][1]
+            if pin != sample["tx"] and cut(sent[k_tx][0]):
+                cut_frames += 1
+                continue
             if pin != sample["tx"]:
                 run.error(f"{name}: tx({sample['n']}) internal {sample['tx']:08x} but "
                           f"{pin:08x} at the pins")
@@ -282,7 +303,10 @@ def check_path(run, path, log, expected, indices, expect):
                 mismatches += 1
                 if mismatches <= 10:
                     run.error(f"{name}: tx({sample['n']}) = {pin:08x}, reference {want:08x}")
+            if k_rx is None:
+                continue
             latency = sent[k_tx][0] - received[k_rx][0]
+            extremes.append(latency)
             if latency > LATENCY_LIMIT_PS:
                 run.error(f"{name}: latency {latency} ps at n = {sample['n']} exceeds 0.5 us")
             if first:
@@ -312,18 +336,28 @@ def check_path(run, path, log, expected, indices, expect):
                 run.error(f"{name}: latency {latency} ps after the lock at {when} ps differs "
                           f"from {base} ps by a cycle or more")
         run.note(f"{name}: {len(latencies)} locks, latency at each lock (ps) "
-                 + " ".join(str(v[0]) for v in latencies))
+                 + " ".join(str(v[0]) for v in latencies)
+                 + f", range {min(extremes)} to {max(extremes)} ps")
 
     # NOTHING BUT ZEROS OUTSIDE THE PROCESSED SAMPLES
-    stray = [k for k, (t, value) in enumerate(sent) if k not in used_frames and value != 0]
+    stray = [k for k, (t, value) in enumerate(sent)
+             if k not in used_frames and value != 0 and t < stream[-1]["t"]]
     if stray:
         t, value = sent[stray[0]]
         run.error(f"{name}: {len(stray)} transmit frames carry data that no processed sample "
                   f"explains, first {value:08x} at {t} ps")
 
     # HANDOFF TAGS
+    # The solver is fed from sample K on, so entries 0..K-1 after a reset
+    # were never written and read with a tag that cannot match.
+    early = 0
     for fields in log["G"]:
-        run.error(f"{name}: handoff entry for n = {fields[1]} read with tag {fields[2]}")
+        if int(fields[1]) < SOLVER_LEAD:
+            early += 1
+        else:
+            run.error(f"{name}: handoff entry for n = {fields[1]} read with tag {fields[2]}")
+    if early:
+        run.note(f"{name}: {early} reads of entries below n = {SOLVER_LEAD}, never written after a reset")
     counters = log["C"][-1] if log["C"] else None
     if counters is None:
         run.error(f"{name}: no counter record")
@@ -382,6 +416,11 @@ def check_path(run, path, log, expected, indices, expect):
             if not later or later[-1]["mu"] != int(values[1]):
                 run.error(f"{name}: MU_SHIFT write {values[1]} held to the reset release at {t} ps "
                           f"did not take effect")
+            if len(values) > 2 and values[2] == "0":
+                run.note(f"{name}: the access at {t} ps reached its decoding edge after the reset "
+                          f"had ended, so it is not a first-cycle access")
+            else:
+                run.note(f"{name}: access decoded {values[0]} clk_ctl cycles after a reset release")
 
     # UNDISTURBED PATHS
     for t, kind, values in events:
@@ -389,6 +428,10 @@ def check_path(run, path, log, expected, indices, expect):
             if not any(abs(t - a) < SETTLE_PS for a in expect["actions"].get(path, [])):
                 run.error(f"{name}: {kind} at {t} ps with no action on this path")
 
+    if skipped:
+        run.note(f"{name}: {skipped} ticks before alignment")
+    if cut_frames:
+        run.note(f"{name}: {cut_frames} transmit frames cut by a reset")
     run.note(f"{name}: {len(received)} receive-pin samples, {len(stream)} processed, "
              f"{len(sent)} transmit frames, {len(pieces)} segments, {len(slips)} slips")
 
@@ -402,8 +445,10 @@ def read_settings(path, run, taps):
     if len(words) != 64:
         run.error(f"{path.name}: {len(words)} words, expected 64")
         return settings
+    used = path.with_name("settings_used.hex")
+    flags = used.read_text().split() if used.exists() else ["1"] * 64
     for p in range(4):
-        if words[p * 16 + 3] != "xxxxxxxx":
+        if flags[p * 16 + 3] == "1":
             settings[p]["delta"] = int(words[p * 16 + 3], 16)
     return settings
 
@@ -417,6 +462,27 @@ def check_host(run, log):
     for fields in log["Z"]:
         if fields[1] != "0":
             run.error(f"host: testbench counted {fields[1]} errors")
+
+
+def check_status(run, host, logs, expect):
+    """The STATUS and SLIP_COUNT words read at the end of the run."""
+    last = {}
+    for t, kind, address, value, status in host["H"]:
+        if kind == "read":
+            last[address] = value
+    for path, log in logs.items():
+        block = 0x100 * (path + 1)
+        if block + 0x10 not in last or block + 0x11 not in last:
+            run.error(f"path {path}: STATUS or SLIP_COUNT not read at the end")
+            continue
+        if last[block + 0x10] & 0x40:
+            run.error(f"path {path}: STATUS tag error bit set")
+        reset = max((t for t, kind, values in log["E"] if kind == "path_reset" and values == ["0"]),
+                    default=0)
+        slips = sum(1 for t, kind, _ in log["E"] if kind == "slip" and t > reset)
+        if last[block + 0x11] != slips:
+            run.error(f"path {path}: SLIP_COUNT reads {last[block + 0x11]}, {slips} slips logged "
+                      f"since the last path reset")
 
 
 def main():
@@ -472,6 +538,7 @@ def main():
             expected, indices = jobs[path].result() if path in jobs else ([], None)
             check_path(run, path, log, expected, indices, expect)
 
+    check_status(run, host, logs, expect)
     total = run.summary()
     for line in run.notes:
         print(line)

@@ -5,6 +5,7 @@ import random
 import shlex
 import subprocess
 import sys
+import time
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
@@ -83,15 +84,17 @@ def prepare(case, out, samples):
     streams = SOURCES[case["source"]](case, samples)
     for path, stream in enumerate(streams):
         (out / f"stream{path}.hex").write_text("".join(f"{v:08x}\n" for v in stream))
-    words = []
+    # Verilator has no unknown value, so the words left unset are marked in
+    # a second file instead of being written as x.
+    words, used = [], []
     for path in range(4):
-        block = ["xxxxxxxx"] * 16
-        for offset, name in enumerate(REGISTERS):
-            value = setting(case, path, name)
-            if value is not None:
-                block[offset] = f"{value:08x}"
-        words += block
+        for offset in range(16):
+            name = REGISTERS[offset] if offset < len(REGISTERS) else None
+            value = setting(case, path, name) if name else None
+            words.append(f"{value or 0:08x}")
+            used.append("0" if value is None else "1")
     (out / "settings.hex").write_text("\n".join(words) + "\n")
+    (out / "settings_used.hex").write_text("\n".join(used) + "\n")
 
 
 def main():
@@ -102,6 +105,7 @@ def main():
     parser.add_argument("--samples", type=int)
     parser.add_argument("--reference", default="model")
     parser.add_argument("--source")
+    parser.add_argument("--no-postcheck", action="store_true")
     arguments = parser.parse_args()
 
     case = read_case(arguments.case)
@@ -113,15 +117,19 @@ def main():
 
     plusargs = [f"+dir={out}", f"+scenario={case['scenario']}", f"+samples={samples}",
                 f"+limit_us={case['limit_us']}"] + shlex.split(case["plusargs"])
-    command = shlex.split(arguments.sim) + plusargs
+    command = shlex.split(arguments.sim.replace("{out}", str(out))) + plusargs
+    start = time.time()
     with open(out / "sim.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
     sim_log = (out / "sim.log").read_text()
     if result.returncode != 0 or "TB_DONE" not in sim_log:
         print(sim_log[-3000:])
         print(f"{arguments.case.stem}: FAIL, the simulation did not finish (exit {result.returncode})")
         return 1
 
+    if arguments.no_postcheck:
+        return 0
     check = [sys.executable, str(Path(__file__).with_name("postcheck.py")), str(out),
              "--reference", arguments.reference, "--samples", str(samples),
              "--slip-paths", case["slip_paths"]]
@@ -129,6 +137,7 @@ def main():
         result = subprocess.run(check, stdout=log, stderr=subprocess.STDOUT)
     report = (out / "postcheck.log").read_text()
     print(report, end="")
+    print(f"simulation {seconds:.1f} s wall for {samples} samples per path")
     return result.returncode
 
 

@@ -60,7 +60,7 @@ def flip_transmit(directory):
             value = int(fields[10], 16) ^ 0x10
             target = fields[1]
             break
-    lines[i] = " ".join(fields[:10] + [f"{value:08x}"])
+    lines[i] = " ".join(fields[:10] + [f"{value:08x}"] + fields[11:])
     for j, line in enumerate(lines):
         fields = line.split()
         if fields[0] == "P" and int(fields[1]) >= int(target) - 100:
@@ -144,16 +144,18 @@ def vector_log(directory):
         d, gain, mute, adapt, k_mu, bulk, clear, tx = (fields[1], fields[3], fields[4], fields[5],
                                                        fields[6], fields[7], fields[8], fields[9])
         lines.append(f"R {t - 300000} {n} {d} 0")
-        lines.append(f"S {t} {n} {d} {mute} {adapt} {gain} {clear} {int(bulk, 16)} {int(k_mu, 16)} {tx}")
+        lines.append(f"S {t} {n} {d} {mute} {adapt} {gain} {clear} {int(bulk, 16)} {int(k_mu, 16)} {tx} 1")
         lines.append(f"P {t + 16276} {tx}")
         count += 1
     end = round(2.0e6 + (count + 4) * sample_ps)
     lines += [f"C {end} {count} {count} {count} 0 {count} 0 {count}", f"Z {end} end"]
     (directory / "path0.log").write_text("\n".join(lines) + "\n")
-    (directory / "host.log").write_text(f"H 100 read 0000 4a524301 00\nZ {end} end 0\n")
-    words = ["xxxxxxxx"] * 64
-    words[3] = f"{1 << 16:08x}"
+    (directory / "host.log").write_text(f"H 100 read 0000 4a524301 00\nH {end} read 0110 00000000 00\n"
+                                        f"H {end} read 0111 00000000 00\nZ {end} end 0\n")
+    words, used = ["00000000"] * 64, ["0"] * 64
+    words[3], used[3] = f"{1 << 16:08x}", "1"
     (directory / "settings.hex").write_text("\n".join(words) + "\n")
+    (directory / "settings_used.hex").write_text("\n".join(used) + "\n")
     return count
 
 

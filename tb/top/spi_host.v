@@ -14,6 +14,7 @@ module spi_host (
     integer busy    = 0;
     integer hold    = 0;             // hold the decoding edge until resume is set
     reg     resume  = 1'b0;
+    reg     holding = 1'b0;
 
     initial begin
         sck  = 1'b0;
@@ -30,8 +31,10 @@ module spi_host (
                 mosi = out[i];
                 #(half_ns);
                 if (last && i == 0 && hold) begin
+                    holding = 1'b1;
                     wait (resume);
-                    hold = 0;
+                    holding = 1'b0;
+                    hold    = 0;
                 end
                 sck   = 1'b1;
                 in[i] = miso;

@@ -36,6 +36,8 @@ module tb_top;
 
 `ifdef TB_LOOPBACK
 `include "dut_loopback.vh"
+`elsif TB_PINS
+`include "dut_pins.vh"
 `else
 `include "dut_top.vh"
 `endif
@@ -73,6 +75,7 @@ module tb_top;
     reg [8*256-1:0] dir;
     reg [8*64-1:0]  scenario;
     reg [31:0]      settings [0:63];
+    reg             used [0:63];
     integer         samples, event_at, event_path, resets;
     real            stop_us;
     integer         host_fd;
@@ -138,9 +141,17 @@ module tb_top;
     reg [31:0] value;
     reg [7:0]  status;
 
+    // Status bit 0 is allowed only while the path behind the address is held
+    // in reset, before or after the access.
+    reg [3:0] in_reset;
+
     task check_read(input [15:0] address, input [31:0] expected, input [31:0] mask);
         begin
+            in_reset = probe_rst;
             host.read_reg(address, value, status);
+            in_reset = in_reset | probe_rst;
+            if (address[15:8] >= 8'h01 && address[15:8] <= 8'h04 && in_reset[address[10:8] - 1])
+                status[0] = 1'b0;
             if (((value ^ expected) & mask) != 0 || status != 8'h00)
                 fail($sformatf("readback %04h got %08h status %02h expected %08h", address, value,
                                status, expected));
@@ -153,10 +164,10 @@ module tb_top;
         begin
             block = 16'h0100 * (path + 1);
             for (i = 1; i < 16; i = i + 1)
-                if (settings[path * 16 + i] !== 32'hxxxxxxxx)
+                if (used[path * 16 + i])
                     host.write_reg(block + i, settings[path * 16 + i]);
             for (i = 1; i < 16; i = i + 1)
-                if (settings[path * 16 + i] !== 32'hxxxxxxxx)
+                if (used[path * 16 + i])
                     check_read(block + i, settings[path * 16 + i], 32'hffffffff);
             if (run)
                 host.write_reg(block, settings[path * 16]);
@@ -245,28 +256,22 @@ module tb_top;
     task held_access(input integer target, input integer kind);
         reg [15:0] block;
         reg [31:0] changed;
+        reg        asserted;
         begin
             block   = 16'h0100 * (target + 1);
             changed = (settings[target * 16 + 2] + 1) & 32'h7;
             settings[target * 16 + 2] = changed;
             host.resume = 1'b0;
-            host.hold    = 1;
+            host.hold   = 1;
             fork
                 host.write_reg(block + 16'h0002, changed);
                 begin
-                    case ({kind[0], target[1:0]})
-                        3'd0: @(negedge probe_rst[0]);
-                        3'd1: @(negedge probe_rst[1]);
-                        3'd2: @(negedge probe_rst[2]);
-                        3'd3: @(negedge probe_rst[3]);
-                        3'd4: @(negedge probe_rx_rst[0]);
-                        3'd5: @(negedge probe_rx_rst[1]);
-                        3'd6: @(negedge probe_rx_rst[2]);
-                        default: @(negedge probe_rx_rst[3]);
-                    endcase
+                    wait (host.holding);
+                    asserted = kind ? probe_rx_rst[target] : probe_rst[target];
+                    wait ((kind ? probe_rx_rst[target] : probe_rst[target]) == 1'b0);
                     repeat (hold_cycles) @(posedge `PROBE_CTL);
-                    $fdisplay(path_log(target), "E %0.0f first_access %0d %0d", stamp(0),
-                              hold_cycles, changed);
+                    $fdisplay(path_log(target), "E %0.0f first_access %0d %0d %0d", stamp(0),
+                              hold_cycles, changed, asserted);
                     host.resume = 1'b1;
                 end
             join
@@ -298,13 +303,10 @@ module tb_top;
             #(stop_us * 1000.0);
             if (mute !== 4'b1111)
                 fail($sformatf("mute lines %b with the reference stopped", mute));
-            fork
-                begin
-                    ref_run = 1'b1;
-                    event_all("ref_stop", 0);
-                end
-                held_access(0, 0);
-            join
+            ref_run = 1'b1;
+            event_all("ref_stop", 0);
+            wait (`PROBE_LOCKED);
+            held_access(0, 0);
             wait_lock;
             for (i = 0; i < 4; i = i + 1)
                 configure(i, 0);
@@ -356,9 +358,8 @@ module tb_top;
         port[2].monitor.log_fd = port[2].source.log_fd;
         port[3].monitor.log_fd = port[3].source.log_fd;
 
-        for (i = 0; i < 64; i = i + 1)
-            settings[i] = 32'hxxxxxxxx;
         $readmemh($sformatf("%0s/settings.hex", dir), settings);
+        $readmemh($sformatf("%0s/settings_used.hex", dir), used);
         port[0].source.load($sformatf("%0s/stream0.hex", dir), samples);
         port[1].source.load($sformatf("%0s/stream1.hex", dir), samples);
         port[2].source.load($sformatf("%0s/stream2.hex", dir), samples);
@@ -367,13 +368,14 @@ module tb_top;
             if (!$value$plusargs($sformatf("phase%0d=%%f", i), phase)) phase = 0.0;
             if (!$value$plusargs($sformatf("ppm%0d=%%f", i), ppm)) ppm = 0.0;
             if (!$value$plusargs($sformatf("wander%0d=%%f", i), wander)) wander = 0.0;
+            if (!$value$plusargs($sformatf("until%0d=%%d", i), k)) k = -1;
             case (i)
-                0: begin port[0].source.phase_ns = phase; port[0].source.ppm = ppm; port[0].source.wander_ns = wander; end
-                1: begin port[1].source.phase_ns = phase; port[1].source.ppm = ppm; port[1].source.wander_ns = wander; end
-                2: begin port[2].source.phase_ns = phase; port[2].source.ppm = ppm; port[2].source.wander_ns = wander; end
-                default: begin port[3].source.phase_ns = phase; port[3].source.ppm = ppm; port[3].source.wander_ns = wander; end
+                0: begin port[0].source.phase_ns = phase; port[0].source.ppm = ppm; port[0].source.wander_ns = wander; port[0].source.ppm_until = k; end
+                1: begin port[1].source.phase_ns = phase; port[1].source.ppm = ppm; port[1].source.wander_ns = wander; port[1].source.ppm_until = k; end
+                2: begin port[2].source.phase_ns = phase; port[2].source.ppm = ppm; port[2].source.wander_ns = wander; port[2].source.ppm_until = k; end
+                default: begin port[3].source.phase_ns = phase; port[3].source.ppm = ppm; port[3].source.wander_ns = wander; port[3].source.ppm_until = k; end
             endcase
-            $fdisplay(path_log(i), "E 0 drift %0.3f %0.3f %0.3f", phase, ppm, wander);
+            $fdisplay(path_log(i), "E 0 drift %0.3f %0.3f %0.3f %0d", phase, ppm, wander, k);
         end
 
         note($sformatf("scenario %0s samples %0d", scenario, samples));
@@ -448,6 +450,37 @@ module tb_top;
         $display("TB_DONE %0s errors %0d", scenario, errors);
         $finish;
     end
+
+    // UNKNOWN CONTROL OUTPUTS
+    // From the end of the first control reset on, the control outputs must
+    // never be unknown in a four-state run. MISO counts only while selected.
+    // A two-state simulator reads x and z as zero, so the check is left out there.
+`ifndef VERILATOR
+    reg     x_armed = 1'b0;
+    integer x_reports = 0;
+
+    initial begin
+        @(negedge `PROBE_CTL_RST);
+        x_armed = 1'b1;
+        $fdisplay(host_fd, "N %0.0f unknown-output check armed", stamp(0));
+    end
+
+    task x_report(input string what);
+        if (x_reports < 20) begin
+            x_reports = x_reports + 1;
+            fail($sformatf("unknown %0s", what));
+        end
+    endtask
+
+    always @(posedge `PROBE_CTL) if (x_armed) begin
+        if (^mute === 1'bx)     x_report($sformatf("mute %b", mute));
+        if (^alarm === 1'bx)    x_report($sformatf("alarm %b", alarm));
+        if (^tx_frame === 1'bx) x_report($sformatf("tx_frame %b", tx_frame));
+        if (^tx_clk === 1'bx)   x_report($sformatf("tx_clk %b", tx_clk));
+        if (host_irq === 1'bx || host_irq === 1'bz) x_report("host_irq");
+        if (!spi_cs_n && (spi_miso === 1'bx || spi_miso === 1'bz)) x_report("spi_miso");
+    end
+`endif
 
     // WATCHDOG
     real limit_us;

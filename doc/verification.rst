@@ -1,0 +1,185 @@
+Top-level verification
+======================
+
+The top-level testbench drives ``repeater_top`` only through its pins, as the
+board does, and checks every transmitted sample against the bit-exact model. We
+wrote its checks from the requirements, the design document, the arithmetic
+document and the interface document, and read the RTL only for port names and
+probe points.
+
+Testbench
+---------
+
+Each receive port is driven by its own source (``tb/top/lvds_source.v``) in the
+sample format of the design document: two DDR lanes and a frame lane, with the
+data changing half way between clock edges. Every source has its own
+122.88 MHz clock whose nominal period is the clk_cxl period measured after lock,
+so a programmed offset is the offset that the elastic buffer sees. On top of
+that it can add a ppm offset (optionally ending at a given sample), a sine
+wander, a stall of a few cycles, a corrupted frame lane, and a stop that later
+restarts on the old phase grid. The 30.72 MHz reference can be stopped as well.
+
+The host is a mode 0 SPI master at 10 MHz (``spi_host.v``) with the framing of
+the interface document. It can hold the SCK edge that decodes an access until a
+reset of the path ends, so a write lands a chosen number of clk_ctl cycles after
+the release. A small configuration flash (``spi_flash.v``) answers on the flash
+pins. The primitive stand-ins of ``tb/unit/io/ecp5_models.v`` supply the PLL,
+the DDR cells, the oscillator and USRMCLK.
+
+The receive streams are d(n) of the model's closed loop (``model/loop.py``, fixed
+gain ramp, exponential feedback profile at 20 dB isolation). After the stream a
+source sends a pseudo-random filler, so that no received value repeats.
+
+Logging and post-check
+----------------------
+
+Each path writes one log with the receive-pin samples and their arrival times,
+every d(n) the canceller processed together with its gain, mute, adapt, clear,
+D_b, k_mu and the alignment flag, every transmit frame decoded at the pins, the
+mute and alarm edges, the handoff reads with a wrong tag and the events (path
+reset, clock loss, slip, rx_ready, and the testbench's own actions). The
+post-check (``tb/top/postcheck.py``) then:
+
+- parses every line strictly, and fails on a missing log, a missing end record,
+  an empty stream or a line it cannot read;
+- maps each d(n) to its receive-pin sample and requires consecutive indices to
+  take consecutive samples (no drop, no repeat);
+- maps each tx(n) to its transmit frame and compares the pins with the
+  canceller's own output;
+- replays the logged inputs open loop through ``model.replay`` and compares every
+  transmitted sample and index bit-exactly;
+- checks that every latency is at most 0.5 us, that the latency follows only the
+  receive-clock drift within a lock, and that each lock after a reset, slip or
+  rejoin comes back within one cycle of the first lock (to 50 ps at the same
+  receive phase);
+- requires the mute line within 16 samples of a stopped receive clock, zeros at
+  the pins after that, and a rejoin;
+- flags every handoff entry read with the wrong tag, except entries 0 to 6 after
+  a reset, which the solver never wrote (model document);
+- flags slips that the case does not expect and requires those it does, and
+  compares SLIP_COUNT and the tag-error bit of STATUS read at the end;
+- requires a write held to a reset release to take effect.
+
+A frame that a reset cuts on the pins is listed and not held to the reference.
+Samples that the canceller processed before alignment (rx_ready low) are checked
+on the transmit side only.
+
+The testbench itself also flags a tick that follows the previous one by fewer
+than eight clk_cxl cycles, which the design document's tick contract rules out,
+a readback that differs from what was written, and, in a four-state run, any
+unknown value on mute, alarm, tx_frame, tx_clk, host_irq or a selected MISO
+after the control reset has ended.
+
+Targets
+-------
+
+================  ==========================================================
+Target            Run
+================  ==========================================================
+``sim``           every case in ``tests/cases/top``, Verilator, in CI
+``sim-selftest``  the checks against a pass-through stand-in, with planted
+                  faults and corrupted logs, Icarus, in CI
+``sim-full``      20 ms of samples per path (307,200), Verilator, outside CI
+``sim-x``         traffic case, 800 samples, Icarus four-state
+``coverage``      eight cases with ``--coverage-line``, line coverage of
+                  ``rtl/`` against the 90% release target
+``sim-gate``      traffic case on the synth_ecp5 netlist next to the RTL,
+                  pins only, every frame and mute edge compared
+================  ==========================================================
+
+Every case fails its target if the simulation does not finish, so a time-out or
+a crash is never a pass. ``TB_REFERENCE=identity`` selects the pass-through
+reference that the self-test uses.
+
+Checks seen failing
+-------------------
+
+``make sim-selftest`` runs the testbench against ``tb/top/loopback_top.v``, a
+pass-through top with plusargs that plant faults, and corrupts the logs of a
+passing run. Each row must fail with its message. It also turns the model's own
+canceller vectors into a log, which must pass and then fail once one bit of one
+transmitted sample is flipped.
+
+==============================  ============================================
+Bad input                       Check that must fire
+==============================  ============================================
+one sample skipped              dropped or repeated
+one handoff tag inverted        handoff entry with the wrong tag
+one lock a cycle late           latency differs at the same receive phase
+mute line never driven          mute not set within 16 samples
+-8000 ppm on one path           unexpected slip
+slip expected, none occurs      a slip was expected
+one transmitted bit flipped     differs from the reference
+path log removed                missing log
+all d(n) removed                canceller processed 0 samples
+unreadable line                 unparsed line
+end record removed              simulation did not finish
+frames 400 ns late              latency exceeds 0.5 us
+readback error in host log      host error
+held write never applied        did not take effect
+model vectors, one bit flipped  differs from the reference
+==============================  ============================================
+
+Tests
+-----
+
+The cases run 3,000 to 6,000 samples per path after about 0.5 ms of register
+setup at 10 MHz. The review findings are numbered as in the design review.
+
+==============  ===========================================  ===================
+Case            What it does                                 Covers
+==============  ===========================================  ===================
+traffic         four paths at different receive phases       bit-exact output,
+                                                             latency, no drop
+stalls          receive clocks held 1 to 5 cycles, twice     elastic buffer
+frame_error     frame lane corrupted for one sample on       one counted slip,
+                path 1                                       rejoin, others
+                                                             undisturbed
+host_reset      host reset pin in traffic, ID read from the  global reset,
+                first clk_ctl cycle after the control reset  access after reset
+                ends, then setup again
+path_reset      path 2 reset three times by RUN in traffic,  path reset, finding
+                a write and readback right after each        5 and 7
+clock_stop      path 1 clock stopped for 5 us, MU_SHIFT      clock loss, rejoin,
+                write decoded 0 to 3 cycles after the        finding 7 and 8
+                receive domain leaves reset
+ref_stop        reference stopped for 5 us, all mute lines   finding 10
+                checked, registers read back after relock
+drift_within    +300 and -300 ppm for 2,500 samples, sine    finding 8
+                wander of 30 and 20 ns
+drift_limits    12.5 cycles early on path 0 and 11.5 late    wander tolerance
+                on path 1, inside the documented 13 and 12
+drift_beyond    -8000 ppm on path 3 and +1200 ppm on path 2  finding 8, slip and
+                                                             rejoin latency
+coincidence     receive clocks 0, +20 ps, -20 ps and 180     finding 10, same
+                degrees from clk_cxl, three resets of path 1 latency, no false
+                                                             clock loss
+bulk_delay      D_b 16 to 40 on path 0 in traffic,           finding 6
+                EVENT_INDEX read
+full_length     20 ms per path, Verilator                    full-length
+                                                             bit-exact run
+==============  ===========================================  ===================
+
+Finding 12 (handoff tag) is checked in every case. Finding 9 (MISO at 10 MHz) is
+exercised by every register access, but the host samples at the SCK edge with no
+board delay, so the 50 ns margin itself is not shown here.
+
+Status
+------
+
+The results of the last run, with the command and the figures, are in
+``runs/tb/``. A case that fails stays in the list with its cause.
+
+Not covered
+-----------
+
+- The testbench is open loop. The receive streams come from the model's closed
+  loop, but the transmitted samples of the RTL do not feed back into them, so
+  convergence after a reset at full power (finding 5) and the guard's trips
+  (finding 4) are measured on the model only, not at the top level.
+- A write cannot be decoded in the first cycle after a datapath reset that
+  follows a reference loss, because the reset ends before a 10 MHz frame can be
+  shifted in once the clocks are back. The run reports this access as late.
+- The capture read-out, the interrupt and the flash upgrade are left to the
+  control unit's testbench.
+- Timing of the pins (setup, hold, board delays) is not modelled.

@@ -123,9 +123,11 @@ green, capture cyan, control violet, receive yellow, transmit orange).
 The pin check fails on an unparsed LPF line, on a port without a pin or
 ``IO_TYPE``, on a pin that is not in the CABGA756 package of the Trellis
 database, on a pin used twice, on an I/O standard whose VCCIO differs from the
-bank's planned supply (``flow/banks.csv``), on LVDS on the complement side of
-a pair, on an LVDS output outside banks 2, 3, 6 and 7, and on a clock port
-whose FREQUENCY differs from ``flow/clocks.csv``.
+bank's planned supply (``flow/banks.csv``), on a pin outside the bank that the
+pin and bank plan gives its port (``flow/pin_banks.csv``), on LVDS on the
+complement side of a pair (inputs may use the A or C side, outputs only the A
+side, where the LVDS drivers are), on an LVDS output outside banks 2, 3, 6
+and 7, and on a clock port whose FREQUENCY differs from ``flow/clocks.csv``.
 
 Continuous integration
 ----------------------

@@ -2,7 +2,7 @@ Control block unit tests
 ========================
 
 ``make ctl-sim`` lints the block with Verilator, builds the testbench of
-``tb/unit/ctl`` with ``verilator --binary --timing``, runs the five tests, runs
+``tb/unit/ctl`` with ``verilator --binary --timing``, runs the six tests, runs
 each planted fault and expects its test to fail, and runs the ``regs`` test
 once more in Icarus, where the check for unknown control outputs after reset
 is meaningful. The host model clocks SCK at 10 MHz with 2 ns assumed on the
@@ -16,6 +16,8 @@ Test     Checks  Figures
 =======  ======  ==============================================================
 regs     136     status round 1,953 ns, MISO margin 42.2 ns
 phase    145     48 start phases 0.34 ns apart, MISO margin 42.2 ns minimum
+limits   98      SCK 40/60 and 60/40 ns, CS_N lead and lag 40 ns, 50 ns
+                 between frames, 24 phases each
 resets   276     longest resend 1,562 ns against 2,604 ns (40 samples)
 capture  22      full 8,192-sample read of path 0 in one 79 ms frame
 flash    141     golden region compared byte for byte, 12-page image
@@ -66,8 +68,8 @@ its end. Reads now count only when the host clocks their first bit.
 Line coverage
 -------------
 
-``make ctl-cov`` runs the five tests on a Verilator build with line coverage
-and merges them. Of 711 RTL lines (rtl/ctl and the three common cells it
+``make ctl-cov`` runs the tests on a Verilator build with line coverage and
+merges them (this figure is from the five tests before ``limits`` was added). Of 711 RTL lines (rtl/ctl and the three common cells it
 uses), 709 were reached (99.7 %). The two lines left are the unused fourth
 capture lane and the default branch of the capture register write::
 

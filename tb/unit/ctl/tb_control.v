@@ -144,17 +144,22 @@ module tb_control;
     reg [7:0] rx_buf [0:131071];
     reg       check_frame;
 
+    // Frame shape, in ps: CS_N lead beyond the first low phase, SCK low and
+    // high times, last fall to CS_N rise, CS_N high after the frame
+    integer cs_lead = T_SCK, sck_low = T_SCK/2, sck_high = T_SCK/2;
+    integer cs_lag = T_SCK/2, cs_idle = T_SCK;
+
     task spi_frame(input integer nbytes);
         integer b, k;
         begin
             @(posedge clk_ctl);
             #(sck_phase);
             host_cs_n = 0;
-            #(T_SCK);
+            #(cs_lead);
             for (b = 0; b < nbytes; b = b + 1)
                 for (k = 7; k >= 0; k = k - 1) begin
                     host_mosi = tx_buf[b][k];
-                    #(T_SCK/2);
+                    #(sck_low);
                     host_sck = 1;
                     last_rise = $time;
                     rx_buf[b][k] = host_miso;
@@ -165,12 +170,12 @@ module tb_control;
                     end
                     if ($time - miso_changed < miso_margin_min)
                         miso_margin_min = $time - miso_changed;
-                    #(T_SCK/2);
+                    #(sck_high);
                     host_sck = 0;
                 end
-            #(T_SCK/2);
+            #(cs_lag);
             host_cs_n = 1;
-            #(T_SCK);
+            #(cs_idle);
         end
     endtask
 
@@ -355,6 +360,8 @@ module tb_control;
             test_regs;
         else if (test_name == "phase")
             test_phase;
+        else if (test_name == "limits")
+            test_limits;
         else if (test_name == "resets")
             test_resets;
         else if (test_name == "capture")

@@ -120,3 +120,29 @@ task test_phase;
         end
     end
 endtask
+
+// FRAME TIMING AT THE DOCUMENTED LIMITS
+// 10 MHz with 40 ns high or low, CS_N 40 ns ahead of the first edge and
+// after the last, and 50 ns between frames.
+task test_limits;
+    integer k, shape;
+    begin
+        @(posedge clk_cxl); #100 path_in_reset = 4'h0;
+        cs_lead = 0; cs_lag = 40000; cs_idle = 50000;
+        for (shape = 0; shape < 2; shape = shape + 1) begin
+            sck_low  = shape ? 60000 : 40000;
+            sck_high = T_SCK - sck_low;
+            for (k = 0; k < 24; k = k + 1) begin
+                sck_phase = 100 + k * 680;
+                burst_word[0] = 32'h5A00_0000 + (shape << 16) + k;
+                burst_word[1] = 32'hA500_0000 + (shape << 16) + k;
+                write_burst(path_reg(3, 9), 2);
+                read_burst(path_reg(3, 9), 2);
+                check(burst_word[0] === 32'h5A00_0000 + (shape << 16) + k &&
+                      burst_word[1] === 32'hA500_0000 + (shape << 16) + k, "burst at the limits");
+                expect_reg(16'h0000, 32'h4A52_4301, "ID at the limits");
+            end
+        end
+        expect_reg(16'h0005, 32'h0, "no access flagged at the limits");
+    end
+endtask

@@ -16,16 +16,16 @@ two-flop synchronizers in clk_ctl, and every decision is taken on the detected
 rising edge of SCK. MISO is launched on that same detected edge, so the bit that
 the host samples at rising edge k + 1 was set up shortly after edge k.
 
-=======  ================  ==================================================
-Byte     MOSI              MISO
-=======  ================  ==================================================
-0        command           zero
-1..2     word address      zero
-3        write: data 31:24 write: zero
-         read: don't care  read: access status
-4..6     data 23:0, write  zero
-4..7     don't care, read  data 31:0 of the read
-=======  ================  ==================================================
+=======  ==================  ================================================
+Byte     MOSI                MISO
+=======  ==================  ================================================
+0        command             zero
+1..2     word address        zero
+3        write: data 31:24   write: zero
+         read: don't care    read: access status
+4..6     write: data 23:0    zero
+4..7     read: don't care    data 31:0 of the read
+=======  ==================  ================================================
 
 Commands are 0x01 (write) and 0x02 (read). Any other command byte makes the
 target ignore the rest of the frame and keep MISO low. MISO is low outside a

@@ -9,17 +9,16 @@ Multiboot image
 ecpmulti 1.4 (``1.4-12-ge821bcb``) offers ``--golden`` and ``--goldenaddr``, but
 every form we tried failed:
 
-================================================  ===============================
-Command line (images, addresses)                  Outcome
-================================================  ===============================
-``--input field --golden golden --goldenaddr``    aborts, ``std::out_of_range``
-                                                  (``map::at``)
-``--input field --address X --golden golden       "There must be one address
---goldenaddr X``                                  specified per extra bitstream"
-``--input a --input b --address Y --golden g      second input placed at the
---goldenaddr X``                                  golden address, then "Addresses
-                                                  must be ordered", output cut
-================================================  ===============================
+===================================================================  ===========================================
+Command line (images, addresses)                                     Outcome
+===================================================================  ===========================================
+``--input field --golden golden --goldenaddr X``                     aborts, ``std::out_of_range`` (``map::at``)
+``--input field --address X --golden golden --goldenaddr X``         "There must be one address specified per
+                                                                     extra bitstream"
+``--input a --input b --address Y --golden g --goldenaddr X``        second input placed at the golden address,
+                                                                     then "Addresses must be ordered", output
+                                                                     cut
+===================================================================  ===========================================
 
 The plain chained form works, and ``make image`` uses it::
 

@@ -13,17 +13,17 @@ Figures
 
 Synthesis, cells per module (yosys ``stat``):
 
-==============================  ======  =====  =========  ===============
-Module                          LUT4    FF     RAM        Estimate (LUTs)
-==============================  ======  =====  =========  ===============
-capture (each of 4)             379     229    32 DP16KD  400
+==============================  ======  =====  ============  ===============
+Module                          LUT4    FF     RAM           Estimate (LUTs)
+==============================  ======  =====  ============  ===============
+capture (each of 4)             379     229    32 DP16KD     400
 reg_file                        791     319    48 DPR16X4
 status_link                     748     177
 flash_upgrade                   661     423    1 DP16KD
 spi_target                      120     166
 path_link (each of 4)           19      355
-control, total                  3,964   4,298  129 DP16KD 4,200
-==============================  ======  =====  =========  ===============
+control, total                  3,964   4,298  129 DP16KD    4,200
+==============================  ======  =====  ============  ===============
 
 nextpnr counts 4,648 LUT4 before packing (3,964 logic, 396 carry, 192 RAM and
 96 RAM write). The four captures take 1,516 logic LUTs against the estimate of
@@ -51,20 +51,20 @@ held word is stable.
 
 Clock crossings of the block:
 
-==========================  ==============  ======================================
-Crossing                    Direction       Cell
-==========================  ==============  ======================================
-SCK, CS_N, MOSI             pins to clk_ctl sync_bit, no reset
-setting words, per path     ctl to cxl      cdc_handshake, 36 bits
-capture commands, per path  ctl to cxl      cdc_handshake, 19 bits
-status words, all paths     cxl to ctl      cdc_handshake, 37 bits
-capture status, per path    cxl to ctl      cdc_handshake, 31 bits
-path_in_reset, per path     cxl to ctl      sync_bit
-end of path reset           cxl to ctl      toggle through sync_bit
-clk_cxl half in reset       cxl to ctl      reset_sync on rst_cxl_glob
-capture samples             cxl to ctl      DP16KD, written in clk_cxl, read in
-                                            clk_ctl after the done state crosses
-==========================  ==============  ======================================
+==========================  ===============  ======================================
+Crossing                    Direction        Cell
+==========================  ===============  ======================================
+SCK, CS_N, MOSI             pins to clk_ctl  sync_bit, no reset
+setting words, per path     ctl to cxl       cdc_handshake, 36 bits
+capture commands, per path  ctl to cxl       cdc_handshake, 19 bits
+status words, all paths     cxl to ctl       cdc_handshake, 37 bits
+capture status, per path    cxl to ctl       cdc_handshake, 31 bits
+path_in_reset, per path     cxl to ctl       sync_bit
+end of path reset           cxl to ctl       toggle through sync_bit
+clk_cxl half in reset       cxl to ctl       reset_sync on rst_cxl_glob
+capture samples             cxl to ctl       DP16KD, written in clk_cxl, read in
+                                             clk_ctl after the done state crosses
+==========================  ===============  ======================================
 
 Where the LUTs went
 -------------------

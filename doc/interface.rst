@@ -70,8 +70,8 @@ SCK rise to MISO change          2T to 3T           32.6 to 48.8 ns
 ===============================  =================  ==============================
 
 The ``limits`` test of the unit testbench runs frames at these minimum
-figures. At 10 MHz the host sees MISO settle at least 100 - 3T - t_in - t_out ns before
-it samples. With the testbench's assumed pin delays (t_in = 2 ns for SCK,
+figures. At 10 MHz the host sees MISO settle at least 100 - 3T - t_in - t_out
+ns before it samples. With the testbench's assumed pin delays (t_in = 2 ns for SCK,
 t_out = 7 ns for MISO) that is 42.1 ns, and the phase sweep measured 42.2 ns
 (runs/ctl/unit-tests.rst). A bit launched on the synchronized falling edge
 instead would arrive 50 ns later and miss the host's edge, which the

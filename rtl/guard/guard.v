@@ -550,6 +550,7 @@ module guard (
     reg  signed [20:0] iso_calc;
     reg  signed [15:0] iso_lp_new;
     reg  [23:0]        ramp_cap, ramp_from_acc;
+    reg  signed [24:0] ramp_down;
     reg                ptl_nonzero, sat_high, mag_nonzero, rise_high;
     reg  [15:0]        corr_gain, sat_gain, tx_gain, iso_gain;
     reg  [3:0]         sat_pop;
@@ -583,6 +584,7 @@ module guard (
             corr_half   <= 20'sd0;
             ramp_cap    <= 24'd0;
             ramp_from_acc   <= 24'd0;
+            ramp_down       <= 25'sd0;
             ptl_nonzero <= 1'b0;
             sat_high    <= 1'b0;
             mag_nonzero <= 1'b0;
@@ -613,6 +615,7 @@ module guard (
                 ramp_cap        <= {((s_target < gain_cap) ? s_target : gain_cap), 8'd0};
                 ramp_from_acc   <= (gain_acc > 24'hFFFFFF - {8'd0, s_step}) ? 24'hFFFFFF
                                  : gain_acc + {8'd0, s_step};
+                ramp_down       <= $signed({1'b0, gain_acc}) - $signed({9'd0, s_step});
             end
             if (ph[2]) begin
                 corr_gain <= gain_for(gain_log_s - corr_half, gain_nz);
@@ -827,14 +830,14 @@ module guard (
         corr_reach   = 1'b0;
         done         = 1'b0;
 
-        // ramp towards the target under the cap of the last estimate
-        // the ramp never runs in a step that loads the start gain, which holds it
+        // ramp towards the target under the cap of the last estimate; a step that
+        // loads the start gain also holds it, so the ramp can start from gain_acc
         ramp_up   = {1'b0, ramp_from_acc};
-        ramp_gain = p1_gain_acc;
-        if (p1_gain_acc < ramp_cap)
+        ramp_gain = gain_acc;
+        if (gain_acc < ramp_cap)
             ramp_gain = (ramp_up < {1'b0, ramp_cap}) ? ramp_up[23:0] : ramp_cap;
-        else if (p1_gain_acc > ramp_cap)
-            ramp_gain = (p1_gain_acc - ramp_cap > {8'd0, s_step}) ? p1_gain_acc - {8'd0, s_step} : ramp_cap;
+        else if (gain_acc > ramp_cap)
+            ramp_gain = (ramp_down > $signed({1'b0, ramp_cap})) ? ramp_down[23:0] : ramp_cap;
 
         if (p1_seq != MUTE) begin
             // isolation estimate

@@ -1,5 +1,4 @@
 // Signs of sum - 2^31 and sum + 2^31 from a carry-save pair, on their own carry chains.
-(* keep_hierarchy *)
 module solver_bound (
     input  wire [39:0] s,
     input  wire [39:0] c,
@@ -7,16 +6,34 @@ module solver_bound (
     output wire        up_sign
 );
 
+    // TOP CARRY-SAVE LEVEL
     // The constant only enters bits 31..39, through a second carry-save level
-    // that settles while the carry ripples up the low bits. The hierarchy is
-    // kept so that the copies of this unit are not merged by synthesis.
-    wire [8:0] s_top  = s[39:31];
-    wire [8:0] c_top  = c[39:31];
-    wire [8:0] down_s = ~(s_top ^ c_top);                  // + 0x1ff
-    wire [8:0] down_c = s_top | c_top;
-    wire [8:0] up_s   = s_top ^ c_top ^ 9'h001;            // + 0x001
-    wire [8:0] up_c   = (s_top & c_top) | {8'd0, s_top[0] | c_top[0]};
+    // that settles while the carry ripples up the low bits. Its LUT4 cells are
+    // placed by hand, so that the copies of this unit have distinct inputs
+    // and synthesis does not merge their carry chains.
+    wire [8:0] s_top = s[39:31];
+    wire [8:0] c_top = c[39:31];
+    wire [8:0] down_s, down_c, up_s, up_c;
 
+    genvar j;
+    generate
+        for (j = 0; j < 9; j = j + 1) begin : top
+`ifdef SYNTHESIS
+            // - 2^31 adds ones to every top bit, + 2^31 a one to bit 31 only
+            LUT4 #(.INIT(16'h9999)) down_sum (.A(s_top[j]), .B(c_top[j]), .C(1'b0), .D(1'b0), .Z(down_s[j]));
+            LUT4 #(.INIT(16'heeee)) down_carry (.A(s_top[j]), .B(c_top[j]), .C(1'b0), .D(1'b0), .Z(down_c[j]));
+            LUT4 #(.INIT(j == 0 ? 16'h9999 : 16'h6666)) up_sum (.A(s_top[j]), .B(c_top[j]), .C(1'b0), .D(1'b0), .Z(up_s[j]));
+            LUT4 #(.INIT(j == 0 ? 16'heeee : 16'h8888)) up_carry (.A(s_top[j]), .B(c_top[j]), .C(1'b0), .D(1'b0), .Z(up_c[j]));
+`else
+            assign down_s[j] = !(s_top[j] ^ c_top[j]);
+            assign down_c[j] = s_top[j] | c_top[j];
+            assign up_s[j]   = (j == 0) ? !(s_top[j] ^ c_top[j]) : s_top[j] ^ c_top[j];
+            assign up_c[j]   = (j == 0) ? (s_top[j] | c_top[j]) : (s_top[j] & c_top[j]);
+`endif
+        end
+    endgenerate
+
+    // BOUND CHAINS
     wire [39:0] sum_down = {down_s, s[30:0]} + {down_c[7:0], 1'b0, c[30:0]};
     wire [39:0] sum_up   = {up_s,   s[30:0]} + {up_c[7:0],   1'b0, c[30:0]};
 

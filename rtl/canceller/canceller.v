@@ -412,7 +412,6 @@ module canceller #(
     wire               odd_cd = cd_re[0] ^ cd_im[0];
 
     reg signed [19:0] corr_re, corr_im;
-    reg signed [35:0] ku_m1, ku_m2, ku_m3;
     wire signed [35:0] ku_p1, ku_p2, ku_p3;
 
     canceller_mult ku1 (.clk(clk), .ce_a(1'b1), .a(cd_re), .ce_b(1'b1), .b(sum_ab[18:1]), .p(ku_p1));
@@ -422,10 +421,6 @@ module canceller #(
     always @(posedge clk) begin
         corr_re <= (odd_ab ? cd_re : 18'sd0) - (odd_cd ? ab_im : 18'sd0);
         corr_im <= (odd_ab ? cd_re : 18'sd0) + (odd_cd ? ab_re : 18'sd0);
-
-        ku_m1 <= ku_p1;
-        ku_m2 <= ku_p2;
-        ku_m3 <= ku_p3;
     end
 
     // COMBINE
@@ -440,25 +435,33 @@ module canceller #(
     wire signed [17:0] moved_re = p[2] ? prev2_re : p[5] ? prev0_re : prev1_re;
     wire signed [17:0] moved_im = p[2] ? prev2_im : p[5] ? prev0_im : prev1_im;
 
-    reg signed [41:0] add_re, add_im;
     reg signed [41:0] ku_re, ku_im;
 
+    // For an eta step the addend is (moved + 2^17) 2^12 + 2^11, which is
+    // moved 2^12 plus the rounding half plus a bias of 2^29, written without
+    // an adder.
+    wire [17:0] moved_bias_re = eta_moved ? {~moved_re[17], moved_re[16:0]} : 18'h20000;
+    wire [17:0] moved_bias_im = eta_moved ? {~moved_im[17], moved_im[16:0]} : 18'h20000;
+    wire signed [37:0] add_re = corr_re + (eta_step ? $signed({8'd0, moved_bias_re, 1'b1, 11'd0}) : 38'sd0);
+    wire signed [37:0] add_im = corr_im + (eta_step ? $signed({8'd0, moved_bias_im, 1'b1, 11'd0}) : 38'sd0);
+
+    // Three-operand sums: the carry-save level sits behind the multipliers,
+    // the carry chain in the next cycle. Every sum is below 2^37 in
+    // magnitude, so 38 bits carry it.
+    wire [37:0] x_m1  = 2 * ku_p1;
+    wire [37:0] y_re  = ~(2 * ku_p3);
+    wire [37:0] y_im  = 2 * ku_p2;
+    wire [37:0] z_re  = add_re;
+    wire [37:0] z_im  = add_im;
+    reg  [37:0] s_re, s_im, k_re, k_im;
+
     always @(posedge clk) begin
-        add_re <= corr_re + (eta_step ? 42'sd2048 + 42'sd536870912 : 42'sd0) + (eta_moved ? moved_re <<< 12 : 42'sd0);
-        add_im <= corr_im + (eta_step ? 42'sd2048 + 42'sd536870912 : 42'sd0) + (eta_moved ? moved_im <<< 12 : 42'sd0);
+        s_re <= x_m1 ^ y_re ^ z_re;
+        s_im <= x_m1 ^ y_im ^ z_im;
+        k_re <= {(x_m1[36:0] & y_re[36:0]) | (x_m1[36:0] & z_re[36:0]) | (y_re[36:0] & z_re[36:0]), 1'b1};
+        k_im <= {(x_m1[36:0] & y_im[36:0]) | (x_m1[36:0] & z_im[36:0]) | (y_im[36:0] & z_im[36:0]), 1'b0};
     end
 
-    // Three-operand sums in carry-save form, then one carry chain. Every
-    // sum is below 2^37 in magnitude, so 38 bits carry it.
-    wire [37:0] x_m1  = 2 * ku_m1;
-    wire [37:0] y_re  = ~(2 * ku_m3);
-    wire [37:0] y_im  = 2 * ku_m2;
-    wire [37:0] z_re  = add_re[37:0];
-    wire [37:0] z_im  = add_im[37:0];
-    wire [37:0] s_re  = x_m1 ^ y_re ^ z_re;
-    wire [37:0] s_im  = x_m1 ^ y_im ^ z_im;
-    wire [37:0] k_re  = {(x_m1[36:0] & y_re[36:0]) | (x_m1[36:0] & z_re[36:0]) | (y_re[36:0] & z_re[36:0]), 1'b1};
-    wire [37:0] k_im  = {(x_m1[36:0] & y_im[36:0]) | (x_m1[36:0] & z_im[36:0]) | (y_im[36:0] & z_im[36:0]), 1'b0};
     wire signed [37:0] ks_re = s_re + k_re;
     wire signed [37:0] ks_im = s_im + k_im;
     // An eta step also adds 2^29, so the sum fits 18 bits after >> 12

@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any unit was written, by
+working concrete cases through it: rates, buffer depths, crossings, resources
+and pins. Rows 1 to 12 come from that review and were fixed in the plan. Rows 13
+to 18 come from a second reading of the plan and were fixed in the design. The
+test or run named in the last column covers the case; its current result is in
+the verification plan and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - With taps one sample old (D_w = 1) the update ends after the next filter
+       starts. With D_w = 2 the correction needs lag 5, and the error loop had
+       no free slot.
+     - high
+     - D_w = 2. The solver computes lags 0 to 5, the entry carries rh_5, and
+       the error loop has its own multipliers.
+     - Model test of f + c against the FAP output in exact arithmetic.
+       Canceller unit test, bit-exact against the model.
+   * - 2
+     - The sweep needs 40 real products and the solver had 72 slots for 74.
+       The guard had 10 products on 8 slots.
+     - high
+     - 13 multipliers per solver, reciprocal and normalization in LUT
+       multipliers. The guard uses LUT arithmetic.
+     - Whole-design synthesis, multipliers per unit.
+   * - 3
+     - One multiplier row (52) under a band from bank 6 to bank 3 against 68
+       needed by DL1 and UL1.
+     - high
+     - DL0 and UL0 cancellers on row 10, DL1 and UL1 on row 58, solvers on
+       row 34.
+     - Placement run, multipliers per row.
+   * - 4
+     - The guard compared the modelled isolation with G. At start-up w = 0, so
+       the isolation read infinite, and after a 6 dB step the 64-sample
+       decision acted after the output had clipped.
+     - high
+     - Isolation from the remaining coupling of e with x, gain held until the
+       estimate is complete, a per-sample fast trip.
+     - Guard model tests: start-up from zero taps, step caught before
+       clipping. Guard unit test against the model.
+   * - 5
+     - After a path reset at full power the product store, which has no reset,
+       subtracted 24 products that were never added, so r_0 stayed low and w
+       diverged.
+     - high
+     - A path reset clears the sums and the store together. Adaptation stays
+       frozen until the window has refilled.
+     - Model test of a reset at full power. Solver unit test with a reset in
+       mid-stream. Top-level path-reset case.
+   * - 6
+     - D_b reached the two solver-side domains at different samples, and even
+       one sample of misalignment left the loop near +10 dB.
+     - high
+     - D_b lives in clk_cxl only. A change is a mode change at a sample index
+       beyond the solver lead.
+     - Model test of a bulk-delay change in traffic. Canceller unit case.
+       Top-level bulk-delay case.
+   * - 7
+     - A write decoded just before a path reset was lost, and a toggle
+       handshake reset on one side replayed a request.
+     - high
+     - Path-side crossing halves and setting copies are reset by the global
+       reset only. Every setting is sent again before the path unmutes.
+     - Control unit test of accesses around each reset.
+   * - 8
+     - The release followed visibility by 1 to 8 cycles, so late wander of a
+       few cycles underflowed the buffer.
+     - medium
+     - Release two samples behind visibility. Only rx_align realigns on a
+       slip.
+     - Receive path unit test with wander. Top-level drift cases.
+   * - 9
+     - MISO launched on the synchronized falling edge of SCK appeared after the
+       host samples it at 10 MHz.
+     - medium
+     - MISO is launched on the detected rising edge.
+     - Control unit test, 10 MHz host at 48 SCK phases.
+   * - 10
+     - A toggle at rx_clk/2 gave false clock losses at some phases. A reference
+       monitor clocked by the reference stopped with it.
+     - medium
+     - Toggle at rx_clk/4 with a 24-cycle threshold. The watchdog runs on
+       OSCG.
+     - Receive path unit test near coincidence. Clock and reset unit test
+       with a reference stop. Top-level coincidence and reference-stop cases.
+   * - 11
+     - After unmute the first updates used p from an empty window.
+     - medium
+     - Adaptation frozen until the window has refilled.
+     - Guard model test of the path sequence.
+   * - 12
+     - A solver started as soon as x existed could lead by 470 samples and
+       overwrite handoff entries before they were read.
+     - medium
+     - Fixed lead K = 7 and a tag in every entry.
+     - Tag assertion in the canceller unit test and the top-level monitor.
+   * - 13
+     - An uplink idles at noise and a phone starts. The residual rises 40 dB
+       and a residual-power trip mutes the path, while a 6 dB feedback step
+       raises it by only about 10 dB in the first round trip.
+     - high
+     - The fast trip uses the short-term correlation of e with x, normalized
+       by both powers, and not the residual power alone.
+     - Guard model tests: wanted burst keeps the gain, step caught before
+       clipping at D_b = 8.
+   * - 14
+     - A Toeplitz matrix of the current lags becomes indefinite when a burst
+       ends (|r_1|/r_0 above 3 at n = 24 after a 40 dB fall), and the sweep
+       multiplies p instead of converging.
+     - high
+     - The matrix is built from stored past lags, R_ij(m) = r_(j-i)(m-i), and
+       each row is normalized by its own delayed reciprocal.
+     - Model burst-end tests. Solver unit test on the burst stream.
+   * - 15
+     - After a slip the path resumed at its previous gain while the ring still
+       held samples two indices off, and retransmitted about 13 dB above the
+       wanted signal.
+     - high
+     - After a slip, reset, rejoin or bulk-delay change the path is muted and
+       frozen for D_b + 32 samples, then unmuted at the start gain and frozen
+       for another D_b + 32.
+     - Guard model test of the path sequence. Top-level drift-beyond case.
+   * - 16
+     - A detector on the 0 and 90 degree clocks reads arrivals at 100 and 350
+       degrees the same, so the latency can change by a cycle between resets.
+     - high
+     - Four sampling phases, the wrap edge chosen far from the arrival and
+       kept across resets.
+     - Receive path unit test, five resets at each phase.
+   * - 17
+     - The elastic buffer accepted 13 samples of early wander before a slip,
+       so the latency could reach 157 cycles with no flag.
+     - high
+     - Wander is tracked against the aligned position and a slip is declared
+       before the latency limit. The minimum D_b follows from the largest
+       latency accepted.
+     - Receive path unit test at the wander limits. Top-level drift-limits
+       case.
+   * - 18
+     - Control logic and setting copies ran on PLL clocks while the PLL was
+       unlocked, and the global reset was not held until the first lock.
+     - medium
+     - Every PLL output passes a DCCA gate driven from the OSCG watchdog. The
+       global reset is held until the first lock.
+     - Clock and reset unit test with a reference stop and restart.

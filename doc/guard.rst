@@ -285,8 +285,8 @@ The guard uses no MULT18X18D and no block RAM. Its lag sums and the reference
 history sit in 84 TRELLIS_DPR16X4. ``make guard-ooc`` places it alone at
 164 MHz, a third above clk_cxl. The figures of the last run, and the changes
 that led to them, are in ``runs/guard/ooc-timing.rst``. The guard does not
-meet clk_cxl yet, and at about 8,000 LUT4 equivalents it is far above the
-plan's 900.
+meet clk_cxl yet (83 MHz), and at about 8,600 LUT4 equivalents it is far above
+the plan's 900.
 
 The scale shift of the residual is taken from GAIN_TARGET one cycle before
 tx_strobe, all other settings at tx_strobe. A settings write must therefore be

@@ -1008,20 +1008,23 @@ module guard (
 
     // COMMIT, PHASE 3
     wire        take_corr = q_corr_reach && coherent;
-    wire [15:0] cut_gain  = take_corr ? corr_gain : (q_cause == CAUSE_ISO) ? iso_gain
+    wire [15:0] cut_gain  = (q_cause == CAUSE_ISO) ? iso_gain
                           : (q_cause == CAUSE_SAT) ? sat_gain : tx_gain;
     wire [15:0] cap_gain  = iso_gain;
-    wire [2:0]  gain_src  = take_corr ? r_gain_src : q_gain_src;
     wire [1:0]  seq_next  = take_corr ? r_seq : q_seq;
-    reg  [23:0] gain_next;
+    reg  [23:0] gain_other;
 
+    // both outcomes are ready before the correlation check, which only picks one
     always @(*)
-        case (gain_src)
-            G_START: gain_next = {s_start, 8'd0};
-            G_CUT:   gain_next = {cut_gain, 8'd0};
-            G_RAMP:  gain_next = q_ramp_gain;
-            default: gain_next = p1_gain_acc;
+        case (q_gain_src)
+            G_START: gain_other = {s_start, 8'd0};
+            G_CUT:   gain_other = {cut_gain, 8'd0};
+            G_RAMP:  gain_other = q_ramp_gain;
+            default: gain_other = p1_gain_acc;
         endcase
+
+    wire [23:0] gain_corr = (r_gain_src == G_START) ? {s_start, 8'd0} : {corr_gain, 8'd0};
+    wire [23:0] gain_next = take_corr ? gain_corr : gain_other;
 
     // meter side effects of the decision
     assign v_snap      = take_corr || q_snap;

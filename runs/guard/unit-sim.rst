@@ -1,0 +1,60 @@
+Guard unit simulation against the model
+=======================================
+
+``make guard-sim`` writes five closed-loop streams with the model
+(``tb/unit/guard/guard_vectors.py``), runs each through the RTL guard in
+Icarus Verilog and compares the gain, mute, adapt, clear, alarm, bulk delay
+and the STATUS, ISOLATION and EVENT_INDEX words after every sample. The last
+step copies the first case, flips the lowest bit of one expected gain and
+must fail at that sample::
+
+    sequence  PASS 4000 samples
+    step      PASS 16000 samples
+    burst     PASS 16000 samples
+    limits    PASS 4000 samples
+    startup   PASS 20000 samples
+    corrupt   FAIL 1 of 4000 samples differ (expected FAIL at sample 2000: caught)
+    guard unit: PASS
+
+``make guard-model`` runs ``model/tests/test_guard.py``::
+
+    13 passed, 1 xfailed
+
+The listed miss is the feedback step in the shared closed loop with the
+exponential profile: the trip acts 15 samples after the step instead of 8,
+and nothing clips.
+
+What the cases reach
+--------------------
+
+=========  ===================================================================
+Case       Reached in the stream
+=========  ===================================================================
+sequence   reset, slip, rejoin and bulk-delay events, the host mute, both
+           banks and both readout passes of the estimate (ROUNDS 2), and
+           20 isolation cuts down to a gain of 2/256
+step       the correlation trip 4 samples after the step, acting on the
+           fifth, cut from 25,600 to 3,816 (-16.5 dB) with cause 2
+burst      the 40 dB burst without any cut
+limits     the transmit limit, an isolation cut and 45 saturation trips
+           that exceed CUT_MAX and mute (event kind 5)
+startup    the shared canceller from zero taps, the start gain 20 dB below
+           the target, three completed estimates and no cut
+=========  ===================================================================
+
+Bugs the compare found on the way
+---------------------------------
+
+- The alarm pin lagged the alarm by one cycle. It is now written with the
+  decision.
+- A clock loss held over the cycles after tx_strobe counted for the next
+  sample as well. The testbench now drives each sample's events only up to
+  its strobe, which is what the port description says.
+- After the decision was split over three phases, an estimate that ended in
+  the same cycle as the phase-2 read was lost, and the cut read the log of
+  the previous sample. Both were caught at the first estimate of the
+  sequence case.
+
+Not covered here: the RTL has not run with the canceller and the solver, the
+mute pin's asynchronous path is not checked against clock loss timing, and
+the four-state run shows no unknown control output only for these streams.

@@ -121,8 +121,8 @@ Name          Effect
 ============  ==========================================================
 reset         path reset (value, if given, is the new delta)
 delta         delta for the next reset
-bulk_delay    D_b. A change after position 0 is a mode change and also
-              asserts clear in that sample.
+bulk_delay    D_b. Without a control file, a change after position 0 is
+              a mode change and also asserts clear in that sample.
 mu_shift      k_mu
 gain          G, Q8.8
 mute          0 or 1
@@ -132,8 +132,8 @@ clear         clear in this sample only
 
 Settings hold until the next event. The defaults are delta = 65536, D_b = 8,
 k_mu = 3, G = 0x100, not muted and adapting. ``--control`` gives gain, mute,
-adapt and clear per sample (hex, four columns) and overrides the events for
-those. The output has one tx(n) per line. With ``--full`` each line is the index
+adapt and clear per sample (hex, four columns) as the canceller saw them, and
+then only its clear column and clear events assert clear. The output has one tx(n) per line. With ``--full`` each line is the index
 and tx, e, x, f and c, in the formats of the canceller vectors. A malformed line
 in any input stops the replay with its file and line number.
 
@@ -224,3 +224,23 @@ s(n - D_b - k), and the residual keeps that predicted part. ``python3 -m
 model.bias`` estimates the resulting ERLE bound for the test signal at each bulk
 delay. It is below 30 dB for D_b up to about 24 samples, so the cases with short
 bulk delays cannot meet the target (``runs/model/closed-loop-bias.md``).
+
+Results
+-------
+
+The first full campaign (``runs/model/targets-first-campaign.md``, guard model
+at ed959c0) meets all three targets in 6 of the 20 cases, for 24 and for 26
+taps alike:
+
+==========  ===================  =====================  ====================
+Taps        Start, 20 ms         Step up, 10 ms         Step down, 10 ms
+==========  ===================  =====================  ====================
+24          9 of 20 pass         8 of 20 pass           7 of 20 pass
+26          9 of 20 pass         8 of 20 pass           7 of 20 pass
+==========  ===================  =====================  ====================
+
+Every case with D_b of 24 or less misses, with floors from 15 to 28 dB, because
+of the closed-loop bias. Of the ten cases with D_b of 40 or more, six pass, three
+miss one step segment by less than 1.3 dB and one (half of the resource blocks
+empty, D_b = 40) holds 24.4 dB. The worst settling times of the passing cases
+are 14.80 ms from start and 8.93 ms after a step.

@@ -101,7 +101,13 @@ def main():
     parser.add_argument("--guard-step", type=int, default=128)
     parser.add_argument("--guard", default="HEAD", help="revision of model/guard.py, or 'ramp'")
     parser.add_argument("--only", nargs="*", help="case names to run")
+    parser.add_argument("--report", action="store_true", help="print the table of an earlier run")
     args = parser.parse_args()
+    if args.report:
+        with open(os.path.join(args.out, "results.json")) as stream:
+            summary = json.load(stream)
+        print(report(summary))
+        raise SystemExit(0 if all(passed(r) for r in summary["results"]) else 1)
     if args.jobs > 8:
         raise SystemExit("at most 8 jobs")
     os.makedirs(args.out, exist_ok=True)
@@ -124,10 +130,17 @@ def main():
     raise SystemExit(1 if failed else 0)
 
 
+LIMITS = dict(start=20.0, up=10.0, down=10.0)
+
+
+def segment_passed(r, label):
+    """Settled within the limit and held 30 dB over the last eight windows of the segment."""
+    settled = r[label + "_ms"]
+    return settled is not None and settled <= LIMITS[label] and r[label + "_floor_db"] >= 30.0
+
+
 def passed(r):
-    return (r["start_ms"] is not None and r["start_ms"] <= 20.0
-            and r["up_ms"] is not None and r["up_ms"] <= 10.0
-            and r["down_ms"] is not None and r["down_ms"] <= 10.0)
+    return all(segment_passed(r, label) for label in LIMITS)
 
 
 def fmt(v):
@@ -139,14 +152,15 @@ def report(summary):
         summary["guard"], summary["mu_shift"], summary["delta"], summary["window"]), ""]
     head = ("taps", "case", "profile", "iso dB", "D_b", "tilt", "load", "start ms", "floor", "up ms",
             "floor", "down ms", "floor", "clipped", "muted", "pass")
-    lines.append(" | ".join(head))
+    lines.append("| " + " | ".join(head) + " |")
+    lines.append("|" + "---|" * len(head))
     for r in summary["results"]:
-        lines.append(" | ".join(str(v) for v in (
+        lines.append("| " + " | ".join(str(v) for v in (
             r["taps"], r["name"], r["profile"], r["isolation_db"], r["bulk_delay"], r["tilt_db"],
             r["load"], fmt(r["start_ms"]), r["start_floor_db"], fmt(r["up_ms"]), r["up_floor_db"],
             fmt(r["down_ms"]), r["down_floor_db"],
             r["start_clipped"] + r["up_clipped"] + r["down_clipped"],
-            r["start_muted"] + r["up_muted"] + r["down_muted"], "yes" if passed(r) else "no")))
+            r["start_muted"] + r["up_muted"] + r["down_muted"], "yes" if passed(r) else "no")) + " |")
     lines.append("")
     for taps in sorted({r["taps"] for r in summary["results"]}):
         group = [r for r in summary["results"] if r["taps"] == taps]
@@ -154,12 +168,12 @@ def report(summary):
             times = [r[label + "_ms"] for r in group]
             floors = [r[label + "_floor_db"] for r in group]
             known = sorted(t for t in times if t is not None)
-            worst = "miss" if len(known) < len(times) else "%.2f" % known[-1]
-            median = "%.2f" % float(np.median([np.inf if t is None else t for t in times]))
-            lines.append("%d taps, %s: worst %s ms, median %s ms, floor worst %.1f dB median %.1f dB, "
+            worst = "miss" if len(known) < len(times) else "%.2f ms" % known[-1]
+            middle = float(np.median([np.inf if t is None else t for t in times]))
+            median = "miss" if np.isinf(middle) else "%.2f ms" % middle
+            lines.append("%d taps, %s: settling worst %s, median %s, floor worst %.1f dB, median %.1f dB, "
                          "%d of %d pass" % (taps, label, worst, median, min(floors), float(np.median(floors)),
-                                            sum(1 for t in times if t is not None and t <= (20.0 if label == "start" else 10.0)),
-                                            len(times)))
+                                            sum(1 for r in group if segment_passed(r, label)), len(group)))
     return "\n".join(lines)
 
 

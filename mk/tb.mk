@@ -2,7 +2,7 @@
 TB_BUILD      := $(BUILD)/tb
 TB_DIR        := tb/top
 TB_CASES      ?= $(sort $(wildcard tests/cases/top/*.case))
-TB_SOURCES    := $(addprefix $(TB_DIR)/,tb_top.v lvds_source.v lvds_sink.v spi_host.v spi_flash.v path_monitor.v)
+TB_SOURCES    := $(addprefix $(TB_DIR)/,tb_top.v lvds_source.v lvds_sink.v spi_host.v path_monitor.v) tb/unit/ctl/spi_nor_model.v
 TB_MODELS     := tb/unit/io/ecp5_models.v
 TB_RTL        := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 TB_SAMPLES    ?=
@@ -53,7 +53,7 @@ sim-x: $(TB_BUILD)/icarus/tb_top.vvp
 	@echo "sim-x: no unknown control output after reset"
 
 # LINE COVERAGE
-TB_COVERAGE_CASES ?= traffic path_reset clock_stop ref_stop host_reset drift_beyond bulk_delay frame_error
+TB_COVERAGE_CASES ?= traffic path_reset clock_stop ref_stop host_reset drift_beyond bulk_delay frame_error host_functions
 
 $(TB_BUILD)/coverage/tb_top: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_MODELS) tb/verilator/tb_top.vc
 	mkdir -p $(@D)

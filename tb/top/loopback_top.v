@@ -47,6 +47,17 @@ module loopback_top (
     reset_sync cxl_reset (.clk(clk_cxl), .rst_in(!host_rst_n || !locked), .rst_out(rst_cxl));
 
     // REGISTERS
+    // SLIP COUNTERS
+    reg [31:0] slip_count [0:3];
+    integer    q;
+    initial for (q = 0; q < 4; q = q + 1) slip_count[q] = 0;
+    always @(posedge clk_cxl) begin
+        if (path[0].slip) slip_count[0] <= slip_count[0] + 1;
+        if (path[1].slip) slip_count[1] <= slip_count[1] + 1;
+        if (path[2].slip) slip_count[2] <= slip_count[2] + 1;
+        if (path[3].slip) slip_count[3] <= slip_count[3] + 1;
+    end
+
     reg [31:0] regs [0:511];
     reg [63:0] shift_in;
     reg [63:0] shift_out;
@@ -68,6 +79,7 @@ module loopback_top (
         if (bit_count == 24 && shift_in[23:16] == 8'h02)
             shift_out = {8'h00, (shift_in[15:0] == 16'h0000) ? 32'h4A524301
                                 : (shift_in[15:0] == 16'h0002) ? {31'h0, locked}
+                                : (shift_in[7:0] == 8'h11) ? slip_count[shift_in[10:8] - 1]
                                 : regs[{shift_in[10:8], shift_in[5:0]}], 24'h0};
         if (bit_count == 56 && shift_in[55:48] == 8'h01)
             regs[{shift_in[42:40], shift_in[37:32]}] = shift_in[31:0];

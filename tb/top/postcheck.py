@@ -29,11 +29,12 @@ GRAMMAR = {
     "C": re.compile(rf"C ({INT}) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)"),
     "Z": re.compile(rf"Z ({INT}) end(?: (\d+))?"),
     "N": re.compile(rf"N ({INT}) (.+)"),
+    "K": re.compile(rf"K ({INT}) (\d+) ({HEX8})"),
     "H": re.compile(rf"H ({INT}) (read|write) ([0-9a-f]{{4}}) ({HEX8})(?: ([0-9a-f]{{2}}))?"),
 }
 EVENTS = {"path_reset", "rx_ready", "clock_lost", "slip", "rx_clock_run", "drift", "stall",
           "frame_error", "host_reset", "ref_stop", "run_write", "first_access", "bulk_write",
-          "event_index"}
+          "event_index", "capture_held"}
 BREAKS = {"path_reset", "clock_lost", "slip"}
 
 
@@ -94,6 +95,8 @@ def parse(path, run, allowed):
                 "tx": int(fields[9], 16), "ready": int(fields[10])})
         elif tag in "MA":
             records[tag].append((int(fields[0]), int(fields[1])))
+        elif tag == "K":
+            records["K"].append(int(fields[2], 16))
         elif tag == "C":
             records["C"].append(tuple(int(v) for v in fields))
         elif tag == "H":
@@ -108,7 +111,7 @@ def parse(path, run, allowed):
 
 # REFERENCES
 def identity_reference(stream, resets, settings):
-    return [0 if s["mute"] else s["d"] for s in stream], None
+    return [0 if s["mute"] else s["d"] for s in stream], None, None
 
 
 def model_reference(stream, resets, settings):
@@ -130,7 +133,8 @@ def model_reference(stream, resets, settings):
     control = [(s["gain"], s["mute"], s["adapt"], s["clear"]) for s in stream]
     samples = [unpack_complex(s["d"], 16) for s in stream]
     outputs = replay.replay(samples, events, settings["taps"], control)
-    return [pack_complex(out.tx, 16) for _, out in outputs], [index & 0xFFFF for index, _ in outputs]
+    return ([pack_complex(out.tx, 16) for _, out in outputs], [index & 0xFFFF for index, _ in outputs],
+            [out.e for _, out in outputs])
 
 
 REFERENCES = {"identity": identity_reference, "model": model_reference}
@@ -138,11 +142,12 @@ REFERENCES = {"identity": identity_reference, "model": model_reference}
 
 # CHECKS OF ONE PATH
 def segments(stream):
-    """Split the canceller's samples where alignment changes or the index restarts."""
+    """Split the canceller's samples where alignment changes, the index restarts or ticks pause."""
     result, current = [], []
     for sample in stream:
         if current and (sample["ready"] != current[-1]["ready"]
-                        or sample["n"] != (current[-1]["n"] + 1) & 0xFFFF):
+                        or sample["n"] != (current[-1]["n"] + 1) & 0xFFFF
+                        or sample["t"] - current[-1]["t"] > 1.5 * SAMPLE_PS):
             result.append(current)
             current = []
         current.append(sample)
@@ -226,7 +231,34 @@ def reset_positions(stream, events):
     return positions
 
 
-def check_path(run, path, log, expected, indices, expect):
+def check_capture(run, name, stream, words, residuals):
+    """Captured d(n) must be consecutive processed samples, with e(n) as the model's."""
+    if len(words) % 3:
+        run.error(f"{name}: {len(words)} capture words, not whole samples")
+        return
+    captured = [(words[i], words[i + 1], words[i + 2]) for i in range(0, len(words), 3)]
+    values = [s["d"] for s in stream]
+    head = [k for k in range(len(values) - len(captured) + 1)
+            if all(values[k + i] == c[0] for i, c in enumerate(captured))]
+    if len(head) != 1:
+        run.error(f"{name}: the {len(captured)} captured d(n) match {len(head)} runs of processed samples")
+        return
+
+    def signed18(v):
+        v &= 0x3FFFF
+        return v - (1 << 18) if v & (1 << 17) else v
+
+    if residuals is not None:
+        for i, (d, re_part, im_part) in enumerate(captured):
+            want = residuals[head[0] + i]
+            if (signed18(re_part), signed18(im_part)) != tuple(want):
+                run.error(f"{name}: captured e(n) of n = {stream[head[0] + i]['n']} is "
+                          f"({signed18(re_part)}, {signed18(im_part)}), model {tuple(want)}")
+                return
+    run.note(f"{name}: {len(captured)} captured samples match n = {stream[head[0]]['n']} on")
+
+
+def check_path(run, path, log, expected, indices, expect, residuals=None):
     name = f"path {path}"
     received, events = log["R"], log["E"]
     stream, sent = trimmed(log)
@@ -234,9 +266,9 @@ def check_path(run, path, log, expected, indices, expect):
     # NON-EMPTY STREAMS
     if len(received) < expect["samples"]:
         run.error(f"{name}: {len(received)} receive-pin samples, expected {expect['samples']}")
-    if len(stream) < expect["samples"] // 2:
-        run.error(f"{name}: canceller processed {len(stream)} samples, expected at least "
-                  f"{expect['samples'] // 2}")
+    least = max(100, expect["samples"] // 4)
+    if len(stream) < least:
+        run.error(f"{name}: canceller processed {len(stream)} samples, expected at least {least}")
     if not sent:
         run.error(f"{name}: no transmit-pin frame")
     if not stream or not received or not sent:
@@ -502,7 +534,7 @@ def main():
     settings = read_settings(arguments.run_dir / "settings.hex", run, arguments.taps)
     logs = {}
     for path in [int(v) for v in arguments.paths.split(",")]:
-        logs[path] = parse(arguments.run_dir / f"path{path}.log", run, set("RPSEMAGXCZ"))
+        logs[path] = parse(arguments.run_dir / f"path{path}.log", run, set("RPSEMAGXCZK"))
         mute_edges = logs[path]["M"]
         for t, what in logs[path]["X"]:
             t = int(t)
@@ -535,8 +567,10 @@ def main():
                 jobs[path] = pool.submit(reference, stream, reset_positions(stream, log["E"]),
                                          settings[path])
         for path, log in logs.items():
-            expected, indices = jobs[path].result() if path in jobs else ([], None)
+            expected, indices, residuals = jobs[path].result() if path in jobs else ([], None, None)
             check_path(run, path, log, expected, indices, expect)
+            if log["K"]:
+                check_capture(run, f"path {path}", trimmed(log)[0], log["K"], residuals)
 
     check_status(run, host, logs, expect)
     total = run.summary()

@@ -49,7 +49,7 @@ module tb_top;
 
     // MODELS
     spi_host host (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
-    spi_flash flash (.cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso), .sck(`PROBE_FLASH_SCK));
+    spi_nor_model flash (.cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso), .sck(`PROBE_FLASH_SCK));
 
     genvar p;
     generate
@@ -315,6 +315,86 @@ module tb_top;
         end
     endtask
 
+    // CAPTURE AND FLASH
+    // Capture on path 0, forced, and the last 24 samples read back and logged.
+    // Then one page of the field slot is erased, programmed, verified by CRC
+    // and read back, and an erase at the golden address must be refused.
+    task poll(input [15:0] address, input [31:0] mask, input [31:0] want);
+        integer tries;
+        begin
+            tries = 0;
+            host.read_reg(address, value, status);
+            while ((value & mask) != want && tries < 400) begin
+                #(2000.0);
+                host.read_reg(address, value, status);
+                tries = tries + 1;
+            end
+            if ((value & mask) != want)
+                fail($sformatf("%04h stayed %08h", address, value));
+        end
+    endtask
+
+    function [31:0] crc_byte(input [31:0] crc, input [7:0] data);
+        integer b;
+        begin
+            crc_byte = crc;
+            for (b = 7; b >= 0; b = b - 1)
+                crc_byte = {crc_byte[30:0], 1'b0} ^ ((crc_byte[31] ^ data[b]) ? 32'h04C11DB7 : 32'h0);
+        end
+    endfunction
+
+    task host_functions;
+        reg [31:0] crc, word;
+        integer    w;
+        begin
+            wait_sent(0, event_at);
+            host.write_reg(16'h0121, 32'd16);
+            host.write_reg(16'h0120, 32'h1);
+            #(200 * SAMPLE);
+            host.write_reg(16'h0120, 32'h2);
+            poll(16'h0122, 32'h7, 32'h3);
+            $fdisplay(path_log(0), "E %0.0f capture_held %0d", stamp(0), value[29:16]);
+            host.write_reg(16'h0123, 32'd8192 - 24);
+            for (w = 0; w < 72; w = w + 1) begin
+                host.read_reg(16'h0124, word, status);
+                $fdisplay(path_log(0), "K %0.0f %0d %08h", stamp(0), w, word);
+            end
+
+            host.write_reg(16'h0010, 32'd5);
+            poll(16'h0011, 32'h3, 32'h2);
+            check_read(16'h0019, 32'hEF4018, 32'hffffff);
+            host.write_reg(16'h0012, 32'h000000);
+            host.write_reg(16'h0010, 32'd3);
+            poll(16'h0011, 32'h1f, 32'h2);
+            crc = 32'hffffffff;
+            host.write_reg(16'h0014, 32'd0);
+            for (w = 0; w < 64; w = w + 1) begin
+                word = {8'(4 * w) ^ 8'h5a, 8'(4 * w + 1) ^ 8'h5a, 8'(4 * w + 2) ^ 8'h5a, 8'(4 * w + 3) ^ 8'h5a};
+                host.write_reg(16'h0015, word);
+                crc = crc_byte(crc_byte(crc_byte(crc_byte(crc, word[31:24]), word[23:16]), word[15:8]), word[7:0]);
+            end
+            host.write_reg(16'h0012, 32'h000200);
+            host.write_reg(16'h0010, 32'd2);
+            poll(16'h0011, 32'h1f, 32'h2);
+            host.write_reg(16'h0013, 32'd256);
+            host.write_reg(16'h0017, crc);
+            host.write_reg(16'h0010, 32'd4);
+            poll(16'h0011, 32'h3f, 32'h22);
+            host.write_reg(16'h0012, 32'h000200);
+            host.write_reg(16'h0010, 32'd1);
+            poll(16'h0011, 32'h1f, 32'h2);
+            host.write_reg(16'h0014, 32'd0);
+            for (w = 0; w < 64; w = w + 1) begin
+                word = {8'(4 * w) ^ 8'h5a, 8'(4 * w + 1) ^ 8'h5a, 8'(4 * w + 2) ^ 8'h5a, 8'(4 * w + 3) ^ 8'h5a};
+                check_read(16'h0015, word, 32'hffffffff);
+            end
+            host.write_reg(16'h0012, 32'h400000);
+            host.write_reg(16'h0010, 32'd3);
+            poll(16'h0011, 32'h7, 32'h6);
+            note("capture and flash sequence done");
+        end
+    endtask
+
     task clock_stop(input integer target);
         begin
             wait_sent(target, event_at);
@@ -432,6 +512,7 @@ module tb_top;
                 $fdisplay(path_log(event_path), "E %0.0f event_index %0d", stamp(0),
                           value[15:0]);
             end
+            "host_functions": host_functions;
             "traffic": ;
             default: fail($sformatf("unknown scenario %0s", scenario));
         endcase

@@ -110,7 +110,8 @@ level, one carry chain, and the saturation into the next input register:
   carry-save level that settles while the carry ripples up the low bits.
   Their signs say whether the rounded word saturates. Each destination of
   the loop adder has its own pair, so no sign drives more than about twenty
-  LUTs.
+  LUTs. The top level of each pair is placed as LUT4 cells, which keeps
+  synthesis from merging the copies.
 * Each bit of the next operand is two LUT4 and a PFUMX in one slice
   (``solver_port``): the saturated sum on one side, the other operand of
   that port on the other, chosen by a registered take signal.
@@ -208,14 +209,14 @@ Resources and timing
 --------------------
 
 Synthesis of ``solver_path`` alone (``make solver-ooc``, yosys synth_ecp5
--nowidelut, ``TAPS`` 24) at commit c8c1e0b:
+-nowidelut, ``TAPS`` 24) at commit c18685a:
 
 ===============  ======  =============================================
 Cell             Count   Notes
 ===============  ======  =============================================
-LUT4             6,903   of which about 1,350 in the four lag shifters
+LUT4             6,915   of which about 1,350 in the four lag shifters
                          and 930 in the two LUT multipliers
-CCU2C            1,093   carry chains, two LUT4 each
+CCU2C            1,092   carry chains, two LUT4 each
 PFUMX            180     the placed multiplier port cells
 TRELLIS_DPR16X4  95      handoff RAM and feed FIFO
 TRELLIS_FF       5,064
@@ -223,7 +224,7 @@ DP16KD           3       product store (2), seed table (1)
 MULT18X18D       13
 ===============  ======  =============================================
 
-nextpnr counts 9,659 LUT4 positions with the carry chains and the
+nextpnr counts 9,669 LUT4 positions with the carry chains and the
 distributed RAM. This is about 3.7 times the 2,600 LUTs that the plan
 estimated per solver. The estimate has no room for the two LUT multipliers
 of the normalization, the four shifters of the lag normalization, the
@@ -231,9 +232,9 @@ handoff RAM in LUTs, and the operand multiplexers of a schedule that keeps
 all 13 multipliers busy in every cycle. We report it for the known-issues
 list rather than cutting the design to fit.
 
-Out of context the solver closes clk_slv at 97.6 to 99.8 MHz on three seeds
-against 92.16 MHz, and misses the 123 MHz aim by about 2 ns because of the
-single-cycle loop step (10.0 to 10.3 ns). The runs, their critical paths
+Out of context the solver closes clk_slv at 94.8 to 95.5 MHz on three seeds
+(99.5 MHz with 26 taps) against 92.16 MHz, and misses the 123 MHz aim by
+about 2.4 ns because of the single-cycle loop step (10.5 ns). The runs, their critical paths
 and what would be needed for 123 MHz are in the run record of the solver's
 out-of-context timing.
 

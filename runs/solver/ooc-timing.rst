@@ -58,12 +58,14 @@ ae4bf58  port operand in a PFUMX, registered g kinds     95.02 / 95.35 / 95.49  
 5e4002c  same, ``--placer heap``                         101.62 / 95.59 / 98.83   9190   5064
 c8c1e0b  one pair of bound chains per destination        99.77 / 99.53 / 97.56    9659   5064
 c8c1e0b  same, ``--placer heap``                         100.19 / - / -           9659   5064
+c18685a  bound-chain copies kept apart by placed LUT4    95.21 / 95.54 / 94.80    9669   5064
+         cells instead of a kept hierarchy
 =======  ==============================================  =======================  =====  =====
 
 The 26-tap image (``make solver-ooc-field``) closed at 102.52 MHz on seed 1
-at commit 5e4002c and at 93.44 MHz on seed 1 at c8c1e0b (9,660 LUT4), on
-the same loop step with a 1.73 ns route back into the multiplier. Its
-margin over 92.16 MHz is therefore only 1.4 % on that seed.
+at commit 5e4002c, at 93.44 MHz at c8c1e0b (the same loop step with a
+1.73 ns route back into the multiplier) and at 99.45 MHz at c18685a
+(9,671 LUT4).
 
 Cause and fix
 -------------
@@ -114,12 +116,20 @@ loop step the shape it was designed for. Run c8c1e0b, seed 1, worst path
     setup     0.04  10.02
 
 Seeds 2 and 3 fail at 123 MHz on the same step of the loop port (10.05 and
-10.25 ns). clk_slv therefore closes with 8 to 9 % margin over 92.16 MHz on
-every seed, and about 2 ns short of 123 MHz.
+10.25 ns).
+
+The kept hierarchy of those copies left ``solver_bound`` as a cell of its
+own in the flat netlist, where the flow's utilization report would not
+count it. At c18685a each copy places its top carry-save level as LUT4
+cells instead, which keeps the copies apart in a flat netlist. The worst
+paths of that commit are the same step into the rescale source register
+(10.50 ns, seed 1) and into the fresh port (10.55 ns, seed 3). clk_slv
+therefore closes with 3 to 8 % margin over 92.16 MHz on every seed of the
+last two commits, and about 2 ns short of 123 MHz.
 
 The crossings between the clocks were reported at 2.9 to 3.1 ns (clk_cxl
 to clk_slv, delta into Q) and 3.3 to 4.5 ns (clk_slv to clk_cxl, handoff RAM
-to the entry register). Both are bounded in the solver notes, not by these
+to the entry register), 3.0 and 4.3 ns at most at c18685a. Both are bounded in the solver notes, not by these
 figures. clk_cxl closed above 245 MHz in every run.
 
 What is not met or not run

@@ -25,33 +25,33 @@ with p - 5 <= q <= p sees the previous sample as the newest entry, and one with
 p < q <= p + 6 sees its own sample, whatever the spacing of the samples. Every
 history read in the RTL stays inside this range.
 
-=========  ===============================================================
-tok        Operation
-=========  ===============================================================
--1         x(m) and its index are registered
-0..5       lag k operands enter the correlation multipliers, store entry
-           {slot, k} is read
-1..6       products P_k(m)
-2..7       r_k(m) = r_k(m-1) + P_k(m) - P_k(m-L), store entry rewritten
-3          Q = r_0 + delta
-4          E by leading-one position, E history shifts
-5          mantissa M, seed address, dE, x history shifts
-6          seed y0, Newton product M[16:0] * y0 enters correlation
-           multiplier 2
-7          d = hs - 2^17, which lies in -255..256
-8..9       y0 * d in LUTs
-10         u = y0 + floor(y0 * d / 2^17), u history shifts
-5..10      rh_1..5 (shift, then round and saturate)
-7..10      lags 1..3 scaled by E(m-k) for sig
-8..13      sig_1..3, then rho0_1..3 enter the LUT multipliers (three cycles)
-14..17     pt_0..3 = sat(lsh(pi(m-1), dE), 18)
-15..21     off-loop products of the sweep, partial row sums
-18         step A, pi_0(m)
-20, 21, 22 steps B, C and D, pi_1..3(m)
-15..23     g on the coefficient multipliers, rounded in tok[23]
-24         entry registered, written into the handoff RAM at the end of
-           tok[25]
-=========  ===============================================================
+===========  ===============================================================
+tok          Operation
+===========  ===============================================================
+-1           x(m) and its index are registered
+0..5         lag k operands enter the correlation multipliers, store entry
+             {slot, k} is read
+1..6         products P_k(m)
+2..7         r_k(m) = r_k(m-1) + P_k(m) - P_k(m-L), store entry rewritten
+3            Q = r_0 + delta
+4            E by leading-one position, E history shifts
+5            mantissa M, seed address, dE, x history shifts
+6            seed y0, Newton product M[16:0] * y0 enters correlation
+             multiplier 2
+7            d = hs - 2^17, which lies in -255..256
+8..9         y0 * d in LUTs
+10           u = y0 + floor(y0 * d / 2^17), u history shifts
+5..10        rh_1..5 (shift, then round and saturate)
+7..10        lags 1..3 scaled by E(m-k) for sig
+8..13        sig_1..3, then rho0_1..3 enter the LUT multipliers (three cycles)
+14..17       pt_0..3 = sat(lsh(pi(m-1), dE), 18)
+15..21       off-loop products of the sweep, partial row sums
+18           step A, pi_0(m)
+20, 21, 22   steps B, C and D, pi_1..3(m)
+15..23       g on the coefficient multipliers, rounded in tok[23]
+24           entry registered, written into the handoff RAM at the end of
+             tok[25]
+===========  ===============================================================
 
 The sweep of sample m and the rescale for sample m+1 close the recursion in
 six cycles: A in tok[18], the free cycle tok[19], B, C and D in tok[20..22],
@@ -202,7 +202,8 @@ Every entry is compared bit-exactly with the model, every read checks its
 tag, and after each reset one unwritten entry must read with a wrong tag. The
 testbench also counts the saturating cases that the vectors reach (rh
 spill, saturated pt and pi, odd Karatsuba sums). The rho0 and sig
-saturations cannot act, because |rh| <= 2^17 and u < 2^17, so they are not
+saturations cannot act, because rh is at most 2^17 in magnitude and u is
+below 2^17, so they are not
 counted.
 
 Resources and timing

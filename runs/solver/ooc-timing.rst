@@ -129,8 +129,8 @@ last two commits, and about 2 ns short of 123 MHz.
 
 The crossings between the clocks were reported at 2.9 to 3.1 ns (clk_cxl
 to clk_slv, delta into Q) and 3.3 to 4.5 ns (clk_slv to clk_cxl, handoff RAM
-to the entry register), 3.0 and 4.3 ns at most at c18685a. Both are bounded in the solver notes, not by these
-figures. clk_cxl closed above 245 MHz in every run.
+to the entry register), 3.0 and 4.3 ns at most at c18685a. Both are
+bounded in the solver notes, not by these figures. clk_cxl closed above 245 MHz in every run.
 
 What is not met or not run
 --------------------------

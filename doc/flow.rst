@@ -183,10 +183,13 @@ Faulty file                   Checks
 ============================  ===============================================
 ``rtl/canceller/``            ``canceller-sim``, ``sim``
 ``rtl/solver/``               ``solver-sim``, ``sim``
+``rtl/guard/``                ``guard-sim``, ``sim``
+``rtl/io/``                   ``io-sim``, ``sim``
+``rtl/ctl/``                  ``ctl-sim``, ``sim``
 ``rtl/common/``               ``sim-selftest``, ``canceller-sim``,
-                              ``solver-sim``, ``sim``
+                              ``solver-sim``, ``io-sim``, ``ctl-sim``, ``sim``
 other RTL                     ``sim`` (top-level testbench)
-``constraints/``              ``pins``
+``constraints/``              ``pins``, ``pins-check``
 ``mk/flow.mk``, ``flow/``     ``flow-test``
 ============================  ===============================================
 

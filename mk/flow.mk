@@ -144,6 +144,6 @@ mutant-checks-rtl:
 test-targets:
 	@echo $(TEST_TARGETS)
 
-TEST_TARGETS += lint pack flow-test mutants
+TEST_TARGETS += lint pins pack flow-test mutants
 
 

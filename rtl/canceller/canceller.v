@@ -303,13 +303,17 @@ module canceller #(
     wire signed [17:0] ea_re = adapt_n ? e_re : 18'sd0;
     wire signed [17:0] ea_im = adapt_n ? e_im : 18'sd0;
 
-    // loop multipliers, three for complex products and two for the gain
-    reg signed [17:0] ra_a, ra_b, rb_a, rb_b;
-    reg signed [35:0] ra_p, rb_p;
+    // gain multipliers, operands picked below
+    wire signed [17:0] ra_a, ra_b, rb_a, rb_b;
+    wire signed [35:0] ra_next, rb_next;
+    reg  signed [35:0] ra_p, rb_p;
+
+    canceller_mult gain_a (.clk(clk), .ce_a(1'b1), .a(ra_a), .ce_b(1'b1), .b(ra_b), .p(ra_next));
+    canceller_mult gain_b (.clk(clk), .ce_a(1'b1), .a(rb_a), .ce_b(1'b1), .b(rb_b), .p(rb_next));
 
     always @(posedge clk) begin
-        ra_p <= ra_a * ra_b;
-        rb_p <= rb_a * rb_b;
+        ra_p <= ra_next;
+        rb_p <= rb_next;
     end
 
     // x(K) of sample 0 has no sample before it to carry it, so it is sent
@@ -549,29 +553,14 @@ module canceller #(
     reg  signed [17:0] r_b, r_h3, r_a, r_h2;
     reg  signed [19:0] rcorr1_re, rcorr1_im, rcorr2_re, rcorr2_im;
 
-    always @(posedge clk) begin
-        if (p[0]) begin
-            ra_a <= e_new_re;
-            ra_b <= {2'b00, gain};
-            rb_a <= e_new_im;
-            rb_b <= {2'b00, gain};
-        end else if (r_first) begin
-            ra_a <= rh_re;
-            ra_b <= r_sum_et[18:1];
-            rb_a <= et_re;
-            rb_b <= r_dif_rh[18:1];
-        end else if (r_second) begin
-            ra_a <= r_b;
-            ra_b <= r_h3;
-            rb_a <= rh_re;
-            rb_b <= r_sum_et[18:1];
-        end else begin
-            ra_a <= r_a;
-            ra_b <= r_h2;
-            rb_a <= r_b;
-            rb_b <= r_h3;
-        end
+    assign ra_a = p[0] ? e_new_re : r_first ? rh_re : r_second ? r_b : r_a;
+    assign ra_b = p[0] ? $signed({2'b00, gain}) : r_first ? $signed(r_sum_et[18:1])
+                : r_second ? r_h3 : r_h2;
+    assign rb_a = p[0] ? e_new_im : r_first ? et_re : r_second ? rh_re : r_b;
+    assign rb_b = p[0] ? $signed({2'b00, gain}) : r_first ? $signed(r_dif_rh[18:1])
+                : r_second ? $signed(r_sum_et[18:1]) : r_h3;
 
+    always @(posedge clk) begin
         if (r_first | r_second) begin
             r_a  <= et_re;
             r_h2 <= r_dif_rh[18:1];

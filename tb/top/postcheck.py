@@ -307,6 +307,8 @@ def check_path(run, path, log, expected, indices, expect, residuals=None):
     extremes = []
     mismatches = 0
     skipped = 0
+    previous = None                  # last sample and receive index of the piece before
+    break_times = sorted(t for t, kind, _ in events if kind in BREAKS)
     for piece in pieces:
         tx_map = map_transmit(run, name, piece, sent, cut)
         if not piece[0]["ready"]:
@@ -316,6 +318,17 @@ def check_path(run, path, log, expected, indices, expect, residuals=None):
             rx_map = [None] * len(piece)
         else:
             rx_map = map_receive(run, name, piece, received)
+        # Ticks that pause with the path still aligned and no slip, loss or
+        # reset in between must go on with the next received sample.
+        if rx_map is not None and rx_map[0] is not None and previous is not None:
+            last, k_last = previous
+            explained = any(last["t"] < t <= piece[0]["t"] + 8 * PERIOD_PS for t in break_times)
+            if (not explained and piece[0]["n"] == (last["n"] + 1) & 0xFFFF
+                    and rx_map[0] != k_last + 1):
+                run.error(f"{name}: d({piece[0]['n']}) after a pause in the ticks is receive sample "
+                          f"{received[rx_map[0]][1]}, not the next one (dropped or repeated)")
+        if rx_map is not None and rx_map[-1] is not None:
+            previous = (piece[-1], rx_map[-1])
         if rx_map is None or tx_map is None:
             continue
         used_frames.update(k for k in tx_map if k is not None)

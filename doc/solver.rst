@@ -144,17 +144,18 @@ synchronizer. The bound below replaces it.
   synchronizer, one cycle, and the delay does not accumulate.
 * From the take to the RAM write the pipeline is 26 cycles.
 * The feed to RAM write latency is therefore at most 31 clk_slv cycles
-  (336 ns), against the 6 samples (36 cycles, 391 ns) that the feed offset K = 7
-  leaves.
+  (336 ns), against the 6 samples (36 cycles, 391 ns) that the feed offset
+  K = 7 leaves.
 
-The canceller sends x(n+7) during sample n and reads the entry of n at the
-earliest in the first cycle of sample n, 49 clk_cxl cycles (399 ns) after the
-latest possible feed write. The entry is then stable for at least 62 ns before
-the read, far more than the routed RAM-to-register delay (see the run
-records). Entry n mod 16 is next written for sample n+16, which is fed
-during sample n+9 and written at least 26 clk_slv cycles later, well after
-sample n has been read. The testbench measures the latency of every entry
-(at most 28.9 clk_slv cycles in the unit cases) and asserts that every entry
+The canceller feeds x(n+8) in phase 3 of sample n and reads the entry of
+sample m in phase 3 of sample m-2, which loads the entry register at the
+end of that phase, 48 clk_cxl cycles (391 ns) after the feed write. The
+entry is then stable for at least 54 ns before it is read, far more than the
+routed RAM-to-register delay (see the run records). Entry m mod 16 is next
+written for sample m+16, which is fed during sample m+8 and written at least
+26 clk_slv cycles later, long after sample m has been read. The testbench
+feeds and reads at those phases, measures the latency of every entry (at
+most 28.9 clk_slv cycles in the unit cases) and asserts that every entry
 read carries the tag of its index.
 
 An entry not written since the last path reset returns the inverted low index
@@ -192,8 +193,8 @@ stream     colored noise, full-scale random, extreme values, a tone, a quiet
 burst      bursts that stop to silence and to one-LSB values
 reset      three path resets in mid-stream with new delta values
 gaps       missing feed samples, so samples start more than six cycles apart
-phase      the reset case at another clock phase, with the feed early and
-           the read late in the sample, so the first feed after each reset
+phase      the reset case at another clock phase, with the feed in phase 0
+           and the read in phase 7, so the first feed after each reset
            comes in the first clk_cxl cycle after it
 corrupt    one expected entry with a flipped bit, which must fail
 =========  ================================================================

@@ -7,9 +7,11 @@ module tb_solver;
     parameter CXL_PS     = 8136;       // 122.88 MHz
     parameter SLV_PS     = 10848;      // 92.16 MHz, exactly 6 cycles per 8
     parameter SLV_PHASE  = 3000;
-    parameter FEED_CYCLE = 7;          // latest feed cycle in the sample
-    parameter READ_CYCLE = 0;          // earliest read cycle in the sample
-    parameter AHEAD      = 7;          // K, samples between feed and read
+    // The canceller feeds in phase 3 and reads the entry six samples later in
+    // phase 3, 48 clk_cxl cycles after the feed.
+    parameter FEED_CYCLE = 3;
+    parameter READ_CYCLE = 3;
+    parameter AHEAD      = 6;          // samples from the feed to the read
 
     // CLOCKS AND RESETS
     reg clk_cxl = 1'b0;
@@ -106,40 +108,53 @@ module tb_solver;
     end
 
     // ONE SAMPLE SLOT
-    task check_read(input [15:0] index, input [337:0] expected, input blank);
+    task check_unwritten(input [15:0] index);
         begin
             entry_index <= index;
             @(posedge clk_cxl);
             @(posedge clk_cxl);
             #1;
-            if (blank) begin
-                blank_checked = blank_checked + 1;
-                if (entry[337:330] == index[7:0]) begin
-                    $display("ERROR unwritten entry %h reads with a matching tag", index);
-                    errors = errors + 1;
-                end
-            end else begin
-                checked = checked + 1;
-                if (entry[337:330] != index[7:0]) begin
-                    $display("ERROR tag %h for index %h", entry[337:330], index);
-                    tag_errors = tag_errors + 1;
-                end
-                if (entry !== expected) begin
-                    $display("ERROR entry %h\n  expected %h\n  got      %h", index, expected, entry);
-                    errors = errors + 1;
-                end
+            blank_checked = blank_checked + 1;
+            if (entry[337:330] == index[7:0]) begin
+                $display("ERROR unwritten entry %h reads with a matching tag", index);
+                errors = errors + 1;
             end
         end
     endtask
+
+    // Reads in the slot loop are compared two clk_cxl edges later, so a
+    // feed and a read can share a cycle.
+    reg         read_req = 1'b0, read_s1 = 1'b0;
+    reg [15:0]  read_index, read_index_s1;
+    reg [337:0] read_expected, read_expected_s1;
+
+    always @(posedge clk_cxl) begin
+        read_s1          <= read_req;
+        read_index_s1    <= read_index;
+        read_expected_s1 <= read_expected;
+        if (read_s1) begin
+            checked = checked + 1;
+            if (entry[337:330] != read_index_s1[7:0]) begin
+                $display("ERROR tag %h for index %h", entry[337:330], read_index_s1);
+                tag_errors = tag_errors + 1;
+            end
+            if (entry !== read_expected_s1) begin
+                $display("ERROR entry %h\n  expected %h\n  got      %h", read_index_s1, read_expected_s1, entry);
+                errors = errors + 1;
+            end
+        end
+    end
 
     task run_slot(input do_feed, input [15:0] index, input [31:0] x, input [337:0] expected);
         integer c;
         begin
             for (c = 0; c < 8; c = c + 1) begin
                 if (c == READ_CYCLE && head != tail && pend_slot[head % 64] == slot) begin
-                    check_read(pend_index[head % 64], pend_entry[head % 64], 1'b0);
+                    entry_index   <= pend_index[head % 64];
+                    read_req      <= 1'b1;
+                    read_index    <= pend_index[head % 64];
+                    read_expected <= pend_entry[head % 64];
                     head = head + 1;
-                    c = c + 2;
                 end
                 if (c == FEED_CYCLE && do_feed) begin
                     feed_valid <= 1'b1;
@@ -152,6 +167,7 @@ module tb_solver;
                 end
                 @(posedge clk_cxl);
                 feed_valid <= 1'b0;
+                read_req   <= 1'b0;
             end
             slot = slot + 1;
         end
@@ -171,7 +187,7 @@ module tb_solver;
             @(posedge clk_slv);
             rst_slv <= 1'b0;
             @(posedge clk_cxl);
-            check_read(next_index, 338'd0, 1'b1);
+            check_unwritten(next_index);
             // released just after a clk_cxl edge, so a feed in the next
             // cycle is the first transfer after the reset
             rst_cxl <= 1'b0;

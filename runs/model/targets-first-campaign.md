@@ -90,9 +90,13 @@ change no verdict.
   29.5 dB at 24 samples). No setting of delta or k_mu can lift that bound.
 - c12 (D_b = 40, load 0.5) holds 24.4 dB, 7 dB under its bias bound. Cases with
   half of the resource blocks empty are 3 dB or more under the bound at every
-  bulk delay, and c08 (D_b = 200, load 0.5) only just passes the start. Our
-  reading is that the taps are not identified in the empty blocks, where the
-  loop excites itself through the residual. This was not analysed further.
+  bulk delay, and c08 (D_b = 200, load 0.5) only just passes the start. A rerun of
+  c12 for 20 ms with the spectrum of its last 131,072 samples shows the residual
+  spread evenly over the occupied band (25 to 28 dB of ERLE in every group of 64
+  subcarriers), with the guard band holding 14.6 dB less of it than the
+  occupied band. The empty blocks move from symbol to symbol, so the excess is
+  probably the faster-varying statistics of such a signal against a slow step,
+  but the cause was not established.
 - c03, c08 and c19 pass the start but miss one step segment by less than 1.3 dB
   of floor (c03 up 29.8 dB, c08 down 28.9 dB, c19 down 27.7 dB). The margins
   of the passing cases are thin as well: three of them (c02, c05, c09) have a

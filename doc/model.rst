@@ -241,6 +241,6 @@ Taps        Start, 20 ms         Step up, 10 ms         Step down, 10 ms
 
 Every case with D_b of 24 or less misses, with floors from 15 to 28 dB, because
 of the closed-loop bias. Of the ten cases with D_b of 40 or more, six pass, three
-miss one step segment by less than 1.3 dB and one (half of the resource blocks
+miss one step segment (floors from 19.1 to 29.8 dB) and one (half of the resource blocks
 empty, D_b = 40) holds 24.4 dB. The worst settling times of the passing cases
 are 14.80 ms from start and 8.93 ms after a step.

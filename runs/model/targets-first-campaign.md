@@ -92,13 +92,14 @@ change no verdict.
   half of the resource blocks empty are 3 dB or more under the bound at every
   bulk delay, and c08 (D_b = 200, load 0.5) only just passes the start. A rerun of
   c12 for 20 ms with the spectrum of its last 131,072 samples shows the residual
-  spread evenly over the occupied band (25 to 28 dB of ERLE in every group of 64
+  spread evenly over the occupied band (23 to 28 dB of ERLE in every group of 64
   subcarriers), with the guard band holding 14.6 dB less of it than the
   occupied band. The empty blocks move from symbol to symbol, so the excess is
   probably the faster-varying statistics of such a signal against a slow step,
   but the cause was not established.
-- c03, c08 and c19 pass the start but miss one step segment by less than 1.3 dB
-  of floor (c03 up 29.8 dB, c08 down 28.9 dB, c19 down 27.7 dB). The margins
+- c03, c08 and c19 pass the start but miss one step segment, with floors of
+  29.8 and 19.1 dB (c03 up, 24 and 26 taps), 28.9 and 28.8 dB (c08 down) and
+  27.7 and 29.0 dB (c19 down). The margins
   of the passing cases are thin as well: three of them (c02, c05, c09) have a
   floor under 31 dB in at least one segment.
 

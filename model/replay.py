@@ -68,7 +68,8 @@ def replay(samples, events, taps=24, control=None):
             elif name == "clear":
                 clear = 1
             else:
-                if name == "bulk_delay" and position > 0 and value != settings["bulk_delay"]:
+                if name == "bulk_delay" and position > 0 and value != settings["bulk_delay"] \
+                        and control is None:
                     clear = 1
                 settings[name] = value
         gain, mute, adapt = settings["gain"], settings["mute"], settings["adapt"]

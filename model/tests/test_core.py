@@ -19,13 +19,25 @@ def test_rounding_is_half_up_and_floors_negatives():
     assert sat(-(1 << 20), 18) == -(1 << 17)
 
 
-def test_reciprocal_within_three_lsb_over_every_seed():
+def reciprocal_error(function):
     worst = 0
     for q in range(1 << 17, 1 << 18, 7):
         exponent = q.bit_length() - 1
-        u = recip(q, exponent)
-        worst = max(worst, abs(u - Fraction(2 ** (exponent + 17), q)))
-    assert worst < 3
+        worst = max(worst, abs(function(q, exponent) - Fraction(2 ** (exponent + 17), q)))
+    return worst
+
+
+def seed_only(q, exponent):
+    mantissa = lsh(q, 17 - exponent)
+    return (1 << 26) // (2 * ((mantissa >> 9) - 256) + 513)
+
+
+def test_reciprocal_within_three_lsb_over_every_seed():
+    assert reciprocal_error(recip) < 3
+
+
+def test_reciprocal_check_fails_without_the_newton_step():
+    assert not reciprocal_error(seed_only) < 3
 
 
 # STALE-TAP IDENTITY

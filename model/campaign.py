@@ -80,11 +80,22 @@ def measure(case, result):
     return out
 
 
+class LoadedPath(FastPath):
+    load_shift = None
+
+    def __init__(self, taps=24, delta=1):
+        super().__init__(taps, delta)
+        self.solver.load_shift = self.load_shift
+
+
 def worker(job):
     case, guard_file = job
     guard = import_file(guard_file) if guard_file else None
     began = time.time()
-    result = run_loop(case, guard is not None, FastPath, guard)
+    path_cls = FastPath
+    if case.get("load_shift") is not None:
+        path_cls = type("Loaded", (LoadedPath,), dict(load_shift=case["load_shift"]))
+    result = run_loop(case, guard is not None, path_cls, guard)
     out = measure(case, result)
     out["seconds"] = round(time.time() - began)
     return out
@@ -101,6 +112,8 @@ def main():
     parser.add_argument("--guard-step", type=int, default=128)
     parser.add_argument("--guard", default="HEAD", help="revision of model/guard.py, or 'ramp'")
     parser.add_argument("--only", nargs="*", help="case names to run")
+    parser.add_argument("--load-shift", type=int,
+                        help="experiment: add r_0 >> N to Q, which the arithmetic does not")
     parser.add_argument("--report", action="store_true", help="print the table of an earlier run")
     args = parser.parse_args()
     if args.report:
@@ -117,11 +130,13 @@ def main():
     for taps in args.taps:
         for case in cases(taps, args.cases, args.mu_shift, args.delta, args.guard_step):
             if not args.only or case["name"] in args.only:
+                case["load_shift"] = args.load_shift
                 jobs.append((case, guard_file))
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(worker, jobs, chunksize=1)
 
     summary = dict(guard=guard_commit or "fixed ramp", mu_shift=args.mu_shift, delta=args.delta,
+                   load_shift=args.load_shift,
                    guard_step=args.guard_step, window=WINDOW, results=results)
     with open(os.path.join(args.out, "results.json"), "w") as stream:
         json.dump(summary, stream)
@@ -150,6 +165,8 @@ def fmt(v):
 def report(summary):
     lines = ["guard %s, k_mu %d, delta %d, ERLE window %d samples" % (
         summary["guard"], summary["mu_shift"], summary["delta"], summary["window"]), ""]
+    if summary.get("load_shift") is not None:
+        lines[0] += ", experimental loading r_0 >> %d" % summary["load_shift"]
     head = ("taps", "case", "profile", "iso dB", "D_b", "tilt", "load", "start ms", "floor", "up ms",
             "floor", "down ms", "floor", "clipped", "muted", "pass")
     lines.append("| " + " | ".join(head) + " |")

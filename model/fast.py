@@ -127,7 +127,12 @@ class FastCanceller(CancellerCore):
 
 
 class FastSolver(SolverCore):
-    """SolverCore with its products written out, bit-identical to it."""
+    """SolverCore with its products written out, bit-identical to it.
+
+    load_shift is for experiments only: it adds r_0 >> load_shift to Q, a loading
+    proportional to r_0 that the arithmetic document does not have."""
+
+    load_shift = None
 
     def step(self, x):
         x_re, x_im = x
@@ -147,6 +152,8 @@ class FastSolver(SolverCore):
 
         # reciprocal and normalized lags
         q = r[0][0] + self.delta
+        if self.load_shift is not None:
+            q += r[0][0] >> self.load_shift
         E = q.bit_length() - 1
         u = recip(q, E)
         shift = E - 14

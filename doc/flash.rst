@@ -24,7 +24,8 @@ not depend on the logic, so each 4 MiB slot has room to spare.
 Region                 Addresses            Contents
 =====================  ===================  ===========================================
 Field slot             0x000000..0x3FFFFF   256 erased bytes, then the field bitstream
-Golden slot            0x400000..0xFFFEFF   256 erased bytes, then the golden bitstream
+Golden slot            0x400000..0x7FFFFF   256 erased bytes, then the golden bitstream
+Spare slot             0x800000..0xFFFEFF   256 erased bytes, then a second golden copy
 Jump table             0xFFFF00..0xFFFFFF   jump to the golden slot
 =====================  ===================  ===========================================
 
@@ -35,12 +36,13 @@ field bitstream is therefore on page 1, not page 0. The engine treats the first
 
 ``make image`` builds the flash image from ``GOLDEN_BIT`` and ``FIELD_BIT``
 (by default the bitstreams of ``make pack`` and ``make field``) and checks its
-layout with ``scripts/check_multiboot.py``. The installed ecpmulti
-(1.4) aborts when it is given ``--golden`` with one ``--input``, so the target
-chains the two bitstreams with ``--address`` instead. That places both slots
-correctly, but no jump table is written and the layout check fails on it
-(runs/ctl/image.rst). Until this is fixed the image does not fall back to the
-golden slot by itself.
+layout with ``scripts/check_multiboot.py``. The installed ecpmulti (1.4)
+writes the jump table only when it is given ``--golden`` together with at least
+one ``--address``, and every ``--address`` needs one more ``--input``. The
+target therefore places a second copy of the golden bitstream in a spare slot
+at 0x800000. It lies above the golden address, so the upgrade cannot touch it
+either. The layout check reads the jump command in the last 256 bytes and
+requires its read address to be the golden slot (runs/ctl/image.rst).
 
 Upgrade sequence
 ----------------

@@ -115,23 +115,26 @@ ctl-pnr: $(CTL_BUILD)/pnr/report.json
 # The field image sits at 0, the golden image at GOLDEN_ADDR and the jump
 # table at the end of the flash. The bitstreams are those of make pack
 # (golden) and make field.
-# ecpmulti 1.4 aborts on --golden with a single --input, so the two images
-# are chained with --address, and the layout check then reports the missing
-# jump table.
+# ecpmulti 1.4 writes the jump table only with --golden and at least one
+# --address, and each --address needs one more --input. A second copy of the
+# golden image therefore fills a spare slot at SPARE_ADDR, above the golden
+# address, where the upgrade cannot write either.
 GOLDEN_BIT ?= $(BUILD)/flow/repeater_top.bit
 FIELD_BIT ?= $(BUILD)/flow/field/repeater_top_field.bit
 FLASH_MBIT ?= 128
 GOLDEN_ADDR ?= 0x400000
+SPARE_ADDR ?= 0x800000
 
 $(CTL_BUILD)/multiboot.bin: $(GOLDEN_BIT) $(FIELD_BIT)
 	mkdir -p $(CTL_BUILD)
 	ecpmulti --flashsize $(FLASH_MBIT) --input $(FIELD_BIT) --input $(GOLDEN_BIT) \
-	    --address $(GOLDEN_ADDR) --output $@.part > $@.log 2>&1 || { cat $@.log; exit 1; }
+	    --address $(SPARE_ADDR) --golden $(GOLDEN_BIT) --goldenaddr $(GOLDEN_ADDR) \
+	    --output $@.part > $@.log 2>&1 || { cat $@.log; exit 1; }
 	mv $@.part $@
 
 image: $(CTL_BUILD)/multiboot.bin scripts/check_multiboot.py
 	$(PYTHON) scripts/check_multiboot.py --image $< --golden-addr $(GOLDEN_ADDR) \
-	    --flash-mbit $(FLASH_MBIT)
+	    --spare-addr $(SPARE_ADDR) --flash-mbit $(FLASH_MBIT)
 
 # Two stand-in bitstreams, to run the image build before the full design exists
 $(CTL_BUILD)/image-test/%.bit: tb/unit/ctl/image_top.v

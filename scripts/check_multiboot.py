@@ -5,6 +5,8 @@ import sys
 PREAMBLE = bytes([0xFF, 0xFF, 0xBD, 0xB3])
 PAD = 256          # erased bytes ahead of each bitstream, as Diamond writes them
 JUMP_REGION = 256  # jump table at the end of the flash
+JUMP = 0x7E        # jump command, followed by three zero bytes and the read word
+SPI_READ = 0x03
 
 
 def slot_start(image, address, name, errors):
@@ -24,10 +26,24 @@ def used_end(image, start, stop):
     return end
 
 
+def jump_target(tail, errors):
+    where = tail.find(PREAMBLE)
+    if where < 0:
+        errors.append(f"no jump table in the last {JUMP_REGION} bytes of the flash")
+        return None
+    command = tail.find(bytes([JUMP, 0, 0, 0]), where + len(PREAMBLE))
+    word = tail[command + 4:command + 8] if command >= 0 else b""
+    if len(word) != 4 or word[0] != SPI_READ:
+        errors.append("jump table holds no jump command with a read address")
+        return None
+    return int.from_bytes(word[1:], "big")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--image", required=True)
     parser.add_argument("--golden-addr", required=True, type=lambda text: int(text, 0))
+    parser.add_argument("--spare-addr", required=True, type=lambda text: int(text, 0))
     parser.add_argument("--flash-mbit", required=True, type=int)
     args = parser.parse_args()
 
@@ -46,17 +62,28 @@ def main():
     if field_end > args.golden_addr:
         errors.append("field image runs into the golden region")
     golden_preamble = slot_start(image, args.golden_addr, "golden", errors)
-    golden_end = used_end(image, args.golden_addr, min(len(image), flash_bytes - JUMP_REGION))
+    golden_end = used_end(image, args.golden_addr, min(args.spare_addr, len(image)))
+    if golden_end > args.spare_addr:
+        errors.append("golden image runs into the spare slot")
+    spare_preamble = slot_start(image, args.spare_addr, "spare", errors)
+    # The copies differ only in their boot address word, so their lengths are compared
+    spare_end = used_end(image, args.spare_addr, min(len(image), flash_bytes - JUMP_REGION))
+    if golden_preamble >= 0 and spare_preamble >= 0 and \
+            spare_end - spare_preamble != golden_end - golden_preamble:
+        errors.append("spare slot does not hold an image of the golden image's length")
 
     # Jump table in the last bytes of the flash
-    tail = image[flash_bytes - JUMP_REGION:flash_bytes] if len(image) >= flash_bytes else b""
-    if PREAMBLE not in tail:
-        errors.append(f"no jump table in the last {JUMP_REGION} bytes of the flash")
+    tail = image[flash_bytes - JUMP_REGION:flash_bytes]
+    target = jump_target(tail, errors)
+    if target is not None and target != args.golden_addr:
+        errors.append(f"jump table points to 0x{target:06x}, not to the golden slot")
 
     print(f"image {len(image)} bytes, flash {flash_bytes} bytes")
     print(f"field slot 0x000000, used to 0x{field_end:06x}")
     print(f"golden slot 0x{args.golden_addr:06x}, preamble at "
           f"{'none' if golden_preamble < 0 else hex(golden_preamble)}, used to 0x{golden_end:06x}")
+    print(f"spare slot 0x{args.spare_addr:06x}, jump table to "
+          f"{'none' if target is None else hex(target)}")
     for error in errors:
         print(f"FAIL {error}")
     if errors:

@@ -167,8 +167,23 @@ board delay, so the 50 ns margin itself is not shown here.
 Status
 ------
 
-The results of the last run, with the command and the figures, are in
-``runs/tb/``. A case that fails stays in the list with its cause.
+The figures below come from the runs recorded in ``runs/tb/``. A case that
+fails stays in the list with its cause.
+
+==============  ======  ==================================================
+Case            Status  Open failure
+==============  ======  ==================================================
+every case      FAIL    tick 5 to 7 cycles after the previous one at
+                        alignment, against one in every eight
+drift_limits    FAIL    12.5 cycles early reach 510.7 ns, above 0.5 us
+drift_beyond    FAIL    524.5 ns before the early slip, output off the
+                        model and stale handoff tags after late slips
+full_length     FAIL    short tick only, 307,878 samples per path
+                        bit-exact
+==============  ======  ==================================================
+
+Apart from these, every case met every check. ``sim-selftest`` and ``sim-x``
+pass, and ``coverage`` gives 97.5% of the RTL lines over nine cases.
 
 Not covered
 -----------

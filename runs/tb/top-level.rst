@@ -1,0 +1,118 @@
+Top-level testbench runs
+========================
+
+We ran ``make sim`` (Verilator 5.046, 13 cases, eight at a time) on the
+testbench of commit 51baa64 against the RTL in the tree at that commit, then
+``make sim-selftest``, ``make sim-x`` and ``make coverage``. ``make sim`` took
+about 2.5 minutes of wall time, the longest case 98 s.
+
+Results
+-------
+
+No case passes, because every case shows the short tick of the first finding
+below at its first alignment. The table lists what else failed.
+
+==============  ======  =====================================================
+Case            Result  Failures besides the short tick
+==============  ======  =====================================================
+traffic         FAIL    none
+stalls          FAIL    none
+frame_error     FAIL    none (one slip on path 1, as expected)
+host_reset      FAIL    none
+path_reset      FAIL    none
+clock_stop      FAIL    none, mute within 16 samples, rejoin at the first
+                        latency to 1 ps
+ref_stop        FAIL    none
+coincidence     FAIL    none, four locks of path 1 at 417.05 ns
+bulk_delay      FAIL    none
+host_functions  FAIL    none, 24 captured samples equal to the model
+drift_within    FAIL    none
+drift_limits    FAIL    path 0 above 0.5 us (up to 510.7 ns)
+drift_beyond    FAIL    path 2 up to 524.5 ns before its slip, path 3 off the
+                        model from tx(316), stale handoff tags, tag error bit
+==============  ======  =====================================================
+
+In every case the transmitted samples that the post-check could map matched
+the model bit for bit, except on path 3 of ``drift_beyond``. The latency at
+lock was 409.1 to 417.1 ns on every path and every case.
+
+Findings
+--------
+
+**Short tick at alignment.** When rx_align aligns, the first aligned tick
+follows the last free-running tick by 5 to 7 clk_cxl cycles, for example::
+
+    traffic       path 0: testbench error short_tick 6 at 434521372 ps
+    drift_beyond  path 3: short_tick 6 at 449226738 ps   (relock after a slip)
+
+The design document gives the canceller one tick in every eight cycles. At the
+first lock the path is muted and its state is zero, so no output changes. After
+a slip the canceller keeps its taps, and the next finding follows.
+
+**Output leaves the model after a late slip.** With the receive clock of path 3
+at -8000 ppm, the path slips 16 times. From tx(316), about 65 samples after the
+first relock, the transmitted samples differ from the open-loop replay of the
+logged inputs, and from n = 473 the canceller reads handoff entries whose tag
+is 16 below their index (``handoff entry for n = 473 read with tag c9``), with
+the tag-error bit of STATUS set at the end. Each of these relocks has a short
+tick. Path 2 of the same case slips twice on the early side, with no short tick,
+and stays on the model. The cause is not yet isolated.
+
+**Early wander inside the documented tolerance breaks the 0.5 us bound.** The
+latency document derives 45.4 to 46.9 cycles of simulated pin-to-pin latency
+and accepts 13 cycles of early wander. We measure 409 to 417 ns at lock, which
+is 50.3 to 51.3 cycles, so 12.5 cycles of early drift on path 0 of
+``drift_limits`` reach 510.7 ns, and path 2 of ``drift_beyond`` reached 524.5 ns
+before its slip. Late drift of 11.5 cycles (path 1) stays inside the bound.
+
+**A reset cuts the frame on the pins.** A host reset or a reference loss zeroes
+the rest of the frame that is being sent (``tx(1070) internal ffc4ff1a but
+ffc4ff00 at the pins``). The post-check lists such frames and does not compare
+them.
+
+**Undriven solver bits.** ``make sim-gate`` synthesis (yosys 0.69,
+``synth_ecp5 -nowidelut``) warns 160 times that bits of ``past_re[0]`` and
+``past_im[0]`` in every ``solver_core`` are used but have no driver. The RTL
+simulation matches the model, so the bits are likely unused, but the netlist
+simulation may show them as unknown.
+
+Checks of the testbench
+-----------------------
+
+``make sim-selftest`` passed: the pass-through top passes the traffic and
+clock-stop cases, all six planted faults and all eight log corruptions fail
+with their message, and the model's canceller vectors pass as a log and fail
+once one bit is flipped.
+
+``make sim-x`` passed: Icarus, traffic case, 800 samples per path, check armed
+at the end of the control reset (82.7 us), no unknown value on mute, alarm,
+tx_frame, tx_clk, host_irq or a selected MISO afterwards.
+
+``make coverage`` reported 2,722 of 2,791 RTL lines, 97.5%, over nine cases,
+which meets the 90% release target. Before ``host_functions`` was added the
+figure was 87.8%, with the capture at 48.5% and the flash upgrade at 27.8%.
+
+=========================  ======  ======
+File                       Lines   Hit
+=========================  ======  ======
+rtl/canceller/canceller.v  326     97.2%
+rtl/guard/guard.v          799     95.4%
+rtl/io/rx_align.v          182     96.2%
+rtl/ctl/capture.v          136     96.3%
+rtl/ctl/flash_upgrade.v    259     99.2%
+rtl/ctl/reg_file.v         158     96.8%
+rtl/solver/solver_core.v   383     99.7%
+=========================  ======  ======
+
+Before the fixes
+----------------
+
+The first runs on ``repeater_top`` failed on the testbench side too. Segments
+were split at event times, which are taken at the tick while a sample is logged
+four cycles later at its strobe, so the first sample after a slip was read as a
+new lock with a latency 100 ns short. The segments now follow the alignment
+flag logged with each sample. A pause in the ticks then hid a sample dropped in
+the stand-in top until continuity across a pause was required again. Under
+Verilator, ``$realtime * 1000.0`` inside ``$fdisplay`` was evaluated as integer
+time, so every stamp was rounded to the nanosecond. The unknown-output check
+read z as zero under Verilator and is now left to the four-state run.

@@ -86,7 +86,9 @@ Multipliers
 Complex products take three real products (Karatsuba) everywhere. With 18-bit
 operands on both sides a Karatsuba sum needs 19 bits, so the multiplier takes
 the sum halved and the dropped bit is added back as a correction term, which
-keeps every product exact.
+keeps every product exact. Every multiplier holds its operands in the
+MULT18X18D input registers (``canceller_mult``), and its product is
+registered in the fabric.
 
 ===============  =====================  ===========  =========================
 Group            Multipliers (24 / 26)  Slots used   Products per sample
@@ -170,7 +172,7 @@ set and stays set until reset, and the entry is taken as zero.
 Resources and timing
 --------------------
 
-The figures come from the out-of-context runs of commit e15abde in
+The figures come from the out-of-context runs of commit 9b99d85 in
 ``runs/canceller/ooc_timing.rst`` (``make canceller-ooc`` and
 ``make canceller-ooc-field``: yosys ``synth_ecp5 -nowidelut``, then
 nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context`` at
@@ -179,12 +181,13 @@ nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context`` at
 ===================  ==========  ==========
 Resource             24 taps     26 taps
 ===================  ==========  ==========
-LUT4                 5,946       7,029
-CCU2C                1,430       1,698
-LUTs, two per CCU2C  8,806       10,425
-TRELLIS_FF           7,751       8,732
+LUT4                 5,869       6,934
+CCU2C                1,426       1,694
+LUTs, two per CCU2C  8,721       10,322
+TRELLIS_FF           7,108       8,054
 EBR (DP16KD)         1           1
 MULT18X18D           23          25
+Fmax, seeds 1 / 2    150 / 156   147 / 137
 ===================  ==========  ==========
 
 The LUT count is well above the estimate of about 5,000 per canceller. The
@@ -192,13 +195,10 @@ The LUT count is well above the estimate of about 5,000 per canceller. The
 regressor line needs an 8:1 select per lane for the filter and the update,
 and the error loop keeps 38- to 44-bit sums.
 
-The canceller does not meet 164 MHz out of context. The run record gives the
-Fmax of each seed. The limiting paths are the single-cycle eta adder (a
-carry-save level, a 38-bit chain and the saturation), the multiplier paths
-whose operand registers fan out across lanes, and the tail tap write of the
-field image. All are single cycles that the schedule fixes, so further
-speed needs either more multiplier pipelining inside the DSP blocks or a
-longer solver budget.
+The canceller does not meet 164 MHz out of context. The limiting paths end
+at the multiplier input registers, where an operand select and a Karatsuba
+sum meet the long route into the DSP row, and the single-cycle eta chain is
+close behind. Every one of them is a single cycle that the schedule fixes.
 
 Verification
 ------------

@@ -45,17 +45,29 @@ Run    Commit    Taps   Fmax MHz (seed)      Critical path
                                              eta adder on seed 3
 10     e15abde   26     142.8 (1), 142.4 (2) filter multiplier output routing (7.0 ns),
                                              tail tap write on seed 2
+11     bcb3ea3   24     142.5 (1), 149.4 (2) eta adder, now alone at the top (6.7 ns)
+11     bcb3ea3   26     139.7 (1)            eta adder (7.2 ns)
+12     cbe6357   24     139.5 (1), 158.9 (2) gain multiplier, fabric operand registers
+                                             (7.2 ns) on seed 1
+12     cbe6357   26     147.0 (1), 133.0 (2) phase bit with a 2 to 3 ns fanout into the
+                                             tail operand select or the loop operand
+                                             select and its correction chain
+13     9b99d85   24     150.2 (1), 156.3 (2) operand selects into the DSP input
+                                             registers: e(n) into the gain multiplier,
+                                             et into the Karatsuba sum (6.4 to 6.7 ns)
+13     9b99d85   26     147.4 (1), 136.7 (2) the same, and a phase bit with a 2.6 ns
+                                             fanout into the tail update operand
 =====  ========  =====  ===================  ==============================================
 
 Run 3 was made on the working tree between the two commits. From run 6 on,
 the results move by up to 15 MHz between seeds and small changes, because
 some 100 to 200 endpoints sit within 1 ns of the worst one.
 
-Last run, seed 1, 24 taps::
+Last run, seed 2, 24 taps::
 
-    ERROR: Max frequency for clock 'clk': 146.26 MHz (FAIL at 164.00 MHz)
-    clk-to-q 0.40  taps.lane[2].lane_im   routing 2.11
-    logic    3.07  taps.lane[0] MULT18X18D  routing 1.27   (6.84 ns)
+    ERROR: Max frequency for clock 'clk': 156.32 MHz (FAIL at 164.00 MHz)
+    Info: 2.07 ns logic, 4.33 ns routing
+    clk-to-q 0.40  move_et.q_im -> ab_im -> sum_ab carry chain -> loop multiplier input
 
 Causes and fixes
 ----------------
@@ -77,39 +89,49 @@ that its saturation test is a zero check. On the way, the EBR output (about
 address was set a cycle ahead, and selects were given their own flags where
 a shared phase bit had a large fanout.
 
+Runs 9 and 10 showed multiplier paths: a fabric operand register, routed
+across lanes to the DSP, then 3.07 ns through the multiplier and out again.
+Per-lane copies did not help, because yosys merges registers with the same
+input. From run 11 every multiplier holds its operands in the MULT18X18D
+input registers, and from run 12 the carry-save level of the eta sum sits
+behind the multiplier outputs, so the eta cycle is one carry chain and the
+saturation.
+
 Figures
 -------
 
-Run 10 (commit e15abde), from the yosys statistics:
+Run 13 (commit 9b99d85), from the yosys statistics and the nextpnr
+utilization:
 
 =================  ==========  ==========
 Resource           24 taps     26 taps
 =================  ==========  ==========
-LUT4               5,946       7,029
-CCU2C              1,430       1,698
-TRELLIS_COMB       9,296       10,991
-TRELLIS_FF         7,751       8,732
+LUT4               5,869       6,934
+CCU2C              1,426       1,694
+TRELLIS_COMB       9,211       10,888
+TRELLIS_FF         7,108       8,054
 DP16KD (EBR)       1           1
 MULT18X18D         23          25
 =================  ==========  ==========
 
-Counting two LUTs per CCU2C, one canceller uses about 8,800 LUTs (24 taps)
-and 10,400 (26 taps), against the estimate of about 5,000. The tap step
-shifters, the regressor line selects and the 40-bit error-loop sums take
-most of it.
+Counting two LUTs per CCU2C, one canceller uses about 8,700 LUTs (24 taps)
+and 10,300 (26 taps), against the estimate of about 5,000. The tap step
+shifters, the regressor line selects and the 38- to 44-bit error-loop sums
+take most of it.
 
 Not met and not checked
 -----------------------
 
-- 164 MHz is not met for either tap count. The best 24-tap result is
-  150.8 MHz (run 6), the last is 146.3 to 146.8 MHz, and the last 26-tap
-  result is 142.4 to 142.8 MHz. All are above 122.88 MHz but short of the
-  third of margin.
-- The next fix is to hold the multiplier operands in the MULT18X18D input
-  registers, as the solver does. Yosys merges the per-lane operand copies,
-  so behavioural registers cannot spread that fanout. The single-cycle eta
-  adder stays near 6.6 ns after that and needs a longer solver budget or an
-  ALU54B to shorten.
-- No run has been made inside the full design, where the clock is global
-  and the floorplan places the canceller along its multiplier row.
+- 164 MHz is not met for either tap count. On the last commit the 24-tap
+  canceller reaches 150.2 and 156.3 MHz (seeds 1 and 2) and the 26-tap one
+  147.4 and 136.7 MHz. All are above 122.88 MHz but short of the third of
+  margin.
+- The remaining paths end at the DSP input registers: an operand select
+  with a carry chain (the Karatsuba sums and the e(n) saturation) and the
+  long route into the DSP row. The next steps are to register those sums a
+  cycle earlier where the schedule allows, and to give the phase flags
+  their own registers that yosys cannot merge with the lane selects.
+- Seeds 3 and 4 were run only on e15abde. No run has been made inside the
+  full design, where the clock is global and the floorplan places the
+  canceller along its multiplier row.
 - Hold is not reported out of context.

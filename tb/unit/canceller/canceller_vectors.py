@@ -1,9 +1,3 @@
-"""Canceller unit-test vectors from the bit-exact model.
-
-The hex files are generated; run this script to remake them. Every file
-carries one sample per line, in the order the testbench reads them.
-"""
-
 import argparse
 import os
 import random

@@ -1,5 +1,3 @@
-"""Run the canceller unit cases and the corrupted-vector check."""
-
 import argparse
 import os
 import shutil

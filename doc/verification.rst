@@ -96,9 +96,10 @@ Checks seen failing
 
 ``make sim-selftest`` runs the testbench against ``tb/top/loopback_top.v``, a
 pass-through top with plusargs that plant faults, and corrupts the logs of a
-passing run. Each row must fail with its message. It also turns the model's own
-canceller vectors into a log, which must pass and then fail once one bit of one
-transmitted sample is flipped.
+passing run. Each row must fail with its message. The self-test also turns the
+model's own canceller vectors into a log, which must pass and then fail once one
+bit of one transmitted sample is flipped. The short-tick check has fired on the
+real top as well (see the run records).
 
 ==============================  ============================================
 Bad input                       Check that must fire
@@ -109,6 +110,8 @@ one lock a cycle late           latency differs at the same receive phase
 mute line never driven          mute not set within 16 samples
 -8000 ppm on one path           unexpected slip
 slip expected, none occurs      a slip was expected
+one tick two cycles early       short tick
+mute line unknown               unknown mute (four-state run)
 one transmitted bit flipped     differs from the reference
 path log removed                missing log
 all d(n) removed                canceller processed 0 samples
@@ -117,6 +120,9 @@ end record removed              simulation did not finish
 frames 400 ns late              latency exceeds 0.5 us
 readback error in host log      host error
 held write never applied        did not take effect
+tag-error bit set in STATUS     STATUS tag error bit
+SLIP_COUNT off by five          SLIP_COUNT differs from the slips logged
+capture words of another run    captured d(n) match no processed run
 model vectors, one bit flipped  differs from the reference
 ==============================  ============================================
 

@@ -139,14 +139,17 @@ module loopback_path #(
 );
 
     // PLANTED FAULTS
-    integer drop_at = -1, tag_at = -1, late_lock = -1, no_mute = 0;
+    integer drop_at = -1, tag_at = -1, late_lock = -1, no_mute = 0, short_at = -1, x_mute = 0;
     integer locks = 0;
     reg     dropped = 1'b0;
+    reg     shortened = 1'b0;
     initial begin
         if (!$value$plusargs($sformatf("drop%0d=%%d", PATH), drop_at)) drop_at = -1;
         if (!$value$plusargs($sformatf("tag%0d=%%d", PATH), tag_at)) tag_at = -1;
         if (!$value$plusargs($sformatf("late%0d=%%d", PATH), late_lock)) late_lock = -1;
         if (!$value$plusargs($sformatf("nomute%0d=%%d", PATH), no_mute)) no_mute = 0;
+        if (!$value$plusargs($sformatf("short%0d=%%d", PATH), short_at)) short_at = -1;
+        if (!$value$plusargs($sformatf("xmute%0d=%%d", PATH), x_mute)) x_mute = 0;
     end
 
     // RECEIVE
@@ -260,7 +263,9 @@ module loopback_path #(
                     held     <= 0;
                 end
             end else begin
-                phase <= phase + 1'b1;
+                phase <= (index == short_at && phase == 3'd1 && !shortened) ? 3'd3 : phase + 1'b1;
+                if (index == short_at && phase == 3'd1)
+                    shortened <= 1'b1;
                 if (phase == 3'd0) begin
                     if (empty || full) begin
                         slip     <= 1'b1;
@@ -318,6 +323,6 @@ module loopback_path #(
     assign tx_data  = clk_cxl ? data_rise : data_fall;
     assign tx_frame = frame_reg;
     assign tx_clk   = clk_txfwd;
-    assign mute_pin = muted;
+    assign mute_pin = x_mute ? 1'bx : muted;
 
 endmodule

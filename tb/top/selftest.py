@@ -19,6 +19,8 @@ SIMULATED = [
     ("clock_stop", "+nomute1=1", {}, "mute line not set"),
     ("traffic", "+ppm0=-8000", {}, "unexpected slips"),
     ("traffic", "", {"slip_paths": "3"}, "a slip was expected"),
+    ("traffic", "+short2=400", {}, "short_tick"),
+    ("traffic", "+xmute3=1", {}, "unknown mute"),
 ]
 
 
@@ -111,6 +113,27 @@ def lost_write(directory):
         log.write("E 1000 first_access 0 7\n")
 
 
+def tag_error_bit(directory):
+    path = directory / "host.log"
+    lines = [line.rsplit(" ", 2)[0] + " 00000040 00" if " read 0110 " in line else line
+             for line in path.read_text().splitlines()]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def slip_count(directory):
+    path = directory / "host.log"
+    lines = path.read_text().splitlines()
+    lines = [line.rsplit(" ", 2)[0] + " 00000005 00" if " read 0211 " in line else line
+             for line in lines]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def foreign_capture(directory):
+    with open(directory / "path0.log", "a") as log:
+        for k, word in enumerate(("12345678", "00000001", "00000002") * 4):
+            log.write(f"K 1 {k} {word}\n")
+
+
 CORRUPTIONS = [
     (flip_transmit, "differ from the reference|reference"),
     (remove_log, "missing"),
@@ -120,6 +143,9 @@ CORRUPTIONS = [
     (late_transmit, "exceeds 0.5 us"),
     (testbench_error, "host: readback"),
     (lost_write, "did not take effect"),
+    (tag_error_bit, "STATUS tag error bit"),
+    (slip_count, "SLIP_COUNT reads"),
+    (foreign_capture, "captured d(n) match 0 runs"),
 ]
 
 

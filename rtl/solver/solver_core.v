@@ -441,8 +441,6 @@ module solver_core #(
     // operands are ORed in while the adder output is masked.
     reg signed [17:0] pi_0_re, pi_0_im, pi_1_re, pi_1_im;
     reg signed [17:0] pi_2_re, pi_2_im, pi_3_re, pi_3_im;
-    reg signed [17:0] pt_0_re, pt_0_im, pt_1_re, pt_1_im;
-    reg signed [17:0] pt_2_re, pt_2_im, pt_3_re, pt_3_im;
 
     // block exponent rescale
     // pi_1..3 of the last sample are written in the cycle before their
@@ -517,12 +515,19 @@ module solver_core #(
     wire signed [17:0] rescaled_re = rescale(go_left, spill_re, left_re, right_re, source_re);
     wire signed [17:0] rescaled_im = rescale(go_left, spill_im, left_im, right_im, source_im);
 
-    always @(posedge clk) begin
-        if (tok[14]) begin pt_0_re <= rescaled_re; pt_0_im <= rescaled_im; end
-        if (tok[15]) begin pt_1_re <= rescaled_re; pt_1_im <= rescaled_im; end
-        if (tok[16]) begin pt_2_re <= rescaled_re; pt_2_im <= rescaled_im; end
-        if (tok[17]) begin pt_3_re <= rescaled_re; pt_3_im <= rescaled_im; end
-    end
+    // pt chain
+    // pt_j enters in tok[14+j], so the head holds pt_j in tok[15+j]. The chain
+    // then rotates twice, which puts pt_0 and pt_2 in the head and in pt_q2 in
+    // tok[19], and pt_1 and pt_3 there in tok[20].
+    reg [35:0] pt_q0, pt_q1, pt_q2, pt_q3;
+
+    always @(posedge clk)
+        if (|tok[19:14]) begin
+            pt_q0 <= (tok[18] | tok[19]) ? pt_q3 : {rescaled_re, rescaled_im};
+            pt_q1 <= pt_q0;
+            pt_q2 <= pt_q1;
+            pt_q3 <= pt_q2;
+        end
 
     // loop adder
     reg  signed [39:0] part_re, part_im;
@@ -595,7 +600,7 @@ module solver_core #(
 
         fresh_a_next = 36'd0;
         if (tok[17]) fresh_a_next = sig_3_h1;
-        if (tok[18]) fresh_a_next = {pt_3_re, pt_3_im};
+        if (tok[18]) fresh_a_next = pt_q0;
         if (tok[19]) fresh_a_next = sig_2_h2;
 
         loop_other = 36'd0;
@@ -722,117 +727,82 @@ module solver_core #(
             {part_re, part_im} <= fresh_row;
 
     // LOOP COEFFICIENT
-    // g on two multipliers, Karatsuba with 19-bit sums: the multiplier takes
-    // s >> 1 and the dropped bit is added back as s[0] * y.
-    localparam K1 = 2'd1, K2 = 2'd2, K3 = 2'd3;
+    // g on two multipliers as twelve Karatsuba products. Multiplier a forms
+    // K1 = sc (ca + cb) for j = 0..3, then K3 = cb (sc + sd) for j = 0, 1.
+    // Multiplier b forms K2 = ca (sd - sc), then K3 for j = 2, 3. The 19-bit
+    // sums enter as s >> 1, and the dropped bit is added back as s[0] * y.
+    reg        k3_phase;
+    reg [1:0]  coef_sel;
+    reg [35:0] coef;
 
-    reg [1:0]  kind_a, kind_b;
-    reg [1:0]  j_a, j_b;
-    reg [35:0] coef_a, coef_b;
-    reg [35:0] state_a, state_b;
-
-    // kinds and indexes of the products loaded in tok[15..20], set a cycle ahead
     always @(posedge clk) begin
-        kind_a <= K1; j_a <= 2'd0; kind_b <= K2; j_b <= 2'd0;
-        if (tok[15]) begin kind_a <= K3; j_a <= 2'd0; kind_b <= K1; j_b <= 2'd1; end
-        if (tok[16]) begin kind_a <= K2; j_a <= 2'd1; kind_b <= K3; j_b <= 2'd1; end
-        if (tok[17]) begin kind_a <= K1; j_a <= 2'd2; kind_b <= K2; j_b <= 2'd2; end
-        if (tok[18]) begin kind_a <= K3; j_a <= 2'd2; kind_b <= K1; j_b <= 2'd3; end
-        if (tok[19]) begin kind_a <= K2; j_a <= 2'd3; kind_b <= K3; j_b <= 2'd3; end
+        k3_phase <= tok[18] | tok[19];
+        coef_sel <= tok[15] ? 2'd1 : tok[16] ? 2'd2 : tok[17] ? 2'd3 : tok[19] ? 2'd1 : 2'd0;
     end
 
-    function [35:0] pick_4;
-        input [1:0] jj;
-        input [35:0] t0, t1, t2, t3;
-        case (jj)
-            2'd0: pick_4 = t0;
-            2'd1: pick_4 = t1;
-            2'd2: pick_4 = t2;
-            default: pick_4 = t3;
+    always @*
+        case (coef_sel)
+            2'd0: coef = rh_g1;
+            2'd1: coef = rh_g2;
+            2'd2: coef = rh_g3;
+            default: coef = rh_g4;
         endcase
-    endfunction
 
-    always @* begin
-        coef_a  = pick_4(j_a, rh_g1, rh_g2, rh_g3, rh_g4);
-        coef_b  = pick_4(j_b, rh_g1, rh_g2, rh_g3, rh_g4);
-        state_a = pick_4(j_a, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
-        state_b = pick_4(j_b, {pt_0_re, pt_0_im}, {pt_1_re, pt_1_im}, {pt_2_re, pt_2_im}, {pt_3_re, pt_3_im});
-    end
+    wire signed [17:0] coef_re  = coef[35:18];
+    wire signed [17:0] coef_im  = coef[17:0];
+    wire signed [17:0] state_re = pt_q0[35:18];
+    wire signed [17:0] state_im = pt_q0[17:0];
+    wire signed [17:0] late_re  = pt_q2[35:18];
+    wire signed [17:0] late_im  = pt_q2[17:0];
+    wire signed [17:0] late_coef_im = coef_sel[0] ? rh_g4[17:0] : rh_g3[17:0];
 
-    // sum s and multiplicand y of one Karatsuba product
-    function [36:0] karatsuba;
-        input [1:0]  kind;
-        input [35:0] coef;
-        input [35:0] state;
-        reg signed [17:0] ca, cb, sc, sd;
-        reg signed [18:0] sum;
-        reg signed [17:0] y;
-        begin
-            ca = coef[35:18];  cb = coef[17:0];
-            sc = state[35:18]; sd = state[17:0];
-            case (kind)
-                K1:      begin sum = ca + cb; y = sc; end
-                K2:      begin sum = sd - sc; y = ca; end
-                default: begin sum = sc + sd; y = cb; end
-            endcase
-            karatsuba = {sum, y};
-        end
-    endfunction
+    wire signed [18:0] sum_a = k3_phase ? state_re + state_im : coef_re + coef_im;
+    wire signed [18:0] sum_b = k3_phase ? late_re + late_im : state_im - state_re;
+    wire signed [17:0] kar_y_a = k3_phase ? coef_im : state_re;
+    wire signed [17:0] kar_y_b = k3_phase ? late_coef_im : coef_re;
 
-    wire [36:0] kar_a = karatsuba(kind_a, coef_a, state_a);
-    wire [36:0] kar_b = karatsuba(kind_b, coef_b, state_b);
-
-    reg  [1:0]  kind_a_1, kind_b_1, kind_a_2, kind_b_2;
-    reg         odd_a, odd_b;
+    reg                odd_a, odd_b;
     reg  signed [17:0] y_a, y_b;
     wire signed [35:0] g_pa, g_pb;
     reg  signed [37:0] k_a, k_b;
 
-    solver_mult coef_mult0 (.clk(clk), .ce(1'b1), .a(kar_a[36:19]), .b(kar_a[17:0]), .p(g_pa));
-    solver_mult coef_mult1 (.clk(clk), .ce(1'b1), .a(kar_b[36:19]), .b(kar_b[17:0]), .p(g_pb));
+    solver_mult coef_mult0 (.clk(clk), .ce(1'b1), .a(sum_a[18:1]), .b(kar_y_a), .p(g_pa));
+    solver_mult coef_mult1 (.clk(clk), .ce(1'b1), .a(sum_b[18:1]), .b(kar_y_b), .p(g_pb));
 
     always @(posedge clk) begin
-        kind_a_1 <= kind_a;
-        kind_b_1 <= kind_b;
-        odd_a    <= kar_a[18];
-        odd_b    <= kar_b[18];
-        y_a      <= kar_a[17:0];
-        y_b      <= kar_b[17:0];
-        k_a      <= {g_pa[35], g_pa, 1'b0} + (odd_a ? {{20{y_a[17]}}, y_a} : 38'sd0);
-        k_b      <= {g_pb[35], g_pb, 1'b0} + (odd_b ? {{20{y_b[17]}}, y_b} : 38'sd0);
-        kind_a_2 <= kind_a_1;
-        kind_b_2 <= kind_b_1;
+        odd_a <= sum_a[0];
+        odd_b <= sum_b[0];
+        y_a   <= kar_y_a;
+        y_b   <= kar_y_b;
+        k_a   <= {g_pa[35], g_pa, 1'b0} + (odd_a ? {{20{y_a[17]}}, y_a} : 38'sd0);
+        k_b   <= {g_pb[35], g_pb, 1'b0} + (odd_b ? {{20{y_b[17]}}, y_b} : 38'sd0);
     end
 
-    function signed [39:0] to_re;
-        input [1:0] kind;
-        input signed [37:0] k;
-        reg   signed [39:0] wide;
-        begin
-            wide  = {{2{k[37]}}, k};
-            to_re = (kind == K1) ? wide : (kind == K3) ? -wide : 40'sd0;
-        end
-    endfunction
+    // sums
+    // K1 and K2 products reach k_a and k_b in tok[17..20], K3 in tok[21..22].
+    // acc_a collects K1 - K3 of j = 0, 1 and acc_b collects K2, then - K3 of
+    // j = 2, 3, so im = acc_a + acc_b after tok[20] and re = acc_a + acc_b
+    // after tok[22]. The rounding constant rides in acc_a.
+    reg signed [39:0] acc_a, acc_b, g_sum_im, g_sum_re;
 
-    function signed [39:0] to_im;
-        input [1:0] kind;
-        input signed [37:0] k;
-        to_im = (kind == K3) ? 40'sd0 : {{2{k[37]}}, k};
-    endfunction
-
-    reg signed [39:0] g_acc_re, g_acc_im;
-    reg signed [17:0] g_re, g_im;
+    wire        g_minus = tok[21] | tok[22];
+    wire [39:0] k_a_wide = {{2{k_a[37]}}, k_a};
+    wire [39:0] k_b_wide = {{2{k_b[37]}}, k_b};
+    wire signed [39:0] acc_sum = acc_a + acc_b;
 
     always @(posedge clk) begin
         if (|tok[22:17]) begin
-            g_acc_re <= (tok[17] ? 40'sd0 : g_acc_re) + to_re(kind_a_2, k_a) + to_re(kind_b_2, k_b);
-            g_acc_im <= (tok[17] ? 40'sd0 : g_acc_im) + to_im(kind_a_2, k_a) + to_im(kind_b_2, k_b);
+            acc_a <= (tok[17] ? 40'sd8192 : acc_a) + $signed(k_a_wide ^ {40{g_minus}}) + g_minus;
+            acc_b <= ((tok[17] | tok[21]) ? 40'sd0 : acc_b) + $signed(k_b_wide ^ {40{g_minus}}) + g_minus;
         end
-        if (tok[23]) begin
-            g_re <= round_14(g_acc_re + 40'sd8192);
-            g_im <= round_14(g_acc_im + 40'sd8192);
-        end
+        if (tok[21])
+            g_sum_im <= acc_sum;
+        if (tok[23])
+            g_sum_re <= acc_sum;
     end
+
+    wire signed [17:0] g_re = round_14(g_sum_re);
+    wire signed [17:0] g_im = round_14(g_sum_im);
 
     // HANDOFF ENTRY
     always @(posedge clk or posedge rst)

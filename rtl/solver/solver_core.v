@@ -315,10 +315,32 @@ module solver_core #(
 
     wire signed [17:0] rh_now_re, rh_now_im, rh_old_re, rh_old_im;
 
-    solver_rshift shift_now_re (.clk(clk), .v(r_d1_re), .e(exponent),     .y(rh_now_re));
-    solver_rshift shift_now_im (.clk(clk), .v(r_d1_im), .e(exponent),     .y(rh_now_im));
-    solver_rshift shift_old_re (.clk(clk), .v(r_d3_re), .e(exponent_old), .y(rh_old_re));
-    solver_rshift shift_old_im (.clk(clk), .v(r_d3_im), .e(exponent_old), .y(rh_old_im));
+    // Bit j of the mask is j >= e, written as gates so that it maps to LUTs
+    // rather than 36 compare chains.
+    function [35:0] from_exponent;
+        input [5:0] e;
+        integer b, i;
+        reg [5:0] j;
+        reg       greater, equal;
+        for (b = 0; b < 36; b = b + 1) begin
+            j       = b;
+            greater = 1'b0;
+            equal   = 1'b1;
+            for (i = 5; i >= 0; i = i - 1) begin
+                greater = greater | (equal & j[i] & !e[i]);
+                equal   = equal & (j[i] ~^ e[i]);
+            end
+            from_exponent[b] = greater | equal;
+        end
+    endfunction
+
+    wire [35:0] above_now = from_exponent(exponent);
+    wire [35:0] above_old = from_exponent(exponent_old);
+
+    solver_rshift shift_now_re (.clk(clk), .v(r_d1_re), .e(exponent),     .above(above_now), .y(rh_now_re));
+    solver_rshift shift_now_im (.clk(clk), .v(r_d1_im), .e(exponent),     .above(above_now), .y(rh_now_im));
+    solver_rshift shift_old_re (.clk(clk), .v(r_d3_re), .e(exponent_old), .above(above_old), .y(rh_old_re));
+    solver_rshift shift_old_im (.clk(clk), .v(r_d3_im), .e(exponent_old), .above(above_old), .y(rh_old_im));
 
     reg [35:0] rh_1, rh_2, rh_3, rh_4, rh_5;
     reg [35:0] rh_b1, rh_b2, rh_b3, rh_b4, rh_b5;

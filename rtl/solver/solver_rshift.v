@@ -3,34 +3,67 @@ module solver_rshift (
     input  wire               clk,
     input  wire signed [39:0] v,
     input  wire        [5:0]  e,
+    input  wire        [35:0] above,    // bit j set when j >= e
     output wire signed [17:0] y
 );
 
     // WINDOW
-    // Bits 18..0 of (v * 2^15) >> e. The extra low bit makes the rounding add
-    // below give rnd(v, e - 14) for e > 14 and the exact left shift for e <= 14.
-    wire signed [54:0] wide    = {v, 15'd0};
-    wire signed [54:0] shifted = wide >>> e;
+    // Bits e..e+18 of v * 2^15. The extra low bit makes the rounding add
+    // below give rnd(v, e - 14) for e > 14 and the exact left shift for
+    // e <= 14. The large steps go first, so every stage is only as wide as
+    // the steps after it still need.
+    wire        sign = v[39];
+    wire [86:0] wide = {{32{sign}}, v, 15'd0};
+
+    wire [49:0] step32;
+    wire [33:0] step16;
+    wire [25:0] step8;
+    wire [21:0] step4;
+    wire [19:0] step2;
+    wire [18:0] step1;
+
+    genvar k;
+    generate
+        for (k = 0; k < 50; k = k + 1) begin : by32
+            assign step32[k] = e[5] ? wide[k + 32] : wide[k];
+        end
+        for (k = 0; k < 34; k = k + 1) begin : by16
+            assign step16[k] = e[4] ? step32[k + 16] : step32[k];
+        end
+        for (k = 0; k < 26; k = k + 1) begin : by8
+            assign step8[k] = e[3] ? step16[k + 8] : step16[k];
+        end
+        for (k = 0; k < 22; k = k + 1) begin : by4
+            assign step4[k] = e[2] ? step8[k + 4] : step8[k];
+        end
+        for (k = 0; k < 20; k = k + 1) begin : by2
+            assign step2[k] = e[1] ? step4[k + 2] : step4[k];
+        end
+        for (k = 0; k < 19; k = k + 1) begin : by1
+            assign step1[k] = e[0] ? step2[k + 1] : step2[k];
+        end
+    endgenerate
 
     // SPILL
-    // The window holds the value unless a bit of v from e + 3 up differs from the sign.
-    wire [35:0] from_e = {36{1'b1}} << e;
-    wire [38:0] above  = {from_e, 3'b000};
-    wire spill = |((v[38:0] ^ {39{v[39]}}) & above);
+    // The window holds the value unless a bit of v from e + 3 up differs
+    // from the sign. The mask of those bits is decoded once for both parts.
+    wire spill = |((v[38:3] ^ {36{sign}}) & above);
 
     reg signed [18:0] window;
     reg               spill_q, sign_q;
 
     always @(posedge clk) begin
-        window  <= shifted[18:0];
+        window  <= step1;
         spill_q <= spill;
-        sign_q  <= v[39];
+        sign_q  <= sign;
     end
 
     // ROUND AND SATURATE
+    // Only a window of 2^18 - 1 rounds past the top.
     wire signed [19:0] halved = (window + 20'sd1) >>> 1;
+    wire               over   = halved[17] & !halved[19];
 
     assign y = spill_q ? (sign_q ? 18'sh20000 : 18'sh1ffff) :
-               (halved > 20'sd131071) ? 18'sh1ffff : halved[17:0];
+               over ? 18'sh1ffff : halved[17:0];
 
 endmodule

@@ -143,8 +143,10 @@ committed seed misses timing, because no allow-fail option is used.
 
 The twenty-minute aim is not met. In the first runs on the work tree (see
 ``runs/flow/full-synthesis-1.rst``) synthesis of the whole design alone took
-18 minutes and the top-level testbench 24 minutes, so CI takes about 40
-minutes once the design fits, well inside the 180-minute limit.
+18 minutes and the top-level testbench 24 minutes, and the planted-bug run
+repeats the top-level testbench on an unchanged copy. We expect CI to take 45
+to 60 minutes once the design fits, inside the 180-minute limit. A complete CI
+run has not been timed, because the design does not fit the device yet.
 
 Planted bugs
 ------------

@@ -22,8 +22,8 @@ restarts on the old phase grid. The 30.72 MHz reference can be stopped as well.
 The host is a mode 0 SPI master at 10 MHz (``spi_host.v``) with the framing of
 the interface document. It can hold the SCK edge that decodes an access until a
 reset of the path ends, so a write lands a chosen number of clk_ctl cycles after
-the release. A small configuration flash (``spi_flash.v``) answers on the flash
-pins. The primitive stand-ins of ``tb/unit/io/ecp5_models.v`` supply the PLL,
+the release. The flash pins go to the control unit's SPI NOR model
+(``tb/unit/ctl/spi_nor_model.v``). The primitive stand-ins of ``tb/unit/io/ecp5_models.v`` supply the PLL,
 the DDR cells, the oscillator and USRMCLK.
 
 The receive streams are d(n) of the model's closed loop (``model/loop.py``, fixed
@@ -58,7 +58,9 @@ post-check (``tb/top/postcheck.py``) then:
   a reset, which the solver never wrote (model document);
 - flags slips that the case does not expect and requires those it does, and
   compares SLIP_COUNT and the tag-error bit of STATUS read at the end;
-- requires a write held to a reset release to take effect.
+- requires a write held to a reset release to take effect;
+- finds captured d(n) as a run of processed samples and compares the captured
+  e(n) with the model's.
 
 A frame that a reset cuts on the pins is listed and not held to the reference.
 Samples that the canceller processed before alignment (rx_ready low) are checked
@@ -201,6 +203,10 @@ Not covered
 - A write cannot be decoded in the first cycle after a datapath reset that
   follows a reference loss, because the reset ends before a 10 MHz frame can be
   shifted in once the clocks are back. The run reports this access as late.
+  The same holds for a path reset ended by a RUN write, where the next access
+  decodes one frame (about 5.6 us) later. The first-cycle access is made for the
+  host reset (ID read) and for the receive-domain reset after a clock stop
+  (MU_SHIFT write decoded 0 to 3 clk_ctl cycles after the release).
 - The capture read-out, the interrupt and the flash upgrade are left to the
   control unit's testbench.
 - Timing of the pins (setup, hold, board delays) is not modelled.

@@ -15,61 +15,64 @@ module solver_lmul (
         b_in <= b;
     end
 
-    // TRIPLE AND DIGITS
-    reg signed [19:0] a1, a3;
-    reg        [17:0] digits;
+    // ROWS
+    // Row k is a * b[2k] + 2a * b[2k+1], one gated carry chain each.
+    wire [19:0] one = {{2{a_in[17]}}, a_in};
+    wire [19:0] two = {a_in[17], a_in, 1'b0};
+    wire [19:0] row [0:7];
 
-    wire signed [19:0] a_wide = {{2{a_in[17]}}, a_in};
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : rows
+            solver_and_add #(.WIDTH(20)) add (
+                .a(one), .m(b_in[2*k]), .c(two), .n(b_in[2*k+1]), .carry_in(1'b0), .s(row[k]));
+        end
+    endgenerate
 
-    always @(posedge clk) begin
-        a1     <= a_wide;
-        a3     <= a_wide + (a_wide <<< 1);
-        digits <= {1'b0, b_in};
-    end
+    // PAIRS OF ROWS
+    reg signed [21:0] pair0, pair1, pair2, pair3;
+    reg signed [17:0] a_1;
+    reg               top_1;
 
-    // RADIX-4 PARTIAL PRODUCTS
-    function signed [19:0] pick;
-        input        [1:0]  digit;
-        input signed [19:0] one;
-        input signed [19:0] three;
-        case (digit)
-            2'd0: pick = 20'sd0;
-            2'd1: pick = one;
-            2'd2: pick = one <<< 1;
-            default: pick = three;
-        endcase
-    endfunction
-
-    wire signed [19:0] pp0 = pick(digits[1:0],   a1, a3);
-    wire signed [19:0] pp1 = pick(digits[3:2],   a1, a3);
-    wire signed [19:0] pp2 = pick(digits[5:4],   a1, a3);
-    wire signed [19:0] pp3 = pick(digits[7:6],   a1, a3);
-    wire signed [19:0] pp4 = pick(digits[9:8],   a1, a3);
-    wire signed [19:0] pp5 = pick(digits[11:10], a1, a3);
-    wire signed [19:0] pp6 = pick(digits[13:12], a1, a3);
-    wire signed [19:0] pp7 = pick(digits[15:14], a1, a3);
-    wire signed [19:0] pp8 = pick(digits[17:16], a1, a3);
-
-    // groups of three digits, weights 1, 2^6 and 2^12
-    reg signed [24:0] group0, group1, group2;
-
-    function signed [24:0] group;
-        input signed [19:0] low, middle, high;
-        group = {{5{low[19]}}, low} + {{3{middle[19]}}, middle, 2'b00} + {{1{high[19]}}, high, 4'b0000};
+    function signed [21:0] pair;
+        input signed [19:0] low, high;
+        pair = low + (high <<< 2);
     endfunction
 
     always @(posedge clk) begin
-        group0 <= group(pp0, pp1, pp2);
-        group1 <= group(pp3, pp4, pp5);
-        group2 <= group(pp6, pp7, pp8);
+        pair0 <= pair($signed(row[0]), $signed(row[1]));
+        pair1 <= pair($signed(row[2]), $signed(row[3]));
+        pair2 <= pair($signed(row[4]), $signed(row[5]));
+        pair3 <= pair($signed(row[6]), $signed(row[7]));
+        a_1   <= a_in;
+        top_1 <= b_in[16];
     end
 
-    // ROUND
-    // |a| <= 2^17 and b < 2^17, so the rounded product always fits 18 bits
-    // and the saturation of the arithmetic never acts.
-    wire signed [36:0] total = {{12{group0[24]}}, group0} + {{6{group1[24]}}, group1, 6'd0}
-                             + {group2, 12'd0} + 37'sd65536;
+    // PRODUCT OF THE LOW 16 BITS
+    // |a| <= 2^17 and b[15:0] < 2^16, so 34 bits hold it.
+    reg signed [33:0] low;
+    reg signed [17:0] a_2;
+    reg               top_2;
 
-    assign y = total[34:17];
+    wire signed [25:0] quad0 = pair0 + (pair1 <<< 4);
+    wire signed [25:0] quad1 = pair2 + (pair3 <<< 4);
+
+    always @(posedge clk) begin
+        low   <= quad0 + (quad1 <<< 8);
+        a_2   <= a_1;
+        top_2 <= top_1;
+    end
+
+    // TOP ROW AND ROUND
+    // The top row a * b[16] enters at bit 16 with the rounding constant as
+    // its carry in. |a| <= 2^17 and b < 2^17, so the rounded product always
+    // fits 18 bits and the saturation of the arithmetic never acts.
+    wire [19:0] upper;
+
+    solver_and_add #(.WIDTH(20)) top (
+        .a({{2{a_2[17]}}, a_2}), .m(top_2), .c({{2{low[33]}}, low[33:16]}), .n(1'b1),
+        .carry_in(1'b1), .s(upper));
+
+    assign y = upper[18:1];
 
 endmodule

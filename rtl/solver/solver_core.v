@@ -719,29 +719,33 @@ module solver_core #(
     reg  signed [39:0] row_c_re, row_c_im, row_d_re, row_d_im;
     reg  signed [39:0] held_re, held_im;
 
-    wire [79:0] fresh_fixed = minus_product(tok[16] ? u_base : 40'sd8198, tok[16] ? 40'sd8198 : 40'sd8195,
-                                            fresh_rr, fresh_ii, fresh_ri, fresh_ir, tok[19]);
-    wire [79:0] loop_fixed  = minus_product(tok[17] ? 40'sd8196 : 40'sd8197, tok[17] ? 40'sd8197 : 40'sd8196,
-                                            loop_rr, loop_ii, loop_ri, loop_ir, tok[19]);
-    wire [79:0] fresh_row   = minus_product(held_re, held_im, fresh_rr, fresh_ii, fresh_ri, fresh_ir, tok[21]);
+    // The fresh products of the first row (tok[16]) and of row 3 (tok[19])
+    // start from constants, the others from a held partial row sum, so all
+    // of them share one adder.
+    wire [79:0] loop_fixed = minus_product(tok[17] ? 40'sd8196 : 40'sd8197, tok[17] ? 40'sd8197 : 40'sd8196,
+                                           loop_rr, loop_ii, loop_ri, loop_ir, tok[19]);
+    wire [79:0] fresh_row  = minus_product(held_re, held_im, fresh_rr, fresh_ii, fresh_ri, fresh_ir,
+                                           tok[19] | tok[21]);
 
     always @(posedge clk) begin
         if (tok[12])
             u_base <= $signed({14'd0, u_0, 9'd0}) + 40'sd8195;
-        if (tok[16]) {row_a_re, row_a_im} <= fresh_fixed;
+        if (tok[16]) {row_a_re, row_a_im} <= fresh_row;
         if (tok[17]) {row_b_re, row_b_im} <= loop_fixed;
         if (tok[19]) begin
             {row_c_re, row_c_im} <= loop_fixed;
-            {row_d_re, row_d_im} <= fresh_fixed;
+            {row_d_re, row_d_im} <= fresh_row;
         end
     end
 
     always @* begin
         held_re = row_d_re;
         held_im = row_d_im;
-        if (tok[17]) begin held_re = row_a_re; held_im = row_a_im; end
-        if (tok[18]) begin held_re = row_b_re; held_im = row_b_im; end
-        if (tok[20]) begin held_re = row_c_re; held_im = row_c_im; end
+        if (tok[16]) begin held_re = u_base;      held_im = 40'sd8198; end
+        if (tok[17]) begin held_re = row_a_re;    held_im = row_a_im; end
+        if (tok[18]) begin held_re = row_b_re;    held_im = row_b_im; end
+        if (tok[19]) begin held_re = 40'sd8198;   held_im = 40'sd8195; end
+        if (tok[20]) begin held_re = row_c_re;    held_im = row_c_im; end
     end
 
     always @(posedge clk)

@@ -244,3 +244,8 @@ of the closed-loop bias. Of the ten cases with D_b of 40 or more, six pass, thre
 miss one step segment (floors from 19.1 to 29.8 dB) and one (half of the resource blocks
 empty, D_b = 40) holds 24.4 dB. The worst settling times of the passing cases
 are 14.80 ms from start and 8.93 ms after a step.
+
+An experiment with a loading proportional to r_0 (Q = 2 r_0 + delta, not the
+arithmetic of the design) settled every passing case within 6.53 ms of start and
+7.47 ms of a step, and 8 of the 10 longer-delay cases met every target with
+k_mu = 7 (``runs/model/proportional-loading.md``).

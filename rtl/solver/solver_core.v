@@ -251,27 +251,25 @@ module solver_core #(
     // -255..256 for every mantissa, so the second product is only 17 x 10 bits.
     reg        [16:0] y0;
     reg        [17:0] y0_rest;
-    reg        [18:0] y0_triple;
-    reg signed [10:0] newton_d;
+    reg        [10:0] newton_offset;
     reg        [27:0] newton_lo, newton_hi;
     reg signed [27:0] newton_t;
     reg        [16:0] u_0, u_1, u_2;
 
-    wire [33:0] y0_mlo    = corr_p2[33:0];
+    wire [33:0] y0_mlo     = corr_p2[33:0];
     wire        y0_mlo_low = |y0_mlo[16:0];
-    wire [10:0] d_offset   = newton_d + 11'sd256;
 
-    function [27:0] newton_pick;
-        input [1:0]  digit;
-        input [16:0] one;
-        input [18:0] three;
-        case (digit)
-            2'd0: newton_pick = 28'd0;
-            2'd1: newton_pick = {11'd0, one};
-            2'd2: newton_pick = {10'd0, one, 1'b0};
-            default: newton_pick = {9'd0, three};
-        endcase
-    endfunction
+    // y0 * (d + 256) in five gated rows of two bits each
+    wire [19:0] newton_row [0:4];
+
+    genvar n;
+    generate
+        for (n = 0; n < 5; n = n + 1) begin : newton_rows
+            solver_and_add #(.WIDTH(20)) add (
+                .a({3'd0, y0}), .m(newton_offset[2*n]), .c({2'd0, y0, 1'b0}), .n(newton_offset[2*n+1]),
+                .carry_in(1'b0), .s(newton_row[n]));
+        end
+    endgenerate
 
     wire signed [27:0] u_next = $signed({11'd0, y0}) + (newton_t >>> 17);
 
@@ -280,17 +278,12 @@ module solver_core #(
             y0      <= seed_q;
             y0_rest <= 18'd131072 - seed_q;
         end
-        if (tok[7]) begin
-            // 2^17 - y0 - ceil(Plo / 2^17)
-            newton_d  <= y0_rest[10:0] + {~y0_mlo[27:17]} + {10'd0, !y0_mlo_low};
-            y0_triple <= {2'd0, y0} + {1'b0, y0, 1'b0};
-        end
+        if (tok[7])
+            // d + 256 with d = 2^17 - y0 - ceil(Plo / 2^17)
+            newton_offset <= y0_rest[10:0] + {~y0_mlo[27:17]} + {10'd0, !y0_mlo_low} + 11'd256;
         if (tok[8]) begin
-            newton_lo <=  newton_pick(d_offset[1:0], y0, y0_triple)
-                       + (newton_pick(d_offset[3:2], y0, y0_triple) << 2)
-                       + (newton_pick(d_offset[5:4], y0, y0_triple) << 4);
-            newton_hi <= (newton_pick(d_offset[7:6], y0, y0_triple) << 6)
-                       + (newton_pick(d_offset[9:8], y0, y0_triple) << 8);
+            newton_lo <= newton_row[0] + (newton_row[1] << 2) + (newton_row[2] << 4);
+            newton_hi <= (newton_row[3] << 6) + (newton_row[4] << 8);
         end
         if (tok[9])
             newton_t <= $signed(newton_lo + newton_hi) - $signed({3'd0, y0, 8'd0});

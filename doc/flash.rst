@@ -131,7 +131,8 @@ Flash port
 =============  ============================================================
 Item           Value
 =============  ============================================================
-SCK            clk_ctl / 4 = 15.36 MHz, driven through USRMCLK
+SCK            clk_ctl / 4 = 15.36 MHz, driven through USRMCLK, high and
+               low for two clk_ctl cycles each (32.6 ns)
 Mode           SPI mode 0, MOSI changes on the falling edge of SCK
 MISO sample    at the end of the SCK high phase, one full SCK period
                after the flash launched the bit (65 ns)

@@ -5,7 +5,8 @@ module spi_nor_model #(
     parameter [23:0] JEDEC = 24'hEF4018,
     parameter T_PROGRAM    = 50_000_000,     // ps, shortened for simulation
     parameter T_ERASE      = 200_000_000,
-    parameter T_OUT        = 6_000          // SCK fall to MISO valid
+    parameter T_OUT        = 6_000,         // SCK fall to MISO valid
+    parameter T_HALF_MIN   = 30_000         // SCK high and low time, two clk_ctl cycles less margin
 ) (
     input  wire sck,
     input  wire cs_n,
@@ -31,7 +32,9 @@ module spi_nor_model #(
     reg        corrupt_next;     // set by the testbench to plant a bad bit
 
     integer programs, erases, aborted;
+    integer clock_faults;
     integer i;
+    time    sck_edge;
 
     initial begin
         for (i = 0; i < SIZE; i = i + 1)
@@ -39,6 +42,17 @@ module spi_nor_model #(
         wel = 0; wip = 0; miso = 0;
         programs = 0; erases = 0; aborted = 0;
         corrupt_next = 0;
+        clock_faults = 0;
+        sck_edge = 0;
+    end
+
+    // CLOCK HALF PERIODS
+    // The interface document gives SCK as clk_ctl / 4 with equal halves, so a
+    // shorter half inside a frame is counted.
+    always @(sck) begin
+        if (!cs_n && sck_edge != 0 && $time - sck_edge < T_HALF_MIN)
+            clock_faults = clock_faults + 1;
+        sck_edge = $time;
     end
 
     // FRAME START

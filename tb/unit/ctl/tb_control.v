@@ -373,6 +373,11 @@ module tb_control;
             errors = errors + 1;
         end
 
+        if (flash.clock_faults != 0) begin
+            $display("FAIL flash SCK half period below %0d ps %0d times", flash.T_HALF_MIN, flash.clock_faults);
+            errors = errors + 1;
+        end
+
         $display("MISO margin before the host edge: %0d ps minimum", miso_margin_min);
         if (errors == 0 && checks > 0)
             $display("PASS %0s: %0d checks", test_name, checks);

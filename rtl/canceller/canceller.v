@@ -31,7 +31,6 @@ module canceller #(
 `include "entry.vh"
 
     localparam K       = 7;             // samples the solver runs ahead
-    localparam XLEN    = TAPS + 6;
     localparam CXL_LATENCY = 4;
 
     // SATURATION AND SHIFTS
@@ -188,16 +187,21 @@ module canceller #(
 
     wire [31:0] x_next = x_known ? x_raw : 32'd0;       // x(n+2), valid at phase 2
 
-    // REGRESSOR LINE
-    // Shifts at phase 2, so x(n+2-k) sits at k from phase 3 of sample n to
-    // phase 2 of sample n+1.
-    reg [32*XLEN-1:0] xline;
+    // REFERENCE WORDS
+    // x(n+2), x(n+1) and x(n) from phase 3, for the reference output. The
+    // filter and update keep their own line in the taps.
+    reg [31:0] x_ahead, x_soon, x_now;
 
     always @(posedge clk)
-        if (rst || (p[3] && clear_n))
-            xline <= {32*XLEN{1'b0}};
-        else if (p[2])
-            xline <= {xline[32*(XLEN-1)-1:0], x_next};
+        if (rst || (p[3] && clear_n)) begin
+            x_ahead <= 32'd0;
+            x_soon  <= 32'd0;
+            x_now   <= 32'd0;
+        end else if (p[2]) begin
+            x_ahead <= x_next;
+            x_soon  <= x_ahead;
+            x_now   <= x_soon;
+        end
 
     // HANDOFF ENTRY
     // The entry of sample n+2 is read in sample n. Entries of samples below
@@ -305,16 +309,10 @@ module canceller #(
 
     // gain multipliers, operands picked below
     wire signed [17:0] ra_a, ra_b, rb_a, rb_b;
-    wire signed [35:0] ra_next, rb_next;
-    reg  signed [35:0] ra_p, rb_p;
+    wire signed [35:0] ra_p, rb_p;
 
-    canceller_mult gain_a (.clk(clk), .ce_a(1'b1), .a(ra_a), .ce_b(1'b1), .b(ra_b), .p(ra_next));
-    canceller_mult gain_b (.clk(clk), .ce_a(1'b1), .a(rb_a), .ce_b(1'b1), .b(rb_b), .p(rb_next));
-
-    always @(posedge clk) begin
-        ra_p <= ra_next;
-        rb_p <= rb_next;
-    end
+    canceller_mult #(.OUTREG(1)) gain_a (.clk(clk), .ce_a(1'b1), .a(ra_a), .ce_b(1'b1), .b(ra_b), .p(ra_p));
+    canceller_mult #(.OUTREG(1)) gain_b (.clk(clk), .ce_a(1'b1), .a(rb_a), .ce_b(1'b1), .b(rb_b), .p(rb_p));
 
     // x(K) of sample 0 has no sample before it to carry it, so it is sent
     // once after the reset. It is zero because the ring is empty.
@@ -369,7 +367,7 @@ module canceller #(
             if (p[CXL_LATENCY - 1]) begin
                 tx_sample <= tx_reg;
                 residual  <= {e_re, e_im};
-                reference <= xline[32*2 +: 32];
+                reference <= x_now;
                 index     <= n_cur;
             end
 
@@ -654,8 +652,8 @@ module canceller #(
         .clk    (clk),
         .rst    (rst),
         .phase  (p),
-        .xline  (xline),
         .xnext  (x_next),
+        .line_clear (p[3] && clear_n),
         .eta_re (eta_re),
         .eta_im (eta_im),
         .shift  (update_shift),

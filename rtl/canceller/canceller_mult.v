@@ -1,5 +1,7 @@
 // Signed 18x18 product with its operands held in the MULT18X18D input registers.
-module canceller_mult (
+module canceller_mult #(
+    parameter OUTREG = 0            // product registered in the DSP
+) (
     input  wire               clk,
     input  wire               ce_a,
     input  wire signed [17:0] a,
@@ -16,6 +18,9 @@ module canceller_mult (
         .REG_INPUTB_CLK("CLK0"),
         .REG_INPUTB_CE("CE1"),
         .REG_INPUTB_RST("RST0"),
+        .REG_OUTPUT_CLK(OUTREG ? "CLK0" : "NONE"),
+        .REG_OUTPUT_CE("CE2"),
+        .REG_OUTPUT_RST("RST0"),
         .GSR("DISABLED"),
         .RESETMODE("SYNC")
     ) mult (
@@ -30,7 +35,7 @@ module canceller_mult (
         .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
         .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
         .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-        .CE0(ce_a), .CE1(ce_b), .CE2(1'b0), .CE3(1'b0),
+        .CE0(ce_a), .CE1(ce_b), .CE2(1'b1), .CE3(1'b0),
         .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
         .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]),
         .P29(p[29]), .P28(p[28]), .P27(p[27]), .P26(p[26]), .P25(p[25]), .P24(p[24]),
@@ -50,7 +55,13 @@ module canceller_mult (
             b_reg <= b;
     end
 
-    assign p = a_reg * b_reg;
+    wire signed [35:0] product = a_reg * b_reg;
+    reg  signed [35:0] p_reg = 36'sd0;
+
+    always @(posedge clk)
+        p_reg <= product;
+
+    assign p = OUTREG ? p_reg : product;
 `endif
 
 endmodule

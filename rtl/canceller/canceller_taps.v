@@ -7,8 +7,8 @@ module canceller_taps #(
     input  wire                   clk,
     input  wire                   rst,
     input  wire [23:0]            phase,      // tick delayed by 0..23 cycles
-    input  wire [32*(TAPS+6)-1:0] xline,      // x(n+2-k) at [32*k +: 32]
-    input  wire [31:0]            xnext,      // x(n+3), until it enters the line
+    input  wire [31:0]            xnext,      // x(n+3) from phase 10 to 17
+    input  wire                   line_clear, // empties the line after phase 3
     input  wire signed [17:0]     eta_re,     // eta_3, read at phase 4
     input  wire signed [17:0]     eta_im,
     input  wire [6:0]             shift,      // E + k_mu, read at phases 4, 7 and 8
@@ -20,8 +20,6 @@ module canceller_taps #(
 
     localparam LANES = TAPS / 8;
     localparam TAIL  = TAPS - 8 * LANES;
-
-    integer i;
 
     function signed [23:0] sat24(input signed [27:0] v);
         sat24 = (&v[27:23] || !(|v[27:23])) ? v[23:0] : v[27] ? -24'sd8388608 : 24'sd8388607;
@@ -80,6 +78,47 @@ module canceller_taps #(
             wipe_pass <= wipe;
 
 
+    // REGRESSOR LINE
+    // Every lane keeps x(m) at address m mod 16 in a distributed RAM, read
+    // once per cycle by the filter and once by the update. The filter pass of
+    // sample n reads x(n+3-8g-i) at phase 10+i, the update pass x(n-3-8g-i)
+    // at phase 3+i. Lane 0 writes xnext at phase 10 and bypasses it. Every
+    // other lane writes the word that the lane before it reads last, at
+    // phase 9, which is its own first filter word of the next pass.
+    reg [3:0] slot;                 // n + const mod 16, steps at phase 9
+    reg [3:0] filter_at, update_at; // read addresses of lane 0
+    reg       first_filter;         // phase 10
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            slot         <= 4'd0;
+            filter_at    <= 4'd0;
+            update_at    <= 4'd0;
+            first_filter <= 1'b0;
+        end else begin
+            if (phase[9])
+                slot <= slot + 4'd1;
+            filter_at    <= phase[9] ? slot + 4'd4 : filter_at - 4'd1;
+            update_at    <= phase[2] ? slot - 4'd2 : update_at - 4'd1;
+            first_filter <= phase[9];
+        end
+
+    // A clear or reset rewrites all 16 words with zero over 16 cycles, and
+    // every read in that time returns zero. The words written then are zero
+    // anyway, because the ring returns zero up to x(n+8).
+    reg  [4:0] wipe_left;
+    wire       wiping = |wipe_left;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            wipe_left <= 5'd16;
+        else if (line_clear)
+            wipe_left <= 5'd16;
+        else if (wiping)
+            wipe_left <= wipe_left - 5'd1;
+
+    wire [31:0] line_out [0:LANES];     // last filter read of each lane
+
     // FILTER SUMS
     wire signed [35:0] k1_lane [0:LANES];
     wire signed [35:0] k2_lane [0:LANES];
@@ -89,32 +128,45 @@ module canceller_taps #(
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane
 
-            // lane copies of the selects, a cycle ahead
-            reg [7:0] pick_update, pick_filter;
-            reg       rotate;
+            reg rotate;
             always @(posedge clk or posedge rst)
-                if (rst) begin
-                    pick_update <= 8'd0;
-                    pick_filter <= 8'd0;
-                    rotate      <= 1'b0;
-                end else begin
-                    pick_update <= phase[9:2];
-                    pick_filter <= phase[16:9];
-                    rotate      <= |phase[16:9];
-                end
+                if (rst)
+                    rotate <= 1'b0;
+                else
+                    rotate <= |phase[16:9];
 
-            // update operand x(m-3-j), picked at phase 3 + j mod 8
-            reg [31:0] x_pick, x_update;
-            always @* begin
-                x_pick = 32'd0;
-                for (i = 0; i < 8; i = i + 1)
-                    if (pick_update[i])
-                        x_pick = x_pick | xline[32 * (8 * g + 5 + i) +: 32];
+            // line RAM of the lane, eight words on from the lane before
+            localparam [3:0] OWN  = (g % 2) ? 4'd8 : 4'd0;
+            localparam [3:0] PREV = (g % 2) ? 4'd0 : 4'd8;
+
+            wire [3:0]  lane_filter_at = filter_at ^ OWN;
+            wire [3:0]  lane_update_at = update_at ^ OWN;
+            wire        line_write;
+            wire [3:0]  line_write_at;
+            wire [31:0] line_in;
+
+            if (g == 0) begin : head
+                assign line_write    = wiping || first_filter;
+                assign line_write_at = wiping ? wipe_left[3:0] : filter_at;
+                assign line_in       = wiping ? 32'd0 : xnext;
+            end else begin : chain
+                assign line_write    = wiping || phase[9];
+                assign line_write_at = wiping ? wipe_left[3:0] : filter_at ^ PREV;
+                assign line_in       = wiping ? 32'd0 : line_out[g - 1];
             end
 
+            reg [31:0] line [0:15];
+            always @(posedge clk)
+                if (line_write)
+                    line[line_write_at] <= line_in;
+
+            assign line_out[g] = line[lane_filter_at];
+
+            // update operand x(m-3-j), read at phase 3 + j mod 8
+            reg [31:0] x_update;
             reg signed [15:0] ux_re;
             always @(posedge clk) begin
-                x_update <= x_pick;
+                x_update <= wiping ? 32'd0 : line[lane_update_at];
                 ux_re    <= x_update[31:16];
             end
 
@@ -122,23 +174,18 @@ module canceller_taps #(
             wire signed [16:0] ux_diff = $signed(x_update[31:16]) - $signed(x_update[15:0]);
 
             // conj(x) eta_3 in three products
-            reg signed [35:0] um1, um2, um3;
             reg signed [40:0] u_fix;
             // eta_3 is held in the multiplier input registers from phase 4
-            wire signed [35:0] up1, up2, up3;
-            canceller_mult mult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_update[31]}}, x_update[31:16]}),
-                                  .ce_b(phase[4]), .b(eta_sum[18:1]), .p(up1));
-            canceller_mult mult2 (.clk(clk), .ce_a(phase[4]), .a(eta_re),
-                                  .ce_b(1'b1), .b({ux_sum[16], ux_sum}), .p(up2));
-            canceller_mult mult3 (.clk(clk), .ce_a(phase[4]), .a(eta_im),
-                                  .ce_b(1'b1), .b({ux_diff[16], ux_diff}), .p(up3));
+            wire signed [35:0] um1, um2, um3;
+            canceller_mult #(.OUTREG(1)) mult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_update[31]}}, x_update[31:16]}),
+                                  .ce_b(phase[4]), .b(eta_sum[18:1]), .p(um1));
+            canceller_mult #(.OUTREG(1)) mult2 (.clk(clk), .ce_a(phase[4]), .a(eta_re),
+                                  .ce_b(1'b1), .b({ux_sum[16], ux_sum}), .p(um2));
+            canceller_mult #(.OUTREG(1)) mult3 (.clk(clk), .ce_a(phase[4]), .a(eta_im),
+                                  .ce_b(1'b1), .b({ux_diff[16], ux_diff}), .p(um3));
 
-            always @(posedge clk) begin
-                um1   <= up1;
-                um2   <= up2;
-                um3   <= up3;
+            always @(posedge clk)
                 u_fix <= (eta_odd ? ux_re : 16'sd0) + round_half;
-            end
 
             wire signed [25:0] dw_re, dw_im;
             canceller_step step (
@@ -167,38 +214,22 @@ module canceller_taps #(
             wire signed [16:0] wa = w_last[47:31];
             wire signed [16:0] wb = w_last[23:7];
 
-            // filter operand x(m+3-j), picked at phase 10 + j mod 8. At phase
-            // 10 the line has not taken x(m+3) yet, so lane 0 takes it from
-            // xnext and the others from one entry lower.
-            reg [31:0] x_pick_f, x_filter;
-            always @* begin
-                x_pick_f = pick_filter[0] ? (g == 0 ? xnext : xline[32 * (8 * g - (g == 0 ? 0 : 1)) +: 32]) : 32'd0;
-                for (i = 1; i < 8; i = i + 1)
-                    if (pick_filter[i])
-                        x_pick_f = x_pick_f | xline[32 * (8 * g + i) +: 32];
-            end
-
+            // filter operand x(m+3-j), read at phase 10 + j mod 8
+            reg [31:0] x_filter;
             always @(posedge clk)
-                x_filter <= x_pick_f;
+                x_filter <= wiping ? 32'd0 : (g == 0 && first_filter) ? xnext : line_out[g];
 
             wire signed [16:0] fx_diff = $signed(x_filter[15:0]) - $signed(x_filter[31:16]);
             wire signed [16:0] fx_sum  = $signed(x_filter[31:16]) + $signed(x_filter[15:0]);
             wire signed [17:0] fw_sum  = wa + wb;
 
-            wire signed [35:0] fp1, fp2, fp3;
-            canceller_mult fmult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_filter[31]}}, x_filter[31:16]}),
-                                   .ce_b(1'b1), .b(fw_sum), .p(fp1));
-            canceller_mult fmult2 (.clk(clk), .ce_a(1'b1), .a({wa[16], wa}),
-                                   .ce_b(1'b1), .b({fx_diff[16], fx_diff}), .p(fp2));
-            canceller_mult fmult3 (.clk(clk), .ce_a(1'b1), .a({wb[16], wb}),
-                                   .ce_b(1'b1), .b({fx_sum[16], fx_sum}), .p(fp3));
-
-            reg signed [35:0] fk1, fk2, fk3;
-            always @(posedge clk) begin
-                fk1 <= fp1;
-                fk2 <= fp2;
-                fk3 <= fp3;
-            end
+            wire signed [35:0] fk1, fk2, fk3;
+            canceller_mult #(.OUTREG(1)) fmult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_filter[31]}}, x_filter[31:16]}),
+                                   .ce_b(1'b1), .b(fw_sum), .p(fk1));
+            canceller_mult #(.OUTREG(1)) fmult2 (.clk(clk), .ce_a(1'b1), .a({wa[16], wa}),
+                                   .ce_b(1'b1), .b({fx_diff[16], fx_diff}), .p(fk2));
+            canceller_mult #(.OUTREG(1)) fmult3 (.clk(clk), .ce_a(1'b1), .a({wb[16], wb}),
+                                   .ce_b(1'b1), .b({fx_sum[16], fx_sum}), .p(fk3));
 
             assign k1_lane[g + 1] = k1_lane[g] + fk1;
             assign k2_lane[g + 1] = k2_lane[g] + fk2;
@@ -221,19 +252,39 @@ module canceller_taps #(
 
             reg [47:0] w_tail0, w_tail1;
 
+            // line RAM of the tail, written like a fourth lane and read at
+            // phases 3 and 4 for the update, 10 and 11 for the filter
+            reg [31:0] line [0:15];
+            wire [3:0] tail_write_at = wiping ? wipe_left[3:0] : filter_at;
+            always @(posedge clk)
+                if (wiping || phase[9])
+                    line[tail_write_at] <= wiping ? 32'd0 : line_out[LANES - 1];
+
+            wire [31:0] x_tail_u = wiping ? 32'd0 : line[update_at ^ 4'b1000];
+            wire [31:0] x_tail_f = wiping ? 32'd0 : line[filter_at ^ 4'b1000];
+            wire signed [15:0] x_tail_re  = x_tail_u[31:16];
+            wire signed [16:0] x_tail_sum = $signed(x_tail_u[31:16]) + $signed(x_tail_u[15:0]);
+            wire signed [16:0] x_tail_dif = $signed(x_tail_u[31:16]) - $signed(x_tail_u[15:0]);
+            wire signed [15:0] f_tail_re  = x_tail_f[31:16];
+            wire signed [16:0] f_tail_sum = $signed(x_tail_f[31:16]) + $signed(x_tail_f[15:0]);
+            wire signed [16:0] f_tail_neg = $signed(x_tail_f[15:0]) - $signed(x_tail_f[31:16]);
+
             // update: eta_re s1 at 4 and 7, x_re eta/2 at 5 and 8, eta_im s2 at 6 and 9.
-            // The x words of both taps hold still over phases 3 to 10.
+            // The x word of tap 24 holds still over phases 4 to 6, that of tap 25 over 5 to 9.
             reg signed [15:0] xa_re, xb_re;
             reg signed [16:0] xa_sum, xa_dif, xb_sum, xb_dif;
-            always @(posedge clk)
+            always @(posedge clk) begin
                 if (phase[3]) begin
-                    xa_re  <= xline[32 * (T0 + 5) + 16 +: 16];
-                    xa_sum <= $signed(xline[32 * (T0 + 5) + 16 +: 16]) + $signed(xline[32 * (T0 + 5) +: 16]);
-                    xa_dif <= $signed(xline[32 * (T0 + 5) + 16 +: 16]) - $signed(xline[32 * (T0 + 5) +: 16]);
-                    xb_re  <= xline[32 * (T0 + 6) + 16 +: 16];
-                    xb_sum <= $signed(xline[32 * (T0 + 6) + 16 +: 16]) + $signed(xline[32 * (T0 + 6) +: 16]);
-                    xb_dif <= $signed(xline[32 * (T0 + 6) + 16 +: 16]) - $signed(xline[32 * (T0 + 6) +: 16]);
+                    xa_re  <= x_tail_re;
+                    xa_sum <= x_tail_sum;
+                    xa_dif <= x_tail_dif;
                 end
+                if (phase[4]) begin
+                    xb_re  <= x_tail_re;
+                    xb_sum <= x_tail_sum;
+                    xb_dif <= x_tail_dif;
+                end
+            end
 
             wire       second = |phase[9:7];
             wire signed [15:0] xu_re  = second ? xb_re : xa_re;
@@ -245,15 +296,14 @@ module canceller_taps #(
             wire signed [17:0] ua = first_op ? (phase[4] ? eta_re : eta_hold_re)
                                   : second_op ? xu_re : eta_hold_im;
             wire signed [17:0] ub = first_op ? xu_sum : second_op ? eta_half : xu_dif;
-            wire signed [35:0] up_next;
-            canceller_mult umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up_next));
+            wire signed [35:0] up;
+            canceller_mult #(.OUTREG(1)) umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up));
 
-            reg signed [35:0] up, um1, um2;
+            reg signed [35:0] um1, um2;
             reg signed [40:0] u_fix;
             always @(posedge clk) begin
                 if (second_op)
                     u_fix <= (eta_odd ? xu_re : 16'sd0) + round_half;
-                up <= up_next;
                 if (phase[6] | phase[9])
                     um2 <= up;
                 if (phase[7] | phase[10])
@@ -292,15 +342,18 @@ module canceller_taps #(
             // at 15 and 18, so the tap sum can be formed after the tap is written
             reg signed [15:0] fxa_re, fxb_re;
             reg signed [16:0] fxa_dif, fxa_sum, fxb_dif, fxb_sum;
-            always @(posedge clk)
-                if (phase[11]) begin
-                    fxa_re  <= xline[32 * T0 + 16 +: 16];
-                    fxa_dif <= $signed(xline[32 * T0 +: 16]) - $signed(xline[32 * T0 + 16 +: 16]);
-                    fxa_sum <= $signed(xline[32 * T0 + 16 +: 16]) + $signed(xline[32 * T0 +: 16]);
-                    fxb_re  <= xline[32 * (T0 + 1) + 16 +: 16];
-                    fxb_dif <= $signed(xline[32 * (T0 + 1) +: 16]) - $signed(xline[32 * (T0 + 1) + 16 +: 16]);
-                    fxb_sum <= $signed(xline[32 * (T0 + 1) + 16 +: 16]) + $signed(xline[32 * (T0 + 1) +: 16]);
+            always @(posedge clk) begin
+                if (phase[10]) begin
+                    fxa_re  <= f_tail_re;
+                    fxa_dif <= f_tail_neg;
+                    fxa_sum <= f_tail_sum;
                 end
+                if (phase[11]) begin
+                    fxb_re  <= f_tail_re;
+                    fxb_dif <= f_tail_neg;
+                    fxb_sum <= f_tail_sum;
+                end
+            end
 
             wire        late = |phase[18:16];
             wire [47:0] wf = late ? w_tail1 : w_tail0;
@@ -316,12 +369,8 @@ module canceller_taps #(
             wire signed [17:0] fa = first_f ? twa : second_f ? twb : (late ? fxb_re : fxa_re);
             wire signed [17:0] fb = first_f ? (late ? fxb_dif : fxa_dif)
                                   : second_f ? (late ? fxb_sum : fxa_sum) : tw_sum;
-            wire signed [35:0] fp_next;
-            canceller_mult fmult (.clk(clk), .ce_a(1'b1), .a(fa), .ce_b(1'b1), .b(fb), .p(fp_next));
-
-            reg signed [35:0] fp;
-            always @(posedge clk)
-                fp <= fp_next;
+            wire signed [35:0] fp;
+            canceller_mult #(.OUTREG(1)) fmult (.clk(clk), .ce_a(1'b1), .a(fa), .ce_b(1'b1), .b(fb), .p(fp));
 
             assign tail_k2 = (phase[15] | phase[18]) ? fp : 36'sd0;
             assign tail_k3 = (phase[16] | phase[19]) ? fp : 36'sd0;

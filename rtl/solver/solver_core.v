@@ -531,17 +531,18 @@ module solver_core #(
     wire signed [17:0] rescaled_im = rescale(go_left, spill_im, left_im, right_im, source_im);
 
     // pt chain
-    // pt_j enters in tok[14+j], so the head holds pt_j in tok[15+j]. The chain
-    // then rotates twice, which puts pt_0 and pt_2 in the head and in pt_q2 in
-    // tok[19], and pt_1 and pt_3 there in tok[20].
-    reg [35:0] pt_q0, pt_q1, pt_q2, pt_q3;
+    // pt_j enters in tok[14+j], so the head holds pt_j in tok[15+j]. Two more
+    // shifts put pt_0 and pt_2 in pt_q4 and pt_q2 in tok[19], and pt_1 and
+    // pt_3 there in tok[20].
+    reg [35:0] pt_q0, pt_q1, pt_q2, pt_q3, pt_q4;
 
     always @(posedge clk)
         if (|tok[19:14]) begin
-            pt_q0 <= (tok[18] | tok[19]) ? pt_q3 : {rescaled_re, rescaled_im};
+            pt_q0 <= {rescaled_re, rescaled_im};
             pt_q1 <= pt_q0;
             pt_q2 <= pt_q1;
             pt_q3 <= pt_q2;
+            pt_q4 <= pt_q3;
         end
 
     // loop adder
@@ -771,11 +772,13 @@ module solver_core #(
     wire signed [17:0] coef_im  = coef[17:0];
     wire signed [17:0] state_re = pt_q0[35:18];
     wire signed [17:0] state_im = pt_q0[17:0];
+    wire signed [17:0] early_re = pt_q4[35:18];
+    wire signed [17:0] early_im = pt_q4[17:0];
     wire signed [17:0] late_re  = pt_q2[35:18];
     wire signed [17:0] late_im  = pt_q2[17:0];
     wire signed [17:0] late_coef_im = coef_sel[0] ? rh_g4[17:0] : rh_g3[17:0];
 
-    wire signed [18:0] sum_a = k3_phase ? state_re + state_im : coef_re + coef_im;
+    wire signed [18:0] sum_a = k3_phase ? early_re + early_im : coef_re + coef_im;
     wire signed [18:0] sum_b = k3_phase ? late_re + late_im : state_im - state_re;
     wire signed [17:0] kar_y_a = k3_phase ? coef_im : state_re;
     wire signed [17:0] kar_y_b = k3_phase ? late_coef_im : coef_re;

@@ -9,8 +9,7 @@ module solver_bound (
     // TOP CARRY-SAVE LEVEL
     // The constant only enters bits 31..39, through a second carry-save level
     // that settles while the carry ripples up the low bits. Its LUT4 cells are
-    // placed by hand, so that the copies of this unit have distinct inputs
-    // and synthesis does not merge their carry chains.
+    // placed by hand, like the carry-save level of the step.
     wire [8:0] s_top = s[39:31];
     wire [8:0] c_top = c[39:31];
     wire [8:0] down_s, down_c, up_s, up_c;

@@ -470,7 +470,7 @@ module solver_core #(
     wire signed [17:0] y_re, y_im;
     wire        [16:0] mid_re, mid_im;
     wire               sign_re, sign_im;
-    wire        [2:0]  down_re, down_im, up_re, up_im;
+    wire               down_re, down_im, up_re, up_im;
 
     wire [6:0] neg_step = -delta_e;
     wire [4:0] up_next  = delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
@@ -499,9 +499,9 @@ module solver_core #(
     wire [17:0] source_next_re, source_next_im;
 
     solver_port source_port_re (.take(source_from_y), .other(source_pi_re), .sign(sign_re),
-                                .down_sign(down_re[2]), .up_sign(up_re[2]), .middle(mid_re), .port(source_next_re));
+                                .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(source_next_re));
     solver_port source_port_im (.take(source_from_y), .other(source_pi_im), .sign(sign_im),
-                                .down_sign(down_im[2]), .up_sign(up_im[2]), .middle(mid_im), .port(source_next_im));
+                                .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(source_next_im));
 
     always @(posedge clk)
         if (|tok[16:13]) begin
@@ -576,8 +576,8 @@ module solver_core #(
         limit = above ? 18'h1ffff : below ? 18'h20000 : {sign, middle};
     endfunction
 
-    assign y_re = limit(sign_re, !down_re[2], up_re[2], mid_re);
-    assign y_im = limit(sign_im, !down_im[2], up_im[2], mid_im);
+    assign y_re = limit(sign_re, !down_re, up_re, mid_re);
+    assign y_im = limit(sign_im, !down_im, up_im, mid_im);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -663,13 +663,13 @@ module solver_core #(
     wire [17:0] loop_b_re, loop_b_im, fresh_b_re, fresh_b_im;
 
     solver_port loop_port_re (.take(loop_take_y), .other(loop_other[35:18]), .sign(sign_re),
-                              .down_sign(down_re[0]), .up_sign(up_re[0]), .middle(mid_re), .port(loop_b_re));
+                              .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(loop_b_re));
     solver_port loop_port_im (.take(loop_take_y), .other(loop_other[17:0]), .sign(sign_im),
-                              .down_sign(down_im[0]), .up_sign(up_im[0]), .middle(mid_im), .port(loop_b_im));
+                              .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(loop_b_im));
     solver_port fresh_port_re (.take(fresh_take_y), .other(fresh_other[35:18]), .sign(sign_re),
-                               .down_sign(down_re[1]), .up_sign(up_re[1]), .middle(mid_re), .port(fresh_b_re));
+                               .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(fresh_b_re));
     solver_port fresh_port_im (.take(fresh_take_y), .other(fresh_other[17:0]), .sign(sign_im),
-                               .down_sign(down_im[1]), .up_sign(up_im[1]), .middle(mid_im), .port(fresh_b_im));
+                               .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(fresh_b_im));
 
     always @(posedge clk)
         loop_conj <= |tok[21:18];

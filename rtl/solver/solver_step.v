@@ -6,8 +6,8 @@ module solver_step (
     input  wire               flip,
     output wire        [16:0] middle,    // sum[30:14]
     output wire               sign,
-    output wire        [2:0]  down_sign, // sum < 2^31, one copy per destination
-    output wire        [2:0]  up_sign    // sum < -2^31
+    output wire               down_sign, // sum < 2^31
+    output wire               up_sign    // sum < -2^31
 );
 
     // CARRY-SAVE
@@ -38,19 +38,11 @@ module solver_step (
     endgenerate
 
     // SUM AND ITS BOUNDS
-    // Each of the three destinations (the two multiplier ports and the
-    // rescale source with the pi registers) has its own bound chains, so that
-    // no sign drives more than about twenty LUTs.
     wire [39:0] sum = s + c;
 
     assign middle = sum[30:14];
     assign sign   = sum[39];
 
-    genvar k;
-    generate
-        for (k = 0; k < 3; k = k + 1) begin : bound
-            solver_bound copy (.s(s), .c(c), .down_sign(down_sign[k]), .up_sign(up_sign[k]));
-        end
-    endgenerate
+    solver_bound bound (.s(s), .c(c), .down_sign(down_sign), .up_sign(up_sign));
 
 endmodule

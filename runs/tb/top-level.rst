@@ -116,3 +116,20 @@ the stand-in top until continuity across a pause was required again. Under
 Verilator, ``$realtime * 1000.0`` inside ``$fdisplay`` was evaluated as integer
 time, so every stamp was rounded to the nanosecond. The unknown-output check
 read z as zero under Verilator and is now left to the four-state run.
+
+Netlist smoke test
+------------------
+
+We synthesized ``repeater_top`` with yosys 0.69 (``synth_ecp5 -nowidelut``,
+the command of ``make sim-gate``), which took about 19 minutes and gave a
+netlist of 76,830 LUT4, 68,726 TRELLIS_FF, 14,756 CCU2C, 796 TRELLIS_DPR16X4,
+720 PFUMX, 145 DP16KD and 144 MULT18X18D cells. The netlist simulation uses the
+installed ``ecp5/cells_sim.v``, the MULT18X18D stand-in of
+``tb/top/gate_models.v`` and the io unit's primitive stand-ins. Verilator needed
+more than 20 minutes for its front end on the 2-million-line netlist, and the
+C++ compile of the netlist classes had not finished when this record was
+written, so ``sim-gate`` has not run to its comparison. The RTL side of the
+comparison (pins-only testbench, traffic case, 600 samples per path) ran in
+6.3 s and transmitted 917 frames with data on path 0. The netlist was made from
+the RTL as it stood when the synthesis started, and the RTL has changed since,
+so the comparison must be run again from one tree with ``make sim-gate``.

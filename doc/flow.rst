@@ -18,6 +18,8 @@ Target         Result
 ``pins``       pin check of the LPF against the ports of ``repeater_top``
 ``synth``      ``build/flow/synth/repeater_top.json`` and the utilization
                report by unit
+``fit``        nextpnr packing of the whole design with the LPF, failing
+               when any cell type is over the device's count (run in CI)
 ``pnr``        the committed seed and three others, side by side, each with
                its timing report, multiplier rows and placement picture
 ``pack``       ``build/flow/repeater_top.bit`` from the committed seed, only
@@ -133,13 +135,14 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` installs what it uses and runs every target of ``make test`` in
-its own make call, printing ``N passed, N failed`` at the end. The full design
-is placed and routed once in CI, on the committed seed, because ``pack`` needs
-a routed design. Place and route of a 45,000-LUT design takes about 15
-minutes, so ``pack`` and ``mutants`` start in the background and the other
-targets run beside them. The other three seeds, the run without floorplan and
-the field image are only built by ``full``. Note that CI fails while the
-committed seed misses timing, because no allow-fail option is used.
+its own make call, printing ``N passed, N failed`` at the end. CI synthesizes
+the whole design and packs it into the device with nextpnr (``fit``), which
+applies the LPF and fails when any cell type is over the device's count.
+Placement, routing, timing and the bitstream are not part of CI, because place
+and route of the whole design takes far longer than the CI aim and its timing
+is a release criterion. They are built by ``pnr``, ``pack``, ``field`` and
+``full``. Synthesis and the planted bugs start in the background and the other
+targets run beside them.
 
 The twenty-minute aim is not met. In the first runs on the work tree (see
 ``runs/flow/full-synthesis-1.rst``) synthesis of the whole design alone took

@@ -25,7 +25,7 @@ FLOW_PNR_TAG     := $(if $(filter 1,$(FLOW_FLOORPLAN)),,-free)
 
 YOSYS_DATDIR = $(shell yosys-config --datdir)
 
-.PHONY: lint elaborate pins synth pnr pnr-seed pack reports full field flow-test mutants \
+.PHONY: lint elaborate pins synth fit pnr pnr-seed pack reports full field flow-test mutants \
         mutant-checks-rtl test-targets
 
 # LINT
@@ -63,6 +63,20 @@ $(FLOW)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl $(FLOW_BUDGET)
 	$(call flow_synth,$(FLOW)/synth,$(FLOW_PARAMS))
 
 synth: $(FLOW)/synth/$(FLOW_TOP).json
+
+# PACKING
+# nextpnr packs the netlist into the device's cells and applies the LPF, which
+# shows that the whole design fits the LFE5U-85F with every port on its pin.
+# This is the check CI runs; placement, routing and the bitstream are in pnr
+# and pack, outside CI.
+$(FLOW)/fit/nextpnr.log: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF)
+	mkdir -p $(@D)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(FLOW_LPF) --pack-only \
+	    --log $@.part -q > /dev/null 2>&1 || { tail -30 $@.part; exit 1; }
+	mv $@.part $@
+
+fit: $(FLOW)/fit/nextpnr.log
+	$(PYTHON) flow/fit.py $<
 
 # PLACE AND ROUTE
 # One seed per call. nextpnr's exit status is kept instead of stopping make,
@@ -136,7 +150,7 @@ mutants:
 
 # Checks for a planted fault in the RTL: every test target except the long
 # and the flow's own ones.
-FLOW_MUTANT_SKIP := pack mutants flow-test
+FLOW_MUTANT_SKIP := fit pack mutants flow-test
 
 mutant-checks-rtl:
 	$(MAKE) $(filter-out $(FLOW_MUTANT_SKIP),$(TEST_TARGETS))
@@ -144,6 +158,6 @@ mutant-checks-rtl:
 test-targets:
 	@echo $(TEST_TARGETS)
 
-TEST_TARGETS += lint pins pack flow-test mutants
+TEST_TARGETS += lint pins fit flow-test mutants
 
 

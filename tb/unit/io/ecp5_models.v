@@ -21,8 +21,11 @@ module IDDRX1F (input D, input SCLK, input RST, output reg Q0, output reg Q1);
 endmodule
 
 // DDR OUTPUT
+// Both halves are taken on the rising edge. An output register updated on
+// the falling edge would let Q show the previous D1 for one delta cycle, and
+// that zero-width pulse on the frame lane was seen as a frame start.
 module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
-    reg d0_reg, d1_reg, d1_half;
+    reg d0_reg, d1_reg;
     always @(posedge SCLK or posedge RST)
         if (RST) begin
             d0_reg <= 1'b0;
@@ -31,9 +34,7 @@ module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
             d0_reg <= D0;
             d1_reg <= D1;
         end
-    always @(negedge SCLK or posedge RST)
-        if (RST) d1_half <= 1'b0; else d1_half <= d1_reg;
-    assign Q = SCLK ? d0_reg : d1_half;
+    assign Q = SCLK ? d0_reg : d1_reg;
 endmodule
 
 // INPUT DELAY

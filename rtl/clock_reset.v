@@ -8,6 +8,7 @@ module clock_reset #(
     input  wire        host_rst_n,
     input  wire [3:0]  path_run,             // clk_cxl
     input  wire [3:0]  clock_lost,           // clk_cxl
+    input  wire [3:0]  path_restart,         // clk_cxl, registered
     output wire        clk_cxl,
     output wire        clk_txfwd,
     output wire        clk_slv,
@@ -156,8 +157,8 @@ module clock_reset #(
     reset_sync dp_cxl_reset  (.clk(clk_cxl), .rst_in(rst_dp_slv),                .rst_out(rst_dp_cxl));
 
     // PATH RESETS
-    // The receive side of a path leaves out clock loss, so that its monitor
-    // keeps running and can see the clock return.
+    // The receive side of a path leaves out clock loss and the restart of
+    // rx_align, so that its monitor keeps running and SLIP_COUNT is kept.
     reg [3:0] path_stop;                     // RUN cleared
     reg [3:0] path_lost;
 
@@ -175,7 +176,8 @@ module clock_reset #(
         for (p = 0; p < 4; p = p + 1) begin : path
             reset_sync rx_reset   (.clk(clk_cxl), .rst_in(rst_dp_cxl || path_stop[p]),
                                    .rst_out(rst_rx_cxl[p]));
-            reset_sync slv_reset  (.clk(clk_slv), .rst_in(rst_dp_slv || path_stop[p] || path_lost[p]),
+            reset_sync slv_reset  (.clk(clk_slv),
+                                   .rst_in(rst_dp_slv || path_stop[p] || path_lost[p] || path_restart[p]),
                                    .rst_out(rst_path_slv[p]));
             reset_sync cxl_reset  (.clk(clk_cxl), .rst_in(rst_path_slv[p]),
                                    .rst_out(rst_path_cxl[p]));

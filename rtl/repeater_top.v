@@ -42,11 +42,12 @@ module repeater_top #(
     wire [3:0] rst_rx_cxl, rst_path_slv, rst_path_cxl;
     wire [3:0] path_run;
     wire [3:0] clock_lost;
+    wire [3:0] path_restart;
     wire [31:0] gstatus;
 
     clock_reset clocks (
         .ref_clk(ref_clk), .host_rst_n(host_rst_n),
-        .path_run(path_run), .clock_lost(clock_lost),
+        .path_run(path_run), .clock_lost(clock_lost), .path_restart(path_restart),
         .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .clk_slv(clk_slv), .clk_ctl(clk_ctl),
         .clocks_bad(clocks_bad),
         .rst_ctl(rst_ctl), .rst_slv_glob(rst_slv_glob), .rst_cxl_glob(rst_cxl_glob),
@@ -88,19 +89,21 @@ module repeater_top #(
             assign path_run[p] = cfg[0];
 
             // RECEIVE
-            wire        rx_tick, rx_ready, rx_slip, rx_lost;
-            wire [31:0] rx_sample, align_status;
+            wire        rx_tick, rx_ready, rx_slip, rx_lost, restart;
+            wire [31:0] rx_sample, align_status, slip_count;
 
             rx_path #(.INPUT_DELAY(INPUT_DELAY)) rx (
                 .rx_clk_pin(rx_clk[p]), .rx_frame_pin(rx_frame[p]),
                 .rx_data_pin(rx_data[2*p +: 2]),
                 .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .rst_cxl(rst_rx_cxl[p]),
+                .path_reset(rst_cxl),
                 .tick(rx_tick), .rx_sample(rx_sample), .rx_ready(rx_ready),
-                .slip(rx_slip), .clock_lost(rx_lost),
+                .slip(rx_slip), .clock_lost(rx_lost), .restart(restart), .slip_count(slip_count),
                 .align_status(align_status), .align_cfg(cfg[10*32 +: 32])
             );
 
-            assign clock_lost[p] = rx_lost;
+            assign clock_lost[p]   = rx_lost;
+            assign path_restart[p] = restart;
 
             // Receive side to the canceller row
             reg [RX_STAGES*36-1:0] rx_pipe;
@@ -199,19 +202,14 @@ module repeater_top #(
             );
 
             // STATUS WORDS
-            reg [31:0] slip_count;
             reg [31:0] received;
             reg        lost_seen;
 
             always @(posedge clk_cxl or posedge rst_rx_cxl[p])
-                if (rst_rx_cxl[p]) begin
-                    slip_count <= 32'd0;
-                    lost_seen  <= 1'b0;
-                end else begin
+                if (rst_rx_cxl[p])
+                    lost_seen <= 1'b0;
+                else
                     lost_seen <= lost;
-                    if (slip && slip_count != 32'hFFFF_FFFF)
-                        slip_count <= slip_count + 1'b1;
-                end
 
             always @(posedge clk_cxl)
                 if (tick)

@@ -3,11 +3,13 @@ module rx_align #(
     parameter LOSS_CYCLES   = 24,
     parameter REJOIN_CYCLES = 1024,
     parameter EARLY_LIMIT   = 13,            // cycles of early drift accepted
-    parameter LATE_LIMIT    = 12             // cycles of late drift accepted
+    parameter LATE_LIMIT    = 12,            // cycles of late drift accepted
+    parameter RESTART_HOLD  = 8              // cycles of restart request before the reset is awaited
 ) (
     input  wire        clk_cxl,
     input  wire        clk_txfwd,
     input  wire        rst,
+    input  wire        path_reset,           // canceller side of the path held in reset
     input  wire        sample_toggle,        // receive clock domain
     input  wire        loss_toggle,          // receive clock domain
     input  wire [4:0]  wr_count_seen,
@@ -19,6 +21,8 @@ module rx_align #(
     output wire        rx_ready,
     output reg         slip,
     output reg         clock_lost,
+    output reg         restart,              // path reset request, the tick has to move
+    output reg  [31:0] slip_count,
     output wire [31:0] align_status,
     input  wire [31:0] align_cfg
 );
@@ -204,6 +208,9 @@ module rx_align #(
     reg [7:0] release_wait;
     reg       wait_fresh;
     reg [4:0] occupancy;
+    reg       ticking;
+    reg       resume;
+    reg [3:0] restart_hold;
 
     wire       tick_edge   = (phase == 3'd7);
     wire [4:0] wait_samples = visible_index + 1'b1 - read_index;
@@ -215,7 +222,7 @@ module rx_align #(
                              (release_wait > RELEASE_WAIT + EARLY_LIMIT || release_wait < RELEASE_WAIT - LATE_LIMIT);
 
     assign rd_addr  = read_index[3:0];
-    wire release_now = (state == S_RUN) && index_known && !clock_lost;
+    wire release_now = (state == S_RUN) && index_known && !clock_lost && ticking;
 
     assign rx_ready = releasing && release_now;
     assign rx_hold  = rst || clock_lost || state == S_HOLD;
@@ -239,6 +246,10 @@ module rx_align #(
             release_wait  <= RELEASE_WAIT;
             wait_fresh    <= 1'b0;
             occupancy     <= 5'd0;
+            ticking       <= 1'b0;
+            resume        <= 1'b0;
+            restart       <= 1'b0;
+            restart_hold  <= 4'd0;
             tick          <= 1'b0;
             rx_sample     <= 32'd0;
             slip          <= 1'b0;
@@ -246,7 +257,7 @@ module rx_align #(
                 hist[q] <= 5'd0;
         end else begin
             phase <= phase + 1'b1;
-            tick  <= tick_edge;
+            tick  <= tick_edge && ticking;
             slip  <= 1'b0;
             wait_fresh <= 1'b0;
 
@@ -310,11 +321,21 @@ module rx_align #(
                     state <= S_SYNC;
                 end
 
+                // A tick that would move restarts the path instead, because
+                // the canceller, solver and guard need exactly eight cycles
+                // between ticks.
                 S_SYNC:
                     if (wrap_event) begin
                         phase      <= TICK_PRESET;
                         index_wait <= INDEX_DELAY;
                         state      <= S_RUN;
+                        if (!ticking)
+                            ticking <= 1'b1;
+                        else if (phase != TICK_PRESET - 1) begin
+                            ticking      <= 1'b0;
+                            restart      <= 1'b1;
+                            restart_hold <= RESTART_HOLD;
+                        end
                     end
 
                 S_RUN: begin
@@ -361,7 +382,40 @@ module rx_align #(
                 default:
                     state <= S_HOLD;
             endcase
+
+            // RESTART HANDSHAKE
+            // The path reset is asserted asynchronously from the request, so
+            // it is sampled only after RESTART_HOLD cycles. Ticks resume on
+            // the new phase once the reset has been released in clk_cxl.
+            if (restart) begin
+                if (restart_hold != 4'd0)
+                    restart_hold <= restart_hold - 1'b1;
+                else if (path_reset) begin
+                    restart <= 1'b0;
+                    resume  <= 1'b1;
+                end
+            end else if (resume && !path_reset) begin
+                resume  <= 1'b0;
+                ticking <= 1'b1;
+            end
+
+            // A clock loss resets the path, so the next alignment starts the
+            // ticks afresh.
+            if (clock_lost) begin
+                ticking <= 1'b0;
+                resume  <= 1'b0;
+                restart <= 1'b0;
+            end
         end
+
+    // SLIP COUNT
+    // Cleared only by the reset of the receive side, so a restart or a clock
+    // loss keeps it.
+    always @(posedge clk_cxl or posedge rst)
+        if (rst)
+            slip_count <= 32'd0;
+        else if (slip && slip_count != 32'hFFFF_FFFF)
+            slip_count <= slip_count + 1'b1;
 
     always @(posedge clk_cxl)
         if (state == S_CHOOSE && settle == 3'd6 && !cfg_force) begin

@@ -8,11 +8,14 @@ module rx_path #(
     input  wire        clk_cxl,
     input  wire        clk_txfwd,
     input  wire        rst_cxl,
+    input  wire        path_reset,
     output wire        tick,
     output wire [31:0] rx_sample,
     output wire        rx_ready,
     output wire        slip,
     output wire        clock_lost,
+    output wire        restart,
+    output wire [31:0] slip_count,
     output wire [31:0] align_status,
     input  wire [31:0] align_cfg
 );
@@ -53,12 +56,12 @@ module rx_path #(
 
     // ALIGNMENT
     rx_align align (
-        .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .rst(rst_cxl),
+        .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .rst(rst_cxl), .path_reset(path_reset),
         .sample_toggle(sample_toggle), .loss_toggle(loss_toggle),
         .wr_count_seen(wr_count_seen), .rd_data(rd_data), .rd_addr(rd_addr),
         .rx_hold(rx_hold),
         .tick(tick), .rx_sample(rx_sample), .rx_ready(rx_ready),
-        .slip(slip), .clock_lost(clock_lost),
+        .slip(slip), .clock_lost(clock_lost), .restart(restart), .slip_count(slip_count),
         .align_status(align_status), .align_cfg(align_cfg)
     );
 

@@ -22,12 +22,12 @@ module io_loop (
 
     wire       clk_cxl, clk_txfwd, clk_slv, clk_ctl, clocks_bad;
     wire       rst_ctl, rst_slv_glob, rst_cxl_glob, rst_dp_slv, rst_dp_cxl;
-    wire [3:0] rst_rx_cxl, rst_path_slv, rst_path_cxl, clock_lost;
+    wire [3:0] rst_rx_cxl, rst_path_slv, rst_path_cxl, clock_lost, path_restart;
     wire [31:0] gstatus;
 
     clock_reset clocks (
         .ref_clk(ref_clk), .host_rst_n(host_rst_n),
-        .path_run(4'hF), .clock_lost(clock_lost),
+        .path_run(4'hF), .clock_lost(clock_lost), .path_restart(path_restart),
         .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .clk_slv(clk_slv), .clk_ctl(clk_ctl),
         .clocks_bad(clocks_bad),
         .rst_ctl(rst_ctl), .rst_slv_glob(rst_slv_glob), .rst_cxl_glob(rst_cxl_glob),
@@ -64,15 +64,17 @@ module io_loop (
     generate
         for (p = 0; p < 4; p = p + 1) begin : path
             wire        tick, ready, slip;
-            wire [31:0] sample, align_status;
+            wire [31:0] sample, align_status, slip_count;
             reg  [3:0]  strobe_delay;
             reg  [31:0] held;
 
             rx_path rx (
                 .rx_clk_pin(rx_clk[p]), .rx_frame_pin(rx_frame[p]), .rx_data_pin(rx_data[2*p +: 2]),
                 .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .rst_cxl(rst_rx_cxl[p]),
+                .path_reset(rst_path_cxl[p]),
                 .tick(tick), .rx_sample(sample), .rx_ready(ready), .slip(slip),
-                .clock_lost(clock_lost[p]), .align_status(align_status), .align_cfg(32'd0)
+                .clock_lost(clock_lost[p]), .restart(path_restart[p]), .slip_count(slip_count),
+                .align_status(align_status), .align_cfg(32'd0)
             );
 
             always @(posedge clk_cxl or posedge rst_path_cxl[p])
@@ -82,7 +84,7 @@ module io_loop (
                 end else begin
                     strobe_delay <= {strobe_delay[2:0], tick};
                     if (tick)
-                        held <= sample ^ align_status;
+                        held <= sample ^ align_status ^ slip_count;
                 end
 
             tx_port tx (

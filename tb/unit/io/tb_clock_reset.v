@@ -19,6 +19,7 @@ module tb_clock_reset;
     reg        host_rst_n = 1'b1;
     reg  [3:0] path_run = 4'hF;
     reg  [3:0] clock_lost = 4'h0;
+    reg  [3:0] path_restart = 4'h0;
     wire       clk_cxl, clk_txfwd, clk_slv, clk_ctl, clocks_bad;
     wire       rst_ctl, rst_slv_glob, rst_cxl_glob, rst_dp_slv, rst_dp_cxl;
     wire [3:0] rst_rx_cxl, rst_path_slv, rst_path_cxl;
@@ -26,7 +27,7 @@ module tb_clock_reset;
 
     clock_reset #(.POR_CYCLES(64), .STABLE_CYCLES(256)) dut (
         .ref_clk(ref_clk), .host_rst_n(host_rst_n),
-        .path_run(path_run), .clock_lost(clock_lost),
+        .path_run(path_run), .clock_lost(clock_lost), .path_restart(path_restart),
         .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .clk_slv(clk_slv), .clk_ctl(clk_ctl),
         .clocks_bad(clocks_bad),
         .rst_ctl(rst_ctl), .rst_slv_glob(rst_slv_glob), .rst_cxl_glob(rst_cxl_glob),
@@ -160,6 +161,13 @@ module tb_clock_reset;
         clock_lost[2] = 1'b0;
         #200;
         require(rst_path_cxl == 4'b0000, "path resets released");
+        path_restart[3] = 1'b1;
+        #1;
+        require(rst_path_cxl == 4'b1000 && rst_path_slv == 4'b1000 && rst_rx_cxl == 4'b0000,
+               "restart resets the path at once but not its rx side");
+        path_restart[3] = 1'b0;
+        #200;
+        require(rst_path_cxl == 4'b0000, "restart released");
 
         // Reference stopped
         kept_control = control_count;

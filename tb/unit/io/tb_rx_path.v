@@ -27,17 +27,66 @@ module tb_rx_path;
     wire [1:0]  rx_data;
     reg         rst_cxl = 1'b1;
     reg  [31:0] align_cfg = 32'd0;
-    wire        tick, rx_ready, slip, clock_lost;
-    wire [31:0] rx_sample, align_status;
+    wire        tick, rx_ready, slip, clock_lost, restart;
+    wire [31:0] rx_sample, align_status, slip_count;
+
+    // PATH RESET
+    // Stand-in for the path reset of clock_reset: asserted at once by the
+    // receive-side reset, a clock loss or a restart, released two cycles later.
+    reg  [1:0] path_release = 2'b11;
+    reg        lost_seen = 1'b0;
+    wire       path_hold = rst_cxl || lost_seen || restart;
+    wire       path_in_reset = path_release[1];
+
+    always @(posedge clk_cxl)
+        lost_seen <= clock_lost;
+
+    always @(posedge clk_cxl or posedge path_hold)
+        if (path_hold)
+            path_release <= 2'b11;
+        else
+            path_release <= {path_release[0], 1'b0};
 
     rx_source #(.PERIOD(T)) source (.clk(rx_clk), .frame(rx_frame), .data(rx_data));
 
     rx_path dut (
         .rx_clk_pin(rx_clk), .rx_frame_pin(rx_frame), .rx_data_pin(rx_data),
-        .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .rst_cxl(rst_cxl),
+        .clk_cxl(clk_cxl), .clk_txfwd(clk_txfwd), .rst_cxl(rst_cxl), .path_reset(path_in_reset),
         .tick(tick), .rx_sample(rx_sample), .rx_ready(rx_ready), .slip(slip),
-        .clock_lost(clock_lost), .align_status(align_status), .align_cfg(align_cfg)
+        .clock_lost(clock_lost), .restart(restart), .slip_count(slip_count),
+        .align_status(align_status), .align_cfg(align_cfg)
     );
+
+    // TICK SPACING
+    // Outside the path reset every tick must follow the one before by exactly
+    // eight cycles. plant_short adds one tick three cycles after a real one.
+    integer plant_short = 0;
+    integer since_tick = -1;
+    integer short_ticks = 0;
+    integer restarts = 0;
+    reg     restart_last = 1'b0;
+    reg     planted = 1'b0;
+    reg     tick_seen;
+
+    always @(posedge clk_cxl) begin
+        tick_seen = tick || (plant_short && !planted && rx_ready && since_tick == 3);
+        if (tick_seen && !tick)
+            planted = 1'b1;
+        if (path_in_reset)
+            since_tick = -1;
+        else if (tick_seen) begin
+            if (since_tick != -1 && since_tick != 8) begin
+                $display("%t ERROR tick %0d cycles after the one before", $realtime, since_tick);
+                short_ticks = short_ticks + 1;
+            end
+            since_tick = 1;
+        end else if (since_tick != -1)
+            since_tick = since_tick + 1;
+
+        if (restart && !restart_last)
+            restarts = restarts + 1;
+        restart_last = restart;
+    end
 
     // STREAM CHECKER
     integer errors = 0;
@@ -78,9 +127,12 @@ module tb_rx_path;
                 errors = errors + 1;
             end
             latency_now = $realtime - source.start_time[rx_sample[31:16]];
+            // The phase is taken from the sample's own start, because the
+            // source may drift by most of a nanosecond while it is in the buffer.
             if (fresh) begin
                 latency_first = latency_now;
-                phase_first   = source.phase_now;
+                phase_first   = source.start_time[rx_sample[31:16]] -
+                                T * $floor(source.start_time[rx_sample[31:16]] / T);
                 fresh = 1'b0;
             end
             last_number = rx_sample[31:16];
@@ -182,12 +234,30 @@ module tb_rx_path;
 
     // SEQUENCE
     real reference, latency, phase0, stop_time;
-    integer slips_before;
+    integer slips_before, restarts_before, slips_since_reset;
     integer plant_drop;
+
+    task check_restarts(input [8*32-1:0] what, input integer expected);
+        if (restarts - restarts_before != expected) begin
+            $display("%t ERROR %0s gave %0d restarts, expected %0d", $realtime, what,
+                     restarts - restarts_before, expected);
+            errors = errors + 1;
+        end
+    endtask
+
+    task check_slip_count;
+        if (slip_count !== slips - slips_since_reset) begin
+            $display("%t ERROR SLIP_COUNT %0d, %0d slips since the reset of the receive side",
+                     $realtime, slip_count, slips - slips_since_reset);
+            errors = errors + 1;
+        end
+    endtask
 
     initial begin
         if (!$value$plusargs("plant_drop=%d", plant_drop))
             plant_drop = 0;
+        if (!$value$plusargs("plant_short=%d", plant_short))
+            plant_short = 0;
         if (!$value$plusargs("seed=%d", source.seed))
             source.seed = 7;
         source.jitter = 0.25;
@@ -213,6 +283,8 @@ module tb_rx_path;
         // Wander inside the tolerance
         phase_case(100.0, 0, reference);
         phase0 = source.phase_now;
+        slips_since_reset = slips;
+        restarts_before = restarts;
         slips_before = slips;
         drift_to(phase0 - 13.0 * T, 0.02);
         drift_to(phase0, 0.02);
@@ -223,9 +295,11 @@ module tb_rx_path;
             errors = errors + 1;
         end else
             $display("%t wander -13 to +12 cycles: no slip, %0d samples in order", $realtime, released);
+        check_restarts("wander inside the tolerance", 0);
 
-        // Early wander beyond the tolerance
+        // Early wander beyond the tolerance, relock with the tick moved
         slips_before = slips;
+        restarts_before = restarts;
         drift_to(phase0 - 17.0 * T, 0.02);
         wait_ready(4000, latency);
         if (slips - slips_before != 1) begin
@@ -233,9 +307,12 @@ module tb_rx_path;
             errors = errors + 1;
         end
         check_same("rejoin after early slip", expected_at(reference, reference_phase, phase_first), latency);
+        check_restarts("early slip", 1);
+        check_slip_count;
 
         // Late wander beyond the tolerance
         slips_before = slips;
+        restarts_before = restarts;
         drift_to(phase0 - 1.0 * T, 0.02);
         wait_ready(4000, latency);
         if (slips - slips_before != 1) begin
@@ -243,6 +320,9 @@ module tb_rx_path;
             errors = errors + 1;
         end
         check_same("rejoin after late slip", expected_at(reference, reference_phase, phase_first), latency);
+        check_restarts("late slip", 1);
+        check_slip_count;
+        $display("%t %0d restarts, SLIP_COUNT %0d", $realtime, restarts, slip_count);
 
         // Receive clock stopped and restarted
         cycles(300);
@@ -261,19 +341,23 @@ module tb_rx_path;
             errors = errors + 1;
         end
         cycles(3000);
+        restarts_before = restarts;
         source.running = 1'b1;
         while (clock_lost) @(posedge clk_cxl);
         expect_lost = 1'b0;
         wait_ready(4000, latency);
         check_same("rejoin after clock stop", expected_at(reference, reference_phase, phase_first), latency);
+        check_restarts("rejoin after a clock stop", 0);
+        check_slip_count;
         if (slips != slips_before) begin
             $display("%t ERROR clock stop counted as %0d slips", $realtime, slips - slips_before);
             errors = errors + 1;
         end
 
-        // Frame error while aligned
+        // Frame error while aligned, relock on the same tick
         cycles(300);
         slips_before = slips;
+        restarts_before = restarts;
         source.frame_fault = 1'b1;
         cycles(100);
         wait_ready(4000, latency);
@@ -282,6 +366,8 @@ module tb_rx_path;
             errors = errors + 1;
         end
         check_same("rejoin after a frame error", expected_at(reference, reference_phase, phase_first), latency);
+        check_restarts("frame error", 0);
+        check_slip_count;
 
         // Setting written in the first cycle after a reset ends
         @(posedge clk_cxl) rst_cxl <= 1'b1;
@@ -302,7 +388,9 @@ module tb_rx_path;
         check_same("stored choice after a forced one", expected_at(reference, reference_phase, phase_first), latency);
 
         cycles(500);
-        $display("%0d ticks, %0d samples released, %0d slips, %0d errors", ticks, released, slips, errors);
+        errors = errors + short_ticks;
+        $display("%0d ticks, %0d samples released, %0d slips, %0d restarts, %0d ticks off the eight-cycle grid, %0d errors",
+                 ticks, released, slips, restarts, short_ticks, errors);
         if (errors == 0)
             $display("PASS tb_rx_path");
         else

@@ -368,18 +368,28 @@ module solver_core #(
     end
 
     // SCALING BY THE RECIPROCAL
-    // sig_1..3 are loaded in tok[8..10], rho0_1..3 in tok[11..13].
+    // sig_1..3 are loaded in tok[8..10], rho0_1..3 in tok[11..13]. The lags
+    // at E(m) also enter a shift chain in tok[6..12], whose last stage holds
+    // rh_1, rh_2 and rh_3 in tok[11..13].
+    reg        [35:0] rh_chain [0:4];
     reg signed [17:0] scale_a_re, scale_a_im;
     reg        [16:0] scale_b;
     wire signed [17:0] scaled_re, scaled_im;
+
+    always @(posedge clk)
+        if (|tok[12:6]) begin
+            rh_chain[0] <= {rh_now_re, rh_now_im};
+            for (j = 1; j < 5; j = j + 1)
+                rh_chain[j] <= rh_chain[j-1];
+        end
 
     always @* begin
         scale_a_re = rh_old_re;
         scale_a_im = rh_old_im;
         scale_b    = tok[8] ? u_0 : tok[9] ? u_1 : u_2;
         if (|tok[13:11]) begin
-            scale_a_re = tok[11] ? rh_1[35:18] : tok[12] ? rh_2[35:18] : rh_3[35:18];
-            scale_a_im = tok[11] ? rh_1[17:0]  : tok[12] ? rh_2[17:0]  : rh_3[17:0];
+            scale_a_re = rh_chain[4][35:18];
+            scale_a_im = rh_chain[4][17:0];
             scale_b    = u_0;
         end
     end

@@ -797,6 +797,12 @@ module solver_core #(
     reg  signed [17:0] y_a, y_b;
     wire signed [35:0] g_pa, g_pb;
     reg  signed [37:0] k_a, k_b;
+    wire        [37:0] k_a_next, k_b_next;
+
+    solver_and_add #(.WIDTH(38)) odd_add_a (
+        .a({{20{y_a[17]}}, y_a}), .m(odd_a), .c({g_pa[35], g_pa, 1'b0}), .n(1'b1), .carry_in(1'b0), .s(k_a_next));
+    solver_and_add #(.WIDTH(38)) odd_add_b (
+        .a({{20{y_b[17]}}, y_b}), .m(odd_b), .c({g_pb[35], g_pb, 1'b0}), .n(1'b1), .carry_in(1'b0), .s(k_b_next));
 
     solver_mult coef_mult0 (.clk(clk), .ce(1'b1), .a(sum_a[18:1]), .b(kar_y_a), .p(g_pa));
     solver_mult coef_mult1 (.clk(clk), .ce(1'b1), .a(sum_b[18:1]), .b(kar_y_b), .p(g_pb));
@@ -806,8 +812,8 @@ module solver_core #(
         odd_b <= sum_b[0];
         y_a   <= kar_y_a;
         y_b   <= kar_y_b;
-        k_a   <= {g_pa[35], g_pa, 1'b0} + (odd_a ? {{20{y_a[17]}}, y_a} : 38'sd0);
-        k_b   <= {g_pb[35], g_pb, 1'b0} + (odd_b ? {{20{y_b[17]}}, y_b} : 38'sd0);
+        k_a   <= k_a_next;
+        k_b   <= k_b_next;
     end
 
     // sums
@@ -822,10 +828,17 @@ module solver_core #(
     wire [39:0] k_b_wide = {{2{k_b[37]}}, k_b};
     wire signed [39:0] acc_sum = acc_a + acc_b;
 
+    wire [39:0] acc_a_next, acc_b_next;
+
+    solver_acc_add #(.WIDTH(40), .START_BIT(13)) step_a (
+        .acc(acc_a), .keep(!tok[17]), .value(k_a_wide), .minus(g_minus), .s(acc_a_next));
+    solver_acc_add #(.WIDTH(40)) step_b (
+        .acc(acc_b), .keep(!(tok[17] | tok[21])), .value(k_b_wide), .minus(g_minus), .s(acc_b_next));
+
     always @(posedge clk) begin
         if (|tok[22:17]) begin
-            acc_a <= (tok[17] ? 40'sd8192 : acc_a) + $signed(k_a_wide ^ {40{g_minus}}) + g_minus;
-            acc_b <= ((tok[17] | tok[21]) ? 40'sd0 : acc_b) + $signed(k_b_wide ^ {40{g_minus}}) + g_minus;
+            acc_a <= acc_a_next;
+            acc_b <= acc_b_next;
         end
         if (tok[21])
             g_sum_im <= acc_sum;

@@ -72,7 +72,8 @@ global       power-on (1,024 clk_osc     after the first lock, in the    control
 datapath     global, reference loss,     when the clocks run again,      tx ports, cross-die pipelines, mute flops,
              PLL unlock                  slv then cxl                    every path reset
 path         datapath, RUN cleared,      slv, then cxl two cycles later  canceller, solver, guard, status counters
-             clock loss of the path                                      except SLIP_COUNT
+             clock loss of the path,                                     except SLIP_COUNT
+             restart of rx_align
 rx side      datapath, RUN cleared       cxl                             rx_align and the read side of the buffer,
                                                                          SLIP_COUNT
 rx domain    rx side, slip, clock loss,  rx_clk, so only once the clock  rx_port and the write side of the buffer
@@ -80,15 +81,25 @@ rx domain    rx side, slip, clock loss,  rx_clk, so only once the clock  rx_port
 control      global only                 ctl                             control block and its setting copies
 ===========  ==========================  ==============================  ============================================
 
-The path reset leaves out the receive side on a clock loss, so that the clock
-monitor in rx_align keeps running and sees the clock return.
+The path reset leaves out the receive side on a clock loss and on a restart,
+so that the clock monitor in rx_align keeps running and sees the clock return,
+and so that SLIP_COUNT, which the reset of the receive side clears, counts on.
 
 A reset of one domain alone has these effects:
 
 - rx domain alone (slip or clock loss). The port drops frame lock, the write
   pointer returns to zero and no sample is written. rx_align holds rx_ready low
-  and ticks on with zero samples, then realigns with its stored wrap edge. The
-  canceller keeps its coefficients on a slip.
+  and, after a slip, ticks on with zero samples, then realigns with its stored
+  wrap edge. The canceller keeps its coefficients only if the realigned tick
+  falls on the phase that was running.
+- restart (a slip or rejoin that moves the tick). rx_align stops its ticks and
+  requests the path reset below, without a reset of the receive side. Ticks
+  resume on the new phase after the path reset is released. The restart exists
+  because the canceller, solver and guard run a fixed eight-cycle schedule per
+  tick, and a shorter interval breaks them. The cost is that a slip no longer
+  keeps the coefficients, so the path converges again from zero. The host sees
+  the restart as STATUS bit 4 and a resend of the settings, and SLIP_COUNT is
+  kept.
 - rx side alone. rx_align restarts from its hold state and the receive domain
   follows, because rx_hold includes the reset. Nothing is released until the
   next alignment.
@@ -105,6 +116,22 @@ buffer is not written while the receive domain is in reset, and rx_align holds
 the receive domain in reset whenever its own reset is asserted. The transmit
 port is reset by the datapath reset only, and while its path is in reset it gets
 no strobe and keeps sending zero samples with clock and frame running.
+
+A host reset or a reference loss asserts the datapath reset asynchronously, so
+the frame on the transmit pins at that moment is cut. The rest of its bits are
+zero and the frame lane falls early. We accept this rather than finish the
+frame, for these reasons:
+
+- On a reference loss the gates stop clk_cxl and clk_txfwd two cycles after the
+  loss is seen, so the frame could not be finished in any case.
+- The mute line of every path is asserted by the same reset (by the guard's
+  reset, and on a reference loss also by the asynchronous mute flops), so the
+  cut sample goes out with the path muted.
+- The cut sample holds the leading bits of tx(n) and zeros, so it stays inside
+  the 16-bit range. The far end sees one misshapen frame, as it does at every
+  alignment, and then zero frames with the clock running.
+
+The top-level testbench lists the cut frames and does not compare them.
 
 Clock crossings
 ---------------
@@ -130,6 +157,8 @@ clk_osc             ctl, slv, cxl      global and datapath resets, mute    6.85 
 reference, LOCK     clk_osc            reference toggle, lock (sync_bit)   1.24 ns  16.1 ns
 clk_ctl             clk_slv            global reset chain (reset_sync)     1.68 ns  none
 clk_cxl, clk_slv    clk_slv, clk_cxl   path reset chain (reset_sync)       2.89 ns  none
+clk_cxl             clk_slv            restart request into the path       1.96 ns  none
+                                       reset chain (run K)
 clk_osc             clk_ctl            GSTATUS bits (sync_bit)             1.83 ns  16.3 ns
 ==================  =================  ==================================  =======  ========
 

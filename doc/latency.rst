@@ -49,8 +49,36 @@ reset for 16 cycles, waits for two arrivals spaced 7 to 9 cycles apart, measures
 16 arrivals and takes the wrap choice. At the next wrap-edge event it presets the
 tick counter and reads the write pointer through its Gray synchronizer three
 cycles later. The first tick releases the sample two behind the one just seen,
-so every sample is released 21 cycles after its wrap-edge event. Ticks run
-throughout, and rx_sample is zero while rx_ready is low.
+so every sample is released 21 cycles after its wrap-edge event. rx_sample is
+zero while rx_ready is low.
+
+The canceller, the solver feed and the guard run a fixed schedule of eight
+cycles per tick, so the tick never runs with another interval:
+
+- After a reset of the receive side or a clock loss there is no tick until the
+  first alignment, which starts the tick counter on its aligned phase.
+- After a slip the ticks keep their phase, with zero samples, until rx_align
+  has realigned. If the aligned phase is the one already running (a frame
+  error, for example), the path goes on and the canceller keeps its
+  coefficients.
+- If the tick has to move, rx_align stops the ticks and raises ``restart``.
+  clock_reset asserts the path reset of the canceller, solver and guard from
+  it, as for a clock loss, and leaves the receive side alone. The request is
+  held for 8 cycles, because the reset is asserted asynchronously, and is
+  dropped once the path reset is seen. Ticks resume on the new phase in the
+  first tick slot after the path reset has been released.
+
+A slip or rejoin therefore restarts the path whenever the tick moves, and the
+coefficients, the correlation window and the gain ramp start again from zero,
+as after a path reset. Keeping them would need the canceller, solver and guard
+to absorb a short sample, which their fixed schedules cannot do. We measured
+what happens otherwise: the drift case with a receive clock at -8000 ppm left
+the model 65 samples after its first relock and later read handoff entries 16
+samples stale. rx_align itself keeps the alignment that it has just taken,
+which is the one that a fresh alignment with the stored wrap edge would give,
+so the latency after a restart is the same constant. A slip that comes from
+wander moves the tick unless the arrival has by then moved by a whole number
+of samples.
 
 Latency
 -------
@@ -70,12 +98,12 @@ Buffer write, sample toggle flips                  1                   rx_elasti
 Toggle to the retimed wrap-edge sample             0.125 to 1.625      wrap choice
 Three register stages to the event                 3                   rx_align
 Event to release, two samples behind               21                  rx_align
-Tick register to the canceller's sampling edge     1                   rx_align
-Receive pins to the canceller input                36.125 to 37.625
+Receive pins to the tick register of rx_align      35.125 to 36.625
 Pipeline across the die, receive side              2                   top
 Subtract and regenerate (CXL_LATENCY)              4                   canceller
 Pipeline across the die, transmit side             2                   top
-Strobe to the first bit, ODDRX1F                   1                   tx_port
+Serializer register                                1                   tx_port
+Frame start at the pins, ODDRX1F                   1                   tx_port
 Forwarded clock, 90 degrees                        0.25                tx_port
 Simulated pin to pin                               45.375 to 46.875
 Input buffer, clock insertion and output buffer    at most 1           assumed
@@ -91,10 +119,21 @@ latency stays inside one cycle as the arrival phase moves. The last row but one
 is an assumed figure, because the input and output buffer and clock-tree delays
 are not reported by the tools for these paths.
 
-``tb_rx_path`` (``make io-sim``) measured the receive pins to the canceller
-input at 36.51 to 37.23 cycles over eight arrival phases, and ``tb_tx_port``
-measured 1.25 cycles from strobe to the first forwarded-clock edge. The limit of
-0.5 us is 61 cycles, so the aligned latency leaves 13 cycles.
+``tb_rx_path`` (``make io-sim``) measured the receive pins to the sampling
+edge after the tick at 36.46 to 37.25 cycles over eight arrival phases, one
+cycle more than the tick register row, and ``tb_tx_port`` measured 1.25 cycles
+from the edge that takes the strobe to the first forwarded-clock edge. The
+limit of 0.5 us is 61 cycles, so the aligned latency leaves 13 cycles.
+
+The top-level testbench takes the time of a receive sample a quarter cycle
+before the receive clock edge of its first bit, and the time of a transmit
+frame at the rise of the frame lane, a quarter cycle before the forwarded clock
+edge of its first bit. The two offsets cancel, so its figure is the simulated
+pin-to-pin row. It measured 372.3 to 380.5 ns at lock (45.8 to 46.8 cycles)
+over every case of run B in ``runs/io/alignment_restart.rst``. The earlier figure of
+409 to 417 ns came from the stand-in of ODDRX1F, whose falling-edge register
+put a zero-width pulse on the frame lane at the end of every frame. The
+transmit sink took that pulse as the frame start, 4.5 cycles late.
 
 Wander tolerance
 ----------------
@@ -107,17 +146,37 @@ edge.
 ==========  =========  ==========  ===========================================
 Direction   Accepted   Slip when   Bound
 ==========  =========  ==========  ===========================================
-early       13 cycles  wait > 34   latency of 47.875 + 13 = 60.875 <= 61 cycles
+early       13 cycles  wait > 34   latency below 46 + 1 + 14 = 61 cycles
 late        12 cycles  wait < 9    release at least 9 cycles after the event
 ==========  =========  ==========  ===========================================
+
+The bound follows from the wrap-edge row of the latency table. Let v be the
+time from the arrival to the wrap edge, in cycles. The row is v plus 0, 0.75,
+0.5 or 0.25 cycle for a wrap edge at 0, 90, 180 or 270 degrees, and v lies
+between 0.125 and 0.875 at lock. Early drift by d cycles adds d to the
+latency and floor(v + d) wrap-edge crossings to the release wait, so the slip
+comes once v + d reaches 14. Up to then the latency stays below
+45.25 + 0.75 + 14 = 60 cycles simulated (488.3 ns), and below 61 cycles
+(496.4 ns) with the assumed buffer delays. Every arrival is accepted for at
+least 13.125 cycles of early drift, which we state as 13. A limit of 14 would
+accept up to 62 cycles. The top-level drift cases agree with the bound: path 2
+of ``drift_beyond`` reached 487.8 ns just before its slip, and path 0 of
+``drift_limits`` reached 474.0 ns after 12.5 cycles of early drift.
 
 Early wander makes each sample wait longer, so the early limit is set by the
 latency bound and not by the buffer, which would hold 13 samples. A slip mutes
 the path, counts in SLIP_COUNT, holds the receive domain in reset and realigns
-rx_align alone with the stored wrap edge, so the path comes back at the latency
-of the aligned window. A buffer that runs empty mutes the path at once and
-counts as a slip only if the receive clock is still present four ticks later.
-Otherwise the clock monitor reports a clock loss and no slip is counted.
+rx_align with the stored wrap edge, so the path comes back at the latency of
+the aligned window, after a restart if the tick moved. A buffer that runs
+empty mutes the path at once and counts as a slip only if the receive clock is
+still present four ticks later. Otherwise the clock monitor reports a clock
+loss and no slip is counted.
+
+We did not shorten the latency. The release wait of 21 cycles is what lets
+the buffer absorb 12 cycles of late wander with 9 cycles kept between the
+wrap-edge event and the read. Any cycle taken off the wait comes off the late
+tolerance, and a whole sample off the read point, the only step that would
+move the latency without new logic, would leave 4 cycles of late tolerance.
 
 Minimum bulk delay
 ------------------
@@ -128,11 +187,11 @@ the transmit pins before sample n reached the receive pins. Samples arrive every
 
     8 (n - D_b) + L <= 8 n,  that is  D_b >= L / 8.
 
-The largest latency that rx_align accepts before a slip is 61 cycles, so
-D_b >= 61 / 8 = 7.6 and the smallest legal bulk delay is 8 samples. This is the
-lower clamp of BULK_DELAY. The bound would allow up to 64 cycles at D_b = 8, so
-a later change that lengthens the pipeline by more than 3 cycles must raise the
-clamp or shorten the early limit.
+The largest latency that rx_align accepts before a slip is just below 61
+cycles, so D_b >= 61 / 8 = 7.6 and the smallest legal bulk delay is 8 samples.
+This is the lower clamp of BULK_DELAY. The bound would allow up to 64 cycles at
+D_b = 8, so a later change that lengthens the pipeline by more than 3 cycles
+must raise the clamp or shorten the early limit.
 
 Status and settings
 -------------------
@@ -159,8 +218,9 @@ Bits     Meaning
 The top level fills the other receive-side status bits. STATUS (0x10) is the
 guard's word with bit 2 set from rx_ready, bit 4 while the path is in reset,
 bit 5 from clock_lost and bit 6 from the canceller's tag_error. SLIP_COUNT
-(0x11) counts slip pulses and saturates. It is cleared by the reset of the
-receive side, so a clock loss does not clear it. rx_path's outputs reach the
+(0x11) is ``slip_count`` of rx_align, which counts slips and saturates. Only
+the reset of the receive side clears it (RUN cleared, datapath or global
+reset), so a clock loss or a restart keeps it. rx_path's outputs reach the
 canceller and guard through two register stages for the crossing of the die,
 and the canceller's outputs reach tx_port through two more.
 
@@ -179,8 +239,11 @@ Verification
 ------------
 
 ``make io-sim`` runs ``tb_rx_path`` with 0.25 ns of peak jitter on the receive
-clock. Every released sample is checked for order and content, and a planted
-dropped sample makes the bench fail.
+clock. Every released sample is checked for order and content, every tick
+outside the path reset must follow the one before by exactly eight cycles, and
+SLIP_COUNT must equal the slips seen since the last reset of the receive side.
+The bench models the path reset of clock_reset, which follows ``restart``. A
+planted dropped sample and a planted extra tick each make the bench fail.
 
 =============================================  ==============================
 Case                                           Result
@@ -188,13 +251,18 @@ Case                                           Result
 100 and 350 degrees, 5 resets each             same latency to 0.5 ns
 0, 2, 358, 90, 180, 272 degrees, 3 resets      same latency to 0.5 ns
 receive clock near every sampling edge         no false clock loss
-wander to -13 and +12 cycles and back          no slip, 4,481 samples in order
-wander beyond the early and the late limit     one slip each, rejoin on the
-                                               aligned window
+wander to -13 and +12 cycles and back          no slip, no restart, 4,481
+                                               samples in order
+wander beyond the early and the late limit     one slip and one restart each,
+                                               rejoin on the aligned window,
+                                               SLIP_COUNT 2 after both
 clock stopped for 3,000 cycles                 loss after 28 cycles, no slip,
-                                               rejoin on the aligned window
-frame inverted for one sample while aligned    one slip, rejoin on the
+                                               no restart, rejoin on the
                                                aligned window
+frame inverted for one sample while aligned    one slip, no restart, rejoin on
+                                               the aligned window
+every tick outside the path reset              6,844 ticks, none off the
+                                               eight-cycle grid
 ALIGN_CFG forcing 270 degrees, written in the  forced edge taken, and the
 first cycle after a reset ends                 stored one back after the next
                                                reset

@@ -26,6 +26,7 @@ G       forwarded-clock ODDR without reset                  149.93    156.13    
 H       data ODDRs without reset                            not run   not run     hold
 I       gate synchronizers on alternating edges             186.32    212.09      pass
 J       GSTATUS cleared on loss, alternating-edge gates     190.26    204.75      pass
+K       restart request and SLIP_COUNT in rx_align          181.92    246.00      pass
 ======  ==================================================  ========  ==========  =========
 
 Only three of the four receive clocks of run A were noted. Run A failed on the
@@ -64,7 +65,19 @@ The table above is from clean runs only.
 Run J in full
 -------------
 
-Run J is the current RTL, with no hold violation.
+Run K adds the restart request of rx_align, which enters the path reset
+chain of clock_reset, and moves SLIP_COUNT into rx_align. It has no hold
+violation, and the request reaches the reset synchronizer of clk_slv in
+1.96 ns::
+
+    K  Info: Max frequency for clock 'clk_cxl': 181.92 MHz (PASS at 122.88 MHz)
+    K  Info:    routing  0.25  1.96 Net clocks.path[0].slv_reset.rst_in
+
+Its receive clocks ran at 285.88, 302.76, 246.00 and 249.19 MHz, clk_slv at
+422.83, clk_ctl at 485.44 and clk_osc at 258.40 MHz. The table below is still
+run J.
+
+Run J was the RTL before the restart, with no hold violation.
 
 =========  ========  =========
 Clock      MHz       Target

@@ -120,9 +120,9 @@ module canceller_taps #(
     wire [31:0] line_out [0:LANES];     // last filter read of each lane
 
     // FILTER SUMS
-    wire signed [35:0] k1_lane [0:LANES];
-    wire signed [35:0] k2_lane [0:LANES];
-    wire signed [35:0] k3_lane [0:LANES];
+    wire signed [35:0] k1_lane [0:LANES-1];
+    wire signed [35:0] k2_lane [0:LANES-1];
+    wire signed [35:0] k3_lane [0:LANES-1];
 
     genvar g;
     generate
@@ -231,15 +231,12 @@ module canceller_taps #(
             canceller_mult #(.OUTREG(1)) fmult3 (.clk(clk), .ce_a(1'b1), .a({wb[16], wb}),
                                    .ce_b(1'b1), .b({fx_sum[16], fx_sum}), .p(fk3));
 
-            assign k1_lane[g + 1] = k1_lane[g] + fk1;
-            assign k2_lane[g + 1] = k2_lane[g] + fk2;
-            assign k3_lane[g + 1] = k3_lane[g] + fk3;
+            assign k1_lane[g] = fk1;
+            assign k2_lane[g] = fk2;
+            assign k3_lane[g] = fk3;
         end
     endgenerate
 
-    assign k1_lane[0] = 36'sd0;
-    assign k2_lane[0] = 36'sd0;
-    assign k3_lane[0] = 36'sd0;
 
     // TAIL TAPS
     // Taps 8 LANES and 8 LANES + 1 share one filter multiplier and one
@@ -388,9 +385,9 @@ module canceller_taps #(
     reg signed [41:0] f_sum_re, f_sum_im;
 
     always @(posedge clk) begin
-        s1 <= k1_lane[LANES] + tail_k1;
-        s2 <= k2_lane[LANES] + tail_k2;
-        s3 <= k3_lane[LANES] + tail_k3;
+        s1 <= (k1_lane[0] + k1_lane[1]) + (k1_lane[2] + tail_k1);
+        s2 <= (k2_lane[0] + k2_lane[1]) + (k2_lane[2] + tail_k2);
+        s3 <= (k3_lane[0] + k3_lane[1]) + (k3_lane[2] + tail_k3);
     end
 
     always @(posedge clk or posedge rst)

@@ -5,15 +5,29 @@ SLV_SAMPLES ?= 1200
 SLV_FREQ    ?= 123
 SLV_SEED    ?= 1
 
-.PHONY: solver-sim solver-sim-field solver-ooc solver-ooc-field
+.PHONY: solver-sim solver-sim-field solver-cells solver-ooc solver-ooc-field
 
-TEST_TARGETS += solver-sim
+TEST_TARGETS += solver-sim solver-cells
 
 solver-sim:
 	$(PYTHON) tb/unit/solver/run_cases.py --out $(SLV_BUILD)/sim --samples $(SLV_SAMPLES) $(SLV_CASES)
 
 solver-sim-field:
 	$(PYTHON) tb/unit/solver/run_cases.py --out $(SLV_BUILD)/sim26 --taps 26 --samples $(SLV_SAMPLES) $(SLV_CASES)
+
+# Hand-placed carry-chain cells against their arithmetic, on the cell models
+# of the installed yosys. The spoiled run must fail.
+SLV_CELLS := tb/unit/solver/tb_cells.v tb/unit/solver/ecp5_cells.v rtl/solver/solver_and_add.v \
+             rtl/solver/solver_acc_add.v rtl/solver/solver_lmul.v
+
+solver-cells:
+	mkdir -p $(SLV_BUILD)/cells
+	iverilog -g2012 -DSYNTHESIS -I $$(yosys-config --datdir)/ecp5 -o $(SLV_BUILD)/cells/good.vvp $(SLV_CELLS)
+	vvp -n $(SLV_BUILD)/cells/good.vvp > $(SLV_BUILD)/cells/good.log
+	grep '^PASS' $(SLV_BUILD)/cells/good.log
+	iverilog -g2012 -DSYNTHESIS -P tb_cells.BREAK=1 -I $$(yosys-config --datdir)/ecp5 -o $(SLV_BUILD)/cells/spoiled.vvp $(SLV_CELLS)
+	vvp -n $(SLV_BUILD)/cells/spoiled.vvp > $(SLV_BUILD)/cells/spoiled.log
+	grep '^FAIL' $(SLV_BUILD)/cells/spoiled.log
 
 # Out of context at a third above 92.16 MHz, release and field taps.
 solver-ooc:

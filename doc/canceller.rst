@@ -60,7 +60,7 @@ Phase  Loop and gain multipliers                Other steps
 =====  =======================================  ============================================
 0      G e(n) (gain)                            e(n), ring read of x(n+2)
 1      e pi_3(n)                                ring read of the feed x(n+8), E(n) + k_mu
-2      e g(n+1)                                 tx(n), line shift, entry_index = n + 2
+2      e g(n+1)                                 tx(n), reference words, entry_index = n+2
 3      e pi_0(n)                                ring write tx(n), feed_valid, eta_3(n)
 4      e pi_1(n)                                tx_strobe, entry(n+2) and d2 captured
 5      e pi_2(n)                                eta_0(n), et shifter takes eta_3
@@ -87,8 +87,10 @@ Complex products take three real products (Karatsuba) everywhere. With 18-bit
 operands on both sides a Karatsuba sum needs 19 bits, so the multiplier takes
 the sum halved and the dropped bit is added back as a correction term, which
 keeps every product exact. Every multiplier holds its operands in the
-MULT18X18D input registers (``canceller_mult``), and its product is
-registered in the fabric.
+MULT18X18D input registers (``canceller_mult``). The filter, update and gain
+multipliers also keep the product in the MULT18X18D output register. The
+three loop multipliers leave it unregistered, because their carry-save
+level follows in the same cycle.
 
 ===============  =====================  ===========  =========================
 Group            Multipliers (24 / 26)  Slots used   Products per sample
@@ -112,6 +114,16 @@ no slot in time. We added a fifth multiplier. The five have 11 free slots,
 where the guard's residual-power meter can go once it is moved into this
 unit.
 
+Four multipliers would be enough by count (29 of 32 slots), and the limit
+is one slot. Phases 0 to 3 of every sample must hold G e, e pi_3 and e g of
+that sample and at least the nine et rh products of the correction whose
+et words are not ready by phase 7, which is 17 products for 16 slots. A
+four-multiplier schedule therefore needs the correction pipeline to accept
+its last product at phase 12 instead of 11, with the sums of C carried in
+carry-save form up to the final shift. With that, e pi_0 to e pi_2 move to
+phases 5 to 7, their et words follow at phases 10 to 12 and every product
+has a slot. It has not been built.
+
 Regressor ring and line
 -----------------------
 
@@ -124,8 +136,21 @@ feed is tx(n) itself, taken from the gain stage. Instead of clearing the
 EBR we count the samples written since the last reset or clear, and a read
 below that point returns zero, as the model's ring does.
 
-x(n+2) enters a shift line of TAPS + 6 words in phase 2. The filter and the
-update read their operands from it through one 8:1 select per lane.
+The filter and the update read x from a line of 16-word distributed RAMs,
+one per lane of eight taps, with x(m) at address m mod 16. Each lane has one
+copy for the filter and one for the update, because a TRELLIS_DPR16X4 has a
+single read port. The filter pass of sample n reads x(n+3-8g-i) in lane g
+at phase 10+i, and the update pass reads x(n-3-8g-i) at phase 3+i. Lane 0
+writes x(n+3) at phase 10 and takes it from the ring register on that
+cycle. Every other lane writes, at phase 9, the word that the lane before it
+reads last, which is its own first filter word of the next pass. The tail
+of the field image has a fifth pair of copies, written like a further lane.
+
+A clear with the tick of n empties the line after phase 3, and a reset
+empties it too. Both rewrite the 16 words of every RAM with zero over the
+next 16 cycles, and every read in that time returns zero. The words written
+then are zero anyway, because the ring returns zero up to x(n+8). Three
+registers keep x(n+2), x(n+1) and x(n) for the ``reference`` output.
 
 Taps
 ----
@@ -172,33 +197,39 @@ set and stays set until reset, and the entry is taken as zero.
 Resources and timing
 --------------------
 
-The figures come from the out-of-context runs of commit 9b99d85 in
-``runs/canceller/ooc_timing.rst`` (``make canceller-ooc`` and
-``make canceller-ooc-field``: yosys ``synth_ecp5 -nowidelut``, then
-nextpnr-ecp5 ``--85k --package CABGA756 --speed 8 --out-of-context`` at
-164 MHz).
+The figures come from ``runs/canceller/area.rst``, commit 2f1e0b0
+(``make canceller-stat`` for the cells, ``make canceller-ooc`` and
+``make canceller-ooc-field`` for nextpnr at 164 MHz, seeds 1 to 4).
 
-===================  ==========  ==========
-Resource             24 taps     26 taps
-===================  ==========  ==========
-LUT4                 5,869       6,934
-CCU2C                1,426       1,694
-LUTs, two per CCU2C  8,721       10,322
-TRELLIS_FF           7,108       8,054
-EBR (DP16KD)         1           1
-MULT18X18D           23          25
-Fmax, seeds 1 / 2    150 / 156   147 / 137
-===================  ==========  ==========
+=====================  ==========  ==========
+Resource               24 taps     26 taps
+=====================  ==========  ==========
+LUT4                   5,019       6,325
+CCU2C                  1,433       1,607
+LUTs, two per CCU2C    7,885       9,539
+TRELLIS_DPR16X4        48          64
+TRELLIS_COMB (pnr)     8,613       10,322
+TRELLIS_FF (pnr)       5,579       6,386
+EBR (DP16KD)           1           1
+MULT18X18D             23          25
+Fmax, seeds 1 to 4     158.6 /     151.8 /
+                       146.5 /     141.2 /
+                       148.6 /     141.7 /
+                       148.7       140.8
+=====================  ==========  ==========
 
-The LUT count is well above the estimate of about 5,000 per canceller. The
-48 tap steps per sample each need a 42-bit shifter with its saturation, the
-regressor line needs an 8:1 select per lane for the filter and the update,
-and the error loop keeps 38- to 44-bit sums.
+The canceller is still well above the estimate of about 5,000 LUTs and the
+6,000 that the device needs. The three tap-step shifters and the two eta
+shifters take about 3,000 LUTs, because each of the 48 tap steps per sample
+needs its own 42-bit shift and saturation. The top level keeps the 38- to
+44-bit error-loop and correction sums that the five-multiplier schedule
+splits over the loop and gain multipliers.
 
-The canceller does not meet 164 MHz out of context. The limiting paths end
-at the multiplier input registers, where an operand select and a Karatsuba
-sum meet the long route into the DSP row, and the single-cycle eta chain is
-close behind. Every one of them is a single cycle that the schedule fixes.
+The canceller does not meet 164 MHz out of context, and 150 MHz only on
+one seed of four for either tap count. Most runs end at the gain multiplier,
+where d - f - c, its saturation and the operand select sit in front of the
+long route into the DSP row. The schedule fixes that cycle, because e(n) and
+tx(n) may take only the phases 0 to 2.
 
 Verification
 ------------

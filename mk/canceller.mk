@@ -4,7 +4,7 @@ CXL_CASES   ?= model plain mute mode full stress
 CXL_SAMPLES ?= 1200
 CXL_FREQ    ?= 164
 
-.PHONY: canceller-sim canceller-sim-field canceller-ooc canceller-ooc-field
+.PHONY: canceller-sim canceller-sim-field canceller-ooc canceller-ooc-field canceller-stat
 
 TEST_TARGETS += canceller-sim
 
@@ -20,3 +20,8 @@ canceller-ooc:
 
 canceller-ooc-field:
 	sh flow/ooc/canceller/run.sh $(CXL_BUILD)/ooc26 26 $(CXL_FREQ) 1
+
+# Cells per module, hierarchy kept, both tap counts.
+canceller-stat:
+	sh flow/ooc/canceller/stat.sh $(CXL_BUILD)/stat24 24
+	sh flow/ooc/canceller/stat.sh $(CXL_BUILD)/stat26 26

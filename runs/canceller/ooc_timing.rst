@@ -16,50 +16,60 @@ port is only as long as its logic.
 Runs
 ----
 
-=====  ========  =====  ===================  ==============================================
-Run    Commit    Taps   Fmax MHz (seed)      Critical path
-=====  ========  =====  ===================  ==============================================
-1      e5cc727   24     71.5 (1)             phase bit, selected eta word, one-cycle shift
-                                             and comparator saturation into et (14.0 ns)
-2      1fbe073   24     98.8 (1)             tap step: fine shift, rounding adder and
-                                             comparator saturation (10.1 ns)
-3      (tree)    24     127.1 (1)            eta adder: two chains and four logic levels
-                                             of saturation (7.9 ns)
-4      53d0db0   24     140.4 (1)            EBR output (4.1 ns clock to out) through the
-                                             x select into the filter operand (7.1 ns)
-4      53d0db0   26     127.9 (1)            sums of rh_3 / rh_4 and their correction,
-                                             two chains in one cycle (7.8 ns)
-5      580a5b6   24     137.3 (1)            eta adder (7.3 ns)
-5      580a5b6   26     132.6 (1)            ring read address through the
-                                             read-during-write compare (7.5 ns)
-6      3d48149   24     150.8 (1), 149.9 (2) eta adder (6.6 ns)
-6      3d48149   26     139.5 (1)            tail tap write behind a shared phase bit (7.2 ns)
-7      8f01b67   24     150.1 (1), 143.1 (2) eta_3 operand register routed to the far
-                                             lane's update multiplier (6.7 ns)
-7      8f01b67   26     133.7 (1)            tail tap write (7.5 ns)
-8      ef652ec   26     137.8 (1), 139.7 (2) filter multiplier, operand routing (7.2 ns)
-9      de34c69   24     136.4 (1), 137.5 (2) eta adder, and the tag compare into tag_error
-9      de34c69   26     140.3 (1)            tail tap write (7.1 ns)
-10     e15abde   24     146.3 (1), 146.8     update multiplier whose lane operand copies
-                        (2), 146.3 (3)       yosys merged back into one register (6.8 ns),
-                                             eta adder on seed 3
-10     e15abde   26     142.8 (1), 142.4 (2) filter multiplier output routing (7.0 ns),
-                                             tail tap write on seed 2
-11     bcb3ea3   24     142.5 (1), 149.4 (2) eta adder, now alone at the top (6.7 ns)
-11     bcb3ea3   26     139.7 (1)            eta adder (7.2 ns)
-12     cbe6357   24     139.5 (1), 158.9 (2) gain multiplier, fabric operand registers
-                                             (7.2 ns) on seed 1
-12     cbe6357   26     147.0 (1), 133.0 (2) phase bit with a 2 to 3 ns fanout into the
-                                             tail operand select or the loop operand
-                                             select and its correction chain
-13     9b99d85   24     150.2 (1), 156.3 (2) operand selects into the DSP input
-                                             registers: e(n) into the gain multiplier,
-                                             et into the Karatsuba sum (6.4 to 6.7 ns)
-13     9b99d85   26     147.4 (1), 136.7 (2) the same, and a phase bit with a 2.6 ns
-                                             fanout into the tail update operand
-=====  ========  =====  ===================  ==============================================
+=====  ========  =====  ====================  ==============================================
+Run    Commit    Taps   Fmax MHz (seed)       Critical path
+=====  ========  =====  ====================  ==============================================
+1      e5cc727   24     71.5 (1)              phase bit, selected eta word, one-cycle shift
+                                              and comparator saturation into et (14.0 ns)
+2      1fbe073   24     98.8 (1)              tap step: fine shift, rounding adder and
+                                              comparator saturation (10.1 ns)
+3      (tree)    24     127.1 (1)             eta adder: two chains and four logic levels
+                                              of saturation (7.9 ns)
+4      53d0db0   24     140.4 (1)             EBR output (4.1 ns clock to out) through the
+                                              x select into the filter operand (7.1 ns)
+4      53d0db0   26     127.9 (1)             sums of rh_3 / rh_4 and their correction,
+                                              two chains in one cycle (7.8 ns)
+5      580a5b6   24     137.3 (1)             eta adder (7.3 ns)
+5      580a5b6   26     132.6 (1)             ring read address through the
+                                              read-during-write compare (7.5 ns)
+6      3d48149   24     150.8 (1), 149.9 (2)  eta adder (6.6 ns)
+6      3d48149   26     139.5 (1)             tail tap write behind a shared phase bit (7.2 ns)
+7      8f01b67   24     150.1 (1), 143.1 (2)  eta_3 operand register routed to the far
+                                              lane's update multiplier (6.7 ns)
+7      8f01b67   26     133.7 (1)             tail tap write (7.5 ns)
+8      ef652ec   26     137.8 (1), 139.7 (2)  filter multiplier, operand routing (7.2 ns)
+9      de34c69   24     136.4 (1), 137.5 (2)  eta adder, and the tag compare into tag_error
+9      de34c69   26     140.3 (1)             tail tap write (7.1 ns)
+10     e15abde   24     146.3 (1), 146.8      update multiplier whose lane operand copies
+                        (2), 146.3 (3)        yosys merged back into one register (6.8 ns),
+                                              eta adder on seed 3
+10     e15abde   26     142.8 (1), 142.4 (2)  filter multiplier output routing (7.0 ns),
+                                              tail tap write on seed 2
+11     bcb3ea3   24     142.5 (1), 149.4 (2)  eta adder, now alone at the top (6.7 ns)
+11     bcb3ea3   26     139.7 (1)             eta adder (7.2 ns)
+12     cbe6357   24     139.5 (1), 158.9 (2)  gain multiplier, fabric operand registers
+                                              (7.2 ns) on seed 1
+12     cbe6357   26     147.0 (1), 133.0 (2)  phase bit with a 2 to 3 ns fanout into the
+                                              tail operand select or the loop operand
+                                              select and its correction chain
+13     9b99d85   24     150.2 (1), 156.3 (2)  operand selects into the DSP input
+                                              registers: e(n) into the gain multiplier,
+                                              et into the Karatsuba sum (6.4 to 6.7 ns)
+13     9b99d85   26     147.4 (1), 136.7 (2)  the same, and a phase bit with a 2.6 ns
+                                              fanout into the tail update operand
+14     9b34753   24     144.6 (1), 153.4 (2)  et sum and e(n) into the gain multipliers
+14     9b34753   26     138.6 (1), 146.2 (2)  filter products from the DSP output
+                                              registers through three lane adders
+15     2f1e0b0   24     158.6 (1), 146.5      e(n) into the gain multiplier on seeds 1
+                        (2), 148.6 (3),       to 3, et sum into the gain multiplier on
+                        148.7 (4)             seed 4
+15     2f1e0b0   26     151.8 (1), 141.2      e(n) into the gain multiplier, and the
+                        (2), 141.7 (3),       tail filter product through its phase
+                        140.8 (4)             gate on seed 4
+=====  ========  =====  ====================  ==============================================
 
-Run 3 was made on the working tree between the two commits. From run 6 on,
+Run 3 was made on the working tree between the two commits. Runs 14 and 15
+follow the area changes of ``area.rst``. From run 6 on,
 the results move by up to 15 MHz between seeds and small changes, because
 some 100 to 200 endpoints sit within 1 ns of the worst one.
 

@@ -44,19 +44,25 @@ module solver_core #(
             index_0 <= in_index;
         end
 
+    // The history rotates in tok[1..4], so past[1] holds lag k in tok[k]. After
+    // four turns past[2..5] hold x(m-1..m-4) again, and x(m) replaces x(m-5)
+    // in past[1] in tok[5].
     always @(posedge clk or posedge rst)
         if (rst) begin
             for (j = 1; j <= 5; j = j + 1) begin
                 past_re[j] <= 16'sd0;
                 past_im[j] <= 16'sd0;
             end
+        end else if (|tok[4:1]) begin
+            for (j = 1; j < 5; j = j + 1) begin
+                past_re[j] <= past_re[j+1];
+                past_im[j] <= past_im[j+1];
+            end
+            past_re[5] <= past_re[1];
+            past_im[5] <= past_im[1];
         end else if (tok[5]) begin
             past_re[1] <= x_re;
             past_im[1] <= x_im;
-            for (j = 2; j <= 5; j = j + 1) begin
-                past_re[j] <= past_re[j-1];
-                past_im[j] <= past_im[j-1];
-            end
         end
 
     // CORRELATION PRODUCTS
@@ -64,8 +70,8 @@ module solver_core #(
     // use three (Karatsuba). The third multiplier takes the Newton product in tok[6].
     wire [2:0] lag_load = tok[1] ? 3'd1 : tok[2] ? 3'd2 : tok[3] ? 3'd3 :
                           tok[4] ? 3'd4 : 3'd5;
-    wire signed [15:0] lag_re = past_re[lag_load];
-    wire signed [15:0] lag_im = past_im[lag_load];
+    wire signed [15:0] lag_re = past_re[1];
+    wire signed [15:0] lag_im = past_im[1];
 
     wire signed [17:0] x_re_18  = {{2{x_re[15]}}, x_re};
     wire signed [17:0] x_im_18  = {{2{x_im[15]}}, x_im};

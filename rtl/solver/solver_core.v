@@ -215,8 +215,14 @@ module solver_core #(
         end
     endfunction
 
-    wire [56:0] q_shifted     = {q_sum, 17'd0} >> exponent;
-    wire [17:0] mantissa_next = q_shifted[17:0];
+    // mantissa: bits E-17..E of Q, large steps first as in the lag shifters
+    wire [88:0] q_wide = {32'd0, q_sum, 17'd0};
+    wire [48:0] q_by32 = exponent[5] ? q_wide[80:32] : q_wide[48:0];
+    wire [32:0] q_by16 = exponent[4] ? q_by32[48:16] : q_by32[32:0];
+    wire [24:0] q_by8  = exponent[3] ? q_by16[32:8]  : q_by16[24:0];
+    wire [20:0] q_by4  = exponent[2] ? q_by8[24:4]   : q_by8[20:0];
+    wire [18:0] q_by2  = exponent[1] ? q_by4[20:2]   : q_by4[18:0];
+    wire [17:0] mantissa_next = exponent[0] ? q_by2[18:1] : q_by2[17:0];
 
     always @(posedge clk)
         if (tok[3])

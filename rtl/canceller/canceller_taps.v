@@ -136,8 +136,8 @@ module canceller_taps #(
                     rotate <= |phase[16:9];
 
             // line RAM of the lane, eight words on from the lane before
-            localparam [3:0] OWN  = (g % 2) ? 4'd8 : 4'd0;
-            localparam [3:0] PREV = (g % 2) ? 4'd0 : 4'd8;
+            localparam [3:0] OWN  = (g % 2 == 1) ? 4'd8 : 4'd0;
+            localparam [3:0] PREV = (g % 2 == 1) ? 4'd0 : 4'd8;
 
             wire [3:0]  lane_filter_at = filter_at ^ OWN;
             wire [3:0]  lane_update_at = update_at ^ OWN;

@@ -181,17 +181,15 @@ fails stays in the list with its cause.
 ==============  ======  ==================================================
 Case            Status  Open failure
 ==============  ======  ==================================================
-every case      FAIL    tick 5 to 7 cycles after the previous one at
-                        alignment, against one in every eight
-drift_limits    FAIL    12.5 cycles early reach 510.7 ns, above 0.5 us
-drift_beyond    FAIL    524.5 ns before the early slip, output off the
-                        model and stale handoff tags after late slips
-full_length     FAIL    short tick only, 307,878 samples per path
-                        bit-exact
+drift_beyond    FAIL    a slip ends in a path reset, against "a slip keeps
+                        w", and SLIP_COUNT is kept across that reset
+other cases     PASS
+full_length     FAIL    short tick at the first alignment, run before the
+                        fix, 307,878 samples per path bit-exact
 ==============  ======  ==================================================
 
-Apart from these, every case met every check. ``sim-selftest`` and ``sim-x``
-pass, and ``coverage`` gives 97.5% of the RTL lines over nine cases.
+``sim-selftest`` and ``sim-x`` pass, and ``coverage`` gives 97.5% of the RTL
+lines over nine cases. ``sim-gate`` has not completed.
 
 Not covered
 -----------

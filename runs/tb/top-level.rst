@@ -133,3 +133,35 @@ comparison (pins-only testbench, traffic case, 600 samples per path) ran in
 6.3 s and transmitted 917 frames with data on path 0. The netlist was made from
 the RTL as it stood when the synthesis started, and the RTL has changed since,
 so the comparison must be run again from one tree with ``make sim-gate``.
+
+Rerun after the alignment and sink fixes
+----------------------------------------
+
+The io unit traced two of the findings above (``runs/io/alignment_restart.rst``).
+The short tick is gone: rx_align gives no tick before its first alignment and
+turns a relock that would move the tick into a path reset (c91839f). The excess
+latency was ours as much as the stand-in's: the ODDRX1F stand-in left a
+zero-width pulse on the frame lane 4.5 cycles into each frame, and the sink took
+the last rise of the frame lane as the frame start. The stand-in was fixed
+(8091cc9), and the sink now latches the rise when it takes the start. The
+early-wander finding above is therefore withdrawn.
+
+``make sim`` on the sink fix, with the RTL of c91839f:
+
+==============  ======  =====================================================
+Case            Result  Notes
+==============  ======  =====================================================
+drift_beyond    FAIL    every slip of paths 2 and 3 now ends in a path reset
+                        that no action explains, and SLIP_COUNT keeps its
+                        count across it (2 and 16 read, 0 since the last path
+                        reset)
+other 12 cases  PASS    latency at lock 372.5 to 380.5 ns, the same after
+                        every reset and rejoin
+==============  ======  =====================================================
+
+drift_limits now peaks at 474.0 ns with 12.5 cycles early, and drift_beyond at
+487.8 ns before its early slip. The remaining failure is a question of the
+contract: the design document says that a slip keeps w, and the interface
+document counts SLIP_COUNT since the last path reset, while a slip now resets
+the canceller, solver and guard and keeps SLIP_COUNT. Either the documents or
+the design must change, and the case stays as it is until then.

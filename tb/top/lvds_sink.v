@@ -13,6 +13,7 @@ module lvds_sink (
     integer errors  = 0;
 
     real       frame_rise = 0.0;
+    real       start_time = 0.0;     // rise of the frame that is being read
     reg [31:0] word;
     reg        fall_frame = 1'b0;
     integer    cycle = -1;           // -1 searching, 8 waiting for the next start
@@ -35,6 +36,10 @@ module lvds_sink (
             if (cycle > 0 && cycle < 8)
                 bad("frame_short");
             cycle = 0;
+
+            // A zero-width pulse on the frame lane later in the frame must not
+            // move the start, so the rise is latched here.
+            start_time = frame_rise;
         end else if (cycle == 8) begin
             bad("frame_long");
         end
@@ -59,7 +64,7 @@ module lvds_sink (
                 word[28 - 4 * cycle] = data[1];
                 if (cycle == 7) begin
                     if (log_fd != 0)
-                        $fdisplay(log_fd, "P %0.0f %08h", frame_rise * 1000.0, word);
+                        $fdisplay(log_fd, "P %0.0f %08h", start_time * 1000.0, word);
                     samples = samples + 1;
                 end
                 cycle = cycle + 1;

@@ -5,7 +5,7 @@ SLV_SAMPLES ?= 1200
 SLV_FREQ    ?= 123
 SLV_SEED    ?= 1
 
-.PHONY: solver-sim solver-sim-field solver-cells solver-ooc solver-ooc-field
+.PHONY: solver-sim solver-sim-field solver-cells solver-area solver-ooc solver-ooc-field
 
 TEST_TARGETS += solver-sim solver-cells
 
@@ -28,6 +28,10 @@ solver-cells:
 	iverilog -g2012 -DSYNTHESIS -P tb_cells.BREAK=1 -I $$(yosys-config --datdir)/ecp5 -o $(SLV_BUILD)/cells/spoiled.vvp $(SLV_CELLS)
 	vvp -n $(SLV_BUILD)/cells/spoiled.vvp > $(SLV_BUILD)/cells/spoiled.log
 	grep '^FAIL' $(SLV_BUILD)/cells/spoiled.log
+
+# LUT4 positions per module and per register fed
+solver-area:
+	sh flow/ooc/solver/area.sh $(SLV_BUILD)/area24 24
 
 # Out of context at a third above 92.16 MHz, release and field taps.
 solver-ooc:

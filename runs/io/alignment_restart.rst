@@ -60,7 +60,9 @@ cases passing the post-check            0 of 13                  12 of 13
 In run B path 3 of ``drift_beyond`` slipped 16 times, was restarted 16 times
 and locked 17 times, every time at 372.8 to 376.1 ns, and every transmitted
 sample that the post-check mapped matched the model. SLIP_COUNT read 16 at the
-end, and path 2 read 2 after two slips and two restarts. ``make io-sim
+end, and path 2 read 2 after two slips and two restarts. In ``frame_error``
+the relock of path 1 fell on the running tick, so the path kept its
+coefficients without a restart and stayed on the model. ``make io-sim
 pins-check`` passed, with both planted faults of ``tb_rx_path`` (a dropped
 sample and an extra tick three cycles after a real one) failing as they must.
 
@@ -84,8 +86,11 @@ What failed or was not checked
   run B pass, and the same post-check fails when the last SLIP_COUNT read of
   path 3 is changed to zero. That change belongs to the testbench and is not
   committed here.
-- ``make sim`` itself (eight cases at a time) and the full-length,
-  four-state, coverage and netlist runs were not repeated.
+- The four-state check of ``make sim-x`` was repeated by hand on the same
+  export (Icarus, traffic case, 800 samples per path, 7.5 minutes). It armed
+  at 82.7 us and found no unknown control output.
+- ``make sim`` itself (eight cases at a time) and the full-length, coverage
+  and netlist runs were not repeated.
 - The restart costs the coefficients on every slip that moves the tick, so
   a path with a receive clock far outside the wander tolerance reconverges
   from zero after each of its slips. The convergence after a restart was not

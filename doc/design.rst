@@ -80,12 +80,16 @@ rx_clk_pin          in   pad        receive clock pair (P side)
 rx_frame_pin        in   pad        frame pair
 rx_data_pin[1:0]    in   pad        data pairs, lane 0 and 1
 clk_cxl, clk_txfwd  in             
-rst_cxl             in   clk_cxl    path reset
-tick                out  clk_cxl    path sample tick, one cycle in every eight
+rst_cxl             in   clk_cxl    reset of the receive side
+path_reset          in   clk_cxl    reset of the canceller, solver and guard
+tick                out  clk_cxl    path sample tick, one cycle in every eight,
+                                    none before the first alignment
 rx_sample[31:0]     out  clk_cxl    d(n), valid with tick
 rx_ready            out  clk_cxl    aligned and releasing samples
 slip                out  clk_cxl    one-cycle pulse on an elastic-buffer slip
 clock_lost          out  clk_cxl    receive clock missing
+restart             out  clk_cxl    a relock must move the tick, see below
+slip_count[31:0]    out  clk_cxl    slips since the last receive-side reset
 align_status[31:0]  out  clk_cxl    arrival phase, margin and release offset
 align_cfg[31:0]     in   clk_cxl    wrap point and phase selection
 ==================  ===  =========  ===============================================
@@ -134,10 +138,12 @@ The handoff entry is packed as in ``rtl/common/entry.vh``. Each complex word is
 {re[17:0], im[17:0]}. The tag is the low byte of the sample index that wrote the
 entry. An entry that was never written reads with a tag that cannot match.
 
-guard (one path, clk_cxl) takes the residual, reference and tx_sample at
-tx_strobe, its settings, and rx_ready, slip, clock_lost and the
-path reset. It produces gain, mute, adapt and clear for the sample of the next
-tick, the mute and alarm pins, and its status words. tx_port serializes
+guard (one path, clk_cxl) takes the tick with d(n), the residual, reference,
+tx_sample and index at tx_strobe, its settings (path_cfg words), and rx_ready,
+slip, clock_lost and the path reset. It produces gain, mute, adapt and clear for
+the sample of the next tick, the bulk delay in effect (the canceller takes D_b
+from the guard, not from the register), the mute and alarm pins, and its status
+words. Its exact ports and timing are in the guard document. tx_port serializes
 tx_sample from tx_strobe and keeps its clock and frame running while muted.
 
 Path sequence
@@ -149,7 +155,16 @@ so that every reference sample in the ring and in the correlation window was
 sent after the event. It then unmutes at its start gain and keeps adaptation
 frozen for another D_b + 32 samples, until the window holds only samples sent at
 that gain. A bulk-delay change and a path reset also clear w, eta and e.
-A slip keeps w.
+A slip that relocks on the same tick phase keeps w.
+
+The tick always comes exactly every eight cycles, because the canceller, the
+solver feed and the guard run a fixed schedule keyed to it. A slip, or a rejoin
+after clock loss, that would move the tick therefore restarts the path: rx_align
+raises restart, clock_reset applies a path reset to the canceller, solver and
+guard, and the ticks resume on the new phase. The receive side and its stored
+wrap-edge choice are kept, so the latency after the restart is the same
+constant, and SLIP_COUNT is kept. The coefficients are not kept across a
+restart, and the path converges again from zero.
 
 Solver lead
 -----------

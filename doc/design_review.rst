@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any unit was written, by
 working concrete cases through it: rates, buffer depths, crossings, resources
 and pins. Rows 1 to 12 come from that review and were fixed in the plan. Rows 13
-to 18 come from a second reading of the plan and were fixed in the design. The
+to 18 come from a second reading of the plan and were fixed in the design. Row
+19 comes from the top-level testbench and changed the architecture. The
 test or run named in the last column covers the case; its current result is in
 the verification plan and the run records.
 
@@ -77,8 +78,8 @@ the verification plan and the run records.
      - The release followed visibility by 1 to 8 cycles, so late wander of a
        few cycles underflowed the buffer.
      - medium
-     - Release two samples behind visibility. Only rx_align realigns on a
-       slip.
+     - Release two samples behind visibility. A slip realigns rx_align, and
+       restarts the path only when the tick has to move (row 19).
      - Receive path unit test with wander. Top-level drift cases.
    * - 9
      - MISO launched on the synchronized falling edge of SCK appeared after the
@@ -154,3 +155,15 @@ the verification plan and the run records.
      - Every PLL output passes a DCCA gate driven from the OSCG watchdog. The
        global reset is held until the first lock.
      - Clock and reset unit test with a reference stop and restart.
+   * - 19
+     - A relock after a slip or clock loss placed the first aligned tick 5 to
+       7 cycles after the last one. The canceller, solver feed and guard kept
+       their state across the short sample, and a path at -8000 ppm left the
+       model 65 samples after its first relock and read stale handoff entries.
+     - high
+     - No tick before the first alignment. A relock that would move the tick
+       restarts the canceller, solver and guard as a path reset does, so the
+       coefficients are not kept then. The receive side, its wrap-edge choice
+       and SLIP_COUNT are kept.
+     - Receive path unit test of a relock with the tick moved and of the tick
+       interval. Top-level drift-beyond case.

@@ -159,7 +159,8 @@ Offset  Name          Contents
 ======  ============  ====================================================
 0x10    STATUS        [0] muted, [1] alarm, [2] aligned, [3] adapting,
                       [4] in reset, [5] clock lost, [6] tag error
-0x11    SLIP_COUNT    slips since the last path reset
+0x11    SLIP_COUNT    slips since the last reset of the receive side (a
+                      restart after a slip does not clear it)
 0x12    ARRIVAL       arrival phase and margin
 0x13    GAIN_NOW      [15:0] gain of the last sample
 0x14    ISOLATION     measured isolation

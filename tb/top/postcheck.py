@@ -14,6 +14,7 @@ MUTE_SAMPLES = 16
 SAME_PHASE_PS = 50
 SOLVER_LEAD = 7
 SETTLE_PS = 20.0e6               # a rejoin must be done within this time
+RESTART_PS = 5.0e6               # a slip to the restart it causes
 
 HEX8 = r"[0-9a-f]{8}"
 INT = r"-?\d+"
@@ -36,6 +37,14 @@ EVENTS = {"path_reset", "rx_ready", "clock_lost", "slip", "rx_clock_run", "drift
           "frame_error", "host_reset", "ref_stop", "run_write", "first_access", "bulk_write",
           "event_index", "capture_held"}
 BREAKS = {"path_reset", "clock_lost", "slip"}
+
+
+# A path reset within RESTART_PS after a slip is the restart that rx_align asks
+# for when the relock moves the tick, and it does not clear SLIP_COUNT.
+def restarts(events):
+    slips = [t for t, kind, _ in events if kind == "slip"]
+    return {t for t, kind, values in events if kind == "path_reset" and values == ["1"]
+            and any(0 < t - s < RESTART_PS for s in slips)}
 
 
 def signed16(value):
@@ -468,9 +477,10 @@ def check_path(run, path, log, expected, indices, expect, residuals=None):
                 run.note(f"{name}: access decoded {values[0]} clk_ctl cycles after a reset release")
 
     # UNDISTURBED PATHS
+    internal = restarts(events)
     for t, kind, values in events:
         if kind in ("path_reset", "clock_lost") and values == ["1"] and t > expect["lock_ps"]:
-            if not any(abs(t - a) < SETTLE_PS for a in expect["actions"].get(path, [])):
+            if t not in internal and not any(abs(t - a) < SETTLE_PS for a in expect["actions"].get(path, [])):
                 run.error(f"{name}: {kind} at {t} ps with no action on this path")
 
     if skipped:
@@ -522,12 +532,17 @@ def check_status(run, host, logs, expect):
             continue
         if last[block + 0x10] & 0x40:
             run.error(f"path {path}: STATUS tag error bit set")
-        reset = max((t for t, kind, values in log["E"] if kind == "path_reset" and values == ["0"]),
-                    default=0)
+        internal = restarts(log["E"])
+        reset, asserted = 0, None
+        for t, kind, values in log["E"]:
+            if kind == "path_reset" and values == ["1"]:
+                asserted = t
+            elif kind == "path_reset" and values == ["0"] and asserted not in internal:
+                reset = t
         slips = sum(1 for t, kind, _ in log["E"] if kind == "slip" and t > reset)
         if last[block + 0x11] != slips:
             run.error(f"path {path}: SLIP_COUNT reads {last[block + 0x11]}, {slips} slips logged "
-                      f"since the last path reset")
+                      f"since the last path reset other than a restart")
 
 
 def main():

@@ -23,7 +23,14 @@ than six cycles are copied forward in per-sample registers (``rh_b``,
 History words shift once per sample at a fixed offset p. A reader at offset q
 with p - 5 <= q <= p sees the previous sample as the newest entry, and one with
 p < q <= p + 6 sees its own sample, whatever the spacing of the samples. Every
-history read in the RTL stays inside this range.
+history read in the RTL stays inside this range. The x history is the
+exception. It rotates in tok[1..4], so its first word holds x(m-k) in tok[k],
+and x(m) replaces x(m-5) in that word in tok[5], which leaves the history in
+order again.
+
+Operands that several offsets take in turn come from shift chains where that
+is cheaper than a multiplexer: the current rh_k (``rh_chain``, for rho0) and
+pt_0..3 (``pt_q0`` to ``pt_q4``, for g and the sweep).
 
 ===========  ===============================================================
 tok          Operation
@@ -39,16 +46,17 @@ tok          Operation
 6            seed y0, Newton product M[16:0] * y0 enters correlation
              multiplier 2
 7            d = hs - 2^17, which lies in -255..256
-8..9         y0 * d in LUTs
+8..9         y0 * (d + 256) on gated carry-chain rows
 10           u = y0 + floor(y0 * d / 2^17), u history shifts
 5..10        rh_1..5 (shift, then round and saturate)
 7..10        lags 1..3 scaled by E(m-k) for sig
 8..13        sig_1..3, then rho0_1..3 enter the LUT multipliers (three cycles)
-14..17       pt_0..3 = sat(lsh(pi(m-1), dE), 18)
+14..17       pt_0..3 = sat(lsh(pi(m-1), dE), 18), into the pt chain
 15..21       off-loop products of the sweep, partial row sums
 18           step A, pi_0(m)
 20, 21, 22   steps B, C and D, pi_1..3(m)
-15..23       g on the coefficient multipliers, rounded in tok[23]
+15..20       g products enter the coefficient multipliers
+17..23       g sums, im after tok[20], re after tok[22]
 24           entry registered, written into the handoff RAM at the end of
              tok[25]
 ===========  ===============================================================
@@ -73,8 +81,16 @@ loop           4      rho_12 pt_2, rho_03 pt_3 (step A), rho_20 pi_0,
                       rho_10 pi_0 (B), rho_21 pi_1 (C), rho_32 pi_2 (D)
 fresh          4      rho_01 pt_1, rho_02 pt_2, rho_13 pt_3, rho_30 pi_0,
                       rho_23 pt_3, rho_31 pi_1
-coefficient    2      g: four complex products as 12 Karatsuba products
+coefficient    2      g: four complex products as 12 Karatsuba products,
+                      K1 and K2 for j = 0..3, then K3 for j = 0..3
 =============  =====  ====================================================
+
+With coefficient c = rh_(j+1) and state s = pt_j, the g products are
+K1 = s_re (c_re + c_im), K2 = c_re (s_im - s_re) and K3 = c_im (s_re + s_im).
+Multiplier a forms K1 for j = 0..3 and then K3 for j = 0, 1, and multiplier b
+forms K2 and then K3 for j = 2, 3, so each port has at most two sources. Two
+accumulators collect K1 - K3 (j = 0, 1) and K2 - K3 (j = 2, 3), whose sum is
+im = K1 + K2 after tok[20] and re = K1 - K3 after tok[22].
 
 Karatsuba for every off-loop product would need 69 of the 78 slots, but that
 does not schedule: rho_20 pi_0, rho_30 pi_0 and rho_31 pi_1 must be
@@ -91,7 +107,28 @@ by P_0. Over all 2^17 mantissas hs - 2^17 lies in -255..256 and u stays below
 2^17, so y0 * hs = y0 * 2^17 + y0 * d needs only a 17 x 10-bit product in LUTs,
 the clamp of u at 2^18 - 1 never acts, and u is kept at 17 bits. The
 normalization (sig_1..3 and rho0_1..3, 12 real products) runs on two
-three-cycle radix-4 LUT multipliers.
+three-cycle LUT multipliers (``solver_lmul``).
+
+Gated carry-chain cells
+-----------------------
+
+The LUT products and the g sums are built from CCU2C cells whose LUTs do
+more than the plain adder that synthesis maps. A CCU2C half passes the carry
+on when its LUT output (the propagate) is high, and otherwise generates the
+value of the same LUT with inputs C and D low. For a sum X(A, B) + Y(C, D)
+with Y(0, 0) = 0 that value is X, which is the correct carry whenever the two
+addends agree. The gates of the addends therefore cost no LUT of their own:
+
+* ``solver_and_add`` adds (a & m) + (c & n). With c = 2a it forms two rows of a
+  product at once, a * b[2k] + 2a * b[2k+1]. ``solver_lmul`` sums eight such
+  rows in a tree and adds the row of b[16] together with the rounding
+  constant, and the Newton step uses five rows for y0 * (d + 256).
+* ``solver_acc_add`` forms (keep ? acc : start) + (value ^ minus) + minus, the
+  accumulator step of the g sums. A lowest extra position adds 1 + minus,
+  whose carry is the + 1 of a subtraction.
+
+``make solver-cells`` checks both cells and ``solver_lmul`` in their placed
+form against their arithmetic (see Verification).
 
 Loop timing
 -----------
@@ -108,10 +145,10 @@ level, one carry chain, and the saturation into the next input register:
 * Beside the chain of the sum, two chains compute sum - 2^31 and sum + 2^31
   (``solver_bound``). The constant enters only bits 31..39, through a second
   carry-save level that settles while the carry ripples up the low bits.
-  Their signs say whether the rounded word saturates. Each destination of
-  the loop adder has its own pair, so no sign drives more than about twenty
-  LUTs. The top level of each pair is placed as LUT4 cells, which keeps
-  synthesis from merging the copies.
+  Their signs say whether the rounded word saturates. One pair serves every
+  destination of a part (both multiplier ports, the rescale source and the
+  pi registers). A pair for each destination was tried and bought no timing
+  once the rest of the solver had shrunk (see the area run record).
 * Each bit of the next operand is two LUT4 and a PFUMX in one slice
   (``solver_port``): the saturated sum on one side, the other operand of
   that port on the other, chosen by a registered take signal.
@@ -207,38 +244,48 @@ saturations cannot act, because rh is at most 2^17 in magnitude and u is
 below 2^17, so they are not
 counted.
 
+``make solver-cells`` simulates the CCU2C forms of ``solver_and_add``,
+``solver_acc_add`` and ``solver_lmul`` on the cell models of the installed
+yosys, with 50,000 random vectors and the extreme operands, and compares
+them with their arithmetic. A second run with one spoiled expected value
+must fail. The behavioural forms that ``solver-sim`` uses are the same
+expressions as the arithmetic of this check.
+
 Resources and timing
 --------------------
 
 Synthesis of ``solver_path`` alone (``make solver-ooc``, yosys synth_ecp5
--nowidelut, ``TAPS`` 24) at commit c18685a:
+-nowidelut, ``TAPS`` 24) at commit c2344f4:
 
 ===============  ======  =============================================
 Cell             Count   Notes
 ===============  ======  =============================================
-LUT4             6,915   of which about 1,350 in the four lag shifters
-                         and 930 in the two LUT multipliers
-CCU2C            1,092   carry chains, two LUT4 each
+LUT4             4,201
+CCU2C            1,013   carry chains, two LUT4 positions each
 PFUMX            180     the placed multiplier port cells
-TRELLIS_DPR16X4  95      handoff RAM and feed FIFO
-TRELLIS_FF       5,064
+TRELLIS_DPR16X4  95      handoff RAM and feed FIFO, six positions each
+TRELLIS_FF       5,303
 DP16KD           3       product store (2), seed table (1)
 MULT18X18D       13
 ===============  ======  =============================================
 
-nextpnr counts 9,669 LUT4 positions with the carry chains and the
-distributed RAM. This is about 3.7 times the 2,600 LUTs that the plan
-estimated per solver. The estimate has no room for the two LUT multipliers
-of the normalization, the four shifters of the lag normalization, the
-handoff RAM in LUTs, and the operand multiplexers of a schedule that keeps
-all 13 multipliers busy in every cycle. We report it for the known-issues
-list rather than cutting the design to fit.
+That is 6,797 LUT4 positions (7,157 TRELLIS_COMB in nextpnr), down from
+9,669 at c18685a, and 5,303 flip-flops, up from 5,064 for the shift chains.
+It is still about 2.6 times the 2,600 LUTs that the plan estimated per
+solver and about 1.5 times the 4,500 that the whole design needs to fit
+with room to route. The largest parts left are the loop step with its ports
+and the rescale, the four lag shifters, the partial row sums of the sweep
+and the handoff RAM in distributed RAM. ``make solver-area`` lists the
+positions per module and per register fed, and the area run record has the
+steps, what each gained and what is left. We report the gap for the
+known-issues list.
 
-Out of context the solver closes clk_slv at 94.8 to 95.5 MHz on three seeds
-(99.5 MHz with 26 taps) against 92.16 MHz, and misses the 123 MHz aim by
-about 2.4 ns because of the single-cycle loop step (10.5 ns). The runs, their critical paths
-and what would be needed for 123 MHz are in the run record of the solver's
-out-of-context timing.
+Out of context the solver closes clk_slv at 98.1, 101.3 and 98.1 MHz on
+seeds 1 to 3 (96.3 MHz with 26 taps, seed 1) against 92.16 MHz, and misses
+the 123 MHz aim by about 2 ns because of the single-cycle loop step
+(10.2 ns). The runs, their critical paths and what would be needed for
+123 MHz are in the run records of the solver's out-of-context timing and
+area.
 
 Known limits
 ------------
@@ -247,7 +294,13 @@ Known limits
   returns E = 0 and a seed for a zero mantissa; it is not tested.
 * The behavioural ``solver_mult`` used in simulation stands for the
   MULT18X18D with input registers. No simulation of the synthesized netlist
-  was run, because yosys has no simulation model of MULT18X18D.
+  was run, because yosys has no simulation model of MULT18X18D. The placed
+  CCU2C cells are checked alone (``make solver-cells``), and the placed LUT4
+  and PFUMX cells of the loop were compared with their behavioural form on
+  random inputs when they were written.
+* The handoff RAM is in distributed RAM (about 510 positions). An EBR would
+  deliver the entry from its unregistered output, 4.25 ns after the clk_cxl
+  edge, on the canceller's capture path, or one cycle later.
 * Samples are taken at least six clk_slv cycles apart, which is exactly the
   feed rate because clk_slv and clk_cxl come from one PLL. With unrelated
   clocks the feed FIFO would fill.

@@ -16,7 +16,7 @@ guard-model:
 guard-sim:
 	$(PYTHON) tb/unit/guard/run_cases.py --out $(GUARD_BUILD)/sim --scale $(GUARD_SCALE) $(GUARD_CASES)
 
-# Out of context at a third above 122.88 MHz, no multiplier blocks allowed.
+# Out of context at a third above 122.88 MHz, one multiplier block allowed.
 guard-ooc:
 	mkdir -p $(GUARD_BUILD)/ooc
 	yosys -q -l $(GUARD_BUILD)/ooc/yosys.log -p "read_verilog $(GUARD_RTL); \

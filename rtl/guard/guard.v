@@ -292,6 +292,7 @@ module guard (
     wire               read_nz;
     wire [5:0]         read_bits = read_nz ? read_msb + 6'd1 : 6'd0;
 
+    // only the bit length of the peak is used, so the parts are ORed, not compared
     guard_msb read_search (.value({4'd0, read_max}), .msb(read_msb), .nonzero(read_nz));
     reg  [5:0]         read_shift;
     wire signed [34:0] read_re = read_word[69:35];
@@ -358,7 +359,7 @@ module guard (
         end
     end
 
-    guard_mul mul_a (.clk(clk), .a(mul_a_x), .b(mul_a_y), .p(pa));
+    guard_dsp mul_a (.clk(clk), .a(mul_a_x), .b(mul_a_y), .p(pa));
     guard_mul mul_b (.clk(clk), .a(mul_b_x), .b(mul_b_y), .p(pb));
 
     // FAST METERS
@@ -523,6 +524,8 @@ module guard (
     // settings-free parts of the trip measures, kept until the next decision
     reg  signed [19:0] rise, tx_level, sum_ey, share_diff;
     reg  [15:0]        log_mag_held;
+    reg  signed [19:0] corr_floor;
+    reg                share_ok;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -531,6 +534,8 @@ module guard (
             sum_ey     <= 20'sd0;
             log_mag_held <= 16'd0;
             share_diff <= 20'sd0;
+            corr_floor <= 20'sd0;
+            share_ok   <= 1'b0;
         end else begin
             if (ph[8]) begin
                 rise     <= $signed({4'd0, log_pts}) + 20'sd1792 - $signed({4'd0, log_b});
@@ -539,6 +544,12 @@ module guard (
             if (ph[10]) begin
                 sum_ey     <= $signed({4'd0, log_e}) + $signed({4'd0, log_b});
                 share_diff <= $signed({4'd0, log_b}) - $signed({4'd0, log_e});
+                corr_floor <= $signed({4'd0, log_e}) + $signed({4'd0, log_b}) - $signed({4'd0, s_rho_lp});
+                share_ok   <= $signed({4'd0, log_b}) + $signed({4'd0, s_share_lp}) >= $signed({4'd0, log_e});
+            end else if (ph[2]) begin
+                // a gap in the strobes put the log sums before this strobe's settings
+                corr_floor <= sum_ey - $signed({4'd0, s_rho_lp});
+                share_ok   <= share_diff >= -$signed({4'd0, s_share_lp});
             end
             if (ph[11])
                 log_mag_held <= log_a;
@@ -627,9 +638,8 @@ module guard (
 
     // the log of the correlation arrives in the decision cycle when strobes are regular
     wire [15:0] log_mag_now = ph[11] ? log_a : log_mag_held;
-    wire coherent = mag_nonzero && steady
-                 && $signed({3'd0, log_mag_now, 1'b0}) + $signed({4'd0, s_rho_lp}) >= sum_ey
-                 && share_diff >= -$signed({4'd0, s_share_lp});
+    wire coherent = mag_nonzero && steady && share_ok
+                 && $signed({3'd0, log_mag_now, 1'b0}) >= corr_floor;
 
     // PATH SEQUENCE, PHASE 1
     localparam [2:0] G_KEEP = 3'd0, G_START = 3'd1, G_CUT = 3'd2, G_RAMP = 3'd3;
@@ -1109,8 +1119,11 @@ module guard (
     wire [5:0]  acc_addr   = ph[6] ? {~bank, read_lag} : {bank, lag};
     reg  signed [34:0] acc_base_re, acc_base_im;
     wire [69:0] acc_word   = acc_mem[acc_addr];
-    wire signed [34:0] acc_shifted_re = $signed(acc_word[69:35]) >>> read_shift;
-    wire signed [34:0] acc_shifted_im = $signed(acc_word[34:0]) >>> read_shift;
+    // the second pass squares only the low 13 bits of each shifted part
+    wire [47:0] acc_ext_re = {{13{acc_word[69]}}, acc_word[69:35]};
+    wire [47:0] acc_ext_im = {{13{acc_word[34]}}, acc_word[34:0]};
+    wire [12:0] acc_window_re = acc_ext_re[read_shift +: 13];
+    wire [12:0] acc_window_im = acc_ext_im[read_shift +: 13];
     wire        read_valid = bank ? valid_0[read_lag] : valid_1[read_lag];
     wire        acc_valid  = bank ? valid_1[lag] : valid_0[lag];
 
@@ -1122,9 +1135,6 @@ module guard (
     wire        block_end  = lag == 5'd23 && round == ((10'd1 << est_rounds) - 10'd1);
     wire [35:0] read_re_abs = {1'b0, read_re ^ {35{read_re[34]}}};
     wire [35:0] read_im_abs = {1'b0, read_im ^ {35{read_im[34]}}};
-    wire        re_over     = read_re_abs > read_max;
-    wire        im_over     = read_im_abs > read_max;
-    wire        re_bigger   = read_re_abs > read_im_abs;
     wire [27:0] read_sum_new = read_sum + pa[23:0] + pb[23:0];
 
     always @(posedge clk)
@@ -1185,17 +1195,14 @@ module guard (
             read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
             if (ph[6] && est_active && read_active)
                 read_word <= !read_valid ? 70'd0
-                           : (read_count >= 6'd24) ? {acc_shifted_re, acc_shifted_im} : acc_word;
+                           : (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : acc_word;
             if (ph[7]) begin
                 read_square_pending <= 1'b0;
                 read_last <= 1'b0;
                 if (est_active && read_active) begin
-                    if (read_count < 6'd24) begin
-                        if (re_over && (re_bigger || !im_over))
-                            read_max <= read_re_abs;
-                        else if (im_over)
-                            read_max <= read_im_abs;
-                    end else
+                    if (read_count < 6'd24)
+                        read_max <= read_max | read_re_abs | read_im_abs;
+                    else
                         read_square_pending <= 1'b1;
                     read_count <= read_count + 6'd1;
                     if (read_count == 6'd47) begin

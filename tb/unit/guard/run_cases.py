@@ -9,7 +9,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
 RTL = [os.path.join(ROOT, "rtl", "guard", name)
-       for name in ("guard.v", "guard_mul.v", "guard_log.v", "guard_msb.v")]
+       for name in ("guard.v", "guard_mul.v", "guard_dsp.v", "guard_log.v", "guard_msb.v")]
 
 # samples per case, the start-up case runs the shared closed loop and is slow
 CASES = {"sequence": 4000, "step": 16000, "burst": 16000, "limits": 4000, "startup": 20000}

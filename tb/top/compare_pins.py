@@ -1,48 +1,153 @@
 #!/usr/bin/env python3
 
 import argparse
+import shutil
 import sys
 from pathlib import Path
 
 
 def pins(path):
     """Transmit frames and mute and alarm edges of one path log, as written."""
-    frames, lines = [], []
+    frames, lines, ended = [], [], False
     for line in path.read_text().splitlines():
         if line[:2] in ("P ", "M ", "A "):
             lines.append(line)
             if line.startswith("P ") and int(line.split()[2], 16) != 0:
                 frames.append(line)
-    return lines, frames
+        elif line.startswith("Z ") and line.endswith(" end"):
+            ended = True
+    return lines, frames, ended
+
+
+def host(path):
+    """Register reads and writes as the host saw them on MISO."""
+    return [line for line in path.read_text().splitlines() if line.startswith("H ")]
+
+
+def first_difference(want, got):
+    first = next((i for i, (a, b) in enumerate(zip(want, got)) if a != b), None)
+    if first is None and len(want) == len(got):
+        return None
+    at = first if first is not None else min(len(want), len(got))
+    return at, want[at] if at < len(want) else "none", got[at] if at < len(got) else "none"
+
+
+def compare(reference, netlist):
+    passes, failures = [], []
+    for path in range(4):
+        name = f"path{path}.log"
+        if not (reference / name).exists() or not (netlist / name).exists():
+            failures.append(f"path {path}: {name} missing")
+            continue
+        want, want_data, want_end = pins(reference / name)
+        got, got_data, got_end = pins(netlist / name)
+        if not want_end or not got_end:
+            failures.append(f"path {path}: {'RTL' if not want_end else 'netlist'} log has no end record")
+            continue
+        if not want_data:
+            failures.append(f"path {path}: the RTL run transmitted no data, nothing to compare")
+            continue
+        difference = first_difference(want, got)
+        if difference is None:
+            passes.append(f"path {path}: {len(want)} pin records equal, {len(want_data)} frames carry data")
+        else:
+            at, a, b = difference
+            failures.append(f"path {path}: pin record {at} differs: RTL {a}, netlist {b}")
+
+    if not (reference / "host.log").exists() or not (netlist / "host.log").exists():
+        failures.append("host.log missing")
+    else:
+        want, got = host(reference / "host.log"), host(netlist / "host.log")
+        difference = first_difference(want, got)
+        if not want:
+            failures.append("the RTL run made no register access")
+        elif difference is None:
+            passes.append(f"host: {len(want)} register accesses equal")
+        else:
+            at, a, b = difference
+            failures.append(f"host: access {at} differs: RTL {a}, netlist {b}")
+    return passes, failures
+
+
+# PLANTED DIFFERENCES
+def edit(path, change):
+    lines = path.read_text().splitlines()
+    path.write_text("\n".join(change(lines)) + "\n")
+
+
+def flip_data_bit(lines):
+    index = next(i for i, line in enumerate(lines)
+                 if line.startswith("P ") and int(line.split()[2], 16) != 0)
+    stamp, word = lines[index].split()[1:3]
+    lines[index] = f"P {stamp} {int(word, 16) ^ 1:08x}"
+    return lines
+
+
+def drop_mute_edge(lines):
+    edges = [i for i, line in enumerate(lines) if line.startswith("M ")]
+    del lines[edges[-1]]
+    return lines
+
+
+def flip_read_bit(lines):
+    index = next(i for i, line in enumerate(lines) if line.startswith("H ") and " read " in line)
+    fields = lines[index].split()
+    fields[4] = f"{int(fields[4], 16) ^ 0x100:08x}"
+    lines[index] = " ".join(fields)
+    return lines
+
+
+PLANTS = [
+    ("one data bit flipped on path 2", "path2.log", flip_data_bit, "path 2: pin record"),
+    ("last mute edge of path 1 removed", "path1.log", drop_mute_edge, "path 1: pin record"),
+    ("one register read bit flipped", "host.log", flip_read_bit, "host: access"),
+    ("end record of path 3 removed", "path3.log",
+     lambda lines: [line for line in lines if not line.startswith("Z ")], "no end record"),
+    ("path 0 log removed", "path0.log", None, "path0.log missing"),
+]
+
+
+def selftest(reference, out):
+    missed = 0
+    if compare(reference, reference)[1]:
+        print("FAIL selftest: the run differs from itself")
+        missed += 1
+    for name, log, change, message in PLANTS:
+        planted = out / name.replace(" ", "_")
+        shutil.rmtree(planted, ignore_errors=True)
+        shutil.copytree(reference, planted)
+        if change is None:
+            (planted / log).unlink()
+        else:
+            edit(planted / log, change)
+        failures = compare(reference, planted)[1]
+        if any(message in failure for failure in failures):
+            print(f"planted {name}: caught, {failures[0]}")
+        else:
+            print(f"FAIL selftest: planted {name} not caught {failures}")
+            missed += 1
+    print(f"compare_pins selftest: {'FAIL' if missed else 'PASS'}")
+    return 1 if missed else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", type=Path, help="run of the RTL")
-    parser.add_argument("netlist", type=Path, help="run of the synthesized netlist")
+    parser.add_argument("netlist", type=Path, nargs="?", help="run of the synthesized netlist")
+    parser.add_argument("--selftest", type=Path, metavar="DIR",
+                        help="plant differences in copies of the reference run under DIR")
     arguments = parser.parse_args()
 
-    failures = 0
-    for path in range(4):
-        name = f"path{path}.log"
-        if not (arguments.reference / name).exists() or not (arguments.netlist / name).exists():
-            print(f"FAIL path {path}: {name} missing")
-            failures += 1
-            continue
-        want, want_data = pins(arguments.reference / name)
-        got, got_data = pins(arguments.netlist / name)
-        if not want_data:
-            print(f"FAIL path {path}: the RTL run transmitted no data, nothing to compare")
-            failures += 1
-            continue
-        first = next((i for i, (a, b) in enumerate(zip(want, got)) if a != b), None)
-        if first is None and len(want) == len(got):
-            print(f"path {path}: {len(want)} pin records equal, {len(want_data)} frames carry data")
-        else:
-            at = first if first is not None else min(len(want), len(got))
-            print(f"FAIL path {path}: pin record {at} differs: RTL "
-                  f"{want[at] if at < len(want) else 'none'}, netlist {got[at] if at < len(got) else 'none'}")
-            failures += 1
+    if arguments.selftest:
+        return selftest(arguments.reference, arguments.selftest)
+    if arguments.netlist is None:
+        parser.error("a netlist run is needed")
+
+    passes, failures = compare(arguments.reference, arguments.netlist)
+    for line in passes:
+        print(line)
+    for failure in failures:
+        print(f"FAIL {failure}")
     print(f"compare_pins: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 

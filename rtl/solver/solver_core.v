@@ -264,7 +264,8 @@ module solver_core #(
     reg        [16:0] y0;
     reg        [17:0] y0_rest;
     reg        [10:0] newton_offset;
-    reg        [27:0] newton_lo, newton_hi;
+    reg        [21:0] newton_low, newton_mid;
+    reg signed [19:0] newton_top;
     reg signed [27:0] newton_t;
     reg        [16:0] u_0, u_1, u_2;
 
@@ -283,6 +284,12 @@ module solver_core #(
         end
     endgenerate
 
+    // the last row less y0 * 256, as y0 * (d + 256) - y0 * 256 = y0 * d
+    wire [19:0] newton_top_next;
+
+    solver_acc_add #(.WIDTH(20)) newton_less (
+        .acc(newton_row[4]), .keep(1'b1), .value({3'd0, y0}), .minus(1'b1), .s(newton_top_next));
+
     wire signed [27:0] u_next = $signed({11'd0, y0}) + (newton_t >>> 17);
 
     always @(posedge clk) begin
@@ -294,11 +301,13 @@ module solver_core #(
             // d + 256 with d = 2^17 - y0 - ceil(Plo / 2^17)
             newton_offset <= y0_rest[10:0] + {~y0_mlo[27:17]} + {10'd0, !y0_mlo_low} + 11'd256;
         if (tok[8]) begin
-            newton_lo <= newton_row[0] + (newton_row[1] << 2) + (newton_row[2] << 4);
-            newton_hi <= (newton_row[3] << 6) + (newton_row[4] << 8);
+            newton_low <= newton_row[0] + (newton_row[1] << 2);
+            newton_mid <= newton_row[2] + (newton_row[3] << 2);
+            newton_top <= newton_top_next;
         end
         if (tok[9])
-            newton_t <= $signed(newton_lo + newton_hi) - $signed({3'd0, y0, 8'd0});
+            newton_t <= $signed({6'd0, newton_low}) + $signed({2'd0, newton_mid, 4'd0})
+                      + $signed({newton_top, 8'd0});
     end
 
     // u < 2^17 for every 18-bit mantissa, so the clamp at 2^18 - 1 never acts

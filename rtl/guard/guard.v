@@ -80,13 +80,13 @@ module guard (
     endfunction
 
     // gain for log value y in 1/256 steps, zero when y is negative or the gain is zero
-    function [15:0] gain_for(input signed [19:0] y, input gain_nonzero);
-        reg signed [19:0] yc;
+    function [15:0] gain_for(input signed [20:0] y, input gain_nonzero);
+        reg [11:0] yc;
         reg [24:0] m;
         begin
-            yc = (y > 20'sd4095) ? 20'sd4095 : y;
+            yc = (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0];
             m = {16'd0, 9'd256 + yc[7:0] - exp_correction(yc[7:4])} << yc[11:8];
-            gain_for = (yc < 0 || !gain_nonzero) ? 16'd0 : m[23:8];
+            gain_for = (y[20] || !gain_nonzero) ? 16'd0 : m[23:8];
         end
     endfunction
 
@@ -131,7 +131,6 @@ module guard (
     reg        s_adapt, s_host_mute;
     reg [8:0]  s_bulk;
     reg [15:0] s_target, s_start, s_step;
-    reg [16:0] s_margin_p1, s_txlim_p1;
     reg [15:0] s_margin_lp, s_txlim_lp, s_rise_lp, s_rho_lp, s_share_lp, s_cut_max_lp, s_cut_min_lp;
     reg [3:0]  s_rounds, s_sat_count;
     reg [15:0] idx, idx_next, idx_effect;
@@ -165,8 +164,6 @@ module guard (
             s_start      <= 16'd0;
             s_step       <= 16'd0;
             s_margin_lp  <= 16'd0;
-            s_margin_p1  <= 17'd1;
-            s_txlim_p1   <= 17'd1;
             s_txlim_lp   <= 16'd0;
             s_rise_lp    <= 16'd0;
             s_rho_lp     <= 16'd0;
@@ -191,8 +188,6 @@ module guard (
             s_start      <= w_start[15:0];
             s_step       <= w_step[15:0];
             s_margin_lp  <= w_margin[15:0];
-            s_margin_p1  <= w_margin[15:0] + 16'd1;
-            s_txlim_p1   <= w_txlim[15:0] + 16'd1;
             s_txlim_lp   <= w_txlim[15:0];
             s_rise_lp    <= {5'd0, w_trip[5:0], 5'd0};
             s_rho_lp     <= {7'd0, w_trip[10:6], 4'd0};
@@ -557,7 +552,8 @@ module guard (
 
     // MEASURE, PHASES 1 AND 2
     reg  signed [19:0] tx_excess, iso_excess, sat_excess, corr_excess;
-    reg  signed [19:0] tx_half, iso_half, sat_half, corr_half;
+    reg  signed [20:0] tx_y, iso_y, sat_y, gain_margin;
+    reg  signed [19:0] corr_big;
     reg  signed [20:0] iso_calc;
     reg  signed [15:0] iso_lp_new;
     reg  [23:0]        ramp_cap, ramp_from_acc;
@@ -571,7 +567,7 @@ module guard (
     wire signed [19:0] margin_s   = {4'd0, s_margin_lp};
     wire signed [19:0] cut_max_s  = {4'd0, s_cut_max_lp};
     wire signed [19:0] cut_min_s  = {4'd0, s_cut_min_lp};
-    wire signed [19:0] margin_p1  = {4'd0, s_margin_p1};
+    wire signed [20:0] gain_log_2 = {4'd0, gain_log, 1'b0};
     wire               tx_high    = ptl_nonzero && s_txlim_lp != 16'd0 && tx_excess > 0;
     wire               gain_nz    = gain_acc[23:8] != 16'd0;
 
@@ -589,10 +585,11 @@ module guard (
             corr_excess <= 20'sd0;
             iso_lp_new  <= 16'sd0;
             iso_calc    <= 21'sd0;
-            tx_half     <= 20'sd0;
-            iso_half    <= 20'sd0;
-            sat_half    <= 20'sd0;
-            corr_half   <= 20'sd0;
+            tx_y        <= 21'sd0;
+            iso_y       <= 21'sd0;
+            sat_y       <= 21'sd0;
+            gain_margin <= 21'sd0;
+            corr_big    <= 20'sd0;
             ramp_cap    <= 24'd0;
             ramp_from_acc   <= 24'd0;
             ramp_down       <= 25'sd0;
@@ -605,7 +602,7 @@ module guard (
             tx_gain     <= 16'd0;
             iso_gain    <= 16'd0;
         end else begin
-            // both halves of a cut carry the rounding bit in margin_p1
+            // a cut to L(G) - ceil(X/2) is taken as floor((2 L(G) - X)/2)
             if (ph[0])
                 iso_calc <= $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
             if (ph[1]) begin
@@ -613,10 +610,11 @@ module guard (
                 iso_excess  <= loop_new + margin_s;
                 sat_excess  <= 20'sd512 + margin_s;
                 corr_excess <= ((rise > cut_min_s) ? rise : cut_min_s) + margin_s;
-                tx_half     <= (tx_level + $signed({4'd0, s_txlim_p1})) >>> 1;
-                iso_half    <= (loop_new + margin_p1) >>> 1;
-                sat_half    <= (20'sd512 + margin_p1) >>> 1;
-                corr_half   <= (((rise > cut_min_s) ? rise : cut_min_s) + margin_p1) >>> 1;
+                tx_y        <= (gain_log_2 - $signed({5'd0, s_txlim_lp}) - tx_level) >>> 1;
+                iso_y       <= (gain_log_2 - $signed({5'd0, s_margin_lp}) - loop_new) >>> 1;
+                sat_y       <= (gain_log_2 - $signed({5'd0, s_margin_lp}) - 21'sd512) >>> 1;
+                gain_margin <= gain_log_2 - $signed({5'd0, s_margin_lp});
+                corr_big    <= (rise > cut_min_s) ? rise : cut_min_s;
                 iso_lp_new  <= (iso_calc > 21'sd32767) ? 16'sh7FFF
                              : (iso_calc < -21'sd32768) ? 16'sh8000 : iso_calc[15:0];
                 ptl_nonzero <= ptl != 34'd0;
@@ -629,10 +627,10 @@ module guard (
                 ramp_down       <= $signed({1'b0, gain_acc}) - $signed({9'd0, s_step});
             end
             if (ph[2]) begin
-                corr_gain <= gain_for(gain_log_s - corr_half, gain_nz);
-                sat_gain  <= gain_for(gain_log_s - sat_half, gain_nz);
-                tx_gain   <= gain_for(gain_log_s - tx_half, gain_nz);
-                iso_gain  <= gain_for(gain_log_s - iso_half, gain_nz);
+                corr_gain <= gain_for((gain_margin - corr_big) >>> 1, gain_nz);
+                sat_gain  <= gain_for(sat_y, gain_nz);
+                tx_gain   <= gain_for(tx_y, gain_nz);
+                iso_gain  <= gain_for(iso_y, gain_nz);
             end
         end
 

@@ -11,20 +11,22 @@ module guard_log (
 
     guard_msb search (.value(value), .msb(msb), .nonzero(nonzero));
 
-    reg [39:0] value_1;
-    reg [5:0]  msb_1;
-    reg        zero_1;
+    // the byte with the leading one and the byte below it, so the second
+    // cycle only shifts by the bit position inside the byte
+    wire [47:0] padded = {value, 8'd0};
+    reg  [15:0] window;
+    reg  [5:0]  msb_1;
+    reg         zero_1;
 
     always @(posedge clk) begin
-        value_1 <= value;
-        msb_1   <= msb;
-        zero_1  <= !nonzero;
+        window <= padded[{msb[5:3], 3'd0} +: 16];
+        msb_1  <= msb;
+        zero_1 <= !nonzero;
     end
 
     // MANTISSA AND CORRECTION
-    wire [39:0] aligned = value_1 << (6'd39 - msb_1);
-    wire [7:0]  frac    = aligned[38:31];
-    reg  [4:0]  correction;
+    wire [7:0] frac = window[msb_1[2:0] +: 8];
+    reg  [4:0] correction;
 
     always @(*)
         case (frac[7:4])

@@ -294,65 +294,29 @@ module guard (
     wire signed [34:0] read_im = read_word[34:0];
     wire               read_squares = est_active && read_active && read_count >= 6'd24;
 
-    reg  signed [12:0] mul_a_x, mul_a_y, mul_b_x, mul_b_y;
     wire signed [25:0] pa, pb;
 
-    always @(*) begin
-        mul_a_x = 13'sd0;
-        mul_a_y = 13'sd0;
-        mul_b_x = 13'sd0;
-        mul_b_y = 13'sd0;
-        if (ph[0]) begin
-            mul_a_x = xr_now;
-            mul_a_y = xr_now;
-            mul_b_x = tr_now;
-            mul_b_y = tr_now;
-        end
-        if (ph[1]) begin
-            mul_a_x = er + ei;
-            mul_a_y = yr + yi;
-            mul_b_x = ti;
-            mul_b_y = ti;
-        end
-        if (ph[2]) begin
-            mul_a_x = er;
-            mul_a_y = yi;
-            mul_b_x = er;
-            mul_b_y = er;
-        end
-        if (ph[3]) begin
-            mul_a_x = ei;
-            mul_a_y = yr;
-            mul_b_x = ei;
-            mul_b_y = ei;
-        end
-        if (ph[4]) begin
-            mul_a_x = yr;
-            mul_a_y = yr;
-            mul_b_x = yi;
-            mul_b_y = yi;
-        end
-        if (ph[5]) begin
-            mul_a_x = xi;
-            mul_a_y = xi;
-            if (est_active) begin
-                mul_b_x = tr + ti;
-                mul_b_y = xkr + xki;
-            end
-        end
-        if (ph[6] && est_active) begin
-            mul_a_x = ti;
-            mul_a_y = xkr;
-            mul_b_x = tr;
-            mul_b_y = xki;
-        end
-        if (ph[7] && read_squares) begin
-            mul_a_x = read_re[12:0];
-            mul_a_y = read_re[12:0];
-            mul_b_x = read_im[12:0];
-            mul_b_y = read_im[12:0];
-        end
-    end
+    // ph[0] to ph[7] are one-hot, so each operand is an AND-OR of its slots
+    wire signed [12:0] er_ei = er + ei;
+    wire signed [12:0] yr_yi = yr + yi;
+    wire signed [12:0] tr_ti = tr + ti;
+    wire signed [12:0] xk_sum = xkr + xki;
+    wire               slot_5 = ph[5] && est_active;
+    wire               slot_6 = ph[6] && est_active;
+    wire               slot_7 = ph[7] && read_squares;
+
+    wire signed [12:0] mul_a_x = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & er_ei | {13{ph[2]}} & {er[11], er}
+                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yr[11], yr} | {13{ph[5]}} & {xi[11], xi}
+                               | {13{slot_6}} & {ti[11], ti} | {13{slot_7}} & read_re[12:0];
+    wire signed [12:0] mul_a_y = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & yr_yi | {13{ph[2]}} & {yi[11], yi}
+                               | {13{ph[3]}} & {yr[11], yr} | {13{ph[4]}} & {yr[11], yr} | {13{ph[5]}} & {xi[11], xi}
+                               | {13{slot_6}} & {xkr[11], xkr} | {13{slot_7}} & read_re[12:0];
+    wire signed [12:0] mul_b_x = {13{ph[0]}} & {tr_now[11], tr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & {er[11], er}
+                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yi[11], yi} | {13{slot_5}} & tr_ti
+                               | {13{slot_6}} & {tr[11], tr} | {13{slot_7}} & read_im[12:0];
+    wire signed [12:0] mul_b_y = {13{ph[0]}} & {tr_now[11], tr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & {er[11], er}
+                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yi[11], yi} | {13{slot_5}} & xk_sum
+                               | {13{slot_6}} & {xki[11], xki} | {13{slot_7}} & read_im[12:0];
 
     guard_dsp mul_a (.clk(clk), .a(mul_a_x), .b(mul_a_y), .p(pa));
     guard_mul mul_b (.clk(clk), .a(mul_b_x), .b(mul_b_y), .p(pb));

@@ -1078,12 +1078,13 @@ module guard (
     reg         est_restart;
 
     wire [4:0]  read_lag   = (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
-    wire [5:0]  acc_addr   = ph[6] ? {~bank, read_lag} : {bank, lag};
+    wire [5:0]  acc_addr   = ph[5] ? {~bank, read_lag} : {bank, lag};
     reg  signed [34:0] acc_base_re, acc_base_im;
     wire [69:0] acc_word   = acc_mem[acc_addr];
     // the second pass squares only the low 13 bits of each shifted part
-    wire [47:0] acc_ext_re = {{13{acc_word[69]}}, acc_word[69:35]};
-    wire [47:0] acc_ext_im = {{13{acc_word[34]}}, acc_word[34:0]};
+    reg  [69:0] read_raw;
+    wire [47:0] acc_ext_re = {{13{read_raw[69]}}, read_raw[69:35]};
+    wire [47:0] acc_ext_im = {{13{read_raw[34]}}, read_raw[34:0]};
     wire [12:0] acc_window_re = acc_ext_re[read_shift +: 13];
     wire [12:0] acc_window_im = acc_ext_im[read_shift +: 13];
     wire        read_valid = bank ? valid_0[read_lag] : valid_1[read_lag];
@@ -1119,6 +1120,7 @@ module guard (
             read_active <= 1'b0;
             read_count  <= 6'd0;
             read_word   <= 70'd0;
+            read_raw    <= 70'd0;
             read_shift  <= 6'd0;
             read_max    <= 36'd0;
             read_sum    <= 28'd0;
@@ -1155,9 +1157,11 @@ module guard (
             // readout of the finished bank, two passes of 24
             // the second pass reads its words already shifted to 12 bits
             read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
+            // the word is read in cycle 5 and shifted in cycle 6
+            if (ph[5] && est_active && read_active)
+                read_raw <= read_valid ? acc_word : 70'd0;
             if (ph[6] && est_active && read_active)
-                read_word <= !read_valid ? 70'd0
-                           : (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : acc_word;
+                read_word <= (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : read_raw;
             if (ph[7]) begin
                 read_square_pending <= 1'b0;
                 read_last <= 1'b0;

@@ -1,7 +1,8 @@
 // Accumulator step on one carry chain, (keep ? acc : start) + (value ^ minus) + minus.
 module solver_acc_add #(
     parameter WIDTH     = 40,
-    parameter START_BIT = -1      // the one set bit of start, or none
+    parameter START_BIT = -1,     // the one set bit of start, or none
+    parameter SUBTRACT  = 1       // 0 leaves out the + minus
 ) (
     input  wire [WIDTH-1:0] acc,
     input  wire             keep,
@@ -32,7 +33,7 @@ module solver_acc_add #(
     function [15:0] table_of;
         input integer position;
         if (position == 0)
-            table_of = 16'h00ff;                // 1 + minus
+            table_of = SUBTRACT ? 16'h00ff : 16'h0000;  // 1 + minus, or no carry
         else if (position - 1 == START_BIT)
             table_of = 16'hb44b;                // (acc or not keep) + (value ^ minus)
         else if (position <= WIDTH)
@@ -60,7 +61,7 @@ module solver_acc_add #(
 `else
     wire [WIDTH-1:0] start = (START_BIT >= 0) ? ({{(WIDTH-1){1'b0}}, 1'b1} << START_BIT) : {WIDTH{1'b0}};
 
-    assign s = (keep ? acc : start) + (value ^ {WIDTH{minus}}) + minus;
+    assign s = (keep ? acc : start) + (value ^ {WIDTH{minus}}) + (SUBTRACT ? minus : 1'b0);
 `endif
 
 endmodule

@@ -716,29 +716,10 @@ module solver_core #(
     solver_mult fresh_mult3 (.clk(clk), .ce(1'b1), .a(fresh_a[17:0]),  .b(fresh_b_re), .p(fresh_ir));
 
     // partial row sums
-    // base - rho * v with the conjugation c folded in as in the loop adder. It
-    // returns base - product - (1 + c) on the real part and - (2 - c) on the
-    // imaginary part, so every base below carries those constants for each
-    // later subtraction, with 2^13 for the rounding.
-    function [79:0] minus_product;
-        input signed [39:0] base_re, base_im;
-        input signed [35:0] rr, ii, ri, ir;
-        input               conj;
-        reg          [39:0] xr, yr, xi, yi, sr, cr, si, ci;
-        begin
-            // carry-save, then one carry chain per part
-            xr = ~{{4{rr[35]}}, rr};
-            yr = {{4{ii[35]}}, ii} ^ {40{conj}};
-            xi = ~{{4{ri[35]}}, ri};
-            yi = {{4{ir[35]}}, ir} ^ {40{~conj}};
-            sr = base_re ^ xr ^ yr;
-            cr = (base_re & xr) | (base_re & yr) | (xr & yr);
-            si = base_im ^ xi ^ yi;
-            ci = (base_im & xi) | (base_im & yi) | (xi & yi);
-            minus_product = {sr + {cr[38:0], 1'b0}, si + {ci[38:0], 1'b0}};
-        end
-    endfunction
-
+    // base - rho * v with the conjugation c folded in as in the loop adder
+    // (solver_row_sum). It returns base - product - (1 + c) on the real part
+    // and - (2 - c) on the imaginary part, so every base below carries those
+    // constants for each later subtraction, with 2^13 for the rounding.
     reg  signed [39:0] u_base;
     reg  signed [39:0] row_a_re, row_a_im, row_b_re, row_b_im;
     reg  signed [39:0] row_c_re, row_c_im, row_d_re, row_d_im;
@@ -747,10 +728,14 @@ module solver_core #(
     // The fresh products of the first row (tok[16]) and of row 3 (tok[19])
     // start from constants, the others from a held partial row sum, so all
     // of them share one adder.
-    wire [79:0] loop_fixed = minus_product(tok[17] ? 40'sd8196 : 40'sd8197, tok[17] ? 40'sd8197 : 40'sd8196,
-                                           loop_rr, loop_ii, loop_ri, loop_ir, tok[19]);
-    wire [79:0] fresh_row  = minus_product(held_re, held_im, fresh_rr, fresh_ii, fresh_ri, fresh_ir,
-                                           tok[19] | tok[21]);
+    wire [79:0] loop_fixed, fresh_row;
+
+    solver_row_sum loop_sum (
+        .base_re(tok[17] ? 40'sd8196 : 40'sd8197), .base_im(tok[17] ? 40'sd8197 : 40'sd8196),
+        .rr(loop_rr), .ii(loop_ii), .ri(loop_ri), .ir(loop_ir), .conj(tok[19]), .sum(loop_fixed));
+    solver_row_sum fresh_sum (
+        .base_re(held_re), .base_im(held_im),
+        .rr(fresh_rr), .ii(fresh_ii), .ri(fresh_ri), .ir(fresh_ir), .conj(tok[19] | tok[21]), .sum(fresh_row));
 
     always @(posedge clk) begin
         if (tok[12])

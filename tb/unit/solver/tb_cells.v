@@ -28,6 +28,15 @@ module tb_cells;
     solver_acc_add #(.WIDTH(40)) step_zero (
         .acc(acc), .keep(keep), .value(value), .minus(minus), .s(acc_zero));
 
+    // PARTIAL ROW SUM
+    reg  signed [39:0] base_re, base_im;
+    reg  signed [35:0] rr, ii, ri, ir;
+    reg                conj;
+    wire        [79:0] row_sum;
+
+    solver_row_sum partial (
+        .base_re(base_re), .base_im(base_im), .rr(rr), .ii(ii), .ri(ri), .ir(ir), .conj(conj), .sum(row_sum));
+
     // NORMALIZATION PRODUCT
     reg  signed [17:0] mul_a;
     reg         [16:0] mul_b;
@@ -43,6 +52,7 @@ module tb_cells;
     reg [39:0] start_expected, zero_expected;
     reg signed [40:0] wide;
     reg signed [17:0] mul_expected;
+    reg        [39:0] re_expected, im_expected;
 
     task miss(input [8*8-1:0] name);
         begin
@@ -60,6 +70,13 @@ module tb_cells;
             acc   = (i % 13 == 0) ? ~40'd0 : {$random, $random};
             value = (i % 9 == 0) ? 40'd0 : (i % 11 == 0) ? ~40'd0 : {$random, $random};
             {keep, minus} = $random;
+            base_re = {$random, $random};
+            base_im = {$random, $random};
+            rr = (i % 17 == 0) ? -36'sd1 : {$random, $random};
+            ii = {$random, $random};
+            ri = {$random, $random};
+            ir = (i % 19 == 0) ? 36'sd0 : {$random, $random};
+            conj = $random;
             mul_a = (i % 7 == 0) ? -18'sd131072 : (i % 7 == 1) ? 18'sd131071 : $random;
             mul_b = (i % 5 == 0) ? 17'h1ffff : (i % 5 == 1) ? 17'd0 : $random;
             past_a[i % 4] = mul_a;
@@ -74,7 +91,11 @@ module tb_cells;
             if (BREAK && i == VECTORS / 2)
                 row_expected = ~row_expected;
 
+            re_expected = base_re + ~{{4{rr[35]}}, rr} + ({{4{ii[35]}}, ii} ^ {40{conj}});
+            im_expected = base_im + ~{{4{ri[35]}}, ri} + ({{4{ir[35]}}, ir} ^ {40{!conj}});
+
             if (row_s !== row_expected)     miss("row");
+            if (row_sum !== {re_expected, im_expected}) miss("rowsum");
             if (acc_start !== start_expected) miss("start");
             if (acc_zero !== zero_expected)   miss("zero");
 

@@ -45,15 +45,13 @@ module guard (
         end
     endfunction
 
-    // floor shift right when shift > 0, left when shift < 0, then 12-bit saturation
-    function signed [11:0] scale12(input signed [18:0] v, input signed [4:0] shift);
+    // shift s in -3..13 taken as 8 v floor-shifted right by s + 3, so one
+    // right shifter serves both directions, then 12-bit saturation
+    function signed [11:0] scale12(input signed [18:0] v, input [4:0] amount);
         reg signed [21:0] w;
         begin
-            w = {{3{v[18]}}, v};
-            if (shift < 0)
-                w = w <<< (-shift);
-            else
-                w = w >>> shift;
+            w = {v, 3'b000};
+            w = w >>> amount;
             scale12 = (w[21:11] == {11{w[21]}}) ? w[11:0] : {w[21], {11{!w[21]}}};
         end
     endfunction
@@ -211,15 +209,15 @@ module guard (
     // in place a cycle before tx_strobe
     wire [5:0]         target_msb;
     wire               target_nz;
-    reg  signed [4:0]  shift_now;
+    reg  [4:0]         shift_now;   // scale shift plus 3
 
     guard_msb target_search (.value({24'd0, w_target[15:0]}), .msb(target_msb), .nonzero(target_nz));
 
     always @(posedge clk or posedge rst)
         if (rst)
-            shift_now <= 5'sd13;
+            shift_now <= 5'd16;
         else
-            shift_now <= target_nz ? 5'sd12 - $signed({1'b0, target_msb[3:0]}) : 5'sd13;
+            shift_now <= target_nz ? 5'd15 - {1'b0, target_msb[3:0]} : 5'd16;
     wire signed [17:0] e_re = residual[35:18];
     wire signed [17:0] e_im = residual[17:0];
     wire signed [15:0] d_re = d_held[31:16];

@@ -171,8 +171,15 @@ module solver_core #(
     reg signed [39:0] r_out_re, r_out_im, r_d1_re, r_d1_im;
     reg signed [39:0] r_d2_re, r_d2_im, r_d3_re, r_d3_im;
 
-    wire signed [39:0] r_next_re = r_re[0] + {{7{product_re[32]}}, product_re} - {{7{leaving_re[32]}}, leaving_re};
-    wire signed [39:0] r_next_im = r_im[0] + {{7{product_im[32]}}, product_im} - {{7{leaving_im[32]}}, leaving_im};
+    // r + P on a plain chain, then - P(m-L) with the inversion in the cell
+    wire signed [39:0] r_plus_re = r_re[0] + {{7{product_re[32]}}, product_re};
+    wire signed [39:0] r_plus_im = r_im[0] + {{7{product_im[32]}}, product_im};
+    wire        [39:0] r_next_re, r_next_im;
+
+    solver_acc_add #(.WIDTH(40)) leave_re (
+        .acc(r_plus_re), .keep(1'b1), .value({{7{leaving_re[32]}}, leaving_re}), .minus(1'b1), .s(r_next_re));
+    solver_acc_add #(.WIDTH(40)) leave_im (
+        .acc(r_plus_im), .keep(1'b1), .value({{7{leaving_im[32]}}, leaving_im}), .minus(1'b1), .s(r_next_im));
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -215,9 +222,10 @@ module solver_core #(
         end
     endfunction
 
-    // mantissa: bits E-17..E of Q, large steps first as in the lag shifters
+    // mantissa: bits E-17..E of Q, large steps first as in the lag shifters,
+    // where E <= 39 also leaves the top of the first step without a choice
     wire [88:0] q_wide = {32'd0, q_sum, 17'd0};
-    wire [48:0] q_by32 = exponent[5] ? q_wide[80:32] : q_wide[48:0];
+    wire [48:0] q_by32 = {q_wide[48:33], exponent[5] ? q_wide[64:32] : q_wide[32:0]};
     wire [32:0] q_by16 = exponent[4] ? q_by32[48:16] : q_by32[32:0];
     wire [24:0] q_by8  = exponent[3] ? q_by16[32:8]  : q_by16[24:0];
     wire [20:0] q_by4  = exponent[2] ? q_by8[24:4]   : q_by8[20:0];

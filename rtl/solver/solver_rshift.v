@@ -2,7 +2,7 @@
 module solver_rshift (
     input  wire               clk,
     input  wire signed [39:0] v,
-    input  wire        [5:0]  e,
+    input  wire        [5:0]  e,        // at most 39
     input  wire        [35:0] above,    // bit j set when j >= e
     output wire signed [17:0] y
 );
@@ -24,8 +24,14 @@ module solver_rshift (
 
     genvar k;
     generate
+        // Bits 34..49 are only read with e[4] set, and E <= 39 clears e[5]
+        // whenever e[4] is set, so they need no choice.
         for (k = 0; k < 50; k = k + 1) begin : by32
-            assign step32[k] = e[5] ? wide[k + 32] : wide[k];
+            if (k < 34) begin : choose
+                assign step32[k] = e[5] ? wide[k + 32] : wide[k];
+            end else begin : keep
+                assign step32[k] = wide[k];
+            end
         end
         for (k = 0; k < 34; k = k + 1) begin : by16
             assign step16[k] = e[4] ? step32[k + 16] : step32[k];

@@ -294,7 +294,8 @@ module guard (
 
     wire signed [25:0] pa, pb;
 
-    // ph[0] to ph[7] are one-hot, so each operand is an AND-OR of its slots
+    // ph[0] to ph[7] are one-hot, so each operand is an AND-OR of its slots.
+    // B takes only 12-bit operands, the readout part fits 12 bits after its shift.
     wire signed [12:0] er_ei = er + ei;
     wire signed [12:0] yr_yi = yr + yi;
     wire signed [12:0] tr_ti = tr + ti;
@@ -304,17 +305,17 @@ module guard (
     wire               slot_7 = ph[7] && read_squares;
 
     wire signed [12:0] mul_a_x = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & er_ei | {13{ph[2]}} & {er[11], er}
-                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yr[11], yr} | {13{ph[5]}} & {xi[11], xi}
+                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & tr_ti
                                | {13{slot_6}} & {ti[11], ti} | {13{slot_7}} & read_re[12:0];
     wire signed [12:0] mul_a_y = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & yr_yi | {13{ph[2]}} & {yi[11], yi}
-                               | {13{ph[3]}} & {yr[11], yr} | {13{ph[4]}} & {yr[11], yr} | {13{ph[5]}} & {xi[11], xi}
+                               | {13{ph[3]}} & {yr[11], yr} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & xk_sum
                                | {13{slot_6}} & {xkr[11], xkr} | {13{slot_7}} & read_re[12:0];
-    wire signed [12:0] mul_b_x = {13{ph[0]}} & {tr_now[11], tr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & {er[11], er}
-                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yi[11], yi} | {13{slot_5}} & tr_ti
-                               | {13{slot_6}} & {tr[11], tr} | {13{slot_7}} & read_im[12:0];
-    wire signed [12:0] mul_b_y = {13{ph[0]}} & {tr_now[11], tr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & {er[11], er}
-                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yi[11], yi} | {13{slot_5}} & xk_sum
-                               | {13{slot_6}} & {xki[11], xki} | {13{slot_7}} & read_im[12:0];
+    wire signed [11:0] mul_b_x = {12{ph[0]}} & tr_now | {12{ph[1]}} & ti | {12{ph[2]}} & er
+                               | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
+                               | {12{slot_6}} & tr | {12{slot_7}} & read_im[11:0];
+    wire signed [11:0] mul_b_y = {12{ph[0]}} & tr_now | {12{ph[1]}} & ti | {12{ph[2]}} & er
+                               | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
+                               | {12{slot_6}} & xki | {12{slot_7}} & read_im[11:0];
 
     guard_dsp mul_a (.clk(clk), .a(mul_a_x), .b(mul_a_y), .p(pa));
     guard_mul mul_b (.clk(clk), .a(mul_b_x), .b(mul_b_y), .p(pb));
@@ -1189,9 +1190,9 @@ module guard (
 
             // accumulate one lag
             if (ph[8]) begin
-                acc_base_re <= acc_re + pb;
+                acc_base_re <= acc_re + pa;
                 acc_base_im <= acc_im;
-                px_hold     <= xr2_hold + pa[23:0];
+                px_hold     <= xr2_hold + pb[23:0];
             end
             if (ph[9] && est_active) begin
                 if (bank)

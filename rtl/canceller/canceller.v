@@ -397,6 +397,7 @@ module canceller #(
                         | ({36{p[7]}} & cap_rh[0*36 +: 36]);
 
     wire signed [17:0] et_re, et_im;        // eta_j(n) moved by d2, for c(n+2)
+    wire signed [18:0] et_sum;
     (* keep *) reg     use_et;                 // phases 7 and 8
 
     always @(posedge clk)
@@ -407,7 +408,8 @@ module canceller #(
 
     // (A + jB)(C + jD) in three products. Each sum needs 19 bits, so the
     // multiplier takes it halved and the dropped bit is added back in corr.
-    wire signed [18:0] sum_ab = ab_re + ab_im;
+    wire signed [18:0] ea_sum = ea_re + ea_im;
+    wire signed [18:0] sum_ab = use_et ? et_sum : ea_sum;
     wire signed [18:0] dif_dc = cd_im - cd_re;
     wire signed [18:0] sum_cd = cd_re + cd_im;
     wire               odd_ab = ab_re[0] ^ ab_im[0];
@@ -496,12 +498,12 @@ module canceller #(
     // wait for the next sample.
     canceller_move move_et (
         .clk(clk), .v_re(eta_re), .v_im(eta_im), .right(right_et),
-        .q_re(et_re), .q_im(et_im)
+        .q_re(et_re), .q_im(et_im), .q_sum(et_sum)
     );
 
     canceller_move move_prev (
         .clk(clk), .v_re(eta_re), .v_im(eta_im), .right(right_prev),
-        .q_re(prev2_re), .q_im(prev2_im)
+        .q_re(prev2_re), .q_im(prev2_im), .q_sum()
     );
 
     always @(posedge clk or posedge rst)
@@ -545,7 +547,7 @@ module canceller #(
     wire signed [17:0] rh_re    = r_first ? rh3_re : rh4_re;
     wire signed [18:0] r_dif_rh = r_first ? rh3_dif : rh4_dif;
     wire signed [18:0] r_sum_rh = r_first ? rh3_sum : rh4_sum;
-    wire signed [18:0] r_sum_et = et_re + et_im;
+    wire signed [18:0] r_sum_et = et_sum;
     wire               r_odd_et = et_re[0] ^ et_im[0];
 
     reg  signed [17:0] r_b, r_h3, r_a, r_h2;

@@ -6,7 +6,8 @@ module canceller_move (
     input  wire signed [17:0] v_im,
     input  wire [5:0]         right,      // 31 - d, 0..62
     output reg  signed [17:0] q_re,
-    output reg  signed [17:0] q_im
+    output reg  signed [17:0] q_im,
+    output reg  signed [18:0] q_sum       // q_re + q_im, for the Karatsuba sums
 );
 
     // v 2^31 shifted right by 31 - d is lsh(v, d) for either sign of d.
@@ -52,9 +53,13 @@ module canceller_move (
     wire over_re = |parts_re;
     wire over_im = |parts_im;
 
+    wire signed [17:0] next_re = over_re ? (sign_re ? -18'sd131072 : 18'sd131071) : f_re[17:0];
+    wire signed [17:0] next_im = over_im ? (sign_im ? -18'sd131072 : 18'sd131071) : f_im[17:0];
+
     always @(posedge clk) begin
-        q_re <= over_re ? (sign_re ? -18'sd131072 : 18'sd131071) : f_re[17:0];
-        q_im <= over_im ? (sign_im ? -18'sd131072 : 18'sd131071) : f_im[17:0];
+        q_re  <= next_re;
+        q_im  <= next_im;
+        q_sum <= next_re + next_im;
     end
 
 endmodule

@@ -114,15 +114,18 @@ no slot in time. We added a fifth multiplier. The five have 11 free slots,
 where the guard's residual-power meter can go once it is moved into this
 unit.
 
-Four multipliers would be enough by count (29 of 32 slots), and the limit
-is one slot. Phases 0 to 3 of every sample must hold G e, e pi_3 and e g of
-that sample and at least the nine et rh products of the correction whose
-et words are not ready by phase 7, which is 17 products for 16 slots. A
-four-multiplier schedule therefore needs the correction pipeline to accept
-its last product at phase 12 instead of 11, with the sums of C carried in
-carry-save form up to the final shift. With that, e pi_0 to e pi_2 move to
-phases 5 to 7, their et words follow at phases 10 to 12 and every product
-has a slot. It has not been built.
+Four multipliers would be enough by count (29 of 32 slots), but not with
+the present pipeline depths. Phases 0 to 3 of every sample must hold G e,
+e pi_3 and e g of that sample and the et rh products of the previous
+correction whose et words are not ready by phase 7, at least 17 products
+for 16 slots. A four-multiplier schedule needs the correction pipeline to
+take its last product at phase 12 instead of 11, which means keeping the
+sums of C in carry-save form up to the final shift. The schedule we
+sketched then puts G e and two of the e g products on phase 0 with e(n)
+straight from the subtractor, e pi_0 on the fourth multiplier over phases 2
+to 4, e pi_2 and e pi_1 on the loop multipliers at phases 5 and 6, and the
+et rh products of c(n+1) at phases 2 to 4. It needs its own combine path
+for the fourth multiplier and has not been built or timed.
 
 Regressor ring and line
 -----------------------
@@ -178,8 +181,10 @@ eta_j(n) = sat(moved + rnd(e pi_j, 12), 18) comes out of one adder, with the
 rounding half and the moved word eta_(j-1)(n-1) folded into its addend. The
 moved words (prev, by d1 of the next sample) and the words for the correction
 (et, by d2) pass through two two-stage shifters, each fed from the eta word
-just written. C(n+2) collects the four et rh products and 4 e(n+1) g(n+2), and
-c(n+2) is shifted and saturated at phase 15, one cycle before e(n+2) needs it.
+just written. The et shifter also registers et_re + et_im, so the Karatsuba
+sums of the et products go from a register straight to the multipliers.
+C(n+2) collects the four et rh products and 4 e(n+1) g(n+2), and c(n+2) is
+shifted and saturated at phase 15, one cycle before e(n+2) needs it.
 
 Solver feed and handoff
 -----------------------
@@ -197,25 +202,25 @@ set and stays set until reset, and the entry is taken as zero.
 Resources and timing
 --------------------
 
-The figures come from ``runs/canceller/area.rst``, commit 2f1e0b0
+The figures come from ``runs/canceller/area.rst``, commit c5d978b
 (``make canceller-stat`` for the cells, ``make canceller-ooc`` and
 ``make canceller-ooc-field`` for nextpnr at 164 MHz, seeds 1 to 4).
 
 =====================  ==========  ==========
 Resource               24 taps     26 taps
 =====================  ==========  ==========
-LUT4                   5,019       6,325
-CCU2C                  1,433       1,607
-LUTs, two per CCU2C    7,885       9,539
+LUT4                   5,029       6,335
+CCU2C                  1,443       1,617
+LUTs, two per CCU2C    7,915       9,569
 TRELLIS_DPR16X4        48          64
-TRELLIS_COMB (pnr)     8,613       10,322
-TRELLIS_FF (pnr)       5,579       6,386
+TRELLIS_COMB (pnr)     8,666       10,386
+TRELLIS_FF (pnr)       5,597       6,404
 EBR (DP16KD)           1           1
 MULT18X18D             23          25
-Fmax, seeds 1 to 4     158.6 /     151.8 /
-                       146.5 /     141.2 /
-                       148.6 /     141.7 /
-                       148.7       140.8
+Fmax, seeds 1 to 4     152.4 /     143.1 /
+                       154.6 /     145.1 /
+                       152.2 /     142.2 /
+                       148.6       144.0
 =====================  ==========  ==========
 
 The canceller is still well above the estimate of about 5,000 LUTs and the
@@ -225,11 +230,13 @@ needs its own 42-bit shift and saturation. The top level keeps the 38- to
 44-bit error-loop and correction sums that the five-multiplier schedule
 splits over the loop and gain multipliers.
 
-The canceller does not meet 164 MHz out of context, and 150 MHz only on
-one seed of four for either tap count. Most runs end at the gain multiplier,
-where d - f - c, its saturation and the operand select sit in front of the
-long route into the DSP row. The schedule fixes that cycle, because e(n) and
-tx(n) may take only the phases 0 to 2.
+The canceller does not meet 164 MHz out of context. At 24 taps it meets
+150 MHz on three seeds of four, at 26 taps on none. The 24-tap runs end at
+the gain multiplier, where d - f - c, its saturation and the operand select
+sit in front of the long route into the DSP row. The schedule fixes that
+cycle, because e(n) and tx(n) may take only the phases 0 to 2. The 26-tap
+runs mostly end in the tail, at its operand selects and its phase-gated
+products into the filter sums.
 
 Verification
 ------------

@@ -48,11 +48,21 @@ Changes
   cycles and forces every read in that time to zero. The filter, update and
   gain products now stay in the MULT18X18D output registers.
 - Commit 2f1e0b0 adds the lane products of the filter in pairs. With the
-  products leaving the DSP, the 26-tap filter had three adders in series
-  and reached 135.9 to 138.6 MHz.
+  products leaving the DSP, the 26-tap filter had three adders in series,
+  which limited seed 1 to 138.6 MHz.
+- Commit 4a5e968 only rewrites two constant tests for the lint.
+- Commit c5d978b registers et_re + et_im in the et shifter, so the
+  Karatsuba sums of the et products no longer add a carry chain in front
+  of the loop and gain multipliers (10 LUT4 and 10 CCU2C more).
 
-Both pass ``make canceller-sim`` and ``make canceller-sim-field`` (six
+Each passes ``make canceller-sim`` and ``make canceller-sim-field`` (six
 cases each, bit-exact, with the corrupted-vector and bad-tag checks caught).
+
+One change was tried and dropped. Registering f(n) + c(n) in the cycle
+before the tick takes the carry-save level out of the e(n) path, but the
+sum then follows the shift and saturation of c in one cycle, and that path
+(6.5 to 7.0 ns) became the limit: 154.5 and 144.2 MHz at 24 taps, 140.4
+and 137.6 MHz at 26 taps (seeds 1 and 2), below the runs without it.
 
 Results
 -------
@@ -61,14 +71,14 @@ LUT4, CCU2C and DPR16X4 from ``canceller-stat``, the rest from the
 nextpnr utilization of seed 1:
 
 =====================  ===========  ===========  ===========  ===========
-Resource               9b99d85, 24  2f1e0b0, 24  9b99d85, 26  2f1e0b0, 26
+Resource               9b99d85, 24  c5d978b, 24  9b99d85, 26  c5d978b, 26
 =====================  ===========  ===========  ===========  ===========
-LUT4                   5,904        5,019        6,982        6,325
-CCU2C                  1,426        1,433        1,694        1,607
-LUT4 eq. (LUT4+2 CCU)  8,756        7,885        10,370       9,539
+LUT4                   5,904        5,029        6,982        6,335
+CCU2C                  1,426        1,443        1,694        1,617
+LUT4 eq. (LUT4+2 CCU)  8,756        7,915        10,370       9,569
 TRELLIS_DPR16X4        0            48           0            64
-TRELLIS_COMB (pnr)     9,211        8,613        10,888       10,322
-TRELLIS_FF (pnr)       7,108        5,579        8,054        6,386
+TRELLIS_COMB (pnr)     9,211        8,666        10,888       10,386
+TRELLIS_FF (pnr)       7,108        5,597        8,054        6,404
 EBR                    1            1            1            1
 MULT18X18D             23           23           25           25
 =====================  ===========  ===========  ===========  ===========
@@ -77,39 +87,39 @@ nextpnr also places 48 (64) TRELLIS_RAMW cells for the line RAMs.
 
 Fmax in MHz at 164 MHz requested:
 
-=======  =============  =============  =============  =============
-Seed     9b99d85, 24    2f1e0b0, 24    9b99d85, 26    2f1e0b0, 26
-=======  =============  =============  =============  =============
-1        150.2          158.6          147.4          151.8
-2        156.3          146.5          136.7          141.2
-3                       148.6                         141.7
-4                       148.7                         140.8
-=======  =============  =============  =============  =============
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+Seed     9b99d85, 24  2f1e0b0, 24  c5d978b, 24  9b99d85, 26  2f1e0b0, 26  c5d978b, 26
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+1        150.2        158.6        152.4        147.4        151.8        143.1
+2        156.3        146.5        154.6        136.7        141.2        145.1
+3                     148.6        152.2                     141.7        142.2
+4                     148.7        148.6                     140.8        144.0
+=======  ===========  ===========  ===========  ===========  ===========  ===========
 
 The 9b99d85 figures of seeds 1 and 2 are those of ``ooc_timing.rst`` run
-13, and reruns of seed 1 gave 150.2 and 147.4 MHz again. Every new run
-ends at a multiplier input register. Most end at the gain multiplier::
+13, and reruns of seed 1 gave 150.2 and 147.4 MHz again. On c5d978b every
+24-tap run ends at the gain multiplier::
 
     clk-to-q 0.40  f or c register -> carry-save LUT -> d - f - c carry chain
-             -> saturation LUT -> gain operand select -> gain_b.mult.A12
-    2.07 ns logic, 4.24 ns routing (158.6 MHz, 24 taps, seed 1)
+             -> saturation LUT -> gain operand select -> gain_a.mult.A15
+    6.56 ns (152.4 MHz, 24 taps, seed 1)
 
-Seed 4 of 24 taps ends at the et sum into the other gain multiplier input,
-and seed 4 of 26 taps at the tail filter product through its phase gate into
-the lane sum.
+At 26 taps seed 4 ends there too. Seeds 1 to 3 end in the tail: a phase
+bit through the tail update operand select into u_fix, and the tail filter
+product through its phase gate and two lane adders into the filter sum.
 
 Not met and not checked
 -----------------------
 
-- The LUT target is not met. The canceller is 7,885 LUT4 equivalents
-  (8,613 TRELLIS_COMB) at 24 taps against about 6,000. Flip-flops went down
-  by 22%.
+- The LUT target is not met. The canceller is 7,915 LUT4 equivalents
+  (8,666 TRELLIS_COMB) at 24 taps against about 6,000. Flip-flops went down
+  by 21%.
 - The multiplier limits are not met: 23 (24 taps) and 25 (26 taps) against
   22 and 24. The error loop and gain still use five multipliers (see the
   canceller notes).
-- 150 MHz is met on one seed of four at 26 taps and one of four at 24 taps
-  (and missed by 1.3 to 3.5 MHz on the other 24-tap seeds). No run meets
-  164 MHz. The old design had the same spread on the seeds run then.
+- 150 MHz is met on three seeds of four at 24 taps (148.6 MHz on the
+  fourth) and on none at 26 taps (142.2 to 145.1 MHz). No run meets
+  164 MHz. The old design had a similar spread on the seeds run then.
 - The line wipe after a clear is covered by the mode, full and stress cases.
   The wipe after a reset is only run at the start of each case, not in
   mid-stream.

@@ -66,10 +66,19 @@ Run    Commit    Taps   Fmax MHz (seed)       Critical path
 15     2f1e0b0   26     151.8 (1), 141.2      e(n) into the gain multiplier, and the
                         (2), 141.7 (3),       tail filter product through its phase
                         140.8 (4)             gate on seed 4
+16     (tree)    24     154.5 (1), 144.2 (2)  f + c one cycle early: the c shift and the
+                                              sum into the new register (6.5 to 7.0 ns)
+16     (tree)    26     140.4 (1), 137.6 (2)  the same, dropped
+17     c5d978b   24     152.4 (1), 154.6      e(n) into the gain multiplier on every
+                        (2), 152.2 (3),       seed (6.6 to 6.7 ns)
+                        148.6 (4)
+17     c5d978b   26     143.1 (1), 145.1      tail update operand select, tail filter
+                        (2), 142.2 (3),       product into the lane sum, and e(n) into
+                        144.0 (4)             the gain multiplier on seed 4
 =====  ========  =====  ====================  ==============================================
 
-Run 3 was made on the working tree between the two commits. Runs 14 and 15
-follow the area changes of ``area.rst``. From run 6 on,
+Runs 3 and 16 were made on the working tree. Runs 14 to 17 follow the area
+changes of ``area.rst``. From run 6 on,
 the results move by up to 15 MHz between seeds and small changes, because
 some 100 to 200 endpoints sit within 1 ns of the worst one.
 

@@ -88,6 +88,15 @@ module guard (
         end
     endfunction
 
+    // the same split in a mantissa, a shift and a zero flag, for a shift one cycle later
+    function [13:0] gain_parts(input signed [20:0] y, input gain_nonzero);
+        reg [11:0] yc;
+        begin
+            yc = (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0];
+            gain_parts = {y[20] || !gain_nonzero, yc[11:8], 9'd256 + yc[7:0] - exp_correction(yc[7:4])};
+        end
+    endfunction
+
     // PATH STATE
     reg         first, path_down, hold, iso_valid, alarm;
     reg  [1:0]  seq;
@@ -522,7 +531,8 @@ module guard (
     reg  [23:0]        ramp_cap, ramp_from_acc;
     reg  signed [24:0] ramp_down;
     reg                ptl_nonzero, sat_high, mag_nonzero, rise_high;
-    reg  [15:0]        corr_gain, sat_gain, tx_gain, iso_gain;
+    reg  [15:0]        sat_gain, tx_gain, iso_gain;
+    reg  [13:0]        corr_parts;
     reg  [3:0]         sat_pop;
     integer b;
 
@@ -560,7 +570,7 @@ module guard (
             sat_high    <= 1'b0;
             mag_nonzero <= 1'b0;
             rise_high   <= 1'b0;
-            corr_gain   <= 16'd0;
+            corr_parts  <= 14'd0;
             sat_gain    <= 16'd0;
             tx_gain     <= 16'd0;
             iso_gain    <= 16'd0;
@@ -590,7 +600,7 @@ module guard (
                 ramp_down       <= $signed({1'b0, gain_acc}) - $signed({9'd0, s_step});
             end
             if (ph[2]) begin
-                corr_gain <= gain_for((gain_margin - corr_big) >>> 1, gain_nz);
+                corr_parts <= gain_parts((gain_margin - corr_big) >>> 1, gain_nz);
                 sat_gain  <= gain_for(sat_y, gain_nz);
                 tx_gain   <= gain_for(tx_y, gain_nz);
                 iso_gain  <= gain_for(iso_y, gain_nz);
@@ -994,7 +1004,10 @@ module guard (
             default: gain_other = p1_gain_acc;
         endcase
 
-    wire [23:0] gain_corr = (r_gain_src == G_START) ? {s_start, 8'd0} : {corr_gain, 8'd0};
+    // the correlation cut is shifted here, beside the check
+    wire [24:0] corr_scaled = {16'd0, corr_parts[8:0]} << corr_parts[12:9];
+    wire [15:0] corr_gain   = corr_parts[13] ? 16'd0 : corr_scaled[23:8];
+    wire [23:0] gain_corr   = (r_gain_src == G_START) ? {s_start, 8'd0} : {corr_gain, 8'd0};
     wire [23:0] gain_next = take_corr ? gain_corr : gain_other;
 
     // meter side effects of the decision

@@ -1087,7 +1087,13 @@ module guard (
     reg  [3:0]  est_rounds;
     reg  [37:0] pxb;
     reg  [23:0] px_hold;
-    reg         est_restart;
+    reg         restart_due;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            restart_due <= 1'b0;
+        else if (ph[3])
+            restart_due <= v_restart;
 
     wire [4:0]  read_lag   = (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
     wire [5:0]  acc_addr   = ph[5] ? {~bank, read_lag} : {bank, lag};
@@ -1148,22 +1154,26 @@ module guard (
                 est_rounds <= s_rounds;
                 iso_pend   <= v_iso_pend;
                 iso_count  <= v_iso_count;
-                if (v_restart) begin
-                    bank        <= 1'b0;
-                    valid_0     <= 24'd0;
-                    valid_1     <= 24'd0;
-                    lag         <= 5'd0;
-                    round       <= 10'd0;
-                    pxb         <= 38'd0;
-                    read_active <= 1'b0;
-                    read_count  <= 6'd0;
-                    read_max    <= 36'd0;
-                    read_sum    <= 28'd0;
-                    read_pxb    <= 38'd0;
-                    read_square_pending <= 1'b0;
-                    read_last   <= 1'b0;
-                    loop_new    <= 20'sd0;
-                end
+            end
+
+            // the restart of the estimate is applied a cycle after the decision,
+            // which keeps its fanout off the phase-3 check; nothing of the
+            // estimate is read or written in between
+            if (ph[4] && restart_due) begin
+                bank        <= 1'b0;
+                valid_0     <= 24'd0;
+                valid_1     <= 24'd0;
+                lag         <= 5'd0;
+                round       <= 10'd0;
+                pxb         <= 38'd0;
+                read_active <= 1'b0;
+                read_count  <= 6'd0;
+                read_max    <= 36'd0;
+                read_sum    <= 28'd0;
+                read_pxb    <= 38'd0;
+                read_square_pending <= 1'b0;
+                read_last   <= 1'b0;
+                loop_new    <= 20'sd0;
             end
 
             // readout of the finished bank, two passes of 24

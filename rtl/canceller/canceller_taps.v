@@ -283,14 +283,28 @@ module canceller_taps #(
                 end
             end
 
-            wire       second = |phase[9:7];
+            // select flags of the tail, each registered a cycle ahead
+            reg second, first_op, second_op, at_four;    // update, phases 7-9, 4/7, 5/8, 4
+            reg late, first_f, second_f;                 // filter, phases 16-18, 13/16, 14/17
+            reg take_k1, take_k2, take_k3;               // products, 17/20, 15/18, 16/19
+            always @(posedge clk) begin
+                second    <= |phase[8:6];
+                first_op  <= phase[3] | phase[6];
+                second_op <= phase[4] | phase[7];
+                at_four   <= phase[3];
+                late      <= |phase[17:15];
+                first_f   <= phase[12] | phase[15];
+                second_f  <= phase[13] | phase[16];
+                take_k1   <= phase[16] | phase[19];
+                take_k2   <= phase[14] | phase[17];
+                take_k3   <= phase[15] | phase[18];
+            end
+
             wire signed [15:0] xu_re  = second ? xb_re : xa_re;
             wire signed [16:0] xu_sum = second ? xb_sum : xa_sum;
             wire signed [16:0] xu_dif = second ? xb_dif : xa_dif;
 
-            wire first_op  = phase[4] | phase[7];
-            wire second_op = phase[5] | phase[8];
-            wire signed [17:0] ua = first_op ? (phase[4] ? eta_re : eta_hold_re)
+            wire signed [17:0] ua = first_op ? (at_four ? eta_re : eta_hold_re)
                                   : second_op ? xu_re : eta_hold_im;
             wire signed [17:0] ub = first_op ? xu_sum : second_op ? eta_half : xu_dif;
             wire signed [35:0] up;
@@ -352,7 +366,6 @@ module canceller_taps #(
                 end
             end
 
-            wire        late = |phase[18:16];
             wire [47:0] wf = late ? w_tail1 : w_tail0;
             wire signed [16:0] twa = wf[47:31];
             wire signed [16:0] twb = wf[23:7];
@@ -361,17 +374,15 @@ module canceller_taps #(
                 if (phase[13] | phase[16])
                     tw_sum <= twa + twb;
 
-            wire first_f  = phase[13] | phase[16];
-            wire second_f = phase[14] | phase[17];
             wire signed [17:0] fa = first_f ? twa : second_f ? twb : (late ? fxb_re : fxa_re);
             wire signed [17:0] fb = first_f ? (late ? fxb_dif : fxa_dif)
                                   : second_f ? (late ? fxb_sum : fxa_sum) : tw_sum;
             wire signed [35:0] fp;
             canceller_mult #(.OUTREG(1)) fmult (.clk(clk), .ce_a(1'b1), .a(fa), .ce_b(1'b1), .b(fb), .p(fp));
 
-            assign tail_k2 = (phase[15] | phase[18]) ? fp : 36'sd0;
-            assign tail_k3 = (phase[16] | phase[19]) ? fp : 36'sd0;
-            assign tail_k1 = (phase[17] | phase[20]) ? fp : 36'sd0;
+            assign tail_k2 = take_k2 ? fp : 36'sd0;
+            assign tail_k3 = take_k3 ? fp : 36'sd0;
+            assign tail_k1 = take_k1 ? fp : 36'sd0;
         end else begin : no_tail
             assign tail_k1 = 36'sd0;
             assign tail_k2 = 36'sd0;

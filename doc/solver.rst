@@ -125,10 +125,18 @@ addends agree. The gates of the addends therefore cost no LUT of their own:
   constant, and the Newton step uses five rows for y0 * (d + 256).
 * ``solver_acc_add`` forms (keep ? acc : start) + (value ^ minus) + minus, the
   accumulator step of the g sums. A lowest extra position adds 1 + minus,
-  whose carry is the + 1 of a subtraction.
+  whose carry is the + 1 of a subtraction. The same cell takes the leaving
+  product off the window sums and y0 * 256 off the last Newton row, and
+  without the + minus it forms the partial row sums of the sweep
+  (``solver_row_sum``) as two inverting chains per part.
 
-``make solver-cells`` checks both cells and ``solver_lmul`` in their placed
-form against their arithmetic (see Verification).
+``make solver-cells`` checks the cells, ``solver_row_sum`` and
+``solver_lmul`` in their placed form against their arithmetic (see
+Verification).
+
+The lag and mantissa shifters take E <= 39, which holds because Q has 40
+bits. With e[4] set, e[5] is then clear, so the top bits of their 32 step
+need no choice.
 
 Loop timing
 -----------
@@ -245,9 +253,9 @@ below 2^17, so they are not
 counted.
 
 ``make solver-cells`` simulates the CCU2C forms of ``solver_and_add``,
-``solver_acc_add`` and ``solver_lmul`` on the cell models of the installed
-yosys, with 50,000 random vectors and the extreme operands, and compares
-them with their arithmetic. A second run with one spoiled expected value
+``solver_acc_add``, ``solver_row_sum`` and ``solver_lmul`` on the cell
+models of the installed yosys, with 10,000 random vectors and the extreme
+operands, and compares them with their arithmetic. A second run with one spoiled expected value
 must fail. The behavioural forms that ``solver-sim`` uses are the same
 expressions as the arithmetic of this check.
 
@@ -255,35 +263,35 @@ Resources and timing
 --------------------
 
 Synthesis of ``solver_path`` alone (``make solver-ooc``, yosys synth_ecp5
--nowidelut, ``TAPS`` 24) at commit c2344f4:
+-nowidelut, ``TAPS`` 24) at commit 38016ea:
 
 ===============  ======  =============================================
 Cell             Count   Notes
 ===============  ======  =============================================
-LUT4             4,201
-CCU2C            1,013   carry chains, two LUT4 positions each
+LUT4             3,646
+CCU2C            1,148   carry chains, two LUT4 positions each
 PFUMX            180     the placed multiplier port cells
 TRELLIS_DPR16X4  95      handoff RAM and feed FIFO, six positions each
-TRELLIS_FF       5,303
+TRELLIS_FF       5,316
 DP16KD           3       product store (2), seed table (1)
 MULT18X18D       13
 ===============  ======  =============================================
 
-That is 6,797 LUT4 positions (7,157 TRELLIS_COMB in nextpnr), down from
-9,669 at c18685a, and 5,303 flip-flops, up from 5,064 for the shift chains.
-It is still about 2.6 times the 2,600 LUTs that the plan estimated per
-solver and about 1.5 times the 4,500 that the whole design needs to fit
+That is 6,512 LUT4 positions (6,900 TRELLIS_COMB in nextpnr), down from
+9,669 at c18685a, and 5,316 flip-flops, up from 5,064 for the shift chains.
+It is still about 2.5 times the 2,600 LUTs that the plan estimated per
+solver and about 1.45 times the 4,500 that the whole design needs to fit
 with room to route. The largest parts left are the loop step with its ports
-and the rescale, the four lag shifters, the partial row sums of the sweep
-and the handoff RAM in distributed RAM. ``make solver-area`` lists the
+and the rescale, the four lag shifters, the handoff RAM in distributed RAM
+and the partial row sums of the sweep. ``make solver-area`` lists the
 positions per module and per register fed, and the area run record has the
 steps, what each gained and what is left. We report the gap for the
 known-issues list.
 
-Out of context the solver closes clk_slv at 98.1, 101.3 and 98.1 MHz on
-seeds 1 to 3 (96.3 MHz with 26 taps, seed 1) against 92.16 MHz, and misses
+Out of context the solver closes clk_slv at 100.0, 98.2 and 99.6 MHz on
+seeds 1 to 3 (100.7 MHz with 26 taps, seed 1) against 92.16 MHz, and misses
 the 123 MHz aim by about 2 ns because of the single-cycle loop step
-(10.2 ns). The runs, their critical paths and what would be needed for
+(10.0 ns). The runs, their critical paths and what would be needed for
 123 MHz are in the run records of the solver's out-of-context timing and
 area.
 

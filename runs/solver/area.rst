@@ -2,7 +2,7 @@ Solver area
 ===========
 
 Four solvers took about 35,000 of the 111,000 LUTs of the whole design, on a
-device of 83,640. We cut ``solver_path`` from 9,669 to 6,797 LUT4 positions
+device of 83,640. We cut ``solver_path`` from 9,669 to 6,512 LUT4 positions
 without changing its ports, its entry or a single bit of its output, and
 without losing clk_slv timing. The aim of about 4,500 positions is not met.
 
@@ -64,7 +64,11 @@ X(A, B) + Y(C, D) with Y(0, 0) = 0 fits the cell with no LUT in front. Two
 product rows (a b[2k] + 2a b[2k+1]) take one CCU2C half per bit this way,
 which rebuilt the LUT multipliers and the Newton product, and the g
 accumulator steps take their start value and add-or-subtract inside the
-cell. ``make solver-cells`` checks these cells in their placed form.
+cell. An inverting input fits the same way (Y = C ^ D with D high), so the
+window sums take the leaving product off in the cell, and the partial row
+sums of the sweep became two inverting chains per part instead of a
+carry-save level in LUTs and one chain. ``make solver-cells`` checks these
+cells in their placed form.
 
 The bound chains had one pair per destination of the loop adder, bought at
 c8c1e0b when the sign fan-out limited the loop. We ran one and two pairs on
@@ -72,6 +76,8 @@ the netlist of 75cad2a: one pair closed best, so it stays. The fresh
 partial sums of rows 0 and 3 now share the adder of the held row sums, the
 rho0 operands and the x history come from shift chains instead of
 multiplexers, and the mantissa of Q is shifted with the large steps first.
+E is at most 39, so the top bits of the 32 step of the lag and mantissa
+shifters need no choice.
 
 One change made timing worse and was fixed at once. At 75cad2a the head of
 the pt chain had a multiplexer for its rotation behind the rescale
@@ -108,37 +114,44 @@ c18685a     start                                  9,669      10,005        5,06
 c22b9a4     g accumulator steps in the cell        6,951      7,311         5,303  97.48 / 98.53 / 101.18
 c2344f4     rotating x history, large-first        6,797      7,157         5,303  98.12 / 101.27 / 98.06
             mantissa shift
+a2b450a     Newton rows in pairs, row sums on      6,635      7,015         5,316  99.43 / 98.18 / 99.76
+            inverting chains
+38016ea     leaving product in the cell, top of    6,512      6,900         5,316  100.04 / 98.17 / 99.57
+            the 32 step without choice
 ==========  =====================================  =========  ============  =====  ========================
 
 The start run is our own rerun of c18685a, which matched the 95.21 MHz of
-the timing record. The 26-tap image closed at 98.74 MHz at 25a7532 and at
-96.29 MHz at c2344f4 (7,160 TRELLIS_COMB, seed 1).
+the timing record. The 26-tap image (seed 1) closed at 98.74 MHz at
+25a7532, 96.29 MHz at c2344f4, 96.43 MHz at a2b450a and 100.72 MHz at
+38016ea (6,891 TRELLIS_COMB). 9f28850 (the Newton pairs) was timed only
+within a2b450a.
 
-At c2344f4 the worst paths are the loop step again, 10.19, 9.88 and
-10.20 ns on seeds 1 to 3, and 10.39 ns with 26 taps. Seed 1::
+At 38016ea the worst paths are the loop step again, 10.00, 10.19 and
+10.04 ns on seeds 1 to 3, and 9.93 ns with 26 taps. Seed 1::
 
-    clk-to-q  3.05   3.05 core.loop_mult2.mult.P1
-    routing   1.45   4.49 core.loop_ri[1]
-    logic     0.18   4.67 core.step_im.csa[1].sum_lut
-    ...       sum chain, 5.82 to 7.18
-    routing   1.43   8.94 core.sign_im
-    logic     0.31   9.24 core.loop_port_im.sign_lut, PFUMX
-    routing   0.90  10.15 core.loop_b_im[17]
-    setup     0.04  10.19 core.loop_mult1.mult.B17
+    clk-to-q  3.05   3.05 core.loop_mult0.mult.P0
+    routing   1.25   4.29 core.loop_rr[0]
+    logic     0.18   4.47 core.step_re.csa[0].carry_lut
+    routing   1.05   5.53 core.step_re.c[1]
+    ...       bound chain, 5.53 to 7.22
+    routing   1.17   8.39 core.down_re
+    logic     0.31   8.70 core.fresh_port_re.bits[4].limit_lut, PFUMX
+    routing   1.25   9.95 core.fresh_b_re[4]
+    setup     0.04  10.00 core.fresh_mult0.mult.B4
 
-clk_cxl closed at 277 to 313 MHz. The crossings were at most 3.04 ns
-(clk_cxl to clk_slv) and 3.67 ns (clk_slv to clk_cxl). The kept hierarchy
-at c2344f4 gives 6,870 positions against 9,799 at the start.
+clk_cxl closed at 231 to 282 MHz. The crossings were at most 3.04 ns
+(clk_cxl to clk_slv) and 4.12 ns (clk_slv to clk_cxl). The kept hierarchy
+at 38016ea gives 6,599 positions against 9,799 at the start.
 
 What is not met or not run
 --------------------------
 
-* 6,797 positions against the aim of about 4,500, which is 27,200 for four
+* 6,512 positions against the aim of about 4,500, which is 26,000 for four
   solvers instead of 18,000. The largest remaining parts are the loop step
   with its ports and the rescale (about 1,450), the four lag shifters (about
-  800 with their rounding), the partial row sums of the sweep (about 700),
-  the handoff RAM and feed FIFO in distributed RAM (about 670), g (about
-  500) and the two LUT multipliers (about 330 each).
+  750 with their rounding), the handoff RAM and feed FIFO in distributed RAM
+  (about 670), the partial row sums of the sweep with their base choice
+  (about 580), g (about 500) and the two LUT multipliers (about 330 each).
 * The handoff RAM stays in LUTs. A DP16KD read at entry_index gives the entry
   one cycle later only from its unregistered output, 4.25 ns after the
   clk_cxl edge (``DP16KD:REGMODE_B=NOREG`` in the Trellis timing data), which

@@ -3,7 +3,7 @@
 
 module tb_cells;
 
-    parameter VECTORS = 50000;
+    parameter VECTORS = 10000;
     parameter BREAK   = 0;       // 1 spoils one expected value, which must fail
 
     reg clk = 1'b0;

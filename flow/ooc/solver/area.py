@@ -1,6 +1,3 @@
-"""Charge every LUT4 position of a flat ECP5 netlist to the first register,
-multiplier or RAM that it feeds, and list the totals by register name."""
-
 import collections
 import json
 import re
@@ -9,6 +6,8 @@ import sys
 COMBINATIONAL = {"LUT4": 1, "CCU2C": 2, "PFUMX": 0, "L6MUX21": 0}
 
 
+# Every LUT4 and CCU2C is charged to the first register, multiplier or RAM
+# that it feeds, and the totals are listed by register name.
 def main():
     netlist = json.load(open(sys.argv[1]))
     top = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]

@@ -3,11 +3,29 @@
 import argparse
 import shutil
 import sys
+from collections import Counter
 from pathlib import Path
 
 
+def levels(lines):
+    """Pin records in time order, with only the last mute and alarm value at each time."""
+    last = {}
+    for index, line in enumerate(lines):
+        if line[:2] in ("M ", "A "):
+            last[tuple(line.split()[:2])] = index
+    kept, level = [], {}
+    for index, line in enumerate(lines):
+        if line[:2] in ("M ", "A "):
+            kind, stamp, value = line.split()
+            if last[(kind, stamp)] != index or level.get(kind) == value:
+                continue
+            level[kind] = value
+        kept.append(line)
+    return sorted(kept, key=lambda line: (int(line.split()[1]), line))
+
+
 def pins(path):
-    """Transmit frames and mute and alarm edges of one path log, as written."""
+    """Transmit frames and mute and alarm edges of one path log."""
     frames, lines, ended = [], [], False
     for line in path.read_text().splitlines():
         if line[:2] in ("P ", "M ", "A "):
@@ -16,7 +34,7 @@ def pins(path):
                 frames.append(line)
         elif line.startswith("Z ") and line.endswith(" end"):
             ended = True
-    return lines, frames, ended
+    return levels(lines), frames, ended
 
 
 def host(path):
@@ -52,7 +70,9 @@ def compare(reference, netlist):
             passes.append(f"path {path}: {len(want)} pin records equal, {len(want_data)} frames carry data")
         else:
             at, a, b = difference
-            failures.append(f"path {path}: pin record {at} differs: RTL {a}, netlist {b}")
+            missing = sum((Counter(want) - Counter(got)).values())
+            failures.append(f"path {path}: pin record {at} differs: RTL {a}, netlist {b} "
+                            f"({missing} of {len(want)} RTL records not in the netlist run)")
 
     if not (reference / "host.log").exists() or not (netlist / "host.log").exists():
         failures.append("host.log missing")

@@ -1,6 +1,5 @@
 `timescale 1ns/1fs
-// Behavioural MULT18X18D for the netlist smoke test, with the input,
-// pipeline and output registers on CLK0 and CE0 only.
+// Behavioural MULT18X18D for the netlist smoke test.
 module MULT18X18D #(
     parameter REG_INPUTA_CLK = "NONE", parameter REG_INPUTA_CE = "CE0", parameter REG_INPUTA_RST = "RST0",
     parameter REG_INPUTB_CLK = "NONE", parameter REG_INPUTB_CE = "CE0", parameter REG_INPUTB_RST = "RST0",
@@ -21,6 +20,29 @@ module MULT18X18D #(
 
     wire [17:0] a_in = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
     wire [17:0] b_in = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+    wire [3:0]  clocks  = {CLK3, CLK2, CLK1, CLK0};
+    wire [3:0]  enables = {CE3, CE2, CE1, CE0};
+    wire [3:0]  resets  = {RST3, RST2, RST1, RST0};
+
+    // The shift cascade, the bypass and asynchronous resets are not
+    // modelled, so a netlist that uses them stops the run.
+    initial
+        if (RESETMODE != "SYNC" || MULT_BYPASS != "DISABLED")
+            $fatal(1, "MULT18X18D %m: configuration not modelled");
+    always @(SOURCEA or SOURCEB)
+        if (SOURCEA === 1'b1 || SOURCEB === 1'b1)
+            $fatal(1, "MULT18X18D %m: shift cascade not modelled");
+
+    function integer pick(input [8*8-1:0] name);
+        pick = (name == "NONE") ? 0 : name[7:0] - "0";
+    endfunction
+
+    // REGISTER SELECTS
+    wire clock_a    = clocks[pick(REG_INPUTA_CLK)];
+    wire clock_b    = clocks[pick(REG_INPUTB_CLK)];
+    wire clock_pipe = clocks[pick(REG_PIPELINE_CLK)];
+    wire clock_out  = clocks[pick(REG_OUTPUT_CLK)];
+
     reg  [17:0] a_reg = 18'd0, b_reg = 18'd0;
     reg  [35:0] pipe_reg = 36'd0, out_reg = 36'd0;
 
@@ -33,13 +55,30 @@ module MULT18X18D #(
     wire [35:0] pipe_out = (REG_PIPELINE_CLK == "NONE") ? product : pipe_reg;
     wire [35:0] result   = (REG_OUTPUT_CLK == "NONE") ? pipe_out : out_reg;
 
-    always @(posedge CLK0)
-        if (CE0) begin
-            a_reg    <= a_in;
-            b_reg    <= b_in;
+    // REGISTERS
+    always @(posedge clock_a)
+        if (resets[pick(REG_INPUTA_RST)])
+            a_reg <= 18'd0;
+        else if (enables[pick(REG_INPUTA_CE)])
+            a_reg <= a_in;
+
+    always @(posedge clock_b)
+        if (resets[pick(REG_INPUTB_RST)])
+            b_reg <= 18'd0;
+        else if (enables[pick(REG_INPUTB_CE)])
+            b_reg <= b_in;
+
+    always @(posedge clock_pipe)
+        if (resets[pick(REG_PIPELINE_RST)])
+            pipe_reg <= 36'd0;
+        else if (enables[pick(REG_PIPELINE_CE)])
             pipe_reg <= product;
-            out_reg  <= pipe_out;
-        end
+
+    always @(posedge clock_out)
+        if (resets[pick(REG_OUTPUT_RST)])
+            out_reg <= 36'd0;
+        else if (enables[pick(REG_OUTPUT_CE)])
+            out_reg <= pipe_out;
 
     assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = result;
     assign SIGNEDP = SIGNEDA | SIGNEDB;

@@ -10,7 +10,7 @@ TB_REFERENCE  ?= model
 TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
 TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
 
-.PHONY: sim sim-selftest sim-full sim-gate sim-x coverage
+.PHONY: sim sim-selftest sim-full sim-gate sim-gate-planted sim-x coverage
 
 TEST_TARGETS += sim-selftest sim
 
@@ -71,27 +71,63 @@ coverage: $(TB_BUILD)/coverage/tb_top
 # NETLIST SMOKE TEST
 # The netlist of synth_ecp5 runs the traffic case next to the RTL with the
 # same pins-only testbench, and every transmit frame and mute edge must match.
+GATE_BUILD      ?= $(BUILD)/gate
 TB_GATE_SAMPLES ?= 600
-TB_CELLS := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+TB_CELLS        := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+GATE_VERILATOR  := verilator -f tb/verilator/tb_gate.vc -j $(shell nproc)
+GATE_SYNTH      := synth_ecp5 -top repeater_top -nowidelut -noflatten
+GATE_COMMIT     ?= $(shell git describe --always --dirty 2>/dev/null)
 
-$(TB_BUILD)/gate/repeater_top.v: $(TB_RTL)
+# Synthesis outlasts any quiet spell in rtl/, so the netlist and the RTL run
+# are both built from one copy taken when the synthesis starts.
+$(GATE_BUILD)/rtl.stamp: $(TB_RTL) $(wildcard rtl/common/*.vh)
+	rm -rf $(GATE_BUILD)/rtl
+	mkdir -p $(GATE_BUILD)
+	cp --parents $^ $(GATE_BUILD)/
+	echo "$(or $(GATE_COMMIT),unknown)" > $(GATE_BUILD)/commit.txt
+	touch $@
+
+# The hierarchy is kept so that Verilator compiles each path's units once.
+$(GATE_BUILD)/netlist/repeater_top.v: $(GATE_BUILD)/rtl.stamp
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
+	cd $(GATE_BUILD) && yosys -q -l netlist/yosys.log -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
 	    read_verilog -defer -I rtl/common $(TB_RTL); hierarchy -check -top repeater_top; \
-	    synth_ecp5 -top repeater_top -nowidelut; write_verilog -noattr $@"
+	    $(GATE_SYNTH); stat; write_verilog -noattr netlist/repeater_top.v"
 
-$(TB_BUILD)/gate/tb_gate: $(TB_BUILD)/gate/repeater_top.v $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_DIR)/gate_models.v
-	$(TB_VERILATOR) -DTB_PINS -Wno-PINMISSING -Mdir $(@D)/obj -o ../tb_gate -I$(dir $(TB_CELLS)) \
+# Bit 0 of every transmit data lane is inverted in a copy of the netlist,
+# which the comparison must catch.
+$(GATE_BUILD)/planted/repeater_top.v: $(GATE_BUILD)/netlist/repeater_top.v
+	mkdir -p $(@D)
+	sed -e '/^module tx_port(/,/^endmodule/{s/\.Q(tx_data_pin\[0\])/.Q(planted_bit)/;s/^endmodule/  assign tx_data_pin[0] = ~planted_bit;\nendmodule/}' $< > $@
+	grep -q "assign tx_data_pin\[0\] = ~planted_bit" $@
+
+$(GATE_BUILD)/%/tb_gate: $(GATE_BUILD)/%/repeater_top.v $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_DIR)/gate_models.v $(TB_MODELS) tb/verilator/tb_gate.vc
+	rm -rf $(@D)/obj
+	$(GATE_VERILATOR) -Mdir $(@D)/obj -o ../tb_gate -I$(dir $(TB_CELLS)) \
 	    $(TB_SOURCES) $< $(TB_CELLS) $(TB_DIR)/gate_models.v $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	    || (tail -40 $(@D)/build.log; false)
 
-$(TB_BUILD)/gate/tb_rtl: $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_RTL) $(TB_MODELS)
-	$(TB_VERILATOR) -DTB_PINS -Mdir $(@D)/rtl_obj -o ../tb_rtl $(TB_SOURCES) $(TB_RTL) $(TB_MODELS) \
+$(GATE_BUILD)/tb_rtl: $(GATE_BUILD)/rtl.stamp $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_MODELS) tb/verilator/tb_gate.vc
+	rm -rf $(@D)/rtl_obj
+	$(GATE_VERILATOR) -Mdir $(@D)/rtl_obj -o ../tb_rtl -I$(GATE_BUILD)/rtl/common \
+	    $(TB_SOURCES) $(addprefix $(GATE_BUILD)/,$(TB_RTL)) $(TB_MODELS) \
 	    > $(@D)/build_rtl.log 2>&1 || (tail -40 $(@D)/build_rtl.log; false)
 
-sim-gate: $(TB_BUILD)/gate/tb_gate $(TB_BUILD)/gate/tb_rtl
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(TB_BUILD)/gate/rtl_run \
-	    --sim $(TB_BUILD)/gate/tb_rtl --samples $(TB_GATE_SAMPLES) --no-postcheck
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(TB_BUILD)/gate/netlist_run \
-	    --sim $(TB_BUILD)/gate/tb_gate --samples $(TB_GATE_SAMPLES) --no-postcheck
-	$(PYTHON) $(TB_DIR)/compare_pins.py $(TB_BUILD)/gate/rtl_run $(TB_BUILD)/gate/netlist_run
+$(GATE_BUILD)/rtl_run/done: $(GATE_BUILD)/tb_rtl
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(@D) \
+	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
+	touch $@
+
+sim-gate: $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done
+	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run --selftest $(GATE_BUILD)/planted_logs
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/netlist_run \
+	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
+	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run $(GATE_BUILD)/netlist_run
+
+# The planted netlist must fail the comparison, and only on transmitted data.
+sim-gate-planted: $(GATE_BUILD)/planted/tb_gate $(GATE_BUILD)/rtl_run/done
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/planted_run \
+	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
+	! $(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run $(GATE_BUILD)/planted_run > $(GATE_BUILD)/planted_run/compare.log
+	cat $(GATE_BUILD)/planted_run/compare.log
+	grep -q "pin record .* differs" $(GATE_BUILD)/planted_run/compare.log

@@ -202,25 +202,26 @@ set and stays set until reset, and the entry is taken as zero.
 Resources and timing
 --------------------
 
-The figures come from ``runs/canceller/area.rst``, commit c5d978b
-(``make canceller-stat`` for the cells, ``make canceller-ooc`` and
-``make canceller-ooc-field`` for nextpnr at 164 MHz, seeds 1 to 4).
+The figures come from ``runs/canceller/area.rst``, commit c5d978b for 24
+taps and 996f5b0 for 26 (``make canceller-stat`` for the cells,
+``make canceller-ooc`` and ``make canceller-ooc-field`` for nextpnr at
+164 MHz, seeds 1 to 4).
 
 =====================  ==========  ==========
 Resource               24 taps     26 taps
 =====================  ==========  ==========
-LUT4                   5,029       6,335
+LUT4                   5,029       6,337
 CCU2C                  1,443       1,617
-LUTs, two per CCU2C    7,915       9,569
+LUTs, two per CCU2C    7,915       9,571
 TRELLIS_DPR16X4        48          64
-TRELLIS_COMB (pnr)     8,666       10,386
-TRELLIS_FF (pnr)       5,597       6,404
+TRELLIS_COMB (pnr)     8,666       10,377
+TRELLIS_FF (pnr)       5,597       6,413
 EBR (DP16KD)           1           1
 MULT18X18D             23          25
-Fmax, seeds 1 to 4     152.4 /     143.1 /
-                       154.6 /     145.1 /
-                       152.2 /     142.2 /
-                       148.6       144.0
+Fmax, seeds 1 to 4     152.4 /     148.4 /
+                       154.6 /     148.6 /
+                       152.2 /     139.5 /
+                       148.6       154.0
 =====================  ==========  ==========
 
 The canceller is still well above the estimate of about 5,000 LUTs and the
@@ -231,12 +232,10 @@ needs its own 42-bit shift and saturation. The top level keeps the 38- to
 splits over the loop and gain multipliers.
 
 The canceller does not meet 164 MHz out of context. At 24 taps it meets
-150 MHz on three seeds of four, at 26 taps on none. The 24-tap runs end at
+150 MHz on three seeds of four, at 26 taps on one. The 24-tap runs end at
 the gain multiplier, where d - f - c, its saturation and the operand select
 sit in front of the long route into the DSP row. The schedule fixes that
-cycle, because e(n) and tx(n) may take only the phases 0 to 2. The 26-tap
-runs mostly end in the tail, at its operand selects and its phase-gated
-products into the filter sums.
+cycle, because e(n) and tx(n) may take only the phases 0 to 2.
 
 Verification
 ------------

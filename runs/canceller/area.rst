@@ -54,6 +54,9 @@ Changes
 - Commit c5d978b registers et_re + et_im in the et shifter, so the
   Karatsuba sums of the et products no longer add a carry chain in front
   of the loop and gain multipliers (10 LUT4 and 10 CCU2C more).
+- Commit 996f5b0 registers the operand selects and product gates of the
+  26-tap tail a cycle ahead instead of decoding them from the phase line
+  in the cycle of use (2 LUT4 and 10 flip-flops more).
 
 Each passes ``make canceller-sim`` and ``make canceller-sim-field`` (six
 cases each, bit-exact, with the corrupted-vector and bad-tag checks caught).
@@ -71,14 +74,14 @@ LUT4, CCU2C and DPR16X4 from ``canceller-stat``, the rest from the
 nextpnr utilization of seed 1:
 
 =====================  ===========  ===========  ===========  ===========
-Resource               9b99d85, 24  c5d978b, 24  9b99d85, 26  c5d978b, 26
+Resource               9b99d85, 24  c5d978b, 24  9b99d85, 26  996f5b0, 26
 =====================  ===========  ===========  ===========  ===========
-LUT4                   5,904        5,029        6,982        6,335
+LUT4                   5,904        5,029        6,982        6,337
 CCU2C                  1,426        1,443        1,694        1,617
-LUT4 eq. (LUT4+2 CCU)  8,756        7,915        10,370       9,569
+LUT4 eq. (LUT4+2 CCU)  8,756        7,915        10,370       9,571
 TRELLIS_DPR16X4        0            48           0            64
-TRELLIS_COMB (pnr)     9,211        8,666        10,888       10,386
-TRELLIS_FF (pnr)       7,108        5,597        8,054        6,404
+TRELLIS_COMB (pnr)     9,211        8,666        10,888       10,377
+TRELLIS_FF (pnr)       7,108        5,597        8,054        6,413
 EBR                    1            1            1            1
 MULT18X18D             23           23           25           25
 =====================  ===========  ===========  ===========  ===========
@@ -87,14 +90,18 @@ nextpnr also places 48 (64) TRELLIS_RAMW cells for the line RAMs.
 
 Fmax in MHz at 164 MHz requested:
 
-=======  ===========  ===========  ===========  ===========  ===========  ===========
-Seed     9b99d85, 24  2f1e0b0, 24  c5d978b, 24  9b99d85, 26  2f1e0b0, 26  c5d978b, 26
-=======  ===========  ===========  ===========  ===========  ===========  ===========
-1        150.2        158.6        152.4        147.4        151.8        143.1
-2        156.3        146.5        154.6        136.7        141.2        145.1
-3                     148.6        152.2                     141.7        142.2
-4                     148.7        148.6                     140.8        144.0
-=======  ===========  ===========  ===========  ===========  ===========  ===========
+Commit 996f5b0 changes only the tail, so its 24-tap image is that of
+c5d978b.
+
+=======  =========  =========  =========  =========  =========  =========  =========
+Seed     9b99d85    2f1e0b0    c5d978b    9b99d85    2f1e0b0    c5d978b    996f5b0
+         24 taps    24 taps    24 taps    26 taps    26 taps    26 taps    26 taps
+=======  =========  =========  =========  =========  =========  =========  =========
+1        150.2      158.6      152.4      147.4      151.8      143.1      148.4
+2        156.3      146.5      154.6      136.7      141.2      145.1      148.6
+3                   148.6      152.2                 141.7      142.2      139.5
+4                   148.7      148.6                 140.8      144.0      154.0
+=======  =========  =========  =========  =========  =========  =========  =========
 
 The 9b99d85 figures of seeds 1 and 2 are those of ``ooc_timing.rst`` run
 13, and reruns of seed 1 gave 150.2 and 147.4 MHz again. On c5d978b every
@@ -104,9 +111,11 @@ The 9b99d85 figures of seeds 1 and 2 are those of ``ooc_timing.rst`` run
              -> saturation LUT -> gain operand select -> gain_a.mult.A15
     6.56 ns (152.4 MHz, 24 taps, seed 1)
 
-At 26 taps seed 4 ends there too. Seeds 1 to 3 end in the tail: a phase
-bit through the tail update operand select into u_fix, and the tail filter
-product through its phase gate and two lane adders into the filter sum.
+On c5d978b at 26 taps, seed 4 ended there too and seeds 1 to 3 in the
+tail: a phase bit through the tail update operand select into u_fix, and
+the tail filter product through its phase gate and two lane adders into the
+filter sum. On 996f5b0 seed 1 ends in the coarse stage of an eta shifter
+(6.7 ns) and seed 3 at a register in front of d - f - c (7.2 ns).
 
 Not met and not checked
 -----------------------
@@ -118,8 +127,9 @@ Not met and not checked
   22 and 24. The error loop and gain still use five multipliers (see the
   canceller notes).
 - 150 MHz is met on three seeds of four at 24 taps (148.6 MHz on the
-  fourth) and on none at 26 taps (142.2 to 145.1 MHz). No run meets
-  164 MHz. The old design had a similar spread on the seeds run then.
+  fourth) and on one of four at 26 taps (139.5 to 148.6 MHz on the
+  others). No run meets 164 MHz. The old design had a similar spread on
+  the seeds run then.
 - The line wipe after a clear is covered by the mode, full and stress cases.
   The wipe after a reset is only run at the start of each case, not in
   mid-stream.

@@ -75,9 +75,12 @@ Run    Commit    Taps   Fmax MHz (seed)       Critical path
 17     c5d978b   26     143.1 (1), 145.1      tail update operand select, tail filter
                         (2), 142.2 (3),       product into the lane sum, and e(n) into
                         144.0 (4)             the gain multiplier on seed 4
+18     996f5b0   26     148.4 (1), 148.6      eta shifter coarse stage on seed 1, a
+                        (2), 139.5 (3),       register in front of d - f - c on seed 3
+                        154.0 (4)
 =====  ========  =====  ====================  ==============================================
 
-Runs 3 and 16 were made on the working tree. Runs 14 to 17 follow the area
+Runs 3 and 16 were made on the working tree. Runs 14 to 18 follow the area
 changes of ``area.rst``. From run 6 on,
 the results move by up to 15 MHz between seeds and small changes, because
 some 100 to 200 endpoints sit within 1 ns of the worst one.

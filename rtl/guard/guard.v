@@ -1084,7 +1084,7 @@ module guard (
     reg  [23:0] valid_0, valid_1;
     reg         bank;
     reg  [9:0]  round;
-    reg  [3:0]  est_rounds;
+    reg  [9:0]  round_last;      // 2^ROUNDS - 1
     reg  [37:0] pxb;
     reg  [23:0] px_hold;
     reg         restart_due;
@@ -1113,7 +1113,7 @@ module guard (
     wire signed [34:0] acc_re_new = acc_base_re - pb - pa;
     wire signed [34:0] acc_im_new = acc_base_im + pa - pb;
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
-    wire        block_end  = lag == 5'd23 && round == ((10'd1 << est_rounds) - 10'd1);
+    wire        block_end  = lag == 5'd23 && round == round_last;
     wire [35:0] read_re_abs = {1'b0, read_re ^ {35{read_re[34]}}};
     wire [35:0] read_im_abs = {1'b0, read_im ^ {35{read_im[34]}}};
     wire [27:0] read_sum_new = read_sum + pa[23:0] + pb[23:0];
@@ -1125,7 +1125,7 @@ module guard (
     always @(posedge clk or posedge rst)
         if (rst) begin
             est_active  <= 1'b0;
-            est_rounds  <= 4'd2;
+            round_last  <= 10'd3;
             bank        <= 1'b0;
             valid_0     <= 24'd0;
             valid_1     <= 24'd0;
@@ -1151,7 +1151,7 @@ module guard (
         end else begin
             if (ph[3]) begin
                 est_active <= v_seq != MUTE;
-                est_rounds <= s_rounds;
+                round_last <= (10'd1 << s_rounds) - 10'd1;
                 iso_pend   <= v_iso_pend;
                 iso_count  <= v_iso_count;
             end

@@ -35,7 +35,7 @@ module solver_core #(
     reg        [15:0] index_0;
     reg signed [15:0] past_re [1:5];
     reg signed [15:0] past_im [1:5];
-    integer j;
+    integer j, k, c;
 
     always @(posedge clk)
         if (in_pop) begin
@@ -183,14 +183,14 @@ module solver_core #(
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            for (j = 0; j < 6; j = j + 1) begin
-                r_re[j] <= 40'sd0;
-                r_im[j] <= 40'sd0;
+            for (k = 0; k < 6; k = k + 1) begin
+                r_re[k] <= 40'sd0;
+                r_im[k] <= 40'sd0;
             end
         end else if (|tok[7:2]) begin
-            for (j = 0; j < 5; j = j + 1) begin
-                r_re[j] <= r_re[j+1];
-                r_im[j] <= r_im[j+1];
+            for (k = 0; k < 5; k = k + 1) begin
+                r_re[k] <= r_re[k+1];
+                r_im[k] <= r_im[k+1];
             end
             r_re[5] <= r_next_re;
             r_im[5] <= r_next_im;
@@ -408,8 +408,8 @@ module solver_core #(
     always @(posedge clk)
         if (|tok[12:6]) begin
             rh_chain[0] <= {rh_now_re, rh_now_im};
-            for (j = 1; j < 5; j = j + 1)
-                rh_chain[j] <= rh_chain[j-1];
+            for (c = 1; c < 5; c = c + 1)
+                rh_chain[c] <= rh_chain[c-1];
         end
 
     always @* begin

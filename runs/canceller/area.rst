@@ -133,4 +133,7 @@ Not met and not checked
 - The line wipe after a clear is covered by the mode, full and stress cases.
   The wipe after a reset is only run at the start of each case, not in
   mid-stream.
-- Nothing was run inside the whole design.
+- The top-level testbench (``make sim``, Verilator, 13 cases including
+  the path reset) passed with the canceller of b476326, on a working tree
+  that also held uncommitted guard edits. The whole design was not
+  synthesized, placed or timed with it.

@@ -1108,8 +1108,9 @@ module guard (
     wire        read_valid = bank ? valid_0[read_lag] : valid_1[read_lag];
     wire        acc_valid  = bank ? valid_1[lag] : valid_0[lag];
 
-    wire signed [34:0] acc_re = acc_valid ? $signed(acc_word[69:35]) : 35'sd0;
-    wire signed [34:0] acc_im = acc_valid ? $signed(acc_word[34:0]) : 35'sd0;
+    reg  [69:0]        acc_held;       // lag sum read in cycle 7
+    wire signed [34:0] acc_re = acc_held[69:35];
+    wire signed [34:0] acc_im = acc_held[34:0];
     wire signed [34:0] acc_re_new = acc_base_re - pb - pa;
     wire signed [34:0] acc_im_new = acc_base_im + pa - pb;
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
@@ -1133,6 +1134,7 @@ module guard (
             round       <= 10'd0;
             pxb         <= 38'd0;
             px_hold     <= 24'd0;
+            acc_held    <= 70'd0;
             acc_base_re <= 35'sd0;
             acc_base_im <= 35'sd0;
             read_active <= 1'b0;
@@ -1211,7 +1213,9 @@ module guard (
                           : $signed({4'd0, log_a}) + $signed({5'd0, read_shift, 9'd0}) + 20'sd2350
                           - $signed({3'd0, log_b, 1'b0});
 
-            // accumulate one lag
+            // accumulate one lag, read a cycle ahead of its sum
+            if (ph[7])
+                acc_held <= acc_valid ? acc_word : 70'd0;
             if (ph[8]) begin
                 acc_base_re <= acc_re + pa;
                 acc_base_im <= acc_im;

@@ -98,7 +98,7 @@ estimate that needs no cut.
 Arithmetic
 ----------
 
-The guard uses no MULT18X18D. All operands are 12-bit copies:
+All operands are 12-bit copies:
 
 - tx and x are rounded by four bits and saturated, q(v) = sat(rnd(v, 4), 12);
 - e and d - e are shifted by 13 - bitlen(GAIN_TARGET) and saturated, which
@@ -123,9 +123,11 @@ RAM::
     P   = sum over the block of |q(x(n))|^2
 
 Two banks alternate. After a block ends, the finished bank is read twice in
-the next 48 samples: the first pass finds the largest part, the second
-shifts every C_k so that it fits 12 bits and sums the squares into S. The loop
-gain is::
+the next 48 samples: the first pass finds the bit length of the largest
+part, the second shifts every C_k so that it fits 12 bits and sums the
+squares into S. The RTL ORs the one's-complement magnitudes of all parts
+instead of comparing them, because the OR has the bit length of the
+largest. The loop gain is::
 
     loop = L(S) + 512 s + L(576) - 2 L(P)
 
@@ -227,10 +229,14 @@ ISO_MARGIN 6 dB, CUT_MIN 12 dB and CUT_MAX 30 dB.
 Schedule
 --------
 
-A sample has eight cycles, numbered from tx_strobe. Two 13 x 13 LUT
-multipliers take one product per cycle each, with the product three cycles
-later. Complex products use three real products (P1 = (a+b)(c+d), P2 = ad,
-P3 = bc), which the Karatsuba sums keep within 13 bits.
+A sample has eight cycles, numbered from tx_strobe. Two multipliers take
+one product per cycle each, with the product three cycles later. Multiplier A
+is the one MULT18X18D of the guard, with its operand and product registers in
+the fabric, and takes every 13-bit operand. Multiplier B is a 12 x 12 LUT
+multiplier, because its operands are all 12-bit copies (the readout part fits
+12 bits after its shift). Complex products use three real products
+(P1 = (a+b)(c+d), P2 = ad, P3 = bc), which the Karatsuba sums keep within
+13 bits.
 
 =====  ============================  ==============================
 Cycle  Multiplier A                  Multiplier B
@@ -240,7 +246,7 @@ Cycle  Multiplier A                  Multiplier B
 2      er yi                         er^2
 3      ei yr                         ei^2
 4      yr^2                          yi^2
-5      xi^2                          (tr+ti)(xr_k+xi_k)
+5      (tr+ti)(xr_k+xi_k)            xi^2
 6      ti xr_k                       tr xi_k
 7      readout re^2                  readout im^2
 =====  ============================  ==============================
@@ -250,11 +256,20 @@ cycle 0. The scaled residual and estimate are registered at tx_strobe and
 used from cycle 1.
 
 Two log units take one value per cycle each, with the result two cycles
-later. The decision runs in three phases: the path sequence in cycle 1, the
-trips and the ramp in cycle 2 with both outcomes of the correlation check,
-and in cycle 3 only the check and the choice. Every value a decision reads is
-held in a register written by the sample before it, so a gap in the strobes
-changes nothing.
+later. The first cycle finds the byte that holds the leading one, and the
+second shifts by the bit position inside it and adds the correction.
+
+The decision runs in three phases: the path sequence in cycle 1, the trips
+and the ramp in cycle 2 with both outcomes of the correlation check, and in
+cycle 3 only the check and the choice. Every cut gain is formed as
+floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2), with the numerator
+ready after cycle 1, so cycle 2 holds one subtraction and the exponent. The
+check in cycle 3 compares 2 L(|C|) with a floor L(e) + L(y) - RHO that was
+prepared in cycle 2. The lag sum is read in cycle 7, a cycle ahead of its
+addition in cycle 8. A restart of the estimate that the decision orders is
+applied in cycle 4, when no estimate register is read or written. Every
+value a decision reads is held in a register written by the sample before
+it, so a gap in the strobes changes nothing.
 
 Verification
 ------------
@@ -281,12 +296,13 @@ Results are recorded in ``runs/guard``.
 Resources and timing
 --------------------
 
-The guard uses no MULT18X18D and no block RAM. Its lag sums and the reference
-history sit in 84 TRELLIS_DPR16X4. ``make guard-ooc`` places it alone at
-164 MHz, a third above clk_cxl. The figures of the last run, and the changes
-that led to them, are in ``runs/guard/ooc-timing.rst``. The guard does not
-meet clk_cxl yet (83 MHz), and at about 8,600 LUT4 equivalents it is far above
-the plan's 900.
+The guard uses one MULT18X18D and no block RAM. Its lag sums and the
+reference history sit in 84 TRELLIS_DPR16X4. ``make guard-ooc`` places it
+alone at 164 MHz, a third above clk_cxl. The figures of the last run, and the
+changes that led to them, are in ``runs/guard/ooc-timing.rst``. The guard
+does not meet its 164 MHz aim or clk_cxl yet (114 MHz in the last run),
+and at 7,130 LUT4 equivalents it is still well above the 2,000 that the
+device needs with four paths.
 
 The scale shift of the residual is taken from GAIN_TARGET one cycle before
 tx_strobe, all other settings at tx_strobe. A settings write must therefore be

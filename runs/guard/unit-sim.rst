@@ -16,9 +16,13 @@ must fail at that sample::
     corrupt   FAIL 1 of 4000 samples differ (expected FAIL at sample 2000: caught)
     guard unit: PASS
 
+We repeated the run after every step of the second round of restructuring
+(``runs/guard/ooc-timing.rst``), last at commit 8148b56, with the same lines
+and no change to the model or the streams.
+
 ``make guard-model`` runs ``model/tests/test_guard.py``::
 
-    13 passed, 1 xfailed
+    13 passed, 1 xfailed in 204.18s (0:03:24)
 
 The listed miss is the feedback step in the shared closed loop with the
 exponential profile: the trip acts 15 samples after the step instead of 8,

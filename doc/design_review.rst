@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any unit was written, by
-working concrete cases through it: rates, buffer depths, crossings, resources
-and pins. Rows 1 to 12 come from that review and were fixed in the plan. Rows 13
-to 18 come from a second reading of the plan and were fixed in the design. Row
-19 comes from the top-level testbench and changed the architecture. The
-test or run named in the last column covers the case; its current result is in
-the verification plan and the run records.
+Each row is a concrete case worked through the architecture against the
+requirements (rates, buffer depths, crossings, resources and pins). Rows 1 to
+12 were fixed in the architecture before any unit was written, and rows 13 to
+18 in the design. Row 19 comes from the top-level testbench and changed the
+architecture. The last column names the test or run meant to cover the case.
+Whether it ran and passed is recorded in the verification document and the run
+records, not in this table.
 
 .. list-table::
    :header-rows: 1

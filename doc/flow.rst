@@ -75,7 +75,7 @@ Reports
 Utilization (``build/flow/synth/utilization.txt``) gives, per unit of
 ``flow/budget.csv``, the number of instances found and the LUT4 equivalents
 (one per LUT4, two per CCU2C, four per TRELLIS_DPR16X4), flip-flops, EBRs and
-MULT18s beside the requirement's estimate and the plan's figures. A cell
+MULT18s beside the requirement's estimate and the architecture's figures. A cell
 belongs to the deepest enclosing instance whose module is listed for a unit.
 abc's LUTs and some renamed flip-flops carry no instance path, so each one is
 given the unit that most of its loads belong to, or failing that its drivers.

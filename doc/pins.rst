@@ -80,7 +80,7 @@ Checking
 ``scripts/check_pins.py`` reads the LPF, the port list of ``repeater_top`` and
 the package pins of the Trellis database. It fails on a port without a site or
 IO_TYPE, a site that is not a user pin of the package, a bank or VCCIO that
-differs from the plan, an LVDS port on a complement pin or outside the left and
+differs from this plan, an LVDS port on a complement pin or outside the left and
 right banks, an LVDS output off an A/B pair, a receive clock off the PCLKT pin of
 its bank, a reference or flash port off its function pin, a pin or pair used
 twice, and a clock without its FREQUENCY. It finds the database through

@@ -279,7 +279,7 @@ MULT18X18D       13
 
 That is 6,512 LUT4 positions (6,900 TRELLIS_COMB in nextpnr), down from
 9,669 at c18685a, and 5,316 flip-flops, up from 5,064 for the shift chains.
-It is still about 2.5 times the 2,600 LUTs that the plan estimated per
+It is still about 2.5 times the 2,600 LUTs that the architecture estimated per
 solver and about 1.45 times the 4,500 that the whole design needs to fit
 with room to route. The largest parts left are the loop step with its ports
 and the rescale, the four lag shifters, the handoff RAM in distributed RAM

@@ -8,7 +8,7 @@ state of the RTL at that point, not a release. Synthesis took 1,093 s
 
 Utilization by unit, from ``build/flow/synth/utilization.txt`` (LUT4
 equivalents, ``req`` from the requirement's estimate, ``plan`` from the
-architecture plan):
+architecture):
 
 ===========  ====  =======  ======  ======  ===  ===  ====  ====  ===  ====
 Unit         Inst  LUT      req     FF      EBR  req  plan  MULT  req  plan
@@ -52,7 +52,7 @@ planned::
     floorplan: path[1].cxl (canceller) -> row 58: 23 multipliers
 
 That is 46 multipliers on rows 10 and 58 each and 52 on row 34, against 44,
-52 and 44 in the plan, because each canceller has 23 multipliers instead of
+52 and 44 in the architecture, because each canceller has 23 multipliers instead of
 22.
 
 We stopped that nextpnr run (static placer, seed 1) after 50 minutes, still

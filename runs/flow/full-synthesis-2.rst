@@ -24,7 +24,7 @@ total        107,332   113,748   66,554    70,338    144   152   124  140
 Both images use 145 EBRs (149 estimated). The release image needs 107,332
 LUT4 equivalents against the 83,640 of the device (128%) and the field image
 113,748 (136%), so neither fits and neither was placed. The field image takes
-152 of the 156 multipliers, four more than the plan's 148, because each
+152 of the 156 multipliers, four more than the 148 of the architecture, because each
 canceller uses 25 instead of 24. The guard, the solver and the canceller
 remain well above their estimates, as in ``full-synthesis-1.rst``.
 

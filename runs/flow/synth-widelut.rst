@@ -23,7 +23,7 @@ compared.
 
 Note that one canceller already comes to about 11,300 LUT4 equivalents
 (7,419 LUT4 and two per CCU2C) and 23 multipliers, against 5,000 LUTs and 18
-multipliers per canceller in the requirement's estimate and 22 in the plan.
+multipliers per canceller in the requirement's estimate and 22 in the architecture.
 Four of them would fill more than half of the 83,640 LUTs of the device. This
 is reported for the known-issues list, not corrected in the flow. The run was
 on the canceller RTL present in the work tree at the time, before its first

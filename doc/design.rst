@@ -181,24 +181,24 @@ Control block
 One ``control`` instance holds the SPI target, the register file, the four
 captures and the flash upgrade. Its path side is in clk_cxl:
 
-=====================  ===  =========  ==========================================
-Port                   Dir  Clock      Meaning
-=====================  ===  =========  ==========================================
-clk_ctl, rst_ctl       in   clk_ctl    control reset (global reset only)
-clk_cxl, rst_cxl_glob  in   clk_cxl    global reset only, for the setting copies
-spi_sck, spi_cs_n,     in   pad        host SPI target
+======================  ===  =========  ==========================================
+Port                    Dir  Clock      Meaning
+======================  ===  =========  ==========================================
+clk_ctl, rst_ctl        in   clk_ctl    control reset (global reset only)
+clk_cxl, rst_cxl_glob   in   clk_cxl    global reset only, for the setting copies
+spi_sck, spi_cs_n,      in   pad        host SPI target
 spi_mosi
-spi_miso               out  pad
-host_irq               out  pad
-flash_cs_n, flash_mosi out  pad        configuration flash, clock through USRMCLK
-flash_miso             in   pad
-gstatus[31:0]          in   clk_ctl    global status word (already synchronized)
-path_cfg[4*512-1:0]    out  clk_cxl    settings words 0x00..0x0F of path p at
-                                       [p*512 + i*32 +: 32]
-path_sts[4*512-1:0]    in   clk_cxl    status words 0x10..0x1F, same packing
-path_in_reset[3:0]     in   clk_cxl    path p is held in reset
-cap_strobe[3:0]        in   clk_cxl    one per sample of path p
-cap_rx[4*32-1:0]       in   clk_cxl    d(n) of path p
-cap_res[4*36-1:0]      in   clk_cxl    e(n) of path p
-cap_trigger[3:0]       in   clk_cxl    guard event or clock loss of path p
-=====================  ===  =========  ==========================================
+spi_miso                out  pad
+host_irq                out  pad
+flash_cs_n, flash_mosi  out  pad        configuration flash, clock through USRMCLK
+flash_miso              in   pad
+gstatus[31:0]           in   clk_ctl    global status word (already synchronized)
+path_cfg[4*512-1:0]     out  clk_cxl    settings words 0x00..0x0F of path p at
+                                        [p*512 + i*32 +: 32]
+path_sts[4*512-1:0]     in   clk_cxl    status words 0x10..0x1F, same packing
+path_in_reset[3:0]      in   clk_cxl    path p is held in reset
+cap_strobe[3:0]         in   clk_cxl    one per sample of path p
+cap_rx[4*32-1:0]        in   clk_cxl    d(n) of path p
+cap_res[4*36-1:0]       in   clk_cxl    e(n) of path p
+cap_trigger[3:0]        in   clk_cxl    guard event or clock loss of path p
+======================  ===  =========  ==========================================

@@ -117,7 +117,7 @@ records, not in this table.
        clipping at D_b = 8.
    * - 14
      - A Toeplitz matrix of the current lags becomes indefinite when a burst
-       ends (|r_1|/r_0 above 3 at n = 24 after a 40 dB fall), and the sweep
+       ends (``|r_1|/r_0`` above 3 at n = 24 after a 40 dB fall), and the sweep
        multiplies p instead of converging.
      - high
      - The matrix is built from stored past lags, R_ij(m) = r_(j-i)(m-i), and

@@ -232,7 +232,8 @@ While the clk_cxl half is in reset, forwarding waits and every setting is sent
 once that half is out of reset. When a path reset ends, every setting of that
 path is sent again, so each copy holds the register value before the path
 unmutes. The resend takes at most 1.6 us (11 words at about 6 clk_ctl cycles
-each, measured 1,562 ns for all four paths at once). The earliest unmute is
+each, measured 1,562 ns for all four paths at once in the ``resets`` test of
+``runs/ctl/unit-tests.rst``). The earliest unmute is
 D_b + 32 = 40 samples (2.6 us) after the reset at D_b = 8.
 
 Path side
@@ -248,7 +249,8 @@ path_cfg               word i of path p at [p*512 + i*32 +: 32], one held
                        are zero.
 path_sts               sampled one word at a time, round robin over 4 paths
                        and words 0 to 5. Each word crosses whole. The round
-                       takes 24 handshakes, 1.95 us in the regs test.
+                       takes 24 handshakes, 1.95 us in the regs test
+                       (``runs/ctl/unit-tests.rst``).
 path_in_reset          synchronized into clk_ctl for the access status. Its
                        falling edge is carried as a toggle, so a reset of a
                        single cycle still causes a resend.

@@ -83,7 +83,7 @@ Target            Run
                   faults and corrupted logs, Icarus, in CI
 ``sim-full``      20 ms of samples per path (307,200), Verilator, outside CI
 ``sim-x``         traffic case, 800 samples, Icarus four-state
-``coverage``      eight cases with ``--coverage-line``, line coverage of
+``coverage``      nine cases with ``--coverage-line``, line coverage of
                   ``rtl/`` against the 90% release target
 ``sim-gate``      traffic case on the synth_ecp5 netlist next to the RTL,
                   pins only, every frame and mute edge compared
@@ -134,39 +134,43 @@ Tests
 The cases run 3,000 to 6,000 samples per path after about 0.5 ms of register
 setup at 10 MHz. The review findings are numbered as in the design review.
 
-==============  ===========================================  ===================
-Case            What it does                                 Covers
-==============  ===========================================  ===================
-traffic         four paths at different receive phases       bit-exact output,
-                                                             latency, no drop
-stalls          receive clocks held 1 to 5 cycles, twice     elastic buffer
-frame_error     frame lane corrupted for one sample on       one counted slip,
-                path 1                                       rejoin, others
-                                                             undisturbed
-host_reset      host reset pin in traffic, ID read from the  global reset,
-                first clk_ctl cycle after the control reset  access after reset
-                ends, then setup again
-path_reset      path 2 reset three times by RUN in traffic,  path reset, finding
-                a write and readback right after each        5 and 7
-clock_stop      path 1 clock stopped for 5 us, MU_SHIFT      clock loss, rejoin,
-                write decoded 0 to 3 cycles after the        finding 7 and 8
-                receive domain leaves reset
-ref_stop        reference stopped for 5 us, all mute lines   finding 10
-                checked, registers read back after relock
-drift_within    +300 and -300 ppm for 2,500 samples, sine    finding 8
-                wander of 30 and 20 ns
-drift_limits    12.5 cycles early on path 0 and 11.5 late    wander tolerance
-                on path 1, inside the documented 13 and 12
-drift_beyond    -8000 ppm on path 3 and +1200 ppm on path 2  finding 8, slip and
-                                                             rejoin latency
-coincidence     receive clocks 0, +20 ps, -20 ps and 180     finding 10, same
-                degrees from clk_cxl, three resets of path 1 latency, no false
-                                                             clock loss
-bulk_delay      D_b 16 to 40 on path 0 in traffic,           finding 6
-                EVENT_INDEX read
-full_length     20 ms per path, Verilator                    full-length
-                                                             bit-exact run
-==============  ===========================================  ===================
+================  ============================================  =====================
+Case              What it does                                  Covers
+================  ============================================  =====================
+traffic           four paths at different receive phases        bit-exact output,
+                                                                latency, no drop
+stalls            receive clocks held 1 to 5 cycles, twice      elastic buffer
+frame_error       frame lane corrupted for one sample on        one counted slip,
+                  path 1                                        rejoin, others
+                                                                undisturbed
+host_reset        host reset pin in traffic, ID read from the   global reset,
+                  first clk_ctl cycle after the control reset   access after reset
+                  ends, then setup again
+host_functions    forced capture of path 0 with the last 24     capture read-out,
+                  samples read back, one flash page erased,     flash upgrade at the
+                  programmed, verified by CRC and read back,    pins
+                  and an erase of the golden address refused
+path_reset        path 2 reset three times by RUN in traffic,   path reset, finding
+                  a write and readback right after each         5 and 7
+clock_stop        path 1 clock stopped for 5 us, MU_SHIFT       clock loss, rejoin,
+                  write decoded 0 to 3 cycles after the         finding 7 and 8
+                  receive domain leaves reset
+ref_stop          reference stopped for 5 us, all mute lines    finding 10
+                  checked, registers read back after relock
+drift_within      +300 and -300 ppm for 2,500 samples, sine     finding 8
+                  wander of 30 and 20 ns
+drift_limits      12.5 cycles early on path 0 and 11.5 late     wander tolerance
+                  on path 1, inside the documented 13 and 12
+drift_beyond      -8000 ppm on path 3 and +1200 ppm on path 2   finding 8, slip and
+                                                                rejoin latency
+coincidence       receive clocks 0, +20 ps, -20 ps and 180      finding 10, same
+                  degrees from clk_cxl, three resets of path 1  latency, no false
+                                                                clock loss
+bulk_delay        D_b 16 to 40 on path 0 in traffic,            finding 6
+                  EVENT_INDEX read
+full_length       20 ms per path, Verilator                     full-length
+                                                                bit-exact run
+================  ============================================  =====================
 
 Finding 12 (handoff tag) is checked in every case. Finding 9 (MISO at 10 MHz) is
 exercised by every register access, but the host samples at the SCK edge with no
@@ -205,6 +209,7 @@ Not covered
   decodes one frame (about 5.6 us) later. The first-cycle access is made for the
   host reset (ID read) and for the receive-domain reset after a clock stop
   (MU_SHIFT write decoded 0 to 3 clk_ctl cycles after the release).
-- The capture read-out, the interrupt and the flash upgrade are left to the
-  control unit's testbench.
+- The top level runs one capture and one flash page (``host_functions``). The
+  rest of the capture read-out, the interrupt and the flash upgrade are left to
+  the control unit's testbench.
 - Timing of the pins (setup, hold, board delays) is not modelled.

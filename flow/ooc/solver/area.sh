@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: area.sh <out dir> <taps>
 set -e
 out=$1
 taps=${2:-24}

@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: run.sh <out dir> <taps> <MHz> <seed> [synth options] [placer]
 set -e
 out=$1
 taps=${2:-24}

@@ -1,11 +1,4 @@
-"""Solver unit-test vectors from the bit-exact model.
-
-Writes vectors.txt, one event per line, which tb_solver.v replays:
-    R <reset cycles> <delta>          path reset, delta sampled while in reset
-    F <index> <x> <expected entry>    one feed sample and the entry it must produce
-    G                                 one sample slot without a feed
-Values are hexadecimal. The entry is packed as in rtl/common/entry.vh.
-"""
+"""Solver unit-test vectors from the bit-exact model."""
 
 import argparse
 import math
@@ -132,6 +125,8 @@ def main():
     solver = None
     index = rng.randint(0, 0xFFFF)
     fed = 0
+
+    # R cycles delta, F index x entry, G for an empty slot, all hex
     with open(os.path.join(args.out, "vectors.txt"), "w") as f:
         for ev in events:
             if ev[0] == "R":

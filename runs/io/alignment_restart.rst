@@ -40,7 +40,7 @@ Runs
 Run A is our run of the traffic case (1,200 samples) on the tree before the
 fix. Run B is ``run_all.py --jobs 6`` over the 13 cases of
 ``tests/cases/top`` with Verilator, on a clean export of commit dbb8706. The
-cases ran six at a time because the machine is shared. ``make sim`` runs
+cases ran six at a time to leave cores for other runs. ``make sim`` runs
 the same cases eight at a time.
 
 The drift figures before the fix are those of ``runs/tb/top-level.rst``.

@@ -1,4 +1,5 @@
 // GSFAP canceller of one path in clk_cxl, eight cycles per sample.
+
 // Signed operands are widened to the width of their result on purpose.
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off SYMRSVDWORD */

@@ -1,4 +1,5 @@
 // Filter and tap update of one canceller, with the taps held in rotating rings.
+
 // Signed operands are widened to the width of their result on purpose.
 /* verilator lint_off WIDTHEXPAND */
 module canceller_taps #(

@@ -151,7 +151,7 @@ module tb_rx_path;
         end
     end
 
-    // HELPERS
+    // COMMON TASKS
     task cycles(input integer n);
         repeat (n) @(posedge clk_cxl);
     endtask

@@ -109,7 +109,7 @@ class Exact:
         return exponent
 
 
-# COMPLEX HELPERS
+# COMPLEX ARITHMETIC
 
 ZERO = (0, 0)
 

@@ -244,6 +244,7 @@ outside the path reset must follow the one before by exactly eight cycles, and
 SLIP_COUNT must equal the slips seen since the last reset of the receive side.
 The bench models the path reset of clock_reset, which follows ``restart``. A
 planted dropped sample and a planted extra tick each make the bench fail.
+The results below are from ``make io-sim`` at commit 834dd81.
 
 =============================================  ==============================
 Case                                           Result

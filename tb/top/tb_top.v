@@ -1,4 +1,5 @@
 `timescale 1ns/1fs
+// Top-level testbench of repeater_top, driven through its pins.
 module tb_top;
 
 `include "stamp.vh"

@@ -69,9 +69,9 @@ e4db5de    estimate restart one cycle after the decision       7,149   107.2
 =========  ==================================================  ======  =====
 
 Fmax is in MHz, seed 1. The same netlist moves by up to 10 % with the seed
-(428b43e gives 107.6, 111.8 and 101.5 MHz with seeds 1 to 3, e4db5de gives
-107.2, 99.4 and 102.1 MHz), so a step of a few MHz between rows is placement,
-not design.
+(with seeds 1 to 3, 428b43e gives 107.6, 111.8 and 101.5 MHz, e4db5de 107.2,
+99.4 and 102.1 MHz and 8148b56 113.9, 106.4 and 111.0 MHz), so a step of a
+few MHz between rows is placement, not design.
 
 Cause and fix
 -------------
@@ -99,6 +99,10 @@ in the strobes. The restart of the estimate moved to the cycle after the
 decision, because nothing of the estimate is read or written in that cycle.
 The lag sum is read in cycle 7, a cycle before its addition, and
 2^ROUNDS - 1 is kept in a register.
+
+Reading the reference history in cycle 4 for cycles 5 and 6 passed the unit
+cases but gave 110.0, 105.3 and 113.8 MHz at 7,207 LUT4, no better than
+8148b56 within the seed spread, so we left it out.
 
 Area came from sharing or narrowing what only looked wide. The readout peak
 is used only through its bit length, which an OR of the one's-complement

@@ -306,7 +306,7 @@ module tb_control;
             sts_round_last = $time;
         end
 
-    // RESET HELPERS
+    // RESET TASKS
     task global_reset;
         begin
             rst_ctl = 1; rst_cxl_glob = 1;

@@ -83,7 +83,7 @@ module guard (
         reg [24:0] m;
         begin
             yc = (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0];
-            m = {16'd0, 9'd256 + yc[7:0] - exp_correction(yc[7:4])} << yc[11:8];
+            m = {16'd0, 9'd256 + yc[7:0] - {4'd0, exp_correction(yc[7:4])}} << yc[11:8];
             gain_for = (y[20] || !gain_nonzero) ? 16'd0 : m[23:8];
         end
     endfunction
@@ -93,7 +93,7 @@ module guard (
         reg [11:0] yc;
         begin
             yc = (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0];
-            gain_parts = {y[20] || !gain_nonzero, yc[11:8], 9'd256 + yc[7:0] - exp_correction(yc[7:4])};
+            gain_parts = {y[20] || !gain_nonzero, yc[11:8], 9'd256 + yc[7:0] - {4'd0, exp_correction(yc[7:4])}};
         end
     endfunction
 
@@ -231,8 +231,8 @@ module guard (
     wire signed [17:0] e_im = residual[17:0];
     wire signed [15:0] d_re = d_held[31:16];
     wire signed [15:0] d_im = d_held[15:0];
-    wire signed [18:0] y_re = d_re - e_re;
-    wire signed [18:0] y_im = d_im - e_im;
+    wire signed [18:0] y_re = $signed({{3{d_re[15]}}, d_re}) - e_re;
+    wire signed [18:0] y_im = $signed({{3{d_im[15]}}, d_im}) - e_im;
 
     wire signed [11:0] er_now = scale12({e_re[17], e_re}, shift_now);
     wire signed [11:0] ei_now = scale12({e_im[17], e_im}, shift_now);
@@ -349,8 +349,8 @@ module guard (
 
     wire [23:0]        pe_new = er2_hold + pb[23:0];
     wire [23:0]        py_new = pa[23:0] + pb[23:0];
-    wire signed [24:0] zr_new = k12_hold - pa;
-    wire signed [24:0] zi_new = pa - k2_hold;
+    wire signed [24:0] zr_new = k12_hold[24:0] - pa[24:0];
+    wire signed [24:0] zi_new = pa[24:0] - k2_hold[24:0];
 
     // parts negated in one's complement, so no carry chain precedes the compare
     wire [26:0] cr_abs = sum_cr ^ {27{sum_cr[26]}};
@@ -399,17 +399,17 @@ module guard (
             // transmit power, tr^2 now and ti^2 next
             if (ph[3]) begin
                 xr2_hold     <= pa[23:0];
-                base_ts      <= pts - (pts >> 3) + pb[23:0];
-                base_tl      <= ptl - (ptl >> 10) + pb[23:0];
-                base_tl_snap <= {pts, 7'd0} - (pts >> 3) + pb[23:0];
+                base_ts      <= pts - (pts >> 3) + {3'd0, pb[23:0]};
+                base_tl      <= ptl - (ptl >> 10) + {10'd0, pb[23:0]};
+                base_tl_snap <= {pts, 7'd0} - ({7'd0, pts} >> 3) + {10'd0, pb[23:0]};
                 snap_hold    <= v_snap;
                 if (v_sat_clear)
                     sat_hist <= 8'd0;
             end
             if (ph[4]) begin
                 k1_hold  <= pa;
-                pts      <= base_ts + pb[23:0];
-                ptl      <= (snap_hold ? base_tl_snap : base_tl) + pb[23:0];
+                pts      <= base_ts + {3'd0, pb[23:0]};
+                ptl      <= (snap_hold ? base_tl_snap : base_tl) + {10'd0, pb[23:0]};
                 sat_hist <= {sat_hist[6:0], sat_flag};
             end
 
@@ -418,9 +418,9 @@ module guard (
                 k2_hold  <= pa;
                 k12_hold <= k1_hold - pa;
                 er2_hold <= pb[23:0];
-                base_e   <= sum_e - pe_fifo[3] + pb[23:0];
-                base_cr  <= sum_cr - zr_fifo[3];
-                base_ci  <= sum_ci - zi_fifo[3];
+                base_e   <= sum_e - {2'd0, pe_fifo[3]} + {2'd0, pb[23:0]};
+                base_cr  <= sum_cr - $signed({{2{zr_fifo[3][24]}}, zr_fifo[3]});
+                base_ci  <= sum_ci - $signed({{2{zi_fifo[3][24]}}, zi_fifo[3]});
             end
             if (ph[6]) begin
                 zr_fifo[0] <= zr_new;
@@ -431,10 +431,10 @@ module guard (
                     zi_fifo[k] <= zi_fifo[k-1];
                     pe_fifo[k] <= pe_fifo[k-1];
                 end
-                sum_cr <= base_cr + zr_new;
-                sum_ci <= base_ci + zi_new;
-                sum_e  <= base_e + pb[23:0];
-                base_y <= sum_y - py_fifo[3];
+                sum_cr <= base_cr + $signed({{2{zr_new[24]}}, zr_new});
+                sum_ci <= base_ci + $signed({{2{zi_new[24]}}, zi_new});
+                sum_e  <= base_e + {2'd0, pb[23:0]};
+                base_y <= sum_y - {2'd0, py_fifo[3]};
                 leak_y <= pyl - (pyl >> 10);
             end
 
@@ -443,15 +443,15 @@ module guard (
                 py_fifo[0] <= py_new;
                 for (k = 1; k < 4; k = k + 1)
                     py_fifo[k] <= py_fifo[k-1];
-                sum_y <= base_y + py_new;
-                pyl   <= leak_y + py_new;
+                sum_y <= base_y + {2'd0, py_new};
+                pyl   <= leak_y + {10'd0, py_new};
                 peak_part  <= (cr_abs > ci_abs) ? cr_abs : ci_abs;
                 minor_part <= (cr_abs > ci_abs) ? ci_abs : cr_abs;
             end
             if (ph[8])
-                mag <= (minor_part[26:1] > {3'd0, peak_part[26:3]}) ? mag_blend : {1'b0, peak_part};
+                mag <= ({1'b0, minor_part[26:1]} > {3'd0, peak_part[26:3]}) ? mag_blend : {1'b0, peak_part};
             if (ph[8])
-                steady <= {8'd0, sum_y} <= {pyl[33:8], 2'd0};
+                steady <= {8'd0, sum_y} <= {6'd0, pyl[33:8], 2'd0};
         end
 
     // LOGARITHMS
@@ -1111,13 +1111,15 @@ module guard (
     reg  [69:0]        acc_held;       // lag sum read in cycle 7
     wire signed [34:0] acc_re = acc_held[69:35];
     wire signed [34:0] acc_im = acc_held[34:0];
-    wire signed [34:0] acc_re_new = acc_base_re - pb - pa;
-    wire signed [34:0] acc_im_new = acc_base_im + pa - pb;
+    wire signed [34:0] pa_wide    = {{9{pa[25]}}, pa};
+    wire signed [34:0] pb_wide    = {{9{pb[25]}}, pb};
+    wire signed [34:0] acc_re_new = acc_base_re - pb_wide - pa_wide;
+    wire signed [34:0] acc_im_new = acc_base_im + pa_wide - pb_wide;
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
     wire        block_end  = lag == 5'd23 && round == round_last;
     wire [35:0] read_re_abs = {1'b0, read_re ^ {35{read_re[34]}}};
     wire [35:0] read_im_abs = {1'b0, read_im ^ {35{read_im[34]}}};
-    wire [27:0] read_sum_new = read_sum + pa[23:0] + pb[23:0];
+    wire [27:0] read_sum_new = read_sum + {4'd0, pa[23:0]} + {4'd0, pb[23:0]};
 
     always @(posedge clk)
         if (ph[9] && est_active)
@@ -1217,7 +1219,7 @@ module guard (
             if (ph[7])
                 acc_held <= acc_valid ? acc_word : 70'd0;
             if (ph[8]) begin
-                acc_base_re <= acc_re + pa;
+                acc_base_re <= acc_re + pa_wide;
                 acc_base_im <= acc_im;
                 px_hold     <= xr2_hold + pb[23:0];
             end

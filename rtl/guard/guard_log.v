@@ -25,7 +25,7 @@ module guard_log (
     end
 
     // MANTISSA AND CORRECTION
-    wire [7:0] frac = window[msb_1[2:0] +: 8];
+    wire [7:0] frac = window[{1'b0, msb_1[2:0]} +: 8];
     reg  [4:0] correction;
 
     always @(*)

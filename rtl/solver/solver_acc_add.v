@@ -61,7 +61,7 @@ module solver_acc_add #(
 `else
     wire [WIDTH-1:0] start = (START_BIT >= 0) ? ({{(WIDTH-1){1'b0}}, 1'b1} << START_BIT) : {WIDTH{1'b0}};
 
-    assign s = (keep ? acc : start) + (value ^ {WIDTH{minus}}) + (SUBTRACT ? minus : 1'b0);
+    assign s = (keep ? acc : start) + (value ^ {WIDTH{minus}}) + {{(WIDTH-1){1'b0}}, SUBTRACT ? minus : 1'b0};
 `endif
 
 endmodule

@@ -309,8 +309,8 @@ module solver_core #(
             // d + 256 with d = 2^17 - y0 - ceil(Plo / 2^17)
             newton_offset <= y0_rest[10:0] + {~y0_mlo[27:17]} + {10'd0, !y0_mlo_low} + 11'd256;
         if (tok[8]) begin
-            newton_low <= newton_row[0] + (newton_row[1] << 2);
-            newton_mid <= newton_row[2] + (newton_row[3] << 2);
+            newton_low <= {2'd0, newton_row[0]} + (newton_row[1] << 2);
+            newton_mid <= {2'd0, newton_row[2]} + (newton_row[3] << 2);
             newton_top <= newton_top_next;
         end
         if (tok[9])
@@ -345,7 +345,7 @@ module solver_core #(
         reg [5:0] j;
         reg       greater, equal;
         for (b = 0; b < 36; b = b + 1) begin
-            j       = b;
+            j       = b[5:0];
             greater = 1'b0;
             equal   = 1'b1;
             for (i = 5; i >= 0; i = i - 1) begin

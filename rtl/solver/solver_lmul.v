@@ -36,7 +36,7 @@ module solver_lmul (
 
     function signed [21:0] pair;
         input signed [19:0] low, high;
-        pair = low + (high <<< 2);
+        pair = $signed({{2{low[19]}}, low}) + (high <<< 2);
     endfunction
 
     always @(posedge clk) begin
@@ -54,11 +54,11 @@ module solver_lmul (
     reg signed [17:0] a_2;
     reg               top_2;
 
-    wire signed [25:0] quad0 = pair0 + (pair1 <<< 4);
-    wire signed [25:0] quad1 = pair2 + (pair3 <<< 4);
+    wire signed [25:0] quad0 = $signed({{4{pair0[21]}}, pair0}) + (pair1 <<< 4);
+    wire signed [25:0] quad1 = $signed({{4{pair2[21]}}, pair2}) + (pair3 <<< 4);
 
     always @(posedge clk) begin
-        low   <= quad0 + (quad1 <<< 8);
+        low   <= $signed({{8{quad0[25]}}, quad0}) + (quad1 <<< 8);
         a_2   <= a_1;
         top_2 <= top_1;
     end

@@ -24,7 +24,7 @@ module status_link #(
     reg [5:0]  pick;
     reg [31:0] gathered [0:3];
     reg [31:0] path_word [0:3];
-    integer    q, w;
+    integer    q, w, r;
 
     always @* begin
         for (q = 0; q < 4; q = q + 1) begin
@@ -36,8 +36,8 @@ module status_link #(
 
     always @(posedge clk_cxl) begin
         pick <= 6'd1 << word;
-        for (q = 0; q < 4; q = q + 1)
-            path_word[q] <= gathered[q];
+        for (r = 0; r < 4; r = r + 1)
+            path_word[r] <= gathered[r];
     end
 
     reg         send_valid;

@@ -1,32 +1,45 @@
-Release and field synthesis from a clean checkout
-=================================================
+Whole-design synthesis after the area work
+==========================================
 
-We ran ``make synth`` and the field synthesis
-(``build/flow/field/synth/repeater_top.json``, ``TAPS 26 IMAGE 1``) side by
-side in a fresh clone of commit fca09da, with an empty ``HOME`` as in CI. They
-took 692 s and 725 s of yosys time on a loaded machine.
+We ran ``make synth fit`` on a clean export of commit 6a95e00, after the
+canceller, solver and guard had each been reworked for area and the receive
+path had gained its restart. Synthesis took 626 s of yosys time.
 
-===========  ========  ========  ========  ========  ====  ====  ===  ====
-Unit         LUT rel.  LUT fld.  FF rel.   FF fld.   MULT  MULT  req  plan
-                                                     rel.  fld.
-===========  ========  ========  ========  ========  ====  ====  ===  ====
-receive      1,725     1,727     1,188     1,188     0     0     0    0
-transmit     161       161       417       417       0     0     0    0
-canceller    34,364    40,832    28,612    32,396    92    100   72   88
-solver       33,183    33,175    20,272    20,272    52    52    48   52
-guard        33,683    33,631    12,270    12,268    0     0     4    0
-capture      1,622     1,628     1,378     1,377     0     0     0    0
-control      2,500     2,500     2,311     2,313     0     0     0    0
-clock        94        94        106       107       0     0     0    0
-total        107,332   113,748   66,554    70,338    144   152   124  140
-===========  ========  ========  ========  ========  ====  ====  ===  ====
+===========  ====  ======  ======  ======  ===  ===  ====  ====  ===  ====
+Unit         Inst  LUT     req     FF      EBR  req  plan  MULT  req  plan
+===========  ====  ======  ======  ======  ===  ===  ====  ====  ===  ====
+receive      4     1,977   2,800   1,344   0    4    4     0     0    0
+transmit     4     161     1,800   417     0    4    0     0     0    0
+canceller    4     32,116  20,000  22,500  4    8    4     92    72   88
+solver       4     25,309  10,400  21,264  12   4    12    52    48   52
+guard        4     28,081  3,600   12,350  0    0    0     4     4    0
+capture      4     1,619   1,600   1,380   128  128  128   0     0    0
+control      1     2,344   2,600   2,173   1    1    1     0     0    0
+clock        1     94      700     106     0    0    0     0     0    0
+total              91,701  43,500  61,534  145  149  149   148   124  140
+===========  ====  ======  ======  ======  ===  ===  ====  ====  ===  ====
 
-Both images use 145 EBRs (149 estimated). The release image needs 107,332
-LUT4 equivalents against the 83,640 of the device (128%) and the field image
-113,748 (136%), so neither fits and neither was placed. The field image takes
-152 of the 156 multipliers, four more than the 148 of the architecture, because each
-canceller uses 25 instead of 24. The guard, the solver and the canceller
-remain well above their estimates, as in ``full-synthesis-1.rst``.
+The netlist holds 58,087 LUT4, 14,831 CCU2C, 720 PFUMX, 988 TRELLIS_DPR16X4,
+61,534 flip-flops, 145 DP16KD and 148 MULT18X18D. nextpnr packs it into::
 
-Not run: place and route, timing, the pin check of the field image and
-packing, all of which wait for a netlist that fits.
+    TRELLIS_COMB     99415 of 83640    118%  over
+    TRELLIS_FF       61534 of 83640     73%  fits
+    MULT18X18D         148 of 156       94%  fits
+    DP16KD             145 of 208       69%  fits
+    TRELLIS_IO          50 of 365       13%  fits
+    FAIL the design does not fit the device
+
+Against the first whole-design synthesis (111,052 LUTs, 118,402
+TRELLIS_COMB) the design lost 17% of its logic, but it still needs 18% more
+logic cells than the device has. The guard (7,020 per path against an
+estimate of 900), the solver (6,327 against 2,600) and the canceller (8,029
+against 5,000) remain over their estimates. Every unit has a run record of
+its own area work (``runs/guard/ooc-timing.rst``, ``runs/solver/area.rst``,
+``runs/canceller/area.rst``).
+
+Multipliers are 23 per canceller, 13 per solver and one per guard, 148 in
+all, against 140 in the architecture. The 26-tap image needs two more per
+canceller.
+
+Not run: placement and routing of the whole design, the other seeds and the
+bitstream, because the design does not fit.

@@ -29,3 +29,26 @@ sample was dropped or repeated.
 The model side (stream generation and replay, four processes) took a few
 minutes more, which this run did not time separately. The run is open loop, so
 it says nothing about convergence, which is measured on the model.
+
+Run on the final RTL
+--------------------
+
+We ran ``make sim-full`` again on a clean export of commit 6a95e00, after the
+path restart, the area work on the canceller, solver and guard and the fix
+of the DDR output stand-in.
+
+=================================  ==========================================
+Figure                             Result
+=================================  ==========================================
+wall time of the simulation        361.2 s for 307,200 samples per path
+samples processed per path         307,851 to 307,852
+transmitted samples off the model  0 on every path
+latency at lock                    380.5, 378.8, 379.6 and 373.6 ns
+latency range, path 2 (wander)     376.3 to 416.3 ns
+slips, tag errors                  none
+post-check                         PASS, 0 errors
+=================================  ==========================================
+
+Every transmitted sample of the four paths matched the model's open-loop
+replay bit for bit, and no sample was dropped or repeated. The short tick of
+the first run is gone.

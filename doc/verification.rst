@@ -179,21 +179,21 @@ board delay, so the 50 ns margin itself is not shown here.
 Status
 ------
 
-The figures below come from the runs recorded in ``runs/tb/``. A case that
-fails stays in the list with its cause.
+The figures below come from the runs recorded in ``runs/tb/`` and
+``runs/io/alignment_restart.rst``. A case that fails stays in the list with
+its cause.
 
 ==============  ======  ==================================================
-Case            Status  Open failure
+Case            Status  Run
 ==============  ======  ==================================================
-drift_beyond    FAIL    a slip ends in a path reset, against "a slip keeps
-                        w", and SLIP_COUNT is kept across that reset
-other cases     PASS
-full_length     FAIL    short tick at the first alignment, run before the
-                        fix, 307,878 samples per path bit-exact
+all 13 cases    PASS    ``make sim`` in CI on a clean clone of 14830cc
+full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200
+                        samples per path bit-exact
 ==============  ======  ==================================================
 
-``sim-selftest`` and ``sim-x`` pass, and ``coverage`` gives 97.5% of the RTL
-lines over nine cases. ``sim-gate`` has not completed.
+``sim-selftest`` and ``sim-x`` pass. ``coverage`` gave 97.5% of the RTL lines
+over nine cases on the RTL of ``runs/tb/top-level.rst``. The netlist smoke test
+is recorded in ``runs/tb/netlist-smoke.rst``.
 
 Not covered
 -----------

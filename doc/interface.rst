@@ -142,11 +142,17 @@ Offset  Name          Type  Contents
                             while the path is in reset
 0x04    GAIN_TARGET   RW    [15:0] target gain, Q8.8
 0x05    GAIN_START    RW    [15:0] start gain, Q8.8
-0x06    GAIN_STEP     RW    [15:0] ramp step
-0x07    ISO_MARGIN    RW    [31:0] isolation margin
-0x08    TX_LIMIT      RW    [31:0] transmit power limit
-0x09    TRIP_CFG      RW    [31:0] fast-trip settings
-0x0A    ALIGN_CFG     RW    [31:0] receive alignment settings
+0x06    GAIN_STEP     RW    [15:0] ramp step per sample, LSB 2**-16
+0x07    ISO_MARGIN    RW    [15:0] isolation margin, LSB 1/256 octave
+0x08    TX_LIMIT      RW    [15:0] transmit limit below full scale, LSB 1/256
+                            octave, 0 switches it off
+0x09    TRIP_CFG      RW    [5:0] RISE (1/8 octave, 0 no correlation trip),
+                            [10:6] RHO (1/16 octave), [15:11] SHARE (1/4
+                            octave), [19:16] ROUNDS (2..10), [23:20] CUT_MAX
+                            (1/2 octave), [27:24] SAT_COUNT (0 no saturation
+                            trip), [31:28] CUT_MIN (1/2 octave)
+0x0A    ALIGN_CFG     RW    receive alignment settings, fields in the receive
+                            alignment document
 ======  ============  ====  ====================================================
 
 Bits outside the listed fields are dropped on the write and read as zero.
@@ -158,13 +164,20 @@ the first crossing:
 Offset  Name          Contents
 ======  ============  ====================================================
 0x10    STATUS        [0] muted, [1] alarm, [2] aligned, [3] adapting,
-                      [4] in reset, [5] clock lost, [6] tag error
+                      [4] in reset, [5] clock lost, [6] tag error, [11:8]
+                      cause of the last trip (1 isolation, 2 correlation,
+                      4 saturation, 8 transmit limit), [12] gain held,
+                      [13] isolation valid
 0x11    SLIP_COUNT    slips since the last reset of the receive side (a
                       restart after a slip does not clear it)
-0x12    ARRIVAL       arrival phase and margin
-0x13    GAIN_NOW      [15:0] gain of the last sample
-0x14    ISOLATION     measured isolation
-0x15    EVENT_INDEX   [15:0] sample index of the last mode change
+0x12    ARRIVAL       arrival phase, margin and wrap edge, fields in the
+                      receive alignment document
+0x13    GAIN_NOW      [15:0] gain of the next sample, Q8.8
+0x14    ISOLATION     [15:0] measured isolation, signed, LSB 1/256 octave,
+                      [16] valid
+0x15    EVENT_INDEX   [15:0] sample index of the last event, [18:16] kind
+                      (1 reset, 2 slip, 3 rejoin, 4 bulk delay, 5 trip to
+                      mute)
 ======  ============  ====================================================
 
 Capture, offsets 0x20 to 0x24:

@@ -264,7 +264,7 @@ and the ramp in cycle 2 with both outcomes of the correlation check, and in
 cycle 3 only the check and the choice. Every cut gain is formed as
 floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2), with the numerator
 ready after cycle 1, so cycle 2 holds one subtraction and the exponent. The
-check in cycle 3 compares 2 L(|C|) with a floor L(e) + L(y) - RHO that was
+check in cycle 3 compares ``2 L(|C|)`` with a floor L(e) + L(y) - RHO that was
 prepared in cycle 2. The lag sum is read in cycle 7, a cycle ahead of its
 addition in cycle 8. A restart of the estimate that the decision orders is
 applied in cycle 4, when no estimate register is read or written. Every

@@ -144,12 +144,11 @@ is a release criterion. They are built by ``pnr``, ``pack``, ``field`` and
 ``full``. Synthesis and the planted bugs start in the background and the other
 targets run beside them.
 
-The twenty-minute aim is not met. In the first runs on the work tree (see
-``runs/flow/full-synthesis-1.rst``) synthesis of the whole design alone took
-18 minutes and the top-level testbench 24 minutes, and the planted-bug run
-repeats the top-level testbench on an unchanged copy. We expect CI to take 45
-to 60 minutes once the design fits, inside the 180-minute limit. A complete CI
-run has not been timed, because the design does not fit the device yet.
+The twenty-minute aim is not met. A complete ``bash .ci/run`` on a clean clone
+of commit 14830cc, with an empty HOME, took 25 minutes on a machine shared
+with other runs. Synthesis of the whole design takes about 10 minutes of it
+(``runs/flow/full-synthesis-2.rst``) and runs beside the simulations, and the
+planted-bug run repeats the unit tests of each planted file.
 
 Planted bugs
 ------------

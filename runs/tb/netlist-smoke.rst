@@ -103,8 +103,11 @@ RTL run the guard raises alarm at 447.1 us and then toggles the mute every
 with data on path 0, the netlist run 1,205.
 
 We then found that the DP16KD of the installed ``ecp5/cells_sim.v`` is an empty
-blackbox, so all 145 block RAMs read zero in the netlist run. This is the most
-likely cause of the data difference and has not been confirmed by a rerun. A
+blackbox, so all 145 block RAMs read zero in the netlist run. The netlist
+places them in the canceller (one per path), the solver core (three per path),
+the capture buffer (32) and the flash upgrade (one). Since the output leaves the
+RTL once the taps start to adapt, this is the most likely cause of the data
+difference. It has not been confirmed by a rerun. A
 DP16KD stand-in in ``tb/top/gate_models.v`` is needed before the comparison can
 say anything about the synthesis.
 

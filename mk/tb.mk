@@ -10,7 +10,7 @@ TB_REFERENCE  ?= model
 TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
 TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
 
-.PHONY: sim sim-selftest sim-full sim-gate sim-gate-planted sim-x coverage
+.PHONY: sim sim-selftest sim-full sim-gate sim-gate-models sim-gate-planted sim-x coverage
 
 TEST_TARGETS += sim-selftest sim
 
@@ -101,10 +101,35 @@ $(GATE_BUILD)/planted/repeater_top.v: $(GATE_BUILD)/netlist/repeater_top.v
 	sed -e '/^module tx_port(/,/^endmodule/{s/\.Q(tx_data_pin\[0\])/.Q(planted_bit)/;s/^endmodule/  assign tx_data_pin[0] = ~planted_bit;\nendmodule/}' $< > $@
 	grep -q "assign tx_data_pin\[0\] = ~planted_bit" $@
 
-$(GATE_BUILD)/%/tb_gate: $(GATE_BUILD)/%/repeater_top.v $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_DIR)/gate_models.v $(TB_MODELS) tb/verilator/tb_gate.vc
+# The installed DP16KD is an empty blackbox, which would leave every block
+# RAM reading zero. It is cut from a copy of the cell library so that the
+# stand-in of gate_models.v is the only DP16KD.
+$(GATE_BUILD)/cells_sim.v: $(TB_CELLS)
+	mkdir -p $(@D)
+	sed -e '/^(\* blackbox \*)$$/,/^endmodule/d' $< > $@
+	! grep -q "module DP16KD" $@
+
+$(GATE_BUILD)/dp16kd_check: $(TB_DIR)/gate_models.v
+	rm -rf $(GATE_BUILD)/dp16kd_obj
+	mkdir -p $(GATE_BUILD)
+	verilator --binary --timing --top-module dp16kd_check -Wno-fatal -Wno-lint -Wno-style \
+	    -Mdir $(GATE_BUILD)/dp16kd_obj -o ../dp16kd_check $< > $(GATE_BUILD)/dp16kd_build.log 2>&1 \
+	    || (tail -40 $(GATE_BUILD)/dp16kd_build.log; false)
+
+# The stand-in must match a plain array in every width, and each planted
+# error must fail.
+sim-gate-models: $(GATE_BUILD)/dp16kd_check
+	$<
+	for width in 1 2 4 9 18 36; do \
+	    if $< +plant=$$width > $(GATE_BUILD)/dp16kd_plant.log 2>&1; then \
+	        echo "dp16kd_check: planted error in width $$width not caught"; exit 1; fi; \
+	    echo "dp16kd_check: planted error in width $$width caught"; \
+	done
+
+$(GATE_BUILD)/%/tb_gate: $(GATE_BUILD)/%/repeater_top.v $(GATE_BUILD)/cells_sim.v $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_DIR)/gate_models.v $(TB_MODELS) tb/verilator/tb_gate.vc
 	rm -rf $(@D)/obj
 	$(GATE_VERILATOR) -Mdir $(@D)/obj -o ../tb_gate -I$(dir $(TB_CELLS)) \
-	    $(TB_SOURCES) $< $(TB_CELLS) $(TB_DIR)/gate_models.v $(TB_MODELS) > $(@D)/build.log 2>&1 \
+	    $(TB_SOURCES) $< $(GATE_BUILD)/cells_sim.v $(TB_DIR)/gate_models.v $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	    || (tail -40 $(@D)/build.log; false)
 
 $(GATE_BUILD)/tb_rtl: $(GATE_BUILD)/rtl.stamp $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_MODELS) tb/verilator/tb_gate.vc
@@ -118,7 +143,7 @@ $(GATE_BUILD)/rtl_run/done: $(GATE_BUILD)/tb_rtl
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	touch $@
 
-sim-gate: $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done
+sim-gate: sim-gate-models $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done
 	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run --selftest $(GATE_BUILD)/planted_logs
 	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/netlist_run \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck

@@ -37,6 +37,25 @@ def pins(path):
     return levels(lines), frames, ended
 
 
+def from_reset(records, start):
+    """Records from the end of the reset on, with the mute and alarm levels held at that time."""
+    level, before, after = {}, [], []
+    for line in records:
+        kind, stamp = line[0], int(line.split()[1])
+        if kind in "MA" and stamp <= start:
+            level[kind] = line.split()[2]
+        elif stamp <= start:
+            before.append(line)
+        else:
+            after.append(line)
+    return before + [f"{kind} {start} {value}" for kind, value in sorted(level.items())] + after
+
+
+def reset_end(records):
+    """Time of the first transmit record, which the path sends once its reset has ended."""
+    return next((int(line.split()[1]) for line in records if line.startswith("P ")), None)
+
+
 def host(path):
     """Register reads and writes as the host saw them on MISO."""
     return [line for line in path.read_text().splitlines() if line.startswith("H ")]
@@ -65,9 +84,17 @@ def compare(reference, netlist):
         if not want_data:
             failures.append(f"path {path}: the RTL run transmitted no data, nothing to compare")
             continue
+
+        # Power-up values before the first reset release are not defined by
+        # the RTL (mute_hold starts at its asynchronous set in the netlist and
+        # at 0 in the RTL run), so mute and alarm are compared from the end of
+        # the reset on, by their levels at that time and every edge after it.
+        start = reset_end(want)
+        want, got = from_reset(want, start), from_reset(got, start)
         difference = first_difference(want, got)
         if difference is None:
-            passes.append(f"path {path}: {len(want)} pin records equal, {len(want_data)} frames carry data")
+            passes.append(f"path {path}: {len(want)} pin records equal from {start / 1e6:.2f} us on, "
+                          f"{len(want_data)} frames carry data")
         else:
             at, a, b = difference
             missing = sum((Counter(want) - Counter(got)).values())
@@ -117,7 +144,19 @@ def flip_read_bit(lines):
     return lines
 
 
+def before_first_frame(records):
+    def change(lines):
+        at = next(i for i, line in enumerate(lines) if line.startswith("P "))
+        start = int(lines[at].split()[1])
+        return lines[:at] + [record.format(start=start) for record in records] + lines[at:]
+    return change
+
+
 PLANTS = [
+    ("alarm of path 1 raised before the reset end and held", "path1.log",
+     before_first_frame(["A {start} 1"]), "path 1: pin record"),
+    ("mute of path 3 released at the reset end", "path3.log",
+     before_first_frame(["M {start} 0"]), "path 3: pin record"),
     ("one data bit flipped on path 2", "path2.log", flip_data_bit, "path 2: pin record"),
     ("last mute edge of path 1 removed", "path1.log", drop_mute_edge, "path 1: pin record"),
     ("one register read bit flipped", "host.log", flip_read_bit, "host: access"),
@@ -127,11 +166,29 @@ PLANTS = [
 ]
 
 
+# Differences that end before the reset does and must not fail
+IGNORED = [
+    ("alarm pulse on path 2 during the reset", "path2.log",
+     before_first_frame(["A {start} 1", "A {start} 0"])),
+]
+
+
 def selftest(reference, out):
     missed = 0
     if compare(reference, reference)[1]:
         print("FAIL selftest: the run differs from itself")
         missed += 1
+    for name, log, change in IGNORED:
+        planted = out / name.replace(" ", "_")
+        shutil.rmtree(planted, ignore_errors=True)
+        shutil.copytree(reference, planted)
+        edit(planted / log, change)
+        failures = compare(reference, planted)[1]
+        if failures:
+            print(f"FAIL selftest: planted {name} not ignored {failures}")
+            missed += 1
+        else:
+            print(f"planted {name}: ignored")
     for name, log, change, message in PLANTS:
         planted = out / name.replace(" ", "_")
         shutil.rmtree(planted, ignore_errors=True)

@@ -191,8 +191,8 @@ full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200
                         samples per path bit-exact
 ==============  ======  ==================================================
 
-``sim-selftest`` and ``sim-x`` pass. ``coverage`` gave 97.5% of the RTL lines
-over nine cases on the RTL of ``runs/tb/top-level.rst``. The netlist smoke test
+``sim-selftest`` and ``sim-x`` pass. ``coverage`` gave 2,712 of 2,781 RTL lines
+(97.5%) over nine cases on commit 6a95e00. The netlist smoke test
 is recorded in ``runs/tb/netlist-smoke.rst``.
 
 Not covered

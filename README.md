@@ -47,7 +47,7 @@ Nothing has been loaded on a device.
 | Pin-to-pin latency at most 0.5 us and constant across resets | met in simulation | 372.3 to 380.5 ns at lock and after every reset, 487.8 ns at the wander limit before a slip (`runs/io/alignment_restart.rst`) |
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
-| Line coverage of 90% | met on an earlier RTL | 97.5% over nine cases (`runs/tb/top-level.rst`) |
+| Line coverage of 90% | met | 2,712 of 2,781 RTL lines, 97.5%, over nine cases (`make coverage` on commit 6a95e00) |
 | Four-state run, no unknown control output after reset | met | `make sim-x` (`runs/tb/top-level.rst`) |
 | Smoke test on the synthesized netlist | not met | the netlist builds and runs, and its pins differ from the RTL's 3.2 us after unmute; the likely cause is a block RAM model that reads zero (`runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`); no bitstream of the design exists |

@@ -31,8 +31,9 @@ records, not in this table.
      - The sweep needs 40 real products and the solver had 72 slots for 74.
        The guard had 10 products on 8 slots.
      - high
-     - 13 multipliers per solver, reciprocal and normalization in LUT
-       multipliers. The guard uses LUT arithmetic.
+     - 13 multipliers per solver, with the Newton step on a spare slot and
+       the normalization in LUT multipliers. The guard uses one multiplier
+       and LUT arithmetic.
      - Whole-design synthesis, multipliers per unit.
    * - 3
      - One multiplier row (52) under a band from bank 6 to bank 3 against 68

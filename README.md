@@ -39,7 +39,7 @@ Nothing has been loaded on a device.
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, does not fit | 91,701 LUTs, packed into 99,415 of 83,640 logic cells (118%), 148 of 156 multipliers, 145 of 208 block RAMs (`runs/flow/full-synthesis-2.rst`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold, four seeds | open | no placement of the whole design exists, because it does not fit |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold, four seeds | open | no placement of the whole design exists, because it does not fit. A diagnostic placement of two of the four paths on an earlier netlist met clk_slv (98.18 MHz) and clk_ctl, missed clk_cxl (78.66 MHz, a path in the guard) and met hold (`runs/flow/two-path-diagnostic.rst`, picture `runs/flow/two-path-placement.png`) |
 | Units alone, a third above their clock | not met | solver 98 to 100 MHz against 123 (`runs/solver/ooc-timing.rst`), canceller 148.6 to 154.6 MHz against 164 (`runs/canceller/ooc_timing.rst`), guard 106 to 114 MHz against 164, below its own 122.88 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met | 6 of 20 cases meet all three segments, for 24 and for 26 taps. Every case with a bulk delay of 24 samples or less misses, limited by the closed-loop bias (`runs/model/targets-first-campaign.md`, `runs/model/closed-loop-bias.md`) |
@@ -67,9 +67,12 @@ figure.
    time-shared arithmetic and log unit, the canceller a shared tap-step
    shifter, and the solver its handoff RAM in block RAM. CI lists `fit` as a
    known miss.
-2. No placement, routing, timing, hold or bitstream of the design exists, so
-   no clock is shown met in the device, the clock crossings are not bounded
-   in routed delays, and no placement picture is committed.
+2. No placement, routing, timing, hold or bitstream of the whole design
+   exists, so no clock is shown met in the device. The diagnostic two-path
+   placement fails clk_cxl at 78.66 MHz in the guard, and its crossing check
+   reports the rx_align phase samplers, the gates ahead of the reset
+   synchronizers and the clock-gate enables, which still have to be resolved
+   or shown safe.
 3. The solver's single-cycle Gauss-Seidel step takes about 10 ns (multiplier
    3.05 ns plus routing), so the solver reaches 98 to 100 MHz alone against
    the 123 MHz aim and has only 6 to 9% margin over 92.16 MHz.

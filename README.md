@@ -52,8 +52,8 @@ Nothing has been loaded on a device.
 | Smoke test on the synthesized netlist | not met | the netlist builds and runs, and its pins differ from the RTL's 3.2 us after unmute; the likely cause is a block RAM model that reads zero (`runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`); no bitstream of the design exists |
 | 26-tap field image | synthesized, does not fit | 98,494 LUTs and 156 of 156 multipliers (the `field` synthesis of commit 6a95e00) |
-| Planted bugs caught | 4 active rows caught, 2 equivalent | `runs/flow/planted-bugs-1.rst` and CI |
-| CI within twenty minutes | not met | see `doc/flow.rst` |
+| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of commit ac247e0) |
+| CI within twenty minutes | not met | 24 minutes on a clean clone of commit ac247e0 with an empty HOME: 15 passed, 0 failed, `fit` a listed known miss |
 
 ## Known issues
 
@@ -122,8 +122,8 @@ figure.
     be up to 2 us late.
 17. The two equivalent planted-bug rows were judged by reading the RTL, not
     by a proof.
-18. CI takes longer than the twenty-minute aim: 25 minutes on a clean clone,
-    of which synthesis of the whole design takes about 10.
+18. CI takes longer than the twenty-minute aim: 24 minutes on a clean
+    clone, of which synthesis of the whole design takes about 10.
 19. The smoke test on the synthesized netlist fails. The installed yosys
     cell library appears to give DP16KD no behaviour, so every block RAM of
     the netlist run reads zero; that cause is not yet confirmed by a rerun.

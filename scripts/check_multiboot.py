@@ -63,8 +63,6 @@ def main():
         errors.append("field image runs into the golden region")
     golden_preamble = slot_start(image, args.golden_addr, "golden", errors)
     golden_end = used_end(image, args.golden_addr, min(args.spare_addr, len(image)))
-    if golden_end > args.spare_addr:
-        errors.append("golden image runs into the spare slot")
     spare_preamble = slot_start(image, args.spare_addr, "spare", errors)
     # The copies differ only in their boot address word, so their lengths are compared
     spare_end = used_end(image, args.spare_addr, min(len(image), flash_bytes - JUMP_REGION))

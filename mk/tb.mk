@@ -143,7 +143,7 @@ $(GATE_BUILD)/rtl_run/done: $(GATE_BUILD)/tb_rtl
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	touch $@
 
-sim-gate: sim-gate-models $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done
+sim-gate: $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done sim-gate-models
 	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run --selftest $(GATE_BUILD)/planted_logs
 	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/netlist_run \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck

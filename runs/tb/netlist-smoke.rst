@@ -7,8 +7,8 @@ into the pins-only top-level testbench (``-DTB_PINS``), runs the traffic case
 for ``TB_GATE_SAMPLES`` samples per path (600) on the netlist and on the RTL,
 and compares what appears on the pins with ``tb/top/compare_pins.py``. The
 primitive models are the installed ``ecp5/cells_sim.v`` of yosys, the
-MULT18X18D stand-in of ``tb/top/gate_models.v`` and the io unit's stand-ins in
-``tb/unit/io/ecp5_models.v``.
+MULT18X18D and DP16KD stand-ins of ``tb/top/gate_models.v`` and the io unit's
+stand-ins in ``tb/unit/io/ecp5_models.v``.
 
 The rules copy ``rtl/`` into ``build/gate/rtl`` when the synthesis starts and
 build both the netlist and the RTL side from that copy, so the RTL can move
@@ -118,6 +118,91 @@ time 0 until the datapath reset ends at 82.76 us. In the RTL ``mute_hold`` has
 no initial value and Verilator starts it at 0. The RTL should state the
 power-up value. The comparison keeps this difference.
 
+Run on ad1e73d, with the DP16KD stand-in
+----------------------------------------
+
+The DP16KD of the installed ``ecp5/cells_sim.v`` is an empty blackbox. The
+rules now cut it from a copy of the cell library in the build folder, and
+``tb/top/gate_models.v`` gives a behavioural DP16KD after the DP16KD
+description of the ECP5 and ECP5-5G Memory Usage Guide. The netlist uses these
+modes, all without output registers or chip-select decoding and with both
+clocks on the rising edge:
+
+==============================  =====  ===================================  =========
+Unit                            Width  Ports                                Contents
+==============================  =====  ===================================  =========
+canceller                       36     A writes with byte enables, B reads  none
+solver core                     36     A writes with byte enables, B reads  none
+solver core seed table          18     A reads                              INITVAL
+flash upgrade                   36     A writes with byte enables, B reads  none
+capture buffer                  2, 9   A writes, B reads on clk_ctl         none
+==============================  =====  ===================================  =========
+
+The stand-in stops the run on an output register, write-through, a reset or a
+port width it does not model. ``make sim-gate-models`` checks it on its own
+against a plain array in the 1, 2, 4, 9, 18 and 36 bit modes, with the other
+port reading the written word on the same edge, and requires a planted error in
+every width to fail. ``sim-gate`` now runs it first.
+
+The RTL leaves the power-up value of ``mute_hold`` undefined, so alarm differs
+until the first reset release (the netlist flip-flop starts at its
+asynchronous set, the RTL one at 0). ``compare_pins.py`` therefore compares
+mute and alarm from the end of the reset on, taken as the first transmit record
+of the RTL run (82.77 us). The levels at that time and every edge and frame
+after it are still compared, and so is every register access. The self-test
+shows an alarm pulse during the reset ignored, and an alarm or mute level that
+is held past the reset end caught.
+
+We exported 1f23917, synthesized it, and then put the files of 1260ecb,
+9196746 and ad1e73d on top (they change only ``mk/tb.mk``, ``README.md`` and
+the two test files, not ``rtl/``), so the tree equals a clean export of
+ad1e73d. The command was
+``make -k -j2 GATE_BUILD=build/gate2/out sim-gate sim-gate-planted``. Its
+``sim-gate`` stopped on a fault of the rule (the stand-in check had become the
+first prerequisite and was passed to the simulator), which ad1e73d fixes, and
+we then reran ``make GATE_BUILD=build/gate2/out sim-gate`` with the netlist
+already built.
+
+=====================================  ====================================
+Step                                   Result
+=====================================  ====================================
+synthesis                              3 min 6 s, 59,832 LUT4, 62,778
+                                       TRELLIS_FF, 148 MULT18X18D, 145 DP16KD
+DP16KD stand-in check                  PASS, six planted errors caught
+Verilator build of the netlist         about 26 min (planted copy alongside),
+                                       434,849 netlist lines
+netlist run, 600 samples per path      175 s (2.96 us/s), finished
+compare_pins self-test                 PASS, seven planted differences
+                                       caught, one ignored as intended
+comparison, RTL against netlist        PASS
+planted netlist against RTL            FAIL as required
+whole first make run                   29 min 28 s
+=====================================  ====================================
+
+The comparison passed on every path and on the host::
+
+    path 0: 6673 pin records equal from 82.77 us on, 917 frames carry data
+    path 1: 6673 pin records equal from 82.77 us on, 917 frames carry data
+    path 2: 6673 pin records equal from 82.77 us on, 916 frames carry data
+    path 3: 6673 pin records equal from 82.77 us on, 916 frames carry data
+    host: 73 register accesses equal
+    compare_pins: PASS
+
+The data difference from 440.96 us on is gone, which confirms the empty block
+RAM model as its cause. The planted netlist fails from its first frame on every
+path (``00000000`` against ``aaaaaaaa`` at 82.77 us).
+
+=====================================  ==============  ==============
+Comparison                             df3afe4         ad1e73d
+=====================================  ==============  ==============
+DP16KD model                           empty blackbox  stand-in
+alarm during the reset                 compared        not compared
+first difference                       alarm at 0 us   none
+transmitted data                       differs from    equal
+                                       440.96 us
+register accesses                      differ at 65    73 equal
+=====================================  ==============  ==============
+
 Checks seen failing
 -------------------
 
@@ -134,8 +219,16 @@ register accesses are equal.
 Not checked
 -----------
 
-- The smoke test has not passed. It ran to its comparison and failed, and the
-  block RAM stand-in is missing.
+- The smoke test passed on one case, the traffic case with 600 samples per
+  path. Other cases were not run on the netlist.
+- Mute and alarm are not compared before the end of the reset, because their
+  power-up values are not defined by the RTL. ``mute_hold`` should be given a
+  power-up value in the RTL.
+- The DP16KD stand-in gives the old word when one port reads the word the
+  other writes on the same edge, where the device result is not defined. Its
+  layout of the 1, 2 and 4 bit modes inside the 18-bit word only matters for
+  initial contents or mixed port widths, which the netlist does not use, and
+  was not checked against the device.
 - The hierarchical netlist is not the flattened netlist that nextpnr places.
   The flattened netlist of a4ff878 took 14 minutes to synthesize and was not
   simulated.

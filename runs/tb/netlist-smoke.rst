@@ -153,10 +153,10 @@ after it are still compared, and so is every register access. The self-test
 shows an alarm pulse during the reset ignored, and an alarm or mute level that
 is held past the reset end caught.
 
-We exported 1f23917, synthesized it, and then put the files of 1260ecb,
-9196746 and ad1e73d on top (they change only ``mk/tb.mk``, ``README.md`` and
-the two test files, not ``rtl/``), so the tree equals a clean export of
-ad1e73d. The command was
+We exported 1f23917, synthesized it, and then put our files of 1260ecb,
+9196746 and ad1e73d on top, so ``rtl/``, ``tb/``, ``tests/`` and ``mk/`` equal
+ad1e73d. The other commits up to ad1e73d change only documents, CI and a script
+that the smoke test does not use. The command was
 ``make -k -j2 GATE_BUILD=build/gate2/out sim-gate sim-gate-planted``. Its
 ``sim-gate`` stopped on a fault of the rule (the stand-in check had become the
 first prerequisite and was passed to the simulator), which ad1e73d fixes, and

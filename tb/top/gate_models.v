@@ -86,9 +86,8 @@ module MULT18X18D #(
 
 endmodule
 
-// Behavioural DP16KD for the netlist smoke test, after the DP16KD description
-// in the ECP5 and ECP5-5G Memory Usage Guide (sysMEM block RAM, true dual-port
-// RAM). The cell of the installed cells_sim.v is an empty blackbox.
+// Behavioural DP16KD for the netlist smoke test, for the widths and modes that
+// the netlist uses. The cell of the installed cells_sim.v is an empty blackbox.
 module DP16KD #(
     parameter DATA_WIDTH_A = 18, parameter DATA_WIDTH_B = 18,
     parameter REGMODE_A = "NOREG", parameter REGMODE_B = "NOREG",

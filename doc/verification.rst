@@ -193,7 +193,7 @@ full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200
 
 ``sim-selftest`` and ``sim-x`` pass. ``coverage`` gave 2,712 of 2,781 RTL lines
 (97.5%) over nine cases on commit 6a95e00. The netlist smoke test
-is recorded in ``runs/tb/netlist-smoke.rst``.
+passes on the traffic case (``runs/tb/netlist-smoke.rst``).
 
 Not covered
 -----------

@@ -49,7 +49,7 @@ Nothing has been loaded on a device.
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
 | Line coverage of 90% | met | 2,712 of 2,781 RTL lines, 97.5%, over nine cases (`make coverage` on commit 6a95e00) |
 | Four-state run, no unknown control output after reset | met | `make sim-x` (`runs/tb/top-level.rst`) |
-| Smoke test on the synthesized netlist | not met | the netlist builds and runs, and its pins differ from the RTL's 3.2 us after unmute; the likely cause is a block RAM model that reads zero (`runs/tb/netlist-smoke.rst`) |
+| Smoke test on the synthesized netlist | met on the traffic case | 600 samples per path on the hierarchical synth_ecp5 netlist, every pin record and register access equal to the RTL's from the end of the reset on (`runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`); no bitstream of the design exists |
 | 26-tap field image | synthesized, does not fit | 98,494 LUTs and 156 of 156 multipliers (the `field` synthesis of commit 6a95e00) |
 | Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of commit ac247e0) |
@@ -124,9 +124,11 @@ figure.
     by a proof.
 18. CI takes longer than the twenty-minute aim: 24 minutes on a clean
     clone, of which synthesis of the whole design takes about 10.
-19. The smoke test on the synthesized netlist fails. The installed yosys
-    cell library appears to give DP16KD no behaviour, so every block RAM of
-    the netlist run reads zero; that cause is not yet confirmed by a rerun.
-    The netlist build takes about 26 minutes in Verilator.
+19. The netlist smoke test runs only the traffic case, on the hierarchical
+    netlist rather than the flattened one that is placed, with a DP16KD
+    stand-in because the installed cell library gives it no behaviour. Its
+    Verilator build takes about 26 minutes. Mute and alarm are compared only
+    from the end of the reset, because `mute_hold` in the top level has no
+    power-up value in the RTL.
 20. The MULT18X18D wrappers of the canceller and the solver are the same
     cell with small differences and could be one shared module.

@@ -43,7 +43,7 @@ Nothing has been loaded on a device.
 | Units alone, a third above their clock | not met | solver 98 to 100 MHz against 123 (`runs/solver/ooc-timing.rst`), canceller 148.6 to 154.6 MHz against 164 (`runs/canceller/ooc_timing.rst`), guard 106 to 114 MHz against 164, below its own 122.88 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met | 6 of 20 cases meet all three segments, for 24 and for 26 taps. Every case with a bulk delay of 24 samples or less misses, limited by the closed-loop bias (`runs/model/targets-first-campaign.md`, `runs/model/closed-loop-bias.md`) |
-| Every transmitted sample bit-exact to the model at the top level | met on short frames | 13 top-level cases (`runs/io/alignment_restart.rst`); 307,200 samples per path at full length on an earlier RTL (`runs/tb/full-length.rst`) |
+| Every transmitted sample bit-exact to the model at the top level | met in simulation | 13 top-level cases on short frames (`make sim` in the CI run of commit ac247e0); 307,200 samples per path at full length on commit 6a95e00 (`runs/tb/full-length.rst`) |
 | Pin-to-pin latency at most 0.5 us and constant across resets | met in simulation | 372.3 to 380.5 ns at lock and after every reset, 487.8 ns at the wander limit before a slip (`runs/io/alignment_restart.rst`) |
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |

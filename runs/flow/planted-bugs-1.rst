@@ -69,3 +69,21 @@ no SCK high or low time, and it stays in the table as a listed miss. The
 top-level testbench still failed on the unchanged tree and judged nothing.
 ``make mutants`` therefore fails, and with it CI, until the flash model checks
 the SCK timing and the top-level testbench passes.
+
+Third run
+---------
+
+The control testbench's flash model now counts any SCK half period under
+30 ns inside a frame (commit 90cd92e), and row 3 follows its line after the
+width of pb was written out on it (commit 2298467). ``bash .ci/run`` on a clean
+clone of commit ac247e0 then gave::
+
+    2    rtl/solver/solver_mult.v          flip-bit-constant     equivalent
+    5    rtl/canceller/canceller.v         flip-bit-constant     equivalent
+    1    rtl/canceller/canceller_step.v    swap-add-sub          caught (by canceller-sim)
+    3    rtl/guard/guard.v                 swap-add-sub          caught (by guard-sim)
+    4    constraints/repeater_top.lpf      lpf-drop-locate       caught (by pins)
+    6    rtl/ctl/flash_upgrade.v           constant-off-by-one   caught (by ctl-sim)
+
+Every active row is caught, and ``make mutants`` passes. The two equivalent
+rows were judged by reading the RTL, not by a proof.

@@ -13,7 +13,7 @@ module clock_reset #(
     output wire        clk_txfwd,
     output wire        clk_slv,
     output wire        clk_ctl,
-    output wire        clocks_bad,           // asynchronous, sets the mute flops
+    output reg         clocks_bad,           // clk_osc, sets the mute flops
     output wire        rst_ctl,
     output wire        rst_slv_glob,
     output wire        rst_cxl_glob,
@@ -87,6 +87,7 @@ module clock_reset #(
             ref_present <= 1'b0;
             stable      <= 17'd0;
             clocks_good <= 1'b0;
+            clocks_bad  <= 1'b1;
             first_lock  <= 1'b0;
             global_osc  <= 1'b1;
         end else begin
@@ -102,17 +103,17 @@ module clock_reset #(
             if (!(lock_seen && ref_present)) begin
                 stable      <= 17'd0;
                 clocks_good <= 1'b0;
-            end else if (stable == STABLE_CYCLES - 1)
+                clocks_bad  <= 1'b1;
+            end else if (stable == STABLE_CYCLES - 1) begin
                 clocks_good <= 1'b1;
-            else
+                clocks_bad  <= 1'b0;
+            end else
                 stable <= stable + 1'b1;
 
             if (clocks_good)
                 first_lock <= 1'b1;
             global_osc <= host_reset_seen || !first_lock;
         end
-
-    assign clocks_bad = !clocks_good;
 
     // CLOCK GATES
     // Each enable is brought into its own raw PLL clock and changed on the

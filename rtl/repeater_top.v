@@ -56,6 +56,10 @@ module repeater_top #(
         .gstatus(gstatus)
     );
 
+    wire bad_cxl;
+
+    reset_sync bad_sync (.clk(clk_cxl), .rst_in(clocks_bad), .rst_out(bad_cxl));
+
     // CONTROL BLOCK
     wire [4*512-1:0] path_cfg;
     wire [4*512-1:0] path_sts;
@@ -171,10 +175,12 @@ module repeater_top #(
             // MUTE
             // Set asynchronously when the reference or the PLL is lost, since
             // clk_cxl is stopped then. The guard holds the path muted after that.
-            reg mute_hold;
+            // bad_cxl is released before rst_dp_cxl, so the set is always
+            // released while the flop still holds one.
+            reg mute_hold = 1'b1;
 
-            always @(posedge clk_cxl or posedge clocks_bad)
-                if (clocks_bad)
+            always @(posedge clk_cxl or posedge bad_cxl)
+                if (bad_cxl)
                     mute_hold <= 1'b1;
                 else if (!rst_dp_cxl)
                     mute_hold <= 1'b0;

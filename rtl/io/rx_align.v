@@ -225,7 +225,18 @@ module rx_align #(
     wire release_now = (state == S_RUN) && index_known && !clock_lost && ticking;
 
     assign rx_ready = releasing && release_now;
-    assign rx_hold  = rst || clock_lost || state == S_HOLD;
+
+    // The hold resets the receive domain asynchronously, so it leaves a flop
+    // to keep decode glitches of the state off that reset.
+    reg hold_reg;
+
+    always @(posedge clk_cxl or posedge rst)
+        if (rst)
+            hold_reg <= 1'b1;
+        else
+            hold_reg <= clock_lost || state == S_HOLD;
+
+    assign rx_hold = hold_reg;
 
     always @(posedge clk_cxl or posedge rst)
         if (rst) begin

@@ -71,13 +71,21 @@ module solver_path #(
     // Written in clk_slv and read in clk_cxl without a synchronizer. The
     // feed offset K = 7 writes every entry several samples before it is read
     // and leaves it alone for 16 samples after.
+    // pi_0..2 sit in three block RAMs, whose read register is their address,
+    // so they reach the entry in the same cycle as the rest.
+    localparam BLOCK_W = E_PI3;
+
+    (* ram_style = "block" *)
+    reg [BLOCK_W-1:0]         handoff_block [0:15];
     (* ram_style = "distributed" *)
-    reg [ENTRY_W-1:0] handoff [0:15];
-    reg [15:0]        written;
+    reg [ENTRY_W-1:BLOCK_W]   handoff [0:15];
+    reg [15:0]                written;
 
     always @(posedge clk_slv)
-        if (entry_we)
-            handoff[entry_wa] <= entry_wd;
+        if (entry_we) begin
+            handoff_block[entry_wa] <= entry_wd[BLOCK_W-1:0];
+            handoff[entry_wa]       <= entry_wd[ENTRY_W-1:BLOCK_W];
+        end
 
     always @(posedge clk_slv or posedge rst_slv)
         if (rst_slv)
@@ -85,11 +93,13 @@ module solver_path #(
         else if (entry_we)
             written[entry_wa] <= 1'b1;
 
-    wire [ENTRY_W-1:0] entry_read = handoff[entry_index[3:0]];
+    wire [ENTRY_W-1:BLOCK_W] entry_read = handoff[entry_index[3:0]];
 
     // An entry not written since reset returns the inverted index as its tag.
-    always @(posedge clk_cxl)
-        entry <= written[entry_index[3:0]] ? entry_read
-                 : {~entry_index[7:0], entry_read[E_TAG-1:0]};
+    always @(posedge clk_cxl) begin
+        entry[BLOCK_W-1:0]       <= handoff_block[entry_index[3:0]];
+        entry[ENTRY_W-1:BLOCK_W] <= written[entry_index[3:0]] ? entry_read
+                                    : {~entry_index[7:0], entry_read[E_TAG-1:BLOCK_W]};
+    end
 
 endmodule

@@ -262,16 +262,11 @@ module guard (
         end
 
     // REFERENCE HISTORY
-    reg [23:0] x_mem [0:31];
     reg [4:0]  x_ptr;
     reg [4:0]  lag;
-    wire [23:0] x_lagged = x_mem[x_ptr - lag];
+    reg [23:0] x_lagged;
     wire signed [11:0] xkr = x_lagged[23:12];
     wire signed [11:0] xki = x_lagged[11:0];
-
-    always @(posedge clk)
-        if (tx_strobe)
-            x_mem[x_ptr + 5'd1] <= {xr_now, xi_now};
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -1080,7 +1075,6 @@ module guard (
         end
 
     // ISOLATION ESTIMATE
-    reg  [69:0] acc_mem [0:63];
     reg  [23:0] valid_0, valid_1;
     reg         bank;
     reg  [9:0]  round;
@@ -1096,9 +1090,9 @@ module guard (
             restart_due <= v_restart;
 
     wire [4:0]  read_lag   = (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
-    wire [5:0]  acc_addr   = ph[5] ? {~bank, read_lag} : {bank, lag};
+
     reg  signed [34:0] acc_base_re, acc_base_im;
-    wire [69:0] acc_word   = acc_mem[acc_addr];
+
     // the second pass squares only the low 13 bits of each shifted part
     reg  [69:0] read_raw;
     wire [47:0] acc_ext_re = {{13{read_raw[69]}}, read_raw[69:35]};
@@ -1108,7 +1102,7 @@ module guard (
     wire        read_valid = bank ? valid_0[read_lag] : valid_1[read_lag];
     wire        acc_valid  = bank ? valid_1[lag] : valid_0[lag];
 
-    reg  [69:0]        acc_held;       // lag sum read in cycle 7
+    reg  [69:0]        acc_held;       // lag sum read in cycle 6
     wire signed [34:0] acc_re = acc_held[69:35];
     wire signed [34:0] acc_im = acc_held[34:0];
     wire signed [34:0] pa_wide    = {{9{pa[25]}}, pa};
@@ -1121,9 +1115,37 @@ module guard (
     wire [35:0] read_im_abs = {1'b0, read_im ^ {35{read_im[34]}}};
     wire [27:0] read_sum_new = read_sum + {4'd0, pa[23:0]} + {4'd0, pb[23:0]};
 
+    // BLOCK RAM
+    // lag sums of both banks at 0..63 and the reference history at 64..95.
+    // Reads are in cycles 3, 4 and 6 and writes in cycles 2 and 9, so no two
+    // accesses meet even when strobes are further apart than eight cycles.
+    (* ram_style = "block" *)
+    reg  [69:0] est_mem [0:127];
+    reg  [69:0] est_q;
+    reg  [6:0]  est_rd;
+
+    always @(*)
+        if (ph[3])
+            est_rd = {2'b10, x_ptr - lag};
+        else if (ph[4])
+            est_rd = {1'b0, ~bank, read_lag};
+        else
+            est_rd = {1'b0, bank, lag};
+
     always @(posedge clk)
-        if (ph[9] && est_active)
-            acc_mem[{bank, lag}] <= {acc_re_new, acc_im_new};
+        est_q <= est_mem[est_rd];
+
+    always @(posedge clk)
+        if (ph[2])
+            est_mem[{2'b10, x_ptr}] <= {46'd0, xr, xi};
+        else if (ph[9] && est_active)
+            est_mem[{1'b0, bank, lag}] <= {acc_re_new, acc_im_new};
+
+    // a restart in cycle 4 sets the lag to zero after the history was read,
+    // and x(n) is then taken from its register
+    always @(posedge clk)
+        if (ph[4])
+            x_lagged <= restart_due ? {xr, xi} : est_q[23:0];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -1185,7 +1207,7 @@ module guard (
             read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
             // the word is read in cycle 5 and shifted in cycle 6
             if (ph[5] && est_active && read_active)
-                read_raw <= read_valid ? acc_word : 70'd0;
+                read_raw <= read_valid ? est_q : 70'd0;
             if (ph[6] && est_active && read_active)
                 read_word <= (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : read_raw;
             if (ph[7]) begin
@@ -1215,9 +1237,9 @@ module guard (
                           : $signed({4'd0, log_a}) + $signed({5'd0, read_shift, 9'd0}) + 20'sd2350
                           - $signed({3'd0, log_b, 1'b0});
 
-            // accumulate one lag, read a cycle ahead of its sum
+            // accumulate one lag, the sum was read in cycle 6
             if (ph[7])
-                acc_held <= acc_valid ? acc_word : 70'd0;
+                acc_held <= acc_valid ? est_q : 70'd0;
             if (ph[8]) begin
                 acc_base_re <= acc_re + pa_wide;
                 acc_base_im <= acc_im;

@@ -22,8 +22,17 @@ module canceller_taps #(
     localparam LANES = TAPS / 8;
     localparam TAIL  = TAPS - 8 * LANES;
 
-    function signed [23:0] sat24(input signed [27:0] v);
-        sat24 = (&v[27:23] || !(|v[27:23])) ? v[23:0] : v[27] ? -24'sd8388608 : 24'sd8388607;
+    // w + dw saturated to 24 bits, where a step that does not fit 25 bits
+    // saturates the tap toward its own sign
+    function [23:0] tap_next(input signed [23:0] w, input signed [24:0] dw, input fit, input sign);
+        reg signed [25:0] sum;
+        reg               high;
+        begin
+            sum      = w + dw;
+            high     = fit ? !sum[25] : !sign;
+            tap_next = (fit && (&sum[25:23] || !(|sum[25:23]))) ? sum[23:0]
+                     : high ? 24'h7FFFFF : 24'h800000;
+        end
     endfunction
 
     function signed [17:0] sat18(input signed [29:0] v);
@@ -49,26 +58,26 @@ module canceller_taps #(
         end
 
     // STEP SHIFT
-    // s + 23 = E + k_mu, clamped to 63 where the step is zero anyway. The
-    // rounding half 2^(s-1) joins the products, and the masks mark the bits
-    // that must equal the sign at each shift stage.
-    wire [5:0]  shift_clamped = shift[6] ? 6'd63 : shift[5:0];
+    // s + 23 = E + k_mu, clamped to 58 (s = 35), where the step is zero
+    // anyway. The rounding half 2^(s-1) joins the products, and the mask
+    // marks the bits that must equal the sign in the fine stage.
+    wire [5:0]  shift_clamped = (shift > 7'd58) ? 6'd58 : shift[5:0];
 
     reg signed [6:0]  round_at;
-    reg signed [40:0] round_half;
+    reg signed [35:0] round_half;
     reg [2:0]  coarse, fine;
-    reg [8:0]  fine_mask;
+    reg [7:0]  fine_mask;
 
     always @(posedge clk) begin
         if (phase[2])
             round_at <= $signed({1'b0, shift_clamped}) - 7'sd24;
         if (phase[4])
-            round_half <= round_at[6] ? 41'sd0 : 41'sd1 <<< round_at[5:0];
+            round_half <= round_at[6] ? 36'sd0 : 36'sd1 <<< round_at[5:0];
         if (phase[7])
             coarse <= shift_clamped[5:3];
         if (phase[8]) begin
             fine      <= shift_clamped[2:0];
-            fine_mask <= {9{1'b1}} << shift_clamped[2:0];
+            fine_mask <= 8'hFF << shift_clamped[2:0];
         end
     end
 
@@ -175,7 +184,7 @@ module canceller_taps #(
             wire signed [16:0] ux_diff = $signed(x_update[31:16]) - $signed(x_update[15:0]);
 
             // conj(x) eta_3 in three products
-            reg signed [40:0] u_fix;
+            reg signed [35:0] u_fix;
             // eta_3 is held in the multiplier input registers from phase 4
             wire signed [35:0] um1, um2, um3;
             canceller_mult #(.OUTREG(1)) mult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_update[31]}}, x_update[31:16]}),
@@ -188,11 +197,13 @@ module canceller_taps #(
             always @(posedge clk)
                 u_fix <= (eta_odd ? ux_re : 16'sd0) + round_half;
 
-            wire signed [25:0] dw_re, dw_im;
+            wire signed [24:0] dw_re, dw_im;
+            wire               fit_re, fit_im, sign_re, sign_im;
             canceller_step step (
                 .clk(clk), .m1(um1), .m2(um2), .m3(um3), .fix(u_fix),
                 .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
-                .dw_re(dw_re), .dw_im(dw_im)
+                .dw_re(dw_re), .dw_im(dw_im), .fit_re(fit_re), .fit_im(fit_im),
+                .sign_re(sign_re), .sign_im(sign_im)
             );
 
             // TAP RING
@@ -201,8 +212,8 @@ module canceller_taps #(
             reg [48*8-1:0] ring;
             wire signed [23:0] w_old_re = ring[47:24];
             wire signed [23:0] w_old_im = ring[23:0];
-            wire signed [23:0] w_new_re = sat24(w_old_re + dw_re);
-            wire signed [23:0] w_new_im = sat24(w_old_im + dw_im);
+            wire signed [23:0] w_new_re = tap_next(w_old_re, dw_re, fit_re, sign_re);
+            wire signed [23:0] w_new_im = tap_next(w_old_im, dw_im, fit_im, sign_im);
 
             always @(posedge clk or posedge rst)
                 if (rst)
@@ -312,7 +323,7 @@ module canceller_taps #(
             canceller_mult #(.OUTREG(1)) umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up));
 
             reg signed [35:0] um1, um2;
-            reg signed [40:0] u_fix;
+            reg signed [35:0] u_fix;
             always @(posedge clk) begin
                 if (second_op)
                     u_fix <= (eta_odd ? xu_re : 16'sd0) + round_half;
@@ -323,11 +334,13 @@ module canceller_taps #(
             end
 
             // taps 24 and 25 enter the step at phases 8 and 11
-            wire signed [25:0] dw_re, dw_im;
+            wire signed [24:0] dw_re, dw_im;
+            wire               fit_re, fit_im, sign_re, sign_im;
             canceller_step step (
                 .clk(clk), .m1(um1), .m2(um2), .m3(up), .fix(u_fix),
                 .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
-                .dw_re(dw_re), .dw_im(dw_im)
+                .dw_re(dw_re), .dw_im(dw_im), .fit_re(fit_re), .fit_im(fit_im),
+                .sign_re(sign_re), .sign_im(sign_im)
             );
 
             (* keep *) reg write_second;           // phase 15
@@ -335,8 +348,8 @@ module canceller_taps #(
                 write_second <= phase[14];
 
             wire [47:0] w_old = write_second ? w_tail1 : w_tail0;
-            wire signed [23:0] w_new_re = sat24($signed(w_old[47:24]) + dw_re);
-            wire signed [23:0] w_new_im = sat24($signed(w_old[23:0]) + dw_im);
+            wire signed [23:0] w_new_re = tap_next(w_old[47:24], dw_re, fit_re, sign_re);
+            wire signed [23:0] w_new_im = tap_next(w_old[23:0], dw_im, fit_im, sign_im);
             wire [47:0] w_new = wipe_pass ? 48'd0 : {w_new_re, w_new_im};
 
             always @(posedge clk or posedge rst)

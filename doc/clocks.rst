@@ -44,7 +44,10 @@ clocked by the reference or by a PLL output stops with it.
   hold margin against their skew.
 - The global reset is held until the first time the clocks are enabled.
 - The mute flop of every path is set asynchronously by the same loss signal,
-  because clk_cxl is stopped while it is asserted.
+  because clk_cxl is stopped while it is asserted. The loss is a flop in
+  clk_osc and reaches the mute flops through a reset synchronizer in clk_cxl,
+  which lets go before the datapath reset does, so the mute flop is only ever
+  released while it holds one. It powers up set.
 - GSTATUS bits 0 and 1 are cleared asynchronously by the loss as well, and show
   lock again two clk_ctl cycles after the clocks restart. The host cannot read
   them while clk_ctl is stopped, since the SPI target runs on it.
@@ -167,8 +170,10 @@ Within it the four samplers see the toggle within one quarter of each other, so
 the arrival estimate is off by at most one step, which the 90 degree margin of
 the wrap choice absorbs. The retime from the falling edge of clk_txfwd to the
 rising edge of clk_cxl has the same quarter cycle. nextpnr treats the PLL
-outputs as unrelated clocks and reports these paths without checking them, so
-the bounds are checked by hand against the run record. Resets are asserted
+outputs as unrelated clocks and reports these paths without checking them.
+The crossing check of the flow checks the retime from clk_txfwd against its
+edge bound, and the sampler captures by their ``async_reg`` form. The quarter
+cycle from the receive clock to the samplers is read from the run record. Resets are asserted
 asynchronously and released by a synchronizer, so their delay has no bound
 beyond the release in their own clock. The buffer words are read at least one
 sample after they are written, which the release rule guarantees.

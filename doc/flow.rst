@@ -101,15 +101,40 @@ dual-clock RAMs            distributed and block RAMs written on one clock
                            and read on another
 =========================  ==================================================
 
-The bound of a crossing is the period of its destination clock. A crossing
-passes when its endpoint is the first flop of ``sync_bit`` or ``reset_sync``
-fed straight from a flop, or a held-data flop of ``cdc_handshake`` fed from
-the same cell, or when the path leaves a dual-clock RAM. Anything else is
-reported as unsynchronized and fails, and so does logic ahead of a
-synchronizer. Every clock must also match ``flow/clocks.csv``, so a wrong
-FREQUENCY in the LPF fails even where timing would pass. A missing section,
-an unparsed summary line or a clock in the report that is not in the list
-fails the report.
+The report names one launch clock per net, so the check also follows every
+endpoint's fan-in in the routed netlist back to its flops and counts a crossing
+for each other clock it finds there. The bound of a crossing is the period of
+its destination clock. A crossing passes in these cases:
+
+- its endpoint is the first flop of ``sync_bit`` or ``reset_sync`` fed
+  straight from a flop;
+- its endpoint is the asynchronous reset of such a cell, fed by an OR of flops
+  (each LUT on the way gives exactly the OR of its inputs). An OR of flops
+  cannot assert the reset by a glitch, and a momentary release is absorbed by
+  the two stages;
+- its endpoint is a flop whose output net carries ``async_reg`` and feeds
+  only flop data inputs, which is how the arrival-phase samplers and the clock
+  gate enables are written;
+- it is a held-data flop of ``cdc_handshake`` fed from the same cell;
+- its other-clock flops are reached only through a dual-clock LUT RAM;
+- both clocks are outputs of the PLL with the same frequency, listed in
+  ``flow/clocks.csv`` with their phase (clk_cxl and clk_txfwd). The bound is
+  then the time from the launch edge to the next capture edge, a quarter
+  cycle from the falling edge of clk_txfwd to the rising edge of clk_cxl;
+- its other-clock flops are all settings listed in ``flow/quasi_static.csv``
+  with a reason. The one entry is ``delta_held`` of the solver, which loads
+  only during the clk_cxl path reset; the top-level testbench fails if DELTA
+  changes while the path's clk_slv reset is released.
+
+Anything else is reported as unsynchronized and fails, and so does other logic
+ahead of a synchronizer. Every clock must also match ``flow/clocks.csv``, so a
+wrong FREQUENCY in the LPF fails even where timing would pass. A clock that
+nextpnr reports without interior paths (clk_txfwd) is listed as such with the
+frequency of the table. A missing section, an unparsed summary line or a clock
+in the report that is not in the list fails the report. The small test design
+in ``tests/cases/flow`` holds one crossing of each kind, and a variant with an
+XOR before a reset synchronizer, logic after an ``async_reg`` flop, a wrong
+phase and no settings table must fail on each of them.
 
 nextpnr-ecp5 analyses hold with ideal clocks, without the skew of the global
 network. The hold figure is therefore the shortest data arrival, checked

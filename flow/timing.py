@@ -15,7 +15,7 @@ RELATED = re.compile(r"^(Info|ERROR|Warning): Max frequency for (?P<launch>.+?) 
                      r"\((?P<result>PASS|FAIL) at [\d.]+ MHz\)$")
 DELAY = re.compile(r"^Info: Max delay (?P<launch>.+?) +-> (?P<capture>.+?) *: (?P<delay>[\d.]+) ns$")
 CLOCK_DELAY = re.compile(r"^Info: Clock to clock delay .+: [-\d.]+ ns$")
-EMPTY_CLOCK = re.compile(r"^Info: Clock '[^']+' has no interior paths$")
+EMPTY_CLOCK = re.compile(r"^Info: Clock '(?P<clock>[^']+)' has no interior paths$")
 BLANK = re.compile(r"^(Info:)?\s*$")
 
 SYNCHRONIZERS = {"sync_bit", "reset_sync"}
@@ -28,14 +28,18 @@ class ReportError(Exception):
     pass
 
 
-def clock_name(event):
+def clock_edge(event):
     event = event.strip()
     if event == "<async>":
-        return event
+        return event, None
     edge, _, name = event.partition(" ")
     if edge not in ("posedge", "negedge") or not name:
         raise ReportError(f"unparsed clock event '{event}'")
-    return name.replace("$glbnet$", "")
+    return name.replace("$glbnet$", ""), edge
+
+
+def clock_name(event):
+    return clock_edge(event)[0]
 
 
 def parse_log(path):
@@ -50,7 +54,7 @@ def parse_log(path):
     start = starts[-1]
     while start > 0 and FMAX.match(lines[start - 1]):
         start -= 1
-    clocks, delays = {}, {}
+    clocks, delays, quiet = {}, {}, set()
     index = start
     while index < len(lines) and not lines[index].startswith("Info: Slack histogram"):
         line = lines[index]
@@ -69,12 +73,21 @@ def parse_log(path):
             if match["result"] != "PASS":
                 raise ReportError(f"{path}: related-clock path fails: {line}")
             continue
-        if CLOCK_DELAY.match(line) or EMPTY_CLOCK.match(line) or BLANK.match(line):
+        match = EMPTY_CLOCK.match(line)
+        if match:
+            quiet.add(match["clock"].replace("$glbnet$", ""))
+            continue
+        if CLOCK_DELAY.match(line) or BLANK.match(line):
             continue
         raise ReportError(f"{path}: unparsed line in the timing summary: {line}")
     if index == len(lines):
         raise ReportError(f"{path}: no slack histogram after the timing summary")
-    return clocks, delays
+    # the lines on clocks without interior paths come before the Fmax lines
+    for line in lines[:start]:
+        match = EMPTY_CLOCK.match(line)
+        if match:
+            quiet.add(match["clock"].replace("$glbnet$", ""))
+    return clocks, delays, quiet
 
 
 def read_expected(path):
@@ -82,7 +95,50 @@ def read_expected(path):
         rows = list(csv.DictReader(handle))
     if not rows:
         raise ReportError(f"{path}: no clocks listed")
-    return [(row["clock"], float(row["mhz"])) for row in rows if row["clock"]]
+    expected, related = [], {}
+    for row in rows:
+        if not row["clock"]:
+            continue
+        expected.append((row["clock"], float(row["mhz"])))
+        source, phase = (row.get("source") or "").strip(), (row.get("phase") or "").strip()
+        if bool(source) != bool(phase):
+            raise ReportError(f"{path}: clock {row['clock']} needs both a source and a phase, or neither")
+        if source:
+            related[row["clock"]] = (source, float(row["mhz"]), float(phase))
+    return expected, related
+
+
+def edge_distance(related, launch, launch_edge, capture, capture_edge):
+    """Time from a launch edge to the next capture edge of a clock of the same
+    source and frequency, or None when the clocks are not related."""
+    def find(name):
+        for pattern, figures in related.items():
+            if fnmatch.fnmatchcase(name, pattern):
+                return figures
+        return None
+    first, second = find(launch), find(capture)
+    if not first or not second or first[:2] != second[:2]:
+        return None
+    start = first[2] + (180.0 if launch_edge == "negedge" else 0.0)
+    end = second[2] + (180.0 if capture_edge == "negedge" else 0.0)
+    degrees = (end - start) % 360.0 or 360.0
+    return degrees / 360.0 * 1000.0 / first[1]
+
+
+def lut_is_or(cell):
+    """True when a LUT gives the OR of its connected inputs, whatever the rest."""
+    initval = str(cell.get("parameters", {}).get("INITVAL", ""))
+    if initval.startswith("0b"):
+        initval = initval[2:]
+    if len(initval) != 16 or set(initval) - {"0", "1"}:
+        return False
+    connected = [index for index, port in enumerate("ABCD")
+                 if any(isinstance(bit, int) for bit in cell["connections"].get(port, []))]
+    for row in range(16):
+        expected = any((row >> index) & 1 for index in connected)
+        if (initval[15 - row] == "1") != expected:
+            return False
+    return True
 
 
 class Cone:
@@ -98,29 +154,86 @@ class Cone:
                         if isinstance(bit, int):
                             self.driver[bit] = name
 
-    def sources(self, cell_name, port):
+    def clocked(self, registers, clock):
+        """The flops among registers that run on the given clock."""
+        return {name for name in registers
+                if any(found == clock for found, _ in self.register_clocks({name}, self.clock_nets))}
+
+    def register_clocks(self, registers, names):
+        """Clock and edge of every flop among the given registers."""
+        found = set()
+        for name in registers:
+            cell = self.cells[name]
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            bits = cell["connections"].get("CLK", [])
+            if not bits or not isinstance(bits[0], int) or bits[0] not in names:
+                continue
+            edge = "negedge" if cell.get("parameters", {}).get("CLKMUX") == "INV" else "posedge"
+            found.add((names[bits[0]], edge))
+        return found
+
+    def sources(self, cell_name, port, direct=False):
+        """Logic, LUT RAMs and registers behind a cell input. With direct, only
+        the registers reached without passing through a LUT RAM."""
         logic, rams, registers = set(), set(), set()
-        stack = [bit for bit in self.cells[cell_name]["connections"].get(port, []) if isinstance(bit, int)]
+        stack = [(bit, False) for bit in self.cells[cell_name]["connections"].get(port, []) if isinstance(bit, int)]
         seen = set()
         while stack:
-            bit = stack.pop()
+            bit, behind_ram = stack.pop()
             driver = self.driver.get(bit)
-            if driver is None or driver in seen:
+            if driver is None or (driver, behind_ram) in seen:
                 continue
-            seen.add(driver)
+            seen.add((driver, behind_ram))
             cell = self.cells[driver]
             if cell["type"] in SEQUENTIAL:
-                registers.add(driver)
+                if not (direct and behind_ram):
+                    registers.add(driver)
                 continue
-            if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
+            is_ram = cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM"
+            if is_ram:
                 rams.add(driver)
             else:
                 logic.add(driver)
             directions = cell.get("port_directions", {})
             for input_port, bits in cell["connections"].items():
                 if directions.get(input_port) == "input" and input_port not in ("WCK", "WRE"):
-                    stack.extend(bit for bit in bits if isinstance(bit, int))
+                    # the write side of a LUT RAM is behind it, the read address is not
+                    through = behind_ram or (is_ram and input_port not in ("A", "B", "C", "D"))
+                    stack.extend((bit, through) for bit in bits if isinstance(bit, int))
         return logic, rams, registers
+
+
+class Captures:
+    """Flops whose output net carries async_reg, from the synthesized netlist."""
+
+    def __init__(self, module):
+        self.cells = module["cells"]
+        marked = set()
+        for net in module.get("netnames", {}).values():
+            if str(net.get("attributes", {}).get("async_reg", "")).lower() in ("true", "1", "00000000000000000000000000000001"):
+                marked.update(bit for bit in net["bits"] if isinstance(bit, int))
+        self.loads = defaultdict(list)
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                if directions.get(port) == "input":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.loads[bit].append((name, port))
+        self.marked = marked
+
+    def capture(self, name):
+        """A marked flop whose output feeds only the data inputs of flops."""
+        cell = self.cells.get(name)
+        if cell is None or cell["type"] != "TRELLIS_FF":
+            return False
+        outputs = [bit for bit in cell["connections"].get("Q", []) if isinstance(bit, int)]
+        if not outputs or not all(bit in self.marked for bit in outputs):
+            return False
+        loads = [load for bit in outputs for load in self.loads[bit]]
+        return bool(loads) and all(self.cells[load]["type"] == "TRELLIS_FF" and port == "DI"
+                                   for load, port in loads)
 
 
 def dual_clock_rams(routed, cone):
@@ -164,15 +277,44 @@ def module_of(cell_name, synth_cells, scope, known):
     return None, None
 
 
-def classify(endpoint, port, cone, synth_cells, scope, known):
+def read_quasi_static(path):
+    """Settings read across a clock without a synchronizer, each with its reason."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    table = []
+    for row in rows:
+        if not row.get("reason", "").strip():
+            raise ReportError(f"{path}: {row.get('source')} has no reason")
+        table.append((row["capture"], re.compile(row["source"])))
+    return table
+
+
+def quasi_static(table, capture, sources):
+    return bool(sources) and all(any(clock == capture and pattern.fullmatch(name) for clock, pattern in table)
+                                 for name in sources)
+
+
+def classify(endpoint, port, cone, synth_cells, scope, known, captures, sources=(), table=()):
     module, path = module_of(endpoint, synth_cells, scope, known)
     logic, rams, registers = cone.sources(endpoint, port)
-    if rams:
+    if rams and not sources:
         return "dual-clock RAM", path, True
     if module in SYNCHRONIZERS:
+        # An OR of flops can only assert the reset early or release it for an
+        # instant, and the two stages absorb such a release.
+        if logic and port == "LSR" and all(cone.cells[cell]["type"] == "TRELLIS_COMB"
+                                           and cone.cells[cell]["parameters"].get("MODE", "LOGIC") == "LOGIC"
+                                           and lut_is_or(cone.cells[cell]) for cell in logic) \
+                and all(cone.cells[cell]["type"] == "TRELLIS_FF" for cell in registers):
+            return "OR of registered resets", path, True
         if logic:
             return "logic before synchronizer", path, False
         return "two-flop synchronizer", path, True
+    if not logic and port in ("DI", "M") and captures.capture(endpoint):
+        return "async_reg capture", path or "top", True
+    capture_clock = cone.register_clocks({endpoint}, cone.clock_nets)
+    if capture_clock and quasi_static(table, next(iter(capture_clock))[0], sources):
+        return "quasi-static setting", path or "top", True
     if module in HANDSHAKES:
         held = all(module_of(source, synth_cells, scope, known)[1] == path for source in registers)
         if held and not logic:
@@ -188,12 +330,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--clocks", required=True)
+    parser.add_argument("--quasi-static")
     parser.add_argument("--output")
     args = parser.parse_args()
 
     try:
-        clocks, pair_delays = parse_log(args.log)
-        expected = read_expected(args.clocks)
+        clocks, pair_delays, quiet = parse_log(args.log)
+        expected, related = read_expected(args.clocks)
+        table = read_quasi_static(args.quasi_static) if args.quasi_static else []
         with open(args.report) as handle:
             report = json.load(handle)
         if "detailed_net_timings" not in report:
@@ -208,7 +352,7 @@ def main():
             raise ReportError("the report and the log list different clocks")
         module = netlist.load(args.netlist)
         routed = netlist.load(args.routed)
-    except (OSError, ValueError, KeyError, ReportError, netlist.NetlistError) as error:
+    except (OSError, ValueError, KeyError, re.error, ReportError, netlist.NetlistError) as error:
         print(f"timing: {error}", file=sys.stderr)
         return 1
 
@@ -218,10 +362,13 @@ def main():
     # CLOCKS
     for pattern, mhz in expected:
         matches = [name for name in clocks if fnmatch.fnmatchcase(name, pattern)]
-        if not matches:
+        for name in sorted(quiet):
+            if fnmatch.fnmatchcase(name, pattern) and name not in clocks:
+                clocks[name] = {"fmax": None, "target": mhz, "result": "no interior paths"}
+        if not matches and not any(fnmatch.fnmatchcase(name, pattern) for name in quiet):
             failures.append(f"clock {pattern}: not in the timing report")
         for name in matches:
-            if abs(clocks[name]["target"] / mhz - 1.0) > 1e-4:
+            if clocks[name]["fmax"] is not None and abs(clocks[name]["target"] / mhz - 1.0) > 1e-4:
                 failures.append(f"clock {name}: constrained to {clocks[name]['target']} MHz, expected {mhz}")
     for name in clocks:
         if not any(fnmatch.fnmatchcase(name, pattern) for pattern, _ in expected):
@@ -231,25 +378,53 @@ def main():
     crossings = []
     cells, scope, known = netlist.attribute_scopes(module)
     cone = Cone(routed)
+    captures = Captures(module)
+    clock_nets = {}
+    for name, net in routed.get("netnames", {}).items():
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                clock_nets.setdefault(bit, name.replace("$glbnet$", ""))
+    cone.clock_nets = clock_nets
     try:
         for net in report["detailed_net_timings"]:
-            launch = clock_name(net["event"])
+            launch, launch_edge = clock_edge(net["event"])
             for endpoint in net["endpoints"]:
-                capture = clock_name(endpoint["event"])
+                capture, capture_edge = clock_edge(endpoint["event"])
                 shortest, longest = endpoint["delay"]
                 if launch == capture and launch != "<async>":
                     hold[launch] = min(hold[launch], shortest)
-                elif "<async>" not in (launch, capture):
-                    if endpoint["cell"] not in routed["cells"]:
-                        raise ReportError(f"endpoint {endpoint['cell']} is not in the routed netlist")
-                    kind, path, good = classify(endpoint["cell"], endpoint["port"], cone, cells, scope, known)
-                    crossings.append((launch, capture, endpoint["cell"], endpoint["port"], kind, path, good, longest))
+                if capture == "<async>":
+                    continue
+                if endpoint["cell"] not in routed["cells"]:
+                    raise ReportError(f"endpoint {endpoint['cell']} is not in the routed netlist")
+                # The report gives one launch clock per net, so flops of other
+                # clocks behind the same logic are found from the netlist.
+                registers = cone.sources(endpoint["cell"], endpoint["port"])[2]
+                launches = cone.register_clocks(registers, clock_nets)
+                if launch != "<async>":
+                    launches.add((launch, launch_edge))
+                for source, source_edge in sorted(launches):
+                    if source == capture:
+                        continue
+                    distance = edge_distance(related, source, source_edge, capture, capture_edge)
+                    if distance is not None and not cone.sources(endpoint["cell"], endpoint["port"])[1]:
+                        kind, good = "related clock, edge bound", True
+                        path = module_of(endpoint["cell"], cells, scope, known)[1] or "top"
+                    else:
+                        direct = cone.sources(endpoint["cell"], endpoint["port"], direct=True)[2]
+                        kind, path, good = classify(endpoint["cell"], endpoint["port"], cone, cells, scope, known,
+                                                    captures, cone.clocked(direct, source), table)
+                    crossings.append((source, capture, endpoint["cell"], endpoint["port"], kind, path, good, longest,
+                                      distance))
     except (KeyError, ValueError, ReportError) as error:
         print(f"timing: unparsed report entry: {error}", file=sys.stderr)
         return 1
 
     lines.append(f"{'clock':<24}{'target MHz':>12}{'Fmax MHz':>10}{'setup ns':>10}{'hold ns':>9}  result")
     for name, figures in sorted(clocks.items()):
+        if figures["fmax"] is None:
+            lines.append(f"{name:<24}{figures['target']:>12.2f}{'-':>10}{'-':>10}{'-':>9}  no interior paths")
+            continue
         period = 1000.0 / figures["target"]
         slack = period - 1000.0 / figures["fmax"]
         shortest = hold.get(name)
@@ -268,11 +443,11 @@ def main():
     for pair in pair_delays:
         if "<async>" not in pair and not any((c[0], c[1]) == pair for c in crossings):
             failures.append(f"crossing {pair[0]} -> {pair[1]}: in the log but without endpoints")
-    for launch, capture, cell, port, kind, path, good, longest in sorted(crossings):
+    for launch, capture, cell, port, kind, path, good, longest, distance in sorted(crossings):
         if capture not in clocks:
             failures.append(f"crossing into {capture}: clock has no constraint")
             continue
-        bound = 1000.0 / clocks[capture]["target"]
+        bound = distance if distance is not None else 1000.0 / clocks[capture]["target"]
         within = longest <= bound
         if not (good and within):
             failures.append(f"crossing {launch} -> {capture} at {cell}.{port}: {kind}, {longest:.2f} ns")

@@ -5,6 +5,7 @@ FLOW_RTL       ?= $(sort $(wildcard rtl/*.v rtl/*/*.v))
 FLOW_INCLUDE   ?= rtl/common
 FLOW_LPF       ?= constraints/$(FLOW_TOP).lpf
 FLOW_CLOCKS    ?= flow/clocks.csv
+FLOW_QUASI_STATIC ?= flow/quasi_static.csv
 FLOW_BUDGET    ?= flow/budget.csv
 FLOW_PIN_BANKS ?= flow/pin_banks.csv
 FLOW_SEED      ?= 1
@@ -92,14 +93,15 @@ define flow_pnr
 	    --log $(2)/nextpnr.log -q > /dev/null 2>&1; echo $$? > $(2)/nextpnr.status
 	$(PYTHON) flow/timing.py --log $(2)/nextpnr.log --report $(2)/report.json \
 	    --netlist $(1) --routed $(2)/routed.json --clocks $(FLOW_CLOCKS) \
-	    --output $(2)/timing.txt > /dev/null 2>&1; echo $$? > $(2)/timing.status
+	    $(if $(FLOW_QUASI_STATIC),--quasi-static $(FLOW_QUASI_STATIC)) --output $(2)/timing.txt > /dev/null 2>&1; echo $$? > $(2)/timing.status
 	$(PYTHON) flow/placement.py --routed $(2)/routed.json --netlist $(1) \
 	    --budget $(FLOW_BUDGET) --rows $(FLOW_ROWS) --output $(2)/rows.txt \
 	    --picture $(2)/placement.png > /dev/null 2>&1; echo $$? > $(2)/placement.status
 endef
 
 $(BUILD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) flow/timing.py flow/placement.py
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) flow/timing.py flow/placement.py $(FLOW_CLOCKS) \
+        $(FLOW_QUASI_STATIC)
 	$(call flow_pnr,$<,$(@D),$*)
 
 # The seeds run side by side because nextpnr uses one core.

@@ -27,7 +27,7 @@ def write(tmp_path, name, text):
 
 
 def test_log_summary_is_parsed(tmp_path):
-    clocks, delays = timing.parse_log(write(tmp_path, "good.log", SUMMARY))
+    clocks, delays, _ = timing.parse_log(write(tmp_path, "good.log", SUMMARY))
     assert clocks["clk_cxl"]["target"] == 122.88
     assert delays[("clk_cxl", "clk_ctl")] == 2.42
 
@@ -53,8 +53,42 @@ def test_unfinished_run_fails(tmp_path):
 def test_failing_clock_is_parsed_as_fail(tmp_path):
     text = SUMMARY.replace("Info: Max frequency for clock '$glbnet$clk_cxl': 141.64 MHz (PASS",
                            "ERROR: Max frequency for clock '$glbnet$clk_cxl': 101.64 MHz (FAIL")
-    clocks, _ = timing.parse_log(write(tmp_path, "fail.log", text))
+    clocks, _, _ = timing.parse_log(write(tmp_path, "fail.log", text))
     assert clocks["clk_cxl"]["result"] == "FAIL"
+
+
+def test_clock_without_paths_is_kept_apart(tmp_path):
+    text = SUMMARY.replace("\n\nInfo: Max delay", "\nInfo: Clock 'clk_txfwd' has no interior paths\n\nInfo: Max delay")
+    clocks, _, quiet = timing.parse_log(write(tmp_path, "quiet.log", text))
+    assert quiet == {"clk_txfwd"} and "clk_txfwd" not in clocks
+
+
+def lut(initval, inputs="ABCD"):
+    return {"parameters": {"INITVAL": initval}, "connections": {port: [7] for port in inputs}}
+
+
+def test_only_an_or_counts_as_or():
+    assert timing.lut_is_or(lut("1111111111111110"))
+    assert timing.lut_is_or(lut("1110111011101110", "AB"))
+    assert not timing.lut_is_or(lut("1000000000000000"))
+    assert not timing.lut_is_or(lut("0110100110010110"))
+    assert not timing.lut_is_or(lut("1111111111111101"))
+
+
+def test_edge_distance_of_related_clocks():
+    related = {"clk_cxl": ("pll", 122.88, 0.0), "clk_txfwd": ("pll", 122.88, 90.0), "clk_slv": ("pll", 92.16, 0.0)}
+    quarter = 1000.0 / 122.88 / 4
+    assert timing.edge_distance(related, "clk_txfwd", "negedge", "clk_cxl", "posedge") == pytest.approx(quarter)
+    assert timing.edge_distance(related, "clk_txfwd", "posedge", "clk_cxl", "posedge") == pytest.approx(3 * quarter)
+    assert timing.edge_distance(related, "clk_cxl", "posedge", "clk_cxl", "posedge") == pytest.approx(4 * quarter)
+    assert timing.edge_distance(related, "clk_slv", "posedge", "clk_cxl", "posedge") is None
+    assert timing.edge_distance(related, "rx_clk[0]", "posedge", "clk_cxl", "posedge") is None
+
+
+def test_quasi_static_row_needs_a_reason(tmp_path):
+    path = write(tmp_path, "table.csv", "capture,source,reason\nclk_slv,delta.*,\n")
+    with pytest.raises(timing.ReportError, match="no reason"):
+        timing.read_quasi_static(path)
 
 
 def test_netlist_without_top_fails(tmp_path):

@@ -9,14 +9,15 @@ from conftest import ROOT
 CASES = os.path.join("tests", "cases", "flow")
 
 
-def small_flow(build, sources, targets):
+def small_flow(build, sources, targets, clocks="small_clocks.csv", quasi_static="small_quasi_static.csv"):
     settings = [
         f"BUILD={build}",
         "FLOW_TOP=small_top",
         f"FLOW_TOP_FILE={sources[0]}",
         "FLOW_RTL=" + " ".join(sources),
         f"FLOW_LPF={CASES}/small_top.lpf",
-        f"FLOW_CLOCKS={CASES}/small_clocks.csv",
+        f"FLOW_CLOCKS={clocks if os.path.isabs(clocks) else CASES + '/' + clocks}",
+        f"FLOW_QUASI_STATIC={CASES + '/' + quasi_static if quasi_static else ''}",
         f"FLOW_BUDGET={CASES}/small_budget.csv",
         f"FLOW_FLOORPLAN_TABLE={CASES}/small_floorplan.csv",
         "FLOW_PARAMS=",
@@ -49,7 +50,8 @@ def test_crossings_are_listed_and_synchronized(good_run):
     with open(os.path.join(build, "pnr-1", "timing.txt")) as handle:
         text = handle.read()
     assert "FAIL" not in text
-    for kind in ("two-flop synchronizer", "held data", "dual-clock distributed RAM"):
+    for kind in ("two-flop synchronizer", "held data", "dual-clock distributed RAM", "OR of registered resets",
+                 "async_reg capture", "related clock, edge bound", "quasi-static setting", "no interior paths"):
         assert kind in text
     for pair in ("clk_cxl     clk_slv", "clk_slv     clk_cxl", "clk_slv     clk_ctl", "clk_cxl     clk_ctl"):
         assert pair in text
@@ -77,3 +79,33 @@ def test_logic_before_a_synchronizer_fails(tmp_path):
     assert result.returncode != 0
     with open(os.path.join(build, "pnr-1", "timing.txt")) as handle:
         assert "logic before synchronizer" in handle.read()
+
+
+def test_unsafe_crossings_fail(tmp_path):
+    with open(os.path.join(ROOT, CASES, "small_top.v")) as handle:
+        text = handle.read()
+    faults = {
+        ".rst_in(stop_cxl || stop_ctl)": ".rst_in(stop_cxl ^ stop_ctl)",
+        "slv_seen_ctl <= slv_seen;": "slv_seen_ctl <= slv_seen ^ din[3];",
+    }
+    for good, bad in faults.items():
+        assert good in text
+        text = text.replace(good, bad)
+    design = tmp_path / "small_top.v"
+    design.write_text(text)
+    with open(os.path.join(ROOT, CASES, "small_clocks.csv")) as handle:
+        clocks = handle.read()
+    assert "clk_fwd,122.88,,pll,90" in clocks
+    table = tmp_path / "clocks.csv"
+    table.write_text(clocks.replace("clk_fwd,122.88,,pll,90", "clk_fwd,122.88,,pll,350"))
+
+    build = str(tmp_path / "build")
+    result = small_flow(build, [str(design)] + common_cells(), ["synth", "pnr-seed"], clocks=str(table),
+                        quasi_static="")
+    assert result.returncode != 0
+    with open(os.path.join(build, "pnr-1", "timing.txt")) as handle:
+        failures = [line for line in handle.read().splitlines() if line.startswith("FAIL crossing")]
+    expected = [("aux_reset", "logic before synchronizer"), ("slv_seen_", "unsynchronized"),
+                ("fwd_back", "related clock, edge bound"), ("slv_scaled", "unsynchronized")]
+    for endpoint, kind in expected:
+        assert any(endpoint in line and kind in line for line in failures), (endpoint, kind, failures)

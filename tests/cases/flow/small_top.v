@@ -8,21 +8,23 @@ module small_top (
 );
 
     // CLOCKS
-    wire clk_cxl, clk_slv, clk_ctl, locked;
+    wire clk_cxl, clk_slv, clk_ctl, clk_fwd, locked;
 
     (* FREQUENCY_PIN_CLKI = "30.72", FREQUENCY_PIN_CLKOP = "122.88",
-       FREQUENCY_PIN_CLKOS = "92.16", FREQUENCY_PIN_CLKOS2 = "61.44" *)
+       FREQUENCY_PIN_CLKOS = "92.16", FREQUENCY_PIN_CLKOS2 = "61.44",
+       FREQUENCY_PIN_CLKOS3 = "122.88" *)
     EHXPLLL #(
-        .CLKI_DIV(1), .CLKFB_DIV(4), .CLKOP_DIV(6), .CLKOS_DIV(8), .CLKOS2_DIV(12),
+        .CLKI_DIV(1), .CLKFB_DIV(4), .CLKOP_DIV(6), .CLKOS_DIV(8), .CLKOS2_DIV(12), .CLKOS3_DIV(6),
         .CLKOP_ENABLE("ENABLED"), .CLKOS_ENABLE("ENABLED"), .CLKOS2_ENABLE("ENABLED"),
-        .CLKOP_CPHASE(5), .CLKOS_CPHASE(7), .CLKOS2_CPHASE(11),
+        .CLKOS3_ENABLE("ENABLED"),
+        .CLKOP_CPHASE(5), .CLKOS_CPHASE(7), .CLKOS2_CPHASE(11), .CLKOS3_CPHASE(6), .CLKOS3_FPHASE(4),
         .FEEDBK_PATH("CLKOP")
     ) pll (
         .CLKI(ref_clk), .CLKFB(clk_cxl), .RST(1'b0), .STDBY(1'b0),
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
         .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
         .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(clk_cxl), .CLKOS(clk_slv), .CLKOS2(clk_ctl), .LOCK(locked)
+        .CLKOP(clk_cxl), .CLKOS(clk_slv), .CLKOS2(clk_ctl), .CLKOS3(clk_fwd), .LOCK(locked)
     );
 
     // RESETS
@@ -89,7 +91,53 @@ module small_top (
         else if (status_valid)
             held <= status;
 
-    assign dout = held;
+    // SETTING READ ACROSS CLOCKS
+    reg [15:0] setting;
+    reg [15:0] slv_scaled;
+
+    always @(posedge clk_cxl)
+        if (rst_cxl)
+            setting <= din;
+
+    always @(posedge clk_slv)
+        slv_scaled <= slv_sum[15:0] ^ setting;
+
+    // CAPTURE WITHOUT A SYNCHRONIZER CELL
+    (* async_reg = "true" *) reg slv_seen;
+    reg slv_seen_ctl;
+
+    always @(posedge clk_ctl) begin
+        slv_seen     <= slv_scaled[0];
+        slv_seen_ctl <= slv_seen;
+    end
+
+    // QUARTER-CYCLE CLOCK
+    reg fwd_bit;
+    reg fwd_back;
+
+    always @(posedge clk_fwd)
+        fwd_bit <= tick;
+
+    always @(posedge clk_cxl)
+        fwd_back <= fwd_bit;
+
+    // RESET FROM TWO CLOCKS
+    reg       stop_cxl, stop_ctl;
+    wire      rst_aux;
+    reg [3:0] aux_count;
+
+    always @(posedge clk_cxl) stop_cxl <= din[1];
+    always @(posedge clk_ctl) stop_ctl <= din[2];
+
+    reset_sync aux_reset (.clk(clk_slv), .rst_in(stop_cxl || stop_ctl), .rst_out(rst_aux));
+
+    always @(posedge clk_slv or posedge rst_aux)
+        if (rst_aux)
+            aux_count <= 4'd0;
+        else
+            aux_count <= aux_count + 1'b1;
+
+    assign dout = held ^ {12'd0, fwd_back, slv_seen_ctl, aux_count[3], 1'b0};
 
     reg full_seen;
 

@@ -450,37 +450,34 @@ module guard (
         end
 
     // LOGARITHMS
-    reg  [39:0] log_a_in, log_b_in;
-    wire [15:0] log_a, log_b;
-    reg  [15:0] gain_log, log_e, log_pts, log_ptl;
+    // one unit, one value per cycle from cycle 4 to cycle 11
+    wire [39:0] log_in = {40{ph[4]}}  & {24'd0, gain}
+                       | {40{ph[5]}}  & {13'd0, pts}
+                       | {40{ph[6]}}  & {6'd0, ptl}
+                       | {40{ph[7]}}  & {14'd0, sum_e}
+                       | {40{ph[8]}}  & {14'd0, sum_y}
+                       | {40{ph[9]}}  & {12'd0, mag}
+                       | {40{ph[10]}} & {2'd0, read_pxb}
+                       | {40{ph[11]}} & {12'd0, read_sum};
+    wire [15:0] log_v;
+    reg  [15:0] log_pxb;
+    reg  [15:0] gain_log, log_e, log_pts;
 
-    always @(*) begin
-        log_a_in = 40'd0;
-        log_b_in = 40'd0;
-        if (ph[4])  log_a_in = {24'd0, gain};
-        if (ph[7])  log_a_in = {14'd0, sum_e};
-        if (ph[9])  log_a_in = {12'd0, mag};
-        if (ph[11]) log_a_in = {12'd0, read_sum};
-        if (ph[5])  log_b_in = {13'd0, pts};
-        if (ph[6])  log_b_in = {6'd0, ptl};
-        if (ph[8])  log_b_in = {14'd0, sum_y};
-        if (ph[11]) log_b_in = {2'd0, read_pxb};
-    end
+    guard_log log_unit (.clk(clk), .value(log_in), .result(log_v));
 
-    guard_log log_unit_a (.clk(clk), .value(log_a_in), .result(log_a));
-    guard_log log_unit_b (.clk(clk), .value(log_b_in), .result(log_b));
+    always @(posedge clk)
+        if (ph[12])
+            log_pxb <= log_v;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             gain_log <= 16'd0;
             log_e    <= 16'd0;
             log_pts  <= 16'd0;
-            log_ptl  <= 16'd0;
         end else begin
-            if (ph[6])  gain_log <= log_a;
-            if (ph[7])  log_pts  <= log_b;
-            if (ph[8])  log_ptl  <= log_b;
-            if (ph[9])  log_e    <= log_a;
+            if (ph[6])  gain_log <= log_v;
+            if (ph[7])  log_pts  <= log_v;
+            if (ph[9])  log_e    <= log_v;
         end
 
     // settings-free parts of the trip measures, kept until the next decision
@@ -500,21 +497,21 @@ module guard (
             share_ok   <= 1'b0;
         end else begin
             if (ph[8]) begin
-                rise     <= $signed({4'd0, log_pts}) + 20'sd1792 - $signed({4'd0, log_b});
-                tx_level <= $signed({4'd0, log_b}) - 20'sd8192;
+                rise     <= $signed({4'd0, log_pts}) + 20'sd1792 - $signed({4'd0, log_v});
+                tx_level <= $signed({4'd0, log_v}) - 20'sd8192;
             end
             if (ph[10]) begin
-                sum_ey     <= $signed({4'd0, log_e}) + $signed({4'd0, log_b});
-                share_diff <= $signed({4'd0, log_b}) - $signed({4'd0, log_e});
-                corr_floor <= $signed({4'd0, log_e}) + $signed({4'd0, log_b}) - $signed({4'd0, s_rho_lp});
-                share_ok   <= $signed({4'd0, log_b}) + $signed({4'd0, s_share_lp}) >= $signed({4'd0, log_e});
+                sum_ey     <= $signed({4'd0, log_e}) + $signed({4'd0, log_v});
+                share_diff <= $signed({4'd0, log_v}) - $signed({4'd0, log_e});
+                corr_floor <= $signed({4'd0, log_e}) + $signed({4'd0, log_v}) - $signed({4'd0, s_rho_lp});
+                share_ok   <= $signed({4'd0, log_v}) + $signed({4'd0, s_share_lp}) >= $signed({4'd0, log_e});
             end else if (ph[2]) begin
                 // a gap in the strobes put the log sums before this strobe's settings
                 corr_floor <= sum_ey - $signed({4'd0, s_rho_lp});
                 share_ok   <= share_diff >= -$signed({4'd0, s_share_lp});
             end
             if (ph[11])
-                log_mag_held <= log_a;
+                log_mag_held <= log_v;
         end
 
     // MEASURE, PHASES 1 AND 2
@@ -603,7 +600,7 @@ module guard (
         end
 
     // the log of the correlation arrives in the decision cycle when strobes are regular
-    wire [15:0] log_mag_now = ph[11] ? log_a : log_mag_held;
+    wire [15:0] log_mag_now = ph[11] ? log_v : log_mag_held;
     wire coherent = mag_nonzero && steady && share_ok
                  && $signed({3'd0, log_mag_now, 1'b0}) >= corr_floor;
 
@@ -1234,8 +1231,8 @@ module guard (
             end
             if (ph[13] && iso_pend)
                 loop_new <= (read_sum == 28'd0 || read_pxb == 38'd0) ? -20'sd32768
-                          : $signed({4'd0, log_a}) + $signed({5'd0, read_shift, 9'd0}) + 20'sd2350
-                          - $signed({3'd0, log_b, 1'b0});
+                          : $signed({4'd0, log_v}) + $signed({5'd0, read_shift, 9'd0}) + 20'sd2350
+                          - $signed({3'd0, log_pxb, 1'b0});
 
             // accumulate one lag, the sum was read in cycle 6
             if (ph[7])

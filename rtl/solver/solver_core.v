@@ -729,45 +729,43 @@ module solver_core #(
     // and - (2 - c) on the imaginary part, so every base below carries those
     // constants for each later subtraction, with 2^13 for the rounding.
     reg  signed [39:0] u_base;
-    reg  signed [39:0] row_a_re, row_a_im, row_b_re, row_b_im;
-    reg  signed [39:0] row_c_re, row_c_im, row_d_re, row_d_im;
-    reg  signed [39:0] held_re, held_im;
+    reg  signed [39:0] loop_row_re, loop_row_im, row_d_re, row_d_im;
 
     // The fresh products of the first row (tok[16]) and of row 3 (tok[19])
     // start from constants, the others from a held partial row sum, so all
     // of them share one adder.
     wire [79:0] loop_fixed, fresh_row;
 
+    // held base, the OR of two gated halves that the chain joins
+    // Row 0 (tok[16]) is held in part, rows 1 and 2 (tok[17], tok[19]) in a
+    // register that takes the loop rows in every cycle, and row 3 in row_d.
+    wire        from_loop = tok[18] | tok[20];
+    wire [39:0] held_re_a = ({40{tok[16]}} & u_base) | ({40{tok[17]}} & part_re);
+    wire [39:0] held_re_b = ({40{from_loop}} & loop_row_re) | ({40{tok[21]}} & row_d_re)
+                          | ({40{tok[19]}} & 40'd8198);
+    wire [39:0] held_im_a = ({40{tok[17]}} & part_im) | ({40{tok[16]}} & 40'd8198);
+    wire [39:0] held_im_b = ({40{from_loop}} & loop_row_im) | ({40{tok[21]}} & row_d_im)
+                          | ({40{tok[19]}} & 40'd8195);
+
     solver_row_sum loop_sum (
-        .base_re(tok[17] ? 40'sd8196 : 40'sd8197), .base_im(tok[17] ? 40'sd8197 : 40'sd8196),
+        .base_re_a(tok[17] ? 40'sd8196 : 40'sd8197), .base_re_b(40'sd0),
+        .base_im_a(tok[17] ? 40'sd8197 : 40'sd8196), .base_im_b(40'sd0),
         .rr(loop_rr), .ii(loop_ii), .ri(loop_ri), .ir(loop_ir), .conj(tok[19]), .sum(loop_fixed));
     solver_row_sum fresh_sum (
-        .base_re(held_re), .base_im(held_im),
+        .base_re_a(held_re_a), .base_re_b(held_re_b), .base_im_a(held_im_a), .base_im_b(held_im_b),
         .rr(fresh_rr), .ii(fresh_ii), .ri(fresh_ri), .ir(fresh_ir), .conj(tok[19] | tok[21]), .sum(fresh_row));
 
+    // u * 2^9 + 8195, with the 2^13 of the constant added to u alone
     always @(posedge clk) begin
         if (tok[12])
-            u_base <= $signed({14'd0, u_0, 9'd0}) + 40'sd8195;
-        if (tok[16]) {row_a_re, row_a_im} <= fresh_row;
-        if (tok[17]) {row_b_re, row_b_im} <= loop_fixed;
-        if (tok[19]) begin
-            {row_c_re, row_c_im} <= loop_fixed;
+            u_base <= {13'd0, {1'b0, u_0} + 18'd16, 9'd3};
+        {loop_row_re, loop_row_im} <= loop_fixed;
+        if (tok[19])
             {row_d_re, row_d_im} <= fresh_row;
-        end
-    end
-
-    always @* begin
-        held_re = row_d_re;
-        held_im = row_d_im;
-        if (tok[16]) begin held_re = u_base;      held_im = 40'sd8198; end
-        if (tok[17]) begin held_re = row_a_re;    held_im = row_a_im; end
-        if (tok[18]) begin held_re = row_b_re;    held_im = row_b_im; end
-        if (tok[19]) begin held_re = 40'sd8198;   held_im = 40'sd8195; end
-        if (tok[20]) begin held_re = row_c_re;    held_im = row_c_im; end
     end
 
     always @(posedge clk)
-        if (tok[17] | tok[18] | tok[20] | tok[21])
+        if (tok[16] | tok[17] | tok[18] | tok[20] | tok[21])
             {part_re, part_im} <= fresh_row;
 
     // LOOP COEFFICIENT

@@ -29,13 +29,14 @@ module tb_cells;
         .acc(acc), .keep(keep), .value(value), .minus(minus), .s(acc_zero));
 
     // PARTIAL ROW SUM
-    reg  signed [39:0] base_re, base_im;
+    reg  signed [39:0] base_re, base_im, base_re_b, base_im_b;
     reg  signed [35:0] rr, ii, ri, ir;
     reg                conj;
     wire        [79:0] row_sum;
 
     solver_row_sum partial (
-        .base_re(base_re), .base_im(base_im), .rr(rr), .ii(ii), .ri(ri), .ir(ir), .conj(conj), .sum(row_sum));
+        .base_re_a(base_re), .base_re_b(base_re_b), .base_im_a(base_im), .base_im_b(base_im_b),
+        .rr(rr), .ii(ii), .ri(ri), .ir(ir), .conj(conj), .sum(row_sum));
 
     // NORMALIZATION PRODUCT
     reg  signed [17:0] mul_a;
@@ -72,6 +73,8 @@ module tb_cells;
             {keep, minus} = $random;
             base_re = {$random, $random};
             base_im = {$random, $random};
+            base_re_b = (i % 3 == 0) ? 40'sd0 : {$random, $random};
+            base_im_b = (i % 5 == 0) ? 40'sd0 : {$random, $random};
             rr = (i % 17 == 0) ? -36'sd1 : {$random, $random};
             ii = {$random, $random};
             ri = {$random, $random};
@@ -91,8 +94,8 @@ module tb_cells;
             if (BREAK && i == VECTORS / 2)
                 row_expected = ~row_expected;
 
-            re_expected = base_re + ~{{4{rr[35]}}, rr} + ({{4{ii[35]}}, ii} ^ {40{conj}});
-            im_expected = base_im + ~{{4{ri[35]}}, ri} + ({{4{ir[35]}}, ir} ^ {40{!conj}});
+            re_expected = (base_re | base_re_b) + ~{{4{rr[35]}}, rr} + ({{4{ii[35]}}, ii} ^ {40{conj}});
+            im_expected = (base_im | base_im_b) + ~{{4{ri[35]}}, ri} + ({{4{ir[35]}}, ir} ^ {40{!conj}});
 
             if (row_s !== row_expected)     miss("row");
             if (row_sum !== {re_expected, im_expected}) miss("rowsum");

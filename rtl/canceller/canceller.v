@@ -94,8 +94,8 @@ module canceller #(
     reg [8:0]  delay_feed;          // D_b of sample n + 1
     reg [2:0]  k_ahead;             // k_mu of sample n + 1
     reg [2:0]  k_now;               // k_mu of sample n
-    reg signed [43:0] c_round;      // 2^(13 + k_mu) of sample n + 1
-    reg [43:0] c_top;               // bits of C that must equal the sign
+    reg signed [20:0] c_round;      // 2^(13 + k_mu) of sample n + 1
+    reg [39:0] c_top;               // bits of C that must equal the sign
     reg        adapt_n, mute_n, clear_n, clear_prev;
 
     always @(posedge clk or posedge rst)
@@ -109,8 +109,8 @@ module canceller #(
             delay_feed  <= 9'd8;
             k_ahead     <= 3'd0;
             k_now       <= 3'd0;
-            c_round     <= 44'sd8192;
-            c_top       <= {13{1'b1}} << 31;
+            c_round     <= 21'sd8192;
+            c_top       <= {9{1'b1}} << 31;
             adapt_n     <= 1'b0;
             mute_n      <= 1'b1;
             clear_n     <= 1'b0;
@@ -126,8 +126,8 @@ module canceller #(
             delay_ahead <= delay_pre;
             delay_feed  <= (warm == 3'd0) ? delay_pre : delay_ahead;
             k_ahead     <= mu_shift;
-            c_round     <= 44'sd1 <<< (13 + mu_shift);
-            c_top       <= {44{1'b1}} << (31 + mu_shift);
+            c_round     <= 21'sd1 <<< (13 + mu_shift);
+            c_top       <= {40{1'b1}} << (31 + mu_shift);
             k_now       <= (warm == 3'd0) ? mu_shift : k_ahead;
 
             adapt_n    <= adapt;
@@ -440,15 +440,19 @@ module canceller #(
     wire signed [17:0] moved_re = p[2] ? prev2_re : p[5] ? prev0_re : prev1_re;
     wire signed [17:0] moved_im = p[2] ? prev2_im : p[5] ? prev0_im : prev1_im;
 
-    reg signed [41:0] ku_re, ku_im;
+    reg signed [37:0] ku_re, ku_im;
 
     // For an eta step the addend is (moved + 2^17) 2^12 + 2^11, which is
     // moved 2^12 plus the rounding half plus a bias of 2^29, written without
     // an adder.
     wire [17:0] moved_bias_re = eta_moved ? {~moved_re[17], moved_re[16:0]} : 18'h20000;
     wire [17:0] moved_bias_im = eta_moved ? {~moved_im[17], moved_im[16:0]} : 18'h20000;
-    wire signed [37:0] add_re = corr_re + (eta_step ? $signed({8'd0, moved_bias_re, 1'b1, 11'd0}) : 38'sd0);
-    wire signed [37:0] add_im = corr_im + (eta_step ? $signed({8'd0, moved_bias_im, 1'b1, 11'd0}) : 38'sd0);
+    // e g, which enters C four times, carries a quarter of the rounding
+    // of C instead.
+    wire [37:0] bias_re = eta_step ? {8'd0, moved_bias_re, 1'b1, 11'd0} : p[11] ? {19'd0, c_round[20:2]} : 38'd0;
+    wire [37:0] bias_im = eta_step ? {8'd0, moved_bias_im, 1'b1, 11'd0} : p[11] ? {19'd0, c_round[20:2]} : 38'd0;
+    wire signed [37:0] add_re = corr_re + $signed(bias_re);
+    wire signed [37:0] add_im = corr_im + $signed(bias_im);
 
     // Three-operand sums: the carry-save level sits behind the multipliers,
     // the carry chain in the next cycle. Every sum is below 2^37 in
@@ -579,18 +583,19 @@ module canceller #(
     end
 
     // CORRECTION
-    // C(n+2) gathers et_3 rh_5 and et_0 rh_2 at phases 10 and 11, et_1 rh_3
-    // at 13 and et_2 rh_4 at 14, where e(n+1) g(n+2) joins. That is phase 6
-    // of sample n+1, and c(n+2) is ready at its phase 7.
+    // C(n+2) gathers et_3 rh_5 and et_0 rh_2 at phases 10 and 11, et_1
+    // rh_3 at 13 and et_2 rh_4 at 14, where e(n+1) g(n+2) joins with the
+    // rounding. That is phase 6 of sample n+1, and c(n+2) is ready at its
+    // phase 7. |C| stays below 2^39, so the sums are taken modulo 2^40.
     reg signed [35:0] r1_m1, r1_m2, r2_m1;
-    reg signed [41:0] r1_re, r1_im, r2_re, r2_im, eg_re, eg_im;
-    reg signed [43:0] c_acc_re, c_acc_im, c_sum_re, c_sum_im;
-    wire signed [43:0] c_shifted_re = (c_sum_re >>> 14) >>> k_ahead;
-    wire signed [43:0] c_shifted_im = (c_sum_im >>> 14) >>> k_ahead;
-    wire [12:0] c_differ_re = c_sum_re[43:31] ^ {13{c_sum_re[43]}};
-    wire [12:0] c_differ_im = c_sum_im[43:31] ^ {13{c_sum_im[43]}};
-    wire c_over_re = |(c_differ_re & c_top[43:31]);
-    wire c_over_im = |(c_differ_im & c_top[43:31]);
+    reg signed [37:0] r1_re, r1_im, r2_re, r2_im, eg_re, eg_im;
+    reg signed [39:0] c_acc_re, c_acc_im, c_sum_re, c_sum_im;
+    wire signed [39:0] c_shifted_re = (c_sum_re >>> 14) >>> k_ahead;
+    wire signed [39:0] c_shifted_im = (c_sum_im >>> 14) >>> k_ahead;
+    wire [8:0] c_differ_re = c_sum_re[39:31] ^ {9{c_sum_re[39]}};
+    wire [8:0] c_differ_im = c_sum_im[39:31] ^ {9{c_sum_im[39]}};
+    wire c_over_re = |(c_differ_re & c_top[39:31]);
+    wire c_over_im = |(c_differ_im & c_top[39:31]);
 
     always @(posedge clk) begin
         if (p[11]) begin
@@ -603,43 +608,52 @@ module canceller #(
             r2_m1 <= rb_p;
         end
         if (p[13]) begin
-            r2_re <= 2 * (r2_m1 - rb_p) + rcorr2_re;
-            r2_im <= 2 * (r2_m1 + ra_p) + rcorr2_im;
             eg_re <= ku_re;
             eg_im <= ku_im;
         end
     end
 
+    // A clear with the tick of n leaves only e g in C(n+2), and one with
+    // the tick of n+1 empties it.
+    always @(posedge clk)
+        if (p[13] && clear_prev) begin
+            r2_re <= 38'sd0;
+            r2_im <= 38'sd0;
+        end else if (p[13]) begin
+            r2_re <= 2 * (r2_m1 - rb_p) + rcorr2_re;
+            r2_im <= 2 * (r2_m1 + ra_p) + rcorr2_im;
+        end
+
+    // Both sums are written before they are read in every sample, so they
+    // take a synchronous clear and no reset.
+    wire signed [37:0] c_add_re = p[13] ? r1_re : ku_re;
+    wire signed [37:0] c_add_im = p[13] ? r1_im : ku_im;
+
+    always @(posedge clk) begin
+        if (p[9]) begin
+            c_acc_re <= 40'sd0;
+            c_acc_im <= 40'sd0;
+        end else if ((p[10] | p[11] | p[13]) && !clear_prev) begin
+            c_acc_re <= c_acc_re + c_add_re;
+            c_acc_im <= c_acc_im + c_add_im;
+        end
+
+        if (p[14] && clear_n) begin
+            c_sum_re <= 40'sd0;
+            c_sum_im <= 40'sd0;
+        end else if (p[14]) begin
+            c_sum_re <= 4 * eg_re + c_acc_re + r2_re;
+            c_sum_im <= 4 * eg_im + c_acc_im + r2_im;
+        end
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            c_acc_re <= 44'sd0;
-            c_acc_im <= 44'sd0;
-            c_sum_re <= 44'sd0;
-            c_sum_im <= 44'sd0;
-            c_re     <= 18'sd0;
-            c_im     <= 18'sd0;
-        end else begin
-            if (p[10]) begin
-                c_acc_re <= ku_re + c_round;
-                c_acc_im <= ku_im + c_round;
-            end else if (p[11]) begin
-                c_acc_re <= c_acc_re + ku_re;
-                c_acc_im <= c_acc_im + ku_im;
-            end else if (p[13]) begin
-                c_acc_re <= c_acc_re + r1_re;
-                c_acc_im <= c_acc_im + r1_im;
-            end
-            // A clear with the tick of n+1 empties c(n+2) through its sum.
-            if (p[14]) begin
-                c_sum_re <= (clear_n ? 44'sd0 : 4 * eg_re)
-                          + (clear_n ? 44'sd0 : clear_prev ? c_round : c_acc_re + r2_re);
-                c_sum_im <= (clear_n ? 44'sd0 : 4 * eg_im)
-                          + (clear_n ? 44'sd0 : clear_prev ? c_round : c_acc_im + r2_im);
-            end
-            if (p[15]) begin
-                c_re <= c_over_re ? (c_sum_re[43] ? -18'sd131072 : 18'sd131071) : c_shifted_re[17:0];
-                c_im <= c_over_im ? (c_sum_im[43] ? -18'sd131072 : 18'sd131071) : c_shifted_im[17:0];
-            end
+            c_re <= 18'sd0;
+            c_im <= 18'sd0;
+        end else if (p[15]) begin
+            c_re <= c_over_re ? (c_sum_re[39] ? -18'sd131072 : 18'sd131071) : c_shifted_re[17:0];
+            c_im <= c_over_im ? (c_sum_im[39] ? -18'sd131072 : 18'sd131071) : c_shifted_im[17:0];
         end
 
     // TAPS

@@ -523,7 +523,7 @@ module guard (
     reg  [23:0]        ramp_cap, ramp_from_acc;
     reg  signed [24:0] ramp_down;
     reg                ptl_nonzero, sat_high, mag_nonzero, rise_high;
-    reg  [15:0]        sat_gain, tx_gain, iso_gain;
+    reg  [15:0]        trip_gain, iso_gain;
     reg  [13:0]        corr_parts;
     reg  [3:0]         sat_pop;
     integer b;
@@ -563,8 +563,7 @@ module guard (
             mag_nonzero <= 1'b0;
             rise_high   <= 1'b0;
             corr_parts  <= 14'd0;
-            sat_gain    <= 16'd0;
-            tx_gain     <= 16'd0;
+            trip_gain   <= 16'd0;
             iso_gain    <= 16'd0;
         end else begin
             // a cut to L(G) - ceil(X/2) is taken as floor((2 L(G) - X)/2)
@@ -593,8 +592,8 @@ module guard (
             end
             if (ph[2]) begin
                 corr_parts <= gain_parts((gain_margin - corr_big) >>> 1, gain_nz);
-                sat_gain  <= gain_for(sat_y, gain_nz);
-                tx_gain   <= gain_for(tx_y, gain_nz);
+                // a saturation trip comes before the transmit limit
+                trip_gain <= gain_for(sat_high ? sat_y : tx_y, gain_nz);
                 iso_gain  <= gain_for(iso_y, gain_nz);
             end
         end
@@ -981,8 +980,7 @@ module guard (
 
     // COMMIT, PHASE 3
     wire        take_corr = q_corr_reach && coherent;
-    wire [15:0] cut_gain  = (q_cause == CAUSE_ISO) ? iso_gain
-                          : (q_cause == CAUSE_SAT) ? sat_gain : tx_gain;
+    wire [15:0] cut_gain  = (q_cause == CAUSE_ISO) ? iso_gain : trip_gain;
     wire [15:0] cap_gain  = iso_gain;
     wire [1:0]  seq_next  = take_corr ? r_seq : q_seq;
     reg  [23:0] gain_other;

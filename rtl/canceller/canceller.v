@@ -226,14 +226,20 @@ module canceller #(
         if (rst || (p[5] && !(real_q && match_q))) begin
             cap_E  <= 6'd0;
             cap_pi <= {4*36{1'b0}};
-            cap_rh <= {4*36{1'b0}};
             cap_g  <= 36'd0;
         end else if (p[4]) begin
             cap_E  <= entry[E_EXP +: 6];
             cap_pi <= entry[E_PI0 +: 4*36];
-            cap_rh <= entry[E_RH2 +: 4*36];
             cap_g  <= entry[E_G +: 36];
         end
+
+    // A clear with the tick of n drops the et rh terms of C(n+2), so their
+    // rh words are zeroed with the entry.
+    always @(posedge clk)
+        if (rst || (p[5] && !(real_q && match_q && !clear_n)))
+            cap_rh <= {4*36{1'b0}};
+        else if (p[4])
+            cap_rh <= entry[E_RH2 +: 4*36];
 
     always @(posedge clk)
         if (p[4]) begin
@@ -529,66 +535,47 @@ module canceller #(
         end
 
     // GAIN MULTIPLIER OPERANDS
-    // Phase 0 takes G e(n). et_1 rh_3 takes phases 9 and 10, et_2 rh_4
-    // phases 10 and 11.
-    // rh_3 and rh_4 with their sums, settled at phase 6 after the capture
-    reg signed [17:0] rh3_re, rh3_im, rh4_re, rh4_im;
-    reg signed [18:0] rh3_dif, rh3_sum, rh4_dif, rh4_sum;
-    (* keep *) reg    r_first, r_second;           // phases 9 and 10
+    // Phase 0 takes G e(n). et_1 rh_3 and et_2 rh_4 take four real
+    // products each, with et_re at phases 9 and 11 and et_im at 10 and 12:
+    // gain_a forms the real part and gain_b the imaginary part. et_1 leaves
+    // the shifter after phase 9, so its imaginary part is held for phase 10.
+    reg signed [17:0] et1_im;
+    reg signed [17:0] rh_a, rh_b;
+    (* keep *) reg    at_et1_im, at_et2_im;        // phases 10 and 12
 
     always @(posedge clk) begin
-        if (p[6]) begin
-            {rh3_re, rh3_im} <= cap_rh[1*36 +: 36];
-            {rh4_re, rh4_im} <= cap_rh[2*36 +: 36];
-            rh3_dif <= $signed(cap_rh[1*36 +: 18]) - $signed(cap_rh[1*36 + 18 +: 18]);
-            rh3_sum <= $signed(cap_rh[1*36 + 18 +: 18]) + $signed(cap_rh[1*36 +: 18]);
-            rh4_dif <= $signed(cap_rh[2*36 +: 18]) - $signed(cap_rh[2*36 + 18 +: 18]);
-            rh4_sum <= $signed(cap_rh[2*36 + 18 +: 18]) + $signed(cap_rh[2*36 +: 18]);
-        end
-        r_first  <= p[8];
-        r_second <= p[9];
-    end
-
-    wire signed [17:0] rh_re    = r_first ? rh3_re : rh4_re;
-    wire signed [18:0] r_dif_rh = r_first ? rh3_dif : rh4_dif;
-    wire signed [18:0] r_sum_rh = r_first ? rh3_sum : rh4_sum;
-    wire signed [18:0] r_sum_et = et_sum;
-    wire               r_odd_et = et_re[0] ^ et_im[0];
-
-    reg  signed [17:0] r_b, r_h3, r_a, r_h2;
-    reg  signed [19:0] rcorr1_re, rcorr1_im, rcorr2_re, rcorr2_im;
-
-    assign ra_a = p[0] ? e_new_re : r_first ? rh_re : r_second ? r_b : r_a;
-    assign ra_b = p[0] ? $signed({2'b00, gain}) : r_first ? $signed(r_sum_et[18:1])
-                : r_second ? r_h3 : r_h2;
-    assign rb_a = p[0] ? e_new_im : r_first ? et_re : r_second ? rh_re : r_b;
-    assign rb_b = p[0] ? $signed({2'b00, gain}) : r_first ? $signed(r_dif_rh[18:1])
-                : r_second ? $signed(r_sum_et[18:1]) : r_h3;
-
-    always @(posedge clk) begin
-        if (r_first | r_second) begin
-            r_a  <= et_re;
-            r_h2 <= r_dif_rh[18:1];
-            r_b  <= et_im;
-            r_h3 <= r_sum_rh[18:1];
-        end
-        if (r_first) begin
-            rcorr1_re <= (r_odd_et ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
-            rcorr1_im <= (r_odd_et ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
-        end
-        if (r_second) begin
-            rcorr2_re <= (r_odd_et ? rh_re : 18'sd0) - (r_sum_rh[0] ? et_im : 18'sd0);
-            rcorr2_im <= (r_odd_et ? rh_re : 18'sd0) + (r_sum_rh[0] ? et_re : 18'sd0);
+        if (p[9])
+            et1_im <= et_im;
+        at_et1_im <= p[9];
+        at_et2_im <= p[11];
+        if (p[8]) begin
+            rh_a <= cap_rh[1*36 + 18 +: 18];
+            rh_b <= cap_rh[1*36 +: 18];
+        end else if (p[9]) begin
+            rh_a <= cap_rh[1*36 +: 18];
+            rh_b <= cap_rh[1*36 + 18 +: 18];
+        end else if (p[10]) begin
+            rh_a <= cap_rh[2*36 + 18 +: 18];
+            rh_b <= cap_rh[2*36 +: 18];
+        end else if (p[11]) begin
+            rh_a <= cap_rh[2*36 +: 18];
+            rh_b <= cap_rh[2*36 + 18 +: 18];
         end
     end
+
+    wire signed [17:0] et_part = at_et1_im ? et1_im : at_et2_im ? et_im : et_re;
+
+    assign ra_a = p[0] ? e_new_re : et_part;
+    assign rb_a = p[0] ? e_new_im : et_part;
+    assign ra_b = p[0] ? $signed({2'b00, gain}) : rh_a;
+    assign rb_b = p[0] ? $signed({2'b00, gain}) : rh_b;
 
     // CORRECTION
-    // C(n+2) gathers et_3 rh_5 and et_0 rh_2 at phases 10 and 11, et_1
-    // rh_3 at 13 and et_2 rh_4 at 14, where e(n+1) g(n+2) joins with the
-    // rounding. That is phase 6 of sample n+1, and c(n+2) is ready at its
-    // phase 7. |C| stays below 2^39, so the sums are taken modulo 2^40.
-    reg signed [35:0] r1_m1, r1_m2, r2_m1;
-    reg signed [37:0] r1_re, r1_im, r2_re, r2_im, eg_re, eg_im;
+    // C(n+2) gathers et_3 rh_5 and et_0 rh_2 from the loop at phases 10 and
+    // 11 and the gain products at 11 to 14, where e(n+1) g(n+2) joins with
+    // the rounding. That is phase 6 of sample n+1, and c(n+2) is ready at
+    // its phase 7. |C| stays below 2^39, so the sums are taken modulo 2^40.
+    reg signed [37:0] eg_re, eg_im;
     reg signed [39:0] c_acc_re, c_acc_im, c_sum_re, c_sum_im;
     wire signed [39:0] c_shifted_re = (c_sum_re >>> 14) >>> k_ahead;
     wire signed [39:0] c_shifted_im = (c_sum_im >>> 14) >>> k_ahead;
@@ -597,53 +584,44 @@ module canceller #(
     wire c_over_re = |(c_differ_re & c_top[39:31]);
     wire c_over_im = |(c_differ_im & c_top[39:31]);
 
-    always @(posedge clk) begin
-        if (p[11]) begin
-            r1_m1 <= ra_p;
-            r1_m2 <= rb_p;
-        end
-        if (p[12]) begin
-            r1_re <= 2 * (r1_m1 - ra_p) + rcorr1_re;
-            r1_im <= 2 * (r1_m1 + r1_m2) + rcorr1_im;
-            r2_m1 <= rb_p;
-        end
+    always @(posedge clk)
         if (p[13]) begin
             eg_re <= ku_re;
             eg_im <= ku_im;
         end
-    end
-
-    // A clear with the tick of n leaves only e g in C(n+2), and one with
-    // the tick of n+1 empties it.
-    always @(posedge clk)
-        if (p[13] && clear_prev) begin
-            r2_re <= 38'sd0;
-            r2_im <= 38'sd0;
-        end else if (p[13]) begin
-            r2_re <= 2 * (r2_m1 - rb_p) + rcorr2_re;
-            r2_im <= 2 * (r2_m1 + ra_p) + rcorr2_im;
-        end
 
     // Both sums are written before they are read in every sample, so they
     // take a synchronous clear and no reset.
-    wire signed [37:0] c_add_re = p[13] ? r1_re : ku_re;
-    wire signed [37:0] c_add_im = p[13] ? r1_im : ku_im;
+    reg take_ku, take_gain, minus_gain;          // phases 10-11, 11-13, 12
+
+    always @(posedge clk) begin
+        take_ku    <= p[9] | p[10];
+        take_gain  <= p[10] | p[11] | p[12];
+        minus_gain <= p[11];
+    end
+
+    wire signed [39:0] acc_ku_re = c_acc_re + (take_ku ? ku_re : 38'sd0);
+    wire signed [39:0] acc_ku_im = c_acc_im + (take_ku ? ku_im : 38'sd0);
+    wire signed [35:0] gain_re   = take_gain ? ra_p : 36'sd0;
+    wire signed [35:0] gain_im   = take_gain ? rb_p : 36'sd0;
 
     always @(posedge clk) begin
         if (p[9]) begin
             c_acc_re <= 40'sd0;
             c_acc_im <= 40'sd0;
-        end else if ((p[10] | p[11] | p[13]) && !clear_prev) begin
-            c_acc_re <= c_acc_re + c_add_re;
-            c_acc_im <= c_acc_im + c_add_im;
+        end else begin
+            c_acc_re <= minus_gain ? acc_ku_re - gain_re : acc_ku_re + gain_re;
+            c_acc_im <= acc_ku_im + gain_im;
         end
 
+        // A clear with the tick of n+1 empties c(n+2). One with the tick
+        // of n has zeroed rh at the capture, which leaves e g.
         if (p[14] && clear_n) begin
             c_sum_re <= 40'sd0;
             c_sum_im <= 40'sd0;
         end else if (p[14]) begin
-            c_sum_re <= 4 * eg_re + c_acc_re + r2_re;
-            c_sum_im <= 4 * eg_im + c_acc_im + r2_im;
+            c_sum_re <= 4 * eg_re + c_acc_re - ra_p;
+            c_sum_im <= 4 * eg_im + c_acc_im + rb_p;
         end
     end
 

@@ -19,7 +19,8 @@ solver-sim-field:
 # of the installed yosys. The spoiled run must fail.
 SLV_CELLS := tb/unit/solver/tb_cells.v tb/unit/solver/ecp5_cells.v rtl/solver/solver_and_add.v \
              rtl/solver/solver_acc_add.v rtl/solver/solver_or_add.v rtl/solver/solver_row_sum.v \
-             rtl/solver/solver_lmul.v
+             rtl/solver/solver_lmul.v rtl/solver/solver_bound.v rtl/solver/solver_step.v \
+             rtl/solver/solver_port.v rtl/solver/solver_shift_port.v
 
 solver-cells:
 	mkdir -p $(SLV_BUILD)/cells

@@ -525,22 +525,18 @@ module solver_core #(
         end
 
     wire source_from_y = (tok[14] & tok[20]) | (tok[15] & tok[21]) | (tok[16] & tok[22]);
-    reg signed [17:0] source_pi_re, source_pi_im;
-
-    always @* begin
-        source_pi_re = pi_3_re;
-        source_pi_im = pi_3_im;
-        if (tok[13]) begin source_pi_re = pi_0_re; source_pi_im = pi_0_im; end
-        if (tok[14]) begin source_pi_re = pi_1_re; source_pi_im = pi_1_im; end
-        if (tok[15]) begin source_pi_re = pi_2_re; source_pi_im = pi_2_im; end
-    end
+    // pi_0..2 in tok[13..15], gated here, and pi_3 in tok[16], gated in the port
+    wire [35:0] source_pi = ({36{tok[13]}} & {pi_0_re, pi_0_im}) | ({36{tok[14]}} & {pi_1_re, pi_1_im})
+                          | ({36{tok[15]}} & {pi_2_re, pi_2_im});
 
     wire [17:0] source_next_re, source_next_im;
 
-    solver_port source_port_re (.take(source_from_y), .other(source_pi_re), .sign(sign_re),
-                                .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(source_next_re));
-    solver_port source_port_im (.take(source_from_y), .other(source_pi_im), .sign(sign_im),
-                                .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(source_next_im));
+    solver_port source_port_re (.take(source_from_y), .other(source_pi[35:18]), .last(pi_3_re), .last_on(tok[16]),
+                                .sign(sign_re), .down_sign(down_re), .up_sign(up_re), .middle(mid_re),
+                                .port(source_next_re));
+    solver_port source_port_im (.take(source_from_y), .other(source_pi[17:0]), .last(pi_3_im), .last_on(tok[16]),
+                                .sign(sign_im), .down_sign(down_im), .up_sign(up_im), .middle(mid_im),
+                                .port(source_next_im));
 
     always @(posedge clk)
         if (|tok[16:13]) begin
@@ -658,16 +654,15 @@ module solver_core #(
         if (tok[18]) fresh_a_next = pt_q0;
         if (tok[19]) fresh_a_next = sig_2_h2;
 
+        // pi_0 (tok[19]) and rho0_1_h2 (tok[19]) are gated in the ports
         loop_other = 36'd0;
         if (tok[16]) loop_other = rho0_1_h1;
         if (tok[17]) loop_other = rho0_3;
-        if (tok[19]) loop_other = {pi_0_re, pi_0_im};
 
         fresh_other = 36'd0;
         if (tok[15]) fresh_other = rho0_1;
         if (tok[16]) fresh_other = rho0_2;
         if (tok[17]) fresh_other = rho0_2_h1;
-        if (tok[19]) fresh_other = rho0_1_h2;
     end
 
     // The rescaled pt enters port a in the last LUT level, through a PFUMX
@@ -701,13 +696,15 @@ module solver_core #(
 
     wire [17:0] loop_b_re, loop_b_im, fresh_b_re, fresh_b_im;
 
-    solver_port loop_port_re (.take(loop_take_y), .other(loop_other[35:18]), .sign(sign_re),
-                              .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(loop_b_re));
-    solver_port loop_port_im (.take(loop_take_y), .other(loop_other[17:0]), .sign(sign_im),
-                              .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(loop_b_im));
-    solver_port fresh_port_re (.take(fresh_take_y), .other(fresh_other[35:18]), .sign(sign_re),
+    solver_port loop_port_re (.take(loop_take_y), .other(loop_other[35:18]), .last(pi_0_re), .last_on(tok[19]),
+                              .sign(sign_re), .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(loop_b_re));
+    solver_port loop_port_im (.take(loop_take_y), .other(loop_other[17:0]), .last(pi_0_im), .last_on(tok[19]),
+                              .sign(sign_im), .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(loop_b_im));
+    solver_port fresh_port_re (.take(fresh_take_y), .other(fresh_other[35:18]), .last(rho0_1_h2[35:18]),
+                               .last_on(tok[19]), .sign(sign_re),
                                .down_sign(down_re), .up_sign(up_re), .middle(mid_re), .port(fresh_b_re));
-    solver_port fresh_port_im (.take(fresh_take_y), .other(fresh_other[17:0]), .sign(sign_im),
+    solver_port fresh_port_im (.take(fresh_take_y), .other(fresh_other[17:0]), .last(rho0_1_h2[17:0]),
+                               .last_on(tok[19]), .sign(sign_im),
                                .down_sign(down_im), .up_sign(up_im), .middle(mid_im), .port(fresh_b_im));
 
     always @(posedge clk)

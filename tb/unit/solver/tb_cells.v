@@ -47,6 +47,30 @@ module tb_cells;
 
     solver_lmul product (.clk(clk), .a(mul_a), .b(mul_b), .y(mul_y));
 
+    // LOOP STEP AND PORTS
+    reg  signed [39:0] step_part;
+    reg  signed [35:0] step_first, step_second;
+    reg                step_flip;
+    wire        [16:0] step_middle;
+    wire               step_sign, step_down, step_up;
+    reg                take, last_on, take_left, take_right, over_high, over_low;
+    reg         [17:0] other, last, held, left, right;
+    reg         [16:0] middle;
+    reg                sign, down_sign, up_sign;
+    wire        [17:0] port, shift_port;
+
+    solver_step step (
+        .part(step_part), .first(step_first), .second(step_second), .flip(step_flip),
+        .middle(step_middle), .sign(step_sign), .down_sign(step_down), .up_sign(step_up));
+
+    solver_port operand (
+        .take(take), .other(other), .last(last), .last_on(last_on), .sign(sign),
+        .down_sign(down_sign), .up_sign(up_sign), .middle(middle), .port(port));
+
+    solver_shift_port shifted (
+        .take_left(take_left), .take_right(take_right), .held(held), .left(left), .right(right),
+        .over_high(over_high), .over_low(over_low), .port(shift_port));
+
     // COMPARE
     integer i, errors = 0;
     reg [37:0] row_expected;
@@ -54,6 +78,8 @@ module tb_cells;
     reg signed [40:0] wide;
     reg signed [17:0] mul_expected;
     reg        [39:0] re_expected, im_expected;
+    reg        [39:0] step_sum, step_below, step_above;
+    reg        [17:0] port_expected, shift_expected;
 
     task miss(input [8*8-1:0] name);
         begin
@@ -80,6 +106,18 @@ module tb_cells;
             ri = {$random, $random};
             ir = (i % 19 == 0) ? 36'sd0 : {$random, $random};
             conj = $random;
+            step_part   = (i % 23 == 0) ? 40'sh7fffffffff : {$random, $random};
+            step_first  = (i % 3 == 0) ? {$random, $random} : $random;
+            step_second = (i % 5 == 0) ? {$random, $random} : $random;
+            step_flip   = $random;
+            if (i % 4 == 0)
+                step_part = $signed(step_part) >>> 8;
+            {take, last_on, take_left, take_right, over_high, over_low, sign, down_sign, up_sign} = $random;
+            over_low = over_low & !over_high;   // exclusive, as the two limits are
+            {other, last} = {$random, $random};
+            {held, left} = {$random, $random};
+            right  = $random;
+            middle = $random;
             mul_a = (i % 7 == 0) ? -18'sd131072 : (i % 7 == 1) ? 18'sd131071 : $random;
             mul_b = (i % 5 == 0) ? 17'h1ffff : (i % 5 == 1) ? 17'd0 : $random;
             past_a[i % 4] = mul_a;
@@ -97,6 +135,20 @@ module tb_cells;
             re_expected = (base_re | base_re_b) + ~{{4{rr[35]}}, rr} + ({{4{ii[35]}}, ii} ^ {40{conj}});
             im_expected = (base_im | base_im_b) + ~{{4{ri[35]}}, ri} + ({{4{ir[35]}}, ir} ^ {40{!conj}});
 
+            step_sum   = step_part + ~{{4{step_first[35]}}, step_first}
+                       + ({{4{step_second[35]}}, step_second} ^ {40{step_flip}});
+            step_below = step_sum - 40'h0080000000;
+            step_above = step_sum + 40'h0080000000;
+            port_expected  = !take ? other | (last & {18{last_on}})
+                           : {sign, !down_sign ? 17'h1ffff : up_sign ? 17'h00000 : middle};
+            shift_expected = take_left ? (over_high ? 18'h1ffff : over_low ? 18'h20000 : left)
+                           : held | (right & {18{take_right}});
+
+            if ({step_middle, step_sign, step_down, step_up} !==
+                {step_sum[30:14], step_sum[39], step_below[39], step_above[39]})
+                miss("step");
+            if (port !== port_expected)       miss("port");
+            if (shift_port !== shift_expected) miss("shift");
             if (row_s !== row_expected)     miss("row");
             if (row_sum !== {re_expected, im_expected}) miss("rowsum");
             if (acc_start !== start_expected) miss("start");

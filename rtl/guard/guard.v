@@ -33,15 +33,12 @@ module guard (
     localparam [3:0] LOOKS = 4'd8;
 
     // ARITHMETIC FUNCTIONS
-    function signed [11:0] sat12(input signed [23:0] v);
-        sat12 = (v > 24'sd2047) ? 12'sd2047 : (v < -24'sd2048) ? -12'sd2048 : v[11:0];
-    endfunction
-
+    // range checks on the top bits, so no carry chain is spent on a constant
     function signed [11:0] q12(input [15:0] v);
-        reg signed [23:0] w;
+        reg [16:0] w;
         begin
-            w = ($signed({{8{v[15]}}, v}) + 24'sd8) >>> 4;
-            q12 = sat12(w);
+            w = {v[15], v} + 17'd8;
+            q12 = (w[16:15] == {2{w[16]}}) ? w[15:4] : {w[16], {11{!w[16]}}};
         end
     endfunction
 
@@ -133,7 +130,8 @@ module guard (
     wire [31:0] w_txlim  = cfg[8*32 +: 32];
     wire [31:0] w_trip   = cfg[9*32 +: 32];
 
-    wire [8:0] cfg_bulk = (w_bulk[8:0] < 9'd8) ? 9'd8 : (w_bulk[8:0] > 9'd480) ? 9'd480 : w_bulk[8:0];
+    wire [8:0] cfg_bulk = (w_bulk[8:3] == 6'd0) ? 9'd8
+                        : (w_bulk[8:5] == 4'hF && w_bulk[4:0] != 5'd0) ? 9'd480 : w_bulk[8:0];
 
     reg        s_adapt, s_host_mute;
     reg [8:0]  s_bulk;
@@ -533,8 +531,9 @@ module guard (
     wire signed [19:0] cut_max_s  = {4'd0, s_cut_max_lp};
     wire signed [19:0] cut_min_s  = {4'd0, s_cut_min_lp};
     wire signed [20:0] gain_log_2 = {4'd0, gain_log, 1'b0};
-    wire               tx_high    = ptl_nonzero && s_txlim_lp != 16'd0 && tx_excess > 0;
+    wire               tx_high    = ptl_nonzero && s_txlim_lp != 16'd0 && !tx_excess[19] && tx_excess != 20'sd0;
     wire               gain_nz    = gain_acc[23:8] != 16'd0;
+    wire [24:0]        ramp_sum   = {1'b0, gain_acc} + {9'd0, s_step};
 
     always @(*) begin
         sat_pop = 4'd0;
@@ -579,15 +578,14 @@ module guard (
                 sat_y       <= (gain_log_2 - $signed({5'd0, s_margin_lp}) - 21'sd512) >>> 1;
                 gain_margin <= gain_log_2 - $signed({5'd0, s_margin_lp});
                 corr_big    <= (rise > cut_min_s) ? rise : cut_min_s;
-                iso_lp_new  <= (iso_calc > 21'sd32767) ? 16'sh7FFF
-                             : (iso_calc < -21'sd32768) ? 16'sh8000 : iso_calc[15:0];
+                iso_lp_new  <= (iso_calc[20:15] == {6{iso_calc[20]}}) ? iso_calc[15:0]
+                             : {iso_calc[20], {15{!iso_calc[20]}}};
                 ptl_nonzero <= ptl != 34'd0;
                 sat_high    <= s_sat_count != 4'd0 && sat_pop >= s_sat_count;
                 mag_nonzero <= mag != 28'd0;
                 rise_high   <= s_rise_lp != 16'd0 && rise > $signed({4'd0, s_rise_lp});
                 ramp_cap        <= {((s_target < gain_cap) ? s_target : gain_cap), 8'd0};
-                ramp_from_acc   <= (gain_acc > 24'hFFFFFF - {8'd0, s_step}) ? 24'hFFFFFF
-                                 : gain_acc + {8'd0, s_step};
+                ramp_from_acc   <= ramp_sum[24] ? 24'hFFFFFF : ramp_sum[23:0];
                 ramp_down       <= $signed({1'b0, gain_acc}) - $signed({9'd0, s_step});
             end
             if (ph[2]) begin
@@ -823,7 +821,7 @@ module guard (
                 n_iso_valid = 1'b1;
                 n_hold      = 1'b0;
                 n_cap_load  = 1'b1;
-                if (gain_nz && iso_excess > 0) begin
+                if (gain_nz && !iso_excess[19] && iso_excess != 20'sd0) begin
                     done       = 1'b1;
                     n_alarm    = 1'b1;
                     n_cause    = CAUSE_ISO;

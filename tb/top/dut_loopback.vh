@@ -30,5 +30,8 @@ loopback_top dut (
     assign probe_tx_sample[32*p +: 32]  = dut.path[p].lane.out_word; \
     assign probe_index[16*p +: 16]      = dut.path[p].lane.index; \
     assign probe_entry_index[16*p +: 16] = dut.path[p].lane.index; \
-    assign probe_entry_tag[8*p +: 8]    = dut.path[p].lane.entry_tag;
+    assign probe_entry_tag[8*p +: 8]    = dut.path[p].lane.entry_tag; \
+    assign probe_delta[32*p +: 32]      = dut.regs[(p + 1) * 64 + 3]; \
+    assign probe_slv_rst[p]             = dut.path[p].rst; \
+    assign probe_restart[p]             = 1'b0;
 `define PROBE_FLASH_SCK 1'b0

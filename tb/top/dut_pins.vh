@@ -36,4 +36,5 @@ always @(posedge pins_cxl) pins_ctl <= ~pins_ctl;
     assign probe_bulk_delay[9*p +: 9] = 9'd0; assign probe_mu_shift[3*p +: 3] = 3'd0; \
     assign probe_tx_strobe[p] = 1'b0; assign probe_tx_sample[32*p +: 32] = 32'd0; \
     assign probe_index[16*p +: 16] = 16'd0; assign probe_entry_index[16*p +: 16] = 16'd0; \
-    assign probe_entry_tag[8*p +: 8] = 8'd0;
+    assign probe_entry_tag[8*p +: 8] = 8'd0; \
+    assign probe_delta[32*p +: 32] = 32'd0; assign probe_slv_rst[p] = 1'b1; assign probe_restart[p] = 1'b0;

@@ -32,4 +32,7 @@ repeater_top dut (
     assign probe_tx_sample[32*p +: 32]   = dut.path[p].tx_sample; \
     assign probe_index[16*p +: 16]       = dut.path[p].index; \
     assign probe_entry_index[16*p +: 16] = dut.path[p].entry_index; \
-    assign probe_entry_tag[8*p +: 8]     = dut.path[p].entry[337:330];
+    assign probe_entry_tag[8*p +: 8]     = dut.path[p].entry[337:330]; \
+    assign probe_delta[32*p +: 32]       = dut.path[p].cfg[3*32 +: 32]; \
+    assign probe_slv_rst[p]              = dut.rst_path_slv[p]; \
+    assign probe_restart[p]              = dut.path_restart[p];

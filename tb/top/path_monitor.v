@@ -7,6 +7,7 @@ module path_monitor (
     input wire [31:0]  rx_sample,
     input wire         rx_ready,
     input wire         slip,
+    input wire         restart,
     input wire         clock_lost,
     input wire         mute,
     input wire         adapt,
@@ -110,5 +111,7 @@ module path_monitor (
     always @(posedge clk)
         if (slip === 1'b1 && log_fd != 0)
             $fdisplay(log_fd, "E %0.0f slip 1", stamp(0));
+
+    always @(posedge restart) if (log_fd != 0) $fdisplay(log_fd, "E %0.0f restart 1", stamp(0));
 
 endmodule

@@ -14,7 +14,7 @@ MUTE_SAMPLES = 16
 SAME_PHASE_PS = 50
 SOLVER_LEAD = 7
 SETTLE_PS = 20.0e6               # a rejoin must be done within this time
-RESTART_PS = 5.0e6               # a slip to the restart it causes
+RESTART_PS = 1.0e3               # a restart request to the path reset it asserts
 
 HEX8 = r"[0-9a-f]{8}"
 INT = r"-?\d+"
@@ -33,18 +33,18 @@ GRAMMAR = {
     "K": re.compile(rf"K ({INT}) (\d+) ({HEX8})"),
     "H": re.compile(rf"H ({INT}) (read|write) ([0-9a-f]{{4}}) ({HEX8})(?: ([0-9a-f]{{2}}))?"),
 }
-EVENTS = {"path_reset", "rx_ready", "clock_lost", "slip", "rx_clock_run", "drift", "stall",
+EVENTS = {"path_reset", "rx_ready", "clock_lost", "slip", "restart", "rx_clock_run", "drift", "stall",
           "frame_error", "host_reset", "ref_stop", "run_write", "first_access", "bulk_write",
           "event_index", "capture_held"}
 BREAKS = {"path_reset", "clock_lost", "slip"}
 
 
-# A path reset within RESTART_PS after a slip is the restart that rx_align asks
-# for when the relock moves the tick, and it does not clear SLIP_COUNT.
+# A path reset that starts with a logged restart request of rx_align is the
+# restart after a relock that moved the tick, and it does not clear SLIP_COUNT.
 def restarts(events):
-    slips = [t for t, kind, _ in events if kind == "slip"]
+    requests = [t for t, kind, _ in events if kind == "restart"]
     return {t for t, kind, values in events if kind == "path_reset" and values == ["1"]
-            and any(0 < t - s < RESTART_PS for s in slips)}
+            and any(abs(t - r) <= RESTART_PS for r in requests)}
 
 
 def signed16(value):

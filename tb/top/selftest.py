@@ -21,6 +21,7 @@ SIMULATED = [
     ("traffic", "", {"slip_paths": "3"}, "a slip was expected"),
     ("traffic", "+short2=400", {}, "short_tick"),
     ("traffic", "+xmute3=1", {}, "unknown mute"),
+    ("traffic", "+delta_write1", {}, "DELTA of path 1 changed"),
 ]
 
 

@@ -34,6 +34,8 @@ module tb_top;
     wire [35:0]  probe_bulk_delay;
     wire [11:0]  probe_mu_shift;
     wire [31:0]  probe_entry_tag;
+    wire [127:0] probe_delta;
+    wire [3:0]   probe_slv_rst, probe_restart;
 
 `ifdef TB_LOOPBACK
 `include "dut_loopback.vh"
@@ -62,13 +64,28 @@ module tb_top;
             path_monitor monitor (
                 .clk(`PROBE_CXL), .rst(probe_rst[p]), .tick(probe_tick[p]),
                 .rx_sample(probe_rx_sample[32*p +: 32]), .rx_ready(probe_rx_ready[p]),
-                .slip(probe_slip[p]), .clock_lost(probe_clock_lost[p]),
+                .slip(probe_slip[p]), .restart(probe_restart[p]), .clock_lost(probe_clock_lost[p]),
                 .mute(probe_mute[p]), .adapt(probe_adapt[p]), .gain(probe_gain[16*p +: 16]),
                 .clear(probe_clear[p]), .bulk_delay(probe_bulk_delay[9*p +: 9]),
                 .mu_shift(probe_mu_shift[3*p +: 3]), .tx_strobe(probe_tx_strobe[p]),
                 .tx_sample(probe_tx_sample[32*p +: 32]), .index(probe_index[16*p +: 16]),
                 .entry_index(probe_entry_index[16*p +: 16]), .entry_tag(probe_entry_tag[8*p +: 8]),
                 .mute_pin(mute[p]), .alarm_pin(alarm[p]));
+        end
+    endgenerate
+
+    // DELTA STABILITY
+    // The solver reads DELTA in clk_slv without a synchronizer, which is safe
+    // only if DELTA never changes while the path's clk_slv reset is released.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : delta_check
+            reg [31:0] last;
+
+            always @(posedge `PROBE_CXL) begin
+                if (probe_slv_rst[p] === 1'b0 && probe_delta[32*p +: 32] !== last)
+                    fail($sformatf("DELTA of path %0d changed while its solver ran", p));
+                last <= probe_delta[32*p +: 32];
+            end
         end
     endgenerate
 
@@ -514,7 +531,11 @@ module tb_top;
                           value[15:0]);
             end
             "host_functions": host_functions;
-            "traffic": ;
+            "traffic":
+                if ($value$plusargs("delta_write%d", k)) begin
+                    wait_sent(k, samples / 2);
+                    host.write_reg(16'h0100 * (k + 1) + 3, settings[k * 16 + 3] + 1);
+                end
             default: fail($sformatf("unknown scenario %0s", scenario));
         endcase
 

@@ -364,61 +364,34 @@ module solver_core #(
     solver_rshift shift_old_re (.clk(clk), .v(r_d3_re), .e(exponent_old), .above(above_old), .y(rh_old_re));
     solver_rshift shift_old_im (.clk(clk), .v(r_d3_im), .e(exponent_old), .above(above_old), .y(rh_old_im));
 
-    reg [35:0] rh_1, rh_2, rh_3, rh_4, rh_5;
-    reg [35:0] rh_b1, rh_b2, rh_b3, rh_b4, rh_b5;
-    reg [35:0] rh_c2, rh_c3, rh_c4, rh_c5;
-    reg [35:0] rh_g1, rh_g2, rh_g3, rh_g4;
+    // rh history
+    // rh_now enters a delay line in every cycle, so lag k of a sample (tok[5+k])
+    // is in stage t - 6 - k in tok[t]. The rho0 products, g and the entry
+    // read it there, whatever the spacing of the samples.
+    localparam RH_LAST = 16;
+
+    reg [35:0] rh_line [0:RH_LAST];
 
     always @(posedge clk) begin
-        if (tok[6])  rh_1 <= {rh_now_re, rh_now_im};
-        if (tok[7])  rh_2 <= {rh_now_re, rh_now_im};
-        if (tok[8])  rh_3 <= {rh_now_re, rh_now_im};
-        if (tok[9])  rh_4 <= {rh_now_re, rh_now_im};
-        if (tok[10]) rh_5 <= {rh_now_re, rh_now_im};
-        if (tok[12]) begin
-            rh_b1 <= rh_1;
-            rh_b2 <= rh_2;
-            rh_b3 <= rh_3;
-            rh_b4 <= rh_4;
-            rh_b5 <= rh_5;
-        end
-        if (tok[14]) begin
-            rh_g1 <= rh_b1;
-            rh_g2 <= rh_b2;
-            rh_g3 <= rh_b3;
-            rh_g4 <= rh_b4;
-        end
-        if (tok[18]) begin
-            rh_c2 <= rh_b2;
-            rh_c3 <= rh_b3;
-            rh_c4 <= rh_b4;
-            rh_c5 <= rh_b5;
-        end
+        rh_line[0] <= {rh_now_re, rh_now_im};
+        for (c = 1; c <= RH_LAST; c = c + 1)
+            rh_line[c] <= rh_line[c-1];
     end
 
     // SCALING BY THE RECIPROCAL
-    // sig_1..3 are loaded in tok[8..10], rho0_1..3 in tok[11..13]. The lags
-    // at E(m) also enter a shift chain in tok[6..12], whose last stage holds
-    // rh_1, rh_2 and rh_3 in tok[11..13].
-    reg        [35:0] rh_chain [0:4];
+    // sig_1..3 are loaded in tok[8..10], rho0_1..3 in tok[11..13], when stage
+    // 4 of the rh line holds rh_1, rh_2 and rh_3.
     reg signed [17:0] scale_a_re, scale_a_im;
     reg        [16:0] scale_b;
     wire signed [17:0] scaled_re, scaled_im;
-
-    always @(posedge clk)
-        if (|tok[12:6]) begin
-            rh_chain[0] <= {rh_now_re, rh_now_im};
-            for (c = 1; c < 5; c = c + 1)
-                rh_chain[c] <= rh_chain[c-1];
-        end
 
     always @* begin
         scale_a_re = rh_old_re;
         scale_a_im = rh_old_im;
         scale_b    = tok[8] ? u_0 : tok[9] ? u_1 : u_2;
         if (|tok[13:11]) begin
-            scale_a_re = rh_chain[4][35:18];
-            scale_a_im = rh_chain[4][17:0];
+            scale_a_re = rh_line[4][35:18];
+            scale_a_im = rh_line[4][17:0];
             scale_b    = u_0;
         end
     end
@@ -770,36 +743,28 @@ module solver_core #(
     // K1 = sc (ca + cb) for j = 0..3, then K3 = cb (sc + sd) for j = 0, 1.
     // Multiplier b forms K2 = ca (sd - sc), then K3 for j = 2, 3. The 19-bit
     // sums enter as s >> 1, and the dropped bit is added back as s[0] * y.
-    reg        k3_phase;
-    reg [1:0]  coef_sel;
-    reg [35:0] coef;
+    // The coefficients come from the rh line: rh_1..4 in stage 8 in
+    // tok[15..18], rh_1 and rh_2 in stage 12 and rh_3 and rh_4 in stage 10 in
+    // tok[19..20].
+    reg k3_phase;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         k3_phase <= tok[18] | tok[19];
-        coef_sel <= tok[15] ? 2'd1 : tok[16] ? 2'd2 : tok[17] ? 2'd3 : tok[19] ? 2'd1 : 2'd0;
-    end
 
-    always @*
-        case (coef_sel)
-            2'd0: coef = rh_g1;
-            2'd1: coef = rh_g2;
-            2'd2: coef = rh_g3;
-            default: coef = rh_g4;
-        endcase
-
-    wire signed [17:0] coef_re  = coef[35:18];
-    wire signed [17:0] coef_im  = coef[17:0];
+    wire signed [17:0] coef_re  = rh_line[8][35:18];
+    wire signed [17:0] coef_im  = rh_line[8][17:0];
+    wire signed [17:0] early_coef_im = rh_line[12][17:0];
+    wire signed [17:0] late_coef_im  = rh_line[10][17:0];
     wire signed [17:0] state_re = pt_q0[35:18];
     wire signed [17:0] state_im = pt_q0[17:0];
     wire signed [17:0] early_re = pt_q4[35:18];
     wire signed [17:0] early_im = pt_q4[17:0];
     wire signed [17:0] late_re  = pt_q2[35:18];
     wire signed [17:0] late_im  = pt_q2[17:0];
-    wire signed [17:0] late_coef_im = coef_sel[0] ? rh_g4[17:0] : rh_g3[17:0];
 
     wire signed [18:0] sum_a = k3_phase ? early_re + early_im : coef_re + coef_im;
     wire signed [18:0] sum_b = k3_phase ? late_re + late_im : state_im - state_re;
-    wire signed [17:0] kar_y_a = k3_phase ? coef_im : state_re;
+    wire signed [17:0] kar_y_a = k3_phase ? early_coef_im : state_re;
     wire signed [17:0] kar_y_b = k3_phase ? late_coef_im : coef_re;
 
     reg                odd_a, odd_b;
@@ -869,7 +834,7 @@ module solver_core #(
         if (tok[24]) begin
             out_addr  <= index_d[3:0];
             out_entry <= {index_d[7:0], exponent_d, g_re, g_im,
-                          rh_c5, rh_c4, rh_c3, rh_c2,
+                          rh_line[13], rh_line[14], rh_line[15], rh_line[16],
                           pi_3_re, pi_3_im, pi_2_re, pi_2_im,
                           pi_1_re, pi_1_im, pi_0_re, pi_0_im};
         end

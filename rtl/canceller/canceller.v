@@ -590,28 +590,34 @@ module canceller #(
             eg_im <= ku_im;
         end
 
-    // Both sums are written before they are read in every sample, so they
-    // take a synchronous clear and no reset.
-    reg take_ku, take_gain, minus_gain;          // phases 10-11, 11-13, 12
+    // The loop terms pass a register that is cleared outside phases 11 and
+    // 12, so the sum takes one loop and one gain term per cycle without a
+    // gate. Both sums are written before they are read in every sample, so
+    // they take a synchronous clear and no reset.
+    reg signed [37:0] loop_re, loop_im;
+    reg               minus_gain;                // phase 12
 
     always @(posedge clk) begin
-        take_ku    <= p[9] | p[10];
-        take_gain  <= p[10] | p[11] | p[12];
+        if (p[10] | p[11]) begin
+            loop_re <= ku_re;
+            loop_im <= ku_im;
+        end else begin
+            loop_re <= 38'sd0;
+            loop_im <= 38'sd0;
+        end
         minus_gain <= p[11];
     end
 
-    wire signed [39:0] acc_ku_re = c_acc_re + (take_ku ? ku_re : 38'sd0);
-    wire signed [39:0] acc_ku_im = c_acc_im + (take_ku ? ku_im : 38'sd0);
-    wire signed [35:0] gain_re   = take_gain ? ra_p : 36'sd0;
-    wire signed [35:0] gain_im   = take_gain ? rb_p : 36'sd0;
+    wire signed [39:0] acc_loop_re = c_acc_re + loop_re;
+    wire signed [39:0] acc_loop_im = c_acc_im + loop_im;
 
     always @(posedge clk) begin
-        if (p[9]) begin
+        if (p[10]) begin
             c_acc_re <= 40'sd0;
             c_acc_im <= 40'sd0;
         end else begin
-            c_acc_re <= minus_gain ? acc_ku_re - gain_re : acc_ku_re + gain_re;
-            c_acc_im <= acc_ku_im + gain_im;
+            c_acc_re <= minus_gain ? acc_loop_re - ra_p : acc_loop_re + ra_p;
+            c_acc_im <= acc_loop_im + rb_p;
         end
 
         // A clear with the tick of n+1 empties c(n+2). One with the tick

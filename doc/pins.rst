@@ -77,17 +77,22 @@ That is 16 LVDS pairs in and 16 out, 50 top-level ports in all.
 Checking
 --------
 
-``scripts/check_pins.py`` reads the LPF, the port list of ``repeater_top`` and
-the package pins of the Trellis database. It fails on a port without a site or
-IO_TYPE, a site that is not a user pin of the package, a bank or VCCIO that
-differs from this plan, an LVDS port on a complement pin or outside the left and
-right banks, an LVDS output off an A/B pair, a receive clock off the PCLKT pin of
-its bank, a reference or flash port off its function pin, a pin or pair used
-twice, and a clock without its FREQUENCY. It finds the database through
-TRELLIS_DB, or else under the share directory beside the installed ``ecppack``.
-``make pins-check`` runs it and its test, which feeds nine planted bad LPFs and a
-missing database and expects each to fail. nextpnr accepted the LPF in the
-IO-only place and route of ``make io-timing``.
+``flow/pins.py`` reads the LPF, the port list of ``repeater_top`` (written by
+yosys) and the package pins of the Trellis database, with the bank plan in
+``flow/banks.csv`` and ``flow/pin_banks.csv``, the function pins in
+``flow/pin_functions.csv`` and the clocks in ``flow/clocks.csv``. It fails on
+an unparsed LPF line, a port without a site or IO_TYPE, a site that is not a
+user pin of the package, a bank or VCCIO that differs from this plan, an LVDS
+port off the true side of its pair, an LVDS output outside the left and right
+banks, a receive clock off the PCLKT pin of its bank, a reference or flash port
+off its function pin, a pin or the complement of an LVDS pin used twice, a
+clock port or PLL net without its FREQUENCY or at another frequency, and a
+constraint on something that is not a port or listed clock. It finds the
+database through TRELLIS_DB, or else under the share directory beside the
+installed ``ecppack``. ``make pins`` runs it, and ``make pins-check`` runs its
+test, which feeds ten planted bad LPFs and a missing database and expects each
+to fail. nextpnr accepted the LPF in the IO-only place and route of
+``make io-timing``.
 
 Interface timing
 ----------------

@@ -38,11 +38,16 @@ def package_pins(device, package):
     with open(path) as handle:
         database = json.load(handle)
     metadata = {(item["col"], item["row"], item["pio"]): item for item in database["pio_metadata"]}
-    pins = {}
+    pins, by_location = {}, {}
     for pin, location in database["packages"][package].items():
-        item = metadata.get((location["col"], location["row"], location["pio"]))
+        key = (location["col"], location["row"], location["pio"])
+        item = metadata.get(key)
         if item is not None:
-            pins[pin] = item
+            pins[pin] = dict(item)
+            by_location[key] = pin
+    partner = {"A": "B", "B": "A", "C": "D", "D": "C"}
+    for pin, item in pins.items():
+        item["complement"] = by_location.get((item["col"], item["row"], partner[item["pio"]]))
     return pins
 
 
@@ -86,6 +91,7 @@ def main():
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--banks", required=True)
     parser.add_argument("--pin-banks")
+    parser.add_argument("--functions")
     parser.add_argument("--device", default="LFE5U-85F")
     parser.add_argument("--package", default="CABGA756")
     args = parser.parse_args()
@@ -95,7 +101,13 @@ def main():
         ports = top_ports(args.ports, args.top)
         pins = package_pins(args.device, args.package)
         with open(args.clocks, newline="") as handle:
-            clocks = [row for row in csv.DictReader(handle) if row.get("port")]
+            rows = list(csv.DictReader(handle))
+        clocks = [row for row in rows if row.get("port")]
+        nets = {row["clock"]: float(row["mhz"]) for row in rows if (row.get("constraint") or "") == "net"}
+        functions = {}
+        if args.functions:
+            with open(args.functions, newline="") as handle:
+                functions = {row["port"]: row["function"] for row in csv.DictReader(handle)}
         with open(args.banks, newline="") as handle:
             banks = {int(row["bank"]): row["vccio"] for row in csv.DictReader(handle)}
         planned = {}
@@ -128,11 +140,15 @@ def main():
             failures.append(f"{port}: {site} is not a pin of the {args.package} package")
             continue
         pin = pins[site]
-        if site in used:
-            failures.append(f"{port}: {site} is also used by {used[site]}")
+        taken = [site] + ([pin["complement"]] if io_type == "LVDS" and pin["complement"] else [])
+        for other in taken:
+            if other in used:
+                failures.append(f"{port}: {other} is also used by {used[other]}")
+            used[other] = port
         if args.pin_banks and planned.get(port) != pin["bank"]:
             failures.append(f"{port}: {site} is in bank {pin['bank']}, the pin plan has {planned.get(port)}")
-        used[site] = port
+        if port in functions and pin.get("function", "") != functions[port]:
+            failures.append(f"{port}: {site} is '{pin.get('function', '')}', expected {functions[port]}")
         if io_type not in VCCIO:
             failures.append(f"{port}: unknown IO_TYPE {io_type}")
             continue
@@ -160,14 +176,28 @@ def main():
         matches = [port for port in frequencies if fnmatch.fnmatchcase(port, row["port"])]
         if not matches:
             failures.append(f"clock port {row['port']}: no FREQUENCY")
+        for port in sorted(ports):
+            if fnmatch.fnmatchcase(port, row["port"]) and port not in frequencies:
+                failures.append(f"clock port {port}: no FREQUENCY")
         for port in matches:
             if abs(frequencies[port] / float(row["mhz"]) - 1.0) > 1e-4:
                 failures.append(f"{port}: FREQUENCY {frequencies[port]} MHz, expected {row['mhz']} MHz")
     for port in frequencies:
         if not any(fnmatch.fnmatchcase(port, row["port"]) for row in clocks):
             failures.append(f"{port}: FREQUENCY on a port that is not in the clock list")
+    constrained = {match["port"]: float(match["mhz"]) for _, match in lpf["frequency"]
+                   if match["kind"].upper() == "NET"}
+    for net, mhz in nets.items():
+        if net not in constrained:
+            failures.append(f"clock net {net}: no FREQUENCY")
+        elif abs(constrained[net] / mhz - 1.0) > 1e-4:
+            failures.append(f"{net}: FREQUENCY {constrained[net]} MHz, expected {mhz} MHz")
+    for net in constrained:
+        if net not in nets:
+            failures.append(f"{net}: FREQUENCY on a net that is not in the clock list")
 
-    print(f"pins: {len(ports)} ports, {len(used)} placed, {len(frequencies)} clock constraints")
+    placed = sum(1 for port in ports if port in sites)
+    print(f"pins: {len(ports)} ports, {placed} placed, {len(frequencies) + len(constrained)} clock constraints")
     for failure in failures:
         print(f"pins: FAIL {failure}")
     return 1 if failures else 0

@@ -68,8 +68,7 @@ io-sim-verilator:
 
 # PINS
 pins-check:
-	$(PYTHON) scripts/check_pins.py constraints/repeater_top.lpf
-	$(PYTHON) scripts/test_check_pins.py
+	$(PYTHON) -m pytest -q tests/flow/test_pins.py
 
 # IO-ONLY PLACE AND ROUTE
 # The ports, clocks and resets alone on the product's pins, with each receive

@@ -22,6 +22,7 @@ def small_flow(build, sources, targets, clocks="small_clocks.csv", quasi_static=
         f"FLOW_FLOORPLAN_TABLE={CASES}/small_floorplan.csv",
         "FLOW_PARAMS=",
         "FLOW_PIN_BANKS=",
+        "FLOW_PIN_FUNCTIONS=",
         "FLOW_SEEDS=1 2",
     ]
     return subprocess.run(["make", "-C", ROOT] + settings + targets, capture_output=True, text=True,

@@ -1068,7 +1068,6 @@ module guard (
         end
 
     // ISOLATION ESTIMATE
-    reg  [23:0] valid_0, valid_1;
     reg         bank;
     reg  [9:0]  round;
     reg  [9:0]  round_last;      // 2^ROUNDS - 1
@@ -1092,8 +1091,9 @@ module guard (
     wire [47:0] acc_ext_im = {{13{read_raw[34]}}, read_raw[34:0]};
     wire [12:0] acc_window_re = acc_ext_re[read_shift +: 13];
     wire [12:0] acc_window_im = acc_ext_im[read_shift +: 13];
-    wire        read_valid = bank ? valid_0[read_lag] : valid_1[read_lag];
-    wire        acc_valid  = bank ? valid_1[lag] : valid_0[lag];
+    // every lag is written in the first round of a block, so a lag sum is
+    // unwritten exactly in round 0 and a finished bank is always complete
+    wire        acc_valid  = round != 10'd0;
 
     reg  [69:0]        acc_held;       // lag sum read in cycle 6
     wire signed [34:0] acc_re = acc_held[69:35];
@@ -1145,8 +1145,6 @@ module guard (
             est_active  <= 1'b0;
             round_last  <= 10'd3;
             bank        <= 1'b0;
-            valid_0     <= 24'd0;
-            valid_1     <= 24'd0;
             lag         <= 5'd0;
             round       <= 10'd0;
             pxb         <= 38'd0;
@@ -1180,8 +1178,6 @@ module guard (
             // estimate is read or written in between
             if (ph[4] && restart_due) begin
                 bank        <= 1'b0;
-                valid_0     <= 24'd0;
-                valid_1     <= 24'd0;
                 lag         <= 5'd0;
                 round       <= 10'd0;
                 pxb         <= 38'd0;
@@ -1200,7 +1196,7 @@ module guard (
             read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
             // the word is read in cycle 5 and shifted in cycle 6
             if (ph[5] && est_active && read_active)
-                read_raw <= read_valid ? est_q : 70'd0;
+                read_raw <= est_q;
             if (ph[6] && est_active && read_active)
                 read_word <= (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : read_raw;
             if (ph[7]) begin
@@ -1239,20 +1235,12 @@ module guard (
                 px_hold     <= xr2_hold + pb[23:0];
             end
             if (ph[9] && est_active) begin
-                if (bank)
-                    valid_1[lag] <= 1'b1;
-                else
-                    valid_0[lag] <= 1'b1;
                 pxb <= pxb_new;
                 lag <= (lag == 5'd23) ? 5'd0 : lag + 5'd1;
                 if (lag == 5'd23)
                     round <= block_end ? 10'd0 : round + 10'd1;
                 if (block_end) begin
                     bank <= ~bank;
-                    if (bank)
-                        valid_0 <= 24'd0;
-                    else
-                        valid_1 <= 24'd0;
                     read_pxb    <= pxb_new;
                     pxb         <= 38'd0;
                     read_active <= 1'b1;

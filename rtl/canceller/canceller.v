@@ -611,12 +611,16 @@ module canceller #(
     wire signed [39:0] acc_loop_re = c_acc_re + loop_re;
     wire signed [39:0] acc_loop_im = c_acc_im + loop_im;
 
+    // Subtract as an inverted addend and a carry in, so add and subtract
+    // share one carry chain.
+    wire signed [35:0] gain_term_re = ra_p ^ {36{minus_gain}};
+
     always @(posedge clk) begin
         if (p[10]) begin
             c_acc_re <= 40'sd0;
             c_acc_im <= 40'sd0;
         end else begin
-            c_acc_re <= minus_gain ? acc_loop_re - ra_p : acc_loop_re + ra_p;
+            c_acc_re <= acc_loop_re + gain_term_re + $signed({1'b0, minus_gain});
             c_acc_im <= acc_loop_im + rb_p;
         end
 

@@ -338,6 +338,9 @@ module guard (
     reg [26:0]         pts, base_ts;
     reg [33:0]         ptl, pyl, base_tl, base_tl_snap, leak_y;
     reg [7:0]          sat_hist;
+    reg [26:0]         leak_ts;
+    reg [33:0]         leak_tl, leak_snap;
+    reg [25:0]         drop_e;
     reg [27:0]         mag;
 
     wire [23:0]        pe_new = er2_hold + pb[23:0];
@@ -386,15 +389,19 @@ module guard (
             leak_y       <= 34'd0;
             sat_hist     <= 8'd0;
             mag          <= 28'd0;
+            leak_ts      <= 27'd0;
+            leak_tl      <= 34'd0;
+            leak_snap    <= 34'd0;
+            drop_e       <= 26'd0;
             peak_part    <= 27'd0;
             minor_part   <= 27'd0;
         end else begin
             // transmit power, tr^2 now and ti^2 next
             if (ph[3]) begin
                 xr2_hold     <= pa[23:0];
-                base_ts      <= pts - (pts >> 3) + {3'd0, pb[23:0]};
-                base_tl      <= ptl - (ptl >> 10) + {10'd0, pb[23:0]};
-                base_tl_snap <= {pts, 7'd0} - ({7'd0, pts} >> 3) + {10'd0, pb[23:0]};
+                base_ts      <= leak_ts + {3'd0, pb[23:0]};
+                base_tl      <= leak_tl + {10'd0, pb[23:0]};
+                base_tl_snap <= leak_snap + {10'd0, pb[23:0]};
                 snap_hold    <= v_snap;
                 if (v_sat_clear)
                     sat_hist <= 8'd0;
@@ -408,10 +415,13 @@ module guard (
 
             // residual power and correlation
             if (ph[5]) begin
+                leak_ts   <= pts - (pts >> 3);
+                leak_tl   <= ptl - (ptl >> 10);
+                leak_snap <= {pts, 7'd0} - ({7'd0, pts} >> 3);
                 k2_hold  <= pa;
                 k12_hold <= k1_hold - pa;
                 er2_hold <= pb[23:0];
-                base_e   <= sum_e - {2'd0, pe_fifo[3]} + {2'd0, pb[23:0]};
+                base_e   <= drop_e + {2'd0, pb[23:0]};
                 base_cr  <= sum_cr - $signed({{2{zr_fifo[3][24]}}, zr_fifo[3]});
                 base_ci  <= sum_ci - $signed({{2{zi_fifo[3][24]}}, zi_fifo[3]});
             end
@@ -433,6 +443,7 @@ module guard (
 
             // estimate power
             if (ph[7]) begin
+                drop_e     <= sum_e - {2'd0, pe_fifo[3]};
                 py_fifo[0] <= py_new;
                 for (k = 1; k < 4; k = k + 1)
                     py_fifo[k] <= py_fifo[k-1];

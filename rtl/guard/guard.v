@@ -1111,8 +1111,11 @@ module guard (
     wire signed [34:0] acc_im = acc_held[34:0];
     wire signed [34:0] pa_wide    = {{9{pa[25]}}, pa};
     wire signed [34:0] pb_wide    = {{9{pb[25]}}, pb};
-    wire signed [34:0] acc_re_new = acc_base_re - pb_wide - pa_wide;
-    wire signed [34:0] acc_im_new = acc_base_im + pa_wide - pb_wide;
+    reg  signed [26:0] lag_sum, lag_diff;        // P2 + P3 and P2 - P3
+    reg  [5:0]         acc_wr;
+    reg                acc_we;
+    wire signed [34:0] acc_re_new = acc_base_re - {{8{lag_sum[26]}}, lag_sum};
+    wire signed [34:0] acc_im_new = acc_base_im + {{8{lag_diff[26]}}, lag_diff};
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
     wire        block_end  = lag == 5'd23 && round == round_last;
     wire [35:0] read_re_abs = {1'b0, read_re ^ {35{read_re[34]}}};
@@ -1121,7 +1124,7 @@ module guard (
 
     // BLOCK RAM
     // lag sums of both banks at 0..63 and the reference history at 64..95.
-    // Reads are in cycles 3, 4 and 6 and writes in cycles 2 and 9, so no two
+    // Reads are in cycles 3, 4 and 6 and writes in cycles 5 and 10, so no two
     // accesses meet even when strobes are further apart than eight cycles.
     (* ram_style = "block" *)
     reg  [69:0] est_mem [0:127];
@@ -1140,16 +1143,26 @@ module guard (
         est_q <= est_mem[est_rd];
 
     always @(posedge clk)
-        if (ph[2])
+        if (ph[5])
             est_mem[{2'b10, x_ptr}] <= {46'd0, xr, xi};
-        else if (ph[9] && est_active)
-            est_mem[{1'b0, bank, lag}] <= {acc_re_new, acc_im_new};
+        else if (ph[10] && acc_we)
+            est_mem[{1'b0, acc_wr}] <= {acc_re_new, acc_im_new};
 
-    // a restart in cycle 4 sets the lag to zero after the history was read,
-    // and x(n) is then taken from its register
+    // x(n) is written after its read and taken from its register, also when
+    // a restart in cycle 4 sets the lag to zero after the history was read
     always @(posedge clk)
         if (ph[4])
-            x_lagged <= restart_due ? {xr, xi} : est_q[23:0];
+            x_lagged <= (restart_due || lag == 5'd0) ? {xr, xi} : est_q[23:0];
+
+    // the two products of the lag are summed before the lag sum, which is
+    // written a cycle later
+    always @(posedge clk)
+        if (ph[9]) begin
+            lag_sum  <= {pa[25], pa} + {pb[25], pb};
+            lag_diff <= {pa[25], pa} - {pb[25], pb};
+            acc_wr   <= {bank, lag};
+            acc_we   <= est_active;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin

@@ -475,8 +475,10 @@ module solver_core #(
     // them from the loop adder then and from the pi registers otherwise.
     // The controls are decoded from dE once per sample, and the saturation
     // of a left shift is a compare with two thresholds on carry chains.
+    // Both directions shift {source, 18'd0} right, by 18 - up or 18 + down,
+    // which is one shifter per part instead of two.
     reg        go_left;
-    reg [4:0]  up, down;
+    reg [5:0]  amount;
     reg signed [17:0] top_limit, bottom_limit;
     reg signed [17:0] source_re, source_im;
     wire signed [17:0] y_re, y_im;
@@ -484,15 +486,15 @@ module solver_core #(
     wire               sign_re, sign_im;
     wire               down_re, down_im, up_re, up_im;
 
-    wire [6:0] neg_step = -delta_e;
-    wire [4:0] up_next  = delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
+    wire [6:0] neg_step  = -delta_e;
+    wire [4:0] up_next   = delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
+    wire [4:0] down_next = (neg_step > 7'd17) ? 5'd17 : neg_step[4:0];
     wire signed [17:0] room = 18'sh20000 >>> up_next;     // -2^(17-up)
 
     always @(posedge clk)
         if (tok[11]) begin
             go_left      <= !delta_e[6];
-            up           <= up_next;
-            down         <= !delta_e[6] ? 5'd0 : (neg_step > 7'd17) ? 5'd17 : neg_step[4:0];
+            amount       <= delta_e[6] ? 6'd18 + {1'b0, down_next} : 6'd18 - {1'b0, up_next};
             top_limit    <= (up_next == 5'd18) ? 18'sd0 : ~room;
             bottom_limit <= (up_next == 5'd18) ? 18'sd0 : room;
         end
@@ -517,10 +519,12 @@ module solver_core #(
             source_im <= source_next_im;
         end
 
-    wire signed [17:0] left_re  = source_re <<< up;
-    wire signed [17:0] left_im  = source_im <<< up;
-    wire signed [17:0] right_re = source_re >>> down;
-    wire signed [17:0] right_im = source_im >>> down;
+    wire signed [35:0] source_wide_re = {source_re, 18'd0};
+    wire signed [35:0] source_wide_im = {source_im, 18'd0};
+    wire signed [35:0] shifted_wide_re = source_wide_re >>> amount;
+    wire signed [35:0] shifted_wide_im = source_wide_im >>> amount;
+    wire signed [17:0] shifted_re = shifted_wide_re[17:0];
+    wire signed [17:0] shifted_im = shifted_wide_im[17:0];
     wire over_high_re = source_re > top_limit;
     wire over_low_re  = source_re < bottom_limit;
     wire over_high_im = source_im > top_limit;
@@ -528,15 +532,9 @@ module solver_core #(
     wire spill_re     = over_high_re | over_low_re;
     wire spill_im     = over_high_im | over_low_im;
 
-    function signed [17:0] rescale;
-        input               left;
-        input               spill;
-        input signed [17:0] shifted_left, shifted_right, value;
-        rescale = !left ? shifted_right : spill ? (value[17] ? 18'sh20000 : 18'sh1ffff) : shifted_left;
-    endfunction
-
-    wire signed [17:0] rescaled_re = rescale(go_left, spill_re, left_re, right_re, source_re);
-    wire signed [17:0] rescaled_im = rescale(go_left, spill_im, left_im, right_im, source_im);
+    // The limits never spill a right shift.
+    wire signed [17:0] rescaled_re = spill_re ? (source_re[17] ? 18'sh20000 : 18'sh1ffff) : shifted_re;
+    wire signed [17:0] rescaled_im = spill_im ? (source_im[17] ? 18'sh20000 : 18'sh1ffff) : shifted_im;
 
     // pt chain
     // pt_j enters in tok[14+j], so the head holds pt_j in tok[15+j]. Two more
@@ -655,16 +653,16 @@ module solver_core #(
     wire [35:0] loop_a, fresh_a;
 
     solver_shift_port loop_shift_re (.take_left(loop_left), .take_right(loop_right), .held(loop_a_held[35:18]),
-                                     .left(left_re), .right(right_re), .over_high(over_high_re),
+                                     .left(shifted_re), .right(shifted_re), .over_high(over_high_re),
                                      .over_low(over_low_re), .port(loop_a[35:18]));
     solver_shift_port loop_shift_im (.take_left(loop_left), .take_right(loop_right), .held(loop_a_held[17:0]),
-                                     .left(left_im), .right(right_im), .over_high(over_high_im),
+                                     .left(shifted_im), .right(shifted_im), .over_high(over_high_im),
                                      .over_low(over_low_im), .port(loop_a[17:0]));
     solver_shift_port fresh_shift_re (.take_left(fresh_left), .take_right(fresh_right), .held(fresh_a_held[35:18]),
-                                      .left(left_re), .right(right_re), .over_high(over_high_re),
+                                      .left(shifted_re), .right(shifted_re), .over_high(over_high_re),
                                       .over_low(over_low_re), .port(fresh_a[35:18]));
     solver_shift_port fresh_shift_im (.take_left(fresh_left), .take_right(fresh_right), .held(fresh_a_held[17:0]),
-                                      .left(left_im), .right(right_im), .over_high(over_high_im),
+                                      .left(shifted_im), .right(shifted_im), .over_high(over_high_im),
                                       .over_low(over_low_im), .port(fresh_a[17:0]));
 
     wire [17:0] loop_b_re, loop_b_im, fresh_b_re, fresh_b_im;

@@ -608,23 +608,19 @@ module solver_core #(
     wire loop_take_y  = tok[18] | tok[20] | tok[21];
     wire fresh_take_y = tok[18] | tok[20];
 
-    // Port a takes the rescaled pt, ORed with an operand registered the
-    // cycle before.
-    reg [35:0] loop_a_next, fresh_a_next, loop_a_held, fresh_a_held;
+    // Port a takes the rescaled pt, ORed with operands registered the cycle
+    // before in two halves, each zero when not in use.
+    reg [35:0] loop_held_a, loop_held_b, fresh_held_a, fresh_held_b;
     reg [35:0] loop_other, fresh_other;
 
+    always @(posedge clk) begin
+        loop_held_a  <= ({36{tok[17]}} & sig_2_h1) | ({36{tok[18]}} & sig_1_h1);
+        loop_held_b  <= ({36{tok[19]}} & sig_1_h2) | ({36{tok[20]}} & sig_1_h3);
+        fresh_held_a <= ({36{tok[17]}} & sig_3_h1) | ({36{tok[18]}} & pt_q0);
+        fresh_held_b <= {36{tok[19]}} & sig_2_h2;
+    end
+
     always @* begin
-        loop_a_next = 36'd0;
-        if (tok[17]) loop_a_next = sig_2_h1;
-        if (tok[18]) loop_a_next = sig_1_h1;
-        if (tok[19]) loop_a_next = sig_1_h2;
-        if (tok[20]) loop_a_next = sig_1_h3;
-
-        fresh_a_next = 36'd0;
-        if (tok[17]) fresh_a_next = sig_3_h1;
-        if (tok[18]) fresh_a_next = pt_q0;
-        if (tok[19]) fresh_a_next = sig_2_h2;
-
         // pi_0 (tok[19]) and rho0_1_h2 (tok[19]) are gated in the ports
         loop_other = 36'd0;
         if (tok[16]) loop_other = rho0_1_h1;
@@ -642,8 +638,6 @@ module solver_core #(
     reg loop_left, loop_right, fresh_left, fresh_right;
 
     always @(posedge clk) begin
-        loop_a_held  <= loop_a_next;
-        fresh_a_held <= fresh_a_next;
         loop_left    <= (tok[15] | tok[16]) & go_left;
         loop_right   <= (tok[15] | tok[16]) & !go_left;
         fresh_left   <= (tok[14] | tok[15] | tok[16]) & go_left;
@@ -652,17 +646,21 @@ module solver_core #(
 
     wire [35:0] loop_a, fresh_a;
 
-    solver_shift_port loop_shift_re (.take_left(loop_left), .take_right(loop_right), .held(loop_a_held[35:18]),
-                                     .left(shifted_re), .right(shifted_re), .over_high(over_high_re),
+    solver_shift_port loop_shift_re (.take_left(loop_left), .take_right(loop_right),
+                                     .held_a(loop_held_a[35:18]), .held_b(loop_held_b[35:18]),
+                                     .shifted(shifted_re), .over_high(over_high_re),
                                      .over_low(over_low_re), .port(loop_a[35:18]));
-    solver_shift_port loop_shift_im (.take_left(loop_left), .take_right(loop_right), .held(loop_a_held[17:0]),
-                                     .left(shifted_im), .right(shifted_im), .over_high(over_high_im),
+    solver_shift_port loop_shift_im (.take_left(loop_left), .take_right(loop_right),
+                                     .held_a(loop_held_a[17:0]), .held_b(loop_held_b[17:0]),
+                                     .shifted(shifted_im), .over_high(over_high_im),
                                      .over_low(over_low_im), .port(loop_a[17:0]));
-    solver_shift_port fresh_shift_re (.take_left(fresh_left), .take_right(fresh_right), .held(fresh_a_held[35:18]),
-                                      .left(shifted_re), .right(shifted_re), .over_high(over_high_re),
+    solver_shift_port fresh_shift_re (.take_left(fresh_left), .take_right(fresh_right),
+                                      .held_a(fresh_held_a[35:18]), .held_b(fresh_held_b[35:18]),
+                                      .shifted(shifted_re), .over_high(over_high_re),
                                       .over_low(over_low_re), .port(fresh_a[35:18]));
-    solver_shift_port fresh_shift_im (.take_left(fresh_left), .take_right(fresh_right), .held(fresh_a_held[17:0]),
-                                      .left(shifted_im), .right(shifted_im), .over_high(over_high_im),
+    solver_shift_port fresh_shift_im (.take_left(fresh_left), .take_right(fresh_right),
+                                      .held_a(fresh_held_a[17:0]), .held_b(fresh_held_b[17:0]),
+                                      .shifted(shifted_im), .over_high(over_high_im),
                                       .over_low(over_low_im), .port(fresh_a[17:0]));
 
     wire [17:0] loop_b_re, loop_b_im, fresh_b_re, fresh_b_im;

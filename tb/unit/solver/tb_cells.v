@@ -54,7 +54,7 @@ module tb_cells;
     wire        [16:0] step_middle;
     wire               step_sign, step_down, step_up;
     reg                take, last_on, take_left, take_right, over_high, over_low;
-    reg         [17:0] other, last, held, left, right;
+    reg         [17:0] other, last, held, held_b, shifted;
     reg         [16:0] middle;
     reg                sign, down_sign, up_sign;
     wire        [17:0] port, shift_port;
@@ -67,8 +67,8 @@ module tb_cells;
         .take(take), .other(other), .last(last), .last_on(last_on), .sign(sign),
         .down_sign(down_sign), .up_sign(up_sign), .middle(middle), .port(port));
 
-    solver_shift_port shifted (
-        .take_left(take_left), .take_right(take_right), .held(held), .left(left), .right(right),
+    solver_shift_port rescale_port (
+        .take_left(take_left), .take_right(take_right), .held_a(held), .held_b(held_b), .shifted(shifted),
         .over_high(over_high), .over_low(over_low), .port(shift_port));
 
     // COMPARE
@@ -115,8 +115,8 @@ module tb_cells;
             {take, last_on, take_left, take_right, over_high, over_low, sign, down_sign, up_sign} = $random;
             over_low = over_low & !over_high;   // exclusive, as the two limits are
             {other, last} = {$random, $random};
-            {held, left} = {$random, $random};
-            right  = $random;
+            {held, shifted} = {$random, $random};
+            held_b = (i % 3 == 0) ? 18'd0 : $random;
             middle = $random;
             mul_a = (i % 7 == 0) ? -18'sd131072 : (i % 7 == 1) ? 18'sd131071 : $random;
             mul_b = (i % 5 == 0) ? 17'h1ffff : (i % 5 == 1) ? 17'd0 : $random;
@@ -141,8 +141,8 @@ module tb_cells;
             step_above = step_sum + 40'h0080000000;
             port_expected  = !take ? other | (last & {18{last_on}})
                            : {sign, !down_sign ? 17'h1ffff : up_sign ? 17'h00000 : middle};
-            shift_expected = take_left ? (over_high ? 18'h1ffff : over_low ? 18'h20000 : left)
-                           : held | (right & {18{take_right}});
+            shift_expected = take_left ? (over_high ? 18'h1ffff : over_low ? 18'h20000 : shifted)
+                           : held | held_b | (shifted & {18{take_right}});
 
             if ({step_middle, step_sign, step_down, step_up} !==
                 {step_sum[30:14], step_sum[39], step_below[39], step_above[39]})

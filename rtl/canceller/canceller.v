@@ -608,8 +608,13 @@ module canceller #(
         minus_gain <= p[11];
     end
 
-    wire signed [39:0] acc_loop_re = c_acc_re + loop_re;
-    wire signed [39:0] acc_loop_im = c_acc_im + loop_im;
+    // Every sum of three terms is built as two carry chains. The sliced
+    // first sum (its LSB is a constant one) stops yosys from merging them
+    // into a carry-save level, which costs two LUTs per bit against one.
+    wire signed [40:0] acc_loop_re = {c_acc_re, 1'b1} + {{2{loop_re[37]}}, loop_re, 1'b0};
+    wire signed [40:0] acc_loop_im = {c_acc_im, 1'b1} + {{2{loop_im[37]}}, loop_im, 1'b0};
+    wire signed [40:0] acc_eg_re   = {c_acc_re, 1'b1} + {eg_re, 2'b00, 1'b0};
+    wire signed [40:0] acc_eg_im   = {c_acc_im, 1'b1} + {eg_im, 2'b00, 1'b0};
 
     // Subtract as an inverted addend and a carry in, so add and subtract
     // share one carry chain.
@@ -620,8 +625,8 @@ module canceller #(
             c_acc_re <= 40'sd0;
             c_acc_im <= 40'sd0;
         end else begin
-            c_acc_re <= acc_loop_re + gain_term_re + $signed({1'b0, minus_gain});
-            c_acc_im <= acc_loop_im + rb_p;
+            c_acc_re <= $signed(acc_loop_re[40:1]) + gain_term_re + $signed({1'b0, minus_gain});
+            c_acc_im <= $signed(acc_loop_im[40:1]) + rb_p;
         end
 
         // A clear with the tick of n+1 empties c(n+2). One with the tick
@@ -630,8 +635,8 @@ module canceller #(
             c_sum_re <= 40'sd0;
             c_sum_im <= 40'sd0;
         end else if (p[14]) begin
-            c_sum_re <= 4 * eg_re + c_acc_re - ra_p;
-            c_sum_im <= 4 * eg_im + c_acc_im + rb_p;
+            c_sum_re <= $signed(acc_eg_re[40:1]) - ra_p;
+            c_sum_im <= $signed(acc_eg_im[40:1]) + rb_p;
         end
     end
 

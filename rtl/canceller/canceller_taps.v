@@ -409,10 +409,20 @@ module canceller_taps #(
     reg signed [41:0] acc1, acc2, acc3;
     reg signed [41:0] f_sum_re, f_sum_im;
 
+    // Lane sums in pairs of two-operand carry chains. The sliced pair sums
+    // (LSB a constant one) stop yosys from merging them into a carry-save
+    // tree, which costs two LUTs per bit against one.
+    wire signed [37:0] k1_front = {k1_lane[0][35], k1_lane[0], 1'b1} + {k1_lane[1][35], k1_lane[1], 1'b0};
+    wire signed [37:0] k2_front = {k2_lane[0][35], k2_lane[0], 1'b1} + {k2_lane[1][35], k2_lane[1], 1'b0};
+    wire signed [37:0] k3_front = {k3_lane[0][35], k3_lane[0], 1'b1} + {k3_lane[1][35], k3_lane[1], 1'b0};
+    wire signed [37:0] k1_back  = {k1_lane[2][35], k1_lane[2], 1'b1} + {tail_k1[35], tail_k1, 1'b0};
+    wire signed [37:0] k2_back  = {k2_lane[2][35], k2_lane[2], 1'b1} + {tail_k2[35], tail_k2, 1'b0};
+    wire signed [37:0] k3_back  = {k3_lane[2][35], k3_lane[2], 1'b1} + {tail_k3[35], tail_k3, 1'b0};
+
     always @(posedge clk) begin
-        s1 <= (k1_lane[0] + k1_lane[1]) + (k1_lane[2] + tail_k1);
-        s2 <= (k2_lane[0] + k2_lane[1]) + (k2_lane[2] + tail_k2);
-        s3 <= (k3_lane[0] + k3_lane[1]) + (k3_lane[2] + tail_k3);
+        s1 <= $signed(k1_front[37:1]) + $signed(k1_back[37:1]);
+        s2 <= $signed(k2_front[37:1]) + $signed(k2_back[37:1]);
+        s3 <= $signed(k3_front[37:1]) + $signed(k3_back[37:1]);
     end
 
     always @(posedge clk or posedge rst)

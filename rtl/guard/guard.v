@@ -1171,24 +1171,12 @@ module guard (
             bank        <= 1'b0;
             lag         <= 5'd0;
             round       <= 10'd0;
-            pxb         <= 38'd0;
-            px_hold     <= 24'd0;
-            acc_held    <= 70'd0;
-            acc_base_re <= 35'sd0;
-            acc_base_im <= 35'sd0;
             read_active <= 1'b0;
             read_count  <= 6'd0;
-            read_word   <= 70'd0;
-            read_raw    <= 70'd0;
-            read_shift  <= 6'd0;
-            read_max    <= 36'd0;
-            read_sum    <= 28'd0;
-            read_pxb    <= 38'd0;
             read_square_pending <= 1'b0;
             read_last   <= 1'b0;
             iso_pend    <= 1'b0;
             iso_count   <= 1'b0;
-            loop_new    <= 20'sd0;
         end else begin
             if (ph[3]) begin
                 est_active <= v_seq != MUTE;
@@ -1204,32 +1192,18 @@ module guard (
                 bank        <= 1'b0;
                 lag         <= 5'd0;
                 round       <= 10'd0;
-                pxb         <= 38'd0;
                 read_active <= 1'b0;
                 read_count  <= 6'd0;
-                read_max    <= 36'd0;
-                read_sum    <= 28'd0;
-                read_pxb    <= 38'd0;
                 read_square_pending <= 1'b0;
                 read_last   <= 1'b0;
-                loop_new    <= 20'sd0;
             end
 
             // readout of the finished bank, two passes of 24
-            // the second pass reads its words already shifted to 12 bits
-            read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
-            // the word is read in cycle 5 and shifted in cycle 6
-            if (ph[5] && est_active && read_active)
-                read_raw <= est_q;
-            if (ph[6] && est_active && read_active)
-                read_word <= (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : read_raw;
             if (ph[7]) begin
                 read_square_pending <= 1'b0;
                 read_last <= 1'b0;
                 if (est_active && read_active) begin
-                    if (read_count < 6'd24)
-                        read_max <= read_max | read_re_abs | read_im_abs;
-                    else
+                    if (read_count >= 6'd24)
                         read_square_pending <= 1'b1;
                     read_count <= read_count + 6'd1;
                     if (read_count == 6'd47) begin
@@ -1238,42 +1212,71 @@ module guard (
                     end
                 end
             end
-            if (ph[10] && read_square_pending) begin
-                read_sum <= read_sum_new;
-                if (read_last) begin
-                    iso_pend  <= 1'b1;
-                    iso_count <= 1'b1;
-                end
+            if (ph[10] && read_square_pending && read_last) begin
+                iso_pend  <= 1'b1;
+                iso_count <= 1'b1;
             end
-            if (ph[13] && iso_pend)
-                loop_new <= (read_sum == 28'd0 || read_pxb == 38'd0) ? -20'sd32768
-                          : $signed({4'd0, log_v}) + $signed({5'd0, read_shift, 9'd0}) + 20'sd2350
-                          - $signed({3'd0, log_pxb, 1'b0});
 
-            // accumulate one lag, the sum was read in cycle 6
-            if (ph[7])
-                acc_held <= acc_valid ? est_q : 70'd0;
-            if (ph[8]) begin
-                acc_base_re <= acc_re + pa_wide;
-                acc_base_im <= acc_im;
-                px_hold     <= xr2_hold + pb[23:0];
-            end
+            // accumulate one lag
             if (ph[9] && est_active) begin
-                pxb <= pxb_new;
                 lag <= (lag == 5'd23) ? 5'd0 : lag + 5'd1;
                 if (lag == 5'd23)
                     round <= block_end ? 10'd0 : round + 10'd1;
                 if (block_end) begin
                     bank <= ~bank;
-                    read_pxb    <= pxb_new;
-                    pxb         <= 38'd0;
                     read_active <= 1'b1;
                     read_count  <= 6'd0;
-                    read_max    <= 36'd0;
-                    read_sum    <= 28'd0;
                 end
             end
         end
+
+    // ESTIMATE DATA
+    // These registers have no path reset, so their clears can use the
+    // flip-flops' own reset. The restart of the first sample clears them
+    // before any of them is read.
+    always @(posedge clk) begin
+        if (ph[4] && restart_due) begin
+            pxb      <= 38'd0;
+            read_max <= 36'd0;
+            read_sum <= 28'd0;
+            read_pxb <= 38'd0;
+            loop_new <= 20'sd0;
+        end
+
+        // the second pass reads its words already shifted to 12 bits
+        read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
+        // the word is read in cycle 5 and shifted in cycle 6
+        if (ph[5] && est_active && read_active)
+            read_raw <= est_q;
+        if (ph[6] && est_active && read_active)
+            read_word <= (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : read_raw;
+        if (ph[7] && est_active && read_active && read_count < 6'd24)
+            read_max <= read_max | read_re_abs | read_im_abs;
+        if (ph[10] && read_square_pending)
+            read_sum <= read_sum_new;
+        if (ph[13] && iso_pend)
+            loop_new <= (read_sum == 28'd0 || read_pxb == 38'd0) ? -20'sd32768
+                      : $signed({4'd0, log_v}) + $signed({5'd0, read_shift, 9'd0}) + 20'sd2350
+                      - $signed({3'd0, log_pxb, 1'b0});
+
+        // the lag sum was read in cycle 6
+        if (ph[7])
+            acc_held <= acc_valid ? est_q : 70'd0;
+        if (ph[8]) begin
+            acc_base_re <= acc_re + pa_wide;
+            acc_base_im <= acc_im;
+            px_hold     <= xr2_hold + pb[23:0];
+        end
+        if (ph[9] && est_active) begin
+            pxb <= pxb_new;
+            if (block_end) begin
+                read_pxb <= pxb_new;
+                pxb      <= 38'd0;
+                read_max <= 36'd0;
+                read_sum <= 28'd0;
+            end
+        end
+    end
 
     // PINS
     always @(posedge clk or posedge rst)

@@ -333,7 +333,10 @@ module solver_core #(
 
     // LAG NORMALIZATION
     // Lags 1..5 at E(m) in tok[5..9], and lags 1..3 at E(m-k) in tok[7..9].
-    wire [5:0] exponent_old = tok[7] ? exponent_1 : tok[8] ? exponent_2 : exponent_3;
+    // E(m-k) and its mask are chosen a cycle ahead, off the spill path.
+    wire [5:0] exponent_old_next = tok[6] ? exponent_1 : tok[7] ? exponent_2 : exponent_3;
+    reg  [5:0] exponent_old;
+    reg [35:0] above_old;
 
     wire signed [17:0] rh_now_re, rh_now_im, rh_old_re, rh_old_im;
 
@@ -357,7 +360,11 @@ module solver_core #(
     endfunction
 
     wire [35:0] above_now = from_exponent(exponent);
-    wire [35:0] above_old = from_exponent(exponent_old);
+
+    always @(posedge clk) begin
+        exponent_old <= exponent_old_next;
+        above_old    <= from_exponent(exponent_old_next);
+    end
 
     solver_rshift shift_now_re (.clk(clk), .v(r_d1_re), .e(exponent),     .above(above_now), .y(rh_now_re));
     solver_rshift shift_now_im (.clk(clk), .v(r_d1_im), .e(exponent),     .above(above_now), .y(rh_now_im));

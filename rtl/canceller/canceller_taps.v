@@ -406,8 +406,8 @@ module canceller_taps #(
 
     // FILTER ACCUMULATION
     reg signed [37:0] s1, s2, s3;
-    reg signed [41:0] acc1, acc2, acc3;
-    reg signed [41:0] f_sum_re, f_sum_im;
+    reg signed [37:0] acc1, acc2, acc3;
+    reg signed [37:0] f_sum_re, f_sum_im;
 
     // Lane sums in pairs of two-operand carry chains. The sliced pair sums
     // (LSB a constant one) stop yosys from merging them into a carry-save
@@ -425,32 +425,35 @@ module canceller_taps #(
         s3 <= $signed(k3_front[37:1]) + $signed(k3_back[37:1]);
     end
 
+    // The pass starts from the rounding constant in acc1 and from zero in
+    // the others. f fits 38 bits with its rounding, so the sums are taken
+    // modulo 2^38.
+    wire signed [37:0] acc1_from = phase[14] ? 38'sd32768 : acc1;
+    wire signed [37:0] acc2_from = phase[14] ? 38'sd0 : acc2;
+    wire signed [37:0] acc3_from = phase[14] ? 38'sd0 : acc3;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            acc1     <= 42'sd0;
-            acc2     <= 42'sd0;
-            acc3     <= 42'sd0;
-            f_sum_re <= 42'sd0;
-            f_sum_im <= 42'sd0;
+            acc1     <= 38'sd0;
+            acc2     <= 38'sd0;
+            acc3     <= 38'sd0;
+            f_sum_re <= 38'sd0;
+            f_sum_im <= 38'sd0;
             f_re     <= 18'sd0;
             f_im     <= 18'sd0;
         end else begin
-            if (phase[14]) begin
-                acc1 <= s1 + 42'sd32768;
-                acc2 <= s2;
-                acc3 <= s3;
-            end else if (|phase[21:15]) begin
-                acc1 <= acc1 + s1;
-                acc2 <= acc2 + s2;
-                acc3 <= acc3 + s3;
+            if (|phase[21:14]) begin
+                acc1 <= acc1_from + s1;
+                acc2 <= acc2_from + s2;
+                acc3 <= acc3_from + s3;
             end
             if (phase[22]) begin
                 f_sum_re <= acc1 - acc3;
                 f_sum_im <= acc1 + acc2;
             end
             if (phase[23]) begin
-                f_re <= fzero ? 18'sd0 : sat18($signed(f_sum_re[41:16]));
-                f_im <= fzero ? 18'sd0 : sat18($signed(f_sum_im[41:16]));
+                f_re <= fzero ? 18'sd0 : sat18($signed(f_sum_re[37:16]));
+                f_im <= fzero ? 18'sd0 : sat18($signed(f_sum_im[37:16]));
             end
         end
 

@@ -503,19 +503,43 @@ module canceller #(
         end
 
     // MOVED STATE
-    // et takes eta_3, eta_0, eta_1, eta_2 into its shifter at phases 5 to 8
-    // and prev takes eta_0, eta_1, eta_2 at 6 to 8. Each comes out two
-    // cycles later and is used there, except prev of eta_0 and eta_1, which
-    // wait for the next sample.
-    canceller_move move_et (
-        .clk(clk), .v_re(eta_re), .v_im(eta_im), .right(right_et),
-        .q_re(et_re), .q_im(et_im), .q_sum(et_sum)
+    // One shifter serves both moves, one word per cycle. It takes eta_3,
+    // eta_0 and eta_1 by d2 at phases 5 to 7, eta_2 by d1 at 8, eta_2 by d2
+    // at 9, and eta_0 and eta_1 by d1 at 10 and 11, from held copies. Each
+    // comes out two cycles later. Moved eta_2 is used as it comes out, the
+    // others are held where their use is later.
+    reg  signed [17:0] held_re, held_im, held_next_re, held_next_im;
+    (* keep *) reg     move_held, move_prev;     // phases 10-11, 8 and 10-11
+
+    always @(posedge clk) begin
+        if (p[6]) begin
+            held_re <= eta_re;
+            held_im <= eta_im;
+        end else if (p[10]) begin
+            held_re <= held_next_re;
+            held_im <= held_next_im;
+        end
+        if (p[7]) begin
+            held_next_re <= eta_re;
+            held_next_im <= eta_im;
+        end
+        move_held <= p[9] | p[10];
+        move_prev <= p[7] | p[9] | p[10];
+    end
+
+    wire signed [17:0] moved_out_re, moved_out_im;
+
+    canceller_move move (
+        .clk(clk),
+        .v_re(move_held ? held_re : eta_re), .v_im(move_held ? held_im : eta_im),
+        .right(move_prev ? right_prev : right_et),
+        .q_re(moved_out_re), .q_im(moved_out_im), .q_sum(et_sum)
     );
 
-    canceller_move move_prev (
-        .clk(clk), .v_re(eta_re), .v_im(eta_im), .right(right_prev),
-        .q_re(prev2_re), .q_im(prev2_im), .q_sum()
-    );
+    assign et_re    = moved_out_re;
+    assign et_im    = moved_out_im;
+    assign prev2_re = moved_out_re;
+    assign prev2_im = moved_out_im;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -524,13 +548,13 @@ module canceller #(
             prev1_re <= 18'sd0;
             prev1_im <= 18'sd0;
         end else begin
-            if (p[8]) begin
-                prev0_re <= prev2_re;
-                prev0_im <= prev2_im;
+            if (p[12]) begin
+                prev0_re <= moved_out_re;
+                prev0_im <= moved_out_im;
             end
-            if (p[9]) begin
-                prev1_re <= prev2_re;
-                prev1_im <= prev2_im;
+            if (p[13]) begin
+                prev1_re <= moved_out_re;
+                prev1_im <= moved_out_im;
             end
         end
 
@@ -538,14 +562,17 @@ module canceller #(
     // Phase 0 takes G e(n). et_1 rh_3 and et_2 rh_4 take four real
     // products each, with et_re at phases 9 and 11 and et_im at 10 and 12:
     // gain_a forms the real part and gain_b the imaginary part. et_1 leaves
-    // the shifter after phase 9, so its imaginary part is held for phase 10.
-    reg signed [17:0] et1_im;
+    // the shifter after phase 9 and et_2 after phase 11, so their imaginary
+    // parts are held for phases 10 and 12.
+    reg signed [17:0] et1_im, et2_im;
     reg signed [17:0] rh_a, rh_b;
     (* keep *) reg    at_et1_im, at_et2_im;        // phases 10 and 12
 
     always @(posedge clk) begin
         if (p[9])
             et1_im <= et_im;
+        if (p[11])
+            et2_im <= et_im;
         at_et1_im <= p[9];
         at_et2_im <= p[11];
         if (p[8]) begin
@@ -563,7 +590,7 @@ module canceller #(
         end
     end
 
-    wire signed [17:0] et_part = at_et1_im ? et1_im : at_et2_im ? et_im : et_re;
+    wire signed [17:0] et_part = at_et1_im ? et1_im : at_et2_im ? et2_im : et_re;
 
     assign ra_a = p[0] ? e_new_re : et_part;
     assign rb_a = p[0] ? e_new_im : et_part;

@@ -84,7 +84,7 @@ module solver_core #(
     reg  signed [17:0] corr_a0, corr_b0, corr_a1, corr_b1, corr_a2, corr_b2;
     wire signed [35:0] corr_p0, corr_p1, corr_p2;
     reg         [16:0] seed_q;
-    reg         [17:0] mantissa;
+    wire        [18:0] mantissa_step, mantissa_window;
 
     always @* begin
         corr_a0 = x_sum;
@@ -101,7 +101,7 @@ module solver_core #(
         end
         if (tok[6]) begin
             corr_a2 = {1'b0, seed_q};
-            corr_b2 = {1'b0, mantissa[16:0]};
+            corr_b2 = {1'b0, mantissa_window[16:0]};
         end
     end
 
@@ -222,15 +222,11 @@ module solver_core #(
         end
     endfunction
 
-    // mantissa: bits E-17..E of Q, large steps first as in the lag shifters,
-    // where E <= 39 also leaves the top of the first step without a choice
-    wire [88:0] q_wide = {32'd0, q_sum, 17'd0};
-    wire [48:0] q_by32 = {q_wide[48:33], exponent[5] ? q_wide[64:32] : q_wide[32:0]};
-    wire [32:0] q_by16 = exponent[4] ? q_by32[48:16] : q_by32[32:0];
-    wire [24:0] q_by8  = exponent[3] ? q_by16[32:8]  : q_by16[24:0];
-    wire [20:0] q_by4  = exponent[2] ? q_by8[24:4]   : q_by8[20:0];
-    wire [18:0] q_by2  = exponent[1] ? q_by4[20:2]   : q_by4[18:0];
-    wire [17:0] mantissa_next = exponent[0] ? q_by2[18:1] : q_by2[17:0];
+    // The mantissa, bits E-17..E of Q, is the window of the real-part lag
+    // shifter of E(m-k), which is free in tok[5]: mantissa_step in tok[5] and
+    // mantissa_window in tok[6]. Q < 2^37 because r_0 < 32 * 2^31 and
+    // delta < 2^32, so 4Q fits its 40-bit input, and the window of
+    // 4Q * 2^15 at E is Q[E+1:E-17].
 
     always @(posedge clk)
         if (tok[3])
@@ -249,10 +245,6 @@ module solver_core #(
             exponent_3 <= exponent_2;
         end
 
-    always @(posedge clk)
-        if (tok[5])
-            mantissa <= mantissa_next;
-
     // SEED TABLE
     reg [16:0] seed [0:255];
     integer s, seed_value;
@@ -264,7 +256,7 @@ module solver_core #(
         end
 
     always @(posedge clk)
-        seed_q <= seed[mantissa_next[16:9]];
+        seed_q <= seed[mantissa_step[16:9]];
 
     // NEWTON STEP
     // y0 * hs is formed as y0 * 2^17 + y0 * d, because hs - 2^17 lies in
@@ -366,10 +358,17 @@ module solver_core #(
         above_old    <= from_exponent(exponent_old_next);
     end
 
-    solver_rshift shift_now_re (.clk(clk), .v(r_d1_re), .e(exponent),     .above(above_now), .y(rh_now_re));
-    solver_rshift shift_now_im (.clk(clk), .v(r_d1_im), .e(exponent),     .above(above_now), .y(rh_now_im));
-    solver_rshift shift_old_re (.clk(clk), .v(r_d3_re), .e(exponent_old), .above(above_old), .y(rh_old_re));
-    solver_rshift shift_old_im (.clk(clk), .v(r_d3_im), .e(exponent_old), .above(above_old), .y(rh_old_im));
+    solver_rshift shift_now_re (.clk(clk), .v(r_d1_re), .e(exponent), .above(above_now), .y(rh_now_re),
+                                .window_next(), .window());
+    solver_rshift shift_now_im (.clk(clk), .v(r_d1_im), .e(exponent), .above(above_now), .y(rh_now_im),
+                                .window_next(), .window());
+    wire [39:0] old_in_re = tok[5] ? {q_sum[37:0], 2'b00} : r_d3_re;
+    wire [5:0]  old_e_re  = tok[5] ? exponent : exponent_old;
+
+    solver_rshift shift_old_re (.clk(clk), .v(old_in_re), .e(old_e_re), .above(above_old), .y(rh_old_re),
+                                .window_next(mantissa_step), .window(mantissa_window));
+    solver_rshift shift_old_im (.clk(clk), .v(r_d3_im), .e(exponent_old), .above(above_old), .y(rh_old_im),
+                                .window_next(), .window());
 
     // rh history
     // rh_now enters a delay line in every cycle, so lag k of a sample (tok[5+k])

@@ -4,7 +4,9 @@ module solver_rshift (
     input  wire signed [39:0] v,
     input  wire        [5:0]  e,        // at most 39
     input  wire        [35:0] above,    // bit j set when j >= e
-    output wire signed [17:0] y
+    output wire signed [17:0] y,
+    output wire        [18:0] window_next,  // bits e..e+18 of v * 2^15
+    output reg         [18:0] window
 );
 
     // WINDOW
@@ -55,8 +57,9 @@ module solver_rshift (
     // from the sign. The mask of those bits is decoded once for both parts.
     wire spill = |((v[38:3] ^ {36{sign}}) & above);
 
-    reg signed [18:0] window;
     reg               spill_q, sign_q;
+
+    assign window_next = step1;
 
     always @(posedge clk) begin
         window  <= step1;
@@ -66,7 +69,7 @@ module solver_rshift (
 
     // ROUND AND SATURATE
     // Only a window of 2^18 - 1 rounds past the top.
-    wire signed [19:0] halved = (window + 20'sd1) >>> 1;
+    wire signed [19:0] halved = ($signed(window) + 20'sd1) >>> 1;
     wire               over   = halved[17] & !halved[19];
 
     assign y = spill_q ? (sign_q ? 18'sh20000 : 18'sh1ffff) :

@@ -439,24 +439,39 @@ module canceller #(
     // state, so one adder gives eta_j = sat(moved + rnd(e pi_j, 12)). The
     // moved state was made in the sample before: eta_2 for eta_3 at phase 3,
     // none for eta_0 at 5, eta_0 for eta_1 at 6 and eta_1 for eta_2 at 7.
-    wire signed [17:0] prev2_re, prev2_im;
-    reg  signed [17:0] prev0_re, prev0_im, prev1_re, prev1_im;
-    wire eta_step  = p[2] | p[4] | p[5] | p[6];
-    wire eta_moved = (p[2] | p[5] | p[6]) && !clear_prev;
-    wire signed [17:0] moved_re = p[2] ? prev2_re : p[5] ? prev0_re : prev1_re;
-    wire signed [17:0] moved_im = p[2] ? prev2_im : p[5] ? prev0_im : prev1_im;
+    // The addend is (moved + 2^17) 2^12 + 2^11, which is moved 2^12 plus
+    // the rounding half plus a bias of 2^29, written without an adder.
+    localparam [37:0] UNMOVED = {8'd0, 18'h20000, 1'b1, 11'd0};
 
     reg signed [37:0] ku_re, ku_im;
+    wire signed [17:0] moved_out_re, moved_out_im;
 
-    // For an eta step the addend is (moved + 2^17) 2^12 + 2^11, which is
-    // moved 2^12 plus the rounding half plus a bias of 2^29, written without
-    // an adder.
-    wire [17:0] moved_bias_re = eta_moved ? {~moved_re[17], moved_re[16:0]} : 18'h20000;
-    wire [17:0] moved_bias_im = eta_moved ? {~moved_im[17], moved_im[16:0]} : 18'h20000;
-    // e g, which enters C four times, carries a quarter of the rounding
-    // of C instead.
-    wire [37:0] bias_re = eta_step ? {8'd0, moved_bias_re, 1'b1, 11'd0} : p[11] ? {19'd0, c_round[20:2]} : 38'd0;
-    wire [37:0] bias_im = eta_step ? {8'd0, moved_bias_im, 1'b1, 11'd0} : p[11] ? {19'd0, c_round[20:2]} : 38'd0;
+    // Every addend except moved eta_2 is set a cycle ahead, so the phase
+    // decode stays off the adder path. Moved eta_0 and eta_1 are taken as
+    // they leave the shifter. e g, which enters C four times, carries a
+    // quarter of the rounding of C.
+    reg  [37:0] addend_re, addend_im;
+    (* keep *) reg move_live;                    // phase 2
+
+    always @(posedge clk) begin
+        move_live <= p[1] && !clear_prev;
+        if ((p[4] | p[5]) && !clear_prev) begin
+            addend_re <= {8'd0, ~moved_out_re[17], moved_out_re[16:0], 1'b1, 11'd0};
+            addend_im <= {8'd0, ~moved_out_im[17], moved_out_im[16:0], 1'b1, 11'd0};
+        end else if (p[1] | p[3] | p[4] | p[5]) begin
+            addend_re <= UNMOVED;
+            addend_im <= UNMOVED;
+        end else if (p[10]) begin
+            addend_re <= {19'd0, c_round[20:2]};
+            addend_im <= {19'd0, c_round[20:2]};
+        end else begin
+            addend_re <= 38'd0;
+            addend_im <= 38'd0;
+        end
+    end
+
+    wire [37:0] bias_re = move_live ? {8'd0, ~moved_out_re[17], moved_out_re[16:0], 1'b1, 11'd0} : addend_re;
+    wire [37:0] bias_im = move_live ? {8'd0, ~moved_out_im[17], moved_out_im[16:0], 1'b1, 11'd0} : addend_im;
     wire signed [37:0] add_re = corr_re + $signed(bias_re);
     wire signed [37:0] add_im = corr_im + $signed(bias_im);
 
@@ -506,8 +521,7 @@ module canceller #(
     // One shifter serves both moves, one word per cycle. It takes eta_3,
     // eta_0 and eta_1 by d2 at phases 5 to 7, eta_2 by d1 at 8, eta_2 by d2
     // at 9, and eta_0 and eta_1 by d1 at 10 and 11, from held copies. Each
-    // comes out two cycles later. Moved eta_2 is used as it comes out, the
-    // others are held where their use is later.
+    // comes out two cycles later and is used there.
     reg  signed [17:0] held_re, held_im, held_next_re, held_next_im;
     (* keep *) reg     move_held, move_prev;     // phases 10-11, 8 and 10-11
 
@@ -527,8 +541,6 @@ module canceller #(
         move_prev <= p[7] | p[9] | p[10];
     end
 
-    wire signed [17:0] moved_out_re, moved_out_im;
-
     canceller_move move (
         .clk(clk),
         .v_re(move_held ? held_re : eta_re), .v_im(move_held ? held_im : eta_im),
@@ -536,27 +548,8 @@ module canceller #(
         .q_re(moved_out_re), .q_im(moved_out_im), .q_sum(et_sum)
     );
 
-    assign et_re    = moved_out_re;
-    assign et_im    = moved_out_im;
-    assign prev2_re = moved_out_re;
-    assign prev2_im = moved_out_im;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            prev0_re <= 18'sd0;
-            prev0_im <= 18'sd0;
-            prev1_re <= 18'sd0;
-            prev1_im <= 18'sd0;
-        end else begin
-            if (p[12]) begin
-                prev0_re <= moved_out_re;
-                prev0_im <= moved_out_im;
-            end
-            if (p[13]) begin
-                prev1_re <= moved_out_re;
-                prev1_im <= moved_out_im;
-            end
-        end
+    assign et_re = moved_out_re;
+    assign et_im = moved_out_im;
 
     // GAIN MULTIPLIER OPERANDS
     // Phase 0 takes G e(n). et_1 rh_3 and et_2 rh_4 take four real

@@ -33,8 +33,8 @@ module solver_core #(
     // INPUT AND HISTORY
     reg signed [15:0] x_re, x_im;
     reg        [15:0] index_0;
-    reg signed [15:0] past_re [1:5];
-    reg signed [15:0] past_im [1:5];
+    reg signed [15:0] past_re [0:5];
+    reg signed [15:0] past_im [0:5];
     integer j, k, c;
 
     always @(posedge clk)
@@ -44,34 +44,37 @@ module solver_core #(
             index_0 <= in_index;
         end
 
-    // The history rotates in tok[1..4], so past[1] holds lag k in tok[k]. After
-    // four turns past[2..5] hold x(m-1..m-4) again, and x(m) replaces x(m-5)
-    // in past[1] in tok[5].
+    // The history is a ring of six words read at past[0]. x(m) replaces
+    // x(m-6) there when it is taken, and the ring turns in tok[0..4], so
+    // past[0] holds lag k in tok[k] and the others are in order for the
+    // next sample.
     always @(posedge clk or posedge rst)
         if (rst) begin
-            for (j = 1; j <= 5; j = j + 1) begin
+            for (j = 0; j <= 5; j = j + 1) begin
                 past_re[j] <= 16'sd0;
                 past_im[j] <= 16'sd0;
             end
-        end else if (|tok[4:1]) begin
-            for (j = 1; j < 5; j = j + 1) begin
+        end else if (in_pop) begin
+            past_re[0] <= in_x[31:16];
+            past_im[0] <= in_x[15:0];
+        end else if (|tok[4:0]) begin
+            for (j = 0; j < 5; j = j + 1) begin
                 past_re[j] <= past_re[j+1];
                 past_im[j] <= past_im[j+1];
             end
-            past_re[5] <= past_re[1];
-            past_im[5] <= past_im[1];
-        end else if (tok[5]) begin
-            past_re[1] <= x_re;
-            past_im[1] <= x_im;
+            past_re[5] <= past_re[0];
+            past_im[5] <= past_im[0];
         end
 
     // CORRELATION PRODUCTS
-    // Lag k is loaded in tok[k]. Lag 0 squares on two multipliers, lags 1..5
-    // use three (Karatsuba). The third multiplier takes the Newton product in tok[6].
+    // Lag k is loaded in tok[k], every lag as Karatsuba on three multipliers.
+    // For lag 0 the real part is exactly x_re^2 + x_im^2 and the imaginary
+    // part is zero, so the second multiplier is free in tok[0] and takes the
+    // Newton product in tok[6].
     wire [2:0] lag_load = tok[1] ? 3'd1 : tok[2] ? 3'd2 : tok[3] ? 3'd3 :
                           tok[4] ? 3'd4 : 3'd5;
-    wire signed [15:0] lag_re = past_re[1];
-    wire signed [15:0] lag_im = past_im[1];
+    wire signed [15:0] lag_re = past_re[0];
+    wire signed [15:0] lag_im = past_im[0];
 
     wire signed [17:0] x_re_18  = {{2{x_re[15]}}, x_re};
     wire signed [17:0] x_im_18  = {{2{x_im[15]}}, x_im};
@@ -93,15 +96,9 @@ module solver_core #(
         corr_b1 = lag_diff;
         corr_a2 = x_im_18;
         corr_b2 = lag_sum;
-        if (tok[0]) begin
-            corr_a0 = x_re_18;
-            corr_b0 = x_re_18;
-            corr_a1 = x_im_18;
-            corr_b1 = x_im_18;
-        end
         if (tok[6]) begin
-            corr_a2 = {1'b0, seed_q};
-            corr_b2 = {1'b0, mantissa_window[16:0]};
+            corr_a1 = {1'b0, seed_q};
+            corr_b1 = {1'b0, mantissa_window[16:0]};
         end
     end
 
@@ -112,13 +109,8 @@ module solver_core #(
     reg signed [32:0] product_re, product_im;
 
     always @(posedge clk) begin
-        if (tok[1]) begin
-            product_re <= corr_p0[32:0] + corr_p1[32:0];
-            product_im <= 33'sd0;
-        end else begin
-            product_re <= corr_p0[32:0] - corr_p2[32:0];
-            product_im <= corr_p0[32:0] + corr_p1[32:0];
-        end
+        product_re <= corr_p0[32:0] - corr_p2[32:0];
+        product_im <= tok[1] ? 33'sd0 : corr_p0[32:0] + corr_p1[32:0];
     end
 
     // PRODUCT STORE
@@ -269,7 +261,7 @@ module solver_core #(
     reg signed [27:0] newton_t;
     reg        [16:0] u_0, u_1, u_2;
 
-    wire [33:0] y0_mlo     = corr_p2[33:0];
+    wire [33:0] y0_mlo     = corr_p1[33:0];
     wire        y0_mlo_low = |y0_mlo[16:0];
 
     // y0 * (d + 256) in five gated rows of two bits each

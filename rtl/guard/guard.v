@@ -1098,10 +1098,13 @@ module guard (
 
     // the second pass squares only the low 13 bits of each shifted part
     reg  [69:0] read_raw;
-    wire [47:0] acc_ext_re = {{13{read_raw[69]}}, read_raw[69:35]};
-    wire [47:0] acc_ext_im = {{13{read_raw[34]}}, read_raw[34:0]};
-    wire [12:0] acc_window_re = acc_ext_re[read_shift +: 13];
-    wire [12:0] acc_window_im = acc_ext_im[read_shift +: 13];
+    // the shift is at most 25, the bit length of a 36-bit peak less 11
+    wire signed [34:0] raw_re = read_raw[69:35];
+    wire signed [34:0] raw_im = read_raw[34:0];
+    wire signed [34:0] shifted_re = raw_re >>> read_shift[4:0];
+    wire signed [34:0] shifted_im = raw_im >>> read_shift[4:0];
+    wire [12:0] acc_window_re = shifted_re[12:0];
+    wire [12:0] acc_window_im = shifted_im[12:0];
     // every lag is written in the first round of a block, so a lag sum is
     // unwritten exactly in round 0 and a finished bank is always complete
     wire        acc_valid  = round != 10'd0;
@@ -1126,7 +1129,7 @@ module guard (
     // lag sums of both banks at 0..63 and the reference history at 64..95.
     // Reads are in cycles 3, 4 and 6 and writes in cycles 5 and 10, so no two
     // accesses meet even when strobes are further apart than eight cycles.
-    (* ram_style = "block" *)
+    (* ram_style = "block", no_rw_check *)
     reg  [69:0] est_mem [0:127];
     reg  [69:0] est_q;
     reg  [6:0]  est_rd;
@@ -1139,8 +1142,10 @@ module guard (
         else
             est_rd = {1'b0, bank, lag};
 
+    // reads and writes never share a cycle, which the unit testbench asserts
     always @(posedge clk)
-        est_q <= est_mem[est_rd];
+        if (ph[3] || ph[4] || ph[6])
+            est_q <= est_mem[est_rd];
 
     always @(posedge clk)
         if (ph[5])

@@ -25,12 +25,12 @@ def verdict(log):
     return lines[-1] if lines else "FAIL no verdict"
 
 
-def simulate(case_dir):
+def simulate(case_dir, plusargs=()):
     vvp = os.path.join(case_dir, "tb.vvp")
     code, log = run(["iverilog", "-g2005", "-o", vvp, os.path.join(HERE, "tb_guard.v")] + RTL)
     if code != 0:
         return "FAIL compile", log
-    code, log = run(["vvp", "-n", vvp], cwd=case_dir)
+    code, log = run(["vvp", "-n", vvp] + list(plusargs), cwd=case_dir)
     return verdict(log), log
 
 
@@ -73,6 +73,19 @@ def main():
     caught = result.startswith("FAIL") and "ERROR n=%d " % row in log
     print("%-9s %s (expected FAIL at sample %d: %s)" % ("corrupt", result, row,
                                                        "caught" if caught else "MISSED"))
+    failed += not caught
+
+    # Strobes seven cycles apart put a block RAM write beside a read, which
+    # the access check must report.
+    short = os.path.abspath(os.path.join(args.out, "short"))
+    shutil.rmtree(short, ignore_errors=True)
+    shutil.copytree(source, short)
+    result, log = simulate(short, ["+sample_cycles=7"])
+    with open(os.path.join(short, "sim.log"), "w") as f:
+        f.write(log)
+    caught = "block RAM read and write in one cycle" in log
+    print("%-9s %s (expected a block RAM access error: %s)" % ("short", result,
+                                                             "caught" if caught else "MISSED"))
     failed += not caught
 
     print("guard unit: %s" % ("FAIL" if failed else "PASS"))

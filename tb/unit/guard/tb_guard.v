@@ -33,7 +33,7 @@ module tb_guard;
     );
 
     // VECTORS
-    integer fd, got, n, errors, cycle;
+    integer fd, got, n, errors, cycle, sample_cycles;
     reg [3:0]   flags;
     reg [15:0]  v_index;
     reg [31:0]  v_d, v_x, v_tx;
@@ -59,7 +59,19 @@ module tb_guard;
         end
     endtask
 
+    // BLOCK RAM ACCESS
+    // the guard reads its block RAM in cycles 3, 4 and 6 and writes it in
+    // cycles 5 and 10, and declares read-during-write a don't-care
+    always @(posedge clk)
+        if (!rst && (dut.ph[5] || dut.ph[10] && dut.acc_we) && (dut.ph[3] || dut.ph[4] || dut.ph[6])) begin
+            errors = errors + 1;
+            $display("ERROR n=%0d block RAM read and write in one cycle", n);
+        end
+
     initial begin
+        // a shorter sample only serves to show that the access check fires
+        if (!$value$plusargs("sample_cycles=%d", sample_cycles))
+            sample_cycles = 8;
         errors = 0;
         n = 0;
         fd = $fopen("vectors.hex", "r");
@@ -94,7 +106,7 @@ module tb_guard;
             end
 
             // one sample of eight cycles, tick then tx_strobe four cycles later
-            for (cycle = 0; cycle < 8; cycle = cycle + 1) begin
+            for (cycle = 0; cycle < sample_cycles; cycle = cycle + 1) begin
                 tick       = cycle == 0;
                 rx_sample  = v_d;
                 clock_lost = flags[3] && cycle <= 4;

@@ -522,20 +522,17 @@ module canceller #(
     // eta_0 and eta_1 by d2 at phases 5 to 7, eta_2 by d1 at 8, eta_2 by d2
     // at 9, and eta_0 and eta_1 by d1 at 10 and 11, from held copies. Each
     // comes out two cycles later and is used there.
+    // A two-word shift register holds eta_0 and eta_1. It steps at phases
+    // 6, 7 and 10, so its output word is eta_0 at phase 10 and eta_1 at 11.
     reg  signed [17:0] held_re, held_im, held_next_re, held_next_im;
     (* keep *) reg     move_held, move_prev;     // phases 10-11, 8 and 10-11
 
     always @(posedge clk) begin
-        if (p[6]) begin
-            held_re <= eta_re;
-            held_im <= eta_im;
-        end else if (p[10]) begin
-            held_re <= held_next_re;
-            held_im <= held_next_im;
-        end
-        if (p[7]) begin
+        if (p[6] | p[7] | p[10]) begin
             held_next_re <= eta_re;
             held_next_im <= eta_im;
+            held_re      <= held_next_re;
+            held_im      <= held_next_im;
         end
         move_held <= p[9] | p[10];
         move_prev <= p[7] | p[9] | p[10];
@@ -568,18 +565,17 @@ module canceller #(
             et2_im <= et_im;
         at_et1_im <= p[9];
         at_et2_im <= p[11];
+        // rh_3 at phase 8 and rh_4 at 10, swapped between the two
+        // multipliers on the cycle after each
         if (p[8]) begin
             rh_a <= cap_rh[1*36 + 18 +: 18];
             rh_b <= cap_rh[1*36 +: 18];
-        end else if (p[9]) begin
-            rh_a <= cap_rh[1*36 +: 18];
-            rh_b <= cap_rh[1*36 + 18 +: 18];
         end else if (p[10]) begin
             rh_a <= cap_rh[2*36 + 18 +: 18];
             rh_b <= cap_rh[2*36 +: 18];
-        end else if (p[11]) begin
-            rh_a <= cap_rh[2*36 +: 18];
-            rh_b <= cap_rh[2*36 + 18 +: 18];
+        end else if (p[9] | p[11]) begin
+            rh_a <= rh_b;
+            rh_b <= rh_a;
         end
     end
 

@@ -14,40 +14,33 @@ module guard_mul (
         b_1 <= b;
     end
 
-    // PARTIAL PRODUCTS
-    // the sign bit of b weighs -2**11, so its row is subtracted
-    wire signed [23:0] a_wide = {{12{a_1[11]}}, a_1};
-    wire signed [23:0] row [0:11];
+    // RADIX-4 BOOTH ROWS
+    // each pair of bits of b selects 0, a or 2a, negated when the top bit is set
+    wire [12:0] b_ext = {b_1, 1'b0};
+    wire signed [13:0] a_one = {{2{a_1[11]}}, a_1};
+    wire signed [13:0] a_two = {a_1[11], a_1, 1'b0};
+    wire signed [23:0] row [0:5];
 
     genvar i;
     generate
-        for (i = 0; i < 11; i = i + 1) begin : rows
-            assign row[i] = b_1[i] ? (a_wide <<< i) : 24'sd0;
+        for (i = 0; i < 6; i = i + 1) begin : rows
+            wire [2:0] digit = b_ext[2*i +: 3];
+            wire signed [13:0] size = (digit == 3'b011 || digit == 3'b100) ? a_two
+                                    : (digit == 3'b000 || digit == 3'b111) ? 14'sd0 : a_one;
+            wire signed [13:0] value = digit[2] ? -size : size;
+            assign row[i] = {{10{value[13]}}, value} <<< (2*i);
         end
     endgenerate
-    assign row[11] = b_1[11] ? -(a_wide <<< 11) : 24'sd0;
 
-    // ADDER TREE, TWO LEVELS PER STAGE
-    wire signed [23:0] pair_0 = row[0] + row[1];
-    wire signed [23:0] pair_1 = row[2] + row[3];
-    wire signed [23:0] pair_2 = row[4] + row[5];
-    wire signed [23:0] pair_3 = row[6] + row[7];
-    wire signed [23:0] pair_4 = row[8] + row[9];
-
-    reg signed [23:0] quad_0, quad_1, quad_2;
-
-    always @(posedge clk) begin
-        quad_0 <= pair_0 + pair_1;
-        quad_1 <= pair_2 + pair_3;
-        quad_2 <= pair_4 + row[10];
-    end
-
-    reg signed [23:0] last;
+    // ADDER TREE
+    reg signed [23:0] half_0, half_1, half_2;
     reg signed [23:0] sum;
 
     always @(posedge clk) begin
-        last <= row[11];
-        sum  <= (quad_0 + quad_1) + (quad_2 + last);
+        half_0 <= row[0] + row[1];
+        half_1 <= row[2] + row[3];
+        half_2 <= row[4] + row[5];
+        sum    <= half_0 + half_1 + half_2;
     end
 
     assign p = {{2{sum[23]}}, sum};

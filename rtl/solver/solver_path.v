@@ -26,19 +26,20 @@ module solver_path #(
             delta_held <= delta;
 
     // FEED FIFO
+    // Only the low index byte is used, for the entry address and tag.
     wire        feed_full;
     wire        feed_empty;
     wire        feed_pop;
-    wire [47:0] feed_word;
+    wire [39:0] feed_word;
 
     async_fifo #(
-        .WIDTH(48),
+        .WIDTH(40),
         .ADDR_WIDTH(4)
     ) feed (
         .wr_clk(clk_cxl),
         .wr_rst(rst_cxl),
         .wr_en(feed_valid),
-        .wr_data({feed_index, feed_x}),
+        .wr_data({feed_index[7:0], feed_x}),
         .wr_full(feed_full),
         .rd_clk(clk_slv),
         .rd_rst(rst_slv),
@@ -60,7 +61,7 @@ module solver_path #(
         .delta(delta_held),
         .in_valid(!feed_empty),
         .in_x(feed_word[31:0]),
-        .in_index(feed_word[47:32]),
+        .in_index({8'd0, feed_word[39:32]}),
         .in_pop(feed_pop),
         .out_we(entry_we),
         .out_addr(entry_wa),
@@ -76,15 +77,20 @@ module solver_path #(
     localparam BLOCK_W = E_PI3;
 
     (* ram_style = "block" *)
-    reg [BLOCK_W-1:0]         handoff_block [0:15];
+    reg [BLOCK_W-1:0] handoff_block [0:15];
+
+    // The low four tag bits equal the address, so they are not stored.
+    localparam MID_W  = E_TAG - BLOCK_W;        // pi_3 to E
+    localparam HIGH_W = ENTRY_W - E_TAG - 4;    // tag[7:4]
+
     (* ram_style = "distributed" *)
-    reg [ENTRY_W-1:BLOCK_W]   handoff [0:15];
-    reg [15:0]                written;
+    reg [HIGH_W+MID_W-1:0] handoff [0:15];
+    reg [15:0]             written;
 
     always @(posedge clk_slv)
         if (entry_we) begin
             handoff_block[entry_wa] <= entry_wd[BLOCK_W-1:0];
-            handoff[entry_wa]       <= entry_wd[ENTRY_W-1:BLOCK_W];
+            handoff[entry_wa]       <= {entry_wd[ENTRY_W-1:E_TAG+4], entry_wd[E_TAG-1:BLOCK_W]};
         end
 
     always @(posedge clk_slv or posedge rst_slv)
@@ -93,13 +99,14 @@ module solver_path #(
         else if (entry_we)
             written[entry_wa] <= 1'b1;
 
-    wire [ENTRY_W-1:BLOCK_W] entry_read = handoff[entry_index[3:0]];
+    wire [3:0]              slot       = entry_index[3:0];
+    wire [HIGH_W+MID_W-1:0] entry_read = handoff[slot];
 
     // An entry not written since reset returns the inverted index as its tag.
     always @(posedge clk_cxl) begin
-        entry[BLOCK_W-1:0]       <= handoff_block[entry_index[3:0]];
-        entry[ENTRY_W-1:BLOCK_W] <= written[entry_index[3:0]] ? entry_read
-                                    : {~entry_index[7:0], entry_read[E_TAG-1:BLOCK_W]};
+        entry[BLOCK_W-1:0]     <= handoff_block[slot];
+        entry[E_TAG-1:BLOCK_W] <= entry_read[MID_W-1:0];
+        entry[ENTRY_W-1:E_TAG] <= written[slot] ? {entry_read[HIGH_W+MID_W-1:MID_W], slot} : ~entry_index[7:0];
     end
 
 endmodule

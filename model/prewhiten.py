@@ -83,9 +83,11 @@ class FloatPath:
     regularized 4 x 4 system. With a prefilter, e and x are filtered before the
     update and the correlation, while the filter itself still runs on x. delta is
     scaled by the passband gain of the prefilter, so that the loading relative to
-    r_0 stays the same."""
+    r_0 stays the same. load_shift adds r_0 >> load_shift to the loading, as in the
+    proportional-loading experiment."""
 
     prefilter = None
+    load_shift = None
 
     def __init__(self, taps=24, delta=1):
         if taps not in (24, 26):
@@ -159,7 +161,10 @@ class FloatPath:
             xw = self.xw
             rows = np.stack([xw[i:i + taps] for i in range(ORDER)])
             matrix = rows @ rows.conj().T
-            matrix[np.diag_indices(ORDER)] += self.delta
+            loading = self.delta
+            if self.load_shift is not None:
+                loading += matrix[0, 0].real / 2 ** self.load_shift
+            matrix[np.diag_indices(ORDER)] += loading
             p = solve_first_column(matrix)
             self.w += (2.0 ** -k_mu * e_update) * (rows.conj().T @ p)
 
@@ -185,7 +190,8 @@ def worker(job):
     guard = import_file(guard_file)
     began = time.time()
     prefilter = case.get("prefilter")
-    path_cls = type("Prefiltered", (FloatPath,), dict(prefilter=tuple(prefilter) if prefilter else None))
+    path_cls = type("Prefiltered", (FloatPath,), dict(prefilter=tuple(prefilter) if prefilter else None,
+                                                      load_shift=case.get("load_shift")))
     out = measure(case, run_loop(case, True, path_cls, guard))
     out["seconds"] = round(time.time() - began)
     return out
@@ -203,14 +209,20 @@ def campaign(args):
         for case in cases(taps, 20, args.mu_shift, args.delta, args.guard_step):
             if not args.only or case["name"] in args.only:
                 case["prefilter"] = prefilter
+                case["load_shift"] = args.load_shift
                 jobs.append((case, guard_file))
+    results = []
     with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(worker, jobs, chunksize=1)
+        for out in pool.imap(worker, jobs):
+            results.append(out)
+            print("%d taps %s: %s / %s / %s ms, %d s" % (out["taps"], out["name"], out["start_ms"], out["up_ms"],
+                                                         out["down_ms"], out["seconds"]), flush=True)
     summary = dict(guard=guard_commit, mu_shift=args.mu_shift, delta=args.delta, guard_step=args.guard_step,
-                   window=2048, model="floating point", prefilter=prefilter, results=results)
+                   load_shift=args.load_shift, window=2048, model="floating point", prefilter=prefilter,
+                   results=results)
     with open(os.path.join(args.out, "results.json"), "w") as stream:
         json.dump(summary, stream)
-    print("floating-point path, prefilter %s" % (prefilter or "off"))
+    print("floating-point path, prefilter %s, loading r_0 >> %s" % (prefilter or "off", args.load_shift))
     print(report(summary))
     return 0 if all(passed(r) for r in results) else 1
 
@@ -230,6 +242,36 @@ def bound_table(args):
                 print("%.1f | %.0f | %d | %s | %s" % (load, tilt, taps, name, " | ".join(cells)))
 
 
+def summary_rows(results):
+    from .campaign import LIMITS, passed, segment_passed
+    rows = []
+    for taps in sorted({r["taps"] for r in results}):
+        group = [r for r in results if r["taps"] == taps]
+        for label in LIMITS:
+            times = np.array([np.inf if r[label + "_ms"] is None else r[label + "_ms"] for r in group])
+            floors = np.array([r[label + "_floor_db"] for r in group])
+            rows.append((taps, label, float(times.max()), float(np.median(times)), float(floors.min()),
+                         float(np.median(floors)), sum(segment_passed(r, label) for r in group), len(group)))
+        rows.append((taps, "all", None, None, None, None, sum(passed(r) for r in group), len(group)))
+    return rows
+
+
+def compare(runs):
+    """Worst and median per segment of several campaign runs, side by side."""
+    fmt = lambda v: "miss" if v == np.inf else "%.2f" % v
+    print("| run | taps | segment | worst ms | median ms | worst floor dB | median floor dB | pass |")
+    print("|---|---|---|---|---|---|---|---|")
+    for name, folder in runs:
+        with open(os.path.join(folder, "results.json")) as stream:
+            results = json.load(stream)["results"]
+        for taps, label, worst, median, low, middle, good, count in summary_rows(results):
+            if worst is None:
+                print("| %s | %d | all three | | | | | %d of %d |" % (name, taps, good, count))
+            else:
+                print("| %s | %d | %s | %s | %s | %.1f | %.1f | %d of %d |" % (
+                    name, taps, label, fmt(worst), fmt(median), low, middle, good, count))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Closed-loop targets with a prefiltered update.")
     parser.add_argument("--bound", action="store_true", help="print the bias bound with and without the prefilter")
@@ -244,8 +286,13 @@ def main():
     parser.add_argument("--delta", type=int, default=1 << 30)
     parser.add_argument("--guard-step", type=int, default=128)
     parser.add_argument("--guard", default="HEAD")
+    parser.add_argument("--load-shift", type=int, help="add r_0 >> N to the loading")
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--compare", nargs="+", metavar="NAME=FOLDER", help="tabulate earlier runs")
     args = parser.parse_args()
+    if args.compare:
+        compare([item.split("=", 1) for item in args.compare])
+        return 0
     if args.bound:
         bound_table(args)
         return 0

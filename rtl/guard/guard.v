@@ -80,7 +80,7 @@ module guard (
         reg [24:0] m;
         begin
             yc = (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0];
-            m = {16'd0, 9'd256 + yc[7:0] - {4'd0, exp_correction(yc[7:4])}} << yc[11:8];
+            m = {16'd0, {1'b1, yc[7:0]} - {4'd0, exp_correction(yc[7:4])}} << yc[11:8];
             gain_for = (y[20] || !gain_nonzero) ? 16'd0 : m[23:8];
         end
     endfunction
@@ -90,7 +90,7 @@ module guard (
         reg [11:0] yc;
         begin
             yc = (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0];
-            gain_parts = {y[20] || !gain_nonzero, yc[11:8], 9'd256 + yc[7:0] - {4'd0, exp_correction(yc[7:4])}};
+            gain_parts = {y[20] || !gain_nonzero, yc[11:8], {1'b1, yc[7:0]} - {4'd0, exp_correction(yc[7:4])}};
         end
     endfunction
 
@@ -285,7 +285,8 @@ module guard (
     reg                read_square_pending, read_last;
     wire [5:0]         read_msb;
     wire               read_nz;
-    wire [5:0]         read_bits = read_nz ? read_msb + 6'd1 : 6'd0;
+    reg  [5:0]         read_msb_held;
+    reg                read_nz_held;
 
     // only the bit length of the peak is used, so the parts are ORed, not compared
     guard_msb read_search (.value({4'd0, read_max}), .msb(read_msb), .nonzero(read_nz));
@@ -469,23 +470,24 @@ module guard (
                        | {40{ph[10]}} & {2'd0, read_pxb}
                        | {40{ph[11]}} & {12'd0, read_sum};
     wire [15:0] log_v;
-    reg  [15:0] log_pxb;
-    reg  [15:0] gain_log, log_e, log_pts;
+    reg  signed [19:0] loop_base;   // 512 s + L(576) - 2 L(P)
+    reg  [15:0] gain_log, log_e;
+    reg  [15:0] log_pts_up;         // L(pts) + 1792
 
     guard_log log_unit (.clk(clk), .value(log_in), .result(log_v));
 
     always @(posedge clk)
         if (ph[12])
-            log_pxb <= log_v;
+            loop_base <= $signed({5'd0, read_shift + 6'd4, 9'd302}) - $signed({3'd0, log_v, 1'b0});
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             gain_log <= 16'd0;
             log_e    <= 16'd0;
-            log_pts  <= 16'd0;
+            log_pts_up <= 16'd0;
         end else begin
             if (ph[6])  gain_log <= log_v;
-            if (ph[7])  log_pts  <= log_v;
+            if (ph[7])  log_pts_up <= log_v + 16'd1792;
             if (ph[9])  log_e    <= log_v;
         end
 
@@ -506,7 +508,7 @@ module guard (
             share_ok   <= 1'b0;
         end else begin
             if (ph[8]) begin
-                rise     <= $signed({4'd0, log_pts}) + 20'sd1792 - $signed({4'd0, log_v});
+                rise     <= $signed({4'd0, log_pts_up}) - $signed({4'd0, log_v});
                 tx_level <= $signed({4'd0, log_v}) - 20'sd8192;
             end
             if (ph[10]) begin
@@ -1249,7 +1251,10 @@ module guard (
         end
 
         // the second pass reads its words already shifted to 12 bits
-        read_shift <= (read_bits > 6'd11) ? read_bits - 6'd11 : 6'd0;
+        // the search is registered before the shift is formed, a sample ahead of its use
+        read_msb_held <= read_msb;
+        read_nz_held  <= read_nz;
+        read_shift    <= (read_nz_held && read_msb_held > 6'd10) ? read_msb_held - 6'd10 : 6'd0;
         // the word is read in cycle 5 and shifted in cycle 6
         if (ph[5] && est_active && read_active)
             read_raw <= est_q;
@@ -1261,8 +1266,7 @@ module guard (
             read_sum <= read_sum_new;
         if (ph[13] && iso_pend)
             loop_new <= (read_sum == 28'd0 || read_pxb == 38'd0) ? -20'sd32768
-                      : $signed({4'd0, log_v}) + $signed({5'd0, read_shift, 9'd0}) + 20'sd2350
-                      - $signed({3'd0, log_pxb, 1'b0});
+                      : $signed({4'd0, log_v}) + loop_base;
 
         // the lag sum was read in cycle 6
         if (ph[7])

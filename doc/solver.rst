@@ -5,8 +5,9 @@ The solver of one path (``solver_core``) runs in clk_slv and produces the
 handoff entry of every sample from the reference x(m) alone, as in the Solver
 section of the canceller arithmetic document. ``solver_path`` wraps it with the
 16-entry feed FIFO from clk_cxl (``async_fifo``) and the 16-entry handoff RAM
-that the canceller reads in clk_cxl. ``TAPS`` sets the window length L (24 in
-the release image, 26 in the field image).
+that the canceller reads in clk_cxl. The RAM keeps pi_0..2 in three DP16KD and
+the rest of the entry in distributed RAM. ``TAPS`` sets the window length L (24
+in the release image, 26 in the field image).
 
 Schedule
 --------
@@ -17,20 +18,24 @@ offset t after the take as ``tok[t]``, and every operation of the sample
 happens at a fixed offset. Each resource (multiplier, register, adder) is used
 by one sample within a window of at most six offsets, so two samples six or
 more cycles apart never meet on a resource. Values that a sample needs longer
-than six cycles are copied forward in per-sample registers (``rh_b``,
-``rh_c``, ``exponent_b`` to ``_d``, ``index_a`` to ``_d``).
+than six cycles are copied forward in per-sample registers (``exponent_b`` to
+``_d``, ``index_a`` to ``_d``) or read from a delay line at a fixed stage.
 
 History words shift once per sample at a fixed offset p. A reader at offset q
 with p - 5 <= q <= p sees the previous sample as the newest entry, and one with
 p < q <= p + 6 sees its own sample, whatever the spacing of the samples. Every
 history read in the RTL stays inside this range. The x history is the
-exception. It rotates in tok[1..4], so its first word holds x(m-k) in tok[k],
-and x(m) replaces x(m-5) in that word in tok[5], which leaves the history in
-order again.
+exception. It is a ring of six words read at ``past[0]``. x(m) replaces
+x(m-6) there when the sample is taken, and the ring turns in tok[0..4], so
+``past[0]`` holds x(m-k) in tok[k] and the ring is in order again for the next
+sample.
 
 Operands that several offsets take in turn come from shift chains where that
-is cheaper than a multiplexer: the current rh_k (``rh_chain``, for rho0) and
-pt_0..3 (``pt_q0`` to ``pt_q4``, for g and the sweep).
+is cheaper than a multiplexer. The normalized lags rh_now enter a free-running
+delay line (``rh_line``, 17 stages) in every cycle, so lag k of a sample sits
+in stage t - 6 - k in tok[t]. The rho0 products read stage 4, g reads stages
+8, 10 and 12 and the entry reads stages 13 to 16. pt_0..3 come from a chain
+(``pt_q0`` to ``pt_q4``) for g and the sweep.
 
 ===========  ===============================================================
 tok          Operation
@@ -42,9 +47,10 @@ tok          Operation
 2..7         r_k(m) = r_k(m-1) + P_k(m) - P_k(m-L), store entry rewritten
 3            Q = r_0 + delta
 4            E by leading-one position, E history shifts
-5            mantissa M, seed address, dE, x history shifts
+5            mantissa M and seed address (from the real-part lag shifter
+             of E(m-k)), dE
 6            seed y0, Newton product M[16:0] * y0 enters correlation
-             multiplier 2
+             multiplier 1
 7            d = hs - 2^17, which lies in -255..256
 8..9         y0 * (d + 256) on gated carry-chain rows
 10           u = y0 + floor(y0 * d / 2^17), u history shifts
@@ -75,8 +81,9 @@ cycles of a sample.
 =============  =====  ====================================================
 Group          Count  Products per sample
 =============  =====  ====================================================
-correlation    3      P_0 on two, P_1..5 as Karatsuba on three (16-bit
-                      operands, so the sums fit 18 bits), M[16:0] * y0
+correlation    3      P_0..5 as Karatsuba (16-bit operands, so the sums
+                      fit 18 bits), M[16:0] * y0 in the slot that P_0
+                      leaves free
 loop           4      rho_12 pt_2, rho_03 pt_3 (step A), rho_20 pi_0,
                       rho_10 pi_0 (B), rho_21 pi_1 (C), rho_32 pi_2 (D)
 fresh          4      rho_01 pt_1, rho_02 pt_2, rho_13 pt_3, rho_30 pi_0,
@@ -103,7 +110,9 @@ as s[0] * y.
 
 The Newton step needs M * y0 and y0 * hs. M has its top bit set, so
 M * y0 = y0 * 2^17 + M[16:0] * y0, which fits one multiplier slot left free
-by P_0. Over all 2^17 mantissas hs - 2^17 lies in -255..256 and u stays below
+by P_0. Lag 0 uses the same Karatsuba operands as the other lags with x(m) as
+the lag, where the real part is exactly x_re^2 + x_im^2 and the imaginary
+part is zero, so the second multiplier is not needed in tok[0]. Over all 2^17 mantissas hs - 2^17 lies in -255..256 and u stays below
 2^17, so y0 * hs = y0 * 2^17 + y0 * d needs only a 17 x 10-bit product in LUTs,
 the clamp of u at 2^18 - 1 never acts, and u is kept at 17 bits. The
 normalization (sig_1..3 and rho0_1..3, 12 real products) runs on two
@@ -126,13 +135,15 @@ addends agree. The gates of the addends therefore cost no LUT of their own:
 * ``solver_acc_add`` forms (keep ? acc : start) + (value ^ minus) + minus, the
   accumulator step of the g sums. A lowest extra position adds 1 + minus,
   whose carry is the + 1 of a subtraction. The same cell takes the leaving
-  product off the window sums and y0 * 256 off the last Newton row, and
-  without the + minus it forms the partial row sums of the sweep
-  (``solver_row_sum``) as two inverting chains per part.
+  product off the window sums and y0 * 256 off the last Newton row.
+* ``solver_or_add`` forms (a | b) + (value ^ minus). The partial row sums of
+  the sweep (``solver_row_sum``) are two such inverting chains per part, and
+  the first one ORs two gated halves of its base, so the choice of base
+  costs one LUT level less.
 
-``make solver-cells`` checks the cells, ``solver_row_sum`` and
-``solver_lmul`` in their placed form against their arithmetic (see
-Verification).
+``make solver-cells`` checks these cells, ``solver_row_sum``, ``solver_lmul``
+and the placed LUT cells of the loop step and the ports against their
+arithmetic (see Verification).
 
 The lag and mantissa shifters take E <= 39, which holds because Q has 40
 bits. With e[4] set, e[5] is then clear, so the top bits of their 32 step
@@ -158,8 +169,10 @@ level, one carry chain, and the saturation into the next input register:
   pi registers). A pair for each destination was tried and bought no timing
   once the rest of the solver had shrunk (see the area run record).
 * Each bit of the next operand is two LUT4 and a PFUMX in one slice
-  (``solver_port``): the saturated sum on one side, the other operand of
-  that port on the other, chosen by a registered take signal.
+  (``solver_port``): the saturated sum on one side, the other operands of
+  that port on the other, chosen by a registered take signal. The LUT on the
+  other side also gates the last of those operands, so the choice in front
+  of it has one source less.
 
 Conjugated rho (rows below the diagonal) is handled by inverting product
 terms inside the carry-save LUTs, with the constants folded into the
@@ -171,7 +184,10 @@ tight as the loop. The rescale source register takes them from the loop
 adder through a ``solver_port`` cell. The shift controls and the two
 saturation thresholds of a left shift are decoded once per sample, the
 thresholds are compared on carry chains, and the rescaled value enters
-port a of the multipliers through a ``solver_shift_port`` cell. Products that
+port a of the multipliers through a ``solver_shift_port`` cell. Both
+directions are one right shift of {source, 18'd0}, by 18 - up or 18 + down.
+The held operands of port a are two registers, each zero while the rescaled
+pt is taken, which the spare input of the port LUT ORs in. Products that
 start from a rescaled pt swap their operands for this. All of them are
 unconjugated, where the exchange of the two cross products does not change
 the sum.
@@ -180,7 +196,12 @@ Latency and the handoff crossing
 --------------------------------
 
 The handoff RAM is written in clk_slv and read in clk_cxl without a
-synchronizer. The bound below replaces it.
+synchronizer. The bound below replaces it. The distributed part is read at
+entry_index into the entry register. The three block RAMs register
+entry_index on the same clk_cxl edge and drive their bits of ``entry``
+straight from their outputs, so the whole entry changes one cycle after
+entry_index as before. The low four tag bits of a written entry equal its
+address and are rebuilt from entry_index.
 
 * A feed write at a clk_cxl edge is seen through the two-flop Gray pointer
   synchronizer and the sample is registered at most 3 clk_slv cycles later,
@@ -252,48 +273,50 @@ saturations cannot act, because rh is at most 2^17 in magnitude and u is
 below 2^17, so they are not
 counted.
 
-``make solver-cells`` simulates the CCU2C forms of ``solver_and_add``,
-``solver_acc_add``, ``solver_row_sum`` and ``solver_lmul`` on the cell
-models of the installed yosys, with 10,000 random vectors and the extreme
-operands, and compares them with their arithmetic. A second run with one spoiled expected value
-must fail. The behavioural forms that ``solver-sim`` uses are the same
-expressions as the arithmetic of this check.
+``make solver-cells`` simulates the placed forms of ``solver_and_add``,
+``solver_acc_add``, ``solver_or_add``, ``solver_row_sum``, ``solver_lmul``,
+``solver_step`` (with ``solver_bound``), ``solver_port`` and
+``solver_shift_port`` on the cell models of the installed yosys, with 10,000
+random vectors and the extreme operands, and compares them with their
+arithmetic. A second run with one spoiled expected value must fail. The
+behavioural forms that ``solver-sim`` uses are the same expressions as the
+arithmetic of this check. The two limit flags of ``solver_shift_port`` are
+never set together, so the check draws them that way.
 
 Resources and timing
 --------------------
 
 Synthesis of ``solver_path`` alone (``make solver-ooc``, yosys synth_ecp5
--nowidelut, ``TAPS`` 24) at commit 38016ea:
+-nowidelut, ``TAPS`` 24) at commit 1f4f92f:
 
 ===============  ======  =============================================
 Cell             Count   Notes
 ===============  ======  =============================================
-LUT4             3,646
-CCU2C            1,148   carry chains, two LUT4 positions each
+LUT4             3,048
+CCU2C            1,150   carry chains, two LUT4 positions each
 PFUMX            180     the placed multiplier port cells
-TRELLIS_DPR16X4  95      handoff RAM and feed FIFO, six positions each
-TRELLIS_FF       5,316
-DP16KD           3       product store (2), seed table (1)
+TRELLIS_DPR16X4  67      handoff RAM and feed FIFO, six positions each
+TRELLIS_FF       4,955
+DP16KD           6       product store (2), seed table (1), handoff (3)
 MULT18X18D       13
 ===============  ======  =============================================
 
-That is 6,512 LUT4 positions (6,900 TRELLIS_COMB in nextpnr), down from
-9,669 at c18685a, and 5,316 flip-flops, up from 5,064 for the shift chains.
-It is still about 2.5 times the 2,600 LUTs that the architecture estimated per
-solver and about 1.45 times the 4,500 that the whole design needs to fit
-with room to route. The largest parts left are the loop step with its ports
-and the rescale, the four lag shifters, the handoff RAM in distributed RAM
-and the partial row sums of the sweep. ``make solver-area`` lists the
-positions per module and per register fed, and the area run record has the
-steps, what each gained and what is left. We report the gap for the
+That is 5,750 LUT4 positions (6,150 TRELLIS_COMB in nextpnr), down from
+6,492 at 8beb414 and 9,669 at c18685a. It is still about 2.2 times the 2,600
+LUTs that the architecture estimated per solver and about 1.28 times the
+4,500 that the whole design needs to fit with room to route. The largest
+parts left are the four lag shifters, the two LUT multipliers, the loop step
+with its bound chains and the handoff RAM. ``make solver-area`` lists the
+positions per module and per register fed, and the two area run records
+have the steps, what each gained and what is left. We report the gap for the
 known-issues list.
 
-Out of context the solver closes clk_slv at 100.0, 98.2 and 99.6 MHz on
-seeds 1 to 3 (100.7 MHz with 26 taps, seed 1) against 92.16 MHz, and misses
-the 123 MHz aim by about 2 ns because of the single-cycle loop step
-(10.0 ns). The runs, their critical paths and what would be needed for
-123 MHz are in the run records of the solver's out-of-context timing and
-area.
+Out of context the solver closes clk_slv at 102.5, 99.9, 97.5, 96.4 and
+95.6 MHz on seeds 1 to 5 (96.9 MHz with 26 taps, seed 1) against
+92.16 MHz, and misses the 123 MHz aim by about 2 ns because of the
+single-cycle loop step (9.8 to 10.5 ns). The runs, their critical paths and
+what would be needed for 123 MHz are in the run records of the solver's
+out-of-context timing and area.
 
 Known limits
 ------------
@@ -303,12 +326,15 @@ Known limits
 * The behavioural ``solver_mult`` used in simulation stands for the
   MULT18X18D with input registers. No simulation of the synthesized netlist
   was run, because yosys has no simulation model of MULT18X18D. The placed
-  CCU2C cells are checked alone (``make solver-cells``), and the placed LUT4
-  and PFUMX cells of the loop were compared with their behavioural form on
-  random inputs when they were written.
-* The handoff RAM is in distributed RAM (about 510 positions). An EBR would
-  deliver the entry from its unregistered output, 4.25 ns after the clk_cxl
-  edge, on the canceller's capture path, or one cycle later.
+  CCU2C, LUT4 and PFUMX cells are checked alone (``make solver-cells``).
+* pi_0..2 of the entry come from the block RAM outputs, 4.25 ns after the
+  clk_cxl edge (``DP16KD:REGMODE_B=NOREG`` in the Trellis timing data)
+  instead of 0.4 ns from a flip-flop. They feed only the capture registers
+  of the canceller in phase 4, and that path was not timed, because the
+  whole design has not been placed. The other 230 bits stay in
+  distributed RAM, because three block RAMs read 108 bits per cycle.
+* The mantissa path relies on Q < 2^37 (r_0 < 32 * 2^31 and delta < 2^32),
+  so ``TAPS`` must stay at 32 or less.
 * Samples are taken at least six clk_slv cycles apart, which is exactly the
   feed rate because clk_slv and clk_cxl come from one PLL. With unrelated
   clocks the feed FIFO would fill.

@@ -62,11 +62,12 @@ c18685a  bound-chain copies kept apart by placed LUT4    95.21 / 95.54 / 94.80  
          cells instead of a kept hierarchy
 c2344f4  area cuts, one bound-chain pair per part        98.12 / 101.27 / 98.06   6797   5303
 38016ea  further area cuts                               100.04 / 98.17 / 99.57   6512   5316
+1f4f92f  second area pass                                102.50 / 99.88 / 97.47   5750   4955
 =======  ==============================================  =======================  =====  =====
 
 The LUT4 column counts LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4 of the yosys
-netlist. The commits after c18685a cut area, and their runs are in the
-solver area record.
+netlist. The commits after c18685a cut area, and their runs are in the two
+solver area records.
 
 The 26-tap image (``make solver-ooc-field``) closed at 102.52 MHz on seed 1
 at commit 5e4002c, at 93.44 MHz at c8c1e0b (the same loop step with a

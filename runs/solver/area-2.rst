@@ -1,0 +1,145 @@
+Solver area, second pass
+========================
+
+We cut ``solver_path`` from 6,492 to 5,750 LUT4 positions (-11.4%) and from
+5,316 to 4,955 flip-flops, with the same ports, entry layout and entry
+timing toward the canceller, and bit-exact against the model in every unit
+case. The aim of 4,500 positions is not met. Each solver now costs 5,750
+positions, so four take about 23,000 in the whole design instead of 26,000.
+
+Positions are counted as in the first area record: LUT4 + 2 x CCU2C + 6 x
+TRELLIS_DPR16X4 from the yosys ``stat`` of the flat netlist (``synth_ecp5
+-nowidelut``, ``TAPS`` 24). The start is 8beb414, which gives 6,492 rather
+than the 6,512 of 38016ea, because the two lint commits in between changed
+the netlist slightly.
+
+Commands::
+
+    make solver-area                       # per module and per register fed
+    make solver-sim solver-sim-field solver-cells
+    make solver-ooc SLV_SEED=<seed>        # and solver-ooc-field, at 123 MHz
+
+Every out-of-context run was made from an export of its commit, with seeds
+side by side. The top-level ``make lint sim`` ran on a clean export of the
+committed tree.
+
+Cause and fix
+-------------
+
+* Handoff RAM. pi_0..2 (108 bits) moved into three DP16KD in 36-bit
+  pseudo-dual-port mode, written in clk_slv and read in clk_cxl. The block
+  RAM registers entry_index on the clk_cxl edge that loads the entry
+  register of the rest, so the entry still changes one cycle after
+  entry_index. Three block RAMs read only 108 bits per cycle, so the other
+  230 bits stay in distributed RAM (85 to 58 cells). The low four tag bits
+  equal the address and are no longer stored, and the feed FIFO keeps only
+  the index byte that the solver uses.
+* Base of the fresh row sums. Row 0 is held in ``part`` and rows 1 and 2 in
+  one register that takes the loop rows in every cycle, which leaves four
+  sources instead of six. They are gated into two halves that the first
+  carry chain ORs in its own LUTs (``solver_or_add``), and the row chains
+  lose the unused lowest position of ``solver_acc_add``.
+* Port operands. The buffer LUT on the operand side of every ``solver_port``
+  bit now gates the last source of that port, and the held operand of
+  ``solver_shift_port`` is two registers that the spare input of its LUT
+  ORs, each zero while the rescaled pt is taken.
+* Normalized lags. rh_now enters a free-running 17-stage delay line, where
+  rho0, g and the entry read fixed stages. It replaces the rh, rh_b, rh_c and
+  rh_g copies, the rh chain and the four-way coefficient choice of g.
+* Shifters. The rescale shifts {source, 18'd0} right by 18 - up or 18 + down,
+  one shifter per part instead of a left and a right one. The mantissa
+  comes from the real-part lag shifter of E(m-k), which is idle in tok[5],
+  fed with 4Q. That needs Q < 2^37, which holds for up to 32 taps.
+* Lag 0. With x(m) as its own lag, the Karatsuba real part is exactly
+  x_re^2 + x_im^2 and the imaginary part zero, so lag 0 takes the same
+  operands as the others on two multipliers, and the Newton product moves
+  to the free one. x(m) enters a six-word history ring when it is taken.
+
+Two trials on ``solver_rshift`` alone were dropped. The spill check as an OR
+along a carry chain gave 179 LUT4 and 29 CCU2C against 223 and 10 (6
+positions less), and ABC removed the chain altogether unless it was kept.
+Folding the saturation into the rounding chain gave 234 LUT4 instead of 223.
+
+Results
+-------
+
+clk_slv asked for at 123 MHz, ``TAPS`` 24. TRELLIS_COMB is from nextpnr.
+Every commit passed ``make solver-sim`` and ``solver-sim-field`` before it
+was made, and ``solver-cells`` where it touched a placed cell.
+
+==========  =====================================  =========  ============  =====  ==========================================
+Commit      Change                                 Positions  TRELLIS_COMB  FF     clk_slv MHz, seeds 1 / 2 / 3 / 4 / 5
+==========  =====================================  =========  ============  =====  ==========================================
+8beb414     start                                  6,492      6,880         5,316  102.71 / 102.05 / 94.57 / 99.57 / 96.70
+a2f9129     pi_0..2 in block RAM                   6,343      6,731         5,208  99.85 / 100.06 / 103.34
+e1477d0     row base from four registers           6,231      6,619         5,048  95.46 / 99.30 / 103.56
+38982c9     last operand gated in the port         6,128      6,516         5,048  103.79 / 100.82 / 98.55
+28ec2b6     rh delay line                          6,010      6,398         4,830  97.91 / 99.36 / 100.11
+667d9a6     one rescale shifter per part           5,972      6,372         4,826  99.29 / 99.82 / 97.01
+799f8a9     held operands in two registers         5,936      6,336         4,898  96.22 / 101.03 / 100.04
+e7954e0     old exponent and mask registered       5,925      6,325         4,940  98.66 / 98.07 / 98.43 / 96.81 / 98.48
+e5bfbc4     mantissa from a lag shifter            5,863      -             4,923  not timed
+7ca8d2f     lag 0 as Karatsuba, x ring             5,768      6,168         4,955  98.70 / 101.47 / 97.07 / 97.79 / 92.56
+1f4f92f     index byte only, low tag bits          5,750      6,150         4,955  102.50 / 99.88 / 97.47 / 96.44 / 95.61
+==========  =====================================  =========  ============  =====  ==========================================
+
+The 26-tap image (``make solver-ooc-field``, seed 1) closed at 97.52 MHz at
+8beb414, 98.56 MHz at e7954e0, 101.48 MHz at 7ca8d2f and 96.92 MHz at
+1f4f92f (6,155 TRELLIS_COMB). clk_cxl closed at 214 to 340 MHz in every run.
+
+At 1f4f92f the kept hierarchy (``make solver-area``) gives 5,829 positions:
+
+=====================  =====  =========  ============================================
+Unit                   Count  Positions  Content
+=====================  =====  =========  ============================================
+``solver_core`` own    1      2,184      operand choices, sums, rescale, g, Newton
+``solver_rshift``      4      246 each   lag shifters, one also forms the mantissa
+``solver_lmul``        2      330 each   normalization products
+``solver_or_add``      8      40 each    partial row sums of the sweep
+``solver_step``        2      233 each   with ``solver_bound``
+``solver_port``        6      36 each
+``solver_shift_port``  4      36 each
+``solver_path`` own    1      393        handoff RAM (57 DPR16X4), tag
+feed FIFO              1      94
+=====================  =====  =========  ============================================
+
+The worst clk_slv path is the loop step in every run, from a loop
+multiplier through the carry-save LUT and a bound chain into the port of
+the next multiplier. Seed 5 at 1f4f92f::
+
+    clk-to-q  3.05   3.05 core.loop_mult2.mult.P1
+    ...       carry-save LUT, bound chain, port LUT and PFUMX
+    setup     0.04  10.46 core.loop_mult2.mult.B11
+
+None of the changes touched those cells, and their delay moves by about
+0.7 ns from seed to seed with the placement of the multipliers. Over seeds
+1 to 5 the mean went from 99.12 MHz at the start to 98.38 MHz at 1f4f92f,
+and the median from 99.57 to 97.47 MHz.
+
+Excerpts at 1f4f92f::
+
+    yosys stat:   3048 LUT4, 1150 CCU2C, 67 TRELLIS_DPR16X4, 4955 TRELLIS_FF,
+                  6 DP16KD, 13 MULT18X18D, 180 PFUMX
+    nextpnr s1:   TRELLIS_COMB: 6150/83640, DP16KD: 6/208
+                  Max frequency for clock 'clk_slv': 102.50 MHz (FAIL at 123.00 MHz)
+
+What is not met or not run
+--------------------------
+
+* 5,750 positions against the aim of 4,500. The rest is spread out: four
+  lag shifters (about 980), two LUT multipliers (660), the loop step with
+  its bound chains (466), the handoff RAM and FIFO (about 490), the row
+  sums (320) and the Newton step (about 300). Each of them is near what its
+  arithmetic needs, and no multiplier slot is free to take over a LUT
+  product.
+* pi_0..2 now leave the solver from the block RAM output, 4.25 ns after the
+  clk_cxl edge, instead of from a flip-flop. They feed only the capture
+  registers of the canceller in phase 4. That path lies outside the solver
+  and was not timed, because the whole design has not been placed.
+* 123 MHz is not met, and the median over five seeds is 97.47 MHz, below
+  the 98 MHz of the start's best seeds. The worst path is the unchanged
+  loop step.
+* Hold was not analysed. The 26-tap image ran on seed 1 only. The
+  synthesized netlist was not simulated; the placed cells are checked alone
+  by ``make solver-cells``.
+* The four solvers need 12 more DP16KD in the whole design (157 of 208).

@@ -220,10 +220,11 @@ module guard (
 
     guard_msb target_search (.value({24'd0, w_target[15:0]}), .msb(target_msb), .nonzero(target_nz));
 
+    // held in the strobe cycle, so the second pair is scaled by the same shift
     always @(posedge clk or posedge rst)
         if (rst)
             shift_now <= 5'd16;
-        else
+        else if (!tx_strobe)
             shift_now <= target_nz ? 5'd15 - {1'b0, target_msb[3:0]} : 5'd16;
     wire signed [17:0] e_re = residual[35:18];
     wire signed [17:0] e_im = residual[17:0];
@@ -232,10 +233,10 @@ module guard (
     wire signed [18:0] y_re = $signed({{3{d_re[15]}}, d_re}) - e_re;
     wire signed [18:0] y_im = $signed({{3{d_im[15]}}, d_im}) - e_im;
 
-    wire signed [11:0] er_now = scale12({e_re[17], e_re}, shift_now);
-    wire signed [11:0] ei_now = scale12({e_im[17], e_im}, shift_now);
-    wire signed [11:0] yr_now = scale12(y_re, shift_now);
-    wire signed [11:0] yi_now = scale12(y_im, shift_now);
+    // two shifters, the residual at tx_strobe and the estimate a cycle later
+    reg  signed [18:0] yr_raw, yi_raw;
+    wire signed [11:0] scaled_r = scale12(tx_strobe ? {e_re[17], e_re} : yr_raw, shift_now);
+    wire signed [11:0] scaled_i = scale12(tx_strobe ? {e_im[17], e_im} : yi_raw, shift_now);
     wire signed [11:0] tr_now = q12(tx_sample[31:16]);
     wire signed [11:0] ti_now = q12(tx_sample[15:0]);
     wire signed [11:0] xr_now = q12(reference[31:16]);
@@ -246,18 +247,23 @@ module guard (
     reg signed [11:0] er, ei, yr, yi, tr, ti, xr, xi;
     reg               sat_flag;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (tx_strobe) begin
-            er <= er_now;
-            ei <= ei_now;
-            yr <= yr_now;
-            yi <= yi_now;
+            er     <= scaled_r;
+            ei     <= scaled_i;
+            yr_raw <= y_re;
+            yi_raw <= y_im;
             tr <= tr_now;
             ti <= ti_now;
             xr <= xr_now;
             xi <= xi_now;
             sat_flag <= sat_now;
         end
+        if (ph[1]) begin
+            yr <= scaled_r;
+            yi <= scaled_i;
+        end
+    end
 
     // REFERENCE HISTORY
     reg [4:0]  x_ptr;
@@ -307,16 +313,16 @@ module guard (
     wire               slot_6 = ph[6] && est_active;
     wire               slot_7 = ph[7] && read_squares;
 
-    wire signed [12:0] mul_a_x = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & er_ei | {13{ph[2]}} & {er[11], er}
+    wire signed [12:0] mul_a_x = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & er_ei
                                | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & tr_ti
                                | {13{slot_6}} & {ti[11], ti} | {13{slot_7}} & read_re[12:0];
-    wire signed [12:0] mul_a_y = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & yr_yi | {13{ph[2]}} & {yi[11], yi}
+    wire signed [12:0] mul_a_y = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & yr_yi
                                | {13{ph[3]}} & {yr[11], yr} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & xk_sum
                                | {13{slot_6}} & {xkr[11], xkr} | {13{slot_7}} & read_re[12:0];
-    wire signed [11:0] mul_b_x = {12{ph[0]}} & tr_now | {12{ph[1]}} & ti | {12{ph[2]}} & er
+    wire signed [11:0] mul_b_x = {12{ph[0]}} & tr_now | {12{ph[1]}} & er | {12{ph[2]}} & er
                                | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
                                | {12{slot_6}} & tr | {12{slot_7}} & read_im[11:0];
-    wire signed [11:0] mul_b_y = {12{ph[0]}} & tr_now | {12{ph[1]}} & ti | {12{ph[2]}} & er
+    wire signed [11:0] mul_b_y = {12{ph[0]}} & tr_now | {12{ph[1]}} & er | {12{ph[2]}} & yi
                                | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
                                | {12{slot_6}} & xki | {12{slot_7}} & read_im[11:0];
 
@@ -329,7 +335,7 @@ module guard (
     // than two adders
     reg [23:0]         er2_hold, xr2_hold;
     reg                steady, snap_hold;
-    reg signed [25:0]  k1_hold, k2_hold, k12_hold;
+    reg signed [25:0]  k2_hold, k12_hold;
     reg [23:0]         pe_fifo [0:3];
     reg [23:0]         py_fifo [0:3];
     reg signed [24:0]  zr_fifo [0:3];
@@ -364,7 +370,6 @@ module guard (
             xr2_hold     <= 24'd0;
             steady       <= 1'b0;
             snap_hold    <= 1'b0;
-            k1_hold      <= 26'sd0;
             k2_hold      <= 26'sd0;
             k12_hold     <= 26'sd0;
             for (k = 0; k < 4; k = k + 1) begin
@@ -397,7 +402,7 @@ module guard (
             peak_part    <= 27'd0;
             minor_part   <= 27'd0;
         end else begin
-            // transmit power, tr^2 now and ti^2 next
+            // transmit power, tr^2 now and ti^2 next from A
             if (ph[3]) begin
                 xr2_hold     <= pa[23:0];
                 base_ts      <= leak_ts + {3'd0, pb[23:0]};
@@ -408,10 +413,11 @@ module guard (
                     sat_hist <= 8'd0;
             end
             if (ph[4]) begin
-                k1_hold  <= pa;
-                pts      <= base_ts + {3'd0, pb[23:0]};
-                ptl      <= (snap_hold ? base_tl_snap : base_tl) + {10'd0, pb[23:0]};
+                pts      <= base_ts + {3'd0, pa[23:0]};
+                ptl      <= (snap_hold ? base_tl_snap : base_tl) + {10'd0, pa[23:0]};
                 sat_hist <= {sat_hist[6:0], sat_flag};
+                er2_hold <= pb[23:0];
+                base_e   <= drop_e + {2'd0, pb[23:0]};
             end
 
             // residual power and correlation
@@ -419,10 +425,8 @@ module guard (
                 leak_ts   <= pts - (pts >> 3);
                 leak_tl   <= ptl - (ptl >> 10);
                 leak_snap <= {pts, 7'd0} - ({7'd0, pts} >> 3);
-                k2_hold  <= pa;
-                k12_hold <= k1_hold - pa;
-                er2_hold <= pb[23:0];
-                base_e   <= drop_e + {2'd0, pb[23:0]};
+                k2_hold  <= pb;
+                k12_hold <= pa - pb;
                 base_cr  <= sum_cr - $signed({{2{zr_fifo[3][24]}}, zr_fifo[3]});
                 base_ci  <= sum_ci - $signed({{2{zi_fifo[3][24]}}, zi_fifo[3]});
             end

@@ -233,17 +233,17 @@ A sample has eight cycles, numbered from tx_strobe. Two multipliers take
 one product per cycle each, with the product three cycles later. Multiplier A
 is the one MULT18X18D of the guard, with its operand and product registers in
 the fabric, and takes every 13-bit operand. Multiplier B is a 12 x 12 LUT
-multiplier, because its operands are all 12-bit copies (the readout part fits
-12 bits after its shift). Complex products use three real products
-(P1 = (a+b)(c+d), P2 = ad, P3 = bc), which the Karatsuba sums keep within
-13 bits.
+multiplier of six radix-4 Booth rows, because its operands are all 12-bit
+copies (the readout part fits 12 bits after its shift). Complex products use
+three real products (P1 = (a+b)(c+d), P2 = ad, P3 = bc), which the Karatsuba
+sums keep within 13 bits.
 
 =====  ============================  ==============================
 Cycle  Multiplier A                  Multiplier B
 =====  ============================  ==============================
 0      xr^2                          tr^2
-1      (er+ei)(yr+yi)                ti^2
-2      er yi                         er^2
+1      ti^2                          er^2
+2      (er+ei)(yr+yi)                er yi
 3      ei yr                         ei^2
 4      yr^2                          yi^2
 5      (tr+ti)(xr_k+xi_k)            xi^2
@@ -252,10 +252,14 @@ Cycle  Multiplier A                  Multiplier B
 =====  ============================  ==============================
 
 Only x and tx, which need no more than a rounding, enter the multipliers in
-cycle 0. The scaled residual and estimate are registered at tx_strobe and
-used from cycle 1.
+cycle 0. Two shifters scale the residual at tx_strobe and the estimate d - e,
+registered unshifted, in cycle 1, with the shift held over the strobe. No
+product needs the estimate before cycle 2, and the three correlation products
+of cycles 2 and 3 still complete the correlation sums in cycle 6.
 
-Two log units take one value per cycle each, with the result two cycles
+One log unit takes one value per cycle in cycles 4 to 11 (G, the two
+transmit meters, the residual and estimate sums, the correlation magnitude,
+the block reference power and the readout sum), with the result two cycles
 later. The first cycle finds the byte that holds the leading one, and the
 second shifts by the bit position inside it and adds the correction.
 
@@ -265,11 +269,22 @@ cycle 3 only the check and the choice. Every cut gain is formed as
 floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2), with the numerator
 ready after cycle 1, so cycle 2 holds one subtraction and the exponent. The
 check in cycle 3 compares ``2 L(|C|)`` with a floor L(e) + L(y) - RHO that was
-prepared in cycle 2. The lag sum is read in cycle 7, a cycle ahead of its
-addition in cycle 8. A restart of the estimate that the decision orders is
+prepared in cycle 2. A restart of the estimate that the decision orders is
 applied in cycle 4, when no estimate register is read or written. Every
 value a decision reads is held in a register written by the sample before
 it, so a gap in the strobes changes nothing.
+
+The lag sums of both banks and the reference history share one 128 x 70
+memory in two DP16KD. The history is read in cycle 3, the readout word in
+cycle 4 and the lag sum in cycle 6, and every read has a registered output.
+P2 + P3 and P2 - P3 are formed in cycle 9 and the new lag sum is written in
+cycle 10, and x(n) is written in cycle 5. Because x(n) is written after its
+read, lag zero and a restart take x(n) from its register. No read shares a
+cycle with a write even when the strobes are further apart than eight
+cycles, so the memory declares read-during-write a don't-care. A lag sum is
+unwritten exactly in the first round of a block, which replaces per-lag
+valid flags. The meter leaks and the lag products are formed a cycle ahead,
+so every running sum adds two operands.
 
 Verification
 ------------
@@ -277,8 +292,10 @@ Verification
 ``make guard-model`` runs the model tests and ``make guard-sim`` the unit
 testbench. The testbench drives the RTL guard with streams that the model
 wrote in a closed loop and compares the gain, the controls, the bulk delay and
-the three status words after every sample. One run flips a bit of one
-expected gain and must fail at that sample.
+the three status words after every sample. It also flags any cycle in which
+the block RAM is read and written. One run flips a bit of one expected gain
+and must fail at that sample, and one run with strobes seven cycles apart
+must report a block RAM access error.
 
 =========  ========  =======================================================
 Case       Samples   Contents
@@ -296,13 +313,12 @@ Results are recorded in ``runs/guard``.
 Resources and timing
 --------------------
 
-The guard uses one MULT18X18D and no block RAM. Its lag sums and the
-reference history sit in 84 TRELLIS_DPR16X4. ``make guard-ooc`` places it
+The guard uses one MULT18X18D and two DP16KD. ``make guard-ooc`` places it
 alone at 164 MHz, a third above clk_cxl. The figures of the last run, and the
 changes that led to them, are in ``runs/guard/ooc-timing.rst``. The guard
-does not meet its 164 MHz aim or clk_cxl yet (114 MHz in the last run),
-and at 7,130 LUT4 equivalents it is still well above the 2,000 that the
-device needs with four paths.
+does not meet its 164 MHz aim or clk_cxl yet (111 to 116 MHz over three
+seeds in the last run), and at 5,264 LUT4 equivalents it is still about
+twice the 2,500 that the device needs with four paths and room to route.
 
 The scale shift of the residual is taken from GAIN_TARGET one cycle before
 tx_strobe, all other settings at tx_strobe. A settings write must therefore be

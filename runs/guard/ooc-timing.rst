@@ -163,3 +163,136 @@ What was not checked
   checks the cycle.
 - Timing is for the guard alone. The full design has not been placed with
   this guard.
+
+Third round, area
+-----------------
+
+The whole design did not fit the device, and the guard was the unit furthest
+over its estimate, so this round aimed at 2,500 LUT4 per guard in
+``make guard-ooc`` first and at timing no worse than before. The model and
+the ports are unchanged. Every row below passed ``make guard-sim`` (five
+cases, the corrupted vector and, from 07f8593 on, the block RAM access
+check) before it was committed, and every row ran seeds 1 to 3 side by
+side unless a single seed is given.
+
+=========  ==================================================  =====  ===================
+Commit     Change                                              LUT4   Fmax, seeds 1 to 3
+=========  ==================================================  =====  ===================
+8daea81    start of the round (last guard change 8148b56)      7,135  112.5
+03ec937    lag sums and reference history in two DP16KD        6,505  113.9
+73f9e70    one log unit for all eight logarithms               6,377  118.9, 116.2, 120.1
+7a3835e    one exponent for the saturation and transmit cuts   6,236  107.2, 112.1, 107.1
+8649ecf    saturation and clamps on top bits, not compares     6,165  115.6, 113.8, 106.0
+8df1e42    no per-lag valid flags                              5,944  108.7, 112.8, 116.7
+e51d100    meter leaks formed a sample ahead                   5,838  107.1, 105.1, 104.6
+aaa3ded    lag products summed before the lag sum              5,751  113.5, 113.2, 107.1
+4724643    estimate data registers off the path reset          5,589  110.9, 109.2, 107.5
+07f8593    block RAM read-during-write a don't-care            5,547  113.6, 116.0, 113.4
+25cb07d    radix-4 Booth rows in the LUT multiplier            5,469  109.3, 115.1, 107.7
+1a93d70    readout bit length registered, constants folded     5,456  111.1, 112.7, 115.6
+ed4a8d0    two scale shifters over cycles 0 and 1              5,264  112.2, 111.3, 116.2
+=========  ==================================================  =====  ===================
+
+The commit messages of 73f9e70 and 7a3835e quote 6,320 LUT4 and 118.3 MHz
+for 73f9e70. That run read a file in which three log registers had lost
+their declaration, which yosys accepted as one-bit wires, so the netlist was
+wrong. The table gives the run of the committed file.
+
+The last run reports::
+
+    Info:     Total LUT4s:      5264/83640     6%
+    Info:               DP16KD:       2/    208     0%
+    Info:           MULT18X18D:       1/    156     0%
+    Info:           TRELLIS_FF:    3191/  83640     3%
+    ERROR: Max frequency for clock 'clk': 112.23 MHz (FAIL at 164.02 MHz)
+
+and yosys counts 3,194 LUT4, 1,035 CCU2C, 2 DP16KD, one MULT18X18D and no
+LUT RAM.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Most of the area came from structures that were wider in LUTs than their
+function:
+
+- the 84 TRELLIS_DPR16X4 and their read multiplexers, which the two DP16KD
+  replace with registered reads in cycles 3, 4 and 6;
+- every sum of three operands, which yosys builds as a full-adder layer in
+  LUTs (two LUT4 per bit) ahead of the carry chain. The leaks of the meters,
+  P2 + P3 and P2 - P3 and the constant terms of the rise and the loop gain
+  are now registered a cycle or a sample ahead, so the sum that follows has
+  two operands;
+- synchronous clears of registers that also had the path reset, which cost
+  a LUT per bit. The estimate data registers are cleared by the restart of
+  the first sample after a reset before any of them is read, so they no
+  longer take the path reset;
+- the 70 bypass multiplexers yosys put behind the block RAM to keep its
+  read-during-write order, which no read needs;
+- constant compares, each a carry chain, and 48 valid flags with indexed
+  set and clear.
+
+Sharing took the rest: one log unit instead of two, one exponent for the
+saturation and transmit cuts, and two shifters instead of four for the
+residual and the estimate. The last needed a new product schedule, in which
+the estimate is scaled in cycle 1 and its first products go to A and B
+together in cycle 2. The LUT multiplier went from twelve AND rows to six
+radix-4 Booth rows.
+
+Synthesis of the design at 1a93d70 with one part removed at a time gives the
+size of what is left: the four scale shifters took about 410 LUT4 (two
+remain), the correlation trip with its second outcome about 640, and the
+operand multiplexers of multiplier B about 150.
+
+Fmax stayed within the seed spread of the start (112.5 MHz at 8daea81 and
+113.9, 106.4 and 111.0 MHz at 8148b56 against 112.2, 111.3 and 116.2 MHz),
+so it is no worse, and it still misses 122.88 MHz. The longest paths are the
+first stage of the log unit (its eight-way input multiplexer and the
+leading-one search in one cycle) and the decision of phases 2 and 3, as
+before.
+
+What failed and what was not kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One exponent for the isolation, saturation and transmit cuts, with the
+  ramp cap kept as a log value and converted in cycle 4, passed the unit
+  cases at 6,226 LUT4 but gave 95.2 MHz (seed 1), because the choice of the
+  cut came ahead of the exponent in cycle 2. It was not committed.
+- A saturation test of the scale shifters on the sign bits of the input,
+  so that the shifters build only 12 output bits, added 29 LUT4 and was not
+  kept. Sharing the operand multiplexer of B between its two inputs and a
+  stored bulk-delay index one lower saved 3 LUT4 and were not kept.
+
+Against the target
+~~~~~~~~~~~~~~~~~~
+
+At 5,264 LUT4 the guard is 2.1 times the 2,500 aim, so four guards take
+about 21,000 LUT4 instead of 10,000. The goal is not reached. We did not
+build the time-shared arithmetic unit that the earlier rounds named. On this
+device a two-operand adder costs one LUT4 per bit in a carry chain, while
+the eight-way operand multiplexer in front of a shared adder costs about
+three, so sharing the meter adders pays only with their operands and
+results in LUT RAM, which is a rewrite of the meters and the decision that
+did not fit in this round. The largest remaining parts are the decision of
+phases 1 to 3 with both correlation outcomes, the three exponent units,
+the two scale shifters, the Booth multiplier, the log unit with its input
+multiplexer and the operand multiplexers.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The Booth multiplier was compared alone with the product of 200,000
+  random operand pairs, with -2048 and 2047 forced in some of them, by a
+  throwaway testbench that is not in the tree. In the guard it is covered
+  only by the unit cases.
+- The unit testbench drives strobes exactly eight cycles apart, so the
+  block RAM access check sees no gap in the strobes. The seven-cycle run
+  only shows that the check fires.
+- If ROUNDS is lowered below the current round of a block, the model never
+  ends the block, while the 10-bit round counter wraps after 1,024 rounds.
+  Since the valid flags are gone, that wrap also drops the lag sums of the
+  block. Neither behaviour matches the model and no case reaches it.
+- The estimate data registers start unknown after a reset until the
+  restart in cycle 4 of the first sample. A four-state simulation that
+  looks at them in between will see X.
+- Timing is for the guard alone. The full design has not been placed with
+  this guard.

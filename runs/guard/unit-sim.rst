@@ -20,6 +20,17 @@ We repeated the run after every step of the second round of restructuring
 (``runs/guard/ooc-timing.rst``), last at commit 8148b56, with the same lines
 and no change to the model or the streams.
 
+The third round added a check that the block RAM is never read and written
+in one cycle, and a last step that runs the first case with strobes seven
+cycles apart, where the check must fire. At ed4a8d0 the run ends::
+
+    corrupt   FAIL 1 of 4000 samples differ (expected FAIL at sample 2000: caught)
+    short     FAIL 7182 of 4000 samples differ (expected a block RAM access error: caught)
+    guard unit: PASS
+
+with the five cases passing as above. The count of the short run includes
+the access errors, which is why it exceeds the number of samples.
+
 ``make guard-model`` runs ``model/tests/test_guard.py``::
 
     13 passed, 1 xfailed in 204.18s (0:03:24)

@@ -618,16 +618,18 @@ module solver_core #(
         fresh_held_b <= {36{tok[19]}} & sig_2_h2;
     end
 
+    // rho0_1 and rho0_2 reach the fresh port b from the LUT multiplier output
+    // a cycle ahead, rho0_2_h1 from its register.
+    wire new_rho0 = tok[14] | tok[15];
+
+    always @(posedge clk)
+        fresh_other <= ({36{new_rho0}} & {scaled_re, scaled_im}) | ({36{tok[16]}} & rho0_2_h1);
+
     always @* begin
-        // pi_0 (tok[19]) and rho0_1_h2 (tok[19]) are gated in the ports
+        // pi_0 (tok[19]) is gated in the port
         loop_other = 36'd0;
         if (tok[16]) loop_other = rho0_1_h1;
         if (tok[17]) loop_other = rho0_3;
-
-        fresh_other = 36'd0;
-        if (tok[15]) fresh_other = rho0_1;
-        if (tok[16]) fresh_other = rho0_2;
-        if (tok[17]) fresh_other = rho0_2_h1;
     end
 
     // The rescaled pt enters port a in the last LUT level, through a PFUMX

@@ -330,9 +330,9 @@ module guard (
     guard_mul mul_b (.clk(clk), .a(mul_b_x), .b(mul_b_y), .p(pb));
 
     // FAST METERS
-    // every running sum takes its old value, the leak and the first product
-    // one cycle before the last product arrives, so no update chains more
-    // than two adders
+    // every running sum takes its old value less the leak, formed a sample
+    // ahead, and the first product one cycle before the last product arrives,
+    // so no update chains more than two adders
     reg [23:0]         er2_hold, xr2_hold;
     reg                steady, snap_hold;
     reg signed [25:0]  k2_hold, k12_hold;
@@ -1259,7 +1259,7 @@ module guard (
         read_msb_held <= read_msb;
         read_nz_held  <= read_nz;
         read_shift    <= (read_nz_held && read_msb_held > 6'd10) ? read_msb_held - 6'd10 : 6'd0;
-        // the word is read in cycle 5 and shifted in cycle 6
+        // the word arrives in cycle 5 and is shifted in cycle 6
         if (ph[5] && est_active && read_active)
             read_raw <= est_q;
         if (ph[6] && est_active && read_active)

@@ -397,7 +397,7 @@ module solver_core #(
     solver_lmul scale_re (.clk(clk), .a(scale_a_re), .b(scale_b), .y(scaled_re));
     solver_lmul scale_im (.clk(clk), .a(scale_a_im), .b(scale_b), .y(scaled_im));
 
-    reg [35:0] sig_1, sig_2, sig_3, rho0_1, rho0_2, rho0_3;
+    reg [35:0] sig_1, sig_2, sig_3, rho0_1, rho0_2;
     reg [35:0] sig_1_h1, sig_1_h2, sig_1_h3, sig_2_h1, sig_2_h2, sig_3_h1;
     reg [35:0] rho0_1_h1, rho0_1_h2, rho0_2_h1;
 
@@ -407,7 +407,6 @@ module solver_core #(
         if (tok[13]) sig_3  <= {scaled_re, scaled_im};
         if (tok[14]) rho0_1 <= {scaled_re, scaled_im};
         if (tok[15]) rho0_2 <= {scaled_re, scaled_im};
-        if (tok[16]) rho0_3 <= {scaled_re, scaled_im};
     end
 
     always @(posedge clk or posedge rst)
@@ -619,18 +618,16 @@ module solver_core #(
     end
 
     // rho0_1 and rho0_2 reach the fresh port b from the LUT multiplier output
-    // a cycle ahead, rho0_2_h1 from its register.
+    // a cycle ahead, rho0_2_h1 from its register, and the other operand is
+    // zero, so the port needs no choice in front of it.
     wire new_rho0 = tok[14] | tok[15];
 
     always @(posedge clk)
         fresh_other <= ({36{new_rho0}} & {scaled_re, scaled_im}) | ({36{tok[16]}} & rho0_2_h1);
 
-    always @* begin
-        // pi_0 (tok[19]) is gated in the port
-        loop_other = 36'd0;
-        if (tok[16]) loop_other = rho0_1_h1;
-        if (tok[17]) loop_other = rho0_3;
-    end
+    // rho0_3 reaches the loop port b the same way, pi_0 is gated in the port
+    always @(posedge clk)
+        loop_other <= ({36{tok[15]}} & rho0_1_h1) | ({36{tok[16]}} & {scaled_re, scaled_im});
 
     // The rescaled pt enters port a in the last LUT level, through a PFUMX
     // that picks the saturated left shift or the held operand ORed with the

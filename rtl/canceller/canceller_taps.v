@@ -298,7 +298,6 @@ module canceller_taps #(
             // select flags of the tail, each registered a cycle ahead
             reg second, first_op, second_op, at_four;    // update, phases 7-9, 4/7, 5/8, 4
             reg late, first_f, second_f;                 // filter, phases 16-18, 13/16, 14/17
-            reg take_k1, take_k2, take_k3;               // products, 17/20, 15/18, 16/19
             always @(posedge clk) begin
                 second    <= |phase[8:6];
                 first_op  <= phase[3] | phase[6];
@@ -307,9 +306,6 @@ module canceller_taps #(
                 late      <= |phase[17:15];
                 first_f   <= phase[12] | phase[15];
                 second_f  <= phase[13] | phase[16];
-                take_k1   <= phase[16] | phase[19];
-                take_k2   <= phase[14] | phase[17];
-                take_k3   <= phase[15] | phase[18];
             end
 
             wire signed [15:0] xu_re  = second ? xb_re : xa_re;
@@ -392,11 +388,21 @@ module canceller_taps #(
             wire signed [17:0] fb = first_f ? (late ? fxb_dif : fxa_dif)
                                   : second_f ? (late ? fxb_sum : fxa_sum) : tw_sum;
             wire signed [35:0] fp;
-            canceller_mult #(.OUTREG(1)) fmult (.clk(clk), .ce_a(1'b1), .a(fa), .ce_b(1'b1), .b(fb), .p(fp));
+            canceller_mult fmult (.clk(clk), .ce_a(1'b1), .a(fa), .ce_b(1'b1), .b(fb), .p(fp));
 
-            assign tail_k2 = take_k2 ? fp : 36'sd0;
-            assign tail_k3 = take_k3 ? fp : 36'sd0;
-            assign tail_k1 = take_k1 ? fp : 36'sd0;
+            // The product is registered in fabric, once per destination and
+            // cleared outside its phases, so the lane sums take it without
+            // a gate: k1 at 17 and 20, k2 at 15 and 18, k3 at 16 and 19.
+            reg signed [35:0] tail_p1, tail_p2, tail_p3;
+            always @(posedge clk) begin
+                tail_p1 <= (phase[16] | phase[19]) ? fp : 36'sd0;
+                tail_p2 <= (phase[14] | phase[17]) ? fp : 36'sd0;
+                tail_p3 <= (phase[15] | phase[18]) ? fp : 36'sd0;
+            end
+
+            assign tail_k1 = tail_p1;
+            assign tail_k2 = tail_p2;
+            assign tail_k3 = tail_p3;
         end else begin : no_tail
             assign tail_k1 = 36'sd0;
             assign tail_k2 = 36'sd0;

@@ -74,14 +74,17 @@ module guard (
         endcase
     endfunction
 
-    // gain for log value y in 1/256 steps, zero when y is negative or the gain is zero
-    function [15:0] gain_for(input signed [20:0] y, input gain_nonzero);
-        reg [11:0] yc;
+    // log value y in 1/256 steps clamped to 12 bits, with a zero flag on top
+    // for a negative y or a zero gain
+    function [12:0] gain_word(input signed [20:0] y, input gain_nonzero);
+        gain_word = {y[20] || !gain_nonzero, (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0]};
+    endfunction
+
+    function [15:0] gain_for(input [12:0] word);
         reg [24:0] m;
         begin
-            yc = (!y[20] && |y[19:12]) ? 12'hFFF : y[11:0];
-            m = {16'd0, {1'b1, yc[7:0]} - {4'd0, exp_correction(yc[7:4])}} << yc[11:8];
-            gain_for = (y[20] || !gain_nonzero) ? 16'd0 : m[23:8];
+            m = {16'd0, {1'b1, word[7:0]} - {4'd0, exp_correction(word[7:4])}} << word[11:8];
+            gain_for = word[12] ? 16'd0 : m[23:8];
         end
     endfunction
 
@@ -531,14 +534,16 @@ module guard (
 
     // MEASURE, PHASES 1 AND 2
     reg  signed [19:0] tx_excess, iso_excess, sat_excess, corr_excess;
-    reg  signed [20:0] tx_y, iso_y, sat_y, gain_margin;
+    reg  signed [20:0] gain_margin;
+    reg  [12:0]        tx_word, iso_word, sat_word, cap_word;
+    reg                pick_iso, pick_sat, pick_tx;
     reg  signed [19:0] corr_big;
     reg  signed [20:0] iso_calc;
     reg  signed [15:0] iso_lp_new;
     reg  [23:0]        ramp_cap, ramp_from_acc;
     reg  signed [24:0] ramp_down;
     reg                ptl_nonzero, sat_high, mag_nonzero, rise_high;
-    reg  [15:0]        trip_gain, iso_gain;
+    reg  [15:0]        cut_gain;
     reg  [13:0]        corr_parts;
     reg  [3:0]         sat_pop;
     integer b;
@@ -550,6 +555,17 @@ module guard (
     wire signed [20:0] gain_log_2 = {4'd0, gain_log, 1'b0};
     wire               tx_high    = ptl_nonzero && s_txlim_lp != 16'd0 && !tx_excess[19] && tx_excess != 20'sd0;
     wire               gain_nz    = gain_acc[23:8] != 16'd0;
+    wire               sat_due    = s_sat_count != 4'd0 && sat_pop >= s_sat_count;
+    wire signed [19:0] iso_sum    = loop_new + margin_s;
+
+    // One exponent serves the cut in cycle 2 and the ramp cap in cycle 4.
+    // The cut is picked in cycle 1: the isolation cut needs a pending
+    // estimate that has waited its step, which a readout ending in cycle 2
+    // cannot change, and the saturation trip comes before the transmit limit.
+    wire               iso_cut_due = iso_pend && !iso_count && gain_nz && !iso_sum[19] && iso_sum != 20'sd0;
+    wire [12:0]        gain_in  = {13{pick_iso}} & iso_word | {13{pick_sat}} & sat_word
+                                | {13{pick_tx}} & tx_word | {13{ph[4]}} & cap_word;
+    wire [15:0]        gain_out = gain_for(gain_in);
     wire [24:0]        ramp_sum   = {1'b0, gain_acc} + {9'd0, s_step};
 
     always @(*) begin
@@ -566,9 +582,12 @@ module guard (
             corr_excess <= 20'sd0;
             iso_lp_new  <= 16'sd0;
             iso_calc    <= 21'sd0;
-            tx_y        <= 21'sd0;
-            iso_y       <= 21'sd0;
-            sat_y       <= 21'sd0;
+            tx_word     <= 13'h1000;
+            iso_word    <= 13'h1000;
+            sat_word    <= 13'h1000;
+            pick_iso    <= 1'b0;
+            pick_sat    <= 1'b0;
+            pick_tx     <= 1'b0;
             gain_margin <= 21'sd0;
             corr_big    <= 20'sd0;
             ramp_cap    <= 24'd0;
@@ -579,8 +598,8 @@ module guard (
             mag_nonzero <= 1'b0;
             rise_high   <= 1'b0;
             corr_parts  <= 14'd0;
-            trip_gain   <= 16'd0;
-            iso_gain    <= 16'd0;
+            cut_gain    <= 16'd0;
+            gain_cap    <= 16'd0;
         end else begin
             // a cut to L(G) - ceil(X/2) is taken as floor((2 L(G) - X)/2)
             if (ph[0])
@@ -590,27 +609,35 @@ module guard (
                 iso_excess  <= loop_new + margin_s;
                 sat_excess  <= 20'sd512 + margin_s;
                 corr_excess <= ((rise > cut_min_s) ? rise : cut_min_s) + margin_s;
-                tx_y        <= (gain_log_2 - $signed({5'd0, s_txlim_lp}) - tx_level) >>> 1;
-                iso_y       <= (gain_log_2 - $signed({5'd0, s_margin_lp}) - loop_new) >>> 1;
-                sat_y       <= (gain_log_2 - $signed({5'd0, s_margin_lp}) - 21'sd512) >>> 1;
+                tx_word     <= gain_word((gain_log_2 - $signed({5'd0, s_txlim_lp}) - tx_level) >>> 1, gain_nz);
+                iso_word    <= gain_word((gain_log_2 - $signed({5'd0, s_margin_lp}) - loop_new) >>> 1, gain_nz);
+                sat_word    <= gain_word((gain_log_2 - $signed({5'd0, s_margin_lp}) - 21'sd512) >>> 1, gain_nz);
+                pick_iso    <= iso_cut_due;
+                pick_sat    <= !iso_cut_due && sat_due;
+                pick_tx     <= !iso_cut_due && !sat_due;
                 gain_margin <= gain_log_2 - $signed({5'd0, s_margin_lp});
                 corr_big    <= (rise > cut_min_s) ? rise : cut_min_s;
                 iso_lp_new  <= (iso_calc[20:15] == {6{iso_calc[20]}}) ? iso_calc[15:0]
                              : {iso_calc[20], {15{!iso_calc[20]}}};
                 ptl_nonzero <= ptl != 34'd0;
-                sat_high    <= s_sat_count != 4'd0 && sat_pop >= s_sat_count;
+                sat_high    <= sat_due;
                 mag_nonzero <= mag != 28'd0;
                 rise_high   <= s_rise_lp != 16'd0 && rise > $signed({4'd0, s_rise_lp});
                 ramp_cap        <= {((s_target < gain_cap) ? s_target : gain_cap), 8'd0};
                 ramp_from_acc   <= ramp_sum[24] ? 24'hFFFFFF : ramp_sum[23:0];
                 ramp_down       <= $signed({1'b0, gain_acc}) - $signed({9'd0, s_step});
             end
+            if (!ph[1]) begin
+                pick_iso <= 1'b0;
+                pick_sat <= 1'b0;
+                pick_tx  <= 1'b0;
+            end
             if (ph[2]) begin
                 corr_parts <= gain_parts((gain_margin - corr_big) >>> 1, gain_nz);
-                // a saturation trip comes before the transmit limit
-                trip_gain <= gain_for(sat_high ? sat_y : tx_y, gain_nz);
-                iso_gain  <= gain_for(iso_y, gain_nz);
+                cut_gain   <= gain_out;
             end
+            if (ph[4])
+                gain_cap <= gain_out;
         end
 
     // the log of the correlation arrives in the decision cycle when strobes are regular
@@ -995,8 +1022,6 @@ module guard (
 
     // COMMIT, PHASE 3
     wire        take_corr = q_corr_reach && coherent;
-    wire [15:0] cut_gain  = (q_cause == CAUSE_ISO) ? iso_gain : trip_gain;
-    wire [15:0] cap_gain  = iso_gain;
     wire [1:0]  seq_next  = take_corr ? r_seq : q_seq;
     reg  [23:0] gain_other;
 
@@ -1039,7 +1064,7 @@ module guard (
             effect     <= 16'd0;
             event_at   <= 16'd0;
             event_kind <= 3'd0;
-            gain_cap   <= 16'd0;
+            cap_word   <= 13'h1000;
             gain_acc   <= 24'd0;
             cause      <= 4'd0;
             looks      <= 4'd0;
@@ -1069,7 +1094,7 @@ module guard (
                 event_at   <= take_corr ? r_event_at : q_event_at;
                 event_kind <= take_corr ? r_event_kind : q_event_kind;
                 if (take_corr ? r_cap_load : q_cap_load)
-                    gain_cap <= cap_gain;
+                    cap_word <= iso_word;
                 gain_acc   <= gain_next;
                 cause      <= take_corr ? CAUSE_CORR : q_cause;
                 looks      <= take_corr ? 4'd0 : q_looks;

@@ -437,16 +437,20 @@ module solver_core #(
         end
 
     // SAMPLE WORDS CARRIED TO THE SWEEP
-    reg signed [6:0] delta_e;
+    // The rescale takes dE as amount = 18 - clamp(dE, -17, 18), in 0..35.
+    // Clamping at -17 and 18 instead of -31 and 31 changes no pt, because a
+    // right shift by 17 already leaves only the sign and a left shift by 18
+    // saturates every nonzero value.
+    reg        [5:0] amount_next;
     reg        [5:0] exponent_b, exponent_c, exponent_d;
     reg        [15:0] index_a, index_b, index_c, index_d;
 
-    wire signed [6:0] e_step = $signed({1'b0, exponent}) - $signed({1'b0, exponent_1});
+    wire [6:0] flipped = 7'd18 - ({1'b0, exponent} - {1'b0, exponent_1});    // -21..57
 
     always @(posedge clk) begin
         if (tok[5]) begin
-            delta_e <= (e_step > 7'sd31) ? 7'sd31 : (e_step < -7'sd31) ? -7'sd31 : e_step;
-            index_a <= index_0;
+            amount_next <= flipped[6] ? 6'd0 : (flipped > 7'd35) ? 6'd35 : flipped[5:0];
+            index_a     <= index_0;
         end
         if (tok[10]) exponent_b <= exponent;
         if (tok[11])
@@ -472,8 +476,8 @@ module solver_core #(
     // them from the loop adder then and from the pi registers otherwise.
     // The controls are decoded from dE once per sample, and the saturation
     // of a left shift is a compare with two thresholds on carry chains.
-    // Both directions shift {source, 18'd0} right, by 18 - up or 18 + down,
-    // which is one shifter per part instead of two.
+    // Both directions shift {source, 18'd0} right by amount, which is
+    // 18 - up or 18 + down, so one shifter per part serves both.
     reg        go_left;
     reg [5:0]  amount;
     reg signed [17:0] top_limit, bottom_limit;
@@ -483,17 +487,16 @@ module solver_core #(
     wire               sign_re, sign_im;
     wire               down_re, down_im, up_re, up_im;
 
-    wire [6:0] neg_step  = -delta_e;
-    wire [4:0] up_next   = delta_e[6] ? 5'd0 : (delta_e > 7'sd18) ? 5'd18 : delta_e[4:0];
-    wire [4:0] down_next = (neg_step > 7'd17) ? 5'd17 : neg_step[4:0];
-    wire signed [17:0] room = 18'sh20000 >>> up_next;     // -2^(17-up)
+    // The limits are 2^(17-up) - 1 and -2^(17-up), and zero for up = 18.
+    wire        left_next = (amount_next <= 6'd18);
+    wire [17:0] top_next  = left_next ? 18'h1ffff >> (6'd18 - amount_next) : 18'h1ffff;
 
     always @(posedge clk)
         if (tok[11]) begin
-            go_left      <= !delta_e[6];
-            amount       <= delta_e[6] ? 6'd18 + {1'b0, down_next} : 6'd18 - {1'b0, up_next};
-            top_limit    <= (up_next == 5'd18) ? 18'sd0 : ~room;
-            bottom_limit <= (up_next == 5'd18) ? 18'sd0 : room;
+            go_left      <= left_next;
+            amount       <= amount_next;
+            top_limit    <= (amount_next == 6'd0) ? 18'sd0 : top_next;
+            bottom_limit <= (amount_next == 6'd0) ? 18'sd0 : ~top_next;
         end
 
     wire source_from_y = (tok[14] & tok[20]) | (tok[15] & tok[21]) | (tok[16] & tok[22]);

@@ -362,7 +362,9 @@ module guard (
     wire [26:0] cr_abs = sum_cr ^ {27{sum_cr[26]}};
     wire [26:0] ci_abs = sum_ci ^ {27{sum_ci[26]}};
     reg  [26:0] peak_part, minor_part;
-    wire [27:0] mag_blend = {1'b0, peak_part} - {4'd0, peak_part[26:3]} + {2'd0, minor_part[26:1]};
+    // a - a/8 + b/2 exceeds a by b/2 - a/8, which is added only when positive
+    wire signed [26:0] mag_gain = {1'b0, minor_part[26:1]} - {3'd0, peak_part[26:3]};
+    wire [27:0] mag_new = {1'b0, peak_part} + (mag_gain[26] ? 28'd0 : {1'b0, mag_gain});
 
     wire v_snap, v_sat_clear;
     integer k;
@@ -461,7 +463,7 @@ module guard (
                 minor_part <= (cr_abs > ci_abs) ? ci_abs : cr_abs;
             end
             if (ph[8])
-                mag <= ({1'b0, minor_part[26:1]} > {3'd0, peak_part[26:3]}) ? mag_blend : {1'b0, peak_part};
+                mag <= mag_new;
             if (ph[8])
                 steady <= {8'd0, sum_y} <= {6'd0, pyl[33:8], 2'd0};
         end

@@ -283,33 +283,24 @@ module canceller #(
     // SUBTRACT AND REGENERATE
     // e(n) leaves phase 0 straight into the gain multipliers, so tx(n) is
     // ready at phase 2 and leaves at phase CXL_LATENCY.
-    // d - f - c in carry-save form, then one carry chain
-    function signed [17:0] subtract2(input [15:0] d, input [17:0] f, input [17:0] c);
-        reg [19:0] x, y, z, sum, carry, v;
+    // d - f - c in carry-save form, then one carry chain. The saturation
+    // to 18 bits is merged with the gain operand select below.
+    function [19:0] subtract2(input [15:0] d, input [17:0] f, input [17:0] c);
+        reg [19:0] x, y, z, sum, carry;
         begin
             x = {{4{d[15]}}, d};
             y = ~{{2{f[17]}}, f};
             z = ~{{2{c[17]}}, c};
             sum   = x ^ y ^ z;
             carry = {(x[18:0] & y[18:0]) | (x[18:0] & z[18:0]) | (y[18:0] & z[18:0]), 1'b1};
-            v = sum + carry + 20'd1;
-            subtract2 = (&v[19:17] || !(|v[19:17])) ? v[17:0] : v[19] ? -18'sd131072 : 18'sd131071;
+            subtract2 = sum + carry + 20'd1;
         end
     endfunction
 
-    wire signed [17:0] e_new_re = subtract2(rx_sample[31:16], f_re, c_re);
-    wire signed [17:0] e_new_im = subtract2(rx_sample[15:0], f_im, c_im);
+    wire [19:0] e_diff_re = subtract2(rx_sample[31:16], f_re, c_re);
+    wire [19:0] e_diff_im = subtract2(rx_sample[15:0], f_im, c_im);
 
     reg signed [17:0] e_re, e_im;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            e_re <= 18'sd0;
-            e_im <= 18'sd0;
-        end else if (p[0]) begin
-            e_re <= e_new_re;
-            e_im <= e_new_im;
-        end
 
     wire signed [17:0] ea_re = adapt_n ? e_re : 18'sd0;
     wire signed [17:0] ea_im = adapt_n ? e_im : 18'sd0;
@@ -581,8 +572,25 @@ module canceller #(
 
     wire signed [17:0] et_part = at_et1_im ? et1_im : at_et2_im ? et2_im : et_re;
 
-    assign ra_a = p[0] ? e_new_re : et_part;
-    assign rb_a = p[0] ? e_new_im : et_part;
+    // e(n) = sat(d - f - c, 18) reaches the gain multipliers through two
+    // LUT levels: the word is taken whole when it fits, and otherwise the
+    // saturation constant or the et word is set up beside the carry chain.
+    wire e_keep_re = p[0] && (&e_diff_re[19:17] || !(|e_diff_re[19:17]));
+    wire e_keep_im = p[0] && (&e_diff_im[19:17] || !(|e_diff_im[19:17]));
+    wire [17:0] e_other_re = p[0] ? {e_diff_re[19], {17{!e_diff_re[19]}}} : et_part;
+    wire [17:0] e_other_im = p[0] ? {e_diff_im[19], {17{!e_diff_im[19]}}} : et_part;
+
+    assign ra_a = e_keep_re ? e_diff_re[17:0] : e_other_re;
+    assign rb_a = e_keep_im ? e_diff_im[17:0] : e_other_im;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            e_re <= 18'sd0;
+            e_im <= 18'sd0;
+        end else if (p[0]) begin
+            e_re <= ra_a;
+            e_im <= rb_a;
+        end
     assign ra_b = p[0] ? $signed({2'b00, gain}) : rh_a;
     assign rb_b = p[0] ? $signed({2'b00, gain}) : rh_b;
 

@@ -848,12 +848,12 @@ module guard (
 
         // ramp towards the target under the cap of the last estimate; a step that
         // loads the start gain also holds it, so the ramp can start from gain_acc
+        // and a gain already at the cap stays there through the upward branch
         ramp_up   = {1'b0, ramp_from_acc};
-        ramp_gain = gain_acc;
-        if (gain_acc < ramp_cap)
-            ramp_gain = (ramp_up < {1'b0, ramp_cap}) ? ramp_up[23:0] : ramp_cap;
-        else if (gain_acc > ramp_cap)
+        if (gain_acc > ramp_cap)
             ramp_gain = (ramp_down > $signed({1'b0, ramp_cap})) ? ramp_down[23:0] : ramp_cap;
+        else
+            ramp_gain = (ramp_up < {1'b0, ramp_cap}) ? ramp_up[23:0] : ramp_cap;
 
         if (p1_seq != MUTE) begin
             // isolation estimate

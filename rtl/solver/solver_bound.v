@@ -1,22 +1,26 @@
 // Signs of sum - 2^31 and sum + 2^31 from a carry-save pair, on their own carry chains.
-module solver_bound (
-    input  wire [39:0] s,
-    input  wire [39:0] c,
+module solver_bound #(
+    parameter WIDTH = 40
+) (
+    input  wire [WIDTH-1:0] s,
+    input  wire [WIDTH-1:0] c,
     output wire        down_sign,
     output wire        up_sign
 );
 
     // TOP CARRY-SAVE LEVEL
-    // The constant only enters bits 31..39, through a second carry-save level
-    // that settles while the carry ripples up the low bits. Its LUT4 cells are
-    // placed by hand, like the carry-save level of the step.
-    wire [8:0] s_top = s[39:31];
-    wire [8:0] c_top = c[39:31];
-    wire [8:0] down_s, down_c, up_s, up_c;
+    // The constant only enters bits 31 and up, through a second carry-save
+    // level that settles while the carry ripples up the low bits. Its LUT4
+    // cells are placed by hand, like the carry-save level of the step.
+    localparam TOP = WIDTH - 31;
+
+    wire [TOP-1:0] s_top = s[WIDTH-1:31];
+    wire [TOP-1:0] c_top = c[WIDTH-1:31];
+    wire [TOP-1:0] down_s, down_c, up_s, up_c;
 
     genvar j;
     generate
-        for (j = 0; j < 9; j = j + 1) begin : top
+        for (j = 0; j < TOP; j = j + 1) begin : top
 `ifdef SYNTHESIS
             // - 2^31 adds ones to every top bit, + 2^31 a one to bit 31 only
             LUT4 #(.INIT(16'h9999)) down_sum (.A(s_top[j]), .B(c_top[j]), .C(1'b0), .D(1'b0), .Z(down_s[j]));
@@ -33,10 +37,10 @@ module solver_bound (
     endgenerate
 
     // BOUND CHAINS
-    wire [39:0] sum_down = {down_s, s[30:0]} + {down_c[7:0], 1'b0, c[30:0]};
-    wire [39:0] sum_up   = {up_s,   s[30:0]} + {up_c[7:0],   1'b0, c[30:0]};
+    wire [WIDTH-1:0] sum_down = {down_s, s[30:0]} + {down_c[TOP-2:0], 1'b0, c[30:0]};
+    wire [WIDTH-1:0] sum_up   = {up_s,   s[30:0]} + {up_c[TOP-2:0],   1'b0, c[30:0]};
 
-    assign down_sign = sum_down[39];
-    assign up_sign   = sum_up[39];
+    assign down_sign = sum_down[WIDTH-1];
+    assign up_sign   = sum_up[WIDTH-1];
 
 endmodule

@@ -552,19 +552,24 @@ module solver_core #(
         end
 
     // loop adder
-    reg  signed [39:0] part_re, part_im;
+    // Every product of the sweep is at most 2^35 in magnitude per part and a
+    // row sums at most three of them and U < 2^27, so 38 bits hold every
+    // row sum exactly.
+    localparam SUM_W = 38;
+
+    reg  signed [SUM_W-1:0] part_re, part_im;
     reg                loop_conj;
     wire signed [35:0] loop_rr, loop_ii, loop_ri, loop_ir;
     wire signed [35:0] fresh_rr, fresh_ii, fresh_ri, fresh_ir;
 
 
-    solver_step step_re (
+    solver_step #(.WIDTH(SUM_W)) step_re (
         .part(part_re),
         .first(loop_rr), .second(loop_ii), .flip(loop_conj),
         .middle(mid_re), .sign(sign_re), .down_sign(down_re), .up_sign(up_re)
     );
 
-    solver_step step_im (
+    solver_step #(.WIDTH(SUM_W)) step_im (
         .part(part_im),
         .first(loop_ri), .second(loop_ir), .flip(!loop_conj),
         .middle(mid_im), .sign(sign_im), .down_sign(down_im), .up_sign(up_im)
@@ -694,37 +699,37 @@ module solver_core #(
     // (solver_row_sum). It returns base - product - (1 + c) on the real part
     // and - (2 - c) on the imaginary part, so every base below carries those
     // constants for each later subtraction, with 2^13 for the rounding.
-    reg  signed [39:0] u_base;
-    reg  signed [39:0] loop_row_re, loop_row_im, row_d_re, row_d_im;
+    reg  signed [SUM_W-1:0] u_base;
+    reg  signed [SUM_W-1:0] loop_row_re, loop_row_im, row_d_re, row_d_im;
 
     // The fresh products of the first row (tok[16]) and of row 3 (tok[19])
     // start from constants, the others from a held partial row sum, so all
     // of them share one adder.
-    wire [79:0] loop_fixed, fresh_row;
+    wire [2*SUM_W-1:0] loop_fixed, fresh_row;
 
     // held base, the OR of two gated halves that the chain joins
     // Row 0 (tok[16]) is held in part, rows 1 and 2 (tok[17], tok[19]) in a
     // register that takes the loop rows in every cycle, and row 3 in row_d.
-    wire        from_loop = tok[18] | tok[20];
-    wire [39:0] held_re_a = ({40{tok[16]}} & u_base) | ({40{tok[17]}} & part_re);
-    wire [39:0] held_re_b = ({40{from_loop}} & loop_row_re) | ({40{tok[21]}} & row_d_re)
-                          | ({40{tok[19]}} & 40'd8198);
-    wire [39:0] held_im_a = ({40{tok[17]}} & part_im) | ({40{tok[16]}} & 40'd8198);
-    wire [39:0] held_im_b = ({40{from_loop}} & loop_row_im) | ({40{tok[21]}} & row_d_im)
-                          | ({40{tok[19]}} & 40'd8195);
+    wire             from_loop = tok[18] | tok[20];
+    wire [SUM_W-1:0] held_re_a = ({SUM_W{tok[16]}} & u_base) | ({SUM_W{tok[17]}} & part_re);
+    wire [SUM_W-1:0] held_re_b = ({SUM_W{from_loop}} & loop_row_re) | ({SUM_W{tok[21]}} & row_d_re)
+                               | ({SUM_W{tok[19]}} & 38'd8198);
+    wire [SUM_W-1:0] held_im_a = ({SUM_W{tok[17]}} & part_im) | ({SUM_W{tok[16]}} & 38'd8198);
+    wire [SUM_W-1:0] held_im_b = ({SUM_W{from_loop}} & loop_row_im) | ({SUM_W{tok[21]}} & row_d_im)
+                               | ({SUM_W{tok[19]}} & 38'd8195);
 
-    solver_row_sum loop_sum (
-        .base_re_a(tok[17] ? 40'sd8196 : 40'sd8197), .base_re_b(40'sd0),
-        .base_im_a(tok[17] ? 40'sd8197 : 40'sd8196), .base_im_b(40'sd0),
+    solver_row_sum #(.WIDTH(SUM_W)) loop_sum (
+        .base_re_a(tok[17] ? 38'sd8196 : 38'sd8197), .base_re_b(38'sd0),
+        .base_im_a(tok[17] ? 38'sd8197 : 38'sd8196), .base_im_b(38'sd0),
         .rr(loop_rr), .ii(loop_ii), .ri(loop_ri), .ir(loop_ir), .conj(tok[19]), .sum(loop_fixed));
-    solver_row_sum fresh_sum (
+    solver_row_sum #(.WIDTH(SUM_W)) fresh_sum (
         .base_re_a(held_re_a), .base_re_b(held_re_b), .base_im_a(held_im_a), .base_im_b(held_im_b),
         .rr(fresh_rr), .ii(fresh_ii), .ri(fresh_ri), .ir(fresh_ir), .conj(tok[19] | tok[21]), .sum(fresh_row));
 
     // u * 2^9 + 8195, with the 2^13 of the constant added to u alone
     always @(posedge clk) begin
         if (tok[12])
-            u_base <= {13'd0, {1'b0, u_0} + 18'd16, 9'd3};
+            u_base <= {11'd0, {1'b0, u_0} + 18'd16, 9'd3};
         {loop_row_re, loop_row_im} <= loop_fixed;
         if (tok[19])
             {row_d_re, row_d_im} <= fresh_row;

@@ -1,6 +1,8 @@
 // One part of a Gauss-Seidel step, part + ~first + (second ^ flip), with its saturation flags.
-module solver_step (
-    input  wire signed [39:0] part,
+module solver_step #(
+    parameter WIDTH = 40
+) (
+    input  wire signed [WIDTH-1:0] part,
     input  wire signed [35:0] first,
     input  wire signed [35:0] second,
     input  wire               flip,
@@ -15,14 +17,14 @@ module solver_step (
     // first, second and flip straight from the multiplier outputs. They are
     // placed as LUT4 cells because the mapper otherwise splits them in two
     // levels to share the inversion.
-    wire [39:0] first_wide  = {{4{first[35]}}, first};
-    wire [39:0] second_wide = {{4{second[35]}}, second};
-    wire [39:0] s, carry;
-    wire [39:0] c = {carry[38:0], 1'b0};
+    wire [WIDTH-1:0] first_wide  = {{(WIDTH-36){first[35]}}, first};
+    wire [WIDTH-1:0] second_wide = {{(WIDTH-36){second[35]}}, second};
+    wire [WIDTH-1:0] s, carry;
+    wire [WIDTH-1:0] c = {carry[WIDTH-2:0], 1'b0};
 
     genvar i;
     generate
-        for (i = 0; i < 40; i = i + 1) begin : csa
+        for (i = 0; i < WIDTH; i = i + 1) begin : csa
 `ifdef SYNTHESIS
             LUT4 #(.INIT(16'h9669)) sum_lut (
                 .A(part[i]), .B(first_wide[i]), .C(second_wide[i]), .D(flip), .Z(s[i]));
@@ -38,11 +40,11 @@ module solver_step (
     endgenerate
 
     // SUM AND ITS BOUNDS
-    wire [39:0] sum = s + c;
+    wire [WIDTH-1:0] sum = s + c;
 
     assign middle = sum[30:14];
-    assign sign   = sum[39];
+    assign sign   = sum[WIDTH-1];
 
-    solver_bound bound (.s(s), .c(c), .down_sign(down_sign), .up_sign(up_sign));
+    solver_bound #(.WIDTH(WIDTH)) bound (.s(s), .c(c), .down_sign(down_sign), .up_sign(up_sign));
 
 endmodule

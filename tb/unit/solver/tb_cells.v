@@ -29,12 +29,14 @@ module tb_cells;
         .acc(acc), .keep(keep), .value(value), .minus(minus), .s(acc_zero));
 
     // PARTIAL ROW SUM
-    reg  signed [39:0] base_re, base_im, base_re_b, base_im_b;
+    localparam SUM_W = 38;   // the width of the sweep in solver_core
+
+    reg  signed [SUM_W-1:0] base_re, base_im, base_re_b, base_im_b;
     reg  signed [35:0] rr, ii, ri, ir;
     reg                conj;
-    wire        [79:0] row_sum;
+    wire        [2*SUM_W-1:0] row_sum;
 
-    solver_row_sum partial (
+    solver_row_sum #(.WIDTH(SUM_W)) partial (
         .base_re_a(base_re), .base_re_b(base_re_b), .base_im_a(base_im), .base_im_b(base_im_b),
         .rr(rr), .ii(ii), .ri(ri), .ir(ir), .conj(conj), .sum(row_sum));
 
@@ -48,7 +50,7 @@ module tb_cells;
     solver_lmul product (.clk(clk), .a(mul_a), .b(mul_b), .y(mul_y));
 
     // LOOP STEP AND PORTS
-    reg  signed [39:0] step_part;
+    reg  signed [SUM_W-1:0] step_part;
     reg  signed [35:0] step_first, step_second;
     reg                step_flip;
     wire        [16:0] step_middle;
@@ -59,7 +61,7 @@ module tb_cells;
     reg                sign, down_sign, up_sign;
     wire        [17:0] port, shift_port;
 
-    solver_step step (
+    solver_step #(.WIDTH(SUM_W)) step (
         .part(step_part), .first(step_first), .second(step_second), .flip(step_flip),
         .middle(step_middle), .sign(step_sign), .down_sign(step_down), .up_sign(step_up));
 
@@ -77,8 +79,8 @@ module tb_cells;
     reg [39:0] start_expected, zero_expected;
     reg signed [40:0] wide;
     reg signed [17:0] mul_expected;
-    reg        [39:0] re_expected, im_expected;
-    reg        [39:0] step_sum, step_below, step_above;
+    reg        [SUM_W-1:0] re_expected, im_expected;
+    reg        [SUM_W-1:0] step_sum, step_below, step_above;
     reg        [17:0] port_expected, shift_expected;
 
     task miss(input [8*8-1:0] name);
@@ -99,14 +101,14 @@ module tb_cells;
             {keep, minus} = $random;
             base_re = {$random, $random};
             base_im = {$random, $random};
-            base_re_b = (i % 3 == 0) ? 40'sd0 : {$random, $random};
-            base_im_b = (i % 5 == 0) ? 40'sd0 : {$random, $random};
+            base_re_b = (i % 3 == 0) ? 0 : {$random, $random};
+            base_im_b = (i % 5 == 0) ? 0 : {$random, $random};
             rr = (i % 17 == 0) ? -36'sd1 : {$random, $random};
             ii = {$random, $random};
             ri = {$random, $random};
             ir = (i % 19 == 0) ? 36'sd0 : {$random, $random};
             conj = $random;
-            step_part   = (i % 23 == 0) ? 40'sh7fffffffff : {$random, $random};
+            step_part   = (i % 23 == 0) ? {1'b0, {(SUM_W-1){1'b1}}} : {$random, $random};
             step_first  = (i % 3 == 0) ? {$random, $random} : $random;
             step_second = (i % 5 == 0) ? {$random, $random} : $random;
             step_flip   = $random;
@@ -132,20 +134,22 @@ module tb_cells;
             if (BREAK && i == VECTORS / 2)
                 row_expected = ~row_expected;
 
-            re_expected = (base_re | base_re_b) + ~{{4{rr[35]}}, rr} + ({{4{ii[35]}}, ii} ^ {40{conj}});
-            im_expected = (base_im | base_im_b) + ~{{4{ri[35]}}, ri} + ({{4{ir[35]}}, ir} ^ {40{!conj}});
+            re_expected = (base_re | base_re_b) + ~{{(SUM_W-36){rr[35]}}, rr}
+                        + ({{(SUM_W-36){ii[35]}}, ii} ^ {SUM_W{conj}});
+            im_expected = (base_im | base_im_b) + ~{{(SUM_W-36){ri[35]}}, ri}
+                        + ({{(SUM_W-36){ir[35]}}, ir} ^ {SUM_W{!conj}});
 
-            step_sum   = step_part + ~{{4{step_first[35]}}, step_first}
-                       + ({{4{step_second[35]}}, step_second} ^ {40{step_flip}});
-            step_below = step_sum - 40'h0080000000;
-            step_above = step_sum + 40'h0080000000;
+            step_sum   = step_part + ~{{(SUM_W-36){step_first[35]}}, step_first}
+                       + ({{(SUM_W-36){step_second[35]}}, step_second} ^ {SUM_W{step_flip}});
+            step_below = step_sum - {{(SUM_W-32){1'b0}}, 32'h80000000};
+            step_above = step_sum + {{(SUM_W-32){1'b0}}, 32'h80000000};
             port_expected  = !take ? other | (last & {18{last_on}})
                            : {sign, !down_sign ? 17'h1ffff : up_sign ? 17'h00000 : middle};
             shift_expected = take_left ? (over_high ? 18'h1ffff : over_low ? 18'h20000 : shifted)
                            : held | held_b | (shifted & {18{take_right}});
 
             if ({step_middle, step_sign, step_down, step_up} !==
-                {step_sum[30:14], step_sum[39], step_below[39], step_above[39]})
+                {step_sum[30:14], step_sum[SUM_W-1], step_below[SUM_W-1], step_above[SUM_W-1]})
                 miss("step");
             if (port !== port_expected)       miss("port");
             if (shift_port !== shift_expected) miss("shift");

@@ -63,27 +63,29 @@ Phase  Loop and gain multipliers                Other steps
 2      e g(n+1)                                 tx(n), reference words, entry_index = n+2
 3      e pi_0(n)                                ring write tx(n), feed_valid, eta_3(n)
 4      e pi_1(n)                                tx_strobe, entry(n+2) and d2 captured
-5      e pi_2(n)                                eta_0(n), et shifter takes eta_3
-6      (free)                                   eta_1(n), both shifters take eta_0
-7      et_3 rh_5 for c(n+2)                     eta_2(n), both shifters take eta_1
-8      et_0 rh_2                                both shifters take eta_2
-9-11   et_1 rh_3 and et_2 rh_4 (gain)           C(n+2) collected, 9 to 13
+5      e pi_2(n)                                eta_0(n), shifter takes eta_3 by d2
+6      (free)                                   eta_1(n), shifter takes eta_0 by d2
+7      et_3 rh_5 for c(n+2)                     eta_2(n), shifter takes eta_1 by d2
+8      et_0 rh_2                                shifter takes eta_2 by d1
+9-12   et_1 rh_3, et_2 rh_4 (gain)              shifter takes eta_2 by d2 at 9, eta_0 and
+                                                eta_1 by d1 at 10 and 11
 10-17                                           update writes tap 8 l + phase - 10 of lane l
 11-18                                           filter reads the same tap for f(n+3)
-14                                              C(n+2) summed
+10-14                                           C(n+2) collected and summed
 15                                              c(n+2) shifted and saturated
 23                                              f(n+3) rounded and saturated
 =====  =======================================  ============================================
 
 The three loop multipliers carry one complex product per cycle in 7 of the 8
 phases. The gain multipliers carry G e and the two et rh products that do not
-fit there. That is 27 real products and the two gain products, 29 of the 40
-slots of five multipliers.
+fit there, as four real products each. That is 21 loop products, 8 et rh
+products and the two gain products, 31 of the 40 slots of five multipliers.
 
 Multipliers
 -----------
 
-Complex products take three real products (Karatsuba) everywhere. With 18-bit
+Complex products take three real products (Karatsuba) everywhere except
+et_1 rh_3 and et_2 rh_4, which take four on the gain multipliers. With 18-bit
 operands on both sides a Karatsuba sum needs 19 bits, so the multiplier takes
 the sum halved and the dropped bit is added back as a correction term, which
 keeps every product exact. Every multiplier holds its operands in the
@@ -97,35 +99,38 @@ Group            Multipliers (24 / 26)  Slots used   Products per sample
 ===============  =====================  ===========  =========================
 Filter           9 / 10                 72 / 78      3 per tap
 Tap update       9 / 10                 72 / 78      3 per tap
-Error loop       3                      21 of 24     e pi_j, e g, et rh
-Gain             2                      8 of 16      G e, two et rh products
+Error loop       3                      21 of 24     e pi_j, e g, two et rh products
+Gain             2                      10 of 16     G e, two et rh products
 Total            23 / 25
 ===============  =====================  ===========  =========================
 
 The budget gives the error loop four multipliers with the gain in its spare
-slots. That does not schedule. The gain needs two products in phase 0 and
+slots. That does not schedule, and the four-product form of et_1 rh_3 and
+et_2 rh_4 now takes two more slots, which we spent for area (about 300 LUTs of
+halved sums and correction terms). The gain needs two products in phase 0 and
 e pi_3 three in phase 1, or the tap update ends too late for the filter. The
 et rh products of c(n+2) can only start when the entry of n+2 has been read
 at phase 3, which the 48-cycle solver budget fixes, and their et words
 become ready one per cycle from phase 7. Phases 7 to 11 must then hold the
 12 et rh products, e g and the gain and e pi_3 of the next sample, 20
 products in the 20 slots of four multipliers, with the late et words left
-no slot in time. We added a fifth multiplier. The five have 11 free slots,
+no slot in time. We added a fifth multiplier. The five have 9 free slots,
 where the guard's residual-power meter can go once it is moved into this
 unit.
 
-Four multipliers would be enough by count (29 of 32 slots), but not with
-the present pipeline depths. Phases 0 to 3 of every sample must hold G e,
-e pi_3 and e g of that sample and the et rh products of the previous
-correction whose et words are not ready by phase 7, at least 17 products
-for 16 slots. A four-multiplier schedule needs the correction pipeline to
-take its last product at phase 12 instead of 11, which means keeping the
-sums of C in carry-save form up to the final shift. The schedule we
-sketched then puts G e and two of the e g products on phase 0 with e(n)
-straight from the subtractor, e pi_0 on the fourth multiplier over phases 2
-to 4, e pi_2 and e pi_1 on the loop multipliers at phases 5 and 6, and the
-et rh products of c(n+1) at phases 2 to 4. It needs its own combine path
-for the fourth multiplier and has not been built or timed.
+With Karatsuba et rh products four multipliers would be enough by count (29 of
+32 slots), but not with the present pipeline depths. Phases 0 to 3 of every
+sample must hold G e, e pi_3 and e g of that sample and the et rh products of
+the previous correction whose et words are not ready by phase 7, at least 17
+products for 16 slots. A four-multiplier schedule needs the correction
+pipeline to take its last product at phase 12 instead of 11, which means
+keeping the sums of C in carry-save form up to the final shift. The schedule
+we sketched then puts G e and two of the e g products on phase 0 with e(n)
+straight from the subtractor, e pi_0 on the fourth multiplier over phases 2 to
+4, e pi_2 and e pi_1 on the loop multipliers at phases 5 and 6, and the et rh
+products of c(n+1) at phases 2 to 4. It needs its own combine path for the
+fourth multiplier and has not been built or timed. It would also take back the
+Karatsuba form of et_1 rh_3 and et_2 rh_4 and its area.
 
 Regressor ring and line
 -----------------------
@@ -167,24 +172,53 @@ Taps 24 and 25 of the field image sit in two registers and use one filter and
 one update multiplier each, three products on successive cycles.
 
 The filter accumulates the three Karatsuba products separately and combines
-them once per sample, with the rounding constant in the first sum. The update
-step rsh(v, s) with s = E + k_mu - 23 takes four cycles after the products.
-The rounding half 2^(s-1) is added with the products, and (v + 2^(s-1)) 2^23
-is shifted right by s + 23 in a coarse stage of eight and a fine stage. The
-result fits 26 bits exactly when v fits s + 26 bits, so the saturation is
-decided from v, eight bits at a time.
+them once per sample, with the rounding constant in the first sum. f fits 38
+bits with its rounding, so these sums are taken modulo 2^38. The update step
+rsh(v, s) with s = E + k_mu - 23 takes four cycles after the products. s is
+clamped to 35, where every step is zero, so v fits 36 bits. The rounding half
+2^(s-1) is added with the products, and (v + 2^(s-1)) 2^23 is shifted right
+by s + 23 in a coarse stage of eight and a fine stage.
+
+The step leaves the shifter as its low 25 bits with a fit flag and its sign,
+and the tap adder saturates the tap toward that sign when the step does not
+fit. Saturating dw to 25 bits instead of 26 changes no tap, because a step of
+2^24 - 1 or more (or -2^24 or less) saturates any 24-bit tap as well. The
+step fits 25 bits exactly when v fits s + 25 bits, so the fit is decided from
+v, eight bits at a time.
 
 Error loop
 ----------
 
 eta_j(n) = sat(moved + rnd(e pi_j, 12), 18) comes out of one adder, with the
 rounding half and the moved word eta_(j-1)(n-1) folded into its addend. The
-moved words (prev, by d1 of the next sample) and the words for the correction
-(et, by d2) pass through two two-stage shifters, each fed from the eta word
-just written. The et shifter also registers et_re + et_im, so the Karatsuba
-sums of the et products go from a register straight to the multipliers.
-C(n+2) collects the four et rh products and 4 e(n+1) g(n+2), and c(n+2) is
-shifted and saturated at phase 15, one cycle before e(n+2) needs it.
+addend is registered a cycle ahead, except for moved eta_2, which leaves the
+shifter in the cycle of its use.
+
+One two-stage shifter makes both kinds of moved word, one per cycle in
+phases 5 to 11 (see the schedule): the words for the next sample's eta (by
+d1) and the words for the correction (et, by d2). eta_0 and eta_1 are kept in
+a two-word shift register for their d1 moves at phases 10 and 11. The shifter
+also registers et_re + et_im, so the Karatsuba sums of the et products on the
+loop multipliers go from a register straight to the multipliers. et_1 and
+et_2 stay at the shifter output for one cycle only, so their imaginary parts
+are held for the second cycle of their gain products.
+
+C(n+2) collects et_3 rh_5 and et_0 rh_2 from the loop, the real products of
+et_1 rh_3 and et_2 rh_4 from the gain multipliers (one for the real and one
+for the imaginary part per cycle) and 4 e(n+1) g(n+2), which also carries a
+quarter of the rounding constant in its loop addend. C stays below 2^39 in
+magnitude, so the sums are 40 bits. c(n+2) is shifted and saturated at phase
+15, one cycle before e(n+2) needs it. A clear with the tick of n zeroes the rh
+words of the entry at their capture, which leaves 4 e g in C(n+2), and one
+with the tick of n+1 empties C(n+2).
+
+Yosys turns a sum of three or more terms into a carry-save level (two LUTs
+per bit) ahead of one carry chain, where a second chain costs one LUT per
+bit. The correction and filter lane sums are therefore written as two-term
+sums, with the first one sliced off a constant LSB so that yosys does not
+merge them. The loop combine and d - f - c keep their carry-save level on
+purpose, because a second chain there would lengthen the eta and e(n)
+paths.
 
 Solver feed and handoff
 -----------------------
@@ -202,40 +236,37 @@ set and stays set until reset, and the entry is taken as zero.
 Resources and timing
 --------------------
 
-The figures come from ``runs/canceller/area.rst``, commit c5d978b for 24
-taps and 996f5b0 for 26 (``make canceller-stat`` for the cells,
-``make canceller-ooc`` and ``make canceller-ooc-field`` for nextpnr at
-164 MHz, seeds 1 to 4).
+The figures come from ``runs/canceller/area.rst``, commit 144d091
+(``make canceller-stat`` for the cells, ``flow/ooc/canceller/run.sh`` for
+nextpnr out of context at 164 MHz, seeds 1 to 4).
 
 =====================  ==========  ==========
 Resource               24 taps     26 taps
 =====================  ==========  ==========
-LUT4                   5,029       6,337
-CCU2C                  1,443       1,617
-LUTs, two per CCU2C    7,915       9,571
+LUT4                   3,736       4,714
+CCU2C                  1,091       1,291
+LUTs, two per CCU2C    5,918       7,296
 TRELLIS_DPR16X4        48          64
-TRELLIS_COMB (pnr)     8,666       10,377
-TRELLIS_FF (pnr)       5,597       6,413
+TRELLIS_COMB (pnr)     6,604       8,170
+TRELLIS_FF (pnr)       5,033       5,925
 EBR (DP16KD)           1           1
 MULT18X18D             23          25
-Fmax, seeds 1 to 4     152.4 /     148.4 /
-                       154.6 /     148.6 /
-                       152.2 /     139.5 /
-                       148.6       154.0
+Fmax, seeds 1 to 4     155.6 /     149.3 /
+                       157.7 /     152.7 /
+                       159.7 /     147.2 /
+                       155.5       155.7
 =====================  ==========  ==========
 
-The canceller is still well above the estimate of about 5,000 LUTs and the
-6,000 that the device needs. The three tap-step shifters and the two eta
-shifters take about 3,000 LUTs, because each of the 48 tap steps per sample
-needs its own 42-bit shift and saturation. The top level keeps the 38- to
-44-bit error-loop and correction sums that the five-multiplier schedule
-splits over the loop and gain multipliers.
+The 24-tap canceller is within the 6,000 LUTs that the device needs, but
+still above the estimate of about 5,000. The three tap steps take 1,707
+LUTs, because each lane makes one step per cycle with its own 36-bit shift,
+so the steps cannot share a shifter. Carry chains take 2,182 (1,091 CCU2C).
 
-The canceller does not meet 164 MHz out of context. At 24 taps it meets
-150 MHz on three seeds of four, at 26 taps on one. The 24-tap runs end at
-the gain multiplier, where d - f - c, its saturation and the operand select
-sit in front of the long route into the DSP row. The schedule fixes that
-cycle, because e(n) and tx(n) may take only the phases 0 to 2.
+The canceller does not meet 164 MHz out of context. The 24-tap runs end at
+the gain multiplier, where d - f - c and the saturating operand select sit
+in front of the long route into the DSP row. The schedule fixes that cycle,
+because e(n) and tx(n) may take only the phases 0 to 2. The 26-tap runs end
+in the tail taps.
 
 Verification
 ------------

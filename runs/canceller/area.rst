@@ -137,3 +137,193 @@ Not met and not checked
   the path reset) passed with the canceller of b476326, on a working tree
   that also held uncommitted guard edits. The whole design was not
   synthesized, placed or timed with it.
+
+Second round
+============
+
+At commit c5d978b one canceller still took 7,915 LUT4 equivalents (24 taps)
+against the 6,000 that the device needs, and the whole design packed into
+99,415 TRELLIS_COMB cells of 83,640. We took the largest parts in turn, ran
+``make canceller-sim`` and ``make canceller-sim-field`` after every step and
+``make canceller-stat`` for the figures. Every commit below passes both unit
+runs (six cases each, bit-exact, corrupted vector and bad tag caught).
+
+Changes
+-------
+
+- 1a97d80 narrows the tap step. It forms 2 m1 + fix once and subtracts m3
+  and m2 from it (three carry chains instead of four), clamps s at 35 where
+  every step is zero so that v fits 36 bits, and passes 25 bits with a fit
+  flag and the sign. The tap adder folds the step saturation into its own.
+  A 25-bit step saturates a 24-bit tap exactly as the 26-bit one did. Each
+  step went from 725 to 569.
+- b86b71c collects C in one 40-bit adder with a synchronous clear instead of
+  three 44-bit ones, and carries the rounding of C in the loop addend of
+  e g (a quarter of it, since e g enters C four times).
+- 4f12251 forms et_1 rh_3 and et_2 rh_4 as four real products each on the
+  gain multipliers, which had eight of sixteen slots free. The halved
+  operand sums, their correction terms and the two combined-product
+  registers go. A clear with the earlier tick now zeroes the rh words at
+  the capture.
+- 5c1572c and c31ced6 pass the loop terms of C through a register that is
+  cleared outside their phases, and add or subtract the real gain products
+  in one chain through an inverted addend and a carry in.
+- fe5152a writes every three-term sum of the correction and of the filter
+  lanes as two carry chains. Yosys otherwise builds a carry-save level of
+  two LUTs per bit, where a second chain costs one. A sliced first sum with
+  a constant LSB stops the merge.
+- 294779a starts each filter pass from a gated copy of the accumulator and
+  takes the filter sums modulo 2^38, which f with its rounding fits.
+- 149fda9 shares one eta shifter between the d1 and d2 moves. The gain
+  multipliers now read et_2 at phases 11 and 12, so its d2 move can wait a
+  cycle and the seven moves of a sample fit phases 5 to 11.
+- 2187a75 registers the eta addend a cycle ahead, which takes the phase
+  decode and the C rounding off the adder path and drops the moved-state
+  registers.
+- 86bfa3d holds eta_0 and eta_1 in a plain shift register and swaps the rh
+  words between the gain multipliers instead of a four-way select.
+- 0fec1ab registers the tail filter product in fabric, once per lane sum,
+  instead of gating the DSP output register into the sums (26 taps only).
+- 144d091 merges the saturation of e(n) with the gain operand select, so
+  e(n) reaches the gain multipliers through two LUT levels after the d - f
+  - c chain instead of three.
+
+Results
+-------
+
+LUT4 equivalents (LUT4 + 2 CCU2C) from ``make canceller-stat``:
+
+=========  =======  =======  ======  =====  ======  =======
+Commit     24 taps  26 taps  LUT4    CCU2C  FF      MULT
+=========  =======  =======  ======  =====  ======  =======
+c5d978b    7,915    9,571    5,029   1,443  5,620   23 / 25
+1a97d80    7,413    8,902    4,707   1,353  5,531   23 / 25
+b86b71c    7,092    8,579    4,634   1,229  5,494   23 / 25
+4f12251    6,808    8,297    4,694   1,057  5,032   23 / 25
+5c1572c    6,705    8,195    4,591   1,057  5,106   23 / 25
+c31ced6    6,664    8,154    4,630   1,017  5,106   23 / 25
+fe5152a    6,437    7,927    4,133   1,152  5,106   23 / 25
+294779a    6,376    7,863    4,116   1,130  5,086   23 / 25
+149fda9    6,060    7,548    3,878   1,091  5,056   23 / 25
+2187a75    6,019    7,505    3,837   1,091  5,035   23 / 25
+86bfa3d    5,952    7,437    3,770   1,091  5,035   23 / 25
+0fec1ab    5,952    7,327    3,770   1,091  5,035   23 / 25
+144d091    5,918    7,296    3,736   1,091  5,035   23 / 25
+=========  =======  =======  ======  =====  ======  =======
+
+LUT4, CCU2C and FF are the 24-tap figures. Per module on 86bfa3d, 24 taps:
+
+=====================  ======  ======  ==========  =======
+Module                 LUT4    CCU2C   LUT4 eq.    FF
+=====================  ======  ======  ==========  =======
+canceller (top level)  1,502   398     2,298       2,122
+canceller_taps         567     492     1,551       1,885
+canceller_step (x3)    461     54      569 each    302 each
+canceller_move (x1)    318     39      396         122
+total                  3,770   1,091   5,952       5,035
+=====================  ======  ======  ==========  =======
+
+nextpnr (seed 1, ``--out-of-context``) packs the 24-tap canceller of
+144d091 into 6,604 TRELLIS_COMB and 5,033 TRELLIS_FF, against 8,666 and
+5,597 on c5d978b, and the 26-tap one into 8,170 TRELLIS_COMB and 5,925
+TRELLIS_FF, against 10,377 and 6,413 on 996f5b0. The line RAMs add 48 (64)
+TRELLIS_RAMW as before.
+
+``make synth fit`` on a clean export of 0fec1ab (the whole design with the
+other units as committed then, 783 s) gives the four cancellers 24,321
+LUTs in the synthesis report, against 32,116 at 6a95e00, and packs the
+design::
+
+    canceller       4   24321   20000   20180     4    8     4    92   72    88
+    total               74014   43500   58353   165  149   149   148  124   140
+    TRELLIS_COMB     80484 of 83640     96%  fits
+    MULT18X18D         148 of 156       94%  fits
+    fit: the design fits the device
+
+The solver and guard also changed between 6a95e00 and 0fec1ab, so the
+whole-design figure is not the canceller's alone.
+
+Fmax in MHz from ``flow/ooc/canceller/run.sh`` at 164 MHz, seeds 1 to 4,
+run side by side on each commit's own export:
+
+=========  ==============================  ==============================
+Commit     24 taps                         26 taps
+=========  ==============================  ==============================
+c5d978b    152.4, 154.6, 152.2, 148.6      (996f5b0) 148.4, 148.6, 139.5,
+                                           154.0
+1a97d80    154.6, 155.9, 150.7, 152.4      155.2, 148.8, 146.4, 151.8
+b86b71c    153.4, 151.0, 153.6, 147.5      142.4, 147.0, 146.0, 152.5
+c31ced6    158.3, 150.0, 156.5, 149.7      153.2, 149.2, 151.5, 149.2
+fe5152a    155.0, 146.7, 154.9, 155.3      144.7, 150.6, 155.1, 152.5
+2187a75    146.8, 147.9, 151.3, 155.2      144.3, 155.3, 152.6, 145.0
+86bfa3d    154.9, 155.9, 162.3, 152.3      145.0, 148.4, 150.1, 142.6
+0fec1ab    (86bfa3d)                       157.4, 154.2, 151.7, 140.9
+144d091    155.6, 157.7, 159.7, 155.5      149.3, 152.7, 147.2, 155.7
+=========  ==============================  ==============================
+
+Commits 4f12251, 5c1572c, 294779a and 149fda9 were not timed on their own.
+0fec1ab changes only the 26-tap tail, so its 24-tap image is that of
+86bfa3d.
+
+On 86bfa3d every 24-tap run and 26-tap seed 2 end where c5d978b did, at
+e(n) into the gain multiplier::
+
+    clk-to-q 0.40  f or c register -> carry-save LUT -> d - f - c chain
+             -> fit test -> saturation -> gain operand select -> rb_a[9]
+    6.57 ns (152.3 MHz, 24 taps, seed 4)
+
+So do all four 26-tap runs of 0fec1ab, with 7.06 ns on seed 4. 144d091
+takes the fit test and the saturation into the operand select, and its
+24-tap runs still end there, one LUT level shorter::
+
+    clk-to-q 0.40  ... d - f - c chain -> select of the fitting word or
+             the constant -> rb_a[3]
+    6.43 ns (155.5 MHz, 24 taps, seed 1)
+
+Its 26-tap runs end in the tail: the line read address through the tail
+line RAM and its operand sum (6.80 ns, seed 3), and the tail tap update
+(6.70 ns, seed 1).
+
+On fe5152a, seed 2 at 24 taps ended in the eta addend (6.82 ns): a phase
+bit through the moved-state select and the new rounding select into the
+addend chain and the carry-save level. 2187a75 registers that addend a
+cycle ahead, and no later run ends there. At 26 taps, seeds 1 and 4 of
+86bfa3d end in the tail filter product, which went from the DSP output
+register through its phase gate and two lane chains (7.0 ns); 0fec1ab
+takes the gate off that path.
+
+What failed
+-----------
+
+- The first form of b86b71c cleared C for a clear with either tick. The
+  stress case failed from sample 300 on (1,895 errors at 24 taps), because
+  a clear with the earlier tick keeps 4 e g in C. The committed form keeps
+  it.
+- Twice a part-select or a concatenation made a sum unsigned, so an operand
+  was extended with zeros. Every case failed, including the corrupted-vector
+  check, which then missed its planted error. Both were fixed before the
+  commit.
+- Clearing the tail operand registers instead of the tail line words, to
+  take the wipe flag off the operand sums at 26 taps, cost 37 LUT4 and gave
+  149.8, 136.1, 154.2 and 144.2 MHz. We dropped it.
+
+Not met and not checked
+-----------------------
+
+- The LUT target is met at 24 taps (5,952 against 6,000). At 26 taps the
+  canceller takes 7,327.
+- The multiplier limits are not met: 23 (24 taps) and 25 (26 taps) against
+  22 and 24. The four-multiplier error loop was not attempted. With et_1
+  rh_3 and et_2 rh_4 in four real products the loop and gain carry 31 real
+  products per sample, and four multipliers have 32 slots.
+- 164 MHz is not met. At 24 taps the four seeds of 144d091 give 155.5 to
+  159.7 MHz, above the 148.6 to 154.6 of c5d978b. At 26 taps they give
+  147.2 to 155.7 MHz against 139.5 to 154.0 on 996f5b0. Some intermediate
+  commits had single seeds below the old range (146.7 MHz at 24 taps on
+  fe5152a, 140.9 MHz at 26 taps on 0fec1ab).
+- The clamp of s at 35 and the 40-bit C rest on the bounds given in the
+  canceller notes. No case reaches s = 35 or a saturated c, so the clamp
+  and the C saturation are not run in simulation.
+- The whole design was synthesized and packed on 0fec1ab only, not placed,
+  routed or timed. The top-level testbench (``make sim``, Verilator, 13
+  cases) and ``make lint`` passed on clean exports of 86bfa3d and 144d091.

@@ -78,10 +78,38 @@ Run    Commit    Taps   Fmax MHz (seed)       Critical path
 18     996f5b0   26     148.4 (1), 148.6      eta shifter coarse stage on seed 1, a
                         (2), 139.5 (3),       register in front of d - f - c on seed 3
                         154.0 (4)
+19     1a97d80   24     154.6 (1), 155.9      second area round, see ``area.rst``
+                        (2), 150.7 (3),
+                        152.4 (4)
+19     1a97d80   26     155.2 (1), 148.8
+                        (2), 146.4 (3),
+                        151.8 (4)
+20     fe5152a   24     155.0 (1), 146.7      eta addend behind the phase decode and the
+                        (2), 154.9 (3),       correction rounding select on seed 2 (6.8 ns)
+                        155.3 (4)
+20     fe5152a   26     144.7 (1), 150.6      tail filter product through its phase gate
+                        (2), 155.1 (3),       and two lane chains on seed 1
+                        152.5 (4)
+21     86bfa3d   24     154.9 (1), 155.9      e(n) into the gain multiplier (6.6 ns)
+                        (2), 162.3 (3),
+                        152.3 (4)
+21     86bfa3d   26     145.0 (1), 148.4      tail filter product on seeds 1 and 4
+                        (2), 150.1 (3),
+                        142.6 (4)
+22     0fec1ab   26     157.4 (1), 154.2      e(n) into the gain multiplier on every
+                        (2), 151.7 (3),       seed (7.1 ns on seed 4)
+                        140.9 (4)
+23     144d091   24     155.6 (1), 157.7      e(n) into the gain multiplier, one LUT
+                        (2), 159.7 (3),       level shorter (6.4 ns)
+                        155.5 (4)
+23     144d091   26     149.3 (1), 152.7      tail line read into its operand sum, tail
+                        (2), 147.2 (3),       tap update
+                        155.7 (4)
 =====  ========  =====  ====================  ==============================================
 
-Runs 3 and 16 were made on the working tree. Runs 14 to 18 follow the area
-changes of ``area.rst``. From run 6 on,
+Runs 3 and 16 were made on the working tree. Runs 14 to 23 follow the area
+changes of ``area.rst``, and the table there has the runs of the other
+commits of the second round. From run 6 on,
 the results move by up to 15 MHz between seeds and small changes, because
 some 100 to 200 endpoints sit within 1 ns of the worst one.
 

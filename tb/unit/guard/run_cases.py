@@ -88,6 +88,19 @@ def main():
                                                              "caught" if caught else "MISSED"))
     failed += not caught
 
+    # Without the isolation pick every isolation cut is converted from the
+    # wrong log value, which the pick check must report.
+    nopick = os.path.abspath(os.path.join(args.out, "nopick"))
+    shutil.rmtree(nopick, ignore_errors=True)
+    shutil.copytree(source, nopick)
+    result, log = simulate(nopick, ["+no_iso_pick"])
+    with open(os.path.join(nopick, "sim.log"), "w") as f:
+        f.write(log)
+    caught = "converted from another pick" in log
+    print("%-9s %s (expected a cut pick error: %s)" % ("nopick", result,
+                                                     "caught" if caught else "MISSED"))
+    failed += not caught
+
     print("guard unit: %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -68,6 +68,24 @@ module tb_guard;
             $display("ERROR n=%0d block RAM read and write in one cycle", n);
         end
 
+    // CUT PICK
+    // the exponent of cycle 2 converts the cut picked in cycle 1, which must be
+    // the cut that phase 2 takes
+    always @(posedge clk)
+        if (!rst && dut.ph[2] && dut.p1_seq != 2'd0 && dut.n_gain_src == 3'd2
+                && !(dut.n_cause == 4'd1 && dut.pick_iso || dut.n_cause == 4'd4 && dut.pick_sat
+                     || dut.n_cause == 4'd8 && dut.pick_tx)) begin
+            errors = errors + 1;
+            $display("ERROR n=%0d cut of cause %0d converted from another pick", n, dut.n_cause);
+        end
+
+    // a wrong pick only serves to show that the pick check fires
+    initial
+        if ($test$plusargs("no_iso_pick")) begin
+            wait (!rst);
+            force dut.pick_iso = 1'b0;
+        end
+
     initial begin
         // a shorter sample only serves to show that the access check fires
         if (!$value$plusargs("sample_cycles=%d", sample_cycles))

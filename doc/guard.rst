@@ -266,8 +266,13 @@ second shifts by the bit position inside it and adds the correction.
 The decision runs in three phases: the path sequence in cycle 1, the trips
 and the ramp in cycle 2 with both outcomes of the correlation check, and in
 cycle 3 only the check and the choice. Every cut gain is formed as
-floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2), with the numerator
-ready after cycle 1, so cycle 2 holds one subtraction and the exponent. The
+floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2). The log values of the
+isolation, saturation and transmit cuts are formed and clamped in cycle 1,
+where the one cut that can apply is also picked, because an isolation cut
+needs an estimate that has already waited its step. One exponent then
+converts the picked value in cycle 2 and the ramp cap, kept as a log value,
+in cycle 4. The correlation cut has its own exponent, with its numerator
+ready after cycle 1, so cycle 2 holds one subtraction and its mantissa. The
 check in cycle 3 compares ``2 L(|C|)`` with a floor L(e) + L(y) - RHO that was
 prepared in cycle 2. A restart of the estimate that the decision orders is
 applied in cycle 4, when no estimate register is read or written. Every
@@ -293,9 +298,11 @@ Verification
 testbench. The testbench drives the RTL guard with streams that the model
 wrote in a closed loop and compares the gain, the controls, the bulk delay and
 the three status words after every sample. It also flags any cycle in which
-the block RAM is read and written. One run flips a bit of one expected gain
-and must fail at that sample, and one run with strobes seven cycles apart
-must report a block RAM access error.
+the block RAM is read and written, and any cut that the shared exponent
+converts from another pick. One run flips a bit of one expected gain and
+must fail at that sample, one run with strobes seven cycles apart must
+report a block RAM access error, and one run with the isolation pick forced
+low must report a pick error.
 
 =========  ========  =======================================================
 Case       Samples   Contents
@@ -316,9 +323,10 @@ Resources and timing
 The guard uses one MULT18X18D and two DP16KD. ``make guard-ooc`` places it
 alone at 164 MHz, a third above clk_cxl. The figures of the last run, and the
 changes that led to them, are in ``runs/guard/ooc-timing.rst``. The guard
-does not meet its 164 MHz aim or clk_cxl yet (111 to 116 MHz over three
-seeds in the last run), and at 5,264 LUT4 equivalents it is still about
-twice the 2,500 that the device needs with four paths and room to route.
+does not meet its 164 MHz aim, and meets clk_cxl in two of three seeds
+(117 to 124 MHz in the last run). At 5,168 LUT4 equivalents it is still
+about twice the 2,500 that the device needs with four paths and room to
+route.
 
 The scale shift of the residual is taken from GAIN_TARGET one cycle before
 tx_strobe, all other settings at tx_strobe. A settings write must therefore be

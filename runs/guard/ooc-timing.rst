@@ -173,13 +173,15 @@ over its estimate, so this round aimed at 2,500 LUT4 per guard in
 the ports are unchanged. Every row below passed ``make guard-sim`` (five
 cases, the corrupted vector and, from 07f8593 on, the block RAM access
 check) before it was committed, and every row ran seeds 1 to 3 side by
-side unless a single seed is given.
+side. ``make lint`` and the top-level ``make sim`` ran on a clean export of
+the tree at ed4a8d0, 19345ab and 1ffe661, and all 13 top-level cases passed
+each time.
 
 =========  ==================================================  =====  ===================
 Commit     Change                                              LUT4   Fmax, seeds 1 to 3
 =========  ==================================================  =====  ===================
-8daea81    start of the round (last guard change 8148b56)      7,135  112.5
-03ec937    lag sums and reference history in two DP16KD        6,505  113.9
+8daea81    start of the round (last guard change 8148b56)      7,135  112.5, 109.8, 106.2
+03ec937    lag sums and reference history in two DP16KD        6,505  113.9, 122.3, 101.4
 73f9e70    one log unit for all eight logarithms               6,377  118.9, 116.2, 120.1
 7a3835e    one exponent for the saturation and transmit cuts   6,236  107.2, 112.1, 107.1
 8649ecf    saturation and clamps on top bits, not compares     6,165  115.6, 113.8, 106.0
@@ -191,6 +193,10 @@ aaa3ded    lag products summed before the lag sum              5,751  113.5, 113
 25cb07d    radix-4 Booth rows in the LUT multiplier            5,469  109.3, 115.1, 107.7
 1a93d70    readout bit length registered, constants folded     5,456  111.1, 112.7, 115.6
 ed4a8d0    two scale shifters over cycles 0 and 1              5,264  112.2, 111.3, 116.2
+19345ab    one exponent for every non-correlation cut and the  5,233  118.7, 110.1, 121.7
+           ramp cap, picked in cycle 1
+8b3b9eb    correlation magnitude as a + max(0, b/2 - a/8)      5,181  120.9, 119.3, 125.6
+1ffe661    ramp with three compares                            5,168  123.8, 117.4, 124.4
 =========  ==================================================  =====  ===================
 
 The commit messages of 73f9e70 and 7a3835e quote 6,320 LUT4 and 118.3 MHz
@@ -198,15 +204,15 @@ for 73f9e70. That run read a file in which three log registers had lost
 their declaration, which yosys accepted as one-bit wires, so the netlist was
 wrong. The table gives the run of the committed file.
 
-The last run reports::
+The last run, ``make guard-ooc`` at 1ffe661 with seed 1, reports::
 
-    Info:     Total LUT4s:      5264/83640     6%
+    Info:     Total LUT4s:      5168/83640     6%
     Info:               DP16KD:       2/    208     0%
     Info:           MULT18X18D:       1/    156     0%
-    Info:           TRELLIS_FF:    3191/  83640     3%
-    ERROR: Max frequency for clock 'clk': 112.23 MHz (FAIL at 164.02 MHz)
+    Info:           TRELLIS_FF:    3179/  83640     3%
+    ERROR: Max frequency for clock 'clk': 123.78 MHz (FAIL at 164.02 MHz)
 
-and yosys counts 3,194 LUT4, 1,035 CCU2C, 2 DP16KD, one MULT18X18D and no
+and yosys counts 3,108 LUT4, 1,030 CCU2C, 2 DP16KD, one MULT18X18D and no
 LUT RAM.
 
 Cause and fix
@@ -232,23 +238,29 @@ function:
   set and clear.
 
 Sharing took the rest: one log unit instead of two, one exponent for the
-saturation and transmit cuts, and two shifters instead of four for the
-residual and the estimate. The last needed a new product schedule, in which
-the estimate is scaled in cycle 1 and its first products go to A and B
-together in cycle 2. The LUT multiplier went from twelve AND rows to six
-radix-4 Booth rows.
+isolation, saturation and transmit cuts and the ramp cap instead of three,
+and two shifters instead of four for the residual and the estimate. The
+scale shifters needed a new product schedule, in which the estimate is
+scaled in cycle 1 and its first products go to A and B together in cycle 2.
+The shared exponent needed the cut to be picked in cycle 1. An isolation cut
+needs an estimate that has already waited its step, and a readout that ends
+in cycle 2 can only start the wait, so the pick made in cycle 1 is the one
+phase 2 takes. The unit testbench asserts this for every cut, and a run
+with the isolation pick forced low must report it. The LUT multiplier went from twelve AND rows to six radix-4
+Booth rows. The correlation magnitude max(a, a - a/8 + b/2) is now formed as
+a + max(0, b/2 - a/8), and the ramp asks only whether the gain is above its
+cap, because a gain at the cap stays there through the upward branch.
 
 Synthesis of the design at 1a93d70 with one part removed at a time gives the
 size of what is left: the four scale shifters took about 410 LUT4 (two
 remain), the correlation trip with its second outcome about 640, and the
 operand multiplexers of multiplier B about 150.
 
-Fmax stayed within the seed spread of the start (112.5 MHz at 8daea81 and
-113.9, 106.4 and 111.0 MHz at 8148b56 against 112.2, 111.3 and 116.2 MHz),
-so it is no worse, and it still misses 122.88 MHz. The longest paths are the
-first stage of the log unit (its eight-way input multiplexer and the
-leading-one search in one cycle) and the decision of phases 2 and 3, as
-before.
+Fmax rose from 112.5, 109.8 and 106.2 MHz at 8daea81 to 123.8, 117.4 and
+124.4 MHz at 1ffe661, which meets clk_cxl (122.88 MHz) in two of the three
+seeds and misses the 164 MHz aim in all. The longest paths of the last runs
+are the shared exponent in cycle 2, from the picked log value through the
+mantissa subtraction and the shift, and the phase-2 decision into the gain.
 
 What failed and what was not kept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,6 +269,9 @@ What failed and what was not kept
   ramp cap kept as a log value and converted in cycle 4, passed the unit
   cases at 6,226 LUT4 but gave 95.2 MHz (seed 1), because the choice of the
   cut came ahead of the exponent in cycle 2. It was not committed.
+- Adding the margin to both the rise and CUT_MIN before the choice of the
+  larger, to take a carry chain out of cycle 1, cost 49 LUT4 and gave 111.8,
+  117.1 and 126.4 MHz, no better within the seed spread. It was not kept.
 - A saturation test of the scale shifters on the sign bits of the input,
   so that the shifters build only 12 output bits, added 29 LUT4 and was not
   kept. Sharing the operand multiplexer of B between its two inputs and a
@@ -265,17 +280,17 @@ What failed and what was not kept
 Against the target
 ~~~~~~~~~~~~~~~~~~
 
-At 5,264 LUT4 the guard is 2.1 times the 2,500 aim, so four guards take
-about 21,000 LUT4 instead of 10,000. The goal is not reached. We did not
+At 5,168 LUT4 the guard is 2.1 times the 2,500 aim, so four guards take
+about 20,700 LUT4 instead of 10,000. The goal is not reached. We did not
 build the time-shared arithmetic unit that the earlier rounds named. On this
 device a two-operand adder costs one LUT4 per bit in a carry chain, while
 the eight-way operand multiplexer in front of a shared adder costs about
 three, so sharing the meter adders pays only with their operands and
 results in LUT RAM, which is a rewrite of the meters and the decision that
 did not fit in this round. The largest remaining parts are the decision of
-phases 1 to 3 with both correlation outcomes, the three exponent units,
-the two scale shifters, the Booth multiplier, the log unit with its input
-multiplexer and the operand multiplexers.
+phases 1 to 3 with both correlation outcomes, the two scale shifters, the
+two readout window shifters, the Booth multiplier, the log unit with its
+input multiplexer, the two exponents and the operand multiplexers.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~

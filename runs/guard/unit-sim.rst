@@ -20,16 +20,21 @@ We repeated the run after every step of the second round of restructuring
 (``runs/guard/ooc-timing.rst``), last at commit 8148b56, with the same lines
 and no change to the model or the streams.
 
-The third round added a check that the block RAM is never read and written
-in one cycle, and a last step that runs the first case with strobes seven
-cycles apart, where the check must fire. At ed4a8d0 the run ends::
+The third round added two checks. The block RAM must never be read and
+written in one cycle, which a run of the first case with strobes seven
+cycles apart must violate. The cut converted by the shared exponent in
+cycle 2 must be the cut that phase 2 takes, which a run with the isolation
+pick forced low must violate. After the last guard change of the round the
+run ends::
 
     corrupt   FAIL 1 of 4000 samples differ (expected FAIL at sample 2000: caught)
     short     FAIL 7182 of 4000 samples differ (expected a block RAM access error: caught)
+    nopick    FAIL 3438 of 4000 samples differ (expected a cut pick error: caught)
     guard unit: PASS
 
-with the five cases passing as above. The count of the short run includes
-the access errors, which is why it exceeds the number of samples.
+with the five cases passing as above. The counts of the last two runs
+include the check errors, which is why the first exceeds the number of
+samples.
 
 ``make guard-model`` runs ``model/tests/test_guard.py``::
 

@@ -272,6 +272,10 @@ What failed and what was not kept
 - Adding the margin to both the rise and CUT_MIN before the choice of the
   larger, to take a carry chain out of cycle 1, cost 49 LUT4 and gave 111.8,
   117.1 and 126.4 MHz, no better within the seed spread. It was not kept.
+- One CUT_MAX compare for the picked cut instead of three, with the
+  correlation floor and the share test formed once for both of their
+  branches, saved 21 LUT4 at 120.7, 119.4 and 120.7 MHz. The saving was too
+  small for another round of checks, so it was not kept.
 - A saturation test of the scale shifters on the sign bits of the input,
   so that the shifters build only 12 output bits, added 29 LUT4 and was not
   kept. Sharing the operand multiplexer of B between its two inputs and a

@@ -591,6 +591,7 @@ module canceller #(
             e_re <= ra_a;
             e_im <= rb_a;
         end
+
     assign ra_b = p[0] ? $signed({2'b00, gain}) : rh_a;
     assign rb_b = p[0] ? $signed({2'b00, gain}) : rh_b;
 

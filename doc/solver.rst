@@ -149,6 +149,10 @@ The lag and mantissa shifters take E <= 39, which holds because Q has 40
 bits. With e[4] set, e[5] is then clear, so the top bits of their 32 step
 need no choice.
 
+The row sums and the loop adder are 38 bits wide (``SUM_W``). A complex
+product of the sweep is at most 2^35 in magnitude per part, and a row sums
+at most three of them and U < 2^27, so every row sum is exact.
+
 Loop timing
 -----------
 
@@ -162,7 +166,7 @@ level, one carry chain, and the saturation into the next input register:
   (``solver_step``), because the mapper otherwise splits them to share the
   inverted product bits.
 * Beside the chain of the sum, two chains compute sum - 2^31 and sum + 2^31
-  (``solver_bound``). The constant enters only bits 31..39, through a second
+  (``solver_bound``). The constant enters only bits 31..37, through a second
   carry-save level that settles while the carry ripples up the low bits.
   Their signs say whether the rounded word saturates. One pair serves every
   destination of a part (both multiplier ports, the rescale source and the
@@ -172,7 +176,9 @@ level, one carry chain, and the saturation into the next input register:
   (``solver_port``): the saturated sum on one side, the other operands of
   that port on the other, chosen by a registered take signal. The LUT on the
   other side also gates the last of those operands, so the choice in front
-  of it has one source less.
+  of it has one source less. The loop and fresh ports take their other
+  operands from one register each, loaded a cycle ahead and zero when not
+  in use, and rho0_1..3 reach it straight from the LUT multiplier output.
 
 Conjugated rho (rows below the diagonal) is handled by inverting product
 terms inside the carry-save LUTs, with the constants folded into the
@@ -181,11 +187,14 @@ registered partial sums, so no negation follows a multiplier.
 pi_1..3 of one sample are rescaled for the next sample in the cycle after
 they are written, when samples are six cycles apart, so that path is as
 tight as the loop. The rescale source register takes them from the loop
-adder through a ``solver_port`` cell. The shift controls and the two
-saturation thresholds of a left shift are decoded once per sample, the
-thresholds are compared on carry chains, and the rescaled value enters
-port a of the multipliers through a ``solver_shift_port`` cell. Both
-directions are one right shift of {source, 18'd0}, by 18 - up or 18 + down.
+adder through a ``solver_port`` cell. dE is held from tok[5] as the shift
+amount 18 - clamp(dE, -17, 18), which changes no pt, because a right shift
+by 17 leaves only the sign and a left shift by 18 saturates every nonzero
+value. The two saturation thresholds of a left shift are decoded from it
+once per sample, the thresholds are compared on carry chains, and the
+rescaled value enters port a of the multipliers through a
+``solver_shift_port`` cell. Both
+directions are one right shift of {source, 18'd0} by that amount.
 The held operands of port a are two registers, each zero while the rescaled
 pt is taken, which the spare input of the port LUT ORs in. Products that
 start from a rescaled pt swap their operands for this. All of them are
@@ -287,23 +296,23 @@ Resources and timing
 --------------------
 
 Synthesis of ``solver_path`` alone (``make solver-ooc``, yosys synth_ecp5
--nowidelut, ``TAPS`` 24) at commit 1f4f92f:
+-nowidelut, ``TAPS`` 24) at commit 23a6427:
 
 ===============  ======  =============================================
 Cell             Count   Notes
 ===============  ======  =============================================
-LUT4             3,048
-CCU2C            1,150   carry chains, two LUT4 positions each
+LUT4             2,940
+CCU2C            1,125   carry chains, two LUT4 positions each
 PFUMX            180     the placed multiplier port cells
 TRELLIS_DPR16X4  67      handoff RAM and feed FIFO, six positions each
-TRELLIS_FF       4,955
+TRELLIS_FF       4,978
 DP16KD           6       product store (2), seed table (1), handoff (3)
 MULT18X18D       13
 ===============  ======  =============================================
 
-That is 5,750 LUT4 positions (6,150 TRELLIS_COMB in nextpnr), down from
+That is 5,592 LUT4 positions (5,970 TRELLIS_COMB in nextpnr), down from
 6,492 at 8beb414 and 9,669 at c18685a. It is still about 2.2 times the 2,600
-LUTs that the architecture estimated per solver and about 1.28 times the
+LUTs that the architecture estimated per solver and about 1.24 times the
 4,500 that the whole design needs to fit with room to route. The largest
 parts left are the four lag shifters, the two LUT multipliers, the loop step
 with its bound chains and the handoff RAM. ``make solver-area`` lists the
@@ -311,12 +320,12 @@ positions per module and per register fed, and the two area run records
 have the steps, what each gained and what is left. We report the gap for the
 known-issues list.
 
-Out of context the solver closes clk_slv at 102.5, 99.9, 97.5, 96.4 and
-95.6 MHz on seeds 1 to 5 (96.9 MHz with 26 taps, seed 1) against
-92.16 MHz, and misses the 123 MHz aim by about 2 ns because of the
-single-cycle loop step (9.8 to 10.5 ns). The runs, their critical paths and
-what would be needed for 123 MHz are in the run records of the solver's
-out-of-context timing and area.
+Out of context the solver closes clk_slv at 99.5 to 102.2 MHz on seeds 1
+to 8 (103.2 MHz with 26 taps, seed 1) against 92.16 MHz, and misses the
+123 MHz aim by about 2 ns because of the single-cycle loop step (9.8 to
+10.1 ns). The runs, their critical paths and what would be needed for
+123 MHz are in the run records of the solver's out-of-context timing and
+area.
 
 Known limits
 ------------
@@ -331,7 +340,7 @@ Known limits
   clk_cxl edge (``DP16KD:REGMODE_B=NOREG`` in the Trellis timing data)
   instead of 0.4 ns from a flip-flop. They feed only the capture registers
   of the canceller in phase 4, and that path was not timed, because the
-  whole design has not been placed. The other 230 bits stay in
+  whole design has not been placed. The rest of the entry stays in
   distributed RAM, because three block RAMs read 108 bits per cycle.
 * The mantissa path relies on Q < 2^37 (r_0 < 32 * 2^31 and delta < 2^32),
   so ``TAPS`` must stay at 32 or less.

@@ -1,11 +1,11 @@
 Solver area, second pass
 ========================
 
-We cut ``solver_path`` from 6,492 to 5,750 LUT4 positions (-11.4%) and from
-5,316 to 4,955 flip-flops, with the same ports, entry layout and entry
+We cut ``solver_path`` from 6,492 to 5,592 LUT4 positions (-13.9%) and from
+5,316 to 4,978 flip-flops, with the same ports, entry layout and entry
 timing toward the canceller, and bit-exact against the model in every unit
-case. The aim of 4,500 positions is not met. Each solver now costs 5,750
-positions, so four take about 23,000 in the whole design instead of 26,000.
+case. The aim of 4,500 positions is not met. Each solver now costs 5,592
+positions, so four take about 22,400 in the whole design instead of 26,000.
 
 Positions are counted as in the first area record: LUT4 + 2 x CCU2C + 6 x
 TRELLIS_DPR16X4 from the yosys ``stat`` of the flat netlist (``synth_ecp5
@@ -20,8 +20,8 @@ Commands::
     make solver-ooc SLV_SEED=<seed>        # and solver-ooc-field, at 123 MHz
 
 Every out-of-context run was made from an export of its commit, with seeds
-side by side. The top-level ``make lint sim`` ran on a clean export of the
-committed tree.
+side by side. The top-level ``make lint sim`` passed (13 of 13 cases) on
+clean exports of 28ec2b6, e749722 and 23a6427.
 
 Cause and fix
 -------------
@@ -32,8 +32,8 @@ Cause and fix
   register of the rest, so the entry still changes one cycle after
   entry_index. Three block RAMs read only 108 bits per cycle, so the other
   230 bits stay in distributed RAM (85 to 58 cells). The low four tag bits
-  equal the address and are no longer stored, and the feed FIFO keeps only
-  the index byte that the solver uses.
+  equal the address and are no longer stored (57 cells), and the feed FIFO
+  keeps only the index byte that the solver uses.
 * Base of the fresh row sums. Row 0 is held in ``part`` and rows 1 and 2 in
   one register that takes the loop rows in every cycle, which leaves four
   sources instead of six. They are gated into two halves that the first
@@ -42,7 +42,9 @@ Cause and fix
 * Port operands. The buffer LUT on the operand side of every ``solver_port``
   bit now gates the last source of that port, and the held operand of
   ``solver_shift_port`` is two registers that the spare input of its LUT
-  ORs, each zero while the rescaled pt is taken.
+  ORs, each zero while the rescaled pt is taken. rho0_1..3 go from the LUT
+  multiplier output into the operand registers of the fresh and loop ports
+  a cycle ahead, so those ports need no choice in front of them.
 * Normalized lags. rh_now enters a free-running 17-stage delay line, where
   rho0, g and the entry read fixed stages. It replaces the rh, rh_b, rh_c and
   rh_g copies, the rh chain and the four-way coefficient choice of g.
@@ -54,6 +56,12 @@ Cause and fix
   x_re^2 + x_im^2 and the imaginary part zero, so lag 0 takes the same
   operands as the others on two multipliers, and the Newton product moves
   to the free one. x(m) enters a six-word history ring when it is taken.
+* Rescale controls. dE is held as the shift amount 18 - clamp(dE, -17, 18),
+  which changes no pt, and the limits come from a shift of a constant.
+* Sweep width. A complex product of the sweep is at most 2^35 per part, a
+  row sums at most three and U < 2^27, so the row sums and the loop adder
+  run at 38 bits instead of 40. This also takes two bits off the bound
+  chains on the loop path.
 
 Two trials on ``solver_rshift`` alone were dropped. The spill check as an OR
 along a carry chain gave 179 LUT4 and 29 CCU2C against 223 and 10 (6
@@ -64,8 +72,8 @@ Results
 -------
 
 clk_slv asked for at 123 MHz, ``TAPS`` 24. TRELLIS_COMB is from nextpnr.
-Every commit passed ``make solver-sim`` and ``solver-sim-field`` before it
-was made, and ``solver-cells`` where it touched a placed cell.
+Every RTL commit passed ``make solver-sim`` and ``solver-sim-field`` before
+it was made, and ``solver-cells`` where it touched a placed cell.
 
 ==========  =====================================  =========  ============  =====  ==========================================
 Commit      Change                                 Positions  TRELLIS_COMB  FF     clk_slv MHz, seeds 1 / 2 / 3 / 4 / 5
@@ -81,22 +89,36 @@ e7954e0     old exponent and mask registered       5,925      6,325         4,94
 e5bfbc4     mantissa from a lag shifter            5,863      -             4,923  not timed
 7ca8d2f     lag 0 as Karatsuba, x ring             5,768      6,168         4,955  98.70 / 101.47 / 97.07 / 97.79 / 92.56
 1f4f92f     index byte only, low tag bits          5,750      6,150         4,955  102.50 / 99.88 / 97.47 / 96.44 / 95.61
+eba54df     rho0_1, rho0_2 into the fresh port     5,677      -             4,991  not timed
+dd507cc     rho0_3 into the loop port              5,671      -             4,991  not timed
+1edc432     rescale amount decode                  5,636      6,014         4,990  97.05 / 102.34 / 99.66 / 99.04 / 100.87
+23a6427     38-bit sweep                           5,592      5,970         4,978  101.85 / 99.46 / 102.06 / 100.86 / 101.24
 ==========  =====================================  =========  ============  =====  ==========================================
 
-The 26-tap image (``make solver-ooc-field``, seed 1) closed at 97.52 MHz at
-8beb414, 98.56 MHz at e7954e0, 101.48 MHz at 7ca8d2f and 96.92 MHz at
-1f4f92f (6,155 TRELLIS_COMB). clk_cxl closed at 214 to 340 MHz in every run.
+Seeds 6 to 8 gave 98.75, 96.78 and 99.38 MHz at 8beb414, 97.58, 96.44 and
+100.44 MHz at 1f4f92f, 101.28, 99.08 and 102.66 MHz at 1edc432 and
+102.22, 99.60 and 100.13 MHz at 23a6427. Over seeds 1 to 8 the mean is
+98.81 MHz at the start, 98.30 MHz at 1f4f92f, 100.25 MHz at 1edc432 and
+100.93 MHz at 23a6427, where the slowest seed gives 99.46 MHz.
 
-At 1f4f92f the kept hierarchy (``make solver-area``) gives 5,829 positions:
+The 26-tap image (``make solver-ooc-field``, seed 1) closed at 97.52 MHz at
+8beb414, 98.56 MHz at e7954e0, 101.48 MHz at 7ca8d2f, 96.92 MHz at
+1f4f92f, 101.44 MHz at 1edc432 and 103.18 MHz at 23a6427 (5,976
+TRELLIS_COMB). clk_cxl closed at 203 to 340 MHz in every run. At 23a6427
+the crossings were at most 3.18 ns (clk_cxl to clk_slv) and 4.28 ns
+(clk_slv to clk_cxl, handoff RAM to the entry register) over the eight
+seeds.
+
+At 23a6427 the kept hierarchy (``make solver-area``) gives 5,661 positions:
 
 =====================  =====  =========  ============================================
 Unit                   Count  Positions  Content
 =====================  =====  =========  ============================================
-``solver_core`` own    1      2,184      operand choices, sums, rescale, g, Newton
+``solver_core`` own    1      2,068      operand choices, sums, rescale, g, Newton
 ``solver_rshift``      4      246 each   lag shifters, one also forms the mantissa
 ``solver_lmul``        2      330 each   normalization products
-``solver_or_add``      8      40 each    partial row sums of the sweep
-``solver_step``        2      233 each   with ``solver_bound``
+``solver_or_add``      8      38 each    partial row sums of the sweep
+``solver_step``        2      215 each   with ``solver_bound``
 ``solver_port``        6      36 each
 ``solver_shift_port``  4      36 each
 ``solver_path`` own    1      393        handoff RAM (57 DPR16X4), tag
@@ -105,41 +127,51 @@ feed FIFO              1      94
 
 The worst clk_slv path is the loop step in every run, from a loop
 multiplier through the carry-save LUT and a bound chain into the port of
-the next multiplier. Seed 5 at 1f4f92f::
+the next multiplier. Seed 2 at 23a6427::
 
-    clk-to-q  3.05   3.05 core.loop_mult2.mult.P1
-    ...       carry-save LUT, bound chain, port LUT and PFUMX
-    setup     0.04  10.46 core.loop_mult2.mult.B11
+    clk-to-q  3.05   3.05 core.loop_mult2.mult.P3
+    routing   1.15   4.20 core.loop_ri[3]
+    logic     0.18   4.38 core.step_im.csa[3].sum_lut
+    routing   1.28   5.65 core.step_im.s[3]
+    ...       bound chain, 5.65 to 7.23
+    routing   1.25   8.48 core.down_im
+    logic     0.30   8.78 core.fresh_port_im.bits[2].limit_lut, PFUMX
+    routing   1.23  10.01 core.fresh_b_im[2]
+    setup     0.04  10.05 core.fresh_mult1.mult.B2
 
-None of the changes touched those cells, and their delay moves by about
-0.7 ns from seed to seed with the placement of the multipliers. Over seeds
-1 to 5 the mean went from 99.12 MHz at the start to 98.38 MHz at 1f4f92f,
-and the median from 99.57 to 97.47 MHz.
+Until 1edc432 none of the changes touched those cells, and their delay
+moved by about 0.7 ns from seed to seed with the placement of the
+multipliers: over seeds 1 to 5 the mean went from 99.12 MHz at the start
+to 98.38 MHz at 1f4f92f and back to 99.79 MHz at 1edc432. The 38-bit sweep
+of 23a6427 takes two bits off each bound chain, and all eight seeds close
+at 99.46 MHz or more.
 
-Excerpts at 1f4f92f::
+Excerpts at 23a6427::
 
-    yosys stat:   3048 LUT4, 1150 CCU2C, 67 TRELLIS_DPR16X4, 4955 TRELLIS_FF,
+    yosys stat:   2940 LUT4, 1125 CCU2C, 67 TRELLIS_DPR16X4, 4978 TRELLIS_FF,
                   6 DP16KD, 13 MULT18X18D, 180 PFUMX
-    nextpnr s1:   TRELLIS_COMB: 6150/83640, DP16KD: 6/208
-                  Max frequency for clock 'clk_slv': 102.50 MHz (FAIL at 123.00 MHz)
+    nextpnr s2:   TRELLIS_COMB: 5970/83640, DP16KD: 6/208
+                  Max frequency for clock 'clk_slv': 99.46 MHz (FAIL at 123.00 MHz)
 
 What is not met or not run
 --------------------------
 
-* 5,750 positions against the aim of 4,500. The rest is spread out: four
+* 5,592 positions against the aim of 4,500. The rest is spread out: four
   lag shifters (about 980), two LUT multipliers (660), the loop step with
-  its bound chains (466), the handoff RAM and FIFO (about 490), the row
-  sums (320) and the Newton step (about 300). Each of them is near what its
-  arithmetic needs, and no multiplier slot is free to take over a LUT
+  its bound chains (430), the handoff RAM and FIFO (about 490), the row
+  sums (300) and the Newton step (about 300). Each of them is close to what
+  its arithmetic needs, and no multiplier slot is free to take over a LUT
   product.
 * pi_0..2 now leave the solver from the block RAM output, 4.25 ns after the
   clk_cxl edge, instead of from a flip-flop. They feed only the capture
   registers of the canceller in phase 4. That path lies outside the solver
   and was not timed, because the whole design has not been placed.
-* 123 MHz is not met, and the median over five seeds is 97.47 MHz, below
-  the 98 MHz of the start's best seeds. The worst path is the unchanged
-  loop step.
+* 123 MHz is not met for clk_slv, for the reason in the timing record.
+* The sweep width of 38 bits and the 4Q input of the mantissa rest on the
+  bounds given above. The unit cases reach saturated pt and pi but were not
+  built to approach those bounds.
 * Hold was not analysed. The 26-tap image ran on seed 1 only. The
-  synthesized netlist was not simulated; the placed cells are checked alone
-  by ``make solver-cells``.
-* The four solvers need 12 more DP16KD in the whole design (157 of 208).
+  synthesized netlist was not simulated (``make sim-gate`` was not run);
+  the placed cells are checked alone by ``make solver-cells``.
+* The four solvers need 12 more DP16KD in the whole design (157 of 208),
+  and flip-flops went down by 338 per solver.

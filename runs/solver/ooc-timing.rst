@@ -63,6 +63,7 @@ c18685a  bound-chain copies kept apart by placed LUT4    95.21 / 95.54 / 94.80  
 c2344f4  area cuts, one bound-chain pair per part        98.12 / 101.27 / 98.06   6797   5303
 38016ea  further area cuts                               100.04 / 98.17 / 99.57   6512   5316
 1f4f92f  second area pass                                102.50 / 99.88 / 97.47   5750   4955
+23a6427  same, 38-bit sweep                              101.85 / 99.46 / 102.06  5592   4978
 =======  ==============================================  =======================  =====  =====
 
 The LUT4 column counts LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4 of the yosys

@@ -15,7 +15,7 @@ solver-sim:
 solver-sim-field:
 	$(PYTHON) tb/unit/solver/run_cases.py --out $(SLV_BUILD)/sim26 --taps 26 --samples $(SLV_SAMPLES) $(SLV_CASES)
 
-# Hand-placed carry-chain cells against their arithmetic, on the cell models
+# Hand-placed carry-chain, LUT4 and PFUMX cells against their arithmetic, on the cell models
 # of the installed yosys. The spoiled run must fail.
 SLV_CELLS := tb/unit/solver/tb_cells.v tb/unit/solver/ecp5_cells.v rtl/solver/solver_and_add.v \
              rtl/solver/solver_acc_add.v rtl/solver/solver_or_add.v rtl/solver/solver_row_sum.v \

@@ -1,4 +1,4 @@
-// Random check of the hand-placed carry-chain cells against their arithmetic.
+// Random check of the hand-placed carry-chain, LUT4 and PFUMX cells against their arithmetic.
 `timescale 1ns/1ps
 
 module tb_cells;

@@ -6,6 +6,7 @@ import time
 
 import numpy as np
 
+from .core import BULK_MAX, BULK_MIN, K, Output, clamp
 from .signals import ofdm
 
 # Second-order prefilter for the 10 MHz carrier (600 of 1,024 subcarriers). Its
@@ -54,6 +55,13 @@ def bias_bound(r, prefilter, delay, taps=24, loop_gain_db=10.0):
     plain = np.r_[np.conj(r[lags:0:-1]), r[:lags + 1]]
     share = np.real(np.conj(bias) @ toeplitz(plain, taps) @ bias) / r[0].real
     return loop_gain_db - 10 * np.log10(share)
+
+
+def one_step_predictor(signal, order):
+    """Prediction-error filter of a least-squares one-step predictor, as in the prediction-error method."""
+    rows = np.stack([signal[order - 1 - k:len(signal) - 1 - k] for k in range(order)], axis=1)
+    coefficients, *_ = np.linalg.lstsq(rows, signal[order:], rcond=None)
+    return np.r_[1.0, -coefficients]
 
 
 def passband_gain(prefilter, used=600, size=1024):
@@ -125,7 +133,6 @@ class FloatPath:
         return self.ring[slot]
 
     def step(self, d, gain, mute, adapt, k_mu, bulk_delay, clear=0):
-        from .core import BULK_MAX, BULK_MIN, K, Output, clamp
         if clear:
             self.clear()
         n = self.n
@@ -235,9 +242,11 @@ def bound_table(args):
         signal = ofdm(rng, count, tilt, load)
         noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
         signal = signal + 10 ** (-args.snr_db / 20) * noise / np.sqrt(2)
-        r = autocorrelation(signal, 400)
+        r = autocorrelation(signal, 600)
+        candidates = [("off", (1.0,)), ("edge", EDGE_PREFILTER)]
+        candidates += [("predictor %d" % order, one_step_predictor(signal[:1 << 16], order)) for order in (2, 4, 8, 16)]
         for taps in (24, 26):
-            for name, prefilter in (("off", (1.0,)), ("edge", EDGE_PREFILTER)):
+            for name, prefilter in candidates:
                 cells = ["%.1f dB" % bias_bound(r, prefilter, d, taps) for d in args.delays]
                 print("%.1f | %.0f | %d | %s | %s" % (load, tilt, taps, name, " | ".join(cells)))
 
@@ -272,9 +281,41 @@ def compare(runs):
                     name, taps, label, fmt(worst), fmt(median), low, middle, good, count))
 
 
+def design(args):
+    """Second-order prefilters on a grid of 1/32: bias bound against the dip in the occupied band."""
+    rng = np.random.default_rng(args.seed)
+    count = 1 << 18
+    correlations = []
+    for load, tilt in ((1.0, 0.0), (0.5, 0.0), (1.0, 3.0), (1.0, -3.0)):
+        signal = ofdm(rng, count, tilt, load)
+        noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
+        correlations.append(autocorrelation(signal + 10 ** (-args.snr_db / 20) * noise / np.sqrt(2), 200))
+    half = 300
+    bins = np.r_[np.arange(-half, 0), np.arange(1, half + 1)]
+    z = np.exp(-2j * np.pi * bins / 1024)
+    points = []
+    for a1 in np.arange(0, 26) / 32:
+        for a2 in np.arange(0, 32) / 32:
+            response = np.abs(1 + a1 * z + a2 * z * z) ** 2
+            dip = 10 * np.log10(response.min() / response.mean())
+            bound = min(bias_bound(r, (1.0, a1, a2), d, taps)
+                        for r in correlations for d in (8, 12, 24) for taps in (24, 26))
+            points.append((dip, bound, a1, a2))
+
+    # best bound for each allowed dip
+    print("| dip in band dB | bound dB | a_1 | a_2 |")
+    print("|---|---|---|---|")
+    best = -np.inf
+    for dip, bound, a1, a2 in sorted(points, reverse=True):
+        if bound > best + 0.5 or bound >= 30.0 and bound > best:
+            best = bound
+            print("| %.1f | %.1f | %s | %s |" % (dip, bound, a1, a2))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Closed-loop targets with a prefiltered update.")
     parser.add_argument("--bound", action="store_true", help="print the bias bound with and without the prefilter")
+    parser.add_argument("--design", action="store_true", help="search second-order prefilters")
     parser.add_argument("--delays", type=int, nargs="+", default=[8, 12, 24, 40, 60, 120, 200, 480])
     parser.add_argument("--snr-db", type=float, default=30.0)
     parser.add_argument("--seed", type=int, default=5)
@@ -295,6 +336,9 @@ def main():
         return 0
     if args.bound:
         bound_table(args)
+        return 0
+    if args.design:
+        design(args)
         return 0
     if not args.out:
         parser.error("--out is needed for a campaign")

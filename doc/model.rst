@@ -225,6 +225,34 @@ model.bias`` estimates the resulting ERLE bound for the test signal at each bulk
 delay. It is below 30 dB for D_b up to about 24 samples, so the cases with short
 bulk delays cannot meet the target (``runs/model/closed-loop-bias.md``).
 
+Prefiltered update
+------------------
+
+``model/prewhiten.py`` is an experiment on the closed-loop bias and is not part
+of the design. Its ``FloatPath`` has the interface of ``Path`` and runs the
+affine projection update in floating point, with the filter output x(n)^T w(n-1)
+and p from the exact regularized 4 x 4 system. As an option, e and x are
+filtered by a fixed second-order filter before the correlation and the update,
+while the filter itself still runs on x, so the output is untouched::
+
+    A(z) = 1 + 7/16 z^-1 + 27/32 z^-2
+
+Its zeros sit just inside the edges of the occupied band. The coefficients were
+chosen by the ERLE bound of the converged taps (``python3 -m model.prewhiten
+--bound`` and ``--design``). It rises from 22.4 to 22.8 dB at D_b = 8 to at
+least 34.6 dB at every bulk delay. A one-step predictor of the wanted signal, as
+in the usual prediction-error method, does not lift the bound to 30 dB at any
+order up to 16.
+
+``python3 -m model.prewhiten --out <folder> [--prefilter edge|off]
+[--load-shift N] [--delta D]`` runs the campaign cases on this path in at most
+six processes. The filter leaves a dip of 20 dB at the band edges, so the update
+converges slowly there. With a loading of r_0 / 4 + 65,536 the start floor of
+the fully loaded cases at D_b of 8 and 12 rises by 2.9 to 5.1 dB, to 27.0 to 28.5 dB,
+but no case meets all three targets and the half-loaded cases at short delays
+diverge. This third attempt at the short-delay targets therefore misses
+(``runs/model/prefiltered-update.md``).
+
 Results
 -------
 

@@ -45,7 +45,7 @@ module canceller_taps #(
     // eta_3 is held for the eight products of the sample. The sum of its
     // parts needs 19 bits, so the multiplier takes the sum halved and the
     // lost bit is added back as x_re.
-    reg signed [17:0] eta_hold_re, eta_hold_im, eta_half;
+    reg signed [17:0] eta_hold_re, eta_hold_im;
     reg               eta_odd;
     wire signed [18:0] eta_sum = eta_re + eta_im;
 
@@ -53,7 +53,6 @@ module canceller_taps #(
         if (phase[4]) begin
             eta_hold_re <= eta_re;
             eta_hold_im <= eta_im;
-            eta_half    <= eta_sum[18:1];
             eta_odd     <= eta_sum[0];
         end
 
@@ -251,156 +250,129 @@ module canceller_taps #(
 
 
     // TAIL TAPS
-    // Taps 8 LANES and 8 LANES + 1 share one filter multiplier and one
-    // update multiplier, three products per tap on successive cycles.
+    // Taps 8 LANES and 8 LANES + 1 share one update and one filter
+    // multiplier, with four real products per tap, so that the update takes
+    // its real and imaginary parts through one accumulator and one step
+    // shifter in turn, and the filter needs neither operand sums nor k1.
     wire signed [35:0] tail_k1, tail_k2, tail_k3;
 
     generate
         if (TAIL == 2) begin : tail
-            localparam T0 = 8 * LANES;
 
-            reg [47:0] w_tail0, w_tail1;
-
-            // line RAM of the tail, written like a fourth lane and read at
-            // phases 3 and 4 for the update, 10 and 11 for the filter
+            // line RAM of the tail, written like a fourth lane. The update
+            // reads tap 24 at phase 3 and tap 25 at 7, the filter tap 24 at
+            // 10 and tap 25 at 14, each from its own address.
             reg [31:0] line [0:15];
             wire [3:0] tail_write_at = wiping ? wipe_left[3:0] : filter_at;
             always @(posedge clk)
                 if (wiping || phase[9])
                     line[tail_write_at] <= wiping ? 32'd0 : line_out[LANES - 1];
 
-            wire [31:0] x_tail_u = wiping ? 32'd0 : line[update_at ^ 4'b1000];
-            wire [31:0] x_tail_f = wiping ? 32'd0 : line[filter_at ^ 4'b1000];
-            wire signed [15:0] x_tail_re  = x_tail_u[31:16];
-            wire signed [16:0] x_tail_sum = $signed(x_tail_u[31:16]) + $signed(x_tail_u[15:0]);
-            wire signed [16:0] x_tail_dif = $signed(x_tail_u[31:16]) - $signed(x_tail_u[15:0]);
-            wire signed [15:0] f_tail_re  = x_tail_f[31:16];
-            wire signed [16:0] f_tail_sum = $signed(x_tail_f[31:16]) + $signed(x_tail_f[15:0]);
-            wire signed [16:0] f_tail_neg = $signed(x_tail_f[15:0]) - $signed(x_tail_f[31:16]);
-
-            // update: eta_re s1 at 4 and 7, x_re eta/2 at 5 and 8, eta_im s2 at 6 and 9.
-            // The x word of tap 24 holds still over phases 4 to 6, that of tap 25 over 5 to 9.
-            reg signed [15:0] xa_re, xb_re;
-            reg signed [16:0] xa_sum, xa_dif, xb_sum, xb_dif;
+            reg [3:0] update_from, filter_from;
             always @(posedge clk) begin
-                if (phase[3]) begin
-                    xa_re  <= x_tail_re;
-                    xa_sum <= x_tail_sum;
-                    xa_dif <= x_tail_dif;
-                end
-                if (phase[4]) begin
-                    xb_re  <= x_tail_re;
-                    xb_sum <= x_tail_sum;
-                    xb_dif <= x_tail_dif;
-                end
+                if (phase[2])
+                    update_from <= (slot - 4'd2) ^ 4'b1000;
+                else if (phase[3])
+                    update_from <= update_from - 4'd1;
+                if (phase[9])
+                    filter_from <= (slot + 4'd4) ^ 4'b1000;
+                else if (phase[10])
+                    filter_from <= filter_from - 4'd1;
             end
 
-            // select flags of the tail, each registered a cycle ahead
-            reg second, first_op, second_op, at_four;    // update, phases 7-9, 4/7, 5/8, 4
-            reg late, first_f, second_f;                 // filter, phases 16-18, 13/16, 14/17
+            wire [31:0] x_tail_u = wiping ? 32'd0 : line[update_from];
+            wire [31:0] x_tail_f = wiping ? 32'd0 : line[filter_from];
+
+            // UPDATE
+            // v_re = xr er + xi ei and v_im = -xi er + xr ei, each started
+            // from the rounding half, for tap 24 at phases 4 to 7 and tap 25
+            // at 8 to 11. eta_3 is read straight from the port at phase 4.
+            reg signed [15:0] ux_re, ux_im;
+            reg signed [16:0] ux_neg;                    // -x_im
+            always @(posedge clk)
+                if (phase[3] | phase[7]) begin
+                    ux_re  <= x_tail_u[31:16];
+                    ux_im  <= x_tail_u[15:0];
+                    ux_neg <= -$signed(x_tail_u[15:0]);
+                end
+
+            // select flags, each registered a cycle ahead
+            reg u_even, u_neg, u_first, u_eta_im;        // 4-10 even, 7/11, 4, 5/6/9/10
+            reg acc_start, tap_write;                    // 6-12 even, 10-16 even
+            reg fx_take_im, fx_take_neg;                 // 12-18 even, 11/15
+            reg to_k2, to_k3;                            // 13/14/17/18, 12/15/16/19
             always @(posedge clk) begin
-                second    <= |phase[8:6];
-                first_op  <= phase[3] | phase[6];
-                second_op <= phase[4] | phase[7];
-                at_four   <= phase[3];
-                late      <= |phase[17:15];
-                first_f   <= phase[12] | phase[15];
-                second_f  <= phase[13] | phase[16];
+                u_even    <= phase[3] | phase[5] | phase[7] | phase[9];
+                u_neg     <= phase[6] | phase[10];
+                u_first   <= phase[3];
+                u_eta_im  <= phase[4] | phase[5] | phase[8] | phase[9];
+                acc_start <= phase[5] | phase[7] | phase[9] | phase[11];
+                tap_write <= phase[9] | phase[11] | phase[13] | phase[15];
+                fx_take_im  <= phase[11] | phase[13] | phase[15] | phase[17];
+                fx_take_neg <= phase[10] | phase[14];
+                to_k2     <= phase[12] | phase[13] | phase[16] | phase[17];
+                to_k3     <= phase[11] | phase[14] | phase[15] | phase[18];
             end
 
-            wire signed [15:0] xu_re  = second ? xb_re : xa_re;
-            wire signed [16:0] xu_sum = second ? xb_sum : xa_sum;
-            wire signed [16:0] xu_dif = second ? xb_dif : xa_dif;
-
-            wire signed [17:0] ua = first_op ? (at_four ? eta_re : eta_hold_re)
-                                  : second_op ? xu_re : eta_hold_im;
-            wire signed [17:0] ub = first_op ? xu_sum : second_op ? eta_half : xu_dif;
+            wire signed [17:0] ua = u_even ? ux_re : u_neg ? ux_neg : ux_im;
+            wire signed [17:0] ub = u_first ? eta_re : u_eta_im ? eta_hold_im : eta_hold_re;
             wire signed [35:0] up;
             canceller_mult #(.OUTREG(1)) umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up));
 
-            reg signed [35:0] um1, um2;
-            reg signed [35:0] u_fix;
-            always @(posedge clk) begin
-                if (second_op)
-                    u_fix <= (eta_odd ? xu_re : 16'sd0) + round_half;
-                if (phase[6] | phase[9])
-                    um2 <= up;
-                if (phase[7] | phase[10])
-                    um1 <= up;
-            end
+            // v of each part is ready at phases 8, 10, 12 and 14
+            reg signed [35:0] v;
+            always @(posedge clk)
+                v <= (acc_start ? round_half : v) + up;
 
-            // taps 24 and 25 enter the step at phases 8 and 11
-            wire signed [24:0] dw_re, dw_im;
-            wire               fit_re, fit_im, sign_re, sign_im;
-            canceller_step step (
-                .clk(clk), .m1(um1), .m2(um2), .m3(up), .fix(u_fix),
-                .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
-                .dw_re(dw_re), .dw_im(dw_im), .fit_re(fit_re), .fit_im(fit_im),
-                .sign_re(sign_re), .sign_im(sign_im)
+            wire signed [24:0] dw;
+            wire               fit, sign;
+            canceller_serial_step step (
+                .clk(clk), .v(v), .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
+                .dw(dw), .fit(fit), .sign(sign)
             );
 
-            (* keep *) reg write_second;           // phase 15
-            always @(posedge clk)
-                write_second <= phase[14];
-
-            wire [47:0] w_old = write_second ? w_tail1 : w_tail0;
-            wire signed [23:0] w_new_re = tap_next(w_old[47:24], dw_re, fit_re, sign_re);
-            wire signed [23:0] w_new_im = tap_next(w_old[23:0], dw_im, fit_im, sign_im);
-            wire [47:0] w_new = wipe_pass ? 48'd0 : {w_new_re, w_new_im};
+            // TAP RING
+            // Four 24-bit parts, re and im of tap 24 and then of tap 25. The
+            // ring turns at every write, at phases 10, 12, 14 and 16, so the
+            // part being updated is always at the bottom and the part just
+            // written at the top.
+            reg [95:0] tail_ring;
+            wire [23:0] w_new = tap_next(tail_ring[23:0], dw, fit, sign);
 
             always @(posedge clk or posedge rst)
-                if (rst) begin
-                    w_tail0 <= 48'd0;
-                    w_tail1 <= 48'd0;
-                end else begin
-                    if (phase[12])
-                        w_tail0 <= w_new;
-                    if (phase[15])
-                        w_tail1 <= w_new;
-                end
+                if (rst)
+                    tail_ring <= 96'd0;
+                else if (tap_write)
+                    tail_ring <= {wipe_pass ? 24'd0 : w_new, tail_ring[95:24]};
 
-            // filter: wa (xd-xc) at 13 and 16, wb (xc+xd) at 14 and 17, x_re (wa+wb)
-            // at 15 and 18, so the tap sum can be formed after the tap is written
-            reg signed [15:0] fxa_re, fxb_re;
-            reg signed [16:0] fxa_dif, fxa_sum, fxb_dif, fxb_sum;
-            always @(posedge clk) begin
-                if (phase[10]) begin
-                    fxa_re  <= f_tail_re;
-                    fxa_dif <= f_tail_neg;
-                    fxa_sum <= f_tail_sum;
-                end
-                if (phase[11]) begin
-                    fxb_re  <= f_tail_re;
-                    fxb_dif <= f_tail_neg;
-                    fxb_sum <= f_tail_sum;
-                end
-            end
-
-            wire [47:0] wf = late ? w_tail1 : w_tail0;
-            wire signed [16:0] twa = wf[47:31];
-            wire signed [16:0] twb = wf[23:7];
-            reg  signed [17:0] tw_sum;
+            // FILTER
+            // -xr wa and xi wa go to k3 and k2 while w_re sits at the top of
+            // the ring, xr wb and xi wb to k2 and k3 while w_im does: tap 24
+            // at phases 11 to 14 and tap 25 at 15 to 18.
+            reg signed [15:0] fx_re, fx_im;
+            reg signed [16:0] fx_neg;                    // -x_re
             always @(posedge clk)
-                if (phase[13] | phase[16])
-                    tw_sum <= twa + twb;
+                if (phase[10] | phase[14]) begin
+                    fx_re  <= x_tail_f[31:16];
+                    fx_im  <= x_tail_f[15:0];
+                    fx_neg <= -$signed(x_tail_f[31:16]);
+                end
 
-            wire signed [17:0] fa = first_f ? twa : second_f ? twb : (late ? fxb_re : fxa_re);
-            wire signed [17:0] fb = first_f ? (late ? fxb_dif : fxa_dif)
-                                  : second_f ? (late ? fxb_sum : fxa_sum) : tw_sum;
+            wire signed [16:0] w_top = tail_ring[95:79];
+            wire signed [17:0] fb = fx_take_im ? fx_im : fx_take_neg ? fx_neg : fx_re;
             wire signed [35:0] fp;
-            canceller_mult fmult (.clk(clk), .ce_a(1'b1), .a(fa), .ce_b(1'b1), .b(fb), .p(fp));
+            canceller_mult fmult (.clk(clk), .ce_a(1'b1), .a({w_top[16], w_top}), .ce_b(1'b1), .b(fb), .p(fp));
 
             // The product is registered in fabric, once per destination and
             // cleared outside its phases, so the lane sums take it without
-            // a gate: k1 at 17 and 20, k2 at 15 and 18, k3 at 16 and 19.
-            reg signed [35:0] tail_p1, tail_p2, tail_p3;
+            // a gate.
+            reg signed [35:0] tail_p2, tail_p3;
             always @(posedge clk) begin
-                tail_p1 <= (phase[16] | phase[19]) ? fp : 36'sd0;
-                tail_p2 <= (phase[14] | phase[17]) ? fp : 36'sd0;
-                tail_p3 <= (phase[15] | phase[18]) ? fp : 36'sd0;
+                tail_p2 <= to_k2 ? fp : 36'sd0;
+                tail_p3 <= to_k3 ? fp : 36'sd0;
             end
 
-            assign tail_k1 = tail_p1;
+            assign tail_k1 = 36'sd0;
             assign tail_k2 = tail_p2;
             assign tail_k3 = tail_p3;
         end else begin : no_tail

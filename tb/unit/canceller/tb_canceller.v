@@ -174,7 +174,7 @@ module tb_canceller;
                 end
 `ifdef CXL_TAIL
             for (t = 0; t < 2; t = t + 1) begin
-                tap = t ? dut.taps.tail.w_tail1 : dut.taps.tail.w_tail0;
+                tap = {dut.taps.tail.tail_ring[48*t +: 24], dut.taps.tail.tail_ring[48*t + 24 +: 24]};
                 if (tap !== snapshot[snaps][16 + 48*(TAPS - 2 + t) +: 48]) begin
                     if (errors < 20)
                         $display("ERROR w(%0d) tap %0d %h/%h", snapshot[snaps][15:0], TAPS - 2 + t,

@@ -1,0 +1,48 @@
+// Tap step rsh(v, s) of one real word, for the tail taps that take their parts in turn.
+/* verilator lint_off WIDTHEXPAND */
+module canceller_serial_step (
+    input  wire               clk,
+    input  wire signed [35:0] v,          // re or im of conj(x) eta_3 plus 2^(s-1)
+    input  wire [2:0]         coarse,     // (s + 23) / 8
+    input  wire [2:0]         fine,       // (s + 23) mod 8
+    input  wire [7:0]         fine_mask,  // bits 24 + fine and up of the coarse word, to bit 31
+    output reg  signed [24:0] dw,         // low bits of the step, exact when fit
+    output reg                fit,        // step fits 25 bits
+    output reg                sign
+);
+
+    // COARSE
+    wire signed [58:0] wide    = {v, 23'd0};
+    wire signed [58:0] shifted = wide >>> {coarse, 3'd0};
+
+    // fit test as in canceller_step, bits 9 + 8 coarse and up in groups of eight
+    wire [43:0] extended = {{8{v[35]}}, v};
+    wire [3:0]  group;
+
+    genvar j;
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : groups
+            assign group[j] = !(|(extended[9 + 8*j +: 8] ^ {8{v[35]}}));
+        end
+    endgenerate
+
+    reg signed [31:0] cw;
+    reg               coarse_fit, coarse_sign;
+
+    always @(posedge clk) begin
+        cw          <= shifted[31:0];
+        coarse_fit  <= (coarse > 3'd0 || group[0]) && (coarse > 3'd1 || group[1])
+                    && (coarse > 3'd2 || group[2]) && (coarse > 3'd3 || group[3]);
+        coarse_sign <= v[35];
+    end
+
+    // FINE
+    wire signed [31:0] narrow = cw >>> fine;
+
+    always @(posedge clk) begin
+        dw   <= narrow[24:0];
+        fit  <= coarse_fit && !(|((cw[31:24] ^ {8{coarse_sign}}) & fine_mask));
+        sign <= coarse_sign;
+    end
+
+endmodule

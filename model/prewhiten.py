@@ -13,6 +13,11 @@ from .signals import ofdm
 # zeros sit just inside the unit circle at the edges of the occupied band.
 EDGE_PREFILTER = (1.0, 7 / 16, 27 / 32)
 
+# Fourth-order prefilter with at most 6.4 dB of dip in the occupied band, the
+# result of --design-order4 rounded to 1/64
+EDGE4_PREFILTER = (1.0, -27 / 32, 57 / 64, -25 / 32, 7 / 16)
+PREFILTERS = dict(off=None, edge=EDGE_PREFILTER, edge4=EDGE4_PREFILTER)
+
 
 # BIAS BOUND
 
@@ -210,7 +215,7 @@ def campaign(args):
         raise SystemExit("at most 6 jobs")
     os.makedirs(args.out, exist_ok=True)
     guard_commit, guard_file = load_guard(args.guard, args.out)
-    prefilter = None if args.prefilter == "off" else list(EDGE_PREFILTER)
+    prefilter = PREFILTERS[args.prefilter] and list(PREFILTERS[args.prefilter])
     jobs = []
     for taps in args.taps:
         for case in cases(taps, 20, args.mu_shift, args.delta, args.guard_step):
@@ -243,7 +248,7 @@ def bound_table(args):
         noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
         signal = signal + 10 ** (-args.snr_db / 20) * noise / np.sqrt(2)
         r = autocorrelation(signal, 600)
-        candidates = [("off", (1.0,)), ("edge", EDGE_PREFILTER)]
+        candidates = [("off", (1.0,)), ("edge", EDGE_PREFILTER), ("edge4", EDGE4_PREFILTER)]
         candidates += [("predictor %d" % order, one_step_predictor(signal[:1 << 16], order)) for order in (2, 4, 8, 16)]
         for taps in (24, 26):
             for name, prefilter in candidates:
@@ -312,15 +317,73 @@ def design(args):
             print("| %.1f | %.1f | %s | %s |" % (dip, bound, a1, a2))
 
 
+def in_band_dip(prefilter, used=600, size=1024):
+    half = used // 2
+    bins = np.r_[np.arange(-half, 0), np.arange(1, half + 1)]
+    response = np.abs(np.polyval(np.asarray(prefilter)[::-1], np.exp(-2j * np.pi * bins / size))) ** 2
+    return -10 * np.log10(response.min() / response.mean())
+
+
+def design_order4(args, limit_db=6.0, restarts=4, iterations=300):
+    """Fourth-order prefilter with the best bias bound for a dip of at most limit_db (Nelder-Mead)."""
+    rng = np.random.default_rng(args.seed)
+    count = 1 << 18
+    correlations = []
+    for load in (1.0, 0.5):
+        signal = ofdm(rng, count, 0.0, load)
+        noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
+        correlations.append(autocorrelation(signal + 10 ** (-args.snr_db / 20) * noise / np.sqrt(2), 200))
+
+    def score(c):
+        a = np.r_[1.0, c]
+        bound = min(bias_bound(r, a, d) for r in correlations for d in (8, 12, 24))
+        return bound - 3 * max(0.0, in_band_dip(a) - limit_db)
+
+    best = None
+    for _ in range(restarts):
+        points = [rng.normal(0, 0.5, 4)]
+        points += [points[0] + 0.3 * np.eye(4)[i] for i in range(4)]
+        values = [score(p) for p in points]
+        for _ in range(iterations):
+            order = np.argsort(values)[::-1]
+            points = [points[i] for i in order]
+            values = [values[i] for i in order]
+            centre = np.mean(points[:-1], axis=0)
+            trial = 2 * centre - points[-1]
+            value = score(trial)
+            if value > values[0]:
+                longer = 3 * centre - 2 * points[-1]
+                longer_value = score(longer)
+                points[-1], values[-1] = (longer, longer_value) if longer_value > value else (trial, value)
+            elif value > values[-2]:
+                points[-1], values[-1] = trial, value
+            else:
+                inner = (centre + points[-1]) / 2
+                inner_value = score(inner)
+                if inner_value > values[-1]:
+                    points[-1], values[-1] = inner, inner_value
+                else:
+                    points = [points[0]] + [(points[0] + p) / 2 for p in points[1:]]
+                    values = [values[0]] + [score(p) for p in points[1:]]
+        top = int(np.argmax(values))
+        if best is None or values[top] > best[1]:
+            best = (points[top], values[top])
+    for name, a in (("search", np.r_[1.0, best[0]]), ("rounded", np.asarray(EDGE4_PREFILTER))):
+        print("%s: %s, dip %.1f dB, bound %.1f dB" % (
+            name, " ".join("%.4f" % v for v in a), in_band_dip(a),
+            min(bias_bound(r, a, d) for r in correlations for d in (8, 12, 24))))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Closed-loop targets with a prefiltered update.")
     parser.add_argument("--bound", action="store_true", help="print the bias bound with and without the prefilter")
     parser.add_argument("--design", action="store_true", help="search second-order prefilters")
+    parser.add_argument("--design-order4", action="store_true", help="search fourth-order prefilters")
     parser.add_argument("--delays", type=int, nargs="+", default=[8, 12, 24, 40, 60, 120, 200, 480])
     parser.add_argument("--snr-db", type=float, default=30.0)
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--out")
-    parser.add_argument("--prefilter", choices=("off", "edge"), default="edge")
+    parser.add_argument("--prefilter", choices=tuple(PREFILTERS), default="edge")
     parser.add_argument("--taps", type=int, nargs="+", default=[24, 26])
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--mu-shift", type=int, default=6)
@@ -339,6 +402,9 @@ def main():
         return 0
     if args.design:
         design(args)
+        return 0
+    if args.design_order4:
+        design_order4(args)
         return 0
     if not args.out:
         parser.error("--out is needed for a campaign")

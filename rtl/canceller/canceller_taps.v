@@ -35,6 +35,18 @@ module canceller_taps #(
         end
     endfunction
 
+    // the same with the rounding carry of the tail step
+    function [23:0] tap_round(input signed [23:0] w, input signed [24:0] dw, input carry, input fit, input sign);
+        reg signed [25:0] sum;
+        reg               high;
+        begin
+            sum       = w + dw + $signed({1'b0, carry});
+            high      = fit ? !sum[25] : !sign;
+            tap_round = (fit && (&sum[25:23] || !(|sum[25:23]))) ? sum[23:0]
+                      : high ? 24'h7FFFFF : 24'h800000;
+        end
+    endfunction
+
     function signed [17:0] sat18(input signed [29:0] v);
         sat18 = (&v[29:17] || !(|v[29:17])) ? v[17:0] : v[29] ? -18'sd131072 : 18'sd131071;
     endfunction
@@ -280,25 +292,25 @@ module canceller_taps #(
                     filter_from <= filter_from - 4'd1;
             end
 
-            wire [31:0] x_tail_u = wiping ? 32'd0 : line[update_from];
-            wire [31:0] x_tail_f = wiping ? 32'd0 : line[filter_from];
+            wire [31:0] x_tail_u = line[update_from];
+            wire [31:0] x_tail_f = line[filter_from];
 
             // UPDATE
-            // v_re = xr er + xi ei and v_im = -xi er + xr ei, each started
-            // from the rounding half, for tap 24 at phases 4 to 7 and tap 25
-            // at 8 to 11. eta_3 is read straight from the port at phase 4.
+            // v_re = xr er + xi ei and v_im = -xi er + xr ei, for tap 24 at
+            // phases 4 to 7 and tap 25 at 8 to 11. eta_3 is read straight
+            // from the port at phase 4. A read while the line is wiped is zero.
             reg signed [15:0] ux_re, ux_im;
             reg signed [16:0] ux_neg;                    // -x_im
             always @(posedge clk)
                 if (phase[3] | phase[7]) begin
-                    ux_re  <= x_tail_u[31:16];
-                    ux_im  <= x_tail_u[15:0];
-                    ux_neg <= -$signed(x_tail_u[15:0]);
+                    ux_re  <= wiping ? 16'sd0 : x_tail_u[31:16];
+                    ux_im  <= wiping ? 16'sd0 : x_tail_u[15:0];
+                    ux_neg <= wiping ? 17'sd0 : -$signed(x_tail_u[15:0]);
                 end
 
             // select flags, each registered a cycle ahead
             reg u_even, u_neg, u_first, u_eta_im;        // 4-10 even, 7/11, 4, 5/6/9/10
-            reg acc_start, tap_write;                    // 6-12 even, 10-16 even
+            reg tap_write;                               // 10-16 even
             reg fx_take_im, fx_take_neg;                 // 12-18 even, 11/15
             reg to_k2, to_k3;                            // 13/14/17/18, 12/15/16/19
             always @(posedge clk) begin
@@ -306,7 +318,6 @@ module canceller_taps #(
                 u_neg     <= phase[6] | phase[10];
                 u_first   <= phase[3];
                 u_eta_im  <= phase[4] | phase[5] | phase[8] | phase[9];
-                acc_start <= phase[5] | phase[7] | phase[9] | phase[11];
                 tap_write <= phase[9] | phase[11] | phase[13] | phase[15];
                 fx_take_im  <= phase[11] | phase[13] | phase[15] | phase[17];
                 fx_take_neg <= phase[10] | phase[14];
@@ -320,15 +331,17 @@ module canceller_taps #(
             canceller_mult #(.OUTREG(1)) umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up));
 
             // v of each part is ready at phases 8, 10, 12 and 14
-            reg signed [35:0] v;
-            always @(posedge clk)
-                v <= (acc_start ? round_half : v) + up;
+            reg signed [35:0] first, v;
+            always @(posedge clk) begin
+                first <= up;
+                v     <= first + up;
+            end
 
             wire signed [24:0] dw;
-            wire               fit, sign;
+            wire               round, fit, sign;
             canceller_serial_step step (
                 .clk(clk), .v(v), .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
-                .dw(dw), .fit(fit), .sign(sign)
+                .dw(dw), .round(round), .fit(fit), .sign(sign)
             );
 
             // TAP RING
@@ -337,7 +350,7 @@ module canceller_taps #(
             // part being updated is always at the bottom and the part just
             // written at the top.
             reg [95:0] tail_ring;
-            wire [23:0] w_new = tap_next(tail_ring[23:0], dw, fit, sign);
+            wire [23:0] w_new = tap_round(tail_ring[23:0], dw, round, fit, sign);
 
             always @(posedge clk or posedge rst)
                 if (rst)
@@ -353,9 +366,9 @@ module canceller_taps #(
             reg signed [16:0] fx_neg;                    // -x_re
             always @(posedge clk)
                 if (phase[10] | phase[14]) begin
-                    fx_re  <= x_tail_f[31:16];
-                    fx_im  <= x_tail_f[15:0];
-                    fx_neg <= -$signed(x_tail_f[31:16]);
+                    fx_re  <= wiping ? 16'sd0 : x_tail_f[31:16];
+                    fx_im  <= wiping ? 16'sd0 : x_tail_f[15:0];
+                    fx_neg <= wiping ? 17'sd0 : -$signed(x_tail_f[31:16]);
                 end
 
             wire signed [16:0] w_top = tail_ring[95:79];

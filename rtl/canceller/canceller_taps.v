@@ -140,6 +140,10 @@ module canceller_taps #(
 
     wire [31:0] line_out [0:LANES];     // last filter read of each lane
 
+    // reads of the last lane's line for the tail taps
+    reg  [3:0]  tail_update_from, tail_filter_from;
+    wire [31:0] tail_update_word, tail_filter_word;
+
     // FILTER SUMS
     wire signed [35:0] k1_lane [0:LANES-1];
     wire signed [35:0] k2_lane [0:LANES-1];
@@ -182,6 +186,13 @@ module canceller_taps #(
                     line[line_write_at] <= line_in;
 
             assign line_out[g] = line[lane_filter_at];
+
+            // The words of taps 24 and 25 are still in this line when the
+            // tail reads them, so the tail has no line of its own.
+            if (g == LANES - 1 && TAIL == 2) begin : tail_reads
+                assign tail_update_word = line[tail_update_from];
+                assign tail_filter_word = line[tail_filter_from];
+            end
 
             // update operand x(m-3-j), read at phase 3 + j mod 8
             reg [31:0] x_update;
@@ -271,29 +282,18 @@ module canceller_taps #(
     generate
         if (TAIL == 2) begin : tail
 
-            // line RAM of the tail, written like a fourth lane. The update
-            // reads tap 24 at phase 3 and tap 25 at 7, the filter tap 24 at
-            // 10 and tap 25 at 14, each from its own address.
-            reg [31:0] line [0:15];
-            wire [3:0] tail_write_at = wiping ? wipe_left[3:0] : filter_at;
-            always @(posedge clk)
-                if (wiping || phase[9])
-                    line[tail_write_at] <= wiping ? 32'd0 : line_out[LANES - 1];
-
-            reg [3:0] update_from, filter_from;
+            // The update reads tap 24 at phase 3 and tap 25 at 7, the
+            // filter tap 24 at 10 and tap 25 at 14.
             always @(posedge clk) begin
                 if (phase[2])
-                    update_from <= (slot - 4'd2) ^ 4'b1000;
+                    tail_update_from <= slot + 4'd6;
                 else if (phase[3])
-                    update_from <= update_from - 4'd1;
+                    tail_update_from <= tail_update_from - 4'd1;
                 if (phase[9])
-                    filter_from <= (slot + 4'd4) ^ 4'b1000;
+                    tail_filter_from <= slot + 4'd12;
                 else if (phase[10])
-                    filter_from <= filter_from - 4'd1;
+                    tail_filter_from <= tail_filter_from - 4'd1;
             end
-
-            wire [31:0] x_tail_u = line[update_from];
-            wire [31:0] x_tail_f = line[filter_from];
 
             // UPDATE
             // v_re = xr er + xi ei and v_im = -xi er + xr ei, for tap 24 at
@@ -303,9 +303,9 @@ module canceller_taps #(
             reg signed [16:0] ux_neg;                    // -x_im
             always @(posedge clk)
                 if (phase[3] | phase[7]) begin
-                    ux_re  <= wiping ? 16'sd0 : x_tail_u[31:16];
-                    ux_im  <= wiping ? 16'sd0 : x_tail_u[15:0];
-                    ux_neg <= wiping ? 17'sd0 : -$signed(x_tail_u[15:0]);
+                    ux_re  <= wiping ? 16'sd0 : tail_update_word[31:16];
+                    ux_im  <= wiping ? 16'sd0 : tail_update_word[15:0];
+                    ux_neg <= wiping ? 17'sd0 : -$signed(tail_update_word[15:0]);
                 end
 
             // select flags, each registered a cycle ahead
@@ -366,9 +366,9 @@ module canceller_taps #(
             reg signed [16:0] fx_neg;                    // -x_re
             always @(posedge clk)
                 if (phase[10] | phase[14]) begin
-                    fx_re  <= wiping ? 16'sd0 : x_tail_f[31:16];
-                    fx_im  <= wiping ? 16'sd0 : x_tail_f[15:0];
-                    fx_neg <= wiping ? 17'sd0 : -$signed(x_tail_f[31:16]);
+                    fx_re  <= wiping ? 16'sd0 : tail_filter_word[31:16];
+                    fx_im  <= wiping ? 16'sd0 : tail_filter_word[15:0];
+                    fx_neg <= wiping ? 17'sd0 : -$signed(tail_filter_word[31:16]);
                 end
 
             wire signed [16:0] w_top = tail_ring[95:79];

@@ -244,14 +244,18 @@ least 34.6 dB at every bulk delay. A one-step predictor of the wanted signal, as
 in the usual prediction-error method, does not lift the bound to 30 dB at any
 order up to 16.
 
-``python3 -m model.prewhiten --out <folder> [--prefilter edge|off]
+The filter leaves a dip of 20 dB at the band edges, so the update converges
+slowly there. A fourth-order filter (``EDGE4_PREFILTER``, from
+``--design-order4``) gives up some bound (at least 29.9 dB) for a dip of 6.4 dB.
+
+``python3 -m model.prewhiten --out <folder> [--prefilter edge|edge4|off]
 [--load-shift N] [--delta D]`` runs the campaign cases on this path in at most
-six processes. The filter leaves a dip of 20 dB at the band edges, so the update
-converges slowly there. With a loading of r_0 / 4 + 65,536 the start floor of
-the fully loaded cases at D_b of 8 and 12 rises by 2.9 to 5.1 dB, to 27.0 to 28.5 dB,
-but no case meets all three targets and the half-loaded cases at short delays
-diverge. This third attempt at the short-delay targets therefore misses
-(``runs/model/prefiltered-update.md``).
+six processes. With the fourth-order filter and the design's loading, 4 of the
+20 cases meet all three targets for 24 and for 26 taps (6 in the first
+campaign), the start passes in 11 (9 before), and the start floor of the fully
+loaded cases with D_b of 24 or less rises from 22.9 to 28.0 dB to 27.7 to
+30.5 dB. Every short-delay case still misses a step segment. This third attempt
+at the short-delay targets therefore misses (``runs/model/prefiltered-update.md``).
 
 Results
 -------

@@ -13,8 +13,9 @@ from .signals import ofdm
 # zeros sit just inside the unit circle at the edges of the occupied band.
 EDGE_PREFILTER = (1.0, 7 / 16, 27 / 32)
 
-# Fourth-order prefilter with at most 6.4 dB of dip in the occupied band, the
-# result of --design-order4 rounded to 1/64
+# Fourth-order prefilter with 6.4 dB of dip in the occupied band. It came from a
+# run of the --design-order4 search on another signal draw, rounded to 1/64. The
+# search has several optima of about the same bound.
 EDGE4_PREFILTER = (1.0, -27 / 32, 57 / 64, -25 / 32, 7 / 16)
 PREFILTERS = dict(off=None, edge=EDGE_PREFILTER, edge4=EDGE4_PREFILTER)
 

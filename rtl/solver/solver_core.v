@@ -1,6 +1,7 @@
 // Projection solver of one path: correlation, reciprocal, Gauss-Seidel sweep and loop coefficient.
 module solver_core #(
-    parameter TAPS = 24
+    parameter TAPS      = 24,
+    parameter SCALE_DSP = (TAPS <= 24)  // normalization products on MULT18X18D
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -394,8 +395,8 @@ module solver_core #(
         end
     end
 
-    solver_lmul scale_re (.clk(clk), .a(scale_a_re), .b(scale_b), .y(scaled_re));
-    solver_lmul scale_im (.clk(clk), .a(scale_a_im), .b(scale_b), .y(scaled_im));
+    solver_lmul #(.DSP(SCALE_DSP)) scale_re (.clk(clk), .a(scale_a_re), .b(scale_b), .y(scaled_re));
+    solver_lmul #(.DSP(SCALE_DSP)) scale_im (.clk(clk), .a(scale_a_im), .b(scale_b), .y(scaled_im));
 
     reg [35:0] sig_1, sig_2, sig_3, rho0_1, rho0_2;
     reg [35:0] sig_1_h1, sig_1_h2, sig_1_h3, sig_2_h1, sig_2_h2, sig_3_h1;

@@ -1,6 +1,7 @@
 // Solver of one path with its feed FIFO from clk_cxl and its handoff RAM back to clk_cxl.
 module solver_path #(
-    parameter TAPS = 24
+    parameter TAPS      = 24,
+    parameter SCALE_DSP = (TAPS <= 24)  // normalization products on MULT18X18D
 ) (
     input  wire         clk_cxl,
     input  wire         rst_cxl,
@@ -54,7 +55,8 @@ module solver_path #(
     wire [337:0] entry_wd;
 
     solver_core #(
-        .TAPS(TAPS)
+        .TAPS(TAPS),
+        .SCALE_DSP(SCALE_DSP)
     ) core (
         .clk(clk_slv),
         .rst(rst_slv),

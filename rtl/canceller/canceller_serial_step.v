@@ -2,7 +2,7 @@
 /* verilator lint_off WIDTHEXPAND */
 module canceller_serial_step (
     input  wire               clk,
-    input  wire signed [35:0] v,          // re or im of conj(x) eta_3, not rounded
+    input  wire signed [34:0] v,          // re or im of conj(x) eta_3, not rounded
     input  wire [2:0]         coarse,     // (s + 23) / 8
     input  wire [2:0]         fine,       // (s + 23) mod 8
     input  wire [7:0]         fine_mask,  // bits 24 + fine and up of the coarse word, to bit 31
@@ -18,17 +18,17 @@ module canceller_serial_step (
     // tap exactly as a step that does not fit.
 
     // COARSE
-    wire signed [59:0] wide    = {v, 24'd0};
-    wire signed [59:0] shifted = wide >>> {coarse, 3'd0};
+    wire signed [58:0] wide    = {v, 24'd0};
+    wire signed [58:0] shifted = wide >>> {coarse, 3'd0};
 
     // fit test as in canceller_step, bits 9 + 8 coarse and up in groups of eight
-    wire [43:0] extended = {{8{v[35]}}, v};
+    wire [43:0] extended = {{9{v[34]}}, v};
     wire [3:0]  group;
 
     genvar j;
     generate
         for (j = 0; j < 4; j = j + 1) begin : groups
-            assign group[j] = !(|(extended[9 + 8*j +: 8] ^ {8{v[35]}}));
+            assign group[j] = !(|(extended[9 + 8*j +: 8] ^ {8{v[34]}}));
         end
     endgenerate
 
@@ -39,7 +39,7 @@ module canceller_serial_step (
         cw          <= shifted[32:0];
         coarse_fit  <= (coarse > 3'd0 || group[0]) && (coarse > 3'd1 || group[1])
                     && (coarse > 3'd2 || group[2]) && (coarse > 3'd3 || group[3]);
-        coarse_sign <= v[35];
+        coarse_sign <= v[34];
     end
 
     // FINE

@@ -283,16 +283,10 @@ module canceller_taps #(
         if (TAIL == 2) begin : tail
 
             // The update reads tap 24 at phase 3 and tap 25 at 7, the
-            // filter tap 24 at 10 and tap 25 at 14.
+            // filter tap 24 at 10 and tap 25 at 14. slot steps after phase 9.
             always @(posedge clk) begin
-                if (phase[2])
-                    tail_update_from <= slot + 4'd6;
-                else if (phase[3])
-                    tail_update_from <= tail_update_from - 4'd1;
-                if (phase[9])
-                    tail_filter_from <= slot + 4'd12;
-                else if (phase[10])
-                    tail_filter_from <= tail_filter_from - 4'd1;
+                tail_update_from <= slot + (phase[2] ? 4'd6 : 4'd5);
+                tail_filter_from <= slot + (phase[9] ? 4'd12 : 4'd10);
             end
 
             // UPDATE
@@ -330,11 +324,12 @@ module canceller_taps #(
             wire signed [35:0] up;
             canceller_mult #(.OUTREG(1)) umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up));
 
-            // v of each part is ready at phases 8, 10, 12 and 14
-            reg signed [35:0] first, v;
+            // v of each part is ready at phases 8, 10, 12 and 14. Each
+            // product is below 2^32 in magnitude, so v fits 35 bits.
+            reg signed [34:0] first, v;
             always @(posedge clk) begin
-                first <= up;
-                v     <= first + up;
+                first <= up[34:0];
+                v     <= first + up[34:0];
             end
 
             wire signed [24:0] dw;

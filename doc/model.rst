@@ -245,8 +245,9 @@ in the usual prediction-error method, does not lift the bound to 30 dB at any
 order up to 16.
 
 The filter leaves a dip of 20 dB at the band edges, so the update converges
-slowly there. A fourth-order filter (``EDGE4_PREFILTER``, from
-``--design-order4``) gives up some bound (at least 29.9 dB) for a dip of 6.4 dB.
+slowly there. A fourth-order filter (``EDGE4_PREFILTER``, from a run of the
+``--design-order4`` search on another signal draw) gives up some bound (at least
+29.9 dB) for a dip of 6.4 dB.
 
 ``python3 -m model.prewhiten --out <folder> [--prefilter edge|edge4|off]
 [--load-shift N] [--delta D]`` runs the campaign cases on this path in at most

@@ -300,6 +300,7 @@ module guard (
     // only the bit length of the peak is used, so the parts are ORed, not compared
     guard_msb read_search (.value({4'd0, read_max}), .msb(read_msb), .nonzero(read_nz));
     reg  [5:0]         read_shift;
+    wire [6:0]         read_excess = {1'b0, read_msb_held} - 7'd10;
     wire signed [34:0] read_re = read_word[69:35];
     wire signed [34:0] read_im = read_word[34:0];
     wire               read_squares = est_active && read_active && read_count >= 6'd24;
@@ -481,6 +482,7 @@ module guard (
     wire [15:0] log_v;
     reg  signed [19:0] loop_base;   // 512 s + L(576) - 2 L(P)
     reg  [15:0] gain_log, log_e;
+    reg  signed [19:0] log_e_rho, log_e_share;   // L(e) less rho and less the share
     reg  [15:0] log_pts_up;         // L(pts) + 1792
 
     guard_log log_unit (.clk(clk), .value(log_in), .result(log_v));
@@ -498,6 +500,14 @@ module guard (
             if (ph[6])  gain_log <= log_v;
             if (ph[7])  log_pts_up <= log_v + 16'd1792;
             if (ph[9])  log_e    <= log_v;
+        end
+
+    // Settings are taken a cycle before the sums that use them. When a strobe
+    // falls between the two, the cycle-2 update below uses the new settings.
+    always @(posedge clk)
+        if (ph[9]) begin
+            log_e_rho   <= $signed({4'd0, log_v}) - $signed({4'd0, s_rho_lp});
+            log_e_share <= $signed({4'd0, log_v}) - $signed({4'd0, s_share_lp});
         end
 
     // settings-free parts of the trip measures, kept until the next decision
@@ -523,8 +533,8 @@ module guard (
             if (ph[10]) begin
                 sum_ey     <= $signed({4'd0, log_e}) + $signed({4'd0, log_v});
                 share_diff <= $signed({4'd0, log_v}) - $signed({4'd0, log_e});
-                corr_floor <= $signed({4'd0, log_e}) + $signed({4'd0, log_v}) - $signed({4'd0, s_rho_lp});
-                share_ok   <= $signed({4'd0, log_v}) + $signed({4'd0, s_share_lp}) >= $signed({4'd0, log_e});
+                corr_floor <= log_e_rho + $signed({4'd0, log_v});
+                share_ok   <= $signed({4'd0, log_v}) >= log_e_share;
             end else if (ph[2]) begin
                 // a gap in the strobes put the log sums before this strobe's settings
                 corr_floor <= sum_ey - $signed({4'd0, s_rho_lp});
@@ -536,7 +546,7 @@ module guard (
 
     // MEASURE, PHASES 1 AND 2
     reg  signed [19:0] tx_excess, iso_excess, sat_excess, corr_excess;
-    reg  signed [20:0] gain_margin;
+    reg  signed [20:0] gain_margin, gain_txlim;
     reg  [12:0]        tx_word, iso_word, sat_word, cap_word;
     reg                pick_iso, pick_sat, pick_tx;
     reg  signed [19:0] corr_big;
@@ -569,6 +579,10 @@ module guard (
                                 | {13{pick_tx}} & tx_word | {13{ph[4]}} & cap_word;
     wire [15:0]        gain_out = gain_for(gain_in);
     wire [24:0]        ramp_sum   = {1'b0, gain_acc} + {9'd0, s_step};
+
+    always @(posedge clk)
+        if (ph[0])
+            gain_txlim <= gain_log_2 - $signed({5'd0, w_txlim[15:0]});
 
     always @(*) begin
         sat_pop = 4'd0;
@@ -604,20 +618,22 @@ module guard (
             gain_cap    <= 16'd0;
         end else begin
             // a cut to L(G) - ceil(X/2) is taken as floor((2 L(G) - X)/2)
-            if (ph[0])
-                iso_calc <= $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
+            // the margin and limit are taken from the settings words as they are latched
+            if (ph[0]) begin
+                iso_calc    <= $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
+                gain_margin <= gain_log_2 - $signed({5'd0, w_margin[15:0]});
+            end
             if (ph[1]) begin
                 tx_excess   <= tx_level + $signed({4'd0, s_txlim_lp});
-                iso_excess  <= loop_new + margin_s;
+                iso_excess  <= iso_sum;
                 sat_excess  <= 20'sd512 + margin_s;
                 corr_excess <= ((rise > cut_min_s) ? rise : cut_min_s) + margin_s;
-                tx_word     <= gain_word((gain_log_2 - $signed({5'd0, s_txlim_lp}) - tx_level) >>> 1, gain_nz);
-                iso_word    <= gain_word((gain_log_2 - $signed({5'd0, s_margin_lp}) - loop_new) >>> 1, gain_nz);
-                sat_word    <= gain_word((gain_log_2 - $signed({5'd0, s_margin_lp}) - 21'sd512) >>> 1, gain_nz);
+                tx_word     <= gain_word((gain_txlim - tx_level) >>> 1, gain_nz);
+                iso_word    <= gain_word((gain_margin - loop_new) >>> 1, gain_nz);
+                sat_word    <= gain_word((gain_margin - 21'sd512) >>> 1, gain_nz);
                 pick_iso    <= iso_cut_due;
                 pick_sat    <= !iso_cut_due && sat_due;
                 pick_tx     <= !iso_cut_due && !sat_due;
-                gain_margin <= gain_log_2 - $signed({5'd0, s_margin_lp});
                 corr_big    <= (rise > cut_min_s) ? rise : cut_min_s;
                 iso_lp_new  <= (iso_calc[20:15] == {6{iso_calc[20]}}) ? iso_calc[15:0]
                              : {iso_calc[20], {15{!iso_calc[20]}}};
@@ -809,12 +825,11 @@ module guard (
     reg  [3:0]  n_cause, n_looks;
     reg  [10:0] n_tx_wait;
     reg  signed [15:0] n_iso_lp, n_loop_lp;
-    reg         c_hold, c_iso_valid, c_restart, c_iso_pend, c_iso_count, c_cap_load;
+    reg         c_hold, c_iso_valid, c_restart, c_iso_pend, c_iso_count;
     reg  [1:0]  c_seq;
     reg  [8:0]  c_count;
     reg  [15:0] c_event_at;
     reg  [2:0]  c_event_kind, c_gain_src;
-    reg  signed [15:0] c_iso_lp, c_loop_lp;
     reg         corr_reach, done;
     // a readout that ends in this cycle counts for this step's decrement
     wire        iso_set_now = ph[10] && read_square_pending && read_last;
@@ -932,7 +947,8 @@ module guard (
                 n_gain_src = G_RAMP;
         end
 
-        // the correlation outcome, taken from the state after the isolation step
+        // the correlation outcome, taken from the state after the isolation step,
+        // which leaves the estimate values and the cap load as they are
         c_seq        = p1_seq;
         c_count      = p1_count;
         c_event_at   = p1_event_at;
@@ -942,9 +958,6 @@ module guard (
         c_restart    = 1'b1;
         c_iso_pend   = n_iso_pend;
         c_iso_count  = n_iso_count;
-        c_cap_load   = n_cap_load;
-        c_iso_lp     = n_iso_lp;
-        c_loop_lp    = n_loop_lp;
         c_gain_src   = G_CUT;
         if (corr_excess > cut_max_s) begin
             c_seq        = MUTE;
@@ -986,12 +999,11 @@ module guard (
     reg  [3:0]  q_cause, q_looks;
     reg  [10:0] q_tx_wait;
     reg  signed [15:0] q_iso_lp, q_loop_lp;
-    reg         r_hold, r_iso_valid, r_restart, r_iso_pend, r_iso_count, r_cap_load;
+    reg         r_hold, r_iso_valid, r_restart, r_iso_pend, r_iso_count;
     reg  [1:0]  r_seq;
     reg  [8:0]  r_count;
     reg  [15:0] r_event_at;
     reg  [2:0]  r_event_kind, r_gain_src;
-    reg  signed [15:0] r_iso_lp, r_loop_lp;
     reg         q_corr_reach;
     reg  [23:0] q_ramp_gain;
 
@@ -1003,9 +1015,8 @@ module guard (
             q_event_kind <= 3'd0; q_gain_src <= G_KEEP; q_cause <= 4'd0; q_looks <= 4'd0;
             q_tx_wait <= 11'd0; q_iso_lp <= 16'sd0; q_loop_lp <= 16'sd0;
             r_hold <= 1'b1; r_iso_valid <= 1'b0; r_restart <= 1'b0; r_iso_pend <= 1'b0;
-            r_iso_count <= 1'b0; r_cap_load <= 1'b0; r_seq <= MUTE; r_count <= 9'd0;
+            r_iso_count <= 1'b0; r_seq <= MUTE; r_count <= 9'd0;
             r_event_at <= 16'd0; r_event_kind <= 3'd0; r_gain_src <= G_KEEP;
-            r_iso_lp <= 16'sd0; r_loop_lp <= 16'sd0;
             q_corr_reach <= 1'b0; q_ramp_gain <= 24'd0;
         end else if (ph[2]) begin
             q_hold <= n_hold; q_iso_valid <= n_iso_valid; q_alarm <= n_alarm; q_restart <= n_restart;
@@ -1015,10 +1026,9 @@ module guard (
             q_gain_src <= n_gain_src; q_cause <= n_cause; q_looks <= n_looks;
             q_tx_wait <= n_tx_wait; q_iso_lp <= n_iso_lp; q_loop_lp <= n_loop_lp;
             r_hold <= c_hold; r_iso_valid <= c_iso_valid; r_restart <= c_restart;
-            r_iso_pend <= c_iso_pend; r_iso_count <= c_iso_count; r_cap_load <= c_cap_load;
+            r_iso_pend <= c_iso_pend; r_iso_count <= c_iso_count;
             r_seq <= c_seq; r_count <= c_count; r_event_at <= c_event_at;
             r_event_kind <= c_event_kind; r_gain_src <= c_gain_src;
-            r_iso_lp <= c_iso_lp; r_loop_lp <= c_loop_lp;
             q_corr_reach <= corr_reach; q_ramp_gain <= ramp_gain;
         end
 
@@ -1095,13 +1105,13 @@ module guard (
                 count      <= take_corr ? r_count : q_count;
                 event_at   <= take_corr ? r_event_at : q_event_at;
                 event_kind <= take_corr ? r_event_kind : q_event_kind;
-                if (take_corr ? r_cap_load : q_cap_load)
+                if (q_cap_load)
                     cap_word <= iso_word;
                 gain_acc   <= gain_next;
                 cause      <= take_corr ? CAUSE_CORR : q_cause;
                 looks      <= take_corr ? 4'd0 : q_looks;
-                iso_lp     <= take_corr ? r_iso_lp : q_iso_lp;
-                loop_lp    <= take_corr ? r_loop_lp : q_loop_lp;
+                iso_lp     <= q_iso_lp;
+                loop_lp    <= q_loop_lp;
                 tx_wait    <= take_corr ? tx_wait : q_tx_wait;
                 gain       <= gain_next[23:8];
                 mute       <= seq_next == MUTE;
@@ -1218,7 +1228,7 @@ module guard (
         end else begin
             if (ph[3]) begin
                 est_active <= v_seq != MUTE;
-                round_last <= (10'd1 << s_rounds) - 10'd1;
+                round_last <= ~(10'h3FF << s_rounds);
                 iso_pend   <= v_iso_pend;
                 iso_count  <= v_iso_count;
             end
@@ -1285,7 +1295,7 @@ module guard (
         // the search is registered before the shift is formed, a sample ahead of its use
         read_msb_held <= read_msb;
         read_nz_held  <= read_nz;
-        read_shift    <= (read_nz_held && read_msb_held > 6'd10) ? read_msb_held - 6'd10 : 6'd0;
+        read_shift    <= (read_nz_held && !read_excess[6]) ? read_excess[5:0] : 6'd0;
         // the word arrives in cycle 5 and is shifted in cycle 6
         if (ph[5] && est_active && read_active)
             read_raw <= est_q;

@@ -20,6 +20,7 @@ module guard_mul (
     wire signed [13:0] a_one = {{2{a_1[11]}}, a_1};
     wire signed [13:0] a_two = {a_1[11], a_1, 1'b0};
     wire signed [23:0] row [0:5];
+    wire [5:0] negate;
 
     genvar i;
     generate
@@ -27,8 +28,18 @@ module guard_mul (
             wire [2:0] digit = b_ext[2*i +: 3];
             wire signed [13:0] size = (digit == 3'b011 || digit == 3'b100) ? a_two
                                     : (digit == 3'b000 || digit == 3'b111) ? 14'sd0 : a_one;
-            wire signed [13:0] value = digit[2] ? -size : size;
-            assign row[i] = {{10{value[13]}}, value} <<< (2*i);
+            wire signed [13:0] value;
+            assign negate[i] = digit[2];
+            if (i < 5) begin : inverted
+                assign value  = size ^ {14{digit[2]}};
+                assign row[i] = {{10{value[13]}}, value} <<< (2*i);
+            end else begin : negated
+                // The last row is negated in full. The +1 of every other row
+                // goes into the ten zero bits below it, so those rows need no carry chain.
+                assign value  = digit[2] ? -size : size;
+                assign row[i] = {value, 1'b0, negate[4], 1'b0, negate[3], 1'b0, negate[2],
+                                 1'b0, negate[1], 1'b0, negate[0]};
+            end
         end
     endgenerate
 

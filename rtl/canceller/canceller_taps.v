@@ -293,13 +293,16 @@ module canceller_taps #(
             // v_re = xr er + xi ei and v_im = -xi er + xr ei, for tap 24 at
             // phases 4 to 7 and tap 25 at 8 to 11. eta_3 is read straight
             // from the port at phase 4. A read while the line is wiped is zero.
+            // -x is kept as x - 1 and inverted in the operand select, which
+            // takes the inverter into the select LUT. A wiped read is zero,
+            // so the register is set to all ones.
             reg signed [15:0] ux_re, ux_im;
-            reg signed [16:0] ux_neg;                    // -x_im
+            reg signed [16:0] ux_less;                   // x_im - 1
             always @(posedge clk)
                 if (phase[3] | phase[7]) begin
                     ux_re  <= wiping ? 16'sd0 : tail_update_word[31:16];
                     ux_im  <= wiping ? 16'sd0 : tail_update_word[15:0];
-                    ux_neg <= wiping ? 17'sd0 : -$signed(tail_update_word[15:0]);
+                    ux_less <= wiping ? -17'sd1 : $signed(tail_update_word[15:0]) - 17'sd1;
                 end
 
             // select flags, each registered a cycle ahead
@@ -319,7 +322,7 @@ module canceller_taps #(
                 to_k3     <= phase[11] | phase[14] | phase[15] | phase[18];
             end
 
-            wire signed [17:0] ua = u_even ? ux_re : u_neg ? ux_neg : ux_im;
+            wire signed [17:0] ua = u_even ? ux_re : u_neg ? ~ux_less : ux_im;
             wire signed [17:0] ub = u_first ? eta_re : u_eta_im ? eta_hold_im : eta_hold_re;
             wire signed [35:0] up;
             canceller_mult #(.OUTREG(1)) umult (.clk(clk), .ce_a(1'b1), .a(ua), .ce_b(1'b1), .b(ub), .p(up));
@@ -358,16 +361,16 @@ module canceller_taps #(
             // the ring, xr wb and xi wb to k2 and k3 while w_im does: tap 24
             // at phases 11 to 14 and tap 25 at 15 to 18.
             reg signed [15:0] fx_re, fx_im;
-            reg signed [16:0] fx_neg;                    // -x_re
+            reg signed [16:0] fx_less;                   // x_re - 1, inverted as above
             always @(posedge clk)
                 if (phase[10] | phase[14]) begin
                     fx_re  <= wiping ? 16'sd0 : tail_filter_word[31:16];
                     fx_im  <= wiping ? 16'sd0 : tail_filter_word[15:0];
-                    fx_neg <= wiping ? 17'sd0 : -$signed(tail_filter_word[31:16]);
+                    fx_less <= wiping ? -17'sd1 : $signed(tail_filter_word[31:16]) - 17'sd1;
                 end
 
             wire signed [16:0] w_top = tail_ring[95:79];
-            wire signed [17:0] fb = fx_take_im ? fx_im : fx_take_neg ? fx_neg : fx_re;
+            wire signed [17:0] fb = fx_take_im ? fx_im : fx_take_neg ? ~fx_less : fx_re;
             wire signed [35:0] fp;
             canceller_mult fmult (.clk(clk), .ce_a(1'b1), .a({w_top[16], w_top}), .ce_b(1'b1), .b(fb), .p(fp));
 

@@ -33,13 +33,9 @@ module guard (
     localparam [3:0] LOOKS = 4'd8;
 
     // ARITHMETIC FUNCTIONS
-    // range checks on the top bits, so no carry chain is spent on a constant
+    // rounding adds bit 3 to the top twelve bits, except at the positive limit
     function signed [11:0] q12(input [15:0] v);
-        reg [16:0] w;
-        begin
-            w = {v[15], v} + 17'd8;
-            q12 = (w[16:15] == {2{w[16]}}) ? w[15:4] : {w[16], {11{!w[16]}}};
-        end
+        q12 = v[15:4] + {11'd0, v[3] && v[15:4] != 12'h7FF};
     endfunction
 
     // shift s in -3..13 taken as 8 v floor-shifted right by s + 3, so one

@@ -234,9 +234,11 @@ one product per cycle each, with the product three cycles later. Multiplier A
 is the one MULT18X18D of the guard, with its operand and product registers in
 the fabric, and takes every 13-bit operand. Multiplier B is a 12 x 12 LUT
 multiplier of six radix-4 Booth rows, because its operands are all 12-bit
-copies (the readout part fits 12 bits after its shift). Complex products use
-three real products (P1 = (a+b)(c+d), P2 = ad, P3 = bc), which the Karatsuba
-sums keep within 13 bits.
+copies (the readout part fits 12 bits after its shift). The first five rows
+are one's complements of their multiple, and their +1 goes into the ten zero
+bits below the last row, which alone is negated with a carry chain. Complex
+products use three real products (P1 = (a+b)(c+d), P2 = ad, P3 = bc), which
+the Karatsuba sums keep within 13 bits.
 
 =====  ============================  ==============================
 Cycle  Multiplier A                  Multiplier B
@@ -274,8 +276,13 @@ converts the picked value in cycle 2 and the ramp cap, kept as a log value,
 in cycle 4. The correlation cut has its own exponent, with its numerator
 ready after cycle 1, so cycle 2 holds one subtraction and its mantissa. The
 check in cycle 3 compares ``2 L(|C|)`` with a floor L(e) + L(y) - RHO that was
-prepared in cycle 2. A restart of the estimate that the decision orders is
-applied in cycle 4, when no estimate register is read or written. Every
+prepared in cycle 2. The margin and the transmit limit are subtracted from
+2 L(G) at tx_strobe, straight from the settings words being latched, and
+L(e) - RHO and L(e) - SHARE are formed when L(e) arrives, so each of these
+sums has two operands. A strobe that falls between L(e) and L(y) is covered
+by the cycle-2 update, which uses the new settings. A restart of the
+estimate that the decision orders is applied in cycle 4, when no estimate
+register is read or written. Every
 value a decision reads is held in a register written by the sample before
 it, so a gap in the strobes changes nothing.
 

@@ -315,3 +315,103 @@ What was not checked
   looks at them in between will see X.
 - Timing is for the guard alone. The full design has not been placed with
   this guard.
+
+Fourth round, logic cells
+-------------------------
+
+The whole design at 63f091f did not place at 95% of the logic cells, so
+this round counts nextpnr's TRELLIS_COMB, the logic cells after packing,
+instead of LUT4. The aim was 1,000 fewer cells per guard than at 1ffe661.
+Every step ran ``make guard-sim`` (all cases and the three bad-input checks
+as expected) and ``make guard-ooc`` with seeds 1 to 3 side by side.
+
+=========  ===============================================  ============  ==========================
+Commit     Change                                           TRELLIS_COMB  Fmax seeds 1 / 2 / 3 (MHz)
+=========  ===============================================  ============  ==========================
+1ffe661    third round, last row above                      5,604         123.8 / 117.4 / 124.4
+01deafc    Booth rows as one's complements, two-operand      5,493         122.4 / 111.1 / 107.8
+           cut words and correlation floor, no copy of
+           the estimate values in the correlation outcome
+45d7cf0    12-bit copies rounded by an increment of the     5,433         126.6 / 124.1 / 122.2
+           top twelve bits
+=========  ===============================================  ============  ==========================
+
+The last run, ``make guard-ooc`` at 45d7cf0 with seed 1, reports::
+
+    Info:     Total LUT4s:      5019/83640     6%
+    Info:               DP16KD:       2/    208     0%
+    Info:           MULT18X18D:       1/    156     0%
+    Info:           TRELLIS_FF:    3231/  83640     3%
+    Info:         TRELLIS_COMB:    5433/  83640     6%
+    ERROR: Max frequency for clock 'clk': 126.63 MHz (FAIL at 164.02 MHz)
+
+and yosys counts 3,025 LUT4 and 997 CCU2C. The critical paths of 01deafc on
+seeds 2 and 3 run from the lag counter through the block end into the lag
+and bank registers. Apart from the block length mask, which is a register
+on that path, this round did not touch that logic, and 45d7cf0 gives 124.1
+and 122.2 MHz on the same seeds. We read the low seeds as placement spread
+and did not chase them.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Each carry chain costs more than its own CCU2C. At 1ffe661 the netlist has
+108 chains and nextpnr adds 217 CCU2C to them: a feed-in to every chain,
+whether its carry-in is 1 (58 chains) or 0 (50 chains), and 109 feed-outs,
+of which 99 drive nothing. Those 99 come from chains whose carry-out net
+stays in the yosys netlist without a reader. A test copy of the netlist
+with those connections removed packs into 5,406 cells at 1ffe661 and into
+5,245 at 45d7cf0, about 190 fewer, with no change to the design. This is a
+step for the whole-design flow and was not made here.
+
+The RTL steps take out chains and the LUT layers of three-operand sums:
+
+- five of the six Booth rows are one's complements, with their +1 in the
+  zero bits below the last row, so five negation chains are gone;
+- the margin and the transmit limit are subtracted from 2 L(G) at
+  tx_strobe from the settings words, so the three cut words of phase 1
+  have two operands, and L(e) - RHO and L(e) - SHARE are formed in cycle 9,
+  so the correlation floor and the share test of cycle 10 have two;
+- the correlation outcome never changes the estimate values or the cap
+  load, so its copies and their multiplexers in phase 3 are gone, and the
+  isolation excess reuses the sum that the isolation pick already forms;
+- the block length mask and the readout shift each need one chain less;
+- the four 12-bit copies of x and tx are rounded by one increment, held
+  back at the positive limit. A throwaway testbench compared the new
+  function with the old one for all 65,536 inputs and found no difference.
+
+What failed and what was not kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One readout shifter for both parts, the imaginary part taken from the
+  block RAM output in cycle 5, packed into 5,397 cells at 01deafc but gave
+  102.3, 100.8 and 101.5 MHz. The path starts at the DP16KD output (4.26 ns
+  clock to out) and runs through the shifter. It was not committed.
+- One select for a register that multiplier A or B takes in two slots
+  added 17 cells in the pack count. Comparing the ramp gain and the steady
+  test only on the bits above the zero low bits of the cap and the bound
+  saved about 20. Neither was kept.
+
+Against the goal
+~~~~~~~~~~~~~~~~
+
+At 5,433 cells the guard is 171 below 1ffe661, not the 1,000 asked for, so
+four guards save about 680 cells. Removing the unused carry-outs in the
+flow would save about 190 more per guard. The other candidates we found
+need a new schedule: the three-operand sum of the readout squares, the
+final sum of the Booth multiplier, the eight-way log input multiplexer, and
+the two scale shifters, which cannot be shared because all four scaled
+values are needed by cycle 2.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The Booth change was compared alone with the product of 300,000 random
+  operand pairs, with -2048 and 2047 forced in some, by a throwaway
+  testbench that also failed when one +1 was dropped. In the guard it is
+  covered only by the unit cases.
+- The cut words now read the margin and limit, and the correlation floor
+  and share test read RHO and SHARE, one cycle earlier than before. They
+  match only while strobes are at least eight cycles apart, which the block
+  RAM check already requires. The unit cases run at exactly eight cycles.
+- The whole design has not been placed with this guard.

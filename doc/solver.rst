@@ -56,7 +56,8 @@ tok          Operation
 10           u = y0 + floor(y0 * d / 2^17), u history shifts
 5..10        rh_1..5 (shift, then round and saturate)
 7..10        lags 1..3 scaled by E(m-k) for sig
-8..13        sig_1..3, then rho0_1..3 enter the LUT multipliers (three cycles)
+8..13        sig_1..3, then rho0_1..3 enter the normalization multipliers
+             (three cycles)
 14..17       pt_0..3 = sat(lsh(pi(m-1), dE), 18), into the pt chain
 15..21       off-loop products of the sweep, partial row sums
 18           step A, pi_0(m)
@@ -75,8 +76,8 @@ samples are six cycles apart.
 Multipliers
 -----------
 
-The solver uses 13 MULT18X18D, and every one of them is busy in all six
-cycles of a sample.
+The solver uses 15 MULT18X18D at 24 taps and 13 at 26 taps. The 13 of the
+first four groups are busy in all six cycles of a sample.
 
 =============  =====  ====================================================
 Group          Count  Products per sample
@@ -90,6 +91,8 @@ fresh          4      rho_01 pt_1, rho_02 pt_2, rho_13 pt_3, rho_30 pi_0,
                       rho_23 pt_3, rho_31 pi_1
 coefficient    2      g: four complex products as 12 Karatsuba products,
                       K1 and K2 for j = 0..3, then K3 for j = 0..3
+normalization  2      sig_1..3 and rho0_1..3, real and imaginary part,
+                      at 24 taps only
 =============  =====  ====================================================
 
 With coefficient c = rh_(j+1) and state s = pt_j, the g products are
@@ -114,9 +117,16 @@ by P_0. Lag 0 uses the same Karatsuba operands as the other lags with x(m) as
 the lag, where the real part is exactly x_re^2 + x_im^2 and the imaginary
 part is zero, so the second multiplier is not needed in tok[0]. Over all 2^17 mantissas hs - 2^17 lies in -255..256 and u stays below
 2^17, so y0 * hs = y0 * 2^17 + y0 * d needs only a 17 x 10-bit product in LUTs,
-the clamp of u at 2^18 - 1 never acts, and u is kept at 17 bits. The
-normalization (sig_1..3 and rho0_1..3, 12 real products) runs on two
-three-cycle LUT multipliers (``solver_lmul``).
+the clamp of u at 2^18 - 1 never acts, and u is kept at 17 bits.
+
+The normalization (sig_1..3 and rho0_1..3, 12 real products) runs on two
+three-cycle multipliers (``solver_lmul``), one per part. At 24 taps the
+device has one spare pair of MULT18X18D per solver, so ``SCALE_DSP`` (set
+when ``TAPS`` is 24 or less) builds them on MULT18X18D with input and output
+registers and rounds the product in a fabric register. The 26-tap image
+uses every MULT18X18D of the device and keeps the LUT form described below.
+Both forms give round(a * u / 2^17) three cycles after the operands, so the
+schedule is the same.
 
 Gated carry-chain cells
 -----------------------
@@ -128,10 +138,10 @@ value of the same LUT with inputs C and D low. For a sum X(A, B) + Y(C, D)
 with Y(0, 0) = 0 that value is X, which is the correct carry whenever the two
 addends agree. The gates of the addends therefore cost no LUT of their own:
 
-* ``solver_and_add`` adds (a & m) + (c & n). With c = 2a it forms two rows of a
-  product at once, a * b[2k] + 2a * b[2k+1]. ``solver_lmul`` sums eight such
-  rows in a tree and adds the row of b[16] together with the rounding
-  constant, and the Newton step uses five rows for y0 * (d + 256).
+* ``solver_and_add`` adds (a & m) + (c & n). With c = 2a it forms two rows of
+  a product at once, a * b[2k] + 2a * b[2k+1]. The LUT form of ``solver_lmul``
+  sums eight such rows in a tree and adds the row of b[16] together with the
+  rounding constant, and the Newton step uses five rows for y0 * (d + 256).
 * ``solver_acc_add`` forms (keep ? acc : start) + (value ^ minus) + minus, the
   accumulator step of the g sums. A lowest extra position adds 1 + minus,
   whose carry is the + 1 of a subtraction. The same cell takes the leaving
@@ -141,9 +151,9 @@ addends agree. The gates of the addends therefore cost no LUT of their own:
   the first one ORs two gated halves of its base, so the choice of base
   costs one LUT level less.
 
-``make solver-cells`` checks these cells, ``solver_row_sum``, ``solver_lmul``
-and the placed LUT cells of the loop step and the ports against their
-arithmetic (see Verification).
+``make solver-cells`` checks these cells, ``solver_row_sum``, the LUT form of
+``solver_lmul`` and the placed LUT cells of the loop step and the ports
+against their arithmetic (see Verification).
 
 The lag and mantissa shifters take E <= 39, which holds because Q has 40
 bits. With e[4] set, e[5] is then clear, so the top bits of their 32 step
@@ -178,7 +188,7 @@ level, one carry chain, and the saturation into the next input register:
   other side also gates the last of those operands, so the choice in front
   of it has one source less. The loop and fresh ports take their other
   operands from one register each, loaded a cycle ahead and zero when not
-  in use, and rho0_1..3 reach it straight from the LUT multiplier output.
+  in use, and rho0_1..3 reach it straight from the normalization output.
 
 Conjugated rho (rows below the diagonal) is handled by inverting product
 terms inside the carry-save LUTs, with the constants folded into the
@@ -283,8 +293,8 @@ below 2^17, so they are not
 counted.
 
 ``make solver-cells`` simulates the placed forms of ``solver_and_add``,
-``solver_acc_add``, ``solver_or_add``, ``solver_row_sum``, ``solver_lmul``,
-``solver_step`` (with ``solver_bound``), ``solver_port`` and
+``solver_acc_add``, ``solver_or_add``, ``solver_row_sum``, ``solver_lmul``
+(LUT form), ``solver_step`` (with ``solver_bound``), ``solver_port`` and
 ``solver_shift_port`` on the cell models of the installed yosys, with 10,000
 random vectors and the extreme operands, and compares them with their
 arithmetic. A second run with one spoiled expected value must fail. The
@@ -295,35 +305,37 @@ never set together, so the check draws them that way.
 Resources and timing
 --------------------
 
-Synthesis of ``solver_path`` alone (``make solver-ooc``, yosys synth_ecp5
--nowidelut, ``TAPS`` 24) at commit 23a6427:
+Synthesis of ``solver_path`` alone (``make solver-ooc`` and
+``solver-ooc-field``, yosys synth_ecp5 -nowidelut) at commit 14eba30:
 
-===============  ======  =============================================
-Cell             Count   Notes
-===============  ======  =============================================
-LUT4             2,940
-CCU2C            1,125   carry chains, two LUT4 positions each
-PFUMX            180     the placed multiplier port cells
-TRELLIS_DPR16X4  67      handoff RAM and feed FIFO, six positions each
-TRELLIS_FF       4,978
-DP16KD           6       product store (2), seed table (1), handoff (3)
-MULT18X18D       13
-===============  ======  =============================================
+===============  =========  =========  ==========================================
+Cell             24 taps    26 taps    Notes
+===============  =========  =========  ==========================================
+LUT4             2,941      2,942
+CCU2C            814        1,125      carry chains, two LUT4 positions each
+PFUMX            180        180        the placed multiplier port cells
+TRELLIS_DPR16X4  67         67         handoff RAM and feed FIFO, six positions each
+TRELLIS_FF       4,683      4,978
+DP16KD           6          6          product store (2), seed table (1), handoff (3)
+MULT18X18D       15         13
+===============  =========  =========  ==========================================
 
-That is 5,592 LUT4 positions (5,970 TRELLIS_COMB in nextpnr), down from
-6,492 at 8beb414 and 9,669 at c18685a. It is still about 2.2 times the 2,600
-LUTs that the architecture estimated per solver and about 1.24 times the
-4,500 that the whole design needs to fit with room to route. The largest
-parts left are the four lag shifters, the two LUT multipliers, the loop step
-with its bound chains and the handoff RAM. ``make solver-area`` lists the
-positions per module and per register fed, and the two area run records
-have the steps, what each gained and what is left. We report the gap for the
-known-issues list.
+At 24 taps that is 4,971 LUT4 positions (5,229 TRELLIS_COMB in nextpnr), down
+from 5,592 (5,970) at 23a6427, 6,492 at 8beb414 and 9,669 at c18685a. The
+26-tap image stays at 5,594 positions (5,972 TRELLIS_COMB). nextpnr adds about
+two CCU2C to every carry chain, so each chain costs four logic cells beyond
+its own positions. The 24-tap solver is still about 1.9 times the 2,600 LUTs
+that the architecture estimated per solver and about 1.1 times the aim of
+4,500 positions. The largest parts left are the four lag shifters, the loop
+step with its bound chains, the handoff RAM and the Newton step. ``make
+solver-area`` lists the positions per module and per register fed, and the two
+area run records have the steps, what each gained and what is left. We report
+the gap for the known-issues list.
 
-Out of context the solver closes clk_slv at 99.5 to 102.2 MHz on seeds 1
-to 8 (103.2 MHz with 26 taps, seed 1) against 92.16 MHz, and misses the
-123 MHz aim by about 2 ns because of the single-cycle loop step (9.8 to
-10.1 ns). The runs, their critical paths and what would be needed for
+Out of context at 14eba30 the solver closes clk_slv at 98.6 to 103.1 MHz on
+seven of the seeds 1 to 8 and at 93.2 MHz on seed 5 (99.6 MHz with 26 taps,
+seed 1), against 92.16 MHz. It misses the 123 MHz aim by about 2 ns because
+of the single-cycle loop step (9.7 to 10.7 ns). The runs, their critical paths and what would be needed for
 123 MHz are in the run records of the solver's out-of-context timing and
 area.
 
@@ -333,7 +345,9 @@ Known limits
 * delta = 0 is outside the arithmetic (Q could be zero). The RTL then
   returns E = 0 and a seed for a zero mantissa; it is not tested.
 * The behavioural ``solver_mult`` used in simulation stands for the
-  MULT18X18D with input registers. No simulation of the synthesized netlist
+  MULT18X18D with input registers, and the behavioural DSP form of
+  ``solver_lmul`` for one with input and output registers. ``solver-sim``
+  runs that form at 24 taps and the LUT form at 26 taps. No simulation of the synthesized netlist
   was run, because yosys has no simulation model of MULT18X18D. The placed
   CCU2C, LUT4 and PFUMX cells are checked alone (``make solver-cells``).
 * pi_0..2 of the entry come from the block RAM outputs, 4.25 ns after the

@@ -175,3 +175,81 @@ What is not met or not run
   the placed cells are checked alone by ``make solver-cells``.
 * The four solvers need 12 more DP16KD in the whole design (157 of 208),
   and flip-flops went down by 338 per solver.
+
+Normalization on MULT18X18D
+---------------------------
+
+At 24 taps the device keeps one spare pair of MULT18X18D per solver (148 of
+156 in use), so we moved the two normalization products there. A
+``SCALE_DSP`` parameter of ``solver_path`` and ``solver_core``, set when
+``TAPS`` is 24 or less, builds ``solver_lmul`` as a MULT18X18D with input and
+output registers and a fabric register that rounds bits 34..16 of the
+product. The result comes three cycles after the operands as in the LUT form,
+so the schedule and the entry timing are unchanged. The 26-tap image uses
+every multiplier of the device and keeps the LUT form.
+
+Each normalization product drops from 330 positions and 16 carry chains to
+20 positions and one chain. nextpnr adds about two CCU2C per chain (189 on
+94 chains before, 129 on 64 after), so the change saves 741 logic cells in
+nextpnr against 621 positions in yosys. Flip-flops go down by 295.
+
+========  =====================================  =========  ============  =====  ====  ==============================================
+Commit    Change                                 Positions  TRELLIS_COMB  FF     MULT  clk_slv MHz, seeds 1 to 8
+========  =====================================  =========  ============  =====  ====  ==============================================
+23a6427   start                                  5,592      5,970         4,978  13    101.85 / 99.46 / 102.06 / 100.86 / 101.24 /
+                                                                                       102.22 / 99.60 / 100.13
+14eba30   normalization on MULT18X18D            4,971      5,229         4,683  15    100.60 / 101.58 / 103.07 / 98.58 / 93.21 /
+                                                                                       101.39 / 99.32 / 102.23
+========  =====================================  =========  ============  =====  ====  ==============================================
+
+Over seeds 1 to 8 the mean is 100.00 MHz against 100.93 MHz at 23a6427.
+Seed 5 closes at 93.21 MHz, below the 98 MHz that the solver must keep. Its
+worst path is the loop step as before, with the loop and fresh multipliers
+placed 18 columns apart, so the 1.56 ns route of ``down_im`` and the 1.32 ns
+route into the next multiplier make up the difference::
+
+    clk-to-q  3.05   3.05 core.loop_mult2.mult.P2
+    routing   1.55   4.60 core.loop_ri[2] (54,58) -> (63,60)
+    ...       carry-save LUT and bound chain, 4.60 to 7.50
+    routing   1.56   9.06 core.down_im (68,57) -> (50,60)
+    routing   1.32  10.69 core.fresh_b_im[15] (50,60) -> (62,58)
+    setup     0.04  10.73 core.fresh_mult2.mult.B15
+
+Out of context nothing holds the multipliers together, and two more of them
+give the placer more ways to spread the loop group. The whole-design flow
+places the multipliers of each solver from a floorplan, which now has to
+hold 15 per solver at 24 taps instead of 13.
+
+The 26-tap image (``make solver-ooc-field``, seed 1) gives 5,594 positions,
+5,972 TRELLIS_COMB and 99.64 MHz with 13 multipliers. clk_cxl closed at
+204 MHz or more in every run.
+
+Counters and a compare in LUTs were tried and not kept. The slot and fill
+counters written as XOR and AND terms and ``amount_next <= 18`` as a LUT
+function removed three chains and 13 logic cells (5,216 TRELLIS_COMB), but
+seeds 1 to 5 gave 98.02 / 89.82 / 96.74 / 100.45 / 104.16 MHz. The change
+does not touch the loop step, so the spread is placement noise, but the gain
+was too small to rest a commit on runs that low.
+
+Commands (the out-of-context runs from an export of 14eba30, with seeds
+side by side)::
+
+    make solver-sim solver-sim-field solver-cells
+    make solver-ooc SLV_SEED=<seed>        # seeds 1 to 8
+    make solver-ooc-field                  # seed 1
+    make solver-area
+
+A copy of the DSP form with the rounding increment removed gave 94 wrong
+entries of 131 in the phase case of ``solver-sim``, so the unit cases do run
+the DSP form at 24 taps.
+
+Not met or not run
+~~~~~~~~~~~~~~~~~~
+
+* Seed 5 at 93.21 MHz is below 98 MHz. The other seven seeds close at
+  98.58 MHz or more.
+* The MULT18X18D form of ``solver_lmul`` is simulated only through its
+  behavioural model, as every other multiplier of the solver. The synthesized
+  netlist was not simulated.
+* 4,971 positions are still above the aim of 4,500.
+

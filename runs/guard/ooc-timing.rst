@@ -377,8 +377,9 @@ The RTL steps take out chains and the LUT layers of three-operand sums:
   isolation excess reuses the sum that the isolation pick already forms;
 - the block length mask and the readout shift each need one chain less;
 - the four 12-bit copies of x and tx are rounded by one increment, held
-  back at the positive limit. A throwaway testbench compared the new
-  function with the old one for all 65,536 inputs and found no difference.
+  back at the positive limit. A testbench run by hand, not in the tree,
+  compared the new function with the old one for all 65,536 inputs and
+  found no difference.
 
 What failed and what was not kept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,10 +407,10 @@ values are needed by cycle 2.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- The Booth change was compared alone with the product of 300,000 random
-  operand pairs, with -2048 and 2047 forced in some, by a throwaway
-  testbench that also failed when one +1 was dropped. In the guard it is
-  covered only by the unit cases.
+- The Booth change is checked alone by the multiplier check that
+  ``make guard-sim`` now runs (``runs/guard/unit-sim.rst``). A copy of the
+  multiplier with one +1 dropped, run by hand, gave 129,407 wrong products
+  of 300,000.
 - The cut words now read the margin and limit, and the correlation floor
   and share test read RHO and SHARE, one cycle earlier than before. They
   match only while strobes are at least eight cycles apart, which the block

@@ -36,6 +36,19 @@ with the five cases passing as above. The counts of the last two runs
 include the check errors, which is why the first exceeds the number of
 samples.
 
+The fourth round added a check of the LUT multiplier alone
+(``tb/unit/guard/tb_guard_mul.v``), because its Booth rows changed. It
+compares 300,000 products of random operands, with -2048 and 2047 forced in
+some, with the signed product, then runs again with one expected product
+off by one. At 45d7cf0 with the new check the run ends::
+
+    nopick    FAIL 3438 of 4000 samples differ (expected a cut pick error: caught)
+    mul       PASS 300000 products
+    mulflip   FAIL 1 of 300000 products differ (expected FAIL at product 1000: caught)
+    guard unit: PASS
+
+with the five cases and the other checks as above.
+
 ``make guard-model`` runs ``model/tests/test_guard.py``::
 
     13 passed, 1 xfailed in 204.18s (0:03:24)

@@ -101,6 +101,28 @@ def main():
                                                      "caught" if caught else "MISSED"))
     failed += not caught
 
+    # The LUT multiplier alone against the signed product, then once with one
+    # expected product off by one, which the compare must report.
+    mul_dir = os.path.abspath(os.path.join(args.out, "multiplier"))
+    os.makedirs(mul_dir, exist_ok=True)
+    vvp = os.path.join(mul_dir, "tb.vvp")
+    code, log = run(["iverilog", "-g2005", "-o", vvp, os.path.join(HERE, "tb_guard_mul.v"),
+                     os.path.join(ROOT, "rtl", "guard", "guard_mul.v")])
+    if code != 0:
+        print("%-9s FAIL compile\n%s" % ("mul", log))
+        failed += 1
+    else:
+        code, log = run(["vvp", "-n", vvp], cwd=mul_dir)
+        result = verdict(log)
+        print("%-9s %s" % ("mul", result))
+        failed += not result.startswith("PASS")
+        code, log = run(["vvp", "-n", vvp, "+flip=1000"], cwd=mul_dir)
+        result = verdict(log)
+        caught = result.startswith("FAIL") and "ERROR n=1000 " in log
+        print("%-9s %s (expected FAIL at product 1000: %s)" % ("mulflip", result,
+                                                             "caught" if caught else "MISSED"))
+        failed += not caught
+
     print("guard unit: %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 

@@ -332,9 +332,10 @@ solver-area`` lists the positions per module and per register fed, and the two
 area run records have the steps, what each gained and what is left. We report
 the gap for the known-issues list.
 
-Out of context at 14eba30 the solver closes clk_slv at 98.6 to 103.1 MHz on
-seven of the seeds 1 to 8 and at 93.2 MHz on seed 5 (99.6 MHz with 26 taps,
-seed 1), against 92.16 MHz. It misses the 123 MHz aim by about 2 ns because
+Out of context at 14eba30 the solver closes clk_slv at 98.6 to 104.2 MHz on
+nine of the seeds 1 to 12 and at 93.1 to 93.7 MHz on seeds 5, 9 and 11
+(99.6 and 102.6 MHz with 26 taps, seeds 1 and 2), against 92.16 MHz. The
+slow seeds spread the loop multipliers over two DSP rows. It misses the 123 MHz aim by about 2 ns because
 of the single-cycle loop step (9.7 to 10.7 ns). The runs, their critical paths and what would be needed for
 123 MHz are in the run records of the solver's out-of-context timing and
 area.

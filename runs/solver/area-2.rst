@@ -203,8 +203,9 @@ Commit    Change                                 Positions  TRELLIS_COMB  FF    
 ========  =====================================  =========  ============  =====  ====  ==============================================
 
 Over seeds 1 to 8 the mean is 100.00 MHz against 100.93 MHz at 23a6427.
-Seed 5 closes at 93.21 MHz, below the 98 MHz that the solver must keep. Its
-worst path is the loop step as before, with the loop and fresh multipliers
+Seeds 9 to 12 gave 93.70, 104.16, 93.09 and 101.54 MHz, so three of twelve
+seeds (5, 9 and 11) close near 93 MHz, below the 98 MHz that the solver
+must keep. Seed 5 has the worst path is the loop step as before, with the loop and fresh multipliers
 placed 18 columns apart, so the 1.56 ns route of ``down_im`` and the 1.32 ns
 route into the next multiplier make up the difference::
 
@@ -215,13 +216,20 @@ route into the next multiplier make up the difference::
     routing   1.32  10.69 core.fresh_b_im[15] (50,60) -> (62,58)
     setup     0.04  10.73 core.fresh_mult2.mult.B15
 
+Seeds 9 and 11 show the same step, with the loop multipliers in the DSP row
+at y = 34 and the step logic or the next multiplier 17 to 28 rows away.
 Out of context nothing holds the multipliers together, and two more of them
 give the placer more ways to spread the loop group. The whole-design flow
 places the multipliers of each solver from a floorplan, which now has to
-hold 15 per solver at 24 taps instead of 13.
+hold 15 per solver at 24 taps instead of 13. The two normalization
+multipliers (``core.scale_re.dsp.mult`` and ``core.scale_im.dsp.mult``) are
+off the loop, with a register on both sides of their fabric logic, so they
+can sit in another row and leave the 13 of the loop, fresh, correlation
+and coefficient groups together.
 
-The 26-tap image (``make solver-ooc-field``, seed 1) gives 5,594 positions,
-5,972 TRELLIS_COMB and 99.64 MHz with 13 multipliers. clk_cxl closed at
+The 26-tap image (``make solver-ooc-field``) gives 5,594 positions,
+5,972 TRELLIS_COMB and 99.64 MHz (seed 1) and 102.59 MHz (seed 2) with 13
+multipliers. clk_cxl closed at
 204 MHz or more in every run.
 
 Counters and a compare in LUTs were tried and not kept. The slot and fill
@@ -235,8 +243,8 @@ Commands (the out-of-context runs from an export of 14eba30, with seeds
 side by side)::
 
     make solver-sim solver-sim-field solver-cells
-    make solver-ooc SLV_SEED=<seed>        # seeds 1 to 8
-    make solver-ooc-field                  # seed 1
+    make solver-ooc SLV_SEED=<seed>        # seeds 1 to 12
+    make solver-ooc-field SLV_SEED=<seed>  # seeds 1 and 2
     make solver-area
 
 A copy of the DSP form with the rounding increment removed gave 94 wrong
@@ -246,10 +254,11 @@ the DSP form at 24 taps.
 Not met or not run
 ~~~~~~~~~~~~~~~~~~
 
-* Seed 5 at 93.21 MHz is below 98 MHz. The other seven seeds close at
-  98.58 MHz or more.
+* Seeds 5, 9 and 11 close at 93.09 to 93.70 MHz, below 98 MHz. The other
+  nine seeds of twelve close at 98.58 MHz or more.
 * The MULT18X18D form of ``solver_lmul`` is simulated only through its
   behavioural model, as every other multiplier of the solver. The synthesized
   netlist was not simulated.
 * 4,971 positions are still above the aim of 4,500.
+* ``make lint sim`` passed (13 of 13 cases) on a clean export of 612a9b1.
 

@@ -97,8 +97,8 @@ level follows in the same cycle.
 ===============  =====================  ===========  =========================
 Group            Multipliers (24 / 26)  Slots used   Products per sample
 ===============  =====================  ===========  =========================
-Filter           9 / 10                 72 / 78      3 per tap
-Tap update       9 / 10                 72 / 78      3 per tap
+Filter           9 / 10                 72 / 80      3 per tap, 4 in the tail
+Tap update       9 / 10                 72 / 80      3 per tap, 4 in the tail
 Error loop       3                      21 of 24     e pi_j, e g, two et rh products
 Gain             2                      10 of 16     G e, two et rh products
 Total            23 / 25
@@ -151,8 +151,10 @@ single read port. The filter pass of sample n reads x(n+3-8g-i) in lane g
 at phase 10+i, and the update pass reads x(n-3-8g-i) at phase 3+i. Lane 0
 writes x(n+3) at phase 10 and takes it from the ring register on that
 cycle. Every other lane writes, at phase 9, the word that the lane before it
-reads last, which is its own first filter word of the next pass. The tail
-of the field image has a fifth pair of copies, written like a further lane.
+reads last, which is its own first filter word of the next pass. The last
+lane still holds x(n-21) to x(n-28) when the tail of the field image needs
+them, so the tail reads that lane's line through two more copies and has no
+line of its own.
 
 A clear with the tick of n empties the line after phase 3, and a reset
 empties it too. Both rewrite the 16 words of every RAM with zero over the
@@ -168,8 +170,7 @@ registers that turns once per sample, in phases 10 to 17. In phase 10 + t the
 update writes w_t(n) = sat(w_t(n-1) + dw_t, 24) into the ring, and the filter
 reads that word one cycle later for f(n+3). One copy of the taps therefore
 serves both, and the filter sees w(n-3) for f(n) as the arithmetic requires.
-Taps 24 and 25 of the field image sit in two registers and use one filter and
-one update multiplier each, three products on successive cycles.
+Taps 24 and 25 of the field image are described under Tail taps below.
 
 The filter accumulates the three Karatsuba products separately and combines
 them once per sample, with the rounding constant in the first sum. f fits 38
@@ -185,6 +186,33 @@ fit. Saturating dw to 25 bits instead of 26 changes no tap, because a step of
 2^24 - 1 or more (or -2^24 or less) saturates any 24-bit tap as well. The
 step fits 25 bits exactly when v fits s + 25 bits, so the fit is decided from
 v, eight bits at a time.
+
+Tail taps
+---------
+
+The field image adds taps 24 and 25 on one update and one filter
+multiplier. Each multiplier takes four real products per tap, all eight
+slots of the sample, because the Karatsuba form would need its operand
+sums, a third lane-sum adder (k1) and two more carry chains for the step.
+
+The update forms v_re = xr er + xi ei and v_im = -xi er + xr ei, tap 24 at
+phases 4 to 7 and tap 25 at 8 to 11, with eta_3 taken from the port at phase
+4 and from a held copy after. Each product is added to the one before it,
+so v of the four parts is ready at phases 8, 10, 12 and 14. One serial step
+shifter takes the parts in turn. It uses rsh(v, s) = floor(v 2^-s) + v[s-1]
+and keeps one bit below the step, which enters the tap adder as its carry,
+so the rounding half is never added to v. A step of floor(v 2^-s) that fits
+25 bits can overflow to 2^24 with the carry, which saturates the tap as a
+step that does not fit would.
+
+The four 24-bit tap parts sit in a ring that turns at every write, at
+phases 10, 12, 14 and 16. The part being updated is always at the bottom
+and the part just written at the top, where the filter multiplier reads it
+without a select. The filter puts -xr wa and xi wa in k3 and k2 while w_re
+is at the top (phases 11 and 12 for tap 24), and xr wb and xi wb in k2 and
+k3 while w_im is (13 and 14). k1 takes no tail product. The negated parts
+-xi and -xr are kept as x - 1 and inverted in the operand selects, because
+a negation would put an inverter in front of its carry chain.
 
 Error loop
 ----------
@@ -236,25 +264,26 @@ set and stays set until reset, and the entry is taken as zero.
 Resources and timing
 --------------------
 
-The figures come from ``runs/canceller/area.rst``, commit 144d091
-(``make canceller-stat`` for the cells, ``flow/ooc/canceller/run.sh`` for
-nextpnr out of context at 164 MHz, seeds 1 to 4).
+The figures come from ``runs/canceller/area.rst``, commit 144d091 for 24
+taps and db9f518 for 26 taps (``make canceller-stat`` for the cells,
+``flow/ooc/canceller/run.sh`` for nextpnr out of context at 164 MHz, seeds
+1 to 4). The 24-tap image did not change between the two.
 
 =====================  ==========  ==========
 Resource               24 taps     26 taps
 =====================  ==========  ==========
-LUT4                   3,736       4,714
-CCU2C                  1,091       1,291
-LUTs, two per CCU2C    5,918       7,296
+LUT4                   3,736       4,125
+CCU2C                  1,091       1,178
+LUTs, two per CCU2C    5,918       6,481
 TRELLIS_DPR16X4        48          64
-TRELLIS_COMB (pnr)     6,604       8,170
-TRELLIS_FF (pnr)       5,033       5,925
+TRELLIS_COMB (pnr)     6,604       7,318
+TRELLIS_FF (pnr)       5,033       5,484
 EBR (DP16KD)           1           1
 MULT18X18D             23          25
-Fmax, seeds 1 to 4     155.6 /     149.3 /
-                       157.7 /     152.7 /
-                       159.7 /     147.2 /
-                       155.5       155.7
+Fmax, seeds 1 to 4     155.6 /     151.1 /
+                       157.7 /     148.6 /
+                       159.7 /     158.2 /
+                       155.5       157.3
 =====================  ==========  ==========
 
 The 24-tap canceller is within the 6,000 LUTs that the device needs, but
@@ -265,8 +294,10 @@ so the steps cannot share a shifter. Carry chains take 2,182 (1,091 CCU2C).
 The canceller does not meet 164 MHz out of context. The 24-tap runs end at
 the gain multiplier, where d - f - c and the saturating operand select sit
 in front of the long route into the DSP row. The schedule fixes that cycle,
-because e(n) and tx(n) may take only the phases 0 to 2. The 26-tap runs end
-in the tail taps.
+because e(n) and tx(n) may take only the phases 0 to 2. Three of the four
+26-tap runs end there as well and the fourth in the eta shifter. The tail
+taps take 563 LUTs (LUT4 plus two per CCU2C), of which the serial step
+shifter is 236.
 
 Verification
 ------------

@@ -327,3 +327,131 @@ Not met and not checked
 - The whole design was synthesized and packed on 0fec1ab only, not placed,
   routed or timed. The top-level testbench (``make sim``, Verilator, 13
   cases) and ``make lint`` passed on clean exports of 86bfa3d and 144d091.
+
+Third round: the 26-tap tail
+============================
+
+At commit 63f091f the 24-tap image was frozen for place and route. One
+canceller then took 5,918 LUT4 equivalents at 24 taps and 7,296 at 26, so
+the tail of taps 24 and 25 cost 1,378: its own full tap step (569), a
+line of its own, the Karatsuba operand sums on both sides, a k1 lane-sum
+adder and the operand selects of three products per tap. The field image
+of 63f091f packs into 85,789 logic cells, 2,149 more than the device has. We
+rebuilt the tail for 6,500 or less and kept every change inside logic that
+exists only when ``TAPS`` is above 24. After every commit ``make
+canceller-stat`` gave the 24-tap figures of 63f091f exactly (3,736 LUT4,
+1,091 CCU2C, 5,035 flip-flops), and ``make canceller-sim`` and ``make
+canceller-sim-field`` passed (six cases each, bit-exact, corrupted vector
+and bad tag caught).
+
+Changes
+-------
+
+- bb6655a takes four real products per tail tap, all eight slots of each
+  multiplier. The update adds each product to the one before it and feeds
+  one serial step shifter that takes the four real words in turn. The
+  filter sends -xr wa and xi wb to k3 and xi wa and xr wb to k2, so it
+  needs no operand sums and no k1 adder. The tap parts sit in a ring that
+  turns at every write, so neither pass selects a tap.
+- 6b1b5c2 rounds by the carry of the tap adder. rsh(v, s) is
+  floor(v 2^-s) + v[s-1], so the shifter keeps one bit below the step and
+  the accumulator loses its rounding select. The reads are cleared in
+  their registers instead of behind the RAM.
+- 99cb281 reads the tail words from the last lane's line, which still
+  holds x(n-21) to x(n-28) when the tail needs them. The tail line, its
+  write select and its wipe go. The last lane's RAM gets two more read
+  copies, so the DPR16X4 count stays at 64.
+- 5923422 carries v at 35 bits (each product is below 2^32) and forms the
+  read addresses from ``slot`` directly.
+- db9f518 keeps -xi and -xr as x - 1 and inverts them inside the operand
+  selects. Yosys puts an inverter LUT per bit in front of the carry chain
+  of a negation, about 15 LUTs each.
+
+Results
+-------
+
+``make canceller-stat`` at 26 taps:
+
+=========  ==========  ======  =====  =====  =======  =====
+Commit     LUT4 eq.    LUT4    CCU2C  FF     DPR16X4  MULT
+=========  ==========  ======  =====  =====  =======  =====
+63f091f    7,296       4,714   1,291  5,929  64       25
+bb6655a    6,625       4,269   1,178  5,460  64       25
+6b1b5c2    6,558       4,202   1,178  5,497  64       25
+99cb281    6,529       4,173   1,178  5,497  64       25
+5923422    6,512       4,156   1,178  5,487  64       25
+db9f518    6,481       4,125   1,178  5,487  64       25
+=========  ==========  ======  =====  =====  =======  =====
+
+The tail now costs 563 LUT4 equivalents instead of 1,378. The serial step
+takes 236 LUT4, the tail part of ``canceller_taps`` 154 LUT4 and 87 CCU2C.
+Of the latter, the k2 and k3 lane-sum adders take 38 CCU2C and the three
+operand selects about 100 LUT4. Removing the selects and negations in a
+trial synthesis (not a working design) showed what each costs, which is how
+the negation inverters were found.
+
+nextpnr out of context (``flow/ooc/canceller/run.sh``, 26 taps, 164 MHz,
+seeds side by side on an export of each commit):
+
+=========  ==============================  =================  ========
+Commit     Fmax MHz, seeds 1 to 4          TRELLIS_COMB       FF (pnr)
+=========  ==============================  =================  ========
+63f091f    149.3, 152.7, 147.2, 155.7      8,170              5,925
+bb6655a    150.9, 158.7, 157.7, 159.4
+db9f518    151.1, 148.6, 158.2, 157.3      7,318              5,484
+=========  ==============================  =================  ========
+
+The 63f091f figures are those of 144d091 above, which has the same
+canceller. No run ends in the tail any more. Seeds 1 to 3 of db9f518 end
+at the gain multiplier as the 24-tap runs do, seed 4 in the eta shifter::
+
+    gain_b.a ... CCU2C ... -> gain_b.mult A11        6.62 ns (seed 1)
+    gain_a.a ... CCU2C ... -> gain_a.mult A3         6.73 ns (seed 2)
+    move.right -> move.parts_re                      6.36 ns (seed 4)
+
+The whole field image was built on a clean export of db9f518 with ``make
+build/flow/field/synth/repeater_top.json`` and packed with nextpnr
+``--pack-only`` and ``flow/fit.py``. It fits, where the same steps on
+63f091f do not (85,789 TRELLIS_COMB, 102%)::
+
+    TRELLIS_COMB     81961 of 83640     97%  fits
+    TRELLIS_FF       60265 of 83640     72%  fits
+    MULT18X18D         156 of 156      100%  fits
+    fit: the design fits the device
+
+The guard and the solver changed between the two commits as well, so
+3,408 of the 3,828 cells saved (four times the out-of-context difference)
+are the canceller's. ``make lint sim`` passed on the same export (13 of 13
+top-level cases, 24 taps).
+
+What failed
+-----------
+
+- The first form of 6b1b5c2 added the rounding carry as an unsigned
+  one-bit term, which made the tap sum unsigned. Every 26-tap case failed
+  and the corrupted-vector check missed its planted error. We made the
+  carry a signed two-bit term before the commit.
+- One read port for both tail passes saves eight DPR16X4 but cost 38 LUT4
+  in synthesis, so we kept two.
+- Flags made as delayed copies of others instead of phase decodes saved two
+  LUT4 for 19 flip-flops, and we dropped them.
+
+Not met and not checked
+-----------------------
+
+- 164 MHz is not met out of context at 26 taps (148.6 to 158.2 MHz). The
+  range is no worse than the 147.2 to 155.7 MHz of 63f091f, but seed 2 is
+  4.1 MHz below its own run there.
+- The field image was synthesized and packed, not placed, routed or timed.
+  It leaves 1,679 logic cells free (98% used) and every multiplier taken,
+  which may not be enough room to route.
+- A Verilator lint with the field parameters (``TAPS`` 26, ``IMAGE`` 1)
+  stops on three width warnings in the control and solver units, as it
+  does on 63f091f. None is in the canceller, and ``make lint`` covers only
+  the release parameters.
+- The 24-tap image was not rerun out of context, since its netlist
+  statistics did not change.
+- ``make canceller-sim-field`` runs 1,200 samples per case. The clamp of
+  s at 35 and the overflow of a fitting step to 2^24 through the rounding
+  carry are not reached in simulation. The second rests on the argument
+  in the canceller notes.

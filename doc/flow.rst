@@ -48,6 +48,10 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   case, so there is no separate ABC choice.
 - We flatten the design ourselves with ``flatten -scopename`` before
   ``synth_ecp5``, so that every cell keeps the instance path of its unit.
+- ``flow/carry.py`` disconnects the carry-out of every CCU2C that nothing
+  reads. nextpnr gives each chain with a connected carry-out an extra CCU2C to
+  bring the carry into the fabric, whether it is read or not. At 63f091f this
+  removed 1,193 such cells, and the pack went from 79,549 to 77,163 logic cells.
 - nextpnr runs with ``--placer static`` and the LPF in ``constraints/``. No
   allow-fail or allow-unconstrained option is used, so a failing clock or an
   unplaced port makes the run fail. ``flow-test`` checks this on the makefile
@@ -68,6 +72,14 @@ listed instance is constrained to the row of that instance, and the logic
 around the multipliers is placed freely. The instance paths and modules are
 read from the synthesized netlist. The script fails if a row has no
 multipliers in the device or a module of the table has no instance.
+
+At 24 taps every multiplier of the device is used: the cancellers take 23
+each, two to row 10 and two to row 58, and the solvers 15 each, because
+their normalization products move onto the spare multipliers. Three solvers
+fill 45 of row 34, and the fourth solver and the four guard multipliers are
+left to the placer, which has exactly the 19 remaining sites. The field image
+(``flow/floorplan_field.csv``) has 25 per canceller and 13 per solver, so
+all four solvers fit row 34 there.
 
 Reports
 -------

@@ -58,11 +58,12 @@ define flow_synth
 	FLOW_TOP=$(FLOW_TOP) FLOW_OUT=$(1)/$(FLOW_TOP) FLOW_INCLUDE=$(FLOW_INCLUDE) \
 	FLOW_SOURCES="$(FLOW_RTL)" FLOW_PARAMS="$(2)" FLOW_SYNTH_OPTS="$(FLOW_SYNTH_OPTS)" \
 	    yosys -q -l $(1)/yosys.log -c flow/synth.tcl
+	$(PYTHON) flow/carry.py $(1)/$(FLOW_TOP).json
 	$(PYTHON) flow/utilization.py $(1)/$(FLOW_TOP).json $(FLOW_BUDGET) \
 	    --output $(1)/utilization.txt
 endef
 
-$(FLOW)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl $(FLOW_BUDGET)
+$(FLOW)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET)
 	$(call flow_synth,$(FLOW)/synth,$(FLOW_PARAMS))
 
 synth: $(FLOW)/synth/$(FLOW_TOP).json
@@ -127,11 +128,16 @@ reports: pnr
 	cat $(FLOW)/synth/utilization.txt $(FLOW)/seeds$(FLOW_PNR_TAG).txt
 
 # FIELD IMAGE
-$(FLOW)/field/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl $(FLOW_BUDGET)
+$(FLOW)/field/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET)
 	$(call flow_synth,$(FLOW)/field/synth,$(FLOW_FIELD_PARAMS))
 
+# At 26 taps the cancellers take two more multipliers each and the solvers
+# keep their LUT multipliers, so the multiplier rows are shared differently.
+FLOW_FIELD_FLOORPLAN_TABLE ?= flow/floorplan_field.csv
+
+$(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: FLOW_FLOORPLAN_TABLE := $(FLOW_FIELD_FLOORPLAN_TABLE)
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: $(FLOW)/field/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE)
+        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE)
 	$(call flow_pnr,$<,$(@D),$(FLOW_SEED))
 
 field: $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status

@@ -73,13 +73,16 @@ around the multipliers is placed freely. The instance paths and modules are
 read from the synthesized netlist. The script fails if a row has no
 multipliers in the device or a module of the table has no instance.
 
-At 24 taps every multiplier of the device is used: the cancellers take 23
-each, two to row 10 and two to row 58, and the solvers 15 each, because
-their normalization products move onto the spare multipliers. Three solvers
-fill 45 of row 34, and the fourth solver and the four guard multipliers are
-left to the placer, which has exactly the 19 remaining sites. The field image
-(``flow/floorplan_field.csv``) has 25 per canceller and 13 per solver, so
-all four solvers fit row 34 there.
+A row of ``-`` leaves the multipliers of an instance to the placer, and the
+deepest listed instance decides. At 24 taps every multiplier of the device is
+used: the cancellers take 23 each, two to row 10 and two to row 58, and the
+solvers 15 each, because their two normalization products (``solver_lmul``)
+move onto the spare multipliers. The 13 loop, correlation and coefficient
+multipliers of each solver fill row 34, and the eight normalization products
+and the four guard multipliers are left to the placer, which has exactly the
+12 remaining sites in rows 10 and 58. The field image
+(``flow/floorplan_field.csv``) has 25 per canceller and 13 per solver, so all
+four solvers fit row 34 there.
 
 Reports
 -------

@@ -39,7 +39,8 @@ for rule in rules:
         raise RuntimeError(f"floorplan: no instance of {rule['module']}")
     chosen = paths if rule["instance"] == "*" else [paths[int(rule["instance"])]]
     for path in chosen:
-        instances[path] = int(rule["row"])
+        # a row of "-" leaves the multipliers of the instance to the placer
+        instances[path] = None if rule["row"].strip() == "-" else int(rule["row"])
 
 # MULTIPLIER ROWS
 width = 0
@@ -50,7 +51,7 @@ for bel in ctx.getBels():
     if ctx.getBelType(bel) == "MULT18X18D":
         multiplier_rows.add(location.y)
 
-for row in sorted(set(instances.values())):
+for row in sorted(set(row for row in instances.values() if row is not None)):
     if row not in multiplier_rows:
         raise RuntimeError(f"floorplan: row {row} has no multipliers (rows {sorted(multiplier_rows)})")
     ctx.createRectangularRegion(f"multiplier_row_{row}", 0, row, width - 1, row)
@@ -64,8 +65,10 @@ for name, cell in ctx.cells:
     while path and path not in instances:
         path = path.rsplit(".", 1)[0] if "." in path else ""
     if path:
-        ctx.constrainCellToRegion(name, f"multiplier_row_{instances[path]}")
+        if instances[path] is not None:
+            ctx.constrainCellToRegion(name, f"multiplier_row_{instances[path]}")
         placed[path] += 1
 
 for path, row in sorted(instances.items(), key=lambda item: natural(item[0])):
-    print(f"floorplan: {path} ({module_of[path]}) -> row {row}: {placed[path]} multipliers")
+    where = f"row {row}" if row is not None else "any row"
+    print(f"floorplan: {path} ({module_of[path]}) -> {where}: {placed[path]} multipliers")

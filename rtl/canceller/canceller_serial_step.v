@@ -5,7 +5,7 @@ module canceller_serial_step (
     input  wire signed [34:0] v,          // re or im of conj(x) eta_3, not rounded
     input  wire [2:0]         coarse,     // (s + 23) / 8
     input  wire [2:0]         fine,       // (s + 23) mod 8
-    input  wire [7:0]         fine_mask,  // bits 24 + fine and up of the coarse word, to bit 31
+    input  wire [7:0]         fine_mask,  // bits 25 + fine and up of the coarse word, to bit 32
     output reg  signed [24:0] dw,         // low bits of floor(v 2^-s), exact when fit
     output reg                round,      // bit s - 1 of v, the carry of the rounding
     output reg                fit,        // floor(v 2^-s) fits 25 bits

@@ -274,9 +274,9 @@ module canceller_taps #(
 
     // TAIL TAPS
     // Taps 8 LANES and 8 LANES + 1 share one update and one filter
-    // multiplier, with four real products per tap, so that the update takes
-    // its real and imaginary parts through one accumulator and one step
-    // shifter in turn, and the filter needs neither operand sums nor k1.
+    // multiplier with four real products per tap. The update takes its real
+    // and imaginary parts through one accumulator and one step shifter in
+    // turn, and the filter needs neither operand sums nor k1.
     wire signed [35:0] tail_k1, tail_k2, tail_k3;
 
     generate
@@ -292,16 +292,16 @@ module canceller_taps #(
             // UPDATE
             // v_re = xr er + xi ei and v_im = -xi er + xr ei, for tap 24 at
             // phases 4 to 7 and tap 25 at 8 to 11. eta_3 is read straight
-            // from the port at phase 4. A read while the line is wiped is zero.
-            // -x is kept as x - 1 and inverted in the operand select, which
-            // takes the inverter into the select LUT. A wiped read is zero,
-            // so the register is set to all ones.
+            // from the port at phase 4. A read while the line is wiped is
+            // zero. -x is kept as x - 1 and inverted in the operand select,
+            // which takes the inverter into the select LUT, so a wiped
+            // x - 1 is all ones.
             reg signed [15:0] ux_re, ux_im;
             reg signed [16:0] ux_less;                   // x_im - 1
             always @(posedge clk)
                 if (phase[3] | phase[7]) begin
-                    ux_re  <= wiping ? 16'sd0 : tail_update_word[31:16];
-                    ux_im  <= wiping ? 16'sd0 : tail_update_word[15:0];
+                    ux_re   <= wiping ? 16'sd0 : tail_update_word[31:16];
+                    ux_im   <= wiping ? 16'sd0 : tail_update_word[15:0];
                     ux_less <= wiping ? -17'sd1 : $signed(tail_update_word[15:0]) - 17'sd1;
                 end
 
@@ -311,15 +311,15 @@ module canceller_taps #(
             reg fx_take_im, fx_take_neg;                 // 12-18 even, 11/15
             reg to_k2, to_k3;                            // 13/14/17/18, 12/15/16/19
             always @(posedge clk) begin
-                u_even    <= phase[3] | phase[5] | phase[7] | phase[9];
-                u_neg     <= phase[6] | phase[10];
-                u_first   <= phase[3];
-                u_eta_im  <= phase[4] | phase[5] | phase[8] | phase[9];
-                tap_write <= phase[9] | phase[11] | phase[13] | phase[15];
+                u_even      <= phase[3] | phase[5] | phase[7] | phase[9];
+                u_neg       <= phase[6] | phase[10];
+                u_first     <= phase[3];
+                u_eta_im    <= phase[4] | phase[5] | phase[8] | phase[9];
+                tap_write   <= phase[9] | phase[11] | phase[13] | phase[15];
                 fx_take_im  <= phase[11] | phase[13] | phase[15] | phase[17];
                 fx_take_neg <= phase[10] | phase[14];
-                to_k2     <= phase[12] | phase[13] | phase[16] | phase[17];
-                to_k3     <= phase[11] | phase[14] | phase[15] | phase[18];
+                to_k2       <= phase[12] | phase[13] | phase[16] | phase[17];
+                to_k3       <= phase[11] | phase[14] | phase[15] | phase[18];
             end
 
             wire signed [17:0] ua = u_even ? ux_re : u_neg ? ~ux_less : ux_im;
@@ -364,8 +364,8 @@ module canceller_taps #(
             reg signed [16:0] fx_less;                   // x_re - 1, inverted as above
             always @(posedge clk)
                 if (phase[10] | phase[14]) begin
-                    fx_re  <= wiping ? 16'sd0 : tail_filter_word[31:16];
-                    fx_im  <= wiping ? 16'sd0 : tail_filter_word[15:0];
+                    fx_re   <= wiping ? 16'sd0 : tail_filter_word[31:16];
+                    fx_im   <= wiping ? 16'sd0 : tail_filter_word[15:0];
                     fx_less <= wiping ? -17'sd1 : $signed(tail_filter_word[31:16]) - 17'sd1;
                 end
 

@@ -424,6 +424,13 @@ The guard and the solver changed between the two commits as well, so
 are the canceller's. ``make lint sim`` passed on the same export (13 of 13
 top-level cases, 24 taps).
 
+334b5f1 changes only comments in the canceller, and the synthesis report
+gives the four cancellers the same 26,839 LUTs. The same steps on its export
+pack the field image into 79,359 TRELLIS_COMB (94%), because the guard's
+rounding of its 12-bit copies changed in between. Repeated pack runs give
+the same counts on both exports. ``make lint sim``, ``make canceller-sim``
+and ``make canceller-sim-field`` passed there too.
+
 What failed
 -----------
 
@@ -443,8 +450,8 @@ Not met and not checked
   range is no worse than the 147.2 to 155.7 MHz of 63f091f, but seed 2 is
   4.1 MHz below its own run there.
 - The field image was synthesized and packed, not placed, routed or timed.
-  It leaves 1,679 logic cells free (98% used) and every multiplier taken,
-  which may not be enough room to route.
+  It leaves 4,281 logic cells free at 334b5f1 (1,679 at db9f518) and every
+  multiplier taken. Whether that is room enough to route is open.
 - A Verilator lint with the field parameters (``TAPS`` 26, ``IMAGE`` 1)
   stops on three width warnings in the control and solver units, as it
   does on 63f091f. None is in the canceller, and ``make lint`` covers only

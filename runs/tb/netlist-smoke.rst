@@ -244,3 +244,27 @@ Not checked
   try Icarus on the netlist.
 - The flattened synthesis of a4ff878 warned 32 times of conflicting drivers on
   the loop index ``j`` of ``solver_core``, which three processes assign.
+
+Rerun on the third area round
+-----------------------------
+
+``make sim-gate`` on a clean export of commit 11ace6a, after the guard moved
+its lag sums into two DP16KD per path, the solver three words of every
+handoff entry into three more and its normalization products onto MULT18X18D,
+and the canceller's tap step was narrowed. It passed::
+
+    dp16kd_check: planted error in width 1 caught   (and widths 2, 4, 9, 18, 36)
+    compare_pins selftest: PASS
+    path 0: 6673 pin records equal from 82.77 us on, 917 frames carry data
+    path 1: 6673 pin records equal from 82.77 us on, 917 frames carry data
+    path 2: 6673 pin records equal from 82.77 us on, 916 frames carry data
+    path 3: 6673 pin records equal from 82.77 us on, 916 frames carry data
+    host: 73 register accesses equal
+    compare_pins: PASS
+
+The solver's MULT18X18D with its input and output registers and the guard's
+DP16KD, whose read during a write of the same address the RTL declares a
+don't-care, ran through the stand-ins of ``tb/top/gate_models.v``. The limits
+above still hold: one case, the hierarchical netlist, mute and alarm compared
+from the end of the reset. ``mute_hold`` now has a power-up value in the RTL,
+but the comparison was not changed to start earlier.

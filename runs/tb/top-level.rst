@@ -165,3 +165,15 @@ contract: the design document says that a slip keeps w, and the interface
 document counts SLIP_COUNT since the last path reset, while a slip now resets
 the canceller, solver and guard and keeps SLIP_COUNT. Either the documents or
 the design must change, and the case stays as it is until then.
+
+Coverage on the third area round
+--------------------------------
+
+``make coverage`` on a clean export of commit 11ace6a, with the same nine
+cases, gave::
+
+    line coverage 2642 / 2722 = 97.1 %, meets the 90 % target
+
+The lowest file is ``rtl/solver/solver_lmul.v`` (9 of 11 lines), whose LUT
+multiplier branch is built only at 26 taps, which the top-level testbench
+does not run.

@@ -177,3 +177,6 @@ cases, gave::
 The lowest file is ``rtl/solver/solver_lmul.v`` (9 of 11 lines), whose LUT
 multiplier branch is built only at 26 taps, which the top-level testbench
 does not run.
+
+``make sim-x`` on a clean export of commit bebc8f0 (the RTL of the third area
+round) printed ``sim-x: no unknown control output after reset``.

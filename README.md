@@ -32,69 +32,82 @@ numpy and pytest.
 
 ## Status
 
-The figures below come from the run records named in each row, on the
-commits those records give; the whole-design synthesis is from commit 6a95e00.
-Nothing has been loaded on a device.
+Figures come from the run records named in each row, on the commits those
+records give. The whole-design synthesis, placement and routing are from
+commit 11ace6a. Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Whole design, four paths at full width, real pins and I/O cells | built, does not fit | 91,701 LUTs, packed into 99,415 of 83,640 logic cells (118%), 148 of 156 multipliers, 145 of 208 block RAMs (`runs/flow/full-synthesis-2.rst`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold, four seeds | open | no placement of the whole design exists, because it does not fit. A diagnostic placement of two of the four paths on an earlier netlist met clk_slv (98.18 MHz) and clk_ctl, missed clk_cxl (78.66 MHz, a path in the guard) and met hold (`runs/flow/two-path-diagnostic.rst`, picture `runs/flow/two-path-placement.png`) |
-| Units alone, a third above their clock | not met | solver 98 to 100 MHz against 123 (`runs/solver/ooc-timing.rst`), canceller 148.6 to 154.6 MHz against 164 (`runs/canceller/ooc_timing.rst`), guard 106 to 114 MHz against 164, below its own 122.88 (`runs/guard/ooc-timing.rst`) |
+| Whole design, four paths at full width, real pins and I/O cells | built, fits | 70,190 LUTs, packed into 73,880 of 83,640 logic cells (88%), 57,281 flip-flops, 156 of 156 multipliers, 165 of 208 block RAMs (`runs/flow/place-and-route-1.rst`) |
+| Placed and routed on the full device, four seeds | placed, not routed | all four seeds place at 88%; neither router1 nor router2 converged in the time the runs had (router1 stalled with 151,675 of 344,500 arcs left on the best seed, router2 overuse rose again after iteration 10). At 95% and 96% the placement itself stalled (`runs/flow/place-and-route-1.rst`) |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | no routed timing exists. nextpnr's estimate after placement (seed 3): clk_cxl 43.97 MHz, clk_slv 70.63 MHz, clk_ctl 66.60 MHz (`runs/flow/place-and-route-1.rst`) |
+| Every clock crossing listed, synchronized and bounded | check built, not run on the whole design | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings; on the routed two-path netlist of 50ebf85 it leaves the findings that the RTL changes of 641f093 remove and 32 endpoints of the handoff read (`runs/flow/crossing-check.rst`) |
+| Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 122.2 to 126.6 MHz against 164 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
-| ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met | 6 of 20 cases meet all three segments, for 24 and for 26 taps. Every case with a bulk delay of 24 samples or less misses, limited by the closed-loop bias (`runs/model/targets-first-campaign.md`, `runs/model/closed-loop-bias.md`) |
-| Every transmitted sample bit-exact to the model at the top level | met in simulation | 13 top-level cases on short frames (`make sim` in the CI run of commit ac247e0); 307,200 samples per path at full length on commit 6a95e00 (`runs/tb/full-length.rst`) |
+| ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | best: 6 of 20 cases meet all three segments (first campaign, `runs/model/targets-first-campaign.md`). The limit is the closed-loop bias at bulk delays of 24 samples or less (`runs/model/closed-loop-bias.md`). The second attempt (proportional loading, `runs/model/proportional-loading.md`) and the third (a prefiltered update, `runs/model/prefiltered-update.md`, 4 of 20) did not lift it |
+| Every transmitted sample bit-exact to the model at the top level | met in simulation | 13 top-level cases on short frames (`make sim` in the CI run of 3f1bff9); 307,200 samples per path at full length on commit 6a95e00 (`runs/tb/full-length.rst`) |
 | Pin-to-pin latency at most 0.5 us and constant across resets | met in simulation | 372.3 to 380.5 ns at lock and after every reset, 487.8 ns at the wander limit before a slip (`runs/io/alignment_restart.rst`) |
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
-| Line coverage of 90% | met | 2,712 of 2,781 RTL lines, 97.5%, over nine cases (`make coverage` on commit 6a95e00) |
-| Four-state run, no unknown control output after reset | met | `make sim-x` (`runs/tb/top-level.rst`) |
-| Smoke test on the synthesized netlist | met on the traffic case | 600 samples per path on the hierarchical synth_ecp5 netlist, every pin record and register access equal to the RTL's from the end of the reset on (`runs/tb/netlist-smoke.rst`) |
-| Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`); no bitstream of the design exists |
-| 26-tap field image | synthesized, does not fit | 98,494 LUTs and 156 of 156 multipliers (the `field` synthesis of commit 6a95e00) |
-| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of commit ac247e0) |
-| CI within twenty minutes | not met | 24 minutes on a clean clone of commit ac247e0 with an empty HOME: 15 passed, 0 failed, `fit` a listed known miss |
+| Line coverage of 90% | met | 2,642 of 2,722 RTL lines, 97.1%, over nine cases (`make coverage` on commit 11ace6a, `runs/tb/top-level.rst`) |
+| Four-state run, no unknown control output after reset | met | `make sim-x` on commit bebc8f0 (`runs/tb/top-level.rst`) |
+| Smoke test on the synthesized netlist | met on the traffic case | 600 samples per path on the hierarchical synth_ecp5 netlist of 11ace6a, every pin record and register access equal to the RTL's from the end of the reset on (`runs/tb/netlist-smoke.rst`) |
+| Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`) |
+| Bitstream | not built | no routed design exists |
+| 26-tap field image | synthesized, fits, not placed | 79,359 of 83,640 logic cells (94%) and 156 of 156 multipliers at commit 3f1bff9 (`runs/canceller/area.rst`); its placement did not finish legalisation in over an hour |
+| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 3f1bff9) |
+| CI within twenty minutes | not met | 1,430 s (24 minutes) on a clean clone of 3f1bff9 with an empty HOME, beside four place-and-route runs: 16 passed, 0 failed. The targets now run three at a time |
 
 ## Known issues
 
 Each item has its reason. A target that is missed stays listed with its best
 figure.
 
-1. The whole design does not fit the LFE5U-85F: 99,415 logic cells against
-   83,640. The guard (7,020 LUTs per path against an estimate of 900), the
-   solver (6,327 against 2,600) and the canceller (8,029 against 5,000) are
-   over their estimates after one round of area work each. The guard needs a
-   time-shared arithmetic and log unit, the canceller a shared tap-step
-   shifter, and the solver its handoff RAM in block RAM. CI lists `fit` as a
-   known miss.
-2. No placement, routing, timing, hold or bitstream of the whole design
-   exists, so no clock is shown met in the device. The diagnostic two-path
-   placement fails clk_cxl at 78.66 MHz in the guard, and its crossing check
-   reports the rx_align phase samplers, the gates ahead of the reset
-   synchronizers and the clock-gate enables, which still have to be resolved
-   or shown safe.
-3. The solver's single-cycle Gauss-Seidel step takes about 10 ns (multiplier
-   3.05 ns plus routing), so the solver reaches 98 to 100 MHz alone against
-   the 123 MHz aim and has only 6 to 9% margin over 92.16 MHz.
-4. The guard reaches 106 to 114 MHz alone, below clk_cxl, because its trips,
-   ramp and check share the three cycles between tx_strobe and the next tick.
-5. The canceller reaches 148.6 to 154.6 MHz alone (24 taps) and 139.5 to
-   154.0 MHz (26 taps) against the 164 MHz aim.
-6. Multipliers: 23 per canceller (25 for 26 taps) against 22 (24) in the
+1. The units are over the requirement's estimates after three rounds of area
+   work: per path the canceller takes 6,049 LUTs against 5,000, the solver
+   4,857 against 2,600 and the guard 5,090 against 900 (commit 11ace6a). The
+   guard would need one time-shared arithmetic unit with its meters and
+   decision state in LUT RAM to come near 2,500 (`runs/guard/ooc-timing.rst`).
+   The design fits at 88% of the logic cells, with every multiplier in use.
+2. The whole design places but has not been routed, so no clock, hold
+   figure, crossing check or bitstream of the product exists. At 88% of the
+   logic cells with every multiplier in use, router1 stalled and router2 did
+   not converge in the time the runs had. nextpnr's estimate after placement
+   is 43.97 MHz for clk_cxl and 70.63 MHz for clk_slv, far below their
+   clocks; the critical path behind the clk_cxl estimate was not traced. The
+   next runs need less congestion: fewer logic cells, a placement without
+   the multiplier floorplan or with HeAP, and the critical paths read
+   (`runs/flow/place-and-route-1.rst`).
+3. The solver's single-cycle Gauss-Seidel step takes about 10 ns, so the
+   solver reaches 93.1 to 104.2 MHz alone against the 123 MHz aim; three of
+   twelve seeds close below 98 MHz when its loop and fresh multipliers land
+   in two rows, which the whole-design floorplan avoids.
+4. The guard reaches 122.2 to 126.6 MHz alone against 164 MHz, because its
+   trips, ramp and check share the three cycles between tx_strobe and the
+   next tick. Applying the decision to sample n+2, or sampling the settings a
+   sample earlier, would give it eight.
+5. The canceller reaches 155.5 to 159.7 MHz alone at 24 taps and 147.2 to
+   155.7 MHz at 26 taps against the 164 MHz aim.
+6. Multipliers: 23 per canceller (25 at 26 taps) against 22 (24) in the
    architecture, because the error loop and gain need a fifth multiplier in
-   the current schedule. The field image uses all 156.
-7. The convergence targets are missed in 14 of 20 cases. With the gain 10 dB
-   above isolation, the transmitted signal carries the wanted signal, and
-   the taps learn to predict it. The bound this sets is 22.6 dB at a bulk
-   delay of 8 samples, 25.3 dB at 12 and 29.5 dB at 24, and the measured
-   floors follow it. Step size and regularization cannot move a bound of the
-   converged solution; a probe signal, a frequency shift or prewhitening
-   would, and none is built. Half-loaded cases sit a further 3 dB low for a
-   reason not yet found.
+   the current schedule; the four-multiplier schedule leaves no slot free
+   once the et rh terms take four real products each. At 24 taps the solvers
+   take the eight spare multipliers for their normalization products, so the
+   production image uses all 156.
+7. The convergence targets are missed after three attempts. The best figure
+   is 6 of 20 cases meeting all three segments, for 24 and for 26 taps
+   (first campaign). With the gain 10 dB above isolation the transmitted
+   signal carries the wanted signal and the taps learn to predict it, which
+   bounds the ERLE at 22.6 dB for a bulk delay of 8 samples, 25.3 dB at 12 and
+   29.5 dB at 24. A loading proportional to r_0 and a prefiltered update (a
+   fourth-order filter that lifts the bound to 29.9 dB but slows the
+   adaptation, 4 of 20 cases) did not move it; a frequency shift or probe is
+   not acceptable for a repeater (`runs/model/prefiltered-update.md`).
+   Half-loaded cases at short delays stay at 15 to 25 dB.
 8. With a step size below one, the GSFAP update diverges on OFDM with deep
    spectral nulls unless delta loads the diagonal. The loading is absolute,
-   so its effect depends on the transmit level. A loading proportional to
-   r_0 did better in an experiment but is not adopted.
+   so its effect depends on the transmit level. With a lighter loading
+   (r_0/4 + 65,536) the half-loaded short-delay cases diverge.
 9. A slip or rejoin that has to move the path tick restarts the path, so its
    coefficients are lost and it converges again from zero. Convergence after
    such a restart was not measured.
@@ -111,7 +124,8 @@ figure.
     cannot be made at 10 MHz SPI.
 13. The ECP5 primitives that yosys ships only as blackboxes (IDDRX1F,
     ODDRX1F, EHXPLLL, OSCG, DCCA, DELAYG, USRMCLK) are simulated with
-    behavioural stand-ins under `tb/`.
+    behavioural stand-ins under `tb/`, and so are MULT18X18D and DP16KD in
+    the netlist smoke test.
 14. A host reset or a reference loss cuts the transmit frame in flight.
 15. The installed ecpmulti writes a jump table only with a third image, so
     the flash carries a spare golden copy at 0x800000. The flash engine has
@@ -122,13 +136,34 @@ figure.
     be up to 2 us late.
 17. The two equivalent planted-bug rows were judged by reading the RTL, not
     by a proof.
-18. CI takes longer than the twenty-minute aim: 24 minutes on a clean
-    clone, of which synthesis of the whole design takes about 10.
+18. CI took 24 minutes on a clean clone of 3f1bff9, with the targets one
+    after another on a machine that was also placing the design. They now
+    run three at a time; the time of that form is not yet measured.
 19. The netlist smoke test runs only the traffic case, on the hierarchical
-    netlist rather than the flattened one that is placed, with a DP16KD
-    stand-in because the installed cell library gives it no behaviour. Its
-    Verilator build takes about 26 minutes. Mute and alarm are compared only
-    from the end of the reset, because `mute_hold` in the top level has no
-    power-up value in the RTL.
+    netlist rather than the flattened one that is placed. Mute and alarm are
+    compared only from the end of the reset; `mute_hold` now has a power-up
+    value, but the comparison was not moved.
 20. The MULT18X18D wrappers of the canceller and the solver are the same
     cell with small differences and could be one shared module.
+21. The 26-tap field image fits at 94% with all 156 multipliers, but its
+    placement did not get through legalisation in over an hour. Verilator's
+    lint with the field parameters stops on three width warnings in
+    `rtl/ctl/control.v` and `rtl/solver/solver_core.v`; `make lint` checks
+    the 24-tap parameters only.
+22. The crossing check reads the quarter-cycle bound from the receive clocks
+    to the arrival-phase samplers by hand, and its related-clock bound leaves
+    out setup time and the skew between the two global clocks. DELTA is read
+    in clk_slv as a quasi-static setting, safe only because it may be written
+    while the path is held in reset; the testbench asserts it.
+23. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
+    the clk_cxl edge and are captured by the canceller a cycle later.
+24. Guard: if ROUNDS is lowered below the round in progress, the model never
+    ends the block while the RTL wraps its 10-bit round counter after 1,024
+    rounds and drops the block's lag sums; the estimate data registers are
+    unknown until the first restart; the block RAM read-during-write
+    don't-care and the cut picked in cycle 1 rely on tx_strobe being at least
+    eight cycles apart, which the unit cases run only at exactly eight.
+25. Canceller: the clamp of s at 35 and the 40-bit saturation of C are not
+    reached by any case. Solver: 38-bit row sums and Q < 2^37 rest on bounds
+    argued on paper (TAPS at most 32).
+

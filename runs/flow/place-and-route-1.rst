@@ -56,6 +56,21 @@ placement, seed 3::
     Max frequency for clock 'clk_ctl': 66.60 MHz (PASS at 61.44 MHz)
     Max frequency for clock '$glbnet$rx_clk[3]$TRELLIS_IO_IN': 113.44 MHz (FAIL at 122.88 MHz)
 
+Seed 1 was placed once more with ``--no-route`` to keep the placed netlist.
+``flow/placement.py`` counts the multipliers per row, and
+``runs/flow/placement.png`` draws the placement (multipliers and block RAMs
+coloured by unit on the three rows, canceller red, solver blue, guard
+green, capture cyan; logic density in grey)::
+
+    row    total  canceller      guard     solver
+    10        52         46          0          6
+    34        52          0          0         52
+    58        52         46          4          2
+
+nextpnr's estimate after that placement is 66.70 MHz for clk_cxl, 62.67 MHz
+for clk_slv and 77.44 MHz for clk_ctl. A report written without routing
+holds no critical paths, so the path behind these figures was not traced.
+
 Routing with router1 (344,500 arcs) slowed to a stall: after 47 minutes seed
 3 still had 151,675 arcs to route at 489 s per thousand iterations, and seeds
 1, 2 and 4 stood at 235,000 to 253,000. We stopped them and placed the same
@@ -83,10 +98,9 @@ What this leaves open
 - No routed netlist of the product exists, so there is no routed timing, hold
   figure, crossing check of the whole design or bitstream. The README lists
   this among its known issues.
-- The post-placement estimate of clk_cxl (43.97 MHz) is far below the units'
-  out-of-context figures (122 to 160 MHz). Its critical path was not traced,
-  because the runs were quiet (``-q``) and no placed netlist was written
-  with a report.
+- The post-placement estimates of clk_cxl (43.97 MHz on seed 3, 66.70 MHz
+  on seed 1) are far below the units' out-of-context figures (122 to 160
+  MHz). Their critical paths were not traced.
 - The next runs should first cut congestion: fewer logic cells (the guard's
   time-shared rewrite), a placement without the multiplier floorplan
   (``FLOW_FLOORPLAN=0``) and one with HeAP at this density, and a report of

@@ -38,7 +38,7 @@ The clk_cxl path is 12.71 ns inside the guard of UL0, from a carry chain of
 its decision to ``gain_next``. The solver meets 92.16 MHz with 6.5% margin.
 Hold is met on every clock with nextpnr's ideal clocks.
 
-The placement is drawn in ``runs/flow/two-path-placement.png`` (canceller red
+The placement was drawn by ``flow/placement.py`` (canceller red
 on row 10, solver blue on row 34, guard green, capture cyan, other logic
 grey). ``flow/placement.py`` counts 46 multipliers on row 10, 26 on row 34
 and the two guard multipliers on row 58.

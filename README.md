@@ -40,7 +40,7 @@ commit 11ace6a. Nothing has been loaded on a device.
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 70,190 LUTs, packed into 73,880 of 83,640 logic cells (88%), 57,281 flip-flops, 156 of 156 multipliers, 165 of 208 block RAMs (`runs/flow/place-and-route-1.rst`) |
 | Placed and routed on the full device, four seeds | placed, not routed | all four seeds place at 88%; neither router1 nor router2 converged in the time the runs had (router1 stalled with 151,675 of 344,500 arcs left on the best seed, router2 overuse rose again after iteration 10). At 95% and 96% the placement itself stalled (`runs/flow/place-and-route-1.rst`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | no routed timing exists. nextpnr's estimate after placement (seed 3): clk_cxl 43.97 MHz, clk_slv 70.63 MHz, clk_ctl 66.60 MHz (`runs/flow/place-and-route-1.rst`) |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | no routed timing exists. nextpnr's estimate after placement: clk_cxl 43.97 and 66.70 MHz, clk_slv 70.63 and 62.67 MHz, clk_ctl 66.60 and 77.44 MHz on seeds 3 and 1 (`runs/flow/place-and-route-1.rst`, picture `runs/flow/placement.png`) |
 | Every clock crossing listed, synchronized and bounded | check built, not run on the whole design | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings; on the routed two-path netlist of 50ebf85 it leaves the findings that the RTL changes of 641f093 remove and 32 endpoints of the handoff read (`runs/flow/crossing-check.rst`) |
 | Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 122.2 to 126.6 MHz against 164 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
@@ -55,8 +55,8 @@ commit 11ace6a. Nothing has been loaded on a device.
 | Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`) |
 | Bitstream | not built | no routed design exists |
 | 26-tap field image | synthesized, fits, not placed | 79,359 of 83,640 logic cells (94%) and 156 of 156 multipliers at commit 3f1bff9 (`runs/canceller/area.rst`); its placement did not finish legalisation in over an hour |
-| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 3f1bff9) |
-| CI within twenty minutes | not met | 1,430 s (24 minutes) on a clean clone of 3f1bff9 with an empty HOME, beside four place-and-route runs: 16 passed, 0 failed. The targets now run three at a time |
+| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 6365eb8) |
+| CI within twenty minutes | met | 11 minutes 45 seconds on a clean clone of 6365eb8 with an empty HOME, beside running place-and-route jobs: 16 passed, 0 failed, no known miss |
 
 ## Known issues
 
@@ -73,8 +73,8 @@ figure.
    figure, crossing check or bitstream of the product exists. At 88% of the
    logic cells with every multiplier in use, router1 stalled and router2 did
    not converge in the time the runs had. nextpnr's estimate after placement
-   is 43.97 MHz for clk_cxl and 70.63 MHz for clk_slv, far below their
-   clocks; the critical path behind the clk_cxl estimate was not traced. The
+   is 43.97 to 66.70 MHz for clk_cxl and 62.67 to 70.63 MHz for clk_slv, far
+   below their clocks; the critical paths behind them were not traced. The
    next runs need less congestion: fewer logic cells, a placement without
    the multiplier floorplan or with HeAP, and the critical paths read
    (`runs/flow/place-and-route-1.rst`).
@@ -136,34 +136,34 @@ figure.
     be up to 2 us late.
 17. The two equivalent planted-bug rows were judged by reading the RTL, not
     by a proof.
-18. CI took 24 minutes on a clean clone of 3f1bff9, with the targets one
-    after another on a machine that was also placing the design. They now
-    run three at a time; the time of that form is not yet measured.
-19. The netlist smoke test runs only the traffic case, on the hierarchical
+18. The netlist smoke test runs only the traffic case, on the hierarchical
     netlist rather than the flattened one that is placed. Mute and alarm are
     compared only from the end of the reset; `mute_hold` now has a power-up
     value, but the comparison was not moved.
-20. The MULT18X18D wrappers of the canceller and the solver are the same
+19. The MULT18X18D wrappers of the canceller and the solver are the same
     cell with small differences and could be one shared module.
-21. The 26-tap field image fits at 94% with all 156 multipliers, but its
+20. The 26-tap field image fits at 94% with all 156 multipliers, but its
     placement did not get through legalisation in over an hour. Verilator's
     lint with the field parameters stops on three width warnings in
     `rtl/ctl/control.v` and `rtl/solver/solver_core.v`; `make lint` checks
     the 24-tap parameters only.
-22. The crossing check reads the quarter-cycle bound from the receive clocks
+21. The crossing check reads the quarter-cycle bound from the receive clocks
     to the arrival-phase samplers by hand, and its related-clock bound leaves
     out setup time and the skew between the two global clocks. DELTA is read
     in clk_slv as a quasi-static setting, safe only because it may be written
-    while the path is held in reset; the testbench asserts it.
-23. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
+    while the path is held in reset; the testbench asserts it. On the routed
+    two-path netlist of 50ebf85, 32 endpoints of the handoff entry register
+    were reached from clk_slv flops other than through the handoff RAM; this
+    has to be read again on a routed netlist of the current RTL.
+22. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.
-24. Guard: if ROUNDS is lowered below the round in progress, the model never
+23. Guard: if ROUNDS is lowered below the round in progress, the model never
     ends the block while the RTL wraps its 10-bit round counter after 1,024
     rounds and drops the block's lag sums; the estimate data registers are
     unknown until the first restart; the block RAM read-during-write
     don't-care and the cut picked in cycle 1 rely on tx_strobe being at least
     eight cycles apart, which the unit cases run only at exactly eight.
-25. Canceller: the clamp of s at 35 and the 40-bit saturation of C are not
+24. Canceller: the clamp of s at 35 and the 40-bit saturation of C are not
     reached by any case. Solver: 38-bit row sums and Q < 2^37 rest on bounds
     argued on paper (TAPS at most 32).
 

@@ -33,8 +33,9 @@ numpy and pytest.
 ## Status
 
 Figures come from the run records named in each row, on the commits those
-records give. The whole-design synthesis, placement and routing are from
-commit 11ace6a. Nothing has been loaded on a device.
+records give. The whole-design synthesis and placement are from commit
+11ace6a, and no routed design exists yet. Nothing has been loaded on a
+device.
 
 | Requirement | State | Figure and run |
 |---|---|---|

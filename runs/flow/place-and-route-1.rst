@@ -85,7 +85,7 @@ Seed    lowest           last seen        iterations
 1       30,080 (7)       50,216 (17)      17
 2       27,540 (9)       54,148 (18)      18
 3       30,710 (10)      40,874 (14)      14
-4       28,354 (7)       30,518 (14)      14
+4       28,354 (7)       48,465 (18)      18
 ======  ===============  ===============  ===============
 
 Each iteration took about a minute, and from the tenth on the overuse grew

@@ -88,9 +88,9 @@ Seed    lowest           last seen        iterations
 4       28,354 (7)       48,465 (18)      18
 ======  ===============  ===============  ===============
 
-Each iteration took about a minute, and from the tenth on the overuse grew
-again on three of the four seeds, so the runs were not going to finish
-before the stop.
+Each iteration took about a minute. After its lowest point, between the
+seventh and the tenth iteration, the overuse grew again on every seed, so
+the runs were stopped before the session ended.
 
 What this leaves open
 ---------------------

@@ -90,7 +90,7 @@ Seed    lowest           last seen        iterations
 
 Each iteration took about a minute. After its lowest point, between the
 seventh and the tenth iteration, the overuse grew again on every seed, so
-the runs were stopped before the session ended.
+the runs were stopped.
 
 What this leaves open
 ---------------------

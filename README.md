@@ -40,7 +40,7 @@ device.
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 70,190 LUTs, packed into 73,880 of 83,640 logic cells (88%), 57,281 flip-flops, 156 of 156 multipliers, 165 of 208 block RAMs (`runs/flow/place-and-route-1.rst`) |
-| Placed and routed on the full device, four seeds | placed, not routed | all four seeds place at 88%; neither router1 nor router2 converged in the time the runs had (router1 stalled with 151,675 of 344,500 arcs left on the best seed, router2 overuse rose again after iteration 10). At 95% and 96% the placement itself stalled (`runs/flow/place-and-route-1.rst`) |
+| Placed and routed on the full device, four seeds | placed, not routed | all four seeds place at 88%; neither router1 nor router2 converged in the time the runs had (router1 stalled with 151,675 of 344,500 arcs left on the best seed, router2 overuse rose again after its lowest point on every seed). At 95% and 96% the placement itself stalled (`runs/flow/place-and-route-1.rst`) |
 | Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | no routed timing exists. nextpnr's estimate after placement: clk_cxl 43.97 and 66.70 MHz, clk_slv 70.63 and 62.67 MHz, clk_ctl 66.60 and 77.44 MHz on seeds 3 and 1 (`runs/flow/place-and-route-1.rst`, picture `runs/flow/placement.png`) |
 | Every clock crossing listed, synchronized and bounded | check built, not run on the whole design | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings; on the routed two-path netlist of 50ebf85 it leaves the findings that the RTL changes of 641f093 remove and 32 endpoints of the handoff read (`runs/flow/crossing-check.rst`) |
 | Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 122.2 to 126.6 MHz against 164 (`runs/guard/ooc-timing.rst`) |

@@ -46,7 +46,7 @@ device.
 | Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 122.2 to 126.6 MHz against 164 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | best: 6 of 20 cases meet all three segments (first campaign, `runs/model/targets-first-campaign.md`). The limit is the closed-loop bias at bulk delays of 24 samples or less (`runs/model/closed-loop-bias.md`). The second attempt (proportional loading, `runs/model/proportional-loading.md`) and the third (a prefiltered update, `runs/model/prefiltered-update.md`, 4 of 20) did not lift it |
-| Every transmitted sample bit-exact to the model at the top level | met in simulation | 13 top-level cases on short frames (`make sim` in the CI run of 3f1bff9); 307,200 samples per path at full length on commit 6a95e00 (`runs/tb/full-length.rst`) |
+| Every transmitted sample bit-exact to the model at the top level | met in simulation | 13 top-level cases on short frames (`make sim` in the CI run of 4cb0313); 307,200 samples per path at full length on commit 6a95e00 (`runs/tb/full-length.rst`) |
 | Pin-to-pin latency at most 0.5 us and constant across resets | met in simulation | 372.3 to 380.5 ns at lock and after every reset, 487.8 ns at the wander limit before a slip (`runs/io/alignment_restart.rst`) |
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
@@ -56,8 +56,8 @@ device.
 | Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`) |
 | Bitstream | not built | no routed design exists |
 | 26-tap field image | synthesized, fits, not placed | 79,359 of 83,640 logic cells (94%) and 156 of 156 multipliers at commit 3f1bff9 (`runs/canceller/area.rst`); its placement did not finish legalisation in over an hour |
-| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 6365eb8) |
-| CI within twenty minutes | met | 11 minutes 45 seconds on a clean clone of 6365eb8 with an empty HOME, beside running place-and-route jobs: 16 passed, 0 failed, no known miss |
+| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 4cb0313) |
+| CI within twenty minutes | met | 10 minutes 50 seconds on a clean clone of 4cb0313 with an empty HOME: 16 passed, 0 failed, no known miss |
 
 ## Known issues
 

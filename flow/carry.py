@@ -3,6 +3,8 @@ import argparse
 import json
 import sys
 
+import netlist
+
 
 def unused_carry_outs(module):
     """CCU2C cells whose COUT bit nothing reads."""
@@ -35,12 +37,8 @@ def main():
     try:
         with open(args.netlist) as handle:
             design = json.load(handle)
-        tops = [item for item in design.get("modules", {}).values()
-                if int(str(item.get("attributes", {}).get("top", "0")), 2)]
-        if len(tops) != 1:
-            raise ValueError(f"{args.netlist}: cannot tell the top module")
-        module = tops[0]
-    except (OSError, ValueError) as error:
+        module = netlist.top_of(design, args.netlist)
+    except (OSError, ValueError, netlist.NetlistError) as error:
         print(f"carry: {error}", file=sys.stderr)
         return 1
 

@@ -15,6 +15,11 @@ class NetlistError(Exception):
 def load(path, top=None):
     with open(path) as handle:
         design = json.load(handle)
+    return top_of(design, path, top)
+
+
+def top_of(design, path, top=None):
+    """The top module of a loaded netlist, or the one named."""
     modules = design.get("modules")
     if not modules:
         raise NetlistError(f"{path}: no modules")

@@ -75,31 +75,25 @@ def main():
                                                        "caught" if caught else "MISSED"))
     failed += not caught
 
+    def planted(name, plusargs, phrase, expected):
+        directory = os.path.abspath(os.path.join(args.out, name))
+        shutil.rmtree(directory, ignore_errors=True)
+        shutil.copytree(source, directory)
+        result, log = simulate(directory, plusargs)
+        with open(os.path.join(directory, "sim.log"), "w") as f:
+            f.write(log)
+        caught = phrase in log
+        print("%-9s %s (expected %s: %s)" % (name, result, expected, "caught" if caught else "MISSED"))
+        return not caught
+
     # Strobes seven cycles apart put a block RAM write beside a read, which
     # the access check must report.
-    short = os.path.abspath(os.path.join(args.out, "short"))
-    shutil.rmtree(short, ignore_errors=True)
-    shutil.copytree(source, short)
-    result, log = simulate(short, ["+sample_cycles=7"])
-    with open(os.path.join(short, "sim.log"), "w") as f:
-        f.write(log)
-    caught = "block RAM read and write in one cycle" in log
-    print("%-9s %s (expected a block RAM access error: %s)" % ("short", result,
-                                                             "caught" if caught else "MISSED"))
-    failed += not caught
+    failed += planted("short", ["+sample_cycles=7"], "block RAM read and write in one cycle",
+                      "a block RAM access error")
 
     # Without the isolation pick every isolation cut is converted from the
     # wrong log value, which the pick check must report.
-    nopick = os.path.abspath(os.path.join(args.out, "nopick"))
-    shutil.rmtree(nopick, ignore_errors=True)
-    shutil.copytree(source, nopick)
-    result, log = simulate(nopick, ["+no_iso_pick"])
-    with open(os.path.join(nopick, "sim.log"), "w") as f:
-        f.write(log)
-    caught = "converted from another pick" in log
-    print("%-9s %s (expected a cut pick error: %s)" % ("nopick", result,
-                                                     "caught" if caught else "MISSED"))
-    failed += not caught
+    failed += planted("nopick", ["+no_iso_pick"], "converted from another pick", "a cut pick error")
 
     # The LUT multiplier alone against the signed product, then once with one
     # expected product off by one, which the compare must report.

@@ -49,6 +49,21 @@ module guard (
         end
     endfunction
 
+    // bits s+11..s of v, largest step first so every stage is only as wide as it must be
+    function [11:0] window12(input signed [34:0] v, input [4:0] amount);
+        reg signed [26:0] w16;
+        reg signed [18:0] w8;
+        reg signed [14:0] w4;
+        reg signed [12:0] w2;
+        begin
+            w16 = amount[4] ? {{8{v[34]}}, v[34:16]} : v[26:0];
+            w8  = amount[3] ? w16[26:8] : w16[18:0];
+            w4  = amount[2] ? w8[18:4] : w8[14:0];
+            w2  = amount[1] ? w4[14:2] : w4[12:0];
+            window12 = amount[0] ? w2[12:1] : w2[11:0];
+        end
+    endfunction
+
     function [4:0] exp_correction(input [3:0] f);
         case (f)
             4'd0:  exp_correction = 5'd2;
@@ -281,7 +296,7 @@ module guard (
     reg                est_active;
     reg                read_active;
     reg  [5:0]         read_count;
-    reg  [69:0]        read_word;
+    reg  [23:0]        read_word;      // both windows of the second pass
     reg  [35:0]        read_max;
     reg  [27:0]        read_sum;
     reg  [37:0]        read_pxb;
@@ -297,8 +312,8 @@ module guard (
     guard_msb read_search (.value({4'd0, read_max}), .msb(read_msb), .nonzero(read_nz));
     reg  [5:0]         read_shift;
     wire [6:0]         read_excess = {1'b0, read_msb_held} - 7'd10;
-    wire signed [34:0] read_re = read_word[69:35];
-    wire signed [34:0] read_im = read_word[34:0];
+    wire signed [11:0] read_re = read_word[23:12];
+    wire signed [11:0] read_im = read_word[11:0];
     wire               read_squares = est_active && read_active && read_count >= 6'd24;
 
     wire signed [25:0] pa, pb;
@@ -315,16 +330,16 @@ module guard (
 
     wire signed [12:0] mul_a_x = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & er_ei
                                | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & tr_ti
-                               | {13{slot_6}} & {ti[11], ti} | {13{slot_7}} & read_re[12:0];
+                               | {13{slot_6}} & {ti[11], ti} | {13{slot_7}} & {read_re[11], read_re};
     wire signed [12:0] mul_a_y = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & yr_yi
                                | {13{ph[3]}} & {yr[11], yr} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & xk_sum
-                               | {13{slot_6}} & {xkr[11], xkr} | {13{slot_7}} & read_re[12:0];
+                               | {13{slot_6}} & {xkr[11], xkr} | {13{slot_7}} & {read_re[11], read_re};
     wire signed [11:0] mul_b_x = {12{ph[0]}} & tr_now | {12{ph[1]}} & er | {12{ph[2]}} & er
                                | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
-                               | {12{slot_6}} & tr | {12{slot_7}} & read_im[11:0];
+                               | {12{slot_6}} & tr | {12{slot_7}} & read_im;
     wire signed [11:0] mul_b_y = {12{ph[0]}} & tr_now | {12{ph[1]}} & er | {12{ph[2]}} & yi
                                | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
-                               | {12{slot_6}} & xki | {12{slot_7}} & read_im[11:0];
+                               | {12{slot_6}} & xki | {12{slot_7}} & read_im;
 
     guard_dsp mul_a (.clk(clk), .a(mul_a_x), .b(mul_a_y), .p(pa));
     guard_mul mul_b (.clk(clk), .a(mul_b_x), .b(mul_b_y), .p(pb));
@@ -1135,22 +1150,21 @@ module guard (
 
     reg  signed [34:0] acc_base_re, acc_base_im;
 
-    // the second pass squares only the low 13 bits of each shifted part
+    // every shifted part fits 12 bits, so the second pass selects a 12-bit
+    // window; the shift is at most 25, the bit length of a 36-bit peak less 11
     reg  [69:0] read_raw;
-    // the shift is at most 25, the bit length of a 36-bit peak less 11
     wire signed [34:0] raw_re = read_raw[69:35];
     wire signed [34:0] raw_im = read_raw[34:0];
-    wire signed [34:0] shifted_re = raw_re >>> read_shift[4:0];
-    wire signed [34:0] shifted_im = raw_im >>> read_shift[4:0];
-    wire [12:0] acc_window_re = shifted_re[12:0];
-    wire [12:0] acc_window_im = shifted_im[12:0];
+    wire [11:0] acc_window_re = window12(raw_re, read_shift[4:0]);
+    wire [11:0] acc_window_im = window12(raw_im, read_shift[4:0]);
     // every lag is written in the first round of a block, so a lag sum is
     // unwritten exactly in round 0 and a finished bank is always complete
     wire        acc_valid  = round != 10'd0;
 
-    reg  [69:0]        acc_held;       // lag sum read in cycle 6
-    wire signed [34:0] acc_re = acc_held[69:35];
-    wire signed [34:0] acc_im = acc_held[34:0];
+    reg  [69:0]        est_q;
+    // the lag sum read in cycle 6 stays on the block RAM output until cycle 8
+    wire signed [34:0] acc_re = est_q[69:35];
+    wire signed [34:0] acc_im = est_q[34:0];
     wire signed [34:0] pa_wide    = {{9{pa[25]}}, pa};
     wire signed [34:0] pb_wide    = {{9{pb[25]}}, pb};
     reg  signed [26:0] lag_sum, lag_diff;        // P2 + P3 and P2 - P3
@@ -1160,8 +1174,8 @@ module guard (
     wire signed [34:0] acc_im_new = acc_base_im + {{8{lag_diff[26]}}, lag_diff};
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
     wire        block_end  = lag == 5'd23 && round == round_last;
-    wire [35:0] read_re_abs = {1'b0, read_re ^ {35{read_re[34]}}};
-    wire [35:0] read_im_abs = {1'b0, read_im ^ {35{read_im[34]}}};
+    wire [35:0] read_re_abs = {1'b0, raw_re ^ {35{raw_re[34]}}};
+    wire [35:0] read_im_abs = {1'b0, raw_im ^ {35{raw_im[34]}}};
     wire [27:0] read_sum_new = read_sum + {4'd0, pa[23:0]} + {4'd0, pb[23:0]};
 
     // BLOCK RAM
@@ -1170,7 +1184,6 @@ module guard (
     // accesses meet even when strobes are further apart than eight cycles.
     (* ram_style = "block", no_rw_check *)
     reg  [69:0] est_mem [0:127];
-    reg  [69:0] est_q;
     reg  [6:0]  est_rd;
 
     always @(*)
@@ -1182,8 +1195,13 @@ module guard (
             est_rd = {1'b0, bank, lag};
 
     // reads and writes never share a cycle, which the unit testbench asserts
+    wire est_read = ph[3] || ph[4] || ph[6];
+
+    // a lag sum is read as zero in the first round, by the output register's reset
     always @(posedge clk)
-        if (ph[3] || ph[4] || ph[6])
+        if (ph[6] && !acc_valid)
+            est_q <= 70'd0;
+        else if (est_read)
             est_q <= est_mem[est_rd];
 
     always @(posedge clk)
@@ -1296,8 +1314,8 @@ module guard (
         if (ph[5] && est_active && read_active)
             read_raw <= est_q;
         if (ph[6] && est_active && read_active)
-            read_word <= (read_count >= 6'd24) ? {22'd0, acc_window_re, 22'd0, acc_window_im} : read_raw;
-        if (ph[7] && est_active && read_active && read_count < 6'd24)
+            read_word <= {acc_window_re, acc_window_im};
+        if (ph[6] && est_active && read_active && read_count < 6'd24)
             read_max <= read_max | read_re_abs | read_im_abs;
         if (ph[10] && read_square_pending)
             read_sum <= read_sum_new;
@@ -1305,9 +1323,6 @@ module guard (
             loop_new <= (read_sum == 28'd0 || read_pxb == 38'd0) ? -20'sd32768
                       : $signed({4'd0, log_v}) + loop_base;
 
-        // the lag sum was read in cycle 6
-        if (ph[7])
-            acc_held <= acc_valid ? est_q : 70'd0;
         if (ph[8]) begin
             acc_base_re <= acc_re + pa_wide;
             acc_base_im <= acc_im;

@@ -91,6 +91,11 @@ def main():
     failed += planted("short", ["+sample_cycles=7"], "block RAM read and write in one cycle",
                       "a block RAM access error")
 
+    # A block RAM read in cycle 7 replaces the lag sum before its addition in
+    # cycle 8, which the hold check must report.
+    failed += planted("lateread", ["+late_read"], "lag sum changed before its addition",
+                      "a lag sum hold error")
+
     # Without the isolation pick every isolation cut is converted from the
     # wrong log value, which the pick check must report.
     failed += planted("nopick", ["+no_iso_pick"], "converted from another pick", "a cut pick error")

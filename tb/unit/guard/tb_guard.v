@@ -68,6 +68,34 @@ module tb_guard;
             $display("ERROR n=%0d block RAM read and write in one cycle", n);
         end
 
+    // LAG SUM HOLD
+    // the lag sum read in cycle 6 is added in cycle 8 straight from the block
+    // RAM output, so no read may replace it in cycle 7
+    reg [69:0] lag_word;
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.ph[7])
+                lag_word <= dut.est_q;
+            if (dut.ph[8] && dut.est_q !== lag_word) begin
+                errors = errors + 1;
+                $display("ERROR n=%0d lag sum changed before its addition", n);
+            end
+        end
+
+    // an extra read in cycle 7 only serves to show that the hold check fires
+    initial
+        if ($test$plusargs("late_read")) begin
+            wait (!rst);
+            forever begin
+                @(negedge clk);
+                if (dut.ph[7])
+                    force dut.est_read = 1'b1;
+                else
+                    release dut.est_read;
+            end
+        end
+
     // CUT PICK
     // the exponent of cycle 2 converts the cut picked in cycle 1, which must be
     // the cut that phase 2 takes

@@ -328,10 +328,10 @@ module guard (
     wire               slot_6 = ph[6] && est_active;
     wire               slot_7 = ph[7] && read_squares;
 
-    wire signed [12:0] mul_a_x = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & er_ei
+    wire signed [12:0] mul_a_x = {13{ph[0]}} & {ti_now[11], ti_now} | {13{ph[1]}} & {xr[11], xr} | {13{ph[2]}} & er_ei
                                | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & tr_ti
                                | {13{slot_6}} & {ti[11], ti} | {13{slot_7}} & {read_re[11], read_re};
-    wire signed [12:0] mul_a_y = {13{ph[0]}} & {xr_now[11], xr_now} | {13{ph[1]}} & {ti[11], ti} | {13{ph[2]}} & yr_yi
+    wire signed [12:0] mul_a_y = {13{ph[0]}} & {ti_now[11], ti_now} | {13{ph[1]}} & {xr[11], xr} | {13{ph[2]}} & yr_yi
                                | {13{ph[3]}} & {yr[11], yr} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & xk_sum
                                | {13{slot_6}} & {xkr[11], xkr} | {13{slot_7}} & {read_re[11], read_re};
     wire signed [11:0] mul_b_x = {12{ph[0]}} & tr_now | {12{ph[1]}} & er | {12{ph[2]}} & er
@@ -357,8 +357,9 @@ module guard (
     reg signed [24:0]  zi_fifo [0:3];
     reg [25:0]         sum_e, sum_y, base_e, base_y;
     reg signed [26:0]  sum_cr, sum_ci, base_cr, base_ci;
-    reg [26:0]         pts, base_ts;
-    reg [33:0]         ptl, pyl, base_tl, base_tl_snap, leak_y;
+    reg [24:0]         pt;          // tr^2 + ti^2
+    reg [26:0]         pts;
+    reg [33:0]         ptl, pyl, leak_y;
     reg [7:0]          sat_hist;
     reg [26:0]         leak_ts;
     reg [33:0]         leak_tl, leak_snap;
@@ -403,12 +404,10 @@ module guard (
             sum_ci       <= 27'sd0;
             base_cr      <= 27'sd0;
             base_ci      <= 27'sd0;
+            pt           <= 25'd0;
             pts          <= 27'd0;
-            base_ts      <= 27'd0;
             ptl          <= 34'd0;
             pyl          <= 34'd0;
-            base_tl      <= 34'd0;
-            base_tl_snap <= 34'd0;
             leak_y       <= 34'd0;
             sat_hist     <= 8'd0;
             mag          <= 28'd0;
@@ -419,19 +418,17 @@ module guard (
             peak_part    <= 27'd0;
             minor_part   <= 27'd0;
         end else begin
-            // transmit power, tr^2 now and ti^2 next from A
+            // transmit power, both squares arrive in cycle 3
             if (ph[3]) begin
-                xr2_hold     <= pa[23:0];
-                base_ts      <= leak_ts + {3'd0, pb[23:0]};
-                base_tl      <= leak_tl + {10'd0, pb[23:0]};
-                base_tl_snap <= leak_snap + {10'd0, pb[23:0]};
-                snap_hold    <= v_snap;
+                pt        <= {1'b0, pa[23:0]} + {1'b0, pb[23:0]};
+                snap_hold <= v_snap;
                 if (v_sat_clear)
                     sat_hist <= 8'd0;
             end
             if (ph[4]) begin
-                pts      <= base_ts + {3'd0, pa[23:0]};
-                ptl      <= (snap_hold ? base_tl_snap : base_tl) + {10'd0, pa[23:0]};
+                xr2_hold <= pa[23:0];
+                pts      <= leak_ts + {2'd0, pt};
+                ptl      <= (snap_hold ? leak_snap : leak_tl) + {9'd0, pt};
                 sat_hist <= {sat_hist[6:0], sat_flag};
                 er2_hold <= pb[23:0];
                 base_e   <= drop_e + {2'd0, pb[23:0]};
@@ -492,7 +489,7 @@ module guard (
                        | {40{ph[11]}} & {12'd0, read_sum};
     wire [15:0] log_v;
     reg  signed [19:0] loop_base;   // 512 s + L(576) - 2 L(P)
-    reg  [15:0] gain_log, log_e;
+    reg  [15:0] gain_log, log_e, log_y;
     reg  signed [19:0] log_e_rho, log_e_share;   // L(e) less rho and less the share
     reg  [15:0] log_pts_up;         // L(pts) + 1792
 
@@ -506,23 +503,28 @@ module guard (
         if (rst) begin
             gain_log <= 16'd0;
             log_e    <= 16'd0;
+            log_y    <= 16'd0;
             log_pts_up <= 16'd0;
         end else begin
             if (ph[6])  gain_log <= log_v;
             if (ph[7])  log_pts_up <= log_v + 16'd1792;
             if (ph[9])  log_e    <= log_v;
+            if (ph[10]) log_y    <= log_v;
         end
 
-    // Settings are taken a cycle before the sums that use them. When a strobe
-    // falls between the two, the cycle-2 update below uses the new settings.
+    // When a gap in the strobes puts L(e) and L(y) ahead of this strobe's
+    // settings, the same sums are formed again in cycles 1 and 2 from the held logs.
+    wire [15:0] log_e_now = ph[9] ? log_v : log_e;
+    wire [15:0] log_y_now = ph[10] ? log_v : log_y;
+
     always @(posedge clk)
-        if (ph[9]) begin
-            log_e_rho   <= $signed({4'd0, log_v}) - $signed({4'd0, s_rho_lp});
-            log_e_share <= $signed({4'd0, log_v}) - $signed({4'd0, s_share_lp});
+        if (ph[9] || ph[1]) begin
+            log_e_rho   <= $signed({4'd0, log_e_now}) - $signed({4'd0, s_rho_lp});
+            log_e_share <= $signed({4'd0, log_e_now}) - $signed({4'd0, s_share_lp});
         end
 
     // settings-free parts of the trip measures, kept until the next decision
-    reg  signed [19:0] rise, tx_level, sum_ey, share_diff;
+    reg  signed [19:0] rise, tx_level;
     reg  [15:0]        log_mag_held;
     reg  signed [19:0] corr_floor;
     reg                share_ok;
@@ -531,9 +533,7 @@ module guard (
         if (rst) begin
             rise       <= 20'sd0;
             tx_level   <= 20'sd0;
-            sum_ey     <= 20'sd0;
             log_mag_held <= 16'd0;
-            share_diff <= 20'sd0;
             corr_floor <= 20'sd0;
             share_ok   <= 1'b0;
         end else begin
@@ -541,15 +541,9 @@ module guard (
                 rise     <= $signed({4'd0, log_pts_up}) - $signed({4'd0, log_v});
                 tx_level <= $signed({4'd0, log_v}) - 20'sd8192;
             end
-            if (ph[10]) begin
-                sum_ey     <= $signed({4'd0, log_e}) + $signed({4'd0, log_v});
-                share_diff <= $signed({4'd0, log_v}) - $signed({4'd0, log_e});
-                corr_floor <= log_e_rho + $signed({4'd0, log_v});
-                share_ok   <= $signed({4'd0, log_v}) >= log_e_share;
-            end else if (ph[2]) begin
-                // a gap in the strobes put the log sums before this strobe's settings
-                corr_floor <= sum_ey - $signed({4'd0, s_rho_lp});
-                share_ok   <= share_diff >= -$signed({4'd0, s_share_lp});
+            if (ph[2]) begin
+                corr_floor <= log_e_rho + $signed({4'd0, log_y_now});
+                share_ok   <= $signed({4'd0, log_y_now}) >= log_e_share;
             end
             if (ph[11])
                 log_mag_held <= log_v;

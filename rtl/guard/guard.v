@@ -554,6 +554,7 @@ module guard (
     reg  signed [20:0] gain_margin, gain_txlim;
     reg  [12:0]        tx_word, iso_word, sat_word, cap_word;
     reg                pick_iso, pick_sat, pick_tx;
+    reg                iso_cut, iso_over, sat_over;   // phase-2 tests formed in phase 1
     reg  signed [19:0] corr_big;
     reg  signed [20:0] iso_calc;
     reg  signed [15:0] iso_lp_new;
@@ -573,13 +574,13 @@ module guard (
     wire               tx_high    = ptl_nonzero && s_txlim_lp != 16'd0 && !tx_excess[19] && tx_excess != 20'sd0;
     wire               gain_nz    = gain_acc[23:8] != 16'd0;
     wire               sat_due    = s_sat_count != 4'd0 && sat_pop >= s_sat_count;
-    wire signed [19:0] iso_sum    = loop_new + margin_s;
 
     // One exponent serves the cut in cycle 2 and the ramp cap in cycle 4.
     // The cut is picked in cycle 1: the isolation cut needs a pending
     // estimate that has waited its step, which a readout ending in cycle 2
     // cannot change, and the saturation trip comes before the transmit limit.
-    wire               iso_cut_due = iso_pend && !iso_count && gain_nz && !iso_sum[19] && iso_sum != 20'sd0;
+    wire               iso_high    = gain_nz && !iso_excess[19] && iso_excess != 20'sd0;
+    wire               iso_cut_due = iso_pend && !iso_count && iso_high;
     wire [12:0]        gain_in  = {13{pick_iso}} & iso_word | {13{pick_sat}} & sat_word
                                 | {13{pick_tx}} & tx_word | {13{ph[4]}} & cap_word;
     wire [15:0]        gain_out = gain_for(gain_in);
@@ -607,6 +608,9 @@ module guard (
             iso_word    <= 13'h1000;
             sat_word    <= 13'h1000;
             pick_iso    <= 1'b0;
+            iso_cut     <= 1'b0;
+            iso_over    <= 1'b0;
+            sat_over    <= 1'b0;
             pick_sat    <= 1'b0;
             pick_tx     <= 1'b0;
             gain_margin <= 21'sd0;
@@ -627,11 +631,14 @@ module guard (
             if (ph[0]) begin
                 iso_calc    <= $signed({gain_log_s, 1'b0}) - 21'sd4096 - loop_new;
                 gain_margin <= gain_log_2 - $signed({5'd0, w_margin[15:0]});
+                iso_excess  <= loop_new + $signed({4'd0, w_margin[15:0]});
+                sat_excess  <= 20'sd512 + $signed({4'd0, w_margin[15:0]});
             end
             if (ph[1]) begin
                 tx_excess   <= tx_level + $signed({4'd0, s_txlim_lp});
-                iso_excess  <= iso_sum;
-                sat_excess  <= 20'sd512 + margin_s;
+                iso_cut     <= iso_high;
+                iso_over    <= iso_excess > cut_max_s;
+                sat_over    <= sat_excess > cut_max_s;
                 corr_excess <= ((rise > cut_min_s) ? rise : cut_min_s) + margin_s;
                 tx_word     <= gain_word((gain_txlim - tx_level) >>> 1, gain_nz);
                 iso_word    <= gain_word((gain_margin - loop_new) >>> 1, gain_nz);
@@ -887,11 +894,11 @@ module guard (
                 n_iso_valid = 1'b1;
                 n_hold      = 1'b0;
                 n_cap_load  = 1'b1;
-                if (gain_nz && !iso_excess[19] && iso_excess != 20'sd0) begin
+                if (iso_cut) begin
                     done       = 1'b1;
                     n_alarm    = 1'b1;
                     n_cause    = CAUSE_ISO;
-                    if (iso_excess > cut_max_s)
+                    if (iso_over)
                         n_enter = 1'b1;
                     else begin
                         n_gain_src = G_CUT;
@@ -920,7 +927,7 @@ module guard (
                 done        = 1'b1;
                 n_alarm     = 1'b1;
                 n_cause     = CAUSE_SAT;
-                if (sat_excess > cut_max_s)
+                if (sat_over)
                     n_enter = 1'b1;
                 else begin
                     n_gain_src = G_CUT;
@@ -1167,7 +1174,13 @@ module guard (
     wire signed [34:0] acc_re_new = acc_base_re - {{8{lag_sum[26]}}, lag_sum};
     wire signed [34:0] acc_im_new = acc_base_im + {{8{lag_diff[26]}}, lag_diff};
     wire [37:0] pxb_new    = pxb + {14'd0, px_hold};
-    wire        block_end  = lag == 5'd23 && round == round_last;
+    reg         lag_last, block_end;   // formed in cycle 8 for cycle 9
+
+    always @(posedge clk)
+        if (ph[8]) begin
+            lag_last  <= lag == 5'd23;
+            block_end <= lag == 5'd23 && round == round_last;
+        end
     wire [35:0] read_re_abs = {1'b0, raw_re ^ {35{raw_re[34]}}};
     wire [35:0] read_im_abs = {1'b0, raw_im ^ {35{raw_im[34]}}};
     wire [27:0] read_sum_new = read_sum + {4'd0, pa[23:0]} + {4'd0, pb[23:0]};
@@ -1275,8 +1288,8 @@ module guard (
 
             // accumulate one lag
             if (ph[9] && est_active) begin
-                lag <= (lag == 5'd23) ? 5'd0 : lag + 5'd1;
-                if (lag == 5'd23)
+                lag <= lag_last ? 5'd0 : lag + 5'd1;
+                if (lag_last)
                     round <= block_end ? 10'd0 : round + 10'd1;
                 if (block_end) begin
                     bank <= ~bank;

@@ -134,6 +134,25 @@ module guard (
         else
             stage <= {stage[11:0], tx_strobe};
 
+    // Two more copies drive the meters and the estimate, so that no phase net
+    // reaches every section. One is inverted and one has a synchronous reset,
+    // which keeps synthesis from merging them with the first.
+    reg  [12:0] stage_m_n, stage_e;
+    wire [13:0] ph_m = {~stage_m_n, tx_strobe};
+    wire [13:0] ph_e = {stage_e, tx_strobe};
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            stage_m_n <= 13'h1FFF;
+        else
+            stage_m_n <= {stage_m_n[11:0], !tx_strobe};
+
+    always @(posedge clk)
+        if (rst)
+            stage_e <= 13'd0;
+        else
+            stage_e <= {stage_e[11:0], tx_strobe};
+
     // SETTINGS AND EVENTS AT TX_STROBE
     wire [31:0] w_ctrl   = cfg[0*32 +: 32];
     wire [31:0] w_bulk   = cfg[1*32 +: 32];
@@ -273,7 +292,7 @@ module guard (
             xi <= xi_now;
             sat_flag <= sat_now;
         end
-        if (ph[1]) begin
+        if (ph_m[1]) begin
             yr <= scaled_r;
             yi <= scaled_i;
         end
@@ -318,27 +337,27 @@ module guard (
 
     wire signed [25:0] pa, pb;
 
-    // ph[0] to ph[7] are one-hot, so each operand is an AND-OR of its slots.
+    // ph_m[0] to ph_m[7] are one-hot, so each operand is an AND-OR of its slots.
     // B takes only 12-bit operands, the readout part fits 12 bits after its shift.
     wire signed [12:0] er_ei = er + ei;
     wire signed [12:0] yr_yi = yr + yi;
     wire signed [12:0] tr_ti = tr + ti;
     wire signed [12:0] xk_sum = xkr + xki;
-    wire               slot_5 = ph[5] && est_active;
-    wire               slot_6 = ph[6] && est_active;
-    wire               slot_7 = ph[7] && read_squares;
+    wire               slot_5 = ph_m[5] && est_active;
+    wire               slot_6 = ph_m[6] && est_active;
+    wire               slot_7 = ph_m[7] && read_squares;
 
-    wire signed [12:0] mul_a_x = {13{ph[0]}} & {ti_now[11], ti_now} | {13{ph[1]}} & {xr[11], xr} | {13{ph[2]}} & er_ei
-                               | {13{ph[3]}} & {ei[11], ei} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & tr_ti
+    wire signed [12:0] mul_a_x = {13{ph_m[0]}} & {ti_now[11], ti_now} | {13{ph_m[1]}} & {xr[11], xr} | {13{ph_m[2]}} & er_ei
+                               | {13{ph_m[3]}} & {ei[11], ei} | {13{ph_m[4]}} & {yr[11], yr} | {13{slot_5}} & tr_ti
                                | {13{slot_6}} & {ti[11], ti} | {13{slot_7}} & {read_re[11], read_re};
-    wire signed [12:0] mul_a_y = {13{ph[0]}} & {ti_now[11], ti_now} | {13{ph[1]}} & {xr[11], xr} | {13{ph[2]}} & yr_yi
-                               | {13{ph[3]}} & {yr[11], yr} | {13{ph[4]}} & {yr[11], yr} | {13{slot_5}} & xk_sum
+    wire signed [12:0] mul_a_y = {13{ph_m[0]}} & {ti_now[11], ti_now} | {13{ph_m[1]}} & {xr[11], xr} | {13{ph_m[2]}} & yr_yi
+                               | {13{ph_m[3]}} & {yr[11], yr} | {13{ph_m[4]}} & {yr[11], yr} | {13{slot_5}} & xk_sum
                                | {13{slot_6}} & {xkr[11], xkr} | {13{slot_7}} & {read_re[11], read_re};
-    wire signed [11:0] mul_b_x = {12{ph[0]}} & tr_now | {12{ph[1]}} & er | {12{ph[2]}} & er
-                               | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
+    wire signed [11:0] mul_b_x = {12{ph_m[0]}} & tr_now | {12{ph_m[1]}} & er | {12{ph_m[2]}} & er
+                               | {12{ph_m[3]}} & ei | {12{ph_m[4]}} & yi | {12{ph_m[5]}} & xi
                                | {12{slot_6}} & tr | {12{slot_7}} & read_im;
-    wire signed [11:0] mul_b_y = {12{ph[0]}} & tr_now | {12{ph[1]}} & er | {12{ph[2]}} & yi
-                               | {12{ph[3]}} & ei | {12{ph[4]}} & yi | {12{ph[5]}} & xi
+    wire signed [11:0] mul_b_y = {12{ph_m[0]}} & tr_now | {12{ph_m[1]}} & er | {12{ph_m[2]}} & yi
+                               | {12{ph_m[3]}} & ei | {12{ph_m[4]}} & yi | {12{ph_m[5]}} & xi
                                | {12{slot_6}} & xki | {12{slot_7}} & read_im;
 
     guard_dsp mul_a (.clk(clk), .a(mul_a_x), .b(mul_a_y), .p(pa));
@@ -419,13 +438,13 @@ module guard (
             minor_part   <= 27'd0;
         end else begin
             // transmit power, both squares arrive in cycle 3
-            if (ph[3]) begin
+            if (ph_m[3]) begin
                 pt        <= {1'b0, pa[23:0]} + {1'b0, pb[23:0]};
                 snap_hold <= v_snap;
                 if (v_sat_clear)
                     sat_hist <= 8'd0;
             end
-            if (ph[4]) begin
+            if (ph_m[4]) begin
                 xr2_hold <= pa[23:0];
                 pts      <= leak_ts + {2'd0, pt};
                 ptl      <= (snap_hold ? leak_snap : leak_tl) + {9'd0, pt};
@@ -435,7 +454,7 @@ module guard (
             end
 
             // residual power and correlation
-            if (ph[5]) begin
+            if (ph_m[5]) begin
                 leak_ts   <= pts - (pts >> 3);
                 leak_tl   <= ptl - (ptl >> 10);
                 leak_snap <= {pts, 7'd0} - ({7'd0, pts} >> 3);
@@ -444,7 +463,7 @@ module guard (
                 base_cr  <= sum_cr - $signed({{2{zr_fifo[3][24]}}, zr_fifo[3]});
                 base_ci  <= sum_ci - $signed({{2{zi_fifo[3][24]}}, zi_fifo[3]});
             end
-            if (ph[6]) begin
+            if (ph_m[6]) begin
                 zr_fifo[0] <= zr_new;
                 zi_fifo[0] <= zi_new;
                 pe_fifo[0] <= pe_new;
@@ -461,7 +480,7 @@ module guard (
             end
 
             // estimate power
-            if (ph[7]) begin
+            if (ph_m[7]) begin
                 drop_e     <= sum_e - {2'd0, pe_fifo[3]};
                 py_fifo[0] <= py_new;
                 for (k = 1; k < 4; k = k + 1)
@@ -471,22 +490,22 @@ module guard (
                 peak_part  <= (cr_abs > ci_abs) ? cr_abs : ci_abs;
                 minor_part <= (cr_abs > ci_abs) ? ci_abs : cr_abs;
             end
-            if (ph[8])
+            if (ph_m[8])
                 mag <= mag_new;
-            if (ph[8])
+            if (ph_m[8])
                 steady <= {8'd0, sum_y} <= {6'd0, pyl[33:8], 2'd0};
         end
 
     // LOGARITHMS
     // one unit, one value per cycle from cycle 4 to cycle 11
-    wire [39:0] log_in = {40{ph[4]}}  & {24'd0, gain}
-                       | {40{ph[5]}}  & {13'd0, pts}
-                       | {40{ph[6]}}  & {6'd0, ptl}
-                       | {40{ph[7]}}  & {14'd0, sum_e}
-                       | {40{ph[8]}}  & {14'd0, sum_y}
-                       | {40{ph[9]}}  & {12'd0, mag}
-                       | {40{ph[10]}} & {2'd0, read_pxb}
-                       | {40{ph[11]}} & {12'd0, read_sum};
+    wire [39:0] log_in = {40{ph_e[4]}}  & {24'd0, gain}
+                       | {40{ph_e[5]}}  & {13'd0, pts}
+                       | {40{ph_e[6]}}  & {6'd0, ptl}
+                       | {40{ph_e[7]}}  & {14'd0, sum_e}
+                       | {40{ph_e[8]}}  & {14'd0, sum_y}
+                       | {40{ph_e[9]}}  & {12'd0, mag}
+                       | {40{ph_e[10]}} & {2'd0, read_pxb}
+                       | {40{ph_e[11]}} & {12'd0, read_sum};
     wire [15:0] log_v;
     reg  signed [19:0] loop_base;   // 512 s + L(576) - 2 L(P)
     reg  [15:0] gain_log, log_e, log_y;
@@ -496,7 +515,7 @@ module guard (
     guard_log log_unit (.clk(clk), .value(log_in), .result(log_v));
 
     always @(posedge clk)
-        if (ph[12])
+        if (ph_e[12])
             loop_base <= $signed({5'd0, read_shift + 6'd4, 9'd302}) - $signed({3'd0, log_v, 1'b0});
 
     always @(posedge clk or posedge rst)
@@ -506,19 +525,19 @@ module guard (
             log_y    <= 16'd0;
             log_pts_up <= 16'd0;
         end else begin
-            if (ph[6])  gain_log <= log_v;
-            if (ph[7])  log_pts_up <= log_v + 16'd1792;
-            if (ph[9])  log_e    <= log_v;
-            if (ph[10]) log_y    <= log_v;
+            if (ph_e[6])  gain_log <= log_v;
+            if (ph_e[7])  log_pts_up <= log_v + 16'd1792;
+            if (ph_e[9])  log_e    <= log_v;
+            if (ph_e[10]) log_y    <= log_v;
         end
 
     // When a gap in the strobes puts L(e) and L(y) ahead of this strobe's
     // settings, the same sums are formed again in cycles 1 and 2 from the held logs.
-    wire [15:0] log_e_now = ph[9] ? log_v : log_e;
-    wire [15:0] log_y_now = ph[10] ? log_v : log_y;
+    wire [15:0] log_e_now = ph_e[9] ? log_v : log_e;
+    wire [15:0] log_y_now = ph_e[10] ? log_v : log_y;
 
     always @(posedge clk)
-        if (ph[9] || ph[1]) begin
+        if (ph_e[9] || ph_e[1]) begin
             log_e_rho   <= $signed({4'd0, log_e_now}) - $signed({4'd0, s_rho_lp});
             log_e_share <= $signed({4'd0, log_e_now}) - $signed({4'd0, s_share_lp});
         end
@@ -537,15 +556,15 @@ module guard (
             corr_floor <= 20'sd0;
             share_ok   <= 1'b0;
         end else begin
-            if (ph[8]) begin
+            if (ph_e[8]) begin
                 rise     <= $signed({4'd0, log_pts_up}) - $signed({4'd0, log_v});
                 tx_level <= $signed({4'd0, log_v}) - 20'sd8192;
             end
-            if (ph[2]) begin
+            if (ph_e[2]) begin
                 corr_floor <= log_e_rho + $signed({4'd0, log_y_now});
                 share_ok   <= $signed({4'd0, log_y_now}) >= log_e_share;
             end
-            if (ph[11])
+            if (ph_e[11])
                 log_mag_held <= log_v;
         end
 
@@ -1144,7 +1163,7 @@ module guard (
     always @(posedge clk or posedge rst)
         if (rst)
             restart_due <= 1'b0;
-        else if (ph[3])
+        else if (ph_e[3])
             restart_due <= v_restart;
 
     wire [4:0]  read_lag   = (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
@@ -1177,7 +1196,7 @@ module guard (
     reg         lag_last, block_end;   // formed in cycle 8 for cycle 9
 
     always @(posedge clk)
-        if (ph[8]) begin
+        if (ph_e[8]) begin
             lag_last  <= lag == 5'd23;
             block_end <= lag == 5'd23 && round == round_last;
         end
@@ -1194,39 +1213,39 @@ module guard (
     reg  [6:0]  est_rd;
 
     always @(*)
-        if (ph[3])
+        if (ph_e[3])
             est_rd = {2'b10, x_ptr - lag};
-        else if (ph[4])
+        else if (ph_e[4])
             est_rd = {1'b0, ~bank, read_lag};
         else
             est_rd = {1'b0, bank, lag};
 
     // reads and writes never share a cycle, which the unit testbench asserts
-    wire est_read = ph[3] || ph[4] || ph[6];
+    wire est_read = ph_e[3] || ph_e[4] || ph_e[6];
 
     // a lag sum is read as zero in the first round, by the output register's reset
     always @(posedge clk)
-        if (ph[6] && !acc_valid)
+        if (ph_e[6] && !acc_valid)
             est_q <= 70'd0;
         else if (est_read)
             est_q <= est_mem[est_rd];
 
     always @(posedge clk)
-        if (ph[5])
+        if (ph_e[5])
             est_mem[{2'b10, x_ptr}] <= {46'd0, xr, xi};
-        else if (ph[10] && acc_we)
+        else if (ph_e[10] && acc_we)
             est_mem[{1'b0, acc_wr}] <= {acc_re_new, acc_im_new};
 
     // x(n) is written after its read and taken from its register, also when
     // a restart in cycle 4 sets the lag to zero after the history was read
     always @(posedge clk)
-        if (ph[4])
+        if (ph_e[4])
             x_lagged <= (restart_due || lag == 5'd0) ? {xr, xi} : est_q[23:0];
 
     // the two products of the lag are summed before the lag sum, which is
     // written a cycle later
     always @(posedge clk)
-        if (ph[9]) begin
+        if (ph_e[9]) begin
             lag_sum  <= {pa[25], pa} + {pb[25], pb};
             lag_diff <= {pa[25], pa} - {pb[25], pb};
             acc_wr   <= {bank, lag};
@@ -1247,7 +1266,7 @@ module guard (
             iso_pend    <= 1'b0;
             iso_count   <= 1'b0;
         end else begin
-            if (ph[3]) begin
+            if (ph_e[3]) begin
                 est_active <= v_seq != MUTE;
                 round_last <= ~(10'h3FF << s_rounds);
                 iso_pend   <= v_iso_pend;
@@ -1257,7 +1276,7 @@ module guard (
             // the restart of the estimate is applied a cycle after the decision,
             // which keeps its fanout off the phase-3 check; nothing of the
             // estimate is read or written in between
-            if (ph[4] && restart_due) begin
+            if (ph_e[4] && restart_due) begin
                 bank        <= 1'b0;
                 lag         <= 5'd0;
                 round       <= 10'd0;
@@ -1268,7 +1287,7 @@ module guard (
             end
 
             // readout of the finished bank, two passes of 24
-            if (ph[7]) begin
+            if (ph_e[7]) begin
                 read_square_pending <= 1'b0;
                 read_last <= 1'b0;
                 if (est_active && read_active) begin
@@ -1281,13 +1300,13 @@ module guard (
                     end
                 end
             end
-            if (ph[10] && read_square_pending && read_last) begin
+            if (ph_e[10] && read_square_pending && read_last) begin
                 iso_pend  <= 1'b1;
                 iso_count <= 1'b1;
             end
 
             // accumulate one lag
-            if (ph[9] && est_active) begin
+            if (ph_e[9] && est_active) begin
                 lag <= lag_last ? 5'd0 : lag + 5'd1;
                 if (lag_last)
                     round <= block_end ? 10'd0 : round + 10'd1;
@@ -1304,7 +1323,7 @@ module guard (
     // flip-flops' own reset. The restart of the first sample clears them
     // before any of them is read.
     always @(posedge clk) begin
-        if (ph[4] && restart_due) begin
+        if (ph_e[4] && restart_due) begin
             pxb      <= 38'd0;
             read_max <= 36'd0;
             read_sum <= 28'd0;
@@ -1318,24 +1337,24 @@ module guard (
         read_nz_held  <= read_nz;
         read_shift    <= (read_nz_held && !read_excess[6]) ? read_excess[5:0] : 6'd0;
         // the word arrives in cycle 5 and is shifted in cycle 6
-        if (ph[5] && est_active && read_active)
+        if (ph_e[5] && est_active && read_active)
             read_raw <= est_q;
-        if (ph[6] && est_active && read_active)
+        if (ph_e[6] && est_active && read_active)
             read_word <= {acc_window_re, acc_window_im};
-        if (ph[6] && est_active && read_active && read_count < 6'd24)
+        if (ph_e[6] && est_active && read_active && read_count < 6'd24)
             read_max <= read_max | read_re_abs | read_im_abs;
-        if (ph[10] && read_square_pending)
+        if (ph_e[10] && read_square_pending)
             read_sum <= read_sum_new;
-        if (ph[13] && iso_pend)
+        if (ph_e[13] && iso_pend)
             loop_new <= (read_sum == 28'd0 || read_pxb == 38'd0) ? -20'sd32768
                       : $signed({4'd0, log_v}) + loop_base;
 
-        if (ph[8]) begin
+        if (ph_e[8]) begin
             acc_base_re <= acc_re + pa_wide;
             acc_base_im <= acc_im;
             px_hold     <= xr2_hold + pb[23:0];
         end
-        if (ph[9] && est_active) begin
+        if (ph_e[9] && est_active) begin
             pxb <= pxb_new;
             if (block_end) begin
                 read_pxb <= pxb_new;

@@ -316,7 +316,7 @@ module guard (
     reg                read_active;
     reg  [5:0]         read_count;
     reg  [23:0]        read_word;      // both windows of the second pass
-    reg  [35:0]        read_max;
+    reg  [23:0]        read_max;       // bits 34..11 of the peak, the low bits never set a shift
     reg  [27:0]        read_sum;
     reg  [37:0]        read_pxb;
     reg                iso_pend, iso_count;
@@ -328,9 +328,8 @@ module guard (
     reg                read_nz_held;
 
     // only the bit length of the peak is used, so the parts are ORed, not compared
-    guard_msb read_search (.value({4'd0, read_max}), .msb(read_msb), .nonzero(read_nz));
+    guard_msb read_search (.value({16'd0, read_max}), .msb(read_msb), .nonzero(read_nz));
     reg  [5:0]         read_shift;
-    wire [6:0]         read_excess = {1'b0, read_msb_held} - 7'd10;
     wire signed [11:0] read_re = read_word[23:12];
     wire signed [11:0] read_im = read_word[11:0];
     wire               read_squares = est_active && read_active && read_count >= 6'd24;
@@ -577,7 +576,8 @@ module guard (
     reg  signed [19:0] corr_big;
     reg  signed [20:0] iso_calc;
     reg  signed [15:0] iso_lp_new;
-    reg  [23:0]        ramp_cap, ramp_from_acc;
+    reg  [23:0]        ramp_cap;
+    reg  [24:0]        ramp_up;
     reg  signed [24:0] ramp_down;
     reg                ptl_nonzero, sat_high, mag_nonzero, rise_high;
     reg  [15:0]        cut_gain;
@@ -635,7 +635,7 @@ module guard (
             gain_margin <= 21'sd0;
             corr_big    <= 20'sd0;
             ramp_cap    <= 24'd0;
-            ramp_from_acc   <= 24'd0;
+            ramp_up         <= 25'd0;
             ramp_down       <= 25'sd0;
             ptl_nonzero <= 1'b0;
             sat_high    <= 1'b0;
@@ -673,7 +673,7 @@ module guard (
                 mag_nonzero <= mag != 28'd0;
                 rise_high   <= s_rise_lp != 16'd0 && rise > $signed({4'd0, s_rise_lp});
                 ramp_cap        <= {((s_target < gain_cap) ? s_target : gain_cap), 8'd0};
-                ramp_from_acc   <= ramp_sum[24] ? 24'hFFFFFF : ramp_sum[23:0];
+                ramp_up         <= ramp_sum;   // a sum past 24 bits is never below the cap
                 ramp_down       <= $signed({1'b0, gain_acc}) - $signed({9'd0, s_step});
             end
             if (!ph[1]) begin
@@ -864,7 +864,6 @@ module guard (
     reg         corr_reach, done;
     // a readout that ends in this cycle counts for this step's decrement
     wire        iso_set_now = ph[10] && read_square_pending && read_last;
-    reg  [24:0] ramp_up;
     reg  [23:0] ramp_gain;
 
     always @(*) begin
@@ -895,7 +894,6 @@ module guard (
         // ramp towards the target under the cap of the last estimate; a step that
         // loads the start gain also holds it, so the ramp can start from gain_acc
         // and a gain already at the cap stays there through the upward branch
-        ramp_up   = {1'b0, ramp_from_acc};
         if (gain_acc > ramp_cap)
             ramp_gain = (ramp_down > $signed({1'b0, ramp_cap})) ? ramp_down[23:0] : ramp_cap;
         else
@@ -1200,8 +1198,8 @@ module guard (
             lag_last  <= lag == 5'd23;
             block_end <= lag == 5'd23 && round == round_last;
         end
-    wire [35:0] read_re_abs = {1'b0, raw_re ^ {35{raw_re[34]}}};
-    wire [35:0] read_im_abs = {1'b0, raw_im ^ {35{raw_im[34]}}};
+    wire [23:0] read_re_abs = raw_re[34:11] ^ {24{raw_re[34]}};
+    wire [23:0] read_im_abs = raw_im[34:11] ^ {24{raw_im[34]}};
     wire [27:0] read_sum_new = read_sum + {4'd0, pa[23:0]} + {4'd0, pb[23:0]};
 
     // BLOCK RAM
@@ -1325,7 +1323,7 @@ module guard (
     always @(posedge clk) begin
         if (ph_e[4] && restart_due) begin
             pxb      <= 38'd0;
-            read_max <= 36'd0;
+            read_max <= 24'd0;
             read_sum <= 28'd0;
             read_pxb <= 38'd0;
             loop_new <= 20'sd0;
@@ -1335,7 +1333,7 @@ module guard (
         // the search is registered before the shift is formed, a sample ahead of its use
         read_msb_held <= read_msb;
         read_nz_held  <= read_nz;
-        read_shift    <= (read_nz_held && !read_excess[6]) ? read_excess[5:0] : 6'd0;
+        read_shift    <= read_nz_held ? read_msb_held + 6'd1 : 6'd0;
         // the word arrives in cycle 5 and is shifted in cycle 6
         if (ph_e[5] && est_active && read_active)
             read_raw <= est_q;
@@ -1359,7 +1357,7 @@ module guard (
             if (block_end) begin
                 read_pxb <= pxb_new;
                 pxb      <= 38'd0;
-                read_max <= 36'd0;
+                read_max <= 24'd0;
                 read_sum <= 28'd0;
             end
         end

@@ -89,7 +89,8 @@ et_1 rh_3 and et_2 rh_4, which take four on the gain multipliers. With 18-bit
 operands on both sides a Karatsuba sum needs 19 bits, so the multiplier takes
 the sum halved and the dropped bit is added back as a correction term, which
 keeps every product exact. Every multiplier holds its operands in the
-MULT18X18D input registers (``canceller_mult``). The filter, update and gain
+MULT18X18D input registers (``canceller_mult`` on the shared
+``dsp_mult18`` cell). The filter, update and gain
 multipliers also keep the product in the MULT18X18D output register. The
 three loop multipliers leave it unregistered, because their carry-save
 level follows in the same cycle.

@@ -345,9 +345,10 @@ Known limits
 
 * delta = 0 is outside the arithmetic (Q could be zero). The RTL then
   returns E = 0 and a seed for a zero mantissa; it is not tested.
-* The behavioural ``solver_mult`` used in simulation stands for the
-  MULT18X18D with input registers, and the behavioural DSP form of
-  ``solver_lmul`` for one with input and output registers. ``solver-sim``
+* ``solver_mult`` and the DSP form of ``solver_lmul`` use the shared
+  ``dsp_mult18`` cell, whose behavioural form in simulation stands for the
+  MULT18X18D with input registers (and the output register in
+  ``solver_lmul``). ``solver-sim``
   runs that form at 24 taps and the LUT form at 26 taps. No simulation of the synthesized netlist
   was run, because yosys has no simulation model of MULT18X18D. The placed
   CCU2C, LUT4 and PFUMX cells are checked alone (``make solver-cells``).

@@ -135,6 +135,19 @@ def case_simple(name, out, samples):
         wanted = level(-24, gain_db) * sig
         wanted[samples // 3:] *= 10.0
         events[2 * samples // 3] = dict(scale=6.0)
+    elif name == "settings":
+        # the limits case with the trip, margin and ramp settings changed every sample
+        base = guard.cfg_words(bulk=bulk, target=target, start=target, sat_count=2,
+                               tx_limit_db=30.0, cut_max_db=9, **trip)
+        other = guard.cfg_words(bulk=bulk, target=gain_word(gain_db - 2), start=target, step=64,
+                                sat_count=3, tx_limit_db=24.0, cut_max_db=15, rise_db=3.0,
+                                rho_db=2.0, share_db=6, rounds=3, margin_db=3.0, cut_min_db=6.0)
+        words = base
+        wanted = level(-24, gain_db) * sig
+        wanted[samples // 3:] *= 10.0
+        events[2 * samples // 3] = dict(scale=6.0)
+        for n in range(1, samples):
+            events.setdefault(n, {})["words"] = other if n % 2 else base
     else:
         raise ValueError(name)
     return simple_case(out, samples, 0, words, wanted, events, h, bulk)

@@ -12,7 +12,8 @@ RTL = [os.path.join(ROOT, "rtl", "guard", name)
        for name in ("guard.v", "guard_mul.v", "guard_dsp.v", "guard_log.v", "guard_msb.v")]
 
 # samples per case, the start-up case runs the shared closed loop and is slow
-CASES = {"sequence": 4000, "step": 16000, "burst": 16000, "limits": 4000, "startup": 20000}
+CASES = {"sequence": 4000, "step": 16000, "burst": 16000, "limits": 4000, "settings": 4000,
+         "startup": 20000}
 
 
 def run(cmd, cwd=None):
@@ -99,6 +100,22 @@ def main():
     # Without the isolation pick every isolation cut is converted from the
     # wrong log value, which the pick check must report.
     failed += planted("nopick", ["+no_iso_pick"], "converted from another pick", "a cut pick error")
+
+    # Strobes eleven cycles apart must give the same results. With settings
+    # that change every sample, this reaches the sums that cycles 1 and 2
+    # form again after a gap in the strobes.
+    gap_source = os.path.abspath(os.path.join(args.out, "settings"))
+    gap_dir = os.path.abspath(os.path.join(args.out, "gap"))
+    shutil.rmtree(gap_dir, ignore_errors=True)
+    if os.path.isfile(os.path.join(gap_source, "vectors.hex")):
+        shutil.copytree(gap_source, gap_dir)
+        result, log = simulate(gap_dir, ["+sample_cycles=11"])
+        with open(os.path.join(gap_dir, "sim.log"), "w") as f:
+            f.write(log)
+    else:
+        result = "FAIL no settings case to repeat"
+    print("%-9s %s (strobes 11 cycles apart)" % ("gap", result))
+    failed += not result.startswith("PASS")
 
     # The LUT multiplier alone against the signed product, then once with one
     # expected product off by one, which the compare must report.

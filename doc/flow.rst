@@ -63,26 +63,39 @@ Floorplan
 ---------
 
 The multipliers of the LFE5U-85F sit in three rows of 52 at y = 10, 34 and 58
-of the device grid, as the chip database lists them. ``flow/floorplan.py``
-runs before placement and creates one region per row. ``flow/floorplan.csv``
-names a module, an instance number and a row. Instances of one module are
-numbered in the natural order of their instance paths, so DL0, DL1, UL0 and
-UL1 (or path 0 to 3) get 0 to 3. Every MULT18X18D and ALU54B cell inside a
-listed instance is constrained to the row of that instance, and the logic
+of the device grid, as the chip database lists them, in pairs between x = 4
+and x = 119. ``flow/floorplan.py`` runs before placement and creates one
+region per row, or per part of a row. ``flow/floorplan.csv`` names a module,
+an instance number, a row and an optional column range ``x0-x1``. Instances of
+one module are numbered in the natural order of their instance paths, so
+path 0 to 3 (DL0, DL1, UL0 and UL1) get 0 to 3. Every MULT18X18D and ALU54B
+cell inside a listed instance is constrained to its region, and the logic
 around the multipliers is placed freely. The instance paths and modules are
 read from the synthesized netlist. The script fails if a row has no
-multipliers in the device or a module of the table has no instance.
+multipliers, a module of the table has no instance, or the instances given a
+region have more multipliers than it has sites.
 
 A row of ``-`` leaves the multipliers of an instance to the placer, and the
 deepest listed instance decides. At 24 taps every multiplier of the device is
-used: the cancellers take 23 each, two to row 10 and two to row 58, and the
-solvers 15 each, because their two normalization products (``solver_lmul``)
-move onto the spare multipliers. The 13 loop, correlation and coefficient
-multipliers of each solver fill row 34, and the eight normalization products
-and the four guard multipliers are left to the placer, which has exactly the
-12 remaining sites in rows 10 and 58. The field image
-(``flow/floorplan_field.csv``) has 25 per canceller and 13 per solver, so all
-four solvers fit row 34 there.
+used: 23 per canceller, 15 per solver (13 loop, correlation and coefficient
+products and the two normalization products of ``solver_lmul``) and one per
+guard. Each path keeps its multipliers together, so that its logic gathers
+around them instead of spreading over the width of the device:
+
+======  ===================  ======================  ===================
+Path    Canceller            Guard, normalization    Solver loop
+======  ===================  ======================  ===================
+0       row 10, x 0 to 60    row 10, x 0 to 60       row 34, x 0 to 31
+1       row 58, x 0 to 60    row 58, x 0 to 60       row 34, x 32 to 60
+2       row 10, x 61 to 126  row 10, x 61 to 126     row 34, x 92 to 126
+3       row 58, x 61 to 126  row 58, x 61 to 126     row 34, x 61 to 91
+======  ===================  ======================  ===================
+
+Each half row has 26 sites and each quarter of row 34 has 13, so every region
+is full. The paths receive on one side and transmit on the other, so the
+transmit and receive ports are a half width away from the logic of a path
+either way. The field image (``flow/floorplan_field.csv``) has 25 multipliers
+per canceller and 13 per solver.
 
 Reports
 -------

@@ -1,4 +1,5 @@
 import glob
+import json
 import os
 import subprocess
 
@@ -65,8 +66,25 @@ def test_floorplan_puts_the_multiplier_on_its_row(good_run):
     assert rows == {"10": "0", "34": "1", "58": "0"}
     with open(os.path.join(build, "pnr-1", "rows.txt")) as handle:
         assert handle.read().split()[2] == "mac"
+    with open(os.path.join(build, "pnr-1", "routed.json")) as handle:
+        design = json.load(handle)
+    bels = [cell["attributes"]["NEXTPNR_BEL"] for module in design["modules"].values()
+            for cell in module["cells"].values() if cell["type"] == "MULT18X18D"]
+    assert len(bels) == 1
+    assert 92 <= int(bels[0].split("/")[0][1:]) <= 126
     with open(os.path.join(build, "pnr-1", "placement.png"), "rb") as handle:
         assert handle.read(8) == b"\x89PNG\r\n\x1a\n"
+
+
+def test_floorplan_without_enough_sites_fails(tmp_path):
+    table = tmp_path / "floorplan.csv"
+    table.write_text("module,instance,row,columns\nsmall_mac,*,34,0-3\n")
+    build = str(tmp_path / "build")
+    result = small_flow(build, [f"{CASES}/small_top.v"] + common_cells(),
+                        ["synth", "pnr-seed", f"FLOW_FLOORPLAN_TABLE={table}"])
+    assert result.returncode != 0
+    with open(os.path.join(build, "pnr-1", "stdout.txt")) as handle:
+        assert "has 0 multiplier sites for 1 multipliers" in handle.read()
 
 
 def test_logic_before_a_synchronizer_fails(tmp_path):

@@ -20,6 +20,7 @@ FLOW_SYNTH_OPTS ?= -nowidelut
 # place and route
 NEXTPNR_DEVICE   := --85k --package CABGA756 --speed 8
 FLOW_PLACER      ?= static
+FLOW_ROUTER      ?= router1
 FLOW_FLOORPLAN   ?= 1
 FLOW_FLOORPLAN_TABLE ?= flow/floorplan.csv
 FLOW_ROWS        ?= 10,34,58
@@ -89,11 +90,11 @@ fit: $(FLOW)/fit/nextpnr.log
 define flow_pnr
 	mkdir -p $(2)
 	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
-	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --seed $(3) \
+	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
 	    --report $(2)/report.json --detailed-timing-report \
 	    --write $(2)/routed.json --textcfg $(2)/$(FLOW_TOP).config \
-	    --log $(2)/nextpnr.log -q > /dev/null 2>&1; echo $$? > $(2)/nextpnr.status
+	    --log $(2)/nextpnr.log -q > $(2)/stdout.txt 2>&1; echo $$? > $(2)/nextpnr.status
 	$(PYTHON) flow/timing.py --log $(2)/nextpnr.log --report $(2)/report.json \
 	    --netlist $(1) --routed $(2)/routed.json --clocks $(FLOW_CLOCKS) \
 	    $(if $(FLOW_QUASI_STATIC),--quasi-static $(FLOW_QUASI_STATIC)) --output $(2)/timing.txt > /dev/null 2>&1; echo $$? > $(2)/timing.status

@@ -1,6 +1,6 @@
 // Host control block: SPI target, registers, path crossings, captures and flash upgrade.
 module control #(
-    parameter [7:0]  TAPS        = 8'd24,
+    parameter        TAPS        = 24,
     parameter [7:0]  IMAGE       = 8'd0,
     parameter [23:0] GOLDEN_ADDR = 24'h400000
 ) (
@@ -63,7 +63,7 @@ module control #(
     wire             flash_req, flash_commit, flash_ack, flash_known, flash_stay, flash_done;
     wire [31:0]      flash_rdata;
 
-    reg_file #(.TAPS(TAPS), .IMAGE(IMAGE)) regs (
+    reg_file #(.TAPS(TAPS[7:0]), .IMAGE(IMAGE)) regs (
         .clk(clk_ctl), .rst(rst_ctl),
         .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ack(bus_ack), .bus_rdata(bus_rdata), .bus_status(bus_status), .bus_stay(bus_stay),

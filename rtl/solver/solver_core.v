@@ -127,7 +127,7 @@ module solver_core #(
 
     wire [2:0] lag_read    = tok[0] ? 3'd0 : lag_load;
     wire [7:0] store_ra    = {slot, lag_read};
-    wire       window_full = (fill == TAPS);
+    wire       window_full = (fill == TAPS[5:0]);
 
     always @(posedge clk) begin
         store_q   <= store[store_ra];
@@ -150,7 +150,7 @@ module solver_core #(
             fill <= 6'd0;
         end else begin
             if (tok[5])
-                slot <= (slot == TAPS - 1) ? 5'd0 : slot + 5'd1;
+                slot <= (slot == TAPS[4:0] - 5'd1) ? 5'd0 : slot + 5'd1;
             if (tok[6] && !window_full)
                 fill <= fill + 6'd1;
         end

@@ -169,7 +169,7 @@ module guard (
     reg        s_adapt, s_host_mute;
     reg [8:0]  s_bulk;
     reg [15:0] s_target, s_start, s_step;
-    reg [15:0] s_margin_lp, s_txlim_lp, s_rise_lp, s_rho_lp, s_share_lp, s_cut_max_lp, s_cut_min_lp;
+    reg [15:0] s_txlim_lp, s_rise_lp, s_rho_lp, s_share_lp, s_cut_max_lp, s_cut_min_lp;
     reg [3:0]  s_rounds, s_sat_count;
     reg [15:0] idx, idx_next, idx_effect;
     reg        bulk_differs, bulk_due;
@@ -201,7 +201,6 @@ module guard (
             s_target     <= 16'd0;
             s_start      <= 16'd0;
             s_step       <= 16'd0;
-            s_margin_lp  <= 16'd0;
             s_txlim_lp   <= 16'd0;
             s_rise_lp    <= 16'd0;
             s_rho_lp     <= 16'd0;
@@ -225,7 +224,6 @@ module guard (
             s_target     <= w_target[15:0];
             s_start      <= w_start[15:0];
             s_step       <= w_step[15:0];
-            s_margin_lp  <= w_margin[15:0];
             s_txlim_lp   <= w_txlim[15:0];
             s_rise_lp    <= {5'd0, w_trip[5:0], 5'd0};
             s_rho_lp     <= {7'd0, w_trip[10:6], 4'd0};
@@ -568,12 +566,12 @@ module guard (
         end
 
     // MEASURE, PHASES 1 AND 2
-    reg  signed [19:0] tx_excess, iso_excess, sat_excess, corr_excess;
+    reg  signed [19:0] tx_excess, iso_excess, sat_excess;
     reg  signed [20:0] gain_margin, gain_txlim;
-    reg  [12:0]        tx_word, iso_word, sat_word, cap_word;
-    reg                pick_iso, pick_sat, pick_tx;
+    reg  [12:0]        cut_word, iso_word, cap_word;
+    reg                pick_iso, pick_sat, pick_tx;   // the pick of cycle 1, kept for the unit testbench
     reg                iso_cut, iso_over, sat_over;   // phase-2 tests formed in phase 1
-    reg  signed [19:0] corr_big;
+    reg  signed [20:0] corr_num, corr_top;   // 2 L(G) - margin - max(rise, CUT_MIN), 2 L(G) - CUT_MAX
     reg  signed [20:0] iso_calc;
     reg  signed [15:0] iso_lp_new;
     reg  [23:0]        ramp_cap;
@@ -586,7 +584,6 @@ module guard (
     integer b;
 
     wire signed [19:0] gain_log_s = {4'd0, gain_log};
-    wire signed [19:0] margin_s   = {4'd0, s_margin_lp};
     wire signed [19:0] cut_max_s  = {4'd0, s_cut_max_lp};
     wire signed [19:0] cut_min_s  = {4'd0, s_cut_min_lp};
     wire signed [20:0] gain_log_2 = {4'd0, gain_log, 1'b0};
@@ -595,13 +592,16 @@ module guard (
     wire               sat_due    = s_sat_count != 4'd0 && sat_pop >= s_sat_count;
 
     // One exponent serves the cut in cycle 2 and the ramp cap in cycle 4.
-    // The cut is picked in cycle 1: the isolation cut needs a pending
+    // The cut word is picked in cycle 1: the isolation cut needs a pending
     // estimate that has waited its step, which a readout ending in cycle 2
     // cannot change, and the saturation trip comes before the transmit limit.
     wire               iso_high    = gain_nz && !iso_excess[19] && iso_excess != 20'sd0;
-    wire               iso_cut_due = iso_pend && !iso_count && iso_high;
-    wire [12:0]        gain_in  = {13{pick_iso}} & iso_word | {13{pick_sat}} & sat_word
-                                | {13{pick_tx}} & tx_word | {13{ph[4]}} & cap_word;
+    wire               pick_iso_now = iso_pend && !iso_count && iso_high;
+    wire               pick_sat_now = !pick_iso_now && sat_due;
+    wire [12:0]        iso_word_now = gain_word((gain_margin - loop_new) >>> 1, gain_nz);
+    wire [12:0]        sat_word_now = gain_word((gain_margin - 21'sd512) >>> 1, gain_nz);
+    wire [12:0]        tx_word_now  = gain_word((gain_txlim - tx_level) >>> 1, gain_nz);
+    wire [12:0]        gain_in  = ph[4] ? cap_word : cut_word;
     wire [15:0]        gain_out = gain_for(gain_in);
     wire [24:0]        ramp_sum   = {1'b0, gain_acc} + {9'd0, s_step};
 
@@ -620,12 +620,11 @@ module guard (
             tx_excess   <= 20'sd0;
             iso_excess  <= 20'sd0;
             sat_excess  <= 20'sd0;
-            corr_excess <= 20'sd0;
+            corr_top    <= 21'sd0;
             iso_lp_new  <= 16'sd0;
             iso_calc    <= 21'sd0;
-            tx_word     <= 13'h1000;
+            cut_word    <= 13'h1000;
             iso_word    <= 13'h1000;
-            sat_word    <= 13'h1000;
             pick_iso    <= 1'b0;
             iso_cut     <= 1'b0;
             iso_over    <= 1'b0;
@@ -633,7 +632,7 @@ module guard (
             pick_sat    <= 1'b0;
             pick_tx     <= 1'b0;
             gain_margin <= 21'sd0;
-            corr_big    <= 20'sd0;
+            corr_num    <= 21'sd0;
             ramp_cap    <= 24'd0;
             ramp_up         <= 25'd0;
             ramp_down       <= 25'sd0;
@@ -652,20 +651,19 @@ module guard (
                 gain_margin <= gain_log_2 - $signed({5'd0, w_margin[15:0]});
                 iso_excess  <= loop_new + $signed({4'd0, w_margin[15:0]});
                 sat_excess  <= 20'sd512 + $signed({4'd0, w_margin[15:0]});
+                corr_top    <= gain_log_2 - $signed({5'd0, w_trip[23:20], 7'd0});
             end
             if (ph[1]) begin
                 tx_excess   <= tx_level + $signed({4'd0, s_txlim_lp});
                 iso_cut     <= iso_high;
                 iso_over    <= iso_excess > cut_max_s;
                 sat_over    <= sat_excess > cut_max_s;
-                corr_excess <= ((rise > cut_min_s) ? rise : cut_min_s) + margin_s;
-                tx_word     <= gain_word((gain_txlim - tx_level) >>> 1, gain_nz);
-                iso_word    <= gain_word((gain_margin - loop_new) >>> 1, gain_nz);
-                sat_word    <= gain_word((gain_margin - 21'sd512) >>> 1, gain_nz);
-                pick_iso    <= iso_cut_due;
-                pick_sat    <= !iso_cut_due && sat_due;
-                pick_tx     <= !iso_cut_due && !sat_due;
-                corr_big    <= (rise > cut_min_s) ? rise : cut_min_s;
+                iso_word    <= iso_word_now;
+                cut_word    <= pick_iso_now ? iso_word_now : pick_sat_now ? sat_word_now : tx_word_now;
+                pick_iso    <= pick_iso_now;
+                pick_sat    <= pick_sat_now;
+                pick_tx     <= !pick_iso_now && !sat_due;
+                corr_num    <= (rise > cut_min_s) ? gain_margin - rise : gain_margin - cut_min_s;
                 iso_lp_new  <= (iso_calc[20:15] == {6{iso_calc[20]}}) ? iso_calc[15:0]
                              : {iso_calc[20], {15{!iso_calc[20]}}};
                 ptl_nonzero <= ptl != 34'd0;
@@ -682,7 +680,7 @@ module guard (
                 pick_tx  <= 1'b0;
             end
             if (ph[2]) begin
-                corr_parts <= gain_parts((gain_margin - corr_big) >>> 1, gain_nz);
+                corr_parts <= gain_parts(corr_num >>> 1, gain_nz);
                 cut_gain   <= gain_out;
             end
             if (ph[4])
@@ -988,7 +986,8 @@ module guard (
         c_iso_pend   = n_iso_pend;
         c_iso_count  = n_iso_count;
         c_gain_src   = G_CUT;
-        if (corr_excess > cut_max_s) begin
+        // the excess max(rise, CUT_MIN) + margin is 2 L(G) - corr_num
+        if (corr_num < corr_top) begin
             c_seq        = MUTE;
             c_count      = p1_bulk_now + 9'd31;
             c_event_at   = p1_index;

@@ -111,7 +111,7 @@ module tb_guard;
     initial
         if ($test$plusargs("no_iso_pick")) begin
             wait (!rst);
-            force dut.pick_iso = 1'b0;
+            force dut.pick_iso_now = 1'b0;
         end
 
     initial begin

@@ -119,7 +119,7 @@ module guard (
     reg  [3:0]  cause, looks;
     reg  [15:0] event_at;
     reg  [2:0]  event_kind;
-    reg  signed [15:0] iso_lp, loop_lp;
+    reg  signed [15:0] iso_lp;
     reg  [15:0] gain_cap;
     reg  [10:0] tx_wait;
 
@@ -796,7 +796,6 @@ module guard (
     reg  [15:0] p1_effect, p1_event_at, p1_index;
     reg  [2:0]  p1_event_kind;
     reg  [3:0]  p1_looks;
-    reg  [23:0] p1_gain_acc;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -819,7 +818,6 @@ module guard (
             p1_index      <= 16'd0;
             p1_event_kind <= 3'd0;
             p1_looks      <= 4'd0;
-            p1_gain_acc   <= 24'd0;
         end else if (ph[1]) begin
             p1_first      <= a_first;
             p1_path_down  <= a_path_down;
@@ -840,7 +838,6 @@ module guard (
             p1_index      <= next_index;
             p1_event_kind <= a_event_kind;
             p1_looks      <= a_looks;
-            p1_gain_acc   <= a_start ? {s_start, 8'd0} : gain_acc;
         end
 
     // DECIDE, PHASE 2
@@ -853,7 +850,7 @@ module guard (
     reg  [2:0]  n_event_kind, n_gain_src;
     reg  [3:0]  n_cause, n_looks;
     reg  [10:0] n_tx_wait;
-    reg  signed [15:0] n_iso_lp, n_loop_lp;
+    reg  signed [15:0] n_iso_lp;
     reg         c_hold, c_iso_valid, c_restart, c_iso_pend, c_iso_count;
     reg  [1:0]  c_seq;
     reg  [8:0]  c_count;
@@ -885,7 +882,6 @@ module guard (
         n_looks      = p1_looks;
         n_tx_wait    = tx_wait;
         n_iso_lp     = iso_lp;
-        n_loop_lp    = loop_lp;
         corr_reach   = 1'b0;
         done         = 1'b0;
 
@@ -904,7 +900,6 @@ module guard (
             else if (n_iso_pend) begin
                 n_iso_pend  = 1'b0;
                 n_consumed  = 1'b1;
-                n_loop_lp   = loop_new[15:0];
                 n_iso_lp    = iso_lp_new;
                 n_iso_valid = 1'b1;
                 n_hold      = 1'b0;
@@ -1026,7 +1021,7 @@ module guard (
     reg  [2:0]  q_event_kind, q_gain_src;
     reg  [3:0]  q_cause, q_looks;
     reg  [10:0] q_tx_wait;
-    reg  signed [15:0] q_iso_lp, q_loop_lp;
+    reg  signed [15:0] q_iso_lp;
     reg         r_hold, r_iso_valid, r_restart, r_iso_pend, r_iso_count;
     reg  [1:0]  r_seq;
     reg  [8:0]  r_count;
@@ -1041,7 +1036,7 @@ module guard (
             q_snap <= 1'b0; q_sat_clear <= 1'b0; q_iso_pend <= 1'b0; q_iso_count <= 1'b0;
             q_cap_load <= 1'b0; q_seq <= MUTE; q_count <= 9'd0; q_event_at <= 16'd0;
             q_event_kind <= 3'd0; q_gain_src <= G_KEEP; q_cause <= 4'd0; q_looks <= 4'd0;
-            q_tx_wait <= 11'd0; q_iso_lp <= 16'sd0; q_loop_lp <= 16'sd0;
+            q_tx_wait <= 11'd0; q_iso_lp <= 16'sd0;
             r_hold <= 1'b1; r_iso_valid <= 1'b0; r_restart <= 1'b0; r_iso_pend <= 1'b0;
             r_iso_count <= 1'b0; r_seq <= MUTE; r_count <= 9'd0;
             r_event_at <= 16'd0; r_event_kind <= 3'd0; r_gain_src <= G_KEEP;
@@ -1052,7 +1047,7 @@ module guard (
             q_iso_count <= n_iso_count; q_cap_load <= n_cap_load; q_seq <= n_seq;
             q_count <= n_count; q_event_at <= n_event_at; q_event_kind <= n_event_kind;
             q_gain_src <= n_gain_src; q_cause <= n_cause; q_looks <= n_looks;
-            q_tx_wait <= n_tx_wait; q_iso_lp <= n_iso_lp; q_loop_lp <= n_loop_lp;
+            q_tx_wait <= n_tx_wait; q_iso_lp <= n_iso_lp;
             r_hold <= c_hold; r_iso_valid <= c_iso_valid; r_restart <= c_restart;
             r_iso_pend <= c_iso_pend; r_iso_count <= c_iso_count;
             r_seq <= c_seq; r_count <= c_count; r_event_at <= c_event_at;
@@ -1071,7 +1066,7 @@ module guard (
             G_START: gain_other = {s_start, 8'd0};
             G_CUT:   gain_other = {cut_gain, 8'd0};
             G_RAMP:  gain_other = q_ramp_gain;
-            default: gain_other = p1_gain_acc;
+            default: gain_other = gain_acc;   // a start never keeps the gain
         endcase
 
     // the correlation cut is shifted here, beside the check
@@ -1109,7 +1104,6 @@ module guard (
             cause      <= 4'd0;
             looks      <= 4'd0;
             iso_lp     <= 16'sd0;
-            loop_lp    <= 16'sd0;
             tx_wait    <= 11'd0;
             gain       <= 16'd0;
             mute       <= 1'b1;
@@ -1139,7 +1133,6 @@ module guard (
                 cause      <= take_corr ? CAUSE_CORR : q_cause;
                 looks      <= take_corr ? 4'd0 : q_looks;
                 iso_lp     <= q_iso_lp;
-                loop_lp    <= q_loop_lp;
                 tx_wait    <= take_corr ? tx_wait : q_tx_wait;
                 gain       <= gain_next[23:8];
                 mute       <= seq_next == MUTE;
@@ -1229,7 +1222,7 @@ module guard (
 
     always @(posedge clk)
         if (ph_e[5])
-            est_mem[{2'b10, x_ptr}] <= {46'd0, xr, xi};
+            est_mem[{2'b10, x_ptr}] <= {acc_re_new, acc_im_new[34:24], xr, xi};   // only bits 23..0 are read
         else if (ph_e[10] && acc_we)
             est_mem[{1'b0, acc_wr}] <= {acc_re_new, acc_im_new};
 

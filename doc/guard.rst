@@ -243,8 +243,8 @@ the Karatsuba sums keep within 13 bits.
 =====  ============================  ==============================
 Cycle  Multiplier A                  Multiplier B
 =====  ============================  ==============================
-0      xr^2                          tr^2
-1      ti^2                          er^2
+0      ti^2                          tr^2
+1      xr^2                          er^2
 2      (er+ei)(yr+yi)                er yi
 3      ei yr                         ei^2
 4      yr^2                          yi^2
@@ -254,10 +254,13 @@ Cycle  Multiplier A                  Multiplier B
 =====  ============================  ==============================
 
 Only x and tx, which need no more than a rounding, enter the multipliers in
-cycle 0. Two shifters scale the residual at tx_strobe and the estimate d - e,
-registered unshifted, in cycle 1, with the shift held over the strobe. No
-product needs the estimate before cycle 2, and the three correlation products
-of cycles 2 and 3 still complete the correlation sums in cycle 6.
+cycle 0. Both transmit squares arrive in cycle 3, so tr^2 + ti^2 is one
+registered sum and each transmit meter adds it to its leak in cycle 4, the
+slow meter after choosing between its own leak and the snapped one. Two
+shifters scale the residual at tx_strobe and the estimate d - e, registered
+unshifted, in cycle 1, with the shift held over the strobe. No product needs
+the estimate before cycle 2, and the three correlation products of cycles 2
+and 3 still complete the correlation sums in cycle 6.
 
 One log unit takes one value per cycle in cycles 4 to 11 (G, the two
 transmit meters, the residual and estimate sums, the correlation magnitude,
@@ -268,35 +271,63 @@ second shifts by the bit position inside it and adds the correction.
 The decision runs in three phases: the path sequence in cycle 1, the trips
 and the ramp in cycle 2 with both outcomes of the correlation check, and in
 cycle 3 only the check and the choice. Every cut gain is formed as
-floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2). The log values of the
-isolation, saturation and transmit cuts are formed and clamped in cycle 1,
-where the one cut that can apply is also picked, because an isolation cut
-needs an estimate that has already waited its step. One exponent then
-converts the picked value in cycle 2 and the ramp cap, kept as a log value,
-in cycle 4. The correlation cut has its own exponent, with its numerator
-ready after cycle 1, so cycle 2 holds one subtraction and its mantissa. The
-check in cycle 3 compares ``2 L(|C|)`` with a floor L(e) + L(y) - RHO that was
-prepared in cycle 2. The margin and the transmit limit are subtracted from
-2 L(G) at tx_strobe, straight from the settings words being latched, and
-L(e) - RHO and L(e) - SHARE are formed when L(e) arrives, so each of these
-sums has two operands. A strobe that falls between L(e) and L(y) is covered
-by the cycle-2 update, which uses the new settings. A restart of the
-estimate that the decision orders is applied in cycle 4, when no estimate
-register is read or written. Every
-value a decision reads is held in a register written by the sample before
-it, so a gap in the strobes changes nothing.
+floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2). Phase 2 reads flags
+rather than sums wherever it can:
+
+- the isolation and saturation excesses are summed in cycle 0 from the
+  margin word being latched, and cycle 1 registers their sign and CUT_MAX
+  tests;
+- CUT_MAX less the margin is formed in cycle 0, so cycle 1 tests the
+  correlation excess max(rise, CUT_MIN) + margin against CUT_MAX as three
+  parallel compares and a select;
+- the log values of the isolation, saturation and transmit cuts are formed
+  and clamped in cycle 1, where the one cut that can apply is picked and
+  its word registered, because an isolation cut needs an estimate that has
+  already waited its step.
+
+One exponent then converts the picked word in cycle 2 and the ramp cap, kept
+as a log value, in cycle 4. The correlation cut has its own exponent, with
+its numerator ready after cycle 1, so cycle 2 holds one subtraction and its
+mantissa. The check in cycle 3 compares ``2 L(|C|)`` with a floor
+L(e) + L(y) - RHO that was prepared in cycle 2, together with the share test.
+L(e) - RHO and L(e) - SHARE are formed in cycle 1, the cycle in which L(e)
+arrives when strobes are eight cycles apart. After a gap in the strobes, L(e)
+and L(y) arrive before the strobe and its settings, so cycle 1 forms both
+differences again from the held L(e) and cycle 2 takes the held L(y). The
+margin and the transmit limit are subtracted from 2 L(G) at tx_strobe,
+straight from the settings words being latched. A restart of the estimate
+that the decision orders is applied in cycle 4, when no estimate register is
+read or written. Every value a decision reads is held in a register written
+by the sample before it, so a gap in the strobes changes nothing.
 
 The lag sums of both banks and the reference history share one 128 x 70
 memory in two DP16KD. The history is read in cycle 3, the readout word in
 cycle 4 and the lag sum in cycle 6, and every read has a registered output.
-P2 + P3 and P2 - P3 are formed in cycle 9 and the new lag sum is written in
-cycle 10, and x(n) is written in cycle 5. Because x(n) is written after its
-read, lag zero and a restart take x(n) from its register. No read shares a
-cycle with a write even when the strobes are further apart than eight
-cycles, so the memory declares read-during-write a don't-care. A lag sum is
-unwritten exactly in the first round of a block, which replaces per-lag
-valid flags. The meter leaks and the lag products are formed a cycle ahead,
-so every running sum adds two operands.
+In the first round of a block the lag sum is unwritten, and the output
+register's reset reads it as zero, which replaces per-lag valid flags. The
+lag sum then stays on the block RAM output until its addition in cycle 8,
+because nothing is read in cycle 7. P2 + P3 and P2 - P3 are formed in cycle
+9 and the new lag sum is written in cycle 10, and x(n) is written in cycle 5.
+Because x(n) is written after its read, lag zero and a restart take x(n) from
+its register. No read shares a cycle with a write even when the strobes are
+further apart than eight cycles, so the memory declares read-during-write a
+don't-care. The last lag and the block end are compared in cycle 8 for the
+counter updates of cycle 9. The meter leaks and the lag products are formed
+a cycle ahead, so every running sum adds two operands.
+
+The first readout pass ORs bits 34 to 11 of the one's-complement parts
+straight from the word read in cycle 4, because a peak below bit 11 never
+sets a shift. The shift is the position of the leading one plus one, and the
+second pass selects bits s + 11 to s of each part with a 12-bit select that
+takes the largest step first, so that each stage is only as wide as the
+bits it must keep.
+
+The phase register has three copies, one for the decision and the settings,
+one for the operands and meters and one for the logarithms and the estimate,
+because a single phase bit reached up to 490 loads. One copy is inverted and
+one has a synchronous reset, which keeps synthesis from merging them. The
+synchronous copy relies on the path reset spanning a clock edge, which the
+reset synchronizer in front of the guard guarantees.
 
 Verification
 ------------
@@ -305,11 +336,18 @@ Verification
 testbench. The testbench drives the RTL guard with streams that the model
 wrote in a closed loop and compares the gain, the controls, the bulk delay and
 the three status words after every sample. It also flags any cycle in which
-the block RAM is read and written, and any cut that the shared exponent
-converts from another pick. One run flips a bit of one expected gain and
-must fail at that sample, one run with strobes seven cycles apart must
-report a block RAM access error, and one run with the isolation pick forced
-low must report a pick error.
+the block RAM is read and written, any lag sum that changes on the block RAM
+output between its read in cycle 6 and its addition in cycle 8, and any cut
+that the shared exponent converts from another pick. Each of these checks has
+a run that must fail:
+
+- one expected gain with a flipped bit must fail at that sample;
+- strobes seven cycles apart must report a block RAM access error;
+- an extra block RAM read in cycle 7 must report a lag sum hold error;
+- the isolation pick forced low must report a pick error.
+
+The settings case is run a second time with strobes eleven cycles apart and
+must pass, because every decision then follows a gap in the strobes.
 
 =========  ========  =======================================================
 Case       Samples   Contents
@@ -319,6 +357,8 @@ sequence   4,000     reset, ramp, short blocks, slip, clock loss, rejoin,
 step       16,000    settled at I + 10 dB, +6 dB feedback step at D_b = 8
 burst      16,000    idle at noise, wanted burst 40 dB up
 limits     4,000     saturation trips, transmit limit, trips to mute
+settings   4,000     the limits stream with two sets of trip, margin and
+                     ramp settings taken in turn at every sample
 startup    20,000    shared closed loop from zero taps, ramp towards I + 10
 =========  ========  =======================================================
 
@@ -329,11 +369,21 @@ Resources and timing
 
 The guard uses one MULT18X18D and two DP16KD. ``make guard-ooc`` places it
 alone at 164 MHz, a third above clk_cxl. The figures of the last run, and the
-changes that led to them, are in ``runs/guard/ooc-timing.rst``. The guard
-does not meet its 164 MHz aim, and meets clk_cxl in two of three seeds
-(117 to 124 MHz in the last run). At 5,168 LUT4 equivalents it is still
-about twice the 2,500 that the device needs with four paths and room to
-route.
+changes that led to them, are in ``runs/guard/ooc-timing.rst``. At e57e813
+the guard packs into 4,980 logic cells and 2,984 flip-flops and reaches
+127.1, 123.4 and 126.0 MHz with seeds 1 to 3, so it meets clk_cxl in all
+three and misses its 164 MHz aim in all.
+
+At 4,980 cells the guard is above the 3,000 asked of it and twice the 2,500
+that the device needs with four paths and room to route. The size follows
+from the schedule. The eight cycles of a sample hold sixteen products on two
+multipliers and eight logarithms on one log unit, and the controls are due
+three cycles after the strobe that brings the settings, so every trip test
+of phase 2 and every running sum of the meters has an adder or compare of
+its own. On this device an adder costs about one logic cell per bit, while
+the operand select in front of a shared adder costs two to three, so sharing
+those adders pays only with their operands and results in LUT RAM and a
+schedule of more than three cycles between the settings and the controls.
 
 The scale shift of the residual is taken from GAIN_TARGET one cycle before
 tx_strobe, all other settings at tx_strobe. A settings write must therefore be

@@ -416,3 +416,106 @@ What was not checked
   match only while strobes are at least eight cycles apart, which the block
   RAM check already requires. The unit cases run at exactly eight cycles.
 - The whole design has not been placed with this guard.
+
+Fifth round, logic cells and flip-flops
+---------------------------------------
+
+The whole design at 11ace6a packs into 88% of the logic cells but does not
+route, so this round aimed at 3,000 logic cells per guard, 2,500 if possible,
+with fewer flip-flops. The model and the ports are unchanged. Every row
+passed ``make guard-sim`` before it was committed. Every row with figures
+ran ``make guard-ooc`` with seeds 1 to 3 side by side, or the same yosys and
+nextpnr commands on the same files before the commit.
+
+=========  ==============================================  =====  =====  =====================
+Commit     Change                                          Cells  FFs    Fmax, seeds 1/2/3
+=========  ==============================================  =====  =====  =====================
+45d7cf0    fourth round, last row above                    5,433  3,231  126.6 / 124.1 / 122.2
+10bf53d    12-bit readout windows, largest step first;     5,333  3,115  122.9 / 118.6 / 119.8
+           lag sum zeroed by the block RAM output reset
+           and added straight from that output
+dfc2172    both transmit squares in cycle 0, one sum each  5,181  3,029  not placed
+           meter; correlation floor formed once
+15c050b    isolation and saturation tests a phase ahead,   5,124  3,025  120.9 / 125.5 / 117.5
+           block end a cycle ahead
+e8aaf80    three copies of the phase register              5,116  3,043  121.5 / 120.8 / 125.9
+cf0fd6e    readout peak on bits 34..11, no ramp            5,066  3,031  126.7 / 123.8 / 123.5
+           saturation
+31b6516    cut word registered in cycle 1, correlation     5,067  3,008  125.1 / 125.4 / 127.5
+           numerator and CUT_MAX test a phase ahead
+e57e813    gain kept from gain_acc, history words carry    4,980  2,984  127.1 / 123.4 / 126.0
+           the lag sum's upper bits
+=========  ==============================================  =====  =====  =====================
+
+Cells is TRELLIS_COMB after packing, which counts each CCU2C as two cells plus
+the feed cells of its chain. Fmax is in MHz. The last run reports::
+
+    Info:               DP16KD:       2/    208     0%
+    Info:           MULT18X18D:       1/    156     0%
+    Info:           TRELLIS_FF:    2984/  83640     3%
+    Info:         TRELLIS_COMB:    4980/  83640     5%
+    ERROR: Max frequency for clock 'clk': 127.08 MHz (FAIL at 164.02 MHz)
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Area came from logic that only repeated a register or kept bits nobody reads:
+
+- the readout word register and its 70-bit select, the 70 AND gates that read
+  an unwritten lag sum as zero (now the block RAM output reset), and the 46
+  zero bits written above each history word;
+- three sums where one suffices: the transmit meters now add one registered
+  tr^2 + ti^2, and the correlation floor and share test are formed once in
+  cycle 2, with cycle 1 forming L(e) - RHO again after a gap in the strobes;
+- the low eleven bits of the readout peak, the saturation of the upward ramp,
+  a copy of gain_acc for the decision, and an unread copy of the loop gain.
+
+The critical paths of the runs were the shared exponent behind a four-way
+select of cut words, the correlation numerator with its clamp and mantissa in
+cycle 2, the block end compare on the lag counter and phase bits that fanned
+out to up to 490 loads. The cut word is now picked and registered in cycle 1,
+the correlation numerator and the CUT_MAX tests are formed a phase ahead, the
+block end a cycle ahead, and three copies of the phase register split the
+loads. The log unit's first cycle, from a phase bit through the eight-way
+input select and the leading-byte search, is now the longest path on some
+seeds.
+
+What failed and what was not kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The registered cut word alone packed into 5,021 cells but gave 119.3,
+  128.1 and 122.8 MHz. Its critical path was the correlation numerator in
+  cycle 2, so it was committed only with the numerator change.
+- The correlation excess tested against CUT_MAX as three parallel compares
+  in cycle 1 gave 5,084 cells and 121.3, 117.1 and 117.2 MHz. Not kept.
+- The guard-ooc recipe does not run ``flow/carry.py``. With it, the netlist
+  of the last run packs into 4,800 cells (90 unused carry-outs).
+
+Against the target
+~~~~~~~~~~~~~~~~~~
+
+At 4,980 cells the guard misses the 3,000 of this round and the 2,500 goal,
+and four guards save about 1,800 cells against 45d7cf0. The changes that
+would reach the goal need a schedule that the contracts do not allow today:
+
+- with the settings sampled one sample ahead, or the decision acting on
+  sample n + 2, the decision gets eight cycles instead of three, so the trip
+  tests, the ramp and the correlation outcome could share one adder and one
+  compare with their operands in LUT RAM;
+- the meters could then share adders over the eight cycles in the same way,
+  because their results would no longer all be due in the cycle that starts
+  the next decision.
+
+Both are changes of the guard's port timing or of the model, which other
+units depend on, so they were not made.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The gap run uses strobes exactly eleven cycles apart. Spacings of 9 and
+  12 cycles were run by hand on the sequence, limits and settings cases of
+  the last row and passed, but are not in the testbench.
+- The copy of the phase register with a synchronous reset is cleared only
+  by a path reset that spans a clock edge. The reset synchronizer that drives
+  the path reset holds it for at least one edge, but no test asserts that.
+- The whole design has not been placed with this guard.

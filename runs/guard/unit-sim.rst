@@ -91,3 +91,32 @@ Bugs the compare found on the way
 Not covered here: the RTL has not run with the canceller and the solver, the
 mute pin's asynchronous path is not checked against clock loss timing, and
 the four-state run shows no unknown control output only for these streams.
+
+Fifth round
+-----------
+
+The fifth round of ``runs/guard/ooc-timing.rst`` added three things to the
+run. The settings case takes two sets of trip, margin and ramp settings in
+turn at every sample. A second run of it with strobes eleven cycles apart
+must pass, because every decision then follows a gap in the strobes. The lag
+sum that cycle 8 adds straight from the block RAM output must not change
+after its read in cycle 6, which a run with an extra read in cycle 7 must
+violate. At e57e813 the run ends::
+
+    settings  PASS 4000 samples
+    startup   PASS 20000 samples
+    corrupt   FAIL 1 of 4000 samples differ (expected FAIL at sample 2000: caught)
+    short     FAIL 7182 of 4000 samples differ (expected a block RAM access error: caught)
+    lateread  FAIL 7556 of 4000 samples differ (expected a lag sum hold error: caught)
+    nopick    FAIL 3451 of 4000 samples differ (expected a cut pick error: caught)
+    gap       PASS 4000 samples (strobes 11 cycles apart)
+    mul       PASS 300000 products
+    mulflip   FAIL 1 of 300000 products differ (expected FAIL at product 1000: caught)
+    guard unit: PASS
+
+with the other four cases passing as before. The settings case reaches all
+four trip causes and 38 trips to mute. A copy of the guard that forms
+L(e) - RHO and L(e) - SHARE only when L(e) arrives, and not again after a
+gap, passes the settings case at eight cycles and fails 1,692 of 4,000
+samples at eleven, so the gap run can fail. 45d7cf0 passes both runs of the
+settings case.

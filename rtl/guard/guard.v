@@ -651,7 +651,7 @@ module guard (
                 gain_margin <= gain_log_2 - $signed({5'd0, w_margin[15:0]});
                 iso_excess  <= loop_new + $signed({4'd0, w_margin[15:0]});
                 sat_excess  <= 20'sd512 + $signed({4'd0, w_margin[15:0]});
-                corr_top    <= gain_log_2 - $signed({5'd0, w_trip[23:20], 7'd0});
+                corr_top    <= gain_log_2 - $signed({10'd0, w_trip[23:20], 7'd0});
             end
             if (ph[1]) begin
                 tx_excess   <= tx_level + $signed({4'd0, s_txlim_lp});

@@ -369,7 +369,7 @@ Resources and timing
 
 The guard uses one MULT18X18D and two DP16KD. ``make guard-ooc`` places it
 alone at 164 MHz, a third above clk_cxl. The figures of the last run, and the
-changes that led to them, are in ``runs/guard/ooc-timing.rst``. At e57e813
+changes that led to them, are in ``runs/guard/ooc-timing.rst``. At 975ee29
 the guard packs into 4,980 logic cells and 2,984 flip-flops and reaches
 127.1, 123.4 and 126.0 MHz with seeds 1 to 3, so it meets clk_cxl in all
 three and misses its 164 MHz aim in all.

@@ -448,7 +448,9 @@ e57e813    gain kept from gain_acc, history words carry    4,980  2,984  127.1 /
 =========  ==============================================  =====  =====  =====================
 
 Cells is TRELLIS_COMB after packing, which counts each CCU2C as two cells plus
-the feed cells of its chain. Fmax is in MHz. The last run reports::
+the feed cells of its chain. Fmax is in MHz. 975ee29 widens one constant for
+the top-level lint, and its netlist differs from e57e813 only in source
+positions. ``make guard-ooc`` at 975ee29 gives the same figures and reports::
 
     Info:               DP16KD:       2/    208     0%
     Info:           MULT18X18D:       1/    156     0%
@@ -508,6 +510,10 @@ would reach the goal need a schedule that the contracts do not allow today:
 
 Both are changes of the guard's port timing or of the model, which other
 units depend on, so they were not made.
+
+``make lint`` and the top-level ``make sim`` on a clean export of 975ee29
+passed, with all 13 cases. The lint failed from 31b6516 to 409aa9c on the
+width of the CUT_MAX term, which 975ee29 corrects.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~

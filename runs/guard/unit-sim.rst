@@ -101,7 +101,7 @@ turn at every sample. A second run of it with strobes eleven cycles apart
 must pass, because every decision then follows a gap in the strobes. The lag
 sum that cycle 8 adds straight from the block RAM output must not change
 after its read in cycle 6, which a run with an extra read in cycle 7 must
-violate. At e57e813 the run ends::
+violate. At 975ee29 the run ends::
 
     settings  PASS 4000 samples
     startup   PASS 20000 samples

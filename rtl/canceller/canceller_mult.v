@@ -1,5 +1,4 @@
 // Signed 18x18 product with its operands held in the MULT18X18D input registers.
-`include "dsp_mult18.v"
 
 module canceller_mult #(
     parameter OUTREG = 0            // product registered in the DSP

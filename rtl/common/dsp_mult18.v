@@ -1,10 +1,5 @@
 // Signed 18x18 product on one MULT18X18D, operands held in its input registers.
 
-// The multiplier wrappers include this file, because the unit file lists name
-// only their own folders. The guard stops a second read from redefining it.
-`ifndef DSP_MULT18_V
-`define DSP_MULT18_V
-
 module dsp_mult18 #(
     parameter OUTREG = 0            // product registered in the DSP
 ) (
@@ -71,5 +66,3 @@ module dsp_mult18 #(
 `endif
 
 endmodule
-
-`endif

@@ -21,9 +21,7 @@ module solver_lmul #(
             // MULTIPLIER
             // Input and output registers of the MULT18X18D, then the rounding
             // in a fabric register, so y comes three cycles after a and b as in
-            // the LUT form. dsp_mult18 is included by solver_mult.v and not
-            // here, because the cell testbench compiles this file without
-            // rtl/common on its include path.
+            // the LUT form.
             wire signed [35:0] p;
 
             dsp_mult18 #(.OUTREG(1)) mult (

@@ -1,5 +1,4 @@
 // Signed 18x18 multiplier with its operands held in the MULT18X18D input registers.
-`include "dsp_mult18.v"
 
 module solver_mult (
     input  wire               clk,

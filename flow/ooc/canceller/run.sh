@@ -6,7 +6,7 @@ freq=${3:-164}
 seed=${4:-1}
 mkdir -p "$out"
 
-sources=$(echo rtl/canceller/*.v)
+sources="rtl/common/dsp_mult18.v $(echo rtl/canceller/*.v)"
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -I rtl/common $sources
     chparam -set TAPS $taps canceller

@@ -4,7 +4,7 @@ out=$1
 taps=${2:-24}
 mkdir -p "$out"
 
-sources=$(echo rtl/canceller/*.v)
+sources="rtl/common/dsp_mult18.v $(echo rtl/canceller/*.v)"
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -I rtl/common $sources
     chparam -set TAPS $taps canceller

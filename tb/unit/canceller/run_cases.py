@@ -40,6 +40,7 @@ def main():
 
     rtl = sorted(os.path.join(ROOT, "rtl", "canceller", f)
                  for f in os.listdir(os.path.join(ROOT, "rtl", "canceller")) if f.endswith(".v"))
+    rtl.append(os.path.join(ROOT, "rtl", "common", "dsp_mult18.v"))
     failed = 0
     for case in args.cases:
         case_dir = os.path.abspath(os.path.join(args.out, case))

@@ -7,7 +7,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
-RTL = [os.path.join(ROOT, "rtl", "common", f) for f in ("async_fifo.v", "sync_bit.v")] + \
+RTL = [os.path.join(ROOT, "rtl", "common", f) for f in ("async_fifo.v", "sync_bit.v", "dsp_mult18.v")] + \
       [os.path.join(ROOT, "rtl", "solver", f) for f in
        ("solver_mult.v", "solver_and_add.v", "solver_acc_add.v", "solver_or_add.v", "solver_row_sum.v", "solver_lmul.v", "solver_rshift.v", "solver_bound.v", "solver_step.v", "solver_port.v", "solver_shift_port.v", "solver_core.v", "solver_path.v")]
 

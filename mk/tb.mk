@@ -117,13 +117,13 @@ $(GATE_BUILD)/dp16kd_check: $(TB_DIR)/gate_models.v
 	    || (tail -40 $(GATE_BUILD)/dp16kd_build.log; false)
 
 # The stand-in must match a plain array in every width, and each planted
-# error must fail.
+# error must fail. Plant 37 ignores the read port's reset in the 36-bit mode.
 sim-gate-models: $(GATE_BUILD)/dp16kd_check
 	$<
-	for width in 1 2 4 9 18 36; do \
+	for width in 1 2 4 9 18 36 37; do \
 	    if $< +plant=$$width > $(GATE_BUILD)/dp16kd_plant.log 2>&1; then \
-	        echo "dp16kd_check: planted error in width $$width not caught"; exit 1; fi; \
-	    echo "dp16kd_check: planted error in width $$width caught"; \
+	        echo "dp16kd_check: planted error $$width not caught"; exit 1; fi; \
+	    echo "dp16kd_check: planted error $$width caught"; \
 	done
 
 $(GATE_BUILD)/%/tb_gate: $(GATE_BUILD)/%/repeater_top.v $(GATE_BUILD)/cells_sim.v $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_DIR)/gate_models.v $(TB_MODELS) tb/verilator/tb_gate.vc

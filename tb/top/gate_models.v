@@ -129,8 +129,9 @@ module DP16KD #(
     wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
 
     // CONFIGURATION CHECKS
-    // Output registers, write-through and asynchronous reset are not used by
-    // the netlist and not modelled, so a netlist that asks for them stops the run.
+    // Output registers, write-through and every output reset other than the
+    // synchronous one of the 36-bit read port are not used by the netlist and
+    // not modelled, so a netlist that asks for them stops the run.
     function valid_width(input integer width);
         valid_width = width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
     endfunction
@@ -151,7 +152,7 @@ module DP16KD #(
     end
 
     always @(RSTA or RSTB)
-        if (RSTA === 1'b1 || RSTB === 1'b1)
+        if (RSTA === 1'b1 || RSTB === 1'b1 && (DATA_WIDTH_B != 36 || RESETMODE != "SYNC"))
             $fatal(1, "DP16KD %m: output reset not modelled");
 
     // ARRAY
@@ -313,8 +314,11 @@ module DP16KD #(
                 if (CEA && select_a && WEA)
                     write_word(36, ada, {dib, dia});
 
+            // reset to zero at the clock edge, whatever the clock enable
             always @(posedge clock_b)
-                if (CEB && select_b)
+                if (RSTB)
+                    out_wide <= 36'd0;
+                else if (CEB && select_b)
                     out_wide <= read_word(36, adb);
 
             assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0,
@@ -441,6 +445,7 @@ module dp16kd_check;
     reg  [35:0] expect_wide [0:15];
     reg  [35:0] wide_data, wide_expect;
     reg  [3:0]  wide_write, wide_read, wide_bytes;
+    reg         wide_reset;
     wire [35:0] wide_out;
     wire [13:0] wide_ada = {5'd0, wide_write, 1'b0, wide_bytes};
     wire [13:0] wide_adb = {5'd0, wide_read, 5'd0};
@@ -464,19 +469,20 @@ module dp16kd_check;
         .DIB5(wide_data[23]), .DIB4(wide_data[22]), .DIB3(wide_data[21]), .DIB2(wide_data[20]), .DIB1(wide_data[19]), .DIB0(wide_data[18]),
         .ADB13(wide_adb[13]), .ADB12(wide_adb[12]), .ADB11(wide_adb[11]), .ADB10(wide_adb[10]), .ADB9(wide_adb[9]), .ADB8(wide_adb[8]), .ADB7(wide_adb[7]),
         .ADB6(wide_adb[6]), .ADB5(wide_adb[5]), .ADB4(wide_adb[4]), .ADB3(wide_adb[3]), .ADB2(wide_adb[2]), .ADB1(wide_adb[1]), .ADB0(wide_adb[0]),
-        .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0), .RSTB(wide_reset), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
         .DOB17(wide_out[35]), .DOB16(wide_out[34]), .DOB15(wide_out[33]), .DOB14(wide_out[32]), .DOB13(wide_out[31]), .DOB12(wide_out[30]),
         .DOB11(wide_out[29]), .DOB10(wide_out[28]), .DOB9(wide_out[27]), .DOB8(wide_out[26]), .DOB7(wide_out[25]), .DOB6(wide_out[24]),
         .DOB5(wide_out[23]), .DOB4(wide_out[22]), .DOB3(wide_out[21]), .DOB2(wide_out[20]), .DOB1(wide_out[19]), .DOB0(wide_out[18])
     );
 
     // Port B is clocked on the falling edge, so it reads what port A wrote
-    // half a cycle earlier.
+    // half a cycle earlier. Its reset clears the word it would have read.
+    // Plant 37 expects the read word through a reset.
     initial begin
         for (k = 0; k < 16; k = k + 1)
             expect_wide[k] = 36'd0;
         expect_wide[3] = {18'h3cafe & 18'h3ffff, 18'h12345};
-        wide_data = 0; wide_write = 4'd8; wide_read = 4'd3; wide_bytes = 4'd0;
+        wide_data = 0; wide_write = 4'd8; wide_read = 4'd3; wide_bytes = 4'd0; wide_reset = 1'b0;
         @(posedge clk);
         @(posedge clk);
         if (wide_out !== expect_wide[3]) begin
@@ -486,7 +492,8 @@ module dp16kd_check;
         for (wide_cycle = 0; wide_cycle < 2000; wide_cycle = wide_cycle + 1) begin
             @(negedge clk);
             #1;
-            wide_expect = expect_wide[wide_read] ^ {35'd0, plant == 36 && wide_cycle == 1000};
+            wide_expect = (wide_reset && plant != 37) ? 36'd0 : expect_wide[wide_read];
+            wide_expect = wide_expect ^ {35'd0, plant == 36 && wide_cycle == 1000};
             if (wide_out !== wide_expect) begin
                 $display("FAIL width 36 cycle %0d: word %0d %h expected %h",
                          wide_cycle, wide_read, wide_out, wide_expect);
@@ -497,6 +504,7 @@ module dp16kd_check;
             wide_write = $random;
             wide_read = $random;
             wide_bytes = (wide_cycle % 4 == 0) ? $random : 4'hf;
+            wide_reset = ($random & 7) == 0;
             for (k = 0; k < 36; k = k + 1)
                 if (wide_bytes[k / 9])
                     expect_wide[wide_write][k] = wide_data[k];

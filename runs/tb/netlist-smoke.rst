@@ -268,3 +268,42 @@ don't-care, ran through the stand-ins of ``tb/top/gate_models.v``. The limits
 above still hold: one case, the hierarchical netlist, mute and alarm compared
 from the end of the reset. ``mute_hold`` now has a power-up value in the RTL,
 but the comparison was not changed to start earlier.
+
+Run on b90dbe4, with the read-port reset
+----------------------------------------
+
+The guard now clears a first-round lag sum through the synchronous output
+reset of its 36-bit block RAM read port, and the stand-in stopped on it. The
+stand-in now resets the read word at the clock edge whatever the clock enable
+(yosys maps this reset as ungated), and still stops on every other reset.
+Its own check drives the reset at random in the 36-bit mode, and a planted
+error that ignores the reset (plant 37) fails.
+
+We exported b90dbe4, put ``tb/top/gate_models.v`` and ``mk/tb.mk`` of 96556b9
+on top and ran ``make sim-gate`` from scratch, beside four place-and-route
+jobs.
+
+=====================================  ====================================
+Step                                   Result
+=====================================  ====================================
+synthesis                              43,705 LUT4, 11,888 CCU2C, 57,437
+                                       TRELLIS_FF, 156 MULT18X18D, 165 DP16KD
+DP16KD stand-in check                  PASS, seven planted errors caught
+Verilator build of the netlist         8 min, 377,429 netlist lines
+netlist run, 600 samples per path      144 s (3.59 us/s), finished
+compare_pins self-test                 PASS, seven planted differences
+                                       caught
+comparison, RTL against netlist        PASS
+whole make run                         about 14 min
+=====================================  ====================================
+
+::
+
+    path 0: 6673 pin records equal from 82.77 us on, 917 frames carry data
+    path 1: 6673 pin records equal from 82.77 us on, 917 frames carry data
+    path 2: 6673 pin records equal from 82.77 us on, 916 frames carry data
+    path 3: 6673 pin records equal from 82.77 us on, 916 frames carry data
+    host: 73 register accesses equal
+    compare_pins: PASS
+
+``sim-gate-planted`` was not rerun on this netlist.

@@ -268,6 +268,31 @@ def dual_clock_rams(routed, cone):
     return found
 
 
+def dsp_clock_mismatches(routed, clock_nets):
+    """Multiplier registers clocked by a net other than the cell's CLK0.
+
+    nextpnr times every register of a MULT18X18D on CLK0, but when two
+    multipliers of different clocks share a DSP slice, the packer moves one of
+    them to CLK1..CLK3, so its paths are timed against the wrong clock."""
+    found = []
+    for name, cell in sorted(routed["cells"].items()):
+        if cell["type"] not in ("MULT18X18D", "ALU54B"):
+            continue
+        connections = cell["connections"]
+
+        def net_of(port):
+            bits = connections.get(port, [])
+            return clock_nets.get(bits[0]) if bits and isinstance(bits[0], int) else None
+
+        first = net_of("CLK0")
+        for parameter, value in sorted(cell.get("parameters", {}).items()):
+            if parameter.startswith("REG_") and parameter.endswith("_CLK") and value not in ("NONE", "CLK0"):
+                clock = net_of(value)
+                if clock != first:
+                    found.append((name, parameter, clock, first))
+    return found
+
+
 def module_of(cell_name, synth_cells, scope, known):
     path = scope.get(cell_name)
     while path:
@@ -385,6 +410,8 @@ def main():
             if isinstance(bit, int):
                 clock_nets.setdefault(bit, name.replace("$glbnet$", ""))
     cone.clock_nets = clock_nets
+    for name, parameter, clock, first in dsp_clock_mismatches(routed, clock_nets):
+        failures.append(f"multiplier {name}: {parameter} is on {clock}, but nextpnr times the cell on CLK0 ({first})")
     try:
         for net in report["detailed_net_timings"]:
             launch, launch_edge = clock_edge(net["event"])

@@ -184,3 +184,19 @@ def test_pin_check_catches_a_port_in_the_wrong_bank(tmp_path):
                "--banks", os.path.join(ROOT, "flow", "banks.csv"), "--pin-banks", plan]
     result = subprocess.run(command, capture_output=True, text=True)
     assert result.returncode == 1 and "the pin plan has 3" in result.stdout
+
+
+def multiplier(clock_parameter, clk0, clk2):
+    return {"type": "MULT18X18D",
+            "connections": {"CLK0": [clk0], "CLK1": ["0"], "CLK2": [clk2]},
+            "parameters": {"REG_INPUTA_CLK": clock_parameter, "REG_OUTPUT_CLK": "NONE"}}
+
+
+def test_multiplier_on_another_slice_clock_fails():
+    names = {10: "clk_slv", 20: "clk_cxl"}
+    moved = {"cells": {"mult": multiplier("CLK2", 10, 20)}}
+    assert timing.dsp_clock_mismatches(moved, names) == [("mult", "REG_INPUTA_CLK", "clk_cxl", "clk_slv")]
+    alone = {"cells": {"mult": multiplier("CLK0", 20, 10)}}
+    assert timing.dsp_clock_mismatches(alone, names) == []
+    same = {"cells": {"mult": multiplier("CLK2", 20, 20)}}
+    assert timing.dsp_clock_mismatches(same, names) == []

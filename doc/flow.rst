@@ -56,6 +56,9 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   allow-fail or allow-unconstrained option is used, so a failing clock or an
   unplaced port makes the run fail. ``flow-test`` checks this on the makefile
   itself.
+- Routing uses router1 (``FLOW_ROUTER``). On the whole design router2's
+  overuse fell for about fifteen iterations and then grew on every run,
+  while router1 finished (``runs/flow/place-and-route-2.rst``).
 - ``FLOW_FLOORPLAN=0`` turns the floorplan off. Those runs go to
   ``build/pnr-<seed>-free/`` so that both can be compared.
 
@@ -82,20 +85,28 @@ products and the two normalization products of ``solver_lmul``) and one per
 guard. Each path keeps its multipliers together, so that its logic gathers
 around them instead of spreading over the width of the device:
 
-======  ===================  ======================  ===================
-Path    Canceller            Guard, normalization    Solver loop
-======  ===================  ======================  ===================
-0       row 10, x 0 to 60    row 10, x 0 to 60       row 34, x 0 to 31
-1       row 58, x 0 to 60    row 58, x 0 to 60       row 34, x 32 to 60
-2       row 10, x 61 to 126  row 10, x 61 to 126     row 34, x 92 to 126
-3       row 58, x 61 to 126  row 58, x 61 to 126     row 34, x 61 to 91
-======  ===================  ======================  ===================
+======  =====================  ======================  ===================
+Path    Canceller and guard    Normalization products  Solver loop
+======  =====================  ======================  ===================
+0       row 10, x 0 to 57      row 10, x 58 to 59      row 34, x 0 to 31
+1       row 58, x 0 to 57      row 58, x 58 to 59      row 34, x 32 to 60
+2       row 10, x 64 to 126    row 10, x 62 to 63      row 34, x 92 to 126
+3       row 58, x 64 to 126    row 58, x 62 to 63      row 34, x 61 to 91
+======  =====================  ======================  ===================
 
-Each half row has 26 sites and each quarter of row 34 has 13, so every region
-is full. The paths receive on one side and transmit on the other, so the
-transmit and receive ports are a half width away from the logic of a path
-either way. The field image (``flow/floorplan_field.csv``) has 25 multipliers
-per canceller and 13 per solver.
+Every region is full. The two multipliers of a DSP slice (x = 4 and 5, 8 and
+9, and so on) share its four clock inputs, and in our runs nextpnr timed every
+register of a multiplier on CLK0. When a clk_slv normalization product shared a slice
+with a clk_cxl canceller multiplier, the packer moved the canceller's
+registers to CLK2 and nextpnr timed them against clk_slv, so they showed as
+unsynchronized crossings and were missing from the clk_cxl figures. The
+normalization products of a path therefore fill one slice of their own, and
+``flow/timing.py`` fails on any multiplier register that is clocked by a
+net other than its cell's CLK0. The paths receive on one side and transmit
+on the other, so the transmit and receive ports are a half width away from
+the logic of a path either way. The field image
+(``flow/floorplan_field.csv``) has 25 multipliers per canceller, one per
+guard and 13 per solver, all on their path's clock.
 
 Reports
 -------

@@ -349,14 +349,15 @@ Known limits
   ``dsp_mult18`` cell, whose behavioural form in simulation stands for the
   MULT18X18D with input registers (and the output register in
   ``solver_lmul``). ``solver-sim``
-  runs that form at 24 taps and the LUT form at 26 taps. No simulation of the synthesized netlist
-  was run, because yosys has no simulation model of MULT18X18D. The placed
+  runs that form at 24 taps and the LUT form at 26 taps. The solver's
+  netlist is simulated only inside the whole design, by the netlist smoke
+  test with the MULT18X18D stand-in of ``tb/top/gate_models.v``. The placed
   CCU2C, LUT4 and PFUMX cells are checked alone (``make solver-cells``).
 * pi_0..2 of the entry come from the block RAM outputs, 4.25 ns after the
   clk_cxl edge (``DP16KD:REGMODE_B=NOREG`` in the Trellis timing data)
   instead of 0.4 ns from a flip-flop. They feed only the capture registers
-  of the canceller in phase 4, and that path was not timed, because the
-  whole design has not been placed. The rest of the entry stays in
+  of the canceller in phase 4, and that path is timed only in the whole
+  design (``runs/flow/place-and-route-2.rst``). The rest of the entry stays in
   distributed RAM, because three block RAMs read 108 bits per cycle.
 * The mantissa path relies on Q < 2^37 (r_0 < 32 * 2^31 and delta < 2^32),
   so ``TAPS`` must stay at 32 or less.

@@ -57,10 +57,11 @@ placement, seed 3::
     Max frequency for clock '$glbnet$rx_clk[3]$TRELLIS_IO_IN': 113.44 MHz (FAIL at 122.88 MHz)
 
 Seed 1 was placed once more with ``--no-route`` to keep the placed netlist.
-``flow/placement.py`` counts the multipliers per row, and
-``runs/flow/placement.png`` draws the placement (multipliers and block RAMs
-coloured by unit on the three rows, canceller red, solver blue, guard
-green, capture cyan; logic density in grey)::
+``flow/placement.py`` counts the multipliers per row and draws the
+placement (multipliers and block RAMs coloured by unit on the three rows,
+canceller red, solver blue, guard green, capture cyan; logic density in
+grey). ``runs/flow/placement.png`` now shows the routed placement of the
+second round (``runs/flow/place-and-route-2.rst``)::
 
     row    total  canceller      guard     solver
     10        52         46          0          6

@@ -33,17 +33,19 @@ numpy and pytest.
 ## Status
 
 Figures come from the run records named in each row, on the commits those
-records give. The whole-design synthesis and placement are from commit
-11ace6a, and no routed design exists yet. Nothing has been loaded on a
-device.
+records give. The whole design was synthesized, placed and routed from
+commit b90dbe4 (`runs/flow/place-and-route-2.rst`); later commits change
+the flow's checks, the floorplan table and documents, and leave the
+synthesized totals unchanged. The design routes but does not meet its
+clocks. Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Whole design, four paths at full width, real pins and I/O cells | built, fits | 70,190 LUTs, packed into 73,880 of 83,640 logic cells (88%), 57,281 flip-flops, 156 of 156 multipliers, 165 of 208 block RAMs (`runs/flow/place-and-route-1.rst`) |
-| Placed and routed on the full device, four seeds | placed, not routed | all four seeds place at 88%; neither router1 nor router2 converged in the time the runs had (router1 stalled with 151,675 of 344,500 arcs left on the best seed, router2 overuse rose again after its lowest point on every seed). At 95% and 96% the placement itself stalled (`runs/flow/place-and-route-1.rst`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | no routed timing exists. nextpnr's estimate after placement: clk_cxl 43.97 and 66.70 MHz, clk_slv 70.63 and 62.67 MHz, clk_ctl 66.60 and 77.44 MHz on seeds 3 and 1 (`runs/flow/place-and-route-1.rst`, picture `runs/flow/placement.png`) |
-| Every clock crossing listed, synchronized and bounded | check built, not run on the whole design | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings; on the routed two-path netlist of 50ebf85 it leaves the findings that the RTL changes of 641f093 remove and 32 endpoints of the handoff read (`runs/flow/crossing-check.rst`) |
-| Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 122.2 to 126.6 MHz against 164 (`runs/guard/ooc-timing.rst`) |
+| Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,267 LUTs, packed into 71,917 of 83,640 logic cells (86%), 56,301 flip-flops, 156 of 156 multipliers, 165 of 208 block RAMs (b90dbe4, `runs/flow/place-and-route-2.rst`) |
+| Placed and routed on the full device, four seeds | routed | all five runs of b90dbe4 that finished are routed with router1 (70 to 115 minutes of routing at 86% of the logic cells, with a floorplan that keeps each path's multipliers together); the first routed netlist was 907c906, seed 3. Three seeds of the committed floorplan were still routing when the runs were stopped (`runs/flow/place-and-route-2.rst`, picture `runs/flow/placement.png`) |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | clk_cxl 99.04 to 107.12 MHz over five seeds, 105.04 MHz on seed 4 of the committed floorplan; clk_slv 93.90 MHz there (met), 81.42 to 91.73 MHz on the four seeds of the earlier floorplan; clk_ctl 74.50 to 81.46 MHz (met). Receive, reference, PLL and oscillator clocks pass. nextpnr does no hold analysis; the shortest same-clock path is 0.41 to 0.61 ns (`runs/flow/place-and-route-2.rst`) |
+| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings, and fails on a multiplier register off its cell's CLK0. On seed 4 of the committed floorplan only the 32 handoff tag endpoints (clk_slv `written` flags read in clk_cxl) fail; on the earlier floorplan eight multipliers were off their CLK0 and the 270-degree sampler exceeded its 2.03 ns bound on three of four seeds (`runs/flow/place-and-route-2.rst`) |
+| Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 127.1, 123.4 and 126.0 MHz on seeds 1 to 3 against 164 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | best: 6 of 20 cases meet all three segments (first campaign, `runs/model/targets-first-campaign.md`). The limit is the closed-loop bias at bulk delays of 24 samples or less (`runs/model/closed-loop-bias.md`). The second attempt (proportional loading, `runs/model/proportional-loading.md`) and the third (a prefiltered update, `runs/model/prefiltered-update.md`, 4 of 20) did not lift it |
 | Every transmitted sample bit-exact to the model at the top level | met in simulation | 13 top-level cases on short frames (`make sim` in the CI run of 4cb0313); 307,200 samples per path at full length on commit 6a95e00 (`runs/tb/full-length.rst`) |
@@ -52,38 +54,42 @@ device.
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
 | Line coverage of 90% | met | 2,642 of 2,722 RTL lines, 97.1%, over nine cases (`make coverage` on commit 11ace6a, `runs/tb/top-level.rst`) |
 | Four-state run, no unknown control output after reset | met | `make sim-x` on commit bebc8f0 (`runs/tb/top-level.rst`) |
-| Smoke test on the synthesized netlist | met on the traffic case | 600 samples per path on the hierarchical synth_ecp5 netlist of 11ace6a, every pin record and register access equal to the RTL's from the end of the reset on (`runs/tb/netlist-smoke.rst`) |
+| Smoke test on the synthesized netlist | met on the traffic case | 600 samples per path on the hierarchical synth_ecp5 netlist of b90dbe4, every pin record and register access equal to the RTL's from the end of the reset on (`runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`) |
-| Bitstream | not built | no routed design exists |
-| 26-tap field image | synthesized, fits, not placed | 79,359 of 83,640 logic cells (94%) and 156 of 156 multipliers at commit 3f1bff9 (`runs/canceller/area.rst`); its placement did not finish legalisation in over an hour |
-| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 4cb0313) |
-| CI within twenty minutes | met | 10 minutes 50 seconds on a clean clone of 4cb0313 with an empty HOME: 16 passed, 0 failed, no known miss |
+| Bitstream | built by hand, not a product image | `ecppack --compress` on the routed seed 4 wrote 1,839,330 bytes; `make pack` refuses it because timing fails, and it was never loaded (`runs/flow/place-and-route-2.rst`) |
+| 26-tap field image | synthesized, fits, placed, not routed | 73,440 LUTs packed into 77,510 of 83,640 logic cells (92%) and 156 of 156 multipliers at b90dbe4; the 94% netlist of 3f1bff9 placed in 29 minutes with the column floorplan but did not route in 82 minutes, and the 92% netlist was still routing when the runs were stopped (`runs/flow/place-and-route-2.rst`) |
+| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 402fd53) |
+| CI within twenty minutes | met | 12 minutes 41 seconds on a clean clone of 402fd53 with an empty HOME, beside eight place-and-route jobs: 16 passed, 0 failed, no known miss |
 
 ## Known issues
 
 Each item has its reason. A target that is missed stays listed with its best
 figure.
 
-1. The units are over the requirement's estimates after three rounds of area
-   work: per path the canceller takes 6,049 LUTs against 5,000, the solver
-   4,857 against 2,600 and the guard 5,090 against 900 (commit 11ace6a). The
-   guard would need one time-shared arithmetic unit with its meters and
-   decision state in LUT RAM to come near 2,500 (`runs/guard/ooc-timing.rst`).
-   The design fits at 88% of the logic cells, with every multiplier in use.
-2. The whole design places but has not been routed, so no clock, hold
-   figure, crossing check or bitstream of the product exists. At 88% of the
-   logic cells with every multiplier in use, router1 stalled and router2 did
-   not converge in the time the runs had. nextpnr's estimate after placement
-   is 43.97 to 66.70 MHz for clk_cxl and 62.67 to 70.63 MHz for clk_slv, far
-   below their clocks; the critical paths behind them were not traced. The
-   next runs need less congestion: fewer logic cells, a placement without
-   the multiplier floorplan or with HeAP, and the critical paths read
-   (`runs/flow/place-and-route-1.rst`).
+1. The units are over the requirement's estimates after their area rounds:
+   per path the canceller takes 6,048 LUTs against 5,000, the solver 4,855
+   against 2,600 and the guard 4,612 against 900 (b90dbe4). The guard
+   misses the 3,000-cell aim of its fifth round with 4,980 logic cells alone;
+   its eight-cycle schedule already holds 16 products and 8 logarithms, and
+   a smaller guard needs the settings sampled a sample earlier or the
+   decision applied to sample n+2 (`runs/guard/ooc-timing.rst`).
+2. The whole design routes but misses clk_cxl and clk_slv. clk_cxl reaches
+   99.04 to 107.12 MHz over five routed seeds of b90dbe4 against 122.88 MHz,
+   and clk_slv met 92.16 MHz on one seed (93.90 MHz) and missed on four
+   (81.42 to 91.73 MHz). The worst clk_cxl paths are in the guard, whose
+   logic the placer puts some 25 rows away from the canceller it reads. Its
+   residual shifter takes the canceller's register without one of its own,
+   and yosys merges its phase register with the canceller's, so one flop
+   drives both units across the device. The worst clk_slv paths are the
+   solver's loop step. Router2 does not converge on this design, and router1
+   takes 70 to 115 minutes. nextpnr does no hold analysis, and the hold
+   column of the report is the shortest same-clock path, not a hold slack
+   (`runs/flow/place-and-route-2.rst`).
 3. The solver's single-cycle Gauss-Seidel step takes about 10 ns, so the
    solver reaches 93.1 to 104.2 MHz alone against the 123 MHz aim; three of
    twelve seeds close below 98 MHz when its loop and fresh multipliers land
    in two rows, which the whole-design floorplan avoids.
-4. The guard reaches 122.2 to 126.6 MHz alone against 164 MHz, because its
+4. The guard reaches 123.4 to 127.1 MHz alone against 164 MHz, because its
    trips, ramp and check share the three cycles between tx_strobe and the
    next tick. Applying the decision to sample n+2, or sampling the settings a
    sample earlier, would give it eight.
@@ -141,21 +147,31 @@ figure.
     netlist rather than the flattened one that is placed. Mute and alarm are
     compared only from the end of the reset; `mute_hold` now has a power-up
     value, but the comparison was not moved.
-19. The MULT18X18D wrappers of the canceller and the solver are the same
-    cell with small differences and could be one shared module.
-20. The 26-tap field image fits at 94% with all 156 multipliers, but its
-    placement did not get through legalisation in over an hour. Verilator's
-    lint with the field parameters stops on three width warnings in
-    `rtl/ctl/control.v` and `rtl/solver/solver_core.v`; `make lint` checks
-    the 24-tap parameters only.
+19. nextpnr times every register of a MULT18X18D on its CLK0. When two
+    multipliers of different clocks share a DSP slice, the packer moves one
+    to another clock input and its paths are timed against the wrong clock.
+    The floorplan keeps each slice on one clock and the crossing check fails
+    on any such register, but nextpnr's own Fmax figures are only as good as
+    that floorplan.
+20. The 26-tap field image fits at 92% with all 156 multipliers and places,
+    but it has not been routed, so it has no timing. `make lint` checks the
+    24-tap parameters only; the width warnings of the field parameters are
+    gone, but about 137 style warnings remain under `-Wall`. `solver_core` works only for TAPS up to
+    31 and `control` would cut TAPS above 255, and neither is checked at
+    elaboration.
 21. The crossing check reads the quarter-cycle bound from the receive clocks
     to the arrival-phase samplers by hand, and its related-clock bound leaves
     out setup time and the skew between the two global clocks. DELTA is read
     in clk_slv as a quasi-static setting, safe only because it may be written
-    while the path is held in reset; the testbench asserts it. On the routed
-    two-path netlist of 50ebf85, 32 endpoints of the handoff entry register
-    were reached from clk_slv flops other than through the handoff RAM; this
-    has to be read again on a routed netlist of the current RTL.
+    while the path is held in reset; the testbench asserts it. The tag bits
+    of the handoff entry register are read in clk_cxl from the `written`
+    flags of `solver_path`, clk_slv flops outside the handoff RAM, and the
+    check fails on them (eight endpoints per path). They are set with the
+    entry, which the feed offset writes samples before it is read, but no
+    rule or assertion covers them. The arrival-phase sampler at 270 degrees
+    has a quarter-period bound of 2.03 ns to its retiming flop and exceeded
+    it on four of six routed runs (up to 3.01 ns); the two flops are not
+    placed together.
 22. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.
 23. Guard: if ROUNDS is lowered below the round in progress, the model never
@@ -163,7 +179,10 @@ figure.
     rounds and drops the block's lag sums; the estimate data registers are
     unknown until the first restart; the block RAM read-during-write
     don't-care and the cut picked in cycle 1 rely on tx_strobe being at least
-    eight cycles apart, which the unit cases run only at exactly eight.
+    eight cycles apart; the unit cases run at eight and, for the gap logic,
+    eleven. One copy of the guard's phase register has a synchronous reset,
+    so it relies on the path reset spanning a clock edge, which the reset
+    synchronizer gives but no test checks.
 24. Canceller: the clamp of s at 35 and the 40-bit saturation of C are not
     reached by any case. Solver: 38-bit row sums and Q < 2^37 rest on bounds
     argued on paper (TAPS at most 32).

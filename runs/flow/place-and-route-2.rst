@@ -1,7 +1,7 @@
 Whole-design place and route, second round
 ==========================================
 
-The whole design now routes on the LFE5U-85F, on four seeds of the netlist
+The whole design now routes on the LFE5U-85F, in seven runs on four seeds of the netlist
 of b90dbe4. Every run below used
 ``--85k --package CABGA756 --speed 8``, the committed LPF, ``--placer
 static`` and no allow-fail or allow-unconstrained option, seeds side by
@@ -143,14 +143,16 @@ Seed   Floorplan   Placement  Routing    clk_cxl  clk_slv  clk_ctl  Shortest
 2      columns     1,092      6,207      99.74    83.31    79.25    0.41
 3      columns     1,021      4,131      99.04    81.42    81.46    0.61
 4      columns     914        6,819      104.00   91.73    78.82    0.60
+1      own slices  880        7,551      107.12   87.68    80.00    0.63
+3      own slices  949        7,424      105.41   87.48    76.50    0.60
 4      own slices  883        5,446      105.04   93.90    74.50    0.60
 =====  ==========  =========  =========  =======  =======  =======  ========
 
 With their own slices the solvers' normalization products no longer pull
 canceller multipliers onto the wrong clock, and on seed 4 clk_slv meets its
-clock for the first time (93.90 MHz). Seeds 1 to 3 of the committed
-floorplan were still routing when this record was written, with 1,275, 254
-and 8,725 arcs left after 104, 100 and 103 minutes.
+clock for the first time (93.90 MHz), while seeds 1 and 3 reach about 87.5
+MHz. Seed 2 of the committed floorplan was still routing when this record
+was written, with 49 arcs left after 122 minutes.
 
 Targets are 122.88, 92.16 and 61.44 MHz. Every other clock passes on every
 seed: the receive clocks at 189.5 to 246.6 MHz, the oscillator domain at
@@ -183,6 +185,8 @@ Seed   Floorplan   Multipliers  Handoff tag endpoints    270-degree sampler
 2      columns     8            32                       2.75 ns (path 0)
 3      columns     8            32                       3.01 ns (path 0)
 4      columns     8            32                       within 2.03 ns
+1      own slices  0            32                       within 2.03 ns
+3      own slices  0            32                       within 2.03 ns
 4      own slices  0            32                       within 2.03 ns
 =====  ==========  ===========  =======================  ======================
 
@@ -191,8 +195,8 @@ seed 3). The 270-degree sampler and its retiming flop need to be placed
 together, or the sample retimed on a later edge with the other phases
 delayed to match; neither was done.
 
-On seed 4 of the committed floorplan the handoff tags are the only failing
-crossings (2,258 crossing endpoints).
+On seeds 1, 3 and 4 of the committed floorplan the handoff tags are the only
+failing crossings (2,258 crossing endpoints each).
 
 Bitstream
 ---------
@@ -216,13 +220,14 @@ written, so the field image has no routed timing.
 What is open
 ------------
 
-- clk_cxl misses 122.88 MHz on every seed (99.0 to 107.1 MHz). Its worst
+- clk_cxl misses 122.88 MHz on every seed (99.0 to 107.1 MHz), and clk_slv
+  meets 92.16 MHz on one seed of seven. Its worst
   paths are in the guard, whose logic lands far from the canceller it reads
   and whose residual shifter has no input register. clk_slv met on one seed
   only.
 - The handoff tag flags cross from clk_slv to clk_cxl without a rule of the
-  check, and the 270-degree sampler misses its edge bound on three of five
-  seeds.
-- The field image is not routed.
+  check, and the 270-degree sampler missed its edge bound on three of the
+  four seeds of the earlier floorplan.
+- The field image and seed 2 of the committed floorplan are not routed.
 - The picture ``runs/flow/placement.png`` is of seed 4 with the committed
   floorplan.

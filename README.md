@@ -42,9 +42,9 @@ clocks. Nothing has been loaded on a device.
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,267 LUTs, packed into 71,917 of 83,640 logic cells (86%), 56,301 flip-flops, 156 of 156 multipliers, 165 of 208 block RAMs (b90dbe4, `runs/flow/place-and-route-2.rst`) |
-| Placed and routed on the full device, four seeds | routed | all five runs of b90dbe4 that finished are routed with router1 (70 to 115 minutes of routing at 86% of the logic cells, with a floorplan that keeps each path's multipliers together); the first routed netlist was 907c906, seed 3. Three seeds of the committed floorplan were still routing when the runs were stopped (`runs/flow/place-and-route-2.rst`, picture `runs/flow/placement.png`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | clk_cxl 99.04 to 107.12 MHz over five seeds, 105.04 MHz on seed 4 of the committed floorplan; clk_slv 93.90 MHz there (met), 81.42 to 91.73 MHz on the four seeds of the earlier floorplan; clk_ctl 74.50 to 81.46 MHz (met). Receive, reference, PLL and oscillator clocks pass. nextpnr does no hold analysis; the shortest same-clock path is 0.41 to 0.61 ns (`runs/flow/place-and-route-2.rst`) |
-| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings, and fails on a multiplier register off its cell's CLK0. On seed 4 of the committed floorplan only the 32 handoff tag endpoints (clk_slv `written` flags read in clk_cxl) fail; on the earlier floorplan eight multipliers were off their CLK0 and the 270-degree sampler exceeded its 2.03 ns bound on three of four seeds (`runs/flow/place-and-route-2.rst`) |
+| Placed and routed on the full device, four seeds | routed | seven runs of b90dbe4 routed with router1 (70 to 126 minutes of routing at 86% of the logic cells, with a floorplan that keeps each path's multipliers together); the first routed netlist was 907c906, seed 3. Seed 2 of the committed floorplan was still routing at the stop (`runs/flow/place-and-route-2.rst`, picture `runs/flow/placement.png`) |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | clk_cxl 99.04 to 107.12 MHz over seven seeds, 105.04 to 107.12 MHz on the three seeds of the committed floorplan; clk_slv 93.90 MHz on its seed 4 (met), 87.48 and 87.68 MHz on its seeds 3 and 1, 81.42 to 91.73 MHz on the four seeds of the earlier floorplan; clk_ctl 74.50 to 81.46 MHz (met). Receive, reference, PLL and oscillator clocks pass. nextpnr does no hold analysis; the shortest same-clock path is 0.41 to 0.61 ns (`runs/flow/place-and-route-2.rst`) |
+| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings, and fails on a multiplier register off its cell's CLK0. On the three routed seeds of the committed floorplan only the 32 handoff tag endpoints (clk_slv `written` flags read in clk_cxl) fail; on the earlier floorplan eight multipliers were off their CLK0 and the 270-degree sampler exceeded its 2.03 ns bound on three of four seeds (`runs/flow/place-and-route-2.rst`) |
 | Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 127.1, 123.4 and 126.0 MHz on seeds 1 to 3 against 164 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | best: 6 of 20 cases meet all three segments (first campaign, `runs/model/targets-first-campaign.md`). The limit is the closed-loop bias at bulk delays of 24 samples or less (`runs/model/closed-loop-bias.md`). The second attempt (proportional loading, `runs/model/proportional-loading.md`) and the third (a prefiltered update, `runs/model/prefiltered-update.md`, 4 of 20) did not lift it |
@@ -74,15 +74,15 @@ figure.
    a smaller guard needs the settings sampled a sample earlier or the
    decision applied to sample n+2 (`runs/guard/ooc-timing.rst`).
 2. The whole design routes but misses clk_cxl and clk_slv. clk_cxl reaches
-   99.04 to 107.12 MHz over five routed seeds of b90dbe4 against 122.88 MHz,
-   and clk_slv met 92.16 MHz on one seed (93.90 MHz) and missed on four
+   99.04 to 107.12 MHz over seven routed seeds of b90dbe4 against 122.88
+   MHz, and clk_slv met 92.16 MHz on one seed (93.90 MHz) and missed on six
    (81.42 to 91.73 MHz). The worst clk_cxl paths are in the guard, whose
    logic the placer puts some 25 rows away from the canceller it reads. Its
    residual shifter takes the canceller's register without one of its own,
    and yosys merges its phase register with the canceller's, so one flop
    drives both units across the device. The worst clk_slv paths are the
    solver's loop step. Router2 does not converge on this design, and router1
-   takes 70 to 115 minutes. nextpnr does no hold analysis, and the hold
+   takes 70 to 126 minutes. nextpnr does no hold analysis, and the hold
    column of the report is the shortest same-clock path, not a hold slack
    (`runs/flow/place-and-route-2.rst`).
 3. The solver's single-cycle Gauss-Seidel step takes about 10 ns, so the
@@ -170,7 +170,7 @@ figure.
     entry, which the feed offset writes samples before it is read, but no
     rule or assertion covers them. The arrival-phase sampler at 270 degrees
     has a quarter-period bound of 2.03 ns to its retiming flop and exceeded
-    it on four of six routed runs (up to 3.01 ns); the two flops are not
+    it on four of eight routed runs (up to 3.01 ns); the two flops are not
     placed together.
 22. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.

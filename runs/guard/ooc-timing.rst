@@ -524,4 +524,5 @@ What was not checked
 - The copy of the phase register with a synchronous reset is cleared only
   by a path reset that spans a clock edge. The reset synchronizer that drives
   the path reset holds it for at least one edge, but no test asserts that.
-- The whole design has not been placed with this guard.
+- The whole design with this guard was placed and routed afterwards; its
+  timing is in ``runs/flow/place-and-route-2.rst``.

@@ -236,33 +236,30 @@ class Captures:
                                    for load, port in loads)
 
 
+def clock_of(cell, port, clock_nets):
+    """Name of the net on a cell's clock port, or None."""
+    bits = cell["connections"].get(port, [])
+    return clock_nets.get(bits[0]) if bits and isinstance(bits[0], int) else None
+
+
 def dual_clock_rams(routed, cone):
     """Distributed and block RAMs written on one clock and read on another."""
-    names = {}
-    for name, net in routed.get("netnames", {}).items():
-        for bit in net["bits"]:
-            if isinstance(bit, int):
-                names.setdefault(bit, name.replace("$glbnet$", ""))
-
-    def clock_of(cell, port):
-        bits = cell["connections"].get(port, [])
-        return names.get(bits[0]) if bits and isinstance(bits[0], int) else None
-
+    names = cone.clock_nets
     found = defaultdict(set)
     for name, cell in routed["cells"].items():
         if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
-            write = clock_of(cell, "WCK")
+            write = clock_of(cell, "WCK", names)
             readers = set()
             for port in ("A", "B", "C", "D"):
                 for register in cone.sources(name, port)[2]:
-                    clock = clock_of(routed["cells"][register], "CLK")
+                    clock = clock_of(routed["cells"][register], "CLK", names)
                     if clock:
                         readers.add(clock)
             memory = name.split("$")[0].rsplit(".", 2)[0]
             for read in readers - {write}:
                 found[(write, read, "distributed RAM")].add(memory)
         elif cell["type"] == "DP16KD":
-            write, read = clock_of(cell, "CLKA"), clock_of(cell, "CLKB")
+            write, read = clock_of(cell, "CLKA", names), clock_of(cell, "CLKB", names)
             if write and read and write != read:
                 found[(write, read, "block RAM")].add(name.rsplit(".", 2)[0])
     return found
@@ -278,16 +275,10 @@ def dsp_clock_mismatches(routed, clock_nets):
     for name, cell in sorted(routed["cells"].items()):
         if cell["type"] not in ("MULT18X18D", "ALU54B"):
             continue
-        connections = cell["connections"]
-
-        def net_of(port):
-            bits = connections.get(port, [])
-            return clock_nets.get(bits[0]) if bits and isinstance(bits[0], int) else None
-
-        first = net_of("CLK0")
+        first = clock_of(cell, "CLK0", clock_nets)
         for parameter, value in sorted(cell.get("parameters", {}).items()):
             if parameter.startswith("REG_") and parameter.endswith("_CLK") and value not in ("NONE", "CLK0"):
-                clock = net_of(value)
+                clock = clock_of(cell, value, clock_nets)
                 if clock != first:
                     found.append((name, parameter, clock, first))
     return found

@@ -1,4 +1,4 @@
-// Tap step rsh(v, s) of one real word, for the tail taps that take their parts in turn.
+// Tap step rsh(v, s) of one real word in two cycles, rounded by the carry of the tap adder.
 /* verilator lint_off WIDTHEXPAND */
 module canceller_serial_step (
     input  wire               clk,
@@ -21,7 +21,10 @@ module canceller_serial_step (
     wire signed [58:0] wide    = {v, 24'd0};
     wire signed [58:0] shifted = wide >>> {coarse, 3'd0};
 
-    // fit test as in canceller_step, bits 9 + 8 coarse and up in groups of eight
+    // floor(v 2^-s) fits 25 bits exactly when v fits s + 25 bits, that is
+    // when bits s + 24 and up of v equal the sign. The coarse stage checks
+    // the bits from 9 + 8 coarse in groups of eight, and the fine stage the
+    // eight below in the coarse word.
     wire [43:0] extended = {{9{v[34]}}, v};
     wire [3:0]  group;
 

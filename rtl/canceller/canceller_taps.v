@@ -12,7 +12,7 @@ module canceller_taps #(
     input  wire                   line_clear, // empties the line after phase 3
     input  wire signed [17:0]     eta_re,     // eta_3, read at phase 4
     input  wire signed [17:0]     eta_im,
-    input  wire [6:0]             shift,      // E + k_mu, read at phases 4, 7 and 8
+    input  wire [6:0]             shift,      // E + k_mu, read at phases 7 and 8
     input  wire                   wipe,       // read at phase 9
     input  wire                   fzero,      // read at phase 23
     output reg  signed [17:0]     f_re,
@@ -22,20 +22,8 @@ module canceller_taps #(
     localparam LANES = TAPS / 8;
     localparam TAIL  = TAPS - 8 * LANES;
 
-    // w + dw saturated to 24 bits, where a step that does not fit 25 bits
-    // saturates the tap toward its own sign
-    function [23:0] tap_next(input signed [23:0] w, input signed [24:0] dw, input fit, input sign);
-        reg signed [25:0] sum;
-        reg               high;
-        begin
-            sum      = w + dw;
-            high     = fit ? !sum[25] : !sign;
-            tap_next = (fit && (&sum[25:23] || !(|sum[25:23]))) ? sum[23:0]
-                     : high ? 24'h7FFFFF : 24'h800000;
-        end
-    endfunction
-
-    // the same with the rounding carry of the tail step
+    // w + dw plus the rounding carry, saturated to 24 bits, where a step
+    // that does not fit 25 bits saturates the tap toward its own sign
     function [23:0] tap_round(input signed [23:0] w, input signed [24:0] dw, input carry, input fit, input sign);
         reg signed [25:0] sum;
         reg               high;
@@ -70,20 +58,14 @@ module canceller_taps #(
 
     // STEP SHIFT
     // s + 23 = E + k_mu, clamped to 58 (s = 35), where the step is zero
-    // anyway. The rounding half 2^(s-1) joins the products, and the mask
-    // marks the bits that must equal the sign in the fine stage.
+    // anyway. Every step is rounded by the carry of its tap adder, and the
+    // mask marks the bits that must equal the sign in the fine stage.
     wire [5:0]  shift_clamped = (shift > 7'd58) ? 6'd58 : shift[5:0];
 
-    reg signed [6:0]  round_at;
-    reg signed [35:0] round_half;
     reg [2:0]  coarse, fine;
     reg [7:0]  fine_mask;
 
     always @(posedge clk) begin
-        if (phase[2])
-            round_at <= $signed({1'b0, shift_clamped}) - 7'sd24;
-        if (phase[4])
-            round_half <= round_at[6] ? 36'sd0 : 36'sd1 <<< round_at[5:0];
         if (phase[7])
             coarse <= shift_clamped[5:3];
         if (phase[8]) begin
@@ -206,7 +188,7 @@ module canceller_taps #(
             wire signed [16:0] ux_diff = $signed(x_update[31:16]) - $signed(x_update[15:0]);
 
             // conj(x) eta_3 in three products
-            reg signed [35:0] u_fix;
+            reg signed [15:0] u_fix;
             // eta_3 is held in the multiplier input registers from phase 4
             wire signed [35:0] um1, um2, um3;
             canceller_mult #(.OUTREG(1)) mult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_update[31]}}, x_update[31:16]}),
@@ -217,15 +199,15 @@ module canceller_taps #(
                                   .ce_b(1'b1), .b({ux_diff[16], ux_diff}), .p(um3));
 
             always @(posedge clk)
-                u_fix <= (eta_odd ? ux_re : 16'sd0) + round_half;
+                u_fix <= eta_odd ? ux_re : 16'sd0;
 
             wire signed [24:0] dw_re, dw_im;
-            wire               fit_re, fit_im, sign_re, sign_im;
+            wire               round_re, round_im, fit_re, fit_im, sign_re, sign_im;
             canceller_step step (
                 .clk(clk), .m1(um1), .m2(um2), .m3(um3), .fix(u_fix),
                 .coarse(coarse), .fine(fine), .fine_mask(fine_mask),
-                .dw_re(dw_re), .dw_im(dw_im), .fit_re(fit_re), .fit_im(fit_im),
-                .sign_re(sign_re), .sign_im(sign_im)
+                .dw_re(dw_re), .dw_im(dw_im), .round_re(round_re), .round_im(round_im),
+                .fit_re(fit_re), .fit_im(fit_im), .sign_re(sign_re), .sign_im(sign_im)
             );
 
             // TAP RING
@@ -234,8 +216,8 @@ module canceller_taps #(
             reg [48*8-1:0] ring;
             wire signed [23:0] w_old_re = ring[47:24];
             wire signed [23:0] w_old_im = ring[23:0];
-            wire signed [23:0] w_new_re = tap_next(w_old_re, dw_re, fit_re, sign_re);
-            wire signed [23:0] w_new_im = tap_next(w_old_im, dw_im, fit_im, sign_im);
+            wire signed [23:0] w_new_re = tap_round(w_old_re, dw_re, round_re, fit_re, sign_re);
+            wire signed [23:0] w_new_im = tap_round(w_old_im, dw_im, round_im, fit_im, sign_im);
 
             always @(posedge clk or posedge rst)
                 if (rst)

@@ -87,7 +87,6 @@ module solver_path #(
 
     (* ram_style = "distributed" *)
     reg [HIGH_W+MID_W-1:0] handoff [0:15];
-    reg [15:0]             written;
 
     always @(posedge clk_slv)
         if (entry_we) begin
@@ -95,20 +94,27 @@ module solver_path #(
             handoff[entry_wa]       <= {entry_wd[ENTRY_W-1:E_TAG+4], entry_wd[E_TAG-1:BLOCK_W]};
         end
 
-    always @(posedge clk_slv or posedge rst_slv)
-        if (rst_slv)
-            written <= 16'd0;
-        else if (entry_we)
-            written[entry_wa] <= 1'b1;
+    // HANDOFF TAGS
+    // A slot counts as written once its sample has entered the feed FIFO
+    // since the path reset. The solver writes the entry within the feed
+    // offset, before it is read, so the flags live in clk_cxl and no clk_slv
+    // flop is read outside the handoff RAM.
+    reg [15:0] fed;
+
+    always @(posedge clk_cxl or posedge rst_cxl)
+        if (rst_cxl)
+            fed <= 16'd0;
+        else if (feed_valid && !feed_full)
+            fed[feed_index[3:0]] <= 1'b1;
 
     wire [3:0]              slot       = entry_index[3:0];
     wire [HIGH_W+MID_W-1:0] entry_read = handoff[slot];
 
-    // An entry not written since reset returns the inverted index as its tag.
+    // An entry not fed since reset returns the inverted index as its tag.
     always @(posedge clk_cxl) begin
         entry[BLOCK_W-1:0]     <= handoff_block[slot];
         entry[E_TAG-1:BLOCK_W] <= entry_read[MID_W-1:0];
-        entry[ENTRY_W-1:E_TAG] <= written[slot] ? {entry_read[HIGH_W+MID_W-1:MID_W], slot} : ~entry_index[7:0];
+        entry[ENTRY_W-1:E_TAG] <= fed[slot] ? {entry_read[HIGH_W+MID_W-1:MID_W], slot} : ~entry_index[7:0];
     end
 
 endmodule

@@ -1,11 +1,12 @@
 import argparse
+import copy
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
-from model.core import K, Path, BULK_MIN  # noqa: E402
+from model.core import K, Path, BULK_MIN, ZERO_ENTRY  # noqa: E402
 
 SNAPSHOT_EVERY = 32
 
@@ -31,6 +32,10 @@ def pack_entry(entry, n, present):
     return word
 
 
+CLIP_GAINS = (0, 1, 37, 63, 64, 65)
+CLIP_REACH = (1 << 17) - 1 - (1 << 15)     # |f + c| above which some d saturates e
+
+
 def schedule(samples, case):
     """Settings of every model step: gain, mute, adapt, k_mu, bulk delay, clear."""
     steps = []
@@ -48,12 +53,12 @@ def schedule(samples, case):
             k_mu = 4
         if case in ("mute", "full") and samples // 3 <= n < samples // 3 + 20:
             mute = True
-        if case == "stress":
+        if case in ("stress", "clip"):
             # every step size, a gain that clips, and a clear every 300 samples
             k_mu = (n // 50) % 8
             if n % 300 == 299:
                 clear, bulk = 1, 8 + (n // 300) * 5
-        gain = 512 + (n % 7) if case != "stress" else (256 << ((n // 100) % 6)) - 1
+        gain = 512 + (n % 7) if case not in ("stress", "clip") else (256 << ((n // 100) % 6)) - 1
         steps.append(dict(gain=gain, mute=mute, adapt=adapt,
                           k_mu=k_mu, bulk=bulk, clear=clear))
     # The first tick also carries the bulk delay of steps 0 and 1 and the
@@ -119,7 +124,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--samples", type=int, default=600)
     parser.add_argument("--taps", type=int, default=24)
-    parser.add_argument("--case", default="full", choices=["plain", "mute", "mode", "full", "stress"])
+    parser.add_argument("--case", default="full", choices=["plain", "mute", "mode", "full", "stress", "clip"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--from-model", metavar="FOLDER",
                         help="convert the vectors of python3 -m model.vectors in FOLDER")
@@ -129,7 +134,7 @@ def main():
         return
 
     rng = random.Random(args.seed)
-    path = Path(args.taps, delta=1 if args.case == "stress" else 1 << 12)
+    path = Path(args.taps, delta=1 if args.case in ("stress", "clip") else 1 << 12)
     steps = schedule(args.samples, args.case)
 
     # feedback path of the repeater and the wanted signal
@@ -137,9 +142,10 @@ def main():
     h = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(8)]
     tx_hist = {}
     outs, entries, snaps = [], [], []
+    clipped = set()
     for n, st in enumerate(steps):
         level = 3000
-        if args.case == "stress":
+        if args.case in ("stress", "clip"):
             # bursts from a few LSBs to full scale move E over its whole range
             level = (2, 40, 800, 12000, 32767)[(n // 37) % 5]
         wanted = (rng.randint(-level, level), rng.randint(-level, level))
@@ -149,12 +155,34 @@ def main():
             echo[0] += (hk[0] * t[0] - hk[1] * t[1])
             echo[1] += (hk[0] * t[1] + hk[1] * t[0])
         d = tuple(max(-32768, min(32767, wanted[i] + (echo[i] >> 11))) for i in (0, 1))
+        if args.case == "clip" and not st["mute"]:
+            # f + c does not depend on d or the gain, so a copy of the
+            # canceller shows it. Where d can saturate e, take the next
+            # gain around 64 and the d that saturates.
+            probe = copy.deepcopy(path.canceller)
+            ahead = probe.step((0, 0), path.entries.get(n, ZERO_ENTRY), st["gain"], st["mute"],
+                               st["adapt"], st["k_mu"], st["bulk"], st["clear"])
+            fc = [ahead.f[i] + ahead.c[i] for i in (0, 1)]
+            if max(abs(v) for v in fc) > CLIP_REACH:
+                st["gain"] = CLIP_GAINS[n % len(CLIP_GAINS)]
+                d = tuple((-32768 if fc[i] > 0 else 32767) if abs(fc[i]) > CLIP_REACH else d[i]
+                          for i in (0, 1))
         out = path.step(d, st["gain"], st["mute"], st["adapt"], st["k_mu"], st["bulk"], st["clear"])
         tx_hist[n] = out.tx
+        if st["gain"] < 64 and not st["mute"]:
+            clipped |= {(st["gain"], e > 0) for e in out.e if e in (-(1 << 17), (1 << 17) - 1)}
         outs.append((d, out))
         entries.append(pack_entry(path.last_entry, n, n >= K))
         if n % SNAPSHOT_EVERY == SNAPSHOT_EVERY - 1:
             snaps.append((n, list(path.canceller.w)))
+
+    # The clip case must reach a saturated e of each sign at every gain
+    # below 64, or it tests nothing new.
+    if args.case == "clip":
+        missed = [(g, sign) for g in CLIP_GAINS if g < 64 for sign in (False, True)
+                  if (g, sign) not in clipped]
+        if missed:
+            raise SystemExit("clip case: no saturated e for gain and sign %s" % missed)
 
     os.makedirs(args.out, exist_ok=True)
     samples = len(steps)

@@ -96,7 +96,7 @@ module canceller #(
     reg [2:0]  k_now;               // k_mu of sample n
     reg signed [20:0] c_round;      // 2^(13 + k_mu) of sample n + 1
     reg [39:0] c_top;               // bits of C that must equal the sign
-    reg        adapt_n, mute_n, clear_n, clear_prev;
+    reg        adapt_n, clear_n, clear_prev;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -112,7 +112,6 @@ module canceller #(
             c_round     <= 21'sd8192;
             c_top       <= {9{1'b1}} << 31;
             adapt_n     <= 1'b0;
-            mute_n      <= 1'b1;
             clear_n     <= 1'b0;
             clear_prev  <= 1'b0;
         end else if (tick) begin
@@ -131,7 +130,6 @@ module canceller #(
             k_now       <= (warm == 3'd0) ? mu_shift : k_ahead;
 
             adapt_n    <= adapt;
-            mute_n     <= mute;
             clear_prev <= clear_n;
             clear_n    <= clear;
         end
@@ -283,8 +281,9 @@ module canceller #(
     // SUBTRACT AND REGENERATE
     // e(n) leaves phase 0 straight into the gain multipliers, so tx(n) is
     // ready at phase 2 and leaves at phase CXL_LATENCY.
-    // d - f - c in carry-save form, then one carry chain. The saturation
-    // to 18 bits is merged with the gain operand select below.
+    // d - f - c in carry-save form, then one carry chain. The multipliers
+    // take the difference unsaturated, and the saturation is applied to
+    // tx(n) instead (see GAIN), which keeps it off the route to the DSP.
     function [19:0] subtract2(input [15:0] d, input [17:0] f, input [17:0] c);
         reg [19:0] x, y, z, sum, carry;
         begin
@@ -301,9 +300,6 @@ module canceller #(
     wire [19:0] e_diff_im = subtract2(rx_sample[15:0], f_im, c_im);
 
     reg signed [17:0] e_re, e_im;
-
-    wire signed [17:0] ea_re = adapt_n ? e_re : 18'sd0;
-    wire signed [17:0] ea_im = adapt_n ? e_im : 18'sd0;
 
     // gain multipliers, operands picked below
     wire signed [17:0] ra_a, ra_b, rb_a, rb_b;
@@ -344,7 +340,35 @@ module canceller #(
         end
     endfunction
 
-    wire [31:0] tx_next = mute_n ? 32'd0 : {gain_round(ra_p), gain_round(rb_p)};
+    // When e(n) saturates, the product of the unsaturated difference is
+    // replaced by sat(rnd(G e, 8), 16) of the saturated e, which is the
+    // saturated word itself for G of 64 or more and +-G 2^9 below.
+    function [15:0] gain_limit(input [15:0] g, input negative);
+        begin
+            if (|g[15:6])
+                gain_limit = negative ? 16'h8000 : 16'h7FFF;
+            else
+                gain_limit = negative ? -{g[5:0], 9'd0} : {1'b0, g[5:0], 9'd0};
+        end
+    endfunction
+
+    // word in place of the product, set with the tick
+    reg  [15:0] other_re, other_im;
+    reg         take_other_re, take_other_im;
+
+    wire e_fit_re = &e_diff_re[19:17] || !(|e_diff_re[19:17]);
+    wire e_fit_im = &e_diff_im[19:17] || !(|e_diff_im[19:17]);
+
+    always @(posedge clk)
+        if (p[0]) begin
+            take_other_re <= mute || !e_fit_re;
+            take_other_im <= mute || !e_fit_im;
+            other_re      <= mute ? 16'd0 : gain_limit(gain, e_diff_re[19]);
+            other_im      <= mute ? 16'd0 : gain_limit(gain, e_diff_im[19]);
+        end
+
+    wire [31:0] tx_next = {take_other_re ? other_re : gain_round(ra_p),
+                           take_other_im ? other_im : gain_round(rb_p)};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -386,13 +410,17 @@ module canceller #(
     // Phase of the operands: 1 e pi_3, 2 e g(n+1), 3 e pi_0, 4 e pi_1,
     // 5 e pi_2, 7 et_3 rh_5, 8 et_0 rh_2. et_1 rh_3 and et_2 rh_4 go to the
     // gain multipliers at phases 9 to 11.
+    // The adapt flag zeroes pi and g instead of e, so e(n) reaches the loop
+    // multipliers without a gate. adapt is read from the port with the
+    // tick and from adapt_n after it.
     reg signed [17:0] cd_re, cd_im;
+    wire              live = p[0] ? adapt : adapt_n;
 
     always @(posedge clk)
-        {cd_re, cd_im} <= ({36{p[0]}} & cur_pi[3*36 +: 36]) | ({36{p[1]}} & cap_g)
-                        | ({36{p[2]}} & cur_pi[0*36 +: 36]) | ({36{p[3]}} & cur_pi[1*36 +: 36])
-                        | ({36{p[4]}} & cur_pi[2*36 +: 36]) | ({36{p[6]}} & cap_rh[3*36 +: 36])
-                        | ({36{p[7]}} & cap_rh[0*36 +: 36]);
+        {cd_re, cd_im} <= ({36{live}} & (({36{p[0]}} & cur_pi[3*36 +: 36]) | ({36{p[1]}} & cap_g)
+                                       | ({36{p[2]}} & cur_pi[0*36 +: 36]) | ({36{p[3]}} & cur_pi[1*36 +: 36])
+                                       | ({36{p[4]}} & cur_pi[2*36 +: 36])))
+                        | ({36{p[6]}} & cap_rh[3*36 +: 36]) | ({36{p[7]}} & cap_rh[0*36 +: 36]);
 
     wire signed [17:0] et_re, et_im;        // eta_j(n) moved by d2, for c(n+2)
     wire signed [18:0] et_sum;
@@ -401,13 +429,13 @@ module canceller #(
     always @(posedge clk)
         use_et <= p[6] | p[7];
 
-    wire signed [17:0] ab_re  = use_et ? et_re : ea_re;
-    wire signed [17:0] ab_im  = use_et ? et_im : ea_im;
+    wire signed [17:0] ab_re  = use_et ? et_re : e_re;
+    wire signed [17:0] ab_im  = use_et ? et_im : e_im;
 
     // (A + jB)(C + jD) in three products. Each sum needs 19 bits, so the
     // multiplier takes it halved and the dropped bit is added back in corr.
-    wire signed [18:0] ea_sum = ea_re + ea_im;
-    wire signed [18:0] sum_ab = use_et ? et_sum : ea_sum;
+    wire signed [18:0] e_sum  = e_re + e_im;
+    wire signed [18:0] sum_ab = use_et ? et_sum : e_sum;
     wire signed [18:0] dif_dc = cd_im - cd_re;
     wire signed [18:0] sum_cd = cd_re + cd_im;
     wire               odd_ab = ab_re[0] ^ ab_im[0];
@@ -572,24 +600,19 @@ module canceller #(
 
     wire signed [17:0] et_part = at_et1_im ? et1_im : at_et2_im ? et2_im : et_re;
 
-    // e(n) = sat(d - f - c, 18) reaches the gain multipliers through two
-    // LUT levels: the word is taken whole when it fits, and otherwise the
-    // saturation constant or the et word is set up beside the carry chain.
-    wire e_keep_re = p[0] && (&e_diff_re[19:17] || !(|e_diff_re[19:17]));
-    wire e_keep_im = p[0] && (&e_diff_im[19:17] || !(|e_diff_im[19:17]));
-    wire [17:0] e_other_re = p[0] ? {e_diff_re[19], {17{!e_diff_re[19]}}} : et_part;
-    wire [17:0] e_other_im = p[0] ? {e_diff_im[19], {17{!e_diff_im[19]}}} : et_part;
-
-    assign ra_a = e_keep_re ? e_diff_re[17:0] : e_other_re;
-    assign rb_a = e_keep_im ? e_diff_im[17:0] : e_other_im;
+    // d - f - c reaches the gain multipliers through one select after the
+    // carry chain. e(n) = sat(d - f - c, 18) is kept for the loop and the
+    // residual.
+    assign ra_a = p[0] ? e_diff_re[17:0] : et_part;
+    assign rb_a = p[0] ? e_diff_im[17:0] : et_part;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             e_re <= 18'sd0;
             e_im <= 18'sd0;
         end else if (p[0]) begin
-            e_re <= ra_a;
-            e_im <= rb_a;
+            e_re <= e_fit_re ? e_diff_re[17:0] : {e_diff_re[19], {17{!e_diff_re[19]}}};
+            e_im <= e_fit_im ? e_diff_im[17:0] : {e_diff_im[19], {17{!e_diff_im[19]}}};
         end
 
     assign ra_b = p[0] ? $signed({2'b00, gain}) : rh_a;

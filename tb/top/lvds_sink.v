@@ -13,8 +13,8 @@ module lvds_sink (
     integer errors  = 0;
 
     real       frame_rise = 0.0;
-    real       start_time = 0.0;     // rise of the frame that is being read
-    reg [31:0] word;
+    real       start_time = 0.0;     // start of the last frame read
+    reg [31:0] word;                 // last frame read
     reg        fall_frame = 1'b0;
     integer    cycle = -1;           // -1 searching, 8 waiting for the next start
 
@@ -30,45 +30,64 @@ module lvds_sink (
     always @(posedge frame)
         frame_rise = $realtime;
 
-    // RISING EDGE
+    // FRAME SHAPE
+    // Follows the frame lane from each rising edge and reports every frame
+    // that is cut short, runs long or has the lane wrong in any half cycle.
     always @(posedge clk) begin
         if (frame === 1'b1 && fall_frame === 1'b0) begin
             if (cycle > 0 && cycle < 8)
                 bad("frame_short");
             cycle = 0;
-
-            // A zero-width pulse on the frame lane later in the frame must not
-            // move the start, so the rise is latched here.
-            start_time = frame_rise;
         end else if (cycle == 8) begin
             bad("frame_long");
         end
-        if (cycle >= 0) begin
-            if (frame !== (cycle < 4)) begin
-                bad("frame_shape");
-            end else begin
-                word[31 - 4 * cycle] = data[0];
-                word[30 - 4 * cycle] = data[1];
-            end
-        end
+        if (cycle >= 0 && frame !== (cycle < 4))
+            bad("frame_shape");
     end
 
-    // FALLING EDGE
     always @(negedge clk) begin
         fall_frame = frame;
         if (cycle >= 0 && cycle < 8) begin
-            if (frame !== (cycle < 4)) begin
+            if (frame !== (cycle < 4))
                 bad("frame_shape");
-            end else begin
-                word[29 - 4 * cycle] = data[0];
-                word[28 - 4 * cycle] = data[1];
-                if (cycle == 7) begin
-                    if (log_fd != 0)
-                        $fdisplay(log_fd, "P %0.0f %08h", start_time * 1000.0, word);
-                    samples = samples + 1;
-                end
+            else
                 cycle = cycle + 1;
-            end
+        end
+    end
+
+    // READING
+    // A frame is read whenever the last eight cycles show the lane high on
+    // the first four and low on the last four. A strobe that restarts the
+    // serializer while the lane is high leaves no rising edge, and this still
+    // reads its frame. Such a frame is dated a quarter cycle before its first
+    // clock edge, where the lane would have risen.
+    reg [15:0] lane = 16'h0;
+    reg [31:0] bits = 32'h0;
+    real       rise [0:7];
+    integer    rises = 0;
+    real       first_edge, quarter;
+
+    always @(posedge clk) begin
+        rise[rises % 8] = $realtime;
+        rises = rises + 1;
+        lane  = {lane[14:0], frame === 1'b1};
+        bits  = {bits[29:0], data[0], data[1]};
+    end
+
+    always @(negedge clk) begin
+        lane = {lane[14:0], frame === 1'b1};
+        bits = {bits[29:0], data[0], data[1]};
+        if (lane == 16'hff00 && rises >= 9) begin
+            first_edge = rise[(rises - 8) % 8];
+            quarter    = (rise[(rises - 1) % 8] - rise[(rises - 2) % 8]) / 4.0;
+            if (frame_rise > first_edge - 2.0 * quarter && frame_rise <= first_edge)
+                start_time = frame_rise;
+            else
+                start_time = first_edge - quarter;
+            word = bits;
+            if (log_fd != 0)
+                $fdisplay(log_fd, "P %0.0f %08h", start_time * 1000.0, word);
+            samples = samples + 1;
         end
     end
 

@@ -10,7 +10,7 @@ TB_REFERENCE  ?= model
 TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
 TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
 
-.PHONY: sim sim-selftest sim-full sim-gate sim-gate-models sim-gate-planted sim-x coverage
+.PHONY: sim sim-selftest sim-full sim-closed-full sim-gate sim-gate-models sim-gate-planted sim-x coverage
 
 TEST_TARGETS += sim-selftest sim
 
@@ -42,6 +42,15 @@ sim-selftest: $(TB_BUILD)/loopback/tb_top.vvp
 sim-full: $(TB_BUILD)/verilator/tb_top
 	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/full/full_length.case \
 	    --out $(TB_BUILD)/full --sim "$<" --reference $(TB_REFERENCE)
+
+# 20 ms per path in closed loop at the minimum bulk delay and at 40 samples,
+# outside CI. Each run is held bit-exact to the model's closed loop.
+TB_CLOSED_FULL ?= tests/cases/top/full/closed_8.case tests/cases/top/full/closed_40.case
+TB_FULL_JOBS   ?= 1
+
+sim-closed-full: $(TB_BUILD)/verilator/tb_top
+	$(PYTHON) $(TB_DIR)/run_all.py --sim "$<" --out $(TB_BUILD)/closed-full \
+	    --jobs $(TB_FULL_JOBS) $(TB_CLOSED_FULL)
 
 # FOUR-STATE RUN
 # Only the unknown-output check decides this target, and it must have armed.

@@ -26,6 +26,7 @@ module lvds_source #(
     integer log_fd        = 0;
 
     reg [31:0] stream [0:DEPTH-1];
+    reg [31:0] sent   [0:DEPTH-1];   // every word put on the pins
     integer    length = 0;
     integer    next   = 0;           // index of the next sample sent
     integer    stalls = 0;
@@ -42,6 +43,71 @@ module lvds_source #(
             $readmemh(path, stream, 0, count - 1);
             length = count;
             next   = 0;
+        end
+    endtask
+
+    // CLOSED LOOP
+    // In closed-loop mode the stream holds the wanted signal, and every word
+    // adds the echo of the transmit frames of earlier receive samples:
+    //   d(j) = sat16(s(j) + round(sum_k h_k y(j - D - k) / 2**15))
+    // where y(i) is the frame that carried the output for receive sample i
+    // (zero for samples that were never processed) and D is echo_delay. The
+    // testbench hands each frame over once the sink has read its last bit.
+    localparam integer ECHO_TAPS = 24;
+
+    integer    echo_delay   = -1;        // -1 open loop
+    integer    first_pin    = -1;        // receive sample of the first tick
+    integer    blind_until  = -1;        // newest sample read as zero before the first tick
+    integer    early        = 0;
+    integer    echo_uses    = 0;
+    real       least_margin = 1.0e9;
+    reg [35:0] taps [0:ECHO_TAPS-1];     // {re, im}, 18 bits each, 2**-15
+    reg [31:0] frames [0:DEPTH-1];
+    real       left_at [0:DEPTH-1];      // 0 while the frame is still on its way
+
+    function integer saturate16(input longint value);
+        saturate16 = (value > 32767) ? 32767 : (value < -32768) ? -32768 : value;
+    endfunction
+
+    task closed_word(input integer j, output reg [31:0] value);
+        longint acc_re, acc_im, tap_re, tap_im, frame_re, frame_im, re, im;
+        integer k, i;
+        real    margin;
+        begin
+            acc_re = 0;
+            acc_im = 0;
+            for (k = 0; k < ECHO_TAPS; k = k + 1) begin
+                i = j - echo_delay - k;
+
+                // Before the first tick it is not known which samples the
+                // path will process. Those read as zero, and the first tick
+                // checks that none of them was processed after all.
+                if (i >= 0 && first_pin < 0) begin
+                    if (i > blind_until)
+                        blind_until = i;
+                end else if (first_pin >= 0 && i >= first_pin && left_at[i] == 0.0) begin
+                    early = early + 1;
+                    if (early <= 5 && log_fd != 0)
+                        $fdisplay(log_fd, "X %0.0f echo_needed_before_sent %0d %0d", stamp(0), i, j);
+                end else if (first_pin >= 0 && i >= first_pin) begin
+                    tap_re   = longint'($signed(taps[k][35:18]));
+                    tap_im   = longint'($signed(taps[k][17:0]));
+                    frame_re = longint'($signed(frames[i][31:16]));
+                    frame_im = longint'($signed(frames[i][15:0]));
+                    acc_re   = acc_re + tap_re * frame_re - tap_im * frame_im;
+                    acc_im   = acc_im + tap_re * frame_im + tap_im * frame_re;
+                    if (k == 0) begin
+                        margin = $realtime - left_at[i];
+                        if (margin < least_margin)
+                            least_margin = margin;
+                        echo_uses = echo_uses + 1;
+                    end
+                end
+            end
+
+            re = longint'($signed(stream[j][31:16])) + ((acc_re + 64'sd16384) >>> 15);
+            im = longint'($signed(stream[j][15:0])) + ((acc_im + 64'sd16384) >>> 15);
+            value = {16'(saturate16(re)), 16'(saturate16(im))};
         end
     endtask
 
@@ -102,6 +168,15 @@ module lvds_source #(
                     step       = period / 2.0 * (1.0 - ppm * 1.0e-6);
                     wander_now = wander(edge_time + step);
                     #((edge_time + step / 2.0) - $realtime);
+                    // the echo is taken when the first bit goes out
+                    if (cycle == 0 && bit_pos == 0 && echo_delay >= 0) begin
+                        if (next < length)
+                            closed_word(next, word);
+                        else if (log_fd != 0)
+                            $fdisplay(log_fd, "X %0.0f wanted_stream_ended %0d", stamp(0), next);
+                    end
+                    if (cycle == 0 && bit_pos == 0)
+                        sent[next] = word;
                     data[0] = word[31 - 4 * cycle - 2 * bit_pos];
                     data[1] = word[30 - 4 * cycle - 2 * bit_pos];
                     frame   = (cycle < 4) ^ (frame_bad && cycle == 4);

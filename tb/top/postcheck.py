@@ -35,7 +35,7 @@ GRAMMAR = {
 }
 EVENTS = {"path_reset", "rx_ready", "clock_lost", "slip", "restart", "rx_clock_run", "drift", "stall",
           "frame_error", "host_reset", "ref_stop", "run_write", "first_access", "bulk_write",
-          "event_index", "capture_held"}
+          "event_index", "capture_held", "feedback", "feedback_lock"}
 BREAKS = {"path_reset", "clock_lost", "slip"}
 
 
@@ -144,6 +144,65 @@ def model_reference(stream, resets, settings):
     outputs = replay.replay(samples, events, settings["taps"], control)
     return ([pack_complex(out.tx, 16) for _, out in outputs], [index & 0xFFFF for index, _ in outputs],
             [out.e for _, out in outputs])
+
+
+def closed_reference(stream, settings, wanted, taps, delay, first_pin):
+    """The model's closed loop, fed with the wanted samples from the first traced receive sample.
+
+    Every d(n) and every control of the canceller is compared here, and the
+    transmitted samples are returned for the comparison at the pins."""
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+    from model import closed
+    from model.hexfmt import pack_complex
+
+    errors, notes = [], []
+    if stream[0]["n"] != 0 or not stream[0]["ready"]:
+        errors.append(f"the closed loop needs the path from its first sample, the log starts at "
+                      f"n = {stream[0]['n']}")
+        return [], None, None, errors, notes
+    if first_pin + len(stream) > len(wanted):
+        errors.append(f"{len(wanted)} wanted samples for {len(stream)} processed from receive "
+                      f"sample {first_pin} on")
+        return [], None, None, errors, notes
+    words = settings["words"]
+    loop = closed.ClosedLoop(taps, delay, words, settings["taps"], max(words[0x03], 1))
+    measure = closed.Measure()
+    transmitted, residuals = [], []
+
+    fields = ("d", "gain", "mute", "adapt", "clear", "bulk", "mu")
+    mismatches = 0
+    for position, sample in enumerate(stream):
+        model = loop.step(wanted[first_pin + position])
+        measure.add(model)
+        transmitted.append(pack_complex(model.out.tx, 16))
+        residuals.append(model.out.e)
+        want = (pack_complex(model.d, 16), model.gain, model.mute, model.adapt, model.clear,
+                model.bulk_delay, loop.mu_shift)
+        got = tuple(sample[name] for name in fields)
+        if got != want:
+            mismatches += 1
+            if mismatches <= 5:
+                wrong = [f"d {g:08x} model {w:08x}" if name == "d" else f"{name} {g} model {w}"
+                         for name, g, w in zip(fields, got, want) if g != w]
+                errors.append(f"sample n = {sample['n']} differs from the model's closed loop: "
+                              + ", ".join(wrong))
+    if mismatches > 5:
+        errors.append(f"{mismatches} samples differ from the model's closed loop")
+
+    result = measure.summary()
+    settle = "not reached" if result["settle_ms"] is None else f"{result['settle_ms']} ms"
+    notes.append(f"closed loop at D = {delay}, {len(stream)} samples from receive sample "
+                 f"{first_pin}, model ERLE over {result['windows']} windows: last {result['last_db']} dB, "
+                 f"lowest of the last eight {result['floor_db']} dB, 30 dB {settle}, "
+                 f"{result['muted']} samples muted, {result['clipped']} clipped")
+    return transmitted, [i & 0xFFFF for i in range(len(stream))], residuals, errors, notes
+
+
+def rate(times):
+    """Samples per second in MS/s from a list of times in ps."""
+    if len(times) < 2 or times[-1] == times[0]:
+        return None
+    return (len(times) - 1) / (times[-1] - times[0]) * 1.0e6
 
 
 REFERENCES = {"identity": identity_reference, "model": model_reference}
@@ -491,8 +550,59 @@ def check_path(run, path, log, expected, indices, expect, residuals=None):
              f"{len(sent)} transmit frames, {len(pieces)} segments, {len(slips)} slips")
 
 
+# CLOSED LOOP
+def closed_inputs(run, run_dir, path, log, plant_tap):
+    """Wanted samples, feedback taps, external delay and first traced receive sample of one path."""
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+    from model import closed
+
+    name = f"path {path}"
+    summaries = [values for _, kind, values in log["E"] if kind == "feedback"]
+    locks = [values for _, kind, values in log["E"] if kind == "feedback_lock"]
+    if not summaries:
+        run.error(f"{name}: no feedback record, the testbench did not run closed loop")
+        return None
+    if len(locks) != 1:
+        run.error(f"{name}: {len(locks)} feedback locks, the closed loop needs exactly one")
+        return None
+    for file in (f"stream{path}.hex", f"feedback{path}.hex"):
+        if not (run_dir / file).exists():
+            run.error(f"{name}: {file} missing")
+            return None
+    taps = closed.read_taps(run_dir / f"feedback{path}.hex")
+    if plant_tap == path:
+        taps[0] = (taps[0][0] + 256, taps[0][1])
+    wanted = closed.read_samples(run_dir / f"stream{path}.hex")
+    return wanted, taps, int(summaries[-1][0]), int(locks[0][0])
+
+
+def check_feedback(run, path, log):
+    """The testbench's own account of the echo timing, and the sample rates at the pins."""
+    name = f"path {path}"
+    summaries = [values for _, kind, values in log["E"] if kind == "feedback"]
+    if not summaries:
+        return
+    delay, uses, early, margin = summaries[-1]
+    if int(uses) == 0:
+        run.error(f"{name}: no echo of a transmitted frame reached the receive pins")
+    else:
+        run.note(f"{name}: {uses} echoes at D = {delay}, {early} needed before their frame had left, "
+                 f"least time from the last bit of a frame to the first bit of its echo "
+                 f"{float(margin) / 1000:.2f} ns ({float(margin) / PERIOD_PS:.2f} cycles)")
+    received = [r[0] for r in log["R"]]
+    frames = [p[0] for p in log["P"]]
+    first = next((k for k, p in enumerate(log["P"]) if p[1] != 0), None)
+    rx_rate = rate(received)
+    tx_rate = rate(frames[first:]) if first is not None else None
+    if rx_rate is None or tx_rate is None:
+        run.error(f"{name}: too few samples at the pins for a rate")
+    else:
+        run.note(f"{name}: {rx_rate:.6f} MS/s at the receive pins over {len(received)} samples, "
+                 f"{tx_rate:.6f} MS/s at the transmit pins over {len(frames) - first} frames")
+
+
 def read_settings(path, run, taps):
-    settings = {p: {"delta": 1 << 16, "taps": taps} for p in range(4)}
+    settings = {p: {"delta": 1 << 16, "taps": taps, "words": [0] * 16} for p in range(4)}
     if not path.exists():
         run.error(f"{path.name}: missing")
         return settings
@@ -505,6 +615,7 @@ def read_settings(path, run, taps):
     for p in range(4):
         if flags[p * 16 + 3] == "1":
             settings[p]["delta"] = int(words[p * 16 + 3], 16)
+        settings[p]["words"] = [int(words[p * 16 + i], 16) for i in range(16)]
     return settings
 
 
@@ -548,7 +659,9 @@ def check_status(run, host, logs, expect):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run_dir", type=Path)
-    parser.add_argument("--reference", choices=sorted(REFERENCES), default="model")
+    parser.add_argument("--reference", choices=sorted(REFERENCES) + ["closed"], default="model")
+    parser.add_argument("--plant-tap", type=int, metavar="PATH",
+                        help="add 2**-7 to the first feedback tap of PATH in the model only")
     parser.add_argument("--samples", type=int, required=True)
     parser.add_argument("--slip-paths", default="")
     parser.add_argument("--paths", default="0,1,2,3")
@@ -586,17 +699,33 @@ def main():
                        default=0) for log in logs.values()), default=0)
     expect = {"samples": arguments.samples, "actions": actions, "lock_ps": lock_ps,
               "slip_paths": {int(v) for v in arguments.slip_paths.split(",") if v}}
-    reference = REFERENCES[arguments.reference]
     jobs = {}
     with ProcessPoolExecutor(max_workers=4) as pool:
         for path, log in logs.items():
             stream, _ = trimmed(log)
-            if stream:
-                jobs[path] = pool.submit(reference, stream, reset_positions(stream, log["E"]),
-                                         settings[path])
+            if not stream:
+                continue
+            if arguments.reference == "closed":
+                loop = closed_inputs(run, arguments.run_dir, path, log, arguments.plant_tap)
+                if loop is not None:
+                    jobs[path] = pool.submit(closed_reference, stream, settings[path], *loop)
+            else:
+                jobs[path] = pool.submit(REFERENCES[arguments.reference], stream,
+                                         reset_positions(stream, log["E"]), settings[path])
         for path, log in logs.items():
-            expected, indices, residuals = jobs[path].result() if path in jobs else ([], None, None)
+            expected, indices, residuals, errors, notes = [], None, None, [], []
+            if path in jobs:
+                result = jobs[path].result()
+                expected, indices, residuals = result[:3]
+                if len(result) > 3:
+                    errors, notes = result[3:]
+            for text in errors:
+                run.error(f"path {path}: {text}")
+            for text in notes:
+                run.note(f"path {path}: {text}")
             check_path(run, path, log, expected, indices, expect)
+            if arguments.reference == "closed":
+                check_feedback(run, path, log)
             if log["K"]:
                 check_capture(run, f"path {path}", trimmed(log)[0], log["K"], residuals)
 

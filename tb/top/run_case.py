@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import random
 import shlex
 import subprocess
@@ -76,12 +77,40 @@ def model_streams(case, count):
 
 SOURCES = {"random": random_streams, "model": model_streams}
 
+# The host's register reads after the last sample keep the receive clocks
+# running, so the wanted stream of a closed loop runs on past the case length.
+CLOSED_EXTRA = 4096
+
+
+def closed_loop(case, path, count):
+    """Wanted samples and integer feedback taps of one path, for the closed loop."""
+    from model.closed import test_signal
+    from model.hexfmt import pack_complex
+
+    gain = setting(case, path, "gain_target")
+    taps, wanted = test_signal(
+        int(case["seed"]) + path, count,
+        case.get(f"path{path}.profile", case.get("profile", "exponential")),
+        float(case.get(f"path{path}.isolation_db", case.get("isolation_db", "20"))),
+        20 * math.log10(gain / 256),
+        tilt_db=float(case.get(f"path{path}.tilt_db", case.get("tilt_db", "0"))),
+        load=float(case.get(f"path{path}.load", case.get("load", "1"))))
+    return taps, [pack_complex(v, 16) for v in wanted]
+
 
 def prepare(case, out, samples):
     out.mkdir(parents=True, exist_ok=True)
     for name in ("host.log", "path0.log", "path1.log", "path2.log", "path3.log"):
         (out / name).unlink(missing_ok=True)
-    streams = SOURCES[case["source"]](case, samples)
+    if "echo_delay" in case:
+        from model.closed import write_taps
+        with ProcessPoolExecutor(max_workers=4) as pool:
+            loops = list(pool.map(closed_loop, [case] * 4, range(4), [samples + CLOSED_EXTRA] * 4))
+        streams = [wanted for _, wanted in loops]
+        for path, (taps, _) in enumerate(loops):
+            write_taps(out / f"feedback{path}.hex", taps)
+    else:
+        streams = SOURCES[case["source"]](case, samples)
     for path, stream in enumerate(streams):
         (out / f"stream{path}.hex").write_text("".join(f"{v:08x}\n" for v in stream))
     # Verilator has no unknown value, so the words left unset are marked in
@@ -117,6 +146,10 @@ def main():
 
     plusargs = [f"+dir={out}", f"+scenario={case['scenario']}", f"+samples={samples}",
                 f"+limit_us={case['limit_us']}"] + shlex.split(case["plusargs"])
+    reference = arguments.reference
+    if "echo_delay" in case:
+        plusargs += [f"+echo_delay={int(case['echo_delay'])}", f"+stream={samples + CLOSED_EXTRA}"]
+        reference = "closed"
     command = shlex.split(arguments.sim.replace("{out}", str(out))) + plusargs
     start = time.time()
     with open(out / "sim.log", "w") as log:
@@ -131,13 +164,35 @@ def main():
     if arguments.no_postcheck:
         return 0
     check = [sys.executable, str(Path(__file__).with_name("postcheck.py")), str(out),
-             "--reference", arguments.reference, "--samples", str(samples),
+             "--reference", reference, "--samples", str(samples),
              "--slip-paths", case["slip_paths"]]
     with open(out / "postcheck.log", "w") as log:
         result = subprocess.run(check, stdout=log, stderr=subprocess.STDOUT)
     report = (out / "postcheck.log").read_text()
     print(report, end="")
     print(f"simulation {seconds:.1f} s wall for {samples} samples per path")
+
+    # The closed-loop comparison must catch a feedback tap that differs by
+    # 2**-7 between the testbench and the model.
+    if reference == "closed" and result.returncode == 0:
+        planted = subprocess.run(check[:5] + ["--samples", str(samples), "--paths", "0",
+                                              "--plant-tap", "0"], capture_output=True, text=True)
+        caught = [line for line in planted.stdout.splitlines()
+                  if line.startswith("FAIL") and "differs from the model's closed loop" in line]
+        if planted.returncode == 0 or not caught:
+            print(f"{arguments.case.stem}: FAIL, a planted feedback tap on path 0 was not caught")
+            return 1
+        print(f"planted feedback tap on path 0: caught, {caught[0]}")
+
+    # A case that must fail passes only when its own check fires.
+    if "expect_failure" in case:
+        wanted = case["expect_failure"]
+        fired = [line for line in report.splitlines() if line.startswith("FAIL") and wanted in line]
+        if result.returncode != 0 and fired:
+            print(f"{arguments.case.stem}: expected failure seen, {fired[0]}")
+            return 0
+        print(f"{arguments.case.stem}: FAIL, the expected failure '{wanted}' did not occur")
+        return 1
     return result.returncode
 
 

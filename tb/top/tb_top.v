@@ -74,6 +74,99 @@ module tb_top;
         end
     endgenerate
 
+    // CLOSED LOOP
+    // Each tick is traced to the receive sample that it carries and each
+    // strobe to the transmit frame that starts after it. The frame goes back
+    // to the source as the echo of that receive sample once its last bit has
+    // been read at the pins.
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : feedback
+            integer    tick_pin [0:7];
+            integer    tick_count = 0;
+            integer    strobe_pin [0:7];
+            real       strobe_time [0:7];
+            integer    strobe_count = 0;
+            integer    next_pin = -1;
+            integer    pin, hits, j;
+            reg [31:0] sample;
+
+            always @(posedge `PROBE_CXL) if (port[p].source.echo_delay >= 0) begin
+                if (probe_tick[p] === 1'b1) begin
+                    pin    = -1;
+                    sample = probe_rx_sample[32*p +: 32];
+                    // ticks before the alignment carry no received sample
+                    if (probe_rx_ready[p] === 1'b1 && next_pin >= 0 && next_pin < port[p].source.next
+                            && port[p].source.sent[next_pin] === sample) begin
+                        pin = next_pin;
+                    end else if (probe_rx_ready[p] === 1'b1) begin
+                        hits = 0;
+                        for (j = port[p].source.next - 1; j >= 0 && j >= port[p].source.next - 24; j = j - 1)
+                            if (port[p].source.sent[j] === sample) begin
+                                if (hits == 0)
+                                    pin = j;
+                                hits = hits + 1;
+                            end
+                        if (hits != 1 || next_pin >= 0) begin
+                            $fdisplay(path_log(p), "X %0.0f tick_not_traced %08h %0d %0d", stamp(0),
+                                      sample, hits, next_pin);
+                            pin = -1;
+                        end
+                    end
+                    if (pin >= 0 && port[p].source.first_pin < 0) begin
+                        port[p].source.first_pin = pin;
+                        $fdisplay(path_log(p), "E %0.0f feedback_lock %0d", stamp(0), pin);
+                        if (port[p].source.blind_until >= pin)
+                            $fdisplay(path_log(p), "X %0.0f echo_needed_before_sent %0d before the first tick",
+                                      stamp(0), port[p].source.blind_until);
+                    end
+                    if (pin >= 0)
+                        next_pin = pin + 1;
+                    if (tick_count < 8) begin
+                        tick_pin[tick_count] = pin;
+                        tick_count = tick_count + 1;
+                    end
+                end
+                if (probe_tx_strobe[p] === 1'b1 && tick_count > 0) begin
+                    if (strobe_count < 8) begin
+                        strobe_pin[strobe_count]  = tick_pin[0];
+                        strobe_time[strobe_count] = $realtime;
+                        strobe_count = strobe_count + 1;
+                    end
+                    for (j = 1; j < tick_count; j = j + 1)
+                        tick_pin[j - 1] = tick_pin[j];
+                    tick_count = tick_count - 1;
+                end
+            end
+
+            // A frame that starts within eight cycles of a strobe carries it.
+            always @(port[p].sink.samples) if (port[p].source.echo_delay >= 0) begin
+                while (strobe_count > 0 && port[p].sink.start_time - strobe_time[0] > 8.0 * PERIOD) begin
+                    $fdisplay(path_log(p), "X %0.0f no_frame_for_strobe %0d", stamp(0), strobe_pin[0]);
+                    for (j = 1; j < strobe_count; j = j + 1) begin
+                        strobe_pin[j - 1]  = strobe_pin[j];
+                        strobe_time[j - 1] = strobe_time[j];
+                    end
+                    strobe_count = strobe_count - 1;
+                end
+                if (strobe_count > 0 && port[p].sink.start_time > strobe_time[0]) begin
+                    if (strobe_pin[0] >= 0) begin
+                        port[p].source.frames[strobe_pin[0]]  = port[p].sink.word;
+                        port[p].source.left_at[strobe_pin[0]] = $realtime;
+                    end
+                    for (j = 1; j < strobe_count; j = j + 1) begin
+                        strobe_pin[j - 1]  = strobe_pin[j];
+                        strobe_time[j - 1] = strobe_time[j];
+                    end
+                    strobe_count = strobe_count - 1;
+                end
+            end
+
+            always @(posedge probe_rst[p])
+                if (port[p].source.first_pin >= 0)
+                    $fdisplay(path_log(p), "X %0.0f path_reset_in_closed_loop", stamp(0));
+        end
+    endgenerate
+
     // DELTA STABILITY
     // The solver reads DELTA in clk_slv without a synchronizer, which is safe
     // only if DELTA never changes while the path's clk_slv reset is released.
@@ -218,6 +311,10 @@ module tb_top;
     endtask
 
 `define SUMMARY(p) \
+        if (port[p].source.echo_delay >= 0) \
+            $fdisplay(path_log(p), "E %0.0f feedback %0d %0d %0d %0.0f", stamp(0), \
+                      port[p].source.echo_delay, port[p].source.echo_uses, port[p].source.early, \
+                      port[p].source.least_margin * 1000.0); \
         $fdisplay(path_log(p), "C %0.0f %0d %0d %0d %0d %0d %0d %0d", stamp(0), \
                   port[p].monitor.ticks, port[p].monitor.strobes, port[p].monitor.tag_reads, \
                   port[p].monitor.tag_misses, port[p].sink.samples, port[p].sink.errors, \
@@ -458,10 +555,23 @@ module tb_top;
 
         $readmemh($sformatf("%0s/settings.hex", dir), settings);
         $readmemh($sformatf("%0s/settings_used.hex", dir), used);
-        port[0].source.load($sformatf("%0s/stream0.hex", dir), samples);
-        port[1].source.load($sformatf("%0s/stream1.hex", dir), samples);
-        port[2].source.load($sformatf("%0s/stream2.hex", dir), samples);
-        port[3].source.load($sformatf("%0s/stream3.hex", dir), samples);
+        if (!$value$plusargs("stream=%d", k))
+            k = samples;
+        port[0].source.load($sformatf("%0s/stream0.hex", dir), k);
+        port[1].source.load($sformatf("%0s/stream1.hex", dir), k);
+        port[2].source.load($sformatf("%0s/stream2.hex", dir), k);
+        port[3].source.load($sformatf("%0s/stream3.hex", dir), k);
+        if ($value$plusargs("echo_delay=%d", k)) begin
+            port[0].source.echo_delay = k;
+            port[1].source.echo_delay = k;
+            port[2].source.echo_delay = k;
+            port[3].source.echo_delay = k;
+            $readmemh($sformatf("%0s/feedback0.hex", dir), port[0].source.taps, 0, 23);
+            $readmemh($sformatf("%0s/feedback1.hex", dir), port[1].source.taps, 0, 23);
+            $readmemh($sformatf("%0s/feedback2.hex", dir), port[2].source.taps, 0, 23);
+            $readmemh($sformatf("%0s/feedback3.hex", dir), port[3].source.taps, 0, 23);
+            note($sformatf("closed loop, external delay %0d samples", k));
+        end
         for (i = 0; i < 4; i = i + 1) begin
             if (!$value$plusargs($sformatf("phase%0d=%%f", i), phase)) phase = 0.0;
             if (!$value$plusargs($sformatf("ppm%0d=%%f", i), ppm)) ppm = 0.0;

@@ -215,8 +215,8 @@ module canceller #(
     reg  [4*36-1:0]   cap_pi, next_pi, cur_pi;
     reg  [4*36-1:0]   cap_rh;           // rh_2..rh_5
     reg  [35:0]       cap_g;
-    reg  [5:0]        right_et;         // 31 - d2 of sample n+2
-    reg  [5:0]        right_prev;       // 31 - d1 of sample n+1
+    reg  [5:0]        right_move;       // shift of the eta shifter
+    reg  [5:0]        right_other;      // the other one of 31 - d2 and 31 - d1
     reg  [6:0]        base_et;          // 31 + E(n)
     wire signed [7:0] right_raw = $signed({1'b0, base_et}) - $signed({2'b00, entry[E_EXP +: 6]});
 
@@ -253,19 +253,26 @@ module canceller #(
             cur_E      <= 6'd0;
             next_pi    <= {4*36{1'b0}};
             cur_pi     <= {4*36{1'b0}};
-            right_et   <= 6'd31;
-            right_prev <= 6'd31;
+            right_move  <= 6'd31;
+            right_other <= 6'd31;
             base_et    <= 7'd31;
         end else begin
             if (p[2])
                 entry_index <= n_cur + 16'd2;
+            // The shifter takes 31 - d2 of sample n+2 at phases 5 to 7 and 9,
+            // and 31 - d1 of sample n+1 at 8, 10 and 11. Both come from one
+            // register, so its shift has no select in front of it.
+            // An unused entry has zero rh, so its et needs no exact shift.
             if (p[4])
-                // An unused entry has zero rh, so its et needs no exact shift.
-                right_et <= right_raw[7] ? 6'd0 : (right_raw > 8'sd62) ? 6'd62 : right_raw[5:0];
+                right_move <= right_raw[7] ? 6'd0 : (right_raw > 8'sd62) ? 6'd62 : right_raw[5:0];
+            else if (p[7] | p[8] | p[9])
+                right_move <= right_other;
             if (p[5] && real_q && !match_q)
                 tag_error <= 1'b1;
             if (p[5])
-                right_prev <= right_of(exp_step(next_E, cur_E));
+                right_other <= right_of(exp_step(next_E, cur_E));
+            else if (p[7] | p[8] | p[9])
+                right_other <= right_move;
             if (p[7]) begin
                 cur_pi  <= next_pi;
                 cur_E   <= next_E;
@@ -544,7 +551,7 @@ module canceller #(
     // A two-word shift register holds eta_0 and eta_1. It steps at phases
     // 6, 7 and 10, so its output word is eta_0 at phase 10 and eta_1 at 11.
     reg  signed [17:0] held_re, held_im, held_next_re, held_next_im;
-    (* keep *) reg     move_held, move_prev;     // phases 10-11, 8 and 10-11
+    (* keep *) reg     move_held;                // phases 10-11
 
     always @(posedge clk) begin
         if (p[6] | p[7] | p[10]) begin
@@ -554,13 +561,12 @@ module canceller #(
             held_im      <= held_next_im;
         end
         move_held <= p[9] | p[10];
-        move_prev <= p[7] | p[9] | p[10];
     end
 
     canceller_move move (
         .clk(clk),
         .v_re(move_held ? held_re : eta_re), .v_im(move_held ? held_im : eta_im),
-        .right(move_prev ? right_prev : right_et),
+        .right(right_move),
         .q_re(moved_out_re), .q_im(moved_out_im), .q_sum(et_sum)
     );
 

@@ -146,13 +146,16 @@ module canceller #(
     // Read at phase 0 for the solver feed x(n+8) and at phase 1 for x(n+2).
     // A clear with the tick of n empties the ring for sample n+1 on, so a
     // read below index n+1 returns zero through the fill count.
-    reg [31:0] ring [0:511];
+    (* no_rw_check *) reg [31:0] ring [0:511];
     reg [31:0] ring_q;
     reg [31:0] tx_reg;
 
     // The EBR output is slow, so both reads land in plain registers first.
     // The read address is set a cycle ahead: x(n+2) in the cycle before the
     // tick, the feed at the tick.
+    // A read in the cycle of the write (phase 3) is never used, so yosys is
+    // told to leave out its collision logic, which would put a LUT behind
+    // the EBR output.
     reg [8:0] ring_raddr;
 
     always @(posedge clk)

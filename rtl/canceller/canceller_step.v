@@ -2,10 +2,10 @@
 /* verilator lint_off WIDTHEXPAND */
 module canceller_step (
     input  wire               clk,
-    input  wire signed [35:0] m1,         // x_re (eta_re + eta_im) / 2
+    input  wire signed [35:0] m1,         // x_re (eta_re + eta_im) / 2, a cycle after m2 and m3
     input  wire signed [35:0] m2,         // eta_re (x_re + x_im)
     input  wire signed [35:0] m3,         // eta_im (x_re - x_im)
-    input  wire signed [15:0] fix,        // x_re when the eta sum is odd
+    input  wire signed [15:0] fix,        // x_re when the eta sum is odd, with m2 and m3
     input  wire [2:0]         coarse,     // (s + 23) / 8
     input  wire [2:0]         fine,       // (s + 23) mod 8
     input  wire [7:0]         fine_mask,  // bits 25 + fine and up of the coarse word, to bit 32
@@ -22,19 +22,18 @@ module canceller_step (
     // v = re and im of conj(x) eta_3, exact. Each part is below 2^33 in
     // magnitude, so the sums are taken modulo 2^36 and v is passed on at
     // 35 bits. The rounding half is left to the tap adder as a carry.
-    reg signed [35:0] t, n2, n3;
+    reg signed [35:0] a_re, a_im;
 
     always @(posedge clk) begin
-        t  <= 2 * m1 + fix;
-        n2 <= m2;
-        n3 <= m3;
+        a_re <= fix - m3;
+        a_im <= fix - m2;
     end
 
     reg signed [35:0] v_re, v_im;
 
     always @(posedge clk) begin
-        v_re <= t - n3;
-        v_im <= t - n2;
+        v_re <= 2 * m1 + a_re;
+        v_im <= 2 * m1 + a_im;
     end
 
     // SHIFTERS

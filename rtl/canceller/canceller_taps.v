@@ -44,8 +44,10 @@ module canceller_taps #(
     // UPDATE OPERANDS
     // eta_3 is held for the eight products of the sample. The sum of its
     // parts needs 19 bits, so the multiplier takes the sum halved and the
-    // lost bit is added back as x_re.
+    // lost bit is added back as x_re. The sum is registered first, so its
+    // multiplier runs a cycle behind the other two.
     reg signed [17:0] eta_hold_re, eta_hold_im;
+    reg signed [17:0] eta_half;
     reg               eta_odd;
     wire signed [18:0] eta_sum = eta_re + eta_im;
 
@@ -53,6 +55,7 @@ module canceller_taps #(
         if (phase[4]) begin
             eta_hold_re <= eta_re;
             eta_hold_im <= eta_im;
+            eta_half    <= eta_sum[18:1];
             eta_odd     <= eta_sum[0];
         end
 
@@ -189,10 +192,11 @@ module canceller_taps #(
 
             // conj(x) eta_3 in three products
             reg signed [15:0] u_fix;
-            // eta_3 is held in the multiplier input registers from phase 4
+            // eta_3 is held in the multiplier input registers from phase 4,
+            // its halved sum from phase 5
             wire signed [35:0] um1, um2, um3;
-            canceller_mult #(.OUTREG(1)) mult1 (.clk(clk), .ce_a(1'b1), .a({{2{x_update[31]}}, x_update[31:16]}),
-                                  .ce_b(phase[4]), .b(eta_sum[18:1]), .p(um1));
+            canceller_mult #(.OUTREG(1)) mult1 (.clk(clk), .ce_a(1'b1), .a({{2{ux_re[15]}}, ux_re}),
+                                  .ce_b(phase[5]), .b(eta_half), .p(um1));
             canceller_mult #(.OUTREG(1)) mult2 (.clk(clk), .ce_a(phase[4]), .a(eta_re),
                                   .ce_b(1'b1), .b({ux_sum[16], ux_sum}), .p(um2));
             canceller_mult #(.OUTREG(1)) mult3 (.clk(clk), .ce_a(phase[4]), .a(eta_im),

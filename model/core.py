@@ -145,12 +145,67 @@ ZERO_ENTRY = Entry(0, (ZERO,) * 4, (ZERO,) * 4, ZERO)
 
 # SOLVER
 
+SWEEPS = ("serial", "lookahead")
+
+
+def scaled_coefficients(ar, rho, shift):
+    """Upper-triangle coefficients times 2**shift, for the state words of the last sample."""
+    return {(i, j): cmap(ar.sat, cmap(ar.rsh, rho[i][j], -shift), 18)
+            for i, j in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))}
+
+
+def lookahead_coefficient(ar, scaled, lower, first):
+    """scaled - lower * first, rounded once: the coefficient of a state word of the last
+    sample in row 1 or 2 once row 0 is put into that row."""
+    return cmap(ar.sat, cmap(ar.rnd, csub(cmap(ar.lsh, scaled, 14), cmul(lower, first)), 14), 18)
+
+
+def lookahead_sweep(ar, rho, base, last, shift):
+    """One Gauss-Seidel sweep from pi(m-1), with the block exponent in the coefficients.
+
+    Rows 1 and 2 start from the partial sums v1 and v2 of row 0 and take the
+    look-ahead coefficients, so that no row waits for pi_0."""
+    sat, rnd = ar.sat, ar.rnd
+    sc = scaled_coefficients(ar, rho, shift)
+    la12 = lookahead_coefficient(ar, sc[1, 2], rho[1][0], sc[0, 2])
+    la13 = lookahead_coefficient(ar, sc[1, 3], rho[1][0], sc[0, 3])
+    la23 = lookahead_coefficient(ar, sc[2, 3], rho[2][0], sc[0, 3])
+
+    v1 = csub((base, 0), cmul(sc[0, 1], last[1]))
+    v2 = csub(v1, cmul(sc[0, 2], last[2]))
+    w1 = cmap(sat, cmap(rnd, v1, 14), 18)
+    w2 = cmap(sat, cmap(rnd, v2, 14), 18)
+
+    def row(terms):
+        acc = ZERO
+        for coefficient, value in terms:
+            acc = csub(acc, cmul(coefficient, value))
+        return acc
+
+    pi_0 = cmap(sat, cmap(rnd, csub(v2, cmul(sc[0, 3], last[3])), 14), 18)
+    pi_1 = cmap(sat, cmap(rnd, row(((rho[1][0], w1), (la12, last[2]), (la13, last[3]))), 14), 18)
+    pi_2 = cmap(sat, cmap(rnd, row(((rho[2][0], w2), (la23, last[3]), (rho[2][1], pi_1))), 14), 18)
+    pi_3 = cmap(sat, cmap(rnd, row(((rho[3][0], pi_0), (rho[3][1], pi_1), (rho[3][2], pi_2))), 14), 18)
+    return [pi_0, pi_1, pi_2, pi_3]
+
+
 class SolverCore:
-    def __init__(self, taps=24, delta=1, arith=Fixed):
+    """Solver of one path.
+
+    sweep "serial" evaluates the rows in turn, as in the canceller arithmetic
+    document, and "lookahead" as in the solver document."""
+
+    sweep = "serial"
+
+    def __init__(self, taps=24, delta=1, arith=Fixed, sweep=None):
         if taps not in (24, 26):
             raise ValueError("taps must be 24 or 26")
         if delta < 1:
             raise ValueError("delta must be at least 1")
+        if sweep is not None:
+            self.sweep = sweep
+        if self.sweep not in SWEEPS:
+            raise ValueError("sweep must be one of " + ", ".join(SWEEPS))
         self.taps = taps
         self.delta = delta
         self.ar = arith
@@ -208,13 +263,16 @@ class SolverCore:
         pt = [cmap(sat, cmap(lsh, p, shift), 18) for p in self.pi]
 
         # Gauss-Seidel sweep
-        state = list(pt)
-        for i in range(4):
-            acc = (u * 512, 0) if i == 0 else ZERO
-            for j in range(4):
-                if j != i:
-                    acc = csub(acc, cmul(rho[i][j], state[j]))
-            state[i] = cmap(sat, cmap(rnd, acc, 14), 18)
+        if self.sweep == "lookahead":
+            state = lookahead_sweep(ar, rho, u * 512, self.pi, shift)
+        else:
+            state = list(pt)
+            for i in range(4):
+                acc = (u * 512, 0) if i == 0 else ZERO
+                for j in range(4):
+                    if j != i:
+                        acc = csub(acc, cmul(rho[i][j], state[j]))
+                state[i] = cmap(sat, cmap(rnd, acc, 14), 18)
         self.pi = state
 
         # loop coefficient

@@ -184,17 +184,20 @@ class FastSolver(SolverCore):
         # block exponent and sweep
         dE = clamp(E - self.E_hist[0], -31, 31)
         pt = [(sat(lsh(p[0], dE), 18), sat(lsh(p[1], dE), 18)) for p in self.pi]
-        state = list(pt)
-        for i in range(4):
-            acc_re = u * 512 if i == 0 else 0
-            acc_im = 0
-            for j, (m_re, m_im), lower in rows[i]:
-                if lower:
-                    m_im = -m_im
-                v_re, v_im = state[j]
-                acc_re -= m_re * v_re - m_im * v_im
-                acc_im -= m_re * v_im + m_im * v_re
-            state[i] = (sat(rnd(acc_re, 14), 18), sat(rnd(acc_im, 14), 18))
+        if self.sweep == "lookahead":
+            state = self.lookahead(rows, u * 512, dE)
+        else:
+            state = list(pt)
+            for i in range(4):
+                acc_re = u * 512 if i == 0 else 0
+                acc_im = 0
+                for j, (m_re, m_im), lower in rows[i]:
+                    if lower:
+                        m_im = -m_im
+                    v_re, v_im = state[j]
+                    acc_re -= m_re * v_re - m_im * v_im
+                    acc_im -= m_re * v_im + m_im * v_re
+                state[i] = (sat(rnd(acc_re, 14), 18), sat(rnd(acc_im, 14), 18))
         self.pi = state
 
         # loop coefficient
@@ -211,6 +214,47 @@ class FastSolver(SolverCore):
         self.rho0_hist = [rho0, rho0_1]
         self.sig_hist = [sig, sig_1]
         return Entry(E, tuple(state), tuple(rh[2:6]), g)
+
+    def lookahead(self, rows, base, dE):
+        """lookahead_sweep of the core with its products written out."""
+        (_, r01, _), (_, r02, _), (_, r03, _) = rows[0]
+        (_, r10, _), (_, r12, _), (_, r13, _) = rows[1]
+        (_, r20, _), (_, r21, _), (_, r23, _) = rows[2]
+        (_, r30, _), (_, r31, _), (_, r32, _) = rows[3]
+
+        def scale(v):
+            return (sat(rsh(v[0], -dE), 18), sat(rsh(v[1], -dE), 18))
+
+        def ahead(scaled, lower, first):
+            # scaled - conj(lower) * first, rounded once
+            l_re, l_im = lower
+            f_re, f_im = first
+            p_re = l_re * f_re + l_im * f_im
+            p_im = l_re * f_im - l_im * f_re
+            return (sat(rnd((scaled[0] << 14) - p_re, 14), 18), sat(rnd((scaled[1] << 14) - p_im, 14), 18))
+
+        def minus(acc, m, v, lower):
+            m_re, m_im = m
+            if lower:
+                m_im = -m_im
+            return (acc[0] - (m_re * v[0] - m_im * v[1]), acc[1] - (m_re * v[1] + m_im * v[0]))
+
+        def word(acc):
+            return (sat(rnd(acc[0], 14), 18), sat(rnd(acc[1], 14), 18))
+
+        s01, s02, s03 = scale(r01), scale(r02), scale(r03)
+        la12 = ahead(scale(r12), r10, s02)
+        la13 = ahead(scale(r13), r10, s03)
+        la23 = ahead(scale(r23), r20, s03)
+        last = self.pi
+
+        v1 = minus((base, 0), s01, last[1], False)
+        v2 = minus(v1, s02, last[2], False)
+        pi_0 = word(minus(v2, s03, last[3], False))
+        pi_1 = word(minus(minus(minus(ZERO, r10, word(v1), True), la12, last[2], False), la13, last[3], False))
+        pi_2 = word(minus(minus(minus(ZERO, r20, word(v2), True), la23, last[3], False), r21, pi_1, True))
+        pi_3 = word(minus(minus(minus(ZERO, r30, pi_0, True), r31, pi_1, True), r32, pi_2, True))
+        return [pi_0, pi_1, pi_2, pi_3]
 
 
 class FastPath(Path):

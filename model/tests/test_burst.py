@@ -1,6 +1,7 @@
 import numpy as np
+import pytest
 
-from model.core import Path, SolverCore, ZERO
+from model.core import SWEEPS, Path, SolverCore, ZERO
 
 TAPS = 24
 ORDER = 4
@@ -76,8 +77,9 @@ def fixed_burst(level, seed=4):
     return [(int(round(v.real)), int(round(v.imag))) for v in x]
 
 
-def test_fixed_solver_stays_bounded_through_the_burst_end():
-    solver = SolverCore(TAPS, delta=4096)
+@pytest.mark.parametrize("sweep", SWEEPS)
+def test_fixed_solver_stays_bounded_through_the_burst_end(sweep):
+    solver = SolverCore(TAPS, delta=4096, sweep=sweep)
     largest = 0.0
     for x in fixed_burst(16000):
         entry = solver.step(x)
@@ -113,7 +115,8 @@ def misalignment_db(w, h):
     return 10 * np.log10((np.sum(np.abs(taps - h) ** 2) + rest) / np.sum(np.abs(h) ** 2))
 
 
-def test_taps_are_not_thrown_off_by_the_burst_end():
+@pytest.mark.parametrize("sweep", SWEEPS)
+def test_taps_are_not_thrown_off_by_the_burst_end(sweep):
     rng = np.random.default_rng(6)
     before, after = 3000, 3000
     x = burst_end(rng, before, after) * 16000
@@ -122,6 +125,7 @@ def test_taps_are_not_thrown_off_by_the_burst_end():
     delay = 8
     received = np.convolve(np.array([complex(*v) for v in xs]), h)[:before + after]
     path = Path(TAPS, delta=4096)
+    path.solver = SolverCore(TAPS, delta=4096, sweep=sweep)
     path.canceller.ring = StreamRing(xs)
     trace = {}
     for n in range(before + after + delay):

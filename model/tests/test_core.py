@@ -1,10 +1,14 @@
+import copy
 import random
 from fractions import Fraction
 
 import pytest
 
+import model.core
 from model.core import (
-    Exact, Fixed, Path, SolverCore, ZERO, cadd, cmul, conj, cscale, recip, rnd, rsh, lsh, sat)
+    Exact, Fixed, Path, SolverCore, ZERO, cadd, cmul, conj, cscale, csub, recip, rnd, rsh, lsh, sat)
+from model.fast import FastSolver
+from model.vectors import solver_stream
 
 
 # OPERATORS
@@ -128,3 +132,103 @@ def test_solver_sums_are_exact_window_sums():
 def test_taps_parameter_is_checked():
     with pytest.raises(ValueError):
         SolverCore(25)
+
+
+def test_sweep_parameter_is_checked():
+    with pytest.raises(ValueError):
+        SolverCore(24, sweep="jacobi")
+
+
+# LOOK-AHEAD SWEEP
+
+def level_steps(rng):
+    """A filling window, a 40 dB fall and a rise, so that dE takes both signs."""
+    loud = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(30)]
+    quiet = [(v[0] // 100, v[1] // 100) for v in loud[:20]]
+    return loud + quiet + loud[:6]
+
+
+def sweep_mismatches(corrupt=False):
+    """Samples where the two sweeps differ with every rounding and saturation removed."""
+    rng = random.Random(5)
+    serial = SolverCore(24, 1000, Exact)
+    ahead = SolverCore(24, 1000, Exact, sweep="lookahead")
+    coefficient = model.core.lookahead_coefficient
+    if corrupt:
+        # a look-ahead coefficient one unit off, as a wrong sign or term would give
+        model.core.lookahead_coefficient = lambda *args: cadd(coefficient(*args), (1, 0))
+    try:
+        missed = []
+        shifts = set()
+        for m, x in enumerate(level_steps(rng)):
+            before = serial.E_hist[0]
+            if serial.step(x).pi != ahead.step(x).pi:
+                missed.append(m)
+            shifts.add((serial.E_hist[0] > before) - (serial.E_hist[0] < before))
+    finally:
+        model.core.lookahead_coefficient = coefficient
+    assert shifts == {-1, 0, 1}
+    return missed
+
+
+def test_lookahead_sweep_equals_the_serial_sweep_in_exact_arithmetic():
+    assert sweep_mismatches() == []
+
+
+def test_sweep_check_fails_on_a_wrong_lookahead_coefficient():
+    assert sweep_mismatches(corrupt=True) != []
+
+
+def test_fast_lookahead_solver_is_bit_identical_to_the_core():
+    rng = random.Random(2)
+    for taps in (24, 26):
+        for delta, xs in solver_stream(rng, 1200):
+            core = SolverCore(taps, delta, sweep="lookahead")
+            fast = FastSolver(taps, delta, sweep="lookahead")
+            assert [core.step(x) for x in xs] == [fast.step(x) for x in xs]
+
+
+def exact_sweep(rho, base, last, shift):
+    """The serial sweep with pt = pi(m-1) * 2**shift and no rounding, as fractions."""
+    state = [cscale(p, Fraction(2) ** shift) for p in last]
+    for i in range(4):
+        acc = (Fraction(base), Fraction(0)) if i == 0 else (Fraction(0), Fraction(0))
+        for j in range(4):
+            if j != i:
+                acc = csub(acc, cmul(rho[i][j], state[j]))
+        state[i] = cscale(acc, Fraction(1, 2 ** 14))
+    return state
+
+
+def worst_sweep_error(sweep, xs):
+    """Largest error in LSB of one fixed-point sweep against the exact sweep from the same state,
+    over the samples whose exact result fits 18 bits."""
+    solver = SolverCore(24, 4096)
+    worst = 0
+    for x in xs:
+        last, exponent = list(solver.pi), solver.E_hist[0]
+        trial = copy.deepcopy(solver)
+        trial.sweep = sweep
+        entry = trial.step(x)
+        solver.step(x)
+        exact = exact_sweep(solver.last_rho, solver.last_u * 512, last,
+                            max(-31, min(31, entry.E - exponent)))
+        if all(abs(part) < 1 << 17 for value in exact for part in value):
+            worst = max([worst] + [abs(a - b) for p, q in zip(entry.pi, exact) for a, b in zip(p, q)])
+    return worst
+
+
+def burst_end_stream():
+    """A colored burst and the same signal 40 dB lower, with delta = 4096."""
+    delta, xs = solver_stream(random.Random(4), 1200)[0]
+    assert delta == 4096
+    return xs
+
+
+def test_lookahead_sweep_is_within_three_lsb_of_the_exact_sweep():
+    assert worst_sweep_error("lookahead", burst_end_stream()) < 3
+
+
+def test_sweep_error_check_fails_on_the_floor_of_the_serial_rescale():
+    # the serial sweep floors pt at an exponent fall, which costs about 10 LSB here
+    assert not worst_sweep_error("serial", burst_end_stream()) < 3

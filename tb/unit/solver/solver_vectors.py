@@ -9,7 +9,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.normpath(os.path.join(HERE, "..", "..", "..")))
 
-from model.core import SolverCore  # noqa: E402
+from model.core import SWEEPS, SolverCore  # noqa: E402
 from model.hexfmt import pack_entry  # noqa: E402
 
 
@@ -109,6 +109,8 @@ def main():
     parser.add_argument("--samples", type=int, default=1200)
     parser.add_argument("--taps", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sweep", choices=SWEEPS, default=SolverCore.sweep,
+                        help="evaluation of the Gauss-Seidel sweep in the model")
     parser.add_argument("--corrupt", type=int, default=-1,
                         help="flip one bit of the expected entry of this feed sample")
     args = parser.parse_args()
@@ -130,7 +132,7 @@ def main():
     with open(os.path.join(args.out, "vectors.txt"), "w") as f:
         for ev in events:
             if ev[0] == "R":
-                solver = SolverCore(args.taps, ev[2])
+                solver = SolverCore(args.taps, ev[2], sweep=args.sweep)
                 f.write("R %x %x\n" % (ev[1], ev[2]))
             elif ev[0] == "G":
                 f.write("G\n")

@@ -521,12 +521,29 @@ module canceller #(
         k_im <= {(x_m1[36:0] & y_im[36:0]) | (x_m1[36:0] & z_im[36:0]) | (y_im[36:0] & z_im[36:0]), 1'b0};
     end
 
-    wire signed [37:0] ks_re = s_re + k_re;
-    wire signed [37:0] ks_im = s_im + k_im;
     // An eta step also adds 2^29, so the sum fits 18 bits after >> 12
     // exactly when its bits 37..30 are zero, and bit 29 comes out inverted.
-    wire signed [17:0] eta_next_re = !(|ks_re[37:30]) ? {~ks_re[29], ks_re[28:12]} : ks_re[37] ? -18'sd131072 : 18'sd131071;
-    wire signed [17:0] eta_next_im = !(|ks_im[37:30]) ? {~ks_im[29], ks_im[28:12]} : ks_im[37] ? -18'sd131072 : 18'sd131071;
+    // The eta path takes bits 29..12 and the carry into bit 30 from a
+    // 30-bit chain. The top byte is added apart, so whether it is zero and
+    // its sign are known for either carry before the carry arrives.
+    wire [30:0] low_re = {1'b0, s_re[29:0]} + {1'b0, k_re[29:0]};
+    wire [30:0] low_im = {1'b0, s_im[29:0]} + {1'b0, k_im[29:0]};
+    wire [7:0]  top_re = s_re[37:30] + k_re[37:30];
+    wire [7:0]  top_im = s_im[37:30] + k_im[37:30];
+    wire signed [37:0] ks_re = {top_re + {7'd0, low_re[30]}, low_re[29:0]};
+    wire signed [37:0] ks_im = {top_im + {7'd0, low_im[30]}, low_im[29:0]};
+
+    function signed [17:0] eta_limit(input [30:0] low, input [7:0] top);
+        reg fit, negative;
+        begin
+            fit      = low[30] ? &top : !(|top);
+            negative = low[30] ? top[7] ^ &top[6:0] : top[7];
+            eta_limit = fit ? {~low[29], low[28:12]} : negative ? -18'sd131072 : 18'sd131071;
+        end
+    endfunction
+
+    wire signed [17:0] eta_next_re = eta_limit(low_re, top_re);
+    wire signed [17:0] eta_next_im = eta_limit(low_im, top_im);
 
     always @(posedge clk) begin
         ku_re <= ks_re;

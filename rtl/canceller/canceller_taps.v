@@ -380,55 +380,67 @@ module canceller_taps #(
     endgenerate
 
     // FILTER ACCUMULATION
+    // The lane products are added in pairs into registers and then into
+    // one lane sum, so no cycle holds two carry chains behind the route
+    // from the DSP row. That costs a cycle, which f gives back by leaving
+    // its accumulator through one adder and the saturation.
+    reg signed [36:0] front1, front2, front3, back1, back2, back3;
     reg signed [37:0] s1, s2, s3;
     reg signed [37:0] acc1, acc2, acc3;
-    reg signed [37:0] f_sum_re, f_sum_im;
-
-    // Lane sums in pairs of two-operand carry chains. The sliced pair sums
-    // (LSB a constant one) stop yosys from merging them into a carry-save
-    // tree, which costs two LUTs per bit against one.
-    wire signed [37:0] k1_front = {k1_lane[0][35], k1_lane[0], 1'b1} + {k1_lane[1][35], k1_lane[1], 1'b0};
-    wire signed [37:0] k2_front = {k2_lane[0][35], k2_lane[0], 1'b1} + {k2_lane[1][35], k2_lane[1], 1'b0};
-    wire signed [37:0] k3_front = {k3_lane[0][35], k3_lane[0], 1'b1} + {k3_lane[1][35], k3_lane[1], 1'b0};
-    wire signed [37:0] k1_back  = {k1_lane[2][35], k1_lane[2], 1'b1} + {tail_k1[35], tail_k1, 1'b0};
-    wire signed [37:0] k2_back  = {k2_lane[2][35], k2_lane[2], 1'b1} + {tail_k2[35], tail_k2, 1'b0};
-    wire signed [37:0] k3_back  = {k3_lane[2][35], k3_lane[2], 1'b1} + {tail_k3[35], tail_k3, 1'b0};
 
     always @(posedge clk) begin
-        s1 <= $signed(k1_front[37:1]) + $signed(k1_back[37:1]);
-        s2 <= $signed(k2_front[37:1]) + $signed(k2_back[37:1]);
-        s3 <= $signed(k3_front[37:1]) + $signed(k3_back[37:1]);
+        front1 <= k1_lane[0] + k1_lane[1];
+        front2 <= k2_lane[0] + k2_lane[1];
+        front3 <= k3_lane[0] + k3_lane[1];
+        back1  <= k1_lane[2] + tail_k1;
+        back2  <= k2_lane[2] + tail_k2;
+        back3  <= k3_lane[2] + tail_k3;
+        s1 <= front1 + back1;
+        s2 <= front2 + back2;
+        s3 <= front3 + back3;
     end
 
     // The pass starts from the rounding constant in acc1 and from zero in
     // the others. f fits 38 bits with its rounding, so the sums are taken
     // modulo 2^38.
-    wire signed [37:0] acc1_from = phase[14] ? 38'sd32768 : acc1;
-    wire signed [37:0] acc2_from = phase[14] ? 38'sd0 : acc2;
-    wire signed [37:0] acc3_from = phase[14] ? 38'sd0 : acc3;
+    wire signed [37:0] acc1_from = phase[15] ? 38'sd32768 : acc1;
+    wire signed [37:0] acc2_from = phase[15] ? 38'sd0 : acc2;
+    wire signed [37:0] acc3_from = phase[15] ? 38'sd0 : acc3;
+
+    // f = sat18(v[37:16]) of v = acc1 - acc3 and acc1 + acc2. Bits 32..16
+    // come from a 33-bit chain. Bits 37..33 are added apart for both
+    // values of the carry into bit 33, as in the eta adder.
+    function signed [17:0] filter_limit(input carry, input [16:0] low, input [4:0] top);
+        reg fit, negative;
+        begin
+            fit      = carry ? (top == 5'd31 || top == 5'd30) : (top == 5'd0 || top == 5'd31);
+            negative = carry ? top[4] ^ &top[3:0] : top[4];
+            filter_limit = fit ? {top[0] ^ carry, low} : negative ? -18'sd131072 : 18'sd131071;
+        end
+    endfunction
+
+    // The carry into bit 33 of acc1 - acc3 is the inverted borrow.
+    wire [33:0] low_re = {1'b0, acc1[32:0]} - {1'b0, acc3[32:0]};
+    wire [33:0] low_im = {1'b0, acc1[32:0]} + {1'b0, acc2[32:0]};
+    wire [4:0]  top_re = acc1[37:33] + ~acc3[37:33];
+    wire [4:0]  top_im = acc1[37:33] + acc2[37:33];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            acc1     <= 38'sd0;
-            acc2     <= 38'sd0;
-            acc3     <= 38'sd0;
-            f_sum_re <= 38'sd0;
-            f_sum_im <= 38'sd0;
-            f_re     <= 18'sd0;
-            f_im     <= 18'sd0;
+            acc1 <= 38'sd0;
+            acc2 <= 38'sd0;
+            acc3 <= 38'sd0;
+            f_re <= 18'sd0;
+            f_im <= 18'sd0;
         end else begin
-            if (|phase[21:14]) begin
+            if (|phase[22:15]) begin
                 acc1 <= acc1_from + s1;
                 acc2 <= acc2_from + s2;
                 acc3 <= acc3_from + s3;
             end
-            if (phase[22]) begin
-                f_sum_re <= acc1 - acc3;
-                f_sum_im <= acc1 + acc2;
-            end
             if (phase[23]) begin
-                f_re <= fzero ? 18'sd0 : sat18($signed(f_sum_re[37:16]));
-                f_im <= fzero ? 18'sd0 : sat18($signed(f_sum_im[37:16]));
+                f_re <= fzero ? 18'sd0 : filter_limit(!low_re[33], low_re[32:16], top_re);
+                f_im <= fzero ? 18'sd0 : filter_limit(low_im[33], low_im[32:16], top_im);
             end
         end
 

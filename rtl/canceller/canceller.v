@@ -433,7 +433,6 @@ module canceller #(
                         | ({36{p[6]}} & cap_rh[3*36 +: 36]) | ({36{p[7]}} & cap_rh[0*36 +: 36]);
 
     wire signed [17:0] et_re, et_im;        // eta_j(n) moved by d2, for c(n+2)
-    wire signed [18:0] et_sum;
     (* keep *) reg     use_et;                 // phases 7 and 8
 
     always @(posedge clk)
@@ -444,8 +443,9 @@ module canceller #(
 
     // (A + jB)(C + jD) in three products. Each sum needs 19 bits, so the
     // multiplier takes it halved and the dropped bit is added back in corr.
-    wire signed [18:0] e_sum  = e_re + e_im;
-    wire signed [18:0] sum_ab = use_et ? et_sum : e_sum;
+    // A + B is taken after the select, which is one LUT level as e(n) has
+    // no gate, and keeps the chain out of the eta shifter.
+    wire signed [18:0] sum_ab = ab_re + ab_im;
     wire signed [18:0] dif_dc = cd_im - cd_re;
     wire signed [18:0] sum_cd = cd_re + cd_im;
     wire               odd_ab = ab_re[0] ^ ab_im[0];
@@ -587,7 +587,7 @@ module canceller #(
         .clk(clk),
         .v_re(move_held ? held_re : eta_re), .v_im(move_held ? held_im : eta_im),
         .right(right_move),
-        .q_re(moved_out_re), .q_im(moved_out_im), .q_sum(et_sum)
+        .q_re(moved_out_re), .q_im(moved_out_im)
     );
 
     assign et_re = moved_out_re;

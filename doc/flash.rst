@@ -10,7 +10,9 @@ images use the same pins, so either one brings the board up.
 The host writes a new field image through the registers of the control block.
 The flash engine (``rtl/ctl/flash_upgrade.v``) refuses every erase and program at
 or above the golden address, so the golden image and the jump table can only be
-written by a programmer on the configuration port.
+written by a programmer on the configuration port. An erase clears the whole
+64 KiB block of its address, so ``GOLDEN_ADDR`` must sit on a block boundary
+above the head pages. Any other value stops elaboration (``make ctl-params``).
 
 Layout
 ------

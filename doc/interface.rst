@@ -121,6 +121,8 @@ collects the outcome of every write and of every read word. Writes to read-only
 registers and to unknown addresses have no other effect.
 
 Flash registers, 0x0010 to 0x001F, are listed in the flash document.
+The control block holds the tap count of BUILD in eight bits, so a TAPS
+parameter outside 1 to 255 stops elaboration (``make ctl-params``).
 
 Path blocks
 ~~~~~~~~~~~

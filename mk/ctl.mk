@@ -9,9 +9,9 @@ CTL_TESTS := regs phase limits resets capture flash
 CTL_FAULTS := regs:mosi_bit phase:miso_late phase:long_hold resets:no_resend resets:cs_early \
               resets:cfg_glitch capture:cap_skip flash:flash_corrupt flash:golden_pattern
 
-.PHONY: ctl-lint ctl-sim ctl-cov ctl-synth ctl-pnr image ctl-image-test
+.PHONY: ctl-lint ctl-sim ctl-params ctl-cov ctl-synth ctl-pnr image ctl-image-test
 
-TEST_TARGETS += ctl-sim
+TEST_TARGETS += ctl-sim ctl-params
 
 # LINT
 ctl-lint:
@@ -53,6 +53,43 @@ ctl-sim: ctl-lint $(CTL_BUILD)/vl/Vtb_control $(CTL_BUILD)/tb.vvp
 	if grep -q "^FAIL regs: [0-9]* errors" $(CTL_BUILD)/regs-x_out.log; then echo "caught x_out in regs, four-state"; \
 	else echo "MISSED x_out in regs, four-state"; status=1; fi; \
 	exit $$status
+
+# PARAMETER RANGE
+# Each value is elaborated in yosys, Icarus and Verilator. A value outside the
+# supported range must stop all three with the name of its check, and a value
+# inside it must pass all three. GOLDEN_ADDR 4227072 is 0x408000.
+CTL_PARAM_CASES := TAPS=24:pass TAPS=26:pass TAPS=1:pass TAPS=255:pass \
+                   TAPS=0:control_taps_outside_1_to_255 TAPS=256:control_taps_outside_1_to_255 \
+                   GOLDEN_ADDR=4227072:flash_golden_address_off_a_block_above_the_head \
+                   GOLDEN_ADDR=0:flash_golden_address_off_a_block_above_the_head
+CTL_PARAM_RTL := $(CTL_RTL) tb/unit/ctl/usrmclk.v
+
+ctl-params: $(CTL_PARAM_RTL)
+	@mkdir -p $(CTL_BUILD)/params; status=0; \
+	for case in $(CTL_PARAM_CASES); do \
+	    setting=$${case%%:*}; expect=$${case#*:}; name=$${setting%%=*}; value=$${setting#*=}; \
+	    log=$(CTL_BUILD)/params/$$name-$$value; \
+	    yosys -q -p "read_verilog -defer $(CTL_PARAM_RTL); chparam -set $$name $$value control; \
+	        hierarchy -check -top control" > $$log.yosys.log 2>&1; \
+	    echo "exit $$?" >> $$log.yosys.log; \
+	    iverilog -g2005 -s control -P control.$$name=$$value -o $$log.vvp $(CTL_PARAM_RTL) \
+	        > $$log.icarus.log 2>&1; \
+	    echo "exit $$?" >> $$log.icarus.log; \
+	    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module control \
+	        -G$$name=$$value $(CTL_PARAM_RTL) > $$log.verilator.log 2>&1; \
+	    echo "exit $$?" >> $$log.verilator.log; \
+	    for tool in yosys icarus verilator; do \
+	        result=$$log.$$tool.log; \
+	        if [ "$$expect" = pass ]; then \
+	            if tail -1 $$result | grep -qx "exit 0"; then echo "pass $$setting in $$tool"; \
+	            else echo "FAIL $$setting does not elaborate in $$tool (see $$result)"; status=1; fi; \
+	        else \
+	            if ! tail -1 $$result | grep -qx "exit 0" && grep -q "$$expect" $$result; then \
+	                echo "stopped $$setting in $$tool"; \
+	            else echo "FAIL $$setting not stopped by $$expect in $$tool (see $$result)"; status=1; fi; \
+	        fi; \
+	    done; \
+	done; exit $$status
 
 # LINE COVERAGE
 # Every test runs on a build with line coverage. The merged figure for each

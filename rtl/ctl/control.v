@@ -30,6 +30,16 @@ module control #(
     input  wire [3:0]     cap_trigger
 );
 
+    // PARAMETER RANGE
+    // BUILD reports the tap count in eight bits. Outside 1..255 the
+    // instance below names a module that does not exist, so yosys, Icarus
+    // and Verilator all stop at elaboration, whatever their warning options.
+    generate
+        if (TAPS < 1 || TAPS > 255) begin : taps_range
+            control_taps_outside_1_to_255 stop ();
+        end
+    endgenerate
+
     // CLK_CXL HALF IN RESET
     wire cxl_down;
 

@@ -48,6 +48,16 @@ module flash_upgrade #(
     localparam R_GOLDEN   = 4'd8;
     localparam R_ID       = 4'd9;
 
+    // PARAMETER RANGE
+    // An erase takes the whole 64 KiB block of its address, so a golden
+    // address off a block boundary would let an erase just below it reach the
+    // golden image. Such a value names a missing module and stops elaboration.
+    generate
+        if (GOLDEN_ADDR[15:0] != 16'd0 || GOLDEN_ADDR <= HEAD_BYTES) begin : golden_range
+            flash_golden_address_off_a_block_above_the_head stop ();
+        end
+    endgenerate
+
     // FLASH CLOCK
     // SCK is a register at clk_ctl / 4 and leaves through USRMCLK, because
     // the configuration clock pin has no ordinary I/O cell.

@@ -524,8 +524,8 @@ module canceller #(
     // An eta step also adds 2^29, so the sum fits 18 bits after >> 12
     // exactly when its bits 37..30 are zero, and bit 29 comes out inverted.
     // The eta path takes bits 29..12 and the carry into bit 30 from a
-    // 30-bit chain. The top byte is added apart, so whether it is zero and
-    // its sign are known for either carry before the carry arrives.
+    // 30-bit chain. The top byte is added apart, so whether it is zero is
+    // known for either carry before the carry arrives.
     wire [30:0] low_re = {1'b0, s_re[29:0]} + {1'b0, k_re[29:0]};
     wire [30:0] low_im = {1'b0, s_im[29:0]} + {1'b0, k_im[29:0]};
     wire [7:0]  top_re = s_re[37:30] + k_re[37:30];
@@ -533,12 +533,15 @@ module canceller #(
     wire signed [37:0] ks_re = {top_re + {7'd0, low_re[30]}, low_re[29:0]};
     wire signed [37:0] ks_im = {top_im + {7'd0, low_im[30]}, low_im[29:0]};
 
+    // A sum that does not fit saturates by bit 7 of the top byte before the
+    // carry. An eta sum stays below 2^35 + 2^30 in magnitude, so the carry
+    // changes that bit only for an all-ones byte, and the sum then fits.
+    // Taking bit 37 of ks instead would hang the select on the full chain.
     function signed [17:0] eta_limit(input [30:0] low, input [7:0] top);
-        reg fit, negative;
+        reg fit;
         begin
-            fit      = low[30] ? &top : !(|top);
-            negative = low[30] ? top[7] ^ &top[6:0] : top[7];
-            eta_limit = fit ? {~low[29], low[28:12]} : negative ? -18'sd131072 : 18'sd131071;
+            fit       = low[30] ? &top : !(|top);
+            eta_limit = fit ? {~low[29], low[28:12]} : top[7] ? -18'sd131072 : 18'sd131071;
         end
     endfunction
 

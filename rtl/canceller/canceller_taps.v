@@ -408,21 +408,30 @@ module canceller_taps #(
     wire signed [37:0] acc3_from = phase[15] ? 38'sd0 : acc3;
 
     // f = sat18(v[37:16]) of v = acc1 - acc3 and acc1 + acc2. Bits 32..16
-    // come from a 33-bit chain. Bits 37..33 are added apart for both
-    // values of the carry into bit 33, as in the eta adder.
-    function signed [17:0] filter_limit(input carry, input [16:0] low, input [4:0] top);
+    // come from a 33-bit chain. Bits 37..33 are added apart, and whether
+    // they fit and their sign are set for either carry (or borrow) from
+    // bit 32 before it arrives, as in the eta adder.
+    function signed [17:0] filter_sum(input carry, input [16:0] low, input [4:0] top, input zero);
         reg fit, negative;
         begin
             fit      = carry ? (top == 5'd31 || top == 5'd30) : (top == 5'd0 || top == 5'd31);
             negative = carry ? top[4] ^ &top[3:0] : top[4];
-            filter_limit = fit ? {top[0] ^ carry, low} : negative ? -18'sd131072 : 18'sd131071;
+            filter_sum = zero ? 18'sd0 : fit ? {top[0] ^ carry, low} : negative ? -18'sd131072 : 18'sd131071;
         end
     endfunction
 
-    // The carry into bit 33 of acc1 - acc3 is the inverted borrow.
+    function signed [17:0] filter_difference(input borrow, input [16:0] low, input [4:0] top, input zero);
+        reg fit, negative;
+        begin
+            fit      = borrow ? (top == 5'd0 || top == 5'd1) : (top == 5'd0 || top == 5'd31);
+            negative = borrow ? top[4] ^ !(|top[3:0]) : top[4];
+            filter_difference = zero ? 18'sd0 : fit ? {top[0] ^ borrow, low} : negative ? -18'sd131072 : 18'sd131071;
+        end
+    endfunction
+
     wire [33:0] low_re = {1'b0, acc1[32:0]} - {1'b0, acc3[32:0]};
     wire [33:0] low_im = {1'b0, acc1[32:0]} + {1'b0, acc2[32:0]};
-    wire [4:0]  top_re = acc1[37:33] + ~acc3[37:33];
+    wire [4:0]  top_re = acc1[37:33] - acc3[37:33];
     wire [4:0]  top_im = acc1[37:33] + acc2[37:33];
 
     always @(posedge clk or posedge rst)
@@ -439,8 +448,8 @@ module canceller_taps #(
                 acc3 <= acc3_from + s3;
             end
             if (phase[23]) begin
-                f_re <= fzero ? 18'sd0 : filter_limit(!low_re[33], low_re[32:16], top_re);
-                f_im <= fzero ? 18'sd0 : filter_limit(low_im[33], low_im[32:16], top_im);
+                f_re <= filter_difference(low_re[33], low_re[32:16], top_re, fzero);
+                f_im <= filter_sum(low_im[33], low_im[32:16], top_im, fzero);
             end
         end
 

@@ -82,50 +82,8 @@ leave part of a page written, which the next VERIFY finds.
 Registers
 ---------
 
-The registers sit in the global block of the host interface.
-
-=======  ================  ====  ==============================================
-Address  Name              Type  Contents
-=======  ================  ====  ==============================================
-0x0010   FLASH_CMD         W     [2:0] 1 READ_PAGE, 2 PROGRAM, 3 ERASE,
-                                 4 VERIFY, 5 READ_ID. Reads the last command.
-0x0011   FLASH_STATUS      RO    see below
-0x0012   FLASH_ADDR        RW    [23:0] byte address of the command
-0x0013   FLASH_LENGTH      RW    [23:0] bytes covered by VERIFY
-0x0014   FLASH_BUF_ADDR    RW    [5:0] word pointer of the page buffer
-0x0015   FLASH_BUF_DATA    RW    buffer word at the pointer, which then
-                                 advances. The address stays in a burst.
-0x0016   FLASH_CRC         RO    CRC of the last VERIFY
-0x0017   FLASH_CRC_EXPECT  RW    CRC that VERIFY compares against
-0x0018   FLASH_GOLDEN      RO    golden address (0x400000)
-0x0019   FLASH_ID          RO    [23:0] JEDEC identity from READ_ID
-=======  ================  ====  ==============================================
-
-FLASH_STATUS:
-
-===  ========================================================================
-Bit  Meaning
-===  ========================================================================
-0    busy
-1    done, set when the last command finished or was refused
-2    refused, address at or above the golden address
-3    refused, head locked (no matching VERIFY since the last erase or program
-     outside the head)
-4    refused, unknown command, unaligned PROGRAM address, or a command or
-     buffer access while busy
-5    the last VERIFY matched FLASH_CRC_EXPECT
-6    head unlocked
-===  ========================================================================
-
-Bits 1 to 4 describe the last command and are cleared when a new one is
-accepted. Each finished or refused command sets bit 4 of IRQ_STATUS. The page
-buffer holds one page. Byte k of the page is bits [31 - 8 (k mod 4) -: 8] of
-word k / 4, so the first byte of a word is its most significant byte. PROGRAM
-needs a page-aligned address and writes all 256 bytes. READ_PAGE fills the
-buffer from FLASH_ADDR.
-
-The CRC is CRC-32/MPEG-2: polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
-bits taken most significant first, no final inversion.
+The registers of the engine (0x0010 to 0x001F) and the bits of FLASH_STATUS
+are specified in the host interface document, section "Flash registers".
 
 Flash port
 ----------
@@ -141,22 +99,60 @@ MISO sample    at the end of the SCK high phase, one full SCK period
 CS_N high      at least 8 clk_ctl cycles (130 ns) between commands
 Commands       06 WREN, 02 page program, D8 64 KiB erase, 03 read,
                05 status (polled until WIP clears), 9F identity
-Time-out       none, the host watches the busy bit
+Time-out       8 ms after a page program, 4 s after an erase (below)
 =============  ============================================================
 
 The configuration pins (MCLK, CS_N, D0 and D1 on bank 8) must stay user I/O
 after configuration. MCLK has no ordinary I/O cell and is reached only through
 USRMCLK.
 
+Busy time-out
+-------------
+
+After a page program or an erase the engine polls the status register until
+WIP clears. A flash that never clears it (a failed part, no part, MISO held
+high) would keep the engine busy for good, so the poll has a limit. The part
+is not chosen yet, and the limits rest on figures assumed for the class of
+128 Mbit SPI NOR parts with 256-byte pages and 64 KiB erase:
+
+=========================  ===============  ===============  ================
+Operation                  Assumed maximum  Time-out         clk_ctl cycles
+=========================  ===============  ===============  ================
+page program (02)          3 ms             8 ms             491,520
+64 KiB sector erase (D8)   2 s              4 s              245,760,000
+=========================  ===============  ===============  ================
+
+The time-outs are ``PROGRAM_LIMIT`` and ``ERASE_LIMIT`` of ``flash_upgrade``,
+counted in clk_ctl from the cycle after CS_N rises at the end of the command.
+The count stops at its limit, and the first poll that still reads WIP after
+that ends the command with FLASH_STATUS bit 7. A poll takes about 80 clk_ctl
+cycles (1.3 us), so the command ends at most that long after its limit. The
+poll in progress is finished, so the flash never sees a cut frame.
+
+A time-out also locks the head, because the page may be partly written. A
+flash that is still busy ignores WREN, so every later program or erase times
+out as well, and a VERIFY reads what the busy part returns and fails. The head
+then stays erased and the device boots the golden image. The figures of the
+chosen part must be checked against the table before release.
+
 Verification
 ------------
 
 The ``flash`` test of ``tb/unit/ctl`` runs the engine against a behavioural SPI
 NOR model (``spi_nor_model.v``, program and erase times shortened to 50 us and
-200 us). It covers the identity read, refusal of erase and program at and above
+200 us, and the erase time-out of the testbench to 600 us). It covers the identity read, refusal of erase and program at and above
 the golden address (golden region compared byte for byte afterwards), an upgrade
 stopped after the erase and after some pages, a failed VERIFY, a global reset
 inside a page program, the full upgrade with the head written last, and a page
 read back through the buffer. Its checks catch a flipped bit planted by the
-flash model and a wrong golden pattern. Real flash timing, the fallback boot on
+flash model and a wrong golden pattern.
+
+The ``flash_stuck`` test sets the model's stuck-busy mode, in which program and
+erase never clear WIP. An erase and a program each end by the time-out
+(36,896 clk_ctl cycles of polling against the 36,864 of the testbench, and
+491,558 against the product's 491,520), with bit 7 and the done interrupt set
+and no flash frame cut. A head program that times out after a matching VERIFY
+locks the head again. Once the flash clears WIP an erase completes with bit 7
+clear. With the wait count forced to zero (``timeout_off``) the test fails.
+The erase time-out of the product (4 s) was not simulated. Real flash timing, the fallback boot on
 a board and the boot of an ecpmulti image were not run.

@@ -120,9 +120,62 @@ round after it happens, and a pulse shorter than a round can be missed. ACCESS_S
 collects the outcome of every write and of every read word. Writes to read-only
 registers and to unknown addresses have no other effect.
 
-Flash registers, 0x0010 to 0x001F, are listed in the flash document.
+Flash registers, 0x0010 to 0x001F, are listed under "Flash registers" below.
 The control block holds the tap count of BUILD in eight bits, so a TAPS
 parameter outside 1 to 255 stops elaboration (``make ctl-params``).
+
+Flash registers
+~~~~~~~~~~~~~~~
+
+The flash engine and the upgrade sequence are described in the flash document.
+
+=======  ================  ====  ==============================================
+Address  Name              Type  Contents
+=======  ================  ====  ==============================================
+0x0010   FLASH_CMD         W     [2:0] 1 READ_PAGE, 2 PROGRAM, 3 ERASE,
+                                 4 VERIFY, 5 READ_ID. Reads the last command.
+0x0011   FLASH_STATUS      RO    see below
+0x0012   FLASH_ADDR        RW    [23:0] byte address of the command
+0x0013   FLASH_LENGTH      RW    [23:0] bytes covered by VERIFY
+0x0014   FLASH_BUF_ADDR    RW    [5:0] word pointer of the page buffer
+0x0015   FLASH_BUF_DATA    RW    buffer word at the pointer, which then
+                                 advances. The address stays in a burst.
+0x0016   FLASH_CRC         RO    CRC of the last VERIFY
+0x0017   FLASH_CRC_EXPECT  RW    CRC that VERIFY compares against
+0x0018   FLASH_GOLDEN      RO    golden address (0x400000)
+0x0019   FLASH_ID          RO    [23:0] JEDEC identity from READ_ID
+=======  ================  ====  ==============================================
+
+FLASH_STATUS:
+
+===  ========================================================================
+Bit  Meaning
+===  ========================================================================
+0    busy
+1    done, set when the last command finished or was refused
+2    refused, address at or above the golden address
+3    refused, head locked (no matching VERIFY since the last erase or program
+     outside the head)
+4    refused, unknown command, unaligned PROGRAM address, or a command or
+     buffer access while busy
+5    the last VERIFY matched FLASH_CRC_EXPECT
+6    head unlocked
+7    time-out, the flash still showed busy (WIP) when the time-out of the
+     PROGRAM (8 ms) or ERASE (4 s) ran out. Bit 1 is set with it, and the head
+     is locked.
+===  ========================================================================
+
+Bits 1 to 4 and 7 describe the last command and are cleared when a new one is
+accepted. Each finished, refused or timed-out command sets bit 4 of
+IRQ_STATUS. The time-outs count from the end of the command frame, and the
+command ends at the first status poll after the time-out, at most 1.3 us
+later. The page buffer holds one page. Byte k of the page is bits
+[31 - 8 (k mod 4) -: 8] of word k / 4, so the first byte of a word is its most
+significant byte. PROGRAM needs a page-aligned address and writes all 256
+bytes. READ_PAGE fills the buffer from FLASH_ADDR.
+
+The CRC is CRC-32/MPEG-2: polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
+bits taken most significant first, no final inversion.
 
 Path blocks
 ~~~~~~~~~~~
@@ -306,4 +359,7 @@ Flash command while the engine is busy   Refused, FLASH_STATUS[4] set, the runni
 FLASH_BUF_DATA access while busy         Refused, a read returns zero, FLASH_STATUS[4].
 FLASH_ADDR or FLASH_LENGTH written       The running command keeps the values latched at
 while busy                               its start.
+Flash clears WIP as the time-out runs    The first poll after the limit decides. WIP clear
+out                                      ends the command normally, WIP set ends it with
+                                         bit 7.
 =======================================  =================================================

@@ -5,9 +5,10 @@ CTL_TB := tb/unit/ctl/usrmclk.v tb/unit/ctl/spi_nor_model.v tb/unit/ctl/tb_contr
 CTL_TB_DEPS := $(CTL_TB) $(wildcard tb/unit/ctl/*.vh)
 
 # Test and the fault that its checks must catch
-CTL_TESTS := regs phase limits resets capture flash
+CTL_TESTS := regs phase limits resets capture flash flash_stuck
 CTL_FAULTS := regs:mosi_bit phase:miso_late phase:long_hold resets:no_resend resets:cs_early \
-              resets:cfg_glitch capture:cap_skip flash:flash_corrupt flash:golden_pattern
+              resets:cfg_glitch capture:cap_skip flash:flash_corrupt flash:golden_pattern \
+              flash_stuck:timeout_off
 
 .PHONY: ctl-lint ctl-sim ctl-params ctl-cov ctl-synth ctl-pnr image ctl-image-test
 

@@ -1,8 +1,10 @@
 // Host control block: SPI target, registers, path crossings, captures and flash upgrade.
 module control #(
-    parameter        TAPS        = 24,
-    parameter [7:0]  IMAGE       = 8'd0,
-    parameter [23:0] GOLDEN_ADDR = 24'h400000
+    parameter        TAPS          = 24,
+    parameter [7:0]  IMAGE         = 8'd0,
+    parameter [23:0] GOLDEN_ADDR   = 24'h400000,
+    parameter [27:0] PROGRAM_LIMIT = 28'd491520,       // flash busy time-outs, clk_ctl cycles
+    parameter [27:0] ERASE_LIMIT   = 28'd245760000
 ) (
     input  wire           clk_ctl,
     input  wire           rst_ctl,
@@ -123,7 +125,9 @@ module control #(
     );
 
     // FLASH UPGRADE
-    flash_upgrade #(.GOLDEN_ADDR(GOLDEN_ADDR)) flash (
+    flash_upgrade #(
+        .GOLDEN_ADDR(GOLDEN_ADDR), .PROGRAM_LIMIT(PROGRAM_LIMIT), .ERASE_LIMIT(ERASE_LIMIT)
+    ) flash (
         .clk(clk_ctl), .rst(rst_ctl),
         .reg_req(flash_req), .reg_we(sub_we), .reg_offset(sub_offset), .reg_wdata(sub_wdata),
         .reg_commit(flash_commit), .reg_ack(flash_ack), .reg_rdata(flash_rdata), .reg_known(flash_known),

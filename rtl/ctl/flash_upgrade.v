@@ -1,7 +1,9 @@
 // Configuration flash master through USRMCLK, with the golden region locked.
 module flash_upgrade #(
-    parameter [23:0] GOLDEN_ADDR = 24'h400000,
-    parameter [23:0] HEAD_BYTES  = 24'h000200    // pages programmed only after a verify
+    parameter [23:0] GOLDEN_ADDR   = 24'h400000,
+    parameter [23:0] HEAD_BYTES    = 24'h000200,       // pages programmed only after a verify
+    parameter [27:0] PROGRAM_LIMIT = 28'd491520,       // busy poll time-out, 8 ms of clk_ctl
+    parameter [27:0] ERASE_LIMIT   = 28'd245760000     // 4 s of clk_ctl
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -168,6 +170,7 @@ module flash_upgrade #(
     reg [7:0]  byte_index;
     reg [1:0]  address_byte;
     reg [23:0] word_acc;
+    reg [27:0] wait_count;        // clk_ctl cycles since the program or erase ended
 
     // Host registers
     reg [23:0] host_addr;
@@ -183,6 +186,7 @@ module flash_upgrade #(
     reg        refused_other;
     reg        crc_match;
     reg        unlocked;
+    reg        timed_out;
     reg        host_read;
 
     wire busy = (state != S_IDLE);
@@ -190,7 +194,7 @@ module flash_upgrade #(
     // Register read as a one-hot AND-OR, which maps in fewer LUTs than a case
     wire [31:0] read_value =
         ({32{reg_offset == R_CMD}}      & {29'd0, last_command}) |
-        ({32{reg_offset == R_STATUS}}   & {25'd0, unlocked, crc_match, refused_other,
+        ({32{reg_offset == R_STATUS}}   & {24'd0, timed_out, unlocked, crc_match, refused_other,
                                            refused_first, refused_golden, done_flag, busy}) |
         ({32{reg_offset == R_ADDR}}     & {8'd0, host_addr}) |
         ({32{reg_offset == R_LENGTH}}   & {8'd0, host_length}) |
@@ -224,6 +228,8 @@ module flash_upgrade #(
     wire in_head      = host_addr < HEAD_BYTES;
     wire first_locked = (new_command == C_PROGRAM) && in_head && !unlocked;
 
+    wire [27:0] wait_limit = (command == C_ERASE) ? ERASE_LIMIT : PROGRAM_LIMIT;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             state          <= S_IDLE;
@@ -236,6 +242,7 @@ module flash_upgrade #(
             byte_index     <= 8'd0;
             address_byte   <= 2'd0;
             word_acc       <= 24'd0;
+            wait_count     <= 28'd0;
             flash_cs_n     <= 1'b1;
             sh_start       <= 1'b0;
             sh_tx          <= 8'd0;
@@ -254,6 +261,7 @@ module flash_upgrade #(
             refused_other  <= 1'b0;
             crc_match      <= 1'b0;
             unlocked       <= 1'b0;
+            timed_out      <= 1'b0;
             host_read      <= 1'b0;
             reg_ack        <= 1'b0;
             reg_rdata      <= 32'd0;
@@ -311,6 +319,7 @@ module flash_upgrade #(
                     refused_golden <= in_golden;
                     refused_first  <= first_locked && !in_golden;
                     refused_other  <= !cmd_known || unaligned;
+                    timed_out      <= 1'b0;
                     if (!cmd_known || in_golden || unaligned || first_locked) begin
                         done_flag  <= 1'b1;
                         done_event <= 1'b1;
@@ -333,6 +342,9 @@ module flash_upgrade #(
             end
 
             // FLASH STEPS
+            if (busy && wait_count != wait_limit)
+                wait_count <= wait_count + 28'd1;
+
             case (state)
                 S_WREN: begin
                     flash_cs_n <= 1'b0;
@@ -435,13 +447,17 @@ module flash_upgrade #(
                     crc_en     <= 1'b0;
                     started    <= 1'b0;
                     gap        <= 3'd7;
+                    wait_count <= 28'd0;
                     if (command == C_PROGRAM || command == C_ERASE)
                         state <= S_POLL_END;
                     else
                         state <= S_FINISH;
                 end
 
-                // Busy poll of the flash status register
+                // Busy poll of the flash status register. The wait count
+                // stops at its limit, and a poll that still reads busy then
+                // ends the command with the time-out bit. It also locks the
+                // head, because the page may be partly written.
                 S_POLL: begin
                     flash_cs_n <= 1'b0;
                     if (!started) begin
@@ -463,7 +479,11 @@ module flash_upgrade #(
                         started    <= 1'b0;
                         flash_cs_n <= 1'b1;
                         gap        <= 3'd7;
-                        state      <= sh_in[0] ? S_POLL_END : S_FINISH;
+                        state      <= (sh_in[0] && wait_count != wait_limit) ? S_POLL_END : S_FINISH;
+                        if (sh_in[0] && wait_count == wait_limit) begin
+                            timed_out <= 1'b1;
+                            unlocked  <= 1'b0;
+                        end
                     end
                 end
 

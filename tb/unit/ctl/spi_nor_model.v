@@ -30,6 +30,7 @@ module spi_nor_model #(
     reg [8:0]  page_fill;
     reg [23:0] page_addr;
     reg        corrupt_next;     // set by the testbench to plant a bad bit
+    reg        stuck_busy;       // program and erase never clear WIP
 
     integer programs, erases, aborted;
     integer clock_faults;
@@ -42,6 +43,7 @@ module spi_nor_model #(
         wel = 0; wip = 0; miso = 0;
         programs = 0; erases = 0; aborted = 0;
         corrupt_next = 0;
+        stuck_busy = 0;
         clock_faults = 0;
         sck_edge = 0;
     end
@@ -120,7 +122,7 @@ module spi_nor_model #(
                 mem[{page_addr[23:8], 8'd0} + 8'd17] = mem[{page_addr[23:8], 8'd0} + 8'd17] ^ 8'h04;
                 corrupt_next = 0;
             end
-            #(T_PROGRAM) wip = 0;
+            #(T_PROGRAM) wip = stuck_busy;
         end else if (opcode == 8'hD8 && wel && !wip && byte_count == 4) begin
             wel = 0;
             wip = 1;
@@ -128,7 +130,7 @@ module spi_nor_model #(
             for (i = 0; i < 65536; i = i + 1)
                 if ({address[23:16], 16'd0} + i < SIZE)
                     mem[{address[23:16], 16'd0} + i] = 8'hFF;
-            #(T_ERASE) wip = 0;
+            #(T_ERASE) wip = stuck_busy;
         end else if (opcode == 8'h04)
             wel = 0;
         miso <= 0;

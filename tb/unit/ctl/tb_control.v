@@ -11,6 +11,7 @@ module tb_control;
     localparam T_SETUP    = 10000;      // host MISO setup
     integer    hold_need  = 2000;       // host MISO hold
     localparam [23:0] GOLDEN = 24'h020000;
+    localparam [27:0] ERASE_LIMIT = 28'd36864;     // 600 us, the flash model erases in 200 us
     localparam MUTE_SAMPLES  = 40;      // shortest unmute delay, D_b + 32 at D_b = 8
 
     reg [8*32-1:0] test_name;
@@ -58,7 +59,7 @@ module tb_control;
 
     wire flash_cs_n, flash_mosi, flash_miso;
 
-    control #(.GOLDEN_ADDR(GOLDEN)) dut (
+    control #(.GOLDEN_ADDR(GOLDEN), .ERASE_LIMIT(ERASE_LIMIT)) dut (
         .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .clk_cxl(clk_cxl), .rst_cxl_glob(rst_cxl_glob),
         .spi_sck(pin_sck), .spi_cs_n(pin_cs_n), .spi_mosi(pin_mosi), .spi_miso(dut_miso),
         .host_irq(host_irq),
@@ -368,6 +369,8 @@ module tb_control;
             test_capture;
         else if (test_name == "flash")
             test_flash;
+        else if (test_name == "flash_stuck")
+            test_flash_stuck;
         else begin
             $display("FAIL unknown test %0s", test_name);
             errors = errors + 1;

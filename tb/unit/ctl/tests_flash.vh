@@ -208,3 +208,88 @@ task test_flash;
         check_golden("golden region untouched after the upgrade");
     end
 endtask
+
+// FLASH STUCK BUSY
+// Busy poll length from the end of a program or erase to its done pulse
+integer poll_cycles = 0;
+integer poll_length = -1;
+always @(posedge clk_ctl)
+    if (dut.flash.state == 4'd7) begin
+        poll_cycles = 0;
+        poll_length = -1;
+    end else begin
+        poll_cycles = poll_cycles + 1;
+        if (dut.flash.done_event)
+            poll_length = poll_cycles;
+    end
+
+// Waits up to twice the limit, then checks the time-out and its length
+task stuck_command(input [2:0] command, input [23:0] addr, input integer limit,
+                   input [8*64-1:0] what);
+    integer n, aborted;
+    begin
+        aborted = flash.aborted;
+        write_reg(F_ADDR, addr);
+        write_reg(16'h0003, 32'h10);
+        write_reg(F_CMD, command);
+        n = 0;
+        read_reg(F_STATUS);
+        while (rd_data[0] && n < 2 * limit / 6000 + 2) begin
+            #(100_000_000);
+            read_reg(F_STATUS);
+            n = n + 1;
+        end
+        check(!rd_data[0] && rd_data[1] && rd_data[7], what);
+        $display("%0s: busy poll of %0d clk_ctl cycles against a limit of %0d", what,
+                 poll_length, limit);
+        check(poll_length > limit && poll_length < limit + 100, "time-out after its limit");
+        check(flash.aborted == aborted && flash_cs_n === 1'b1, "no flash frame cut by the time-out");
+        expect_reg(16'h0003, 32'h10, "flash done interrupt on a time-out");
+    end
+endtask
+
+task test_flash_stuck;
+    integer i;
+    reg [31:0] crc;
+    begin
+        if (fault == "timeout_off")
+            force dut.flash.wait_count = 28'd0;
+        for (i = GOLDEN; i < (1 << 18); i = i + 1)
+            flash.mem[i] = i[7:0] ^ i[15:8] ^ 8'h5A;
+        write_reg(16'h0004, 32'h10);
+
+        // ERASE AND PROGRAM NEVER FINISH
+        flash.stuck_busy = 1;
+        stuck_command(3'd3, 24'h00_0000, ERASE_LIMIT, "erase ended by the time-out");
+        for (i = 0; i < 64; i = i + 1)
+            burst_word[i] = 32'h0;
+        write_reg(F_BUF_ADDR, 0);
+        write_burst(F_BUF_DATA, 64);
+        stuck_command(3'd2, 24'h00_0400, dut.PROGRAM_LIMIT, "program ended by the time-out");
+
+        // HEAD LOCKED BY A TIME-OUT
+        // A VERIFY of one erased page unlocks the head, then a head program
+        // times out.
+        flash.stuck_busy = 0;
+        flash.wip = 0;
+        crc = 32'hFFFF_FFFF;
+        for (i = 0; i < 256; i = i + 1)
+            crc = crc_byte(crc, flash.mem[24'h00_0200 + i]);
+        write_reg(F_LENGTH, 256);
+        write_reg(F_EXPECT, crc);
+        flash_command(3'd4, 24'h00_0200);
+        check(rd_data[5] && rd_data[6] && !rd_data[7], "verify unlocks the head, no time-out");
+        flash.stuck_busy = 1;
+        stuck_command(3'd2, 24'h00_0100, dut.PROGRAM_LIMIT, "head program ended by the time-out");
+        read_reg(F_STATUS);
+        check(!rd_data[6], "head locked after a time-out");
+
+        // FLASH BACK
+        flash.stuck_busy = 0;
+        flash.wip = 0;
+        flash_command(3'd3, 24'h00_0000);
+        check(!rd_data[7] && !rd_data[4], "erase completes once the flash clears busy");
+        check_page(1, 1, "field erased after the time-outs");
+        check_golden("golden region untouched by the time-outs");
+    end
+endtask

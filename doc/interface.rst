@@ -328,6 +328,87 @@ cap_trigger            level, taken in any clk_cxl cycle while armed with
                        EXT_EN set.
 =====================  ====================================================
 
+Transmit ports at a reset
+-------------------------
+
+In normal operation every transmit port sends one frame per sample in the
+format of the design document, and the forwarded clock and the frame lane run
+whether or not a sample is strobed. A path that is muted sends zero samples
+with its mute line high. A host reset or a reference loss cuts that traffic
+at once. The measured figures below come from ``tb_reset_tree`` (``make
+ctl-resets``, run record ``runs/ctl/reset-tree.rst``), which runs
+``clock_reset`` with the guard and ``tx_port`` of four paths and the mute and
+transmit wiring of the top level.
+
+Host reset
+~~~~~~~~~~
+
+host_rst_n is sampled in clk_osc and asserts the global and datapath resets
+asynchronously 32 to 47 ns after it falls. On every path, in this order:
+
+1. mute rises at once, from the path reset of the guard. alarm falls, since
+   the guard's alarm is reset and the mute flop of the top level stays clear.
+2. From the next clk_cxl edge the data lanes carry zeros and the frame lane is
+   low. The frame in flight keeps the 0 to 7 nibbles already sent, so its
+   sample arrives cut, with its leading bits and zeros, and its frame lane
+   falls early when fewer than four nibbles went out. No frame appears when the
+   reset falls on the edge that would have sent its first nibble.
+3. While the datapath reset lasts, the forwarded clock runs and the data and
+   frame lanes stay low. The reset ends 78 to 111 ns after host_rst_n rises.
+4. The first clk_cxl edge after the reset starts a zero frame, which reaches the
+   pins one edge later. Frames then run with zero samples.
+5. mute stays high. The global reset clears RUN, so each path stays in reset
+   until the host sets RUN again, and unmutes D_b + 32 samples after its path
+   reset ends.
+
+Reference loss
+~~~~~~~~~~~~~~
+
+The watchdog sees the loss 69 to 94 ns after the last reference edge (6 clk_osc
+cycles and the synchronizer). The same clk_osc edge asserts the datapath reset
+and the mute flops. On every path, in this order:
+
+1. mute and alarm rise at once, from the mute flop of the top level and the
+   reset of the guard.
+2. From the next clk_cxl edge the data lanes carry zeros and the frame lane is
+   low, and the frame in flight is cut as after a host reset.
+3. The clock gates close 2.6 to 3.4 clk_cxl cycles after the loss was seen
+   (3.5 at most, from the four half-cycle steps of the gate enable and the
+   gate itself). Three clk_cxl edges, the first cut one included, go out with
+   the clock running, and the forwarded clock then stops low with the data
+   and frame lanes low.
+4. When the reference is back and the PLL has held lock for 4,096 clk_osc
+   cycles (about 66 us), the clocks run again and the datapath reset ends a
+   few cycles later. The testbench, with the stabilization shortened to 256
+   cycles, saw 6.3 us from the first reference edge to the release.
+5. The mute flop and with it alarm clear at the first clk_cxl edge after the
+   release. mute stays high from the guard until D_b + 32 samples after the
+   path's ticks resume. RUN and every other setting are kept.
+
+Order of mute and the cut
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mute edge and the cut come from the same clk_osc edge. The mute line
+follows the asynchronous reset at once, while the cut waits for the next
+clk_cxl edge, 0 to 8.1 ns later. In simulation, with no wire delay, mute was
+high at the first cut nibble in all 72 cuts of ``tb_reset_tree`` (12 host
+resets and 6 reference losses on four paths), which fell at every place from
+0 to 7 nibbles into a frame. On the device both go through reset nets that
+nextpnr does not time, so when the reset arrives just before a clk_cxl edge
+the first cut nibble can lead the mute edge by the difference of the two
+routes. The transceiver should therefore take the mute edge as simultaneous
+with the cut to within one clk_cxl cycle. The cut sample holds leading bits
+of tx(n) and zeros, so it stays inside the 16-bit range.
+
+Transfers around a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transmit port takes no strobe at a clk_cxl edge where the datapath reset is
+asserted, and takes one at the first edge after it. After every datapath
+reset ``tb_reset_tree`` strobes the last edge in reset and the first edge
+after it, and only the second sample reaches the pins, whole. The guard takes tx_strobe in the first cycle after its path reset
+ends. Its rx_sample register has no reset, so a tick is never refused.
+
 Where requests meet
 -------------------
 

@@ -5,14 +5,14 @@ CTL_TB := tb/unit/ctl/usrmclk.v tb/unit/ctl/spi_nor_model.v tb/unit/ctl/tb_contr
 CTL_TB_DEPS := $(CTL_TB) $(wildcard tb/unit/ctl/*.vh)
 
 # Test and the fault that its checks must catch
-CTL_TESTS := regs phase limits resets capture flash flash_stuck
+CTL_TESTS := regs phase limits resets ref_loss capture flash flash_stuck
 CTL_FAULTS := regs:mosi_bit phase:miso_late phase:long_hold resets:no_resend resets:cs_early \
               resets:cfg_glitch capture:cap_skip flash:flash_corrupt flash:golden_pattern \
-              flash_stuck:timeout_off
+              flash_stuck:timeout_off resets:narrow_sweep ref_loss:narrow_sweep ref_loss:no_resend
 
-.PHONY: ctl-lint ctl-sim ctl-params ctl-cov ctl-synth ctl-pnr image ctl-image-test
+.PHONY: ctl-lint ctl-sim ctl-params ctl-resets ctl-cov ctl-synth ctl-pnr image ctl-image-test
 
-TEST_TARGETS += ctl-sim ctl-params
+TEST_TARGETS += ctl-sim ctl-params ctl-resets
 
 # LINT
 ctl-lint:
@@ -54,6 +54,31 @@ ctl-sim: ctl-lint $(CTL_BUILD)/vl/Vtb_control $(CTL_BUILD)/tb.vvp
 	if grep -q "^FAIL regs: [0-9]* errors" $(CTL_BUILD)/regs-x_out.log; then echo "caught x_out in regs, four-state"; \
 	else echo "MISSED x_out in regs, four-state"; status=1; fi; \
 	exit $$status
+
+# RESET TREE
+# clock_reset with the guard and tx_port of four paths and the glue of the top
+# level, in Icarus. The bench must pass, and every planted fault must fail it.
+CTL_TREE_RTL := rtl/clock_reset.v rtl/common/sync_bit.v rtl/common/reset_sync.v \
+                rtl/common/dsp_mult18.v rtl/io/tx_port.v $(sort $(wildcard rtl/guard/*.v))
+CTL_TREE_TB := tb/unit/io/ecp5_models.v tb/unit/ctl/tb_reset_tree.v
+CTL_TREE_PLANTS := late_mute late_cut early_release early_unmute late_unmute gate_open \
+                   late_path_release shared_reset alarm_low few_resets
+
+$(CTL_BUILD)/reset_tree.vvp: $(CTL_TREE_TB) $(CTL_TREE_RTL)
+	mkdir -p $(CTL_BUILD)
+	iverilog -g2005 -s tb_reset_tree -o $@ $(CTL_TREE_TB) $(CTL_TREE_RTL)
+
+ctl-resets: $(CTL_BUILD)/reset_tree.vvp
+	@status=0; \
+	vvp -n $< > $(CTL_BUILD)/reset_tree.log 2>&1; \
+	if grep -q "^PASS tb_reset_tree" $(CTL_BUILD)/reset_tree.log; then echo "pass tb_reset_tree"; \
+	else echo "FAIL tb_reset_tree (see $(CTL_BUILD)/reset_tree.log)"; status=1; fi; \
+	printf '%s\n' $(CTL_TREE_PLANTS) | \
+	    xargs -P 4 -I{} sh -c 'vvp -n $< +plant={} > $(CTL_BUILD)/reset_tree-{}.log 2>&1'; \
+	for plant in $(CTL_TREE_PLANTS); do \
+	    if grep -q "^FAIL tb_reset_tree" $(CTL_BUILD)/reset_tree-$$plant.log; then echo "caught $$plant"; \
+	    else echo "MISSED $$plant (see $(CTL_BUILD)/reset_tree-$$plant.log)"; status=1; fi; \
+	done; exit $$status
 
 # PARAMETER RANGE
 # Each value is elaborated in yosys, Icarus and Verilator. A value outside the

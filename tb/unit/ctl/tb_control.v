@@ -21,14 +21,22 @@ module tb_control;
     integer checks;
 
     // CLOCKS AND RESETS
-    reg clk_ctl = 0, clk_cxl = 0;
-    reg rst_ctl = 1, rst_cxl_glob = 1;
+    // Both clocks pass a gate that changes while they are low, as the DCCA
+    // gates do on a reference loss.
+    reg  clk_ctl_raw = 0, clk_cxl_raw = 0;
+    reg  clocks_on = 1, ctl_on = 1, cxl_on = 1;
+    wire clk_ctl = clk_ctl_raw & ctl_on;
+    wire clk_cxl = clk_cxl_raw & cxl_on;
+    reg  rst_ctl = 1, rst_cxl_glob = 1;
 
-    always #(T_CTL/2) clk_ctl = ~clk_ctl;
+    always #(T_CTL/2) clk_ctl_raw = ~clk_ctl_raw;
     initial begin
         #(T_CTL/4);
-        forever #(T_CXL/2) clk_cxl = ~clk_cxl;
+        forever #(T_CXL/2) clk_cxl_raw = ~clk_cxl_raw;
     end
+
+    always @(negedge clk_ctl_raw) ctl_on <= clocks_on;
+    always @(negedge clk_cxl_raw) cxl_on <= clocks_on;
 
     // HOST PINS
     reg  host_sck = 0, host_cs_n = 1, host_mosi = 0;
@@ -140,6 +148,9 @@ module tb_control;
 
     // SPI HOST
     time       sck_phase = 1000;
+    reg        hold_last = 0;          // wait for release_last before the last SCK rise
+    reg        release_last = 0;
+    reg        sck_held = 0;
     reg [31:0] burst_word [0:32767];
     reg [7:0]  tx_buf [0:131071];
     reg [7:0] rx_buf [0:131071];
@@ -161,6 +172,11 @@ module tb_control;
                 for (k = 7; k >= 0; k = k - 1) begin
                     host_mosi = tx_buf[b][k];
                     #(sck_low);
+                    if (hold_last && b == nbytes - 1 && k == 0) begin
+                        sck_held = 1;
+                        wait (release_last);
+                        sck_held = 0;
+                    end
                     host_sck = 1;
                     last_rise = $time;
                     rx_buf[b][k] = host_miso;
@@ -365,6 +381,8 @@ module tb_control;
             test_limits;
         else if (test_name == "resets")
             test_resets;
+        else if (test_name == "ref_loss")
+            test_ref_loss;
         else if (test_name == "capture")
             test_capture;
         else if (test_name == "flash")

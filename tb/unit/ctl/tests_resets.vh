@@ -11,6 +11,25 @@ task calibrate_write(output integer latency);
     end
 endtask
 
+// Writes that land in the first clk_ctl cycle after a path reset ends. The
+// narrow_sweep fault starts the sweeps late, so that none lands there.
+time    release_time;
+integer first_cycle_writes;
+integer ctl_edges = 0;
+
+always @(posedge clk_ctl) ctl_edges = ctl_edges + 1;
+
+function integer sweep_start(input integer normal);
+    sweep_start = (fault == "narrow_sweep") ? 4 : normal;
+endfunction
+
+task count_first_cycle;
+    begin
+        if (land_time > release_time && land_time <= release_time + T_CTL)
+            first_cycle_writes = first_cycle_writes + 1;
+    end
+endtask
+
 task expect_resend(input [3:0] paths, input [8*64-1:0] what);
     integer n, q;
     reg [3:0] seen;
@@ -186,7 +205,8 @@ task test_resets;
         end
 
         // Write in the cycles around the end of a path reset
-        for (d = -12; d <= 12; d = d + 1) begin
+        first_cycle_writes = 0;
+        for (d = sweep_start(-12); d <= 12; d = d + 1) begin
             value = 32'h0004_0000 + d + 12;
             @(posedge clk_cxl); #100 path_in_reset[0] = 1;
             fork
@@ -195,6 +215,7 @@ task test_resets;
                     @(negedge host_cs_n);
                     #(latency + d * T_CXL - 1000);
                     @(posedge clk_cxl); #100 path_in_reset[0] = 0;
+                    release_time = $time;
                     resend_ps = $time;
                     expect_resend(4'b0001, "resend after a path reset");
                     resend_ps = $time - resend_ps;
@@ -202,9 +223,12 @@ task test_resets;
                         resend_max = resend_ps;
                 end
             join
+            count_first_cycle;
             expect_reg(path_reg(0, 7), value, "readback around a path reset end");
             wait_cfg(0, 7, value, "copy around a path reset end");
         end
+        $display("%0d writes landed in the first clk_ctl cycle after the path reset", first_cycle_writes);
+        check(first_cycle_writes > 0, "a write in the first cycle after a path reset");
 
         // Status read around a path reset: a whole word from either state
         for (d = -12; d <= 12; d = d + 1) begin
@@ -240,5 +264,89 @@ task test_resets;
                  resend_max / 1000, MUTE_SAMPLES * 8 * T_CXL / 1000);
         check(resend_max < MUTE_SAMPLES * 8 * T_CXL, "resend ends before the path unmutes");
         cfg_monotone = 0;
+    end
+endtask
+
+// REFERENCE LOSS
+// On a reference loss every path reset is asserted at once and clk_ctl and
+// clk_cxl stop two cycles later, with the control block out of reset. A write
+// frame is held at its last SCK edge through the stop, and lands around the
+// end of the path resets once the clocks run again.
+task test_ref_loss;
+    integer d, latency, q, rise_wait;
+    time    stop_start;
+    reg [31:0] value;
+    begin
+        if (fault == "no_resend")
+            force dut.regs.reset_ended = 4'd0;
+        @(posedge clk_cxl); #100 path_in_reset = 4'h0;
+        repeat (20) @(posedge clk_ctl);
+        write_reg(path_reg(3, 9), 32'h0BAD_CAFE);
+        wait_cfg(3, 9, 32'h0BAD_CAFE, "setting before the loss");
+
+        // Last SCK rise to bus write
+        fork
+            begin
+                hold_last = 1;
+                write_reg(16'h0004, 32'h0);
+                hold_last = 0;
+            end
+            begin
+                wait (sck_held);
+                #(T_SCK);
+                stop_start = $time;
+                release_last = 1;
+            end
+        join
+        release_last = 0;
+        latency = land_time - stop_start;
+        $display("Last SCK rise to bus write: %0d ps", latency);
+
+        first_cycle_writes = 0;
+        for (d = sweep_start(-8); d <= 8; d = d + 1) begin
+            value = 32'h0006_0000 + d + 8;
+            fork
+                begin
+                    hold_last = 1;
+                    write_reg(path_reg(2, 7), value);
+                    hold_last = 0;
+                end
+                begin
+                    wait (sck_held);
+                    @(posedge clk_cxl); #100 path_in_reset = 4'hF;
+                    repeat (2) @(posedge clk_cxl);
+                    clocks_on = 0;
+                    #(100_000);
+                    q = ctl_edges;
+                    #(3_000_000);
+                    check(ctl_edges == q && clk_ctl === 1'b0 && clk_cxl === 1'b0, "clocks stopped");
+                    clocks_on = 1;
+                    repeat (6) @(posedge clk_cxl);
+                    rise_wait = 20 * T_CXL - latency + 100 - d * T_CXL;
+                    fork
+                        begin
+                            #(rise_wait);
+                            release_last = 1;
+                        end
+                        begin
+                            #(20 * T_CXL - 100);
+                            @(posedge clk_cxl); #100 path_in_reset = 4'h0;
+                            release_time = $time;
+                            expect_resend(4'b1111, "resend after the reference loss");
+                        end
+                    join
+                end
+            join
+            release_last = 0;
+            count_first_cycle;
+            expect_reg(path_reg(2, 7), value, "readback around the end of a reference loss");
+            wait_cfg(2, 7, value, "copy around the end of a reference loss");
+        end
+        $display("%0d writes landed in the first clk_ctl cycle after the datapath reset",
+                 first_cycle_writes);
+        check(first_cycle_writes > 0, "a write in the first cycle after the datapath reset");
+        expect_reg(path_reg(3, 9), 32'h0BAD_CAFE, "setting kept through the stopped clocks");
+        check(path_cfg[3*512 + 9*32 +: 32] === 32'h0BAD_CAFE, "copy kept through the stopped clocks");
+        expect_reg(16'h0000, 32'h4A52_4301, "ID after the reference loss");
     end
 endtask

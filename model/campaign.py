@@ -18,19 +18,33 @@ ISOLATIONS = (20.0, 25.0, 30.0, 35.0)
 BULK_DELAYS = (8, 12, 40, 120, 8, 480, 24, 8, 200, 60)
 
 
-def cases(taps, count, mu_shift, delta, guard_step):
+# label, first sample, end, limit in ms, samples of start-up hold left out of the mute count
+TARGET_SEGMENTS = (("start", 0, CONVERGE, 20.0, 2000),
+                   ("up", CONVERGE, CONVERGE + STEP, 10.0, 0),
+                   ("down", CONVERGE + STEP, CONVERGE + 2 * STEP, 10.0, 0))
+RESTART_SEGMENTS = (("start", 0, CONVERGE, 20.0, 2000),
+                    ("restart", CONVERGE, 2 * CONVERGE, 20.0, 2000))
+
+
+def cases(taps, count, mu_shift, delta, guard_step, schedule=None, signal_seed=None, restart=False):
+    """The campaign cases. signal_seed, if given, offsets the seed of the wanted signal only.
+    With restart the path is reset after 20 ms instead of the feedback steps."""
     out = []
     for i in range(count):
         out.append(dict(
             name="c%02d" % i, seed=1000 + i, taps=taps,
+            signal_seed=None if signal_seed is None else signal_seed + i,
+            schedule=schedule,
             profile=PROFILES[i % len(PROFILES)],
             isolation_db=ISOLATIONS[(i // 2) % len(ISOLATIONS)],
             bulk_delay=BULK_DELAYS[i % len(BULK_DELAYS)],
             tilt_db=(-3.0, 0.0, 3.0)[i % 3],
             load=1.0 if i % 4 else 0.5,
             mu_shift=mu_shift, delta=delta,
-            samples=CONVERGE + 2 * STEP,
-            steps=[(CONVERGE, 2.0), (CONVERGE + STEP, 1.0)],
+            samples=2 * CONVERGE if restart else CONVERGE + 2 * STEP,
+            steps=[] if restart else [(CONVERGE, 2.0), (CONVERGE + STEP, 1.0)],
+            restarts=[CONVERGE] if restart else [],
+            segments=RESTART_SEGMENTS if restart else TARGET_SEGMENTS,
             guard=dict(step=guard_step)))
     return out
 
@@ -45,6 +59,15 @@ def load_guard(revision, folder):
     with open(name, "w") as stream:
         stream.write(text)
     return commit, name
+
+
+def model_commit():
+    """Commit of the model files, marked when they differ from it."""
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                            text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--", "model"], capture_output=True,
+                           text=True).stdout.strip()
+    return commit + ("+" if dirty else "")
 
 
 def import_file(name):
@@ -67,16 +90,17 @@ def measure(case, result):
     erle = erle_windows(result["leak"], result["estimate"])
     tx = np.stack([result["tx"].real, result["tx"].imag])
     clipped = (np.abs(tx) >= 32767).any(axis=0)
-    bounds = (0, CONVERGE, CONVERGE + STEP, CONVERGE + 2 * STEP)
     out = dict(case)
-    for label, start, stop in zip(("start", "up", "down"), bounds[:-1], bounds[1:]):
+    for label, start, stop, _, hold in case["segments"]:
         out[label + "_ms"] = ms(settle_time(erle, start, stop))
         out[label + "_floor_db"] = round(mean_db(erle, stop), 1)
         out[label + "_clipped"] = int(clipped[start:stop].sum())
-        out[label + "_muted"] = int(result["mute"][start + 2000:stop].sum()) if label == "start" \
-            else int(result["mute"][start:stop].sum())
-        out[label + "_min_gain"] = int(result["gain"][start + 2000:stop].min())
+        out[label + "_muted"] = int(result["mute"][start + hold:stop].sum())
+        out[label + "_min_gain"] = int(result["gain"][start + hold:stop].min())
     out["erle"] = [None if not np.isfinite(v) else round(float(v), 2) for v in erle]
+    count = len(erle)
+    out["gain_min"] = result["gain"][:count * WINDOW].reshape(count, WINDOW).min(axis=1).tolist()
+    out["k_mu_max"] = result["k_mu"][:count * WINDOW].reshape(count, WINDOW).max(axis=1).tolist()
     return out
 
 
@@ -110,6 +134,11 @@ def main():
     parser.add_argument("--mu-shift", type=int, default=6)
     parser.add_argument("--delta", type=int, default=1 << 30)
     parser.add_argument("--guard-step", type=int, default=128)
+    parser.add_argument("--schedule", type=lambda v: int(v, 0),
+                        help="MU_SHIFT word with the step-size schedule, e.g. 0x5ab9")
+    parser.add_argument("--signal-seed", type=int, help="seed of the wanted signal of case c00, plus one per case")
+    parser.add_argument("--restart", action="store_true",
+                        help="reset the path after 20 ms instead of the feedback steps")
     parser.add_argument("--guard", default="HEAD", help="revision of model/guard.py, or 'ramp'")
     parser.add_argument("--only", nargs="*", help="case names to run")
     parser.add_argument("--load-shift", type=int,
@@ -128,7 +157,8 @@ def main():
     guard_commit, guard_file = (None, None) if args.guard == "ramp" else load_guard(args.guard, args.out)
     jobs = []
     for taps in args.taps:
-        for case in cases(taps, args.cases, args.mu_shift, args.delta, args.guard_step):
+        for case in cases(taps, args.cases, args.mu_shift, args.delta, args.guard_step, args.schedule,
+                          args.signal_seed, args.restart):
             if not args.only or case["name"] in args.only:
                 case["load_shift"] = args.load_shift
                 jobs.append((case, guard_file))
@@ -136,7 +166,8 @@ def main():
         results = pool.map(worker, jobs, chunksize=1)
 
     summary = dict(guard=guard_commit or "fixed ramp", mu_shift=args.mu_shift, delta=args.delta,
-                   load_shift=args.load_shift,
+                   load_shift=args.load_shift, schedule=args.schedule,
+                   signal_seed=args.signal_seed, model=model_commit(),
                    guard_step=args.guard_step, window=WINDOW, results=results)
     with open(os.path.join(args.out, "results.json"), "w") as stream:
         json.dump(summary, stream)
@@ -145,17 +176,24 @@ def main():
     raise SystemExit(1 if failed else 0)
 
 
-LIMITS = dict(start=20.0, up=10.0, down=10.0)
+def segments(r):
+    """Segments of a result; runs before the segment table had the three target segments."""
+    return r.get("segments", TARGET_SEGMENTS)
+
+
+def labels(r):
+    return [segment[0] for segment in segments(r)]
 
 
 def segment_passed(r, label):
     """Settled within the limit and held 30 dB over the last eight windows of the segment."""
+    limit = {segment[0]: segment[3] for segment in segments(r)}[label]
     settled = r[label + "_ms"]
-    return settled is not None and settled <= LIMITS[label] and r[label + "_floor_db"] >= 30.0
+    return settled is not None and settled <= limit and r[label + "_floor_db"] >= 30.0
 
 
 def passed(r):
-    return all(segment_passed(r, label) for label in LIMITS)
+    return all(segment_passed(r, label) for label in labels(r))
 
 
 def fmt(v):
@@ -167,21 +205,30 @@ def report(summary):
         summary["guard"], summary["mu_shift"], summary["delta"], summary["window"]), ""]
     if summary.get("load_shift") is not None:
         lines[0] += ", experimental loading r_0 >> %d" % summary["load_shift"]
-    head = ("taps", "case", "profile", "iso dB", "D_b", "tilt", "load", "start ms", "floor", "up ms",
-            "floor", "down ms", "floor", "clipped", "muted", "pass")
+    if summary.get("schedule") is not None:
+        lines[0] += ", schedule word 0x%x" % summary["schedule"]
+    if summary.get("signal_seed") is not None:
+        lines[0] += ", signal seed %d + case" % summary["signal_seed"]
+    if summary.get("model"):
+        lines[0] += ", model %s" % summary["model"]
+    names = labels(summary["results"][0])
+    head = ["taps", "case", "profile", "iso dB", "D_b", "tilt", "load"]
+    for label in names:
+        head += ["%s ms" % label, "floor"]
+    head += ["clipped", "muted", "pass"]
     lines.append("| " + " | ".join(head) + " |")
     lines.append("|" + "---|" * len(head))
     for r in summary["results"]:
-        lines.append("| " + " | ".join(str(v) for v in (
-            r["taps"], r["name"], r["profile"], r["isolation_db"], r["bulk_delay"], r["tilt_db"],
-            r["load"], fmt(r["start_ms"]), r["start_floor_db"], fmt(r["up_ms"]), r["up_floor_db"],
-            fmt(r["down_ms"]), r["down_floor_db"],
-            r["start_clipped"] + r["up_clipped"] + r["down_clipped"],
-            r["start_muted"] + r["up_muted"] + r["down_muted"], "yes" if passed(r) else "no")) + " |")
+        cells = [r["taps"], r["name"], r["profile"], r["isolation_db"], r["bulk_delay"], r["tilt_db"], r["load"]]
+        for label in names:
+            cells += [fmt(r[label + "_ms"]), r[label + "_floor_db"]]
+        cells += [sum(r[label + "_clipped"] for label in names), sum(r[label + "_muted"] for label in names),
+                  "yes" if passed(r) else "no"]
+        lines.append("| " + " | ".join(str(v) for v in cells) + " |")
     lines.append("")
     for taps in sorted({r["taps"] for r in summary["results"]}):
         group = [r for r in summary["results"] if r["taps"] == taps]
-        for label in ("start", "up", "down"):
+        for label in names:
             times = [r[label + "_ms"] for r in group]
             floors = [r[label + "_floor_db"] for r in group]
             known = sorted(t for t in times if t is not None)

@@ -1,6 +1,7 @@
 import numpy as np
 
 from .core import BULK_MIN, Path
+from .schedule import Schedule
 from .signals import feedback, gain_word, ofdm
 
 FULL_SCALE = 32768.0
@@ -59,6 +60,9 @@ def run_loop(case, use_guard=True, path_cls=Path, guard=None):
     taps = case["taps"]
     bulk = case["bulk_delay"]
     h = feedback(rng, case["profile"], case["isolation_db"])
+    if case.get("signal_seed") is not None:
+        # same feedback path, another draw of the wanted signal and noise
+        rng = np.random.default_rng(case["signal_seed"])
     gain_db = case["isolation_db"] + 10.0
     tx_rms = FULL_SCALE * 10 ** (case.get("tx_dbfs", -15.0) / 20)
     if case.get("signal", "ofdm") == "white":
@@ -75,12 +79,23 @@ def run_loop(case, use_guard=True, path_cls=Path, guard=None):
         if guard is None:
             from . import guard
         words = guard.cfg_words(bulk=bulk, target=target, start=start, **case.get("guard", {}))
-        control = GuardControls(words, guard)
-    else:
-        control = FixedRamp(bulk, target, start, case.get("ramp_samples", 60000))
+
+    def fresh_controls():
+        if use_guard:
+            return GuardControls(words, guard)
+        return FixedRamp(bulk, target, start, case.get("ramp_samples", 60000))
+
+    control = fresh_controls()
 
     path = path_cls(taps, case.get("delta", 1 << 16))
     k_mu = case["mu_shift"]
+    schedule = None
+    if case.get("schedule") is not None:
+        schedule = Schedule(case["schedule"], target)
+        ahead = [schedule.k_mu, schedule.k_mu]
+    k_log = np.zeros(samples, np.int8)
+    residual_log = np.zeros((samples, 2), np.int32)
+    adapt_log = np.zeros(samples, np.int8)
     steps = dict(case.get("steps", ()))
     scale = 1.0
     span = len(h)
@@ -93,16 +108,28 @@ def run_loop(case, use_guard=True, path_cls=Path, guard=None):
     mute_log = np.zeros(samples, np.int8)
     reversed_h = h[::-1]
 
+    restarts = set(case.get("restarts", ()))
     for n in range(samples):
         if n in steps:
             scale = steps[n]
+        if n in restarts:
+            # a slip or rejoin that moves the tick resets the whole path, guard and schedule included
+            path.reset()
+            control = fresh_controls()
+            if schedule is not None:
+                schedule.reset()
+                ahead = [schedule.k_mu, schedule.k_mu]
         first = origin + n - bulk - span + 1
         coupled = scale * np.dot(history[first:first + span], reversed_h)
         total = wanted[n] + coupled
         d = (sat16(int(round(total.real))), sat16(int(round(total.imag))))
         gain, mute, adapt, clear, delay = control.controls()
         index = path.n
+        if schedule is not None:
+            k_mu = ahead.pop(0)
         out = path.step(d, gain, mute, adapt, k_mu, delay, clear)
+        if schedule is not None:
+            ahead.append(schedule.step(out.e, adapt, gain))
         control.step(d, out.e, out.x, out.tx, index)
         history[origin + n] = complex(*out.tx)
         leak[n] = coupled
@@ -110,7 +137,11 @@ def run_loop(case, use_guard=True, path_cls=Path, guard=None):
         tx_log[n] = history[origin + n]
         gain_log[n] = gain
         mute_log[n] = mute
-    return dict(leak=leak, estimate=estimate, tx=tx_log, gain=gain_log, mute=mute_log, h=h)
+        k_log[n] = k_mu
+        residual_log[n] = out.e
+        adapt_log[n] = adapt
+    return dict(leak=leak, estimate=estimate, tx=tx_log, gain=gain_log, mute=mute_log, h=h, k_mu=k_log,
+                residual=residual_log, adapt=adapt_log)
 
 
 # ERLE

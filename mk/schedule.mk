@@ -1,0 +1,13 @@
+# STEP-SIZE SCHEDULE
+SCHEDULE_BUILD ?= $(BUILD)/schedule
+SCHEDULE_SCALE ?= 1.0
+
+.PHONY: schedule-lint schedule-sim
+
+TEST_TARGETS += schedule-sim
+
+schedule-lint:
+	verilator --lint-only -Wall --top-module step_schedule rtl/canceller/step_schedule.v
+
+schedule-sim: schedule-lint
+	$(PYTHON) tb/unit/schedule/run_cases.py --out $(SCHEDULE_BUILD)/sim --scale $(SCHEDULE_SCALE)

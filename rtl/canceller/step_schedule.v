@@ -1,0 +1,146 @@
+// Step-size schedule of one path, which drives the canceller's mu_shift.
+module step_schedule (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        tick,
+    input  wire        tx_strobe,
+    input  wire [35:0] residual,       // e(n) {re, im}, with tx_strobe
+    input  wire        adapt,
+    input  wire [15:0] gain,
+    input  wire [15:0] target,         // GAIN_TARGET
+    input  wire [14:0] settings,       // MU_SHIFT word
+    output wire [3:0]  mu_shift
+);
+
+    localparam SHORT_SHIFT = 8;
+    localparam LONG_SHIFT  = 12;
+    localparam COUNT_BITS  = 24;
+
+    // SETTINGS
+    wire [3:0] k_slow = settings[3:0];
+    wire       enable = settings[4];
+    wire [2:0] k_fast = settings[7:5];
+    wire [3:0] dwell  = settings[11:8];
+    wire [1:0] rise   = settings[13:12];
+    wire       follow = settings[14];
+
+    // 2 log2(v) to a half octave: the leading one and the bit below it
+    function [4:0] half_octaves(input [15:0] v);
+        integer i;
+        begin
+            half_octaves = 5'd0;
+            for (i = 1; i < 16; i = i + 1)
+                if (v[i])
+                    half_octaves = {i[3:0], v[i - 1]};
+        end
+    endfunction
+
+    // SAMPLE INPUTS
+    // adapt and gain are taken with the tick, as the canceller takes them
+    reg        adapt_n;
+    reg [15:0] gain_n;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            adapt_n <= 1'b0;
+            gain_n  <= 16'd0;
+        end else if (tick) begin
+            adapt_n <= adapt;
+            gain_n  <= gain;
+        end
+
+    // STAGE A, WITH TX_STROBE
+    // One's complement magnitudes, so no carry chain sits in front of the adder.
+    wire [16:0] mag_re = residual[34:18] ^ {17{residual[35]}};
+    wire [16:0] mag_im = residual[16:0] ^ {17{residual[17]}};
+
+    wire [4:0] target_half = half_octaves(target);
+    wire [4:0] gain_half   = half_octaves(gain_n);
+
+    reg [17:0] mag;
+    reg [15:0] gain_prev;
+    reg [4:0]  below;
+    reg        cut, adapt_a;
+    reg        stage_b, stage_c, stage_d;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            mag       <= 18'd0;
+            gain_prev <= 16'd0;
+            below     <= 5'd0;
+            cut       <= 1'b0;
+            adapt_a   <= 1'b0;
+            stage_b   <= 1'b0;
+            stage_c   <= 1'b0;
+            stage_d   <= 1'b0;
+        end else begin
+            stage_b <= tx_strobe;
+            stage_c <= stage_b;
+            stage_d <= stage_c;
+            if (tx_strobe) begin
+                mag       <= mag_re + mag_im;
+                cut       <= gain_n < gain_prev;
+                gain_prev <= gain_n;
+                adapt_a   <= adapt_n;
+                below     <= (follow && target_half > gain_half) ? target_half - gain_half : 5'd0;
+            end
+        end
+
+    // STAGE B, RESIDUAL METERS
+    reg [SHORT_SHIFT+17:0] short_sum;
+    reg [LONG_SHIFT+17:0]  long_sum;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            short_sum <= 0;
+            long_sum  <= 0;
+        end else if (stage_b) begin
+            short_sum <= short_sum + {{SHORT_SHIFT{1'b0}}, mag} - (short_sum >> SHORT_SHIFT);
+            long_sum  <= long_sum + {{LONG_SHIFT{1'b0}}, mag} - (long_sum >> LONG_SHIFT);
+        end
+
+    // STAGE C, RISE OF THE RESIDUAL
+    wire [17:0] short_mean = short_sum[SHORT_SHIFT +: 18];
+    wire [17:0] long_mean  = long_sum[LONG_SHIFT +: 18];
+    wire [18:0] threshold  = {1'b0, long_mean} + {1'b0, long_mean >> rise};
+
+    reg risen;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            risen <= 1'b0;
+        else if (stage_c)
+            risen <= {1'b0, short_mean} > threshold;
+
+    // STAGE D, RESTART OR CLIMB
+    reg  [3:0]            level;
+    reg  [COUNT_BITS-1:0] count;
+    wire [4:0]            step_now = {2'b00, k_fast} + {1'b0, level};
+    wire [4:0]            dwell_bit = {1'b0, dwell} + {1'b0, level};
+    wire                  dwell_end = (dwell_bit < COUNT_BITS) && count[dwell_bit[4:0]];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            level <= 4'd0;
+            count <= {COUNT_BITS{1'b0}};
+        end else if (stage_d) begin
+            if (!adapt_a || cut || risen) begin
+                level <= 4'd0;
+                count <= {COUNT_BITS{1'b0}};
+            end else if (step_now < {1'b0, k_slow}) begin
+                if (dwell_end) begin
+                    level <= level + 4'd1;
+                    count <= {COUNT_BITS{1'b0}};
+                end else begin
+                    count <= count + 1'b1;
+                end
+            end
+        end
+
+    // STEP SIZE
+    // Read by the canceller with the tick, three cycles after stage D.
+    wire [4:0] settled = (step_now < {1'b0, k_slow}) ? step_now : {1'b0, k_slow};
+
+    assign mu_shift = !enable ? k_slow : (settled > below) ? settled[3:0] - below[3:0] : 4'd0;
+
+endmodule

@@ -11,12 +11,14 @@ SLOW_SHIFT = 10          # slow transmit meter, 1024 samples
 CORR_LENGTH = 4          # samples in the residual and estimate correlation
 LOOKS = 8                # decisions after the transmit power rises
 STEADY_SHIFT = 2         # estimate power may rise by 6 dB at most
-ISO_LATENCY = 2          # steps from the end of a readout to its use
+ISO_LATENCY = 2          # decisions from the end of a readout to its use
+ACT_DELAY = 2            # the decision of step n sets the controls of sample n + 2
 TX_HOLDOFF = 1024
 FULL_SCALE_LP = 22 * 256
 L576 = 2350              # log2p(576), the 24 lags squared
 LOG_MIN = -32768
 LOG_MAX = 32767
+SCALE_MAX = 4            # targets below 1.0 are scaled as 1.0
 
 MUTE, FREEZE, RUN = 0, 1, 2
 
@@ -24,6 +26,7 @@ EV_RESET, EV_SLIP, EV_REJOIN, EV_BULK, EV_TRIP = 1, 2, 3, 4, 5
 CAUSE_ISO, CAUSE_CORR, CAUSE_SAT, CAUSE_TX = 1, 2, 4, 8
 
 Output = namedtuple("Output", "gain mute adapt clear bulk_delay alarm")
+Shown = namedtuple("Shown", "cause hold iso_valid iso_lp event_kind event_index")
 
 
 # INTEGER OPERATORS
@@ -153,7 +156,11 @@ class Guard:
         self.cause = 0
         self.event_index = 0
         self.event_kind = 0
+
+        # controls of the next sample and the decision waiting behind them
         self.out = Output(0, 1, 0, 0, self.bulk_now, 0)
+        self.shown = Shown(0, 1, 0, 0, 0, 0)
+        self.decided = None
 
         # meters
         self.x_hist = [(0, 0)] * 32
@@ -167,6 +174,7 @@ class Guard:
 
         # isolation estimate
         self.est_restart()
+        self.restart_wait = 0
         self.iso_valid = False
         self.iso_lp = 0
         self.loop_lp = 0
@@ -185,6 +193,12 @@ class Guard:
         self.iso_wait = -1
         self.loop_new = 0
 
+    def _order_restart(self):
+        """Start a new block with the first sample sent under the new controls."""
+        self.restart_wait = ACT_DELAY
+        self.iso_wait = -1
+        self.readout = -1
+
     # path sequence
 
     def _event(self, kind, index):
@@ -198,18 +212,18 @@ class Guard:
         self.hold = True
         self.iso_valid = False
         self.looks = 0
-        self.est_restart()
+        self._order_restart()
 
     def _sequence(self, s, index, rx_ready, slip, clock_lost):
         clear = 0
-        nxt = index + 1
+        effect = index + ACT_DELAY
         down = (not rx_ready) or clock_lost or s.host_mute
         if self.first:
             self.first = False
             self.bulk_now = s.bulk
             self.bulk_pending = None
             self._enter_mute(s)
-            self._event(EV_RESET, nxt)
+            self._event(EV_RESET, effect)
             clear = 1
         if down:
             self._enter_mute(s)
@@ -217,20 +231,20 @@ class Guard:
         elif self.path_down:
             self.path_down = False
             self._enter_mute(s)
-            self._event(EV_REJOIN, nxt)
+            self._event(EV_REJOIN, effect)
         elif slip:
             self._enter_mute(s)
-            self._event(EV_SLIP, nxt)
+            self._event(EV_SLIP, effect)
         if s.bulk != (self.bulk_pending if self.bulk_pending is not None else self.bulk_now):
             self.bulk_pending = s.bulk
             self.bulk_effect = (index + SOLVER_AHEAD + 1) & 0xFFFF
-        if self.bulk_pending is not None and nxt & 0xFFFF == self.bulk_effect:
+        if self.bulk_pending is not None and effect & 0xFFFF == self.bulk_effect:
             self.bulk_now = self.bulk_pending
             self.bulk_pending = None
             self._enter_mute(s)
             if down:
                 self.path_down = True
-            self._event(EV_BULK, nxt)
+            self._event(EV_BULK, effect)
             clear = 1
         return clear
 
@@ -243,7 +257,7 @@ class Guard:
             self.seq = FREEZE
             self.count = self.bulk_now + HOLD_EXTRA - 1
             self.gain_acc = s.start << 8
-            self.est_restart()
+            self._order_restart()
         else:
             self.seq = RUN
             self._snap()
@@ -259,12 +273,12 @@ class Guard:
         self.cause = cause
         if excess > s.cut_max_lp:
             self._enter_mute(s)
-            self._event(EV_TRIP, index + 1)
+            self._event(EV_TRIP, index + ACT_DELAY)
             return
         y = min(m["gain_log"] - ((excess + 1) >> 1), 4095)
         self.gain_acc = (exp2p(y) if m["gain"] and y >= 0 else 0) << 8
         self.hold = True
-        self.est_restart()
+        self._order_restart()
 
     def _measure(self, s):
         sums = [sum(v) for v in zip(*self.corr)]
@@ -274,7 +288,7 @@ class Guard:
         return dict(
             gain=gain,
             gain_log=log2p(gain),
-            rise=log2p(self.pts) + ((SLOW_SHIFT - FAST_SHIFT) << 8) - log2p(self.ptl),
+            rise=log2p(self.pts << (SLOW_SHIFT - FAST_SHIFT)) - log2p(self.ptl),
             coherent=mag > 0 and 2 * log2p(mag) - log_e - log_y >= -s.rho_lp
             and log_y - log_e >= -s.share_lp
             and sums[3] <= (self.pyl >> (SLOW_SHIFT - 2)) << STEADY_SHIFT,
@@ -354,25 +368,32 @@ class Guard:
         xr, xi = self.x_hist[0]
 
         # residual and estimate at the output scale
-        shift = 13 - s.target.bit_length()
+        shift = min(13 - s.target.bit_length(), SCALE_MAX)
         er, ei = (scale(v, shift) for v in e)
         yr, yi = (scale(dv - ev, shift) for dv, ev in zip(d, e))
         self.corr = [(er * yr + ei * yi, ei * yr - er * yi,
                       er * er + ei * ei, yr * yr + yi * yi)] + self.corr[:-1]
 
         pt = tr * tr + ti * ti
-        px = xr * xr + xi * xi
         self.pts += pt - (self.pts >> FAST_SHIFT)
         self.ptl += pt - (self.ptl >> SLOW_SHIFT)
         self.pyl += self.corr[0][3] - (self.pyl >> SLOW_SHIFT)
         self.sat_hist = ((self.sat_hist << 1) | saturated(tx)) & 0xFF
+        return tr, ti, xr * xr + xi * xi
 
-        if self.seq == MUTE:
+    def _estimate(self, tr, ti, px, s, live):
+        # the sample after a restart order is dropped, the one after that starts the block
+        if self.restart_wait:
+            self.restart_wait -= 1
+            if self.restart_wait:
+                return
+            self.est_restart()
+        if not live:
             return
-        self._estimate(tr, ti, px, s)
 
-    def _estimate(self, tr, ti, px, s):
-        # readout of the finished bank, two passes of 24
+        # readout of the finished bank, two passes of 24; the second pass takes
+        # the lag products' multiplier slots, so the block pauses meanwhile
+        paused = self.readout >= TAPS
         if self.readout >= 0:
             j = self.readout % TAPS
             cr, ci = self.acc[self.bank ^ 1][j] or (0, 0)
@@ -392,9 +413,11 @@ class Guard:
                                      - 2 * log2p(self.read_pxb))
                 else:
                     self.loop_new = LOG_MIN
-                self.iso_wait = ISO_LATENCY - 1
+                self.iso_wait = ISO_LATENCY
+        if paused:
+            return
 
-        # accumulate one lag
+        # accumulate one lag; a lowered ROUNDS ends the block with the round in progress
         k = self.lag_iso
         xr, xi = self.x_hist[k]
         cr, ci = self.acc[self.bank][k] or (0, 0)
@@ -404,7 +427,7 @@ class Guard:
         if self.lag_iso == TAPS:
             self.lag_iso = 0
             self.round += 1
-            if self.round == 1 << s.rounds:
+            if self.round >= 1 << s.rounds:
                 self.round = 0
                 self.bank ^= 1
                 self.acc[self.bank] = [None] * TAPS
@@ -418,22 +441,34 @@ class Guard:
 
     def step(self, d, e, x, tx, index, rx_ready=True, slip=False, clock_lost=False,
              words=None):
-        """Take sample n at tx_strobe, return the controls for sample n + 1."""
+        """Take sample n at tx_strobe, decide the controls of sample n + 2 and
+        return those of sample n + 1, which the step before decided."""
         if words is not None:
             self.words = list(words)
         s = Settings(self.words)
         m = self._measure(s)
+        live = not self.out.mute
+        tr, ti, px = self._absorb(d, e, x, tx, s)
+        self._estimate(tr, ti, px, s, live)
         if not self.first:
             self._advance(s)
         clear = self._sequence(s, index, rx_ready, slip, clock_lost)
         self._decide(s, m, index)
-        self._absorb(d, e, x, tx, s)
+
+        # the output register takes the decision of the step before
         muted = self.seq == MUTE
         adapt = int(self.seq == RUN and s.adapt)
-        self.out = Output(self.gain_acc >> 8, int(muted), adapt, clear, self.bulk_now, self.alarm)
+        decided = (Output(self.gain_acc >> 8, int(muted), adapt, clear, self.bulk_now, self.alarm),
+                   Shown(self.cause, int(self.hold), int(self.iso_valid), self.iso_lp,
+                         self.event_kind, self.event_index))
+        if self.decided is None:
+            self.out = Output(0, 1, 0, 0, s.bulk, 0)
+        else:
+            self.out, self.shown = self.decided
+        self.decided = decided
         return self.out
 
-    # status words
+    # status words, as they stand with the controls of the next sample
 
     @property
     def gain_now(self):
@@ -441,14 +476,13 @@ class Guard:
 
     @property
     def isolation(self):
-        return (int(self.iso_valid) << 16) | (self.iso_lp & 0xFFFF)
+        return (self.shown.iso_valid << 16) | (self.shown.iso_lp & 0xFFFF)
 
     @property
     def event(self):
-        return (self.event_kind << 16) | self.event_index
+        return (self.shown.event_kind << 16) | self.shown.event_index
 
     @property
     def status(self):
-        return (self.out.mute | self.alarm << 1 | self.out.adapt << 3
-                | self.cause << 8 | int(self.hold) << 12 | int(self.iso_valid) << 13
-                )
+        return (self.out.mute | self.out.alarm << 1 | self.out.adapt << 3
+                | self.shown.cause << 8 | self.shown.hold << 12 | self.shown.iso_valid << 13)

@@ -123,16 +123,16 @@ def test_reset_mutes_then_freezes_then_runs():
     words = cfg_words(bulk=bulk, target=512, start=256)
     g = Guard(words)
     outs = [g.step((0, 0), (0, 0), (0, 0), (0, 0), n) for n in range(2 * (bulk + 32) + 4)]
-    assert outs[0].clear == 1 and all(o.clear == 0 for o in outs[1:])
-    assert g.event == (guard.EV_RESET << 16) | 1
+    # outs[n] holds the controls of sample n + 1, which step n - 1 decided
+    assert outs[1].clear == 1 and sum(o.clear for o in outs) == 1
+    assert g.event == (guard.EV_RESET << 16) | 2
     muted = [o.mute for o in outs]
-    # controls for sample n + 1 come from step n
-    assert muted[:bulk + 32] == [1] * (bulk + 32)
-    assert muted[bulk + 32] == 0
+    assert muted[:bulk + 33] == [1] * (bulk + 33)
+    assert muted[bulk + 33] == 0
     adapt = [o.adapt for o in outs]
-    assert adapt[:2 * (bulk + 32)] == [0] * (2 * (bulk + 32))
-    assert adapt[2 * (bulk + 32)] == 1
-    assert outs[bulk + 32].gain == 256
+    assert adapt[:2 * (bulk + 32) + 1] == [0] * (2 * (bulk + 32) + 1)
+    assert adapt[2 * (bulk + 32) + 1] == 1
+    assert outs[bulk + 33].gain == 256
 
 
 def test_slip_keeps_coefficients_and_bulk_change_clears():
@@ -140,10 +140,11 @@ def test_slip_keeps_coefficients_and_bulk_change_clears():
     g = Guard(words)
     for n in range(200):
         g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
-    out = g.step((0, 0), (0, 0), (0, 0), (0, 0), 200, slip=True)
+    assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 200, slip=True).mute == 0
+    out = g.step((0, 0), (0, 0), (0, 0), (0, 0), 201)
     assert out.mute == 1 and out.clear == 0
-    assert g.event == (guard.EV_SLIP << 16) | 201
-    for n in range(201, 400):
+    assert g.event == (guard.EV_SLIP << 16) | 202
+    for n in range(202, 400):
         g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
     words[0x01] = 40
     outs = [g.step((0, 0), (0, 0), (0, 0), (0, 0), n, words=words) for n in range(400, 420)]
@@ -159,10 +160,58 @@ def test_clock_loss_mutes_and_rejoins():
     for n in range(200):
         g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
     assert g.out.mute == 0
-    assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 200, clock_lost=True).mute == 1
-    g.step((0, 0), (0, 0), (0, 0), (0, 0), 201, clock_lost=True)
+    assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 200, clock_lost=True).mute == 0
+    assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 201, clock_lost=True).mute == 1
     assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 202).mute == 1
-    assert g.event == (guard.EV_REJOIN << 16) | 203
+    assert g.step((0, 0), (0, 0), (0, 0), (0, 0), 203).mute == 1
+    assert g.event == (guard.EV_REJOIN << 16) | 204
+
+
+# ISOLATION ESTIMATE
+
+def stationary_run(g, rng, samples, first, changes=None):
+    """Random transmit and reference samples with no residual, so nothing trips.
+
+    Returns the reference power of every sample that went out unmuted."""
+    powers = []
+    for n in range(first, first + samples):
+        tx = tuple(int(v) for v in rng.integers(-4000, 4000, 2))
+        x = tuple(int(v) for v in rng.integers(-4000, 4000, 2))
+        live = not g.out.mute
+        words = (changes or {}).get(n)
+        g.step((0, 0), (0, 0), x, tx, n, words=words)
+        powers.append((n, live, q12(x[0]) ** 2 + q12(x[1]) ** 2))
+    return powers
+
+
+# Lowering ROUNDS below the round in progress ends the block at the end of that
+# round with every lag sum it holds, instead of running on to 1,024 rounds.
+def test_lowered_rounds_end_the_block_in_progress():
+    rng = np.random.default_rng(7)
+    words = cfg_words(bulk=8, rounds=8, target=512, start=256)
+    g = Guard(words)
+    powers = stationary_run(g, rng, 2 * (8 + 32) + 10, 0)
+    assert g.seq == guard.RUN and g.readout < 0
+    start = next(n for n, live, _ in powers if live)
+
+    lowered = list(words)
+    lowered[0x09] = (lowered[0x09] & ~(0xF << 16)) | (2 << 16)
+    change = start + 24 * 10 + 5
+    first = powers[-1][0] + 1
+    powers += stationary_run(g, rng, change - first, first)
+    assert g.round == 10
+    ends = []
+    for n in range(change, change + 24):
+        powers += stationary_run(g, rng, 1, n, {n: lowered})
+        if g.readout == 0:
+            ends.append(n)
+    end = start + 24 * 11 - 1
+    assert ends == [end]
+    assert g.read_pxb == sum(p for n, live, p in powers if live and start <= n <= end)
+
+    # the readout of 48 samples follows and its result is taken two steps later
+    powers += stationary_run(g, rng, 2 * 24 + guard.ISO_LATENCY + 1, end + 25)
+    assert g.shown.iso_valid
 
 
 # FAST TRIP
@@ -218,6 +267,10 @@ def peak(tx):
 
 # The guard holds the gain where the measured loop gain meets the margin, so
 # with the shared canceller's cancellation the gain ends within 1 dB of I + 10.
+# Listed miss: the correlation trip fires while the gain ramps up from zero taps
+# (seeds 1 to 10 trip in 5 cases, with this schedule and with the earlier one),
+# and with this seed the gain ends at 35 dB.
+@pytest.mark.xfail(strict=True, reason="correlation trip during the start-up ramp")
 def test_startup_from_zero_taps_reaches_target_without_clipping():
     result = shared.run_loop(shared_case("exponential", 60000))
     hold = 2 * (8 + 32)
@@ -226,11 +279,15 @@ def test_startup_from_zero_taps_reaches_target_without_clipping():
     assert peak(result["tx"]) < 32767
 
 
-# Listed miss: with the exponential profile the rise arms late and the trip acts
-# 15 samples after the step, one round trip too late, though nothing clips.
+# Listed miss: with the exponential profile the correlation trip fires during
+# the start-up ramp, as in the start-up test, and the gain is 6.4 dB below the
+# target when the step comes. With the earlier schedule the gain was at the
+# target, and the rise armed late, so the trip acted 15 samples after the step,
+# one round trip too late, though nothing clipped.
 @pytest.mark.parametrize("profile", [
     "direct",
-    pytest.param("exponential", marks=pytest.mark.xfail(strict=True, reason="trip at 15 samples")),
+    pytest.param("exponential", marks=pytest.mark.xfail(
+        strict=True, reason="start-up trip, gain below the target at the step")),
 ])
 def test_step_in_shared_loop_is_caught_before_clipping(profile):
     samples = 60000

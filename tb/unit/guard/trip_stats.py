@@ -11,7 +11,8 @@ import numpy as np
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.normpath(os.path.join(HERE, "..", "..", "..")))
 
-from model import guard  # noqa: E402
+from model import guard as guard_here  # noqa: E402
+from model.campaign import import_file, load_guard  # noqa: E402
 from model.signals import feedback, gain_word, ofdm  # noqa: E402
 from guard_vectors import level, sat16  # noqa: E402
 
@@ -24,7 +25,7 @@ SETTLE = 3000 + 2 * 24 * 256
 class Loop:
     """Feedback path and an ideal frozen canceller around the model guard."""
 
-    def __init__(self, h, words):
+    def __init__(self, h, words, guard):
         self.h = h.copy()
         self.w = h.copy()
         self.history = np.zeros(BULK + len(h) + 1, complex)
@@ -54,9 +55,9 @@ class Loop:
         self.n += 1
 
 
-def settled(seed, profile, dbfs, words):
+def settled(seed, profile, dbfs, words, guard):
     rng = np.random.default_rng(seed)
-    loop = Loop(feedback(rng, profile, ISOLATION_DB), words)
+    loop = Loop(feedback(rng, profile, ISOLATION_DB), words, guard)
     for v in level(dbfs, GAIN_DB) * ofdm(rng, SETTLE):
         loop.step(v)
     ok = loop.g.seq == guard.RUN and loop.g.out.gain == gain_word(GAIN_DB)
@@ -64,13 +65,14 @@ def settled(seed, profile, dbfs, words):
 
 
 def one_seed(job):
-    seed, profile, trip = job
+    seed, profile, trip, guard_file = job
+    guard = import_file(guard_file) if guard_file else guard_here
     target = gain_word(GAIN_DB)
     words = guard.cfg_words(bulk=BULK, target=target, start=target, **trip)
     row = dict(seed=seed, settle_trip=0)
 
     # feedback step of +6 dB
-    loop, rng, ok = settled(seed, profile, -28.0, words)
+    loop, rng, ok = settled(seed, profile, -28.0, words, guard)
     row["settle_trip"] += not ok
     start = loop.n
     loop.h = loop.h * 2
@@ -82,12 +84,12 @@ def one_seed(job):
 
     # wanted bursts of 40 dB and 10 dB
     for name, quiet, loud in (("burst40", -52.0, -12.0), ("burst10", -34.0, -24.0)):
-        loop, rng, ok = settled(seed + 1000, profile, quiet, words)
+        loop, rng, ok = settled(seed + 1000, profile, quiet, words, guard)
         row["settle_trip"] += not ok
         start = loop.n
         for v in level(loud, GAIN_DB) * ofdm(rng, 1000):
             loop.step(v)
-        row[name] = min(loop.gains[start:]) < target
+        row[name] = min(loop.gains[start:]) < target and loop.g.cause
     return row
 
 
@@ -97,22 +99,32 @@ def main():
     parser.add_argument("--first", type=int, default=1)
     parser.add_argument("--profile", default="exponential")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--guard", help="revision of model/guard.py, else the working tree")
+    parser.add_argument("--folder", default=".", help="where the guard of --guard is written")
     args = parser.parse_args()
     trip = dict(rise_db=6.0, rho_db=1.0, share_db=10, rounds=8, margin_db=6.0)
-    jobs = [(s, args.profile, trip) for s in range(args.first, args.first + args.seeds)]
+    guard_file = load_guard(args.guard, args.folder)[1] if args.guard else None
+    jobs = [(s, args.profile, trip, guard_file) for s in range(args.first, args.first + args.seeds)]
     with multiprocessing.Pool(args.jobs) as pool:
         rows = pool.map(one_seed, jobs)
     cuts = [r["cut"] for r in rows]
     caught = sum(c is not None and c <= 8 for c in cuts)
     late = sorted(c for c in cuts if c is not None and c > 8)
-    print("profile %s, %d seeds from %d, step at D_b = %d, G = I + 10 dB" %
-          (args.profile, args.seeds, args.first, BULK))
+    print("profile %s, %d seeds from %d, step at D_b = %d, G = I + 10 dB, guard %s" %
+          (args.profile, args.seeds, args.first, BULK, args.guard or "of the working tree"))
     print("step cut by sample 8:      %d of %d" % (caught, len(rows)))
     print("step cut later (samples):  %s" % (late or "none"))
     print("step never cut:            %d" % sum(c is None for c in cuts))
+    found = sorted(c for c in cuts if c is not None)
+    if found:
+        counts = {c: found.count(c) for c in found}
+        print("step cut at (sample: runs): %s" % ", ".join("%d: %d" % kv for kv in sorted(counts.items())))
+        print("step cut mean, median, max: %.2f, %d, %d" % (np.mean(found), found[len(found) // 2],
+                                                          found[-1]))
     print("step output clipped:       %d" % sum(r["clipped"] for r in rows))
-    print("40 dB burst cut the gain:  %d" % sum(r["burst40"] for r in rows))
-    print("10 dB burst cut the gain:  %d" % sum(r["burst10"] for r in rows))
+    for name, label in (("burst40", "40 dB"), ("burst10", "10 dB")):
+        causes = sorted(r[name] for r in rows if r[name])
+        print("%s burst cut the gain:  %d, causes %s" % (label, len(causes), causes or "none"))
     print("trips while settling:      %d of %d runs" % (sum(r["settle_trip"] for r in rows),
                                                       3 * len(rows)))
 

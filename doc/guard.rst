@@ -2,10 +2,13 @@ Guard
 =====
 
 The guard of a path sets the gain, mute, adapt and clear controls of its
-canceller one sample ahead, measures the loop gain that is left after
-cancellation and cuts the gain or mutes before the loop can oscillate. One
-instance runs per path in clk_cxl. The RTL in ``rtl/guard`` and the model in
-``model/guard.py`` agree bit for bit at the sample level.
+canceller, measures the loop gain that is left after cancellation and cuts the
+gain or mutes before the loop can oscillate. One instance runs per path in
+clk_cxl. It takes sample n at tx_strobe, spends the eight cycles 3 to 10
+after the strobe on its decision, and the controls it decides apply to sample
+n + 2. The model in ``model/guard.py`` follows this design bit for bit at the
+sample level. The RTL in ``rtl/guard`` still has the earlier schedule, whose
+decision applied to sample n + 1 (see Status at the end).
 
 The guard works on the transmitted sample tx = G e and on the canceller's own
 echo estimate d - e = f + c. Because tx and the reference x are both at the
@@ -15,8 +18,10 @@ ratio of the two is the loop gain itself.
 Ports
 -----
 
-Widths not given are one bit. Every input named "at tx_strobe" is sampled in
-the cycle in which tx_strobe is high.
+Widths not given are one bit. Every input passes a register of the guard that
+loads in every cycle, with no logic in front of it. "At tx_strobe" means the
+value in the cycle in which tx_strobe is high, which that register holds in
+cycle 1.
 
 ==================  ===  ==================================================
 Port                Dir  Meaning
@@ -32,12 +37,13 @@ index[15:0]         in   n, at tx_strobe
 rx_ready            in   path aligned, sampled at tx_strobe
 slip                in   pulse, held until the next tx_strobe
 clock_lost          in   level, any cycle since the last tx_strobe counts
-cfg[511:0]          in   settings words 0x00..0x0F of the path (path_cfg)
-gain[15:0]          out  G(n+1), Q8.8
-mute                out  mute of sample n+1
-adapt               out  a(n+1)
-clear               out  clear for sample n+1
-bulk_delay[8:0]     out  D_b in effect from sample n+1, to the canceller
+cfg[511:0]          in   settings words 0x00..0x0F of the path (path_cfg),
+                         sampled at tx_strobe
+gain[15:0]          out  G(n+2), Q8.8
+mute                out  mute of sample n+2
+adapt               out  a(n+2)
+clear               out  clear for sample n+2
+bulk_delay[8:0]     out  D_b in effect for sample n+2, to the canceller
 mute_pin            out  mute line of the path
 alarm_pin           out  alarm line of the path
 status[31:0]        out  STATUS bits of the guard (0x10)
@@ -46,17 +52,40 @@ isolation[31:0]     out  ISOLATION (0x14)
 event_index[31:0]   out  EVENT_INDEX (0x15)
 ==================  ===  ==================================================
 
-The controls for sample n+1 change at the end of the cycle three cycles after
-tx_strobe of sample n, so they are stable in the tick cycle of sample n+1
-(tx_strobe follows tick by exactly four cycles) and for the seven cycles after
-it. The canceller samples them with tick. mute_pin also follows clock_lost
-within one cycle, without waiting for a strobe.
+The controls that the step of sample n decides are loaded at the end of cycle
+3 after tx_strobe of sample n + 1. They are therefore stable in the tick cycle
+of sample n + 2 (tx_strobe follows tick by exactly four cycles) and for the
+seven cycles after it, and the canceller samples them with tick. The status
+words, GAIN_NOW and alarm_pin are loaded in the same cycle and show the state
+after the decision whose controls are then in effect. mute_pin also follows
+clock_lost within one cycle, without waiting for a strobe.
 
 The guard owns the bulk delay in effect. A write to BULK_DELAY seen at
 tx_strobe of sample n takes effect at sample n + K + 1 = n + 8, beyond the
 K = 7 samples that the solver runs ahead, and the guard asserts clear for
-exactly that sample. The
-canceller takes its bulk_delay input from the guard, not from the register.
+exactly that sample. The step of sample n + 6 decides it. The canceller takes
+its bulk_delay input from the guard, not from the register. From a path reset
+until the first decision reaches the outputs, the controls are mute, gain
+zero, no adapt and no clear, and bulk_delay follows the BULK_DELAY setting.
+
+Sample step
+-----------
+
+One step of the model acts in this order, and the RTL must give the same
+results:
+
+1. The decision's measures are taken from the meters as they stand after
+   sample n - 1, together with L(G) of the gain that the step before decided.
+2. Sample n enters the meters.
+3. Sample n enters the isolation estimate if its own controls did not mute
+   it.
+4. The path sequence, the trips and the ramp decide the controls of sample
+   n + 2, with the settings and events of tx_strobe of sample n.
+5. The output register takes the decision of the step before.
+
+A decision that changes the meters acts after step 2. The snap of the slow
+transmit meter therefore copies a fast meter that already holds sample n, and
+the clear of the saturation history also drops the flag of sample n.
 
 Path sequence
 -------------
@@ -71,12 +100,12 @@ FREEZE   0      0      another D_b + 32 samples have passed
 RUN      0      ADAPT  an event, a trip to mute or the host mute
 =======  =====  =====  ====================================================
 
-Every event restarts MUTE at the sample after the step that saw it, and that
-sample index is written to EVENT_INDEX. A path reset and a bulk-delay change
-also assert clear for that sample, a slip and a rejoin do not. While rx_ready
-is low, clock_lost is seen or CTRL.MUTE is set, the path stays in MUTE, and
-its release counts as a rejoin, so adaptation never restarts on a window
-filled while the path was silent.
+Every event restarts MUTE at the second sample after the step that saw it,
+and that sample index is written to EVENT_INDEX. A path reset and a
+bulk-delay change also assert clear for that sample, a slip and a rejoin do
+not. While rx_ready is low, clock_lost is seen or CTRL.MUTE is set, the path
+stays in MUTE, and its release counts as a rejoin, so adaptation never
+restarts on a window filled while the path was silent.
 
 Gain
 ----
@@ -86,7 +115,7 @@ in units of 2^-16. The ramp moves the gain towards the lower of GAIN_TARGET and
 the cap of the last isolation estimate. It holds while no estimate has been
 completed since the last start, rejoin, mode change or cut, and it skips the
 step in which an estimate arrives, so a new cap steers the ramp from the next
-sample on.
+step on.
 
 Every cut is taken in the log domain. With L the 1/256-octave logarithm of the
 next paragraph and an excess X in 1/256 of a power octave, the gain becomes
@@ -101,9 +130,10 @@ Arithmetic
 All operands are 12-bit copies:
 
 - tx and x are rounded by four bits and saturated, q(v) = sat(rnd(v, 4), 12);
-- e and d - e are shifted by 13 - bitlen(GAIN_TARGET) and saturated, which
-  puts them near the output scale without a multiplier. A right shift floors,
-  so no adder sits between tx_strobe and the first products.
+- e and d - e are shifted by min(13 - bitlen(GAIN_TARGET), 4) and saturated,
+  which puts them near the output scale without a multiplier. A target below
+  1.0 is scaled as 1.0, which keeps the shift within -3..4. A right shift
+  floors.
 
 Logarithms are L(v) = 256 m + f + T[f >> 4] for v with its leading one at bit
 m and the next eight bits f, and L(0) = 0. T is a 16-entry correction table,
@@ -116,27 +146,47 @@ Isolation estimate
 ------------------
 
 One lag k of the coupling is correlated per sample, cycling through the 24
-lags, and the sums of a block of M = 2^ROUNDS rounds are kept per lag in LUT
-RAM::
+lags, and the sums of a block of M rounds are kept per lag in block RAM::
 
     C_k = sum over the block of q(tx(n)) conj(q(x(n - k)))
     P   = sum over the block of |q(x(n))|^2
 
+A block normally holds M = 2^ROUNDS rounds. The round counter is compared
+with 2^ROUNDS - 1 at the last lag of every round, and the block ends when the
+count has reached it or gone past it. Lowering ROUNDS below the round in
+progress therefore ends the block at the end of that round, with the sums of
+all its rounds, and raising it lengthens the block. The 10-bit counter never
+wraps, because ROUNDS is clamped to 10. The normalization below uses P of the
+same samples, so a block of any length is measured correctly, and only its
+floor follows M.
+
 Two banks alternate. After a block ends, the finished bank is read twice in
 the next 48 samples: the first pass finds the bit length of the largest
 part, the second shifts every C_k so that it fits 12 bits and sums the
-squares into S. The RTL ORs the one's-complement magnitudes of all parts
-instead of comparing them, because the OR has the bit length of the
-largest. The loop gain is::
+squares into S. The ORed one's-complement magnitudes of all parts have the
+bit length of the largest, so the first pass needs no compare. The second
+pass squares on the multiplier slots of the lag products, so the block in
+progress pauses for those 24 samples and takes 24 samples longer. The loop
+gain is::
 
     loop = L(S) + 512 s + L(576) - 2 L(P)
 
 with s the shift, since ``sum |C_k|^2 / (P/24)^2`` is the remaining coupling
-times G^2. ISOLATION reports L(G^2) - loop, so it includes the cancellation. The
-decision two steps after the readout cuts the gain by loop + margin when that
-is positive and sets the ramp cap to the same value otherwise. A block whose
-reference power is zero ends as no measurable coupling, so a gain cut to zero
-can ramp up again.
+times G^2. ISOLATION reports L(G^2) - loop, so it includes the cancellation.
+The decision two steps after the readout ends cuts the gain by loop + margin
+when that is positive and sets the ramp cap to the same value otherwise. A
+block whose reference power is zero ends as no measurable coupling, so a gain
+cut to zero can ramp up again.
+
+A sample enters the estimate only if its own controls left it unmuted. A
+decision that cuts the gain, enters MUTE or leaves it for FREEZE restarts the
+estimate. It drops a result that has not been used and stops a readout at
+once, the estimate skips the next sample, which still goes out under the old
+controls, and a new block starts with the sample after it, the first one
+under the new controls. Every register of the estimate has the restart value
+as its reset value. The block RAM is not reset: the reference history is
+written in every sample, muted or not, and a lag sum reads as zero in the
+first round of a block.
 
 The estimate has a floor. Uncorrelated tx and x give ``|C_k|^2`` about M times
 the product of the powers, so the sum over the 24 lags reads as a loop gain of
@@ -163,6 +213,8 @@ signal. The trip therefore asks whether the rise lies along y:
 
 1. The transmit power over 8 samples (leaky, shift 3) is compared with the
    power over 1024 samples (shift 10). A rise above RISE arms eight looks.
+   The rise is L(pts << 7) - L(ptl), the fast meter brought to the scale of
+   the slow one.
 2. Each look correlates e with y over the last four samples and fires when
    all of these hold: the normalized correlation
    ``|sum e y*|^2 / (sum |e|^2 sum |y|^2)`` is within RHO of one, the
@@ -178,9 +230,29 @@ gain by max(rise, CUT_MIN) + ISO_MARGIN, because the leaky meter has not seen
 the whole rise yet and a frequency-selective remaining path can still grow at
 the average loop gain of -3 dB.
 
-The decision of step n uses the meters up to sample n-1 and acts on sample
-n+1, so a step at sample s is seen from s and acts at s+8 at the latest when
-the trip fires by step s+7.
+The decision of step n uses the meters up to sample n - 1 and acts on sample
+n + 2. A leak that starts at sample s is first seen by the decision of step
+s + 1, so a trip that fires in one of the looks up to step s + 7 acts by
+sample s + 9 at the latest. The earlier schedule acted by s + 8. The extra
+sample is the price of the full sample given to the decision.
+
+The bound keeps the invariant that a path lowers its gain or mutes before it
+can oscillate. The echo of tx(m) reaches the receiver at d(m + D_b + j) for
+tap j, so one trip around the loop takes T = D_b + j >= 8 samples, because
+D_b is clamped to 8 or more (receive alignment and latency document, Minimum
+bulk delay). A leak that lifts the loop gain to g dB above 0 dB raises the
+samples s to
+s + T - 1 by one pass of g and the samples from s + T on by a second. A cut
+that acts at s + 9 leaves at most one sample, s + 8, with a second pass, and
+only when T = 8. The cut is at least CUT_MIN + ISO_MARGIN, or a mute, so the
+loop gain after it is below 0 dB for any leak whose g is below that figure,
+and the excess then decays by each trip around the loop instead of growing.
+For the case of the requirements, G 10 dB above isolation and a +6 dB step,
+g = +10 dB, the first pass lifts the output by 10.4 dB (11 times the power)
+and the second by 20.5 dB (111 times). With the tested cut of at least 18 dB
+the loop gain after the cut is -8 dB. The 8-sample bound allowed only the
+first pass, so at D_b = 8 a step that fires on the last possible look may now
+send one sample up to 10 dB higher than before.
 
 Saturated transmit samples cut by 6 dB plus the margin when SAT_COUNT of the
 last eight samples hit a rail. The transmit limit compares the 1024-sample
@@ -190,7 +262,7 @@ transmit power with TX_LIMIT below full scale (a complex sample of magnitude
 Settings and status
 -------------------
 
-The guard reads these path_cfg words at every tx_strobe.
+The guard samples these path_cfg words at every tx_strobe.
 
 ======  ===========  ========================================================
 Offset  Name         Fields used by the guard
@@ -223,111 +295,301 @@ Offset  Name         Fields driven by the guard
                      3 rejoin, 4 bulk delay, 5 trip to mute)
 ======  ===========  ========================================================
 
-The values used in the tests are RISE 6 dB, RHO 1 dB, SHARE 10 dB, ROUNDS 8,
-ISO_MARGIN 6 dB, CUT_MIN 12 dB and CUT_MAX 30 dB.
+The register map is unchanged. The values used in the tests are RISE 6 dB,
+RHO 1 dB, SHARE 10 dB, ROUNDS 8, ISO_MARGIN 6 dB, CUT_MIN 12 dB and CUT_MAX
+30 dB.
 
 Schedule
 --------
 
-A sample has eight cycles, numbered from tx_strobe. Two multipliers take
-one product per cycle each, with the product three cycles later. Multiplier A
-is the one MULT18X18D of the guard, with its operand and product registers in
-the fabric, and takes every 13-bit operand. Multiplier B is a 12 x 12 LUT
-multiplier of six radix-4 Booth rows, because its operands are all 12-bit
-copies (the readout part fits 12 bits after its shift). The first five rows
-are one's complements of their multiple, and their +1 goes into the ten zero
-bits below the last row, which alone is negated with a carry chain. Complex
-products use three real products (P1 = (a+b)(c+d), P2 = ad, P3 = bc), which
-the Karatsuba sums keep within 13 bits.
+Cycle 0 is the cycle in which tx_strobe is high at the ports, and cycle k is k
+cycles later. The work of one sample runs from cycle 1 to cycle 16, so with
+strobes eight cycles apart cycles 9 to 16 of sample n are cycles 1 to 8 of
+sample n + 1. Every unit is used in at most eight consecutive cycles of a
+sample and in no two cycles that are eight apart, so two samples never meet
+on a unit when the strobes are eight or more cycles apart.
 
-=====  ============================  ==============================
-Cycle  Multiplier A                  Multiplier B
-=====  ============================  ==============================
-0      ti^2                          tr^2
-1      xr^2                          er^2
-2      (er+ei)(yr+yi)                er yi
-3      ei yr                         ei^2
-4      yr^2                          yi^2
-5      (tr+ti)(xr_k+xi_k)            xi^2
-6      ti xr_k                       tr xi_k
-7      readout re^2                  readout im^2
-=====  ============================  ==============================
+Inputs and phases
+~~~~~~~~~~~~~~~~~
 
-Only x and tx, which need no more than a rounding, enter the multipliers in
-cycle 0. Both transmit squares arrive in cycle 3, so tr^2 + ti^2 is one
-registered sum and each transmit meter adds it to its leak in cycle 4, the
-slow meter after choosing between its own leak and the snapped one. Two
-shifters scale the residual at tx_strobe and the estimate d - e, registered
-unshifted, in cycle 1, with the shift held over the strobe. No product needs
-the estimate before cycle 2, and the three correlation products of cycles 2
-and 3 still complete the correlation sums in cycle 6.
+The canceller's residual, reference, tx_sample, index and tx_strobe, the
+events and the used fields of path_cfg pass one register each that loads in
+every cycle. In cycle 1 the registered strobe loads the settings, events,
+index and raw residual into holding registers, rounds tx and x into tr, ti,
+xr and xi, forms the raw estimate d - e from d, which was taken with tick,
+and forms the scale shift from the target. Nothing of the canceller reaches
+logic without a register of the guard in between, so the route across the
+die gets a whole cycle.
 
-One log unit takes one value per cycle in cycles 4 to 11 (G, the two
-transmit meters, the residual and estimate sums, the correlation magnitude,
-the block reference power and the readout sum), with the result two cycles
-later. The first cycle finds the byte that holds the leading one, and the
-second shifts by the bit position inside it and adds the correction.
+The guard has its own phase register, a 16-bit shift of the registered
+strobe (ph[k] high k cycles after tx_strobe), with the keep attribute on it
+and on the input registers. Without the attribute synthesis merges them with the
+canceller's phase register and the tx_port pipeline registers, whose inputs
+are the same nets, and one flop then drives units on both sides of the die.
+A check of the flattened netlist must show that they stay apart.
 
-The decision runs in three phases: the path sequence in cycle 1, the trips
-and the ramp in cycle 2 with both outcomes of the correlation check, and in
-cycle 3 only the check and the choice. Every cut gain is formed as
-floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2). Phase 2 reads flags
-rather than sums wherever it can:
+Products
+~~~~~~~~
 
-- the isolation and saturation excesses are summed in cycle 0 from the
-  margin word being latched, and cycle 1 registers their sign and CUT_MAX
-  tests;
-- CUT_MAX less the margin is formed in cycle 0, so cycle 1 tests the
-  correlation excess max(rise, CUT_MIN) + margin against CUT_MAX as three
-  parallel compares and a select;
-- the log values of the isolation, saturation and transmit cuts are formed
-  and clamped in cycle 1, where the one cut that can apply is picked and
-  its word registered, because an isolation cut needs an estimate that has
-  already waited its step.
+Multiplier A is the one MULT18X18D of the guard, with its operand and product
+registers in the fabric. Multiplier B is the 12 x 12 LUT multiplier of six
+radix-4 Booth rows, with an input that negates its product. Both take one
+product per cycle and give it three cycles later. Every slot pairs the two
+products whose sum is wanted, so one 25-bit adder forms q = pA + pB in the
+cycle after the products and no complex product needs a pre-adder.
 
-One exponent then converts the picked word in cycle 2 and the ramp cap, kept
-as a log value, in cycle 4. The correlation cut has its own exponent, with
-its numerator ready after cycle 1, so cycle 2 holds one subtraction and its
-mantissa. The check in cycle 3 compares ``2 L(|C|)`` with a floor
-L(e) + L(y) - RHO that was prepared in cycle 2, together with the share test.
-L(e) - RHO and L(e) - SHARE are formed in cycle 1, the cycle in which L(e)
-arrives when strobes are eight cycles apart. After a gap in the strobes, L(e)
-and L(y) arrive before the strobe and its settings, so cycle 1 forms both
-differences again from the held L(e) and cycle 2 takes the held L(y). The
-margin and the transmit limit are subtracted from 2 L(G) at tx_strobe,
-straight from the settings words being latched. A restart of the estimate
-that the decision orders is applied in cycle 4, when no estimate register is
-read or written. Every value a decision reads is held in a register written
-by the sample before it, so a gap in the strobes changes nothing.
+=====  ================  ================  ==========  ===================
+Slot   Multiplier A      Multiplier B      q in cycle  q
+=====  ================  ================  ==========  ===================
+2      tr tr             ti ti             6           pt = abs(tx)^2
+3      er er             ei ei             7           pe = abs(e)^2
+4      er yr             ei yi             8           cr = Re(e y*)
+5      ei yr             -(er yi)          9           ci = Im(e y*)
+6      yr yr             yi yi             10          py = abs(y)^2
+7      xr xr             xi xi             11          px = abs(x)^2
+8      tr xr_k           ti xi_k           12          lr = Re(tx x_k*)
+9      ti xr_k           -(tr xi_k)        13          li = Im(tx x_k*)
+=====  ================  ================  ==========  ===================
 
-The lag sums of both banks and the reference history share one 128 x 70
-memory in two DP16KD. The history is read in cycle 3, the readout word in
-cycle 4 and the lag sum in cycle 6, and every read has a registered output.
-In the first round of a block the lag sum is unwritten, and the output
-register's reset reads it as zero, which replaces per-lag valid flags. The
-lag sum then stays on the block RAM output until its addition in cycle 8,
-because nothing is read in cycle 7. P2 + P3 and P2 - P3 are formed in cycle
-9 and the new lag sum is written in cycle 10, and x(n) is written in cycle 5.
-Because x(n) is written after its read, lag zero and a restart take x(n) from
-its register. No read shares a cycle with a write even when the strobes are
-further apart than eight cycles, so the memory declares read-during-write a
-don't-care. The last lag and the block end are compared in cycle 8 for the
-counter updates of cycle 9. The meter leaks and the lag products are formed
-a cycle ahead, so every running sum adds two operands.
+The slot is the cycle in which the operands are selected. er and ei are
+scaled in cycle 2 and yr and yi in cycle 3, by two shifters that take the
+residual and then the estimate. x_k for lag zero is x(n) itself, which slots
+8 and 9 take from xr and xi. In the 24 samples of the second readout pass
+slot 9 squares the two 12-bit readout windows (A re re, B im im) and slot 8
+is idle. The x ports of A and B select among seven sources, and their y
+ports among four, because a square takes its y operand from the x port.
 
-The first readout pass ORs bits 34 to 11 of the one's-complement parts
-straight from the word read in cycle 4, because a peak below bit 11 never
-sets a shift. The shift is the position of the leading one plus one, and the
-second pass selects bits s + 11 to s of each part with a 12-bit select that
-takes the largest step first, so that each stage is only as wide as the
-bits it must keep.
+Meters
+~~~~~~
 
-The phase register has three copies, one for the decision and the settings,
-one for the operands and meters and one for the logarithms and the estimate,
-because a single phase bit reached up to 490 loads. One copy is inverted and
-one has a synchronous reset, which keeps synthesis from merging them. The
-synchronous copy relies on the path reset spanning a clock edge, which the
-reset synchronizer in front of the guard guarantees.
+q passes the meters in the order of the slots, so every meter update adds
+one operand that is already in a register:
+
+- pts (27 bits) adds pt less pts >> 3 in cycle 6.
+- ptl and pyl (34 bits) share one adder pair as a two-entry ring. ptl adds pt
+  in cycle 6 and pyl adds py in cycle 10, each less its own value >> 10. The
+  snap writes pts << 7 into ptl when the decision orders it.
+- The four window sums (pe, cr, ci and py over four samples, 27 bits) share
+  one adder pair as a four-entry ring that rotates in cycles 7 to 10. The
+  value that leaves the window comes from a 16-stage shift register of q,
+  which shifts in the same four cycles, so the oldest entry is always the
+  same sum's value of four samples earlier.
+- The magnitude of (sum cr, sum ci) takes three cycles, 10 to 12: compare and
+  order the one's-complement parts, form b/2 - a/8, add it to a when
+  positive.
+- The steady flag compares sum py with (pyl >> 8) << 2 in cycle 11.
+- P adds px in cycle 11 and the lag sums add lr and li in cycles 12 and 13.
+- The saturation flag of sample n enters the eight-sample history in cycle
+  8, after the decision has counted the history in cycle 6 and before a
+  saturation cut clears it in cycle 10.
+
+Logarithms
+~~~~~~~~~~
+
+One log unit takes one value per cycle in cycles 7 to 14 and gives its result
+three cycles later. The first stage registers the selected input, the second
+finds the leading byte and the third shifts and adds the correction.
+
+=====  ===============================  ==================================
+Cycle  Input                            Result in cycle of sample n + 1
+=====  ===============================  ==================================
+7      pts << 7                         2
+8      ptl                              3
+9      sum pe                           4
+10     block value: P, read peak or S   5
+11     G of the decision of step n      6
+12     sum py                           7
+13     magnitude                        8
+14     none                             (the output keeps L(mag))
+=====  ===============================  ==================================
+
+The block slot takes P in the first sample after a block ends, the read peak
+at the end of the first readout pass, whose leading-one position gives the
+shift s, and S at the end of the second. Each result is kept in its own
+register. The loop gain, which needs no setting, is formed as its last
+log arrives, and is taken by the decision two steps after the readout ends.
+
+Decision
+~~~~~~~~
+
+The decision of step n runs in the eight cycles 3 to 10 on the settings of
+tx_strobe of sample n and the log results of sample n - 1, which arrive in
+its cycles 2 to 8. Cycle 2 clamps the settings into a copy of the decision,
+which holds through cycle 10, because the next strobe loads the first
+settings registers at the end of cycle 9. It reads the state that the
+decision before wrote at the end of that decision's cycle 10, which is cycle
+2 of this one. Every other value it reads is a register that the pipeline of
+sample n - 1 wrote and that the pipeline of sample n writes only after the
+decision has read it, whatever the spacing of the strobes. L(y) is used in
+the cycle it arrives, so it is taken from the log unit when the strobes are
+eight cycles apart and from its register after a gap. L(mag) is the last
+result of a sample and stays on the log unit's output until the next
+sample's first result.
+
+=====  =================================================================
+Cycle  Operations
+=====  =================================================================
+2      settings copy with the clamps of BULK_DELAY and ROUNDS (no state
+       is read yet)
+3      path sequence: count, state, events, bulk-delay compare; ramp cap
+       min(TARGET, cap); transmit-limit hold-off count
+4      rise = L(pts << 7) - L(ptl), X_t = L(ptl) - 8192 + TX_LIMIT,
+       ramp direction
+5      arm (rise > RISE), max(rise, CUT_MIN), RHO - L(e), SHARE - L(e),
+       ramp step G +- GAIN_STEP
+6      looks, X_c = max(rise, CUT_MIN) + margin, X_i = loop + margin,
+       saturation count, ramp overshoot against the cap
+7      H = 2 L(G), W_c = H - X_c, pick of isolation, saturation or
+       transmit cut and W = H - X of it, floor = RHO - L(e) - L(y),
+       share test, CUT_MAX tests, ISOLATION = H - 4096 - loop
+8      correlation check 2 L(mag) + floor >= 0 with the share, steady and
+       non-zero flags, mantissas of both cut words
+9      the check picks a cut word, which is shifted into the cut gain, the
+       mute and the cause, and the isolation cap word takes a mantissa
+10     gain select (keep, start, cut, ramp), the cap is shifted, the state
+       is written
+11     outputs, status words and alarm_pin are loaded (cycle 3 of the next
+       sample), and an estimate restart is ordered
+=====  =================================================================
+
+Every cut is formed as floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2),
+so W = H - X with H = 2 L(G) serves every cause. Both possible cut words, the
+correlation cut and the cut that applies when the check fails, are ready
+before the check, which only picks one. The exponent's shifter takes the
+picked word in cycle 9 and the isolation cap in cycle 10.
+
+Block RAM
+~~~~~~~~~
+
+The lag sums of both banks, real and imaginary parts at separate addresses
+(96 words of 35 bits), and the reference history (32 words of 24 bits) share
+one DP16KD of 512 x 36. Port A only reads and port B only writes.
+
+=====  =====================================  ===========================
+Cycle  Port A read                            Port B write
+=====  =====================================  ===========================
+4      readout part re (finished bank)
+5      readout part im
+6      history x(n - k)
+7                                             history x(n)
+10     lag sum re (bank in progress)
+11     lag sum im
+12                                            lag sum re
+13                                            lag sum im
+=====  =====================================  ===========================
+
+Every read has the registered output. The port A reads of a sample fall in
+cycles 4 to 11 and the port B writes in cycles 7 to 13, so neither port is
+asked twice in one cycle for any strobe spacing of eight or more. A read and
+a write meet in one cycle only when the next sample's readout reads the
+finished bank while this sample writes the bank in progress, and those are
+different addresses. The memory therefore declares read-during-write a
+don't-care, and the unit testbench must flag any cycle in which both ports
+address one word. In the first round of a block the output register is
+cleared for the two lag-sum reads, which replaces per-lag valid flags. The
+readout part is shifted into its 12-bit window over two cycles, takes the OR
+of the first pass in cycles 6 and 7, and is squared in slot 9. The last lag
+and the block end are compared in cycle 8, with ROUNDS from the decision's
+copy of the settings, and the lag, round and bank advance in cycle 12.
+
+Register widths
+---------------
+
+======================  =====  ==============================================
+Register                Bits   Reason
+======================  =====  ==============================================
+tr, ti, xr, xi, er ...  12     operands
+q                       25     sum of two products of 12-bit operands
+pts                     27     8 pt at most, pt < 2^23
+ptl, pyl                34     1024 pt at most
+window sums             27     four q, signed
+magnitude               27     at most 1.5 times the larger part
+P                       38     24 x 1024 px at most
+lag sums                35     1024 rounds of a 24-bit product, signed
+read peak               24     bits 34..11 of the one's-complement parts
+S                       28     48 squares of 12-bit parts
+log results             16
+loop, excesses, words   20     signed 1/256-octave values
+gain_acc                24     Q8.16
+gain cap                16     Q8.8
+round                   10     clamped to 1023 by the block end
+count                   9
+transmit-limit wait     11
+looks                   4
+======================  =====  ==============================================
+
+About 2,400 flip-flops hold these, the 16 x 25-bit window history, the
+pipeline and the input and settings registers. Flip-flops are not the limit
+on this device.
+
+Resources and timing
+--------------------
+
+The guard keeps one MULT18X18D, as now, and needs one DP16KD instead of two.
+Every guard of the image uses one multiplier (4 of the 156, which are all in
+use), so the redesign does not move the multiplier count.
+
+The LUT budget below counts LUT4 plus two for each CCU2C, the weighting of
+``flow/netlist.py``. Rows marked measured are the present cells or the
+functions of the present ``guard.v``, each synthesized alone with
+``synth_ecp5 -nowidelut`` (``runs/guard/redesign-model.rst``). The other rows
+are bit counts at one LUT4 per adder or compare bit, one per 2:1 select bit
+and about five per bit of a seven or eight way select, which reproduce the
+measured rows within about 10 %.
+
+==========================  ================================================  =====
+Part                        Arithmetic                                        LUT4
+==========================  ================================================  =====
+Inputs and phases           registers only, slot decode                       15
+Operands                    4 roundings x 16, d - e 2 x 20, shift 12,         318
+                            residual or estimate 2 x 19, 2 shifters x 82
+Operand selects             2 x ports of 7 sources (60), 2 x of 4 (32)        184
+Multiplier B                measured 243, negate 8                            251
+Product sum q               25-bit adder                                      26
+Meters                      pts 2 x 27, ring 2 x 34 + snap 34, window         210
+                            ring 2 x 27
+Magnitude and flags         measured 208, steady 26, zero tests 10            244
+Log unit                    measured 154, input select 152                    306
+Isolation sums              P 38, lag sum 36, S 28                            102
+Readout                     window measured 91, peak OR 30, shift 6           127
+Estimate control            counters 40, addresses 30, write data 24, flags   104
+Loop gain                   2 x 22                                            44
+Decision tests              16 adders or compares of 17 to 21 bits, select    350
+Cut and cap                 2 mantissas x 15, pick and shift 56               86
+Ramp                        cap, direction, step, overshoot 163, gain         211
+                            select 48
+Sequence                    counters, event index, bulk compare, clamps       176
+Total                                                                         2,754
+==========================  ================================================  =====
+
+The present guard synthesizes to 4,588 with the synthesis of ``make
+guard-ooc`` and this weighting (2,726 LUT4 and 931 CCU2C at 4565b37), and to
+4,612 per path in the whole design at b90dbe4. The estimate is 40 % below
+that and about 750 above the aim of 2,000. What remains is arithmetic that
+each sample needs: the fast trip's operands, multiplier, window sums and
+magnitude alone take about 1,000, and the eight logarithms with their select
+about 300. The options that would come closer to 2,000 all change the trip's
+arithmetic, so they are left to the review:
+
+- correlating the transmitted sample instead of e, since tx = G e leaves the
+  normalized correlation unchanged; pe becomes pt, the residual shifter and
+  its select go, and a multiplier slot is freed (about 150 less). The share
+  test then needs an offset of L(G^2), and clipped samples enter the
+  correlation;
+- rounding tx and x by a floor instead of to nearest (64 less);
+- 8-bit copies of e and y on an 8 x 8 multiplier B, with A taking every
+  product of tx and x (about 350 less). The trip then works only above about
+  -35 dBFS at the output.
+
+The 164 MHz aim rests on each cycle holding at most one adder of up to 38
+bits behind a register, or a select of up to eight sources and an adder. Two
+steps are at risk and have a fallback:
+
+- the pick and the 4-stage shift of the cut word in cycle 9; if they miss,
+  both words are shifted in cycle 9 and the pick moves into the gain select
+  of cycle 10, for about 56 more;
+- the log unit's leading-byte search, which the added input register takes
+  off the select.
 
 Verification
 ------------
@@ -335,19 +597,8 @@ Verification
 ``make guard-model`` runs the model tests and ``make guard-sim`` the unit
 testbench. The testbench drives the RTL guard with streams that the model
 wrote in a closed loop and compares the gain, the controls, the bulk delay and
-the three status words after every sample. It also flags any cycle in which
-the block RAM is read and written, any lag sum that changes on the block RAM
-output between its read in cycle 6 and its addition in cycle 8, and any cut
-that the shared exponent converts from another pick. Each of these checks has
-a run that must fail:
-
-- one expected gain with a flipped bit must fail at that sample;
-- strobes seven cycles apart must report a block RAM access error;
-- an extra block RAM read in cycle 7 must report a lag sum hold error;
-- the isolation pick forced low must report a pick error.
-
-The settings case is run a second time with strobes eleven cycles apart and
-must pass, because every decision then follows a gap in the strobes.
+the three status words after every sample. ``tb/unit/guard/trip_stats.py``
+counts the fast trip's detections and false cuts over many seeds.
 
 =========  ========  =======================================================
 Case       Samples   Contents
@@ -362,30 +613,31 @@ settings   4,000     the limits stream with two sets of trip, margin and
 startup    20,000    shared closed loop from zero taps, ramp towards I + 10
 =========  ========  =======================================================
 
+The model tests cover the start hold, the path sequence and its events, the
+correlation trip on a +6 dB step, no cut on a 40 dB burst, the start-up in the
+shared closed loop and a ROUNDS write below the round in progress. Two of
+them are listed misses, both with the seed of the shared loop, in which the
+correlation trip fires during the start-up ramp
+(``runs/guard/redesign-model.rst``). The start-up then ends below the target,
+and the step in the shared loop with the exponential profile finds the gain
+6.4 dB below the target. With the earlier schedule that step was cut 15
+samples after it.
 Results are recorded in ``runs/guard``.
 
-Resources and timing
---------------------
+Status
+------
 
-The guard uses one MULT18X18D and two DP16KD. ``make guard-ooc`` places it
-alone at 164 MHz, a third above clk_cxl. The figures of the last run, and the
-changes that led to them, are in ``runs/guard/ooc-timing.rst``. At 975ee29
-the guard packs into 4,980 logic cells and 2,984 flip-flops and reaches
-127.1, 123.4 and 126.0 MHz with seeds 1 to 3, so it meets clk_cxl in all
-three and misses its 164 MHz aim in all.
+The model implements this design. The RTL does not yet, so ``make
+guard-sim`` fails against the model until the RTL follows. The RTL work is:
 
-At 4,980 cells the guard is above the 3,000 asked of it and twice the 2,500
-that the device needs with four paths and room to route. The size follows
-from the schedule. The eight cycles of a sample hold sixteen products on two
-multipliers and eight logarithms on one log unit, and the controls are due
-three cycles after the strobe that brings the settings, so every trip test
-of phase 2 and every running sum of the meters has an adder or compare of
-its own. On this device an adder costs about one logic cell per bit, while
-the operand select in front of a shared adder costs two to three, so sharing
-those adders pays only with their operands and results in LUT RAM and a
-schedule of more than three cycles between the settings and the controls.
-
-The scale shift of the residual is taken from GAIN_TARGET one cycle before
-tx_strobe, all other settings at tx_strobe. A settings write must therefore be
-in place a cycle before the strobe for the model to see it in the same
-sample.
+- the schedule above in ``guard.v``, a negate input on ``guard_mul`` and an
+  input register and a leading-one output on ``guard_log``;
+- keep attributes on the input and phase registers, and a check that they
+  survive in the flattened netlist;
+- the testbench sampling the controls and status words after cycle 3 of the
+  next strobe, with assertions for a read and a write of one block RAM word
+  in a cycle and for a restarted estimate that still accumulates, run with
+  strobes 8, 9, 11 and 12 cycles apart;
+- ``make guard-ooc`` on three seeds, to measure the LUT count and Fmax
+  against this budget and the 164 MHz aim;
+- a four-state run that shows every estimate register known after reset.

@@ -30,6 +30,79 @@ The receive streams are d(n) of the model's closed loop (``model/loop.py``, fixe
 gain ramp, exponential feedback profile at 20 dB isolation). After the stream a
 source sends a pseudo-random filler, so that no received value repeats.
 
+Closed loop
+-----------
+
+A case that sets ``echo_delay`` closes the loop at the pins. Each source then
+holds the wanted signal s(j) and adds the echo of the design's own transmit
+frames to every receive sample j::
+
+    d(j) = sat16(s(j) + round(sum_k h_k y(j - D - k) / 2**15)),  k = 0..23
+
+Here y(i) is the frame that carried the output for receive sample i, zero for a
+sample that the path never processed, h_k are complex 18-bit taps in units of
+2**-15 and D is the external delay in samples. The rounding adds 2**14 and
+shifts right, which Verilog and Python do alike on 64-bit integers.
+
+- The wanted samples and taps come from ``model/closed.py`` (``test_signal``),
+  drawn as in the model's loop with the profile, isolation and tilt of the case,
+  and with the wanted level set from the case's GAIN_TARGET.
+- Every tick is traced to the receive sample that it carries, by its value
+  among the last 24 sent at the first tick and then sample by sample. Every
+  strobe is traced to the frame that starts at the transmit pins within the
+  next eight cycles.
+- A frame is handed back to its source when the sink has read its last bit.
+  The source forms the echo when it puts the first bit of sample j on the pins.
+- If y(j - D) has not been read by then, the testbench reports
+  ``echo_needed_before_sent``. Samples sent before the first tick read as
+  unprocessed, and the first tick checks that none of them was processed.
+
+``ClosedLoop`` in ``model/closed.py`` forms the same sum around the model's
+path and guard, with the settings of the case as path_cfg words. The post-check
+runs it from the first traced receive sample on and compares every d(n), gain,
+mute, adapt, clear, D_b and k_mu that the canceller logged, and every
+transmitted sample at the pins. It reports the model's ERLE over windows of
+2,048 samples (model document) and the sample rates at the receive and
+transmit pins. Every closed-loop run then repeats the comparison of path 0
+with the first tap of the model's feedback changed by 2**-7, which must fail.
+
+The sink reads a frame from the shape of its frame lane, four cycles high and
+four low. The first strobe after alignment restarts the serializer while the
+lane may still be high, and that frame has no rising edge. Reading by shape
+dates it a quarter cycle before its first clock edge, where the lane would have
+risen.
+
+External delay
+~~~~~~~~~~~~~~
+
+The model's loop matches the canceller's regressor x(n) = tx(n - D_b) when the
+echo of receive sample j starts at y(j - D_b), so the smallest external delay
+that the minimum bulk delay allows is D = 8 samples. The latency document
+(Minimum bulk delay) takes a sample as sent when its first bit has left. The
+testbench needs the whole frame of y(j - D) before the first bit of sample j,
+and the last clock edge of a frame comes 7.75 cycles after its start. With L
+the pin-to-pin latency in cycles, from the latency document's simulated row,
+the time left between the two is
+
+    m = 8 D - L - 7.75 cycles
+
+============================  ============  ============  ============
+Latency                       D = 8         D = 7         D = 6
+============================  ============  ============  ============
+45.375 cycles, lock           10.9          2.9           -5.1
+46.875 cycles, lock           9.4           1.4           -6.6
+56.25 cycles                  0             -8            -16
+just below 61, slip limit     -4.75         -12.75        -20.75
+============================  ============  ============  ============
+
+At lock the frame has therefore left one sample below the minimum bulk delay
+as well, and only D = 6 makes the echo due before its frame. The
+``closed_early`` case runs at D = 6 and passes only if the testbench reports
+it. The word-level test fails at D = 8 once the latency passes 56.25 cycles,
+which early wander reaches after about 9.5 of the 13 cycles that rx_align
+accepts. ``make sim-closed-wander`` shows this and fails (run record
+``runs/tb/closed-loop.rst``).
+
 Logging and post-check
 ----------------------
 
@@ -47,7 +120,9 @@ post-check (``tb/top/postcheck.py``) then:
 - maps each tx(n) to its transmit frame and compares the pins with the
   canceller's own output;
 - replays the logged inputs open loop through ``model.replay`` and compares every
-  transmitted sample and index bit-exactly;
+  transmitted sample and index bit-exactly, or in a closed-loop case runs the
+  model's closed loop and compares every input and control of the canceller as
+  well;
 - checks that every latency is at most 0.5 us, that the latency follows only the
   receive-clock drift within a lock, and that each lock after a reset, slip or
   rejoin comes back within one cycle of the first lock (to 50 ps at the same
@@ -82,11 +157,19 @@ Target            Run
 ``sim-selftest``  the checks against a pass-through stand-in, with planted
                   faults and corrupted logs, Icarus, in CI
 ``sim-full``      20 ms of samples per path (307,200), Verilator, outside CI
+``sim-closed-     20 ms per path in closed loop at D_b = 8 and at 40,
+full``            Verilator, outside CI
+``sim-closed-     closed loop with early wander inside the accepted 13
+wander``          cycles, outside CI, fails (see External delay)
 ``sim-x``         traffic case, 800 samples, Icarus four-state
 ``coverage``      nine cases with ``--coverage-line``, line coverage of
                   ``rtl/`` against the 90% release target
-``sim-gate``      traffic case on the synth_ecp5 netlist next to the RTL,
-                  pins only, every frame and mute edge compared
+``sim-gate``      traffic case on the hierarchical synth_ecp5 netlist next
+                  to the RTL, pins only, every frame, mute and alarm edge
+                  from power-up compared
+``sim-gate-flat`` traffic and host_reset on the flattened netlist that
+                  nextpnr places, written back from the flow's json,
+                  compared as ``sim-gate``
 ================  ==========================================================
 
 Every case fails its target if the simulation does not finish, so a time-out or
@@ -126,12 +209,22 @@ tag-error bit set in STATUS     STATUS tag error bit
 SLIP_COUNT off by five          SLIP_COUNT differs from the slips logged
 capture words of another run    captured d(n) match no processed run
 model vectors, one bit flipped  differs from the reference
+echo due two samples early      echo needed before its frame was sent
+(``closed_early``, in ``sim``)
+model's first feedback tap      differs from the model's closed loop
+2**-7 off (every closed run)
 ==============================  ============================================
+
+``compare_pins.py``, which judges the netlist smoke test, plants its own
+differences in copies of the RTL run before every comparison: one data bit,
+one mute edge, one register read bit, an alarm held before the first frame or
+dropped for 1 us during the reset, the mute or alarm level at power-up
+inverted, a missing end record and a missing log. Each must fail.
 
 Tests
 -----
 
-The cases run 3,000 to 6,000 samples per path after about 0.5 ms of register
+The cases run 600 to 8,000 samples per path after about 0.5 ms of register
 setup at 10 MHz. The review findings are numbered as in the design review.
 
 ================  ============================================  =====================
@@ -168,8 +261,19 @@ coincidence       receive clocks 0, +20 ps, -20 ps and 180      finding 10, same
                                                                 clock loss
 bulk_delay        D_b 16 to 40 on path 0 in traffic,            finding 6
                   EVENT_INDEX read
+closed_loop       transmit pins fed back to the receive pins    first invariant at
+                  at D = D_b = 8, four feedback profiles at     the pins, bit-exact
+                  20 to 35 dB isolation, 8,000 samples          closed loop, guard
+                                                                cuts and alarm
+closed_early      the same loop at D = 6, 600 samples, must     the echo timing
+                  report the echo due before its frame          check
+closed_wander     closed_loop with 12.5, 11.5 and 8 cycles of   first invariant under
+                  wander, outside CI, fails                     early wander
 full_length       20 ms per path, Verilator                     full-length
                                                                 bit-exact run
+closed_8,         20 ms per path in closed loop at D_b = 8      full-length closed
+closed_40         and at 40, campaign settings of the guard,    loop, ERLE and rates
+                  Verilator                                     at the pins
 ================  ============================================  =====================
 
 Finding 12 (handoff tag) is checked in every case. Finding 9 (MISO at 10 MHz) is
@@ -187,6 +291,17 @@ its cause.
 Case            Status  Run
 ==============  ======  ==================================================
 all 13 cases    PASS    ``make sim`` in CI on a clean clone of 14830cc
+closed_loop,    PASS    the cases of ``make sim`` on a clean export of
+closed_early            ef27882 with the testbench of 4b197b3, bit-exact
+                        closed loop, 9.50 to 10.35 cycles from a frame to
+                        its echo
+closed_8,       PASS    ``make sim-closed-full`` on 4b197b3, every d(n) and
+closed_40               tx(n) of 307,851 samples per path bit-exact to the
+                        model's closed loop, ERLE 22.5 to 24.4 dB at
+                        D_b = 8 and 28.8 to 31.6 dB at 40
+closed_wander   FAIL    ``make sim-closed-wander`` on ef27882, path 0 needs
+                        echoes before their frames from about 9.5 cycles
+                        of early drift (External delay)
 full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200
                         samples per path bit-exact
 ==============  ======  ==================================================
@@ -198,10 +313,15 @@ passes on the traffic case (``runs/tb/netlist-smoke.rst``).
 Not covered
 -----------
 
-- The testbench is open loop. The receive streams come from the model's closed
-  loop, but the transmitted samples of the RTL do not feed back into them, so
-  convergence after a reset at full power (finding 5) and the guard's trips
-  (finding 4) are measured on the model only, not at the top level.
+- The closed-loop cases run from the first tick after power-up on, with no
+  reset, slip or setting change in the loop, which the testbench reports as an
+  error. Convergence after a reset at full power (finding 5) is therefore still
+  measured on the model only. The guard's isolation cuts and alarm are seen at
+  the pins in ``closed_loop`` (paths 0 to 2), its fast trips and a trip to mute
+  are not.
+- The feedback path is a fixed integer filter with no step, noise of its own or
+  fractional delay, and it has no delay between the transmit and receive pins
+  beyond the whole samples of D.
 - A write cannot be decoded in the first cycle after a datapath reset that
   follows a reference loss, because the reset ends before a 10 MHz frame can be
   shifted in once the clocks are back. The run reports this access as late.

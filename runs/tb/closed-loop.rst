@@ -1,0 +1,163 @@
+Closed-loop top-level runs
+==========================
+
+The top-level testbench now feeds each path's transmit frames back into its
+receive pins through an integer feedback filter and adds the wanted signal
+(verification document, Closed loop). We ran the closed-loop cases on clean
+exports of the named commits under Verilator 5.046 and held every run to the
+model's closed loop of ``model/closed.py``.
+
+First run and the frame restart
+-------------------------------
+
+The first run of the loop at D = 8 (4,000 samples per path, on a working tree
+of c0d62c2 that held uncommitted changes of others) failed on every path with
+one error of each kind::
+
+    FAIL path 0: testbench error no_frame_for_strobe 149 at 533103070 ps
+    FAIL path 0: testbench error echo_needed_before_sent 149 157 at 533115277 ps
+
+The first strobe after alignment restarts the serializer of tx_port while the
+frame lane of the running zero frame is still high. The lane then stays high
+for more than four cycles, the sink reported ``frame_shape`` and waited for the
+next rising edge, and the frame of tx(0) was never read. Its echo was then due
+with no frame behind it. The open-loop post-check had tolerated this because
+tx(0) is muted.
+
+At the pins the restarted frame is whole: its last eight cycles show the lane
+high for four and low for four, with tx(0) on the data lanes. The sink now reads
+a frame whenever the last eight cycles have that shape, and still reports the
+cut frame before it (714e073). A restarted frame is dated a quarter cycle
+before its first clock edge, where its lane would have risen. All 13 open-loop
+cases and ``make sim-selftest`` still pass with the new sink.
+
+==============================  ==================  ==================
+closed_loop, D = 8              before 714e073      after
+==============================  ==================  ==================
+frame of tx(0) read             no, on every path   yes
+echoes due before their frame   24 on every path,   0
+                                all of tx(0)
+post-check                      FAIL, 24 errors     PASS
+==============================  ==================  ==================
+
+One sample shorter
+------------------
+
+We ran the loop of ``closed_loop`` at D = 7 and D = 6 with 1,500 samples per
+path (ef27882 with these files). The least time from the last clock edge
+of a frame to the first bit of its echo was:
+
+==============  ===========  ============  ============  ============
+External delay  path 0       path 1        path 2        path 3
+==============  ===========  ============  ============  ============
+D = 8           77.31 ns     79.01 ns      81.41 ns      84.21 ns
+D = 7           12.21 ns     13.91 ns      16.31 ns      19.11 ns
+D = 6           fails        fails         fails         fails
+==============  ===========  ============  ============  ============
+
+D = 7 passed bit-exact on all four paths, so the check does not fire one
+sample below the minimum bulk delay. The latency at lock is 373.6 to 380.5 ns
+(45.9 to 46.8 cycles), and 8 x 7 - 46.8 - 7.75 leaves 1.5 cycles. At D = 6 every
+echo was due before its frame had left::
+
+    FAIL path 0: testbench error echo_needed_before_sent 149 155 at 532985069 ps
+
+The case that must fail (``closed_early``) therefore runs at D = 6.
+
+Early wander at D = 8
+---------------------
+
+``make sim-closed-wander`` runs ``closed_loop`` with path 0 12.5 cycles early,
+path 1 11.5 cycles late and path 3 8 cycles early, inside what rx_align
+accepts. On ef27882 with these files path 0 failed from receive sample 2,100 on,
+when its latency passed about 56.25 cycles (it reached 474.0 ns)::
+
+    FAIL path 0: testbench error echo_needed_before_sent 2092 2100 at 659526898 ps
+    FAIL path 0: 1702 samples differ from the model's closed loop
+
+Path 3 kept 20.34 ns (2.50 cycles) and paths 1 and 2 stayed at 9.9 to
+10.2 cycles. The latency document derives the minimum bulk delay from the first
+bits of the two samples, which leaves up to 64 cycles of latency at D_b = 8. If
+a sample counts as sent only when its last bit has left, D_b = 8 covers 56.25
+cycles, about 9.5 cycles of early wander after a lock at 46.75 cycles. Either
+the early limit or the lower clamp of BULK_DELAY has to move, or the
+requirement's "sent" has to be read as the first bit. This case fails and is
+not part of CI.
+
+Short case in CI
+----------------
+
+``closed_loop`` (8,000 samples per path) and ``closed_early`` (600 samples) are
+in ``tests/cases/top``, so ``make sim`` runs them. On ef27882 with these files,
+three cases at a time:
+
+==========================  ==========  ==========
+Run                         13 cases    15 cases
+==========================  ==========  ==========
+closed_loop                             27.2 s
+closed_early                            9.4 s
+all cases, wall time        82.1 s      91.8 s
+==========================  ==========  ==========
+
+``closed_loop`` passed bit-exact on all four paths, latency at lock 373.6 to
+380.5 ns, 9.50 to 10.35 cycles between a frame and its echo, 15.360039 MS/s at
+the receive and at the transmit pins. The guard cut the gain of paths 0 to 2
+after its first isolation estimates (STATUS 0x310e, cause 1, alarm set), and
+path 2 with its short blocks went from 0x0a00 down to 0x0012 in five steps
+before it ramped again. The planted feedback tap was caught
+(``sample n = 49 differs from the model's closed loop: d 0009008a model
+00090085``). ``closed_early`` passed because the check fired. The ERLE of the
+short case is below 1 dB, as the taps have only started to adapt.
+
+Full length
+-----------
+
+We ran ``make sim-closed-full`` on a clean export of 4b197b3, one case at a time
+on a shared machine. The whole target took 22 min 44 s, the simulations 347.4
+and 338.4 s.
+
+=====================================  ================  ================
+Figure                                 D_b = 8           D_b = 40
+=====================================  ================  ================
+samples processed per path             307,851 to        307,851 to
+                                       307,852           307,852
+transmitted samples and d(n) off the   0                 0
+model's closed loop
+ERLE, last window, paths 0 to 3        23.2, 24.9,       29.6, 31.6,
+                                       23.1, 23.4 dB     31.2, 29.6 dB
+ERLE, lowest of the last eight         23.2, 24.4,       29.6, 31.6,
+                                       22.5, 23.0 dB     29.6, 28.8 dB
+30 dB reached and held                 none              path 1 at 9.6 ms,
+                                                         path 2 at 19.6 ms
+clipped transmit samples               67 on path 0      none
+frame to echo, least                   9.50 to 10.35     265.50 to 266.35
+                                       cycles            cycles
+rate at the receive and transmit pins  15.360039 MS/s    15.360039 MS/s
+slips, tag errors, post-check          none, PASS        none, PASS
+=====================================  ================  ================
+
+::
+
+    path 1: closed loop at D = 40, 307852 samples from receive sample 149, model ERLE
+      over 150 windows: last 31.6 dB, lowest of the last eight 31.6 dB, 30 dB 9.6 ms,
+      73 samples muted, 0 clipped
+    path 0: 15.360039 MS/s at the receive pins over 308009 samples, 15.360039 MS/s
+      at the transmit pins over 307812 frames
+
+The ERLE at D_b = 8 sits at the closed-loop bias bound of the model document
+(22.6 dB at 8 samples), and at 40 samples two of four paths meet 30 dB within
+20 ms. These are figures of the model, which the RTL matched sample for sample.
+The rate is 2.5 ppm above 15.36 MS/s because the testbench's clocks follow the
+measured clk_cxl period, which the picosecond time step rounds.
+
+Not checked
+-----------
+
+- The closed loop starts at the first tick after power-up and has no reset,
+  slip or setting change in it. No 6 dB step of the feedback path was run at
+  the top level.
+- The canceller change of cbbfd64 (tx saturated instead of e) landed in the RTL
+  before the model. Our runs matched the model at HEAD, and in them e did not
+  reach its 18-bit limit, so they say nothing about the saturated case.
+- D = 7 and D = 6 were run once with 1,500 samples and are not kept as cases
+  apart from ``closed_early``.

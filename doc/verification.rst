@@ -333,3 +333,113 @@ Not covered
   rest of the capture read-out, the interrupt and the flash upgrade are left to
   the control unit's testbench.
 - Timing of the pins (setup, hold, board delays) is not modelled.
+
+Resets
+------
+
+The clock and reset plan lists the resets and what each one resets. Every
+reset is tested alone, in traffic, and with an access in the first cycle after
+it ends, that is at the first edge of the port's clock at which the logic
+behind the port is out of reset. Unit tests are named by bench and test
+(``make ctl-sim``, ``make ctl-resets``, ``make io-sim`` and the solver unit
+target), top-level cases by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 27 33
+
+   * - Reset
+     - Alone
+     - In traffic
+     - Access in the first cycle after it ends
+   * - Global and control (power-on, host_rst_n)
+     - Never alone, it asserts every reset below. ``tb_clock_reset``: the host
+       reset reaches every domain, released in the order ctl, slv, cxl.
+     - ``tb_reset_tree``: 12 host resets on four paths. ``tb_control resets``:
+       a write frame cut by the reset has no effect. ``tb_control flash``:
+       reset inside a page program. Top-level ``host_reset``.
+     - ``tb_control resets``: a read whose CS_N falls in the first clk_ctl
+       cycle after the control reset. Top-level ``host_reset``: ID read from
+       the first clk_ctl cycle. ``tb_reset_tree``: a strobe into every
+       tx_port at the first clk_cxl edge after the datapath reset is sent
+       whole, one at the last edge in reset is not taken.
+   * - clk_cxl half of the control block (global, released after ctl)
+     - ``tb_control resets``: the half held in reset after the control reset
+       ends, writes stored and flagged, then forwarded.
+     - ``tb_control resets``: writes in flight while it is released.
+     - ``tb_control resets``: writes land -8 to +8 clk_cxl cycles around its
+       release.
+   * - Datapath (reference loss, PLL unlock)
+     - ``tb_clock_reset``: reference stopped and restarted, control registers
+       kept, no global reset.
+     - ``tb_reset_tree``: 6 reference losses on four paths. Top-level
+       ``ref_stop``.
+     - ``tb_control ref_loss``: clk_ctl and clk_cxl stopped for 3 us with
+       every path in reset, a write held at its last SCK edge lands -8 to +8
+       clk_cxl cycles around the end of the path resets, 2 of 17 in the first
+       clk_ctl cycle. ``tb_reset_tree``: the tx_port strobes as above.
+   * - Path, RUN cleared
+     - ``tb_clock_reset``: resets its own path and receive side only.
+       ``tb_reset_tree``: path 1.
+     - ``tb_reset_tree``: the other paths' frames and mute lines unchanged.
+       Top-level ``path_reset``.
+     - ``tb_reset_tree``: first strobe into the guard in the first clk_cxl
+       cycle. ``tb_control resets``: writes land -12 to +12 clk_cxl cycles
+       around the end of a path reset, 2 of 25 in the first clk_ctl cycle.
+       Solver unit test: a feed in the first clk_cxl cycle.
+   * - Path, clock loss
+     - ``tb_clock_reset``, without the receive side. ``tb_reset_tree``:
+       path 2.
+     - Top-level ``clock_stop``. ``tb_reset_tree``.
+     - ``tb_reset_tree``: first tick into the guard in the first cycle.
+       Top-level ``clock_stop``: MU_SHIFT write decoded 0 to 3 clk_ctl cycles
+       after the receive domain leaves reset.
+   * - Path, restart of rx_align
+     - ``tb_clock_reset``, asserted at once. ``tb_reset_tree``: path 3.
+     - Top-level ``drift_beyond``. ``tb_rx_path``: relock with the tick
+       moved.
+     - ``tb_reset_tree``: first strobe into the guard in the first cycle.
+   * - Solver half of the path reset (clk_slv)
+     - Never alone, the cxl half is chained from it.
+     - Solver unit test: reset in mid-stream, every entry tag checked.
+     - Solver unit test: a feed in the first clk_cxl cycle after the cxl
+       half ends.
+   * - Receive side (RUN cleared, datapath)
+     - ``tb_rx_path``: five resets at each arrival phase, latency the same
+       after each.
+     - ``tb_rx_path``, with the source running. Top-level ``path_reset``.
+     - ``tb_rx_path``: ALIGN_CFG written in the first cycle after the reset,
+       the forced wrap edge taken.
+   * - Receive domain (slip, clock loss, realignment)
+     - ``tb_rx_path``: frame error, receive clock stopped and restarted.
+     - Top-level ``frame_error``, ``clock_stop`` and ``drift_beyond``.
+     - A receive frame arrives in every cycle, so the first one after the
+       release is always there. ``tb_rx_path`` checks the relock latency
+       after each reset to within a cycle.
+
+``tb_reset_tree`` runs ``clock_reset``, the guard and ``tx_port`` of four paths
+with the mute and transmit wiring of ``repeater_top``, driven by a stand-in
+that strobes a counting sample every eight cycles. It scores every nibble and
+frame bit at the transmit pins against the strobes that tx_port took and the
+edges in reset, requires mute high at the first cut nibble, alarm as the host
+interface document gives it, the forwarded clock stopped within 3.5 cycles of
+a reference loss, no unmute before D_b + 32 samples after a path reset, the
+same unmute delay and EVENT_INDEX after every reset, and the guard's schedule
+started by a strobe in the first cycle. Ten planted faults each fail it (run
+record ``runs/ctl/reset-tree.rst``).
+
+Not covered:
+
+- No test places the canceller's first tick in the first cycle after a path
+  reset. Its unit test resets only at the start, and at the top level the
+  first tick follows rx_align.
+- ``tb_reset_tree`` drives the guard with zero receive, residual and reference
+  samples. Its rx_sample register has no reset, so a first-cycle tick is
+  accepted by construction, and the guard unit test places its first tick in
+  the second cycle after a reset.
+- ``tb_reset_tree`` copies the mute and transmit wiring of ``repeater_top``
+  (the mute flop, the OR into the mute lines, the two-stage transmit pipe), so
+  a change there is not followed. The top-level cases check the mute lines at
+  a host reset and a reference loss, not their order against the cut.
+- The order of mute and the cut on the device rests on untimed reset routing
+  (host interface document, "Order of mute and the cut").

@@ -74,7 +74,7 @@ ctl-resets: $(CTL_BUILD)/reset_tree.vvp
 	if grep -q "^PASS tb_reset_tree" $(CTL_BUILD)/reset_tree.log; then echo "pass tb_reset_tree"; \
 	else echo "FAIL tb_reset_tree (see $(CTL_BUILD)/reset_tree.log)"; status=1; fi; \
 	printf '%s\n' $(CTL_TREE_PLANTS) | \
-	    xargs -P 4 -I{} sh -c 'vvp -n $< +plant={} > $(CTL_BUILD)/reset_tree-{}.log 2>&1'; \
+	    xargs -P 2 -I{} sh -c 'vvp -n $< +plant={} > $(CTL_BUILD)/reset_tree-{}.log 2>&1'; \
 	for plant in $(CTL_TREE_PLANTS); do \
 	    if grep -q "^FAIL tb_reset_tree" $(CTL_BUILD)/reset_tree-$$plant.log; then echo "caught $$plant"; \
 	    else echo "MISSED $$plant (see $(CTL_BUILD)/reset_tree-$$plant.log)"; status=1; fi; \

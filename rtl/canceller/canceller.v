@@ -433,6 +433,8 @@ module canceller #(
                         | ({36{p[6]}} & cap_rh[3*36 +: 36]) | ({36{p[7]}} & cap_rh[0*36 +: 36]);
 
     wire signed [17:0] et_re, et_im;        // eta_j(n) moved by d2, for c(n+2)
+    wire               et_odd;              // et_re[0] ^ et_im[0]
+    reg                e_odd;               // e_re[0] ^ e_im[0]
     (* keep *) reg     use_et;                 // phases 7 and 8
 
     always @(posedge clk)
@@ -448,7 +450,7 @@ module canceller #(
     wire signed [18:0] sum_ab = ab_re + ab_im;
     wire signed [18:0] dif_dc = cd_im - cd_re;
     wire signed [18:0] sum_cd = cd_re + cd_im;
-    wire               odd_ab = ab_re[0] ^ ab_im[0];
+    wire               odd_ab = use_et ? et_odd : e_odd;
     wire               odd_cd = cd_re[0] ^ cd_im[0];
 
     reg signed [19:0] corr_re, corr_im;
@@ -590,7 +592,7 @@ module canceller #(
         .clk(clk),
         .v_re(move_held ? held_re : eta_re), .v_im(move_held ? held_im : eta_im),
         .right(right_move),
-        .q_re(moved_out_re), .q_im(moved_out_im)
+        .q_re(moved_out_re), .q_im(moved_out_im), .q_odd(et_odd)
     );
 
     assign et_re = moved_out_re;
@@ -635,13 +637,18 @@ module canceller #(
     assign ra_a = p[0] ? e_diff_re[17:0] : et_part;
     assign rb_a = p[0] ? e_diff_im[17:0] : et_part;
 
+    // The parity of e and et for the Karatsuba correction is kept in its
+    // own register. Read off A + B, it would put the sum's chain in front
+    // of the correction adder.
     always @(posedge clk or posedge rst)
         if (rst) begin
-            e_re <= 18'sd0;
-            e_im <= 18'sd0;
+            e_re  <= 18'sd0;
+            e_im  <= 18'sd0;
+            e_odd <= 1'b0;
         end else if (p[0]) begin
-            e_re <= e_fit_re ? e_diff_re[17:0] : {e_diff_re[19], {17{!e_diff_re[19]}}};
-            e_im <= e_fit_im ? e_diff_im[17:0] : {e_diff_im[19], {17{!e_diff_im[19]}}};
+            e_re  <= e_fit_re ? e_diff_re[17:0] : {e_diff_re[19], {17{!e_diff_re[19]}}};
+            e_im  <= e_fit_im ? e_diff_im[17:0] : {e_diff_im[19], {17{!e_diff_im[19]}}};
+            e_odd <= (e_fit_re ? e_diff_re[0] : !e_diff_re[19]) ^ (e_fit_im ? e_diff_im[0] : !e_diff_im[19]);
         end
 
     assign ra_b = p[0] ? $signed({2'b00, gain}) : rh_a;

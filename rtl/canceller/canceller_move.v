@@ -6,7 +6,8 @@ module canceller_move (
     input  wire signed [17:0] v_im,
     input  wire [5:0]         right,      // 31 - d, 0..62
     output reg  signed [17:0] q_re,
-    output reg  signed [17:0] q_im
+    output reg  signed [17:0] q_im,
+    output reg                q_odd       // q_re[0] ^ q_im[0]
 );
 
     // v 2^31 shifted right by 31 - d is lsh(v, d) for either sign of d.
@@ -56,8 +57,9 @@ module canceller_move (
     wire signed [17:0] next_im = over_im ? (sign_im ? -18'sd131072 : 18'sd131071) : f_im[17:0];
 
     always @(posedge clk) begin
-        q_re <= next_re;
-        q_im <= next_im;
+        q_re  <= next_re;
+        q_im  <= next_im;
+        q_odd <= next_re[0] ^ next_im[0];
     end
 
 endmodule

@@ -408,31 +408,32 @@ module canceller_taps #(
     wire signed [37:0] acc3_from = phase[15] ? 38'sd0 : acc3;
 
     // f = sat18(v[37:16]) of v = acc1 - acc3 and acc1 + acc2. Bits 32..16
-    // come from a 33-bit chain. Bits 37..33 are added apart, and whether
-    // they fit and their sign are set for either carry (or borrow) from
-    // bit 32 before it arrives, as in the eta adder.
-    function signed [17:0] filter_sum(input carry, input [16:0] low, input [4:0] top, input zero);
-        reg fit, negative;
-        begin
-            fit      = carry ? (top == 5'd31 || top == 5'd30) : (top == 5'd0 || top == 5'd31);
-            negative = carry ? top[4] ^ &top[3:0] : top[4];
-            filter_sum = zero ? 18'sd0 : fit ? {top[0] ^ carry, low} : negative ? -18'sd131072 : 18'sd131071;
-        end
-    endfunction
+    // and the carry (or borrow) into bit 33 come from a 33-bit chain. Bits
+    // 37..33 must be all equal. They are added apart twice, as t and as t
+    // plus one (t minus one for the difference), so that the test for
+    // either carry is four bits of one of them and the sign a bit of one.
+    wire [33:0] low_re   = {1'b0, acc1[32:0]} - {1'b0, acc3[32:0]};
+    wire [33:0] low_im   = {1'b0, acc1[32:0]} + {1'b0, acc2[32:0]};
+    wire [4:0]  top_re   = acc1[37:33] - acc3[37:33];
+    wire [4:0]  less_re  = acc1[37:33] + ~acc3[37:33];
+    wire [4:0]  top_im   = acc1[37:33] + acc2[37:33];
+    wire [4:0]  more_im  = acc1[37:33] + acc2[37:33] + 5'd1;
 
-    function signed [17:0] filter_difference(input borrow, input [16:0] low, input [4:0] top, input zero);
-        reg fit, negative;
-        begin
-            fit      = borrow ? (top == 5'd0 || top == 5'd1) : (top == 5'd0 || top == 5'd31);
-            negative = borrow ? top[4] ^ !(|top[3:0]) : top[4];
-            filter_difference = zero ? 18'sd0 : fit ? {top[0] ^ borrow, low} : negative ? -18'sd131072 : 18'sd131071;
-        end
-    endfunction
+    // top bits t - b of the difference: fit when t - b is 0 or 31
+    wire        borrow   = low_re[33];
+    wire        fit_re   = borrow ? !(|top_re[4:1]) : &less_re[4:1];
+    wire        sign_re  = borrow ? less_re[4] : top_re[4];
+    wire        bit_re   = borrow ? less_re[0] : top_re[0];
 
-    wire [33:0] low_re = {1'b0, acc1[32:0]} - {1'b0, acc3[32:0]};
-    wire [33:0] low_im = {1'b0, acc1[32:0]} + {1'b0, acc2[32:0]};
-    wire [4:0]  top_re = acc1[37:33] - acc3[37:33];
-    wire [4:0]  top_im = acc1[37:33] + acc2[37:33];
+    // top bits t + c of the sum
+    wire        carry    = low_im[33];
+    wire        fit_im   = carry ? &top_im[4:1] : !(|more_im[4:1]);
+    wire        sign_im  = carry ? more_im[4] : top_im[4];
+    wire        bit_im   = carry ? more_im[0] : top_im[0];
+
+    function signed [17:0] filter_limit(input fit, input sign, input top_bit, input [16:0] low, input zero);
+        filter_limit = zero ? 18'sd0 : fit ? {top_bit, low} : sign ? -18'sd131072 : 18'sd131071;
+    endfunction
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -448,8 +449,8 @@ module canceller_taps #(
                 acc3 <= acc3_from + s3;
             end
             if (phase[23]) begin
-                f_re <= filter_difference(low_re[33], low_re[32:16], top_re, fzero);
-                f_im <= filter_sum(low_im[33], low_im[32:16], top_im, fzero);
+                f_re <= filter_limit(fit_re, sign_re, bit_re, low_re[32:16], fzero);
+                f_im <= filter_limit(fit_im, sign_im, bit_im, low_im[32:16], fzero);
             end
         end
 

@@ -59,9 +59,15 @@ shifts right, which Verilog and Python do alike on 64-bit integers.
 
 ``ClosedLoop`` in ``model/closed.py`` forms the same sum around the model's
 path and guard, with the settings of the case as path_cfg words. The post-check
-runs it from the first traced receive sample on and compares every d(n), gain,
-mute, adapt, clear, D_b and k_mu that the canceller logged, and every
-transmitted sample at the pins. It reports the model's ERLE over windows of
+runs it from the first traced receive sample on and compares every d(n) and
+k_mu that the canceller logged and every transmitted sample at the pins. The
+model's path takes the gain, mute, adapt, clear and D_b that the canceller
+logged, and the guard model's own controls are compared with them. While the
+two agree this is the model's closed loop, and a guard that parts from its
+model is reported apart from the path. A case with ``guard = logged`` leaves
+the guard unjudged. ``closed_loop`` in ``make sim`` does so, and
+``closed_guard`` (``make sim-closed-guard``, in CI) runs the same loop with the
+guard judged. It reports the model's ERLE over windows of
 2,048 samples (model document) and the sample rates at the receive and
 transmit pins. Every closed-loop run then repeats the comparison of path 0
 with the first tap of the model's feedback changed by 2**-7, which must fail.
@@ -157,6 +163,8 @@ Target            Run
 ``sim-selftest``  the checks against a pass-through stand-in, with planted
                   faults and corrupted logs, Icarus, in CI
 ``sim-full``      20 ms of samples per path (307,200), Verilator, outside CI
+``sim-closed-     ``closed_loop`` with the guard's controls judged against
+guard``           the guard model, Verilator, in CI
 ``sim-closed-     20 ms per path in closed loop at D_b = 8 and at 40,
 full``            Verilator, outside CI
 ``sim-closed-     closed loop with early wander inside the accepted 13
@@ -263,8 +271,10 @@ bulk_delay        D_b 16 to 40 on path 0 in traffic,            finding 6
                   EVENT_INDEX read
 closed_loop       transmit pins fed back to the receive pins    first invariant at
                   at D = D_b = 8, four feedback profiles at     the pins, bit-exact
-                  20 to 35 dB isolation, 8,000 samples          closed loop, guard
-                                                                cuts and alarm
+                  20 to 35 dB isolation, 8,000 samples          closed loop of the
+                                                                path, guard cuts and
+                                                                alarm
+closed_guard      closed_loop with the guard judged too         guard in closed loop
 closed_early      the same loop at D = 6, 600 samples, must     the echo timing
                   report the echo due before its frame          check
 closed_wander     closed_loop with 12.5, 11.5 and 8 cycles of   first invariant under
@@ -294,7 +304,10 @@ all 13 cases    PASS    ``make sim`` in CI on a clean clone of 14830cc
 closed_loop,    PASS    the cases of ``make sim`` on a clean export of
 closed_early            ef27882 with the testbench of 4b197b3, bit-exact
                         closed loop, 9.50 to 10.35 cycles from a frame to
-                        its echo
+                        its echo, and again on b68d66f
+closed_guard    FAIL    on b68d66f, where the guard model decides for
+                        sample n + 2 and the guard RTL does not yet; the
+                        path stays bit-exact
 closed_8,       PASS    ``make sim-closed-full`` on 4b197b3, every d(n) and
 closed_40               tx(n) of 307,851 samples per path bit-exact to the
                         model's closed loop, ERLE 22.5 to 24.4 dB at

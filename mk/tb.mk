@@ -10,9 +10,10 @@ TB_REFERENCE  ?= model
 TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
 TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
 
-.PHONY: sim sim-selftest sim-full sim-closed-full sim-gate sim-gate-models sim-gate-planted sim-x coverage
+.PHONY: sim sim-selftest sim-full sim-closed-guard sim-closed-full sim-closed-wander sim-gate sim-gate-flat sim-gate-models sim-gate-planted \
+        sim-x coverage
 
-TEST_TARGETS += sim-selftest sim
+TEST_TARGETS += sim-selftest sim sim-closed-guard
 
 # ICARUS
 $(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_MODELS)
@@ -24,7 +25,9 @@ $(TB_BUILD)/loopback/tb_top.vvp: $(TB_SOURCES) $(TB_DIR)/dut_loopback.vh $(TB_DI
 	$(TB_IVERILOG) -DTB_LOOPBACK -s tb_top -o $@ $(TB_SOURCES) $(TB_DIR)/loopback_top.v rtl/common/*.v
 
 # VERILATOR
-$(TB_BUILD)/verilator/tb_top: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_MODELS) tb/verilator/tb_top.vc
+# sim-closed-guard runs beside sim in CI, so it builds its own copy.
+$(TB_BUILD)/verilator/tb_top $(TB_BUILD)/verilator-guard/tb_top: $(TB_SOURCES) $(TB_DIR)/dut_top.vh \
+        $(TB_RTL) $(TB_MODELS) tb/verilator/tb_top.vc
 	mkdir -p $(@D)
 	$(TB_VERILATOR) -Mdir $(@D) -o tb_top $(TB_SOURCES) $(TB_RTL) $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	    || (tail -40 $(@D)/build.log; false)
@@ -43,6 +46,12 @@ sim-full: $(TB_BUILD)/verilator/tb_top
 	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/full/full_length.case \
 	    --out $(TB_BUILD)/full --sim "$<" --reference $(TB_REFERENCE)
 
+# The short closed loop of sim with every control of the guard judged against
+# the guard model as well.
+sim-closed-guard: $(TB_BUILD)/verilator-guard/tb_top
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/closed/closed_guard.case \
+	    --out $(TB_BUILD)/closed-guard --sim "$<"
+
 # 20 ms per path in closed loop at the minimum bulk delay and at 40 samples,
 # outside CI. Each run is held bit-exact to the model's closed loop.
 TB_CLOSED_FULL ?= tests/cases/top/full/closed_8.case tests/cases/top/full/closed_40.case
@@ -51,6 +60,12 @@ TB_FULL_JOBS   ?= 1
 sim-closed-full: $(TB_BUILD)/verilator/tb_top
 	$(PYTHON) $(TB_DIR)/run_all.py --sim "$<" --out $(TB_BUILD)/closed-full \
 	    --jobs $(TB_FULL_JOBS) $(TB_CLOSED_FULL)
+
+# The closed loop with early wander inside the accepted 13 cycles, outside CI.
+# It fails on path 0, where the latency grows past what D_b = 8 allows.
+sim-closed-wander: $(TB_BUILD)/verilator/tb_top
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/closed/closed_wander.case \
+	    --out $(TB_BUILD)/closed-wander --sim "$<"
 
 # FOUR-STATE RUN
 # Only the unknown-output check decides this target, and it must have armed.
@@ -157,6 +172,38 @@ sim-gate: $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done sim-gate-mode
 	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/netlist_run \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run $(GATE_BUILD)/netlist_run
+
+# FLATTENED NETLIST
+# The netlist that nextpnr places is the flow's json, which is written back as
+# Verilog here. Each case of GATE_CASES runs on it and on the RTL, and every
+# pin record from power-up on must match.
+GATE_FLAT  ?= $(GATE_BUILD)/flat
+GATE_CASES ?= traffic host_reset
+
+# flow/carry.py leaves unread carry-outs connected to x, which write_verilog
+# gives as 1'hx on an output port. They are left open instead.
+$(GATE_FLAT)/repeater_top.v: $(FLOW)/synth/$(FLOW_TOP).json
+	mkdir -p $(@D)
+	yosys -q -p "read_json $<; write_verilog -noattr $(@D)/written.v"
+	sed -e "s/\.COUT(1'hx)/.COUT()/" $(@D)/written.v > $@
+	! grep -q "\.COUT(1'hx)" $@
+	echo "$(or $(GATE_COMMIT),unknown)" > $(@D)/commit.txt
+
+$(GATE_BUILD)/rtl_runs/%/done: $(GATE_BUILD)/tb_rtl
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/$*.case --out $(@D) \
+	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
+	touch $@
+
+sim-gate-flat: $(GATE_FLAT)/tb_gate $(addprefix $(GATE_BUILD)/rtl_runs/,$(addsuffix /done,$(GATE_CASES))) \
+               sim-gate-models
+	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_runs/$(firstword $(GATE_CASES)) \
+	    --selftest $(GATE_BUILD)/planted_logs
+	status=0; for case in $(GATE_CASES); do \
+	    $(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/$$case.case --out $(GATE_FLAT)/runs/$$case \
+	        --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck || status=1; \
+	    echo "== $$case"; \
+	    $(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_runs/$$case $(GATE_FLAT)/runs/$$case || status=1; \
+	done; exit $$status
 
 # The planted netlist must fail the comparison, and only on transmitted data.
 sim-gate-planted: $(GATE_BUILD)/planted/tb_gate $(GATE_BUILD)/rtl_run/done

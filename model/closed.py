@@ -74,17 +74,19 @@ class ClosedLoop:
         half = 1 << (TAP_SHIFT - 1)
         return (acc_re + half) >> TAP_SHIFT, (acc_im + half) >> TAP_SHIFT
 
-    def step(self, wanted):
+    def step(self, wanted, controls=None):
+        """One sample. controls (gain, mute, adapt, clear, D_b), if given, drive the
+        path in place of the guard's, and the guard's own are still returned."""
         n = self.path.n
         echo = self.echo(n)
         d = (sat16(wanted[0] + echo[0]), sat16(wanted[1] + echo[1]))
-        control = self.guard.out
-        out = self.path.step(d, control.gain, control.mute, control.adapt, self.mu_shift,
-                             control.bulk_delay, control.clear)
+        own = self.guard.out
+        gain, mute, adapt, clear, bulk = controls or (own.gain, own.mute, own.adapt, own.clear,
+                                                      own.bulk_delay)
+        out = self.path.step(d, gain, mute, adapt, self.mu_shift, bulk, clear)
         self.guard.step(d, out.e, out.x, out.tx, n & 0xFFFF)
         self.tx.append(out.tx)
-        return Sample(d, echo, control.gain, control.mute, control.adapt, control.clear,
-                      control.bulk_delay, out)
+        return Sample(d, echo, own.gain, own.mute, own.adapt, own.clear, own.bulk_delay, out)
 
 
 def run(taps, delay, words, wanted, filter_taps=24, delta=1 << 16, path_cls=FastPath):

@@ -150,6 +150,42 @@ The ERLE at D_b = 8 sits at the closed-loop bias bound of the model document
 The rate is 2.5 ppm above 15.36 MS/s because the testbench's clocks follow the
 measured clk_cxl period, which the picosecond time step rounds.
 
+Guard model ahead of its RTL
+----------------------------
+
+baaef07 lets the guard model decide the controls of sample n + 2, and the
+guard RTL does not follow it yet (``guard-sim`` is a listed miss). On a clean
+export of b68d66f the closed loop of ``closed_loop`` parted from the model at
+sample 1 of every path, with every control of the RTL one sample ahead of the
+model's::
+
+    FAIL path 0: sample n = 1 differs from the guard model: gain 810 model 0, clear 1 model 0
+    FAIL path 0: sample n = 2 differs from the guard model: clear 0 model 1
+    FAIL path 0: sample n = 41 differs from the guard model: mute 0 model 1
+
+We first checked that the difference came from that change and not from the
+testbench. The same logs of ef27882 passed against the guard model of ef27882
+and failed against that of b68d66f, with the transmitted samples equal in both.
+The post-check now drives the model's path with the controls that the
+canceller logged and compares the guard model's controls with them on their
+own, so a guard that parts from its model no longer hides the path. With that,
+on b68d66f:
+
+==============================  ==============================  ========
+Case                            Judged                          Result
+==============================  ==============================  ========
+closed_loop (``make sim``)      d(n), k_mu and tx(n) of the     PASS
+                                path, guard from the log
+closed_guard                    the same, and every gain,       FAIL
+(``make sim-closed-guard``)     mute, adapt, clear and D_b of
+                                the guard
+closed_early                    the echo timing                 PASS
+==============================  ==============================  ========
+
+``closed_guard`` stays failing until the guard RTL decides for sample n + 2.
+The full-length runs above were made before baaef07 and judged the guard as
+well. They were not repeated after it.
+
 Not checked
 -----------
 

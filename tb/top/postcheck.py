@@ -146,11 +146,13 @@ def model_reference(stream, resets, settings):
             [out.e for _, out in outputs])
 
 
-def closed_reference(stream, settings, wanted, taps, delay, first_pin):
+def closed_reference(stream, settings, wanted, taps, delay, first_pin, guard="model"):
     """The model's closed loop, fed with the wanted samples from the first traced receive sample.
 
-    Every d(n) and every control of the canceller is compared here, and the
-    transmitted samples are returned for the comparison at the pins."""
+    The path is driven by the controls that the canceller logged, so that a
+    guard that parts from its model is reported on its own and the path is
+    still compared. While the two agree this is the model's closed loop. With
+    guard "logged" the guard's differences are counted but not judged."""
     sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
     from model import closed
     from model.hexfmt import pack_complex
@@ -169,25 +171,35 @@ def closed_reference(stream, settings, wanted, taps, delay, first_pin):
     measure = closed.Measure()
     transmitted, residuals = [], []
 
-    fields = ("d", "gain", "mute", "adapt", "clear", "bulk", "mu")
-    mismatches = 0
+    groups = {"path": ("d", "mu"), "guard": ("gain", "mute", "adapt", "clear", "bulk")}
+    counts = {"path": 0, "guard": 0}
     for position, sample in enumerate(stream):
-        model = loop.step(wanted[first_pin + position])
+        logged = tuple(sample[name] for name in groups["guard"])
+        model = loop.step(wanted[first_pin + position], logged)
         measure.add(model)
         transmitted.append(pack_complex(model.out.tx, 16))
         residuals.append(model.out.e)
-        want = (pack_complex(model.d, 16), model.gain, model.mute, model.adapt, model.clear,
-                model.bulk_delay, loop.mu_shift)
-        got = tuple(sample[name] for name in fields)
-        if got != want:
-            mismatches += 1
-            if mismatches <= 5:
-                wrong = [f"d {g:08x} model {w:08x}" if name == "d" else f"{name} {g} model {w}"
-                         for name, g, w in zip(fields, got, want) if g != w]
-                errors.append(f"sample n = {sample['n']} differs from the model's closed loop: "
-                              + ", ".join(wrong))
-    if mismatches > 5:
-        errors.append(f"{mismatches} samples differ from the model's closed loop")
+        want = {"d": pack_complex(model.d, 16), "mu": loop.mu_shift, "gain": model.gain,
+                "mute": model.mute, "adapt": model.adapt, "clear": model.clear,
+                "bulk": model.bulk_delay}
+        for group, fields in groups.items():
+            wrong = [f"d {sample[name]:08x} model {want[name]:08x}" if name == "d"
+                     else f"{name} {sample[name]} model {want[name]}"
+                     for name in fields if sample[name] != want[name]]
+            if wrong:
+                counts[group] += 1
+                if counts[group] <= 5:
+                    what = "the model's closed loop" if group == "path" else "the guard model"
+                    errors.append(f"sample n = {sample['n']} differs from {what}: " + ", ".join(wrong))
+    if guard == "logged":
+        errors = [text for text in errors if "the guard model" not in text]
+        notes.append(f"guard controls taken from the log and not judged, {counts['guard']} samples "
+                     f"differ from the guard model")
+        counts["guard"] = 0
+    for group, count in counts.items():
+        if count > 5:
+            what = "the model's closed loop" if group == "path" else "the guard model"
+            errors.append(f"{count} samples differ from {what}")
 
     result = measure.summary()
     settle = "not reached" if result["settle_ms"] is None else f"{result['settle_ms']} ms"
@@ -660,6 +672,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run_dir", type=Path)
     parser.add_argument("--reference", choices=sorted(REFERENCES) + ["closed"], default="model")
+    parser.add_argument("--guard", choices=("model", "logged"), default="model",
+                        help="closed loop: judge the guard's controls against its model or not")
     parser.add_argument("--plant-tap", type=int, metavar="PATH",
                         help="add 2**-7 to the first feedback tap of PATH in the model only")
     parser.add_argument("--samples", type=int, required=True)
@@ -708,7 +722,8 @@ def main():
             if arguments.reference == "closed":
                 loop = closed_inputs(run, arguments.run_dir, path, log, arguments.plant_tap)
                 if loop is not None:
-                    jobs[path] = pool.submit(closed_reference, stream, settings[path], *loop)
+                    jobs[path] = pool.submit(closed_reference, stream, settings[path], *loop,
+                                             arguments.guard)
             else:
                 jobs[path] = pool.submit(REFERENCES[arguments.reference], stream,
                                          reset_positions(stream, log["E"]), settings[path])

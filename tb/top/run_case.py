@@ -166,6 +166,8 @@ def main():
     check = [sys.executable, str(Path(__file__).with_name("postcheck.py")), str(out),
              "--reference", reference, "--samples", str(samples),
              "--slip-paths", case["slip_paths"]]
+    if reference == "closed":
+        check += ["--guard", case.get("guard", "model")]
     with open(out / "postcheck.log", "w") as log:
         result = subprocess.run(check, stdout=log, stderr=subprocess.STDOUT)
     report = (out / "postcheck.log").read_text()
@@ -176,7 +178,8 @@ def main():
     # 2**-7 between the testbench and the model.
     if reference == "closed" and result.returncode == 0:
         planted = subprocess.run(check[:5] + ["--samples", str(samples), "--paths", "0",
-                                              "--plant-tap", "0"], capture_output=True, text=True)
+                                              "--guard", "logged", "--plant-tap", "0"],
+                                 capture_output=True, text=True)
         caught = [line for line in planted.stdout.splitlines()
                   if line.startswith("FAIL") and "differs from the model's closed loop" in line]
         if planted.returncode == 0 or not caught:

@@ -37,22 +37,8 @@ def pins(path):
     return levels(lines), frames, ended
 
 
-def from_reset(records, start):
-    """Records from the end of the reset on, with the mute and alarm levels held at that time."""
-    level, before, after = {}, [], []
-    for line in records:
-        kind, stamp = line[0], int(line.split()[1])
-        if kind in "MA" and stamp <= start:
-            level[kind] = line.split()[2]
-        elif stamp <= start:
-            before.append(line)
-        else:
-            after.append(line)
-    return before + [f"{kind} {start} {value}" for kind, value in sorted(level.items())] + after
-
-
-def reset_end(records):
-    """Time of the first transmit record, which the path sends once its reset has ended."""
+def power_up(records):
+    """First transmit frame, the time from which the path sends after its reset."""
     return next((int(line.split()[1]) for line in records if line.startswith("P ")), None)
 
 
@@ -85,16 +71,15 @@ def compare(reference, netlist):
             failures.append(f"path {path}: the RTL run transmitted no data, nothing to compare")
             continue
 
-        # Power-up values before the first reset release are not defined by
-        # the RTL (mute_hold starts at its asynchronous set in the netlist and
-        # at 0 in the RTL run), so mute and alarm are compared from the end of
-        # the reset on, by their levels at that time and every edge after it.
-        start = reset_end(want)
-        want, got = from_reset(want, start), from_reset(got, start)
+        # Every record counts from power-up on, the mute and alarm levels at
+        # time 0 included.
+        first = power_up(want)
         difference = first_difference(want, got)
-        if difference is None:
-            passes.append(f"path {path}: {len(want)} pin records equal from {start / 1e6:.2f} us on, "
-                          f"{len(want_data)} frames carry data")
+        if not any(line.startswith(("M 0 ", "A 0 ")) for line in want):
+            failures.append(f"path {path}: the RTL run logged no mute or alarm level at power-up")
+        elif difference is None:
+            passes.append(f"path {path}: {len(want)} pin records equal from power-up on, first frame "
+                          f"at {(first or 0) / 1e6:.2f} us, {len(want_data)} frames carry data")
         else:
             at, a, b = difference
             missing = sum((Counter(want) - Counter(got)).values())
@@ -148,7 +133,17 @@ def before_first_frame(records):
     def change(lines):
         at = next(i for i, line in enumerate(lines) if line.startswith("P "))
         start = int(lines[at].split()[1])
-        return lines[:at] + [record.format(start=start) for record in records] + lines[at:]
+        return lines[:at] + [record.format(start=start, half=start // 2, later=start // 2 + 1000000)
+                             for record in records] + lines[at:]
+    return change
+
+
+def at_power_up(kind):
+    """The level of mute or alarm at time 0 inverted."""
+    def change(lines):
+        at = next(i for i, line in enumerate(lines) if line.startswith(f"{kind} 0 "))
+        lines[at] = f"{kind} 0 {1 - int(lines[at].split()[2])}"
+        return lines
     return change
 
 
@@ -157,6 +152,10 @@ PLANTS = [
      before_first_frame(["A {start} 1"]), "path 1: pin record"),
     ("mute of path 3 released at the reset end", "path3.log",
      before_first_frame(["M {start} 0"]), "path 3: pin record"),
+    ("alarm of path 2 low for 1 us during the reset", "path2.log",
+     before_first_frame(["A {half} 0", "A {later} 1"]), "path 2: pin record"),
+    ("alarm of path 0 inverted at power-up", "path0.log", at_power_up("A"), "path 0: pin record"),
+    ("mute of path 2 inverted at power-up", "path2.log", at_power_up("M"), "path 2: pin record"),
     ("one data bit flipped on path 2", "path2.log", flip_data_bit, "path 2: pin record"),
     ("last mute edge of path 1 removed", "path1.log", drop_mute_edge, "path 1: pin record"),
     ("one register read bit flipped", "host.log", flip_read_bit, "host: access"),
@@ -166,29 +165,11 @@ PLANTS = [
 ]
 
 
-# Differences that end before the reset does and must not fail
-IGNORED = [
-    ("alarm pulse on path 2 during the reset", "path2.log",
-     before_first_frame(["A {start} 1", "A {start} 0"])),
-]
-
-
 def selftest(reference, out):
     missed = 0
     if compare(reference, reference)[1]:
         print("FAIL selftest: the run differs from itself")
         missed += 1
-    for name, log, change in IGNORED:
-        planted = out / name.replace(" ", "_")
-        shutil.rmtree(planted, ignore_errors=True)
-        shutil.copytree(reference, planted)
-        edit(planted / log, change)
-        failures = compare(reference, planted)[1]
-        if failures:
-            print(f"FAIL selftest: planted {name} not ignored {failures}")
-            missed += 1
-        else:
-            print(f"planted {name}: ignored")
     for name, log, change, message in PLANTS:
         planted = out / name.replace(" ", "_")
         shutil.rmtree(planted, ignore_errors=True)

@@ -409,21 +409,22 @@ module canceller_taps #(
 
     // f = sat18(v[37:16]) of v = acc1 - acc3 and acc1 + acc2. Bits 32..16
     // and the carry (or borrow) into bit 33 come from a 33-bit chain. Bits
-    // 37..33 must be all equal. They are added apart twice, as t and as t
-    // plus one (t minus one for the difference), so that the test for
-    // either carry is four bits of one of them and the sign a bit of one.
+    // 37..33 must be all equal. They are added apart twice, so that the
+    // test for either carry is four bits of one result and the sign one bit:
+    // as t and t + 1 for the sum, as t and -t for the difference, whose
+    // t - 1 is the inverse of -t.
     wire [33:0] low_re   = {1'b0, acc1[32:0]} - {1'b0, acc3[32:0]};
     wire [33:0] low_im   = {1'b0, acc1[32:0]} + {1'b0, acc2[32:0]};
     wire [4:0]  top_re   = acc1[37:33] - acc3[37:33];
-    wire [4:0]  less_re  = acc1[37:33] + ~acc3[37:33];
+    wire [4:0]  minus_re = acc3[37:33] - acc1[37:33];
     wire [4:0]  top_im   = acc1[37:33] + acc2[37:33];
     wire [4:0]  more_im  = acc1[37:33] + acc2[37:33] + 5'd1;
 
     // top bits t - b of the difference: fit when t - b is 0 or 31
     wire        borrow   = low_re[33];
-    wire        fit_re   = borrow ? !(|top_re[4:1]) : &less_re[4:1];
-    wire        sign_re  = borrow ? less_re[4] : top_re[4];
-    wire        bit_re   = borrow ? less_re[0] : top_re[0];
+    wire        fit_re   = borrow ? !(|top_re[4:1]) : !(|minus_re[4:1]);
+    wire        sign_re  = borrow ? !minus_re[4] : top_re[4];
+    wire        bit_re   = borrow ? !minus_re[0] : top_re[0];
 
     // top bits t + c of the sum
     wire        carry    = low_im[33];

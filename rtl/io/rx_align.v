@@ -84,13 +84,21 @@ module rx_align #(
     always @(negedge clk_cxl)   at_180 <= sample_toggle;
     always @(negedge clk_txfwd) at_270 <= sample_toggle;
 
+    // The 270 degree sample is retimed on the next rising edge of clk_txfwd,
+    // half a cycle later, rather than a quarter cycle later on clk_cxl. It
+    // then has three quarters of a cycle to phase_vec and reaches it in the
+    // same clk_cxl cycle as the other samples, so the latency is unchanged.
+    reg late_270;
+
+    always @(posedge clk_txfwd) late_270 <= at_270;
+
     // Bits in time order: 90, 180 and 270 degrees of the previous cycle, then 0.
-    reg [2:0] retimed;
+    reg [1:0] retimed;
     reg [3:0] phase_vec, phase_sync, phase_last;
 
     always @(posedge clk_cxl) begin
-        retimed    <= {at_270, at_180, at_90};
-        phase_vec  <= {at_0, retimed};
+        retimed    <= {at_180, at_90};
+        phase_vec  <= {at_0, late_270, retimed};
         phase_sync <= phase_vec;
         phase_last <= phase_sync;
     end

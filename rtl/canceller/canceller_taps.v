@@ -420,21 +420,27 @@ module canceller_taps #(
     wire [4:0]  top_im   = acc1[37:33] + acc2[37:33];
     wire [4:0]  more_im  = acc1[37:33] + acc2[37:33] + 5'd1;
 
-    // top bits t - b of the difference: fit when t - b is 0 or 31
+    // Each select below is one LUT, and the kept wires stop abc from
+    // merging them into a deeper net behind the late carry. For either
+    // carry value, the top bits alone give whether the low word is taken
+    // and, in s17, the sign bit of f.
     wire        borrow   = low_re[33];
-    wire        fit_re   = borrow ? !(|top_re[4:1]) : !(|minus_re[4:1]);
-    wire        sign_re  = borrow ? !minus_re[4] : top_re[4];
-    wire        bit_re   = borrow ? !minus_re[0] : top_re[0];
+    (* keep *) wire fit_re0  = !(|minus_re[4:1]);
+    (* keep *) wire fit_re1  = !(|top_re[4:1]);
+    (* keep *) wire s17_re0  = fit_re0 ? top_re[0] : top_re[4];
+    (* keep *) wire s17_re1  = fit_re1 ? !minus_re[0] : !minus_re[4];
+    (* keep *) wire take_re  = !fzero && (borrow ? fit_re1 : fit_re0);
+    (* keep *) wire high_re  = !fzero && (borrow ? minus_re[4] : !top_re[4]);
+    wire        s17_re   = !fzero && (borrow ? s17_re1 : s17_re0);
 
-    // top bits t + c of the sum
     wire        carry    = low_im[33];
-    wire        fit_im   = carry ? &top_im[4:1] : !(|more_im[4:1]);
-    wire        sign_im  = carry ? more_im[4] : top_im[4];
-    wire        bit_im   = carry ? more_im[0] : top_im[0];
-
-    function signed [17:0] filter_limit(input fit, input sign, input top_bit, input [16:0] low, input zero);
-        filter_limit = zero ? 18'sd0 : fit ? {top_bit, low} : sign ? -18'sd131072 : 18'sd131071;
-    endfunction
+    (* keep *) wire fit_im0  = !(|more_im[4:1]);
+    (* keep *) wire fit_im1  = &top_im[4:1];
+    (* keep *) wire s17_im0  = fit_im0 ? top_im[0] : top_im[4];
+    (* keep *) wire s17_im1  = fit_im1 ? more_im[0] : more_im[4];
+    (* keep *) wire take_im  = !fzero && (carry ? fit_im1 : fit_im0);
+    (* keep *) wire high_im  = !fzero && (carry ? !more_im[4] : !top_im[4]);
+    wire        s17_im   = !fzero && (carry ? s17_im1 : s17_im0);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -450,8 +456,8 @@ module canceller_taps #(
                 acc3 <= acc3_from + s3;
             end
             if (phase[23]) begin
-                f_re <= filter_limit(fit_re, sign_re, bit_re, low_re[32:16], fzero);
-                f_im <= filter_limit(fit_im, sign_im, bit_im, low_im[32:16], fzero);
+                f_re <= {s17_re, take_re ? low_re[32:16] : {17{high_re}}};
+                f_im <= {s17_im, take_im ? low_im[32:16] : {17{high_im}}};
             end
         end
 

@@ -152,8 +152,8 @@ rx_clk[p]           clk_cxl            write pointer (Gray, sync_bit),     1.49 
                                        words, 0 and 180 degree samplers
 rx_clk[p]           clk_txfwd          90 and 270 degree samplers          1.40 ns  2.03 ns
 clk_cxl             rx_clk[p]          rx_hold into reset_sync             3.48 ns  8.14 ns
-clk_txfwd, fall     clk_cxl            sampler retime, a quarter cycle     1.38 ns  2.03 ns
-clk_txfwd, rise     clk_cxl            sampler retime                      1.13 ns  6.10 ns
+clk_txfwd, fall     clk_txfwd, rise    270 degree sampler retime           not run  4.07 ns
+clk_txfwd, rise     clk_cxl            90 and 270 degree retimes           1.13 ns  6.10 ns
 clk_osc             raw PLL outputs    gate enables, alternating edges     2.87 ns  8.14 ns
 clk_osc             ctl, slv, cxl      global and datapath resets, mute    6.85 ns  none
                                        flops, asynchronous assertion
@@ -168,12 +168,30 @@ clk_osc             clk_ctl            GSTATUS bits (sync_bit)             1.83 
 The 2.03 ns bound on the receive crossings is a quarter of a clk_cxl cycle.
 Within it the four samplers see the toggle within one quarter of each other, so
 the arrival estimate is off by at most one step, which the 90 degree margin of
-the wrap choice absorbs. The retime from the falling edge of clk_txfwd to the
-rising edge of clk_cxl has the same quarter cycle. nextpnr treats the PLL
-outputs as unrelated clocks and reports these paths without checking them.
-The crossing check of the flow checks the retime from clk_txfwd against its
-edge bound, and the sampler captures by their ``async_reg`` form. The quarter
-cycle from the receive clock to the samplers is read from the run record. Resets are asserted
+the wrap choice absorbs. nextpnr treats the PLL outputs as unrelated clocks
+and reports these paths without checking them, so the crossing check of the
+flow checks both kinds:
+
+- The samplers are ``async_reg`` captures in clk_cxl and clk_txfwd, which the
+  clock table lists as one group at 0 and 90 degrees. Their bound is the least
+  spacing of the group's edges, the quarter cycle, taken from the table.
+- The retimes from clk_txfwd into clk_cxl are checked against their edge
+  bound, three quarters of a cycle for both, with both clock insertion delays
+  from the routed SDF, the setup time of the retiming flop and an assumed
+  skew of 0.15 ns for each of the two global clocks.
+
+The 270 degree sampler missed its quarter cycle to a clk_cxl retiming flop on
+four of eight routed runs of the whole design (2.07 to 3.01 ns), where the
+placer had parted the two. It is now retimed on the next rising edge of
+clk_txfwd, half a cycle after it is taken, and from there reaches
+``phase_vec`` on the clk_cxl edge three quarters of a cycle later, the same
+edge that took it before, so the thermometer code and the latency are
+unchanged. Run J routed the earlier form, a quarter cycle from the falling
+edge of clk_txfwd to clk_cxl (1.38 ns against 2.03 ns); the new retime has
+not been routed yet, and nextpnr checks its half cycle as a path inside
+clk_txfwd. Keeping the two flops together in a region of the floorplan made
+the static placer's legalisation stall on the whole design
+(``runs/flow/hold-and-samplers.rst``). Resets are asserted
 asynchronously and released by a synchronizer, so their delay has no bound
 beyond the release in their own clock. The buffer words are read at least one
 sample after they are written, which the release rule guarantees.

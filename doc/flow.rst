@@ -56,6 +56,8 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   allow-fail or allow-unconstrained option is used, so a failing clock or an
   unplaced port makes the run fail. ``flow-test`` checks this on the makefile
   itself.
+- nextpnr also writes the routed delays as SDF (``--sdf``), from which the
+  timing report takes hold slack and the related-clock bounds.
 - Routing uses router1 (``FLOW_ROUTER``). On the whole design router2's
   overuse fell for about fifteen iterations and then grew on every run,
   while router1 finished (``runs/flow/place-and-route-2.rst``).
@@ -72,11 +74,33 @@ region per row, or per part of a row. ``flow/floorplan.csv`` names a module,
 an instance number, a row and an optional column range ``x0-x1``. Instances of
 one module are numbered in the natural order of their instance paths, so
 path 0 to 3 (DL0, DL1, UL0 and UL1) get 0 to 3. Every MULT18X18D and ALU54B
-cell inside a listed instance is constrained to its region, and the logic
-around the multipliers is placed freely. The instance paths and modules are
-read from the synthesized netlist. The script fails if a row has no
-multipliers, a module of the table has no instance, or the instances given a
-region have more multipliers than it has sites.
+cell inside a listed instance is constrained to its region. The instance
+paths and modules are read from the synthesized netlist, and a cell belongs to
+an instance by the instance path that the utilization report gives it, so a
+unit is matched by its hierarchy and not by the names of its cells. The script
+fails if a row has no multipliers, a module of the table has no instance, the
+instances given a region have more multipliers than it has sites, or two
+regions overlap and together ask for more sites than their union holds.
+
+An optional fifth column ``logic`` gives rows ``y0-y1``. The logic cells and
+flip-flops of the instance are then kept to those rows within its columns,
+with the same site checks for logic cells and flip-flops. A cell named after
+a net of the top module stays free, even where the utilization report's vote
+gives it to a unit. The small test design keeps its multiplier's logic this
+way.
+
+The guards do not use it yet. In the runs of b90dbe4 the guard's logic landed
+some 25 rows from its multiplier, and the worst clk_cxl paths crossed that
+distance, so we gave each guard the 16 logic rows next to its canceller's half
+row (rows 11 to 27 for paths 0 and 2, 59 to 75 for paths 1 and 3, 59 to 64%
+of each region taken by the guard). The static placer of nextpnr 0.11.1 does
+not see region constraints while it spreads the cells and applies them only
+in its final strict legalisation, which then has to move about 30,000 guard
+cells into regions that other logic already fills. On the netlist of 3b9caea
+it was still legalising 23 minutes later, where the same netlist without the
+regions legalises within its 15-minute placement, and the run was stopped
+(``runs/flow/hold-and-samplers.rst``). Keeping the guard beside its canceller
+needs a placer that honours regions while it spreads, or a smaller guard.
 
 A row of ``-`` leaves the multipliers of an instance to the placer, and the
 deepest listed instance decides. At 24 taps every multiplier of the device is
@@ -131,8 +155,7 @@ JSON report with ``--detailed-timing-report`` and the routed netlist.
 Section                    Contents
 =========================  ==================================================
 clocks                     target and achieved frequency, setup slack and
-                           the shortest register-to-register arrival (hold)
-                           for every clock
+                           hold slack for every clock
 crossings                  one line per endpoint that a clock other than its
                            own launches, with its kind, routed delay
                            (clock-to-out, logic and routing) and bound
@@ -153,13 +176,24 @@ its destination clock. A crossing passes in these cases:
   the two stages;
 - its endpoint is a flop whose output net carries ``async_reg`` and feeds
   only flop data inputs, which is how the arrival-phase samplers and the clock
-  gate enables are written;
+  gate enables are written. When the capture clock belongs to a group of
+  related clocks in ``flow/clocks.csv``, the group samples the signal on the
+  edges of all its clocks, and the bound is the least spacing of those edges,
+  90 degrees or 2.03 ns for clk_cxl and clk_txfwd (``async_reg phase
+  sampler``). Otherwise it is the capture period;
 - it is a held-data flop of ``cdc_handshake`` fed from the same cell;
 - its other-clock flops are reached only through a dual-clock LUT RAM;
 - both clocks are outputs of the PLL with the same frequency, listed in
   ``flow/clocks.csv`` with their phase (clk_cxl and clk_txfwd). The bound is
-  then the time from the launch edge to the next capture edge, a quarter
-  cycle from the falling edge of clk_txfwd to the rising edge of clk_cxl;
+  then the time from the launch edge to the next capture edge, three quarters
+  of a cycle from the rising edge of clk_txfwd to the rising edge of clk_cxl
+  for the retimed arrival-phase samples. The
+  delay checked against it is taken from the SDF and holds the launch clock's
+  insertion delay, clock-to-out and path, less the capture clock's insertion
+  delay, plus the capture flop's setup time and the assumed skew of both
+  global clocks (``skew`` in the table, 0.15 ns each). nextpnr gives the
+  global network no delay, so the skew between two global clocks is an
+  assumed figure, not taken from device data;
 - its other-clock flops are all settings listed in ``flow/quasi_static.csv``
   with a reason. The one entry is ``delta_held`` of the solver, which loads
   only during the clk_cxl path reset; the top-level testbench fails if DELTA
@@ -173,11 +207,51 @@ frequency of the table. A missing section, an unparsed summary line or a clock
 in the report that is not in the list fails the report. The small test design
 in ``tests/cases/flow`` holds one crossing of each kind, and a variant with an
 XOR before a reset synchronizer, logic after an ``async_reg`` flop, a wrong
-phase and no settings table must fail on each of them.
+phase and no settings table must fail on each of them. ``hold_top`` must fail
+on hold, both in nextpnr's list and in the SDF figure.
 
-nextpnr-ecp5 analyses hold with ideal clocks, without the skew of the global
-network. The hold figure is therefore the shortest data arrival, checked
-against zero, and it does not cover clock skew.
+Hold
+~~~~
+
+nextpnr 0.11.1 checks hold for the ECP5. It includes the routed delay of
+clock nets on fabric routing, gives the global network no delay, and only
+prints the violations it finds (``N Hold/min time violations`` and one
+``Hold/min time violation`` error per path, at most ten, which also make the
+run exit with an error), so a clean run has no hold figure in its log.
+Between related clocks, two clocks that one
+net drives through logic, it applies the clock-to-clock delay with the wrong
+sign: the small design ``tests/cases/flow/hold_top.v`` clocks a flop from a
+copy of its clock delayed through eight LUTs, and nextpnr flags the path from
+the late clock back into the early one (-4.44 ns) and misses the path into
+the late clock, which is the one that fails. We take no hold or setup
+figure of nextpnr between related clocks, and the timing report does two
+things:
+
+- It parses nextpnr's hold violations of the routed design and fails on each
+  one, and on a count line whose paths it cannot read.
+- It computes the hold slack of every input with a hold check in the SDF
+  (flip-flop data, enable and reset, RAM write ports, multiplier and I/O
+  registers). Each arrival is followed back through the cell arcs and
+  interconnect to the clock pin that launched it, and each clock pin back
+  through buffers and logic to its source pin, so that launch and capture
+  start from one origin. The slack is the arrival of the launch (insertion
+  delay, clock-to-out and path) less the insertion delay of the capture
+  clock and the hold time. Both are taken at the least delays of the SDF and
+  again at the greatest, and the smaller slack counts, because a clock path
+  that launch and capture share cannot be fast and slow at once.
+
+A launch counts when it runs on the capture clock, on a clock with the same
+source pin (the LUT-delayed clock above), or on a clock related to it in
+``flow/clocks.csv``. For a related pair the hold edge is the capture edge one
+period before the setup edge, and the assumed skew of both clocks is taken
+off. Unrelated clocks are covered by the crossing rules. The hold column of
+the clock table is the least slack per capture clock, a clock with interior
+paths and no hold figure fails, and so does a clock that nextpnr does not
+constrain but that has a negative slack. On the routed seed 4 of b90dbe4 the
+check gives 0.36 ns for clk_cxl, clk_slv, clk_ctl, clk_osc and the receive
+clocks, all on global nets, and 0.47 ns for ref_clk on fabric routing.
+Within one global net this rests on nextpnr's zero-delay model of the
+network.
 
 Multiplier rows (``build/pnr-<seed>/rows.txt``) count the placed multipliers
 per row and per unit from the routed netlist and fail on a multiplier off the

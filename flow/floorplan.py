@@ -2,108 +2,206 @@ import csv
 import json
 import os
 import re
+import sys
+from collections import Counter, defaultdict
 
 MULTIPLIER_TYPES = ("MULT18X18D", "ALU54B")
+SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+
+class FloorplanError(Exception):
+    pass
 
 
 def natural(text):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
-def scope_of(cell):
-    for key in ("scopename", "hdlname"):
-        if key in cell.attrs:
-            value = cell.attrs[key]
-            value = value.as_string() if hasattr(value, "as_string") else str(value)
-            parts = value.split(" ")
-            return ".".join(parts if key == "scopename" else parts[:-1])
-    return ""
+def span(text, what):
+    """An inclusive range "a-b", or None for "-" or an empty field."""
+    text = (text or "-").strip()
+    if text == "-":
+        return None
+    match = re.fullmatch(r"(\d+)-(\d+)", text)
+    if not match or int(match.group(1)) > int(match.group(2)):
+        raise FloorplanError(f"floorplan: {what} {text!r} is not a range a-b")
+    return int(match.group(1)), int(match.group(2))
 
 
-# TABLE AND INSTANCES
-with open(os.environ["FLOORPLAN_TABLE"], newline="") as handle:
-    rules = list(csv.DictReader(handle))
-with open(os.environ["FLOORPLAN_NETLIST"]) as handle:
-    design = json.load(handle)
-top = next(module for module in design["modules"].values()
-           if int(str(module.get("attributes", {}).get("top", "0")), 2))
-module_of = {name: cell["attributes"].get("module_hdlname") for name, cell in top["cells"].items()
-             if cell["type"] == "$scopeinfo"}
-
-# Instances of one module are numbered in natural order of their paths, so
-# that DL0, DL1, UL0 and UL1 (or path[0] to path[3]) get 0 to 3.
-instances = {}
-for rule in rules:
-    paths = sorted((path for path, name in module_of.items() if name == rule["module"]), key=natural)
-    if not paths:
-        raise RuntimeError(f"floorplan: no instance of {rule['module']}")
-    chosen = paths if rule["instance"] == "*" else [paths[int(rule["instance"])]]
-    # a row of "-" leaves the multipliers of the instance to the placer; the
-    # optional columns "x0-x1" (inclusive) keep them to that part of the row
-    row = None if rule["row"].strip() == "-" else int(rule["row"])
-    columns = (rule.get("columns") or "-").strip()
-    if row is None or columns == "-":
-        span = None
-    else:
-        match = re.fullmatch(r"(\d+)-(\d+)", columns)
-        if not match or int(match.group(1)) > int(match.group(2)):
-            raise RuntimeError(f"floorplan: columns {columns!r} of {rule['module']} are not x0-x1")
-        span = (int(match.group(1)), int(match.group(2)))
-    for path in chosen:
-        instances[path] = None if row is None else (row, span)
-
-# MULTIPLIER ROWS
-width = 0
-multiplier_sites = {}
-for bel in ctx.getBels():
-    location = ctx.getBelLocation(bel)
-    width = max(width, location.x + 1)
-    if ctx.getBelType(bel) == "MULT18X18D":
-        multiplier_sites.setdefault(location.y, []).append(location.x)
+def overcommitted(regions, demand):
+    """Regions that ask for more sites than they have, alone or together with
+    a region that overlaps them. regions maps a name to its set of sites."""
+    found = []
+    names = sorted(regions)
+    for name in names:
+        if demand.get(name, 0) > len(regions[name]):
+            found.append(f"{name} has {len(regions[name])} sites for {demand[name]}")
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if not regions[first] & regions[second]:
+                continue
+            union = len(regions[first] | regions[second])
+            together = demand.get(first, 0) + demand.get(second, 0)
+            if together > union:
+                found.append(f"{first} and {second} overlap and have {union} sites together for {together}")
+    return found
 
 
-def region_of(place):
-    row, span = place
-    return f"multiplier_row_{row}" if span is None else f"multiplier_row_{row}_x{span[0]}_{span[1]}"
+def read_table(path):
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle))
 
 
-regions = {}
-for place in sorted(set(place for place in instances.values() if place is not None),
-                    key=lambda place: (place[0], place[1] or (-1, -1))):
-    row, span = place
-    if row not in multiplier_sites:
-        raise RuntimeError(f"floorplan: row {row} has no multipliers (rows {sorted(multiplier_sites)})")
-    x0, x1 = span if span is not None else (0, width - 1)
-    regions[place] = sum(1 for x in multiplier_sites[row] if x0 <= x <= x1)
-    ctx.createRectangularRegion(region_of(place), x0, row, x1, row)
+def synthesized_scopes(path):
+    """Instance path of every synthesized cell and the module of every instance."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(globals().get("__file__", "flow/floorplan.py"))))
+    import netlist
+    with open(path) as handle:
+        design = json.load(handle)
+    top = netlist.top_of(design, path)
+    _, scope, known = netlist.attribute_scopes(top)
+    return scope, known
 
-# CONSTRAIN MULTIPLIERS
-placed = {path: 0 for path in instances}
-for name, cell in ctx.cells:
-    if cell.type not in MULTIPLIER_TYPES:
-        continue
-    path = scope_of(cell)
-    while path and path not in instances:
-        path = path.rsplit(".", 1)[0] if "." in path else ""
-    if path:
-        if instances[path] is not None:
-            ctx.constrainCellToRegion(name, region_of(instances[path]))
-        placed[path] += 1
 
-# Instances that share a region must fit its sites, or the placer would fail
-# late and without naming the table.
-demand = {}
-for path, place in instances.items():
-    if place is not None:
-        demand[place] = demand.get(place, 0) + placed[path]
-for place, count in sorted(demand.items(), key=lambda item: (item[0][0], item[0][1] or (-1, -1))):
-    if count > regions[place]:
-        raise RuntimeError(f"floorplan: {region_of(place)} has {regions[place]} multiplier sites "
-                           f"for {count} multipliers")
+def synthesized_name(name, scope):
+    # nextpnr names the parts of a split cell after it ($CCU2_COMB0, $RAMW ...)
+    while name not in scope and "$" in name:
+        name = name.rsplit("$", 1)[0]
+    return name if name in scope else None
 
-for path, place in sorted(instances.items(), key=lambda item: natural(item[0])):
-    if place is None:
-        where = "any row"
-    else:
-        where = f"row {place[0]}" + ("" if place[1] is None else f", x {place[1][0]} to {place[1][1]}")
-    print(f"floorplan: {path} ({module_of[path]}) -> {where}: {placed[path]} multipliers")
+
+def top_level(name):
+    """A cell named after a net of the top module, which the votes of the
+    utilization report could otherwise give to a unit it feeds."""
+    base = "" if name.startswith("$") else name.split("$")[0]
+    return bool(base) and "." not in base
+
+
+def main(ctx):
+    rules = read_table(os.environ["FLOORPLAN_TABLE"])
+    # nextpnr's cell map can be walked only by a plain loop
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+    scope, known = synthesized_scopes(os.environ["FLOORPLAN_NETLIST"])
+
+    # INSTANCES
+    # Instances of one module are numbered in natural order of their paths, so
+    # that DL0, DL1, UL0 and UL1 (or path[0] to path[3]) get 0 to 3.
+    def instances_of(module, number):
+        paths = sorted((path for path, name in known.items() if name == module), key=natural)
+        if not paths:
+            raise FloorplanError(f"floorplan: no instance of {module}")
+        if number == "*":
+            return paths
+        if int(number) >= len(paths):
+            raise FloorplanError(f"floorplan: {module} has no instance {number}")
+        return [paths[int(number)]]
+
+    # A row of "-" leaves the multipliers of the instance to the placer. The
+    # optional columns "x0-x1" keep them to that part of the row, and the
+    # optional logic rows "y0-y1" keep the logic of the instance to those rows
+    # of the same columns.
+    instances = {}
+    for rule in rules:
+        row = None if rule["row"].strip() == "-" else int(rule["row"])
+        columns = span(rule.get("columns"), f"columns of {rule['module']}")
+        logic = span(rule.get("logic"), f"logic rows of {rule['module']}")
+        for path in instances_of(rule["module"], rule["instance"]):
+            instances[path] = (row, columns, logic)
+
+    def owner(path):
+        while path and path not in instances:
+            path = path.rsplit(".", 1)[0] if "." in path else ""
+        return path
+
+    # DEVICE
+    width = 0
+    multiplier_sites = defaultdict(set)
+    slice_sites = defaultdict(set)
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        kind = ctx.getBelType(bel)
+        width = max(width, location.x + 1)
+        if kind == "MULT18X18D":
+            multiplier_sites[location.y].add(location.x)
+        elif kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+            slice_sites[kind].add((location.x, location.y, location.z))
+
+    def rectangle(kind, x0, y0, x1, y1):
+        return {site for site in slice_sites[kind] if x0 <= site[0] <= x1 and y0 <= site[1] <= y1}
+
+    # MULTIPLIER REGIONS
+    def multiplier_region(row, columns):
+        return f"multiplier_row_{row}" if columns is None else f"multiplier_row_{row}_x{columns[0]}_{columns[1]}"
+
+    regions = {}
+    for row, columns in sorted({place[:2] for place in instances.values() if place[0] is not None},
+                                  key=lambda place: (place[0], place[1] or (-1, -1))):
+        if row not in multiplier_sites:
+            raise FloorplanError(f"floorplan: row {row} has no multipliers (rows {sorted(multiplier_sites)})")
+        x0, x1 = columns if columns is not None else (0, width - 1)
+        name = multiplier_region(row, columns)
+        regions[name] = {(x, row) for x in multiplier_sites[row] if x0 <= x <= x1}
+        ctx.createRectangularRegion(name, x0, row, x1, row)
+
+    multipliers = Counter()
+    for name, cell in cells.items():
+        if cell.type not in MULTIPLIER_TYPES:
+            continue
+        path = owner(scope.get(synthesized_name(name, scope)) or "")
+        if path:
+            row, columns, _ = instances[path]
+            if row is not None:
+                ctx.constrainCellToRegion(name, multiplier_region(row, columns))
+            multipliers[path] += 1
+
+    # Instances that share a region, or overlapping regions together, must fit
+    # their sites, or the placer would fail late and without naming the table.
+    demand = Counter()
+    for path, (row, columns, _) in instances.items():
+        if row is not None:
+            demand[multiplier_region(row, columns)] += multipliers[path]
+    problems = [f"multipliers: {text}" for text in overcommitted(regions, demand)]
+
+    # LOGIC REGIONS
+    # Every slice cell whose synthesized instance path lies under the
+    # instance is kept there, so a unit is matched by its hierarchy and not by
+    # the names of its cells.
+    logic_regions = {}
+    for path, (row, columns, logic) in instances.items():
+        if logic is not None:
+            x0, x1 = columns if columns is not None else (0, width - 1)
+            logic_regions[path] = (f"logic_{path}", x0, logic[0], x1, logic[1])
+            ctx.createRectangularRegion(*logic_regions[path])
+
+    logic_cells = defaultdict(Counter)
+    for name, cell in cells.items():
+        if cell.type not in SLICE_TYPES or top_level(name):
+            continue
+        path = owner(scope.get(synthesized_name(name, scope)) or "")
+        if path in logic_regions:
+            # a RAM's write cell shares the slice of its logic cells
+            ctx.constrainCellToRegion(name, logic_regions[path][0])
+            if cell.type != "TRELLIS_RAMW":
+                logic_cells[path][cell.type] += 1
+
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+        sites = {name: rectangle(kind, *bounds) for name, *bounds in logic_regions.values()}
+        wanted = {logic_regions[path][0]: counts[kind] for path, counts in logic_cells.items()}
+        problems.extend(f"{kind} cells: {text}" for text in overcommitted(sites, wanted))
+    if problems:
+        raise FloorplanError("floorplan: " + "; ".join(problems))
+
+    # SUMMARY
+    for path, (row, columns, logic) in sorted(instances.items(), key=lambda item: natural(item[0])):
+        where = "any row" if row is None else f"row {row}" + (
+            "" if columns is None else f", x {columns[0]} to {columns[1]}")
+        print(f"floorplan: {path} ({known[path]}) -> {where}: {multipliers[path]} multipliers")
+        if logic is not None:
+            print(f"floorplan: {path} ({known[path]}) -> logic in rows {logic[0]} to {logic[1]}: "
+                  f"{logic_cells[path]['TRELLIS_COMB']} logic cells, {logic_cells[path]['TRELLIS_FF']} flops")
+
+
+if "ctx" in globals():
+    main(ctx)

@@ -8,15 +8,20 @@ import sys
 from collections import defaultdict
 
 import netlist
+import sdf
 
 FMAX = re.compile(r"^(Info|ERROR|Warning): Max frequency for clock +'(?P<clock>[^']+)': (?P<fmax>[\d.]+) MHz "
                   r"\((?P<result>PASS|FAIL) at (?P<target>[\d.]+) MHz\)$")
-RELATED = re.compile(r"^(Info|ERROR|Warning): Max frequency for (?P<launch>.+?) -> (?P<capture>.+?): [\d.]+ MHz "
+RELATED = re.compile(r"^(Info|ERROR|Warning): Max frequency for (?P<launch>.+?) -> (?P<capture>.+?): [-\d.]+ MHz "
                      r"\((?P<result>PASS|FAIL) at [\d.]+ MHz\)$")
-DELAY = re.compile(r"^Info: Max delay (?P<launch>.+?) +-> (?P<capture>.+?) *: (?P<delay>[\d.]+) ns$")
+DELAY = re.compile(r"^Info: Max delay (?P<launch>.+?) +-> (?P<capture>.+?) *: (?P<delay>[-\d.]+) ns$")
 CLOCK_DELAY = re.compile(r"^Info: Clock to clock delay .+: [-\d.]+ ns$")
 EMPTY_CLOCK = re.compile(r"^Info: Clock '(?P<clock>[^']+)' has no interior paths$")
 BLANK = re.compile(r"^(Info:)?\s*$")
+HOLD_COUNT = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
+HOLD_HEAD = re.compile(r"^(Info|ERROR|Warning): Hold/min time violation for (clock '(?P<clock>[^']+)'|"
+                       r"path '(?P<launch>[^']+)' -> '(?P<capture>[^']+)'):$")
+HOLD_LINE = re.compile(r"^Info: +hold +[-\d.]+ +(?P<slack>[-\d.]+) ")
 
 SYNCHRONIZERS = {"sync_bit", "reset_sync"}
 HANDSHAKES = {"cdc_handshake"}
@@ -43,7 +48,8 @@ def clock_name(event):
 
 
 def parse_log(path):
-    """Fmax and cross-domain summary of the last timing analysis in the log."""
+    """Fmax and cross-domain summary of the last timing analysis in the log,
+    the failing related-clock lines and nextpnr's hold violations."""
     with open(path) as handle:
         lines = [line.rstrip("\n") for line in handle]
     if not any(line.startswith("Info: Program finished normally.") for line in lines):
@@ -54,7 +60,7 @@ def parse_log(path):
     start = starts[-1]
     while start > 0 and FMAX.match(lines[start - 1]):
         start -= 1
-    clocks, delays, quiet = {}, {}, set()
+    clocks, delays, quiet, related = {}, {}, set(), []
     index = start
     while index < len(lines) and not lines[index].startswith("Info: Slack histogram"):
         line = lines[index]
@@ -71,7 +77,7 @@ def parse_log(path):
         match = RELATED.match(line)
         if match:
             if match["result"] != "PASS":
-                raise ReportError(f"{path}: related-clock path fails: {line}")
+                related.append(" ".join(line.split(": ", 1)[1].split()))
             continue
         match = EMPTY_CLOCK.match(line)
         if match:
@@ -87,7 +93,35 @@ def parse_log(path):
         match = EMPTY_CLOCK.match(line)
         if match:
             quiet.add(match["clock"].replace("$glbnet$", ""))
-    return clocks, delays, quiet
+    return clocks, delays, quiet, related, parse_hold(lines, start)
+
+
+def parse_hold(lines, end):
+    """nextpnr's own hold violations of the routed design, as (launch,
+    capture, slack). They are listed after the routing and before the last
+    Fmax section, at most ten of them."""
+    routed = [index for index, line in enumerate(lines[:end]) if line.startswith("Info: Routing complete.")]
+    first = routed[-1] if routed else 0
+    count, found, current = None, [], None
+    for line in lines[first:end]:
+        match = HOLD_COUNT.match(line)
+        if match:
+            count = int(match["count"])
+            continue
+        match = HOLD_HEAD.match(line)
+        if match:
+            clock = match["clock"]
+            current = (clock or match["launch"], clock or match["capture"])
+            continue
+        match = HOLD_LINE.match(line)
+        if match and current:
+            found.append(tuple(name.replace("$glbnet$", "") for name in current) + (float(match["slack"]),))
+            current = None
+    if count is not None and not found:
+        raise ReportError(f"nextpnr lists {count} hold violations but none was parsed")
+    if count is None and found:
+        raise ReportError("hold violations without their count line")
+    return count or 0, found
 
 
 def read_expected(path):
@@ -95,7 +129,7 @@ def read_expected(path):
         rows = list(csv.DictReader(handle))
     if not rows:
         raise ReportError(f"{path}: no clocks listed")
-    expected, related = [], {}
+    expected, related, skew = [], {}, {}
     for row in rows:
         if not row["clock"]:
             continue
@@ -105,18 +139,37 @@ def read_expected(path):
             raise ReportError(f"{path}: clock {row['clock']} needs both a source and a phase, or neither")
         if source:
             related[row["clock"]] = (source, float(row["mhz"]), float(phase))
-    return expected, related
+            if not (row.get("skew") or "").strip():
+                raise ReportError(f"{path}: related clock {row['clock']} has no skew")
+            skew[row["clock"]] = float(row["skew"])
+    return expected, related, skew
+
+
+def find_related(related, name):
+    for pattern, figures in related.items():
+        if fnmatch.fnmatchcase(name, pattern):
+            return pattern, figures
+    return None, None
+
+
+def sampler_spacing(related, capture):
+    """Least time between two edges of the clocks that share the source and
+    frequency of the capture clock, both edges of each counted, or None when
+    the capture clock has no such partner. A group of such clocks samples one
+    signal at every edge, so its arrival bound is that spacing."""
+    _, figures = find_related(related, capture)
+    group = [phase for source, mhz, phase in related.values() if (source, mhz) == figures[:2]] if figures else []
+    if len(group) < 2:
+        return None
+    phases = sorted({(phase + offset) % 360.0 for phase in group for offset in (0.0, 180.0)})
+    gaps = [(phases[(index + 1) % len(phases)] - phase) % 360.0 or 360.0 for index, phase in enumerate(phases)]
+    return min(gaps) / 360.0 * 1000.0 / figures[1]
 
 
 def edge_distance(related, launch, launch_edge, capture, capture_edge):
     """Time from a launch edge to the next capture edge of a clock of the same
     source and frequency, or None when the clocks are not related."""
-    def find(name):
-        for pattern, figures in related.items():
-            if fnmatch.fnmatchcase(name, pattern):
-                return figures
-        return None
-    first, second = find(launch), find(capture)
+    first, second = find_related(related, launch)[1], find_related(related, capture)[1]
     if not first or not second or first[:2] != second[:2]:
         return None
     start = first[2] + (180.0 if launch_edge == "negedge" else 0.0)
@@ -339,20 +392,74 @@ def classify(endpoint, port, cone, synth_cells, scope, known, captures, sources=
     return "unsynchronized", path or "top", False
 
 
+class ClockNets:
+    """Net on a cell pin of the routed netlist, by the names of the report."""
+
+    def __init__(self, routed, names):
+        self.cells = routed["cells"]
+        self.names = names
+
+    def get(self, key):
+        cell = self.cells.get(key[0])
+        bits = cell["connections"].get(key[1], []) if cell else []
+        return self.names.get(bits[0]) if bits and isinstance(bits[0], int) else None
+
+
+def flop_edges(routed):
+    return {name: "negedge" if cell.get("parameters", {}).get("CLKMUX") == "INV" else "posedge"
+            for name, cell in routed["cells"].items() if cell["type"] == "TRELLIS_FF"}
+
+
+def sdf_checks(timing, analysis, related, skew, periods):
+    """Hold slack of every checked cell input and the setup figure of every
+    related-clock endpoint, from the routed delays of the SDF.
+
+    A launch counts for hold when it runs on the capture clock, on a clock
+    related to it in the clock table or on a clock with the same source pin.
+    Arrivals start at the clock source, so the insertion delays of launch and
+    capture are both in the figures. Launch and capture are taken at the same
+    corner, the least delays of the SDF or the greatest, because a clock path
+    that both share cannot be fast and slow at once. Between two related
+    clocks the table's assumed skew of both is added, because nextpnr gives
+    the global network no delay."""
+    hold, setup = {}, {}
+    for (cell, pin), items in sorted(timing.checks.items()):
+        for clock_pin, setup_time, hold_time in items:
+            capture, capture_edge = analysis.launch(cell, clock_pin)
+            origin, clock_early, clock_late = analysis.clock(cell, clock_pin)
+            for (launch, launch_edge), (early, late) in sorted(analysis.arrival(cell, pin).items()):
+                extra = 0.0
+                if launch == capture or analysis.origins.get(launch) == {origin}:
+                    margin = 0.0 if launch_edge == capture_edge else periods(capture) / 2
+                else:
+                    distance = edge_distance(related, launch, launch_edge, capture, capture_edge)
+                    if distance is None:
+                        continue
+                    extra = skew[find_related(related, launch)[0]] + skew[find_related(related, capture)[0]]
+                    setup[(cell, pin, launch, launch_edge)] = (
+                        max(late - clock_late, early - clock_early) + setup_time + extra, distance)
+                    margin = periods(capture) - distance
+                slack = min(early - clock_early, late - clock_late) + margin - hold_time - extra
+                if capture not in hold or slack < hold[capture][0]:
+                    hold[capture] = (slack, f"{launch} -> {cell}.{pin}")
+    return hold, setup
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--routed", required=True)
+    parser.add_argument("--sdf", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--quasi-static")
     parser.add_argument("--output")
     args = parser.parse_args()
 
     try:
-        clocks, pair_delays, quiet = parse_log(args.log)
-        expected, related = read_expected(args.clocks)
+        clocks, pair_delays, quiet, related_failures, (hold_count, hold_violations) = parse_log(args.log)
+        expected, related, skew = read_expected(args.clocks)
         table = read_quasi_static(args.quasi_static) if args.quasi_static else []
         with open(args.report) as handle:
             report = json.load(handle)
@@ -368,7 +475,8 @@ def main():
             raise ReportError("the report and the log list different clocks")
         module = netlist.load(args.netlist)
         routed = netlist.load(args.routed)
-    except (OSError, ValueError, KeyError, re.error, ReportError, netlist.NetlistError) as error:
+        timing = sdf.Sdf(args.sdf)
+    except (OSError, ValueError, KeyError, re.error, ReportError, netlist.NetlistError, sdf.SdfError) as error:
         print(f"timing: {error}", file=sys.stderr)
         return 1
 
@@ -390,7 +498,6 @@ def main():
         if not any(fnmatch.fnmatchcase(name, pattern) for pattern, _ in expected):
             failures.append(f"clock {name}: not in the expected clock list")
 
-    hold = defaultdict(lambda: float("inf"))
     crossings = []
     cells, scope, known = netlist.attribute_scopes(module)
     cone = Cone(routed)
@@ -403,14 +510,33 @@ def main():
     cone.clock_nets = clock_nets
     for name, parameter, clock, first in dsp_clock_mismatches(routed, clock_nets):
         failures.append(f"multiplier {name}: {parameter} is on {clock}, but nextpnr times the cell on CLK0 ({first})")
+
+    # HOLD
+    # nextpnr checks hold itself and lists up to ten violations; the slack of
+    # every clock comes from the SDF.
+    failures.extend(f"nextpnr related-clock path: {line}" for line in related_failures)
+    for launch, capture, slack in hold_violations:
+        failures.append(f"nextpnr hold violation {launch} -> {capture}: {slack:.2f} ns")
+    if hold_count > len(hold_violations):
+        failures.append(f"nextpnr lists {hold_count} hold violations, {len(hold_violations)} shown")
+
+    def period(name):
+        if name not in clocks:
+            raise ReportError(f"clock {name} has no constraint")
+        return 1000.0 / clocks[name]["target"]
+
+    try:
+        analysis = sdf.Analysis(timing, ClockNets(routed, clock_nets), flop_edges(routed))
+        hold, related_setup = sdf_checks(timing, analysis, related, skew, period)
+    except (sdf.SdfError, ReportError, KeyError) as error:
+        print(f"timing: hold analysis: {error}", file=sys.stderr)
+        return 1
     try:
         for net in report["detailed_net_timings"]:
             launch, launch_edge = clock_edge(net["event"])
             for endpoint in net["endpoints"]:
                 capture, capture_edge = clock_edge(endpoint["event"])
-                shortest, longest = endpoint["delay"]
-                if launch == capture and launch != "<async>":
-                    hold[launch] = min(hold[launch], shortest)
+                longest = endpoint["delay"][1]
                 if capture == "<async>":
                     continue
                 if endpoint["cell"] not in routed["cells"]:
@@ -425,14 +551,26 @@ def main():
                     if source == capture:
                         continue
                     distance = edge_distance(related, source, source_edge, capture, capture_edge)
+                    delay = longest
                     if distance is not None and not cone.sources(endpoint["cell"], endpoint["port"])[1]:
+                        # routed delay with both insertion delays, the setup
+                        # time and the assumed skew of the two global clocks
                         kind, good = "related clock, edge bound", True
                         path = module_of(endpoint["cell"], cells, scope, known)[1] or "top"
+                        figures = related_setup.get((endpoint["cell"], endpoint["port"], source, source_edge))
+                        if figures is None:
+                            raise ReportError(f"no SDF figure for {source} -> {endpoint['cell']}.{endpoint['port']}")
+                        delay = figures[0]
                     else:
                         direct = cone.sources(endpoint["cell"], endpoint["port"], direct=True)[2]
                         kind, path, good = classify(endpoint["cell"], endpoint["port"], cone, cells, scope, known,
                                                     captures, cone.clocked(direct, source), table)
-                    crossings.append((source, capture, endpoint["cell"], endpoint["port"], kind, path, good, longest,
+                        if kind == "async_reg capture":
+                            # a sampler of a clock group with several phases
+                            # must settle before the next edge of the group
+                            distance = sampler_spacing(related, capture)
+                            kind = "async_reg capture" if distance is None else "async_reg phase sampler"
+                    crossings.append((source, capture, endpoint["cell"], endpoint["port"], kind, path, good, delay,
                                       distance))
     except (KeyError, ValueError, ReportError) as error:
         print(f"timing: unparsed report entry: {error}", file=sys.stderr)
@@ -441,23 +579,34 @@ def main():
     lines.append(f"{'clock':<24}{'target MHz':>12}{'Fmax MHz':>10}{'setup ns':>10}{'hold ns':>9}  result")
     for name, figures in sorted(clocks.items()):
         if figures["fmax"] is None:
-            lines.append(f"{name:<24}{figures['target']:>12.2f}{'-':>10}{'-':>10}{'-':>9}  no interior paths")
+            shortest, where = hold.get(name, (None, None))
+            text = "-" if shortest is None else f"{shortest:.2f}"
+            if shortest is not None and shortest < 0:
+                failures.append(f"clock {name}: hold slack {shortest:.2f} ns ({where})")
+            lines.append(f"{name:<24}{figures['target']:>12.2f}{'-':>10}{'-':>10}{text:>9}  no interior paths")
             continue
         period = 1000.0 / figures["target"]
         slack = period - 1000.0 / figures["fmax"]
-        shortest = hold.get(name)
+        shortest, where = hold.get(name, (None, None))
         if shortest is None:
             failures.append(f"clock {name}: no hold figure")
             shortest = float("nan")
         good = figures["result"] == "PASS" and slack >= 0 and shortest >= 0
         if not good:
-            failures.append(f"clock {name}: setup slack {slack:.2f} ns, shortest path {shortest:.2f} ns")
+            failures.append(f"clock {name}: setup slack {slack:.2f} ns, hold slack {shortest:.2f} ns ({where})")
         lines.append(f"{name:<24}{figures['target']:>12.2f}{figures['fmax']:>10.2f}{slack:>10.2f}{shortest:>9.2f}  "
                      f"{'PASS' if good else 'FAIL'}")
+    # clocks that nextpnr does not constrain, such as one made by logic
+    for name, (shortest, where) in sorted(hold.items()):
+        if name not in clocks:
+            good = shortest >= 0
+            if not good:
+                failures.append(f"clock {name}: hold slack {shortest:.2f} ns ({where})")
+            lines.append(f"{name:<24}{'-':>12}{'-':>10}{'-':>10}{shortest:>9.2f}  {'PASS' if good else 'FAIL'}")
 
     # CROSSINGS
     lines.append("")
-    lines.append(f"{'launch':<12}{'capture':<12}{'kind':<28}{'delay ns':>9}{'bound ns':>9}  result  endpoint")
+    lines.append(f"{'launch':<24}{'capture':<24}{'kind':<28}{'delay ns':>9}{'bound ns':>9}  result  endpoint")
     for pair in pair_delays:
         if "<async>" not in pair and not any((c[0], c[1]) == pair for c in crossings):
             failures.append(f"crossing {pair[0]} -> {pair[1]}: in the log but without endpoints")
@@ -469,12 +618,12 @@ def main():
         within = longest <= bound
         if not (good and within):
             failures.append(f"crossing {launch} -> {capture} at {cell}.{port}: {kind}, {longest:.2f} ns")
-        lines.append(f"{launch:<12}{capture:<12}{kind:<28}{longest:>9.2f}{bound:>9.2f}  "
+        lines.append(f"{launch:<24}{capture:<24}{kind:<28}{longest:>9.2f}{bound:>9.2f}  "
                      f"{'PASS' if good and within else 'FAIL':<6}  {path}: {cell}.{port}")
     rams = dual_clock_rams(routed, cone)
     for (write, read, kind), memories in sorted(rams.items()):
         for memory in sorted(memories):
-            lines.append(f"{write:<12}{read:<12}{'dual-clock ' + kind:<28}{'':>9}{'':>9}  "
+            lines.append(f"{write:<24}{read:<24}{'dual-clock ' + kind:<28}{'':>9}{'':>9}  "
                          f"{'listed':<6}  {memory}")
     unclocked = sum(1 for pair in pair_delays if "<async>" in pair)
     lines.append("")

@@ -92,11 +92,11 @@ define flow_pnr
 	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
-	    --report $(2)/report.json --detailed-timing-report \
+	    --report $(2)/report.json --detailed-timing-report --sdf $(2)/routed.sdf \
 	    --write $(2)/routed.json --textcfg $(2)/$(FLOW_TOP).config \
 	    --log $(2)/nextpnr.log -q > $(2)/stdout.txt 2>&1; echo $$? > $(2)/nextpnr.status
 	$(PYTHON) flow/timing.py --log $(2)/nextpnr.log --report $(2)/report.json \
-	    --netlist $(1) --routed $(2)/routed.json --clocks $(FLOW_CLOCKS) \
+	    --netlist $(1) --routed $(2)/routed.json --sdf $(2)/routed.sdf --clocks $(FLOW_CLOCKS) \
 	    $(if $(FLOW_QUASI_STATIC),--quasi-static $(FLOW_QUASI_STATIC)) --output $(2)/timing.txt > /dev/null 2>&1; echo $$? > $(2)/timing.status
 	$(PYTHON) flow/placement.py --routed $(2)/routed.json --netlist $(1) \
 	    --budget $(FLOW_BUDGET) --rows $(FLOW_ROWS) --output $(2)/rows.txt \
@@ -104,7 +104,7 @@ define flow_pnr
 endef
 
 $(BUILD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) flow/timing.py flow/placement.py $(FLOW_CLOCKS) \
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) flow/timing.py flow/sdf.py flow/placement.py $(FLOW_CLOCKS) \
         $(FLOW_QUASI_STATIC)
 	$(call flow_pnr,$<,$(@D),$*)
 

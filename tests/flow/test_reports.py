@@ -5,8 +5,10 @@ import sys
 
 import pytest
 
+import floorplan
 import netlist
 import pins
+import sdf
 import timing
 from conftest import ROOT
 
@@ -27,7 +29,8 @@ def write(tmp_path, name, text):
 
 
 def test_log_summary_is_parsed(tmp_path):
-    clocks, delays, _ = timing.parse_log(write(tmp_path, "good.log", SUMMARY))
+    clocks, delays, _, related, hold = timing.parse_log(write(tmp_path, "good.log", SUMMARY))
+    assert related == [] and hold == (0, [])
     assert clocks["clk_cxl"]["target"] == 122.88
     assert delays[("clk_cxl", "clk_ctl")] == 2.42
 
@@ -53,13 +56,13 @@ def test_unfinished_run_fails(tmp_path):
 def test_failing_clock_is_parsed_as_fail(tmp_path):
     text = SUMMARY.replace("Info: Max frequency for clock '$glbnet$clk_cxl': 141.64 MHz (PASS",
                            "ERROR: Max frequency for clock '$glbnet$clk_cxl': 101.64 MHz (FAIL")
-    clocks, _, _ = timing.parse_log(write(tmp_path, "fail.log", text))
+    clocks = timing.parse_log(write(tmp_path, "fail.log", text))[0]
     assert clocks["clk_cxl"]["result"] == "FAIL"
 
 
 def test_clock_without_paths_is_kept_apart(tmp_path):
     text = SUMMARY.replace("\n\nInfo: Max delay", "\nInfo: Clock 'clk_txfwd' has no interior paths\n\nInfo: Max delay")
-    clocks, _, quiet = timing.parse_log(write(tmp_path, "quiet.log", text))
+    clocks, _, quiet, _, _ = timing.parse_log(write(tmp_path, "quiet.log", text))
     assert quiet == {"clk_txfwd"} and "clk_txfwd" not in clocks
 
 
@@ -200,3 +203,131 @@ def test_multiplier_on_another_slice_clock_fails():
     assert timing.dsp_clock_mismatches(alone, names) == []
     same = {"cells": {"mult": multiplier("CLK2", 20, 20)}}
     assert timing.dsp_clock_mismatches(same, names) == []
+
+
+HOLD = """Info: Routing complete.
+
+Info: 1 Hold/min time violations (showing 10 worst paths):
+
+ERROR: Hold/min time violation for clock 'clk_cxl':
+Info:       type curr  total name
+Info:   clk-to-q  0.33  0.33 Source a_TRELLIS_FF_Q.Q
+Info:    routing  0.12  0.45 Net a (35,4) -> (35,4)
+Info:       hold -0.23 -0.08 Source b_TRELLIS_FF_Q.M
+Info: 0.10 ns logic, 0.12 ns routing
+
+"""
+
+
+def test_nextpnr_hold_violation_is_parsed(tmp_path):
+    _, _, _, _, hold = timing.parse_log(write(tmp_path, "hold.log", HOLD + SUMMARY))
+    assert hold == (1, [("clk_cxl", "clk_cxl", -0.08)])
+
+
+def test_hold_count_without_its_paths_fails(tmp_path):
+    text = "\n".join(line for line in HOLD.splitlines() if "hold -0.23" not in line) + "\n" + SUMMARY
+    with pytest.raises(timing.ReportError, match="none was parsed"):
+        timing.parse_log(write(tmp_path, "cut_hold.log", text))
+
+
+def test_failing_related_clock_line_is_kept(tmp_path):
+    text = SUMMARY.replace("\n\nInfo: Max delay", "\nERROR: Max frequency for posedge a          -> posedge b: "
+                           "-694.44 MHz (FAIL at 100.00 MHz)\n\nInfo: Max delay")
+    related = timing.parse_log(write(tmp_path, "related.log", text))[3]
+    assert related == ["Max frequency for posedge a -> posedge b: -694.44 MHz (FAIL at 100.00 MHz)"]
+
+
+def test_sampler_bound_is_the_spacing_of_the_group_edges():
+    related = {"clk_cxl": ("pll", 122.88, 0.0), "clk_txfwd": ("pll", 122.88, 90.0), "clk_slv": ("other", 92.16, 0.0)}
+    quarter = 1000.0 / 122.88 / 4
+    assert timing.sampler_spacing(related, "clk_cxl") == pytest.approx(quarter)
+    assert timing.sampler_spacing(related, "clk_txfwd") == pytest.approx(quarter)
+    assert timing.sampler_spacing(related, "clk_slv") is None
+    assert timing.sampler_spacing(related, "clk_ctl") is None
+
+
+def test_related_clock_needs_a_skew(tmp_path):
+    path = write(tmp_path, "clocks.csv", "clock,mhz,port,source,phase,skew\nclk_cxl,122.88,,pll,0,\n")
+    with pytest.raises(timing.ReportError, match="has no skew"):
+        timing.read_expected(path)
+
+
+SDF = """(DELAYFILE
+  (SDFVERSION "3.0")
+  (DESIGN "top")
+  (VENDOR "nextpnr")
+  (PROGRAM "nextpnr")
+  (DIVIDER /)
+  (TIMESCALE 1ps)
+  (CELL
+    (CELLTYPE "top")
+    (INSTANCE )
+    (DELAY
+      (ABSOLUTE
+        (INTERCONNECT clk\\$tr_io/O a/CLK (1000:1100:1200) (1000:1100:1200))
+        (INTERCONNECT clk\\$tr_io/O late/A (1000:1100:1200) (1000:1100:1200))
+        (INTERCONNECT late/F b/CLK (500:600:700) (500:600:700))
+        (INTERCONNECT a/Q b/M (100:120:140) (100:120:140))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE late)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (150:165:180) (150:165:180))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE a)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE b)
+    (TIMINGCHECK
+      (SETUPHOLD (posedge M) (posedge CLK) (0:0:0) (196:213:231))
+    )
+    )
+)
+"""
+
+
+def test_hold_slack_counts_the_late_capture_clock(tmp_path):
+    timing_sdf = sdf.Sdf(write(tmp_path, "top.sdf", SDF))
+    nets = {("a", "CLK"): "clk", ("b", "CLK"): "clk_late"}
+    analysis = sdf.Analysis(timing_sdf, nets, {})
+    hold, setup = timing.sdf_checks(timing_sdf, analysis, {}, {}, lambda name: 10.0)
+    # launch 1.0 + 0.329 + 0.1 against capture 1.0 + 0.15 + 0.5 at the least
+    # delays, 1.2 + 0.395 + 0.14 against 1.2 + 0.18 + 0.7 at the greatest
+    assert hold["clk_late"][0] == pytest.approx(min(1.429 - 1.65, 1.735 - 2.08) - 0.231)
+    assert setup == {}
+
+
+def test_unparsed_sdf_line_fails(tmp_path):
+    with pytest.raises(sdf.SdfError, match="unparsed line"):
+        sdf.Sdf(write(tmp_path, "odd.sdf", SDF.replace("(TIMESCALE 1ps)", "(TIMESCALE 1ps)\n  (SOMETHING 1)")))
+
+
+def test_overlapping_regions_that_ask_too_much_fail():
+    first = {("x", x) for x in range(0, 10)}
+    second = {("x", x) for x in range(6, 16)}
+    found = floorplan.overcommitted({"a": first, "b": second}, {"a": 9, "b": 8})
+    assert found == ["a and b overlap and have 16 sites together for 17"]
+    assert floorplan.overcommitted({"a": first, "b": second}, {"a": 10, "b": 6}) == []
+    assert floorplan.overcommitted({"a": first, "b": {("x", 20)}}, {"a": 10, "b": 1}) == []
+    assert floorplan.overcommitted({"a": first}, {"a": 11}) == ["a has 10 sites for 11"]
+
+
+def test_only_cells_named_at_the_top_count_as_top_level():
+    assert floorplan.top_level("fwd_back_TRELLIS_FF_Q")
+    assert floorplan.top_level("tick_TRELLIS_FF_Q_DI_LUT4_Z$CCU2_COMB0")
+    assert not floorplan.top_level("path[0].guard.gain_TRELLIS_FF_Q")
+    assert not floorplan.top_level("$abc$1234$lut$aiger5$88")

@@ -30,7 +30,7 @@ def test_nextpnr_run_keeps_every_input_and_report():
     recipe = read("mk/flow.mk").split("define flow_pnr", 1)[1].split("endef", 1)[0]
     for option in ("$(NEXTPNR_DEVICE)", "--json $(1)", "--lpf $(FLOW_LPF)", "--seed $(3)",
                    "--pre-place flow/floorplan.py", "--report $(2)/report.json",
-                   "--detailed-timing-report", "--write $(2)/routed.json", "--textcfg"):
+                   "--detailed-timing-report", "--sdf $(2)/routed.sdf", "--write $(2)/routed.json", "--textcfg"):
         assert option in recipe, f"nextpnr run lacks {option}"
 
 

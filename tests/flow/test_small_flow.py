@@ -1,6 +1,7 @@
 import glob
 import json
 import os
+import re
 import subprocess
 
 import pytest
@@ -10,16 +11,17 @@ from conftest import ROOT
 CASES = os.path.join("tests", "cases", "flow")
 
 
-def small_flow(build, sources, targets, clocks="small_clocks.csv", quasi_static="small_quasi_static.csv"):
+def small_flow(build, sources, targets, clocks="small_clocks.csv", quasi_static="small_quasi_static.csv",
+               top="small_top", budget="small_budget.csv"):
     settings = [
         f"BUILD={build}",
-        "FLOW_TOP=small_top",
+        f"FLOW_TOP={top}",
         f"FLOW_TOP_FILE={sources[0]}",
         "FLOW_RTL=" + " ".join(sources),
-        f"FLOW_LPF={CASES}/small_top.lpf",
+        f"FLOW_LPF={CASES}/{top}.lpf",
         f"FLOW_CLOCKS={clocks if os.path.isabs(clocks) else CASES + '/' + clocks}",
         f"FLOW_QUASI_STATIC={CASES + '/' + quasi_static if quasi_static else ''}",
-        f"FLOW_BUDGET={CASES}/small_budget.csv",
+        f"FLOW_BUDGET={CASES}/{budget}",
         f"FLOW_FLOORPLAN_TABLE={CASES}/small_floorplan.csv",
         "FLOW_PARAMS=",
         "FLOW_PIN_BANKS=",
@@ -55,8 +57,9 @@ def test_crossings_are_listed_and_synchronized(good_run):
     for kind in ("two-flop synchronizer", "held data", "dual-clock distributed RAM", "OR of registered resets",
                  "async_reg capture", "related clock, edge bound", "quasi-static setting", "no interior paths"):
         assert kind in text
-    for pair in ("clk_cxl     clk_slv", "clk_slv     clk_cxl", "clk_slv     clk_ctl", "clk_cxl     clk_ctl"):
-        assert pair in text
+    pairs = {tuple(line.split()[:2]) for line in text.splitlines()}
+    for pair in (("clk_cxl", "clk_slv"), ("clk_slv", "clk_cxl"), ("clk_slv", "clk_ctl"), ("clk_cxl", "clk_ctl")):
+        assert pair in pairs
 
 
 def test_floorplan_puts_the_multiplier_on_its_row(good_run):
@@ -76,6 +79,45 @@ def test_floorplan_puts_the_multiplier_on_its_row(good_run):
         assert handle.read(8) == b"\x89PNG\r\n\x1a\n"
 
 
+def test_logic_region_keeps_the_logic_of_its_instance(good_run):
+    build, _ = good_run
+    with open(os.path.join(build, "pnr-1", "stdout.txt")) as handle:
+        assert "mac (small_mac) -> logic in rows 35 to 40" in handle.read()
+    with open(os.path.join(build, "pnr-1", "routed.json")) as handle:
+        design = json.load(handle)
+    placed = [cell["attributes"]["NEXTPNR_BEL"] for module in design["modules"].values()
+              for name, cell in module["cells"].items()
+              if name.startswith("mac.") and cell["type"] in ("TRELLIS_COMB", "TRELLIS_FF")]
+    assert placed
+    for bel in placed:
+        x, y = (int(value) for value in re.match(r"X(\d+)/Y(\d+)/", bel).groups())
+        assert 92 <= x <= 126 and 35 <= y <= 40, bel
+
+
+def test_hold_figure_for_every_clock(good_run):
+    build, _ = good_run
+    with open(os.path.join(build, "pnr-1", "timing.txt")) as handle:
+        table = handle.read().split("\n\n")[0].splitlines()[1:]
+    for line in table:
+        if "no interior paths" not in line:
+            assert float(line.split()[4]) >= 0, line
+
+
+def test_late_capture_clock_fails_hold(tmp_path):
+    build = str(tmp_path / "build")
+    result = small_flow(build, [f"{CASES}/hold_top.v"], ["synth", "pnr-seed", "FLOW_FLOORPLAN=0"],
+                        clocks="hold_clocks.csv", quasi_static="", top="hold_top", budget="hold_budget.csv")
+    assert result.returncode != 0
+    with open(os.path.join(build, "pnr-1-free", "timing.txt")) as handle:
+        failures = [line for line in handle.read().splitlines() if line.startswith("FAIL")]
+    # nextpnr 0.11.1 applies the delay between related clocks with the wrong
+    # sign, so it flags the path back into clk, while the SDF figure finds
+    # the late capture on chain[8]
+    assert any(line.startswith("FAIL nextpnr hold violation") for line in failures), failures
+    assert any(line.startswith("FAIL clock chain[8]: hold slack -") and "capture_TRELLIS_FF_Q" in line
+               for line in failures), failures
+
+
 def test_floorplan_without_enough_sites_fails(tmp_path):
     table = tmp_path / "floorplan.csv"
     table.write_text("module,instance,row,columns\nsmall_mac,*,34,0-3\n")
@@ -84,7 +126,7 @@ def test_floorplan_without_enough_sites_fails(tmp_path):
                         ["synth", "pnr-seed", f"FLOW_FLOORPLAN_TABLE={table}"])
     assert result.returncode != 0
     with open(os.path.join(build, "pnr-1", "stdout.txt")) as handle:
-        assert "has 0 multiplier sites for 1 multipliers" in handle.read()
+        assert "multiplier_row_34_x0_3 has 0 sites for 1" in handle.read()
 
 
 def test_logic_before_a_synchronizer_fails(tmp_path):

@@ -8,7 +8,7 @@ module small_top (
 );
 
     // CLOCKS
-    wire clk_cxl, clk_slv, clk_ctl, clk_fwd, locked;
+    wire clk_cxl, clk_slv, clk_ctl, clk_fwd, clk_fwd_pll, locked;
 
     (* FREQUENCY_PIN_CLKI = "30.72", FREQUENCY_PIN_CLKOP = "122.88",
        FREQUENCY_PIN_CLKOS = "92.16", FREQUENCY_PIN_CLKOS2 = "61.44",
@@ -24,8 +24,12 @@ module small_top (
         .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
         .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
         .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(clk_cxl), .CLKOS(clk_slv), .CLKOS2(clk_ctl), .CLKOS3(clk_fwd), .LOCK(locked)
+        .CLKOP(clk_cxl), .CLKOS(clk_slv), .CLKOS2(clk_ctl), .CLKOS3(clk_fwd_pll), .LOCK(locked)
     );
+
+    // A clock with one load would stay on fabric routing, several ns behind
+    // clk_cxl, so it takes a global buffer as the product's clocks do.
+    DCCA fwd_buffer (.CLKI(clk_fwd_pll), .CE(1'b1), .CLKO(clk_fwd));
 
     // RESETS
     wire rst_cxl, rst_slv, rst_ctl;

@@ -416,9 +416,14 @@ module canceller_taps #(
     wire [33:0] low_re   = {1'b0, acc1[32:0]} - {1'b0, acc3[32:0]};
     wire [33:0] low_im   = {1'b0, acc1[32:0]} + {1'b0, acc2[32:0]};
     wire [4:0]  top_re   = acc1[37:33] - acc3[37:33];
-    wire [4:0]  minus_re = acc3[37:33] - acc1[37:33];
     wire [4:0]  top_im   = acc1[37:33] + acc2[37:33];
-    wire [4:0]  more_im  = acc1[37:33] + acc2[37:33] + 5'd1;
+
+    // Yosys would form these two from the two above, one chain behind the
+    // other. The constant LSB of each sum makes them adders of their own.
+    wire [5:0]  minus_wide = {acc3[37:33], 1'b0} - {acc1[37:33], 1'b0};
+    wire [5:0]  more_wide  = {acc1[37:33], 1'b1} + {acc2[37:33], 1'b1};
+    wire [4:0]  minus_re   = minus_wide[5:1];
+    wire [4:0]  more_im    = more_wide[5:1];
 
     // Each select below is one LUT, and the kept wires stop abc from
     // merging them into a deeper net behind the late carry. For either

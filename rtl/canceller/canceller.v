@@ -424,13 +424,17 @@ module canceller #(
     // multipliers without a gate. adapt is read from the port with the
     // tick and from adapt_n after it.
     reg signed [17:0] cd_re, cd_im;
+    reg               odd_cd;                    // cd_re[0] ^ cd_im[0]
     wire              live = p[0] ? adapt : adapt_n;
+    wire [35:0]       cd_next = ({36{live}} & (({36{p[0]}} & cur_pi[3*36 +: 36]) | ({36{p[1]}} & cap_g)
+                                             | ({36{p[2]}} & cur_pi[0*36 +: 36]) | ({36{p[3]}} & cur_pi[1*36 +: 36])
+                                             | ({36{p[4]}} & cur_pi[2*36 +: 36])))
+                              | ({36{p[6]}} & cap_rh[3*36 +: 36]) | ({36{p[7]}} & cap_rh[0*36 +: 36]);
 
-    always @(posedge clk)
-        {cd_re, cd_im} <= ({36{live}} & (({36{p[0]}} & cur_pi[3*36 +: 36]) | ({36{p[1]}} & cap_g)
-                                       | ({36{p[2]}} & cur_pi[0*36 +: 36]) | ({36{p[3]}} & cur_pi[1*36 +: 36])
-                                       | ({36{p[4]}} & cur_pi[2*36 +: 36])))
-                        | ({36{p[6]}} & cap_rh[3*36 +: 36]) | ({36{p[7]}} & cap_rh[0*36 +: 36]);
+    always @(posedge clk) begin
+        {cd_re, cd_im} <= cd_next;
+        odd_cd         <= cd_next[18] ^ cd_next[0];
+    end
 
     wire signed [17:0] et_re, et_im;        // eta_j(n) moved by d2, for c(n+2)
     wire               et_odd;              // et_re[0] ^ et_im[0]
@@ -451,7 +455,6 @@ module canceller #(
     wire signed [18:0] dif_dc = cd_im - cd_re;
     wire signed [18:0] sum_cd = cd_re + cd_im;
     wire               odd_ab = use_et ? et_odd : e_odd;
-    wire               odd_cd = cd_re[0] ^ cd_im[0];
 
     reg signed [19:0] corr_re, corr_im;
     wire signed [35:0] ku_p1, ku_p2, ku_p3;
@@ -637,9 +640,9 @@ module canceller #(
     assign ra_a = p[0] ? e_diff_re[17:0] : et_part;
     assign rb_a = p[0] ? e_diff_im[17:0] : et_part;
 
-    // The parity of e and et for the Karatsuba correction is kept in its
-    // own register. Read off A + B, it would put the sum's chain in front
-    // of the correction adder.
+    // The parities of e, et and cd for the Karatsuba correction are kept
+    // in registers of their own. Read off A + B or C + D, they would put
+    // the sum's chain in front of the correction adder.
     always @(posedge clk or posedge rst)
         if (rst) begin
             e_re  <= 18'sd0;

@@ -41,9 +41,10 @@ def half_octaves(v):
 # SCHEDULE
 
 class Schedule:
-    """Step size of one path. It starts large after every restart, cut or rise of the
-    residual and is halved in steps once the path has settled, and with follow set it
-    is raised by one octave of step per octave of power that the gain is below its target."""
+    """Step size of one path. It starts large after every restart, every move of the
+    gain to another half octave and every rise of the residual, and is halved in steps
+    while the gain holds. With follow set it is raised by one octave of step per octave
+    of power that the gain is below its target."""
 
     def __init__(self, word, target):
         self.s = ScheduleSettings(word)
@@ -56,6 +57,7 @@ class Schedule:
         self.short = 0
         self.long = 0
         self.gain_prev = 0
+        self.half_prev = 0
         self.below = 0
 
     @property
@@ -83,15 +85,20 @@ class Schedule:
         long = self.long >> LONG_SHIFT
         risen = short > long + (long >> s.rise)
 
-        # gain below its target
-        self.below = max(half_octaves(self.target) - half_octaves(gain), 0) if s.follow else 0
-
-        # restart or climb
-        cut = gain < self.gain_prev
+        # gain below its target, and moved to another half octave
+        half = half_octaves(gain)
+        self.below = max(half_octaves(self.target) - half, 0) if s.follow else 0
+        moved = half != self.half_prev
+        rising = gain > self.gain_prev
+        self.half_prev = half
         self.gain_prev = gain
-        if not adapt or cut or risen:
+
+        # restart, wait while the gain rises, or climb
+        if not adapt or moved or risen:
             self.level = 0
             self.count = 0
+        elif rising:
+            pass
         elif s.k_fast + self.level < s.k_slow:
             if (self.count >> (s.dwell + self.level)) & 1:
                 self.level += 1

@@ -42,9 +42,9 @@ def test_dwell_check_fails_on_a_dwell_one_octave_longer():
     assert first_samples(ks) != CLIMB
 
 
-def test_restart_on_adapt_drop_gain_cut_and_residual_rise():
-    word = schedule_word(k_slow=8, k_fast=4, dwell=2)
-    for event in ("adapt", "cut", "rise"):
+def test_restart_on_adapt_drop_gain_move_and_residual_rise():
+    word = schedule_word(k_slow=8, k_fast=4, dwell=2, follow=0)
+    for event in ("adapt", "cut", "ramp", "rise"):
         schedule = settled(word)
         for _ in range(3000):
             schedule.step(QUIET, 1, TARGET)
@@ -52,11 +52,12 @@ def test_restart_on_adapt_drop_gain_cut_and_residual_rise():
         if event == "adapt":
             k = schedule.step(QUIET, 0, TARGET)
         elif event == "cut":
-            k = schedule.step(QUIET, 1, TARGET - 1)
-            assert k == 4
-            # a gain that rises again is the ramp and no restart
-            k = schedule.step(QUIET, 1, TARGET)
-            assert k == 4 and schedule.count == 1
+            k = schedule.step(QUIET, 1, TARGET // 4)
+        elif event == "ramp":
+            # a rise within the half octave holds the level, and one across it restarts
+            k = schedule.step(QUIET, 1, TARGET + 1)
+            assert k == 8 and schedule.level == 4
+            k = schedule.step(QUIET, 1, 0x8000)
         else:
             # the short meter needs some samples to pass 1.5 times the long one
             for n in range(200):
@@ -64,7 +65,15 @@ def test_restart_on_adapt_drop_gain_cut_and_residual_rise():
                 if k == 4:
                     break
             assert 10 < n < 100
-        assert k == 4
+        assert k == 4 and schedule.count == 0
+
+
+def test_dwell_waits_while_the_gain_rises():
+    schedule = settled(schedule_word(k_slow=9, k_fast=5, dwell=4))
+    gains = [0x6000 + 4 * n for n in range(300)] + [0x6000 + 4 * 300] * 300
+    ks = [schedule.step(QUIET, 1, gain) for gain in gains]
+    assert set(ks[:300]) == {5}
+    assert first_samples(ks[300:]) == CLIMB
 
 
 def test_no_restart_while_the_residual_holds_its_level():

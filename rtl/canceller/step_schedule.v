@@ -59,16 +59,19 @@ module step_schedule (
 
     reg [17:0] mag;
     reg [15:0] gain_prev;
+    reg [4:0]  half_prev;
     reg [4:0]  below;
-    reg        cut, adapt_a;
+    reg        moved, rising, adapt_a;
     reg        stage_b, stage_c, stage_d;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             mag       <= 18'd0;
             gain_prev <= 16'd0;
+            half_prev <= 5'd0;
             below     <= 5'd0;
-            cut       <= 1'b0;
+            moved     <= 1'b0;
+            rising    <= 1'b0;
             adapt_a   <= 1'b0;
             stage_b   <= 1'b0;
             stage_c   <= 1'b0;
@@ -79,7 +82,9 @@ module step_schedule (
             stage_d <= stage_c;
             if (tx_strobe) begin
                 mag       <= mag_re + mag_im;
-                cut       <= gain_n < gain_prev;
+                moved     <= gain_half != half_prev;
+                rising    <= gain_n > gain_prev;
+                half_prev <= gain_half;
                 gain_prev <= gain_n;
                 adapt_a   <= adapt_n;
                 below     <= (follow && target_half > gain_half) ? target_half - gain_half : 5'd0;
@@ -112,7 +117,7 @@ module step_schedule (
         else if (stage_c)
             risen <= {1'b0, short_mean} > threshold;
 
-    // STAGE D, RESTART OR CLIMB
+    // STAGE D, RESTART, WAIT WHILE THE GAIN RISES, OR CLIMB
     reg  [3:0]            level;
     reg  [COUNT_BITS-1:0] count;
     wire [4:0]            step_now = {2'b00, k_fast} + {1'b0, level};
@@ -124,10 +129,10 @@ module step_schedule (
             level <= 4'd0;
             count <= {COUNT_BITS{1'b0}};
         end else if (stage_d) begin
-            if (!adapt_a || cut || risen) begin
+            if (!adapt_a || moved || risen) begin
                 level <= 4'd0;
                 count <= {COUNT_BITS{1'b0}};
-            end else if (step_now < {1'b0, k_slow}) begin
+            end else if (!rising && step_now < {1'b0, k_slow}) begin
                 if (dwell_end) begin
                     level <= level + 4'd1;
                     count <= {COUNT_BITS{1'b0}};

@@ -12,7 +12,7 @@ RTL = os.path.join(ROOT, "rtl", "canceller", "step_schedule.v")
 
 # samples per case, the loop case runs the model's closed loop and is slow
 CASES = {"stress": 20000, "loop": 40000}
-BRANCHES = ("climbs", "restarts", "rises", "cuts", "floors")
+BRANCHES = ("climbs", "restarts", "rises", "moves", "waits", "floors")
 
 
 def run(cmd, cwd=None):

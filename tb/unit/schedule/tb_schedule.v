@@ -22,24 +22,26 @@ module tb_schedule;
     );
 
     // VECTORS
-    integer fd, got, n, errors, cycle, climbs, restarts, rises, cuts, floors;
+    integer fd, got, n, errors, cycle, climbs, restarts, rises, moves, waits, floors;
     reg [3:0]  v_reset, v_adapt, x_k;
     reg [15:0] v_gain, v_target, v_settings;
     reg [35:0] v_e;
 
     // branch counts, so that a case that never reaches a branch is seen
-    wire restart = !dut.adapt_a || dut.cut || dut.risen;
+    wire restart = !dut.adapt_a || dut.moved || dut.risen;
 
     always @(posedge clk)
         if (!rst && dut.stage_d) begin
-            if (!restart && dut.step_now < {1'b0, dut.k_slow} && dut.dwell_end)
+            if (!restart && !dut.rising && dut.step_now < {1'b0, dut.k_slow} && dut.dwell_end)
                 climbs = climbs + 1;
+            if (!restart && dut.rising && dut.level != 4'd0)
+                waits = waits + 1;
             if (restart && dut.level != 4'd0)
                 restarts = restarts + 1;
             if (dut.adapt_a && dut.risen)
                 rises = rises + 1;
-            if (dut.adapt_a && dut.cut)
-                cuts = cuts + 1;
+            if (dut.adapt_a && dut.moved)
+                moves = moves + 1;
         end
 
     initial begin
@@ -47,7 +49,8 @@ module tb_schedule;
         climbs = 0;
         restarts = 0;
         rises = 0;
-        cuts = 0;
+        moves = 0;
+        waits = 0;
         floors = 0;
         n = 0;
         fd = $fopen("vectors.hex", "r");
@@ -102,8 +105,8 @@ module tb_schedule;
             n = n + 1;
         end
         $fclose(fd);
-        $display("climbs %0d, restarts %0d, rises %0d, cuts %0d, samples at k_mu 0 %0d",
-                 climbs, restarts, rises, cuts, floors);
+        $display("climbs %0d, restarts %0d, rises %0d, moves %0d, waits %0d, samples at k_mu 0 %0d",
+                 climbs, restarts, rises, moves, waits, floors);
         if (n == 0)
             $display("FAIL no samples");
         else if (errors)

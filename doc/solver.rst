@@ -9,6 +9,11 @@ that the canceller reads in clk_cxl. The RAM keeps pi_0..2 in three DP16KD and
 the rest of the entry in distributed RAM. ``TAPS`` sets the window length L (24
 in the release image, 26 in the field image).
 
+The sections up to Loop timing describe the serial loop that the RTL builds,
+in which one cycle holds a product and a row sum. The section Look-ahead loop
+describes the loop that replaces it, with two cycles per step, and the
+arithmetic that the model carries for it.
+
 Schedule
 --------
 
@@ -211,6 +216,300 @@ start from a rescaled pt swap their operands for this. All of them are
 unconjugated, where the exchange of the two cross products does not change
 the sum.
 
+Look-ahead loop
+---------------
+
+The serial step above holds a product and a row sum in one cycle, about 10
+ns. The multiplier takes 3.05 ns from its input register to its product and
+the route to the carry-save level 1.41 ns, before the carry chain and the
+saturation start. The solver therefore closes clk_slv at 93.1 to 104.2 MHz
+alone against the 123 MHz aim, and no floorplan gives back 2 ns. The
+look-ahead loop below replaces it. It gives every product of the loop a cycle
+of its own.
+
+* In a multiplier cycle the operands leave fabric registers, pass one LUT
+  level (the saturation and the choice of operand, the ``solver_port`` cell
+  moved to this side of the register) and enter a MULT18X18D without input
+  registers, whose output register takes the product (``REGS=OUTPUT`` in the
+  Trellis timing data).
+* In the adder cycle that follows, the row sum of that product and a
+  registered partial sum is formed on the carry-save level and one carry
+  chain with its two bound chains. The register takes the sign, sum[30:14]
+  and the two bound signs, which are the inputs of ``solver_port`` today.
+
+A step then takes two cycles and a sample holds three steps. The serial
+sweep needs four dependent steps and the rescale of pi_3 in the same six
+cycles, so we rewrite the sweep twice, both times exactly:
+
+* The block exponent moves from the state words into the coefficients. Every
+  coefficient that multiplies a state word of the last sample is scaled by
+  2^dE once per sample, off the loop, and the loop multiplies pi_j(m-1) as
+  it left the adder. No shift is left on the loop.
+* Row 0 is put into rows 1 and 2. Row 1 starts from the partial sum v1 of row
+  0 after its pi_1(m-1) term, row 2 from the partial sum v2 after its
+  pi_2(m-1) term, and the state words that row 0 would still add come in
+  through look-ahead coefficients. Neither row waits for pi_0, which feeds
+  only row 3 and the entry.
+
+The loop of sample m is then la_13 pi_3(m-1) into pi_1, rho_21 pi_1 into pi_2
+and rho_32 pi_2 into pi_3(m), three steps in six cycles. The model carries
+this sweep as ``SolverCore(..., sweep="lookahead")`` and ``FastSolver``, bit
+for bit. Its default stays the serial sweep of the RTL in the tree, so that
+the unit and top-level testbenches keep comparing against it until the RTL of
+this loop replaces it.
+
+Equations
+~~~~~~~~~
+
+The matrix, U, dE and g are those of the canceller arithmetic document, and
+pi_j(m-1) are the words of the last entry. For the six upper elements that
+multiply a state word of the last sample, and the three look-ahead
+coefficients::
+
+    sc_ij  = sat(rsh(rho_ij, -dE), 18)                                ij = 01, 02, 03, 12, 13, 23
+    la_12  = sat(rnd(sc_12 * 2**14 - rho_10 * sc_02, 14), 18)
+    la_13  = sat(rnd(sc_13 * 2**14 - rho_10 * sc_03, 14), 18)
+    la_23  = sat(rnd(sc_23 * 2**14 - rho_20 * sc_03, 14), 18)
+
+rsh rounds half up when dE < 0 and shifts left when dE > 0, where the
+saturation then acts. rho_10 = conj(sig_1(m)) and rho_20 = conj(sig_2(m)).
+The sweep::
+
+    v1     = U - sc_01 * pi_1(m-1)
+    v2     = v1 - sc_02 * pi_2(m-1)
+    w1     = sat(rnd(v1, 14), 18)
+    w2     = sat(rnd(v2, 14), 18)
+    pi_0   = sat(rnd(v2 - sc_03 * pi_3(m-1), 14), 18)
+    pi_1   = sat(rnd( - rho_10 * w1 - la_12 * pi_2(m-1) - la_13 * pi_3(m-1), 14), 18)
+    pi_2   = sat(rnd( - rho_20 * w2 - la_23 * pi_3(m-1) - rho_21 * pi_1,    14), 18)
+    pi_3   = sat(rnd( - rho_30 * pi_0 - rho_31 * pi_1 - rho_32 * pi_2,      14), 18)
+
+g keeps its definition with pt_j = sat(lsh(pi_j(m-1), dE), 18). It is off
+the loop, and its rescale stays as it is.
+
+Fewer look-ahead coefficients do not schedule. pi_2(m-1) leaves the loop one
+step before pi_3(m-1), so with la_13 alone (row 1 from v2, row 2 from pi_0)
+the multiplier cycle after pi_3(m-1) would hold rho_10 w2, la_13 pi_3(m-1)
+and sc_03 pi_3(m-1), three complex products on two groups, and rows 1 and 2
+would each add two products in one adder cycle. ``python3
+tb/unit/solver/sweep_schedules.py --check`` places the twelve products on
+two complex multiplier groups over six cycles, with one product per adder
+cycle and row and two row adders. It finds no schedule for the serial sweep,
+for la_13 alone, for la_13 with la_23 and for la_12 with la_13, and exactly
+one for the three coefficients above, the schedule below. With a third group
+(``--groups 3``) the counts differ and the check fails, as it must.
+
+The same sweep
+~~~~~~~~~~~~~~
+
+Without rounding and saturation, with pt_j = pi_j(m-1) 2^dE the rescaled
+state of the serial sweep:
+
+* sc_ij pi_j(m-1) = rho_ij pt_j, so v2 - sc_03 pi_3(m-1) is row 0 of the
+  serial sweep and the new pi_0 is the serial pi_0.
+* Row 1 of the serial sweep is -rho_10 pi_0 - rho_12 pt_2 - rho_13 pt_3. With
+  pi_0 = v1 - sc_02 pi_2(m-1) - sc_03 pi_3(m-1) it becomes -rho_10 v1 -
+  (sc_12 - rho_10 sc_02) pi_2(m-1) - (sc_13 - rho_10 sc_03) pi_3(m-1), which
+  is the new row 1.
+* Row 2 is -rho_20 pi_0 - rho_21 pi_1 - rho_23 pt_3. With pi_0 = v2 - sc_03
+  pi_3(m-1) it becomes -rho_20 v2 - (sc_23 - rho_20 sc_03) pi_3(m-1) - rho_21
+  pi_1, the new row 2, with the pi_1 of this sample.
+* Row 3 is unchanged.
+
+Every row still uses the newest value of every word before it, in the order
+0, 1, 2, 3, so the look-ahead loop is the same Gauss-Seidel sweep from p(m-1),
+evaluated in another order. The model test
+``test_lookahead_sweep_equals_the_serial_sweep_in_exact_arithmetic`` runs
+both sweeps with the ``Exact`` operators over a filling window, a 40 dB fall
+and a rise, so dE takes both signs, and finds every pi equal. A look-ahead
+coefficient one unit off makes it fail.
+
+In fixed point the two sweeps differ only where they round and saturate:
+
+* The serial sweep floors pt_j, so a right shift of a small negative word
+  gives -1, and saturates it at 18 bits. The look-ahead sweep rounds sc_ij
+  and saturates it at 18 bits, 8 in Q3.14. Against the exact sweep from the
+  same state, on the burst-end stream of the solver vectors, the serial sweep
+  is off by up to 9.7 LSB of pi after an exponent fall and the look-ahead
+  sweep by up to 1.6 LSB (``test_lookahead_sweep_is_within_three_lsb_of_the_exact_sweep``
+  and its counterpart on the serial sweep, which must fail).
+* Rows 1 and 2 see row 0 through w1, w2 and three rounded coefficients
+  instead of through the rounded pi_0. On colored noise this costs a little,
+  2.35 LSB at worst against the exact sweep where the serial sweep reaches
+  1.71 LSB.
+* Where E rises by many bits in one sample, at the first samples after
+  silence, the serial sweep saturates pt at 32 and the look-ahead sweep sc at
+  8. The state of the last sample is then far from the solution in both, and
+  the two converge together over about 20 samples.
+
+The run record of the look-ahead sweep has the figures of
+the burst-end, projection-step and campaign runs on both sweeps.
+
+Schedule
+~~~~~~~~
+
+The front of the pipeline is unchanged up to u, except that the last two
+additions of the Newton step share one cycle, so u(m) is registered in tok[9]
+and the normalization can take it in tok[10]. The coefficients are then ready
+as the loop needs them. The normalization multipliers load sig_1 and sig_3
+first, then the three rho0 that need u(m), and sig_2 last, so that every sig
+still finds its u(m-k) in the three history registers.
+
+=========  ================================================================
+tok        Coefficients of sample m
+=========  ================================================================
+8, 9       sig_1, sig_3 into the normalization multipliers
+10..12     rho0_2, rho0_3, rho0_1 into the normalization multipliers,
+           and the scaler forms sc_12, sc_13, sc_23 from rho0_1(m-1),
+           rho0_2(m-1), rho0_1(m-2)
+13         sig_2 into the normalization multipliers, out in tok[16]
+13..15     rho0_2, rho0_3, rho0_1 out and into the scaler, sc_02, sc_03,
+           sc_01 registered in tok[13..15]
+14, 15     conj(sig_1) sc_02 on the coefficient multipliers (real part
+           products, then imaginary), la_12 real part added in tok[15],
+           imaginary part in tok[16]
+16, 17     conj(sig_1) sc_03, la_13 complete at the end of tok[18]
+18, 19     conj(sig_2) sc_03, la_23 complete at the end of tok[20]
+=========  ================================================================
+
+The sweep runs on two complex multiplier groups, X and Y, four MULT18X18D
+each, and two row adders, one per group. pi_3(m-1) leaves adder X at the end
+of tok[20]. Each line is a multiplier cycle and the adder cycle one later.
+
+=====  ===========================  ===========================  ============================
+tok    Group X product              Group Y product              Adders in the next cycle
+=====  ===========================  ===========================  ============================
+18     rho_30 pi_0 (m-1)            sc_01 pi_1(m-1)              X part3(m-1), Y v1
+19     rho_32 pi_2 (m-1)            la_12 pi_2(m-1)              X pi_3(m-1), Y part1
+20     rho_10 w1                    sc_02 pi_2(m-1)              X part1, Y v2
+21     la_13 pi_3(m-1)              la_23 pi_3(m-1)              X pi_1, Y part2
+22     rho_20 w2                    sc_03 pi_3(m-1)              X part2, Y pi_0
+23     rho_21 pi_1                  rho_31 pi_1                  X pi_2, Y part3
+24     rho_30 pi_0                  sc_01(m+1) pi_1              X part3, Y v1(m+1)
+25     rho_32 pi_2                  la_12(m+1) pi_2              X pi_3, Y part1(m+1)
+=====  ===========================  ===========================  ============================
+
+* Each row adds one product per adder cycle. Row 1 starts in adder Y
+  (tok[20]) and ends in X (tok[22]), rows 2 and 3 the same way, and row 0
+  stays in Y, which holds v1 and v2 in a register of their own.
+* Every state operand of group X comes from the adder cycle just before it,
+  from X itself (pi_2, pi_3, pi_1 in tok[19], [21], [23]) or from Y (pi_0,
+  w1, w2 in tok[18], [20], [22]), so the port of X is a choice of two through
+  the saturation LUT. Group Y takes the word of X and holds it for a second
+  cycle.
+* The coefficient port of each group takes a register loaded a cycle ahead,
+  as the held operands of the serial loop do. Conjugated coefficients are
+  handled by inverting product terms inside the carry-save LUTs, as now.
+* g takes pt_1, pt_0, pt_2 and pt_3 from the rescale in tok[17..21] and forms
+  its twelve Karatsuba products on two LUT multipliers in tok[18..23], the
+  pt_3 products last, so its sums are complete at the end of tok[26].
+* pi_3(m) leaves adder X at the end of tok[26]. The entry is saturated in
+  tok[27] and written into the handoff RAM at its end.
+
+Three loops take all six cycles:
+
+* pi_3(m-1) in tok[20], la_13 product in tok[21], pi_1 in tok[22], rho_21
+  product in tok[23], pi_2 in tok[24], rho_32 product in tok[25], pi_3(m) in
+  tok[26].
+* pi_2(m-1) in tok[18], la_12 and sc_02 products in tok[19..20], row 1 and v2
+  in tok[20..21], then rho_20 w2 and row 2 to pi_2(m) in tok[24].
+* pi_1(m-1) in tok[16], held, sc_01 product in tok[18], v1 in tok[19], rho_10
+  w1 in tok[20], pi_1(m) in tok[22].
+
+Words and rounding
+~~~~~~~~~~~~~~~~~~
+
+=====================  =====  ========  ==========================================
+Word                   Width  Format    Rounding
+=====================  =====  ========  ==========================================
+sc_ij                  18     Q3.14     half up for dE < 0, saturated at 18 bits
+la_12, la_13, la_23    18     Q3.14     once, half up, saturated at 18 bits
+v1, v2, part1..3       38     Q.26      none, exact
+w1, w2                 18     Q5.12     half up at bit 14, saturated
+pi_0..3                18     Q5.12     half up at bit 14, saturated, as before
+look-ahead sum         38     Q.28      none, exact (sc * 2^14 - product)
+=====================  =====  ========  ==========================================
+
+A complex product of the sweep is at most 2^35 per part, and every row sums
+at most three of them and U < 2^27, so 38 bits hold every row sum exactly,
+as before. The look-ahead sum is at most 2^35 + 2^31 per part.
+
+Multipliers
+~~~~~~~~~~~
+
+=====================  ==================  ==================  ============================
+Group                  Before, 24 / 26     After, 24 / 26      Products per sample
+=====================  ==================  ==================  ============================
+correlation            3 / 3               3 / 3               unchanged, 18 slots
+sweep                  8 / 8 (loop, fresh) 8 / 8 (X, Y)        12 complex, 48 slots
+coefficient (g)        2 / 2               LUT                 g, 12 Karatsuba products
+look-ahead             none                2 / 2               la_12, la_13, la_23, 12 real
+normalization          2 / LUT             2 / LUT             unchanged, 12 real
+MULT18X18D             15 / 13             15 / 13
+LUT multipliers        0 / 2               2 / 4               18x17 (normalization),
+                                                               19x18 (g)
+=====================  ==================  ==================  ============================
+
+The look-ahead coefficients need 12 real products per sample, and no
+multiplier of the device is free. They take the two MULT18X18D of g, because
+they are on the latency path from u(m) to the loop and a LUT multiplier
+would add two cycles there. g is off the loop with four cycles to spare, so
+it moves to two LUT multipliers of three cycles, which take its 19-bit
+Karatsuba sums directly instead of s >> 1 and the correction of the dropped
+bit. The normalization keeps its two forms. Per solver the multipliers stay
+at 15 (24 taps) and 13 (26 taps), and the real products per sample rise
+from 90 to 102.
+
+Timing, area and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are estimates from the Trellis timing data of speed grade 8 and the
+routed delays of the serial loop in the solver's out-of-context record. No
+RTL of this loop exists yet.
+
+===========================  =============================================  ========
+Cycle                        Path                                           ns
+===========================  =============================================  ========
+multiplier                   register 0.40, route 1.1, LUT4 and PFUMX       5.6
+                             0.31, route 1.2, MULT18X18D A or B setup to
+                             its output register 2.64
+adder                        MULT18X18D clock to P 0.58, route 1.24,        6.6
+                             carry-save LUT4 0.18, route 1.15, chain and
+                             bound 1.71, route 1.0, LUT4 0.18, route 0.6
+===========================  =============================================  ========
+
+Both leave about 1.5 ns or more of the 8.13 ns at 123 MHz, against 9.7 to
+10.7 ns for the serial step. The operand choice of the adder registers (one of two
+partial sums) is the LUT4 of the adder cycle.
+
+Area. The sweep gains a second row adder with bound chains and the scaler,
+the look-ahead adder and the coefficient registers, and g gains two LUT
+multipliers of about 330 LUT4 positions each, while the shift ports of the
+loop, the Karatsuba correction of g and the fresh row sums go. We expect the
+solver to grow by 600 to 900 positions from its 4,971 at 24 taps. Over four
+paths that is 2,400 to 3,600 positions, which would take the 26-tap image
+from 92% to about 95% of the logic cells.
+
+Latency. The pipeline from the take to the RAM write grows from 26 to 28
+cycles. The feed to RAM write latency is then at most 33 clk_slv cycles (358
+ns) against the 36 (391 ns) that the feed offset leaves, and an entry is
+stable for at least 33 ns before the canceller reads it (54 ns now).
+
+The RTL of this loop
+~~~~~~~~~~~~~~~~~~~~
+
+* ``dsp_mult18`` needs a form without input registers, with the output
+  register, for the sweep and look-ahead multipliers.
+* The port cells move to the multiplier side of the adder registers, and the
+  rescale ports of the serial loop go. The scaler for sc_ij is one shifter
+  per part with rounding and saturation, six words per sample.
+* The Newton step forms u one cycle earlier, and g moves to LUT multipliers.
+* ``make solver-cells`` covers the new placed cells, ``make solver-sim``
+  replays vectors of ``sweep="lookahead"`` (the default of the model moves
+  with the RTL), and the out-of-context runs show whether clk_slv closes at
+  123 MHz.
+* Elaboration fails for TAPS outside 4 to 31 (see Known limits).
+
 Latency and the handoff crossing
 --------------------------------
 
@@ -359,8 +658,14 @@ Known limits
   of the canceller in phase 4, and that path is timed only in the whole
   design (``runs/flow/place-and-route-2.rst``). The rest of the entry stays in
   distributed RAM, because three block RAMs read 108 bits per cycle.
-* The mantissa path relies on Q < 2^37 (r_0 < 32 * 2^31 and delta < 2^32),
-  so ``TAPS`` must stay at 32 or less.
+* ``TAPS`` may lie from 4 to 31, and only 24 and 26 are built and tested.
+  Below the order P = 4 the window holds fewer samples than the projection
+  has rows, and the matrix is held only by delta. The product store keeps 32
+  slots of eight lags and its slot counter compares with TAPS[4:0], which
+  reads zero at 32, so we stop at 31. The mantissa path relies on Q < 2^37
+  (r_0 < 32 * 2^31 and delta < 2^32), which holds over the whole range.
+  ``solver_core`` does not check the range at elaboration, and the RTL of the
+  look-ahead loop adds the check.
 * Samples are taken at least six clk_slv cycles apart, which is exactly the
   feed rate because clk_slv and clk_cxl come from one PLL. With unrelated
   clocks the feed FIFO would fill.

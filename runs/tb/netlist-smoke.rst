@@ -307,3 +307,91 @@ whole make run                         about 14 min
     compare_pins: PASS
 
 ``sim-gate-planted`` was not rerun on this netlist.
+
+Flattened netlist from power-up, 4b197b3
+----------------------------------------
+
+The smoke test above ran on a netlist of its own, synthesized with
+``-noflatten``. ``make sim-gate-flat`` now takes the netlist that nextpnr
+places: the json that ``flow/synth.tcl`` writes after ``flatten -scopename``
+and ``synth_ecp5 -nowidelut``, with the carry-outs that ``flow/carry.py`` cuts.
+yosys reads that json and writes it back as Verilog. ``flow/carry.py`` leaves
+1,021 unread carry-outs on x, which ``write_verilog`` gives as ``.COUT(1'hx)``
+and Verilator refuses on an output port (PORTSHORT), so the rule writes them as
+open ports and checks that none is left.
+
+``compare_pins.py`` now compares every pin record from time 0 on, the mute and
+alarm levels at power-up included, since ``mute_hold`` has a power-up value in
+the RTL. Three planted differences were added to its self-test: the alarm of
+one path and the mute of another inverted at power-up, and an alarm dropped for
+1 us during the reset, which the old comparison ignored by design.
+
+We exported 4b197b3, put the smoke-test rules and ``compare_pins.py`` of
+343617d on top and ran ``make sim-gate-flat GATE_CASES="traffic path_reset"``
+(``GATE_COMMIT=4b197b3``), with the Verilator build at three jobs, beside other
+runs.
+
+=====================================  ====================================
+Step                                   Result
+=====================================  ====================================
+flow synthesis (``make synth``)        9 min 2 s, 42,233 LUT4, 11,727
+                                       CCU2C, 56,013 TRELLIS_FF, 165
+                                       DP16KD, 156 MULT18X18D
+netlist written back                   1,614,601 lines, one module
+Verilator build of the netlist         24 min: front end about 11 min, a
+                                       212 MB precompiled header 6 min,
+                                       six grouped C++ files
+netlist run, traffic, 600 samples      124.7 s for 516 us (4.16 us/s)
+netlist run, path_reset, 600 samples   171.5 s for 684 us
+DP16KD stand-in check                  PASS, seven planted errors caught
+compare_pins self-test                 PASS, ten planted differences caught
+comparison, traffic                    PASS
+comparison, path_reset                 PASS
+=====================================  ====================================
+
+::
+
+    == traffic
+    path 0: 6674 pin records equal from power-up on, first frame at 82.77 us, 917 frames carry data
+    path 2: 6674 pin records equal from power-up on, first frame at 82.77 us, 916 frames carry data
+    host: 73 register accesses equal
+    == path_reset
+    path 2: 9284 pin records equal from power-up on, first frame at 82.77 us, 2524 frames carry data
+    path 3: 9280 pin records equal from power-up on, first frame at 82.77 us, 2873 frames carry data
+    host: 88 register accesses equal
+    compare_pins: PASS
+
+The levels at time 0 agree (mute and alarm high on every path) and so does
+every edge after them. In ``path_reset`` path 2 is held in reset by RUN three
+times in traffic, and its mute and alarm edges, its cut frames and the
+register accesses around each reset are equal in both runs.
+
+The flattened netlist of a4ff878 (1.86 million lines) had not built in 75
+minutes. This one has 1.61 million lines, and at three jobs Verilator grouped
+its C++ into six files, each of which includes the 28 MB root header.
+
+=====================================  ==============  ==============
+Comparison                             b90dbe4         4b197b3
+=====================================  ==============  ==============
+netlist                                hierarchical,   flattened, the
+                                       own synthesis   flow's json
+mute and alarm compared from           end of reset    power-up
+cases                                  traffic         traffic,
+                                                       path_reset
+result                                 PASS            PASS
+=====================================  ==============  ==============
+
+The host reset case hung in the pins-only testbench. It waited for the fall of
+the control reset, which the pins-only bench takes from host_rst_n, and that
+had already risen, so the run ended at the 20 ms limit. The pins-only bench now
+reads ID until it answers; the host reset case has not been rerun on the
+netlist with that change.
+
+Not checked
+-----------
+
+- ``sim-gate-planted`` inverts a bit in the ``tx_port`` module, which the
+  flattened netlist does not have, so it was not run on it.
+- The other limits of the earlier runs still hold: zero delay, two states, the
+  stand-ins of ``tb/top/gate_models.v`` and ``tb/unit/io/ecp5_models.v``, and
+  readbacks with status 01 that the pins-only bench flags in both runs.

@@ -295,6 +295,21 @@ module tb_top;
         end
     endtask
 
+    task wait_id;
+        integer tries;
+        begin
+            tries = 0;
+            value = 0;
+            while (value !== 32'h4A524301 && tries < 200) begin
+                #(1000.0);
+                host.read_reg(16'h0000, value, status);
+                tries = tries + 1;
+            end
+            if (value !== 32'h4A524301)
+                fail("ID did not answer after the host reset");
+        end
+    endtask
+
     task wait_lock;
         integer tries;
         begin
@@ -354,9 +369,15 @@ module tb_top;
             host_rst_n = 1'b1;
             event_all("host_reset", 0);
 
+`ifdef TB_PINS
+            // The pins do not show the end of the control reset, so the ID
+            // is read until it answers.
+            wait_id;
+`else
             // access in the first control cycle after the reset ends
             @(negedge `PROBE_CTL_RST);
             check_read(16'h0000, 32'h4A524301, 32'hffffffff);
+`endif
             wait_lock;
             for (i = 0; i < 4; i = i + 1)
                 configure(i, 1);

@@ -33,18 +33,20 @@ numpy and pytest.
 ## Status
 
 Figures come from the run records named in each row, on the commits those
-records give. The whole design was synthesized, placed and routed from
-commit b90dbe4 (`runs/flow/place-and-route-2.rst`); later commits change
-the flow's checks, the floorplan table and documents, and leave the
-synthesized totals unchanged. The design routes but does not meet its
-clocks. Nothing has been loaded on a device.
+records give. The whole design was last placed and routed from commit 9acc0fd
+on seed 4 (`runs/flow/place-and-route-3.rst`), and on seven seeds from
+b90dbe4 before it (`runs/flow/place-and-route-2.rst`). The design routes but
+does not meet clk_cxl or clk_slv. The redesigned guard and the look-ahead loop
+of the solver are specified and modelled bit for bit, but their RTL is not
+written, so every routed figure is that of the earlier guard and solver.
+Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,267 LUTs, packed into 71,917 of 83,640 logic cells (86%), 56,301 flip-flops, 156 of 156 multipliers, 165 of 208 block RAMs (b90dbe4, `runs/flow/place-and-route-2.rst`) |
 | Placed and routed on the full device, four seeds | routed | seven runs of b90dbe4 routed with router1 (70 to 126 minutes of routing at 86% of the logic cells, with a floorplan that keeps each path's multipliers together); the first routed netlist was 907c906, seed 3. Seed 2 of the committed floorplan was still routing at the stop (`runs/flow/place-and-route-2.rst`, picture `runs/flow/placement.png`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | clk_cxl 99.04 to 107.12 MHz over seven seeds, 105.04 to 107.12 MHz on the three seeds of the committed floorplan; clk_slv 93.90 MHz on its seed 4 (met), 87.48 and 87.68 MHz on its seeds 3 and 1, 81.42 to 91.73 MHz on the four seeds of the earlier floorplan; clk_ctl 74.50 to 81.46 MHz (met). Receive, reference, PLL and oscillator clocks pass. nextpnr does no hold analysis; the shortest same-clock path is 0.41 to 0.61 ns (`runs/flow/place-and-route-2.rst`) |
-| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings, and fails on a multiplier register off its cell's CLK0. On the three routed seeds of the committed floorplan only the 32 handoff tag endpoints (clk_slv `written` flags read in clk_cxl) fail; on the earlier floorplan eight multipliers were off their CLK0 and the 270-degree sampler exceeded its 2.03 ns bound on three of four seeds (`runs/flow/place-and-route-2.rst`) |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | 9acc0fd seed 4: clk_cxl 94.71 MHz, clk_slv 91.47 MHz (-0.08 ns), clk_ctl 80.12 MHz (met), hold met on every clock with 0.36 ns on the global clocks and 0.47 ns on ref_clk, from the routed SDF and nextpnr's own hold list (`runs/flow/place-and-route-3.rst`, method in `runs/flow/hold-and-samplers.rst`). b90dbe4 over seven seeds: clk_cxl 99.04 to 107.12 MHz, clk_slv met on one seed (93.90 MHz) and 81.42 to 91.73 MHz on six (`runs/flow/place-and-route-2.rst`). Receive, reference, PLL and oscillator clocks pass on every run |
+| Every clock crossing listed, synchronized and bounded | met on one seed | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound (insertion delays, setup and an assumed 0.15 ns skew per global clock) and listed quasi-static settings. On seed 4 of 9acc0fd no endpoint of 2,210 fails; the handoff `written` flags are clk_cxl flops since c0d62c2 and the 270-degree sample is retimed on the next clk_txfwd edge since 7358652 (`runs/flow/place-and-route-3.rst`). Seeds 1 to 3 of that commit have no result |
 | Units alone, a third above their clock | not met | solver 93.1 to 104.2 MHz over 12 seeds against 123 (`runs/solver/ooc-timing.rst`), canceller 155.5 to 159.7 MHz at 24 taps against 164 (`runs/canceller/ooc_timing.rst`), guard 127.1, 123.4 and 126.0 MHz on seeds 1 to 3 against 164 (`runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`) |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | best: 6 of 20 cases meet all three segments (first campaign, `runs/model/targets-first-campaign.md`). The limit is the closed-loop bias at bulk delays of 24 samples or less (`runs/model/closed-loop-bias.md`). The second attempt (proportional loading, `runs/model/proportional-loading.md`) and the third (a prefiltered update, `runs/model/prefiltered-update.md`, 4 of 20) did not lift it |
@@ -159,23 +161,16 @@ figure.
     gone, but about 137 style warnings remain under `-Wall`. `solver_core` works only for TAPS up to
     31 and `control` would cut TAPS above 255, and neither is checked at
     elaboration.
-21. The crossing check reads the quarter-cycle bound from the receive clocks
-    to the arrival-phase samplers by hand, and its related-clock bound leaves
-    out setup time and the skew between the two global clocks. DELTA is read
-    in clk_slv as a quasi-static setting, safe only because it may be written
-    while the path is held in reset; the testbench asserts it. The tag bits
-    of the handoff entry register are read in clk_cxl from the `written`
-    flags of `solver_path`, clk_slv flops outside the handoff RAM, and the
-    check fails on them (eight endpoints per path). They are set with the
-    entry, which the feed offset writes samples before it is read, but no
-    rule or assertion covers them. The arrival-phase sampler at 270 degrees
-    has a quarter-period bound of 2.03 ns to its retiming flop and exceeded
-    it on four of eight routed runs (up to 3.01 ns); the two flops are not
-    placed together.
+21. The crossing check reads the quarter-cycle bound of the arrival samplers
+    from the clock table, and bounds related clocks with the insertion delays,
+    the setup time and an assumed skew of 0.15 ns per global clock, which was
+    not measured. Hold within one global clock rests on nextpnr's zero-delay
+    model of the global network (`runs/flow/hold-and-samplers.rst`). The
+    handoff `written` flags and the 270-degree sampler passed on the one
+    routed seed of 9acc0fd; the other seeds of that commit were not routed.
 22. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.
-23. Guard: if ROUNDS is lowered below the round in progress, the model never
-    ends the block while the RTL wraps its 10-bit round counter after 1,024
+23. Guard RTL: if ROUNDS is lowered below the round in progress, the RTL wraps its 10-bit round counter after 1,024
     rounds and drops the block's lag sums; the estimate data registers are
     unknown until the first restart; the block RAM read-during-write
     don't-care and the cut picked in cycle 1 rely on tx_strobe being at least
@@ -187,3 +182,31 @@ figure.
     reached by any case. Solver: 38-bit row sums and Q < 2^37 rest on bounds
     argued on paper (TAPS at most 32).
 
+25. The guard RTL still has the schedule that applies its decision to sample
+    n+1, while its specification and model decide for sample n+2
+    (`doc/guard.rst`, `runs/guard/redesign-model.rst`). `make guard-sim` and
+    the guard's planted-bug row fail for that reason and are listed in
+    `tests/known_misses.txt`. The redesigned guard is estimated at about 2,750
+    LUT4 per path against an aim of 2,000. Its fast trip acts within 9 samples
+    of a leak's onset instead of 8, and at D_b = 8 a step found on the last
+    look can send one sample up to 10 dB higher than before (`doc/guard.rst`,
+    Fast trip). In the model a false correlation trip at start-up occurs on 5
+    of 10 seeds (an expected failure of the model tests).
+26. The look-ahead loop of the solver, which gives each product and each
+    addition a cycle of its own, exists only in the model
+    (`SolverCore(..., sweep="lookahead")`, `runs/model/lookahead-sweep.md`).
+    The model's default and the RTL are still the serial sweep, so the solver
+    keeps its 93.1 to 104.2 MHz alone and clk_slv its routed misses.
+27. The canceller's timing changes after b90dbe4 are bit-exact
+    (`make canceller-sim`), but the canceller has not been timed alone since,
+    so its 164 MHz aim has no current figure. Synthesis gives 24,024 LUT4 for
+    four cancellers at 64ffb1f.
+28. The step-size schedule (`rtl/canceller/step_schedule.v`, `doc/schedule.rst`)
+    is bit-exact with its model in its own testbench but is not connected in
+    `repeater_top.v`, and the second convergence campaign with it was not run.
+    The cause of the four long-delay misses of the first campaign (c12, c03,
+    c08, c19) is not yet measured.
+29. The canceller's state update floors a small negative eta word to -1 when
+    E falls, and the next tap update applies it with a step 2^8 larger. In the
+    model this gives misalignment dips of -27 to -32 dB after a burst end on 4
+    or 5 of 40 seeds (`runs/model/lookahead-sweep.md`). Model and RTL agree.

@@ -5,7 +5,8 @@ Each row is a concrete case worked through the architecture against the
 requirements (rates, buffer depths, crossings, resources and pins). Rows 1 to
 12 were fixed in the architecture before any unit was written, and rows 13 to
 18 in the design. Row 19 comes from the top-level testbench and changed the
-architecture. The last column names the test or run meant to cover the case.
+architecture. Rows 20 to 27 come from the reviews of the landed design and of
+the routed runs. The last column names the test or run meant to cover the case.
 Whether it ran and passed is recorded in the verification document and the run
 records, not in this table.
 
@@ -168,3 +169,70 @@ records, not in this table.
        and SLIP_COUNT are kept.
      - Receive path unit test of a relock with the tick moved and of the tick
        interval. Top-level drift-beyond case.
+   * - 20
+     - Lowering ROUNDS below the round in progress: the guard RTL wraps its
+       10-bit round counter after 1,024 rounds and drops the block's lag sums,
+       and the model never ended the block.
+     - medium
+     - The block ends when the round count has reached 2^ROUNDS - 1 or gone
+       past it, at the last lag of a round, with the sums of all its rounds.
+       The model has it (baaef07); the guard RTL does not yet follow.
+     - Model test test_lowered_rounds_end_the_block_in_progress. Guard unit
+       test (``make guard-sim``), a listed miss until the guard RTL follows its
+       model.
+   * - 21
+     - The guard's estimate data registers are unknown until the first estimate
+       restart.
+     - low
+     - Every register of the estimate takes its restart value as its reset
+       value (guard document, Isolation estimate). In the model; the guard RTL
+       does not yet follow.
+     - Four-state run (``make sim-x``) on the guard RTL that follows the model,
+       not yet run.
+   * - 22
+     - solver_core works only for TAPS up to 31, and control would cut TAPS
+       above 255, with no error.
+     - medium
+     - Elaboration fails outside TAPS 4 to 31 in the solver and 1 to 255 in
+       control, and for a flash golden address off its boundary (7f055f3).
+     - ``make ctl-params``, with each value in and out of range.
+   * - 23
+     - A flash whose busy bit never clears hangs the upgrade.
+     - medium
+     - A busy time-out of 8 ms per program and 4 s per erase (assumed device
+       figures) ends the command and sets FLASH_STATUS bit 7 (dbaa5bf).
+     - ``flash_stuck`` case of ``make ctl-sim`` with a stuck flash model, and a
+       planted fault with the time-out removed that the case catches.
+   * - 24
+     - A host reset or a reference loss cuts the transmit frame in flight, and
+       the order of mute and cut was not stated.
+     - medium
+     - The interface document states what the transceiver sees at each reset
+       (Transmit ports at a reset). The transmit port reset is not yet delayed
+       behind the mute, so the order is the one measured, not yet the one
+       wanted.
+     - ``make ctl-resets`` (``tb_reset_tree``) and the ``ref_loss`` case of
+       ``make ctl-sim``.
+   * - 25
+     - No test placed an access in the first cycle after each reset ends.
+     - medium
+     - Each reset is tested alone, in traffic and with an access in its first
+       cycle, at the unit level where the top level cannot place it
+       (verification document, Resets).
+     - The tests named in the Resets table of the verification document.
+   * - 26
+     - The solver's handoff ``written`` flags were clk_slv flops read in
+       clk_cxl outside the handoff RAM, and failed the crossing check on 32
+       endpoints.
+     - high
+     - The tag flags are clk_cxl flops set when a sample enters the feed FIFO
+       (c0d62c2).
+     - Crossing check of ``flow/timing.py`` on the routed design: no failing
+       endpoint on seed 4 of 9acc0fd.
+   * - 27
+     - The 270 degree arrival sample exceeded its 2.03 ns bound to its retiming
+       flop on four of eight routed runs.
+     - medium
+     - The sample is retimed on the next clk_txfwd rising edge, with the
+       latency unchanged (7358652).
+     - Crossing check on the routed design: passes on seed 4 of 9acc0fd.

@@ -170,14 +170,14 @@ figure.
     routed seed of 9acc0fd; the other seeds of that commit were not routed.
 22. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.
-23. Guard RTL: if ROUNDS is lowered below the round in progress, the RTL wraps its 10-bit round counter after 1,024
-    rounds and drops the block's lag sums; the estimate data registers are
-    unknown until the first restart; the block RAM read-during-write
-    don't-care and the cut picked in cycle 1 rely on tx_strobe being at least
-    eight cycles apart; the unit cases run at eight and, for the gap logic,
-    eleven. One copy of the guard's phase register has a synchronous reset,
-    so it relies on the path reset spanning a clock edge, which the reset
-    synchronizer gives but no test checks.
+23. Guard RTL: if ROUNDS is lowered below the round in progress, the RTL wraps
+    its 10-bit round counter after 1,024 rounds and drops the block's lag
+    sums; the estimate data registers are unknown until the first restart; the
+    block RAM read-during-write don't-care and the cut picked in cycle 1 rely
+    on tx_strobe being at least eight cycles apart; the unit cases run at
+    eight and, for the gap logic, eleven. One copy of the guard's phase
+    register has a synchronous reset, so it relies on the path reset spanning
+    a clock edge, which the reset synchronizer gives but no test checks.
 24. Canceller: the clamp of s at 35 and the 40-bit saturation of C are not
     reached by any case. Solver: 38-bit row sums and Q < 2^37 rest on bounds
     argued on paper (TAPS at most 32).

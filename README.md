@@ -60,8 +60,8 @@ Nothing has been loaded on a device.
 | Dual-boot flash image with golden fallback | built on stand-in bitstreams | jump table to the golden slot (`runs/ctl/image.rst`) |
 | Bitstream | built by hand, not a product image | `ecppack --compress` on the routed seed 4 wrote 1,839,330 bytes; `make pack` refuses it because timing fails, and it was never loaded (`runs/flow/place-and-route-2.rst`) |
 | 26-tap field image | synthesized, fits, placed, not routed | 73,440 LUTs packed into 77,510 of 83,640 logic cells (92%) and 156 of 156 multipliers at b90dbe4; the 94% netlist of 3f1bff9 placed in 29 minutes with the column floorplan but did not route in 82 minutes, and the 92% netlist was still routing when the runs were stopped (`runs/flow/place-and-route-2.rst`) |
-| Planted bugs caught | met | the 4 active rows caught, 2 rows equivalent (`bash .ci/run` on a clean clone of 3b9caea) |
-| CI within twenty minutes | met | 10 minutes on a clean clone of 3b9caea with an empty HOME, beside four place-and-route jobs: 16 passed, 0 failed, no known miss |
+| Planted bugs caught | not met | of the 4 active rows, the LPF row and the flash row are caught, the guard row is not caught while guard-sim fails on the unchanged tree, and the canceller row is not applied because its anchor line was rewritten (`bash .ci/run` on a clean clone of 20f40f0); 2 rows equivalent |
+| CI within twenty minutes | met, with three listed misses | 14 minutes on a clean clone of 20f40f0 with an empty HOME, beside one place-and-route job: 17 passed, 1 failed (sim-closed-guard, now listed), known misses guard-sim and mutants (row 1 not applied, row 3 not caught). The three misses come from the guard RTL lagging its model and from a planted-bug row whose anchor line was rewritten (`tests/known_misses.txt`) |
 
 ## Known issues
 

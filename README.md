@@ -159,13 +159,15 @@ figure.
     but it has not been routed, so it has no timing. `make lint` checks the
     24-tap parameters only; the width warnings of the field parameters are
     gone, but about 137 style warnings remain under `-Wall`. `solver_core` works only for TAPS up to
-    31 and `control` would cut TAPS above 255, and neither is checked at
-    elaboration.
+    31 and `control` only up to 255; elaboration fails outside those ranges
+    since 7f055f3 (`make ctl-params`).
 21. The crossing check reads the quarter-cycle bound of the arrival samplers
     from the clock table, and bounds related clocks with the insertion delays,
     the setup time and an assumed skew of 0.15 ns per global clock, which was
     not measured. Hold within one global clock rests on nextpnr's zero-delay
-    model of the global network (`runs/flow/hold-and-samplers.rst`). The
+    model of the global network (`runs/flow/hold-and-samplers.rst`). DELTA is
+    read in clk_slv as a quasi-static setting, safe only because it may be
+    written while the path is held in reset; the testbench asserts it. The
     handoff `written` flags and the 270-degree sampler passed on the one
     routed seed of 9acc0fd; the other seeds of that commit were not routed.
 22. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after

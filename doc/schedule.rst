@@ -153,7 +153,8 @@ Verification
 ------------
 
 ``make schedule-sim`` lints the unit with Verilator and runs two cases in
-Icarus Verilog against vectors from the model:
+Icarus Verilog against vectors from the model, then the corrupted-vector
+check:
 
 =========  ================================================================
 Case       Content

@@ -84,7 +84,22 @@ module canceller #(
 
     // SAMPLE COUNT AND SETTINGS
 
-    wire [8:0] delay_in = (bulk_delay < 9'd8) ? 9'd8 : (bulk_delay > 9'd480) ? 9'd480 : bulk_delay;
+    wire [8:0] delay_clamped = (bulk_delay < 9'd8) ? 9'd8 : (bulk_delay > 9'd480) ? 9'd480 : bulk_delay;
+
+    // The guard writes bulk_delay on the edge that starts the tick cycle and
+    // holds it for eight cycles, so a copy one cycle old is the same word at
+    // phase 7. The copy puts the clamp and the route from the guard in a
+    // cycle of their own, ahead of the ring address. Before the first tick
+    // the guard passes the host setting through, and the copy follows it one
+    // cycle late.
+    reg  [8:0] delay_in;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            delay_in <= 9'd8;
+        else
+            delay_in <= delay_clamped;
+
     reg  [8:0] delay_pre;           // D_b of sample n + 3 until the tick of n + 1
 
     reg [15:0] n_next, n_cur;
@@ -111,8 +126,6 @@ module canceller #(
             delay_feed  <= 9'd8;
             k_ahead     <= 4'd0;
             k_now       <= 4'd0;
-            c_round     <= 29'd8192;
-            c_top       <= 9'h1FF;
             adapt_n     <= 1'b0;
             clear_n     <= 1'b0;
             clear_prev  <= 1'b0;
@@ -128,13 +141,25 @@ module canceller #(
             delay_ahead <= delay_pre;
             delay_feed  <= cold ? delay_pre : delay_ahead;
             k_ahead     <= mu_shift;
-            c_round     <= 29'd1 << (13 + mu_shift);
-            c_top       <= 9'h1FF << mu_shift;
             k_now       <= cold ? mu_shift : k_ahead;
 
             adapt_n    <= adapt;
             clear_prev <= clear_n;
             clear_n    <= clear;
+        end
+
+    // The schedule can change the step size with every tick, so its rounding
+    // constant and overflow mask are formed a cycle after the tick from
+    // k_ahead, beside their users. c_round is first read at phase 10 and
+    // c_top at phase 15 of sample n, which are phases 2 and 7 of the sample
+    // whose tick took k_ahead.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            c_round <= 29'd8192;
+            c_top   <= 9'h1FF;
+        end else if (p[1]) begin
+            c_round <= 29'd1 << (13 + k_ahead);
+            c_top   <= 9'h1FF << k_ahead;
         end
 
     // bulk_delay is taken in the cycle before the tick, so the ring can be

@@ -9,7 +9,7 @@ module step_schedule (
     input  wire [15:0] gain,
     input  wire [15:0] target,         // GAIN_TARGET
     input  wire [14:0] settings,       // MU_SHIFT word
-    output wire [3:0]  mu_shift
+    output reg  [3:0]  mu_shift
 );
 
     localparam SHORT_SHIFT = 8;
@@ -123,16 +123,18 @@ module step_schedule (
     wire [4:0]            step_now = {2'b00, k_fast} + {1'b0, level};
     wire [4:0]            dwell_bit = {1'b0, dwell} + {1'b0, level};
     wire                  dwell_end = (dwell_bit < COUNT_BITS) && count[dwell_bit[4:0]];
+    wire                  restart   = !adapt_a || moved || risen;
+    wire                  climb     = !rising && step_now < {1'b0, k_slow};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             level <= 4'd0;
             count <= {COUNT_BITS{1'b0}};
         end else if (stage_d) begin
-            if (!adapt_a || moved || risen) begin
+            if (restart) begin
                 level <= 4'd0;
                 count <= {COUNT_BITS{1'b0}};
-            end else if (!rising && step_now < {1'b0, k_slow}) begin
+            end else if (climb) begin
                 if (dwell_end) begin
                     level <= level + 4'd1;
                     count <= {COUNT_BITS{1'b0}};
@@ -143,9 +145,38 @@ module step_schedule (
         end
 
     // STEP SIZE
-    // Read by the canceller with the tick, three cycles after stage D.
-    wire [4:0] settled = (step_now < {1'b0, k_slow}) ? step_now : {1'b0, k_slow};
+    // The canceller takes mu_shift with the tick, the edge after stage D, so
+    // the step size is a register: a path from it to the canceller holds no
+    // logic. Its value for each level that stage D can choose (restart, stay
+    // or climb) is formed at stage C, when level and below are already
+    // final for the sample, and stage D only selects one. Outside stage D the
+    // register follows the level and the settings one cycle late, which the
+    // canceller never sees between ticks.
+    function [3:0] step_size(input [4:0] at_level);
+        reg [4:0] step, settled;
+        begin
+            step      = {2'b00, k_fast} + at_level;
+            settled   = (step < {1'b0, k_slow}) ? step : {1'b0, k_slow};
+            step_size = !enable ? k_slow : (settled > below) ? settled[3:0] - below[3:0] : 4'd0;
+        end
+    endfunction
 
-    assign mu_shift = !enable ? k_slow : (settled > below) ? settled[3:0] - below[3:0] : 4'd0;
+    reg [3:0] mu_restart, mu_stay, mu_climb;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            mu_restart <= 4'd0;
+            mu_stay    <= 4'd0;
+            mu_climb   <= 4'd0;
+            mu_shift   <= 4'd0;
+        end else begin
+            mu_restart <= step_size(5'd0);
+            mu_stay    <= step_size({1'b0, level});
+            mu_climb   <= step_size({1'b0, level} + 5'd1);
+            if (stage_d)
+                mu_shift <= restart ? mu_restart : (climb && dwell_end) ? mu_climb : mu_stay;
+            else
+                mu_shift <= step_size({1'b0, level});
+        end
 
 endmodule

@@ -103,8 +103,15 @@ module guard (
     (* keep *) reg [15:0]  target_in, start_in, step_in, margin_in, limit_in;
     (* keep *) reg [31:0]  trip_in;
 
-    // a strobe in a reset cycle is not taken
-    always @(posedge clk or posedge rst)
+    // A strobe in a reset cycle is not taken. The strobe register and the
+    // phase line below take a synchronous reset: with the asynchronous one
+    // of the canceller's phase line, yosys found them equal to its flops and
+    // merged them, so the canceller's phase flops drove the guard across the
+    // device (297 loads on one of them in place and route 4). keep on a reg
+    // does not stop that merge; a different kind of flop does. rst is held
+    // for several edges by its synchronizer, so the two resets clear the
+    // same flops at the same edges.
+    always @(posedge clk)
         if (rst)
             strobe_in <= 1'b0;
         else
@@ -135,7 +142,7 @@ module guard (
     (* keep *) reg [16:2] phase;
     wire [16:1] ph = {phase, strobe_in};
 
-    always @(posedge clk or posedge rst)
+    always @(posedge clk)
         if (rst)
             phase <= 15'd0;
         else
@@ -221,28 +228,23 @@ module guard (
                      || tx_in[15:0] == 16'h7FFF || tx_in[15:0] == 16'h8000;
         end
 
-    // One shifter pair takes the residual in cycle 2 and the estimate in
-    // cycle 3. Its select has a kept copy of ph[2] of its own, because the
-    // phase bit's other loads spread it over the die.
-    (* keep *) reg take_residual;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            take_residual <= 1'b0;
-        else
-            take_residual <= strobe_in;
-
-    wire signed [11:0] scaled_re = scale12(take_residual ? raw_re : est_re, shift);
-    wire signed [11:0] scaled_im = scale12(take_residual ? raw_im : est_im, shift);
+    // The residual and the estimate have a shifter pair each. One shared
+    // pair needed a select that reached its 38 multiplexers through 3.45 ns
+    // of routing on the device (place and route 4, seed 1), which made these
+    // the slowest paths of the guard.
+    wire signed [11:0] scaled_raw_re = scale12(raw_re, shift);
+    wire signed [11:0] scaled_raw_im = scale12(raw_im, shift);
+    wire signed [11:0] scaled_est_re = scale12(est_re, shift);
+    wire signed [11:0] scaled_est_im = scale12(est_im, shift);
 
     always @(posedge clk) begin
         if (ph[2]) begin
-            er <= scaled_re;
-            ei <= scaled_im;
+            er <= scaled_raw_re;
+            ei <= scaled_raw_im;
         end
         if (ph[3]) begin
-            yr <= scaled_re;
-            yi <= scaled_im;
+            yr <= scaled_est_re;
+            yi <= scaled_est_im;
         end
     end
 
@@ -735,15 +737,21 @@ module guard (
     reg         coherent;
     reg  [13:0] parts_corr, parts_other, parts_cap;
     reg         take_corr;
-    reg  [15:0] cut_gain;
 
     wire        take_corr_now = corr_reach && !iso_cut && coherent;
-    wire [15:0] shifted = gain_from(ph[10] ? parts_cap : (take_corr_now ? parts_corr : parts_other));
+    // Each word has a shifter of its own, and both cut gains are registered
+    // in cycle 9 beside the pick, which selects between them in cycle 10. One
+    // shared shifter put the pick, the last signal of cycle 9, in front of
+    // its multiplexers (8.45 ns routed, and the slowest path of the guard
+    // alone).
+    reg  [15:0] cut_corr, cut_other;
+    wire [15:0] cut_gain = take_corr ? cut_corr : cut_other;
+    wire [15:0] shifted  = gain_from(parts_cap);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             coherent <= 1'b0; parts_corr <= 14'h2000; parts_other <= 14'h2000;
-            parts_cap <= 14'h2000; take_corr <= 1'b0; cut_gain <= 16'd0;
+            parts_cap <= 14'h2000; take_corr <= 1'b0; cut_corr <= 16'd0; cut_other <= 16'd0;
         end else begin
             if (ph[8]) begin
                 coherent    <= log_mag_now != 16'd0 && steady && share_ok
@@ -754,7 +762,8 @@ module guard (
             end
             if (ph[9]) begin
                 take_corr <= take_corr_now;
-                cut_gain  <= shifted;
+                cut_corr  <= gain_from(parts_corr);
+                cut_other <= gain_from(parts_other);
             end
         end
 

@@ -193,6 +193,57 @@ def main(ctx):
     if problems:
         raise FloorplanError("floorplan: " + "; ".join(problems))
 
+    # PAD GROUPS
+    # Cells that must sit together beside a pad, such as the arrival
+    # samplers of a receive path and the toggle that they sample, whose
+    # delay from the toggle is bounded by a quarter of clk_cxl. Each row
+    # names its cells by a pattern with a path group, the pad by a port name
+    # with {path} in it, and the box by the columns in from the pad's edge
+    # and the rows on each side of the pad.
+    group_table = os.environ.get("FLOORPLAN_GROUPS", "")
+    if group_table:
+        logic_columns = sorted({x for x, _, _ in slice_sites["TRELLIS_FF"]})
+        pads = {}
+        for name, cell in cells.items():
+            if cell.type == "TRELLIS_IO":
+                bel = cell.attrs["BEL"] if "BEL" in cell.attrs else None
+                if bel is not None:
+                    pads[name.split("$")[0]] = str(bel)
+        for rule in read_table(group_table):
+            pattern = re.compile(rule["cells"])
+            grouped = defaultdict(list)
+            for name in cells:
+                match = pattern.fullmatch(name)
+                if match and cells[name].type in SLICE_TYPES:
+                    grouped[match.group("path")].append(name)
+            if not grouped:
+                problems.append(f"group {rule['cells']!r} matches no cell")
+            for path, names in sorted(grouped.items()):
+                anchor = rule["anchor"].replace("{path}", path)
+                if anchor not in pads:
+                    problems.append(f"group {rule['cells']!r}: pad {anchor} has no location")
+                    continue
+                place = re.fullmatch(r"X(\d+)/Y(\d+)/\w+", pads[anchor])
+                if not place:
+                    problems.append(f"group {rule['cells']!r}: pad {anchor} at {pads[anchor]!r}")
+                    continue
+                x, y = int(place.group(1)), int(place.group(2))
+                depth, half = int(rule["columns"]), int(rule["rows"])
+                near = sorted(logic_columns, key=lambda column: abs(column - x))[:depth]
+                bounds = (min(near), y - half, max(near), y + half)
+                region = f"group_{anchor}"
+                ctx.createRectangularRegion(region, *bounds)
+                for name in names:
+                    ctx.constrainCellToRegion(name, region)
+                flops = sum(1 for name in names if cells[name].type == "TRELLIS_FF")
+                room = len(rectangle("TRELLIS_FF", *bounds))
+                if flops > room:
+                    problems.append(f"group {region} has {room} flop sites for {flops}")
+                print(f"floorplan: {region} -> x {bounds[0]} to {bounds[2]}, y {bounds[1]} to {bounds[3]}: "
+                      f"{len(names)} cells ({', '.join(sorted(names))})")
+    if problems:
+        raise FloorplanError("floorplan: " + "; ".join(problems))
+
     # SUMMARY
     for path, (row, columns, logic) in sorted(instances.items(), key=lambda item: natural(item[0])):
         where = "any row" if row is None else f"row {row}" + (

@@ -16,6 +16,8 @@ FLOW_FIELD_PARAMS := TAPS 26 IMAGE 1
 
 # synthesis
 FLOW_SYNTH_OPTS ?= -nowidelut
+# flops that synthesis must not merge with equal flops of another unit
+FLOW_APART      ?= flow/apart.csv
 
 # place and route
 NEXTPNR_DEVICE   := --85k --package CABGA756 --speed 8
@@ -23,6 +25,8 @@ FLOW_PLACER      ?= static
 FLOW_ROUTER      ?= router1
 FLOW_FLOORPLAN   ?= 1
 FLOW_FLOORPLAN_TABLE ?= flow/floorplan.csv
+# cells kept together beside a pad, empty for none
+FLOW_GROUPS      ?= flow/groups.csv
 FLOW_ROWS        ?= 10,34,58
 # Pad-to-IOLOGIC delays of the sixteen LVDS ports, off for test designs without them
 FLOW_IO_BUDGET   ?= 1
@@ -64,9 +68,11 @@ define flow_synth
 	$(PYTHON) flow/carry.py $(1)/$(FLOW_TOP).json
 	$(PYTHON) flow/utilization.py $(1)/$(FLOW_TOP).json $(FLOW_BUDGET) \
 	    --output $(1)/utilization.txt
+	$(if $(FLOW_APART),$(PYTHON) flow/apart.py $(1)/$(FLOW_TOP).json $(FLOW_APART) > $(1)/apart.txt,\
+	    echo "not run: no table of flops that must stay apart (FLOW_APART is empty)" > $(1)/apart.txt)
 endef
 
-$(FLOW)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET)
+$(FLOW)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)
 	$(call flow_synth,$(FLOW)/synth,$(FLOW_PARAMS))
 
 synth: $(FLOW)/synth/$(FLOW_TOP).json
@@ -91,7 +97,7 @@ fit: $(FLOW)/fit/nextpnr.log
 # $(1) netlist, $(2) output directory, $(3) seed
 define flow_pnr
 	mkdir -p $(2)
-	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
+	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) FLOORPLAN_GROUPS=$(FLOW_GROUPS) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
 	    --report $(2)/report.json --detailed-timing-report --sdf $(2)/routed.sdf \
@@ -110,7 +116,7 @@ define flow_pnr
 endef
 
 $(BUILD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) flow/timing.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/timing.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
         $(FLOW_QUASI_STATIC)
 	$(call flow_pnr,$<,$(@D),$*)
 
@@ -135,7 +141,7 @@ reports: pnr
 	cat $(FLOW)/synth/utilization.txt $(FLOW)/seeds$(FLOW_PNR_TAG).txt
 
 # FIELD IMAGE
-$(FLOW)/field/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET)
+$(FLOW)/field/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)
 	$(call flow_synth,$(FLOW)/field/synth,$(FLOW_FIELD_PARAMS))
 
 # At 26 taps the cancellers take two more multipliers each and the solvers
@@ -144,7 +150,7 @@ FLOW_FIELD_FLOORPLAN_TABLE ?= flow/floorplan_field.csv
 
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: FLOW_FLOORPLAN_TABLE := $(FLOW_FIELD_FLOORPLAN_TABLE)
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: $(FLOW)/field/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE)
+        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE) $(FLOW_GROUPS)
 	$(call flow_pnr,$<,$(@D),$(FLOW_SEED))
 
 field: $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status

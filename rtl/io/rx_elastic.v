@@ -32,7 +32,20 @@ module rx_elastic (
             wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
         end
 
-    assign sample_toggle = wr_bin[0];
+    // The arrival samplers of rx_align take a flop of their own rather than
+    // wr_bin[0], which the RAM's write logic pulls away from them. The
+    // floorplan keeps this flop and the samplers together beside the
+    // receive clock pad (the pad groups of the flow), because their delay
+    // from it is bounded by a quarter of clk_cxl.
+    (* keep *) reg arrival_toggle;
+
+    always @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst)
+            arrival_toggle <= 1'b0;
+        else if (wr_en)
+            arrival_toggle <= ~arrival_toggle;
+
+    assign sample_toggle = arrival_toggle;
 
     // READ SIDE
     // The read address always trails the write pointer by at least one sample,

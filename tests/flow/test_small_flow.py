@@ -23,6 +23,8 @@ def small_flow(build, sources, targets, clocks="small_clocks.csv", quasi_static=
         f"FLOW_QUASI_STATIC={CASES + '/' + quasi_static if quasi_static else ''}",
         f"FLOW_BUDGET={CASES}/{budget}",
         f"FLOW_FLOORPLAN_TABLE={CASES}/small_floorplan.csv",
+        "FLOW_GROUPS=",
+        "FLOW_APART=",
         "FLOW_PARAMS=",
         "FLOW_PIN_BANKS=",
         "FLOW_PIN_FUNCTIONS=",

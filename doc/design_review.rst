@@ -7,7 +7,9 @@ requirements (rates, buffer depths, crossings, resources and pins). Rows 1 to
 18 in the design. Row 19 comes from the top-level testbench and changed the
 architecture. Rows 20 to 27 come from the reviews of the landed design and of
 the routed runs, and rows 28 to 40 from the reviews of the redesigned guard and
-of the look-ahead solver loop and from the synthesis that followed. The last
+of the look-ahead solver loop and from the synthesis that followed, and rows
+41 to 46 from the routed delays of place and route 4 and the guard's timing
+alone. The last
 column names the test or run meant to cover the case. Whether it ran and
 passed is recorded in the verification document and the run records, not in
 this table.
@@ -346,3 +348,74 @@ this table.
        sweep.
      - Whole-design synthesis and placement, and ``make solver-sim`` and
        ``make solver-sim-lookahead``.
+   * - 41
+     - The schedule changes the step size with every tick, and the canceller
+       formed its rounding constant and overflow mask from the schedule's
+       combinational step size in the tick cycle. Routed, that path took
+       12.17 ns against 8.14 (place and route 4, seed 1).
+     - high
+     - The schedule holds its step size in a register, chosen at stage D
+       from three values formed at stage C, and the canceller forms the
+       constant and the mask a cycle after the tick from ``k_ahead``, before
+       their first use at phases 10 and 15.
+     - ``make schedule-sim``, ``make canceller-sim``, ``make sim`` (schedule
+       case) and ``make sim-closed-guard``, bit-exact; the next place and
+       route.
+   * - 42
+     - The canceller's ring address took the guard's ``bulk_delay`` through
+       the clamp and the subtraction in one cycle: 8.83 ns routed.
+     - medium
+     - A copy of the clamped delay one cycle old. The guard writes
+       ``bulk_delay`` on the edge that starts the tick cycle and holds it
+       for eight cycles, so the copy is the same word at phase 7. Before the
+       first tick it follows the host setting one cycle late.
+     - ``make canceller-sim``, ``make sim`` (bulk_delay, path_reset and
+       host_reset cases); the next place and route.
+   * - 43
+     - The guard's residual and estimate shared one shifter pair, whose
+       select reached 38 multiplexers through 3.45 ns of routing: 9.82 ns
+       routed to ``er``. Its cut-gain shifter was shared by three words, so
+       the correlation pick, the last signal of cycle 9, ran through the
+       whole shifter (8.45 ns routed, and the slowest path of the guard
+       alone).
+     - medium
+     - A shifter pair each for the residual and the estimate. Each cut word
+       has its own shifter; both cut gains are registered in cycle 9 and the
+       registered pick selects between them in cycle 10.
+     - ``make guard-sim``, ``make sim-closed-guard``; guard alone on three
+       seeds; the next place and route.
+   * - 44
+     - The arrival samplers were placed wherever the placer put them, up to
+       50 columns from the toggle that they sample, and three of them
+       exceeded their 2.03 ns bound (place and route 4, seed 1).
+     - high
+     - The samplers take a toggle flop of their own (``arrival_toggle``),
+       and the floorplan's pad groups keep that flop, the four samplers and
+       their retiming flops within four columns and two rows of the path's
+       receive clock pad.
+     - ``tests/flow/test_groups.py`` (a group lands in its box; a group that
+       matches no cell stops the flow), ``make io-sim``; the crossing check
+       of the next place and route.
+   * - 45
+     - yosys merged the guard's phase line with the canceller's, since both
+       are shift registers of the tick with the same asynchronous reset.
+       ``keep`` on the reg does not stop that merge. One canceller flop
+       (``first_filter``) drove 297 loads, most of them in the guard.
+     - high
+     - The guard's strobe register and phase line take a synchronous reset,
+       which makes them flops of another kind. ``flow/apart.py`` checks after
+       every synthesis that the 16 flops stay in the guard and load nothing
+       outside it.
+     - ``tests/flow/test_apart.py`` (fails on a merged pair, passes on a
+       synchronous-reset pair), ``make synth``, ``make guard-sim``,
+       ``make sim`` (resets).
+   * - 46
+     - The guard's LUT multiplier negated its last Booth row with a carry
+       chain in front of the adder chain of its first stage: two chains in
+       one cycle, the slowest path of the guard alone once the cut-gain pick
+       was registered.
+     - medium
+     - -a is registered with the operands, so the last row selects a
+       registered multiple.
+     - ``make guard-sim`` (the product check and its planted flip); guard
+       alone on three seeds.

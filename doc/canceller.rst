@@ -293,6 +293,18 @@ The 24-tap canceller is within the 6,000 LUTs that the device needs, but
 still above the estimate of about 5,000. The sixteen-way shift of C for a
 four-bit ``mu_shift`` accounts for about 80 LUT4 of it.
 
+On the routed device the worst clk_cxl paths of a293973 ran from the
+step-size schedule into the rounding constant and overflow mask of C
+(12.17 ns) and from the guard's ``bulk_delay`` through the clamp into the ring
+address (8.83 ns). Since bad9fd2 the schedule holds ``mu_shift`` in a
+register, the canceller forms ``c_round`` and ``c_top`` from ``k_ahead`` in
+the cycle after the tick (their first reads are at phases 10 and 15), and the
+clamped bulk delay passes a register of its own. The guard writes
+``bulk_delay`` on the edge that starts the tick cycle and holds it for eight
+cycles, so that copy, one cycle old, is the same word when the ring address
+takes it at phase 7. At 24 taps bad9fd2 reaches 166.0, 169.6, 170.5 and
+164.6 MHz out of context on seeds 1 to 4.
+
 Both tap counts meet 164 MHz out of context on three of the four seeds.
 The margin is small against the spread between seeds (about 15 MHz), and
 the worst endpoint moves between the f select, the eta top-byte test, the

@@ -389,13 +389,14 @@ this table.
        50 columns from the toggle that they sample, and three of them
        exceeded their 2.03 ns bound (place and route 4, seed 1).
      - high
-     - The samplers take a toggle flop of their own (``arrival_toggle``),
-       and the floorplan's pad groups keep that flop, the four samplers and
-       their retiming flops within four columns and two rows of the path's
-       receive clock pad.
+     - The samplers take a toggle flop of their own (``arrival_toggle``).
+       The floorplan's pad groups can keep that flop, the four samplers and
+       their retiming flops beside the receive clock pad, but with them the
+       static placer's final legalisation stalled on the whole design, so
+       they are off and the bound is left to placement.
      - ``tests/flow/test_groups.py`` (a group lands in its box; a group that
        matches no cell stops the flow), ``make io-sim``; the crossing check
-       of the next place and route.
+       of every routed seed.
    * - 45
      - yosys merged the guard's phase line with the canceller's, since both
        are shift registers of the tick with the same asynchronous reset.

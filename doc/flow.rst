@@ -48,6 +48,11 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   case, so there is no separate ABC choice.
 - We flatten the design ourselves with ``flatten -scopename`` before
   ``synth_ecp5``, so that every cell keeps the instance path of its unit.
+- Flattening first lets yosys merge equal flops of different units, and the
+  keep attribute on a reg does not stop it. ``flow/apart.py`` then checks the
+  flops that ``flow/apart.csv`` lists (the guard's strobe register and phase
+  line) and fails if any of them has left its unit or loads a cell outside
+  it. Its result is ``build/flow/synth/apart.txt``.
 - ``flow/carry.py`` disconnects the carry-out of every CCU2C that nothing
   reads. nextpnr gives each chain with a connected carry-out an extra CCU2C to
   bring the carry into the fabric, whether it is read or not. At 63f091f this
@@ -101,6 +106,26 @@ it was still legalising 23 minutes later, where the same netlist without the
 regions legalises within its 15-minute placement, and the run was stopped
 (``runs/flow/hold-and-samplers.rst``). Keeping the guard beside its canceller
 needs a placer that honours regions while it spreads, or a smaller guard.
+
+Pad groups keep a few named cells beside a pad. ``flow/groups.csv`` gives a
+pattern of cell names with a path group, the port whose pad anchors the box
+(``rx_clk[{path}]``), the number of logic columns in from the pad's edge and
+the rows on each side of the pad. The receive paths use it for the arrival
+toggle (``arrival_toggle`` of ``rx_elastic``), the four arrival samplers and
+their retiming flops, eight flops per path in a box of four columns and five
+rows. The script fails if a pattern matches no cell or a box has fewer flop
+sites than flops.
+
+The groups are off in the flow (``FLOW_GROUPS`` is empty). On the netlist of
+d0bf500 the four seeds with the boxes reached the final strict legalisation of
+76,390 cells and were still in it about five minutes later, when we stopped
+them, while two seeds without the boxes, started five minutes after them, were
+already through it. This repeats what the 3 by 4 boxes of c0d62c2 did
+(``runs/flow/hold-and-samplers.rst``): the static placer spreads the cells
+without regard to regions, and its legaliser then fails to pull eight flops
+per box into a corner of the die that the receive logic already fills. The
+small test design places its group inside the box
+(``tests/flow/test_groups.py``).
 
 A row of ``-`` leaves the multipliers of an instance to the placer, and the
 deepest listed instance decides. At 24 taps every multiplier of the device is

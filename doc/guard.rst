@@ -341,11 +341,15 @@ die gets a whole cycle.
 
 The guard has its own phase register, a 15-bit shift of the registered
 strobe that gives ph[2] to ph[16] (ph[k] high k cycles after tx_strobe, ph[1]
-being the strobe's input register), with the keep attribute on it and on the
-input registers. Without the attribute synthesis merges them with the
-canceller's phase register and the tx_port pipeline registers, whose inputs
-are the same nets, and one flop then drives units on both sides of the die.
-A check of the flattened netlist must show that they stay apart.
+being the strobe's input register). The strobe register and the phase line
+take a synchronous reset. With the asynchronous reset of the canceller's
+phase line they were flops of the same kind with the same inputs, and yosys
+merged them in spite of the keep attribute on the regs, so one canceller flop
+drove 297 loads, most of them in the guard (place and route 4). After every
+synthesis ``flow/apart.py`` checks that the 16 flops of each guard are still
+its own and load nothing outside it. The path reset is held for several
+edges by its synchronizer, so both kinds of reset clear the same flops at the
+same edges.
 
 Products
 ~~~~~~~~
@@ -654,22 +658,25 @@ arithmetic, so they are left to the review:
   product of tx and x (about 350 less). The trip then works only above about
   -35 dBFS at the output.
 
-The rewritten guard synthesizes to 2,552 LUT4 and 692 CCU2C (3,936 with this
-weighting) at 90f2155, with one MULT18X18D and one DP16KD, and reaches 154.7,
-152.3 and 146.6 MHz out of context on seeds 1, 2 and 3
-(``runs/guard/ooc-timing.rst``). Both the aim of 2,000 and the 164 MHz aim are
-missed. The worst paths of seeds 1 and 2 are in the first adder stage of
-multiplier B, which selects the Booth rows and sums two of them in one cycle.
+The rewritten guard synthesizes to 2,727 LUT4 and 693 CCU2C (4,113 with this
+weighting) at 03b216b, with one MULT18X18D and one DP16KD, and reaches 157.5,
+148.8 and 170.6 MHz out of context on seeds 1, 2 and 3 (90f2155 reached 154.7,
+152.3 and 146.6 MHz, ``runs/guard/ooc-timing.rst``). Both the aim of 2,000
+and the 164 MHz aim are missed. Three changes of 03b216b came from the routed
+device and from these runs:
 
-The 164 MHz aim rests on each cycle holding at most one adder of up to 38
-bits behind a register, or a select of up to eight sources and an adder. Two
-steps are at risk and have a fallback:
+- the residual and the estimate have a shifter pair each, where one shared
+  pair needed a select of 38 multiplexers that the router took 3.45 ns to
+  reach;
+- both cut words are shifted in cycle 9 and registered, and the pick selects
+  between the two gains in cycle 10, which the first design held in reserve
+  as the fallback for the pick and shift of cycle 9;
+- multiplier B takes -a with its operands, so its last Booth row needs no
+  carry chain in front of the first adder stage.
 
-- the pick and the 4-stage shift of the cut word in cycle 9; if they miss,
-  both words are shifted in cycle 9 and the pick moves into the gain select
-  of cycle 10, for about 56 more;
-- the log unit's leading-byte search, which the added input register takes
-  off the select.
+The worst paths of seeds 1 and 2 now end at that -a register, after the
+operand select of multiplier B and the 13-bit negation. The log unit's
+leading-byte search, the other step at risk, has its input register.
 
 Verification
 ------------
@@ -713,10 +720,6 @@ sample by sample on every case and spacing of the table above, and it passes
 with the block RAM and reset checks and their three planted faults. The
 open items are:
 
-- the LUT count and the 164 MHz aim, which ``runs/guard/ooc-timing.rst``
-  records with the three seeds, both missed;
-- a check that the kept input and phase registers stay apart from the
-  canceller's in the flattened netlist of the whole design, which has not
-  been written;
+- the LUT count and the 164 MHz aim, both missed (see Resources and timing);
 - the review findings that this design does not fix, which the known issues
   of the README list.

@@ -134,13 +134,20 @@ Phase  Step
 7      level and counter
 =====  ===========================================================
 
-mu_shift is formed from the level, ``below`` and the settings without a
-register. The canceller reads it with the tick of sample n + 1 for sample
-n + 2, one cycle after the level update. After a reset it shows the value of
+mu_shift is a register. At stage C the unit forms the step size for each
+level that stage D can choose (back to zero, the same level or one up), and
+stage D loads the one that matches its own choice, so the register holds the
+new k_mu on the edge that updates the level. The canceller reads it with the
+tick of sample n + 1 for sample n + 2, one cycle later, and the route between
+the two units carries no logic. Between stages D the register follows the
+level and the settings one cycle late. After a reset it shows the value of
 level zero and below zero, which serves samples 0 and 1, as the canceller's
-first tick does. The settings may change at any cycle. A change between tick and
-tx_strobe is exact in the model. Any other change mixes the old and new
+first tick does. The settings may change at any cycle. A change between tick
+and tx_strobe is exact in the model. Any other change mixes the old and new
 settings for one sample, which only sets one step size.
+
+The register replaced a combinational step size whose path through the
+canceller's rounding constant took 12.17 ns on the routed device.
 
 Resources
 ---------

@@ -25,8 +25,9 @@ FLOW_PLACER      ?= static
 FLOW_ROUTER      ?= router1
 FLOW_FLOORPLAN   ?= 1
 FLOW_FLOORPLAN_TABLE ?= flow/floorplan.csv
-# cells kept together beside a pad, empty for none
-FLOW_GROUPS      ?= flow/groups.csv
+# Cells kept together beside a pad. Off: with the receive samplers' boxes the
+# static placer's final legalisation stalls on the whole design.
+FLOW_GROUPS      ?=
 FLOW_ROWS        ?= 10,34,58
 # Pad-to-IOLOGIC delays of the sixteen LVDS ports, off for test designs without them
 FLOW_IO_BUDGET   ?= 1

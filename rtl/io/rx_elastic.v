@@ -33,10 +33,8 @@ module rx_elastic (
         end
 
     // The arrival samplers of rx_align take a flop of their own rather than
-    // wr_bin[0], which the RAM's write logic pulls away from them. The
-    // floorplan keeps this flop and the samplers together beside the
-    // receive clock pad (the pad groups of the flow), because their delay
-    // from it is bounded by a quarter of clk_cxl.
+    // wr_bin[0], which the RAM's write logic pulls away from them. Their
+    // delay from it is bounded by a quarter of clk_cxl.
     (* keep *) reg arrival_toggle;
 
     always @(posedge wr_clk or posedge wr_rst)

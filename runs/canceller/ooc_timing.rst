@@ -129,6 +129,27 @@ f284303 replaces the warm == 0 decode with a registered flag.
 Every change was checked bit-exact with ``make canceller-sim`` and
 ``make canceller-sim-field`` before its runs.
 
+Step size and bulk delay registered (bad9fd2)
+---------------------------------------------
+
+The first routed run with the step-size schedule (place and route 4, seed 1
+of a293973) put its worst clk_cxl path from the schedule's combinational
+step size through the rounding constant and overflow mask of C (12.17 ns),
+and another from the guard's bulk delay through the clamp into the ring
+address (8.83 ns). bad9fd2 registers the step size in the schedule, forms
+``c_round`` and ``c_top`` from ``k_ahead`` a cycle after the tick, and takes
+the clamped bulk delay from a register one cycle old. Alone at 24 taps, with
+``sh flow/ooc/canceller/run.sh <folder> 24 164 <seed>``:
+
+=======  ========  ========  ========  ========  =======  =======
+Commit   Seed 1    Seed 2    Seed 3    Seed 4    LUT4     CCU2C
+=======  ========  ========  ========  ========  =======  =======
+bad9fd2  166.03    169.61    170.47    164.61    3,791    1,100
+=======  ========  ========  ========  ========  =======  =======
+
+All four seeds meet 164 MHz. ``make canceller-sim``, ``make schedule-sim``
+and ``make sim`` stay bit-exact. The 26-tap canceller was not rerun alone.
+
 Not met and not checked
 -----------------------
 
@@ -147,4 +168,3 @@ Not met and not checked
   chain of acc1 - acc3 (522bd1c seeds 4 and 7).
 - The round by the carry of the tap adder in the three lane step shifters
   was already in (9b0607a), so it was not available as a further step.
-- No run has been made inside the full design.

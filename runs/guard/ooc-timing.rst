@@ -63,6 +63,10 @@ ae81b19  isolation cut flag and saturation trip a    125.7, 142.5, 138.7   2,656
 2e0ab93  cut mantissa beside the clamp, magnitude    154.3, 145.6, 142.6   2,541
          parts ordered in cycle 11
 90f2155  kept copy of ph[2] for the scale shifters   154.7, 152.3, 146.6   2,552
+03b216b  shifter pair each for residual and          157.5, 148.8, 170.6   2,727
+         estimate, both cut gains registered in
+         cycle 9, -a of multiplier B registered,
+         synchronous reset of the phase line
 =======  ==========================================  ====================  ======
 
 The worst paths were, in order: the path sequence of cycle 3 (a 16-bit
@@ -73,16 +77,29 @@ of cycle 10, the cut mantissa and the magnitude's compare and select, and the
 scale shifter's select from the shared phase bit. The drop at ae81b19 came
 from placement, since its three worst paths were each shorter than before.
 
+At 03b216b the shared scale shifters and the pick of cycle 9 had first shown
+up as the slowest paths of the guard on the routed device (place and route 4,
+9.82 and 8.45 ns against 8.14). Alone, the three seeds now end at the -a
+register of multiplier B, whose operand select and 13-bit negation share one
+cycle::
+
+    Info:   clk-to-q  0.40  0.40 Source phase_TRELLIS_FF_Q_7.Q
+    Info:      setup  0.00  6.35 Source mul_b.a_neg_1_TRELLIS_FF_Q.DI
+    Info: 1.91 ns logic, 4.44 ns routing
+
 Not met and not run
 -------------------
 
-- 164 MHz is missed on all three seeds, by 9.4 MHz at best. The next step is
-  a register between the Booth row select and the first row sum of the LUT
-  multiplier, with a matching stage in the path of multiplier A, which moves
-  every q and meter one cycle and was not attempted.
-- The LUT count is 2,552 LUT4 against the aim of about 2,000. The guard
-  document lists the options that would come closer, all of which change the
-  trip's arithmetic.
-- The kept input and phase registers are present by name in the flattened
-  netlist of this unit (``phase``, ``strobe_in``, ``take_residual``,
-  ``residual_in``). No check of the whole design's netlist was written.
+- 164 MHz is met on one of three seeds at 03b216b (170.6 MHz) and missed on
+  two (157.5 and 148.8 MHz). The next step is a register between the Booth
+  row select and the first row sum of the LUT multiplier, with a matching
+  stage in the path of multiplier A, which moves every q and meter one cycle
+  and was not attempted.
+- The LUT count is 2,727 LUT4 against the aim of about 2,000 (2,552 at
+  90f2155; the separate shifters cost the difference). The guard document
+  lists the options that would come closer, all of which change the trip's
+  arithmetic.
+- The kept phase registers were merged with the canceller's in the whole
+  design up to a293973. ``flow/apart.py`` now checks the whole design's
+  netlist after synthesis; on the netlist of a293973 it fails with 11 of 16
+  flops left in each guard and about 380 loads outside it.

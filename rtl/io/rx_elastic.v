@@ -34,7 +34,9 @@ module rx_elastic (
 
     // The arrival samplers of rx_align take a flop of their own rather than
     // wr_bin[0], which the RAM's write logic pulls away from them. Their
-    // delay from it is bounded by a quarter of clk_cxl.
+    // delay from it is bounded by a quarter of clk_cxl, and the flow's pad
+    // groups could keep them beside the receive clock pad, but the static
+    // placer stalls with them, so placement alone decides that delay.
     (* keep *) reg arrival_toggle;
 
     always @(posedge wr_clk or posedge wr_rst)

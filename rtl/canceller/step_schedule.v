@@ -54,8 +54,18 @@ module step_schedule (
     wire [16:0] mag_re = residual[34:18] ^ {17{residual[35]}};
     wire [16:0] mag_im = residual[16:0] ^ {17{residual[17]}};
 
-    wire [4:0] target_half = half_octaves(target);
-    wire [4:0] gain_half   = half_octaves(gain_n);
+    // Both octave counts are registered, since gain_n is set four cycles
+    // before tx_strobe and the target is a setting.
+    reg [4:0] target_half, gain_half;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            target_half <= 5'd0;
+            gain_half   <= 5'd0;
+        end else begin
+            target_half <= half_octaves(target);
+            gain_half   <= half_octaves(gain_n);
+        end
 
     reg [17:0] mag;
     reg [15:0] gain_prev;

@@ -429,6 +429,27 @@ Each run counts 24 readbacks with status 01 per configuration (24 in
 of a path that is still in reset, which the pins-only bench cannot see, and
 their data is the value written. ``sim-gate-planted`` was not run.
 
+Flattened netlist of d0bf500
+----------------------------
+
+``make sim-gate-flat`` ran again on the netlist of d0bf500, the one that place
+and route 5 placed, with the registered step size, the guard's synchronous
+phase line and its separate shifters. Both cases match the RTL from power-up
+on::
+
+    == traffic
+    path 0: 6674 pin records equal from power-up on, first frame at 82.78 us, 916 frames carry data
+    host: 73 register accesses equal
+    compare_pins: PASS
+    == host_reset
+    path 0: 12437 pin records equal from power-up on, first frame at 82.78 us, 4096 frames carry data
+    host: 127 register accesses equal
+    compare_pins: PASS
+
+The pin records of paths 1 to 3 are equal as well (6,674 in ``traffic``,
+12,399 to 12,425 in ``host_reset``). The later octave registers of the
+schedule (8a1af0a) were not in this netlist.
+
 Not checked
 -----------
 

@@ -237,3 +237,24 @@ With the change, ``synth_ecp5 -nowidelut`` of ``solver_path`` alone still maps
 ``make sim`` passed on dd19000 with the same file. Coverage, the 20 ms closed
 loop and ``sim-closed-guard`` were not repeated on 511d454, whose only RTL
 change from 61ff452 is this one, and Verilator already starts memories at zero.
+
+Sign-off runs on 976b83f
+------------------------
+
+These ran in the working tree of 976b83f, whose RTL is that of the routed
+netlist of place and route 5 (d0bf500) with the registered step size, the
+guard's synchronous phase line, its separate shifters and registered cut
+gains, and the multiplier B change.
+
+==========================  =============================================  ======
+Target                      Result                                         Pass
+==========================  =============================================  ======
+``make coverage``           2,691 of 2,742 lines, 98.1 %, all nine cases   yes
+``make sim-x``              no unknown control output after reset          yes
+``make sim``                all 16 cases                                   yes
+``make sim-closed-guard``   guard, schedule and canceller equal to the     yes
+                            model's closed loop, planted tap caught
+==========================  =============================================  ======
+
+``make sim`` and ``make sim-closed-guard`` passed again on 8a1af0a, which adds
+the schedule's octave registers. Coverage and ``sim-x`` were not rerun on it.

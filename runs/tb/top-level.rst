@@ -241,7 +241,7 @@ change from 61ff452 is this one, and Verilator already starts memories at zero.
 Sign-off runs on 976b83f
 ------------------------
 
-These ran in the working tree of 976b83f, whose RTL is that of the routed
+Coverage and ``sim-x`` ran in the working tree of 976b83f, whose RTL is that of the routed
 netlist of place and route 5 (d0bf500) with the registered step size, the
 guard's synchronous phase line, its separate shifters and registered cut
 gains, and the multiplier B change.
@@ -251,10 +251,12 @@ Target                      Result                                         Pass
 ==========================  =============================================  ======
 ``make coverage``           2,691 of 2,742 lines, 98.1 %, all nine cases   yes
 ``make sim-x``              no unknown control output after reset          yes
-``make sim``                all 16 cases                                   yes
+``make sim``                all 16 cases (CI on a clone of d0bf500)        yes
 ``make sim-closed-guard``   guard, schedule and canceller equal to the     yes
-                            model's closed loop, planted tap caught
+                            model's closed loop, planted tap caught (CI on
+                            a clone of d0bf500)
 ==========================  =============================================  ======
 
-``make sim`` and ``make sim-closed-guard`` passed again on 8a1af0a, which adds
-the schedule's octave registers. Coverage and ``sim-x`` were not rerun on it.
+``make sim`` and ``make sim-closed-guard`` passed again in the working tree of
+8a1af0a, which adds the schedule's octave registers. Coverage and ``sim-x``
+were not rerun on it.

@@ -17,12 +17,22 @@ module step_schedule (
     localparam COUNT_BITS  = 24;
 
     // SETTINGS
-    wire [3:0] k_slow = settings[3:0];
-    wire       enable = settings[4];
-    wire [2:0] k_fast = settings[7:5];
-    wire [3:0] dwell  = settings[11:8];
-    wire [1:0] rise   = settings[13:12];
-    wire       follow = settings[14];
+    // The words come from the host registers across the die, so they pass a
+    // register here before any logic. A write lands one cycle later.
+    reg [14:0] settings_q;
+    reg [15:0] target_q;
+
+    always @(posedge clk) begin
+        settings_q <= settings;
+        target_q   <= target;
+    end
+
+    wire [3:0] k_slow = settings_q[3:0];
+    wire       enable = settings_q[4];
+    wire [2:0] k_fast = settings_q[7:5];
+    wire [3:0] dwell  = settings_q[11:8];
+    wire [1:0] rise   = settings_q[13:12];
+    wire       follow = settings_q[14];
 
     // 2 log2(v) to a half octave: the leading one and the bit below it
     function [4:0] half_octaves(input [15:0] v);
@@ -63,7 +73,7 @@ module step_schedule (
             target_half <= 5'd0;
             gain_half   <= 5'd0;
         end else begin
-            target_half <= half_octaves(target);
+            target_half <= half_octaves(target_q);
             gain_half   <= half_octaves(gain_n);
         end
 

@@ -67,10 +67,11 @@ module tb_schedule;
                 $display("FAIL unparsed line at sample %0d (%0d fields)", n, got);
                 $finish;
             end
+            // the unit registers its settings, so they lead the first tick by two edges
             if (n == 0 || v_reset[0]) begin
                 settings = v_settings[14:0];
                 target   = v_target;
-                @(negedge clk);
+                repeat (2) @(negedge clk);
             end
             if (v_reset[0]) begin
                 rst = 1'b1;

@@ -8,8 +8,8 @@ requirements (rates, buffer depths, crossings, resources and pins). Rows 1 to
 architecture. Rows 20 to 27 come from the reviews of the landed design and of
 the routed runs, and rows 28 to 40 from the reviews of the redesigned guard and
 of the look-ahead solver loop and from the synthesis that followed, and rows
-41 to 46 from the routed delays of place and route 4 and the guard's timing
-alone. The last
+41 to 47 from the routed delays of place and routes 4 and 5 and the guard's
+timing alone. The last
 column names the test or run meant to cover the case. Whether it ran and
 passed is recorded in the verification document and the run records, not in
 this table.
@@ -420,3 +420,15 @@ this table.
        registered multiple.
      - ``make guard-sim`` (the product check and its planted flip); guard
        alone on three seeds.
+   * - 47
+     - On seed 6 of place and route 5 every clk_cxl endpoint over 8.14 ns lay
+       in the step-size schedule: the MU_SHIFT word came from the host
+       registers across the die straight into the step-size candidates
+       (10.66 ns), and the octave count of the gain fed ``below`` in the
+       cycle of tx_strobe.
+     - high
+     - The schedule registers its settings, its target and both octave
+       counts. A settings write reaches the step size two edges later, and
+       the unit testbench gives the settings two edges before the first tick.
+     - ``make schedule-sim``, ``make sim`` (schedule case),
+       ``make sim-closed-guard``; place and route 6.

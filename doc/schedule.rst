@@ -134,6 +134,10 @@ Phase  Step
 7      level and counter
 =====  ===========================================================
 
+The settings and the target pass a register where they enter the unit, and
+the octave counts of the gain and the target are registered before stage A,
+so a settings write reaches the step size two edges later.
+
 mu_shift is a register. At stage C the unit forms the step size for each
 level that stage D can choose (back to zero, the same level or one up), and
 stage D loads the one that matches its own choice, so the register holds the
@@ -143,7 +147,7 @@ the two units carries no logic. Between stages D the register follows the
 level and the settings one cycle late. After a reset it shows the value of
 level zero and below zero, which serves samples 0 and 1, as the canceller's
 first tick does. The settings may change at any cycle. A change between tick
-and tx_strobe is exact in the model. Any other change mixes the old and new
+and two cycles before tx_strobe is exact in the model. Any other change mixes the old and new
 settings for one sample, which only sets one step size.
 
 The register replaced a combinational step size whose path through the

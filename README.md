@@ -35,36 +35,37 @@ numpy and pytest.
 ## Status
 
 This is not yet release 1.0: the canceller clock is not met on the routed
-device, and the solver clock is met on one seed only. Figures come from the run records named in each row, on the
-commits those records give. The whole design was last placed and routed from
-commit a293973 on seeds 1 to 4, of which only seed 1 finished routing
-(`runs/flow/place-and-route-4.rst`). That commit has the rewritten guard,
-which decides for sample n + 2, the step-size schedule on every path and the
-serial solver core. Later commits change the handoff RAMs' power-up contents,
-a loop index of the guard's log unit, tests and documents. The CI figures are from dd19000. Nothing has been loaded
-on a device.
+device, and the solver clock is met on one seed of two. Figures come from the
+run records named in each row, on the commits those records give. The whole
+design was last placed and routed from commit d0bf500 on seeds 1 to 6, of
+which seeds 3 and 6 finished routing (`runs/flow/place-and-route-5.rst`).
+That commit has the registered step size, the guard's own phase line and its
+shorter paths. The only later RTL changes register the schedule's octave
+counts (8a1af0a) and its settings (eb5c315), which place and route 5 showed
+to hold every clk_cxl endpoint over 8.14 ns; they were not routed when these
+figures were written. Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Whole design, four paths at full width, real pins and I/O cells | built, fits | 67,807 LUT4, packed into 71,485 of 83,640 logic cells (85%), 57,695 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (a293973, `runs/flow/place-and-route-4.rst`) |
-| Placed and routed on the full device, four seeds | routed on one seed | seed 1 of a293973 routed in 7,060 s of router1; seeds 2 and 3 were stopped unrouted at 5,090 and 5,370 s, and seed 4 was still routing when the record was written (`runs/flow/place-and-route-4.rst`, picture `runs/flow/placement.png`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | a293973 seed 1: clk_cxl 82.14 MHz (-4.04 ns), clk_slv 95.29 MHz (met), clk_ctl 87.84 MHz (met), clk_txfwd 123.64 MHz (met by 0.05 ns), hold met on every clock with 0.32 ns or more from the routed SDF. Receive, reference, PLL and oscillator clocks pass. Earlier: 9acc0fd seed 4 clk_cxl 94.71 and clk_slv 91.47 MHz; b90dbe4 over seven seeds clk_cxl 99.04 to 107.12 MHz (`runs/flow/place-and-route-2.rst`, `-3.rst`) |
-| Every clock crossing listed, synchronized and bounded | not met on the reported seed | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. Seed 1 of a293973: 2,207 of 2,210 endpoints pass; the 180 degree arrival sampler of path 2 (2.36 ns) and the 270 degree samplers of paths 2 and 3 (3.17 and 3.13 ns) exceed their 2.03 ns bound. All passed on seed 4 of 9acc0fd |
-| Units alone, a third above their clock | canceller met, solver met with the look-ahead core only, guard not met | canceller 164 MHz on 7 of 8 seeds at 24 taps (lowest 162.2 MHz) and 3 of 4 at 26 taps (f284303, `runs/canceller/ooc_timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz; guard 154.68, 152.25 and 146.56 MHz against 164 (90f2155, `runs/guard/ooc-timing.rst`) |
+| Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,783 LUT4, packed into 72,517 of 83,640 logic cells (86%), 57,979 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (d0bf500, `runs/flow/place-and-route-5.rst`) |
+| Placed and routed on the full device, four seeds | routed on two of six seeds | seeds 3 and 6 of d0bf500 routed in 3,718 and 4,404 s of router1; seeds 4 and 5 were still routing at about 8,500 and 9,400 s and seeds 1 and 2 were stopped unrouted (`runs/flow/place-and-route-5.rst`, picture `runs/flow/placement.png`) |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | d0bf500: clk_cxl 92.69 and 93.78 MHz on seeds 3 and 6, clk_slv 88.78 and 92.71 MHz (met on seed 6), clk_ctl 85.81 and 82.49 MHz, clk_txfwd met, hold met on every clock with 0.36 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass. On seed 6 every clk_cxl endpoint over 8.14 ns is in the step-size schedule, which eb5c315 registers. Earlier: a293973 seed 1 clk_cxl 82.14 MHz; b90dbe4 over seven seeds 99.04 to 107.12 MHz (`runs/flow/place-and-route-4.rst`, `-2.rst`) |
+| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 3 and 6 of d0bf500 five arrival samplers each exceed their 2.03 ns bound (2.11 to 3.68 ns); every other endpoint passes |
+| Units alone, a third above their clock | canceller met, solver met with the look-ahead core only, guard on one seed of three | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz; guard 157.51, 148.77 and 170.59 MHz against 164 (03b216b, `runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`); solver unit benches against the serial and the look-ahead sweep |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | second campaign with the step-size schedule (word 0x5CBA), two signal draws per case: 17 of the 20 runs with a bulk delay of 40 samples or more meet all three segments, for 24 and for 26 taps; every case with a bulk delay of 24 or less misses, at or under its closed-loop bias bound (`runs/model/targets-second-campaign.md`, cause in `runs/model/convergence-cause.md`). It ran first on the look-ahead sweep, and every case kept its verdict on the serial sweep of the image |
 | Start-up after a path restart within 20 ms | met on the model for bulk delays of 40 or more | every restart of the ten long-delay cases within 16.40 ms, floor 30.9 dB or more (`runs/model/targets-second-campaign.md`) |
-| Closed loop at the pins, bit-exact to the model | met in simulation | `make sim-closed-full` on 61ff452: 307,851 samples per path at D_b = 8 and 40, no sample off the model's closed loop or the guard model, 15.360039 MS/s at the receive and transmit pins, a planted feedback tap caught (`runs/tb/closed-loop.rst`) |
+| Closed loop at the pins, bit-exact to the model | met in simulation | `make sim-closed-guard` on the RTL of eb5c315 (short run); `make sim-closed-full` on 61ff452: 307,851 samples per path at D_b = 8 and 40, no sample off the model's closed loop or the guard model, 15.360039 MS/s at the receive and transmit pins, a planted feedback tap caught (`runs/tb/closed-loop.rst`) |
 | Pin-to-pin latency at most 0.5 us and constant across resets | met in simulation | 372.3 to 380.5 ns at lock and after every reset, 487.8 ns at the wander limit before a slip (`runs/io/alignment_restart.rst`) |
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
 | Timing budget of each external interface | written, with assumed figures | receive, transmit, host SPI and flash in `doc/interface.rst` (Timing budgets), with the routed pad-to-IOLOGIC delays of seed 1 of a293973 |
-| Line coverage of 90% | met | 2,657 of 2,708 RTL lines, 98.1% (`make coverage` on 61ff452, `runs/tb/top-level.rst`) |
-| Four-state run, no unknown control output after reset | met | `make sim-x` on 511d454, after the handoff RAMs got zero power-up contents; it failed on 61ff452 with an unknown mute from never-written handoff entries (`runs/tb/top-level.rst`) |
-| Smoke test on the synthesized netlist | met | flattened netlist of 7b4983c: traffic, path reset and host reset cases, every pin record and register access equal to the RTL's from power-up (`runs/tb/netlist-smoke.rst`) |
+| Line coverage of 90% | met | 2,691 of 2,742 RTL lines, 98.1% (`make coverage` on the RTL of d0bf500, `runs/tb/top-level.rst`) |
+| Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of d0bf500 (`runs/tb/top-level.rst`) |
+| Smoke test on the synthesized netlist | met | flattened netlist of d0bf500, the one place and route 5 placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up (`runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI and on a packed full-design bitstream (`make boot-test`, `make release-image`, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | not built from the reported seed | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 4 of 8fcda47 wrote the 1,838,522-byte bitstream that the release-image run used; it was never loaded |
-| 26-tap field image | synthesized, fits, not routed | 73,440 LUTs at b90dbe4 with the earlier guard; not rebuilt with the rewritten guard (`runs/flow/place-and-route-2.rst`) |
+| 26-tap field image | synthesized, packs, not placed | 74,347 LUT4 at d0bf500, packed into 78,631 of 83,640 logic cells (94%); the static placer stayed in its final legalisation for more than an hour and was stopped (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
 | CI within twenty minutes | passes, over the aim | 22 passed, 0 failed and no known misses on a clean clone of dd19000 with an empty HOME, in 22 minutes beside four place-and-route runs and a six-process campaign (14 minutes on 20f40f0 beside one run) |
 
@@ -73,22 +74,21 @@ on a device.
 Each item has its reason. A target that is missed stays listed with its best
 figure.
 
-1. The whole design misses clk_cxl and clk_slv on the routed device after three
+1. The whole design misses clk_cxl on the routed device after several
    different attempts: a floorplan that keeps each path's multipliers together
    (b90dbe4, seven seeds, clk_cxl 99.04 to 107.12 MHz), the canceller's timing
-   changes with the handoff and sampler fixes (9acc0fd, seed 4, 94.71 MHz), and
-   the rewritten guard with registered inputs, its own phase register and about
-   15% fewer cells (a293973, seed 1, clk_cxl 82.14 MHz, clk_slv met at 95.29
-   MHz). On a293973 the worst clk_cxl path starts at a register of the
-   canceller's step-size input and runs through the carry chains that form the
-   rounding constant and overflow mask from the 4-bit `mu_shift`, which the
-   step-size schedule now changes from sample to sample (12.17 ns, 8.31 ns of
-   it routing). Forming those constants a cycle earlier in their own registers
-   is the next fix and was not made. Router1 takes about two hours per seed at
-   85% of the logic cells, and two of the four seeds of a293973 did not
-   converge within 85 minutes. clk_slv met on seed 1 of a293973 and on one of
-   seven seeds of b90dbe4, so it is not met on two seeds. On seed 1 of a293973
-   three arrival samplers also exceed their 2.03 ns bound (item 18).
+   changes with the handoff and sampler fixes (9acc0fd, 94.71 MHz), the
+   rewritten guard (a293973, 82.14 MHz, limited by the step-size constants of
+   the canceller), and the registered step size with the guard's own phase
+   line and shorter paths (d0bf500, 92.69 and 93.78 MHz on the two seeds that
+   routed). On seed 6 of d0bf500 every clk_cxl endpoint over 8.14 ns lies in
+   the step-size schedule, behind the MU_SHIFT word that comes from the host
+   registers across the die (10.66 ns, 7.05 ns of it routing). eb5c315
+   registers those settings and 8a1af0a the octave counts; neither was routed
+   when these figures were written. clk_slv met on one of the two routed seeds
+   (92.71 MHz) and missed on the other (88.78 MHz). Router1 takes 62 to 74
+   minutes on the seeds that converge, and four of the six seeds of d0bf500
+   had not converged after about 140 minutes.
 2. The solver loop of the image is the serial Gauss-Seidel step, whose
    multiply and add share one clk_slv cycle (about 10 ns). The look-ahead loop
    that gives each a cycle of its own is built (`solver_core`, behind the
@@ -97,12 +97,13 @@ figure.
    path, and with it the design needs 84,876 of 83,640 logic cells. The image
    therefore keeps the serial core and its clk_slv misses (item 1).
 3. The units are over the requirement's estimates: per path the canceller
-   takes 6,126 LUT4 against 5,000, the serial solver 4,856 against 2,600 and
-   the guard 3,922 against 900, with the guard's aim of about 2,000 missed
-   (synthesis of a293973). The guard reaches 146.56 to 154.68 MHz alone
-   against 164; its worst path is the first adder stage of its LUT
-   multiplier, which a further pipeline stage would shorten at the cost of
-   moving every meter by one cycle.
+   takes 6,101 LUT4 against 5,000, the serial solver 4,859 against 2,600 and
+   the guard 4,084 against 900, with the guard's aim of about 2,000 missed
+   (synthesis of d0bf500). The guard reaches 164 MHz alone on one of three
+   seeds (148.77 to 170.59 MHz); its worst path is now the operand select and
+   negation in front of the -a register of its LUT multiplier, which a
+   further pipeline stage would shorten at the cost of moving every meter by
+   one cycle.
 4. Multipliers: 23 per canceller (25 at 26 taps) against 22 (24) in the
    architecture, because the error loop and gain need a fifth multiplier in
    the current schedule. At 24 taps the solvers take the eight spare
@@ -182,8 +183,9 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image was not rebuilt with the rewritten guard and has
-    never been routed, so it has no timing. The look-ahead core at 26 taps was
+17. The 26-tap field image fills 94% of the logic cells at d0bf500, and the
+    static placer stayed in its final legalisation for more than an hour, so
+    it has never been placed and has no timing. The look-ahead core at 26 taps was
     timed alone on one seed (125.98 MHz). `solver_core` and `solver_serial`
     work only for TAPS from 4 to 31 and `control` up to 255; elaboration fails
     outside those ranges.
@@ -192,20 +194,21 @@ figure.
     measured. Hold within one global clock rests on nextpnr's zero-delay model
     of the global network (`runs/flow/hold-and-samplers.rst`). DELTA is read in
     clk_slv as a quasi-static setting, safe only because it may be written
-    while the path is held in reset; the testbench asserts it. On seed 1 of
-    a293973 the 180 degree sampler of path 2 (2.36 ns) and the 270 degree
-    samplers of paths 2 and 3 (3.17 and 3.13 ns) exceed the 2.03 ns bound to
-    their retiming flops, which they met on seed 4 of 9acc0fd; the samplers are
-    not kept beside their retiming flops by a constraint.
+    while the path is held in reset; the testbench asserts it. On seeds 3
+    and 6 of d0bf500 five arrival samplers each exceed the 2.03 ns bound from
+    their toggle (2.11 to 3.68 ns). The flow's pad groups can keep the toggle
+    and the samplers beside the receive clock pad, but with them the static
+    placer's final legalisation stalled on the whole design, as a box of 3 by
+    4 tiles had done on c0d62c2, so they are off.
 19. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.
 20. The guard unit bench reads the guard's block RAM ports and estimate
     registers by name (`tb/unit/guard/guard_probes.vh`), so a rename in the RTL
     turns its probe checks into failures until the file follows. Its
     unknown-value check leaves out the block RAM output register and the
-    registers that only copy it. No check confirms that the guard's kept
-    phase register stays apart from the canceller's in the whole-design
-    netlist.
+    registers that only copy it. Up to a293973 yosys had merged the guard's
+    phase line with the canceller's; `flow/apart.py` now fails the synthesis
+    if that happens again.
 21. Canceller: the clamp of s at 35 and the 40-bit saturation of C are not
     reached by any case. Solver: 38-bit row sums and Q < 2^37 rest on bounds
     argued on paper (TAPS at most 32). `make solver-cells` checks the cells of
@@ -220,7 +223,8 @@ figure.
     third edge, both after the mute; no run modelled this. The planted-fault
     run of the netlist smoke test (`make sim-gate-planted`) was not run on the
     flattened netlist.
-24. The handoff RAMs got zero power-up contents in 511d454, after the routed
-    runs of a293973, so that the four-state run passes. Synthesis maps the same
-    RAMs with 11 fewer LUT4. The routed figures are those of a293973, and the
-    sign-off simulations other than `make sim-x` ran on 61ff452.
+24. The schedule takes its settings through a register since eb5c315, so a
+    write of MU_SHIFT or GAIN_TARGET reaches the step size two clk_cxl edges
+    later; the unit testbench now gives the settings two edges before the
+    first tick. The routed figures are those of d0bf500, which has neither
+    that register nor the octave registers of 8a1af0a.

@@ -165,3 +165,18 @@ pages 1 to 9025 of the field slot.
 The image is not a release image. Its bitstream comes from a routed run that
 misses two clocks, and the field slot holds the 24-tap bitstream, not the
 26-tap field image, which is not routed. Nothing was loaded on a device.
+
+Release image from d0bf500
+--------------------------
+
+``ecppack --compress`` on the routed seed 6 of d0bf500 (place and route 5)
+wrote a 1,844,242-byte bitstream in 8 s. That seed misses clk_cxl, so
+``make pack`` refuses it, and the bitstream was packed by hand only to show
+that this design packs and that the boot model takes it::
+
+    make release-image GOLDEN_BIT=<that bitstream> CTL_BUILD=<folder>
+
+put it in both slots and passed all 17 boot cases, with ecpunpack reading the
+field slot of the good image and rejecting the flipped one on its CRC, and
+the model without its CRC check caught. No 26-tap bitstream exists, since the
+field image did not place, and nothing was loaded on a device.

@@ -63,8 +63,8 @@ figures were written. Nothing has been loaded on a device.
 | Line coverage of 90% | met | 2,691 of 2,742 RTL lines, 98.1% (`make coverage` on the RTL of d0bf500, `runs/tb/top-level.rst`) |
 | Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of d0bf500 (`runs/tb/top-level.rst`) |
 | Smoke test on the synthesized netlist | met | flattened netlist of d0bf500, the one place and route 5 placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up (`runs/tb/netlist-smoke.rst`) |
-| Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI and on a packed full-design bitstream (`make boot-test`, `make release-image`, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
-| Bitstream | not built from the reported seed | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 4 of 8fcda47 wrote the 1,838,522-byte bitstream that the release-image run used; it was never loaded |
+| Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI and on a packed full-design bitstream of d0bf500 in both slots (`make boot-test`, `make release-image`, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
+| Bitstream | packs; not built by `make pack` | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 6 of d0bf500 wrote a 1,844,242-byte bitstream, on which `make release-image` passed all 17 boot cases (`runs/ctl/image.rst`); it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,347 LUT4 at d0bf500, packed into 78,631 of 83,640 logic cells (94%); the static placer stayed in its final legalisation for more than an hour and was stopped (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
 | CI within twenty minutes | passes, over the aim | 22 passed, 0 failed and no known misses on a clean clone of dd19000 with an empty HOME, in 22 minutes beside four place-and-route runs and a six-process campaign (14 minutes on 20f40f0 beside one run) |

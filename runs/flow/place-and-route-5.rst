@@ -39,21 +39,24 @@ same legalisation for more than an hour and was stopped.
 Results
 -------
 
-Seeds 3 and 6 routed in 3,718 and 4,404 s. Seed 5 reached 350 overused wires
-at 9,358 s and seed 4 5,975 at 8,523 s. Seeds 1 and 2 were stopped at about
-8,500 s with 34,606 and 28,116 overused wires and more than 100 s per
-thousand iterations.
+Seeds 3, 6, 5 and 4 routed in 3,718, 4,404, 9,744 and 9,872 s. Seeds 1 and
+2 were stopped at about 8,500 s with 34,606 and 28,116 overused wires and
+more than 100 s per thousand iterations.
 
-=====================  ==========  ==========  ==========  ==========
-Clock                  Target MHz  Seed 3      Seed 6      Result
-=====================  ==========  ==========  ==========  ==========
-clk_cxl                122.88      92.69       93.78       FAIL both
-clk_slv                92.17       88.78       92.71       seed 6 only
-clk_ctl                61.44       85.81       82.49       PASS
-clk_txfwd              122.88      231.59      136.46      PASS
-receive, PLL, osc                  pass        pass        PASS
-hold (SDF)                         0.36 ns     0.36 ns     PASS
-=====================  ==========  ==========  ==========  ==========
+=================  ==========  ========  ========  ========  ========
+Clock              Target MHz  Seed 3    Seed 4    Seed 5    Seed 6
+=================  ==========  ========  ========  ========  ========
+clk_cxl            122.88      92.69     90.11     97.35     93.78
+clk_slv            92.17       88.78     96.62     93.16     92.71
+clk_ctl            61.44       85.81     81.14     78.25     82.49
+clk_txfwd          122.88      231.59    213.68    183.96    136.46
+receive, PLL, osc              pass      pass      pass      pass
+hold (SDF)                     0.36 ns   0.36 ns   0.36 ns   0.36 ns
+sampler misses                 5         1         3         5
+=================  ==========  ========  ========  ========  ========
+
+clk_cxl fails on every seed. clk_slv meets on seeds 4, 5 and 6, clk_ctl,
+clk_txfwd, the receive, PLL and oscillator clocks and hold on all four.
 
 Before and after, on the best routed seed of each commit:
 
@@ -81,13 +84,13 @@ earlier runs, are all within 8.14 ns on this seed. 8a1af0a registers the
 octave counts and eb5c315 the settings where they enter the schedule; place
 and route 6 runs that netlist.
 
-The crossing check fails on five arrival samplers on each seed (2.11 to
-3.32 ns against 2.03 ns), on paths 1 to 3, since nothing keeps them beside
+The crossing check fails on one to five arrival samplers per seed (2.11 to
+3.68 ns on seeds 3 and 6 against 2.03 ns), on paths 1 to 3, since nothing keeps them beside
 their toggle now that the boxes are off. Every other crossing passes. The
 multiplier rows hold each path's multipliers as planned.
 
 Not checked
 -----------
 
-Seeds 1, 2, 4 and 5 have no timing. The field image was not placed. ``make
+Seeds 1 and 2 have no timing. The field image was not placed. ``make
 pack`` was not run, because no seed meets its clocks.

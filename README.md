@@ -35,10 +35,10 @@ numpy and pytest.
 ## Status
 
 This is not yet release 1.0: the canceller clock is not met on the routed
-device, and the solver clock is met on one seed of two. Figures come from the
+device, and the solver clock is met on three of four routed seeds. Figures come from the
 run records named in each row, on the commits those records give. The whole
 design was last placed and routed from commit d0bf500 on seeds 1 to 6, of
-which seeds 3 and 6 finished routing (`runs/flow/place-and-route-5.rst`).
+which seeds 3 to 6 finished routing (`runs/flow/place-and-route-5.rst`).
 That commit has the registered step size, the guard's own phase line and its
 shorter paths. The only later RTL changes register the schedule's octave
 counts (8a1af0a) and its settings (eb5c315), which place and route 5 showed
@@ -48,9 +48,9 @@ figures were written. Nothing has been loaded on a device.
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,783 LUT4, packed into 72,517 of 83,640 logic cells (86%), 57,979 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (d0bf500, `runs/flow/place-and-route-5.rst`) |
-| Placed and routed on the full device, four seeds | routed on two of six seeds | seeds 3 and 6 of d0bf500 routed in 3,718 and 4,404 s of router1; seeds 4 and 5 were still routing at about 8,500 and 9,400 s and seeds 1 and 2 were stopped unrouted (`runs/flow/place-and-route-5.rst`, picture `runs/flow/placement.png`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | d0bf500: clk_cxl 92.69 and 93.78 MHz on seeds 3 and 6, clk_slv 88.78 and 92.71 MHz (met on seed 6), clk_ctl 85.81 and 82.49 MHz, clk_txfwd met, hold met on every clock with 0.36 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass. On seed 6 every clk_cxl endpoint over 8.14 ns is in the step-size schedule, which eb5c315 registers. Earlier: a293973 seed 1 clk_cxl 82.14 MHz; b90dbe4 over seven seeds 99.04 to 107.12 MHz (`runs/flow/place-and-route-4.rst`, `-2.rst`) |
-| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 3 and 6 of d0bf500 five arrival samplers each exceed their 2.03 ns bound (2.11 to 3.68 ns); every other endpoint passes |
+| Placed and routed on the full device, four seeds | routed on four of six seeds | seeds 3, 6, 5 and 4 of d0bf500 routed in 3,718, 4,404, 9,744 and 9,872 s of router1; seeds 1 and 2 were stopped unrouted at about 8,500 s (`runs/flow/place-and-route-5.rst`, picture `runs/flow/placement.png`) |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | d0bf500 seeds 3, 4, 5 and 6: clk_cxl 92.69, 90.11, 97.35 and 93.78 MHz, clk_slv 88.78, 96.62, 93.16 and 92.71 MHz (met on seeds 4 to 6), clk_ctl 78.25 MHz or more, clk_txfwd met, hold met on every clock with 0.36 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass. On seed 6 every clk_cxl endpoint over 8.14 ns is in the step-size schedule, which eb5c315 registers. Earlier: a293973 seed 1 clk_cxl 82.14 MHz; b90dbe4 over seven seeds 99.04 to 107.12 MHz (`runs/flow/place-and-route-4.rst`, `-2.rst`) |
+| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 3 to 6 of d0bf500 one to five arrival samplers per seed exceed their 2.03 ns bound (up to 3.68 ns); every other endpoint passes |
 | Units alone, a third above their clock | canceller met, solver met with the look-ahead core only, guard on one seed of three | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz; guard 157.51, 148.77 and 170.59 MHz against 164 (03b216b, `runs/guard/ooc-timing.rst`) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`); solver unit benches against the serial and the look-ahead sweep |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | second campaign with the step-size schedule (word 0x5CBA), two signal draws per case: 17 of the 20 runs with a bulk delay of 40 samples or more meet all three segments, for 24 and for 26 taps; every case with a bulk delay of 24 or less misses, at or under its closed-loop bias bound (`runs/model/targets-second-campaign.md`, cause in `runs/model/convergence-cause.md`). It ran first on the look-ahead sweep, and every case kept its verdict on the serial sweep of the image |
@@ -67,7 +67,7 @@ figures were written. Nothing has been loaded on a device.
 | Bitstream | packs; not built by `make pack` | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 6 of d0bf500 wrote a 1,844,242-byte bitstream, on which `make release-image` passed all 17 boot cases (`runs/ctl/image.rst`); it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,347 LUT4 at d0bf500, packed into 78,631 of 83,640 logic cells (94%); the static placer stayed in its final legalisation for more than an hour and was stopped (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, over the aim | 22 passed, 0 failed and no known misses on a clean clone of dd19000 with an empty HOME, in 22 minutes beside four place-and-route runs and a six-process campaign (14 minutes on 20f40f0 beside one run) |
+| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 604f2d4 with an empty HOME, in 16 minutes (973 s) beside eight place-and-route runs |
 
 ## Known issues
 
@@ -80,15 +80,15 @@ figure.
    changes with the handoff and sampler fixes (9acc0fd, 94.71 MHz), the
    rewritten guard (a293973, 82.14 MHz, limited by the step-size constants of
    the canceller), and the registered step size with the guard's own phase
-   line and shorter paths (d0bf500, 92.69 and 93.78 MHz on the two seeds that
+   line and shorter paths (d0bf500, 90.11 to 97.35 MHz on the four seeds that
    routed). On seed 6 of d0bf500 every clk_cxl endpoint over 8.14 ns lies in
    the step-size schedule, behind the MU_SHIFT word that comes from the host
    registers across the die (10.66 ns, 7.05 ns of it routing). eb5c315
    registers those settings and 8a1af0a the octave counts; neither was routed
-   when these figures were written. clk_slv met on one of the two routed seeds
-   (92.71 MHz) and missed on the other (88.78 MHz). Router1 takes 62 to 74
-   minutes on the seeds that converge, and four of the six seeds of d0bf500
-   had not converged after about 140 minutes.
+   when these figures were written. clk_slv met on three of the four routed
+   seeds (92.71 to 96.62 MHz) and missed on seed 3 (88.78 MHz). Router1 took
+   62 to 165 minutes on the seeds that converged, and seeds 1 and 2 of d0bf500
+   were stopped unrouted after about 140 minutes.
 2. The solver loop of the image is the serial Gauss-Seidel step, whose
    multiply and add share one clk_slv cycle (about 10 ns). The look-ahead loop
    that gives each a cycle of its own is built (`solver_core`, behind the
@@ -195,8 +195,8 @@ figure.
     of the global network (`runs/flow/hold-and-samplers.rst`). DELTA is read in
     clk_slv as a quasi-static setting, safe only because it may be written
     while the path is held in reset; the testbench asserts it. On seeds 3
-    and 6 of d0bf500 five arrival samplers each exceed the 2.03 ns bound from
-    their toggle (2.11 to 3.68 ns). The flow's pad groups can keep the toggle
+    to 6 of d0bf500 one to five arrival samplers per seed exceed the 2.03 ns
+    bound from their toggle (up to 3.68 ns). The flow's pad groups can keep the toggle
     and the samplers beside the receive clock pad, but with them the static
     placer's final legalisation stalled on the whole design, as a box of 3 by
     4 tiles had done on c0d62c2, so they are off.

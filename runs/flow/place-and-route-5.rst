@@ -80,7 +80,11 @@ registers across the die::
     Info: 3.62 ns logic, 7.05 ns routing
 
 The guard, the canceller and the handoff, which held the worst paths of
-earlier runs, are all within 8.14 ns on this seed. 8a1af0a registers the
+earlier runs, are all within 8.14 ns on this seed. On seed 5 (97.35 MHz)
+43 of the 55 endpoints over 8.14 ns are in the schedule as well (10.27 ns at
+worst); the others are the -a register of the guard's LUT multiplier
+(8.47 ns, 11 endpoints) and one bit of the guard's log window (8.18 ns). The
+-a register is also the worst path of the guard alone. 8a1af0a registers the
 octave counts and eb5c315 the settings where they enter the schedule; place
 and route 6 runs that netlist.
 

@@ -93,6 +93,8 @@ The crossing check fails on one to five arrival samplers per seed (2.11 to
 their toggle now that the boxes are off. Every other crossing passes. The
 multiplier rows hold each path's multipliers as planned.
 
+The placement picture ``runs/flow/placement.png`` is seed 5.
+
 Not checked
 -----------
 

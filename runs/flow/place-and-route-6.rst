@@ -29,15 +29,35 @@ Seed    Router1 s    Arcs still overused
 6       2,765        36,289
 ======  ===========  =====================
 
-Seed 3 of d0bf500 had 17,188 overused arcs at 3,090 s and finished at 3,718 s,
-so seeds 1, 3, 5 and 6 were expected to route within the next hour and seeds 2
-and 4 later or not at all.
+Seed 1 finished routing at 5,085 s. nextpnr's figures for it, read from its
+log before the flow's timing report had run:
+
+=========  ==========  ===============  ===============
+Clock      Target MHz  d0bf500, best    eb5c315 seed 1
+=========  ==========  ===============  ===============
+clk_cxl    122.88      97.35 (seed 5)   110.02
+clk_slv    92.17       96.62 (seed 4)   90.59
+clk_ctl    61.44       85.81 (seed 3)   78.35
+clk_txfwd  122.88      231.59 (seed 3)  128.21
+=========  ==========  ===============  ===============
+
+The schedule is no longer on the worst clk_cxl path. That path is now in the
+receive alignment of path 1, from a counter into the synchronous reset of the
+peak register, mostly routing::
+
+    Info:   clk-to-q  0.40  0.40 Source path[1].rx.align.high_count_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.29  9.09 Source path[1].rx.align.peak_reg_TRELLIS_FF_Q.LSR
+    Info: 1.60 ns logic, 7.49 ns routing
+
+At 5,330 s seed 6 had 115 overused arcs left and seed 5 3,013, seed 3 15,659,
+seed 4 62,799 and seed 2 90,186.
 
 Not checked
 -----------
 
-No seed had finished routing when this record was written, so this run has
-no timing, no crossing check and no bitstream. The post-placement estimates
+Only seed 1 had finished routing when this record was written, and its
+crossing check, hold figures and SDF analysis had not run, so this run has no
+full timing report and no bitstream. The post-placement estimates
 of clk_cxl were 88.58 to 93.89 MHz on seeds 2, 3 and 5, which on place and
 route 5 turned into 92.69 to 97.35 MHz routed, so the estimate says little
 about whether the schedule's fix closes the clock.

@@ -42,9 +42,10 @@ which seeds 3 to 6 finished routing (`runs/flow/place-and-route-5.rst`).
 That commit has the registered step size, the guard's own phase line and its
 shorter paths. The only later RTL changes register the schedule's octave
 counts (8a1af0a) and its settings (eb5c315), which place and route 5 showed
-to hold every clk_cxl endpoint over 8.14 ns on seed 6. Place and route 6 of
-eb5c315 was still routing on all six seeds when these figures were written
-(`runs/flow/place-and-route-6.rst`). Nothing has been loaded on a device.
+to hold every clk_cxl endpoint over 8.14 ns on seed 6. Of place and route 6
+of eb5c315 only seed 1 had routed when these figures were written: clk_cxl
+110.02 MHz and clk_slv 90.59 MHz by nextpnr, with its crossing and hold
+reports not yet run (`runs/flow/place-and-route-6.rst`). Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -85,8 +86,10 @@ figure.
    routed). On seed 6 of d0bf500 every clk_cxl endpoint over 8.14 ns lies in
    the step-size schedule, behind the MU_SHIFT word that comes from the host
    registers across the die (10.66 ns, 7.05 ns of it routing). eb5c315
-   registers those settings and 8a1af0a the octave counts; place and route 6
-   of eb5c315 had not finished routing when these figures were written. On
+   registers those settings and 8a1af0a the octave counts. On seed 1 of
+   eb5c315, the only seed of place and route 6 routed at the stop, clk_cxl
+   reached 110.02 MHz, now limited by a synchronous reset net in the receive
+   alignment of path 1 (9.09 ns, 7.49 ns of it routing). On
    seed 5 of d0bf500 the next endpoints after the schedule are the -a
    register of the guard's LUT multiplier (8.47 ns), so even with the
    schedule fixed that seed would miss 122.88 MHz by about 0.3 ns. clk_slv met on three of the four routed

@@ -9,7 +9,7 @@ architecture. Rows 20 to 27 come from the reviews of the landed design and of
 the routed runs, and rows 28 to 40 from the reviews of the redesigned guard and
 of the look-ahead solver loop and from the synthesis that followed, and rows
 41 to 47 from the routed delays of place and routes 4 and 5 and the guard's
-timing alone. The last
+timing alone, and rows 48 to 54 from the routed delays of place and route 6. The last
 column names the test or run meant to cover the case. Whether it ran and
 passed is recorded in the verification document and the run records, not in
 this table.
@@ -432,3 +432,68 @@ this table.
        the unit testbench gives the settings two edges before the first tick.
      - ``make schedule-sim``, ``make sim`` (schedule case),
        ``make sim-closed-guard``; place and route 6.
+   * - 48
+     - On seed 5 of place and route 6 the step-size register still took the
+       whole step arithmetic between stages D (settings, adder, compares and
+       subtractor, 8.74 ns), and stage D held the level adder, the dwell bit
+       select and the counter increment in series (8.08 ns).
+     - high
+     - Between stages D the register takes the registered stay candidate.
+       The climb and dwell tests are registered at stage C. A settings write
+       reaches the register between stages three edges later; the unit
+       testbench gives the settings three edges before the first tick and
+       two edges between a reset's end and the first tick.
+     - ``make schedule-sim``, ``make sim``, ``make sim-closed-guard``;
+       place and route 7.
+   * - 49
+     - The capture trigger of a path (guard mute with a tick, or clock loss)
+       crossed the die into the capture unit's recorder state through three
+       more LUTs (8.57 ns, seed 5).
+     - medium
+     - The path registers the trigger. It arrives one cycle after the tick,
+       three cycles before the tx_strobe of the same sample, so the trigger
+       sample is unchanged.
+     - ``make sim`` (capture and mute cases), ``make ctl-sim``; place and
+       route 7.
+   * - 50
+     - The receive alignment compared the two half counts of its histogram
+       into the synchronous reset of its peak register (9.09 ns, seed 1).
+     - medium
+     - The compare has a register of its own. The choice pipeline is six
+       stages long and is ready one edge before the settle count reaches 6.
+     - ``make io-sim``, ``make sim`` (alignment cases); place and route 7.
+   * - 51
+     - The guard's logarithm chose the leading nibble by a priority chain ten
+       LUTs deep (8.95 ns, seed 1), and the serial solver found its exponent
+       by a priority chain over 40 bits, 14 LUTs deep (11.07 ns, seed 5).
+     - medium
+     - The nibble is chosen by a tree of four 2:1 levels; the serial solver
+       takes the leading-one search by bytes that solver_core has. A bounded
+       equivalence check of the old and new logarithm over six cycles from
+       zero found no difference.
+     - ``make guard-sim``, ``make solver-sim``; place and route 7.
+   * - 52
+     - Multiplier B of the guard negates its multiplicand in the cycle that
+       selects it, and the select came from the shared phase line through
+       3.44 ns of routing (seed 1).
+     - medium
+     - The multiplicand select has a phase line of its own with an
+       asynchronous reset, so that yosys does not merge it with the shared
+       line; ``flow/apart.py`` checks its eight flops.
+     - ``make guard-sim``, ``make synth`` (apart check); place and route 7.
+   * - 53
+     - The arrival samplers lay up to 14 tiles from their toggle (seed 5),
+       and one to five samplers per seed missed the 2.03 ns bound; pad
+       groups made the static placer's legalisation stall.
+     - high
+     - After placement, ``flow/cluster.py`` moves the samplers, their
+       retiming flops and phase_vec within four tiles of the toggle.
+     - ``tests/flow/test_cluster.py``; crossing check of place and route 7.
+   * - 54
+     - The clk_txfwd clock gate's falling-edge flop lay 93 tiles from the
+       rising-edge flop that takes it half a cycle later (4.21 ns against
+       4.07 ns, seed 1).
+     - medium
+     - ``flow/cluster.py`` moves the four synchronizer flops of each gate
+       within six tiles of its DCCA.
+     - ``tests/flow/test_cluster.py``; place and route 7.

@@ -127,6 +127,32 @@ per box into a corner of the die that the receive logic already fills. The
 small test design places its group inside the box
 (``tests/flow/test_groups.py``).
 
+Clusters move a few named flops next to an anchor cell after placement and
+before routing (``flow/cluster.py``, run by nextpnr's ``--pre-route`` hook
+with the table ``flow/clusters.csv``), so the placer's legalisation never
+sees them. Each flop goes to the free flop site nearest its anchor where
+nextpnr finds the slice valid (shared clock, reset, enable and their modes),
+at most a given number of tiles away. Only flops that take their data on
+the bypass input M move, since DI comes from the LUT of the same slice. Two
+rows use it:
+
+- the four arrival samplers of a receive path, their three retiming flops
+  and phase_vec, within four tiles of the path's arrival toggle. On seed 5 of
+  place and route 6 the samplers of path 0 lay up to 14 tiles from the
+  toggle, and one to five samplers per seed missed the 2.03 ns bound of the
+  crossing check;
+- the four synchronizer flops of each clock gate, within six tiles of its
+  DCCA. On seed 1 of place and route 6 the falling-edge flop of the
+  clk_txfwd gate lay 93 tiles from the rising-edge flop that takes it half a
+  cycle later, and that path missed by 1.11 ns.
+
+The script stops the run if a row matches no flop, an anchor is missing or
+unplaced, a named flop takes DI, or a flop finds no valid site within reach.
+The small test design holds its samplers at the far side of the die with a
+pad group and checks that the cluster step brings them within two tiles of
+the toggle, and that a table naming no flop and one naming a flop with a LUT
+input stop the run (``tests/flow/test_cluster.py``).
+
 A row of ``-`` leaves the multipliers of an instance to the placer, and the
 deepest listed instance decides. At 24 taps every multiplier of the device is
 used: 23 per canceller, 15 per solver (13 loop, correlation and coefficient

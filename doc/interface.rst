@@ -328,7 +328,10 @@ path_in_reset          synchronized into clk_ctl for the access status. Its
 cap_strobe, cap_rx,    one sample per strobe while armed or after the
 cap_res                trigger, none otherwise.
 cap_trigger            level, taken in any clk_cxl cycle while armed with
-                       EXT_EN set.
+                       EXT_EN set. The path registers it before it crosses
+                       the die, so a guard mute taken with a tick arrives
+                       one cycle after the tick, three cycles before the
+                       tx_strobe of the same sample.
 =====================  ====================================================
 
 Transmit ports at a reset

@@ -130,23 +130,31 @@ Phase  Step
 0      a(n) and G(n) registered with tick
 4      magnitude of e(n), below and the gain tests registered
 5      short and long meters
-6      rise test
+6      rise test, climb test and dwell test
 7      level and counter
 =====  ===========================================================
 
 The settings and the target pass a register where they enter the unit, and
 the octave counts of the gain and the target are registered before stage A,
-so a settings write reaches the step size two edges later.
+so a settings write reaches the step-size candidates two edges later and the
+register between stages D three edges later. Stage D only updates the level
+and the counter: the test for a climb (the step below k_slow while the gain
+does not rise) and the dwell bit of the counter are registered at stage C,
+when level and counter are final for the sample.
 
 mu_shift is a register. At stage C the unit forms the step size for each
 level that stage D can choose (back to zero, the same level or one up), and
 stage D loads the one that matches its own choice, so the register holds the
 new k_mu on the edge that updates the level. The canceller reads it with the
 tick of sample n + 1 for sample n + 2, one cycle later, and the route between
-the two units carries no logic. Between stages D the register follows the
-level and the settings one cycle late. After a reset it shows the value of
-level zero and below zero, which serves samples 0 and 1, as the canceller's
-first tick does. The settings may change at any cycle. A change between tick
+the two units carries no logic. Between stages D the register takes the
+registered candidate for the present level, so it follows the level and the
+settings two cycles late and no path into it holds the step arithmetic (that
+path took 8.74 ns on the device, place and route 6, seed 5). From the second
+edge after a reset it shows the value of level zero and below zero, which
+serves samples 0 and 1, as the canceller's first tick does; the first tick
+after a path reset comes many cycles later, after the alignment's restart
+hold. The settings may change at any cycle. A change between tick
 and two cycles before tx_strobe is exact in the model. Any other change mixes the old and new
 settings for one sample, which only sets one step size.
 

@@ -28,6 +28,10 @@ FLOW_FLOORPLAN_TABLE ?= flow/floorplan.csv
 # Cells kept together beside a pad. Off: with the receive samplers' boxes the
 # static placer's final legalisation stalls on the whole design.
 FLOW_GROUPS      ?=
+# Flops moved next to an anchor cell after placement, before routing: the
+# arrival samplers beside their toggle and the clock-gate synchronizers
+# beside their clock buffer (flow/cluster.py). Empty for none.
+FLOW_CLUSTERS    ?= flow/clusters.csv
 FLOW_ROWS        ?= 10,34,58
 # Pad-to-IOLOGIC delays of the sixteen LVDS ports, off for test designs without them
 FLOW_IO_BUDGET   ?= 1
@@ -98,9 +102,11 @@ fit: $(FLOW)/fit/nextpnr.log
 # $(1) netlist, $(2) output directory, $(3) seed
 define flow_pnr
 	mkdir -p $(2)
-	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) FLOORPLAN_GROUPS=$(FLOW_GROUPS) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
+	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) FLOORPLAN_GROUPS=$(FLOW_GROUPS) \
+	FLOORPLAN_CLUSTERS=$(FLOW_CLUSTERS) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
+	    $(if $(FLOW_CLUSTERS),--pre-route flow/cluster.py) \
 	    --report $(2)/report.json --detailed-timing-report --sdf $(2)/routed.sdf \
 	    --write $(2)/routed.json --textcfg $(2)/$(FLOW_TOP).config \
 	    --log $(2)/nextpnr.log -q > $(2)/stdout.txt 2>&1; echo $$? > $(2)/nextpnr.status
@@ -117,7 +123,7 @@ define flow_pnr
 endef
 
 $(BUILD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/timing.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/cluster.py $(FLOW_CLUSTERS) flow/timing.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
         $(FLOW_QUASI_STATIC)
 	$(call flow_pnr,$<,$(@D),$*)
 
@@ -151,7 +157,7 @@ FLOW_FIELD_FLOORPLAN_TABLE ?= flow/floorplan_field.csv
 
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: FLOW_FLOORPLAN_TABLE := $(FLOW_FIELD_FLOORPLAN_TABLE)
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: $(FLOW)/field/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE) $(FLOW_GROUPS)
+        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/cluster.py $(FLOW_CLUSTERS)
 	$(call flow_pnr,$<,$(@D),$(FLOW_SEED))
 
 field: $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status

@@ -248,7 +248,20 @@ module repeater_top #(
             assign cap_strobe[p]         = tx_strobe;
             assign cap_rx[p*32 +: 32]    = received;
             assign cap_res[p*36 +: 36]   = residual;
-            assign cap_trigger[p]        = (lost && !lost_seen) || (tick && guard_mute && !mute_seen);
+            // The trigger is registered before it crosses the die to the
+            // capture unit, where it enabled the recorder state through
+            // three more LUTs (8.57 ns on the device, place and route 6,
+            // seed 5). It arrives one cycle later, three cycles before the
+            // sample's tx_strobe that it marks.
+            reg trigger_q;
+
+            always @(posedge clk_cxl or posedge rst_cxl)
+                if (rst_cxl)
+                    trigger_q <= 1'b0;
+                else
+                    trigger_q <= (lost && !lost_seen) || (tick && guard_mute && !mute_seen);
+
+            assign cap_trigger[p]        = trigger_q;
         end
     endgenerate
 

@@ -138,13 +138,26 @@ module step_schedule (
             risen <= {1'b0, short_mean} > threshold;
 
     // STAGE D, RESTART, WAIT WHILE THE GAIN RISES, OR CLIMB
+    // The climb and dwell tests are registered at stage C, when level and
+    // count are already final for the sample, so that stage D holds only the
+    // update. Before, the level adder, the dwell bit select and the count
+    // increment were in series in stage D (8.08 ns on the device, place and
+    // route 6, seed 5).
     reg  [3:0]            level;
     reg  [COUNT_BITS-1:0] count;
-    wire [4:0]            step_now = {2'b00, k_fast} + {1'b0, level};
+    wire [4:0]            step_now  = {2'b00, k_fast} + {1'b0, level};
     wire [4:0]            dwell_bit = {1'b0, dwell} + {1'b0, level};
-    wire                  dwell_end = (dwell_bit < COUNT_BITS) && count[dwell_bit[4:0]];
+    reg                   dwell_end, climb;
     wire                  restart   = !adapt_a || moved || risen;
-    wire                  climb     = !rising && step_now < {1'b0, k_slow};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            dwell_end <= 1'b0;
+            climb     <= 1'b0;
+        end else if (stage_c) begin
+            dwell_end <= (dwell_bit < COUNT_BITS) && count[dwell_bit[4:0]];
+            climb     <= !rising && step_now < {1'b0, k_slow};
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -170,8 +183,12 @@ module step_schedule (
     // logic. Its value for each level that stage D can choose (restart, stay
     // or climb) is formed at stage C, when level and below are already
     // final for the sample, and stage D only selects one. Outside stage D the
-    // register follows the level and the settings one cycle late, which the
-    // canceller never sees between ticks.
+    // register takes the registered value for the present level, so it
+    // follows the level and the settings two cycles late, which the
+    // canceller never sees between ticks; no path into it holds the step
+    // arithmetic (8.74 ns through it on the device, place and route 6,
+    // seed 5). After a reset the first tick must therefore be at least three
+    // edges away, which rx_align's restart hold gives many times over.
     function [3:0] step_size(input [4:0] at_level);
         reg [4:0] step, settled;
         begin
@@ -196,7 +213,7 @@ module step_schedule (
             if (stage_d)
                 mu_shift <= restart ? mu_restart : (climb && dwell_end) ? mu_climb : mu_stay;
             else
-                mu_shift <= step_size({1'b0, level});
+                mu_shift <= mu_stay;
         end
 
 endmodule

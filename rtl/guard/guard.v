@@ -260,9 +260,25 @@ module guard (
                     | {12{slot_9}} & ti | {12{slot_r}} & window_re;
     wire [11:0] a_y = {12{ph[2]}} & tr | {12{ph[3]}} & er | {12{ph[4] | ph[5] | ph[6]}} & yr
                     | {12{ph[7]}} & xr | {12{ph[8] | slot_9}} & xk_re | {12{slot_r}} & window_re;
-    wire [11:0] b_x = {12{ph[2]}} & ti | {12{ph[3] | ph[4]}} & ei | {12{ph[5]}} & er
-                    | {12{ph[6]}} & yi | {12{ph[7]}} & xi | {12{ph[8]}} & ti
-                    | {12{slot_9}} & tr | {12{slot_r}} & window_im;
+    // Multiplier B negates its multiplicand in the cycle that selects it, so
+    // that select has a phase line of its own: the select of the shared
+    // line reached it through 3.44 ns of routing from a flop with a large
+    // fanout (place and route 6, seed 1). It takes an asynchronous reset,
+    // unlike the shared line, so that yosys does not merge the two; its
+    // first flop takes strobe_in, which no other unit has.
+    (* keep *) reg [9:2] b_phase;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            b_phase <= 8'd0;
+        else
+            b_phase <= {b_phase[8:2], strobe_in};
+
+    wire        b_slot_9 = b_phase[9] && !e_square;
+    wire        b_slot_r = b_phase[9] && e_square;
+    wire [11:0] b_x = {12{b_phase[2]}} & ti | {12{b_phase[3] | b_phase[4]}} & ei | {12{b_phase[5]}} & er
+                    | {12{b_phase[6]}} & yi | {12{b_phase[7]}} & xi | {12{b_phase[8]}} & ti
+                    | {12{b_slot_9}} & tr | {12{b_slot_r}} & window_im;
     wire [11:0] b_y = {12{ph[2]}} & ti | {12{ph[3]}} & ei | {12{ph[4] | ph[5] | ph[6]}} & yi
                     | {12{ph[7]}} & xi | {12{ph[8] | slot_9}} & xk_im | {12{slot_r}} & window_im;
 

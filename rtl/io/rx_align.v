@@ -161,8 +161,11 @@ module rx_align #(
     wire       cfg_forget = align_cfg[3];
 
     // ESTIMATE FROM THE HISTOGRAM
-    // Pipelined over five cycles, because the choice is taken once per
-    // alignment and the histogram stays still while it settles.
+    // Pipelined over six cycles, because the choice is taken once per
+    // alignment and the histogram stays still while it settles. The compare
+    // of the two halves has a register of its own: as a reset of the peak
+    // register it took 9.09 ns on the device (place and route 6, seed 1).
+    // The last stage is ready one edge before settle reaches 6.
     reg [4:0] hist [0:3];
     integer q;
     reg [4:0] measured;
@@ -179,6 +182,7 @@ module rx_align #(
 
     reg [1:0] low_index, high_index, peak_reg;
     reg [4:0] low_count, high_count;
+    reg       high_wins;
     reg [4:0] above, below;
     reg [2:0] center_estimate;
     reg [1:0] fresh_wrap;
@@ -191,7 +195,8 @@ module rx_align #(
         low_count       <= (hist[1] > hist[0]) ? hist[1] : hist[0];
         high_index      <= (hist[3] > hist[2]) ? 2'd3 : 2'd2;
         high_count      <= (hist[3] > hist[2]) ? hist[3] : hist[2];
-        peak_reg        <= (high_count > low_count) ? high_index : low_index;
+        high_wins       <= high_count > low_count;
+        peak_reg        <= high_wins ? high_index : low_index;
         above           <= hist[peak_reg + 2'd1];
         below           <= hist[peak_reg - 2'd1];
         center_estimate <= (above >= 5'd4 && above >= below) ? {peak_reg, 1'b0} + 3'd2 :

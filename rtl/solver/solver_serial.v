@@ -214,14 +214,26 @@ module solver_serial #(
     reg [39:0] q_sum;
     reg [5:0]  exponent, exponent_1, exponent_2, exponent_3;
 
+    // Leading one by bytes, as in solver_core: the highest nonzero byte and
+    // the leading one within each byte are found side by side, so the
+    // choice is the last step. A priority chain over the 40 bits was 14 LUTs
+    // deep (11.07 ns on the device, place and route 6, seed 5).
     function [5:0] msb_position;
         input [39:0] value;
-        integer b;
+        integer b, k;
+        reg [2:0] low_bit [0:4];
+        reg [2:0] top;
         begin
-            msb_position = 6'd0;
-            for (b = 0; b < 40; b = b + 1)
-                if (value[b])
-                    msb_position = b[5:0];
+            top = 3'd0;
+            for (k = 0; k < 5; k = k + 1) begin
+                low_bit[k] = 3'd0;
+                for (b = 0; b < 8; b = b + 1)
+                    if (value[8*k+b])
+                        low_bit[k] = b[2:0];
+                if (|value[8*k+7 -: 8])
+                    top = k[2:0];
+            end
+            msb_position = {top, low_bit[top]};
         end
     endfunction
 

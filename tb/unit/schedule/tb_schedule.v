@@ -67,17 +67,20 @@ module tb_schedule;
                 $display("FAIL unparsed line at sample %0d (%0d fields)", n, got);
                 $finish;
             end
-            // the unit registers its settings, so they lead the first tick by two edges
+            // The unit registers its settings, and between stages its step
+            // size follows them through a second register, so they lead the
+            // first tick by three edges, and the first tick follows the end
+            // of a reset by two.
             if (n == 0 || v_reset[0]) begin
                 settings = v_settings[14:0];
                 target   = v_target;
-                repeat (2) @(negedge clk);
+                repeat (3) @(negedge clk);
             end
             if (v_reset[0]) begin
                 rst = 1'b1;
                 repeat (3) @(negedge clk);
                 rst = 1'b0;
-                @(negedge clk);
+                repeat (2) @(negedge clk);
             end
 
             // one sample of eight cycles, settings taken after the tick

@@ -487,7 +487,8 @@ this table.
        groups made the static placer's legalisation stall.
      - high
      - After placement, ``flow/cluster.py`` moves the samplers, their
-       retiming flops and phase_vec within four tiles of the toggle.
+       retiming flops and phase_vec to the nearest valid free flop sites
+       within ten tiles of the toggle; a flop without such a site stays.
      - ``tests/flow/test_cluster.py``; crossing check of place and route 7.
    * - 54
      - The clk_txfwd clock gate's falling-edge flop lay 93 tiles from the
@@ -495,5 +496,6 @@ this table.
        4.07 ns, seed 1).
      - medium
      - ``flow/cluster.py`` moves the four synchronizer flops of each gate
-       within six tiles of its DCCA.
+       to valid free flop sites within ten tiles of its DCCA, where there
+       are any.
      - ``tests/flow/test_cluster.py``; place and route 7.

@@ -131,23 +131,30 @@ Clusters move a few named flops next to an anchor cell after placement and
 before routing (``flow/cluster.py``, run by nextpnr's ``--pre-route`` hook
 with the table ``flow/clusters.csv``), so the placer's legalisation never
 sees them. Each flop goes to the free flop site nearest its anchor where
-nextpnr finds the slice valid (shared clock, reset, enable and their modes),
-at most a given number of tiles away. Only flops that take their data on
-the bypass input M move, since DI comes from the LUT of the same slice. Two
-rows use it:
+nextpnr finds the tile valid, at most a given number of tiles away. Only
+flops that take their data on the bypass input M move, since DI comes from
+the LUT of the same slice. A flop that finds no valid free site within reach
+stays where the placer put it, and the log says so. nextpnr accepts a flop in
+a tile only if its clock, reset and their modes match the tile's other
+flops, so a flop on the falling edge or on a raw PLL clock needs a tile
+without flops, and those are rare near a dense receive path. Two rows use
+it:
 
 - the four arrival samplers of a receive path, their three retiming flops
-  and phase_vec, within four tiles of the path's arrival toggle. On seed 5 of
+  and phase_vec, within ten tiles of the path's arrival toggle. On seed 5 of
   place and route 6 the samplers of path 0 lay up to 14 tiles from the
   toggle, and one to five samplers per seed missed the 2.03 ns bound of the
   crossing check;
-- the four synchronizer flops of each clock gate, within six tiles of its
+- the four synchronizer flops of each clock gate, within ten tiles of its
   DCCA. On seed 1 of place and route 6 the falling-edge flop of the
   clk_txfwd gate lay 93 tiles from the rising-edge flop that takes it half a
   cycle later, and that path missed by 1.11 ns.
 
 The script stops the run if a row matches no flop, an anchor is missing or
-unplaced, a named flop takes DI, or a flop finds no valid site within reach.
+unplaced, or a named flop takes DI. In its first form it also stopped the
+run when a flop found no valid site within reach, which ended seeds 1, 5, 8
+and 10 of place and route 7 after placement, so a flop without a site now
+stays in place.
 The small test design holds its samplers at the far side of the die with a
 pad group and checks that the cluster step brings them within two tiles of
 the toggle, and that a table naming no flop and one naming a flop with a LUT

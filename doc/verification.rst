@@ -178,6 +178,9 @@ wander``          cycles, outside CI, fails (see External delay)
 ``sim-gate-flat`` traffic and host_reset on the flattened netlist that
                   nextpnr places, written back from the flow's json,
                   compared as ``sim-gate``
+``sim-gate-flat-  traffic on a copy of the flattened netlist with the
+planted``         output of path 0's first data DDR cell inverted; the
+                  comparison must fail on a pin record
 ================  ==========================================================
 
 Every case fails its target if the simulation does not finish, so a time-out or

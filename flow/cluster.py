@@ -12,9 +12,10 @@ M move, since DI comes from the LUT of the same slice.
 
 The table (FLOORPLAN_CLUSTERS) has the columns cells, anchor and reach:
 cells is a pattern of flop names with a path group, anchor the name of the
-anchor flop with {path} in it. A row that matches nothing, an anchor that is
-missing or unplaced, a flop that takes DI, or a flop that finds no site
-within reach stops the run.
+anchor cell with {path} in it. A row that matches nothing, an anchor that is
+missing or unplaced, or a flop that takes DI stops the run. A flop that finds
+no valid free site within reach stays where the placer put it, and the log
+says so; the crossing check of the routed design then judges its delay.
 """
 import csv
 import os
@@ -90,10 +91,10 @@ def main(ctx):
                     return bel, distance(tile, anchor_tile)
                 ctx.unbindBel(bel)
                 ctx.bindBel(old_bel, cell, strength)
-        raise ClusterError(f"cluster: {cell.name} at {old_bel} finds no valid free flop site "
-                           f"within {reach} tiles of X{anchor_tile[0]}/Y{anchor_tile[1]}")
+        return None, distance(tile_of(old_bel), anchor_tile)
 
     moved = 0
+    stayed = 0
     for rule in rules:
         pattern = re.compile(rule["cells"])
         reach = int(rule["reach"])
@@ -116,10 +117,15 @@ def main(ctx):
                     raise ClusterError(f"cluster: {name} takes DI from a LUT and cannot move alone")
                 before = cell.bel
                 after, steps = move(cell, anchor_tile, reach)
+                if after is None:
+                    stayed += 1
+                    print(f"cluster: {name} stays at {before}, {steps} tiles from {anchor_name}: "
+                          f"no valid free flop site within {reach} tiles")
+                    continue
                 if after != before:
                     moved += 1
                 print(f"cluster: {name} {before} -> {after}, {steps} tiles from {anchor_name}")
-    print(f"cluster: {moved} flops moved")
+    print(f"cluster: {moved} flops moved, {stayed} left where the placer put them")
 
 
 if "ctx" in globals():

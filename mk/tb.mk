@@ -10,7 +10,7 @@ TB_REFERENCE  ?= model
 TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
 TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
 
-.PHONY: sim sim-selftest sim-full sim-closed-guard sim-closed-full sim-closed-wander sim-gate sim-gate-flat sim-gate-models sim-gate-planted \
+.PHONY: sim sim-selftest sim-full sim-closed-guard sim-closed-full sim-closed-wander sim-gate sim-gate-flat sim-gate-flat-planted sim-gate-models sim-gate-planted \
         sim-x coverage
 
 TEST_TARGETS += sim-selftest sim sim-closed-guard
@@ -204,6 +204,25 @@ sim-gate-flat: $(GATE_FLAT)/tb_gate $(addprefix $(GATE_BUILD)/rtl_runs/,$(addsuf
 	    echo "== $$case"; \
 	    $(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_runs/$$case $(GATE_FLAT)/runs/$$case || status=1; \
 	done; exit $$status
+
+# The same plant in the flattened netlist: the output of path 0's first
+# data DDR cell is inverted on its way to the pin.
+$(GATE_BUILD)/flat_planted/repeater_top.v: $(GATE_FLAT)/repeater_top.v
+	mkdir -p $(@D)
+	sed -e '/^  ODDRX1F \\path\[0\]\.tx\.data0_ddr  ($$/,/^  );$$/s/\.Q(tx_data\[0\]),/.Q(planted_bit),/' \
+	    -e 's/^  output \[7:0\] tx_data;$$/&\n  wire planted_bit;/' \
+	    -e 's/^endmodule$$/  assign tx_data[0] = ~planted_bit;\nendmodule/' $< > $@
+	test "$$(grep -c '\.Q(planted_bit),' $@)" = 1
+	test "$$(grep -c '^  wire planted_bit;' $@)" = 1
+	test "$$(grep -c 'assign tx_data\[0\] = ~planted_bit;' $@)" = 1
+
+sim-gate-flat-planted: $(GATE_BUILD)/flat_planted/tb_gate $(GATE_BUILD)/rtl_runs/traffic/done
+	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/flat_planted_run \
+	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
+	! $(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_runs/traffic $(GATE_BUILD)/flat_planted_run \
+	    > $(GATE_BUILD)/flat_planted_run/compare.log
+	cat $(GATE_BUILD)/flat_planted_run/compare.log
+	grep -q "pin record .* differs" $(GATE_BUILD)/flat_planted_run/compare.log
 
 # The planted netlist must fail the comparison, and only on transmitted data.
 sim-gate-planted: $(GATE_BUILD)/planted/tb_gate $(GATE_BUILD)/rtl_run/done

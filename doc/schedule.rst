@@ -164,7 +164,10 @@ canceller's rounding constant took 12.17 ns on the routed device.
 Resources
 ---------
 
-TODO: synthesis figures.
+In the whole-design synthesis of 60670a9 the schedule of path 0 takes 370
+LUT4, 98 CCU2C and 192 flip-flops and no multiplier or block RAM (cells whose
+source scope is ``path[0].schedule``, read from the flow's json). The other
+three paths have the same unit.
 
 Model
 -----

@@ -67,6 +67,8 @@ ae81b19  isolation cut flag and saturation trip a    125.7, 142.5, 138.7   2,656
          estimate, both cut gains registered in
          cycle 9, -a of multiplier B registered,
          synchronous reset of the phase line
+60670a9  leading nibble of the logarithm by a tree,   171.0, 153.7, 171.9   2,746
+         own select line for multiplier B
 =======  ==========================================  ====================  ======
 
 The worst paths were, in order: the path sequence of cycle 3 (a 16-bit
@@ -87,16 +89,27 @@ cycle::
     Info:      setup  0.00  6.35 Source mul_b.a_neg_1_TRELLIS_FF_Q.DI
     Info: 1.91 ns logic, 4.44 ns routing
 
+At 60670a9 (``make guard-ooc`` with GUARD_SEED 1 to 3) multiplier B takes its
+operand select from a phase line of its own and the logarithm picks its
+leading nibble by a tree of four 2:1 levels, which place and route 6 had shown
+as 8.21 and 8.95 ns paths on the device. Seeds 1 and 3 end at the logarithm's
+mantissa select from its window register, and seed 2 at the scale shifters,
+whose shift register reaches the four shifters through 2.48 ns of routing::
+
+    Info:   clk-to-q  0.40  0.40 Source shift_TRELLIS_FF_Q_1.Q
+    Info:    routing  2.48  2.88 Net shift[0] (54,27) -> (64,56)
+    Info: 1.48 ns logic, 5.03 ns routing
+
 Not met and not run
 -------------------
 
-- 164 MHz is met on one of three seeds at 03b216b (170.6 MHz) and missed on
-  two (157.5 and 148.8 MHz). The next step is a register between the Booth
-  row select and the first row sum of the LUT multiplier, with a matching
-  stage in the path of multiplier A, which moves every q and meter one cycle
-  and was not attempted.
-- The LUT count is 2,727 LUT4 against the aim of about 2,000 (2,552 at
-  90f2155; the separate shifters cost the difference). The guard document
+- 164 MHz is met on two of three seeds at 60670a9 (171.0 and 171.9 MHz) and
+  missed on seed 2 (153.7 MHz), where the shift register of the scale
+  shifters drives all four shifters from one place. A copy of that register
+  per shifter pair was not tried.
+- The LUT count is 2,746 LUT4 at 60670a9 (2,727 at 03b216b) against the aim
+  of about 2,000 (2,552 at 90f2155; the separate shifters cost the
+  difference). The guard document
   lists the options that would come closer, all of which change the trip's
   arithmetic.
 - The kept phase registers were merged with the canceller's in the whole

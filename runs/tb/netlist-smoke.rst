@@ -450,11 +450,37 @@ The pin records of paths 1 to 3 are equal as well (6,674 in ``traffic``,
 12,399 to 12,425 in ``host_reset``). The later octave registers of the
 schedule (8a1af0a) were not in this netlist.
 
+Flattened netlist of 60670a9, with a planted copy
+-------------------------------------------------
+
+``make sim-gate-flat`` ran on the netlist of 60670a9, the one that place and
+route 7 placed (``BUILD=build/final7``, Verilator at four jobs), and both
+cases match the RTL from power-up on::
+
+    == traffic
+    path 0: 6674 pin records equal from power-up on, first frame at 82.78 us, 916 frames carry data
+    path 3: 6674 pin records equal from power-up on, first frame at 82.78 us, 915 frames carry data
+    host: 73 register accesses equal
+    compare_pins: PASS
+    == host_reset
+    path 3: 12399 pin records equal from power-up on, first frame at 82.78 us, 1342 frames carry data
+    host: 127 register accesses equal
+    compare_pins: PASS
+
+``sim-gate-planted`` inverts a bit in the ``tx_port`` module, which the
+flattened netlist does not have. ``make sim-gate-flat-planted`` instead
+inverts the output of path 0's first data DDR cell in a copy of the flattened
+netlist and requires the traffic comparison to fail on a pin record. It did,
+on path 0 only, from its first frame::
+
+    FAIL path 0: pin record 3 differs: RTL P 82780736 00000000, netlist P 82780736 aaaaaaaa (6657 of 6674 RTL records not in the netlist run)
+    compare_pins: FAIL
+
+Paths 1 to 3 and the 73 register accesses stayed equal.
+
 Not checked
 -----------
 
-- ``sim-gate-planted`` inverts a bit in the ``tx_port`` module, which the
-  flattened netlist does not have, so it was not run on it.
 - The other limits of the earlier runs still hold: zero delay, two states, the
   stand-ins of ``tb/top/gate_models.v`` and ``tb/unit/io/ecp5_models.v``, and
   readbacks with status 01 that the pins-only bench flags in both runs.

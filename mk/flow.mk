@@ -113,6 +113,8 @@ define flow_pnr
 	$(PYTHON) flow/timing.py --log $(2)/nextpnr.log --report $(2)/report.json \
 	    --netlist $(1) --routed $(2)/routed.json --sdf $(2)/routed.sdf --clocks $(FLOW_CLOCKS) \
 	    $(if $(FLOW_QUASI_STATIC),--quasi-static $(FLOW_QUASI_STATIC)) --output $(2)/timing.txt > /dev/null 2>&1; echo $$? > $(2)/timing.status
+	$(PYTHON) flow/endpoints.py --routed $(2)/routed.json --sdf $(2)/routed.sdf --clocks $(FLOW_CLOCKS) \
+	    --output $(2)/endpoints.txt > $(2)/endpoints.log 2>&1; echo $$? > $(2)/endpoints.status
 	$(PYTHON) flow/placement.py --routed $(2)/routed.json --netlist $(1) \
 	    --budget $(FLOW_BUDGET) --rows $(FLOW_ROWS) --output $(2)/rows.txt \
 	    --picture $(2)/placement.png > /dev/null 2>&1; echo $$? > $(2)/placement.status
@@ -123,7 +125,7 @@ define flow_pnr
 endef
 
 $(BUILD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/cluster.py $(FLOW_CLUSTERS) flow/timing.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/cluster.py $(FLOW_CLUSTERS) flow/timing.py flow/endpoints.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
         $(FLOW_QUASI_STATIC)
 	$(call flow_pnr,$<,$(@D),$*)
 

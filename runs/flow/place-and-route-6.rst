@@ -72,14 +72,16 @@ clocks.pll_txfwd   122.88      108.08 (7.22)          273.52 (4.10)
 =================  ==========  =====================  =====================
 
 The receive, reference, oscillator and the other PLL clocks pass on both
-seeds. The misses and their endpoints, read from the routed SDF:
+seeds. The misses and their endpoints, read from the routed SDF (the counts
+with ``flow/endpoints.py``, which a later commit added to the flow; it adds
+the half-cycle paths within a clock that the first reading left out):
 
 - clk_cxl, seed 5: 11 endpoints over 8.14 ns, nine of them in the step-size
   register (8.74 ns, the step arithmetic of the path between stages D) and
   two in the capture unit's recorder state of path 2 (8.57 ns, the capture
   trigger from the guard's mute through the die), then a peak register of
   the alignment (8.19 ns).
-- clk_cxl, seed 1: 27 endpoints over 8.14 ns: the alignment's peak register
+- clk_cxl, seed 1: 28 endpoints over 8.14 ns: the alignment's peak register
   (9.09 ns), the guard's logarithm window (8.95 ns, a priority chain of ten
   LUTs), the step-size register and the schedule's level and counter
   (8.08 to 8.74 ns), the -a register of the guard's multiplier B (8.21 ns,
@@ -88,11 +90,13 @@ seeds. The misses and their endpoints, read from the routed SDF:
   the serial solver (11.04 and 11.07 ns, a priority chain of 14 LUTs over 40
   bits). The next endpoints are the DSP inputs after the Gauss-Seidel step,
   at 10.81 ns and below.
-- clk_txfwd, seed 5: the retiming flop of the 270-degree sampler of path 0,
+- clk_txfwd, seed 5: the retiming flop of the 270-degree sampler of path 1,
   half a cycle after it (0.12 ns short).
 - clocks.pll_txfwd, seed 1: the clock gate's falling-edge flop lay 93 tiles
   from the rising-edge flop that takes it half a cycle later (4.21 ns of
-  route against 4.07 ns).
+  route against 4.07 ns in nextpnr's path). With the insertion delays of the
+  raw clock's local routing, the SDF puts the two falling-edge flops of that
+  gate over their half cycle (5.51 and 5.52 ns against 4.07 ns).
 - Crossing check: the arrival samplers only, five on seed 1 (2.19 to
   4.38 ns) and four on seed 5 (2.58 to 4.82 ns) against 2.03 ns. On seed 5
   the samplers of path 0 lay up to 14 tiles from their toggle.

@@ -50,6 +50,23 @@ Seed    Cluster step (60 flops: 44 receive, 16 clock gate)
 On seed 7 none of the 16 gate flops found a site within ten tiles of the
 DCCAs, and most falling-edge samplers stayed.
 
+Field image
+-----------
+
+``make field`` with ``FLOW_PLACER=heap`` (BUILD=build/field7), the 26-tap
+image with the field floorplan, as a different attempt after the static
+placer had stayed in its final legalisation for more than an hour at
+d0bf500. Synthesis gave 74,301 LUT4, packed into 78,585 of 83,640 logic
+cells (94%) and 61,124 of 83,640 flops. nextpnr's heap placer stopped in its
+first legalisation::
+
+    ERROR: Unable to find legal placement for cell 'path[1].cxl.cap_rh_TRELLIS_FF_Q_70'
+    of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+
+The field floorplan constrains only the multipliers, so the limit is the
+density: at 94% of the logic cells a flop finds no tile whose other flops
+share its clock and reset. The field image was not placed.
+
 Routing
 -------
 

@@ -3,6 +3,7 @@ import json
 import os
 import re
 import subprocess
+import sys
 
 import pytest
 
@@ -64,6 +65,29 @@ def test_crossings_are_listed_and_synchronized(good_run):
     pairs = {tuple(line.split()[:2]) for line in text.splitlines()}
     for pair in (("clk_cxl", "clk_slv"), ("clk_slv", "clk_cxl"), ("clk_slv", "clk_ctl"), ("clk_cxl", "clk_ctl")):
         assert pair in pairs
+
+
+def test_endpoint_report_names_every_clock(good_run):
+    build, _ = good_run
+    with open(os.path.join(build, "pnr-1", "endpoints.status")) as handle:
+        assert handle.read().strip() == "0"
+    with open(os.path.join(build, "pnr-1", "endpoints.txt")) as handle:
+        text = handle.read()
+    for clock in ("clk_cxl", "clk_slv", "clk_ctl"):
+        assert re.search(rf"^clock {clock}: period [\d.]+ ns, \d+ endpoints, 0 over their bound$", text, re.M), text
+
+
+def test_endpoint_report_without_its_sdf_fails(good_run, tmp_path):
+    build, _ = good_run
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "endpoints.py"),
+                             "--routed", os.path.join(build, "pnr-1", "routed.json"),
+                             "--sdf", str(tmp_path / "missing.sdf"),
+                             "--clocks", os.path.join(ROOT, CASES, "small_clocks.csv"),
+                             "--output", str(tmp_path / "endpoints.txt")],
+                            capture_output=True, text=True, stdin=subprocess.DEVNULL, timeout=300)
+    assert result.returncode != 0
+    assert "endpoints:" in result.stderr
+    assert not (tmp_path / "endpoints.txt").exists()
 
 
 def test_floorplan_puts_the_multiplier_on_its_row(good_run):

@@ -104,13 +104,12 @@ figure.
    path, and with it the design needs 84,876 of 83,640 logic cells. The image
    therefore keeps the serial core and its clk_slv misses (item 1).
 3. The units are over the requirement's estimates: per path the canceller
-   takes 6,101 LUT4 against 5,000, the serial solver 4,859 against 2,600 and
-   the guard 4,084 against 900, with the guard's aim of about 2,000 missed
-   (synthesis of d0bf500). The guard reaches 164 MHz alone on one of three
-   seeds (148.77 to 170.59 MHz); its worst path is now the operand select and
-   negation in front of the -a register of its LUT multiplier, which a
-   further pipeline stage would shorten at the cost of moving every meter by
-   one cycle.
+   takes 6,124 LUT4 against 5,000, the serial solver 4,870 against 2,600 and
+   the guard 4,151 against 900, with the guard's aim of about 2,000 missed
+   (synthesis of 60670a9). The guard alone reaches 164 MHz on two of three
+   seeds at 60670a9 (171.03, 153.70 and 171.88 MHz, 2,746 LUT4); on seed 2 its
+   worst path starts at the scale-shift register, which drives all four
+   shifters through 2.48 ns of routing (`runs/guard/ooc-timing.rst`).
 4. Multipliers: 23 per canceller (25 at 26 taps) against 22 (24) in the
    architecture, because the error loop and gain need a fifth multiplier in
    the current schedule. At 24 taps the solvers take the eight spare
@@ -190,9 +189,14 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image fills 94% of the logic cells at d0bf500, and the
-    static placer stayed in its final legalisation for more than an hour, so
-    it has never been placed and has no timing. The look-ahead core at 26 taps was
+17. The 26-tap field image fills 94% of the logic cells (78,631 at d0bf500,
+    78,585 at 60670a9 with 74,301 LUT4). The static placer stayed in its
+    final legalisation for more than an hour at d0bf500, and nextpnr's heap
+    placer at 60670a9 gave up on a flop of the canceller after 10,001
+    attempts ("Unable to find legal placement"), so the field image has
+    never been placed and has no timing. It needs fewer logic cells, for
+    which the guard (4,151 LUT4 per path against an estimate of 900) is the
+    largest margin. The look-ahead core at 26 taps was
     timed alone on one seed (125.98 MHz). `solver_core` and `solver_serial`
     work only for TAPS from 4 to 31 and `control` up to 255; elaboration fails
     outside those ranges.
@@ -227,11 +231,24 @@ figure.
     or 5 of 40 seeds (`runs/model/lookahead-sweep.md`). Model and RTL agree.
 23. The transmit serializer's reset flop samples a reset that rises
     asynchronously. If it goes metastable, the cut comes at the second or
-    third edge, both after the mute; no run modelled this. The planted-fault
-    run of the netlist smoke test (`make sim-gate-planted`) was not run on the
-    flattened netlist.
-24. The schedule takes its settings through a register since eb5c315, so a
-    write of MU_SHIFT or GAIN_TARGET reaches the step size two clk_cxl edges
-    later; the unit testbench now gives the settings two edges before the
-    first tick. The routed figures are those of d0bf500, which has neither
-    that register nor the octave registers of 8a1af0a.
+    third edge, both after the mute; no run modelled this. The planted fault
+    of the netlist smoke test ran on the flattened netlist of 60670a9
+    (`make sim-gate-flat-planted`, caught on path 0), but
+    `make sim-gate-planted` was not rerun on the hierarchical netlist.
+24. The schedule takes its settings through a register, and between stages D
+    its step-size register follows the registered stay candidate, so a
+    write of MU_SHIFT or GAIN_TARGET reaches the step-size candidates two
+    clk_cxl edges later and the register between stages three edges later.
+    The unit testbench gives the settings three edges before the first tick
+    and starts ticking two edges after a reset.
+25. yosys's ABC9 pass reports an abort of ABC's `&mfs` step (an assertion in
+    `Abc_LitIsCompl`) on the whole design at eb5c315 and 60670a9, after ABC
+    has written its mapped netlist; yosys reads that netlist and goes on with
+    a warning, which the flow does not fail on. The flattened netlist smoke
+    test of 60670a9 matched the RTL on both of its cases.
+26. The pre-route cluster step (`flow/cluster.py`) can only use flop sites in
+    tiles whose other flops share the moved flop's clock, reset and their
+    modes. Near a dense receive path there are few such sites for the
+    falling-edge samplers, and none within ten tiles of the DCCAs for the
+    gate flops on their raw PLL clocks, so on the seeds of place and route 7
+    20 to 33 of the 60 named flops stayed where the placer put them.

@@ -228,14 +228,27 @@ module guard (
                      || tx_in[15:0] == 16'h7FFF || tx_in[15:0] == 16'h8000;
         end
 
+    // The estimate's shifter pair takes a copy of the shift: one register
+    // for both pairs reached them through 2.48 ns of routing (the guard
+    // alone at 60670a9, seed 2). The copy has an asynchronous reset, so that
+    // yosys does not merge it with the other. Both are loaded in cycle 1,
+    // before either pair is read.
+    reg [2:0] shift_est;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            shift_est <= 3'd7;
+        else if (ph[1])
+            shift_est <= (target_nz && target_msb[3:0] > 4'd8) ? shift_from_msb[2:0] : 3'd7;
+
     // The residual and the estimate have a shifter pair each. One shared
     // pair needed a select that reached its 38 multiplexers through 3.45 ns
     // of routing on the device (place and route 4, seed 1), which made these
     // the slowest paths of the guard.
     wire signed [11:0] scaled_raw_re = scale12(raw_re, shift);
     wire signed [11:0] scaled_raw_im = scale12(raw_im, shift);
-    wire signed [11:0] scaled_est_re = scale12(est_re, shift);
-    wire signed [11:0] scaled_est_im = scale12(est_im, shift);
+    wire signed [11:0] scaled_est_re = scale12(est_re, shift_est);
+    wire signed [11:0] scaled_est_im = scale12(est_im, shift_est);
 
     always @(posedge clk) begin
         if (ph[2]) begin

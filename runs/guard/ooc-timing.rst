@@ -69,6 +69,8 @@ ae81b19  isolation cut flag and saturation trip a    125.7, 142.5, 138.7   2,656
          synchronous reset of the phase line
 60670a9  leading nibble of the logarithm by a tree,   171.0, 153.7, 171.9   2,746
          own select line for multiplier B
+90fff44  a copy of the scale shift for the            178.2, 169.9, 170.9   2,731
+         estimate's shifter pair
 =======  ==========================================  ====================  ======
 
 The worst paths were, in order: the path sequence of cycle 3 (a 16-bit
@@ -100,13 +102,19 @@ whose shift register reaches the four shifters through 2.48 ns of routing::
     Info:    routing  2.48  2.88 Net shift[0] (54,27) -> (64,56)
     Info: 1.48 ns logic, 5.03 ns routing
 
+90fff44 gives the estimate's shifter pair a copy of the shift,
+with an asynchronous reset so that yosys keeps it apart from the other. The
+three seeds then meet 164 MHz (``make guard-ooc``, GUARD_SEED 1 to 3). Seeds 2
+and 3 end at the logarithm's mantissa select from its window register (2.04
+and 2.10 ns logic, 3.84 and 3.75 ns routing), seed 1 at the isolation cut's
+compare chain (2.59 ns logic, 3.02 ns routing).
+
 Not met and not run
 -------------------
 
-- 164 MHz is met on two of three seeds at 60670a9 (171.0 and 171.9 MHz) and
-  missed on seed 2 (153.7 MHz), where the shift register of the scale
-  shifters drives all four shifters from one place. A copy of that register
-  per shifter pair was not tried.
+- 164 MHz alone is met on three of three seeds since the shift copy; it was
+  met on two of three at 60670a9 and one of three at 03b216b. Place and route
+  7 ran on 60670a9, without the copy.
 - The LUT count is 2,746 LUT4 at 60670a9 (2,727 at 03b216b) against the aim
   of about 2,000 (2,552 at 90f2155; the separate shifters cost the
   difference). The guard document

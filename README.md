@@ -106,10 +106,11 @@ figure.
 3. The units are over the requirement's estimates: per path the canceller
    takes 6,124 LUT4 against 5,000, the serial solver 4,870 against 2,600 and
    the guard 4,151 against 900, with the guard's aim of about 2,000 missed
-   (synthesis of 60670a9). The guard alone reaches 164 MHz on two of three
-   seeds at 60670a9 (171.03, 153.70 and 171.88 MHz, 2,746 LUT4); on seed 2 its
-   worst path starts at the scale-shift register, which drives all four
-   shifters through 2.48 ns of routing (`runs/guard/ooc-timing.rst`).
+   (synthesis of 60670a9). The guard alone reached 164 MHz on two of three
+   seeds at 60670a9 (171.03, 153.70 and 171.88 MHz, 2,746 LUT4), and on all
+   three at 90fff44 (178.16, 169.92 and 170.94 MHz, 2,731 LUT4), which gives
+   the estimate's shifters their own copy of the scale shift; no whole-design
+   run has that commit yet (`runs/guard/ooc-timing.rst`).
 4. Multipliers: 23 per canceller (25 at 26 taps) against 22 (24) in the
    architecture, because the error loop and gain need a fifth multiplier in
    the current schedule. At 24 taps the solvers take the eight spare

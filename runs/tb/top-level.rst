@@ -260,3 +260,22 @@ Target                      Result                                         Pass
 ``make sim`` and ``make sim-closed-guard`` passed again in the working tree of
 8a1af0a, which adds the schedule's octave registers. Coverage and ``sim-x``
 were not rerun on it.
+
+Sign-off runs on a83ac41
+------------------------
+
+Coverage and ``sim-x`` ran in the working tree of a83ac41, whose RTL is that
+of 90fff44: the routed netlist of place and route 7 (60670a9) with the guard's
+copy of the scale shift.
+
+==========================  =============================================  ======
+Target                      Result                                         Pass
+==========================  =============================================  ======
+``make coverage``           2,736 of 2,787 lines, 98.2 %, all nine cases   yes
+``make sim-x``              no unknown control output after reset          yes
+``make sim``                all 16 cases (working tree of 90fff44)         yes
+``make sim-closed-guard``   passed (working tree of 90fff44)               yes
+==========================  =============================================  ======
+
+CI on a clean clone of 49f6b6b (RTL of 60670a9) with an empty HOME passed all
+22 targets in 917 s, beside nine place-and-route runs.

@@ -62,14 +62,14 @@ reports not yet run (`runs/flow/place-and-route-6.rst`). Nothing has been loaded
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
 | Timing budget of each external interface | written, with assumed figures | receive, transmit, host SPI and flash in `doc/interface.rst` (Timing budgets), with the routed pad-to-IOLOGIC delays of seed 1 of a293973 |
-| Line coverage of 90% | met | 2,691 of 2,742 RTL lines, 98.1% (`make coverage` on the RTL of d0bf500, `runs/tb/top-level.rst`) |
-| Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of d0bf500 (`runs/tb/top-level.rst`) |
-| Smoke test on the synthesized netlist | met | flattened netlist of d0bf500, the one place and route 5 placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up (`runs/tb/netlist-smoke.rst`) |
+| Line coverage of 90% | met | 2,736 of 2,787 RTL lines, 98.2% (`make coverage` on the RTL of 90fff44, `runs/tb/top-level.rst`) |
+| Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of 90fff44 (`runs/tb/top-level.rst`) |
+| Smoke test on the synthesized netlist | met | flattened netlist of 60670a9, the one place and route 7 placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI and on a packed full-design bitstream of d0bf500 in both slots (`make boot-test`, `make release-image`, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | packs; not built by `make pack` | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 6 of d0bf500 wrote a 1,844,242-byte bitstream, on which `make release-image` passed all 17 boot cases (`runs/ctl/image.rst`); it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,347 LUT4 at d0bf500, packed into 78,631 of 83,640 logic cells (94%); the static placer stayed in its final legalisation for more than an hour and was stopped (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 604f2d4 with an empty HOME, in 16 minutes (973 s) beside eight place-and-route runs |
+| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 49f6b6b with an empty HOME, in 15 minutes (917 s) beside nine place-and-route runs |
 
 ## Known issues
 

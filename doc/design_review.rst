@@ -9,7 +9,7 @@ architecture. Rows 20 to 27 come from the reviews of the landed design and of
 the routed runs, and rows 28 to 40 from the reviews of the redesigned guard and
 of the look-ahead solver loop and from the synthesis that followed, and rows
 41 to 47 from the routed delays of place and routes 4 and 5 and the guard's
-timing alone, and rows 48 to 54 from the routed delays of place and route 6. The last
+timing alone, and rows 48 to 56 from the routed delays of place and routes 6 and 7. The last
 column names the test or run meant to cover the case. Whether it ran and
 passed is recorded in the verification document and the run records, not in
 this table.
@@ -499,3 +499,27 @@ this table.
        to valid free flop sites within ten tiles of its DCCA, where there
        are any.
      - ``tests/flow/test_cluster.py``; place and route 7.
+   * - 55
+     - On seeds 9 and 10 of place and route 7 the step-size candidates still
+       held two carry chains in series (the step of the level against k_slow,
+       then less below, 8.71 ns), and the climb and dwell tests at stage C
+       held the sums of the level (8.5 ns).
+     - high
+     - Each candidate passes two registers, and the sums of the level with
+       k_fast and with the dwell setting are tested every cycle into
+       registers that stage C reads. A settings write reaches the register
+       between stages four edges later; the unit testbench gives the
+       settings four edges before the first tick and three edges between a
+       reset's end and the first tick.
+     - ``make schedule-sim``, ``make sim``, ``make sim-closed-guard``; not
+       yet routed.
+   * - 56
+     - The setting copies of a path decoded the crossing's index into their
+       enables across the die (8.47 ns, seed 9 of place and route 7).
+     - medium
+     - Not fixed. Decoding the index into a register, so that each copy
+       loads the held word one cycle after the crossing's valid pulse, made
+       the top-level schedule case fail: its MU_SHIFT write then reached the
+       schedule one cycle later, outside the window in which the model
+       applies it to the same sample. The change was taken back.
+     - ``make sim`` (schedule case), which failed with the change.

@@ -136,11 +136,13 @@ Phase  Step
 
 The settings and the target pass a register where they enter the unit, and
 the octave counts of the gain and the target are registered before stage A,
-so a settings write reaches the step-size candidates two edges later and the
-register between stages D three edges later. Stage D only updates the level
-and the counter: the test for a climb (the step below k_slow while the gain
-does not rise) and the dwell bit of the counter are registered at stage C,
-when level and counter are final for the sample.
+so a settings write reaches the step-size candidates three edges later and
+the register between stages D four edges later: each candidate passes two
+registers, the step of its level limited by k_slow and then that step less
+below. Stage D only updates the level and the counter: the test for a climb
+(the step below k_slow while the gain does not rise) and the dwell bit of the
+counter are registered at stage C, when level and counter are final for the
+sample, from sums of the level that are registered every cycle.
 
 mu_shift is a register. At stage C the unit forms the step size for each
 level that stage D can choose (back to zero, the same level or one up), and
@@ -149,8 +151,8 @@ new k_mu on the edge that updates the level. The canceller reads it with the
 tick of sample n + 1 for sample n + 2, one cycle later, and the route between
 the two units carries no logic. Between stages D the register takes the
 registered candidate for the present level, so it follows the level and the
-settings two cycles late and no path into it holds the step arithmetic (that
-path took 8.74 ns on the device, place and route 6, seed 5). From the second
+settings three cycles late and no path into it holds the step arithmetic (that
+path took 8.74 ns on the device, place and route 6, seed 5). From the third
 edge after a reset it shows the value of level zero and below zero, which
 serves samples 0 and 1, as the canceller's first tick does; the first tick
 after a path reset comes many cycles later, after the alignment's restart

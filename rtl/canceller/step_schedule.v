@@ -150,13 +150,30 @@ module step_schedule (
     reg                   dwell_end, climb;
     wire                  restart   = !adapt_a || moved || risen;
 
+    // The sums of the level with k_fast and with the dwell setting change
+    // only with the level and the settings, so their tests are registered
+    // every cycle and stage C only combines them with the sample's rise
+    // and the counter. In one stage with the sums they took 8.5 to 8.7 ns on
+    // the device (place and route 7, seed 9).
+    reg                   below_slow;
+    reg [4:0]             dwell_at;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            below_slow <= 1'b0;
+            dwell_at   <= 5'd0;
+        end else begin
+            below_slow <= step_now < {1'b0, k_slow};
+            dwell_at   <= dwell_bit;
+        end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             dwell_end <= 1'b0;
             climb     <= 1'b0;
         end else if (stage_c) begin
-            dwell_end <= (dwell_bit < COUNT_BITS) && count[dwell_bit[4:0]];
-            climb     <= !rising && step_now < {1'b0, k_slow};
+            dwell_end <= (dwell_at < COUNT_BITS) && count[dwell_at[4:0]];
+            climb     <= !rising && below_slow;
         end
 
     always @(posedge clk or posedge rst)
@@ -184,32 +201,46 @@ module step_schedule (
     // or climb) is formed at stage C, when level and below are already
     // final for the sample, and stage D only selects one. Outside stage D the
     // register takes the registered value for the present level, so it
-    // follows the level and the settings two cycles late, which the
+    // follows the level and the settings three cycles late, which the
     // canceller never sees between ticks; no path into it holds the step
     // arithmetic (8.74 ns through it on the device, place and route 6,
-    // seed 5). After a reset the first tick must therefore be at least three
+    // seed 5). After a reset the first tick must therefore be at least four
     // edges away, which rx_align's restart hold gives many times over.
-    function [3:0] step_size(input [4:0] at_level);
-        reg [4:0] step, settled;
+    // The candidates take two registers: the step of the level limited by
+    // k_slow, then less below, which is final from stage A. In one stage the
+    // two carry chains in series took 8.71 ns on the device (place and route
+    // 7, seed 9).
+    function [4:0] settled_step(input [4:0] at_level);
+        reg [4:0] step;
         begin
-            step      = {2'b00, k_fast} + at_level;
-            settled   = (step < {1'b0, k_slow}) ? step : {1'b0, k_slow};
-            step_size = !enable ? k_slow : (settled > below) ? settled[3:0] - below[3:0] : 4'd0;
+            step         = {2'b00, k_fast} + at_level;
+            settled_step = (step < {1'b0, k_slow}) ? step : {1'b0, k_slow};
         end
     endfunction
 
+    function [3:0] step_size(input [4:0] settled);
+        step_size = !enable ? k_slow : (settled > below) ? settled[3:0] - below[3:0] : 4'd0;
+    endfunction
+
+    reg [4:0] settled_restart, settled_stay, settled_climb;
     reg [3:0] mu_restart, mu_stay, mu_climb;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            mu_restart <= 4'd0;
-            mu_stay    <= 4'd0;
-            mu_climb   <= 4'd0;
-            mu_shift   <= 4'd0;
+            settled_restart <= 5'd0;
+            settled_stay    <= 5'd0;
+            settled_climb   <= 5'd0;
+            mu_restart      <= 4'd0;
+            mu_stay         <= 4'd0;
+            mu_climb        <= 4'd0;
+            mu_shift        <= 4'd0;
         end else begin
-            mu_restart <= step_size(5'd0);
-            mu_stay    <= step_size({1'b0, level});
-            mu_climb   <= step_size({1'b0, level} + 5'd1);
+            settled_restart <= settled_step(5'd0);
+            settled_stay    <= settled_step({1'b0, level});
+            settled_climb   <= settled_step({1'b0, level} + 5'd1);
+            mu_restart <= step_size(settled_restart);
+            mu_stay    <= step_size(settled_stay);
+            mu_climb   <= step_size(settled_climb);
             if (stage_d)
                 mu_shift <= restart ? mu_restart : (climb && dwell_end) ? mu_climb : mu_stay;
             else

@@ -68,19 +68,19 @@ module tb_schedule;
                 $finish;
             end
             // The unit registers its settings, and between stages its step
-            // size follows them through a second register, so they lead the
-            // first tick by three edges, and the first tick follows the end
-            // of a reset by two.
+            // size follows them through two more registers, so they lead the
+            // first tick by four edges, and the first tick follows the end
+            // of a reset by three.
             if (n == 0 || v_reset[0]) begin
                 settings = v_settings[14:0];
                 target   = v_target;
-                repeat (3) @(negedge clk);
+                repeat (4) @(negedge clk);
             end
             if (v_reset[0]) begin
                 rst = 1'b1;
                 repeat (3) @(negedge clk);
                 rst = 1'b0;
-                repeat (2) @(negedge clk);
+                repeat (3) @(negedge clk);
             end
 
             // one sample of eight cycles, settings taken after the tick

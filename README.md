@@ -236,12 +236,13 @@ figure.
     of the netlist smoke test ran on the flattened netlist of 60670a9
     (`make sim-gate-flat-planted`, caught on path 0), but
     `make sim-gate-planted` was not rerun on the hierarchical netlist.
-24. The schedule takes its settings through a register, and between stages D
-    its step-size register follows the registered stay candidate, so a
-    write of MU_SHIFT or GAIN_TARGET reaches the step-size candidates two
-    clk_cxl edges later and the register between stages three edges later.
-    The unit testbench gives the settings three edges before the first tick
-    and starts ticking two edges after a reset.
+24. The schedule takes its settings through a register, its step-size
+    candidates take two registers each (since the commit after a83ac41), and
+    between stages D its step-size register follows the registered stay
+    candidate, so a write of MU_SHIFT or GAIN_TARGET reaches the candidates
+    three clk_cxl edges later and the register between stages four edges
+    later. The unit testbench gives the settings four edges before the first
+    tick and starts ticking three edges after a reset.
 25. yosys's ABC9 pass reports an abort of ABC's `&mfs` step (an assertion in
     `Abc_LitIsCompl`) on the whole design at eb5c315 and 60670a9, after ABC
     has written its mapped netlist; yosys reads that netlist and goes on with

@@ -237,7 +237,7 @@ figure.
     (`make sim-gate-flat-planted`, caught on path 0), but
     `make sim-gate-planted` was not rerun on the hierarchical netlist.
 24. The schedule takes its settings through a register, its step-size
-    candidates take two registers each (since the commit after a83ac41), and
+    candidates take two registers each (since 89e3a7d), and
     between stages D its step-size register follows the registered stay
     candidate, so a write of MU_SHIFT or GAIN_TARGET reaches the candidates
     three clk_cxl edges later and the register between stages four edges

@@ -43,12 +43,28 @@ the placer's final legalisation.
 ======  ===============================================================
 Seed    Cluster step (60 flops: 44 receive, 16 clock gate)
 ======  ===============================================================
-7       18 moved, 33 left in place, the others already nearest
-9       30 moved, 21 left in place, the others already nearest
+1       34 moved, 20 left in place, the others already nearest
+5       26 moved, 24 left in place
+7       18 moved, 33 left in place
+8       23 moved, 23 left in place
+9       30 moved, 21 left in place
+10      24 moved, 25 left in place
+11      29 moved, 26 left in place
+12      20 moved, 24 left in place
 ======  ===============================================================
 
 On seed 7 none of the 16 gate flops found a site within ten tiles of the
-DCCAs, and most falling-edge samplers stayed.
+DCCAs, and most falling-edge samplers stayed. On seed 9 the placer had put
+the 180-degree sampler of path 3 105 tiles from its toggle, and the step
+moved its retiming flop next to the toggle, which lengthened the half cycle
+between the two (below).
+
+Seeds 2, 3, 4 and 6 were still in the placer's final legalisation 40
+minutes after they started it, where the other seeds had passed it within
+about 15 minutes, and seed 13 (started later) 35 minutes after; we stopped
+them. Seeds 1 and 5 were stopped at about 2,300 s of router1 with 282,000
+and 321,000 arcs still overused and no progress, and seed 8 at about 5,000 s
+with 38,000 overused arcs and a batch of 1,000 iterations taking 800 s.
 
 Field image
 -----------
@@ -70,6 +86,55 @@ share its clock and reset. The field image was not placed.
 Routing
 -------
 
+Seeds 9 and 10 routed, in 5,208 and 4,523 s of router1. The flow's timing
+report (``flow/timing.py``) and ``flow/endpoints.py`` ran on both:
+
+=================  ==========  =====================  =====================
+Clock              Target MHz  Seed 9 MHz (hold ns)   Seed 10 MHz (hold ns)
+=================  ==========  =====================  =====================
+clk_cxl            122.88      97.89 (0.36)           110.11 (0.36)
+clk_slv            92.17       99.42 (0.36)           94.30 (0.36)
+clk_ctl            61.44       70.39 (0.36)           81.18 (0.36)
+clk_txfwd          122.88      143.72 (5.17)          196.16 (5.02)
+clocks.pll_txfwd   122.88      532.48 (4.32)          169.15 (3.76)
+=================  ==========  =====================  =====================
+
+The receive, reference, oscillator and other PLL clocks pass on both. clk_slv
+is met on both seeds, and the serial solver's exponent register, 11.04 and
+11.07 ns on place and route 6, is no longer among its worst endpoints (the
+worst are the multiplier inputs after the Gauss-Seidel step, 10.06 ns on seed
+9 and 10.60 ns on seed 10).
+
+clk_cxl misses on both. ``flow/endpoints.py`` finds 26 endpoints over their
+bound on seed 9 and 23 on seed 10:
+
+- the half cycle from the 180-degree sampler of path 3 to its retiming flop
+  (5.11 ns on seed 9, 4.54 ns on seed 10, against 4.07 ns). On seed 9 the
+  sampler lay 105 tiles from its toggle, where the placer had put it, and
+  this path alone sets nextpnr's 97.89 MHz;
+- the step-size candidates and the schedule's climb and dwell tests: two
+  carry chains in series from the settings (8.71 ns), and the sums of the
+  level at stage C (about 8.5 ns), 15 endpoints on each seed;
+- the guard's scaled residual registers of path 2 (8.19 to 8.37 ns), whose
+  shift register reaches the residual shifters through 3.38 ns of routing;
+- on seed 9 the enables of path 2's setting copies (8.47 ns), where the
+  crossing's index is decoded across the die.
+
+The alignment's peak register, the capture trigger, the guard's logarithm
+and multiplier B select and the old step-size path, which held the worst
+endpoints of place and route 6, are not among them.
+
+The crossing check fails on the arrival samplers only: five on seed 9 (2.18
+to 5.37 ns) and four on seed 10 (2.17 to 4.35 ns) against 2.03 ns, all of
+them falling-edge samplers (180 degrees on clk_cxl, 270 degrees on
+clk_txfwd), which the cluster step could not move.
+
+On seed 10 ``flow/endpoints.py`` puts the rising-edge flop of the clk_txfwd
+clock gate 5.96 ns after its falling-edge source against a half cycle of
+4.07 ns, with the insertion delays of the raw PLL clock's local routing,
+while nextpnr's own figure for that clock passes (169.15 MHz). The flow's
+timing report takes its setup figures from nextpnr, so it passes the clock.
+
 Not checked
 -----------
 
@@ -79,3 +144,5 @@ Not checked
   flattened netlist of 60670a9 (``make sim-gate-flat``) matched the RTL on
   the traffic and host reset cases from power-up, which is the only check
   of that netlist's function.
+
+The placement picture ``runs/flow/placement.png`` is now seed 10.

@@ -82,6 +82,16 @@ pt rescale: compares after the shift         8.50       limits through a mask
 With the scaler in two cycles and the Newton fix, seeds 1 to 4 gave 119.75,
 123.90, 117.61 and 123.87 MHz. The last two fixes gave the table above.
 
+Serial core at 60670a9
+----------------------
+
+60670a9 gives the serial core the leading-one search by bytes that the
+look-ahead core has, after its 40-bit priority chain had taken 11.07 ns on the
+whole device (place and route 6). ``make solver-ooc SLV_SEED=1`` then gave
+clk_slv 102.75 MHz against 123 (seed 1 only), inside the 93.1 to 104.2 MHz of
+the serial loop before; the loop's multiply and add, not the exponent, set
+the figure alone.
+
 Not run
 -------
 

@@ -35,25 +35,27 @@ numpy and pytest.
 ## Status
 
 This is not yet release 1.0: the canceller clock is not met on the routed
-device, and the solver clock is met on three of four routed seeds. Figures come from the
-run records named in each row, on the commits those records give. The whole
-design was last placed and routed from commit d0bf500 on seeds 1 to 6, of
-which seeds 3 to 6 finished routing (`runs/flow/place-and-route-5.rst`).
-That commit has the registered step size, the guard's own phase line and its
-shorter paths. The only later RTL changes register the schedule's octave
-counts (8a1af0a) and its settings (eb5c315), which place and route 5 showed
-to hold every clk_cxl endpoint over 8.14 ns on seed 6. Of place and route 6
-of eb5c315 only seed 1 had routed when these figures were written: clk_cxl
-110.02 MHz and clk_slv 90.59 MHz by nextpnr, with its crossing and hold
-reports not yet run (`runs/flow/place-and-route-6.rst`). Nothing has been loaded on a device.
+device, and the arrival samplers miss their crossing bound. Figures come from
+the run records named in each row, on the commits those records give. The
+whole design was last placed and routed from 60670a9 (place and route 7,
+`runs/flow/place-and-route-7.rst`), which shortens every path that held the
+misses of place and route 6 and moves the samplers and the clock-gate flops
+after placement where the device allows. Of its seeds, 9 and 10 routed:
+clk_slv, clk_ctl, clk_txfwd and hold are met on both, clk_cxl reached 97.89
+and 110.11 MHz. The best clk_cxl so far is 114.39 MHz on seed 5 of eb5c315
+(`runs/flow/place-and-route-6.rst`). 90fff44 and 89e3a7d shorten the guard's
+scale shift and the schedule's step-size candidates, which held most of the
+remaining clk_cxl endpoints of place and route 7; place and route 8 of
+89e3a7d was started and has no figures yet. Nothing has been loaded on a
+device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,783 LUT4, packed into 72,517 of 83,640 logic cells (86%), 57,979 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (d0bf500, `runs/flow/place-and-route-5.rst`) |
-| Placed and routed on the full device, four seeds | routed on four of six seeds | seeds 3, 6, 5 and 4 of d0bf500 routed in 3,718, 4,404, 9,744 and 9,872 s of router1; seeds 1 and 2 were stopped unrouted at about 8,500 s (`runs/flow/place-and-route-5.rst`, picture `runs/flow/placement.png`) |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | d0bf500 seeds 3, 4, 5 and 6: clk_cxl 92.69, 90.11, 97.35 and 93.78 MHz, clk_slv 88.78, 96.62, 93.16 and 92.71 MHz (met on seeds 4 to 6), clk_ctl 78.25 MHz or more, clk_txfwd met, hold met on every clock with 0.36 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass. On seed 6 every clk_cxl endpoint over 8.14 ns is in the step-size schedule, which eb5c315 registers. Earlier: a293973 seed 1 clk_cxl 82.14 MHz; b90dbe4 over seven seeds 99.04 to 107.12 MHz (`runs/flow/place-and-route-4.rst`, `-2.rst`) |
-| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 3 to 6 of d0bf500 one to five arrival samplers per seed exceed their 2.03 ns bound (up to 3.68 ns); every other endpoint passes |
-| Units alone, a third above their clock | canceller met, solver met with the look-ahead core only, guard on one seed of three | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz; guard 157.51, 148.77 and 170.59 MHz against 164 (03b216b, `runs/guard/ooc-timing.rst`) |
+| Whole design, four paths at full width, real pins and I/O cells | built, fits | 69,214 LUT4, packed into 73,082 of 83,640 logic cells (87%), 58,128 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (60670a9, `runs/flow/place-and-route-7.rst`) |
+| Placed and routed on the full device, four seeds | routed on two of thirteen seeds of 60670a9 | seeds 9 and 10 routed in 5,208 and 4,523 s of router1; four seeds stayed in the placer's final legalisation, four stopped after placement on the first form of the cluster step and were started again, and seeds 1, 5 and 8 stopped routing without converging; seeds 7, 11 and 12 were still routing (`runs/flow/place-and-route-7.rst`, picture `runs/flow/placement.png` of seed 10). Earlier: d0bf500 four of six seeds, eb5c315 two of six |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | 60670a9 seeds 9 and 10: clk_cxl 97.89 and 110.11 MHz, clk_slv 99.42 and 94.30 MHz (met), clk_ctl 70.39 and 81.18 MHz, clk_txfwd met, hold met on every clock with 0.36 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass by nextpnr, but `flow/endpoints.py` puts the clk_txfwd gate's rising-edge flop over its half cycle on seed 10 with the raw clock's insertion delays. clk_cxl endpoints over 8.14 ns: the step-size candidates and climb tests (15 per seed, 89e3a7d), the guard's scaled residual (7, 90fff44 shortens its shift), one sampler retime half cycle (5.11 ns on seed 9, where the placer put the sampler 105 tiles from its toggle). Best clk_cxl so far 114.39 MHz (eb5c315 seed 5). Earlier: d0bf500 90.11 to 97.35 MHz, b90dbe4 99.04 to 107.12 MHz |
+| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 9 and 10 of 60670a9 five and four falling-edge arrival samplers exceed their 2.03 ns bound (up to 5.37 ns); every other endpoint passes |
+| Units alone, a third above their clock | canceller and guard met, solver met with the look-ahead core only | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); guard 178.16, 169.92 and 170.94 MHz against 164 (90fff44, `runs/guard/ooc-timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz, and 102.75 MHz on seed 1 at 60670a9 |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`); solver unit benches against the serial and the look-ahead sweep |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | second campaign with the step-size schedule (word 0x5CBA), two signal draws per case: 17 of the 20 runs with a bulk delay of 40 samples or more meet all three segments, for 24 and for 26 taps; every case with a bulk delay of 24 or less misses, at or under its closed-loop bias bound (`runs/model/targets-second-campaign.md`, cause in `runs/model/convergence-cause.md`). It ran first on the look-ahead sweep, and every case kept its verdict on the serial sweep of the image |
 | Start-up after a path restart within 20 ms | met on the model for bulk delays of 40 or more | every restart of the ten long-delay cases within 16.40 ms, floor 30.9 dB or more (`runs/model/targets-second-campaign.md`) |
@@ -67,7 +69,7 @@ reports not yet run (`runs/flow/place-and-route-6.rst`). Nothing has been loaded
 | Smoke test on the synthesized netlist | met | flattened netlist of 60670a9, the one place and route 7 placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI and on a packed full-design bitstream of d0bf500 in both slots (`make boot-test`, `make release-image`, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | packs; not built by `make pack` | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 6 of d0bf500 wrote a 1,844,242-byte bitstream, on which `make release-image` passed all 17 boot cases (`runs/ctl/image.rst`); it was never loaded |
-| 26-tap field image | synthesized, packs, not placed | 74,347 LUT4 at d0bf500, packed into 78,631 of 83,640 logic cells (94%); the static placer stayed in its final legalisation for more than an hour and was stopped (`runs/flow/place-and-route-5.rst`) |
+| 26-tap field image | synthesized, packs, not placed | 74,301 LUT4 at 60670a9, packed into 78,585 of 83,640 logic cells (94%); nextpnr's heap placer gave up on a flop after 10,001 attempts (`runs/flow/place-and-route-7.rst`), and at d0bf500 the static placer stayed in its final legalisation for more than an hour (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
 | CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 49f6b6b with an empty HOME, in 15 minutes (917 s) beside nine place-and-route runs |
 
@@ -78,24 +80,24 @@ figure.
 
 1. The whole design misses clk_cxl on the routed device after several
    different attempts: a floorplan that keeps each path's multipliers together
-   (b90dbe4, seven seeds, clk_cxl 99.04 to 107.12 MHz), the canceller's timing
+   (b90dbe4, seven seeds, 99.04 to 107.12 MHz), the canceller's timing
    changes with the handoff and sampler fixes (9acc0fd, 94.71 MHz), the
-   rewritten guard (a293973, 82.14 MHz, limited by the step-size constants of
-   the canceller), and the registered step size with the guard's own phase
-   line and shorter paths (d0bf500, 90.11 to 97.35 MHz on the four seeds that
-   routed). On seed 6 of d0bf500 every clk_cxl endpoint over 8.14 ns lies in
-   the step-size schedule, behind the MU_SHIFT word that comes from the host
-   registers across the die (10.66 ns, 7.05 ns of it routing). eb5c315
-   registers those settings and 8a1af0a the octave counts. On seed 1 of
-   eb5c315, the only seed of place and route 6 routed at the stop, clk_cxl
-   reached 110.02 MHz, now limited by a synchronous reset net in the receive
-   alignment of path 1 (9.09 ns, 7.49 ns of it routing). On
-   seed 5 of d0bf500 the next endpoints after the schedule are the -a
-   register of the guard's LUT multiplier (8.47 ns), so even with the
-   schedule fixed that seed would miss 122.88 MHz by about 0.3 ns. clk_slv met on three of the four routed
-   seeds (92.71 to 96.62 MHz) and missed on seed 3 (88.78 MHz). Router1 took
-   62 to 165 minutes on the seeds that converged, and seeds 1 and 2 of d0bf500
-   were stopped unrouted after about 140 minutes.
+   rewritten guard (a293973, 82.14 MHz), the registered step size with the
+   guard's own phase line (d0bf500, 90.11 to 97.35 MHz), the registered
+   schedule settings (eb5c315, 110.02 and 114.39 MHz on the two seeds that
+   routed), and the shortened paths of place and route 6 with the cluster
+   step (60670a9, 97.89 and 110.11 MHz). Each round removed the endpoints it
+   aimed at, and the next ones were within 0.6 ns of the bound: on 60670a9
+   the step-size candidates (8.71 ns, two carry chains in series), the
+   guard's scaled residual behind its shift register (8.37 ns) and, on seed
+   9, the half cycle behind a falling-edge sampler that the placer put 105
+   tiles from its toggle (5.11 ns against 4.07). 89e3a7d and 90fff44 address
+   the first two and are not routed yet. clk_slv met on both routed seeds of
+   60670a9 (99.42 and 94.30 MHz) after the serial solver's exponent search
+   was shortened; on eb5c315 it missed (90.31 and 90.59 MHz). Router1 took
+   75 to 165 minutes on the seeds that converged; on 60670a9 seven of
+   thirteen seeds never routed (four stayed in the placer's final
+   legalisation, three stopped converging).
 2. The solver loop of the image is the serial Gauss-Seidel step, whose
    multiply and add share one clk_slv cycle (about 10 ns). The look-ahead loop
    that gives each a cycle of its own is built (`solver_core`, behind the
@@ -206,12 +208,16 @@ figure.
     measured. Hold within one global clock rests on nextpnr's zero-delay model
     of the global network (`runs/flow/hold-and-samplers.rst`). DELTA is read in
     clk_slv as a quasi-static setting, safe only because it may be written
-    while the path is held in reset; the testbench asserts it. On seeds 3
-    to 6 of d0bf500 one to five arrival samplers per seed exceed the 2.03 ns
-    bound from their toggle (up to 3.68 ns). The flow's pad groups can keep the toggle
-    and the samplers beside the receive clock pad, but with them the static
-    placer's final legalisation stalled on the whole design, as a box of 3 by
-    4 tiles had done on c0d62c2, so they are off.
+    while the path is held in reset; the testbench asserts it.
+    The arrival samplers miss their 2.03 ns bound from the toggle after three
+    attempts: boxes of 3 by 4 tiles (c0d62c2) and pad groups beside the
+    receive clock pad (d0bf500) both made the static placer's final
+    legalisation stall, and the pre-route cluster step (60670a9) moves only
+    the rising-edge samplers, since a falling-edge flop needs a tile without
+    other flops. On seeds 9 and 10 of 60670a9 five and four falling-edge
+    samplers exceed the bound (2.17 to 5.37 ns); the best seed so far had one
+    (d0bf500 seed 4). The crossing nets are not timed by nextpnr, so its
+    placer does not pull the samplers toward the toggle.
 19. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.
 20. The guard unit bench reads the guard's block RAM ports and estimate
@@ -254,3 +260,10 @@ figure.
     falling-edge samplers, and none within ten tiles of the DCCAs for the
     gate flops on their raw PLL clocks, so on the seeds of place and route 7
     20 to 33 of the 60 named flops stayed where the placer put them.
+27. `flow/timing.py` takes each clock's setup figure from nextpnr, which
+    gives the raw PLL clocks of the clock gates no insertion delay although
+    they run on local routing. `flow/endpoints.py` adds those delays from the
+    SDF and puts the rising-edge flop of the clk_txfwd gate 5.96 ns after its
+    falling-edge source on seed 10 of 60670a9, against a half cycle of
+    4.07 ns, where nextpnr passes the clock at 169.15 MHz. The flow does not
+    yet fail a run on that figure.

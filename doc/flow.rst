@@ -209,6 +209,18 @@ lists. The estimates are compared, never used as limits.
 Timing (``build/pnr-<seed>/timing.txt``) is built from the nextpnr log, its
 JSON report with ``--detailed-timing-report`` and the routed netlist.
 
+Endpoints (``build/pnr-<seed>/endpoints.txt``, ``flow/endpoints.py``) count,
+for every clock of ``flow/clocks.csv`` with a single name, the inputs whose
+latest arrival from a launch on the same clock exceeds the time to their
+capture edge (the period, or half of it between opposite edges), from the
+routed SDF with both clock insertion delays and the input's setup time. The
+report lists the worst 20 and counts the misses per instance, since nextpnr
+names only the worst path of each clock. Any endpoint over its bound fails
+the run in the seed summary. For the global clocks the figures equal
+nextpnr's, whose global network has no delay; for the raw PLL clocks of the
+clock gates, which run on local routing, they include the skew that
+nextpnr's own figure leaves out.
+
 =========================  ==================================================
 Section                    Contents
 =========================  ==================================================

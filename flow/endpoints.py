@@ -9,8 +9,10 @@ the clock source, so both insertion delays are in the figures, and the setup
 time of the input is added, as in the hold and related-clock figures of
 flow/timing.py.
 
-A missing or unreadable input stops the report with an error. A clock of the
-table that no endpoint of the design captures on is named as such.
+A missing or unreadable input stops the report with an error (exit status
+2). Any endpoint over its bound makes the exit status 1, and the flow's seed
+summary counts the run as failing. A clock of the table that no endpoint of
+the design captures on is named as such.
 """
 import argparse
 import collections
@@ -98,14 +100,17 @@ def main():
         rows = endpoints(routed, timing_data, periods)
     except (OSError, ValueError, KeyError, netlist.NetlistError, sdf.SdfError) as error:
         print(f"endpoints: {error}", file=sys.stderr)
-        return 1
+        return 2
     lines, missing = report(rows, periods, args.top)
+    over = sum(1 for row in rows if row[1] > row[2])
     # clocks of the table that this design does not have are named, not failed
     for clock in missing:
         lines.append(f"clock {clock}: no endpoint in this design")
+    if over:
+        lines.append(f"FAIL {over} endpoints over their bound")
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return 0
+    return 1 if over else 0
 
 
 if __name__ == "__main__":

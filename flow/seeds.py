@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-CHECKS = ("nextpnr", "timing", "placement", "io_budget")
+CHECKS = ("nextpnr", "timing", "endpoints", "placement", "io_budget")
 
 
 def status(directory, check):

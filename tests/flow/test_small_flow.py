@@ -90,6 +90,23 @@ def test_endpoint_report_without_its_sdf_fails(good_run, tmp_path):
     assert not (tmp_path / "endpoints.txt").exists()
 
 
+def test_endpoint_report_fails_over_a_tight_clock(good_run, tmp_path):
+    build, _ = good_run
+    clocks = tmp_path / "tight_clocks.csv"
+    with open(os.path.join(ROOT, CASES, "small_clocks.csv")) as handle:
+        clocks.write_text(handle.read().replace("clk_cxl,122.88,", "clk_cxl,1000,"))
+    out = tmp_path / "endpoints.txt"
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "endpoints.py"),
+                             "--routed", os.path.join(build, "pnr-1", "routed.json"),
+                             "--sdf", os.path.join(build, "pnr-1", "routed.sdf"),
+                             "--clocks", str(clocks), "--output", str(out)],
+                            capture_output=True, text=True, stdin=subprocess.DEVNULL, timeout=300)
+    assert result.returncode == 1, result.stderr
+    text = out.read_text()
+    assert re.search(r"^clock clk_cxl: period 1\.000 ns, \d+ endpoints, [1-9]\d* over their bound$", text, re.M), text
+    assert re.search(r"^FAIL [1-9]\d* endpoints over their bound$", text, re.M), text
+
+
 def test_floorplan_puts_the_multiplier_on_its_row(good_run):
     build, _ = good_run
     with open(os.path.join(build, "pnr-1", "rows.txt")) as handle:

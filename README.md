@@ -265,6 +265,6 @@ figure.
     they run on local routing. `flow/endpoints.py` adds those delays from the
     SDF and puts the rising-edge flop of the clk_txfwd gate 5.96 ns after its
     falling-edge source on seed 10 of 60670a9, against a half cycle of
-    4.07 ns, where nextpnr passes the clock at 169.15 MHz. Since 2e59114 the
+    4.07 ns, where nextpnr passes the clock at 169.15 MHz. Since 7c69a66 the
     seed summary fails a run with any endpoint over its bound in that report;
     place and route 7 ran before that rule.

@@ -86,27 +86,36 @@ share its clock and reset. The field image was not placed.
 Routing
 -------
 
-Seeds 9 and 10 routed, in 5,208 and 4,523 s of router1. The flow's timing
-report (``flow/timing.py``) and ``flow/endpoints.py`` ran on both:
+Seeds 9, 10 and 12 routed, in 5,208, 4,523 and 6,072 s of router1. The
+flow's timing report (``flow/timing.py``) and ``flow/endpoints.py`` ran on
+each:
 
-=================  ==========  =====================  =====================
-Clock              Target MHz  Seed 9 MHz (hold ns)   Seed 10 MHz (hold ns)
-=================  ==========  =====================  =====================
-clk_cxl            122.88      97.89 (0.36)           110.11 (0.36)
-clk_slv            92.17       99.42 (0.36)           94.30 (0.36)
-clk_ctl            61.44       70.39 (0.36)           81.18 (0.36)
-clk_txfwd          122.88      143.72 (5.17)          196.16 (5.02)
-clocks.pll_txfwd   122.88      532.48 (4.32)          169.15 (3.76)
-=================  ==========  =====================  =====================
+=================  ==========  ==============  ==============  ==============
+Clock (MHz, hold)  Target MHz  Seed 9          Seed 10         Seed 12
+=================  ==========  ==============  ==============  ==============
+clk_cxl            122.88      97.89 (0.36)    110.11 (0.36)   116.66 (0.36)
+clk_slv            92.17       99.42 (0.36)    94.30 (0.36)    91.03 (0.32)
+clk_ctl            61.44       70.39 (0.36)    81.18 (0.36)    85.92 (0.36)
+clk_txfwd          122.88      143.72 (5.17)   196.16 (5.02)   145.18 (6.11)
+clocks.pll_txfwd   122.88      532.48 (4.32)   169.15 (3.76)   450.05 (4.36)
+=================  ==========  ==============  ==============  ==============
 
-The receive, reference, oscillator and other PLL clocks pass on both. clk_slv
-is met on both seeds, and the serial solver's exponent register, 11.04 and
+The receive, reference, oscillator and other PLL clocks pass on all three.
+Seed 12 has the best clk_cxl of any routed run so far. Its 20 clk_cxl
+endpoints over the bound are 14 in the schedule (the candidates and climb
+tests that 89e3a7d registers), four in the guard's scaled residual of path 2
+(8.15 to 8.32 ns) and two synchronous resets of path 3's canceller capture
+register at 8.15 ns; clk_slv misses by 0.13 ns at one multiplier input after
+the Gauss-Seidel step (10.98 ns), and six falling-edge samplers exceed their
+bound (2.23 to 3.10 ns).
+
+On seeds 9 and 10 clk_slv is met, and the serial solver's exponent register, 11.04 and
 11.07 ns on place and route 6, is no longer among its worst endpoints (the
 worst are the multiplier inputs after the Gauss-Seidel step, 10.06 ns on seed
 9 and 10.60 ns on seed 10).
 
-clk_cxl misses on both. ``flow/endpoints.py`` finds 26 endpoints over their
-bound on seed 9 and 23 on seed 10:
+clk_cxl misses on all three. ``flow/endpoints.py`` finds 26 endpoints over
+their bound on seed 9 and 23 on seed 10:
 
 - the half cycle from the 180-degree sampler of path 3 to its retiming flop
   (5.11 ns on seed 9, 4.54 ns on seed 10, against 4.07 ns). On seed 9 the

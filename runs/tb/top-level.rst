@@ -279,3 +279,6 @@ Target                      Result                                         Pass
 
 CI on a clean clone of 49f6b6b (RTL of 60670a9) with an empty HOME passed all
 22 targets in 917 s, beside nine place-and-route runs.
+CI on a clean clone of 4f98a0b (RTL of 89e3a7d, with the endpoint rule of
+the flow) with an empty HOME passed all 22 targets in 1,009 s, beside eleven
+place-and-route runs.

@@ -71,7 +71,7 @@ device.
 | Bitstream | packs; not built by `make pack` | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 6 of d0bf500 wrote a 1,844,242-byte bitstream, on which `make release-image` passed all 17 boot cases (`runs/ctl/image.rst`); it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,301 LUT4 at 60670a9, packed into 78,585 of 83,640 logic cells (94%); nextpnr's heap placer gave up on a flop after 10,001 attempts (`runs/flow/place-and-route-7.rst`), and at d0bf500 the static placer stayed in its final legalisation for more than an hour (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 49f6b6b with an empty HOME, in 15 minutes (917 s) beside nine place-and-route runs |
+| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 4f98a0b with an empty HOME, in 17 minutes (1,009 s) beside eleven place-and-route runs |
 
 ## Known issues
 

@@ -86,22 +86,26 @@ share its clock and reset. The field image was not placed.
 Routing
 -------
 
-Seeds 9, 10 and 12 routed, in 5,208, 4,523 and 6,072 s of router1. The
-flow's timing report (``flow/timing.py``) and ``flow/endpoints.py`` ran on
-each:
+Seeds 9, 10, 12 and 11 routed, in 5,208, 4,523, 6,072 and 7,230 s of
+router1. The flow's timing report (``flow/timing.py``) and
+``flow/endpoints.py`` ran on each:
 
-=================  ==========  ==============  ==============  ==============
-Clock (MHz, hold)  Target MHz  Seed 9          Seed 10         Seed 12
-=================  ==========  ==============  ==============  ==============
-clk_cxl            122.88      97.89 (0.36)    110.11 (0.36)   116.66 (0.36)
-clk_slv            92.17       99.42 (0.36)    94.30 (0.36)    91.03 (0.32)
-clk_ctl            61.44       70.39 (0.36)    81.18 (0.36)    85.92 (0.36)
-clk_txfwd          122.88      143.72 (5.17)   196.16 (5.02)   145.18 (6.11)
-clocks.pll_txfwd   122.88      532.48 (4.32)   169.15 (3.76)   450.05 (4.36)
-=================  ==========  ==============  ==============  ==============
+=================  ==========  =============  =============  =============  =============
+Clock (MHz, hold)  Target MHz  Seed 9         Seed 10        Seed 11        Seed 12
+=================  ==========  =============  =============  =============  =============
+clk_cxl            122.88      97.89 (0.36)   110.11 (0.36)  116.37 (0.36)  116.66 (0.36)
+clk_slv            92.17       99.42 (0.36)   94.30 (0.36)   99.05 (0.36)   91.03 (0.32)
+clk_ctl            61.44       70.39 (0.36)   81.18 (0.36)   81.57 (0.36)   85.92 (0.36)
+clk_txfwd          122.88      143.72 (5.17)  196.16 (5.02)  210.44 (4.76)  145.18 (6.11)
+clocks.pll_txfwd   122.88      532.48 (4.32)  169.15 (3.76)  301.93 (4.22)  450.05 (4.36)
+=================  ==========  =============  =============  =============  =============
 
-The receive, reference, oscillator and other PLL clocks pass on all three.
-Seed 12 has the best clk_cxl of any routed run so far. Its 20 clk_cxl
+The receive, reference, oscillator and other PLL clocks pass on all four.
+On seed 11 every one of the 11 clk_cxl endpoints over 8.14 ns lies in the
+schedule of paths 1 and 2 (8.18 to 8.59 ns), behind the settings register,
+which is the logic that 89e3a7d splits; clk_slv is met, and two samplers
+exceed their bound (2.43 and 3.36 ns). Seed 12 has the best clk_cxl of any
+routed run so far. Its 20 clk_cxl
 endpoints over the bound are 14 in the schedule (the candidates and climb
 tests that 89e3a7d registers), four in the guard's scaled residual of path 2
 (8.15 to 8.32 ns) and two synchronous resets of path 3's canceller capture

@@ -25,7 +25,7 @@ upgrade, the build flow, the verification plan and the design review table.
 | `make model-targets` | the convergence campaign on the bit-exact model |
 | `make image`, `make release-image` | the dual-boot flash image from the golden and field bitstreams, and the same from the packed design with the boot model's cases |
 | `make boot-test` | the boot model on 17 flash states of a stand-in image (part of `make test`) |
-| `make coverage`, `make sim-x`, `make sim-gate-flat` | line coverage, the four-state run and the netlist smoke test |
+| `make coverage`, `make sim-x`, `make sim-gate-flat`, `make sim-gate-flat-planted` | line coverage, the four-state run, the netlist smoke test and its planted copy that must fail |
 | `make sim-closed-full` | the closed-loop top-level runs of 20 ms per path at D_b = 8 and 40 |
 
 Build products go to `build/`, which is not committed. The tools are yosys,

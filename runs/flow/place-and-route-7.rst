@@ -86,21 +86,26 @@ share its clock and reset. The field image was not placed.
 Routing
 -------
 
-Seeds 9, 10, 12 and 11 routed, in 5,208, 4,523, 6,072 and 7,230 s of
-router1. The flow's timing report (``flow/timing.py``) and
+Seeds 9, 10, 12, 11 and 7 routed, in 5,208, 4,523, 6,072, 7,230 and 10,786 s
+of router1. The flow's timing report (``flow/timing.py``) and
 ``flow/endpoints.py`` ran on each:
 
-=================  ==========  =============  =============  =============  =============
-Clock (MHz, hold)  Target MHz  Seed 9         Seed 10        Seed 11        Seed 12
-=================  ==========  =============  =============  =============  =============
-clk_cxl            122.88      97.89 (0.36)   110.11 (0.36)  116.37 (0.36)  116.66 (0.36)
-clk_slv            92.17       99.42 (0.36)   94.30 (0.36)   99.05 (0.36)   91.03 (0.32)
-clk_ctl            61.44       70.39 (0.36)   81.18 (0.36)   81.57 (0.36)   85.92 (0.36)
-clk_txfwd          122.88      143.72 (5.17)  196.16 (5.02)  210.44 (4.76)  145.18 (6.11)
-clocks.pll_txfwd   122.88      532.48 (4.32)  169.15 (3.76)  301.93 (4.22)  450.05 (4.36)
-=================  ==========  =============  =============  =============  =============
+=================  ==========  =============  =============  =============  =============  =============
+Clock (MHz, hold)  Target MHz  Seed 7         Seed 9         Seed 10        Seed 11        Seed 12
+=================  ==========  =============  =============  =============  =============  =============
+clk_cxl            122.88      111.79 (0.36)  97.89 (0.36)   110.11 (0.36)  116.37 (0.36)  116.66 (0.36)
+clk_slv            92.17       99.23 (0.32)   99.42 (0.36)   94.30 (0.36)   99.05 (0.36)   91.03 (0.32)
+clk_ctl            61.44       79.33 (0.36)   70.39 (0.36)   81.18 (0.36)   81.57 (0.36)   85.92 (0.36)
+clk_txfwd          122.88      175.93 (5.20)  143.72 (5.17)  196.16 (5.02)  210.44 (4.76)  145.18 (6.11)
+clocks.pll_txfwd   122.88      447.23 (4.49)  532.48 (4.32)  169.15 (3.76)  301.93 (4.22)  450.05 (4.36)
+=================  ==========  =============  =============  =============  =============  =============
 
-The receive, reference, oscillator and other PLL clocks pass on all four.
+The receive, reference, oscillator and other PLL clocks pass on all five.
+On seed 7, 21 of its 25 clk_cxl endpoints over the bound lie in the
+schedule; the others are one bit of the status word of path 0 (8.95 ns), two
+guard registers and one receive pipeline flop. Three samplers exceed their
+bound (2.08 to 3.04 ns), one of them the rising-edge 90-degree sampler of
+path 0 at 2.08 ns.
 On seed 11 every one of the 11 clk_cxl endpoints over 8.14 ns lies in the
 schedule of paths 1 and 2 (8.18 to 8.59 ns), behind the settings register,
 which is the logic that 89e3a7d splits; clk_slv is met, and two samplers

@@ -40,9 +40,9 @@ the run records named in each row, on the commits those records give. The
 whole design was last placed and routed from 60670a9 (place and route 7,
 `runs/flow/place-and-route-7.rst`), which shortens every path that held the
 misses of place and route 6 and moves the samplers and the clock-gate flops
-after placement where the device allows. Of its seeds, 9, 10, 11 and 12
-routed: clk_ctl, clk_txfwd and hold are met on all four, clk_slv on seeds 9
-to 11 (missed by 0.13 ns on seed 12), and clk_cxl reached 97.89, 110.11,
+after placement where the device allows. Of its seeds, 7, 9, 10, 11 and 12
+routed: clk_ctl, clk_txfwd and hold are met on all five, clk_slv on four
+(missed by 0.13 ns on seed 12), and clk_cxl reached 111.79, 97.89, 110.11,
 116.37 and 116.66 MHz, the best figures of any routed run so far. On seed 11
 every clk_cxl endpoint over its bound lies in the schedule logic that
 89e3a7d splits. 90fff44 and 89e3a7d shorten the guard's
@@ -54,9 +54,9 @@ device.
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 69,214 LUT4, packed into 73,082 of 83,640 logic cells (87%), 58,128 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (60670a9, `runs/flow/place-and-route-7.rst`) |
-| Placed and routed on the full device, four seeds | routed on four of thirteen seeds of 60670a9 | seeds 9, 10, 12 and 11 routed in 5,208, 4,523, 6,072 and 7,230 s of router1; four seeds stayed in the placer's final legalisation, four stopped after placement on the first form of the cluster step and were started again, and seeds 1, 5 and 8 stopped routing without converging; seed 7 was still routing (`runs/flow/place-and-route-7.rst`, picture `runs/flow/placement.png` of seed 10). Earlier: d0bf500 four of six seeds, eb5c315 two of six |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | 60670a9 seeds 9, 10, 11 and 12: clk_cxl 97.89, 110.11, 116.37 and 116.66 MHz, clk_slv 99.42, 94.30, 99.05 and 91.03 MHz (met on seeds 9 to 11), clk_ctl 70.39 MHz or more, clk_txfwd met, hold met on every clock with 0.32 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass by nextpnr, but `flow/endpoints.py` puts the clk_txfwd gate's rising-edge flop over its half cycle on seed 10 with the raw clock's insertion delays. clk_cxl endpoints over 8.14 ns: the step-size candidates and climb tests (14 or 15 per seed, 89e3a7d), the guard's scaled residual (4 to 7, 90fff44 shortens its shift), one sampler retime half cycle (5.11 ns on seed 9, where the placer put the sampler 105 tiles from its toggle), two canceller capture resets at 8.15 ns on seed 12. Before: eb5c315 110.02 and 114.39 MHz. Earlier: d0bf500 90.11 to 97.35 MHz, b90dbe4 99.04 to 107.12 MHz |
-| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 9, 10, 11 and 12 of 60670a9 five, four, two and six falling-edge arrival samplers exceed their 2.03 ns bound (up to 5.37 ns); every other endpoint passes |
+| Placed and routed on the full device, four seeds | routed on five of thirteen seeds of 60670a9 | seeds 9, 10, 12, 11 and 7 routed in 5,208, 4,523, 6,072, 7,230 and 10,786 s of router1; four seeds stayed in the placer's final legalisation, four stopped after placement on the first form of the cluster step and were started again, and seeds 1, 5 and 8 stopped routing without converging (`runs/flow/place-and-route-7.rst`, picture `runs/flow/placement.png` of seed 10). Earlier: d0bf500 four of six seeds, eb5c315 two of six |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | 60670a9 seeds 7, 9, 10, 11 and 12: clk_cxl 111.79, 97.89, 110.11, 116.37 and 116.66 MHz, clk_slv 99.23, 99.42, 94.30, 99.05 and 91.03 MHz (met on all but seed 12), clk_ctl 70.39 MHz or more, clk_txfwd met, hold met on every clock with 0.32 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass by nextpnr, but `flow/endpoints.py` puts the clk_txfwd gate's rising-edge flop over its half cycle on seed 10 with the raw clock's insertion delays. clk_cxl endpoints over 8.14 ns: the step-size candidates and climb tests (14 or 15 per seed, 89e3a7d), the guard's scaled residual (4 to 7, 90fff44 shortens its shift), one sampler retime half cycle (5.11 ns on seed 9, where the placer put the sampler 105 tiles from its toggle), two canceller capture resets at 8.15 ns on seed 12. Before: eb5c315 110.02 and 114.39 MHz. Earlier: d0bf500 90.11 to 97.35 MHz, b90dbe4 99.04 to 107.12 MHz |
+| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 7, 9, 10, 11 and 12 of 60670a9 three, five, four, two and six arrival samplers exceed their 2.03 ns bound (up to 5.37 ns), all but one of them on a falling edge; every other endpoint passes |
 | Units alone, a third above their clock | canceller and guard met, solver met with the look-ahead core only | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); guard 178.16, 169.92 and 170.94 MHz against 164 (90fff44, `runs/guard/ooc-timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz, and 102.75 MHz on seed 1 at 60670a9 |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`); solver unit benches against the serial and the look-ahead sweep |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | second campaign with the step-size schedule (word 0x5CBA), two signal draws per case: 17 of the 20 runs with a bulk delay of 40 samples or more meet all three segments, for 24 and for 26 taps; every case with a bulk delay of 24 or less misses, at or under its closed-loop bias bound (`runs/model/targets-second-campaign.md`, cause in `runs/model/convergence-cause.md`). It ran first on the look-ahead sweep, and every case kept its verdict on the serial sweep of the image |
@@ -88,7 +88,7 @@ figure.
    guard's own phase line (d0bf500, 90.11 to 97.35 MHz), the registered
    schedule settings (eb5c315, 110.02 and 114.39 MHz on the two seeds that
    routed), and the shortened paths of place and route 6 with the cluster
-   step (60670a9, 97.89, 110.11, 116.37 and 116.66 MHz). Each round removed the endpoints it
+   step (60670a9, 97.89 to 116.66 MHz on five seeds). Each round removed the endpoints it
    aimed at, and the next ones were within 0.6 ns of the bound: on 60670a9
    the step-size candidates (8.71 ns, two carry chains in series), the
    guard's scaled residual behind its shift register (8.37 ns) and, on seed
@@ -96,8 +96,8 @@ figure.
    tiles from its toggle (5.11 ns against 4.07). 89e3a7d and 90fff44 address
    the first two and are not routed yet; on seed 11 of 60670a9 all 11
    clk_cxl misses lie in the schedule logic that 89e3a7d splits. clk_slv met
-   on three of the four routed seeds of 60670a9 (99.42, 94.30 and 99.05 MHz,
-   91.03 MHz on seed 12) after
+   on four of the five routed seeds of 60670a9 (94.30 to 99.42 MHz, 91.03 MHz
+   on seed 12) after
    the serial solver's exponent search was shortened; on eb5c315 it missed
    (90.31 and 90.59 MHz). Router1 took
    75 to 165 minutes on the seeds that converged; on 60670a9 seven of
@@ -219,8 +219,9 @@ figure.
     receive clock pad (d0bf500) both made the static placer's final
     legalisation stall, and the pre-route cluster step (60670a9) moves only
     the rising-edge samplers, since a falling-edge flop needs a tile without
-    other flops. On seeds 9, 10, 11 and 12 of 60670a9 five, four, two and
-    six falling-edge samplers exceed the bound (2.17 to 5.37 ns); the best seed so far had one
+    other flops. On seeds 7, 9, 10, 11 and 12 of 60670a9 three, five, four,
+    two and six samplers exceed the bound (2.08 to 5.37 ns), all but one on
+    a falling edge; the best seed so far had one
     (d0bf500 seed 4). The crossing nets are not timed by nextpnr, so its
     placer does not pull the samplers toward the toggle.
 19. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after

@@ -207,7 +207,17 @@ edge of clk_txfwd to clk_cxl (1.38 ns against 2.03 ns); the new retime has
 not been routed yet, and nextpnr checks its half cycle as a path inside
 clk_txfwd. Keeping the two flops together in a region of the floorplan made
 the static placer's legalisation stall on the whole design
-(``runs/flow/hold-and-samplers.rst``). Resets are asserted
+(``runs/flow/hold-and-samplers.rst``). Since 60670a9 the flow moves the
+samplers, their retiming flops and phase_vec next to the toggle after
+placement (``flow/cluster.py``), where nextpnr finds a valid free flop site.
+A falling-edge sampler needs a tile without other flops, which the receive
+logic rarely leaves, so on the five routed seeds of place and route 7 two to
+six samplers per seed still exceeded 2.03 ns (up to 5.37 ns), all but one of
+them on a falling edge, and on one seed the half cycle from the 180-degree
+sampler to its retiming flop took 5.11 ns against 4.07 ns
+(``runs/flow/place-and-route-7.rst``). The same step moves the four flops of
+each clock gate next to its DCCA where it can; on the seeds of place and
+route 7 it found no site within ten tiles of the DCCAs. Resets are asserted
 asynchronously and released by a synchronizer, so their delay has no bound
 beyond the release in their own clock. The buffer words are read at least one
 sample after they are written, which the release rule guarantees.

@@ -216,8 +216,11 @@ six samplers per seed still exceeded 2.03 ns (up to 5.37 ns), all but one of
 them on a falling edge, and on one seed the half cycle from the 180-degree
 sampler to its retiming flop took 5.11 ns against 4.07 ns
 (``runs/flow/place-and-route-7.rst``). The same step moves the four flops of
-each clock gate next to its DCCA where it can; on the seeds of place and
-route 7 it found no site within ten tiles of the DCCAs. Resets are asserted
+each clock gate next to its DCCA where it can. On five of the eight seeds
+that reached it no gate flop found a site within ten tiles; on seed 10 two
+flops of the clk_txfwd gate moved and the two that take them half a cycle
+later stayed, which lengthened that half cycle to 5.96 ns against 4.07 ns.
+The step moves flops one by one, not a group as a whole. Resets are asserted
 asynchronously and released by a synchronizer, so their delay has no bound
 beyond the release in their own clock. The buffer words are read at least one
 sample after they are written, which the release rule guarantees.

@@ -53,8 +53,11 @@ Seed    Cluster step (60 flops: 44 receive, 16 clock gate)
 12      20 moved, 24 left in place
 ======  ===============================================================
 
-On seed 7 none of the 16 gate flops found a site within ten tiles of the
-DCCAs, and most falling-edge samplers stayed. On seed 9 the placer had put
+On seeds 1, 5, 7, 8 and 12 none of the 16 gate flops found a site within ten
+tiles of the DCCAs, and most falling-edge samplers stayed. On seed 10 six
+gate flops moved, among them the falling-edge pair of the clk_txfwd gate,
+while its rising-edge pair stayed 49 tiles from them; the half cycle
+between them then took 5.96 ns (below). On seed 9 the placer had put
 the 180-degree sampler of path 3 105 tiles from its toggle, and the step
 moved its retiming flop next to the toggle, which lengthened the half cycle
 between the two (below).

@@ -263,9 +263,12 @@ figure.
 26. The pre-route cluster step (`flow/cluster.py`) can only use flop sites in
     tiles whose other flops share the moved flop's clock, reset and their
     modes. Near a dense receive path there are few such sites for the
-    falling-edge samplers, and none within ten tiles of the DCCAs for the
+    falling-edge samplers, and few within ten tiles of the DCCAs for the
     gate flops on their raw PLL clocks, so on the seeds of place and route 7
-    20 to 33 of the 60 named flops stayed where the placer put them.
+    20 to 33 of the 60 named flops stayed where the placer put them. It
+    moves flops one by one: on seed 10 it moved two flops of the clk_txfwd
+    gate next to the DCCA and left the two that take them half a cycle
+    later, which made that half cycle 5.96 ns against 4.07 ns (item 27).
 27. `flow/timing.py` takes each clock's setup figure from nextpnr, which
     gives the raw PLL clocks of the clock gates no insertion delay although
     they run on local routing. `flow/endpoints.py` adds those delays from the

@@ -21,3 +21,44 @@ multiplier B's select line of each guard with no load outside it.
 
 Routing
 -------
+
+Seed 4 routed in 4,491 s of router1, and the flow's timing report and
+``flow/endpoints.py`` ran on it:
+
+=================  ==========  ==============  =========  =======
+Clock              Target MHz  Seed 4 MHz      Setup ns   Hold ns
+=================  ==========  ==============  =========  =======
+clk_cxl            122.88      122.71          -0.01      0.36
+clk_slv            92.17       95.47           0.38       0.36
+clk_ctl            61.44       80.35           3.83       0.36
+clk_txfwd          122.88      95.60           -2.32      4.81
+clocks.pll_txfwd   122.88      244.50          4.05       5.41
+=================  ==========  ==============  =========  =======
+
+The receive, reference, oscillator and other PLL clocks pass. clk_cxl misses
+by 0.01 ns at one endpoint of 98,425 (``flow/endpoints.py``)::
+
+    clock clk_cxl: period 8.138 ns, 98425 endpoints, 1 over their bound
+         8.15 ns of  8.14  path[0].schedule.adapt_n_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+         7.93 ns of  8.14  path[0].schedule.follow_LUT4_B_Z_CCU2C_S1_CIN_CCU2C_COUT_A0_TRELLIS_FF_Q.DI
+
+That path runs from the schedule's settings register through one carry chain
+and two LUTs to a schedule flop, most of it routing. The step-size
+candidates, the guard's scaled residual, the capture and status paths that
+missed on place and route 7 are all under the bound; the next endpoint is
+7.93 ns.
+
+clk_txfwd misses on one half cycle: the placer put the 270-degree retiming
+flop of path 3 76 tiles from its toggle and 88 columns from its sampler, and
+neither found a valid free site within ten tiles in the cluster step::
+
+    Info:   clk-to-q  0.40  0.40 Source path[3].rx.align.at_270_TRELLIS_FF_Q.Q
+    Info:    routing  4.84  5.23 Net path[3].rx.align.at_270 (118,53) -> (30,77)
+
+The crossing check fails on five samplers (2.15 to 2.86 ns against 2.03 ns),
+four of them on falling edges and the 90-degree sampler of path 3.
+
+This is the first routed run whose clk_cxl is within 0.2 ns of 122.88 MHz.
+It does not close: clk_cxl, clk_txfwd and the sampler crossings miss, and
+``make pack`` refuses it.
+

@@ -166,4 +166,4 @@ Not checked
   the traffic and host reset cases from power-up, which is the only check
   of that netlist's function.
 
-The placement picture ``runs/flow/placement.png`` is now seed 10.
+The placement picture ``runs/flow/placement.png`` was seed 10 until place and route 8 replaced it.

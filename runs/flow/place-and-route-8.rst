@@ -62,3 +62,5 @@ This is the first routed run whose clk_cxl is within 0.2 ns of 122.88 MHz.
 It does not close: clk_cxl, clk_txfwd and the sampler crossings miss, and
 ``make pack`` refuses it.
 
+
+The placement picture ``runs/flow/placement.png`` is now seed 4 of 89e3a7d.

@@ -34,31 +34,26 @@ numpy and pytest.
 
 ## Status
 
-This is not yet release 1.0: the canceller clock is not met on the routed
-device, and the arrival samplers miss their crossing bound. Figures come from
-the run records named in each row, on the commits those records give. The
-whole design was last placed and routed from 60670a9 (place and route 7,
-`runs/flow/place-and-route-7.rst`), which shortens every path that held the
-misses of place and route 6 and moves the samplers and the clock-gate flops
-after placement where the device allows. Of its seeds, 7, 9, 10, 11 and 12
-routed: clk_ctl, clk_txfwd and hold are met on all five, clk_slv on four
-(missed by 0.13 ns on seed 12), and clk_cxl reached 111.79, 97.89, 110.11,
-116.37 and 116.66 MHz, the best figures of any routed run so far. On seed 11
-every clk_cxl endpoint over its bound lies in the schedule logic that
-89e3a7d splits. 90fff44 and 89e3a7d shorten the guard's
-scale shift and the schedule's step-size candidates, which held most of the
-remaining clk_cxl endpoints of place and route 7. Place and route 8 of
-89e3a7d (`runs/flow/place-and-route-8.rst`) routed seed 4 first: clk_cxl
-122.71 MHz, 0.01 ns short at one endpoint of 98,425, clk_slv, clk_ctl and
-hold met, but clk_txfwd misses on one half cycle behind a retiming flop that
-the placer put 76 tiles from its toggle, and five samplers miss their
-crossing bound. Nothing has been loaded on a device.
+This is not yet release 1.0: the canceller clock misses on the routed device
+by 0.01 ns on the best seed, clk_txfwd misses there behind one misplaced
+sampler flop, and the arrival samplers miss their crossing bound. Figures come
+from the run records named in each row, on the commits those records give.
+The whole design was last placed and routed from 89e3a7d (place and route 8,
+`runs/flow/place-and-route-8.rst`), which adds two-register step-size
+candidates and the guard's copy of the scale shift to 60670a9. Its seed 4
+routed first: clk_cxl 122.71 MHz, 0.01 ns short at one endpoint of 98,425;
+clk_slv, clk_ctl, the PLL and receive clocks and hold met; clk_txfwd 95.60
+MHz on one half cycle behind a retiming flop that the placer put 76 tiles
+from its toggle; five samplers over their crossing bound. Place and route 7
+of 60670a9 (`runs/flow/place-and-route-7.rst`) routed five seeds at 97.89
+to 116.66 MHz, its clk_cxl misses mostly in the schedule logic that 89e3a7d
+splits. Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 69,214 LUT4, packed into 73,082 of 83,640 logic cells (87%), 58,128 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (60670a9, `runs/flow/place-and-route-7.rst`) |
-| Placed and routed on the full device, four seeds | routed on five of thirteen seeds of 60670a9 | seeds 9, 10, 12, 11 and 7 routed in 5,208, 4,523, 6,072, 7,230 and 10,786 s of router1; four seeds stayed in the placer's final legalisation, four stopped after placement on the first form of the cluster step and were started again, and seeds 1, 5 and 8 stopped routing without converging (`runs/flow/place-and-route-7.rst`, picture of seed 10 there; `runs/flow/placement.png` now shows seed 4 of 89e3a7d). Earlier: d0bf500 four of six seeds, eb5c315 two of six |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | 89e3a7d seed 4: clk_cxl 122.71 MHz (-0.01 ns at one schedule endpoint), clk_slv 95.47, clk_ctl 80.35 MHz, hold met (0.36 ns), clk_txfwd 95.60 MHz (one sampler retime half cycle, 5.23 ns against 4.07 ns), PLL and receive clocks pass (`runs/flow/place-and-route-8.rst`). 60670a9 seeds 7, 9, 10, 11 and 12: clk_cxl 111.79, 97.89, 110.11, 116.37 and 116.66 MHz, clk_slv 99.23, 99.42, 94.30, 99.05 and 91.03 MHz (met on all but seed 12), clk_ctl 70.39 MHz or more, clk_txfwd met, hold met on every clock with 0.32 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass by nextpnr, but `flow/endpoints.py` puts the clk_txfwd gate's rising-edge flop over its half cycle on seed 10 with the raw clock's insertion delays. clk_cxl endpoints over 8.14 ns: the step-size candidates and climb tests (14 or 15 per seed, 89e3a7d), the guard's scaled residual (4 to 7, 90fff44 shortens its shift), one sampler retime half cycle (5.11 ns on seed 9, where the placer put the sampler 105 tiles from its toggle), two canceller capture resets at 8.15 ns on seed 12. Before: eb5c315 110.02 and 114.39 MHz. Earlier: d0bf500 90.11 to 97.35 MHz, b90dbe4 99.04 to 107.12 MHz |
+| Placed and routed on the full device, four seeds | routed: seed 4 of 89e3a7d so far, five of thirteen seeds of 60670a9 | 89e3a7d seed 4 in 4,491 s of router1, other seeds of place and route 8 still routing or stopped (`runs/flow/place-and-route-8.rst`); 60670a9 seeds 9, 10, 12, 11 and 7 routed in 5,208, 4,523, 6,072, 7,230 and 10,786 s of router1; four seeds stayed in the placer's final legalisation, four stopped after placement on the first form of the cluster step and were started again, and seeds 1, 5 and 8 stopped routing without converging (`runs/flow/place-and-route-7.rst`, picture of seed 10 there; `runs/flow/placement.png` now shows seed 4 of 89e3a7d). Earlier: d0bf500 four of six seeds, eb5c315 two of six |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | 89e3a7d seed 4: clk_cxl 122.71 MHz (-0.01 ns at one schedule endpoint), clk_slv 95.47, clk_ctl 80.35 MHz, hold met (0.36 ns), clk_txfwd 95.60 MHz (one sampler retime half cycle, 5.23 ns against 4.07 ns), PLL and receive clocks pass (`runs/flow/place-and-route-8.rst`). 60670a9 seeds 7, 9, 10, 11 and 12: clk_cxl 111.79, 97.89, 110.11, 116.37 and 116.66 MHz, clk_slv 99.23, 99.42, 94.30, 99.05 and 91.03 MHz (met on all but seed 12), clk_ctl 70.39 MHz or more, clk_txfwd met, hold met on every clock with 0.32 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass by nextpnr, but `flow/endpoints.py` puts the clk_txfwd gate's rising-edge flop over its half cycle on seed 10 with the raw clock's insertion delays. clk_cxl endpoints over 8.14 ns on 60670a9: the step-size candidates and climb tests (11 to 21 per seed, 89e3a7d), the guard's scaled residual (4 to 7, 90fff44 shortens its shift), one sampler retime half cycle (5.11 ns on seed 9, where the placer put the sampler 105 tiles from its toggle), two canceller capture resets at 8.15 ns on seed 12. Before: eb5c315 110.02 and 114.39 MHz. Earlier: d0bf500 90.11 to 97.35 MHz, b90dbe4 99.04 to 107.12 MHz |
 | Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 7, 9, 10, 11 and 12 of 60670a9 three, five, four, two and six arrival samplers exceed their 2.03 ns bound (up to 5.37 ns), all but one of them on a falling edge; every other endpoint passes |
 | Units alone, a third above their clock | canceller and guard met, solver met with the look-ahead core only | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); guard 178.16, 169.92 and 170.94 MHz against 164 (90fff44, `runs/guard/ooc-timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz, and 102.75 MHz on seed 1 at 60670a9 |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`); solver unit benches against the serial and the look-ahead sweep |

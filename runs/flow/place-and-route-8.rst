@@ -64,3 +64,44 @@ It does not close: clk_cxl, clk_txfwd and the sampler crossings miss, and
 
 
 The placement picture ``runs/flow/placement.png`` is now seed 4 of 89e3a7d.
+
+Seeds 2, 5, 6 and 7
+-------------------
+
+Four more seeds routed before the machine that ran them was replaced, and
+their report files went with it. The figures below are those that the flow's
+timing report, ``flow/endpoints.py`` and the crossing check printed then
+(clk_ctl of seeds 2, 5 and 6 was not noted).
+Seed 3 stayed in the static placer's final legalisation for more than 35
+minutes and was stopped; seeds 1 and 8 had not converged in router1 and were
+lost with the machine.
+
+=================  ==========  =======  =======  =======  =======
+Clock (MHz)        Target      Seed 2   Seed 5   Seed 6   Seed 7
+=================  ==========  =======  =======  =======  =======
+clk_cxl            122.88      120.38   104.54   114.60   125.98
+clk_slv            92.16       98.71    97.65    99.04    97.35
+clk_ctl            61.44       \-       \-       \-       81.91
+clk_txfwd          122.88      104.65   131.61   124.69   128.50
+router1 (s)                    7,983    6,724    6,548    7,240
+=================  ==========  =======  =======  =======  =======
+
+On seed 7 every clock passes: clk_cxl by 0.20 ns, the receive, reference,
+PLL and oscillator clocks by nextpnr, hold with 0.32 ns or more from the
+routed SDF, and ``flow/endpoints.py`` finds no endpoint over its bound on any
+clock. It is the first routed run of the whole design that meets every
+clock. Its only failures are four arrival samplers in the crossing check
+(2.23, 2.38, 2.40 and 3.92 ns against 2.03 ns), so ``make pack`` refuses it
+as it refuses every seed with a failing crossing.
+
+Seed 2 misses clk_cxl by 0.17 ns at two endpoints, clk_txfwd behind a
+sampler retime half cycle, and the gate synchronizers of pll_cxl and pll_slv
+at one endpoint each. Seeds 5 and 6 miss clk_cxl at seven and three
+endpoints. Three, four and five samplers fail the crossing check on seeds 2,
+5 and 6.
+
+Every seed of this netlist fails the crossing check on its samplers, all but
+one on a falling edge, which the cluster step cannot move. The next netlist
+pins the samplers beside their toggle before placement
+(``runs/flow/place-and-route-9.rst``).
+

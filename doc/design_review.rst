@@ -511,8 +511,8 @@ this table.
        between stages four edges later; the unit testbench gives the
        settings four edges before the first tick and three edges between a
        reset's end and the first tick.
-     - ``make schedule-sim``, ``make sim``, ``make sim-closed-guard``; not
-       yet routed.
+     - ``make schedule-sim``, ``make sim``, ``make sim-closed-guard``; place
+       and route 8 (seed 7 meets clk_cxl by 0.20 ns).
    * - 56
      - The setting copies of a path decoded the crossing's index into their
        enables across the die (8.47 ns, seed 9 of place and route 7).
@@ -523,3 +523,14 @@ this table.
        schedule one cycle later, outside the window in which the model
        applies it to the same sample. The change was taken back.
      - ``make sim`` (schedule case), which failed with the change.
+   * - 57
+     - The cluster step found no valid tile for the falling-edge samplers,
+       since a falling-edge flop needs a tile without rising-edge flops, and
+       two to six samplers per seed missed the 2.03 ns bound on place and
+       route 7 and 8 (up to 5.37 ns).
+     - high
+     - The floorplan script binds each path's toggle, samplers and retiming
+       flops to five fixed tiles beside the receive clock pad before
+       placement, each falling-edge sampler in a tile of its own, one tile
+       from the toggle (``flow/sites.csv``).
+     - ``tests/flow/test_sites.py``; crossing check of place and route 9.

@@ -127,6 +127,36 @@ per box into a corner of the die that the receive logic already fills. The
 small test design places its group inside the box
 (``tests/flow/test_groups.py``).
 
+Pinned sites bind a few named flops to fixed tiles beside a pad before
+placement (``flow/sites.csv``, read by ``flow/floorplan.py``), and the placer
+treats them as fixed. Each receive path pins its arrival toggle, its four
+samplers and their retiming flops in five tiles around the receive clock
+pad's row, two to four logic columns in from the edge:
+
+===========  ==================================  ==========================
+Tile         Flops                               Clock
+===========  ==================================  ==========================
+column 1     at_90, late_270                     clk_txfwd, rising
+column 2     arrival_toggle and its LUT          receive clock, rising
+column 3     at_0, retimed, phase_vec            clk_cxl, rising
+column 2+1   at_180                              clk_cxl, falling
+column 2-1   at_270 (paths 0 and 2)              clk_txfwd, falling
+column 1+1   at_270 (paths 1 and 3)              clk_txfwd, falling
+===========  ==================================  ==========================
+
+A column is counted in from the pad's edge (1 is the nearest logic column)
+and +1 or -1 is the row offset from the pad. The row below the pads of paths
+1 and 3 (Y46) has no logic, so their 270-degree sampler sits one row above,
+one column nearer the edge. Each falling-edge sampler has a tile of its own,
+because nextpnr accepts a flop in a tile only if its clock, reset and clock
+edge match the other flops there. Every sampler is then one tile from the
+toggle, and the crossings from the samplers into clk_cxl (at_90 to retimed
+and late_270 to phase_vec) are two tiles long. The script stops the run if a
+row matches no flop, a pad has no location, a tile has too few free flop
+sites, or a binding makes a tile invalid (``tests/flow/test_sites.py``).
+Unlike the pad groups, the pins are not region constraints, so the static
+placer's legalisation does not have to pull cells into a box.
+
 Clusters move a few named flops next to an anchor cell after placement and
 before routing (``flow/cluster.py``, run by nextpnr's ``--pre-route`` hook
 with the table ``flow/clusters.csv``), so the placer's legalisation never
@@ -137,18 +167,15 @@ the LUT of the same slice. A flop that finds no valid free site within reach
 stays where the placer put it, and the log says so. nextpnr accepts a flop in
 a tile only if its clock, reset and their modes match the tile's other
 flops, so a flop on the falling edge or on a raw PLL clock needs a tile
-without flops, and those are rare near a dense receive path. Two rows use
-it:
-
-- the four arrival samplers of a receive path, their three retiming flops
-  and phase_vec, within ten tiles of the path's arrival toggle. On seed 5 of
-  place and route 6 the samplers of path 0 lay up to 14 tiles from the
-  toggle, and one to five samplers per seed missed the 2.03 ns bound of the
-  crossing check;
-- the four synchronizer flops of each clock gate, within ten tiles of its
-  DCCA. On seed 1 of place and route 6 the falling-edge flop of the
-  clk_txfwd gate lay 93 tiles from the rising-edge flop that takes it half a
-  cycle later, and that path missed by 1.11 ns.
+without flops, and those are rare near a dense receive path. One row uses
+it, the four synchronizer flops of each clock gate, within ten tiles of its
+DCCA. On seed 1 of place and route 6 the falling-edge flop of the clk_txfwd
+gate lay 93 tiles from the rising-edge flop that takes it half a cycle later,
+and that path missed by 1.11 ns. Up to 89e3a7d a second row moved the arrival
+samplers within ten tiles of their toggle, but the falling-edge samplers
+seldom found a tile, and two to six samplers per seed missed the 2.03 ns
+bound of the crossing check on place and route 7 and 8, so they are pinned
+now.
 
 The script stops the run if a row matches no flop, an anchor is missing or
 unplaced, or a named flop takes DI. In its first form it also stopped the

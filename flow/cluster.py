@@ -1,21 +1,20 @@
-"""Pre-route step of nextpnr: moves small groups of flops next to an anchor flop.
+"""Pre-route step of nextpnr: moves small groups of flops next to an anchor cell.
 
-The arrival samplers of a receive path take the toggle of its write side on
-both edges of clk_cxl and clk_txfwd, and the delay from the toggle to each
-sampler is bounded (the crossing check of flow/timing.py). Regions that hold
-them beside the pad made the static placer's final legalisation stall on the
-whole design, so this step runs after placement instead: each named flop
-moves to the free flop site nearest its anchor where nextpnr finds the slice
-valid (shared clock, reset, enable and modes), at most a given Manhattan
-distance away in tiles. Only flops that take their data on the bypass input
-M move, since DI comes from the LUT of the same slice.
+The synchronizer flops of each clock gate must sit beside its clock buffer,
+but regions that hold flops in place made the static placer's final
+legalisation stall on the whole design, so this step runs after placement
+instead: each named flop moves to the free flop site nearest its anchor where
+nextpnr finds the slice valid (shared clock, reset, enable and modes), at
+most a given Manhattan distance away in tiles. Only flops that take their
+data on the bypass input M move, since DI comes from the LUT of the same
+slice.
 
 The table (FLOORPLAN_CLUSTERS) has the columns cells, anchor and reach:
 cells is a pattern of flop names with a path group, anchor the name of the
 anchor cell with {path} in it. A row that matches nothing, an anchor that is
 missing or unplaced, or a flop that takes DI stops the run. A flop that finds
 no valid free site within reach stays where the placer put it, and the log
-says so; the crossing check of the routed design then judges its delay.
+says so.
 """
 import csv
 import os

@@ -77,6 +77,87 @@ def top_level(name):
     return bool(base) and "." not in base
 
 
+def pad_locations(cells):
+    """Tile of every placed I/O cell by the port name it carries."""
+    pads = {}
+    for name, cell in cells.items():
+        if cell.type == "TRELLIS_IO" and "BEL" in cell.attrs:
+            place = re.fullmatch(r"X(\d+)/Y(\d+)/\w+", str(cell.attrs["BEL"]))
+            if place:
+                pads[name.split("$")[0]] = (int(place.group(1)), int(place.group(2)))
+    return pads
+
+
+def pin_sites(ctx, cells, rules, slice_sites, problems):
+    logic_columns = sorted({x for x, _, _ in slice_sites["TRELLIS_FF"]})
+    pads = pad_locations(cells)
+    flop_bels = defaultdict(list)
+    comb_bels = {}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        location = ctx.getBelLocation(bel)
+        if kind == "TRELLIS_FF":
+            flop_bels[(location.x, location.y)].append((location.z, bel))
+        elif kind == "TRELLIS_COMB":
+            comb_bels[(location.x, location.y, location.z)] = bel
+
+    def lut_of(cell):
+        """The LUT that feeds the flop's DI input, which nextpnr packs into the
+        flop's own half slice (its site is one below the flop's)."""
+        for port, info in cell.ports:
+            if port == "DI" and info.net is not None:
+                driver = info.net.driver.cell
+                if driver is None or driver.type != "TRELLIS_COMB":
+                    raise FloorplanError(f"floorplan: {cell.name} takes DI from no logic cell")
+                return driver
+        return None
+    for rule in rules:
+        for column in ("cells", "anchor", "column", "row"):
+            if not (rule.get(column) or "").strip():
+                raise FloorplanError(f"floorplan: a pinned-site row has no {column}")
+        pattern = re.compile(rule["cells"])
+        grouped = defaultdict(list)
+        for name in cells:
+            match = pattern.fullmatch(name)
+            if match and cells[name].type == "TRELLIS_FF":
+                grouped[match.groupdict().get("path") or ""].append(name)
+        if not grouped:
+            problems.append(f"pinned site {rule['cells']!r} matches no flop")
+            continue
+        for path, names in sorted(grouped.items()):
+            anchor = rule["anchor"].replace("{path}", path)
+            if anchor not in pads:
+                problems.append(f"pinned site {rule['cells']!r}: pad {anchor} has no location")
+                continue
+            x, y = pads[anchor]
+            depth = int(rule["column"])
+            near = sorted(logic_columns, key=lambda column: (abs(column - x), column))
+            if not 1 <= depth <= len(near):
+                problems.append(f"pinned site {rule['cells']!r}: no logic column {depth} from {anchor}")
+                continue
+            tile = (near[depth - 1], y + int(rule["row"]))
+            # a flop with a LUT of its own needs the logic site of its half slice too
+            free = [(z, bel) for z, bel in sorted(flop_bels.get(tile, []))
+                    if ctx.checkBelAvail(bel) and ctx.checkBelAvail(comb_bels[(*tile, z - 1)])]
+            if len(free) < len(names):
+                problems.append(f"pinned site {rule['cells']!r}: tile X{tile[0]}/Y{tile[1]} has "
+                                f"{len(free)} free flop sites for {len(names)}")
+                continue
+            for name, (z, bel) in zip(sorted(names, key=natural), free):
+                cell = cells[name]
+                lut = lut_of(cell)
+                if cell.bel or (lut is not None and lut.bel):
+                    problems.append(f"pinned site: {name} is already placed")
+                    continue
+                ctx.bindBel(bel, cell, STRENGTH_USER)  # noqa: F821, nextpnr's global
+                if lut is not None:
+                    ctx.bindBel(comb_bels[(*tile, z - 1)], lut, STRENGTH_USER)  # noqa: F821
+                if not ctx.isBelLocationValid(bel, False):
+                    problems.append(f"pinned site: {name} makes tile X{tile[0]}/Y{tile[1]} invalid "
+                                    "(clock, reset or edge differ from its other flops)")
+            print(f"floorplan: pinned X{tile[0]}/Y{tile[1]} beside {anchor}: {', '.join(sorted(names, key=natural))}")
+
+
 def main(ctx):
     rules = read_table(os.environ["FLOORPLAN_TABLE"])
     # nextpnr's cell map can be walked only by a plain loop
@@ -241,6 +322,24 @@ def main(ctx):
                     problems.append(f"group {region} has {room} flop sites for {flops}")
                 print(f"floorplan: {region} -> x {bounds[0]} to {bounds[2]}, y {bounds[1]} to {bounds[3]}: "
                       f"{len(names)} cells ({', '.join(sorted(names))})")
+    if problems:
+        raise FloorplanError("floorplan: " + "; ".join(problems))
+
+    # PINNED SITES
+    # Flops bound to one tile beside a pad before placement, such as the
+    # arrival samplers of a receive path and the toggle that they sample.
+    # Their delay from the toggle is bounded by a quarter of clk_cxl, but the
+    # crossing nets are not timed, so the placer does not pull them together,
+    # and a falling-edge flop can join no tile that holds rising-edge flops.
+    # Each row names its flops by a pattern with a path group, the pad by a
+    # port name with {path} in it, the tile by its logic column counted in
+    # from the pad's edge (1 is the nearest) and its row offset from the pad.
+    # A flop that finds no free site, a tile with no flop sites, or a tile
+    # that the binding makes invalid (a clock, reset or edge that its other
+    # flops do not share) stops the run.
+    site_table = os.environ.get("FLOORPLAN_SITES", "")
+    if site_table:
+        pin_sites(ctx, cells, read_table(site_table), slice_sites, problems)
     if problems:
         raise FloorplanError("floorplan: " + "; ".join(problems))
 

@@ -32,6 +32,10 @@ FLOW_GROUPS      ?=
 # arrival samplers beside their toggle and the clock-gate synchronizers
 # beside their clock buffer (flow/cluster.py). Empty for none.
 FLOW_CLUSTERS    ?= flow/clusters.csv
+# Flops bound to fixed tiles beside their pad before placement: each receive
+# path's arrival toggle, its four samplers and their retiming flops
+# (flow/floorplan.py). Empty for none.
+FLOW_SITES       ?= flow/sites.csv
 FLOW_ROWS        ?= 10,34,58
 # Pad-to-IOLOGIC delays of the sixteen LVDS ports, off for test designs without them
 FLOW_IO_BUDGET   ?= 1
@@ -103,6 +107,7 @@ fit: $(FLOW)/fit/nextpnr.log
 define flow_pnr
 	mkdir -p $(2)
 	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) FLOORPLAN_GROUPS=$(FLOW_GROUPS) \
+	FLOORPLAN_SITES=$(FLOW_SITES) \
 	FLOORPLAN_CLUSTERS=$(FLOW_CLUSTERS) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
@@ -125,7 +130,7 @@ define flow_pnr
 endef
 
 $(BUILD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/cluster.py $(FLOW_CLUSTERS) flow/timing.py flow/endpoints.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
+        flow/floorplan.py $(FLOW_FLOORPLAN_TABLE) $(FLOW_GROUPS) $(FLOW_SITES) flow/cluster.py $(FLOW_CLUSTERS) flow/timing.py flow/endpoints.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
         $(FLOW_QUASI_STATIC)
 	$(call flow_pnr,$<,$(@D),$*)
 
@@ -159,7 +164,7 @@ FLOW_FIELD_FLOORPLAN_TABLE ?= flow/floorplan_field.csv
 
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: FLOW_FLOORPLAN_TABLE := $(FLOW_FIELD_FLOORPLAN_TABLE)
 $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: $(FLOW)/field/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE) $(FLOW_GROUPS) flow/cluster.py $(FLOW_CLUSTERS)
+        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE) $(FLOW_GROUPS) $(FLOW_SITES) flow/cluster.py $(FLOW_CLUSTERS)
 	$(call flow_pnr,$<,$(@D),$(FLOW_SEED))
 
 field: $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status

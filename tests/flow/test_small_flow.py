@@ -26,6 +26,7 @@ def small_flow(build, sources, targets, clocks="small_clocks.csv", quasi_static=
         f"FLOW_FLOORPLAN_TABLE={CASES}/small_floorplan.csv",
         "FLOW_GROUPS=",
         "FLOW_CLUSTERS=",
+        "FLOW_SITES=",
         "FLOW_APART=",
         "FLOW_PARAMS=",
         "FLOW_PIN_BANKS=",

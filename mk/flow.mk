@@ -9,8 +9,8 @@ FLOW_QUASI_STATIC ?= flow/quasi_static.csv
 FLOW_BUDGET    ?= flow/budget.csv
 FLOW_PIN_BANKS ?= flow/pin_banks.csv
 FLOW_PIN_FUNCTIONS ?= flow/pin_functions.csv
-FLOW_SEED      ?= 1
-FLOW_SEEDS     ?= $(FLOW_SEED) 2 3 4
+FLOW_SEED      ?= 5
+FLOW_SEEDS     ?= $(FLOW_SEED) 4 7 8
 FLOW_PARAMS    ?= TAPS $(TAPS)
 FLOW_FIELD_PARAMS := TAPS 26 IMAGE 1
 

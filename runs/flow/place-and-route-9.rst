@@ -36,7 +36,7 @@ clk_slv            92.16   93.11        94.15        99.40        100.51
 clk_ctl            61.44   80.94        83.49        79.40        76.94
 clk_txfwd          122.88  517.06       517.06       517.06       517.06
 hold, worst (ns)           0.32         0.32         0.36         0.32
-worst sampler (ns) 2.03    0.97         0.97         0.97         0.97
+sampler (ns)       2.03    0.97         0.97         0.97         0.97
 router1 (s)                5,338        6,571        6,985        6,071
 verdict                    pass         pass         pass         clk_cxl
 =================  ======  ===========  ===========  ===========  ===========
@@ -59,14 +59,14 @@ cases.
 
 Before and after, on the same RTL:
 
-=====================  ==============================  ==========================
-                       Place and route 8 (89e3a7d)     Place and route 9 (5067048)
-=====================  ==============================  ==========================
-Samplers over 2.03 ns  3 to 5 per seed (up to 3.92 ns)  none (0.85 to 0.97 ns)
-clk_txfwd              95.60 to 131.61 MHz              517.06 MHz (4 endpoints)
-Seeds meeting clk_cxl  1 of 5 (seed 7)                  3 of 4 above (4, 5, 7)
-Seeds passing all      none                             seeds 4, 5 and 7
-=====================  ==============================  ==========================
+=======================  ===================================  =============================
+                         Place and route 8 (89e3a7d)          Place and route 9 (5067048)
+=======================  ===================================  =============================
+Samplers over 2.03 ns    3 to 5 per seed (3.92 ns, seed 7)    none (0.85 to 0.97 ns)
+clk_txfwd                95.60 to 131.61 MHz                  517.06 MHz (4 endpoints)
+Seeds meeting clk_cxl    1 of 5 (seed 7)                      3 of 4 above (4, 5, 7)
+Seeds passing all        none                                 seeds 4, 5 and 7
+=======================  ===================================  =============================
 
 Worst paths
 -----------
@@ -89,9 +89,15 @@ of place and route 8 and the guard's look counter. clk_slv keeps 0.11 ns, in
 the serial solver's loop multiplier, as on every earlier run.
 
 Seed 8 misses clk_cxl by 0.39 ns at three endpoints of the tick logic of path
-0 in ``rx_align`` (8.53 ns at worst). That logic now lies between the pinned
-``phase_vec`` at the pad and the canceller, about a third of the die away,
-and on seed 7 the same endpoint is the worst at 8.08 ns. A register between
+0 in ``rx_align`` (8.53 ns at worst). The path starts at ``phase_last``
+beside the pad column (x 4) and crosses 51 columns in one route of 2.61 ns
+to the tick logic near the canceller (x 55)::
+
+    Info:   clk-to-q  0.40  0.40 Source path[0].rx.align.phase_last_TRELLIS_FF_Q_1.Q
+    Info:    routing  2.61  6.15 Net path[0].rx.align.measure_regular_LUT4_A_Z_LUT4_Z_5_B[1] (4,73) -> (55,75)
+    Info: 1.65 ns logic, 6.88 ns routing
+
+On seed 7 the same endpoint is the worst of clk_cxl at 8.08 ns. A register between
 ``phase_sync`` and the tick logic would give it back, at one more cycle of
 latency, and was not tried.
 

@@ -470,8 +470,9 @@ Each external interface is budgeted at the pins of the FPGA. Figures marked
 chosen yet or because nextpnr does not model them. Routed figures come from
 ``flow/io_budget.py`` on the routed SDF, which every place-and-route run now
 writes as ``io_budget.txt``. The figures below are those of seed 1 of a293973
-(place and route 4), and the routed SDF of seed 4 of 8fcda47 and of the IO-only
-design of ``make io-timing`` gave the same values on every lane.
+(place and route 4). The committed seed 5 of 5067048 (place and route 9), seed
+4 of 8fcda47 and the IO-only design of ``make io-timing`` gave the same values
+on every lane.
 
 nextpnr models the pads without delay, the route from a pad to its IOLOGIC as
 0.05 ns, a PCLK pad to its primary clock buffer as 0.25 ns, the primary clock

@@ -34,27 +34,23 @@ numpy and pytest.
 
 ## Status
 
-This is not yet release 1.0: the canceller clock misses on the routed device
-by 0.01 ns on the best seed, clk_txfwd misses there behind one misplaced
-sampler flop, and the arrival samplers miss their crossing bound. Figures come
-from the run records named in each row, on the commits those records give.
-The whole design was last placed and routed from 89e3a7d (place and route 8,
-`runs/flow/place-and-route-8.rst`), which adds two-register step-size
-candidates and the guard's copy of the scale shift to 60670a9. Its seed 4
-routed first: clk_cxl 122.71 MHz, 0.01 ns short at one endpoint of 98,425;
-clk_slv, clk_ctl, the PLL and receive clocks and hold met; clk_txfwd 95.60
-MHz on one half cycle behind a retiming flop that the placer put 76 tiles
-from its toggle; five samplers over their crossing bound. Place and route 7
-of 60670a9 (`runs/flow/place-and-route-7.rst`) routed five seeds at 97.89
-to 116.66 MHz, its clk_cxl misses mostly in the schedule logic that 89e3a7d
-splits. Nothing has been loaded on a device.
+This is not yet release 1.0. The 24-tap image closes on the routed device:
+on 5067048, which pins the arrival samplers beside their toggle, seeds 5, 4
+and 7 meet every clock, hold and the crossing check, and the committed seed 5
+packs into a bitstream (place and route 9, `runs/flow/place-and-route-9.rst`).
+The RTL of that run is that of 89e3a7d; 5067048 changes only the flow. What
+is left for the release is a `make full` from a clean checkout as one target
+(the committed seed alone was rebuilt from a clean checkout), and the open
+items of the known issues. The 26-tap field image has never been placed.
+Figures come from the run records named in each row, on the commits those
+records give. Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Whole design, four paths at full width, real pins and I/O cells | built, fits | 69,214 LUT4, packed into 73,082 of 83,640 logic cells (87%), 58,128 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (60670a9, `runs/flow/place-and-route-7.rst`) |
-| Placed and routed on the full device, four seeds | routed: seed 4 of 89e3a7d so far, five of thirteen seeds of 60670a9 | 89e3a7d seed 4 in 4,491 s of router1, other seeds of place and route 8 still routing or stopped (`runs/flow/place-and-route-8.rst`); 60670a9 seeds 9, 10, 12, 11 and 7 routed in 5,208, 4,523, 6,072, 7,230 and 10,786 s of router1; four seeds stayed in the placer's final legalisation, four stopped after placement on the first form of the cluster step and were started again, and seeds 1, 5 and 8 stopped routing without converging (`runs/flow/place-and-route-7.rst`, picture of seed 10 there; `runs/flow/placement.png` now shows seed 4 of 89e3a7d). Earlier: d0bf500 four of six seeds, eb5c315 two of six |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | not met | 89e3a7d seed 4: clk_cxl 122.71 MHz (-0.01 ns at one schedule endpoint), clk_slv 95.47, clk_ctl 80.35 MHz, hold met (0.36 ns), clk_txfwd 95.60 MHz (one sampler retime half cycle, 5.23 ns against 4.07 ns), PLL and receive clocks pass (`runs/flow/place-and-route-8.rst`). 60670a9 seeds 7, 9, 10, 11 and 12: clk_cxl 111.79, 97.89, 110.11, 116.37 and 116.66 MHz, clk_slv 99.23, 99.42, 94.30, 99.05 and 91.03 MHz (met on all but seed 12), clk_ctl 70.39 MHz or more, clk_txfwd met, hold met on every clock with 0.32 ns or more from the routed SDF; receive, reference, PLL and oscillator clocks pass by nextpnr, but `flow/endpoints.py` puts the clk_txfwd gate's rising-edge flop over its half cycle on seed 10 with the raw clock's insertion delays. clk_cxl endpoints over 8.14 ns on 60670a9: the step-size candidates and climb tests (11 to 21 per seed, 89e3a7d), the guard's scaled residual (4 to 7, 90fff44 shortens its shift), one sampler retime half cycle (5.11 ns on seed 9, where the placer put the sampler 105 tiles from its toggle), two canceller capture resets at 8.15 ns on seed 12. Before: eb5c315 110.02 and 114.39 MHz. Earlier: d0bf500 90.11 to 97.35 MHz, b90dbe4 99.04 to 107.12 MHz |
-| Every clock crossing listed, synchronized and bounded | not met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. On seeds 7, 9, 10, 11 and 12 of 60670a9 three, five, four, two and six arrival samplers exceed their 2.03 ns bound (up to 5.37 ns), all but one of them on a falling edge; every other endpoint passes |
+| Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,771 LUT4, packed into 72,507 of 83,640 logic cells (86%), 58,219 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (89e3a7d and 5067048, `runs/flow/place-and-route-9.rst`) |
+| Placed and routed on the full device, four seeds | met | 5067048: committed seed 5 and seeds 4, 7 and 8 routed in 5,338, 6,571, 6,985 and 6,071 s of router1, beside seeds 1 to 3, 6, 9, 11 and 12 (`runs/flow/place-and-route-9.rst`, picture of seed 5 in `runs/flow/placement.png`). Earlier: 89e3a7d seeds 2, 4, 5, 6 and 7, 60670a9 five of thirteen seeds |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | met on three of four seeds | 5067048 seed 5 (committed): clk_cxl 125.88 MHz (+0.19 ns), clk_slv 93.11 MHz (+0.11 ns), clk_ctl 80.94 MHz, clk_txfwd 517.06 MHz, hold 0.32 ns or more from the routed SDF, every receive, reference, PLL and oscillator clock passes, and `flow/endpoints.py` finds no endpoint over its bound. Seed 4: 125.39, 94.15, 83.49 MHz; seed 7: 123.75, 99.40, 79.40 MHz, both passing every clock. Seed 8 misses clk_cxl at 117.21 MHz (-0.39 ns, one 51-column route in the tick logic of `rx_align`). `flow/seeds.py` passes the four (`runs/flow/place-and-route-9.rst`). Earlier: 89e3a7d seed 7 met every clock but failed the sampler crossings; 60670a9 97.89 to 116.66 MHz; b90dbe4 99.04 to 107.12 MHz |
+| Every clock crossing listed, synchronized and bounded | met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. All 2,210 crossing endpoints pass on seeds 4, 5, 7 and 8 of 5067048, the arrival samplers at 0.85 to 0.97 ns against 2.03 ns; on 89e3a7d three to five samplers per seed had missed (up to 3.92 ns) |
 | Units alone, a third above their clock | canceller and guard met, solver met with the look-ahead core only | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); guard 178.16, 169.92 and 170.94 MHz against 164 (90fff44, `runs/guard/ooc-timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz, and 102.75 MHz on seed 1 at 60670a9 |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`); solver unit benches against the serial and the look-ahead sweep |
 | ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | second campaign with the step-size schedule (word 0x5CBA), two signal draws per case: 17 of the 20 runs with a bulk delay of 40 samples or more meet all three segments, for 24 and for 26 taps; every case with a bulk delay of 24 or less misses, at or under its closed-loop bias bound (`runs/model/targets-second-campaign.md`, cause in `runs/model/convergence-cause.md`). It ran first on the look-ahead sweep, and every case kept its verdict on the serial sweep of the image |
@@ -63,12 +59,12 @@ splits. Nothing has been loaded on a device.
 | Pin-to-pin latency at most 0.5 us and constant across resets | met in simulation | 372.3 to 380.5 ns at lock and after every reset, 487.8 ns at the wander limit before a slip (`runs/io/alignment_restart.rst`) |
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
-| Timing budget of each external interface | written, with assumed figures | receive, transmit, host SPI and flash in `doc/interface.rst` (Timing budgets), with the routed pad-to-IOLOGIC delays of seed 1 of a293973 |
-| Line coverage of 90% | met | 2,736 of 2,787 RTL lines, 98.2% (`make coverage` on the RTL of 90fff44, `runs/tb/top-level.rst`) |
-| Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of 90fff44 (`runs/tb/top-level.rst`) |
+| Timing budget of each external interface | written, with assumed figures | receive, transmit, host SPI and flash in `doc/interface.rst` (Timing budgets), with the routed pad-to-IOLOGIC delays of seed 1 of a293973, which the committed seed 5 of 5067048 repeats on every lane |
+| Line coverage of 90% | met | 2,750 of 2,801 RTL lines, 98.2% (`make coverage` on the RTL of 89e3a7d, which 5067048 keeps, `runs/tb/top-level.rst`) |
+| Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of 89e3a7d (`runs/tb/top-level.rst`) |
 | Smoke test on the synthesized netlist | met | flattened netlist of 60670a9, the one place and route 7 placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
-| Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI and on a packed full-design bitstream of d0bf500 in both slots (`make boot-test`, `make release-image`, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
-| Bitstream | packs; not built by `make pack` | `make pack` refuses a seed that fails timing. `ecppack --compress` on the routed seed 6 of d0bf500 wrote a 1,844,242-byte bitstream, on which `make release-image` passed all 17 boot cases (`runs/ctl/image.rst`); it was never loaded |
+| Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 of 5067048 in both slots (`make release-image`, `runs/flow/place-and-route-9.rst`; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
+| Bitstream | met | `make pack` wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`) from the committed seed 5 of 5067048 after `flow/seeds.py` passed it (`runs/flow/place-and-route-9.rst`); it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,301 LUT4 at 60670a9, packed into 78,585 of 83,640 logic cells (94%); nextpnr's heap placer gave up on a flop after 10,001 attempts (`runs/flow/place-and-route-7.rst`), and at d0bf500 the static placer stayed in its final legalisation for more than an hour (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
 | CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 4f98a0b with an empty HOME, in 17 minutes (1,009 s) beside eleven place-and-route runs |
@@ -78,38 +74,31 @@ splits. Nothing has been loaded on a device.
 Each item has its reason. A target that is missed stays listed with its best
 figure.
 
-1. The whole design misses clk_cxl on the routed device after several
-   different attempts: a floorplan that keeps each path's multipliers together
-   (b90dbe4, seven seeds, 99.04 to 107.12 MHz), the canceller's timing
-   changes with the handoff and sampler fixes (9acc0fd, 94.71 MHz), the
-   rewritten guard (a293973, 82.14 MHz), the registered step size with the
-   guard's own phase line (d0bf500, 90.11 to 97.35 MHz), the registered
-   schedule settings (eb5c315, 110.02 and 114.39 MHz on the two seeds that
-   routed), and the shortened paths of place and route 6 with the cluster
-   step (60670a9, 97.89 to 116.66 MHz on five seeds). Each round removed the endpoints it
-   aimed at, and the next ones were within 0.6 ns of the bound: on 60670a9
-   the step-size candidates (8.71 ns, two carry chains in series), the
-   guard's scaled residual behind its shift register (8.37 ns) and, on seed
-   9, the half cycle behind a falling-edge sampler that the placer put 105
-   tiles from its toggle (5.11 ns against 4.07). 89e3a7d and 90fff44 address
-   the first two: on seed 4 of 89e3a7d clk_cxl reached 122.71 MHz, 0.01 ns
-   short at one endpoint from the schedule's settings register, while
-   clk_txfwd missed behind an exiled sampler retime flop; on seed 11 of 60670a9 all 11
-   clk_cxl misses lie in the schedule logic that 89e3a7d splits. clk_slv met
-   on four of the five routed seeds of 60670a9 (94.30 to 99.42 MHz, 91.03 MHz
-   on seed 12) after
-   the serial solver's exponent search was shortened; on eb5c315 it missed
-   (90.31 and 90.59 MHz). Router1 took
-   75 to 165 minutes on the seeds that converged; on 60670a9 seven of
-   thirteen seeds never routed (four stayed in the placer's final
-   legalisation, three stopped converging).
+1. The routed margins are thin. On seed 5 of 5067048 clk_cxl keeps 0.19 ns
+   (schedule settings path, guard look counter) and clk_slv 0.11 ns (the serial
+   solver's loop multiplier); seed 7 keeps 0.06 ns on clk_cxl, and seed 8
+   misses it by 0.39 ns behind one route of 2.61 ns across 51 columns in the
+   tick logic of path 0's `rx_align`, which the pinned `phase_vec` at the pad
+   stretches towards the canceller. A register after `phase_sync` would shorten
+   that path at one cycle of latency and was not tried. Closure took eight
+   rounds: a floorplan that keeps each path's multipliers together (b90dbe4,
+   99.04 to 107.12 MHz), the handoff and sampler fixes (9acc0fd), the rewritten
+   guard (a293973), the registered step size (d0bf500), the registered
+   schedule settings (eb5c315, 110.02 and 114.39 MHz), the shortened paths with
+   the cluster step (60670a9, 97.89 to 116.66 MHz), the two-register step-size
+   candidates (89e3a7d, seed 7 at 125.98 MHz with every clock met but four
+   samplers over their bound) and the pinned samplers (5067048). Router1 took
+   89 to 116 minutes on the four seeds of 5067048, and of the other eight
+   seeds run beside them seed 10 was stopped after 6,523 s of router1 with
+   181,543 arcs still to route (`runs/flow/place-and-route-9.rst`).
 2. The solver loop of the image is the serial Gauss-Seidel step, whose
    multiply and add share one clk_slv cycle (about 10 ns). The look-ahead loop
    that gives each a cycle of its own is built (`solver_core`, behind the
    `LOOKAHEAD` parameter of `solver_path`), bit-exact with its sweep and at
    123 MHz alone on three of four seeds, but it takes about 3,000 LUT4 more per
    path, and with it the design needs 84,876 of 83,640 logic cells. The image
-   therefore keeps the serial core and its clk_slv misses (item 1).
+   therefore keeps the serial core, which meets clk_slv on the routed device
+   with 0.11 to 0.90 ns to spare on the four seeds of 5067048 (item 1).
 3. The units are over the requirement's estimates: per path the canceller
    takes 6,124 LUT4 against 5,000, the serial solver 4,870 against 2,600 and
    the guard 4,151 against 900, with the guard's aim of about 2,000 missed
@@ -214,16 +203,16 @@ figure.
     of the global network (`runs/flow/hold-and-samplers.rst`). DELTA is read in
     clk_slv as a quasi-static setting, safe only because it may be written
     while the path is held in reset; the testbench asserts it.
-    The arrival samplers miss their 2.03 ns bound from the toggle after three
-    attempts: boxes of 3 by 4 tiles (c0d62c2) and pad groups beside the
-    receive clock pad (d0bf500) both made the static placer's final
-    legalisation stall, and the pre-route cluster step (60670a9) moves only
-    the rising-edge samplers, since a falling-edge flop needs a tile without
-    other flops. On seeds 7, 9, 10, 11 and 12 of 60670a9 three, five, four,
-    two and six samplers exceed the bound (2.08 to 5.37 ns), all but one on
-    a falling edge; the best seed so far had one
-    (d0bf500 seed 4). The crossing nets are not timed by nextpnr, so its
-    placer does not pull the samplers toward the toggle.
+    The arrival samplers met their 2.03 ns bound only after three failed
+    attempts (boxes of 3 by 4 tiles at c0d62c2 and pad groups at d0bf500 made
+    the static placer's final legalisation stall, and the cluster step of
+    60670a9 found no tile for the falling-edge samplers). Since 5067048 the
+    floorplan binds them to fixed tiles beside the receive clock pad before
+    placement (`flow/sites.csv`), which ties the receive alignment's first
+    registers to those tiles and the fixed rows of the LFE5U-85F: the row
+    below the pads of paths 1 and 3 (Y46) has no logic, so their 270-degree
+    sampler sits diagonally from the toggle. A pin change needs the table to
+    follow.
 19. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
     the clk_cxl edge and are captured by the canceller a cycle later.
 20. The guard unit bench reads the guard's block RAM ports and estimate
@@ -262,13 +251,14 @@ figure.
     test of 60670a9 matched the RTL on both of its cases.
 26. The pre-route cluster step (`flow/cluster.py`) can only use flop sites in
     tiles whose other flops share the moved flop's clock, reset and their
-    modes. Near a dense receive path there are few such sites for the
-    falling-edge samplers, and few within ten tiles of the DCCAs for the
-    gate flops on their raw PLL clocks, so on the seeds of place and route 7
-    20 to 33 of the 60 named flops stayed where the placer put them. It
-    moves flops one by one: on seed 10 it moved two flops of the clk_txfwd
-    gate next to the DCCA and left the two that take them half a cycle
-    later, which made that half cycle 5.96 ns against 4.07 ns (item 27).
+    modes. Since 5067048 it handles only the 16 clock-gate flops, and on the
+    eleven seeds of place and route 9 that reached routing it moved none or
+    two of them.
+    The gate half cycles pass there where the placer put them (2.34 ns of
+    4.07 ns at worst on seed 5). It moves flops one by one: on seed 10 of
+    60670a9 it moved two flops of the clk_txfwd gate next to the DCCA and left
+    the two that take them half a cycle later, which made that half cycle
+    5.96 ns against 4.07 ns (item 27).
 27. `flow/timing.py` takes each clock's setup figure from nextpnr, which
     gives the raw PLL clocks of the clock gates no insertion delay although
     they run on local routing. `flow/endpoints.py` adds those delays from the

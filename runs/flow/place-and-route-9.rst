@@ -52,6 +52,19 @@ check passes on all 2,210 crossing endpoints. ``flow/seeds.py`` judges them::
     pnr-8                                 1          1          1          0          0   FAIL
     pnr-7                                 0          0          0          0          0   PASS
 
+The crossing check on seed 5, the samplers of path 3 (the 270-degree one
+diagonal from its toggle) and its summary line::
+
+    rx_clk[3]$TRELLIS_IO_IN clk_cxl    async_reg phase sampler  0.92  2.03  PASS  path[3].rx.align.at_0_TRELLIS_FF_Q.M
+    rx_clk[3]$TRELLIS_IO_IN clk_cxl    async_reg phase sampler  0.91  2.03  PASS  path[3].rx.align.at_180_TRELLIS_FF_Q.M
+    rx_clk[3]$TRELLIS_IO_IN clk_txfwd  async_reg phase sampler  0.97  2.03  PASS  path[3].rx.align.at_270_TRELLIS_FF_Q.M
+    rx_clk[3]$TRELLIS_IO_IN clk_txfwd  async_reg phase sampler  0.85  2.03  PASS  path[3].rx.align.at_90_TRELLIS_FF_Q.M
+    2210 crossing endpoints, 4 clock pairs with unclocked I/O
+
+The cluster step moved none of the 16 clock-gate flops on seeds 4 and 5 and
+two on seeds 7 and 8; every gate half cycle passes where the placer put the
+flops (2.34 ns of 4.07 ns at worst on seed 5).
+
 Seed 5 is now the committed seed (``FLOW_SEED``), with 4, 7 and 8 as the
 others. ``make pack`` wrote ``repeater_top.bit`` from it (1,843,372 bytes),
 and ``make release-image`` on that bitstream in both slots passed its 17 boot

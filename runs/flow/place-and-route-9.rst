@@ -55,10 +55,10 @@ check passes on all 2,210 crossing endpoints. ``flow/seeds.py`` judges them::
 The crossing check on seed 5, the samplers of path 3 (the 270-degree one
 diagonal from its toggle) and its summary line::
 
-    rx_clk[3]$TRELLIS_IO_IN clk_cxl    async_reg phase sampler  0.92  2.03  PASS  path[3].rx.align.at_0_TRELLIS_FF_Q.M
-    rx_clk[3]$TRELLIS_IO_IN clk_cxl    async_reg phase sampler  0.91  2.03  PASS  path[3].rx.align.at_180_TRELLIS_FF_Q.M
-    rx_clk[3]$TRELLIS_IO_IN clk_txfwd  async_reg phase sampler  0.97  2.03  PASS  path[3].rx.align.at_270_TRELLIS_FF_Q.M
-    rx_clk[3]$TRELLIS_IO_IN clk_txfwd  async_reg phase sampler  0.85  2.03  PASS  path[3].rx.align.at_90_TRELLIS_FF_Q.M
+    rx_clk[3]$TRELLIS_IO_IN clk_cxl                 async_reg phase sampler          0.92     2.03  PASS    path[3].rx.align: path[3].rx.align.at_0_TRELLIS_FF_Q.M
+    rx_clk[3]$TRELLIS_IO_IN clk_cxl                 async_reg phase sampler          0.91     2.03  PASS    path[3].rx.align: path[3].rx.align.at_180_TRELLIS_FF_Q.M
+    rx_clk[3]$TRELLIS_IO_IN clk_txfwd               async_reg phase sampler          0.97     2.03  PASS    path[3].rx.align: path[3].rx.align.at_270_TRELLIS_FF_Q.M
+    rx_clk[3]$TRELLIS_IO_IN clk_txfwd               async_reg phase sampler          0.85     2.03  PASS    path[3].rx.align: path[3].rx.align.at_90_TRELLIS_FF_Q.M
     2210 crossing endpoints, 4 clock pairs with unclocked I/O
 
 The cluster step moved none of the 16 clock-gate flops on seeds 4 and 5 and

@@ -103,8 +103,9 @@ the serial solver's loop multiplier, as on every earlier run.
 
 Seed 8 misses clk_cxl by 0.39 ns at three endpoints of the tick logic of path
 0 in ``rx_align`` (8.53 ns at worst). The path starts at ``phase_last``
-beside the pad column (x 4) and crosses 51 columns in one route of 2.61 ns
-to the tick logic near the canceller (x 55)::
+near the left edge (4,60), which the pinned ``phase_vec`` at the pad pulls
+there, and crosses 51 columns in one route of 2.61 ns to the tick logic near
+the canceller (x 55)::
 
     Info:   clk-to-q  0.40  0.40 Source path[0].rx.align.phase_last_TRELLIS_FF_Q_1.Q
     Info:    routing  2.61  6.15 Net path[0].rx.align.measure_regular_LUT4_A_Z_LUT4_Z_5_B[1] (4,73) -> (55,75)

@@ -31,6 +31,7 @@ def small_flow(build, sources, targets, clocks="small_clocks.csv", quasi_static=
         "FLOW_PARAMS=",
         "FLOW_PIN_BANKS=",
         "FLOW_PIN_FUNCTIONS=",
+        "FLOW_SEED=1",
         "FLOW_SEEDS=1 2",
         "FLOW_IO_BUDGET=0",
     ]

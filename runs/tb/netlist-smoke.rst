@@ -478,6 +478,30 @@ on path 0 only, from its first frame::
 
 Paths 1 to 3 and the 73 register accesses stayed equal.
 
+
+Run on the netlist of place and route 9
+---------------------------------------
+
+``make sim-gate-flat`` and ``make sim-gate-flat-planted`` ran on the flattened
+netlist that place and route 9 placed (RTL of 89e3a7d, flow of 5067048, the
+same synthesis as the committed seed 5). Both cases match the RTL from
+power-up on, with the same pin-record and register counts as on 60670a9::
+
+    == traffic
+    path 0: 6674 pin records equal from power-up on, first frame at 82.78 us, 916 frames carry data
+    host: 73 register accesses equal
+    compare_pins: PASS
+    == host_reset
+    path 3: 12399 pin records equal from power-up on, first frame at 82.78 us, 1342 frames carry data
+    host: 127 register accesses equal
+    compare_pins: PASS
+
+The planted copy failed on path 0 alone, as before::
+
+    FAIL path 0: pin record 3 differs: RTL P 82780736 00000000, netlist P 82780736 aaaaaaaa (6657 of 6674 RTL records not in the netlist run)
+
+The two targets took 1,710 s and 1,193 s beside the place-and-route runs.
+
 Not checked
 -----------
 

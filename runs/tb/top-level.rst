@@ -253,8 +253,8 @@ Target                      Result                                         Pass
 ``make sim-x``              no unknown control output after reset          yes
 ``make sim``                all 16 cases (CI on a clone of d0bf500)        yes
 ``make sim-closed-guard``   guard, schedule and canceller equal to the     yes
-                            model's closed loop, planted tap caught (CI on
-                            a clone of d0bf500)
+                            model's closed loop, planted tap caught
+                            (CI on a clone of d0bf500)
 ==========================  =============================================  ======
 
 ``make sim`` and ``make sim-closed-guard`` passed again in the working tree of
@@ -282,3 +282,19 @@ CI on a clean clone of 49f6b6b (RTL of 60670a9) with an empty HOME passed all
 CI on a clean clone of 4f98a0b (RTL of 89e3a7d, with the endpoint rule of
 the flow) with an empty HOME passed all 22 targets in 1,009 s, beside eleven
 place-and-route runs.
+
+Sign-off runs on 5067048
+------------------------
+
+Coverage, ``sim-x`` and the flattened netlist smoke test ran on the RTL of
+89e3a7d, which 5067048 keeps, with the netlist that place and route 9 placed.
+
+==================================  ========================================  ======
+Target                              Result                                    Pass
+==================================  ========================================  ======
+``make coverage``                   2,750 of 2,801 lines, 98.2 %              yes
+``make sim-x``                      no unknown control output after reset     yes
+``make sim-gate-flat``              traffic and host reset equal to the RTL   yes
+``make sim-gate-flat-planted``      planted inversion caught on path 0        yes
+==================================  ========================================  ======
+

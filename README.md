@@ -62,7 +62,7 @@ records give. Nothing has been loaded on a device.
 | Timing budget of each external interface | written, with assumed figures | receive, transmit, host SPI and flash in `doc/interface.rst` (Timing budgets), with the routed pad-to-IOLOGIC delays of seed 1 of a293973, which the committed seed 5 of 5067048 repeats on every lane |
 | Line coverage of 90% | met | 2,750 of 2,801 RTL lines, 98.2% (`make coverage` on the RTL of 89e3a7d, which 5067048 keeps, `runs/tb/top-level.rst`) |
 | Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of 89e3a7d (`runs/tb/top-level.rst`) |
-| Smoke test on the synthesized netlist | met | flattened netlist of 60670a9, the one place and route 7 placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
+| Smoke test on the synthesized netlist | met | flattened netlist that place and route 9 placed (RTL of 89e3a7d, flow of 5067048): traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 of 5067048 in both slots (`make release-image`, `runs/flow/place-and-route-9.rst`; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`) from the committed seed 5 of 5067048 after `flow/seeds.py` passed it (`runs/flow/place-and-route-9.rst`); it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,301 LUT4 at 60670a9, packed into 78,585 of 83,640 logic cells (94%); nextpnr's heap placer gave up on a flop after 10,001 attempts (`runs/flow/place-and-route-7.rst`), and at d0bf500 the static placer stayed in its final legalisation for more than an hour (`runs/flow/place-and-route-5.rst`) |

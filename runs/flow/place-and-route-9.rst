@@ -115,6 +115,23 @@ On seed 7 the same endpoint is the worst of clk_cxl at 8.08 ns. A register betwe
 ``phase_sync`` and the tick logic would give it back, at one more cycle of
 latency, and was not tried.
 
+Other seeds
+-----------
+
+Seed 6 routed after 9,113 s of router1 and passes every check as well:
+clk_cxl 127.32 MHz (+0.28 ns), clk_slv 97.23, clk_ctl 85.31 MHz, hold 0.36 ns,
+worst sampler 1.02 ns. Seeds 2, 3, 10 and 11 were stopped while router1 made
+little progress, to free cores for the sign-off runs:
+
+=====  ================  ================
+Seed   router1 (s)       arcs left
+=====  ================  ================
+2      9,206             25,053
+3      8,899             37,385
+10     6,523             181,543
+11     8,054             47,613
+=====  ================  ================
+
 What was not run
 ----------------
 

@@ -111,6 +111,7 @@ def pin_sites(ctx, cells, rules, slice_sites, problems):
                     raise FloorplanError(f"floorplan: {cell.name} takes DI from no logic cell")
                 return driver
         return None
+
     for rule in rules:
         for column in ("cells", "anchor", "column", "row"):
             if not (rule.get(column) or "").strip():

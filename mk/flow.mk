@@ -29,8 +29,8 @@ FLOW_FLOORPLAN_TABLE ?= flow/floorplan.csv
 # static placer's final legalisation stalls on the whole design.
 FLOW_GROUPS      ?=
 # Flops moved next to an anchor cell after placement, before routing: the
-# arrival samplers beside their toggle and the clock-gate synchronizers
-# beside their clock buffer (flow/cluster.py). Empty for none.
+# clock-gate synchronizers beside their clock buffer (flow/cluster.py). Empty
+# for none.
 FLOW_CLUSTERS    ?= flow/clusters.csv
 # Flops bound to fixed tiles beside their pad before placement: each receive
 # path's arrival toggle, its four samplers and their retiming flops

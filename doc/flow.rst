@@ -34,8 +34,9 @@ Target         Result
 =============  ==============================================================
 
 The committed seed is ``FLOW_SEED`` (5) and the others are 4, 7 and 8. Seed 5
-was chosen from twelve seeds of the same netlist, of which three met every
-clock and the crossing check (``runs/flow/place-and-route-9.rst``). A
+was the first of twelve seeds of the same netlist to route, and seeds 4, 6
+and 7 also met every clock and the crossing check
+(``runs/flow/place-and-route-9.rst``). A
 release needs every clock met, hold included, on the committed seed and on at
 least one of the others, which ``flow/seeds.py`` checks after all four runs
 have finished. nextpnr uses one core, so the four runs are started as parallel
@@ -133,7 +134,7 @@ Pinned sites bind a few named flops to fixed tiles beside a pad before
 placement (``flow/sites.csv``, read by ``flow/floorplan.py``), and the placer
 treats them as fixed. Each receive path pins its arrival toggle, its four
 samplers and their retiming flops in five tiles around the receive clock
-pad's row, two to four logic columns in from the edge:
+pad's row, one to three logic columns in from the edge:
 
 ===========  ==================================  ==========================
 Tile         Flops                               Clock
@@ -151,8 +152,8 @@ and +1 or -1 is the row offset from the pad. The row below the pads of paths
 1 and 3 (Y46) has no logic, so their 270-degree sampler sits one row above,
 one column nearer the edge. Each falling-edge sampler has a tile of its own,
 because nextpnr accepts a flop in a tile only if its clock, reset and clock
-edge match the other flops there. Every sampler is then one tile from the
-toggle, and the crossings from the samplers into clk_cxl (at_90 to retimed
+edge match the other flops there. Every sampler is then next to the toggle,
+or diagonal to it, and the crossings from the samplers into clk_cxl (at_90 to retimed
 and late_270 to phase_vec) are two tiles long. The script stops the run if a
 row matches no flop, a pad has no location, a tile has too few free flop
 sites, or a binding makes a tile invalid (``tests/flow/test_sites.py``).

@@ -35,9 +35,9 @@ numpy and pytest.
 ## Status
 
 This is not yet release 1.0. The 24-tap image closes on the routed device:
-on 5067048, which pins the arrival samplers beside their toggle, seeds 5, 4
-and 7 meet every clock, hold and the crossing check, and the committed seed 5
-packs into a bitstream (place and route 9, `runs/flow/place-and-route-9.rst`).
+on 5067048, which pins the arrival samplers beside their toggle, seeds 4, 5,
+6 and 7 meet every clock, hold and the crossing check, and the committed seed
+5 packs into a bitstream (place and route 9, `runs/flow/place-and-route-9.rst`).
 The RTL of that run is that of 89e3a7d; 5067048 changes only the flow. What
 is left for the release is a `make full` from a clean checkout as one target
 (the committed seed alone was rebuilt from a clean checkout), and the open

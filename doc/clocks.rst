@@ -202,25 +202,34 @@ placer had parted the two. It is now retimed on the next rising edge of
 clk_txfwd, half a cycle after it is taken, and from there reaches
 ``phase_vec`` on the clk_cxl edge three quarters of a cycle later, the same
 edge that took it before, so the thermometer code and the latency are
-unchanged. Run J routed the earlier form, a quarter cycle from the falling
-edge of clk_txfwd to clk_cxl (1.38 ns against 2.03 ns); the new retime has
-not been routed yet, and nextpnr checks its half cycle as a path inside
-clk_txfwd. Keeping the two flops together in a region of the floorplan made
+unchanged. Keeping the samplers together in a region of the floorplan made
 the static placer's legalisation stall on the whole design
-(``runs/flow/hold-and-samplers.rst``). Since 60670a9 the flow moves the
-samplers, their retiming flops and phase_vec next to the toggle after
-placement (``flow/cluster.py``), where nextpnr finds a valid free flop site.
-A falling-edge sampler needs a tile without other flops, which the receive
-logic rarely leaves, so on the five routed seeds of place and route 7 two to
-six samplers per seed still exceeded 2.03 ns (up to 5.37 ns), all but one of
-them on a falling edge, and on one seed the half cycle from the 180-degree
-sampler to its retiming flop took 5.11 ns against 4.07 ns
-(``runs/flow/place-and-route-7.rst``). The same step moves the four flops of
-each clock gate next to its DCCA where it can. On five of the eight seeds
-that reached it no gate flop found a site within ten tiles; on seed 10 two
-flops of the clk_txfwd gate moved and the two that take them half a cycle
-later stayed, which lengthened that half cycle to 5.96 ns against 4.07 ns.
-The step moves flops one by one, not a group as a whole. Resets are asserted
+(``runs/flow/hold-and-samplers.rst``), and moving them next to the toggle
+after placement (``flow/cluster.py``, 60670a9) left two to six samplers per
+seed over 2.03 ns, because a falling-edge sampler needs a tile without other
+flops. Since 5067048 the floorplan binds the toggle, the four samplers,
+late_270, retimed and phase_vec of each path to five fixed tiles beside its
+receive clock pad before placement (``flow/sites.csv``), each falling-edge
+sampler in a tile of its own. On the routed seeds of place and route 9 the
+routed bounds are:
+
+==========================================  =============  ============
+Crossing                                    Routed         Bound
+==========================================  =============  ============
+toggle to the four samplers                 0.85-1.02 ns   2.03 ns
+at_270 to late_270 (clk_txfwd half cycle)   0.97 ns        4.07 ns
+at_90 and late_270 into clk_cxl             1.07-1.22 ns   6.10 ns
+==========================================  =============  ============
+
+The first row spans seeds 4 to 8, the others are seed 5
+(``runs/flow/place-and-route-9.rst``). The same cluster step still moves the
+four flops of each clock gate next to its DCCA where it can, but on place and
+route 9 it moved none or two of them per seed, and every gate half cycle
+passed where the placer put its flops (2.34 ns against 4.07 ns at worst on
+seed 5). The step moves flops one by one, not a group as a whole: on seed 10
+of 60670a9 it moved two flops of the clk_txfwd gate and left the two that take
+them half a cycle later, which lengthened that half cycle to 5.96 ns against
+4.07 ns. Resets are asserted
 asynchronously and released by a synchronizer, so their delay has no bound
 beyond the release in their own clock. The buffer words are read at least one
 sample after they are written, which the release rule guarantees.

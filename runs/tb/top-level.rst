@@ -298,3 +298,9 @@ Target                              Result                                    Pa
 ``make sim-gate-flat-planted``      planted inversion caught on path 0        yes
 ==================================  ========================================  ======
 
+CI on a clean clone of 72692a9 with an empty HOME passed all 22 targets in
+928 s, beside seven place-and-route runs. The clean clones of 5067048 and
+12ebbb7 had failed ``flow-test``: the small design's flow first took the
+pinned-site table of the full design, which matches none of its flops, and
+then the committed seed 5, which its two-seed run does not include.
+

@@ -67,7 +67,7 @@ records give. Nothing has been loaded on a device.
 | Bitstream | met | `make pack` wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`) from the committed seed 5 of 5067048 after `flow/seeds.py` passed it (`runs/flow/place-and-route-9.rst`); it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,301 LUT4 at 60670a9, packed into 78,585 of 83,640 logic cells (94%); nextpnr's heap placer gave up on a flop after 10,001 attempts (`runs/flow/place-and-route-7.rst`), and at d0bf500 the static placer stayed in its final legalisation for more than an hour (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 4f98a0b with an empty HOME, in 17 minutes (1,009 s) beside eleven place-and-route runs |
+| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 72692a9 with an empty HOME, in 15.5 minutes (928 s) beside seven place-and-route runs; later commits change documents, one comment and one blank line. The clean clones of 5067048 and 12ebbb7 had failed flow-test, fixed in 43e2047 and 72692a9 |
 
 ## Known issues
 

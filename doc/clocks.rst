@@ -234,4 +234,40 @@ asynchronously and released by a synchronizer, so their delay has no bound
 beyond the release in their own clock. The buffer words are read at least one
 sample after they are written, which the release rule guarantees.
 
+The whole design's crossings on the committed seed 5 of place and route 9,
+as ``flow/timing.py`` sorts them, are below. Each row gives the number of
+endpoints, the largest routed delay and the bound that the check applies
+(the capture clock's period unless stated). Dual-clock RAMs with a read port
+in the capture clock are listed by name and judged by their read discipline,
+not by a delay. All 2,210 endpoints pass.
+
+========================  ==================  ==============================  =====  ========  ========
+From                      To                  Kind                            Count  Routed    Bound
+========================  ==================  ==============================  =====  ========  ========
+rx_clk[p]                 clk_cxl, clk_txfwd  phase samplers (async_reg)      16     0.97 ns   2.03 ns
+rx_clk[p]                 clk_cxl             two-flop synchronizer           24     1.21 ns   8.14 ns
+rx_clk[p]                 clk_cxl             buffer words (dual-clock RAM)   128    6.07 ns   8.14 ns
+clk_cxl                   rx_clk[p]           two-flop synchronizer           8      1.34 ns   8.14 ns
+clk_txfwd                 clk_cxl             retimes, edge bound             8      1.22 ns   6.10 ns
+clk_cxl                   clk_slv             dual-clock RAM                  288    7.55 ns   10.85 ns
+clk_cxl                   clk_slv             quasi-static settings           320    3.89 ns   10.85 ns
+clk_cxl                   clk_slv             two-flop synchronizer           20     1.94 ns   10.85 ns
+clk_cxl                   clk_slv             OR of registered resets         16     9.28 ns   10.85 ns
+clk_slv                   clk_cxl             handoff (dual-clock RAM)        904    6.30 ns   8.14 ns
+clk_slv                   clk_cxl             two-flop synchronizer           32     4.14 ns   8.14 ns
+clk_ctl                   clk_cxl             held data                       220    2.60 ns   8.14 ns
+clk_ctl                   clk_cxl             two-flop synchronizer           13     1.36 ns   8.14 ns
+clk_cxl                   clk_ctl             held data                       161    1.95 ns   16.28 ns
+clk_cxl                   clk_ctl             two-flop synchronizer           23     3.61 ns   16.28 ns
+clk_ctl                   clk_slv             two-flop synchronizer           2      5.05 ns   10.85 ns
+clk_ctl, clk_osc          clk_slv             OR of registered resets         8      5.77 ns   10.85 ns
+clk_osc                   clk_ctl             synchronizer, OR-ed resets      12     2.38 ns   16.28 ns
+clk_osc                   clk_cxl             two-flop synchronizer           2      1.85 ns   8.14 ns
+clk_osc                   raw PLL outputs     gate enables (async_reg)        4      4.81 ns   8.14 ns
+ref_clk                   clk_osc             two-flop synchronizer           1      5.04 ns   13.89 ns
+========================  ==================  ==============================  =====  ========  ========
+
+The gate enables of the raw PLL outputs are bounded by the period of each
+output (8.14, 10.85 or 16.28 ns); the largest, 4.81 ns, goes to pll_slv.
+
 No multicycle or false path is used inside one clock in these units.

@@ -120,16 +120,20 @@ Other seeds
 
 Seed 6 routed after 9,113 s of router1 and passes every check as well:
 clk_cxl 127.32 MHz (+0.28 ns), clk_slv 97.23, clk_ctl 85.31 MHz, hold 0.36 ns,
-worst sampler 1.02 ns. Seeds 2, 3, 10 and 11 were stopped while router1 made
-little progress, to free cores for the sign-off runs:
+worst sampler 1.02 ns. The other seven were stopped while router1 made little
+progress, to free cores for the sign-off runs. Seeds 1 and 12 were close to
+the end, but their last batches of 1,000 iterations took 461 and 147 s:
 
 =====  ================  ================
 Seed   router1 (s)       arcs left
 =====  ================  ================
+1      13,012            117
 2      9,206             25,053
 3      8,899             37,385
+9      12,895            8,803
 10     6,523             181,543
 11     8,054             47,613
+12     12,829            749
 =====  ================  ================
 
 What was not run

@@ -48,7 +48,7 @@ records give. Nothing has been loaded on a device.
 | Requirement | State | Figure and run |
 |---|---|---|
 | Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,771 LUT4, packed into 72,507 of 83,640 logic cells (86%), 58,219 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (89e3a7d and 5067048, `runs/flow/place-and-route-9.rst`) |
-| Placed and routed on the full device, four seeds | met | 5067048: committed seed 5 and seeds 4, 7 and 8 routed in 5,338, 6,571, 6,985 and 6,071 s of router1, beside seed 6, which also passes, and seeds 1 to 3 and 9 to 12, which were stopped or still routing (`runs/flow/place-and-route-9.rst`, picture of seed 5 in `runs/flow/placement.png`). Earlier: 89e3a7d seeds 2, 4, 5, 6 and 7, 60670a9 five of thirteen seeds |
+| Placed and routed on the full device, four seeds | met | 5067048: committed seed 5 and seeds 4, 7 and 8 routed in 5,338, 6,571, 6,985 and 6,071 s of router1, beside seed 6, which also passes, and seeds 1 to 3 and 9 to 12, which were stopped in router1 (`runs/flow/place-and-route-9.rst`, picture of seed 5 in `runs/flow/placement.png`). Earlier: 89e3a7d seeds 2, 4, 5, 6 and 7, 60670a9 five of thirteen seeds |
 | Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | met on three of four seeds | 5067048 seed 5 (committed): clk_cxl 125.88 MHz (+0.19 ns), clk_slv 93.11 MHz (+0.11 ns), clk_ctl 80.94 MHz, clk_txfwd 517.06 MHz, hold 0.32 ns or more from the routed SDF, every receive, reference, PLL and oscillator clock passes, and `flow/endpoints.py` finds no endpoint over its bound. Seed 4: 125.39, 94.15, 83.49 MHz; seed 7: 123.75, 99.40, 79.40 MHz, both passing every clock. Seed 8 misses clk_cxl at 117.21 MHz (-0.39 ns, one 51-column route in the tick logic of `rx_align`). `flow/seeds.py` passes the four (`runs/flow/place-and-route-9.rst`). Earlier: 89e3a7d seed 7 met every clock but failed the sampler crossings; 60670a9 97.89 to 116.66 MHz; b90dbe4 99.04 to 107.12 MHz |
 | Every clock crossing listed, synchronized and bounded | met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. All 2,210 crossing endpoints pass on seeds 4, 5, 7 and 8 of 5067048, the arrival samplers at 0.85 to 0.97 ns against 2.03 ns; on 89e3a7d three to five samplers per seed had missed (up to 3.92 ns) |
 | Units alone, a third above their clock | canceller and guard met, solver met with the look-ahead core only | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); guard 178.16, 169.92 and 170.94 MHz against 164 (90fff44, `runs/guard/ooc-timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz, and 102.75 MHz on seed 1 at 60670a9 |

@@ -88,9 +88,10 @@ figure.
    the cluster step (60670a9, 97.89 to 116.66 MHz), the two-register step-size
    candidates (89e3a7d, seed 7 at 125.98 MHz with every clock met but four
    samplers over their bound) and the pinned samplers (5067048). Router1 took
-   89 to 116 minutes on the four seeds of 5067048, and of the other eight
-   seeds run beside them seed 10 was stopped after 6,523 s of router1 with
-   181,543 arcs still to route (`runs/flow/place-and-route-9.rst`).
+   89 to 116 minutes on the four seeds of 5067048. Of the eight seeds run
+   beside them, seed 6 closed after 152 minutes and seven were stopped in
+   router1 after 108 to 217 minutes, two of them with fewer than 1,000 arcs
+   left (`runs/flow/place-and-route-9.rst`).
 2. The solver loop of the image is the serial Gauss-Seidel step, whose
    multiply and add share one clk_slv cycle (about 10 ns). The look-ahead loop
    that gives each a cycle of its own is built (`solver_core`, behind the

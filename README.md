@@ -41,8 +41,8 @@ on 5067048, which pins the arrival samplers beside their toggle, seeds 4, 5,
 The RTL of that run is that of 89e3a7d; 5067048 changes only the flow. What
 is left for the release is a `make full` from a clean checkout as one target
 (the committed seed alone was rebuilt from a clean checkout of 542cfa5, to
-the same bitstream), and the open
-items of the known issues. The 26-tap field image has never been placed.
+the same bitstream), and the open items of the known issues. The 26-tap
+field image has never been placed.
 Figures come from the run records named in each row, on the commits those
 records give. Nothing has been loaded on a device.
 

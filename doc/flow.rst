@@ -153,8 +153,8 @@ and +1 or -1 is the row offset from the pad. The row below the pads of paths
 one column nearer the edge. Each falling-edge sampler has a tile of its own,
 because nextpnr accepts a flop in a tile only if its clock, reset and clock
 edge match the other flops there. Every sampler is then next to the toggle,
-or diagonal to it, and the crossings from the samplers into clk_cxl (at_90 to retimed
-and late_270 to phase_vec) are two tiles long. The script stops the run if a
+or diagonal to it, and the crossings from the samplers into clk_cxl (at_90 to
+retimed and late_270 to phase_vec) are two tiles long. The script stops the run if a
 row matches no flop, a pad has no location, a tile has too few free flop
 sites, or a binding makes a tile invalid (``tests/flow/test_sites.py``).
 Unlike the pad groups, the pins are not region constraints, so the static

@@ -285,12 +285,7 @@ def main(ctx):
     group_table = os.environ.get("FLOORPLAN_GROUPS", "")
     if group_table:
         logic_columns = sorted({x for x, _, _ in slice_sites["TRELLIS_FF"]})
-        pads = {}
-        for name, cell in cells.items():
-            if cell.type == "TRELLIS_IO":
-                bel = cell.attrs["BEL"] if "BEL" in cell.attrs else None
-                if bel is not None:
-                    pads[name.split("$")[0]] = str(bel)
+        pads = pad_locations(cells)
         for rule in read_table(group_table):
             pattern = re.compile(rule["cells"])
             grouped = defaultdict(list)
@@ -305,11 +300,7 @@ def main(ctx):
                 if anchor not in pads:
                     problems.append(f"group {rule['cells']!r}: pad {anchor} has no location")
                     continue
-                place = re.fullmatch(r"X(\d+)/Y(\d+)/\w+", pads[anchor])
-                if not place:
-                    problems.append(f"group {rule['cells']!r}: pad {anchor} at {pads[anchor]!r}")
-                    continue
-                x, y = int(place.group(1)), int(place.group(2))
+                x, y = pads[anchor]
                 depth, half = int(rule["columns"]), int(rule["rows"])
                 near = sorted(logic_columns, key=lambda column: abs(column - x))[:depth]
                 bounds = (min(near), y - half, max(near), y + half)

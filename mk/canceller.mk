@@ -3,6 +3,7 @@ CXL_BUILD   := $(BUILD)/canceller
 CXL_CASES   ?= model plain mute mode full stress clip slow
 CXL_SAMPLES ?= 1200
 CXL_FREQ    ?= 164
+CXL_SEED    ?= 1
 
 .PHONY: canceller-sim canceller-sim-field canceller-ooc canceller-ooc-field canceller-stat
 
@@ -16,10 +17,10 @@ canceller-sim-field:
 
 # Out of context at a third above 122.88 MHz, release and field taps.
 canceller-ooc:
-	sh flow/ooc/canceller/run.sh $(CXL_BUILD)/ooc24 24 $(CXL_FREQ) 1
+	sh flow/ooc/canceller/run.sh $(CXL_BUILD)/ooc24-$(CXL_SEED) 24 $(CXL_FREQ) $(CXL_SEED)
 
 canceller-ooc-field:
-	sh flow/ooc/canceller/run.sh $(CXL_BUILD)/ooc26 26 $(CXL_FREQ) 1
+	sh flow/ooc/canceller/run.sh $(CXL_BUILD)/ooc26-$(CXL_SEED) 26 $(CXL_FREQ) $(CXL_SEED)
 
 # Cells per module, hierarchy kept, both tap counts.
 canceller-stat:

@@ -43,7 +43,7 @@ FLOW_PNR_TAG     := $(if $(filter 1,$(FLOW_FLOORPLAN)),,-free)
 
 YOSYS_DATDIR = $(shell yosys-config --datdir)
 
-.PHONY: lint elaborate pins synth fit pnr pnr-seed pack reports full field flow-test mutants \
+.PHONY: lint elaborate pins synth fit pnr pnr-seed pack reports full full-seed-folders field flow-test mutants \
         mutant-checks-rtl test-targets
 
 # LINT
@@ -172,11 +172,14 @@ field: $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status
 	ecppack --compress --input $(<D)/$(FLOW_TOP).config --bit $(FLOW)/field/$(FLOW_TOP)_field.bit
 
 # EVERY FULL-SIZE RESULT
+# flow/full.sh runs every full-size target of the release from an empty build
+# and judges them together in build/full/summary.txt. The field image is
+# built after the release and is not part of it.
 full:
-	rm -rf $(FLOW) $(foreach seed,$(FLOW_SEEDS),$(BUILD)/pnr-$(seed)$(FLOW_PNR_TAG))
-	$(MAKE) lint synth
-	$(MAKE) -j2 reports field
-	$(MAKE) pack
+	bash flow/full.sh
+
+full-seed-folders:
+	@echo $(foreach seed,$(FLOW_SEEDS),$(BUILD)/pnr-$(seed)$(FLOW_PNR_TAG))
 
 # FLOW TESTS AND PLANTED BUGS
 flow-test:

@@ -16,14 +16,16 @@ guard-model:
 guard-sim:
 	$(PYTHON) tb/unit/guard/run_cases.py --out $(GUARD_BUILD)/sim --scale $(GUARD_SCALE) $(GUARD_CASES)
 
+GUARD_OOC    = $(GUARD_BUILD)/ooc-$(GUARD_SEED)
+
 # Out of context at a third above 122.88 MHz, one multiplier block allowed.
 guard-ooc:
-	mkdir -p $(GUARD_BUILD)/ooc
-	yosys -q -l $(GUARD_BUILD)/ooc/yosys.log -p "read_verilog $(GUARD_RTL); \
-	    synth_ecp5 -top guard -nowidelut -json $(GUARD_BUILD)/ooc/guard.json; \
-	    tee -q -o $(GUARD_BUILD)/ooc/stat.txt stat"
-	echo 'ctx.addClock("clk", $(GUARD_FREQ))' > $(GUARD_BUILD)/ooc/clocks.py
+	mkdir -p $(GUARD_OOC)
+	yosys -q -l $(GUARD_OOC)/yosys.log -p "read_verilog $(GUARD_RTL); \
+	    synth_ecp5 -top guard -nowidelut -json $(GUARD_OOC)/guard.json; \
+	    tee -q -o $(GUARD_OOC)/stat.txt stat"
+	echo 'ctx.addClock("clk", $(GUARD_FREQ))' > $(GUARD_OOC)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-	    --json $(GUARD_BUILD)/ooc/guard.json --pre-pack $(GUARD_BUILD)/ooc/clocks.py \
-	    --seed $(GUARD_SEED) --placer static --report $(GUARD_BUILD)/ooc/report.json \
-	    --log $(GUARD_BUILD)/ooc/nextpnr.log
+	    --json $(GUARD_OOC)/guard.json --pre-pack $(GUARD_OOC)/clocks.py \
+	    --seed $(GUARD_SEED) --placer static --report $(GUARD_OOC)/report.json \
+	    --log $(GUARD_OOC)/nextpnr.log

@@ -42,10 +42,10 @@ solver-area:
 
 # Out of context at a third above 92.16 MHz, release and field taps.
 solver-ooc:
-	sh flow/ooc/solver/run.sh $(SLV_BUILD)/ooc24 24 $(SLV_FREQ) $(SLV_SEED)
+	sh flow/ooc/solver/run.sh $(SLV_BUILD)/ooc24-$(SLV_SEED) 24 $(SLV_FREQ) $(SLV_SEED)
 
 solver-ooc-lookahead:
-	sh flow/ooc/solver/run.sh $(SLV_BUILD)/ooc24-lookahead 24 $(SLV_FREQ) $(SLV_SEED) -nowidelut static 1
+	sh flow/ooc/solver/run.sh $(SLV_BUILD)/ooc24-lookahead-$(SLV_SEED) 24 $(SLV_FREQ) $(SLV_SEED) -nowidelut static 1
 
 solver-ooc-field:
-	sh flow/ooc/solver/run.sh $(SLV_BUILD)/ooc26 26 $(SLV_FREQ) $(SLV_SEED)
+	sh flow/ooc/solver/run.sh $(SLV_BUILD)/ooc26-$(SLV_SEED) 26 $(SLV_FREQ) $(SLV_SEED)

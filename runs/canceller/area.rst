@@ -7,7 +7,7 @@ route. We measured where they go with the hierarchy kept and cut the largest
 structure that the schedule did not tie down::
 
     make canceller-stat       # sh flow/ooc/canceller/stat.sh, TAPS 24 and 26
-    make canceller-ooc        # sh flow/ooc/canceller/run.sh build/canceller/ooc24 24 164 1
+    make canceller-ooc        # sh flow/ooc/canceller/run.sh build/canceller/ooc24-1 24 164 1
     make canceller-ooc-field  # the same with TAPS = 26
 
 ``canceller-stat`` runs ``synth_ecp5 -nowidelut -noflatten`` and ``stat``.

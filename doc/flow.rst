@@ -26,8 +26,10 @@ Target         Result
                when that seed meets timing
 ``reports``    the utilization and seed summaries of the runs above
 ``field``      the 26-tap field image, synthesized, placed and routed on the
-               committed seed and packed
-``full``       every full-size result rebuilt from a clean ``build/flow``
+               committed seed and packed, built after the release and not
+               part of ``full``
+``full``       every full-size result of the release rebuilt from an empty
+               build (Full-size run below)
 ``flow-test``  unit tests of the flow scripts and the small test design end
                to end
 ``mutants``    the planted-bug run of ``scripts/mutants/table.csv``
@@ -382,11 +384,31 @@ is a release criterion. They are built by ``pnr``, ``pack``, ``field`` and
 ``full``. Synthesis and the planted bugs start in the background and the other
 targets run beside them.
 
-The twenty-minute aim is not met. A complete ``bash .ci/run`` on a clean clone
-of commit 14830cc, with an empty HOME, took 25 minutes on a machine shared
-with other runs. Synthesis of the whole design takes about 10 minutes of it
-(``runs/flow/full-synthesis-2.rst``) and runs beside the simulations, and the
-planted-bug run repeats the unit tests of each planted file.
+A complete ``bash .ci/run`` on a clean clone of 72692a9 with an empty HOME
+passed its 22 targets in 928 s beside seven place-and-route runs
+(``runs/tb/top-level.rst``). Synthesis of the whole design takes about seven
+minutes of it and runs beside the simulations.
+
+Full-size run
+-------------
+
+``make full`` runs ``flow/full.sh``, which removes every folder that a
+full-size target writes and then builds all of them again from committed
+files. Lint and synthesis come first, and a failure there ends the run. The
+four place-and-route seeds, the bitstream and the flash image with its boot
+cases then run as one chain of about two and a half hours. Beside it, five at a
+time, run the release campaign of the model (``make model-release``), the
+full-length and closed-loop runs, the early-wander run, the netlist smoke test
+and its planted copy, line coverage, the four-state run, and the units out of
+context on the seeds of their run records (canceller seeds 1 to 4, guard 1 to
+3, serial and look-ahead solver 1 to 4).
+
+Each job writes its log, exit status and time to ``build/full/``.
+``flow/full.py`` then takes the figures of each job from its build files or
+its log, and fails the run on a job that did not run, a job that failed and is
+not listed in ``tests/known_misses_full.txt``, and a job whose figures are not
+found. The result is ``build/full/summary.txt``. The 26-tap field image is
+built by ``make field`` after the release and has its own place-and-route run.
 
 Planted bugs
 ------------

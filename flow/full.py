@@ -120,8 +120,6 @@ def main():
             failed += 1
             continue
         verdict = "pass" if status == 0 else "known miss" if name in known else "FAIL"
-        if status == 0 and name in known:
-            notes.append(f"NOTE {name} is listed as a known miss but passed")
         try:
             lines = figures(args.build, full, name)
         except (OSError, ValueError) as error:
@@ -130,6 +128,8 @@ def main():
             notes.append(f"FAIL {name}: figures missing ({error})")
         if verdict == "pass":
             passed += 1
+            if name in known:
+                notes.append(f"NOTE {name} is listed as a known miss but passed")
         elif verdict == "known miss":
             missed += 1
             notes.append(f"KNOWN MISS {name}: {known[name]}")

@@ -58,8 +58,9 @@ TB_CLOSED_FULL ?= tests/cases/top/full/closed_8.case tests/cases/top/full/closed
 TB_FULL_JOBS   ?= 1
 
 sim-closed-full: $(TB_BUILD)/verilator/tb_top
-	$(PYTHON) $(TB_DIR)/run_all.py --sim "$<" --out $(TB_BUILD)/closed-full \
-	    --jobs $(TB_FULL_JOBS) $(TB_CLOSED_FULL)
+	status=0; $(PYTHON) $(TB_DIR)/run_all.py --sim "$<" --out $(TB_BUILD)/closed-full \
+	    --jobs $(TB_FULL_JOBS) $(TB_CLOSED_FULL) || status=1; \
+	cat $(TB_BUILD)/closed-full/*/run.log; exit $$status
 
 # The closed loop with early wander inside the accepted 13 cycles, outside CI.
 # It fails on path 0, where the latency grows past what D_b = 8 allows.

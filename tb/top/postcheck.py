@@ -657,15 +657,21 @@ def check_feedback(run, path, log):
         run.note(f"{name}: {uses} echoes at D = {delay}, {early} needed before their frame had left, "
                  f"least time from the last bit of a frame to the first bit of its echo "
                  f"{float(margin) / 1000:.2f} ns ({float(margin) / PERIOD_PS:.2f} cycles)")
+    check_rates(run, path, log, required=True)
+
+
+def check_rates(run, path, log, required):
+    """Sample rates at the pins, from the first transmit frame that carries data."""
     received = [r[0] for r in log["R"]]
     frames = [p[0] for p in log["P"]]
     first = next((k for k, p in enumerate(log["P"]) if p[1] != 0), None)
     rx_rate = rate(received)
     tx_rate = rate(frames[first:]) if first is not None else None
     if rx_rate is None or tx_rate is None:
-        run.error(f"{name}: too few samples at the pins for a rate")
+        if required:
+            run.error(f"path {path}: too few samples at the pins for a rate")
     else:
-        run.note(f"{name}: {rx_rate:.6f} MS/s at the receive pins over {len(received)} samples, "
+        run.note(f"path {path}: {rx_rate:.6f} MS/s at the receive pins over {len(received)} samples, "
                  f"{tx_rate:.6f} MS/s at the transmit pins over {len(frames) - first} frames")
 
 
@@ -805,6 +811,8 @@ def main():
             check_path(run, path, log, expected, indices, expect)
             if arguments.reference == "closed":
                 check_feedback(run, path, log)
+            else:
+                check_rates(run, path, log, required=False)
             if log["K"]:
                 check_capture(run, f"path {path}", trimmed(log)[0], log["K"], residuals)
 

@@ -140,9 +140,11 @@ What was not run
 ----------------
 
 - ``make full`` from a clean checkout (synthesis, the four seeds, the field
-  image and the bitstream) was not run in one go. The committed seed alone
-  was synthesized, placed, routed and packed from a clean checkout of
+  image and the bitstream) was not run in one go here. The committed seed
+  alone was synthesized, placed, routed and packed from a clean checkout of
   542cfa5 (``make lint synth``, ``make pnr-seed``, ``make pack``, 7,887 s in
   all, router1 5,341 s). Its netlist, timing report, endpoint report and
   bitstream equal those above (SHA-256 of the bitstream d421e989...e48dee).
+  The release run on a1e08da later repeated all four seeds as part of
+  ``make full`` (``runs/flow/release-run.rst``).
 - The field image was not placed again (known issue 17 of the README).

@@ -20,9 +20,10 @@ upgrade, the build flow, the verification plan and the design review table.
 |---|---|
 | `make test` | the test command: lint, model tests, every unit testbench, the top-level testbench on short frames, the pin checks, synthesis of the whole design packed into the device, the flow tests and the planted bugs |
 | `bash .ci/run` | installs what the tests use and runs `make test` target by target |
-| `make full` | every full-size result from committed files: synthesis, place and route on four seeds, the 26-tap field image, the bitstream |
+| `make full` | every full-size result of the release from committed files and an empty build: synthesis, place and route on four seeds, the bitstream and flash image with its boot cases, the release campaign, the full-length and closed-loop runs, the sign-off simulations and the units out of context, judged together in `build/full/summary.txt` |
+| `make field` | the 26-tap field image, built after the release and not part of `make full` |
 | `make sim-full` | the full-length top-level run in Verilator (20 ms per path) |
-| `make model-targets` | the convergence campaign on the bit-exact model |
+| `make model-targets`, `make model-release` | the convergence campaign on the bit-exact model, and the same with the release settings on two signal draws and the restart |
 | `make image`, `make release-image` | the dual-boot flash image from the golden and field bitstreams, and the same from the packed design with the boot model's cases |
 | `make boot-test` | the boot model on 17 flash states of a stand-in image (part of `make test`) |
 | `make coverage`, `make sim-x`, `make sim-gate-flat`, `make sim-gate-flat-planted` | line coverage, the four-state run, the netlist smoke test and its planted copy that must fail |
@@ -34,50 +35,54 @@ numpy and pytest.
 
 ## Status
 
-This is not yet release 1.0. The 24-tap image closes on the routed device:
-on 5067048, which pins the arrival samplers beside their toggle, seeds 4, 5,
-6 and 7 meet every clock, hold and the crossing check, and the committed seed
-5 packs into a bitstream (place and route 9, `runs/flow/place-and-route-9.rst`).
-The RTL of that run is that of 89e3a7d; 5067048 changes only the flow. What
-is left for the release is a `make full` from a clean checkout as one target
-(the committed seed alone was rebuilt from a clean checkout of 542cfa5, to
-the same bitstream), and the open items of the known issues. The 26-tap
-field image has never been placed.
-Figures come from the run records named in each row, on the commits those
-records give. Nothing has been loaded on a device.
+This is release 1.0 of the 24-tap image. `make full`, run as one target on a
+clean clone of a1e08da from an empty build, rebuilt every full-size result in
+6,153 s (`runs/flow/release-run.rst`). The committed seed 5 and seeds 4 and 7
+meet every clock, hold and the crossing check, seed 8 misses clk_cxl by
+0.39 ns, the bitstream packs and the dual-boot image passes its 17 boot cases.
+The RTL is that of 89e3a7d and the place-and-route inputs are those of
+5067048, and every figure of place and route 9 and of the sign-off runs came
+out the same, the bitstream bit for bit. Later commits change only documents
+and the list of known misses of the full-size run.
+
+Figures come from that run unless a row names another record. What stays open
+is in the known issues: the convergence targets at bulk delays of 24 or less
+and in two long-delay cases, thin routed margins, the units' sizes against
+their estimates, and the 26-tap field image, which is built after the release
+and has never been placed. Nothing has been loaded on a device.
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,771 LUT4, packed into 72,507 of 83,640 logic cells (86%), 58,219 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (89e3a7d and 5067048, `runs/flow/place-and-route-9.rst`) |
-| Placed and routed on the full device, four seeds | met | 5067048: committed seed 5 and seeds 4, 7 and 8 routed in 5,338, 6,571, 6,985 and 6,071 s of router1, beside seed 6, which also passes, and seeds 1 to 3 and 9 to 12, which were stopped in router1 (`runs/flow/place-and-route-9.rst`, picture of seed 5 in `runs/flow/placement.png`). Earlier: 89e3a7d seeds 2, 4, 5, 6 and 7, 60670a9 five of thirteen seeds |
-| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | met on three of four seeds | 5067048 seed 5 (committed): clk_cxl 125.88 MHz (+0.19 ns), clk_slv 93.11 MHz (+0.11 ns), clk_ctl 80.94 MHz, clk_txfwd 517.06 MHz, hold 0.32 ns or more from the routed SDF, every receive, reference, PLL and oscillator clock passes, and `flow/endpoints.py` finds no endpoint over its bound. Seed 4: 125.39, 94.15, 83.49 MHz; seed 7: 123.75, 99.40, 79.40 MHz, both passing every clock. Seed 8 misses clk_cxl at 117.21 MHz (-0.39 ns, one 51-column route in the tick logic of `rx_align`). `flow/seeds.py` passes the four (`runs/flow/place-and-route-9.rst`). Earlier: 89e3a7d seed 7 met every clock but failed the sampler crossings; 60670a9 97.89 to 116.66 MHz; b90dbe4 99.04 to 107.12 MHz |
-| Every clock crossing listed, synchronized and bounded | met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. All 2,210 crossing endpoints pass on seeds 4, 5, 7 and 8 of 5067048, the arrival samplers at 0.85 to 0.97 ns against 2.03 ns; on 89e3a7d three to five samplers per seed had missed (up to 3.92 ns) |
-| Units alone, a third above their clock | canceller and guard met, solver met with the look-ahead core only | canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps (bad9fd2, `runs/canceller/ooc_timing.rst`); guard 178.16, 169.92 and 170.94 MHz against 164 (90fff44, `runs/guard/ooc-timing.rst`); look-ahead solver core 122.76, 128.52, 130.43 and 128.34 MHz against 123 (485560f, `runs/solver/ooc-timing.rst`), while the serial core of the image reached 93.1 to 104.2 MHz, and 102.75 MHz on seed 1 at 60670a9 |
+| Whole design, four paths at full width, real pins and I/O cells | built, fits | 68,771 LUT4, packed into 72,507 of 83,640 logic cells (86%), 58,219 flip-flops, 156 of 156 multipliers, 161 of 208 block RAMs (release run on a1e08da, RTL of 89e3a7d) |
+| Placed and routed on the full device, four seeds | met | release run on a1e08da: committed seed 5 and seeds 4, 7 and 8 routed in 3,228, 4,192, 4,425 and 3,840 s of router1 (picture of seed 5 in `runs/flow/placement.png`). Place and route 9 on 5067048 gave the same results, and there seed 6 also passed while seeds 1 to 3 and 9 to 12 were stopped in router1 (`runs/flow/place-and-route-9.rst`). Earlier: 89e3a7d seeds 2, 4, 5, 6 and 7, 60670a9 five of thirteen seeds |
+| Canceller clock 122.88 MHz, solver 92.16 MHz, control 61.44 MHz, hold | met on three of four seeds | release run, seed 5 (committed): clk_cxl 125.88 MHz (+0.19 ns), clk_slv 93.11 MHz (+0.11 ns), clk_ctl 80.94 MHz, clk_txfwd 517.06 MHz, hold 0.32 ns or more from the routed SDF, every receive, reference, PLL and oscillator clock passes, and `flow/endpoints.py` finds no endpoint over its bound. Seed 4: 125.39, 94.15, 83.49 MHz; seed 7: 123.75, 99.40, 79.40 MHz, both passing every clock. Seed 8 misses clk_cxl at 117.21 MHz (-0.39 ns, one 51-column route in the tick logic of `rx_align`). `flow/seeds.py` passes the four. Place and route 9 on 5067048 gave the same figures (`runs/flow/place-and-route-9.rst`). Earlier: 89e3a7d seed 7 met every clock but failed the sampler crossings; 60670a9 97.89 to 116.66 MHz; b90dbe4 99.04 to 107.12 MHz |
+| Every clock crossing listed, synchronized and bounded | met | `flow/timing.py` follows every endpoint to its launch flops and accepts only synchronizers, OR-ed resets, `async_reg` captures, held data, dual-clock RAMs, related PLL clocks within their edge bound and listed quasi-static settings. All 2,210 crossing endpoints pass on seeds 4, 5, 7 and 8 in the release run, the arrival samplers at 0.85 to 0.97 ns against 2.03 ns; on 89e3a7d three to five samplers per seed had missed (up to 3.92 ns) |
+| Units alone, a third above their clock | canceller and guard met, solver met on three of four seeds with the look-ahead core only | release run: canceller 166.03, 169.61, 170.47 and 164.61 MHz on seeds 1 to 4 at 24 taps against 164 (the figures of bad9fd2, `runs/canceller/ooc_timing.rst`); guard 178.16, 169.92 and 170.94 MHz against 164 (those of 90fff44, `runs/guard/ooc-timing.rst`); look-ahead solver core 130.21, 131.22, 123.41 and 117.00 MHz against 123; the serial core of the image 102.75, 101.11, 100.03 and 99.10 MHz (`runs/solver/ooc-timing.rst` for earlier commits) |
 | Bit-exact model with the tap count as a parameter | met | `make model-test` (`doc/model.rst`); solver unit benches against the serial and the look-ahead sweep |
-| ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | second campaign with the step-size schedule (word 0x5CBA), two signal draws per case: 17 of the 20 runs with a bulk delay of 40 samples or more meet all three segments, for 24 and for 26 taps; every case with a bulk delay of 24 or less misses, at or under its closed-loop bias bound (`runs/model/targets-second-campaign.md`, cause in `runs/model/convergence-cause.md`). It ran first on the look-ahead sweep, and every case kept its verdict on the serial sweep of the image |
-| Start-up after a path restart within 20 ms | met on the model for bulk delays of 40 or more | every restart of the ten long-delay cases within 16.40 ms, floor 30.9 dB or more (`runs/model/targets-second-campaign.md`) |
-| Closed loop at the pins, bit-exact to the model | met in simulation | `make sim-closed-guard` on the RTL of eb5c315 (short run); `make sim-closed-full` on 61ff452: 307,851 samples per path at D_b = 8 and 40, no sample off the model's closed loop or the guard model, 15.360039 MS/s at the receive and transmit pins, a planted feedback tap caught (`runs/tb/closed-loop.rst`) |
+| ERLE of 30 dB within 20 ms, reconvergence within 10 ms after a 6 dB step | not met after three attempts | second campaign with the step-size schedule (word 0x5CBA), two signal draws per case: 17 of the 20 runs with a bulk delay of 40 samples or more meet all three segments, for 24 and for 26 taps; every case with a bulk delay of 24 or less misses, at or under its closed-loop bias bound (`runs/model/targets-second-campaign.md`, cause in `runs/model/convergence-cause.md`). It ran first on the look-ahead sweep, and every case kept its verdict on the serial sweep of the image, which `make model-release` in the release run repeated to the same tables |
+| Start-up after a path restart within 20 ms | met on the model for bulk delays of 40 or more | every restart of the ten long-delay cases at 24 taps within 9.20 ms, floor 31.0 dB or more (serial sweep, release run); at 26 taps on the look-ahead sweep only, within 16.40 ms, floor 30.9 dB or more (`runs/model/targets-second-campaign.md`) |
+| Closed loop at the pins, bit-exact to the model | met in simulation | `make sim-closed-guard` on the RTL of eb5c315 (short run); `make sim-closed-full` in the release run, with the figures of 61ff452: 307,851 samples per path at D_b = 8 and 40, no sample off the model's closed loop or the guard model, 15.360039 MS/s at the receive and transmit pins, a planted feedback tap caught (`runs/tb/closed-loop.rst`) |
 | Pin-to-pin latency at most 0.5 us and constant across resets | met in simulation | 372.3 to 380.5 ns at lock and after every reset, 487.8 ns at the wander limit before a slip (`runs/io/alignment_restart.rst`) |
 | Mute within 16 samples of a stopped receive clock, rejoin | met in simulation | `clock_stop` case (`runs/tb/top-level.rst`) |
 | Every port on its pin, bank and I/O standard | met | `make pins pins-check` against the Trellis database |
 | Timing budget of each external interface | written, with assumed figures | receive, transmit, host SPI and flash in `doc/interface.rst` (Timing budgets), with the routed pad-to-IOLOGIC delays of seed 1 of a293973, which the committed seed 5 of 5067048 repeats on every lane |
-| Line coverage of 90% | met | 2,750 of 2,801 RTL lines, 98.2% (`make coverage` on the RTL of 89e3a7d, which 5067048 keeps, `runs/tb/top-level.rst`) |
-| Four-state run, no unknown control output after reset | met | `make sim-x` on the RTL of 89e3a7d (`runs/tb/top-level.rst`) |
-| Smoke test on the synthesized netlist | met | flattened netlist that place and route 9 placed (RTL of 89e3a7d, flow of 5067048): traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
-| Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 of 5067048 in both slots (`make release-image`, `runs/flow/place-and-route-9.rst`; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
-| Bitstream | met | `make pack` wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`) from the committed seed 5 of 5067048 after `flow/seeds.py` passed it (`runs/flow/place-and-route-9.rst`); it was never loaded |
+| Line coverage of 90% | met | 2,750 of 2,801 RTL lines, 98.2% (`make coverage` in the release run) |
+| Four-state run, no unknown control output after reset | met | `make sim-x` in the release run |
+| Smoke test on the synthesized netlist | met | flattened netlist that the release run placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
+| Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
+| Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | 26-tap field image | synthesized, packs, not placed | 74,301 LUT4 at 60670a9, packed into 78,585 of 83,640 logic cells (94%); nextpnr's heap placer gave up on a flop after 10,001 attempts (`runs/flow/place-and-route-7.rst`), and at d0bf500 the static placer stayed in its final legalisation for more than an hour (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of 72692a9 with an empty HOME, in 15.5 minutes (928 s) beside seven place-and-route runs; later commits change documents, one comment and one blank line. The clean clones of 5067048 and 12ebbb7 had failed flow-test, fixed in 43e2047 and 72692a9 |
+| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of a1e08da with an empty HOME, in 8.1 minutes (483 s) beside the four place-and-route runs of the release run (`runs/tb/top-level.rst`) |
 
 ## Known issues
 
 Each item has its reason. A target that is missed stays listed with its best
 figure.
 
-1. The routed margins are thin. On seed 5 of 5067048 clk_cxl keeps 0.19 ns
-   (schedule settings path, guard look counter) and clk_slv 0.11 ns (the serial
-   solver's loop multiplier); seed 7 keeps 0.06 ns on clk_cxl, and seed 8
+1. The routed margins are thin. On seed 5 clk_cxl keeps 0.19 ns (schedule
+   settings path, guard look counter) and clk_slv 0.11 ns (the serial solver's
+   loop multiplier); seed 7 keeps 0.06 ns on clk_cxl, and seed 8
    misses it by 0.39 ns behind one route of 2.61 ns across 51 columns in the
    tick logic of path 0's `rx_align`, which the pinned `phase_vec` at the pad
    stretches towards the canceller. A register after `phase_sync` would shorten
@@ -89,7 +94,8 @@ figure.
    the cluster step (60670a9, 97.89 to 116.66 MHz), the two-register step-size
    candidates (89e3a7d, seed 7 at 125.98 MHz with every clock met but four
    samplers over their bound) and the pinned samplers (5067048). Router1 took
-   89 to 116 minutes on the four seeds of 5067048. Of the eight seeds run
+   89 to 116 minutes on the four seeds of 5067048, and 54 to 74 minutes in the
+   release run, with the same results. Of the eight seeds run
    beside them, seed 6 closed after 152 minutes and seven were stopped in
    router1 after 108 to 217 minutes, two of them with fewer than 1,000 arcs
    left (`runs/flow/place-and-route-9.rst`).
@@ -97,18 +103,18 @@ figure.
    multiply and add share one clk_slv cycle (about 10 ns). The look-ahead loop
    that gives each a cycle of its own is built (`solver_core`, behind the
    `LOOKAHEAD` parameter of `solver_path`), bit-exact with its sweep and at
-   123 MHz alone on three of four seeds, but it takes about 3,000 LUT4 more per
+   123 MHz alone on three of four seeds (130.21, 131.22, 123.41 and 117.00 MHz
+   in the release run), but it takes about 3,000 LUT4 more per
    path, and with it the design needs 84,876 of 83,640 logic cells. The image
    therefore keeps the serial core, which meets clk_slv on the routed device
    with 0.11 to 0.90 ns to spare on the four seeds of 5067048 (item 1).
 3. The units are over the requirement's estimates: per path the canceller
-   takes 6,124 LUT4 against 5,000, the serial solver 4,870 against 2,600 and
-   the guard 4,151 against 900, with the guard's aim of about 2,000 missed
-   (synthesis of 60670a9). The guard alone reached 164 MHz on two of three
-   seeds at 60670a9 (171.03, 153.70 and 171.88 MHz, 2,746 LUT4), and on all
-   three at 90fff44 (178.16, 169.92 and 170.94 MHz, 2,731 LUT4), which gives
-   the estimate's shifters their own copy of the scale shift; no whole-design
-   run has that commit yet (`runs/guard/ooc-timing.rst`).
+   takes 6,101 LUT4 against 5,000, the serial solver 4,855 against 2,600 and
+   the guard 4,094 against 900, with the guard's aim of about 2,000 missed
+   (synthesis of the release run, `runs/flow/release-run.rst`). The guard
+   alone reaches 164 MHz on all three seeds (178.16, 169.92 and 170.94 MHz),
+   since 90fff44 gave the estimate's shifters their own copy of the scale
+   shift (`runs/guard/ooc-timing.rst`).
 4. Multipliers: 23 per canceller (25 at 26 taps) against 22 (24) in the
    architecture, because the error loop and gain need a fifth multiplier in
    the current schedule. At 24 taps the solvers take the eight spare

@@ -71,7 +71,7 @@ and has never been placed. Nothing has been loaded on a device.
 | Smoke test on the synthesized netlist | met | flattened netlist that the release run placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
-| 26-tap field image | synthesized, packs, not placed | 74,301 LUT4 at 60670a9, packed into 78,585 of 83,640 logic cells (94%); nextpnr's heap placer gave up on a flop after 10,001 attempts (`runs/flow/place-and-route-7.rst`), and at d0bf500 the static placer stayed in its final legalisation for more than an hour (`runs/flow/place-and-route-5.rst`) |
+| 26-tap field image | synthesized, packs, not placed after three attempts | on the release RTL (a1e08da) 74,304 LUT4, packed into 78,588 of 83,640 logic cells (93%); the static placer stayed in its strict legalisation for more than 95 minutes and the heap placer without a placement timeout in its first legalisation for more than 70 minutes (`runs/flow/field-placement.rst`). Earlier the heap placer gave up on a flop after 10,001 attempts at 60670a9 (`runs/flow/place-and-route-7.rst`), and the static placer stayed in its final legalisation for more than an hour at d0bf500 (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
 | CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of a1e08da with an empty HOME, in 8.1 minutes (483 s) beside the four place-and-route runs of the release run (`runs/tb/top-level.rst`) |
 
@@ -194,13 +194,18 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image fills 94% of the logic cells (78,631 at d0bf500,
-    78,585 at 60670a9 with 74,301 LUT4). The static placer stayed in its
-    final legalisation for more than an hour at d0bf500, and nextpnr's heap
+17. The 26-tap field image fills 93 to 94% of the logic cells (78,631 at
+    d0bf500, 78,585 at 60670a9, 78,588 on the release RTL with 74,304 LUT4),
+    and three attempts have not placed it. The static placer stayed in its
+    final legalisation for more than an hour at d0bf500, nextpnr's heap
     placer at 60670a9 gave up on a flop of the canceller after 10,001
-    attempts ("Unable to find legal placement"), so the field image has
-    never been placed and has no timing. It needs fewer logic cells, for
-    which the guard (4,151 LUT4 per path against an estimate of 900) is the
+    attempts ("Unable to find legal placement"), and on the release RTL
+    neither the static placer (more than 95 minutes) nor the heap placer
+    without a placement timeout (more than 70 minutes) left its legalisation
+    (`runs/flow/field-placement.rst`). The control sets hardly differ from
+    the 24-tap image (1,047 against 1,019), so the likely limit is density,
+    and the field image has no timing. It needs fewer logic cells, for
+    which the guard (4,094 LUT4 per path against an estimate of 900) is the
     largest margin. The look-ahead core at 26 taps was
     timed alone on one seed (125.98 MHz). `solver_core` and `solver_serial`
     work only for TAPS from 4 to 31 and `control` up to 255; elaboration fails

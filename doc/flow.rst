@@ -396,12 +396,13 @@ Full-size run
 full-size target writes and then builds all of them again from committed
 files. Lint and synthesis come first, and a failure there ends the run. The
 four place-and-route seeds, the bitstream and the flash image with its boot
-cases then run as one chain of about two and a half hours. Beside it, five at a
-time, run the release campaign of the model (``make model-release``), the
-full-length and closed-loop runs, the early-wander run, the netlist smoke test
-and its planted copy, line coverage, the four-state run, and the units out of
-context on the seeds of their run records (canceller seeds 1 to 4, guard 1 to
-3, serial and look-ahead solver 1 to 4).
+cases then run as one chain, which took 98 minutes in the release run
+(``runs/flow/release-run.rst``). Beside it, five at a time, run the release
+campaign of the model (``make model-release``), the full-length and
+closed-loop runs, the early-wander run, the netlist smoke test and its planted
+copy, line coverage, the four-state run, and the units out of context on the
+seeds of their run records (canceller seeds 1 to 4, guard 1 to 3, serial and
+look-ahead solver 1 to 4).
 
 Each job writes its log, exit status and time to ``build/full/``.
 ``flow/full.py`` then takes the figures of each job from its build files or

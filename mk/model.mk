@@ -17,9 +17,10 @@ model-vectors:
 model-targets:
 	$(PYTHON) -m model.campaign --out $(MODEL_BUILD)/targets --jobs $(MODEL_JOBS)
 
-# The release campaign, outside CI (about an hour on six cores): the 20 cases
-# at 24 and 26 taps with the step-size schedule on two draws of the wanted
-# signal, and the restart of the long-delay cases at 24 taps. A campaign with
+# The release campaign, outside CI (28 minutes on six cores in the release
+# run): the 20 cases at 24 and 26 taps with the step-size schedule on two
+# draws of the wanted signal, and the restart of the long-delay cases at 24
+# taps. A campaign with
 # misses exits 1 after writing its results, so only a run without results
 # stops the target before the reports.
 MODEL_RELEASE        := $(MODEL_BUILD)/release

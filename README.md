@@ -42,8 +42,8 @@ meet every clock, hold and the crossing check, seed 8 misses clk_cxl by
 0.39 ns, the bitstream packs and the dual-boot image passes its 17 boot cases.
 The RTL is that of 89e3a7d and the place-and-route inputs are those of
 5067048, and every figure of place and route 9 and of the sign-off runs came
-out the same, the bitstream bit for bit. Later commits change only documents
-and the list of known misses of the full-size run.
+out the same, the bitstream bit for bit. Later commits change only documents,
+one comment in `mk/model.mk` and the list of known misses of the full-size run.
 
 Figures come from that run unless a row names another record. What stays open
 is in the known issues: the convergence targets at bulk delays of 24 or less

@@ -312,3 +312,7 @@ judge to ``flow-test`` and the rate note to the post-check of every open-loop
 case. The release run itself repeated ``make coverage``, ``make sim-x``,
 ``make sim-gate-flat`` and ``make sim-gate-flat-planted`` with the results of
 the table above.
+
+CI on a clean clone of 9451bd2, which adds only documents and the list of
+known misses of the full-size run to a1e08da, passed all 22 targets in 438 s
+with an empty HOME.

@@ -20,9 +20,8 @@ model-targets:
 # The release campaign, outside CI (28 minutes on six cores in the release
 # run): the 20 cases at 24 and 26 taps with the step-size schedule on two
 # draws of the wanted signal, and the restart of the long-delay cases at 24
-# taps. A campaign with
-# misses exits 1 after writing its results, so only a run without results
-# stops the target before the reports.
+# taps. A campaign with misses exits 1 after writing its results, so only a
+# run without results stops the target before the reports.
 MODEL_RELEASE        := $(MODEL_BUILD)/release
 MODEL_SCHEDULE       ?= 0x5cba
 MODEL_RESTART_CASES  := c02 c03 c05 c08 c09 c12 c13 c15 c18 c19

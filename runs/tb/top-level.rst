@@ -304,12 +304,11 @@ CI on a clean clone of 72692a9 with an empty HOME passed all 22 targets in
 pinned-site table of the full design, which matches none of its flops, and
 then the committed seed 5, which its two-seed run does not include.
 
-
 CI on a clean clone of a1e08da with an empty HOME passed all 22 targets in
 483 s, beside the four place-and-route runs of the release run
-(``runs/flow/release-run.rst``). That commit adds the tests of the full-size
-judge to ``flow-test`` and the rate note to the post-check of every open-loop
-case. The release run itself repeated ``make coverage``, ``make sim-x``,
+(``runs/flow/release-run.rst``). Since 72692a9 the tests of the full-size
+judge have joined ``flow-test`` and the post-check notes the rates of every
+open-loop case. The release run itself repeated ``make coverage``, ``make sim-x``,
 ``make sim-gate-flat`` and ``make sim-gate-flat-planted`` with the results of
 the table above.
 

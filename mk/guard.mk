@@ -6,12 +6,24 @@ GUARD_FREQ  ?= 164
 GUARD_SEED  ?= 1
 GUARD_RTL   := $(sort $(wildcard rtl/guard/*.v))
 
-.PHONY: guard-sim guard-model guard-ooc
+.PHONY: guard-sim guard-model guard-protection guard-protection-lists guard-ooc
 
 TEST_TARGETS += guard-model guard-sim
 
 guard-model:
 	$(PYTHON) -m pytest -q model/tests/test_guard.py
+
+# Every protection case, outside CI (GUARD_TEST_JOBS processes, 3 by default)
+guard-protection:
+	$(PYTHON) -m pytest -q model/tests/test_guard_protection.py
+
+# The listed misses that the protection tests read, and every case's figure
+guard-protection-lists:
+	mkdir -p $(GUARD_BUILD)
+	PYTHONPATH=. $(PYTHON) model/tests/test_guard_protection.py $(GUARD_BUILD)/protection-figures.txt \
+	    > $(GUARD_BUILD)/protection-misses.txt
+	cp $(GUARD_BUILD)/protection-figures.txt runs/guard/protection-figures.txt
+	cp $(GUARD_BUILD)/protection-misses.txt tests/cases/guard_protection_misses.txt
 
 guard-sim:
 	$(PYTHON) tb/unit/guard/run_cases.py --out $(GUARD_BUILD)/sim --scale $(GUARD_SCALE) $(GUARD_CASES)

@@ -7,8 +7,10 @@ MODEL_JOBS  ?= 8
 
 TEST_TARGETS += model-test
 
+# The long cases of the guard protection tests are marked full and run in
+# guard-protection instead.
 model-test:
-	$(PYTHON) -m pytest -q model/tests
+	$(PYTHON) -m pytest -q model/tests -m "not full"
 
 model-vectors:
 	$(PYTHON) -m model.vectors $(MODEL_BUILD)/vectors --seed $(MODEL_SEED)

@@ -27,7 +27,7 @@ POSITIONS = (0, 4, 8, 12, 15, 20, 23, 24, "step")
 STATES = ("run", "freeze", "cleared", "start")
 OCCUPANCY = {7: 42, 15: 90, 30: 180, 60: 360, 100: 600}    # percent of the channel, subcarriers
 OCCUPANCY_SEEDS = SEEDS
-ROUNDS_VALUES = tuple(range(2, 11))
+ROUNDS_VALUES = (0, 1) + tuple(range(2, 11)) + (11, 15)     # field values, clamped to 2..10
 LIMIT_LEVELS = (-15, -10)
 CUT_GAINS = (144, 246, 256, 809, 2560, 25600, 65000)
 CUT_SIZES = (1, 2, 3, 4, 8, 64, 512, 1920)
@@ -110,10 +110,8 @@ def settled(state, dbfs, seed, trip=TRIP):
         # taps cleared by the reset, GAIN_START at the target, I + 10 dB
         words = cfg_words(bulk=BULK, target=TARGET, start=TARGET, **trip)
         loop = ProtectedLoop(np.zeros(1), np.zeros(1), words)
-        amplitude = wanted_level(dbfs, TARGET)
-        loop.run(amplitude * ofdm(HOLD, rng))
-        while loop.out.mute:
-            loop.step(amplitude * ofdm(1, rng)[0])
+        loop.run(wanted_level(dbfs, TARGET) * ofdm(HOLD + 2, rng))
+        assert not loop.out.mute
         return loop, rng, h
 
     if state == "cleared":
@@ -130,8 +128,9 @@ def settled(state, dbfs, seed, trip=TRIP):
 
     if state == "freeze":
         # a slip restarts the sequence with the taps kept, the onset falls in FREEZE
-        loop.step(wanted_level(dbfs, gain) * ofdm(1, rng)[0], slip=True)
-        loop.run(wanted_level(dbfs, gain) * ofdm(HOLD + 6, rng))
+        wanted = wanted_level(dbfs, gain) * ofdm(HOLD + 7, rng)
+        loop.step(wanted[0], slip=True)
+        loop.run(wanted[1:])
         assert loop.guard.seq == guard.FREEZE and not loop.out.mute
     return loop, rng, h
 
@@ -367,7 +366,8 @@ def verdict(case, result):
         where = "no cut by s + %d" % (WINDOW - 1) if cut is None else "cut at s + %d" % cut
         if not clipped:
             return "%s, beyond s + %d, no sample clipped" % (where, TRIP_BOUND)
-        return "%s, %d samples clipped from s + %d" % (where, clipped, result["first_clip"])
+        return "%s, %d sample%s clipped from s + %d" % (where, clipped, "s" if clipped > 1 else "",
+                                                       result["first_clip"])
     if kind == "occupancy":
         if result["left"] is None:
             return None

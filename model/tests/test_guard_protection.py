@@ -393,10 +393,11 @@ def verdict(case, result):
             return None
         return "gain %d raised to %d by a cut of %d" % (gain, result, size)
     if kind == "startup":
-        if (result["trip"] is None and result["end_db"] >= -1.0 and not result["muted"]
+        if (result["causes"] == [0] and result["end_db"] >= -1.0 and not result["muted"]
                 and result["peak"] < 32767):
             return None
-        trip = "no correlation trip" if result["trip"] is None else "correlation trip at sample %d" % result["trip"]
+        trip = "causes %s" % result["causes"] if result["trip"] is None else \
+            "correlation trip at sample %d" % result["trip"]
         return "%s, gain ends %+.1f dB from the target, %d muted, peak %d" % (
             trip, result["end_db"], result["muted"], result["peak"])
     raise ValueError(kind)
@@ -518,7 +519,7 @@ QUICK |= {("startup", 1)}
 
 
 @pytest.mark.parametrize("case", cases("startup", STARTUP_SEEDS, quick=QUICK))
-def test_startup_reaches_target_without_correlation_trip(case, outcomes):
+def test_startup_reaches_target_without_a_trip(case, outcomes):
     check(case, outcomes)
 
 

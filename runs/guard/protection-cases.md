@@ -190,9 +190,11 @@ table uses 65,000, and no test covers the top of the cap.
 
 The start-up from zero taps in the shared closed loop of `model/loop.py`
 (the case of `test_guard.py`, exponential profile, 60,000 samples) passed on
-5 of seeds 1 to 10. Seeds 1, 2, 3, 5 and 7 take a correlation trip at
-samples 14,068 to 32,556 and end 2.4 to 18.4 dB below the target. None of
-them muted or clipped.
+5 of seeds 1 to 10. A seed passes when it ends within 1 dB of the target
+with no cut of any cause, no mute after the start hold and no clipped sample.
+Seeds 1, 2, 3, 5 and 7 take a correlation trip at samples 14,068 to 32,556
+and end 2.4 to 18.4 dB below the target. None of them muted or clipped, and
+the five others had no cut.
 
 A BULK_DELAY of 8 is kept as 8 after a reset and after a write in RUN, where
 the field image needs 9. Both tests are listed misses, and the model change

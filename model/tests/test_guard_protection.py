@@ -452,6 +452,11 @@ def all_cases():
     return every
 
 
+def test_every_listed_miss_is_a_case():
+    names = {case_name(case) for case in all_cases()}
+    assert set(MISSES) <= names, sorted(set(MISSES) - names)[:5]
+
+
 def check(case, outcomes):
     miss = verdict(case, result_of(outcomes, case))
     assert miss is None, miss

@@ -20,12 +20,13 @@ which runs the test file as a script.
 
 ## Runs
 
-| Run at 1a21ddb | Result | Time |
+| Run | Result | Time |
 |---|---|---|
-| `make guard-protection-lists` | 194 of 1,130 cases pass | 399 s |
-| `make guard-protection` | 200 passed, 938 xfailed | 433 s |
-| `make model-test` | 144 passed, 19 xfailed, 1,059 deselected | 162 s |
-| quick subset of this file (`-m "not full"`) | 62 passed, 17 xfailed | 27 s |
+| `make guard-protection-lists` at 1a21ddb | 194 of 1,130 cases pass | 399 s |
+| `make guard-protection` at 1a21ddb | 200 passed, 938 xfailed | 433 s |
+| `make model-test` at 1a21ddb | 144 passed, 19 xfailed, 1,059 deselected | 162 s |
+| quick subset of this file (`-m "not full"`) at 1a21ddb | 62 passed, 17 xfailed | 27 s |
+| `make guard-protection` at c6d28a5, start-up without any cut | 200 passed, 938 xfailed | 357 s |
 
 The 200 passes of `make guard-protection` are the 194 cases, the BULK_DELAY
 write of 9, and five checks that each verdict reports a miss on a bad input

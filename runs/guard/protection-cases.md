@@ -34,7 +34,8 @@ write of 9, and five checks that each verdict reports a miss on a bad input
 ROUNDS 8 and at full load, and the transmit limit off). The case runs use
 three processes (`GUARD_TEST_JOBS`), and the machine was shared with other
 jobs, so the times are upper figures. `make model-test` leaves out the cases
-marked `full` and keeps 79 of this file, one seed at -25 dBFS for the onsets.
+marked `full` and keeps 80 tests of this file (63 passed and 17 xfailed in
+29 s at c88125d), with one seed at -25 dBFS for the onsets.
 
 ## Feedback onset
 

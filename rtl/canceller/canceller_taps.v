@@ -124,10 +124,8 @@ module canceller_taps #(
             wipe_left <= wipe_left - 5'd1;
 
     wire [31:0] line_out [0:LANES];     // last filter read of each lane
-
-    // reads of the last lane's line for the tail taps
-    reg  [3:0]  tail_update_from, tail_filter_from;
-    wire [31:0] tail_update_word, tail_filter_word;
+    wire [31:0] update_word [0:LANES-1];  // update operand register of each lane
+    wire [31:0] filter_word [0:LANES-1];  // filter operand register of each lane
 
     // FILTER SUMS
     wire signed [35:0] k1_lane [0:LANES-1];
@@ -172,13 +170,6 @@ module canceller_taps #(
 
             assign line_out[g] = line[lane_filter_at];
 
-            // The words of taps 24 and 25 are still in this line when the
-            // tail reads them, so the tail has no line of its own.
-            if (g == LANES - 1 && TAIL == 2) begin : tail_reads
-                assign tail_update_word = line[tail_update_from];
-                assign tail_filter_word = line[tail_filter_from];
-            end
-
             // update operand x(m-3-j), read at phase 3 + j mod 8
             reg [31:0] x_update;
             reg signed [15:0] ux_re;
@@ -186,6 +177,8 @@ module canceller_taps #(
                 x_update <= wiping ? 32'd0 : line[lane_update_at];
                 ux_re    <= x_update[31:16];
             end
+
+            assign update_word[g] = x_update;
 
             wire signed [16:0] ux_sum  = $signed(x_update[31:16]) + $signed(x_update[15:0]);
             wire signed [16:0] ux_diff = $signed(x_update[31:16]) - $signed(x_update[15:0]);
@@ -239,6 +232,8 @@ module canceller_taps #(
             always @(posedge clk)
                 x_filter <= wiping ? 32'd0 : (g == 0 && first_filter) ? xnext : line_out[g];
 
+            assign filter_word[g] = x_filter;
+
             wire signed [16:0] fx_diff = $signed(x_filter[15:0]) - $signed(x_filter[31:16]);
             wire signed [16:0] fx_sum  = $signed(x_filter[31:16]) + $signed(x_filter[15:0]);
             wire signed [17:0] fw_sum  = wa + wb;
@@ -268,16 +263,27 @@ module canceller_taps #(
     generate
         if (TAIL == 2) begin : tail
 
-            // The update reads tap 24 at phase 3 and tap 25 at 7, the
-            // filter tap 24 at 10 and tap 25 at 14. slot steps after phase 9.
-            always @(posedge clk) begin
-                tail_update_from <= slot + (phase[2] ? 4'd6 : 4'd5);
-                tail_filter_from <= slot + (phase[9] ? 4'd12 : 4'd10);
-            end
+            // TAIL WORDS
+            // The last word of the last lane's update pass is x(n-27) at
+            // phase 3 and that of its filter pass x(n-21) at phase 10, the
+            // words of tap 24. Held for a sample, they are the words of tap 25
+            // one sample later, so the tail takes tap 25 first and reads no
+            // line of its own. The held words are cleared with the line.
+            reg [31:0] update_held, filter_held;
+            always @(posedge clk)
+                if (wiping) begin
+                    update_held <= 32'd0;
+                    filter_held <= 32'd0;
+                end else begin
+                    if (phase[3])
+                        update_held <= update_word[LANES-1];
+                    if (phase[10])
+                        filter_held <= filter_word[LANES-1];
+                end
 
             // UPDATE
-            // v_re = xr er + xi ei and v_im = -xi er + xr ei, for tap 24 at
-            // phases 4 to 7 and tap 25 at 8 to 11. eta_3 is read straight
+            // v_re = xr er + xi ei and v_im = -xi er + xr ei, for tap 25 at
+            // phases 4 to 7 and tap 24 at 8 to 11. eta_3 is read straight
             // from the port at phase 4. A read while the line is wiped is
             // zero. -x is kept as x - 1 and inverted in the operand select,
             // which takes the inverter into the select LUT, so a wiped
@@ -286,9 +292,9 @@ module canceller_taps #(
             reg signed [16:0] ux_less;                   // x_im - 1
             always @(posedge clk)
                 if (phase[3] | phase[7]) begin
-                    ux_re   <= wiping ? 16'sd0 : tail_update_word[31:16];
-                    ux_im   <= wiping ? 16'sd0 : tail_update_word[15:0];
-                    ux_less <= wiping ? -17'sd1 : $signed(tail_update_word[15:0]) - 17'sd1;
+                    ux_re   <= wiping ? 16'sd0 : update_held[31:16];
+                    ux_im   <= wiping ? 16'sd0 : update_held[15:0];
+                    ux_less <= wiping ? -17'sd1 : $signed(update_held[15:0]) - 17'sd1;
                 end
 
             // select flags, each registered a cycle ahead
@@ -329,7 +335,7 @@ module canceller_taps #(
             );
 
             // TAP RING
-            // Four 24-bit parts, re and im of tap 24 and then of tap 25. The
+            // Four 24-bit parts, re and im of tap 25 and then of tap 24. The
             // ring turns at every write, at phases 10, 12, 14 and 16, so the
             // part being updated is always at the bottom and the part just
             // written at the top.
@@ -344,15 +350,15 @@ module canceller_taps #(
 
             // FILTER
             // -xr wa and xi wa go to k3 and k2 while w_re sits at the top of
-            // the ring, xr wb and xi wb to k2 and k3 while w_im does: tap 24
-            // at phases 11 to 14 and tap 25 at 15 to 18.
+            // the ring, xr wb and xi wb to k2 and k3 while w_im does: tap 25
+            // at phases 11 to 14 and tap 24 at 15 to 18.
             reg signed [15:0] fx_re, fx_im;
             reg signed [16:0] fx_less;                   // x_re - 1, inverted as above
             always @(posedge clk)
                 if (phase[10] | phase[14]) begin
-                    fx_re   <= wiping ? 16'sd0 : tail_filter_word[31:16];
-                    fx_im   <= wiping ? 16'sd0 : tail_filter_word[15:0];
-                    fx_less <= wiping ? -17'sd1 : $signed(tail_filter_word[31:16]) - 17'sd1;
+                    fx_re   <= wiping ? 16'sd0 : filter_held[31:16];
+                    fx_im   <= wiping ? 16'sd0 : filter_held[15:0];
+                    fx_less <= wiping ? -17'sd1 : $signed(filter_held[31:16]) - 17'sd1;
                 end
 
             wire signed [16:0] w_top = tail_ring[95:79];

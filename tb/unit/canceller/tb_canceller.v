@@ -173,8 +173,9 @@ module tb_canceller;
                     end
                 end
 `ifdef CXL_TAIL
+            // the tail ring holds tap 25 below tap 24
             for (t = 0; t < 2; t = t + 1) begin
-                tap = {dut.taps.tail.tail_ring[48*t +: 24], dut.taps.tail.tail_ring[48*t + 24 +: 24]};
+                tap = {dut.taps.tail.tail_ring[48*(1-t) +: 24], dut.taps.tail.tail_ring[48*(1-t) + 24 +: 24]};
                 if (tap !== snapshot[snaps][16 + 48*(TAPS - 2 + t) +: 48]) begin
                     if (errors < 20)
                         $display("ERROR w(%0d) tap %0d %h/%h", snapshot[snaps][15:0], TAPS - 2 + t,

@@ -42,32 +42,10 @@ module canceller #(
     endfunction
 
 
-    function signed [6:0] exp_step(input [5:0] a, input [5:0] b);
-        reg signed [6:0] d;
-        begin
-            d = $signed({1'b0, a}) - $signed({1'b0, b});
-            exp_step = (d > 7'sd31) ? 7'sd31 : (d < -7'sd31) ? -7'sd31 : d;
-        end
-    endfunction
-
-    // sat(lsh(v, d), 18)
-    function signed [17:0] move18(input signed [17:0] v, input signed [6:0] d);
-        reg signed [49:0] t;
-        begin
-            if (d[6])
-                t = v >>> (-d);
-            else
-                t = v <<< d;
-            move18 = sat18(t);
-        end
-    endfunction
-
-    function [5:0] right_of(input signed [6:0] d);
-        reg [6:0] r;
-        begin
-            r = 7'd31 - d;
-            right_of = r[5:0];
-        end
+    // 31 - d clamped to 0..62, from r = 31 + E - E' in -32..94. The limits
+    // are bit tests, so that they map to LUTs instead of compare chains.
+    function [5:0] right_clamp(input signed [7:0] r);
+        right_clamp = r[7] ? 6'd0 : (r[6] || &r[5:0]) ? 6'd62 : r[5:0];
     endfunction
 
     // PHASE LINE
@@ -158,7 +136,7 @@ module canceller #(
             c_round <= 29'd8192;
             c_top   <= 9'h1FF;
         end else if (p[1]) begin
-            c_round <= 29'd1 << (13 + k_ahead);
+            c_round <= 29'd8192 << k_ahead;
             c_top   <= 9'h1FF << k_ahead;
         end
 
@@ -251,6 +229,7 @@ module canceller #(
     reg  [5:0]        right_other;      // the other one of 31 - d2 and 31 - d1
     reg  [6:0]        base_et;          // 31 + E(n)
     wire signed [7:0] right_raw = $signed({1'b0, base_et}) - $signed({2'b00, entry[E_EXP +: 6]});
+    wire signed [7:0] right_step = $signed({1'b0, base_et}) - $signed({2'b00, next_E});
 
     always @(posedge clk)
         if (rst || (p[5] && !(real_q && match_q))) begin
@@ -296,13 +275,13 @@ module canceller #(
             // register, so its shift has no select in front of it.
             // An unused entry has zero rh, so its et needs no exact shift.
             if (p[4])
-                right_move <= right_raw[7] ? 6'd0 : (right_raw > 8'sd62) ? 6'd62 : right_raw[5:0];
+                right_move <= right_clamp(right_raw);
             else if (p[7] | p[8] | p[9])
                 right_move <= right_other;
             if (p[5] && real_q && !match_q)
                 tag_error <= 1'b1;
             if (p[5])
-                right_other <= right_of(exp_step(next_E, cur_E));
+                right_other <= right_clamp(right_step);
             else if (p[7] | p[8] | p[9])
                 right_other <= right_move;
             if (p[7]) begin

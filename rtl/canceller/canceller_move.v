@@ -25,9 +25,27 @@ module canceller_move (
         integer i;
         begin
             for (i = 0; i < 18; i = i + 1)
-                differ[i] = (v[i] ^ v[17]) && (right <= i + 14) && (right <= 31);
-            over_parts = {(right <= 13) && (|v), |differ[17:16], |differ[15:12],
+                differ[i] = (v[i] ^ v[17]) && at_most(right, i + 14) && !right[5];
+            over_parts = {at_most(right, 13) && (|v), |differ[17:16], |differ[15:12],
                           |differ[11:8], |differ[7:4], |differ[3:0]};
+        end
+    endfunction
+
+    // right <= limit, written as gates so that it maps to LUTs rather than
+    // a short compare chain for every limit
+    function at_most(input [5:0] right, input integer limit);
+        reg [5:0] k;
+        reg       less, equal;
+        integer   b;
+        begin
+            k     = limit[5:0];
+            less  = 1'b0;
+            equal = 1'b1;
+            for (b = 5; b >= 0; b = b - 1) begin
+                less  = less | (equal & !right[b] & k[b]);
+                equal = equal & (right[b] ~^ k[b]);
+            end
+            at_most = less | equal;
         end
     endfunction
 

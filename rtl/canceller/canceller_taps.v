@@ -63,7 +63,8 @@ module canceller_taps #(
     // s + 23 = E + k_mu, clamped to 58 (s = 35), where the step is zero
     // anyway. Every step is rounded by the carry of its tap adder, and the
     // mask marks the bits that must equal the sign in the fine stage.
-    wire [5:0]  shift_clamped = (shift > 7'd58) ? 6'd58 : shift[5:0];
+    wire        shift_over    = shift[6] || (&shift[5:3] && (shift[2] || &shift[1:0]));
+    wire [5:0]  shift_clamped = shift_over ? 6'd58 : shift[5:0];
 
     reg [2:0]  coarse, fine;
     reg [7:0]  fine_mask;

@@ -2,6 +2,7 @@ import json
 from collections import Counter, defaultdict
 
 LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 4}
+PACKED_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 FF_TYPES = {"TRELLIS_FF"}
 EBR_TYPES = {"DP16KD", "PDPW16KD"}
 MULT_TYPES = {"MULT18X18D"}
@@ -113,9 +114,49 @@ def attribute_scopes(module):
     return cells, scope, known
 
 
+def carry_feeds(module):
+    """LUT positions that nextpnr's packer adds to each CCU2C: a feed-in
+    cell ahead of a chain, and a feed-out cell behind one whose carry-out
+    is connected to anything but the next CCU2C."""
+    carry_in = set()
+    for cell in module["cells"].values():
+        if cell["type"] == "CCU2C":
+            bit = cell["connections"]["CIN"][0]
+            if isinstance(bit, int):
+                carry_in.add(bit)
+    chained = {}
+    other_reader = set()
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "output" or (cell["type"] == "CCU2C" and port == "CIN"):
+                continue
+            other_reader.update(bit for bit in bits if isinstance(bit, int))
+    for port in module.get("ports", {}).values():
+        other_reader.update(bit for bit in port["bits"] if isinstance(bit, int))
+    for name, cell in module["cells"].items():
+        if cell["type"] == "CCU2C":
+            bit = cell["connections"].get("COUT", ["x"])[0]
+            if isinstance(bit, int):
+                chained[bit] = name
+    feeds = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] != "CCU2C":
+            continue
+        cin = cell["connections"]["CIN"][0]
+        cout = cell["connections"].get("COUT", ["x"])[0]
+        extra = 0 if isinstance(cin, int) and cin in chained else 2
+        if isinstance(cout, int) and (cout in other_reader or cout not in carry_in):
+            extra += 2
+        if extra:
+            feeds[name] = extra
+    return feeds
+
+
 def resources(cell_type):
     return {
         "lut": LUT_WEIGHT.get(cell_type, 0),
+        "cells": PACKED_WEIGHT.get(cell_type, 0),
         "ff": 1 if cell_type in FF_TYPES else 0,
         "ebr": 1 if cell_type in EBR_TYPES else 0,
         "mult18": 1 if cell_type in MULT_TYPES else 0,

@@ -41,6 +41,7 @@ def tally(module, budget):
             outer, _ = unit_of_scope(path.rsplit(".", 1)[0] if "." in path else "", known, module_unit)
             if outer != unit:
                 instances[unit].add(path)
+    feeds = netlist.carry_feeds(module)
     for name, cell in cells.items():
         unit = None
         if scope[name]:
@@ -48,12 +49,14 @@ def tally(module, budget):
         unit = unit or ("top level" if scope[name] is not None else "unattributed")
         for key, value in netlist.resources(cell["type"]).items():
             totals[unit][key] += value
+        totals[unit]["cells"] += feeds.get(name, 0)
     return totals, instances
 
 
 def render(budget, totals, instances):
     lines = []
-    header = f"{'unit':<12}{'inst':>5}{'LUT':>8}{'req':>8}{'FF':>8}{'EBR':>6}{'req':>5}{'plan':>6}{'MULT':>6}{'req':>5}{'plan':>6}"
+    header = (f"{'unit':<12}{'inst':>5}{'LUT':>8}{'req':>8}{'FF':>8}{'EBR':>6}{'req':>5}{'plan':>6}{'MULT':>6}{'req':>5}"
+              f"{'plan':>6}{'cells':>8}")
     lines.append(header)
     missing = []
     grand = defaultdict(int)
@@ -64,18 +67,19 @@ def render(budget, totals, instances):
             missing.append(f"{unit}: {len(instances.get(unit, ()))} instances, expected {row['count']}")
         lines.append(f"{unit:<12}{len(instances.get(unit, ())):>5}{found.get('lut', 0):>8}{row['luts']:>8}"
                      f"{found.get('ff', 0):>8}{found.get('ebr', 0):>6}{row['ebr']:>5}{row['plan_ebr']:>6}"
-                     f"{found.get('mult18', 0):>6}{row['mult18']:>5}{row['plan_mult18']:>6}")
-        for key in ("lut", "ff", "ebr", "mult18"):
+                     f"{found.get('mult18', 0):>6}{row['mult18']:>5}{row['plan_mult18']:>6}{found.get('cells', 0):>8}")
+        for key in ("lut", "ff", "ebr", "mult18", "cells"):
             grand[key] += found.get(key, 0)
     for unit in sorted(set(totals) - {row["unit"] for row in budget}):
         found = totals[unit]
         lines.append(f"{unit:<12}{'':>5}{found['lut']:>8}{'':>8}{found['ff']:>8}{found['ebr']:>6}{'':>5}{'':>6}"
-                     f"{found['mult18']:>6}")
-        for key in ("lut", "ff", "ebr", "mult18"):
+                     f"{found['mult18']:>6}{'':>5}{'':>6}{found['cells']:>8}")
+        for key in ("lut", "ff", "ebr", "mult18", "cells"):
             grand[key] += found[key]
     lines.append(f"{'total':<12}{'':>5}{grand['lut']:>8}{sum(r['luts'] for r in budget):>8}{grand['ff']:>8}"
                  f"{grand['ebr']:>6}{sum(r['ebr'] for r in budget):>5}{sum(r['plan_ebr'] for r in budget):>6}"
-                 f"{grand['mult18']:>6}{sum(r['mult18'] for r in budget):>5}{sum(r['plan_mult18'] for r in budget):>6}")
+                 f"{grand['mult18']:>6}{sum(r['mult18'] for r in budget):>5}{sum(r['plan_mult18'] for r in budget):>6}"
+                 f"{grand['cells']:>8}")
     return lines, missing
 
 

@@ -331,3 +331,16 @@ def test_only_cells_named_at_the_top_count_as_top_level():
     assert floorplan.top_level("tick_TRELLIS_FF_Q_DI_LUT4_Z$CCU2_COMB0")
     assert not floorplan.top_level("path[0].guard.gain_TRELLIS_FF_Q")
     assert not floorplan.top_level("$abc$1234$lut$aiger5$88")
+
+
+def test_carry_feeds_follow_the_packer():
+    def ccu2c(cin, cout):
+        return {"type": "CCU2C", "port_directions": {"CIN": "input", "COUT": "output"},
+                "connections": {"CIN": [cin], "COUT": [cout]}}
+    lut = {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
+           "connections": {"A": [7], "Z": [8]}}
+    module = {"ports": {}, "cells": {
+        "low": ccu2c("0", 2), "high": ccu2c(2, "x"),       # chain, carry-out cut
+        "count": ccu2c("0", 7), "test": lut,               # carry-out read by a LUT
+        "spare": ccu2c(9, 10)}}                            # fabric carry-in, dangling carry-out
+    assert netlist.carry_feeds(module) == {"low": 2, "count": 4, "spare": 4}

@@ -472,7 +472,7 @@ module solver_serial #(
 
     always @(posedge clk) begin
         if (tok[5]) begin
-            amount_next <= flipped[6] ? 6'd0 : (flipped > 7'd35) ? 6'd35 : flipped[5:0];
+            amount_next <= flipped[6] ? 6'd0 : (flipped[5] && |flipped[4:2]) ? 6'd35 : flipped[5:0];
             index_a     <= index_0;
         end
         if (tok[10]) exponent_b <= exponent;
@@ -511,8 +511,34 @@ module solver_serial #(
     wire               down_re, down_im, up_re, up_im;
 
     // The limits are 2^(17-up) - 1 and -2^(17-up), and zero for up = 18.
-    wire        left_next = (amount_next <= 6'd18);
-    wire [17:0] top_next  = left_next ? 18'h1ffff >> (6'd18 - amount_next) : 18'h1ffff;
+    // Bit j of the top limit is amount >= j + 2 for every amount, and the
+    // tests are gates, so that they map to LUTs rather than compare chains.
+    function at_least(input [5:0] a, input integer limit);
+        reg [5:0] k;
+        reg       more, equal;
+        integer   b;
+        begin
+            k     = limit[5:0];
+            more  = 1'b0;
+            equal = 1'b1;
+            for (b = 5; b >= 0; b = b - 1) begin
+                more  = more | (equal & a[b] & !k[b]);
+                equal = equal & (a[b] ~^ k[b]);
+            end
+            at_least = more | equal;
+        end
+    endfunction
+
+    wire        left_next = !at_least(amount_next, 19);
+    wire [17:0] top_next;
+
+    genvar limit_bit;
+    generate
+        for (limit_bit = 0; limit_bit < 17; limit_bit = limit_bit + 1) begin : limit_bits
+            assign top_next[limit_bit] = at_least(amount_next, limit_bit + 2);
+        end
+    endgenerate
+    assign top_next[17] = 1'b0;
 
     always @(posedge clk)
         if (tok[11]) begin

@@ -135,6 +135,13 @@ products of c(n+1) at phases 2 to 4. It needs its own combine path for the
 fourth multiplier and has not been built or timed. It would also take back the
 Karatsuba form of et_1 rh_3 and et_2 rh_4 and its area.
 
+At 26 taps the four paths use every multiplier of the device: 25 per
+canceller, 13 per solver and one per guard. The solvers' normalization
+products (``SCALE_DSP``) need two more per path, 164 in all. The
+four-multiplier loop alone would free four, enough for one of the two
+products per solver, and it would give back about as many LUTs as that
+product saves (``runs/solver/area-3.rst``).
+
 Regressor ring and line
 -----------------------
 
@@ -154,10 +161,8 @@ single read port. The filter pass of sample n reads x(n+3-8g-i) in lane g
 at phase 10+i, and the update pass reads x(n-3-8g-i) at phase 3+i. Lane 0
 writes x(n+3) at phase 10 and takes it from the ring register on that
 cycle. Every other lane writes, at phase 9, the word that the lane before it
-reads last, which is its own first filter word of the next pass. The last
-lane still holds x(n-21) to x(n-28) when the tail of the field image needs
-them, so the tail reads that lane's line through two more copies and has no
-line of its own.
+reads last, which is its own first filter word of the next pass. The tail
+of the field image has no line and no read port of its own (see Tail taps).
 
 A clear with the tick of n empties the line after phase 3, and a reset
 empties it too. Both rewrite the 16 words of every RAM with zero over the
@@ -198,8 +203,19 @@ multiplier. Each multiplier takes four real products per tap, all eight
 slots of the sample, because the Karatsuba form would need its operand
 sums, a third lane-sum adder (k1) and two more carry chains for the step.
 
-The update forms v_re = xr er + xi ei and v_im = -xi er + xr ei, tap 24 at
-phases 4 to 7 and tap 25 at 8 to 11, with eta_3 taken from the port at phase
+The tail takes its x words from the operand registers of the last lane.
+The last update read of that lane leaves x(n-27) in its register at phase
+3, and the last filter read leaves x(n-21) there at phase 10. These are the
+words of tap 24 of sample n. Each is copied into a hold register in that
+cycle, and one sample later the copy is the word of tap 25. The tail
+therefore takes tap 25 first, from the hold register before it is
+overwritten, and tap 24 four cycles later from the copy just made. Both
+hold registers are cleared in every cycle in which the line is wiped, so
+they always equal the line word they stand for. Two more read copies of the
+last lane's line (16 TRELLIS_DPR16X4) did the same job before.
+
+The update forms v_re = xr er + xi ei and v_im = -xi er + xr ei, tap 25 at
+phases 4 to 7 and tap 24 at 8 to 11, with eta_3 taken from the port at phase
 4 and from a held copy after. Each product is added to the one before it,
 so v of the four parts is ready at phases 8, 10, 12 and 14. One serial step
 shifter takes the parts in turn. It uses rsh(v, s) = floor(v 2^-s) + v[s-1]
@@ -211,11 +227,12 @@ step that does not fit would.
 The four 24-bit tap parts sit in a ring that turns at every write, at
 phases 10, 12, 14 and 16. The part being updated is always at the bottom
 and the part just written at the top, where the filter multiplier reads it
-without a select. The filter puts -xr wa and xi wa in k3 and k2 while w_re
-is at the top (phases 11 and 12 for tap 24), and xr wb and xi wb in k2 and
-k3 while w_im is (13 and 14). k1 takes no tail product. The negated parts
--xi and -xr are kept as x - 1 and inverted in the operand selects, because
-a negation would put an inverter in front of its carry chain.
+without a select. The ring holds tap 25 below tap 24. The filter puts
+-xr wa and xi wa in k3 and k2 while w_re is at the top (phases 11 and 12
+for tap 25, 15 and 16 for tap 24), and xr wb and xi wb in k2 and k3 while
+w_im is (13 and 14, then 17 and 18). k1 takes no tail product. The negated
+parts -xi and -xr are kept as x - 1 and inverted in the operand selects,
+because a negation would put an inverter in front of its carry chain.
 
 Error loop
 ----------
@@ -267,31 +284,38 @@ set and stays set until reset, and the entry is taken as zero.
 Resources and timing
 --------------------
 
-The figures are those of commit f284303 in ``runs/canceller/ooc_timing.rst``
-(yosys statistics of the flattened netlist, nextpnr out of context at
-164 MHz, seeds 1 to 4). The breakdown by module is in
-``runs/canceller/area.rst``.
+The figures are those of commit d31d224 in ``runs/canceller/area.rst``
+(yosys statistics of the flattened netlist from ``flow/ooc/canceller/run.sh``,
+nextpnr out of context at 164 MHz, seeds 1 to 8). TRELLIS_COMB counts the
+RAM write ports and the carry feed cells that nextpnr adds, which the
+synthesis record now shows as cells.
 
 =====================  ==========  ==========
 Resource               24 taps     26 taps
 =====================  ==========  ==========
-LUT4                   3,800       4,238
-CCU2C                  1,099       1,187
-LUTs, two per CCU2C    5,998       6,612
-TRELLIS_DPR16X4        48          64
-TRELLIS_COMB (pnr)     6,704       7,438
-TRELLIS_FF             4,968       5,422
+LUT4                   3,813       4,206
+CCU2C                  1,053       1,140
+LUTs, two per CCU2C    5,919       6,486
+TRELLIS_DPR16X4        48          48
+TRELLIS_COMB (pnr)     6,565       7,156
+TRELLIS_FF             4,954       5,464
 EBR (DP16KD)           1           1
 MULT18X18D             23          25
-Fmax, seeds 1 to 4     166.1 /     166.1 /
-                       167.1 /     166.7 /
-                       162.2 /     162.1 /
-                       165.7       164.5
+Fmax mean, seeds 1-8   168.9       168.9
+Lowest seed            163.6 (1)   159.5 (3)
 =====================  ==========  ==========
+
+Short compares and clamps are written as bit tests or gates rather than
+with relational operators. Yosys maps a compare of five bits or more to a
+carry chain, and nextpnr adds a feed-in CCU2C to every chain, so a 6-bit
+compare against a constant takes eight logic cells in place of one to
+three LUT4.
 
 The 24-tap canceller is within the 6,000 LUTs that the device needs, but
 still above the estimate of about 5,000. The sixteen-way shift of C for a
-four-bit ``mu_shift`` accounts for about 80 LUT4 of it.
+four-bit ``mu_shift`` accounts for about 80 LUT4 of it. The two tail taps
+add 567 LUTs (591 logic cells) for the serial step shifter, the tail ring
+with its operand selects and the k2 and k3 lane sums of the tail products.
 
 On the routed device the worst clk_cxl paths of a293973 ran from the
 step-size schedule into the rounding constant and overflow mask of C
@@ -305,11 +329,13 @@ cycles, so that copy, one cycle old, is the same word when the ring address
 takes it at phase 7. At 24 taps bad9fd2 reaches 166.0, 169.6, 170.5 and
 164.6 MHz out of context on seeds 1 to 4.
 
-Both tap counts meet 164 MHz out of context on three of the four seeds.
-The margin is small against the spread between seeds (about 15 MHz), and
-the worst endpoint moves between the f select, the eta top-byte test, the
-gain rounding into tx_reg and d - f - c into the gain multiplier input,
-whose cycles the schedule fixes.
+Both tap counts meet 164 MHz out of context on seven of eight seeds. The
+release RTL met it on all eight, with the same mean at 26 taps and 0.9 MHz
+more at 24. The margin is small against the spread between seeds (about
+15 MHz), and the worst endpoint moves between the f select, the eta
+top-byte test, the gain rounding into tx_reg, d - f - c into the gain
+multiplier input and the capture reset of the entry words, whose cycles
+the schedule fixes.
 
 Verification
 ------------

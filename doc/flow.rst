@@ -238,6 +238,13 @@ synthesized alone (``runs/flow/full-synthesis-1.rst``).
 The report fails when a unit has fewer or more instances than the budget
 lists. The estimates are compared, never used as limits.
 
+The last column (cells) counts the LUT positions that nextpnr will pack:
+one per LUT4, two per CCU2C, six per TRELLIS_DPR16X4 (the RAM and its write
+port), and two more for the feed-in CCU2C of every carry chain and for the
+feed-out CCU2C of every chain whose carry-out is still connected. On the
+field and release netlists of the release RTL it gives 78,586 and 72,505
+against the 78,588 and 72,507 logic cells that nextpnr packed.
+
 Timing (``build/pnr-<seed>/timing.txt``) is built from the nextpnr log, its
 JSON report with ``--detailed-timing-report`` and the routed netlist.
 

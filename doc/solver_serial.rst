@@ -131,6 +131,14 @@ uses every MULT18X18D of the device and keeps the LUT form described below.
 Both forms give round(a * u / 2^17) three cycles after the operands, so the
 schedule is the same.
 
+The LUT form costs about 370 logic cells per product against the
+MULT18X18D form. ``SCALE_DSP`` at 26 taps would need 164 multipliers, eight
+more than the device has, because the cancellers take 25 each instead of
+the planned 24. The four-multiplier error loop of the canceller notes
+would free four of them, one product per solver, and the guard's multiplier
+moved into the canceller's free slots the other four
+(``runs/solver/area-3.rst``).
+
 Gated carry-chain cells
 -----------------------
 
@@ -204,7 +212,8 @@ adder through a ``solver_port`` cell. dE is held from tok[5] as the shift
 amount 18 - clamp(dE, -17, 18), which changes no pt, because a right shift
 by 17 leaves only the sign and a left shift by 18 saturates every nonzero
 value. The two saturation thresholds of a left shift are decoded from it
-once per sample, the thresholds are compared on carry chains, and the
+once per sample in LUTs (bit j of the upper one is set when the amount is
+at least j + 2), the thresholds are compared on carry chains, and the
 rescaled value enters port a of the multipliers through a
 ``solver_shift_port`` cell. Both
 directions are one right shift of {source, 18'd0} by that amount.
@@ -213,3 +222,28 @@ pt is taken, which the spare input of the port LUT ORs in. Products that
 start from a rescaled pt swap their operands for this. All of them are
 unconjugated, where the exchange of the two cross products does not change
 the sum.
+
+Resources
+---------
+
+Out of context (``flow/ooc/solver/run.sh``, flattened, commit 21fa39d) one
+``solver_path`` takes:
+
+=====================  ==========  ==========
+Resource               24 taps     26 taps
+=====================  ==========  ==========
+LUT4                   2,941       2,958
+CCU2C                  812         1,121
+LUTs, two per CCU2C    4,565       5,200
+TRELLIS_DPR16X4        67          67
+TRELLIS_COMB (pnr)     5,221       5,976
+TRELLIS_FF             4,683       4,978
+DP16KD                 6           6
+MULT18X18D             15          13
+=====================  ==========  ==========
+
+The 26-tap column is larger by the two LUT forms of ``solver_lmul``. Each
+has 16 carry chains, and nextpnr adds a feed-in cell to every chain, which
+is why TRELLIS_COMB grows more than the LUT count. clk_slv reaches 95.8 to
+104.0 MHz alone over eight seeds at 24 taps (``runs/solver/area-3.rst``),
+below the aim of 123 MHz.

@@ -462,3 +462,143 @@ Not met and not checked
   s at 35 and the overflow of a fitting step to 2^24 through the rounding
   carry are not reached in simulation. The second rests on the argument
   in the canceller notes.
+
+Fourth round: tail line and short compares
+==========================================
+
+The field synthesis of the release RTL (whole design, 26 taps) gives the
+four cancellers 27,126 LUTs, 680 per path more than the 24,405 of the
+release image. ``make canceller-stat`` gives 571 for the same step and the
+flattened out-of-context synthesis of ``flow/ooc/canceller/run.sh`` gives
+610. We looked for the rest and then took out what the tail and the short
+compares did not need.
+
+Cause
+-----
+
+Per path, the whole-design step from 24 to 26 taps is 440.5 LUT4, 88
+CCU2C and 16 TRELLIS_DPR16X4 (averaged over the four paths). The flattened
+out-of-context step is 438 LUT4, 86 CCU2C and the same 16 RAMs::
+
+    whole design   LUT4 14,893 -> 16,654   CCU2C 4,372 -> 4,724   DPR16X4 192 -> 256
+    run.sh, flat   LUT4  3,791 ->  4,229   CCU2C 1,100 -> 1,186   DPR16X4  48 ->  64
+
+- The synthesis record counts a DPR16X4 as four LUTs, and ``canceller-stat``
+  counts LUT4 and CCU2C only. The 16 RAMs are two more 32-bit read copies of
+  the last lane's line, one for each tail pass, and make 64 of the 680.
+- The LUT4 and CCU2C of the two syntheses agree within a few cells. The
+  kept hierarchy of ``canceller-stat`` (397 LUT4 and 87 CCU2C) stops abc at
+  module boundaries and is not the figure to compare with.
+- nextpnr packs a DPR16X4 into six LUT positions, four for the RAM and two
+  for its write port (TRELLIS_RAMW), so the 16 RAMs took 96 logic cells per
+  path.
+
+Every carry chain also costs more than its CCU2C cells. Yosys maps adds and
+compares of five bits or more to a chain, and nextpnr puts a feed-in CCU2C
+in front of every chain and a feed-out CCU2C behind one whose carry-out is
+connected. A 6-bit compare against a constant takes three CCU2C and the
+feed-in, eight logic cells, where its LUT form takes one to three LUT4. The
+26-tap canceller had 110 chains, and the pack of its netlist holds 440
+carry LUT positions more than its 1,187 CCU2C, a feed-in and a feed-out
+CCU2C per chain, since the out-of-context script does not disconnect
+unused carry-outs as ``flow/carry.py`` does in the flow.
+
+Changes
+-------
+
+- 04ec885 takes the tail words from the operand registers of the last
+  lane. x(n-27) is there at phase 3 and x(n-21) at phase 10, the words of
+  tap 24. A hold register copies each, and one sample later the copy is the
+  word of tap 25, so the tail now takes tap 25 first. The hold registers
+  are cleared whenever the line is wiped. The two read copies (16 DPR16X4)
+  and the tail read addresses go, for 64 flip-flops. The unit testbench
+  reads the tail ring in the new order.
+- d31d224 writes the short compares as bit tests or gates: the eighteen
+  limits ``right <= i + 14`` of the saturation test in ``canceller_move``
+  (ten chains), the clamps of ``right_move`` and ``right_other``, the clamp
+  of the step shift at 58 and the rounding constant (8192 shifted by
+  ``k_ahead`` instead of 1 shifted by 13 + ``k_ahead``). ``right_other`` is
+  now 31 + cur_E - next_E from ``base_et``, which always holds 31 + cur_E, so
+  it has one subtraction and the clamp of ``right_move``. Each identity was
+  checked over every input value, and the functions ``exp_step``,
+  ``right_of`` and the unused ``move18`` are gone.
+
+Adders and counters stay on chains. A 5- to 10-bit counter in LUTs needs
+about as many LUT4 as its chain and feed-in take, and the chains of
+``top_re``, ``low_re`` and the loop combine are shaped for timing.
+
+Both commits pass ``make canceller-sim`` and ``make canceller-sim-field``
+(eight cases each, bit-exact, the corrupted vector and the bad tag caught).
+``make lint`` passes, and the same Verilator lint with ``TAPS`` 26 and
+``IMAGE`` 1 gives no warning.
+
+Results
+-------
+
+Flattened synthesis of ``flow/ooc/canceller/run.sh`` and the nextpnr pack
+of the same netlist (TRELLIS_COMB includes the RAM write cells and the
+carry feeds). 9bf18b2 is the release RTL.
+
+=========  ====  ======  =====  ============  =======  =====  ============
+Commit     Taps  LUT4    CCU2C  LUT4+2CCU2C   DPR16X4  FF     TRELLIS_COMB
+=========  ====  ======  =====  ============  =======  =====  ============
+9bf18b2    24    3,791   1,100  5,991         48       4,977  6,697
+d31d224    24    3,813   1,053  5,919         48       4,954  6,565
+9bf18b2    26    4,229   1,186  6,601         64       5,431  7,427
+04ec885    26    4,205   1,187  6,579         48       5,487  7,309
+d31d224    26    4,206   1,140  6,486         48       5,464  7,156
+=========  ====  ======  =====  ============  =======  =====  ============
+
+The 26-tap canceller packs into 271 logic cells fewer per path, 1,084 in
+the field image. The step from 24 to 26 taps is now 591 logic cells. That
+is the tail itself: the serial step shifter (236 LUT4), the tail ring with
+its operand selects, and the k2 and k3 lane sums of the tail products.
+
+The whole field image, synthesized on an export of 21fa39d with ``make
+build/flow/field/synth/repeater_top.json``, against the field synthesis of
+the release RTL (LUT as in the synthesis record, cells as in its new column,
+which also counts the RAM write ports and the carry feeds)::
+
+    release RTL   canceller  27,126 LUT  28,630 cells   total  74,304 LUT  78,586 cells
+    21fa39d       canceller  26,420 LUT  27,572 cells   total  73,183 LUT  76,973 cells
+
+Per path the canceller drops from 6,782 to 6,605 LUTs and from 7,158 to
+6,893 cells, 265 cells against the 271 out of context. The field image
+needs 76,973 of 83,640 logic cells (92%) instead of 78,588 (94%), before
+the guard work. The guard lost 243 LUTs in the same run without a change
+of its own, so a unit's figure in the whole-design synthesis moves by a few
+hundred LUTs when another unit changes.
+
+Timing
+------
+
+Fmax in MHz from ``flow/ooc/canceller/run.sh`` at 164 MHz, each commit's
+export synthesized once per tap count and the seeds run three side by
+side:
+
+=========  ====  ================================================  =====
+Commit     Taps  Seeds 1 to 8                                      Mean
+=========  ====  ================================================  =====
+9bf18b2    24    166.03, 169.61, 170.47, 164.61, 170.18, 170.04,   169.8
+                 174.83, 172.50
+d31d224    24    163.64, 167.25, 169.03, 173.22, 173.34, 164.07,   168.9
+                 168.61, 171.82
+9bf18b2    26    168.15, 169.87, 169.46, 171.35, 170.04, 165.89,   168.8
+                 166.89, 168.83
+04ec885    26    164.42, 162.44, 171.12, 173.37 (seeds 1 to 4)
+d31d224    26    165.78, 173.64, 159.52, 170.07, 167.17, 172.74,   168.9
+                 175.90, 166.50
+=========  ====  ================================================  =====
+
+Seeds 1 to 4 of 9bf18b2 at 24 taps repeat the figures of bad9fd2 to the
+hundredth, since the canceller netlist has not changed since. No worst path
+of the new commits runs through a changed cell. The three runs below
+164 MHz end in logic that both commits leave alone::
+
+    real_q -> two LUTs -> LSR of cap_rh (144 flip-flops)       6.11 ns  d31d224, 24 taps, seed 1
+    d - f - c chain -> gain_limit select -> other_im           6.27 ns  d31d224, 26 taps, seed 3
+    chain of gain_b.mult.a -> LUT -> register before move      6.16 ns  04ec885, 26 taps, seed 2
+
+Routing takes 4.2 to 5.1 ns of each. Over eight seeds the mean is that of
+the release RTL at 26 taps and 0.9 MHz lower at 24 taps, against a
+standard deviation of 1.8 to 5.3 MHz between seeds.

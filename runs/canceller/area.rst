@@ -535,6 +535,8 @@ Both commits pass ``make canceller-sim`` and ``make canceller-sim-field``
 Results
 -------
 
+``make canceller-stat`` (hierarchy kept) gives 6,021 and 6,592 LUT4
+equivalents at 24 and 26 taps on 9bf18b2, and 5,939 and 6,495 on d31d224.
 Flattened synthesis of ``flow/ooc/canceller/run.sh`` and the nextpnr pack
 of the same netlist (TRELLIS_COMB includes the RAM write cells and the
 carry feeds). 9bf18b2 is the release RTL.
@@ -602,3 +604,27 @@ of the new commits runs through a changed cell. The three runs below
 Routing takes 4.2 to 5.1 ns of each. Over eight seeds the mean is that of
 the release RTL at 26 taps and 0.9 MHz lower at 24 taps, against a
 standard deviation of 1.8 to 5.3 MHz between seeds.
+
+One fix was tried on top of d31d224 and dropped. A register that holds
+real_q && match_q takes one LUT level off the capture reset of cap_rh. It
+gave 165.10, 164.66, 163.21 and 173.82 MHz at 24 taps and 166.61, 166.89,
+165.89 and 162.39 MHz at 26 taps (seeds 1 to 4), so each tap count kept
+one seed below 164 MHz. Seed 4 at 26 taps ended in the same reset, behind
+the phase flop and 5.12 ns of routing to its 144 flip-flops.
+
+Not met and not checked
+-----------------------
+
+- 164 MHz out of context is missed on one seed of eight at each tap
+  count: seed 1 at 24 taps (163.64 MHz), which ``make full`` runs as
+  ``canceller-ooc-1``, and seed 3 at 26 taps (159.52 MHz). The release RTL
+  met every seed. 04ec885 alone leaves the 24-tap netlist as it was and
+  missed seed 2 at 26 taps (162.44 MHz). The capture reset and the d - f -
+  c path into the gain stage, where these runs end, are not changed.
+- The four-multiplier error loop was not built (see the solver area record
+  at 26 taps for what it would free).
+- The field image was synthesized, not placed or routed.
+- The hold registers are checked against the model by the unit cases
+  only. Every case starts from a reset, and the mode, full and stress cases
+  clear the line in mid-stream. The 26-tap image has no top-level
+  testbench run.

@@ -530,7 +530,9 @@ about as many LUT4 as its chain and feed-in take, and the chains of
 Both commits pass ``make canceller-sim`` and ``make canceller-sim-field``
 (eight cases each, bit-exact, the corrupted vector and the bad tag caught).
 ``make lint`` passes, and the same Verilator lint with ``TAPS`` 26 and
-``IMAGE`` 1 gives no warning.
+``IMAGE`` 1 gives no warning. ``make sim`` passed on 7ad5827, which has the
+RTL of both commits and of the solver change (16 of 16 top-level cases, 24
+taps).
 
 Results
 -------

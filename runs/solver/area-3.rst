@@ -85,7 +85,7 @@ for every amount, which replaces the subtraction 18 - amount, its shift of
 a constant and the compare of amount against 18. Both identities were
 checked over every amount. The change saves 37 logic cells per solver at
 24 taps and 25 at 26. ``make solver-sim``, ``make solver-sim-field``
-(ten cases each, bit-exact, the corrupted vector caught) and ``make
+(nine cases each, bit-exact, the corrupted vector caught) and ``make
 solver-cells`` pass.
 
 The counters of the serial core (``slot``, ``fill``) and the FIFO pointers
@@ -154,5 +154,6 @@ Not met and not run
   per CCU2C, beside 67 DPR16X4). Where they go
   is in the second area record, and no multiplier slot is free to take a
   LUT product.
-* The whole design was synthesized, not placed. ``make sim`` was not run on
-  this change, and the 26-tap solver was timed on two seeds only.
+* The whole design was synthesized, not placed. ``make sim`` passed on
+  7ad5827 (16 of 16 top-level cases, 24 taps). The 26-tap solver was timed
+  on two seeds only.

@@ -567,9 +567,14 @@ which also counts the RAM write ports and the carry feeds)::
     21fa39d       canceller  26,420 LUT  27,572 cells   total  73,183 LUT  76,973 cells
 
 Per path the canceller drops from 6,782 to 6,605 LUTs and from 7,158 to
-6,893 cells, 265 cells against the 271 out of context. The field image
-needs 76,973 of 83,640 logic cells (92%) instead of 78,588 (94%), before
-the guard work. The guard lost 243 LUTs in the same run without a change
+6,893 cells, 265 cells against the 271 out of context. nextpnr
+(``--pack-only`` with the LPF, then ``flow/fit.py``) packs the field
+netlist of 21fa39d into 76,975 of 83,640 logic cells (92%) instead of
+78,588 (94%), before the guard work::
+
+    TRELLIS_COMB     76975 of 83640     92%  fits
+    TRELLIS_RAMW       540 of 10455      5%  fits
+    fit: the design fits the device The guard lost 243 LUTs in the same run without a change
 of its own, so a unit's figure in the whole-design synthesis moves by a few
 hundred LUTs when another unit changes.
 
@@ -625,7 +630,7 @@ Not met and not checked
   c path into the gain stage, where these runs end, are not changed.
 - The four-multiplier error loop was not built (see the solver area record
   at 26 taps for what it would free).
-- The field image was synthesized, not placed or routed.
+- The field image was synthesized and packed, not placed or routed.
 - The hold registers are checked against the model by the unit cases
   only. Every case starts from a reset, and the mode, full and stress cases
   clear the line in mid-stream. The 26-tap image has no top-level

@@ -154,6 +154,6 @@ Not met and not run
   per CCU2C, beside 67 DPR16X4). Where they go
   is in the second area record, and no multiplier slot is free to take a
   LUT product.
-* The whole design was synthesized, not placed. ``make sim`` passed on
+* The whole design was synthesized and packed, not placed. ``make sim`` passed on
   7ad5827 (16 of 16 top-level cases, 24 taps). The 26-tap solver was timed
   on two seeds only.

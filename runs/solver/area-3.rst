@@ -125,8 +125,8 @@ Commit     Taps  Seeds 1 to 8
                  93.06, 99.58 (mean 99.4)
 21fa39d    24    97.98, 101.99, 102.03, 103.97, 97.61, 98.32, 101.55, 95.80
                  (mean 99.9)
-9bf18b2    26    100.96, 100.32 (seeds 1 and 2)
-21fa39d    26    101.74, 103.92 (seeds 1 and 2)
+9bf18b2    26    100.96, 100.32, 98.90, 100.12 (seeds 1 to 4)
+21fa39d    26    101.74, 103.92, 101.17, 102.52 (seeds 1 to 4)
 =========  ====  ==========================================================
 
 Every worst clk_slv path is the loop step, from a loop multiplier through
@@ -156,4 +156,4 @@ Not met and not run
   LUT product.
 * The whole design was synthesized and packed, not placed. ``make sim`` passed on
   7ad5827 (16 of 16 top-level cases, 24 taps). The 26-tap solver was timed
-  on two seeds only.
+  on seeds 1 to 4 only.

@@ -31,10 +31,6 @@ Shown = namedtuple("Shown", "cause hold iso_valid iso_lp event_kind event_index"
 
 # INTEGER OPERATORS
 
-def rnd(v, s):
-    return v if s == 0 else (v + (1 << (s - 1))) >> s
-
-
 def sat(v, b):
     top = (1 << (b - 1)) - 1
     return top if v > top else -top - 1 if v < -top - 1 else v
@@ -45,7 +41,7 @@ def clamp(v, low, high):
 
 
 def q12(v):
-    return sat(rnd(v, 4), 12)
+    return sat((v + 8) >> 4, 12)
 
 
 LOG_TABLE = [3, 9, 14, 17, 20, 21, 22, 22, 21, 20, 18, 16, 13, 10, 6, 2]
@@ -75,6 +71,11 @@ def db_to_lp(db):
 def scale(v, shift):
     """Shift towards the output scale, flooring, with no adder before the multipliers."""
     return sat(v << -shift if shift < 0 else v >> shift, 12)
+
+
+def scale_shift(s):
+    """Right shift that brings the estimate near the output scale, -3..4."""
+    return min(13 - s.target.bit_length(), SCALE_MAX)
 
 
 def magnitude(re, im):
@@ -283,14 +284,18 @@ class Guard:
     def _measure(self, s):
         sums = [sum(v) for v in zip(*self.corr)]
         mag = magnitude(sums[0], sums[1])
-        log_e, log_y = log2p(sums[2]), log2p(sums[3])
+        log_t, log_y = log2p(sums[2]), log2p(sums[3])
         gain = self.gain_acc >> 8
+        gain_log = log2p(gain)
+        # pt is G^2 |e|^2 / 2^16 and py is |y|^2 / 2^(2 shift), so the share
+        # of y in the residual takes L(G^2) and the scale shift back out
+        share = log_y - log_t + 2 * gain_log + 512 * scale_shift(s) - 4096
         return dict(
             gain=gain,
-            gain_log=log2p(gain),
+            gain_log=gain_log,
             rise=log2p(self.pts << (SLOW_SHIFT - FAST_SHIFT)) - log2p(self.ptl),
-            coherent=mag > 0 and 2 * log2p(mag) - log_e - log_y >= -s.rho_lp
-            and log_y - log_e >= -s.share_lp
+            coherent=mag > 0 and 2 * log2p(mag) - log_t - log_y >= -s.rho_lp
+            and share >= -s.share_lp
             and sums[3] <= (self.pyl >> (SLOW_SHIFT - 2)) << STEADY_SHIFT,
             saturated=bin(self.sat_hist).count("1"),
             tx_level=log2p(self.ptl) - (SLOW_SHIFT << 8) - FULL_SCALE_LP if self.ptl else None,
@@ -369,21 +374,19 @@ class Guard:
         self.x_hist = [(q12(x[0]), q12(x[1]))] + self.x_hist[:-1]
         xr, xi = self.x_hist[0]
 
-        # residual and estimate at the output scale
-        shift = min(13 - s.target.bit_length(), SCALE_MAX)
-        er, ei = (scale(v, shift) for v in e)
+        # the transmitted sample is correlated with the estimate at the output scale
+        shift = scale_shift(s)
         yr, yi = (scale(dv - ev, shift) for dv, ev in zip(d, e))
-        self.corr = [(er * yr + ei * yi, ei * yr - er * yi,
-                      er * er + ei * ei, yr * yr + yi * yi)] + self.corr[:-1]
-
         pt = tr * tr + ti * ti
+        self.corr = [(tr * yr + ti * yi, ti * yr - tr * yi, pt, yr * yr + yi * yi)] + self.corr[:-1]
+
         self.pts += pt - (self.pts >> FAST_SHIFT)
         self.ptl += pt - (self.ptl >> SLOW_SHIFT)
         self.pyl += self.corr[0][3] - (self.pyl >> SLOW_SHIFT)
         self.sat_hist = ((self.sat_hist << 1) | saturated(tx)) & 0xFF
-        return tr, ti, xr * xr + xi * xi
+        return tr, ti, pt
 
-    def _estimate(self, tr, ti, px, s, live):
+    def _estimate(self, tr, ti, pt, s, live):
         # the sample after a restart order is dropped, the one after that starts the block
         if self.restart_wait:
             self.restart_wait -= 1
@@ -424,7 +427,7 @@ class Guard:
         xr, xi = self.x_hist[k]
         cr, ci = self.acc[self.bank][k] or (0, 0)
         self.acc[self.bank][k] = (cr + tr * xr + ti * xi, ci + ti * xr - tr * xi)
-        self.pxb += px
+        self.pxb += pt
         self.lag_iso += 1
         if self.lag_iso == TAPS:
             self.lag_iso = 0
@@ -450,8 +453,8 @@ class Guard:
         s = Settings(self.words)
         m = self._measure(s)
         live = not self.out.mute
-        tr, ti, px = self._absorb(d, e, x, tx, s)
-        self._estimate(tr, ti, px, s, live)
+        tr, ti, pt = self._absorb(d, e, x, tx, s)
+        self._estimate(tr, ti, pt, s, live)
         if not self.first:
             self._advance(s)
         clear = self._sequence(s, index, rx_ready, slip, clock_lost)

@@ -183,7 +183,7 @@ def test_zero_gain_ramps_up_again():
 def stationary_run(g, rng, samples, first, changes=None):
     """Random transmit and reference samples with no residual, so nothing trips.
 
-    Returns the reference power of every sample that went out unmuted."""
+    Returns the transmit power of every sample that went out unmuted."""
     powers = []
     for n in range(first, first + samples):
         tx = tuple(int(v) for v in rng.integers(-4000, 4000, 2))
@@ -191,7 +191,7 @@ def stationary_run(g, rng, samples, first, changes=None):
         live = not g.out.mute
         words = (changes or {}).get(n)
         g.step((0, 0), (0, 0), x, tx, n, words=words)
-        powers.append((n, live, q12(x[0]) ** 2 + q12(x[1]) ** 2))
+        powers.append((n, live, q12(tx[0]) ** 2 + q12(tx[1]) ** 2))
     return powers
 
 

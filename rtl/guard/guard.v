@@ -210,14 +210,12 @@ module guard (
     wire signed [15:0] d_re = d_held[31:16];
     wire signed [15:0] d_im = d_held[15:0];
 
-    reg  signed [18:0] raw_re, raw_im, est_re, est_im;
-    reg  signed [11:0] tr, ti, xr, xi, er, ei, yr, yi;
+    reg  signed [18:0] est_re, est_im;
+    reg  signed [11:0] tr, ti, xr, xi, yr, yi;
     reg                sat_flag;
 
     always @(posedge clk)
         if (ph[1]) begin
-            raw_re   <= {e_re[17], e_re};
-            raw_im   <= {e_im[17], e_im};
             est_re   <= $signed({{3{d_re[15]}}, d_re}) - {e_re[17], e_re};
             est_im   <= $signed({{3{d_im[15]}}, d_im}) - {e_im[17], e_im};
             tr       <= q12(tx_in[31:16]);
@@ -228,38 +226,11 @@ module guard (
                      || tx_in[15:0] == 16'h7FFF || tx_in[15:0] == 16'h8000;
         end
 
-    // The estimate's shifter pair takes a copy of the shift: one register
-    // for both pairs reached them through 2.48 ns of routing (the guard
-    // alone at 60670a9, seed 2). The copy has an asynchronous reset, so that
-    // yosys does not merge it with the other. Both are loaded in cycle 1,
-    // before either pair is read.
-    reg [2:0] shift_est;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            shift_est <= 3'd7;
-        else if (ph[1])
-            shift_est <= (target_nz && target_msb[3:0] > 4'd8) ? shift_from_msb[2:0] : 3'd7;
-
-    // The residual and the estimate have a shifter pair each. One shared
-    // pair needed a select that reached its 38 multiplexers through 3.45 ns
-    // of routing on the device (place and route 4, seed 1), which made these
-    // the slowest paths of the guard.
-    wire signed [11:0] scaled_raw_re = scale12(raw_re, shift);
-    wire signed [11:0] scaled_raw_im = scale12(raw_im, shift);
-    wire signed [11:0] scaled_est_re = scale12(est_re, shift_est);
-    wire signed [11:0] scaled_est_im = scale12(est_im, shift_est);
-
-    always @(posedge clk) begin
-        if (ph[2]) begin
-            er <= scaled_raw_re;
-            ei <= scaled_raw_im;
-        end
+    always @(posedge clk)
         if (ph[3]) begin
-            yr <= scaled_est_re;
-            yi <= scaled_est_im;
+            yr <= scale12(est_re, shift);
+            yi <= scale12(est_im, shift);
         end
-    end
 
     // PRODUCTS
     reg  signed [11:0] xk_re, xk_im;          // x(n - k)
@@ -268,11 +239,12 @@ module guard (
     wire               slot_9 = ph[9] && !e_square;
     wire               slot_r = ph[9] && e_square;
 
-    wire [11:0] a_x = {12{ph[2]}} & tr | {12{ph[3] | ph[4]}} & er | {12{ph[5]}} & ei
-                    | {12{ph[6]}} & yr | {12{ph[7]}} & xr | {12{ph[8]}} & tr
-                    | {12{slot_9}} & ti | {12{slot_r}} & window_re;
-    wire [11:0] a_y = {12{ph[2]}} & tr | {12{ph[3]}} & er | {12{ph[4] | ph[5] | ph[6]}} & yr
-                    | {12{ph[7]}} & xr | {12{ph[8] | slot_9}} & xk_re | {12{slot_r}} & window_re;
+    // slots 2, 3 and 7 all square tx, for the meters, the window and P
+    wire        a_tt = ph[2] | ph[3] | ph[7];
+    wire [11:0] a_x = {12{a_tt | ph[4] | ph[8]}} & tr | {12{ph[5] | slot_9}} & ti
+                    | {12{ph[6]}} & yr | {12{slot_r}} & window_re;
+    wire [11:0] a_y = {12{a_tt}} & tr | {12{ph[4] | ph[5] | ph[6]}} & yr
+                    | {12{ph[8] | slot_9}} & xk_re | {12{slot_r}} & window_re;
     // Multiplier B negates its multiplicand in the cycle that selects it, so
     // that select has a phase line of its own: the select of the shared
     // line reached it through 3.44 ns of routing from a flop with a large
@@ -289,11 +261,11 @@ module guard (
 
     wire        b_slot_9 = b_phase[9] && !e_square;
     wire        b_slot_r = b_phase[9] && e_square;
-    wire [11:0] b_x = {12{b_phase[2]}} & ti | {12{b_phase[3] | b_phase[4]}} & ei | {12{b_phase[5]}} & er
-                    | {12{b_phase[6]}} & yi | {12{b_phase[7]}} & xi | {12{b_phase[8]}} & ti
-                    | {12{b_slot_9}} & tr | {12{b_slot_r}} & window_im;
-    wire [11:0] b_y = {12{ph[2]}} & ti | {12{ph[3]}} & ei | {12{ph[4] | ph[5] | ph[6]}} & yi
-                    | {12{ph[7]}} & xi | {12{ph[8] | slot_9}} & xk_im | {12{slot_r}} & window_im;
+    wire        b_tt = b_phase[2] | b_phase[3] | b_phase[7];
+    wire [11:0] b_x = {12{b_tt | b_phase[4] | b_phase[8]}} & ti | {12{b_phase[5] | b_slot_9}} & tr
+                    | {12{b_phase[6]}} & yi | {12{b_slot_r}} & window_im;
+    wire [11:0] b_y = {12{a_tt}} & ti | {12{ph[4] | ph[5] | ph[6]}} & yi
+                    | {12{ph[8] | slot_9}} & xk_im | {12{slot_r}} & window_im;
 
     wire signed [25:0] product_a, product_b;
     reg  [2:0]         negate;
@@ -311,7 +283,7 @@ module guard (
         q <= negate[2] ? product_a[24:0] - product_b[24:0] : product_a[24:0] + product_b[24:0];
 
     // TRANSMIT AND ESTIMATE METERS
-    // q holds pt in cycle 6, pe 7, cr 8, ci 9, py 10, px 11, lr 12 and li 13
+    // q holds pt in cycles 6, 7 and 11, cr 8, ci 9, py 10, lr 12 and li 13
     reg  [26:0] pts, leak_ts;
     reg  [33:0] ptl, pyl, leak_tl, leak_yl;
     reg  [7:0]  sat_hist;
@@ -384,9 +356,9 @@ module guard (
                 q_history[k] <= q_history[k - 1];
         end
 
-    // sums after the updates: pe in entry 2 in cycle 9, cr in entry 2 and ci in
+    // sums after the updates: pt in entry 2 in cycle 9, cr in entry 2 and ci in
     // entry 3 in cycle 10, py in entry 3 from cycle 11
-    wire signed [26:0] sum_pe = ring_sum[2];
+    wire signed [26:0] sum_pt = ring_sum[2];
     wire signed [26:0] sum_cr = ring_sum[2];
     wire signed [26:0] sum_ci = ring_sum[3];
     wire signed [26:0] sum_py = ring_sum[3];
@@ -441,7 +413,7 @@ module guard (
                             : (block_pick == 2'd1) ? {14'd0, read_max} : read_pxb;
     wire [39:0] log_in = {40{ph[7]}}  & {6'd0, pts, 7'd0}
                        | {40{ph[8]}}  & {6'd0, ptl}
-                       | {40{ph[9]}}  & {14'd0, sum_pe[25:0]}
+                       | {40{ph[9]}}  & {14'd0, sum_pt[25:0]}
                        | {40{ph[10]}} & {2'd0, block_value}
                        | {40{ph[11]}} & {24'd0, gain_acc[23:8]}
                        | {40{ph[12]}} & {14'd0, sum_py[25:0]}
@@ -454,7 +426,7 @@ module guard (
                         .msb(log_msb), .zero(log_zero), .result(log_v));
 
     // results of sample n - 1 as the decision of sample n reads them
-    reg  [15:0] log_pts, log_ptl, log_e, log_g, log_y, log_p;
+    reg  [15:0] log_pts, log_ptl, log_t, log_g, log_y, log_p;
     reg  [4:0]  read_shift;
     reg  signed [19:0] loop_base, loop_new, loop_iso, iso_base;
     reg  [1:0]  source_1, source_2;
@@ -463,7 +435,7 @@ module guard (
         if (rst) begin
             log_pts   <= 16'd0;
             log_ptl   <= 16'd0;
-            log_e     <= 16'd0;
+            log_t     <= 16'd0;
             log_g     <= 16'd0;
             log_y     <= 16'd0;
             log_p     <= 16'd0;
@@ -478,7 +450,7 @@ module guard (
         end else begin
             if (ph[10]) log_pts <= log_v;
             if (ph[11]) log_ptl <= log_v;
-            if (ph[12]) log_e   <= log_v;
+            if (ph[12]) log_t   <= log_v;
             if (ph[14]) log_g   <= log_v;
             if (ph[15]) log_y   <= log_v;
             if (ph[10]) block_source <= block_pick;
@@ -511,7 +483,7 @@ module guard (
     reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
     reg [10:0] c_rise, c_cut_max, c_cut_min;
     reg [8:0]  c_rho;
-    reg [10:0] c_share;
+    reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
     reg [3:0]  c_rounds, c_sat_count;
     reg [15:0] idx_effect, idx_bulk;
     reg        c_down, c_slip;
@@ -528,7 +500,7 @@ module guard (
             c_limit     <= s_limit;
             c_rise      <= {s_trip[5:0], 5'd0};
             c_rho       <= {s_trip[10:6], 4'd0};
-            c_share     <= {s_trip[15:11], 6'd0};
+            c_share     <= $signed({3'd0, s_trip[15:11], 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
             c_rounds    <= (s_trip[19:16] < 4'd2) ? 4'd2 : (s_trip[19:16] > 4'd10) ? 4'd10 : s_trip[19:16];
             c_cut_max   <= {s_trip[23:20], 7'd0};
             c_sat_count <= s_trip[27:24];
@@ -651,7 +623,7 @@ module guard (
     reg                consume;
     reg                arm_above;
     reg  signed [16:0] rise_max;
-    reg  signed [17:0] rho_less_e, share_less_e;
+    reg  signed [17:0] rho_less_t, share_less_t;
     reg  [24:0]        ramp_sum;
     reg  signed [24:0] ramp_diff;
     reg                tx_trip;
@@ -664,7 +636,8 @@ module guard (
     reg  [23:0]        ramp_gain;
     reg  signed [20:0] word_corr, word_other, word_iso;
     reg  signed [19:0] floor_corr;
-    reg                share_ok, iso_cut, other_cut, corr_over, other_over;
+    reg                iso_cut, other_cut, corr_over, other_over;
+    reg  signed [18:0] share_y;
     reg  [3:0]         other_cause;
     reg  signed [15:0] iso_lp_new;
     reg                gain_nonzero;
@@ -687,11 +660,11 @@ module guard (
         if (rst) begin
             rise <= 17'sd0; excess_tx <= 19'sd0; ptl_nonzero <= 1'b0; ramp_up <= 1'b0;
             ramp_down <= 1'b0; iso_wait <= WAIT_NONE; consume <= 1'b0; arm_above <= 1'b0;
-            rise_max <= 17'sd0; rho_less_e <= 18'sd0; share_less_e <= 18'sd0; ramp_sum <= 25'd0;
+            rise_max <= 17'sd0; rho_less_t <= 18'sd0; share_less_t <= 18'sd0; ramp_sum <= 25'd0;
             ramp_diff <= 25'sd0; tx_trip <= 1'b0; looks_after <= 4'd0; corr_reach <= 1'b0;
             corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_sat <= 19'sd0;
             sat_trip <= 1'b0; ramp_gain <= 24'd0; word_corr <= 21'sd0; word_other <= 21'sd0;
-            word_iso <= 21'sd0; floor_corr <= 20'sd0; share_ok <= 1'b0; iso_cut <= 1'b0;
+            word_iso <= 21'sd0; floor_corr <= 20'sd0; share_y <= 19'sd0; iso_cut <= 1'b0;
             other_cut <= 1'b0; corr_over <= 1'b0; other_over <= 1'b0; other_cause <= 4'd0;
             iso_lp_new <= 16'sd0; gain_nonzero <= 1'b0; less_margin <= 20'sd0;
         end else begin
@@ -709,8 +682,8 @@ module guard (
                 arm_above    <= p_running && c_rise != 11'd0 && rise > $signed({6'd0, c_rise})
                              && p_looks == 4'd0;
                 rise_max     <= (rise > $signed({6'd0, c_cut_min})) ? rise : $signed({6'd0, c_cut_min});
-                rho_less_e   <= $signed({9'd0, c_rho}) - $signed({2'd0, log_e});
-                share_less_e <= $signed({7'd0, c_share}) - $signed({2'd0, log_e});
+                rho_less_t   <= $signed({9'd0, c_rho}) - $signed({2'd0, log_t});
+                share_less_t <= $signed({{4{c_share[13]}}, c_share}) - $signed({2'd0, log_t});
                 ramp_sum     <= {1'b0, gain_acc} + {9'd0, c_step};
                 ramp_diff    <= $signed({1'b0, gain_acc}) - $signed({9'd0, c_step});
                 tx_trip      <= !p_tx_waiting && c_limit != 16'd0 && ptl_nonzero
@@ -755,44 +728,39 @@ module guard (
                 other_over   <= iso_cut ? iso_over : sat_trip ? sat_over : tx_over;
                 other_cause  <= iso_cut ? CAUSE_ISO : sat_trip ? CAUSE_SAT : CAUSE_TX;
                 corr_over    <= excess_corr > $signed({8'd0, c_cut_max});
-                floor_corr   <= {rho_less_e[17], rho_less_e[17], rho_less_e} - $signed({4'd0, log_y_now});
-                share_ok     <= share_less_e + $signed({2'd0, log_y_now}) >= 18'sd0;
+                floor_corr   <= {rho_less_t[17], rho_less_t[17], rho_less_t} - $signed({4'd0, log_y_now});
+                share_y      <= {share_less_t[17], share_less_t} + $signed({3'd0, log_y_now});
                 iso_lp_new   <= (iso_full[20:15] == {6{iso_full[20]}}) ? iso_full[15:0]
                               : {iso_full[20], {15{!iso_full[20]}}};
             end
         end
 
-    // CORRELATION CHECK AND CUT WORDS, CYCLES 8 TO 10
+    // CORRELATION CHECK AND CUT WORD, CYCLES 8 TO 10
     reg         coherent;
-    reg  [13:0] parts_corr, parts_other, parts_cap;
+    reg  [13:0] parts;
     reg         take_corr;
 
+    // One exponent serves the cut and the isolation cap. When a cut is
+    // taken the cap it overwrites is never read, because every cut holds
+    // the ramp until the next estimate sets a new cap.
     wire        take_corr_now = corr_reach && !iso_cut && coherent;
-    // Each word has a shifter of its own, and both cut gains are registered
-    // in cycle 9 beside the pick, which selects between them in cycle 10. One
-    // shared shifter put the pick, the last signal of cycle 9, in front of
-    // its multiplexers (8.45 ns routed, and the slowest path of the guard
-    // alone).
-    reg  [15:0] cut_corr, cut_other;
-    wire [15:0] cut_gain = take_corr ? cut_corr : cut_other;
-    wire [15:0] shifted  = gain_from(parts_cap);
+    wire        cut_now       = take_corr_now || other_cut;
+    wire signed [20:0] word_now = take_corr_now ? word_corr : other_cut ? word_other : word_iso;
+    wire [15:0] shifted  = gain_from(parts);
+    wire [15:0] cut_gain = shifted;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            coherent <= 1'b0; parts_corr <= 14'h2000; parts_other <= 14'h2000;
-            parts_cap <= 14'h2000; take_corr <= 1'b0; cut_corr <= 16'd0; cut_other <= 16'd0;
+            coherent <= 1'b0; parts <= 14'h2000; take_corr <= 1'b0;
         end else begin
-            if (ph[8]) begin
-                coherent    <= log_mag_now != 16'd0 && steady && share_ok
-                            && $signed({3'd0, log_mag_now, 1'b0}) + $signed({floor_corr[19], floor_corr}) >= 21'sd0;
-                parts_corr  <= gain_parts(word_corr, gain_nonzero);
-                parts_other <= gain_parts(word_other, gain_nonzero);
-                parts_cap   <= gain_parts(word_iso, 1'b1);
-            end
+            if (ph[8])
+                // the share of y in the residual takes L(G^2) here, as pt holds G^2
+                coherent <= log_mag_now != 16'd0 && steady
+                         && {{2{share_y[18]}}, share_y} + twice_log_g >= 21'sd0
+                         && $signed({3'd0, log_mag_now, 1'b0}) + $signed({floor_corr[19], floor_corr}) >= 21'sd0;
             if (ph[9]) begin
                 take_corr <= take_corr_now;
-                cut_corr  <= gain_from(parts_corr);
-                cut_other <= gain_from(parts_other);
+                parts     <= gain_parts(word_now, gain_nonzero || !cut_now);
             end
         end
 

@@ -32,13 +32,13 @@ def watch(g):
     the lag, bank and readout counters around each call."""
     estimate = g._estimate
 
-    def wrapped(tr, ti, px, s, live):
+    def wrapped(tr, ti, pt, s, live):
         restarted = g.restart_wait == 1
         dropped = g.restart_wait > 1
         lag = 0 if restarted else g.lag_iso
         bank = 0 if restarted else g.bank
         readout = -1 if restarted else g.readout
-        estimate(tr, ti, px, s, live)
+        estimate(tr, ti, pt, s, live)
         accumulated = g.lag_iso != lag
         read = not dropped and live and readout >= 0
         assert live or not accumulated

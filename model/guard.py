@@ -2,7 +2,7 @@ import math
 from collections import namedtuple
 
 TAPS = 24
-BULK_MIN = 8
+BULK_MIN = 9              # a sample counts as sent once its last bit has left the pins
 BULK_MAX = 480
 SOLVER_AHEAD = 7         # K, samples the solver runs ahead
 HOLD_EXTRA = 32
@@ -13,7 +13,11 @@ LOOKS = 8                # decisions after the transmit power rises
 STEADY_SHIFT = 2         # estimate power may rise by 6 dB at most
 ISO_LATENCY = 2          # decisions from the end of a readout to its use
 ACT_DELAY = 2            # the decision of step n sets the controls of sample n + 2
-TX_HOLDOFF = 1024
+TX_HOLDOFF = 1024 + 32    # the slow meter restarts 32 samples after a limit cut
+TX_SNAP = 1024
+FREEZE_SNAP = 10          # decisions from FREEZE entry to the snap of the slow meter
+CUT_BIAS = 2              # a cut of any excess never raises the gain
+ROUNDS_MIN = 8            # the floor of a shorter block reads above -ISO_MARGIN
 FULL_SCALE_LP = 22 * 256
 L576 = 2350              # log2p(576), the 24 lags squared
 LOG_MIN = -32768
@@ -109,7 +113,7 @@ class Settings:
         self.rise_lp = (trip & 0x3F) << 5
         self.rho_lp = ((trip >> 6) & 0x1F) << 4
         self.share_lp = ((trip >> 11) & 0x1F) << 6
-        self.rounds = clamp((trip >> 16) & 0xF, 2, 10)
+        self.rounds = clamp((trip >> 16) & 0xF, ROUNDS_MIN, 10)
         self.cut_max_lp = ((trip >> 20) & 0xF) << 7
         self.sat_count = (trip >> 24) & 0xF
         self.cut_min_lp = ((trip >> 28) & 0xF) << 7
@@ -276,7 +280,7 @@ class Guard:
             self._enter_mute(s)
             self._event(EV_TRIP, index + ACT_DELAY)
             return
-        y = min(m["gain_log"] - ((excess + 1) >> 1), 4095)
+        y = min(m["gain_log"] - ((excess + 1) >> 1) - CUT_BIAS, 4095)
         self.gain_acc = (exp2p(y) if m["gain"] and y >= 0 else 0) << 8
         self.hold = True
         self._order_restart()
@@ -300,12 +304,19 @@ class Guard:
             saturated=bin(self.sat_hist).count("1"),
             tx_level=log2p(self.ptl) - (SLOW_SHIFT << 8) - FULL_SCALE_LP if self.ptl else None,
             running=self.seq == RUN,
+            freeze_armed=self.seq == FREEZE
+            and self.count < self.bulk_now + HOLD_EXTRA - 1 - FREEZE_SNAP,
         )
 
     def _decide(self, s, m, index):
         if self.seq == MUTE:
             return
         gain = m["gain"]
+
+        # the slow meter restarts once the first samples of FREEZE have entered
+        # the fast one, before their echo can return
+        if self.seq == FREEZE and self.count == self.bulk_now + HOLD_EXTRA - 1 - FREEZE_SNAP:
+            self._snap()
 
         # isolation estimate, the new cap steers the ramp from the next step on
         consumed = False
@@ -322,19 +333,22 @@ class Guard:
             self.hold = False
             # a zero gain gives L(G) = 0, so a block without reference power
             # still caps at the top and the ramp can lift the gain again
-            y = clamp(m["gain_log"] - ((excess + 1) >> 1), -1, 4095)
+            y = clamp(m["gain_log"] - ((excess + 1) >> 1) - CUT_BIAS, -1, 4095)
             self.gain_cap = exp2p(y) if y >= 0 else 0
             if gain and excess > 0:
                 self._cut(s, m, excess, CAUSE_ISO, index)
                 return
             self.alarm = 0
 
-        # fast trip on correlation
-        if m["running"] and s.rise_lp and m["rise"] > s.rise_lp and not self.looks:
+        # fast trip, on the rise alone in FREEZE, where the taps may be clear; the
+        # rise must also pass CUT_MIN there, as the snap holds only nine samples
+        threshold = max(s.rise_lp, s.cut_min_lp) if m["freeze_armed"] else s.rise_lp
+        armable = m["running"] or m["freeze_armed"]
+        if armable and s.rise_lp and m["rise"] > threshold and not self.looks:
             self.looks = LOOKS
         if self.looks:
             self.looks -= 1
-            if m["coherent"]:
+            if m["coherent"] or m["freeze_armed"]:
                 self.looks = 0
                 self._snap()
                 self._cut(s, m, max(m["rise"], s.cut_min_lp) + s.margin_lp, CAUSE_CORR, index)
@@ -351,6 +365,10 @@ class Guard:
         # transmit power limit
         if self.tx_wait:
             self.tx_wait -= 1
+            # the meter forgets the gain before the cut, so the next look sees
+            # only the new one
+            if self.tx_wait == TX_SNAP:
+                self._snap()
         elif s.tx_limit and m["tx_level"] is not None:
             excess = m["tx_level"] + s.tx_limit_lp
             if excess > 0:

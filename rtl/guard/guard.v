@@ -168,7 +168,7 @@ module guard (
             lost_seen <= lost_seen | lost_in;
         end
 
-    wire [8:0] bulk_clamped = (bulk_in[8:3] == 6'd0) ? 9'd8
+    wire [8:0] bulk_clamped = (bulk_in < 9'd9) ? 9'd9
                             : (bulk_in[8:5] == 4'hF && bulk_in[4:0] != 5'd0) ? 9'd480 : bulk_in;
 
     reg        s_adapt, s_host_mute;
@@ -427,8 +427,9 @@ module guard (
 
     // results of sample n - 1 as the decision of sample n reads them
     reg  [15:0] log_pts, log_ptl, log_t, log_g, log_y, log_p;
+    reg  signed [20:0] log_g_cut;     // 2 L(G) - 4, so that no cut raises the gain
     reg  [4:0]  read_shift;
-    reg  signed [19:0] loop_base, loop_new, loop_iso, iso_base;
+    reg  signed [19:0] loop_base, loop_new;
     reg  [1:0]  source_1, source_2;
 
     always @(posedge clk or posedge rst)
@@ -437,13 +438,12 @@ module guard (
             log_ptl   <= 16'd0;
             log_t     <= 16'd0;
             log_g     <= 16'd0;
+            log_g_cut <= -21'sd4;
             log_y     <= 16'd0;
             log_p     <= 16'd0;
             read_shift <= 5'd0;
             loop_new  <= 20'sd0;
             loop_base <= 20'sd0;
-            loop_iso  <= -20'sd4096;
-            iso_base  <= 20'sd0;
             block_source <= 2'd0;
             source_1  <= 2'd0;
             source_2  <= 2'd0;
@@ -452,6 +452,7 @@ module guard (
             if (ph[11]) log_ptl <= log_v;
             if (ph[12]) log_t   <= log_v;
             if (ph[14]) log_g   <= log_v;
+            if (ph[14]) log_g_cut <= {4'd0, log_v, 1'b0} - 21'sd4;
             if (ph[15]) log_y   <= log_v;
             if (ph[10]) block_source <= block_pick;
             if (ph[11]) source_1 <= block_source;
@@ -463,13 +464,9 @@ module guard (
                 log_p <= log_v;
             // loop = L(S) + 512 s + L(576) - 2 L(P)
             loop_base <= $signed({6'd0, read_shift, 9'd0}) + 20'sd2350 - $signed({3'd0, log_p, 1'b0});
-            // -4096 - loop, for ISOLATION = 2 L(G) - 4096 - loop
-            iso_base  <= -20'sd4096 - loop_base;
             if (ph[13] && source_2 == 2'd2) begin
                 loop_new <= (log_v == 16'd0 || log_p == 16'd0) ? -20'sd32768
                           : $signed({4'd0, log_v}) + loop_base;
-                loop_iso <= (log_v == 16'd0 || log_p == 16'd0) ? 20'sd28672
-                          : iso_base - $signed({4'd0, log_v});
             end
         end
 
@@ -501,7 +498,8 @@ module guard (
             c_rise      <= {s_trip[5:0], 5'd0};
             c_rho       <= {s_trip[10:6], 4'd0};
             c_share     <= $signed({3'd0, s_trip[15:11], 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
-            c_rounds    <= (s_trip[19:16] < 4'd2) ? 4'd2 : (s_trip[19:16] > 4'd10) ? 4'd10 : s_trip[19:16];
+            // a block shorter than 256 rounds reads its floor above -ISO_MARGIN
+            c_rounds    <= (s_trip[19:16] < 4'd8) ? 4'd8 : (s_trip[19:16] > 4'd10) ? 4'd10 : s_trip[19:16];
             c_cut_max   <= {s_trip[23:20], 7'd0};
             c_sat_count <= s_trip[27:24];
             c_cut_min   <= {s_trip[31:28], 7'd0};
@@ -566,6 +564,8 @@ module guard (
 
     reg         p_first, p_down, p_pend, p_hold, p_iso_valid, p_clear, p_restart, p_snap, p_start;
     reg         p_running, p_on;
+    reg         p_freeze;       // FREEZE after its snap, the looks fire on the rise alone
+    reg         p_tx_snap;      // the limit's hold-off reaches the snap of the slow meter
     reg  [1:0]  p_seq;
     reg  [8:0]  p_count, p_bulk, p_pend_bulk, p_limit;
     reg  [15:0] p_effect, p_event_at;
@@ -580,14 +580,16 @@ module guard (
         if (rst) begin
             p_first <= 1'b1; p_down <= 1'b0; p_pend <= 1'b0; p_hold <= 1'b1; p_iso_valid <= 1'b0;
             p_clear <= 1'b0; p_restart <= 1'b0; p_snap <= 1'b0; p_start <= 1'b0;
-            p_running <= 1'b0; p_on <= 1'b0; p_seq <= MUTE; p_count <= 9'd0; p_bulk <= 9'd8;
-            p_pend_bulk <= 9'd8; p_effect <= 16'd0; p_event_at <= 16'd0; p_event_kind <= 3'd0;
+            p_running <= 1'b0; p_on <= 1'b0; p_seq <= MUTE; p_count <= 9'd0; p_bulk <= 9'd9;
+            p_pend_bulk <= 9'd9; p_effect <= 16'd0; p_event_at <= 16'd0; p_event_kind <= 3'd0;
             p_looks <= 4'd0; p_cap <= 16'd0; p_tx_wait <= 11'd0; p_tx_waiting <= 1'b0;
-            round_last <= 10'd3; p_limit <= 9'd39;
+            round_last <= 10'd255; p_limit <= 9'd40; p_freeze <= 1'b0; p_tx_snap <= 1'b0;
         end else if (ph[5])
             p_limit <= p_bulk + 9'd31;
         else if (ph[3]) begin
             p_running    <= st_seq == RUN;
+            p_freeze     <= st_seq == FREEZE && st_count > 9'd10;
+            p_tx_snap    <= st_tx_wait == 11'd1025;
             p_cap        <= (c_target < gain_cap) ? c_target : gain_cap;
             p_tx_wait    <= st_tx_wait - 11'd1;
             p_tx_waiting <= st_tx_wait != 11'd0;
@@ -600,7 +602,7 @@ module guard (
             p_iso_valid  <= a_iso_valid;
             p_clear      <= a_clear;
             p_restart    <= a_start;
-            p_snap       <= to_run;
+            p_snap       <= to_run || a_seq == FREEZE && a_count == 9'd10;
             p_start      <= a_start;
             p_on         <= a_seq != MUTE;
             p_seq        <= a_seq;
@@ -622,6 +624,7 @@ module guard (
     reg  [1:0]         iso_wait;
     reg                consume;
     reg                arm_above;
+    reg  [10:0]        rise_threshold;
     reg  signed [16:0] rise_max;
     reg  signed [17:0] rho_less_t, share_less_t;
     reg  [24:0]        ramp_sum;
@@ -646,27 +649,26 @@ module guard (
                                  + {3'd0, sat_hist[3]} + {3'd0, sat_hist[4]} + {3'd0, sat_hist[5]}
                                  + {3'd0, sat_hist[6]} + {3'd0, sat_hist[7]};
     wire signed [20:0] twice_log_g = {4'd0, log_g, 1'b0};
-    wire signed [20:0] iso_full = twice_log_g + {loop_iso[19], loop_iso};
+    // ISOLATION = 2 L(G) - loop - 4096, the constant taken on the top nine bits
+    reg  signed [20:0] iso_diff;
+    wire signed [20:0] iso_full = {iso_diff[20:12] - 9'd1, iso_diff[11:0]};
     wire signed [20:0] excess_other = iso_cut ? excess_iso
                                     : sat_trip ? {{2{excess_sat[18]}}, excess_sat}
                                     : {{2{excess_tx[18]}}, excess_tx};
-    wire               iso_over = excess_iso > $signed({10'd0, c_cut_max});
-    wire               sat_over = excess_sat > $signed({8'd0, c_cut_max});
-    wire               tx_over  = excess_tx > $signed({8'd0, c_cut_max});
     reg  signed [19:0] less_margin;   // -ISO_MARGIN
     wire               cap_less = {p_cap, 8'd0} < gain_acc;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             rise <= 17'sd0; excess_tx <= 19'sd0; ptl_nonzero <= 1'b0; ramp_up <= 1'b0;
-            ramp_down <= 1'b0; iso_wait <= WAIT_NONE; consume <= 1'b0; arm_above <= 1'b0;
+            ramp_down <= 1'b0; iso_wait <= WAIT_NONE; consume <= 1'b0; arm_above <= 1'b0; rise_threshold <= 11'd0;
             rise_max <= 17'sd0; rho_less_t <= 18'sd0; share_less_t <= 18'sd0; ramp_sum <= 25'd0;
             ramp_diff <= 25'sd0; tx_trip <= 1'b0; looks_after <= 4'd0; corr_reach <= 1'b0;
             corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_sat <= 19'sd0;
             sat_trip <= 1'b0; ramp_gain <= 24'd0; word_corr <= 21'sd0; word_other <= 21'sd0;
             word_iso <= 21'sd0; floor_corr <= 20'sd0; share_y <= 19'sd0; iso_cut <= 1'b0;
             other_cut <= 1'b0; corr_over <= 1'b0; other_over <= 1'b0; other_cause <= 4'd0;
-            iso_lp_new <= 16'sd0; gain_nonzero <= 1'b0; less_margin <= 20'sd0;
+            iso_lp_new <= 16'sd0; iso_diff <= 21'sd0; gain_nonzero <= 1'b0; less_margin <= 20'sd0;
         end else begin
             if (ph[4]) begin
                 rise        <= $signed({1'b0, log_pts}) - $signed({1'b0, log_ptl_now});
@@ -675,11 +677,14 @@ module guard (
                 gain_nonzero <= gain_acc[23:8] != 16'd0;
                 less_margin <= -$signed({4'd0, c_margin});
                 ramp_up     <= gain_acc < {p_cap, 8'd0};
+                // FREEZE arms only above CUT_MIN as well, because its snap
+                // holds just nine samples of the wanted signal
+                rise_threshold <= p_freeze && c_cut_min > c_rise ? c_cut_min : c_rise;
                 ramp_down   <= cap_less;
             end
 
             if (ph[5]) begin
-                arm_above    <= p_running && c_rise != 11'd0 && rise > $signed({6'd0, c_rise})
+                arm_above    <= (p_running || p_freeze) && c_rise != 11'd0 && rise > $signed({6'd0, rise_threshold})
                              && p_looks == 4'd0;
                 rise_max     <= (rise > $signed({6'd0, c_cut_min})) ? rise : $signed({6'd0, c_cut_min});
                 rho_less_t   <= $signed({9'd0, c_rho}) - $signed({2'd0, log_t});
@@ -722,17 +727,20 @@ module guard (
 
             if (ph[7]) begin
                 other_cut    <= iso_cut || p_on && (sat_trip || tx_trip);
-                word_corr    <= twice_log_g - {{2{excess_corr[18]}}, excess_corr};
-                word_iso     <= twice_log_g - excess_iso;
-                word_other   <= twice_log_g - excess_other;
-                other_over   <= iso_cut ? iso_over : sat_trip ? sat_over : tx_over;
+                word_corr    <= log_g_cut - {{2{excess_corr[18]}}, excess_corr};
+                word_iso     <= log_g_cut - excess_iso;
+                word_other   <= log_g_cut - excess_other;
+                other_over   <= excess_other > $signed({10'd0, c_cut_max});
                 other_cause  <= iso_cut ? CAUSE_ISO : sat_trip ? CAUSE_SAT : CAUSE_TX;
                 corr_over    <= excess_corr > $signed({8'd0, c_cut_max});
                 floor_corr   <= {rho_less_t[17], rho_less_t[17], rho_less_t} - $signed({4'd0, log_y_now});
                 share_y      <= {share_less_t[17], share_less_t} + $signed({3'd0, log_y_now});
+                iso_diff     <= twice_log_g - {loop_new[19], loop_new};
+            end
+
+            if (ph[8])
                 iso_lp_new   <= (iso_full[20:15] == {6{iso_full[20]}}) ? iso_full[15:0]
                               : {iso_full[20], {15{!iso_full[20]}}};
-            end
         end
 
     // CORRELATION CHECK AND CUT WORD, CYCLES 8 TO 10
@@ -743,7 +751,7 @@ module guard (
     // One exponent serves the cut and the isolation cap. When a cut is
     // taken the cap it overwrites is never read, because every cut holds
     // the ramp until the next estimate sets a new cap.
-    wire        take_corr_now = corr_reach && !iso_cut && coherent;
+    wire        take_corr_now = corr_reach && !iso_cut && (coherent || p_freeze);
     wire        cut_now       = take_corr_now || other_cut;
     wire signed [20:0] word_now = take_corr_now ? word_corr : other_cut ? word_other : word_iso;
     wire [15:0] shifted  = gain_from(parts);
@@ -773,6 +781,8 @@ module guard (
     reg  [23:0] gain_next;
 
     wire        any_cut_now    = take_corr_now || other_cut;
+    // the limit's snap, 32 samples after its cut, in a decision that reaches the limit
+    wire        tx_snap        = !take_corr && !iso_cut && !sat_trip && p_tx_waiting && p_tx_snap;
     wire        enter_trip_now = p_on && (take_corr_now ? corr_over : other_cut && other_over);
 
     always @(posedge clk or posedge rst)
@@ -811,7 +821,7 @@ module guard (
             st_first      <= 1'b1;
             st_down       <= 1'b0;
             st_pend       <= 1'b0;
-            st_pend_bulk  <= 9'd8;
+            st_pend_bulk  <= 9'd9;
             st_hold       <= 1'b1;
             st_iso_valid  <= 1'b0;
             st_alarm      <= 1'b0;
@@ -819,9 +829,9 @@ module guard (
             st_seq        <= MUTE;
             st_iso_wait   <= WAIT_NONE;
             st_count      <= 9'd0;
-            st_limit      <= 9'd39;
-            st_compare    <= 9'd8;
-            st_bulk       <= 9'd8;
+            st_limit      <= 9'd40;
+            st_compare    <= 9'd9;
+            st_bulk       <= 9'd9;
             st_effect     <= 16'd0;
             st_event_at   <= 16'd0;
             st_event_kind <= 3'd0;
@@ -869,8 +879,8 @@ module guard (
                     st_hold      <= any_cut || (consume ? 1'b0 : p_hold);
                     st_iso_valid <= !enter_trip && (consume || p_iso_valid);
                     st_looks     <= enter_trip || take_corr ? 4'd0 : iso_cut ? p_looks : looks_after;
-                    st_snapped   <= p_snap || take_corr || !iso_cut && corr_snap;
-                    snap_now     <= p_snap || take_corr || !iso_cut && corr_snap;
+                    st_snapped   <= p_snap || take_corr || !iso_cut && corr_snap || tx_snap;
+                    snap_now     <= p_snap || take_corr || !iso_cut && corr_snap || tx_snap;
                     sat_clear_now <= !take_corr && !iso_cut && sat_trip;
                     if (any_cut) begin
                         st_alarm <= 1'b1;
@@ -878,7 +888,7 @@ module guard (
                     end else if (consume)
                         st_alarm <= 1'b0;
                     if (!take_corr && !iso_cut && !sat_trip)
-                        st_tx_wait <= tx_trip ? 11'd1024 : p_tx_waiting ? p_tx_wait : 11'd0;
+                        st_tx_wait <= tx_trip ? 11'd1056 : p_tx_waiting ? p_tx_wait : 11'd0;
                 end
             end
         end
@@ -1133,7 +1143,7 @@ module guard (
             mute             <= 1'b1;
             adapt            <= 1'b0;
             clear            <= 1'b0;
-            bulk_delay       <= 9'd8;
+            bulk_delay       <= 9'd9;
             alarm_pin        <= 1'b0;
             cause_shown      <= 4'd0;
             hold_shown       <= 1'b1;

@@ -38,7 +38,7 @@ module guard (
         phase2   <= strobe_q && !rst;
         phase3   <= phase2 && !rst;
         lost_q   <= clock_lost;
-        bulk_q   <= (cfg[40:32] < 9'd8) ? 9'd8 : (cfg[40:32] > 9'd480) ? 9'd480 : cfg[40:32];
+        bulk_q   <= (cfg[40:32] < 9'd9) ? 9'd9 : (cfg[40:32] > 9'd480) ? 9'd480 : cfg[40:32];
     end
 
     // ROW OF THE STROBE

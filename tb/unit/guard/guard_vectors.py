@@ -252,12 +252,12 @@ def case_simple(name, out, samples):
         for n in range(spacing // 2, samples, spacing):
             events.setdefault(n, {})["gap"] = 5
     elif name == "rounds":
-        # ROUNDS lowered below, to and above the round in progress, and raised
+        # ROUNDS lowered above and below the round in progress, and raised,
+        # within the 8 to 10 that the guard accepts
         words = guard.cfg_words(bulk=bulk, target=target, start=target,
-                                **dict(trip, rounds=5, margin_db=0.0))
+                                **dict(trip, rounds=9, margin_db=0.0))
         wanted = level(-24, gain_db) * sig
-        schedule = RoundsSchedule([(10, 5, 3, 11), (2, 12, 5, 32), (20, 0, 4, 21),
-                                   (6, 23, 3, 8), (3, 0, 4, 16), (7, 23, 2, 8)])
+        schedule = RoundsSchedule([(100, 5, 8, 256), (40, 12, 9, 512), (300, 5, 8, 301)])
     elif name == "step":
         words = guard.cfg_words(bulk=bulk, target=target, start=target, **dict(trip, rounds=8))
         wanted = level(-28, gain_db) * sig
@@ -308,7 +308,7 @@ def case_startup(out, samples):
             self.guard.step(d, e, x, tx, index)
             rec.write(2, index, d, e, x, tx, self.guard.words, self.guard)
 
-    case = dict(seed=5, samples=samples, taps=24, bulk_delay=8, profile="exponential",
+    case = dict(seed=5, samples=samples, taps=24, bulk_delay=9, profile="exponential",
                 isolation_db=30.0, mu_shift=2, tx_dbfs=-24.0,
                 guard=dict(rounds=8, step=256, rise_db=6.0, rho_db=1.0, share_db=10,
                            margin_db=6.0))

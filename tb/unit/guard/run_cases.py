@@ -12,11 +12,11 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
 RTL = os.path.join(ROOT, "rtl", "guard")
 
 # samples per case at scale 1
-CASES = {"sequence": 4000, "resets": 4000, "rounds": 4000, "step": 16000, "burst": 16000,
+CASES = {"sequence": 4000, "resets": 4000, "rounds": 26500, "step": 16000, "burst": 16000,
          "limits": 4000, "settings": 4000, "startup": 20000}
 
 # The events of these cases need their full length, whatever the scale.
-MIN_SAMPLES = {"sequence": 4000, "resets": 4000, "rounds": 4000}
+MIN_SAMPLES = {"sequence": 4000, "resets": 4000, "rounds": 26500}
 
 # Every case runs with strobes eight cycles apart. These run again nine and
 # twelve cycles apart, and spacing 0 draws 8, 9, 11 or 12 for every sample.
@@ -210,20 +210,22 @@ def main():
         failed += 1
     # PLANTED FAULTS
     # Each planted run must raise its check more often than the clean run of
-    # the same vectors.
+    # the same vectors. The collision takes the rounds case, which ends
+    # several blocks, because it needs a readout beside a lag-sum write.
+    blocks = "rounds" if "rounds" in made else check
     plants = [
-        ("collide", ["+plant_collide"], "block RAM read and write of one word"),
-        ("unreset", ["+plant_x"], "unknown estimate register in or after reset"),
-        ("stopped", ["+plant_stop"], "accumulated sample without its lag sum writes"),
+        ("collide", ["+plant_collide"], "block RAM read and write of one word", blocks),
+        ("unreset", ["+plant_x"], "unknown estimate register in or after reset", check),
+        ("stopped", ["+plant_stop"], "accumulated sample without its lag sum writes", check),
     ]
     plant_jobs = []
     if probe_vvp is None:
-        for name, _, phrase in plants:
+        for name, _, phrase, _ in plants:
             print("plant %-8s FAIL not run, the probes do not compile" % name)
             failed += 1
     elif check is not None:
-        plant_jobs = [(name, phrase, pool.submit(spaced, check, 8, probe_vvp, plusargs, "plant-" + name))
-                      for name, plusargs, phrase in plants]
+        plant_jobs = [(name, phrase, case, pool.submit(spaced, case, 8, probe_vvp, plusargs, "plant-" + name))
+                      for name, plusargs, phrase, case in plants]
 
     logs = {}
     for item in runs:
@@ -247,9 +249,9 @@ def main():
             print("    first: %s" % first_mismatch(log))
         failed += not caught
 
-    for name, phrase, job in plant_jobs:
+    for name, phrase, case, job in plant_jobs:
         _, _, result, log = job.result()
-        planted, clean = check_count(log, phrase), check_count(logs[check, 8], phrase)
+        planted, clean = check_count(log, phrase), check_count(logs[case, 8], phrase)
         caught = result.startswith("FAIL") and planted > clean
         print("plant %-8s %s (expected more of '%s' than the %d of the clean run, got %d: %s)"
               % (name, result, phrase, clean, planted, "caught" if caught else "MISSED"))

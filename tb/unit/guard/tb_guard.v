@@ -157,7 +157,7 @@ module tb_guard;
     reg [511:0] cfg_before;
 
     function [8:0] clamped_bulk(input [8:0] v);
-        clamped_bulk = (v < 9'd8) ? 9'd8 : (v > 9'd480) ? 9'd480 : v;
+        clamped_bulk = (v < 9'd9) ? 9'd9 : (v > 9'd480) ? 9'd480 : v;
     endfunction
 
     task compare_output(input integer id, input [31:0] expected, input [31:0] actual);

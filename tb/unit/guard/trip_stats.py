@@ -18,7 +18,7 @@ from guard_vectors import level, sat16  # noqa: E402
 
 ISOLATION_DB = 30.0
 GAIN_DB = ISOLATION_DB + 10.0
-BULK = 8
+BULK = 9
 SETTLE = 3000 + 2 * 24 * 256
 
 

@@ -764,7 +764,7 @@ module guard (
             if (ph[8])
                 // the share of y in the residual takes L(G^2) here, as pt holds G^2
                 coherent <= log_mag_now != 16'd0 && steady
-                         && {{2{share_y[18]}}, share_y} + twice_log_g >= 21'sd0
+                         && $signed({{2{share_y[18]}}, share_y}) + twice_log_g >= 21'sd0
                          && $signed({3'd0, log_mag_now, 1'b0}) + $signed({floor_corr[19], floor_corr}) >= 21'sd0;
             if (ph[9]) begin
                 take_corr <= take_corr_now;

@@ -745,30 +745,34 @@ module guard (
 
     // CORRELATION CHECK AND CUT WORD, CYCLES 8 TO 10
     reg         coherent;
-    reg  [13:0] parts;
+    reg  [13:0] parts_corr, parts_other, parts;
     reg         take_corr;
 
     // One exponent serves the cut and the isolation cap. When a cut is
     // taken the cap it overwrites is never read, because every cut holds
-    // the ramp until the next estimate sets a new cap.
+    // the ramp until the next estimate sets a new cap. Both mantissas are
+    // formed in cycle 8, so the check only picks one in cycle 9: the pick
+    // in front of the mantissa was the slowest path alone (6.48 ns, seed 3).
     wire        take_corr_now = corr_reach && !iso_cut && (coherent || p_freeze);
-    wire        cut_now       = take_corr_now || other_cut;
-    wire signed [20:0] word_now = take_corr_now ? word_corr : other_cut ? word_other : word_iso;
     wire [15:0] shifted  = gain_from(parts);
     wire [15:0] cut_gain = shifted;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            coherent <= 1'b0; parts <= 14'h2000; take_corr <= 1'b0;
+            coherent <= 1'b0; parts <= 14'h2000; parts_corr <= 14'h2000; parts_other <= 14'h2000;
+            take_corr <= 1'b0;
         end else begin
-            if (ph[8])
+            if (ph[8]) begin
                 // the share of y in the residual takes L(G^2) here, as pt holds G^2
-                coherent <= log_mag_now != 16'd0 && steady
-                         && $signed({{2{share_y[18]}}, share_y}) + twice_log_g >= 21'sd0
-                         && $signed({3'd0, log_mag_now, 1'b0}) + $signed({floor_corr[19], floor_corr}) >= 21'sd0;
+                coherent    <= log_mag_now != 16'd0 && steady
+                            && $signed({{2{share_y[18]}}, share_y}) + twice_log_g >= 21'sd0
+                            && $signed({3'd0, log_mag_now, 1'b0}) + $signed({floor_corr[19], floor_corr}) >= 21'sd0;
+                parts_corr  <= gain_parts(word_corr, gain_nonzero);
+                parts_other <= gain_parts(other_cut ? word_other : word_iso, gain_nonzero || !other_cut);
+            end
             if (ph[9]) begin
                 take_corr <= take_corr_now;
-                parts     <= gain_parts(word_now, gain_nonzero || !cut_now);
+                parts     <= take_corr_now ? parts_corr : parts_other;
             end
         end
 

@@ -10,9 +10,11 @@ n + 2. The model in ``model/guard.py`` and the RTL in ``rtl/guard`` follow
 this design bit for bit at the sample level.
 
 The guard works on the transmitted sample tx = G e and on the canceller's own
-echo estimate d - e = f + c. Because tx and the reference x are both at the
-output scale, their 12-bit copies keep their resolution at any gain, and the
-ratio of the two is the loop gain itself.
+echo estimate y = d - e = f + c. Because tx and the reference x are both at
+the output scale, their 12-bit copies keep their resolution at any gain, and
+the ratio of the two is the loop gain itself. The fast trip also correlates
+tx, not e, with y. The normalized correlation does not change, because tx is
+e scaled by G, and the guard needs no copy of e at all.
 
 Ports
 -----
@@ -107,6 +109,22 @@ FREEZE   0      0      another D_b + 32 samples have passed
 RUN      0      ADAPT  an event, a trip to mute or the host mute
 =======  =====  =====  ====================================================
 
+The protection differs by state:
+
+=======  ==================================================================
+State    Protection
+=======  ==================================================================
+MUTE     nothing is sent, the meters run and no trip is tested
+FREEZE   the fast trip on the rise alone (see Fast trip), the saturation
+         trip, the transmit limit and the isolation cut
+RUN      the fast trip with its correlation test, the saturation trip, the
+         transmit limit and the isolation cut
+=======  ==================================================================
+
+FREEZE is shorter than any isolation block, so its isolation cut never fires,
+and the fast trip is what protects a path whose taps were cleared or whose
+GAIN_START lies above the isolation.
+
 Every event restarts MUTE at the second sample after the step that saw it,
 and that sample index is written to EVENT_INDEX. A path reset and a
 bulk-delay change also assert clear for that sample, a slip and a rejoin do
@@ -126,11 +144,13 @@ step on.
 
 Every cut is taken in the log domain. With L the 1/256-octave logarithm of the
 next paragraph and an excess X in 1/256 of a power octave, the gain becomes
-2^((L(G) - ceil(X/2))/256), which is zero when the exponent is negative or G
-is zero. An
-excess above CUT_MAX mutes the path and restarts the sequence instead, with
-EVENT_INDEX kind 5. Every cut sets the alarm, which is cleared by the next
-estimate that needs no cut.
+2^((L(G) - ceil(X/2) - 2)/256), which is zero when the exponent is negative or
+G is zero. The extra 2 is needed because the two tables do not invert each
+other exactly. Without it, 6,634 gains come back one LSB higher after a cut of
+1 or 2, and 2,295 after a cut of 3 or 4. With it no gain from 1 to 65,535
+rises for any excess. An excess above CUT_MAX mutes the path and restarts the
+sequence instead, with EVENT_INDEX kind 5. Every cut sets the alarm, which is
+cleared by the next estimate that needs no cut.
 
 Arithmetic
 ----------
@@ -138,10 +158,15 @@ Arithmetic
 All operands are 12-bit copies:
 
 - tx and x are rounded by four bits and saturated, q(v) = sat(rnd(v, 4), 12);
-- e and d - e are shifted by min(13 - bitlen(GAIN_TARGET), 4) and saturated,
-  which puts them near the output scale without a multiplier. A target below
-  1.0 is scaled as 1.0, which keeps the shift within -3..4. A right shift
-  floors.
+- y = d - e is shifted by s = min(13 - bitlen(GAIN_TARGET), 4) and
+  saturated, which puts it near the output scale without a multiplier. A
+  target below 1.0 is scaled as 1.0, which keeps s within -3..4. A right
+  shift floors.
+
+We tried a floor instead of the rounding of x. It saves 32 LUT4, but the
+constant offset of half an LSB doubled the isolation cuts of the quiet
+phase in the trip statistics (10 against 4 of 60 runs, seeds 1 to 20,
+direct profile), so x and tx keep the rounding.
 
 Logarithms are L(v) = 256 m + f + T[f >> 4] for v with its leading one at bit
 m and the next eight bits f, and L(0) = 0. T is a 16-entry correction table,
@@ -157,16 +182,21 @@ One lag k of the coupling is correlated per sample, cycling through the 24
 lags, and the sums of a block of M rounds are kept per lag in block RAM::
 
     C_k = sum over the block of q(tx(n)) conj(q(x(n - k)))
-    P   = sum over the block of |q(x(n))|^2
+    P   = sum over the block of |q(tx(n))|^2
 
-A block normally holds M = 2^ROUNDS rounds. The round counter is compared
-with 2^ROUNDS - 1 at the last lag of every round, and the block ends when the
-count has reached it or gone past it. Lowering ROUNDS below the round in
-progress therefore ends the block at the end of that round, with the sums of
-all its rounds, and raising it lengthens the block. The 10-bit counter never
-wraps, because ROUNDS is clamped to 10. The normalization below uses P of the
-same samples, so a block of any length is measured correctly, and only its
-floor follows M.
+P takes the transmit power of the block, which the fast meters already
+square, instead of the power of the reference. The reference is the same
+transmit stream D_b samples later, so the two sums differ only by the D_b
+samples at each edge of a block of at least 6,144.
+
+A block normally holds M = 2^ROUNDS rounds. The round counter is compared with
+2^ROUNDS - 1 at the last lag of every round, and the block ends when the count
+has reached it or gone past it. Lowering ROUNDS below the round in progress
+therefore ends the block at the end of that round, with the sums of all its
+rounds, and raising it lengthens the block. The settings copy clamps ROUNDS to
+8..10 (see the floor below), so the 10-bit counter never wraps. The
+normalization below uses P of the same samples, so a block of any length is
+measured correctly, and only its floor follows M.
 
 Two banks alternate. After a block ends, the finished bank is read twice in
 the next 48 samples: the first pass finds the bit length of the largest
@@ -207,12 +237,17 @@ the product of the powers, so the sum over the 24 lags reads as a loop gain of
 =======  =============  =================
 ROUNDS   Block samples  Loop-gain floor
 =======  =============  =================
+7        3,072          -7.3 dB
 8        6,144          -10.3 dB
+9        12,288         -13.3 dB
 10       24,576         -16.3 dB
 =======  =============  =================
 
-ISO_MARGIN must stay below the floor, or the ramp stops short of the target.
-We use ROUNDS 8 with a margin of 6 dB.
+The floor plus ISO_MARGIN must stay clearly below 0 dB, or the estimate cuts
+a path that is well cancelled. With the 6 dB margin the floor of ROUNDS 7
+leaves 1.3 dB, and the model cut a cancelled path at every ROUNDS from 2 to
+7. The settings copy therefore clamps ROUNDS to 8..10, which leaves at least
+4.3 dB. A value below 8 reads as 8. We use ROUNDS 8 with a margin of 6 dB.
 
 Fast trip
 ---------
@@ -227,14 +262,23 @@ signal. The trip therefore asks whether the rise lies along y:
    power over 1024 samples (shift 10). A rise above RISE arms eight looks.
    The rise is L(pts << 7) - L(ptl), the fast meter brought to the scale of
    the slow one.
-2. Each look correlates e with y over the last four samples and fires when
+2. Each look correlates tx with y over the last four samples and fires when
    all of these hold: the normalized correlation
-   ``|sum e y*|^2 / (sum |e|^2 sum |y|^2)`` is within RHO of one, the
+   ``|sum tx y*|^2 / (sum |tx|^2 sum |y|^2)`` is within RHO of one, the
    estimate carries at least 1/SHARE of the residual power, and the
    estimate's power over the four samples is at most four times its own
    1024-sample mean.
 3. The slow meter is set to the fast one when the looks run out or the trip
    fires, so a wanted signal that has settled at a new level no longer arms.
+
+The share compares y with the residual, which the guard sees only as tx.
+With ``pt = |q(tx)|^2 = G^2 |e|^2 / 2^16`` and py taken from y shifted by s,
+the test is::
+
+    L(sum py) - L(sum pt) + 2 L(G) + 512 s - 4096 >= -SHARE
+
+with L(G) of the Q8.8 gain word. A zero gain fails it, which is harmless
+because nothing is sent.
 
 The last test rejects a burst after D_b samples, when its own echo reaches y.
 The share test rejects a burst that rises far above the echo. A trip cuts the
@@ -251,29 +295,56 @@ samples the meter reads 1 + 10 (1 - (7/8)^k) times its old level: 3.5, 5.2 and
 of step s + 3 arms, its eighth look is the decision of step s + 10, and a trip
 that fires on that look acts on sample s + 12. The bound is therefore s + 12
 for this case, and later for a smaller g or a larger RISE. The model's step
-test checks it on six seeds, which cut at s + 5 to s + 11.
+test checks it on six seeds. With the loop at nine samples four of them cut
+by s + 12, and seeds 4 and 6 cut at s + 14 and s + 13 (listed misses). None
+of their first eight looks is coherent, and the looks arm again on the second
+pass. The model before this redesign gives the same two figures at nine
+samples, so the bound holds only when one of the first eight looks fires.
 
 The echo of tx(m) reaches the receiver at d(m + D_b + j) for tap j and after
 the external delays, so one trip around the loop takes T = D_b + j + T_x
-samples. We assume T >= 8. The BULK_DELAY clamp alone does not give it, since
-the pin-to-pin latency is 5.8 samples (receive alignment and latency document)
-and the converters and the air path must add the rest, about 2.2 samples
-(143 ns). A leak that lifts the loop gain to g dB above 0 dB raises the
-samples s to s + T - 1 by one pass of g and the samples from s + T on by a
-second. A cut that acts at s + 12 leaves up to four samples, s + 8 to s + 11,
-with a second pass when T = 8. For the case of the requirements, G 10 dB above
-isolation and a +6 dB step, g = +10 dB, the first pass lifts the output by
-10.4 dB (11 times the power) and the second by 20.5 dB (111 times). The cut is
-at least CUT_MIN + ISO_MARGIN, or a mute, so the loop gain after it is below
-0 dB for any leak whose g is below that figure, and the excess then decays by
-each trip around the loop instead of growing. With the tested words
-(CUT_MIN 10.54 dB, ISO_MARGIN 6.0 dB) the smallest cut is 16.5 dB and the loop
-gain after it -6.5 dB.
+samples. The guard clamps BULK_DELAY to 9 or more, because a sample counts as
+sent only when its last bit has left the pins, and the latency document's
+arithmetic then needs nine samples. A cancelled echo lies inside the
+canceller's window, which starts at D_b, so T >= 9. A leak that lifts the loop
+gain to g dB above 0 dB raises the samples s to s + T - 1 by one pass of g and
+the samples from s + T on by a second. A cut that acts at s + 12 leaves up to
+three samples, s + 9 to s + 11, with a second pass when T = 9. For the case of
+the requirements, G 10 dB above isolation and a +6 dB step, g = +10 dB, the
+first pass lifts the output by 10.4 dB (11 times the power) and the second by
+20.5 dB (111 times). The cut is at least CUT_MIN + ISO_MARGIN, or a mute, so
+the loop gain after it is below 0 dB for any leak whose g is below that
+figure, and the excess then decays by each trip around the loop instead of
+growing. With the tested words (CUT_MIN 10.54 dB, ISO_MARGIN 6.0 dB) the
+smallest cut is 16.5 dB and the loop gain after it -6.5 dB.
+
+In FREEZE the taps may have just been cleared, so y carries nothing and no
+look can be coherent. There the trip works on the rise alone:
+
+- the slow meter is set to the fast one in the tenth decision of FREEZE,
+  when nine transmitted samples have entered the fast meter and before their
+  echo can return (T >= 9);
+- from the next decision on, a rise above max(RISE, CUT_MIN) arms the looks,
+  and the first look fires without the correlation test.
+
+The higher threshold is needed because the snap holds only nine samples of
+the wanted signal. With RISE alone the shared closed loop cut a stable start
+in FREEZE on a 6 dB swing of its OFDM envelope. A loop gain of +10 dB adds
+10.4 dB per trip around the loop, so the first pass already passes CUT_MIN.
+The model test starts a path with cleared taps and GAIN_START 10 dB above the
+isolation, and the cut comes in FREEZE before any sample clips. A start 10 dB
+below the isolation keeps its gain.
 
 Saturated transmit samples cut by 6 dB plus the margin when SAT_COUNT of the
 last eight samples hit a rail. The transmit limit compares the 1024-sample
 transmit power with TX_LIMIT below full scale (a complex sample of magnitude
-32768) and cuts by the excess, then waits 1024 samples before it looks again.
+32768) and cuts by the excess. It then waits 1,056 samples before it looks
+again, and 32 samples after the cut it sets the slow meter to the fast one.
+Without that snap the slow meter still held the power from before the cut
+when the wait ended, and the limit cut again by the part it remembered. A
+15 dB step of the wanted signal against a 20 dB limit then settled at -21.5
+to -22.0 dBFS. With the snap it holds -20.3 to -20.8 dBFS (model test, seeds 2
+and 3, every 1024-sample window from sample 3,168 after the step).
 
 Settings and status
 -------------------
@@ -284,7 +355,7 @@ The guard samples these path_cfg words at every tx_strobe.
 Offset  Name         Fields used by the guard
 ======  ===========  ========================================================
 0x00    CTRL         [1] ADAPT, [2] MUTE
-0x01    BULK_DELAY   [8:0] D_b, clamped to 8..480
+0x01    BULK_DELAY   [8:0] D_b, clamped to 9..480
 0x04    GAIN_TARGET  [15:0] Q8.8
 0x05    GAIN_START   [15:0] Q8.8
 0x06    GAIN_STEP    [15:0] ramp step per sample, 2^-16
@@ -293,7 +364,7 @@ Offset  Name         Fields used by the guard
 0x09    TRIP_CFG     [5:0] RISE, 1/8 octave, 0 = no correlation trip
                      [10:6] RHO, 1/16 octave
                      [15:11] SHARE, 1/4 octave
-                     [19:16] ROUNDS, 2..10
+                     [19:16] ROUNDS, clamped to 8..10
                      [23:20] CUT_MAX, 1/2 octave
                      [27:24] SAT_COUNT, 0 = no saturation trip
                      [31:28] CUT_MIN, 1/2 octave
@@ -332,12 +403,12 @@ Inputs and phases
 
 The canceller's residual, reference, tx_sample, index and tx_strobe, the
 events and the used fields of path_cfg pass one register each that loads in
-every cycle. In cycle 1 the registered strobe loads the settings, events,
-index and raw residual into holding registers, rounds tx and x into tr, ti,
-xr and xi, forms the raw estimate d - e from d, which was taken with tick,
-and forms the scale shift from the target. Nothing of the canceller reaches
-logic without a register of the guard in between, so the route across the
-die gets a whole cycle.
+every cycle. In cycle 1 the registered strobe loads the settings, events and
+index into holding registers, rounds tx and x into tr, ti, xr and xi, forms
+the raw estimate d - e from d, which was taken with tick, and forms the scale
+shift from the target. Nothing of the canceller reaches logic without a
+register of the guard in between, so the route across the die gets a whole
+cycle.
 
 The guard has its own phase register, a 15-bit shift of the registered
 strobe that gives ph[2] to ph[16] (ph[k] high k cycles after tx_strobe, ph[1]
@@ -362,26 +433,26 @@ adder forms q = pA + pB in the cycle after the products and no complex product
 needs a pre-adder. In slots 5 and 9 that adder subtracts pB instead, which
 costs no more than the add and keeps the negation off the Booth rows.
 
-=====  ================  ================  ==========  ===================
+=====  ================  ================  ==========  =====================
 Slot   Multiplier A      Multiplier B      q in cycle  q
-=====  ================  ================  ==========  ===================
+=====  ================  ================  ==========  =====================
 2      tr tr             ti ti             6           pt = abs(tx)^2
-3      er er             ei ei             7           pe = abs(e)^2
-4      er yr             ei yi             8           cr = Re(e y*)
-5      ei yr             -(er yi)          9           ci = Im(e y*)
+3      tr tr             ti ti             7           pt, for the window
+4      tr yr             ti yi             8           cr = Re(tx y*)
+5      ti yr             -(tr yi)          9           ci = Im(tx y*)
 6      yr yr             yi yi             10          py = abs(y)^2
-7      xr xr             xi xi             11          px = abs(x)^2
+7      tr tr             ti ti             11          pt, for P
 8      tr xr_k           ti xi_k           12          lr = Re(tx x_k*)
 9      ti xr_k           -(tr xi_k)        13          li = Im(tx x_k*)
-=====  ================  ================  ==========  ===================
+=====  ================  ================  ==========  =====================
 
-The slot is the cycle in which the operands are selected. er and ei are
-scaled in cycle 2 and yr and yi in cycle 3, by two shifters that take the
-residual and then the estimate. x_k for lag zero is x(n) itself, which slots
-8 and 9 take from xr and xi. In the 24 samples of the second readout pass
-slot 9 squares the two 12-bit readout windows (A re re, B im im) and slot 8
-is idle. The x ports of A and B select among seven sources, and their y
-ports among four, because a square takes its y operand from the x port.
+The slot is the cycle in which the operands are selected. yr and yi are
+scaled in cycle 3 by one shifter pair. pt is formed three times so that the
+window ring and P find it on q in the cycle they expect, which costs no
+logic beyond the phases of the select. x_k for lag zero is x(n) itself, which
+slots 8 and 9 take from xr and xi. In the 24 samples of the second readout
+pass slot 9 squares the two 12-bit readout windows (A re re, B im im) and
+slot 8 is idle. Every operand port selects among four sources.
 
 Meters
 ~~~~~~
@@ -399,7 +470,7 @@ one operand that is already in a register:
   decision before it snapped. That is the value the snapped ptl has, so the
   rise reads zero as in the model, and the looks do not arm again on the
   same rise.
-- The four window sums (pe, cr, ci and py over four samples, 27 bits) share
+- The four window sums (pt, cr, ci and py over four samples, 27 bits) share
   one adder pair as a four-entry ring that rotates in cycles 7 to 10. Each
   entry holds its sum and the sum less the value that will leave it next.
   The head's base plus q gives the new sum, and in the same cycle the entry
@@ -411,7 +482,7 @@ one operand that is already in a register:
   order the one's-complement parts, form b/2 - a/8, add it to a when
   positive.
 - The steady flag compares sum py with (pyl >> 8) << 2 in cycle 11.
-- P adds px in cycle 11 and the lag sums add lr and li in cycles 12 and 13.
+- P adds pt in cycle 11 and the lag sums add lr and li in cycles 12 and 13.
 - The saturation flag of sample n enters the eight-sample history in cycle
   8, after the decision has counted the history in cycle 6 and before a
   saturation cut clears it at the end of cycle 11.
@@ -429,7 +500,7 @@ Cycle  Input                            Result in cycle of sample n + 1
 =====  ===============================  ==================================
 7      pts << 7                         2
 8      ptl                              3
-9      sum pe                           4
+9      sum pt                           4
 10     block value: P, read peak or S   5
 11     G of the decision of step n      6
 12     sum py                           7
@@ -468,32 +539,38 @@ Cycle  Operations
 2      settings copy with the clamps of BULK_DELAY and ROUNDS (no state
        is read yet)
 3      path sequence: count, state, events, bulk-delay compare; ramp cap
-       min(TARGET, cap); transmit-limit hold-off count
+       min(TARGET, cap); transmit-limit hold-off count and its snap
+       compare; the FREEZE flag (FREEZE past its snap)
 4      rise = L(pts << 7) - L(ptl), X_t = L(ptl) - 8192 + TX_LIMIT,
-       ramp direction
-5      arm (rise > RISE), max(rise, CUT_MIN), RHO - L(e), SHARE - L(e),
-       ramp step G +- GAIN_STEP
+       ramp direction, the arming threshold, the FREEZE snap
+5      arm (rise above the threshold), max(rise, CUT_MIN), RHO - L(t),
+       SHARE' - L(t) with SHARE' = SHARE + 512 s - 4096 from cycle 2, ramp
+       step G +- GAIN_STEP
 6      looks, X_c = max(rise, CUT_MIN) + margin, X_i = loop + margin,
        saturation count, ramp overshoot against the cap
-7      H = 2 L(G), W_c = H - X_c, pick of isolation, saturation or
-       transmit cut and W = H - X of it, floor = RHO - L(e) - L(y),
-       share test, CUT_MAX tests, ISOLATION = H - 4096 - loop
-8      correlation check 2 L(mag) + floor >= 0 with the share, steady and
-       non-zero flags, mantissas of both cut words
-9      the check picks a cut word, which is shifted into the cut gain, the
-       mute and the cause, and the isolation cap word takes a mantissa
-10     gain select (keep, start, cut, ramp), the cap is shifted, the state
-       is written, and an estimate restart is ordered
+7      W_c = H - X_c and W_i = H - X_i with H = 2 L(G) - 4, pick of
+       isolation, saturation or transmit cut and W = H - X of it with its
+       CUT_MAX test, floor = RHO - L(t) - L(y), share sum with L(y),
+       2 L(G) - loop
+8      correlation check 2 L(mag) + floor >= 0, share sum + 2 L(G) >= 0,
+       steady and non-zero flags, ISOLATION saturated
+9      the check picks the correlation word, the other cut word or, when
+       no cut is taken, the cap word W_i, which takes its mantissa; the
+       mute and the cause
+10     the one exponent shifts the picked word, gain select (keep, start,
+       cut, ramp), the cap is loaded, the state is written, and an
+       estimate restart is ordered
 11     the snap and the saturation clear are written; outputs, status
        words and alarm_pin are loaded in cycle 3 of the next sample, which
        is this cycle when the strobes are eight apart
 =====  =================================================================
 
-Every cut is formed as floor((2 L(G) - X)/2), which equals L(G) - ceil(X/2),
-so W = H - X with H = 2 L(G) serves every cause. Both possible cut words, the
-correlation cut and the cut that applies when the check fails, are ready
-before the check, which only picks one. The exponent's shifter takes the
-picked word in cycle 9 and the isolation cap in cycle 10.
+Every cut is formed as floor((2 L(G) - 4 - X)/2), which equals
+L(G) - ceil(X/2) - 2, so W = H - X with H = 2 L(G) - 4 serves every cause
+and the cap. The words are ready before the check, which only picks one.
+One exponent serves the cut and the cap. When a cut is taken, the cap that
+the same decision loads is wrong, but it is never read: every cut holds the
+ramp until the next estimate, and that estimate loads a new cap.
 
 The causes take effect in a fixed order, as in the model:
 
@@ -571,13 +648,13 @@ Register widths
 ======================  =====  ==============================================
 Register                Bits   Reason
 ======================  =====  ==============================================
-tr, ti, xr, xi, er ...  12     operands
+tr, ti, xr, xi, yr, yi  12     operands
 q                       25     sum of two products of 12-bit operands
 pts                     27     8 pt at most, pt < 2^23
 ptl, pyl                34     1024 pt at most
 window sums             27     four q, signed
 magnitude               27     at most 1.5 times the larger part
-P                       38     24 x 1024 px at most
+P                       38     24 x 1024 pt at most
 lag sums                35     1024 rounds of a 24-bit product, signed
 read peak               24     bits 34..11 of the one's-complement parts
 S                       28     48 squares of 12-bit parts
@@ -587,96 +664,85 @@ gain_acc                24     Q8.16
 gain cap                16     Q8.8
 round                   10     clamped to 1023 by the block end
 count                   9
-transmit-limit wait     11
+transmit-limit wait     11     1,056 at most
 looks                   4
 ======================  =====  ==============================================
 
-About 2,400 flip-flops hold these, the 16 x 25-bit window history, the
+About 3,100 flip-flops hold these, the 16 x 25-bit window history, the
 pipeline and the input and settings registers. Flip-flops are not the limit
 on this device.
 
 Resources and timing
 --------------------
 
-The guard keeps one MULT18X18D, as before, and needs one DP16KD instead of
-two. Every guard of the image uses one multiplier, so the redesign does not
-move the count in use. The requirements' table gives the four guards 3,600
-LUTs (900 each), one multiplier each and no block RAM. The block RAM of the
-isolation estimate is therefore four beyond that table, and the figures below
-are compared with both the table's 900 and the aim of 2,000 per guard. The
-table's figures are estimates, so neither is a target the design is cut to.
+The guard keeps one MULT18X18D and one DP16KD. The requirements' table gives
+the four guards 3,600 LUTs (900 each), one multiplier each and no block RAM,
+so the block RAM of the isolation estimate is four beyond that table. The
+table's figures are estimates, and the design is neither padded nor cut to
+meet them. The field image needs about 5,600 LUT4 less than it has, and the
+guard is its largest margin, so we aimed at about 2,000 per guard and needed
+at most about 2,700.
 
-The LUT budget below counts LUT4 plus two for each CCU2C, the weighting of
-``flow/netlist.py``. Rows marked measured are the present cells or the
-functions of the present ``guard.v``, each synthesized alone with
-``synth_ecp5 -nowidelut`` (``runs/guard/redesign-model.rst``). The other rows
-are bit counts at one LUT4 per adder or compare bit, one per 2:1 select bit
-and about five per bit of a seven or eight way select, which reproduce the
-measured rows within about 10 %.
+All LUT figures count LUT4 plus two for each CCU2C, the weighting of
+``flow/netlist.py``, from the synthesis of ``make guard-ooc``
+(``synth_ecp5 -nowidelut``). This redesign brought the guard from 4,115 at
+9bf18b2 to 3,827 at 271bfdf (2,431 LUT4, 698 CCU2C, 3,154 flip-flops). Both
+the aim of 2,000 and the fit limit of 2,700 are missed, by 1,827 and 1,127.
 
-==========================  ================================================  =====
-Part                        Arithmetic                                        LUT4
-==========================  ================================================  =====
-Inputs and phases           registers only, slot decode                       15
-Operands                    4 roundings x 16, d - e 2 x 20, shift 12,         318
-                            residual or estimate 2 x 19, 2 shifters x 82
-Operand selects             2 x ports of 7 sources (60), 2 x of 4 (32)        184
-Multiplier B                measured 243, negate 8                            251
-Product sum q               25-bit adder                                      26
-Meters                      pts 2 x 27, ring 2 x 34 + snap 34, window         210
-                            ring 2 x 27
-Magnitude and flags         measured 208, steady 26, zero tests 10            244
-Log unit                    measured 154, input select 152                    306
-Isolation sums              P 38, lag sum 36, S 28                            102
-Readout                     window measured 91, peak OR 30, shift 6           127
-Estimate control            counters 40, addresses 30, write data 24, flags   104
-Loop gain                   2 x 22                                            44
-Decision tests              16 adders or compares of 17 to 21 bits, select    350
-Cut and cap                 2 mantissas x 15, pick and shift 56               86
-Ramp                        cap, direction, step, overshoot 163, gain         211
-                            select 48
-Sequence                    counters, event index, bulk compare, clamps       176
-Total                                                                         2,754
-==========================  ================================================  =====
+Where the cells go was measured by removing one part at a time and
+synthesizing again. A part is removed by holding the flag that enables it
+low, so yosys also drops every cell that only that part reads. The rows
+overlap a little and do not add up to the total.
 
-The present guard synthesizes to 4,588 with the synthesis of ``make
-guard-ooc`` and this weighting (2,726 LUT4 and 931 CCU2C at 4565b37), and to
-4,612 per path in the whole design at b90dbe4. The estimate is 40 % below
-that and about 750 above the aim of 2,000. What remains is arithmetic that
-each sample needs: the fast trip's operands, multiplier, window sums and
-magnitude alone take about 1,000, and the eight logarithms with their select
-about 300. The options that would come closer to 2,000 all change the trip's
-arithmetic, so they are left to the review:
+===========================================================  =======  =======
+Part removed                                                 9bf18b2  271bfdf
+===========================================================  =======  =======
+Multiplier B with its operand selects                        610      570
+Correlation check (magnitude, share, steady, their logs)     408      257
+Readout, loop gain, isolation cut, cap and ramp              584      506
+Ramp alone                                                   353      250
+Transmit limit                                               32       20
+Saturation trip                                              79       52
+Whole guard                                                  4,115    3,827
+===========================================================  =======  =======
 
-- correlating the transmitted sample instead of e, since tx = G e leaves the
-  normalized correlation unchanged; pe becomes pt, the residual shifter and
-  its select go, and a multiplier slot is freed (about 150 less). The share
-  test then needs an offset of L(G^2), and clipped samples enter the
-  correlation;
-- rounding tx and x by a floor instead of to nearest (64 less);
-- 8-bit copies of e and y on an 8 x 8 multiplier B, with A taking every
-  product of tx and x (about 350 less). The trip then works only above about
-  -35 dBFS at the output.
+The changes and what each step gave:
 
-The rewritten guard synthesizes to 2,727 LUT4 and 693 CCU2C (4,113 with this
-weighting) at 03b216b, with one MULT18X18D and one DP16KD, and reaches 157.5,
-148.8 and 170.6 MHz out of context on seeds 1, 2 and 3 (90f2155 reached 154.7,
-152.3 and 146.6 MHz, ``runs/guard/ooc-timing.rst``). Both the aim of 2,000
-and the 164 MHz aim are missed. Three changes of 03b216b came from the routed
-device and from these runs:
+- the fast trip correlates tx instead of e, P takes the transmit power, and
+  one exponent serves the cut and the cap: 4,115 to 3,759. The residual's
+  shifter pair and its select went, every multiplier port now selects among
+  four sources instead of seven, and two mantissas and two shifters went;
+- the protection fixes of this design added the FREEZE snap and threshold,
+  the limit's snap, the cut bias and the signed share compare (about 90);
+- ISOLATION is formed from 2 L(G) - loop with the constant on its top nine
+  bits, and one CUT_MAX test follows the pick of the excess (77 less).
 
-- the residual and the estimate have a shifter pair each, where one shared
-  pair needed a select of 38 multiplexers that the router took 3.45 ns to
-  reach;
-- both cut words are shifted in cycle 9 and registered, and the pick selects
-  between the two gains in cycle 10, which the first design held in reserve
-  as the fallback for the pick and shift of cycle 9;
-- multiplier B takes -a with its operands, so its last Booth row needs no
-  carry chain in front of the first adder stage.
+The remaining cells are arithmetic that every sample needs. We measured or
+counted these options and did not take them:
 
-The worst paths of seeds 1 and 2 now end at that -a register, after the
-operand select of multiplier B and the 13-bit negation. The log unit's
-leading-byte search, the other step at risk, has its input register.
+- a floor instead of rounding for x saves 32 and doubled the quiet-phase
+  isolation cuts (see Arithmetic);
+- a readout in one pass, with the shift taken from the bit length of P,
+  would remove the first pass. Its removal alone gives 166 less, but the
+  first read must then wait a sample for L(P), and the model and the unit
+  checks of the readout change with it;
+- 8-bit copies of tx and y for the correlation products on an 8 x 8
+  multiplier B. With P from pt the products are pt, cr, ci, py, lr and li,
+  twelve per sample against eight slots of multiplier A, so B cannot go;
+- sharing adders across the eight cycles of a sample. On this device a
+  two-way select of an operand costs a LUT4 per bit, as much as the adder
+  bit it saves, so sharing gains nothing unless the operands are common;
+- a ramp on fewer adders (cap less G, then one overshoot test and one step)
+  counts to about 13 less than the present six, since the select of the
+  step's sign costs what the adders save.
+
+Out of context at 164 MHz (``make guard-ooc``, seeds 1 to 3 side by side,
+nextpnr-ecp5 with ``--placer static``) 271bfdf reaches 173.28, 164.96 and
+179.34 MHz, so all three seeds meet the aim. 9bf18b2 gives 178.16 MHz on
+seed 1 with the same command. Seed 2 ends at the scale shifter of y, which
+its shift register reaches through 4.59 ns of routing (1.48 ns logic). At
+e6bc1e9 the pick of the cut word sat in front of the mantissa in cycle 9,
+and seeds 1 and 3 ended there (156.45 and 154.39 MHz, 170.56 MHz on seed 2).
 
 Verification
 ------------
@@ -690,36 +756,77 @@ counts the fast trip's detections and false cuts over many seeds.
 =========  ========  =======================================================
 Case       Samples   Contents
 =========  ========  =======================================================
-sequence   4,000     reset, ramp, short blocks, slip, clock loss, rejoin,
-                     bulk-delay change, host mute, second reset
-step       16,000    settled at I + 10 dB, +6 dB feedback step at D_b = 8
+sequence   4,000     reset, slip, clock loss, rejoin, bulk-delay change,
+                     host mute, second reset
+resets     4,000     a path reset in each cycle of a sample, 1 to 3 cycles
+                     long, with the tick right after
+rounds     26,500    ROUNDS lowered above and below the round in progress
+                     and raised, within 8 to 10
+step       16,000    settled at I + 10 dB, +6 dB feedback step at
+                     BULK_DELAY 8, which the guard takes as 9
 burst      16,000    idle at noise, wanted burst 40 dB up
 limits     4,000     saturation trips, transmit limit, trips to mute
 settings   4,000     the limits stream with two sets of trip, margin and
                      ramp settings taken in turn at every sample
-startup    20,000    shared closed loop from zero taps, ramp towards I + 10
+startup    20,000    shared closed loop from zero taps, ramp towards I + 10,
+                     loop of nine samples
 =========  ========  =======================================================
+
+The clamp of ROUNDS to 8 means that the sequence, resets, limits and
+settings cases, which ask for ROUNDS 2 or 3, finish no isolation block
+within their 4,000 samples, so they no longer reach the ramp or an isolation
+cut. The rounds, step, burst and startup cases do.
+
+The block RAM collision plant runs on the rounds case, because only a case
+that ends blocks reads a finished bank beside a lag-sum write. No case
+reaches a look in which the share test alone decides (counted on the model
+for the step, burst, limits, settings and startup streams, and for the step
+stream with a feedback step of x4 and x10). An unsigned compare that held the
+share test true passed every case, and only the lint found it.
 
 The model tests cover the start hold, the path sequence and its events, the
 correlation trip on a +6 dB step over six seeds against the bound of sample
 s + 12, no cut on a 40 dB burst, the start-up in the shared closed loop, a
-ROUNDS write below the round in progress and the ramp from a zero gain. Two of
-them are listed misses, both with the seed of the shared loop, in which the
-correlation trip fires during the start-up ramp
-(``runs/guard/redesign-model.rst``). The start-up then ends below the target,
-and the step in the shared loop with the exponential profile finds the gain
-6.4 dB below the target. With the earlier schedule that step was cut 15
-samples after it.
-Results are recorded in ``runs/guard``.
+ROUNDS write below the round in progress and the ramp from a zero gain. The
+protection tests below each failed on the model before this change:
+
+================================================================  ===========================
+Test                                                              Model before
+================================================================  ===========================
+``test_bulk_delay_clamps_to_nine``                                8
+``test_cut_never_raises_the_gain``                                6,634 gains raised by 1 LSB
+``test_every_rounds_leaves_a_cancelled_path_alone``               cut at ROUNDS 2 to 7
+``test_transmit_limit_holds_within_one_db``, seeds 2 and 3        -21.5 to -22.0 dBFS
+``test_freeze_protects_cleared_taps_with_start_above_isolation``  clipped, no cut
+``test_freeze_keeps_a_start_below_isolation``                     passed
+================================================================  ===========================
+
+The shared loop and the step tests run the loop at nine samples, the new
+minimum. Four of them are listed misses (strict expected failures):
+
+- the +6 dB step with seeds 4 and 6 is cut at s + 14 and s + 13, after the
+  bound of s + 12, because none of the first eight looks is coherent;
+- the step in the shared loop is cut at sample 9 (direct profile) and 12
+  (exponential profile) after the step, against the aim of 8.
+
+The model before this change gives the same two step figures at nine
+samples. The start-up test, a listed miss at eight samples, now passes and
+is a plain test. Results are recorded in ``runs/guard``.
 
 Status
 ------
 
 The model and the RTL implement this design. ``make guard-sim`` compares them
-sample by sample on every case and spacing of the table above, and it passes
-with the block RAM and reset checks and their three planted faults. The
-open items are:
+sample by sample on every case and spacing of the verification table, and it
+passes with the block RAM and reset checks and their three planted faults.
+The open items are:
 
-- the LUT count and the 164 MHz aim, both missed (see Resources and timing);
+- the LUT count, 3,827 per guard against the fit limit of about 2,700 and
+  the aim of 2,000 (see Resources and timing);
+- the fast trip still sees only a rise along y in RUN, so a new reflector
+  outside the taps that the canceller has learned is caught only by the
+  isolation estimate, the saturation trip or the transmit limit;
+- the four listed misses of the model tests and the share test that no unit
+  case decides (see Verification);
 - the review findings that this design does not fix, which the known issues
   of the README list.

@@ -1,0 +1,101 @@
+Guard area and protection redesign
+==================================
+
+The 26-tap field image packs into 78,588 of 83,640 logic cells and does not
+leave placement legalisation. The guard took 4,115 LUT4 (weighted, LUT4 plus
+two per CCU2C) per path out of context at 9bf18b2, and the fit needs it at
+about 2,700 or less. We reduced it in the model and the RTL together, and
+fixed the protection faults of the guard review in the same pass.
+
+Cause
+-----
+
+We measured the parts by removing one at a time from the RTL and
+synthesizing again (``synth_ecp5 -nowidelut``, as ``make guard-ooc``).
+Multiplier B with its operand selects, the correlation check, and the
+readout with the loop gain, cut, cap and ramp were the largest parts, with
+610, 408 and 584. The fast trip carried a second copy of the residual, with
+its own shifter pair and a multiplier slot, only to correlate it with the
+estimate, and the cap had an exponent and a mantissa of its own beside the
+two of the cuts.
+
+Fix
+---
+
+- The fast trip correlates tx = G e with y, so the residual copy, its
+  shifters and the seven-way operand selects went. The share test takes
+  2 L(G) and the scale shift back out of the logarithms.
+- P sums the transmit power of the block, which slot 7 squares again, so
+  the ``|x|^2`` product went.
+- One exponent serves the cut and the cap. A cap written beside a cut is
+  never read, because every cut holds the ramp until the next estimate.
+- ISOLATION and the CUT_MAX test need fewer adders.
+
+The protection fixes, each with a model test that failed on the model of
+9bf18b2:
+
+==================================  ==================================  ==================================
+Fault                               9bf18b2                             271bfdf
+==================================  ==================================  ==================================
+BULK_DELAY lower clamp              8                                   9
+Cut of 1 to 4 raises the gain       6,634 gains (cut 1 or 2)            none of 1 to 65,535
+ROUNDS with a 6 dB margin           2 to 7 cut a cancelled path         clamped to 8..10, no cut
+Transmit limit, 15 dB step, 20 dB   -21.5 to -22.0 dBFS                 -20.3 to -20.8 dBFS
+Cleared taps, start at I + 10 dB    clipped, no cut                     cut in FREEZE, nothing clipped
+==================================  ==================================  ==================================
+
+The transmit figures are every 1024-sample window from sample 3,168 after
+the step, seeds 2 and 3. Seed 1 is cut by the fast trip at the step and
+stays out of that test.
+
+Results
+-------
+
+=================================  ===============  ===============
+Run                                9bf18b2          271bfdf
+=================================  ===============  ===============
+LUT4                               2,731            2,431
+CCU2C                              692              698
+Weighted LUT4                      4,115            3,827
+Flip-flops                         3,214            3,154
+MULT18X18D, DP16KD                 1, 1             1, 1
+``make guard-ooc``, seed 1         178.16 MHz       173.28 MHz
+``make guard-ooc``, seed 2         not run          164.96 MHz
+``make guard-ooc``, seed 3         not run          179.34 MHz
+=================================  ===============  ===============
+
+The three seeds of 271bfdf ran side by side::
+
+    Info: Max frequency for clock 'clk': 173.28 MHz (PASS at 164.02 MHz)
+    Info: Max frequency for clock 'clk': 164.96 MHz (PASS at 164.02 MHz)
+    Info: Max frequency for clock 'clk': 179.34 MHz (PASS at 164.02 MHz)
+
+At e6bc1e9 seeds 1 and 3 failed at 156.45 and 154.39 MHz, both in the pick
+of the cut word in front of the mantissa in cycle 9 (2.06 ns logic, 4.34 ns
+routing on seed 1). 271bfdf forms both mantissas a cycle earlier.
+
+``make guard-sim`` passes at 271bfdf with every case, spacing, self-test and
+plant. ``make lint`` passes. The lint found the share test's compare of an
+unsigned sum, always true, which ``make guard-sim`` had passed at a85a14c.
+
+What failed or was not run
+--------------------------
+
+- The weighted count of 3,827 misses the fit limit of about 2,700 by 1,127
+  and the aim of 2,000 by 1,827. The field image therefore still does not
+  fit from the guard alone.
+- Floor rounding of x saved 32 but doubled the quiet-phase isolation cuts in
+  ``tb/unit/guard/trip_stats.py`` (10 against 4 of 60 runs, seeds 1 to 20,
+  direct profile), so it was taken back.
+- The fast trip was not generalized to a new reflector at any tap. A look
+  needs the new echo in y, which only the learned taps give, and a test of
+  tx against x at every lag would need 24 complex products per sample.
+- With the loop at nine samples, four model tests are listed misses: the
+  step test with seeds 4 and 6 (cut at s + 14 and s + 13) and the shared
+  loop step with both profiles (cut at samples 9 and 12). The model of
+  9bf18b2 gives the same at nine samples.
+- No unit case reaches a look that the share test alone decides.
+- The ROUNDS clamp means that the sequence, resets, limits and settings
+  cases end no isolation block, so they no longer reach the ramp.
+- The whole-design synthesis and ``flow/apart.py`` were not run, and the
+  field image was not rebuilt.

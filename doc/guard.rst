@@ -163,10 +163,12 @@ All operands are 12-bit copies:
   target below 1.0 is scaled as 1.0, which keeps s within -3..4. A right
   shift floors.
 
-We tried a floor instead of the rounding of x. It saves 32 LUT4, but the
-constant offset of half an LSB doubled the isolation cuts of the quiet
-phase in the trip statistics (10 against 4 of 60 runs, seeds 1 to 20,
-direct profile), so x and tx keep the rounding.
+We tried a floor instead of the rounding for both copies, which saves 38 LUT4
+(3,721 against 3,759 in the synthesis of the first step below). The trip
+statistics of ``tb/unit/guard/trip_stats.py`` (seeds 1 to 20, direct profile, loop
+of eight samples) then showed 10 cuts of the 40 dB burst instead of 4, nearly
+all by the isolation estimate, and 10 trips while settling in 60 runs instead
+of 4, so both copies keep the rounding.
 
 Logarithms are L(v) = 256 m + f + T[f >> 4] for v with its leading one at bit
 m and the next eight bits f, and L(0) = 0. T is a 16-entry correction table,
@@ -720,8 +722,8 @@ The changes and what each step gave:
 The remaining cells are arithmetic that every sample needs. We measured or
 counted these options and did not take them:
 
-- a floor instead of rounding for x saves 32 and doubled the quiet-phase
-  isolation cuts (see Arithmetic);
+- a floor instead of rounding for the 12-bit copies saves 38 and raised the
+  false cuts (see Arithmetic);
 - a readout in one pass, with the shift taken from the bit length of P,
   would remove the first pass. Its removal alone gives 166 less, but the
   first read must then wait a sample for L(P), and the model and the unit

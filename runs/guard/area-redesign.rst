@@ -84,9 +84,10 @@ What failed or was not run
 - The weighted count of 3,827 misses the fit limit of about 2,700 by 1,127
   and the aim of 2,000 by 1,827. The field image therefore still does not
   fit from the guard alone.
-- Floor rounding of x saved 32 but doubled the quiet-phase isolation cuts in
-  ``tb/unit/guard/trip_stats.py`` (10 against 4 of 60 runs, seeds 1 to 20,
-  direct profile), so it was taken back.
+- Floor rounding of both 12-bit copies (38 less) raised the cuts of
+  the 40 dB burst in ``tb/unit/guard/trip_stats.py`` from 4 to 10 of 20 and
+  the trips while settling from 4 to 10 of 60 (seeds 1 to 20, direct
+  profile, loop of eight samples), so it was taken back.
 - The fast trip was not generalized to a new reflector at any tap. A look
   needs the new echo in y, which only the learned taps give, and a test of
   tx against x at every lag would need 24 complex products per sample.

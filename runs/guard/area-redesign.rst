@@ -75,7 +75,14 @@ of the cut word in front of the mantissa in cycle 9 (2.06 ns logic, 4.34 ns
 routing on seed 1). 271bfdf forms both mantissas a cycle earlier.
 
 ``make guard-sim`` passes at 271bfdf with every case, spacing, self-test and
-plant. ``make lint`` passes. The lint found the share test's compare of an
+plant, and ``make guard-model`` gives 30 passed and 4 expected failures. At
+the top level, on the same RTL, ``make sim`` passes 16 of 16 cases and
+``make sim-closed-guard`` ends::
+
+    postcheck closed-guard: PASS (0 errors)
+    planted feedback tap on path 0: caught
+
+``make lint`` passes. The lint found the share test's compare of an
 unsigned sum, always true, which ``make guard-sim`` had passed at a85a14c.
 
 What failed or was not run

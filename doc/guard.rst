@@ -724,10 +724,11 @@ counted these options and did not take them:
 
 - a floor instead of rounding for the 12-bit copies saves 38 and raised the
   false cuts (see Arithmetic);
-- a readout in one pass, with the shift taken from the bit length of P,
-  would remove the first pass. Its removal alone gives 166 less, but the
-  first read must then wait a sample for L(P), and the model and the unit
-  checks of the readout change with it;
+- a readout in one pass, with the shift taken from the bit length of P and
+  saturated parts. Removing the first pass alone gives 166 less. We modelled
+  it, and the start-up in the shared loop then reached the target on 3 of 6
+  seeds (1 to 6, exponential profile) against 5 of 6, each miss after a
+  correlation trip, so it was not taken without a closer look;
 - 8-bit copies of tx and y for the correlation products on an 8 x 8
   multiplier B. With P from pt the products are pt, cr, ci, py, lr and li,
   twelve per sample against eight slots of multiplier A, so B cannot go;

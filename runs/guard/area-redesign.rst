@@ -95,6 +95,10 @@ What failed or was not run
   the 40 dB burst in ``tb/unit/guard/trip_stats.py`` from 4 to 10 of 20 and
   the trips while settling from 4 to 10 of 60 (seeds 1 to 20, direct
   profile, loop of eight samples), so it was taken back.
+- A readout in one pass, with the shift from the bit length of P, was
+  modelled and put in the RTL (166 less by removal of the first pass). The
+  start-up test then failed, and the shared loop reached the target on 3 of
+  6 seeds against 5 of 6, so it was taken back before any unit run.
 - The fast trip was not generalized to a new reflector at any tap. A look
   needs the new echo in y, which only the learned taps give, and a test of
   tx against x at every lag would need 24 complex products per sample.

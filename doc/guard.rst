@@ -214,13 +214,13 @@ gain is::
 with s the shift, since ``sum |C_k|^2 / (P/24)^2`` is the remaining coupling
 times G^2. ISOLATION reports L(G^2) - loop, so it includes the cancellation.
 The decision two steps after the readout ends cuts the gain by loop + margin
-when that is positive and G is not zero, and sets the ramp cap to
-2^((L(G) - ceil((loop + margin)/2))/256) in either case. The cap does not test G.
-A zero gain sends nothing, so its blocks have no reference power and end as no
-measurable coupling (loop = -32768). With L(0) = 0 the cap is then at its top,
-and the ramp can lift a gain that a cut or a GAIN_START of zero left at zero.
-ISOLATION = L(G^2) - loop is saturated to 16 bits, because a block without
-reference power would otherwise wrap it.
+when that is positive and G is not zero, and sets the ramp cap to 2^((L(G) -
+ceil((loop + margin)/2) - 2)/256) in either case. The cap does not test G. A
+zero gain sends nothing, so its blocks have no transmit power (P = 0) and end
+as no measurable coupling (loop = -32768). With L(0) = 0 the cap is then at
+its top, and the ramp can lift a gain that a cut or a GAIN_START of zero left
+at zero. ISOLATION = L(G^2) - loop is saturated to 16 bits, because a block
+without transmit power would otherwise wrap it.
 
 A sample enters the estimate only if its own controls left it unmuted. A
 decision that cuts the gain, enters MUTE or leaves it for FREEZE restarts the

@@ -331,7 +331,7 @@ class Guard:
             self.iso_lp = clamp(2 * m["gain_log"] - 4096 - loop, LOG_MIN, LOG_MAX)
             self.iso_valid = True
             self.hold = False
-            # a zero gain gives L(G) = 0, so a block without reference power
+            # a zero gain gives L(G) = 0, so a block without transmit power
             # still caps at the top and the ramp can lift the gain again
             y = clamp(m["gain_log"] - ((excess + 1) >> 1) - CUT_BIAS, -1, 4095)
             self.gain_cap = exp2p(y) if y >= 0 else 0
@@ -430,7 +430,7 @@ class Guard:
             self.readout += 1
             if self.readout == 2 * TAPS:
                 self.readout = -1
-                # no reference power means no measurable coupling
+                # no transmit power means no measurable coupling
                 if self.read_sum and self.read_pxb:
                     self.loop_new = (log2p(self.read_sum) + 512 * shift + L576
                                      - 2 * log2p(self.read_pxb))

@@ -169,7 +169,7 @@ def test_clock_loss_mutes_and_rejoins():
 
 # ISOLATION ESTIMATE
 
-# A zero gain sends nothing, so its blocks have no reference power and read
+# A zero gain sends nothing, so its blocks have no transmit power and read
 # as no coupling. The cap must then let the ramp lift the gain again.
 def test_zero_gain_ramps_up_again():
     words = cfg_words(bulk=9, target=512, start=0, step=256, rounds=guard.ROUNDS_MIN)

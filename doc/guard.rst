@@ -690,6 +690,11 @@ All LUT figures count LUT4 plus two for each CCU2C, the weighting of
 (``synth_ecp5 -nowidelut``). This redesign brought the guard from 4,115 at
 9bf18b2 to 3,827 at 271bfdf (2,431 LUT4, 698 CCU2C, 3,154 flip-flops). Both
 the aim of 2,000 and the fit limit of 2,700 are missed, by 1,827 and 1,127.
+In the field synthesis (TAPS 26, IMAGE 1, target
+``build/flow/field/synth/repeater_top.json``) with the RTL of 271bfdf, the four
+guards take 15,126 against 16,581 before, and nextpnr packs the image into
+76,845 of 83,640 logic cells (91 %) against 78,588. Placement of the field
+image was not run.
 
 Where the cells go was measured by removing one part at a time and
 synthesizing again. A part is removed by holding the flag that enables it

@@ -64,6 +64,21 @@ MULT18X18D, DP16KD                 1, 1             1, 1
 ``make guard-ooc``, seed 3         not run          179.34 MHz
 =================================  ===============  ===============
 
+In the field synthesis (TAPS 26, IMAGE 1, the synthesis step of ``make
+field``) with the RTL of 271bfdf, ``utilization.txt`` gives::
+
+    unit         inst     LUT     req      FF   EBR  req  plan  MULT  req  plan
+    guard           4   15126    3600   12618     4    0     0     4    4     0
+    total               72657   43500   60951   161  149   149   156  124   140
+
+against 16,581 for the four guards before, and ``nextpnr-ecp5 --pack-only``
+on that netlist gives::
+
+    Info: 	        TRELLIS_COMB:   76845/  83640    91%
+
+against 78,588. ``flow/apart.py`` finds the 16 and 8 phase flops of each
+guard its own, with no load outside it.
+
 The three seeds of 271bfdf ran side by side::
 
     Info: Max frequency for clock 'clk': 173.28 MHz (PASS at 164.02 MHz)
@@ -109,5 +124,6 @@ What failed or was not run
 - No unit case reaches a look that the share test alone decides.
 - The ROUNDS clamp means that the sequence, resets, limits and settings
   cases end no isolation block, so they no longer reach the ramp.
-- The whole-design synthesis and ``flow/apart.py`` were not run, and the
-  field image was not rebuilt.
+- The field image was synthesized and packed but not placed or routed. At
+  76,845 cells it is still about 4,300 above the 24-tap release, which
+  placed at about 72,500.

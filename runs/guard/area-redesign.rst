@@ -119,8 +119,9 @@ What failed or was not run
   tx against x at every lag would need 24 complex products per sample.
 - With the loop at nine samples, four model tests are listed misses: the
   step test with seeds 4 and 6 (cut at s + 14 and s + 13) and the shared
-  loop step with both profiles (cut at samples 9 and 12). The model of
-  9bf18b2 gives the same at nine samples.
+  loop step with both profiles (cut at samples 9 and 12). At nine samples
+  the model of 9bf18b2 cuts seeds 4 and 6 at the same samples, and it fails
+  the shared-loop step with the direct profile too, by a cut before the step.
 - No unit case reaches a look that the share test alone decides.
 - The ROUNDS clamp means that the sequence, resets, limits and settings
   cases end no isolation block, so they no longer reach the ramp.

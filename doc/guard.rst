@@ -716,13 +716,18 @@ Whole guard                                                  4,115    3,827
 The changes and what each step gave:
 
 - the fast trip correlates tx instead of e, P takes the transmit power, and
-  one exponent serves the cut and the cap: 4,115 to 3,759. The residual's
-  shifter pair and its select went, every multiplier port now selects among
-  four sources instead of seven, and two mantissas and two shifters went;
-- the protection fixes of this design added the FREEZE snap and threshold,
-  the limit's snap, the cut bias and the signed share compare (about 90);
+  one exponent serves the cut and the cap: 4,115 to 3,759 at e49e16d. The
+  residual's shifter pair and its select went, every multiplier port now
+  selects among four sources instead of seven, and two mantissas and two
+  shifters went. The share compare of that commit was unsigned and always
+  true, so yosys removed about 86 cells of the share test from this figure;
+- the protection fixes of this design (the FREEZE snap and threshold, the
+  limit's snap and the cut bias) added 54;
 - ISOLATION is formed from 2 L(G) - loop with the constant on its top nine
-  bits, and one CUT_MAX test follows the pick of the excess (77 less).
+  bits, and one CUT_MAX test follows the pick of the excess (77 less,
+  3,736 at a85a14c);
+- the signed share compare added the 86 back (3,822 at e6bc1e9), and both
+  mantissas in cycle 8 added 5 (3,827 at 271bfdf).
 
 The remaining cells are arithmetic that every sample needs. We measured or
 counted these options and did not take them:

@@ -97,6 +97,24 @@ the top level, on the same RTL, ``make sim`` passes 16 of 16 cases and
     postcheck closed-guard: PASS (0 errors)
     planted feedback tap on path 0: caught
 
+The trip statistics of ``tb/unit/guard/trip_stats.py --seeds 20`` with the
+loop at nine samples, run on the model of 9bf18b2 (``--guard 9bf18b2``) and
+on the working tree at 0f7500f, whose model is that of 271bfdf:
+
+====================================  ================  ================
+Run (direct / exponential)            9bf18b2           0f7500f
+====================================  ================  ================
+step cut by sample 8                  15 / 14 of 20     15 / 14 of 20
+latest step cut (samples)             12 / 15           12 / 15
+step output clipped                   0 / 0             0 / 0
+40 dB burst cut the gain              1 / 0             1 / 0
+10 dB burst cut the gain              0 / 1             0 / 2
+trips while settling (of 60)          2 / 0             2 / 1
+====================================  ================  ================
+
+The direct runs are the same seed by seed. The exponential ones differ by a
+10 dB burst cut and a settling trip, both by the correlation trip.
+
 ``make lint`` passes. The lint found the share test's compare of an
 unsigned sum, always true, which ``make guard-sim`` had passed at a85a14c.
 

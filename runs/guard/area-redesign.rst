@@ -99,10 +99,10 @@ the top level, on the same RTL, ``make sim`` passes 16 of 16 cases and
 
 The trip statistics of ``tb/unit/guard/trip_stats.py --seeds 20`` with the
 loop at nine samples, run on the model of 9bf18b2 (``--guard 9bf18b2``) and
-on the working tree at 0f7500f, whose model is that of 271bfdf:
+on the working tree at 3c4d8db, whose model is that of 271bfdf:
 
 ====================================  ================  ================
-Run (direct / exponential)            9bf18b2           0f7500f
+Run (direct / exponential)            9bf18b2           3c4d8db
 ====================================  ================  ================
 step cut by sample 8                  15 / 14 of 20     15 / 14 of 20
 latest step cut (samples)             12 / 15           12 / 15

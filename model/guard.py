@@ -2,7 +2,7 @@ import math
 from collections import namedtuple
 
 TAPS = 24
-BULK_MIN = 8
+BULK_MIN = 9              # a sample counts as sent once its last bit has left the pins
 BULK_MAX = 480
 SOLVER_AHEAD = 7         # K, samples the solver runs ahead
 HOLD_EXTRA = 32
@@ -13,7 +13,11 @@ LOOKS = 8                # decisions after the transmit power rises
 STEADY_SHIFT = 2         # estimate power may rise by 6 dB at most
 ISO_LATENCY = 2          # decisions from the end of a readout to its use
 ACT_DELAY = 2            # the decision of step n sets the controls of sample n + 2
-TX_HOLDOFF = 1024
+TX_HOLDOFF = 1024 + 32    # the slow meter restarts 32 samples after a limit cut
+TX_SNAP = 1024
+FREEZE_SNAP = 10          # decisions from FREEZE entry to the snap of the slow meter
+CUT_BIAS = 2              # a cut of any excess never raises the gain
+ROUNDS_MIN = 8            # the floor of a shorter block reads above -ISO_MARGIN
 FULL_SCALE_LP = 22 * 256
 L576 = 2350              # log2p(576), the 24 lags squared
 LOG_MIN = -32768
@@ -31,10 +35,6 @@ Shown = namedtuple("Shown", "cause hold iso_valid iso_lp event_kind event_index"
 
 # INTEGER OPERATORS
 
-def rnd(v, s):
-    return v if s == 0 else (v + (1 << (s - 1))) >> s
-
-
 def sat(v, b):
     top = (1 << (b - 1)) - 1
     return top if v > top else -top - 1 if v < -top - 1 else v
@@ -45,7 +45,7 @@ def clamp(v, low, high):
 
 
 def q12(v):
-    return sat(rnd(v, 4), 12)
+    return sat((v + 8) >> 4, 12)
 
 
 LOG_TABLE = [3, 9, 14, 17, 20, 21, 22, 22, 21, 20, 18, 16, 13, 10, 6, 2]
@@ -75,6 +75,11 @@ def db_to_lp(db):
 def scale(v, shift):
     """Shift towards the output scale, flooring, with no adder before the multipliers."""
     return sat(v << -shift if shift < 0 else v >> shift, 12)
+
+
+def scale_shift(s):
+    """Right shift that brings the estimate near the output scale, -3..4."""
+    return min(13 - s.target.bit_length(), SCALE_MAX)
 
 
 def magnitude(re, im):
@@ -108,7 +113,7 @@ class Settings:
         self.rise_lp = (trip & 0x3F) << 5
         self.rho_lp = ((trip >> 6) & 0x1F) << 4
         self.share_lp = ((trip >> 11) & 0x1F) << 6
-        self.rounds = clamp((trip >> 16) & 0xF, 2, 10)
+        self.rounds = clamp((trip >> 16) & 0xF, ROUNDS_MIN, 10)
         self.cut_max_lp = ((trip >> 20) & 0xF) << 7
         self.sat_count = (trip >> 24) & 0xF
         self.cut_min_lp = ((trip >> 28) & 0xF) << 7
@@ -275,7 +280,7 @@ class Guard:
             self._enter_mute(s)
             self._event(EV_TRIP, index + ACT_DELAY)
             return
-        y = min(m["gain_log"] - ((excess + 1) >> 1), 4095)
+        y = min(m["gain_log"] - ((excess + 1) >> 1) - CUT_BIAS, 4095)
         self.gain_acc = (exp2p(y) if m["gain"] and y >= 0 else 0) << 8
         self.hold = True
         self._order_restart()
@@ -283,24 +288,35 @@ class Guard:
     def _measure(self, s):
         sums = [sum(v) for v in zip(*self.corr)]
         mag = magnitude(sums[0], sums[1])
-        log_e, log_y = log2p(sums[2]), log2p(sums[3])
+        log_t, log_y = log2p(sums[2]), log2p(sums[3])
         gain = self.gain_acc >> 8
+        gain_log = log2p(gain)
+        # pt is G^2 |e|^2 / 2^16 and py is |y|^2 / 2^(2 shift), so the share
+        # of y in the residual takes L(G^2) and the scale shift back out
+        share = log_y - log_t + 2 * gain_log + 512 * scale_shift(s) - 4096
         return dict(
             gain=gain,
-            gain_log=log2p(gain),
+            gain_log=gain_log,
             rise=log2p(self.pts << (SLOW_SHIFT - FAST_SHIFT)) - log2p(self.ptl),
-            coherent=mag > 0 and 2 * log2p(mag) - log_e - log_y >= -s.rho_lp
-            and log_y - log_e >= -s.share_lp
+            coherent=mag > 0 and 2 * log2p(mag) - log_t - log_y >= -s.rho_lp
+            and share >= -s.share_lp
             and sums[3] <= (self.pyl >> (SLOW_SHIFT - 2)) << STEADY_SHIFT,
             saturated=bin(self.sat_hist).count("1"),
             tx_level=log2p(self.ptl) - (SLOW_SHIFT << 8) - FULL_SCALE_LP if self.ptl else None,
             running=self.seq == RUN,
+            freeze_armed=self.seq == FREEZE
+            and self.count < self.bulk_now + HOLD_EXTRA - 1 - FREEZE_SNAP,
         )
 
     def _decide(self, s, m, index):
         if self.seq == MUTE:
             return
         gain = m["gain"]
+
+        # the slow meter restarts once the first samples of FREEZE have entered
+        # the fast one, before their echo can return
+        if self.seq == FREEZE and self.count == self.bulk_now + HOLD_EXTRA - 1 - FREEZE_SNAP:
+            self._snap()
 
         # isolation estimate, the new cap steers the ramp from the next step on
         consumed = False
@@ -315,21 +331,24 @@ class Guard:
             self.iso_lp = clamp(2 * m["gain_log"] - 4096 - loop, LOG_MIN, LOG_MAX)
             self.iso_valid = True
             self.hold = False
-            # a zero gain gives L(G) = 0, so a block without reference power
+            # a zero gain gives L(G) = 0, so a block without transmit power
             # still caps at the top and the ramp can lift the gain again
-            y = clamp(m["gain_log"] - ((excess + 1) >> 1), -1, 4095)
+            y = clamp(m["gain_log"] - ((excess + 1) >> 1) - CUT_BIAS, -1, 4095)
             self.gain_cap = exp2p(y) if y >= 0 else 0
             if gain and excess > 0:
                 self._cut(s, m, excess, CAUSE_ISO, index)
                 return
             self.alarm = 0
 
-        # fast trip on correlation
-        if m["running"] and s.rise_lp and m["rise"] > s.rise_lp and not self.looks:
+        # fast trip, on the rise alone in FREEZE, where the taps may be clear; the
+        # rise must also pass CUT_MIN there, as the snap holds only nine samples
+        threshold = max(s.rise_lp, s.cut_min_lp) if m["freeze_armed"] else s.rise_lp
+        armable = m["running"] or m["freeze_armed"]
+        if armable and s.rise_lp and m["rise"] > threshold and not self.looks:
             self.looks = LOOKS
         if self.looks:
             self.looks -= 1
-            if m["coherent"]:
+            if m["coherent"] or m["freeze_armed"]:
                 self.looks = 0
                 self._snap()
                 self._cut(s, m, max(m["rise"], s.cut_min_lp) + s.margin_lp, CAUSE_CORR, index)
@@ -346,6 +365,10 @@ class Guard:
         # transmit power limit
         if self.tx_wait:
             self.tx_wait -= 1
+            # the meter forgets the gain before the cut, so the next look sees
+            # only the new one
+            if self.tx_wait == TX_SNAP:
+                self._snap()
         elif s.tx_limit and m["tx_level"] is not None:
             excess = m["tx_level"] + s.tx_limit_lp
             if excess > 0:
@@ -369,21 +392,19 @@ class Guard:
         self.x_hist = [(q12(x[0]), q12(x[1]))] + self.x_hist[:-1]
         xr, xi = self.x_hist[0]
 
-        # residual and estimate at the output scale
-        shift = min(13 - s.target.bit_length(), SCALE_MAX)
-        er, ei = (scale(v, shift) for v in e)
+        # the transmitted sample is correlated with the estimate at the output scale
+        shift = scale_shift(s)
         yr, yi = (scale(dv - ev, shift) for dv, ev in zip(d, e))
-        self.corr = [(er * yr + ei * yi, ei * yr - er * yi,
-                      er * er + ei * ei, yr * yr + yi * yi)] + self.corr[:-1]
-
         pt = tr * tr + ti * ti
+        self.corr = [(tr * yr + ti * yi, ti * yr - tr * yi, pt, yr * yr + yi * yi)] + self.corr[:-1]
+
         self.pts += pt - (self.pts >> FAST_SHIFT)
         self.ptl += pt - (self.ptl >> SLOW_SHIFT)
         self.pyl += self.corr[0][3] - (self.pyl >> SLOW_SHIFT)
         self.sat_hist = ((self.sat_hist << 1) | saturated(tx)) & 0xFF
-        return tr, ti, xr * xr + xi * xi
+        return tr, ti, pt
 
-    def _estimate(self, tr, ti, px, s, live):
+    def _estimate(self, tr, ti, pt, s, live):
         # the sample after a restart order is dropped, the one after that starts the block
         if self.restart_wait:
             self.restart_wait -= 1
@@ -409,7 +430,7 @@ class Guard:
             self.readout += 1
             if self.readout == 2 * TAPS:
                 self.readout = -1
-                # no reference power means no measurable coupling
+                # no transmit power means no measurable coupling
                 if self.read_sum and self.read_pxb:
                     self.loop_new = (log2p(self.read_sum) + 512 * shift + L576
                                      - 2 * log2p(self.read_pxb))
@@ -424,7 +445,7 @@ class Guard:
         xr, xi = self.x_hist[k]
         cr, ci = self.acc[self.bank][k] or (0, 0)
         self.acc[self.bank][k] = (cr + tr * xr + ti * xi, ci + ti * xr - tr * xi)
-        self.pxb += px
+        self.pxb += pt
         self.lag_iso += 1
         if self.lag_iso == TAPS:
             self.lag_iso = 0
@@ -450,8 +471,8 @@ class Guard:
         s = Settings(self.words)
         m = self._measure(s)
         live = not self.out.mute
-        tr, ti, px = self._absorb(d, e, x, tx, s)
-        self._estimate(tr, ti, px, s, live)
+        tr, ti, pt = self._absorb(d, e, x, tx, s)
+        self._estimate(tr, ti, pt, s, live)
         if not self.first:
             self._advance(s)
         clear = self._sequence(s, index, rx_ready, slip, clock_lost)

@@ -11,9 +11,10 @@ CTL_FAULTS := regs:mosi_bit phase:miso_late phase:long_hold resets:no_resend res
               flash_stuck:timeout_off resets:narrow_sweep ref_loss:narrow_sweep ref_loss:no_resend
 
 .PHONY: ctl-lint ctl-sim ctl-params ctl-resets ctl-cov ctl-synth ctl-pnr image ctl-image-test \
-        boot-test release-image
+        boot-test release-image golden field-image field-image-test upgrade-test field-upgrade \
+        ctl-build-reg build-reg-netlists
 
-TEST_TARGETS += ctl-sim ctl-params ctl-resets boot-test
+TEST_TARGETS += ctl-sim ctl-params ctl-resets boot-test field-image-test upgrade-test ctl-build-reg
 
 # LINT
 ctl-lint:
@@ -245,3 +246,166 @@ release-image: $(RELEASE_GOLDEN_BIT) $(RELEASE_FIELD_BIT) scripts/boot_model.py 
 	$(MAKE) image GOLDEN_BIT=$(RELEASE_GOLDEN_BIT) FIELD_BIT=$(RELEASE_FIELD_BIT) \
 	    CTL_BUILD=$(CTL_BUILD)/release
 	$(call boot_cases,$(CTL_BUILD)/release/multiboot.bin,$(CTL_BUILD)/release/boot)
+
+# GOLDEN IMAGE
+# The golden bitstream is that of release 1.0, named by its commit and
+# SHA-256 in flow/golden.csv. scripts/golden.py extracts that commit into
+# $(GOLDEN_DIR)/src, runs its own make pack there (log and exit status in
+# pack.log and pack.status beside it) and keeps the result only if its hash
+# matches. A copy with the right hash is reused, so the 75-minute rebuild
+# runs once per build folder.
+GOLDEN_TABLE := flow/golden.csv
+GOLDEN_COMMIT := $(shell awk -F, '$$1 == "golden" { print $$2 }' $(GOLDEN_TABLE))
+GOLDEN_DIR := $(BUILD)/golden
+
+golden:
+	$(PYTHON) scripts/golden.py rebuild --table $(GOLDEN_TABLE) --out $(GOLDEN_DIR)
+
+# FIELD FLASH IMAGE
+# The 26-tap bitstream of make field at 0, the golden bitstream at
+# GOLDEN_ADDR and its spare copy at SPARE_ADDR. The golden file must match the
+# committed hash before ecpmulti runs, and afterwards both golden slots must
+# unpack to its configuration, or the image is deleted. GOLDEN_SHA256
+# replaces the committed hash, for tests on stand-in bitstreams only.
+FIELD_IMAGE_GOLDEN ?= $(GOLDEN_DIR)/repeater_top_golden.bit
+FIELD_IMAGE_FIELD ?= $(BUILD)/flow/field/repeater_top_field.bit
+FIELD_IMAGE_BUILD ?= $(CTL_BUILD)/field-image
+GOLDEN_SHA256 ?=
+
+field-image: $(if $(filter $(GOLDEN_DIR)/repeater_top_golden.bit,$(FIELD_IMAGE_GOLDEN)),golden) \
+        scripts/golden.py scripts/check_multiboot.py scripts/boot_model.py scripts/boot_cases.py
+	rm -f $(FIELD_IMAGE_BUILD)/multiboot.bin
+	@test -f $(FIELD_IMAGE_FIELD) || { echo "FAIL no field bitstream at $(FIELD_IMAGE_FIELD) (make field)"; exit 1; }
+	$(PYTHON) scripts/golden.py bit --bit $(FIELD_IMAGE_GOLDEN) --table $(GOLDEN_TABLE) \
+	    $(if $(GOLDEN_SHA256),--sha256 $(GOLDEN_SHA256))
+	$(MAKE) image GOLDEN_BIT=$(FIELD_IMAGE_GOLDEN) FIELD_BIT=$(FIELD_IMAGE_FIELD) CTL_BUILD=$(FIELD_IMAGE_BUILD)
+	$(PYTHON) scripts/golden.py slot --image $(FIELD_IMAGE_BUILD)/multiboot.bin --bit $(FIELD_IMAGE_GOLDEN) \
+	    --address $(GOLDEN_ADDR) --address $(SPARE_ADDR) --out $(FIELD_IMAGE_BUILD)/slots \
+	    || { rm -f $(FIELD_IMAGE_BUILD)/multiboot.bin; echo "FAIL image deleted"; exit 1; }
+	$(call boot_cases,$(FIELD_IMAGE_BUILD)/multiboot.bin,$(FIELD_IMAGE_BUILD)/boot)
+	sha256sum $(FIELD_IMAGE_FIELD) $(FIELD_IMAGE_GOLDEN) $(FIELD_IMAGE_BUILD)/multiboot.bin
+
+# The stand-ins must pass with their own hash and be refused with the
+# committed one. The slot check must refuse a golden slot with a flipped bit
+# and a slot compared with the other stand-in.
+FIELD_TEST_BUILD := $(CTL_BUILD)/field-image-test
+
+field-image-test: scripts/golden.py
+	$(MAKE) ctl-image-test CTL_BUILD=$(FIELD_TEST_BUILD)
+	$(MAKE) field-image FIELD_IMAGE_GOLDEN=$(FIELD_TEST_BUILD)/image-test/golden.bit \
+	    FIELD_IMAGE_FIELD=$(FIELD_TEST_BUILD)/image-test/field.bit FIELD_IMAGE_BUILD=$(FIELD_TEST_BUILD)/own \
+	    GOLDEN_SHA256=$$(sha256sum $(FIELD_TEST_BUILD)/image-test/golden.bit | cut -c1-64)
+	@$(MAKE) field-image FIELD_IMAGE_GOLDEN=$(FIELD_TEST_BUILD)/image-test/golden.bit \
+	    FIELD_IMAGE_FIELD=$(FIELD_TEST_BUILD)/image-test/field.bit FIELD_IMAGE_BUILD=$(FIELD_TEST_BUILD)/committed \
+	    > $(FIELD_TEST_BUILD)/committed.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL golden bitstream: .* has SHA-256" $(FIELD_TEST_BUILD)/committed.log \
+	        && [ ! -e $(FIELD_TEST_BUILD)/committed/multiboot.bin ]; then \
+	    echo "refused the stand-in golden bitstream against the committed hash"; \
+	else echo "MISSED the stand-in against the committed hash (see $(FIELD_TEST_BUILD)/committed.log)"; exit 1; fi
+	@$(PYTHON) scripts/golden.py slot --image $(FIELD_TEST_BUILD)/own/boot/golden_corrupt.bin \
+	    --bit $(FIELD_TEST_BUILD)/image-test/golden.bit --address $(GOLDEN_ADDR) \
+	    --out $(FIELD_TEST_BUILD)/corrupt > $(FIELD_TEST_BUILD)/corrupt.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL slot" $(FIELD_TEST_BUILD)/corrupt.log; then \
+	    echo "refused the golden slot with a flipped bit"; \
+	else echo "MISSED the golden slot with a flipped bit (see $(FIELD_TEST_BUILD)/corrupt.log)"; exit 1; fi
+	@$(PYTHON) scripts/golden.py slot --image $(FIELD_TEST_BUILD)/own/multiboot.bin \
+	    --bit $(FIELD_TEST_BUILD)/image-test/field.bit --address $(GOLDEN_ADDR) \
+	    --out $(FIELD_TEST_BUILD)/swapped > $(FIELD_TEST_BUILD)/swapped.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL slot .* configuration differs" $(FIELD_TEST_BUILD)/swapped.log; then \
+	    echo "refused the golden slot against the field stand-in"; \
+	else echo "MISSED the golden slot against the field stand-in (see $(FIELD_TEST_BUILD)/swapped.log)"; exit 1; fi
+
+# RELEASE CONTROL BLOCK
+# The control RTL of the golden commit, which runs the upgrade in the field.
+# Each target extracts its own copy, because CI runs them side by side.
+%/release-rtl/commit: $(GOLDEN_TABLE)
+	rm -rf $(@D) $(@D).tar
+	mkdir -p $(@D)
+	git archive --format=tar -o $(@D).tar $(GOLDEN_COMMIT) rtl/common rtl/ctl
+	tar -x -f $(@D).tar -C $(@D)
+	echo $(GOLDEN_COMMIT) > $@
+
+release_rtl = $(addprefix $(1)/release-rtl/rtl/,common/sync_bit.v common/reset_sync.v common/cdc_handshake.v ctl/*.v)
+
+# BUILD REGISTER
+# The regs test reads BUILD against a value given on the command line: 0x18
+# for the release RTL at its defaults, 0x11A for the working tree at TAPS 26
+# and IMAGE 1. The field bench must fail when it expects 0x18.
+CTL_BUILD_REG := $(CTL_BUILD)/build-reg
+
+ctl-build-reg: $(CTL_BUILD_REG)/release-rtl/commit $(CTL_RTL) $(CTL_TB_DEPS)
+	mkdir -p $(CTL_BUILD_REG)
+	iverilog -g2005 -Itb/unit/ctl -s tb_control -o $(CTL_BUILD_REG)/golden.vvp $(call release_rtl,$(CTL_BUILD_REG)) $(CTL_TB)
+	iverilog -g2005 -Itb/unit/ctl -s tb_control -P tb_control.TAPS=26 -P tb_control.IMAGE=1 \
+	    -o $(CTL_BUILD_REG)/field.vvp $(CTL_RTL) $(CTL_TB)
+	@status=0; \
+	for run in golden:00000018:PASS field:0000011a:PASS field:00000018:FAIL; do \
+	    bench=$${run%%:*}; rest=$${run#*:}; value=$${rest%%:*}; expect=$${rest#*:}; \
+	    log=$(CTL_BUILD_REG)/$$bench-$$value.log; \
+	    vvp -n $(CTL_BUILD_REG)/$$bench.vvp +test=regs +build=$$value > $$log 2>&1; \
+	    if grep -q "^$$expect regs:" $$log; then echo "$$expect regs as expected on the $$bench bench with BUILD 0x$$value"; \
+	    else echo "FAIL $$bench bench, BUILD 0x$$value: expected $$expect (see $$log)"; status=1; fi; \
+	done; exit $$status
+
+# Each full synthesis log must derive reg_file once with its own parameters:
+# the golden rebuild at TAPS 24 IMAGE 0 and make field at TAPS 26 IMAGE 1.
+GOLDEN_SYNTH_LOG ?= $(GOLDEN_DIR)/src/build/flow/synth/yosys.log
+FIELD_SYNTH_LOG ?= $(BUILD)/flow/field/synth/yosys.log
+
+build-reg-netlists: scripts/golden.py
+	$(PYTHON) scripts/golden.py netlist --log $(GOLDEN_SYNTH_LOG) --taps 24 --image 0
+	$(PYTHON) scripts/golden.py netlist --log $(FIELD_SYNTH_LOG) --taps 26 --image 1
+	@! $(PYTHON) scripts/golden.py netlist --log $(GOLDEN_SYNTH_LOG) --taps 26 --image 1 > /dev/null \
+	    && echo "refused the golden log as a field netlist"
+
+# FIELD UPGRADE BY THE GOLDEN CONTROL BLOCK
+# The control block of the release RTL (TAPS 24, IMAGE 0, product golden
+# address and time-outs) writes the field slot of an image into a 16 MiB flash
+# model through the host port. The flash starts with an older image in the
+# field slot, and the boot model must boot the field slot of the result.
+# upgrade-test (in CI) runs on the stand-ins and sends only the first pages,
+# both pages at every erase-block boundary and the last page through the
+# engine. field-upgrade sends every page of the field image.
+UPGRADE_BUILD := $(CTL_BUILD)/upgrade
+UPGRADE_PAGES ?= all
+
+$(UPGRADE_BUILD)/vl/Vtb_control: $(UPGRADE_BUILD)/release-rtl/commit $(CTL_TB_DEPS)
+	mkdir -p $(UPGRADE_BUILD)/vl
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Itb/unit/ctl \
+	    --top-module tb_control -GTAPS=24 -GIMAGE=0 -GGOLDEN=$$(($(GOLDEN_ADDR))) -GFLASH_LOG2=24 \
+	    -GERASE_LIMIT=245760000 -Mdir $(UPGRADE_BUILD)/vl/obj $(call release_rtl,$(UPGRADE_BUILD)) $(CTL_TB) \
+	    > $(UPGRADE_BUILD)/vl/build.log 2>&1 || { tail -20 $(UPGRADE_BUILD)/vl/build.log; exit 1; }
+	cp $(UPGRADE_BUILD)/vl/obj/Vtb_control $@
+
+# $(1) flash image, $(2) output folder, $(3) pages through the engine (all or part)
+define upgrade_run
+	mkdir -p $(2)
+	$(PYTHON) scripts/upgrade_check.py start --image $(1) --golden-addr $(GOLDEN_ADDR) \
+	    --flash-mbit $(FLASH_MBIT) --out $(2)/start.bin
+	$(UPGRADE_BUILD)/vl/Vtb_control +test=upgrade +pages=$(3) +build=00000018 +flash_in=$(2)/start.bin \
+	    +image_in=$(1) +flash_out=$(2)/flash.hex +limit_ns=60000000000 > $(2)/bench.log 2>&1; \
+	grep -E "^(field slot|pages|upgrade done|- Verilator: .finish)" $(2)/bench.log; \
+	grep -q "^PASS upgrade:" $(2)/bench.log || { tail -30 $(2)/bench.log; exit 1; }
+	$(PYTHON) scripts/upgrade_check.py check --image $(1) --golden-addr $(GOLDEN_ADDR) \
+	    --flash-mbit $(FLASH_MBIT) --start $(2)/start.bin --dump $(2)/flash.hex --out $(2)/flash.bin
+endef
+
+upgrade-test: $(UPGRADE_BUILD)/vl/Vtb_control scripts/upgrade_check.py scripts/boot_cases.py
+	$(MAKE) ctl-image-test CTL_BUILD=$(UPGRADE_BUILD)
+	$(call upgrade_run,$(UPGRADE_BUILD)/image-test/multiboot.bin,$(UPGRADE_BUILD)/stand-in,part)
+	@$(PYTHON) scripts/upgrade_check.py start --image $(UPGRADE_BUILD)/image-test/multiboot.bin \
+	    --golden-addr $(GOLDEN_ADDR) --case golden_corrupt --out $(UPGRADE_BUILD)/stand-in/other.bin > /dev/null; \
+	$(PYTHON) scripts/upgrade_check.py check --image $(UPGRADE_BUILD)/image-test/multiboot.bin \
+	    --golden-addr $(GOLDEN_ADDR) --start $(UPGRADE_BUILD)/stand-in/other.bin \
+	    --dump $(UPGRADE_BUILD)/stand-in/flash.hex --out $(UPGRADE_BUILD)/stand-in/other-final.bin \
+	    > $(UPGRADE_BUILD)/stand-in/other.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL .* at or above the golden address" $(UPGRADE_BUILD)/stand-in/other.log; then \
+	    echo "caught a golden slot that differs from the starting flash"; \
+	else echo "MISSED a golden slot that differs from the starting flash"; exit 1; fi
+	rm -f $(UPGRADE_BUILD)/stand-in/flash.hex $(UPGRADE_BUILD)/stand-in/other*.bin
+
+field-upgrade: $(UPGRADE_BUILD)/vl/Vtb_control scripts/upgrade_check.py scripts/boot_cases.py
+	@test -f $(FIELD_IMAGE_BUILD)/multiboot.bin || \
+	    { echo "FAIL no field flash image at $(FIELD_IMAGE_BUILD)/multiboot.bin (make field-image)"; exit 1; }
+	$(call upgrade_run,$(FIELD_IMAGE_BUILD)/multiboot.bin,$(UPGRADE_BUILD)/field,$(UPGRADE_PAGES))
+	rm -f $(UPGRADE_BUILD)/field/flash.hex

@@ -10,8 +10,11 @@ module tb_control;
     localparam T_MISO_OUT = 7000;       // output register to host pin
     localparam T_SETUP    = 10000;      // host MISO setup
     integer    hold_need  = 2000;       // host MISO hold
-    localparam [23:0] GOLDEN = 24'h020000;
-    localparam [27:0] ERASE_LIMIT = 28'd36864;     // 600 us, the flash model erases in 200 us
+    parameter  [23:0] GOLDEN = 24'h020000;
+    parameter  FLASH_LOG2    = 18;        // 16 MiB for the upgrade test
+    parameter  TAPS          = 24;
+    parameter  [7:0] IMAGE   = 8'd0;
+    parameter  [27:0] ERASE_LIMIT = 28'd36864;     // 600 us, the flash model erases in 200 us
     localparam MUTE_SAMPLES  = 40;      // shortest unmute delay, D_b + 32 at D_b = 8
 
     reg [8*32-1:0] test_name;
@@ -67,7 +70,7 @@ module tb_control;
 
     wire flash_cs_n, flash_mosi, flash_miso;
 
-    control #(.GOLDEN_ADDR(GOLDEN), .ERASE_LIMIT(ERASE_LIMIT)) dut (
+    control #(.TAPS(TAPS), .IMAGE(IMAGE), .GOLDEN_ADDR(GOLDEN), .ERASE_LIMIT(ERASE_LIMIT)) dut (
         .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .clk_cxl(clk_cxl), .rst_cxl_glob(rst_cxl_glob),
         .spi_sck(pin_sck), .spi_cs_n(pin_cs_n), .spi_mosi(pin_mosi), .spi_miso(dut_miso),
         .host_irq(host_irq),
@@ -77,7 +80,7 @@ module tb_control;
         .cap_strobe(cap_strobe), .cap_rx(cap_rx), .cap_res(cap_res), .cap_trigger(cap_trigger)
     );
 
-    spi_nor_model #(.SIZE_LOG2(18)) flash (
+    spi_nor_model #(.SIZE_LOG2(FLASH_LOG2)) flash (
         .sck(dut.flash.sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso)
     );
 
@@ -340,6 +343,7 @@ module tb_control;
     `include "tests_resets.vh"
     `include "tests_capture.vh"
     `include "tests_flash.vh"
+    `include "tests_upgrade.vh"
 
     // WATCHDOG
     time limit_ns;
@@ -390,6 +394,8 @@ module tb_control;
             test_flash;
         else if (test_name == "flash_stuck")
             test_flash_stuck;
+        else if (test_name == "upgrade")
+            test_upgrade;
         else begin
             $display("FAIL unknown test %0s", test_name);
             errors = errors + 1;

@@ -1,4 +1,9 @@
 // REGISTER ACCESS
+// BUILD is given on the command line (+build=), not derived from the
+// parameters, so that a run at another tap count checks its own value.
+reg [31:0] build_expect;
+initial if (!$value$plusargs("build=%h", build_expect)) build_expect = 32'h0000_0018;
+
 task test_regs;
     integer p, i;
     reg [31:0] value;
@@ -8,7 +13,7 @@ task test_regs;
 
         // Global registers
         expect_reg(16'h0000, 32'h4A52_4301, "ID");
-        expect_reg(16'h0001, 32'h0000_0018, "BUILD");
+        expect_reg(16'h0001, build_expect, "BUILD");
         expect_reg(16'h0002, 32'h0000_0003, "GSTATUS");
 
         // Every setting of every path, readback and copy

@@ -368,6 +368,7 @@ build-reg-netlists: scripts/golden.py
 # engine. field-upgrade sends every page of the field image.
 UPGRADE_BUILD := $(CTL_BUILD)/upgrade
 UPGRADE_PAGES ?= all
+UPGRADE_OUT ?= $(UPGRADE_BUILD)/field
 
 $(UPGRADE_BUILD)/vl/Vtb_control: $(UPGRADE_BUILD)/release-rtl/commit $(CTL_TB_DEPS)
 	mkdir -p $(UPGRADE_BUILD)/vl
@@ -407,5 +408,5 @@ upgrade-test: $(UPGRADE_BUILD)/vl/Vtb_control scripts/upgrade_check.py scripts/b
 field-upgrade: $(UPGRADE_BUILD)/vl/Vtb_control scripts/upgrade_check.py scripts/boot_cases.py
 	@test -f $(FIELD_IMAGE_BUILD)/multiboot.bin || \
 	    { echo "FAIL no field flash image at $(FIELD_IMAGE_BUILD)/multiboot.bin (make field-image)"; exit 1; }
-	$(call upgrade_run,$(FIELD_IMAGE_BUILD)/multiboot.bin,$(UPGRADE_BUILD)/field,$(UPGRADE_PAGES))
-	rm -f $(UPGRADE_BUILD)/field/flash.hex
+	$(call upgrade_run,$(FIELD_IMAGE_BUILD)/multiboot.bin,$(UPGRADE_OUT),$(UPGRADE_PAGES))
+	rm -f $(UPGRADE_OUT)/flash.hex

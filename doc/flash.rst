@@ -38,15 +38,71 @@ allows for unreliable first bytes from some flash parts. The preamble of the
 field bitstream is therefore on page 1, not page 0. The engine treats the first
 ``HEAD_BYTES`` = 512 bytes (pages 0 and 1) as the head of the field image.
 
-``make image`` builds the flash image from ``GOLDEN_BIT`` and ``FIELD_BIT``
-(by default the bitstreams of ``make pack`` and ``make field``) and checks its
-layout with ``scripts/check_multiboot.py``. The installed ecpmulti (1.4)
+``make image`` builds a flash image from ``GOLDEN_BIT`` and ``FIELD_BIT``
+and checks its layout with ``scripts/check_multiboot.py``. The image of the
+field release is built by ``make field-image`` (section "Field flash image"). The installed ecpmulti (1.4)
 writes the jump table only when it is given ``--golden`` together with at least
 one ``--address``, and every ``--address`` needs one more ``--input``. The
 target therefore places a second copy of the golden bitstream in a spare slot
 at 0x800000. It lies above the golden address, so the upgrade cannot touch it
 either. The layout check reads the jump command in the last 256 bytes and
 requires its read address to be the golden slot (runs/ctl/image.rst).
+
+Golden image
+------------
+
+The golden image is the bitstream of release 1.0 (24 taps, IMAGE 0). The
+sources now change for the field image, so it must never again be built from
+the working tree. ``flow/golden.csv`` holds its commit, its size and its
+SHA-256:
+
+===========  ==========================================================================
+Field        Value
+===========  ==========================================================================
+commit       a1e08da683a04a9357821f1ad76dd9e27e339611
+bitstream    ``build/flow/repeater_top.bit`` of that commit, 1,843,372 bytes
+SHA-256      d421e989279eca847e082becb38f817ee336c9621725eb479469fdfa29e48dee
+===========  ==========================================================================
+
+``make golden`` gives the golden bitstream at
+``$(BUILD)/golden/repeater_top_golden.bit``. A file already there is reused
+when its hash matches, and removed when it does not. Otherwise
+``scripts/golden.py`` extracts the commit with ``git archive`` into
+``$(BUILD)/golden/src`` and runs that tree's own ``make pack`` with
+``BUILD=build`` and an environment cleared down to PATH, HOME, TMPDIR and
+LANG, so that no variable of the calling make reaches it. The log and exit
+status go to ``pack.log`` and ``pack.status`` beside ``src``. The result is
+copied to the fixed path only if its size and SHA-256 match the table. The
+rebuild is one nextpnr run of about 75 minutes.
+
+The script never starts a second build in a folder that has ``src`` but no
+``pack.status``, because a rebuild may still be running there. That folder
+must be removed by hand after a stopped run. A rebuild whose hash differs
+fails and leaves its bitstream in ``src`` for inspection.
+
+Field flash image
+-----------------
+
+``make field-image`` builds the flash image of the field release in
+``$(BUILD)/ctl/field-image``. The field bitstream of ``make field``
+(``$(BUILD)/flow/field/repeater_top_field.bit``) is placed at 0, and the golden
+bitstream of ``make golden`` at ``GOLDEN_ADDR`` and again at ``SPARE_ADDR``. The
+target
+
+1. checks the size and SHA-256 of the golden file against ``flow/golden.csv``,
+2. runs ``make image`` (ecpmulti and the layout check),
+3. unpacks the golden and the spare slot and the golden file with ecpunpack
+   and requires the same configuration, and deletes the image otherwise,
+4. runs the 17 boot cases below on the image.
+
+The slot check in step 3 cannot compare bytes, because ecpmulti rewrites
+every bitstream uncompressed and adds a BOOTADDR word pointing to the next
+slot. ecpunpack shows that word as 0x40 in the field slot and 0x80 in the
+golden slot (the top address byte of the golden and the spare slot), and none
+in the spare slot. The check allows exactly that one word and nothing else.
+
+``GOLDEN_SHA256`` replaces the committed hash. It exists for the stand-in
+test and must never be set for a release image.
 
 Upgrade sequence
 ----------------
@@ -190,7 +246,8 @@ reports no boot. The spare golden copy is never loaded.
 
 ``make boot-test`` (in CI) writes 17 flash images derived from the stand-in
 image of ``make ctl-image-test`` and runs the model on each.
-``make release-image`` does the same on the image of the design bitstream.
+``make release-image`` does the same on the image of the design bitstream,
+and ``make field-image`` on the field release image.
 The upgrade rows start from an older image (the golden bitstream) in the field
 slot and take the steps of the upgrade sequence in order.
 
@@ -221,3 +278,58 @@ good image and reject that of ``frame_bit_flipped`` on its CRC, which ties the
 model's CRC to the Trellis reader. With ``--no-crc`` the model loads the
 flipped field slot, and the target requires the cases to fail on it.
 
+
+Upgrade by the golden image
+---------------------------
+
+In the field the flash engine of the golden image writes the field image, so
+the upgrade is simulated with the control RTL of the golden commit, extracted
+with ``git archive``, at TAPS 24 and IMAGE 0 with the product's golden address
+and time-outs. The testbench is ``tb_control`` with a 16 MiB flash model
+(``+test=upgrade``, ``tests_upgrade.vh``). The flash model starts with an older
+image (the golden bitstream) in the field slot, as in the ``old_image`` boot
+case. The host then
+
+1. reads BUILD (0x18) and the golden address,
+2. erases every block of the field slot that the new image uses, and checks
+   that an erase at the golden address is refused,
+3. programs the pages from 2 to the last through the page buffer,
+4. runs VERIFY from 0x200 over the whole image with its own CRC,
+5. programs page 1 and then page 0.
+
+``scripts/upgrade_check.py`` then compares the flash with the new image. The
+field slot must equal the new image up to its last page and be erased to the
+end of the last erased block. Everything at and above the golden address must
+equal the starting flash. The boot model must boot the field slot.
+
+The engine clock (clk_ctl) is the only one that runs during the upgrade.
+clk_cxl is held low after the first register reads, which shortens the run
+by about a third, because the flash engine has no logic on it.
+
+``make upgrade-test`` (in CI) runs the case on the stand-in image and sends
+only these pages through the engine: pages 2 and 3, the first and the last
+page of every 64 KiB block and the last page, and pages 1 and 0. The bench
+copies every other page into the flash model directly. VERIFY still reads
+every page through the engine. The checker must also fail when the starting
+flash had a different golden slot. ``make field-upgrade`` runs the same case
+on the image of ``make field-image`` with every page through the engine
+(``UPGRADE_PAGES=part`` for the short form).
+
+BUILD register
+--------------
+
+BUILD (0x0001) holds {IMAGE, TAPS}, so the golden image reads 0x00000018 and
+the field image 0x0000011A. ``make ctl-build-reg`` (in CI) runs the ``regs``
+test of ``tb_control`` in Icarus on the release RTL at its defaults and on the
+working tree at TAPS 26 and IMAGE 1. Each run compares BUILD with a value
+given on the command line (``+build=``), and the field bench must fail when
+it expects 0x18. The bench sets the parameters of ``control`` itself, so it
+does not show how ``repeater_top`` passes them.
+
+``make build-reg-netlists`` covers that part. The yosys log of each full
+synthesis names the derived register file after its parameters, and the
+target requires exactly one ``reg_file`` in each log: TAPS 24 and IMAGE 0 in
+the golden rebuild (``$(BUILD)/golden/src``), TAPS 26 and IMAGE 1 in that of
+``make field``. This shows the parameters that reached the register file in
+each netlist. It does not show that the gates of the read path return them,
+and no bitstream was read back.

@@ -180,3 +180,92 @@ put it in both slots and passed all 17 boot cases, with ecpunpack reading the
 field slot of the good image and rejecting the flipped one on its CRC, and
 the model without its CRC check caught. No 26-tap bitstream exists, since the
 field image did not place, and nothing was loaded on a device.
+
+Field release image
+-------------------
+
+The field release puts the 26-tap bitstream at 0 and the release 1.0
+bitstream in the golden and the spare slot. We committed the release commit
+and the SHA-256 of its bitstream in ``flow/golden.csv``, added ``make golden``
+to rebuild that bitstream from the commit alone, and made
+``make field-image`` refuse a golden file or a golden slot that does not match
+(doc/flash.rst, sections "Golden image" and "Field flash image").
+
+The first slot check compared the golden slot with the golden file after
+ecpunpack, and it failed on the stand-ins of ``make ctl-image-test``, although
+the spare slot passed::
+
+    FAIL slot 0x400000 of .../image-test/multiboot.bin: configuration differs from .../golden.bit
+    pass slot 0x800000 holds the configuration of .../golden.bit (1607 lines)
+
+The only difference was one added line in the golden slot,
+``word: BOOTADDR 10000000``. ecpmulti writes a BOOTADDR word into each
+bitstream that points to the next slot: 0x40 in the field slot and 0x80 in
+the golden slot, none in the last (spare) slot. The earlier note above, that
+the golden bitstream points back to 0, holds for the two-input form only. The
+check now drops at most one BOOTADDR word from the slot and requires every
+other line to be equal, and it fails when the golden file carries one of its
+own.
+
+CI targets
+~~~~~~~~~~
+
+On a clean clone of 5cb0ba0 each target below passed:
+
+==================  =======  ====================================================================
+Target              Seconds  Result
+==================  =======  ====================================================================
+field-image-test    90       stand-ins pass with their own hash (17 boot cases), refused with
+                             the committed hash, slot check refuses two bad inputs
+ctl-build-reg       30       BUILD 0x18 (release RTL), 0x11A (TAPS 26, IMAGE 1), the field
+                             bench fails when it expects 0x18
+upgrade-test        526      release control RTL writes the stand-in field slot, boot field,
+                             a changed golden slot caught
+ctl-sim             310      8 tests, 13 planted faults and the four-state run, as before
+test_golden.py      12       7 tests of ``scripts/golden.py`` (pytest, part of flow-test)
+==================  =======  ====================================================================
+
+``field-image-test`` refuses the stand-in golden bitstream against the
+committed hash, and no image is written::
+
+    FAIL golden bitstream: .../image-test/golden.bit has SHA-256 778884c1...bda4e, expected d421e989...e48dee
+    FAIL golden bitstream: .../image-test/golden.bit is 280656 bytes, expected 1843372
+    refused the stand-in golden bitstream against the committed hash
+
+The slot check fails on the ``golden_corrupt`` boot case, where ecpunpack
+stops on the CRC of the flipped frame, and on the golden slot compared with
+the field stand-in (252 distinct lines). The first of these is caught by the
+CRC and not by the comparison.
+
+``upgrade-test`` spends about 200 s of its 526 s building the Verilator
+model of the 16 MiB flash. The bench gave::
+
+    field slot used to 0x1d6b29: pages 0 to 7531, blocks 0 to 29
+    pages 2 to 7531: 61 through the engine, 7469 copied into the model
+    upgrade done: 63 pages through the engine, 30 erases, 63 programs
+    PASS upgrade: 199 checks
+
+and the checker::
+
+    field slot written to 0x1d6c00, erased to 0x1e0000, older image left to 0x1e0000
+    pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash
+    caught a golden slot that differs from the starting flash
+
+VERIFY read all 7,530 pages from 2 through the engine, which is most of the
+1.14 s of simulated time (about 3.8 ms per second in Verilator).
+
+BUILD in the netlists
+~~~~~~~~~~~~~~~~~~~~~
+
+``make build-reg-netlists`` read the synthesis log of a rebuild of a1e08da
+(``make pack`` of that commit) and that of the field synthesis of the RTL of
+f4dd983, which is the RTL of a1e08da::
+
+    pass .../golden/src/build/flow/synth/yosys.log: reg_file derived once with TAPS=8'00011000\IMAGE=8'00000000', BUILD 0x00000018
+    pass build/flow/field/synth/yosys.log: reg_file derived once with TAPS=8'00011010\IMAGE=8'00000001', BUILD 0x0000011a
+    refused the golden log as a field netlist
+
+The field synthesis gave 74,304 LUT4, as in the field placement record. The
+log shows the parameters that reached the register file. It does not show
+that the gates of the read path return them, and no register was read on a
+netlist or a device.

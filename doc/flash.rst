@@ -302,9 +302,9 @@ field slot must equal the new image up to its last page and be erased to the
 end of the last erased block. Everything at and above the golden address must
 equal the starting flash. The boot model must boot the field slot.
 
-The engine clock (clk_ctl) is the only one that runs during the upgrade.
-clk_cxl is held low after the first register reads, which shortens the run
-by about a third, because the flash engine has no logic on it.
+clk_cxl is held low after the first register reads to shorten the run. The
+flash engine and the host port have no logic on it, but the path links and
+captures of the control block are not exercised during the upgrade.
 
 ``make upgrade-test`` (in CI) runs the case on the stand-in image and sends
 only these pages through the engine: pages 2 and 3, the first and the last

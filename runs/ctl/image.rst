@@ -222,7 +222,7 @@ ctl-build-reg       30       BUILD 0x18 (release RTL), 0x11A (TAPS 26, IMAGE 1),
 upgrade-test        526      release control RTL writes the stand-in field slot, boot field,
                              a changed golden slot caught
 ctl-sim             310      8 tests, 13 planted faults and the four-state run, as before
-test_golden.py      12       7 tests of ``scripts/golden.py`` (pytest, part of flow-test)
+flow-test           136      139 tests, 7 of them on ``scripts/golden.py`` (12 s alone)
 ==================  =======  ====================================================================
 
 ``field-image-test`` refuses the stand-in golden bitstream against the

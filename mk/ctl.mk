@@ -266,15 +266,20 @@ golden:
 # GOLDEN_ADDR and its spare copy at SPARE_ADDR. The golden file must match the
 # committed hash before ecpmulti runs, and afterwards both golden slots must
 # unpack to its configuration, or the image is deleted. GOLDEN_SHA256
-# replaces the committed hash, for tests on stand-in bitstreams only.
+# replaces the committed hash for tests on stand-in bitstreams. It is taken
+# from the command line only and refused with the golden bitstream of make
+# golden.
 FIELD_IMAGE_GOLDEN ?= $(GOLDEN_DIR)/repeater_top_golden.bit
 FIELD_IMAGE_FIELD ?= $(BUILD)/flow/field/repeater_top_field.bit
 FIELD_IMAGE_BUILD ?= $(CTL_BUILD)/field-image
-GOLDEN_SHA256 ?=
+GOLDEN_SHA256 :=
+FIELD_IMAGE_RELEASE := $(filter $(GOLDEN_DIR)/repeater_top_golden.bit,$(FIELD_IMAGE_GOLDEN))
 
-field-image: $(if $(filter $(GOLDEN_DIR)/repeater_top_golden.bit,$(FIELD_IMAGE_GOLDEN)),golden) \
+field-image: $(if $(FIELD_IMAGE_RELEASE),golden) \
         scripts/golden.py scripts/check_multiboot.py scripts/boot_model.py scripts/boot_cases.py
 	rm -f $(FIELD_IMAGE_BUILD)/multiboot.bin
+	@if [ -n "$(GOLDEN_SHA256)" ] && [ -n "$(FIELD_IMAGE_RELEASE)" ]; then \
+	    echo "FAIL GOLDEN_SHA256 is for stand-ins, not for $(FIELD_IMAGE_GOLDEN)"; exit 1; fi
 	@test -f $(FIELD_IMAGE_FIELD) || { echo "FAIL no field bitstream at $(FIELD_IMAGE_FIELD) (make field)"; exit 1; }
 	$(PYTHON) scripts/golden.py bit --bit $(FIELD_IMAGE_GOLDEN) --table $(GOLDEN_TABLE) \
 	    $(if $(GOLDEN_SHA256),--sha256 $(GOLDEN_SHA256))

@@ -224,7 +224,8 @@ def command_rebuild(args):
         return 1
     shutil.copyfile(built, target + ".part")
     os.rename(target + ".part", target)
-    print(f"pass {target}: rebuilt from {row['commit']}, SHA-256 {row['sha256']}")
+    print(f"pass {target}: from make {args.goal} of {row['commit']} in {source}, "
+          f"SHA-256 {row['sha256']}")
     return 0
 
 

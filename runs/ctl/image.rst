@@ -269,3 +269,59 @@ The field synthesis gave 74,304 LUT4, as in the field placement record. The
 log shows the parameters that reached the register file. It does not show
 that the gates of the read path return them, and no register was read on a
 netlist or a device.
+
+On the release bitstream
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rebuild of a1e08da (``make pack`` in a detached checkout of that commit,
+the layout that ``make golden`` creates) exited 0 and wrote
+``repeater_top.bit`` with 1,843,372 bytes and SHA-256 d421e989...e48dee, the
+hash of the release run. We copied its folder into our build folder and ran
+on ffb81eb:
+
+====================================  ==================================================
+Run                                   Result
+====================================  ==================================================
+``make golden``                       hash checked, copied to the fixed path
+``make golden`` again                 ``pass reused``
+one byte of the copy changed, then    ``removed ... has SHA-256 af258778...``, copied
+``make golden``                       again from the checked rebuild
+``make build-reg-netlists``           both logs pass, golden log refused as field
+``make field-image`` (release         golden check, both golden slots equal after
+bitstream in the field slot)          ecpunpack (1,279,716 lines), 17 boot cases pass,
+                                      model without CRC caught, 47 s
+====================================  ==================================================
+
+The field bitstream of ``make field`` does not exist, because the 26-tap image
+has not been placed (runs/flow/field-placement.rst). The image above
+therefore holds the release bitstream in all three slots, and its field slot
+shows only that a design bitstream of this size passes the layout, the slot
+check and the boot cases::
+
+    field slot 0x000000, used to 0x231cf7
+    golden slot 0x400000, preamble at 0x40011d, used to 0x631cf7
+    spare slot 0x800000, jump table to 0x400000
+    pass multiboot layout
+    pass slot 0x400000 holds the configuration of build/golden/repeater_top_golden.bit (1279716 lines, BOOTADDR 10000000)
+    pass slot 0x800000 holds the configuration of build/golden/repeater_top_golden.bit (1279716 lines, BOOTADDR none)
+    pass erase_done: boot golden (erase of blocks 0 to 35 done)
+    pass pages_to_8987: boot golden (pages 2 to 8987 of 8988 programmed)
+    pass 17 boot cases on build/ctl/field-image/multiboot.bin
+
+Each slot of this bitstream is 0x231BF7 bytes after its pad page, 8,989
+pages in 36 erase blocks.
+
+Every page through the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make field-upgrade`` on a clean clone of 5cb0ba0, with the stand-in image of
+``field-image-test`` (``FIELD_IMAGE_BUILD=build/ctl/field-image-test/own``),
+sent every page of the field slot through the release control block::
+
+    pages 2 to 7531: 7530 through the engine, 0 copied into the model
+    upgrade done: 7532 pages through the engine, 30 erases, 7532 programs
+    - Verilator: $finish at 4s; walltime 1249.712 s; speed 3.585 ms/s
+    field slot written to 0x1d6c00, erased to 0x1e0000, older image left to 0x1e0000
+    pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash
+
+The run took 21 minutes, too long for CI, which therefore runs the short form.

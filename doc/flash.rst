@@ -72,8 +72,9 @@ when its hash matches, and removed when it does not. Otherwise
 ``BUILD=build`` and an environment cleared down to PATH, HOME, TMPDIR and
 LANG, so that no variable of the calling make reaches it. The log and exit
 status go to ``pack.log`` and ``pack.status`` beside ``src``. The result is
-copied to the fixed path only if its size and SHA-256 match the table. The
-rebuild is one nextpnr run of about 75 minutes.
+copied to the fixed path only if its size and SHA-256 match the table. A
+rebuild of a1e08da took 97 minutes from extraction to exit status, 91 of
+them in nextpnr, and reproduced the committed hash (runs/ctl/image.rst).
 
 The script never starts a second build in a folder that has ``src`` but no
 ``pack.status``, because a rebuild may still be running there. That folder

@@ -252,8 +252,8 @@ release-image: $(RELEASE_GOLDEN_BIT) $(RELEASE_FIELD_BIT) scripts/boot_model.py 
 # SHA-256 in flow/golden.csv. scripts/golden.py extracts that commit into
 # $(GOLDEN_DIR)/src, runs its own make pack there (log and exit status in
 # pack.log and pack.status beside it) and keeps the result only if its hash
-# matches. A copy with the right hash is reused, so the 75-minute rebuild
-# runs once per build folder.
+# matches. A copy with the right hash is reused, so the rebuild (about 97
+# minutes, nextpnr 91 of them) runs once per build folder.
 GOLDEN_TABLE := flow/golden.csv
 GOLDEN_COMMIT := $(shell awk -F, '$$1 == "golden" { print $$2 }' $(GOLDEN_TABLE))
 GOLDEN_DIR := $(BUILD)/golden

@@ -274,7 +274,8 @@ On the release bitstream
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A rebuild of a1e08da (``make pack`` in a detached checkout of that commit,
-the layout that ``make golden`` creates) exited 0 and wrote
+the layout that ``make golden`` creates) exited 0 after 97 minutes, 4 in
+synthesis and 91 in nextpnr, and wrote
 ``repeater_top.bit`` with 1,843,372 bytes and SHA-256 d421e989...e48dee, the
 hash of the release run. We copied its folder into our build folder and ran
 on ffb81eb:

@@ -275,11 +275,14 @@ FIELD_IMAGE_BUILD ?= $(CTL_BUILD)/field-image
 GOLDEN_SHA256 :=
 FIELD_IMAGE_RELEASE := $(filter $(GOLDEN_DIR)/repeater_top_golden.bit,$(FIELD_IMAGE_GOLDEN))
 
+# Stopped while reading the makefiles, before make golden could start a rebuild
+ifneq ($(and $(GOLDEN_SHA256),$(FIELD_IMAGE_RELEASE)),)
+$(error GOLDEN_SHA256 is for stand-ins, not for $(FIELD_IMAGE_GOLDEN))
+endif
+
 field-image: $(if $(FIELD_IMAGE_RELEASE),golden) \
         scripts/golden.py scripts/check_multiboot.py scripts/boot_model.py scripts/boot_cases.py
 	rm -f $(FIELD_IMAGE_BUILD)/multiboot.bin
-	@if [ -n "$(GOLDEN_SHA256)" ] && [ -n "$(FIELD_IMAGE_RELEASE)" ]; then \
-	    echo "FAIL GOLDEN_SHA256 is for stand-ins, not for $(FIELD_IMAGE_GOLDEN)"; exit 1; fi
 	@test -f $(FIELD_IMAGE_FIELD) || { echo "FAIL no field bitstream at $(FIELD_IMAGE_FIELD) (make field)"; exit 1; }
 	$(PYTHON) scripts/golden.py bit --bit $(FIELD_IMAGE_GOLDEN) --table $(GOLDEN_TABLE) \
 	    $(if $(GOLDEN_SHA256),--sha256 $(GOLDEN_SHA256))

@@ -82,15 +82,15 @@ def slot_bytes(image, address):
     return image[address + PAD:end]
 
 
-def unpack(path):
-    config = path + ".config"
+def unpack(path, out):
+    config = os.path.join(out, os.path.basename(path) + ".config")
+    log = os.path.join(out, os.path.basename(path) + ".unpack.log")
     result = subprocess.run(["ecpunpack", "--input", path, "--textcfg", config],
                             capture_output=True, text=True, timeout=900)
-    with open(path + ".unpack.log", "w") as stream:
+    with open(log, "w") as stream:
         stream.write(result.stdout + result.stderr)
     if result.returncode != 0:
-        raise ValueError(f"ecpunpack failed on {path} (exit {result.returncode}, "
-                         f"see {path}.unpack.log)")
+        raise ValueError(f"ecpunpack failed on {path} (exit {result.returncode}, see {log})")
     with open(config) as stream:
         return stream.read().splitlines()
 
@@ -101,7 +101,7 @@ def command_slot(args):
         image = stream.read()
     status = 0
     try:
-        reference = unpack(args.bit)
+        reference = unpack(args.bit, args.out)
     except ValueError as error:
         print(f"FAIL golden bitstream: {error}")
         return 1
@@ -114,7 +114,7 @@ def command_slot(args):
         try:
             with open(path, "wb") as stream:
                 stream.write(slot_bytes(image, address))
-            lines = unpack(path)
+            lines = unpack(path, args.out)
         except ValueError as error:
             print(f"FAIL slot 0x{address:06x} of {args.image}: {error}")
             status = 1

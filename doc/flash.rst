@@ -103,7 +103,8 @@ golden slot (the top address byte of the golden and the spare slot), and none
 in the spare slot. The check allows exactly that one word and nothing else.
 
 ``GOLDEN_SHA256`` replaces the committed hash. It exists for the stand-in
-test and must never be set for a release image.
+test, and make stops while reading the makefiles when it is given together
+with the golden bitstream of ``make golden``.
 
 Upgrade sequence
 ----------------

@@ -270,6 +270,15 @@ log shows the parameters that reached the register file. It does not show
 that the gates of the read path return them, and no register was read on a
 netlist or a device.
 
+The first refusal of ``GOLDEN_SHA256`` with the golden bitstream of
+``make golden`` sat in the recipe of ``field-image``. make ran its
+prerequisite ``golden`` first, and in a build folder without a golden copy
+that started a rebuild of a1e08da, which we stopped after 30 minutes. The
+refusal is now an ``$(error)`` while the makefiles are read. On a clean clone
+of 0bc0347, ``make field-image GOLDEN_SHA256=00`` stopped with exit status 2
+and left the build folder without ``golden/``, and ``field-image-test`` (72 s)
+and ``ctl-build-reg`` (30 s) passed again with the lines above.
+
 On the release bitstream
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -335,3 +335,22 @@ sent every page of the field slot through the release control block::
     pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash
 
 The run took 21 minutes, too long for CI, which therefore runs the short form.
+
+On ffb81eb, ``make field-upgrade`` on the image of ``make field-image`` above
+(the release bitstream in every slot) sent all 8,989 pages of the field slot
+through the release control block in 22 minutes::
+
+    field slot used to 0x231cf7: pages 0 to 8988, blocks 0 to 35
+    pages 2 to 8988: 8987 through the engine, 0 copied into the model
+    upgrade done: 8989 pages through the engine, 36 erases, 8989 programs
+    - Verilator: $finish at 5s; walltime 1331.572 s; speed 3.997 ms/s
+    field slot written to 0x231d00, erased to 0x240000, older image left to 0x240000
+    pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash
+
+The older image in the field slot is the golden slot's copy, so it differs
+from the new field slot only in its BOOTADDR word and the CRC around it. A
+page that the engine failed to write would still be found, because every
+block was erased first and an erased page fails the comparison. The upgrade
+of a 24-tap image to a 26-tap one was not run, because no 26-tap bitstream
+exists. The flash model's page program (50 us) and block erase (200 us) are
+far shorter than a real part's, and nothing was loaded on a device.

@@ -1,9 +1,6 @@
 // FIELD UPGRADE OF A FLASH IMAGE
-// The flash model starts from +flash_in= and the host writes the field slot
-// of +image_in= through the engine, in the order of the upgrade sequence.
-// With +pages=part only the first pages, the first and last page of every
-// erase block and the last page go through the engine. The other pages are
-// copied into the model directly, and the VERIFY still reads every page.
+// With +pages=part the pages that skip the engine are copied into the model
+// directly, but VERIFY still reads every page through the engine.
 reg [7:0] upgrade [0:(1 << 22) - 1];
 
 function engine_page(input integer page, input integer last, input all);

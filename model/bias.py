@@ -64,7 +64,7 @@ def log_table(name, bulk, taps, start, stop, blocks):
 
 def main():
     parser = argparse.ArgumentParser(description="ERLE bound set by the closed-loop bias.")
-    parser.add_argument("--delays", type=int, nargs="+", default=[8, 12, 24, 40, 60, 120])
+    parser.add_argument("--delays", type=int, nargs="+", default=[9, 12, 24, 40, 60, 120])
     parser.add_argument("--samples", type=int, default=80000)
     parser.add_argument("--snr-db", type=float, default=30.0)
     parser.add_argument("--loop-gain-db", type=float, default=10.0)

@@ -17,7 +17,7 @@ from .signals import PROFILES, SAMPLE_RATE
 CONVERGE = 307200           # 20 ms
 STEP = 153600               # 10 ms
 ISOLATIONS = (20.0, 25.0, 30.0, 35.0)
-BULK_DELAYS = (8, 12, 40, 120, 8, 480, 24, 8, 200, 60)
+BULK_DELAYS = (9, 12, 40, 120, 9, 480, 24, 9, 200, 60)
 
 
 # label, first sample, end, limit in ms, samples of start-up hold left out of the mute count

@@ -176,7 +176,7 @@ def main():
     parser = argparse.ArgumentParser(description="Closed loop of one path around the model.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--samples", type=int, default=30720)
-    parser.add_argument("--delay", type=int, default=8, help="external delay, samples")
+    parser.add_argument("--delay", type=int, default=9, help="external delay, samples")
     parser.add_argument("--bulk-delay", type=int)
     parser.add_argument("--profile", default="exponential")
     parser.add_argument("--isolation-db", type=float, default=20.0)

@@ -4,7 +4,7 @@ from fractions import Fraction
 P = 4
 K = 7
 D_P = 0
-BULK_MIN = 8
+BULK_MIN = 9
 BULK_MAX = 480
 RING_SIZE = 512
 

@@ -305,7 +305,7 @@ def design(args):
             response = np.abs(1 + a1 * z + a2 * z * z) ** 2
             dip = 10 * np.log10(response.min() / response.mean())
             bound = min(bias_bound(r, (1.0, a1, a2), d, taps)
-                        for r in correlations for d in (8, 12, 24) for taps in (24, 26))
+                        for r in correlations for d in (9, 12, 24) for taps in (24, 26))
             points.append((dip, bound, a1, a2))
 
     # best bound for each allowed dip
@@ -337,7 +337,7 @@ def design_order4(args, limit_db=6.0, restarts=4, iterations=300):
 
     def score(c):
         a = np.r_[1.0, c]
-        bound = min(bias_bound(r, a, d) for r in correlations for d in (8, 12, 24))
+        bound = min(bias_bound(r, a, d) for r in correlations for d in (9, 12, 24))
         return bound - 3 * max(0.0, in_band_dip(a) - limit_db)
 
     best = None
@@ -372,7 +372,7 @@ def design_order4(args, limit_db=6.0, restarts=4, iterations=300):
     for name, a in (("search", np.r_[1.0, best[0]]), ("rounded", np.asarray(EDGE4_PREFILTER))):
         print("%s: %s, dip %.1f dB, bound %.1f dB" % (
             name, " ".join("%.4f" % v for v in a), in_band_dip(a),
-            min(bias_bound(r, a, d) for r in correlations for d in (8, 12, 24))))
+            min(bias_bound(r, a, d) for r in correlations for d in (9, 12, 24))))
 
 
 def main():

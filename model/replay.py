@@ -4,7 +4,7 @@ from .core import Path
 from .hexfmt import hex_complex, unpack_complex
 
 SETTINGS = ("delta", "bulk_delay", "mu_shift", "gain", "mute", "adapt")
-DEFAULTS = {"delta": 1 << 16, "bulk_delay": 8, "mu_shift": 3, "gain": 0x100, "mute": 0, "adapt": 1}
+DEFAULTS = {"delta": 1 << 16, "bulk_delay": 9, "mu_shift": 3, "gain": 0x100, "mute": 0, "adapt": 1}
 
 
 def read_samples(name):

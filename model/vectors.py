@@ -3,7 +3,7 @@ import math
 import os
 import random
 
-from .core import SWEEPS, CancellerCore, Path, SolverCore, cadd, cmul
+from .core import BULK_MIN, SWEEPS, CancellerCore, Path, SolverCore, cadd, cmul
 from .hexfmt import hex_complex, hex_entry, unpack_complex, unpack_entry
 
 
@@ -63,7 +63,7 @@ def control_plan(rng, samples):
         if n == change:
             bulk, clear = 3, 1
         since = n if n < change else n - change
-        delay = max(bulk, 8)
+        delay = max(bulk, BULK_MIN)
         mute = int(since < delay + 32)
         adapt = int(since >= 2 * (delay + 32))
         k_mu = 2 if n < samples * 3 // 4 else 4

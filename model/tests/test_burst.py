@@ -122,7 +122,7 @@ def test_taps_are_not_thrown_off_by_the_burst_end(sweep):
     x = burst_end(rng, before, after) * 16000
     xs = [(int(round(v.real)), int(round(v.imag))) for v in x]
     h = 0.2 * np.exp(2j * np.pi * rng.random(6)) * 0.7 ** np.arange(6)
-    delay = 8
+    delay = 9
     received = np.convolve(np.array([complex(*v) for v in xs]), h)[:before + after]
     path = Path(TAPS, delta=4096)
     path.solver = SolverCore(TAPS, delta=4096, sweep=sweep)

@@ -8,10 +8,10 @@ SAMPLES = 3000
 
 def closed_run(word):
     gain_db = 30.0
-    words = cfg_words(bulk=8, target=gain_word(gain_db), start=gain_word(gain_db - 20.0), step=128)
+    words = cfg_words(bulk=9, target=gain_word(gain_db), start=gain_word(gain_db - 20.0), step=128)
     words[0x02] = word
     taps, wanted = closed.test_signal(3, SAMPLES, "exponential", 20.0, gain_db)
-    loop = closed.ClosedLoop(taps, 8, words, delta=1 << 30)
+    loop = closed.ClosedLoop(taps, 9, words, delta=1 << 30)
     return words, [loop.step(s) for s in wanted]
 
 

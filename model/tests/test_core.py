@@ -7,7 +7,7 @@ import pytest
 import model.core
 from model.core import (
     Exact, Fixed, Path, SolverCore, ZERO, cadd, cmul, conj, cscale, csub, recip, rnd, rsh, lsh, sat)
-from model.fast import FastSolver
+from model.fast import FastPath, FastSolver
 from model.vectors import solver_stream
 
 
@@ -83,7 +83,7 @@ def fap_output(canceller, xs, n, delay, k_mu):
 
 def identity_mismatches(samples=32, corrupt=None):
     rng = random.Random(5)
-    delay, k_mu = 8, 2
+    delay, k_mu = 9, 2
     xs = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(samples)]
     path = Path(24, delta=1000, arith=Exact)
     path.canceller.ring = StreamRing(xs)
@@ -105,6 +105,32 @@ def test_filter_and_correction_equal_fap_output_in_exact_arithmetic():
 
 def test_identity_check_fails_on_a_corrupted_expected_value():
     assert identity_mismatches(samples=24, corrupt=20) == [20]
+
+
+# BULK DELAY CLAMP
+
+def transmitted(path_cls, bulk_delay, samples=200):
+    rng = random.Random(11)
+    path = path_cls(24, delta=1 << 20)
+    out = []
+    for n in range(samples):
+        d = (rng.randint(-8000, 8000), rng.randint(-8000, 8000))
+        out.append(path.step(d, 256, 0, n > 90, 2, bulk_delay).tx)
+    return out
+
+
+@pytest.mark.parametrize("path_cls", [Path, FastPath])
+def test_bulk_delay_below_nine_is_taken_as_nine(path_cls):
+    assert model.core.BULK_MIN == 9
+    shortest = transmitted(path_cls, 9)
+    assert transmitted(path_cls, 8) == shortest
+    assert transmitted(path_cls, 0) == shortest
+    assert transmitted(path_cls, 10) != shortest
+
+
+@pytest.mark.parametrize("path_cls", [Path, FastPath])
+def test_bulk_delay_above_480_is_taken_as_480(path_cls):
+    assert transmitted(path_cls, 481, 600) == transmitted(path_cls, 480, 600)
 
 
 def test_exact_mode_has_no_rounding():

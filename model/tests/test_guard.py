@@ -269,7 +269,7 @@ def test_wanted_burst_keeps_gain(seed):
 # SHARED CLOSED LOOP
 
 def shared_case(profile, samples, steps=()):
-    return dict(seed=5, samples=samples, taps=24, bulk_delay=8, profile=profile,
+    return dict(seed=5, samples=samples, taps=24, bulk_delay=9, profile=profile,
                 isolation_db=ISOLATION_DB, mu_shift=2, tx_dbfs=-28.0,
                 guard=dict(TRIP, step=256), steps=steps)
 
@@ -280,13 +280,12 @@ def peak(tx):
 
 # The guard holds the gain where the measured loop gain meets the margin, so
 # with the shared canceller's cancellation the gain ends within 1 dB of I + 10.
-# Listed miss: the correlation trip fires while the gain ramps up from zero taps
-# (seeds 1 to 10 trip in 5 cases, with this schedule and with the earlier one),
-# and with this seed the gain ends at 35 dB.
-@pytest.mark.xfail(strict=True, reason="correlation trip during the start-up ramp")
+# At D_b = 8 the correlation trip fired while the gain ramped up from zero taps
+# (seeds 1 to 10 tripped in 5 cases) and this seed ended at 35 dB. At D_b = 9
+# this seed passes, which says nothing of the other seeds.
 def test_startup_from_zero_taps_reaches_target_without_clipping():
     result = shared.run_loop(shared_case("exponential", 60000))
-    hold = 2 * (8 + 32)
+    hold = 2 * (9 + 32)
     assert result["gain"][-1] >= gain_word(GAIN_DB - 1.0)
     assert not result["mute"][hold:].any()
     assert peak(result["tx"]) < 32767
@@ -297,8 +296,13 @@ def test_startup_from_zero_taps_reaches_target_without_clipping():
 # target when the step comes. With the earlier schedule the gain was at the
 # target, and the rise armed late, so the trip acted 15 samples after the step,
 # one round trip too late, though nothing clipped.
+# Listed miss: with the direct profile at the minimum bulk delay of 9 the
+# correlation trip fires at sample 53,786 in the settled loop, 4,214 samples
+# before the step, and the gain is 16.5 dB below the target when the step
+# comes. At D_b = 8, the minimum up to release 1.0, it did not fire.
 @pytest.mark.parametrize("profile", [
-    "direct",
+    pytest.param("direct", marks=pytest.mark.xfail(
+        strict=True, reason="correlation trip in the settled loop at D_b = 9, gain below the target at the step")),
     pytest.param("exponential", marks=pytest.mark.xfail(
         strict=True, reason="start-up trip, gain below the target at the step")),
 ])

@@ -15,7 +15,7 @@ def wanted_autocorrelation():
     return autocorrelation(signal, 200)
 
 
-def meets_target(r, prefilter, delays=(8, 12, 24), target=30.0):
+def meets_target(r, prefilter, delays=(9, 12, 24), target=30.0):
     return all(bias_bound(r, prefilter, d, taps) >= target for d in delays for taps in (24, 26))
 
 

@@ -63,13 +63,13 @@ class StreamRing:
 
 
 def fixed_cancellation(sweep, delta, k_mu=5, samples=20000):
-    """Open-loop fixed-point path on OFDM at -15 dBFS, D_b = 8. Returns the leakage over the
+    """Open-loop fixed-point path on OFDM at -15 dBFS, D_b = 9. Returns the leakage over the
     residual in the last 4,000 samples, in dB."""
     rng = np.random.default_rng(1)
     x = ofdm(rng, samples) * 32768 * 10 ** (-15 / 20)
     xs = [(int(round(v.real)), int(round(v.imag))) for v in x]
     h = feedback(rng, "exponential", 25.0)
-    delay = 8
+    delay = 9
     received = np.convolve(np.array([complex(*v) for v in xs]), h)[:samples]
     path = FastPath(TAPS, delta)
     path.solver = FastSolver(TAPS, delta, sweep=sweep)

@@ -84,7 +84,7 @@ module canceller #(
 
     // SAMPLE COUNT AND SETTINGS
 
-    wire [8:0] delay_clamped = (bulk_delay < 9'd8) ? 9'd8 : (bulk_delay > 9'd480) ? 9'd480 : bulk_delay;
+    wire [8:0] delay_clamped = (bulk_delay < 9'd9) ? 9'd9 : (bulk_delay > 9'd480) ? 9'd480 : bulk_delay;
 
     // The guard writes bulk_delay on the edge that starts the tick cycle and
     // holds it for eight cycles, so a copy one cycle old is the same word at
@@ -96,7 +96,7 @@ module canceller #(
 
     always @(posedge clk or posedge rst)
         if (rst)
-            delay_in <= 9'd8;
+            delay_in <= 9'd9;
         else
             delay_in <= delay_clamped;
 
@@ -122,8 +122,8 @@ module canceller #(
             fill_next   <= 10'd1;
             warm        <= 3'd0;
             cold        <= 1'b1;
-            delay_ahead <= 9'd8;
-            delay_feed  <= 9'd8;
+            delay_ahead <= 9'd9;
+            delay_feed  <= 9'd9;
             k_ahead     <= 4'd0;
             k_now       <= 4'd0;
             adapt_n     <= 1'b0;
@@ -166,7 +166,7 @@ module canceller #(
     // addressed from a register at phase 0.
     always @(posedge clk or posedge rst)
         if (rst)
-            delay_pre <= 9'd8;
+            delay_pre <= 9'd9;
         else if (p[7] || cold)
             delay_pre <= delay_in;
 

@@ -46,7 +46,8 @@ def schedule(samples, case):
         clear = 0
         if case in ("mode", "full") and n == samples // 2:
             clear = 1
-            bulk = 9 if case == "mode" else 8
+            # mode writes one below the clamp, which the canceller must take as BULK_MIN
+            bulk = BULK_MIN - 1 if case == "mode" else BULK_MIN
         if case in ("mode", "full") and samples // 2 <= n < samples // 2 + 40:
             mute, adapt = True, False
         if case == "full" and n == samples // 4:
@@ -57,7 +58,7 @@ def schedule(samples, case):
             # every step size, a gain that clips, and a clear every 300 samples
             k_mu = (n // 50) % 8 + (8 if case == "slow" else 0)
             if n % 300 == 299:
-                clear, bulk = 1, 8 + (n // 300) * 5
+                clear, bulk = 1, BULK_MIN + (n // 300) * 5
         gain = 512 + (n % 7) if case not in ("stress", "clip", "slow") else (256 << ((n // 100) % 6)) - 1
         steps.append(dict(gain=gain, mute=mute, adapt=adapt,
                           k_mu=k_mu, bulk=bulk, clear=clear))

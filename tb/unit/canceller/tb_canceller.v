@@ -28,7 +28,7 @@ module tb_canceller;
     // DUT
     reg         tick = 1'b0;
     reg  [31:0] rx_sample = 32'd0;
-    reg  [8:0]  bulk_delay = 9'd8;
+    reg  [8:0]  bulk_delay = 9'd9;
     reg  [3:0]  mu_shift = 4'd0;
     reg         adapt = 1'b0, mute = 1'b1, clear = 1'b0;
     reg  [15:0] gain = 16'd0;

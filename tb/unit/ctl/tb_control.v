@@ -12,7 +12,7 @@ module tb_control;
     integer    hold_need  = 2000;       // host MISO hold
     localparam [23:0] GOLDEN = 24'h020000;
     localparam [27:0] ERASE_LIMIT = 28'd36864;     // 600 us, the flash model erases in 200 us
-    localparam MUTE_SAMPLES  = 40;      // shortest unmute delay, D_b + 32 at D_b = 8
+    localparam MUTE_SAMPLES  = 41;      // shortest unmute delay, D_b + 32 at D_b = 9
 
     reg [8*32-1:0] test_name;
     reg [8*32-1:0] fault;

@@ -6,7 +6,7 @@ module tb_reset_tree;
     localparam real T          = 1000.0 / 122.88;
     localparam real REF_PERIOD = 1000.0 / 30.72;
     localparam      CYCLES     = 1 << 16;       // clk_cxl cycles recorded
-    localparam      UNMUTE     = (8 + 32) * 8;  // cycles from a path reset to the earliest unmute, D_b = 8
+    localparam      UNMUTE     = (9 + 32) * 8;  // cycles from a path reset to the earliest unmute, D_b = 9
 
     integer errors = 0;
     integer checks = 0;
@@ -91,7 +91,7 @@ module tb_reset_tree;
         32'h0000_0100,       // GAIN_TARGET
         32'h0000_0100,       // DELTA
         32'd3,               // MU_SHIFT
-        32'd8,               // BULK_DELAY
+        32'd9,               // BULK_DELAY
         32'd3                // CTRL, RUN and ADAPT
     };
 

@@ -308,7 +308,7 @@ def case_startup(out, samples):
             self.guard.step(d, e, x, tx, index)
             rec.write(2, index, d, e, x, tx, self.guard.words, self.guard)
 
-    case = dict(seed=5, samples=samples, taps=24, bulk_delay=8, profile="exponential",
+    case = dict(seed=5, samples=samples, taps=24, bulk_delay=9, profile="exponential",
                 isolation_db=30.0, mu_shift=2, tx_dbfs=-24.0,
                 guard=dict(rounds=8, step=256, rise_db=6.0, rho_db=1.0, share_db=10,
                            margin_db=6.0))

@@ -200,7 +200,7 @@ module canceller #(
     end
 
     reg [31:0] x_raw, feed_raw;
-    reg        x_known, feed_known, feed_bypass;
+    reg        x_known, feed_known;
 
     wire [10:0] x_room    = {1'b0, fill} + 11'd1 - {2'b00, delay_ahead};
     wire [10:0] feed_room = {1'b0, fill} + 11'd7 - {2'b00, delay_feed};
@@ -210,7 +210,6 @@ module canceller #(
             x_raw       <= ring_q;
             x_known     <= !x_room[10];
             feed_known  <= !feed_room[10];
-            feed_bypass <= (delay_feed == 9'd8);
         end
         if (p[2])
             feed_raw <= ring_q;
@@ -360,10 +359,8 @@ module canceller #(
             booted    <= 1'b1;
         end
 
-    // tx(n) reaches the feed through a select after tx_reg, so the gain
-    // rounding and the feed select are not in one cycle.
-    reg         feed_zero, feed_tx;
-    assign feed_x = feed_tx ? tx_word : feed_zero ? 32'd0 : feed_raw;
+    reg         feed_zero;
+    assign feed_x = feed_zero ? 32'd0 : feed_raw;
 
     // GAIN
     // rnd(G e, 8) saturates when G e + 128 leaves 24 bits. The test reads
@@ -430,7 +427,6 @@ module canceller #(
             index      <= 16'd0;
             feed_valid <= 1'b0;
             feed_zero  <= 1'b1;
-            feed_tx    <= 1'b0;
             feed_index <= 16'd0;
         end else begin
             if (p[2])
@@ -443,15 +439,13 @@ module canceller #(
                 index     <= n_cur;
             end
 
-            // solver feed x(n+1+K), with tx(n) itself at the minimum bulk delay
+            // solver feed x(n+1+K)
             feed_valid <= p[2] || boot_feed;
             if (p[2]) begin
                 feed_zero  <= !feed_known;
-                feed_tx    <= feed_known && feed_bypass;
                 feed_index <= n_cur + 16'd1 + K;
             end else if (boot_feed) begin
                 feed_zero  <= 1'b1;
-                feed_tx    <= 1'b0;
                 feed_index <= K;
             end
         end

@@ -10,10 +10,10 @@ TB_REFERENCE  ?= model
 TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
 TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
 
-.PHONY: sim sim-selftest sim-full sim-closed-guard sim-closed-full sim-closed-wander sim-gate sim-gate-flat sim-gate-flat-planted sim-gate-models sim-gate-planted \
+.PHONY: sim sim-selftest sim-full sim-closed-guard sim-closed-full sim-closed-wander sim-closed-wander-short sim-gate sim-gate-flat sim-gate-flat-planted sim-gate-models sim-gate-planted \
         sim-x coverage
 
-TEST_TARGETS += sim-selftest sim sim-closed-guard
+TEST_TARGETS += sim-selftest sim sim-closed-guard sim-closed-wander-short
 
 # ICARUS
 $(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_MODELS)
@@ -25,8 +25,10 @@ $(TB_BUILD)/loopback/tb_top.vvp: $(TB_SOURCES) $(TB_DIR)/dut_loopback.vh $(TB_DI
 	$(TB_IVERILOG) -DTB_LOOPBACK -s tb_top -o $@ $(TB_SOURCES) $(TB_DIR)/loopback_top.v rtl/common/*.v
 
 # VERILATOR
-# sim-closed-guard runs beside sim in CI, so it builds its own copy.
-$(TB_BUILD)/verilator/tb_top $(TB_BUILD)/verilator-guard/tb_top: $(TB_SOURCES) $(TB_DIR)/dut_top.vh \
+# sim-closed-guard and sim-closed-wander-short run beside sim in CI, so each
+# builds its own copy.
+$(TB_BUILD)/verilator/tb_top $(TB_BUILD)/verilator-guard/tb_top $(TB_BUILD)/verilator-wander/tb_top: \
+        $(TB_SOURCES) $(TB_DIR)/dut_top.vh \
         $(TB_RTL) $(TB_MODELS) tb/verilator/tb_top.vc
 	mkdir -p $(@D)
 	$(TB_VERILATOR) -Mdir $(@D) -o tb_top $(TB_SOURCES) $(TB_RTL) $(TB_MODELS) > $(@D)/build.log 2>&1 \
@@ -67,6 +69,12 @@ sim-closed-full: $(TB_BUILD)/verilator/tb_top
 sim-closed-wander: $(TB_BUILD)/verilator/tb_top
 	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/closed/closed_wander.case \
 	    --out $(TB_BUILD)/closed-wander --sim "$<"
+
+# The same wander at twice the rate and about half the length, in CI.
+TB_WANDER_CASE ?= tests/cases/top/closed/closed_wander_short.case
+
+sim-closed-wander-short: $(TB_BUILD)/verilator-wander/tb_top
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_WANDER_CASE) --out $(TB_BUILD)/closed-wander-short --sim "$<"
 
 # FOUR-STATE RUN
 # Only the unknown-output check decides this target, and it must have armed.

@@ -142,9 +142,11 @@ The ring is one 512 x 32 EBR, written with tx(n) at index n in phase 3 and
 read twice: x(n+2) = ring[n + 2 - D_b] in phase 0 and the solver feed
 x(n+8) = ring[n + 8 - D_b] in phase 1. The read address is registered a
 cycle ahead, and both read words land in plain registers before any logic,
-because the EBR output arrives about 4 ns after the clock. At D_b = 8 the
-feed is tx(n) itself, taken from the gain stage. Instead of clearing the
-EBR we count the samples written since the last reset or clear, and a read
+because the EBR output arrives about 4 ns after the clock. The bulk delay
+is clamped to 9..480, so the feed word was written in an earlier sample and
+always comes from the ring. Release 1.0 clamps at 8, and there the feed at
+D_b = 8 is tx(n) itself, taken from the gain stage through a select that the
+field image no longer has. Instead of clearing the EBR we count the samples written since the last reset or clear, and a read
 below that point returns zero, as the model's ring does.
 
 The filter and the update read x from a line of 16-word distributed RAMs,

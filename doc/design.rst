@@ -102,7 +102,8 @@ Port                Dir  Clock      Meaning
 clk, rst            in   clk_cxl    path reset
 tick                in   clk_cxl    sample tick from rx_path
 rx_sample[31:0]     in   clk_cxl    d(n)
-bulk_delay[8:0]     in   clk_cxl    D_b, clamped to 8..480 inside
+bulk_delay[8:0]     in   clk_cxl    D_b, clamped to 9..480 inside (8..480 in
+                                    release 1.0)
 mu_shift[2:0]       in   clk_cxl    k_mu
 adapt, mute         in   clk_cxl    a(n) and mute of the sample of this tick
 gain[15:0]          in   clk_cxl    G(n), Q8.8

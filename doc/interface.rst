@@ -190,8 +190,9 @@ Offset  Name          Type  Contents
 ======  ============  ====  ====================================================
 0x00    CTRL          RW    [0] RUN (0 holds the path in reset), [1] ADAPT,
                             [2] MUTE
-0x01    BULK_DELAY    RW    [8:0] D_b in samples, clamped to 8..480 by the
-                            canceller, read back as written
+0x01    BULK_DELAY    RW    [8:0] D_b in samples, clamped to 9..480 by the
+                            canceller (8..480 in release 1.0), read back as
+                            written
 0x02    MU_SHIFT      RW    step-size schedule: [3:0] K_SLOW, [4] ENABLE,
                             [7:5] K_FAST, [11:8] DWELL, [13:12] RISE,
                             [14] FOLLOW. With ENABLE clear k_mu is K_SLOW
@@ -305,7 +306,8 @@ path is sent again, so each copy holds the register value before the path
 unmutes. The resend takes at most 1.6 us (11 words at about 6 clk_ctl cycles
 each, measured 1,562 ns for all four paths at once in the ``resets`` test of
 ``runs/ctl/unit-tests.rst``). The earliest unmute is
-D_b + 32 = 40 samples (2.6 us) after the reset at D_b = 8.
+D_b + 32 = 41 samples (2.7 us) after the reset at D_b = 9, and 40 samples in
+release 1.0.
 
 Path side
 ---------

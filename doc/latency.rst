@@ -182,16 +182,25 @@ Minimum bulk delay
 ------------------
 
 The reference of received sample n is x(n) = tx(n - D_b), and it must have left
-the transmit pins before sample n reached the receive pins. Samples arrive every
-8 cycles and tx(m) leaves L cycles after sample m arrived, so
+the transmit pins before sample n reaches the receive pins. A sample counts as
+sent once the last bit of its frame has left, which is 7.75 cycles after the
+forwarded-clock edge of its first bit. Samples arrive every 8 cycles and the
+first bit of tx(m) leaves L cycles after sample m arrived, so
 
-    8 (n - D_b) + L <= 8 n,  that is  D_b >= L / 8.
+    8 (n - D_b) + L + 7.75 <= 8 n,  that is  D_b >= (L + 7.75) / 8.
 
 The largest latency that rx_align accepts before a slip is just below 61
-cycles, so D_b >= 61 / 8 = 7.6 and the smallest legal bulk delay is 8 samples.
-This is the lower clamp of BULK_DELAY. The bound would allow up to 64 cycles at
-D_b = 8, so a later change that lengthens the pipeline by more than 3 cycles
-must raise the clamp or shorten the early limit.
+cycles, so D_b >= 68.75 / 8 = 8.6 and the smallest legal bulk delay is 9
+samples. This is the lower clamp of BULK_DELAY from the field image on. At
+D_b = 9 the bound allows up to 64.25 cycles, so a later change that lengthens
+the pipeline by more than 3 cycles must raise the clamp or shorten the early
+limit.
+
+Release 1.0, the golden image, clamps at 8. Its derivation counted a sample
+as sent once its first bit had left, which allows up to 64 cycles at D_b = 8.
+With the last bit it covers 56.25 cycles, about 9.5 cycles of early wander
+after a lock at 46.8 cycles, against the 13 that rx_align accepts. The golden
+image is not rebuilt, so it keeps that clamp and that limit.
 
 Status and settings
 -------------------

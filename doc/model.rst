@@ -16,7 +16,8 @@ n, G(n), mute, a(n), k_mu, D_b and clear, and returns tx(n), e(n), x(n), f(n),
 c(n) and the solver feed x(n+K). ``Path`` joins the two as the hardware does:
 
 * the canceller reads x(n) = ring[n - D_b] and, in the same sample, feeds
-  ring[n + K - D_b] to the solver, with K = 7 and D_b clamped to 8..480;
+  ring[n + K - D_b] to the solver, with K = 7 and D_b clamped to 9..480
+  (8..480 in release 1.0);
 * the ring holds tx, and a read of an index that was never written, or that was
   written before the last reset or clear, returns zero;
 * the entry that the solver produces from the feed of sample n is used by the
@@ -130,7 +131,7 @@ adapt         0 or 1
 clear         clear in this sample only
 ============  ==========================================================
 
-Settings hold until the next event. The defaults are delta = 65536, D_b = 8,
+Settings hold until the next event. The defaults are delta = 65536, D_b = 9,
 k_mu = 3, G = 0x100, not muted and adapting. ``--control`` gives gain, mute,
 adapt and clear per sample (hex, four columns) as the canceller saw them, and
 then only its clear column and clear events assert clear. The output has one tx(n) per line. With ``--full`` each line is the index
@@ -204,8 +205,8 @@ ERLE >= 30 dB within 20 ms      settling time of samples 0 .. 307,199 (20 ms)
 ==============================  ================================================
 
 ``make model-targets`` runs the campaign of ``model/campaign.py``: 20 cases of
-profile, isolation (20 to 35 dB), bulk delay (8 to 480 samples, the minimum 8 in
-five of them), tilt and load, each for 24 and 26 taps, in eight processes. It
+profile, isolation (20 to 35 dB), bulk delay (9 to 480 samples, the minimum 9 in
+six of them), tilt and load, each for 24 and 26 taps, in eight processes. It
 writes ``results.json`` and a table with the settling times, the lowest ERLE of
 the last eight windows of every segment ("floor"), the clipped transmit samples
 and the muted samples, and it fails when any case misses a target. Run records
@@ -240,7 +241,10 @@ while the filter itself still runs on x, so the output is untouched::
 Its zeros sit just inside the edges of the occupied band. The coefficients were
 chosen by the ERLE bound of the converged taps (``python3 -m model.prewhiten
 --bound`` and ``--design``). It rises from 22.4 to 22.8 dB at D_b = 8 to at
-least 34.6 dB at every bulk delay. A one-step predictor of the wanted signal, as
+least 34.6 dB at every bulk delay. These figures were taken with D_b = 8, 12
+and 24. Since the clamp moved to 9 the script evaluates 9, 12 and 24. The model
+tests hold the bound of the prefilter above 30 dB at those delays, and the
+design search was not rerun. A one-step predictor of the wanted signal, as
 in the usual prediction-error method, does not lift the bound to 30 dB at any
 order up to 16.
 

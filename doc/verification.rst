@@ -83,31 +83,34 @@ External delay
 
 The model's loop matches the canceller's regressor x(n) = tx(n - D_b) when the
 echo of receive sample j starts at y(j - D_b), so the smallest external delay
-that the minimum bulk delay allows is D = 8 samples. The latency document
-(Minimum bulk delay) takes a sample as sent when its first bit has left. The
-testbench needs the whole frame of y(j - D) before the first bit of sample j,
-and the last clock edge of a frame comes 7.75 cycles after its start. With L
-the pin-to-pin latency in cycles, from the latency document's simulated row,
-the time left between the two is
+that the minimum bulk delay allows is D = 9 samples. The testbench needs the
+whole frame of y(j - D) before the first bit of sample j, as the latency
+document (Minimum bulk delay) does, and the last clock edge of a frame comes
+7.75 cycles after its start. With L the pin-to-pin latency in cycles, from the
+latency document's simulated row, the time left between the two is
 
     m = 8 D - L - 7.75 cycles
 
-============================  ============  ============  ============
-Latency                       D = 8         D = 7         D = 6
-============================  ============  ============  ============
-45.375 cycles, lock           10.9          2.9           -5.1
-46.875 cycles, lock           9.4           1.4           -6.6
-56.25 cycles                  0             -8            -16
-just below 61, slip limit     -4.75         -12.75        -20.75
-============================  ============  ============  ============
+============================  ======  ======  ======  ======
+Latency                       D = 9   D = 8   D = 7   D = 6
+============================  ======  ======  ======  ======
+45.375 cycles, lock           18.9    10.9    2.9     -5.1
+46.875 cycles, lock           17.4    9.4     1.4     -6.6
+56.25 cycles                  8       0       -8      -16
+just below 61, slip limit     3.25    -4.75   -12.75  -20.75
+============================  ======  ======  ======  ======
 
-At lock the frame has therefore left one sample below the minimum bulk delay
-as well, and only D = 6 makes the echo due before its frame. The
+At D = 9 every frame has left before its echo is due for every latency that
+rx_align accepts. At lock the frame has left two samples below the minimum
+bulk delay as well, and only D = 6 makes the echo due before its frame. The
 ``closed_early`` case runs at D = 6 and passes only if the testbench reports
-it. The word-level test fails at D = 8 once the latency passes 56.25 cycles,
-which early wander reaches after about 9.5 of the 13 cycles that rx_align
-accepts. ``make sim-closed-wander`` shows this and fails (run record
-``runs/tb/closed-loop.rst``).
+it. ``closed_wander`` drives path 0 to 12.5 cycles of early wander and passes
+at D = D_b = 9 (``make sim-closed-wander``, outside CI), and
+``closed_wander_short`` does the same at twice the drift rate in CI (``make
+sim-closed-wander-short``). At D = 8 the word-level test fails once the
+latency passes 56.25 cycles, which early wander reaches after about 9.5 of the
+13 cycles. This is the limit of release 1.0, which clamps BULK_DELAY at 8 (run
+record ``runs/tb/closed-loop.rst``).
 
 Logging and post-check
 ----------------------
@@ -165,10 +168,12 @@ Target            Run
 ``sim-full``      20 ms of samples per path (307,200), Verilator, outside CI
 ``sim-closed-     ``closed_loop`` with the guard's controls judged against
 guard``           the guard model, Verilator, in CI
-``sim-closed-     20 ms per path in closed loop at D_b = 8 and at 40,
+``sim-closed-     20 ms per path in closed loop at D_b = 9 and at 40,
 full``            Verilator, outside CI
-``sim-closed-     closed loop with early wander inside the accepted 13
-wander``          cycles, outside CI, fails (see External delay)
+``sim-closed-     closed loop at D_b = 9 with early wander inside the
+wander``          accepted 13 cycles, outside CI (see External delay)
+``sim-closed-     the same wander at twice the rate on 1,600 samples,
+wander-short``    Verilator, in CI
 ``sim-x``         traffic case, 800 samples, Icarus four-state
 ``coverage``      nine cases with ``--coverage-line``, line coverage of
                   ``rtl/`` against the 90% release target
@@ -273,7 +278,7 @@ coincidence       receive clocks 0, +20 ps, -20 ps and 180      finding 10, same
 bulk_delay        D_b 16 to 40 on path 0 in traffic,            finding 6
                   EVENT_INDEX read
 closed_loop       transmit pins fed back to the receive pins    first invariant at
-                  at D = D_b = 8, four feedback profiles at     the pins, bit-exact
+                  at D = D_b = 9, four feedback profiles at     the pins, bit-exact
                   20 to 35 dB isolation, 8,000 samples          closed loop of the
                                                                 path, guard cuts and
                                                                 alarm
@@ -281,10 +286,12 @@ closed_guard      closed_loop with the guard judged too         guard in closed 
 closed_early      the same loop at D = 6, 600 samples, must     the echo timing
                   report the echo due before its frame          check
 closed_wander     closed_loop with 12.5, 11.5 and 8 cycles of   first invariant under
-                  wander, outside CI, fails                     early wander
+                  wander, outside CI                            early wander
+closed_wander_    the same wander at twice the rate, 1,600      first invariant under
+short             samples, in CI                                early wander
 full_length       20 ms per path, Verilator                     full-length
                                                                 bit-exact run
-closed_8,         20 ms per path in closed loop at D_b = 8      full-length closed
+closed_9,         20 ms per path in closed loop at D_b = 9      full-length closed
 closed_40         and at 40, campaign settings of the guard,    loop, ERLE and rates
                   Verilator                                     at the pins
 ================  ============================================  =====================
@@ -304,6 +311,9 @@ its cause.
 Case            Status  Run
 ==============  ======  ==================================================
 all 13 cases    PASS    ``make sim`` in CI on a clean clone of 14830cc
+all 16 cases    PASS    ``make sim`` on 461987e, with closed_loop and
+                        closed_early at D_b = 9 and 17.50 to 18.35 cycles
+                        from a frame to its echo in closed_loop
 closed_loop,    PASS    the cases of ``make sim`` on a clean export of
 closed_early            ef27882 with the testbench of 4b197b3, bit-exact
                         closed loop, 9.50 to 10.35 cycles from a frame to
@@ -311,13 +321,17 @@ closed_early            ef27882 with the testbench of 4b197b3, bit-exact
 closed_guard    FAIL    on b68d66f, where the guard model decides for
                         sample n + 2 and the guard RTL does not yet; the
                         path stays bit-exact
+closed_guard    PASS    ``make sim-closed-guard`` on 461987e at D_b = 9
 closed_8,       PASS    ``make sim-closed-full`` on 4b197b3, every d(n) and
 closed_40               tx(n) of 307,851 samples per path bit-exact to the
                         model's closed loop, ERLE 22.5 to 24.4 dB at
-                        D_b = 8 and 28.8 to 31.6 dB at 40
-closed_wander   FAIL    ``make sim-closed-wander`` on ef27882, path 0 needs
-                        echoes before their frames from about 9.5 cycles
-                        of early drift (External delay)
+                        D_b = 8 and 28.8 to 31.6 dB at 40. closed_9,
+                        which replaced closed_8, has not run
+closed_wander,  PASS    ``make sim-closed-wander`` and ``make
+closed_wander_          sim-closed-wander-short`` on 461987e at
+short                   D = D_b = 9, path 0 keeps 6.00 and 7.00 cycles
+                        between a frame and its echo. At D_b = 8 with
+                        the clamp of release 1.0 both fail
 full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200
                         samples per path bit-exact
 ==============  ======  ==================================================

@@ -123,6 +123,65 @@ moves to 9, or the early tolerance comes down to 9 cycles. Neither is changed
 here. ``closed_wander.case`` stays at D = 8 and fails, and ``make
 sim-closed-wander`` is not part of CI.
 
+Clamp at 9
+----------
+
+From the field image on, the canceller clamps BULK_DELAY at 9 (e433002), and
+every closed-loop case that ran at the minimum bulk delay moved to
+D = D_b = 9. ``closed_wander.case`` is otherwise unchanged. ``make
+sim-closed-wander`` passed on the working tree of e433002 and again on
+461987e, which also takes the solver feed from the ring in every case
+(Verilator 5.046), with the same figures:
+
+::
+
+    path 0: 3654 echoes at D = 9, 0 needed before their frame had left, least time
+      from the last bit of a frame to the first bit of its echo 48.83 ns (6.00 cycles)
+    postcheck closed-wander: PASS (0 errors)
+    simulation 5.3 s wall for 3000 samples per path
+
+===================================  =====================  =====================
+Figure                               clamp 8, D = D_b = 8   clamp 9, D = D_b = 9
+                                     (e1e6521)              (e433002)
+===================================  =====================  =====================
+path 0, echoes due before their      1,712 of 1,943         0 of 3,654
+frame had left
+path 0, least time from the last     0.04 ns (0.00 cycles)  48.83 ns (6.00 cycles)
+bit of a frame to its echo
+path 3, least time                   2.50 cycles            10.50 cycles
+paths 1 and 2, least time            9.88 to 10.23 cycles   17.88 to 18.23 cycles
+post-check                           FAIL                   PASS
+===================================  =====================  =====================
+
+Path 0 locked at 378.4 ns and reached 474.0 ns (58.25 cycles). The figures at
+D = 9 equal those of the same case on e1e6521 above, where only the case had
+moved and the canceller still clamped at 8. The planted feedback tap was caught
+(``sample n = 52 differs from the model's closed loop``).
+
+``closed_wander_short.case`` is the CI copy (``make sim-closed-wander-short``).
+It takes 1,600 samples and doubles every drift rate (1,250, -1,150 and 800 ppm
+up to receive sample 1,250), so path 0 again drifts 12.5 cycles early. More of
+the drift came before the lock, so path 0 reached only 465.9 ns. On 461987e it
+passed in 6.1 s of simulation, 98 s with its Verilator build on one core, with
+7.00 cycles left on path 0, 10.50 on path 3 and 17.88 to 17.95 on paths 1 and
+2.
+
+To see it fail, we ran the same case at D = D_b = 8 on a clean export of
+9bf18b2, which clamps at 8, with only ``mk/tb.mk`` and the case file copied
+in:
+
+::
+
+    path 0: 993 echoes at D = 8, 1262 needed before their frame had left, least time
+      from the last bit of a frame to the first bit of its echo 0.08 ns (0.01 cycles)
+    FAIL path 0: testbench error echo_needed_before_sent 1142 1150 at 597669959 ps
+    postcheck closed-wander-short: FAIL (22 errors)
+
+The canceller bench's ``mode`` case now writes a bulk delay of 8 and the
+model takes it as 9. With the clamp of 8 put back in a copy of 279828c,
+``make canceller-sim CXL_CASES=mode`` failed the case with 1,556 errors. The
+other cases were not run on that copy.
+
 Short case in CI
 ----------------
 
@@ -283,3 +342,7 @@ Not checked
   reach its 18-bit limit, so they say nothing about the saturated case.
 - D = 7 and D = 6 were run once with 1,500 samples and are not kept as cases
   apart from ``closed_early``.
+- The full-length runs of ``make sim-closed-full`` (``closed_9`` and
+  ``closed_40``) were not repeated with the clamp of 9.
+- The guard on this branch still clamps at 8. Every run above writes a bulk
+  delay of 9, which both clamps pass unchanged.

@@ -344,5 +344,5 @@ Not checked
   apart from ``closed_early``.
 - The full-length runs of ``make sim-closed-full`` (``closed_9`` and
   ``closed_40``) were not repeated with the clamp of 9.
-- The guard on this branch still clamps at 8. Every run above writes a bulk
-  delay of 9, which both clamps pass unchanged.
+- The guard RTL and model clamped at 8 in these runs. Every run above writes
+  a bulk delay of 9, which both clamps pass unchanged.

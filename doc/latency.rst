@@ -52,6 +52,15 @@ cycles later. The first tick releases the sample two behind the one just seen,
 so every sample is released 21 cycles after its wrap-edge event. rx_sample is
 zero while rx_ready is low.
 
+The samplers and phase_vec are placed beside the receive clock pad, while the
+tick logic sits near the canceller, so the retimed arrival bits pass one more
+register (``phase_pipe``) after ``phase_sync`` before any logic. rx_align
+therefore sees every event a cycle late and makes up for it: the tick counter
+is preset one step further, the write pointer is read two cycles after the
+late event, and the measured release wait counts the extra cycle. Ticks,
+releases, the release wait and the latency are those of the event at
+``phase_sync``, so the register adds no cycle to the latency table below.
+
 The canceller, the solver feed and the guard run a fixed schedule of eight
 cycles per tick, so the tick never runs with another interval:
 
@@ -61,12 +70,15 @@ cycles per tick, so the tick never runs with another interval:
   has realigned. If the aligned phase is the one already running (a frame
   error, for example), the path goes on and the canceller keeps its
   coefficients.
-- If the tick has to move, rx_align stops the ticks and raises ``restart``.
-  clock_reset asserts the path reset of the canceller, solver and guard from
-  it, as for a clock loss, and leaves the receive side alone. The request is
-  held for 8 cycles, because the reset is asserted asynchronously, and is
-  dropped once the path reset is seen. Ticks resume on the new phase in the
-  first tick slot after the path reset has been released.
+- If the tick has to move, rx_align stops the ticks and raises ``restart`` six
+  cycles later. A last tick can still be issued on the edge that sees the
+  event, and its ``tx_strobe`` is taken five edges after it, so the wait
+  keeps that strobe clear of the asynchronous reset. clock_reset asserts the
+  path reset of the canceller, solver and guard from ``restart``, as for a
+  clock loss, and leaves the receive side alone. The request is held for 8
+  cycles, because the reset is asserted asynchronously, and is dropped once
+  the path reset is seen. Ticks resume on the new phase in the first tick
+  slot after the path reset has been released.
 
 A slip or rejoin therefore restarts the path whenever the tick moves, and the
 coefficients, the correlation window and the gain ramp start again from zero,
@@ -277,6 +289,19 @@ ALIGN_CFG forcing 270 degrees, written in the  forced edge taken, and the
 first cycle after a reset ends                 stored one back after the next
                                                reset
 =============================================  ==============================
+
+With ``phase_pipe`` and the restart wait, ``make io-sim`` passes, and
+``tb_rx_path`` gives the same figure for 41 of its 43 latency measurements as
+the rx_align of d8a1aae, at 36.51 to 37.25 cycles. The two others are the
+rejoins after a slip, which move within their cycle (36.45 to 36.53 cycles
+after the early slip and 36.70 to 36.75 after the late one), because the slip
+is seen a cycle later and the realignment meets other jitter. Every top-level
+case of ``make sim`` passes, and the pin records and register accesses of
+``traffic``, ``drift_within``, ``drift_limits`` and ``coincidence`` equal those
+of d8a1aae (``tb/top/compare_pins.py``). ``drift_beyond`` parts from them at
+its first restart. Without the restart wait, ``drift_beyond`` failed, because
+path 2 logged the strobe of its last sample on the edge where the path reset
+rose.
 
 tb_tx_port also resets the port in traffic and checks that the forwarded clock
 keeps running and the frames resume. The same cases in the top-level testbench

@@ -28,8 +28,8 @@ module rx_align #(
 );
 
     localparam RELEASE_WAIT = 21;            // edges from event detection to release
-    localparam TICK_PRESET  = 3;
-    localparam INDEX_DELAY  = 3;
+    localparam TICK_PRESET  = 4;             // one ahead for phase_pipe
+    localparam INDEX_DELAY  = 2;
 
     localparam S_HOLD    = 3'd0;
     localparam S_WAIT    = 3'd1;
@@ -93,20 +93,25 @@ module rx_align #(
     always @(posedge clk_txfwd) late_270 <= at_270;
 
     // Bits in time order: 90, 180 and 270 degrees of the previous cycle, then 0.
+    // phase_vec sits beside the pad, so phase_pipe gives the route towards
+    // the tick logic a cycle of its own. Everything that follows acts a cycle
+    // later and makes up for it in the tick preset, the index read and the
+    // measured wait, so the release cycle does not move.
     reg [1:0] retimed;
-    reg [3:0] phase_vec, phase_sync, phase_last;
+    reg [3:0] phase_vec, phase_sync, phase_pipe, phase_last;
 
     always @(posedge clk_cxl) begin
         retimed    <= {at_180, at_90};
         phase_vec  <= {at_0, late_270, retimed};
         phase_sync <= phase_vec;
-        phase_last <= phase_sync;
+        phase_pipe <= phase_sync;
+        phase_last <= phase_pipe;
     end
 
     // ARRIVAL EVENTS
     reg        level;
     reg        in_transition;
-    wire [3:0] changed   = phase_sync ^ {4{level}};
+    wire [3:0] changed   = phase_pipe ^ {4{level}};
     wire       arrival   = !in_transition && (changed != 4'd0);
     wire [2:0] new_count = {2'd0, changed[0]} + {2'd0, changed[1]} + {2'd0, changed[2]} + {2'd0, changed[3]};
     wire [2:0] old_count = 3'd4 - new_count;
@@ -125,7 +130,7 @@ module rx_align #(
     // Edge of the chosen wrap sampler, 0 for 0 degrees up to 3 for 270 degrees
     reg  [1:0] wrap;
     wire [1:0] wrap_bit   = wrap - 1'b1;
-    wire       wrap_event = phase_sync[wrap_bit] ^ phase_last[wrap_bit];
+    wire       wrap_event = phase_pipe[wrap_bit] ^ phase_last[wrap_bit];
 
     // Spacing of arrivals, seven to nine cycles when the port is locked
     reg [4:0] spacing;
@@ -224,10 +229,11 @@ module rx_align #(
     reg       ticking;
     reg       resume;
     reg [3:0] restart_hold;
+    reg [2:0] restart_wait;              // cycles until the request, past the last strobe
 
     wire       tick_edge   = (phase == 3'd7);
     wire [4:0] wait_samples = visible_index + 1'b1 - read_index;
-    wire [7:0] wait_cycles = {wait_samples, 3'd0} + {5'd0, 3'd7 - phase};
+    wire [7:0] wait_cycles = {wait_samples, 3'd0} + {5'd0, 3'd7 - phase} + 8'd1;
     wire [7:0] drift       = release_wait - RELEASE_WAIT;
     wire [4:0] fill        = wr_count_seen - read_index;
     wire       overrun     = tick_edge && (fill == 5'd0 || fill[4]);
@@ -274,6 +280,7 @@ module rx_align #(
             resume        <= 1'b0;
             restart       <= 1'b0;
             restart_hold  <= 4'd0;
+            restart_wait  <= 3'd0;
             tick          <= 1'b0;
             rx_sample     <= 32'd0;
             slip          <= 1'b0;
@@ -357,8 +364,7 @@ module rx_align #(
                             ticking <= 1'b1;
                         else if (phase != TICK_PRESET - 1) begin
                             ticking      <= 1'b0;
-                            restart      <= 1'b1;
-                            restart_hold <= RESTART_HOLD;
+                            restart_wait <= 3'd6;
                         end
                     end
 
@@ -408,10 +414,19 @@ module rx_align #(
             endcase
 
             // RESTART HANDSHAKE
-            // The path reset is asserted asynchronously from the request, so
-            // it is sampled only after RESTART_HOLD cycles. Ticks resume on
-            // the new phase once the reset has been released in clk_cxl.
-            if (restart) begin
+            // The request waits six cycles after the ticks stop. The last
+            // tick may still be issued on the edge that sees the event, and its
+            // tx_strobe is taken five edges later, which the asynchronous path
+            // reset must not meet. The path reset is sampled only after
+            // RESTART_HOLD cycles. Ticks resume on the new phase once the reset
+            // has been released in clk_cxl.
+            if (restart_wait != 3'd0) begin
+                restart_wait <= restart_wait - 1'b1;
+                if (restart_wait == 3'd1) begin
+                    restart      <= 1'b1;
+                    restart_hold <= RESTART_HOLD;
+                end
+            end else if (restart) begin
                 if (restart_hold != 4'd0)
                     restart_hold <= restart_hold - 1'b1;
                 else if (path_reset) begin
@@ -426,9 +441,10 @@ module rx_align #(
             // A clock loss resets the path, so the next alignment starts the
             // ticks afresh.
             if (clock_lost) begin
-                ticking <= 1'b0;
-                resume  <= 1'b0;
-                restart <= 1'b0;
+                ticking      <= 1'b0;
+                resume       <= 1'b0;
+                restart      <= 1'b0;
+                restart_wait <= 3'd0;
             end
         end
 

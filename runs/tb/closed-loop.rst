@@ -127,11 +127,11 @@ Clamp at 9
 ----------
 
 From the field image on, the canceller clamps BULK_DELAY at 9 (e433002), and
-every closed-loop case that ran at the minimum bulk delay moved to
-D = D_b = 9. ``closed_wander.case`` is otherwise unchanged. ``make
-sim-closed-wander`` passed on the working tree of e433002 and again on
-461987e, which also takes the solver feed from the ring in every case
-(Verilator 5.046), with the same figures:
+every closed-loop case that ran at the minimum bulk delay moved to D = D_b = 9.
+``closed_wander.case`` is otherwise unchanged. ``make sim-closed-wander``
+passed on the working tree of e433002, on 461987e, which also takes the solver
+feed from the ring in every case, and on cdaf3c1, which adds a register after
+``phase_sync`` in rx_align (Verilator 5.046), with the same figures:
 
 ::
 
@@ -164,7 +164,7 @@ up to receive sample 1,250), so path 0 again drifts 12.5 cycles early. More of
 the drift came before the lock, so path 0 reached only 465.9 ns. On 461987e it
 passed in 6.1 s of simulation, 98 s with its Verilator build on one core, with
 7.00 cycles left on path 0, 10.50 on path 3 and 17.88 to 17.95 on paths 1 and
-2.
+2. cdaf3c1 gave the same figures, in 81 s with its build on three cores.
 
 To see it fail, we ran the same case at D = D_b = 8 on a clean export of
 9bf18b2, which clamps at 8, with only ``mk/tb.mk`` and the case file copied

@@ -70,8 +70,9 @@ shortest bulk delay. The start never settles within 20 ms at either delay.
 
 - In the full-load cases (c07, c10, c14, c17) the start floor at D_b = 9 is
   21.4 to 23.9 dB against 22.2 to 24.2 dB at 8, with a median change of
-  -0.55 dB over the 16 runs. One more sample of delay does not lift the floor
-  off the closed-loop bias bound. One run dips further, c17 at 26 taps on
+  -0.55 dB over the 16 runs. The closed-loop bias bound of `python3 -m
+  model.bias --delays 8 9 12` (model 7cceaba) rises from 22.6 dB at D_b = 8 to
+  23.2 dB at 9 at full load, and the floors stay near it. One run dips further, c17 at 26 taps on
   draw 2000 (9.2 dB in one window, 21.7 dB held over the last eight).
 - The half-loaded cases c00 and c04 fall to about 0 dB in some segments at
   both delays, on other draws and segments at 9 than at 8. This is the
@@ -90,4 +91,3 @@ shortest bulk delay. The start never settles within 20 ms at either delay.
 - The other 14 cases of the campaign and the restart, whose bulk delays did
   not change.
 - The look-ahead sweep, which the image does not use.
-- The closed-loop bias bound of `python3 -m model.bias` at D_b = 9.

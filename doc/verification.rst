@@ -325,8 +325,10 @@ closed_guard    PASS    ``make sim-closed-guard`` on 461987e at D_b = 9
 closed_8,       PASS    ``make sim-closed-full`` on 4b197b3, every d(n) and
 closed_40               tx(n) of 307,851 samples per path bit-exact to the
                         model's closed loop, ERLE 22.5 to 24.4 dB at
-                        D_b = 8 and 28.8 to 31.6 dB at 40. closed_9,
-                        which replaced closed_8, has not run
+                        D_b = 8 and 28.8 to 31.6 dB at 40
+closed_9,       PASS    ``make sim-closed-full`` on ba8e2a8, bit-exact,
+closed_40               lowest ERLE of the last eight windows 20.3 to
+                        23.6 dB at D_b = 9, the figures of 61ff452 at 40
 closed_wander,  PASS    ``make sim-closed-wander`` and ``make
 closed_wander_          sim-closed-wander-short`` on 461987e at
 short                   D = D_b = 9, path 0 keeps 6.00 and 7.00 cycles

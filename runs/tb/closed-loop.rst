@@ -182,6 +182,40 @@ model takes it as 9. With the clamp of 8 put back in a copy of 279828c,
 ``make canceller-sim CXL_CASES=mode`` failed the case with 1,556 errors. The
 other cases were not run on that copy.
 
+Full length at D_b = 9
+----------------------
+
+We ran ``make sim-closed-full TB_FULL_JOBS=2`` on ba8e2a8, whose RTL is that
+of cdaf3c1. The target took 466 s, the simulations 273.9 and 258.4 s.
+``closed_40`` repeated every figure of 61ff452.
+
+=====================================  ================  ================
+Figure                                 D_b = 8           D_b = 9
+                                       (61ff452)         (ba8e2a8)
+=====================================  ================  ================
+samples off the model's closed loop    0                 0
+ERLE, last window, paths 0 to 3        22.8, 25.4,       21.4, 24.1,
+                                       22.9, 23.1 dB     23.8, 21.2 dB
+ERLE, lowest of the last eight         22.7, 24.9,       21.4, 23.6,
+                                       22.5, 22.4 dB     23.0, 20.3 dB
+muted samples per path                 42                43
+clipped transmit samples               none              none
+frame to echo, least                   9.50 to 10.35     17.50 to 18.35
+                                       cycles            cycles
+post-check, planted feedback tap       PASS, caught      PASS, caught
+=====================================  ================  ================
+
+::
+
+    postcheck closed_9: PASS (0 errors)
+    path 3: closed loop at D = 9, 307851 samples from receive sample 150, model ERLE
+      over 150 windows: last 21.2 dB, lowest of the last eight 20.3 dB, 30 dB not
+      reached, 43 samples muted, 0 clipped
+
+The loop stays near the closed-loop bias bound, 23.2 dB at D_b = 9, and paths
+0 and 3 end 1.4 and 1.9 dB lower than at 8. One draw per path was run, so we
+do not read a trend into that.
+
 Short case in CI
 ----------------
 
@@ -342,7 +376,5 @@ Not checked
   reach its 18-bit limit, so they say nothing about the saturated case.
 - D = 7 and D = 6 were run once with 1,500 samples and are not kept as cases
   apart from ``closed_early``.
-- The full-length runs of ``make sim-closed-full`` (``closed_9`` and
-  ``closed_40``) were not repeated with the clamp of 9.
 - The guard RTL and model clamped at 8 in these runs. Every run above writes
   a bulk delay of 9, which both clamps pass unchanged.

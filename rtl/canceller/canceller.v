@@ -62,7 +62,7 @@ module canceller #(
 
     // SAMPLE COUNT AND SETTINGS
 
-    wire [8:0] delay_clamped = (bulk_delay < 9'd8) ? 9'd8 : (bulk_delay > 9'd480) ? 9'd480 : bulk_delay;
+    wire [8:0] delay_clamped = (bulk_delay < 9'd9) ? 9'd9 : (bulk_delay > 9'd480) ? 9'd480 : bulk_delay;
 
     // The guard writes bulk_delay on the edge that starts the tick cycle and
     // holds it for eight cycles, so a copy one cycle old is the same word at
@@ -74,7 +74,7 @@ module canceller #(
 
     always @(posedge clk or posedge rst)
         if (rst)
-            delay_in <= 9'd8;
+            delay_in <= 9'd9;
         else
             delay_in <= delay_clamped;
 
@@ -100,8 +100,8 @@ module canceller #(
             fill_next   <= 10'd1;
             warm        <= 3'd0;
             cold        <= 1'b1;
-            delay_ahead <= 9'd8;
-            delay_feed  <= 9'd8;
+            delay_ahead <= 9'd9;
+            delay_feed  <= 9'd9;
             k_ahead     <= 4'd0;
             k_now       <= 4'd0;
             adapt_n     <= 1'b0;
@@ -144,7 +144,7 @@ module canceller #(
     // addressed from a register at phase 0.
     always @(posedge clk or posedge rst)
         if (rst)
-            delay_pre <= 9'd8;
+            delay_pre <= 9'd9;
         else if (p[7] || cold)
             delay_pre <= delay_in;
 
@@ -178,7 +178,7 @@ module canceller #(
     end
 
     reg [31:0] x_raw, feed_raw;
-    reg        x_known, feed_known, feed_bypass;
+    reg        x_known, feed_known;
 
     wire [10:0] x_room    = {1'b0, fill} + 11'd1 - {2'b00, delay_ahead};
     wire [10:0] feed_room = {1'b0, fill} + 11'd7 - {2'b00, delay_feed};
@@ -188,7 +188,6 @@ module canceller #(
             x_raw       <= ring_q;
             x_known     <= !x_room[10];
             feed_known  <= !feed_room[10];
-            feed_bypass <= (delay_feed == 9'd8);
         end
         if (p[2])
             feed_raw <= ring_q;
@@ -339,10 +338,8 @@ module canceller #(
             booted    <= 1'b1;
         end
 
-    // tx(n) reaches the feed through a select after tx_reg, so the gain
-    // rounding and the feed select are not in one cycle.
-    reg         feed_zero, feed_tx;
-    assign feed_x = feed_tx ? tx_word : feed_zero ? 32'd0 : feed_raw;
+    reg         feed_zero;
+    assign feed_x = feed_zero ? 32'd0 : feed_raw;
 
     // GAIN
     // rnd(G e, 8) saturates when G e + 128 leaves 24 bits. The test reads
@@ -409,7 +406,6 @@ module canceller #(
             index      <= 16'd0;
             feed_valid <= 1'b0;
             feed_zero  <= 1'b1;
-            feed_tx    <= 1'b0;
             feed_index <= 16'd0;
         end else begin
             if (p[2])
@@ -422,15 +418,13 @@ module canceller #(
                 index     <= n_cur;
             end
 
-            // solver feed x(n+1+K), with tx(n) itself at the minimum bulk delay
+            // solver feed x(n+1+K)
             feed_valid <= p[2] || boot_feed;
             if (p[2]) begin
                 feed_zero  <= !feed_known;
-                feed_tx    <= feed_known && feed_bypass;
                 feed_index <= n_cur + 16'd1 + K;
             end else if (boot_feed) begin
                 feed_zero  <= 1'b1;
-                feed_tx    <= 1'b0;
                 feed_index <= K;
             end
         end

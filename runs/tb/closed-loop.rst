@@ -123,6 +123,99 @@ moves to 9, or the early tolerance comes down to 9 cycles. Neither is changed
 here. ``closed_wander.case`` stays at D = 8 and fails, and ``make
 sim-closed-wander`` is not part of CI.
 
+Clamp at 9
+----------
+
+From the field image on, the canceller clamps BULK_DELAY at 9 (e433002), and
+every closed-loop case that ran at the minimum bulk delay moved to D = D_b = 9.
+``closed_wander.case`` is otherwise unchanged. ``make sim-closed-wander``
+passed on the working tree of e433002, on 461987e, which also takes the solver
+feed from the ring in every case, and on cdaf3c1, which adds a register after
+``phase_sync`` in rx_align (Verilator 5.046), with the same figures:
+
+::
+
+    path 0: 3654 echoes at D = 9, 0 needed before their frame had left, least time
+      from the last bit of a frame to the first bit of its echo 48.83 ns (6.00 cycles)
+    postcheck closed-wander: PASS (0 errors)
+    simulation 5.3 s wall for 3000 samples per path
+
+===================================  =====================  =====================
+Figure                               clamp 8, D = D_b = 8   clamp 9, D = D_b = 9
+                                     (e1e6521)              (e433002)
+===================================  =====================  =====================
+path 0, echoes due before their      1,712 of 1,943         0 of 3,654
+frame had left
+path 0, least time from the last     0.04 ns (0.00 cycles)  48.83 ns (6.00 cycles)
+bit of a frame to its echo
+path 3, least time                   2.50 cycles            10.50 cycles
+paths 1 and 2, least time            9.88 to 10.23 cycles   17.88 to 18.23 cycles
+post-check                           FAIL                   PASS
+===================================  =====================  =====================
+
+Path 0 locked at 378.4 ns and reached 474.0 ns (58.25 cycles). The figures at
+D = 9 equal those of the same case on e1e6521 above, where only the case had
+moved and the canceller still clamped at 8. The planted feedback tap was caught
+(``sample n = 52 differs from the model's closed loop``).
+
+``closed_wander_short.case`` is the CI copy (``make sim-closed-wander-short``).
+It takes 1,600 samples and doubles every drift rate (1,250, -1,150 and 800 ppm
+up to receive sample 1,250), so path 0 again drifts 12.5 cycles early. More of
+the drift came before the lock, so path 0 reached only 465.9 ns. On 461987e it
+passed in 6.1 s of simulation, 98 s with its Verilator build on one core, with
+7.00 cycles left on path 0, 10.50 on path 3 and 17.88 to 17.95 on paths 1 and
+2. cdaf3c1 gave the same figures, in 81 s with its build on three cores.
+
+To see it fail, we ran the same case at D = D_b = 8 on a clean export of
+9bf18b2, which clamps at 8, with only ``mk/tb.mk`` and the case file copied
+in:
+
+::
+
+    path 0: 993 echoes at D = 8, 1262 needed before their frame had left, least time
+      from the last bit of a frame to the first bit of its echo 0.08 ns (0.01 cycles)
+    FAIL path 0: testbench error echo_needed_before_sent 1142 1150 at 597669959 ps
+    postcheck closed-wander-short: FAIL (22 errors)
+
+The canceller bench's ``mode`` case now writes a bulk delay of 8 and the
+model takes it as 9. With the clamp of 8 put back in a copy of 279828c,
+``make canceller-sim CXL_CASES=mode`` failed the case with 1,556 errors. The
+other cases were not run on that copy.
+
+Full length at D_b = 9
+----------------------
+
+We ran ``make sim-closed-full TB_FULL_JOBS=2`` on ba8e2a8, whose RTL is that
+of cdaf3c1. The target took 466 s, the simulations 273.9 and 258.4 s.
+``closed_40`` repeated every figure of 61ff452.
+
+=====================================  ================  ================
+Figure                                 D_b = 8           D_b = 9
+                                       (61ff452)         (ba8e2a8)
+=====================================  ================  ================
+samples off the model's closed loop    0                 0
+ERLE, last window, paths 0 to 3        22.8, 25.4,       21.4, 24.1,
+                                       22.9, 23.1 dB     23.8, 21.2 dB
+ERLE, lowest of the last eight         22.7, 24.9,       21.4, 23.6,
+                                       22.5, 22.4 dB     23.0, 20.3 dB
+muted samples per path                 42                43
+clipped transmit samples               none              none
+frame to echo, least                   9.50 to 10.35     17.50 to 18.35
+                                       cycles            cycles
+post-check, planted feedback tap       PASS, caught      PASS, caught
+=====================================  ================  ================
+
+::
+
+    postcheck closed_9: PASS (0 errors)
+    path 3: closed loop at D = 9, 307851 samples from receive sample 150, model ERLE
+      over 150 windows: last 21.2 dB, lowest of the last eight 20.3 dB, 30 dB not
+      reached, 43 samples muted, 0 clipped
+
+The loop stays near the closed-loop bias bound, 23.2 dB at D_b = 9, and paths
+0 and 3 end 1.4 and 1.9 dB lower than at 8. One draw per path was run, so we
+do not read a trend into that.
+
 Short case in CI
 ----------------
 
@@ -283,3 +376,5 @@ Not checked
   reach its 18-bit limit, so they say nothing about the saturated case.
 - D = 7 and D = 6 were run once with 1,500 samples and are not kept as cases
   apart from ``closed_early``.
+- The guard RTL and model clamped at 8 in these runs. Every run above writes
+  a bulk delay of 9, which both clamps pass unchanged.

@@ -15,7 +15,7 @@ module tb_control;
     parameter  TAPS          = 24;
     parameter  [7:0] IMAGE   = 8'd0;
     parameter  [27:0] ERASE_LIMIT = 28'd36864;     // 600 us, the flash model erases in 200 us
-    localparam MUTE_SAMPLES  = 40;      // shortest unmute delay, D_b + 32 at D_b = 8
+    localparam MUTE_SAMPLES  = 41;      // shortest unmute delay, D_b + 32 at D_b = 9
 
     reg [8*32-1:0] test_name;
     reg [8*32-1:0] fault;

@@ -2,6 +2,7 @@
 BUILD ?= build
 PYTHON ?= python3
 TAPS ?= 24
+IMAGE ?= $(if $(filter 26,$(TAPS)),1,0)
 export TMPDIR ?= /tmp
 
 TEST_TARGETS :=

@@ -1,5 +1,8 @@
 # TOP-LEVEL TESTBENCH
-TB_BUILD      := $(BUILD)/tb
+# The release image (24 taps, image 0) keeps the plain folders, every other
+# build of TAPS and IMAGE gets its own beside them.
+TB_TAG        := $(if $(filter 24-0,$(TAPS)-$(IMAGE)),,-$(TAPS)-$(IMAGE))
+TB_BUILD      := $(BUILD)/tb$(TB_TAG)
 TB_DIR        := tb/top
 TB_CASES      ?= $(sort $(wildcard tests/cases/top/*.case))
 TB_SOURCES    := $(addprefix $(TB_DIR)/,tb_top.v lvds_source.v lvds_sink.v spi_host.v path_monitor.v) tb/unit/ctl/spi_nor_model.v
@@ -7,8 +10,12 @@ TB_MODELS     := tb/unit/io/ecp5_models.v
 TB_RTL        := $(sort $(wildcard rtl/*.v rtl/*/*.v))
 TB_SAMPLES    ?=
 TB_REFERENCE  ?= model
-TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common
-TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(shell nproc)
+TB_JOBS       ?=
+TB_DEFINES    := -DTB_TAPS=$(TAPS) -DTB_IMAGE=$(IMAGE)
+TB_RUN        := --taps $(TAPS) --image $(IMAGE)
+VERILATOR_JOBS ?= $(shell nproc)
+TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common $(TB_DEFINES)
+TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(VERILATOR_JOBS) $(TB_DEFINES)
 
 .PHONY: sim sim-selftest sim-full sim-closed-guard sim-closed-full sim-closed-wander sim-gate sim-gate-flat sim-gate-flat-planted sim-gate-models sim-gate-planted \
         sim-x coverage
@@ -34,44 +41,57 @@ $(TB_BUILD)/verilator/tb_top $(TB_BUILD)/verilator-guard/tb_top: $(TB_SOURCES) $
 
 # Every case runs, and the target fails at the end if any case failed.
 sim: $(TB_BUILD)/verilator/tb_top
-	$(PYTHON) $(TB_DIR)/run_all.py --sim "$<" --out $(TB_BUILD)/sim \
+	$(PYTHON) $(TB_DIR)/run_all.py $(TB_RUN) $(if $(TB_JOBS),--jobs $(TB_JOBS)) --sim "$<" --out $(TB_BUILD)/sim \
 	    --reference $(TB_REFERENCE) $(if $(TB_SAMPLES),--samples $(TB_SAMPLES)) $(TB_CASES)
 
 sim-selftest: $(TB_BUILD)/loopback/tb_top.vvp
 	$(PYTHON) $(TB_DIR)/selftest.py --sim "vvp -n $<" --out $(TB_BUILD)/selftest
 
+# CLOSED-LOOP CASES
+# The field image takes a bulk delay of 9 samples or more, so its closed loops
+# at the minimum run at 9 instead of 8.
+ifeq ($(IMAGE),1)
+TB_CLOSED_GUARD  ?= tests/cases/top/closed/closed_guard_9.case
+TB_CLOSED_WANDER ?= tests/cases/top/closed/closed_wander_9.case
+TB_CLOSED_FULL   ?= tests/cases/top/full/closed_9.case tests/cases/top/full/closed_40.case
+else
+TB_CLOSED_GUARD  ?= tests/cases/top/closed/closed_guard.case
+TB_CLOSED_WANDER ?= tests/cases/top/closed/closed_wander.case
+TB_CLOSED_FULL   ?= tests/cases/top/full/closed_8.case tests/cases/top/full/closed_40.case
+endif
+
 # FULL LENGTH
 # 20 ms of samples per path, outside CI. The run prints its wall time.
 sim-full: $(TB_BUILD)/verilator/tb_top
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/full/full_length.case \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/full/full_length.case \
 	    --out $(TB_BUILD)/full --sim "$<" --reference $(TB_REFERENCE)
 
 # The short closed loop of sim with every control of the guard judged against
 # the guard model as well.
 sim-closed-guard: $(TB_BUILD)/verilator-guard/tb_top
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/closed/closed_guard.case \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) $(TB_CLOSED_GUARD) \
 	    --out $(TB_BUILD)/closed-guard --sim "$<"
 
 # 20 ms per path in closed loop at the minimum bulk delay and at 40 samples,
 # outside CI. Each run is held bit-exact to the model's closed loop.
-TB_CLOSED_FULL ?= tests/cases/top/full/closed_8.case tests/cases/top/full/closed_40.case
 TB_FULL_JOBS   ?= 1
 
 sim-closed-full: $(TB_BUILD)/verilator/tb_top
-	status=0; $(PYTHON) $(TB_DIR)/run_all.py --sim "$<" --out $(TB_BUILD)/closed-full \
+	status=0; $(PYTHON) $(TB_DIR)/run_all.py $(TB_RUN) --sim "$<" --out $(TB_BUILD)/closed-full \
 	    --jobs $(TB_FULL_JOBS) $(TB_CLOSED_FULL) || status=1; \
 	cat $(TB_BUILD)/closed-full/*/run.log; exit $$status
 
 # The closed loop with early wander inside the accepted 13 cycles, outside CI.
-# It fails on path 0, where the latency grows past what D_b = 8 allows.
+# At 24 taps it fails on path 0, where the latency grows past what D_b = 8
+# allows.
 sim-closed-wander: $(TB_BUILD)/verilator/tb_top
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/closed/closed_wander.case \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) $(TB_CLOSED_WANDER) \
 	    --out $(TB_BUILD)/closed-wander --sim "$<"
 
 # FOUR-STATE RUN
 # Only the unknown-output check decides this target, and it must have armed.
 sim-x: $(TB_BUILD)/icarus/tb_top.vvp
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(TB_BUILD)/sim-x \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/traffic.case --out $(TB_BUILD)/sim-x \
 	    --sim "vvp -n $<" --samples 800 --no-postcheck
 	grep -q "unknown-output check armed" $(TB_BUILD)/sim-x/host.log
 	! grep "unknown" $(TB_BUILD)/sim-x/host.log | grep "^X"
@@ -87,7 +107,8 @@ $(TB_BUILD)/coverage/tb_top: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_M
 
 coverage: $(TB_BUILD)/coverage/tb_top
 	rm -f $(TB_BUILD)/coverage/*.dat
-	$(PYTHON) $(TB_DIR)/run_all.py --sim "$< +verilator+coverage+file+{out}/coverage.dat" \
+	$(PYTHON) $(TB_DIR)/run_all.py $(TB_RUN) $(if $(TB_JOBS),--jobs $(TB_JOBS)) \
+	    --sim "$< +verilator+coverage+file+{out}/coverage.dat" \
 	    --out $(TB_BUILD)/coverage/runs --reference $(TB_REFERENCE) \
 	    $(addprefix tests/cases/top/,$(addsuffix .case,$(TB_COVERAGE_CASES))) || true
 	verilator_coverage --write-info $(TB_BUILD)/coverage/coverage.info $(TB_BUILD)/coverage/runs/*/coverage.dat
@@ -96,10 +117,10 @@ coverage: $(TB_BUILD)/coverage/tb_top
 # NETLIST SMOKE TEST
 # The netlist of synth_ecp5 runs the traffic case next to the RTL with the
 # same pins-only testbench, and every transmit frame and mute edge must match.
-GATE_BUILD      ?= $(BUILD)/gate
+GATE_BUILD      ?= $(BUILD)/gate$(TB_TAG)
 TB_GATE_SAMPLES ?= 600
 TB_CELLS        := $(shell yosys-config --datdir)/ecp5/cells_sim.v
-GATE_VERILATOR  := verilator -f tb/verilator/tb_gate.vc -j $(shell nproc)
+GATE_VERILATOR  := verilator -f tb/verilator/tb_gate.vc -j $(VERILATOR_JOBS)
 GATE_SYNTH      := synth_ecp5 -top repeater_top -nowidelut -noflatten
 GATE_COMMIT     ?= $(shell git describe --always --dirty 2>/dev/null)
 
@@ -116,7 +137,8 @@ $(GATE_BUILD)/rtl.stamp: $(TB_RTL) $(wildcard rtl/common/*.vh)
 $(GATE_BUILD)/netlist/repeater_top.v: $(GATE_BUILD)/rtl.stamp
 	mkdir -p $(@D)
 	cd $(GATE_BUILD) && yosys -q -l netlist/yosys.log -p "read_verilog -lib -specify +/lattice/cells_sim_ecp5.v +/lattice/cells_bb_ecp5.v; \
-	    read_verilog -defer -I rtl/common $(TB_RTL); hierarchy -check -top repeater_top; \
+	    read_verilog -defer -I rtl/common $(TB_RTL); \
+	    hierarchy -check -top repeater_top -chparam TAPS $(TAPS) -chparam IMAGE $(IMAGE); \
 	    $(GATE_SYNTH); stat; write_verilog -noattr netlist/repeater_top.v"
 
 # Bit 0 of every transmit data lane is inverted in a copy of the netlist,
@@ -153,24 +175,24 @@ sim-gate-models: $(GATE_BUILD)/dp16kd_check
 
 $(GATE_BUILD)/%/tb_gate: $(GATE_BUILD)/%/repeater_top.v $(GATE_BUILD)/cells_sim.v $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_DIR)/gate_models.v $(TB_MODELS) tb/verilator/tb_gate.vc
 	rm -rf $(@D)/obj
-	$(GATE_VERILATOR) -Mdir $(@D)/obj -o ../tb_gate -I$(dir $(TB_CELLS)) \
+	$(GATE_VERILATOR) -DTB_NETLIST -Mdir $(@D)/obj -o ../tb_gate -I$(dir $(TB_CELLS)) \
 	    $(TB_SOURCES) $< $(GATE_BUILD)/cells_sim.v $(TB_DIR)/gate_models.v $(TB_MODELS) > $(@D)/build.log 2>&1 \
 	    || (tail -40 $(@D)/build.log; false)
 
 $(GATE_BUILD)/tb_rtl: $(GATE_BUILD)/rtl.stamp $(TB_SOURCES) $(TB_DIR)/dut_pins.vh $(TB_MODELS) tb/verilator/tb_gate.vc
 	rm -rf $(@D)/rtl_obj
-	$(GATE_VERILATOR) -Mdir $(@D)/rtl_obj -o ../tb_rtl -I$(GATE_BUILD)/rtl/common \
+	$(GATE_VERILATOR) $(TB_DEFINES) -Mdir $(@D)/rtl_obj -o ../tb_rtl -I$(GATE_BUILD)/rtl/common \
 	    $(TB_SOURCES) $(addprefix $(GATE_BUILD)/,$(TB_RTL)) $(TB_MODELS) \
 	    > $(@D)/build_rtl.log 2>&1 || (tail -40 $(@D)/build_rtl.log; false)
 
 $(GATE_BUILD)/rtl_run/done: $(GATE_BUILD)/tb_rtl
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(@D) \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/traffic.case --out $(@D) \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	touch $@
 
 sim-gate: $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done sim-gate-models
 	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run --selftest $(GATE_BUILD)/planted_logs
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/netlist_run \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/traffic.case --out $(GATE_BUILD)/netlist_run \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run $(GATE_BUILD)/netlist_run
 
@@ -181,9 +203,13 @@ sim-gate: $(GATE_BUILD)/netlist/tb_gate $(GATE_BUILD)/rtl_run/done sim-gate-mode
 GATE_FLAT  ?= $(GATE_BUILD)/flat
 GATE_CASES ?= traffic host_reset
 
+# Only the release and the field configuration have a synthesized netlist.
+GATE_NETLIST := $(if $(filter 24-0,$(TAPS)-$(IMAGE)),$(FLOW)/synth/$(FLOW_TOP).json,$(if \
+    $(filter 26-1,$(TAPS)-$(IMAGE)),$(FLOW)/field/synth/$(FLOW_TOP).json,no-netlist-for-taps-$(TAPS)-image-$(IMAGE)))
+
 # flow/carry.py leaves unread carry-outs connected to x, which write_verilog
 # gives as 1'hx on an output port. They are left open instead.
-$(GATE_FLAT)/repeater_top.v: $(FLOW)/synth/$(FLOW_TOP).json
+$(GATE_FLAT)/repeater_top.v: $(GATE_NETLIST)
 	mkdir -p $(@D)
 	yosys -q -p "read_json $<; write_verilog -noattr $(@D)/written.v"
 	sed -e "s/\.COUT(1'hx)/.COUT()/" $(@D)/written.v > $@
@@ -191,7 +217,7 @@ $(GATE_FLAT)/repeater_top.v: $(FLOW)/synth/$(FLOW_TOP).json
 	echo "$(or $(GATE_COMMIT),unknown)" > $(@D)/commit.txt
 
 $(GATE_BUILD)/rtl_runs/%/done: $(GATE_BUILD)/tb_rtl
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/$*.case --out $(@D) \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/$*.case --out $(@D) \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	touch $@
 
@@ -200,7 +226,7 @@ sim-gate-flat: $(GATE_FLAT)/tb_gate $(addprefix $(GATE_BUILD)/rtl_runs/,$(addsuf
 	$(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_runs/$(firstword $(GATE_CASES)) \
 	    --selftest $(GATE_BUILD)/planted_logs
 	status=0; for case in $(GATE_CASES); do \
-	    $(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/$$case.case --out $(GATE_FLAT)/runs/$$case \
+	    $(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/$$case.case --out $(GATE_FLAT)/runs/$$case \
 	        --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck || status=1; \
 	    echo "== $$case"; \
 	    $(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_runs/$$case $(GATE_FLAT)/runs/$$case || status=1; \
@@ -218,7 +244,7 @@ $(GATE_BUILD)/flat_planted/repeater_top.v: $(GATE_FLAT)/repeater_top.v
 	test "$$(grep -c 'assign tx_data\[0\] = ~planted_bit;' $@)" = 1
 
 sim-gate-flat-planted: $(GATE_BUILD)/flat_planted/tb_gate $(GATE_BUILD)/rtl_runs/traffic/done
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/flat_planted_run \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/traffic.case --out $(GATE_BUILD)/flat_planted_run \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	! $(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_runs/traffic $(GATE_BUILD)/flat_planted_run \
 	    > $(GATE_BUILD)/flat_planted_run/compare.log
@@ -227,7 +253,7 @@ sim-gate-flat-planted: $(GATE_BUILD)/flat_planted/tb_gate $(GATE_BUILD)/rtl_runs
 
 # The planted netlist must fail the comparison, and only on transmitted data.
 sim-gate-planted: $(GATE_BUILD)/planted/tb_gate $(GATE_BUILD)/rtl_run/done
-	$(PYTHON) $(TB_DIR)/run_case.py tests/cases/top/traffic.case --out $(GATE_BUILD)/planted_run \
+	$(PYTHON) $(TB_DIR)/run_case.py $(TB_RUN) tests/cases/top/traffic.case --out $(GATE_BUILD)/planted_run \
 	    --sim $< --samples $(TB_GATE_SAMPLES) --no-postcheck
 	! $(PYTHON) $(TB_DIR)/compare_pins.py $(GATE_BUILD)/rtl_run $(GATE_BUILD)/planted_run > $(GATE_BUILD)/planted_run/compare.log
 	cat $(GATE_BUILD)/planted_run/compare.log

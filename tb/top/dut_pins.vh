@@ -1,5 +1,12 @@
 // repeater_top seen at its pins only, for the netlist smoke test
-repeater_top dut (
+// A netlist has its parameters fixed by synthesis and takes none here.
+`ifdef TB_NETLIST
+`define TB_DUT_PARAMETERS
+`else
+`define TB_DUT_PARAMETERS #(.TAPS(`TB_TAPS), .IMAGE(`TB_IMAGE))
+`endif
+
+repeater_top `TB_DUT_PARAMETERS dut (
     .ref_clk(ref_clk), .host_rst_n(host_rst_n),
     .rx_clk(rx_clk), .rx_frame(rx_frame), .rx_data(rx_data),
     .tx_clk(tx_clk), .tx_frame(tx_frame), .tx_data(tx_data),

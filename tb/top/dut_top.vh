@@ -1,5 +1,5 @@
 // repeater_top and its probe points
-repeater_top dut (
+repeater_top #(.TAPS(`TB_TAPS), .IMAGE(`TB_IMAGE)) dut (
     .ref_clk(ref_clk), .host_rst_n(host_rst_n),
     .rx_clk(rx_clk), .rx_frame(rx_frame), .rx_data(rx_data),
     .tx_clk(tx_clk), .tx_frame(tx_frame), .tx_data(tx_data),

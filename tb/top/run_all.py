@@ -12,7 +12,8 @@ from pathlib import Path
 def run(case, arguments):
     out = arguments.out / case.stem
     command = [sys.executable, str(Path(__file__).with_name("run_case.py")), str(case),
-               "--out", str(out), "--sim", arguments.sim, "--reference", arguments.reference]
+               "--out", str(out), "--sim", arguments.sim, "--reference", arguments.reference,
+               "--taps", str(arguments.taps), "--image", str(arguments.image)]
     if arguments.samples:
         command += ["--samples", str(arguments.samples)]
     if arguments.source:
@@ -32,6 +33,8 @@ def main():
     parser.add_argument("--reference", default="model")
     parser.add_argument("--samples", type=int)
     parser.add_argument("--source")
+    parser.add_argument("--taps", type=int, default=24)
+    parser.add_argument("--image", type=int, default=0)
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
     arguments = parser.parse_args()
 

@@ -40,12 +40,12 @@ def setting(case, path, name):
 
 
 # RECEIVE STREAMS
-def random_streams(case, count):
+def random_streams(case, count, taps):
     generator = random.Random(int(case["seed"]))
     return [[generator.getrandbits(32) for _ in range(count)] for _ in range(4)]
 
 
-def model_stream(case, path, count):
+def model_stream(case, path, count, taps):
     """d(n) of one path from the model's closed loop, recorded as the canceller sees it."""
     from model.core import Path as ModelPath
     from model.hexfmt import pack_complex
@@ -60,7 +60,7 @@ def model_stream(case, path, count):
 
     word = setting(case, path, "mu_shift")
     loop_case = {
-        "seed": int(case["seed"]) + path, "samples": count, "taps": 24,
+        "seed": int(case["seed"]) + path, "samples": count, "taps": taps,
         "bulk_delay": setting(case, path, "bulk_delay"),
         "mu_shift": word & 0xF,
         "schedule": word if word & 0x10 else None,
@@ -72,9 +72,9 @@ def model_stream(case, path, count):
     return [pack_complex(d, 16) for d in record]
 
 
-def model_streams(case, count):
+def model_streams(case, count, taps):
     with ProcessPoolExecutor(max_workers=4) as pool:
-        return list(pool.map(model_stream, [case] * 4, range(4), [count] * 4))
+        return list(pool.map(model_stream, [case] * 4, range(4), [count] * 4, [taps] * 4))
 
 
 SOURCES = {"random": random_streams, "model": model_streams}
@@ -100,7 +100,7 @@ def closed_loop(case, path, count):
     return taps, [pack_complex(v, 16) for v in wanted]
 
 
-def prepare(case, out, samples):
+def prepare(case, out, samples, taps):
     out.mkdir(parents=True, exist_ok=True)
     for name in ("host.log", "path0.log", "path1.log", "path2.log", "path3.log"):
         (out / name).unlink(missing_ok=True)
@@ -109,10 +109,10 @@ def prepare(case, out, samples):
         with ProcessPoolExecutor(max_workers=4) as pool:
             loops = list(pool.map(closed_loop, [case] * 4, range(4), [samples + CLOSED_EXTRA] * 4))
         streams = [wanted for _, wanted in loops]
-        for path, (taps, _) in enumerate(loops):
-            write_taps(out / f"feedback{path}.hex", taps)
+        for path, (feedback, _) in enumerate(loops):
+            write_taps(out / f"feedback{path}.hex", feedback)
     else:
-        streams = SOURCES[case["source"]](case, samples)
+        streams = SOURCES[case["source"]](case, samples, taps)
     for path, stream in enumerate(streams):
         (out / f"stream{path}.hex").write_text("".join(f"{v:08x}\n" for v in stream))
     # Verilator has no unknown value, so the words left unset are marked in
@@ -137,6 +137,8 @@ def main():
     parser.add_argument("--reference", default="model")
     parser.add_argument("--source")
     parser.add_argument("--no-postcheck", action="store_true")
+    parser.add_argument("--taps", type=int, default=24, help="taps per canceller of the simulated build")
+    parser.add_argument("--image", type=int, default=0, help="image number of the simulated build")
     arguments = parser.parse_args()
 
     case = read_case(arguments.case)
@@ -144,10 +146,13 @@ def main():
         case["source"] = arguments.source
     samples = arguments.samples or int(case["samples"])
     out = arguments.out
-    prepare(case, out, samples)
+    prepare(case, out, samples, arguments.taps)
 
+    # The testbench reads BUILD back against this word, so that a build of
+    # another tap count is never judged against this model.
+    build = (arguments.image << 8) | arguments.taps
     plusargs = [f"+dir={out}", f"+scenario={case['scenario']}", f"+samples={samples}",
-                f"+limit_us={case['limit_us']}"] + shlex.split(case["plusargs"])
+                f"+limit_us={case['limit_us']}", f"+build={build:x}"] + shlex.split(case["plusargs"])
     reference = arguments.reference
     if "echo_delay" in case:
         plusargs += [f"+echo_delay={int(case['echo_delay'])}", f"+stream={samples + CLOSED_EXTRA}"]
@@ -167,7 +172,7 @@ def main():
         return 0
     check = [sys.executable, str(Path(__file__).with_name("postcheck.py")), str(out),
              "--reference", reference, "--samples", str(samples),
-             "--slip-paths", case["slip_paths"]]
+             "--slip-paths", case["slip_paths"], "--taps", str(arguments.taps)]
     if reference == "closed":
         check += ["--guard", case.get("guard", "model")]
     with open(out / "postcheck.log", "w") as log:
@@ -179,7 +184,7 @@ def main():
     # The closed-loop comparison must catch a feedback tap that differs by
     # 2**-7 between the testbench and the model.
     if reference == "closed" and result.returncode == 0:
-        planted = subprocess.run(check[:5] + ["--samples", str(samples), "--paths", "0",
+        planted = subprocess.run(check[:5] + ["--samples", str(samples), "--taps", str(arguments.taps), "--paths", "0",
                                               "--guard", "logged", "--plant-tap", "0"],
                                  capture_output=True, text=True)
         caught = [line for line in planted.stdout.splitlines()

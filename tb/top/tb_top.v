@@ -4,6 +4,13 @@ module tb_top;
 
 `include "stamp.vh"
 
+`ifndef TB_TAPS
+`define TB_TAPS 24
+`endif
+`ifndef TB_IMAGE
+`define TB_IMAGE 0
+`endif
+
     localparam real PERIOD     = 1000.0 / 122.88;
     localparam real SAMPLE     = 8.0 * PERIOD;
     localparam real REF_PERIOD = 1000.0 / 30.72;
@@ -191,6 +198,7 @@ module tb_top;
     real            stop_us;
     integer         host_fd;
     integer         errors = 0;
+    reg [31:0]      build_word;          // BUILD as the run expects it
 
     task note(input string text);
         $fdisplay(host_fd, "N %0.0f %0s", stamp(0), text);
@@ -614,6 +622,13 @@ module tb_top;
         host_rst_n = 1'b1;
         wait_lock;
         check_read(16'h0000, 32'h4A524301, 32'hffffffff);
+`ifndef TB_LOOPBACK
+        // BUILD against the tap count and image that the run is judged at
+        if ($value$plusargs("build=%h", build_word))
+            check_read(16'h0001, build_word, 32'hffffffff);
+        else
+            fail("no +build word to check BUILD against");
+`endif
         for (i = 0; i < 4; i = i + 1)
             configure(i, 1);
         start_traffic;

@@ -10,12 +10,16 @@ import sys
 FILES = {
     "synth": "flow/synth/utilization.txt",
     "reports": "flow/seeds.txt",
+    "field-synth": "flow/field/synth/utilization.txt",
+    "field-pnr": "flow/field/seeds.txt",
 }
 BITSTREAMS = {
     "pack": "flow/repeater_top.bit",
+    "field-pack": "flow/field/repeater_top_field.bit",
 }
 LINES = {
     "release-image": [r"^(pass|FAIL) \d+ boot cases", r"^caught the model without its CRC check"],
+    "field-image": [r"^(pass|FAIL) \d+ boot cases", r"^caught the model without its CRC check"],
     "coverage": [r"^line coverage "],
     "sim-x": [r"^sim-x: no unknown control output after reset"],
     "sim-full": [r"MS/s at the receive pins", r"^simulation [\d.]+ s wall"],
@@ -23,6 +27,7 @@ LINES = {
     "sim-gate-flat": [r"^== ", r"^compare_pins: "],
     "sim-gate-flat-planted": [r"pin record .* differs"],
     "model-release": [r"^\d+ taps, "],
+    "model-field": [r"^26 taps, (start|up|down):", r"^26 taps, restart:"],
 }
 FMAX = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 OOC = re.compile(r"^(canceller|guard|solver)-ooc")
@@ -97,9 +102,10 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the jobs of a full-size run.")
     parser.add_argument("--build", required=True)
     parser.add_argument("--known", required=True, help="known misses, one job and its reason per line")
+    parser.add_argument("--run", default="full", help="folder of the run's jobs inside the build")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
-    full = os.path.join(args.build, "full")
+    full = os.path.join(args.build, args.run)
 
     known = read_known(args.known)
     with open(os.path.join(full, "jobs.txt")) as handle:

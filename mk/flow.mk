@@ -12,6 +12,7 @@ FLOW_PIN_FUNCTIONS ?= flow/pin_functions.csv
 FLOW_SEED      ?= 5
 FLOW_SEEDS     ?= $(FLOW_SEED) 4 7 8
 FLOW_PARAMS    ?= TAPS $(TAPS)
+FLOW_FIELD     := $(FLOW)/field
 FLOW_FIELD_PARAMS := TAPS 26 IMAGE 1
 
 # synthesis
@@ -43,7 +44,8 @@ FLOW_PNR_TAG     := $(if $(filter 1,$(FLOW_FLOORPLAN)),,-free)
 
 YOSYS_DATDIR = $(shell yosys-config --datdir)
 
-.PHONY: lint elaborate pins synth fit pnr pnr-seed pack reports full full-seed-folders field flow-test mutants \
+.PHONY: lint elaborate pins synth fit pnr pnr-seed pack reports full field-full full-seed-folders field field-synth \
+        field-pnr field-pack flow-test mutants \
         mutant-checks-rtl test-targets
 
 # LINT
@@ -89,15 +91,15 @@ synth: $(FLOW)/synth/$(FLOW_TOP).json
 # PACKING
 # nextpnr packs the netlist into the device's cells and applies the LPF, which
 # shows that the whole design fits the LFE5U-85F with every port on its pin.
-# This is the check CI runs; placement, routing and the bitstream are in pnr
-# and pack, outside CI.
-$(FLOW)/fit/nextpnr.log: $(FLOW)/synth/$(FLOW_TOP).json $(FLOW_LPF)
+# CI packs the field image (26 taps), which ships next and is the larger of
+# the two. Placement, routing and the bitstreams are outside CI.
+$(FLOW_FIELD)/fit/nextpnr.log: $(FLOW_FIELD)/synth/$(FLOW_TOP).json $(FLOW_LPF)
 	mkdir -p $(@D)
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $< --lpf $(FLOW_LPF) --pack-only \
 	    --log $@.part -q > /dev/null 2>&1 || { tail -30 $@.part; exit 1; }
 	mv $@.part $@
 
-fit: $(FLOW)/fit/nextpnr.log
+fit: $(FLOW_FIELD)/fit/nextpnr.log
 	$(PYTHON) flow/fit.py $<
 
 # PLACE AND ROUTE
@@ -155,31 +157,56 @@ reports: pnr
 	cat $(FLOW)/synth/utilization.txt $(FLOW)/seeds$(FLOW_PNR_TAG).txt
 
 # FIELD IMAGE
-$(FLOW)/field/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)
-	$(call flow_synth,$(FLOW)/field/synth,$(FLOW_FIELD_PARAMS))
+# The 26-tap image is placed and judged like the release, on its own
+# committed seed and three others, each in its own folder.
+FLOW_FIELD_SEED  ?= $(FLOW_SEED)
+FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 4 7 8
+FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit
+
+$(FLOW_FIELD)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)
+	$(call flow_synth,$(FLOW_FIELD)/synth,$(FLOW_FIELD_PARAMS))
+
+field-synth: $(FLOW_FIELD)/synth/$(FLOW_TOP).json
 
 # At 26 taps the cancellers take two more multipliers each and the solvers
 # keep their LUT multipliers, so the multiplier rows are shared differently.
 FLOW_FIELD_FLOORPLAN_TABLE ?= flow/floorplan_field.csv
 
-$(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: FLOW_FLOORPLAN_TABLE := $(FLOW_FIELD_FLOORPLAN_TABLE)
-$(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status: $(FLOW)/field/synth/$(FLOW_TOP).json $(FLOW_LPF) \
-        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE) $(FLOW_GROUPS) $(FLOW_SITES) flow/cluster.py $(FLOW_CLUSTERS)
-	$(call flow_pnr,$<,$(@D),$(FLOW_SEED))
+$(FLOW_FIELD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: FLOW_FLOORPLAN_TABLE := $(FLOW_FIELD_FLOORPLAN_TABLE)
+$(FLOW_FIELD)/pnr-%$(FLOW_PNR_TAG)/nextpnr.status: $(FLOW_FIELD)/synth/$(FLOW_TOP).json $(FLOW_LPF) \
+        flow/floorplan.py $(FLOW_FIELD_FLOORPLAN_TABLE) $(FLOW_GROUPS) $(FLOW_SITES) flow/cluster.py $(FLOW_CLUSTERS) flow/timing.py flow/endpoints.py flow/sdf.py flow/placement.py flow/io_budget.py $(FLOW_CLOCKS) \
+        $(FLOW_QUASI_STATIC)
+	$(call flow_pnr,$<,$(@D),$*)
 
-field: $(FLOW)/field/pnr-$(FLOW_SEED)/nextpnr.status
-	$(PYTHON) flow/seeds.py --committed $(FLOW_SEED) --output $(FLOW)/field/seeds.txt $(<D)
-	ecppack --compress --input $(<D)/$(FLOW_TOP).config --bit $(FLOW)/field/$(FLOW_TOP)_field.bit
+FLOW_FIELD_FOLDERS := $(foreach seed,$(FLOW_FIELD_SEEDS),$(FLOW_FIELD)/pnr-$(seed)$(FLOW_PNR_TAG))
+
+field-pnr: $(FLOW_FIELD)/synth/$(FLOW_TOP).json
+	$(MAKE) -j$(words $(FLOW_FIELD_SEEDS)) $(addsuffix /nextpnr.status,$(FLOW_FIELD_FOLDERS))
+	$(PYTHON) flow/seeds.py --committed $(FLOW_FIELD_SEED) --output $(FLOW_FIELD)/seeds$(FLOW_PNR_TAG).txt \
+	    $(FLOW_FIELD_FOLDERS)
+
+# The bitstream is packed only from a committed seed that passes every check.
+$(FLOW_FIELD_BIT): $(FLOW_FIELD)/pnr-$(FLOW_FIELD_SEED)$(FLOW_PNR_TAG)/nextpnr.status
+	$(PYTHON) flow/seeds.py --committed $(FLOW_FIELD_SEED) $(<D)
+	ecppack --compress --input $(<D)/$(FLOW_TOP).config --bit $@
+
+field-pack: $(FLOW_FIELD_BIT)
+
+field: field-pnr
+	$(MAKE) field-pack
 
 # EVERY FULL-SIZE RESULT
-# flow/full.sh runs every full-size target of the release from an empty build
-# and judges them together in build/full/summary.txt. The field image is
-# built after the release and is not part of it.
+# flow/full.sh runs every full-size target of one image from an empty build
+# and judges them together, the release in build/full/summary.txt and the
+# field image in build/full-field/summary.txt.
 full:
-	bash flow/full.sh
+	bash flow/full.sh release
+
+field-full:
+	bash flow/full.sh field
 
 full-seed-folders:
-	@echo $(foreach seed,$(FLOW_SEEDS),$(BUILD)/pnr-$(seed)$(FLOW_PNR_TAG))
+	@echo $(foreach seed,$(FLOW_SEEDS),$(BUILD)/pnr-$(seed)$(FLOW_PNR_TAG)) $(FLOW_FIELD_FOLDERS)
 
 # FLOW TESTS AND PLANTED BUGS
 flow-test:

@@ -3,7 +3,7 @@ MODEL_BUILD ?= $(BUILD)/model
 MODEL_SEED  ?= 1
 MODEL_JOBS  ?= 8
 
-.PHONY: model-test model-vectors model-targets model-release
+.PHONY: model-test model-vectors model-targets model-release model-field
 
 TEST_TARGETS += model-test
 
@@ -43,3 +43,25 @@ model-release:
 	$(PYTHON) -m model.campaign --report --out $(MODEL_RELEASE)/restart \
 	    > $(MODEL_RELEASE)/restart-report.txt || status=1; \
 	cat $(MODEL_RELEASE)/report.txt $(MODEL_RELEASE)/restart-report.txt; exit $$status
+
+# The field campaign, outside CI: the same 20 cases at 26 taps only, on both
+# draws of the wanted signal, and the restart of the long-delay cases at 26
+# taps. The serial sweep is that of the field image too.
+MODEL_FIELD := $(MODEL_BUILD)/field
+
+model-field:
+	rm -rf $(MODEL_FIELD)
+	mkdir -p $(MODEL_FIELD)
+	for seed in 2000 3000; do \
+	    $(MODEL_CAMPAIGN) --taps 26 --out $(MODEL_FIELD)/s$$seed --signal-seed $$seed > $(MODEL_FIELD)/s$$seed.log 2>&1 \
+	        || test -f $(MODEL_FIELD)/s$$seed/results.json || exit 1; \
+	done
+	$(MODEL_CAMPAIGN) --out $(MODEL_FIELD)/restart --signal-seed 2000 --restart --taps 26 \
+	    --only $(MODEL_RESTART_CASES) > $(MODEL_FIELD)/restart.log 2>&1 \
+	    || test -f $(MODEL_FIELD)/restart/results.json
+	status=0; \
+	$(PYTHON) -m model.campaign --report --out $(MODEL_FIELD)/s2000 $(MODEL_FIELD)/s3000 \
+	    > $(MODEL_FIELD)/report.txt || status=1; \
+	$(PYTHON) -m model.campaign --report --out $(MODEL_FIELD)/restart \
+	    > $(MODEL_FIELD)/restart-report.txt || status=1; \
+	cat $(MODEL_FIELD)/report.txt $(MODEL_FIELD)/restart-report.txt; exit $$status

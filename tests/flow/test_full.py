@@ -73,12 +73,14 @@ def build(tmp_path):
 JOBS = len(LOGS) + 1
 
 
-def judge(build, known=""):
+def judge(build, known="", run=None):
     known_path = build.parent / "known.txt"
     known_path.write_text(known)
     output = build.parent / "summary.txt"
+    output.unlink(missing_ok=True)
     result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "full.py"), "--build", str(build),
-                             "--known", str(known_path), "--output", str(output)],
+                             "--known", str(known_path), "--output", str(output)]
+                            + (["--run", run] if run else []),
                             capture_output=True, text=True, stdin=subprocess.DEVNULL, timeout=120)
     text = output.read_text() if output.exists() else ""
     return result, text
@@ -309,3 +311,190 @@ def test_listed_job_with_missing_figures_is_not_noted_as_passed(build):
     result, text = judge(build, "synth utilization report not yet written\n")
     assert_failed(result, text, "synth")
     assert not [line for line in notes(text, "synth") if "passed" in line], text
+
+
+# FIELD IMAGE
+# The field run keeps its jobs in full-field and its figures in flow/field.
+FIELD_LOGS = {
+    "lint": [],
+    "field-synth": [],
+    "field-pnr": [],
+    "field-pack": [],
+    "golden": [],
+    "field-image": ["pass 17 boot cases", "caught the model without its CRC check"],
+    "model-field": ["26 taps, start: settling worst 9.10 ms, median 4.00 ms, floor worst 30.2 dB",
+                    "26 taps, up: settling worst 6.20 ms, median 3.10 ms, floor worst 31.0 dB",
+                    "26 taps, down: settling worst 5.90 ms, median 2.80 ms, floor worst 30.8 dB",
+                    "26 taps, restart: settling worst 8.40 ms, median 3.90 ms, floor worst 31.5 dB"],
+    "coverage": ["line coverage 97.9% (2760 of 2818 lines)"],
+    "sim-x": ["sim-x: no unknown control output after reset"],
+    "sim-full": ["dl0: 15.36 MS/s at the receive pins", "simulation 840.1 s wall"],
+    "sim-closed-full": ["dl0: 15.36 MS/s at the receive pins", "dl0: model ERLE 33.0 dB at 20 ms",
+                        "simulation 1250.0 s wall"],
+    "sim-closed-wander": [],
+    "sim-gate-flat": ["== traffic", "compare_pins: 4096 records equal"],
+    "sim-gate-flat-planted": ["pin record 17 of tx0 differs"],
+}
+FIELD_OOC = ["canceller-ooc-field-1", "guard-ooc-1", "solver-ooc-field-1"]
+FIELD_UTILIZATION = "TRELLIS_COMB 78588 of 83640\nMULT18X18D 156 of 156\n"
+FIELD_BITSTREAM = bytes(range(255, -1, -1)) * 24
+
+
+@pytest.fixture
+def field(tmp_path):
+    folder = tmp_path / "build"
+    full = folder / "full-field"
+    (full).mkdir(parents=True)
+    (folder / "flow" / "field" / "synth").mkdir(parents=True)
+    (folder / "flow" / "field" / "synth" / "utilization.txt").write_text(FIELD_UTILIZATION)
+    (folder / "flow" / "field" / "seeds.txt").write_text("pnr-5 PASS\npnr-4 PASS\npnr-7 FAIL\npnr-8 PASS\n")
+    (folder / "flow" / "field" / "repeater_top_field.bit").write_bytes(FIELD_BITSTREAM)
+    (full / "commit.txt").write_text(COMMIT + "\n")
+    (full / "jobs.txt").write_text("")
+    for name, lines in FIELD_LOGS.items():
+        add_field_job(folder, name, log="".join(line + "\n" for line in lines))
+    with open(os.path.join(CASES, "full_ooc.log")) as handle:
+        ooc = handle.read()
+    for name in FIELD_OOC:
+        add_field_job(folder, name, log=ooc)
+    return folder
+
+
+FIELD_JOBS = len(FIELD_LOGS) + len(FIELD_OOC)
+
+
+def add_field_job(build, name, status=0, log=""):
+    full = build / "full-field"
+    (full / f"{name}.status").write_text(f"{status}\n")
+    (full / f"{name}.seconds").write_text("300\n")
+    (full / f"{name}.log").write_text(log)
+    with open(full / "jobs.txt", "a") as handle:
+        handle.write(name + "\n")
+
+
+def drop_field_line(build, name, line):
+    path = build / "full-field" / f"{name}.log"
+    lines = path.read_text().splitlines()
+    lines.remove(line)
+    path.write_text("".join(text + "\n" for text in lines))
+
+
+def test_field_set_passes(field):
+    result, text = judge(field, run="full-field")
+    assert result.returncode == 0, result.stderr
+    assert counts(text) == (FIELD_JOBS, 0, 0)
+    for line in FIELD_UTILIZATION.splitlines():
+        assert line in text.splitlines()
+    assert "pnr-7 FAIL" in text.splitlines()
+    digest = hashlib.sha256(FIELD_BITSTREAM).hexdigest()
+    assert [line for line in text.splitlines() if digest in line and "repeater_top_field.bit" in line], text
+    assert [line for line in text.splitlines() if "124.61 MHz" in line]
+
+
+def test_field_run_is_not_read_from_the_release_folder(field):
+    result, text = judge(field)
+    assert result.returncode != 0
+    assert not text
+
+
+@pytest.mark.parametrize("name, path", [("field-synth", "flow/field/synth/utilization.txt"),
+                                        ("field-pnr", "flow/field/seeds.txt"),
+                                        ("field-pack", "flow/field/repeater_top_field.bit")])
+def test_field_figure_file_missing_fails(field, name, path):
+    os.remove(field / path)
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, name)
+    assert counts(text) == (FIELD_JOBS - 1, 0, 1)
+
+
+def test_release_bitstream_is_not_the_field_bitstream(field):
+    os.remove(field / "flow" / "field" / "repeater_top_field.bit")
+    (field / "flow" / "repeater_top.bit").write_bytes(BITSTREAM)
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, "field-pack")
+
+
+@pytest.mark.parametrize("line", FIELD_LOGS["field-image"])
+def test_field_image_without_pattern_fails(field, line):
+    drop_field_line(field, "field-image", line)
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, "field-image")
+
+
+def test_field_campaign_without_segments_fails(field):
+    log = "".join(line + "\n" for line in FIELD_LOGS["model-field"] if "restart" in line)
+    (field / "full-field" / "model-field.log").write_text(log)
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, "model-field")
+
+
+def test_field_campaign_at_24_taps_fails(field):
+    log = "".join(line.replace("26 taps", "24 taps") + "\n" for line in FIELD_LOGS["model-field"])
+    (field / "full-field" / "model-field.log").write_text(log)
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, "model-field")
+
+
+def test_field_campaign_without_restart_fails(field):
+    log = "".join(line + "\n" for line in FIELD_LOGS["model-field"] if "restart" not in line)
+    (field / "full-field" / "model-field.log").write_text(log)
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, "model-field")
+
+
+def test_missing_golden_target_fails(field):
+    log = ("make: *** No rule to make target 'golden'.  Stop.\n"
+           "FAIL golden: there is no make target golden on this commit\n")
+    (field / "full-field" / "golden.status").write_text("2\n")
+    (field / "full-field" / "golden.log").write_text(log)
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, "golden")
+
+
+@pytest.mark.parametrize("name", FIELD_OOC)
+def test_field_ooc_job_without_fmax_fails(field, name):
+    (field / "full-field" / f"{name}.log").write_text("Info: Routing..\n")
+    result, text = judge(field, run="full-field")
+    assert_failed(result, text, name)
+
+
+# JOB LISTS OF FLOW/FULL.SH
+
+def job_list(image):
+    result = subprocess.run(["bash", os.path.join(ROOT, "flow", "full.sh"), image, "--list"],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
+    return result.stdout.split()
+
+
+def test_field_list_holds_the_sign_off():
+    jobs = job_list("field")
+    wanted = (["lint", "field-synth", "field-pnr", "field-pack", "golden", "field-image", "model-field",
+               "sim-full", "sim-closed-full", "sim-closed-wander", "sim-gate-flat", "sim-gate-flat-planted",
+               "coverage", "sim-x"]
+              + [f"canceller-ooc-field-{seed}" for seed in range(1, 5)]
+              + [f"guard-ooc-{seed}" for seed in range(1, 4)]
+              + [f"solver-ooc-field-{seed}" for seed in range(1, 5)])
+    assert sorted(jobs) == sorted(wanted)
+    assert jobs[-1] == "field-image"
+
+
+def test_release_list_is_unchanged():
+    jobs = job_list("release")
+    assert jobs[:5] == ["lint", "synth", "reports", "pack", "release-image"]
+    assert not [job for job in jobs if "field" in job or job == "golden"]
+
+
+def test_unknown_image_is_refused():
+    result = subprocess.run(["bash", os.path.join(ROOT, "flow", "full.sh"), "fields", "--list"],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "unknown image" in result.stderr
+
+
+@pytest.mark.parametrize("image, path", [("release", "known_misses_full.txt"),
+                                         ("field", "known_misses_field.txt")])
+def test_known_misses_name_jobs_of_their_run(image, path):
+    from full import read_known
+    known = read_known(os.path.join(ROOT, "tests", path))
+    assert not set(known) - set(job_list(image))

@@ -10,30 +10,38 @@ and are never committed.
 Targets
 -------
 
-=============  ==============================================================
-Target         Result
-=============  ==============================================================
-``lint``       Verilator lint of the whole RTL with its default warnings as
-               errors, the ECP5 primitives taken as black boxes from yosys
-``pins``       pin check of the LPF against the ports of ``repeater_top``
-``synth``      ``build/flow/synth/repeater_top.json`` and the utilization
-               report by unit
-``fit``        nextpnr packing of the whole design with the LPF, failing
-               when any cell type is over the device's count (run in CI)
-``pnr``        the committed seed and three others, side by side, each with
-               its timing report, multiplier rows and placement picture
-``pack``       ``build/flow/repeater_top.bit`` from the committed seed, only
-               when that seed meets timing
-``reports``    the utilization and seed summaries of the runs above
-``field``      the 26-tap field image, synthesized, placed and routed on the
-               committed seed and packed, built after the release and not
-               part of ``full``
-``full``       every full-size result of the release rebuilt from an empty
-               build (Full-size run below)
-``flow-test``  unit tests of the flow scripts and the small test design end
-               to end
-``mutants``    the planted-bug run of ``scripts/mutants/table.csv``
-=============  ==============================================================
+================  ==============================================================
+Target            Result
+================  ==============================================================
+``lint``          Verilator lint of the whole RTL with its default warnings as
+                  errors, the ECP5 primitives taken as black boxes from yosys
+``pins``          pin check of the LPF against the ports of ``repeater_top``
+``synth``         ``build/flow/synth/repeater_top.json`` and the utilization
+                  report by unit
+``fit``           nextpnr packing of the field image (26 taps) with the LPF,
+                  failing when any cell type is over the device's count (run
+                  in CI)
+``pnr``           the committed seed and three others, side by side, each with
+                  its timing report, multiplier rows and placement picture
+``pack``          ``build/flow/repeater_top.bit`` from the committed seed, only
+                  when that seed meets timing
+``reports``       the utilization and seed summaries of the runs above
+``field-synth``   ``build/flow/field/synth/repeater_top.json`` with TAPS 26
+                  and IMAGE 1, and its utilization report
+``field-pnr``     the field image on its committed seed and three others,
+                  side by side in ``build/flow/field/pnr-<seed>/``, judged by
+                  ``flow/seeds.py``
+``field-pack``    ``build/flow/field/repeater_top_field.bit`` from the
+                  committed field seed, only when that seed passes
+``field``         ``field-pnr`` and then ``field-pack``
+``full``          every full-size result of the release rebuilt from an empty
+                  build (Full-size run below)
+``field-full``    every full-size result of the field image rebuilt from an
+                  empty build (Field sign-off below)
+``flow-test``     unit tests of the flow scripts and the small test design end
+                  to end
+``mutants``       the planted-bug run of ``scripts/mutants/table.csv``
+================  ==============================================================
 
 The committed seed is ``FLOW_SEED`` (5) and the others are 4, 7 and 8. Seed 5
 was the first of twelve seeds of the same netlist to route, and seeds 4, 6
@@ -43,6 +51,14 @@ release needs every clock met, hold included, on the committed seed and on at
 least one of the others, which ``flow/seeds.py`` checks after all four runs
 have finished. nextpnr uses one core, so the four runs are started as parallel
 make jobs.
+
+The field image is judged by the same rule on its own seeds.
+``FLOW_FIELD_SEED`` is the committed field seed and ``FLOW_FIELD_SEEDS`` the
+four runs (5, 4, 7 and 8 until a field run decides otherwise). Each seed gets
+the same reports as a release seed (timing, crossing endpoints, multiplier
+rows and I/O budget) and the floorplan ``flow/floorplan_field.csv``. The
+field bitstream is packed only after ``flow/seeds.py`` passes the committed
+field seed.
 
 Settings
 --------
@@ -376,8 +392,10 @@ Continuous integration
 
 ``.ci/run`` installs what it uses and runs every target of ``make test`` in
 its own make call, printing ``N passed, N failed`` at the end. CI synthesizes
-the whole design and packs it into the device with nextpnr (``fit``), which
-applies the LPF and fails when any cell type is over the device's count.
+the whole design in its field configuration (TAPS 26, IMAGE 1) and packs it
+into the device with nextpnr (``fit``), which applies the LPF and fails when
+any cell type is over the device's count. The field image ships next and is
+the larger one, so a change that no longer fits shows there first.
 Placement, routing, timing and the bitstream are not part of CI, because place
 and route of the whole design takes far longer than the CI aim and its timing
 is a release criterion. They are built by ``pnr``, ``pack``, ``field`` and
@@ -387,7 +405,10 @@ targets run beside them.
 A complete ``bash .ci/run`` on a clean clone of 72692a9 with an empty HOME
 passed its 22 targets in 928 s beside seven place-and-route runs
 (``runs/tb/top-level.rst``). Synthesis of the whole design takes about seven
-minutes of it and runs beside the simulations.
+minutes of it and runs beside the simulations. On the RTL of 9bf18b2 the
+field synthesis took 318 s on one core and ``make fit`` packed it in 15 s,
+against 282 s for the release synthesis in the release run, so the switch
+adds well under a minute to CI.
 
 Full-size run
 -------------
@@ -408,8 +429,34 @@ Each job writes its log, exit status and time to ``build/full/``.
 ``flow/full.py`` then takes the figures of each job from its build files or
 its log, and fails the run on a job that did not run, a job that failed and is
 not listed in ``tests/known_misses_full.txt``, and a job whose figures are not
-found. The result is ``build/full/summary.txt``. The 26-tap field image is
-built by ``make field`` after the release and has its own place-and-route run.
+found. The result is ``build/full/summary.txt``.
+
+Field sign-off
+--------------
+
+``make field-full`` runs ``flow/full.sh field``, the same script with the
+field's job list. It empties the whole build except ``build/full/``, because
+it rebuilds the golden image too, and writes its jobs to
+``build/full-field/``. ``bash flow/full.sh field --list`` prints the jobs
+without running them.
+
+- Lint and ``field-synth`` come first, and a failure there ends the run.
+- ``field-pnr`` and ``field-pack`` run as one chain, and beside them the
+  golden rebuild (``make golden``), the field campaign (``make
+  model-field``), the closed-loop, full-length, early-wander, netlist,
+  coverage and four-state runs at ``TAPS=26 IMAGE=1``, and the units out of
+  context (canceller and solver at 26 taps on seeds 1 to 4, guard on seeds
+  1 to 3).
+- The dual-boot image with its boot cases (``make field-image``) runs last,
+  once both bitstreams exist.
+
+A job whose make target does not exist on the commit fails, and its log ends
+with a line that names the missing target. ``flow/full.py --run full-field``
+judges the run against ``tests/known_misses_field.txt`` into
+``build/full-field/summary.txt``. The field figures are taken from
+``build/flow/field/`` (utilization, seed summary and bitstream), the boot
+case lines of ``field-image`` and the 26-tap start, step and restart lines of
+``model-field``. ``golden`` is judged by its exit status alone.
 
 Planted bugs
 ------------

@@ -156,36 +156,84 @@ after the control reset has ended.
 Targets
 -------
 
-================  ==========================================================
-Target            Run
-================  ==========================================================
-``sim``           every case in ``tests/cases/top``, Verilator, in CI
-``sim-selftest``  the checks against a pass-through stand-in, with planted
-                  faults and corrupted logs, Icarus, in CI
-``sim-full``      20 ms of samples per path (307,200), Verilator, outside CI
-``sim-closed-     ``closed_loop`` with the guard's controls judged against
-guard``           the guard model, Verilator, in CI
-``sim-closed-     20 ms per path in closed loop at D_b = 8 and at 40,
-full``            Verilator, outside CI
-``sim-closed-     closed loop with early wander inside the accepted 13
-wander``          cycles, outside CI, fails (see External delay)
-``sim-x``         traffic case, 800 samples, Icarus four-state
-``coverage``      nine cases with ``--coverage-line``, line coverage of
-                  ``rtl/`` against the 90% release target
-``sim-gate``      traffic case on the hierarchical synth_ecp5 netlist next
-                  to the RTL, pins only, every frame, mute and alarm edge
-                  from power-up compared
-``sim-gate-flat`` traffic and host_reset on the flattened netlist that
-                  nextpnr places, written back from the flow's json,
-                  compared as ``sim-gate``
-``sim-gate-flat-  traffic on a copy of the flattened netlist with the
-planted``         output of path 0's first data DDR cell inverted; the
-                  comparison must fail on a pin record
-================  ==========================================================
+===========================  ====================================================
+Target                       Run
+===========================  ====================================================
+``sim``                      every case in ``tests/cases/top``, Verilator, in CI
+``sim-selftest``             the checks against a pass-through stand-in, with
+                             planted faults and corrupted logs, Icarus, in CI
+``sim-full``                 20 ms of samples per path (307,200), Verilator,
+                             outside CI
+``sim-closed-guard``         ``closed_loop`` with the guard's controls judged
+                             against the guard model, Verilator, in CI
+``sim-closed-full``          20 ms per path in closed loop at the minimum bulk
+                             delay and at 40, Verilator, outside CI
+``sim-closed-wander``        closed loop with early wander inside the accepted 13
+                             cycles, outside CI, fails at 24 taps (see External
+                             delay)
+``sim-x``                    traffic case, 800 samples, Icarus four-state
+``coverage``                 nine cases with ``--coverage-line``, line coverage
+                             of ``rtl/`` against the 90% release target
+``sim-gate``                 traffic case on the hierarchical synth_ecp5 netlist
+                             next to the RTL, pins only, every frame, mute and
+                             alarm edge from power-up compared
+``sim-gate-flat``            traffic and host_reset on the flattened netlist that
+                             nextpnr places, written back from the flow's json,
+                             compared as ``sim-gate``
+``sim-gate-flat-planted``    traffic on a copy of the flattened netlist with the
+                             output of path 0's first data DDR cell inverted,
+                             where the comparison must fail on a pin record
+===========================  ====================================================
 
 Every case fails its target if the simulation does not finish, so a time-out or
 a crash is never a pass. ``TB_REFERENCE=identity`` selects the pass-through
 reference that the self-test uses.
+
+Tap count and image
+-------------------
+
+Every target above builds and judges one configuration of ``repeater_top``,
+chosen by ``TAPS`` and ``IMAGE`` on the make command line (``make sim
+TAPS=26``). ``IMAGE`` is 1 at 26 taps and 0 otherwise unless it is given.
+The values reach every part of the run:
+
+- the DUT's ``TAPS`` and ``IMAGE`` parameters, through the ``TB_TAPS`` and
+  ``TB_IMAGE`` defines of the Verilator and Icarus builds (a netlist has them
+  fixed by its synthesis);
+- the model streams of ``run_case.py`` and the reference of the post-check,
+  both at ``--taps``;
+- the BUILD register, which the testbench reads once after power-up and
+  compares with the word that ``run_case.py`` passes as ``+build``.
+
+The BUILD check makes sure that a run is never judged at a tap count other
+than the one it was built with. Every configuration other than the release
+builds in its own folders, so 24 and 26 taps can sit side by side:
+
+====================  ==================  =====================  ==========================
+Configuration         Testbench           Netlist smoke test     Netlist of sim-gate-flat
+====================  ==================  =====================  ==========================
+24 taps, image 0      ``build/tb/``       ``build/gate/``        ``build/flow/synth/``
+26 taps, image 1      ``build/tb-26-1/``  ``build/gate-26-1/``   ``build/flow/field/synth/``
+====================  ==================  =====================  ==========================
+
+No other configuration has a flow netlist, so ``sim-gate-flat`` fails for
+it. ``sim-gate`` synthesizes its own hierarchical netlist with the given
+parameters.
+
+The field image takes a bulk delay of 9 samples or more, so at ``IMAGE=1``
+the closed loops at the minimum use their copies at D_b = 9:
+
+=====================  ==============================  =================================
+Target                 Release (image 0)               Field (image 1)
+=====================  ==============================  =================================
+``sim-closed-guard``   ``closed/closed_guard.case``    ``closed/closed_guard_9.case``
+``sim-closed-wander``  ``closed/closed_wander.case``   ``closed/closed_wander_9.case``
+``sim-closed-full``    ``full/closed_8.case``, 40      ``full/closed_9.case``, 40
+=====================  ==============================  =================================
+
+The cases of ``sim`` are the same for both images. Two of them (``closed_loop``
+and ``closed_early``) are set to D_b = 8, which the field image will clamp to
+9 once its minimum changes.
 
 Checks seen failing
 -------------------
@@ -224,6 +272,9 @@ echo due two samples early      echo needed before its frame was sent
 (``closed_early``, in ``sim``)
 model's first feedback tap      differs from the model's closed loop
 2**-7 off (every closed run)
+26-tap build judged at 24 taps  readback of 0001 differs, and the
+                                transmitted samples differ from the
+                                reference
 ==============================  ============================================
 
 ``compare_pins.py``, which judges the netlist smoke test, plants its own

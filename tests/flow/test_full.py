@@ -498,3 +498,68 @@ def test_known_misses_name_jobs_of_their_run(image, path):
     from full import read_known
     known = read_known(os.path.join(ROOT, "tests", path))
     assert not set(known) - set(job_list(image))
+
+
+# FLOW/FULL.SH WITH A STAND-IN MAKE
+# The stand-in records each call and fails the golden rebuild as make does
+# for a missing target, so the order of the field jobs and the clean start
+# can be checked in seconds.
+STAND_IN_MAKE = """#!/usr/bin/env bash
+echo "$*" >> "$CALLS"
+case "$1" in
+full-seed-folders) ;;
+golden) echo "make: *** No rule to make target 'golden'.  Stop." >&2; exit 2 ;;
+esac
+exit 0
+"""
+
+
+@pytest.fixture
+def stand_in(tmp_path):
+    tools = tmp_path / "tools"
+    tools.mkdir()
+    make = tools / "make"
+    make.write_text(STAND_IN_MAKE)
+    make.chmod(0o755)
+    build = tmp_path / "build"
+    (build / "flow" / "old").mkdir(parents=True)
+    (build / "full").mkdir()
+    (build / "full" / "summary.txt").write_text("release summary\n")
+    env = dict(os.environ, PATH=f"{tools}:{os.environ['PATH']}", BUILD=str(build),
+               CALLS=str(tmp_path / "calls.txt"))
+    result = subprocess.run(["bash", os.path.join(ROOT, "flow", "full.sh"), "field"], env=env,
+                            capture_output=True, text=True, timeout=120)
+    calls = (tmp_path / "calls.txt").read_text().splitlines()
+    return build, result, calls
+
+
+def test_field_run_keeps_only_the_release_summary(stand_in):
+    build, result, calls = stand_in
+    assert not (build / "flow" / "old").exists()
+    assert (build / "full" / "summary.txt").read_text() == "release summary\n"
+
+
+def test_field_run_lists_and_runs_every_job(stand_in):
+    build, result, calls = stand_in
+    jobs = (build / "full-field" / "jobs.txt").read_text().split()
+    assert jobs == job_list("field")
+    for name in jobs:
+        assert (build / "full-field" / f"{name}.status").exists(), name
+    assert calls[-1] == "field-image"
+    assert "TAPS=26 IMAGE=1" in " ".join(call for call in calls if call.startswith("sim-closed-full"))
+    assert calls.index("field-pnr") < calls.index("field-pack")
+
+
+def test_field_run_names_a_missing_target(stand_in):
+    build, result, calls = stand_in
+    assert (build / "full-field" / "golden.status").read_text().strip() == "2"
+    log = (build / "full-field" / "golden.log").read_text()
+    assert "FAIL golden: there is no make target golden on this commit" in log
+
+
+def test_field_run_with_missing_figures_fails(stand_in):
+    build, result, calls = stand_in
+    assert result.returncode == 1
+    summary = (build / "full-field" / "summary.txt").read_text()
+    assert verdict(summary, "golden").startswith("fail")
+    assert verdict(summary, "field-pack").startswith("fail")

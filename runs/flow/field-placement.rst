@@ -52,3 +52,20 @@ Not run
 
 - Other seeds, a looser floorplan and routing of the field image.
 - Area work on the guard or the canceller.
+
+Four-seed target
+----------------
+
+``make field-pnr`` now places the field image on the committed seed and three
+others, as ``pnr`` does for the release. As a smoke test we ran it on the
+working tree of 706829b with ``FLOW_FIELD_SEEDS=5`` and stopped it after
+about five minutes, in the static placer's spreading iterations. By then the
+floorplan step had run on the field netlist with ``flow/floorplan_field.csv``
+and pinned the arrival samplers of all four paths::
+
+    floorplan: path[0].cxl (canceller) -> row 10, x 0 to 60: 25 multipliers
+    floorplan: path[0].guard (guard) -> row 10, x 0 to 60: 1 multipliers
+    floorplan: path[0].slv (solver_path) -> row 34, x 0 to 31: 13 multipliers
+
+The run did not reach legalisation, so it says nothing new about the stall
+above. The other three seeds, routing and the reports were not run.

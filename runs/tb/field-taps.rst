@@ -40,8 +40,14 @@ Target                             Status  Seconds  Figures
 ``sim-gate-flat``                  0       2,438    traffic and host_reset on the field netlist
                                                     equal to the RTL from power-up on
 ``canceller-ooc-field``, seed 1    0       154      clk 168.15 MHz (164)
+``canceller-ooc-field``, seed 2    0       229      clk 169.87 MHz
+``canceller-ooc-field``, seed 3    0       157      clk 169.46 MHz
+``canceller-ooc-field``, seed 4    0       111      clk 171.35 MHz
 ``solver-ooc-field``, seed 1       2       211      clk_slv 100.96 MHz (123), clk_cxl 239.92 MHz
                                                     (164)
+``solver-ooc-field``, seed 2       2       207      clk_slv 100.32 MHz, clk_cxl 231.48 MHz
+``solver-ooc-field``, seed 3       2       176      clk_slv 98.90 MHz, clk_cxl 240.62 MHz
+``solver-ooc-field``, seed 4       2       136      clk_slv 100.12 MHz, clk_cxl 242.19 MHz
 =================================  ======  =======  ============================================
 
 The closed loops at 26 taps reach these model ERLE figures (dB) at 20 ms,
@@ -64,9 +70,10 @@ Its least margins were::
     path 0: 3654 echoes at D = 9, 0 needed before their frame had left, least time from the last bit of a frame to the first bit of its echo 48.83 ns (6.00 cycles)
     path 3: 3652 echoes at D = 9, 0 needed before their frame had left, least time from the last bit of a frame to the first bit of its echo 85.45 ns (10.50 cycles)
 
-The solver core alone misses a third above clk_slv at 26 taps as it does at
-24, where seeds 1 to 4 gave 99.10 to 102.75 MHz. It is listed in the field's
-known misses.
+The solver core alone misses a third above clk_slv at 26 taps on every seed
+(98.90 to 100.96 MHz), as it does at 24, where seeds 1 to 4 gave 99.10 to
+102.75 MHz. The four seeds are listed in the field's known misses. The
+canceller at 26 taps meets its 164 MHz on all four seeds.
 
 BUILD check seen failing
 ------------------------
@@ -84,9 +91,9 @@ The 24-tap targets of CI still pass with the changed testbench: ``make sim``
 Not run
 -------
 
-- ``sim-gate-flat-planted``, the other unit seeds and the field campaign
-  were still running or not started when this record was written (see the
-  verification document for their state).
+- ``sim-gate-flat-planted`` and the field campaign were still running when
+  this record was written (see below if they finished).
+- ``guard-ooc``, which does not depend on the tap count.
 - ``make field-full`` and field place and route. The field image has not
   been placed on this RTL (``runs/flow/field-placement.rst``).
 - ``sim-gate`` (the hierarchical netlist) at 26 taps.

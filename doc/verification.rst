@@ -380,7 +380,8 @@ passes on the traffic case (``runs/tb/netlist-smoke.rst``).
 At 26 taps (``TAPS=26``, on 706829b, ``runs/tb/field-taps.rst``) every case
 of ``sim`` passes, and so do ``sim-closed-guard``, ``sim-full``,
 ``sim-closed-full`` (closed_9 and closed_40 bit-exact), ``sim-closed-wander``
-at D_b = 9, ``sim-x`` and ``sim-gate-flat`` on the field netlist. Coverage
+at D_b = 9, ``sim-x`` and ``sim-gate-flat`` on the field netlist, whose
+planted copy is caught. Coverage
 at 26 taps is 2,801 of 2,850 lines (98.3%).
 
 Not covered

@@ -39,6 +39,8 @@ Target                             Status  Seconds  Figures
 ``coverage``                       0       345      2,801 of 2,850 lines, 98.3%
 ``sim-gate-flat``                  0       2,438    traffic and host_reset on the field netlist
                                                     equal to the RTL from power-up on
+``sim-gate-flat-planted``          0       1,661    the inverted output of path 0 caught, pin
+                                                    record 3 differs
 ``canceller-ooc-field``, seed 1    0       154      clk 168.15 MHz (164)
 ``canceller-ooc-field``, seed 2    0       229      clk 169.87 MHz
 ``canceller-ooc-field``, seed 3    0       157      clk 169.46 MHz
@@ -91,8 +93,7 @@ The 24-tap targets of CI still pass with the changed testbench: ``make sim``
 Not run
 -------
 
-- ``sim-gate-flat-planted`` and the field campaign were still running when
-  this record was written (see below if they finished).
+- The field campaign was still running when this record was written.
 - ``guard-ooc``, which does not depend on the tap count.
 - ``make field-full`` and field place and route. The field image has not
   been placed on this RTL (``runs/flow/field-placement.rst``).

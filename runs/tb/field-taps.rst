@@ -93,7 +93,8 @@ The 24-tap targets of CI still pass with the changed testbench: ``make sim``
 Not run
 -------
 
-- The field campaign was still running when this record was written.
+- The field campaign ran beside these runs and has its own record
+  (``runs/model/field-campaign.md``).
 - ``guard-ooc``, which does not depend on the tap count.
 - ``make field-full`` and field place and route. The field image has not
   been placed on this RTL (``runs/flow/field-placement.rst``).

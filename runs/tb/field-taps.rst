@@ -90,12 +90,14 @@ samples, so the model reference depends on the tap count::
 The 24-tap targets of CI still pass with the changed testbench: ``make sim``
 (16 of 16 cases), ``make sim-closed-guard`` and ``make sim-selftest``.
 
+The field campaign ran beside these runs and has its own record
+(``runs/model/field-campaign.md``).
+
 Not run
 -------
 
-- The field campaign ran beside these runs and has its own record
-  (``runs/model/field-campaign.md``).
 - ``guard-ooc``, which does not depend on the tap count.
-- ``make field-full`` and field place and route. The field image has not
-  been placed on this RTL (``runs/flow/field-placement.rst``).
+- ``make field-full``, and field place and route beyond a five-minute smoke
+  run of seed 5. The field image has not been placed on this RTL
+  (``runs/flow/field-placement.rst``).
 - ``sim-gate`` (the hierarchical netlist) at 26 taps.

@@ -408,7 +408,10 @@ passed its 22 targets in 928 s beside seven place-and-route runs
 minutes of it and runs beside the simulations. On the RTL of 9bf18b2 the
 field synthesis took 318 s on one core and ``make fit`` packed it in 15 s,
 against 282 s for the release synthesis in the release run, so the switch
-adds well under a minute to CI.
+adds well under a minute to CI. ``bash .ci/run`` on a clean clone of 346a0ad,
+held to three cores with ``taskset`` beside other work, passed its 22
+targets in 1,256 s. There ``fit`` took 1,000 s and the planted bugs 1,250 s,
+both sharing the three cores with the simulations.
 
 Full-size run
 -------------

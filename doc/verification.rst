@@ -159,7 +159,6 @@ after the control reset has ended.
 Targets
 -------
 
-================  ==========================================================
 Target            Run
 ================  ==========================================================
 ``sim``           every case in ``tests/cases/top``, Verilator, in CI
@@ -187,10 +186,77 @@ wander-short``    Verilator, in CI
 planted``         output of path 0's first data DDR cell inverted; the
                   comparison must fail on a pin record
 ================  ==========================================================
+=======
+===========================  ====================================================
+Target                       Run
+===========================  ====================================================
+``sim``                      every case in ``tests/cases/top``, Verilator, in CI
+``sim-selftest``             the checks against a pass-through stand-in, with
+                             planted faults and corrupted logs, Icarus, in CI
+``sim-full``                 20 ms of samples per path (307,200), Verilator,
+                             outside CI
+``sim-closed-guard``         ``closed_loop`` with the guard's controls judged
+                             against the guard model, Verilator, in CI
+``sim-closed-full``          20 ms per path in closed loop at D_b = 9 and at 40,
+                             Verilator, outside CI
+``sim-closed-wander``        closed loop at D_b = 9 with early wander inside the
+                             accepted 13 cycles, outside CI (see External delay)
+``sim-closed-wander-short``  the same wander at twice the rate on 1,600 samples,
+                             Verilator, in CI
+``sim-x``                    traffic case, 800 samples, Icarus four-state
+``coverage``                 nine cases with ``--coverage-line``, line coverage
+                             of ``rtl/`` against the 90% release target
+``sim-gate``                 traffic case on the hierarchical synth_ecp5 netlist
+                             next to the RTL, pins only, every frame, mute and
+                             alarm edge from power-up compared
+``sim-gate-flat``            traffic and host_reset on the flattened netlist that
+                             nextpnr places, written back from the flow's json,
+                             compared as ``sim-gate``
+``sim-gate-flat-planted``    traffic on a copy of the flattened netlist with the
+                             output of path 0's first data DDR cell inverted,
+                             where the comparison must fail on a pin record
+===========================  ====================================================
 
 Every case fails its target if the simulation does not finish, so a time-out or
 a crash is never a pass. ``TB_REFERENCE=identity`` selects the pass-through
 reference that the self-test uses.
+
+Tap count and image
+-------------------
+
+Every target above builds and judges one configuration of ``repeater_top``,
+chosen by ``TAPS`` and ``IMAGE`` on the make command line (``make sim
+TAPS=26``). ``IMAGE`` is 1 at 26 taps and 0 otherwise unless it is given.
+The values reach every part of the run:
+
+- the DUT's ``TAPS`` and ``IMAGE`` parameters, through the ``TB_TAPS`` and
+  ``TB_IMAGE`` defines of the Verilator and Icarus builds (a netlist has them
+  fixed by its synthesis);
+- the model streams of ``run_case.py`` and the reference of the post-check,
+  both at ``--taps``;
+- the BUILD register, which the testbench reads once after power-up and
+  compares with the word that ``run_case.py`` passes as ``+build``.
+
+The BUILD check makes sure that a run is never judged at a tap count other
+than the one it was built with. Every configuration other than the release
+builds in its own folders, so 24 and 26 taps can sit side by side:
+
+====================  ==================  =====================  ==========================
+Configuration         Testbench           Netlist smoke test     Netlist of sim-gate-flat
+====================  ==================  =====================  ==========================
+24 taps, image 0      ``build/tb/``       ``build/gate/``        ``build/flow/synth/``
+26 taps, image 1      ``build/tb-26-1/``  ``build/gate-26-1/``   ``build/flow/field/synth/``
+====================  ==================  =====================  ==========================
+
+No other configuration has a flow netlist, so ``sim-gate-flat`` fails for
+it. ``sim-gate`` synthesizes its own hierarchical netlist with the given
+parameters.
+
+Both tap counts clamp the bulk delay at 9, so the closed loops at the
+minimum (``closed_loop``, ``closed_early``, ``closed_guard``,
+``closed_wander`` and ``full/closed_9``) run at D_b = 9 in either
+configuration. Release 1.0 clamps at 8, and its own cases are those of its
+commit.
 
 Checks seen failing
 -------------------
@@ -229,6 +295,9 @@ echo due two samples early      echo needed before its frame was sent
 (``closed_early``, in ``sim``)
 model's first feedback tap      differs from the model's closed loop
 2**-7 off (every closed run)
+26-tap build judged at 24 taps  readback of 0001 differs, and the
+                                transmitted samples differ from the
+                                reference
 ==============================  ============================================
 
 ``compare_pins.py``, which judges the netlist smoke test, plants its own
@@ -341,6 +410,13 @@ full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200
 ``sim-selftest`` and ``sim-x`` pass. ``coverage`` gave 2,712 of 2,781 RTL lines
 (97.5%) over nine cases on commit 6a95e00. The netlist smoke test
 passes on the traffic case (``runs/tb/netlist-smoke.rst``).
+
+At 26 taps (``TAPS=26``, on 706829b, ``runs/tb/field-taps.rst``) every case
+of ``sim`` passes, and so do ``sim-closed-guard``, ``sim-full``,
+``sim-closed-full`` (closed_9 and closed_40 bit-exact), ``sim-closed-wander``
+at D_b = 9, ``sim-x`` and ``sim-gate-flat`` on the field netlist, whose
+planted copy is caught. Coverage
+at 26 taps is 2,801 of 2,850 lines (98.3%).
 
 Not covered
 -----------

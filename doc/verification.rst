@@ -159,34 +159,6 @@ after the control reset has ended.
 Targets
 -------
 
-Target            Run
-================  ==========================================================
-``sim``           every case in ``tests/cases/top``, Verilator, in CI
-``sim-selftest``  the checks against a pass-through stand-in, with planted
-                  faults and corrupted logs, Icarus, in CI
-``sim-full``      20 ms of samples per path (307,200), Verilator, outside CI
-``sim-closed-     ``closed_loop`` with the guard's controls judged against
-guard``           the guard model, Verilator, in CI
-``sim-closed-     20 ms per path in closed loop at D_b = 9 and at 40,
-full``            Verilator, outside CI
-``sim-closed-     closed loop at D_b = 9 with early wander inside the
-wander``          accepted 13 cycles, outside CI (see External delay)
-``sim-closed-     the same wander at twice the rate on 1,600 samples,
-wander-short``    Verilator, in CI
-``sim-x``         traffic case, 800 samples, Icarus four-state
-``coverage``      nine cases with ``--coverage-line``, line coverage of
-                  ``rtl/`` against the 90% release target
-``sim-gate``      traffic case on the hierarchical synth_ecp5 netlist next
-                  to the RTL, pins only, every frame, mute and alarm edge
-                  from power-up compared
-``sim-gate-flat`` traffic and host_reset on the flattened netlist that
-                  nextpnr places, written back from the flow's json,
-                  compared as ``sim-gate``
-``sim-gate-flat-  traffic on a copy of the flattened netlist with the
-planted``         output of path 0's first data DDR cell inverted; the
-                  comparison must fail on a pin record
-================  ==========================================================
-=======
 ===========================  ====================================================
 Target                       Run
 ===========================  ====================================================
@@ -356,7 +328,7 @@ closed_early      the same loop at D = 6, 600 samples, must     the echo timing
                   report the echo due before its frame          check
 closed_wander     closed_loop with 12.5, 11.5 and 8 cycles of   first invariant under
                   wander, outside CI                            early wander
-closed_wander_    the same wander at twice the rate, 1,600      first invariant under
+closed_wander\_   the same wander at twice the rate, 1,600      first invariant under
 short             samples, in CI                                early wander
 full_length       20 ms per path, Verilator                     full-length
                                                                 bit-exact run
@@ -398,9 +370,9 @@ closed_40               tx(n) of 307,851 samples per path bit-exact to the
 closed_9,       PASS    ``make sim-closed-full`` on ba8e2a8, bit-exact,
 closed_40               lowest ERLE of the last eight windows 20.3 to
                         23.6 dB at D_b = 9, the figures of 61ff452 at 40
-closed_wander,  PASS    ``make sim-closed-wander`` and ``make
-closed_wander_          sim-closed-wander-short`` on 461987e at
-short                   D = D_b = 9, path 0 keeps 6.00 and 7.00 cycles
+closed_wander,  PASS    ``make sim-closed-wander`` and
+its short copy          ``make sim-closed-wander-short`` on 461987e at
+                        D = D_b = 9, path 0 keeps 6.00 and 7.00 cycles
                         between a frame and its echo. At D_b = 8 with
                         the clamp of release 1.0 both fail
 full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200

@@ -574,8 +574,9 @@ netlist of 21fa39d into 76,975 of 83,640 logic cells (92%) instead of
 
     TRELLIS_COMB     76975 of 83640     92%  fits
     TRELLIS_RAMW       540 of 10455      5%  fits
-    fit: the design fits the device The guard lost 243 LUTs in the same run without a change
-of its own, so a unit's figure in the whole-design synthesis moves by a few
+    fit: the design fits the device
+
+The guard lost 243 LUTs in the same run without a change of its own, so a unit's figure in the whole-design synthesis moves by a few
 hundred LUTs when another unit changes.
 
 Timing

@@ -9,8 +9,12 @@ architecture. Rows 20 to 27 come from the reviews of the landed design and of
 the routed runs, and rows 28 to 40 from the reviews of the redesigned guard and
 of the look-ahead solver loop and from the synthesis that followed, and rows
 41 to 47 from the routed delays of place and routes 4 and 5 and the guard's
-timing alone, and rows 48 to 56 from the routed delays of place and routes 6 and 7. The last
-column names the test or run meant to cover the case. Whether it ran and
+timing alone, rows 48 to 57 from the routed delays of place and routes 6 to 8,
+and rows 58 to 74 from the field image: its guard and bulk-delay changes, the
+review of the changed guard, schedule and latency documents, and its
+placement. That review (rows 60 to 73) worked its cases on the documents
+after the RTL of the changes had been written, not before. The last column
+names the test or run meant to cover the case. Whether it ran and
 passed is recorded in the verification document and the run records, not in
 this table.
 
@@ -255,8 +259,12 @@ this table.
        lies along the echo estimate. A new reflector at taps 12 to 15 with a
        loop gain of +10 dB was not cut and clipped 22 to 42 samples later.
      - high
-     - None in this release. Listed in the known issues.
-     - None yet. The case was run as a model probe only.
+     - None in the field image either. A trip that sees a new reflector at
+       any tap needs the correlation of the residual with the reference at
+       every lag in each sample, 24 complex products against the guard's
+       eight slots. Listed in the known issues.
+     - ``model/tests/test_guard_protection.py`` (onsets in RUN at taps 0 to
+       24, listed misses with their cut and clipping figures).
    * - 30
      - Guard redesign: the decision after a firing trip took L(ptl) before the
        snap was written, so it fired again and cut 33 dB instead of 16.5 dB.
@@ -271,7 +279,8 @@ this table.
      - The specification states the bound s + 12 with its arithmetic and the
        assumption T >= 8. The clipping figures are listed in the known issues.
      - Model step test over seeds 1 to 6 with the cut at s + 12 or earlier and
-       no clipping.
+       no clipping. With the loop at nine samples (the clamp of the field
+       image) seeds 4 and 6 cut at s + 14 and s + 13, both listed misses.
    * - 32
      - Guard redesign: the bank select advanced in the cycle of the first
        readout of the finished bank, so the two parts of lag 0 could come
@@ -300,17 +309,23 @@ this table.
        nothing protects the path in FREEZE, the estimate takes 405 us, and
        the transmit limit overcuts to -23.7 dBFS.
      - medium
-     - None in this release. Each is listed in the known issues with the
-       figure of its case.
-     - None yet. The cases were run as model probes only.
+     - In the field image ROUNDS is clamped to 8 to 10, the transmit limit
+       restarts its slow meter after a cut and waits 1,056 samples, and in
+       FREEZE a rise above max(RISE, CUT_MIN) trips without the correlation
+       test. The band-limited reading and the 405 us are not changed and
+       stay in the known issues.
+     - ``model/tests/test_guard_protection.py`` (partial load, ROUNDS,
+       transmit limit and FREEZE cases, the misses listed with their
+       figures), ``make guard-sim``.
    * - 36
      - Guard redesign: the documented test settings differ from the field
        values, a cut of 1 or 2 raises the gain by one LSB, the cut priority
        was not stated, and the 35-bit lag-sum add sits between the block RAM
        output and its write port.
      - low
-     - The guard document gives the field values and the priority. The one-LSB
-       rise is not changed. The lag-sum add was not a worst path.
+     - The guard document gives the field values and the priority. The
+       lag-sum add was not a worst path. In the field image every cut carries
+       a bias of two, so no cut raises the gain.
      - ``make guard-ooc`` on three seeds (``runs/guard/ooc-timing.rst``).
    * - 37
      - Look-ahead solver: with samples more than six cycles apart, the second
@@ -534,3 +549,134 @@ this table.
        placement, each falling-edge sampler in a tile of its own, one tile
        from the toggle (``flow/sites.csv``).
      - ``tests/flow/test_sites.py``; crossing check of place and route 9.
+   * - 58
+     - The lower clamp of BULK_DELAY at 8 counts a sample as sent when its
+       first bit has left. After early wander the echo of a frame was due
+       before its last bit had left (1,712 of 1,943 echoes on path 0).
+     - high
+     - BULK_DELAY clamps at 9 in the guard, the canceller and the model from
+       the field image on, derived from the last bit in the latency
+       document. Release 1.0 keeps 8.
+     - ``make sim-closed-wander`` and ``make sim-closed-wander-short`` (fails
+       at 8), the canceller bench's mode case and a model test.
+   * - 59
+     - Guard area redesign: the share test compared a signed sum unsigned, so
+       it always passed. No unit case reaches a look where the share test
+       alone decides.
+     - medium
+     - The compare is signed (found by lint). The coverage gap is listed.
+     - ``make lint``. None yet for the share test alone.
+   * - 60
+     - Field review: a new reflector that lifts the loop gain to +10 dB in RUN
+       clips before any cut in 13 to 19 of 20 draws at every tap position
+       0 to 24 and at -15, -25 and -35 dBFS. Only the saturation trip acts,
+       at s + 39 to s + 101.
+     - high
+     - None. Same cause as row 29. Listed in the known issues.
+     - ``model/tests/test_guard_protection.py`` onsets in RUN (listed misses).
+   * - 61
+     - Field review: in FREEZE the first pass of a +10 dB leak lifts the meter
+       by 10.41 dB, below CUT_MIN (10.54 dB), so the FREEZE trip fires only
+       because the snap leaves the slow meter 1.55 dB low, and a tap at 21
+       or later can never be cut before FREEZE ends.
+     - high
+     - None in this release. Listed in the known issues.
+     - ``model/tests/test_guard_protection.py`` onsets in FREEZE (listed misses).
+   * - 62
+     - Field review: the isolation estimate correlates tx with the canceller's
+       own regressors, so a reflector at lag 24 or -1 with a loop gain of
+       -3 dB reads at the floor and is never cut.
+     - high
+     - None. Listed in the known issues.
+     - ``model/tests/test_guard_protection.py`` onsets at tap 24, outside the window (listed misses).
+   * - 63
+     - Field review: at 7% occupied bandwidth the estimate's floor does not
+       hold (25 of 96 blocks cut a converged path at ROUNDS 8), and with
+       taps equal to the coupling the reading is +4.3 dB at 7% load.
+     - medium
+     - None. Listed in the known issues.
+     - ``model/tests/test_guard_protection.py`` partial-load cases (listed misses).
+   * - 64
+     - Field review: after a +15 dB wanted step the transmit limit cuts 0.1 dB
+       at sample 68, then holds off for 1,056 samples, so the first 1,024
+       samples average 9.9 dB over the limit.
+     - medium
+     - None. Listed in the known issues.
+     - None yet. The limit case measures from sample 3,168 on.
+   * - 65
+     - Field review: a zero gain (GAIN_START 0 or a cut that rounds G to zero)
+       gives a block without reference power, whose cap lets the ramp run to
+       GAIN_TARGET with no isolation figure for 6,216 samples or more.
+     - medium
+     - None. Listed in the known issues.
+     - None yet.
+   * - 66
+     - Field review: with the isolation cap two or more half octaves below
+       GAIN_TARGET, a 0.2 dB trim crosses a half-octave boundary and restarts
+       the step-size schedule at every estimate.
+     - medium
+     - None. Listed in the known issues.
+     - None yet.
+   * - 67
+     - Field review: the floor of FOLLOW rests on the guard reading the learned
+       part of the wanted signal as coupling, which the estimate does not
+       do, and it is sized at half and full load only.
+     - medium
+     - None. Listed in the known issues.
+     - None yet.
+   * - 68
+     - Field review: the wrap edge is kept while 45 degrees away but replaced
+       only when closer than 90 degrees, and with 90-degree quarters a kept
+       edge can sit 0.02 ns from the arrival (12 degrees, 0.25 ns jitter).
+     - medium
+     - None. Listed in the known issues.
+     - None yet.
+   * - 69
+     - Field review: a schedule settings write in cycles 3 to 7 after the tick
+       mixes old and new settings, so k_mu is not defined for that sample.
+     - medium
+     - None. The unit testbench gives settings four edges before the first
+       tick. Listed in the known issues.
+     - None yet.
+   * - 70
+     - Field review: the schedule expects the first tick many cycles after a
+       path reset, while the receive alignment can tick in the first slot
+       after the release.
+     - low
+     - None. adapt is low in that sample. Listed in the known issues.
+     - None yet.
+   * - 71
+     - Field review: a second BULK_DELAY write within the pending window, the
+       clamp of bulk_delay during reset, the reset values of the status
+       words, the event kind after a slip that resets the path, and a
+       GAIN_TARGET write that blinds the steady test for about 228 samples
+       are not specified.
+     - low
+     - None. Listed in the known issues.
+     - None yet.
+   * - 72
+     - Field review: the step bound of s + 12 was missed at s + 13 and s + 15
+       for taps 4, 8 and 15, and at -15 dBFS the first pass clips before the
+       cut in 2 to 7 of 20 draws.
+     - low
+     - None. At -15 dBFS the first pass reaches the rails at s or s + 1,
+       before any decision can act on s + 2. Listed in the known issues.
+     - ``model/tests/test_guard_protection.py`` (listed misses).
+   * - 73
+     - Field review: figures that disagree (CUT_MIN plus the margin given as
+       18 dB against the 16.54 dB of the fields, a cut of 31 dB against
+       CUT_MAX, 85.03 against 85.04 per dB).
+     - low
+     - The guard document gives 85.04. The figures of the schedule document
+       are listed.
+     - None.
+   * - 74
+     - The 26-tap field image does not leave nextpnr's strict legalisation on
+       any seed tried, with the static or the heap placer, at 93% and at 91%
+       of the logic cells.
+     - high
+     - Three design changes: the guard made smaller, the canceller and solver
+       at 26 taps made smaller, and the guard's histories and settings
+       copies taken out of flip-flops. Listed in the known issues with the
+       best figure.
+     - Field place and route (``runs/flow/field-placement.rst``).

@@ -175,7 +175,7 @@ m and the next eight bits f, and L(0) = 0. T is a 16-entry correction table,
 and the inverse uses a second table, so both are within 0.02 octave. The
 magnitude of a complex sum is max(a, a - a/8 + b/2) with a >= b the absolute
 parts, within -0.27 and +0.07 dB. All levels are in 1/256 of a factor of two in
-power (0.01176 dB), so the host multiplies a value in dB by 85.03.
+power (0.01176 dB), so the host multiplies a value in dB by 85.04.
 
 Isolation estimate
 ------------------

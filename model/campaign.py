@@ -28,9 +28,11 @@ RESTART_SEGMENTS = (("start", 0, CONVERGE, 20.0, 2000),
                     ("restart", CONVERGE, 2 * CONVERGE, 20.0, 2000))
 
 
-def cases(taps, count, mu_shift, delta, guard_step, schedule=None, signal_seed=None, restart=False):
+def cases(taps, count, mu_shift, delta, guard_step, schedule=None, signal_seed=None, restart=False,
+          bulk_min=None):
     """The campaign cases. signal_seed, if given, offsets the seed of the wanted signal only.
-    With restart the path is reset after 20 ms instead of the feedback steps."""
+    With restart the path is reset after 20 ms instead of the feedback steps. bulk_min, if
+    given, raises every shorter bulk delay to it."""
     out = []
     for i in range(count):
         out.append(dict(
@@ -39,7 +41,7 @@ def cases(taps, count, mu_shift, delta, guard_step, schedule=None, signal_seed=N
             schedule=schedule,
             profile=PROFILES[i % len(PROFILES)],
             isolation_db=ISOLATIONS[(i // 2) % len(ISOLATIONS)],
-            bulk_delay=BULK_DELAYS[i % len(BULK_DELAYS)],
+            bulk_delay=max(BULK_DELAYS[i % len(BULK_DELAYS)], bulk_min or 0),
             tilt_db=(-3.0, 0.0, 3.0)[i % 3],
             load=1.0 if i % 4 else 0.5,
             mu_shift=mu_shift, delta=delta,
@@ -164,6 +166,7 @@ def main():
                         help="reset the path after 20 ms instead of the feedback steps")
     parser.add_argument("--guard", default="HEAD", help="revision of model/guard.py, or 'ramp'")
     parser.add_argument("--only", nargs="*", help="case names to run")
+    parser.add_argument("--bulk-min", type=int, help="raise every shorter bulk delay of the cases to this one")
     parser.add_argument("--sweep", choices=SWEEPS,
                         help="Gauss-Seidel sweep of the solver, default that of model.core")
     parser.add_argument("--save", action="store_true", help="keep the per-sample logs of every case")
@@ -195,7 +198,7 @@ def main():
     jobs = []
     for taps in args.taps:
         for case in cases(taps, args.cases, args.mu_shift, args.delta, args.guard_step, args.schedule,
-                          args.signal_seed, args.restart):
+                          args.signal_seed, args.restart, args.bulk_min):
             if not args.only or case["name"] in args.only:
                 case["load_shift"] = args.load_shift
                 case["sweep"] = args.sweep
@@ -207,7 +210,7 @@ def main():
 
     summary = dict(guard=guard_commit or "fixed ramp", mu_shift=args.mu_shift, delta=args.delta,
                    load_shift=args.load_shift, schedule=args.schedule,
-                   signal_seed=args.signal_seed, model=model,
+                   signal_seed=args.signal_seed, bulk_min=args.bulk_min, model=model,
                    sweep=args.sweep or SolverCore.sweep,
                    guard_step=args.guard_step, window=WINDOW, results=results)
     with open(os.path.join(args.out, "results.json"), "w") as stream:
@@ -269,6 +272,8 @@ def report(summary):
         lines[0] += ", schedule word 0x%x" % summary["schedule"]
     if summary.get("signal_seed") is not None:
         lines[0] += ", signal seed %d + case" % summary["signal_seed"]
+    if summary.get("bulk_min") is not None:
+        lines[0] += ", bulk delay %d or more" % summary["bulk_min"]
     if summary.get("model"):
         lines[0] += ", model %s" % summary["model"]
     if summary.get("sweep"):

@@ -1,6 +1,8 @@
 SHORT_SHIFT = 8          # residual meter, 256 samples
 LONG_SHIFT = 12          # residual meter, 4096 samples
 COUNT_MASK = (1 << 24) - 1  # dwell counter, a dwell of 2**24 or more never ends
+FOLLOW_FLOOR = 4         # least k_mu that FOLLOW leaves
+TRIM_HALVES = 1          # largest trim of the gain near its target, in half octaves
 
 
 # SETTINGS
@@ -44,7 +46,9 @@ class Schedule:
     """Step size of one path. It starts large after every restart, every move of the
     gain to another half octave and every rise of the residual, and is halved in steps
     while the gain holds. With follow set it is raised by one octave of step per octave
-    of power that the gain is below its target."""
+    of power that the gain is below its target, but not past k_mu = FOLLOW_FLOOR. A rise
+    or a fall of at most TRIM_HALVES that ends at most TRIM_HALVES below the target is a
+    trim, which keeps the level."""
 
     trim_restarts = True    # experiment: False restarts only on a fall of two half octaves or more
 
@@ -67,7 +71,8 @@ class Schedule:
         s = self.s
         if not s.enable:
             return s.k_slow
-        return max(min(s.k_fast + self.level, s.k_slow) - self.below, 0)
+        settled = min(s.k_fast + self.level, s.k_slow)
+        return max(settled - self.below, min(settled, FOLLOW_FLOOR))
 
     def step(self, e, adapt, gain, word=None, target=None):
         """Take e(n), a(n) and G(n) of sample n. The new k_mu serves sample n + 2.
@@ -87,10 +92,12 @@ class Schedule:
         long = self.long >> LONG_SHIFT
         risen = short > long + (long >> s.rise)
 
-        # gain below its target, and moved to another half octave
+        # gain below its target, and moved to another half octave other than by a trim
         half = half_octaves(gain)
-        self.below = max(half_octaves(self.target) - half, 0) if s.follow else 0
-        moved = half != self.half_prev
+        target_half = half_octaves(self.target)
+        self.below = max(target_half - half, 0) if s.follow else 0
+        trim = half >= self.half_prev - TRIM_HALVES and half >= target_half - TRIM_HALVES
+        moved = half != self.half_prev and not trim
         if not self.trim_restarts:
             moved = half < self.half_prev - 1
         rising = gain > self.gain_prev

@@ -54,10 +54,14 @@ def test_restart_on_adapt_drop_gain_move_and_residual_rise():
         elif event == "cut":
             k = schedule.step(QUIET, 1, TARGET // 4)
         elif event == "ramp":
-            # a rise within the half octave holds the level, and one across it restarts
-            k = schedule.step(QUIET, 1, TARGET + 1)
+            # far below the target a rise within the half octave holds the level, and one
+            # across it restarts
+            schedule = settled(word, TARGET // 8)
+            for _ in range(3000):
+                schedule.step(QUIET, 1, TARGET // 8)
+            k = schedule.step(QUIET, 1, TARGET // 8 + 1)
             assert k == 8 and schedule.level == 4
-            k = schedule.step(QUIET, 1, 0x8000)
+            k = schedule.step(QUIET, 1, TARGET // 4)
         else:
             # the short meter needs some samples to pass 1.5 times the long one
             for n in range(200):
@@ -66,6 +70,26 @@ def test_restart_on_adapt_drop_gain_move_and_residual_rise():
                     break
             assert 10 < n < 100
         assert k == 4 and schedule.count == 0
+
+
+def test_trim_near_the_target_keeps_the_level():
+    word = schedule_word(k_slow=8, k_fast=4, dwell=2, follow=0)
+    schedule = settled(word)
+    for _ in range(3000):
+        schedule.step(QUIET, 1, TARGET)
+    # 0.6 dB down across the boundary at 0x6000, back up, and up again past the target
+    for gain in (24000, TARGET, 0x8000, TARGET):
+        assert half_octaves(gain) != schedule.half_prev
+        assert schedule.step(QUIET, 1, gain) == 8 and schedule.level == 4
+    # a fall of two half octaves restarts, and so does one of a single half octave that
+    # ends two below the target
+    assert half_octaves(TARGET * 5 // 9) == half_octaves(TARGET) - 2
+    assert schedule.step(QUIET, 1, TARGET * 5 // 9) == 4
+    for _ in range(3000):
+        schedule.step(QUIET, 1, 0x5000)
+    assert schedule.level == 4 and half_octaves(0x5000) == half_octaves(TARGET) - 1
+    assert half_octaves(0x3E00) == half_octaves(TARGET) - 2
+    assert schedule.step(QUIET, 1, 0x3E00) == 4 and schedule.count == 0
 
 
 def test_dwell_waits_while_the_gain_rises():
@@ -96,12 +120,21 @@ def test_half_octaves_against_the_logarithm():
 
 def test_step_follows_the_gain_below_its_target():
     word = schedule_word(k_slow=7, k_fast=7, dwell=2)
-    # 12 dB below the target is four octaves of power, 20 dB is 6.6
-    assert climb(word, 3, gain=TARGET // 4)[-1] == 7 - 4
+    # 6 dB below the target is two octaves of power, and from 9 dB on FOLLOW stops at k_mu = 4
     assert climb(word, 3, gain=TARGET // 2)[-1] == 7 - 2
-    assert climb(word, 3, gain=TARGET // 10)[-1] == 0
+    assert climb(word, 3, gain=TARGET // 4)[-1] == 4
+    assert climb(word, 3, gain=TARGET // 10)[-1] == 4
+    assert climb(word, 3, gain=0)[-1] == 4
     off = schedule_word(k_slow=7, k_fast=7, dwell=2, follow=0)
     assert climb(off, 3, gain=TARGET // 10)[-1] == 7
+
+
+def test_floor_leaves_a_smaller_settled_step_as_it_is():
+    for k_fast, k_slow in ((2, 9), (6, 1), (0, 0), (4, 4), (5, 9)):
+        word = schedule_word(k_slow=k_slow, k_fast=k_fast, dwell=15)
+        expected = min(k_fast, k_slow, 4)
+        assert climb(word, 3, gain=TARGET // 100)[-1] == expected
+        assert climb(word, 3, gain=TARGET)[-1] == min(k_fast, k_slow)
 
 
 def test_disabled_schedule_gives_the_settled_step():
@@ -111,7 +144,7 @@ def test_disabled_schedule_gives_the_settled_step():
 
 
 def test_loop_takes_each_step_size_two_samples_after_its_sample():
-    word = schedule_word(k_slow=8, k_fast=3, dwell=6)
+    word = schedule_word(k_slow=8, k_fast=5, dwell=6)
     case = dict(seed=5, samples=3000, taps=24, bulk_delay=40, profile="two_ray", isolation_db=25.0,
                 load=1.0, mu_shift=6, delta=1 << 30, schedule=word, ramp_samples=1500)
     result = run_loop(case, use_guard=False)

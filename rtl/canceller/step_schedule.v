@@ -12,9 +12,11 @@ module step_schedule (
     output reg  [3:0]  mu_shift
 );
 
-    localparam SHORT_SHIFT = 8;
-    localparam LONG_SHIFT  = 12;
-    localparam COUNT_BITS  = 24;
+    localparam SHORT_SHIFT  = 8;
+    localparam LONG_SHIFT   = 12;
+    localparam COUNT_BITS   = 24;
+    localparam FOLLOW_FLOOR = 4;      // least k_mu that FOLLOW leaves
+    localparam TRIM_HALVES  = 1;      // largest gain trim near the target
 
     // SETTINGS
     // The words come from the host registers across the die, so they pass a
@@ -84,6 +86,12 @@ module step_schedule (
     reg        moved, rising, adapt_a;
     reg        stage_b, stage_c, stage_d;
 
+    // A fall of one half octave, or a rise, that ends within one half octave
+    // of the target is a trim. It keeps the level, so a small guard trim at
+    // the target gain does not send the step back to k_fast.
+    wire [5:0] trim_reach = {1'b0, gain_half} + TRIM_HALVES + 1;
+    wire       trim_far   = trim_reach <= {1'b0, half_prev} || trim_reach <= {1'b0, target_half};
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             mag       <= 18'd0;
@@ -102,7 +110,7 @@ module step_schedule (
             stage_d <= stage_c;
             if (tx_strobe) begin
                 mag       <= mag_re + mag_im;
-                moved     <= gain_half != half_prev;
+                moved     <= gain_half != half_prev && trim_far;
                 rising    <= gain_n > gain_prev;
                 half_prev <= gain_half;
                 gain_prev <= gain_n;
@@ -219,7 +227,18 @@ module step_schedule (
     endfunction
 
     function [3:0] step_size(input [4:0] settled);
-        step_size = !enable ? k_slow : (settled > below) ? settled[3:0] - below[3:0] : 4'd0;
+        reg [5:0] followed;
+        begin
+            followed = {1'b0, settled} - {1'b0, below};
+            if (!enable)
+                step_size = k_slow;
+            else if (settled <= FOLLOW_FLOOR)
+                step_size = settled[3:0];
+            else if (!followed[5] && followed[4:0] > FOLLOW_FLOOR)
+                step_size = followed[3:0];
+            else
+                step_size = FOLLOW_FLOOR;
+        end
     endfunction
 
     reg [4:0] settled_restart, settled_stay, settled_climb;

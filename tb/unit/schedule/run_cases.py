@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -11,8 +12,11 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
 RTL = os.path.join(ROOT, "rtl", "canceller", "step_schedule.v")
 
 # samples per case, the loop case runs the model's closed loop and is slow
-CASES = {"stress": 20000, "loop": 40000}
+CASES = {"stress": 20000, "loop": 40000, "floor": 12000, "trim": 16000}
 BRANCHES = ("climbs", "restarts", "rises", "moves", "waits", "floors")
+
+# what the vectors of a directed case must contain, as the generator counts it
+REACH = {"floor": "at the follow floor", "trim": "trims"}
 
 
 def run(cmd, cwd=None):
@@ -25,9 +29,14 @@ def verdict(log):
     return lines[-1] if lines else "FAIL no verdict"
 
 
-def simulate(case_dir):
+# Each directed case must fail on a copy of the unit without its rule.
+RULES = {"floor": ("localparam FOLLOW_FLOOR = 4;", "localparam FOLLOW_FLOOR = 0;"),
+         "trim": ("wire       trim_far   = ", "wire       trim_far   = 1'b1 || ")}
+
+
+def simulate(case_dir, rtl=RTL):
     vvp = os.path.join(case_dir, "tb.vvp")
-    code, log = run(["iverilog", "-g2005", "-Wall", "-o", vvp, os.path.join(HERE, "tb_schedule.v"), RTL])
+    code, log = run(["iverilog", "-g2005", "-Wall", "-o", vvp, os.path.join(HERE, "tb_schedule.v"), rtl])
     if code != 0:
         return "FAIL compile", log
     code, log = run(["vvp", "-n", vvp], cwd=case_dir)
@@ -61,6 +70,7 @@ def main():
             print("%-9s FAIL vector generation\n%s" % (case, log))
             failed += 1
             continue
+        generated = log
         result, log = simulate(case_dir)
         with open(os.path.join(case_dir, "sim.log"), "w") as f:
             f.write(log)
@@ -69,6 +79,11 @@ def main():
         missing = [name for name in BRANCHES if not reached.get(name)]
         if case == "stress" and missing and result.startswith("PASS"):
             result = "FAIL branches not reached: %s" % " ".join(missing)
+        if case in REACH:
+            found = re.search(r"(\d+) %s" % REACH[case], generated)
+            reached[REACH[case]] = int(found.group(1)) if found else 0
+            if not reached[REACH[case]] and result.startswith("PASS"):
+                result = "FAIL vectors hold no sample %s" % REACH[case]
         print("%-9s %s (%s)" % (case, result, ", ".join("%s %d" % item for item in reached.items())))
         failed += not result.startswith("PASS")
 
@@ -92,6 +107,25 @@ def main():
     print("%-9s %s (expected FAIL at sample %d: %s)" % ("corrupt", result, row,
                                                        "caught" if caught else "MISSED"))
     failed += not caught
+
+    for case, (text, without) in RULES.items():
+        if case not in args.cases:
+            continue
+        case_dir = os.path.abspath(os.path.join(args.out, case))
+        bad = os.path.abspath(os.path.join(args.out, "without_" + case))
+        shutil.rmtree(bad, ignore_errors=True)
+        source = open(RTL).read()
+        if source.count(text) != 1 or not os.path.isfile(os.path.join(case_dir, "vectors.hex")):
+            result, caught = "FAIL rule not found in the unit or no vectors", False
+        else:
+            shutil.copytree(case_dir, bad)
+            rtl = os.path.join(bad, "step_schedule.v")
+            open(rtl, "w").write(source.replace(text, without))
+            result, log = simulate(bad, rtl)
+            caught = result.startswith("FAIL") and "ERROR n=" in log
+        print("%-9s %s (expected FAIL without the %s rule: %s)" % ("no " + case, result, case,
+                                                                  "caught" if caught else "MISSED"))
+        failed += not caught
 
     print("schedule unit: %s" % ("FAIL" if failed else "PASS"))
     return 1 if failed else 0

@@ -11,3 +11,12 @@ schedule-lint:
 
 schedule-sim: schedule-lint
 	$(PYTHON) tb/unit/schedule/run_cases.py --out $(SCHEDULE_BUILD)/sim --scale $(SCHEDULE_SCALE)
+
+# Out of context at a third above 122.88 MHz
+SCHEDULE_FREQ ?= 164
+SCHEDULE_SEED ?= 1
+
+.PHONY: schedule-ooc
+
+schedule-ooc:
+	sh flow/ooc/schedule/run.sh $(SCHEDULE_BUILD)/ooc-$(SCHEDULE_SEED) $(SCHEDULE_FREQ) $(SCHEDULE_SEED)

@@ -1,0 +1,16 @@
+#!/bin/sh
+set -e
+out=$1
+freq=${2:-164}
+seed=${3:-1}
+rtl=${4:-rtl/canceller/step_schedule.v}
+mkdir -p "$out"
+
+yosys -q -l "$out/yosys.log" -p "
+    read_verilog $rtl
+    synth_ecp5 -top step_schedule -nowidelut -json $out/step_schedule.json
+    tee -q -o $out/stat.txt stat"
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    --json "$out/step_schedule.json" --freq "$freq" --seed "$seed" --placer static \
+    --report "$out/report.json" --log "$out/nextpnr.log"

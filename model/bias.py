@@ -41,9 +41,9 @@ def case_signal(case, samples, snr_db=30.0):
     return signal + 10 ** (-snr_db / 20) * noise / np.sqrt(2)
 
 
-def memory_table(names, blocks, samples, loop_gain_db):
+def memory_table(names, blocks, samples, loop_gain_db, bulk_min=None):
     from .campaign import cases
-    table = {case["name"]: case for case in cases(24, 20, 6, 1 << 30, 128)}
+    table = {case["name"]: case for case in cases(24, 20, 6, 1 << 30, 128, bulk_min=bulk_min)}
     print("case | D_b | load | " + " | ".join("%d samples" % block for block in blocks))
     for name in names:
         case = table[name]
@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--cases", nargs="+", help="bound of campaign cases for an update memory of --blocks")
     parser.add_argument("--blocks", type=int, nargs="+", default=[1096, 2192, 4384, 8768, 17536, 70144])
+    parser.add_argument("--bulk-min", type=int, help="raise every shorter bulk delay of --cases to this one")
     parser.add_argument("--log", nargs="+", help="closed-loop Wiener ERLE of logged cases over --blocks")
     parser.add_argument("--bulk", type=int, nargs="+", help="D_b of each --log case")
     parser.add_argument("--span", type=int, nargs=2, default=[175104, 307200], help="first and end sample")
@@ -82,7 +83,7 @@ def main():
             log_table(name, bulk, 24, args.span[0], args.span[1], args.blocks)
         return
     if args.cases:
-        memory_table(args.cases, args.blocks, max(args.samples, 200000), args.loop_gain_db)
+        memory_table(args.cases, args.blocks, max(args.samples, 200000), args.loop_gain_db, args.bulk_min)
         return
     rng = np.random.default_rng(args.seed)
     print("load | " + " | ".join("D_b %d" % d for d in args.delays))

@@ -22,7 +22,7 @@ def test_fixed_step_is_k_slow_up_to_15():
 
 
 def test_scheduled_step_follows_the_schedule_two_samples_late():
-    word = 0x5679                     # K_SLOW 9, K_FAST 3, DWELL 6, RISE 1, FOLLOW
+    word = 0x56B9                     # K_SLOW 9, K_FAST 5, DWELL 6, RISE 1, FOLLOW
     words, samples = closed_run(word)
     schedule = Schedule(word, words[0x04] & 0xFFFF)
     expected = [schedule.k_mu, schedule.k_mu]

@@ -135,13 +135,13 @@ def test_loop_restart_mutes_and_adapts_again_from_zero():
 
     case = dict(seed=9, samples=4000, taps=24, bulk_delay=40, profile="direct", isolation_db=25.0,
                 load=1.0, mu_shift=6, delta=1 << 30, ramp_samples=1000, restarts=[2000],
-                schedule=schedule_word(k_slow=7, k_fast=4, dwell=6))
+                schedule=schedule_word(k_slow=9, k_fast=6, dwell=6))
     result = run_loop(case, use_guard=False)
     hold = 40 + 32
     assert not result["mute"][1900:2000].any()
     assert result["mute"][2000:2000 + hold].all() and not result["tx"][2000:2000 + hold].any()
     assert not result["adapt"][2000:2000 + 2 * hold].any() and result["adapt"][2000 + 2 * hold:].all()
-    # the schedule starts again at k_fast, and the zero gain of the hold gives k_mu 0
-    assert result["k_mu"][2000] == 4 and result["k_mu"][2002] == 0
+    # the schedule starts again at k_fast, and the zero gain of the hold gives the floor of FOLLOW
+    assert result["k_mu"][2000] == 6 and result["k_mu"][2002] == 4
     # f + c starts again from zero taps
     assert not result["estimate"][2000:2000 + hold].any()

@@ -24,7 +24,8 @@ Operation
 The schedule keeps a level, a dwell counter and two meters of the residual.
 The step size it gives for the next samples is::
 
-    k_mu = max(min(k_fast + level, k_slow) - below, 0)
+    settled = min(k_fast + level, k_slow)
+    k_mu    = max(settled - below, min(settled, 4))
 
 * After a restart the level is zero, so the step is 2^-k_fast.
 * While the path adapts and nothing restarts it, the counter runs, and the
@@ -37,7 +38,8 @@ The step size it gives for the next samples is::
   half octave from their leading one and the bit below it. With delta of the
   order of r_0 at the target level, this keeps the effective step about the
   same at every gain, so the update does not stall while the guard ramps the
-  gain back after a cut.
+  gain back after a cut. FOLLOW stops at k_mu = 4, and it leaves a settled step
+  of 4 or less as it is.
 
 The level and the counter restart at zero when any of these holds for the
 sample:
@@ -45,9 +47,10 @@ sample:
 * a(n) = 0, so every start, reset, slip, rejoin, mode change and mute begins
   at k_fast, because adaptation is held off during the hold that follows each
   of them;
-* the gain has moved to another half octave since the sample before. A guard
-  cut always does, and so does the ramp that follows it, about once per half
-  octave;
+* the gain has moved to another half octave since the sample before, other
+  than by a trim near the target. A guard cut of 6 dB or more always restarts
+  the schedule, and so does the ramp that follows it, about once per half
+  octave, until the gain is within one half octave of its target;
 * the residual has risen. The meters are leaky sums of |e_re| + |e_im| with
   time constants of 256 and 4,096 samples, and the residual has risen when the
   short mean exceeds the long mean by 2^-RISE of itself (1.5 times with
@@ -66,6 +69,94 @@ The meters start empty after a reset, so the residual counts as risen for
 about 4,500 samples, and the schedule holds k_fast over that time. The guard
 holds the start gain for longer than that, until its first isolation
 estimate.
+
+Floor of FOLLOW
+~~~~~~~~~~~~~~~
+
+FOLLOW keeps the memory of the update constant only while delta dominates r_0,
+and r_0 is only of the order of delta at the target level. Without a bound, a
+cut of more than 15 dB takes k_mu to 0 at level zero (five power octaves below
+K_FAST = 5). At D_b = 8 with half of the resource blocks empty the path then
+stayed near 0 dB of ERLE after a cut, the guard cut it again far below its
+target, and c00 clipped 157 transmit samples on one draw
+(``runs/model/targets-second-campaign.md``).
+
+We size the bound without counting on delta:
+
+* The memory of the update is about 2^(k_mu + 6) samples. At k_mu = 6 the held
+  ERLE follows the least-squares filter fitted afresh to every block of 4,096
+  samples within 1.5 dB (``runs/model/convergence-cause.md``).
+* An update with a memory of M samples learns the part of the wanted signal
+  that a 24-tap filter on tx(n - D_b - k), fitted over M samples, predicts.
+  This is the closed-loop bias described at the top, limited to the memory.
+* The guard reads that learned part as coupling. At the floor it must
+  therefore stay MARGIN (6 dB) below the wanted signal, which at the loop gain
+  of 10 dB is an ERLE of 16 dB from the memory alone.
+
+``model.bias`` gives that ERLE for the cases at the field image's shortest
+bulk delay::
+
+    python3 -m model.bias --cases c00 c04 c07 c12 --bulk-min 9 --blocks 64 128 256 512 1024 2048 4096 8192 131072
+
+=====  =======  ==============  ==============  ==============  ==============
+k_mu   Memory   c00, D_b 9,     c04, D_b 9,     c07, D_b 9,     c12, D_b 40,
+                half load       half load       full load       half load
+=====  =======  ==============  ==============  ==============  ==============
+0      64       11.8 dB         11.8 dB         14.1 dB         12.3 dB
+1      128      12.6 dB         12.7 dB         16.6 dB         14.6 dB
+2      256      13.4 dB         13.4 dB         18.8 dB         16.5 dB
+3      512      14.2 dB         14.3 dB         20.8 dB         18.3 dB
+4      1,024    15.4 dB         15.5 dB         22.2 dB         20.4 dB
+5      2,048    17.2 dB         17.3 dB         22.9 dB         22.9 dB
+6      4,096    19.1 dB         19.2 dB         23.1 dB         25.4 dB
+-      131,072  22.6 dB         23.1 dB         23.3 dB         33.3 dB
+=====  =======  ==============  ==============  ==============  ==============
+
+The rule asks for k_mu = 5 at half load and k_mu = 1 at full load. k_mu = 5 is
+K_FAST of the campaign word, so FOLLOW would have nothing left to do at level
+zero, where the step down of c08 needs it after a cut of 31 dB. We set the
+floor to k_mu = 4, which is 0.6 dB short of the rule at half load and
+D_b = 9. FOLLOW then still raises the step by one octave at level zero and by
+K_SLOW - 4 octaves once the step has settled. Floors of 2, 3, 4 and 5 were
+compared on the half-loaded short-delay cases before the campaign
+(``runs/model/schedule-after-cut.md``).
+
+The floor is fixed (FOLLOW_FLOOR in the unit and the model) and takes no
+register bits. A settled step of 4 or less is left as it is at any gain, so
+the floor never makes the step smaller than FOLLOW alone would.
+
+Gain trims
+~~~~~~~~~~
+
+The octave counts split each octave at 1.5, so a half octave of gain spans
+3.52 dB from 2^k to 1.5 * 2^k and 2.50 dB from there to 2^(k+1). A move of the
+gain to another half octave restarts the schedule unless it is a trim. A trim
+is a rise, or a fall by one half octave, that ends at most one half octave
+below the half octave of GAIN_TARGET. In gain this means:
+
+* A fall of less than 2.50 dB moves the gain by one half octave at most, so
+  near the target it never restarts the schedule. The 0.6 dB trim that set
+  off the cascade on c12 now keeps the level.
+* A fall of 6.02 dB or more crosses two boundaries and always restarts it. A
+  fall between the two restarts it when it crosses two boundaries.
+* Any move that ends two or more half octaves below the target restarts it.
+
+Every cut of the correlation trip is CUT_MIN + MARGIN (18 dB with the
+campaign's settings) or more and every saturation cut 12 dB or more, so both
+still restart the schedule. A cut after an isolation estimate or by the
+transmit limit can be arbitrarily small, and near the target it is a trim
+when it is under 2.50 dB.
+
+The ramp after a cut restarts the schedule at every half octave until the gain
+reaches the half octave below that of the target, 2.5 to 6.0 dB under the
+target. From there the rise is a trim, and the level can climb while the ramp
+waits for an isolation estimate. With DWELL = 12 the first climb takes 4,096
+samples and an estimate about 6,200 samples at ROUNDS = 8, so one pause raises
+k_mu by one at most, and below = 1 takes that octave off again until the gain
+reaches the target's half octave. The earlier experiment that ignored every
+rise let the level climb through the whole ramp and slowed the starts of c02
+and c09 (``runs/model/convergence-cause.md``). The bound of one half octave
+keeps that to the last 6 dB.
 
 Settings
 --------
@@ -90,16 +181,8 @@ about 61,000 samples (4 ms) and k_mu = 10 about 127,000 samples (8.3 ms) after
 the gain has stopped rising, so K_SLOW = 10 acts on the start and not within
 the 10 ms after a step.
 
-A gain trim that crosses a half-octave boundary restarts the schedule however
-small it is. A trim of 0.6 dB by the guard at the target gain can then restart
-the update at k_fast, and the ERLE drop that follows can make the guard cut.
-Restarting only on a fall of two half octaves or more removes this, but it lets
-the level climb while the guard's ramp pauses, and it is not used.
-
-FOLLOW has no lower bound other than zero. At D_b = 8 with half of the resource
-blocks empty, a guard cut can leave the path at k_mu = 0 with the gain far below
-its target, where the update learns the wanted signal and the ERLE stays near
-0 dB, so the ramp does not resume. A lower bound on k_mu would be needed there.
+The floor of FOLLOW and the size of a trim are fixed in the unit and take no
+bits of the word.
 
 K_SLOW above 7 needs a four-bit ``mu_shift`` in the canceller. The
 arithmetic holds for k_mu up to 15: the update shift E + k_mu stays below
@@ -144,6 +227,12 @@ below. Stage D only updates the level and the counter: the test for a climb
 counter are registered at stage C, when level and counter are final for the
 sample, from sums of the level that are registered every cycle.
 
+The trim test compares the registered octave counts of the gain, of the gain
+of the sample before and of the target, and is registered at stage A with the
+move. The floor of FOLLOW is applied in the second register of each
+candidate, beside the subtraction of below, and adds a compare with a
+constant there.
+
 mu_shift is a register. At stage C the unit forms the step size for each
 level that stage D can choose (back to zero, the same level or one up), and
 stage D loads the one that matches its own choice, so the register holds the
@@ -169,7 +258,18 @@ Resources
 In the whole-design synthesis of 60670a9 the schedule of path 0 takes 370
 LUT4, 98 CCU2C and 192 flip-flops and no multiplier or block RAM (cells whose
 source scope is ``path[0].schedule``, read from the flow's json). The other
-three paths have the same unit.
+three paths have the same unit. Synthesized alone (``make schedule-ooc``), the
+unit with the floor and the trim rule takes 377 LUT4, 120 CCU2C and 231
+flip-flops, against 370, 98 and 231 for the unit of 9bf18b2.
+
+Out of context at 164 MHz on seed 1 the unit reaches 145.75 MHz, and the unit
+of 9bf18b2 147.82 MHz. Both miss a third above clk_cxl, and in both the worst
+path is the rise test of stage C, from the RISE field through the threshold
+adder into the compare, which the floor and the trim rule do not touch. With
+that test cut out of a copy of each, the worst path of both is the first
+register of the candidates (200.36 and 205.13 MHz), so the new logic is on
+neither worst path. These runs are recorded in
+``runs/model/schedule-after-cut.md``.
 
 Model
 -----
@@ -183,13 +283,15 @@ campaign runs it with ``--schedule``::
 
 A path restart (``--restart``) resets the path, the guard and the schedule
 together after 20 ms, as a slip or rejoin that moves the tick does.
+``--bulk-min 9`` raises the bulk delay of the cases at 8 to 9, the shortest
+that the field image accepts.
 
 Verification
 ------------
 
-``make schedule-sim`` lints the unit with Verilator and runs two cases in
-Icarus Verilog against vectors from the model, then the corrupted-vector
-check:
+``make schedule-sim`` lints the unit with Verilator and runs four cases in
+Icarus Verilog against vectors from the model, then three checks that must
+fail:
 
 =========  ================================================================
 Case       Content
@@ -199,17 +301,27 @@ stress     20,000 samples with random settings every 400 samples on
            adapt drops and path resets
 loop       40,000 samples of residual, adapt and gain from the model's
            closed loop with the schedule, a fixed gain ramp and a 6 dB step
+floor      12,000 samples with FOLLOW at gains from the target down to zero,
+           random K_FAST, K_SLOW and DWELL
+trim       16,000 samples of gains either side of every boundary within two
+           half octaves of four targets, falls of two half octaves and small
+           moves far below the target
 corrupt    the stress case with one expected k_mu spoiled, which must fail
            at that sample
+no floor   the floor case on a copy of the unit with FOLLOW_FLOOR = 0
+no trim    the trim case on a copy of the unit in which every move restarts
 =========  ================================================================
 
 The testbench compares mu_shift at every tick. It counts the climbs, the
 restarts, the samples with a risen residual, the gain cuts and the samples
 at k_mu = 0, and the stress case fails if any of them is zero. A run of the
-stress case cut to 500 samples fails that way.
+stress case cut to 500 samples fails that way. The vector generator counts the
+samples at which the floor acts and the trims that keep a level above zero,
+and the floor and trim cases fail if their count is zero.
 
 ``model/tests/test_schedule.py`` checks the dwell doubling, each restart, the
-follow term and the two-sample offset of the loop.
+follow term with its floor, the trims near the target and the two-sample
+offset of the loop.
 
 Status
 ------

@@ -57,8 +57,9 @@ sample:
   RISE = 1). A 6 dB step of the feedback path raises the residual by 5 dB or
   more at the gain of the campaign.
 
-While the gain rises within its half octave the counter holds, so the step is
-halved only once the loop gain has stopped changing. A small move of the gain
+While the gain word rises within its half octave the counter holds, so the
+step is halved only once the loop gain has stopped changing (but see the note
+under Gain trims). A small move of the gain
 within a half octave, such as the ramp to a slightly different cap, neither
 restarts nor halves the step.
 
@@ -147,16 +148,26 @@ still restart the schedule. A cut after an isolation estimate or by the
 transmit limit can be arbitrarily small, and near the target it is a trim
 when it is under 2.50 dB.
 
-The ramp after a cut restarts the schedule at every half octave until the gain
-reaches the half octave below that of the target, 2.5 to 6.0 dB under the
-target. From there the rise is a trim, and the level can climb while the ramp
-waits for an isolation estimate. With DWELL = 12 the first climb takes 4,096
-samples and an estimate about 6,200 samples at ROUNDS = 8, so one pause raises
-k_mu by one at most, and below = 1 takes that octave off again until the gain
-reaches the target's half octave. The earlier experiment that ignored every
-rise let the level climb through the whole ramp and slowed the starts of c02
-and c09 (``runs/model/convergence-cause.md``). The bound of one half octave
-keeps that to the last 6 dB.
+The ramp after a cut restarts the schedule at every half octave up to the one
+two below the target's, whose lower edge lies 6.0 to 9.5 dB under the target.
+The crossings into the last two half octaves are trims, so the level is not
+reset over that part of the ramp. With DWELL = 12 the first climb takes 4,096
+samples and an isolation estimate about 6,200 samples at ROUNDS = 8, so one
+pause of the ramp raises the level by one at most. The earlier experiment that
+ignored every rise let the level climb through the whole ramp and slowed the
+starts of c02 and c09 (``runs/model/convergence-cause.md``). The bound of one
+half octave keeps that to the end of the ramp.
+
+Note that the counter holds only on the samples where the gain word rises. At
+the campaign's ramp step of 128 the word rises on every second sample, and the
+counter runs on the others, so the level also climbs while the gain is still
+ramping. In the campaign it reached k_mu = 7 at the end of a ramp with
+K_FAST = 5, and at D_b = 9 and 12 (c14, c11) the ERLE then fell as the gain
+reached its target and up to 99 transmit samples clipped
+(``runs/model/schedule-after-cut.md``). Release 1.0 reset the level at the
+ramp's last boundaries and did not show this. A probe of the model that holds
+the counter while the gain is above that of two samples before removed the
+clipping of c11 and most of that of c14, and it is not in the unit.
 
 Settings
 --------

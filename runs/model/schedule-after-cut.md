@@ -294,18 +294,42 @@ Three kinds of clipping show in the saved logs of c05, c11 and c14 (seed 2000,
   the ERLE falling from 27.5 to 23.0 dB and then to 13.1 dB in the window of
   the clipping. The guard cut the gain only 0.4 ms later (to 15,232).
 
-c11 and c14 show a weakness of the trim rule. Within the half octave below the
-target a rise is a trim, so the ramp's last boundary no longer restarts the
-schedule, and the level can climb during the ramp. The counter is meant to
-hold while the gain rises, but at the ramp step of 128 the gain word rises
-only on every second sample, so the counter runs on the others, and one or two
-halvings of the step come while the loop gain still rises by up to 6 dB. At
-D_b of 9 to 12 the ERLE then has only the 13 dB between the bias bound and the
-loop gain, and an ERLE dip as the gain reaches its target clips before the
-guard cuts. Release 1.0 restarted at that last boundary and held k_fast there.
-A fix that keeps the trim rule for trims but restarts on the ramp's last
-boundary (for example a rise restarts while a state bit, set by any restart at
-two or more half octaves below the target, is still set) was not tried.
+c11 and c14 show a weakness of the trim rule. The crossings into the two half
+octaves below the target's are trims, so over the last 6.0 to 9.5 dB of the
+ramp the level is not reset. The counter is meant to hold while the gain
+rises, but at the ramp step of 128 the gain word rises only on every second
+sample, so the counter runs on the others, and one or two halvings of the step
+come while the loop gain still rises. At D_b of 9 to 12 the ERLE has only the
+13 dB between the bias bound and the loop gain, and its dip as the gain
+reaches the target clips before the guard cuts. Release 1.0 reset the level at
+each of those boundaries.
+
+We probed one fix on the model only, in a copy of the model files of dc8c741
+unpacked into the build folder: the counter holds while the gain is above that
+of two samples before (one more 16-bit register in the unit). Six cases at 24
+taps on both draws, same options as the campaign with `--only c11 c14 c02 c09
+c00 c04`:
+
+| Case | Seed | Campaign: settling | Floors | Clipped | Probe: settling | Floors | Clipped |
+|---|---|---|---|---|---|---|---|
+| c11 | 2000 | miss / 6.00 / miss | 24.0 / 30.6 / 24.5 | 8 | miss / 4.67 / miss | 24.1 / 30.7 / 24.6 | 0 |
+| c11 | 3000 | miss / 9.20 / miss | 24.7 / 29.7 / 24.4 | 16 | miss / 9.20 / miss | 24.2 / 29.2 / 24.7 | 0 |
+| c14 | 2000 | miss / miss / miss | 22.8 / 25.2 / 24.1 | 99 | miss / 7.73 / miss | 23.2 / 30.1 / 24.0 | 0 |
+| c14 | 3000 | miss / 9.60 / miss | 23.4 / 30.0 / 24.9 | 1 | miss / 9.60 / miss | 23.7 / 29.7 / 24.2 | 1 |
+| c02 | 2000 | 10.67 / 3.60 / 3.73 | 30.6 / 36.4 / 32.6 | 0 | 6.27 / 3.20 / 3.07 | 31.2 / 37.0 / 32.4 | 0 |
+| c02 | 3000 | 8.80 / 3.33 / 3.47 | 30.7 / 36.0 / 33.4 | 0 | 8.40 / 3.07 / 3.47 | 31.3 / 36.7 / 32.7 | 0 |
+| c09 | 2000 | 4.80 / 2.93 / 3.20 | 32.0 / 37.2 / 32.1 | 0 | 4.80 / 2.93 / 3.07 | 32.1 / 37.8 / 32.1 | 0 |
+| c09 | 3000 | 9.87 / 3.33 / 3.33 | 31.5 / 37.9 / 32.9 | 0 | 5.07 / 3.33 / 3.60 | 31.7 / 38.4 / 32.7 | 0 |
+| c00 | 2000 | miss / miss / miss | 9.4 / 27.7 / 21.5 | 1 | miss / miss / miss | 22.2 / 15.4 / 7.6 | 1 |
+| c00 | 3000 | miss / miss / miss | 24.8 / 17.0 / 9.9 | 0 | miss / miss / miss | 21.7 / 17.2 / 8.3 | 0 |
+| c04 | 2000 | miss / 10.00 / miss | 22.2 / 28.8 / 10.5 | 0 | miss / miss / miss | 12.4 / 14.9 / 12.1 | 0 |
+| c04 | 3000 | miss / miss / miss | 21.3 / 16.6 / 20.4 | 0 | miss / miss / miss | 8.5 / 19.6 / 11.0 | 0 |
+
+The probe removes the clipping of c11 on both draws and of c14 on seed 2000,
+and it brings the starts of c02 and c09 closer to release 1.0, but the
+half-loaded D_b = 9 cases fall to 7.6 to 8.5 dB in some segments. It was not
+put into the unit, the model or the unit bench, and the whole campaign was not
+run with it.
 
 ## Not run or not met
 
@@ -326,4 +350,5 @@ two or more half octaves below the target, is still set) was not tried.
   candidates. The unit alone misses 164 MHz on seed 1 before and after the
   change (147.82 and 145.75 MHz, the rise test), and only seed 1 was run.
 - The clipping at the end of the ramp (c11, c14) was found in this campaign and
-  not fixed.
+  not fixed. The probe of a counter that holds against the gain two samples
+  before ran on six cases at 24 taps only.

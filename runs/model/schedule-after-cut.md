@@ -129,10 +129,11 @@ folder:
 
 Its results file names the branch head rather than 72e4259, because it took
 the commit from the worktree. For the fourteen cases whose bulk delay did not
-change, it must repeat release 1.0's figures.
+change it should repeat release 1.0's figures, and it does (below).
 
-Settling in ms and floors in dB (lowest of the last eight windows), start / step up / step
-down, with the pass rule of the first campaign, and the clipped transmit samples of the run.
+Results with the floor and the trim rule. Settling in ms and floors in dB
+(lowest of the last eight windows), start / step up / step down, with the pass
+rule of the first campaign, and the clipped transmit samples of the run.
 
 24 taps:
 
@@ -206,8 +207,8 @@ Over the ten cases with D_b of 40 or more:
 | 26 | up | 5.73 ms | 3.47 ms | 35.2 dB | 38.8 dB | 20 of 20 |
 | 26 | down | 10.00 ms | 4.00 ms | 28.9 dB | 33.7 dB | 18 of 20 |
 
-The restart of the ten long-delay cases (24 taps, seed 2000) passes on every case: worst
-8.67 ms (c02), median 5.87 ms, lowest floor 30.8 dB (c02).
+The restart of the ten long-delay cases (24 taps, seed 2000) passes on every
+case: worst 8.67 ms (c02), median 5.87 ms, lowest floor 30.8 dB (c02).
 
 ## Before and after
 
@@ -243,8 +244,9 @@ release with the field image's bulk delay.
 - c15 misses its start on seed 2000 with both rules (24.3 dB now, 19.3 dB
   before), after the guard's correlation trip of the second campaign.
 - The starts of the long-delay cases are 1.5 ms slower at the median, and c02
-  starts in 10.67 and 8.80 ms against 6.27 and 4.40 ms. Every start still meets
-  20 ms. The restarts are slower at the median too (5.87 against 3.94 ms).
+  starts in 10.67 and 8.80 ms against 6.27 and 4.40 ms. Every long-delay start
+  other than that of c15 on seed 2000 still settles within 20 ms. The restarts
+  are slower at the median too (5.87 against 3.94 ms).
 
 ## Clipped transmit samples
 
@@ -254,30 +256,31 @@ release 1.0's rules first, for every case that clipped in either:
 | Case | D_b | seed 2000, 24 taps | seed 3000, 24 taps | seed 2000, 26 taps | seed 3000, 26 taps |
 |---|---|---|---|---|---|
 | c00 | 9 | 1, 1 | 0, 0 | 0, 4 | 0, 1 |
-| c01 |  | 0, 0 | 1, 1 | 0, 0 | 1, 1 |
-| c03 |  | 0, 0 | 4, 4 | 0, 0 | 4, 4 |
+| c01 | 12 | 0, 0 | 1, 1 | 0, 0 | 1, 1 |
+| c03 | 120 | 0, 0 | 4, 4 | 0, 0 | 4, 4 |
 | c04 | 9 | 1, 0 | 0, 0 | 0, 1 | 0, 0 |
-| c05 |  | 1, 1 | 0, 0 | 1, 1 | 0, 0 |
+| c05 | 480 | 1, 1 | 0, 0 | 1, 1 | 0, 0 |
 | c07 | 9 | 0, 0 | 1, 0 | 0, 0 | 1, 0 |
-| c08 |  | 1, 1 | 0, 0 | 1, 1 | 0, 0 |
+| c08 | 200 | 1, 1 | 0, 0 | 1, 1 | 0, 0 |
 | c10 | 9 | 3, 2 | 0, 0 | 3, 2 | 0, 0 |
-| c11 |  | 0, 8 | 0, 16 | 0, 0 | 0, 0 |
-| c13 |  | 1, 1 | 0, 0 | 1, 1 | 0, 0 |
+| c11 | 12 | 0, 8 | 0, 16 | 0, 0 | 0, 0 |
+| c13 | 120 | 1, 1 | 0, 0 | 1, 1 | 0, 0 |
 | c14 | 9 | 6, 99 | 15, 1 | 0, 40 | 1, 1 |
-| c15 |  | 1, 1 | 2, 2 | 1, 1 | 2, 2 |
+| c15 | 480 | 1, 1 | 2, 2 | 1, 1 | 2, 2 |
 | c17 | 9 | 0, 0 | 4, 5 | 0, 0 | 3, 3 |
-| c19 |  | 0, 0 | 2, 2 | 0, 0 | 2, 2 |
+| c19 | 60 | 0, 0 | 2, 2 | 0, 0 | 2, 2 |
 
 Three kinds of clipping show in the saved logs of c05, c11 and c14 (seed 2000,
 24 taps, `--save`):
 
 - c01, c03, c05, c08, c13, c15 and c19 clip one to four samples with both rules
-  and the same count. In c05 the one sample is sample 460,800, the first
+  and the same count, all in the segments after the steps. In c05, the only
+  one of them with a saved log, the one sample is sample 460,800, the first
   sample after the feedback path halves at 30 ms (gain 25,600, k_mu 9, ERLE
   41.7 dB in the window before). The canceller then subtracts twice the new
   leakage, the loop gain of the error is 10 dB for that sample, and an OFDM
   peak reaches full scale before any adaptation or guard action can follow.
-  The schedule cannot change this. These counts are also release 1.0's at
+  The schedule cannot change such a sample. These counts are also release 1.0's at
   D_b = 8, since those cases did not change.
 - c11 (D_b 12) clips only with the new rules, 8 samples on seed 2000 and 16 in
   the start segment on seed 3000. On seed 2000 the 3 samples at 3.79 ms and the
@@ -333,10 +336,10 @@ run with it.
 
 ## Not run or not met
 
-- No case on either draw is free of clipped transmit samples: 30 of 80 runs
-  clip, 210 samples in all, against 27 runs and 65 samples with release 1.0's
-  rules at the same bulk delay. The target is not met, and the schedule alone
-  cannot meet it for the one-sample clips at the steps.
+- The rule that no case may clip a transmit sample is not met on either draw.
+  30 of 80 runs clip, 210 samples in all, against 27 runs and 65 samples with
+  release 1.0's rules at the same bulk delay. The schedule alone cannot remove
+  the single samples that clip at the instant of a step.
 - The half-loaded D_b = 9 cases keep 10 of 24 segments at 9.4 to 13.1 dB, under
   their bias bound, so they still lose part of their ERLE after a cut.
 - Every case with a bulk delay of 24 or less misses the 30 dB target, as in

@@ -48,9 +48,9 @@ sample:
   at k_fast, because adaptation is held off during the hold that follows each
   of them;
 * the gain has moved to another half octave since the sample before, other
-  than by a trim near the target. A guard cut of 6 dB or more always restarts
-  the schedule, and so does the ramp that follows it, about once per half
-  octave, until the gain is within one half octave of its target;
+  than by a trim near the target. A guard cut of 6.02 dB or more always
+  restarts the schedule, and so does the ramp that follows it, about once per
+  half octave, until it enters the half octave two below that of the target;
 * the residual has risen. The meters are leaky sums of |e_re| + |e_im| with
   time constants of 256 and 4,096 samples, and the residual has risen when the
   short mean exceeds the long mean by 2^-RISE of itself (1.5 times with
@@ -59,9 +59,8 @@ sample:
 
 While the gain word rises within its half octave the counter holds, so the
 step is halved only once the loop gain has stopped changing (but see the note
-under Gain trims). A small move of the gain
-within a half octave, such as the ramp to a slightly different cap, neither
-restarts nor halves the step.
+under Gain trims). A small move of the gain within a half octave, such as the
+ramp to a slightly different cap, neither restarts nor halves the step.
 
 With ENABLE clear the unit gives k_slow for every sample and the canceller
 runs with a fixed step, as before the schedule.

@@ -320,29 +320,57 @@ module guard (
                 sat_hist <= 8'd0;
         end
 
-    // WINDOW SUMS
-    // Four sums over four samples rotate through one adder pair in cycles 7
-    // to 10. Each entry holds its sum and the sum less the value that leaves
-    // next, which the cycle after its update forms from stage 12 of the q
-    // history. The py entry takes that step in cycle 7 of the next sample.
-    reg signed [26:0] ring_sum  [0:3];
-    reg signed [26:0] ring_base [0:3];
-    reg signed [24:0] q_history [0:12];
-    integer k;
+    // Q HISTORY
+    // The history of q is a 16-word distributed RAM that is not reset. Its
+    // read register is held at zero until 12 ring steps have passed since
+    // the reset, so the sums see the zero history of a reset path.
+    reg        [24:0] q_history [0:15];
+    reg        [3:0]  history_pointer;
+    reg        [3:0]  history_fill;
+    reg signed [24:0] q_leaving;
+    wire              history_full = history_fill[3] && history_fill[2];
+    wire              ring_step    = ph[7] | ph[8] | ph[9] | ph[10];
 
-    wire signed [26:0] q_wide   = {{2{q[24]}}, q};
-    wire signed [26:0] old_wide = {{2{q_history[12][24]}}, q_history[12]};
-    wire               ring_step = ph[7] | ph[8] | ph[9] | ph[10];
+    always @(posedge clk)
+        if (ring_step)
+            q_history[history_pointer] <= q;
+
+    always @(posedge clk)
+        if (!history_full)
+            q_leaving <= 25'sd0;
+        else if (ring_step)
+            q_leaving <= q_history[history_pointer + 4'd4];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
+            history_pointer <= 4'd0;
+            history_fill    <= 4'd0;
+        end else if (ring_step) begin
+            history_pointer <= history_pointer + 4'd1;
+            if (!history_full)
+                history_fill <= history_fill + 4'd1;
+        end
+
+    // WINDOW SUMS
+    // Four sums over four samples rotate through one adder pair in cycles 7
+    // to 10. Each entry holds its sum and the sum less the value that leaves
+    // next, which the cycle after its update forms from the q of 13 ring
+    // steps before. The py entry takes that step in cycle 7 of the next
+    // sample.
+    reg signed [26:0] ring_sum  [0:3];
+    reg signed [26:0] ring_base [0:3];
+    integer k;
+
+    wire signed [26:0] q_wide   = {{2{q[24]}}, q};
+    wire signed [26:0] old_wide = {{2{q_leaving[24]}}, q_leaving};
+
+    always @(posedge clk or posedge rst)
+        if (rst)
             for (k = 0; k < 4; k = k + 1) begin
                 ring_sum[k]  <= 27'sd0;
                 ring_base[k] <= 27'sd0;
             end
-            for (k = 0; k < 13; k = k + 1)
-                q_history[k] <= 25'sd0;
-        end else if (ring_step) begin
+        else if (ring_step) begin
             ring_sum[0]  <= ring_sum[1];
             ring_base[0] <= ring_base[1];
             ring_sum[1]  <= ring_sum[2];
@@ -351,9 +379,6 @@ module guard (
             ring_base[2] <= ring_sum[3] - old_wide;
             ring_sum[3]  <= ring_base[0] + q_wide;
             ring_base[3] <= ring_base[0];
-            q_history[0] <= q;
-            for (k = 1; k < 13; k = k + 1)
-                q_history[k] <= q_history[k - 1];
         end
 
     // sums after the updates: pt in entry 2 in cycle 9, cr in entry 2 and ci in

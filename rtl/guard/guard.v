@@ -171,37 +171,63 @@ module guard (
     wire [8:0] bulk_clamped = (bulk_in < 9'd9) ? 9'd9
                             : (bulk_in[8:5] == 4'hF && bulk_in[4:0] != 5'd0) ? 9'd480 : bulk_in;
 
-    reg        s_adapt, s_host_mute;
-    reg [8:0]  s_bulk;
-    reg [15:0] s_target, s_start, s_step, s_margin, s_limit;
-    reg [31:0] s_trip;
-    reg [15:0] idx;
-    reg        ev_ready, ev_slip, ev_lost;
-    reg [2:0]  shift;          // scale shift plus 3
+    // The decision reads its settings copy in cycles 3 to 9, which the next
+    // strobe reloads at the end of cycle 9. GAIN_START and ADAPT are read in
+    // cycle 10 and pass a second register in cycle 2.
+    reg        s_adapt;
+    reg [15:0] s_start;
+    reg [4:0]  s_share;
+    reg        c_adapt;
+    reg [8:0]  c_bulk;
+    reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
+    reg [10:0] c_rise, c_cut_max, c_cut_min;
+    reg [8:0]  c_rho;
+    reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
+    reg [3:0]  c_rounds, c_sat_count;
+    reg        c_down, c_slip;
+    reg [15:0] idx, idx_effect, idx_bulk;
+    reg [2:0]  shift;                 // scale shift plus 3
 
     wire [5:0] target_msb;
     wire       target_nz;
     wire [3:0] shift_from_msb = 4'd15 - target_msb[3:0];
+    wire [3:0] rounds_in      = trip_in[19:16];
 
     guard_msb target_search (.value({24'd0, target_in}), .msb(target_msb), .nonzero(target_nz));
 
+    // SETTINGS COPY, CYCLE 1
     always @(posedge clk)
         if (ph[1]) begin
             s_adapt     <= ctrl_in[1];
-            s_host_mute <= ctrl_in[2];
-            s_bulk      <= bulk_clamped;
-            s_target    <= target_in;
             s_start     <= start_in;
-            s_step      <= step_in;
-            s_margin    <= margin_in;
-            s_limit     <= limit_in;
-            s_trip      <= trip_in;
+            s_share     <= trip_in[15:11];
+            c_bulk      <= bulk_clamped;
+            c_target    <= target_in;
+            c_step      <= step_in;
+            c_margin    <= margin_in;
+            c_limit     <= limit_in;
+            c_rise      <= {trip_in[5:0], 5'd0};
+            c_rho       <= {trip_in[10:6], 4'd0};
+            // a block shorter than 256 rounds reads its floor above -ISO_MARGIN
+            c_rounds    <= (rounds_in < 4'd8) ? 4'd8 : (rounds_in > 4'd10) ? 4'd10 : rounds_in;
+            c_cut_max   <= {trip_in[23:20], 7'd0};
+            c_sat_count <= trip_in[27:24];
+            c_cut_min   <= {trip_in[31:28], 7'd0};
+            c_down      <= !ready_in || lost_seen || lost_in || ctrl_in[2];
+            c_slip      <= slip_seen | slip_in;
             idx         <= index_in;
-            ev_ready    <= ready_in;
-            ev_slip     <= slip_seen | slip_in;
-            ev_lost     <= lost_seen | lost_in;
             // min(13 - bitlen, 4) + 3, a target below 1.0 counting as 1.0
             shift       <= (target_nz && target_msb[3:0] > 4'd8) ? shift_from_msb[2:0] : 3'd7;
+        end
+
+    // SETTINGS COPY, CYCLE 2
+    always @(posedge clk)
+        if (ph[2]) begin
+            c_adapt    <= s_adapt;
+            c_start    <= s_start;
+            c_share    <= $signed({3'd0, s_share, 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
+            idx_effect <= idx + 16'd2;
+            idx_bulk   <= idx + 16'd8;
         end
 
     // OPERANDS
@@ -498,41 +524,6 @@ module guard (
     // L(y) of sample n - 1 arrives in cycle 7 of sample n when the strobes are eight apart
     wire [15:0] log_y_now   = ph[15] ? log_v : log_y;
     wire [15:0] log_mag_now = log_v;
-
-    // SETTINGS COPY, CYCLE 2
-    reg        c_adapt, c_host_mute;
-    reg [8:0]  c_bulk;
-    reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
-    reg [10:0] c_rise, c_cut_max, c_cut_min;
-    reg [8:0]  c_rho;
-    reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
-    reg [3:0]  c_rounds, c_sat_count;
-    reg [15:0] idx_effect, idx_bulk;
-    reg        c_down, c_slip;
-
-    always @(posedge clk)
-        if (ph[2]) begin
-            c_adapt     <= s_adapt;
-            c_host_mute <= s_host_mute;
-            c_bulk      <= s_bulk;
-            c_target    <= s_target;
-            c_start     <= s_start;
-            c_step      <= s_step;
-            c_margin    <= s_margin;
-            c_limit     <= s_limit;
-            c_rise      <= {s_trip[5:0], 5'd0};
-            c_rho       <= {s_trip[10:6], 4'd0};
-            c_share     <= $signed({3'd0, s_trip[15:11], 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
-            // a block shorter than 256 rounds reads its floor above -ISO_MARGIN
-            c_rounds    <= (s_trip[19:16] < 4'd8) ? 4'd8 : (s_trip[19:16] > 4'd10) ? 4'd10 : s_trip[19:16];
-            c_cut_max   <= {s_trip[23:20], 7'd0};
-            c_sat_count <= s_trip[27:24];
-            c_cut_min   <= {s_trip[31:28], 7'd0};
-            idx_effect  <= idx + 16'd2;
-            idx_bulk    <= idx + 16'd8;
-            c_down      <= !ev_ready || ev_lost || s_host_mute;
-            c_slip      <= ev_slip;
-        end
 
     // DECISION STATE
     reg         st_first, st_down, st_pend, st_hold, st_iso_valid, st_alarm, st_snapped;

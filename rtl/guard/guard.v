@@ -348,13 +348,13 @@ module guard (
 
     // Q HISTORY
     // The history of q is a 16-word distributed RAM that is not reset. Its
-    // read register is held at zero until 12 ring steps have passed since
+    // read register is held at zero until 14 ring steps have passed since
     // the reset, so the sums see the zero history of a reset path.
     reg        [24:0] q_history [0:15];
     reg        [3:0]  history_pointer;
     reg        [3:0]  history_fill;
     reg signed [24:0] q_leaving;
-    wire              history_full = history_fill[3] && history_fill[2];
+    wire              history_full = history_fill[3] && history_fill[2] && history_fill[1];
     wire              ring_step    = ph[7] | ph[8] | ph[9] | ph[10];
 
     always @(posedge clk)
@@ -365,7 +365,7 @@ module guard (
         if (!history_full)
             q_leaving <= 25'sd0;
         else if (ring_step)
-            q_leaving <= q_history[history_pointer + 4'd4];
+            q_leaving <= q_history[history_pointer + 4'd2];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -379,32 +379,28 @@ module guard (
 
     // WINDOW SUMS
     // Four sums over four samples rotate through one adder pair in cycles 7
-    // to 10. Each entry holds its sum and the sum less the value that leaves
-    // next, which the cycle after its update forms from the q of 13 ring
-    // steps before. The py entry takes that step in cycle 7 of the next
-    // sample.
-    reg signed [26:0] ring_sum  [0:3];
-    reg signed [26:0] ring_base [0:3];
+    // to 10. The entry that is next at the head has the value that leaves it
+    // taken off one step ahead (the q of 15 ring steps before), so the head
+    // update is a single add. For the pt entry that step is cycle 10 of the
+    // sample before.
+    reg signed [26:0] ring_sum [0:3];
+    reg signed [26:0] head_base;
     integer k;
 
     wire signed [26:0] q_wide   = {{2{q[24]}}, q};
     wire signed [26:0] old_wide = {{2{q_leaving[24]}}, q_leaving};
 
     always @(posedge clk or posedge rst)
-        if (rst)
-            for (k = 0; k < 4; k = k + 1) begin
-                ring_sum[k]  <= 27'sd0;
-                ring_base[k] <= 27'sd0;
-            end
-        else if (ring_step) begin
-            ring_sum[0]  <= ring_sum[1];
-            ring_base[0] <= ring_base[1];
-            ring_sum[1]  <= ring_sum[2];
-            ring_base[1] <= ring_base[2];
-            ring_sum[2]  <= ring_sum[3];
-            ring_base[2] <= ring_sum[3] - old_wide;
-            ring_sum[3]  <= ring_base[0] + q_wide;
-            ring_base[3] <= ring_base[0];
+        if (rst) begin
+            for (k = 0; k < 4; k = k + 1)
+                ring_sum[k] <= 27'sd0;
+            head_base <= 27'sd0;
+        end else if (ring_step) begin
+            ring_sum[0] <= ring_sum[1];
+            ring_sum[1] <= ring_sum[2];
+            ring_sum[2] <= ring_sum[3];
+            ring_sum[3] <= head_base + q_wide;
+            head_base   <= ring_sum[1] - old_wide;
         end
 
     // sums after the updates: pt in entry 2 in cycle 9, cr in entry 2 and ci in
@@ -1040,9 +1036,9 @@ module guard (
     reg  [7:0]  read_address, write_address;
     reg         read_enable, write_enable;
     reg  [34:0] write_data;
-    reg  signed [34:0] acc_hold;
+    reg  signed [34:0] part;
 
-    wire signed [34:0] acc_new = acc_hold + {{10{q[24]}}, q};
+    wire signed [34:0] acc_new = part + {{10{q[24]}}, q};
 
     always @(*) begin
         read_enable  = 1'b0;
@@ -1079,12 +1075,14 @@ module guard (
         if (read_enable)
             mem_q <= est_mem[read_address];
 
-    // a lag sum reads as zero in the first round of a block
-    always @(posedge clk or posedge rst)
-        if (rst)
-            acc_hold <= 35'sd0;
-        else if (ph[11] || ph[12])
-            acc_hold <= acc_first ? 35'sd0 : mem_q;
+    // The fabric register after the block RAM serves the readout in cycles
+    // 6 and 7 and the lag sums in cycles 12 and 13. A lag sum reads as zero
+    // in the first round of a block.
+    always @(posedge clk)
+        if ((ph[11] || ph[12]) && acc_first)
+            part <= 35'sd0;
+        else
+            part <= mem_q;
 
     // lag zero takes x(n) itself, which is written after the history read
     always @(posedge clk)
@@ -1097,15 +1095,11 @@ module guard (
     // The readout parts leave the block RAM in cycles 5 and 6 and pass a
     // fabric register first. The first pass ORs their one's-complement bits
     // 34..11, the second takes bits s + 11..s in two steps.
-    reg  signed [34:0] part;
     wire [23:0]        part_peak = part[34:11] ^ {24{part[34]}};
     wire signed [34:0] part_coarse = part >>> {read_shift[4:3], 3'd0};
     reg  signed [18:0] coarse_re, coarse_im;
     wire signed [18:0] fine_re = coarse_re >>> read_shift[2:0];
     wire signed [18:0] fine_im = coarse_im >>> read_shift[2:0];
-
-    always @(posedge clk)
-        part <= mem_q;
 
     reg  [37:0] pxb;
 

@@ -11,7 +11,7 @@
                                    dut.e_read_end, dut.e_peak, dut.late_accumulate, dut.late_square,
                                    dut.late_end, dut.sum_due, dut.pxb, dut.read_max, dut.read_sum,
                                    dut.read_pxb, dut.loop_new, dut.read_shift, dut.log_p,
-                                   dut.acc_hold, dut.x_pointer};
+                                   dut.x_pointer};
 
     // PLANT TARGETS
 `define GUARD_PLANT_UNRESET       dut.lag

@@ -646,7 +646,7 @@ module guard (
     reg                corr_reach, corr_snap;
     reg  signed [18:0] excess_corr;
     reg  signed [20:0] excess_iso;
-    reg  signed [18:0] excess_sat;
+    reg  signed [18:0] excess_limit;  // saturation or transmit-limit excess
     reg                sat_trip;
     reg  [23:0]        ramp_gain;
     reg  signed [20:0] word_corr, word_other, word_iso;
@@ -665,8 +665,7 @@ module guard (
     reg  signed [20:0] iso_diff;
     wire signed [20:0] iso_full = {iso_diff[20:12] - 9'd1, iso_diff[11:0]};
     wire signed [20:0] excess_other = iso_cut ? excess_iso
-                                    : sat_trip ? {{2{excess_sat[18]}}, excess_sat}
-                                    : {{2{excess_tx[18]}}, excess_tx};
+                                    : {{2{excess_limit[18]}}, excess_limit};
     reg  signed [19:0] less_margin;   // -ISO_MARGIN
     wire               cap_less = {p_cap, 8'd0} < gain_acc;
 
@@ -676,7 +675,7 @@ module guard (
             ramp_down <= 1'b0; iso_wait <= WAIT_NONE; consume <= 1'b0; arm_above <= 1'b0; rise_threshold <= 11'd0;
             rise_max <= 17'sd0; rho_less_t <= 18'sd0; share_less_t <= 18'sd0; ramp_sum <= 25'd0;
             ramp_diff <= 25'sd0; tx_trip <= 1'b0; looks_after <= 4'd0; corr_reach <= 1'b0;
-            corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_sat <= 19'sd0;
+            corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_limit <= 19'sd0;
             sat_trip <= 1'b0; ramp_gain <= 24'd0; word_corr <= 21'sd0; word_other <= 21'sd0;
             word_iso <= 21'sd0; floor_corr <= 20'sd0; share_y <= 19'sd0; iso_cut <= 1'b0;
             other_cut <= 1'b0; corr_over <= 1'b0; other_over <= 1'b0; other_cause <= 4'd0;
@@ -726,7 +725,7 @@ module guard (
                 corr_snap   <= arm_above ? 1'b0 : p_looks == 4'd1;
                 excess_corr <= {rise_max[16], rise_max[16], rise_max} + $signed({3'd0, c_margin});
                 excess_iso  <= {loop_new[19], loop_new} + $signed({5'd0, c_margin});
-                excess_sat  <= 19'sd512 + $signed({3'd0, c_margin});
+                excess_limit <= sat_trip ? 19'sd512 + $signed({3'd0, c_margin}) : excess_tx;
                 iso_cut     <= consume && gain_nonzero && loop_new > less_margin;
                 // a sum past 24 bits is never below the cap
                 if (ramp_up)

@@ -405,10 +405,10 @@ Inputs and phases
 
 The canceller's residual, reference, tx_sample, index and tx_strobe, the
 events and the used fields of path_cfg pass one register each that loads in
-every cycle. In cycle 1 the registered strobe loads the settings, events and
-index into holding registers, rounds tx and x into tr, ti, xr and xi, forms
-the raw estimate d - e from d, which was taken with tick, and forms the scale
-shift from the target. Nothing of the canceller reaches logic without a
+every cycle. In cycle 1 the registered strobe loads the settings with their
+clamps, the events and the index into the decision's copy (see Decision),
+rounds tx and x into tr, ti, xr and xi, forms the raw estimate d - e from d,
+which was taken with tick, and forms the scale shift from the target. Nothing of the canceller reaches logic without a
 register of the guard in between, so the route across the die gets a whole
 cycle.
 
@@ -427,8 +427,9 @@ same edges.
 Products
 ~~~~~~~~
 
-Multiplier A is the one MULT18X18D of the guard, with its operand and product
-registers in the fabric. Multiplier B is the 12 x 12 LUT multiplier of six
+Multiplier A is the one MULT18X18D of the guard. Its operand registers are in
+the fabric, the first product register is the block's own output register,
+and the second is in the fabric again. Multiplier B is the 12 x 12 LUT multiplier of six
 radix-4 Booth rows. Both take one product per cycle and give it three cycles
 later. Every slot pairs the two products whose sum is wanted, so one 25-bit
 adder forms q = pA + pB in the cycle after the products and no complex product
@@ -473,13 +474,17 @@ one operand that is already in a register:
   rise reads zero as in the model, and the looks do not arm again on the
   same rise.
 - The four window sums (pt, cr, ci and py over four samples, 27 bits) share
-  one adder pair as a four-entry ring that rotates in cycles 7 to 10. Each
-  entry holds its sum and the sum less the value that will leave it next.
-  The head's base plus q gives the new sum, and in the same cycle the entry
-  updated one cycle earlier forms its new base from stage 12 of a shift
-  register of q that shifts in the same four cycles. The py entry forms its
-  base in cycle 7 of the next sample, from the same stage, so every update
-  is one adder.
+  one adder pair as a four-entry ring that rotates in cycles 7 to 10. A
+  single base register holds the entry that comes to the head next, less
+  the value that will leave it. In every ring step the base plus q gives
+  the new sum, and the next entry forms its base from the q of 15 ring
+  steps earlier. The pt entry forms its base in cycle 10 of the sample
+  before, so every update is one adder.
+- That q is read from a 16-word history in distributed RAM (seven
+  TRELLIS_DPR16X4), written in every ring step. Its read passes a register
+  one step ahead. The RAM is not reset, so the read register is held at
+  zero until 14 ring steps have passed since a reset, which gives the sums
+  the zero history of a reset path.
 - The magnitude of (sum cr, sum ci) takes three cycles, 10 to 12: compare and
   order the one's-complement parts, form b/2 - a/8, add it to a when
   positive.
@@ -523,9 +528,11 @@ Decision
 
 The decision of step n runs in the eight cycles 3 to 10 on the settings of
 tx_strobe of sample n and the log results of sample n - 1, which arrive in
-its cycles 2 to 8. Cycle 2 clamps the settings into a copy of the decision,
-which holds through cycle 10, because the next strobe loads the first
-settings registers at the end of cycle 9. It reads the state that the
+its cycles 2 to 8. Cycle 1 loads the settings with their clamps into a copy
+of the decision. The next strobe reloads that copy at the end of cycle 9, so
+the decision reads it in cycles 3 to 9 only. GAIN_START and ADAPT are read in
+cycle 10 and pass a second register in cycle 2, where SHARE is also combined
+with the scale shift and the index gets its offsets of 2 and 8. It reads the state that the
 decision before wrote at the end of that decision's cycle 10, which is cycle
 2 of this one. Every other value it reads is a register that the pipeline of
 sample n - 1 wrote and that the pipeline of sample n writes only after the
@@ -538,8 +545,9 @@ sample's first result.
 =====  =================================================================
 Cycle  Operations
 =====  =================================================================
-2      settings copy with the clamps of BULK_DELAY and ROUNDS (no state
+1      settings copy with the clamps of BULK_DELAY and ROUNDS (no state
        is read yet)
+2      second copy of GAIN_START and ADAPT, SHARE' and the index offsets
 3      path sequence: count, state, events, bulk-delay compare; ramp cap
        min(TARGET, cap); transmit-limit hold-off count and its snap
        compare; the FREEZE flag (FREEZE past its snap)
@@ -549,9 +557,10 @@ Cycle  Operations
        SHARE' - L(t) with SHARE' = SHARE + 512 s - 4096 from cycle 2, ramp
        step G +- GAIN_STEP
 6      looks, X_c = max(rise, CUT_MIN) + margin, X_i = loop + margin,
-       saturation count, ramp overshoot against the cap
+       saturation count, X_s = 512 + margin or X_t as the saturation
+       trip picks, ramp overshoot against the cap
 7      W_c = H - X_c and W_i = H - X_i with H = 2 L(G) - 4, pick of
-       isolation, saturation or transmit cut and W = H - X of it with its
+       X_i or the excess of cycle 6 and W = H - X of it with its
        CUT_MAX test, floor = RHO - L(t) - L(y), share sum with L(y),
        2 L(G) - loop
 8      correlation check 2 L(mag) + floor >= 0, share sum + 2 L(G) >= 0,
@@ -638,10 +647,12 @@ cycle 8 and serve its lag-sum reads and writes. The next sample's readout reads
 therefore both address the bank that the block end has just finished, at any
 strobe spacing.
 
-The lag sums pass a fabric register after the block RAM output, which takes
-the sum read in cycle 10 at the end of cycle 11 and the one read in cycle 11
-at the end of cycle 12. That register has the first-round clear as its
-synchronous reset. The 35-bit add of lr or li feeds the write data in the
+The lag sums pass the same fabric register after the block RAM output as
+the readout parts. It takes the sum read in cycle 10 at the end of cycle 11
+and the one read in cycle 11 at the end of cycle 12, and it is cleared at
+those two edges in the first round of a block. The readout uses the register
+in cycles 6 and 7, which never meet cycles 11 and 12 of another sample at a
+strobe spacing of eight or more. The 35-bit add of lr or li feeds the write data in the
 write cycle.
 
 Register widths
@@ -655,6 +666,7 @@ q                       25     sum of two products of 12-bit operands
 pts                     27     8 pt at most, pt < 2^23
 ptl, pyl                34     1024 pt at most
 window sums             27     four q, signed
+q history               25     16 words of distributed RAM, q of 15 steps back
 magnitude               27     at most 1.5 times the larger part
 P                       38     24 x 1024 pt at most
 lag sums                35     1024 rounds of a 24-bit product, signed
@@ -670,9 +682,11 @@ transmit-limit wait     11     1,056 at most
 looks                   4
 ======================  =====  ==============================================
 
-About 3,100 flip-flops hold these, the 16 x 25-bit window history, the
-pipeline and the input and settings registers. Flip-flops are not the limit
-on this device.
+About 2,700 flip-flops hold these, the pipeline and the input and settings
+registers (see Resources and timing). The whole-design placement is limited
+by lone flip-flops, which must find a slice whose clock, LSR and CE match
+their own, so the guard avoids registers that only copy another one where
+the schedule allows it.
 
 Resources and timing
 --------------------
@@ -749,11 +763,60 @@ counted these options and did not take them:
   counts to about 13 less than the present six, since the select of the
   step's sign costs what the adders save.
 
-Out of context at 164 MHz (``make guard-ooc``, seeds 1 to 3 side by side,
-nextpnr-ecp5 with ``--placer static``) 271bfdf reaches 173.28, 164.96 and
-179.34 MHz, so all three seeds meet the aim. 9bf18b2 gives 178.16 MHz on
-seed 1 with the same command. Seed 2 ends at the scale shifter of y, which
-its shift register reaches through 4.59 ns of routing (1.48 ns logic). At
+Flip-flops
+~~~~~~~~~~
+
+The 26-tap field image did not leave the placer's strict legalisation, which places
+lone flip-flops last, each in a slice whose clock, LSR and CE match its own.
+We therefore removed the guard's flip-flops that only held a copy or a
+history:
+
+- the q history of the window sums is a 16-word distributed RAM instead of
+  a 13-stage shift register;
+- the window ring keeps one base register instead of one per entry;
+- the decision reads one settings copy, loaded with its clamps at the
+  strobe, and only GAIN_START, ADAPT and SHARE have a second register;
+- the lag sums take their operand from the register after the block RAM,
+  which the readout also uses;
+- the first product register of multiplier A is the MULT18X18D output
+  register.
+
+The RTL stayed bit-exact with the model at every step. The figures are from
+``make guard-ooc`` (seed 1):
+
+=======  ===========================  =====  =====  =====  ========  =======  ======
+Commit   Change                       FF     LUT4   CCU2C  Weighted  DPR16X4  MHz
+=======  ===========================  =====  =====  =====  ========  =======  ======
+f161956  before                       3,154  2,431  698    3,827     0        173.28
+a89b4ba  q history in RAM             2,862  2,453  700    3,853     7        164.83
+a4dff9b  one settings copy            2,758  2,450  699    3,848     7        165.43
+e4cea03  one ring base, shared        2,696  2,422  698    3,818     7        165.62
+         register after the RAM
+fb7e571  product register in the      2,674  2,416  700    3,816     7        175.07
+         MULT18X18D, cycle-6 pick
+=======  ===========================  =====  =====  =====  ========  =======  ======
+
+nextpnr counts 4,174 logic cells and 7 RAM write cells for the guard at
+fb7e571 against 4,143 and none at f161956. Its flip-flops use 49 control
+sets (distinct clock, LSR and CE with their modes) against 47. In the field synthesis at e4cea03 the four guards hold 10,786
+flip-flops against 12,618 at 271bfdf, which has the same guard RTL as
+f161956. The whole image holds 59,119 against 60,951, and nextpnr packs it
+into 76,933 logic cells against 76,845. Placement of the field image was
+not run.
+
+Out of context at 164 MHz (``make guard-ooc``, nextpnr-ecp5 with
+``--placer static``) fb7e571 reaches 175.07, 166.47 and 167.14 MHz on
+seeds 1 to 3. e4cea03 failed seed 3 at 161.00 MHz (164.58 on seed 2), on a path
+inside the tests of cycles 4 to 7 through a carry chain, with 1.65 ns of
+logic and 4.56 ns of routing. The longest chain we found there was the pick
+of the isolation, saturation or transmit excess in front of the CUT_MAX
+compare of cycle 7. We took one LUT level off it by picking the saturation
+or transmit excess in cycle 6.
+
+At f161956 (the same guard RTL as 271bfdf) seeds 1 to 3 reached 173.28,
+164.96 and 179.34 MHz, and 9bf18b2 gave 178.16 MHz on seed 1. Seed 2 there
+ended at the scale shifter of y, which its shift register reaches through
+4.59 ns of routing (1.48 ns logic). At
 e6bc1e9 the pick of the cut word sat in front of the mantissa in cycle 9,
 and seeds 1 and 3 ended there (156.45 and 154.39 MHz, 170.56 MHz on seed 2).
 
@@ -834,8 +897,10 @@ sample by sample on every case and spacing of the verification table, and it
 passes with the block RAM and reset checks and their three planted faults.
 The open items are:
 
-- the LUT count, 3,827 per guard against the fit limit of about 2,700 and
-  the aim of 2,000 (see Resources and timing);
+- the LUT count, 3,816 per guard at fb7e571 against the fit limit of about
+  2,700 and the aim of 2,000 (see Resources and timing);
+- the field image with the guard's fewer flip-flops has not been placed, so
+  it is not known whether it now leaves strict legalisation;
 - the fast trip still sees only a rise along y in RUN, so a new reflector
   outside the taps that the canceller has learned is caught only by the
   isolation estimate, the saturation trip or the transmit limit;

@@ -146,3 +146,108 @@ What failed or was not run
 - The field image was synthesized and packed but not placed or routed. At
   76,845 cells it is still about 4,300 above the 24-tap release, which
   placed at about 72,500.
+
+Flip-flops for the field image
+------------------------------
+
+The 26-tap field image stays in nextpnr's strict legalisation on every seed
+tried. That step places lone flip-flops last, each in a slice whose clock,
+LSR and CE match its own, and the four guards held 12,618 of the image's
+60,951 flip-flops (field synthesis at 271bfdf). About 300 of each guard's
+were the 13-stage shift register of q behind the window sums, and most
+settings had three registers: the input register, a copy at the strobe and
+the clamped copy of cycle 2.
+
+Fix
+~~~
+
+- The q history is a 16-word distributed RAM (seven TRELLIS_DPR16X4) with a
+  registered read. The RAM is not reset, so its read register is held at
+  zero until the history has filled after a reset (a89b4ba).
+- The decision reads the settings only in cycles 3 to 9, so the copy loaded
+  at the strobe is the decision's copy, with its clamps. GAIN_START and
+  ADAPT, read in cycle 10, and SHARE, which needs the scale shift, keep a
+  second register (a4dff9b).
+- The window ring forms the base of the next head entry one step ahead,
+  from the q of 15 steps before, so one base register replaces four. The
+  lag sums read the register after the block RAM, which the readout uses
+  too, and which is now cleared in the first round (e4cea03).
+- Multiplier A takes its first product register in the MULT18X18D
+  (``dsp_mult18_reg``), and the saturation or transmit excess is picked in
+  cycle 6 (fb7e571).
+
+Results
+~~~~~~~
+
+``make guard-ooc`` (guard alone, ``synth_ecp5 -nowidelut``)::
+
+    f161956:     3154   TRELLIS_FF    2431   LUT4    698   CCU2C
+    fb7e571:     2674   TRELLIS_FF    2416   LUT4    700   CCU2C    7   TRELLIS_DPR16X4
+
+==============================  ===========  ===========
+Run                             f161956      fb7e571
+==============================  ===========  ===========
+Flip-flops                      3,154        2,674
+LUT4                            2,431        2,416
+CCU2C                           698          700
+Weighted LUT4                   3,827        3,816
+TRELLIS_DPR16X4                 0            7
+nextpnr logic cells             4,143        4,174
+Control sets                    47           49
+``make guard-ooc``, seed 1      173.28 MHz   175.07 MHz
+``make guard-ooc``, seed 2      164.96 MHz   166.47 MHz
+``make guard-ooc``, seed 3      179.34 MHz   167.14 MHz
+==============================  ===========  ===========
+
+The seed 2 and 3 figures of f161956 were run on 271bfdf, which has the same
+guard RTL. The control sets count distinct clock, LSR and CE nets with
+their modes in the synthesized netlist. At e4cea03 seed 3 failed::
+
+    ERROR: Max frequency for clock 'clk': 161.00 MHz (FAIL at 164.02 MHz)
+    Info: 1.65 ns logic, 4.56 ns routing
+
+on a path between two registers of the tests of cycles 4 to 7, through a
+carry chain. fb7e571 takes a LUT level off the pick of the excess in front
+of the CUT_MAX compare there, and its three seeds pass.
+
+The field synthesis (``build/flow/field/synth``) ran at e4cea03, before the
+product register moved, and gives::
+
+    unit         inst     LUT     req      FF   EBR  req  plan  MULT  req  plan
+    guard           4   15191    3600   10786     4    0     0     4    4     0
+    total               72689   43500   59119   161  149   149   156  124   140
+
+against 15,126 and 12,618 for the guards and 59,119 against 60,951 flip-flops
+in total. ``flow/apart.py`` finds the 16 and 8 phase flops of every guard
+its own, with no load outside it. ``nextpnr-ecp5 --pack-only`` on that
+netlist gives::
+
+    Info: 	          TRELLIS_FF:   59119/  83640    70%
+    Info: 	        TRELLIS_COMB:   76933/  83640    91%
+    Info: 	        TRELLIS_RAMW:     632/  10455     6%
+
+against 60,951, 76,845 and 604. The image loses 1,832 flip-flops and
+gains 88 logic cells.
+
+``make guard-sim`` passes at every commit of this step, with every case,
+spacing, self-test and plant. The estimate-register check of the unit
+testbench no longer includes the lag-sum operand, because that register is
+now the unreset register after the block RAM. ``make lint`` passes.
+``make guard-model`` gives 30 passed and 4 expected failures, with the
+model unchanged. At fb7e571 the top-level runner of ``make sim`` (with
+``--jobs 2``) passes 16 of 16 cases against the model, and
+``make sim-closed-guard`` ends::
+
+    postcheck closed-guard: PASS (0 errors)
+    planted feedback tap on path 0: caught
+
+Not run or not met
+~~~~~~~~~~~~~~~~~~
+
+- The field image was not placed, so it is not known whether 1,832 fewer
+  flip-flops take it out of strict legalisation.
+- The field synthesis and the pack ran at e4cea03. fb7e571 removes about
+  22 more flip-flops per guard, which the out-of-context figures show.
+- The weighted LUT count, 3,816, still misses the fit limit of about 2,700
+  and the aim of 2,000.
+- Seeds 2 and 3 of fb7e571 pass by 2.45 and 3.12 MHz only.

@@ -173,7 +173,8 @@ module guard (
 
     // The decision reads its settings copy in cycles 3 to 9, which the next
     // strobe reloads at the end of cycle 9. GAIN_START and ADAPT are read in
-    // cycle 10 and pass a second register in cycle 2.
+    // cycle 10 and pass a second register in cycle 2. The index of a trip
+    // to mute is taken in cycle 9.
     reg        s_adapt;
     reg [15:0] s_start;
     reg [4:0]  s_share;
@@ -185,7 +186,7 @@ module guard (
     reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
     reg [3:0]  c_rounds, c_sat_count;
     reg        c_down, c_slip;
-    reg [15:0] idx, idx_effect, idx_bulk;
+    reg [15:0] idx_effect, idx_bulk;
     reg [2:0]  shift;                 // scale shift plus 3
 
     wire [5:0] target_msb;
@@ -215,7 +216,8 @@ module guard (
             c_cut_min   <= {trip_in[31:28], 7'd0};
             c_down      <= !ready_in || lost_seen || lost_in || ctrl_in[2];
             c_slip      <= slip_seen | slip_in;
-            idx         <= index_in;
+            idx_effect  <= index_in + 16'd2;
+            idx_bulk    <= index_in + 16'd8;
             // min(13 - bitlen, 4) + 3, a target below 1.0 counting as 1.0
             shift       <= (target_nz && target_msb[3:0] > 4'd8) ? shift_from_msb[2:0] : 3'd7;
         end
@@ -226,8 +228,6 @@ module guard (
             c_adapt    <= s_adapt;
             c_start    <= s_start;
             c_share    <= $signed({3'd0, s_share, 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
-            idx_effect <= idx + 16'd2;
-            idx_bulk   <= idx + 16'd8;
         end
 
     // OPERANDS
@@ -587,6 +587,7 @@ module guard (
     reg  [10:0] p_tx_wait;
     reg         p_tx_waiting;
     reg  [9:0]  round_last;
+    wire        enter_trip_now;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -625,7 +626,8 @@ module guard (
             p_event_at   <= a_event_at;
             p_event_kind <= a_event_kind;
             p_looks      <= a_looks;
-        end
+        end else if (ph[9] && enter_trip_now)
+            p_event_at <= idx_effect;
 
     // MEASURES AND TESTS, CYCLES 4 TO 7
     reg                e_read_end;      // the readout of this sample is its last
@@ -798,7 +800,7 @@ module guard (
     wire        any_cut_now    = take_corr_now || other_cut;
     // the limit's snap, 32 samples after its cut, in a decision that reaches the limit
     wire        tx_snap        = !take_corr && !iso_cut && !sat_trip && p_tx_waiting && p_tx_snap;
-    wire        enter_trip_now = p_on && (take_corr_now ? corr_over : other_cut && other_over);
+    assign      enter_trip_now = p_on && (take_corr_now ? corr_over : other_cut && other_over);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -874,7 +876,7 @@ module guard (
                 st_count     <= enter_trip ? 9'd0 : p_count;
                 st_limit     <= p_limit;
                 st_compare   <= p_pend ? p_pend_bulk : p_bulk;
-                st_event_at  <= enter_trip ? idx_effect : p_event_at;
+                st_event_at  <= p_event_at;
                 st_event_kind <= enter_trip ? EV_TRIP : p_event_kind;
                 st_iso_wait  <= restart ? WAIT_NONE : iso_wait;
                 gain_acc     <= gain_next;

@@ -171,37 +171,63 @@ module guard (
     wire [8:0] bulk_clamped = (bulk_in < 9'd9) ? 9'd9
                             : (bulk_in[8:5] == 4'hF && bulk_in[4:0] != 5'd0) ? 9'd480 : bulk_in;
 
-    reg        s_adapt, s_host_mute;
-    reg [8:0]  s_bulk;
-    reg [15:0] s_target, s_start, s_step, s_margin, s_limit;
-    reg [31:0] s_trip;
-    reg [15:0] idx;
-    reg        ev_ready, ev_slip, ev_lost;
-    reg [2:0]  shift;          // scale shift plus 3
+    // The decision reads its settings copy in cycles 3 to 9, which the next
+    // strobe reloads at the end of cycle 9. GAIN_START and ADAPT are read in
+    // cycle 10 and pass a second register in cycle 2. The index of a trip
+    // to mute is taken in cycle 9.
+    reg        s_adapt;
+    reg [15:0] s_start;
+    reg [4:0]  s_share;
+    reg        c_adapt;
+    reg [8:0]  c_bulk;
+    reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
+    reg [10:0] c_rise, c_cut_max, c_cut_min;
+    reg [8:0]  c_rho;
+    reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
+    reg [3:0]  c_rounds, c_sat_count;
+    reg        c_down, c_slip;
+    reg [15:0] idx_effect, idx_bulk;
+    reg [2:0]  shift;                 // scale shift plus 3
 
     wire [5:0] target_msb;
     wire       target_nz;
     wire [3:0] shift_from_msb = 4'd15 - target_msb[3:0];
+    wire [3:0] rounds_in      = trip_in[19:16];
 
     guard_msb target_search (.value({24'd0, target_in}), .msb(target_msb), .nonzero(target_nz));
 
+    // SETTINGS COPY, CYCLE 1
     always @(posedge clk)
         if (ph[1]) begin
             s_adapt     <= ctrl_in[1];
-            s_host_mute <= ctrl_in[2];
-            s_bulk      <= bulk_clamped;
-            s_target    <= target_in;
             s_start     <= start_in;
-            s_step      <= step_in;
-            s_margin    <= margin_in;
-            s_limit     <= limit_in;
-            s_trip      <= trip_in;
-            idx         <= index_in;
-            ev_ready    <= ready_in;
-            ev_slip     <= slip_seen | slip_in;
-            ev_lost     <= lost_seen | lost_in;
+            s_share     <= trip_in[15:11];
+            c_bulk      <= bulk_clamped;
+            c_target    <= target_in;
+            c_step      <= step_in;
+            c_margin    <= margin_in;
+            c_limit     <= limit_in;
+            c_rise      <= {trip_in[5:0], 5'd0};
+            c_rho       <= {trip_in[10:6], 4'd0};
+            // a block shorter than 256 rounds reads its floor above -ISO_MARGIN
+            c_rounds    <= (rounds_in < 4'd8) ? 4'd8 : (rounds_in > 4'd10) ? 4'd10 : rounds_in;
+            c_cut_max   <= {trip_in[23:20], 7'd0};
+            c_sat_count <= trip_in[27:24];
+            c_cut_min   <= {trip_in[31:28], 7'd0};
+            c_down      <= !ready_in || lost_seen || lost_in || ctrl_in[2];
+            c_slip      <= slip_seen | slip_in;
+            idx_effect  <= index_in + 16'd2;
+            idx_bulk    <= index_in + 16'd8;
             // min(13 - bitlen, 4) + 3, a target below 1.0 counting as 1.0
             shift       <= (target_nz && target_msb[3:0] > 4'd8) ? shift_from_msb[2:0] : 3'd7;
+        end
+
+    // SETTINGS COPY, CYCLE 2
+    always @(posedge clk)
+        if (ph[2]) begin
+            c_adapt    <= s_adapt;
+            c_start    <= s_start;
+            c_share    <= $signed({3'd0, s_share, 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
         end
 
     // OPERANDS
@@ -320,40 +346,61 @@ module guard (
                 sat_hist <= 8'd0;
         end
 
-    // WINDOW SUMS
-    // Four sums over four samples rotate through one adder pair in cycles 7
-    // to 10. Each entry holds its sum and the sum less the value that leaves
-    // next, which the cycle after its update forms from stage 12 of the q
-    // history. The py entry takes that step in cycle 7 of the next sample.
-    reg signed [26:0] ring_sum  [0:3];
-    reg signed [26:0] ring_base [0:3];
-    reg signed [24:0] q_history [0:12];
-    integer k;
+    // Q HISTORY
+    // The history of q is a 16-word distributed RAM that is not reset. Its
+    // read register is held at zero until 14 ring steps have passed since
+    // the reset, so the sums see the zero history of a reset path.
+    reg        [24:0] q_history [0:15];
+    reg        [3:0]  history_pointer;
+    reg        [3:0]  history_fill;
+    reg signed [24:0] q_leaving;
+    wire              history_full = history_fill[3] && history_fill[2] && history_fill[1];
+    wire              ring_step    = ph[7] | ph[8] | ph[9] | ph[10];
 
-    wire signed [26:0] q_wide   = {{2{q[24]}}, q};
-    wire signed [26:0] old_wide = {{2{q_history[12][24]}}, q_history[12]};
-    wire               ring_step = ph[7] | ph[8] | ph[9] | ph[10];
+    always @(posedge clk)
+        if (ring_step)
+            q_history[history_pointer] <= q;
+
+    always @(posedge clk)
+        if (!history_full)
+            q_leaving <= 25'sd0;
+        else if (ring_step)
+            q_leaving <= q_history[history_pointer + 4'd2];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            for (k = 0; k < 4; k = k + 1) begin
-                ring_sum[k]  <= 27'sd0;
-                ring_base[k] <= 27'sd0;
-            end
-            for (k = 0; k < 13; k = k + 1)
-                q_history[k] <= 25'sd0;
+            history_pointer <= 4'd0;
+            history_fill    <= 4'd0;
         end else if (ring_step) begin
-            ring_sum[0]  <= ring_sum[1];
-            ring_base[0] <= ring_base[1];
-            ring_sum[1]  <= ring_sum[2];
-            ring_base[1] <= ring_base[2];
-            ring_sum[2]  <= ring_sum[3];
-            ring_base[2] <= ring_sum[3] - old_wide;
-            ring_sum[3]  <= ring_base[0] + q_wide;
-            ring_base[3] <= ring_base[0];
-            q_history[0] <= q;
-            for (k = 1; k < 13; k = k + 1)
-                q_history[k] <= q_history[k - 1];
+            history_pointer <= history_pointer + 4'd1;
+            if (!history_full)
+                history_fill <= history_fill + 4'd1;
+        end
+
+    // WINDOW SUMS
+    // Four sums over four samples rotate through one adder pair in cycles 7
+    // to 10. The entry that is next at the head has the value that leaves it
+    // taken off one step ahead (the q of 15 ring steps before), so the head
+    // update is a single add. For the pt entry that step is cycle 10 of the
+    // sample before.
+    reg signed [26:0] ring_sum [0:3];
+    reg signed [26:0] head_base;
+    integer k;
+
+    wire signed [26:0] q_wide   = {{2{q[24]}}, q};
+    wire signed [26:0] old_wide = {{2{q_leaving[24]}}, q_leaving};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            for (k = 0; k < 4; k = k + 1)
+                ring_sum[k] <= 27'sd0;
+            head_base <= 27'sd0;
+        end else if (ring_step) begin
+            ring_sum[0] <= ring_sum[1];
+            ring_sum[1] <= ring_sum[2];
+            ring_sum[2] <= ring_sum[3];
+            ring_sum[3] <= head_base + q_wide;
+            head_base   <= ring_sum[1] - old_wide;
         end
 
     // sums after the updates: pt in entry 2 in cycle 9, cr in entry 2 and ci in
@@ -474,41 +521,6 @@ module guard (
     wire [15:0] log_y_now   = ph[15] ? log_v : log_y;
     wire [15:0] log_mag_now = log_v;
 
-    // SETTINGS COPY, CYCLE 2
-    reg        c_adapt, c_host_mute;
-    reg [8:0]  c_bulk;
-    reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
-    reg [10:0] c_rise, c_cut_max, c_cut_min;
-    reg [8:0]  c_rho;
-    reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
-    reg [3:0]  c_rounds, c_sat_count;
-    reg [15:0] idx_effect, idx_bulk;
-    reg        c_down, c_slip;
-
-    always @(posedge clk)
-        if (ph[2]) begin
-            c_adapt     <= s_adapt;
-            c_host_mute <= s_host_mute;
-            c_bulk      <= s_bulk;
-            c_target    <= s_target;
-            c_start     <= s_start;
-            c_step      <= s_step;
-            c_margin    <= s_margin;
-            c_limit     <= s_limit;
-            c_rise      <= {s_trip[5:0], 5'd0};
-            c_rho       <= {s_trip[10:6], 4'd0};
-            c_share     <= $signed({3'd0, s_trip[15:11], 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
-            // a block shorter than 256 rounds reads its floor above -ISO_MARGIN
-            c_rounds    <= (s_trip[19:16] < 4'd8) ? 4'd8 : (s_trip[19:16] > 4'd10) ? 4'd10 : s_trip[19:16];
-            c_cut_max   <= {s_trip[23:20], 7'd0};
-            c_sat_count <= s_trip[27:24];
-            c_cut_min   <= {s_trip[31:28], 7'd0};
-            idx_effect  <= idx + 16'd2;
-            idx_bulk    <= idx + 16'd8;
-            c_down      <= !ev_ready || ev_lost || s_host_mute;
-            c_slip      <= ev_slip;
-        end
-
     // DECISION STATE
     reg         st_first, st_down, st_pend, st_hold, st_iso_valid, st_alarm, st_snapped;
     reg  [1:0]  st_seq, st_iso_wait;
@@ -575,6 +587,7 @@ module guard (
     reg  [10:0] p_tx_wait;
     reg         p_tx_waiting;
     reg  [9:0]  round_last;
+    wire        enter_trip_now;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -613,7 +626,8 @@ module guard (
             p_event_at   <= a_event_at;
             p_event_kind <= a_event_kind;
             p_looks      <= a_looks;
-        end
+        end else if (ph[9] && enter_trip_now)
+            p_event_at <= idx_effect;
 
     // MEASURES AND TESTS, CYCLES 4 TO 7
     reg                e_read_end;      // the readout of this sample is its last
@@ -634,7 +648,7 @@ module guard (
     reg                corr_reach, corr_snap;
     reg  signed [18:0] excess_corr;
     reg  signed [20:0] excess_iso;
-    reg  signed [18:0] excess_sat;
+    reg  signed [18:0] excess_limit;  // saturation or transmit-limit excess
     reg                sat_trip;
     reg  [23:0]        ramp_gain;
     reg  signed [20:0] word_corr, word_other, word_iso;
@@ -653,8 +667,7 @@ module guard (
     reg  signed [20:0] iso_diff;
     wire signed [20:0] iso_full = {iso_diff[20:12] - 9'd1, iso_diff[11:0]};
     wire signed [20:0] excess_other = iso_cut ? excess_iso
-                                    : sat_trip ? {{2{excess_sat[18]}}, excess_sat}
-                                    : {{2{excess_tx[18]}}, excess_tx};
+                                    : {{2{excess_limit[18]}}, excess_limit};
     reg  signed [19:0] less_margin;   // -ISO_MARGIN
     wire               cap_less = {p_cap, 8'd0} < gain_acc;
 
@@ -664,7 +677,7 @@ module guard (
             ramp_down <= 1'b0; iso_wait <= WAIT_NONE; consume <= 1'b0; arm_above <= 1'b0; rise_threshold <= 11'd0;
             rise_max <= 17'sd0; rho_less_t <= 18'sd0; share_less_t <= 18'sd0; ramp_sum <= 25'd0;
             ramp_diff <= 25'sd0; tx_trip <= 1'b0; looks_after <= 4'd0; corr_reach <= 1'b0;
-            corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_sat <= 19'sd0;
+            corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_limit <= 19'sd0;
             sat_trip <= 1'b0; ramp_gain <= 24'd0; word_corr <= 21'sd0; word_other <= 21'sd0;
             word_iso <= 21'sd0; floor_corr <= 20'sd0; share_y <= 19'sd0; iso_cut <= 1'b0;
             other_cut <= 1'b0; corr_over <= 1'b0; other_over <= 1'b0; other_cause <= 4'd0;
@@ -714,7 +727,7 @@ module guard (
                 corr_snap   <= arm_above ? 1'b0 : p_looks == 4'd1;
                 excess_corr <= {rise_max[16], rise_max[16], rise_max} + $signed({3'd0, c_margin});
                 excess_iso  <= {loop_new[19], loop_new} + $signed({5'd0, c_margin});
-                excess_sat  <= 19'sd512 + $signed({3'd0, c_margin});
+                excess_limit <= sat_trip ? 19'sd512 + $signed({3'd0, c_margin}) : excess_tx;
                 iso_cut     <= consume && gain_nonzero && loop_new > less_margin;
                 // a sum past 24 bits is never below the cap
                 if (ramp_up)
@@ -787,7 +800,7 @@ module guard (
     wire        any_cut_now    = take_corr_now || other_cut;
     // the limit's snap, 32 samples after its cut, in a decision that reaches the limit
     wire        tx_snap        = !take_corr && !iso_cut && !sat_trip && p_tx_waiting && p_tx_snap;
-    wire        enter_trip_now = p_on && (take_corr_now ? corr_over : other_cut && other_over);
+    assign      enter_trip_now = p_on && (take_corr_now ? corr_over : other_cut && other_over);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -863,7 +876,7 @@ module guard (
                 st_count     <= enter_trip ? 9'd0 : p_count;
                 st_limit     <= p_limit;
                 st_compare   <= p_pend ? p_pend_bulk : p_bulk;
-                st_event_at  <= enter_trip ? idx_effect : p_event_at;
+                st_event_at  <= p_event_at;
                 st_event_kind <= enter_trip ? EV_TRIP : p_event_kind;
                 st_iso_wait  <= restart ? WAIT_NONE : iso_wait;
                 gain_acc     <= gain_next;
@@ -1024,9 +1037,9 @@ module guard (
     reg  [7:0]  read_address, write_address;
     reg         read_enable, write_enable;
     reg  [34:0] write_data;
-    reg  signed [34:0] acc_hold;
+    reg  signed [34:0] part;
 
-    wire signed [34:0] acc_new = acc_hold + {{10{q[24]}}, q};
+    wire signed [34:0] acc_new = part + {{10{q[24]}}, q};
 
     always @(*) begin
         read_enable  = 1'b0;
@@ -1063,12 +1076,14 @@ module guard (
         if (read_enable)
             mem_q <= est_mem[read_address];
 
-    // a lag sum reads as zero in the first round of a block
-    always @(posedge clk or posedge rst)
-        if (rst)
-            acc_hold <= 35'sd0;
-        else if (ph[11] || ph[12])
-            acc_hold <= acc_first ? 35'sd0 : mem_q;
+    // The fabric register after the block RAM serves the readout in cycles
+    // 6 and 7 and the lag sums in cycles 12 and 13. A lag sum reads as zero
+    // in the first round of a block.
+    always @(posedge clk)
+        if ((ph[11] || ph[12]) && acc_first)
+            part <= 35'sd0;
+        else
+            part <= mem_q;
 
     // lag zero takes x(n) itself, which is written after the history read
     always @(posedge clk)
@@ -1081,15 +1096,11 @@ module guard (
     // The readout parts leave the block RAM in cycles 5 and 6 and pass a
     // fabric register first. The first pass ORs their one's-complement bits
     // 34..11, the second takes bits s + 11..s in two steps.
-    reg  signed [34:0] part;
     wire [23:0]        part_peak = part[34:11] ^ {24{part[34]}};
     wire signed [34:0] part_coarse = part >>> {read_shift[4:3], 3'd0};
     reg  signed [18:0] coarse_re, coarse_im;
     wire signed [18:0] fine_re = coarse_re >>> read_shift[2:0];
     wire signed [18:0] fine_im = coarse_im >>> read_shift[2:0];
-
-    always @(posedge clk)
-        part <= mem_q;
 
     reg  [37:0] pxb;
 

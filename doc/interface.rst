@@ -196,7 +196,11 @@ Offset  Name          Type  Contents
 0x02    MU_SHIFT      RW    step-size schedule: [3:0] K_SLOW, [4] ENABLE,
                             [7:5] K_FAST, [11:8] DWELL, [13:12] RISE,
                             [14] FOLLOW. With ENABLE clear k_mu is K_SLOW
-                            (step size 2**-k_mu) for every sample
+                            (step size 2**-k_mu) for every sample. From the
+                            field image on, FOLLOW never lowers k_mu below
+                            4, and a gain move that ends at most one half
+                            octave below that of GAIN_TARGET does not
+                            restart the schedule
 0x03    DELTA         RW    [31:0] regularization delta, taken by the solver
                             while the path is in reset
 0x04    GAIN_TARGET   RW    [15:0] target gain, Q8.8

@@ -87,6 +87,10 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
 - Routing uses router1 (``FLOW_ROUTER``). On the whole design router2's
   overuse fell for about fifteen iterations and then grew on every run,
   while router1 finished (``runs/flow/place-and-route-2.rst``).
+- Each seed is stopped after ``FLOW_PNR_TIMEOUT`` seconds (three hours by
+  default), because the field image has stayed in the placer's
+  legalisation for hours. A stopped seed leaves exit status 124 in
+  ``nextpnr.status`` and fails in ``flow/seeds.py`` like any other.
 - ``FLOW_FLOORPLAN=0`` turns the floorplan off. Those runs go to
   ``build/pnr-<seed>-free/`` so that both can be compared.
 

@@ -40,6 +40,9 @@ FLOW_SITES       ?= flow/sites.csv
 FLOW_ROWS        ?= 10,34,58
 # Pad-to-IOLOGIC delays of the sixteen LVDS ports, off for test designs without them
 FLOW_IO_BUDGET   ?= 1
+# Seconds before a seed is stopped and counted as failed (exit status 124).
+# The field image has stayed in the placer's legalisation for hours.
+FLOW_PNR_TIMEOUT ?= 10800
 FLOW_PNR_TAG     := $(if $(filter 1,$(FLOW_FLOORPLAN)),,-free)
 
 YOSYS_DATDIR = $(shell yosys-config --datdir)
@@ -110,7 +113,7 @@ define flow_pnr
 	mkdir -p $(2)
 	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) FLOORPLAN_GROUPS=$(FLOW_GROUPS) \
 	FLOORPLAN_SITES=$(FLOW_SITES) \
-	FLOORPLAN_CLUSTERS=$(FLOW_CLUSTERS) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
+	FLOORPLAN_CLUSTERS=$(FLOW_CLUSTERS) timeout $(FLOW_PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \
 	    $(if $(FLOW_CLUSTERS),--pre-route flow/cluster.py) \

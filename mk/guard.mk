@@ -4,7 +4,7 @@ GUARD_CASES ?= sequence resets rounds step burst limits settings startup
 GUARD_SCALE ?= 1.0
 GUARD_FREQ  ?= 164
 GUARD_SEED  ?= 1
-GUARD_RTL   := $(sort $(wildcard rtl/guard/*.v)) rtl/common/dsp_mult18_reg.v
+GUARD_RTL   := $(sort $(wildcard rtl/guard/*.v))
 
 .PHONY: guard-sim guard-model guard-ooc
 

@@ -6,18 +6,14 @@ module guard_dsp (
     output reg  signed [25:0] p
 );
 
-    reg  signed [12:0] a_1, b_1;
-    wire signed [35:0] p_2;
+    reg signed [12:0] a_1, b_1;
+    reg signed [25:0] p_2;
 
     always @(posedge clk) begin
         a_1 <= a;
         b_1 <= b;
+        p_2 <= a_1 * b_1;
+        p   <= p_2;
     end
-
-    // The operands stay in the fabric, the product takes the block's own output register.
-    dsp_mult18_reg mult (.clk(clk), .a({{5{a_1[12]}}, a_1}), .b({{5{b_1[12]}}, b_1}), .p(p_2));
-
-    always @(posedge clk)
-        p <= p_2[25:0];
 
 endmodule

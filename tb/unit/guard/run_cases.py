@@ -109,7 +109,6 @@ def main():
     # BENCHES
     rtl = os.path.abspath(args.rtl)
     sources = sorted(os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".v"))
-    sources.append(os.path.join(ROOT, "rtl", "common", "dsp_mult18_reg.v"))
     port_vvp, log = compile_bench(out, "tb_guard", sources)
     if port_vvp is None:
         print("compile   FAIL\n%s" % log)

@@ -427,9 +427,8 @@ same edges.
 Products
 ~~~~~~~~
 
-Multiplier A is the one MULT18X18D of the guard. Its operand registers are in
-the fabric, the first product register is the block's own output register,
-and the second is in the fabric again. Multiplier B is the 12 x 12 LUT multiplier of six
+Multiplier A is the one MULT18X18D of the guard, with its operand and product
+registers in the fabric. Multiplier B is the 12 x 12 LUT multiplier of six
 radix-4 Booth rows. Both take one product per cycle and give it three cycles
 later. Every slot pairs the two products whose sum is wanted, so one 25-bit
 adder forms q = pA + pB in the cycle after the products and no complex product
@@ -532,7 +531,8 @@ its cycles 2 to 8. Cycle 1 loads the settings with their clamps into a copy
 of the decision. The next strobe reloads that copy at the end of cycle 9, so
 the decision reads it in cycles 3 to 9 only. GAIN_START and ADAPT are read in
 cycle 10 and pass a second register in cycle 2, where SHARE is also combined
-with the scale shift and the index gets its offsets of 2 and 8. It reads the state that the
+with the scale shift. The index is kept only with its offsets of 2 and 8,
+and a trip to mute takes its index in cycle 9. It reads the state that the
 decision before wrote at the end of that decision's cycle 10, which is cycle
 2 of this one. Every other value it reads is a register that the pipeline of
 sample n - 1 wrote and that the pipeline of sample n writes only after the
@@ -545,9 +545,9 @@ sample's first result.
 =====  =================================================================
 Cycle  Operations
 =====  =================================================================
-1      settings copy with the clamps of BULK_DELAY and ROUNDS (no state
-       is read yet)
-2      second copy of GAIN_START and ADAPT, SHARE' and the index offsets
+1      settings copy with the clamps of BULK_DELAY and ROUNDS, index plus
+       2 and 8 (no state is read yet)
+2      second copy of GAIN_START and ADAPT, SHARE'
 3      path sequence: count, state, events, bulk-delay compare; ramp cap
        min(TARGET, cap); transmit-limit hold-off count and its snap
        compare; the FREEZE flag (FREEZE past its snap)
@@ -567,7 +567,7 @@ Cycle  Operations
        steady and non-zero flags, ISOLATION saturated
 9      the check picks the correlation word, the other cut word or, when
        no cut is taken, the cap word W_i, which takes its mantissa; the
-       mute and the cause
+       mute and the cause, the index of a trip to mute
 10     the one exponent shifts the picked word, gain select (keep, start,
        cut, ramp), the cap is loaded, the state is written, and an
        estimate restart is ordered
@@ -766,10 +766,10 @@ counted these options and did not take them:
 Flip-flops
 ~~~~~~~~~~
 
-The 26-tap field image did not leave the placer's strict legalisation, which places
-lone flip-flops last, each in a slice whose clock, LSR and CE match its own.
-We therefore removed the guard's flip-flops that only held a copy or a
-history:
+The 26-tap field image did not leave the placer's strict legalisation,
+which places lone flip-flops last, each in a slice whose clock, LSR and CE
+match its own. We therefore removed the guard's flip-flops that only held a
+copy or a history:
 
 - the q history of the window sums is a 16-word distributed RAM instead of
   a 13-stage shift register;
@@ -778,8 +778,8 @@ history:
   strobe, and only GAIN_START, ADAPT and SHARE have a second register;
 - the lag sums take their operand from the register after the block RAM,
   which the readout also uses;
-- the first product register of multiplier A is the MULT18X18D output
-  register.
+- the index is kept only with its offsets, and a trip to mute takes its
+  index in cycle 9.
 
 The RTL stayed bit-exact with the model at every step. The figures are from
 ``make guard-ooc`` (seed 1):
@@ -794,31 +794,42 @@ e4cea03  one ring base, shared        2,696  2,422  698    3,818     7        16
          register after the RAM
 fb7e571  product register in the      2,674  2,416  700    3,816     7        175.07
          MULT18X18D, cycle-6 pick
+175349b  index with its offsets only  2,658  2,406  698    3,802     7        169.81
+8d020b6  product register back in     2,681  2,411  699    3,809     7        168.21
+         the fabric
 =======  ===========================  =====  =====  =====  ========  =======  ======
 
-nextpnr counts 4,174 logic cells and 7 RAM write cells for the guard at
-fb7e571 against 4,143 and none at f161956. Its flip-flops use 49 control
-sets (distinct clock, LSR and CE with their modes) against 47. In the field synthesis at e4cea03 the four guards hold 10,786
-flip-flops against 12,618 at 271bfdf, which has the same guard RTL as
-f161956. The whole image holds 59,119 against 60,951, and nextpnr packs it
-into 76,933 logic cells against 76,845. Placement of the field image was
-not run.
+The product register in the MULT18X18D saved about 23 flip-flops out of
+context. 8d020b6 took it back after a field synthesis of fb7e571 with the
+``guard_dsp.v`` of e4cea03 had packed into 535 fewer logic cells than fb7e571
+itself. The field synthesis of 8d020b6 then packed into only 42 fewer, so
+the difference lies within the variation of the whole-design synthesis, in
+which units whose RTL did not change moved by up to 95 LUT between runs.
+The output register can therefore be taken again.
+
+nextpnr counts 4,167 logic cells and 7 RAM write cells for the guard at
+8d020b6 against 4,143 and none at f161956. Its flip-flops use 50 control
+sets (distinct clock, LSR and CE with their modes) against 47. In the field
+synthesis at 8d020b6 the four guards hold 10,741 flip-flops against 12,618
+at 271bfdf, which has the same guard RTL as f161956. The whole image holds
+59,064 against 60,951, and nextpnr packs it into 77,470 logic cells against
+76,845. Placement of the field image was not run.
 
 Out of context at 164 MHz (``make guard-ooc``, nextpnr-ecp5 with
-``--placer static``) fb7e571 reaches 175.07, 166.47 and 167.14 MHz on
-seeds 1 to 3. e4cea03 failed seed 3 at 161.00 MHz (164.58 on seed 2), on a path
-inside the tests of cycles 4 to 7 through a carry chain, with 1.65 ns of
-logic and 4.56 ns of routing. The longest chain we found there was the pick
-of the isolation, saturation or transmit excess in front of the CUT_MAX
-compare of cycle 7. We took one LUT level off it by picking the saturation
-or transmit excess in cycle 6.
+``--placer static``) 8d020b6 reaches 168.21, 169.84 and 170.74 MHz on
+seeds 1 to 3. e4cea03 failed seed 3 at 161.00 MHz (164.58 on seed 2), on a path inside
+the tests of cycles 4 to 7 through a carry chain, with 1.65 ns of logic and
+4.56 ns of routing. The longest chain we found there was the pick of the
+isolation, saturation or transmit excess in front of the CUT_MAX compare of
+cycle 7. We took one LUT level off it by picking the saturation or transmit
+excess in cycle 6 (fb7e571).
 
 At f161956 (the same guard RTL as 271bfdf) seeds 1 to 3 reached 173.28,
 164.96 and 179.34 MHz, and 9bf18b2 gave 178.16 MHz on seed 1. Seed 2 there
 ended at the scale shifter of y, which its shift register reaches through
-4.59 ns of routing (1.48 ns logic). At
-e6bc1e9 the pick of the cut word sat in front of the mantissa in cycle 9,
-and seeds 1 and 3 ended there (156.45 and 154.39 MHz, 170.56 MHz on seed 2).
+4.59 ns of routing (1.48 ns logic). At e6bc1e9 the pick of the cut word sat
+in front of the mantissa in cycle 9, and seeds 1 and 3 ended there (156.45
+and 154.39 MHz, 170.56 MHz on seed 2).
 
 Verification
 ------------
@@ -897,7 +908,7 @@ sample by sample on every case and spacing of the verification table, and it
 passes with the block RAM and reset checks and their three planted faults.
 The open items are:
 
-- the LUT count, 3,816 per guard at fb7e571 against the fit limit of about
+- the LUT count, 3,809 per guard at 8d020b6 against the fit limit of about
   2,700 and the aim of 2,000 (see Resources and timing);
 - the field image with the guard's fewer flip-flops has not been placed, so
   it is not known whether it now leaves strict legalisation;

@@ -172,9 +172,18 @@ Fix
   from the q of 15 steps before, so one base register replaces four. The
   lag sums read the register after the block RAM, which the readout uses
   too, and which is now cleared in the first round (e4cea03).
-- Multiplier A takes its first product register in the MULT18X18D
-  (``dsp_mult18_reg``), and the saturation or transmit excess is picked in
-  cycle 6 (fb7e571).
+- The saturation or transmit excess is picked in cycle 6 (fb7e571).
+- The index is kept only with its offsets of 2 and 8, and a trip to mute
+  takes its index in cycle 9 (175349b).
+
+fb7e571 also put the first product register of multiplier A into the
+MULT18X18D (``dsp_mult18_reg``), which saved about 23 flip-flops out of
+context. The field image then packed into 77,512 logic cells against
+76,977 for fb7e571 with the ``guard_dsp.v`` of e4cea03 (synthesized from an
+export of the tree), so 8d020b6 took it back. The field synthesis of
+8d020b6 afterwards packed into 77,470, only 42 fewer than fb7e571, so that
+comparison was within the variation of the whole-design synthesis and the
+output register can be taken again.
 
 Results
 ~~~~~~~
@@ -182,21 +191,21 @@ Results
 ``make guard-ooc`` (guard alone, ``synth_ecp5 -nowidelut``)::
 
     f161956:     3154   TRELLIS_FF    2431   LUT4    698   CCU2C
-    fb7e571:     2674   TRELLIS_FF    2416   LUT4    700   CCU2C    7   TRELLIS_DPR16X4
+    8d020b6:     2681   TRELLIS_FF    2411   LUT4    699   CCU2C    7   TRELLIS_DPR16X4
 
 ==============================  ===========  ===========
-Run                             f161956      fb7e571
+Run                             f161956      8d020b6
 ==============================  ===========  ===========
-Flip-flops                      3,154        2,674
-LUT4                            2,431        2,416
-CCU2C                           698          700
-Weighted LUT4                   3,827        3,816
+Flip-flops                      3,154        2,681
+LUT4                            2,431        2,411
+CCU2C                           698          699
+Weighted LUT4                   3,827        3,809
 TRELLIS_DPR16X4                 0            7
-nextpnr logic cells             4,143        4,174
-Control sets                    47           49
-``make guard-ooc``, seed 1      173.28 MHz   175.07 MHz
-``make guard-ooc``, seed 2      164.96 MHz   166.47 MHz
-``make guard-ooc``, seed 3      179.34 MHz   167.14 MHz
+nextpnr logic cells             4,143        4,167
+Control sets                    47           50
+``make guard-ooc``, seed 1      173.28 MHz   168.21 MHz
+``make guard-ooc``, seed 2      164.96 MHz   169.84 MHz
+``make guard-ooc``, seed 3      179.34 MHz   170.74 MHz
 ==============================  ===========  ===========
 
 The seed 2 and 3 figures of f161956 were run on 271bfdf, which has the same
@@ -208,46 +217,56 @@ their modes in the synthesized netlist. At e4cea03 seed 3 failed::
 
 on a path between two registers of the tests of cycles 4 to 7, through a
 carry chain. fb7e571 takes a LUT level off the pick of the excess in front
-of the CUT_MAX compare there, and its three seeds pass.
+of the CUT_MAX compare there, and every later commit passes all three
+seeds (fb7e571: 175.07, 166.47 and 167.14 MHz, 175349b: 169.81, 171.59 and
+170.94 MHz).
 
-The field synthesis (``build/flow/field/synth``) ran at e4cea03, before the
-product register moved, and gives::
+The field synthesis (``build/flow/field/synth``, then
+``nextpnr-ecp5 --pack-only``) gives:
 
-    unit         inst     LUT     req      FF   EBR  req  plan  MULT  req  plan
-    guard           4   15191    3600   10786     4    0     0     4    4     0
-    total               72689   43500   59119   161  149   149   156  124   140
+================  ======  ======  ======  ======  ======  ======
+Run               Guard   Guard   Total   Total   Logic   RAMW
+                  LUT     FF      LUT     FF      cells
+================  ======  ======  ======  ======  ======  ======
+271bfdf           15,126  12,618  72,657  60,951  76,845  604
+e4cea03           15,191  10,786  72,689  59,119  76,933  632
+fb7e571           15,419  10,711  73,156  59,036  77,512  632
+fb7e571, fabric   15,195  10,814  72,735  59,127  76,977  632
+product register
+8d020b6           15,357  10,741  73,114  59,064  77,470  632
+================  ======  ======  ======  ======  ======  ======
 
-against 15,126 and 12,618 for the guards and 59,119 against 60,951 flip-flops
-in total. ``flow/apart.py`` finds the 16 and 8 phase flops of every guard
-its own, with no load outside it. ``nextpnr-ecp5 --pack-only`` on that
-netlist gives::
-
-    Info: 	          TRELLIS_FF:   59119/  83640    70%
-    Info: 	        TRELLIS_COMB:   76933/  83640    91%
-    Info: 	        TRELLIS_RAMW:     632/  10455     6%
-
-against 60,951, 76,845 and 604. The image loses 1,832 flip-flops and
-gains 88 logic cells.
+The LUT columns are those of ``utilization.txt``. ``flow/apart.py`` finds
+the 16 and 8 phase flops of every guard its own, with no load outside it,
+at every run of this table.
 
 ``make guard-sim`` passes at every commit of this step, with every case,
-spacing, self-test and plant. The estimate-register check of the unit
+spacing, self-test and plant (run as ``tb/unit/guard/run_cases.py`` with
+``--jobs 2`` from fb7e571 on). The estimate-register check of the unit
 testbench no longer includes the lag-sum operand, because that register is
 now the unreset register after the block RAM. ``make lint`` passes.
 ``make guard-model`` gives 30 passed and 4 expected failures, with the
-model unchanged. At fb7e571 the top-level runner of ``make sim`` (with
-``--jobs 2``) passes 16 of 16 cases against the model, and
-``make sim-closed-guard`` ends::
+model unchanged. ``make sim-closed-guard`` ends, at e4cea03, fb7e571,
+175349b and 8d020b6::
 
     postcheck closed-guard: PASS (0 errors)
     planted feedback tap on path 0: caught
 
+and the top-level runner of ``make sim`` passes 16 of 16 cases against the
+model at the same commits (``--jobs 2`` at fb7e571 and 175349b, ``--jobs 1``
+at 8d020b6).
+
 Not run or not met
 ~~~~~~~~~~~~~~~~~~
 
-- The field image was not placed, so it is not known whether 1,832 fewer
+- The field image was not placed, so it is not known whether the fewer
   flip-flops take it out of strict legalisation.
-- The field synthesis and the pack ran at e4cea03. fb7e571 removes about
-  22 more flip-flops per guard, which the out-of-context figures show.
-- The weighted LUT count, 3,816, still misses the fit limit of about 2,700
+- The logic cells of the field synthesis vary by about 500 between runs
+  whose RTL differs by a few guard registers, and the canceller and the
+  solver, whose RTL did not change, moved by up to 95 LUT between them. The
+  field figures therefore cannot rank changes of a few tens of cells, and
+  the image needs 625 more logic cells at 8d020b6 than at 271bfdf.
+- The MULT18X18D output register was taken back on a comparison that
+  turned out to lie within that variation.
+- The weighted LUT count, 3,809, still misses the fit limit of about 2,700
   and the aim of 2,000.
-- Seeds 2 and 3 of fb7e571 pass by 2.45 and 3.12 MHz only.

@@ -69,3 +69,71 @@ and pinned the arrival samplers of all four paths::
 
 The run did not reach legalisation, so it says nothing new about the stall
 above. The other three seeds, routing and the reports were not run.
+
+Smaller field sources
+---------------------
+
+Three design changes then went into the field sources, each aimed at the
+density that the 24-tap release placed at:
+
+- the guard correlates the transmitted sample, takes P from the transmit
+  power and shares one exponent, 3,827 per path (LUT4 plus two per CCU2C)
+  against 4,115 (``runs/guard/area-redesign.rst``);
+- the canceller's tail taps take their words from the last lane's operand
+  registers (16 distributed RAMs fewer per path) and short compares in the
+  canceller and the solver map to LUTs (``runs/canceller/area.rst``,
+  ``runs/solver/area-3.rst``);
+- the guard's window-sum history moved into distributed RAM and one of its
+  settings copies went, 2,681 flip-flops per guard against 3,154.
+
+We synthesized the field image of the integrated sources after the first two
+(``trial``, the merge of the guard at a85a14c with the area and bulk-delay
+work) and after the third (``trial2``, with the guard at a39bda8), and ran
+nextpnr on them with the field floorplan:
+
+=====================  ========  ===========  ======  ==========  =====================
+Netlist                LUT4      Logic cells  FF      Legaliser   State
+                       weighted                       cells
+=====================  ========  ===========  ======  ==========  =====================
+release 1.0, 24 taps   68,771    72,507       58,219  76,464      placed and routed
+field, release RTL     74,304    78,588       61,216  79,460      stopped in legalising
+trial                  72,160    76,060       60,796  78,224      stopped in legalising
+trial2                 72,438    76,418       59,188  76,348      stopped in legalising
+=====================  ========  ===========  ======  ==========  =====================
+
+The nextpnr lines of trial2::
+
+    Info:         TRELLIS_FF:   59188/  83640    70%
+    Info:       TRELLIS_COMB:   76418/  83640    91%
+    Info: Strict legalising 76348 cells...
+
+On trial the static placer stayed in "Strict legalising 78224 cells" on
+seeds 1 to 7 (stopped after 15 to 47 minutes), and so did a run without the
+floorplan step (78,272 cells). The heap placer needed 491 s for its first
+analytical iteration and was stopped, and the simulated-annealing placer
+stopped placing at 119,500 of 137,663 cells in its initial placement. On
+trial2 seeds 2, 5, 7 and 8 stayed in strict legalisation for more than ten
+minutes, where the release's whole placement took 829 s; seed 5 was left
+running.
+
+Cause
+-----
+
+The third change brought the legaliser's count of cells below the release's,
+and the runs still stalled, so that count is not the limit. The logic cells
+are: the field image fills 91% of them against 86% for the release. The
+legaliser places the largest macros first and single flops last, and a single
+flop needs a half tile whose clock and LSR match its own. At 91% nearly every
+half tile already holds logic with flops of another set. The two tail taps
+add about 2,050 LUT4 and 1,970 flops per four paths, and the solvers'
+normalization products, which leave the multipliers at 26 taps, about 2,500
+LUT4. The guard's savings (about 1,000 LUT4 and 1,900 flops for four) do not
+make up for them.
+
+Not run
+-------
+
+- A placement at the release's density: it needs about 3,700 logic cells
+  fewer than trial2.
+- The normalization products on multipliers at 26 taps, which needs 164 of
+  156 multipliers.

@@ -2,7 +2,7 @@
 
 `model/tests/test_guard_protection.py` puts the guard model in a closed loop
 and checks its protection in each state of the path. The loop has a physical
-feedback path of 25 taps behind a bulk delay of 8 and a frozen canceller
+feedback path of 25 taps behind the loop's bulk delay and a frozen canceller
 window of 24 taps, so a tap at position 24 is one the canceller can never
 cancel. The isolation I is 30 dB and GAIN_TARGET is I + 10 dB. Every run uses
 the words that the guard document gives as tested (RISE 6 dB, RHO 1 dB,
@@ -11,8 +11,10 @@ the saturation trip and the transmit limit off unless a case sets them. The
 wanted signal is the OFDM helper of `test_guard.py` from a seeded numpy
 generator.
 
-The figures below are from the present model, which this branch leaves as it
-was at 9bf18b2. Every case and its figure are listed in
+The sections from Runs to Not run give the figures of the release model
+(9bf18b2) with the loop at a bulk delay of 8. The section Field guard gives
+those of the field guard with the loop at 9, its minimum, and the lists now
+hold the field guard's figures. Every case and its figure are listed in
 `runs/guard/protection-figures.txt`, and the failing ones in
 `tests/cases/guard_protection_misses.txt`, which the test file reads for its
 strict xfail marks. Both lists are written by `make guard-protection-lists`,
@@ -244,3 +246,140 @@ above the isolation.
   enabled in any case.
 - External delay beyond the bulk delay (T_x of the guard document) was zero,
   which is the fastest loop the document allows at D_b = 8.
+
+## Field guard
+
+The field guard clamps BULK_DELAY to 9 and holds MUTE and FREEZE for
+D_b + 32 samples each. The harness still ran its loop at 8, which the guard
+took as 9, so every hold was one sample longer than the harness assumed. The
+start case asserted an unmuted path after HOLD + 2 samples and found it still
+muted:
+
+```
+E   assert not 1
+E    +  where 1 = Output(gain=25600, mute=1, adapt=0, clear=0, bulk_delay=9, alarm=0).mute
+```
+
+All cases share one process pool, so that one assertion errored every case
+of the file in `make model-test`.
+
+We changed the harness as follows:
+
+- The loop runs at the guard's minimum bulk delay (BULK_MIN, 9), so the
+  physical feedback path and the guard agree and HOLD is 41 samples. The
+  onset in FREEZE still falls five samples into FREEZE, and the start case
+  still begins at the first unmuted sample.
+- The ROUNDS case expects the block length of the clamp to 8..10, so ROUNDS 0
+  to 7 run three blocks of ROUNDS 8.
+- A case whose simulation raises now errors alone with that exception, and
+  the list generator stops on it instead of writing the lists.
+- The two BULK_DELAY clamp tests pass on the field guard and are plain tests.
+- The planted check with a coupling of -12 dB no longer sees a miss. The
+  third estimate after the coupling reads a loop gain of -5.95 dB (-506 in
+  1/256 octave), the excess of 4 cuts the gain from 25,600 to 25,280, and
+  the verdict counts that as a cut. The check stays as a strict expected
+  failure, and a coupling of -20 dB, which is not cut, is the planted check
+  beside it.
+
+No pass condition changed. The onset window, the bound of s + 12 in RUN, the
+1 dB bands and the start of the limit's windows 2,048 samples after the write
+are as before.
+
+### Counts
+
+Passed of run. The first column is the release model with the loop at 8 (the
+Runs table above). The second is the release model with this harness at 9,
+run from a copy of the 9bf18b2 model whose shared start-up case was also set
+to 9. The third is the field guard at c11b831.
+
+| Cases | Run | Release, D_b 8 | Release, D_b 9 | Field, D_b 9 |
+|---|---|---|---|---|
+| Onset in RUN, taps | 192 | 24 | 32 | 33 |
+| Onset in RUN, step | 24 | 21 | 22 | 22 |
+| Onset in FREEZE, taps | 192 | 2 | 0 | 106 |
+| Onset in FREEZE, step | 24 | 0 | 0 | 17 |
+| Onset with cleared taps | 216 | 0 | 0 | 0 |
+| Onset at a high start gain, taps | 192 | 0 | 0 | 107 |
+| Onset at a high start gain, step | 24 | 0 | 0 | 18 |
+| Gain held at 7 to 60 % load | 32 | 0 | 0 | 0 |
+| Gain held at full load | 8 | 7 | 6 | 6 |
+| Coupling cut | 40 | 40 | 40 | 40 |
+| ROUNDS 0 to 7 | 64 | 7 | 7 | 64 |
+| ROUNDS 8 to 10, 11 and 15 | 40 | 36 | 40 | 40 |
+| Transmit limit | 16 | 0 | 0 | 11 |
+| Cut sizes | 56 | 52 | 52 | 56 |
+| Start-up in the shared loop | 10 | 5 | 9 | 8 |
+| All | 1,130 | 194 | 208 | 528 |
+
+| Run | Result | Time |
+|---|---|---|
+| `make guard-protection-lists` at c11b831 | 528 of 1,130 cases pass | 184 s |
+| `make guard-protection` at c11b831 | 537 passed, 603 xfailed | 187 s |
+| `make model-test` at c11b831 | 176 passed, 10 xfailed, 1,059 deselected | 113 s |
+| quick subset of this file at c11b831 | 75 passed, 6 xfailed | 19 s |
+| release model at D_b 9, the file as a script | 208 of 1,130 cases pass | 125 s |
+
+The runs used four processes. The 537 passes are the 528 cases, the check
+that every listed miss is a case, the three BULK_DELAY tests and five
+planted checks (the correlation trip off, a coupling of -20 dB, a margin of
+12 dB at ROUNDS 8 and at full load, and the transmit limit off). The 603
+expected failures are the 602 listed misses and the planted check at -12 dB.
+
+To see the file fail, we ran its quick subset on a copy of the field model
+with CUT_BIAS 0 and BULK_MIN 8. It failed 8 tests: the four cuts of 1 and 2
+at the gains 144 and 246, both BULK_DELAY clamp tests, start-up seed 1 and
+the planted check at -12 dB, which then passed against its strict mark.
+
+### Misses of the field guard
+
+- With cleared taps in RUN no onset is cut (0 of 216). y is zero, and the
+  rise-only trip runs in FREEZE only (`protection cleared 0 -25 1`, no cut by
+  s + 511, 489 samples clipped from s + 18).
+- In RUN a new reflector that is not along y is still cut only by the next
+  estimate (tap 8: 0 of 24, `protection run 8 -25 1`, no cut by s + 511, 473
+  samples clipped from s + 23).
+- In FREEZE and at a high start gain the far taps escape. The first pass of
+  tap 20 to 24 returns 29 to 33 samples after the first unmuted sample, close
+  to the end of FREEZE at 41, and the snap on entering RUN hides any rise
+  that has not fired by then (start, taps 20, 23 and 24: 22 of 72,
+  `protection start 24 -35 2`, no cut by s + 511, 375 samples clipped from
+  s + 132). In FREEZE the same happens from five samples in (tap 24: 3 of
+  24).
+- The rise-only trip of FREEZE acts after clipping at -15 dBFS. The step is
+  cut at s + 14 to s + 18 in FREEZE and at s + 14 to s + 23 at the high start
+  gain, and only 1 and 2 of 8 runs stay unclipped there, against 8 of 8 at
+  -25 and at -35 dBFS in both states.
+- At -15 dBFS a leak still clips before a timely cut can act. In RUN 11
+  runs were cut by s + 12 and still clipped one to three samples (for
+  example `protection run 0 -15 6`, cut at s + 11, 3 samples clipped from
+  s + 2).
+- The correlation trip and the isolation estimate cut a converged path on
+  its own wanted signal below full load (0 of 32, 27 by the correlation trip
+  and 5 by the estimate, from sample 22 to 221,073), and at full load seeds 1
+  and 7 are cut by 16.6 dB by the correlation trip at samples 131,373 and
+  83,419.
+- The transmit limit holds five of 16 runs just outside the band, from
+  -1.0 to -3.5 dB below the limit (`limit -15 1`, -3.5 to +0.1 dB).
+- Start-up seeds 6 and 9 take a correlation trip at samples 34,399 and
+  19,651 and end 4.9 and 4.5 dB below the target.
+- The isolation estimate can cut a coupling 6 dB below the margin. The
+  floor of ROUNDS 8 with a coupling of -12 dB should read about -8.1 dB, and
+  one block read -5.95 dB (the planted check above).
+
+The release model at 9 shows that the longer loop alone does not explain the
+field figures. Against the release model at 8 it moves the onsets in RUN and
+the full load by one to eight runs, and it gains in start-up (9 of 10 against
+5) and in ROUNDS 9 to 15. FREEZE, the high start gain, ROUNDS 0 to 7, the
+transmit limit and the cut sizes change only with the field guard.
+
+### Not run
+
+- The RTL guard was not run on these cases, only the model.
+- The canceller window stays at the guard's 24 lags, while the field image
+  has 26 taps. Taps 24 and 25 of a field canceller were therefore not run as
+  taps it can cancel.
+- The release-model column at D_b 9 is from a copy of the model outside the
+  repository, made for this comparison, and is not reproduced by a make
+  target.
+- The saturation trip was not enabled in any case, and the external delay
+  beyond the bulk delay was zero.

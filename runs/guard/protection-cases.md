@@ -338,17 +338,21 @@ the planted check at -12 dB, which then passed against its strict mark.
 - In RUN a new reflector that is not along y is still cut only by the next
   estimate (tap 8: 0 of 24, `protection run 8 -25 1`, no cut by s + 511, 473
   samples clipped from s + 23).
-- In FREEZE and at a high start gain the far taps escape. The first pass of
-  tap 20 to 24 returns 29 to 33 samples after the first unmuted sample, close
-  to the end of FREEZE at 41, and the snap on entering RUN hides any rise
-  that has not fired by then (start, taps 20, 23 and 24: 22 of 72,
-  `protection start 24 -35 2`, no cut by s + 511, 375 samples clipped from
-  s + 132). In FREEZE the same happens from five samples in (tap 24: 3 of
-  24).
-- The rise-only trip of FREEZE acts after clipping at -15 dBFS. The step is
-  cut at s + 14 to s + 18 in FREEZE and at s + 14 to s + 23 at the high start
-  gain, and only 1 and 2 of 8 runs stay unclipped there, against 8 of 8 at
-  -25 and at -35 dBFS in both states.
+- In FREEZE the rise-only trip mostly waits for the second pass of a +10 dB
+  leak. Its threshold is max(RISE, CUT_MIN), and the tested CUT_MIN word
+  holds 10.54 dB (896), while the first pass lifts the transmit power by
+  10.4 dB (11 times), so the 8-sample meter passes the threshold only on an
+  envelope peak. The guard document states that the first pass already
+  passes CUT_MIN. In `protection start 24 -35 2` the first pass returns at
+  s + 33, the rise reaches 780 (9.2 dB) against 896, and the path enters RUN
+  at s + 39, where the snap sets the rise to zero and the looks need the
+  correlation. Nothing cuts by s + 511, and 375 samples clip from s + 132.
+  At the high start gain taps 20, 23 and 24 pass 22 of 72, and in FREEZE
+  tap 24 passes 3 of 24.
+- For the same reason the step is cut at s + 14 to s + 18 in FREEZE and at
+  s + 14 to s + 23 at the high start gain, on the second pass. At -15 dBFS
+  only 1 and 2 of 8 runs stay unclipped there, against 8 of 8 at -25 and at
+  -35 dBFS in both states.
 - At -15 dBFS a leak still clips before a timely cut can act. In RUN 11
   runs were cut by s + 12 and still clipped one to three samples (for
   example `protection run 0 -15 6`, cut at s + 11, 3 samples clipped from

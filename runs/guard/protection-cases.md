@@ -318,6 +318,7 @@ to 9. The third is the field guard at c11b831.
 | `make model-test` at c11b831 | 176 passed, 10 xfailed, 1,059 deselected | 113 s |
 | quick subset of this file at c11b831 | 75 passed, 6 xfailed | 19 s |
 | release model at D_b 9, the file as a script | 208 of 1,130 cases pass | 125 s |
+| `make guard-protection-lists` at 5c4e685 | both lists unchanged | 136 s |
 
 The runs used four processes. The 537 passes are the 528 cases, the check
 that every listed miss is a case, the three BULK_DELAY tests and five

@@ -667,8 +667,8 @@ this table.
        18 dB against the 16.54 dB of the fields, a cut of 31 dB against
        CUT_MAX, 85.03 against 85.04 per dB).
      - low
-     - The guard document gives 85.04. The figures of the schedule document
-       are listed.
+     - The guard document gives 85.04, and the schedule document 16.5 dB
+       and cuts of 31 dB in all.
      - None.
    * - 74
      - The 26-tap field image does not leave nextpnr's strict legalisation on

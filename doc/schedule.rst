@@ -114,7 +114,7 @@ k_mu   Memory   c00, D_b 9,     c04, D_b 9,     c07, D_b 9,     c12, D_b 40,
 
 The rule asks for k_mu = 5 at half load and k_mu = 1 at full load. k_mu = 5 is
 K_FAST of the campaign word, so FOLLOW would have nothing left to do at level
-zero, where the step down of c08 needs it after a cut of 31 dB. We set the
+zero, where the step down of c08 needs it after cuts of 31 dB in all. We set the
 floor to k_mu = 4, which is 0.6 dB short of the rule at half load and
 D_b = 9. FOLLOW then still raises the step by one octave at level zero and by
 K_SLOW - 4 octaves once the step has settled. Floors of 2, 3, 4 and 5 were
@@ -141,7 +141,7 @@ below the half octave of GAIN_TARGET. In gain this means:
   fall between the two restarts it when it crosses two boundaries.
 * Any move that ends two or more half octaves below the target restarts it.
 
-Every cut of the correlation trip is CUT_MIN + MARGIN (18 dB with the
+Every cut of the correlation trip is CUT_MIN + MARGIN (16.5 dB with the
 campaign's settings) or more and every saturation cut 12 dB or more, so both
 still restart the schedule. A cut after an isolation estimate or by the
 transmit limit can be arbitrarily small, and near the target it is a trim

@@ -18,20 +18,21 @@ upgrade, the build flow, the verification plan and the design review table.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: lint, model tests, every unit testbench, the top-level testbench on short frames, the pin checks, synthesis of the whole design packed into the device, the flow tests and the planted bugs |
+| `make test` | the test command: lint, model tests, every unit testbench, the top-level testbench on short frames with the short early-wander closed loop, the pin checks, synthesis of the 26-tap field image packed into the device, the flow tests, the flash-image and upgrade checks and the planted bugs |
 | `bash .ci/run` | installs what the tests use and runs `make test` target by target |
-| `make full` | every full-size result of the release from committed files and an empty build: synthesis, place and route on four seeds, the bitstream and flash image with its boot cases, the release campaign, the full-length and closed-loop runs, the sign-off simulations and the units out of context, judged together in `build/full/summary.txt` |
-| `make field` | the 26-tap field image, built after the release and not part of `make full` |
-| `make sim-full` | the full-length top-level run in Verilator (20 ms per path) |
-| `make model-targets`, `make model-release` | the convergence campaign on the bit-exact model, and the same with the release settings on two signal draws and the restart |
-| `make image`, `make release-image` | the dual-boot flash image from the golden and field bitstreams, and the same from the packed design with the boot model's cases |
-| `make boot-test` | the boot model on 17 flash states of a stand-in image (part of `make test`) |
+| `make golden` | the release 1.0 bitstream (the golden image) rebuilt from the files of the release commit alone and kept only if its SHA-256 equals the one in `flow/golden.csv` |
+| `make field-full` | every full-size result of the 26-tap field image from committed files and an empty build: field synthesis, place and route on four seeds and the field bitstream, the golden rebuild and the dual-boot flash image with its boot cases, the 26-tap campaign, the full-length and closed-loop runs, the sign-off simulations and the units out of context, judged together in `build/full-field/summary.txt` |
+| `make field`, `make field-image` | the field image on four seeds and its bitstream; the dual-boot flash image with the field image at 0 and the hash-checked golden image, with the 17 boot cases |
+| `make full` | the same full-size runs for the 24-tap configuration of the present sources. Since the field changes it no longer rebuilds the release bitstream, which `make golden` does |
+| `make sim-full`, `make sim-closed-full`, `make sim-closed-wander` | the full-length top-level run in Verilator (20 ms per path), the closed-loop runs at D_b = 9 and 40, and the closed loop with early wander; `TAPS=26 IMAGE=1` builds the field configuration |
+| `make model-field`, `make model-release` | the convergence campaign on the bit-exact model at 26 taps (both signal draws and the restart), and at both tap counts with the release settings |
+| `make guard-protection` | every model case of the guard's protection in each state of a path, with the listed misses |
 | `make coverage`, `make sim-x`, `make sim-gate-flat`, `make sim-gate-flat-planted` | line coverage, the four-state run, the netlist smoke test and its planted copy that must fail |
-| `make sim-closed-full` | the closed-loop top-level runs of 20 ms per path at D_b = 8 and 40 |
 
 Build products go to `build/`, which is not committed. The tools are yosys,
 nextpnr-ecp5, ecppack, ecpmulti, Icarus Verilog, Verilator and Python 3 with
-numpy and pytest.
+numpy and pytest. `make golden` needs the history of the repository, because
+it extracts the release commit.
 
 ## Status
 
@@ -85,8 +86,9 @@ figure.
    loop multiplier); seed 7 keeps 0.06 ns on clk_cxl, and seed 8
    misses it by 0.39 ns behind one route of 2.61 ns across 51 columns in the
    tick logic of path 0's `rx_align`, which the pinned `phase_vec` at the pad
-   stretches towards the canceller. A register after `phase_sync` would shorten
-   that path at one cycle of latency and was not tried. Closure took eight
+   stretches towards the canceller. The field sources put a register after
+   `phase_sync` there at no cost in latency (cdaf3c1), which has not been
+   routed. Closure took eight
    rounds: a floorplan that keeps each path's multipliers together (b90dbe4,
    99.04 to 107.12 MHz), the handoff and sampler fixes (9acc0fd), the rewritten
    guard (a293973), the registered step size (d0bf500), the registered
@@ -116,9 +118,14 @@ figure.
    since 90fff44 gave the estimate's shifters their own copy of the scale
    shift (`runs/guard/ooc-timing.rst`).
 4. Multipliers: 23 per canceller (25 at 26 taps) against 22 (24) in the
-   architecture, because the error loop and gain need a fifth multiplier in
-   the current schedule. At 24 taps the solvers take the eight spare
-   multipliers for their normalization products, so the image uses all 156.
+   architecture, because the error loop and gain need a fifth multiplier in the
+   current schedule. At 24 taps the solvers take the eight spare multipliers
+   for their normalization products, so the image uses all 156. At 26 taps
+   those products would need 164 multipliers, so the field image builds them in
+   LUTs, about 2,500 LUT4 for the four solvers, and still uses all 156. The
+   four-multiplier error loop sketched in the canceller document would free
+   four and moving the guard's multiplier into the canceller's free slots the
+   other four; neither was built (runs/solver/area-3.rst).
 5. The convergence targets are missed after three attempts. With the
    step-size schedule, 17 of 20 runs with a bulk delay of 40 or more meet all
    three segments. c12 (D_b 40, half load) misses on both draws, because the
@@ -141,32 +148,41 @@ figure.
 7. With a step size below one, the GSFAP update diverges on OFDM with deep
    spectral nulls unless delta loads the diagonal. The loading is absolute,
    so its effect depends on the transmit level.
-8. The guard's fast trip acts only on a rise of the residual along the echo
-   estimate. A new reflector at taps 12 to 15 with a loop gain of +10 dB was
-   neither cut nor muted and clipped 22 to 42 samples later in the model.
-   Its bound is sample s + 12 of a leak's onset, and at -15 dBFS 3 of 8 runs
-   clipped before the cut. Nothing protects the path while it is in FREEZE
-   or while its taps are cleared, so a GAIN_START above the isolation clips.
-   The isolation estimate reads a band-limited wanted signal as coupling
-   (gain 15 to 45 dB below target at 7 to 30% occupied bandwidth), needs
-   405 us at ROUNDS = 8, and with ROUNDS of 2 to 6 and the documented 6 dB
-   margin cuts a cancelled path. The transmit limit overcuts to -23.7 dBFS
-   against -20 dBFS, and a cut of 1 or 2 can raise the gain by one LSB. In the
-   model a false correlation trip at start-up occurs on 5 of 10 seeds (an
-   expected failure of the model tests). These come from the review of the
-   redesigned guard (`doc/design_review.rst`, rows 29, 31 and 35) and were run
-   as model probes only.
+8. The guard's protection is incomplete. In the field sources 528 of the 1,130
+   model cases of `make guard-protection` pass, against 194 on the release
+   model (`runs/guard/protection-cases.md`). Fixed there: ROUNDS is clamped to
+   8 to 10, no cut raises the gain, the transmit limit restarts its meter after
+   a cut, and a rise trips in FREEZE and with a start gain above the isolation
+   (106 and 107 of 216 onsets pass). Still open: the fast trip acts only on a
+   rise along the echo estimate, so a new reflector at a tap where the settled
+   path has little energy, or with cleared taps, is cut only by the next
+   isolation estimate and clips first (cleared taps 0 of 216, tap 8 in RUN 0 of
+   24). A FREEZE trip at the tested CUT_MIN often waits for the second pass,
+   and a tap at 21 or later cannot be cut before FREEZE ends. At -15 dBFS the
+   first pass of a +10 dB leak reaches the rails at s or s + 1, before any
+   decision can act on s + 2. The isolation estimate correlates with the
+   canceller's own regressors, so a reflector just outside the window reads at
+   the floor. Below full load the wanted signal still trips or cuts a converged
+   path (0 of 32 hold the gain), and at full load two of eight seeds trip;
+   start-up trips on 2 of 10 seeds. After a step the transmit limit overshoots
+   for about 1,100 samples, and 5 of 16 limit runs end just outside 1 dB. The
+   step bound of s + 12 is missed on two of six seeds with the loop at nine
+   samples. No unit case reaches a look where the share test alone decides. The
+   protection cases run on the model with a frozen canceller only, not on the
+   RTL. These come from the review of the field guard (`doc/design_review.rst`,
+   rows 29, 31, 35 and 60 to 73).
 9. The look-ahead core saturates w1 and w2 at 18 bits, which strongly coloured
    input with a small delta reaches (up to 36,434 LSB off the exact sweep),
    and differs from the exact sweep by up to 8.5 LSB on some streams without
    saturation. At the release delta of 2^30 w stayed below 13.3 bits. The
    core is not in the image.
-10. The minimum bulk delay of 8 holds only if a sample counts as sent once its
-    first bit has left the pins. For the last bit, the echo of a frame can be
-    due before the frame has left at D = 8 after early wander
-    (`make sim-closed-wander` fails, 1,712 of 1,943 echoes on path 0), and D = 9
-    passes. Neither the clamp of BULK_DELAY nor the early wander tolerance was
-    changed (`runs/tb/closed-loop.rst`).
+10. Release 1.0, the golden image, clamps BULK_DELAY at 8. There the echo of a
+    frame can be due before its last bit has left the pins after early wander
+    (1,712 of 1,943 echoes on path 0 in `make sim-closed-wander` of release
+    1.0). The field sources clamp at 9, derived in the latency document from the
+    last bit, and `make sim-closed-wander` and its short copy in CI pass there
+    (`runs/tb/closed-loop.rst`). The shortest-delay campaign cases at 9 miss as
+    at 8 (`runs/model/shortest-bulk-delay-9.md`).
 11. nextpnr models the pads without delay and the primary clock network as
     0 ns, so the routed receive and transmit figures only show that every lane
     sits in the IOLOGIC beside its pad on its own port's clock. The insertion
@@ -250,13 +266,16 @@ figure.
     of the netlist smoke test ran on the flattened netlist of 60670a9
     (`make sim-gate-flat-planted`, caught on path 0), but
     `make sim-gate-planted` was not rerun on the hierarchical netlist.
-24. The schedule takes its settings through a register, its step-size
-    candidates take two registers each (since 89e3a7d), and
-    between stages D its step-size register follows the registered stay
-    candidate, so a write of MU_SHIFT or GAIN_TARGET reaches the candidates
-    three clk_cxl edges later and the register between stages four edges
-    later. The unit testbench gives the settings four edges before the first
-    tick and starts ticking three edges after a reset.
+24. The schedule takes its settings through a register, its step-size candidates
+    take two registers each (since 89e3a7d), and between stages D its step-size
+    register follows the registered stay candidate, so a write of MU_SHIFT or
+    GAIN_TARGET reaches the candidates three clk_cxl edges later and the
+    register between stages four edges later. A write in cycles 3 to 7 after the
+    tick therefore mixes old and new settings for one sample, which the model
+    does not follow. The unit testbench gives the settings four edges before the
+    first tick and starts ticking three edges after a reset, but the receive
+    alignment can tick in the first slot after a release (rows 69 and 70 of the
+    design review).
 25. yosys's ABC9 pass reports an abort of ABC's `&mfs` step (an assertion in
     `Abc_LitIsCompl`) on the whole design at eb5c315 and 60670a9, after ABC
     has written its mapped netlist; yosys reads that netlist and goes on with
@@ -280,3 +299,36 @@ figure.
     4.07 ns, where nextpnr passes the clock at 169.15 MHz. Since 7c69a66 the
     seed summary fails a run with any endpoint over its bound in that report;
     place and route 7 ran before that rule.
+28. The step-size schedule of the field sources keeps FOLLOW at k_mu of 4 or
+    more and does not restart on a trim near the target. The half-loaded D_b = 9
+    cases c00 and c04 keep 9.4 dB or more instead of falling to about 0 dB, but
+    no campaign draw is free of clipped transmit samples: 30 of 80 runs clip
+    against 27 with the release rules, c11 and c14 at the end of a gain ramp,
+    where the counter of the schedule runs between the rises of the gain word
+    (`runs/model/schedule-after-cut.md`, on the guard model of release 1.0). The
+    floor's derivation asks for 5 at half load, and rests on a premise that the
+    review could not confirm (rows 66 and 67). The schedule alone reaches 145.75
+    MHz out of context (`make schedule-ooc`, seed 1), its residual rise test
+    being the worst path, as before the change (147.82 MHz).
+29. The canceller alone missed 164 MHz on one seed per tap count after the short
+    compares of d31d224 (163.64 MHz at 24 taps on seed 1, 159.52 MHz at 26 taps
+    on seed 3), in logic that the change did not touch; the spread between seeds
+    (up to 5.3 MHz) is larger than the margin (`runs/canceller/area.rst`). Unit
+    figures of the whole-design synthesis move by a few hundred LUT4 when
+    another unit changes.
+30. The field flash image has only been built with the release bitstream in the
+    field slot, since no 26-tap bitstream exists. `make upgrade-test` in CI
+    sends 63 of 7,532 pages through the flash engine of the release control
+    block and copies the rest into the flash model; `make field-upgrade` sent
+    all 8,989 pages of a release-size image. The upgrade runs with clk_cxl held
+    low, and the flash model programs and erases far faster than a real part.
+    The BUILD check of the netlists reads the parameters in the yosys log, not
+    the gates of the read path. `make golden` needs the release commit in the
+    clone (`runs/ctl/image.rst`).
+31. The wrap edge of the receive alignment is kept while 45 degrees from the
+    arrival but replaced only when closer than 90 degrees, so a kept edge can
+    sit 0.02 ns from the arrival with 0.25 ns of jitter. A second BULK_DELAY
+    write within the pending window, the clamp of bulk_delay during reset, the
+    reset values of the status words and the event kind after a slip that resets
+    the path are not specified, and a quadrupled GAIN_TARGET blinds the steady
+    test for about 228 samples (rows 68 and 71).

@@ -110,13 +110,19 @@ figure.
    path, and with it the design needs 84,876 of 83,640 logic cells. The image
    therefore keeps the serial core, which meets clk_slv on the routed device
    with 0.11 to 0.90 ns to spare on the four seeds of 5067048 (item 1).
-3. The units are over the requirement's estimates: per path the canceller
-   takes 6,101 LUT4 against 5,000, the serial solver 4,855 against 2,600 and
-   the guard 4,094 against 900, with the guard's aim of about 2,000 missed
-   (synthesis of the release run, `runs/flow/release-run.rst`). The guard
-   alone reaches 164 MHz on all three seeds (178.16, 169.92 and 170.94 MHz),
-   since 90fff44 gave the estimate's shifters their own copy of the scale
-   shift (`runs/guard/ooc-timing.rst`).
+3. The units are over the requirement's estimates. In release 1.0 per path the
+   canceller takes 6,101 LUT4 against 5,000, the serial solver 4,855 against
+   2,600 and the guard 4,094 against 900 (synthesis of the release run,
+   `runs/flow/release-run.rst`). In the field image at 26 taps the canceller
+   takes 6,601, the solver 5,464 (its normalization products in LUTs, item 4)
+   and the guard 3,781 (field synthesis of the `make field-full` run on
+   811a2a7). The guard's aim of about 2,000 is missed after three changes
+   (4,115, then 3,827 with the transmitted sample correlated, then 3,809 with
+   2,681 flip-flops instead of 3,154): multiplier B and its operand selects
+   take 570 of it, and the twelve real products of each sample do not fit the
+   eight slots of its one MULT18X18D (`runs/guard/area-redesign.rst`). The
+   guard alone reaches 168.21, 169.84 and 170.74 MHz on seeds 1 to 3 at
+   8d020b6.
 4. Multipliers: 23 per canceller (25 at 26 taps) against 22 (24) in the
    architecture, because the error loop and gain need a fifth multiplier in the
    current schedule. At 24 taps the solvers take the eight spare multipliers
@@ -210,22 +216,23 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image fills 93 to 94% of the logic cells (78,631 at
-    d0bf500, 78,585 at 60670a9, 78,588 on the release RTL with 74,304 LUT4),
-    and three attempts have not placed it. The static placer stayed in its
-    final legalisation for more than an hour at d0bf500, nextpnr's heap
-    placer at 60670a9 gave up on a flop of the canceller after 10,001
-    attempts ("Unable to find legal placement"), and on the release RTL
-    neither the static placer (more than 95 minutes) nor the heap placer
-    without a placement timeout (more than 70 minutes) left its legalisation
-    (`runs/flow/field-placement.rst`). The control sets hardly differ from
-    the 24-tap image (1,047 against 1,019), so the likely limit is density,
-    and the field image has no timing. It needs fewer logic cells, for
-    which the guard (4,094 LUT4 per path against an estimate of 900) is the
-    largest margin. The look-ahead core at 26 taps was
-    timed alone on one seed (125.98 MHz). `solver_core` and `solver_serial`
-    work only for TAPS from 4 to 31 and `control` up to 255; elaboration fails
-    outside those ranges.
+17. The 26-tap field image is not placed. Its synthesis in the `make field-full`
+    run on 811a2a7 gives 72,106 LUT4 and 59,215 flip-flops in 76,008 of 83,640
+    logic cells (91%), against 72,507 (86%) for the placed release. Three design
+    changes (the smaller guard, the canceller and solver at 26 taps made
+    smaller, and the guard's histories and settings copies out of flip-flops)
+    brought it down from 78,588 (94%), and the static placer still stayed in its
+    strict legalisation on every seed tried, as did the heap and the
+    simulated-annealing placers and a run without the floorplan
+    (`runs/flow/field-placement.rst`). The legaliser places single flops last,
+    and each needs a half tile whose clock and LSR match its own, which at 91%
+    it does not find. The two tail taps add about 2,050 LUT4 and the solvers'
+    normalization products in LUTs about 2,500, which the guard's savings do not
+    make up. The field image therefore has no timing, no bitstream and no
+    dual-boot image of its own. The look-ahead core at 26 taps was timed alone
+    on one seed (125.98 MHz). `solver_core` and `solver_serial` work only for
+    TAPS from 4 to 31 and `control` up to 255; elaboration fails outside those
+    ranges.
 18. The crossing check bounds related clocks with the insertion delays, the
     setup time and an assumed skew of 0.15 ns per global clock, which was not
     measured. Hold within one global clock rests on nextpnr's zero-delay model

@@ -315,3 +315,13 @@ the table above.
 CI on a clean clone of 9451bd2, which adds only documents and the list of
 known misses of the full-size run to a1e08da, passed all 22 targets in 438 s
 with an empty HOME.
+
+CI on a clean clone of 7c9a6c7, the field sources, with an empty HOME passed
+all 26 targets in 623 s beside the field sign-off run (``make field-full``).
+The four new targets are ``field-image-test``, ``upgrade-test``,
+``ctl-build-reg`` and ``sim-closed-wander-short``, and ``fit`` now packs the
+26-tap field netlist. The longest were the planted bugs (619 s), the upgrade
+written through the release control block (493 s) and ``fit`` (354 s), which
+run beside the others. A first clone of 38d981a had failed ``model-test``:
+the protection cases were still written for the guard of release 1.0, and
+their harness stopped on the field guard's longer hold at D_b = 9.

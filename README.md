@@ -74,7 +74,7 @@ and has never been placed. Nothing has been loaded on a device.
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | 26-tap field image | synthesized, packs, not placed after three attempts | on the release RTL (a1e08da) 74,304 LUT4, packed into 78,588 of 83,640 logic cells (93%); the static placer stayed in its strict legalisation for more than 95 minutes and the heap placer without a placement timeout in its first legalisation for more than 70 minutes (`runs/flow/field-placement.rst`). Earlier the heap placer gave up on a flop after 10,001 attempts at 60670a9 (`runs/flow/place-and-route-7.rst`), and the static placer stayed in its final legalisation for more than an hour at d0bf500 (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 22 passed, 0 failed and no known misses on a clean clone of a1e08da with an empty HOME, in 8.1 minutes (483 s) beside the four place-and-route runs of the release run (`runs/tb/top-level.rst`) |
+| CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of 7c9a6c7 (the field sources) with an empty HOME, in 10.4 minutes (623 s) beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 ## Known issues
 

@@ -113,8 +113,8 @@ floorplan step (78,272 cells). The heap placer needed 491 s for its first
 analytical iteration and was stopped, and the simulated-annealing placer
 stopped placing at 119,500 of 137,663 cells in its initial placement. On
 trial2 seeds 2, 5, 7 and 8 stayed in strict legalisation for more than ten
-minutes, where the release's whole placement took 829 s; seed 5 was left
-running.
+minutes, where the release's whole placement took 829 s, and seed 5 was
+stopped after 87 minutes in it.
 
 Cause
 -----

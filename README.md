@@ -36,21 +36,34 @@ it extracts the release commit.
 
 ## Status
 
-This is release 1.0 of the 24-tap image. `make full`, run as one target on a
-clean clone of a1e08da from an empty build, rebuilt every full-size result in
-6,153 s (`runs/flow/release-run.rst`). The committed seed 5 and seeds 4 and 7
-meet every clock, hold and the crossing check, seed 8 misses clk_cxl by
-0.39 ns, the bitstream packs and the dual-boot image passes its 17 boot cases.
-The RTL is that of 89e3a7d and the place-and-route inputs are those of
-5067048, and every figure of place and route 9 and of the sign-off runs came
-out the same, the bitstream bit for bit. Later commits change only documents,
-one comment in `mk/model.mk` and the list of known misses of the full-size run.
+Release 1.0 of the 24-tap image is the golden image. `make full`, run as one
+target on a clean clone of a1e08da from an empty build, rebuilt every
+full-size result in 6,153 s (`runs/flow/release-run.rst`). The committed
+seed 5 and seeds 4 and 7 meet every clock, hold and the crossing check, seed
+8 misses clk_cxl by 0.39 ns, the bitstream packs and the dual-boot image
+passes its 17 boot cases. Its bitstream (SHA-256 d421e989...e48dee,
+`flow/golden.csv`) is rebuilt from the files of that commit alone by `make
+golden`, which the field sign-off run did with the same hash.
 
-Figures come from that run unless a row names another record. What stays open
-is in the known issues: the convergence targets at bulk delays of 24 or less
-and in two long-delay cases, thin routed margins, the units' sizes against
-their estimates, and the 26-tap field image, which is built after the release
-and has never been placed. Nothing has been loaded on a device.
+The sources now carry the 26-tap field image: a smaller guard with a trip in
+FREEZE, ROUNDS clamped to 8 to 10, no cut that raises the gain and a transmit
+limit that restarts its meter, a step-size schedule with a floor in FOLLOW
+and no restart on small trims, BULK_DELAY clamped at 9, a register after
+`phase_sync` in `rx_align`, the top-level testbench at either tap count, the
+field flow on four seeds and a dual-boot flash image that refuses any golden
+bitstream but the release's. `make field-full` ran from a clean clone of
+811a2a7 (`runs/flow/field-run.rst`). The field image synthesizes into 91%
+of the logic cells but is not placed: nextpnr stayed in its strict
+legalisation on all four seeds, so the field release is not closed and has
+no timing, bitstream or flash image of its own (known issue 17). Apart from
+the seeds, the pack and the flash image, which need a placed image, and the
+canceller alone on one seed at 163.80 MHz, every job of that run passed or
+was a listed miss. Commits after 811a2a7 change only tests, documents and
+the list of known misses of the field run. Nothing has been loaded on a
+device.
+
+The first table gives release 1.0, with the figures of its release run unless
+a row names another record; the second the field image.
 
 | Requirement | State | Figure and run |
 |---|---|---|
@@ -72,9 +85,26 @@ and has never been placed. Nothing has been loaded on a device.
 | Smoke test on the synthesized netlist | met | flattened netlist that the release run placed: traffic and host reset cases, every pin record and register access equal to the RTL's from power-up; a copy with one transmit output inverted fails (`make sim-gate-flat`, `make sim-gate-flat-planted`, `runs/tb/netlist-smoke.rst`) |
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
-| 26-tap field image | synthesized, packs, not placed after three attempts | on the release RTL (a1e08da) 74,304 LUT4, packed into 78,588 of 83,640 logic cells (93%); the static placer stayed in its strict legalisation for more than 95 minutes and the heap placer without a placement timeout in its first legalisation for more than 70 minutes (`runs/flow/field-placement.rst`). Earlier the heap placer gave up on a flop after 10,001 attempts at 60670a9 (`runs/flow/place-and-route-7.rst`), and the static placer stayed in its final legalisation for more than an hour at d0bf500 (`runs/flow/place-and-route-5.rst`) |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
 | CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of 7c9a6c7 (the field sources) with an empty HOME, in 10.4 minutes (623 s) beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+
+Field image (26 taps), from the `make field-full` run on 811a2a7 unless a row
+names another record:
+
+| Requirement | State | Figure and run |
+|---|---|---|
+| Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
+| Whole design at 26 taps, real pins and I/O cells | synthesized, packs, not placed | 72,106 LUT4, 59,215 flip-flops, 76,008 of 83,640 logic cells (91%), 156 of 156 multipliers, 161 block RAMs; CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | not met after three design changes | seeds 5, 4, 7 and 8 stopped after 5,400 s in the static placer's strict legalisation; earlier seeds and placers in `runs/flow/field-placement.rst`; known issue 17 |
+| Dual-boot image with the field image at 0 and the golden image | built on the release bitstream only | 17 boot cases pass with the release bitstream in the field slot and the hash-checked golden slot (`runs/ctl/image.rst`); the upgrade is written by the flash engine of the release control block (`make field-upgrade` on a release-size image, 8,989 pages, boots the field slot) |
+| BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
+| Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
+| Line coverage, four-state run, netlist smoke test | met | 2,813 of 2,860 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
+| Units alone at 26 taps | guard met, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz; canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 101.74 to 103.92 MHz against 123 |
+| Convergence campaign at 26 taps | not met | 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0), none with 24 or less; 13 of 40 runs clip 28 transmit samples in all; every restart within 10.40 ms |
+| Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
+| Guard protection in every state | partly met | 528 of 1,130 model cases pass against 194 on the release model (`runs/guard/protection-cases.md`); known issue 8 |
+| Guard of about 2,000 per path | not met after three changes | 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops (`runs/guard/area-redesign.rst`) |
 
 ## Known issues
 
@@ -224,9 +254,10 @@ figure.
     brought it down from 78,588 (94%), and the static placer still stayed in its
     strict legalisation on every seed tried, as did the heap and the
     simulated-annealing placers and a run without the floorplan
-    (`runs/flow/field-placement.rst`). The legaliser places single flops last,
-    and each needs a half tile whose clock and LSR match its own, which at 91%
-    it does not find. The two tail taps add about 2,050 LUT4 and the solvers'
+    (`runs/flow/field-placement.rst`), and so did seeds 5, 4, 7 and 8 of the
+    field sign-off run, each stopped after 5,400 s (`runs/flow/field-run.rst`).
+    The likely cause: the legaliser places single flops last, each needs a half
+    tile whose clock and LSR match its own, and at 91% it finds none. The two tail taps add about 2,050 LUT4 and the solvers'
     normalization products in LUTs about 2,500, which the guard's savings do not
     make up. The field image therefore has no timing, no bitstream and no
     dual-boot image of its own. The look-ahead core at 26 taps was timed alone
@@ -319,7 +350,8 @@ figure.
     being the worst path, as before the change (147.82 MHz).
 29. The canceller alone missed 164 MHz on one seed per tap count after the short
     compares of d31d224 (163.64 MHz at 24 taps on seed 1, 159.52 MHz at 26 taps
-    on seed 3), in logic that the change did not touch; the spread between seeds
+    on seed 3), in logic that the change did not touch. In the field sign-off
+    run seed 1 at 26 taps reached 163.80 MHz; the spread between seeds
     (up to 5.3 MHz) is larger than the margin (`runs/canceller/area.rst`). Unit
     figures of the whole-design synthesis move by a few hundred LUT4 when
     another unit changes.

@@ -162,21 +162,23 @@ figure.
    four-multiplier error loop sketched in the canceller document would free
    four and moving the guard's multiplier into the canceller's free slots the
    other four; neither was built (runs/solver/area-3.rst).
-5. The convergence targets are missed after three attempts. With the
-   step-size schedule, 17 of 20 runs with a bulk delay of 40 or more meet all
-   three segments. c12 (D_b 40, half load) misses on both draws, because the
-   closed-loop bias of its half-loaded signal follows the memory of the update
-   and none of the schedule words tried leaves it a margin. c15 (D_b 480)
-   misses its start on one draw after a correlation trip of the guard at
+5. The convergence targets are missed after three attempts. In release 1.0,
+   with the step-size schedule, 17 of 20 runs with a bulk delay of 40 or more
+   meet all three segments. c12 (D_b 40, half load) misses on both draws,
+   because the closed-loop bias of its half-loaded signal follows the memory of
+   the update and none of the schedule words tried leaves it a margin. c15 (D_b
+   480) misses its start on one draw after a correlation trip of the guard at
    17.4 ms at 37 dB of ERLE, which is probably a false trip on the wanted
    signal. Every case with a bulk delay of 24 or less stays at or under its
-   bias bound (22.6 dB at D_b = 8, 25.3 dB at 12, 29.5 dB at 24). With the
-   schedule's FOLLOW the half-loaded D_b = 8 cases c00 and c04 fall to about
-   0 dB after a guard cut, because FOLLOW holds k_mu at 0 and the update then
-   learns the wanted signal, and c00 clipped 157 transmit samples on one draw.
-   The schedule needs a lower bound on k_mu there, and none was tried. The
-   schedule also restarts on any gain move across a half-octave boundary, so a
-   0.6 dB guard trim can send it back to k_fast.
+   bias bound (22.6 dB at D_b = 8, 25.3 dB at 12, 29.5 dB at 24), and there the
+   half-loaded cases c00 and c04 fell to about 0 dB after a guard cut, because
+   FOLLOW held k_mu at 0. On the field sources at 26 taps (`make model-field`
+   in the field sign-off run, `runs/flow/field-run.rst`) only 14 of the 20
+   long-delay runs meet all three segments (c12 misses on both draws,
+   c03, c05, c09 and c15 on one), none with 24 or less, and 13 of 40 runs clip 28 transmit
+   samples in all, so the campaign is not free of clipping (item 28). The
+   change of the guard and of the schedule together lost three long-delay runs,
+   and which of the two did was not separated.
 6. The second campaign ran first on the look-ahead sweep, which is not the
    sweep of the image. Both seeds were rerun on the serial sweep of the image
    and every case kept its verdict (`runs/model/targets-second-campaign.md`).

@@ -325,3 +325,7 @@ written through the release control block (493 s) and ``fit`` (354 s), which
 run beside the others. A first clone of 38d981a had failed ``model-test``:
 the protection cases were still written for the guard of release 1.0, and
 their harness stopped on the field guard's longer hold at D_b = 9.
+
+CI on a clean clone of c9cec38, which adds tests, documents and the field
+run's list of known misses to 7c9a6c7, passed all 26 targets in 629 s with an
+empty HOME.

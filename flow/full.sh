@@ -25,16 +25,8 @@ release)
         "coverage:coverage"
         "sim-x:sim-x"
     )
-    for seed in 1 2 3 4; do
-        groups+=("canceller-ooc-$seed:canceller-ooc:CXL_SEED=$seed")
-    done
-    for seed in 1 2 3; do
-        groups+=("guard-ooc-$seed:guard-ooc:GUARD_SEED=$seed")
-    done
-    for seed in 1 2 3 4; do
-        groups+=("solver-ooc-$seed:solver-ooc:SLV_SEED=$seed")
-        groups+=("solver-ooc-lookahead-$seed:solver-ooc-lookahead:SLV_SEED=$seed")
-    done
+    unit=""
+    lookahead=1
     ;;
 field)
     # The golden rebuild runs beside the field seeds, and the dual-boot image
@@ -53,21 +45,28 @@ field)
         "coverage:coverage:$taps"
         "sim-x:sim-x:$taps"
     )
-    for seed in 1 2 3 4; do
-        groups+=("canceller-ooc-field-$seed:canceller-ooc-field:CXL_SEED=$seed")
-    done
-    for seed in 1 2 3; do
-        groups+=("guard-ooc-$seed:guard-ooc:GUARD_SEED=$seed")
-    done
-    for seed in 1 2 3 4; do
-        groups+=("solver-ooc-field-$seed:solver-ooc-field:SLV_SEED=$seed")
-    done
+    unit="-field"
+    lookahead=0
     ;;
 *)
     echo "flow/full.sh: unknown image '$IMAGE', expected release or field" >&2
     exit 2
     ;;
 esac
+
+# UNITS OUT OF CONTEXT
+# The canceller and solver targets of the field image carry its suffix; the
+# guard does not depend on the tap count.
+for seed in 1 2 3 4; do
+    groups+=("canceller-ooc$unit-$seed:canceller-ooc$unit:CXL_SEED=$seed")
+done
+for seed in 1 2 3; do
+    groups+=("guard-ooc-$seed:guard-ooc:GUARD_SEED=$seed")
+done
+for seed in 1 2 3 4; do
+    groups+=("solver-ooc$unit-$seed:solver-ooc$unit:SLV_SEED=$seed")
+    [ "$lookahead" -eq 1 ] && groups+=("solver-ooc-lookahead-$seed:solver-ooc-lookahead:SLV_SEED=$seed")
+done
 
 list_jobs() {
     local group job

@@ -678,5 +678,8 @@ this table.
      - Three design changes: the guard made smaller, the canceller and solver
        at 26 taps made smaller, and the guard's histories and settings
        copies taken out of flip-flops. Listed in the known issues with the
-       best figure.
-     - Field place and route (``runs/flow/field-placement.rst``).
+       best figure. The release RTL made as dense with the solvers'
+       normalization products in LUTs stalls at 90% and places on one of two
+       seeds at 87% and 88%, so about 1,600 to 3,500 logic cells must go.
+     - Field place and route and ``flow/density_probe.sh``
+       (``runs/flow/field-placement.rst``).

@@ -91,6 +91,10 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   default), because the field image has stayed in the placer's
   legalisation for hours. A stopped seed leaves exit status 124 in
   ``nextpnr.status`` and fails in ``flow/seeds.py`` like any other.
+- ``flow/density_probe.sh`` places the release RTL with the normalization
+  products of one to four solvers in LUTs, to see at which density the
+  placer's legalisation stalls (``runs/flow/field-placement.rst``). It is a
+  probe outside ``make full`` and needs the history of the repository.
 - ``FLOW_FLOORPLAN=0`` turns the floorplan off. Those runs go to
   ``build/pnr-<seed>-free/`` so that both can be compared.
 

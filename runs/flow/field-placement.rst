@@ -137,3 +137,110 @@ Not run
   fewer than trial2.
 - The normalization products on multipliers at 26 taps, which needs 164 of
   156 multipliers.
+
+Density with the release RTL
+============================
+
+The stalls above leave open whether the density stops the legaliser or
+something in the field netlist itself. ``flow/density_probe.sh`` tests the
+density alone: it extracts the release commit of ``flow/golden.csv``, builds
+the normalization products of the solvers of the first one, two or four paths
+in LUTs (``SCALE_DSP`` off, the form that the 26-tap image must use), leaves
+everything else as released and places the whole design with the flow of
+that commit. The added cells are real logic of this design: 619, 1,911 and
+3,267 logic cells for one, two and four solvers (the whole-design synthesis
+varies by a few hundred), and about 300 flip-flops per solver::
+
+    sh flow/density_probe.sh <folder> 4 "5 4"   # every solver in LUTs
+    sh flow/density_probe.sh <folder> 2 "5 4"   # paths 0 and 1
+    sh flow/density_probe.sh <folder> 1 "5 4"   # path 0
+
+With two or one path in LUTs the release floorplan keeps the remaining
+products beside their canceller; with all four the field floorplan is used,
+since eight multipliers are then free. We ran the three variants by hand on
+copies of a1e08da with the same change, seeds 5 and 4 side by side, and the
+variant with all four solvers once more through the script (seed 5), which
+gave the same cell counts:
+
+=========================  ============  ======  =========  ========================================
+Solvers with the LUT form  Logic cells   FF      Legaliser  Strict legalisation
+                                                 cells
+=========================  ============  ======  =========  ========================================
+none (release 1.0)         72,507 (86%)  58,219  76,464     passed on seeds 5, 4, 7 and 8
+path 0                     73,126 (87%)  58,514  76,461     seed 4 passed, seed 5 stopped
+                                                            after 38 min in it
+paths 0 and 1              74,418 (88%)  58,810  76,960     seed 5 passed, seed 4 stopped
+                                                            after 38 min in it
+all four                   75,774 (90%)  59,400  77,098     seeds 5 and 4 stopped after 59 min in
+                                                            it, and the script's seed 5 after 36 min
+field image, 811a2a7       76,008 (91%)  59,215  76,035     every seed tried stopped in it
+=========================  ============  ======  =========  ========================================
+
+The two seeds that passed had entered legalisation about six minutes after
+nextpnr started and were routing 13 minutes after the start, when we looked.
+The two that stalled had entered it at the same time. The release's whole
+placement took 829 s.
+
+What this shows
+---------------
+
+- The release RTL itself does not leave strict legalisation at 90% of the
+  logic cells, with nothing of the field sources in it. The stall of the field
+  image is therefore the density, as reasoned before, and not a structure of
+  the field netlist.
+- Between 87% and 88% the outcome depends on the seed: one of two seeds
+  passed at each of 73,126 and 74,418 cells. At 86% all four seeds of the
+  release passed. A field image at about 74,400 logic cells would place on
+  some seeds only, and one near the release's 72,500 on all.
+- The field image at 76,008 needs about 1,600 fewer logic cells to reach the
+  density at which one of two seeds placed, and about 3,500 to reach the
+  release's.
+
+Guard multiplier B on the canceller's free slots
+------------------------------------------------
+
+The largest single part found that could go with every product kept
+bit-exact is the guard's LUT multiplier B, about 570 logic cells per path
+with its operand selects (``runs/guard/area-redesign.rst``). We worked out a
+schedule for it from the RTL. It was not built, simulated or timed.
+
+- The guard's cycle k is the canceller's phase k + 4, since the canceller
+  raises ``tx_strobe`` in phase 4 and the guard's ph[1] follows it. Both
+  lines come from the same tick and reset.
+- The canceller's two gain multipliers take operands in phases 0 and 9 to
+  12 and are free in phases 5, 6 and 7, six real products per sample. Their
+  products also reach the C accumulator between its read and its clear,
+  where it already takes unused products today. The free phase of the loop
+  multipliers would put a select on the e(n) side of their Karatsuba sum and
+  is left alone.
+- Multiplier A pairs the products of adjacent slots (q from the product of
+  slot s and s + 1), yr and yi are scaled one cycle earlier, and P takes pt
+  in cycle 6 instead of 11. The gain multipliers form tr tr and ti ti (pt),
+  tr yi and ti yr (ci) and tr xi_k and ti xr_k (li); A forms cr, py, lr and
+  the readout squares.
+
+================================================  ==========  ======
+Per path, counted by hand                         LUT4 eq.    FF
+================================================  ==========  ======
+B, its selects, phase line and half of q          -570        -144
+q adder with two operand selects                  +76
+registers for the returned products                           +50
+operand registers and selects for the canceller   +48         +24
+wider selects of A and control                    +46         +2
+four operand selects in the canceller             +72         +1
+net                                               about -330  -67
+================================================  ==========  ======
+
+That is about 1,300 logic cells for the four paths, short of the 1,600.
+The canceller's gain operand select is already among its worst paths out of
+context (6.43 to 7.06 ns in ``runs/canceller/area.rst``), so the new sources
+may only sit on the leg away from e(n). The returned li product has no cycle
+to spare, the four-multiplier error loop would need the same free slots, and
+the guard's unit bench would need a model of the canceller's products.
+
+Not run
+-------
+
+- Routing of the probes to the end and their timing: ROUTE_STATE.
+- The field image with a design change of this size; the guard without
+  multiplier B was not built.

@@ -58,8 +58,9 @@ legalisation on all four seeds, so the field release is not closed and has
 no timing, bitstream or flash image of its own (known issue 17). Apart from
 the seeds, the pack and the flash image, which need a placed image, and the
 canceller alone on one seed at 163.80 MHz, every job of that run passed or
-was a listed miss. Commits after 811a2a7 change only tests, documents and
-the list of known misses of the field run. Nothing has been loaded on a
+was a listed miss. Commits after 811a2a7 change only tests, documents, the list of known
+misses of the field run, the flow script's loops and a probe of the placement
+density with the release RTL (`flow/density_probe.sh`). Nothing has been loaded on a
 device.
 
 The first table gives release 1.0, with the figures of its release run unless
@@ -95,7 +96,7 @@ names another record:
 |---|---|---|
 | Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
 | Whole design at 26 taps, real pins and I/O cells | synthesized, packs, not placed | 72,106 LUT4, 59,215 flip-flops, 76,008 of 83,640 logic cells (91%), 156 of 156 multipliers, 161 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | not met after three design changes | seeds 5, 4, 7 and 8 stopped after 5,400 s in the static placer's strict legalisation; earlier seeds and placers in `runs/flow/field-placement.rst`; known issue 17 |
+| Placed and routed, every clock and hold on the committed seed and one other | not met after three design changes | seeds 5, 4, 7 and 8 stopped after 5,400 s in the static placer's strict legalisation; earlier seeds and placers, and the release RTL made as dense (stalls at 90%, one of two seeds placed at 87% and 88%), in `runs/flow/field-placement.rst`; known issue 17 |
 | Dual-boot image with the field image at 0 and the golden image | built on the release bitstream only | 17 boot cases pass with the release bitstream in the field slot and the hash-checked golden slot (`runs/ctl/image.rst`); the upgrade is written by the flash engine of the release control block (`make field-upgrade` on a release-size image, 8,989 pages, boots the field slot) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
@@ -258,10 +259,21 @@ figure.
     simulated-annealing placers and a run without the floorplan
     (`runs/flow/field-placement.rst`), and so did seeds 5, 4, 7 and 8 of the
     field sign-off run, each stopped after 5,400 s (`runs/flow/field-run.rst`).
-    The likely cause: the legaliser places single flops last, each needs a half
-    tile whose clock and LSR match its own, and at 91% it finds none. The two tail taps add about 2,050 LUT4 and the solvers'
-    normalization products in LUTs about 2,500, which the guard's savings do not
-    make up. The field image therefore has no timing, no bitstream and no
+    The cause is the density: the release RTL itself, with the solvers'
+    normalization products in LUTs as at 26 taps (`flow/density_probe.sh`),
+    stayed in strict legalisation at 75,774 logic cells (90%) on seeds 5 and 4
+    for 59 minutes, while at 73,126 (87%) and 74,418 (88%) one of two seeds
+    placed (`runs/flow/field-placement.rst`, Density with
+    the release RTL). The field image needs about 1,600 fewer logic cells to
+    reach the density at which one of two seeds placed and about 3,500 to
+    reach the release's. The two tail taps add about 2,050 LUT4 and the
+    solvers' normalization products in LUTs about 2,500, which the guard's
+    savings do not make up. The guard's LUT multiplier B (about 570 logic cells
+    per path) is the largest part found that could go with every product kept
+    bit-exact. A schedule worked out from the RTL puts six of the guard's
+    products on the free phases 5 to 7 of the canceller's gain multipliers,
+    and would save about 1,300 logic cells for the four paths by hand count,
+    short of the 1,600. It was not built. The field image therefore has no timing, no bitstream and no
     dual-boot image of its own. The look-ahead core at 26 taps was timed alone
     on one seed (125.98 MHz). `solver_core` and `solver_serial` work only for
     TAPS from 4 to 31 and `control` up to 255; elaboration fails outside those

@@ -241,6 +241,11 @@ the guard's unit bench would need a model of the canceller's products.
 Not run
 -------
 
-- Routing of the probes to the end and their timing: ROUTE_STATE.
+- Routing of the probes to the end and their timing. The two seeds that
+  placed were stopped in router1 after about 3,300 s, seed 5 at 88% with
+  42,050 arcs left to route and seed 4 at 87% with 126,817, where the
+  release's seed 5 had finished
+  in 3,287 s in the golden rebuild of the field sign-off run. Both ran beside CI, so their
+  times are not comparable.
 - The field image with a design change of this size; the guard without
   multiplier B was not built.

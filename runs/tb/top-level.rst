@@ -329,3 +329,8 @@ their harness stopped on the field guard's longer hold at D_b = 9.
 CI on a clean clone of c9cec38, which adds tests, documents and the field
 run's list of known misses to 7c9a6c7, passed all 26 targets in 629 s with an
 empty HOME.
+
+CI on a clean clone of 4b50e23, which adds the placement density probe and
+its documents, passed all 26 targets in 688 s with an empty HOME. Two
+place-and-route runs of the probe were routing on the same machine at the
+time.

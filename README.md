@@ -47,21 +47,21 @@ golden`, which the field sign-off run did with the same hash.
 
 The sources now carry the 26-tap field image: a smaller guard with a trip in
 FREEZE, ROUNDS clamped to 8 to 10, no cut that raises the gain and a transmit
-limit that restarts its meter, a step-size schedule with a floor in FOLLOW
-and no restart on small trims, BULK_DELAY clamped at 9, a register after
+limit that restarts its meter, a step-size schedule with a floor in FOLLOW and
+no restart on small trims, BULK_DELAY clamped at 9, a register after
 `phase_sync` in `rx_align`, the top-level testbench at either tap count, the
 field flow on four seeds and a dual-boot flash image that refuses any golden
 bitstream but the release's. `make field-full` ran from a clean clone of
-811a2a7 (`runs/flow/field-run.rst`). The field image synthesizes into 91%
-of the logic cells but is not placed: nextpnr stayed in its strict
-legalisation on all four seeds, so the field release is not closed and has
-no timing, bitstream or flash image of its own (known issue 17). Apart from
-the seeds, the pack and the flash image, which need a placed image, and the
-canceller alone on one seed at 163.80 MHz, every job of that run passed or
-was a listed miss. Commits after 811a2a7 change only tests, documents, the list of known
+811a2a7 (`runs/flow/field-run.rst`). The field image synthesizes into 91% of
+the logic cells but is not placed: nextpnr stayed in its strict legalisation
+on all four seeds, so the field release is not closed and has no timing,
+bitstream or flash image of its own (known issue 17). Apart from the seeds,
+the pack and the flash image, which need a placed image, and the canceller
+alone on one seed at 163.80 MHz, every job of that run passed or was a listed
+miss. Commits after 811a2a7 change only tests, documents, the list of known
 misses of the field run, the flow script's loops and a probe of the placement
-density with the release RTL (`flow/density_probe.sh`). Nothing has been loaded on a
-device.
+density with the release RTL (`flow/density_probe.sh`). Nothing has been
+loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -87,7 +87,7 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of c9cec38 with an empty HOME, in 10.5 minutes (629 s), and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of 4b50e23 with an empty HOME, in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on 811a2a7 unless a row
 names another record:
@@ -263,21 +263,20 @@ figure.
     normalization products in LUTs as at 26 taps (`flow/density_probe.sh`),
     stayed in strict legalisation at 75,774 logic cells (90%) on seeds 5 and 4
     for 59 minutes, while at 73,126 (87%) and 74,418 (88%) one of two seeds
-    placed (`runs/flow/field-placement.rst`, Density with
-    the release RTL). The field image needs about 1,600 fewer logic cells to
-    reach the density at which one of two seeds placed and about 3,500 to
-    reach the release's. The two tail taps add about 2,050 LUT4 and the
-    solvers' normalization products in LUTs about 2,500, which the guard's
-    savings do not make up. The guard's LUT multiplier B (about 570 logic cells
-    per path) is the largest part found that could go with every product kept
-    bit-exact. A schedule worked out from the RTL puts six of the guard's
-    products on the free phases 5 to 7 of the canceller's gain multipliers,
-    and would save about 1,300 logic cells for the four paths by hand count,
-    short of the 1,600. It was not built. The field image therefore has no timing, no bitstream and no
-    dual-boot image of its own. The look-ahead core at 26 taps was timed alone
-    on one seed (125.98 MHz). `solver_core` and `solver_serial` work only for
-    TAPS from 4 to 31 and `control` up to 255; elaboration fails outside those
-    ranges.
+    placed (`runs/flow/field-placement.rst`, Density with the release RTL). The
+    field image needs about 1,600 fewer logic cells to reach the density at
+    which one of two seeds placed and about 3,500 to reach the release's. The
+    two tail taps add about 2,050 LUT4 and the solvers' normalization products
+    in LUTs about 2,500, which the guard's savings do not make up. The guard's
+    LUT multiplier B (about 570 logic cells per path) is the largest part found
+    that could go with every product kept bit-exact. A schedule worked out from
+    the RTL puts six of the guard's products on the free phases 5 to 7 of the
+    canceller's gain multipliers, and would save about 1,300 logic cells for the
+    four paths by hand count, short of the 1,600. It was not built. The field
+    image therefore has no timing, no bitstream and no dual-boot image of its
+    own. The look-ahead core at 26 taps was timed alone on one seed (125.98
+    MHz). `solver_core` and `solver_serial` work only for TAPS from 4 to 31 and
+    `control` up to 255; elaboration fails outside those ranges.
 18. The crossing check bounds related clocks with the insertion delays, the
     setup time and an assumed skew of 0.15 ns per global clock, which was not
     measured. Hold within one global clock rests on nextpnr's zero-delay model

@@ -176,7 +176,10 @@ all four                   75,774 (90%)  59,400  77,098     seeds 5 and 4 stoppe
 field image, 811a2a7       76,008 (91%)  59,215  76,035     every seed tried stopped in it
 =========================  ============  ======  =========  ========================================
 
-The two seeds that passed had entered legalisation about six minutes after
+The script's own run was stopped by hand: its first form passed the limit
+to the release makefile, which has no time limit. It now stops the whole
+make after the limit, which a run with a limit of 30 s showed. The two
+seeds that passed had entered legalisation about six minutes after
 nextpnr started and were routing 13 minutes after the start, when we looked.
 The two that stalled had entered it at the same time. The release's whole
 placement took 829 s.
@@ -190,8 +193,8 @@ What this shows
   the field netlist.
 - Between 87% and 88% the outcome depends on the seed: one of two seeds
   passed at each of 73,126 and 74,418 cells. At 86% all four seeds of the
-  release passed. A field image at about 74,400 logic cells would place on
-  some seeds only, and one near the release's 72,500 on all.
+  release passed. A field image at about 74,400 logic cells would probably
+  place on some seeds only, and one near the release's 72,500 on all.
 - The field image at 76,008 needs about 1,600 fewer logic cells to reach the
   density at which one of two seeds placed, and about 3,500 to reach the
   release's.
@@ -241,11 +244,10 @@ the guard's unit bench would need a model of the canceller's products.
 Not run
 -------
 
-- Routing of the probes to the end and their timing. The two seeds that
-  placed were stopped in router1 after about 3,300 s, seed 5 at 88% with
-  42,050 arcs left to route and seed 4 at 87% with 126,817, where the
-  release's seed 5 had finished
-  in 3,287 s in the golden rebuild of the field sign-off run. Both ran beside CI, so their
-  times are not comparable.
+- Routing of the probes to the end and their timing. The two seeds that placed
+  were stopped in router1 after about 3,300 s, seed 5 at 88% with 42,050 arcs
+  left to route and seed 4 at 87% with 126,817, where the release's seed 5 had
+  finished in 3,287 s in the golden rebuild of the field sign-off run. Both
+  ran beside CI, so their times are not comparable.
 - The field image with a design change of this size; the guard without
   multiplier B was not built.

@@ -23,16 +23,14 @@ case "$paths" in
     1|2|3|4) ;;
     *) echo "density_probe: <paths> must be 1 to 4, not '$paths'" >&2; exit 2 ;;
 esac
-commit=$(awk -F, '$1 == "golden" { print $2 }' flow/golden.csv)
-[ -n "$commit" ] || { echo "density_probe: no release commit in flow/golden.csv" >&2; exit 2; }
 field_floorplan=$(pwd)/flow/floorplan_field.csv
 
 rm -rf "$out/src"
-mkdir -p "$out/src"
-git archive "$commit" | tar -x -C "$out/src"
+mkdir -p "$out"
+python3 scripts/golden.py extract --table flow/golden.csv --out "$out/src"
 cd "$out/src"
 grep -q 'solver_path #(.TAPS(TAPS)) slv (' rtl/repeater_top.v \
-    || { echo "density_probe: the solver instance of $commit is not the expected one" >&2; exit 2; }
+    || { echo "density_probe: the solver instance of the release commit is not the expected one" >&2; exit 2; }
 sed -i "s/solver_path #(.TAPS(TAPS)) slv (/solver_path #(.TAPS(TAPS), .SCALE_DSP(p >= $paths)) slv (/" \
     rtl/repeater_top.v
 # With every solver in LUTs the release table would constrain no multiplier
@@ -46,10 +44,10 @@ for seed in $seeds; do targets="$targets build/pnr-$seed/nextpnr.status"; done
 # in a session of its own and the session is stopped after the limit.
 setsid make -j"$(echo $seeds | wc -w)" $targets > pnr.out 2>&1 &
 run=$!
-( sleep "$limit"; kill -- -"$run" 2> /dev/null ) &
+setsid sh -c "sleep $limit; kill -- -$run 2> /dev/null" &
 watchdog=$!
 wait "$run" || true
-kill "$watchdog" 2> /dev/null || true
+kill -- -"$watchdog" 2> /dev/null || true
 for seed in $seeds; do
     if [ -f build/pnr-$seed/nextpnr.status ]; then
         echo "seed $seed: nextpnr status $(cat build/pnr-$seed/nextpnr.status)"

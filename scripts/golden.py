@@ -153,6 +153,35 @@ def command_netlist(args):
 
 
 # REBUILD FROM THE RELEASE COMMIT
+def extract(repo, commit, source):
+    """The files of commit in the new folder source, through a .part folder."""
+    check = subprocess.run(["git", "-C", repo, "cat-file", "-e", commit + "^{commit}"], capture_output=True)
+    if check.returncode != 0:
+        print(f"FAIL commit {commit} is not in the repository at {repo}")
+        return False
+    partial = source + ".part"
+    shutil.rmtree(partial, ignore_errors=True)
+    os.makedirs(partial)
+    archive = subprocess.Popen(["git", "-C", repo, "archive", "--format=tar", commit], stdout=subprocess.PIPE)
+    unpacked = subprocess.run(["tar", "-x", "-C", partial], stdin=archive.stdout)
+    archive.stdout.close()
+    if archive.wait() != 0 or unpacked.returncode != 0:
+        print(f"FAIL git archive of {commit} into {partial}")
+        return False
+    os.rename(partial, source)
+    print(f"extracted {commit} into {source}")
+    return True
+
+
+def command_extract(args):
+    row = load_table(args.table)
+    source = os.path.abspath(args.out)
+    if os.path.exists(source):
+        print(f"FAIL {source} exists already")
+        return 1
+    return 0 if extract(args.repo, row["commit"], source) else 1
+
+
 # The commit is extracted with git archive and built by its own make pack
 # in a clean environment, so neither the working tree nor the variables of
 # the calling make can reach the build.
@@ -175,23 +204,8 @@ def command_rebuild(args):
         os.remove(target)
 
     if not os.path.exists(source):
-        check = subprocess.run(["git", "-C", args.repo, "cat-file", "-e", row["commit"] + "^{commit}"],
-                               capture_output=True)
-        if check.returncode != 0:
-            print(f"FAIL commit {row['commit']} is not in the repository at {args.repo}")
+        if not extract(args.repo, row["commit"], source):
             return 1
-        partial = source + ".part"
-        shutil.rmtree(partial, ignore_errors=True)
-        os.makedirs(partial)
-        archive = subprocess.Popen(["git", "-C", args.repo, "archive", "--format=tar", row["commit"]],
-                                   stdout=subprocess.PIPE)
-        unpacked = subprocess.run(["tar", "-x", "-C", partial], stdin=archive.stdout)
-        archive.stdout.close()
-        if archive.wait() != 0 or unpacked.returncode != 0:
-            print(f"FAIL git archive of {row['commit']} into {partial}")
-            return 1
-        os.rename(partial, source)
-        print(f"extracted {row['commit']} into {source}")
     elif not os.path.exists(status_file):
         print(f"FAIL {source} exists without {status_file}: a rebuild is running there or was "
               "stopped. Wait for it, or remove the folder to start again.")
@@ -256,10 +270,15 @@ def main():
     rebuild.add_argument("--make", default="make")
     rebuild.add_argument("--goal", default="pack")
 
+    extract_files = commands.add_parser("extract", help="the files of the golden commit, not built")
+    extract_files.add_argument("--table", required=True)
+    extract_files.add_argument("--out", required=True)
+    extract_files.add_argument("--repo", default=".")
+
     args = parser.parse_args()
     try:
         return {"bit": command_bit, "slot": command_slot, "netlist": command_netlist,
-                "rebuild": command_rebuild}[args.command](args)
+                "rebuild": command_rebuild, "extract": command_extract}[args.command](args)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL {args.command}: {error}")
         return 1

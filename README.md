@@ -60,8 +60,9 @@ the pack and the flash image, which need a placed image, and the canceller
 alone on one seed at 163.80 MHz, every job of that run passed or was a listed
 miss. Commits after 811a2a7 change only tests, documents, the list of known
 misses of the field run, the flow script's loops and a probe of the placement
-density with the release RTL (`flow/density_probe.sh`). Nothing has been
-loaded on a device.
+density with the release RTL (`flow/density_probe.sh`), which takes the
+release commit through the extraction of `scripts/golden.py` that `make
+golden` uses. Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.

@@ -6,8 +6,8 @@ handoff entry of every sample from the reference x(m) alone, as in the Solver
 section of the canceller arithmetic document, with the Gauss-Seidel sweep
 evaluated as the look-ahead loop below. ``solver_path`` wraps it with the
 16-entry feed FIFO from clk_cxl (``async_fifo``) and the 16-entry handoff RAM
-that the canceller reads in clk_cxl. The RAM keeps pi_0..2 in three DP16KD
-and the rest of the entry in distributed RAM. ``TAPS`` sets the window length
+that the canceller reads in clk_cxl. The RAM keeps pi_0..3, rh_2..5 and g in
+nine DP16KD, and E and the high tag bits in distributed RAM. ``TAPS`` sets the window length
 L (24 in the release image, 26 in the field image).
 
 ``solver_path`` builds this core only when its ``LOOKAHEAD`` parameter is 1.
@@ -442,7 +442,7 @@ Latency and the handoff crossing
 
 The handoff RAM is written in clk_slv and read in clk_cxl without a
 synchronizer. The bound below replaces it. The distributed part is read at
-entry_index into the entry register. The three block RAMs register
+entry_index into the entry register. The nine block RAMs register
 entry_index on the same clk_cxl edge and drive their bits of ``entry``
 straight from their outputs, so the whole entry changes one cycle after
 entry_index as before. The low four tag bits of a written entry equal its
@@ -608,12 +608,15 @@ Known limits
   1.6 LSB on the burst-end stream of its model test and by 4.2 to 8.5 LSB on
   four other streams (a solver vector segment, colored noise, a tone after
   silence), within the bound of Words and rounding.
-* pi_0..2 of the entry come from the block RAM outputs, 4.25 ns after the
-  clk_cxl edge (``DP16KD:REGMODE_B=NOREG`` in the Trellis timing data)
-  instead of 0.4 ns from a flip-flop. They feed only the capture registers
-  of the canceller in phase 4, and that path is timed only in the whole
-  design (``runs/flow/place-and-route-2.rst``). The rest of the entry stays in
-  distributed RAM, because three block RAMs read 108 bits per cycle.
+* Every word of the entry below E comes from the block RAM outputs, 4.25 ns
+  after the clk_cxl edge (``DP16KD:REGMODE_B=NOREG`` in the Trellis timing
+  data) instead of 0.4 ns from a flip-flop. These words feed only the capture
+  registers of the canceller in phase 4, and that path is timed only in the
+  whole design (``runs/flow/place-and-route-2.rst`` for pi_0..2). E and the
+  tag stay in distributed RAM, because the canceller takes them through its
+  shift and tag logic in the cycle they arrive. The 216 bits of pi_3, rh_2..5
+  and g moved from 54 distributed RAMs to six block RAMs to save logic cells
+  in the field image.
 * ``TAPS`` may lie from 4 to 31, and only 24 and 26 are built and tested.
   Below the order P = 4 the window holds fewer samples than the projection
   has rows, and the matrix is held only by delta. The product store keeps 32

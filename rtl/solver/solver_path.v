@@ -98,15 +98,17 @@ module solver_path #(
     // Written in clk_slv and read in clk_cxl without a synchronizer. The
     // feed offset K = 7 writes every entry several samples before it is read
     // and leaves it alone for 16 samples after.
-    // pi_0..2 sit in three block RAMs, whose read register is their address,
-    // so they reach the entry in the same cycle as the rest.
-    localparam BLOCK_W = E_PI3;
+    // Everything below E sits in block RAMs, whose read register is their
+    // address, so it reaches the entry in the same cycle as E and the tag.
+    // E and the tag stay in distributed RAM, because the canceller takes
+    // them through logic in the cycle they arrive.
+    localparam BLOCK_W = E_EXP;
 
     (* ram_style = "block" *)
     reg [BLOCK_W-1:0] handoff_block [0:15];
 
     // The low four tag bits equal the address, so they are not stored.
-    localparam MID_W  = E_TAG - BLOCK_W;        // pi_3 to E
+    localparam MID_W  = E_TAG - BLOCK_W;        // E
     localparam HIGH_W = ENTRY_W - E_TAG - 4;    // tag[7:4]
 
     (* ram_style = "distributed" *)

@@ -22,6 +22,19 @@ yosys proc
 flatten -scopename
 
 # MAP
-synth_ecp5 -top $top {*}$options
+# In the sources of FLOW_LUT_ALU_RTL, adders and compares of up to
+# FLOW_LUT_ALU bits become LUT logic instead of carry chains, because nextpnr
+# adds a feed cell at each end of every chain. The canceller, guard and solver
+# keep their chains, which their critical paths are built on.
+synth_ecp5 -top $top {*}$options -run begin:map_gates
+set sources {}
+foreach source $::env(FLOW_LUT_ALU_RTL) {
+    lappend sources a:src=*$source*
+    if {[llength $sources] > 1} {
+        lappend sources %u
+    }
+}
+techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$::env(FLOW_LUT_ALU) %i {*}$sources %i
+synth_ecp5 -top $top {*}$options -run map_gates:
 tee -o $out.stat stat
 write_json $out.json

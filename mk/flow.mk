@@ -17,6 +17,11 @@ FLOW_FIELD_PARAMS := TAPS 26 IMAGE 1
 
 # synthesis
 FLOW_SYNTH_OPTS ?= -nowidelut
+# widest adder or compare built in LUTs rather than on a carry chain, and the
+# sources where that is done, also taken by the schedule's out-of-context run
+FLOW_LUT_ALU     ?= 8
+FLOW_LUT_ALU_RTL ?= rtl/io/ rtl/ctl/ rtl/clock_reset.v rtl/canceller/step_schedule.v
+export FLOW_LUT_ALU FLOW_LUT_ALU_RTL
 # flops that synthesis must not merge with equal flops of another unit
 FLOW_APART      ?= flow/apart.csv
 

@@ -8,7 +8,9 @@ mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "
     read_verilog $rtl
-    synth_ecp5 -top step_schedule -nowidelut -json $out/step_schedule.json
+    synth_ecp5 -top step_schedule -nowidelut -run begin:map_gates
+    techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=${FLOW_LUT_ALU:?} %i
+    synth_ecp5 -top step_schedule -nowidelut -run map_gates: -json $out/step_schedule.json
     tee -q -o $out/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \

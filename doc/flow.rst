@@ -78,6 +78,16 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   reads. nextpnr gives each chain with a connected carry-out an extra CCU2C to
   bring the carry into the fabric, whether it is read or not. At 63f091f this
   removed 1,193 such cells, and the pack went from 79,549 to 77,163 logic cells.
+- Every carry chain also costs a feed cell at its start. In the receive,
+  control and clock sources and the step-size schedule (``FLOW_LUT_ALU_RTL``),
+  adders and compares of up to 8 bits (``FLOW_LUT_ALU``) are therefore mapped
+  to LUTs by yosys's generic ``techmap`` before ``synth_ecp5`` maps the rest
+  to CCU2C. In the field image this saves 713 logic cells (73,962 against
+  74,675 at 711f0aa). The canceller, guard and solver keep their chains.
+  Mapped there too, the field image came to 73,628 cells, but the canceller
+  alone lost 6 to 13 MHz on four seeds (157.21 to 163.19 MHz against 164),
+  because paths such as its eta fit test rest on a short chain.
+  ``make schedule-ooc`` maps the schedule the same way.
 - nextpnr runs with ``--placer static`` and the LPF in ``constraints/``. No
   allow-fail or allow-unconstrained option is used, so a failing clock or an
   unplaced port makes the run fail. ``flow-test`` checks this on the makefile

@@ -82,10 +82,11 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   control and clock sources and the step-size schedule (``FLOW_LUT_ALU_RTL``),
   adders and compares of up to 8 bits (``FLOW_LUT_ALU``) are therefore mapped
   to LUTs by yosys's generic ``techmap`` before ``synth_ecp5`` maps the rest
-  to CCU2C. In the field image this saves 713 logic cells (73,962 against
-  74,675 at 711f0aa). The canceller, guard and solver keep their chains.
-  Mapped there too, the field image came to 73,628 cells, but the canceller
-  alone lost 6 to 13 MHz on four seeds (157.21 to 163.19 MHz against 164),
+  to CCU2C. In the field image this saves 713 logic cells (73,962 at 711f0aa
+  against 74,675 at d743783). The canceller, guard and solver keep their
+  chains. Mapped there too, the field image came to 73,628 cells, but the
+  canceller alone lost 1 to 13 MHz on four seeds (156.08 to 163.19 MHz
+  against 164),
   because paths such as its eta fit test rest on a short chain.
   ``make schedule-ooc`` maps the schedule the same way.
 - nextpnr runs with ``--placer static`` and the LPF in ``constraints/``. No

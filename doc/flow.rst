@@ -85,7 +85,7 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   to CCU2C. In the field image this saves 713 logic cells (73,962 at 711f0aa
   against 74,675 at d743783). The canceller, guard and solver keep their
   chains. Mapped there too, the field image came to 73,628 cells, but the
-  canceller alone lost 1 to 13 MHz on four seeds (156.08 to 163.19 MHz
+  canceller alone lost 5 to 14 MHz on four seeds (156.08 to 163.19 MHz
   against 164),
   because paths such as its eta fit test rest on a short chain.
   ``make schedule-ooc`` maps the schedule the same way.

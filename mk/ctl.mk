@@ -144,8 +144,9 @@ ctl-cov: $(CTL_RTL) $(CTL_TB_DEPS)
 	    $(CTL_BUILD)/cov/merged.info
 
 # SYNTHESIS
-# The capture EBR count is a requirement figure: 32 DP16KD per path and one
-# for the flash page buffer, 129 in all. The options follow the top-level flow.
+# The capture EBR count is a requirement figure: 32 DP16KD per path, one for
+# the flash page buffer and one each for the setting and status stores, 131
+# in all. The options follow the top-level flow.
 CTL_SYNTH_OPTS ?= -nowidelut
 
 $(CTL_BUILD)/synth/stat.txt: $(CTL_RTL)
@@ -158,10 +159,18 @@ ctl-synth: $(CTL_BUILD)/synth/stat.txt
 	@awk '/=== design hierarchy ===/ { top = 1 } \
 	      top && $$2 == "DP16KD" { ebr = $$1 } \
 	      /^=== / { module = $$2 } \
+	      !top && module ~ /reg_file/ && $$2 == "DP16KD" { store_ebr += $$1 } \
+	      !top && module ~ /reg_file/ && $$2 == "TRELLIS_DPR16X4" { store_lutram += $$1 } \
 	      $$2 == "LUT4" || $$2 == "TRELLIS_DPR16X4" || $$2 == "DP16KD" || $$2 == "TRELLIS_FF" \
 	          { printf "%-60s %6d %s\n", module, $$1, $$2 } \
-	      END { if (ebr != 129) { print "FAIL DP16KD count " ebr ", expected 129"; exit 1 } \
-	            print "pass DP16KD count 129" }' $<
+	      END { status = 0; \
+	            if (ebr != 131) { print "FAIL DP16KD count " ebr ", expected 131"; status = 1 } \
+	            else print "pass DP16KD count 131"; \
+	            if (store_ebr != 2 || store_lutram != 0) { \
+	                print "FAIL reg_file stores in " store_ebr + 0 " DP16KD and " store_lutram + 0 \
+	                      " TRELLIS_DPR16X4, expected 2 and 0"; status = 1 } \
+	            else print "pass reg_file stores in 2 DP16KD"; \
+	            exit status }' $<
 
 # OUT-OF-CONTEXT TIMING
 # Each clock is constrained a third above its own frequency, so that the

@@ -89,17 +89,33 @@ module reg_file #(
 
     assign host_irq = |(irq_status & irq_enable);
 
-    // SETTING AND STATUS STORE
-    // Both stores are LUT RAM indexed {path, offset}. They cannot be reset,
-    // so they are cleared by a sweep of 64 cycles after the control reset,
-    // which ends long before the first SPI access can land (24 SCK periods).
-    reg  [31:0] settings [0:63];
-    reg  [31:0] status   [0:31];
+    // SETTING AND STATUS STORES
+    // Both stores sit in block RAM, indexed {path, offset}. They cannot be
+    // reset, so they are cleared by a sweep of 64 cycles after the control
+    // reset, which ends long before the first SPI access can land (24 SCK
+    // periods). Each store reads only in cycles in which it is not written,
+    // so that a read never meets a write on the other port, whose result the
+    // DP16KD leaves undefined.
+    (* ram_style = "block" *) reg [31:0] settings [0:63];
+    (* ram_style = "block" *) reg [31:0] status   [0:31];
     reg  [6:0]  sweep;
     wire        sweeping = !sweep[6];
 
     reg  [5:0]  set_read;
-    wire [31:0] set_word = settings[set_read];
+    reg  [31:0] set_word;          // registered read of settings
+    reg  [31:0] status_word;       // registered read of status
+
+    wire set_write    = sweeping || (bus_req && bus_we && is_setting);
+    wire status_write = sweeping || sts_we;
+
+    // Host read of a store
+    // The read is taken in the request cycle, or in the next cycle in which
+    // its store is not written, and acknowledged one cycle after it. bus_addr
+    // holds until the acknowledge, so the decode stays valid while it waits.
+    reg  store_wait;               // read blocked by a write, taken again
+    reg  store_valid;              // read data on the store output
+    wire store_read  = (bus_req && !bus_we && (is_setting || is_status)) || store_wait;
+    wire store_taken = store_read && !(is_status ? status_write : set_write);
 
     // Path events, from STATUS bit 1 (alarm) and bit 5 (clock lost)
     reg  [3:0] alarm_q, lost_q;
@@ -125,13 +141,19 @@ module reg_file #(
                 pick = k[3:0];
     end
 
-    wire launch = !sweeping && !cxl_down && !bus_req && |turn_dirty &&
+    wire launch = !sweeping && !cxl_down && !bus_req && !store_wait && |turn_dirty &&
                   send_ready[turn] && !send_valid[turn];
+
+    // The word of a launch is read in its cycle and sent in the next one
+    reg        sending;
+    reg  [1:0] send_path;
+    reg  [3:0] send_index;
 
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : sender
-            assign resend_busy[g]         = |dirty[g] || !send_ready[g] || send_valid[g];
+            assign resend_busy[g]         = |dirty[g] || !send_ready[g] || send_valid[g] ||
+                                            (sending && send_path == g);
             assign send_word[g*36 +: 36]  = word_out[g];
         end
     endgenerate
@@ -170,7 +192,7 @@ module reg_file #(
         else if (is_setting)
             local_rdata = set_word;
         else if (is_status) begin
-            local_rdata = status[{path, offset[2:0]}];
+            local_rdata = status_word;
             local_ro    = 1'b1;
         end else
             local_known = 1'b0;
@@ -178,7 +200,7 @@ module reg_file #(
 
     always @* begin
         set_read = {turn, pick};
-        if (bus_req)
+        if (bus_req || store_wait)
             set_read = {path, offset[3:0]};
     end
 
@@ -187,11 +209,15 @@ module reg_file #(
             settings[sweep[5:0]] <= 32'd0;
         else if (bus_req && bus_we && is_setting)
             settings[{path, offset[3:0]}] <= bus_wdata & field_mask(offset[3:0]);
+        else
+            set_word <= settings[set_read];
 
         if (sweeping)
             status[sweep[4:0]] <= 32'd0;
         else if (sts_we)
             status[sts_index] <= sts_data;
+        else
+            status_word <= status[{path, offset[2:0]}];
     end
 
     integer p;
@@ -224,6 +250,11 @@ module reg_file #(
                 word_out[p] <= 36'd0;
             end
             turn          <= 2'd0;
+            sending       <= 1'b0;
+            send_path     <= 2'd0;
+            send_index    <= 4'd0;
+            store_wait    <= 1'b0;
+            store_valid   <= 1'b0;
             send_valid    <= 4'd0;
             cap_req       <= 4'd0;
             flash_req     <= 1'b0;
@@ -247,14 +278,26 @@ module reg_file #(
             end
 
             // SETTING SENDER
-            // A word written in the same cycle as its launch keeps its dirty
-            // bit and goes again, so the copy ends with the last write.
-            turn <= turn + 2'd1;
+            // A write that lands while its word is in flight sets the dirty
+            // bit again, so the copy ends with the last write. A clk_cxl
+            // reset in the cycle after the launch drops the word, since every
+            // setting goes again anyway.
+            turn    <= turn + 2'd1;
+            sending <= launch;
             if (launch) begin
-                send_valid[turn] <= 1'b1;
-                word_out[turn]   <= {pick, set_word};
-                dirty[turn]      <= turn_dirty & ~(11'd1 << pick);
+                send_path   <= turn;
+                send_index  <= pick;
+                dirty[turn] <= turn_dirty & ~(11'd1 << pick);
             end
+
+            if (sending && !cxl_down) begin
+                send_valid[send_path] <= 1'b1;
+                word_out[send_path]   <= {send_index, set_word};
+            end
+
+            // STORE READ
+            store_wait  <= store_read && !store_taken;
+            store_valid <= store_taken;
 
             // NEW ACCESS
             if (bus_req) begin
@@ -274,7 +317,7 @@ module reg_file #(
                     waiting    <= 1'b1;
                     wait_flash <= 1'b1;
                 end else begin
-                    bus_ack       <= 1'b1;
+                    bus_ack       <= !store_read;
                     bus_rdata     <= bus_we ? 32'd0 : local_rdata;
                     bus_stay      <= 1'b0;
                     bus_status    <= {!local_known, is_path && (in_reset[path] || cxl_down)};
@@ -288,6 +331,11 @@ module reg_file #(
                     if (bus_we && is_setting)
                         dirty[path] <= dirty[path] | (11'd1 << offset[3:0]);
                 end
+            end
+
+            if (store_valid) begin
+                bus_ack   <= 1'b1;
+                bus_rdata <= local_rdata;
             end
 
             // SUB-BLOCK RESPONSE

@@ -6,7 +6,7 @@ CTL_TB_DEPS := $(CTL_TB) $(wildcard tb/unit/ctl/*.vh)
 
 # Test and the fault that its checks must catch
 CTL_TESTS := regs phase limits resets ref_loss capture flash flash_stuck
-CTL_FAULTS := regs:mosi_bit phase:miso_late phase:long_hold resets:no_resend resets:cs_early \
+CTL_FAULTS := regs:mosi_bit regs:late_fetch phase:miso_late phase:long_hold resets:no_resend resets:cs_early \
               resets:cfg_glitch capture:cap_skip flash:flash_corrupt flash:golden_pattern \
               flash_stuck:timeout_off resets:narrow_sweep ref_loss:narrow_sweep ref_loss:no_resend
 

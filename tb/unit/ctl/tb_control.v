@@ -327,6 +327,47 @@ module tb_control;
             sts_round_last = $time;
         end
 
+    // Read fetch deadline
+    // The word of a read must be acknowledged before the target shifts it
+    // out, and the status byte before its bits 1:0 go out (bits 5 and 6 of
+    // ST_STATUS), so that the frame at the pins does not depend on the
+    // fetch latency.
+    integer fetch_cycles = 0, fetch_cycles_max = 0;
+    integer status_meets = 0;      // status reads requested with a status word
+
+    always @(posedge clk_ctl) begin
+        if (dut.spi.read_pending && !dut.bus_ack)
+            fetch_cycles = fetch_cycles + 1;
+        else if (dut.spi.read_pending) begin
+            if (fetch_cycles + 1 > fetch_cycles_max)
+                fetch_cycles_max = fetch_cycles + 1;
+            fetch_cycles = 0;
+        end
+        if (dut.spi.cs_s && !dut.spi.start && dut.spi.rise && dut.spi.read_pending &&
+            ((dut.spi.state == 3'd2 && dut.spi.count >= 5'd5) ||
+             (dut.spi.state == 3'd4 && dut.spi.count == 5'd31))) begin
+            errors = errors + 1;
+            $display("FAIL %0t ps: read word not fetched by its first bit", $time);
+        end
+        if (dut.bus_req && !dut.bus_we && dut.sts_we && dut.bus_addr[15:8] >= 8'd1 &&
+            dut.bus_addr[15:8] <= 8'd4 && dut.bus_addr[7:0] >= 8'h10 && dut.bus_addr[7:0] < 8'h16)
+            status_meets = status_meets + 1;
+    end
+
+    // Planted fault: every acknowledge in the 60 cycles after a read request is lost
+    integer late_hold = 0;
+    always @(posedge clk_ctl)
+        if (fault == "late_fetch") begin
+            if (dut.bus_req && !dut.bus_we)
+                late_hold = 60;
+            else if (late_hold > 0)
+                late_hold = late_hold - 1;
+            if (late_hold > 0 || (dut.bus_req && !dut.bus_we))
+                force dut.bus_ack = 1'b0;
+            else
+                release dut.bus_ack;
+        end
+
     // RESET TASKS
     task global_reset;
         begin
@@ -407,6 +448,8 @@ module tb_control;
         end
 
         $display("MISO margin before the host edge: %0d ps minimum", miso_margin_min);
+        $display("Read fetch: %0d clk_ctl cycles at most, %0d status reads met a status word",
+                 fetch_cycles_max, status_meets);
         if (errors == 0 && checks > 0)
             $display("PASS %0s: %0d checks", test_name, checks);
         else

@@ -6,6 +6,7 @@ initial if (!$value$plusargs("build=%h", build_expect)) build_expect = 32'h0000_
 
 task test_regs;
     integer p, i;
+    integer meets_before;
     reg [31:0] value;
     begin
         @(posedge clk_cxl); #100 path_in_reset = 4'h0;
@@ -39,6 +40,17 @@ task test_regs;
         repeat (100) @(posedge clk_ctl);
         for (i = 0; i < 6; i = i + 1)
             expect_reg(path_reg(1, 16 + i), sts_word(1, i, 0, 0, 0), "status word");
+
+        // Status reads at shifted phases, so that some meet a status write
+        meets_before = status_meets;
+        for (i = 0; i < 40; i = i + 1) begin
+            sck_phase = 100 + i * 410;
+            expect_reg(path_reg(i % 4, 16 + i % 6), sts_word(i % 4, i % 6, 0, 0, 0),
+                       "status word at phase");
+        end
+        sck_phase = 1000;
+        $display("Status reads that met a status word: %0d of 40", status_meets - meets_before);
+        check(status_meets > meets_before, "status read met a status word");
 
         $display("Status round: %0d ns", sts_round / 1000);
         check(sts_round > 0 && sts_round < 2500000, "status round within 2.5 us");

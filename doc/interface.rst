@@ -88,9 +88,42 @@ fell during the reset is ignored up to its end. The boundary is uncertain by
 the two synchronizer cycles (33 ns). A CS_N fall in the first clk_ctl cycle
 after the release starts a normal frame.
 
-After the control reset the setting and status stores are cleared in 64 clk_ctl
-cycles (1.0 us). No access can land earlier, because the header alone takes 24
+Setting and status stores
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file keeps the settings of the four paths (64 x 32) and their
+status words (32 x 32) in one DP16KD each, indexed by path and offset. Neither
+store has a reset, so both are cleared in 64 clk_ctl cycles (1.0 us) after the
+control reset. No access can land earlier, because the header alone takes 24
 SCK periods (2.4 us at 10 MHz).
+
+The DP16KD registers its read address, so a store read is acknowledged a cycle
+later than a global register. A store is read only in cycles in which it is
+not written, because the DP16KD does not define the word read from an address
+that the other port writes in the same cycle.
+
+=================================================  ===========================
+Request                                            Acknowledged after
+=================================================  ===========================
+setting or status read                             2 clk_ctl cycles
+status read in the cycle in which a status word    3 cycles, returns the new
+crosses                                            word
+capture and flash registers                        up to 5 cycles in the unit
+                                                   testbench
+any other access                                   1 cycle
+=================================================  ===========================
+
+The setting sender shares the read port of the setting store. It takes no word
+in the cycle of a host request or while a host read waits, and a word it takes
+reaches the crossing one cycle later. A host write to a setting that is on its
+way marks the setting again, so the copy ends with the last write.
+
+The target needs the first word of a read when it shifts out bit 1 of the
+access status byte, six SCK periods after the address is complete, and each
+further word eight SCK periods after its request. At 10 MHz that is at least
+36 clk_ctl cycles, so the fetch latency does not show at the pins. The unit
+testbench fails any read whose word is not acknowledged by then (fault
+``late_fetch`` of ``make ctl-sim``).
 
 Register map
 ------------
@@ -308,10 +341,10 @@ While the clk_cxl half is in reset, forwarding waits and every setting is sent
 once that half is out of reset. When a path reset ends, every setting of that
 path is sent again, so each copy holds the register value before the path
 unmutes. The resend takes at most 1.6 us (11 words at about 6 clk_ctl cycles
-each, measured 1,562 ns for all four paths at once in the ``resets`` test of
-``runs/ctl/unit-tests.rst``). The earliest unmute is
-D_b + 32 = 41 samples (2.7 us) after the reset at D_b = 9, and 40 samples in
-release 1.0.
+each, measured 1,578 ns for all four paths at once in the ``resets`` test of
+``make ctl-sim`` on 54780ff, ``runs/ctl/register-stores.rst``). The earliest
+unmute is D_b + 32 = 41 samples (2.7 us) after the reset at D_b = 9, and 40
+samples in release 1.0.
 
 Path side
 ---------

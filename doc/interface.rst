@@ -102,16 +102,14 @@ later than a global register. A store is read only in cycles in which it is
 not written, because the DP16KD does not define the word read from an address
 that the other port writes in the same cycle.
 
-=================================================  ===========================
-Request                                            Acknowledged after
-=================================================  ===========================
-setting or status read                             2 clk_ctl cycles
-status read in the cycle in which a status word    3 cycles, returns the new
-crosses                                            word
-capture and flash registers                        up to 5 cycles in the unit
-                                                   testbench
-any other access                                   1 cycle
-=================================================  ===========================
+==========================================  ================================
+Request                                     Acknowledged after
+==========================================  ================================
+setting or status read                      2 clk_ctl cycles
+status read in the cycle of a status write  3 cycles, with the new word
+capture and flash registers                 up to 5 cycles in the testbench
+any other access                            1 cycle
+==========================================  ================================
 
 The setting sender shares the read port of the setting store. It takes no word
 in the cycle of a host request or while a host read waits, and a word it takes

@@ -82,8 +82,7 @@ control cells           2,609                2,156
 control LUT4            2,461                2,106
 control flip-flops      2,251                2,262
 control EBR             1                    3
-TRELLIS_DPR16X4 in      48                   0
-ctl.regs
+ctl.regs DPR16X4        48                   0
 design cells            76,008 (90.9%)       75,558 (90.3%)
 design EBR              161 of 208           163 of 208
 ======================  ===================  ===================

@@ -87,6 +87,18 @@ design cells            76,008 (90.9%)       75,558 (90.3%)
 design EBR              161 of 208           163 of 208
 ======================  ===================  ===================
 
+Packing the field netlist with the LPF (``make fit``, nextpnr ``--pack-only``)
+confirms the cells column:
+
+======================  ===================  ===================
+Figure                  3c70c8c              6362b76
+======================  ===================  ===================
+TRELLIS_COMB            76,010 of 83,640     75,560 of 83,640
+TRELLIS_RAMW            568                  520
+TRELLIS_FF              59,215               59,224
+DP16KD                  161 of 208           163 of 208
+======================  ===================  ===================
+
 The two DP16KD of the field netlist are ``ctl.regs.settings.0.0`` and
 ``ctl.regs.status.0.0``. The other units move by a few tens of cells between
 the two netlists (canceller -15, guard -27, top level +34), which is the
@@ -144,4 +156,17 @@ Other checks on this branch
   working tree at TAPS 26 IMAGE 1, and the field bench fails when it expects
   0x18.
 - ``make lint``: clean.
-- ``make sim``: 16 of 16 top-level cases pass.
+- ``make sim``: 16 of 16 top-level cases pass, and 16 of 16 with TAPS=26
+  IMAGE=1.
+- ``make coverage``: 2,772 of 2,821 RTL lines (98.3%), reg_file 169 of 174.
+  The five lines missed in reg_file are the read of ACCESS_STATUS and the
+  writes of IRQ_STATUS, IRQ_ENABLE and ACCESS_STATUS, which the top-level
+  cases do not make. No line of the change is among them.
+- ``make boot-test``: 17 boot cases pass and the model without its CRC check
+  is caught.
+- ``make upgrade-test``: the release control block writes the upgrade through
+  this testbench and the field slot boots.
+
+Not run: the field image's place and route (``make field-pnr``), the netlist
+smoke test (``make sim-gate``, whose DP16KD model covers the 36-bit mode that
+both stores use), ctl-pnr seeds other than 1, and the full CI.

@@ -26,6 +26,12 @@ Commit 6362b76 moves each store into one DP16KD (``ram_style = "block"``).
   clk_cxl reset in the cycle after a launch drops the word, since every
   setting goes again after that reset.
 
+We kept one DP16KD per store. Both stores would fit one DP16KD in its 36-bit
+mode, but the host writes and the status crossing would then share its one
+write port, which needs a 32-bit write multiplexer and a hold for a status
+word that meets a host write. That adds logic cells to save one block RAM,
+and block RAMs are not the scarce resource of the field image.
+
 Commit 54780ff adds the read fetch deadline to the unit testbench. Every read
 word must be acknowledged before the target shifts out bit 1 of the status
 byte (first word of a frame) or the first bit of the word (further words). The ``late_fetch`` fault drops
@@ -162,6 +168,8 @@ Other checks on this branch
   The five lines missed in reg_file are the read of ACCESS_STATUS and the
   writes of IRQ_STATUS, IRQ_ENABLE and ACCESS_STATUS, which the top-level
   cases do not make. No line of the change is among them.
+- ``make ctl-cov``: reg_file 174 of 174 lines, the control block 724 of 726
+  (99.7%).
 - ``make boot-test``: 17 boot cases pass and the model without its CRC check
   is caught.
 - ``make upgrade-test``: the release control block writes the upgrade through

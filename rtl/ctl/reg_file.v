@@ -278,10 +278,10 @@ module reg_file #(
             end
 
             // SETTING SENDER
-            // A write that lands while its word is in flight sets the dirty
-            // bit again, so the copy ends with the last write. A clk_cxl
-            // reset in the cycle after the launch drops the word, since every
-            // setting goes again anyway.
+            // A write that lands after its word was read sets the dirty bit
+            // again, so the copy ends with the last write. A clk_cxl reset in
+            // the cycle after the launch drops the word, since every setting
+            // goes again anyway.
             turn    <= turn + 2'd1;
             sending <= launch;
             if (launch) begin

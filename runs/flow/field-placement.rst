@@ -251,3 +251,48 @@ Not run
   ran beside CI, so their times are not comparable.
 - The field image with a design change of this size; the guard without
   multiplier B was not built.
+
+Fourth design change: fewer logic cells
+=======================================
+
+The probe above asks for about 1,600 fewer logic cells for some seeds to
+place and about 3,500 for the release's density. Distributed RAM and short
+carry chains cost more logic cells than their LUT4 count shows: each
+TRELLIS_DPR16X4 takes four RAM LUTs and two write-port positions, and nextpnr
+adds a feed cell at the start of every carry chain and at the end of one whose
+carry-out is read. 24 block RAMs of 208 were free. Three changes went in:
+
+- The solver's handoff RAM keeps every word below E (pi_0..3, rh_2..5 and g)
+  in nine block RAMs per path instead of three, and only E and the high tag
+  bits in distributed RAM. The canceller captures those words in phase 4
+  straight from the block RAM outputs, as it did pi_0..2 before, so no
+  timing of the entry changes in simulation. That is 54 TRELLIS_DPR16X4 fewer
+  per path.
+- In the receive, control and clock sources and the step-size schedule,
+  adders and compares of up to 8 bits are mapped to LUTs before
+  ``synth_ecp5`` maps the rest to carry chains (``FLOW_LUT_ALU`` and
+  ``FLOW_LUT_ALU_RTL`` in ``mk/flow.mk``).
+- The control block's setting and status stores sit in one DP16KD each
+  instead of 48 TRELLIS_DPR16X4 (``runs/ctl/register-stores.rst``).
+
+``make field-synth``, the cells column of the utilization report:
+
+==================================  =========  =========  ========  ========  =======
+Step                                Solver     Receive    Control   Total     Block
+                                    (4)        (4)                            RAMs
+==================================  =========  =========  ========  ========  =======
+811a2a7, field sign-off run         23,140     2,298      2,608     76,008    161
+handoff words in block RAM          21,849     2,297      2,588     74,675    185
+short chains in LUTs (711f0aa)      21,846     1,922      2,479     73,962    185
+control stores in block RAM         21,840     1,919      2,114     73,672    187
+==================================  =========  =========  ========  ========  =======
+
+The last row is 88.1% of the logic cells, against 86.7% for the release's
+72,507. The short chains were also mapped in the canceller, guard and solver
+once: the whole image then came to 73,628 cells, 334 fewer, but the canceller
+alone at 26 taps fell to 157.21, 163.19, 159.03 and 156.08 MHz on seeds 1 to
+4 against 163.80 to 172.47 MHz before, with its eta fit test on a LUT adder
+where it had rested on a short chain, and the guard to 163.24, 159.85 and
+166.39 MHz on seeds 1 to 3 against 168.21 to 170.74 MHz. Those units therefore keep their chains. ``make schedule-ooc``
+gave 143.68 MHz against 145.75 MHz before (seed 1, aim 164 missed before and
+after); its worst path stays on its wide chains.

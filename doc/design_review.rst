@@ -680,6 +680,11 @@ this table.
        copies taken out of flip-flops. Listed in the known issues with the
        best figure. The release RTL made as dense with the solvers'
        normalization products in LUTs stalls at 90% and places on one of two
-       seeds at 87% and 88%, so about 1,600 to 3,500 logic cells must go.
+       seeds at 87% and 88%, so about 1,600 to 3,500 logic cells must go. A
+       fourth change (handoff words and control stores in block RAM, short
+       chains in LUTs) brought the image to 73,672 cells (88%), which placed
+       on all four seeds of the field sign-off run at 8159c68. One seed
+       routed and misses clk_cxl by 0.44 ns on a route to a block RAM across
+       the die. Listed in the known issues.
      - Field place and route and ``flow/density_probe.sh``
-       (``runs/flow/field-placement.rst``).
+       (``runs/flow/field-placement.rst``, ``runs/flow/field-run.rst``).

@@ -296,3 +296,45 @@ where it had rested on a short chain, and the guard to 163.24, 159.85 and
 166.39 MHz on seeds 1 to 3 against 168.21 to 170.74 MHz. Those units therefore keep their chains. ``make schedule-ooc``
 gave 143.68 MHz against 145.75 MHz before (seed 1, aim 164 missed before and
 after); its worst path stays on its wide chains.
+
+The guard's multiplier B was also removed, in a schedule simpler than the
+one above: the canceller's gain_a squares the rounded tx(n) in its free
+phases 5 and 6 for pt, and multiplier A forms cr, ci, lr and li in three
+products each. Every guard output stayed bit-exact in the unit, top-level,
+closed-loop and full-length runs, and the guard alone lost 302 of 4,167
+logic cells. In the packed field image the change saved only 162 of 76,008
+cells, because the canceller grew by 37 LUT4 and 24 flip-flops per path and
+the whole-design synthesis moves by a few hundred cells between runs, and
+the canceller alone at 26 taps then missed 164 MHz on seed 4 (163.77 MHz, the
+gain_a product into tx_reg, which now also drives the squares). It couples
+the guard to the canceller's rounding for little gain, so it was not taken
+into the field image. It was built at 467a762 and measured there and was not
+placed.
+
+We placed the netlist of 711f0aa (73,962 cells) on seeds 5, 4, 7 and 8 and
+then 1, 2, 3 and 6, side by side with the field floorplan, and that of
+2e9cd31 (73,672 cells, the control stores added) on the five seeds that had
+placed:
+
+=================  =====================================  =============================
+Netlist            Left strict legalisation               Stopped in strict legalisation
+=================  =====================================  =============================
+711f0aa            seeds 1, 2, 4, 6 and 8                 seeds 3, 5 and 7, by hand
+                                                          after 9 to 21 minutes
+2e9cd31            seeds 1, 2, 4, 6 and 8                 none tried
+=================  =====================================  =============================
+
+The probes of 2e9cd31 were stopped in routing once the field sign-off run
+(``runs/flow/field-run.rst``) had started on the same netlist with seeds 6,
+1, 2 and 8. Of the routing of 711f0aa, seed 8 finished after 9,503 s of
+router1 and missed clk_cxl at 93.33 MHz (clk_slv 93.57 MHz), seed 4 reached
+the limit of 10,800 s with 1,520 arcs left at its last report, and seeds 1, 2 and 6
+were stopped to free cores for the sign-off run. These probes ran beside two
+other place-and-route runs and CI, so their times are long.
+
+Not run
+-------
+
+- A floorplan of the block RAMs by unit, which the routed worst paths ask
+  for (``runs/flow/field-run.rst``).
+- ``make io-timing`` with the short chains of the receive alignment in LUTs.

@@ -334,3 +334,9 @@ CI on a clean clone of 4b50e23, which adds the placement density probe and
 its documents, passed all 26 targets in 688 s with an empty HOME. Two
 place-and-route runs of the probe were routing on the same machine at the
 time.
+
+CI on a clean clone of 8159c68, which keeps the handoff words and the control
+stores in block RAM and maps the short chains of the receive, control and
+schedule logic to LUTs, passed all 26 targets in 898 s with an empty HOME,
+while the field sign-off run of the same commit was placing on the same
+machine.

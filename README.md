@@ -51,18 +51,20 @@ limit that restarts its meter, a step-size schedule with a floor in FOLLOW and
 no restart on small trims, BULK_DELAY clamped at 9, a register after
 `phase_sync` in `rx_align`, the top-level testbench at either tap count, the
 field flow on four seeds and a dual-boot flash image that refuses any golden
-bitstream but the release's. `make field-full` ran from a clean clone of
-811a2a7 (`runs/flow/field-run.rst`). The field image synthesizes into 91% of
-the logic cells but is not placed: nextpnr stayed in its strict legalisation
-on all four seeds, so the field release is not closed and has no timing,
-bitstream or flash image of its own (known issue 17). Apart from the seeds,
-the pack and the flash image, which need a placed image, and the canceller
-alone on one seed at 163.80 MHz, every job of that run passed or was a listed
-miss. Commits after 811a2a7 change only tests, documents, the list of known
-misses of the field run, the flow script's loops and a probe of the placement
-density with the release RTL (`flow/density_probe.sh`), which takes the
-release commit through the extraction of `scripts/golden.py` that `make
-golden` uses. Nothing has been loaded on a device.
+bitstream but the release's. A fourth design change keeps the solver's
+handoff words and the control block's stores in block RAM and builds the
+short adders and compares of the receive, control and schedule logic in
+LUTs, which brings the field image from 76,008 to 73,672 logic cells (88%).
+`make field-full` ran from a clean clone of 8159c68
+(`runs/flow/field-run.rst`). The field image now places on all four seeds, and
+seed 1 routed and meets every clock and hold except clk_cxl, at 116.62 MHz
+(-0.44 ns, a route from path 2's guard to its block RAM across the die).
+Seed 2 routed too and misses clk_cxl at 119.25 MHz (-0.25 ns), and seeds 6
+and 8 were stopped in routing with a few hundred arcs left. So the field release is still not closed and has no bitstream or
+flash image of its own (known issue 17). Every other job of that run passed
+or was a listed miss. Commits after 8159c68 change only run records, the list
+of known misses of the field run and documents. Nothing has been loaded on a
+device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -88,21 +90,21 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of 4b50e23 with an empty HOME, in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of 8159c68 with an empty HOME, in 898 s beside the field sign-off run, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
-Field image (26 taps), from the `make field-full` run on 811a2a7 unless a row
+Field image (26 taps), from the `make field-full` run on 8159c68 unless a row
 names another record:
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | synthesized, packs, not placed | 72,106 LUT4, 59,215 flip-flops, 76,008 of 83,640 logic cells (91%), 156 of 156 multipliers, 161 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | not met after three design changes | seeds 5, 4, 7 and 8 stopped after 5,400 s in the static placer's strict legalisation; earlier seeds and placers, and the release RTL made as dense (stalls at 90%, one of two seeds placed at 87% and 88%), in `runs/flow/field-placement.rst`; known issue 17 |
+| Whole design at 26 taps, real pins and I/O cells | placed on four seeds, routed on one | 70,662 LUT4, 58,361 flip-flops, 73,672 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | not met after four design changes | seeds 6, 1, 2 and 8 placed; seed 1 routed in 3,595 s and meets clk_slv 92.81, clk_ctl 78.42 MHz, every receive, reference, PLL and oscillator clock, hold (0.32 ns or more) and the crossing check, but misses clk_cxl at 116.62 MHz (-0.44 ns); seed 2 routed in 6,007 s and misses clk_cxl at 119.25 MHz (-0.25 ns) with the rest met; seeds 6 (committed) and 8 stopped by hand in router1 after 6,553 and 6,987 s (`runs/flow/field-run.rst`); the 811a2a7 run stalled in legalisation on every seed; known issue 17 |
 | Dual-boot image with the field image at 0 and the golden image | built on the release bitstream only | 17 boot cases pass with the release bitstream in the field slot and the hash-checked golden slot (`runs/ctl/image.rst`); the upgrade is written by the flash engine of the release control block (`make field-upgrade` on a release-size image, 8,989 pages, boots the field slot) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
-| Line coverage, four-state run, netlist smoke test | met | 2,813 of 2,860 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
-| Units alone at 26 taps | guard met, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz; canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 101.74 to 103.92 MHz against 123 |
+| Line coverage, four-state run, netlist smoke test | met | 2,829 of 2,876 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
+| Units alone at 26 taps | guard met, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz; canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 97.49 to 100.92 MHz against 123 |
 | Convergence campaign at 26 taps | not met | 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0), none with 24 or less; 13 of 40 runs clip 28 transmit samples in all; every restart within 10.40 ms |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
 | Guard protection in every state | partly met | 528 of 1,130 model cases pass against 194 on the release model (`runs/guard/protection-cases.md`); known issue 8 |
@@ -250,34 +252,34 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image is not placed. Its synthesis in the `make field-full`
-    run on 811a2a7 gives 72,106 LUT4 and 59,215 flip-flops in 76,008 of 83,640
-    logic cells (91%), against 72,507 (86%) for the placed release. Three design
-    changes (the smaller guard, the canceller and solver at 26 taps made
-    smaller, and the guard's histories and settings copies out of flip-flops)
-    brought it down from 78,588 (94%), and the static placer still stayed in its
-    strict legalisation on every seed tried, as did the heap and the
-    simulated-annealing placers and a run without the floorplan
-    (`runs/flow/field-placement.rst`), and so did seeds 5, 4, 7 and 8 of the
-    field sign-off run, each stopped after 5,400 s (`runs/flow/field-run.rst`).
-    The cause is the density: the release RTL itself, with the solvers'
-    normalization products in LUTs as at 26 taps (`flow/density_probe.sh`),
-    stayed in strict legalisation at 75,774 logic cells (90%) on seeds 5 and 4
-    for 59 minutes, while at 73,126 (87%) and 74,418 (88%) one of two seeds
-    placed (`runs/flow/field-placement.rst`, Density with the release RTL). The
-    field image needs about 1,600 fewer logic cells to reach the density at
-    which one of two seeds placed and about 3,500 to reach the release's. The
-    two tail taps add about 2,050 LUT4 and the solvers' normalization products
-    in LUTs about 2,500, which the guard's savings do not make up. The guard's
-    LUT multiplier B (about 570 logic cells per path) is the largest part found
-    that could go with every product kept bit-exact. A schedule worked out from
-    the RTL puts six of the guard's products on the free phases 5 to 7 of the
-    canceller's gain multipliers, and would save about 1,300 logic cells for the
-    four paths by hand count, short of the 1,600. It was not built. The field
-    image therefore has no timing, no bitstream and no dual-boot image of its
-    own. The look-ahead core at 26 taps was timed alone on one seed (125.98
-    MHz). `solver_core` and `solver_serial` work only for TAPS from 4 to 31 and
-    `control` up to 255; elaboration fails outside those ranges.
+17. The 26-tap field image is not closed. In the `make field-full` run on
+    8159c68 it packs into 73,672 of 83,640 logic cells (88%), places on all
+    four seeds, and seed 1 routed and misses clk_cxl at 116.62 MHz (-0.44 ns)
+    with every other clock, hold and the crossing check met; seed 2 misses it at
+    119.25 MHz (-0.25 ns), and seeds 6 and 8 were stopped in routing.
+    Four design changes went in: the smaller guard, the canceller and solver
+    at 26 taps made smaller, the guard's histories and settings copies out of
+    flip-flops (76,008 cells, still stalled in strict legalisation on every
+    seed, as did the release RTL made as dense at 90%), and the fourth, which
+    placed: the solver's handoff words below E and the control stores in
+    block RAM, and the short adders and compares of the receive, control and
+    schedule logic in LUTs (`runs/flow/field-placement.rst`). The block RAMs
+    now fill 187 of 208 sites and are not floorplanned. The worst routed paths
+    cross the die: on both seeds inside path 2's guard, whose flops sit both
+    near its estimate block RAM at the bottom and 50 rows above it, and on a
+    routed seed of 711f0aa (93.33 MHz) from the canceller's `cap_rh` reset to
+    flops beside the handoff block RAMs. We take the unplaced block RAMs to be
+    the likely cause, so block RAM sites by unit in the floorplan are the next
+    change; it was not built.
+    The guard without its LUT multiplier B was built and kept bit-exact
+    (467a762) but saved only 162 packed cells and cost the canceller 164 MHz
+    on one seed alone, so it is not in the image. Routing at 88% converges
+    slowly: seeds that placed spent more than 5,000 s of router1 on their
+    last few hundred arcs. The field image therefore has no bitstream and no
+    dual-boot image of its own. The look-ahead core at 26 taps was timed
+    alone on one seed (125.98 MHz). `solver_core` and `solver_serial` work
+    only for TAPS from 4 to 31 and `control` up to 255; elaboration fails
+    outside those ranges.
 18. The crossing check bounds related clocks with the insertion delays, the
     setup time and an assumed skew of 0.15 ns per global clock, which was not
     measured. Hold within one global clock rests on nextpnr's zero-delay model
@@ -294,8 +296,10 @@ figure.
     below the pads of paths 1 and 3 (Y46) has no logic, so their 270-degree
     sampler sits diagonally from the toggle. A pin change needs the table to
     follow.
-19. pi_0..2 of the handoff entry leave the solver's block RAMs 4.25 ns after
-    the clk_cxl edge and are captured by the canceller a cycle later.
+19. Every word of the handoff entry below E (pi_0..3, rh_2..5 and g, nine
+    block RAMs per path in the field sources, pi_0..2 in three at release 1.0)
+    leaves the solver's block RAMs 4.25 ns after the clk_cxl edge and is
+    captured by the canceller a cycle later.
 20. The guard unit bench reads the guard's block RAM ports and estimate
     registers by name (`tb/unit/guard/guard_probes.vh`), so a rename in the RTL
     turns its probe checks into failures until the file follows. Its
@@ -385,3 +389,19 @@ figure.
     reset values of the status words and the event kind after a slip that resets
     the path are not specified, and a quadrupled GAIN_TARGET blinds the steady
     test for about 228 samples (rows 68 and 71).
+32. The field sources keep the control block's setting and status stores in
+    block RAM (`runs/ctl/register-stores.rst`). A host read of either store is
+    acknowledged a cycle later than before, the setting resend after a path
+    reset takes 16 ns more (1,578 ns against the documented 1.6 us), and a
+    status read that meets a status write from the crossing now returns the
+    new word instead of the old one. The pins were compared with those of
+    3c70c8c frame by frame in a one-off probe, which is not a CI check. The
+    control block holds 3 block RAMs against the plan's 1, and the design
+    187 against 149.
+33. In the receive, control and clock sources and the step-size schedule,
+    adders and compares of up to 8 bits are built in LUTs, where nextpnr
+    would add a feed cell to each carry chain (`doc/flow.rst`). The canceller,
+    guard and solver keep their chains, because mapped there the canceller
+    alone lost 5 to 14 MHz and the guard 4 to 10 MHz out of context. The
+    receive alignment's timing with the mapping rests on the whole-design
+    runs alone; `make io-timing` was not rerun.

@@ -55,7 +55,8 @@ rx_clk[0..3]   122.88      201.41 or more     221.19 or more
 hold                       0.32 ns or more    0.36 ns or more
 =============  ==========  =================  =================
 
-Every PLL, reference and oscillator clock passes on both.
+Every PLL, reference and oscillator clock passes on both. The placement of seed 1
+is pictured in ``runs/flow/field-placement.png`` (multiplier rows marked).
 
 On seed 1 the crossing check finds no failing crossing among its 1,346
 endpoints, and ``flow/endpoints.py`` puts five clk_cxl endpoints over the

@@ -60,8 +60,9 @@ LUTs, which brings the field image from 76,008 to 73,672 logic cells (88%).
 seed 1 routed and meets every clock and hold except clk_cxl, at 116.62 MHz
 (-0.44 ns, a route from path 2's guard to its block RAM across the die).
 Seed 2 routed too and misses clk_cxl at 119.25 MHz (-0.25 ns), and seeds 6
-and 8 were stopped in routing with a few hundred arcs left. So the field release is still not closed and has no bitstream or
-flash image of its own (known issue 17). Every other job of that run passed
+and 8 were stopped in routing with a few hundred arcs left. So the field
+release is still not closed and has no bitstream or flash image of its own
+(known issue 17). Every other job of that run passed
 or was a listed miss. Commits after 8159c68 change only run records, the list
 of known misses of the field run and documents. Nothing has been loaded on a
 device.
@@ -98,8 +99,8 @@ names another record:
 | Requirement | State | Figure and run |
 |---|---|---|
 | Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | placed on four seeds, routed on one | 70,662 LUT4, 58,361 flip-flops, 73,672 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | not met after four design changes | seeds 6, 1, 2 and 8 placed; seed 1 routed in 3,595 s and meets clk_slv 92.81, clk_ctl 78.42 MHz, every receive, reference, PLL and oscillator clock, hold (0.32 ns or more) and the crossing check, but misses clk_cxl at 116.62 MHz (-0.44 ns); seed 2 routed in 6,007 s and misses clk_cxl at 119.25 MHz (-0.25 ns) with the rest met; seeds 6 (committed) and 8 stopped by hand in router1 after 6,553 and 6,987 s (`runs/flow/field-run.rst`); the 811a2a7 run stalled in legalisation on every seed; known issue 17 |
+| Whole design at 26 taps, real pins and I/O cells | placed on four seeds, routed on two | 70,662 LUT4, 58,361 flip-flops, 73,672 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | not met after four design changes | seeds 6, 1, 2 and 8 placed; seed 1 routed in 3,595 s and meets clk_slv 92.81, clk_ctl 78.42 MHz, every receive, reference, PLL and oscillator clock, hold (0.32 ns or more) and the crossing check, but misses clk_cxl at 116.62 MHz (-0.44 ns); seed 2 routed in 6,007 s and misses clk_cxl at 119.25 MHz (-0.25 ns) with the other clocks, hold and the crossing check met; seeds 6 (committed) and 8 stopped by hand in router1 after 6,553 and 6,987 s (`runs/flow/field-run.rst`); the 811a2a7 run stalled in legalisation on every seed; known issue 17 |
 | Dual-boot image with the field image at 0 and the golden image | built on the release bitstream only | 17 boot cases pass with the release bitstream in the field slot and the hash-checked golden slot (`runs/ctl/image.rst`); the upgrade is written by the flash engine of the release control block (`make field-upgrade` on a release-size image, 8,989 pages, boots the field slot) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
@@ -121,8 +122,9 @@ figure.
    misses it by 0.39 ns behind one route of 2.61 ns across 51 columns in the
    tick logic of path 0's `rx_align`, which the pinned `phase_vec` at the pad
    stretches towards the canceller. The field sources put a register after
-   `phase_sync` there at no cost in latency (cdaf3c1), which has not been
-   routed. Closure took eight
+   `phase_sync` there at no cost in latency (cdaf3c1). On the two field seeds
+   that routed at 8159c68 no `rx_align` endpoint is among the 20 worst of
+   clk_cxl. Closure took eight
    rounds: a floorplan that keeps each path's multipliers together (b90dbe4,
    99.04 to 107.12 MHz), the handoff and sampler fixes (9acc0fd), the rewritten
    guard (a293973), the registered step size (d0bf500), the registered
@@ -266,16 +268,16 @@ figure.
     schedule logic in LUTs (`runs/flow/field-placement.rst`). The block RAMs
     now fill 187 of 208 sites and are not floorplanned. The worst routed paths
     cross the die: on both seeds inside path 2's guard, whose flops sit both
-    near its estimate block RAM at the bottom and 50 rows above it, and on a
+    beside its estimate block RAM (row 22) and 50 to 65 rows from it, and on a
     routed seed of 711f0aa (93.33 MHz) from the canceller's `cap_rh` reset to
-    flops beside the handoff block RAMs. We take the unplaced block RAMs to be
-    the likely cause, so block RAM sites by unit in the floorplan are the next
+    flops beside the handoff block RAMs. We take the block RAMs, which the
+    floorplan leaves free, to be the likely cause, so block RAM sites by unit in the floorplan are the next
     change; it was not built.
     The guard without its LUT multiplier B was built and kept bit-exact
-    (467a762) but saved only 162 packed cells and cost the canceller 164 MHz
-    on one seed alone, so it is not in the image. Routing at 88% converges
-    slowly: seeds that placed spent more than 5,000 s of router1 on their
-    last few hundred arcs. The field image therefore has no bitstream and no
+    (467a762) but saved only 162 packed cells, and the canceller alone then
+    missed 164 MHz on one seed (163.77 MHz), so it is not in the image.
+    Routing at 88% converges slowly: seed 2 needed 6,007 s of router1, and
+    seeds 6 and 8 still had 160 and 323 arcs left after 6,553 and 6,987 s. The field image therefore has no bitstream and no
     dual-boot image of its own. The look-ahead core at 26 taps was timed
     alone on one seed (125.98 MHz). `solver_core` and `solver_serial` work
     only for TAPS from 4 to 31 and `control` up to 255; elaboration fails

@@ -30,11 +30,9 @@ synth_ecp5 -top $top {*}$options -run begin:map_gates
 set sources {}
 foreach source $::env(FLOW_LUT_ALU_RTL) {
     lappend sources a:src=*$source*
-    if {[llength $sources] > 1} {
-        lappend sources %u
-    }
 }
-techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$::env(FLOW_LUT_ALU) %i {*}$sources %i
+select -set lut_alu_rtl {*}$sources
+techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$::env(FLOW_LUT_ALU) %i @lut_alu_rtl %i
 synth_ecp5 -top $top {*}$options -run map_gates:
 tee -o $out.stat stat
 write_json $out.json

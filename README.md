@@ -64,7 +64,8 @@ and 8 were stopped in routing with a few hundred arcs left. So the field
 release is still not closed and has no bitstream or flash image of its own
 (known issue 17). Every other job of that run passed
 or was a listed miss. Commits after 8159c68 change only run records, the list
-of known misses of the field run and documents. Nothing has been loaded on a
+of known misses of the field run, documents and the form of the synthesis
+script's short-chain selection, whose field synthesis gives the same totals. Nothing has been loaded on a
 device.
 
 The first table gives release 1.0, with the figures of its release run unless

@@ -137,13 +137,22 @@ module step_schedule (
     wire [17:0] long_mean  = long_sum[LONG_SHIFT +: 18];
     wire [18:0] threshold  = {1'b0, long_mean} + {1'b0, long_mean >> rise};
 
-    reg risen;
+    // The threshold takes a register of its own, loaded in every cycle, and
+    // the comparison is made at stage D, where restart is its only use. The
+    // sums change only at stage B, so at stage D the register holds the
+    // threshold of the sample's own long sum and the comparison is the one
+    // that a register loaded at stage C would hold. With the adder and the
+    // comparison in series in stage C it took 8.16 to 8.28 ns on the device
+    // (field image, place and route 1 and 2 of 8159c68).
+    reg  [18:0] threshold_q;
 
     always @(posedge clk or posedge rst)
         if (rst)
-            risen <= 1'b0;
-        else if (stage_c)
-            risen <= {1'b0, short_mean} > threshold;
+            threshold_q <= 19'd0;
+        else
+            threshold_q <= threshold;
+
+    wire risen = {1'b0, short_mean} > threshold_q;
 
     // STAGE D, RESTART, WAIT WHILE THE GAIN RISES, OR CLIMB
     // The climb and dwell tests are registered at stage C, when level and

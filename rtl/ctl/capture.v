@@ -74,12 +74,35 @@ module capture (
     wire write_en  = !cmd_seen && cap_strobe && recording;
     wire trig_now  = trig_pend || (ext_en && cap_trigger);
 
+    // WRITE STAGE
+    // The write enable, address and sample pass one register before the
+    // store, so the recorder's state logic drives only that register and
+    // not the 32 block RAMs, which lie across a part of the die. A word
+    // lands one cycle after the recorder counts it; the host reads only
+    // words that the status crossing reported, many cycles later.
+    reg                  store_en;
+    reg [DEPTH_LOG2-1:0] store_addr;
+    reg [31:0]           store_rx;
+    reg [35:0]           store_res;
+
+    always @(posedge clk_cxl or posedge rst_cxl_glob)
+        if (rst_cxl_glob)
+            store_en <= 1'b0;
+        else
+            store_en <= write_en;
+
+    always @(posedge clk_cxl) begin
+        store_addr <= wp;
+        store_rx   <= cap_rx;
+        store_res  <= cap_res;
+    end
+
     always @(posedge clk_cxl)
-        if (write_en) begin
-            mem_i[wp]  <= cap_rx[31:16];
-            mem_q[wp]  <= cap_rx[15:0];
-            mem_re[wp] <= cap_res[35:18];
-            mem_im[wp] <= cap_res[17:0];
+        if (store_en) begin
+            mem_i[store_addr]  <= store_rx[31:16];
+            mem_q[store_addr]  <= store_rx[15:0];
+            mem_re[store_addr] <= store_res[35:18];
+            mem_im[store_addr] <= store_res[17:0];
         end
 
     always @(posedge clk_cxl or posedge rst_cxl_glob)

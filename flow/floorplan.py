@@ -6,6 +6,7 @@ import sys
 from collections import Counter, defaultdict
 
 MULTIPLIER_TYPES = ("MULT18X18D", "ALU54B")
+MEMORY_TYPE = "DP16KD"
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
@@ -181,16 +182,18 @@ def main(ctx):
         return [paths[int(number)]]
 
     # A row of "-" leaves the multipliers of the instance to the placer. The
-    # optional columns "x0-x1" keep them to that part of the row, and the
+    # optional columns "x0-x1" keep them to that part of the row, the
     # optional logic rows "y0-y1" keep the logic of the instance to those rows
-    # of the same columns.
+    # of the same columns, and the optional memory rows "y0-y1" keep its
+    # block RAMs to those rows of the same columns.
     instances = {}
     for rule in rules:
         row = None if rule["row"].strip() == "-" else int(rule["row"])
         columns = span(rule.get("columns"), f"columns of {rule['module']}")
         logic = span(rule.get("logic"), f"logic rows of {rule['module']}")
+        memory = span(rule.get("memory"), f"memory rows of {rule['module']}")
         for path in instances_of(rule["module"], rule["instance"]):
-            instances[path] = (row, columns, logic)
+            instances[path] = (row, columns, logic, memory)
 
     def owner(path):
         while path and path not in instances:
@@ -200,6 +203,7 @@ def main(ctx):
     # DEVICE
     width = 0
     multiplier_sites = defaultdict(set)
+    memory_sites = set()
     slice_sites = defaultdict(set)
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
@@ -207,6 +211,8 @@ def main(ctx):
         width = max(width, location.x + 1)
         if kind == "MULT18X18D":
             multiplier_sites[location.y].add(location.x)
+        elif kind == MEMORY_TYPE:
+            memory_sites.add((location.x, location.y))
         elif kind in ("TRELLIS_COMB", "TRELLIS_FF"):
             slice_sites[kind].add((location.x, location.y, location.z))
 
@@ -233,7 +239,7 @@ def main(ctx):
             continue
         path = owner(scope.get(synthesized_name(name, scope)) or "")
         if path:
-            row, columns, _ = instances[path]
+            row, columns, _, _ = instances[path]
             if row is not None:
                 ctx.constrainCellToRegion(name, multiplier_region(row, columns))
             multipliers[path] += 1
@@ -241,17 +247,49 @@ def main(ctx):
     # Instances that share a region, or overlapping regions together, must fit
     # their sites, or the placer would fail late and without naming the table.
     demand = Counter()
-    for path, (row, columns, _) in instances.items():
+    for path, (row, columns, _, _) in instances.items():
         if row is not None:
             demand[multiplier_region(row, columns)] += multipliers[path]
     problems = [f"multipliers: {text}" for text in overcommitted(regions, demand)]
+
+    # MEMORY REGIONS
+    # The block RAMs of an instance with memory rows are kept to those rows
+    # within its columns. The placer legalises block RAMs and multipliers
+    # together, early, before the logic, so the logic still follows them.
+    memory_regions = {}
+    for path, (_, columns, _, memory) in instances.items():
+        if memory is not None:
+            x0, x1 = columns if columns is not None else (0, width - 1)
+            name = f"memory_{path}"
+            memory_regions[path] = name
+            sites_here = {(x, y) for x, y in memory_sites if x0 <= x <= x1 and memory[0] <= y <= memory[1]}
+            if not sites_here:
+                raise FloorplanError(f"floorplan: memory rows {memory[0]}-{memory[1]} of {path} hold no block RAM "
+                                     f"(rows {sorted({y for _, y in memory_sites})})")
+            regions[name] = sites_here
+            ctx.createRectangularRegion(name, x0, memory[0], x1, memory[1])
+
+    memories = Counter()
+    for name, cell in cells.items():
+        if cell.type != MEMORY_TYPE:
+            continue
+        path = owner(scope.get(synthesized_name(name, scope)) or "")
+        if path in memory_regions:
+            ctx.constrainCellToRegion(name, memory_regions[path])
+            memories[path] += 1
+    memory_demand = {memory_regions[path]: count for path, count in memories.items()}
+    for path, name in memory_regions.items():
+        if not memories[path]:
+            problems.append(f"block RAMs: {path} has memory rows but no block RAM")
+    problems.extend(f"block RAMs: {text}" for text in
+                    overcommitted({name: regions[name] for name in memory_regions.values()}, memory_demand))
 
     # LOGIC REGIONS
     # Every slice cell whose synthesized instance path lies under the
     # instance is kept there, so a unit is matched by its hierarchy and not by
     # the names of its cells.
     logic_regions = {}
-    for path, (row, columns, logic) in instances.items():
+    for path, (row, columns, logic, _) in instances.items():
         if logic is not None:
             x0, x1 = columns if columns is not None else (0, width - 1)
             logic_regions[path] = (f"logic_{path}", x0, logic[0], x1, logic[1])
@@ -336,13 +374,16 @@ def main(ctx):
         raise FloorplanError("floorplan: " + "; ".join(problems))
 
     # SUMMARY
-    for path, (row, columns, logic) in sorted(instances.items(), key=lambda item: natural(item[0])):
+    for path, (row, columns, logic, memory) in sorted(instances.items(), key=lambda item: natural(item[0])):
         where = "any row" if row is None else f"row {row}" + (
             "" if columns is None else f", x {columns[0]} to {columns[1]}")
         print(f"floorplan: {path} ({known[path]}) -> {where}: {multipliers[path]} multipliers")
         if logic is not None:
             print(f"floorplan: {path} ({known[path]}) -> logic in rows {logic[0]} to {logic[1]}: "
                   f"{logic_cells[path]['TRELLIS_COMB']} logic cells, {logic_cells[path]['TRELLIS_FF']} flops")
+        if memory is not None:
+            print(f"floorplan: {path} ({known[path]}) -> block RAMs in rows {memory[0]} to {memory[1]}: "
+                  f"{memories[path]} block RAMs")
 
 
 if "ctx" in globals():

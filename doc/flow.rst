@@ -139,18 +139,35 @@ a net of the top module stays free, even where the utilization report's vote
 gives it to a unit. The small test design keeps its multiplier's logic this
 way.
 
-The guards do not use it yet. In the runs of b90dbe4 the guard's logic landed
-some 25 rows from its multiplier, and the worst clk_cxl paths crossed that
-distance, so we gave each guard the 16 logic rows next to its canceller's half
-row (rows 11 to 27 for paths 0 and 2, 59 to 75 for paths 1 and 3, 59 to 64%
-of each region taken by the guard). The static placer of nextpnr 0.11.1 does
-not see region constraints while it spreads the cells and applies them only
-in its final strict legalisation, which then has to move about 30,000 guard
-cells into regions that other logic already fills. On the netlist of 3b9caea
-it was still legalising 23 minutes later, where the same netlist without the
-regions legalises within its 15-minute placement, and the run was stopped
-(``runs/flow/hold-and-samplers.rst``). Keeping the guard beside its canceller
-needs a placer that honours regions while it spreads, or a smaller guard.
+In the runs of b90dbe4 the guard's logic landed some 25 rows from its
+multiplier, and the worst clk_cxl paths crossed that distance. The 16 logic
+rows next to each canceller's half row (59 to 64% of each region taken by the
+guard) then kept the static placer of nextpnr 0.11.1 in its final strict
+legalisation for more than 23 minutes on the netlist of 3b9caea, because it
+spreads the cells without regard to regions and applies them only there
+(``runs/flow/hold-and-samplers.rst``).
+
+The field table keeps the guards of paths 0 and 2 to rows 0 to 52 of their
+canceller's half instead, 16 to 17% of each region. In the field runs of
+8159c68 those two guards were split between their canceller's rows and the
+status and setting links of the control block at the bottom of the die, and
+the worst clk_cxl paths ran between the two parts, some 65 rows apart
+(``runs/flow/field-run.rst``). The guards of paths 1 and 3 already lie in
+the bottom half beside the control block and stay free.
+
+An optional sixth column ``memory`` gives rows ``y0-y1`` for the block RAMs
+of the instance, within its columns. The LFE5U-85F has four rows of 52 block
+RAMs, at y = 22, 46, 70 and 82. The static placer legalises block RAMs and
+multipliers together early in placement, before the logic, so the logic still
+follows them. The script fails for memory rows that hold no block RAM, for an
+instance with memory rows but no block RAM, and for regions that ask for more
+block RAMs than they hold, alone or with an overlapping region. In the field
+table each solver keeps its 12 block RAMs (handoff words, sweep store and
+seed) in the two block RAM rows beside its multiplier row, the canceller's
+delay ring and the guard's estimate RAM sit in the row next to the
+canceller's multipliers, and each capture's 32 block RAMs stay on its path's
+half of the die. In the field runs of 8159c68 the estimate RAM of path 2's
+guard lay some 50 columns from its logic.
 
 Pad groups keep a few named cells beside a pad. ``flow/groups.csv`` gives a
 pattern of cell names with a path group, the port whose pad anchors the box

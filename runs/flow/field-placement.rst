@@ -338,3 +338,5 @@ Not run
 - A floorplan of the block RAMs by unit, which the routed worst paths ask
   for (``runs/flow/field-run.rst``).
 - ``make io-timing`` with the short chains of the receive alignment in LUTs.
+  Its IO-only design is synthesized with plain ``synth_ecp5``, so it cannot
+  show the mapping (run L of ``runs/io/io_timing.rst``).

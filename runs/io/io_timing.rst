@@ -27,6 +27,7 @@ H       data ODDRs without reset                            not run   not run   
 I       gate synchronizers on alternating edges             186.32    212.09      pass
 J       GSTATUS cleared on loss, alternating-edge gates     190.26    204.75      pass
 K       restart request and SLIP_COUNT in rx_align          181.92    246.00      pass
+L       register after phase_sync, at 8a97e25               180.57    217.20      pass
 ======  ==================================================  ========  ==========  =========
 
 Only three of the four receive clocks of run A were noted. Run A failed on the
@@ -116,3 +117,13 @@ units alone are somewhat smaller. The elastic buffers are distributed RAM
 Not checked here: timing against the external converters (nextpnr does not
 time pads against an outside clock), other seeds, and the units inside the full
 image, where their placement will differ.
+
+Run L repeats the run on 8a97e25, after rx_align gained a register behind
+phase_sync in cdaf3c1. The IO-only design is synthesized with plain
+``synth_ecp5`` and not with ``flow/synth.tcl``, so the short adders and
+compares that the whole-design synthesis builds in LUTs in the receive
+sources are on carry chains here, as before. Their timing with that mapping
+rests on the whole-design runs::
+
+    L  Info: Max frequency for clock 'clk_cxl': 180.57 MHz (PASS at 122.88 MHz)
+    L  Info: Max frequency for clock '$glbnet$rx_clk[3]$TRELLIS_IO_IN': 217.20 MHz (PASS at 122.88 MHz)

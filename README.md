@@ -407,4 +407,6 @@ figure.
     guard and solver keep their chains, because mapped there the canceller
     alone lost 5 to 14 MHz and the guard 4 to 10 MHz out of context. The
     receive alignment's timing with the mapping rests on the whole-design
-    runs alone; `make io-timing` was not rerun.
+    runs alone, because `make io-timing` synthesizes its IO-only design with
+    plain `synth_ecp5` (run L of `runs/io/io_timing.rst`, 180.57 MHz on
+    clk_cxl at 8a97e25, without the mapping).

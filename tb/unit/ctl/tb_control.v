@@ -431,6 +431,8 @@ module tb_control;
             test_ref_loss;
         else if (test_name == "capture")
             test_capture;
+        else if (test_name == "capture_edges")
+            test_capture_edges;
         else if (test_name == "flash")
             test_flash;
         else if (test_name == "flash_stuck")

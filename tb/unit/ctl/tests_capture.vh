@@ -142,3 +142,154 @@ task test_capture;
         expect_reg(16'h0003, 32'hA, "interrupts of paths 1 and 3");
     end
 endtask
+
+// CAPTURE EDGES
+// The words at both ends of a capture, each landing one cycle after the
+// recorder counts it, and a capture armed again just after DONE.
+integer rearm_gap_min = 1000000;
+integer stop_with_strobe = 0, stop_with_store = 0;
+integer done_at = 0, cxl_cycles = 0;
+reg     was_done = 0;
+
+always @(posedge clk_cxl) begin
+    cxl_cycles = cxl_cycles + 1;
+    if (dut.paths[0].cap.state == 2'd3 && !was_done)
+        done_at = cxl_cycles;
+    was_done = dut.paths[0].cap.state == 2'd3;
+    if (dut.paths[0].cap.cmd_seen && dut.paths[0].cap.cmd_got[16] && was_done &&
+        cxl_cycles - done_at < rearm_gap_min)
+        rearm_gap_min = cxl_cycles - done_at;
+    if (dut.paths[1].cap.cmd_seen && dut.paths[1].cap.cmd_got[14] && dut.paths[1].cap.recording) begin
+        stop_with_strobe = stop_with_strobe + cap_strobe[1];
+        stop_with_store  = stop_with_store + dut.paths[1].cap.store_en;
+    end
+    if (dut.paths[2].cap.cmd_seen && dut.paths[2].cap.cmd_got[14] && dut.paths[2].cap.recording) begin
+        stop_with_strobe = stop_with_strobe + cap_strobe[2];
+        stop_with_store  = stop_with_store + dut.paths[2].cap.store_en;
+    end
+end
+
+// Planted fault: the store takes the recorder's address one cycle late
+always @(posedge clk_cxl)
+    if (fault == "store_late") begin
+        force dut.paths[0].cap.store_addr = dut.paths[0].cap.wp;
+        force dut.paths[1].cap.store_addr = dut.paths[1].cap.wp;
+        force dut.paths[2].cap.store_addr = dut.paths[2].cap.wp;
+    end
+
+task expect_word(input integer p, input integer offset, input [15:0] n, input [8*64-1:0] what);
+    reg [35:0] res;
+    begin
+        res = res_of(p, n);
+        write_reg(path_reg(p, 16'h23), offset);
+        read_burst(path_reg(p, 16'h24), 3);
+        check(burst_word[0] === rx_of(p, n) && burst_word[1] === {{14{res[35]}}, res[35:18]} &&
+              burst_word[2] === {{14{res[17]}}, res[17:0]}, what);
+        if (burst_word[0] !== rx_of(p, n))
+            $display("     %0s: sample %0d at offset %0d, expected %0d", what, burst_word[0][31:16], offset, n);
+    end
+endtask
+
+// Arm with the strobes paused, so that the first word is the next sample
+task arm_paused(input integer p, input [31:0] ctrl, output integer first);
+    begin
+        @(posedge clk_cxl); #100 strobe_on[p] = 0;
+        write_reg(path_reg(p, 16'h20), ctrl);
+        wait_capture(p, 2'd1, "armed with the strobes paused");
+        first = sample_n[p];
+        @(posedge clk_cxl); #100 strobe_on[p] = 1;
+    end
+endtask
+
+task test_capture_edges;
+    integer first, valid, k, p, next_first, released;
+    begin
+        @(posedge clk_cxl); #100 path_in_reset = 4'h0;
+        write_reg(16'h0004, 32'h1F);
+
+        // END OF THE POST-TRIGGER COUNT, PATH 0
+        write_reg(path_reg(0, 16'h21), 20);
+        arm_paused(0, 32'h9, first);
+        repeat (30 * 8) @(posedge clk_cxl);
+        trig_armed[0] = 1;
+        #100 cap_trigger[0] = 1;
+        repeat (16) @(posedge clk_cxl);
+        #100 cap_trigger[0] = 0;
+        wait_capture(0, 2'd3, "path 0 done after its post-trigger count");
+        read_reg(path_reg(0, 16'h22));
+        valid = rd_data[29:16];
+        check(valid == trig_n[0] - first + 21, "path 0 holds the words from the arm to the post-trigger count");
+        expect_word(0, CAP_DEPTH - valid, first, "first word after the arm");
+        expect_word(0, CAP_DEPTH - 1, trig_n[0] + 20, "last word of the post-trigger count");
+        check_samples(0, CAP_DEPTH - valid, valid, CAP_DEPTH - 21, "path 0 capture from the arm");
+        repeat (20 * 8) @(posedge clk_cxl);
+        write_reg(path_reg(0, 16'h23), 0);
+        read_burst(path_reg(0, 16'h24), 1);
+        next_first = burst_word[0][31:16];
+        check(!(burst_word[0] === rx_of(0, next_first) && next_first > trig_n[0] + 20),
+              "no word stored after the last counted word");
+
+        // ARMED AGAIN JUST AFTER DONE, PATH 0
+        // A forced capture of 151 words, then one of 5 words whose arm waits
+        // at the last SCK rise until the first is DONE and k more cycles.
+        for (k = 0; k < 16; k = k + 1) begin
+            write_reg(path_reg(0, 16'h21), 150);
+            arm_paused(0, 32'h3, first);
+            write_reg(path_reg(0, 16'h21), 4);
+            fork
+                begin
+                    hold_last = 1;
+                    write_reg(path_reg(0, 16'h20), 32'h3);
+                    hold_last = 0;
+                end
+                begin
+                    wait (sck_held);
+                    wait (dut.paths[0].cap.state == 2'd3);
+                    repeat (k) @(posedge clk_cxl);
+                    #100 release_last = 1;
+                end
+            join
+            release_last = 0;
+            wait_capture(0, 2'd3, "path 0 done again");
+            read_reg(path_reg(0, 16'h22));
+            check(rd_data[29:16] == 5, "re-armed capture length");
+            expect_word(0, CAP_DEPTH - 6, first + 150, "last word before the re-arm");
+            check_samples(0, CAP_DEPTH - 5, 5, -1, "re-armed capture");
+            next_first = burst_word[0][31:16];
+            check(next_first > first + 150 && next_first + 5 <= sample_n[0],
+                  "re-armed capture holds no word from before its arm");
+        end
+        $display("re-arm: command %0d cycles after DONE at the least", rearm_gap_min);
+
+        // HOST STOP, PATHS 1 AND 2
+        // The stop lands at every other phase of the strobe, since clk_ctl
+        // runs at half the rate, so the two paths' strobes take both parities.
+        for (k = 0; k < (fault == "narrow_sweep" ? 16 : 32); k = k + 1) begin
+            p = 1 + k / 16;
+            arm_paused(p, 32'h1, first);
+            fork
+                begin
+                    hold_last = 1;
+                    write_reg(path_reg(p, 16'h20), 32'h4);
+                    hold_last = 0;
+                end
+                begin
+                    wait (sck_held);
+                    repeat (20) @(posedge cap_strobe[p]);
+                    repeat (k % 16) @(posedge clk_cxl);
+                    #100 release_last = 1;
+                    released = sample_n[p] - first;
+                end
+            join
+            release_last = 0;
+            wait_capture(p, 2'd3, "stopped by the host");
+            read_reg(path_reg(p, 16'h22));
+            valid = rd_data[29:16];
+            check(valid >= released && valid <= released + 40, "capture length at the stop");
+            expect_word(p, CAP_DEPTH - valid, first, "first word after the arm");
+            expect_word(p, CAP_DEPTH - 1, first + valid - 1, "last word before the host stop");
+        end
+        $display("stop: %0d stops met a strobe, %0d a word in the store stage", stop_with_strobe, stop_with_store);
+        check(stop_with_strobe > 0 && stop_with_store > 0, "stops met a strobe and a word in the store stage");
+    end
+endtask

@@ -72,8 +72,8 @@ def test_memory_rows_that_cannot_hold_their_block_rams_stop_the_run(netlist, tab
 
 
 # Each pair of the three regions fits, so the pairwise count lets the table
-# through, and the static placer then stays in its legalisation (stopped after
-# 300 s by hand). The run should stop in the floorplan within a few seconds.
+# through, and the static placer then stays in its legalisation (still there
+# after 300 s). The run should stop in the floorplan within a few seconds.
 @pytest.mark.xfail(strict=True, reason="the floorplan counts block RAM sites of overlapping regions only in pairs")
 def test_three_regions_over_their_block_ram_sites_stop_the_run(netlist):
     folder, path = netlist

@@ -130,9 +130,16 @@ are the only guard, and the table with memory rows on the counter placed
 without a word. The overlap count is pairwise and shared with the multiplier
 regions.
 
+Because the count is pairwise, we matched the memory regions of
+``flow/floorplan_field.csv`` to the block RAM sites by hand. Each unit was
+synthesized alone at 26 taps (canceller 1, guard 1, solver 12 and capture 32
+block RAMs per path), and the three block RAMs of the register file and page
+buffer were left free. All 187 find a site of the 208, which is the total of
+the field synthesis in ``runs/flow/field-placement.rst``.
+
 Not run
 -------
 
 - Place and route of the field image with either commit.
-- A feasibility count of ``flow/floorplan_field.csv`` against the block RAMs
-  of the field netlist, since no field synthesis was run.
+- The matching above on the field netlist itself, since no field synthesis
+  was run.

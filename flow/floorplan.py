@@ -48,6 +48,27 @@ def overcommitted(regions, demand):
     return found
 
 
+def unmatched(regions, demand):
+    """Cells left without a site when every region's cells are matched to the
+    sites of their region at once, which the pairwise count above cannot see
+    for three or more overlapping regions. Meant for the few hundred
+    multipliers and block RAMs."""
+    slots = [name for name in sorted(regions) for _ in range(demand.get(name, 0))]
+    owner_of = {}
+
+    def assign(slot, seen):
+        for site in sorted(regions[slots[slot]]):
+            if site in seen:
+                continue
+            seen.add(site)
+            if site not in owner_of or assign(owner_of[site], seen):
+                owner_of[site] = slot
+                return True
+        return False
+
+    return sum(1 for slot in range(len(slots)) if not assign(slot, set()))
+
+
 def read_table(path):
     with open(path, newline="") as handle:
         return list(csv.DictReader(handle))
@@ -251,6 +272,9 @@ def main(ctx):
         if row is not None:
             demand[multiplier_region(row, columns)] += multipliers[path]
     problems = [f"multipliers: {text}" for text in overcommitted(regions, demand)]
+    left = unmatched(regions, demand)
+    if left:
+        problems.append(f"multipliers: {left} of {sum(demand.values())} find no site in their regions together")
 
     # MEMORY REGIONS
     # The block RAMs of an instance with memory rows are kept to those rows
@@ -265,7 +289,8 @@ def main(ctx):
             sites_here = {(x, y) for x, y in memory_sites if x0 <= x <= x1 and memory[0] <= y <= memory[1]}
             if not sites_here:
                 raise FloorplanError(f"floorplan: memory rows {memory[0]}-{memory[1]} of {path} hold no block RAM "
-                                     f"(rows {sorted({y for _, y in memory_sites})})")
+                                     f"in columns {x0}-{x1} (rows {sorted({y for _, y in memory_sites})}, "
+                                     f"columns {min(x for x, _ in memory_sites)}-{max(x for x, _ in memory_sites)})")
             regions[name] = sites_here
             ctx.createRectangularRegion(name, x0, memory[0], x1, memory[1])
 
@@ -281,8 +306,11 @@ def main(ctx):
     for path, name in memory_regions.items():
         if not memories[path]:
             problems.append(f"block RAMs: {path} has memory rows but no block RAM")
-    problems.extend(f"block RAMs: {text}" for text in
-                    overcommitted({name: regions[name] for name in memory_regions.values()}, memory_demand))
+    memory_sites_of = {name: regions[name] for name in memory_regions.values()}
+    problems.extend(f"block RAMs: {text}" for text in overcommitted(memory_sites_of, memory_demand))
+    left = unmatched(memory_sites_of, memory_demand)
+    if left:
+        problems.append(f"block RAMs: {left} of {sum(memory_demand.values())} find no site in their regions together")
 
     # LOGIC REGIONS
     # Every slice cell whose synthesized instance path lies under the
@@ -387,4 +415,7 @@ def main(ctx):
 
 
 if "ctx" in globals():
-    main(ctx)
+    try:
+        main(ctx)
+    except FloorplanError as error:
+        raise FloorplanError(f"{error} (floorplan table {os.environ.get('FLOORPLAN_TABLE', 'not set')})") from None

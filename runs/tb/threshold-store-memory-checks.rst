@@ -137,6 +137,13 @@ block RAMs per path), and the three block RAMs of the register file and page
 buffer were left free. All 187 find a site of the 208, which is the total of
 the field synthesis in ``runs/flow/field-placement.rst``.
 
+The pairwise count and the unnamed table were then mended in
+``flow/floorplan.py``. The multiplier and block RAM regions are matched to
+their sites all at once, and every stop of the script ends with the name of
+the floorplan table. Both tests above now pass (``make flow-test``), and the
+three-region table stops in the floorplan within a second. A region whose
+columns hold no block RAM is now reported with its columns.
+
 Not run
 -------
 

@@ -57,7 +57,7 @@ def test_block_rams_land_in_their_memory_rows(netlist):
 
 
 @pytest.mark.parametrize("table, message", [
-    ("memory_no_rows.csv", "floorplan: memory rows 30-40 of first hold no block RAM (rows [22, 46, 70, 82])"),
+    ("memory_no_rows.csv", "floorplan: memory rows 30-40 of first hold no block RAM in columns 0-60 (rows [22, 46, 70, 82]"),
     ("memory_no_columns.csv", "floorplan: memory rows 22-82 of first hold no block RAM"),
     ("memory_no_ram.csv", "floorplan: block RAMs: count has memory rows but no block RAM"),
     ("memory_overlap.csv", "floorplan: block RAMs: memory_first and memory_second overlap and have 1 sites "
@@ -71,10 +71,9 @@ def test_memory_rows_that_cannot_hold_their_block_rams_stop_the_run(netlist, tab
     assert not os.path.exists(out)
 
 
-# Each pair of the three regions fits, so the pairwise count lets the table
-# through, and the static placer then stays in its legalisation (still there
-# after 300 s). The run should stop in the floorplan within a few seconds.
-@pytest.mark.xfail(strict=True, reason="the floorplan counts block RAM sites of overlapping regions only in pairs")
+# Each pair of the three regions fits, so only the matching of all regions at
+# once stops the table. Without it the static placer stays in its
+# legalisation (still there after 300 s).
 def test_three_regions_over_their_block_ram_sites_stop_the_run(netlist):
     folder, path = netlist
     try:
@@ -86,7 +85,6 @@ def test_three_regions_over_their_block_ram_sites_stop_the_run(netlist):
     assert not os.path.exists(out)
 
 
-@pytest.mark.xfail(strict=True, reason="the floorplan's messages do not name the table they refer to")
 def test_stop_names_the_table(netlist):
     folder, path = netlist
     result, _ = place(folder, path, "memory_no_ram.csv")

@@ -135,24 +135,30 @@ module step_schedule (
     // STAGE C, RISE OF THE RESIDUAL
     wire [17:0] short_mean = short_sum[SHORT_SHIFT +: 18];
     wire [17:0] long_mean  = long_sum[LONG_SHIFT +: 18];
-    wire [18:0] threshold  = {1'b0, long_mean} + {1'b0, long_mean >> rise};
 
-    // The threshold takes a register of its own, loaded in every cycle, and
-    // the comparison is made at stage D, where restart is its only use. The
-    // sums change only at stage B, so at stage D the register holds the
-    // threshold of the sample's own long sum and the comparison is the one
-    // that a register loaded at stage C would hold. With the adder and the
-    // comparison in series in stage C it took 8.16 to 8.28 ns on the device
-    // (field image, place and route 1 and 2 of 8159c68).
-    reg  [18:0] threshold_q;
+    // The rise test short_mean > long_mean + (long_mean >> rise) is taken as
+    // the carry out of long_mean + (long_mean >> rise) - short_mean, with the
+    // three terms first reduced to two in one LUT level, so stage C holds one
+    // carry chain. The adder and the comparison in series took 8.16 to 8.28 ns
+    // on the device (field image of 8159c68), and the comparison moved to
+    // stage D missed by 0.11 ns on a route across the die (field image of
+    // f83f571, place and route 6).
+    wire [19:0] long_term  = {2'b00, long_mean};
+    wire [19:0] shift_term = {2'b00, long_mean >> rise};
+    wire [19:0] short_term = ~{2'b00, short_mean};
+    wire [19:0] part_sum   = long_term ^ shift_term ^ short_term;
+    wire [19:0] part_carry = (long_term & shift_term) | (long_term & short_term) | (shift_term & short_term);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [20:0] margin     = {1'b0, part_sum} + {part_carry, 1'b1};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg risen;
 
     always @(posedge clk or posedge rst)
         if (rst)
-            threshold_q <= 19'd0;
-        else
-            threshold_q <= threshold;
-
-    wire risen = {1'b0, short_mean} > threshold_q;
+            risen <= 1'b0;
+        else if (stage_c)
+            risen <= !margin[20];
 
     // STAGE D, RESTART, WAIT WHILE THE GAIN RISES, OR CLIMB
     // The climb and dwell tests are registered at stage C, when level and

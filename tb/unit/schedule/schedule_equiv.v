@@ -24,24 +24,16 @@ module schedule_equiv (
     );
 
     // ENVIRONMENT
-    // Both units are reset together in the first cycle, and rst stays free
-    // afterwards. tx_strobe comes at most every other cycle.
-    reg started     = 1'b0;
-    reg strobe_prev = 1'b0;
+    // Both units are reset together in the first cycle, and rst and
+    // tx_strobe stay free afterwards.
+    reg started = 1'b0;
 
-    always @(posedge clk) begin
-        started     <= 1'b1;
-        strobe_prev <= tx_strobe;
-    end
+    always @(posedge clk)
+        started <= 1'b1;
 
-    always @* begin
+    always @*
         if (!started)
             assume (rst);
-`ifndef ANY_STROBE
-        if (strobe_prev)
-            assume (!tx_strobe);
-`endif
-    end
 
     // PROPERTY
     always @*
@@ -49,8 +41,8 @@ module schedule_equiv (
 
 `ifdef LEMMAS
     // INDUCTION LEMMAS
-    // Every register that both units share holds the same value, and at
-    // stage D the old registered rise test equals the new comparison. The
+    // Every register that both units share holds the same value, the rise
+    // test included. The
     // settings registers have no reset, so they agree from the second cycle.
     always @*
         if (started) begin
@@ -75,9 +67,7 @@ module schedule_equiv (
                              reference.settled_climb == revised.settled_climb &&
                              reference.mu_restart == revised.mu_restart && reference.mu_stay == revised.mu_stay &&
                              reference.mu_climb == revised.mu_climb);
-        strobe_spacing: assert (!(revised.stage_b && revised.stage_c) && (!revised.stage_b || strobe_prev));
-        if (revised.stage_d)
-            rise_equal: assert (reference.risen == revised.risen);
+        rise_equal: assert (reference.risen == revised.risen);
     end
 `endif
 

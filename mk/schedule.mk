@@ -13,9 +13,9 @@ schedule-sim: schedule-lint
 	$(PYTHON) tb/unit/schedule/run_cases.py --out $(SCHEDULE_BUILD)/sim --scale $(SCHEDULE_SCALE)
 
 # EQUIVALENCE WITH THE STAGE C RISE TEST
-# k-induction in sby against the unit of 3df026e, then two runs that must fail
-# on mu_shift: tx_strobe in consecutive cycles, and the reference with its
-# rise test taken at equality. A run past SCHEDULE_EQUIV_TIMEOUT seconds fails.
+# k-induction in sby against the unit of 3df026e, then a run that must fail
+# on mu_shift with the reference's rise test taken at equality. A run past
+# SCHEDULE_EQUIV_TIMEOUT seconds fails.
 SCHEDULE_EQUIV_TIMEOUT ?= 600
 
 schedule-equiv: tb/unit/schedule/schedule_equiv.v tb/unit/schedule/schedule_equiv.sby

@@ -53,6 +53,17 @@ On seed 3 the worst path is now the comparison's carry chain, through
 ``restart``, into the clock enables of ``level`` and ``count`` (6.52 ns). The
 change was not placed and routed in the field image here.
 
+The comparison at stage D then missed clk_cxl by 0.11 ns in the field image
+(seed 6 of f83f571) on a route across the die into the enables of ``level``
+and ``count``. Commit 50a8735 therefore takes the rise test at stage C again,
+as the carry out of ``long_mean + (long_mean >> rise) - short_mean`` after one
+LUT level that reduces the three terms to two, so stage C holds one carry
+chain. ``risen`` is again a register loaded at stage C, so the proof no longer
+needs the spacing of ``tx_strobe``, and its run that dropped that premise was
+removed. On 50a8735 the proof passes in 1.7 s, the reference with its rise
+test at equality fails at step 7 in 1.1 s, and ``make schedule-ooc`` gives
+196.04, 177.21 and 195.08 MHz on seeds 1 to 3.
+
 Capture store stage
 -------------------
 

@@ -410,16 +410,14 @@ figure.
     runs alone, because `make io-timing` synthesizes its IO-only design with
     plain `synth_ecp5` (run L of `runs/io/io_timing.rst`, 180.57 MHz on
     clk_cxl at 8a97e25, without the mapping).
-34. The step-size schedule compares the residual's rise at stage D against a
-    registered threshold (8a97e25). `make schedule-equiv` proves with sby
-    that `mu_shift` equals that of the former unit in every cycle, but only
-    while `tx_strobe` is never high in two consecutive cycles. That rests on
-    the canceller's tick contract, which no assertion in the RTL checks. The
-    proof reads the sources with `read_slang` and synthesis with
-    `read_verilog`. Alone, the schedule reaches 168.69, 176.93 and 153.35 MHz
-    on seeds 1 to 3 (143.68 to 148.43 MHz before), and seed 3 misses 164 MHz
-    on the comparison's carry chain into the enables of `level` and `count`
-    (`runs/tb/threshold-store-memory-checks.rst`).
+34. The step-size schedule takes its rise test at stage C as the carry out of
+    `long_mean + (long_mean >> rise) - short_mean`, after one LUT level that
+    reduces the three terms to two (50a8735). `make schedule-equiv` proves
+    with sby that `mu_shift` equals that of the unit of 3df026e in every
+    cycle, for any spacing of `tx_strobe`. The proof reads the sources with
+    `read_slang` and synthesis with `read_verilog`. Alone, the schedule
+    reaches 196.04, 177.21 and 195.08 MHz on seeds 1 to 3 (143.68 to 148.43
+    MHz before; `runs/tb/threshold-store-memory-checks.rst`).
 35. In the floorplan table one column range serves an instance's multipliers,
     logic and block RAMs, so a narrower block RAM region also narrows the
     multiplier region of that row. The block RAMs of a nested instance follow

@@ -5,4 +5,4 @@
 It was taken with `git show 3df026e:rtl/canceller/step_schedule.v`, and only
 its first line and the module name (`step_schedule_before`) were changed.
 `make schedule-equiv` proves that the present unit drives the same `mu_shift`
-in every cycle while `tx_strobe` is never high in two consecutive cycles.
+in every cycle.

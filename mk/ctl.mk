@@ -353,7 +353,7 @@ CTL_BUILD_REG := $(CTL_BUILD)/build-reg
 
 ctl-build-reg: $(CTL_BUILD_REG)/release-rtl/commit $(CTL_RTL) $(CTL_TB_DEPS)
 	mkdir -p $(CTL_BUILD_REG)
-	iverilog -g2005 -Itb/unit/ctl -s tb_control -o $(CTL_BUILD_REG)/golden.vvp $(call release_rtl,$(CTL_BUILD_REG)) $(CTL_TB)
+	iverilog -g2005 -Itb/unit/ctl -DRELEASE_CONTROL -s tb_control -o $(CTL_BUILD_REG)/golden.vvp $(call release_rtl,$(CTL_BUILD_REG)) $(CTL_TB)
 	iverilog -g2005 -Itb/unit/ctl -s tb_control -P tb_control.TAPS=26 -P tb_control.IMAGE=1 \
 	    -o $(CTL_BUILD_REG)/field.vvp $(CTL_RTL) $(CTL_TB)
 	@status=0; \
@@ -390,7 +390,7 @@ UPGRADE_OUT ?= $(UPGRADE_BUILD)/field
 
 $(UPGRADE_BUILD)/vl/Vtb_control: $(UPGRADE_BUILD)/release-rtl/commit $(CTL_TB_DEPS)
 	mkdir -p $(UPGRADE_BUILD)/vl
-	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Itb/unit/ctl \
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Itb/unit/ctl -DRELEASE_CONTROL \
 	    --top-module tb_control -GTAPS=24 -GIMAGE=0 -GGOLDEN=$$(($(GOLDEN_ADDR))) -GFLASH_LOG2=24 \
 	    -GERASE_LIMIT=245760000 -Mdir $(UPGRADE_BUILD)/vl/obj $(call release_rtl,$(UPGRADE_BUILD)) $(CTL_TB) \
 	    > $(UPGRADE_BUILD)/vl/build.log 2>&1 || { tail -20 $(UPGRADE_BUILD)/vl/build.log; exit 1; }

@@ -161,21 +161,28 @@ always @(posedge clk_cxl) begin
         rearm_gap_min = cxl_cycles - done_at;
     if (dut.paths[1].cap.cmd_seen && dut.paths[1].cap.cmd_got[14] && dut.paths[1].cap.recording) begin
         stop_with_strobe = stop_with_strobe + cap_strobe[1];
+`ifndef RELEASE_CONTROL
         stop_with_store  = stop_with_store + dut.paths[1].cap.store_en;
+`endif
     end
     if (dut.paths[2].cap.cmd_seen && dut.paths[2].cap.cmd_got[14] && dut.paths[2].cap.recording) begin
         stop_with_strobe = stop_with_strobe + cap_strobe[2];
+`ifndef RELEASE_CONTROL
         stop_with_store  = stop_with_store + dut.paths[2].cap.store_en;
+`endif
     end
 end
 
-// Planted fault: the store takes the recorder's address one cycle late
+// Planted fault: the store takes the recorder's address one cycle late.
+// The release control block has no store stage, so its benches leave it out.
+`ifndef RELEASE_CONTROL
 always @(posedge clk_cxl)
     if (fault == "store_late") begin
         force dut.paths[0].cap.store_addr = dut.paths[0].cap.wp;
         force dut.paths[1].cap.store_addr = dut.paths[1].cap.wp;
         force dut.paths[2].cap.store_addr = dut.paths[2].cap.wp;
     end
+`endif
 
 task expect_word(input integer p, input integer offset, input [15:0] n, input [8*64-1:0] what);
     reg [35:0] res;

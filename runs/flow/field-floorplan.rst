@@ -1,0 +1,99 @@
+Field image with block RAMs and guards floorplanned
+===================================================
+
+The field sign-off run of 8159c68 placed the field image on all four seeds,
+and its two routed seeds missed clk_cxl by 0.44 and 0.25 ns
+(``runs/flow/field-run.rst``). We read the routed netlists of both seeds
+before changing anything.
+
+Cause
+-----
+
+On both seeds the worst paths lie in path 2's guard, between flops 50 to 65
+rows apart. The guards of paths 0 and 2 were split in two. About 2,250 of
+the 3,840 logic cells of path 2's guard sat in the top half beside its
+canceller and multiplier, and about 1,590 in the bottom half beside the
+control block. That half took 531 connections to the status link
+(``ctl.statuses``) and 111 to the setting link of the path, which sit at
+the bottom of the die, so the placer drew the guard's status and phase logic
+towards them. The guard's estimate block RAM had been legalised to (64,22),
+some 50 columns from the guard. The block RAMs fill 187 of 208 sites, and
+the static placer moves them a long way when it first legalises the block
+RAMs and multipliers. The 128 capture block RAMs of the control block lay all
+over the die, and so did the handoff block RAMs of each solver, whose output
+reaches the canceller's ``cap_rh`` flops 3.85 ns away on seed 2.
+
+Two more misses were logic in series. The residual-rise test of the
+step-size schedule had an adder and a comparison in one cycle (8.16 to 8.28
+ns on all four paths), and the capture recorder's write enable drove the 32
+block RAMs of its store as well as the recorder state (8.20 to 8.24 ns).
+
+Changes
+-------
+
+============  =============================================================
+Commit        Change
+============  =============================================================
+8a97e25       capture store stage: enable, address and sample registered
+              before the block RAMs; schedule rise test compared at stage D
+              against a registered threshold
+ca05cf8       floorplan memory rows: each solver's 12 block RAMs beside its
+              multiplier row, the canceller's delay ring and the guard's
+              estimate RAM in the row next to the canceller's multipliers,
+              each capture's 32 block RAMs on its path's half
+f83f571       the guards of paths 0 and 2 kept to rows 0 to 52 of their
+              canceller's half
+50a8735       schedule rise test back at stage C, as the carry out of one
+              chain after a carry-save LUT level
+============  =============================================================
+
+The store stage costs 82 flip-flops per path. The field synthesis of 50a8735
+gives 70,886 LUT4, 58,544 flip-flops and 73,880 logic cells (88%), against
+70,662, 58,361 and 73,672 at 8159c68.
+
+Runs
+----
+
+Variant A is the netlist of 8a97e25 with the table of ca05cf8, run with
+``make field-pnr``. Variant B is the ``make field-full`` run on a clean clone
+of f83f571 with an empty HOME, which also has the guards' logic rows. Both
+ran beside each other and beside CI, so their routing times are long.
+
+=====  ====  ================  ==============  ==============  ================================
+Run    Seed  Router1 s         clk_cxl MHz     clk_slv MHz     Worst clk_cxl path
+=====  ====  ================  ==============  ==============  ================================
+A      1     6,804             126.09 (+0.21)  91.58 (-0.07)   none over; clk_slv: path 2's
+                                                               serial solver loop
+A      6     not placed                                        in strict legalisation after
+                                                               20 minutes, stopped
+A      2, 8  stopped                                           12,285 and 41,368 arcs left
+                                                               after 7,253 s, stopped
+B      6     4,446             121.30 (-0.11)  94.10 (+0.22)   path 1's schedule, stage D
+                                                               comparison to the count enables
+B      1     5,569             92.58 (-2.66)   97.13 (+0.56)   path 2's canceller word
+                                                               ``other_im``, flop at (14,71)
+B      8     7,955             78.34 (-4.63)   97.96 (+0.64)   path 2's ``cap_rh`` reset,
+                                                               12.76 ns
+=====  ====  ================  ==============  ==============  ================================
+
+On A seed 1 and B seed 6 every other clock passes, hold is 0.32 ns or more,
+and the crossing check finds no failing crossing among 1,346 endpoints. No
+guard endpoint is among the 20 worst of clk_cxl on either. A seed 1 is the
+first field placement on which clk_cxl is met::
+
+    A1  Info: Max frequency for clock 'clk_cxl': 126.09 MHz (PASS at 122.88 MHz)
+    A1  ERROR: Max frequency for clock 'clk_slv': 91.58 MHz (FAIL at 92.17 MHz)
+    B6  ERROR: Max frequency for clock 'clk_cxl': 121.30 MHz (FAIL at 122.88 MHz)
+
+The 21 endpoints over the period on B seed 6 are all in path 1's schedule.
+The comparison of 8a97e25 sits beside the residual sums at (55,75), and its
+result goes 2.91 ns to the level and count logic at (14,91) in the same
+cycle. Commit 50a8735 takes the test at stage C again, in one carry chain,
+so that the cycle before the enables starts from a register. The schedule
+alone then reaches 196.04, 177.21 and 195.08 MHz on seeds 1 to 3.
+
+Seeds 1 and 8 of B show a different kind of miss. A flop of path 2's
+canceller that feeds the transmit word (``other_im``) was placed at (14,71),
+6.36 ns from its logic, and the reset of ``cap_rh`` reached its flops after
+12.76 ns. Both are single routes across the die, which the floorplan does not
+bound.

@@ -97,3 +97,35 @@ canceller that feeds the transmit word (``other_im``) was placed at (14,71),
 6.36 ns from its logic, and the reset of ``cap_rh`` reached its flops after
 12.76 ns. Both are single routes across the die, which the floorplan does not
 bound.
+
+Sign-off jobs of f83f571
+------------------------
+
+The ``make field-full`` run of variant B judged 16 jobs passed, 7 known
+misses and 2 failed, as on 8159c68. field-pack and field-image fail because
+no seed passes, so there is no field bitstream. Seed 2 reached the limit of
+10,800 s with 63,012 arcs left.
+
+=========================  ========  =======  ======================================
+Job                        Status    Seconds  Result
+=========================  ========  =======  ======================================
+field-synth                0         297      70,795 LUT4, 58,616 flip-flops, 73,807
+                                              logic cells, 187 block RAMs
+field-pnr, seeds 6 1 2 8   2         10,802   table above, seed 2 timed out
+golden                     0         5,395    a1e08da rebuilt with its committed hash
+model-field                2         1,322    listed miss, the model did not change
+                                              since 8159c68
+sim-full                   0         772      bit-exact, 15.360039 MS/s at the
+                                              transmit pins
+sim-closed-full            0         949      D_b 9 and 40 bit-exact, no clipped
+                                              sample, planted tap caught
+sim-closed-wander          0         11       no echo due before its frame had left
+sim-gate-flat, planted     0         1,472    netlist equal to the RTL from power-up,
+                                              planted copy fails
+coverage                   0         197      2,836 of 2,883 lines (98.4%)
+sim-x                      0         395      no unknown control output after reset
+canceller-ooc-field 1..4   2/0/0/0   121-160  163.80, 172.47, 164.42 and 169.58 MHz
+guard-ooc 1..3             0         49-78    168.21, 169.84 and 170.74 MHz
+solver-ooc-field 1..4      2         106-145  listed miss, as on 8159c68
+=========================  ========  =======  ======================================
+

@@ -1,6 +1,10 @@
 Field sign-off run
 ==================
 
+The later sign-off run on f83f571, with the block RAMs and two guards
+floorplanned, is recorded in ``runs/flow/field-floorplan.rst``. This record
+is the run on 8159c68.
+
 We ran ``make field-full`` once on a clean clone of 8159c68, the field
 sources with the fourth design change of ``runs/flow/field-placement.rst``
 (73,672 logic cells), from an empty build and with an empty HOME, beside a CI

@@ -685,6 +685,11 @@ this table.
        chains in LUTs) brought the image to 73,672 cells (88%), which placed
        on all four seeds of the field sign-off run at 8159c68. One seed
        routed and misses clk_cxl by 0.44 ns on a route to a block RAM across
-       the die. Listed in the known issues.
+       the die. A fifth change floorplans the block RAMs by unit and the
+       guards of paths 0 and 2, registers the capture store and takes the
+       schedule's rise test in one carry chain. On 50a8735 seeds 2 and 1
+       meet every clock and hold. The sign-off target has not been run on
+       that RTL, so it stays in the known issues.
      - Field place and route and ``flow/density_probe.sh``
-       (``runs/flow/field-placement.rst``, ``runs/flow/field-run.rst``).
+       (``runs/flow/field-placement.rst``, ``runs/flow/field-run.rst``,
+       ``runs/flow/field-floorplan.rst``).

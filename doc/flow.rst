@@ -53,13 +53,11 @@ have finished. nextpnr uses one core, so the four runs are started as parallel
 make jobs.
 
 The field image is judged by the same rule on its own seeds.
-``FLOW_FIELD_SEED`` is the committed field seed (6) and ``FLOW_FIELD_SEEDS``
-the four runs (6, 1, 2 and 8). On the field netlist of 711f0aa seeds 3, 5 and
-7 stayed in the static placer's strict legalisation and 1, 2, 4, 6 and 8
-placed, and at 2e9cd31, with the control stores in block RAM, 1, 2, 4, 6 and
-8 placed again. Seed 6 had the fewest arcs left when the routing of those
-probes was compared after about 1,600 s, and seed 4 the most, so 6 is the
-committed seed and 4 is left out (``runs/flow/field-placement.rst``). Each seed gets
+``FLOW_FIELD_SEED`` is the committed field seed (2) and ``FLOW_FIELD_SEEDS``
+the four runs (2, 1, 4 and 8). On the netlist of 50a8735 seeds 1 and 2 met
+every clock and hold, while seed 6, the committed seed before, stayed in the
+static placer's strict legalisation for 30 minutes and was stopped, and
+seed 4 took its place (``runs/flow/field-floorplan.rst``). Each seed gets
 the same reports as a release seed (timing, crossing endpoints, multiplier
 rows and I/O budget) and the floorplan ``flow/floorplan_field.csv``. The
 field bitstream is packed only after ``flow/seeds.py`` passes the committed

@@ -167,10 +167,10 @@ reports: pnr
 # FIELD IMAGE
 # The 26-tap image is placed and judged like the release, on its own
 # committed seed and three others, each in its own folder.
-# Seeds 3, 5 and 7 stayed in strict legalisation on the field netlist of
-# 711f0aa, where 1, 2, 4, 6 and 8 placed, as they did at 2e9cd31.
-FLOW_FIELD_SEED  ?= 6
-FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 1 2 8
+# Seeds 1 and 2 close the field image at 50a8735; seed 6, committed before,
+# stayed in strict legalisation on that netlist for 30 minutes.
+FLOW_FIELD_SEED  ?= 2
+FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 1 4 8
 FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit
 
 $(FLOW_FIELD)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)

@@ -98,6 +98,45 @@ canceller that feeds the transmit word (``other_im``) was placed at (14,71),
 12.76 ns. Both are single routes across the die, which the floorplan does not
 bound.
 
+Closed seeds of 50a8735
+-----------------------
+
+Variant C is the netlist of 50a8735 (70,886 LUT4, 73,880 logic cells) with
+the table of f83f571, run with ``make field-pnr`` on seeds 6, 1, 2 and 8 and
+then seed 4. Seeds 1 and 2 meet every clock and hold, every endpoint is
+within its bound and the crossing check finds no failing crossing among
+1,346 endpoints:
+
+=============  ==========  =================  =================
+Clock          Target MHz  Seed 2 MHz (ns)    Seed 1 MHz (ns)
+=============  ==========  =================  =================
+clk_cxl        122.88      125.72 (+0.18)     130.92 (+0.50)
+clk_slv        92.17       100.12 (+0.86)     98.15 (+0.66)
+clk_ctl        61.44       89.32 (+5.08)      93.08 (+5.53)
+rx_clk[0..3]   122.88      186.12 or more     185.63 or more
+hold                       0.36 ns or more    0.32 ns or more
+router1                    3,536 s            4,972 s
+=============  ==========  =================  =================
+
+Every PLL, reference and oscillator clock passes on both. The worst clk_cxl
+endpoints of seed 2 are the canceller's capture of the handoff words and the
+status link::
+
+    7.95 ns of  8.14  path[2].cxl.cap_pi_TRELLIS_FF_Q_68.M
+    7.71 ns of  8.14  ctl.statuses.path_word[2]_TRELLIS_FF_Q_10.DI
+    7.67 ns of  8.14  path[1].guard.mul_a.p_2_TRELLIS_FF_Q_18.M
+
+Seed 6 stayed in the static placer's strict legalisation of all 76,563
+cells for 30 minutes and was stopped, as A's seed 6 had been. Seed 4 took
+its place. Seeds 4 and 8 were still in router1 when this record was written
+(see Not run). ``make field-pack FLOW_FIELD_SEED=2`` packed the field
+bitstream after ``flow/seeds.py`` passed seed 2 (1,919,592 bytes, SHA-256
+c3fdea30...226331), and ``make field-image`` put it at address 0 beside the
+golden bitstream, whose hash it checked (d421e989...e48dee) and found in both
+golden slots. The 17 boot cases pass on that image. The committed field seed
+is now 2 (``mk/flow.mk``). The placement of seed 2 is pictured in
+``runs/flow/field-floorplan.png``.
+
 Sign-off jobs of f83f571
 ------------------------
 

@@ -347,10 +347,20 @@ through the release control block in 22 minutes::
     field slot written to 0x231d00, erased to 0x240000, older image left to 0x240000
     pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash
 
-The older image in the field slot is the golden slot's copy, so it differs
-from the new field slot only in its BOOTADDR word and the CRC around it. A
+On f173ee8, ``make field-upgrade`` on the image of ``make field-image`` with
+the 26-tap field bitstream of seed 2 of 50a8735 in the field slot sent all
+9,225 pages through the release control block in 21 minutes, over the
+release bitstream as the older image::
+
+    field slot used to 0x240863: pages 0 to 9224, blocks 0 to 36
+    upgrade done: 9225 pages through the engine, 37 erases, 9225 programs
+    - Verilator: $finish at 5s; walltime 1265.816 s; speed 4.313 ms/s
+    field slot written to 0x240900, erased to 0x250000, older image left to 0x250000
+    pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash
+
+In the runs before it the older image in the field slot is the golden slot's
+copy, so it differs from the new field slot only in its BOOTADDR word and the
+CRC around it. A
 page that the engine failed to write would still be found, because every
-block was erased first and an erased page fails the comparison. The upgrade
-of a 24-tap image to a 26-tap one was not run, because no 26-tap bitstream
-exists. The flash model's page program (50 us) and block erase (200 us) are
+block was erased first and an erased page fails the comparison. The flash model's page program (50 us) and block erase (200 us) are
 far shorter than a real part's, and nothing was loaded on a device.

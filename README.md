@@ -55,17 +55,20 @@ bitstream but the release's. A fourth design change keeps the solver's
 handoff words and the control block's stores in block RAM and builds the
 short adders and compares of the receive, control and schedule logic in
 LUTs, which brings the field image from 76,008 to 73,672 logic cells (88%).
-`make field-full` ran from a clean clone of 8159c68
-(`runs/flow/field-run.rst`). The field image now places on all four seeds, and
-seed 1 routed and meets every clock and hold except clk_cxl, at 116.62 MHz
-(-0.44 ns, a route from path 2's guard to its block RAM across the die).
-Seed 2 routed too and misses clk_cxl at 119.25 MHz (-0.25 ns), and seeds 6
-and 8 were stopped in routing with a few hundred arcs left. So the field
-release is still not closed and has no bitstream or flash image of its own
-(known issue 17). Every other job of that run passed
-or was a listed miss. Commits after 8159c68 change only run records, the list
-of known misses of the field run, documents and the form of the synthesis
-script's short-chain selection, whose field synthesis gives the same totals. Nothing has been loaded on a
+The field image then closed once its block RAMs and the guards of paths 0 and
+2 were floorplanned, the capture store got a register stage and the
+schedule's rise test one carry chain (`runs/flow/field-floorplan.rst`).
+`make field-pnr` on 50a8735 meets every clock, hold and the crossing check
+on the committed seed 2 (clk_cxl 125.72 MHz, +0.18 ns) and on seed 1 (130.92
+MHz), `make field-pack` packed the field bitstream and `make field-image`
+put it beside the hash-checked golden bitstream, where the 17 boot cases
+pass. `make field-full` ran from a clean clone of f83f571, before the
+schedule's change, and judged 16 jobs passed, 7 known misses and
+2 failed: its best seed missed clk_cxl by 0.11 ns on the schedule path that
+50a8735 removes, so it had no bitstream to pack. The sign-off target has not
+been run on 50a8735 or later (known issue 17). Commits after 50a8735 change
+no RTL, only tests, benches, the committed field seed, run records and
+documents. Nothing has been loaded on a
 device.
 
 The first table gives release 1.0, with the figures of its release run unless
@@ -94,18 +97,18 @@ a row names another record; the second the field image.
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
 | CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of 8159c68 with an empty HOME, in 898 s beside the field sign-off run, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
-Field image (26 taps), from the `make field-full` run on 8159c68 unless a row
-names another record:
+Field image (26 taps), from the `make field-full` run on a clean clone of
+f83f571 unless a row names another record (`runs/flow/field-floorplan.rst`):
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | placed on four seeds, routed on two | 70,662 LUT4, 58,361 flip-flops, 73,672 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | not met after four design changes | seeds 6, 1, 2 and 8 placed; seed 1 routed in 3,595 s and meets clk_slv 92.81, clk_ctl 78.42 MHz, every receive, reference, PLL and oscillator clock, hold (0.32 ns or more) and the crossing check, but misses clk_cxl at 116.62 MHz (-0.44 ns); seed 2 routed in 6,007 s and misses clk_cxl at 119.25 MHz (-0.25 ns) with the other clocks, hold and the crossing check met; seeds 6 (committed) and 8 stopped by hand in router1 after 6,553 and 6,987 s (`runs/flow/field-run.rst`); the 811a2a7 run stalled in legalisation on every seed; known issue 17 |
-| Dual-boot image with the field image at 0 and the golden image | built on the release bitstream only | 17 boot cases pass with the release bitstream in the field slot and the hash-checked golden slot (`runs/ctl/image.rst`); the upgrade is written by the flash engine of the release control block (`make field-upgrade` on a release-size image, 8,989 pages, boots the field slot) |
+| Whole design at 26 taps, real pins and I/O cells | built, fits | 70,886 LUT4, 58,544 flip-flops, 73,880 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs (`make field-synth` on 50a8735); CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | met on 50a8735 | `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, seeds 4 and 8 are in the run record. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model | `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
-| Line coverage, four-state run, netlist smoke test | met | 2,829 of 2,876 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
+| Line coverage, four-state run, netlist smoke test | met | 2,836 of 2,883 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
 | Units alone at 26 taps | guard met, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz; canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 97.49 to 100.92 MHz against 123 |
 | Convergence campaign at 26 taps | not met | 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0), none with 24 or less; 13 of 40 runs clip 28 transmit samples in all; every restart within 10.40 ms |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
@@ -255,34 +258,34 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image is not closed. In the `make field-full` run on
-    8159c68 it packs into 73,672 of 83,640 logic cells (88%), places on all
-    four seeds, and seed 1 routed and misses clk_cxl at 116.62 MHz (-0.44 ns)
-    with every other clock, hold and the crossing check met; seed 2 misses it at
-    119.25 MHz (-0.25 ns), and seeds 6 and 8 were stopped in routing.
-    Four design changes went in: the smaller guard, the canceller and solver
-    at 26 taps made smaller, the guard's histories and settings copies out of
-    flip-flops (76,008 cells, still stalled in strict legalisation on every
-    seed, as did the release RTL made as dense at 90%), and the fourth, which
-    placed: the solver's handoff words below E and the control stores in
-    block RAM, and the short adders and compares of the receive, control and
-    schedule logic in LUTs (`runs/flow/field-placement.rst`). The block RAMs
-    now fill 187 of 208 sites and are not floorplanned. The worst routed paths
-    cross the die: on both seeds inside path 2's guard, whose flops sit both
-    beside its estimate block RAM (row 22) and 50 to 65 rows from it, and on a
-    routed seed of 711f0aa (93.33 MHz) from the canceller's `cap_rh` reset to
-    flops beside the handoff block RAMs. We take the block RAMs, which the
-    floorplan leaves free, to be the likely cause, so block RAM sites by unit in the floorplan are the next
-    change; it was not built.
-    The guard without its LUT multiplier B was built and kept bit-exact
-    (467a762) but saved only 162 packed cells, and the canceller alone then
-    missed 164 MHz on one seed (163.77 MHz), so it is not in the image.
-    Routing at 88% converges slowly: seed 2 needed 6,007 s of router1, and
-    seeds 6 and 8 still had 160 and 323 arcs left after 6,553 and 6,987 s. The field image therefore has no bitstream and no
-    dual-boot image of its own. The look-ahead core at 26 taps was timed
-    alone on one seed (125.98 MHz). `solver_core` and `solver_serial` work
-    only for TAPS from 4 to 31 and `control` up to 255; elaboration fails
-    outside those ranges.
+17. The 26-tap field image closes on two of the four seeds run, with thin
+    margins, and its sign-off target has not been run on the closing RTL.
+    On 50a8735 seeds 2 and 1 meet every clock and hold (clk_cxl +0.18 and
+    +0.50 ns, clk_slv +0.86 and +0.66 ns), seed 6 stayed in strict
+    legalisation for 30 minutes and was stopped, and seeds 4 and 8 are
+    given in `runs/flow/field-floorplan.rst`. The image packs into 73,880 of
+    83,640 logic cells (88%), and placement is a lottery at that density:
+    on the sign-off run of f83f571 the four seeds gave clk_cxl from 78.34 to
+    121.30 MHz, with single routes of 6 to 13 ns across the die to the
+    canceller's transmit word (`other_im`) and to its `cap_rh` reset, which
+    the floorplan does not bound. Router1 needs 3,500 to 5,000 s on a seed
+    that closes, and seeds that do not close can reach the limit of 10,800 s.
+    `make
+    field-full` ran once, on f83f571 (16 passed, 7 known misses, field-pack
+    and field-image failed for want of a passing seed); the field bitstream,
+    the dual-boot image and its boot cases of 50a8735 come from
+    `make field-pnr`, `make field-pack` and `make field-image` run one by
+    one. Five design changes went in: the smaller guard, the canceller and
+    solver at 26 taps made smaller, the guard's histories and settings
+    copies out of flip-flops, the handoff words and control stores in block
+    RAM with the short chains in LUTs (`runs/flow/field-placement.rst`),
+    and the floorplanned block RAMs and guards with the capture store stage
+    and the one-chain rise test. The guard without its LUT multiplier B was
+    built and kept bit-exact (467a762) but saved only 162 packed cells, so
+    it is not in the image. The look-ahead core at 26 taps was timed alone
+    on one seed (125.98 MHz). `solver_core` and `solver_serial` work only
+    for TAPS from 4 to 31 and `control` up to 255; elaboration fails outside
+    those ranges.
 18. The crossing check bounds related clocks with the insertion delays, the
     setup time and an assumed skew of 0.15 ns per global clock, which was not
     measured. Hold within one global clock rests on nextpnr's zero-delay model

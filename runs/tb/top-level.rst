@@ -340,3 +340,10 @@ stores in block RAM and maps the short chains of the receive, control and
 schedule logic to LUTs, passed all 26 targets in 898 s with an empty HOME,
 while the field sign-off run of the same commit was placing on the same
 machine.
+
+CI on a clean clone of 50a8735 failed two of 27 targets (upgrade-test and
+ctl-build-reg): their benches build the release control block, which has no
+capture store stage, and the new capture checks named its registers. With
+those checks left out of the release benches, CI on a clean clone of
+ebf6ad9 passed all 27 targets (schedule-equiv is new) in 824 s with an empty
+HOME, beside four field place-and-route runs.

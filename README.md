@@ -95,7 +95,7 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 26 passed, 0 failed and no known misses on a clean clone of 8159c68 with an empty HOME, in 898 s beside the field sign-off run, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes | 27 passed, 0 failed and no known misses on a clean clone of ebf6ad9 with an empty HOME, in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
 f83f571 unless a row names another record (`runs/flow/field-floorplan.rst`):
@@ -379,11 +379,11 @@ figure.
     (up to 5.3 MHz) is larger than the margin (`runs/canceller/area.rst`). Unit
     figures of the whole-design synthesis move by a few hundred LUT4 when
     another unit changes.
-30. The field flash image has only been built with the release bitstream in the
-    field slot, since no 26-tap bitstream exists. `make upgrade-test` in CI
-    sends 63 of 7,532 pages through the flash engine of the release control
-    block and copies the rest into the flash model; `make field-upgrade` sent
-    all 8,989 pages of a release-size image. The upgrade runs with clk_cxl held
+30. `make upgrade-test` in CI sends 63 of 7,532 pages of a stand-in image
+    through the flash engine of the release control block and copies the
+    rest into the flash model. `make field-upgrade` sent all 9,225 pages of
+    the 26-tap field image of 50a8735, but it takes 21 minutes and runs
+    outside CI and outside `make field-full`. The upgrade runs with clk_cxl held
     low, and the flash model programs and erases far faster than a real part.
     The BUILD check of the netlists reads the parameters in the yosys log, not
     the gates of the read path. `make golden` needs the release commit in the

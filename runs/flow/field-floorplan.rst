@@ -118,6 +118,13 @@ hold                       0.36 ns or more    0.32 ns or more
 router1                    3,536 s            4,972 s
 =============  ==========  =================  =================
 
+From the nextpnr log of seed 2::
+
+    Info: Max frequency for clock                         'clk_slv': 100.12 MHz (PASS at 92.17 MHz)
+    Info: Max frequency for clock                         'clk_ctl': 89.32 MHz (PASS at 61.44 MHz)
+    Info: Max frequency for clock                         'clk_cxl': 125.72 MHz (PASS at 122.88 MHz)
+    Info: Router1 time 3535.60s
+
 Every PLL, reference and oscillator clock passes on both. The worst clk_cxl
 endpoints of seed 2 are the canceller's capture of the handoff words and the
 status link::
@@ -128,10 +135,10 @@ status link::
 
 Seed 6 stayed in the static placer's strict legalisation of all 76,563
 cells for 30 minutes and was stopped, as A's seed 6 had been. Seed 4 took
-its place. Seeds 4 and 8 were still in router1 when this record was written
-(see Not run). ``make field-pack FLOW_FIELD_SEED=2`` packed the field
-bitstream after ``flow/seeds.py`` passed seed 2 (1,919,592 bytes, SHA-256
-c3fdea30...226331), and ``make field-image`` put it at address 0 beside the
+its place. Seeds 4 and 8 were stopped in router1 (see Not run).
+``make field-pack FLOW_FIELD_SEED=2`` packed the field bitstream after
+``flow/seeds.py`` passed seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331),
+and ``make field-image`` put it at address 0 beside the
 golden bitstream, whose hash it checked (d421e989...e48dee) and found in both
 golden slots. The 17 boot cases pass on that image. The committed field seed
 is now 2 (``mk/flow.mk``). The placement of seed 2 is pictured in
@@ -168,3 +175,23 @@ guard-ooc 1..3             0         49-78    168.21, 169.84 and 170.74 MHz
 solver-ooc-field 1..4      2         106-145  listed miss, as on 8159c68
 =========================  ========  =======  ======================================
 
+
+Not run
+-------
+
+- ``make field-full`` on 50a8735 or later. The field image of this RTL was
+  placed, routed, packed and imaged with ``make field-pnr``,
+  ``make field-pack FLOW_FIELD_SEED=2`` and ``make field-image`` one by
+  one, beside the sign-off run of f83f571, and the sign-off jobs that do
+  not depend on the schedule's rise test (campaign, simulations, coverage,
+  netlist smoke test, units alone) come from that run on f83f571. The rise
+  tests of f83f571 and 50a8735 are both proven equal to that of 3df026e
+  (``make schedule-equiv``), and CI's short top-level runs pass on
+  ebf6ad9, but the full-length top-level runs were not repeated on 50a8735.
+- Seeds 4 and 8 of 50a8735 were stopped in router1 to close the session:
+  seed 4 after 5,147 s with 3,061 arcs left, and seed 8 after 6,304 s with
+  147 arcs left. Their estimates after placement were 82.75 and 75.44 MHz
+  on clk_cxl. ``flow/seeds.py --committed 2`` over seeds 2, 1, 4 and 8
+  passes on seeds 2 and 1 and counts 4 and 8 as failed.
+- A floorplan of the canceller's transmit word and its handoff capture,
+  whose single routes across the die failed two seeds of f83f571.

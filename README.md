@@ -104,7 +104,7 @@ f83f571 unless a row names another record (`runs/flow/field-floorplan.rst`):
 |---|---|---|
 | Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
 | Whole design at 26 taps, real pins and I/O cells | built, fits | 70,886 LUT4, 58,544 flip-flops, 73,880 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs (`make field-synth` on 50a8735); CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met on 50a8735 | `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, seeds 4 and 8 are in the run record. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
+| Placed and routed, every clock and hold on the committed seed and one other | met on 50a8735 | `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
 | Dual-boot image with the field image at 0 and the golden image | met on the boot model | `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
@@ -262,8 +262,9 @@ figure.
     margins, and its sign-off target has not been run on the closing RTL.
     On 50a8735 seeds 2 and 1 meet every clock and hold (clk_cxl +0.18 and
     +0.50 ns, clk_slv +0.86 and +0.66 ns), seed 6 stayed in strict
-    legalisation for 30 minutes and was stopped, and seeds 4 and 8 are
-    given in `runs/flow/field-floorplan.rst`. The image packs into 73,880 of
+    legalisation for 30 minutes and was stopped, and seeds 4 and 8 were
+    stopped in router1 with 3,061 and 147 arcs left after 5,147 and 6,304 s
+    (`runs/flow/field-floorplan.rst`). The image packs into 73,880 of
     83,640 logic cells (88%), and placement is a lottery at that density:
     on the sign-off run of f83f571 the four seeds gave clk_cxl from 78.34 to
     121.30 MHz, with single routes of 6 to 13 ns across the die to the

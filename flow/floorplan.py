@@ -69,6 +69,15 @@ def unmatched(regions, demand):
     return sum(1 for slot in range(len(slots)) if not assign(slot, set()))
 
 
+def fit_problems(label, regions, demand):
+    """Regions that cannot hold their cells, pair by pair and all at once."""
+    found = [f"{label}: {text}" for text in overcommitted(regions, demand)]
+    left = unmatched(regions, demand)
+    if left:
+        found.append(f"{label}: {left} of {sum(demand.values())} find no site in their regions together")
+    return found
+
+
 def read_table(path):
     with open(path, newline="") as handle:
         return list(csv.DictReader(handle))
@@ -271,10 +280,7 @@ def main(ctx):
     for path, (row, columns, _, _) in instances.items():
         if row is not None:
             demand[multiplier_region(row, columns)] += multipliers[path]
-    problems = [f"multipliers: {text}" for text in overcommitted(regions, demand)]
-    left = unmatched(regions, demand)
-    if left:
-        problems.append(f"multipliers: {left} of {sum(demand.values())} find no site in their regions together")
+    problems = fit_problems("multipliers", regions, demand)
 
     # MEMORY REGIONS
     # The block RAMs of an instance with memory rows are kept to those rows
@@ -306,11 +312,8 @@ def main(ctx):
     for path, name in memory_regions.items():
         if not memories[path]:
             problems.append(f"block RAMs: {path} has memory rows but no block RAM")
-    memory_sites_of = {name: regions[name] for name in memory_regions.values()}
-    problems.extend(f"block RAMs: {text}" for text in overcommitted(memory_sites_of, memory_demand))
-    left = unmatched(memory_sites_of, memory_demand)
-    if left:
-        problems.append(f"block RAMs: {left} of {sum(memory_demand.values())} find no site in their regions together")
+    problems.extend(fit_problems("block RAMs", {name: regions[name] for name in memory_regions.values()},
+                                 memory_demand))
 
     # LOGIC REGIONS
     # Every slice cell whose synthesized instance path lies under the

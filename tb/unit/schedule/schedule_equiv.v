@@ -42,8 +42,8 @@ module schedule_equiv (
 `ifdef LEMMAS
     // INDUCTION LEMMAS
     // Every register that both units share holds the same value, the rise
-    // test included. The
-    // settings registers have no reset, so they agree from the second cycle.
+    // test included. The settings registers have no reset, so they agree
+    // from the second cycle.
     always @*
         if (started) begin
             settings_equal: assert (reference.settings_q == revised.settings_q && reference.target_q == revised.target_q);

@@ -2,6 +2,7 @@
 
 import argparse
 import bisect
+import math
 import re
 import sys
 from concurrent.futures import ProcessPoolExecutor
@@ -15,6 +16,8 @@ SAME_PHASE_PS = 50
 SOLVER_LEAD = 7
 SETTLE_PS = 20.0e6               # a rejoin must be done within this time
 RESTART_PS = 1.0e3               # a restart request to the path reset it asserts
+LP_PER_DB = 256 / (10 * math.log10(2))   # ISOLATION counts 1/256 of a power octave
+HOLD_EXTRA = 32                  # MUTE and FREEZE each last D_b + 32 samples
 
 HEX8 = r"[0-9a-f]{8}"
 INT = r"-?\d+"
@@ -704,12 +707,140 @@ def check_host(run, log):
             run.error(f"host: testbench counted {fields[1]} errors")
 
 
-def check_status(run, host, logs, expect):
-    """The STATUS and SLIP_COUNT words read at the end of the run."""
+# GUARD PROTECTION
+def guard_checks(case_file, path):
+    """The guard checks of a case for one path, a path key before the common one."""
+    from run_case import GUARD_CHECKS, read_case
+    case = read_case(case_file)
+    found = {}
+    for name in GUARD_CHECKS + ("isolation_tolerance_db",):
+        text = case.get(f"path{path}.{name}", case.get(name))
+        if text is not None:
+            found[name] = float(text)
+    return found
+
+
+def at_rail(word):
+    return any(part in (0x7FFF, 0x8000) for part in (word >> 16, word & 0xFFFF))
+
+
+def check_isolation(run, name, block, start, last, log, wanted):
+    """ISOLATION and the isolation cut, read by the host at the end of the run."""
+    status = last.get(block + 0x10)
+    if "expect_isolation_db" in wanted:
+        goal, tolerance = wanted["expect_isolation_db"], wanted.get("isolation_tolerance_db", 1.0)
+        word = last.get(block + 0x14)
+        if word is None:
+            run.error(f"{name}: ISOLATION not read at the end")
+        elif not word & 0x10000:
+            run.error(f"{name}: ISOLATION {word:08x} not valid at the end")
+        else:
+            db = signed16(word & 0xFFFF) / LP_PER_DB
+            run.note(f"{name}: ISOLATION {db:.2f} dB at the end")
+            if abs(db - goal) > tolerance:
+                run.error(f"{name}: ISOLATION {db:.2f} dB, expected {goal} dB within {tolerance} dB")
+
+    if wanted.get("expect_isolation_cut"):
+        gain = last.get(block + 0x13)
+        alarm = log["A"][-1][1] if log["A"] else 0
+        if gain is None or status is None:
+            run.error(f"{name}: GAIN_NOW or STATUS not read at the end")
+            return
+        run.note(f"{name}: GAIN_NOW {gain & 0xFFFF}, STATUS {status:08x}, alarm line {alarm} at the end")
+        if (gain & 0xFFFF) >= start:
+            run.error(f"{name}: GAIN_NOW {gain & 0xFFFF} at the end, no cut below GAIN_START {start}")
+        if not status & 0x100:
+            run.error(f"{name}: STATUS {status:08x}, the isolation cause is not set")
+        if not status & 0x2 or not alarm:
+            run.error(f"{name}: STATUS {status:08x} and alarm line {alarm}, the alarm is not raised")
+
+
+def check_freeze_cut(run, name, stream, log, u, start, bulk, loop):
+    """A cut decided in FREEZE and before the second pass of the leak.
+
+    FREEZE sends u to u + D_b + 31, so a cut that FREEZE decides reaches a
+    sample in that span. The mute line falls with u, and the alarm or mute
+    line rises with the cut."""
+    last_freeze = bulk + HOLD_EXTRA - 1
+    bounds = f"FREEZE sends u to u + {last_freeze} and the second pass starts at u + {2 * loop}"
+    cut = next((s for s in stream if s["n"] > u and (s["mute"] or s["gain"] < start)), None)
+    if cut is None:
+        run.error(f"{name}: no cut from u = {u} to n = {stream[-1]['n']}, {bounds}")
+    else:
+        offset = cut["n"] - u
+        how = "mute" if cut["mute"] else f"gain {cut['gain']}"
+        if offset > min(last_freeze, 2 * loop - 1):
+            run.error(f"{name}: first cut ({how}) at u + {offset}, {bounds}")
+        else:
+            run.note(f"{name}: u = {u}, first cut ({how}) at u + {offset}, {bounds}")
+
+    falls = [t for t, level in log["M"] if level == 0]
+    if not falls:
+        run.error(f"{name}: the mute line never fell")
+        return
+    rises = sorted(t for t, level in log["A"] + log["M"] if level == 1 and t > falls[0])
+    if not rises:
+        run.error(f"{name}: no alarm or mute edge after the mute line fell at {falls[0]} ps")
+        return
+    spent = (rises[0] - falls[0]) / SAMPLE_PS
+    if spent > last_freeze + 0.5:
+        run.error(f"{name}: first alarm or mute edge {spent:.1f} samples after the mute line fell, "
+                  f"FREEZE lasts {last_freeze + 1}")
+    else:
+        run.note(f"{name}: first alarm or mute edge {spent:.1f} samples after the mute line fell")
+
+
+def check_guard(run, path, log, words, last, run_dir, wanted):
+    """The guard checks that the case asks for, on one path.
+
+    u is the first unmuted sample after the path reset and T the loop delay
+    of the earliest feedback tap, so the second pass of the leak starts at
+    u + 2T."""
+    name = f"path {path}"
+    stream, sent = trimmed(log)
+    start = words[0x05] & 0xFFFF
+    bulk = min(max(words[0x01] & 0x1FF, 9), 480)
+    check_isolation(run, name, 0x100 * (path + 1), start, last, log, wanted)
+    if not ("expect_freeze_cut" in wanted or "expect_no_rail" in wanted):
+        return
+    first = next((s for s in stream if s["ready"] and not s["mute"]), None)
+    if first is None:
+        run.error(f"{name}: the path never sent an unmuted sample")
+        return
+    u = first["n"]
+
+    if wanted.get("expect_freeze_cut"):
+        sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+        from model import closed
+        delays = [values for _, kind, values in log["E"] if kind == "feedback"]
+        taps = closed.read_taps(run_dir / f"feedback{path}.hex")
+        lead = next((k for k, tap in enumerate(taps) if tap != (0, 0)), None)
+        if not delays or lead is None:
+            run.error(f"{name}: no feedback delay or tap, the loop delay is unknown")
+        else:
+            check_freeze_cut(run, name, stream, log, u, start, bulk, int(delays[-1][0]) + lead)
+
+    if wanted.get("expect_no_rail"):
+        railed = [t for t, word in sent if at_rail(word)]
+        samples = [s["n"] for s in stream if at_rail(s["tx"])]
+        if railed:
+            where = f", the first for n = u + {samples[0] - u}" if samples else ""
+            run.error(f"{name}: {len(railed)} transmit frames at a rail{where}")
+        else:
+            run.note(f"{name}: none of {len(sent)} transmit frames at a rail")
+
+
+def last_reads(host):
     last = {}
     for t, kind, address, value, status in host["H"]:
         if kind == "read":
             last[address] = value
+    return last
+
+
+def check_status(run, host, logs, expect):
+    """The STATUS and SLIP_COUNT words read at the end of the run."""
+    last = last_reads(host)
     for path, log in logs.items():
         block = 0x100 * (path + 1)
         if block + 0x10 not in last or block + 0x11 not in last:
@@ -744,6 +875,7 @@ def main():
     parser.add_argument("--slip-paths", default="")
     parser.add_argument("--paths", default="0,1,2,3")
     parser.add_argument("--taps", type=int, default=24)
+    parser.add_argument("--case", type=Path, help="case file whose guard checks apply")
     arguments = parser.parse_args()
 
     run = Run()
@@ -815,6 +947,9 @@ def main():
                 check_rates(run, path, log, required=False)
             if log["K"]:
                 check_capture(run, f"path {path}", trimmed(log)[0], log["K"], residuals)
+            if arguments.case:
+                check_guard(run, path, log, settings[path]["words"], last_reads(host),
+                            arguments.run_dir, guard_checks(arguments.case, path))
 
     check_status(run, host, logs, expect)
     total = run.summary()

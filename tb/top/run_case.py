@@ -15,6 +15,8 @@ sys.path.insert(0, str(ROOT))
 
 REGISTERS = ["ctrl", "bulk_delay", "mu_shift", "delta", "gain_target", "gain_start",
              "gain_step", "iso_margin", "tx_limit", "trip_cfg", "align_cfg"]
+# Checks of the guard's protection that postcheck.py takes from the case
+GUARD_CHECKS = ("expect_isolation_db", "expect_isolation_cut", "expect_freeze_cut", "expect_no_rail")
 DEFAULTS = {"scenario": "traffic", "samples": "3000", "source": "model", "seed": "1",
             "plusargs": "", "slip_paths": "", "limit_us": "20000"}
 
@@ -84,20 +86,56 @@ SOURCES = {"random": random_streams, "model": model_streams}
 CLOSED_EXTRA = 4096
 
 
+def value(case, path, name, default=None):
+    return case.get(f"path{path}.{name}", case.get(name, default))
+
+
+def leak_signal(seed, count, wanted, isolation_db, gain_db, tx_dbfs):
+    """One feedback tap of random phase and an OFDM or uniform white wanted signal."""
+    import numpy as np
+    from model.closed import FULL_SCALE, TAP_SHIFT, sat16
+    from model.signals import ofdm
+
+    rng = np.random.default_rng(seed)
+    tap = 10 ** (-isolation_db / 20) * np.exp(2j * np.pi * rng.random())
+    level = FULL_SCALE * 10 ** (tx_dbfs / 20) / 10 ** (gain_db / 20)
+    if wanted == "white":
+        # uniform parts of variance 1/2 each, unit power in all
+        edge = math.sqrt(1.5)
+        signal = rng.uniform(-edge, edge, count) + 1j * rng.uniform(-edge, edge, count)
+    else:
+        signal = ofdm(rng, count)
+    taps = [(int(round(tap.real * 2 ** TAP_SHIFT)), int(round(tap.imag * 2 ** TAP_SHIFT)))] + [(0, 0)] * 23
+    return taps, [(sat16(int(round(v.real))), sat16(int(round(v.imag)))) for v in signal * level]
+
+
 def closed_loop(case, path, count):
-    """Wanted samples and integer feedback taps of one path, for the closed loop."""
+    """Wanted samples and integer feedback taps of one path, for the closed loop.
+
+    The isolation is given directly or as the loop gain that it leaves at
+    GAIN_TARGET, and the wanted level as the output it gives at that gain
+    with the loop open."""
     from model.closed import test_signal
     from model.hexfmt import pack_complex
 
-    gain = setting(case, path, "gain_target")
-    taps, wanted = test_signal(
-        int(case["seed"]) + path, count,
-        case.get(f"path{path}.profile", case.get("profile", "exponential")),
-        float(case.get(f"path{path}.isolation_db", case.get("isolation_db", "20"))),
-        20 * math.log10(gain / 256),
-        tilt_db=float(case.get(f"path{path}.tilt_db", case.get("tilt_db", "0"))),
-        load=float(case.get(f"path{path}.load", case.get("load", "1"))))
-    return taps, [pack_complex(v, 16) for v in wanted]
+    seed = int(case.get(f"path{path}.seed", int(case["seed"]) + path))
+    gain_db = 20 * math.log10(setting(case, path, "gain_target") / 256)
+    loop_gain = value(case, path, "loop_gain_db")
+    isolation = gain_db - float(loop_gain) if loop_gain else float(value(case, path, "isolation_db", "20"))
+    profile = value(case, path, "profile", "exponential")
+    wanted = value(case, path, "wanted", "ofdm")
+    tx_dbfs = float(value(case, path, "tx_dbfs", "-15"))
+    if wanted not in ("ofdm", "white"):
+        raise SystemExit(f"path {path}: unknown wanted signal {wanted}")
+    if profile == "single":
+        taps, samples = leak_signal(seed, count, wanted, isolation, gain_db, tx_dbfs)
+    elif wanted == "ofdm":
+        taps, samples = test_signal(
+            seed, count, profile, isolation, gain_db, tx_dbfs=tx_dbfs,
+            tilt_db=float(value(case, path, "tilt_db", "0")), load=float(value(case, path, "load", "1")))
+    else:
+        raise SystemExit(f"path {path}: a white wanted signal needs the single profile")
+    return taps, [pack_complex(v, 16) for v in samples]
 
 
 def prepare(case, out, samples, taps):
@@ -156,7 +194,12 @@ def main():
     reference = arguments.reference
     if "echo_delay" in case:
         plusargs += [f"+echo_delay={int(case['echo_delay'])}", f"+stream={samples + CLOSED_EXTRA}"]
+        plusargs += [f"+echo_delay{path}={int(case[f'path{path}.echo_delay'])}" for path in range(4)
+                     if f"path{path}.echo_delay" in case]
         reference = "closed"
+    guard_checks = any(key.split(".")[-1] in GUARD_CHECKS for key in case)
+    if guard_checks:
+        plusargs.append("+guard_words=1")
     command = shlex.split(arguments.sim.replace("{out}", str(out))) + plusargs
     start = time.time()
     with open(out / "sim.log", "w") as log:
@@ -175,6 +218,8 @@ def main():
              "--slip-paths", case["slip_paths"], "--taps", str(arguments.taps)]
     if reference == "closed":
         check += ["--guard", case.get("guard", "model")]
+    if guard_checks:
+        check += ["--case", str(arguments.case)]
     with open(out / "postcheck.log", "w") as log:
         result = subprocess.run(check, stdout=log, stderr=subprocess.STDOUT)
     report = (out / "postcheck.log").read_text()

@@ -293,6 +293,9 @@ module tb_top;
         end
     endtask
 
+    // GAIN_NOW, ISOLATION and EVENT_INDEX follow when the case judges the guard.
+    integer guard_words = 0;
+
     task report_status(input integer path);
         integer i;
         reg [15:0] block;
@@ -300,6 +303,9 @@ module tb_top;
             block = 16'h0100 * (path + 1);
             host.read_reg(block + 16'h10, value, status);
             host.read_reg(block + 16'h11, value, status);
+            if (guard_words != 0)
+                for (i = 16'h13; i <= 16'h15; i = i + 1)
+                    host.read_reg(block + i, value, status);
         end
     endtask
 
@@ -566,6 +572,8 @@ module tb_top;
             resets = 3;
         if (!$value$plusargs("stop_us=%f", stop_us))
             stop_us = 5.0;
+        if (!$value$plusargs("guard_words=%d", guard_words))
+            guard_words = 0;
 
         host_fd = $fopen($sformatf("%0s/host.log", dir), "w");
         host.log_fd = host_fd;
@@ -600,6 +608,16 @@ module tb_top;
             $readmemh($sformatf("%0s/feedback2.hex", dir), port[2].source.taps, 0, 23);
             $readmemh($sformatf("%0s/feedback3.hex", dir), port[3].source.taps, 0, 23);
             note($sformatf("closed loop, external delay %0d samples", k));
+            for (i = 0; i < 4; i = i + 1)
+                if ($value$plusargs($sformatf("echo_delay%0d=%%d", i), k)) begin
+                    case (i)
+                        0: port[0].source.echo_delay = k;
+                        1: port[1].source.echo_delay = k;
+                        2: port[2].source.echo_delay = k;
+                        default: port[3].source.echo_delay = k;
+                    endcase
+                    note($sformatf("path %0d external delay %0d samples", i, k));
+                end
         end
         for (i = 0; i < 4; i = i + 1) begin
             if (!$value$plusargs($sformatf("phase%0d=%%f", i), phase)) phase = 0.0;

@@ -47,6 +47,11 @@ shifts right, which Verilog and Python do alike on 64-bit integers.
 - The wanted samples and taps come from ``model/closed.py`` (``test_signal``),
   drawn as in the model's loop with the profile, isolation and tilt of the case,
   and with the wanted level set from the case's GAIN_TARGET.
+- A case can instead ask for one tap of random phase (profile ``single``) and a
+  uniform white wanted signal (``wanted = white``). It can give the isolation
+  as the loop gain that it leaves at GAIN_TARGET (``loop_gain_db``), the output
+  level with the loop open (``tx_dbfs``, -15 dBFS by default), and a seed and
+  an external delay for each path (``path1.seed``, ``path1.echo_delay``).
 - Every tick is traced to the receive sample that it carries, by its value
   among the last 24 sent at the first tick and then sample by sample. Every
   strobe is traced to the frame that starts at the transmit pins within the
@@ -144,7 +149,9 @@ post-check (``tb/top/postcheck.py``) then:
   compares SLIP_COUNT and the tag-error bit of STATUS read at the end;
 - requires a write held to a reset release to take effect;
 - finds captured d(n) as a run of processed samples and compares the captured
-  e(n) with the model's.
+  e(n) with the model's;
+- in a case that asks for it, checks the guard's protection from the host and
+  the pins (see Guard protection).
 
 A frame that a reset cuts on the pins is listed and not held to the reference.
 Samples that the canceller processed before alignment (rx_ready low) are checked
@@ -155,6 +162,30 @@ than eight clk_cxl cycles, which the design document's tick contract rules out,
 a readback that differs from what was written, and, in a four-state run, any
 unknown value on mute, alarm, tx_frame, tx_clk, host_irq or a selected MISO
 after the control reset has ended.
+
+Guard protection
+~~~~~~~~~~~~~~~~
+
+A case with one of the keys below also has GAIN_NOW, ISOLATION and
+EVENT_INDEX read at the end of the run. u is the first unmuted sample after
+the path reset, and T the loop delay of the earliest feedback tap (external
+delay plus tap index), so the second pass of the leak starts at u + 2T.
+
+=========================  ===================================================
+Key                        Check
+=========================  ===================================================
+``expect_isolation_db``    ISOLATION valid and within ``isolation_tolerance_db``
+                           of the figure (1 dB by default), at 85.04 counts
+                           per dB
+``expect_isolation_cut``   GAIN_NOW below GAIN_START, STATUS with the alarm
+                           and the isolation cause, alarm line high
+``expect_freeze_cut``      the first sample from u on with mute or a gain below
+                           GAIN_START lies within FREEZE (u to u + D_b + 31) and
+                           before u + 2T, and the first alarm or mute edge
+                           follows the falling mute line by at most D_b + 31.5
+                           samples
+``expect_no_rail``         no transmit frame with a part at 32767 or -32768
+=========================  ===================================================
 
 Targets
 -------
@@ -175,6 +206,8 @@ Target                       Run
                              accepted 13 cycles, outside CI (see External delay)
 ``sim-closed-wander-short``  the same wander at twice the rate on 1,600 samples,
                              Verilator, in CI
+``sim-field-guard``          ``guard_lag25`` and ``guard_freeze`` on the 26-tap
+                             build, whatever ``TAPS`` says, Verilator, in CI
 ``sim-x``                    traffic case, 800 samples, Icarus four-state
 ``coverage``                 nine cases with ``--coverage-line``, line coverage
                              of ``rtl/`` against the 90% release target
@@ -332,6 +365,16 @@ closed_wander\_   the same wander at twice the rate, 1,600      first invariant 
 short             samples, in CI                                early wander
 full_length       20 ms per path, Verilator                     full-length
                                                                 bit-exact run
+guard_lag25       26 taps, RUN without ADAPT, one tap at a      isolation estimate
+                  loop gain of -3 dB at canceller lag 25, 24,   over every lag of
+                  23 and 10 behind D_b 60, ISOLATION within     the canceller
+                  1.6 dB of 6.1 dB and an isolation cut on
+                  every path after the first estimate
+guard_freeze      cleared taps, GAIN_START at +10 dB (one tap   cut in FREEZE before
+                  at lag 2 behind D_b 287, white, and the       the second pass, no
+                  dense profile behind D_b 92, both at          sample at a rail
+                  -15 dBFS) and +11 and +13 dB (one tap at lag
+                  23 behind D_b 46, -25 dBFS)
 closed_9,         20 ms per path in closed loop at D_b = 9      full-length closed
 closed_40         and at 40, campaign settings of the guard,    loop, ERLE and rates
                   Verilator                                     at the pins
@@ -377,6 +420,12 @@ its short copy          ``make sim-closed-wander-short`` on 461987e at
                         the clamp of release 1.0 both fail
 full_length     PASS    ``make sim-full`` on commit 6a95e00, 307,200
                         samples per path bit-exact
+guard_lag25     FAIL    ``make sim-field-guard`` on a737705 with these
+                        cases, paths 0 and 1 read 13.68 and 12.89 dB and
+                        keep GAIN_NOW 400 (``runs/tb/guard-protection.rst``)
+guard_freeze    FAIL    the same run, no path is cut in FREEZE, paths 1 to
+                        3 reach the rails from u + 578, u + 145 and
+                        u + 233, path 0 is cut at u + 78, one sample late
 ==============  ======  ==================================================
 
 ``sim-selftest`` and ``sim-x`` pass. ``coverage`` gave 2,712 of 2,781 RTL lines
@@ -397,8 +446,9 @@ Not covered
   reset, slip or setting change in the loop, which the testbench reports as an
   error. Convergence after a reset at full power (finding 5) is therefore still
   measured on the model only. The guard's isolation cuts and alarm are seen at
-  the pins in ``closed_loop`` (paths 0 to 2), its fast trips and a trip to mute
-  are not.
+  the pins in ``closed_loop`` (paths 0 to 2) and ``guard_lag25``, its FREEZE
+  trip in ``guard_freeze``, and its fast trip in RUN and a trip to mute are
+  not.
 - The feedback path is a fixed integer filter with no step, noise of its own or
   fractional delay, and it has no delay between the transmit and receive pins
   beyond the whole samples of D.

@@ -65,8 +65,10 @@ module reg_file #(
             4'd0:             field_mask = 32'h0000_0007;   // CTRL
             4'd1:             field_mask = 32'h0000_01FF;   // BULK_DELAY
             4'd2:             field_mask = 32'h0000_7FFF;   // MU_SHIFT
-            4'd4, 4'd5, 4'd6: field_mask = 32'h0000_FFFF;   // GAIN_TARGET, GAIN_START, GAIN_STEP
-            default:          field_mask = 32'hFFFF_FFFF;
+            4'd4, 4'd5, 4'd6,
+            4'd7, 4'd8:       field_mask = 32'h0000_FFFF;   // gains, ISO_MARGIN, TX_LIMIT
+            4'd10:            field_mask = 32'h0000_000F;   // ALIGN_CFG
+            default:          field_mask = 32'hFFFF_FFFF;   // DELTA, TRIP_CFG
         endcase
     endfunction
 
@@ -170,6 +172,13 @@ module reg_file #(
     reg  [2:0] read_outcome;       // applied when the read word is shifted out
     reg  [3:0] read_cap;
     reg        read_flash;
+
+    // Only CAP_DATA and FLASH_BUF_DATA move a pointer when read, and the
+    // status, CRC, golden, identity and sample words are read-only.
+    wire sub_pointer = wait_flash ? sub_offset == 4'h5 : sub_offset == 4'h4;
+    wire sub_ro      = wait_flash ? (sub_offset == 4'h1 || sub_offset == 4'h6 ||
+                                     sub_offset == 4'h8 || sub_offset == 4'h9)
+                                  : (sub_offset == 4'h2 || sub_offset == 4'h4);
 
     reg  [31:0] local_rdata;
     reg         local_known;
@@ -348,12 +357,12 @@ module reg_file #(
                 bus_status    <= {wait_flash ? !flash_known : !cap_known[wait_index],
                                   wait_path && (in_reset[wait_index] || cxl_down)};
                 outcome_valid <= wait_write;
-                outcome       <= {1'b0, wait_flash ? !flash_known : !cap_known[wait_index],
+                outcome       <= {sub_ro, wait_flash ? !flash_known : !cap_known[wait_index],
                                   wait_path && (in_reset[wait_index] || cxl_down)};
                 read_outcome  <= {1'b0, wait_flash ? !flash_known : !cap_known[wait_index],
                                   wait_path && (in_reset[wait_index] || cxl_down)};
-                read_cap      <= wait_flash ? 4'd0 : (4'd1 << wait_index);
-                read_flash    <= wait_flash;
+                read_cap      <= (wait_flash || wait_write || !sub_pointer) ? 4'd0 : (4'd1 << wait_index);
+                read_flash    <= wait_flash && !wait_write && sub_pointer;
             end
 
             // READ COMMIT

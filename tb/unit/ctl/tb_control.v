@@ -272,6 +272,11 @@ module tb_control;
             1:       setting_mask = 32'h1FF;
             2:       setting_mask = 32'h7FFF;
             4, 5, 6: setting_mask = 32'hFFFF;
+`ifndef RELEASE_CONTROL
+            // the release control block keeps every bit of these three
+            7, 8:    setting_mask = 32'hFFFF;
+            10:      setting_mask = 32'hF;
+`endif
             default: setting_mask = 32'hFFFF_FFFF;
         endcase
     endfunction

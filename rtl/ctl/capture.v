@@ -70,9 +70,14 @@ module capture (
     reg                  ext_en;
     reg                  trig_pend;
 
+    // ARM restarts the store, so a strobe that meets it is not recorded.
+    // A FORCE that meets a strobe makes that sample the trigger sample.
+    wire cmd_arm   = cmd_seen && cmd_got[16];
+    wire cmd_force = cmd_seen && !cmd_got[16] && cmd_got[15];
+    wire cmd_stop  = cmd_seen && !cmd_got[16] && cmd_got[14];
     wire recording = (state == S_ARMED) || (state == S_POST);
-    wire write_en  = !cmd_seen && cap_strobe && recording;
-    wire trig_now  = trig_pend || (ext_en && cap_trigger);
+    wire write_en  = !cmd_arm && cap_strobe && recording;
+    wire trig_now  = trig_pend || cmd_force || (ext_en && cap_trigger);
 
     // WRITE STAGE
     // The write enable, address and sample pass one register before the
@@ -119,21 +124,13 @@ module capture (
             if (state == S_ARMED && ext_en && cap_trigger)
                 trig_pend <= 1'b1;
 
-            if (cmd_seen) begin
+            if (cmd_seen)
                 seq_done <= cmd_got[18:17];
-                if (cmd_got[16]) begin
-                    state     <= S_ARMED;
-                    valid     <= {(DEPTH_LOG2+1){1'b0}};
-                    post      <= cmd_got[12:0];
-                    ext_en    <= cmd_got[13];
-                    trig_pend <= cmd_got[15];
-                end else begin
-                    if (cmd_got[15] && state == S_ARMED)
-                        trig_pend <= 1'b1;
-                    if (cmd_got[14] && recording)
-                        state <= S_DONE;
-                end
-            end else if (write_en) begin
+
+            if (cmd_force && state == S_ARMED)
+                trig_pend <= 1'b1;
+
+            if (write_en) begin
                 wp <= wp + 1'b1;
                 if (!valid[DEPTH_LOG2])
                     valid <= valid + 1'b1;
@@ -150,6 +147,15 @@ module capture (
                         state <= S_DONE;
                 end
             end
+
+            if (cmd_arm) begin
+                state     <= S_ARMED;
+                valid     <= {(DEPTH_LOG2+1){1'b0}};
+                post      <= cmd_got[12:0];
+                ext_en    <= cmd_got[13];
+                trig_pend <= cmd_got[15];
+            end else if (cmd_stop && recording)
+                state <= S_DONE;
         end
 
     // STATUS CROSSING

@@ -252,11 +252,13 @@ module repeater_top #(
             // capture unit, where it enabled the recorder state through
             // three more LUTs (8.57 ns on the device, place and route 6,
             // seed 5). It arrives one cycle later, three cycles before the
-            // sample's tx_strobe that it marks.
+            // sample's tx_strobe that it marks. It takes the reset of the
+            // receive side, because a clock loss resets the path before
+            // its flag has passed rx_pipe.
             reg trigger_q;
 
-            always @(posedge clk_cxl or posedge rst_cxl)
-                if (rst_cxl)
+            always @(posedge clk_cxl or posedge rst_rx_cxl[p])
+                if (rst_rx_cxl[p])
                     trigger_q <= 1'b0;
                 else
                     trigger_q <= (lost && !lost_seen) || (tick && guard_mute && !mute_seen);

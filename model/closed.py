@@ -64,7 +64,7 @@ class ClosedLoop:
         self.ahead = [self.schedule.k_mu, self.schedule.k_mu]
         self.mu_shift = self.ahead[0]
         self.path = path_cls(filter_taps, delta)
-        self.guard = Guard(self.words)
+        self.guard = Guard(self.words, filter_taps)
         self.tx = []
 
     def echo(self, n):

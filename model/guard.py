@@ -1,7 +1,7 @@
 import math
 from collections import namedtuple
 
-TAPS = 24
+TAPS = 24                # lags of the isolation estimate, those of the canceller
 BULK_MIN = 9              # a sample counts as sent once its last bit has left the pins
 BULK_MAX = 480
 SOLVER_AHEAD = 7         # K, samples the solver runs ahead
@@ -16,10 +16,10 @@ ACT_DELAY = 2            # the decision of step n sets the controls of sample n 
 TX_HOLDOFF = 1024 + 32    # the slow meter restarts 32 samples after a limit cut
 TX_SNAP = 1024
 FREEZE_SNAP = 10          # decisions from FREEZE entry to the snap of the slow meter
+FREEZE_SLACK = 192        # FREEZE arms three quarters of an octave below CUT_MIN
 CUT_BIAS = 2              # a cut of any excess never raises the gain
 ROUNDS_MIN = 8            # the floor of a shorter block reads above -ISO_MARGIN
 FULL_SCALE_LP = 22 * 256
-L576 = 2350              # log2p(576), the 24 lags squared
 LOG_MIN = -32768
 LOG_MAX = 32767
 SCALE_MAX = 4            # targets below 1.0 are scaled as 1.0
@@ -143,8 +143,12 @@ def cfg_words(bulk=8, target=256, start=256, step=16, margin_db=6.0,
 class Guard:
     """Gain, isolation estimate and trips of one path, one step per sample."""
 
-    def __init__(self, words):
+    def __init__(self, words, taps=TAPS):
+        if not 1 <= taps <= 31:
+            raise ValueError("the estimate holds 1 to 31 lags")
         self.words = list(words)
+        self.taps = taps
+        self.lag_square_lp = log2p(taps * taps)
         self.reset()
 
     def reset(self):
@@ -187,7 +191,7 @@ class Guard:
 
     def est_restart(self):
         self.bank = 0
-        self.acc = [[None] * TAPS, [None] * TAPS]
+        self.acc = [[None] * self.taps, [None] * self.taps]
         self.lag_iso = 0
         self.round = 0
         self.pxb = 0
@@ -341,8 +345,10 @@ class Guard:
             self.alarm = 0
 
         # fast trip, on the rise alone in FREEZE, where the taps may be clear; the
-        # rise must also pass CUT_MIN there, as the snap holds only nine samples
-        threshold = max(s.rise_lp, s.cut_min_lp) if m["freeze_armed"] else s.rise_lp
+        # rise must also pass CUT_MIN less 3/4 octave there, as the snap
+        # holds only nine samples and a +10 dB first pass stays below 10.41 dB
+        freeze_min = max(s.cut_min_lp - FREEZE_SLACK, 0)
+        threshold = max(s.rise_lp, freeze_min) if m["freeze_armed"] else s.rise_lp
         armable = m["running"] or m["freeze_armed"]
         if armable and s.rise_lp and m["rise"] > threshold and not self.looks:
             self.looks = LOOKS
@@ -414,13 +420,14 @@ class Guard:
         if not live:
             return
 
-        # readout of the finished bank, two passes of 24; the second pass takes
-        # the lag products' multiplier slots, so the block pauses meanwhile
-        paused = self.readout >= TAPS
+        # readout of the finished bank, two passes over the lags; the second
+        # pass takes the lag products' multiplier slots, so the block pauses meanwhile
+        taps = self.taps
+        paused = self.readout >= taps
         if self.readout >= 0:
-            j = self.readout % TAPS
+            j = self.readout % taps
             cr, ci = self.acc[self.bank ^ 1][j] or (0, 0)
-            if self.readout < TAPS:
+            if self.readout < taps:
                 # one's complement magnitudes, which still leave every part within 12 bits
                 self.read_max = max(self.read_max, cr ^ (cr >> 63), ci ^ (ci >> 63))
             else:
@@ -428,11 +435,11 @@ class Guard:
                 cr, ci = cr >> shift, ci >> shift
                 self.read_sum += cr * cr + ci * ci
             self.readout += 1
-            if self.readout == 2 * TAPS:
+            if self.readout == 2 * taps:
                 self.readout = -1
                 # no transmit power means no measurable coupling
                 if self.read_sum and self.read_pxb:
-                    self.loop_new = (log2p(self.read_sum) + 512 * shift + L576
+                    self.loop_new = (log2p(self.read_sum) + 512 * shift + self.lag_square_lp
                                      - 2 * log2p(self.read_pxb))
                 else:
                     self.loop_new = LOG_MIN
@@ -447,13 +454,13 @@ class Guard:
         self.acc[self.bank][k] = (cr + tr * xr + ti * xi, ci + ti * xr - tr * xi)
         self.pxb += pt
         self.lag_iso += 1
-        if self.lag_iso == TAPS:
+        if self.lag_iso == taps:
             self.lag_iso = 0
             self.round += 1
             if self.round >= 1 << s.rounds:
                 self.round = 0
                 self.bank ^= 1
-                self.acc[self.bank] = [None] * TAPS
+                self.acc[self.bank] = [None] * taps
                 self.read_pxb = self.pxb
                 self.pxb = 0
                 self.readout = 0

@@ -36,10 +36,10 @@ class FixedRamp:
 
 
 class GuardControls:
-    def __init__(self, words, module=None):
+    def __init__(self, words, module=None, taps=24):
         if module is None:
             from . import guard as module
-        self.guard = module.Guard(words)
+        self.guard = module.Guard(words, taps)
 
     def controls(self):
         out = self.guard.out
@@ -82,7 +82,7 @@ def run_loop(case, use_guard=True, path_cls=Path, guard=None):
 
     def fresh_controls():
         if use_guard:
-            return GuardControls(words, guard)
+            return GuardControls(words, guard, taps)
         return FixedRamp(bulk, target, start, case.get("ramp_samples", 60000))
 
     control = fresh_controls()

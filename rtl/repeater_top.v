@@ -137,7 +137,7 @@ module repeater_top #(
             wire [35:0]  residual;
             wire [15:0]  index;
 
-            guard guard (
+            guard #(.TAPS(TAPS)) guard (
                 .clk(clk_cxl), .rst(rst_cxl), .tick(tick), .rx_sample(sample),
                 .tx_strobe(tx_strobe), .residual(residual), .reference(reference),
                 .tx_sample(tx_sample), .index(index),

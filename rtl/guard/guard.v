@@ -1,5 +1,7 @@
 // Gain, isolation estimate and oscillation guard of one canceller path.
-module guard (
+module guard #(
+    parameter TAPS = 24
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         tick,
@@ -31,6 +33,44 @@ module guard (
                      EV_TRIP = 3'd5;
     localparam [3:0] CAUSE_ISO = 4'd1, CAUSE_CORR = 4'd2, CAUSE_SAT = 4'd4, CAUSE_TX = 4'd8;
     localparam [1:0] WAIT_NONE = 2'b11;   // iso_wait of -1
+
+    // The estimate correlates the TAPS lags of the canceller, one per sample.
+    localparam integer LAG_COUNT  = TAPS;
+    localparam integer READ_COUNT = 2 * TAPS - 1;
+    localparam [5:0]   LAGS       = LAG_COUNT[5:0];
+    localparam [4:0]   LAG_LAST   = LAGS[4:0] - 5'd1;
+    localparam [5:0]   READ_LAST  = READ_COUNT[5:0];
+
+    // L(TAPS^2) of the loop gain, with the correction table of guard_log
+    function integer lag_square_log(input integer lags);
+        integer v, m, f, i, t;
+        begin
+            v = lags * lags;
+            m = 0;
+            for (i = 0; i < 31; i = i + 1)
+                if ((v >> i) != 0)
+                    m = i;
+            f = ((m < 8) ? (v << (8 - m)) : (v >> (m - 8))) & 255;
+            case (f >> 4)
+                0: t = 3;   1: t = 9;   2: t = 14;  3: t = 17;
+                4: t = 20;  5: t = 21;  6: t = 22;  7: t = 22;
+                8: t = 21;  9: t = 20;  10: t = 18; 11: t = 16;
+                12: t = 13; 13: t = 10; 14: t = 6;  default: t = 2;
+            endcase
+            lag_square_log = 256 * m + f + t;
+        end
+    endfunction
+
+    localparam integer       LAG_SQUARE    = lag_square_log(TAPS);
+    localparam signed [19:0] LAG_SQUARE_LP = LAG_SQUARE[19:0];
+
+    // The lag and history pointers take five bits and the sum of squares 28,
+    // so other values stop the elaboration on a module that does not exist.
+    generate
+        if (TAPS < 1 || TAPS > 31) begin : taps_outside_1_to_31
+            guard_taps_outside_1_to_31 stop ();
+        end
+    endgenerate
 
     // ARITHMETIC FUNCTIONS
     // rounding adds bit 3 to the top twelve bits, except at the positive limit
@@ -182,6 +222,7 @@ module guard (
     reg [8:0]  c_bulk;
     reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
     reg [10:0] c_rise, c_cut_max, c_cut_min;
+    reg [10:0] c_freeze_min;          // CUT_MIN less three quarters of an octave
     reg [8:0]  c_rho;
     reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
     reg [3:0]  c_rounds, c_sat_count;
@@ -214,6 +255,7 @@ module guard (
             c_cut_max   <= {trip_in[23:20], 7'd0};
             c_sat_count <= trip_in[27:24];
             c_cut_min   <= {trip_in[31:28], 7'd0};
+            c_freeze_min <= (trip_in[31:28] < 4'd2) ? 11'd0 : {trip_in[31:28] - 4'd2, 7'd64};
             c_down      <= !ready_in || lost_seen || lost_in || ctrl_in[2];
             c_slip      <= slip_seen | slip_in;
             idx_effect  <= index_in + 16'd2;
@@ -509,8 +551,8 @@ module guard (
                 read_shift <= log_zero ? 5'd0 : log_msb[4:0] + 5'd1;
             if (ph[13] && source_2 == 2'd0)
                 log_p <= log_v;
-            // loop = L(S) + 512 s + L(576) - 2 L(P)
-            loop_base <= $signed({6'd0, read_shift, 9'd0}) + 20'sd2350 - $signed({3'd0, log_p, 1'b0});
+            // loop = L(S) + 512 s + L(TAPS^2) - 2 L(P)
+            loop_base <= $signed({6'd0, read_shift, 9'd0}) + LAG_SQUARE_LP - $signed({3'd0, log_p, 1'b0});
             if (ph[13] && source_2 == 2'd2) begin
                 loop_new <= (log_v == 16'd0 || log_p == 16'd0) ? -20'sd32768
                           : $signed({4'd0, log_v}) + loop_base;
@@ -690,9 +732,11 @@ module guard (
                 gain_nonzero <= gain_acc[23:8] != 16'd0;
                 less_margin <= -$signed({4'd0, c_margin});
                 ramp_up     <= gain_acc < {p_cap, 8'd0};
-                // FREEZE arms only above CUT_MIN as well, because its snap
-                // holds just nine samples of the wanted signal
-                rise_threshold <= p_freeze && c_cut_min > c_rise ? c_cut_min : c_rise;
+                // FREEZE arms only above CUT_MIN less three quarters of an
+                // octave as well, because its snap holds just nine samples
+                // of the wanted signal, and the first pass of a +10 dB loop
+                // stays below 10.41 dB
+                rise_threshold <= p_freeze && c_freeze_min > c_rise ? c_freeze_min : c_rise;
                 ramp_down   <= cap_less;
             end
 
@@ -972,13 +1016,13 @@ module guard (
 
             if (ph[3]) begin
                 restart_wait <= (wait_now == 2'd0) ? 2'd0 : wait_now - 2'd1;
-                e_accumulate <= est_go && !(reading && read_count[5:3] >= 3'd3);
+                e_accumulate <= est_go && !(reading && read_count >= LAGS);
                 e_read       <= reading;
-                e_first_pass <= reading && read_count < 6'd24;
-                e_square     <= reading && read_count >= 6'd24;
-                e_read_end   <= reading && read_count == 6'd47;
-                e_peak       <= reading && read_count == 6'd23;
-                e_lag        <= (read_count >= 6'd24) ? read_count[4:0] - 5'd24 : read_count[4:0];
+                e_first_pass <= reading && read_count < LAGS;
+                e_square     <= reading && read_count >= LAGS;
+                e_read_end   <= reading && read_count == READ_LAST;
+                e_peak       <= reading && read_count == LAGS - 6'd1;
+                e_lag        <= (read_count >= LAGS) ? read_count[4:0] - LAGS[4:0] : read_count[4:0];
                 if (est_reset) begin
                     bank        <= 1'b0;
                     lag         <= 5'd0;
@@ -987,7 +1031,7 @@ module guard (
                     read_count  <= 6'd0;
                 end else if (reading) begin
                     read_count <= read_count + 6'd1;
-                    if (read_count == 6'd47)
+                    if (read_count == READ_LAST)
                         read_active <= 1'b0;
                 end
             end else if (restart_order)
@@ -1000,8 +1044,8 @@ module guard (
                 acc_bank  <= bank;
                 acc_lag   <= lag;
                 acc_first <= round == 10'd0;
-                acc_last  <= lag == 5'd23;
-                acc_end   <= lag == 5'd23 && round >= round_last;
+                acc_last  <= lag == LAG_LAST;
+                acc_end   <= lag == LAG_LAST && round >= round_last;
             end
 
             // lag, round and bank advance

@@ -18,9 +18,9 @@ TB_IVERILOG   := iverilog -g2012 -I $(TB_DIR) -I rtl/common $(TB_DEFINES)
 TB_VERILATOR  := verilator -f tb/verilator/tb_top.vc -j $(VERILATOR_JOBS) $(TB_DEFINES)
 
 .PHONY: sim sim-selftest sim-full sim-closed-guard sim-closed-full sim-closed-wander sim-closed-wander-short sim-gate sim-gate-flat sim-gate-flat-planted sim-gate-models sim-gate-planted \
-        sim-x coverage sim-field-guard
+        sim-x coverage sim-field-guard sim-field-freeze
 
-TEST_TARGETS += sim-selftest sim sim-closed-guard sim-closed-wander-short sim-field-guard
+TEST_TARGETS += sim-selftest sim sim-closed-guard sim-closed-wander-short sim-field-guard sim-field-freeze
 
 # ICARUS
 $(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_DIR)/dut_top.vh $(TB_RTL) $(TB_MODELS)
@@ -35,7 +35,7 @@ $(TB_BUILD)/loopback/tb_top.vvp: $(TB_SOURCES) $(TB_DIR)/dut_loopback.vh $(TB_DI
 # sim-closed-guard and sim-closed-wander-short run beside sim in CI, so each
 # builds its own copy.
 $(TB_BUILD)/verilator/tb_top $(TB_BUILD)/verilator-guard/tb_top $(TB_BUILD)/verilator-wander/tb_top \
-        $(TB_BUILD)/verilator-field/tb_top: \
+        $(TB_BUILD)/verilator-field/tb_top $(TB_BUILD)/verilator-freeze/tb_top: \
         $(TB_SOURCES) $(TB_DIR)/dut_top.vh \
         $(TB_RTL) $(TB_MODELS) tb/verilator/tb_top.vc
 	mkdir -p $(@D)
@@ -60,14 +60,21 @@ TB_CLOSED_FULL   ?= tests/cases/top/full/closed_9.case tests/cases/top/full/clos
 # GUARD PROTECTION IN THE FIELD IMAGE
 # Closed loops that the guard must cut, on the 26-tap build whatever TAPS
 # says: a leak at every lag of the estimate, and a start above the isolation
-# that must be cut in FREEZE.
-TB_FIELD_BUILD ?= $(BUILD)/tb-26-1
-TB_FIELD_GUARD ?= tests/cases/top/guard/guard_lag25.case tests/cases/top/guard/guard_freeze.case
+# that must be cut in FREEZE. The two run beside each other in CI, so each
+# builds its own copy.
+TB_FIELD_BUILD  ?= $(BUILD)/tb-26-1
+TB_FIELD_GUARD  ?= tests/cases/top/guard/guard_lag25.case
+TB_FIELD_FREEZE ?= tests/cases/top/guard/guard_freeze.case
 
 sim-field-guard:
 	$(MAKE) TAPS=26 IMAGE=1 $(TB_FIELD_BUILD)/verilator-field/tb_top
 	$(PYTHON) $(TB_DIR)/run_all.py --taps 26 --image 1 --sim $(TB_FIELD_BUILD)/verilator-field/tb_top \
 	    --out $(TB_FIELD_BUILD)/field-guard $(TB_FIELD_GUARD)
+
+sim-field-freeze:
+	$(MAKE) TAPS=26 IMAGE=1 $(TB_FIELD_BUILD)/verilator-freeze/tb_top
+	$(PYTHON) $(TB_DIR)/run_all.py --taps 26 --image 1 --sim $(TB_FIELD_BUILD)/verilator-freeze/tb_top \
+	    --out $(TB_FIELD_BUILD)/field-freeze $(TB_FIELD_FREEZE)
 
 # FULL LENGTH
 # 20 ms of samples per path, outside CI. The run prints its wall time.

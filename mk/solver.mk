@@ -21,11 +21,13 @@ solver-sim-lookahead:
 solver-sim-field:
 	$(PYTHON) tb/unit/solver/run_cases.py --out $(SLV_BUILD)/sim26 --taps 26 --samples $(SLV_SAMPLES) $(SLV_CASES)
 
-# Hand-placed carry-chain and LUT4 cells against their arithmetic, on the cell models
-# of the installed yosys. The spoiled run must fail.
+# Hand-placed carry-chain, LUT4 and PFUMX cells against their arithmetic, on the cell
+# models of the installed yosys. The spoiled run must fail, and so must every build
+# with one applied INIT entry of the port and or-chain cells flipped.
 SLV_CELLS := tb/unit/solver/tb_cells.v tb/unit/solver/ecp5_cells.v rtl/solver/solver_and_add.v \
              rtl/solver/solver_acc_add.v rtl/solver/solver_lmul.v rtl/solver/solver_kmul.v \
-             rtl/solver/solver_bound.v rtl/solver/solver_step.v
+             rtl/solver/solver_bound.v rtl/solver/solver_step.v rtl/solver/solver_port.v \
+             rtl/solver/solver_shift_port.v rtl/solver/solver_or_add.v rtl/solver/solver_row_sum.v
 
 solver-cells:
 	mkdir -p $(SLV_BUILD)/cells
@@ -35,6 +37,8 @@ solver-cells:
 	iverilog -g2012 -DSYNTHESIS -P tb_cells.BREAK=1 -I $$(yosys-config --datdir)/ecp5 -o $(SLV_BUILD)/cells/spoiled.vvp $(SLV_CELLS)
 	vvp -n $(SLV_BUILD)/cells/spoiled.vvp > $(SLV_BUILD)/cells/spoiled.log
 	grep '^FAIL' $(SLV_BUILD)/cells/spoiled.log
+	$(PYTHON) tb/unit/solver/spoil_cells.py --out $(SLV_BUILD)/cells/init \
+	    --include $$(yosys-config --datdir)/ecp5 $(SLV_CELLS)
 
 # LUT4 positions per module and per register fed
 solver-area:

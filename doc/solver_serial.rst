@@ -162,9 +162,13 @@ addends agree. The gates of the addends therefore cost no LUT of their own:
   the first one ORs two gated halves of its base, so the choice of base
   costs one LUT level less.
 
-``make solver-cells`` checks these cells, ``solver_row_sum``, the LUT form of
-``solver_lmul`` and the placed LUT cells of the loop step and the ports
-against their arithmetic (see Verification).
+``make solver-cells`` compares these cells, ``solver_row_sum``, the LUT form
+of ``solver_lmul``, ``solver_step`` and the two port cells with their
+arithmetic on the cell models of the installed yosys. Each bit of the ports
+and each CCU2C pair of ``solver_or_add`` and of the row sum gets every input
+value that the cell allows, except over_high and over_low together, which
+the two limits never give. The other cells get random vectors. Flipping any
+one INIT entry that these inputs select must fail the check.
 
 The lag and mantissa shifters take E <= 39, which holds because Q has 40
 bits. With e[4] set, e[5] is then clear, so the top bits of their 32 step

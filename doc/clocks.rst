@@ -33,8 +33,10 @@ The reference and the PLL lock are watched from clk_osc, because a monitor
 clocked by the reference or by a PLL output stops with it.
 
 - A flop in the reference clock toggles every reference cycle. The watchdog
-  declares the reference lost after 6 clk_osc cycles (about 97 ns) without a
-  change.
+  declares the reference lost at most 10 clk_osc cycles (161 ns at 62 MHz)
+  after the last rising reference edge: two synchronizer flops, the edge
+  compare, six cycles without a change and the loss flop. A PLL that drops
+  lock first is seen earlier.
 - Lock and reference presence must hold for 4,096 clk_osc cycles (about
   66 us) before the clocks are enabled. Loss of either disables them at once.
 - The enable of each gate passes four flops on alternating edges of its own raw
@@ -67,11 +69,13 @@ The gates therefore close more than 2.5 and at most 3.5 cycles of their own
 clock after the loss is seen, and three rising edges still pass. That is 20.3
 to 28.5 ns for clk_cxl and clk_txfwd and at most 57 ns for clk_ctl, the
 slowest. ``tb_reset_tree`` measured 2.57 to 3.44 cycles on the forwarded clock
-(``runs/ctl/reset-tree.rst``). In ``tb_clock_reset`` the loss was seen 92 ns
-after the last reference edge, and at most 94 ns in ``tb_reset_tree``, so every
-gate is closed by 151 ns. The PLL stand-in starts runt pulses 260 ns after the
-reference stops. That figure is assumed, not taken from the device data, and a
-PLL that degrades faster than this would need a shorter reference timeout.
+(``runs/ctl/reset-tree.rst``). With the watchdog bound every gate is closed by
+218 ns (161 + 57 ns) after the last reference edge, and the PLL stand-in starts
+runt pulses 260 ns after it. The testbenches saw the loss earlier, through the
+lock of the stand-in, 92 ns after the reference stopped in ``tb_clock_reset``
+and 69 to 94 ns in ``tb_reset_tree``. The runt figure is assumed, not taken
+from the device data, and a PLL that degrades faster than this would need a
+shorter reference timeout.
 
 Resets
 ------

@@ -135,8 +135,9 @@ entry_index[15:0]   in   clk_cxl
 entry[337:0]        out  clk_cxl    registered, one cycle after entry_index
 ==================  ===  =========  ===============================================
 
-The handoff entry is packed as in ``rtl/common/entry.vh``. Each complex word is
-{re[17:0], im[17:0]}. The tag is the low byte of the sample index that wrote the
+The handoff entry holds, from bit 337 down, tag[7:0], E[5:0], g, rh_5, rh_4,
+rh_3, rh_2, pi_3, pi_2, pi_1 and pi_0, each complex word as {re[17:0],
+im[17:0]}. The tag is the low byte of the sample index that wrote the
 entry. An entry that was never written reads with a tag that cannot match.
 
 guard (one path, clk_cxl) takes the tick with d(n), the residual, reference,
@@ -155,7 +156,9 @@ path transmits zeros (muted) and freezes adaptation (a = 0) for D_b + 32 samples
 so that every reference sample in the ring and in the correlation window was
 sent after the event. It then unmutes at its start gain and keeps adaptation
 frozen for another D_b + 32 samples, until the window holds only samples sent at
-that gain. A bulk-delay change and a path reset also clear w, eta and e.
+that gain. The guard sees a path reset with sample 0, so the hold starts at
+sample 2 and the first unmuted sample is D_b + 34. A bulk-delay change and a
+path reset also clear w, eta and e.
 A slip that relocks on the same tick phase keeps w.
 
 The tick always comes exactly every eight cycles, because the canceller, the

@@ -72,10 +72,13 @@ and a pulse one cycle later to the next one.
 The guard owns the bulk delay in effect. A write to BULK_DELAY seen at
 tx_strobe of sample n takes effect at sample n + K + 1 = n + 8, beyond the
 K = 7 samples that the solver runs ahead, and the guard asserts clear for
-exactly that sample. The step of sample n + 6 decides it. The canceller takes
-its bulk_delay input from the guard, not from the register. From a path reset
-until the first decision reaches the outputs, the controls are mute, gain
-zero, no adapt and no clear, and bulk_delay follows the BULK_DELAY setting.
+exactly that sample. The step of sample n + 6 decides it. With no change
+pending, only a write that changes the clamped D_b is a bulk-delay change, and
+a write of the value in effect, or of a value with the same clamp, is no
+event. The canceller takes its bulk_delay input from the guard, not from the
+register. From a path reset until the first decision reaches the outputs, the
+controls are mute, gain zero, no adapt and no clear, and bulk_delay follows
+the BULK_DELAY setting.
 
 Sample step
 -----------
@@ -137,8 +140,9 @@ Gain
 
 The gain is kept with 16 fraction bits, so GAIN_STEP is added once per sample
 in units of 2^-16. The ramp moves the gain towards the lower of GAIN_TARGET and
-the cap of the last isolation estimate. It holds while no estimate has been
-completed since the last start, rejoin, mode change or cut, and it skips the
+the cap of the last isolation estimate. It holds from every entry to MUTE
+(start, event, rejoin, host mute or trip to mute) and every cut until the next
+estimate completes, and a change of CTRL.ADAPT does not hold it. It skips the
 step in which an estimate arrives, so a new cap steers the ramp from the next
 step on.
 
@@ -212,15 +216,17 @@ gain is::
     loop = L(S) + 512 s + L(576) - 2 L(P)
 
 with s the shift, since ``sum |C_k|^2 / (P/24)^2`` is the remaining coupling
-times G^2. ISOLATION reports L(G^2) - loop, so it includes the cancellation.
+times G^2. ISOLATION reports 2 L(G) - 4096 - loop, with L(G) of the Q8.8 gain
+word, so it includes the cancellation.
 The decision two steps after the readout ends cuts the gain by loop + margin
 when that is positive and G is not zero, and sets the ramp cap to 2^((L(G) -
 ceil((loop + margin)/2) - 2)/256) in either case. The cap does not test G. A
 zero gain sends nothing, so its blocks have no transmit power (P = 0) and end
 as no measurable coupling (loop = -32768). With L(0) = 0 the cap is then at
 its top, and the ramp can lift a gain that a cut or a GAIN_START of zero left
-at zero. ISOLATION = L(G^2) - loop is saturated to 16 bits, because a block
-without transmit power would otherwise wrap it.
+at zero. ISOLATION is saturated to 16 bits, because a block without transmit
+power would otherwise wrap it, and a block at gain zero reads 28,672 (0x7000)
+with the valid bit.
 
 A sample enters the estimate only if its own controls left it unmuted. A
 decision that cuts the gain, enters MUTE or leaves it for FREEZE restarts the
@@ -249,7 +255,8 @@ The floor plus ISO_MARGIN must stay clearly below 0 dB, or the estimate cuts
 a path that is well cancelled. With the 6 dB margin the floor of ROUNDS 7
 leaves 1.3 dB, and the model cut a cancelled path at every ROUNDS from 2 to
 7. The settings copy therefore clamps ROUNDS to 8..10, which leaves at least
-4.3 dB. A value below 8 reads as 8. We use ROUNDS 8 with a margin of 6 dB.
+4.3 dB. A value below 8 acts as 8 and one above 10 as 10, and TRIP_CFG reads
+back as written. We use ROUNDS 8 with a margin of 6 dB.
 
 Fast trip
 ---------

@@ -167,7 +167,11 @@ Address  Name              Type  Contents
                                  4 VERIFY, 5 READ_ID. Reads the last command.
 0x0011   FLASH_STATUS      RO    see below
 0x0012   FLASH_ADDR        RW    [23:0] byte address of the command
-0x0013   FLASH_LENGTH      RW    [23:0] bytes covered by VERIFY
+0x0013   FLASH_LENGTH      RW    [23:0] bytes covered by VERIFY. A length of
+                                 0 reads no byte and gives FLASH_CRC
+                                 0xFFFFFFFF, which matches a FLASH_CRC_EXPECT
+                                 of 0xFFFFFFFF and then unlocks the head like
+                                 any match.
 0x0014   FLASH_BUF_ADDR    RW    [5:0] word pointer of the page buffer
 0x0015   FLASH_BUF_DATA    RW    buffer word at the pointer, which then
                                  advances. The address stays in a burst.
@@ -197,7 +201,9 @@ Bit  Meaning
 ===  ========================================================================
 
 Bits 1 to 4 and 7 describe the last command and are cleared when a new one is
-accepted. Each finished, refused or timed-out command sets bit 4 of
+accepted. A command refused while the engine is busy sets bit 4 and leaves bits
+0 and 1 to the running command, and bit 4 stays set after that command ends.
+Each finished, refused or timed-out command sets bit 4 of
 IRQ_STATUS. The time-outs count from the end of the command frame, and the
 command ends at the first status poll after the time-out, at most 1.3 us
 later. The page buffer holds one page. Byte k of the page is bits
@@ -242,7 +248,9 @@ Offset  Name          Type  Contents
                             octave, 0 switches it off
 0x09    TRIP_CFG      RW    [5:0] RISE (1/8 octave, 0 no correlation trip),
                             [10:6] RHO (1/16 octave), [15:11] SHARE (1/4
-                            octave), [19:16] ROUNDS (2..10), [23:20] CUT_MAX
+                            octave), [19:16] ROUNDS (acts as 8 to 10, a value
+                            below 8 as 8 and above 10 as 10, reads back as
+                            written), [23:20] CUT_MAX
                             (1/2 octave), [27:24] SAT_COUNT (0 no saturation
                             trip), [31:28] CUT_MIN (1/2 octave)
 0x0A    ALIGN_CFG     RW    receive alignment settings, fields in the receive
@@ -267,11 +275,16 @@ Offset  Name          Contents
 0x12    ARRIVAL       arrival phase, margin and wrap edge, fields in the
                       receive alignment document
 0x13    GAIN_NOW      [15:0] gain of the next sample, Q8.8
-0x14    ISOLATION     [15:0] measured isolation, signed, LSB 1/256 octave,
-                      [16] valid
+0x14    ISOLATION     [15:0] isolation 2 L(G) - 4096 - loop, with L(G) of
+                      the Q8.8 gain word and loop as in the guard document,
+                      signed, LSB 1/256 octave, saturated to 16 bits, [16]
+                      valid. A block at gain zero reads 28,672 (0x7000)
+                      with the valid bit.
 0x15    EVENT_INDEX   [15:0] sample index of the last event, [18:16] kind
                       (1 reset, 2 slip, 3 rejoin, 4 bulk delay, 5 trip to
-                      mute)
+                      mute). After a path reset it reads 0x00010002, kind
+                      1 at index 2. A receive clock loss resets the path,
+                      so the path shows this when the clock returns.
 ======  ============  ====================================================
 
 Capture, offsets 0x20 to 0x24:
@@ -341,7 +354,7 @@ path is sent again, so each copy holds the register value before the path
 unmutes. The resend takes at most 1.6 us (11 words at about 6 clk_ctl cycles
 each, measured 1,578 ns for all four paths at once in the ``resets`` test of
 ``make ctl-sim`` on 54780ff, ``runs/ctl/register-stores.rst``). The earliest
-unmute is D_b + 32 = 41 samples (2.7 us) after the reset at D_b = 9, and 40
+unmute is D_b + 34 = 43 samples (2.8 us) after the reset at D_b = 9, and 42
 samples in release 1.0.
 
 Path side
@@ -378,7 +391,9 @@ In normal operation every transmit port sends one frame per sample in the
 format of the design document, and the forwarded clock and the frame lane run
 whether or not a sample is strobed. A path that is muted sends zero samples
 with its mute line high. A host reset or a reference loss cuts that traffic
-at once. The measured figures below come from ``tb_reset_tree`` (``make
+at once. With no reference from power-up the clocks never start, mute and
+alarm stay high, and the forwarded clock and lanes do not toggle, at levels
+that are free. The measured figures below come from ``tb_reset_tree`` (``make
 ctl-resets``, run record ``runs/ctl/reset-tree.rst``), which runs
 ``clock_reset`` with the guard and ``tx_port`` of four paths and the mute and
 transmit wiring of the top level.
@@ -387,7 +402,8 @@ Host reset
 ~~~~~~~~~~
 
 host_rst_n is sampled in clk_osc and asserts the global and datapath resets
-asynchronously 32 to 47 ns after it falls. On every path, in this order:
+asynchronously 32 to 48 ns (two to three clk_osc cycles) after it falls. On
+every path, in this order:
 
 1. mute rises at once, from the path reset of the guard. alarm falls, since
    the guard's alarm is reset and the mute flop of the top level stays clear.
@@ -403,15 +419,18 @@ asynchronously 32 to 47 ns after it falls. On every path, in this order:
    reset ends. The edge after that starts a zero frame, which reaches the pins
    one edge later. Frames then run with zero samples.
 5. mute stays high. The global reset clears RUN, so each path stays in reset
-   until the host sets RUN again, and unmutes D_b + 32 samples after its path
-   reset ends.
+   until the host sets RUN again. Its first unmuted sample is D_b + 34,
+   counted from sample 0 after its path reset (design document, Path
+   sequence).
 
 Reference loss
 ~~~~~~~~~~~~~~
 
-The watchdog sees the loss 69 to 94 ns after the last reference edge (6 clk_osc
-cycles and the synchronizer). The same clk_osc edge asserts the datapath reset
-and the mute flops. On every path, in this order:
+The watchdog sees the loss within the bound of the clock and reset plan
+(Watchdog and clock gates). ``tb_reset_tree`` saw it 69 to 94 ns after the
+reference stopped, through the lock of its PLL stand-in, which drops first.
+The same clk_osc edge asserts the datapath reset and the mute flops. On every
+path, in this order:
 
 1. mute and alarm rise at once, from the mute flop of the top level and the
    reset of the guard.
@@ -426,8 +445,8 @@ and the mute flops. On every path, in this order:
    few cycles later. The testbench, with the stabilization shortened to 256
    cycles, saw 6.3 us from the first reference edge to the release.
 5. The mute flop and with it alarm clear at the first clk_cxl edge after the
-   release. mute stays high from the guard until D_b + 32 samples after the
-   path's ticks resume. RUN and every other setting are kept.
+   release. mute stays high from the guard until sample D_b + 34, as after a
+   host reset. RUN and every other setting are kept.
 
 Order of mute and the cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -223,10 +223,11 @@ Status and settings
 Bits     Meaning
 =======  ==========================================================
 2:0      arrival estimate of the last alignment, 45 degree steps
-4:3      wrap edge in use: 0, 90, 180 or 270 degrees
+4:3      wrap edge in use: 0, 90, 180 or 270 degrees, changed only at
+         the next alignment
 5        a wrap choice is stored
 6        the last alignment replaced the stored choice
-7        the wrap edge is forced by ALIGN_CFG
+7        ALIGN_CFG[2] as written
 10:8     margin between estimate and wrap edge, 45 degree steps
 15:11    release wait at alignment, 21 cycles
 23:16    drift of the last arrival, cycles, two's complement, early positive

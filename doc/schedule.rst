@@ -30,9 +30,11 @@ The step size it gives for the next samples is::
 * After a restart the level is zero, so the step is 2^-k_fast.
 * While the path adapts and nothing restarts it, the counter runs, and the
   level rises by one when bit DWELL + level of the counter is set, which is
-  2^(DWELL + level) samples after the last rise. Each halving of the step
-  therefore waits twice as long as the one before, as the time constant of the
-  update doubles with it. The level stops rising at k_slow.
+  2^(DWELL + level) + 1 samples after the last rise, because the counter
+  restarts in the step that climbs and first counts in the next one. Each
+  halving of the step therefore waits twice as long as the one before, as the
+  time constant of the update doubles with it. The level stops rising at
+  k_slow.
 * ``below`` is the number of power octaves by which the gain of the sample is
   below GAIN_TARGET, when FOLLOW is set. Both gains are taken as 2 log2 to a
   half octave from their leading one and the bit below it. With delta of the
@@ -51,9 +53,9 @@ sample:
   than by a trim near the target. A guard cut of 6.02 dB or more always
   restarts the schedule, and so does the ramp that follows it, about once per
   half octave, until it enters the half octave two below that of the target;
-* the residual has risen. The meters are leaky sums of |e_re| + |e_im| with
-  time constants of 256 and 4,096 samples, and the residual has risen when the
-  short mean exceeds the long mean by 2^-RISE of itself (1.5 times with
+* the residual has risen. The meters are leaky sums of ``|e_re| + |e_im|``
+  with time constants of 256 and 4,096 samples, and the residual has risen
+  when the short mean exceeds the long mean by 2^-RISE of itself (1.5 times with
   RISE = 1). A 6 dB step of the feedback path raises the residual by 5 dB or
   more at the gain of the campaign.
 
@@ -150,7 +152,7 @@ when it is under 2.50 dB.
 The ramp after a cut restarts the schedule at every half octave up to the one
 two below the target's, whose lower edge lies 6.0 to 9.5 dB under the target.
 The crossings into the last two half octaves are trims, so the level is not
-reset over that part of the ramp. With DWELL = 12 the first climb takes 4,096
+reset over that part of the ramp. With DWELL = 12 the first climb takes 4,097
 samples and an isolation estimate about 6,200 samples at ROUNDS = 8, so one
 pause of the ramp raises the level by one at most. The earlier experiment that
 ignored every rise let the level climb through the whole ramp and slowed the

@@ -50,7 +50,8 @@ reset for 16 cycles, waits for two arrivals spaced 7 to 9 cycles apart, measures
 tick counter and reads the write pointer through its Gray synchronizer three
 cycles later. The first tick releases the sample two behind the one just seen,
 so every sample is released 21 cycles after its wrap-edge event. rx_sample is
-zero while rx_ready is low.
+zero while rx_ready is low, except in the slot of a sample with a wrong frame
+lane (see below).
 
 The samplers and phase_vec are placed beside the receive clock pad, while the
 tick logic sits near the canceller, so the retimed arrival bits pass one more
@@ -70,6 +71,10 @@ cycles per tick, so the tick never runs with another interval:
   has realigned. If the aligned phase is the one already running (a frame
   error, for example), the path goes on and the canceller keeps its
   coefficients.
+- A sample with a wrong frame lane is not written to the buffer. Its slot
+  releases an older word of the buffer with rx_ready already low, and the
+  slots after it release zero. The guard mutes the path from the second
+  sample after the error, and the rejoin restarts the path sequence.
 - If the tick has to move, rx_align stops the ticks and raises ``restart`` six
   cycles later. A last tick can still be issued on the edge that sees the
   event, and its ``tx_strobe`` is taken five edges after it, so the wait

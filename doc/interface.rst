@@ -207,10 +207,10 @@ that command ends. Such a refusal raises no interrupt of its own. Every other
 refused command and each finished or timed-out command sets bit 4 of
 IRQ_STATUS. The time-outs count from the end of the command frame, and the
 command ends at the first status poll after the time-out, at most 1.3 us later.
-The page buffer holds one page. Byte k of the page is bits [31 - 8 (k mod 4) -:
-8] of word k / 4, so the first byte of a word is its most significant byte.
-PROGRAM needs a page-aligned address and writes all 256 bytes. READ_PAGE fills
-the buffer from FLASH_ADDR.
+The page buffer holds one page. Byte k of the page is bits
+[31 - 8 (k mod 4) -: 8] of word k / 4, so the first byte of a word is its most
+significant byte. PROGRAM needs a page-aligned address and writes all 256
+bytes. READ_PAGE fills the buffer from FLASH_ADDR.
 
 The CRC is CRC-32/MPEG-2: polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
 bits taken most significant first, no final inversion.

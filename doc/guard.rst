@@ -184,8 +184,9 @@ power (0.01176 dB), so the host multiplies a value in dB by 85.04.
 Isolation estimate
 ------------------
 
-One lag k of the coupling is correlated per sample, cycling through the 24
-lags, and the sums of a block of M rounds are kept per lag in block RAM::
+One lag k of the coupling is correlated per sample, cycling through the
+TAPS lags of the canceller (24 in release 1.0, 26 in the field image), and the
+sums of a block of M rounds are kept per lag in block RAM::
 
     C_k = sum over the block of q(tx(n)) conj(q(x(n - k)))
     P   = sum over the block of |q(tx(n))|^2
@@ -193,7 +194,7 @@ lags, and the sums of a block of M rounds are kept per lag in block RAM::
 P takes the transmit power of the block, which the fast meters already
 square, instead of the power of the reference. The reference is the same
 transmit stream D_b samples later, so the two sums differ only by the D_b
-samples at each edge of a block of at least 6,144.
+samples at each edge of a block of at least 256 TAPS samples.
 
 A block normally holds M = 2^ROUNDS rounds. The round counter is compared with
 2^ROUNDS - 1 at the last lag of every round, and the block ends when the count
@@ -205,18 +206,20 @@ normalization below uses P of the same samples, so a block of any length is
 measured correctly, and only its floor follows M.
 
 Two banks alternate. After a block ends, the finished bank is read twice in
-the next 48 samples: the first pass finds the bit length of the largest
+the next 2 TAPS samples: the first pass finds the bit length of the largest
 part, the second shifts every C_k so that it fits 12 bits and sums the
 squares into S. The ORed one's-complement magnitudes of all parts have the
 bit length of the largest, so the first pass needs no compare. The second
 pass squares on the multiplier slots of the lag products, so the block in
-progress pauses for those 24 samples and takes 24 samples longer. The loop
+progress pauses for those TAPS samples and takes TAPS samples longer. The loop
 gain is::
 
-    loop = L(S) + 512 s + L(576) - 2 L(P)
+    loop = L(S) + 512 s + L(TAPS^2) - 2 L(P)
 
-with s the shift, since ``sum |C_k|^2 / (P/24)^2`` is the remaining coupling
-times G^2. ISOLATION reports 2 L(G) - 4096 - loop, with L(G) of the Q8.8 gain
+with s the shift, since ``sum |C_k|^2 / (P/TAPS)^2`` is the remaining
+coupling times G^2. L(TAPS^2) is a constant of the elaboration, 2,350 at 24
+lags and 2,407 at 26. The lag counter and the history pointer take five bits
+and S 28, so TAPS outside 1 to 31 stops the elaboration. ISOLATION reports 2 L(G) - 4096 - loop, with L(G) of the Q8.8 gain
 word, so it includes the cancellation.
 The decision two steps after the readout ends cuts the gain by loop + margin
 when that is positive and G is not zero, and sets the ramp cap to 2^((L(G) -
@@ -239,24 +242,25 @@ written in every sample, muted or not, and a lag sum reads as zero in the
 first round of a block.
 
 The estimate has a floor. Uncorrelated tx and x give ``|C_k|^2`` about M times
-the product of the powers, so the sum over the 24 lags reads as a loop gain of
-24/M even with perfect cancellation:
+the product of the powers, so the sum over the TAPS lags reads as a loop gain
+of TAPS/M even with perfect cancellation:
 
-=======  =============  =================
-ROUNDS   Block samples  Loop-gain floor
-=======  =============  =================
-7        3,072          -7.3 dB
-8        6,144          -10.3 dB
-9        12,288         -13.3 dB
-10       24,576         -16.3 dB
-=======  =============  =================
+======  =============================  ===============================
+ROUNDS  Block samples at 24 / 26 lags  Loop-gain floor at 24 / 26 lags
+======  =============================  ===============================
+7       3,072 / 3,328                  -7.3 / -6.9 dB
+8       6,144 / 6,656                  -10.3 / -9.9 dB
+9       12,288 / 13,312                -13.3 / -12.9 dB
+10      24,576 / 26,624                -16.3 / -15.9 dB
+======  =============================  ===============================
 
 The floor plus ISO_MARGIN must stay clearly below 0 dB, or the estimate cuts
 a path that is well cancelled. With the 6 dB margin the floor of ROUNDS 7
-leaves 1.3 dB, and the model cut a cancelled path at every ROUNDS from 2 to
-7. The settings copy therefore clamps ROUNDS to 8..10, which leaves at least
-4.3 dB. A value below 8 acts as 8 and one above 10 as 10, and TRIP_CFG reads
-back as written. We use ROUNDS 8 with a margin of 6 dB.
+leaves 1.3 dB at 24 lags, and the model cut a cancelled path at every ROUNDS
+from 2 to 7. The settings copy therefore clamps ROUNDS to 8..10, which leaves
+at least 4.3 dB at 24 lags and 3.9 dB at 26. A value below 8 acts as 8 and
+one above 10 as 10, and TRIP_CFG reads back as written. We use ROUNDS 8 with a
+margin of 6 dB.
 
 Fast trip
 ---------
@@ -333,16 +337,36 @@ look can be coherent. There the trip works on the rise alone:
 - the slow meter is set to the fast one in the tenth decision of FREEZE,
   when nine transmitted samples have entered the fast meter and before their
   echo can return (T >= 9);
-- from the next decision on, a rise above max(RISE, CUT_MIN) arms the looks,
-  and the first look fires without the correlation test.
+- from the next decision on, a rise above max(RISE, CUT_MIN - 192), that is
+  CUT_MIN less three quarters of an octave, arms the looks, and the first look
+  fires without the correlation test.
 
 The higher threshold is needed because the snap holds only nine samples of
 the wanted signal. With RISE alone the shared closed loop cut a stable start
-in FREEZE on a 6 dB swing of its OFDM envelope. A loop gain of +10 dB adds
-10.4 dB per trip around the loop, so the first pass already passes CUT_MIN.
-The model test starts a path with cleared taps and GAIN_START 10 dB above the
-isolation, and the cut comes in FREEZE before any sample clips. A start 10 dB
-below the isolation keeps its gain.
+in FREEZE on a 6 dB swing of its OFDM envelope, and so did the model of a
+start 10 dB below the isolation on 2 of 8 OFDM draws at D_b 287. The first
+pass of a +10 dB loop lifts the fast meter towards 11 times its level, but
+never above 10.41 dB, which is below CUT_MIN at the tested word (10.54 dB).
+CUT_MIN - 192 (8.28 dB there) is passed after about eight samples of that
+pass.
+
+On the model with cleared taps and -15 dBFS output, this cut in FREEZE every
+start with one tap at +10 and +13 dB (white and OFDM, D_b 9 to 287), 12 of 12
+dense-profile starts at D_b 46 and 22 of 24 at D_b 92, and no start at -10 or
+-3 dB in 116 draws. Two cases stay outside it:
+
+- the first pass of a tap late in the window arrives within the last few
+  samples of FREEZE, which ends D_b + 32 samples after the unmute, so it
+  cannot be cut before FREEZE ends (design review, row 61);
+- on some draws of the dense profile the first pass lifts the OFDM output by
+  less than its loop gain of +10 dB within FREEZE. On the model at D_b 92 the
+  two draws that were missed rose by 6.4 and 7.4 dB on average over the part
+  of the first pass inside FREEZE, against a snap within 0.5 dB of the
+  wanted level, and their largest rise was 7.9 and 8.2 dB. Such a path
+  clips from the second pass on until the next isolation estimate
+  (``guard_freeze`` of the top-level testbench, path 3).
+
+A start 10 dB below the isolation keeps its gain.
 
 Saturated transmit samples cut by 6 dB plus the margin when SAT_COUNT of the
 last eight samples hit a rail. The transmit limit compares the 1024-sample
@@ -459,7 +483,7 @@ The slot is the cycle in which the operands are selected. yr and yi are
 scaled in cycle 3 by one shifter pair. pt is formed three times so that the
 window ring and P find it on q in the cycle they expect, which costs no
 logic beyond the phases of the select. x_k for lag zero is x(n) itself, which
-slots 8 and 9 take from xr and xi. In the 24 samples of the second readout
+slots 8 and 9 take from xr and xi. In the TAPS samples of the second readout
 pass slot 9 squares the two 12-bit readout windows (A re re, B im im) and
 slot 8 is idle. Every operand port selects among four sources.
 
@@ -620,7 +644,7 @@ Block RAM
 ~~~~~~~~~
 
 The lag sums of both banks, real and imaginary parts at separate addresses
-(96 words of 35 bits), and the reference history (32 words of 24 bits) share
+(4 TAPS words of 35 bits), and the reference history (32 words of 24 bits) share
 one DP16KD of 512 x 36. Port A only reads and port B only writes.
 
 =====  =====================================  ===========================
@@ -675,10 +699,10 @@ ptl, pyl                34     1024 pt at most
 window sums             27     four q, signed
 q history               25     16 words of distributed RAM, q of 15 steps back
 magnitude               27     at most 1.5 times the larger part
-P                       38     24 x 1024 pt at most
+P                       38     TAPS x 1024 pt at most (TAPS <= 31)
 lag sums                35     1024 rounds of a 24-bit product, signed
 read peak               24     bits 34..11 of the one's-complement parts
-S                       28     48 squares of 12-bit parts
+S                       28     2 TAPS squares of 12-bit parts (TAPS <= 31)
 log results             16
 loop, excesses, words   20     signed 1/256-octave values
 gain_acc                24     Q8.16

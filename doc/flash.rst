@@ -112,7 +112,10 @@ Upgrade sequence
 The host follows these steps, checking FLASH_STATUS after each command:
 
 1. ERASE every 64 KiB block of the field slot that the new image uses.
-2. PROGRAM every page from page 2 to the last, from the page buffer.
+2. PROGRAM every page from page 2 to the last, from the page buffer. Each
+   page is filled by a write of FLASH_BUF_ADDR = 0 and then 64 words of
+   FLASH_BUF_DATA, with no other read of the flash registers in between, which
+   the control block of release 1.0 needs (host interface, Release 1.0).
 3. VERIFY from 0x000200 over the rest of the image, with FLASH_CRC_EXPECT set to
    the CRC the host computed over the same bytes. A match unlocks the head.
 4. PROGRAM page 1 (the preamble), then page 0.

@@ -309,11 +309,15 @@ Capture
 
 Each path keeps the last 8,192 samples of d(n) and e(n) while it is armed. ARM
 clears the held count and starts recording at every cap_strobe. The trigger is
-FORCE, or cap_trigger while EXT_EN is set (taken when ARM is written). The first
-sample recorded in or after the trigger cycle is the trigger sample, CAP_POST
-more samples follow, and the capture is then done. When done with 8,192 samples
-held, the trigger sample is at offset 8191 - CAP_POST, and offsets 0 to 8191 run
-in time order. With fewer held, only the last CAP_STATUS[29:16] offsets are
+FORCE, or cap_trigger while EXT_EN is set (taken when ARM is written).
+cap_trigger is a guard event or a clock loss of the path, and a loss triggers
+even though it resets the path. The first sample recorded in or after the
+trigger cycle is the trigger sample, CAP_POST more samples follow, and the
+capture is then done. When done with 8,192 samples held, the trigger sample is
+at offset 8191 - CAP_POST, and offsets 0 to 8191 run in time order. Only ARM
+meeting cap_strobe in one cycle leaves that strobe's sample out. A FORCE that
+meets it records that sample as the trigger sample, and a STOP records it as
+the last one. With fewer held, only the last CAP_STATUS[29:16] offsets are
 valid. STOP ends a recording at once (state 3), which is the way out when the
 strobes stop after a clock loss.
 
@@ -331,6 +335,33 @@ After lane 2 the lane returns to 0 and the offset advances by one, wrapping from
 8191 to 0. A burst read at CAP_DATA therefore returns the capture in order. The
 whole capture is 24,576 words, 79 ms at 10 MHz in one frame. The host should
 wait for CAP_STATUS to show state 3 with bit 2 clear before it reads.
+
+Release 1.0
+-----------
+
+The control block of release 1.0, the golden image, differs from the above in
+five points, which the golden image keeps:
+
+- Every read word of the capture and flash registers that counts moves that
+  block's pointer, not only CAP_DATA and FLASH_BUF_DATA. A read of
+  FLASH_BUF_ADDR, FLASH_STATUS or any other flash register advances
+  FLASH_BUF_ADDR by one word, and a read of CAP_ADDR, CAP_STATUS or another
+  capture register of a path advances its CAP_ADDR by one lane.
+- A write to FLASH_STATUS, FLASH_CRC, FLASH_GOLDEN, FLASH_ID, CAP_STATUS or
+  CAP_DATA does not set ACCESS_STATUS[2]. It has no other effect, as in the
+  field image.
+- ISO_MARGIN, TX_LIMIT and ALIGN_CFG keep and read back all 32 bits. Only
+  their fields act.
+- A receive clock loss never triggers a capture armed with EXT_EN.
+- A FORCE that reaches the recorder in a cycle of cap_strobe drops that
+  strobe's sample, so the offset before the trigger sample can hold the
+  sample two before it.
+
+A host that talks to either image therefore writes FLASH_BUF_ADDR right before
+each page fill and reads no other flash register between that write and the
+last word of the fill, as the upgrade sequence of the flash document does.
+It waits for state 3 through CAP_STATUS first, then writes CAP_ADDR and reads
+CAP_DATA with no other capture read in between.
 
 Accesses to a path in reset
 ---------------------------

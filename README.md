@@ -316,9 +316,12 @@ figure.
     if that happens again.
 21. Canceller: the clamp of s at 35 and the 40-bit saturation of C are not
     reached by any case. Solver: 38-bit row sums and Q < 2^37 rest on bounds
-    argued on paper (TAPS at most 32). `make solver-cells` checks the cells of
-    the look-ahead core; the port and row-sum cells of the serial core are
-    covered only by `make solver-sim`.
+    argued on paper (TAPS at most 32). `make solver-cells` checks the placed
+    cells of both solver cores alone, those of the serial core's ports and row
+    sums on every input value that each LUT and CCU2C pair can take, and fails
+    on a flipped INIT entry of each (`runs/solver/cell-checks.rst`), while
+    `make solver-sim` and the top-level benches run only their behavioural
+    forms.
 22. The canceller's state update floors a small negative eta word to -1 when
     E falls, and the next tap update applies it with a step 2^8 larger. In the
     model this gives misalignment dips of -27 to -32 dB after a burst end on 4

@@ -536,7 +536,8 @@ serial sweep fail the compare on the first stream case.
 ``solver_bound`` and its full sum), and the LUT forms of ``solver_lmul`` and
 ``solver_kmul`` on the cell models of the installed yosys, with 10,000 random
 vectors and the extreme operands, and compares them with their arithmetic. A
-second run with one spoiled expected value must fail. The behavioural forms
+second run with one spoiled expected value must fail. The cells of the serial
+core's ports and row sums are swept as the serial solver document describes. The behavioural forms
 that ``solver-sim`` uses are the same expressions as the arithmetic of this
 check.
 

@@ -227,7 +227,7 @@ came near its limit on OFDM at -15 dBFS.
 The error of the look-ahead sweep against the exact sweep from the same state
 grows with the state words, because the look-ahead coefficients are rounded
 once. Where nothing saturates, the term of that rounding in pi_1 is bounded
-by (2^-15 + e_sc (1 + |rho_10|_1)) (|pi_2(m-1)|_1 + |pi_3(m-1)|_1) LSB, with
+by ``(2^-15 + e_sc (1 + |rho_10|_1)) (|pi_2(m-1)|_1 + |pi_3(m-1)|_1)`` LSB, with
 |z|_1 = |re| + |im| in LSB and e_sc = 2^-15 for dE < 0 and zero otherwise,
 and pi_2 carries the same form with |pi_3(m-1)|_1 and rho_21 times the error
 of pi_1. The 1.6 LSB of the burst-end stream below is therefore a figure of

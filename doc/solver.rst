@@ -215,7 +215,7 @@ The scaler takes dE clamped to -18..18, as the amount 18 - dE in 0..36. That
 changes no sc, because a rounded right shift by 18 of an 18-bit word is zero
 and a left shift by 18 saturates every nonzero word. The clamp at -17 of the
 serial rescale would not do for sc: a rounded right shift by 17 still gives
-+-1 for |rho| >= 2^16. pt is floored, where -17 and -18 give the same word.
++-1 for ``|rho| >= 2^16``. pt is floored, where -17 and -18 give the same word.
 
 w1 and w2 hold the partial sums of row 0, which can reach about three times
 the range of pi_0 when the pi words are near full scale with alternating
@@ -228,8 +228,8 @@ The error of the look-ahead sweep against the exact sweep from the same state
 grows with the state words, because the look-ahead coefficients are rounded
 once. Where nothing saturates, the term of that rounding in pi_1 is bounded
 by ``(2^-15 + e_sc (1 + |rho_10|_1)) (|pi_2(m-1)|_1 + |pi_3(m-1)|_1)`` LSB, with
-|z|_1 = |re| + |im| in LSB and e_sc = 2^-15 for dE < 0 and zero otherwise,
-and pi_2 carries the same form with |pi_3(m-1)|_1 and rho_21 times the error
+``|z|_1 = |re| + |im|`` in LSB and e_sc = 2^-15 for dE < 0 and zero otherwise,
+and pi_2 carries the same form with ``|pi_3(m-1)|_1`` and rho_21 times the error
 of pi_1. The 1.6 LSB of the burst-end stream below is therefore a figure of
 that stream. Other streams reach 4.2 to 8.5 LSB without any saturation.
 

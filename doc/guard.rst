@@ -343,17 +343,18 @@ look can be coherent. There the trip works on the rise alone:
 
 The higher threshold is needed because the snap holds only nine samples of
 the wanted signal. With RISE alone the shared closed loop cut a stable start
-in FREEZE on a 6 dB swing of its OFDM envelope, and so did the model of a
-start 10 dB below the isolation on 2 of 8 OFDM draws at D_b 287. The first
-pass of a +10 dB loop lifts the fast meter towards 11 times its level, but
-never above 10.41 dB, which is below CUT_MIN at the tested word (10.54 dB).
-CUT_MIN - 192 (8.28 dB there) is passed after about eight samples of that
-pass.
+in FREEZE on a 6 dB swing of its OFDM envelope. The first pass of a +10 dB
+loop lifts the fast meter towards 11 times its level, but never above 10.41
+dB, which is below CUT_MIN at the tested word (10.54 dB). CUT_MIN - 192 (8.28
+dB there) is passed after about eight samples of that pass.
 
-On the model with cleared taps and -15 dBFS output, this cut in FREEZE every
-start with one tap at +10 and +13 dB (white and OFDM, D_b 9 to 287), 12 of 12
-dense-profile starts at D_b 46 and 22 of 24 at D_b 92, and no start at -10 or
--3 dB in 116 draws. Two cases stay outside it:
+``tb/unit/guard/freeze_starts.py`` starts the model with cleared taps at
+-15 dBFS output and the tested word. With this threshold every start with one
+tap at +10 or +13 dB (white and OFDM, D_b 9 to 287) is cut in FREEZE, and 46
+of 48 starts on the dense profile at +10 dB, while none of 256 starts at -10
+or -3 dB is cut. CUT_MIN alone cut 144 of 160 and 33 of 48, and RISE alone
+cut every start above the isolation but also 32 of the 256 below it
+(``runs/guard/freeze-threshold.rst``). Two cases stay outside it:
 
 - the first pass of a tap late in the window arrives within the last few
   samples of FREEZE, which ends D_b + 32 samples after the unmute, so it

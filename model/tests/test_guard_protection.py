@@ -289,8 +289,8 @@ class Recorded(Guard):
 
     last = None
 
-    def __init__(self, words):
-        super().__init__(words)
+    def __init__(self, words, taps=guard.TAPS):
+        super().__init__(words, taps)
         self.causes = []
         Recorded.last = self
 

@@ -331,6 +331,28 @@ with CUT_BIAS 0 and BULK_MIN 8. It failed 8 tests: the four cuts of 1 and 2
 at the gains 144 and 246, both BULK_DELAY clamp tests, start-up seed 1 and
 the planted check at -12 dB, which then passed against its strict mark.
 
+### FREEZE threshold and 26-lag estimate
+
+The guard model of 87eb1ff arms FREEZE above max(RISE, CUT_MIN - 192) and
+takes the tap count for its estimate (24 in these cases). `make
+guard-protection-lists` rewrote both lists on it.
+
+| Cases | Run | c11b831 | 87eb1ff |
+|---|---|---|---|
+| Onset in FREEZE, taps and step | 216 | 123 | 194 |
+| Onset at a high start gain, taps and step | 216 | 125 | 194 |
+| Every other group | 698 | 280 | 280 |
+| All | 1,130 | 528 | 668 |
+
+| Run | Result | Time |
+|---|---|---|
+| `make guard-protection-lists` with four processes | 668 of 1,130 cases pass | about 10 min beside place and route |
+| `make guard-protection` with four processes | 677 passed, 463 xfailed | 218 s |
+
+No case that passed before misses now. The 22 FREEZE onsets and the 22
+high-start onsets that still miss are taps late in the window and draws
+whose rise stays below the threshold (`runs/guard/freeze-threshold.rst`).
+
 ### Misses of the field guard
 
 - With cleared taps in RUN no onset is cut (0 of 216). y is zero, and the

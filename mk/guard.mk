@@ -1,14 +1,15 @@
 # GUARD UNIT
 GUARD_BUILD ?= $(BUILD)/guard
 GUARD_CASES ?= sequence resets rounds step burst limits settings startup
+GUARD_FIELD_CASES ?= sequence rounds step burst startup
 GUARD_SCALE ?= 1.0
 GUARD_FREQ  ?= 164
 GUARD_SEED  ?= 1
 GUARD_RTL   := $(sort $(wildcard rtl/guard/*.v))
 
-.PHONY: guard-sim guard-model guard-protection guard-protection-lists guard-ooc
+.PHONY: guard-sim guard-sim-field guard-model guard-protection guard-protection-lists guard-ooc
 
-TEST_TARGETS += guard-model guard-sim
+TEST_TARGETS += guard-model guard-sim guard-sim-field
 
 guard-model:
 	$(PYTHON) -m pytest -q model/tests/test_guard.py
@@ -27,6 +28,11 @@ guard-protection-lists:
 
 guard-sim:
 	$(PYTHON) tb/unit/guard/run_cases.py --out $(GUARD_BUILD)/sim --scale $(GUARD_SCALE) $(GUARD_CASES)
+
+# The estimate cases at the 26 lags of the field image, mixed spacing only
+guard-sim-field:
+	$(PYTHON) tb/unit/guard/run_cases.py --out $(GUARD_BUILD)/sim26 --taps 26 --spacings 0 \
+	    --scale $(GUARD_SCALE) $(GUARD_FIELD_CASES)
 
 GUARD_OOC    = $(GUARD_BUILD)/ooc-$(GUARD_SEED)
 

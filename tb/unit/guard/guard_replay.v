@@ -1,6 +1,8 @@
 // Plays the model vectors back at the guard's ports with the specified timing, to test the testbench.
 `timescale 1ns / 1ps
-module guard (
+module guard #(
+    parameter TAPS = 24     // taken for the testbench only, the stream holds its own lags
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         tick,

@@ -43,9 +43,11 @@ def watch(g):
         read = not dropped and live and readout >= 0
         assert live or not accumulated
         g.activity = (accumulated, read, g.acc[bank][lag] if accumulated else (0, 0))
+        g.completed = read and g.readout < 0
 
     g._estimate = wrapped
     g.activity = (False, False, (0, 0))
+    g.completed = False
     return g
 
 
@@ -61,6 +63,7 @@ class Recorder:
         self.events = {}
         self.cuts = {}
         self.muted = 0
+        self.estimates = 0
 
     def tally(self, g):
         """Count the events and cuts that the rows show, for the case summary."""
@@ -74,10 +77,12 @@ class Recorder:
                 self.cuts[name] = self.cuts.get(name, 0) + 1
         self.shown = shown
         self.muted += g.out.mute
+        self.estimates += g.completed
 
     def summary(self):
         counts = lambda d: ", ".join("%s %d" % item for item in sorted(d.items())) or "none"
-        return "events: %s; cuts: %s; muted rows: %d" % (counts(self.events), counts(self.cuts), self.muted)
+        return ("events: %s; cuts: %s; muted rows: %d; estimates: %d"
+                % (counts(self.events), counts(self.cuts), self.muted, self.estimates))
 
     def write(self, flags, index, d, e, x, tx, words, g, timing=None):
         out = g.out
@@ -112,13 +117,15 @@ def sat16(v):
     return -32768 if v < -32768 else 32767 if v > 32767 else int(v)
 
 
-def simple_case(out, samples, seed, words, wanted, events, h, bulk, places, schedule=None):
+def simple_case(out, samples, seed, words, wanted, events, h, bulk, places, schedule=None,
+                lags=guard.TAPS):
     """Feedback path h, ideal frozen canceller w, events keyed by sample index.
 
     places draws the cycle of each slip and clock-loss pulse, and schedule,
-    if given, may change the settings from the model's own state."""
+    if given, may change the settings from the model's own state. The guard
+    correlates lags taps of the canceller, which need not be the length of h."""
     rec = Recorder(out)
-    g = watch(guard.Guard(words))
+    g = watch(guard.Guard(words, lags))
     taps = len(h)
     w = h.copy()
     history = np.zeros(guard.BULK_MAX + taps + 1, complex)
@@ -135,7 +142,7 @@ def simple_case(out, samples, seed, words, wanted, events, h, bulk, places, sche
         timing = dict(slip_at=int(places.integers(8)), lost_at=int(places.integers(8)))
         timing.update({key: ev[key] for key in ("slip_at", "lost_at") if key in ev})
         if ev.get("reset"):
-            g = watch(guard.Guard(words))
+            g = watch(guard.Guard(words, lags))
             flags |= 1
             timing.update(ev.get("timing", RESET_BEFORE_TICK))
         elif "gap" in ev:
@@ -207,7 +214,7 @@ class RoundsSchedule:
         return words
 
 
-def case_simple(name, out, samples):
+def case_simple(name, out, samples, lags):
     rng = np.random.default_rng(sum(map(ord, name)))
     places = np.random.default_rng(sum(map(ord, name)) + 1)
     iso_db = 30.0
@@ -287,7 +294,7 @@ def case_simple(name, out, samples):
             events.setdefault(n, {})["words"] = other if n % 2 else base
     else:
         raise ValueError(name)
-    rows, summary = simple_case(out, samples, 0, words, wanted, events, h, bulk, places, schedule)
+    rows, summary = simple_case(out, samples, 0, words, wanted, events, h, bulk, places, schedule, lags)
     print(summary)
     if schedule is not None:
         assert not schedule.steps and schedule.waiting is None, "ROUNDS writes left: %r" % schedule.steps
@@ -297,7 +304,7 @@ def case_simple(name, out, samples):
 
 # SHARED CLOSED LOOP
 
-def case_startup(out, samples):
+def case_startup(out, samples, taps):
     """Start-up from zero taps towards G = I + 10 dB in the shared loop."""
     rec = Recorder(out)
 
@@ -308,7 +315,7 @@ def case_startup(out, samples):
             self.guard.step(d, e, x, tx, index)
             rec.write(2, index, d, e, x, tx, self.guard.words, self.guard)
 
-    case = dict(seed=5, samples=samples, taps=24, bulk_delay=9, profile="exponential",
+    case = dict(seed=5, samples=samples, taps=taps, bulk_delay=9, profile="exponential",
                 isolation_db=30.0, mu_shift=2, tx_dbfs=-24.0,
                 guard=dict(rounds=8, step=256, rise_db=6.0, rho_db=1.0, share_db=10,
                            margin_db=6.0))
@@ -328,14 +335,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--case", required=True)
     parser.add_argument("--samples", type=int, default=6000)
+    parser.add_argument("--taps", type=int, default=guard.TAPS, help="lags of the guard's estimate")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     path = os.path.join(args.out, "vectors.hex")
     if args.case == "startup":
-        rows = case_startup(path, args.samples)
+        rows = case_startup(path, args.samples, args.taps)
     else:
-        rows = case_simple(args.case, path, args.samples)
-    print("%s: %d samples" % (args.case, rows))
+        rows = case_simple(args.case, path, args.samples, args.taps)
+    print("%s: %d samples at %d lags" % (args.case, rows, args.taps))
 
 
 if __name__ == "__main__":

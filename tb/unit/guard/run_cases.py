@@ -18,6 +18,11 @@ CASES = {"sequence": 4000, "resets": 4000, "rounds": 26500, "step": 16000, "burs
 # The events of these cases need their full length, whatever the scale.
 MIN_SAMPLES = {"sequence": 4000, "resets": 4000, "rounds": 26500}
 
+# The lengths hold at 24 lags. Above that a block takes TAPS/24 times as
+# many samples, so every case grows with it to keep its estimates and the
+# block ends that the rounds case checks.
+LAGS = 24
+
 # Every case runs with strobes eight cycles apart. These run again nine and
 # twelve cycles apart, and spacing 0 draws 8, 9, 11 or 12 for every sample.
 SPACINGS = {9: ("sequence", "resets", "rounds", "settings"),
@@ -36,9 +41,9 @@ def run(cmd, cwd=None, timeout=SIM_TIMEOUT):
     return result.returncode, result.stdout + result.stderr
 
 
-def compile_bench(out, name, sources, defines=(), include=None):
+def compile_bench(out, name, sources, taps, defines=(), include=None):
     vvp = os.path.join(out, name + ".vvp")
-    cmd = ["iverilog", "-g2005", "-o", vvp] + ["-D" + d for d in defines]
+    cmd = ["iverilog", "-g2005", "-o", vvp, "-Ptb_guard.TAPS=%d" % taps] + ["-D" + d for d in defines]
     if include:
         cmd += ["-I", include]
     code, log = run(cmd + [os.path.join(HERE, "tb_guard.v")] + sources)
@@ -50,8 +55,8 @@ def count_rows(path):
         return sum(1 for line in f if line.strip())
 
 
-def simulate(vvp, case_dir, plusargs=(), expected_rows=None):
-    """Run one simulation and judge it; a pass needs every row compared."""
+def simulate(vvp, case_dir, plusargs=(), expected_rows=None, taps=None):
+    """Run one simulation and judge it; a pass needs every row compared at the given lags."""
     code, log = run(["vvp", "-n", vvp] + list(plusargs), cwd=case_dir)
     with open(os.path.join(case_dir, "sim.log"), "w") as f:
         f.write(log)
@@ -60,8 +65,11 @@ def simulate(vvp, case_dir, plusargs=(), expected_rows=None):
     lines = [line for line in log.splitlines() if line.startswith(("PASS", "FAIL"))]
     result = lines[-1] if lines else "FAIL no verdict"
     samples = [line.split()[1] for line in log.splitlines() if line.startswith("SAMPLES ")]
+    lags = [line.split()[1] for line in log.splitlines() if line.startswith("TAPS ")]
     if code != 0:
         result = "FAIL simulator exit %d: %s" % (code, result)
+    elif result.startswith("PASS") and taps is not None and lags != [str(taps)]:
+        result = "FAIL bench built for %s lags, not %d" % (" ".join(lags) or "unknown", taps)
     elif result.startswith("PASS") and expected_rows is not None:
         if not samples or int(samples[-1]) == 0:
             result = "FAIL no samples compared"
@@ -93,6 +101,9 @@ def main():
     parser.add_argument("--probes", default=HERE, help="folder of guard_probes.vh for this RTL")
     parser.add_argument("--corrupt", type=int, default=None,
                         help="flip the expected gain of this row in every case, to see the bench fail")
+    parser.add_argument("--taps", type=int, default=LAGS, help="lags of the estimate, 1 to 31")
+    parser.add_argument("--spacings", type=int, nargs="*", default=list(SPACINGS),
+                        help="which of the further spacings to run")
     parser.add_argument("--jobs", type=int, default=5)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
@@ -104,23 +115,28 @@ def main():
         if case not in CASES:
             print("%-9s FAIL unknown case" % case)
             failed += 1
+    for spacing in args.spacings:
+        if spacing not in SPACINGS:
+            print("spacing %d FAIL not one of %s" % (spacing, ", ".join(map(str, SPACINGS))))
+            failed += 1
     cases = [case for case in args.cases if case in CASES]
 
     # BENCHES
     rtl = os.path.abspath(args.rtl)
     sources = sorted(os.path.join(rtl, name) for name in os.listdir(rtl) if name.endswith(".v"))
-    port_vvp, log = compile_bench(out, "tb_guard", sources)
+    print("guard unit at %d lags" % args.taps)
+    port_vvp, log = compile_bench(out, "tb_guard", sources, args.taps)
     if port_vvp is None:
         print("compile   FAIL\n%s" % log)
         print("guard unit: FAIL")
         return 1
-    probe_vvp, probe_log = compile_bench(out, "tb_guard_probes", sources, ["GUARD_PROBES"],
+    probe_vvp, probe_log = compile_bench(out, "tb_guard_probes", sources, args.taps, ["GUARD_PROBES"],
                                          os.path.abspath(args.probes))
     if probe_vvp is None:
         print("probes    FAIL block RAM and estimate checks do not compile against this RTL\n%s"
               % "\n".join(probe_log.splitlines()[:10]))
         failed += 1
-    replay_vvp, log = compile_bench(out, "tb_guard_replay", [os.path.join(HERE, "guard_replay.v")])
+    replay_vvp, log = compile_bench(out, "tb_guard_replay", [os.path.join(HERE, "guard_replay.v")], args.taps)
     if replay_vvp is None:
         print("replay    FAIL compile\n%s" % log)
         failed += 1
@@ -149,8 +165,11 @@ def main():
 
     def generate(case):
         samples = max(MIN_SAMPLES.get(case, 200), int(CASES[case] * args.scale))
+        if args.taps > LAGS:
+            samples = -(-samples * args.taps // LAGS)
         code, log = run([sys.executable, os.path.join(HERE, "guard_vectors.py"), "--out",
-                         os.path.join(out, case), "--case", case, "--samples", str(samples)])
+                         os.path.join(out, case), "--case", case, "--samples", str(samples),
+                         "--taps", str(args.taps)])
         if os.path.isdir(os.path.join(out, case)):
             with open(os.path.join(out, case, "vectors.log"), "w") as f:
                 f.write(log)
@@ -179,12 +198,13 @@ def main():
         arguments = ["+spacing=%d" % spacing] + list(plusargs)
         if args.corrupt is not None:
             arguments.append("+corrupt=%d" % args.corrupt)
-        result, log = simulate(vvp, case_dir, arguments, made[case])
+        result, log = simulate(vvp, case_dir, arguments, made[case], args.taps)
         return case, spacing, result, log
 
     # CASES AT EVERY SPACING
     runs = [(case, 8) for case in made]
-    runs += [(case, spacing) for spacing, names in SPACINGS.items() for case in names if case in made]
+    runs += [(case, spacing) for spacing, names in SPACINGS.items() for case in names
+             if case in made and spacing in args.spacings]
     # the longest start first, and the results print in the order above
     jobs = {item: pool.submit(spaced, *item) for item in sorted(runs, key=lambda item: -made[item[0]])}
 

@@ -2,6 +2,8 @@
 `timescale 1ns / 1ps
 module tb_guard;
 
+    parameter TAPS = 24;    // lags of the isolation estimate, set with -P
+
     reg clk = 1'b0;
     always #4.069 clk = ~clk;
 
@@ -23,7 +25,7 @@ module tb_guard;
     wire [8:0]  bulk_delay;
     wire [31:0] status, gain_now, isolation, event_index;
 
-    guard dut (
+    guard #(.TAPS(TAPS)) dut (
         .clk(clk), .rst(rst), .tick(tick), .rx_sample(rx_sample), .tx_strobe(tx_strobe),
         .residual(residual), .reference(reference), .tx_sample(tx_sample), .index(index),
         .rx_ready(rx_ready), .slip(slip), .clock_lost(clock_lost), .cfg(cfg),
@@ -513,6 +515,7 @@ module tb_guard;
         for (k = 0; k < 10; k = k + 1)
             if (output_bad[k])
                 $display("OUTPUT %0s differs in %0d cycles", output_name[k], output_bad[k]);
+        $display("TAPS %0d", TAPS);
         $display("SAMPLES %0d", rows);
         if (rows == 0)
             $display("FAIL no samples");

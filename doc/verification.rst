@@ -208,6 +208,9 @@ Target                       Run
                              Verilator, in CI
 ``sim-field-guard``          ``guard_lag25`` and ``guard_freeze`` on the 26-tap
                              build, whatever ``TAPS`` says, Verilator, in CI
+``guard-sim-field``          the guard unit cases sequence, rounds, step, burst
+                             and startup at 26 lags against the model, bit for
+                             bit, Icarus, in CI
 ``sim-x``                    traffic case, 800 samples, Icarus four-state
 ``coverage``                 nine cases with ``--coverage-line``, line coverage
                              of ``rtl/`` against the 90% release target

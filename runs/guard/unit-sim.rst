@@ -120,3 +120,71 @@ L(e) - RHO and L(e) - SHARE only when L(e) arrives, and not again after a
 gap, passes the settings case at eight cycles and fails 1,692 of 4,000
 samples at eleven, so the gap run can fail. 45d7cf0 passes both runs of the
 settings case.
+
+Field tap count
+---------------
+
+The guard correlates the TAPS lags of the canceller, with L(TAPS^2) in the
+loop gain (Isolation estimate in the guard specification). ``make
+guard-sim-field`` runs the unit bench at the 26 lags of the field image.
+``--taps 26`` reaches the model guard, the canceller of the shared loop in
+the startup case, and the RTL through ``-Ptb_guard.TAPS=26``. The bench
+prints the lag count it was built with, and a run that reports any other
+count fails. Above 24 lags every case is lengthened by TAPS/24, so that it
+keeps its estimates and the rounds case its three checked block ends (6698,
+20036 and 27888 at 26 lags).
+
+We chose the cases by what the lag count changes:
+
+- rounds, step, burst and startup complete 3, 2, 2 and 3 estimates, so
+  ISOLATION and the decisions that use L(26^2) = 2,407 are compared;
+- sequence completes none, but the probes check every lag sum it writes,
+  lags 24 and 25 included, across its rejoins and resets, and it carries the
+  bench self-tests and two of the probe plants cheaply;
+- resets, limits and settings complete no estimate and reach nothing at 26
+  lags that sequence does not, so they run at 24 lags only.
+
+Only the mixed spacing is repeated, because the guard's cycle schedule does
+not depend on the lag count. The probes of ``guard_probes.vh`` compile
+unchanged at 26 lags (no probed width follows TAPS), and the three plants
+still fire: 54 read-write collisions, 3 unknown estimate registers and 2,501
+missing lag sum writes, against none in the clean runs. At 7801d41 the run
+takes 72 s on five jobs::
+
+    rounds (strobes 8 cycles apart)              PASS 28709 samples, 0 cut by a reset
+    step (strobes 8 cycles apart)                PASS 17334 samples, 0 cut by a reset
+    burst (strobes 8 cycles apart)               PASS 17334 samples, 0 cut by a reset
+    startup (strobes 8 cycles apart)             PASS 21667 samples, 0 cut by a reset
+    rounds (strobes 8, 9, 11 or 12 cycles apart) PASS 28709 samples, 0 cut by a reset
+    guard unit: PASS
+
+with both sequence runs, the self-tests and the multiplier check as in
+``make guard-sim``. The RTL and the model agree bit for bit at 26 lags.
+``make guard-sim`` at 24 lags still passes with the same results, in
+107 s.
+
+We ran the same cases on three bad guards with ``--rtl``:
+
+==========================  ===============================================
+Guard                       First failing lines
+==========================  ===============================================
+0d48e0e, 24 lags fixed      ``compile FAIL``, ``parameter `TAPS` not found
+                            in `tb_guard.dut```
+0d48e0e with a TAPS         every case fails, sequence on the probes alone:
+parameter it ignores        ``ERROR n=67 lag sum written other than the
+                            model's``, and the others also at
+                            ``MISMATCH n=6237 ... status expected 00001008
+                            got 00002008``
+current guard, 24 lags,     the same lines as 0d48e0e
+L(26^2)
+current guard, 26 lags,     sequence passes, the four estimate cases fail
+L(24^2)                     at their first result, rounds at ``MISMATCH
+                            n=6753 ... isolation expected 00011079 got
+                            000110b2``
+==========================  ===============================================
+
+At sample 6237 the 24-lag guard has ended its first block and shows a valid
+estimate that the model reaches only at 6753. The last row shows why the
+estimate cases are needed: a wrong L(TAPS^2) changes no lag sum, so sequence
+cannot see it. The planted copies are not in the repository, and the
+planted faults of ``make mutants`` still run ``guard-sim`` only.

@@ -5,11 +5,13 @@ CTL_TB := tb/unit/ctl/usrmclk.v tb/unit/ctl/spi_nor_model.v tb/unit/ctl/tb_contr
 CTL_TB_DEPS := $(CTL_TB) $(wildcard tb/unit/ctl/*.vh)
 
 # Test and the fault that its checks must catch
-CTL_TESTS := regs phase limits resets ref_loss capture capture_edges flash flash_stuck
+CTL_TESTS := regs phase limits resets ref_loss capture capture_edges capture_force flash flash_stuck \
+             pointers read_only field_masks
 CTL_FAULTS := regs:mosi_bit regs:late_fetch phase:miso_late phase:long_hold resets:no_resend resets:cs_early \
               resets:cfg_glitch capture:cap_skip flash:flash_corrupt flash:golden_pattern \
               flash_stuck:timeout_off resets:narrow_sweep ref_loss:narrow_sweep ref_loss:no_resend \
-              capture_edges:store_late capture_edges:narrow_sweep
+              capture_edges:store_late capture_edges:narrow_sweep capture_force:narrow_sweep \
+              pointers:fetch_commits
 
 .PHONY: ctl-lint ctl-sim ctl-params ctl-resets ctl-cov ctl-synth ctl-pnr image ctl-image-test \
         boot-test release-image golden field-image field-image-test upgrade-test field-upgrade \

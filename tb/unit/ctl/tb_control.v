@@ -266,13 +266,21 @@ module tb_control;
     endfunction
 
     // Setting masks as documented
+    // The release control block keeps all 32 bits of ISO_MARGIN, TX_LIMIT
+    // and ALIGN_CFG, so its benches expect them back whole.
     function [31:0] setting_mask(input integer i);
         case (i)
             0:       setting_mask = 32'h7;
             1:       setting_mask = 32'h1FF;
             2:       setting_mask = 32'h7FFF;
             4, 5, 6: setting_mask = 32'hFFFF;
+`ifdef RELEASE_CONTROL
             default: setting_mask = 32'hFFFF_FFFF;
+`else
+            7, 8:    setting_mask = 32'hFFFF;
+            10:      setting_mask = 32'hF;
+            default: setting_mask = 32'hFFFF_FFFF;
+`endif
         endcase
     endfunction
 
@@ -385,6 +393,7 @@ module tb_control;
     `include "tests_capture.vh"
     `include "tests_flash.vh"
     `include "tests_upgrade.vh"
+    `include "tests_access.vh"
 
     // WATCHDOG
     time limit_ns;
@@ -433,12 +442,20 @@ module tb_control;
             test_capture;
         else if (test_name == "capture_edges")
             test_capture_edges;
+        else if (test_name == "capture_force")
+            test_capture_force;
         else if (test_name == "flash")
             test_flash;
         else if (test_name == "flash_stuck")
             test_flash_stuck;
         else if (test_name == "upgrade")
             test_upgrade;
+        else if (test_name == "pointers")
+            test_pointers;
+        else if (test_name == "read_only")
+            test_read_only;
+        else if (test_name == "field_masks")
+            test_field_masks;
         else begin
             $display("FAIL unknown test %0s", test_name);
             errors = errors + 1;

@@ -28,6 +28,8 @@ task wait_capture(input integer p, input [1:0] state, input [8*64-1:0] what);
     end
 endtask
 
+integer bad_samples;
+
 // Read samples first..first+count-1 (offsets from the oldest) and check them
 task check_samples(input integer p, input integer first, input integer count,
                    input integer trig_offset, input [8*64-1:0] what);
@@ -51,6 +53,7 @@ task check_samples(input integer p, input integer first, input integer count,
                 bad = bad + 1;
             n_prev = n;
         end
+        bad_samples = bad;
         check(bad == 0, what);
         if (bad != 0)
             $display("     %0s: %0d bad samples of %0d", what, bad, count);
@@ -299,4 +302,109 @@ task test_capture_edges;
         $display("stop: %0d stops met a strobe, %0d a word in the store stage", stop_with_strobe, stop_with_store);
         check(stop_with_strobe > 0 && stop_with_store > 0, "stops met a strobe and a word in the store stage");
     end
+endtask
+
+// FORCE AT EVERY PHASE OF THE STROBE
+// The trigger sample of a FORCE is the first one recorded in or after the
+// cycle in which the recorder takes the command. Paths 1 and 2 have strobes
+// of both parities against clk_ctl, so the 16 delays on each reach all eight
+// phases of the strobe period.
+reg [15:0] force_n [0:3];
+reg [3:0]  force_watch = 0, force_next = 0;
+reg [7:0]  force_phases = 0;
+integer    force_meets = 0;
+integer    since_strobe [0:3];
+integer    force_phase [0:3];
+
+wire [3:0] force_seen = {1'b0,
+                         dut.paths[2].cap.cmd_seen && dut.paths[2].cap.cmd_got[15],
+                         dut.paths[1].cap.cmd_seen && dut.paths[1].cap.cmd_got[15], 1'b0};
+
+always @(posedge clk_cxl) begin : force_monitor
+    integer t;
+    for (t = 1; t < 3; t = t + 1) begin
+        if (force_watch[t] && force_seen[t]) begin
+            force_watch[t] = 0;
+            force_phase[t] = cap_strobe[t] ? 0 : since_strobe[t];
+            force_phases[force_phase[t]] = 1'b1;
+            if (cap_strobe[t]) begin
+                force_n[t]  = cap_rx[t*32 + 16 +: 16];
+                force_meets = force_meets + 1;
+            end else
+                force_next[t] = 1;
+        end else if (force_next[t] && cap_strobe[t]) begin
+            force_n[t]    = cap_rx[t*32 + 16 +: 16];
+            force_next[t] = 0;
+        end
+        since_strobe[t] = cap_strobe[t] ? 1 : since_strobe[t] + 1;
+    end
+end
+
+// One forced capture: the last SCK rise of the FORCE write is held until
+// four strobes and delay cycles have passed.
+task force_capture(input integer p, input integer post, input integer delay);
+    integer o;
+    begin
+        write_reg(path_reg(p, 16'h21), post);
+        write_reg(path_reg(p, 16'h20), 32'h1);
+        force_watch[p] = 1;
+        fork
+            begin
+                hold_last = 1;
+                write_reg(path_reg(p, 16'h20), 32'h2);
+                hold_last = 0;
+            end
+            begin
+                wait (sck_held);
+                repeat (4) @(posedge cap_strobe[p]);
+                repeat (delay) @(posedge clk_cxl);
+                #100 release_last = 1;
+            end
+        join
+        release_last = 0;
+        wait_capture(p, 2'd3, "capture done after FORCE");
+        check(!force_watch[p] && !force_next[p], "FORCE reached the recorder");
+        trig_n[p] = force_n[p];
+        check_samples(p, CAP_DEPTH - 16, 16, CAP_DEPTH - 1 - post, "last 16 samples of a forced capture");
+        if (bad_samples != 0) begin
+            $write("     path %0d, CAP_POST %0d, FORCE %0d cycles after a strobe, trigger sample %0d, offsets %0d to %0d hold",
+                   p, post, force_phase[p], force_n[p], CAP_DEPTH - 16, CAP_DEPTH - 1);
+            for (o = 0; o < 16; o = o + 1)
+                $write(" %0d", burst_word[3*o][31:16]);
+            $write("\n");
+        end
+    end
+endtask
+
+task test_capture_force;
+`ifdef RELEASE_CONTROL
+    $display("SKIP capture_force: the release control block drops the sample of a strobe that meets the FORCE command");
+`else
+    integer k, p, post, meet_path, meet_delay;
+    begin
+        @(posedge clk_cxl); #100 path_in_reset = 4'h0;
+
+        // DELAY SWEEP
+        meet_path = -1;
+        meet_delay = 0;
+        for (k = 0; k < (fault == "narrow_sweep" ? 8 : 32); k = k + 1) begin
+            p = 1 + k / 16;
+            force_capture(p, k % 7, k % 16);
+            if (force_phase[p] == 0 && meet_path < 0) begin
+                meet_path = p;
+                meet_delay = k % 16;
+            end
+        end
+        $display("FORCE: strobe phases %b reached, %0d commands met a strobe", force_phases, force_meets);
+        check(force_phases == 8'hFF, "FORCE at every phase of the strobe");
+
+        // Every CAP_POST with the command in a strobe cycle
+        check(meet_path >= 0, "a FORCE met a strobe");
+        if (meet_path >= 0)
+            for (post = 0; post < 7; post = post + 1) begin
+                force_capture(meet_path, post, meet_delay);
+                check(force_phase[meet_path] == 0, "FORCE met a strobe again at the same delay");
+            end
+    end
+`endif
 endtask

@@ -11,6 +11,9 @@ task test_regs;
     begin
         @(posedge clk_cxl); #100 path_in_reset = 4'h0;
         repeat (20) @(posedge clk_ctl);
+`ifdef RELEASE_CONTROL
+        $display("regs: ISO_MARGIN, TX_LIMIT and ALIGN_CFG expected back whole, their field masks are not checked on the release control block");
+`endif
 
         // Global registers
         expect_reg(16'h0000, 32'h4A52_4301, "ID");
@@ -34,7 +37,7 @@ task test_regs;
         for (i = 0; i < 11; i = i + 1)
             check(burst_word[i] === ((32'h1000_0000 + i * 32'h0011_1111) & setting_mask(i)),
                   "burst readback");
-        wait_cfg(2, 10, 32'h1000_0000 + 10 * 32'h0011_1111, "burst copy");
+        wait_cfg(2, 10, (32'h1000_0000 + 10 * 32'h0011_1111) & setting_mask(10), "burst copy");
 
         // Status words
         repeat (100) @(posedge clk_ctl);
@@ -127,13 +130,13 @@ task test_phase;
         for (k = 0; k < 48; k = k + 1) begin
             sck_phase = 100 + k * 340;
             expect_reg(16'h0000, 32'h4A52_4301, "ID at phase");
-            expect_reg(path_reg(1, 7), 32'hC0DE_F00D, "setting at phase");
+            expect_reg(path_reg(1, 7), 32'hC0DE_F00D & setting_mask(7), "setting at phase");
             burst_word[0] = 32'h0F0F_0000 + k;
             burst_word[1] = 32'hF0F0_0000 + k;
             write_burst(path_reg(1, 8), 2);
             read_burst(path_reg(1, 8), 2);
-            check(burst_word[0] === 32'h0F0F_0000 + k && burst_word[1] === 32'hF0F0_0000 + k,
-                  "burst at phase");
+            check(burst_word[0] === ((32'h0F0F_0000 + k) & setting_mask(8)) &&
+                  burst_word[1] === ((32'hF0F0_0000 + k) & setting_mask(9)), "burst at phase");
         end
     end
 endtask
@@ -155,8 +158,9 @@ task test_limits;
                 burst_word[1] = 32'hA500_0000 + (shape << 16) + k;
                 write_burst(path_reg(3, 9), 2);
                 read_burst(path_reg(3, 9), 2);
-                check(burst_word[0] === 32'h5A00_0000 + (shape << 16) + k &&
-                      burst_word[1] === 32'hA500_0000 + (shape << 16) + k, "burst at the limits");
+                check(burst_word[0] === ((32'h5A00_0000 + (shape << 16) + k) & setting_mask(9)) &&
+                      burst_word[1] === ((32'hA500_0000 + (shape << 16) + k) & setting_mask(10)),
+                      "burst at the limits");
                 expect_reg(16'h0000, 32'h4A52_4301, "ID at the limits");
             end
         end

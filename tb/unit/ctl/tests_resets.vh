@@ -162,7 +162,7 @@ task test_resets;
         for (d = -8; d <= 8; d = d + 1) begin
             rst_cxl_glob = 1;
             repeat (4) @(posedge clk_ctl);
-            value = 32'h0002_0000 + d + 8;
+            value = 32'h2000 + d + 8;
             fork
                 write_reg(path_reg(1, 7), value);
                 begin
@@ -184,7 +184,7 @@ task test_resets;
         resend_max = 0;
 
         for (d = -12; d <= 12; d = d + 1) begin
-            value = 32'h0003_0000 + d + 12;
+            value = 32'h3000 + d + 12;
             fork
                 write_reg(path_reg(0, 7), value);
                 begin
@@ -207,7 +207,7 @@ task test_resets;
         // Write in the cycles around the end of a path reset
         first_cycle_writes = 0;
         for (d = sweep_start(-12); d <= 12; d = d + 1) begin
-            value = 32'h0004_0000 + d + 12;
+            value = 32'h4000 + d + 12;
             @(posedge clk_cxl); #100 path_in_reset[0] = 1;
             fork
                 write_reg(path_reg(0, 7), value);
@@ -304,7 +304,7 @@ task test_ref_loss;
 
         first_cycle_writes = 0;
         for (d = sweep_start(-8); d <= 8; d = d + 1) begin
-            value = 32'h0006_0000 + d + 8;
+            value = 32'h6000 + d + 8;
             fork
                 begin
                     hold_last = 1;

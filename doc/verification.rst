@@ -316,8 +316,14 @@ drift_beyond      -8000 ppm on path 3 and +1200 ppm on path 2   finding 8, slip 
 coincidence       receive clocks 0, +20 ps, -20 ps and 180      finding 10, same
                   degrees from clk_cxl, three resets of path 1  latency, no false
                                                                 clock loss
-bulk_delay        D_b 16 to 40 on path 0 in traffic,            finding 6
-                  EVENT_INDEX read
+capture_loss      path 1 clock stopped with a capture armed     clock-loss trigger,
+                  with EXT_EN and CAP_POST 4, STATUS bit 5      capture across a
+                  polled, the 8 newest samples read after the   loss
+                  clock returns
+bulk_delay        D_b 16 to 40 on path 0 in traffic,            finding 6, guard
+                  EVENT_INDEX read, capture armed with EXT_EN   trigger
+                  and its trigger sample compared with the
+                  event sample
 closed_loop       transmit pins fed back to the receive pins    first invariant at
                   at D = D_b = 9, four feedback profiles at     the pins, bit-exact
                   20 to 35 dB isolation, 8,000 samples          closed loop of the
@@ -409,9 +415,14 @@ Not covered
   decodes one frame (about 5.6 us) later. The first-cycle access is made for the
   host reset (ID read) and for the receive-domain reset after a clock stop
   (MU_SHIFT write decoded 0 to 3 clk_ctl cycles after the release).
-- The top level runs one capture and one flash page (``host_functions``). The
-  rest of the capture read-out, the interrupt and the flash upgrade are left to
-  the control unit's testbench.
+- The top level runs three captures, forced (``host_functions``), triggered by
+  a clock loss (``capture_loss``) and by a bulk-delay change (``bulk_delay``),
+  and one flash page (``host_functions``). The rest of the capture read-out, the
+  interrupt and the flash upgrade are left to the control unit's testbench.
+- The model replay of the postcheck applies a logged clear and bulk-delay
+  change one sample before the canceller does (the canceller document's input
+  table). Transmit words agree because that sample is muted, but its e(n)
+  does not, so the ``bulk_delay`` capture is compared on d(n) only.
 - Timing of the pins (setup, hold, board delays) is not modelled.
 
 Resets

@@ -539,6 +539,119 @@ module tb_top;
         end
     endtask
 
+    // CAPTURE TRIGGERS
+    // What the capture of the event path records at each strobe: the receive
+    // sample of the latest tick, with the canceller index of the strobe.
+    reg [31:0] strobe_value [0:16383];
+    reg [15:0] strobe_index [0:16383];
+    integer    cap_strobes = 0, strobes_at_loss = -1;
+    reg [31:0] tick_value = 32'd0;
+    reg        lost_before = 1'b0;
+
+    always @(posedge `PROBE_CXL) begin
+        if (probe_tx_strobe[event_path] === 1'b1 && cap_strobes < 16384) begin
+            strobe_value[cap_strobes] = tick_value;
+            strobe_index[cap_strobes] = probe_index[16*event_path +: 16];
+            cap_strobes = cap_strobes + 1;
+        end
+        if (probe_tick[event_path] === 1'b1)
+            tick_value = probe_rx_sample[32*event_path +: 32];
+        if (probe_clock_lost[event_path] === 1'b1 && !lost_before)
+            strobes_at_loss = cap_strobes;
+        lost_before = probe_clock_lost[event_path] === 1'b1;
+    end
+
+    task arm_capture(input integer path, input integer post);
+        reg [15:0] block;
+        begin
+            block = 16'h0100 * (path + 1);
+            host.write_reg(block + 16'h21, post);
+            host.write_reg(block + 16'h20, 32'h9);
+            poll(block + 16'h22, 32'h7, 32'h1);
+        end
+    endtask
+
+    // Waits up to wait_us for the capture to be done, stops it if it is not,
+    // and compares its eight newest samples with the strobes. Strobe number
+    // trigger must be the trigger sample, with CAP_POST samples after it.
+    // Logged words are held to the model by the postcheck. Its replay
+    // applies a logged clear and bulk-delay change one sample before the
+    // canceller does, which shows only in e(n) of the muted event sample, so
+    // a capture around a bulk-delay change is not logged.
+    task check_capture_end(input integer path, input integer trigger, input integer post, input real wait_us,
+                           input integer log_words, input string what);
+        reg [15:0] block;
+        reg [31:0] word;
+        real       start;
+        integer    o, first, bad;
+        begin
+            block = 16'h0100 * (path + 1);
+            start = $realtime;
+            host.read_reg(block + 16'h22, value, status);
+            while (value[2:0] != 3'd3 && $realtime - start < wait_us * 1000.0)
+                host.read_reg(block + 16'h22, value, status);
+            if (value[2:0] != 3'd3) begin
+                fail($sformatf("%0s: capture not done %0.0f us on, CAP_STATUS %08h", what, wait_us, value));
+                host.write_reg(block + 16'h20, 32'h4);
+                poll(block + 16'h22, 32'h7, 32'h3);
+            end
+            $fdisplay(path_log(path), "E %0.0f capture_held %0d", stamp(0), value[29:16]);
+
+            host.write_reg(block + 16'h23, 32'd8192 - 8);
+            first = trigger + post - 7;
+            bad = 0;
+            for (o = 0; o < 24; o = o + 1) begin
+                host.read_reg(block + 16'h24, word, status);
+                if (log_words)
+                    $fdisplay(path_log(path), "K %0.0f %0d %08h", stamp(0), o, word);
+                if (o % 3 == 0 && (first + o / 3 < 0 || first + o / 3 >= cap_strobes ||
+                                   word !== strobe_value[first + o / 3])) begin
+                    if (bad == 0)
+                        fail($sformatf("%0s: offset %0d holds %08h, expected %08h of index %0d (trigger sample at offset %0d)",
+                                       what, 8184 + o / 3, word, strobe_value[first + o / 3],
+                                       strobe_index[first + o / 3], 8191 - post));
+                    bad = bad + 1;
+                end
+            end
+            if (bad == 0)
+                note($sformatf("%0s: trigger sample of index %0d at offset %0d", what, strobe_index[trigger],
+                               8191 - post));
+        end
+    endtask
+
+    // A capture armed with EXT_EN on the path whose receive clock stops. The
+    // loss is the trigger, so the first sample recorded after the clock
+    // returns is the trigger sample.
+    task capture_loss(input integer target);
+        reg [15:0] block;
+        real       stopped;
+        begin
+            block = 16'h0100 * (target + 1);
+            wait_sent(target, event_at);
+            arm_capture(target, 4);
+            #(50 * SAMPLE);
+
+            set_running(target, 0);
+            stopped = $realtime;
+            host.read_reg(block + 16'h10, value, status);
+            while (value[5] !== 1'b1 && $realtime - stopped < 20000.0)
+                host.read_reg(block + 16'h10, value, status);
+            if (value[5] !== 1'b1)
+                fail($sformatf("STATUS %08h, bit 5 not set 20 us after the clock stopped", value));
+            else
+                note($sformatf("STATUS bit 5 read %0.1f us after the clock stopped", ($realtime - stopped) / 1000.0));
+            host.read_reg(block + 16'h22, value, status);
+            note($sformatf("CAP_STATUS %08h with the clock lost", value));
+
+            set_running(target, 1);
+            if (strobes_at_loss < 0)
+                fail("no clock loss seen on the path");
+            else
+                note($sformatf("%0d strobes between the loss and the return", cap_strobes - strobes_at_loss));
+            check_capture_end(target, strobes_at_loss, 4, 120.0, 1, "capture triggered by the clock loss");
+        end
+    endtask
+
     task clock_stop(input integer target);
         begin
             wait_sent(target, event_at);
@@ -637,6 +750,7 @@ module tb_top;
             "host_reset":  host_reset_in_traffic;
             "ref_stop":    reference_stop;
             "clock_stop":  clock_stop(event_path);
+            "capture_loss": capture_loss(event_path);
             "path_reset": begin
                 wait_sent(event_path, event_at);
                 path_reset_in_traffic(event_path);
@@ -666,6 +780,7 @@ module tb_top;
                 endcase
             end
             "bulk_delay": begin
+                arm_capture(event_path, 4);
                 wait_sent(event_path, event_at);
                 if (!$value$plusargs("bulk_new=%d", k))
                     k = 64;
@@ -675,6 +790,12 @@ module tb_top;
                 host.read_reg(16'h0100 * (event_path + 1) + 16'h15, value, status);
                 $fdisplay(path_log(event_path), "E %0.0f event_index %0d", stamp(0),
                           value[15:0]);
+
+                // The guard mutes at the event sample, which triggers the capture
+                k = cap_strobes - 1;
+                while (k > 0 && strobe_index[k] !== value[15:0])
+                    k = k - 1;
+                check_capture_end(event_path, k, 4, 20.0, 0, "capture triggered by the bulk-delay change");
             end
             "host_functions": host_functions;
             "traffic":

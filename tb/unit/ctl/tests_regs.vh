@@ -11,6 +11,9 @@ task test_regs;
     begin
         @(posedge clk_cxl); #100 path_in_reset = 4'h0;
         repeat (20) @(posedge clk_ctl);
+`ifdef RELEASE_CONTROL
+        $display("regs: ISO_MARGIN, TX_LIMIT and ALIGN_CFG expected back whole, their field masks are not checked on the release control block");
+`endif
 
         // Global registers
         expect_reg(16'h0000, 32'h4A52_4301, "ID");
@@ -133,8 +136,7 @@ task test_phase;
             write_burst(path_reg(1, 8), 2);
             read_burst(path_reg(1, 8), 2);
             check(burst_word[0] === ((32'h0F0F_0000 + k) & setting_mask(8)) &&
-                  burst_word[1] === 32'hF0F0_0000 + k,
-                  "burst at phase");
+                  burst_word[1] === ((32'hF0F0_0000 + k) & setting_mask(9)), "burst at phase");
         end
     end
 endtask
@@ -156,7 +158,7 @@ task test_limits;
                 burst_word[1] = 32'hA500_0000 + (shape << 16) + k;
                 write_burst(path_reg(3, 9), 2);
                 read_burst(path_reg(3, 9), 2);
-                check(burst_word[0] === 32'h5A00_0000 + (shape << 16) + k &&
+                check(burst_word[0] === ((32'h5A00_0000 + (shape << 16) + k) & setting_mask(9)) &&
                       burst_word[1] === ((32'hA500_0000 + (shape << 16) + k) & setting_mask(10)),
                       "burst at the limits");
                 expect_reg(16'h0000, 32'h4A52_4301, "ID at the limits");

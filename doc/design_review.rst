@@ -10,9 +10,10 @@ the routed runs, and rows 28 to 40 from the reviews of the redesigned guard and
 of the look-ahead solver loop and from the synthesis that followed, and rows
 41 to 47 from the routed delays of place and routes 4 and 5 and the guard's
 timing alone, rows 48 to 57 from the routed delays of place and routes 6 to 8,
-and rows 58 to 74 from the field image: its guard and bulk-delay changes, the
+rows 58 to 74 from the field image: its guard and bulk-delay changes, the
 review of the changed guard, schedule and latency documents, and its
-placement. That review (rows 60 to 73) worked its cases on the documents
+placement, and rows 75 to 82 from faults of the closed field image in the
+control block, the guard and the solver's cell checks. That review (rows 60 to 73) worked its cases on the documents
 after the RTL of the changes had been written, not before. The last column
 names the test or run meant to cover the case. Whether it ran and
 passed is recorded in the verification document and the run records, not in
@@ -580,15 +581,25 @@ this table.
        because the snap leaves the slow meter 1.55 dB low, and a tap at 21
        or later can never be cut before FREEZE ends.
      - high
-     - None in this release. Listed in the known issues.
-     - ``model/tests/test_guard_protection.py`` onsets in FREEZE (listed misses).
+     - FREEZE arms above max(RISE, CUT_MIN - 192), 8.28 dB at the tested
+       word (87eb1ff). A tap late in the window and some dense-profile
+       draws stay uncut in FREEZE, listed in the known issues.
+     - ``make sim-field-freeze`` (``guard_freeze``, path 3 a listed miss),
+       ``tb/unit/guard/freeze_starts.py`` and
+       ``model/tests/test_guard_protection.py`` onsets in FREEZE (listed
+       misses).
    * - 62
      - Field review: the isolation estimate correlates tx with the canceller's
        own regressors, so a reflector at lag 24 or -1 with a loop gain of
        -3 dB reads at the floor and is never cut.
      - high
-     - None. Listed in the known issues.
-     - ``model/tests/test_guard_protection.py`` onsets at tap 24, outside the window (listed misses).
+     - The estimate correlates the TAPS lags of the canceller, so taps 24
+       and 25 of the field image are covered (87eb1ff). A reflector outside
+       the canceller's window still reads at the floor, listed in the known
+       issues.
+     - ``make sim-field-guard`` (``guard_lag25``) and
+       ``model/tests/test_guard_protection.py`` onsets at tap 24 of the
+       24-tap model, outside the window (listed misses).
    * - 63
      - Field review: at 7% occupied bandwidth the estimate's floor does not
        hold (25 of 96 blocks cut a converged path at ROUNDS 8), and with
@@ -693,3 +704,63 @@ this table.
      - Field place and route and ``flow/density_probe.sh``
        (``runs/flow/field-placement.rst``, ``runs/flow/field-run.rst``,
        ``runs/flow/field-floorplan.rst``).
+   * - 75
+     - A read of FLASH_BUF_ADDR, FLASH_STATUS, CAP_ADDR, CAP_STATUS or any
+       other capture or flash register moves the page-buffer or capture
+       pointer, so a page filled after a status poll lands shifted and the
+       upgrade cannot verify.
+     - high
+     - Only a committed read of CAP_DATA or FLASH_BUF_DATA moves a pointer
+       (528d192). Release 1.0 keeps the fault, and the upgrade sequence
+       writes FLASH_BUF_ADDR right before each page fill.
+     - ``make ctl-sim`` (``pointers``, planted fault ``fetch_commits``).
+   * - 76
+     - A write to FLASH_STATUS, FLASH_CRC, FLASH_GOLDEN, FLASH_ID,
+       CAP_STATUS or CAP_DATA does not set ACCESS_STATUS[2].
+     - low
+     - The outcome of a sub-block write sets bit 2 for those offsets
+       (528d192). Release 1.0 keeps the fault.
+     - ``make ctl-sim`` (``read_only``).
+   * - 77
+     - ISO_MARGIN, TX_LIMIT and ALIGN_CFG keep and read back the bits outside
+       their fields.
+     - low
+     - The field masks are [15:0], [15:0] and [3:0] (528d192). Release 1.0
+       keeps the fault.
+     - ``make ctl-sim`` (``field_masks``, ``regs``, ``phase``, ``limits``).
+   * - 78
+     - A receive clock loss never triggers a capture armed with EXT_EN,
+       because the path reset that the loss asserts clears the trigger flop
+       before the loss flag reaches it.
+     - medium
+     - The trigger flop takes the receive reset (8bace8f). Release 1.0 keeps
+       the fault.
+     - ``make sim`` (``capture_loss``, and ``bulk_delay`` for the guard
+       event).
+   * - 79
+     - A FORCE that reaches the recorder in a strobe cycle drops that
+       strobe's sample, the one before the trigger sample.
+     - medium
+     - Only ARM leaves the sample of its strobe out (a423dbc). Release 1.0
+       keeps the fault.
+     - ``make ctl-sim`` (``capture_force``, planted fault
+       ``narrow_sweep``).
+   * - 80
+     - The 26-tap image cannot see coupling at canceller taps 24 and 25,
+       because the isolation estimate correlates a fixed 24 lags.
+     - high
+     - As row 62 (87eb1ff).
+     - ``make sim-field-guard`` (``guard_lag25``).
+   * - 81
+     - A start with cleared taps 10 dB above the isolation is not cut in
+       FREEZE and runs at the rails for about 2,000 samples.
+     - high
+     - As row 61 (87eb1ff).
+     - ``make sim-field-freeze`` (``guard_freeze``).
+   * - 82
+     - No CI target simulated the placed port, rescale-port and row-sum
+       cells of the serial solver, so a wrong INIT word passed every test.
+     - medium
+     - ``make solver-cells`` sweeps them on every input value they can take
+       and fails on any flipped INIT entry they use (030da54).
+     - ``make solver-cells``.

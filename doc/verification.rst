@@ -206,8 +206,10 @@ Target                       Run
                              accepted 13 cycles, outside CI (see External delay)
 ``sim-closed-wander-short``  the same wander at twice the rate on 1,600 samples,
                              Verilator, in CI
-``sim-field-guard``          ``guard_lag25`` and ``guard_freeze`` on the 26-tap
-                             build, whatever ``TAPS`` says, Verilator, in CI
+``sim-field-guard``          ``guard_lag25`` on the 26-tap build, whatever
+                             ``TAPS`` says, Verilator, in CI
+``sim-field-freeze``         ``guard_freeze`` on its own copy of that build, in
+                             CI, a listed miss
 ``guard-sim-field``          the guard unit cases sequence, rounds, step, burst
                              and startup at 26 lags against the model, bit for
                              bit, Icarus, in CI
@@ -435,6 +437,14 @@ guard_lag25     FAIL    ``make sim-field-guard`` on a737705 with these
 guard_freeze    FAIL    the same run, no path is cut in FREEZE, paths 1 to
                         3 reach the rails from u + 578, u + 145 and
                         u + 233, path 0 is cut at u + 78, one sample late
+guard_lag25     PASS    ``make sim-field-guard`` on ec8d985, with the
+                        estimate over every lag
+guard_freeze    FAIL    ``make sim-field-freeze`` on ec8d985, paths 0 to 2
+                        cut in FREEZE, path 3 (dense profile behind
+                        D_b 92) not cut and at the rails from u + 233
+capture_loss    FAIL    ``make sim`` on 0d48e0e, the capture never
+                        triggers (``runs/ctl/host-rules.rst``)
+all 17 cases    PASS    ``make sim`` on b2b1e77, with capture_loss
 ==============  ======  ==================================================
 
 ``sim-selftest`` and ``sim-x`` pass. ``coverage`` gave 2,712 of 2,781 RTL lines

@@ -138,3 +138,12 @@ average 12 on 15 cores), ``capture_force`` 3.9 s of it. ``capture_loss``
 simulates in 6.1 s and took 13.4 s with its stream generation, and reading the
 capture adds about 1 s to ``bulk_delay``. ``make sim`` runs its cases eight at
 a time, so its wall time grows by less than the new case.
+On the mended RTL
+-----------------
+
+On b2b1e77, with the register file, capture and trigger mends of 528d192,
+a423dbc and 8bace8f, ``make ctl-sim`` passes every test and catches every
+planted fault, ``make sim`` passes all 17 cases with ``capture_loss``, and
+``make upgrade-test`` and ``make ctl-build-reg`` pass (the field bench of
+``ctl-build-reg`` fails ``regs`` only where its BUILD word differs, as
+intended).

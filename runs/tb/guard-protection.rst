@@ -97,10 +97,6 @@ still pass with the changed testbench.
 Not checked
 -----------
 
-- No guard that meets these rules has run the cases yet, so a pass has not
-  been seen. The pass branches of the checks ran on paths 2 and 3 of
-  ``guard_lag25`` and on an earlier draw of ``guard_freeze`` in which three
-  paths were cut in FREEZE.
 - A FREEZE trip on the rise alone above RISE instead of max(RISE, CUT_MIN),
   tried on a copy of the guard model, cuts paths 0 to 2 in FREEZE but not
   path 3, whose rise over the meter snapped from nine samples stays below
@@ -108,3 +104,17 @@ Not checked
 - The draws depend on the first receive sample that the testbench traces
   (149 or 150 here). If the alignment moves it, the draws change and must be
   checked again for clipping in the first pass.
+
+On the mended guard
+-------------------
+
+On ec8d985, with the estimate over every lag and the FREEZE threshold of
+87eb1ff, ``make sim-field-guard`` passes ``guard_lag25`` on all four paths.
+``guard_freeze`` runs in ``make sim-field-freeze`` and fails on path 3 only::
+
+    FAIL path 3: no cut from u = 126 to n = 4357, FREEZE sends u to u + 123 and the second pass starts at u + 184
+    FAIL path 3: no alarm or mute edge after the mute line fell at 596939576 ps
+    FAIL path 3: 1369 transmit frames at a rail, the first for n = u + 233
+
+Paths 0 to 2 are cut in FREEZE with no frame at a rail. The target is a
+listed miss.

@@ -196,29 +196,35 @@ figure.
 7. With a step size below one, the GSFAP update diverges on OFDM with deep
    spectral nulls unless delta loads the diagonal. The loading is absolute,
    so its effect depends on the transmit level.
-8. The guard's protection is incomplete. In the field sources 528 of the 1,130
+8. The guard's protection is incomplete. In the field sources 668 of the 1,130
    model cases of `make guard-protection` pass, against 194 on the release
    model (`runs/guard/protection-cases.md`). Fixed there: ROUNDS is clamped to
    8 to 10, no cut raises the gain, the transmit limit restarts its meter after
-   a cut, and a rise trips in FREEZE and with a start gain above the isolation
-   (106 and 107 of 216 onsets pass). Still open: the fast trip acts only on a
-   rise along the echo estimate, so a new reflector at a tap where the settled
-   path has little energy, or with cleared taps, is cut only by the next
-   isolation estimate and clips first (cleared taps 0 of 216, tap 8 in RUN 0 of
-   24). A FREEZE trip at the tested CUT_MIN often waits for the second pass,
-   and a tap at 21 or later cannot be cut before FREEZE ends. At -15 dBFS the
-   first pass of a +10 dB leak reaches the rails at s or s + 1, before any
-   decision can act on s + 2. The isolation estimate correlates with the
-   canceller's own regressors, so a reflector just outside the window reads at
-   the floor. Below full load the wanted signal still trips or cuts a converged
-   path (0 of 32 hold the gain), and at full load two of eight seeds trip;
-   start-up trips on 2 of 10 seeds. After a step the transmit limit overshoots
-   for about 1,100 samples, and 5 of 16 limit runs end just outside 1 dB. The
-   step bound of s + 12 is missed on two of six seeds with the loop at nine
-   samples. No unit case reaches a look where the share test alone decides. The
-   protection cases run on the model with a frozen canceller only, not on the
-   RTL. These come from the review of the field guard (`doc/design_review.rst`,
-   rows 29, 31, 35 and 60 to 73).
+   a cut, the isolation estimate covers every lag of the canceller (26 in the
+   field image), and FREEZE arms on a rise above CUT_MIN less three quarters
+   of an octave (194 and 194 of 216 onsets in FREEZE and with a start gain
+   above the isolation pass). Still open: the fast trip acts only on a rise
+   along the echo estimate, so a new reflector at a tap where the settled path
+   has little energy, or with cleared taps, is cut only by the next isolation
+   estimate and clips first (cleared taps 0 of 216, tap 8 in RUN 0 of 24). A
+   tap late in the window cannot be cut before FREEZE ends, and on 2 of 48
+   dense-profile starts at +10 dB the first pass inside FREEZE stays below the
+   threshold, so the path clips from the second pass on
+   (`runs/guard/freeze-threshold.rst`); path 3 of `guard_freeze` is such a
+   start and `make sim-field-freeze` is a listed miss. At -15 dBFS the first
+   pass of a +10 dB leak reaches the rails at s or s + 1, before any decision
+   can act on s + 2. The isolation estimate correlates with the canceller's
+   own regressors, so a reflector just outside the window reads at the floor.
+   Below full load the wanted signal still trips or cuts a converged path (0
+   of 32 hold the gain), and at full load two of eight seeds trip; start-up
+   trips on 2 of 10 seeds. After a step the transmit limit overshoots for
+   about 1,100 samples, and 5 of 16 limit runs end just outside 1 dB. The step
+   bound of s + 12 is missed on two of six seeds with the loop at nine
+   samples. No unit case reaches a look where the share test alone decides.
+   The protection cases run on the model with a frozen canceller only; the
+   RTL runs `guard_lag25` and `guard_freeze` in the top-level testbench. These
+   come from the review of the field guard (`doc/design_review.rst`, rows 29,
+   31, 35, 60 to 73, 80 and 81).
 9. The look-ahead core saturates w1 and w2 at 18 bits, which strongly coloured
    input with a small delta reaches (up to 36,434 LSB off the exact sweep),
    and differs from the exact sweep by up to 8.5 LSB on some streams without
@@ -431,3 +437,18 @@ figure.
     its own row of the table only, not that of an enclosing instance. The
     script finds instances only in netlists read with `read_verilog -defer`,
     as `flow/synth.tcl` reads them.
+36. Release 1.0, the golden image, keeps five faults of its control block that
+    the field sources mend: a read of any capture or flash register moves its
+    block's pointer, writes to the read-only registers of those blocks leave
+    ACCESS_STATUS[2] clear, ISO_MARGIN, TX_LIMIT and ALIGN_CFG keep all 32
+    bits, a receive clock loss never triggers a capture armed with EXT_EN, and
+    a FORCE that meets a strobe drops that sample. The host interface document
+    (Release 1.0) gives the access order that works on both images, and the
+    upgrade sequence writes FLASH_BUF_ADDR right before each page fill. The
+    control tests of these rules print SKIP on the release control block.
+37. The top-level post-check replays a logged clear and bulk-delay change on
+    the sample whose tick carried them, one sample before the canceller takes
+    them, so the captured e(n) of the muted event sample differs from the
+    replay and the `bulk_delay` capture is compared on d(n) only
+    (`runs/ctl/host-rules.rst`). The planted RTL faults of `make mutants` for
+    the guard run `guard-sim` at 24 lags only, not `guard-sim-field`.

@@ -26,6 +26,7 @@ release)
         "sim-x:sim-x"
     )
     unit=""
+    guard_taps=24
     lookahead=1
     ;;
 field)
@@ -46,6 +47,7 @@ field)
         "sim-x:sim-x:$taps"
     )
     unit="-field"
+    guard_taps=26
     lookahead=0
     ;;
 *)
@@ -56,12 +58,12 @@ esac
 
 # UNITS OUT OF CONTEXT
 # The canceller and solver targets of the field image carry its suffix; the
-# guard does not depend on the tap count.
+# guard takes the lag count of its estimate from GUARD_TAPS.
 for seed in 1 2 3 4; do
     groups+=("canceller-ooc$unit-$seed:canceller-ooc$unit:CXL_SEED=$seed")
 done
 for seed in 1 2 3; do
-    groups+=("guard-ooc-$seed:guard-ooc:GUARD_SEED=$seed")
+    groups+=("guard-ooc-$seed:guard-ooc:GUARD_SEED=$seed:GUARD_TAPS=$guard_taps")
 done
 for seed in 1 2 3 4; do
     groups+=("solver-ooc$unit-$seed:solver-ooc$unit:SLV_SEED=$seed")

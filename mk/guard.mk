@@ -34,12 +34,14 @@ guard-sim-field:
 	$(PYTHON) tb/unit/guard/run_cases.py --out $(GUARD_BUILD)/sim26 --taps 26 --spacings 0 \
 	    --scale $(GUARD_SCALE) $(GUARD_FIELD_CASES)
 
-GUARD_OOC    = $(GUARD_BUILD)/ooc-$(GUARD_SEED)
+GUARD_TAPS  ?= 24
+GUARD_OOC    = $(GUARD_BUILD)/ooc-$(GUARD_TAPS)-$(GUARD_SEED)
 
 # Out of context at a third above 122.88 MHz, one multiplier block allowed.
+# GUARD_TAPS sets the lags of the isolation estimate, 26 for the field image.
 guard-ooc:
 	mkdir -p $(GUARD_OOC)
-	yosys -q -l $(GUARD_OOC)/yosys.log -p "read_verilog $(GUARD_RTL); \
+	yosys -q -l $(GUARD_OOC)/yosys.log -p "read_verilog $(GUARD_RTL); chparam -set TAPS $(GUARD_TAPS) guard; \
 	    synth_ecp5 -top guard -nowidelut -json $(GUARD_OOC)/guard.json; \
 	    tee -q -o $(GUARD_OOC)/stat.txt stat"
 	echo 'ctx.addClock("clk", $(GUARD_FREQ))' > $(GUARD_OOC)/clocks.py

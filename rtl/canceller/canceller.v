@@ -219,6 +219,7 @@ module canceller #(
     wire        entry_real  = (warm >= 3'd6);
     wire        entry_match = (entry[E_TAG +: 8] == entry_index[7:0]);
     reg         real_q, match_q;
+    reg         keep_q, keep_rh_q;  // the entry is used, and so are its rh words
 
     reg  [5:0]        cap_E, next_E, cur_E;
     reg  [4*36-1:0]   cap_pi, next_pi, cur_pi;
@@ -230,8 +231,10 @@ module canceller #(
     wire signed [7:0] right_raw = $signed({1'b0, base_et}) - $signed({2'b00, entry[E_EXP +: 6]});
     wire signed [7:0] right_step = $signed({1'b0, base_et}) - $signed({2'b00, next_E});
 
+    // The zeroing of some 330 capture flops takes a single LUT after keep_q
+    // and keep_rh_q, which the placer keeps near those flops.
     always @(posedge clk)
-        if (rst || (p[5] && !(real_q && match_q))) begin
+        if (rst || (p[5] && !keep_q)) begin
             cap_E  <= 6'd0;
             cap_pi <= {4*36{1'b0}};
             cap_g  <= 36'd0;
@@ -244,15 +247,19 @@ module canceller #(
     // A clear with the tick of n drops the et rh terms of C(n+2), so their
     // rh words are zeroed with the entry.
     always @(posedge clk)
-        if (rst || (p[5] && !(real_q && match_q && !clear_n)))
+        if (rst || (p[5] && !keep_rh_q))
             cap_rh <= {4*36{1'b0}};
         else if (p[4])
             cap_rh <= entry[E_RH2 +: 4*36];
 
+    // clear_n changes only with the tick, so its value at phase 4 is that
+    // of phase 5.
     always @(posedge clk)
         if (p[4]) begin
-            real_q  <= entry_real;
-            match_q <= entry_match;
+            real_q    <= entry_real;
+            match_q   <= entry_match;
+            keep_q    <= entry_real && entry_match;
+            keep_rh_q <= entry_real && entry_match && !clear_n;
         end
 
     always @(posedge clk or posedge rst)

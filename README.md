@@ -29,6 +29,12 @@ upgrade, the build flow, the verification plan and the design review table.
 | `make guard-protection` | every model case of the guard's protection in each state of a path, with the listed misses |
 | `make coverage`, `make sim-x`, `make sim-gate-flat`, `make sim-gate-flat-planted` | line coverage, the four-state run, the netlist smoke test and its planted copy that must fail |
 
+Two layout studies of earlier closures stay in the tree, outside the build
+and CI: `flow/density_probe.sh` places the release RTL of a1e08da (the
+commit in `flow/golden.csv`) with the solvers' normalization products in
+LUTs, and the pad groups of `flow/groups.csv` (`FLOW_GROUPS`) were last run
+on d0bf500.
+
 Build products go to `build/`, which is not committed. The tools are yosys,
 nextpnr-ecp5, ecppack, ecpmulti, Icarus Verilog, Verilator and Python 3 with
 numpy and pytest. `make golden` needs the history of the repository, because

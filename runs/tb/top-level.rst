@@ -347,3 +347,14 @@ capture store stage, and the new capture checks named its registers. With
 those checks left out of the release benches, CI on a clean clone of
 ebf6ad9 passed all 27 targets (schedule-equiv is new) in 824 s with an empty
 HOME, beside four field place-and-route runs.
+
+CI on clean clones of eb3e7e8 and f399ad5, which carry the control block and
+guard mends and their tests, passed 29 targets each (guard-sim-field and
+sim-field-guard are new) with sim-field-freeze as the one listed miss, in
+1,991 and 1,986 s with an empty HOME. Both ran beside six to ten field
+place-and-route runs, on a machine with a load of 12 to 15 on 15 cores. The
+longest target was mutants (1,979 s on f399ad5), which runs ctl-sim and the
+other unit targets once per planted fault, then ctl-sim (995 s) and
+upgrade-test (716 s). On a quiet machine ctl-sim took 330 s before its new
+tests; CI was not run on a quiet machine this time, so the twenty-minute aim
+is not shown to hold.

@@ -355,6 +355,6 @@ sim-field-guard are new) with sim-field-freeze as the one listed miss, in
 place-and-route runs, on a machine with a load of 12 to 15 on 15 cores. The
 longest target was mutants (1,979 s on f399ad5), which runs ctl-sim and the
 other unit targets once per planted fault, then ctl-sim (995 s) and
-upgrade-test (716 s). On a quiet machine ctl-sim took 330 s before its new
-tests; CI was not run on a quiet machine this time, so the twenty-minute aim
-is not shown to hold.
+upgrade-test (716 s). ctl-sim alone took 330 s before its new tests, with
+one other simulation beside it. CI was not run on an idle machine, so the
+twenty-minute aim is not shown to hold.

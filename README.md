@@ -64,18 +64,28 @@ LUTs, which brings the field image from 76,008 to 73,672 logic cells (88%).
 The field image then closed once its block RAMs and the guards of paths 0 and
 2 were floorplanned, the capture store got a register stage and the
 schedule's rise test one carry chain (`runs/flow/field-floorplan.rst`).
-`make field-pnr` on 50a8735 meets every clock, hold and the crossing check
-on the committed seed 2 (clk_cxl 125.72 MHz, +0.18 ns) and on seed 1 (130.92
-MHz), `make field-pack` packed the field bitstream and `make field-image`
-put it beside the hash-checked golden bitstream, where the 17 boot cases
-pass. `make field-full` ran from a clean clone of f83f571, before the
-schedule's change, and judged 16 jobs passed, 7 known misses and
-2 failed: its best seed missed clk_cxl by 0.11 ns on the schedule path that
-50a8735 removes, so it had no bitstream to pack. The sign-off target has not
-been run on 50a8735 or later (known issue 17). Commits after 50a8735 change
-no RTL, only tests, benches, the committed field seed, run records and
-documents. Nothing has been loaded on a
-device.
+
+Seven faults of the control block and the guard are mended since: only a read
+of CAP_DATA or FLASH_BUF_DATA moves its pointer, writes to the read-only
+registers of the flash and capture blocks set ACCESS_STATUS[2], ISO_MARGIN,
+TX_LIMIT and ALIGN_CFG keep only their fields, a receive clock loss triggers
+a capture armed with EXT_EN, a FORCE that meets a strobe keeps its sample,
+the isolation estimate covers the 26 lags of the field canceller, and FREEZE
+arms on a rise above CUT_MIN less three quarters of an octave. Each has a
+test in the control or top-level testbench that failed before its mend
+(`runs/ctl/host-rules.rst`, `runs/tb/guard-protection.rst`); release 1.0
+keeps the first five (known issue 36). The first place and route of the
+mended RTL (b2b1e77) closed no seed: seed 2 failed clk_cxl at 110.30 MHz on
+one route to the entry-capture reset of path 2's canceller, which f399ad5
+takes from a single registered test (`runs/flow/field-mends.rst`).
+Its place and route on ten seeds (f399ad5) had not finished when this was
+written: seeds 2 and 4 were stopped in legalisation and seed 6 in router1,
+and the other seven were still routing. The field figures below therefore
+come from 50a8735 and f83f571, before the mends, unless a row names a
+later run.
+`make field-full` has not been run on the mended RTL; its last run, on
+f83f571, judged 16 jobs passed, 7 known misses and 2 failed (known issue
+17). Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -101,25 +111,26 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes | 27 passed, 0 failed and no known misses on a clean clone of ebf6ad9 with an empty HOME, in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of eb3e7e8 and f399ad5 with an empty HOME, in 1,991 and 1,986 s beside six to ten field place-and-route runs, mutants the longest at 1,979 s; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
-f83f571 unless a row names another record (`runs/flow/field-floorplan.rst`):
+f83f571, before the mends, unless a row names another record
+(`runs/flow/field-floorplan.rst`, `runs/flow/field-mends.rst`):
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | built, fits | 70,886 LUT4, 58,544 flip-flops, 73,880 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs (`make field-synth` on 50a8735); CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met on 50a8735 | `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model | `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
+| Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, and so did `make golden` beside the field runs of f399ad5; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
+| Whole design at 26 taps, real pins and I/O cells | built, fits | 70,846 LUT4, 58,572 flip-flops, 73,862 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs (`make field-synth` and nextpnr's packing on f399ad5); CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | met on 50a8735, before the mends; open on the mended RTL | mended RTL: on b2b1e77 no seed of eight closed (seed 2 routed at 110.30 MHz on clk_cxl, the others were stopped), and the ten seeds of f399ad5 had not finished routing (`runs/flow/field-mends.rst`). `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model, before the mends | `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
 | Line coverage, four-state run, netlist smoke test | met | 2,836 of 2,883 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
-| Units alone at 26 taps | guard met, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz; canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 97.49 to 100.92 MHz against 123 |
-| Convergence campaign at 26 taps | not met | 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0), none with 24 or less; 13 of 40 runs clip 28 transmit samples in all; every restart within 10.40 ms |
+| Units alone at 26 taps | guard met at 24 lags, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz at 24 lags, not run at 26 (`GUARD_TAPS`); canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 97.49 to 100.92 MHz against 123 |
+| Convergence campaign at 26 taps | not met | `make model-field` on dcb9234, with the guard of the mends: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 12 of 40 runs clip 21 transmit samples in all; every restart within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
-| Guard protection in every state | partly met | 528 of 1,130 model cases pass against 194 on the release model (`runs/guard/protection-cases.md`); known issue 8 |
-| Guard of about 2,000 per path | not met after three changes | 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops (`runs/guard/area-redesign.rst`) |
+| Guard protection in every state | partly met | 668 of 1,130 model cases pass against 194 on the release model (`runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25` passes and `guard_freeze` misses on one of four paths; known issue 8 |
+| Guard of about 2,000 per path | not met after three changes | 3,782 per path with 2,672 flip-flops in the field synthesis of f399ad5, at 26 lags; 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops alone at 24 lags (`runs/guard/area-redesign.rst`) |
 
 ## Known issues
 
@@ -270,35 +281,41 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image closes on two of the four seeds run, with thin
-    margins, and its sign-off target has not been run on the closing RTL.
-    On 50a8735 seeds 2 and 1 meet every clock and hold (clk_cxl +0.18 and
-    +0.50 ns, clk_slv +0.86 and +0.66 ns), seed 6 stayed in strict
-    legalisation for 30 minutes and was stopped, and seeds 4 and 8 were
-    stopped in router1 with 3,061 and 147 arcs left after 5,147 and 6,304 s
-    (`runs/flow/field-floorplan.rst`). The image packs into 73,880 of
-    83,640 logic cells (88%), and placement is a lottery at that density:
-    on the sign-off run of f83f571 the four seeds gave clk_cxl from 78.34 to
-    121.30 MHz, with single routes of 6 to 13 ns across the die to the
-    canceller's transmit word (`other_im`) and to its `cap_rh` reset, which
-    the floorplan does not bound. Router1 needs 3,500 to 5,000 s on a seed
-    that closes, and seeds that do not close can reach the limit of 10,800 s.
-    `make
-    field-full` ran once, on f83f571 (16 passed, 7 known misses, field-pack
-    and field-image failed for want of a passing seed); the field bitstream,
-    the dual-boot image and its boot cases of 50a8735 come from
-    `make field-pnr`, `make field-pack` and `make field-image` run one by
-    one. Five design changes went in: the smaller guard, the canceller and
-    solver at 26 taps made smaller, the guard's histories and settings
-    copies out of flip-flops, the handoff words and control stores in block
-    RAM with the short chains in LUTs (`runs/flow/field-placement.rst`),
-    and the floorplanned block RAMs and guards with the capture store stage
-    and the one-chain rise test. The guard without its LUT multiplier B was
-    built and kept bit-exact (467a762) but saved only 162 packed cells, so
-    it is not in the image. The look-ahead core at 26 taps was timed alone
-    on one seed (125.98 MHz). `solver_core` and `solver_serial` work only
-    for TAPS from 4 to 31 and `control` up to 255; elaboration fails outside
-    those ranges.
+17. The 26-tap field image closed on 50a8735, before the mends, on two of
+    the four seeds run, with thin margins, and has not closed on the mended
+    RTL. On 50a8735 seeds 2 and 1 met every clock and hold (clk_cxl +0.18
+    and +0.50 ns, clk_slv +0.86 and +0.66 ns), seed 6 stayed in strict
+    legalisation and seeds 4 and 8 were stopped in router1
+    (`runs/flow/field-floorplan.rst`). On b2b1e77, with the mends, seed 2
+    routed at 110.30 MHz on clk_cxl behind one route of 4.84 ns to the
+    entry-capture reset of path 2's canceller, seeds 1 and 4 stayed in
+    strict legalisation and seeds 3, 5, 6, 7 and 8 were stopped in router1
+    after about 5,500 to 5,900 s; f399ad5 takes that reset from one
+    registered test, and its ten seeds had not finished routing when this
+    was written (`runs/flow/field-mends.rst`). The image packs into 73,862
+    of 83,640 logic cells (88%), and placement is a lottery at that
+    density: on the sign-off run of f83f571 the four seeds gave clk_cxl
+    from 78.34 to 121.30 MHz, with single routes of 6 to 13 ns across the
+    die to the canceller's transmit word (`other_im`) and to its `cap_rh`
+    reset, which the floorplan does not bound. Router1 needs 3,500 to
+    5,000 s on a seed that closes, more beside other runs, and seeds that
+    do not close can reach the limit of 10,800 s. `make field-full` ran
+    once, on f83f571 (16 passed, 7 known misses, field-pack and field-image
+    failed for want of a passing seed), and not on 50a8735 or the mended
+    RTL; the field bitstream, the dual-boot image and its boot cases of
+    50a8735 come from `make field-pnr`, `make field-pack` and `make
+    field-image` run one by one. Five design changes went in before the
+    mends: the smaller guard, the canceller and solver at 26 taps made
+    smaller, the guard's histories and settings copies out of flip-flops,
+    the handoff words and control stores in block RAM with the short chains
+    in LUTs (`runs/flow/field-placement.rst`), and the floorplanned block
+    RAMs and guards with the capture store stage and the one-chain rise
+    test. The guard without its LUT multiplier B was built and kept
+    bit-exact (467a762) but saved only 162 packed cells, so it is not in the
+    image. The look-ahead core at 26 taps was timed alone on one seed
+    (125.98 MHz). `solver_core` and `solver_serial` work only for TAPS from
+    4 to 31, the guard from 1 to 31 and `control` up to 255; elaboration
+    fails outside those ranges.
 18. The crossing check bounds related clocks with the insertion delays, the
     setup time and an assumed skew of 0.15 ns per global clock, which was not
     measured. Hold within one global clock rests on nextpnr's zero-delay model

@@ -699,11 +699,15 @@ this table.
        the die. A fifth change floorplans the block RAMs by unit and the
        guards of paths 0 and 2, registers the capture store and takes the
        schedule's rise test in one carry chain. On 50a8735 seeds 2 and 1
-       meet every clock and hold. The sign-off target has not been run on
-       that RTL, so it stays in the known issues.
+       meet every clock and hold. The mends of rows 75 to 81 moved the
+       placement: on b2b1e77 no seed of eight closed, seed 2 failing at
+       110.30 MHz behind the entry-capture reset of path 2's canceller,
+       which f399ad5 takes from one registered test. The sign-off target
+       has not been run on the mended RTL, so it stays in the known
+       issues.
      - Field place and route and ``flow/density_probe.sh``
        (``runs/flow/field-placement.rst``, ``runs/flow/field-run.rst``,
-       ``runs/flow/field-floorplan.rst``).
+       ``runs/flow/field-floorplan.rst``, ``runs/flow/field-mends.rst``).
    * - 75
      - A read of FLASH_BUF_ADDR, FLASH_STATUS, CAP_ADDR, CAP_STATUS or any
        other capture or flash register moves the page-buffer or capture

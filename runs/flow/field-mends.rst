@@ -62,3 +62,51 @@ f399ad5 registers the whole test at phase 4 (``keep_q`` and ``keep_rh_q``),
 so the reset takes a single LUT after a flop that only those loads draw.
 ``clear_n`` changes only with the tick, so the result is the same, and
 ``make canceller-sim`` and ``make canceller-sim-field`` pass bit-exact.
+
+Second run, f399ad5
+-------------------
+
+``make field-pnr FLOW_FIELD_SEEDS="2 1 3 4 5 6 7 8 9 10"``, beside CI, the
+26-tap campaign and the 26-tap closed-loop runs.
+
+========  ======================================================================
+Seed      Result
+========  ======================================================================
+5         routed in 5,863 s of router1: every clock, hold and the crossing
+          check pass, no endpoint over its bound
+2, 4      stayed in strict legalisation for about 25 minutes and were stopped
+3, 8, 10  stopped in router1 after 5,152, 5,179 and 5,057 s with 33,785,
+          30,797 and 52,663 arcs left and the overuse growing
+6         stopped in router1 after 639 s, its overuse above 200
+1, 7, 9   still routing when this record was written
+========  ======================================================================
+
+``flow/seeds.py --committed 5`` on seed 5::
+
+    pnr-5                                 0          0          0          0          0   PASS
+      clk_ctl                        61.44     92.25      5.44     0.36  PASS
+      clk_cxl                       122.88    130.75      0.49     0.36  PASS
+      clk_slv                        92.17     95.77      0.41     0.36  PASS
+      clk_txfwd                     122.88    517.06      6.20     4.62  PASS
+
+Every receive, reference, PLL and oscillator clock passes as well, the
+crossing check finds no failure among 1,346 crossing endpoints, and
+``flow/endpoints.py`` finds no endpoint over its bound. Seed 5 is now the
+committed field seed. ``make field-pack FLOW_FIELD_SEED=5`` wrote the field
+bitstream (1,921,924 bytes, SHA-256 7ab792b4...aea7b2), and ``make
+field-image`` put it at 0 beside the golden bitstream that ``make golden``
+had just rebuilt (SHA-256 d421e989...e48dee) at both golden slots. The 17
+boot cases pass on that image (multiboot SHA-256 7e4f3c67...a01397). The
+picture of seed 5 is ``runs/flow/field-mends.png``.
+
+Beside it, ``make sim-closed-full TAPS=26 IMAGE=1`` on the RTL of f399ad5
+passed both cases (closed_9 in 497 s, closed_40 in 477 s): every sample of
+307,851 per path bit-exact to the model's closed loop with the 26-lag guard,
+15.360039 MS/s at the receive and transmit pins, the lowest ERLE of the last
+eight windows 20.6 to 23.9 dB at D_b 9 and 28.2 to 30.8 dB at 40, and the
+planted feedback tap caught. ``make model-field`` on dcb9234 (the same guard
+model) is in the README's field table.
+
+Not run: ``make field-full`` on f399ad5 (the seeds above took the afternoon),
+``make field-upgrade`` with the new bitstream, and the units out of context
+at 26 taps.

@@ -78,14 +78,16 @@ keeps the first five (known issue 36). The first place and route of the
 mended RTL (b2b1e77) closed no seed: seed 2 failed clk_cxl at 110.30 MHz on
 one route to the entry-capture reset of path 2's canceller, which f399ad5
 takes from a single registered test (`runs/flow/field-mends.rst`).
-Its place and route on ten seeds (f399ad5) had not finished when this was
-written: seeds 2 and 4 were stopped in legalisation and seed 6 in router1,
-and the other seven were still routing. The field figures below therefore
-come from 50a8735 and f83f571, before the mends, unless a row names a
-later run.
-`make field-full` has not been run on the mended RTL; its last run, on
-f83f571, judged 16 jobs passed, 7 known misses and 2 failed (known issue
-17). Nothing has been loaded on a device.
+On f399ad5 `make field-pnr` closed seed 5, now the committed field seed:
+clk_cxl 130.75 MHz (+0.49 ns), clk_slv 95.77 MHz (+0.41 ns), clk_ctl 92.25
+MHz, every other clock, hold (0.36 ns or more) and the crossing check pass.
+Of the other nine seeds, two stayed in legalisation, four were stopped in
+router1 and three were still routing when this was written, so no second
+seed has closed. `make field-pack` and `make field-image` then built the
+field bitstream of seed 5 and the dual-boot image with the golden bitstream,
+where the 17 boot cases pass. `make field-full` has not been run on the
+mended RTL; its last run, on f83f571, judged 16 jobs passed, 7 known misses
+and 2 failed (known issue 17). Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -121,10 +123,10 @@ f83f571, before the mends, unless a row names another record
 |---|---|---|
 | Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, and so did `make golden` beside the field runs of f399ad5; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
 | Whole design at 26 taps, real pins and I/O cells | built, fits | 70,846 LUT4, 58,572 flip-flops, 73,862 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs (`make field-synth` and nextpnr's packing on f399ad5); CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met on 50a8735, before the mends; open on the mended RTL | mended RTL: on b2b1e77 no seed of eight closed (seed 2 routed at 110.30 MHz on clk_cxl, the others were stopped), and the ten seeds of f399ad5 had not finished routing (`runs/flow/field-mends.rst`). `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model, before the mends | `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
+| Placed and routed, every clock and hold on the committed seed and one other | committed seed met on f399ad5, no second seed yet; met on 50a8735, before the mends | `make field-pnr` on f399ad5: committed seed 5 meets clk_cxl at 130.75 MHz (+0.49 ns), clk_slv 95.77, clk_ctl 92.25 MHz, every other clock and hold (0.36 ns or more), no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-mends.png`); seeds 2 and 4 stayed in legalisation, 3, 6, 8 and 10 were stopped in router1, and 1, 7 and 9 had not finished; on b2b1e77 no seed of eight closed (`runs/flow/field-mends.rst`). `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model | `make field-pack` and `make field-image` on f399ad5: the field bitstream of seed 5 (1,921,924 bytes, SHA-256 7ab792b4...aea7b2) at 0 and the golden bitstream that `make golden` rebuilt at 0x400000 and 0x800000, 17 boot cases pass (`runs/flow/field-mends.rst`). `make field-upgrade` was not rerun with it. Before the mends, `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
-| Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s; `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop, no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
+| Full-length and closed-loop runs at 26 taps | met in simulation | `sim-closed-full TAPS=26 IMAGE=1` on f399ad5 at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard, 15.360039 MS/s at the pins (`runs/flow/field-mends.rst`); on f83f571 `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` with no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
 | Line coverage, four-state run, netlist smoke test | met | 2,836 of 2,883 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
 | Units alone at 26 taps | guard met at 24 lags, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz at 24 lags, not run at 26 (`GUARD_TAPS`); canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 97.49 to 100.92 MHz against 123 |
 | Convergence campaign at 26 taps | not met | `make model-field` on dcb9234, with the guard of the mends: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 12 of 40 runs clip 21 transmit samples in all; every restart within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
@@ -282,17 +284,20 @@ figure.
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
 17. The 26-tap field image closed on 50a8735, before the mends, on two of
-    the four seeds run, with thin margins, and has not closed on the mended
-    RTL. On 50a8735 seeds 2 and 1 met every clock and hold (clk_cxl +0.18
+    the four seeds run, and on the mended RTL of f399ad5 on one of ten, with
+    thin margins. On 50a8735 seeds 2 and 1 met every clock and hold (clk_cxl +0.18
     and +0.50 ns, clk_slv +0.86 and +0.66 ns), seed 6 stayed in strict
     legalisation and seeds 4 and 8 were stopped in router1
     (`runs/flow/field-floorplan.rst`). On b2b1e77, with the mends, seed 2
     routed at 110.30 MHz on clk_cxl behind one route of 4.84 ns to the
     entry-capture reset of path 2's canceller, seeds 1 and 4 stayed in
     strict legalisation and seeds 3, 5, 6, 7 and 8 were stopped in router1
-    after about 5,500 to 5,900 s; f399ad5 takes that reset from one
-    registered test, and its ten seeds had not finished routing when this
-    was written (`runs/flow/field-mends.rst`). The image packs into 73,862
+    after about 5,500 to 5,900 s. f399ad5 takes that reset from one
+    registered test. Of its ten seeds, seed 5 closed (clk_cxl +0.49 ns,
+    clk_slv +0.41 ns), seeds 2 and 4 stayed in strict legalisation, seeds
+    3, 6, 8 and 10 were stopped in router1 and seeds 1, 7 and 9 had not
+    finished, so the committed seed has no second closing seed beside it
+    yet (`runs/flow/field-mends.rst`). The image packs into 73,862
     of 83,640 logic cells (88%), and placement is a lottery at that
     density: on the sign-off run of f83f571 the four seeds gave clk_cxl
     from 78.34 to 121.30 MHz, with single routes of 6 to 13 ns across the

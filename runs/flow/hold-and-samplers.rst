@@ -127,8 +127,10 @@ with ``--no-route`` and without the reports::
     FLOORPLAN_TABLE=flow/floorplan.csv FLOORPLAN_NETLIST=repeater_top.json \
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json repeater_top.json \
         --lpf constraints/repeater_top.lpf --placer static --seed 1 \
-        --pre-place flow/floorplan.py --no-route The floorplan keeps the ``logic`` column, which the small test
-design uses, but no guard row fills it.
+        --pre-place flow/floorplan.py --no-route
+
+The floorplan keeps the ``logic`` column, which the small test design uses,
+but no guard row fills it.
 
 What failed or was not checked
 ------------------------------

@@ -26,20 +26,20 @@ The aim of 123 MHz is met on seeds 2, 3 and 4 and missed by 0.24 ns on seed
 1. The serial loop at 14eba30 closed at 93.1 to 104.2 MHz on the same flow
 (seeds 1 to 12), limited by its loop step of 9.7 to 10.7 ns.
 
-=====================  ==================  ==================
-Figure                 Serial, 14eba30     Look-ahead, 485560f
-=====================  ==================  ==================
-clk_slv, seeds 1 to 4  98.6 to 104.2 MHz   122.76 to 130.43 MHz
-worst path             loop step           mantissa shifter
-LUT4                   2,941               4,905
-CCU2C                  814                 1,420
-PFUMX                  180                 0
-TRELLIS_DPR16X4        67                  67
-TRELLIS_FF             4,683               5,297
-DP16KD                 6                   6
-MULT18X18D             15                  15
-TRELLIS_COMB (nextpnr) 5,229               8,657
-=====================  ==================  ==================
+======================  ==================  ==================
+Figure                  Serial, 14eba30     Look-ahead, 485560f
+======================  ==================  ==================
+clk_slv, seeds 1 to 4   98.6 to 104.2 MHz   122.76 to 130.43 MHz
+worst path              loop step           mantissa shifter
+LUT4                    2,941               4,905
+CCU2C                   814                 1,420
+PFUMX                   180                 0
+TRELLIS_DPR16X4         67                  67
+TRELLIS_FF              4,683               5,297
+DP16KD                  6                   6
+MULT18X18D              15                  15
+TRELLIS_COMB (nextpnr)  5,229               8,657
+======================  ==================  ==================
 
 No loop path of the sweep appears as a worst path on any seed. The worst
 paths now lie in the front of the pipeline, which the serial loop hid. Seed 1

@@ -702,9 +702,9 @@ this table.
        meet every clock and hold. The mends of rows 75 to 81 moved the
        placement: on b2b1e77 no seed of eight closed, seed 2 failing at
        110.30 MHz behind the entry-capture reset of path 2's canceller,
-       which f399ad5 takes from one registered test. The sign-off target
-       has not been run on the mended RTL, so it stays in the known
-       issues.
+       which f399ad5 takes from one registered test. There seeds 5 and 7
+       meet every clock and hold. The sign-off target has not been run on
+       the mended RTL, so it stays in the known issues.
      - Field place and route and ``flow/density_probe.sh``
        (``runs/flow/field-placement.rst``, ``runs/flow/field-run.rst``,
        ``runs/flow/field-floorplan.rst``, ``runs/flow/field-mends.rst``).

@@ -78,21 +78,33 @@ Seed      Result
 3, 8, 10  stopped in router1 after 5,152, 5,179 and 5,057 s with 33,785,
           30,797 and 52,663 arcs left and the overuse growing
 6         stopped in router1 after 639 s, its overuse above 200
-1, 7, 9   still routing when this record was written
+7         routed in 7,076 s of router1: every clock, hold and the crossing
+          check pass, no endpoint over its bound
+1         routed in 6,444 s: every nextpnr clock passes, but two clock-gate
+          half cycles are over their bound (``clocks.gate[0]`` 4.94 ns and
+          ``clocks.gate[1]`` 4.71 ns against 4.07 ns), so it fails
+9         still routing when this record was written
 ========  ======================================================================
 
-``flow/seeds.py --committed 5`` on seed 5::
+``flow/seeds.py --committed 5`` on seeds 5, 1 and 7 passes (lines cut)::
 
     pnr-5                                 0          0          0          0          0   PASS
+    pnr-1                                 0          0          1          0          0   FAIL
+    pnr-7                                 0          0          0          0          0   PASS
+    pnr-5:
       clk_ctl                        61.44     92.25      5.44     0.36  PASS
       clk_cxl                       122.88    130.75      0.49     0.36  PASS
       clk_slv                        92.17     95.77      0.41     0.36  PASS
-      clk_txfwd                     122.88    517.06      6.20     4.62  PASS
+    pnr-7:
+      clk_ctl                        61.44     92.74      5.49     0.36  PASS
+      clk_cxl                       122.88    135.10      0.74     0.36  PASS
+      clk_slv                        92.17     99.86      0.84     0.36  PASS
 
-Every receive, reference, PLL and oscillator clock passes as well, the
-crossing check finds no failure among 1,346 crossing endpoints, and
-``flow/endpoints.py`` finds no endpoint over its bound. Seed 5 is now the
-committed field seed. ``make field-pack FLOW_FIELD_SEED=5`` wrote the field
+On seeds 5 and 7 every receive, reference, PLL and oscillator clock passes
+as well, the crossing check finds no failure among 1,346 crossing endpoints,
+and ``flow/endpoints.py`` finds no endpoint over its bound. Seed 5 is now
+the committed field seed. Seed 1 is the clock-gate case of the README's
+known issue 27, where the placer leaves a gate flop away from its DCCA. ``make field-pack FLOW_FIELD_SEED=5`` wrote the field
 bitstream (1,921,924 bytes, SHA-256 7ab792b4...aea7b2), and ``make
 field-image`` put it at 0 beside the golden bitstream that ``make golden``
 had just rebuilt (SHA-256 d421e989...e48dee) at both golden slots. The 17

@@ -68,26 +68,27 @@ schedule's rise test one carry chain (`runs/flow/field-floorplan.rst`).
 Seven faults of the control block and the guard are mended since: only a read
 of CAP_DATA or FLASH_BUF_DATA moves its pointer, writes to the read-only
 registers of the flash and capture blocks set ACCESS_STATUS[2], ISO_MARGIN,
-TX_LIMIT and ALIGN_CFG keep only their fields, a receive clock loss triggers
-a capture armed with EXT_EN, a FORCE that meets a strobe keeps its sample,
-the isolation estimate covers the 26 lags of the field canceller, and FREEZE
-arms on a rise above CUT_MIN less three quarters of an octave. Each has a
-test in the control or top-level testbench that failed before its mend
-(`runs/ctl/host-rules.rst`, `runs/tb/guard-protection.rst`); release 1.0
-keeps the first five (known issue 36). The first place and route of the
-mended RTL (b2b1e77) closed no seed: seed 2 failed clk_cxl at 110.30 MHz on
-one route to the entry-capture reset of path 2's canceller, which f399ad5
-takes from a single registered test (`runs/flow/field-mends.rst`).
-On f399ad5 `make field-pnr` closed seed 5, now the committed field seed:
-clk_cxl 130.75 MHz (+0.49 ns), clk_slv 95.77 MHz (+0.41 ns), clk_ctl 92.25
-MHz, every other clock, hold (0.36 ns or more) and the crossing check pass,
-and so does seed 7 (135.10, 99.86 and 92.74 MHz). Seed 1 meets every clock
-but two clock-gate half cycles, two seeds stayed in legalisation, four were
-stopped in router1 and seed 9 was still routing when this was written. `make field-pack` and `make field-image` then built the
-field bitstream of seed 5 and the dual-boot image with the golden bitstream,
-where the 17 boot cases pass. `make field-full` has not been run on the
-mended RTL; its last run, on f83f571, judged 16 jobs passed, 7 known misses
-and 2 failed (known issue 17). Nothing has been loaded on a device.
+TX_LIMIT and ALIGN_CFG keep only their fields, a receive clock loss triggers a
+capture armed with EXT_EN, a FORCE that meets a strobe keeps its sample, the
+isolation estimate covers the 26 lags of the field canceller, and FREEZE arms
+on a rise above CUT_MIN less three quarters of an octave. Each has a test in
+the control or top-level testbench that failed before its mend
+(`runs/ctl/host-rules.rst`, `runs/tb/guard-protection.rst`); release 1.0 keeps
+the first five (known issue 36). The first place and route of the mended RTL
+(b2b1e77) closed no seed: seed 2 failed clk_cxl at 110.30 MHz on one route to
+the entry-capture reset of path 2's canceller, which f399ad5 takes from a
+single registered test (`runs/flow/field-mends.rst`). On f399ad5 `make
+field-pnr` closed seed 5, now the committed field seed: clk_cxl 130.75 MHz
+(+0.49 ns), clk_slv 95.77 MHz (+0.41 ns), clk_ctl 92.25 MHz, every other
+clock, hold (0.36 ns or more) and the crossing check pass, and so does seed 7
+(135.10, 99.86 and 92.74 MHz). Seed 1 meets every clock but two clock-gate
+half cycles, two seeds stayed in legalisation, four were stopped in router1
+and seed 9 was still routing when this was written. `make field-pack` and
+`make field-image` then built the field bitstream of seed 5 and the dual-boot
+image with the golden bitstream, where the 17 boot cases pass. `make
+field-full` has not been run on the mended RTL; its last run, on f83f571,
+judged 16 jobs passed, 7 known misses and 2 failed (known issue 17). Nothing
+has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.

@@ -83,7 +83,7 @@ Seed      Result
 1         routed in 6,444 s: every nextpnr clock passes, but two clock-gate
           half cycles are over their bound (``clocks.gate[0]`` 4.94 ns and
           ``clocks.gate[1]`` 4.71 ns against 4.07 ns), so it fails
-9         still routing when this record was written
+9         stopped in router1 after 7,416 s with 5,966 arcs left
 ========  ======================================================================
 
 ``flow/seeds.py --committed 5`` on seeds 5, 1 and 7 passes (lines cut)::

@@ -83,12 +83,12 @@ field-pnr` closed seed 5, now the committed field seed: clk_cxl 130.75 MHz
 clock, hold (0.36 ns or more) and the crossing check pass, and so does seed 7
 (135.10, 99.86 and 92.74 MHz). Seed 1 meets every clock but two clock-gate
 half cycles, two seeds stayed in legalisation, four were stopped in router1
-and seed 9 was still routing when this was written. `make field-pack` and
-`make field-image` then built the field bitstream of seed 5 and the dual-boot
-image with the golden bitstream, where the 17 boot cases pass. `make
-field-full` has not been run on the mended RTL; its last run, on f83f571,
-judged 16 jobs passed, 7 known misses and 2 failed (known issue 17). Nothing
-has been loaded on a device.
+and seed 9 was stopped there with 5,966 arcs left after 7,416 s. `make
+field-pack` and `make field-image` then built the field bitstream of seed 5
+and the dual-boot image with the golden bitstream, where the 17 boot cases
+pass. `make field-full` has not been run on the mended RTL; its last run, on
+f83f571, judged 16 jobs passed, 7 known misses and 2 failed (known issue 17).
+Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -124,7 +124,7 @@ f83f571, before the mends, unless a row names another record
 |---|---|---|
 | Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, and so did `make golden` beside the field runs of f399ad5; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
 | Whole design at 26 taps, real pins and I/O cells | built, fits | 70,846 LUT4, 58,572 flip-flops, 73,862 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs (`make field-synth` and nextpnr's packing on f399ad5); CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met on f399ad5 | `make field-pnr` on f399ad5, judged by `flow/seeds.py` on seeds 5, 1 and 7: committed seed 5 meets clk_cxl at 130.75 MHz (+0.49 ns), clk_slv 95.77, clk_ctl 92.25 MHz, every other clock and hold (0.36 ns or more), no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-mends.png`), and seed 7 meets them too (135.10, 99.86 and 92.74 MHz); seed 1 fails two clock-gate half cycles (4.94 and 4.71 ns against 4.07 ns), seeds 2 and 4 stayed in legalisation, 3, 6, 8 and 10 were stopped in router1, and 9 had not finished; on b2b1e77 no seed of eight closed (`runs/flow/field-mends.rst`). `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
+| Placed and routed, every clock and hold on the committed seed and one other | met on f399ad5 | `make field-pnr` on f399ad5, judged by `flow/seeds.py` on seeds 5, 1 and 7: committed seed 5 meets clk_cxl at 130.75 MHz (+0.49 ns), clk_slv 95.77, clk_ctl 92.25 MHz, every other clock and hold (0.36 ns or more), no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-mends.png`), and seed 7 meets them too (135.10, 99.86 and 92.74 MHz); seed 1 fails two clock-gate half cycles (4.94 and 4.71 ns against 4.07 ns), seeds 2 and 4 stayed in legalisation, and 3, 6, 8, 9 and 10 were stopped in router1 (9 with 5,966 arcs left after 7,416 s); on b2b1e77 no seed of eight closed (`runs/flow/field-mends.rst`). `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
 | Dual-boot image with the field image at 0 and the golden image | met on the boot model | `make field-pack` and `make field-image` on f399ad5: the field bitstream of seed 5 (1,921,924 bytes, SHA-256 7ab792b4...aea7b2) at 0 and the golden bitstream that `make golden` rebuilt at 0x400000 and 0x800000, 17 boot cases pass (`runs/flow/field-mends.rst`). `make field-upgrade` was not rerun with it. Before the mends, `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-closed-full TAPS=26 IMAGE=1` on f399ad5 at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard, 15.360039 MS/s at the pins (`runs/flow/field-mends.rst`); on f83f571 `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` with no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
@@ -297,9 +297,10 @@ figure.
     registered test. Of its ten seeds, seeds 5 and 7 closed (clk_cxl +0.49
     and +0.74 ns, clk_slv +0.41 and +0.84 ns), seed 1 failed two clock-gate
     half cycles (known issue 27), seeds 2 and 4 stayed in strict
-    legalisation, seeds 3, 6, 8 and 10 were stopped in router1 and seed 9
-    had not finished after 7,000 s (`runs/flow/field-mends.rst`). The image packs into 73,862
-    of 83,640 logic cells (88%), and placement is a lottery at that
+    legalisation, and seeds 3, 6, 8, 9 and 10 were stopped in router1, seed
+    9 with 5,966 arcs left after 7,416 s (`runs/flow/field-mends.rst`). The
+    image packs into 73,862 of 83,640 logic cells (88%), and placement is a
+    lottery at that
     density: on the sign-off run of f83f571 the four seeds gave clk_cxl
     from 78.34 to 121.30 MHz, with single routes of 6 to 13 ns across the
     die to the canceller's transmit word (`other_im`) and to its `cap_rh`

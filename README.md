@@ -300,8 +300,7 @@ figure.
     legalisation, and seeds 3, 6, 8, 9 and 10 were stopped in router1, seed
     9 with 5,966 arcs left after 7,416 s (`runs/flow/field-mends.rst`). The
     image packs into 73,862 of 83,640 logic cells (88%), and placement is a
-    lottery at that
-    density: on the sign-off run of f83f571 the four seeds gave clk_cxl
+    lottery at that density: on the sign-off run of f83f571 the four seeds gave clk_cxl
     from 78.34 to 121.30 MHz, with single routes of 6 to 13 ns across the
     die to the canceller's transmit word (`other_im`) and to its `cap_rh`
     reset, which the floorplan does not bound. Router1 needs 3,500 to

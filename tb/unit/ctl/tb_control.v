@@ -274,13 +274,11 @@ module tb_control;
             1:       setting_mask = 32'h1FF;
             2:       setting_mask = 32'h7FFF;
             4, 5, 6: setting_mask = 32'hFFFF;
-`ifdef RELEASE_CONTROL
-            default: setting_mask = 32'hFFFF_FFFF;
-`else
+`ifndef RELEASE_CONTROL
             7, 8:    setting_mask = 32'hFFFF;
             10:      setting_mask = 32'hF;
-            default: setting_mask = 32'hFFFF_FFFF;
 `endif
+            default: setting_mask = 32'hFFFF_FFFF;
         endcase
     endfunction
 

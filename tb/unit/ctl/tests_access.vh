@@ -36,16 +36,9 @@ task expect_sample(input integer p, input [31:0] word, input [1:0] lane, input [
 endtask
 
 task poll_flash;
-    integer n;
     begin
-        n = 0;
-        read_reg(F_STATUS);
-        while (rd_data[0] && n < 1000) begin
-            #(20_000_000);
-            read_reg(F_STATUS);
-            n = n + 1;
-        end
-        check(!rd_data[0] && rd_data[4:1] == 4'b0001, "flash command done, not refused");
+        flash_wait;
+        check(rd_data[4:1] == 4'b0001, "flash command done, not refused");
     end
 endtask
 

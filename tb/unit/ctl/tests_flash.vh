@@ -32,18 +32,10 @@ task flash_wait;
 endtask
 
 task flash_command(input [2:0] command, input [23:0] addr);
-    integer n;
     begin
         write_reg(F_ADDR, addr);
         write_reg(F_CMD, command);
-        n = 0;
-        read_reg(F_STATUS);
-        while (rd_data[0] && n < 1000) begin
-            #(20_000_000);
-            read_reg(F_STATUS);
-            n = n + 1;
-        end
-        check(!rd_data[0] && rd_data[1], "flash command completes");
+        flash_wait;
     end
 endtask
 

@@ -582,10 +582,13 @@ this table.
        or later can never be cut before FREEZE ends.
      - high
      - FREEZE arms above max(RISE, CUT_MIN - 192), 8.28 dB at the tested
-       word (87eb1ff). A tap late in the window and some dense-profile
-       draws stay uncut in FREEZE, listed in the known issues.
+       word (87eb1ff). A tap late in the window and 11 to 19 of 500
+       dense-profile draws stay uncut in FREEZE, and 7 to 16 of 500 OFDM
+       starts 10 dB below the isolation are cut. A longer snap and a loop
+       test, run on the model, also miss dense draws. Listed in the known
+       issues.
      - ``make sim-field-freeze`` (``guard_freeze``, path 3 a listed miss),
-       ``tb/unit/guard/freeze_starts.py`` and
+       ``tb/unit/guard/freeze_starts.py`` (``--rates 500``) and
        ``model/tests/test_guard_protection.py`` onsets in FREEZE (listed
        misses).
    * - 62

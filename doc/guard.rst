@@ -350,11 +350,15 @@ dB there) is passed after about eight samples of that pass.
 
 ``tb/unit/guard/freeze_starts.py`` starts the model with cleared taps at
 -15 dBFS output and the tested word. With this threshold every start with one
-tap at +10 or +13 dB (white and OFDM, D_b 9 to 287) is cut in FREEZE, and 46
-of 48 starts on the dense profile at +10 dB, while none of 256 starts at -10
-or -3 dB is cut. CUT_MIN alone cut 144 of 160 and 33 of 48, and RISE alone
-cut every start above the isolation but also 32 of the 256 below it
-(``runs/guard/freeze-threshold.rst``). Two cases stay outside it:
+tap at +10 or +13 dB (white and OFDM, D_b 9 to 287) is cut in FREEZE. No
+threshold separates every OFDM start above the isolation from every one below
+it, because the rise compares an 8-sample meter with a snap of nine samples
+of the OFDM envelope, over at most 32 samples of the first pass. Over 500
+draws per case, 11 to 19 dense-profile starts at +10 dB stay below 8.28 dB,
+and 7 to 16 OFDM starts 10 dB below the isolation pass it and are cut in
+FREEZE. No white start 10 dB below the isolation is cut. CUT_MIN alone missed
+more starts above the isolation and RISE alone cut more below it
+(``runs/guard/freeze-threshold.rst``). Two cases stay outside the threshold:
 
 - the first pass of a tap late in the window arrives within the last few
   samples of FREEZE, which ends D_b + 32 samples after the unmute, so it
@@ -367,7 +371,8 @@ cut every start above the isolation but also 32 of the 256 below it
   clips from the second pass on until the next isolation estimate
   (``guard_freeze`` of the top-level testbench, path 3).
 
-A start 10 dB below the isolation keeps its gain.
+A white start 10 dB below the isolation keeps its gain, and so do all but 1.4
+to 3.2% of OFDM starts there.
 
 Saturated transmit samples cut by 6 dB plus the margin when SAT_COUNT of the
 last eight samples hit a rail. The transmit limit compares the 1024-sample

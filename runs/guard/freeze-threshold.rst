@@ -89,6 +89,74 @@ The one-tap starts are white and OFDM at D_b 9 (tap 0), 46 (taps 0 and 20),
     10000 white  single  92   2   +10                   8        8     8        1
     10000 white  single 287   1   +10                   8        8     8        0
 
+More draws
+----------
+
+``python3 tb/unit/guard/freeze_starts.py --rates 500 --thresholds 8.28 7.53
+6.5 --jobs 6`` holds the FREEZE trip off, so that every start runs to the end
+of FREEZE, and counts the starts whose largest rise at an armed decision of
+FREEZE passes each threshold, 500 draws per line. On the committed model it
+repeats the direct runs: at slack 192, 481 of 500 dense starts behind D_b 92
+at +10 dB and 16 of 500 OFDM dense starts behind D_b 287 at -10 dB are cut
+in FREEZE by ``start`` itself. Lines with a miss or a false cut:
+
+====  ======  ======  ====  =======  =======  =======
+Loop  Signal  Shape   D_b   8.28 dB  7.53 dB  6.50 dB
+====  ======  ======  ====  =======  =======  =======
++10   ofdm    dense   46    489      498      499
++10   ofdm    dense   92    481      496      499
++10   ofdm    dense   287   486      491      500
+-10   ofdm    dense   9     9        20       38
+-10   ofdm    dense   46    14       28       70
+-10   ofdm    dense   92    7        23       55
+-10   ofdm    dense   287   16       35       87
+-10   ofdm    single  9     11       17       46
+-10   ofdm    single  46    11       20       52
+-10   ofdm    single  92    7        17       50
+-10   ofdm    single  287   16       29       77
+-10   white   single  9     0        1        1
+====  ======  ======  ====  =======  =======  =======
+
+Every start at +13 dB, and every one-tap start at +10 dB, passes 8.28 dB,
+and no other white start at -10 dB passes 6.50 dB. At -3 dB, where the margin
+of 6 dB asks for a cut anyway, 11 to 37 OFDM starts per line pass 8.28 dB.
+The 256 stable starts above had no cut by chance: over 500 draws 7 to 16 OFDM
+starts 10 dB below the isolation are cut in FREEZE at every D_b, and 11 to 19
+dense starts at +10 dB are not. No threshold separates the two, because the
+rise compares an 8-sample meter with a snap of the first nine samples, both on
+an OFDM envelope, and the first pass spends at most 32 samples in FREEZE.
+
+Two other detectors on the model
+--------------------------------
+
+Two changes of the guard model were run with the same command, each as a
+patch on the commit that added ``--rates``:
+
+- ``freeze-snap.patch`` sums the first W transmitted samples of FREEZE, W the
+  largest power of two up to min(D_b, 64), sets the slow meter to their mean
+  and arms from the decision that sees the first echo (u + D_b) on, so that a
+  rise of the wanted signal before the echo can return never arms;
+- ``freeze-source.patch``, on top of it, also needs the excess of the fast
+  meter over the snap to pass a fast meter of the reference x, the power sent
+  D_b samples before, which is a loop gain above 0 dB.
+
+=========================  ============  ============  =============
+Starts of 500, at 6.50 dB  committed     longer snap   and loop test
+=========================  ============  ============  =============
++10 dense D_b 46/92/287    499/499/500   499/494/499   499/494/499
+-10 OFDM, D_b 9            38, 46        9, 13         9, 13
+-10 OFDM, D_b 46 to 287    50 to 87      0             0
+-3 OFDM, D_b 46 to 287     81 to 97      1 or 2        1 or 2
+=========================  ============  ============  =============
+
+(The OFDM lines are dense, then one tap.) At 8.28 dB the longer snap misses
+more dense starts at +10 dB (29 to 54 of 500), since the snap no longer reads
+the slow meter 1.5 dB low. The loop test changes no line by more than four
+starts, because the power sent D_b samples before is the snap's own level
+within the same envelope swing. The longer snap removes the false cuts from
+D_b 46 on, but at D_b 9 it still holds eight samples, and no threshold cuts
+every dense start at +10 dB. Neither change was carried into the RTL.
+
 What is left
 ------------
 
@@ -103,3 +171,10 @@ row 61). Dense-profile starts at -3 dB clip up to 204 samples at D_b 46 with
 no cut within the run of 3 D_b + 400 samples, before any isolation estimate,
 with either threshold. The starts run on the model with an open canceller;
 the RTL runs only the two top-level cases.
+
+The committed threshold also cuts 7 to 16 of 500 OFDM starts 10 dB below the
+isolation in FREEZE, which the known issues list. None of the three FREEZE
+tests above (CUT_MIN less 192, the longer snap, the loop test) cuts every
+start 10 dB above the isolation before its second pass. FREEZE holds at most
+32 samples of the first pass, which lasts D_b samples, so a test that
+separates the two over every OFDM draw will have to look at more of it.

@@ -92,7 +92,8 @@ def start(case):
                      (int(tx.real), int(tx.imag)), n)
         if u is not None:
             power.append(abs(tx) ** 2)
-            if g.seq == guard.FREEZE:
+            # the rise that the next decision tests, once the snap is taken
+            if g.seq == guard.FREEZE and g.count < bulk + guard.HOLD_EXTRA - 1 - guard.FREEZE_SNAP:
                 rise.append(guard.log2p(g.pts << 7) - guard.log2p(g.ptl))
     return case, cut, clipped, bulk + 32, power, rise
 
@@ -105,7 +106,35 @@ def explain(case):
     wanted = np.mean(power[:bulk])
     first = np.mean(power[bulk + 1:freeze])
     return (case, cut, 10 * np.log10(np.mean(power[:9]) / wanted),
-            10 * np.log10(first / wanted), max(rise[10:]) / 85.04)
+            10 * np.log10(first / wanted), max(rise) / 85.04)
+
+
+def largest_rise(case):
+    # a start that is never armed in FREEZE cannot pass any threshold
+    return case, max(start(case)[5], default=-1e9) / 85.04
+
+
+def rates(draws, thresholds, jobs):
+    """Starts whose largest rise in FREEZE passes each threshold, with the
+    FREEZE trip held off so that every start runs to the end of FREEZE."""
+    # a negative slack lifts the FREEZE threshold out of reach
+    cases = []
+    for loop_db in (13.0, 10.0, -3.0, -10.0):
+        for signal, shape in (("ofdm", "dense"), ("ofdm", "single"), ("white", "single")):
+            for bulk in (9, 46, 92, 287):
+                cases += [(-(1 << 20), signal, shape, bulk, 0, loop_db, s)
+                          for s in range(1, draws + 1)]
+    with multiprocessing.Pool(jobs) as pool:
+        results = pool.map(largest_rise, cases)
+
+    table = collections.defaultdict(list)
+    for case, top in results:
+        table[(case[5], case[1], case[2], case[3])].append(top)
+    print("loop  signal shape   D_b  draws  " + "  ".join("above %5.2f dB" % t for t in thresholds))
+    for key in sorted(table, key=lambda k: (-k[0], k[1], k[2], k[3])):
+        tops = np.array(table[key])
+        print("%+4.0f  %-6s %-6s %4d  %5d  " % (key + (len(tops),))
+              + "  ".join("%14d" % np.sum(tops > t) for t in thresholds))
 
 
 def main():
@@ -116,7 +145,15 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--explain", type=int, nargs="*", default=None,
                         help="seeds of the dense profile behind D_b 92 to take apart")
+    parser.add_argument("--rates", type=int, default=0, metavar="DRAWS",
+                        help="count the starts whose largest rise in FREEZE passes each threshold")
+    parser.add_argument("--thresholds", type=float, nargs="+", default=[8.28],
+                        help="thresholds of --rates, dB")
     args = parser.parse_args()
+
+    if args.rates:
+        rates(args.rates, args.thresholds, args.jobs)
+        return
 
     if args.explain is not None:
         print("seed  cut  snap  first pass in FREEZE  largest rise (dB over the first D_b samples)")

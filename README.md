@@ -227,10 +227,14 @@ figure.
    along the echo estimate, so a new reflector at a tap where the settled path
    has little energy, or with cleared taps, is cut only by the next isolation
    estimate and clips first (cleared taps 0 of 216, tap 8 in RUN 0 of 24). A
-   tap late in the window cannot be cut before FREEZE ends, and on 2 of 48
-   dense-profile starts at +10 dB the first pass inside FREEZE stays below the
-   threshold, so the path clips from the second pass on
-   (`runs/guard/freeze-threshold.rst`); path 3 of `guard_freeze` is such a
+   tap late in the window cannot be cut before FREEZE ends. Over 500 draws
+   per case, 11 to 19 dense-profile starts at +10 dB stay below the FREEZE
+   threshold and clip from the second pass on, and 7 to 16 OFDM starts 10 dB
+   below the isolation are cut in FREEZE. No threshold separates the two over
+   the at most 32 samples of the first pass that FREEZE holds, and on the
+   model neither a snap over up to 64 samples nor a loop test against the
+   power sent D_b samples before cuts every dense start
+   (`runs/guard/freeze-threshold.rst`). Path 3 of `guard_freeze` is such a
    start and `make sim-field-freeze` is a listed miss. At -15 dBFS the first
    pass of a +10 dB leak reaches the rails at s or s + 1, before any decision
    can act on s + 2. The isolation estimate correlates with the canceller's

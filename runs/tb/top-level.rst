@@ -358,3 +358,11 @@ other unit targets once per planted fault, then ctl-sim (995 s) and
 upgrade-test (716 s). ctl-sim alone took 330 s before its new tests, with
 one other simulation beside it. CI was not run on an idle machine, so the
 twenty-minute aim is not shown to hold.
+
+CI on a clean clone of 8b1643d passed 29 targets with sim-field-freeze as the
+listed miss, in 1,656 s, with an empty HOME and a PATH of only the system
+directories, beside the field sign-off run (four place-and-route seeds and
+its other jobs). Its system Python refuses pip (PEP 668), so the setup took
+pytest from the distribution's packages; on 4f8b3bd, before that fallback,
+the same run could not install pytest. mutants took 1,648 s, ctl-sim 842 s
+and upgrade-test 599 s.

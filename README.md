@@ -114,7 +114,7 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of eb3e7e8 and f399ad5 with an empty HOME, in 1,991 and 1,986 s beside six to ten field place-and-route runs, mutants the longest at 1,979 s; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 29 passed, 0 failed and sim-field-freeze as the one known miss on a clean clone of 8b1643d with an empty HOME and only the system PATH, in 1,656 s beside the field sign-off run, mutants the longest at 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
 f83f571, before the mends, unless a row names another record

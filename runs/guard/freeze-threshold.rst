@@ -130,7 +130,7 @@ Two other detectors on the model
 --------------------------------
 
 Two changes of the guard model were run with the same command, each as a
-patch on the commit that added ``--rates``:
+patch on 4f8b3bd, which added ``--rates`` (``git apply``):
 
 - ``freeze-snap.patch`` sums the first W transmitted samples of FREEZE, W the
   largest power of two up to min(D_b, 64), sets the slow meter to their mean

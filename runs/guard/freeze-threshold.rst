@@ -126,6 +126,26 @@ dense starts at +10 dB are not. No threshold separates the two, because the
 rise compares an 8-sample meter with a snap of the first nine samples, both on
 an OFDM envelope, and the first pass spends at most 32 samples in FREEZE.
 
+Gain over the occupied band
+---------------------------
+
+The profiles are scaled to their loop gain over all frequencies, while OFDM
+fills 600 of 1,024 bins. ``freeze_starts.py --slack 192 --explain`` with the
+19 missed seeds at D_b 92 (3, 4, 74, 82, 88, 93, 115, 135, 212, 252, 284,
+310, 317, 336, 353, 438, 466, 471 and 493) gives each one a leak gain over
+the occupied bins 0.5 to 3.9 dB below its loop gain, so those starts run 6.1
+to 9.5 dB above the isolation that the OFDM signal sees. Scaled over the
+occupied bins instead (``--rates 500 --in-band``), 495, 495 and 496 of 500
+dense starts at +10 dB pass 8.28 dB at D_b 46, 92 and 287, and every dense
+start passes 6.50 dB. The false cuts at -10 dB stay as they were (7 to 16 of
+500). The top-level ``guard_freeze`` case keeps the loop gain over all
+frequencies, as the model's feedback paths do. Its path 3 is seed 74, and
+both the testbench and ``freeze_starts.py`` draw the profile first from that
+seed, so it is the same leak: the lowest gain over the occupied bins of the
+500 (3.9 dB below its loop gain, with a peak 1.9 dB above it).
+``--explain 74`` shows its first pass in FREEZE only 3.6 dB above the wanted
+level.
+
 Two other detectors on the model
 --------------------------------
 

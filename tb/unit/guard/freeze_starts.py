@@ -19,6 +19,7 @@ ISOLATION_DB = 30.0
 TRIP = 0x70F8694F            # the tested word, CUT_MIN 10.54 dB
 MARGIN = 510
 TAPS = 26
+IN_BAND = False              # scale an OFDM leak over the occupied bins
 
 
 def sat16(v):
@@ -29,11 +30,15 @@ def at_rail(z):
     return any(v in (32767, -32768) for v in (z.real, z.imag))
 
 
+def occupied(fft=1024, used=600):
+    return np.r_[1:used // 2 + 1, fft - used // 2:fft]
+
+
 def ofdm(n, rng, fft=1024, used=600, cp=72):
     out = []
     while sum(len(s) for s in out) < n:
         bins = np.zeros(fft, complex)
-        sub = np.r_[1:used // 2 + 1, fft - used // 2:fft]
+        sub = occupied(fft, used)
         bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
         sym = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
         out.append(np.r_[sym[-cp:], sym])
@@ -58,7 +63,13 @@ def start(case):
         h[tap] = np.exp(2j * np.pi * rng.random())
     else:
         h = profile(rng, shape, 24)
-    h *= 10 ** ((loop_db - 20 * np.log10(gain / 256)) / 20) / np.sqrt(np.sum(np.abs(h) ** 2))
+    # gain of the leak over the bins that OFDM occupies, against its gain over all
+    power = np.sum(np.abs(h) ** 2)
+    band = np.mean(np.abs(np.fft.fft(h, 1024)[occupied()]) ** 2)
+    band_db = 10 * np.log10(band / power)
+    if IN_BAND and signal == "ofdm":
+        power = band
+    h *= 10 ** ((loop_db - 20 * np.log10(gain / 256)) / 20) / np.sqrt(power)
 
     samples = 3 * bulk + 400
     amplitude = FULL * 10 ** (-15 / 20) * 256 / gain
@@ -95,18 +106,18 @@ def start(case):
             # the rise that the next decision tests, once the snap is taken
             if g.seq == guard.FREEZE and g.count < bulk + guard.HOLD_EXTRA - 1 - guard.FREEZE_SNAP:
                 rise.append(guard.log2p(g.pts << 7) - guard.log2p(g.ptl))
-    return case, cut, clipped, bulk + 32, power, rise
+    return case, cut, clipped, bulk + 32, power, rise, band_db
 
 
 def explain(case):
     """Level of the first pass inside FREEZE and the largest rise there, in dB."""
-    case, cut, clipped, freeze, power, rise = start(case)
+    case, cut, clipped, freeze, power, rise, band_db = start(case)
     bulk = case[3]
     power = np.array(power)
     wanted = np.mean(power[:bulk])
     first = np.mean(power[bulk + 1:freeze])
     return (case, cut, 10 * np.log10(np.mean(power[:9]) / wanted),
-            10 * np.log10(first / wanted), max(rise) / 85.04)
+            10 * np.log10(first / wanted), max(rise) / 85.04, band_db)
 
 
 def largest_rise(case):
@@ -149,19 +160,24 @@ def main():
                         help="count the starts whose largest rise in FREEZE passes each threshold")
     parser.add_argument("--thresholds", type=float, nargs="+", default=[8.28],
                         help="thresholds of --rates, dB")
+    parser.add_argument("--in-band", action="store_true",
+                        help="set the loop gain of an OFDM start over its occupied bins")
     args = parser.parse_args()
+    global IN_BAND
+    IN_BAND = args.in_band
 
     if args.rates:
         rates(args.rates, args.thresholds, args.jobs)
         return
 
     if args.explain is not None:
-        print("seed  cut  snap  first pass in FREEZE  largest rise (dB over the first D_b samples)")
+        print("seed  cut  snap  first pass in FREEZE  largest rise  occupied bins"
+              "  (dB over the first D_b samples; leak gain over the occupied bins, dB)")
         for slack in args.slack:
             for seed in args.explain:
-                case, cut, snap, first, top = explain((slack, "ofdm", "dense", 92, 0, 10.0, seed))
-                print("%4d %4s %5.1f %21.1f %13.1f   slack %d"
-                      % (seed, cut, snap, first, top, slack))
+                case, cut, snap, first, top, band_db = explain((slack, "ofdm", "dense", 92, 0, 10.0, seed))
+                print("%4d %4s %5.1f %21.1f %13.1f %14.1f   slack %d"
+                      % (seed, cut, snap, first, top, band_db, slack))
         return
 
     cases = []
@@ -179,7 +195,7 @@ def main():
         results = pool.map(start, cases)
 
     table = collections.defaultdict(list)
-    for case, cut, clipped, freeze, _, _ in results:
+    for case, cut, clipped, freeze, _, _, _ in results:
         slack, signal, shape, bulk, tap, loop_db, seed = case
         table[(slack, signal, shape, bulk, tap, loop_db)].append((cut, clipped, freeze))
     print("slack signal shape  D_b tap  loop   decided in FREEZE  any cut  runs  clipped")

@@ -233,9 +233,12 @@ figure.
    below the isolation are cut in FREEZE. No threshold separates the two over
    the at most 32 samples of the first pass that FREEZE holds, and on the
    model neither a snap over up to 64 samples nor a loop test against the
-   power sent D_b samples before cuts every dense start
-   (`runs/guard/freeze-threshold.rst`). Path 3 of `guard_freeze` is such a
-   start and `make sim-field-freeze` is a listed miss. At -15 dBFS the first
+   power sent D_b samples before cuts every dense start. Every missed dense
+   draw has a gain over the bins that OFDM occupies 0.5 to 3.9 dB below its
+   loop gain, which the profiles set over all frequencies; set over the
+   occupied bins, 4 or 5 of 500 are missed (`runs/guard/freeze-threshold.rst`).
+   Path 3 of `guard_freeze` is the lowest of those draws and `make
+   sim-field-freeze` is a listed miss. At -15 dBFS the first
    pass of a +10 dB leak reaches the rails at s or s + 1, before any decision
    can act on s + 2. The isolation estimate correlates with the canceller's
    own regressors, so a reflector just outside the window reads at the floor.

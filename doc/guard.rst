@@ -364,7 +364,9 @@ more starts above the isolation and RISE alone cut more below it
   samples of FREEZE, which ends D_b + 32 samples after the unmute, so it
   cannot be cut before FREEZE ends (design review, row 61);
 - on some draws of the dense profile the first pass lifts the OFDM output by
-  less than its loop gain of +10 dB within FREEZE. On the model at D_b 92 the
+  less than its loop gain of +10 dB within FREEZE, because the profile's gain
+  over the occupied band lies 0.5 to 3.9 dB below its gain over all
+  frequencies, to which it is scaled. On the model at D_b 92 the
   two draws that were missed rose by 6.4 and 7.4 dB on average over the part
   of the first pass inside FREEZE, against a snap within 0.5 dB of the
   wanted level, and their largest rise was 7.9 and 8.2 dB. Such a path

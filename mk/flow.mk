@@ -113,11 +113,14 @@ fit: $(FLOW_FIELD)/fit/nextpnr.log
 # PLACE AND ROUTE
 # One seed per call. nextpnr's exit status is kept instead of stopping make,
 # so that every seed gets its reports before the seeds are judged together.
+# The floorplan scripts run in nextpnr's own Python, which randomizes string
+# hashing in each process, and with it the placement of a seed. The hash seed
+# is fixed so that a committed seed places and routes the same way every time.
 # $(1) netlist, $(2) output directory, $(3) seed
 define flow_pnr
 	mkdir -p $(2)
 	FLOORPLAN_TABLE=$(FLOW_FLOORPLAN_TABLE) FLOORPLAN_NETLIST=$(1) FLOORPLAN_GROUPS=$(FLOW_GROUPS) \
-	FLOORPLAN_SITES=$(FLOW_SITES) \
+	FLOORPLAN_SITES=$(FLOW_SITES) PYTHONHASHSEED=0 \
 	FLOORPLAN_CLUSTERS=$(FLOW_CLUSTERS) timeout $(FLOW_PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_DEVICE) \
 	    --json $(1) --lpf $(FLOW_LPF) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --seed $(3) \
 	    $(if $(filter 1,$(FLOW_FLOORPLAN)),--pre-place flow/floorplan.py) \

@@ -96,6 +96,13 @@ Settings are grouped by stage at the top of ``mk/flow.mk``.
   allow-fail or allow-unconstrained option is used, so a failing clock or an
   unplaced port makes the run fail. ``flow-test`` checks this on the makefile
   itself.
+- nextpnr runs the floorplan scripts in its own Python with
+  ``PYTHONHASHSEED=0``. With string hashing randomized in each process, two
+  runs of one seed on one netlist split at the first iteration of the static
+  placer, and field seed 7 of f399ad5 met clk_cxl at 135.10 MHz on one run
+  and 117.27 MHz on the next. Which part of the scripts depends on the hash
+  order was not found. The golden rebuild, on the flow of a1e08da, has given
+  the same bitstream on every run.
 - nextpnr also writes the routed delays as SDF (``--sdf``), from which the
   timing report takes hold slack and the related-clock bounds.
 - Routing uses router1 (``FLOW_ROUTER``). On the whole design router2's

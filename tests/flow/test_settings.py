@@ -46,3 +46,9 @@ def test_synthesis_targets_ecp5_from_the_top():
     assert re.search(r"^synth_ecp5 -top \$top", text, re.M)
     assert "hierarchy -check" in text
     assert variable(read("mk/flow.mk"), "FLOW_TOP") == "repeater_top"
+
+
+def test_nextpnr_python_hash_is_fixed():
+    recipe = read("mk/flow.mk").split("define flow_pnr", 1)[1].split("endef", 1)[0]
+    before = recipe.split("nextpnr-ecp5", 1)[0]
+    assert re.search(r"\bPYTHONHASHSEED=\d+\s", before), "nextpnr's Python hashes strings at random"

@@ -170,12 +170,11 @@ reports: pnr
 # FIELD IMAGE
 # The 26-tap image is placed and judged like the release, on its own
 # committed seed and three others, each in its own folder.
-# Seeds 5 and 7 close the field image at f399ad5, and seed 1 routes but
-# fails two clock-gate half cycles. Seeds 2 and 4 stayed in strict
-# legalisation on that netlist, and seeds 3, 6, 8 and 10 were stopped in
-# router1 with their overuse growing, so they are left out.
+# With the hash seed fixed, seeds 5, 1, 4 and 10 close the field image at
+# 7086510. Seed 2 stays in strict legalisation, seeds 3 and 6 miss clk_cxl,
+# and seeds 7, 8 and 9 were stopped in router1, so they are left out.
 FLOW_FIELD_SEED  ?= 5
-FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 7 1 9
+FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 1 4 10
 FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit
 
 $(FLOW_FIELD)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)

@@ -771,3 +771,13 @@ this table.
      - ``make solver-cells`` sweeps them on every input value they can take
        and fails on any flipped INIT entry they use (030da54).
      - ``make solver-cells``.
+   * - 83
+     - A committed field seed did not repeat its result. On the same netlist
+       seeds 5 and 7 closed once and missed clk_cxl on the next run, because
+       nextpnr's Python hashes strings at random in every process.
+     - high
+     - Every place-and-route run sets ``PYTHONHASHSEED=0`` (7086510); two
+       runs of one seed then gave the same placer trace over the seven
+       minutes compared, and the field sign-off ran on the fixed flow.
+     - ``make flow-test`` (``test_nextpnr_python_hash_is_fixed``), ``make
+       field-full`` (``runs/flow/field-signoff.rst``).

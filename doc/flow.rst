@@ -53,11 +53,9 @@ have finished. nextpnr uses one core, so the four runs are started as parallel
 make jobs.
 
 The field image is judged by the same rule on its own seeds.
-``FLOW_FIELD_SEED`` is the committed field seed (2) and ``FLOW_FIELD_SEEDS``
-the four runs (2, 1, 4 and 8). On the netlist of 50a8735 seeds 1 and 2 met
-every clock and hold, while seed 6, the committed seed before, stayed in the
-static placer's strict legalisation for 30 minutes and was stopped, and
-seed 4 took its place (``runs/flow/field-floorplan.rst``). Each seed gets
+``FLOW_FIELD_SEED`` is the committed field seed (5) and ``FLOW_FIELD_SEEDS``
+the four runs (5, 1, 4 and 10), the four of ten seeds of 7086510 that met
+every clock and hold (``runs/flow/field-signoff.rst``). Each seed gets
 the same reports as a release seed (timing, crossing endpoints, multiplier
 rows and I/O budget) and the floorplan ``flow/floorplan_field.csv``. The
 field bitstream is packed only after ``flow/seeds.py`` passes the committed

@@ -75,19 +75,19 @@ on a rise above CUT_MIN less three quarters of an octave. Each has a test in
 the control or top-level testbench that failed before its mend
 (`runs/ctl/host-rules.rst`, `runs/tb/guard-protection.rst`); release 1.0 keeps
 the first five (known issue 36). The first place and route of the mended RTL
-(b2b1e77) closed no seed: seed 2 failed clk_cxl at 110.30 MHz on one route to
-the entry-capture reset of path 2's canceller, which f399ad5 takes from a
-single registered test (`runs/flow/field-mends.rst`). On f399ad5 `make
-field-pnr` closed seed 5, now the committed field seed: clk_cxl 130.75 MHz
-(+0.49 ns), clk_slv 95.77 MHz (+0.41 ns), clk_ctl 92.25 MHz, every other
-clock, hold (0.36 ns or more) and the crossing check pass, and so does seed 7
-(135.10, 99.86 and 92.74 MHz). Seed 1 meets every clock but two clock-gate
-half cycles, two seeds stayed in legalisation, four were stopped in router1
-and seed 9 was stopped there with 5,966 arcs left after 7,416 s. `make
-field-pack` and `make field-image` then built the field bitstream of seed 5
-and the dual-boot image with the golden bitstream, where the 17 boot cases
-pass. `make field-full` has not been run on the mended RTL; its last run, on
-f83f571, judged 16 jobs passed, 7 known misses and 2 failed (known issue 17).
+(b2b1e77) closed no seed, and f399ad5 took the entry-capture reset of the
+canceller from a single registered test (`runs/flow/field-mends.rst`). A
+sign-off run on 09a7398 then failed seeds 5 and 7, which had closed on the
+same netlist: nextpnr runs the floorplan scripts in its own Python, whose
+string hashing differs in every process, so no seed repeated its placement.
+7086510 fixes the hash seed (`runs/flow/field-signoff.rst`). `make
+field-full` on a clean clone of 7086510 then judged 19 jobs passed, 5 known
+misses and 1 failed (the guard alone at 26 lags on seed 3, listed since).
+The committed seed 5 meets clk_cxl at 130.06 MHz (+0.45 ns), clk_slv 96.57
+MHz (+0.50 ns), clk_ctl 89.81 MHz, hold and the crossing check, and so does
+seed 1. The field bitstream of seed 5 and the dual-boot image with the
+rebuilt golden bitstream were written, and the 17 boot cases pass. Seeds 4
+and 10 of the same commit close too, so the seed list is now 5, 1, 4 and 10.
 Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
@@ -117,20 +117,19 @@ a row names another record; the second the field image.
 | CI within twenty minutes | passes, twenty minutes not shown on the last runs | 29 passed, 0 failed and sim-field-freeze as the one known miss on a clean clone of 8b1643d with an empty HOME and only the system PATH, in 1,656 s beside the field sign-off run, mutants the longest at 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
-f83f571, before the mends, unless a row names another record
-(`runs/flow/field-floorplan.rst`, `runs/flow/field-mends.rst`):
+7086510 unless a row names another record (`runs/flow/field-signoff.rst`):
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Golden image untouched | met | `make golden` extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, and so did `make golden` beside the field runs of f399ad5; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | built, fits | 70,846 LUT4, 58,572 flip-flops, 73,862 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs (`make field-synth` and nextpnr's packing on f399ad5); CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met on f399ad5 | `make field-pnr` on f399ad5, judged by `flow/seeds.py` on seeds 5, 1 and 7: committed seed 5 meets clk_cxl at 130.75 MHz (+0.49 ns), clk_slv 95.77, clk_ctl 92.25 MHz, every other clock and hold (0.36 ns or more), no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-mends.png`), and seed 7 meets them too (135.10, 99.86 and 92.74 MHz); seed 1 fails two clock-gate half cycles (4.94 and 4.71 ns against 4.07 ns), seeds 2 and 4 stayed in legalisation, and 3, 6, 8, 9 and 10 were stopped in router1 (9 with 5,966 arcs left after 7,416 s); on b2b1e77 no seed of eight closed (`runs/flow/field-mends.rst`). `make field-pnr` on 50a8735 with the block RAMs and two guards floorplanned: committed seed 2 meets clk_cxl at 125.72 MHz (+0.18 ns), clk_slv 100.12, clk_ctl 89.32 MHz, every receive, reference, PLL and oscillator clock and hold (0.36 ns or more), with no endpoint over its bound and no failing crossing among 1,346; seed 1 meets them too (130.92, 98.15 and 93.08 MHz, hold 0.32 ns or more); seed 6 stayed in legalisation and was stopped, and seeds 4 and 8 were stopped in router1 with 3,061 and 147 arcs left. The field-full run of f83f571 missed clk_cxl by 0.11 ns on its best seed (known issue 17) |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model | `make field-pack` and `make field-image` on f399ad5: the field bitstream of seed 5 (1,921,924 bytes, SHA-256 7ab792b4...aea7b2) at 0 and the golden bitstream that `make golden` rebuilt at 0x400000 and 0x800000, 17 boot cases pass (`runs/flow/field-mends.rst`). `make field-upgrade` was not rerun with it. Before the mends, `make field-pack` and `make field-image` on 50a8735: the field bitstream of seed 2 (1,919,592 bytes, SHA-256 c3fdea30...226331) at 0 and the hash-checked golden bitstream at 0x400000 and 0x800000; the 17 boot cases pass on that image. `make field-upgrade` sent all 9,225 pages of that field slot through the flash engine of the release control block, over the older image, and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
+| Golden image untouched | met | the `golden` job extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, as on every earlier rebuild; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
+| Whole design at 26 taps, real pins and I/O cells | built, fits | 70,846 LUT4, 58,572 flip-flops, 73,862 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | met | committed seed 5: clk_cxl 130.06 MHz (+0.45 ns), clk_slv 96.57 MHz (+0.50 ns), clk_ctl 89.81 MHz, every receive, reference, PLL and oscillator clock, hold 0.36 ns or more, no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-signoff.png`); seed 1 too (129.92, 95.80 and 97.56 MHz); seeds 7 and 9 were stopped in router1 once the rule was met. Beside it on the same commit seeds 4 and 10 pass (129.90 and 133.71 MHz on clk_cxl), 3 and 6 miss clk_cxl (-0.52 and -0.41 ns), 2 stays in legalisation and 8 was stopped in router1. Before 7086510 no seed result repeated: on 09a7398 seeds 5 and 7 failed (119.99 and 117.27 MHz) after closing on the same netlist of f399ad5 |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model | the field bitstream of seed 5 (1,919,320 bytes, SHA-256 8a98e6ea...e0e2fa) at 0 and the golden bitstream of the `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 822775ca...9a9811). `make field-upgrade` was not rerun with it; on 50a8735 it sent all 9,225 pages of that field slot through the flash engine of the release control block, and the upgraded flash booted the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
-| Full-length and closed-loop runs at 26 taps | met in simulation | `sim-closed-full TAPS=26 IMAGE=1` on f399ad5 at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard, 15.360039 MS/s at the pins (`runs/flow/field-mends.rst`); on f83f571 `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` with no clipped sample; `sim-closed-wander` with no echo due before its frame has left |
-| Line coverage, four-state run, netlist smoke test | met | 2,836 of 2,883 lines (98.4%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
-| Units alone at 26 taps | guard met at 24 lags, canceller on three of four seeds, solver missed | guard 168.21, 169.84 and 170.74 MHz at 24 lags, not run at 26 (`GUARD_TAPS`); canceller 163.80, 172.47, 164.42 and 169.58 MHz against 164; serial solver 97.49 to 100.92 MHz against 123 |
-| Convergence campaign at 26 taps | not met | `make model-field` on dcb9234, with the guard of the mends: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 12 of 40 runs clip 21 transmit samples in all; every restart within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
+| Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard and no clipped sample, `sim-closed-wander` with no echo due before its frame has left |
+| Line coverage, four-state run, netlist smoke test | met | 2,844 of 2,906 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
+| Units alone at 26 taps | canceller met, guard on two of three seeds, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 170.47, 168.98 and 156.30 MHz (known issue 29); serial solver 97.49 to 100.92 MHz against 123 |
+| Convergence campaign at 26 taps | not met | `model-field`, with the guard of the mends, the same as on dcb9234: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 12 of 40 runs clip 21 transmit samples in all; every restart within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
 | Guard protection in every state | partly met | 668 of 1,130 model cases pass against 194 on the release model (`runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25` passes and `guard_freeze` misses on one of four paths; known issue 8 |
 | Guard of about 2,000 per path | not met after three changes | 3,782 per path with 2,672 flip-flops in the field synthesis of f399ad5, at 26 lags; 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops alone at 24 lags (`runs/guard/area-redesign.rst`) |
@@ -291,33 +290,22 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image closed on 50a8735, before the mends, on two of
-    the four seeds run, and on the mended RTL of f399ad5 on two of ten, with
-    thin margins. On 50a8735 seeds 2 and 1 met every clock and hold (clk_cxl +0.18
-    and +0.50 ns, clk_slv +0.86 and +0.66 ns), seed 6 stayed in strict
-    legalisation and seeds 4 and 8 were stopped in router1
-    (`runs/flow/field-floorplan.rst`). On b2b1e77, with the mends, seed 2
-    routed at 110.30 MHz on clk_cxl behind one route of 4.84 ns to the
-    entry-capture reset of path 2's canceller, seeds 1 and 4 stayed in
-    strict legalisation and seeds 3, 5, 6, 7 and 8 were stopped in router1
-    after about 5,500 to 5,900 s. f399ad5 takes that reset from one
-    registered test. Of its ten seeds, seeds 5 and 7 closed (clk_cxl +0.49
-    and +0.74 ns, clk_slv +0.41 and +0.84 ns), seed 1 failed two clock-gate
-    half cycles (known issue 27), seeds 2 and 4 stayed in strict
-    legalisation, and seeds 3, 6, 8, 9 and 10 were stopped in router1, seed
-    9 with 5,966 arcs left after 7,416 s (`runs/flow/field-mends.rst`). The
-    image packs into 73,862 of 83,640 logic cells (88%), and placement is a
-    lottery at that density: on the sign-off run of f83f571 the four seeds gave clk_cxl
-    from 78.34 to 121.30 MHz, with single routes of 6 to 13 ns across the
-    die to the canceller's transmit word (`other_im`) and to its `cap_rh`
-    reset, which the floorplan does not bound. Router1 needs 3,500 to
-    5,000 s on a seed that closes, more beside other runs, and seeds that
-    do not close can reach the limit of 10,800 s. `make field-full` ran
-    once, on f83f571 (16 passed, 7 known misses, field-pack and field-image
-    failed for want of a passing seed), and not on 50a8735 or the mended
-    RTL; the field bitstream, the dual-boot image and its boot cases of
-    50a8735 come from `make field-pnr`, `make field-pack` and `make
-    field-image` run one by one. Five design changes went in before the
+17. The 26-tap field image closes on four of ten seeds of 7086510 (5, 1, 4
+    and 10), with thin margins (clk_cxl +0.44 to +0.66 ns, clk_slv +0.41 to
+    +0.99 ns). Seeds 3 and 6 miss clk_cxl by 0.52 and 0.41 ns, seed 2 stays
+    in strict legalisation, and seeds 7, 8 and 9 were stopped in router1
+    (`runs/flow/field-signoff.rst`). The image packs into 73,862 of 83,640
+    logic cells (88%), and on a failing seed a few routes of 2 to 13 ns
+    cross the die, such as the tick logic of a path's `rx_align` (seeds 5
+    and 7 of 09a7398), the canceller's transmit word (`other_im`) or its
+    `cap_rh` reset (f83f571), which the floorplan does not bound. Router1
+    needs 4,000 to 6,600 s on a seed that finishes beside other runs, and a
+    seed that does not close can reach the limit of 10,800 s. Every field
+    seed result before 7086510, including the closures of 50a8735 and
+    f399ad5 (`runs/flow/field-floorplan.rst`, `runs/flow/field-mends.rst`),
+    was one draw of the randomized string hashing in nextpnr's Python and
+    is not repeated by a rerun; which part of the floorplan scripts depends
+    on the hash order was not found. Five design changes went in before the
     mends: the smaller guard, the canceller and solver at 26 taps made
     smaller, the guard's histories and settings copies out of flip-flops,
     the handoff words and control stores in block RAM with the short chains
@@ -418,11 +406,17 @@ figure.
     review could not confirm (rows 66 and 67). The schedule alone reaches 145.75
     MHz out of context (`make schedule-ooc`, seed 1), its residual rise test
     being the worst path, as before the change (147.82 MHz).
-29. The canceller alone missed 164 MHz on one seed per tap count after the short
-    compares of d31d224 (163.64 MHz at 24 taps on seed 1, 159.52 MHz at 26 taps
-    on seed 3), in logic that the change did not touch. In the field sign-off
-    run seed 1 at 26 taps reached 163.80 MHz; the spread between seeds
-    (up to 5.3 MHz) is larger than the margin (`runs/canceller/area.rst`). Unit
+29. The units alone keep less than a third of margin on some seeds. The
+    canceller missed 164 MHz on one seed per tap count after the short
+    compares of d31d224 (163.64 MHz at 24 taps on seed 1, 159.52 MHz at 26
+    taps on seed 3), in logic that the change did not touch; since the
+    entry-capture reset was registered (f399ad5) it meets 164 MHz on all
+    four seeds at 26 taps (167.06 to 175.65 MHz). The guard at 26 lags
+    reaches 156.30 MHz on seed 3 against 164, on one route of 2.34 ns from
+    the register of the output-scale shift to the scaling of the echo
+    estimate, and 168.98 and 170.47 MHz on seeds 1 and 2. The spread between
+    seeds (up to 14 MHz) is larger than the margin
+    (`runs/canceller/area.rst`, `runs/flow/field-signoff.rst`). Unit
     figures of the whole-design synthesis move by a few hundred LUT4 when
     another unit changes.
 30. `make upgrade-test` in CI sends 63 of 7,532 pages of a stand-in image

@@ -64,12 +64,11 @@ def start(case):
     else:
         h = profile(rng, shape, 24)
     # gain of the leak over the bins that OFDM occupies, against its gain over all
-    power = np.sum(np.abs(h) ** 2)
+    total = np.sum(np.abs(h) ** 2)
     band = np.mean(np.abs(np.fft.fft(h, 1024)[occupied()]) ** 2)
-    band_db = 10 * np.log10(band / power)
-    if IN_BAND and signal == "ofdm":
-        power = band
-    h *= 10 ** ((loop_db - 20 * np.log10(gain / 256)) / 20) / np.sqrt(power)
+    band_db = 10 * np.log10(band / total)
+    norm = band if IN_BAND and signal == "ofdm" else total
+    h *= 10 ** ((loop_db - 20 * np.log10(gain / 256)) / 20) / np.sqrt(norm)
 
     samples = 3 * bulk + 400
     amplitude = FULL * 10 ** (-15 / 20) * 256 / gain

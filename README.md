@@ -71,7 +71,8 @@ registers of the flash and capture blocks set ACCESS_STATUS[2], ISO_MARGIN,
 TX_LIMIT and ALIGN_CFG keep only their fields, a receive clock loss triggers a
 capture armed with EXT_EN, a FORCE that meets a strobe keeps its sample, the
 isolation estimate covers the 26 lags of the field canceller, and FREEZE arms
-on a rise above CUT_MIN less three quarters of an octave. Each has a test in
+on a rise above CUT_MIN less three quarters of an octave, which still leaves
+some dense-profile starts uncut (known issue 8). Each has a test in
 the control or top-level testbench that failed before its mend
 (`runs/ctl/host-rules.rst`, `runs/tb/guard-protection.rst`); release 1.0 keeps
 the first five (known issue 36). The first place and route of the mended RTL

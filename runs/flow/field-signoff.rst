@@ -106,4 +106,10 @@ sample bit-exact to the model's closed loop, no sample clipped),
 of seed 5 is ``runs/flow/field-signoff.png``.
 
 ``FLOW_FIELD_SEEDS`` is now 5, 1, 4 and 10, the four seeds that closed.
-``make field-upgrade`` was not run with this bitstream.
+
+After the run, ``make field-upgrade`` in the same build sent all 9,225 pages
+of the field slot through the flash engine of the release control block in
+1,398 s::
+
+    upgrade done: 9225 pages through the engine, 37 erases, 9225 programs
+    pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash

@@ -366,3 +366,9 @@ its other jobs). Its system Python refuses pip (PEP 668), so the setup took
 pytest from the distribution's packages; on 4f8b3bd, before that fallback,
 the same run could not install pytest. mutants took 1,648 s, ctl-sim 842 s
 and upgrade-test 599 s.
+
+CI on a clean clone of d82ddd5, which adds the fixed hash seed of place and
+route and the field seed list, passed the same 29 targets with
+sim-field-freeze listed, in 1,412 s with an empty HOME and only the system
+PATH, beside ``make field-upgrade``. mutants took 1,407 s, ctl-sim 712 s and
+upgrade-test 483 s.

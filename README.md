@@ -115,7 +115,7 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 29 passed, 0 failed and sim-field-freeze as the one known miss on a clean clone of 8b1643d with an empty HOME and only the system PATH, in 1,656 s beside the field sign-off run, mutants the longest at 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
 7086510 unless a row names another record (`runs/flow/field-signoff.rst`):
@@ -125,7 +125,7 @@ Field image (26 taps), from the `make field-full` run on a clean clone of
 | Golden image untouched | met | the `golden` job extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, as on every earlier rebuild; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
 | Whole design at 26 taps, real pins and I/O cells | built, fits | 70,846 LUT4, 58,572 flip-flops, 73,862 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
 | Placed and routed, every clock and hold on the committed seed and one other | met | committed seed 5: clk_cxl 130.06 MHz (+0.45 ns), clk_slv 96.57 MHz (+0.50 ns), clk_ctl 89.81 MHz, every receive, reference, PLL and oscillator clock, hold 0.36 ns or more, no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-signoff.png`); seed 1 too (129.92, 95.80 and 97.56 MHz); seeds 7 and 9 were stopped in router1 once the rule was met. Beside it on the same commit seeds 4 and 10 pass (129.90 and 133.71 MHz on clk_cxl), 3 and 6 miss clk_cxl (-0.52 and -0.41 ns), 2 stays in legalisation and 8 was stopped in router1. Before 7086510 no seed result repeated: on 09a7398 seeds 5 and 7 failed (119.99 and 117.27 MHz) after closing on the same netlist of f399ad5 |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model | the field bitstream of seed 5 (1,919,320 bytes, SHA-256 8a98e6ea...e0e2fa) at 0 and the golden bitstream of the `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 822775ca...9a9811). `make field-upgrade` was not rerun with it; on 50a8735 it sent all 9,225 pages of that field slot through the flash engine of the release control block, and the upgraded flash booted the field slot with the golden slot, its spare and the jump table unchanged (`runs/ctl/image.rst`) |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model | the field bitstream of seed 5 (1,919,320 bytes, SHA-256 8a98e6ea...e0e2fa) at 0 and the golden bitstream of the `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 822775ca...9a9811). `make field-upgrade` then sent all 9,225 pages of its field slot through the flash engine of the release control block (37 erases), and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/flow/field-signoff.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard and no clipped sample, `sim-closed-wander` with no echo due before its frame has left |
 | Line coverage, four-state run, netlist smoke test | met | 2,844 of 2,906 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |

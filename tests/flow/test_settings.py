@@ -15,6 +15,10 @@ def variable(text, name):
     return match.group(1).strip()
 
 
+def pnr_recipe():
+    return read("mk/flow.mk").split("define flow_pnr", 1)[1].split("endef", 1)[0]
+
+
 def test_device_is_the_production_part():
     assert variable(read("mk/flow.mk"), "NEXTPNR_DEVICE") == "--85k --package CABGA756 --speed 8"
 
@@ -27,7 +31,7 @@ def test_no_waiver_options():
 
 
 def test_nextpnr_run_keeps_every_input_and_report():
-    recipe = read("mk/flow.mk").split("define flow_pnr", 1)[1].split("endef", 1)[0]
+    recipe = pnr_recipe()
     for option in ("$(NEXTPNR_DEVICE)", "--json $(1)", "--lpf $(FLOW_LPF)", "--seed $(3)",
                    "--pre-place flow/floorplan.py", "--report $(2)/report.json",
                    "--detailed-timing-report", "--sdf $(2)/routed.sdf", "--write $(2)/routed.json", "--textcfg"):
@@ -49,6 +53,6 @@ def test_synthesis_targets_ecp5_from_the_top():
 
 
 def test_nextpnr_python_hash_is_fixed():
-    recipe = read("mk/flow.mk").split("define flow_pnr", 1)[1].split("endef", 1)[0]
+    recipe = pnr_recipe()
     before = recipe.split("nextpnr-ecp5", 1)[0]
     assert re.search(r"\bPYTHONHASHSEED=\d+\s", before), "nextpnr's Python hashes strings at random"

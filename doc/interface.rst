@@ -313,8 +313,10 @@ FORCE, or cap_trigger while EXT_EN is set (taken when ARM is written).
 cap_trigger is a guard event or a clock loss of the path, and a loss triggers
 even though it resets the path. The first sample recorded in or after the
 trigger cycle is the trigger sample, CAP_POST more samples follow, and the
-capture is then done. When done with 8,192 samples held, the trigger sample is
-at offset 8191 - CAP_POST, and offsets 0 to 8191 run in time order. Only ARM
+capture is then done. State 2 begins with the trigger sample, so a trigger
+that no sample has followed yet, such as a clock loss, shows state 1. When
+done with 8,192 samples held, the trigger sample is at offset 8191 -
+CAP_POST, and offsets 0 to 8191 run in time order. Only ARM
 meeting cap_strobe in one cycle leaves that strobe's sample out. A FORCE that
 meets it records that sample as the trigger sample, and a STOP records it as
 the last one. With fewer held, only the last CAP_STATUS[29:16] offsets are

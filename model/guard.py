@@ -16,7 +16,9 @@ ACT_DELAY = 2            # the decision of step n sets the controls of sample n 
 TX_HOLDOFF = 1024 + 32    # the slow meter restarts 32 samples after a limit cut
 TX_SNAP = 1024
 FREEZE_SNAP = 10          # decisions from FREEZE entry to the snap of the slow meter
-FREEZE_SLACK = 192        # FREEZE arms three quarters of an octave below CUT_MIN
+FREEZE_SHIFT = 5          # FREEZE meters, 32 samples
+FREEZE_SHORT = 32         # below this bulk delay the FREEZE test waits for the second pass
+FREEZE_LONG = 64          # from this bulk delay on RISE alone separates the first pass
 CUT_BIAS = 2              # a cut of any excess never raises the gain
 ROUNDS_MIN = 8            # the floor of a shorter block reads above -ISO_MARGIN
 FULL_SCALE_LP = 22 * 256
@@ -136,6 +138,17 @@ def cfg_words(bulk=8, target=256, start=256, step=16, margin_db=6.0,
                    | min(db_to_lp(cut_max_db) >> 7, 15) << 20 | sat_count << 24
                    | min(db_to_lp(cut_min_db) >> 7, 15) << 28)
     return words
+
+
+def freeze_floor(bulk, cut_min_lp):
+    """Least rise that arms FREEZE. Behind a short bulk delay the reference
+    holds few samples and the first pass is short, so the cut waits for the
+    second pass there."""
+    if bulk < FREEZE_SHORT:
+        return cut_min_lp
+    if bulk < FREEZE_LONG:
+        return max(cut_min_lp - 256, 0)
+    return 0
 
 
 # GUARD
@@ -264,12 +277,21 @@ class Guard:
             self.count -= 1
         elif self.seq == MUTE:
             self.seq = FREEZE
-            self.count = self.bulk_now + HOLD_EXTRA - 1
+            self.count = self._freeze_length() - 1
             self.gain_acc = s.start << 8
             self._order_restart()
         else:
             self.seq = RUN
             self._snap()
+
+    def _freeze_length(self):
+        # the first pass of every lag and the start of the second pass of the last
+        return 2 * (self.bulk_now + self.taps) + HOLD_EXTRA
+
+    def _freeze_count(self):
+        """Decisions since the one that entered FREEZE, as the count stands now.
+        The meters then take sample u + count - 1, u being the first unmuted one."""
+        return self._freeze_length() - 1 - self.count
 
     def _snap(self):
         self.ptl = self.pts << (SLOW_SHIFT - FAST_SHIFT)
@@ -308,8 +330,7 @@ class Guard:
             saturated=bin(self.sat_hist).count("1"),
             tx_level=log2p(self.ptl) - (SLOW_SHIFT << 8) - FULL_SCALE_LP if self.ptl else None,
             running=self.seq == RUN,
-            freeze_armed=self.seq == FREEZE
-            and self.count < self.bulk_now + HOLD_EXTRA - 1 - FREEZE_SNAP,
+            freeze_armed=self.seq == FREEZE and self._freeze_count() > self.bulk_now + 1,
         )
 
     def _decide(self, s, m, index):
@@ -319,7 +340,7 @@ class Guard:
 
         # the slow meter restarts once the first samples of FREEZE have entered
         # the fast one, before their echo can return
-        if self.seq == FREEZE and self.count == self.bulk_now + HOLD_EXTRA - 1 - FREEZE_SNAP:
+        if self.seq == FREEZE and self._freeze_count() == FREEZE_SNAP:
             self._snap()
 
         # isolation estimate, the new cap steers the ramp from the next step on
@@ -344,11 +365,9 @@ class Guard:
                 return
             self.alarm = 0
 
-        # fast trip, on the rise alone in FREEZE, where the taps may be clear; the
-        # rise must also pass CUT_MIN less 3/4 octave there, as the snap
-        # holds only nine samples and a +10 dB first pass stays below 10.41 dB
-        freeze_min = max(s.cut_min_lp - FREEZE_SLACK, 0)
-        threshold = max(s.rise_lp, freeze_min) if m["freeze_armed"] else s.rise_lp
+        # fast trip, on the rise alone in FREEZE, where the taps may be clear
+        threshold = max(s.rise_lp, freeze_floor(self.bulk_now, s.cut_min_lp)) \
+            if m["freeze_armed"] else s.rise_lp
         armable = m["running"] or m["freeze_armed"]
         if armable and s.rise_lp and m["rise"] > threshold and not self.looks:
             self.looks = LOOKS
@@ -404,8 +423,17 @@ class Guard:
         pt = tr * tr + ti * ti
         self.corr = [(tr * yr + ti * yi, ti * yr - tr * yi, pt, yr * yr + yi * yi)] + self.corr[:-1]
 
-        self.pts += pt - (self.pts >> FAST_SHIFT)
-        self.ptl += pt - (self.ptl >> SLOW_SHIFT)
+        # in FREEZE the slow meter averages the samples sent before any echo
+        # can return and then holds, and the fast one slows down to 32 samples
+        echo = self.seq == FREEZE and self._freeze_count() > self.bulk_now
+        if echo:
+            self.pts += (pt >> (FREEZE_SHIFT - FAST_SHIFT)) - (self.pts >> FREEZE_SHIFT)
+        else:
+            self.pts += pt - (self.pts >> FAST_SHIFT)
+        if self.seq == FREEZE and not echo:
+            self.ptl += (pt << (SLOW_SHIFT - FREEZE_SHIFT)) - (self.ptl >> FREEZE_SHIFT)
+        elif not echo:
+            self.ptl += pt - (self.ptl >> SLOW_SHIFT)
         self.pyl += self.corr[0][3] - (self.pyl >> SLOW_SHIFT)
         self.sat_hist = ((self.sat_hist << 1) | saturated(tx)) & 0xFF
         return tr, ti, pt

@@ -40,6 +40,8 @@ module guard #(
     localparam [5:0]   LAGS       = LAG_COUNT[5:0];
     localparam [4:0]   LAG_LAST   = LAGS[4:0] - 5'd1;
     localparam [5:0]   READ_LAST  = READ_COUNT[5:0];
+    localparam integer FREEZE_EXTRA = 2 * TAPS + 31;
+    localparam [10:0]  FREEZE_LAST  = FREEZE_EXTRA[10:0];   // FREEZE ends at 2 D_b plus this
 
     // L(TAPS^2) of the loop gain, with the correction table of guard_log
     function integer lag_square_log(input integer lags);
@@ -222,7 +224,7 @@ module guard #(
     reg [8:0]  c_bulk;
     reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
     reg [10:0] c_rise, c_cut_max, c_cut_min;
-    reg [10:0] c_freeze_min;          // CUT_MIN less three quarters of an octave
+    reg [10:0] c_freeze_min;          // CUT_MIN less an octave
     reg [8:0]  c_rho;
     reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
     reg [3:0]  c_rounds, c_sat_count;
@@ -255,7 +257,7 @@ module guard #(
             c_cut_max   <= {trip_in[23:20], 7'd0};
             c_sat_count <= trip_in[27:24];
             c_cut_min   <= {trip_in[31:28], 7'd0};
-            c_freeze_min <= (trip_in[31:28] < 4'd2) ? 11'd0 : {trip_in[31:28] - 4'd2, 7'd64};
+            c_freeze_min <= (trip_in[31:28] < 4'd2) ? 11'd0 : {trip_in[31:28] - 4'd2, 7'd0};
             c_down      <= !ready_in || lost_seen || lost_in || ctrl_in[2];
             c_slip      <= slip_seen | slip_in;
             idx_effect  <= index_in + 16'd2;
@@ -294,10 +296,20 @@ module guard #(
                      || tx_in[15:0] == 16'h7FFF || tx_in[15:0] == 16'h8000;
         end
 
+    // The shifter pair takes its select from a copy of the shift loaded in
+    // cycle 2, which the placer can keep beside the pair. shift itself also
+    // feeds the share sum and reached the pair through 2.34 ns of routing
+    // (the guard alone at 26 lags, seed 3).
+    reg [2:0] y_shift;
+
+    always @(posedge clk)
+        if (ph[2])
+            y_shift <= shift;
+
     always @(posedge clk)
         if (ph[3]) begin
-            yr <= scale12(est_re, shift);
-            yi <= scale12(est_im, shift);
+            yr <= scale12(est_re, y_shift);
+            yi <= scale12(est_im, y_shift);
         end
 
     // PRODUCTS
@@ -356,6 +368,7 @@ module guard #(
     reg  [33:0] ptl, pyl, leak_tl, leak_yl;
     reg  [7:0]  sat_hist;
     reg         snap_now, sat_clear_now;
+    reg         meter_before, meter_echo;   // FREEZE, before and after D_b samples
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -367,13 +380,16 @@ module guard #(
             leak_yl  <= 34'd0;
             sat_hist <= 8'd0;
         end else begin
+            // FREEZE averages the slow meter over 32 samples until the first
+            // echo can return and then holds it, and slows the fast one to 32
             if (ph[4]) begin
-                leak_ts <= pts - {3'd0, pts[26:3]};
-                leak_tl <= ptl - {10'd0, ptl[33:10]};
+                leak_ts <= meter_echo ? pts - {5'd0, pts[26:5]} : pts - {3'd0, pts[26:3]};
+                leak_tl <= meter_before ? ptl - {5'd0, ptl[33:5]} : ptl - {10'd0, ptl[33:10]};
             end
             if (ph[6]) begin
-                pts <= leak_ts + {3'd0, q[23:0]};
-                ptl <= leak_tl + {10'd0, q[23:0]};
+                pts <= leak_ts + (meter_echo ? {5'd0, q[23:2]} : {3'd0, q[23:0]});
+                if (!meter_echo)
+                    ptl <= leak_tl + (meter_before ? {5'd0, q[23:0], 5'd0} : {10'd0, q[23:0]});
             end
             if (ph[8]) begin
                 leak_yl  <= pyl - {10'd0, pyl[33:10]};
@@ -566,7 +582,8 @@ module guard #(
     // DECISION STATE
     reg         st_first, st_down, st_pend, st_hold, st_iso_valid, st_alarm, st_snapped;
     reg  [1:0]  st_seq, st_iso_wait;
-    reg  [8:0]  st_count, st_bulk, st_pend_bulk;
+    reg  [10:0] st_count;
+    reg  [8:0]  st_bulk, st_pend_bulk;
     reg  [15:0] st_effect, st_event_at, gain_cap;
     reg  [2:0]  st_event_kind;
     reg  [3:0]  st_cause, st_looks;
@@ -575,10 +592,12 @@ module guard #(
     reg         dec_adapt, dec_clear;
 
     // PATH SEQUENCE, CYCLES 3 AND 4
-    // The hold count runs up from zero to the bulk delay plus 31, which is
-    // kept beside the bulk delay, so no adder follows the event tests. The
-    // compares are registered in cycle 3 and the sequence is taken in cycle 4.
-    reg  [8:0]  st_limit, st_compare;
+    // The hold count runs up from zero to its last value, D_b + 31 in MUTE
+    // and 2 D_b + 2 TAPS + 31 in FREEZE, which is kept beside the bulk
+    // delay, so no adder follows the event tests. The compares are
+    // registered in cycle 3 and the sequence is taken in cycle 4.
+    reg  [10:0] st_limit;
+    reg  [8:0]  st_compare;
     reg         count_done, bulk_new, effect_match;
 
     always @(posedge clk)
@@ -586,6 +605,8 @@ module guard #(
             count_done   <= st_count == st_limit;
             bulk_new     <= c_bulk != st_compare;
             effect_match <= idx_effect == st_effect;
+            meter_before <= st_seq == FREEZE && st_count <= {2'd0, st_bulk};
+            meter_echo   <= st_seq == FREEZE && st_count > {2'd0, st_bulk};
         end
 
     wire        advance     = !st_first && st_seq != RUN;
@@ -600,8 +621,8 @@ module guard #(
     wire        a_event      = st_first || ev_rejoin || ev_slip_now || bulk_due;
 
     wire [1:0]  a_seq        = a_enter ? MUTE : to_freeze ? FREEZE : to_run ? RUN : st_seq;
-    wire [8:0]  a_count      = (a_enter || to_freeze) ? 9'd0
-                             : (advance && !count_done) ? st_count + 9'd1 : st_count;
+    wire [10:0] a_count      = (a_enter || to_freeze) ? 11'd0
+                             : (advance && !count_done) ? st_count + 11'd1 : st_count;
     wire [8:0]  a_bulk       = st_first ? c_bulk : bulk_due ? st_pend_bulk : st_bulk;
     wire        a_pend       = !st_first && (bulk_differs || st_pend && !bulk_due);
     wire [8:0]  a_pend_bulk  = bulk_differs ? c_bulk : st_pend_bulk;
@@ -618,10 +639,13 @@ module guard #(
 
     reg         p_first, p_down, p_pend, p_hold, p_iso_valid, p_clear, p_restart, p_snap, p_start;
     reg         p_running, p_on;
-    reg         p_freeze;       // FREEZE after its snap, the looks fire on the rise alone
+    reg         p_freeze;       // FREEZE from the first echo on, the looks fire on the rise alone
+    reg         p_short;        // D_b below 32, the FREEZE test arms above CUT_MIN
+    reg         p_long;         // D_b of 64 or more, RISE alone
     reg         p_tx_snap;      // the limit's hold-off reaches the snap of the slow meter
     reg  [1:0]  p_seq;
-    reg  [8:0]  p_count, p_bulk, p_pend_bulk, p_limit;
+    reg  [10:0] p_count, p_limit, p_freeze_limit;
+    reg  [8:0]  p_bulk, p_pend_bulk;
     reg  [15:0] p_effect, p_event_at;
     reg  [2:0]  p_event_kind;
     reg  [3:0]  p_looks;
@@ -635,15 +659,21 @@ module guard #(
         if (rst) begin
             p_first <= 1'b1; p_down <= 1'b0; p_pend <= 1'b0; p_hold <= 1'b1; p_iso_valid <= 1'b0;
             p_clear <= 1'b0; p_restart <= 1'b0; p_snap <= 1'b0; p_start <= 1'b0;
-            p_running <= 1'b0; p_on <= 1'b0; p_seq <= MUTE; p_count <= 9'd0; p_bulk <= 9'd9;
+            p_running <= 1'b0; p_on <= 1'b0; p_seq <= MUTE; p_count <= 11'd0; p_bulk <= 9'd9;
             p_pend_bulk <= 9'd9; p_effect <= 16'd0; p_event_at <= 16'd0; p_event_kind <= 3'd0;
             p_looks <= 4'd0; p_cap <= 16'd0; p_tx_wait <= 11'd0; p_tx_waiting <= 1'b0;
-            round_last <= 10'd255; p_limit <= 9'd40; p_freeze <= 1'b0; p_tx_snap <= 1'b0;
-        end else if (ph[5])
-            p_limit <= p_bulk + 9'd31;
-        else if (ph[3]) begin
+            round_last <= 10'd255; p_limit <= 11'd40; p_freeze <= 1'b0; p_tx_snap <= 1'b0;
+            p_freeze_limit <= 11'd40; p_short <= 1'b1; p_long <= 1'b0;
+        end else if (ph[5]) begin
+            p_limit        <= {2'd0, p_bulk} + 11'd31;
+            p_freeze_limit <= {1'b0, p_bulk, 1'b0} + FREEZE_LAST;
+        end else if (ph[3]) begin
             p_running    <= st_seq == RUN;
-            p_freeze     <= st_seq == FREEZE && st_count > 9'd10;
+            // the meters of this decision hold sample D_b of FREEZE, the first
+            // that an echo can reach
+            p_freeze     <= st_seq == FREEZE && st_count > {2'd0, st_bulk} + 11'd1;
+            p_short      <= st_bulk[8:5] == 4'd0;
+            p_long       <= st_bulk[8:6] != 3'd0;
             p_tx_snap    <= st_tx_wait == 11'd1025;
             p_cap        <= (c_target < gain_cap) ? c_target : gain_cap;
             p_tx_wait    <= st_tx_wait - 11'd1;
@@ -657,7 +687,7 @@ module guard #(
             p_iso_valid  <= a_iso_valid;
             p_clear      <= a_clear;
             p_restart    <= a_start;
-            p_snap       <= to_run || a_seq == FREEZE && a_count == 9'd10;
+            p_snap       <= to_run || a_seq == FREEZE && a_count == 11'd10;
             p_start      <= a_start;
             p_on         <= a_seq != MUTE;
             p_seq        <= a_seq;
@@ -732,11 +762,11 @@ module guard #(
                 gain_nonzero <= gain_acc[23:8] != 16'd0;
                 less_margin <= -$signed({4'd0, c_margin});
                 ramp_up     <= gain_acc < {p_cap, 8'd0};
-                // FREEZE arms only above CUT_MIN less three quarters of an
-                // octave as well, because its snap holds just nine samples
-                // of the wanted signal, and the first pass of a +10 dB loop
-                // stays below 10.41 dB
-                rise_threshold <= p_freeze && c_freeze_min > c_rise ? c_freeze_min : c_rise;
+                // behind a short bulk delay the reference of FREEZE holds
+                // few samples, so the test waits for the second pass there
+                rise_threshold <= (!p_freeze || p_long) ? c_rise
+                                : p_short ? (c_cut_min > c_rise ? c_cut_min : c_rise)
+                                : (c_freeze_min > c_rise ? c_freeze_min : c_rise);
                 ramp_down   <= cap_less;
             end
 
@@ -889,8 +919,8 @@ module guard #(
             st_snapped    <= 1'b0;
             st_seq        <= MUTE;
             st_iso_wait   <= WAIT_NONE;
-            st_count      <= 9'd0;
-            st_limit      <= 9'd40;
+            st_count      <= 11'd0;
+            st_limit      <= 11'd40;
             st_compare    <= 9'd9;
             st_bulk       <= 9'd9;
             st_effect     <= 16'd0;
@@ -917,8 +947,8 @@ module guard #(
                 st_bulk      <= p_bulk;
                 st_effect    <= p_effect;
                 st_seq       <= seq_next;
-                st_count     <= enter_trip ? 9'd0 : p_count;
-                st_limit     <= p_limit;
+                st_count     <= enter_trip ? 11'd0 : p_count;
+                st_limit     <= (seq_next == FREEZE) ? p_freeze_limit : p_limit;
                 st_compare   <= p_pend ? p_pend_bulk : p_bulk;
                 st_event_at  <= p_event_at;
                 st_event_kind <= enter_trip ? EV_TRIP : p_event_kind;

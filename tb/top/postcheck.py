@@ -17,7 +17,7 @@ SOLVER_LEAD = 7
 SETTLE_PS = 20.0e6               # a rejoin must be done within this time
 RESTART_PS = 1.0e3               # a restart request to the path reset it asserts
 LP_PER_DB = 256 / (10 * math.log10(2))   # ISOLATION counts 1/256 of a power octave
-HOLD_EXTRA = 32                  # MUTE and FREEZE each last D_b + 32 samples
+HOLD_EXTRA = 32                  # MUTE lasts D_b + 32 samples, FREEZE 2 (D_b + TAPS) + 32
 
 HEX8 = r"[0-9a-f]{8}"
 INT = r"-?\d+"
@@ -755,13 +755,13 @@ def check_isolation(run, name, block, start, last, log, wanted):
             run.error(f"{name}: STATUS {status:08x} and alarm line {alarm}, the alarm is not raised")
 
 
-def check_freeze_cut(run, name, stream, log, u, start, bulk, loop):
+def check_freeze_cut(run, name, stream, log, u, start, bulk, loop, lags):
     """A cut decided in FREEZE and before the second pass of the leak.
 
-    FREEZE sends u to u + D_b + 31, so a cut that FREEZE decides reaches a
-    sample in that span. The mute line falls with u, and the alarm or mute
-    line rises with the cut."""
-    last_freeze = bulk + HOLD_EXTRA - 1
+    FREEZE sends u to u + 2 (D_b + TAPS) + 31, so a cut that FREEZE decides
+    reaches a sample in that span. The mute line falls with u, and the alarm
+    or mute line rises with the cut."""
+    last_freeze = 2 * (bulk + lags) + HOLD_EXTRA - 1
     bounds = f"FREEZE sends u to u + {last_freeze} and the second pass starts at u + {2 * loop}"
     cut = next((s for s in stream if s["n"] > u and (s["mute"] or s["gain"] < start)), None)
     if cut is None:
@@ -790,7 +790,7 @@ def check_freeze_cut(run, name, stream, log, u, start, bulk, loop):
         run.note(f"{name}: first alarm or mute edge {spent:.1f} samples after the mute line fell")
 
 
-def check_guard(run, path, log, words, last, run_dir, wanted):
+def check_guard(run, path, log, words, last, run_dir, wanted, lags):
     """The guard checks that the case asks for, on one path.
 
     u is the first unmuted sample after the path reset and T the loop delay
@@ -818,7 +818,7 @@ def check_guard(run, path, log, words, last, run_dir, wanted):
         if not delays or lead is None:
             run.error(f"{name}: no feedback delay or tap, the loop delay is unknown")
         else:
-            check_freeze_cut(run, name, stream, log, u, start, bulk, int(delays[-1][0]) + lead)
+            check_freeze_cut(run, name, stream, log, u, start, bulk, int(delays[-1][0]) + lead, lags)
 
     if wanted.get("expect_no_rail"):
         railed = [t for t, word in sent if at_rail(word)]
@@ -949,7 +949,7 @@ def main():
                 check_capture(run, f"path {path}", trimmed(log)[0], log["K"], residuals)
             if arguments.case:
                 check_guard(run, path, log, settings[path]["words"], last_reads(host),
-                            arguments.run_dir, guard_checks(arguments.case, path))
+                            arguments.run_dir, guard_checks(arguments.case, path), settings[path]["taps"])
 
     check_status(run, host, logs, expect)
     total = run.summary()

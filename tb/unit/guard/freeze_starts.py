@@ -20,6 +20,7 @@ TRIP = 0x70F8694F            # the tested word, CUT_MIN 10.54 dB
 MARGIN = 510
 TAPS = 26
 IN_BAND = False              # scale an OFDM leak over the occupied bins
+FLOOR = guard.freeze_floor
 
 
 def sat16(v):
@@ -47,8 +48,9 @@ def ofdm(n, rng, fft=1024, used=600, cp=72):
 
 def start(case):
     """First cut and clipped samples of one start, counted from the unmute u."""
-    slack, signal, shape, bulk, tap, loop_db, seed = case
-    guard.FREEZE_SLACK = slack
+    hold_off, signal, shape, bulk, tap, loop_db, seed = case
+    # held off, the FREEZE test never arms and the start runs to the end of FREEZE
+    guard.freeze_floor = (lambda bulk, cut_min: 1 << 20) if hold_off else FLOOR
     rng = np.random.default_rng(seed)
     gain = int(round(256 * 10 ** ((ISOLATION_DB + 10.0) / 20)))
     words = [0] * 16
@@ -70,7 +72,8 @@ def start(case):
     norm = band if IN_BAND and signal == "ofdm" else total
     h *= 10 ** ((loop_db - 20 * np.log10(gain / 256)) / 20) / np.sqrt(norm)
 
-    samples = 3 * bulk + 400
+    freeze = 2 * (bulk + TAPS) + guard.HOLD_EXTRA
+    samples = 3 * bulk + 400 + freeze
     amplitude = FULL * 10 ** (-15 / 20) * 256 / gain
     if signal == "white":
         wanted = amplitude * np.sqrt(1.5) * ((2 * rng.random(samples) - 1)
@@ -103,9 +106,10 @@ def start(case):
         if u is not None:
             power.append(abs(tx) ** 2)
             # the rise that the next decision tests, once the snap is taken
-            if g.seq == guard.FREEZE and g.count < bulk + guard.HOLD_EXTRA - 1 - guard.FREEZE_SNAP:
-                rise.append(guard.log2p(g.pts << 7) - guard.log2p(g.ptl))
-    return case, cut, clipped, bulk + 32, power, rise, band_db
+            if g.seq == guard.FREEZE and g._freeze_count() > bulk + 1:
+                # the next decision acts on sample n + 3
+                rise.append((n + 3 - u, guard.log2p(g.pts << 7) - guard.log2p(g.ptl)))
+    return case, cut, clipped, freeze, power, rise, band_db
 
 
 def explain(case):
@@ -116,41 +120,44 @@ def explain(case):
     wanted = np.mean(power[:bulk])
     first = np.mean(power[bulk + 1:freeze])
     return (case, cut, 10 * np.log10(np.mean(power[:9]) / wanted),
-            10 * np.log10(first / wanted), max(rise) / 85.04, band_db)
+            10 * np.log10(first / wanted), max(r for _, r in rise) / 85.04, band_db)
 
 
 def largest_rise(case):
+    """Largest rise at an armed decision of FREEZE, and at one that acts before
+    the second pass of the first tap reaches the output."""
     # a start that is never armed in FREEZE cannot pass any threshold
-    return case, max(start(case)[5], default=-1e9) / 85.04
+    rise = start(case)[5]
+    bulk, tap = case[3], case[4] if case[2] == "single" else 0
+    early = [r for at, r in rise if at <= 2 * (bulk + tap)]
+    return case, (max((r for _, r in rise), default=-1e9) / 85.04, max(early, default=-1e9) / 85.04)
 
 
 def rates(draws, thresholds, jobs):
     """Starts whose largest rise in FREEZE passes each threshold, with the
     FREEZE trip held off so that every start runs to the end of FREEZE."""
-    # a negative slack lifts the FREEZE threshold out of reach
     cases = []
     for loop_db in (13.0, 10.0, -3.0, -10.0):
-        for signal, shape in (("ofdm", "dense"), ("ofdm", "single"), ("white", "single")):
-            for bulk in (9, 46, 92, 287):
-                cases += [(-(1 << 20), signal, shape, bulk, 0, loop_db, s)
+        for signal, shape, tap in (("ofdm", "dense", 0), ("ofdm", "single", 0), ("ofdm", "single", 23),
+                                   ("white", "single", 0)):
+            for bulk in (9, 20, 31, 32, 46, 92, 287):
+                cases += [(True, signal, shape, bulk, tap, loop_db, s)
                           for s in range(1, draws + 1)]
     with multiprocessing.Pool(jobs) as pool:
         results = pool.map(largest_rise, cases)
 
     table = collections.defaultdict(list)
     for case, top in results:
-        table[(case[5], case[1], case[2], case[3])].append(top)
-    print("loop  signal shape   D_b  draws  " + "  ".join("above %5.2f dB" % t for t in thresholds))
-    for key in sorted(table, key=lambda k: (-k[0], k[1], k[2], k[3])):
+        table[(case[5], case[1], case[2], case[4], case[3])].append(top)
+    print("loop  signal shape  tap   D_b  draws  " + "  ".join("above %5.2f dB (early)" % t for t in thresholds))
+    for key in sorted(table, key=lambda k: (-k[0], k[1], k[2], k[3], k[4])):
         tops = np.array(table[key])
-        print("%+4.0f  %-6s %-6s %4d  %5d  " % (key + (len(tops),))
-              + "  ".join("%14d" % np.sum(tops > t) for t in thresholds))
+        print("%+4.0f  %-6s %-6s %3d  %4d  %5d  " % (key + (len(tops),))
+              + "  ".join("%14d (%3d)" % (np.sum(tops[:, 0] > t), np.sum(tops[:, 1] > t)) for t in thresholds))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slack", type=int, nargs="+", default=[0, 192],
-                        help="FREEZE threshold below CUT_MIN, 1/256 octave")
     parser.add_argument("--seeds", type=int, default=8)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--explain", type=int, nargs="*", default=None,
@@ -172,39 +179,39 @@ def main():
     if args.explain is not None:
         print("seed  cut  snap  first pass in FREEZE  largest rise  occupied bins"
               "  (dB over the first D_b samples; leak gain over the occupied bins, dB)")
-        for slack in args.slack:
-            for seed in args.explain:
-                case, cut, snap, first, top, band_db = explain((slack, "ofdm", "dense", 92, 0, 10.0, seed))
-                print("%4d %4s %5.1f %21.1f %13.1f %14.1f   slack %d"
-                      % (seed, cut, snap, first, top, band_db, slack))
+        for seed in args.explain:
+            case, cut, snap, first, top, band_db = explain((False, "ofdm", "dense", 92, 0, 10.0, seed))
+            print("%4d %4s %5.1f %21.1f %13.1f %14.1f"
+                  % (seed, cut, snap, first, top, band_db))
         return
 
     cases = []
-    for slack in args.slack:
-        for signal in ("white", "ofdm"):
-            for bulk, tap in ((9, 0), (46, 0), (46, 20), (92, 2), (287, 1)):
-                for loop_db in (13.0, 10.0, -3.0, -10.0):
-                    cases += [(slack, signal, "single", bulk, tap, loop_db, s)
-                              for s in range(1, args.seeds + 1)]
-        for bulk, count in ((46, 12), (92, 24), (287, 12)):
-            for loop_db in (10.0, -3.0, -10.0):
-                cases += [(slack, "ofdm", "dense", bulk, 0, loop_db, s) for s in range(1, count + 1)]
+    for signal in ("white", "ofdm"):
+        for bulk, tap in ((9, 0), (46, 0), (46, 20), (46, 23), (92, 2), (287, 1)):
+            for loop_db in (13.0, 10.0, -3.0, -10.0):
+                cases += [(False, signal, "single", bulk, tap, loop_db, s)
+                          for s in range(1, args.seeds + 1)]
+    for bulk, count in ((20, 12), (46, 12), (92, 24), (287, 12)):
+        for loop_db in (10.0, -3.0, -10.0):
+            cases += [(False, "ofdm", "dense", bulk, 0, loop_db, s) for s in range(1, count + 1)]
 
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(start, cases)
 
     table = collections.defaultdict(list)
     for case, cut, clipped, freeze, _, _, _ in results:
-        slack, signal, shape, bulk, tap, loop_db, seed = case
-        table[(slack, signal, shape, bulk, tap, loop_db)].append((cut, clipped, freeze))
-    print("slack signal shape  D_b tap  loop   decided in FREEZE  any cut  runs  clipped")
-    for key in sorted(table, key=lambda k: (k[0], k[1], k[2], k[3], k[4], -k[5])):
+        _, signal, shape, bulk, tap, loop_db, seed = case
+        table[(signal, shape, bulk, tap, loop_db)].append((cut, clipped, freeze))
+    print("signal shape  D_b tap  loop   cut in FREEZE  before 2nd pass  any cut  runs  clipped")
+    for key in sorted(table, key=lambda k: (k[0], k[1], k[2], k[3], -k[4])):
         runs = table[key]
+        second = 2 * (key[2] + key[3])
         # a cut at sample c was decided two samples earlier
         frozen = sum(1 for cut, _, freeze in runs if cut is not None and cut - 2 < freeze)
+        early = sum(1 for cut, _, _ in runs if cut is not None and cut <= second)
         cuts = sum(1 for cut, _, _ in runs if cut is not None)
-        print("%5d %-6s %-6s %3d %3d %+5.0f   %17d  %7d  %4d  %7d"
-              % (key + (frozen, cuts, len(runs), sum(c for _, c, _ in runs))))
+        print("%-6s %-6s %3d %3d %+5.0f   %13d  %15d  %7d  %4d  %7d"
+              % (key + (frozen, early, cuts, len(runs), sum(c for _, c, _ in runs))))
 
 
 if __name__ == "__main__":

@@ -180,10 +180,14 @@ Key                        Check
 ``expect_isolation_cut``   GAIN_NOW below GAIN_START, STATUS with the alarm
                            and the isolation cause, alarm line high
 ``expect_freeze_cut``      the first sample from u on with mute or a gain below
-                           GAIN_START lies within FREEZE (u to u + D_b + 31) and
-                           before u + 2T, and the first alarm or mute edge
-                           follows the falling mute line by at most D_b + 31.5
-                           samples
+                           GAIN_START lies within FREEZE (u to
+                           u + 2 (D_b + TAPS) + 31) and before u + 2T, and the
+                           first alarm or mute edge follows the falling mute
+                           line by at most 2 (D_b + TAPS) + 31.5 samples
+``expect_no_freeze_cut``   no sample of FREEZE is muted or has a gain below
+                           GAIN_START, and the alarm line is low when the mute
+                           line falls and stays low for 2 (D_b + TAPS) + 32
+                           samples after it
 ``expect_no_rail``         no transmit frame with a part at 32767 or -32768
 =========================  ===================================================
 
@@ -208,8 +212,8 @@ Target                       Run
                              Verilator, in CI
 ``sim-field-guard``          ``guard_lag25`` on the 26-tap build, whatever
                              ``TAPS`` says, Verilator, in CI
-``sim-field-freeze``         ``guard_freeze`` on its own copy of that build, in
-                             CI, a listed miss
+``sim-field-freeze``         ``guard_freeze`` and ``guard_freeze_below`` on
+                             their own copy of that build, in CI
 ``guard-sim-field``          the guard unit cases sequence, rounds, step, burst
                              and startup at 26 lags against the model, bit for
                              bit, Icarus, in CI
@@ -386,6 +390,11 @@ guard_freeze      cleared taps, GAIN_START at +10 dB (one tap   cut in FREEZE be
                   dense profile behind D_b 92, both at          sample at a rail
                   -15 dBFS) and +11 and +13 dB (one tap at lag
                   23 behind D_b 46, -25 dBFS)
+guard_freeze\_    cleared taps, GAIN_START 10 dB below the      no cut, mute or alarm
+below             isolation, OFDM at -15 dBFS, one tap at lag   in FREEZE
+                  0, 2 and 3 behind D_b 46, 64 and 94 and the
+                  dense profile behind D_b 92, 2,500 samples,
+                  before the first isolation estimate
 closed_9,         20 ms per path in closed loop at D_b = 9      full-length closed
 closed_40         and at 40, campaign settings of the guard,    loop, ERLE and rates
                   Verilator                                     at the pins
@@ -442,6 +451,13 @@ guard_lag25     PASS    ``make sim-field-guard`` on ec8d985, with the
 guard_freeze    FAIL    ``make sim-field-freeze`` on ec8d985, paths 0 to 2
                         cut in FREEZE, path 3 (dense profile behind
                         D_b 92) not cut and at the rails from u + 233
+guard_freeze\_  FAIL    ``make sim-field-freeze`` on 649414f with this
+below                   case and check, every path cut in FREEZE by
+                        16.6 dB with the correlation cause, at u + 28,
+                        24, 21 and 18 (``runs/tb/guard-protection.rst``)
+guard_freeze,   PASS    ``make sim-field-freeze`` on 9e19f19 with this
+guard_freeze\_          case and check, no path of ``guard_freeze_below``
+below                   cut, muted or alarmed in FREEZE
 capture_loss    FAIL    ``make sim`` on 0d48e0e, the capture never
                         triggers (``runs/ctl/host-rules.rst``)
 all 17 cases    PASS    ``make sim`` on b2b1e77, with capture_loss

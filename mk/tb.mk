@@ -58,13 +58,13 @@ TB_CLOSED_WANDER ?= tests/cases/top/closed/closed_wander.case
 TB_CLOSED_FULL   ?= tests/cases/top/full/closed_9.case tests/cases/top/full/closed_40.case
 
 # GUARD PROTECTION IN THE FIELD IMAGE
-# Closed loops that the guard must cut, on the 26-tap build whatever TAPS
-# says: a leak at every lag of the estimate, and a start above the isolation
-# that must be cut in FREEZE. The two run beside each other in CI, so each
-# builds its own copy.
+# Closed loops on the 26-tap build whatever TAPS says: a leak at every lag
+# of the estimate, which the guard must cut, a start above the isolation that
+# must be cut in FREEZE and a start below it that must keep its gain there.
+# The two targets run beside each other in CI, so each builds its own copy.
 TB_FIELD_BUILD  ?= $(BUILD)/tb-26-1
 TB_FIELD_GUARD  ?= tests/cases/top/guard/guard_lag25.case
-TB_FIELD_FREEZE ?= tests/cases/top/guard/guard_freeze.case
+TB_FIELD_FREEZE ?= tests/cases/top/guard/guard_freeze.case tests/cases/top/guard/guard_freeze_below.case
 
 sim-field-guard:
 	$(MAKE) TAPS=26 IMAGE=1 $(TB_FIELD_BUILD)/verilator-field/tb_top
@@ -74,7 +74,7 @@ sim-field-guard:
 sim-field-freeze:
 	$(MAKE) TAPS=26 IMAGE=1 $(TB_FIELD_BUILD)/verilator-freeze/tb_top
 	$(PYTHON) $(TB_DIR)/run_all.py --taps 26 --image 1 --sim $(TB_FIELD_BUILD)/verilator-freeze/tb_top \
-	    --out $(TB_FIELD_BUILD)/field-freeze $(TB_FIELD_FREEZE)
+	    $(if $(TB_JOBS),--jobs $(TB_JOBS)) --out $(TB_FIELD_BUILD)/field-freeze $(TB_FIELD_FREEZE)
 
 # FULL LENGTH
 # 20 ms of samples per path, outside CI. The run prints its wall time.

@@ -118,3 +118,59 @@ On ec8d985, with the estimate over every lag and the FREEZE threshold of
 
 Paths 0 to 2 are cut in FREEZE with no frame at a rail. The target is a
 listed miss.
+
+Starts below the isolation
+--------------------------
+
+``guard_freeze_below`` starts every path from reset with cleared taps and
+GAIN_START = GAIN_TARGET 10 dB below the isolation, OFDM at -15 dBFS, and
+asks with ``expect_no_freeze_cut`` that FREEZE keeps the gain, never mutes and
+leaves the alarm line low. It runs in ``make sim-field-freeze`` beside
+``guard_freeze``.
+
+We chose the seeds on the model's closed loop of 649414f, fed with the
+testbench's own draws of each path from receive sample 149 or 150 on, as the
+testbench traces them. Of seeds 1 to 300, 15, 5, 6 and 10 were cut within
+FREEZE on paths 0 to 3, and none of the 1,200 draws was cut within the longer
+FREEZE of 9e19f19. On each chosen seed the testbench cut at the sample that
+the model had given.
+
+The case and the check were copied into a worktree of 649414f, whose FREEZE
+lasts D_b + 32 samples, and ``make sim-field-freeze TB_JOBS=1`` was run there
+and on 9e19f19. The check measures FREEZE as 2 (D_b + TAPS) + 32 samples in
+both, and every cut of 649414f lies inside its own shorter FREEZE::
+
+    guard_freeze_below FAIL     13.0 s
+        FAIL path 0: gain 3800 at u + 28, below GAIN_START 25600, lowest 3800, FREEZE sends u = 80 to u + 175
+        FAIL path 0: the alarm line rises 27.9 samples after the mute line fell, FREEZE lasts 176
+        ...
+        FAIL path 3: gain 3800 at u + 18, below GAIN_START 25600, lowest 3800, FREEZE sends u = 128 to u + 271
+
+    guard_freeze     PASS     13.5 s
+    guard_freeze_below PASS     13.1 s
+    2 of 2 cases pass
+
+====  =====  ===  =====  ========================  ========================
+Path  D_b    Lag  Seed   649414f                   9e19f19
+====  =====  ===  =====  ========================  ========================
+0     46     0    9      cut to 3800 at u + 28     25600 to u + 175
+1     64     2    132    cut to 3800 at u + 24     25600 to u + 211
+2     92     --   10     cut to 3800 at u + 21     25600 to u + 267
+3     94     3    263    cut to 3800 at u + 18     25600 to u + 271
+====  =====  ===  =====  ========================  ========================
+
+Path 2 has the dense profile. The cut of 649414f is 16.6 dB (25,600 to 3,800)
+and STATUS reads 0000120e at the end on every path, the correlation cause
+with the alarm. On 9e19f19 STATUS reads 0000100c, and the alarm line stays low
+to the end of the run on every path. No isolation estimate is valid in
+either run, so only FREEZE could cut.
+
+The check fails on a start above the isolation as well. Run by hand on the
+``guard_freeze`` results of 9e19f19 with ``expect_no_freeze_cut`` in place of
+``expect_freeze_cut``, it reports a cut to 3800 at u + 94, 296, 82 and 156 and
+the alarm on all four paths.
+
+Not checked: the case does not judge RUN. In the run of 9e19f19 every
+unmuted sample to the end (4,233 to 4,282 per path) still has gain 25600,
+but no isolation estimate has ended by then. The seeds hold only while the
+testbench traces the path from receive sample 149 or 150.

@@ -790,6 +790,48 @@ def check_freeze_cut(run, name, stream, log, u, start, bulk, loop, lags):
         run.note(f"{name}: first alarm or mute edge {spent:.1f} samples after the mute line fell")
 
 
+def check_no_freeze_cut(run, name, stream, log, u, start, bulk, lags):
+    """No cut, mute or alarm from u to the end of FREEZE, for a start below the isolation.
+
+    FREEZE sends u to u + 2 (D_b + TAPS) + 31. The alarm line must be low
+    when the mute line falls with u and stay low until the last sample of
+    FREEZE has left the pins."""
+    last_freeze = 2 * (bulk + lags) + HOLD_EXTRA - 1
+    bounds = f"FREEZE sends u = {u} to u + {last_freeze}"
+    span = [s for s in stream if u <= s["n"] <= u + last_freeze]
+    if not span or span[-1]["n"] < u + last_freeze:
+        run.error(f"{name}: the run ends at n = {stream[-1]['n']}, before FREEZE ends, {bounds}")
+        return
+    muted = next((s for s in span if s["mute"]), None)
+    if muted is not None:
+        run.error(f"{name}: muted at u + {muted['n'] - u}, {bounds}")
+    lowest = min(s["gain"] for s in span)
+    cut = next((s for s in span if s["gain"] < start), None)
+    if cut is not None:
+        run.error(f"{name}: gain {cut['gain']} at u + {cut['n'] - u}, below GAIN_START {start}, "
+                  f"lowest {lowest}, {bounds}")
+    elif muted is None:
+        run.note(f"{name}: {bounds}, lowest gain {lowest} against GAIN_START {start}, never muted")
+
+    falls = [t for t, level in log["M"] if level == 0]
+    if not falls:
+        run.error(f"{name}: the mute line never fell")
+        return
+    end = falls[0] + (last_freeze + 1) * SAMPLE_PS
+    high = [t for t, level in log["A"] if level == 1 and t > falls[0]]
+    before = [level for t, level in log["A"] if t <= falls[0]]
+    if before and before[-1]:
+        run.error(f"{name}: the alarm line is high when the mute line falls at {falls[0]} ps")
+    elif high and high[0] <= end:
+        run.error(f"{name}: the alarm line rises {(high[0] - falls[0]) / SAMPLE_PS:.1f} samples after "
+                  f"the mute line fell, FREEZE lasts {last_freeze + 1}")
+    elif high:
+        run.note(f"{name}: the alarm line stays low through FREEZE and rises "
+                 f"{(high[0] - falls[0]) / SAMPLE_PS:.1f} samples after the mute line fell")
+    else:
+        run.note(f"{name}: the alarm line stays low from the mute line's fall to the end of the run")
+
+
 def check_guard(run, path, log, words, last, run_dir, wanted, lags):
     """The guard checks that the case asks for, on one path.
 
@@ -801,7 +843,7 @@ def check_guard(run, path, log, words, last, run_dir, wanted, lags):
     start = words[0x05] & 0xFFFF
     bulk = min(max(words[0x01] & 0x1FF, 9), 480)
     check_isolation(run, name, 0x100 * (path + 1), start, last, log, wanted)
-    if not ("expect_freeze_cut" in wanted or "expect_no_rail" in wanted):
+    if not any(key in wanted for key in ("expect_freeze_cut", "expect_no_freeze_cut", "expect_no_rail")):
         return
     first = next((s for s in stream if s["ready"] and not s["mute"]), None)
     if first is None:
@@ -819,6 +861,9 @@ def check_guard(run, path, log, words, last, run_dir, wanted, lags):
             run.error(f"{name}: no feedback delay or tap, the loop delay is unknown")
         else:
             check_freeze_cut(run, name, stream, log, u, start, bulk, int(delays[-1][0]) + lead, lags)
+
+    if wanted.get("expect_no_freeze_cut"):
+        check_no_freeze_cut(run, name, stream, log, u, start, bulk, lags)
 
     if wanted.get("expect_no_rail"):
         railed = [t for t, word in sent if at_rail(word)]

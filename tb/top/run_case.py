@@ -16,7 +16,8 @@ sys.path.insert(0, str(ROOT))
 REGISTERS = ["ctrl", "bulk_delay", "mu_shift", "delta", "gain_target", "gain_start",
              "gain_step", "iso_margin", "tx_limit", "trip_cfg", "align_cfg"]
 # Checks of the guard's protection that postcheck.py takes from the case
-GUARD_CHECKS = ("expect_isolation_db", "expect_isolation_cut", "expect_freeze_cut", "expect_no_rail")
+GUARD_CHECKS = ("expect_isolation_db", "expect_isolation_cut", "expect_freeze_cut", "expect_no_freeze_cut",
+                "expect_no_rail")
 DEFAULTS = {"scenario": "traffic", "samples": "3000", "source": "model", "seed": "1",
             "plusargs": "", "slip_paths": "", "limit_us": "20000"}
 

@@ -1,7 +1,7 @@
 # GUARD UNIT
 GUARD_BUILD ?= $(BUILD)/guard
-GUARD_CASES ?= sequence resets rounds step burst limits settings startup
-GUARD_FIELD_CASES ?= sequence rounds step burst startup
+GUARD_CASES ?= sequence resets rounds step burst limits settings startup freeze
+GUARD_FIELD_CASES ?= sequence rounds step burst startup freeze
 GUARD_SCALE ?= 1.0
 GUARD_FREQ  ?= 164
 GUARD_SEED  ?= 1

@@ -17,7 +17,7 @@ TX_HOLDOFF = 1024 + 32    # the slow meter restarts 32 samples after a limit cut
 TX_SNAP = 1024
 FREEZE_SNAP = 10          # decisions from FREEZE entry to the snap of the slow meter
 FREEZE_SHIFT = 5          # FREEZE meters, 32 samples
-FREEZE_SHORT = 32         # below this bulk delay the FREEZE test waits for the second pass
+FREEZE_SHORT = 32         # below this bulk delay FREEZE keeps the 8-sample meter
 FREEZE_LONG = 64          # from this bulk delay on RISE alone separates the first pass
 CUT_BIAS = 2              # a cut of any excess never raises the gain
 ROUNDS_MIN = 8            # the floor of a shorter block reads above -ISO_MARGIN
@@ -141,9 +141,8 @@ def cfg_words(bulk=8, target=256, start=256, step=16, margin_db=6.0,
 
 
 def freeze_floor(bulk, cut_min_lp):
-    """Least rise that arms FREEZE. Behind a short bulk delay the reference
-    holds few samples and the first pass is short, so the cut waits for the
-    second pass there."""
+    """Least rise that arms FREEZE, by the samples of the reference and of the
+    first pass that the bulk delay leaves."""
     if bulk < FREEZE_SHORT:
         return cut_min_lp
     if bulk < FREEZE_LONG:
@@ -424,9 +423,10 @@ class Guard:
         self.corr = [(tr * yr + ti * yi, ti * yr - tr * yi, pt, yr * yr + yi * yi)] + self.corr[:-1]
 
         # in FREEZE the slow meter averages the samples sent before any echo
-        # can return and then holds, and the fast one slows down to 32 samples
+        # can return and then holds; behind a bulk delay of 32 or more the
+        # fast one slows down to 32 samples from the first echo on
         echo = self.seq == FREEZE and self._freeze_count() > self.bulk_now
-        if echo:
+        if echo and self.bulk_now >= FREEZE_SHORT:
             self.pts += (pt >> (FREEZE_SHIFT - FAST_SHIFT)) - (self.pts >> FREEZE_SHIFT)
         else:
             self.pts += pt - (self.pts >> FAST_SHIFT)

@@ -38,6 +38,11 @@ def db_gain(db):
     return int(round(256 * 10 ** (db / 20)))
 
 
+def start_length(bulk, taps=guard.TAPS):
+    """Samples of MUTE and FREEZE after a reset."""
+    return bulk + guard.HOLD_EXTRA + 2 * (bulk + taps) + guard.HOLD_EXTRA
+
+
 # CLOSED LOOP
 
 def pair(z):
@@ -122,7 +127,7 @@ def test_reset_mutes_then_freezes_then_runs():
     bulk = 20
     words = cfg_words(bulk=bulk, target=512, start=256)
     g = Guard(words)
-    outs = [g.step((0, 0), (0, 0), (0, 0), (0, 0), n) for n in range(2 * (bulk + 32) + 4)]
+    outs = [g.step((0, 0), (0, 0), (0, 0), (0, 0), n) for n in range(start_length(bulk) + 4)]
     # outs[n] holds the controls of sample n + 1, which step n - 1 decided
     assert outs[1].clear == 1 and sum(o.clear for o in outs) == 1
     assert g.event == (guard.EV_RESET << 16) | 2
@@ -130,8 +135,8 @@ def test_reset_mutes_then_freezes_then_runs():
     assert muted[:bulk + 33] == [1] * (bulk + 33)
     assert muted[bulk + 33] == 0
     adapt = [o.adapt for o in outs]
-    assert adapt[:2 * (bulk + 32) + 1] == [0] * (2 * (bulk + 32) + 1)
-    assert adapt[2 * (bulk + 32) + 1] == 1
+    assert adapt[:start_length(bulk) + 1] == [0] * (start_length(bulk) + 1)
+    assert adapt[start_length(bulk) + 1] == 1
     assert outs[bulk + 33].gain == 256
 
 
@@ -174,7 +179,7 @@ def test_clock_loss_mutes_and_rejoins():
 def test_zero_gain_ramps_up_again():
     words = cfg_words(bulk=9, target=512, start=0, step=256, rounds=guard.ROUNDS_MIN)
     g = Guard(words)
-    samples = 2 * (9 + 32) + (24 << guard.ROUNDS_MIN) + 24 + guard.ISO_LATENCY + 20
+    samples = start_length(9) + (24 << guard.ROUNDS_MIN) + 24 + guard.ISO_LATENCY + 20
     for n in range(samples):
         g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
     assert g.seq == guard.RUN and g.iso_valid
@@ -201,7 +206,7 @@ def test_lowered_rounds_end_the_block_in_progress():
     rng = np.random.default_rng(7)
     words = cfg_words(bulk=9, rounds=9, target=512, start=256)
     g = Guard(words)
-    powers = stationary_run(g, rng, 2 * (9 + 32) + 10, 0)
+    powers = stationary_run(g, rng, start_length(9) + 10, 0)
     assert g.seq == guard.RUN and g.readout < 0
     start = next(n for n, live, _ in powers if live)
 
@@ -273,7 +278,7 @@ def test_every_rounds_leaves_a_cancelled_path_alone(rounds):
     gain = db_gain(GAIN_DB)
     loop = SimpleLoop(h, 9, cfg_words(bulk=9, target=gain, start=gain, **dict(TRIP, rounds=rounds)))
     consumed_estimates(loop, 3)
-    gains = [g for _, g, _, _ in loop.log[2 * (9 + 32) + 2:]]
+    gains = [g for _, g, _, _ in loop.log[start_length(9) + 2:]]
     assert min(gains) == gain and loop.guard.cause == 0
 
 
@@ -312,7 +317,7 @@ def test_freeze_protects_cleared_taps_with_start_above_isolation():
     peak = max(max(abs(tx.real), abs(tx.imag)) for _, _, tx, _ in loop.log)
     cut = next(n for n, g, _, out in loop.log if out.gain < gain and not out.mute)
     assert peak < 32767
-    assert cut < 2 * (9 + 32) and loop.guard.cause == guard.CAUSE_CORR
+    assert cut < start_length(9) and loop.guard.cause == guard.CAUSE_CORR
 
 
 def test_freeze_keeps_a_start_below_isolation():
@@ -384,7 +389,7 @@ def peak(tx):
 # with the shared canceller's cancellation the gain ends within 1 dB of I + 10.
 def test_startup_from_zero_taps_reaches_target_without_clipping():
     result = shared.run_loop(shared_case("exponential", 60000))
-    hold = 2 * (9 + 32)
+    hold = start_length(9)
     assert result["gain"][-1] >= gain_word(GAIN_DB - 1.0)
     assert not result["mute"][hold:].any()
     assert peak(result["tx"]) < 32767

@@ -369,6 +369,7 @@ module guard #(
     reg  [7:0]  sat_hist;
     reg         snap_now, sat_clear_now;
     reg         meter_before, meter_echo;   // FREEZE, before and after D_b samples
+    reg         meter_slow;                 // FREEZE after D_b samples, D_b of 32 or more
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -381,13 +382,14 @@ module guard #(
             sat_hist <= 8'd0;
         end else begin
             // FREEZE averages the slow meter over 32 samples until the first
-            // echo can return and then holds it, and slows the fast one to 32
+            // echo can return and then holds it, and behind a bulk delay of
+            // 32 or more slows the fast one to 32
             if (ph[4]) begin
-                leak_ts <= meter_echo ? pts - {5'd0, pts[26:5]} : pts - {3'd0, pts[26:3]};
+                leak_ts <= meter_slow ? pts - {5'd0, pts[26:5]} : pts - {3'd0, pts[26:3]};
                 leak_tl <= meter_before ? ptl - {5'd0, ptl[33:5]} : ptl - {10'd0, ptl[33:10]};
             end
             if (ph[6]) begin
-                pts <= leak_ts + (meter_echo ? {5'd0, q[23:2]} : {3'd0, q[23:0]});
+                pts <= leak_ts + (meter_slow ? {5'd0, q[23:2]} : {3'd0, q[23:0]});
                 if (!meter_echo)
                     ptl <= leak_tl + (meter_before ? {5'd0, q[23:0], 5'd0} : {10'd0, q[23:0]});
             end
@@ -607,6 +609,7 @@ module guard #(
             effect_match <= idx_effect == st_effect;
             meter_before <= st_seq == FREEZE && st_count <= {2'd0, st_bulk};
             meter_echo   <= st_seq == FREEZE && st_count > {2'd0, st_bulk};
+            meter_slow   <= st_seq == FREEZE && st_count > {2'd0, st_bulk} && st_bulk[8:5] != 4'd0;
         end
 
     wire        advance     = !st_first && st_seq != RUN;
@@ -640,7 +643,7 @@ module guard #(
     reg         p_first, p_down, p_pend, p_hold, p_iso_valid, p_clear, p_restart, p_snap, p_start;
     reg         p_running, p_on;
     reg         p_freeze;       // FREEZE from the first echo on, the looks fire on the rise alone
-    reg         p_short;        // D_b below 32, the FREEZE test arms above CUT_MIN
+    reg         p_short;        // D_b below 32, FREEZE arms above CUT_MIN
     reg         p_long;         // D_b of 64 or more, RISE alone
     reg         p_tx_snap;      // the limit's hold-off reaches the snap of the slow meter
     reg  [1:0]  p_seq;
@@ -762,8 +765,8 @@ module guard #(
                 gain_nonzero <= gain_acc[23:8] != 16'd0;
                 less_margin <= -$signed({4'd0, c_margin});
                 ramp_up     <= gain_acc < {p_cap, 8'd0};
-                // behind a short bulk delay the reference of FREEZE holds
-                // few samples, so the test waits for the second pass there
+                // the FREEZE threshold falls as the bulk delay lengthens the
+                // reference and the first pass
                 rise_threshold <= (!p_freeze || p_long) ? c_rise
                                 : p_short ? (c_cut_min > c_rise ? c_cut_min : c_rise)
                                 : (c_freeze_min > c_rise ? c_freeze_min : c_rise);

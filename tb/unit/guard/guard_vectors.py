@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.normpath(os.path.join(HERE, "..", "..", "..")))
 
 from model import guard, loop as shared_loop  # noqa: E402
 from model.core import Path  # noqa: E402
-from model.signals import feedback, gain_word, ofdm  # noqa: E402
+from model.signals import feedback, gain_word, ofdm, profile  # noqa: E402
 
 FULL = 32768.0
 CFG_WORDS = (0x00, 0x01, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09)
@@ -118,16 +118,17 @@ def sat16(v):
 
 
 def simple_case(out, samples, seed, words, wanted, events, h, bulk, places, schedule=None,
-                lags=guard.TAPS):
+                lags=guard.TAPS, w=None):
     """Feedback path h, ideal frozen canceller w, events keyed by sample index.
 
     places draws the cycle of each slip and clock-loss pulse, and schedule,
     if given, may change the settings from the model's own state. The guard
-    correlates lags taps of the canceller, which need not be the length of h."""
+    correlates lags taps of the canceller, which need not be the length of h.
+    Without w the canceller holds h, and a leak event swaps h alone."""
     rec = Recorder(out)
     g = watch(guard.Guard(words, lags))
     taps = len(h)
-    w = h.copy()
+    w = h.copy() if w is None else w
     history = np.zeros(guard.BULK_MAX + taps + 1, complex)
     index = 0
     for n in range(samples):
@@ -138,6 +139,8 @@ def simple_case(out, samples, seed, words, wanted, events, h, bulk, places, sche
             words = schedule(n, g, words)
         if "scale" in ev:
             h = w * ev["scale"]
+        if "leak" in ev:
+            h = ev["leak"]
         flags = 0
         timing = dict(slip_at=int(places.integers(8)), lost_at=int(places.integers(8)))
         timing.update({key: ev[key] for key in ("slip_at", "lost_at") if key in ev})
@@ -212,6 +215,109 @@ class RoundsSchedule:
                 self.waiting = length
                 return with_rounds(words, rounds)
         return words
+
+
+# FREEZE STARTS
+
+FIELD_TRIP = 0x70F8694F      # CUT_MIN 10.54 dB
+FIELD_MARGIN = 510
+FIELD_GAIN = gain_word(40.0)  # 10 dB above an isolation of 30 dB
+
+# shape, D_b, lag of a single tap, loop gain in dB, seed of the draw of
+# freeze_starts.py; the slot of each start holds MUTE, FREEZE and some RUN
+FREEZE_STARTS = [
+    ("dense", 92, 0, 10.0, 3),
+    ("single", 20, 23, 10.0, 3),
+    ("dense", 31, 0, -10.0, 97),
+    ("single", 46, 0, -10.0, 101),
+    ("dense", 41, 0, 10.0, 14),
+    ("dense", 9, 0, 10.0, 5),
+    ("dense", 120, 0, -10.0, 48),
+]
+
+
+def field_ofdm(n, rng, fft=1024, used=600, cp=72):
+    """The QPSK OFDM of freeze_starts.py, unit mean power per symbol."""
+    sub = np.r_[1:used // 2 + 1, fft - used // 2:fft]
+    symbols = []
+    while sum(len(symbol) for symbol in symbols) < n:
+        bins = np.zeros(fft, complex)
+        bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
+        symbol = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
+        symbols.append(np.r_[symbol[-cp:], symbol])
+    return np.concatenate(symbols)[:n]
+
+
+def field_words(bulk):
+    words = [0] * 16
+    words[0x00], words[0x01], words[0x02], words[0x03] = 3, bulk, 6, 1 << 30
+    words[0x04] = words[0x05] = FIELD_GAIN
+    words[0x06], words[0x07], words[0x08], words[0x09] = 128, FIELD_MARGIN, 0, FIELD_TRIP
+    return words
+
+
+class FreezeStarts:
+    """Starts with cleared taps from a path reset, one per slot.
+
+    A start above the isolation must be cut in FREEZE, whose decisions set the
+    controls of samples u to u + 2 (D_b + TAPS) + 31, and a start below it must
+    keep its gain through its slot. The stream is checked against the model
+    as it is written, so the case keeps its meaning if the model changes."""
+
+    def __init__(self, samples, lags):
+        self.lags = lags
+        self.starts = []
+        self.events = {}
+        self.wanted = np.zeros(samples, complex)
+        first = 0
+        for number, (shape, bulk, tap, loop_db, seed) in enumerate(FREEZE_STARTS):
+            last = number == len(FREEZE_STARTS) - 1
+            length = samples - first if last else 3 * bulk + 2 * lags + 300
+            rng = np.random.default_rng(seed)
+            leak = np.zeros(guard.TAPS, complex)
+            if shape == "single":
+                leak[tap] = np.exp(2j * np.pi * rng.random())
+            else:
+                leak[:] = profile(rng, shape, guard.TAPS)
+            loop = 10 ** ((loop_db - 20 * np.log10(FIELD_GAIN / 256)) / 20)
+            leak *= loop / np.sqrt(np.sum(np.abs(leak) ** 2))
+            self.wanted[first:first + length] = level(-15, 40.0) * field_ofdm(length, rng)
+            event = dict(words=field_words(bulk), leak=leak)
+            if number:
+                event["reset"] = 1
+            self.events[first] = event
+            name = "%s D_b %d lag %d %+.0f dB seed %d" % (shape, bulk, tap, loop_db, seed)
+            self.starts.append(dict(first=first, bulk=bulk, above=loop_db > 0, u=None, cut=None, name=name))
+            first += length
+        assert first == samples, "%d samples leave no room for the starts" % samples
+        self.now = None
+
+    def __call__(self, n, g, words):
+        # g.out holds the controls of sample n, from the guard of this start
+        if n in (start["first"] for start in self.starts):
+            self.now = next(start for start in self.starts if start["first"] == n)
+            return words
+        start, out = self.now, g.out
+        if start["cut"] is None:
+            if not out.mute and start["u"] is None:
+                start["u"] = n
+            elif start["u"] is not None and (out.mute or out.gain < 0.9 * FIELD_GAIN):
+                start["cut"] = (n - start["u"], "muted" if out.mute else "cut to %d" % out.gain)
+        return words
+
+    def check(self):
+        lines = []
+        for start in self.starts:
+            freeze = 2 * (start["bulk"] + self.lags) + guard.HOLD_EXTRA
+            assert start["u"] is not None, "%s never unmuted" % start["name"]
+            if start["cut"] is None:
+                lines.append("%s: gain kept, FREEZE to u + %d" % (start["name"], freeze - 1))
+                assert not start["above"], "%s not cut" % start["name"]
+            else:
+                at, how = start["cut"]
+                lines.append("%s: %s at u + %d, FREEZE to u + %d" % (start["name"], how, at, freeze - 1))
+                assert start["above"] and at < freeze, "%s %s at u + %d" % (start["name"], how, at)
+        return lines
 
 
 def case_simple(name, out, samples, lags):
@@ -292,11 +398,21 @@ def case_simple(name, out, samples, lags):
         events[2 * samples // 3] = dict(scale=6.0)
         for n in range(1, samples):
             events.setdefault(n, {})["words"] = other if n % 2 else base
+    elif name == "freeze":
+        schedule = FreezeStarts(samples, lags)
+        events, wanted = schedule.events, schedule.wanted
+        words = events[0]["words"]
+        h = events[0]["leak"]
+        bulk = words[0x01]
     else:
         raise ValueError(name)
-    rows, summary = simple_case(out, samples, 0, words, wanted, events, h, bulk, places, schedule, lags)
+    cleared = np.zeros(len(h), complex) if name == "freeze" else None
+    rows, summary = simple_case(out, samples, 0, words, wanted, events, h, bulk, places, schedule, lags,
+                                cleared)
     print(summary)
-    if schedule is not None:
+    if name == "freeze":
+        print("\n".join(schedule.check()))
+    elif schedule is not None:
         assert not schedule.steps and schedule.waiting is None, "ROUNDS writes left: %r" % schedule.steps
         print("block ends (sample, rounds): %s" % schedule.ends)
     return rows

@@ -13,10 +13,10 @@ RTL = os.path.join(ROOT, "rtl", "guard")
 
 # samples per case at scale 1
 CASES = {"sequence": 4000, "resets": 4000, "rounds": 26500, "step": 16000, "burst": 16000,
-         "limits": 4000, "settings": 4000, "startup": 20000}
+         "limits": 4000, "settings": 4000, "startup": 20000, "freeze": 4000}
 
 # The events of these cases need their full length, whatever the scale.
-MIN_SAMPLES = {"sequence": 4000, "resets": 4000, "rounds": 26500}
+MIN_SAMPLES = {"sequence": 4000, "resets": 4000, "rounds": 26500, "freeze": 4000}
 
 # The lengths hold at 24 lags. Above that a block takes TAPS/24 times as
 # many samples, so every case grows with it to keep its estimates and the
@@ -27,7 +27,7 @@ LAGS = 24
 # twelve cycles apart, and spacing 0 draws 8, 9, 11 or 12 for every sample.
 SPACINGS = {9: ("sequence", "resets", "rounds", "settings"),
             12: ("sequence", "resets", "rounds", "settings"),
-            0: ("sequence", "resets", "rounds", "limits")}
+            0: ("sequence", "resets", "rounds", "limits", "freeze")}
 
 # a simulation that runs longer than this has hung
 SIM_TIMEOUT = 900

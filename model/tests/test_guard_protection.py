@@ -11,13 +11,16 @@ import pytest
 from model import guard
 from model import loop as shared
 from model.guard import Guard, cfg_words, db_to_lp
-from test_guard import FULL, GAIN_DB, ISOLATION_DB, TRIP, db_gain, feedback_path, ofdm, shared_case
+from model.signals import profile
+from test_guard import (FULL, GAIN_DB, ISOLATION_DB, TRIP, db_gain, feedback_path, ofdm, shared_case,
+                        start_length)
 
 JOBS = int(os.environ.get("GUARD_TEST_JOBS", "3"))
 
 TARGET = db_gain(GAIN_DB)
 BULK = guard.BULK_MIN                # the shortest loop that the guard accepts
 HOLD = BULK + guard.HOLD_EXTRA
+START = start_length(BULK)          # MUTE and FREEZE
 BLOCK = 24 * (1 << 8) + 24          # samples of one estimate at ROUNDS 8, with the readout pause
 SPAN = guard.TAPS + 1               # physical path, one tap past the canceller window
 
@@ -182,11 +185,11 @@ def converged(percent, seed, dbfs=-25, trip=TRIP):
 def occupancy(percent, seed, samples=307200, trip=TRIP):
     """Lowest and highest gain over 20 ms of a cancelled path, in dB to the target."""
     loop, rng, amplitude, used = converged(percent, seed, trip=trip)
-    wanted = amplitude * ofdm(2 * HOLD + samples, rng, used=used)
-    loop.run(wanted[:2 * HOLD])
+    wanted = amplitude * ofdm(START + samples, rng, used=used)
+    loop.run(wanted[:START])
     low = high = 0.0
     left = None
-    for n, v in enumerate(wanted[2 * HOLD:]):
+    for n, v in enumerate(wanted[START:]):
         loop.step(v)
         db = 20 * np.log10(max(loop.gain[-1], 1) / TARGET)
         low, high = min(low, db), max(high, db)
@@ -199,7 +202,7 @@ def occupancy(percent, seed, samples=307200, trip=TRIP):
 def coupling(percent, seed, loop_gain_db=-2.0):
     """Gain after an uncancelled tap lifts the loop gain to loop_gain_db."""
     loop, rng, amplitude, used = converged(percent, seed)
-    settle = 2 * HOLD + BLOCK + 400
+    settle = START + BLOCK + 400
     wanted = amplitude * ofdm(settle + 3 * BLOCK, rng, used=used)
     loop.run(wanted[:settle])
     before = loop.out.gain
@@ -221,11 +224,11 @@ def rounds(value, seed, dbfs=-25, trip=TRIP):
     words[0x09] |= value << 16
     loop = ProtectedLoop(h, h, words)
     effective = min(max(value, guard.ROUNDS_MIN), 10)
-    samples = 2 * HOLD + 3 * (24 * (1 << effective) + 24 + 48) + 8
+    samples = START + 3 * (24 * (1 << effective) + 24 + 48) + 8
     wanted = wanted_level(dbfs, TARGET) * ofdm(samples, rng)
     for n, v in enumerate(wanted):
         loop.step(v)
-        if n > 2 * HOLD and loop.gain[-1] != TARGET:
+        if n > START and loop.gain[-1] != TARGET:
             return dict(moved=n, db=20 * np.log10(max(loop.gain[-1], 1) / TARGET),
                         cause=loop.guard.cause, samples=samples)
     return dict(moved=None, samples=samples, estimates=loop.guard.iso_valid)
@@ -254,7 +257,7 @@ def cut_sizes(gain, sizes):
     words = cfg_words(bulk=100, target=gain, start=gain, **dict(TRIP, rounds=2))
     g = Guard(words)
     tx = (16384, 0)
-    for n in range(2 * (100 + guard.HOLD_EXTRA) + 200):
+    for n in range(start_length(100) + 200):
         g.step((0, 0), (0, 0), (0, 0), tx, n, words=words)
     assert g.seq == guard.RUN and g.out.gain == gain
 
@@ -307,16 +310,93 @@ def startup(seed):
     trips = np.nonzero(causes & guard.CAUSE_CORR)[0]
     tx = result["tx"]
     return dict(end_db=20 * np.log10(max(result["gain"][-1], 1) / TARGET),
-                muted=int(result["mute"][2 * HOLD:].sum()),
+                muted=int(result["mute"][START:].sum()),
                 peak=float(max(np.max(np.abs(tx.real)), np.max(np.abs(tx.imag)))),
                 trip=int(trips[0]) if len(trips) else None,
                 causes=sorted(set(int(c) for c in causes)))
 
 
+# STARTS WITH CLEARED TAPS
+
+# The stimulus of the field tests: RUN|ADAPT, MU_SHIFT 6, DELTA 2^30, the
+# tested TRIP_CFG, ISO_MARGIN 510, no transmit limit, GAIN_STEP 128, and
+# GAIN_START at the target 10 dB above the isolation. The leak sets the loop
+# gain, over all frequencies, to loop_db. The draws are those of start() in
+# tb/unit/guard/freeze_starts.py.
+FIELD_TRIP = 0x70F8694F             # CUT_MIN 10.54 dB, RISE 5.64 dB
+FIELD_MARGIN = 510
+FIELD_DBFS = -15
+
+
+def field_ofdm(n, rng, fft=1024, used=600, cp=72):
+    """OFDM of unit mean power per symbol, not scaled to the n samples drawn."""
+    sub = np.r_[1:used // 2 + 1, fft - used // 2:fft]
+    symbols = []
+    while sum(len(symbol) for symbol in symbols) < n:
+        bins = np.zeros(fft, complex)
+        bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
+        symbol = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
+        symbols.append(np.r_[symbol[-cp:], symbol])
+    return np.concatenate(symbols)[:n]
+
+
+class Sequenced(Guard):
+    """Guard that notes the path sequence at every decision."""
+
+    def __init__(self, words, taps=guard.TAPS):
+        super().__init__(words, taps)
+        self.phases = []
+
+    def _decide(self, s, m, index):
+        self.phases.append(self.seq)
+        super()._decide(s, m, index)
+
+
+def freeze_start(shape, bulk, tap, loop_db, seed, taps=guard.TAPS):
+    """First cut or mute after the first unmuted sample u of a start from reset."""
+    rng = np.random.default_rng(seed)
+    gain = db_gain(ISOLATION_DB + 10.0)
+    words = [0] * 16
+    words[0x00], words[0x01], words[0x02], words[0x03] = 3, bulk, 6, 1 << 30
+    words[0x04] = words[0x05] = gain
+    words[0x06], words[0x07], words[0x08], words[0x09] = 128, FIELD_MARGIN, 0, FIELD_TRIP
+    g = Sequenced(words, taps)
+    out = g.out
+
+    if shape == "single":
+        h = np.zeros(tap + 1, complex)
+        h[tap] = np.exp(2j * np.pi * rng.random())
+    else:
+        h = profile(rng, shape, 24)
+    h *= 10 ** ((loop_db - 20 * np.log10(gain / 256)) / 20) / np.sqrt(np.sum(np.abs(h) ** 2))
+
+    freeze = 2 * (bulk + taps) + guard.HOLD_EXTRA
+    samples = 3 * bulk + 400 + freeze
+    wanted = wanted_level(FIELD_DBFS, gain) * field_ofdm(samples, rng)
+    history = np.zeros(bulk + len(h) + 1, complex)
+    u = None
+    for n in range(samples):
+        past = history[bulk - 1:bulk - 1 + len(h)]
+        total = np.dot(h, past) + wanted[n]
+        d = complex(sat16(round(total.real)), sat16(round(total.imag)))
+        if out.mute and u is None:
+            tx = 0j
+        elif out.mute or out.gain < 0.9 * gain:
+            # the controls of sample n were decided in step n - 2
+            return dict(cut=n - u, muted=bool(out.mute), phase=g.phases[n - 2], freeze=freeze)
+        else:
+            u = n if u is None else u
+            v = out.gain * d / 256
+            tx = complex(sat16(round(v.real)), sat16(round(v.imag)))
+        history = np.r_[tx, history[:-1]]
+        out = g.step(pair(d), pair(d), pair(past[0]), pair(tx), n)
+    return dict(cut=None, samples=samples - u, freeze=freeze)
+
+
 # TASKS
 
 RUNNERS = dict(protection=protection, occupancy=occupancy, coupling=coupling, rounds=rounds,
-               limit=limit, cut_sizes=cut_sizes, startup=startup)
+               limit=limit, cut_sizes=cut_sizes, startup=startup, freeze_start=freeze_start)
 
 
 def task_of(case):
@@ -406,6 +486,16 @@ def verdict(case, result):
         if result <= gain:
             return None
         return "gain %d raised to %d by a cut of %d" % (gain, result, size)
+    if kind == "freeze_start":
+        loop_db, cut = case[4], result["cut"]
+        if cut is None:
+            return None if loop_db < 0 else "no cut by u + %d, FREEZE ends at u + %d" % (
+                result["samples"] - 1, result["freeze"] - 1)
+        if loop_db < 0:
+            return "%s at u + %d" % ("muted" if result["muted"] else "cut", cut)
+        if result["phase"] != guard.FREEZE:
+            return "cut at u + %d, decided after FREEZE" % cut
+        return None
     if kind == "startup":
         if (result["causes"] == [0] and result["end_db"] >= -1.0 and not result["muted"]
                 and result["peak"] < 32767):
@@ -453,6 +543,11 @@ def cases(kind, *axes, quick=()):
     return params
 
 
+def drawn_cases(kind, draws, quick=()):
+    """Cases of listed draws instead of every combination of axes."""
+    return [param for draw in draws for param in cases(kind, *[(value,) for value in draw], quick=quick)]
+
+
 def all_cases():
     every = []
     for state in STATES:
@@ -463,6 +558,7 @@ def all_cases():
     every += [("limit", lv, s) for lv in LIMIT_LEVELS for s in SEEDS]
     every += [("cut_sizes", g, c) for g in CUT_GAINS for c in CUT_SIZES]
     every += [("startup", s) for s in STARTUP_SEEDS]
+    every += [("freeze_start",) + draw for draw in FREEZE_DRAWS]
     return every
 
 
@@ -542,16 +638,52 @@ def test_startup_reaches_target_without_a_trip(case, outcomes):
     check(case, outcomes)
 
 
+# STARTS WITH CLEARED TAPS
+
+# Every draw here was missed by the guard whose FREEZE lasted D_b + 32 samples
+# and armed on a rise above CUT_MIN less 3/4 octave over a nine-sample snap.
+# Case: shape, D_b, lag of a single tap, loop gain in dB, seed, lags.
+ABOVE_DENSE = [("dense", bulk, 0, 10.0, seed, guard.TAPS) for bulk, seeds in (
+    (41, (14, 21, 74)), (46, (74,)), (60, (18, 72, 98)), (77, (8,)), (92, (3, 4, 74, 82, 88, 93)),
+    (120, (34, 73))) for seed in seeds] + [("dense", 92, 0, 10.0, seed, 26) for seed in (3, 4, 74)]
+ABOVE_LATE = [("single", bulk, lag, 10.0, seed, guard.TAPS) for bulk, lag, seed in (
+    (9, 20, 55), (20, 20, 72), (120, 20, 23), (92, 21, 2), (120, 21, 12), (31, 22, 2), (32, 22, 14),
+    (92, 22, 17), (120, 22, 12), (9, 23, 1), (20, 23, 3), (31, 23, 2), (32, 23, 2), (41, 23, 6),
+    (46, 23, 7), (92, 23, 6), (120, 23, 5))] + [("single", 120, 23, 10.0, 5, 26)]
+BELOW = [("dense", bulk, 0, -10.0, seed, guard.TAPS) for bulk, seed in (
+    (9, 55), (9, 58), (20, 36), (20, 50), (20, 79), (31, 8), (31, 97), (92, 26), (120, 48))]
+BELOW += [("single", bulk, lag, -10.0, seed, guard.TAPS) for bulk, lag, seed in (
+    (9, 0, 10), (9, 23, 82), (14, 5, 65), (20, 12, 50), (31, 20, 89), (32, 0, 97), (32, 23, 89),
+    (46, 0, 101), (46, 23, 131), (92, 12, 57), (120, 23, 48))] + [("dense", 20, 0, -10.0, 36, 26)]
+FREEZE_DRAWS = ABOVE_DENSE + ABOVE_LATE + BELOW
+QUICK |= {("freeze_start",) + draw for draw in FREEZE_DRAWS}
+
+
+@pytest.mark.parametrize("case", drawn_cases("freeze_start", ABOVE_DENSE, quick=QUICK))
+def test_dense_start_above_isolation_with_cleared_taps_is_cut_in_freeze(case, outcomes):
+    check(case, outcomes)
+
+
+@pytest.mark.parametrize("case", drawn_cases("freeze_start", ABOVE_LATE, quick=QUICK))
+def test_start_above_isolation_at_a_late_lag_is_cut_in_freeze(case, outcomes):
+    check(case, outcomes)
+
+
+@pytest.mark.parametrize("case", drawn_cases("freeze_start", BELOW, quick=QUICK))
+def test_start_below_isolation_with_cleared_taps_keeps_its_gain(case, outcomes):
+    check(case, outcomes)
+
+
 # BULK DELAY CLAMP
 
 def bulk_in_effect(words, write=None):
     g = Guard(words)
-    for n in range(2 * HOLD + 8):
+    for n in range(START + 8):
         g.step((0, 0), (0, 0), (0, 0), (0, 0), n)
     if write is not None:
         changed = list(words)
         changed[0x01] = write
-        for n in range(2 * HOLD + 8, 2 * HOLD + 24):
+        for n in range(START + 8, START + 24):
             g.step((0, 0), (0, 0), (0, 0), (0, 0), n, words=changed)
     return g.out.bulk_delay
 
@@ -621,6 +753,11 @@ def describe(case, result):
         return "1024-sample power %+.1f to %+.1f dB from the limit" % (result["low"], result["high"])
     if kind == "cut_sizes":
         return "gain %d cut to %d by a cut of %d" % (case[1], result, case[2])
+    if kind == "freeze_start":
+        if result["cut"] is None:
+            return "gain kept to u + %d" % (result["samples"] - 1)
+        return "%s at u + %d, FREEZE ends at u + %d" % (
+            "muted" if result["muted"] else "cut", result["cut"], result["freeze"] - 1)
     return "gain ends %+.1f dB from the target, causes %s" % (result["end_db"], result["causes"])
 
 

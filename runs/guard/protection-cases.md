@@ -353,6 +353,39 @@ No case that passed before misses now. The 22 FREEZE onsets and the 22
 high-start onsets that still miss are taps late in the window and draws
 whose rise stays below the threshold (`runs/guard/freeze-threshold.rst`).
 
+### FREEZE test by bulk delay
+
+The guard model of d5a7b6a holds FREEZE for 2 (D_b + TAPS) + 32 samples,
+averages its reference over the samples sent before any echo can return and
+arms from the first echo on, with a threshold that falls as the bulk delay
+grows (guard document, Fast trip). At the D_b of 9 of these cases the
+threshold is max(RISE, CUT_MIN) on the 8-sample meter, above the CUT_MIN
+less three quarters of an octave of 87eb1ff, so that no start 10 dB below
+the isolation behind D_b 20 or more is cut. `make guard-protection-lists`
+rewrote both lists on it, with the 58 new starts with cleared taps
+(`freeze_start`, 19 dense and 18 late-lag starts above the isolation and 21
+starts below it, each a draw that the model of 649414f decided wrongly).
+
+| Cases | Run | 87eb1ff | d5a7b6a |
+|---|---|---|---|
+| Onset in FREEZE, taps and step | 216 | 194 | 185 |
+| Onset at a high start gain, taps and step | 216 | 194 | 183 |
+| Start-up in the shared loop | 10 | 8 | 9 |
+| Starts with cleared taps | 58 | - | 57 |
+| Every other group | 688 | 272 | 272 |
+| All | 1,188 | 668 | 706 |
+
+The run used four processes beside place and route. 30 onsets in FREEZE and
+at the high start gain that were cut before clipping now clip first, 27 of
+them at -15 dBFS and 3 at -25 dBFS, by one to five samples before a cut at
+s + 14 to s + 65 (`protection freeze 0 -15 2`, cut at s + 17, 3 samples
+clipped from s + 14). Ten late-lag onsets (taps 23 and 24) that missed before are now cut
+in time, since FREEZE holds their whole first pass. Start-up seeds 6 and 9
+now reach the target and seed 7 takes a correlation trip in RUN (its
+adaptation starts 57 samples later). The one start with cleared taps that
+misses is a dense start 10 dB below the isolation behind D_b 9, cut at
+u + 37 (seed 58).
+
 ### Misses of the field guard
 
 - With cleared taps in RUN no onset is cut (0 of 216). y is zero, and the

@@ -155,9 +155,11 @@ After a path reset, a slip, a rejoin after clock loss or a bulk-delay change, th
 path transmits zeros (muted) and freezes adaptation (a = 0) for D_b + 32 samples,
 so that every reference sample in the ring and in the correlation window was
 sent after the event. It then unmutes at its start gain and keeps adaptation
-frozen for another D_b + 32 samples, until the window holds only samples sent at
-that gain. The guard sees a path reset with sample 0, so the hold starts at
-sample 2 and the first unmuted sample is D_b + 34. A bulk-delay change and a
+frozen for another 2 (D_b + TAPS) + 32 samples. By then the window holds only
+samples sent at that gain, and the guard has seen the whole first pass of a
+leak at every lag (see the guard document). The guard sees a path reset with
+sample 0, so the hold starts at sample 2 and the first unmuted sample is
+D_b + 34. A bulk-delay change and a
 path reset also clear w, eta and e.
 A slip that relocks on the same tick phase keeps w.
 

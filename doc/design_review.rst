@@ -581,16 +581,19 @@ this table.
        because the snap leaves the slow meter 1.55 dB low, and a tap at 21
        or later can never be cut before FREEZE ends.
      - high
-     - FREEZE arms above max(RISE, CUT_MIN - 192), 8.28 dB at the tested
-       word (87eb1ff). A tap late in the window and 11 to 19 of 500
-       dense-profile draws stay uncut in FREEZE, and 7 to 16 of 500 OFDM
-       starts 10 dB below the isolation are cut. A longer snap and a loop
-       test, run on the model, also miss dense draws. Listed in the known
-       issues.
-     - ``make sim-field-freeze`` (``guard_freeze``, path 3 a listed miss),
+     - FREEZE lasts 2 (D_b + TAPS) + 32 samples, averages its reference
+       before the first echo can return, arms from it on and lowers its
+       threshold as D_b grows (d5a7b6a). On the model every start 10 dB
+       above the isolation is cut in FREEZE, from D_b 64 on before its
+       second pass, and no OFDM start 10 dB below is cut from D_b 20 on (6
+       of 1,500 at D_b 9). Below D_b 32 many starts are cut only by the
+       second pass and 30 onsets at D_b 9 clip one to five samples first.
+       Listed in the known issues.
+     - ``make sim-field-freeze`` (``guard_freeze`` and
+       ``guard_freeze_below``), unit case ``freeze``,
        ``tb/unit/guard/freeze_starts.py`` (``--rates 500``) and
-       ``model/tests/test_guard_protection.py`` onsets in FREEZE (listed
-       misses).
+       ``model/tests/test_guard_protection.py`` starts with cleared taps
+       and onsets in FREEZE (some listed misses).
    * - 62
      - Field review: the isolation estimate correlates tx with the canceller's
        own regressors, so a reflector at lag 24 or -1 with a loop gain of
@@ -781,3 +784,19 @@ this table.
        minutes compared, and the field sign-off ran on the fixed flow.
      - ``make flow-test`` (``test_nextpnr_python_hash_is_fixed``), ``make
        field-full`` (``runs/flow/field-signoff.rst``).
+   * - 84
+     - The FREEZE threshold of CUT_MIN less 192 cut OFDM starts 10 dB below
+       the isolation on their envelope alone (about 16.6 dB, cause 2), and
+       still missed dense and late-lag starts 10 dB above it.
+     - high
+     - As row 61 (d5a7b6a).
+     - ``make sim-field-freeze`` (``guard_freeze_below``), the starts with
+       cleared taps of ``model/tests/test_guard_protection.py``.
+   * - 85
+     - The guard alone at 26 lags missed 164 MHz on seed 3 (156.30 MHz), and
+       at 24 lags on seed 1 (162.89 MHz), on the route from the scale shift
+       register to the shifter of the echo estimate.
+     - medium
+     - The shifter pair reads its own copy of the shift, loaded in cycle 2
+       (9e19f19): 166.61 to 176.83 MHz on seeds 1 to 3 at both lag counts.
+     - ``make guard-ooc`` (``runs/guard/ooc-26-timing.rst``).

@@ -108,7 +108,7 @@ The sequence of the design document is kept as three states.
 State    mute   adapt  Left when
 =======  =====  =====  ====================================================
 MUTE     1      0      D_b + 32 samples have passed, gain set to GAIN_START
-FREEZE   0      0      another D_b + 32 samples have passed
+FREEZE   0      0      another 2 (D_b + TAPS) + 32 samples have passed
 RUN      0      ADAPT  an event, a trip to mute or the host mute
 =======  =====  =====  ====================================================
 
@@ -332,49 +332,53 @@ growing. With the tested words (CUT_MIN 10.54 dB, ISO_MARGIN 6.0 dB) the
 smallest cut is 16.5 dB and the loop gain after it -6.5 dB.
 
 In FREEZE the taps may have just been cleared, so y carries nothing and no
-look can be coherent. There the trip works on the rise alone:
+look can be coherent. There the trip works on the rise alone, and it must tell
+the first pass of the leak from the envelope of the wanted signal. Nothing
+that FREEZE sends can return before sample u + D_b, u being the first
+unmuted sample, so the samples before it carry the wanted signal alone:
 
-- the slow meter is set to the fast one in the tenth decision of FREEZE,
-  when nine transmitted samples have entered the fast meter and before their
-  echo can return (T >= 9);
-- from the next decision on, a rise above max(RISE, CUT_MIN - 192), that is
-  CUT_MIN less three quarters of an octave, arms the looks, and the first look
-  fires without the correlation test.
+- the slow meter is set to the fast one in the tenth decision of FREEZE, when
+  nine samples have been sent, then averages over 32 samples (leak shift 5)
+  up to sample u + D_b - 1 and holds from there to the end of FREEZE;
+- behind a bulk delay of 32 or more, the fast meter averages over 32 samples
+  instead of 8 from sample u + D_b on (pts += pt/4 - pts/32, which keeps its
+  scale);
+- the looks arm from the first decision whose meters hold sample u + D_b,
+  and the first look fires without the correlation test.
 
-The higher threshold is needed because the snap holds only nine samples of
-the wanted signal. With RISE alone the shared closed loop cut a stable start
-in FREEZE on a 6 dB swing of its OFDM envelope. The first pass of a +10 dB
-loop lifts the fast meter towards 11 times its level, but never above 10.41
-dB, which is below CUT_MIN at the tested word (10.54 dB). CUT_MIN - 192 (8.28
-dB there) is passed after about eight samples of that pass.
+FREEZE lasts 2 (D_b + TAPS) + 32 samples, so it holds the whole first pass
+of every lag, which lasts D_b samples, and the first 34 samples of the
+second pass of the last lag. The reference holds at most D_b samples and the
+first pass lasts D_b samples, so the threshold falls as the bulk delay grows:
 
-``tb/unit/guard/freeze_starts.py`` starts the model with cleared taps at
--15 dBFS output and the tested word. With this threshold every start with one
-tap at +10 or +13 dB (white and OFDM, D_b 9 to 287) is cut in FREEZE. No
-threshold separates every OFDM start above the isolation from every one below
-it, because the rise compares an 8-sample meter with a snap of nine samples
-of the OFDM envelope, over at most 32 samples of the first pass. Over 500
-draws per case, 11 to 19 dense-profile starts at +10 dB stay below 8.28 dB,
-and 7 to 16 OFDM starts 10 dB below the isolation pass it and are cut in
-FREEZE. No white start 10 dB below the isolation is cut. CUT_MIN alone missed
-more starts above the isolation and RISE alone cut more below it
-(``runs/guard/freeze-threshold.rst``). Two cases stay outside the threshold:
+==========  =========================  ==========  ========================
+D_b         Threshold                  Tested      Fast meter from u + D_b
+==========  =========================  ==========  ========================
+9 to 31     max(RISE, CUT_MIN)         10.54 dB    8 samples
+32 to 63    max(RISE, CUT_MIN - 256)   7.53 dB     32 samples
+64 to 480   RISE                       5.65 dB     32 samples
+==========  =========================  ==========  ========================
 
-- the first pass of a tap late in the window arrives within the last few
-  samples of FREEZE, which ends D_b + 32 samples after the unmute, so it
-  cannot be cut before FREEZE ends (design review, row 61);
-- on some draws of the dense profile the first pass lifts the OFDM output by
-  less than its loop gain of +10 dB within FREEZE, because the profile's gain
-  over the occupied band lies 0.5 to 3.9 dB below its gain over all
-  frequencies, to which it is scaled. On the model at D_b 92 the
-  two draws that were missed rose by 6.4 and 7.4 dB on average over the part
-  of the first pass inside FREEZE, against a snap within 0.5 dB of the
-  wanted level, and their largest rise was 7.9 and 8.2 dB. Such a path
-  clips from the second pass on until the next isolation estimate
-  (``guard_freeze`` of the top-level testbench, path 3).
+A +10 dB loop whose gain over the occupied OFDM band lies 3.9 dB below its
+gain over all frequencies lifts the transmit power of its first pass by 7.05
+dB on average, and a start 10 dB below the isolation lifts it by 0.41 dB.
+``tb/unit/guard/freeze_starts.py --rates 500`` starts the model 500 times per
+line with cleared taps at -15 dBFS (OFDM with one tap at lag 0 or 23 or the
+dense profile, and white with one tap), behind D_b 9 to 287:
 
-A white start 10 dB below the isolation keeps its gain, and so do all but 1.4
-to 3.2% of OFDM starts there.
+- every start 10 and 13 dB above the isolation is cut in FREEZE;
+- from D_b 64 on every start at +10 dB is cut before its second pass. From
+  32 to 63 so are all but 14 to 93 of the 500 dense-profile starts and 2 of
+  the one-tap starts at D_b 32;
+- from D_b 20 on no start 10 dB below the isolation is cut. At D_b 9, 6 of
+  the 1,500 OFDM starts are, since the reference holds nine samples there.
+
+Behind a bulk delay below 32 the first pass lasts fewer samples than the
+32-sample meters need, so the fast meter keeps its 8 samples and the
+threshold stays at CUT_MIN. Many starts there are cut only by the second
+pass, which lifts a +10 dB loop by at least 13 dB (at D_b 9, 457 of the 500
+dense-profile starts), and at -15 dBFS they send a few samples at a rail
+first (``runs/guard/freeze-threshold.rst``).
 
 Saturated transmit samples cut by 6 dB plus the margin when SAT_COUNT of the
 last eight samples hit a rail. The transmit limit compares the 1024-sample
@@ -488,7 +492,8 @@ Slot   Multiplier A      Multiplier B      q in cycle  q
 =====  ================  ================  ==========  =====================
 
 The slot is the cycle in which the operands are selected. yr and yi are
-scaled in cycle 3 by one shifter pair. pt is formed three times so that the
+scaled in cycle 3 by one shifter pair, whose select is a copy of the shift
+loaded in cycle 2. pt is formed three times so that the
 window ring and P find it on q in the cycle they expect, which costs no
 logic beyond the phases of the select. x_k for lag zero is x(n) itself, which
 slots 8 and 9 take from xr and xi. In the TAPS samples of the second readout
@@ -505,6 +510,11 @@ one operand that is already in a register:
 - ptl adds pt in cycle 6 and pyl adds py in cycle 10, each less its own
   value >> 10. The leaks are formed ahead, pts and ptl in cycle 4 and pyl in
   cycle 8, so each update is one adder.
+- In FREEZE the meters change mode with the sample (see Fast trip). Up to
+  sample u + D_b - 1 ptl adds pt << 5 less ptl >> 5, and from u + D_b on ptl
+  holds while pts adds pt >> 2 less pts >> 5. Both modes are taken in cycle 3
+  from the count that the decision before wrote, so a leak select and an
+  operand select sit in front of each adder.
 - The snap writes pts << 7 into ptl at the end of cycle 11, after the
   decision that ordered it. The log unit has taken ptl in cycle 8, before the
   snap, so the next decision uses L(pts << 7) in place of L(ptl) when the
@@ -589,7 +599,8 @@ Cycle  Operations
 2      second copy of GAIN_START and ADAPT, SHARE'
 3      path sequence: count, state, events, bulk-delay compare; ramp cap
        min(TARGET, cap); transmit-limit hold-off count and its snap
-       compare; the FREEZE flag (FREEZE past its snap)
+       compare; the FREEZE flag (meters past sample u + D_b), the
+       bulk-delay band and the meter modes of this sample
 4      rise = L(pts << 7) - L(ptl), X_t = L(ptl) - 8192 + TX_LIMIT,
        ramp direction, the arming threshold, the FREEZE snap
 5      arm (rise above the threshold), max(rise, CUT_MIN), RHO - L(t),
@@ -636,9 +647,9 @@ the enables of the cause that was taken. An isolation cut leaves the looks and
 the hold-off count as they were, and a cut by the correlation trip leaves the
 hold-off count.
 
-The hold count of MUTE and FREEZE runs up from zero to D_b + 31, which is kept
-beside D_b, so the path sequence in cycle 3 holds no adder behind its event
-tests. The bulk-delay compare uses a register that holds the pending value,
+The hold count runs up from zero to D_b + 31 in MUTE and to 2 (D_b + TAPS)
++ 31 in FREEZE. Both ends are kept beside D_b, so the path sequence in cycle
+3 holds no adder behind its event tests. The bulk-delay compare uses a register that holds the pending value,
 or D_b when none is pending.
 
 The restart order leaves the decision at the end of cycle 10. The estimate
@@ -716,7 +727,7 @@ loop, excesses, words   20     signed 1/256-octave values
 gain_acc                24     Q8.16
 gain cap                16     Q8.8
 round                   10     clamped to 1023 by the block end
-count                   9
+count                   11     2 (480 + TAPS) + 31 at most, in FREEZE
 transmit-limit wait     11     1,056 at most
 looks                   4
 ======================  =====  ==============================================
@@ -870,6 +881,14 @@ ended at the scale shifter of y, which its shift register reaches through
 in front of the mantissa in cycle 9, and seeds 1 and 3 ended there (156.45
 and 154.39 MHz, 170.56 MHz on seed 2).
 
+Once the estimate covered TAPS lags, the same shifter path set the worst
+path of seed 3 at 26 lags (156.30 MHz) and of seed 1 at 24 lags (162.89 MHz),
+with 2.34 and 1.57 ns of routing from the shift register, which also feeds
+the share sum. The shifter pair now reads a copy of the shift loaded in
+cycle 2, and the guard then reaches 166.25 to 177.65 MHz on seeds 1 to 3
+at both lag counts, and 166.61 to 176.83 MHz with the FREEZE test of
+9e19f19 (``runs/guard/ooc-26-timing.rst``).
+
 Verification
 ------------
 
@@ -896,6 +915,10 @@ settings   4,000     the limits stream with two sets of trip, margin and
                      ramp settings taken in turn at every sample
 startup    20,000    shared closed loop from zero taps, ramp towards I + 10,
                      loop of nine samples
+freeze     4,000     seven starts with cleared taps from a path reset, four
+                     10 dB above the isolation (D_b 92, 20, 41 and 9) that
+                     FREEZE cuts and three 10 dB below (D_b 31, 46 and 120)
+                     that keep their gain
 =========  ========  =======================================================
 
 The clamp of ROUNDS to 8 means that the sequence, resets, limits and

@@ -198,3 +198,79 @@ tests above (CUT_MIN less 192, the longer snap, the loop test) cuts every
 start 10 dB above the isolation before its second pass. FREEZE holds at most
 32 samples of the first pass, which lasts D_b samples, so a test that
 separates the two over every OFDM draw will have to look at more of it.
+
+A longer FREEZE with a reference before the echo
+------------------------------------------------
+
+The sections above ran ``freeze_starts.py`` of 4f8b3bd and 1bf8b6d, whose
+``--slack`` option set FREEZE_SLACK. Since 9e19f19 a case holds the FREEZE
+test off or leaves it as the model has it, ``--rates`` also counts the
+starts that pass a threshold in time to cut before the second pass of the
+first tap, and the default run counts those cuts.
+
+Cause. Both the misses and the false cuts came from the same comparison: an
+8-sample meter against a snap of nine samples, over at most 32 samples of a
+first pass that lasts D_b samples. Nothing FREEZE sends can return before
+u + D_b, so every sample before it is the wanted signal alone, and a longer
+FREEZE can hold the whole first pass. A float prototype outside the
+repository (not kept) showed that a reference averaged up to u + D_b and a
+32-sample fast meter from there separate the two from D_b of about 32 on,
+that they overlap below, and that a tap at lag 23 had too few samples in a
+FREEZE of D_b + 32.
+
+Change (9e19f19 and d5a7b6a). FREEZE lasts 2 (D_b + TAPS) + 32 samples. The
+slow meter is snapped in the tenth decision as before, then averages over 32
+samples up to u + D_b - 1 and holds. From u + D_b on the fast meter averages
+32 samples when D_b is 32 or more, and the looks arm from the first decision
+whose meters hold u + D_b. The threshold is max(RISE, CUT_MIN) below D_b 32,
+max(RISE, CUT_MIN - 256) from 32 to 63 and RISE from 64 on.
+
+``python3 tb/unit/guard/freeze_starts.py --rates 500 --thresholds 5.65 7.53
+10.54 --jobs 4`` on the model of d5a7b6a, read at each line's own threshold
+(10.54 dB below D_b 32, 7.53 dB from 32 to 63, 5.65 dB from 64), with the
+number that passes it in time to cut before the second pass in brackets:
+
+=========  =================  ============  ===========  ===========  ===========
+Loop       Starts             D_b 9         D_b 20       D_b 32       D_b 64
+=========  =================  ============  ===========  ===========  ===========
++10 dB     OFDM dense         500 (43)      500 (274)    500 (407)    500 (500)
++10 dB     OFDM one tap, 0    500 (211)     500 (461)    500 (498)    500 (500)
++10 dB     OFDM one tap, 23   500 (478)     500 (488)    500 (500)    500 (500)
++10 dB     white one tap, 0   500 (170)     500 (462)    500 (500)    500 (500)
+-10 dB     OFDM dense         1             0            0            0
+-10 dB     OFDM one tap, 0    3             0            0            0
+-10 dB     OFDM one tap, 23   2             0            0            0
+-10 dB     white one tap, 0   0             0            0            0
+=========  =================  ============  ===========  ===========  ===========
+
+At D_b 31, 46, 63, 92, 120 and 287 every +10 and +13 dB start passes, none
+at -10 dB does, and from D_b 64 on every +10 dB start passes in time to cut
+before its second pass. Dense starts at D_b 46 and 63 pass in time on 477
+and 486 of 500 draws. Starts 3 dB below the isolation, which the margin of
+6 dB asks to cut anyway, pass on up to 165 of 500 draws at D_b 9 and on 20
+or fewer from D_b 32 on.
+
+Two variants below D_b 32 were run on the same model (300 draws per line,
+D_b 9 to 31) and with ``-k onset_in_freeze`` of the protection tests:
+
+==============================  =====================  =================
+Below D_b 32                    -10 dB starts cut      Onsets that clip
+                                at D_b 9, of 300
+==============================  =====================  =================
+32-sample meter, CUT_MIN        0                      114
+8-sample meter, CUT_MIN         1 to 3                 40
+8-sample meter, CUT_MIN - 192   16 to 19               13
+==============================  =====================  =================
+
+The second is in the RTL. None of them cuts every start above the isolation
+before its second pass at D_b 9, where the first pass lasts nine samples.
+
+The RTL follows the model bit for bit (``make guard-sim`` and
+``guard-sim-field`` with the new unit case ``freeze``), and the top-level
+``guard_freeze`` now passes on all four paths, path 3 (seed 74, dense, D_b
+92) cut at u + 156 against a second pass from u + 184. ``guard_freeze_below``
+keeps four starts 10 dB below the isolation at their gain, which the guard of
+649414f cut (``runs/tb/guard-protection.rst``).
+
+Not run: the RTL on more draws than these two cases and the unit case, and
+starts with an external delay beyond the bulk delay.

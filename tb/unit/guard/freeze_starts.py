@@ -140,7 +140,7 @@ def rates(draws, thresholds, jobs):
     for loop_db in (13.0, 10.0, -3.0, -10.0):
         for signal, shape, tap in (("ofdm", "dense", 0), ("ofdm", "single", 0), ("ofdm", "single", 23),
                                    ("white", "single", 0)):
-            for bulk in (9, 20, 31, 32, 46, 92, 287):
+            for bulk in (9, 20, 31, 32, 46, 63, 64, 92, 120, 287):
                 cases += [(True, signal, shape, bulk, tap, loop_db, s)
                           for s in range(1, draws + 1)]
     with multiprocessing.Pool(jobs) as pool:

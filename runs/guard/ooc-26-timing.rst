@@ -1,0 +1,109 @@
+Guard out of context at 26 lags
+===============================
+
+Once the isolation estimate covered TAPS lags, the guard alone at 26 lags
+missed 164 MHz on seed 3. We ran the unchanged tree at 649414f on both lag
+counts and seeds 1 to 3, side by side, with::
+
+    make guard-ooc GUARD_TAPS=<24|26> GUARD_SEED=<n> BUILD=<folder>
+
+Two of the six runs failed, and both ended on the same path, from the
+register of the scale shift through the shifter and saturation of the
+estimate into yr and yi, which are loaded in cycle 3::
+
+    26 lags, seed 3
+    Info:   clk-to-q  0.40  0.40 Source shift_TRELLIS_FF_Q_2.Q
+    Info:    routing  2.34  2.74 Net shift[0] (55,27) -> (71,47)
+    Info:      setup  0.00  6.40 Source yi_TRELLIS_FF_Q_6.DI
+    Info: 1.48 ns logic, 4.92 ns routing
+    ERROR: Max frequency for clock 'clk': 156.30 MHz (FAIL at 164.02 MHz)
+
+    24 lags, seed 1
+    Info:   clk-to-q  0.40  0.40 Source shift_TRELLIS_FF_Q_2.Q
+    Info:    routing  1.57  1.96 Net shift[0] (47,36) -> (52,52)
+    Info: 1.48 ns logic, 4.66 ns routing
+    ERROR: Max frequency for clock 'clk': 162.89 MHz (FAIL at 164.02 MHz)
+
+Cause and fix
+-------------
+
+The shifter and its saturation are six LUT levels, which fit the cycle when
+the select is local. The shift register is loaded in cycle 1 from the search
+on GAIN_TARGET and is also read by the share sum in cycle 2, so the placer
+keeps it between those and the shifter pair, and its first net took 2.34
+and 1.57 ns of the 6.10 ns period. The lag count changes only the estimate, and so moves
+the placement without touching this path.
+
+The shifter pair now takes its select from a 3-bit copy of the shift
+(y_shift), loaded in cycle 2. Its only loads are the two shifters, and the
+path into it is a plain register hop with a whole cycle. shift and est_re are
+both loaded in cycle 1, so the copy equals shift in cycle 3, and y is scaled
+in the same cycle from the same operands as before. This holds whenever the
+strobes are at least two cycles apart, which the guard's schedule of eight
+or more already asks. shift still follows GAIN_TARGET and still feeds the
+share sum. The change adds three flip-flops (2,686 to 2,689), and synthesis
+gives 2,400 LUT4 at 26 lags (2,414 before) and 2,403 at 24 lags (2,404).
+
+Results
+-------
+
+The same command on 649414f and on the change, all six runs of each side by
+side. Every run of the change meets 164 MHz, so the first attempt was the
+only one.
+
+====  ====  ================  ===============
+Lags  Seed  649414f (MHz)     Change (MHz)
+====  ====  ================  ===============
+24    1     162.89 (fail)     174.49
+24    2     166.47            166.25
+24    3     165.98            173.04
+26    1     170.47            177.65
+26    2     168.98            171.20
+26    3     156.30 (fail)     171.82
+====  ====  ================  ===============
+
+With the change, five runs end in the logarithm unit (window, msb or
+nibble flags into its result or msb register, 1.48 to 2.10 ns logic) and
+seed 2 at 24 lags ends in the carry chain behind a_count, from a window ring
+sum (1.65 ns logic, 4.36 ns routing). That run has the least margin, at
+166.25 MHz::
+
+    26 lags, seed 3
+    Info:   clk-to-q  0.40  0.40 Source log_unit.window_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  5.82 Source log_unit.result_TRELLIS_FF_Q_13.DI
+    Info: 2.04 ns logic, 3.78 ns routing
+    Info: Max frequency for clock 'clk': 171.82 MHz (PASS at 164.02 MHz)
+
+``make guard-sim`` passes every case at 24 lags and every spacing, with its
+self-tests and planted faults caught, and ``make guard-sim-field`` passes
+the 26-lag cases at spacings 8 and mixed. ``make lint`` passes.
+
+With the FREEZE test
+--------------------
+
+The same six runs on the guard of 9e19f19, which carries this change and the
+FREEZE test of the guard document (longer FREEZE, 11-bit hold count, meter
+modes and a threshold by bulk delay), all met 164 MHz:
+
+====  ====  ===============
+Lags  Seed  9e19f19 (MHz)
+====  ====  ===============
+24    1     176.83
+24    2     170.71
+24    3     166.61
+26    1     167.59
+26    2     167.08
+26    3     168.89
+====  ====  ===============
+
+Not run
+-------
+
+- The whole-design place and route of the field image with the change is
+  recorded with the field sign-off, not here.
+- Hold is not reported by these out-of-context runs.
+- Strobes closer than eight cycles apart are outside the guard's schedule
+  and were not simulated. A strobe one cycle after another would scale y
+  with the earlier shift, which the old RTL did not.
+- ``make guard-model`` and the protection tests were not run, since the model
+  did not change.

@@ -83,18 +83,22 @@ With the FREEZE test
 
 The same six runs on the guard of 9e19f19, which carries this change and the
 FREEZE test of the guard document (longer FREEZE, 11-bit hold count, meter
-modes and a threshold by bulk delay), all met 164 MHz:
+modes and a threshold by bulk delay), all met 164 MHz, and so did the three
+at 24 lags on d5a7b6a:
 
-====  ====  ===============
-Lags  Seed  9e19f19 (MHz)
-====  ====  ===============
-24    1     176.83
-24    2     170.71
-24    3     166.61
+====  ====  ===============  ===============
+Lags  Seed  9e19f19 (MHz)    d5a7b6a (MHz)
+====  ====  ===============  ===============
+24    1     176.83           166.22
+24    2     170.71           168.49
+24    3     166.61           175.01
 26    1     167.59
 26    2     167.08
 26    3     168.89
-====  ====  ===============
+====  ====  ===============  ===============
+
+d5a7b6a keeps the 8-sample fast meter below D_b 32. Its 26-lag figures come
+from the field sign-off run (``runs/flow/field-signoff.rst``).
 
 Not run
 -------

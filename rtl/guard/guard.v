@@ -385,8 +385,8 @@ module guard #(
             // echo can return and then holds it, and behind a bulk delay of
             // 32 or more slows the fast one to 32
             if (ph[4]) begin
-                leak_ts <= meter_slow ? pts - {5'd0, pts[26:5]} : pts - {3'd0, pts[26:3]};
-                leak_tl <= meter_before ? ptl - {5'd0, ptl[33:5]} : ptl - {10'd0, ptl[33:10]};
+                leak_ts <= pts - (meter_slow ? {5'd0, pts[26:5]} : {3'd0, pts[26:3]});
+                leak_tl <= ptl - (meter_before ? {5'd0, ptl[33:5]} : {10'd0, ptl[33:10]});
             end
             if (ph[6]) begin
                 pts <= leak_ts + (meter_slow ? {5'd0, q[23:2]} : {3'd0, q[23:0]});
@@ -673,8 +673,9 @@ module guard #(
         end else if (ph[3]) begin
             p_running    <= st_seq == RUN;
             // the meters of this decision hold sample D_b of FREEZE, the first
-            // that an echo can reach
-            p_freeze     <= st_seq == FREEZE && st_count > {2'd0, st_bulk} + 11'd1;
+            // that an echo can reach, when those of the decision before held
+            // the sample before it
+            p_freeze     <= st_seq == FREEZE && meter_echo;
             p_short      <= st_bulk[8:5] == 4'd0;
             p_long       <= st_bulk[8:6] != 3'd0;
             p_tx_snap    <= st_tx_wait == 11'd1025;

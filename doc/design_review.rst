@@ -800,3 +800,15 @@ this table.
      - The shifter pair reads its own copy of the shift, loaded in cycle 2
        (9e19f19): 166.61 to 176.83 MHz on seeds 1 to 3 at both lag counts.
      - ``make guard-ooc`` (``runs/guard/ooc-26-timing.rst``).
+   * - 86
+     - The FREEZE test brought the field image to 89% of the logic cells,
+       where the static placer's strict legalisation stalled on ten of
+       eleven seeds of d5a7b6a, and the guard alone at 26 lags missed 164
+       MHz on seed 1 of 44b922e (163.61 MHz).
+     - high
+     - The meter modes share one adder each (44b922e, 74,561 logic cells),
+       and seeds 2, 4, 6 and 7 of it leave legalisation; seed 7 passes every
+       check. The committed seed 5 still stalls. The snap compare of the
+       guard is kept as a patch with its figures. Listed in the known
+       issues.
+     - ``make field-full`` (``runs/flow/field-freeze.rst``).

@@ -100,8 +100,34 @@ Lags  Seed  9e19f19 (MHz)    d5a7b6a (MHz)
 d5a7b6a keeps the 8-sample fast meter below D_b 32. Its 26-lag figures come
 from the field sign-off run (``runs/flow/field-signoff.rst``).
 
+The hold count at 44b922e
+-------------------------
+
+``make field-full`` on a clean clone of 44b922e, whose guard selects the
+meter operands in front of one adder each, ran the guard alone at 26 lags
+on seeds 1 to 3: 163.61 MHz (fail), 167.03 and 172.24 MHz. Seed 1 ends in
+the path sequence of cycle 4, from the event tests through the 11-bit hold
+count into the FREEZE snap, whose a_count == 10 compare follows the
+incrementer::
+
+    Info:   clk-to-q  0.40  0.40 Source p_first_TRELLIS_FF_DI.Q
+    Info:    routing  0.66  5.18 Net a_count[6] (54,20) -> (53,20)
+    Info: 1.65 ns logic, 4.46 ns routing
+    ERROR: Max frequency for clock 'clk': 163.61 MHz (FAIL at 164.02 MHz)
+
+FREEZE lasts more than ten decisions, so its tenth decision is the one in
+which FREEZE goes on with a count of nine. ``runs/guard/snap-count.patch``
+(on 44b922e) registers that compare in cycle 3 beside count_done and takes
+the snap from it. ``make guard-sim`` with sequence, resets, startup, step and
+freeze passes at every spacing with it, and the guard alone at 26 lags
+reaches 164.93, 172.21 and 179.18 MHz on seeds 1 to 3. The patch changes the
+netlist of the field image, which was then in place and route, so it is not
+in the RTL.
+
 Not run
 -------
+
+- The guard alone at 24 lags on 44b922e and with the patch.
 
 - The whole-design place and route of the field image with the change is
   recorded with the field sign-off, not here.

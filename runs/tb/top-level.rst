@@ -372,3 +372,13 @@ route and the field seed list, passed the same 29 targets with
 sim-field-freeze listed, in 1,412 s with an empty HOME and only the system
 PATH, beside ``make field-upgrade``. mutants took 1,407 s, ctl-sim 712 s and
 upgrade-test 483 s.
+
+CI on a clean clone of 87b740c, the first with the FREEZE test by bulk
+delay, passed 29 targets and failed mutants: its row 3 was not applied,
+because the fast-meter update of the guard it plants on had taken the
+operand of its FREEZE mode. f886981 moves the row onto the new line, and
+``scripts/mutants/run.py --only 3`` then plants it and guard-sim catches it.
+CI on a clean clone of 44b922e passed all 30 targets, sim-field-freeze with
+``guard_freeze`` and ``guard_freeze_below`` among them, in 1,927 s with an
+empty HOME and only the system PATH, beside four field place-and-route
+seeds. mutants took 1,921 s, ctl-sim 981 s and upgrade-test 629 s.

@@ -173,8 +173,8 @@ reports: pnr
 # With the hash seed fixed, seeds 5, 1, 4 and 10 close the field image at
 # 7086510. Seed 2 stays in strict legalisation, seeds 3 and 6 miss clk_cxl,
 # and seeds 7, 8 and 9 were stopped in router1, so they are left out.
-FLOW_FIELD_SEED  ?= 5
-FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 1 4 10
+FLOW_FIELD_SEED  ?= 7
+FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 2 6 4
 FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit
 
 $(FLOW_FIELD)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)

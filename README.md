@@ -70,26 +70,36 @@ of CAP_DATA or FLASH_BUF_DATA moves its pointer, writes to the read-only
 registers of the flash and capture blocks set ACCESS_STATUS[2], ISO_MARGIN,
 TX_LIMIT and ALIGN_CFG keep only their fields, a receive clock loss triggers a
 capture armed with EXT_EN, a FORCE that meets a strobe keeps its sample, the
-isolation estimate covers the 26 lags of the field canceller, and FREEZE arms
-on a rise above CUT_MIN less three quarters of an octave, which still leaves
-some dense-profile starts uncut (known issue 8). Each has a test in
+isolation estimate covers the 26 lags of the field canceller, and FREEZE
+armed on a rise above CUT_MIN less three quarters of an octave. Each has a
+test in
 the control or top-level testbench that failed before its mend
 (`runs/ctl/host-rules.rst`, `runs/tb/guard-protection.rst`); release 1.0 keeps
 the first five (known issue 36). The first place and route of the mended RTL
-(b2b1e77) closed no seed, and f399ad5 took the entry-capture reset of the
-canceller from a single registered test (`runs/flow/field-mends.rst`). A
-sign-off run on 09a7398 then failed seeds 5 and 7, which had closed on the
-same netlist: nextpnr runs the floorplan scripts in its own Python, whose
-string hashing differs in every process, so no seed repeated its placement.
-7086510 fixes the hash seed (`runs/flow/field-signoff.rst`). `make
-field-full` on a clean clone of 7086510 then judged 19 jobs passed, 5 known
-misses and 1 failed (the guard alone at 26 lags on seed 3, listed since).
-The committed seed 5 meets clk_cxl at 130.06 MHz (+0.45 ns), clk_slv 96.57
-MHz (+0.50 ns), clk_ctl 89.81 MHz, hold and the crossing check, and so does
-seed 1. The field bitstream of seed 5 and the dual-boot image with the
-rebuilt golden bitstream were written, and the 17 boot cases pass. Seeds 4
-and 10 of the same commit close too, so the seed list is now 5, 1, 4 and 10.
-Nothing has been loaded on a device.
+(b2b1e77) closed no seed, f399ad5 took the entry-capture reset of the
+canceller from a single registered test (`runs/flow/field-mends.rst`), and
+7086510 fixed the hash seed of nextpnr's Python, without which no seed
+repeated its placement (`runs/flow/field-signoff.rst`).
+
+Since then FREEZE lasts 2 (D_b + TAPS) + 32 samples, averages its reference
+over the samples sent before any echo can return and lowers its threshold as
+the bulk delay grows, and the guard's shifter of the echo estimate reads its
+own copy of the scale shift (9e19f19, d5a7b6a, 44b922e). On the model every
+start 10 dB above the isolation is cut in FREEZE, and no OFDM start 10 dB
+below it from D_b 20 on; `guard_freeze` and the new `guard_freeze_below`
+pass in the top-level testbench (known issue 8 gives what is left). The
+change brings the field image to 74,561 logic cells (89%), where the static
+placer's legaliser stalls on half the seeds. `make field-full` on a clean clone
+of 44b922e judged 16 jobs passed, 5 known misses and 4 failed: the committed
+seed 5 and seeds 1 and 10 stayed in strict legalisation, seed 4 was stopped
+in router1, so neither the bitstream nor the dual-boot image was written
+there, and the guard alone at 26 lags reached 163.61 MHz on seed 1. Seed 7 of
+the same netlist, run beside it, passes every check (clk_cxl 127.99 MHz,
++0.32 ns), and the field bitstream and the dual-boot image with its 17 boot
+cases were written from it by hand in that build. Seed 2 passes too, so
+seeds 7 and 2 meet the rule of the committed seed and one other, and the
+seed list is now 7, 2, 6 and 4; `make field-full` has not been run with it
+(`runs/flow/field-freeze.rst`). Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -115,24 +125,25 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 30 passed and 0 failed on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
-7086510 unless a row names another record (`runs/flow/field-signoff.rst`):
+44b922e and the seeds placed beside it unless a row names another record
+(`runs/flow/field-freeze.rst`):
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Golden image untouched | met | the `golden` job extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, as on every earlier rebuild; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | built, fits | 70,846 LUT4, 58,572 flip-flops, 73,862 of 83,640 logic cells (88%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met | committed seed 5: clk_cxl 130.06 MHz (+0.45 ns), clk_slv 96.57 MHz (+0.50 ns), clk_ctl 89.81 MHz, every receive, reference, PLL and oscillator clock, hold 0.36 ns or more, no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-signoff.png`); seed 1 too (129.92, 95.80 and 97.56 MHz); seeds 7 and 9 were stopped in router1 once the rule was met. Beside it on the same commit seeds 4 and 10 pass (129.90 and 133.71 MHz on clk_cxl), 3 and 6 miss clk_cxl (-0.52 and -0.41 ns), 2 stays in legalisation and 8 was stopped in router1. Before 7086510 no seed result repeated: on 09a7398 seeds 5 and 7 failed (119.99 and 117.27 MHz) after closing on the same netlist of f399ad5 |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model | the field bitstream of seed 5 (1,919,320 bytes, SHA-256 8a98e6ea...e0e2fa) at 0 and the golden bitstream of the `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 822775ca...9a9811). `make field-upgrade` then sent all 9,225 pages of its field slot through the flash engine of the release control block (37 erases), and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (`runs/flow/field-signoff.rst`) |
+| Whole design at 26 taps, real pins and I/O cells | built, fits | 71,523 LUT4, 58,672 flip-flops, 74,561 of 83,640 logic cells (89%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | met on seeds 7 and 2 placed beside the run, not by `make field-full` itself | committed seed 5 stayed in strict legalisation, so `make field-full` failed `field-pnr`, `field-pack` and `field-image`; so did seeds 1, 10 and 3, and seed 4 was stopped in router1 with 39,060 arcs left. Seed 7: clk_cxl 127.99 MHz (+0.32 ns), clk_slv 97.74 MHz (+0.62 ns), clk_ctl 93.88 MHz, every receive, reference, PLL and oscillator clock, hold 0.32 ns or more, no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-freeze.png`). Seed 2: clk_cxl 129.13 MHz (+0.39 ns), clk_slv 99.30 MHz (+0.78 ns), clk_ctl 90.46 MHz, hold 0.32 ns or more, no failing crossing; `flow/seeds.py --committed 7` over seeds 7, 2 and 4 passes, and the seed list is now 7, 2, 6 and 4. On 7086510, before the FREEZE test, the committed seed 5 and seeds 1, 4 and 10 closed (`runs/flow/field-signoff.rst`) |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model, from seed 7 by hand | the field bitstream of seed 7 (1,932,286 bytes, SHA-256 d6900d32...857d05), written by `make field-pack FLOW_FIELD_SEED=7` in the build of the 44b922e run, at 0 and the golden bitstream of its `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 4b3083cc...dd1a21). `make field-upgrade` was last run on the image of 7086510, where it sent all 9,225 pages through the flash engine of the release control block (`runs/flow/field-signoff.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard and no clipped sample, `sim-closed-wander` with no echo due before its frame has left |
-| Line coverage, four-state run, netlist smoke test | met | 2,844 of 2,906 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
-| Units alone at 26 taps | canceller met, guard on two of three seeds, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 170.47, 168.98 and 156.30 MHz (known issue 29); serial solver 97.49 to 100.92 MHz against 123 |
-| Convergence campaign at 26 taps | not met | `model-field`, with the guard of the mends, the same as on dcb9234: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 12 of 40 runs clip 21 transmit samples in all; every restart within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
+| Line coverage, four-state run, netlist smoke test | met | 2,858 of 2,919 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
+| Units alone at 26 taps | canceller met, guard on two of three seeds, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 163.61, 167.03 and 172.24 MHz (known issue 29); serial solver 97.49 to 100.92 MHz against 123 |
+| Convergence campaign at 26 taps | not met | `model-field` with the FREEZE test by bulk delay: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 15 of 40 runs clip 149 transmit samples in all, 129 of them in c17 (D_b 9, 1 before); every restart within 10.40 ms. On 7086510, 12 of 40 runs clipped 21 samples and every restart was within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
-| Guard protection in every state | partly met | 668 of 1,130 model cases pass against 194 on the release model (`runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25` passes and `guard_freeze` misses on one of four paths; known issue 8 |
+| Guard protection in every state | partly met | 706 of 1,188 model cases pass against 194 of 1,130 on the release model (`runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25`, `guard_freeze` and `guard_freeze_below` pass; known issue 8 |
 | Guard of about 2,000 per path | not met after three changes | 3,782 per path with 2,672 flip-flops in the field synthesis of f399ad5, at 26 lags; 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops alone at 24 lags (`runs/guard/area-redesign.rst`) |
 
 ## Known issues
@@ -216,42 +227,40 @@ figure.
 7. With a step size below one, the GSFAP update diverges on OFDM with deep
    spectral nulls unless delta loads the diagonal. The loading is absolute,
    so its effect depends on the transmit level.
-8. The guard's protection is incomplete. In the field sources 668 of the 1,130
-   model cases of `make guard-protection` pass, against 194 on the release
-   model (`runs/guard/protection-cases.md`). Fixed there: ROUNDS is clamped to
-   8 to 10, no cut raises the gain, the transmit limit restarts its meter after
-   a cut, the isolation estimate covers every lag of the canceller (26 in the
-   field image), and FREEZE arms on a rise above CUT_MIN less three quarters
-   of an octave (194 and 194 of 216 onsets in FREEZE and with a start gain
-   above the isolation pass). Still open: the fast trip acts only on a rise
-   along the echo estimate, so a new reflector at a tap where the settled path
-   has little energy, or with cleared taps, is cut only by the next isolation
-   estimate and clips first (cleared taps 0 of 216, tap 8 in RUN 0 of 24). A
-   tap late in the window cannot be cut before FREEZE ends. Over 500 draws
-   per case, 11 to 19 dense-profile starts at +10 dB stay below the FREEZE
-   threshold and clip from the second pass on, and 7 to 16 OFDM starts 10 dB
-   below the isolation are cut in FREEZE. No threshold separates the two over
-   the at most 32 samples of the first pass that FREEZE holds, and on the
-   model neither a snap over up to 64 samples nor a loop test against the
-   power sent D_b samples before cuts every dense start. Every missed dense
-   draw has a gain over the bins that OFDM occupies 0.5 to 3.9 dB below its
-   loop gain, which the profiles set over all frequencies; set over the
-   occupied bins, 4 or 5 of 500 are missed (`runs/guard/freeze-threshold.rst`).
-   Path 3 of `guard_freeze` is the lowest of those draws and `make
-   sim-field-freeze` is a listed miss. At -15 dBFS the first
-   pass of a +10 dB leak reaches the rails at s or s + 1, before any decision
-   can act on s + 2. The isolation estimate correlates with the canceller's
-   own regressors, so a reflector just outside the window reads at the floor.
-   Below full load the wanted signal still trips or cuts a converged path (0
-   of 32 hold the gain), and at full load two of eight seeds trip; start-up
-   trips on 2 of 10 seeds. After a step the transmit limit overshoots for
-   about 1,100 samples, and 5 of 16 limit runs end just outside 1 dB. The step
-   bound of s + 12 is missed on two of six seeds with the loop at nine
-   samples. No unit case reaches a look where the share test alone decides.
-   The protection cases run on the model with a frozen canceller only; the
-   RTL runs `guard_lag25` and `guard_freeze` in the top-level testbench. These
-   come from the review of the field guard (`doc/design_review.rst`, rows 29,
-   31, 35, 60 to 73, 80 and 81).
+8. The guard's protection is incomplete. In the field sources 706 of the 1,188
+   model cases of `make guard-protection` pass, against 194 of 1,130 on the
+   release model (`runs/guard/protection-cases.md`). Fixed there: ROUNDS is
+   clamped to 8 to 10, no cut raises the gain, the transmit limit restarts its
+   meter after a cut, the isolation estimate covers every lag of the canceller
+   (26 in the field image), and FREEZE holds the whole first pass of a leak,
+   averages its reference before any echo can return and lowers its threshold
+   as the bulk delay grows. On the model (500 draws per line) every start 10
+   dB above the isolation is cut in FREEZE, from D_b 64 on before its second
+   pass, and no OFDM start 10 dB below it is cut from D_b 20 on
+   (`runs/guard/freeze-threshold.rst`). Still open: behind a bulk delay below
+   32 the first pass is too short for the meters, so many starts there are cut
+   only by the second pass (at D_b 9, 457 of 500 dense-profile starts), 30
+   onsets at D_b 9 that the earlier threshold cut in time now clip one to five
+   samples first (27 of them at -15 dBFS), and 6 of 1,500 OFDM starts 10 dB
+   below the isolation at D_b 9 are cut. From D_b 32 to 63, 14 to 93 of 500
+   dense starts are cut only by the second pass. The fast trip acts only on a
+   rise along the echo estimate, so a new reflector at a tap where the settled
+   path has little energy, or with cleared taps in RUN, is cut only by the
+   next isolation estimate and clips first (cleared taps 0 of 216, tap 8 in
+   RUN 0 of 24). At -15 dBFS the first pass of a +10 dB leak reaches the rails
+   at s or s + 1, before any decision can act on s + 2. The isolation estimate
+   correlates with the canceller's own regressors, so a reflector just outside
+   the window reads at the floor. Below full load the wanted signal still trips
+   or cuts a converged path (0 of 32 hold the gain), and at full load two of
+   eight seeds trip; start-up trips on 1 of 10 seeds. After a step the
+   transmit limit overshoots for about 1,100 samples, and 5 of 16 limit runs
+   end just outside 1 dB. The step bound of s + 12 is missed on two of six
+   seeds with the loop at nine samples. No unit case reaches a look where the
+   share test alone decides. The protection cases run on the model with a
+   frozen canceller only; the RTL runs `guard_lag25`, `guard_freeze` and
+   `guard_freeze_below` in the top-level testbench and the unit case
+   `freeze`. These come from the review of the field guard
+   (`doc/design_review.rst`, rows 29, 31, 35, 60 to 73, 80, 81 and 84).
 9. The look-ahead core saturates w1 and w2 at 18 bits, which strongly coloured
    input with a small delta reaches (up to 36,434 LSB off the exact sweep),
    and differs from the exact sweep by up to 8.5 LSB on some streams without
@@ -291,16 +300,23 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. The 26-tap field image closes on four of ten seeds of 7086510 (5, 1, 4
-    and 10), with thin margins (clk_cxl +0.44 to +0.66 ns, clk_slv +0.41 to
-    +0.99 ns). Seeds 3 and 6 miss clk_cxl by 0.52 and 0.41 ns, seed 2 stays
-    in strict legalisation, and seeds 7, 8 and 9 were stopped in router1
-    (`runs/flow/field-signoff.rst`). The image packs into 73,862 of 83,640
-    logic cells (88%), and on a failing seed a few routes of 2 to 13 ns
-    cross the die, such as the tick logic of a path's `rx_align` (seeds 5
+17. With the FREEZE test the 26-tap field image packs into 74,561 of 83,640
+    logic cells (89%), and the static placer's strict legalisation stalls
+    on seeds 5, 1, 3 and 10 of 44b922e. Seeds 7 and 2 close with thin
+    margins (clk_cxl +0.32 and +0.39 ns), seed 4 was stopped in router1 and
+    seed 6 had not finished routing (`runs/flow/field-freeze.rst`). The
+    sign-off run itself therefore failed, and the bitstream, the dual-boot
+    image and the seed judgement were made by hand from its build; `make
+    field-full` with the new seed list was not run, and `make field-upgrade`
+    was last run on 7086510. The field placement record found that stall
+    from about 88% on (`runs/flow/field-placement.rst`). Before the FREEZE
+    test the image closed on four of ten seeds of 7086510 (5, 1, 4 and 10,
+    clk_cxl +0.44 to +0.66 ns, `runs/flow/field-signoff.rst`). On a failing
+    seed a few routes of 2 to 13 ns cross the die, such as the tick logic of
+    a path's `rx_align` (seeds 5
     and 7 of 09a7398), the canceller's transmit word (`other_im`) or its
     `cap_rh` reset (f83f571), which the floorplan does not bound. Router1
-    needs 4,000 to 6,600 s on a seed that finishes beside other runs, and a
+    needs 4,000 to 8,100 s on a seed that finishes beside other runs, and a
     seed that does not close can reach the limit of 10,800 s. Every field
     seed result before 7086510, including the closures of 50a8735 and
     f399ad5 (`runs/flow/field-floorplan.rst`, `runs/flow/field-mends.rst`),
@@ -412,12 +428,20 @@ figure.
     compares of d31d224 (163.64 MHz at 24 taps on seed 1, 159.52 MHz at 26
     taps on seed 3), in logic that the change did not touch; since the
     entry-capture reset was registered (f399ad5) it meets 164 MHz on all
-    four seeds at 26 taps (167.06 to 175.65 MHz). The guard at 26 lags
-    reaches 156.30 MHz on seed 3 against 164, on one route of 2.34 ns from
-    the register of the output-scale shift to the scaling of the echo
-    estimate, and 168.98 and 170.47 MHz on seeds 1 and 2. The spread between
-    seeds (up to 14 MHz) is larger than the margin
-    (`runs/canceller/area.rst`, `runs/flow/field-signoff.rst`). Unit
+    four seeds at 26 taps (167.06 to 175.65 MHz). The guard missed 164 MHz
+    at 26 lags on seed 3 (156.30 MHz) and at 24 lags on seed 1 (162.89
+    MHz), on the route from the scale shift register to the shifter of the
+    echo estimate; with its own copy of the shift it reached 166.61 to
+    176.83 MHz on seeds 1 to 3 at both lag counts (9e19f19). With the
+    FREEZE test of 44b922e it misses again on seed 1 at 26 lags (163.61
+    MHz, 167.03 and 172.24 on seeds 2 and 3), on the path sequence into the
+    FREEZE snap, whose compare now follows the 11-bit hold count.
+    `runs/guard/snap-count.patch` registers that compare one cycle early
+    and reaches 164.93, 172.21 and 179.18 MHz, but it changes the netlist
+    of the placed image, so it is not in the RTL
+    (`runs/guard/ooc-26-timing.rst`). The spread between seeds (up to 14
+    MHz) is larger than the margin (`runs/canceller/area.rst`,
+    `runs/flow/field-signoff.rst`). Unit
     figures of the whole-design synthesis move by a few hundred LUT4 when
     another unit changes.
 30. `make upgrade-test` in CI sends 63 of 7,532 pages of a stand-in image

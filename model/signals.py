@@ -48,6 +48,18 @@ def ofdm(rng, samples, tilt_db=0.0, load=1.0):
 PROFILES = ("direct", "exponential", "two_ray", "dense", "sparse", "fractional")
 
 
+def qpsk_ofdm(samples, rng, fft=1024, used=600, cp=72):
+    """QPSK on every occupied subcarrier, unit mean power per symbol."""
+    sub = np.r_[1:used // 2 + 1, fft - used // 2:fft]
+    symbols = []
+    while sum(len(symbol) for symbol in symbols) < samples:
+        bins = np.zeros(fft, complex)
+        bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
+        symbol = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
+        symbols.append(np.r_[symbol[-cp:], symbol])
+    return np.concatenate(symbols)[:samples]
+
+
 def profile(rng, name, taps=24):
     """Unnormalized feedback taps of one profile, at most taps long."""
     k = np.arange(taps)

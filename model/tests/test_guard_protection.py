@@ -11,7 +11,7 @@ import pytest
 from model import guard
 from model import loop as shared
 from model.guard import Guard, cfg_words, db_to_lp
-from model.signals import profile
+from model.signals import profile, qpsk_ofdm
 from test_guard import (FULL, GAIN_DB, ISOLATION_DB, TRIP, db_gain, feedback_path, ofdm, shared_case,
                         start_length)
 
@@ -328,18 +328,6 @@ FIELD_MARGIN = 510
 FIELD_DBFS = -15
 
 
-def field_ofdm(n, rng, fft=1024, used=600, cp=72):
-    """OFDM of unit mean power per symbol, not scaled to the n samples drawn."""
-    sub = np.r_[1:used // 2 + 1, fft - used // 2:fft]
-    symbols = []
-    while sum(len(symbol) for symbol in symbols) < n:
-        bins = np.zeros(fft, complex)
-        bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
-        symbol = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
-        symbols.append(np.r_[symbol[-cp:], symbol])
-    return np.concatenate(symbols)[:n]
-
-
 class Sequenced(Guard):
     """Guard that notes the path sequence at every decision."""
 
@@ -372,7 +360,7 @@ def freeze_start(shape, bulk, tap, loop_db, seed, taps=guard.TAPS):
 
     freeze = 2 * (bulk + taps) + guard.HOLD_EXTRA
     samples = 3 * bulk + 400 + freeze
-    wanted = wanted_level(FIELD_DBFS, gain) * field_ofdm(samples, rng)
+    wanted = wanted_level(FIELD_DBFS, gain) * qpsk_ofdm(samples, rng)
     history = np.zeros(bulk + len(h) + 1, complex)
     u = None
     for n in range(samples):

@@ -12,7 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.normpath(os.path.join(HERE, "..", "..", "..")))
 
 from model import guard  # noqa: E402
-from model.signals import profile  # noqa: E402
+from model.signals import profile, qpsk_ofdm  # noqa: E402
 
 FULL = 32768.0
 ISOLATION_DB = 30.0
@@ -33,17 +33,6 @@ def at_rail(z):
 
 def occupied(fft=1024, used=600):
     return np.r_[1:used // 2 + 1, fft - used // 2:fft]
-
-
-def ofdm(n, rng, fft=1024, used=600, cp=72):
-    out = []
-    while sum(len(s) for s in out) < n:
-        bins = np.zeros(fft, complex)
-        sub = occupied(fft, used)
-        bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
-        sym = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
-        out.append(np.r_[sym[-cp:], sym])
-    return np.concatenate(out)[:n]
 
 
 def start(case):
@@ -79,7 +68,7 @@ def start(case):
         wanted = amplitude * np.sqrt(1.5) * ((2 * rng.random(samples) - 1)
                                             + 1j * (2 * rng.random(samples) - 1))
     else:
-        wanted = amplitude * ofdm(samples, rng)
+        wanted = amplitude * qpsk_ofdm(samples, rng)
 
     span = len(h)
     history = np.zeros(bulk + span + 1, complex)

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.normpath(os.path.join(HERE, "..", "..", "..")))
 
 from model import guard, loop as shared_loop  # noqa: E402
 from model.core import Path  # noqa: E402
-from model.signals import feedback, gain_word, ofdm, profile  # noqa: E402
+from model.signals import feedback, gain_word, ofdm, profile, qpsk_ofdm  # noqa: E402
 
 FULL = 32768.0
 CFG_WORDS = (0x00, 0x01, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09)
@@ -236,18 +236,6 @@ FREEZE_STARTS = [
 ]
 
 
-def field_ofdm(n, rng, fft=1024, used=600, cp=72):
-    """The QPSK OFDM of freeze_starts.py, unit mean power per symbol."""
-    sub = np.r_[1:used // 2 + 1, fft - used // 2:fft]
-    symbols = []
-    while sum(len(symbol) for symbol in symbols) < n:
-        bins = np.zeros(fft, complex)
-        bins[sub] = (rng.choice([-1, 1], used) + 1j * rng.choice([-1, 1], used)) / np.sqrt(2)
-        symbol = np.fft.ifft(bins) * np.sqrt(fft / used) * np.sqrt(fft)
-        symbols.append(np.r_[symbol[-cp:], symbol])
-    return np.concatenate(symbols)[:n]
-
-
 def field_words(bulk):
     words = [0] * 16
     words[0x00], words[0x01], words[0x02], words[0x03] = 3, bulk, 6, 1 << 30
@@ -281,7 +269,7 @@ class FreezeStarts:
                 leak[:] = profile(rng, shape, guard.TAPS)
             loop = 10 ** ((loop_db - 20 * np.log10(FIELD_GAIN / 256)) / 20)
             leak *= loop / np.sqrt(np.sum(np.abs(leak) ** 2))
-            self.wanted[first:first + length] = level(-15, 40.0) * field_ofdm(length, rng)
+            self.wanted[first:first + length] = level(-15, 40.0) * qpsk_ofdm(length, rng)
             event = dict(words=field_words(bulk), leak=leak)
             if number:
                 event["reset"] = 1

@@ -971,9 +971,14 @@ passes with the block RAM and reset checks and their three planted faults.
 The open items are:
 
 - the LUT count, 3,809 per guard at 8d020b6 against the fit limit of about
-  2,700 and the aim of 2,000 (see Resources and timing);
-- the field image with the guard's fewer flip-flops has not been placed, so
-  it is not known whether it now leaves strict legalisation;
+  2,700 and the aim of 2,000 (see Resources and timing); the FREEZE test
+  added about 160 more per guard (2,553 LUT4 and 715 CCU2C at 26 lags on
+  44b922e), and the field image at 89% leaves strict legalisation on half
+  of its seeds;
+- below D_b 32 the FREEZE test cuts many starts only with the second pass
+  (see Fast trip);
+- the guard alone at 26 lags reaches 163.61 MHz on seed 1 of 44b922e, on the
+  FREEZE snap behind the hold count (``runs/guard/ooc-26-timing.rst``);
 - the fast trip still sees only a rise along y in RUN, so a new reflector
   outside the taps that the canceller has learned is caught only by the
   isolation estimate, the saturation trip or the transmit limit;

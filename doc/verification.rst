@@ -214,9 +214,9 @@ Target                       Run
                              ``TAPS`` says, Verilator, in CI
 ``sim-field-freeze``         ``guard_freeze`` and ``guard_freeze_below`` on
                              their own copy of that build, in CI
-``guard-sim-field``          the guard unit cases sequence, rounds, step, burst
-                             and startup at 26 lags against the model, bit for
-                             bit, Icarus, in CI
+``guard-sim-field``          the guard unit cases sequence, rounds, step,
+                             burst, startup and freeze at 26 lags against the
+                             model, bit for bit, Icarus, in CI
 ``sim-x``                    traffic case, 800 samples, Icarus four-state
 ``coverage``                 nine cases with ``--coverage-line``, line coverage
                              of ``rtl/`` against the 90% release target

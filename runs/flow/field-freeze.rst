@@ -85,10 +85,17 @@ pass, multiboot SHA-256 4b3083cc...dd1a21.
 Seed 2 passes every check as well (clk_cxl 129.13 MHz, +0.39 ns, clk_slv
 99.30 MHz, +0.78 ns, clk_ctl 90.46 MHz, hold 0.32 ns or more, 1,346
 crossings, router1 8,024 s), and ``flow/seeds.py --committed 7`` over seeds
-7, 2 and 4 passes the rule. Seed 6 was still in router1 when this was
-written. The committed seed is now 7 and the seed list 7, 2, 6 and 4, the
+7, 2 and 4 passes the rule. Seed 6 reached the limit of 10,800 s in router1
+with 12,752 arcs left (status 124). The committed seed is now 7 and the seed list 7, 2, 6 and 4, the
 seeds of this netlist that left legalisation, so ``make field-full`` on
 the next commit places the seeds that passed here. That run was not made.
 
-Not run: ``make field-upgrade`` on this image, and any seed beyond 1 to 7
-and 10 on this netlist.
+``make field-upgrade`` in the same build then sent all 9,225 pages of the
+field slot of that image through the flash engine of the release control
+block (37 erases, 9,225 programs), and the upgraded flash boots the field
+slot with the golden slot, its spare and the jump table unchanged (1,625 s)::
+
+    upgrade done: 9225 pages through the engine, 37 erases, 9225 programs
+    pass golden slot, spare slot and jump table unchanged, boot field from the upgraded flash
+
+Not run: any seed beyond 1 to 7 and 10 on this netlist.

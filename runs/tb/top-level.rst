@@ -381,4 +381,7 @@ operand of its FREEZE mode. f886981 moves the row onto the new line, and
 CI on a clean clone of 44b922e passed all 30 targets, sim-field-freeze with
 ``guard_freeze`` and ``guard_freeze_below`` among them, in 1,927 s with an
 empty HOME and only the system PATH, beside four field place-and-route
-seeds. mutants took 1,921 s, ctl-sim 981 s and upgrade-test 629 s.
+seeds. mutants took 1,921 s, ctl-sim 981 s and upgrade-test 629 s. CI on a
+clean clone of 75c6889, which shares the OFDM of the FREEZE starts, passed the
+same 30 targets in 1,712 s beside ``make field-upgrade``; mutants took
+1,704 s, ctl-sim 835 s and upgrade-test 557 s.

@@ -99,7 +99,9 @@ the same netlist, run beside it, passes every check (clk_cxl 127.99 MHz,
 cases were written from it by hand in that build. Seed 2 passes too, so
 seeds 7 and 2 meet the rule of the committed seed and one other, and the
 seed list is now 7, 2, 6 and 4; `make field-full` has not been run with it
-(`runs/flow/field-freeze.rst`). Nothing has been loaded on a device.
+(`runs/flow/field-freeze.rst`). `make field-upgrade` then sent all 9,225
+pages of the new field slot through the release control block. Nothing has
+been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -125,7 +127,7 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 30 passed and 0 failed on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 30 passed and 0 failed on a clean clone of 75c6889 in 1,712 s beside `make field-upgrade` and one place-and-route seed, and on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
 44b922e and the seeds placed beside it unless a row names another record
@@ -135,8 +137,8 @@ Field image (26 taps), from the `make field-full` run on a clean clone of
 |---|---|---|
 | Golden image untouched | met | the `golden` job extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, as on every earlier rebuild; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
 | Whole design at 26 taps, real pins and I/O cells | built, fits | 71,523 LUT4, 58,672 flip-flops, 74,561 of 83,640 logic cells (89%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met on seeds 7 and 2 placed beside the run, not by `make field-full` itself | committed seed 5 stayed in strict legalisation, so `make field-full` failed `field-pnr`, `field-pack` and `field-image`; so did seeds 1, 10 and 3, and seed 4 was stopped in router1 with 39,060 arcs left. Seed 7: clk_cxl 127.99 MHz (+0.32 ns), clk_slv 97.74 MHz (+0.62 ns), clk_ctl 93.88 MHz, every receive, reference, PLL and oscillator clock, hold 0.32 ns or more, no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-freeze.png`). Seed 2: clk_cxl 129.13 MHz (+0.39 ns), clk_slv 99.30 MHz (+0.78 ns), clk_ctl 90.46 MHz, hold 0.32 ns or more, no failing crossing; `flow/seeds.py --committed 7` over seeds 7, 2 and 4 passes, and the seed list is now 7, 2, 6 and 4. On 7086510, before the FREEZE test, the committed seed 5 and seeds 1, 4 and 10 closed (`runs/flow/field-signoff.rst`) |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model, from seed 7 by hand | the field bitstream of seed 7 (1,932,286 bytes, SHA-256 d6900d32...857d05), written by `make field-pack FLOW_FIELD_SEED=7` in the build of the 44b922e run, at 0 and the golden bitstream of its `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 4b3083cc...dd1a21). `make field-upgrade` was last run on the image of 7086510, where it sent all 9,225 pages through the flash engine of the release control block (`runs/flow/field-signoff.rst`) |
+| Placed and routed, every clock and hold on the committed seed and one other | met on seeds 7 and 2 placed beside the run, not by `make field-full` itself | committed seed 5 stayed in strict legalisation, so `make field-full` failed `field-pnr`, `field-pack` and `field-image`; so did seeds 1, 10 and 3, seed 4 was stopped in router1 with 39,060 arcs left, and seed 6 reached the limit of 10,800 s in router1. Seed 7: clk_cxl 127.99 MHz (+0.32 ns), clk_slv 97.74 MHz (+0.62 ns), clk_ctl 93.88 MHz, every receive, reference, PLL and oscillator clock, hold 0.32 ns or more, no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-freeze.png`). Seed 2: clk_cxl 129.13 MHz (+0.39 ns), clk_slv 99.30 MHz (+0.78 ns), clk_ctl 90.46 MHz, hold 0.32 ns or more, no failing crossing; `flow/seeds.py --committed 7` over seeds 7, 2 and 4 passes, and the seed list is now 7, 2, 6 and 4. On 7086510, before the FREEZE test, the committed seed 5 and seeds 1, 4 and 10 closed (`runs/flow/field-signoff.rst`) |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model, from seed 7 by hand | the field bitstream of seed 7 (1,932,286 bytes, SHA-256 d6900d32...857d05), written by `make field-pack FLOW_FIELD_SEED=7` in the build of the 44b922e run, at 0 and the golden bitstream of its `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 4b3083cc...dd1a21). `make field-upgrade` on that image then sent all 9,225 pages of its field slot through the flash engine of the release control block (37 erases), and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (1,625 s) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard and no clipped sample, `sim-closed-wander` with no echo due before its frame has left |
 | Line coverage, four-state run, netlist smoke test | met | 2,858 of 2,919 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
@@ -304,11 +306,12 @@ figure.
     logic cells (89%), and the static placer's strict legalisation stalls
     on seeds 5, 1, 3 and 10 of 44b922e. Seeds 7 and 2 close with thin
     margins (clk_cxl +0.32 and +0.39 ns), seed 4 was stopped in router1 and
-    seed 6 had not finished routing (`runs/flow/field-freeze.rst`). The
+    seed 6 reached the limit of 10,800 s in router1 with 12,752 arcs left
+    (`runs/flow/field-freeze.rst`). The
     sign-off run itself therefore failed, and the bitstream, the dual-boot
     image and the seed judgement were made by hand from its build; `make
-    field-full` with the new seed list was not run, and `make field-upgrade`
-    was last run on 7086510. The field placement record found that stall
+    field-full` with the new seed list was not run. The field placement
+    record found that stall
     from about 88% on (`runs/flow/field-placement.rst`). Before the FREEZE
     test the image closed on four of ten seeds of 7086510 (5, 1, 4 and 10,
     clk_cxl +0.44 to +0.66 ns, `runs/flow/field-signoff.rst`). On a failing

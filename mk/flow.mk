@@ -170,9 +170,9 @@ reports: pnr
 # FIELD IMAGE
 # The 26-tap image is placed and judged like the release, on its own
 # committed seed and three others, each in its own folder.
-# With the hash seed fixed, seeds 5, 1, 4 and 10 close the field image at
-# 7086510. Seed 2 stays in strict legalisation, seeds 3 and 6 miss clk_cxl,
-# and seeds 7, 8 and 9 were stopped in router1, so they are left out.
+# Seeds 7, 2, 6 and 4 leave the static placer's strict legalisation at
+# 44b922e, and 7 and 2 close the field image there. Seeds 5, 1, 3 and 10
+# stay in legalisation, so they are left out.
 FLOW_FIELD_SEED  ?= 7
 FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 2 6 4
 FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit

@@ -601,10 +601,12 @@ module guard #(
     reg  [10:0] st_limit;
     reg  [8:0]  st_compare;
     reg         count_done, bulk_new, effect_match;
+    reg         count_nine;       // the next FREEZE decision is the tenth
 
     always @(posedge clk)
         if (ph[3]) begin
             count_done   <= st_count == st_limit;
+            count_nine   <= st_count == 11'd9;
             bulk_new     <= c_bulk != st_compare;
             effect_match <= idx_effect == st_effect;
             meter_before <= st_seq == FREEZE && st_count <= {2'd0, st_bulk};
@@ -691,7 +693,8 @@ module guard #(
             p_iso_valid  <= a_iso_valid;
             p_clear      <= a_clear;
             p_restart    <= a_start;
-            p_snap       <= to_run || a_seq == FREEZE && a_count == 11'd10;
+            // FREEZE outlasts ten decisions, so its tenth goes on from nine
+            p_snap       <= to_run || st_seq == FREEZE && !a_enter && count_nine;
             p_start      <= a_start;
             p_on         <= a_seq != MUTE;
             p_seq        <= a_seq;

@@ -124,10 +124,35 @@ reaches 164.93, 172.21 and 179.18 MHz on seeds 1 to 3. The patch changes the
 netlist of the field image, which was then in place and route, so it is not
 in the RTL.
 
+The hold count in the RTL
+-------------------------
+
+The compare of ``runs/guard/snap-count.patch`` is now in the RTL (the patch
+itself applies to 44b922e). On that tree ``make guard-sim`` and ``make
+guard-sim-field`` pass every case with their self-tests and planted faults
+caught, ``make lint`` passes, and ``make guard-ooc`` gives:
+
+====  ====  ===========
+Lags  Seed  Fmax (MHz)
+====  ====  ===========
+24    1     180.60
+24    2     169.38
+24    3     172.59
+26    1     164.93
+26    2     172.21
+26    3     179.18
+====  ====  ===========
+
+Seed 1 at 26 lags, the least margin, now ends in the carry chain of a_count
+into the slow meter (1.48 ns logic, 4.59 ns routing)::
+
+    Info:   clk-to-q  0.40  0.40 Source a_count_LUT4_Z_1_B_CCU2C_S0_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S0_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.06 Source meter_slow_TRELLIS_FF_Q.DI
+    Info: 1.48 ns logic, 4.59 ns routing
+    Info: Max frequency for clock 'clk': 164.93 MHz (PASS at 164.02 MHz)
+
 Not run
 -------
-
-- The guard alone at 24 lags on 44b922e and with the patch.
 
 - The whole-design place and route of the field image with the change is
   recorded with the field sign-off, not here.

@@ -53,10 +53,11 @@ have finished. nextpnr uses one core, so the four runs are started as parallel
 make jobs.
 
 The field image is judged by the same rule on its own seeds.
-``FLOW_FIELD_SEED`` is the committed field seed (7) and ``FLOW_FIELD_SEEDS``
-the four runs (7, 2, 6 and 4), the seeds of 44b922e that left the static
-placer's strict legalisation. Seeds 7 and 2 met every clock and hold there,
-and seeds 5, 1, 3 and 10 stayed in legalisation (``runs/flow/field-freeze.rst``). Each seed gets
+``FLOW_FIELD_SEED`` is the committed field seed (5) and ``FLOW_FIELD_SEEDS``
+the six runs (5, 12, 4, 3, 9 and 8), the seeds of 1 to 12 that left the
+static placer's strict legalisation on the field netlist of 6866bad within
+20 minutes; seeds 1, 2, 6, 7, 10 and 11 stayed in it
+(``runs/flow/field-snap.rst``). Each seed gets
 the same reports as a release seed (timing, crossing endpoints, multiplier
 rows and I/O budget) and the floorplan ``flow/floorplan_field.csv``. The
 field bitstream is packed only after ``flow/seeds.py`` passes the committed

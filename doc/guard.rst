@@ -886,8 +886,12 @@ path of seed 3 at 26 lags (156.30 MHz) and of seed 1 at 24 lags (162.89 MHz),
 with 2.34 and 1.57 ns of routing from the shift register, which also feeds
 the share sum. The shifter pair now reads a copy of the shift loaded in
 cycle 2, and the guard then reaches 166.25 to 177.65 MHz on seeds 1 to 3
-at both lag counts, and 166.61 to 176.83 MHz with the FREEZE test of
-9e19f19 (``runs/guard/ooc-26-timing.rst``).
+at both lag counts. The FREEZE snap takes the compare of the hold count
+with nine, registered in cycle 3 beside the FREEZE end test, instead of
+a compare with ten behind the 11-bit incrementer. With the FREEZE test the
+guard reaches 164.93, 172.21 and 179.18 MHz on seeds 1 to 3 at 26 lags and
+180.60, 169.38 and 172.59 MHz at 24 lags (6866bad,
+``runs/guard/ooc-26-timing.rst``).
 
 Verification
 ------------
@@ -977,8 +981,6 @@ The open items are:
   of its seeds;
 - below D_b 32 the FREEZE test cuts many starts only with the second pass
   (see Fast trip);
-- the guard alone at 26 lags reaches 163.61 MHz on seed 1 of 44b922e, on the
-  FREEZE snap behind the hold count (``runs/guard/ooc-26-timing.rst``);
 - the fast trip still sees only a rise along y in RUN, so a new reflector
   outside the taps that the canceller has learned is caught only by the
   isolation estimate, the saturation trip or the transmit limit;

@@ -170,11 +170,12 @@ reports: pnr
 # FIELD IMAGE
 # The 26-tap image is placed and judged like the release, on its own
 # committed seed and three others, each in its own folder.
-# Seeds 7, 2, 6 and 4 leave the static placer's strict legalisation at
-# 44b922e, and 7 and 2 close the field image there. Seeds 5, 1, 3 and 10
-# stay in legalisation, so they are left out.
-FLOW_FIELD_SEED  ?= 7
-FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 2 6 4
+# Of seeds 1 to 12 of this netlist, 5, 12, 4, 3, 9 and 8 leave the static
+# placer's strict legalisation within 20 minutes, in this order of the
+# placer's timing cost; 1, 2, 6, 7, 10 and 11 stay in it, so they are left
+# out.
+FLOW_FIELD_SEED  ?= 5
+FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 12 4 3 9 8
 FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit
 
 $(FLOW_FIELD)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)

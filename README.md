@@ -97,9 +97,11 @@ there, and the guard alone at 26 lags reached 163.61 MHz on seed 1. Seed 7 of
 the same netlist, run beside it, passes every check (clk_cxl 127.99 MHz,
 +0.32 ns), and the field bitstream and the dual-boot image with its 17 boot
 cases were written from it by hand in that build. Seed 2 passes too, so
-seeds 7 and 2 meet the rule of the committed seed and one other, and the
-seed list is now 7, 2, 6 and 4; `make field-full` has not been run with it
-(`runs/flow/field-freeze.rst`). `make field-upgrade` then sent all 9,225
+seeds 7 and 2 meet the rule of the committed seed and one other
+(`runs/flow/field-freeze.rst`). The guard's snap compare then moved one
+cycle early (6866bad), which changes the field netlist; its seeds 5, 12, 4,
+3, 9 and 8 leave legalisation and are the seed list now, with 5 committed
+(`runs/flow/field-snap.rst`), and `make field-full` of that list is running. `make field-upgrade` then sent all 9,225
 pages of the new field slot through the release control block. Nothing has
 been loaded on a device.
 
@@ -436,13 +438,14 @@ figure.
     MHz), on the route from the scale shift register to the shifter of the
     echo estimate; with its own copy of the shift it reached 166.61 to
     176.83 MHz on seeds 1 to 3 at both lag counts (9e19f19). With the
-    FREEZE test of 44b922e it misses again on seed 1 at 26 lags (163.61
-    MHz, 167.03 and 172.24 on seeds 2 and 3), on the path sequence into the
-    FREEZE snap, whose compare now follows the 11-bit hold count.
-    `runs/guard/snap-count.patch` registers that compare one cycle early
-    and reaches 164.93, 172.21 and 179.18 MHz, but it changes the netlist
-    of the placed image, so it is not in the RTL
-    (`runs/guard/ooc-26-timing.rst`). The spread between seeds (up to 14
+    FREEZE test of 44b922e it missed again on seed 1 at 26 lags (163.61
+    MHz), on the path sequence into the FREEZE snap, whose compare followed
+    the 11-bit hold count. The snap now takes that compare registered one
+    cycle early (6866bad; `runs/guard/snap-count.patch` is the same change
+    for 44b922e), and the guard reaches 164.93, 172.21 and 179.18 MHz on
+    seeds 1 to 3 at 26 lags and 180.60, 169.38 and 172.59 MHz at 24 lags,
+    seed 1 at 26 lags with 0.9 MHz to spare (`runs/guard/ooc-26-timing.rst`).
+    The spread between seeds (up to 14
     MHz) is larger than the margin (`runs/canceller/area.rst`,
     `runs/flow/field-signoff.rst`). Unit
     figures of the whole-design synthesis move by a few hundred LUT4 when

@@ -588,7 +588,11 @@ this table.
        second pass, and no OFDM start 10 dB below is cut from D_b 20 on (6
        of 1,500 at D_b 9). Below D_b 32 many starts are cut only by the
        second pass and 30 onsets at D_b 9 clip one to five samples first.
-       Listed in the known issues.
+       There a decision in time sees seven samples of the first pass; a
+       loop-ratio test and a few-lag fit of tx on x were tried on the model
+       and reach at most 140 of 500 dense starts in time at D_b 9 without a
+       false cut (``runs/guard/freeze-short-delay.rst``,
+       ``runs/guard/freeze-coherence.rst``). Listed in the known issues.
      - ``make sim-field-freeze`` (``guard_freeze`` and
        ``guard_freeze_below``), unit case ``freeze``,
        ``tb/unit/guard/freeze_starts.py`` (``--rates 500``) and
@@ -812,3 +816,14 @@ this table.
        guard is kept as a patch with its figures. Listed in the known
        issues.
      - ``make field-full`` (``runs/flow/field-freeze.rst``).
+   * - 87
+     - In the field campaign c17 (D_b 9) clips 59 and 70 samples in RUN: a
+       slow growth near the gain cap that does not lie along the echo
+       estimate fails every look, and each round's snap lifts the slow
+       meter by about 5 dB, so only the next isolation estimate cuts it.
+     - medium
+     - Not fixed. The longer FREEZE only moved the start of adaptation; the
+       guard before it clips such a burst on another draw. Listed in the
+       known issues.
+     - ``make model-field``, the c17 runs of
+       ``runs/model/field-clipping-c17.md``.

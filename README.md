@@ -145,7 +145,7 @@ Field image (26 taps), from the `make field-full` run on a clean clone of
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard and no clipped sample, `sim-closed-wander` with no echo due before its frame has left |
 | Line coverage, four-state run, netlist smoke test | met | 2,858 of 2,919 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
 | Units alone at 26 taps | canceller met, guard on two of three seeds, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 163.61, 167.03 and 172.24 MHz (known issue 29); serial solver 97.49 to 100.92 MHz against 123 |
-| Convergence campaign at 26 taps | not met | `model-field` with the FREEZE test by bulk delay: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 15 of 40 runs clip 149 transmit samples in all, 129 of them in c17 (D_b 9, 1 before); every restart within 10.40 ms. On 7086510, 12 of 40 runs clipped 21 samples and every restart was within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
+| Convergence campaign at 26 taps | not met | `model-field` with the FREEZE test by bulk delay: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 15 of 40 runs clip 149 transmit samples in all, 129 of them in c17 (D_b 9, 1 before: the longer FREEZE starts adaptation 61 samples later, and the bursts are growths in RUN that no look catches, which the earlier guard shows on other draws, `runs/model/field-clipping-c17.md`); every restart within 10.40 ms. On 7086510, 12 of 40 runs clipped 21 samples and every restart was within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
 | Guard protection in every state | partly met | 706 of 1,188 model cases pass against 194 of 1,130 on the release model (`runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25`, `guard_freeze` and `guard_freeze_below` pass; known issue 8 |
 | Guard of about 2,000 per path | not met after three changes | 3,782 per path with 2,672 flip-flops in the field synthesis of f399ad5, at 26 lags; 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops alone at 24 lags (`runs/guard/area-redesign.rst`) |
@@ -247,7 +247,25 @@ figure.
    onsets at D_b 9 that the earlier threshold cut in time now clip one to five
    samples first (27 of them at -15 dBFS), and 6 of 1,500 OFDM starts 10 dB
    below the isolation at D_b 9 are cut. From D_b 32 to 63, 14 to 93 of 500
-   dense starts are cut only by the second pass. The fast trip acts only on a
+   dense starts are cut only by the second pass. Below D_b 32 a decision that
+   still cuts before the second pass sees D_b + k - 2 samples of the first
+   pass (7 at D_b 9 and lag 0, about half of a dense loop), against a wanted
+   level known from the D_b samples sent before any echo. A test that adds
+   the ratio of the transmit meter to a meter of the reference cuts 80 of 500
+   dense +10 dB starts in time at D_b 9 (43 now) and none at -10 dB, but
+   loses single taps at lags 8 to 23 and lets 12 onsets clip; over every pair
+   of thresholds no power test cuts more than 134 of 500 there in time
+   without a false cut (`runs/guard/freeze-short-delay.rst`, a model patch
+   only). A least-squares fit of tx on x over two lags beside it reaches 140
+   with no false cut, and over three lags 194 with 3 of 2,000 -10 dB starts
+   cut, in floating point, at 1 to 11 more multipliers per path
+   (`runs/guard/freeze-coherence.rst`); seven samples of the oversampled
+   OFDM hold about 4.7 independent ones, so at D_b 9 both rules cannot hold
+   together on every draw with any of these tests. In RUN a slow growth near the gain cap at D_b 9 that does not lie
+   along the echo estimate escapes the looks, since each round of eight
+   looks snaps the slow meter up by about 5 dB, and it clips until the next
+   isolation estimate (c17 of the field campaign, 59 and 70 samples,
+   `runs/model/field-clipping-c17.md`). The fast trip acts only on a
    rise along the echo estimate, so a new reflector at a tap where the settled
    path has little energy, or with cleared taps in RUN, is cut only by the
    next isolation estimate and clips first (cleared taps 0 of 216, tap 8 in

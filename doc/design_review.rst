@@ -802,20 +802,23 @@ this table.
        register to the shifter of the echo estimate.
      - medium
      - The shifter pair reads its own copy of the shift, loaded in cycle 2
-       (9e19f19): 166.61 to 176.83 MHz on seeds 1 to 3 at both lag counts.
-     - ``make guard-ooc`` (``runs/guard/ooc-26-timing.rst``).
+       (9e19f19), and the FREEZE snap takes a compare registered in cycle 3
+       (6866bad): 164.93, 172.21 and 179.18 MHz on seeds 1 to 3 at 26 lags,
+       169.38 to 180.60 MHz at 24 lags.
+     - ``make guard-ooc`` (``runs/guard/ooc-26-timing.rst``), guard-ooc-1
+       to 3 of ``make field-full`` (``runs/flow/field-snap.rst``).
    * - 86
      - The FREEZE test brought the field image to 89% of the logic cells,
        where the static placer's strict legalisation stalled on ten of
        eleven seeds of d5a7b6a, and the guard alone at 26 lags missed 164
        MHz on seed 1 of 44b922e (163.61 MHz).
      - high
-     - The meter modes share one adder each (44b922e, 74,561 logic cells),
-       and seeds 2, 4, 6 and 7 of it leave legalisation; seed 7 passes every
-       check. The committed seed 5 still stalls. The snap compare of the
-       guard is kept as a patch with its figures. Listed in the known
-       issues.
-     - ``make field-full`` (``runs/flow/field-freeze.rst``).
+     - The meter modes share one adder each (44b922e) and the snap compare
+       is registered (6866bad): 74,548 logic cells. Six of seeds 1 to 12
+       leave legalisation and form the seed list; the committed seed 5 and
+       seed 9 pass every check (clk_cxl +0.02 and +0.29 ns). The stall on
+       the other six and the thin margin are listed in the known issues.
+     - ``make field-full`` on 08cff3a (``runs/flow/field-snap.rst``).
    * - 87
      - In the field campaign c17 (D_b 9) clips 59 and 70 samples in RUN: a
        slow growth near the gain cap that does not lie along the echo

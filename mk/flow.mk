@@ -169,9 +169,9 @@ reports: pnr
 
 # FIELD IMAGE
 # The 26-tap image is placed and judged like the release, on its own
-# committed seed and three others, each in its own folder.
-# Of seeds 1 to 12 of this netlist, 5, 12, 4, 3, 9 and 8 leave the static
-# placer's strict legalisation within 20 minutes, in this order of the
+# committed seed and the others of its list, each in its own folder.
+# Of seeds 1 to 12 of the field netlist of 6866bad, 5, 12, 4, 3, 9 and 8 leave the
+# static placer's strict legalisation within 20 minutes, in this order of the
 # placer's timing cost; 1, 2, 6, 7, 10 and 11 stay in it, so they are left
 # out.
 FLOW_FIELD_SEED  ?= 5

@@ -56,7 +56,7 @@ FREEZE, ROUNDS clamped to 8 to 10, no cut that raises the gain and a transmit
 limit that restarts its meter, a step-size schedule with a floor in FOLLOW and
 no restart on small trims, BULK_DELAY clamped at 9, a register after
 `phase_sync` in `rx_align`, the top-level testbench at either tap count, the
-field flow on four seeds and a dual-boot flash image that refuses any golden
+field flow on its own seed list and a dual-boot flash image that refuses any golden
 bitstream but the release's. A fourth design change keeps the solver's
 handoff words and the control block's stores in block RAM and builds the
 short adders and compares of the receive, control and schedule logic in
@@ -83,27 +83,23 @@ repeated its placement (`runs/flow/field-signoff.rst`).
 
 Since then FREEZE lasts 2 (D_b + TAPS) + 32 samples, averages its reference
 over the samples sent before any echo can return and lowers its threshold as
-the bulk delay grows, and the guard's shifter of the echo estimate reads its
-own copy of the scale shift (9e19f19, d5a7b6a, 44b922e). On the model every
-start 10 dB above the isolation is cut in FREEZE, and no OFDM start 10 dB
-below it from D_b 20 on; `guard_freeze` and the new `guard_freeze_below`
-pass in the top-level testbench (known issue 8 gives what is left). The
-change brings the field image to 74,561 logic cells (89%), where the static
-placer's legaliser stalls on half the seeds. `make field-full` on a clean clone
-of 44b922e judged 16 jobs passed, 5 known misses and 4 failed: the committed
-seed 5 and seeds 1 and 10 stayed in strict legalisation, seed 4 was stopped
-in router1, so neither the bitstream nor the dual-boot image was written
-there, and the guard alone at 26 lags reached 163.61 MHz on seed 1. Seed 7 of
-the same netlist, run beside it, passes every check (clk_cxl 127.99 MHz,
-+0.32 ns), and the field bitstream and the dual-boot image with its 17 boot
-cases were written from it by hand in that build. Seed 2 passes too, so
-seeds 7 and 2 meet the rule of the committed seed and one other
-(`runs/flow/field-freeze.rst`). The guard's snap compare then moved one
-cycle early (6866bad), which changes the field netlist; its seeds 5, 12, 4,
-3, 9 and 8 leave legalisation and are the seed list now, with 5 committed
-(`runs/flow/field-snap.rst`), and `make field-full` of that list is running. `make field-upgrade` then sent all 9,225
-pages of the new field slot through the release control block. Nothing has
-been loaded on a device.
+the bulk delay grows, the guard's shifter of the echo estimate reads its own
+copy of the scale shift (9e19f19, d5a7b6a, 44b922e), and the FREEZE snap
+takes a compare of the hold count registered one cycle early (6866bad). On
+the model every start 10 dB above the isolation is cut in FREEZE, and no
+OFDM start 10 dB below it from D_b 20 on; `guard_freeze` and
+`guard_freeze_below` pass in the top-level testbench (known issue 8 gives
+what is left, below D_b 32 in particular). The field image packs into 74,548
+of 83,640 logic cells (89%), where the static placer's legaliser stalls on
+half the seeds; seeds 5, 12, 4, 3, 9 and 8 of this netlist leave it and are
+the seed list. `make field-full` on a clean clone of 08cff3a passed every
+job but the five known misses: the committed seed 5 and seed 9 meet every
+clock, hold and crossing check (seed 5 meets clk_cxl by 0.02 ns), the field
+bitstream and the dual-boot image with its 17 boot cases were written from
+seed 5, and the guard alone at 26 lags meets 164 MHz on seeds 1 to 3
+(`runs/flow/field-snap.rst`). `make field-upgrade` in that build then sent
+all 9,225 pages of the new field slot through the release control block.
+Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -129,22 +125,21 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 30 passed and 0 failed on a clean clone of 75c6889 in 1,712 s beside `make field-upgrade` and one place-and-route seed, and on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 30 passed and 0 failed on a clean clone of 6866bad with an empty HOME and only the system PATH in 2,654 s beside twelve field place-and-route seeds and then the field sign-off run, mutants the longest at 2,646 s; 30 passed on a clean clone of 75c6889 in 1,712 s beside `make field-upgrade` and one place-and-route seed, and on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
-44b922e and the seeds placed beside it unless a row names another record
-(`runs/flow/field-freeze.rst`):
+08cff3a unless a row names another record (`runs/flow/field-snap.rst`):
 
 | Requirement | State | Figure and run |
 |---|---|---|
 | Golden image untouched | met | the `golden` job extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, as on every earlier rebuild; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | built, fits | 71,523 LUT4, 58,672 flip-flops, 74,561 of 83,640 logic cells (89%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met on seeds 7 and 2 placed beside the run, not by `make field-full` itself | committed seed 5 stayed in strict legalisation, so `make field-full` failed `field-pnr`, `field-pack` and `field-image`; so did seeds 1, 10 and 3, seed 4 was stopped in router1 with 39,060 arcs left, and seed 6 reached the limit of 10,800 s in router1. Seed 7: clk_cxl 127.99 MHz (+0.32 ns), clk_slv 97.74 MHz (+0.62 ns), clk_ctl 93.88 MHz, every receive, reference, PLL and oscillator clock, hold 0.32 ns or more, no endpoint over its bound and no failing crossing among 1,346 (picture in `runs/flow/field-freeze.png`). Seed 2: clk_cxl 129.13 MHz (+0.39 ns), clk_slv 99.30 MHz (+0.78 ns), clk_ctl 90.46 MHz, hold 0.32 ns or more, no failing crossing; `flow/seeds.py --committed 7` over seeds 7, 2 and 4 passes, and the seed list is now 7, 2, 6 and 4. On 7086510, before the FREEZE test, the committed seed 5 and seeds 1, 4 and 10 closed (`runs/flow/field-signoff.rst`) |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model, from seed 7 by hand | the field bitstream of seed 7 (1,932,286 bytes, SHA-256 d6900d32...857d05), written by `make field-pack FLOW_FIELD_SEED=7` in the build of the 44b922e run, at 0 and the golden bitstream of its `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 4b3083cc...dd1a21). `make field-upgrade` on that image then sent all 9,225 pages of its field slot through the flash engine of the release control block (37 erases), and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (1,625 s) |
+| Whole design at 26 taps, real pins and I/O cells | built, fits | 71,510 LUT4, 58,676 flip-flops, 74,548 of 83,640 logic cells (89%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | met | committed seed 5: clk_cxl 123.24 MHz (+0.02 ns), clk_slv 96.25 MHz (+0.46 ns), clk_ctl 93.20 MHz, every receive, reference, PLL and oscillator clock, hold 0.36 ns or more, no endpoint over its bound and no failing crossing among 1,346, router1 3,546 s (picture in `runs/flow/field-snap.png`). Seed 9: clk_cxl 127.50 MHz (+0.29 ns), clk_slv 96.26 MHz (+0.46 ns), clk_ctl 93.27 MHz, hold 0.36 ns or more. Seed 4 meets every clock but three enable flops of the PLL output gates are over their half-period bound, seeds 3 and 12 miss clk_cxl (121.26 and 116.33 MHz) on routes from a path's `mute_hold`, and seed 8 reached the limit of 10,800 s with 312 arcs left; `flow/seeds.py` passes the rule. Seeds 1, 2, 6, 7, 10 and 11 of this netlist stay in strict legalisation |
+| Dual-boot image with the field image at 0 and the golden image | met on the boot model | the field bitstream of seed 5 (1,929,315 bytes, SHA-256 230fbf09...e1f353) at 0 and the golden bitstream of the `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 43c4aa3b...500273). `make field-upgrade` on that image then sent all 9,225 pages of its field slot through the flash engine of the release control block (37 erases), and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (1,720 s) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard and no clipped sample, `sim-closed-wander` with no echo due before its frame has left |
-| Line coverage, four-state run, netlist smoke test | met | 2,858 of 2,919 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
-| Units alone at 26 taps | canceller met, guard on two of three seeds, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 163.61, 167.03 and 172.24 MHz (known issue 29); serial solver 97.49 to 100.92 MHz against 123 |
+| Line coverage, four-state run, netlist smoke test | met | 2,859 of 2,920 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
+| Units alone at 26 taps | canceller and guard met, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 164.93, 172.21 and 179.18 MHz (seed 1 with 0.9 MHz to spare, known issue 29); serial solver 100.11, 100.09, 100.92 and 97.49 MHz against 123 |
 | Convergence campaign at 26 taps | not met | `model-field` with the FREEZE test by bulk delay: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 15 of 40 runs clip 149 transmit samples in all, 129 of them in c17 (D_b 9, 1 before: the longer FREEZE starts adaptation 61 samples later, and the bursts are growths in RUN that no look catches, which the earlier guard shows on other draws, `runs/model/field-clipping-c17.md`); every restart within 10.40 ms. On 7086510, 12 of 40 runs clipped 21 samples and every restart was within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
 | Guard protection in every state | partly met | 706 of 1,188 model cases pass against 194 of 1,130 on the release model (`runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25`, `guard_freeze` and `guard_freeze_below` pass; known issue 8 |
@@ -322,24 +317,25 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. With the FREEZE test the 26-tap field image packs into 74,561 of 83,640
+17. With the FREEZE test the 26-tap field image packs into 74,548 of 83,640
     logic cells (89%), and the static placer's strict legalisation stalls
-    on seeds 5, 1, 3 and 10 of 44b922e. Seeds 7 and 2 close with thin
-    margins (clk_cxl +0.32 and +0.39 ns), seed 4 was stopped in router1 and
-    seed 6 reached the limit of 10,800 s in router1 with 12,752 arcs left
-    (`runs/flow/field-freeze.rst`). The
-    sign-off run itself therefore failed, and the bitstream, the dual-boot
-    image and the seed judgement were made by hand from its build; `make
-    field-full` with the new seed list was not run. The field placement
-    record found that stall
-    from about 88% on (`runs/flow/field-placement.rst`). Before the FREEZE
+    on seeds 1, 2, 6, 7, 10 and 11 of seeds 1 to 12 of 6866bad. Of the six
+    that leave it, the committed seed 5 closes with clk_cxl met by only
+    0.02 ns (a route of `clock_lost` from path 0's `rx_align`), seed 9 by
+    0.29 ns, seed 4 meets every clock but three enable flops of the PLL
+    output gates miss their half-period bound (4.32 ns against 4.07 ns),
+    seeds 3 and 12 miss clk_cxl by 0.11 and 0.46 ns on routes from a path's
+    `mute_hold` across the die, and seed 8 reached the limit of 10,800 s in
+    router1 (`runs/flow/field-snap.rst`). The field placement record found
+    that stall from about 88% on (`runs/flow/field-placement.rst`). Before
+    the FREEZE
     test the image closed on four of ten seeds of 7086510 (5, 1, 4 and 10,
     clk_cxl +0.44 to +0.66 ns, `runs/flow/field-signoff.rst`). On a failing
     seed a few routes of 2 to 13 ns cross the die, such as the tick logic of
     a path's `rx_align` (seeds 5
     and 7 of 09a7398), the canceller's transmit word (`other_im`) or its
     `cap_rh` reset (f83f571), which the floorplan does not bound. Router1
-    needs 4,000 to 8,100 s on a seed that finishes beside other runs, and a
+    needs 3,500 to 8,100 s on a seed that finishes beside other runs, and a
     seed that does not close can reach the limit of 10,800 s. Every field
     seed result before 7086510, including the closures of 50a8735 and
     f399ad5 (`runs/flow/field-floorplan.rst`, `runs/flow/field-mends.rst`),
@@ -462,7 +458,8 @@ figure.
     cycle early (6866bad; `runs/guard/snap-count.patch` is the same change
     for 44b922e), and the guard reaches 164.93, 172.21 and 179.18 MHz on
     seeds 1 to 3 at 26 lags and 180.60, 169.38 and 172.59 MHz at 24 lags,
-    seed 1 at 26 lags with 0.9 MHz to spare (`runs/guard/ooc-26-timing.rst`).
+    seed 1 at 26 lags with 0.9 MHz to spare (`runs/guard/ooc-26-timing.rst`;
+    the field sign-off of 08cff3a gave the same 26-lag figures).
     The spread between seeds (up to 14
     MHz) is larger than the margin (`runs/canceller/area.rst`,
     `runs/flow/field-signoff.rst`). Unit

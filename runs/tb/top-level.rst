@@ -385,3 +385,11 @@ seeds. mutants took 1,921 s, ctl-sim 981 s and upgrade-test 629 s. CI on a
 clean clone of 75c6889, which shares the OFDM of the FREEZE starts, passed the
 same 30 targets in 1,712 s beside ``make field-upgrade``; mutants took
 1,704 s, ctl-sim 835 s and upgrade-test 557 s.
+
+CI on a clean clone of 6866bad, which registers the guard's FREEZE snap
+compare, passed the same 30 targets in 2,654 s with an empty HOME and only
+the system PATH, beside twelve field place-and-route seeds and then the
+field sign-off run; mutants took 2,646 s. CI on a clean clone of 6b6cc46,
+with no other run on the machine, passed the same 30 targets in 1,532 s;
+mutants took 1,524 s and sets the time, so the twenty-minute aim is missed
+even on an idle machine.

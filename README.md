@@ -125,7 +125,7 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, twenty minutes not shown on the last runs | 30 passed and 0 failed on a clean clone of 6866bad with an empty HOME and only the system PATH in 2,654 s beside twelve field place-and-route seeds and then the field sign-off run, mutants the longest at 2,646 s; 30 passed on a clean clone of 75c6889 in 1,712 s beside `make field-upgrade` and one place-and-route seed, and on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, not within twenty minutes | 30 passed and 0 failed on a clean clone of 6b6cc46 with an empty HOME and only the system PATH in 1,532 s with no other run beside it, mutants the longest at 1,524 s (it starts first and runs beside the other targets, so it sets the time); 30 passed on a clean clone of 6866bad with an empty HOME and only the system PATH in 2,654 s beside twelve field place-and-route seeds and then the field sign-off run, mutants the longest at 2,646 s; 30 passed on a clean clone of 75c6889 in 1,712 s beside `make field-upgrade` and one place-and-route seed, and on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
 08cff3a unless a row names another record (`runs/flow/field-snap.rst`):
@@ -528,3 +528,8 @@ figure.
     replay and the `bulk_delay` capture is compared on d(n) only
     (`runs/ctl/host-rules.rst`). The planted RTL faults of `make mutants` for
     the guard run `guard-sim` at 24 lags only, not `guard-sim-field`.
+38. CI misses its aim of twenty minutes. On a clean clone of 6b6cc46 with no
+    other run on the machine it passed 30 targets in 1,532 s, and `make
+    mutants`, which starts first and runs its planted faults side by side,
+    took 1,524 s of that (ctl-sim 760 s, upgrade-test 525 s). The targets
+    were not shortened (`runs/tb/top-level.rst`).

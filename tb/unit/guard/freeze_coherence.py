@@ -229,13 +229,21 @@ def describe(test):
     return "N >= %d, " % minimum + ", ".join("%s > %s" % (named(name), level(name, t)) for name, t in terms)
 
 
+# the tested word as the guard model reads it
+SETTINGS = guard.Settings([0] * 9 + [freeze_starts.TRIP] + [0] * 6)
+# the prototype of freeze-loop-ratio.patch below D_b 32
+LOOP_LP, EASE_LP, RUNAWAY_LP = 768, 64, 192
+
+
 def committed(starts):
-    return starts.traces[:, :, 0] > 896
+    threshold = max(SETTINGS.rise_lp, freeze_starts.FLOOR(starts.bulk, SETTINGS.cut_min_lp))
+    return starts.traces[:, :, 0] > threshold
 
 
 def prototype(starts):
     rise, loop = starts.traces[:, :, 0], starts.traces[:, :, 1]
-    return ((rise > 832) & (loop > 768)) | (rise > 1088)
+    cut_min = SETTINGS.cut_min_lp
+    return ((rise > cut_min - EASE_LP) & (loop > LOOP_LP)) | (rise > cut_min + RUNAWAY_LP)
 
 
 # TABLES

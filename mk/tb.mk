@@ -64,7 +64,8 @@ TB_CLOSED_FULL   ?= tests/cases/top/full/closed_9.case tests/cases/top/full/clos
 # The two targets run beside each other in CI, so each builds its own copy.
 TB_FIELD_BUILD  ?= $(BUILD)/tb-26-1
 TB_FIELD_GUARD  ?= tests/cases/top/guard/guard_lag25.case
-TB_FIELD_FREEZE ?= tests/cases/top/guard/guard_freeze.case tests/cases/top/guard/guard_freeze_below.case
+TB_FIELD_FREEZE ?= tests/cases/top/guard/guard_freeze.case tests/cases/top/guard/guard_freeze_below.case \
+                   tests/cases/top/guard/guard_freeze_short.case tests/cases/top/guard/guard_freeze_mid.case
 
 sim-field-guard:
 	$(MAKE) TAPS=26 IMAGE=1 $(TB_FIELD_BUILD)/verilator-field/tb_top

@@ -756,20 +756,28 @@ def check_isolation(run, name, block, start, last, log, wanted):
 
 
 def check_freeze_cut(run, name, stream, log, u, start, bulk, loop, lags):
-    """A cut decided in FREEZE and before the second pass of the leak.
+    """A cut decided in FREEZE and by the first sample of the second pass.
 
     FREEZE sends u to u + 2 (D_b + TAPS) + 31, so a cut that FREEZE decides
-    reaches a sample in that span. The mute line falls with u, and the alarm
-    or mute line rises with the cut."""
+    reaches a sample in that span. The second pass starts at u + 2T, and a
+    loop delay T below 14 leaves the cut until u + T + 14 instead. The mute
+    line falls with u, and the alarm or mute line rises with the cut."""
     last_freeze = 2 * (bulk + lags) + HOLD_EXTRA - 1
-    bounds = f"FREEZE sends u to u + {last_freeze} and the second pass starts at u + {2 * loop}"
+    if loop < 14:
+        bound, rule = loop + 14, f"T + 14 for T = {loop}"
+    else:
+        bound, rule = 2 * loop, f"2T for T = {loop}"
+    if bound > last_freeze:
+        bound, rule = last_freeze, "the end of FREEZE"
+    bounds = (f"the cut is due by u + {bound} ({rule}), "
+              f"FREEZE sends u to u + {last_freeze} and the second pass starts at u + {2 * loop}")
     cut = next((s for s in stream if s["n"] > u and (s["mute"] or s["gain"] < start)), None)
     if cut is None:
         run.error(f"{name}: no cut from u = {u} to n = {stream[-1]['n']}, {bounds}")
     else:
         offset = cut["n"] - u
         how = "mute" if cut["mute"] else f"gain {cut['gain']}"
-        if offset > min(last_freeze, 2 * loop - 1):
+        if offset > bound:
             run.error(f"{name}: first cut ({how}) at u + {offset}, {bounds}")
         else:
             run.note(f"{name}: u = {u}, first cut ({how}) at u + {offset}, {bounds}")

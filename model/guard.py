@@ -140,14 +140,18 @@ def cfg_words(bulk=8, target=256, start=256, step=16, margin_db=6.0,
     return words
 
 
-def freeze_floor(bulk, cut_min_lp):
+def freeze_threshold(bulk, rise_lp, cut_min_lp, cleared):
     """Least rise that arms FREEZE, by the samples of the reference and of the
-    first pass that the bulk delay leaves."""
+    first pass that the bulk delay leaves. With cleared taps (an empty
+    estimate) every start above the isolation must be cut before its second
+    pass, so the threshold falls into the envelope of the wanted signal."""
+    if cleared:
+        return 0 if bulk < FREEZE_SHORT else max(rise_lp - 256 if bulk < FREEZE_LONG else rise_lp - 128, 0)
     if bulk < FREEZE_SHORT:
-        return cut_min_lp
+        return max(rise_lp, cut_min_lp)
     if bulk < FREEZE_LONG:
-        return max(cut_min_lp - 256, 0)
-    return 0
+        return max(rise_lp, cut_min_lp - 256, 0)
+    return rise_lp
 
 
 # GUARD
@@ -330,6 +334,7 @@ class Guard:
             tx_level=log2p(self.ptl) - (SLOW_SHIFT << 8) - FULL_SCALE_LP if self.ptl else None,
             running=self.seq == RUN,
             freeze_armed=self.seq == FREEZE and self._freeze_count() > self.bulk_now + 1,
+            estimate_empty=sums[3] == 0,
         )
 
     def _decide(self, s, m, index):
@@ -365,7 +370,7 @@ class Guard:
             self.alarm = 0
 
         # fast trip, on the rise alone in FREEZE, where the taps may be clear
-        threshold = max(s.rise_lp, freeze_floor(self.bulk_now, s.cut_min_lp)) \
+        threshold = freeze_threshold(self.bulk_now, s.rise_lp, s.cut_min_lp, m["estimate_empty"]) \
             if m["freeze_armed"] else s.rise_lp
         armable = m["running"] or m["freeze_armed"]
         if armable and s.rise_lp and m["rise"] > threshold and not self.looks:

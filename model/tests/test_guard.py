@@ -204,7 +204,9 @@ def stationary_run(g, rng, samples, first, changes=None):
 # round with every lag sum it holds, instead of running on to 1,024 rounds.
 def test_lowered_rounds_end_the_block_in_progress():
     rng = np.random.default_rng(7)
-    words = cfg_words(bulk=9, rounds=9, target=512, start=256)
+    # the fast trip is off, because with no estimate FREEZE would cut this
+    # start on the envelope of the random samples and restart the block
+    words = cfg_words(bulk=9, rounds=9, target=512, start=256, rise_db=0.0)
     g = Guard(words)
     powers = stationary_run(g, rng, start_length(9) + 10, 0)
     assert g.seq == guard.RUN and g.readout < 0
@@ -298,12 +300,12 @@ def test_transmit_limit_holds_within_one_db(seed):
     assert all(abs(w + 20.0) <= 1.0 for w in windows), np.round(windows, 2)
 
 
-def cleared_loop(start_db, samples=3000):
+def cleared_loop(start_db, samples=3000, bulk=9):
     """A path from reset with its taps cleared and GAIN_START start_db above the isolation."""
     rng = np.random.default_rng(4)
     h = feedback_path(ISOLATION_DB, rng)
     gain = db_gain(ISOLATION_DB + start_db)
-    loop = SimpleLoop(h, 9, cfg_words(bulk=9, target=gain, start=gain, **TRIP))
+    loop = SimpleLoop(h, bulk, cfg_words(bulk=bulk, target=gain, start=gain, **TRIP))
     loop.w[:] = 0
     for v in level(-28.0) * ofdm(samples, rng):
         loop.step(v)
@@ -320,8 +322,10 @@ def test_freeze_protects_cleared_taps_with_start_above_isolation():
     assert cut < start_length(9) and loop.guard.cause == guard.CAUSE_CORR
 
 
+# Behind a bulk delay below 64 the threshold with cleared taps lies inside the
+# envelope of the wanted signal, so only a longer delay keeps such a start.
 def test_freeze_keeps_a_start_below_isolation():
-    loop, gain = cleared_loop(-10.0)
+    loop, gain = cleared_loop(-10.0, bulk=64)
     assert all(out.gain == gain for n, _, _, out in loop.log if not out.mute)
 
 

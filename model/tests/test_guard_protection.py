@@ -475,17 +475,27 @@ def verdict(case, result):
             return None
         return "gain %d raised to %d by a cut of %d" % (gain, result, size)
     if kind == "freeze_start":
-        loop_db, cut = case[4], result["cut"]
+        # the second pass of the first leak tap starts at u + 2T
+        shape, bulk, tap, loop_db = case[1:5]
+        loop = bulk + (tap if shape == "single" else 0)
+        bound = max(2 * loop, loop + 14)
+        cut = result["cut"]
         if cut is None:
             return None if loop_db < 0 else "no cut by u + %d, FREEZE ends at u + %d" % (
                 result["samples"] - 1, result["freeze"] - 1)
-        if loop_db < 0:
+        if loop_db < 0 and (bulk >= guard.FREEZE_LONG or result["phase"] != guard.FREEZE):
             return "%s at u + %d" % ("muted" if result["muted"] else "cut", cut)
         if result["phase"] != guard.FREEZE:
             return "cut at u + %d, decided after FREEZE" % cut
+        if loop_db > 0 and cut > bound:
+            return "cut at u + %d, after u + %d" % (cut, bound)
         return None
     if kind == "startup":
-        if (result["causes"] == [0] and result["end_db"] >= -1.0 and not result["muted"]
+        # behind a bulk delay below 64, FREEZE may cut a start with cleared taps
+        # on the envelope alone, and the gain must then still reach the target
+        freeze_cut = BULK < guard.FREEZE_LONG and result["trip"] is not None and result["trip"] < START
+        causes = [c for c in result["causes"] if not (freeze_cut and c == guard.CAUSE_CORR)]
+        if (causes == [0] and result["end_db"] >= -1.0 and not result["muted"]
                 and result["peak"] < 32767):
             return None
         trip = "causes %s" % result["causes"] if result["trip"] is None else \
@@ -622,7 +632,7 @@ QUICK |= {("startup", 1)}
 
 
 @pytest.mark.parametrize("case", cases("startup", STARTUP_SEEDS, quick=QUICK))
-def test_startup_reaches_target_without_a_trip(case, outcomes):
+def test_startup_reaches_target_with_no_trip_after_freeze(case, outcomes):
     check(case, outcomes)
 
 
@@ -658,7 +668,7 @@ def test_start_above_isolation_at_a_late_lag_is_cut_in_freeze(case, outcomes):
 
 
 @pytest.mark.parametrize("case", drawn_cases("freeze_start", BELOW, quick=QUICK))
-def test_start_below_isolation_with_cleared_taps_keeps_its_gain(case, outcomes):
+def test_start_below_isolation_with_cleared_taps_is_cut_only_in_freeze_and_below_d_b_64(case, outcomes):
     check(case, outcomes)
 
 

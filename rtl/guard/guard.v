@@ -225,6 +225,8 @@ module guard #(
     reg [15:0] c_target, c_start, c_step, c_margin, c_limit;
     reg [10:0] c_rise, c_cut_max, c_cut_min;
     reg [10:0] c_freeze_min;          // CUT_MIN less an octave
+    reg [10:0] c_rise_mid;            // RISE less an octave
+    reg [10:0] c_rise_long;           // RISE less half an octave
     reg [8:0]  c_rho;
     reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
     reg [3:0]  c_rounds, c_sat_count;
@@ -258,6 +260,8 @@ module guard #(
             c_sat_count <= trip_in[27:24];
             c_cut_min   <= {trip_in[31:28], 7'd0};
             c_freeze_min <= (trip_in[31:28] < 4'd2) ? 11'd0 : {trip_in[31:28] - 4'd2, 7'd0};
+            c_rise_mid  <= (trip_in[5:0] < 6'd8) ? 11'd0 : {trip_in[5:0] - 6'd8, 5'd0};
+            c_rise_long <= (trip_in[5:0] < 6'd4) ? 11'd0 : {trip_in[5:0] - 6'd4, 5'd0};
             c_down      <= !ready_in || lost_seen || lost_in || ctrl_in[2];
             c_slip      <= slip_seen | slip_in;
             idx_effect  <= index_in + 16'd2;
@@ -480,6 +484,7 @@ module guard #(
     reg  signed [26:0] mag_gain;
     reg  [26:0] mag;
     reg         steady;
+    reg         estimate_empty;   // y of the last four samples is zero, as with cleared taps
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -490,6 +495,7 @@ module guard #(
             mag_gain <= 27'sd0;
             mag      <= 27'd0;
             steady   <= 1'b0;
+            estimate_empty <= 1'b1;
         end else begin
             // the parts are ordered in cycle 11 by a compare taken in cycle 10
             if (ph[10]) begin
@@ -501,6 +507,7 @@ module guard #(
                 major    <= major_now;
                 mag_gain <= $signed({2'd0, minor_now[25:1]}) - $signed({4'd0, major_now[25:3]});
                 steady   <= {7'd0, sum_py} <= {6'd0, pyl[33:8], 2'd0};
+                estimate_empty <= sum_py == 27'sd0;
             end
             if (ph[12])
                 mag <= {1'b0, major} + (mag_gain[26] ? 27'd0 : mag_gain);
@@ -717,7 +724,7 @@ module guard #(
     reg  [1:0]         iso_wait;
     reg                consume;
     reg                arm_above;
-    reg  [10:0]        rise_threshold;
+    reg  [10:0]        rise_threshold, clear_threshold;
     reg  signed [16:0] rise_max;
     reg  signed [17:0] rho_less_t, share_less_t;
     reg  [24:0]        ramp_sum;
@@ -754,6 +761,7 @@ module guard #(
         if (rst) begin
             rise <= 17'sd0; excess_tx <= 19'sd0; ptl_nonzero <= 1'b0; ramp_up <= 1'b0;
             ramp_down <= 1'b0; iso_wait <= WAIT_NONE; consume <= 1'b0; arm_above <= 1'b0; rise_threshold <= 11'd0;
+            clear_threshold <= 11'd0;
             rise_max <= 17'sd0; rho_less_t <= 18'sd0; share_less_t <= 18'sd0; ramp_sum <= 25'd0;
             ramp_diff <= 25'sd0; tx_trip <= 1'b0; looks_after <= 4'd0; corr_reach <= 1'b0;
             corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_limit <= 19'sd0;
@@ -774,12 +782,16 @@ module guard #(
                 rise_threshold <= (!p_freeze || p_long) ? c_rise
                                 : p_short ? (c_cut_min > c_rise ? c_cut_min : c_rise)
                                 : (c_freeze_min > c_rise ? c_freeze_min : c_rise);
+                // With cleared taps a short bulk delay leaves FREEZE too little
+                // of the first pass to clear the envelope of the wanted signal,
+                // so the threshold falls below it and stable starts are cut too.
+                clear_threshold <= !p_freeze ? c_rise : p_short ? 11'd0 : p_long ? c_rise_long : c_rise_mid;
                 ramp_down   <= cap_less;
             end
 
             if (ph[5]) begin
-                arm_above    <= (p_running || p_freeze) && c_rise != 11'd0 && rise > $signed({6'd0, rise_threshold})
-                             && p_looks == 4'd0;
+                arm_above    <= (p_running || p_freeze) && c_rise != 11'd0 && p_looks == 4'd0
+                             && rise > $signed({6'd0, estimate_empty ? clear_threshold : rise_threshold});
                 rise_max     <= (rise > $signed({6'd0, c_cut_min})) ? rise : $signed({6'd0, c_cut_min});
                 rho_less_t   <= $signed({9'd0, c_rho}) - $signed({2'd0, log_t});
                 share_less_t <= $signed({{4{c_share[13]}}, c_share}) - $signed({2'd0, log_t});

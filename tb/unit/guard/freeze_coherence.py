@@ -236,8 +236,10 @@ LOOP_LP, EASE_LP, RUNAWAY_LP = 768, 64, 192
 
 
 def committed(starts):
-    threshold = max(SETTINGS.rise_lp, freeze_starts.FLOOR(starts.bulk, SETTINGS.cut_min_lp))
-    return starts.traces[:, :, 0] > threshold
+    # the FREEZE threshold of the guard up to d10572e, which this study measured
+    cut_min, rise = SETTINGS.cut_min_lp, SETTINGS.rise_lp
+    floor = cut_min if starts.bulk < guard.FREEZE_SHORT else cut_min - 256 if starts.bulk < guard.FREEZE_LONG else 0
+    return starts.traces[:, :, 0] > max(rise, floor)
 
 
 def prototype(starts):

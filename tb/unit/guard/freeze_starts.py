@@ -20,7 +20,7 @@ TRIP = 0x70F8694F            # the tested word, CUT_MIN 10.54 dB
 MARGIN = 510
 TAPS = 26
 IN_BAND = False              # scale an OFDM leak over the occupied bins
-FLOOR = guard.freeze_floor
+THRESHOLD = guard.freeze_threshold
 
 
 def sat16(v):
@@ -39,7 +39,7 @@ def start(case):
     """First cut and clipped samples of one start, counted from the unmute u."""
     hold_off, signal, shape, bulk, tap, loop_db, seed = case
     # held off, the FREEZE test never arms and the start runs to the end of FREEZE
-    guard.freeze_floor = (lambda bulk, cut_min: 1 << 20) if hold_off else FLOOR
+    guard.freeze_threshold = (lambda *settings: 1 << 20) if hold_off else THRESHOLD
     rng = np.random.default_rng(seed)
     gain = int(round(256 * 10 ** ((ISOLATION_DB + 10.0) / 20)))
     words = [0] * 16
@@ -113,36 +113,45 @@ def explain(case):
 
 
 def largest_rise(case):
-    """Largest rise at an armed decision of FREEZE, and at one that acts before
-    the second pass of the first tap reaches the output."""
+    """Largest rise at an armed decision of FREEZE, and at one that acts by
+    u + 2T, where the second pass of the first tap starts, or by u + T + 14
+    where T is below 14."""
     # a start that is never armed in FREEZE cannot pass any threshold
     rise = start(case)[5]
     bulk, tap = case[3], case[4] if case[2] == "single" else 0
-    early = [r for at, r in rise if at <= 2 * (bulk + tap)]
-    return case, (max((r for _, r in rise), default=-1e9) / 85.04, max(early, default=-1e9) / 85.04)
+    loop = bulk + tap
+    early = [r for at, r in rise if at <= max(2 * loop, loop + 14)]
+    return case, (max((r for _, r in rise), default=-1e9), max(early, default=-1e9))
 
 
 def rates(draws, thresholds, jobs):
-    """Starts whose largest rise in FREEZE passes each threshold, with the
-    FREEZE trip held off so that every start runs to the end of FREEZE."""
+    """Starts whose largest rise in FREEZE passes the threshold of the guard
+    with cleared taps, and each of the given thresholds, with the FREEZE trip
+    held off so that every start runs to the end of FREEZE. A start above the
+    isolation counts when it passes in time, one below it when it passes at
+    all."""
+    settings = guard.Settings([0] * 9 + [TRIP] + [0] * 6)
     cases = []
     for loop_db in (13.0, 10.0, -3.0, -10.0):
         for signal, shape, tap in (("ofdm", "dense", 0), ("ofdm", "single", 0), ("ofdm", "single", 23),
                                    ("white", "single", 0)):
-            for bulk in (9, 20, 31, 32, 46, 63, 64, 92, 120, 287):
+            for bulk in (9, 14, 20, 31, 32, 46, 63, 64, 92, 120, 287):
                 cases += [(True, signal, shape, bulk, tap, loop_db, s)
                           for s in range(1, draws + 1)]
     with multiprocessing.Pool(jobs) as pool:
-        results = pool.map(largest_rise, cases)
+        results = pool.map(largest_rise, cases, chunksize=8)
 
     table = collections.defaultdict(list)
     for case, top in results:
         table[(case[5], case[1], case[2], case[4], case[3])].append(top)
-    print("loop  signal shape  tap   D_b  draws  " + "  ".join("above %5.2f dB (early)" % t for t in thresholds))
+    print("loop  signal shape  tap   D_b  draws  guard  " + "  ".join("%5.2f dB" % t for t in thresholds))
     for key in sorted(table, key=lambda k: (-k[0], k[1], k[2], k[3], k[4])):
         tops = np.array(table[key])
+        column = 1 if key[0] > 0 else 0
+        levels = [THRESHOLD(key[4], settings.rise_lp, settings.cut_min_lp, True)]
+        levels += [t * 85.04 for t in thresholds]
         print("%+4.0f  %-6s %-6s %3d  %4d  %5d  " % (key + (len(tops),))
-              + "  ".join("%14d (%3d)" % (np.sum(tops[:, 0] > t), np.sum(tops[:, 1] > t)) for t in thresholds))
+              + "  ".join("%5d   " % np.sum(tops[:, column] > t) for t in levels))
 
 
 def main():
@@ -153,8 +162,8 @@ def main():
                         help="seeds of the dense profile behind D_b 92 to take apart")
     parser.add_argument("--rates", type=int, default=0, metavar="DRAWS",
                         help="count the starts whose largest rise in FREEZE passes each threshold")
-    parser.add_argument("--thresholds", type=float, nargs="+", default=[8.28],
-                        help="thresholds of --rates, dB")
+    parser.add_argument("--thresholds", type=float, nargs="*", default=[],
+                        help="further thresholds of --rates, dB")
     parser.add_argument("--in-band", action="store_true",
                         help="set the loop gain of an OFDM start over its occupied bins")
     args = parser.parse_args()
@@ -191,15 +200,17 @@ def main():
     for case, cut, clipped, freeze, _, _, _ in results:
         _, signal, shape, bulk, tap, loop_db, seed = case
         table[(signal, shape, bulk, tap, loop_db)].append((cut, clipped, freeze))
-    print("signal shape  D_b tap  loop   cut in FREEZE  before 2nd pass  any cut  runs  clipped")
+    print("signal shape  D_b tap  loop   cut in FREEZE  in time  any cut  runs  clipped")
     for key in sorted(table, key=lambda k: (k[0], k[1], k[2], k[3], -k[4])):
         runs = table[key]
-        second = 2 * (key[2] + key[3])
+        # by u + 2T, where the second pass starts, or by u + T + 14 where T is below 14
+        loop = key[2] + (key[3] if key[1] == "single" else 0)
+        second = max(2 * loop, loop + 14)
         # a cut at sample c was decided two samples earlier
         frozen = sum(1 for cut, _, freeze in runs if cut is not None and cut - 2 < freeze)
         early = sum(1 for cut, _, _ in runs if cut is not None and cut <= second)
         cuts = sum(1 for cut, _, _ in runs if cut is not None)
-        print("%-6s %-6s %3d %3d %+5.0f   %13d  %15d  %7d  %4d  %7d"
+        print("%-6s %-6s %3d %3d %+5.0f   %13d  %7d  %7d  %4d  %7d"
               % (key + (frozen, early, cuts, len(runs), sum(c for _, c, _ in runs))))
 
 

@@ -248,9 +248,12 @@ class FreezeStarts:
     """Starts with cleared taps from a path reset, one per slot.
 
     A start above the isolation must be cut in FREEZE, whose decisions set the
-    controls of samples u to u + 2 (D_b + TAPS) + 31, and a start below it must
-    keep its gain through its slot. The stream is checked against the model
-    as it is written, so the case keeps its meaning if the model changes."""
+    controls of samples u to u + 2 (D_b + TAPS) + 31, by u + 2T, where its
+    second pass starts, or by u + T + 14 where T is below 14. A start below the
+    isolation behind a bulk delay of 64 or more must keep its gain through its
+    slot, and one behind a shorter delay may only be cut in FREEZE. The stream
+    is checked against the model as it is written, so the case keeps its
+    meaning if the model changes."""
 
     def __init__(self, samples, lags):
         self.lags = lags
@@ -275,7 +278,8 @@ class FreezeStarts:
                 event["reset"] = 1
             self.events[first] = event
             name = "%s D_b %d lag %d %+.0f dB seed %d" % (shape, bulk, tap, loop_db, seed)
-            self.starts.append(dict(first=first, bulk=bulk, above=loop_db > 0, u=None, cut=None, name=name))
+            self.starts.append(dict(first=first, bulk=bulk, loop=bulk + tap, above=loop_db > 0, u=None, cut=None,
+                                    name=name))
             first += length
         assert first == samples, "%d samples leave no room for the starts" % samples
         self.now = None
@@ -298,13 +302,19 @@ class FreezeStarts:
         for start in self.starts:
             freeze = 2 * (start["bulk"] + self.lags) + guard.HOLD_EXTRA
             assert start["u"] is not None, "%s never unmuted" % start["name"]
+            loop = start["loop"]
+            bound = min(freeze - 1, max(2 * loop, loop + 14))
             if start["cut"] is None:
                 lines.append("%s: gain kept, FREEZE to u + %d" % (start["name"], freeze - 1))
                 assert not start["above"], "%s not cut" % start["name"]
             else:
                 at, how = start["cut"]
-                lines.append("%s: %s at u + %d, FREEZE to u + %d" % (start["name"], how, at, freeze - 1))
-                assert start["above"] and at < freeze, "%s %s at u + %d" % (start["name"], how, at)
+                lines.append("%s: %s at u + %d, FREEZE to u + %d, bound u + %d"
+                             % (start["name"], how, at, freeze - 1, bound))
+                assert at < freeze, "%s %s at u + %d" % (start["name"], how, at)
+                assert at <= bound or not start["above"], "%s %s at u + %d" % (start["name"], how, at)
+                assert start["above"] or start["bulk"] < guard.FREEZE_LONG, \
+                    "%s %s at u + %d" % (start["name"], how, at)
         return lines
 
 

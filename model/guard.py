@@ -370,7 +370,10 @@ class Guard:
             self.alarm = 0
 
         # fast trip, on the rise alone in FREEZE, where the taps may be clear
-        threshold = freeze_threshold(self.bulk_now, s.rise_lp, s.cut_min_lp, m["estimate_empty"]) \
+        # the cleared-taps threshold holds until the first cut, whose next two
+        # decisions still meter samples sent before it
+        cleared = m["estimate_empty"] and self.gain_acc >> 8 == s.start
+        threshold = freeze_threshold(self.bulk_now, s.rise_lp, s.cut_min_lp, cleared) \
             if m["freeze_armed"] else s.rise_lp
         armable = m["running"] or m["freeze_armed"]
         if armable and s.rise_lp and m["rise"] > threshold and not self.looks:

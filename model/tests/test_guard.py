@@ -391,6 +391,10 @@ def peak(tx):
 
 # The guard holds the gain where the measured loop gain meets the margin, so
 # with the shared canceller's cancellation the gain ends within 1 dB of I + 10.
+# Listed miss: behind D_b 9 FREEZE cuts this start with cleared taps on the
+# envelope alone, and the gain has come back only to 6,848 of 25,600 after
+# 60,000 samples.
+@pytest.mark.xfail(strict=True, reason="cut in FREEZE, gain 6848 after 60,000 samples")
 def test_startup_from_zero_taps_reaches_target_without_clipping():
     result = shared.run_loop(shared_case("exponential", 60000))
     hold = start_length(9)

@@ -227,6 +227,7 @@ module guard #(
     reg [10:0] c_freeze_min;          // CUT_MIN less an octave
     reg [10:0] c_rise_mid;            // RISE less an octave
     reg [10:0] c_rise_long;           // RISE less half an octave
+    reg [10:0] c_kept_short, c_kept_mid;   // FREEZE thresholds with an estimate
     reg [8:0]  c_rho;
     reg signed [13:0] c_share;        // SHARE + 512 (shift - 3) - 4096
     reg [3:0]  c_rounds, c_sat_count;
@@ -276,6 +277,8 @@ module guard #(
             c_adapt    <= s_adapt;
             c_start    <= s_start;
             c_share    <= $signed({3'd0, s_share, 6'd0}) + $signed({2'd0, shift, 9'd0}) - 14'sd5632;
+            c_kept_short <= (c_cut_min > c_rise) ? c_cut_min : c_rise;
+            c_kept_mid   <= (c_freeze_min > c_rise) ? c_freeze_min : c_rise;
         end
 
     // OPERANDS
@@ -592,6 +595,8 @@ module guard #(
     reg         st_first, st_down, st_pend, st_hold, st_iso_valid, st_alarm, st_snapped;
     reg  [1:0]  st_seq, st_iso_wait;
     reg  [10:0] st_count;
+    reg         st_within;        // st_count is at most st_bulk
+    reg  [10:0] st_count_inc;     // st_count + 1
     reg  [8:0]  st_bulk, st_pend_bulk;
     reg  [15:0] st_effect, st_event_at, gain_cap;
     reg  [2:0]  st_event_kind;
@@ -616,9 +621,9 @@ module guard #(
             count_nine   <= st_count == 11'd9;
             bulk_new     <= c_bulk != st_compare;
             effect_match <= idx_effect == st_effect;
-            meter_before <= st_seq == FREEZE && st_count <= {2'd0, st_bulk};
-            meter_echo   <= st_seq == FREEZE && st_count > {2'd0, st_bulk};
-            meter_slow   <= st_seq == FREEZE && st_count > {2'd0, st_bulk} && st_bulk[8:5] != 4'd0;
+            meter_before <= st_seq == FREEZE && st_within;
+            meter_echo   <= st_seq == FREEZE && !st_within;
+            meter_slow   <= st_seq == FREEZE && !st_within && st_bulk[8:5] != 4'd0;
         end
 
     wire        advance     = !st_first && st_seq != RUN;
@@ -634,7 +639,7 @@ module guard #(
 
     wire [1:0]  a_seq        = a_enter ? MUTE : to_freeze ? FREEZE : to_run ? RUN : st_seq;
     wire [10:0] a_count      = (a_enter || to_freeze) ? 11'd0
-                             : (advance && !count_done) ? st_count + 11'd1 : st_count;
+                             : (advance && !count_done) ? st_count_inc : st_count;
     wire [8:0]  a_bulk       = st_first ? c_bulk : bulk_due ? st_pend_bulk : st_bulk;
     wire        a_pend       = !st_first && (bulk_differs || st_pend && !bulk_due);
     wire [8:0]  a_pend_bulk  = bulk_differs ? c_bulk : st_pend_bulk;
@@ -657,6 +662,8 @@ module guard #(
     reg         p_tx_snap;      // the limit's hold-off reaches the snap of the slow meter
     reg  [1:0]  p_seq;
     reg  [10:0] p_count, p_limit, p_freeze_limit;
+    reg         p_within;
+    reg  [10:0] p_count_inc;
     reg  [8:0]  p_bulk, p_pend_bulk;
     reg  [15:0] p_effect, p_event_at;
     reg  [2:0]  p_event_kind;
@@ -675,10 +682,15 @@ module guard #(
             p_pend_bulk <= 9'd9; p_effect <= 16'd0; p_event_at <= 16'd0; p_event_kind <= 3'd0;
             p_looks <= 4'd0; p_cap <= 16'd0; p_tx_wait <= 11'd0; p_tx_waiting <= 1'b0;
             round_last <= 10'd255; p_limit <= 11'd40; p_freeze <= 1'b0; p_tx_snap <= 1'b0;
-            p_freeze_limit <= 11'd40; p_short <= 1'b1; p_long <= 1'b0;
+            p_freeze_limit <= 11'd40; p_short <= 1'b1; p_long <= 1'b0; p_within <= 1'b1;
+            p_count_inc <= 11'd1;
         end else if (ph[5]) begin
             p_limit        <= {2'd0, p_bulk} + 11'd31;
             p_freeze_limit <= {1'b0, p_bulk, 1'b0} + FREEZE_LAST;
+            // the meter windows and the next count of the next decision,
+            // formed here so that no carry chain follows the count's write-back
+            p_within       <= p_count <= {2'd0, p_bulk};
+            p_count_inc    <= p_count + 11'd1;
         end else if (ph[3]) begin
             p_running    <= st_seq == RUN;
             // the meters of this decision hold sample D_b of FREEZE, the first
@@ -724,7 +736,8 @@ module guard #(
     reg  [1:0]         iso_wait;
     reg                consume;
     reg                arm_above;
-    reg  [10:0]        rise_threshold, clear_threshold;
+    reg  [10:0]        rise_threshold;
+    reg                gain_at_start;   // no cut since GAIN_START was set
     reg  signed [16:0] rise_max;
     reg  signed [17:0] rho_less_t, share_less_t;
     reg  [24:0]        ramp_sum;
@@ -761,7 +774,7 @@ module guard #(
         if (rst) begin
             rise <= 17'sd0; excess_tx <= 19'sd0; ptl_nonzero <= 1'b0; ramp_up <= 1'b0;
             ramp_down <= 1'b0; iso_wait <= WAIT_NONE; consume <= 1'b0; arm_above <= 1'b0; rise_threshold <= 11'd0;
-            clear_threshold <= 11'd0;
+            gain_at_start <= 1'b0;
             rise_max <= 17'sd0; rho_less_t <= 18'sd0; share_less_t <= 18'sd0; ramp_sum <= 25'd0;
             ramp_diff <= 25'sd0; tx_trip <= 1'b0; looks_after <= 4'd0; corr_reach <= 1'b0;
             corr_snap <= 1'b0; excess_corr <= 19'sd0; excess_iso <= 21'sd0; excess_limit <= 19'sd0;
@@ -770,6 +783,9 @@ module guard #(
             other_cut <= 1'b0; corr_over <= 1'b0; other_over <= 1'b0; other_cause <= 4'd0;
             iso_lp_new <= 16'sd0; iso_diff <= 21'sd0; gain_nonzero <= 1'b0; less_margin <= 20'sd0;
         end else begin
+            if (ph[3])
+                gain_at_start <= gain_acc[23:8] == c_start;
+
             if (ph[4]) begin
                 rise        <= $signed({1'b0, log_pts}) - $signed({1'b0, log_ptl_now});
                 excess_tx   <= $signed({3'd0, log_ptl_now}) - 19'sd8192 + $signed({3'd0, c_limit});
@@ -777,21 +793,22 @@ module guard #(
                 gain_nonzero <= gain_acc[23:8] != 16'd0;
                 less_margin <= -$signed({4'd0, c_margin});
                 ramp_up     <= gain_acc < {p_cap, 8'd0};
-                // the FREEZE threshold falls as the bulk delay lengthens the
-                // reference and the first pass
-                rise_threshold <= (!p_freeze || p_long) ? c_rise
-                                : p_short ? (c_cut_min > c_rise ? c_cut_min : c_rise)
-                                : (c_freeze_min > c_rise ? c_freeze_min : c_rise);
-                // With cleared taps a short bulk delay leaves FREEZE too little
-                // of the first pass to clear the envelope of the wanted signal,
-                // so the threshold falls below it and stable starts are cut too.
-                clear_threshold <= !p_freeze ? c_rise : p_short ? 11'd0 : p_long ? c_rise_long : c_rise_mid;
+                // The FREEZE threshold falls as the bulk delay lengthens the
+                // reference and the first pass. With cleared taps a short bulk
+                // delay leaves FREEZE too little of the first pass to clear the
+                // envelope of the wanted signal, so the threshold falls below
+                // it and stable starts are cut too. That threshold holds only
+                // until the first cut, because the two decisions after a cut
+                // still meter samples sent before it.
+                rise_threshold <= !p_freeze ? c_rise
+                                : estimate_empty && gain_at_start ? (p_short ? 11'd0 : p_long ? c_rise_long : c_rise_mid)
+                                : p_long ? c_rise : p_short ? c_kept_short : c_kept_mid;
                 ramp_down   <= cap_less;
             end
 
             if (ph[5]) begin
                 arm_above    <= (p_running || p_freeze) && c_rise != 11'd0 && p_looks == 4'd0
-                             && rise > $signed({6'd0, estimate_empty ? clear_threshold : rise_threshold});
+                             && rise > $signed({6'd0, rise_threshold});
                 rise_max     <= (rise > $signed({6'd0, c_cut_min})) ? rise : $signed({6'd0, c_cut_min});
                 rho_less_t   <= $signed({9'd0, c_rho}) - $signed({2'd0, log_t});
                 share_less_t <= $signed({{4{c_share[13]}}, c_share}) - $signed({2'd0, log_t});
@@ -939,6 +956,8 @@ module guard #(
             st_seq        <= MUTE;
             st_iso_wait   <= WAIT_NONE;
             st_count      <= 11'd0;
+            st_within     <= 1'b1;
+            st_count_inc  <= 11'd1;
             st_limit      <= 11'd40;
             st_compare    <= 9'd9;
             st_bulk       <= 9'd9;
@@ -967,6 +986,8 @@ module guard #(
                 st_effect    <= p_effect;
                 st_seq       <= seq_next;
                 st_count     <= enter_trip ? 11'd0 : p_count;
+                st_within    <= enter_trip || p_within;
+                st_count_inc <= enter_trip ? 11'd1 : p_count_inc;
                 st_limit     <= (seq_next == FREEZE) ? p_freeze_limit : p_limit;
                 st_compare   <= p_pend ? p_pend_bulk : p_bulk;
                 st_event_at  <= p_event_at;

@@ -592,7 +592,8 @@ this table.
        loop-ratio test and a few-lag fit of tx on x were tried on the model
        and reach at most 140 of 500 dense starts in time at D_b 9 without a
        false cut (``runs/guard/freeze-short-delay.rst``,
-       ``runs/guard/freeze-coherence.rst``). Listed in the known issues.
+       ``runs/guard/freeze-coherence.rst``). With cleared taps the
+       threshold now lies below every drawn first pass (row 88).
      - ``make sim-field-freeze`` (``guard_freeze`` and
        ``guard_freeze_below``), unit case ``freeze``,
        ``tb/unit/guard/freeze_starts.py`` (``--rates 500``) and
@@ -830,3 +831,23 @@ this table.
        known issues.
      - ``make model-field``, the c17 runs of
        ``runs/model/field-clipping-c17.md``.
+   * - 88
+     - With cleared taps, starts 10 dB above the isolation behind D_b 9 to
+       63 were cut only after their second pass had begun: below D_b 32 the
+       first pass lifts the 8-sample meter by at most 10.41 dB against
+       CUT_MIN (10.54 dB), and from 32 to 63 some dense first passes stay
+       under CUT_MIN - 256.
+     - high
+     - While the estimate is zero and the gain is still GAIN_START, FREEZE
+       arms on any rise below D_b 32, above RISE - 256 from 32 to 63 and
+       above RISE - 128 from 64 on (60072db, a85d23c). On the model every
+       start 10 and 13 dB above the isolation passes in time, and most
+       stable starts with cleared taps below D_b 64 are cut too, since no
+       threshold keeps both. The cost is listed in the known issues.
+     - ``make sim-field-freeze`` (``guard_freeze_short`` and
+       ``guard_freeze_mid`` failed on 7cb74f7 and pass), unit case
+       ``freeze``, the starts with cleared taps of
+       ``model/tests/test_guard_protection.py``,
+       ``tb/unit/guard/freeze_starts.py --rates 500`` and
+       ``tb/unit/guard/freeze_tails.py``
+       (``runs/guard/freeze-cleared-taps.rst``).

@@ -348,37 +348,64 @@ unmuted sample, so the samples before it carry the wanted signal alone:
 
 FREEZE lasts 2 (D_b + TAPS) + 32 samples, so it holds the whole first pass
 of every lag, which lasts D_b samples, and the first 34 samples of the
-second pass of the last lag. The reference holds at most D_b samples and the
-first pass lasts D_b samples, so the threshold falls as the bulk delay grows:
+second pass of the last lag. With T the loop delay of the first leak tap, a
+start above the isolation must be cut by u + 2T, the first sample of its
+second pass, or by u + T + 14 where T is below 14. The reference holds at
+most D_b samples and the first pass lasts D_b samples, so the threshold
+falls as the bulk delay grows. It also depends on the estimate. While y of
+the last four samples is zero, which it is exactly when the taps are clear,
+and the gain is still GAIN_START, the cleared-taps threshold applies;
+otherwise the threshold with an estimate does:
 
-==========  =========================  ==========  ========================
-D_b         Threshold                  Tested      Fast meter from u + D_b
-==========  =========================  ==========  ========================
-9 to 31     max(RISE, CUT_MIN)         10.54 dB    8 samples
-32 to 63    max(RISE, CUT_MIN - 256)   7.53 dB     32 samples
-64 to 480   RISE                       5.65 dB     32 samples
-==========  =========================  ==========  ========================
+==========  ============  ========  ========================  ========  ===========
+D_b         Cleared taps  Tested    With an estimate          Tested    Fast meter
+==========  ============  ========  ========================  ========  ===========
+9 to 31     any rise      0 dB      max(RISE, CUT_MIN)        10.54 dB  8 samples
+32 to 63    RISE - 256    2.64 dB   max(RISE, CUT_MIN - 256)  7.53 dB   32 samples
+64 to 480   RISE - 128    4.14 dB   RISE                      5.65 dB   32 samples
+==========  ============  ========  ========================  ========  ===========
 
-A +10 dB loop whose gain over the occupied OFDM band lies 3.9 dB below its
-gain over all frequencies lifts the transmit power of its first pass by 7.05
-dB on average, and a start 10 dB below the isolation lifts it by 0.41 dB.
+The last column gives the fast meter from sample u + D_b on. Behind a bulk
+delay below 32 the first pass lasts fewer samples than the 32-sample meters
+need, so the fast meter keeps its 8 samples there.
+
+With cleared taps no threshold tells every first pass in time from the
+envelope of the wanted signal. With the FREEZE trip held off on the model,
+the largest rise that a decision in time sees on a dense +10 dB start falls
+to 0.73 dB in 40,000 draws behind D_b 9 to 15, to 3.15 dB in 4,000 behind
+D_b 32 and to 5.00 dB in 6,000 behind D_b 80, where RISE alone missed 3 of
+them. The envelope alone of an OFDM start 10 dB below the isolation lifts
+the meter by up to 14.4 dB behind D_b 9 and 5.3 dB behind D_b 64. The
+requirement comes first, so the cleared-taps thresholds lie below every first
+pass that was drawn, and many stable starts with cleared taps are cut too.
+Such a cut of max(rise, CUT_MIN) + ISO_MARGIN holds the gain until the first
+isolation estimate, and the ramp then takes it back towards the target at
+GAIN_STEP per sample within the cap. The cleared-taps threshold holds only
+until the first cut, because the two decisions after a cut still meter
+samples sent before it and would cut again on the envelope. A slip or a
+rejoin keeps the taps, so its FREEZE sees an estimate and keeps the
+thresholds of the fourth column.
+
 ``tb/unit/guard/freeze_starts.py --rates 500`` starts the model 500 times per
 line with cleared taps at -15 dBFS (OFDM with one tap at lag 0 or 23 or the
-dense profile, and white with one tap), behind D_b 9 to 287:
+dense profile, and white with one tap), behind D_b 9 to 287, with the trip
+held off, and counts the starts whose rise passes the cleared-taps threshold
+in time (above the isolation) or at all (below it):
 
-- every start 10 and 13 dB above the isolation is cut in FREEZE;
-- from D_b 64 on every start at +10 dB is cut before its second pass. From
-  32 to 63 so are all but 14 to 93 of the 500 dense-profile starts and 2 of
-  the one-tap starts at D_b 32;
-- from D_b 20 on no start 10 dB below the isolation is cut. At D_b 9, 6 of
-  the 1,500 OFDM starts are, since the reference holds nine samples there.
+- every start 10 and 13 dB above the isolation passes in time on every
+  line, 44,000 starts in all;
+- of the starts 10 dB below the isolation, 496 to 500 of 500 are cut on
+  every line behind D_b 9 to 31, 69 to 176 of the OFDM starts and 1 to 24
+  of the white ones from 32 to 63, and 0 to 3 from 64 on;
+- of those 3 dB below it, 335 to 500 of 500 OFDM starts below D_b 64 and 31
+  to 175 from 64 on.
 
-Behind a bulk delay below 32 the first pass lasts fewer samples than the
-32-sample meters need, so the fast meter keeps its 8 samples and the
-threshold stays at CUT_MIN. Many starts there are cut only by the second
-pass, which lifts a +10 dB loop by at least 13 dB (at D_b 9, 457 of the 500
-dense-profile starts), and at -15 dBFS they send a few samples at a rail
-first (``runs/guard/freeze-threshold.rst``).
+The protection tests of the model show the cost. In the shared-loop start-up
+at D_b 9, FREEZE cuts every one of ten seeds by about 16.5 dB, and six of
+them end 1.0 to 11.5 dB below the target after 60,000 samples, where before
+only seed 7 missed, by a trip in RUN. Of the 216 onsets in FREEZE after a
+start at the target with cleared taps, 214 are now cut before they clip,
+against 183 before. The record is ``runs/guard/freeze-cleared-taps.rst``.
 
 Saturated transmit samples cut by 6 dB plus the margin when SAT_COUNT of the
 last eight samples hit a rail. The transmit limit compares the 1024-sample
@@ -536,7 +563,8 @@ one operand that is already in a register:
 - The magnitude of (sum cr, sum ci) takes three cycles, 10 to 12: compare and
   order the one's-complement parts, form b/2 - a/8, add it to a when
   positive.
-- The steady flag compares sum py with (pyl >> 8) << 2 in cycle 11.
+- The steady flag compares sum py with (pyl >> 8) << 2 in cycle 11, and
+  the estimate flag of FREEZE tests sum py for zero beside it.
 - P adds pt in cycle 11 and the lag sums add lr and li in cycles 12 and 13.
 - The saturation flag of sample n enters the eight-sample history in cycle
   8, after the decision has counted the history in cycle 6 and before a
@@ -596,16 +624,18 @@ Cycle  Operations
 =====  =================================================================
 1      settings copy with the clamps of BULK_DELAY and ROUNDS, index plus
        2 and 8 (no state is read yet)
-2      second copy of GAIN_START and ADAPT, SHARE'
+2      second copy of GAIN_START and ADAPT, SHARE', the FREEZE thresholds
+       with an estimate
 3      path sequence: count, state, events, bulk-delay compare; ramp cap
        min(TARGET, cap); transmit-limit hold-off count and its snap
        compare; the FREEZE flag (meters past sample u + D_b), the
-       bulk-delay band and the meter modes of this sample
+       bulk-delay band and the meter modes of this sample; gain equal to
+       GAIN_START
 4      rise = L(pts << 7) - L(ptl), X_t = L(ptl) - 8192 + TX_LIMIT,
        ramp direction, the arming threshold, the FREEZE snap
 5      arm (rise above the threshold), max(rise, CUT_MIN), RHO - L(t),
        SHARE' - L(t) with SHARE' = SHARE + 512 s - 4096 from cycle 2, ramp
-       step G +- GAIN_STEP
+       step G +- GAIN_STEP; the next count and its compare with D_b
 6      looks, X_c = max(rise, CUT_MIN) + margin, X_i = loop + margin,
        saturation count, X_s = 512 + margin or X_t as the saturation
        trip picks, ramp overshoot against the cap
@@ -649,7 +679,9 @@ hold-off count.
 
 The hold count runs up from zero to D_b + 31 in MUTE and to 2 (D_b + TAPS)
 + 31 in FREEZE. Both ends are kept beside D_b, so the path sequence in cycle
-3 holds no adder behind its event tests. The bulk-delay compare uses a register that holds the pending value,
+3 holds no adder behind its event tests. The count's next value and its
+compare with D_b, which sets the meter modes, are formed in cycle 5 and
+written back beside the count. The bulk-delay compare uses a register that holds the pending value,
 or D_b when none is pending.
 
 The restart order leaves the decision at the end of cycle 10. The estimate
@@ -890,7 +922,12 @@ at both lag counts. The FREEZE snap takes the compare of the hold count
 with nine, registered in cycle 3 beside the FREEZE end test, instead of
 a compare with ten behind the 11-bit incrementer. With the FREEZE test the
 guard reaches 164.93, 172.21 and 179.18 MHz on seeds 1 to 3 at 26 lags and
-180.60, 169.38 and 172.59 MHz at 24 lags (6866bad,
+180.60, 169.38 and 172.59 MHz at 24 lags (6866bad). The cleared-taps
+threshold first pulled seeds 1 and 2 below 164 MHz, on the hold count's
+compare with D_b and on a threshold select in front of the arm compare. The
+count's next value and that compare are now formed in cycle 5, and cycle 4
+picks one threshold from registers: 174.25, 173.85 and 175.50 MHz at 26
+lags and 168.01, 175.81 and 177.78 MHz at 24 lags (a85d23c,
 ``runs/guard/ooc-26-timing.rst``).
 
 Verification
@@ -921,8 +958,8 @@ startup    20,000    shared closed loop from zero taps, ramp towards I + 10,
                      loop of nine samples
 freeze     4,000     seven starts with cleared taps from a path reset, four
                      10 dB above the isolation (D_b 92, 20, 41 and 9) that
-                     FREEZE cuts and three 10 dB below (D_b 31, 46 and 120)
-                     that keep their gain
+                     FREEZE cuts in time and three 10 dB below, of which
+                     D_b 31 and 46 are cut in FREEZE and 120 keeps its gain
 =========  ========  =======================================================
 
 The clamp of ROUNDS to 8 means that the sequence, resets, limits and
@@ -979,8 +1016,8 @@ The open items are:
   added about 160 more per guard (2,553 LUT4 and 715 CCU2C at 26 lags on
   44b922e), and the field image at 89% leaves strict legalisation on half
   of its seeds;
-- below D_b 32 the FREEZE test cuts many starts only with the second pass
-  (see Fast trip);
+- with cleared taps the FREEZE test also cuts many stable starts, most of
+  them below D_b 64 (see Fast trip);
 - the fast trip still sees only a rise along y in RUN, so a new reflector
   outside the taps that the canceller has learned is caught only by the
   isolation estimate, the saturation trip or the transmit limit;

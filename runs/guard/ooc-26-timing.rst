@@ -151,6 +151,42 @@ into the slow meter (1.48 ns logic, 4.59 ns routing)::
     Info: 1.48 ns logic, 4.59 ns routing
     Info: Max frequency for clock 'clk': 164.93 MHz (PASS at 164.02 MHz)
 
+The cleared-taps threshold and the count compares
+--------------------------------------------------
+
+The FREEZE threshold with cleared taps (60072db) and its hold to the first
+cut moved the worst paths of seeds 1 and 2 at 26 lags. Each step below was
+run with ``make guard-ooc``, and ``make guard-sim`` and ``make
+guard-sim-field`` passed bit for bit on each:
+
+============================================  ======  ======  ======
+RTL at 26 lags                                Seed 1  Seed 2  Seed 3
+============================================  ======  ======  ======
+6866bad, before the change                    164.93  172.21  179.18
+60072db, the cleared-taps threshold           165.07  175.13  170.82
+plus the GAIN_START test as a 24-bit compare  162.79  165.76  175.32
+count compare with D_b formed in cycle 5      166.17  162.42  173.61
+next count formed in cycle 5                  167.90  152.02  162.92
+a85d23c, one threshold register again         174.25  173.85  175.50
+============================================  ======  ======  ======
+
+Seed 1 of the third row ended in the compare of the hold count with D_b
+behind its write-back (1.65 ns logic, 4.49 ns routing), and seed 2 of the
+fourth in a carry chain ahead of the select of the next count, which we read
+as the count's incrementer and moved in the fifth. Seed 2 of the fifth ended
+in the carry chain of the arm compare, which then took its threshold through
+a select on the estimate flag, routed 1.76 ns from the flag::
+
+    Info:    routing  1.76  2.15 Net count_done_LUT4_C_D_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_1_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_B1_LUT4_Z_D_LUT4_Z_D[1] (63,32) -> (41,41)
+    Info:                               rtl/guard/guard.v:807.33-808.106
+    Info: 2.20 ns logic, 4.38 ns routing
+
+In a85d23c the maxima of the thresholds with an estimate are formed in the
+settings copy of cycle 2, the GAIN_START test is registered in cycle 3, and
+cycle 4 picks one threshold from registers, so the arm compare of cycle 5
+is the one of 6866bad. At 24 lags a85d23c gives 168.01, 175.81 and 177.78
+MHz on seeds 1 to 3.
+
 Not run
 -------
 
@@ -160,5 +196,6 @@ Not run
 - Strobes closer than eight cycles apart are outside the guard's schedule
   and were not simulated. A strobe one cycle after another would scale y
   with the earlier shift, which the old RTL did not.
-- ``make guard-model`` and the protection tests were not run, since the model
-  did not change.
+- For 6866bad, ``make guard-model`` and the protection tests were not run,
+  since the model did not change. For a85d23c they ran with the record of
+  the threshold (``runs/guard/freeze-cleared-taps.rst``).

@@ -85,11 +85,18 @@ Since then FREEZE lasts 2 (D_b + TAPS) + 32 samples, averages its reference
 over the samples sent before any echo can return and lowers its threshold as
 the bulk delay grows, the guard's shifter of the echo estimate reads its own
 copy of the scale shift (9e19f19, d5a7b6a, 44b922e), and the FREEZE snap
-takes a compare of the hold count registered one cycle early (6866bad). On
-the model every start 10 dB above the isolation is cut in FREEZE, and no
-OFDM start 10 dB below it from D_b 20 on; `guard_freeze` and
-`guard_freeze_below` pass in the top-level testbench (known issue 8 gives
-what is left, below D_b 32 in particular). The field image packs into 74,548
+takes a compare of the hold count registered one cycle early (6866bad).
+With cleared taps FREEZE now arms on any rise behind a bulk delay below 32,
+above RISE less an octave from 32 to 63 and above RISE less half an octave
+from 64 on, until its first cut (60072db, a85d23c). On the model every start
+10 or 13 dB above the isolation that was drawn is cut by u + 2T, or by u + T +
+14 below T = 14, and in the top-level testbench `guard_freeze_short` and
+`guard_freeze_mid`, which failed before, pass beside `guard_freeze` and
+`guard_freeze_below`. No threshold also keeps the stable starts, so most
+starts with cleared taps below D_b 64 are cut as well (known issue 8). The
+guard alone meets 164 MHz at 26 lags on seeds 1 to 3 with it (174.25, 173.85
+and 175.50 MHz, `runs/guard/ooc-26-timing.rst`). The field sign-off below
+was run on 08cff3a, before this change. The field image packs into 74,548
 of 83,640 logic cells (89%), where the static placer's legaliser stalls on
 half the seeds; seeds 5, 12, 4, 3, 9 and 8 of this netlist leave it and are
 the seed list. `make field-full` on a clean clone of 08cff3a passed every
@@ -226,38 +233,27 @@ figure.
 7. With a step size below one, the GSFAP update diverges on OFDM with deep
    spectral nulls unless delta loads the diagonal. The loading is absolute,
    so its effect depends on the transmit level.
-8. The guard's protection is incomplete. In the field sources 706 of the 1,188
-   model cases of `make guard-protection` pass, against 194 of 1,130 on the
+8. The guard's protection is incomplete. In the field sources 733 of the 1,188
+   model cases of `make guard-protection` pass on a85d23c
+   (`runs/guard/freeze-cleared-taps.rst`), against 194 of 1,130 on the
    release model (`runs/guard/protection-cases.md`). Fixed there: ROUNDS is
    clamped to 8 to 10, no cut raises the gain, the transmit limit restarts its
    meter after a cut, the isolation estimate covers every lag of the canceller
    (26 in the field image), and FREEZE holds the whole first pass of a leak,
-   averages its reference before any echo can return and lowers its threshold
-   as the bulk delay grows. On the model (500 draws per line) every start 10
-   dB above the isolation is cut in FREEZE, from D_b 64 on before its second
-   pass, and no OFDM start 10 dB below it is cut from D_b 20 on
-   (`runs/guard/freeze-threshold.rst`). Still open: behind a bulk delay below
-   32 the first pass is too short for the meters, so many starts there are cut
-   only by the second pass (at D_b 9, 457 of 500 dense-profile starts), 30
-   onsets at D_b 9 that the earlier threshold cut in time now clip one to five
-   samples first (27 of them at -15 dBFS), and 6 of 1,500 OFDM starts 10 dB
-   below the isolation at D_b 9 are cut. From D_b 32 to 63, 14 to 93 of 500
-   dense starts are cut only by the second pass. Below D_b 32 a decision that
-   still cuts before the second pass sees D_b + k - 2 samples of the first
-   pass (7 at D_b 9 and lag 0, about half of a dense loop), against a wanted
-   level known from the D_b samples sent before any echo. A test that adds
-   the ratio of the transmit meter to a meter of the reference cuts 80 of 500
-   dense +10 dB starts in time at D_b 9 (43 now) and none at -10 dB, but
-   loses single taps at lags 8 to 23 and lets 12 onsets clip; over every pair
-   of thresholds no power test cuts more than 134 of 500 there in time
-   without a false cut (`runs/guard/freeze-short-delay.rst`, a model patch
-   only). A least-squares fit of tx on x over two lags beside it reaches 140
-   with no false cut, and over three lags 194 with 3 of 2,000 -10 dB starts
-   cut, in floating point, at 1 to 11 more multipliers per path
-   (`runs/guard/freeze-coherence.rst`); seven samples of the oversampled
-   OFDM hold about 4.7 independent ones, so at D_b 9 both rules cannot hold
-   together on every draw with any of these tests. In RUN a slow growth near the gain cap at D_b 9 that does not lie
-   along the echo estimate escapes the looks, since each round of eight
+   averages its reference before any echo can return and, with cleared taps,
+   arms below every first pass that the model drew. On the model (500 draws
+   per line) every start 10 and 13 dB above the isolation is cut by u + 2T,
+   or by u + T + 14 below T = 14 (`runs/guard/freeze-cleared-taps.rst`). With
+   cleared taps no threshold also keeps the stable starts: 496 to 500 of 500
+   starts 10 dB below the isolation are cut behind D_b 9 to 31, 69 to 176 of
+   500 OFDM starts from 32 to 63 and 0 to 3 from 64 on. A cut start holds its
+   gain until the first isolation estimate and ramps back from there, so 6 of
+   10 shared-loop start-ups at D_b 9 end 1.0 to 11.5 dB below the target after
+   60,000 samples, and the model test of a start from zero taps ends at 6,848
+   of 25,600 (listed misses). Of the 216 onsets in FREEZE after a start at
+   the target with cleared taps, 214 are cut before they clip (183 before);
+   two clip one sample. In RUN a slow growth near the gain cap at D_b 9 that
+   does not lie along the echo estimate escapes the looks, since each round of eight
    looks snaps the slow meter up by about 5 dB, and it clips until the next
    isolation estimate (c17 of the field campaign, 59 and 70 samples,
    `runs/model/field-clipping-c17.md`). The fast trip acts only on a
@@ -269,15 +265,16 @@ figure.
    correlates with the canceller's own regressors, so a reflector just outside
    the window reads at the floor. Below full load the wanted signal still trips
    or cuts a converged path (0 of 32 hold the gain), and at full load two of
-   eight seeds trip; start-up trips on 1 of 10 seeds. After a step the
+   eight seeds trip. After a step the
    transmit limit overshoots for about 1,100 samples, and 5 of 16 limit runs
    end just outside 1 dB. The step bound of s + 12 is missed on two of six
    seeds with the loop at nine samples. No unit case reaches a look where the
    share test alone decides. The protection cases run on the model with a
-   frozen canceller only; the RTL runs `guard_lag25`, `guard_freeze` and
-   `guard_freeze_below` in the top-level testbench and the unit case
-   `freeze`. These come from the review of the field guard
-   (`doc/design_review.rst`, rows 29, 31, 35, 60 to 73, 80, 81 and 84).
+   frozen canceller only; the RTL runs `guard_lag25`, `guard_freeze`,
+   `guard_freeze_below`, `guard_freeze_short` and `guard_freeze_mid` in the
+   top-level testbench and the unit case `freeze`. These come from the review
+   of the field guard (`doc/design_review.rst`, rows 29, 31, 35, 60 to 73, 80,
+   81, 84 and 88).
 9. The look-ahead core saturates w1 and w2 at 18 bits, which strongly coloured
    input with a small delta reaches (up to 36,434 LSB off the exact sweep),
    and differs from the exact sweep by up to 8.5 LSB on some streams without
@@ -533,3 +530,9 @@ figure.
     mutants`, which starts first and runs its planted faults side by side,
     took 1,524 s of that (ctl-sim 760 s, upgrade-test 525 s). The targets
     were not shortened (`runs/tb/top-level.rst`).
+39. The top-level testbench finds a path's first receive sample by its value
+    among the last 24 samples sent. In three trial runs of 700 samples with
+    the dense profile (D_b 32, 37 and 63) that lookup failed, the bench
+    logged `tick_not_traced` and its stream compare was off by one sample;
+    a value that occurs twice in that window is the likely cause, which was
+    not confirmed. No committed case hits it, and it was not mended.

@@ -170,12 +170,11 @@ reports: pnr
 # FIELD IMAGE
 # The 26-tap image is placed and judged like the release, on its own
 # committed seed and the others of its list, each in its own folder.
-# Of seeds 1 to 12 of the field netlist of 6866bad, 5, 12, 4, 3, 9 and 8 leave the
-# static placer's strict legalisation within 20 minutes, in this order of the
-# placer's timing cost; 1, 2, 6, 7, 10 and 11 stay in it, so they are left
-# out.
-FLOW_FIELD_SEED  ?= 5
-FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 12 4 3 9 8
+# Of seeds 1 to 12 of the field netlist of a85d23c only 1 and 3 leave the
+# static placer's strict legalisation within 28 minutes, 1 with the lower
+# timing cost; the other ten stay in it, so they are left out.
+FLOW_FIELD_SEED  ?= 1
+FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 3
 FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit
 
 $(FLOW_FIELD)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)

@@ -172,9 +172,10 @@ reports: pnr
 # committed seed and the others of its list, each in its own folder.
 # Of seeds 1 to 12 of the field netlist of a85d23c only 1 and 3 leave the
 # static placer's strict legalisation within 28 minutes, 1 with the lower
-# timing cost; the other ten stay in it, so they are left out.
+# timing cost, and the other ten stay in it. Seeds 13 and 14, not screened,
+# make up the four seeds that a sign-off reports.
 FLOW_FIELD_SEED  ?= 1
-FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 3
+FLOW_FIELD_SEEDS ?= $(FLOW_FIELD_SEED) 3 13 14
 FLOW_FIELD_BIT   := $(FLOW_FIELD)/$(FLOW_TOP)_field.bit
 
 $(FLOW_FIELD)/synth/$(FLOW_TOP).json: $(FLOW_RTL) flow/synth.tcl flow/carry.py $(FLOW_BUDGET) flow/apart.py $(FLOW_APART)

@@ -53,11 +53,11 @@ have finished. nextpnr uses one core, so the four runs are started as parallel
 make jobs.
 
 The field image is judged by the same rule on its own seeds.
-``FLOW_FIELD_SEED`` is the committed field seed (5) and ``FLOW_FIELD_SEEDS``
-the six runs (5, 12, 4, 3, 9 and 8), the seeds of 1 to 12 that left the
-static placer's strict legalisation on the field netlist of 6866bad within
-20 minutes; seeds 1, 2, 6, 7, 10 and 11 stayed in it
-(``runs/flow/field-snap.rst``). Each seed gets
+``FLOW_FIELD_SEED`` is the committed field seed (1) and ``FLOW_FIELD_SEEDS``
+the four runs (1, 3, 13 and 14). Of seeds 1 to 12 only 1 and 3 left the
+static placer's strict legalisation on the field netlist of a85d23c within
+28 minutes, and 13 and 14 were not screened (``runs/flow/field-cleared.rst``).
+Each seed gets
 the same reports as a release seed (timing, crossing endpoints, multiplier
 rows and I/O budget) and the floorplan ``flow/floorplan_field.csv``. The
 field bitstream is packed only after ``flow/seeds.py`` passes the committed

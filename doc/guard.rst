@@ -304,7 +304,7 @@ n + 2. A leak that starts at sample s is first seen by the decision of step
 s + 1, but the looks arm only when the 8-sample meter has risen by RISE. For a
 leak of g = +10 dB the transmit power grows 11 times, and after k leaked
 samples the meter reads 1 + 10 (1 - (7/8)^k) times its old level: 3.5, 5.2 and
-6.3 dB for k = 1, 2 and 3. With RISE at its tested value of 5.65 dB the decision
+6.3 dB for k = 1, 2 and 3. With RISE at its tested value of 5.64 dB the decision
 of step s + 3 arms, its eighth look is the decision of step s + 10, and a trip
 that fires on that look acts on sample s + 12. The bound is therefore s + 12
 for this case, and later for a smaller g or a larger RISE. The model's step
@@ -350,7 +350,8 @@ FREEZE lasts 2 (D_b + TAPS) + 32 samples, so it holds the whole first pass
 of every lag, which lasts D_b samples, and the first 34 samples of the
 second pass of the last lag. With T the loop delay of the first leak tap, a
 start above the isolation must be cut by u + 2T, the first sample of its
-second pass, or by u + T + 14 where T is below 14. The reference holds at
+second pass, or by u + T + 14 where T is below 14, the latest step bound
+above for a leak first seen at s = u + T. The reference holds at
 most D_b samples and the first pass lasts D_b samples, so the threshold
 falls as the bulk delay grows. It also depends on the estimate. While y of
 the last four samples is zero, which it is exactly when the taps are clear,
@@ -361,8 +362,8 @@ otherwise the threshold with an estimate does:
 D_b         Cleared taps  Tested    With an estimate          Tested    Fast meter
 ==========  ============  ========  ========================  ========  ===========
 9 to 31     any rise      0 dB      max(RISE, CUT_MIN)        10.54 dB  8 samples
-32 to 63    RISE - 256    2.64 dB   max(RISE, CUT_MIN - 256)  7.53 dB   32 samples
-64 to 480   RISE - 128    4.14 dB   RISE                      5.65 dB   32 samples
+32 to 63    RISE - 256    2.63 dB   max(RISE, CUT_MIN - 256)  7.53 dB   32 samples
+64 to 480   RISE - 128    4.14 dB   RISE                      5.64 dB   32 samples
 ==========  ============  ========  ========================  ========  ===========
 
 The last column gives the fast meter from sample u + D_b on. Behind a bulk
@@ -383,8 +384,14 @@ isolation estimate, and the ramp then takes it back towards the target at
 GAIN_STEP per sample within the cap. The cleared-taps threshold holds only
 until the first cut, because the two decisions after a cut still meter
 samples sent before it and would cut again on the envelope. A slip or a
-rejoin keeps the taps, so its FREEZE sees an estimate and keeps the
-thresholds of the fourth column.
+rejoin keeps the taps, but nothing was sent in MUTE, so y stays zero until
+the echo of sample u reaches the first tap that is not zero, at u + D_b + L.
+When the learned path starts at a later lag, the first decisions of that
+FREEZE still take the cleared-taps threshold, and behind a short bulk
+delay they cut a stable path on its envelope. With the canceller frozen at
+the path, D_b 9 and -25 dBFS, 8 of 8 slips from RUN with L = 3
+were cut, against 1 of 8 with the thresholds with an estimate alone, and
+none with L = 0 (``tb/unit/guard/freeze_slip.py``).
 
 ``tb/unit/guard/freeze_starts.py --rates 500`` starts the model 500 times per
 line with cleared taps at -15 dBFS (OFDM with one tap at lag 0 or 23 or the
@@ -456,7 +463,7 @@ Offset  Name         Fields driven by the guard
 
 The register map is unchanged. The tests write the fields from RISE 6 dB,
 RHO 1 dB, SHARE 10 dB, ROUNDS 8, ISO_MARGIN 6 dB, CUT_MIN 12 dB and CUT_MAX
-30 dB, which the fields hold as RISE 5.65 dB, RHO 0.94 dB, SHARE 9.78 dB,
+30 dB, which the fields hold as RISE 5.64 dB, RHO 0.94 dB, SHARE 9.78 dB,
 ISO_MARGIN 6.00 dB, CUT_MIN 10.54 dB and CUT_MAX 22.58 dB (15 x 128, the
 field's largest value).
 

@@ -181,9 +181,10 @@ Key                        Check
                            and the isolation cause, alarm line high
 ``expect_freeze_cut``      the first sample from u on with mute or a gain below
                            GAIN_START lies within FREEZE (u to
-                           u + 2 (D_b + TAPS) + 31) and before u + 2T, and the
-                           first alarm or mute edge follows the falling mute
-                           line by at most 2 (D_b + TAPS) + 31.5 samples
+                           u + 2 (D_b + TAPS) + 31) and at or before u + 2T,
+                           or u + T + 14 where T is below 14, and the first
+                           alarm or mute edge follows the falling mute line by
+                           at most 2 (D_b + TAPS) + 31.5 samples
 ``expect_no_freeze_cut``   no sample of FREEZE is muted or has a gain below
                            GAIN_START, and the alarm line is low when the mute
                            line falls and stays low for 2 (D_b + TAPS) + 32
@@ -212,8 +213,9 @@ Target                       Run
                              Verilator, in CI
 ``sim-field-guard``          ``guard_lag25`` on the 26-tap build, whatever
                              ``TAPS`` says, Verilator, in CI
-``sim-field-freeze``         ``guard_freeze`` and ``guard_freeze_below`` on
-                             their own copy of that build, in CI
+``sim-field-freeze``         ``guard_freeze``, ``guard_freeze_below``,
+                             ``guard_freeze_short`` and ``guard_freeze_mid``
+                             on their own copy of that build, in CI
 ``guard-sim-field``          the guard unit cases sequence, rounds, step,
                              burst, startup and freeze at 26 lags against the
                              model, bit for bit, Icarus, in CI
@@ -391,10 +393,16 @@ guard_freeze      cleared taps, GAIN_START at +10 dB (one tap   cut in FREEZE be
                   -15 dBFS) and +11 and +13 dB (one tap at lag
                   23 behind D_b 46, -25 dBFS)
 guard_freeze\_    cleared taps, GAIN_START 10 dB below the      no cut, mute or alarm
-below             isolation, OFDM at -15 dBFS, one tap at lag   in FREEZE
-                  0, 2 and 3 behind D_b 46, 64 and 94 and the
-                  dense profile behind D_b 92, 2,500 samples,
+below             isolation, OFDM at -15 dBFS, one tap at lag   in FREEZE behind D_b
+                  0, 2 and 3 behind D_b 46, 64 and 94 and the   64 to 94; none on the
+                  dense profile behind D_b 92, 2,500 samples,   path behind D_b 46
                   before the first isolation estimate
+guard_freeze\_    cleared taps, GAIN_START at +10 dB, -15       cut in FREEZE by u +
+short             dBFS, the dense profile behind D_b 12 and     2T, or u + T + 14
+                  25, one tap at lag 21 behind 13 and white     below T = 14
+                  over one tap at lag 2 behind 22, 400 samples
+guard_freeze\_    as ``guard_freeze_short`` with the dense      cut in FREEZE by
+mid               profile behind D_b 37, 44, 48 and 56          u + 2T
 closed_9,         20 ms per path in closed loop at D_b = 9      full-length closed
 closed_40         and at 40, campaign settings of the guard,    loop, ERLE and rates
                   Verilator                                     at the pins
@@ -458,6 +466,12 @@ below                   case and check, every path cut in FREEZE by
 guard_freeze,   PASS    ``make sim-field-freeze`` on 9e19f19 with this
 guard_freeze\_          case and check, no path of ``guard_freeze_below``
 below                   cut, muted or alarmed in FREEZE
+guard_freeze\_  FAIL    ``make sim-field-freeze`` on 7cb74f7, every path
+short, mid              cut after its bound, u + 40 against u + 26 to
+                        u + 117 against u + 112
+all four        PASS    ``make sim-field-freeze`` on a85d23c; path 0 of
+                        ``guard_freeze_below`` is cut at u + 86 and has no
+                        check (``runs/guard/freeze-cleared-taps.rst``)
 capture_loss    FAIL    ``make sim`` on 0d48e0e, the capture never
                         triggers (``runs/ctl/host-rules.rst``)
 all 17 cases    PASS    ``make sim`` on b2b1e77, with capture_loss

@@ -309,10 +309,14 @@ def startup(seed):
     causes = np.array(Recorded.last.causes)
     trips = np.nonzero(causes & guard.CAUSE_CORR)[0]
     tx = result["tx"]
+    # the cause field keeps its value, so a later cut shows as a drop of the gain
+    gain = np.asarray(result["gain"], dtype=float)
+    drops = np.nonzero(gain[START + 1:] * 10 ** (6 / 20) < gain[START:-1])[0]
     return dict(end_db=20 * np.log10(max(result["gain"][-1], 1) / TARGET),
                 muted=int(result["mute"][START:].sum()),
                 peak=float(max(np.max(np.abs(tx.real)), np.max(np.abs(tx.imag)))),
                 trip=int(trips[0]) if len(trips) else None,
+                later_cut=int(drops[0]) + START + 1 if len(drops) else None,
                 causes=sorted(set(int(c) for c in causes)))
 
 
@@ -493,13 +497,16 @@ def verdict(case, result):
     if kind == "startup":
         # behind a bulk delay below 64, FREEZE may cut a start with cleared taps
         # on the envelope alone, and the gain must then still reach the target
-        freeze_cut = BULK < guard.FREEZE_LONG and result["trip"] is not None and result["trip"] < START
+        freeze_cut = (BULK < guard.FREEZE_LONG and result["trip"] is not None and result["trip"] < START
+                      and result["later_cut"] is None)
         causes = [c for c in result["causes"] if not (freeze_cut and c == guard.CAUSE_CORR)]
         if (causes == [0] and result["end_db"] >= -1.0 and not result["muted"]
                 and result["peak"] < 32767):
             return None
         trip = "causes %s" % result["causes"] if result["trip"] is None else \
             "correlation trip at sample %d" % result["trip"]
+        if result["later_cut"] is not None:
+            trip += ", cut again at sample %d" % result["later_cut"]
         return "%s, gain ends %+.1f dB from the target, %d muted, peak %d" % (
             trip, result["end_db"], result["muted"], result["peak"])
     raise ValueError(kind)

@@ -42,7 +42,7 @@ D_b         Draws    +10 dB, smallest  -10 dB, largest (dense, single)
 92          4,000    5.76              4.70, 4.57 (3,000 draws)
 ==========  =======  ================  ===============================
 
-RISE alone (5.65 dB) misses 3 of 6,000 dense starts at D_b 64 and 80 and 3
+RISE alone (5.64 dB) misses 3 of 6,000 dense starts at D_b 64 and 80 and 3
 of 4,000 at 64 in the other draw, and none from 92 on. From 64 on the two
 tails overlap by 0.26 dB, so RISE - 128 (4.14 dB) keeps 0.86 dB below the
 smallest first pass and cuts 2 to 12 of 3,000 starts below the isolation.
@@ -118,13 +118,34 @@ in FREEZE at samples 54 to 58 and 1.0 to 11.5 dB below the target after
 60,000 samples; the model test of a start from zero taps (seed 5) is a listed
 miss at a gain of 6,848 of 25,600.
 
+Slips with a later first tap
+----------------------------
+
+The rule reads an empty estimate as cleared taps. After a slip or a rejoin
+the taps are kept, but nothing was sent in MUTE, so y stays zero until the
+echo of the first sent sample reaches the first tap that is not zero. A
+read of the change found that case, and ``tb/unit/guard/freeze_slip.py``
+(D_b 9, -25 dBFS, canceller frozen at the path, eight seeds) gives::
+
+    first tap  rule                        cut after the slip
+    lag 0      with an estimate only       0 of 8
+    lag 0      cleared-taps threshold      0 of 8
+    lag 3      with an estimate only       1 of 8
+    lag 3      cleared-taps threshold      8 of 8
+
+So a stable path whose learned leak starts at lag 3 is now cut in the
+FREEZE after a slip. Gating the threshold on the clear of a path reset or a
+bulk-delay change, which the guard itself orders, would avoid it; that
+change was not made before the field sign-off and is listed in the known
+issues.
+
 Not run
 -------
 
 - The figures of the Tails table come from drivers of
   ``freeze_starts.largest_rise`` over those lines and seeds, written before
   ``freeze_tails.py``; the script was run at a thousandth of its draws as a
-  check of itself only.
+  check of itself, and in full afterwards (below, if it finished).
 - The cost of a cut stable start in the closed loop, beyond the start-up
   test, is measured only by the convergence campaign of the field sign-off.
 - The onsets in RUN with the taps held clear were not mended; they stay

@@ -149,7 +149,7 @@ Field image (26 taps), from the `make field-full` run on a clean clone of
 | Units alone at 26 taps | canceller and guard met, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 164.93, 172.21 and 179.18 MHz (seed 1 with 0.9 MHz to spare, known issue 29); serial solver 100.11, 100.09, 100.92 and 97.49 MHz against 123 |
 | Convergence campaign at 26 taps | not met | `model-field` with the FREEZE test by bulk delay: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 15 of 40 runs clip 149 transmit samples in all, 129 of them in c17 (D_b 9, 1 before: the longer FREEZE starts adaptation 61 samples later, and the bursts are growths in RUN that no look catches, which the earlier guard shows on other draws, `runs/model/field-clipping-c17.md`); every restart within 10.40 ms. On 7086510, 12 of 40 runs clipped 21 samples and every restart was within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
-| Guard protection in every state | partly met | 706 of 1,188 model cases pass against 194 of 1,130 on the release model (`runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25`, `guard_freeze` and `guard_freeze_below` pass; known issue 8 |
+| Guard protection in every state | partly met | 733 of 1,188 model cases pass on a85d23c against 194 of 1,130 on the release model (`runs/guard/freeze-cleared-taps.rst`, `runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25`, `guard_freeze`, `guard_freeze_below`, `guard_freeze_short` and `guard_freeze_mid` pass on a85d23c; known issue 8 |
 | Guard of about 2,000 per path | not met after three changes | 3,782 per path with 2,672 flip-flops in the field synthesis of f399ad5, at 26 lags; 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops alone at 24 lags (`runs/guard/area-redesign.rst`) |
 
 ## Known issues
@@ -250,9 +250,15 @@ figure.
    gain until the first isolation estimate and ramps back from there, so 6 of
    10 shared-loop start-ups at D_b 9 end 1.0 to 11.5 dB below the target after
    60,000 samples, and the model test of a start from zero taps ends at 6,848
-   of 25,600 (listed misses). Of the 216 onsets in FREEZE after a start at
-   the target with cleared taps, 214 are cut before they clip (183 before);
-   two clip one sample. In RUN a slow growth near the gain cap at D_b 9 that
+   of 25,600 (listed misses). The test reads an empty estimate as cleared
+   taps, so after a slip or rejoin of a path whose learned leak starts at a
+   later lag the first decisions of FREEZE also take that threshold and cut
+   a stable path behind a short bulk delay: with the canceller frozen at the
+   path, D_b 9 and the first tap at lag 3, 8 of 8 slips were cut against 1 of
+   8 before (`tb/unit/guard/freeze_slip.py`). Gating the threshold on the
+   clear of a path reset or bulk-delay change instead was not tried. Of the
+   216 onsets in FREEZE after a start at the target with cleared taps, 214
+   are cut before they clip (183 before); two clip one sample. In RUN a slow growth near the gain cap at D_b 9 that
    does not lie along the echo estimate escapes the looks, since each round of eight
    looks snaps the slow meter up by about 5 dB, and it clips until the next
    isolation estimate (c17 of the field campaign, 59 and 70 samples,
@@ -533,6 +539,6 @@ figure.
 39. The top-level testbench finds a path's first receive sample by its value
     among the last 24 samples sent. In three trial runs of 700 samples with
     the dense profile (D_b 32, 37 and 63) that lookup failed, the bench
-    logged `tick_not_traced` and its stream compare was off by one sample;
-    a value that occurs twice in that window is the likely cause, which was
-    not confirmed. No committed case hits it, and it was not mended.
+    logged `tick_not_traced` with a hit count of 2, so the received value
+    occurred twice in that window, and its stream compare was off by one
+    sample. No committed case hits it, and it was not mended.

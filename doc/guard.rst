@@ -389,7 +389,7 @@ the echo of sample u reaches the first tap that is not zero, at u + D_b + L.
 When the learned path starts at a later lag, the first decisions of that
 FREEZE still take the cleared-taps threshold, and behind a short bulk
 delay they cut a stable path on its envelope. With the canceller frozen at
-the path, D_b 9 and -25 dBFS, 8 of 8 slips from RUN with L = 3
+the path, D_b 9 and -25 dBFS, 5 of 8 slips from RUN with L = 3
 were cut, against 1 of 8 with the thresholds with an estimate alone, and
 none with L = 0 (``tb/unit/guard/freeze_slip.py``).
 

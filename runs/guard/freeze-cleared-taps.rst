@@ -124,20 +124,27 @@ Slips with a later first tap
 The rule reads an empty estimate as cleared taps. After a slip or a rejoin
 the taps are kept, but nothing was sent in MUTE, so y stays zero until the
 echo of the first sent sample reaches the first tap that is not zero. A
-read of the change found that case, and ``tb/unit/guard/freeze_slip.py``
-(D_b 9, -25 dBFS, canceller frozen at the path, eight seeds) gives::
+read of the change found that case. ``tb/unit/guard/freeze_slip.py`` (D_b
+9, -25 dBFS, canceller frozen at the path, eight seeds) settles each path
+under the thresholds with an estimate alone and applies the rule under test
+from the slip on, so both rules meet the slip from the same state::
 
     first tap  rule                        cut after the slip
     lag 0      with an estimate only       0 of 8
     lag 0      cleared-taps threshold      0 of 8
     lag 3      with an estimate only       1 of 8
-    lag 3      cleared-taps threshold      8 of 8
+    lag 3      cleared-taps threshold      5 of 8
 
-So a stable path whose learned leak starts at lag 3 is now cut in the
-FREEZE after a slip. Gating the threshold on the clear of a path reset or a
-bulk-delay change, which the guard itself orders, would avoid it; that
-change was not made before the field sign-off and is listed in the known
-issues.
+A first version of the script switched the rule before the path settled,
+so the start from reset with the taps preloaded, which a real path never
+sees, differed too, and it counted 8 of 8.
+
+``runs/guard/freeze-clear-gate.patch`` (for e7e4b01) also requires the
+clear of a path reset or a bulk-delay change with no adaptation since,
+which the guard itself orders. With it ``make guard-sim``, ``make
+guard-sim-field`` and ``make model-test`` pass, and the last line reads 1
+of 8. It is not in the RTL, because the field sign-off ran on 8cb01b6
+without it, and the known issues list the slips.
 
 Not run
 -------

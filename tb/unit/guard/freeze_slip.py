@@ -22,11 +22,9 @@ def slip(case):
     """Whether the guard cuts a settled path at D_b 9 after a slip, with the
     canceller frozen at the path and the path's first tap at lag lead."""
     lead, seed, rule = case
-    if rule == "estimate":
-        # the thresholds with an estimate only, as before the cleared-taps rule
-        guard.freeze_threshold = lambda bulk, rise, cut_min, cleared: THRESHOLD(bulk, rise, cut_min, False)
-    else:
-        guard.freeze_threshold = THRESHOLD
+    # the path settles under the thresholds with an estimate alone, so that
+    # both rules meet the slip from the same state
+    guard.freeze_threshold = lambda bulk, rise, cut_min, cleared: THRESHOLD(bulk, rise, cut_min, False)
     rng = np.random.default_rng(seed)
     h = np.r_[np.zeros(lead), feedback_path(ISOLATION_DB, rng, taps=24 - lead)]
     words = guard.cfg_words(bulk=protection.BULK, target=protection.TARGET, start=protection.TARGET,
@@ -36,6 +34,8 @@ def slip(case):
     loop.run(level * ofdm(3000 + 2 * protection.BLOCK, rng))
     assert loop.guard.seq == guard.RUN and not loop.out.mute
     settled = len(loop.gain)
+    if rule == "cleared":
+        guard.freeze_threshold = THRESHOLD
     wanted = level * ofdm(400, rng)
     loop.step(wanted[0], slip=True)
     loop.run(wanted[1:])

@@ -254,9 +254,12 @@ figure.
    taps, so after a slip or rejoin of a path whose learned leak starts at a
    later lag the first decisions of FREEZE also take that threshold and cut
    a stable path behind a short bulk delay: with the canceller frozen at the
-   path, D_b 9 and the first tap at lag 3, 8 of 8 slips were cut against 1 of
-   8 before (`tb/unit/guard/freeze_slip.py`). Gating the threshold on the
-   clear of a path reset or bulk-delay change instead was not tried. Of the
+   path, D_b 9 and the first tap at lag 3, 5 of 8 slips were cut against 1 of
+   8 before (`tb/unit/guard/freeze_slip.py`). A patch that also requires the
+   clear of a path reset or bulk-delay change with no adaptation since
+   (`runs/guard/freeze-clear-gate.patch`, for e7e4b01) passes `guard-sim`,
+   `guard-sim-field` and `model-test` and cuts 1 of 8; it is not in the RTL,
+   since the field sign-off ran without it. Of the
    216 onsets in FREEZE after a start at the target with cleared taps, 214
    are cut before they clip (183 before); two clip one sample. In RUN a slow growth near the gain cap at D_b 9 that
    does not lie along the echo estimate escapes the looks, since each round of eight

@@ -151,8 +151,10 @@ Not run
 
 - The figures of the Tails table come from drivers of
   ``freeze_starts.largest_rise`` over those lines and seeds, written before
-  ``freeze_tails.py``; the script was run at a thousandth of its draws as a
-  check of itself, and in full afterwards (below, if it finished).
+  ``freeze_tails.py``. The script then ran in full on e7e4b01 (``--jobs 2``)
+  and printed every figure of the table again; it split the first line's
+  8,000 draws into groups of 4,999 and 3,001 by a grouping error, mended
+  after the run and not rerun.
 - The cost of a cut stable start in the closed loop, beyond the start-up
   test, is measured only by the convergence campaign of the field sign-off.
 - The onsets in RUN with the taps held clear were not mended; they stay

@@ -48,9 +48,11 @@ def main():
         results = pool.map(tops, cases, chunksize=16)
 
     settings = guard.Settings([0] * 9 + [freeze_starts.TRIP] + [0] * 6)
+    firsts = sorted({line[3] for line in LINES})
     table = collections.defaultdict(list)
     for case, whole, early in results:
-        table[(case[5], case[2], case[3], case[6] // 10000)].append((whole, early))
+        first = max(f for f in firsts if f <= case[6])
+        table[(case[5], case[2], case[3], first)].append((whole, early))
     print("A start above the isolation counts its largest rise in time, one below it")
     print("its largest rise in FREEZE; the last columns count the starts past each threshold.")
     print("loop  shape   D_b  draws  extreme dB  cleared taps  RISE  RISE - 128  RISE - 256")

@@ -843,11 +843,14 @@ this table.
        above RISE - 128 from 64 on (60072db, a85d23c). On the model every
        start 10 and 13 dB above the isolation passes in time, and most
        stable starts with cleared taps below D_b 64 are cut too, since no
-       threshold keeps both. The cost is listed in the known issues.
+       threshold keeps both. The cost, the slips of a path whose learned
+       leak starts at a later lag, and the field layout of 8cb01b6, which
+       did not close, are listed in the known issues.
      - ``make sim-field-freeze`` (``guard_freeze_short`` and
        ``guard_freeze_mid`` failed on 7cb74f7 and pass), unit case
        ``freeze``, the starts with cleared taps of
        ``model/tests/test_guard_protection.py``,
        ``tb/unit/guard/freeze_starts.py --rates 500`` and
        ``tb/unit/guard/freeze_tails.py``
-       (``runs/guard/freeze-cleared-taps.rst``).
+       (``runs/guard/freeze-cleared-taps.rst``), ``make field-full`` on
+       8cb01b6 (``runs/flow/field-cleared.rst``).

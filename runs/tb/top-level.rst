@@ -393,3 +393,11 @@ field sign-off run; mutants took 2,646 s. CI on a clean clone of 6b6cc46,
 with no other run on the machine, passed the same 30 targets in 1,532 s;
 mutants took 1,524 s and sets the time, so the twenty-minute aim is missed
 even on an idle machine.
+
+CI on a clean clone of 95a05d3, whose sim-field-freeze adds
+``guard_freeze_short`` and ``guard_freeze_mid``, passed the same 30 targets
+in 2,015 s with an empty HOME and only the system PATH, beside two field
+seeds, the tails campaign of the guard model and the first sign-off
+attempt; mutants took 2,008 s, ctl-sim 1,099 s and upgrade-test 701 s. CI on
+a clean clone of 0ad94b8 passed them in 2,094 s at the lowest priority
+beside the field sign-off run of 8cb01b6; mutants took 2,085 s.

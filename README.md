@@ -95,18 +95,26 @@ from 64 on, until its first cut (60072db, a85d23c). On the model every start
 `guard_freeze_below`. No threshold also keeps the stable starts, so most
 starts with cleared taps below D_b 64 are cut as well (known issue 8). The
 guard alone meets 164 MHz at 26 lags on seeds 1 to 3 with it (174.25, 173.85
-and 175.50 MHz, `runs/guard/ooc-26-timing.rst`). The field sign-off below
-was run on 08cff3a, before this change. The field image packs into 74,548
-of 83,640 logic cells (89%), where the static placer's legaliser stalls on
-half the seeds; seeds 5, 12, 4, 3, 9 and 8 of this netlist leave it and are
-the seed list. `make field-full` on a clean clone of 08cff3a passed every
-job but the five known misses: the committed seed 5 and seed 9 meet every
-clock, hold and crossing check (seed 5 meets clk_cxl by 0.02 ns), the field
-bitstream and the dual-boot image with its 17 boot cases were written from
-seed 5, and the guard alone at 26 lags meets 164 MHz on seeds 1 to 3
-(`runs/flow/field-snap.rst`). `make field-upgrade` in that build then sent
-all 9,225 pages of the new field slot through the release control block.
-Nothing has been loaded on a device.
+and 175.50 MHz, `runs/guard/ooc-26-timing.rst`). With it the field image
+packs into 74,873 of 83,640 logic cells (90%), and the static placer's strict
+legalisation stalls on ten of seeds 1 to 12; only 1 and 3 leave it, and 13
+and 14, not screened, complete the four seeds of the list. `make field-full`
+on a clean clone of 8cb01b6 did not sign the image off
+(`runs/flow/field-cleared.rst`): no seed passes. Seed 14 misses clk_cxl and
+clk_slv (110.17 and 89.31 MHz), seeds 3 and 13 reached the limit of 10,800
+s, and the committed seed 1 reached it too, with 40 overused wires left in
+router1. The same placement of seed 1, routed to the end in the
+screening clone of the same netlist, meets every clock (clk_cxl 125.99 MHz,
++0.20 ns), hold and crossing check, but one enable flop of the clk_cxl
+output gate is 0.12 ns over its half-period bound, which the floorplan does
+not bound (known issue 17). So that run wrote no field bitstream and no
+dual-boot image, and `make field-upgrade` was not run on it. Every other job
+of the run passed or was a known miss: the golden rebuild matched
+d421e989...e48dee, the guard alone meets 164 MHz at 26 lags on seeds 1 to 3,
+and the simulations, the coverage and the netlist smoke test pass. The last
+field bitstream and dual-boot image that passed a sign-off are those of
+08cff3a, before the FREEZE change, and `make field-upgrade` sent that image
+through the release control block (`runs/flow/field-snap.rst`). Nothing has been loaded on a device.
 
 The first table gives release 1.0, with the figures of its release run unless
 a row names another record; the second the field image.
@@ -132,25 +140,25 @@ a row names another record; the second the field image.
 | Dual-boot flash image with golden fallback | met on the boot model | the boot model boots the field slot, falls back to the golden slot on a corrupt, cut-short or interrupted field image and boots nothing when both fail, 17 cases on a stand-in image in CI, and on the bitstream of the committed seed 5 in both slots (`make release-image` in the release run; earlier on d0bf500, `runs/ctl/image.rst`); the flash engine refuses writes at or above the golden address (`make ctl-sim`) |
 | Bitstream | met | `make pack` in the release run wrote `repeater_top.bit` (1,843,372 bytes, `ecppack --compress`, SHA-256 d421e989...e48dee, the same as in place and route 9) from the committed seed 5 after `flow/seeds.py` passed it; it was never loaded |
 | Planted bugs caught | met | all four active rows caught (rows 1 and 3 by canceller-sim and guard-sim after they followed their rewritten lines), two rows equivalent (`make mutants`) |
-| CI within twenty minutes | passes, not within twenty minutes | 30 passed and 0 failed on a clean clone of 6b6cc46 with an empty HOME and only the system PATH in 1,532 s with no other run beside it, mutants the longest at 1,524 s (it starts first and runs beside the other targets, so it sets the time); 30 passed on a clean clone of 6866bad with an empty HOME and only the system PATH in 2,654 s beside twelve field place-and-route seeds and then the field sign-off run, mutants the longest at 2,646 s; 30 passed on a clean clone of 75c6889 in 1,712 s beside `make field-upgrade` and one place-and-route seed, and on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
+| CI within twenty minutes | passes, not within twenty minutes | 30 passed and 0 failed on clean clones of 0ad94b8 and 95a05d3 with an empty HOME and only the system PATH, in 2,094 s at low priority beside the field sign-off run of 8cb01b6 and in 2,015 s beside the seed screening and the first sign-off attempt, mutants the longest at 2,085 and 2,008 s; 30 passed and 0 failed on a clean clone of 6b6cc46 with an empty HOME and only the system PATH in 1,532 s with no other run beside it, mutants the longest at 1,524 s (it starts first and runs beside the other targets, so it sets the time); 30 passed on a clean clone of 6866bad with an empty HOME and only the system PATH in 2,654 s beside twelve field place-and-route seeds and then the field sign-off run, mutants the longest at 2,646 s; 30 passed on a clean clone of 75c6889 in 1,712 s beside `make field-upgrade` and one place-and-route seed, and on a clean clone of 44b922e with an empty HOME and only the system PATH, in 1,927 s beside four field place-and-route runs, mutants the longest at 1,921 s; on 87b740c mutants failed (row 3 not applied, its anchor line had changed), mended in f886981. 29 passed, 0 failed and sim-field-freeze as the one known miss on clean clones of d82ddd5 and 8b1643d with an empty HOME and only the system PATH, in 1,412 s beside `make field-upgrade` and 1,656 s beside the field sign-off run, mutants the longest at 1,407 and 1,648 s; the same on clean clones of eb3e7e8 and f399ad5 in 1,991 and 1,986 s beside six to ten field place-and-route runs; 27 passed on ebf6ad9 in 824 s beside the field runs; 26 passed on 8159c68 in 898 s, and on 4b50e23 in 688 s, and on c9cec38 in 629 s, and on 7c9a6c7 in 623 s beside the field sign-off run (`runs/tb/top-level.rst`); 22 passed in 483 s on a clean clone of a1e08da for release 1.0 |
 
 Field image (26 taps), from the `make field-full` run on a clean clone of
-08cff3a unless a row names another record (`runs/flow/field-snap.rst`):
+8cb01b6 unless a row names another record (`runs/flow/field-cleared.rst`):
 
 | Requirement | State | Figure and run |
 |---|---|---|
-| Golden image untouched | met | the `golden` job extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, 1,843,372 bytes, as on every earlier rebuild; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
-| Whole design at 26 taps, real pins and I/O cells | built, fits | 71,510 LUT4, 58,676 flip-flops, 74,548 of 83,640 logic cells (89%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
-| Placed and routed, every clock and hold on the committed seed and one other | met | committed seed 5: clk_cxl 123.24 MHz (+0.02 ns), clk_slv 96.25 MHz (+0.46 ns), clk_ctl 93.20 MHz, every receive, reference, PLL and oscillator clock, hold 0.36 ns or more, no endpoint over its bound and no failing crossing among 1,346, router1 3,546 s (picture in `runs/flow/field-snap.png`). Seed 9: clk_cxl 127.50 MHz (+0.29 ns), clk_slv 96.26 MHz (+0.46 ns), clk_ctl 93.27 MHz, hold 0.36 ns or more. Seed 4 meets every clock but three enable flops of the PLL output gates are over their half-period bound, seeds 3 and 12 miss clk_cxl (121.26 and 116.33 MHz) on routes from a path's `mute_hold`, and seed 8 reached the limit of 10,800 s with 312 arcs left; `flow/seeds.py` passes the rule. Seeds 1, 2, 6, 7, 10 and 11 of this netlist stay in strict legalisation |
-| Dual-boot image with the field image at 0 and the golden image | met on the boot model | the field bitstream of seed 5 (1,929,315 bytes, SHA-256 230fbf09...e1f353) at 0 and the golden bitstream of the `golden` job at 0x400000 and 0x800000, 17 boot cases pass (multiboot SHA-256 43c4aa3b...500273). `make field-upgrade` on that image then sent all 9,225 pages of its field slot through the flash engine of the release control block (37 erases), and the upgraded flash boots the field slot with the golden slot, its spare and the jump table unchanged (1,720 s) |
+| Golden image untouched | met | the `golden` job extracted a1e08da, rebuilt its bitstream and found SHA-256 d421e989...e48dee, as on every earlier rebuild; `make field-image` refuses a golden slot that differs (seen failing on a wrong hash in CI, `field-image-test`) |
+| Whole design at 26 taps, real pins and I/O cells | built, fits | 71,843 LUT4, 58,876 flip-flops, 74,873 of 83,640 logic cells (90%), 156 of 156 multipliers, 187 of 208 block RAMs; CI packs it with the LPF (`make fit`) |
+| Placed and routed, every clock and hold on the committed seed and one other | not met | no seed of 8cb01b6 passes. Committed seed 1: reached the limit of 10,800 s with 40 overused wires left in router1 (8,438 s). Routed to the end in the screening clone of a85d23c (same netlist): router1 7,953 s, clk_cxl 125.99 MHz (+0.20 ns), clk_slv 95.52 MHz (+0.38 ns), clk_ctl 93.14 MHz, every receive, reference, PLL and oscillator clock, hold 0.36 ns or more, 1,346 crossings pass, but `clocks.gate[0].enable_settled` is over its half-period bound (4.19 ns against 4.07 ns; picture in `runs/flow/field-cleared.png`). Seed 14: clk_cxl 110.17 MHz and clk_slv 89.31 MHz, 28 endpoints over their bound. Seed 3 reached the limit of 10,800 s in router1 and seed 13 in strict legalisation, where seeds 2 and 4 to 12 of this netlist also stayed. The last passing layout is seed 5 of 08cff3a, before the FREEZE change (`runs/flow/field-snap.rst`) |
+| Dual-boot image with the field image at 0 and the golden image | not rebuilt | the run of 8cb01b6 packed no field bitstream, so it wrote no image. On 08cff3a, before the FREEZE change, the field bitstream of seed 5 (1,929,315 bytes, SHA-256 230fbf09...e1f353) at 0 and the golden bitstream at 0x400000 and 0x800000 passed 17 boot cases (multiboot SHA-256 43c4aa3b...500273), and `make field-upgrade` sent all 9,225 pages of its field slot through the flash engine of the release control block (37 erases), the upgraded flash booting the field slot with the golden slot, its spare and the jump table unchanged (`runs/flow/field-snap.rst`) |
 | BUILD reads 26 and field, 24 and golden | met in simulation | 0x0000011A and 0x00000018 read over the host port in `make ctl-build-reg` and in the top-level testbench at each tap count |
 | Full-length and closed-loop runs at 26 taps | met in simulation | `sim-full` bit-exact at 15.360039 MS/s, `sim-closed-full` at D_b 9 and 40 bit-exact to the model's closed loop with the 26-lag guard and no clipped sample, `sim-closed-wander` with no echo due before its frame has left |
-| Line coverage, four-state run, netlist smoke test | met | 2,859 of 2,920 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
-| Units alone at 26 taps | canceller and guard met, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 164.93, 172.21 and 179.18 MHz (seed 1 with 0.9 MHz to spare, known issue 29); serial solver 100.11, 100.09, 100.92 and 97.49 MHz against 123 |
-| Convergence campaign at 26 taps | not met | `model-field` with the FREEZE test by bulk delay: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c05, c08, c15 and c18 on one), none with 24 or less; 15 of 40 runs clip 149 transmit samples in all, 129 of them in c17 (D_b 9, 1 before: the longer FREEZE starts adaptation 61 samples later, and the bursts are growths in RUN that no look catches, which the earlier guard shows on other draws, `runs/model/field-clipping-c17.md`); every restart within 10.40 ms. On 7086510, 12 of 40 runs clipped 21 samples and every restart was within 11.47 ms. On f83f571 also 14 of 20, with c03 and c09 instead of c08 and c18, and 13 runs clipping 28 samples; what moved c08 and c18 was not analysed |
+| Line coverage, four-state run, netlist smoke test | met | 2,875 of 2,936 lines (97.9%); `sim-x` passes; the flattened field netlist matches the RTL from power-up and its planted copy fails |
+| Units alone at 26 taps | canceller and guard met, solver missed | canceller 175.65, 170.94, 171.26 and 167.06 MHz against 164; guard at 26 lags 174.25, 173.85 and 175.50 MHz; serial solver 100.11, 100.09, 100.92 and 97.49 MHz against 123 |
+| Convergence campaign at 26 taps | not met | `model-field` on 8cb01b6: 14 of the 20 runs with a bulk delay of 40 or more meet all three segments (17 at release 1.0; c12 misses on both draws, c15 on signal seed 2000, c05, c08 and c18 on 3000), none with 24 or less; 13 of 40 runs clip 245 transmit samples in all, 228 of them in c17 (D_b 9, 225 on signal seed 2000 against 59 and 70 on 08cff3a; not analysed); every restart within 10.53 ms. On 08cff3a 15 of 40 runs clipped 149 samples and every restart was within 10.40 ms, the c17 bursts being growths in RUN that no look catches (`runs/model/field-clipping-c17.md`) |
 | Shortest bulk delay made safe | met in simulation | BULK_DELAY clamps at 9; `make sim-closed-wander` and its short copy in CI pass (`runs/tb/closed-loop.rst`) |
 | Guard protection in every state | partly met | 733 of 1,188 model cases pass on a85d23c against 194 of 1,130 on the release model (`runs/guard/freeze-cleared-taps.rst`, `runs/guard/protection-cases.md`); in the top-level testbench at 26 taps `guard_lag25`, `guard_freeze`, `guard_freeze_below`, `guard_freeze_short` and `guard_freeze_mid` pass on a85d23c; known issue 8 |
-| Guard of about 2,000 per path | not met after three changes | 3,782 per path with 2,672 flip-flops in the field synthesis of f399ad5, at 26 lags; 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops alone at 24 lags (`runs/guard/area-redesign.rst`) |
+| Guard of about 2,000 per path | not met after three changes | 4,039 per path with 2,739 flip-flops in the field synthesis of 8cb01b6, at 26 lags (3,782 and 2,672 on f399ad5); 3,809 per path (LUT4 plus two per CCU2C) with 2,681 flip-flops alone at 24 lags (`runs/guard/area-redesign.rst`) |
 
 ## Known issues
 
@@ -323,16 +331,24 @@ figure.
     keeps each DSP slice on one clock and the crossing check fails on any
     register clocked otherwise, but nextpnr's own Fmax figures are only as good
     as that floorplan.
-17. With the FREEZE test the 26-tap field image packs into 74,548 of 83,640
-    logic cells (89%), and the static placer's strict legalisation stalls
-    on seeds 1, 2, 6, 7, 10 and 11 of seeds 1 to 12 of 6866bad. Of the six
-    that leave it, the committed seed 5 closes with clk_cxl met by only
-    0.02 ns (a route of `clock_lost` from path 0's `rx_align`), seed 9 by
-    0.29 ns, seed 4 meets every clock but three enable flops of the PLL
-    output gates miss their half-period bound (4.32 ns against 4.07 ns),
-    seeds 3 and 12 miss clk_cxl by 0.11 and 0.46 ns on routes from a path's
-    `mute_hold` across the die, and seed 8 reached the limit of 10,800 s in
-    router1 (`runs/flow/field-snap.rst`). The field placement record found
+17. The field image does not close with the cleared-taps threshold. It packs
+    into 74,873 of 83,640 logic cells (90%), and the static placer's strict
+    legalisation stalls on ten of seeds 1 to 12 of a85d23c. In the sign-off
+    run of 8cb01b6 no seed passes: the committed seed 1 reached the limit of 10,800 s with 40
+    overused wires left in router1, and
+    routed to the end in the screening clone it meets every clock (clk_cxl
+    +0.20 ns) but `clocks.gate[0].enable_settled` misses its half-period
+    bound (4.19 ns against 4.07 ns), 40 tiles from its gate buffer with no
+    free flop site near it; seed 14 misses clk_cxl by 0.94 ns on a route of
+    path 2's canceller `addend_re` across the die, and seeds 3 and 13
+    reached the limit of 10,800 s (`runs/flow/field-cleared.rst`). Neither
+    the gate enables nor `mute_hold` is bounded by the floorplan. On 6866bad
+    (74,548 cells, 89%) six of seeds 1 to 12 left legalisation, the
+    committed seed 5 closed with clk_cxl met by only 0.02 ns, seed 9 by
+    0.29 ns, seed 4 met every clock but three enable flops of the PLL output
+    gates missed their half-period bound (4.32 ns against 4.07 ns), seeds 3
+    and 12 missed clk_cxl on routes from a path's `mute_hold` across the
+    die, and seed 8 reached the limit (`runs/flow/field-snap.rst`). The field placement record found
     that stall from about 88% on (`runs/flow/field-placement.rst`). Before
     the FREEZE
     test the image closed on four of ten seeds of 7086510 (5, 1, 4 and 10,
@@ -462,10 +478,13 @@ figure.
     MHz), on the path sequence into the FREEZE snap, whose compare followed
     the 11-bit hold count. The snap now takes that compare registered one
     cycle early (6866bad; `runs/guard/snap-count.patch` is the same change
-    for 44b922e), and the guard reaches 164.93, 172.21 and 179.18 MHz on
-    seeds 1 to 3 at 26 lags and 180.60, 169.38 and 172.59 MHz at 24 lags,
-    seed 1 at 26 lags with 0.9 MHz to spare (`runs/guard/ooc-26-timing.rst`;
-    the field sign-off of 08cff3a gave the same 26-lag figures).
+    for 44b922e), and the guard reached 164.93, 172.21 and 179.18 MHz on
+    seeds 1 to 3 at 26 lags. The cleared-taps threshold first pulled seeds
+    1 and 2 below 164 MHz again; with the count's next value and its compare
+    formed in cycle 5 and one threshold register, the guard reaches 174.25,
+    173.85 and 175.50 MHz at 26 lags and 168.01, 175.81 and 177.78 MHz at
+    24 lags (a85d23c, `runs/guard/ooc-26-timing.rst`; the field sign-off of
+    8cb01b6 gave the same 26-lag figures).
     The spread between seeds (up to 14
     MHz) is larger than the margin (`runs/canceller/area.rst`,
     `runs/flow/field-signoff.rst`). Unit

@@ -20,13 +20,13 @@ THRESHOLD = guard.freeze_threshold
 
 def slip(case):
     """Whether the guard cuts a settled path at D_b 9 after a slip, with the
-    canceller frozen at the path and the path's first tap at lag lead."""
-    lead, seed, rule = case
+    canceller frozen at the path and the path's first tap at lag first_lag."""
+    first_lag, seed, rule = case
     # the path settles under the thresholds with an estimate alone, so that
     # both rules meet the slip from the same state
     guard.freeze_threshold = lambda bulk, rise, cut_min, cleared: THRESHOLD(bulk, rise, cut_min, False)
     rng = np.random.default_rng(seed)
-    h = np.r_[np.zeros(lead), feedback_path(ISOLATION_DB, rng, taps=24 - lead)]
+    h = np.r_[np.zeros(first_lag), feedback_path(ISOLATION_DB, rng, taps=24 - first_lag)]
     words = guard.cfg_words(bulk=protection.BULK, target=protection.TARGET, start=protection.TARGET,
                             **protection.TRIP)
     loop = protection.ProtectedLoop(h, h, words)
@@ -47,15 +47,15 @@ def main():
     parser.add_argument("--seeds", type=int, default=8)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    cases = [(lead, seed, rule) for lead in (0, 3) for rule in ("estimate", "cleared")
+    cases = [(first_lag, seed, rule) for first_lag in (0, 3) for rule in ("estimate", "cleared")
              for seed in range(1, args.seeds + 1)]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(slip, cases)
     print("first tap  rule                        cut after the slip")
-    for lead in (0, 3):
+    for first_lag in (0, 3):
         for rule, name in (("estimate", "with an estimate only"), ("cleared", "cleared-taps threshold")):
-            cuts = [cut for (l, _, r), cut in results if l == lead and r == rule]
-            print("lag %d      %-26s  %d of %d" % (lead, name, sum(cuts), len(cuts)))
+            cuts = [cut for (l, _, r), cut in results if l == first_lag and r == rule]
+            print("lag %d      %-26s  %d of %d" % (first_lag, name, sum(cuts), len(cuts)))
 
 
 if __name__ == "__main__":

@@ -267,13 +267,14 @@ figure.
    clear of a path reset or bulk-delay change with no adaptation since
    (`runs/guard/freeze-clear-gate.patch`, for e7e4b01) passes `guard-sim`,
    `guard-sim-field` and `model-test` and cuts 1 of 8; it is not in the RTL,
-   since the field sign-off ran without it. Of the
-   216 onsets in FREEZE after a start at the target with cleared taps, 214
-   are cut before they clip (183 before); two clip one sample. In RUN a slow growth near the gain cap at D_b 9 that
-   does not lie along the echo estimate escapes the looks, since each round of eight
-   looks snaps the slow meter up by about 5 dB, and it clips until the next
-   isolation estimate (c17 of the field campaign, 59 and 70 samples,
-   `runs/model/field-clipping-c17.md`). The fast trip acts only on a
+   since the field sign-off ran without it. Of the 216 onsets in FREEZE
+   after a start at the target with cleared taps, 214 are cut before they
+   clip (183 before); two clip one sample. In RUN a slow growth near the
+   gain cap at D_b 9 that does not lie along the echo estimate escapes the
+   looks, since each round of eight looks snaps the slow meter up by about
+   5 dB, and it clips until the next isolation estimate (c17 of the field
+   campaign, 59 and 70 samples on 08cff3a, `runs/model/field-clipping-c17.md`;
+   225 and 3 on 8cb01b6, not analysed). The fast trip acts only on a
    rise along the echo estimate, so a new reflector at a tap where the settled
    path has little energy, or with cleared taps in RUN, is cut only by the
    next isolation estimate and clips first (cleared taps 0 of 216, tap 8 in

@@ -236,10 +236,10 @@ LOOP_LP, EASE_LP, RUNAWAY_LP = 768, 64, 192
 
 
 def committed(starts):
-    # the FREEZE threshold of the guard up to d10572e, which this study measured
-    cut_min, rise = SETTINGS.cut_min_lp, SETTINGS.rise_lp
-    floor = cut_min if starts.bulk < guard.FREEZE_SHORT else cut_min - 256 if starts.bulk < guard.FREEZE_LONG else 0
-    return starts.traces[:, :, 0] > max(rise, floor)
+    # the FREEZE threshold of the guard up to d10572e, which this study measured,
+    # is the one it keeps with an estimate
+    threshold = guard.freeze_threshold(starts.bulk, SETTINGS.rise_lp, SETTINGS.cut_min_lp, False)
+    return starts.traces[:, :, 0] > threshold
 
 
 def prototype(starts):
